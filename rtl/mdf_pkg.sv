@@ -1,0 +1,138 @@
+// Shared widths, formats and internal bus types of the fanout unit.
+package mdf_pkg;
+
+  // SIZES
+  localparam int NUM_LINES       = 2;     // feed A = 0, feed B = 1
+  localparam int NUM_PORTS       = 8;
+  localparam int MSG_MIN_BYTES   = 24;
+  localparam int MSG_MAX_BYTES   = 128;
+  localparam int MSG_HDR_BYTES   = 12;    // length, type, flags, symbol
+  localparam int PKT_HDR_BYTES   = 16;
+  localparam int FRAME_HDR_BYTES = 58;    // Ethernet 14, IPv4 20, UDP 8, packet header 16
+  localparam int MAX_PAYLOAD     = 1456;  // message bytes per frame, 1518-byte frame with FCS
+  localparam int NUM_INSTRUMENTS = 8192;
+
+  // SYMBOL TABLE
+  localparam int TABLE_BANKS     = 2;
+  localparam int TABLE_BUCKETS   = 1024;
+  localparam int TABLE_WAYS      = 5;
+  localparam int SLOT_BITS       = 90;
+  localparam int LOOKUP_LATENCY  = 6;     // request to response, core cycles
+
+  // slot index as the host sees it: bank, bucket, way
+  typedef struct packed {
+    logic       bank;
+    logic [9:0] bucket;
+    logic [2:0] way;                      // 0 to 4
+  } slot_index_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [63:0] symbol;
+    logic [3:0]  spare;
+    logic [12:0] instrument;
+    logic [7:0]  bitmap;
+  } slot_t;
+
+  // PARSER TO ARBITER
+  // one complete message whose CRC has passed, held in the parser's message buffer
+  typedef struct packed {
+    logic [31:0] session;
+    logic [63:0] seq;
+    logic [63:0] symbol;
+    logic [7:0]  msg_type;
+    logic [7:0]  length;                  // whole message in bytes, 24 to 128
+    logic [8:0]  addr;                    // first word in the 512-word buffer
+  } msg_desc_t;
+
+  localparam int MSG_BUF_WORDS = 512;
+
+  // RX FIFO WORD
+  // data words: sof on the first, eof and tail on the last, first byte in [31:24];
+  // a status word with sof and eof both set follows every frame
+  typedef struct packed {
+    logic        sof;
+    logic        eof;
+    logic [1:0]  tail;                    // valid bytes in an eof word, 0 means 4
+    logic [31:0] data;
+  } rx_word_t;
+
+  localparam int RX_STATUS_FCS_OK   = 0;
+  localparam int RX_STATUS_RX_ERROR = 1;
+  localparam int RX_STATUS_OVERFLOW = 2;
+  // frame length in bytes without FCS in status bits [31:16]
+
+  // BROADCAST BUS
+  // beats of one message are contiguous from sof to eof
+  typedef struct packed {
+    logic        valid;
+    logic        sop;
+    logic        eop;
+    logic [1:0]  tail;                    // valid bytes on eop, 0 means 4
+    logic [31:0] data;                    // first byte in [31:24]
+    logic [7:0]  length;                  // on sop
+    logic [7:0]  msg_type;                // on sop
+    logic [7:0]  bitmap;                  // on sop
+  } bcast_t;
+
+  // SETTINGS
+  typedef struct packed {
+    logic [47:0] unit_mac;
+    logic [31:0] unit_ip;
+    logic [15:0] unit_udp_port;
+    logic [7:0]  ttl;
+    logic [31:0] group_a;
+    logic [31:0] group_b;
+    logic [15:0] feed_port_a;
+    logic [15:0] feed_port_b;
+  } global_cfg_t;
+
+  typedef struct packed {
+    logic        enable;
+    logic [47:0] dst_mac;
+    logic [31:0] dst_ip;
+    logic [15:0] dst_port;
+    logic [31:0] session;
+    logic [10:0] max_payload;             // 24 to 1456 bytes of messages
+    logic [7:0]  max_messages;            // 0 means no count limit
+    logic [23:0] flush_timeout;           // core cycles from the frame's first message, 0 means off
+  } port_cfg_t;
+
+  typedef struct packed {
+    logic [15:0] gap_timeout;             // core cycles, clamped to GAP_TIMEOUT_CAP
+    logic [23:0] resync_timeout;          // core cycles
+    logic [23:0] rejoin_timeout;          // core cycles
+  } arb_cfg_t;
+
+  localparam int GAP_TIMEOUT_CAP = 30;    // core cycles, derived in the specification
+
+  // HOST BUS, CORE SIDE
+  typedef struct packed {
+    logic        write;
+    logic [23:0] addr;                    // byte address, word aligned
+    logic [31:0] wdata;
+  } host_req_t;
+
+  localparam logic [31:0] HOST_READ_NOT_READY = 32'hDEAD_BEEF;
+  localparam logic [7:0]  QSPI_CMD_WRITE      = 8'h02;
+  localparam logic [7:0]  QSPI_CMD_READ       = 8'h0B;
+
+  // CRC-16/CCITT-FALSE, MSB first: one byte
+  function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
+    logic [15:0] c;
+    c = crc ^ {data, 8'h00};
+    for (int i = 0; i < 8; i++)
+      c = c[15] ? ((c << 1) ^ 16'h1021) : (c << 1);
+    return c;
+  endfunction
+
+  function automatic logic [15:0] crc16_word(input logic [15:0] crc, input logic [31:0] data,
+                                             input logic [2:0] bytes);
+    logic [15:0] c;
+    c = crc;
+    for (int i = 0; i < 4; i++)
+      if (i < bytes) c = crc16_byte(c, data[31 - 8*i -: 8]);
+    return c;
+  endfunction
+
+endpackage
