@@ -4,7 +4,7 @@ Interface
 Top-level ports
 ---------------
 
-Index 0 of a feed vector is line A and index 1 is line B. Subscriber port n uses bit n of each 1-bit vector and bits [4n+3:4n] of each data vector. Sites, banks and I/O standards are in constraints/mdf.lpf and the pin and bank plan.
+Index 0 of a feed vector is line A and index 1 is line B. Subscriber port n uses bit n of each 1-bit vector and bits [4n+3:4n] of each data vector. Sites, banks and I/O standards are given below and in constraints/mdf.lpf, and the pin and bank plan gives their reasons.
 
 =================  ====  =====  ======================================================
 port               dir   width  function
@@ -33,6 +33,46 @@ mdc                out   2      management clock, 0 left side, 1 right side
 mdio               io    2      management data
 =================  ====  =====  ======================================================
 
+Pins
+~~~~
+
+The RGMII ports use LVCMOS25 in banks at 2.5 V, with SLEWRATE=FAST on every output. The data columns list bits 0 to 3 of the port's nibble.
+
+=============  ====  ====  ======  ===============  ====  ======  ===============
+RGMII port     bank  RXC   RX_CTL  RXD              TXC   TX_CTL  TXD
+=============  ====  ====  ======  ===============  ====  ======  ===============
+feed line A    7     N6    N5      M6 M4 K5 J4      F5    F4      H5 H6 E4 F3
+feed line B    7     K4    L4      J6 K6 H4 L5      F2    F1      D2 E1 E3 D1
+subscriber 0   6     H2    H1      L2 M1 K1 L1      V4    U5      U6 U4 W4 V6
+subscriber 1   6     H3    J3      N1 N2 N3 M3      W5    W6      T3 U3 R3 P3
+subscriber 2   6     K2    J1      P4 P5 P6 N4      P2    P1      T2 R1 V1 U2
+subscriber 3   6     K3    L3      R4 T5 R6 T4      U1    T1      V3 W1 W2 W3
+subscriber 4   2     N21   N22     M21 M23 K22 J23  F22   F23     H22 H21 E23 F24
+subscriber 5   2     K23   L23     J21 K21 H23 L22  F25   F26     D25 E26 E24 D26
+subscriber 6   3     H25   H26     K25 J26 K24 L24  N26   N25     N24 M24 P23 P22
+subscriber 7   3     H24   J24     L25 M26 K26 L26  P21   N23     R23 T22 R21 T23
+=============  ====  ====  ======  ===============  ====  ======  ===============
+
+Balls of a vector are listed from bit 0.
+
+==================  ====  ===============  ========  ===========
+port                bank  balls            standard  pull
+==================  ====  ===============  ========  ===========
+ref_clk             0     A2               LVCMOS33
+host_reset_n        1     E16              LVCMOS33  up
+qspi_sclk           1     D13              LVCMOS33
+qspi_cs_n           1     D14              LVCMOS33  up
+qspi_io             1     B13 B14 A14 A15  LVCMOS33
+host_irq            1     D16              LVCMOS33
+feed_phy_reset_n    7     D4 D3            LVCMOS25
+sub_phy_reset_n     7, 2  C4 B26           LVCMOS25
+mdc                 7, 2  B1 D23           LVCMOS25
+mdio                7, 2  B3 D24           LVCMOS25  up
+==================  ====  ===============  ========  ===========
+
+The receive timing assumes feed PHYs with their receive clock delay off, so RXC and RXD leave the PHY edge-aligned, and subscriber PHYs with their transmit clock delay off, because the unit launches TXC 90 degrees after the data. The PHYs must be strapped or set over MDIO to these modes. The I/O timing budgets give the windows.
+
+
 QSPI transfers
 --------------
 
@@ -45,7 +85,28 @@ write    0x02     words from the BMC
 read     0x0B     words to the BMC after 8 dummy cycles
 =======  =======  ==============================
 
-A read that is not ready when its first nibble is due returns 0xDEADBEEF and sets HOST_ERROR bit 0.
+A read that is not ready when its first nibble is due returns 0xDEADBEEF and sets HOST_ERROR bit 0. The 8 dummy cycles (320 ns at 25 MHz) cover every read in the register map. In a read burst the next word is fetched while the current one is shifted out, so it has the same 8 cycles.
+
+The unit samples qspi_cs_n and qspi_io on the rising edge of SCLK and changes qspi_io on the falling edge. All figures are at the unit's pins.
+
+==========================================  ======  ======
+parameter                                   min     max
+==========================================  ======  ======
+SCLK period                                 40 ns
+SCLK high and low time                      18 ns
+CS_N low to first rising SCLK edge          20 ns
+last rising SCLK edge to CS_N high          20 ns
+CS_N high time between transfers            40 ns
+qspi_io and CS_N setup to rising SCLK       5 ns
+qspi_io and CS_N hold after rising SCLK     5 ns
+falling SCLK to read data valid                     12 ns
+falling SCLK to read data change            2 ns
+CS_N high to qspi_io released                       12 ns
+==========================================  ======  ======
+
+The BMC must sample read data with at most 5 ns of setup at 25 MHz, with up to 0.5 ns of board delay on SCLK and on the data. A slower SCLK adds half of the extra period to that margin. The I/O timing budget derives these figures.
+
+MDIO follows IEEE 802.3 clause 22. MDC runs at 2.5 MHz from the core clock, the unit changes MDIO 200 ns after a rising MDC edge, and it samples read data at the next rising edge, 400 ns after the one that released the bus to the PHY.
 
 Register map
 ------------
@@ -183,3 +244,54 @@ Statistics
 ~~~~~~~~~~
 
 The message count of instrument i is at 0x100000 + 4 x i, for i from 0 to 8,191. It counts taken messages whose symbol was found, wraps at 32 bits, and is read-only.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is fixed as below. Where the order is free, a testbench must accept either order and nothing else.
+
+==============================================  ==============================================================================
+requests                                        outcome
+==============================================  ==============================================================================
+host slot commit and a lookup of that slot      Both use the lookup's memory port, and the commit takes a cycle without a
+                                                lookup read. A lookup issued before that cycle sees the old slot and one issued
+                                                after sees the new slot. Which comes first is free, and a lookup never sees
+                                                fields of both.
+TABLE_READ after a commit of the same slot      The read returns the new slot. Host table accesses are carried out in the
+                                                order the BMC sends them.
+table move and a lookup                         The new slot is committed first and the old one cleared after, so a lookup
+                                                between the two sees both copies and takes one by the bank and way priority.
+                                                The symbol is never missing.
+statistics read and an update of that counter   The read returns the count just before or just after the update, and which
+                                                is free. The update is never lost and the value is never torn.
+counter register read and a counter update      As for statistics. A read of a _HI register latches the _LO half, so the pair
+                                                comes from one instant.
+APPLY and a frame opening on a port             The frame uses either every old or every new setting of the port, and which is
+                                                free. Every frame opened after the APPLY write completes uses the new ones.
+                                                A feed frame is checked against one set of the global settings.
+sequence restart and a message for the port     The restart falls between two messages. When both meet in one cycle, whether
+                                                that message is the last of the old numbering or number 1 is free.
+both lines' copies of one message               The first copy to complete is taken and the other is a duplicate. When both
+                                                complete in one cycle, which line is taken is free, but exactly one is taken,
+                                                so TAKEN rises on one line and DUPLICATES on the other.
+gap log read and a gap written to that entry    The four words read may come from two gaps. The BMC reads GAP_LOG_COUNT
+                                                before and after and discards entries that may have been overwritten.
+RW1C write and a new event on the same bit      The event wins and the bit stays set (IRQ_STATUS, HOST_ERROR).
+MDIO_COMMAND while MDIO_STATUS shows busy       The command is ignored. The BMC polls busy before each command.
+==============================================  ==============================================================================
+
+A host access meets a reset of each domain as follows.
+
+==================================  ==========================================================================================
+reset                               outcome for a host access
+==================================  ==========================================================================================
+sys_rst (power-on or host_reset_n)  The access is lost and the unit drives no read data. The QSPI clock domain leaves reset
+                                    asynchronously, so the first transfer after host_reset_n is released is carried out.
+core reset (PLL lock loss)          The access is not carried out, HOST_ERROR bit 1 is set when the reset ends and a read
+                                    returns 0xDEADBEEF. The first access that arrives after the reset ends is carried out.
+TX reset                            Accesses are carried out. PORT_STATUS bit 4 is set, and DROPS_DOWN counts the messages
+                                    dropped meanwhile.
+feed receive reset                  Accesses are carried out. LINE_STATE shows the line down and its counters are kept.
+subscriber receive reset            Accesses are carried out. PORT_STATUS bit 0 reads link down.
+CS_N high in the middle of a word   The partial word is discarded. Whole words before it are carried out.
+==================================  ==========================================================================================

@@ -88,16 +88,16 @@ A symbol may sit in bucket h0 of bank 0 or bucket h1 of bank 1.
 - h0 is bits [9:0] of CRC-32/ISO-HDLC (the Ethernet CRC, as zlib's crc32) of the eight symbol bytes.
 - h1 is bits [9:0] of CRC-32C (Castagnoli, reflected, initial value and final XOR 0xFFFFFFFF) of the eight symbol bytes.
 
-=============  ======  ======
-symbol         h0      h1
-=============  ======  ======
-``AAPL    ``   0x3DC   0x134
-``MSFT    ``   0x2B1   0x17D
-``ESZ6    ``   0x3C9   0x250
-``BRK.B   ``   0x391   0x214
-``ZZZZZZZZ``   0x3F1   0x224
-8 spaces       0x325   0x137
-=============  ======  ======
+================  ======  ======
+symbol            h0      h1
+================  ======  ======
+``"AAPL    "``    0x3DC   0x134
+``"MSFT    "``    0x2B1   0x17D
+``"ESZ6    "``    0x3C9   0x250
+``"BRK.B   "``    0x391   0x214
+``"ZZZZZZZZ"``    0x3F1   0x224
+8 spaces          0x325   0x137
+================  ======  ======
 
 A lookup compares the symbol with all ten slots. If both banks hit, bank 0 is used, and if two ways of one bank hit, the lowest way is used. A message whose symbol is not found is counted as unmatched and sent nowhere.
 
@@ -112,16 +112,16 @@ Each parser hands the arbiter complete messages whose CRC has passed, in line or
 
 The arbiter keeps the expected (session, sequence number), which is unset after a core reset. For the message at the head of a line it decides as follows.
 
-==========================================  ========================================
-head message (s, q) against expected (E, Q)  action
-==========================================  ========================================
-expected unset                              take, expected becomes (s, q + 1)
-s < E                                       drop as stale
-s > E                                       take, expected becomes (s, q + 1), count a session change
-s = E, q = Q                                take, Q becomes q + 1
-s = E, q < Q                                drop as duplicate
-s = E, q > Q                                hold, see below
-==========================================  ========================================
+============================================  ==========================================================
+head message (s, q) against expected (E, Q)   action
+============================================  ==========================================================
+expected unset                                take, expected becomes (s, q + 1)
+s < E                                         drop as stale
+s > E                                         take, expected becomes (s, q + 1), count a session change
+s = E, q = Q                                  take, Q becomes q + 1
+s = E, q < Q                                  drop as duplicate
+s = E, q > Q                                  hold, see below
+============================================  ==========================================================
 
 Each line is down, rejoining or live. A line that comes up while the other line is live enters rejoining, otherwise it becomes live. A rejoining line becomes live when one of its messages is taken or dropped as a duplicate, when the other line goes down, or when it has held messages for REJOIN_TIMEOUT.
 
@@ -149,3 +149,113 @@ Each port keeps one open frame and closes it in these cases.
 A port drops a message whole when it cannot take all of it: no ring space, no free header slot or descriptor entry, link down, port disabled or TX in reset. The drop is decided at the message's first word, the message still consumes a sequence number, and the drop is counted. A drop also closes the open frame, so the next message taken opens a new frame with its true number and the subscriber sees the gap. Nothing in a port ever stalls the broadcast bus.
 
 Settings of a port (the shadow registers) take effect through APPLY, and a port latches them when it opens a frame.
+
+A sequence restart (APPLY bits [15:8]) closes the open frame in the same way as a drop, and the next message taken for the port gets number 1.
+
+Rates
+-----
+
+Both feeds can run at line rate with back-to-back frames of 24-byte messages. A full feed frame then carries 60 messages in 1,502 bytes (Ethernet 14, IPv4 20, UDP 8, packet header 16, messages 1,440, FCS 4), or 1,522 byte times with preamble and interframe gap. That is 12.18 us per frame and 4.93 million messages per second on each line. A frame of k messages takes 82 + 24k byte times, so shorter frames carry fewer messages per second and the full frame is the worst case.
+
+Both lines together deliver 9.86 million copies per second, one every 10.1 core cycles. Every message arrives twice, so the arbiter has 20.3 core cycles for a taken 24-byte message and its duplicate. A taken 24-byte message needs its decision, its lookup (6 cycles) and a copy of 6 words on the broadcast bus. The arbiter must handle the pair in 20 cycles on average, or a backlog never drains.
+
+The RX FIFO, the parser and the broadcast bus move one 32-bit word per core cycle, 400 MB/s against 125 MB/s on a line. The broadcast bus carries taken messages only, at most 118.3 MB/s of messages, so it is busy for less than a third of its cycles.
+
+Subscriber ports
+~~~~~~~~~~~~~~~~
+
+A subscriber frame has the same 82 bytes of overhead and the same 1,456-byte payload limit as a feed frame, so a port that takes every message needs no more wire time than the input, apart from two losses.
+
+- Packing. A frame closes when the next message does not fit, so it can close up to 127 bytes short. The input can fill every frame to 1,456 bytes (118.34 MB/s of messages), while the port can then send frames of 1,329 bytes (117.74 MB/s).
+- Clock offset. The feed clocks and the unit's reference are each within 100 ppm, so a port can be 200 ppm slower than the line it repeats.
+
+Together the port can fall behind the input by 0.62 MB/s (0.53 %) at sustained full load with the worst mix of lengths. With 24-byte messages both sides carry 60 messages per frame, and only the clock offset remains (23.7 KB/s). The ring absorbs this for the times given under Buffers, after which the port drops whole messages by the rule above. These are the rates that full-load runs must show.
+
+FLUSH_TIMEOUT counts from a frame's first message. At full load of 24-byte messages a 60-message frame fills in 59 message intervals, 11.97 us or 1,197 core cycles. A shorter timeout sends smaller frames with the same 82 bytes of overhead each. With the reset value of 1,000 cycles a frame closes after 50 messages, which take 10.15 us to arrive and 10.26 us to send, so the port falls 1.1 % behind and, once its ring margin is used (about 4 ms), drops about 1 % of the messages. A host that needs full load to pass without drops sets FLUSH_TIMEOUT to at least 1,200 cycles.
+
+Latency
+-------
+
+A message that completes a frame must put the frame's first preamble byte on an idle port within 1 us of the message's last byte reaching the feed pins. The budget below is the allocation that each stage must meet. It is worst case at every clock crossing.
+
+===============================================================  ==========  =========
+stage                                                            128 bytes   24 bytes
+===============================================================  ==========  =========
+RGMII capture, four-byte FCS hold-back in the MAC, word packing  56 ns       56 ns
+RX FIFO write and pointer synchronization into core_clk          48 ns       48 ns
+parser end of message and CRC check, descriptor to the arbiter   30 ns       30 ns
+arbiter decision                                                 20 ns       20 ns
+lookup (LOOKUP_LATENCY, 6 cycles)                                60 ns       60 ns
+copy onto the broadcast bus, one word per cycle                  320 ns      60 ns
+broadcast bus slices and the per-port bitmap register            20 ns       20 ns
+repack commit, frame close, header and checksums                 60 ns       60 ns
+descriptor FIFO into tx_clk                                      34 ns       34 ns
+TX MAC start and output register                                 24 ns       24 ns
+total                                                            672 ns      412 ns
+===============================================================  ==========  =========
+
+A held message waits at the arbiter for up to GAP_TIMEOUT before the gap is declared, and this wait adds to the 672 ns. 1,000 - 672 leaves 328 ns, so the hold may last at most 32 core cycles. The cap is 30 cycles (300 ns), which leaves 28 ns of margin for a 128-byte message held for the full cap.
+
+Messages queued behind a released hold do not exceed the limit. The copy runs at 2.5 ns per byte against 8 ns per byte on the line, so a message that arrived during the hold waits only for the copies ahead of it, and each of those took longer to arrive than to copy. A 24-byte message arriving 192 ns after a held 128-byte message is sent 920 ns after its own last byte when the arbiter handles one message at a time.
+
+The store-and-forward copy is why messages are limited to 128 bytes. A message of n bytes adds 2.5 ns per byte to its own latency, and a 128-byte message held for the full cap already uses 972 ns.
+
+Buffers
+-------
+
+========================  =======================  =====================================================
+buffer                    size                     sizing case
+========================  =======================  =====================================================
+RX FIFO, per line         512 x 36, 1 EBR          drains at 400 MB/s, fills only while the parser waits
+message buffer, per line  512 words, 1 EBR         messages waiting for the arbiter, held messages
+payload ring, per port    8 KB, 4 EBRs             one frame sending, one filling, and the rate margin
+header slots, per port    32 x 16 words, 1 EBR     frames closed and not yet sent
+gap log                   128 x 16 bytes, 1 EBR    the last 128 gaps
+========================  =======================  =====================================================
+
+A ring holds one frame being sent and one being filled, 2,912 bytes, and keeps 5,280 bytes for the rate loss above. At the worst packing loss this lasts 8.5 ms of sustained full load, and with 24-byte messages 223 ms.
+
+A header slot is held from frame close until the frame has been sent. Frames of at least 1,329 bytes use at most six slots of an 8 KB ring, so the slots bind only for frames below 256 bytes on average. With MAX_MESSAGES of 1 at full load, frames of one 24-byte message take 848 ns to send and arrive every 203 ns, so all 32 slots are in use after 42 messages and the port drops by the rule above. The descriptor FIFO to the TX MAC holds at least 32 entries, so the slots are always the limit that is checked.
+
+A message buffer on a live line holds at most the held message, the messages that arrive during the 300 ns cap and the message being written, a few hundred bytes. A rejoining line that leads the live line keeps its messages until the live line catches up or REJOIN_TIMEOUT passes. Its buffer fills after about 14 us (1,400 cycles) of full-rate input, counting the message being written and the word alignment of a 25-byte message. With a larger REJOIN_TIMEOUT that line counts its later messages in BUFFER_DROPS, which costs nothing while the other line is live.
+
+Line loss and rejoin
+--------------------
+
+The link monitor declares a line down when its receive clock has not toggled for 32 core cycles or its PHY reports link down in the RGMII in-band status. A lost clock also holds the line's receive domain, RX FIFO and parser in reset. Link down alone does not reset them, because the in-band status that reports the link's return comes through that receive domain. The arbiter discards the messages of a line that is down. The core is never reset for line loss.
+
+A copy that the lost line had not finished never reaches the arbiter, and the other line's copy is taken when it is complete. Holds on the other line end at once, because a hold ends in a gap when the other line is not live. Output therefore continues without a gap, provided the other line delivers every message.
+
+A line whose clock stops during an arbiter copy from its buffer does not disturb that copy. The buffer is not written while the line is in reset, and the reset lasts at least 100 us, so the copy reads the message unchanged to its last word. The arbiter starts no new copy from a line in reset, and a message that the line had handed over but that was not yet decided is dropped with the rest of its buffer.
+
+The line stays in reset until its clock has been within 125 MHz +/- 1 % for 100 us, measured against ref_clk. This also keeps a PHY that links at 10 or 100 Mb/s out. The MAC then starts at the next frame, after a gap in RX_CTL. The line enters rejoining while the other line is live, and its messages are duplicates until it catches up, or they wait without a gap timer if it leads. It becomes live by the rules under Line arbitration.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released synchronously in its own clock, except in the QSPI clock domain, which is released asynchronously because SCLK runs only during transfers. A reset of one domain holds every port into that domain, so no port accepts a transfer while the logic behind it is in reset.
+
+===================  =======================================  ============================================================
+domain               reset sources                            during and after its own reset
+===================  =======================================  ============================================================
+ref_clk              power-on counter                         generates sys_rst, and the clock checks of the link monitor
+                                                              restart
+core_clk             sys_rst, PLL lock loss                   see below
+tx_clk and tx_clk90  sys_rst, PLL lock loss                   TX MACs idle with TX_CTL low, every port reports TX in reset
+                                                              and the core drops its messages (DROPS_DOWN). Rings, header
+                                                              slots and descriptor FIFOs are emptied on both sides, a
+                                                              frame being sent is cut and ends with TX_ER, and every
+                                                              queued frame is lost.
+feed rx_clk          sys_rst, clock lost or out of tolerance  MAC, RX FIFO and parser cleared and the line is down, as
+                                                              above. The line counters are kept.
+subscriber rx clock  sys_rst, clock lost                      in-band status reads link down, so the port drops messages
+                                                              (DROPS_DOWN) until the status is seen again
+qspi_sclk            sys_rst                                  request and acknowledge toggles and held words cleared.
+                                                              CS_N high clears only the bit counter and shift register.
+===================  =======================================  ============================================================
+
+sys_rst is the power-on reset or host_reset_n low, and it resets every domain. While sys_rst is asserted, feed_phy_reset_n and sub_phy_reset_n are driven low and the QSPI slave drives no data.
+
+A core reset clears the arbiter's expected number (unset), the line states, the parsers, the open frames, the port sequence numbers (the next message for a port gets number 1), and every counter. The RX FIFOs, rings and descriptor FIFOs are emptied on both sides, so a frame being sent is cut as in a TX reset. The symbol table, the statistics RAM and the gap log are memories without reset and keep their contents. A reset from PLL lock loss keeps the host registers (settings, shadow copies, IRQ_ENABLE, IRQ_STATUS and HOST_ERROR), which only sys_rst resets, so the unit resumes its configured operation when the lock returns. After configuration the memories hold zeros, which is an empty table.
+
+A host access whose request reaches the core while it is in reset, or is pending when the reset ends, is not carried out. The core sets HOST_ERROR bit 1 when the reset ends, and a read returns 0xDEADBEEF. The core loads its last-seen request toggle from the synchronized toggle as it leaves reset, so no access appears in its first cycle, and the first access that arrives after the reset ends is carried out normally.
