@@ -1,0 +1,411 @@
+// Market-data fanout unit, top level on the board pins.
+module mdf_top
+  import mdf_pkg::*;
+#(
+  parameter int FEED_RX_DELAY_TAPS = 45,  // from the RGMII receive budget
+  parameter int SUB_RX_DELAY_TAPS  = 0    // status only, no timing need
+) (
+  input  logic        ref_clk,
+  input  logic        host_reset_n,
+
+  input  logic        qspi_sclk,
+  input  logic        qspi_cs_n,
+  inout  wire  [3:0]  qspi_io,
+  output logic        host_irq,
+
+  input  logic [1:0]  feed_rxc,
+  input  logic [1:0]  feed_rx_ctl,
+  input  logic [7:0]  feed_rxd,
+  output logic [1:0]  feed_txc,
+  output logic [1:0]  feed_tx_ctl,
+  output logic [7:0]  feed_txd,
+  output logic [1:0]  feed_phy_reset_n,
+
+  input  logic [7:0]  sub_rxc,
+  input  logic [7:0]  sub_rx_ctl,
+  input  logic [31:0] sub_rxd,
+  output logic [7:0]  sub_txc,
+  output logic [7:0]  sub_tx_ctl,
+  output logic [31:0] sub_txd,
+  output logic [1:0]  sub_phy_reset_n,
+
+  output logic [1:0]  mdc,
+  inout  wire  [1:0]  mdio
+);
+
+  // CLOCKS AND RESETS
+  logic core_clk, tx_clk, tx_clk90, pll_locked;
+  logic sys_rst, core_rst, tx_rst;
+
+  mdf_clocks u_clocks (
+    .ref_clk      (ref_clk),
+    .host_reset_n (host_reset_n),
+    .core_clk     (core_clk),
+    .tx_clk       (tx_clk),
+    .tx_clk90     (tx_clk90),
+    .pll_locked   (pll_locked),
+    .sys_rst      (sys_rst),
+    .core_rst     (core_rst),
+    .tx_rst       (tx_rst)
+  );
+
+  // HOST SETTINGS
+  global_cfg_t      global_cfg;
+  arb_cfg_t         arb_cfg;
+  port_cfg_t [7:0]  port_cfg;
+  logic [7:0]       seq_restart;
+  logic [3:0]       phy_reset;
+
+  // FEED RECEIVE
+  logic [1:0]        feed_rx_clk;
+  logic [1:0][7:0]   feed_rx_data;
+  logic [1:0]        feed_rx_dv, feed_rx_er;
+  logic [1:0]        feed_rx_rst;
+  logic [1:0]        feed_link_up;
+  logic [1:0]        line_reset, line_up;
+
+  logic [1:0]        fifo_valid, fifo_ready;
+  rx_word_t [1:0]    fifo_word;
+
+  logic [1:0]        desc_valid, desc_pop;
+  msg_desc_t [1:0]   desc;
+  logic [1:0][8:0]   buf_rd_addr;
+  logic [1:0][31:0]  buf_rd_data;
+  logic [1:0][9:0]   buf_free_ptr;
+  logic [1:0][10:0][31:0] parser_counters;
+
+  for (genvar line = 0; line < 2; line++) begin : g_feed
+    logic [1:0] feed_speed;
+    logic       feed_duplex;
+
+    mdf_rgmii_rx #(.DELAY_TAPS(FEED_RX_DELAY_TAPS)) u_rx_io (
+      .rxc     (feed_rxc[line]),
+      .rx_ctl  (feed_rx_ctl[line]),
+      .rxd     (feed_rxd[4*line +: 4]),
+      .rx_clk  (feed_rx_clk[line]),
+      .rx_data (feed_rx_data[line]),
+      .rx_dv   (feed_rx_dv[line]),
+      .rx_er   (feed_rx_er[line])
+    );
+
+    mdf_rx_mac u_rx_mac (
+      .rx_clk     (feed_rx_clk[line]),
+      .rx_rst     (feed_rx_rst[line]),
+      .rx_data    (feed_rx_data[line]),
+      .rx_dv      (feed_rx_dv[line]),
+      .rx_er      (feed_rx_er[line]),
+      .link_up    (feed_link_up[line]),
+      .speed      (feed_speed),
+      .duplex     (feed_duplex),
+      .clk        (core_clk),
+      .line_reset (line_reset[line]),
+      .fifo_valid (fifo_valid[line]),
+      .fifo_word  (fifo_word[line]),
+      .fifo_ready (fifo_ready[line])
+    );
+
+    mdf_parser u_parser (
+      .clk          (core_clk),
+      .rst          (core_rst),
+      .line_reset   (line_reset[line]),
+      .fifo_valid   (fifo_valid[line]),
+      .fifo_word    (fifo_word[line]),
+      .fifo_ready   (fifo_ready[line]),
+      .group        (line == 0 ? global_cfg.group_a : global_cfg.group_b),
+      .udp_port     (line == 0 ? global_cfg.feed_port_a : global_cfg.feed_port_b),
+      .desc_valid   (desc_valid[line]),
+      .desc         (desc[line]),
+      .desc_pop     (desc_pop[line]),
+      .buf_rd_addr  (buf_rd_addr[line]),
+      .buf_rd_data  (buf_rd_data[line]),
+      .buf_free_ptr (buf_free_ptr[line]),
+      .counters     (parser_counters[line])
+    );
+
+    // feed PHYs transmit nothing
+    mdf_rgmii_tx u_tx_io (
+      .tx_clk   (tx_clk),
+      .tx_clk90 (tx_clk90),
+      .tx_rst   (tx_rst),
+      .tx_data  (8'h00),
+      .tx_en    (1'b0),
+      .tx_er    (1'b0),
+      .txc      (feed_txc[line]),
+      .tx_ctl   (feed_tx_ctl[line]),
+      .txd      (feed_txd[4*line +: 4])
+    );
+  end
+
+  // ARBITER, LOOKUP, STATISTICS
+  logic              lk_req_valid, lk_rsp_valid, lk_rsp_hit;
+  logic [63:0]       lk_req_symbol;
+  logic [7:0]        lk_rsp_bitmap;
+  logic [12:0]       lk_rsp_instr;
+  bcast_t            bcast;
+  logic [8:0]        gaplog_rd_addr;
+  logic [31:0]       gaplog_rd_data;
+  logic [31:0]       expected_session;
+  logic [63:0]       expected_seq;
+  logic [1:0][1:0]   line_state;
+  logic [1:0][2:0][31:0] arb_line_counters;
+  logic [5:0][31:0]  arb_counters;
+  logic              event_gap, event_resync, event_session;
+
+  mdf_arbiter u_arbiter (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .cfg              (arb_cfg),
+    .line_up          (line_up),
+    .desc_valid       (desc_valid),
+    .desc             (desc),
+    .desc_pop         (desc_pop),
+    .buf_rd_addr      (buf_rd_addr),
+    .buf_rd_data      (buf_rd_data),
+    .buf_free_ptr     (buf_free_ptr),
+    .lk_req_valid     (lk_req_valid),
+    .lk_req_symbol    (lk_req_symbol),
+    .lk_rsp_valid     (lk_rsp_valid),
+    .lk_rsp_hit       (lk_rsp_hit),
+    .lk_rsp_bitmap    (lk_rsp_bitmap),
+    .lk_rsp_instr     (lk_rsp_instr),
+    .bcast            (bcast),
+    .gaplog_rd_addr   (gaplog_rd_addr),
+    .gaplog_rd_data   (gaplog_rd_data),
+    .expected_session (expected_session),
+    .expected_seq     (expected_seq),
+    .line_state       (line_state),
+    .line_counters    (arb_line_counters),
+    .counters         (arb_counters),
+    .event_gap        (event_gap),
+    .event_resync     (event_resync),
+    .event_session    (event_session)
+  );
+
+  logic        table_write, table_read, table_done;
+  slot_index_t table_index;
+  slot_t       table_slot, table_rd_slot;
+
+  mdf_lookup u_lookup (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .req_valid    (lk_req_valid),
+    .req_symbol   (lk_req_symbol),
+    .rsp_valid    (lk_rsp_valid),
+    .rsp_hit      (lk_rsp_hit),
+    .rsp_bitmap   (lk_rsp_bitmap),
+    .rsp_instr    (lk_rsp_instr),
+    .host_write   (table_write),
+    .host_read    (table_read),
+    .host_index   (table_index),
+    .host_slot    (table_slot),
+    .host_done    (table_done),
+    .host_rd_slot (table_rd_slot)
+  );
+
+  logic        stats_read, stats_done;
+  logic [12:0] stats_instr;
+  logic [31:0] stats_rd_data;
+
+  mdf_stats u_stats (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .hit_valid    (lk_rsp_valid && lk_rsp_hit),
+    .hit_instr    (lk_rsp_instr),
+    .host_read    (stats_read),
+    .host_instr   (stats_instr),
+    .host_done    (stats_done),
+    .host_rd_data (stats_rd_data)
+  );
+
+  // BROADCAST BUS
+  // one registered copy per die side, ports 0 to 3 on the left and 4 to 7 on the right
+  bcast_t [1:0] bcast_side;
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    mdf_bcast_slice u_slice (
+      .clk (core_clk),
+      .rst (core_rst),
+      .bcast_in  (bcast),
+      .bcast_out (bcast_side[side])
+    );
+  end
+
+  // SUBSCRIBER PORTS
+  logic [7:0]        sub_rx_clk, sub_rx_dv, sub_rx_er, sub_rx_rst;
+  logic [7:0][7:0]   sub_rx_data;
+  logic [7:0]        sub_link_up, sub_duplex;
+  logic [7:0][1:0]   sub_speed;
+  logic [7:0]        port_link_up, port_duplex;
+  logic [7:0][1:0]   port_speed;
+  logic [7:0][5:0][31:0] port_counters;
+  logic [7:0][63:0]  port_next_seq;
+  logic [7:0]        port_tx_in_reset;
+  logic [7:0][4:0]   port_status;
+
+  for (genvar port = 0; port < 8; port++) begin : g_port
+    logic [7:0] tx_data;
+    logic       tx_en, tx_er;
+
+    mdf_repack u_repack (
+      .clk         (core_clk),
+      .rst         (core_rst),
+      .bcast       (bcast_side[port / 4]),
+      .bitmap_bit  (bcast_side[port / 4].bitmap[port]),
+      .global_cfg  (global_cfg),
+      .cfg         (port_cfg[port]),
+      .seq_restart (seq_restart[port]),
+      .link_up     (port_link_up[port]),
+      .tx_clk      (tx_clk),
+      .tx_rst      (tx_rst),
+      .tx_data     (tx_data),
+      .tx_en       (tx_en),
+      .tx_er       (tx_er),
+      .counters    (port_counters[port]),
+      .next_seq    (port_next_seq[port]),
+      .tx_in_reset (port_tx_in_reset[port])
+    );
+
+    mdf_rgmii_tx u_tx_io (
+      .tx_clk   (tx_clk),
+      .tx_clk90 (tx_clk90),
+      .tx_rst   (tx_rst),
+      .tx_data  (tx_data),
+      .tx_en    (tx_en),
+      .tx_er    (tx_er),
+      .txc      (sub_txc[port]),
+      .tx_ctl   (sub_tx_ctl[port]),
+      .txd      (sub_txd[4*port +: 4])
+    );
+
+    mdf_rgmii_rx #(.DELAY_TAPS(SUB_RX_DELAY_TAPS)) u_rx_io (
+      .rxc     (sub_rxc[port]),
+      .rx_ctl  (sub_rx_ctl[port]),
+      .rxd     (sub_rxd[4*port +: 4]),
+      .rx_clk  (sub_rx_clk[port]),
+      .rx_data (sub_rx_data[port]),
+      .rx_dv   (sub_rx_dv[port]),
+      .rx_er   (sub_rx_er[port])
+    );
+
+    mdf_inband_status u_status (
+      .rx_clk  (sub_rx_clk[port]),
+      .rx_rst  (sub_rx_rst[port]),
+      .rx_data (sub_rx_data[port]),
+      .rx_dv   (sub_rx_dv[port]),
+      .rx_er   (sub_rx_er[port]),
+      .link_up (sub_link_up[port]),
+      .speed   (sub_speed[port]),
+      .duplex  (sub_duplex[port])
+    );
+
+    assign port_status[port] = {port_tx_in_reset[port], port_duplex[port],
+                                port_speed[port], port_link_up[port]};
+  end
+
+  // LINK MONITOR
+  logic [1:0][31:0] line_down_count;
+  logic             event_line_down, event_line_up, event_sub_link;
+
+  mdf_link_monitor u_monitor (
+    .ref_clk         (ref_clk),
+    .sys_rst         (sys_rst),
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .feed_rx_clk     (feed_rx_clk),
+    .feed_link_up    (feed_link_up),
+    .feed_rx_rst     (feed_rx_rst),
+    .line_reset      (line_reset),
+    .line_up         (line_up),
+    .sub_rx_clk      (sub_rx_clk),
+    .sub_link_up     (sub_link_up),
+    .sub_speed       (sub_speed),
+    .sub_duplex      (sub_duplex),
+    .sub_rx_rst      (sub_rx_rst),
+    .port_link_up    (port_link_up),
+    .port_speed      (port_speed),
+    .port_duplex     (port_duplex),
+    .line_down_count (line_down_count),
+    .event_line_down (event_line_down),
+    .event_line_up   (event_line_up),
+    .event_sub_link  (event_sub_link)
+  );
+
+  // HOST BUS
+  logic [3:0] qspi_io_out;
+  logic       qspi_io_oe;
+  logic [1:0] mdio_out, mdio_oe;
+  logic [1:0][14:0][31:0] line_counters;
+
+  for (genvar line = 0; line < 2; line++) begin : g_line_counters
+    assign line_counters[line][9:0] = parser_counters[line][9:0];
+    assign line_counters[line][12:10] = arb_line_counters[line];
+    assign line_counters[line][13] = line_down_count[line];
+    assign line_counters[line][14] = parser_counters[line][10];
+  end
+
+  mdf_host u_host (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .sys_rst          (sys_rst),
+    .qspi_sclk        (qspi_sclk),
+    .qspi_cs_n        (qspi_cs_n),
+    .qspi_io_in       (qspi_io),
+    .qspi_io_out      (qspi_io_out),
+    .qspi_io_oe       (qspi_io_oe),
+    .global_cfg       (global_cfg),
+    .arb_cfg          (arb_cfg),
+    .port_cfg         (port_cfg),
+    .seq_restart      (seq_restart),
+    .phy_reset        (phy_reset),
+    .irq              (host_irq),
+    .table_write      (table_write),
+    .table_read       (table_read),
+    .table_index      (table_index),
+    .table_slot       (table_slot),
+    .table_done       (table_done),
+    .table_rd_slot    (table_rd_slot),
+    .stats_read       (stats_read),
+    .stats_instr      (stats_instr),
+    .stats_done       (stats_done),
+    .stats_rd_data    (stats_rd_data),
+    .gaplog_rd_addr   (gaplog_rd_addr),
+    .gaplog_rd_data   (gaplog_rd_data),
+    .mdc              (mdc),
+    .mdio_in          (mdio),
+    .mdio_out         (mdio_out),
+    .mdio_oe          (mdio_oe),
+    .line_counters    (line_counters),
+    .arb_counters     (arb_counters),
+    .expected_session (expected_session),
+    .expected_seq     (expected_seq),
+    .line_state       (line_state),
+    .port_counters    (port_counters),
+    .port_next_seq    (port_next_seq),
+    .port_status      (port_status),
+    .line_up          (line_up),
+    .event_gap        (event_gap),
+    .event_line_down  (event_line_down),
+    .event_line_up    (event_line_up),
+    .event_resync     (event_resync),
+    .event_session    (event_session),
+    .event_sub_link   (event_sub_link)
+  );
+
+  assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bzzzz;
+
+  for (genvar bus = 0; bus < 2; bus++) begin : g_mdio
+    assign mdio[bus] = mdio_oe[bus] ? mdio_out[bus] : 1'bz;
+  end
+
+  // PHY RESETS
+  // held while the core is in reset, then under host control
+  logic [3:0] phy_reset_q;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) phy_reset_q <= '1;
+    else          phy_reset_q <= phy_reset;
+
+  assign feed_phy_reset_n = ~phy_reset_q[1:0];
+  assign sub_phy_reset_n  = ~phy_reset_q[3:2];
+
+endmodule
