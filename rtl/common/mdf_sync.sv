@@ -8,4 +8,13 @@ module mdf_sync #(
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
+
+  logic [1:0][WIDTH-1:0] sync_ff;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sync_ff <= {2{RESET_VALUE}};
+    else     sync_ff <= {sync_ff[0], d};
+
+  assign q = sync_ff[1];
+
 endmodule

@@ -10,4 +10,38 @@ module mdf_rgmii_rx #(
   output logic       rx_dv,
   output logic       rx_er
 );
+
+  logic [4:0] pads;
+  logic [4:0] delayed;
+  logic [4:0] rising;
+  logic [4:0] falling;
+
+  // RXC drives the capture registers and the receive logic directly from its PCLK pin
+  assign rx_clk = rxc;
+  assign pads   = {rx_ctl, rxd};
+
+  // DELAY AND CAPTURE
+  for (genvar i = 0; i < 5; i++) begin : capture
+    DELAYG #(
+      .DEL_MODE ("USER_DEFINED"),
+      .DEL_VALUE(DELAY_TAPS)
+    ) delay (
+      .A(pads[i]),
+      .Z(delayed[i])
+    );
+
+    IDDRX1F ddr (
+      .D   (delayed[i]),
+      .SCLK(rxc),
+      .RST (1'b0),
+      .Q0  (rising[i]),
+      .Q1  (falling[i])
+    );
+  end
+
+  // RX_CTL carries RX_DV on the rising edge and RX_DV xor RX_ER on the falling edge
+  assign rx_data = {falling[3:0], rising[3:0]};
+  assign rx_dv   = rising[4];
+  assign rx_er   = rising[4] ^ falling[4];
+
 endmodule
