@@ -1,0 +1,317 @@
+// Transmit MAC of one subscriber port.
+module mdf_tx_mac (
+  input  logic        tx_clk,
+  input  logic        tx_rst,
+
+  // core side, in core_clk
+  input  logic        core_reset,
+  input  logic        core_ack,                 // core side has emptied its queues
+  input  logic [5:0]  slot_write_gray,          // frames queued
+  output logic        flush_request,            // asks the core side to empty its queues
+  output logic [5:0]  slot_read_gray,           // frames whose header has been read
+  output logic [13:0] ring_read_gray,           // payload bytes read
+
+  output logic [8:0]  header_addr,
+  input  logic [35:0] header_data,
+  output logic [10:0] ring_addr,
+  input  logic [31:0] ring_data,                // byte lanes 0 to 3, lane 0 in [31:24]
+
+  output logic [7:0]  tx_data,
+  output logic        tx_en,
+  output logic        tx_er
+);
+
+  localparam int PREAMBLE_BYTES  = 8;
+  localparam int HEADER_BYTES    = 58;
+  localparam int FCS_BYTES       = 4;
+  localparam int GAP_BYTES       = 12;
+  localparam int HEADER_OVERHEAD = 44;          // IPv4 total length less the message bytes
+
+  function automatic logic [5:0] slot_pointer_gray(input logic [5:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [13:0] ring_pointer_gray(input logic [13:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // Ethernet CRC-32, reflected, one byte
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] c;
+    c = crc ^ {24'h0, data};
+    for (int i = 0; i < 8; i++)
+      c = c[0] ? ((c >> 1) ^ 32'hEDB8_8320) : (c >> 1);
+    return c;
+  endfunction
+
+  // CROSSINGS FROM THE CORE SIDE
+  logic       core_reset_seen;
+  logic       core_ack_seen;
+  logic [5:0] slot_write_seen;
+
+  mdf_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) core_reset_sync (
+    .clk(tx_clk), .rst(tx_rst), .d(core_reset), .q(core_reset_seen)
+  );
+
+  mdf_sync #(.WIDTH(1)) core_ack_sync (
+    .clk(tx_clk), .rst(tx_rst), .d(core_ack), .q(core_ack_seen)
+  );
+
+  mdf_sync #(.WIDTH(6)) slot_write_sync (
+    .clk(tx_clk), .rst(tx_rst), .d(slot_write_gray), .q(slot_write_seen)
+  );
+
+  // QUEUE FLUSH HANDSHAKE
+  // Both sides restart their pointers from zero after a reset of either side. The request
+  // is raised only once the previous acknowledge has dropped, so a stale acknowledge can
+  // never release the transmit side before the core side has emptied its queues.
+  typedef enum logic [1:0] {FLUSH_DONE, FLUSH_WAIT, FLUSH_ASK} flush_state_t;
+
+  flush_state_t flush_state;
+  logic         running;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      flush_state   <= FLUSH_WAIT;
+      flush_request <= 1'b1;
+    end else begin
+      case (flush_state)
+        FLUSH_DONE: if (core_reset_seen)                   flush_state <= FLUSH_WAIT;
+        FLUSH_WAIT: if (!core_ack_seen)                    flush_state <= FLUSH_ASK;
+        default:    if (core_ack_seen && !core_reset_seen) flush_state <= FLUSH_DONE;
+      endcase
+      flush_request <= (flush_state == FLUSH_ASK) ||
+                       (flush_state == FLUSH_WAIT && !core_ack_seen);
+    end
+
+  assign running = (flush_state == FLUSH_DONE);
+
+  // FRAME SEQUENCER
+  typedef enum logic [2:0] {IDLE, PREAMBLE, HEADER, PAYLOAD, FCS, GAP} phase_t;
+
+  phase_t      phase;
+  logic [10:0] count;
+  logic [5:0]  slot_read;
+  logic [13:0] ring_read;
+  logic [10:0] payload_end;                     // message bytes less two
+  logic        frame_ready;
+  logic        template_area;
+  logic [3:0][35:0] slot_word;                  // frame fields read during the preamble
+
+  assign frame_ready   = running && (slot_write_seen != slot_read_gray);
+  assign template_area = slot_word[2][3];
+
+  // The end of each phase is decoded a cycle early, to keep the count compare off the state update.
+  logic [10:0] end_count;
+  logic        phase_end;
+
+  always_comb
+    case (phase)
+      PREAMBLE: end_count = 11'(PREAMBLE_BYTES - 2);
+      HEADER:   end_count = 11'(HEADER_BYTES - 2);
+      PAYLOAD:  end_count = payload_end;
+      FCS:      end_count = 11'(FCS_BYTES - 2);
+      default:  end_count = 11'(GAP_BYTES - 2);
+    endcase
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      phase          <= IDLE;
+      phase_end      <= 1'b0;
+      count          <= '0;
+      slot_read      <= '0;
+      slot_read_gray <= '0;
+      ring_read      <= '0;
+      ring_read_gray <= '0;
+    end else if (!running) begin
+      phase          <= IDLE;
+      phase_end      <= 1'b0;
+      count          <= '0;
+      slot_read      <= '0;
+      slot_read_gray <= '0;
+      ring_read      <= '0;
+      ring_read_gray <= '0;
+    end else begin
+      count     <= count + 11'd1;
+      phase_end <= !phase_end && count == end_count;
+
+      if (phase == PAYLOAD) begin
+        ring_read      <= ring_read + 14'd1;
+        ring_read_gray <= ring_pointer_gray(ring_read + 14'd1);
+      end
+
+      if (phase == HEADER && phase_end) begin
+        slot_read      <= slot_read + 6'd1;
+        slot_read_gray <= slot_pointer_gray(slot_read + 6'd1);
+      end
+
+      if (phase == IDLE) begin
+        count     <= '0;
+        phase_end <= 1'b0;
+        if (frame_ready) phase <= PREAMBLE;
+      end else if (phase_end) begin
+        count <= '0;
+        case (phase)
+          PREAMBLE: phase <= HEADER;
+          HEADER:   phase <= PAYLOAD;
+          PAYLOAD:  phase <= FCS;
+          FCS:      phase <= GAP;
+          default:  phase <= frame_ready ? PREAMBLE : IDLE;
+        endcase
+      end
+    end
+
+  // MEMORY READS
+  // The slot words are read in the first four preamble cycles and the template words
+  // during the header, so the one read port of the header RAM is never contended.
+  always_comb begin
+    header_addr = {2'b00, slot_read[4:0], count[1:0]};
+    if (phase == HEADER)
+      header_addr = {1'b1, 3'b000, template_area, count[5:2]};
+  end
+
+  assign ring_addr = ring_read[12:2];
+
+  // MEMORY OUTPUT REGISTERS
+  // The block RAM outputs go straight into flip-flops with no logic in between, because
+  // the clock-to-output delay of a block RAM without its output register is near 5 ns.
+  phase_t      read_phase;
+  logic [5:0]  read_index;
+  logic [1:0]  read_lane;
+  logic [35:0] header_word;
+  logic [31:0] ring_word;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst)        read_phase <= IDLE;
+    else if (!running) read_phase <= IDLE;
+    else               read_phase <= phase;
+
+  always_ff @(posedge tx_clk) begin
+    read_index  <= count[5:0];
+    read_lane   <= ring_read[1:0];
+    header_word <= header_data;
+    ring_word   <= ring_data;
+  end
+
+  // BYTE SELECT
+  phase_t      select_phase;
+  logic [5:0]  select_index;
+  logic [1:0]  select_lane;
+  logic [7:0]  select_byte;
+  logic [7:0]  field_byte;
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst)        select_phase <= IDLE;
+    else if (!running) select_phase <= IDLE;
+    else               select_phase <= read_phase;
+
+  always_ff @(posedge tx_clk) begin
+    select_index <= read_index;
+    select_lane  <= read_lane;
+    if (select_phase == PREAMBLE && select_index < 6'd4)
+      slot_word[select_index[1:0]] <= header_word;
+  end
+
+  // frame fields: seq [63:0] in words 0 and 1, count, CRC, IPv4 total length, checksums
+  assign ip_length = slot_word[2][19:4];
+
+  always_ff @(posedge tx_clk) begin
+    udp_length   <= ip_length - 16'd20;
+    payload_end  <= 11'(ip_length - 16'(HEADER_OVERHEAD + 2));
+  end
+
+  // Header bytes 16 to 57 that vary per frame are looked up in two steps, the field
+  // number from the byte index and then the byte, to keep each step short.
+  localparam logic [4:0] NO_FIELD = 5'd31;
+
+  logic [4:0]       read_field;
+  logic [18:0][7:0] fields;
+
+  always_ff @(posedge tx_clk)
+    case (count[5:0])
+      6'd16:   read_field <= 5'd0;
+      6'd17:   read_field <= 5'd1;
+      6'd24:   read_field <= 5'd2;
+      6'd25:   read_field <= 5'd3;
+      6'd38:   read_field <= 5'd4;
+      6'd39:   read_field <= 5'd5;
+      6'd40:   read_field <= 5'd6;
+      6'd41:   read_field <= 5'd7;
+      6'd46:   read_field <= 5'd8;
+      6'd47:   read_field <= 5'd9;
+      6'd48:   read_field <= 5'd10;
+      6'd49:   read_field <= 5'd11;
+      6'd50:   read_field <= 5'd12;
+      6'd51:   read_field <= 5'd13;
+      6'd52:   read_field <= 5'd14;
+      6'd53:   read_field <= 5'd15;
+      6'd55:   read_field <= 5'd16;
+      6'd56:   read_field <= 5'd17;
+      6'd57:   read_field <= 5'd18;
+      default: read_field <= NO_FIELD;
+    endcase
+
+  assign fields = {
+    slot_word[2][27:20], slot_word[2][35:28],                           // CRC
+    slot_word[1][7:0],                                                  // count
+    slot_word[1][15:8], slot_word[1][23:16], slot_word[1][31:24],       // sequence number
+    {slot_word[0][3:0], slot_word[1][35:32]}, slot_word[0][11:4],
+    slot_word[0][19:12], slot_word[0][27:20], slot_word[0][35:28],
+    slot_word[3][11:4], slot_word[3][19:12],                            // UDP checksum
+    udp_length[7:0], udp_length[15:8],
+    slot_word[3][27:20], slot_word[3][35:28],                           // IPv4 checksum
+    ip_length[7:0], ip_length[15:8]
+  };
+
+  always_ff @(posedge tx_clk)
+    field_byte <= (read_field == NO_FIELD) ? 8'h00 : fields[read_field];
+
+  always_comb
+    case (select_phase)
+      PREAMBLE: select_byte = (select_index == 6'(PREAMBLE_BYTES - 1)) ? 8'hD5 : 8'h55;
+      HEADER:   select_byte = header_word[31 - 8*select_index[1:0] -: 8] | field_byte;
+      default:  select_byte = ring_word[31 - 8*select_lane -: 8];
+    endcase
+
+  // FCS AND OUTPUT
+  phase_t      send_phase;
+  logic [1:0]  send_index;
+  logic [7:0]  send_byte;
+  logic [31:0] crc;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst)        send_phase <= IDLE;
+    else if (!running) send_phase <= IDLE;
+    else               send_phase <= select_phase;
+
+  always_ff @(posedge tx_clk) begin
+    send_index <= select_index[1:0];
+    send_byte  <= select_byte;
+  end
+
+  always_ff @(posedge tx_clk) begin
+    case (send_phase)
+      PREAMBLE:        crc <= '1;
+      HEADER, PAYLOAD: crc <= crc32_byte(crc, send_byte);
+      default:         crc <= crc;
+    endcase
+  end
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      tx_data <= '0;
+      tx_en   <= 1'b0;
+    end else if (!running) begin
+      tx_data <= '0;
+      tx_en   <= 1'b0;
+    end else begin
+      tx_en   <= (send_phase != IDLE) && (send_phase != GAP);
+      tx_data <= (send_phase == FCS)                      ? ~crc[8*send_index +: 8] :
+                 (send_phase == IDLE || send_phase == GAP) ? 8'h00 : send_byte;
+    end
+
+  assign tx_er = 1'b0;
+
+endmodule

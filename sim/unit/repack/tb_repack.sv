@@ -1,0 +1,464 @@
+// Unit testbench of one repack port with its transmit MAC.
+module tb_repack;
+  import mdf_pkg::*;
+
+  // CLOCKS AND RESETS
+  // tx_clk runs 200 ppm fast against the core clock
+  logic clk = 1'b0;
+  logic tx_clk = 1'b0;
+  logic rst = 1'b1;
+  logic tx_rst = 1'b1;
+
+  always #5.0 clk = !clk;
+  always #3.9992 tx_clk = !tx_clk;
+
+  // DUT
+  bcast_t           bcast;
+  logic             bitmap_bit;
+  global_cfg_t      global_cfg;
+  port_cfg_t        cfg;
+  logic             seq_restart;
+  logic             link_up;
+  logic [7:0]       tx_data;
+  logic             tx_en;
+  logic             tx_er;
+  logic [5:0][31:0] counters;
+  logic [63:0]      next_seq;
+  logic             tx_in_reset;
+
+  mdf_repack dut (.*);
+
+  // CHECK BOOKKEEPING
+  typedef byte unsigned bytes_t [$];
+
+  int          errors;
+  longint      tb_seq;                            // last number handed out
+  int          selected;                          // messages for this port
+  bytes_t      sent [longint];
+  realtime     eop_time [longint];
+  longint      last_seq_seen;
+  int          frames_seen;
+  int          messages_seen;
+  int          frames_cut;                        // frames cut by a reset, not checked
+  bit          lost_allowed;                      // a reset may lose queued frames
+  realtime     previous_end;
+  realtime     worst_latency;
+  int          latency_samples;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors < 20) $display("%0t ERROR %s", $realtime, text);
+  endtask
+
+  // CRCS AND SUMS
+  function automatic logic [15:0] crc16(input bytes_t data, input int first, input int count);
+    logic [15:0] crc = 16'hFFFF;
+    for (int i = first; i < first + count; i++) crc = crc16_byte(crc, data[i]);
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc32(input bytes_t data, input int first, input int count);
+    logic [31:0] crc = '1;
+    for (int i = first; i < first + count; i++) begin
+      crc = crc ^ {24'h0, data[i]};
+      for (int b = 0; b < 8; b++) crc = crc[0] ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
+    end
+    return ~crc;
+  endfunction
+
+  function automatic logic [31:0] add16(input bytes_t data, input int first, input int count);
+    logic [31:0] sum = 0;
+    for (int i = first; i < first + count; i += 2)
+      sum += {data[i], (i + 1 < first + count) ? data[i+1] : 8'h00};
+    return sum;
+  endfunction
+
+  function automatic logic [15:0] fold(input logic [31:0] sum);
+    while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
+    return sum[15:0];
+  endfunction
+
+  function automatic int get16(input bytes_t data, input int at);
+    return {data[at], data[at+1]};
+  endfunction
+
+  // MESSAGE DRIVER
+  task automatic send(input int length, input bit chosen);
+    bytes_t message;
+    message.push_back(8'(length >> 8));
+    message.push_back(8'(length));
+    for (int i = 2; i < length; i++) message.push_back(8'($urandom));
+    if (chosen) begin
+      tb_seq++;
+      selected++;
+      sent[tb_seq] = message;
+    end
+
+    for (int word = 0; word < (length + 3) / 4; word++) begin
+      @(posedge clk);
+      bcast.valid  <= 1'b1;
+      bcast.sop    <= (word == 0);
+      bcast.eop    <= (word == (length + 3) / 4 - 1);
+      bcast.tail   <= 2'(length);
+      bcast.length <= 8'(length);
+      bcast.bitmap <= {7'h0, chosen};
+      bitmap_bit   <= chosen;
+      for (int i = 0; i < 4; i++)
+        bcast.data[31 - 8*i -: 8] <= (4*word + i < length) ? message[4*word + i] : 8'hEE;
+    end
+    if (chosen) eop_time[tb_seq] = $realtime + 10.0;
+    @(posedge clk);
+    bcast.valid <= 1'b0;
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // FRAME RECEIVER
+  bytes_t  frame;
+  realtime frame_start;
+  int      gap_bytes = 100;
+
+  always @(posedge tx_clk) begin
+    if (tx_en) begin
+      if (frame.size() == 0) begin
+        frame_start = $realtime;
+        if (gap_bytes < 12) fail($sformatf("interframe gap of %0d bytes", gap_bytes));
+      end
+      frame.push_back(tx_data);
+      gap_bytes = 0;
+    end else begin
+      gap_bytes++;
+      if (frame.size() != 0) begin
+        check_frame(frame, frame_start);
+        frame.delete();
+        previous_end = $realtime;
+      end
+    end
+    if (tx_er) fail("tx_er asserted");
+  end
+
+  port_cfg_t   history_cfg [$];
+  global_cfg_t history_global [$];
+  int          settings_seen;
+
+  task automatic apply_settings();
+    history_cfg.push_back(cfg);
+    history_global.push_back(global_cfg);
+  endtask
+
+  function automatic bit settings_match(input bytes_t f, input port_cfg_t c, input global_cfg_t g);
+    bit match = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      if (f[i] != c.dst_mac[47 - 8*i -: 8]) match = 1'b0;
+      if (f[6+i] != g.unit_mac[47 - 8*i -: 8]) match = 1'b0;
+    end
+    if (f[22] != g.ttl) match = 1'b0;
+    if ({f[26], f[27], f[28], f[29]} != g.unit_ip) match = 1'b0;
+    if ({f[30], f[31], f[32], f[33]} != c.dst_ip) match = 1'b0;
+    if ({f[34], f[35]} != g.unit_udp_port) match = 1'b0;
+    if ({f[36], f[37]} != c.dst_port) match = 1'b0;
+    if ({f[42], f[43], f[44], f[45]} != c.session) match = 1'b0;
+    return match;
+  endfunction
+
+  task automatic check_frame(input bytes_t octets, input realtime start);
+    bytes_t f;
+    int total, udp_length, count, offset, payload;
+    longint first;
+
+    if (octets.size() < 8 + 58 + 24 + 4) begin
+      if (lost_allowed) begin frames_cut++; return; end
+      fail($sformatf("runt frame of %0d bytes", octets.size()));
+      return;
+    end
+    for (int i = 0; i < 7; i++) if (octets[i] != 8'h55) fail("bad preamble");
+    if (octets[7] != 8'hD5) fail("bad SFD");
+    for (int i = 8; i < octets.size(); i++) f.push_back(octets[i]);
+
+    if (crc32(f, 0, f.size() - 4) != {f[f.size()-1], f[f.size()-2], f[f.size()-3], f[f.size()-4]}) begin
+      if (lost_allowed) begin frames_cut++; return; end
+      fail("bad FCS");
+      return;
+    end
+    frames_seen++;
+
+    // settings fields all come from one applied set, never an older one than the last frame's
+    begin
+      int found = -1;
+      for (int i = history_cfg.size() - 1; i >= 0; i--)
+        if (found < 0 && settings_match(f, history_cfg[i], history_global[i])) found = i;
+      if (found < 0) fail("header settings fields");
+      else if (found < settings_seen) fail("header settings older than the last frame's");
+      else settings_seen = found;
+    end
+
+    // Ethernet and IPv4
+    if (get16(f, 12) != 16'h0800) fail("EtherType");
+    if (f[14] != 8'h45 || f[15] != 0) fail("IPv4 version or DSCP");
+    total = get16(f, 16);
+    if (total + 14 + 4 != f.size()) fail($sformatf("IPv4 total length %0d, frame %0d", total, f.size()));
+    if (get16(f, 18) != 0 || get16(f, 20) != 16'h4000) fail("identification or flags");
+    if (f[23] != 8'h11) fail("protocol");
+    if (fold(add16(f, 14, 20)) != 16'hFFFF) fail("IPv4 header checksum");
+
+    // UDP
+    udp_length = get16(f, 38);
+    if (udp_length != total - 20) fail("UDP length");
+    if (get16(f, 40) == 0) fail("UDP checksum sent as 0");
+    if (fold(add16(f, 26, 8) + 32'h11 + 32'(udp_length) + add16(f, 34, udp_length)) != 16'hFFFF)
+      fail("UDP checksum");
+
+    // packet header
+    first = 0;
+    for (int i = 0; i < 8; i++) first = (first << 8) | f[46+i];
+    count = get16(f, 54);
+    if (crc16(f, 42, 14) != get16(f, 56)) fail("packet header CRC");
+    if (cfg.max_messages != 0 && count > cfg.max_messages) fail("count above MAX_MESSAGES");
+
+    // messages
+    payload = total - 44;
+    if (payload > cfg.max_payload && count > 1) fail($sformatf("payload %0d above MAX_PAYLOAD", payload));
+    offset = 58;
+    for (int i = 0; i < count; i++) begin
+      longint seq = first + i;
+      int length = get16(f, offset);
+      if (offset + length > 58 + payload) begin fail("message runs past payload"); return; end
+      if (seq <= last_seq_seen) fail($sformatf("sequence %0d after %0d", seq, last_seq_seen));
+      last_seq_seen = seq;
+      if (!sent.exists(seq)) fail($sformatf("sequence %0d never sent", seq));
+      else begin
+        if (sent[seq].size() != length) fail($sformatf("sequence %0d length", seq));
+        else for (int b = 0; b < length; b++)
+          if (sent[seq][b] != f[offset + b]) begin fail($sformatf("sequence %0d byte %0d", seq, b)); break; end
+        sent.delete(seq);
+      end
+      messages_seen++;
+      offset += length;
+    end
+    if (offset != 58 + payload) fail("payload not filled by its messages");
+
+    // latency of a frame completed by its last message
+    if (eop_time.exists(first + count - 1) && eop_time[first + count - 1] > previous_end + 100.0 &&
+        (payload + 24 > cfg.max_payload || (cfg.max_messages != 0 && count == cfg.max_messages))) begin
+      realtime latency = start - eop_time[first + count - 1];
+      latency_samples++;
+      if (latency > worst_latency) worst_latency = latency;
+    end
+  endtask
+
+  // COUNTER CHECK
+  int               base_selected;
+  int               base_frames_seen;
+  int               base_messages_seen;
+  logic [5:0][31:0] base;
+
+  // wait until the open frame has been flushed and every queued frame sent
+  task automatic drain();
+    int quiet = 0;
+    while (quiet < 200) begin
+      @(posedge clk);
+      if (dut.frame_open || dut.slot_alloc != dut.slot_read || tx_en) quiet = 0;
+      else quiet++;
+    end
+  endtask
+
+  task automatic begin_scenario();
+    base_selected      = selected;
+    base_frames_seen   = frames_seen;
+    base_messages_seen = messages_seen;
+    base               = counters;
+    frames_cut         = 0;
+  endtask
+
+  task automatic check_counters(input string name, input int tx_losses_allowed);
+    logic [5:0][31:0] delta;
+    int seen_frames, seen_messages, dropped;
+    drain();
+    for (int i = 0; i < 6; i++) delta[i] = counters[i] - base[i];
+    seen_frames   = frames_seen - base_frames_seen;
+    seen_messages = messages_seen - base_messages_seen;
+    dropped       = (selected - base_selected) - seen_messages;
+    if (frames_cut != 0 || tx_losses_allowed != 0) begin
+      if (delta[1] + delta[2] < 32'(selected - base_selected))
+        fail($sformatf("%s: MESSAGES and DROPS do not cover every number", name));
+    end else begin
+      if (delta[0] != 32'(seen_frames)) fail($sformatf("%s: FRAMES %0d, seen %0d", name, delta[0], seen_frames));
+      if (delta[1] != 32'(seen_messages)) fail($sformatf("%s: MESSAGES %0d, seen %0d", name, delta[1], seen_messages));
+      if (delta[2] != 32'(dropped)) fail($sformatf("%s: DROPS %0d, missing %0d", name, delta[2], dropped));
+    end
+    if (delta[2] != delta[3] + delta[4] + delta[5]) fail($sformatf("%s: drop causes do not add up", name));
+    if (next_seq != 64'(tb_seq + 1)) fail($sformatf("%s: next_seq %0d, expected %0d", name, next_seq, tb_seq + 1));
+    $display("%-26s frames %5d  messages %6d  drops %5d (ring %0d, slot %0d, down %0d)",
+             name, delta[0], delta[1], delta[2], delta[3], delta[4], delta[5]);
+  endtask
+
+  task automatic core_reset();
+    idle(2000);
+    rst <= 1'b1;
+    idle(4);
+    rst <= 1'b0;
+    tb_seq = 0;
+    last_seq_seen = 0;
+    sent.delete();
+    eop_time.delete();
+    frames_seen = 0;
+    messages_seen = 0;
+    frames_cut = 0;
+    idle(100);
+  endtask
+
+  // SCENARIOS
+  task automatic traffic(input int messages, input int min_length, input int max_length,
+                         input int max_idle, input int select_percent);
+    for (int i = 0; i < messages; i++) begin
+      send(min_length + int'($urandom_range(max_length - min_length)), $urandom_range(99) < select_percent);
+      if (max_idle > 0) idle($urandom_range(max_idle));
+    end
+  endtask
+
+  initial begin
+    bcast       = '0;
+    bitmap_bit  = 1'b0;
+    seq_restart = 1'b0;
+    link_up     = 1'b1;
+    global_cfg  = '{unit_mac: 48'h02_00_5E_10_20_30, unit_ip: 32'h0A01_0203, unit_udp_port: 16'd30001,
+                    ttl: 8'd64, group_a: '0, group_b: '0, feed_port_a: '0, feed_port_b: '0};
+    cfg         = '{enable: 1'b1, dst_mac: 48'h00_1B_21_AA_BB_CC, dst_ip: 32'hC0A8_0105,
+                    dst_port: 16'd40000, session: 32'h0000_0007, max_payload: 11'd1456,
+                    max_messages: 8'd0, flush_timeout: 24'd1000};
+    apply_settings();
+    idle(10);
+    rst <= 1'b0;
+    idle(5);
+    tx_rst <= 1'b0;
+    idle(200);
+
+    begin_scenario();
+    // light load, mixed lengths, nothing may drop
+    traffic(400, 24, 128, 40, 70);
+    check_counters("light load", 0);
+    if (counters[2] != base[2]) fail("drops at light load");
+
+    begin_scenario();
+    // one message per frame at a moderate rate, latency measured
+    cfg.max_messages = 8'd1;
+    traffic(200, 24, 128, 300, 100);
+    check_counters("one per frame, idle port", 0);
+    if (counters[2] != base[2]) fail("drops with an idle port");
+    $display("latency from eop to first tx_en: worst %0.1f ns over %0d frames", worst_latency, latency_samples);
+
+    begin_scenario();
+    // one message per frame back to back: slots run out first
+    traffic(600, 24, 24, 0, 100);
+    check_counters("one per frame, full rate", 0);
+    if (counters[4] == base[4]) fail("no slot drops at full rate with one message per frame");
+
+    begin_scenario();
+    // full frames back to back: the ring runs out
+    cfg.max_messages = 8'd0;
+    traffic(3000, 24, 128, 0, 100);
+    check_counters("full rate", 0);
+    if (counters[3] == base[3]) fail("no ring drops above line rate");
+
+    begin_scenario();
+    // small payload limit and count limit
+    cfg.max_payload  = 11'd100;
+    cfg.max_messages = 8'd3;
+    traffic(400, 24, 128, 20, 80);
+    check_counters("payload 100, count 3", 0);
+
+    begin_scenario();
+    // flush timeout
+    cfg.max_payload   = 11'd1456;
+    cfg.max_messages  = 8'd0;
+    cfg.flush_timeout = 24'd50;
+    traffic(300, 24, 64, 30, 60);
+    check_counters("flush timeout 50", 0);
+
+    begin_scenario();
+    // link down in mid-frame, port disabled
+    cfg.flush_timeout = 24'd1000;
+    fork
+      traffic(600, 24, 128, 10, 90);
+      begin
+        idle(2000); link_up <= 1'b0;
+        idle(300);  link_up <= 1'b1;
+        idle(2000); cfg.enable = 1'b0;
+        idle(300);  cfg.enable = 1'b1;
+      end
+    join
+    check_counters("link down, disabled", 0);
+    if (counters[5] == base[5]) fail("no drops while down");
+
+    begin_scenario();
+    // settings change between frames
+    idle(2000);
+    cfg.session = 32'h0000_0008;
+    cfg.dst_port = 16'd40002;
+    global_cfg.ttl = 8'd3;
+    apply_settings();
+    idle(50);
+    traffic(200, 24, 128, 20, 90);
+    check_counters("new settings", 0);
+
+    begin_scenario();
+    // settings changes under traffic, with frames of both settings queued
+    fork
+      traffic(1500, 24, 128, 6, 90);
+      for (int change = 0; change < 4; change++) begin
+        idle(1500);
+        cfg.session     = cfg.session + 1;
+        cfg.dst_ip      = cfg.dst_ip + 1;
+        global_cfg.ttl  = global_cfg.ttl + 1;
+        apply_settings();
+      end
+    join
+    check_counters("settings under traffic", 0);
+
+    begin_scenario();
+    // sequence restart with no frame open
+    idle(2000);
+    @(posedge clk) seq_restart <= 1'b1;
+    @(posedge clk) seq_restart <= 1'b0;
+    tb_seq = 0;
+    last_seq_seen = 0;
+    traffic(200, 24, 128, 20, 90);
+    if (next_seq != 64'(tb_seq + 1)) fail("next_seq after restart");
+
+    begin_scenario();
+    // TX reset in mid-traffic
+    lost_allowed = 1'b1;
+    fork
+      traffic(800, 24, 128, 4, 90);
+      begin
+        idle(1500);
+        @(posedge tx_clk) tx_rst <= 1'b1;
+        @(posedge tx_clk) tx_rst <= 1'b0;
+        idle(1500);
+        @(posedge tx_clk) tx_rst <= 1'b1;
+        repeat (40) @(posedge tx_clk);
+        tx_rst <= 1'b0;
+      end
+    join
+    check_counters("TX reset", 1);
+
+    // core reset, then traffic from sequence 1
+    core_reset();
+    begin_scenario();
+    lost_allowed = 1'b0;
+    traffic(300, 24, 128, 10, 90);
+    check_counters("after core reset", 0);
+
+    $display("latency worst %0.1f ns over %0d frames", worst_latency, latency_samples);
+    if (errors == 0) $display("1 passed, 0 failed");
+    else             $display("%0d errors\n0 passed, 1 failed", errors);
+    $finish;
+  end
+
+  // the close pipeline needs five cycles between frame closes
+  always @(posedge clk)
+    if (!rst && dut.close_now && dut.close_valid != 0) fail("frame closes overlap in the close pipeline");
+
+endmodule
