@@ -1,0 +1,218 @@
+SHELL  := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD  ?= build
+SEED   ?= 1
+SEEDS  := $(SEED) $(filter-out $(SEED),1 2 3 4)
+TOP    := mdf_top
+LPF    := constraints/mdf.lpf
+PYTHON ?= python3
+STAMP  := $(PYTHON) scripts/stamp.py
+export TMPDIR ?= /tmp
+
+# SOURCES
+RTL_PKG := rtl/mdf_pkg.sv
+RTL     := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(shell find rtl -name '*.sv')))
+RTL_INC := $(sort $(shell find rtl -name '*.svh'))
+PRIMS   := $(sort $(wildcard sim/primitives/*.v sim/primitives/*.sv))
+YOSYS_SHARE := $(shell yosys-config --datdir 2>/dev/null)
+
+SYNTH_DIR := $(BUILD)/synth
+PACK_DIR  := $(BUILD)/pack
+PNR_DIR   := $(BUILD)/pnr
+JSON      := $(SYNTH_DIR)/$(TOP).json
+NETLIST   := $(SYNTH_DIR)/$(TOP)_netlist.v
+DEVICE    := --85k --package CABGA554 --speed 7
+
+TB_DIR    := $(BUILD)/tb
+TB_CASES  := $(PYTHON) sim/tb/run_cases.py --cases tests/cases
+
+need = @for file in $(1); do test -e $$file || { echo "$@: $$file is missing"; exit 1; }; done
+
+.PHONY: all lint lint-verilator lint-slang synth pack pnr pnr-seeds placement bit timing-check ooc-all \
+        model check-pins sim sim-full coverage netlist-smoke icarus-4state flow-check \
+        flow-selftest mutation-check ci release clean
+
+all: ci
+
+# LINT
+lint: lint-verilator lint-slang
+
+lint-verilator:
+	$(call need,$(RTL_PKG) rtl/$(TOP).sv)
+	@mkdir -p $(BUILD)/lint
+	@echo "lint: verilator -Wall, $(words $(RTL) $(PRIMS)) files"
+	@$(STAMP) $(BUILD)/lint/verilator.stamp --in $(RTL) $(RTL_INC) $(PRIMS) --log $(BUILD)/lint/verilator.log -- \
+	  verilator --lint-only -Wall --timing --top-module $(TOP) $(RTL) $(PRIMS)
+
+lint-slang:
+	$(call need,$(RTL_PKG) rtl/$(TOP).sv)
+	@mkdir -p $(BUILD)/lint
+	@echo "lint: yosys read_slang, $(words $(RTL)) files"
+	@$(STAMP) $(BUILD)/lint/slang.stamp --in $(RTL) $(RTL_INC) syn/read_rtl.tcl syn/lint.tcl -- \
+	  env RTL_FILES="$(RTL)" SCRATCH_DIR=$(BUILD)/lint yosys -q -l $(BUILD)/lint/slang.log -c syn/lint.tcl \
+	  || { grep -E '(error|warning):|ERROR|Warning' $(BUILD)/lint/slang.log | head -100; exit 1; }
+
+# SYNTHESIS
+synth:
+	$(call need,$(RTL_PKG) rtl/$(TOP).sv)
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: yosys synth_ecp5, log in $(SYNTH_DIR)/yosys.log"
+	@$(STAMP) $(SYNTH_DIR)/stamp --in $(RTL) $(RTL_INC) syn/read_rtl.tcl syn/synth.tcl \
+	  --out $(JSON) $(NETLIST) $(SYNTH_DIR)/stat.json -- \
+	  env RTL_FILES="$(RTL)" SCRATCH_DIR=$(SYNTH_DIR) SYNTH_DIR=$(SYNTH_DIR) TOP=$(TOP) \
+	  yosys -q -l $(SYNTH_DIR)/yosys.log -c syn/synth.tcl \
+	  || { grep -E '(error|warning):|ERROR' $(SYNTH_DIR)/yosys.log | head -100; exit 1; }
+	$(PYTHON) scripts/utilization.py $(SYNTH_DIR)/stat.json | tee $(SYNTH_DIR)/utilization.txt
+
+# PLACE AND ROUTE
+pack: synth
+	$(call need,$(LPF))
+	@mkdir -p $(PACK_DIR)
+	@echo "pack: nextpnr-ecp5 --pack-only, log in $(PACK_DIR)/nextpnr.log"
+	@$(STAMP) $(PACK_DIR)/stamp --in $(JSON) $(LPF) --out $(PACK_DIR)/nextpnr.log -- \
+	  nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(JSON) --pack-only -q -l $(PACK_DIR)/nextpnr.log
+	@sed -n '/utilisation before packing/,/Total DFFs/p' $(PACK_DIR)/nextpnr.log
+
+# One run per seed. A run that misses timing still keeps its report, and timing-check judges it.
+pnr-run-%: pack
+	@mkdir -p $(PNR_DIR)/seed$*
+	@echo "pnr: seed $*, log in $(PNR_DIR)/seed$*/nextpnr.log"
+	@$(STAMP) $(PNR_DIR)/seed$*/stamp --in $(JSON) $(LPF) syn/pnr.sh --out $(PNR_DIR)/seed$*/report.json -- \
+	  syn/pnr.sh $(PNR_DIR)/seed$* $(DEVICE) --placer static --lpf $(LPF) --json $(JSON) --seed $*
+
+pnr: pnr-run-$(SEED)
+	$(PYTHON) scripts/timing_check.py --clocks syn/clocks.tsv $(PNR_DIR)/seed$(SEED) \
+	  | tee $(PNR_DIR)/seed$(SEED)/timing.txt
+
+timing-check:
+	$(PYTHON) scripts/timing_check.py --clocks syn/clocks.tsv $(PNR_DIR)/seed$(SEED)
+
+# nextpnr uses one core, so the seeds run side by side.
+pnr-seeds: pack
+	-$(MAKE) --no-print-directory -k -j4 $(addprefix pnr-run-,$(SEEDS))
+	$(PYTHON) scripts/timing_check.py --clocks syn/clocks.tsv --others-needed 1 \
+	  $(addprefix $(PNR_DIR)/seed,$(SEEDS)) | tee $(PNR_DIR)/seeds.txt
+
+placement: pnr-run-$(SEED)
+	scripts/placement_png.sh $(PNR_DIR)/seed$(SEED)/placed.svg $(PNR_DIR)/seed$(SEED)/placed.png
+
+bit: pnr
+	$(STAMP) $(PNR_DIR)/bit.stamp --in $(PNR_DIR)/seed$(SEED)/$(TOP).config --out $(PNR_DIR)/$(TOP).bit -- \
+	  ecppack --compress $(PNR_DIR)/seed$(SEED)/$(TOP).config $(PNR_DIR)/$(TOP).bit
+
+# OUT-OF-CONTEXT UNITS
+# Each unit is timed alone about a third faster than its clock.
+OOC_UNITS := mdf_lookup mdf_parser mdf_arbiter mdf_repack mdf_tx_mac mdf_rx_mac
+OOC_CLOCKS_mdf_lookup  := clk=133
+OOC_CLOCKS_mdf_parser  := clk=133
+OOC_CLOCKS_mdf_arbiter := clk=133
+OOC_CLOCKS_mdf_repack  := clk=133 tx_clk=166
+OOC_CLOCKS_mdf_tx_mac  := tx_clk=166
+OOC_CLOCKS_mdf_rx_mac  := rx_clk=166 clk=133
+
+ooc-%:
+	$(call need,$(RTL_PKG))
+	@test -n "$(OOC_CLOCKS_$*)" || { echo "ooc-$*: no clock table for unit $*"; exit 1; }
+	@mkdir -p $(BUILD)/ooc/$*
+	@$(STAMP) $(BUILD)/ooc/$*/synth.stamp --in $(RTL) $(RTL_INC) syn/read_rtl.tcl syn/synth_ooc.tcl \
+	  --out $(BUILD)/ooc/$*/$*.json -- \
+	  env RTL_FILES="$(RTL)" SCRATCH_DIR=$(BUILD)/ooc/$* SYNTH_DIR=$(BUILD)/ooc/$* TOP=$* \
+	  yosys -q -l $(BUILD)/ooc/$*/yosys.log -c syn/synth_ooc.tcl \
+	  || { grep -E '(error|warning):|ERROR' $(BUILD)/ooc/$*/yosys.log | head -100; exit 1; }
+	@echo "ooc: $* at $(OOC_CLOCKS_$*) MHz, log in $(BUILD)/ooc/$*/nextpnr.log"
+	@$(STAMP) $(BUILD)/ooc/$*/pnr.stamp --in $(BUILD)/ooc/$*/$*.json syn/pnr.sh syn/ooc_clocks.py \
+	  --out $(BUILD)/ooc/$*/report.json -- \
+	  env OOC_CLOCKS="$(OOC_CLOCKS_$*)" syn/pnr.sh $(BUILD)/ooc/$* $(DEVICE) --out-of-context --placer static \
+	  --json $(BUILD)/ooc/$*/$*.json --pre-pack syn/ooc_clocks.py
+	$(PYTHON) scripts/timing_check.py $(addprefix --clock ,$(OOC_CLOCKS_$*)) $(BUILD)/ooc/$* \
+	  | tee $(BUILD)/ooc/$*/timing.txt
+
+ooc-all:
+	$(MAKE) --no-print-directory -k -j6 $(addprefix ooc-,$(OOC_UNITS))
+
+# CHECKS
+model:
+	$(call need,model/Makefile)
+	$(MAKE) -C model
+
+check-pins:
+	$(call need,scripts/check_pins.py tests/cases/pins/run_cases.py)
+	$(PYTHON) scripts/check_pins.py
+	$(PYTHON) tests/cases/pins/run_cases.py
+
+flow-check:
+	$(PYTHON) scripts/check_flow.py
+
+flow-selftest:
+	$(PYTHON) tests/cases/flow/run_cases.py
+
+# SIMULATION
+sim:
+	$(call need,sim/tb/build.sh sim/tb/run_cases.py)
+	sim/tb/build.sh $(TB_DIR)/rtl
+	$(TB_CASES) --tb $(TB_DIR)/rtl/tb --mode ci --logs $(TB_DIR)/rtl/logs
+
+sim-full:
+	$(call need,sim/tb/build.sh sim/tb/run_cases.py)
+	sim/tb/build.sh $(TB_DIR)/rtl
+	$(TB_CASES) --tb $(TB_DIR)/rtl/tb --mode all --logs $(TB_DIR)/rtl/logs-full
+
+coverage:
+	$(call need,sim/tb/build.sh sim/tb/run_cases.py sim/tb/coverage.py)
+	@rm -rf $(TB_DIR)/coverage/data
+	sim/tb/build.sh $(TB_DIR)/coverage rtl --coverage
+	$(TB_CASES) --tb $(TB_DIR)/coverage/tb --mode all --logs $(TB_DIR)/coverage/logs \
+	  --coverage-dir $(TB_DIR)/coverage/data
+	$(PYTHON) sim/tb/coverage.py --data $(TB_DIR)/coverage/data --minimum 90 --report $(TB_DIR)/coverage/lines.txt
+
+# The netlist runs use the installed ECP5 cell models, the block RAM model of sim/fourstate
+# (the installed DP16KD is an empty black box) and the I/O cell models of sim/primitives.
+NETLIST_DIR   := $(BUILD)/netlist
+NETLIST_CELLS := $(YOSYS_SHARE)/simcells.v $(YOSYS_SHARE)/ecp5/common_sim.vh $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh \
+                 sim/fourstate/DP16KD.sv
+
+netlist-smoke: synth
+	$(call need,sim/tb/build.sh sim/tb/run_cases.py $(NETLIST_CELLS))
+	@rm -rf $(NETLIST_DIR)/rtl && mkdir -p $(NETLIST_DIR)/rtl
+	cp $(RTL_PKG) $(NETLIST) sim/fourstate/DP16KD.sv $(NETLIST_DIR)/rtl/
+	mv $(NETLIST_DIR)/rtl/$(TOP)_netlist.v $(NETLIST_DIR)/rtl/$(TOP).sv
+	# Verilator does not search the folder of an including file, so the nested cell files are named here.
+	{ echo '`define NO_INCLUDES'; printf '`include "%s"\n' $(YOSYS_SHARE)/simcells.v \
+	  $(addprefix $(YOSYS_SHARE)/ecp5/,common_sim.vh ccu2c_sim.vh cells_ff.vh cells_io.vh); } \
+	  > $(NETLIST_DIR)/rtl/ecp5_cells.sv
+	sim/tb/build.sh $(NETLIST_DIR)/tb $(NETLIST_DIR)/rtl
+	$(TB_CASES) --tb $(NETLIST_DIR)/tb/tb --logs $(NETLIST_DIR)/logs smoke
+
+icarus-4state: synth
+	$(call need,sim/fourstate/tb_fourstate.sv $(NETLIST_CELLS))
+	@mkdir -p $(BUILD)/fourstate
+	iverilog -g2012 -o $(BUILD)/fourstate/tb.vvp -s tb_fourstate -I$(YOSYS_SHARE)/ecp5 \
+	  sim/fourstate/tb_fourstate.sv $(NETLIST) $(NETLIST_CELLS) $(filter-out %/DP16KD.sv,$(PRIMS))
+	vvp -n $(BUILD)/fourstate/tb.vvp | tee $(BUILD)/fourstate/vvp.log
+	@grep -q '^fourstate: PASS' $(BUILD)/fourstate/vvp.log
+
+# PLANTED BUGS
+MUTATION_JOBS ?= 6
+
+mutation-check:
+	$(PYTHON) scripts/mutate.py check --jobs $(MUTATION_JOBS)
+
+# CI AND RELEASE
+ci:
+	$(MAKE) --no-print-directory flow-selftest
+	$(MAKE) --no-print-directory lint
+	$(MAKE) --no-print-directory check-pins
+	$(MAKE) --no-print-directory flow-check
+	$(MAKE) --no-print-directory sim
+	$(MAKE) --no-print-directory pack
+	$(MAKE) --no-print-directory mutation-check
+
+release:
+	@git diff --quiet HEAD && test -z "$$(git status --porcelain --untracked-files=normal)" || \
+	  { echo "release: the checkout has changes, a release needs a clean checkout"; exit 1; }
+	$(PYTHON) scripts/release.py --build $(BUILD) --seed $(SEED)
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,lint synth pack pnr ooc tb netlist fourstate mutants release)

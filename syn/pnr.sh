@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+out=$1
+shift
+mkdir -p "$out"
+rm -f "$out/report.json" "$out/nextpnr.rc"
+
+# An out-of-context run cannot write a bitstream configuration, so it keeps the routed JSON.
+result=(--textcfg "$out/mdf_top.config")
+for argument in "$@"; do
+  if [ "$argument" = --out-of-context ]; then
+    result=(--write "$out/routed.json")
+  fi
+done
+
+nextpnr-ecp5 "$@" \
+  --report "$out/report.json" \
+  "${result[@]}" \
+  --placed-svg "$out/placed.svg" \
+  -q -l "$out/nextpnr.log"
+echo $? > "$out/nextpnr.rc"
+
+# nextpnr exits non-zero on a timing failure but still writes its report, and
+# timing_check.py reads the exit code, so only a missing report fails here.
+if [ ! -s "$out/report.json" ]; then
+  echo "pnr: nextpnr wrote no report, see $out/nextpnr.log"
+  tail -n 20 "$out/nextpnr.log"
+  exit 1
+fi
