@@ -56,4 +56,197 @@ module mdf_host
   input  logic                    event_session,
   input  logic                    event_sub_link
 );
+
+  // QSPI SLAVE
+  logic        request_toggle, not_ready_toggle, dropped_toggle;
+  logic        held_write;
+  logic [23:0] held_addr;
+  logic [31:0] held_wdata;
+  logic        ack_toggle;
+  logic [31:0] held_rdata;
+
+  mdf_qspi_slave u_qspi (
+    .sys_rst          (sys_rst),
+    .qspi_sclk        (qspi_sclk),
+    .qspi_cs_n        (qspi_cs_n),
+    .qspi_io_in       (qspi_io_in),
+    .qspi_io_out      (qspi_io_out),
+    .qspi_io_oe       (qspi_io_oe),
+    .request_toggle   (request_toggle),
+    .held_write       (held_write),
+    .held_addr        (held_addr),
+    .held_wdata       (held_wdata),
+    .ack_toggle       (ack_toggle),
+    .held_rdata       (held_rdata),
+    .not_ready_toggle (not_ready_toggle),
+    .dropped_toggle   (dropped_toggle)
+  );
+
+  // TOGGLE SYNCHRONIZERS
+  // These run through a core reset, so a toggle that arrives meanwhile is still seen.
+  logic [2:0] toggle_sync_ff1, toggle_sync_ff2;
+  logic       request_sync, not_ready_sync, dropped_sync;
+
+  always_ff @(posedge clk or posedge sys_rst)
+    if (sys_rst) begin
+      toggle_sync_ff1 <= '0;
+      toggle_sync_ff2 <= '0;
+    end else begin
+      toggle_sync_ff1 <= {dropped_toggle, not_ready_toggle, request_toggle};
+      toggle_sync_ff2 <= toggle_sync_ff1;
+    end
+
+  assign {dropped_sync, not_ready_sync, request_sync} = toggle_sync_ff2;
+
+  // The core reset is asserted asynchronously, so the handshake sees it through its own
+  // synchronizer to keep the acknowledge and the held read word from splitting.
+  logic core_reset_sync_ff1, core_reset_sync_ff2;
+
+  always_ff @(posedge clk or posedge sys_rst)
+    if (sys_rst) begin
+      core_reset_sync_ff1 <= 1'b1;
+      core_reset_sync_ff2 <= 1'b1;
+    end else begin
+      /* verilator lint_off SYNCASYNCNET */
+      core_reset_sync_ff1 <= rst;           // synchronizer input
+      /* verilator lint_on SYNCASYNCNET */
+      core_reset_sync_ff2 <= core_reset_sync_ff1;
+    end
+
+  // HANDSHAKE
+  // In core reset the acknowledge follows the request, so an access that meets the reset is
+  // closed at once. A read closed this way returns the not-ready pattern, and the access is
+  // reported as lost so that the BMC repeats it.
+  logic        request_seen, not_ready_seen, dropped_seen;
+  logic        busy;
+  logic        access_start, access_done;
+  logic        access_write;
+  logic [23:0] access_addr;
+  logic [31:0] access_wdata, access_rdata;
+  logic        error_not_ready, error_lost;
+
+  always_ff @(posedge clk or posedge sys_rst)
+    if (sys_rst) begin
+      request_seen    <= 1'b0;
+      not_ready_seen  <= 1'b0;
+      dropped_seen    <= 1'b0;
+      ack_toggle      <= 1'b0;
+      held_rdata      <= HOST_READ_NOT_READY;
+      busy            <= 1'b0;
+      access_start    <= 1'b0;
+      error_not_ready <= 1'b0;
+      error_lost      <= 1'b0;
+    end else begin
+      not_ready_seen  <= not_ready_sync;
+      dropped_seen    <= dropped_sync;
+      error_not_ready <= not_ready_sync != not_ready_seen;
+      error_lost      <= dropped_sync != dropped_seen;
+      access_start    <= 1'b0;
+
+      if (core_reset_sync_ff2) begin
+        request_seen <= request_sync;
+        ack_toggle   <= request_sync;
+        busy         <= 1'b0;
+        if (ack_toggle != request_sync) begin
+          held_rdata <= HOST_READ_NOT_READY;
+          error_lost <= 1'b1;
+        end
+      end else if (!busy && request_sync != request_seen) begin
+        request_seen <= request_sync;
+        busy         <= 1'b1;
+        access_start <= 1'b1;
+      end else if (access_done) begin
+        if (!access_write) held_rdata <= access_rdata;
+        ack_toggle <= request_seen;
+        busy       <= 1'b0;
+      end
+    end
+
+  // The held word is stable for eight SCLK periods after its toggle, far longer than the
+  // synchronizer delay, so it is sampled here without synchronization.
+  always_ff @(posedge clk)
+    if (!busy && request_sync != request_seen) begin
+      access_write <= held_write;
+      access_addr  <= held_addr;
+      access_wdata <= held_wdata;
+    end
+
+  // REGISTER FILE
+  logic        mdio_start, mdio_busy, mdio_read, mdio_bus;
+  logic [4:0]  mdio_phy_addr, mdio_reg_addr;
+  logic [15:0] mdio_wr_data, mdio_rd_data;
+
+  mdf_host_regs u_regs (
+    .clk              (clk),
+    .rst              (rst),
+    .sys_rst          (sys_rst),
+    .access_start     (access_start),
+    .access_write     (access_write),
+    .access_addr      (access_addr),
+    .access_wdata     (access_wdata),
+    .access_done      (access_done),
+    .access_rdata     (access_rdata),
+    .error_not_ready  (error_not_ready),
+    .error_lost       (error_lost),
+    .global_cfg       (global_cfg),
+    .arb_cfg          (arb_cfg),
+    .port_cfg         (port_cfg),
+    .seq_restart      (seq_restart),
+    .phy_reset        (phy_reset),
+    .irq              (irq),
+    .table_write      (table_write),
+    .table_read       (table_read),
+    .table_index      (table_index),
+    .table_slot       (table_slot),
+    .table_done       (table_done),
+    .table_rd_slot    (table_rd_slot),
+    .stats_read       (stats_read),
+    .stats_instr      (stats_instr),
+    .stats_done       (stats_done),
+    .stats_rd_data    (stats_rd_data),
+    .gaplog_rd_addr   (gaplog_rd_addr),
+    .gaplog_rd_data   (gaplog_rd_data),
+    .mdio_start       (mdio_start),
+    .mdio_read        (mdio_read),
+    .mdio_bus         (mdio_bus),
+    .mdio_phy_addr    (mdio_phy_addr),
+    .mdio_reg_addr    (mdio_reg_addr),
+    .mdio_wr_data     (mdio_wr_data),
+    .mdio_busy        (mdio_busy),
+    .mdio_rd_data     (mdio_rd_data),
+    .line_counters    (line_counters),
+    .arb_counters     (arb_counters),
+    .expected_session (expected_session),
+    .expected_seq     (expected_seq),
+    .line_state       (line_state),
+    .port_counters    (port_counters),
+    .port_next_seq    (port_next_seq),
+    .port_status      (port_status),
+    .line_up          (line_up),
+    .event_gap        (event_gap),
+    .event_line_down  (event_line_down),
+    .event_line_up    (event_line_up),
+    .event_resync     (event_resync),
+    .event_session    (event_session),
+    .event_sub_link   (event_sub_link)
+  );
+
+  // MDIO
+  mdf_mdio u_mdio (
+    .clk        (clk),
+    .rst        (rst),
+    .start      (mdio_start),
+    .read       (mdio_read),
+    .bus_select (mdio_bus),
+    .phy_addr   (mdio_phy_addr),
+    .reg_addr   (mdio_reg_addr),
+    .wr_data    (mdio_wr_data),
+    .busy       (mdio_busy),
+    .rd_data    (mdio_rd_data),
+    .mdc        (mdc),
+    .mdio_in    (mdio_in),
+    .mdio_out   (mdio_out),
+    .mdio_oe    (mdio_oe)
+  );
+
 endmodule

@@ -1,0 +1,482 @@
+// Register file, table and statistics access behind the host bus.
+module mdf_host_regs
+  import mdf_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    sys_rst,          // settings, errors and interrupts keep through a core reset
+
+  input  logic                    access_start,
+  input  logic                    access_write,
+  input  logic [23:0]             access_addr,
+  input  logic [31:0]             access_wdata,
+  output logic                    access_done,
+  output logic [31:0]             access_rdata,
+
+  input  logic                    error_not_ready,
+  input  logic                    error_lost,
+
+  output global_cfg_t             global_cfg,
+  output arb_cfg_t                arb_cfg,
+  output port_cfg_t [7:0]         port_cfg,
+  output logic [7:0]              seq_restart,
+  output logic [3:0]              phy_reset,
+  output logic                    irq,
+
+  output logic                    table_write,
+  output logic                    table_read,
+  output slot_index_t             table_index,
+  output slot_t                   table_slot,
+  input  logic                    table_done,
+  input  slot_t                   table_rd_slot,
+
+  output logic                    stats_read,
+  output logic [12:0]             stats_instr,
+  input  logic                    stats_done,
+  input  logic [31:0]             stats_rd_data,
+
+  output logic [8:0]              gaplog_rd_addr,
+  input  logic [31:0]             gaplog_rd_data,
+
+  output logic                    mdio_start,
+  output logic                    mdio_read,
+  output logic                    mdio_bus,
+  output logic [4:0]              mdio_phy_addr,
+  output logic [4:0]              mdio_reg_addr,
+  output logic [15:0]             mdio_wr_data,
+  input  logic                    mdio_busy,
+  input  logic [15:0]             mdio_rd_data,
+
+  input  logic [1:0][14:0][31:0]  line_counters,
+  input  logic [5:0][31:0]        arb_counters,
+  input  logic [31:0]             expected_session,
+  input  logic [63:0]             expected_seq,
+  input  logic [1:0][1:0]         line_state,
+  input  logic [7:0][5:0][31:0]   port_counters,
+  input  logic [7:0][63:0]        port_next_seq,
+  input  logic [7:0][4:0]         port_status,
+  input  logic [1:0]              line_up,
+
+  input  logic                    event_gap,
+  input  logic                    event_line_down,
+  input  logic                    event_line_up,
+  input  logic                    event_resync,
+  input  logic                    event_session,
+  input  logic                    event_sub_link
+);
+
+  localparam logic [31:0] ID_VALUE      = 32'h4D44_4631;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+
+  // reset values in field order of the package types
+  localparam global_cfg_t GLOBAL_RESET = {48'h0, 32'h0, 16'h0, 8'd64, 32'h0, 32'h0, 16'h0, 16'h0};
+  localparam port_cfg_t   PORT_RESET   = {1'b0, 48'h0, 32'h0, 16'h0, 32'h0, 11'(MAX_PAYLOAD), 8'h0,
+                                          24'd1000};
+  localparam arb_cfg_t    ARB_RESET    = {16'(GAP_TIMEOUT_CAP), 24'd100000, 24'd1000};
+
+  // ACCESS STATE
+  typedef enum logic [2:0] {
+    IDLE,
+    SELECT,
+    DECODE,
+    READ_OUT,
+    WAIT_GAPLOG,
+    WAIT_TABLE,
+    WAIT_STATS
+  } state_t;
+
+  state_t      state;
+  logic        write_q;
+  logic [23:0] addr_q;
+  logic [31:0] wdata_q;
+
+  // address regions
+  logic in_stats, in_gaplog, in_ports, in_table;
+  logic [2:0] port_sel;
+  logic [7:0] port_offset;
+  logic       slot_ok;
+
+  assign in_stats    = addr_q[23:15] == 9'h020;
+  assign in_gaplog   = addr_q[23:11] == 13'h0040;
+  assign in_ports    = addr_q[23:11] == 13'h0002;
+  assign in_table    = addr_q[23:5] == 19'h00040;
+  assign port_sel    = addr_q[10:8];
+  assign port_offset = addr_q[7:0];
+  assign slot_ok     = wdata_q[2:0] < 3'(TABLE_WAYS);
+
+  assign gaplog_rd_addr = addr_q[10:2];
+  assign stats_instr    = addr_q[14:2];
+
+  // settings
+  global_cfg_t       global_shadow;
+  port_cfg_t [7:0]   port_shadow;
+  logic [5:0]        irq_status, irq_enable;
+  logic [2:0]        host_error;
+  logic [63:0]       table_key;
+  logic [31:0]       table_entry;
+  logic [31:0]       expected_seq_lo;
+  logic [7:0][31:0]  next_seq_lo;
+
+  // REGISTER READ
+  // Every readable word is listed once and the read is an OR of the word whose address
+  // matches. This keeps the wide counter inputs in a flat AND-OR tree.
+  localparam int PORT_WORDS   = 25;                 // offsets 0x00 to 0x60
+  localparam int GLOBAL_WORDS = 106;                // 0x000 to 0x1A4
+  localparam int GLOBAL_BASE  = NUM_PORTS * PORT_WORDS;
+  localparam int TABLE_BASE   = GLOBAL_BASE + GLOBAL_WORDS;
+  localparam int MDIO_WORD    = TABLE_BASE + 8;
+  localparam int READ_WORDS   = MDIO_WORD + 1;
+
+  logic [READ_WORDS-1:0][31:0] read_word;
+  logic [READ_WORDS-1:0]       word_select;
+
+  // port registers
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port_word
+    localparam int BASE = PORT_WORDS * port;
+
+    assign read_word[BASE + 0]  = {31'h0, port_shadow[port].enable};
+    assign read_word[BASE + 1]  = {16'h0, port_shadow[port].dst_mac[47:32]};
+    assign read_word[BASE + 2]  = port_shadow[port].dst_mac[31:0];
+    assign read_word[BASE + 3]  = port_shadow[port].dst_ip;
+    assign read_word[BASE + 4]  = {16'h0, port_shadow[port].dst_port};
+    assign read_word[BASE + 5]  = port_shadow[port].session;
+    assign read_word[BASE + 6]  = {21'h0, port_shadow[port].max_payload};
+    assign read_word[BASE + 7]  = {24'h0, port_shadow[port].max_messages};
+    assign read_word[BASE + 8]  = {8'h0, port_shadow[port].flush_timeout};
+    assign read_word[BASE + 15 : BASE + 9] = '0;
+    assign read_word[BASE + 21 : BASE + 16] = port_counters[port];
+    assign read_word[BASE + 22] = port_next_seq[port][63:32];
+    assign read_word[BASE + 23] = next_seq_lo[port];
+    assign read_word[BASE + 24] = {27'h0, port_status[port]};
+  end
+
+  // global registers, line and arbiter counters
+  localparam int G = GLOBAL_BASE;
+
+  assign read_word[G + 0]  = ID_VALUE;
+  assign read_word[G + 1]  = VERSION_VALUE;
+  assign read_word[G + 2]  = {15'h0, host_error != '0, port_status[7][0], port_status[6][0],
+                              port_status[5][0], port_status[4][0], port_status[3][0],
+                              port_status[2][0], port_status[1][0], port_status[0][0],
+                              6'h0, line_up[1], line_up[0]};
+  assign read_word[G + 3]  = {29'h0, host_error};
+  assign read_word[G + 4]  = {26'h0, irq_status};
+  assign read_word[G + 5]  = {26'h0, irq_enable};
+  assign read_word[G + 6]  = '0;
+  assign read_word[G + 7]  = {28'h0, phy_reset};
+  assign read_word[G + 8]  = {16'h0, global_shadow.unit_mac[47:32]};
+  assign read_word[G + 9]  = global_shadow.unit_mac[31:0];
+  assign read_word[G + 10] = global_shadow.unit_ip;
+  assign read_word[G + 11] = {8'h0, global_shadow.ttl, global_shadow.unit_udp_port};
+  assign read_word[G + 12] = global_shadow.group_a;
+  assign read_word[G + 13] = global_shadow.group_b;
+  assign read_word[G + 14] = {global_shadow.feed_port_b, global_shadow.feed_port_a};
+  assign read_word[G + 15] = '0;
+  assign read_word[G + 16] = {16'h0, arb_cfg.gap_timeout};
+  assign read_word[G + 17] = {8'h0, arb_cfg.resync_timeout};
+  assign read_word[G + 18] = {8'h0, arb_cfg.rejoin_timeout};
+  assign read_word[G + 63 : G + 19] = '0;
+  assign read_word[G + 78 : G + 64] = line_counters[0];
+  assign read_word[G + 79] = '0;
+  assign read_word[G + 94 : G + 80] = line_counters[1];
+  assign read_word[G + 95] = '0;
+  assign read_word[G + 100 : G + 96] = arb_counters[4:0];
+  assign read_word[G + 101] = expected_session;
+  assign read_word[G + 102] = expected_seq[63:32];
+  assign read_word[G + 103] = expected_seq_lo;
+  assign read_word[G + 104] = arb_counters[5];
+  assign read_word[G + 105] = {28'h0, line_state[1], line_state[0]};
+
+  // symbol table and MDIO
+  assign read_word[TABLE_BASE + 0] = table_key[63:32];
+  assign read_word[TABLE_BASE + 1] = table_key[31:0];
+  assign read_word[TABLE_BASE + 2] = table_entry;
+  assign read_word[TABLE_BASE + 4 : TABLE_BASE + 3] = '0;
+  assign read_word[TABLE_BASE + 5] = table_rd_slot.symbol[63:32];
+  assign read_word[TABLE_BASE + 6] = table_rd_slot.symbol[31:0];
+  assign read_word[TABLE_BASE + 7] = {table_rd_slot.valid, 2'b00, table_rd_slot.instrument, 4'h0,
+                                      table_rd_slot.spare, table_rd_slot.bitmap};
+  assign read_word[MDIO_WORD] = {mdio_busy, 15'h0, mdio_rd_data};
+
+  // The word selects are registered one cycle ahead, so that the AND-OR tree sees each data
+  // bit with a single select and packs two data bits into every LUT.
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < READ_WORDS; word++) begin
+      if (word < GLOBAL_BASE)
+        word_select[word] <= in_ports && port_sel == 3'(word / PORT_WORDS) &&
+                             port_offset == 8'(4 * (word % PORT_WORDS));
+      else if (word < TABLE_BASE)
+        word_select[word] <= addr_q == 24'(4 * (word - GLOBAL_BASE));
+      else if (word < MDIO_WORD)
+        word_select[word] <= in_table && addr_q[4:2] == 3'(word - TABLE_BASE);
+      else
+        word_select[word] <= addr_q == 24'h000904;
+    end
+  end
+
+  logic [31:0] read_value;
+  // The OR runs over two cycles, first in groups of 32 words and then across the groups.
+  localparam int READ_GROUPS = (READ_WORDS + 31) / 32;
+
+  logic [READ_GROUPS-1:0][31:0] read_partial;
+
+  always_ff @(posedge clk)
+    for (int group = 0; group < READ_GROUPS; group++) begin
+      logic [31:0] value;
+      value = '0;
+      for (int word = 0; word < 32; word++)
+        if (32 * group + word < READ_WORDS)
+          value = value | (read_word[32 * group + word] & {32{word_select[32 * group + word]}});
+      read_partial[group] <= value;
+    end
+
+  always_comb begin
+    read_value = '0;
+    for (int group = 0; group < READ_GROUPS; group++)
+      read_value = read_value | read_partial[group];
+  end
+
+  // ACCESS SEQUENCE
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state        <= IDLE;
+      access_done  <= 1'b0;
+      table_write  <= 1'b0;
+      table_read   <= 1'b0;
+      stats_read   <= 1'b0;
+      write_q      <= 1'b0;
+      addr_q       <= '0;
+      wdata_q      <= '0;
+      access_rdata <= '0;
+    end else begin
+      access_done <= 1'b0;
+      table_write <= 1'b0;
+      table_read  <= 1'b0;
+      stats_read  <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (access_start) begin
+            write_q <= access_write;
+            addr_q  <= access_addr;
+            wdata_q <= access_wdata;
+            state   <= SELECT;
+          end
+
+        SELECT:
+          state <= DECODE;
+
+        DECODE:
+          if (write_q) begin
+            if (in_table && addr_q[4:2] == 3'd3 && slot_ok) begin
+              table_write <= 1'b1;
+              state       <= WAIT_TABLE;
+            end else if (in_table && addr_q[4:2] == 3'd4 && slot_ok) begin
+              table_read <= 1'b1;
+              state      <= WAIT_TABLE;
+            end else begin
+              access_done <= 1'b1;
+              state       <= IDLE;
+            end
+          end else if (in_stats) begin
+            stats_read <= 1'b1;
+            state      <= WAIT_STATS;
+          end else if (in_gaplog) begin
+            state <= WAIT_GAPLOG;
+          end else begin
+            state <= READ_OUT;
+          end
+
+        READ_OUT: begin
+          access_rdata <= read_value;
+          access_done  <= 1'b1;
+          state        <= IDLE;
+        end
+
+        WAIT_GAPLOG: begin
+          access_rdata <= gaplog_rd_data;
+          access_done  <= 1'b1;
+          state        <= IDLE;
+        end
+
+        WAIT_TABLE:
+          if (table_done) begin
+            access_done <= 1'b1;
+            state       <= IDLE;
+          end
+
+        WAIT_STATS:
+          if (stats_done) begin
+            access_rdata <= stats_rd_data;
+            access_done  <= 1'b1;
+            state        <= IDLE;
+          end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+  // TABLE STAGING
+  always_comb begin
+    table_index = slot_index_t'(wdata_q[13:0]);
+    table_slot.valid      = table_entry[31];
+    table_slot.symbol     = table_key;
+    table_slot.spare      = table_entry[11:8];
+    table_slot.instrument = table_entry[28:16];
+    table_slot.bitmap     = table_entry[7:0];
+  end
+
+  // latches of the 64-bit read pairs
+  logic read_strobe;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) read_strobe <= 1'b0;
+    else     read_strobe <= state == SELECT && !write_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                        expected_seq_lo <= '0;
+    else if (read_strobe && word_select[G + 102]) expected_seq_lo <= expected_seq[31:0];
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_next_seq
+    always_ff @(posedge clk or posedge rst)
+      if (rst)                                                   next_seq_lo[port] <= '0;
+      else if (read_strobe && word_select[PORT_WORDS * port + 22]) next_seq_lo[port] <= port_next_seq[port][31:0];
+  end
+
+  // REGISTER WRITE
+  // These registers are reset only by the system reset, so a core reset keeps the settings.
+  // Nothing writes them while the core is in reset, so their inputs equal their outputs when
+  // the system reset is released at any time relative to the core clock.
+  logic [10:0] clamped_payload;
+  assign clamped_payload = wdata_q < 32'(MSG_MIN_BYTES) ? 11'(MSG_MIN_BYTES) :
+                           wdata_q > 32'(MAX_PAYLOAD)   ? 11'(MAX_PAYLOAD)   : wdata_q[10:0];
+
+  logic [5:0] irq_events;
+  assign irq_events = {event_sub_link, event_session, event_resync, event_line_up,
+                       event_line_down, event_gap};
+
+  // The address decode is taken from the registered word selects, so a write enable is one
+  // LUT away from a register.
+  logic write_strobe;
+  logic command_select;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) write_strobe <= 1'b0;
+    else     write_strobe <= state == SELECT && write_q;
+
+  always_ff @(posedge clk)
+    command_select <= addr_q == 24'h000900;
+
+  function automatic logic global_hit(input logic [READ_WORDS-1:0] select, input int address);
+    return select[GLOBAL_BASE + address / 4];
+  endfunction
+
+  logic apply_write;
+  assign apply_write = write_strobe && global_hit(word_select, 'h18);
+
+  // port shadows and their applied copies
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
+    localparam int BASE = PORT_WORDS * port;
+
+    always_ff @(posedge clk or posedge sys_rst)
+      if (sys_rst) port_shadow[port] <= PORT_RESET;
+      else if (write_strobe) begin
+        if (word_select[BASE + 0]) port_shadow[port].enable         <= wdata_q[0];
+        if (word_select[BASE + 1]) port_shadow[port].dst_mac[47:32] <= wdata_q[15:0];
+        if (word_select[BASE + 2]) port_shadow[port].dst_mac[31:0]  <= wdata_q;
+        if (word_select[BASE + 3]) port_shadow[port].dst_ip         <= wdata_q;
+        if (word_select[BASE + 4]) port_shadow[port].dst_port       <= wdata_q[15:0];
+        if (word_select[BASE + 5]) port_shadow[port].session        <= wdata_q;
+        if (word_select[BASE + 6]) port_shadow[port].max_payload    <= clamped_payload;
+        if (word_select[BASE + 7]) port_shadow[port].max_messages   <= wdata_q[7:0];
+        if (word_select[BASE + 8]) port_shadow[port].flush_timeout  <= wdata_q[23:0];
+      end
+
+    always_ff @(posedge clk or posedge sys_rst)
+      if (sys_rst)                          port_cfg[port] <= PORT_RESET;
+      else if (apply_write && wdata_q[port]) port_cfg[port] <= port_shadow[port];
+  end
+
+  // global settings
+  always_ff @(posedge clk or posedge sys_rst)
+    if (sys_rst) begin
+      global_shadow <= GLOBAL_RESET;
+      arb_cfg       <= ARB_RESET;
+      irq_enable    <= '0;
+      phy_reset     <= '0;
+    end else if (write_strobe) begin
+      if (global_hit(word_select, 'h14)) irq_enable                    <= wdata_q[5:0];
+      if (global_hit(word_select, 'h1C)) phy_reset                     <= wdata_q[3:0];
+      if (global_hit(word_select, 'h20)) global_shadow.unit_mac[47:32] <= wdata_q[15:0];
+      if (global_hit(word_select, 'h24)) global_shadow.unit_mac[31:0]  <= wdata_q;
+      if (global_hit(word_select, 'h28)) global_shadow.unit_ip         <= wdata_q;
+      if (global_hit(word_select, 'h2C)) {global_shadow.ttl, global_shadow.unit_udp_port} <= wdata_q[23:0];
+      if (global_hit(word_select, 'h30)) global_shadow.group_a         <= wdata_q;
+      if (global_hit(word_select, 'h34)) global_shadow.group_b         <= wdata_q;
+      if (global_hit(word_select, 'h38)) {global_shadow.feed_port_b, global_shadow.feed_port_a} <= wdata_q;
+      if (global_hit(word_select, 'h40)) arb_cfg.gap_timeout           <= wdata_q[15:0];
+      if (global_hit(word_select, 'h44)) arb_cfg.resync_timeout        <= wdata_q[23:0];
+      if (global_hit(word_select, 'h48)) arb_cfg.rejoin_timeout        <= wdata_q[23:0];
+    end
+
+  always_ff @(posedge clk or posedge sys_rst)
+    if (sys_rst)                        global_cfg <= GLOBAL_RESET;
+    else if (apply_write && wdata_q[16]) global_cfg <= global_shadow;
+
+  // table staging
+  always_ff @(posedge clk or posedge sys_rst)
+    if (sys_rst) begin
+      table_key   <= '0;
+      table_entry <= '0;
+    end else if (write_strobe) begin
+      if (word_select[TABLE_BASE + 0]) table_key[63:32] <= wdata_q;
+      if (word_select[TABLE_BASE + 1]) table_key[31:0]  <= wdata_q;
+      if (word_select[TABLE_BASE + 2]) table_entry      <= wdata_q & 32'h9FFF_0FFF;
+    end
+
+  // errors and interrupts, a new event wins over a clear in the same cycle
+  logic bad_slot;
+  assign bad_slot = write_strobe && !slot_ok &&
+                    (word_select[TABLE_BASE + 3] || word_select[TABLE_BASE + 4]);
+
+  always_ff @(posedge clk or posedge sys_rst)
+    if (sys_rst) begin
+      host_error <= '0;
+      irq_status <= '0;
+      irq        <= 1'b0;
+    end else begin
+      irq <= |(irq_status & irq_enable);
+
+      if (write_strobe && global_hit(word_select, 'h0C)) host_error <= host_error & ~wdata_q[2:0];
+      if (write_strobe && global_hit(word_select, 'h10)) irq_status <= irq_status & ~wdata_q[5:0];
+
+      if (error_not_ready) host_error[0] <= 1'b1;
+      if (error_lost)      host_error[1] <= 1'b1;
+      if (bad_slot)        host_error[2] <= 1'b1;
+      for (int bit_index = 0; bit_index < 6; bit_index++)
+        if (irq_events[bit_index]) irq_status[bit_index] <= 1'b1;
+    end
+
+  // SEQUENCE RESTART AND MDIO
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      seq_restart  <= '0;
+      mdio_start    <= 1'b0;
+      mdio_read     <= 1'b0;
+      mdio_bus      <= 1'b0;
+      mdio_phy_addr <= '0;
+      mdio_reg_addr <= '0;
+      mdio_wr_data  <= '0;
+    end else begin
+      seq_restart <= apply_write ? wdata_q[15:8] : '0;
+      mdio_start  <= write_strobe && command_select && !mdio_busy;
+      if (write_strobe && command_select && !mdio_busy) begin
+        mdio_read     <= wdata_q[31];
+        mdio_bus      <= wdata_q[28];
+        mdio_phy_addr <= wdata_q[25:21];
+        mdio_reg_addr <= wdata_q[20:16];
+        mdio_wr_data  <= wdata_q[15:0];
+      end
+    end
+
+endmodule

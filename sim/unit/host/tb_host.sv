@@ -1,0 +1,521 @@
+// Unit testbench of the host bus through its QSPI pins, with the real table and counters.
+`timescale 1ns / 1ps
+module tb_host;
+  import mdf_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  always #5 clk = !clk;
+
+  logic sys_rst = 1'b1;
+  logic rst = 1'b1;
+
+  // QSPI BUS
+  logic       qspi_sclk = 1'b0;
+  logic       qspi_cs_n = 1'b1;
+  logic [3:0] master_out = '0;
+  logic       master_oe = 1'b0;
+  logic [3:0] qspi_io_out;
+  logic       qspi_io_oe;
+  wire  [3:0] qspi_io = master_oe ? master_out : qspi_io_oe ? qspi_io_out : 4'bzzzz;
+
+  // DEVICE SIDE
+  global_cfg_t            global_cfg;
+  arb_cfg_t               arb_cfg;
+  port_cfg_t [7:0]        port_cfg;
+  logic [7:0]             seq_restart;
+  logic [3:0]             phy_reset;
+  logic                   irq;
+  logic                   table_write, table_read, table_done;
+  slot_index_t            table_index;
+  slot_t                  table_slot, table_rd_slot;
+  logic                   stats_read, stats_done;
+  logic [12:0]            stats_instr;
+  logic [31:0]            stats_rd_data;
+  logic [8:0]             gaplog_rd_addr;
+  logic [31:0]            gaplog_rd_data;
+  logic [1:0]             mdc, mdio_out, mdio_oe;
+  logic [1:0]             mdio_in;
+  logic [1:0][14:0][31:0] line_counters;
+  logic [5:0][31:0]       arb_counters;
+  logic [31:0]            expected_session;
+  logic [63:0]            expected_seq;
+  logic [1:0][1:0]        line_state;
+  logic [7:0][5:0][31:0]  port_counters;
+  logic [7:0][63:0]       port_next_seq;
+  logic [7:0][4:0]        port_status;
+  logic [1:0]             line_up;
+  logic                   event_gap = 1'b0, event_line_down = 1'b0, event_line_up = 1'b0;
+  logic                   event_resync = 1'b0, event_session = 1'b0, event_sub_link = 1'b0;
+
+  mdf_host dut (
+    .qspi_io_in (qspi_io),
+    .*
+  );
+
+  logic        lk_req_valid = 1'b0;
+  logic [63:0] lk_req_symbol = '0;
+  logic        lk_rsp_valid, lk_rsp_hit;
+  logic [7:0]  lk_rsp_bitmap;
+  logic [12:0] lk_rsp_instr;
+
+  mdf_lookup u_lookup (
+    .clk          (clk),
+    .rst          (rst),
+    .req_valid    (lk_req_valid),
+    .req_symbol   (lk_req_symbol),
+    .rsp_valid    (lk_rsp_valid),
+    .rsp_hit      (lk_rsp_hit),
+    .rsp_bitmap   (lk_rsp_bitmap),
+    .rsp_instr    (lk_rsp_instr),
+    .host_write   (table_write),
+    .host_read    (table_read),
+    .host_index   (table_index),
+    .host_slot    (table_slot),
+    .host_done    (table_done),
+    .host_rd_slot (table_rd_slot)
+  );
+
+  mdf_stats u_stats (
+    .clk          (clk),
+    .rst          (rst),
+    .hit_valid    (lk_rsp_valid && lk_rsp_hit),
+    .hit_instr    (lk_rsp_instr),
+    .host_read    (stats_read),
+    .host_instr   (stats_instr),
+    .host_done    (stats_done),
+    .host_rd_data (stats_rd_data)
+  );
+
+  // gap log, data one cycle after the address
+  logic [31:0] gaplog [512];
+  always_ff @(posedge clk) gaplog_rd_data <= gaplog[gaplog_rd_addr];
+
+  // STATUS INPUTS
+  initial begin
+    for (int line = 0; line < 2; line++)
+      for (int i = 0; i < 15; i++) line_counters[line][i] = 32'h1100_0000 + 32'(line << 16) + 32'(i);
+    for (int i = 0; i < 6; i++) arb_counters[i] = 32'h2200_0000 + 32'(i);
+    for (int port = 0; port < 8; port++) begin
+      for (int i = 0; i < 6; i++) port_counters[port][i] = 32'h3300_0000 + 32'(port << 8) + 32'(i);
+      port_next_seq[port] = 64'h4400_0000_0000_0000 + 64'(port);
+      port_status[port] = 5'(port + 3);
+    end
+    for (int i = 0; i < 512; i++) gaplog[i] = 32'h5500_0000 + 32'(i);
+    expected_session = 32'h6600_0001;
+    expected_seq = 64'h7700_0000_0000_0010;
+    line_state = 4'b1001;
+    line_up = 2'b01;
+  end
+
+  // CHECKS
+  int errors = 0, checks = 0;
+
+  task automatic expect_equal(input string what, input logic [31:0] got, input logic [31:0] want);
+    checks++;
+    if (got !== want) begin
+      errors++;
+      $display("ERROR %s: got %h, expected %h (t=%0t)", what, got, want, $time);
+    end
+  endtask
+
+  // no two drivers on the QSPI data lines
+  always @(qspi_io_oe, master_oe)
+    if (qspi_io_oe && master_oe) begin
+      errors++;
+      $display("ERROR bus contention at t=%0t", $time);
+    end
+
+  // QSPI MASTER
+  realtime half_period = 20.0;                      // 25 MHz
+
+  task automatic clock_nibble_out(input logic [3:0] nibble);
+    master_out = nibble;
+    #(half_period);
+    qspi_sclk = 1'b1;
+    #(half_period);
+    qspi_sclk = 1'b0;
+  endtask
+
+  task automatic clock_nibble_in(output logic [3:0] nibble);
+    #(half_period);
+    nibble = qspi_io;
+    qspi_sclk = 1'b1;
+    #(half_period);
+    qspi_sclk = 1'b0;
+  endtask
+
+  task automatic header(input logic [7:0] command, input logic [23:0] address);
+    logic [31:0] bits;
+    bits = {command, address};
+    qspi_cs_n = 1'b0;
+    master_oe = 1'b1;
+    for (int i = 7; i >= 0; i--) clock_nibble_out(bits[4*i +: 4]);
+  endtask
+
+  // CS_N rises at the falling edge after the last rising edge, the earliest legal time
+  task automatic end_transfer;
+    master_oe = 1'b0;
+    qspi_cs_n = 1'b1;
+    #(2 * half_period);
+  endtask
+
+  task automatic qspi_write(input logic [23:0] address, input logic [31:0] words [$]);
+    header(QSPI_CMD_WRITE, address);
+    foreach (words[w])
+      for (int i = 7; i >= 0; i--) clock_nibble_out(words[w][4*i +: 4]);
+    end_transfer();
+  endtask
+
+  task automatic qspi_read(input logic [23:0] address, input int count, output logic [31:0] words [$]);
+    logic [3:0] nibble;
+    logic [31:0] word;
+    header(QSPI_CMD_READ, address);
+    master_oe = 1'b0;
+    repeat (8) clock_nibble_in(nibble);
+    words = {};
+    repeat (count) begin
+      for (int i = 7; i >= 0; i--) begin
+        clock_nibble_in(nibble);
+        word[4*i +: 4] = nibble;
+      end
+      words.push_back(word);
+    end
+    end_transfer();
+  endtask
+
+  task automatic write_word(input logic [23:0] address, input logic [31:0] data);
+    logic [31:0] words [$];
+    words = {data};
+    qspi_write(address, words);
+  endtask
+
+  task automatic read_word(input logic [23:0] address, output logic [31:0] data);
+    logic [31:0] words [$];
+    qspi_read(address, 1, words);
+    data = words[0];
+  endtask
+
+  task automatic check_word(input string what, input logic [23:0] address, input logic [31:0] want);
+    logic [31:0] data;
+    read_word(address, data);
+    expect_equal(what, data, want);
+  endtask
+
+  // MDIO PHY MODEL
+  // answers reads with {phy, register} repeated and records writes
+  logic [1:0] mdio_phy_out = '1;
+  logic [1:0] mdio_phy_oe = '0;
+  logic [31:0] mdio_last_write [2];
+
+  assign mdio_in[0] = mdio_oe[0] ? mdio_out[0] : mdio_phy_oe[0] ? mdio_phy_out[0] : 1'b1;
+  assign mdio_in[1] = mdio_oe[1] ? mdio_out[1] : mdio_phy_oe[1] ? mdio_phy_out[1] : 1'b1;
+
+  for (genvar bus = 0; bus < 2; bus++) begin : g_phy
+    initial begin
+      logic [63:0] frame;
+      forever begin
+        int ones;
+        ones = 0;
+        while (ones < 32) begin
+          @(posedge mdc[bus]);
+          ones = mdio_in[bus] ? ones + 1 : 0;
+        end
+        frame = '1;
+        do begin
+          @(posedge mdc[bus]);
+          frame = {frame[62:0], mdio_in[bus]};
+        end while (frame[1:0] != 2'b01);
+        repeat (12) begin
+          @(posedge mdc[bus]);
+          frame = {frame[62:0], mdio_in[bus]};
+        end
+        if (frame[11:10] == 2'b10) begin
+          logic [15:0] value;
+          value = {3'b101, frame[9:5], 3'b011, frame[4:0]};
+          @(posedge mdc[bus]);                      // first turnaround bit
+          #150 mdio_phy_oe[bus] = 1'b1;
+          mdio_phy_out[bus] = 1'b0;
+          for (int i = 15; i >= 0; i--) begin
+            @(posedge mdc[bus]);
+            #150 mdio_phy_out[bus] = value[i];
+          end
+          @(posedge mdc[bus]);
+          #150 mdio_phy_oe[bus] = 1'b0;
+        end else begin
+          repeat (18) begin
+            @(posedge mdc[bus]);
+            frame = {frame[62:0], mdio_in[bus]};
+          end
+          mdio_last_write[bus] = frame[31:0];
+        end
+      end
+    end
+  end
+
+  // LOOKUP PORT
+  task automatic lookup(input logic [63:0] symbol, output logic hit, output logic [12:0] instr);
+    @(negedge clk);
+    lk_req_valid = 1'b1;
+    lk_req_symbol = symbol;
+    @(negedge clk);
+    lk_req_valid = 1'b0;
+    while (!lk_rsp_valid) @(negedge clk);
+    hit = lk_rsp_hit;
+    instr = lk_rsp_instr;
+  endtask
+
+  function automatic logic [9:0] hash0(input logic [63:0] symbol);
+    logic [31:0] crc;
+    crc = '1;
+    for (int i = 0; i < 8; i++) begin
+      crc ^= {24'h0, symbol[63 - 8*i -: 8]};
+      repeat (8) crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    end
+    crc = ~crc;
+    return crc[9:0];
+  endfunction
+
+  // TESTS
+  logic [31:0] data;
+  logic [31:0] words [$];
+  logic [31:0] got [$];
+  logic        hit;
+  logic [12:0] instr;
+  logic [31:0] slot_word;
+  int          restarts = 0;
+
+  always @(posedge clk) if (|seq_restart) restarts++;
+
+  initial begin
+    #33;
+    sys_rst = 1'b0;
+    #40;
+    @(posedge clk);
+    rst = 1'b0;
+
+    // access in the first cycle after the resets end
+    check_word("ID", 24'h000000, 32'h4D44_4631);
+    check_word("VERSION", 24'h000004, 32'h0001_0000);
+    check_word("UNIT_UDP reset", 24'h00002C, 32'h0040_0000);
+    check_word("GAP_TIMEOUT reset", 24'h000040, 32'd30);
+    check_word("RESYNC_TIMEOUT reset", 24'h000044, 32'd100000);
+    check_word("MAX_PAYLOAD reset", 24'h001318, 32'd1456);
+    check_word("FLUSH_TIMEOUT reset", 24'h001720, 32'd1000);
+    check_word("unmapped", 24'h000050, 32'h0);
+    check_word("STATUS", 24'h000008, {15'h0, 1'b0, 8'b0101_0101, 6'h0, 2'b01});
+
+    // one-word and three-word writes with CS_N raised at once, read back
+    write_word(24'h000014, 32'hFFFF_FFFF);
+    check_word("IRQ_ENABLE", 24'h000014, 32'h0000_003F);
+    words = {32'h0000_A1B2, 32'hC3D4_E5F6, 32'h0A00_0001};
+    qspi_write(24'h000020, words);
+    qspi_read(24'h000020, 3, got);
+    expect_equal("UNIT_MAC_HI burst", got[0], 32'h0000_A1B2);
+    expect_equal("UNIT_MAC_LO burst", got[1], 32'hC3D4_E5F6);
+    expect_equal("UNIT_IP burst", got[2], 32'h0A00_0001);
+    expect_equal("global_cfg before APPLY", 32'(global_cfg.unit_ip), 32'h0);
+
+    // counters in one long burst
+    qspi_read(24'h000100, 32, got);
+    for (int i = 0; i < 15; i++) begin
+      expect_equal("line A counter", got[i], line_counters[0][i]);
+      expect_equal("line B counter", got[16 + i], line_counters[1][i]);
+    end
+    expect_equal("line A gap", got[15], 32'h0);
+    qspi_read(24'h000180, 10, got);
+    for (int i = 0; i < 5; i++) expect_equal("arbiter counter", got[i], arb_counters[i]);
+    expect_equal("EXPECTED_SESSION", got[5], expected_session);
+    expect_equal("EXPECTED_SEQ_HI", got[6], expected_seq[63:32]);
+    expect_equal("EXPECTED_SEQ_LO", got[7], expected_seq[31:0]);
+    expect_equal("GAP_LOG_COUNT", got[8], arb_counters[5]);
+    expect_equal("LINE_STATE", got[9], 32'h9);
+
+    // the low word is the one latched by the high word
+    read_word(24'h000198, data);
+    expected_seq = 64'h7700_0001_0000_0020;
+    check_word("EXPECTED_SEQ_LO latched", 24'h00019C, 32'h0000_0010);
+    check_word("EXPECTED_SEQ_HI", 24'h000198, 32'h7700_0001);
+    check_word("EXPECTED_SEQ_LO relatched", 24'h00019C, 32'h0000_0020);
+
+    // port registers, clamp, APPLY and restart
+    write_word(24'h001518, 32'd5);
+    check_word("MAX_PAYLOAD low clamp", 24'h001518, 32'd24);
+    write_word(24'h001518, 32'd5000);
+    check_word("MAX_PAYLOAD high clamp", 24'h001518, 32'd1456);
+    words = {32'h1, 32'h0000_0200, 32'h0304_0506, 32'hC0A8_0105, 32'h0000_4E21, 32'h0000_0007,
+             32'd200, 32'd4, 32'd5000};
+    qspi_write(24'h001500, words);
+    qspi_read(24'h001500, 9, got);
+    foreach (words[i]) expect_equal("port 5 shadow", got[i], i == 6 ? 32'd200 : words[i]);
+    expect_equal("port_cfg before APPLY", 32'(port_cfg[5].max_payload), 32'd1456);
+    write_word(24'h000018, 32'h0001_2020);
+    #200;
+    expect_equal("port 5 applied", 32'(port_cfg[5].max_payload), 32'd200);
+    expect_equal("port 5 enable", 32'(port_cfg[5].enable), 32'd1);
+    expect_equal("port 5 address", port_cfg[5].dst_ip, 32'hC0A8_0105);
+    expect_equal("port 4 untouched", 32'(port_cfg[4].enable), 32'd0);
+    expect_equal("global applied", global_cfg.unit_ip, 32'h0A00_0001);
+    expect_equal("sequence restarts", 32'(restarts), 32'd1);
+    qspi_read(24'h001540, 9, got);
+    for (int i = 0; i < 6; i++) expect_equal("port counter", got[i], port_counters[5][i]);
+    expect_equal("NEXT_SEQ_HI", got[6], port_next_seq[5][63:32]);
+    expect_equal("NEXT_SEQ_LO", got[7], port_next_seq[5][31:0]);
+    expect_equal("PORT_STATUS", got[8], 32'(port_status[5]));
+
+    // table: one burst stages and commits a slot, which a lookup then finds
+    slot_word = {18'h0, 1'b0, hash0("AAPL    "), 3'd2};
+    words = {"AAPL", "    ", 32'h8123_0542, slot_word};
+    qspi_write(24'h000800, words);
+    #200;
+    lookup("AAPL    ", hit, instr);
+    expect_equal("lookup after commit", {hit, 19'h0, instr}, {1'b1, 19'h0, 13'h0123});
+    write_word(24'h000810, slot_word);
+    qspi_read(24'h000814, 3, got);
+    expect_equal("TABLE_RD_KEY_HI", got[0], "AAPL");
+    expect_equal("TABLE_RD_KEY_LO", got[1], "    ");
+    expect_equal("TABLE_RD_ENTRY", got[2], 32'h8123_0542);
+    write_word(24'h00080C, 32'h0000_0007);
+    check_word("bad slot index", 24'h00000C, 32'h4);
+    write_word(24'h00000C, 32'h4);
+    check_word("HOST_ERROR cleared", 24'h00000C, 32'h0);
+
+    // statistics of the instrument found above
+    repeat (5) lookup("AAPL    ", hit, instr);
+    qspi_read(24'h100000 + 24'(4 * 'h123), 2, got);
+    expect_equal("statistics", got[0], 32'd6);
+    expect_equal("statistics next", got[1], 32'd0);
+
+    // gap log
+    qspi_read(24'h020000 + 24'h7F0, 4, got);
+    for (int i = 0; i < 4; i++) expect_equal("gap log", got[i], gaplog[508 + i]);
+
+    // interrupts
+    @(negedge clk) event_gap = 1'b1;
+    @(negedge clk) event_gap = 1'b0;
+    repeat (3) @(negedge clk);
+    expect_equal("irq", 32'(irq), 32'd1);
+    check_word("IRQ_STATUS", 24'h000010, 32'h1);
+    write_word(24'h000010, 32'h1);
+    #200;
+    expect_equal("irq cleared", 32'(irq), 32'd0);
+
+    // MDIO write and read on both buses
+    write_word(24'h000900, {1'b0, 2'b00, 1'b1, 2'b00, 5'd3, 5'd9, 16'hBEEF});
+    do read_word(24'h000904, data); while (data[31]);
+    expect_equal("MDIO write frame", mdio_last_write[1], {2'b01, 2'b01, 5'd3, 5'd9, 2'b10, 16'hBEEF});
+    write_word(24'h000900, {1'b1, 2'b00, 1'b0, 2'b00, 5'd6, 5'd2, 16'h0});
+    do read_word(24'h000904, data); while (data[31]);
+    expect_equal("MDIO read", data, {16'h0, 3'b101, 5'd6, 3'b011, 5'd2});
+
+    // a word cut short by CS_N is dropped, and the next transfer is whole
+    header(QSPI_CMD_WRITE, 24'h000014);
+    for (int i = 7; i >= 3; i--) clock_nibble_out(4'h0);
+    end_transfer();
+    check_word("cut word dropped", 24'h000014, 32'h3F);
+
+    // a read faster than the core can answer returns the pattern and sets HOST_ERROR bit 0
+    half_period = 4.0;
+    read_word(24'h100000, data);
+    half_period = 20.0;
+    expect_equal("not ready pattern", data, HOST_READ_NOT_READY);
+    check_word("HOST_ERROR not ready", 24'h00000C, 32'h1);
+    write_word(24'h00000C, 32'h1);
+
+    // core reset with a write pending: not performed, reported lost, next access works
+    write_word(24'h00001C, 32'h5);
+    header(QSPI_CMD_WRITE, 24'h00001C);
+    for (int i = 7; i >= 0; i--) clock_nibble_out(4'(i == 0 ? 4'hA : 0));
+    rst = 1'b1;
+    end_transfer();
+    repeat (10) @(posedge clk);
+    rst = 1'b0;
+    check_word("write lost to core reset", 24'h00001C, 32'h5);
+    check_word("HOST_ERROR lost", 24'h00000C, 32'h2);
+    write_word(24'h00000C, 32'h2);
+
+    // core reset with a read pending: the pattern and a lost access
+    header(QSPI_CMD_READ, 24'h000000);
+    master_oe = 1'b0;
+    fork
+      begin
+        rst = 1'b1;
+        #200;
+        rst = 1'b0;
+      end
+      begin
+        logic [3:0] nibble;
+        repeat (8) clock_nibble_in(nibble);
+        for (int i = 7; i >= 0; i--) begin
+          clock_nibble_in(nibble);
+          data[4*i +: 4] = nibble;
+        end
+      end
+    join
+    end_transfer();
+    expect_equal("read across core reset", data, HOST_READ_NOT_READY);
+    read_word(24'h00000C, data);
+    expect_equal("HOST_ERROR after read across reset", data & 32'h2, 32'h2);
+    write_word(24'h00000C, 32'h3);
+    check_word("settings kept through core reset", 24'h001518, 32'd200);
+
+    // access whose request reaches the core in the first cycle after its reset
+    rst = 1'b1;
+    header(QSPI_CMD_READ, 24'h000004);
+    master_oe = 1'b0;
+    @(posedge clk);
+    rst = 1'b0;
+    begin
+      logic [3:0] nibble;
+      repeat (8) clock_nibble_in(nibble);
+      for (int i = 7; i >= 0; i--) begin
+        clock_nibble_in(nibble);
+        data[4*i +: 4] = nibble;
+      end
+    end
+    end_transfer();
+    // either outcome is legal here, but a lost read must be reported
+    if (data == HOST_READ_NOT_READY) check_word("lost read reported", 24'h00000C, 32'h2);
+    else expect_equal("read in first cycles after core reset", data, 32'h0001_0000);
+    write_word(24'h00000C, 32'h3);
+    check_word("access after core reset", 24'h000004, 32'h0001_0000);
+
+    // system reset in mid-transfer, then the first transfer after it
+    header(QSPI_CMD_WRITE, 24'h000014);
+    clock_nibble_out(4'h0);
+    sys_rst = 1'b1;
+    rst = 1'b1;
+    end_transfer();
+    #50;
+    sys_rst = 1'b0;
+    #30;
+    @(posedge clk);
+    rst = 1'b0;
+    check_word("IRQ_ENABLE after system reset", 24'h000014, 32'h0);
+    check_word("MAX_PAYLOAD after system reset", 24'h001518, 32'd1456);
+    write_word(24'h000014, 32'h2A);
+    check_word("write after system reset", 24'h000014, 32'h2A);
+
+    // back-to-back bursts of writes and reads at 25 MHz with no idle time
+    for (int n = 0; n < 20; n++) begin
+      logic [31:0] mask [8] = '{32'hFFFF, '1, '1, 32'hFF_FFFF, '1, '1, '1, 32'h0};
+      words = {};
+      for (int i = 0; i < 8; i++) words.push_back($urandom);
+      qspi_write(24'h000020, words);
+      qspi_read(24'h000020, 8, got);
+      foreach (words[i]) expect_equal("burst", got[i], words[i] & mask[i]);
+    end
+
+    $display("%0d checks, %0d errors", checks, errors);
+    if (errors == 0) $display("PASS");
+    else $display("FAIL");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL, time-out");
+    $finish;
+  end
+
+endmodule

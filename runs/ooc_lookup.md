@@ -1,0 +1,56 @@
+# Out-of-context timing of the symbol table lookup
+
+The lookup was placed and routed alone at 133 MHz, a third above the 100 MHz core clock. It passes on all four seeds tried, with at least 16% to spare.
+
+## Commands
+
+```
+yosys -p "read_slang rtl/mdf_pkg.sv rtl/lookup/mdf_lookup.sv --top mdf_lookup; \
+          synth_ecp5 -nowidelut -top mdf_lookup -json build/D/mdf_lookup.json; stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+  --freq 133 --seed N --json build/D/mdf_lookup.json --log build/D/pnr_lookup_sN.log
+```
+
+## Result
+
+| item | value |
+|---|---|
+| DP16KD | 50 (1,024 x 18, one per slice, nothing else in block RAM) |
+| LUT4 | 1,846 (1,848 TRELLIS_COMB after packing) |
+| flip-flops | 2,477 |
+| Fmax, seeds 1 to 4 | 165.67, 163.88, 159.49, 154.49 MHz |
+
+The worst path on every seed is a block RAM read into its output register in the fabric:
+
+```
+Info:   clk-to-q  4.85  4.85 Source g_bank[1].g_way[0].g_slice[4].ram.0.0.DOA6
+Info:    routing  1.62  6.47 Net g_bank[1].g_way[0].g_slice[4].ram_data[6] (87,70) -> (79,57)
+Info: Max frequency for clock 'clk': 154.49 MHz (PASS at 133.00 MHz)
+```
+
+## Cause and fix
+
+The first layout registered the key, hashed it in the next cycle, and left one cycle after the slice compares to combine the ten way hits and pick the winner. The 50 block RAMs fill most of one 52-site EBR row, which runs across the whole die, so that last cycle began with a hop of up to 51 columns (2.85 ns) and then ran five LUT levels. It passed on some seeds and failed on others:
+
+```
+Info:   clk-to-q  0.46  0.46 Source stage5_match_TRELLIS_FF_Q_26.Q
+Info:    routing  2.85  3.31 Net stage5_match[23] (31,48) -> (82,48)
+ERROR: Max frequency for clock 'clk': 122.67 MHz (FAIL at 133.00 MHz)
+```
+
+Finishing the way compare beside the block RAMs instead (one registered hit per way) moved the hop into the compare cycle, because the five block RAMs of one way are not placed together. Its worst path ran 35 columns between two slices of one way (145.62 MHz on seed 1). Its runs on other seeds were not kept.
+
+The fix takes the hash from `req_symbol` before the first register. The XOR trees are three LUT levels. The cycle saved now carries the slice results from the EBR row to the select logic with only a four-input AND per way, and the priority select has registered way hits as inputs. The requester must drive `req_symbol` and `req_valid` straight from registers.
+
+| layout | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| combine and select in one cycle | 122.67 | 147.38 | 140.45 | 151.70 |
+| hash before the first register, gather cycle | 165.67 | 163.88 | 159.49 | 154.49 |
+
+The hash was first written as the bitwise CRC loop. Yosys kept it as a deep mux chain (48.84 MHz, with the worst path from the key register to the bucket address), so the masks of the CRC are now worked out at elaboration and each hash bit is one parity tree.
+
+## Not checked or open
+
+- Out of context, the paths from the input ports are not timed, so the hash tree after `req_symbol` does not appear in the runs above. With a register placed in front of `req_valid` and `req_symbol` in a wrapper kept out of the repository, seed 1 gave 153.47 MHz. Its worst path was again a block RAM read, so the hash tree is not the limit. The arbiter's own path into `req_symbol` is not covered by this.
+- Yosys 0.69 maps DP16KD with REGMODE NOREG only (brams_map_16kd.v), so the output register of each slice is a fabric flip-flop, and the 4.85 ns clock-to-output of the block RAM sets Fmax. A DP16KD instance with REGMODE_A "OUTREG" measured 0.86 ns in a one-RAM test. It needs a DP16KD declaration that read_slang can see and a netlist model that honours REGMODE, so we have not used it.
+- The key copies and bucket address copies survive synthesis only because of the keep attribute on their always_ff blocks. Without it opt_merge folds them back into one register.
