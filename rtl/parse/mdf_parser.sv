@@ -28,4 +28,685 @@ module mdf_parser
   // MSG_CRC_ERRORS, MALFORMED, MESSAGES, BUFFER_DROPS, DISCARDED
   output logic [10:0][31:0] counters
 );
+
+  localparam int DESC_DEPTH   = 64;
+  localparam int RUNT_BYTES   = 60;             // 64-byte minimum frame less its FCS
+  localparam int VERDICT_WORD = 10;             // first word after the UDP header fields
+  localparam int ROW_BITS     = 72;             // descriptor queue row, two block RAMs wide
+  localparam int DESC_BITS    = $bits(msg_desc_t);
+
+  typedef enum logic [1:0] {IDLE, HEADER, PAYLOAD, SKIP} phase_t;
+
+  typedef struct packed {
+    phase_t      phase;
+    logic [3:0]  word_index;                    // saturates at 15
+
+    // frame checks
+    logic        eth_ok;
+    logic        verihl_ok;
+    logic        frag_ok;
+    logic        proto_ok;
+    logic        group_ok;
+    logic        port_ok;
+    logic        len_ok;
+    logic        csum_ok;
+    logic [19:0] csum;                          // IPv4 header sum before folding
+    logic [15:0] total_len;
+    logic [15:0] dst_hi;
+    logic [15:0] udp_len;
+
+    // packet
+    logic [31:0] session;
+    logic [63:0] seq;                           // number of the current message
+    logic        first_msg;
+    logic [15:0] remaining;                     // messages of the count not yet begun
+    logic        last_counted;                  // remaining is zero
+    logic [15:0] room;                          // payload bytes from the start of this message
+    logic [7:0]  room_cap;                      // room, at most 255
+    logic [15:0] after;                         // payload bytes after this message
+
+    // message
+    logic        in_header;                     // packet header, checked like a message
+    logic        first_word;                    // this word completes the length field
+    logic        check;                         // length checks and buffer decision
+    logic        ends_here;                     // last byte of the message is in this word
+    logic        accepted;                      // message is being kept in the buffer
+    logic [1:0]  shift;                         // lane of the first byte
+    logic [7:0]  left;                          // bytes left from the start of this word
+    logic [3:0]  trailing;                      // lanes after the last byte in the last word
+    logic [15:0] crc;
+    logic [1:0]  word_count;
+    logic        length_ok;                     // format checks of the length field
+    logic        fits;                          // buffer space for the whole message
+    logic [7:0]  length;
+    logic [7:0]  msg_type;
+    logic [63:0] symbol;
+    logic [9:0]  base;                          // buffer pointer of the first word, with wrap bit
+    logic [8:0]  wr_addr;
+  } parse_t;
+
+  typedef struct packed {
+    logic        frame;
+    logic        fcs_error;
+    logic        rx_error;
+    logic        filtered;
+    logic        ip_error;
+    logic        malformed;
+    logic        buffer_drop;
+    logic        discard;
+    logic        discard_one;                   // the message in progress is lost as well
+  } events_t;
+
+  // INPUT REGISTER
+  // The FIFO data comes straight from its block RAM, so it is registered before any decode.
+  logic        cur_valid;
+  rx_word_t    cur;
+  logic [23:0] prev;                            // previous word of the frame, lanes 1 to 3
+  logic        extra_pending;                   // last word of a message waits for the write port
+  logic        go;
+
+  assign go         = cur_valid && !extra_pending && !line_reset;
+  assign fifo_ready = !rst && (line_reset || !cur_valid || !extra_pending);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                           cur_valid <= 1'b0;
+    else if (line_reset)               cur_valid <= 1'b0;
+    else if (fifo_valid && fifo_ready) cur_valid <= 1'b1;
+    else if (go)                       cur_valid <= 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (fifo_valid && fifo_ready) cur <= fifo_word;
+    if (go) prev <= cur.data[23:0];
+  end
+
+  function automatic logic [3:0] trailing_lanes(input logic [1:0] left_low);
+    case (left_low)
+      2'd1:    return 4'b1110;
+      2'd2:    return 4'b1100;
+      2'd3:    return 4'b1000;
+      default: return 4'b0000;
+    endcase
+  endfunction
+
+  // WORD DECODE
+  parse_t      p;
+  parse_t      pn;
+  phase_t      phase;                           // parse phase of this word
+  logic [31:0] word;
+  logic        status;
+  logic [2:0]  tail_bytes;
+  logic [31:0] aligned;                         // message bytes moved to the buffer word
+  logic [31:0] spill;                           // bytes from lane shift on, last word of a message
+  logic [15:0] length_field;
+  logic [7:0]  carry_bytes;
+  logic [15:0] crc_word;
+  logic [15:0] crc_trailing;                    // over the bytes after the message, from zero
+  logic [1:0]  start_lane;
+  logic [15:0] crc_start;
+  logic [16:0] csum_fold;
+  logic [15:0] csum_final;
+
+  assign word         = cur.data;
+  assign status       = cur.sof && cur.eof;
+  assign length_field = aligned[31:16];
+  assign tail_bytes   = (!cur.eof || cur.tail == 2'd0) ? 3'd4 : {1'b0, cur.tail};
+  assign carry_bytes  = (p.shift == 2'd0) ? 8'd0 : 8'd4 - {6'd0, p.shift};
+  assign start_lane   = (phase == HEADER) ? 2'd2 : p.left[1:0];
+  assign csum_fold    = {1'b0, p.csum[15:0]} + {13'd0, p.csum[19:16]};
+  assign csum_final   = csum_fold[15:0] + {15'd0, csum_fold[16]};
+
+  // The CRC over the message bytes of the last word is zero exactly when the CRC over the whole
+  // word equals the CRC of the bytes after the message from a zero start, because the CRC is
+  // linear. The check then reuses the word CRC.
+  mdf_crc16_step crc_step (.crc(p.crc), .data(word), .lanes(4'b1111), .next(crc_word));
+  mdf_crc16_step trailing_step (.crc(16'd0), .data(word), .lanes(p.trailing), .next(crc_trailing));
+
+  always_comb begin
+    case (start_lane)
+      2'd0:    crc_start = 16'hFFFF;
+      2'd1:    crc_start = crc16_word(16'hFFFF, {word[23:0], 8'd0}, 3'd3);
+      2'd2:    crc_start = crc16_word(16'hFFFF, {word[15:0], 16'd0}, 3'd2);
+      default: crc_start = crc16_word(16'hFFFF, {word[7:0], 24'd0}, 3'd1);
+    endcase
+  end
+
+  always_comb
+    case (p.shift)
+      2'd0: aligned = word;
+      2'd1: aligned = {prev[23:0], word[31:24]};
+      2'd2: aligned = {prev[15:0], word[31:16]};
+      2'd3: aligned = {prev[7:0],  word[31:8]};
+    endcase
+
+  always_comb
+    case (p.shift)
+      2'd1:    spill = {word[23:0], 8'd0};
+      2'd2:    spill = {word[15:0], 16'd0};
+      2'd3:    spill = {word[7:0],  24'd0};
+      default: spill = word;
+    endcase
+
+  // PARSE STEP
+  events_t     ev;
+  logic        cut;
+  phase_t      cut_phase;
+  logic        cut_in_header;
+  logic        cut_accepted;
+  logic        cut_begun;                       // a message began in the word that ended the frame
+  logic [3:0]  cut_word_index;
+  logic        cut_eth_ok;
+  logic        reserve;
+  logic        release_msg;
+  logic        wr_en;
+  logic [8:0]  wr_addr;
+  logic        extra_set;
+  logic        end_set;
+  logic        crc_fail;
+  logic        crc_fail_q;
+  logic        after_zero;
+  logic        after_short;
+  logic [9:0]  alloc_ptr;                       // end of the kept messages, with wrap bit
+  logic        space_two;                       // two free words for the unchecked start
+  logic [7:0]  free_bytes;                      // saturated at 255
+  logic [6:0]  desc_used;                       // reserved, queued and presented descriptors
+
+  // A message whose CRC failed ends its packet. The next word has already been parsed by then,
+  // but it can only be the first word of the next message, which changes nothing that lasts,
+  // and its packet events are dropped in the counter stage.
+  assign phase = (crc_fail_q && p.phase == PAYLOAD) ? SKIP : p.phase;
+
+  always_comb begin
+    pn          = p;
+    pn.phase    = phase;
+    ev          = '0;
+    reserve     = 1'b0;
+    release_msg = 1'b0;
+    wr_en       = 1'b0;
+    wr_addr     = p.wr_addr;
+    extra_set   = 1'b0;
+    end_set     = 1'b0;
+
+    // The CRC runs on every word. Where a message or the packet header ends or begins, it is
+    // reseeded from the bytes after that lane, or to 0xFFFF when the next message starts with
+    // the following word.
+    if (go)
+      pn.crc = (phase == HEADER && p.word_index == 4'(VERDICT_WORD))
+               || p.ends_here ? crc_start : crc_word;
+
+    // A frame that lost its end is cut before the next start or status word is parsed.
+    cut            = 1'b0;
+    cut_phase      = phase;
+    cut_in_header  = p.in_header;
+    cut_accepted   = p.accepted;
+    cut_begun      = 1'b0;
+    cut_word_index = p.word_index;
+    cut_eth_ok     = p.eth_ok;
+
+    if (go) begin
+      if (status) begin
+        // frame status from the MAC
+        ev.frame = 1'b1;
+        if (word[RX_STATUS_RX_ERROR] || word[RX_STATUS_OVERFLOW] || word[31:16] < 16'(RUNT_BYTES))
+          ev.rx_error = 1'b1;
+        else if (!word[RX_STATUS_FCS_OK])
+          ev.fcs_error = 1'b1;
+        cut      = phase != IDLE;
+        pn.phase = IDLE;
+
+      end else if (cur.sof) begin
+        cut           = phase != IDLE;
+        pn.phase      = HEADER;
+        pn.word_index = 4'd1;
+        pn.csum       = '0;
+        pn.in_header  = 1'b0;
+        pn.first_word = 1'b0;
+        pn.check      = 1'b0;
+        pn.ends_here  = 1'b0;
+        pn.accepted   = 1'b0;
+
+      end else if (phase != IDLE) begin
+        pn.word_index = p.word_index + {3'd0, p.word_index != 4'd15};
+
+        // header fields
+        if (phase != SKIP)
+          case (p.word_index)
+            4'd3: begin
+              pn.eth_ok    = word[31:16] == 16'h0800;
+              pn.verihl_ok = word[15:8] == 8'h45;
+              pn.csum      = p.csum + {4'd0, word[15:0]};
+            end
+            4'd4: begin
+              pn.total_len = word[31:16];
+              pn.csum      = p.csum + {4'd0, word[31:16]} + {4'd0, word[15:0]};
+            end
+            4'd5: begin
+              pn.frag_ok  = word[29:16] == 14'd0;
+              pn.proto_ok = word[7:0] == 8'd17;
+              pn.csum     = p.csum + {4'd0, word[31:16]} + {4'd0, word[15:0]};
+            end
+            4'd6: pn.csum = p.csum + {4'd0, word[31:16]} + {4'd0, word[15:0]};
+            4'd7: begin
+              pn.dst_hi = word[15:0];
+              pn.csum   = p.csum + {4'd0, word[31:16]} + {4'd0, word[15:0]};
+            end
+            4'd8: begin
+              pn.group_ok = {p.dst_hi, word[31:16]} == group;
+              pn.csum     = p.csum + {4'd0, word[31:16]};
+            end
+            4'd9: begin
+              pn.port_ok = word[31:16] == udp_port;
+              pn.udp_len = word[15:0];
+              pn.len_ok  = p.total_len == word[15:0] + 16'd20
+                           && word[15:0] >= 16'(8 + PKT_HDR_BYTES);
+              pn.csum_ok = csum_final == 16'hFFFF;
+            end
+            4'd10: pn.session[31:16] = word[15:0];
+            4'd11: begin
+              pn.session[15:0] = word[31:16];
+              pn.seq[63:48]    = word[15:0];
+            end
+            4'd12: pn.seq[47:16] = word;
+            4'd13: begin
+              pn.seq[15:0]    = word[31:16];
+              pn.remaining    = word[15:0];
+              pn.last_counted = word[15:0] == 16'd0;
+            end
+            default: ;
+          endcase
+
+        // frame verdict, counted once under the first failing group
+        if (phase == HEADER && p.word_index == 4'(VERDICT_WORD)) begin
+          pn.phase = SKIP;
+          if (!p.eth_ok)
+            ev.filtered = 1'b1;
+          else if (!(p.verihl_ok && p.frag_ok && p.csum_ok))
+            ev.ip_error = 1'b1;
+          else if (!(p.proto_ok && p.group_ok && p.port_ok))
+            ev.filtered = 1'b1;
+          else if (!p.len_ok)
+            ev.ip_error = 1'b1;
+          else begin
+            pn.phase      = PAYLOAD;
+            pn.in_header  = 1'b1;
+            pn.first_word = 1'b0;
+            pn.check      = 1'b0;
+            pn.ends_here  = 1'b0;
+            pn.accepted   = 1'b0;
+            pn.shift      = 2'd2;
+            pn.left       = 8'(PKT_HDR_BYTES - 2);
+            pn.trailing   = trailing_lanes(2'(PKT_HDR_BYTES - 2));
+            pn.after      = p.udp_len - 16'(8 + PKT_HDR_BYTES);
+            pn.first_msg  = 1'b1;
+          end
+        end
+
+        // messages
+        if (phase == PAYLOAD && !(cur.eof && !p.ends_here)) begin
+          if (p.first_word) begin
+            // The first word is written before the length is checked. It lands in free space,
+            // so a message that is then refused leaves nothing behind.
+            pn.first_word     = 1'b0;
+            pn.check          = 1'b1;
+            pn.length_ok      = length_field >= 16'(MSG_MIN_BYTES) && length_field <= 16'(MSG_MAX_BYTES)
+                                && length_field[7:0] <= p.room_cap;
+            pn.fits           = length_field[7:0] <= free_bytes;
+            pn.length         = length_field[7:0];
+            pn.msg_type       = aligned[15:8];
+            pn.seq            = p.first_msg ? p.seq : p.seq + 64'd1;
+            pn.first_msg      = 1'b0;
+            pn.word_count     = 2'd1;
+            pn.base           = alloc_ptr;
+            wr_en             = space_two;
+            wr_addr           = alloc_ptr[8:0];
+            pn.wr_addr        = alloc_ptr[8:0] + 9'd1;
+
+          end else if (p.check && !p.length_ok) begin
+            ev.malformed   = 1'b1;
+            ev.discard     = 1'b1;
+            ev.discard_one = 1'b1;
+            pn.phase       = SKIP;
+
+          end else if (!p.ends_here) begin
+            pn.left       = p.left - 8'd4;
+            pn.ends_here  = p.left <= 8'd8;
+            if (p.check) begin
+              pn.left      = p.length - 8'd8 - carry_bytes;
+              pn.trailing  = trailing_lanes(p.length[1:0] + p.shift);
+              pn.ends_here = 1'b0;
+            end
+            pn.word_count = p.word_count + {1'b0, p.word_count != 2'd3};
+            if (p.word_count == 2'd1) pn.symbol[63:32] = aligned;
+            if (p.word_count == 2'd2) pn.symbol[31:0]  = aligned;
+            wr_en      = p.check ? space_two : p.accepted;
+            pn.wr_addr = p.wr_addr + 9'd1;
+            if (p.check) begin
+              pn.check = 1'b0;
+              pn.after = p.room - {8'd0, p.length};
+              if (p.fits && desc_used < 7'(DESC_DEPTH)) begin
+                reserve     = 1'b1;
+                pn.accepted = 1'b1;
+              end else begin
+                ev.buffer_drop = 1'b1;
+              end
+            end
+
+          end else if (p.left[2:0] <= tail_bytes || !cur.eof) begin
+            // last byte of the message is in this word, its CRC is judged in the next cycle
+            end_set     = 1'b1;
+            wr_en       = p.accepted;
+            extra_set   = p.accepted && p.shift != 2'd0 && p.left[2:0] > {1'b0, p.shift};
+            pn.accepted  = 1'b0;
+            pn.in_header = 1'b0;
+
+            // next message boundary
+            if (after_zero) begin
+              ev.malformed = !p.last_counted;
+              ev.discard   = !p.last_counted;
+              pn.phase     = SKIP;
+            end else if (p.last_counted || after_short) begin
+              ev.malformed = 1'b1;
+              ev.discard   = 1'b1;
+              pn.phase     = SKIP;
+            end else begin
+              pn.remaining    = p.remaining - 16'd1;
+              pn.last_counted = p.remaining == 16'd1;
+              pn.room         = p.after;
+              pn.room_cap     = p.after[15:8] != 8'd0 ? 8'd255 : p.after[7:0];
+              pn.first_word   = 1'b1;
+              pn.shift        = p.left[1:0];
+              pn.ends_here    = 1'b0;
+              cut_begun       = 1'b1;
+            end
+          end
+        end
+
+        // end of frame, cut after its last word is parsed
+        if (cur.eof) begin
+          cut            = pn.phase == HEADER || pn.phase == PAYLOAD;
+          cut_phase      = pn.phase;
+          cut_in_header  = pn.in_header;
+          cut_accepted   = pn.accepted;
+          cut_word_index = pn.word_index;
+          cut_eth_ok     = pn.eth_ok;
+          pn.phase       = IDLE;
+        end
+      end
+    end
+
+    // frame cut short, before its packet ended
+    if (cut) begin
+      if (cut_phase == HEADER) begin
+        if (cut_word_index > 4'd3 && !cut_eth_ok) ev.filtered = 1'b1;
+        else                                      ev.ip_error = 1'b1;
+      end else if (cut_phase == PAYLOAD) begin
+        if (cut_in_header) begin
+          ev.ip_error = 1'b1;
+        end else begin
+          ev.malformed   = 1'b1;
+          ev.discard     = 1'b1;
+          ev.discard_one = !cut_begun;
+          release_msg    = cut_accepted;
+        end
+      end
+      pn.accepted = 1'b0;
+    end
+
+    if (line_reset) begin
+      pn.phase    = IDLE;
+      pn.accepted = 1'b0;
+      release_msg = p.accepted;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) p <= '0;
+    else     p <= pn;
+
+  // A message ends at least four words after its after field is set, so these can lag it.
+  always_ff @(posedge clk) begin
+    after_zero  <= p.after == 16'd0;
+    after_short <= p.after < 16'(MSG_MIN_BYTES);
+  end
+
+  // MESSAGE CRC VERDICT
+  logic        end_q;
+  logic        end_in_header;
+  logic        end_accepted;
+  logic [15:0] end_crc;
+  logic [15:0] end_trailing;
+  logic [15:0] end_remaining;
+  logic [9:0]  end_base;
+  logic        push;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) end_q <= 1'b0;
+    else     end_q <= end_set;
+
+  always_ff @(posedge clk)
+    if (end_set) begin
+      end_in_header <= p.in_header;
+      end_accepted  <= p.accepted;
+      end_crc       <= crc_word;
+      end_trailing  <= crc_trailing;
+      end_remaining <= p.remaining;
+      end_base      <= p.base;
+    end
+
+  assign crc_fail = end_q && end_crc != end_trailing;
+
+  assign push     = end_q && end_accepted && !crc_fail;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) crc_fail_q <= 1'b0;
+    else     crc_fail_q <= crc_fail;
+
+  // BUFFER SPACE
+  // Allocation lags the parse step by a cycle and the space figures by two more. That is safe
+  // because two messages start at least six words apart, a late buf_free_ptr only understates
+  // the space, and a message is released only when its frame ends.
+  logic       reserve_q;
+  logic       release_q;
+  logic [9:0] release_base;
+  logic [5:0] words;
+  logic [9:0] free_words;
+
+  assign words = p.length[7:2] + {5'd0, p.length[1:0] != 2'd0};
+
+  always_ff @(posedge clk)
+    release_base <= crc_fail ? end_base : p.base;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reserve_q  <= 1'b0;
+      release_q  <= 1'b0;
+      alloc_ptr  <= '0;
+      free_words <= 10'(MSG_BUF_WORDS);
+      space_two  <= 1'b1;
+      free_bytes <= 8'd255;
+      desc_used  <= '0;
+    end else begin
+      reserve_q <= reserve;
+      release_q <= release_msg || (crc_fail && end_accepted);
+      if (release_q)      alloc_ptr <= release_base;
+      else if (reserve_q) alloc_ptr <= alloc_ptr + {4'd0, words};
+      free_words <= 10'(MSG_BUF_WORDS) - (alloc_ptr - buf_free_ptr);
+      space_two  <= free_words >= 10'd2;
+      free_bytes <= (free_words >= 10'd64) ? 8'd255 : {free_words[5:0], 2'd0};
+      desc_used  <= desc_used + {6'd0, reserve_q} - {6'd0, release_q}
+                    - {6'd0, desc_valid && desc_pop};
+    end
+
+  // MESSAGE BUFFER
+  // Writes are registered once more before the block RAM. The last word of a message is then
+  // written on the edge that reads its first word at the earliest, which is safe because the
+  // arbiter reads a message from its first word on and a message has at least six words.
+  logic [31:0] buffer_mem [MSG_BUF_WORDS];
+  logic [8:0]  extra_addr;
+  logic [31:0] extra_data;
+  logic        write_en;
+  logic [8:0]  write_addr;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) extra_pending <= 1'b0;
+    else     extra_pending <= extra_set;
+
+  always_ff @(posedge clk) begin
+    extra_addr <= p.wr_addr + 9'd1;
+    extra_data <= spill;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) write_en <= 1'b0;
+    else     write_en <= wr_en || extra_pending;
+
+  always_ff @(posedge clk) begin
+    write_addr <= extra_pending ? extra_addr : wr_addr;
+    write_data <= extra_pending ? extra_data : aligned;
+  end
+
+  always_ff @(posedge clk)
+    if (write_en) buffer_mem[write_addr] <= write_data;
+
+  always_ff @(posedge clk)
+    buf_rd_data <= buffer_mem[buf_rd_addr];
+
+  // DESCRIPTOR QUEUE
+  // Each descriptor takes three rows of a 256 x 72 block RAM. A descriptor goes straight to
+  // the output register when nothing is queued ahead of it. Otherwise it is written over three
+  // cycles, and read back through the RAM output register in four more after the head is popped.
+  msg_desc_t                push_desc;
+  logic [2:0][ROW_BITS-1:0] pending;            // row 0 in the top bits
+  logic                     pending_valid;
+  logic [1:0]               pending_row;
+  logic [6:0]               queue_wr;           // complete descriptors written
+  logic [6:0]               queue_rd;
+  logic                     queue_empty;
+  logic                     take;
+  logic                     bypass;
+  logic                     fetch_start;
+  logic                     fetching;
+  logic [2:0]               fetch_row;
+  logic [5:0]               fetch_index;
+  logic [2*ROW_BITS-1:0]    fetched;
+  logic [ROW_BITS-1:0]      queue_mem [256];
+  logic [7:0]               queue_raddr;
+  logic [ROW_BITS-1:0]      queue_q;
+  logic [ROW_BITS-1:0]      queue_r;            // block RAM output register
+
+  assign push_desc   = '{session: p.session, seq: p.seq, symbol: p.symbol, msg_type: p.msg_type,
+                         length: p.length, addr: end_base[8:0]};
+  assign queue_empty = queue_wr == queue_rd;
+  assign take        = !desc_valid || desc_pop;
+  assign bypass      = take && queue_empty && !pending_valid && !fetching;
+  assign fetch_start = take && !queue_empty && !fetching;
+  assign queue_raddr = fetching ? {fetch_index, fetch_row[1:0]} : {queue_rd[5:0], 2'd0};
+
+  always_ff @(posedge clk)
+    if (pending_valid)
+      queue_mem[{queue_wr[5:0], pending_row}] <= pending[2'd2 - pending_row];
+
+  always_ff @(posedge clk) begin
+    queue_q <= queue_mem[queue_raddr];
+    queue_r <= queue_q;
+  end
+
+  // The registers load before the CRC verdict to keep it off their enables. They are free at
+  // that point, and desc_valid or pending_valid is set only when the CRC has passed.
+  always_ff @(posedge clk) begin
+    if (end_q && end_accepted) pending <= {push_desc, {(3 * ROW_BITS - DESC_BITS){1'b0}}};
+    if (fetching && fetch_row == 3'd2) fetched[2*ROW_BITS-1:ROW_BITS] <= queue_r;
+    if (fetching && fetch_row == 3'd3) fetched[ROW_BITS-1:0]          <= queue_r;
+    if (end_q && end_accepted && bypass)
+      desc <= push_desc;
+    else if (fetching && fetch_row == 3'd4)
+      desc <= msg_desc_t'({fetched, queue_r} >> (3 * ROW_BITS - DESC_BITS));
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pending_valid <= 1'b0;
+      pending_row   <= '0;
+      queue_wr      <= '0;
+      queue_rd      <= '0;
+      fetching      <= 1'b0;
+      fetch_row     <= '0;
+      fetch_index   <= '0;
+      desc_valid    <= 1'b0;
+    end else begin
+      // A descriptor whose CRC failed is dropped before its last row commits it.
+      if (end_q && end_accepted && !bypass) begin
+        pending_valid <= 1'b1;
+        pending_row   <= '0;
+      end else if (crc_fail_q) begin
+        pending_valid <= 1'b0;
+      end else if (pending_valid) begin
+        pending_row <= pending_row + 2'd1;
+        if (pending_row == 2'd2) begin
+          pending_valid <= 1'b0;
+          queue_wr      <= queue_wr + 7'd1;
+        end
+      end
+
+      if (fetch_start) begin
+        fetching    <= 1'b1;
+        fetch_row   <= 3'd1;
+        fetch_index <= queue_rd[5:0];
+        queue_rd    <= queue_rd + 7'd1;
+      end else if (fetching) begin
+        fetch_row <= fetch_row + 3'd1;
+        if (fetch_row == 3'd4) fetching <= 1'b0;
+      end
+
+      if (push && bypass)                     desc_valid <= 1'b1;
+      else if (fetching && fetch_row == 3'd4) desc_valid <= 1'b1;
+      else if (take)                          desc_valid <= 1'b0;
+    end
+
+  // COUNTERS
+  // Packet events are held until the CRC verdict of a message that ended just before them, so
+  // that a failed CRC can replace them.
+  events_t     ev_q;
+  logic [15:0] discard_base_q;
+  logic [9:0]  inc;
+  logic [15:0] discard_amount;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ev_q <= '0;
+    else     ev_q <= ev;
+
+  always_ff @(posedge clk)
+    discard_base_q <= p.remaining;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      inc            <= '0;
+      discard_amount <= '0;
+    end else begin
+      inc[0]  <= ev_q.frame;
+      inc[1]  <= ev_q.fcs_error;
+      inc[2]  <= ev_q.rx_error;
+      inc[3]  <= ev_q.filtered;
+      inc[4]  <= ev_q.ip_error;
+      inc[5]  <= crc_fail && end_in_header;
+      inc[6]  <= crc_fail && !end_in_header;
+      inc[7]  <= ev_q.malformed && !crc_fail && !crc_fail_q;
+      inc[8]  <= push;
+      inc[9]  <= ev_q.buffer_drop && !crc_fail_q;
+      if (crc_fail)
+        discard_amount <= end_in_header ? 16'd0 : end_remaining;
+      else if (ev_q.discard && !crc_fail_q)
+        discard_amount <= discard_base_q + {15'd0, ev_q.discard_one};
+      else
+        discard_amount <= '0;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) counters <= '0;
+    else begin
+      for (int i = 0; i < 10; i++)
+        counters[i] <= counters[i] + {31'd0, inc[i]};
+      counters[10] <= counters[10] + {16'd0, discard_amount};
+    end
+
 endmodule

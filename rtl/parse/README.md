@@ -1,0 +1,57 @@
+# Feed parser
+
+Each line has one parser in the core clock. It reads one RX FIFO word per cycle, checks the frame, the packet header and every message, moves each message to a word boundary of its own message buffer and hands the arbiter a descriptor once the message CRC has passed.
+
+## Pipeline
+
+- The FIFO word is registered first, because it comes straight from the FIFO block RAM.
+- The parse step decodes the headers by word number, tracks message boundaries at any byte lane, rotates message bytes to the buffer word and runs the CRC one word per cycle.
+- The cycle after a message's last word judges its CRC and loads the descriptor.
+
+A descriptor is valid three cycles after the FIFO word with the message's last byte is popped, when nothing is queued ahead of it. The parser reads one word per cycle. A message whose last word needs two buffer writes costs one stall cycle, so the parser keeps at least six of every seven cycles, 343 MB/s against 125 MB/s on the line.
+
+## Message buffer
+
+The buffer is 512 x 32 in one block RAM, used as a ring. A message needs all its words when it starts. The decision is made on the word after the one that completes the length field, against the free space seen from `buf_free_ptr`. The first two words are written before that decision, into free space, so a refused message leaves nothing behind. The descriptors of a line address the ring in order and without holes, each message starting where the one before it ended.
+
+The last word of a message is written on the edge that loads its descriptor, or one edge later. The arbiter must therefore read a message from its first word on, which it does.
+
+## Descriptor queue
+
+The queue holds 64 descriptors. An entry is reserved when a message is accepted and freed when its descriptor is popped or the message fails. Each descriptor takes three rows of a 256 x 72 RAM (two block RAMs), with the head in an output register.
+
+- A descriptor with nothing queued ahead of it goes straight to the output register.
+- Otherwise it is written over three cycles. After a pop the next one is read back in four cycles, so desc_valid is low for four cycles between queued descriptors.
+
+## Counting
+
+Every frame is counted in RX_FRAMES from its status word. The other counters follow the first rule that applies.
+
+| case | counted |
+|---|---|
+| status shows RX_ER, FIFO overflow or under 60 bytes | RX_ERRORS |
+| status shows a bad FCS, none of the above | RX_FCS_ERRORS |
+| EtherType not 0x0800 | FILTERED |
+| IPv4 version and IHL not 0x45, checksum wrong, MF set or offset not 0 | IP_ERRORS |
+| protocol not 17, group or UDP port not this line's | FILTERED |
+| total length not UDP length + 20, or UDP length under 24 | IP_ERRORS |
+| frame ends before the packet header does | IP_ERRORS, or FILTERED if its EtherType was not 0x0800 |
+| packet header CRC wrong | PKT_CRC_ERRORS |
+| message length outside 24 to 128 or past the payload | MALFORMED, DISCARDED for it and every later message of the count |
+| payload ends before the count, or the count ends before the payload | MALFORMED, DISCARDED for the messages of the count not begun |
+| payload has room for less than 24 bytes | MALFORMED, DISCARDED for the messages of the count not begun |
+| message CRC wrong | MSG_CRC_ERRORS, DISCARDED for every later message of the count |
+| frame ends inside a message | MALFORMED, DISCARDED for it and every later message of the count |
+| no buffer space or descriptor entry when the message starts | BUFFER_DROPS, and the rest of the packet goes on |
+| message passed to the arbiter | MESSAGES |
+
+A message dropped for space still has its CRC checked. If that fails it is counted in MSG_CRC_ERRORS as well and the rest of its packet is discarded. The status counters are independent of the others, since messages are passed on before the status word arrives.
+
+## Resets
+
+- `rst` clears the parser, the buffer pointers, the queue and every counter. fifo_ready is low during it.
+- `line_reset` drops the frame in progress and its open message without counting them, and pops FIFO words until it ends. A message whose last word was parsed before it is still judged and delivered, and queued descriptors stay valid.
+
+## Unit testbench
+
+`sim/unit/parser/run.sh` builds `tb_parser` with Verilator and runs it (`SEED` picks the random seed). It compares every descriptor, every buffer word and all eleven counters with a byte-level model of the feed format, and checks the three-cycle latency, the stall rate and the FIFO staying idle during a core reset.
