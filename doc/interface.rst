@@ -136,7 +136,6 @@ address  name              access  reset       fields
 0x0038   FEED_PORT         shadow  0           [15:0] line A UDP port, [31:16] line B UDP port
 0x0040   GAP_TIMEOUT       RW      30          [15:0] core cycles, values above 30 act as 30
 0x0044   RESYNC_TIMEOUT    RW      100000      [23:0] core cycles
-0x0048   REJOIN_TIMEOUT    RW      1000        [23:0] core cycles
 =======  ================  ======  ==========  ======================================================
 
 Line counters
@@ -162,6 +161,7 @@ offset  name                    counts
 0x30    STALE                   stale-session messages dropped
 0x34    LINE_DOWN               line-down events
 0x38    DISCARDED               messages discarded after an earlier CRC or length error in their packet
+0x3C    FLUSHED                 messages dropped undecided: a rejoining line's held messages at the gap timeout
 ======  ======================  ======================================================
 
 Arbiter registers
@@ -278,6 +278,12 @@ gap log read and a gap written to that entry    The four words read may come fro
                                                 before and after and discards entries that may have been overwritten.
 RW1C write and a new event on the same bit      The event wins and the bit stays set (IRQ_STATUS, HOST_ERROR).
 MDIO_COMMAND while MDIO_STATUS shows busy       The command is ignored. The BMC polls busy before each command.
+two host words in flight                        Never at SCLK up to 25 MHz, because the core finishes a word (14 core cycles
+                                                at most, for a table read) before the next one completes (6 SCLK periods). A
+                                                write word that completes while the previous one is outstanding is dropped
+                                                and sets HOST_ERROR bit 1.
+read burst and a latched register               A read burst prefetches the word after the last one read. A burst that ends
+                                                just before EXPECTED_SEQ_HI or a NEXT_SEQ_HI latches its _LO half again.
 ==============================================  ==============================================================================
 
 A host access meets a reset of each domain as follows.
@@ -287,8 +293,10 @@ reset                               outcome for a host access
 ==================================  ==========================================================================================
 sys_rst (power-on or host_reset_n)  The access is lost and the unit drives no read data. The QSPI clock domain leaves reset
                                     asynchronously, so the first transfer after host_reset_n is released is carried out.
-core reset (PLL lock loss)          The access is not carried out, HOST_ERROR bit 1 is set when the reset ends and a read
-                                    returns 0xDEADBEEF. The first access that arrives after the reset ends is carried out.
+core reset (PLL lock loss)          An access in progress, or one that reaches the core during the reset or in its first two
+                                    cycles after it, is not carried out. HOST_ERROR bit 1 is set and a read returns
+                                    0xDEADBEEF. A write cut by the reset may have taken effect in part, and the BMC's repeat
+                                    completes it. Settings, HOST_ERROR, IRQ state, PHY_RESET and table staging are kept.
 TX reset                            Accesses are carried out. PORT_STATUS bit 4 is set, and DROPS_DOWN counts the messages
                                     dropped meanwhile.
 feed receive reset                  Accesses are carried out. LINE_STATE shows the line down and its counters are kept.

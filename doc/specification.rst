@@ -110,32 +110,31 @@ Line arbitration
 
 Each parser hands the arbiter complete messages whose CRC has passed, in line order. A copy is never forwarded before its last byte and CRC have been checked, so no partial or corrupted message ever reaches a port.
 
-The arbiter keeps the expected (session, sequence number), which is unset after a core reset. For the message at the head of a line it decides as follows.
+The arbiter keeps the expected (session, sequence number), which is unset after a core reset. A message (s, q) at the head of a line is behind, expected or ahead of the expected (E, Q).
 
-============================================  ==========================================================
-head message (s, q) against expected (E, Q)   action
-============================================  ==========================================================
-expected unset                                take, expected becomes (s, q + 1)
-s < E                                         drop as stale
-s > E                                         take, expected becomes (s, q + 1), count a session change
-s = E, q = Q                                  take, Q becomes q + 1
-s = E, q < Q                                  drop as duplicate
-s = E, q > Q                                  hold, see below
-============================================  ==========================================================
+===============================  ===========  ==========================================
+head message (s, q)              class        action
+===============================  ===========  ==========================================
+expected unset                   expected     take, expected becomes (s, q + 1)
+s = E, q = Q                     expected     take, Q becomes q + 1
+s < E                            behind       drop as stale
+s = E, q < Q                     behind       drop as duplicate
+s > E, or s = E and q > Q        ahead        hold, see below
+===============================  ===========  ==========================================
 
-Each line is down, rejoining or live. A line that comes up while the other line is live enters rejoining, otherwise it becomes live. A rejoining line becomes live when one of its messages is taken or dropped as a duplicate, when the other line goes down, or when it has held messages for REJOIN_TIMEOUT.
+Each line is down, rejoining or live. A line is down while the link monitor reports it down and the arbiter has no message of it left to decide, so the messages that a line handed over before it was lost are still decided normally. A line that comes up while the other line is live is rejoining, otherwise it is live. A rejoining line becomes live when one of its messages is taken or dropped as behind, and when the other line goes down.
 
-A hold on a live line ends in a gap when any of these holds:
+A hold on a live line ends when any of these holds:
 
-- the other line is not live;
-- the other line's head is also held, and the gap then runs to the lower of the two heads;
+- the other line is down;
+- the other line's head, live or rejoining, is also ahead, and the lower of the two heads in (session, sequence) order is then taken;
 - GAP_TIMEOUT has passed since the hold began.
 
-A gap sets Q to the held message's number, takes that message, counts the gap and the missing numbers, and writes (session, first missing number, count) to the gap log. GAP_TIMEOUT is clamped to the cap of 30 core cycles (300 ns), derived under Latency. A lagging line can therefore fill a gap on the leading line only when it lags by less than the gap timeout.
+The held message is then taken and the expected number becomes (s, q + 1). Within one session this is a gap: it is counted with the number of skipped messages, and (session, first missing number, count) is written to the gap log. A higher session counts as a session change. GAP_TIMEOUT is clamped to the cap of 30 core cycles (300 ns), derived under Latency. A lagging line can therefore fill a gap on the leading line only when it lags by less than the gap timeout.
 
-A hold on a rejoining line does not start the gap timer while the other line is live. Its messages wait in its buffer until the expected number reaches them, so a line that rejoins ahead of the live line causes no gap on it.
+A hold on a rejoining line runs the same timer while the other line is live, but its expiry drops the held message (FLUSHED) instead of declaring a gap. A line that rejoins ahead of the live line thus never moves the expected number past messages that the live line is still delivering, and adds no latency to them. Its messages expire until the lines are within the gap timeout of each other, and the line becomes live when one of its messages is taken. If the live line is lost while the rejoining line is still ahead, the messages that only the lost line had yet to deliver are declared a gap.
 
-When every live line has delivered only duplicates for RESYNC_TIMEOUT since the last take, the next duplicate is taken, Q becomes its number plus 1, and a resynchronization is counted.
+When every live line has delivered only messages behind the expected number for RESYNC_TIMEOUT since the last take, the next such message is taken, the expected number becomes its (s, q + 1), and a resynchronization is counted.
 
 Frames and drops
 ----------------
@@ -217,7 +216,7 @@ A ring holds one frame being sent and one being filled, 2,912 bytes, and keeps 5
 
 A header slot is held from frame close until the frame has been sent. Frames of at least 1,329 bytes use at most six slots of an 8 KB ring, so the slots bind only for frames below 256 bytes on average. With MAX_MESSAGES of 1 at full load, frames of one 24-byte message take 848 ns to send and arrive every 203 ns, so all 32 slots are in use after 42 messages and the port drops by the rule above. The descriptor FIFO to the TX MAC holds at least 32 entries, so the slots are always the limit that is checked.
 
-A message buffer on a live line holds at most the held message, the messages that arrive during the 300 ns cap and the message being written, a few hundred bytes. A rejoining line that leads the live line keeps its messages until the live line catches up or REJOIN_TIMEOUT passes. Its buffer fills after about 14 us (1,400 cycles) of full-rate input, counting the message being written and the word alignment of a 25-byte message. With a larger REJOIN_TIMEOUT that line counts its later messages in BUFFER_DROPS, which costs nothing while the other line is live.
+A message buffer holds at most the held message, the messages that arrive during the 300 ns cap, the messages waiting behind a copy and the message being written, a few hundred bytes, on a live and on a rejoining line alike. A line whose buffer or descriptor queue is full when a message starts counts it in BUFFER_DROPS.
 
 Line loss and rejoin
 --------------------

@@ -73,6 +73,7 @@ package mdf_pkg;
     logic [7:0]  length;                  // on sop
     logic [7:0]  msg_type;                // on sop
     logic [7:0]  bitmap;                  // on sop
+    logic [15:0] csum;                    // on sop, ones'-complement sum of the message from its byte 0
   } bcast_t;
 
   // SETTINGS
