@@ -1,4 +1,6 @@
 // Shared widths, formats and internal bus types of the fanout unit.
+// Not every unit uses every constant.
+/* verilator lint_off UNUSEDPARAM */
 package mdf_pkg;
 
   // SIZES
@@ -42,6 +44,7 @@ package mdf_pkg;
     logic [63:0] symbol;
     logic [7:0]  msg_type;
     logic [7:0]  length;                  // whole message in bytes, 24 to 128
+    logic [15:0] csum;                    // ones'-complement sum of the message from its byte 0
     logic [8:0]  addr;                    // first word in the 512-word buffer
   } msg_desc_t;
 
@@ -137,3 +140,4 @@ package mdf_pkg;
   endfunction
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */

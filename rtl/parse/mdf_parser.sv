@@ -140,7 +140,7 @@ module mdf_parser
   logic [15:0] length_field;
   logic [7:0]  carry_bytes;
   logic [15:0] crc_word;
-  logic [15:0] crc_trailing;                    // over the bytes after the message, from zero
+  logic [15:0] crc_verdict;                     // zero when the message ends in this word with a good CRC
   logic [1:0]  start_lane;
   logic [15:0] crc_start;
   logic [16:0] csum_fold;
@@ -155,11 +155,11 @@ module mdf_parser
   assign csum_fold    = {1'b0, p.csum[15:0]} + {13'd0, p.csum[19:16]};
   assign csum_final   = csum_fold[15:0] + {15'd0, csum_fold[16]};
 
-  // The CRC over the message bytes of the last word is zero exactly when the CRC over the whole
-  // word equals the CRC of the bytes after the message from a zero start, because the CRC is
-  // linear. The check then reuses the word CRC.
+  // The verdict runs the whole word with the lanes after the message cleared. Zero bytes after a
+  // CRC of zero leave it zero and never make a nonzero CRC zero, so the result is zero exactly
+  // when the message CRC is good.
   mdf_crc16_step crc_step (.crc(p.crc), .data(word), .lanes(4'b1111), .next(crc_word));
-  mdf_crc16_step trailing_step (.crc(16'd0), .data(word), .lanes(p.trailing), .next(crc_trailing));
+  mdf_crc16_step verdict_step (.crc(p.crc), .data(word), .lanes(~p.trailing), .next(crc_verdict));
 
   always_comb begin
     case (start_lane)
@@ -472,8 +472,7 @@ module mdf_parser
   logic        end_q;
   logic        end_in_header;
   logic        end_accepted;
-  logic [15:0] end_crc;
-  logic [15:0] end_trailing;
+  logic [3:0]  end_crc_nonzero;                 // per nibble of the verdict
   logic [15:0] end_remaining;
   logic [9:0]  end_base;
   logic        push;
@@ -482,23 +481,73 @@ module mdf_parser
     if (rst) end_q <= 1'b0;
     else     end_q <= end_set;
 
-  always_ff @(posedge clk)
-    if (end_set) begin
-      end_in_header <= p.in_header;
-      end_accepted  <= p.accepted;
-      end_crc       <= crc_word;
-      end_trailing  <= crc_trailing;
-      end_remaining <= p.remaining;
-      end_base      <= p.base;
-    end
+  // These load on every cycle, because they are read only in the cycle after end_set and an
+  // enable from end_set would lengthen its path.
+  always_ff @(posedge clk) begin
+    end_in_header <= p.in_header;
+    end_accepted  <= p.accepted;
+    for (int nibble = 0; nibble < 4; nibble++)
+      end_crc_nonzero[nibble] <= |crc_verdict[4*nibble +: 4];
+    end_remaining <= p.remaining;
+    end_base      <= p.base;
+  end
 
-  assign crc_fail = end_q && end_crc != end_trailing;
+  assign crc_fail = end_q && |end_crc_nonzero;
 
   assign push     = end_q && end_accepted && !crc_fail;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) crc_fail_q <= 1'b0;
     else     crc_fail_q <= crc_fail;
+
+  // MESSAGE SUM
+  // The two halves of every FIFO word are summed as the word is parsed, so the last word of a
+  // message costs one add and its total is ready for the descriptor a cycle later. The sum of a
+  // message starts in the word where the packet header or the message before it ends. A message
+  // that starts on an odd lane has its bytes in swapped halves, and its total is swapped back.
+  logic [31:0]      trailing_bits;
+  logic [31:0]      word_part;                  // bytes of the message in progress
+  logic [31:0]      next_part;                  // first bytes of the next message, last word only
+  logic [1:0][15:0] sum_acc;                    // message so far, as FIFO halves
+  logic [1:0][15:0] sum_word;
+  logic [1:0][15:0] end_sum;
+  logic             end_odd;
+  logic [15:0]      end_total;
+  logic [15:0]      msg_csum;
+
+  // End-around carry without a second add: a + b + 1 runs beside a + b, and the carry of a + b
+  // picks between them. The +1 enters as a set low bit on both operands, because synthesis shares
+  // the adder of a + b + 1 written out with a + b and chains a second one behind it.
+  function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] plain;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16:0] plus_one;                      // bit 0 only carries the +1 in
+    /* verilator lint_on UNUSEDSIGNAL */
+    plain    = {1'b0, a} + {1'b0, b};
+    plus_one = {a, 1'b1} + {b, 1'b1};
+    return plain[16] ? plus_one[16:1] : plain[15:0];
+  endfunction
+
+  always_comb
+    for (int lane = 0; lane < 4; lane++) trailing_bits[31 - 8*lane -: 8] = {8{p.trailing[lane]}};
+
+  assign word_part = p.ends_here ? word & ~trailing_bits : word;
+  assign next_part = word & trailing_bits;
+
+  for (genvar half = 0; half < 2; half++) begin : g_sum
+    assign sum_word[half] = ones_add(sum_acc[half], word_part[16*half +: 16]);
+
+    always_ff @(posedge clk)
+      if (go) sum_acc[half] <= p.ends_here ? next_part[16*half +: 16] : sum_word[half];
+  end
+
+  always_ff @(posedge clk) begin
+    end_sum <= sum_word;
+    end_odd <= p.shift[0];
+  end
+
+  assign end_total = ones_add(end_sum[1], end_sum[0]);
+  assign msg_csum  = end_odd ? {end_total[7:0], end_total[15:8]} : end_total;
 
   // BUFFER SPACE
   // Allocation lags the parse step by a cycle and the space figures by two more. That is safe
@@ -582,11 +631,13 @@ module mdf_parser
   logic [6:0]               queue_wr;           // complete descriptors written
   logic [6:0]               queue_rd;
   logic                     queue_empty;
+  logic                     queue_idle;         // empty, nothing pending or fetching, a cycle ago
   logic                     take;
   logic                     bypass;
   logic                     fetch_start;
   logic                     fetching;
   logic [2:0]               fetch_row;
+  logic                     fetch_last;         // fetch_row is 4
   logic [5:0]               fetch_index;
   logic [2*ROW_BITS-1:0]    fetched;
   logic [ROW_BITS-1:0]      queue_mem [256];
@@ -595,10 +646,10 @@ module mdf_parser
   logic [ROW_BITS-1:0]      queue_r;            // block RAM output register
 
   assign push_desc   = '{session: p.session, seq: p.seq, symbol: p.symbol, msg_type: p.msg_type,
-                         length: p.length, addr: end_base[8:0]};
+                         length: p.length, csum: msg_csum, addr: end_base[8:0]};
   assign queue_empty = queue_wr == queue_rd;
   assign take        = !desc_valid || desc_pop;
-  assign bypass      = take && queue_empty && !pending_valid && !fetching;
+  assign bypass      = take && queue_idle;
   assign fetch_start = take && !queue_empty && !fetching;
   assign queue_raddr = fetching ? {fetch_index, fetch_row[1:0]} : {queue_rd[5:0], 2'd0};
 
@@ -619,21 +670,29 @@ module mdf_parser
     if (fetching && fetch_row == 3'd3) fetched[ROW_BITS-1:0]          <= queue_r;
     if (end_q && end_accepted && bypass)
       desc <= push_desc;
-    else if (fetching && fetch_row == 3'd4)
+    else if (fetch_last)
       desc <= msg_desc_t'({fetched, queue_r} >> (3 * ROW_BITS - DESC_BITS));
   end
 
+  // The bypass decision uses the queue state of the cycle before, to keep the pointer compare
+  // off the descriptor enables. Nothing can make the queue busy in the cycle before a push, and
+  // a queue that has just become idle only sends the descriptor the longer way.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pending_valid <= 1'b0;
       pending_row   <= '0;
       queue_wr      <= '0;
       queue_rd      <= '0;
+      queue_idle    <= 1'b1;
       fetching      <= 1'b0;
       fetch_row     <= '0;
       fetch_index   <= '0;
+      fetch_last    <= 1'b0;
       desc_valid    <= 1'b0;
     end else begin
+      queue_idle <= queue_empty && !pending_valid && !fetching;
+      fetch_last <= fetching && fetch_row == 3'd3;
+
       // A descriptor whose CRC failed is dropped before its last row commits it.
       if (end_q && end_accepted && !bypass) begin
         pending_valid <= 1'b1;
@@ -655,12 +714,12 @@ module mdf_parser
         queue_rd    <= queue_rd + 7'd1;
       end else if (fetching) begin
         fetch_row <= fetch_row + 3'd1;
-        if (fetch_row == 3'd4) fetching <= 1'b0;
+        if (fetch_last) fetching <= 1'b0;
       end
 
-      if (push && bypass)                     desc_valid <= 1'b1;
-      else if (fetching && fetch_row == 3'd4) desc_valid <= 1'b1;
-      else if (take)                          desc_valid <= 1'b0;
+      if (push && bypass)   desc_valid <= 1'b1;
+      else if (fetch_last)  desc_valid <= 1'b1;
+      else if (take)        desc_valid <= 1'b0;
     end
 
   // COUNTERS

@@ -65,12 +65,19 @@ module tb_parser;
     if (errors <= 20) $display("%0d ERROR %s", cycle, text);
   endfunction
 
+  // The bypass uses the queue state of the cycle before, which must match the present one.
+  always @(posedge clk)
+    if (!rst && dut.end_q && dut.end_accepted && dut.bypass
+        && !(dut.queue_empty && !dut.pending_valid && !dut.fetching))
+      fail("descriptor bypassed a busy queue");
+
   // EXPECTED RESULTS
   class message_t;
     logic [31:0] session;
     logic [63:0] seq;
     bytes_t      data;
     int          last_word;                     // number of the FIFO word with the last byte
+    int          lane;                          // FIFO lane of byte 0
   endclass
 
   message_t    expected[$];
@@ -80,12 +87,22 @@ module tb_parser;
   int          latency_worst = 0;
   int          delivered = 0;
   int          dropped_seen = 0;
+  bit          sum_seen[MSG_MAX_BYTES + 1][4];  // length and lane of every checked sum
 
   // FORMAT HELPERS
   function automatic logic [15:0] crc16(bytes_t data, int first, int count);
     logic [15:0] crc = 16'hFFFF;
     for (int i = first; i < first + count; i++) crc = crc16_byte(crc, data[i]);
     return crc;
+  endfunction
+
+  // ones'-complement sum of big-endian 16-bit words, an odd last byte padded with zero
+  function automatic logic [15:0] ones_sum(bytes_t data);
+    int unsigned sum = 0;
+    for (int i = 0; i < data.size(); i += 2)
+      sum += {data[i], (i + 1 < data.size()) ? data[i + 1] : 8'h00};
+    while (sum > 32'hFFFF) sum = (sum & 32'hFFFF) + (sum >> 16);
+    return 16'(sum);
   endfunction
 
   function automatic void put16(ref bytes_t data, input int value);
@@ -309,6 +326,7 @@ module tb_parser;
       message.seq       = {f[46], f[47], f[48], f[49], f[50], f[51], f[52], f[53]}
                           + 64'({f[54], f[55]} - remaining - 1);
       message.last_word = word_base + (pos + length - 1) / 4;
+      message.lane      = pos % 4;
       for (int i = 0; i < length; i++) message.data.push_back(f[pos + i]);
       expected.push_back(message);
       expected_count[MESSAGES]++;
@@ -416,6 +434,10 @@ module tb_parser;
         || head.symbol != {message.data[4], message.data[5], message.data[6], message.data[7],
                            message.data[8], message.data[9], message.data[10], message.data[11]})
       fail($sformatf("descriptor fields of seq %0d", head.seq));
+    if (head.csum != ones_sum(message.data))
+      fail($sformatf("seq %0d length %0d lane %0d sum %h, expected %h", head.seq, head.length,
+                     message.lane, head.csum, ones_sum(message.data)));
+    sum_seen[message.data.size()][message.lane] = 1'b1;
     if (latency_check) begin
       latency = int'(cycle - pop_cycle[message.last_word]);
       if (latency > latency_worst) latency_worst = latency;
@@ -615,6 +637,10 @@ module tb_parser;
     int          messages = 0;
     int          short_lengths[4] = '{24, 25, 26, 27};
 
+    if (ones_sum({8'h00, 8'h18, 8'h01, 8'h00}) != 16'h0118 || ones_sum({8'h12, 8'h34, 8'h56}) != 16'h6834
+        || ones_sum({8'hFF, 8'hFF, 8'h00, 8'h01}) != 16'h0001)
+      fail("reference sum");
+
     repeat (5) @(posedge clk);
     rst <= 1'b0;
     repeat (5) @(posedge clk);
@@ -643,6 +669,16 @@ module tb_parser;
       drain();
     end
     check_counters("short");
+
+    // every length at every start lane, the lane set by the first message
+    for (int length = MSG_MIN_BYTES; length <= MSG_MAX_BYTES; length++)
+      for (int lane = 0; lane < 4; lane++) begin
+        lengths = {MSG_MIN_BYTES + lane, length};
+        frame_with(lengths, clean);
+        while (fifo_q.size() > 64) @(posedge clk);
+      end
+    drain();
+    check_counters("sweep");
     latency_check = 1'b0;
     $display("latency    worst %0d cycles from last word to descriptor", latency_worst);
 
@@ -731,6 +767,9 @@ module tb_parser;
              drops_no_entry, drops_no_space);
     if (second_writes == 0 || queued_loads == 0 || drops_no_entry == 0 || drops_no_space == 0)
       fail("a corner was not reached");
+    for (int length = MSG_MIN_BYTES; length <= MSG_MAX_BYTES; length++)
+      for (int lane = 0; lane < 4; lane++)
+        if (!sum_seen[length][lane]) fail($sformatf("no sum checked for length %0d at lane %0d", length, lane));
     $display("%0d messages delivered and checked", delivered);
     if (errors == 0) $display("1 passed, 0 failed");
     else             $display("0 passed, 1 failed, %0d errors", errors);

@@ -5,8 +5,8 @@ Each line has one parser in the core clock. It reads one RX FIFO word per cycle,
 ## Pipeline
 
 - The FIFO word is registered first, because it comes straight from the FIFO block RAM.
-- The parse step decodes the headers by word number, tracks message boundaries at any byte lane, rotates message bytes to the buffer word and runs the CRC one word per cycle.
-- The cycle after a message's last word judges its CRC and loads the descriptor.
+- The parse step decodes the headers by word number, tracks message boundaries at any byte lane, rotates message bytes to the buffer word, and runs the CRC and the message sum one word per cycle.
+- The cycle after a message's last word judges its CRC, completes the sum and loads the descriptor.
 
 A descriptor is valid three cycles after the FIFO word with the message's last byte is popped, when nothing is queued ahead of it. The parser reads one word per cycle. A message whose last word needs two buffer writes costs one stall cycle, so the parser keeps at least six of every seven cycles, 343 MB/s against 125 MB/s on the line.
 
@@ -18,12 +18,29 @@ The last word of a message is written on the edge that loads its descriptor, or 
 
 ## Descriptor queue
 
-The queue holds 64 descriptors. An entry is reserved when a message is accepted and freed when its descriptor is popped or the message fails. Each descriptor takes three rows of a 256 x 72 RAM (two block RAMs), with the head in an output register.
+The queue holds 64 descriptors. An entry is reserved when a message is accepted and freed when its descriptor is popped or the message fails. Each descriptor (201 bits) takes three rows of a 256 x 72 RAM (two block RAMs), with the head in an output register.
 
 - A descriptor with nothing queued ahead of it goes straight to the output register.
 - Otherwise it is written over three cycles. After a pop the next one is read back in four cycles, so desc_valid is low for four cycles between queued descriptors.
 
-## Counting
+The bypass decision uses the queue state of the cycle before. A descriptor that is ready in the cycle when the last queued one reaches the output register therefore goes through the queue as well.
+
+## Message sum
+
+The descriptor carries `csum`, the 16-bit ones'-complement sum of the message, so that the repack can finish the UDP checksum at the message's first beat. The sum covers the message's bytes as big-endian 16-bit words from byte 0 (the length field) to the last byte of its CRC. An odd last byte is the high byte of a word whose low byte is zero. Carries are added back in (end-around) and the result is not complemented. It is zero only when every byte is zero. For example, the bytes 00 18 01 00 give 0x0118, and 0xFFFF + 0x0001 gives 0x0001.
+
+We sum the two 16-bit halves of each FIFO word as it is parsed, masking the lanes that belong to the message before or after. A message that starts on an odd lane has its bytes in the opposite halves, and the total is byte-swapped, which gives the same ones'-complement sum. The last word adds one term, and the two halves are combined in the cycle that loads the descriptor, so the latency stays at three cycles.
+
+## Resets
+
+- `rst` clears the parser, the buffer pointers, the queue and every counter. fifo_ready is low during it.
+- `line_reset` drops the frame in progress and its open message without counting them, and pops FIFO words until it ends. A message whose last word was parsed before it is still judged and delivered, and queued descriptors stay valid.
+
+## Unit testbench
+
+`sim/unit/parser/run.sh` builds `tb_parser` with Verilator and runs it (`SEED` picks the random seed). It compares every descriptor, including its sum, every buffer word and all eleven counters with a byte-level model of the feed format, and checks the three-cycle latency, the stall rate and the FIFO staying idle during a core reset. A sweep sends every message length at every start lane, and the run fails unless a sum was checked for each of them. The testbench also asserts that no descriptor bypasses a queue that is busy.
+
+## Counting rules
 
 Every frame is counted in RX_FRAMES from its status word. The other counters follow the first rule that applies.
 
@@ -46,12 +63,3 @@ Every frame is counted in RX_FRAMES from its status word. The other counters fol
 | message passed to the arbiter | MESSAGES |
 
 A message dropped for space still has its CRC checked. If that fails it is counted in MSG_CRC_ERRORS as well and the rest of its packet is discarded. The status counters are independent of the others, since messages are passed on before the status word arrives.
-
-## Resets
-
-- `rst` clears the parser, the buffer pointers, the queue and every counter. fifo_ready is low during it.
-- `line_reset` drops the frame in progress and its open message without counting them, and pops FIFO words until it ends. A message whose last word was parsed before it is still judged and delivered, and queued descriptors stay valid.
-
-## Unit testbench
-
-`sim/unit/parser/run.sh` builds `tb_parser` with Verilator and runs it (`SEED` picks the random seed). It compares every descriptor, every buffer word and all eleven counters with a byte-level model of the feed format, and checks the three-cycle latency, the stall rate and the FIFO staying idle during a core reset.
