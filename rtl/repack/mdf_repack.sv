@@ -52,6 +52,33 @@ module mdf_repack
     return value;
   endfunction
 
+  // The CRC terms of a sequence number are taken through XOR masks built at elaboration,
+  // because the bit-serial form synthesizes into a chain of about eleven LUT levels.
+  typedef logic [15:0][63:0] number_masks_t;
+  typedef logic [15:0][15:0] advance_masks_t;
+
+  function automatic number_masks_t number_crc_masks();
+    number_masks_t masks;
+    for (int column = 0; column < 64; column++) begin
+      logic [63:0] unit = 64'd1 << column;
+      logic [15:0] crc  = crc16_word(crc16_word(16'h0, unit[63:32], 3'd4), unit[31:0], 3'd4);
+      for (int row = 0; row < 16; row++) masks[row][column] = crc[row];
+    end
+    return masks;
+  endfunction
+
+  function automatic advance_masks_t advance_crc_masks();
+    advance_masks_t masks;
+    for (int column = 0; column < 16; column++) begin
+      logic [15:0] crc = crc16_word(crc16_word(16'd1 << column, 32'h0, 3'd4), 32'h0, 3'd4);
+      for (int row = 0; row < 16; row++) masks[row][column] = crc[row];
+    end
+    return masks;
+  endfunction
+
+  localparam number_masks_t  NUMBER_CRC  = number_crc_masks();
+  localparam advance_masks_t ADVANCE_CRC = advance_crc_masks();
+
   // CROSSINGS FROM THE TRANSMIT SIDE
   logic        flush_request;
   logic [5:0]  slot_read_gray;
@@ -102,17 +129,19 @@ module mdf_repack
 
   logic  beat_valid;
   beat_t beat;
-  logic  beat_selected;
+  logic  sop;                                   // first beat of a message for this port
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) beat_valid <= 1'b0;
-    else     beat_valid <= bcast.valid;
+    if (rst) begin
+      beat_valid <= 1'b0;
+      sop        <= 1'b0;
+    end else begin
+      beat_valid <= bcast.valid;
+      sop        <= bcast.valid && bcast.sop && bitmap_bit;
+    end
 
-  always_ff @(posedge clk) begin
-    beat          <= '{sop: bcast.sop, eop: bcast.eop, tail: bcast.tail, data: bcast.data,
-                       length: bcast.length};
-    beat_selected <= bitmap_bit;
-  end
+  always_ff @(posedge clk)
+    beat <= '{sop: bcast.sop, eop: bcast.eop, tail: bcast.tail, data: bcast.data, length: bcast.length};
 
   // QUEUE SPACE
   logic [13:0] ring_reserved;                   // bytes of every message taken
@@ -176,12 +205,11 @@ module mdf_repack
   logic                template_area;            // area used by frames opened now
   logic [19:0]         template_ip_sum;
   logic [19:0]         template_udp_sum;
-  logic [15:0]         template_crc;
+  logic [15:0]         template_crc;             // advanced over eight zero bytes
   logic                spare_free;
   logic [5:0]          switch_point;             // first frame with the current template
-  logic                switch_pending;
+  logic [1:0]          switch_pending;
   logic                header_port_busy;
-  logic [5:0]          slot_alloc_next;
 
   assign image = {
     snapshot.dst_mac, snapshot.unit_mac, 16'h0800, 8'h45, 8'h00,
@@ -213,7 +241,7 @@ module mdf_repack
       template_udp_sum <= '0;
       template_crc     <= '0;
       spare_free       <= 1'b1;
-      switch_pending   <= 1'b0;
+      switch_pending   <= '0;
       switch_point     <= '0;
     end else begin
       build_fetched <= build_active && !build_write && build_step < 4'(TEMPLATE_WORDS);
@@ -246,16 +274,16 @@ module mdf_repack
         template_area    <= !template_area;
         template_ip_sum  <= build_ip_sum;
         template_udp_sum <= build_udp_sum;
-        template_crc     <= build_crc;
+        for (int row = 0; row < 16; row++) template_crc[row] <= ^(build_crc & ADVANCE_CRC[row]);
         spare_free       <= 1'b0;
-      end else if (!switch_pending && (flush || slot_read == switch_point)) begin
+      end else if (switch_pending == '0 && (flush || slot_read == switch_point)) begin
         spare_free <= 1'b1;
       end
 
-      // A frame opened in the cycle of the switch still takes the old template, so the
-      // switch point is taken a cycle later.
-      switch_pending <= build_active && build_step == 4'(TEMPLATE_WORDS);
-      if (switch_pending) switch_point <= slot_alloc;
+      // A frame opened in the cycle of the switch still takes the old template, and slot_alloc
+      // counts it a cycle later, so the switch point is taken two cycles after the switch.
+      switch_pending <= {switch_pending[0], build_active && build_step == 4'(TEMPLATE_WORDS)};
+      if (switch_pending[1]) switch_point <= slot_alloc;
       if (flush)          switch_point <= '0;
     end
 
@@ -269,18 +297,32 @@ module mdf_repack
   logic [7:0]  frame_max_messages;
   logic [23:0] flush_left;
   logic        close_at_eop;
-  logic        message_odd;                     // message starts at an odd payload offset
+  logic        close_pending;                   // completed at a first beat and not yet closed
   logic [4:0]  frame_slot;
   logic        frame_area;
   logic [19:0] frame_ip_sum;
   logic [20:0] frame_udp_sum;                   // template sum and the first sequence number
-  logic [25:0] frame_payload_sum;
+  logic [21:0] frame_payload_sum;               // message sums, swapped at odd offsets
   logic [15:0] frame_crc;
-  logic [2:0]  crc_steps;
   logic        restart_pending;
+  logic        restart_close;                   // a restart closes the open frame
   logic [63:0] next_seq_after;                  // next_seq plus one
   logic        numbered;                        // a message took next_seq in the last cycle
   logic        numbered_from;                   // and restarted the count at 1
+
+  // FIRST NUMBER TERMS
+  // The CRC and sum of next_seq are registered ahead of use and added in when a frame opens,
+  // so the template CRC is kept advanced over the eight bytes of the number. next_seq settles
+  // two cycles after a first beat, well before the next one.
+  localparam logic [15:0] RESTART_CRC = crc16_word(crc16_word(16'h0, 32'h0, 3'd4), 32'h1, 3'd4);
+
+  logic [15:0] seq_crc;                         // CRC of next_seq from a zero register
+  logic [17:0] seq_sum;
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 16; row++) seq_crc[row] <= ^(next_seq & NUMBER_CRC[row]);
+    seq_sum <= 18'(next_seq[63:48]) + 18'(next_seq[47:32]) + 18'(next_seq[31:16]) + 18'(next_seq[15:0]);
+  end
 
   // MESSAGE DECISION AT SOP
   // The length comparisons are made as the first beat enters the input register. The
@@ -290,11 +332,17 @@ module mdf_repack
   logic [23:0] open_flush_timeout;
   logic        fits;
   logic        ring_short;
-  logic        full_if_joined;
-  logic        full_if_opened;
-  logic        count_if_joined;
+  logic        link_down;
+  logic        refused;                         // link down or ring short
+  logic        slot_blocked;
+  logic        completes_if_joined;
+  logic        completes_if_opened;
+  logic [7:0]  next_count;
+  logic [10:0] next_length;
   logic [11:0] room_if_joined;
   logic [11:0] room_if_opened;
+  logic [21:0] sum_if_joined;
+  logic [15:0] sum_if_opened;
   logic        flush_one;                       // flush_left is 1
 
   always_ff @(posedge clk) begin
@@ -307,14 +355,25 @@ module mdf_repack
 
     fits            <= 12'(bcast.length) <= frame_room;
     ring_short      <= 14'(bcast.length) > ring_free;
-    full_if_joined  <= 12'(bcast.length) + 12'(MIN_ROOM) > frame_room;
-    full_if_opened  <= 12'(bcast.length) + 12'(MIN_ROOM) > 12'(max_payload);
-    count_if_joined <= frame_max_messages != 8'd0 && frame_count + 8'd1 == frame_max_messages;
+    link_down       <= !link_up || !cfg.enable;
+    refused         <= !link_up || !cfg.enable || 14'(bcast.length) > ring_free;
+    slot_blocked    <= slots_full || !template_ready;
+
+    // A message longer than MAX_PAYLOAD still goes out alone in its own frame.
+    completes_if_joined <= 12'(bcast.length) + 12'(MIN_ROOM) > frame_room ||
+                           (frame_max_messages != 8'd0 && frame_count + 8'd1 == frame_max_messages);
+    completes_if_opened <= 12'(bcast.length) + 12'(MIN_ROOM) > 12'(max_payload) || cfg.max_messages == 8'd1;
+
+    next_count      <= frame_count + 8'd1;
+    next_length     <= frame_length + 11'(bcast.length);
     room_if_joined  <= frame_room - 12'(bcast.length);
     room_if_opened  <= 12'(max_payload) - 12'(bcast.length);
+
+    // a message at an odd payload offset adds its bytes to the other half of each checksum word
+    sum_if_joined <= frame_payload_sum + 22'(frame_length[0] ? {bcast.csum[7:0], bcast.csum[15:8]} : bcast.csum);
+    sum_if_opened <= bcast.csum;
   end
 
-  logic        sop;
   logic        timeout;
   logic        frame_ends;
   logic        opens;
@@ -326,20 +385,18 @@ module mdf_repack
   logic        will_close;
   logic [63:0] message_seq;
 
-  assign sop     = beat_valid && beat.sop && beat_selected;
-  assign timeout = frame_open && flush_one;
+  // a sequence restart closes the open frame as its flush timeout would
+  assign timeout = frame_open && (flush_one || restart_close);
 
   assign frame_ends = frame_open && (!fits || timeout);
   assign opens      = !frame_open || frame_ends;
 
-  assign down       = flush || !link_up || !cfg.enable;
-  assign slot_short = opens && (slots_full || !template_ready);
-  assign drop       = sop && (down || ring_short || slot_short);
+  assign down       = flush || link_down;
+  assign slot_short = opens && slot_blocked;
+  assign drop       = sop && (flush || refused || slot_short);
   assign take       = sop && !drop;
 
-  // A message longer than MAX_PAYLOAD still goes out alone in its own frame.
-  assign will_close  = opens ? full_if_opened || open_max_messages == 8'd1
-                             : full_if_joined || count_if_joined;
+  assign will_close  = opens ? completes_if_opened : completes_if_joined;
   assign restart_now = take && opens && restart_pending;
   assign message_seq = restart_pending ? 64'd1 : next_seq;  // used only by a message that opens a frame
 
@@ -347,33 +404,36 @@ module mdf_repack
   logic        beat_taken;
   logic        last_beat;
   logic [2:0]  beat_bytes;
-  logic [31:0] beat_data;
-  logic        odd_offset;
 
   assign beat_taken = beat_valid && (take || (message_active && !beat.sop));
   assign last_beat  = beat_taken && beat.eop;
   assign beat_bytes = (beat.eop && beat.tail != 2'd0) ? {1'b0, beat.tail} : 3'd4;
 
-  always_comb begin
-    beat_data = beat.data;
-    for (int i = 0; i < 4; i++)
-      if (3'(i) >= beat_bytes) beat_data[31 - 8*i -: 8] = 8'h00;
-  end
-
-  assign odd_offset = take ? (!opens && frame_length[0]) : message_odd;
-
   // CLOSE EVENTS
-  logic close_now;
+  // A completed frame is closed from close_pending while its last message is still being
+  // written. The transmit side sends 528 ns of preamble and header before the first payload
+  // byte and then reads a byte per 8 ns against four bytes per 10 ns written, so it never
+  // overtakes the write. The close waits while an earlier close holds the first three stages
+  // of the close pipeline, which happens only when the port is busy with that earlier frame.
+  logic [4:1] close_valid;
+  logic       close_free;
+  logic       close_now;
+
+  assign close_free = close_valid[3:1] == '0;
 
   always_comb begin
     close_now = 1'b0;
-    if (!flush && frame_open) begin
-      if (sop)
-        close_now = drop || frame_ends;
-      else if (last_beat)
-        close_now = close_at_eop || timeout;
-      else if (!message_active)
-        close_now = timeout;
+    if (!flush) begin
+      if (close_pending)
+        close_now = close_free;
+      else if (frame_open) begin
+        if (sop)
+          close_now = drop || frame_ends;
+        else if (last_beat)
+          close_now = close_at_eop || timeout;
+        else if (!message_active)
+          close_now = timeout;
+      end
     end
   end
 
@@ -381,8 +441,8 @@ module mdf_repack
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       message_active     <= 1'b0;
-      message_odd        <= 1'b0;
       frame_open         <= 1'b0;
+      close_pending      <= 1'b0;
       frame_seq          <= '0;
       frame_count        <= '0;
       frame_length       <= '0;
@@ -392,19 +452,23 @@ module mdf_repack
       frame_area         <= 1'b0;
       frame_ip_sum       <= '0;
       frame_udp_sum      <= '0;
+      frame_payload_sum  <= '0;
       frame_crc          <= '0;
       close_at_eop       <= 1'b0;
       restart_pending    <= 1'b0;
+      restart_close      <= 1'b0;
       next_seq           <= 64'd1;
       next_seq_after     <= 64'd2;
       numbered           <= 1'b0;
       numbered_from      <= 1'b0;
-      crc_steps          <= '0;
       flush_left         <= '0;
       flush_one          <= 1'b0;
     end else begin
       if (seq_restart)      restart_pending <= 1'b1;
       else if (restart_now) restart_pending <= 1'b0;
+
+      if (seq_restart)            restart_close <= 1'b1;
+      else if (close_now || take) restart_close <= 1'b0;
 
       // the count moves on a cycle after the first beat, well before the next one
       numbered      <= sop;
@@ -420,28 +484,21 @@ module mdf_repack
       if (flush_left != 24'd0) flush_left <= flush_left - 24'd1;
       flush_one <= flush_left == 24'd2;
 
-      // packet header CRC and checksum over the first sequence number, two bytes a cycle
-      if (crc_steps != 3'd0) begin
-        crc_steps     <= crc_steps - 3'd1;
-        frame_crc     <= crc16_word(frame_crc, {frame_seq[16*crc_steps - 1 -: 16], 16'h0}, 3'd2);
-        frame_udp_sum <= frame_udp_sum + 21'(frame_seq[16*crc_steps - 1 -: 16]);
-      end
-
       if (last_beat)  message_active <= 1'b0;
 
       if (close_now) begin
-        frame_open   <= 1'b0;
-        close_at_eop <= 1'b0;
+        frame_open    <= 1'b0;
+        close_pending <= 1'b0;
+        close_at_eop  <= 1'b0;
       end else if (timeout && message_active) begin
         close_at_eop <= 1'b1;
       end
 
       if (take) begin
         message_active <= 1'b1;
-        message_odd    <= !opens && frame_length[0];
-        frame_open     <= 1'b1;
+        frame_open     <= !will_close;
+        close_pending  <= will_close;
         frame_room     <= opens ? room_if_opened : room_if_joined;
-        close_at_eop   <= will_close;
         if (opens) begin
           frame_seq          <= message_seq;
           frame_count        <= 8'd1;
@@ -452,18 +509,20 @@ module mdf_repack
           frame_slot         <= slot_alloc[4:0];
           frame_area         <= template_area;
           frame_ip_sum       <= template_ip_sum;
-          frame_udp_sum      <= 21'(template_udp_sum);
-          frame_crc          <= template_crc;
-          crc_steps          <= 3'd4;
+          frame_udp_sum      <= 21'(template_udp_sum) + 21'(restart_pending ? 18'd1 : seq_sum);
+          frame_payload_sum  <= 22'(sum_if_opened);
+          frame_crc          <= template_crc ^ (restart_pending ? RESTART_CRC : seq_crc);
         end else begin
-          frame_count  <= frame_count + 8'd1;
-          frame_length <= frame_length + 11'(beat.length);
+          frame_count       <= next_count;
+          frame_length      <= next_length;
+          frame_payload_sum <= sum_if_joined;
         end
       end
 
       if (flush) begin
         message_active <= 1'b0;
         frame_open     <= 1'b0;
+        close_pending  <= 1'b0;
         close_at_eop   <= 1'b0;
       end
     end
@@ -484,91 +543,92 @@ module mdf_repack
       lane_data[lane]   <= beat.data[31 - 8*index -: 8];
     end
 
+`ifndef SYNTHESIS
+  // MESSAGE SUM CHECK
+  // The UDP checksum trusts the sum that arrives with the first beat, so simulation sums
+  // every taken message again from its beats and stops on a mismatch.
+  logic [15:0] bus_sum;
+  logic [31:0] beats_sum;
+
+  always_ff @(posedge clk)
+    if (beat_taken) begin
+      automatic logic [31:0] word  = beat.data;
+      automatic logic [31:0] total;
+      automatic logic [15:0] expected = beat.sop ? sum_if_opened : bus_sum;
+      for (int i = 0; i < 4; i++)
+        if (3'(i) >= beat_bytes) word[31 - 8*i -: 8] = 8'h00;
+      total = (beat.sop ? 32'd0 : beats_sum) + 32'(word[31:16]) + 32'(word[15:0]);
+      beats_sum <= total;
+      bus_sum   <= expected;
+      if (beat.eop) begin
+        while (total[31:16] != 16'd0) total = 32'(total[15:0]) + 32'(total[31:16]);
+        if (total[15:0] != expected)
+          $error("message sum 0x%04h on the bus, 0x%04h from its beats", expected, total[15:0]);
+      end
+    end
+`endif
+
+  // QUEUE COUNTERS
+  // The ring reservation and the slot count move a cycle after the first beat, to keep the
+  // drop decision off their adders. Both are next read for the following first beat.
+  logic       took;
+  logic       opened;
+  logic [7:0] took_length;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      took   <= 1'b0;
+      opened <= 1'b0;
+    end else begin
+      took   <= take;
+      opened <= take && opens;
+    end
+
+  always_ff @(posedge clk)
+    took_length <= beat.length;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       ring_write    <= '0;
       ring_reserved <= '0;
+      slot_alloc    <= '0;
     end else if (flush) begin
       ring_write    <= '0;
       ring_reserved <= '0;
+      slot_alloc    <= '0;
     end else begin
       if (beat_taken) ring_write    <= ring_write + 14'(beat_bytes);
-      if (take)       ring_reserved <= ring_reserved + 14'(beat.length);
+      if (took)       ring_reserved <= ring_reserved + 14'(took_length);
+      if (opened)     slot_alloc    <= slot_alloc + 6'd1;
     end
-
-  // SLOT ALLOCATION
-  assign slot_alloc_next = slot_alloc + ((take && opens) ? 6'd1 : 6'd0);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)        slot_alloc <= '0;
-    else if (flush) slot_alloc <= '0;
-    else            slot_alloc <= slot_alloc_next;
-
-  // PAYLOAD CHECKSUM
-  // The sum runs a cycle behind the beats. The sum of a closing frame is handed to the
-  // close pipeline from here, a cycle after its other fields.
-  logic        sum_taken;
-  logic        sum_first;                       // first beat of a new frame
-  logic        sum_close;
-  logic        sum_odd;
-  logic [16:0] sum_even_word;
-  logic [16:0] sum_odd_word;
-  logic [16:0] beat_sum;
-  logic [25:0] close_payload_sum;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      sum_taken <= 1'b0;
-      sum_first <= 1'b0;
-      sum_close <= 1'b0;
-    end else begin
-      sum_taken <= beat_taken && !flush;
-      sum_first <= take && opens;
-      sum_close <= close_now;
-    end
-
-  // A message at an odd payload offset adds its bytes to the other half of each checksum word.
-  always_ff @(posedge clk) begin
-    sum_odd       <= odd_offset;
-    sum_even_word <= 17'(beat_data[31:16]) + 17'(beat_data[15:0]);
-    sum_odd_word  <= 17'({beat_data[23:16], beat_data[31:24]}) + 17'({beat_data[7:0], beat_data[15:8]});
-  end
-
-  assign beat_sum = sum_odd ? sum_odd_word : sum_even_word;
-
-  always_ff @(posedge clk) begin
-    if (sum_taken) frame_payload_sum <= (sum_first ? 26'd0 : frame_payload_sum) + 26'(beat_sum);
-    if (sum_close) close_payload_sum <= frame_payload_sum + ((sum_taken && !sum_first) ? 26'(beat_sum) : 26'd0);
-  end
 
   // FRAME CLOSE PIPELINE
   // A closed frame leaves its fields in four 36-bit words of its header slot and is queued
-  // after the last. The captured fields stay put until the next close, which comes at least
-  // five cycles later because every message has six beats or more, so the later stages
-  // work from them without shifting them along.
-  logic [5:1]  close_valid;
+  // after the last. The close fields follow the frame fields in every cycle that the first
+  // three stages are empty, which includes every cycle with a close, and stay put while the
+  // stages work from them. Their enable therefore never waits for the close decision.
   logic [4:0]  close_slot;
   logic        close_area;
   logic [63:0] close_seq;
   logic [7:0]  close_count;
   logic [10:0] close_length;
-  logic [20:0] close_udp_sum;
+  logic [22:0] close_udp_sum;                   // frame and payload sums
   logic [19:0] close_ip_sum;
   logic [15:0] close_crc;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)        close_valid <= '0;
     else if (flush) close_valid <= '0;
-    else            close_valid <= {close_valid[4:1], close_now};
+    else            close_valid <= {close_valid[3:1], close_now};
 
   always_ff @(posedge clk)
-    if (close_now) begin
+    if (close_free) begin
       close_slot    <= frame_slot;
       close_area    <= frame_area;
       close_seq     <= frame_seq;
       close_count   <= frame_count;
       close_length  <= frame_length;
-      close_udp_sum <= frame_udp_sum;
+      close_udp_sum <= 23'(frame_udp_sum) + 23'(frame_payload_sum);
       close_ip_sum  <= frame_ip_sum;
       close_crc     <= frame_crc;
     end
@@ -593,32 +653,30 @@ module mdf_repack
     udp_fields   <= {1'b0, udp_length, 1'b0} + 18'(close_count) + 18'(crc_full);
   end
 
-  // stages 2 to 4: sums and folds
+  // stages 2 and 3: sums and folds
   logic [16:0] ip_fold;
   logic [15:0] ip_check;
-  logic [26:0] udp_partial;
-  logic [27:0] udp_total;
+  logic [23:0] udp_total;
   logic [16:0] udp_fold;
   logic [15:0] udp_fold_carry;                  // udp_fold plus one, used when it carries
 
   assign ip_fold = 17'(ip_total[15:0]) + 17'(ip_total[20:16]);
 
   always_ff @(posedge clk) begin
-    ip_check    <= ~(ip_fold[15:0] + 16'(ip_fold[16]));
-    udp_partial    <= 27'(close_payload_sum) + 27'(close_udp_sum);
-    udp_total      <= 28'(udp_partial) + 28'(udp_fields);
-    udp_fold       <= 17'(udp_total[15:0]) + 17'(udp_total[27:16]);
-    udp_fold_carry <= udp_total[15:0] + 16'(udp_total[27:16]) + 16'd1;
+    ip_check       <= ~(ip_fold[15:0] + 16'(ip_fold[16]));
+    udp_total      <= 24'(close_udp_sum) + 24'(udp_fields);
+    udp_fold       <= 17'(udp_total[15:0]) + 17'(udp_total[23:16]);
+    udp_fold_carry <= udp_total[15:0] + 16'(udp_total[23:16]) + 16'd1;
   end
 
-  // stage 5: the UDP checksum is sent as 0xFFFF where it comes to 0
+  // stage 4: the UDP checksum is sent as 0xFFFF where it comes to 0
   logic [15:0] udp_sum;
   logic [15:0] udp_check;
 
   assign udp_sum   = udp_fold[16] ? udp_fold_carry : udp_fold[15:0];
   assign udp_check = (udp_sum == 16'hFFFF) ? 16'hFFFF : ~udp_sum;
 
-  // The last word reaches the RAM a cycle after stage 5, and the frame is queued with it.
+  // The last word reaches the RAM a cycle after stage 4, and the frame is queued with it.
   logic [5:0] slot_write;
   logic [5:0] slot_write_gray;
   logic       queue_now;
@@ -633,7 +691,7 @@ module mdf_repack
       slot_write_gray <= '0;
       queue_now       <= 1'b0;
     end else begin
-      queue_now <= close_valid[5];
+      queue_now <= close_valid[4];
       if (queue_now) begin
         slot_write      <= slot_write + 6'd1;
         slot_write_gray <= slot_gray(slot_write + 6'd1);
@@ -654,7 +712,10 @@ module mdf_repack
     header_ram_data  <= header_write_data;
   end
 
-  assign header_port_busy = |close_valid;
+  // busy in the next cycle, registered to keep the close decision off the template builder
+  always_ff @(posedge clk or posedge rst)
+    if (rst) header_port_busy <= 1'b0;
+    else     header_port_busy <= close_now || close_valid[3:1] != '0;
 
   always_comb begin
     header_write      = 1'b1;
@@ -669,7 +730,7 @@ module mdf_repack
     end else if (close_valid[3]) begin
       header_write_addr = {2'b00, close_slot, 2'd2};
       header_write_data = {header_crc, total_length, close_area, 3'b000};
-    end else if (close_valid[5]) begin
+    end else if (close_valid[4]) begin
       header_write_addr = {2'b00, close_slot, 2'd3};
       header_write_data = {ip_check, udp_check, 4'h0};
     end else begin
@@ -708,7 +769,7 @@ module mdf_repack
       count_drop      <= drop;
       count_ring      <= drop && !down && ring_short;
       count_slot      <= drop && !down && !ring_short;
-      count_discarded <= (flush && frame_open) ? frame_count : 8'd0;
+      count_discarded <= (flush && (frame_open || close_pending)) ? frame_count : 8'd0;
     end
 
   always_ff @(posedge clk or posedge rst)

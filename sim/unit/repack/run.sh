@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${BUILD:-$root/build}/K/unit
+out=${BUILD:-$root/build}/unit/repack
 mkdir -p "$out"
 
 verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-INITIALDLY -Wno-BLKSEQ \
@@ -13,3 +13,22 @@ verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-UNUSEDPARAM -Wno-UNUS
 
 "$out/obj/tb_repack" +verilator+seed+${SEED:-1} | tee "$out/run.log"
 grep -q '^1 passed, 0 failed' "$out/run.log"
+
+# The ring check must catch a completing message whose beats arrive too slowly.
+"$out/obj/tb_repack" +verilator+seed+${SEED:-1} +plant_slow_copy > "$out/plant.log" || true
+if grep -q 'read before it was written\|ns after it was written' "$out/plant.log" &&
+   grep -q '^0 passed, 1 failed' "$out/plant.log"; then
+  echo "planted slow copy caught: $(grep -m1 'ERROR' "$out/plant.log")"
+else
+  echo "planted slow copy not caught, see $out/plant.log"
+  exit 1
+fi
+
+# The message sum check in the RTL must stop on a sum that does not match the beats.
+"$out/obj/tb_repack" +verilator+seed+${SEED:-1} +plant_bad_sum > "$out/plant_sum.log" 2>&1 || true
+if grep -q 'message sum 0x.* on the bus' "$out/plant_sum.log"; then
+  echo "planted bad sum caught: $(grep -m1 'message sum' "$out/plant_sum.log" | sed 's/^.*message sum/message sum/')"
+else
+  echo "planted bad sum not caught, see $out/plant_sum.log"
+  exit 1
+fi

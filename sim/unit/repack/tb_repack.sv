@@ -35,6 +35,7 @@ module tb_repack;
   longint      tb_seq;                            // last number handed out
   int          selected;                          // messages for this port
   bytes_t      sent [longint];
+  realtime     sop_time [longint];                // first beat enters the input register
   realtime     eop_time [longint];
   longint      last_seq_seen;
   int          frames_seen;
@@ -42,8 +43,17 @@ module tb_repack;
   int          frames_cut;                        // frames cut by a reset, not checked
   bit          lost_allowed;                      // a reset may lose queued frames
   realtime     previous_end;
-  realtime     worst_latency;
+  realtime     worst_from_sop;
+  realtime     best_from_sop;
+  realtime     worst_from_eop;
   int          latency_samples;
+  realtime     worst_from_eop_24;
+  int          samples_24;
+  realtime     worst_from_eop_128;
+  int          samples_128;
+  int          odd_full_frames;                   // full frames completed at an odd offset
+  int          copy_gap;                          // idle cycles between beats, planted fault only
+  bit          bad_sum;                           // wrong sum on the next message, planted fault only
 
   task automatic fail(input string text);
     errors++;
@@ -83,47 +93,82 @@ module tb_repack;
   endfunction
 
   // MESSAGE DRIVER
+  // Beats are queued and driven on the falling edge, so messages sent without an idle call
+  // between them follow each other with no gap.
+  typedef struct {
+    bcast_t word;
+    bit     chosen;
+    longint seq;
+  } queued_beat_t;
+
+  queued_beat_t beats [$];
+
+  always @(negedge clk)
+    if (beats.size() == 0) begin
+      bcast.valid <= 1'b0;
+    end else begin
+      automatic queued_beat_t next = beats.pop_front();
+      bcast      <= next.word;
+      bitmap_bit <= next.chosen;
+      if (next.word.valid && next.chosen && next.word.sop) sop_time[next.seq] = $realtime + 5.0;
+      if (next.word.valid && next.chosen && next.word.eop) eop_time[next.seq] = $realtime + 5.0;
+    end
+
   task automatic send(input int length, input bit chosen);
-    bytes_t message;
+    bytes_t       message;
+    logic [15:0]  csum;
+    queued_beat_t beat;
+    int           words = (length + 3) / 4;
     message.push_back(8'(length >> 8));
     message.push_back(8'(length));
     for (int i = 2; i < length; i++) message.push_back(8'($urandom));
+    csum = fold(add16(message, 0, length)) ^ (bad_sum ? 16'h0100 : 16'h0000);
+    bad_sum = 1'b0;
     if (chosen) begin
       tb_seq++;
       selected++;
       sent[tb_seq] = message;
     end
 
-    for (int word = 0; word < (length + 3) / 4; word++) begin
-      @(posedge clk);
-      bcast.valid  <= 1'b1;
-      bcast.sop    <= (word == 0);
-      bcast.eop    <= (word == (length + 3) / 4 - 1);
-      bcast.tail   <= 2'(length);
-      bcast.length <= 8'(length);
-      bcast.bitmap <= {7'h0, chosen};
-      bitmap_bit   <= chosen;
+    for (int word = 0; word < words; word++) begin
+      if (word != 0 && copy_gap != 0) begin
+        beat = '{word: '0, chosen: chosen, seq: tb_seq};
+        repeat (copy_gap) beats.push_back(beat);
+      end
+      beat.word        = '0;
+      beat.word.valid  = 1'b1;
+      beat.word.sop    = (word == 0);
+      beat.word.eop    = (word == words - 1);
+      beat.word.tail   = 2'(length);
+      beat.word.length = 8'(length);
+      beat.word.bitmap = {7'h0, chosen};
+      beat.word.csum   = (word == 0) ? csum : 16'($urandom);
       for (int i = 0; i < 4; i++)
-        bcast.data[31 - 8*i -: 8] <= (4*word + i < length) ? message[4*word + i] : 8'hEE;
+        beat.word.data[31 - 8*i -: 8] = (4*word + i < length) ? message[4*word + i] : 8'hEE;
+      beat.chosen = chosen;
+      beat.seq    = tb_seq;
+      beats.push_back(beat);
     end
-    if (chosen) eop_time[tb_seq] = $realtime + 10.0;
-    @(posedge clk);
-    bcast.valid <= 1'b0;
   endtask
 
+  // bus idle for the given cycles once the queued beats have gone out
   task automatic idle(input int cycles);
+    while (beats.size() != 0) @(posedge clk);
     repeat (cycles) @(posedge clk);
   endtask
 
   // FRAME RECEIVER
   bytes_t  frame;
   realtime frame_start;
+  realtime tx_en_rise;
   int      gap_bytes = 100;
+
+  always @(posedge tx_en) tx_en_rise = $realtime;
 
   always @(posedge tx_clk) begin
     if (tx_en) begin
       if (frame.size() == 0) begin
-        frame_start = $realtime;
+        frame_start = tx_en_rise;
         if (gap_bytes < 12) fail($sformatf("interframe gap of %0d bytes", gap_bytes));
       end
       frame.push_back(tx_data);
@@ -165,7 +210,7 @@ module tb_repack;
 
   task automatic check_frame(input bytes_t octets, input realtime start);
     bytes_t f;
-    int total, udp_length, count, offset, payload;
+    int total, udp_length, count, offset, payload, last_offset;
     longint first;
 
     if (octets.size() < 8 + 58 + 24 + 4) begin
@@ -221,9 +266,11 @@ module tb_repack;
     payload = total - 44;
     if (payload > cfg.max_payload && count > 1) fail($sformatf("payload %0d above MAX_PAYLOAD", payload));
     offset = 58;
+    last_offset = 0;
     for (int i = 0; i < count; i++) begin
       longint seq = first + i;
       int length = get16(f, offset);
+      last_offset = offset - 58;
       if (offset + length > 58 + payload) begin fail("message runs past payload"); return; end
       if (seq <= last_seq_seen) fail($sformatf("sequence %0d after %0d", seq, last_seq_seen));
       last_seq_seen = seq;
@@ -239,12 +286,24 @@ module tb_repack;
     end
     if (offset != 58 + payload) fail("payload not filled by its messages");
 
-    // latency of a frame completed by its last message
-    if (eop_time.exists(first + count - 1) && eop_time[first + count - 1] > previous_end + 100.0 &&
+    // latency of a frame completed by its last message, on a port idle at its first beat
+    if (payload + 24 > cfg.max_payload && count > 1 && last_offset % 2 == 1) odd_full_frames++;
+    if (sop_time.exists(first + count - 1) && sop_time[first + count - 1] > previous_end + 100.0 &&
         (payload + 24 > cfg.max_payload || (cfg.max_messages != 0 && count == cfg.max_messages))) begin
-      realtime latency = start - eop_time[first + count - 1];
+      realtime from_sop = start - sop_time[first + count - 1];
+      realtime from_eop = start - eop_time[first + count - 1];
       latency_samples++;
-      if (latency > worst_latency) worst_latency = latency;
+      if (from_sop > worst_from_sop) worst_from_sop = from_sop;
+      if (from_sop < best_from_sop) best_from_sop = from_sop;
+      if (from_eop > worst_from_eop) worst_from_eop = from_eop;
+      if (payload - last_offset == 24) begin
+        samples_24++;
+        if (from_eop > worst_from_eop_24) worst_from_eop_24 = from_eop;
+      end
+      if (payload - last_offset == 128) begin
+        samples_128++;
+        if (from_eop > worst_from_eop_128) worst_from_eop_128 = from_eop;
+      end
     end
   endtask
 
@@ -259,7 +318,8 @@ module tb_repack;
     int quiet = 0;
     while (quiet < 200) begin
       @(posedge clk);
-      if (dut.frame_open || dut.slot_alloc != dut.slot_read || tx_en) quiet = 0;
+      if (beats.size() != 0 || dut.frame_open || dut.close_pending || dut.slot_alloc != dut.slot_read || tx_en)
+        quiet = 0;
       else quiet++;
     end
   endtask
@@ -302,12 +362,97 @@ module tb_repack;
     tb_seq = 0;
     last_seq_seen = 0;
     sent.delete();
+    sop_time.delete();
     eop_time.delete();
     frames_seen = 0;
     messages_seen = 0;
     frames_cut = 0;
     idle(100);
   endtask
+
+  // CLOSE SPACING
+  // The close pipeline needs four cycles between frame closes, and a completed frame must be
+  // closed before the next first beat can overwrite its fields.
+  int waited_closes;
+
+  always @(negedge clk)
+    if (!rst) begin
+      if (dut.close_now && dut.close_valid[3:1] != 0) fail("frame closes overlap in the close pipeline");
+      if (dut.close_pending && dut.beat_valid && dut.beat.sop) fail("completed frame still waiting at a first beat");
+      if (dut.close_pending && !dut.close_free && !dut.flush) waited_closes++;
+    end
+
+  // RING READ AFTER WRITE
+  // Every payload byte that the transmit MAC reads must have been written in the same lap of
+  // the ring at least READ_MARGIN earlier. Both sides are sampled in mid-cycle and dated at the
+  // next rising edge, where the block RAM takes the write or the read address. The margin of
+  // two core cycles stands for the write-to-read time across the two RAM clocks, which no
+  // tool checks.
+  localparam realtime READ_MARGIN = 20.0;         // ns
+
+  realtime          ring_written_at [8192];
+  int               ring_writes [8192];           // writes to each byte address since the last flush
+  bit               ring_clear;
+  bit               ring_cleared;
+  logic [3:0]       write_lanes;
+  logic [3:0][10:0] write_rows;
+  bit               reader_running;
+  bit               reader_payload;
+  logic [13:0]      reader_pointer;
+  longint           ring_reads;                   // payload bytes read since the transmit side started
+  longint           total_ring_reads;
+  realtime          worst_margin = 1.0e9;
+  int               early_reads;
+
+  always @(negedge clk) begin
+    ring_clear  = rst || dut.flush;
+    write_lanes = dut.lane_enable;
+    write_rows  = dut.lane_row;
+  end
+
+  always @(posedge clk)
+    if (ring_clear) begin
+      if (!ring_cleared) foreach (ring_writes[address]) ring_writes[address] = 0;
+      ring_cleared = 1'b1;
+    end else begin
+      ring_cleared = 1'b0;
+      for (int lane = 0; lane < 4; lane++)
+        if (write_lanes[lane]) begin
+          automatic int address = {write_rows[lane], 2'(lane)};
+          ring_writes[address]++;
+          ring_written_at[address] = $realtime;
+        end
+    end
+
+  always @(negedge tx_clk) begin
+    reader_running = dut.tx_mac.running;
+    reader_payload = dut.tx_mac.phase == 3;       // PAYLOAD
+    reader_pointer = dut.tx_mac.ring_read;
+  end
+
+  always @(posedge tx_clk)
+    if (!reader_running) begin
+      ring_reads = 0;
+    end else if (reader_payload) begin
+      automatic int address = int'(ring_reads % 8192);
+      automatic int lap     = int'(ring_reads / 8192) + 1;
+      if (14'(ring_reads) != reader_pointer) fail("ring read pointer out of step");
+      if (ring_writes[address] < lap) begin
+        early_reads++;
+        fail($sformatf("ring byte %0d read before it was written", address));
+      end else if (ring_writes[address] > lap) begin
+        fail($sformatf("ring byte %0d overwritten before it was read", address));
+      end else begin
+        automatic realtime margin = $realtime - ring_written_at[address];
+        if (margin < worst_margin) worst_margin = margin;
+        if (margin < READ_MARGIN) begin
+          early_reads++;
+          fail($sformatf("ring byte %0d read %0.1f ns after it was written", address, margin));
+        end
+      end
+      ring_reads++;
+      total_ring_reads++;
+    end
 
   // SCENARIOS
   task automatic traffic(input int messages, input int min_length, input int max_length,
@@ -316,6 +461,41 @@ module tb_repack;
       send(min_length + int'($urandom_range(max_length - min_length)), $urandom_range(99) < select_percent);
       if (max_idle > 0) idle($urandom_range(max_idle));
     end
+  endtask
+
+  task automatic latency_report(input string name);
+    $display("%-26s first tx_en over %0d frames: from sop %0.1f to %0.1f ns, from eop worst %0.1f ns",
+             name, latency_samples, best_from_sop, worst_from_sop, worst_from_eop);
+    if (samples_24 != 0)
+      $display("%-26s   completed by 24 bytes, %0d frames: from eop worst %0.1f ns", name, samples_24, worst_from_eop_24);
+    if (samples_128 != 0)
+      $display("%-26s   completed by 128 bytes, %0d frames: from eop worst %0.1f ns", name, samples_128, worst_from_eop_128);
+  endtask
+
+  task automatic latency_clear();
+    worst_from_sop     = 0.0;
+    best_from_sop      = 1.0e9;
+    worst_from_eop     = -1.0e9;
+    latency_samples    = 0;
+    worst_from_eop_24  = -1.0e9;
+    samples_24         = 0;
+    worst_from_eop_128 = -1.0e9;
+    samples_128        = 0;
+  endtask
+
+  // PLANTED EARLY READ
+  // Beats of a completing message arrive with gaps, so its frame starts before the copy can
+  // keep ahead of the transmit side, and the ring check must fail.
+  task automatic planted_slow_copy();
+    cfg.max_messages = 8'd1;
+    copy_gap = 6;
+    repeat (4) begin
+      send(128, 1'b1);
+      idle(400);
+    end
+    copy_gap = 0;
+    idle(400);
+    $display("planted slow copy: %0d early ring reads", early_reads);
   endtask
 
   initial begin
@@ -334,6 +514,21 @@ module tb_repack;
     idle(5);
     tx_rst <= 1'b0;
     idle(200);
+    latency_clear();
+
+    if ($test$plusargs("plant_bad_sum")) begin
+      send(64, 1'b1);
+      bad_sum = 1'b1;
+      send(64, 1'b1);
+      idle(400);
+    end
+
+    if ($test$plusargs("plant_slow_copy")) begin
+      planted_slow_copy();
+      if (errors == 0) $display("1 passed, 0 failed");
+      else             $display("%0d errors\n0 passed, 1 failed", errors);
+      $finish;
+    end
 
     begin_scenario();
     // light load, mixed lengths, nothing may drop
@@ -347,7 +542,7 @@ module tb_repack;
     traffic(200, 24, 128, 300, 100);
     check_counters("one per frame, idle port", 0);
     if (counters[2] != base[2]) fail("drops with an idle port");
-    $display("latency from eop to first tx_en: worst %0.1f ns over %0d frames", worst_latency, latency_samples);
+    latency_report("one per frame, idle port");
 
     begin_scenario();
     // one message per frame back to back: slots run out first
@@ -376,6 +571,70 @@ module tb_repack;
     cfg.flush_timeout = 24'd50;
     traffic(300, 24, 64, 30, 60);
     check_counters("flush timeout 50", 0);
+
+    begin_scenario();
+    // frames of one 24-byte or one 128-byte message, the frame starts while the message is copied
+    latency_clear();
+    cfg.flush_timeout = 24'd1000;
+    cfg.max_messages  = 8'd1;
+    repeat (100) begin
+      send(24, 1'b1);
+      idle(120 + $urandom_range(7));
+      send(128, 1'b1);
+      idle(220 + $urandom_range(7));
+    end
+    check_counters("24 and 128, one per frame", 0);
+    if (counters[2] != base[2]) fail("drops with one message per frame on an idle port");
+    latency_report("24 and 128, one per frame");
+    if (samples_24 < 90 || samples_128 < 90) fail("too few one-message frames measured");
+
+    begin_scenario();
+    // frames of three messages completed by a 128-byte message at any offset
+    latency_clear();
+    cfg.max_messages = 8'd3;
+    repeat (100) begin
+      send(24 + $urandom_range(104), 1'b1);
+      idle($urandom_range(5));
+      send(24 + $urandom_range(104), 1'b1);
+      idle(20 + $urandom_range(20));
+      send(128, 1'b1);
+      idle(500);
+    end
+    check_counters("128 bytes completing three", 0);
+    latency_report("128 bytes completing three");
+    if (samples_128 < 90) fail("too few frames completed by 128 bytes measured");
+
+    begin_scenario();
+    // full frames whose completing message starts at an odd offset
+    latency_clear();
+    odd_full_frames  = 0;
+    cfg.max_messages = 8'd0;
+    repeat (10) begin
+      repeat (11) send(127, 1'b1);
+      idle(300);
+      send(59, 1'b1);                             // offset 1397, fills 1456 exactly
+      idle(1500);
+      repeat (10) send(128, 1'b1);
+      send(127, 1'b1);
+      idle(300);
+      send(48 + $urandom_range(1), 1'b1);         // offset 1407, room left 0 or 1
+      idle(1500);
+    end
+    check_counters("full, odd offset", 0);
+    latency_report("full, odd offset");
+    if (odd_full_frames < 20) fail($sformatf("only %0d full frames completed at an odd offset", odd_full_frames));
+
+    begin_scenario();
+    // closes crowded by tiny flush timeouts and frames completed by their first message
+    cfg.max_payload = 11'd100;
+    for (int i = 0; i < 600; i++) begin
+      if (i % 50 == 0) cfg.flush_timeout = 24'($urandom_range(1, 7));
+      send(24 + $urandom_range(104), $urandom_range(99) < 95);
+      idle($urandom_range(2));
+    end
+    check_counters("crowded closes", 0);
+    cfg.max_payload   = 11'd1456;
+    cfg.flush_timeout = 24'd50;
 
     begin_scenario();
     // link down in mid-frame, port disabled
@@ -427,6 +686,24 @@ module tb_repack;
     traffic(200, 24, 128, 20, 90);
     if (next_seq != 64'(tb_seq + 1)) fail("next_seq after restart");
 
+    drain();
+    begin_scenario();
+    // sequence restart with a frame open, which closes it before the next message
+    for (int restart = 0; restart < 20; restart++) begin
+      drain();
+      repeat (3) send(24 + $urandom_range(104), 1'b1);
+      idle(20);
+      @(posedge clk) seq_restart <= 1'b1;
+      @(posedge clk) seq_restart <= 1'b0;
+      idle(400);
+      if (dut.frame_open) fail("frame still open after a sequence restart");
+      drain();
+      tb_seq = 0;
+      last_seq_seen = 0;
+      traffic(3, 24, 128, 0, 100);
+    end
+    check_counters("restart with a frame open", 0);
+
     begin_scenario();
     // TX reset in mid-traffic
     lost_allowed = 1'b1;
@@ -451,14 +728,12 @@ module tb_repack;
     traffic(300, 24, 128, 10, 90);
     check_counters("after core reset", 0);
 
-    $display("latency worst %0.1f ns over %0d frames", worst_latency, latency_samples);
+    $display("ring reads: %0d bytes, worst margin after the write %0.1f ns", total_ring_reads, worst_margin);
+    $display("cycles with a completed frame waiting for the close pipeline: %0d", waited_closes);
+    if (waited_closes == 0) fail("no completed frame waited for the close pipeline");
     if (errors == 0) $display("1 passed, 0 failed");
     else             $display("%0d errors\n0 passed, 1 failed", errors);
     $finish;
   end
-
-  // the close pipeline needs five cycles between frame closes
-  always @(posedge clk)
-    if (!rst && dut.close_now && dut.close_valid != 0) fail("frame closes overlap in the close pipeline");
 
 endmodule
