@@ -44,7 +44,7 @@ lint-verilator:
 	@mkdir -p $(BUILD)/lint
 	@echo "lint: verilator -Wall, $(words $(RTL) $(PRIMS)) files"
 	@$(STAMP) $(BUILD)/lint/verilator.stamp --in $(RTL) $(RTL_INC) $(PRIMS) --log $(BUILD)/lint/verilator.log -- \
-	  verilator --lint-only -Wall --timing --top-module $(TOP) $(RTL) $(PRIMS)
+	  verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module $(TOP) $(RTL) $(PRIMS)
 
 lint-slang:
 	$(call need,$(RTL_PKG) rtl/$(TOP).sv)

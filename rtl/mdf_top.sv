@@ -34,8 +34,15 @@ module mdf_top
 );
 
   // CLOCKS AND RESETS
-  logic core_clk, tx_clk, tx_clk90, pll_locked;
+  logic core_clk, tx_clk, tx_clk90;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic pll_locked;                       // lock loss already resets the core and transmit domains
+  /* verilator lint_on UNUSEDSIGNAL */
+  // Units use core_rst both as an asynchronous and as a synchronous reset. Both are safe,
+  // because it is released synchronously in core_clk.
+  /* verilator lint_off SYNCASYNCNET */
   logic sys_rst, core_rst, tx_rst;
+  /* verilator lint_on SYNCASYNCNET */
 
   mdf_clocks u_clocks (
     .ref_clk      (ref_clk),
@@ -75,8 +82,11 @@ module mdf_top
   logic [1:0][10:0][31:0] parser_counters;
 
   for (genvar line = 0; line < 2; line++) begin : g_feed
+    // feed speed and duplex are not checked, link status alone qualifies a line
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [1:0] feed_speed;
     logic       feed_duplex;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     mdf_rgmii_rx #(.DELAY_TAPS(FEED_RX_DELAY_TAPS)) u_rx_io (
       .rxc     (feed_rxc[line]),
@@ -401,7 +411,7 @@ module mdf_top
   // held while the core is in reset, then under host control
   logic [3:0] phy_reset_q;
 
-  always_ff @(posedge core_clk or posedge core_rst)
+  always_ff @(posedge core_clk)
     if (core_rst) phy_reset_q <= '1;
     else          phy_reset_q <= phy_reset;
 

@@ -1,6 +1,13 @@
 set out $::env(SYNTH_DIR)
 source [file join [file dirname [info script]] read_rtl.tcl]
 
+# BROADCAST FANOUT
+# The per-side slices and the per-port input registers carry identical values, and opt_merge
+# would fold them into one register and undo the fanout split, so their flip-flops are kept.
+yosys proc
+setattr -set keep 1 w:*stage* %ci1 t:$*dff* %i
+setattr -set keep 1 w:beat w:beat_valid %u %ci1 t:$*dff* %i
+
 # SYNTHESIS
 synth_ecp5 -nowidelut -top mdf_top -json $out/mdf_top.json
 
