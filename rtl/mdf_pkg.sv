@@ -105,7 +105,6 @@ package mdf_pkg;
   typedef struct packed {
     logic [15:0] gap_timeout;             // core cycles, clamped to GAP_TIMEOUT_CAP
     logic [23:0] resync_timeout;          // core cycles
-    logic [23:0] rejoin_timeout;          // core cycles
   } arb_cfg_t;
 
   localparam int GAP_TIMEOUT_CAP = 30;    // core cycles, derived in the specification

@@ -157,7 +157,7 @@ module mdf_top
   logic [31:0]       expected_session;
   logic [63:0]       expected_seq;
   logic [1:0][1:0]   line_state;
-  logic [1:0][2:0][31:0] arb_line_counters;
+  logic [1:0][3:0][31:0] arb_line_counters;
   logic [5:0][31:0]  arb_counters;
   logic              event_gap, event_resync, event_session;
 
@@ -344,13 +344,14 @@ module mdf_top
   logic [3:0] qspi_io_out;
   logic       qspi_io_oe;
   logic [1:0] mdio_out, mdio_oe;
-  logic [1:0][14:0][31:0] line_counters;
+  logic [1:0][15:0][31:0] line_counters;
 
   for (genvar line = 0; line < 2; line++) begin : g_line_counters
     assign line_counters[line][9:0] = parser_counters[line][9:0];
-    assign line_counters[line][12:10] = arb_line_counters[line];
+    assign line_counters[line][12:10] = arb_line_counters[line][2:0];
     assign line_counters[line][13] = line_down_count[line];
     assign line_counters[line][14] = parser_counters[line][10];
+    assign line_counters[line][15] = arb_line_counters[line][3];
   end
 
   mdf_host u_host (

@@ -33,11 +33,427 @@ module mdf_arbiter
   output logic [63:0]           expected_seq,
   output logic [1:0][1:0]       line_state,         // 0 down, 1 rejoining, 2 live
 
-  output logic [1:0][2:0][31:0] line_counters,      // TAKEN, DUPLICATES, STALE
+  output logic [1:0][3:0][31:0] line_counters,      // TAKEN, DUPLICATES, STALE, FLUSHED
   // GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, GAP_LOG_COUNT
   output logic [5:0][31:0]      counters,
   output logic                  event_gap,
   output logic                  event_resync,
   output logic                  event_session
 );
+
+  // the instrument number goes from the lookup to the statistics unit directly
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_inputs;
+  assign unused_inputs = ^{lk_rsp_instr};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  localparam logic [1:0] DOWN      = 2'd0;
+  localparam logic [1:0] REJOINING = 2'd1;
+  localparam logic [1:0] LIVE      = 2'd2;
+
+  // SETTINGS
+  logic [4:0] gap_limit;
+
+  always_ff @(posedge clk)
+    gap_limit <= (cfg.gap_timeout > 16'(GAP_TIMEOUT_CAP)) ? 5'(GAP_TIMEOUT_CAP) : cfg.gap_timeout[4:0];
+
+  // HEADS OF THE PARSER QUEUES
+  logic [1:0]       head_valid;
+  logic [1:0][31:0] head_session;
+  logic [1:0][63:0] head_seq;
+  logic [1:0][63:0] head_next;                      // head_seq + 1
+  logic [1:0][63:0] head_symbol;
+  logic [1:0][7:0]  head_type;
+  logic [1:0][7:0]  head_length;
+  logic [1:0][15:0] head_csum;
+  logic [1:0][8:0]  head_addr;
+  logic [1:0][8:0]  head_end;                       // first word after the message
+  logic [1:0][4:0]  head_last_word;
+
+  // CLASS OF EACH HEAD
+  // Registered one cycle after the head, against the expected number of the next cycle.
+  // A class bit is clear while its head is empty or just loaded.
+  logic [1:0] cls_take;                             // expected
+  logic [1:0] cls_behind, cls_stale;                // stale is behind in an older session
+  logic [1:0] cls_ahead, cls_session;               // session is ahead in a newer session
+  logic       a_low;                                // head A at or below head B
+
+  logic       expected_valid;
+
+  // TIMERS
+  logic [1:0][4:0]  gap_timer;
+  logic [1:0]       gap_expired;
+  logic [23:0]      resync_count;
+  logic             resync_expired;
+
+  // COPY ENGINE AND GAP LOG STATUS
+  logic       room;
+  logic       release_valid, release_line, unmatched;
+  logic [8:0] release_end;
+  logic [2:0] log_step;
+  logic       log_busy;
+
+  // DECISION
+  logic [1:0] live, down, ahead, settled, ends, flush;
+  logic [1:0] take_ok, resync_ok, drop_ok;
+  logic [1:0] pop;
+  logic       update, is_gap, is_resync, is_session, is_dup, is_stale, is_flush;
+  logic       any_take, any_resync, any_drop, both_quiet, hold_end;
+  logic       x;                                    // line decided this cycle
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      live[l]      = line_state[l] == LIVE;
+      down[l]      = line_state[l] == DOWN;
+      ahead[l]     = cls_ahead[l];
+      settled[l]   = ahead[l] || (!head_valid[l] && !desc_valid[l]);
+      take_ok[l]   = cls_take[l] && room;
+      resync_ok[l] = cls_behind[l] && live[l] && resync_expired && room;
+      drop_ok[l]   = cls_behind[l] && !(live[l] && resync_expired);
+      flush[l]     = line_state[l] == REJOINING && ahead[l] && gap_expired[l];
+    end
+    for (int l = 0; l < 2; l++)
+      ends[l] = live[l] && ahead[l] && (down[1-l] || ahead[1-l] || gap_expired[l]);
+
+    // Classes exclude each other, and settled heads are all ahead or empty, so the
+    // branches below are written flat rather than as one priority chain.
+    any_take   = take_ok[0] || take_ok[1];
+    any_resync = !any_take && (resync_ok[0] || resync_ok[1]);
+    any_drop   = !any_take && !(resync_ok[0] || resync_ok[1]) && (drop_ok[0] || drop_ok[1]);
+    both_quiet = settled[0] && settled[1];
+    hold_end   = both_quiet && (ends[0] || ends[1]) && room && !log_busy;
+    is_flush   = both_quiet && !(ends[0] || ends[1]) && (flush[0] || flush[1]);
+
+    if (any_take)
+      x = !take_ok[0];
+    else if (resync_ok[0] || resync_ok[1])
+      x = !resync_ok[0];
+    else if (drop_ok[0] || drop_ok[1])
+      x = !drop_ok[0];
+    else if (ends[0] || ends[1])
+      x = (ahead[0] && ahead[1]) ? !a_low : !ahead[0];
+    else
+      x = !flush[0];
+
+    update     = any_take || any_resync || hold_end;
+    is_resync  = any_resync;
+    is_dup     = any_drop && !cls_stale[x];
+    is_stale   = any_drop && cls_stale[x];
+    is_session = hold_end && cls_session[x];
+    is_gap     = hold_end && !cls_session[x];
+
+    pop    = '0;
+    pop[x] = update || any_drop || is_flush;
+  end
+
+  // HEAD LOAD
+  // A head loads only into an empty register, which keeps desc_pop and the load enables
+  // off the decision. A line then decides at most every third cycle, well above its rate.
+  always_comb
+    for (int l = 0; l < 2; l++)
+      desc_pop[l] = !rst && desc_valid[l] && !head_valid[l];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (rst)
+        head_valid[l] <= 1'b0;
+      else if (desc_pop[l])
+        head_valid[l] <= 1'b1;
+      else if (pop[l])
+        head_valid[l] <= 1'b0;
+
+      if (desc_pop[l]) begin
+        head_session[l]   <= desc[l].session;
+        head_seq[l]       <= desc[l].seq;
+        head_next[l]      <= desc[l].seq + 64'd1;
+        head_symbol[l]    <= desc[l].symbol;
+        head_type[l]      <= desc[l].msg_type;
+        head_length[l]    <= desc[l].length;
+        head_csum[l]      <= desc[l].csum;
+        head_addr[l]      <= desc[l].addr;
+        head_end[l]       <= desc[l].addr + 9'(desc[l].length[7:2]) + 9'(desc[l].length[1:0] != 2'd0);
+        head_last_word[l] <= 5'((desc[l].length - 8'd1) >> 2);
+      end
+    end
+  end
+
+  // COMPARE WITH FORWARDING
+  // Both heads are compared with the expected number and with the other head plus one.
+  // When this cycle takes the other head as expected, the second result is the one that
+  // holds next cycle, so takes can follow each other without a bubble. A hold end or a
+  // resync instead clears the other class for a cycle, which keeps the slow end of the
+  // decision off the class registers.
+  logic [1:0] ses_eq, ses_lt, seq_eq, seq_lt, other_ses_eq, other_ses_lt, other_seq_eq, other_seq_lt;
+
+  always_comb
+    for (int l = 0; l < 2; l++) begin
+      ses_eq[l]       = head_session[l] == expected_session;
+      ses_lt[l]       = head_session[l] <  expected_session;
+      seq_eq[l]       = head_seq[l] == expected_seq;
+      seq_lt[l]       = head_seq[l] <  expected_seq;
+      other_ses_eq[l] = head_session[l] == head_session[1-l];
+      other_ses_lt[l] = head_session[l] <  head_session[1-l];
+      other_seq_eq[l] = head_seq[l] == head_next[1-l];
+      other_seq_lt[l] = head_seq[l] <  head_next[1-l];
+    end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      logic fast, forward, known, valid, s_eq, s_lt, q_eq, q_lt;
+      fast    = take_ok[0] || take_ok[1];
+      forward = take_ok[0] ? l == 1 : take_ok[1] && l == 0;
+      known   = expected_valid || fast;
+      s_eq    = forward ? other_ses_eq[l] : ses_eq[l];
+      s_lt    = forward ? other_ses_lt[l] : ses_lt[l];
+      q_eq    = forward ? other_seq_eq[l] : seq_eq[l];
+      q_lt    = forward ? other_seq_lt[l] : seq_lt[l];
+
+      valid   = !rst && head_valid[l] && !pop[l] && !(update && !fast);
+
+      cls_take[l]    <= valid && (!known || (s_eq && q_eq));
+      cls_behind[l]  <= valid && known && (s_lt || (s_eq && q_lt));
+      cls_stale[l]   <= known && s_lt;
+      cls_ahead[l]   <= valid && known && ((!s_lt && !s_eq) || (s_eq && !q_eq && !q_lt));
+      cls_session[l] <= known && !s_lt && !s_eq;
+    end
+    a_low <= other_ses_lt[0] || (other_ses_eq[0] && other_seq_lt[0]);
+  end
+
+  // EXPECTED NUMBER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expected_valid   <= 1'b0;
+      expected_session <= '0;
+      expected_seq     <= '0;
+    end else if (update) begin
+      expected_valid   <= 1'b1;
+      expected_session <= head_session[x];
+      expected_seq     <= head_next[x];
+    end
+  end
+
+  // LINE STATES
+  // A lost line keeps its state until the messages it handed over are decided.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (rst)
+        line_state[l] <= DOWN;
+      else if (!line_up[l] && !head_valid[l] && !desc_valid[l])
+        line_state[l] <= DOWN;
+      else if (down[l])
+        line_state[l] <= live[1-l] ? REJOINING : LIVE;
+      else if (line_state[l] == REJOINING && (down[1-l] || (pop[l] && !is_flush)))
+        line_state[l] <= LIVE;
+    end
+  end
+
+  // HOLD TIMERS
+  // The resync counter restarts on any take or live hold, so it only runs out while
+  // the live lines deliver nothing but messages behind the expected number. The count
+  // restarts a cycle late, off the decision path, and the expiry flag is held clear
+  // for both cycles.
+  logic resync_clear, resync_clear_late, resync_reach;
+
+  assign resync_clear = update || (live[0] && ahead[0]) || (live[1] && ahead[1]);
+  assign resync_reach = resync_count == '1 || resync_count + 24'd1 >= cfg.resync_timeout;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      // The timer may count once more in the cycle its head leaves. The next head is
+      // classified two cycles later at the earliest, so it always starts from zero.
+      if (rst || !(ahead[l] && (live[l] || (line_state[l] == REJOINING && live[1-l])))) begin
+        gap_timer[l]   <= '0;
+        gap_expired[l] <= 1'b0;
+      end else begin
+        if (gap_timer[l] != '1)
+          gap_timer[l] <= gap_timer[l] + 5'd1;
+        gap_expired[l] <= gap_timer[l] + 5'd1 >= gap_limit;
+      end
+    end
+
+    if (rst) begin
+      resync_count      <= '0;
+      resync_clear_late <= 1'b0;
+      resync_expired    <= 1'b0;
+    end else begin
+      resync_clear_late <= resync_clear;
+      if (resync_clear_late)
+        resync_count <= '0;
+      else if (resync_count != '1)
+        resync_count <= resync_count + 24'd1;
+      resync_expired <= (resync_clear || resync_clear_late) ? cfg.resync_timeout == '0 : resync_reach;
+    end
+  end
+
+  // COPY ENGINE
+  logic [8:0] read_addr;
+
+  mdf_arb_copy copy (
+    .clk            (clk),
+    .rst            (rst),
+    .push           (update),
+    .push_line      (x),
+    .push_addr      (head_addr[x]),
+    .push_end       (head_end[x]),
+    .push_last_word (head_last_word[x]),
+    .push_length    (head_length[x]),
+    .push_type      (head_type[x]),
+    .push_csum      (head_csum[x]),
+    .push_symbol    (head_symbol[x]),
+    .room           (room),
+    .lk_req_valid   (lk_req_valid),
+    .lk_req_symbol  (lk_req_symbol),
+    .lk_rsp_valid   (lk_rsp_valid),
+    .lk_rsp_hit     (lk_rsp_hit),
+    .lk_rsp_bitmap  (lk_rsp_bitmap),
+    .buf_rd_addr    (read_addr),
+    .buf_rd_data    (buf_rd_data),
+    .bcast          (bcast),
+    .release_valid  (release_valid),
+    .release_line   (release_line),
+    .release_end    (release_end),
+    .unmatched      (unmatched)
+  );
+
+  assign buf_rd_addr = {read_addr, read_addr};
+
+  // BUFFER RELEASE
+  // Words are freed in queue order. A drop behind a taken message of the same line
+  // waits until that copy is done, then the pointer jumps to the latest decided end.
+  // Decisions and copy releases are registered first to keep the pointer arithmetic
+  // off the decision path.
+  logic [1:0]      decided, decided_take;
+  logic [1:0][8:0] decided_at;
+  logic            copied, copied_line;
+  logic [8:0]      copied_end;
+  logic [1:0][8:0] decided_end;
+  logic [1:0][2:0] pending;
+  logic [1:0]      free_move;
+  logic [1:0][8:0] free_target;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      decided[l]      <= !rst && pop[l];
+      decided_take[l] <= update && x == 1'(l);
+      decided_at[l]   <= head_end[l];
+    end
+    copied      <= !rst && release_valid;
+    copied_line <= release_line;
+    copied_end  <= release_end;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      logic       done;
+      logic [2:0] pending_next;
+      logic [8:0] end_next, target;
+      done         = copied && copied_line == 1'(l);
+      pending_next = pending[l] + 3'(decided[l] && decided_take[l]) - 3'(done);
+      end_next     = decided[l] ? decided_at[l] : decided_end[l];
+      target       = pending_next == 3'd0 ? end_next : copied_end;
+
+      if (rst) begin
+        pending[l]      <= '0;
+        decided_end[l]  <= '0;
+        free_move[l]    <= 1'b0;
+        buf_free_ptr[l] <= '0;
+      end else begin
+        pending[l]     <= pending_next;
+        decided_end[l] <= end_next;
+        free_move[l]   <= pending_next == 3'd0 || done;
+        if (free_move[l])
+          buf_free_ptr[l] <= buf_free_ptr[l] + {1'b0, free_target[l] - buf_free_ptr[l][8:0]};
+      end
+      free_target[l] <= target;
+    end
+  end
+
+  // GAP LOG
+  logic [31:0] gap_log [512];
+  logic [31:0] log_session, log_count;
+  logic [63:0] log_first, log_to, log_span;
+  logic [31:0] log_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_step <= 3'd0;
+      log_busy <= 1'b0;
+    end else if (is_gap) begin
+      log_step <= 3'd1;
+      log_busy <= 1'b1;
+    end else if (log_step == 3'd4) begin
+      log_step <= 3'd0;
+      log_busy <= 1'b0;
+    end else if (log_busy)
+      log_step <= log_step + 3'd1;
+
+    if (is_gap) begin
+      log_session <= expected_session;
+      log_first   <= expected_seq;
+      log_to      <= head_seq[x];
+    end
+
+    // the count saturates, so a jumped number never logs a small gap
+    if (log_step == 3'd1)
+      log_span <= log_to - log_first;
+    if (log_step == 3'd2)
+      log_count <= log_span[63:32] != '0 ? '1 : log_span[31:0];
+  end
+
+  always_comb
+    case (log_step)
+      3'd1:    log_word = log_session;
+      3'd2:    log_word = log_first[63:32];
+      3'd3:    log_word = log_first[31:0];
+      default: log_word = log_count;
+    endcase
+
+  always_ff @(posedge clk)
+    if (log_busy)
+      gap_log[{counters[5][6:0], 2'(log_step - 3'd1)}] <= log_word;
+
+  always_ff @(posedge clk)
+    gaplog_rd_data <= gap_log[gaplog_rd_addr];
+
+  // COUNTERS AND EVENTS
+  // Counted a cycle after the decision to keep the counter enables off its path.
+  logic       count_take, count_dup, count_stale, count_flush, count_line;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_take    <= 1'b0;
+      count_dup     <= 1'b0;
+      count_stale   <= 1'b0;
+      count_flush   <= 1'b0;
+      line_counters <= '0;
+      counters      <= '0;
+      event_gap     <= 1'b0;
+      event_resync  <= 1'b0;
+      event_session <= 1'b0;
+    end else begin
+      count_take    <= update;
+      count_dup     <= is_dup;
+      count_stale   <= is_stale;
+      count_flush   <= is_flush;
+      count_line    <= x;
+      event_gap     <= is_gap;
+      event_resync  <= is_resync;
+      event_session <= is_session;
+
+      for (int l = 0; l < 2; l++)
+        if (count_line == 1'(l)) begin
+          if (count_take)  line_counters[l][0] <= line_counters[l][0] + 32'd1;
+          if (count_dup)   line_counters[l][1] <= line_counters[l][1] + 32'd1;
+          if (count_stale) line_counters[l][2] <= line_counters[l][2] + 32'd1;
+          if (count_flush) line_counters[l][3] <= line_counters[l][3] + 32'd1;
+        end
+      if (event_gap)        counters[0] <= counters[0] + 32'd1;
+      if (log_step == 3'd3) counters[1] <= counters[1] + log_count;
+      if (event_resync)     counters[2] <= counters[2] + 32'd1;
+      if (event_session)    counters[3] <= counters[3] + 32'd1;
+      if (unmatched)        counters[4] <= counters[4] + 32'd1;
+      if (log_step == 3'd4) counters[5] <= counters[5] + 32'd1;
+    end
+  end
+
 endmodule

@@ -39,7 +39,7 @@ module mdf_host
   output logic [1:0]              mdio_out,
   output logic [1:0]              mdio_oe,
 
-  input  logic [1:0][14:0][31:0]  line_counters,    // in register offset order 0x00 to 0x38
+  input  logic [1:0][15:0][31:0]  line_counters,    // in register offset order 0x00 to 0x3C
   input  logic [5:0][31:0]        arb_counters,
   input  logic [31:0]             expected_session,
   input  logic [63:0]             expected_seq,

@@ -47,7 +47,7 @@ module mdf_host_regs
   input  logic                    mdio_busy,
   input  logic [15:0]             mdio_rd_data,
 
-  input  logic [1:0][14:0][31:0]  line_counters,
+  input  logic [1:0][15:0][31:0]  line_counters,
   input  logic [5:0][31:0]        arb_counters,
   input  logic [31:0]             expected_session,
   input  logic [63:0]             expected_seq,
@@ -72,7 +72,7 @@ module mdf_host_regs
   localparam global_cfg_t GLOBAL_RESET = {48'h0, 32'h0, 16'h0, 8'd64, 32'h0, 32'h0, 16'h0, 16'h0};
   localparam port_cfg_t   PORT_RESET   = {1'b0, 48'h0, 32'h0, 16'h0, 32'h0, 11'(MAX_PAYLOAD), 8'h0,
                                           24'd1000};
-  localparam arb_cfg_t    ARB_RESET    = {16'(GAP_TIMEOUT_CAP), 24'd100000, 24'd1000};
+  localparam arb_cfg_t    ARB_RESET    = {16'(GAP_TIMEOUT_CAP), 24'd100000};
 
   // ACCESS STATE
   typedef enum logic [2:0] {
@@ -174,12 +174,9 @@ module mdf_host_regs
   assign read_word[G + 15] = '0;
   assign read_word[G + 16] = {16'h0, arb_cfg.gap_timeout};
   assign read_word[G + 17] = {8'h0, arb_cfg.resync_timeout};
-  assign read_word[G + 18] = {8'h0, arb_cfg.rejoin_timeout};
-  assign read_word[G + 63 : G + 19] = '0;
-  assign read_word[G + 78 : G + 64] = line_counters[0];
-  assign read_word[G + 79] = '0;
-  assign read_word[G + 94 : G + 80] = line_counters[1];
-  assign read_word[G + 95] = '0;
+  assign read_word[G + 63 : G + 18] = '0;
+  assign read_word[G + 79 : G + 64] = line_counters[0];
+  assign read_word[G + 95 : G + 80] = line_counters[1];
   assign read_word[G + 100 : G + 96] = arb_counters[4:0];
   assign read_word[G + 101] = expected_session;
   assign read_word[G + 102] = expected_seq[63:32];
@@ -416,7 +413,6 @@ module mdf_host_regs
       if (global_hit(word_select, 'h38)) {global_shadow.feed_port_b, global_shadow.feed_port_a} <= wdata_q;
       if (global_hit(word_select, 'h40)) arb_cfg.gap_timeout           <= wdata_q[15:0];
       if (global_hit(word_select, 'h44)) arb_cfg.resync_timeout        <= wdata_q[23:0];
-      if (global_hit(word_select, 'h48)) arb_cfg.rejoin_timeout        <= wdata_q[23:0];
     end
 
   always_ff @(posedge clk or posedge sys_rst)

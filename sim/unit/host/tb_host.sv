@@ -36,7 +36,7 @@ module tb_host;
   logic [31:0]            gaplog_rd_data;
   logic [1:0]             mdc, mdio_out, mdio_oe;
   logic [1:0]             mdio_in;
-  logic [1:0][14:0][31:0] line_counters;
+  logic [1:0][15:0][31:0] line_counters;
   logic [5:0][31:0]       arb_counters;
   logic [31:0]            expected_session;
   logic [63:0]            expected_seq;
@@ -94,7 +94,7 @@ module tb_host;
   // STATUS INPUTS
   initial begin
     for (int line = 0; line < 2; line++)
-      for (int i = 0; i < 15; i++) line_counters[line][i] = 32'h1100_0000 + 32'(line << 16) + 32'(i);
+      for (int i = 0; i < 16; i++) line_counters[line][i] = 32'h1100_0000 + 32'(line << 16) + 32'(i);
     for (int i = 0; i < 6; i++) arb_counters[i] = 32'h2200_0000 + 32'(i);
     for (int port = 0; port < 8; port++) begin
       for (int i = 0; i < 6; i++) port_counters[port][i] = 32'h3300_0000 + 32'(port << 8) + 32'(i);
@@ -318,11 +318,10 @@ module tb_host;
 
     // counters in one long burst
     qspi_read(24'h000100, 32, got);
-    for (int i = 0; i < 15; i++) begin
+    for (int i = 0; i < 16; i++) begin
       expect_equal("line A counter", got[i], line_counters[0][i]);
       expect_equal("line B counter", got[16 + i], line_counters[1][i]);
     end
-    expect_equal("line A gap", got[15], 32'h0);
     qspi_read(24'h000180, 10, got);
     for (int i = 0; i < 5; i++) expect_equal("arbiter counter", got[i], arb_counters[i]);
     expect_equal("EXPECTED_SESSION", got[5], expected_session);

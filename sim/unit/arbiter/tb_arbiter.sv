@@ -1,0 +1,509 @@
+// Unit testbench of the A/B arbiter with parser, buffer and lookup models.
+module tb_arbiter;
+  import mdf_pkg::*;
+
+  // CLOCK AND DUT
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = !clk;
+
+  arb_cfg_t              cfg;
+  logic [1:0]            line_up;
+  logic [1:0]            desc_valid;
+  msg_desc_t [1:0]       desc;
+  logic [1:0]            desc_pop;
+  logic [1:0][8:0]       buf_rd_addr;
+  logic [1:0][31:0]      buf_rd_data;
+  logic [1:0][9:0]       buf_free_ptr;
+  logic                  lk_req_valid;
+  logic [63:0]           lk_req_symbol;
+  logic                  lk_rsp_valid;
+  logic                  lk_rsp_hit;
+  logic [7:0]            lk_rsp_bitmap;
+  logic [12:0]           lk_rsp_instr;
+  bcast_t                bcast;
+  logic [8:0]            gaplog_rd_addr;
+  logic [31:0]           gaplog_rd_data;
+  logic [31:0]           expected_session;
+  logic [63:0]           expected_seq;
+  logic [1:0][1:0]       line_state;
+  logic [1:0][3:0][31:0] line_counters;
+  logic [5:0][31:0]      counters;
+  logic                  event_gap, event_resync, event_session;
+
+  mdf_arbiter dut (.*);
+
+  // MESSAGE CONTENTS
+  // Both copies of (session, seq) carry the same words, so the bus can be checked
+  // without knowing which line was taken.
+  function automatic logic [31:0] content(input logic [31:0] session, input logic [63:0] seq,
+                                          input logic [7:0] length, input int word);
+    case (word)
+      0:       return {8'h00, length, 8'h5A, 8'h00};
+      1:       return session;
+      2:       return seq[63:32];
+      3:       return seq[31:0];
+      default: return seq[31:0] ^ session ^ (32'h9E37_79B9 * word);
+    endcase
+  endfunction
+
+  // PARSER MODELS
+  typedef struct {
+    int          ready;                      // cycle the descriptor becomes valid
+    msg_desc_t   d;
+  } entry_t;
+
+  entry_t      queue_of [2][$];
+  logic [31:0] buffer   [2][512];
+  int          write_ptr [2];                // words, with wrap in bit 9
+  int          cycle;
+  int          next_ready [2];
+
+  task automatic send(input int line, input int at, input logic [31:0] session,
+                      input logic [63:0] seq, input logic [7:0] length = 8'd24,
+                      input logic [7:0] mark = 8'h53);
+    entry_t e;
+    int words;
+    words = (int'(length) + 3) / 4;
+    if (((write_ptr[line] - int'(buf_free_ptr[line])) & 1023) + words > 512)
+      $fatal(1, "scenario overruns the line %0d buffer", line);
+    e.ready        = at;
+    e.d.session    = session;
+    e.d.seq        = seq;
+    e.d.symbol     = {mark, seq[55:0]};
+    e.d.msg_type   = 8'h5A;
+    e.d.length     = length;
+    e.d.csum       = 16'(seq) ^ 16'(session) ^ 16'h5A5A;
+    e.d.addr       = 9'(write_ptr[line]);
+    for (int w = 0; w < words; w++)
+      buffer[line][(write_ptr[line] + w) & 511] = content(session, seq, length, w);
+    write_ptr[line] = (write_ptr[line] + words) & 1023;
+    queue_of[line].push_back(e);
+  endtask
+
+  always_comb
+    for (int l = 0; l < 2; l++) begin
+      desc_valid[l] = queue_of[l].size() != 0 && queue_of[l][0].ready <= cycle;
+      desc[l]       = desc_valid[l] ? queue_of[l][0].d : '0;
+    end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      buf_rd_data[l] <= buffer[l][buf_rd_addr[l]];
+      if (desc_pop[l]) begin
+        if (!desc_valid[l]) $fatal(1, "desc_pop without desc_valid on line %0d", l);
+        void'(queue_of[l].pop_front());
+      end
+    end
+    cycle <= cycle + 1;
+  end
+
+  // LOOKUP MODEL
+  // Symbols starting with 0xEE miss and those starting with 0xEF have an empty bitmap.
+  logic [LOOKUP_LATENCY-1:0]       req_pipe;
+  logic [LOOKUP_LATENCY-1:0][63:0] sym_pipe;
+  int last_request;
+
+  always_ff @(posedge clk) begin
+    req_pipe <= {req_pipe[LOOKUP_LATENCY-2:0], lk_req_valid && !rst};
+    sym_pipe <= {sym_pipe[LOOKUP_LATENCY-2:0], lk_req_symbol};
+    if (lk_req_valid) begin
+      if (last_request == cycle - 1) requests_back_to_back++;
+      last_request <= cycle;
+    end
+  end
+
+  assign lk_rsp_valid  = req_pipe[LOOKUP_LATENCY-1];
+  assign lk_rsp_hit    = sym_pipe[LOOKUP_LATENCY-1][63:56] != 8'hEE;
+  assign lk_rsp_bitmap = sym_pipe[LOOKUP_LATENCY-1][63:56] == 8'hEF ? 8'h00
+                                                                    : sym_pipe[LOOKUP_LATENCY-1][7:0] | 8'h01;
+  assign lk_rsp_instr  = 13'd0;
+
+  // BUS CHECKER
+  typedef struct {
+    logic [31:0] session;
+    logic [63:0] seq;
+    int          sop_cycle;
+  } seen_t;
+
+  seen_t       seen [$];
+  logic        in_message;
+  logic [7:0]  message_length;
+  int          message_word;
+  logic [31:0] message_session;
+  logic [63:0] message_seq;
+  logic [31:0] first_word;
+  logic [15:0] sop_csum;
+  int          sop_cycle;
+  int          errors;
+  int          requests_back_to_back;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("  ERROR at cycle %0d: %s", cycle, text);
+  endtask
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_message <= 1'b0;
+    else if (bcast.valid) begin
+      int w;
+      w = bcast.sop ? 0 : message_word + 1;
+      if (bcast.sop) begin
+        if (in_message) fail("sop inside a message");
+        message_length <= bcast.length;
+        sop_cycle      <= cycle;
+        first_word     <= bcast.data;
+        if (bcast.bitmap == 8'd0) fail("message sent with an empty bitmap");
+        sop_csum       <= bcast.csum;
+      end else if (!in_message)
+        fail("beat outside a message");
+      if (w == 1) message_session <= bcast.data;
+      if (w == 2) message_seq[63:32] <= bcast.data;
+      if (w == 3) message_seq[31:0] <= bcast.data;
+      if (w >= 4 && bcast.data != content(message_session, message_seq, message_length, w))
+        fail($sformatf("word %0d of (%0d, %0d) is wrong", w, message_session, message_seq));
+      if (bcast.eop) begin
+        seen_t s;
+        if (w != (int'(message_length) + 3) / 4 - 1) fail("eop at the wrong word");
+        if (bcast.tail != message_length[1:0]) fail("wrong tail on eop");
+        if (first_word != content(0, 0, message_length, 0)) fail("wrong first word");
+        if (sop_csum != (16'(message_seq) ^ 16'(message_session) ^ 16'h5A5A)) fail("wrong csum on sop");
+        s.session   = message_session;
+        s.seq       = message_seq;
+        s.sop_cycle = sop_cycle;
+        seen.push_back(s);
+        if (trace) $display("  %0d: seen (%0d, %0d) sop %0d", cycle, s.session, s.seq, s.sop_cycle);
+      end
+      message_word <= w;
+      in_message   <= !bcast.eop;
+    end else if (in_message)
+      fail("gap in the middle of a message");
+  end
+
+  // TRACE
+  bit trace;
+  initial trace = $test$plusargs("trace");
+
+  always_ff @(posedge clk)
+    if (trace && !rst && (dut.update || dut.pop != 0 || bcast.valid && bcast.sop || lk_rsp_valid))
+      $display("  %0d: pop %b upd %b x %0d gap %b ses %b flush %b head %0d/%0d cls A %b%b%b B %b%b%b st %0d %0d exp %0d.%0d rsp %b sop %b room %b",
+               cycle, dut.pop, dut.update, dut.x, dut.is_gap, dut.is_session, dut.is_flush,
+               dut.head_seq[0], dut.head_seq[1],
+               dut.cls_take[0], dut.cls_behind[0], dut.cls_ahead[0], dut.cls_take[1], dut.cls_behind[1], dut.cls_ahead[1],
+               line_state[0], line_state[1], expected_session, expected_seq, lk_rsp_valid, bcast.valid && bcast.sop, dut.room);
+
+  // SCENARIO HELPERS
+  task automatic reset_all();
+    rst = 1'b1;
+    for (int l = 0; l < 2; l++) begin
+      queue_of[l].delete();
+      write_ptr[l] = 0;
+    end
+    seen.delete();
+    repeat (3) @(posedge clk);
+    #1 rst = 1'b0;
+  endtask
+
+  task automatic run(input int cycles);
+    repeat (cycles) @(posedge clk);
+    #1;
+  endtask
+
+  task automatic expect_equal(input string name, input longint got, input longint want);
+    if (got != want) fail($sformatf("%s is %0d, expected %0d", name, got, want));
+  endtask
+
+  // every number at most once and in increasing order, then all buffer words released
+  task automatic check_stream(input bit allow_resync = 0);
+    for (int i = 1; i < seen.size(); i++)
+      if (!allow_resync && {seen[i].session, seen[i].seq} <= {seen[i-1].session, seen[i-1].seq})
+        fail($sformatf("(%0d, %0d) sent after (%0d, %0d)", seen[i].session, seen[i].seq,
+                       seen[i-1].session, seen[i-1].seq));
+    for (int l = 0; l < 2; l++) begin
+      if (queue_of[l].size() != 0) fail($sformatf("line %0d still has %0d descriptors", l, queue_of[l].size()));
+      expect_equal($sformatf("line %0d free pointer", l), buf_free_ptr[l], write_ptr[l]);
+    end
+  endtask
+
+  function automatic int sent(input logic [31:0] session, input logic [63:0] seq);
+    foreach (seen[i]) if (seen[i].session == session && seen[i].seq == seq) return i;
+    return -1;
+  endfunction
+
+  task automatic start(input string name);
+    $display("%s", name);
+    reset_all();
+    line_up = 2'b11;
+    run(4);
+  endtask
+
+  int scenario_errors;
+  int passed, failed;
+
+  task automatic finish();
+    if (errors == scenario_errors) passed++; else failed++;
+    scenario_errors = errors;
+  endtask
+
+  // SCENARIOS
+  initial begin
+    cfg = '{gap_timeout: 16'd30, resync_timeout: 24'd400};
+    line_up = 2'b00;
+    gaplog_rd_addr = '0;
+    cycle = 0;
+    errors = 0;
+    scenario_errors = 0;
+    passed = 0;
+    failed = 0;
+
+    // Both lines at full rate with 24-byte messages, B 7 cycles behind.
+    begin
+      int worst, base;
+      start("full rate, B lags 7 cycles");
+      base = cycle;
+      for (int i = 0; i < 200; i++) begin
+        send(0, base + 20 * i, 32'd1, 64'(1000 + i));
+        send(1, base + 20 * i + 7, 32'd1, 64'(1000 + i));
+        run(20);
+      end
+      run(100);
+      check_stream();
+      expect_equal("messages sent", seen.size(), 200);
+      expect_equal("B duplicates", line_counters[1][1], 200);
+      expect_equal("gaps", counters[0], 0);
+      worst = 0;
+      foreach (seen[i]) if (seen[i].sop_cycle - (base + 20 * i) > worst) worst = seen[i].sop_cycle - (base + 20 * i);
+      $display("  worst desc_valid to sop %0d cycles", worst);
+      if (worst > 10) fail("latency above 10 cycles");
+      finish();
+    end
+
+    // Back-to-back decisions: A and B alternate consecutive numbers every cycle.
+    start("alternating numbers every cycle");
+    for (int i = 0; i < 40; i++) send(i % 2, cycle + i / 2, 32'd1, 64'(i));
+    run(600);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 40);
+    expect_equal("gaps", counters[0], 0);
+    expect_equal("duplicates", line_counters[0][1] + line_counters[1][1], 0);
+    finish();
+
+    // Both copies reach the heads in the same cycle.
+    start("lines aligned to the cycle");
+    for (int i = 0; i < 30; i++) begin
+      send(0, cycle + 8 * i, 32'd1, 64'(i));
+      send(1, cycle + 8 * i, 32'd1, 64'(i));
+    end
+    run(400);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 30);
+    expect_equal("duplicates", line_counters[0][1] + line_counters[1][1], 30);
+    finish();
+
+    // A loses three messages, B fills them from 15 cycles behind.
+    start("gap on A filled by B within the timeout");
+    for (int i = 0; i < 20; i++) begin
+      if (i < 5 || i > 7) send(0, cycle + 20 * i, 32'd1, 64'(i));
+      send(1, cycle + 20 * i + 15, 32'd1, 64'(i));
+    end
+    run(600);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 20);
+    expect_equal("gaps", counters[0], 0);
+    finish();
+
+    // The same loss with B 100 cycles behind is a gap of three.
+    start("gap on A with B beyond the timeout");
+    for (int i = 0; i < 20; i++) begin
+      if (i < 5 || i > 7) send(0, cycle + 20 * i, 32'd1, 64'(i));
+      send(1, cycle + 20 * i + 100, 32'd1, 64'(i));
+    end
+    run(800);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 17);
+    expect_equal("gaps", counters[0], 1);
+    expect_equal("gap messages", counters[1], 3);
+    expect_equal("gap log entries", counters[5], 1);
+    gaplog_rd_addr = 9'd2;
+    run(2);
+    expect_equal("gap log first missing", gaplog_rd_data, 5);
+    gaplog_rd_addr = 9'd3;
+    run(2);
+    expect_equal("gap log count", gaplog_rd_data, 3);
+    finish();
+
+    // Both lines lose 7: both heads are ahead and the gap is declared without waiting.
+    begin
+      int i8, base;
+      start("both lines lose the same message");
+      base = cycle;
+      for (int i = 0; i < 12; i++)
+        if (i != 7) begin
+          send(0, base + 20 * i, 32'd1, 64'(i));
+          send(1, base + 20 * i + 3, 32'd1, 64'(i));
+        end
+      run(400);
+      check_stream();
+      expect_equal("gaps", counters[0], 1);
+      i8 = sent(1, 8);
+      if (i8 < 0) fail("8 not sent");
+      else if (seen[i8].sop_cycle - (base + 20 * 8 + 3) > 14) fail("gap waited for the timer");
+      finish();
+    end
+
+    // Session rollover with B 12 cycles behind and A losing the last two of session 1.
+    start("session rollover, A loses the old session's tail");
+    for (int i = 0; i < 10; i++) begin
+      if (i != 6 && i != 7) send(0, cycle + 20 * i, i < 8 ? 32'd1 : 32'd2, i < 8 ? 64'(100 + i) : 64'(i - 8));
+      send(1, cycle + 20 * i + 12, i < 8 ? 32'd1 : 32'd2, i < 8 ? 64'(100 + i) : 64'(i - 8));
+    end
+    run(500);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 10);
+    expect_equal("session changes", counters[3], 1);
+    expect_equal("gaps", counters[0], 0);
+    expect_equal("stale", line_counters[0][2] + line_counters[1][2], 0);
+    finish();
+
+    // B is lost, then rejoins 100 cycles ahead of A. Its held messages are flushed until
+    // A is within the timeout, then A's copies are taken first and B turns live.
+    start("B rejoins ahead of A");
+    for (int i = 0; i < 10; i++) begin
+      send(0, cycle + 20 * i, 32'd1, 64'(i));
+      send(1, cycle + 20 * i + 3, 32'd1, 64'(i));
+    end
+    run(220);
+    line_up[1] = 1'b0;
+    run(50);
+    expect_equal("B state while lost", line_state[1], 0);
+    line_up[1] = 1'b1;
+    for (int i = 10; i < 40; i++) begin
+      send(0, cycle + 20 * (i - 10), 32'd1, 64'(i));
+      if (i >= 16) send(1, cycle + 20 * (i - 16) + 5, 32'd1, 64'(i));
+    end
+    run(1000);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 40);
+    expect_equal("gaps", counters[0], 0);
+    if (line_counters[1][3] == 0) fail("nothing flushed on B");
+    expect_equal("B state", line_state[1], 2);
+    finish();
+
+    // A is lost mid-stream with two messages queued: they are still decided, then B
+    // (behind) carries on without a gap.
+    start("A lost with messages queued");
+    for (int i = 0; i < 6; i++) begin
+      send(0, cycle + 20 * i, 32'd1, 64'(i));
+      send(1, cycle + 20 * i + 40, 32'd1, 64'(i));
+    end
+    for (int i = 6; i < 12; i++) send(1, cycle + 20 * i + 40, 32'd1, 64'(i));
+    run(95);
+    line_up[0] = 1'b0;
+    run(500);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 12);
+    expect_equal("gaps", counters[0], 0);
+    expect_equal("A state", line_state[0], 0);
+    expect_equal("B state", line_state[1], 2);
+    finish();
+
+    // B down: a jumped number on A is taken as a gap, then A's real messages are all
+    // behind until RESYNC_TIMEOUT, when the next one is taken.
+    start("jumped number and resynchronization");
+    line_up[1] = 1'b0;
+    run(4);
+    for (int i = 0; i < 40; i++)
+      send(0, cycle + 20 * i, 32'd1, i == 5 ? 64'h0000_0100_0000_0005 : 64'(i));
+    run(1000);
+    check_stream(1);
+    expect_equal("gaps", counters[0], 1);
+    expect_equal("gap messages (saturated)", counters[1], 32'hFFFF_FFFF);
+    expect_equal("resyncs", counters[2], 1);
+    if (sent(1, 26) < 0 && sent(1, 27) < 0) fail("stream did not resume after the resync");
+    finish();
+
+    // B down: a jumped session number with a valid CRC is a session change, and the
+    // real messages after it are stale until RESYNC_TIMEOUT.
+    start("jumped session and resynchronization");
+    line_up[1] = 1'b0;
+    run(4);
+    for (int i = 0; i < 40; i++)
+      send(0, cycle + 20 * i, i == 5 ? 32'd6 : 32'd1, 64'(i));
+    run(1000);
+    check_stream(1);
+    expect_equal("session changes", counters[3], 1);
+    expect_equal("resyncs", counters[2], 1);
+    expect_equal("expected session", expected_session, 1);
+    if (line_counters[0][2] == 0) fail("no stale drops");
+    finish();
+
+    // Both lines lose 10 and A also loses 11. A holds 12 when B's 11 arrives 25 cycles
+    // behind, and the lower head 11 is taken at once.
+    begin
+      int base;
+      start("both heads ahead, the lower one is taken");
+      base = cycle;
+      for (int i = 8; i < 14; i++) begin
+        if (i != 10 && i != 11) send(0, base + 20 * (i - 8), 32'd1, 64'(i));
+        if (i != 10) send(1, base + 20 * (i - 8) + 25, 32'd1, 64'(i));
+      end
+      run(300);
+      check_stream();
+      expect_equal("messages sent", seen.size(), 5);
+      expect_equal("gaps", counters[0], 1);
+      expect_equal("gap messages", counters[1], 1);
+      if (sent(1, 11) < 0) fail("11 not sent");
+      else if (seen[sent(1, 11)].sop_cycle - (base + 85) > 14) fail("lower head waited for the timer");
+      finish();
+    end
+
+    // Misses and empty bitmaps send nothing but still release the buffer.
+    start("lookup miss and empty bitmap");
+    for (int i = 0; i < 12; i++)
+      send(0, cycle + 10 * i, 32'd1, 64'(i), 8'd24, (i % 3 == 1) ? 8'hEE : (i % 3 == 2) ? 8'hEF : 8'h53);
+    run(300);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 4);
+    expect_equal("unmatched", counters[4], 4);
+    expect_equal("taken", line_counters[0][0], 12);
+    finish();
+
+    // Model case: A holds 2 after losing 1 while B, just rejoined and empty, delivers 1
+    // shortly before the timer ends. 1 must be taken, not skipped.
+    start("model case: expected message on a rejoining line");
+    line_up[1] = 1'b0;
+    run(4);
+    line_up[1] = 1'b1;
+    run(2);
+    expect_equal("B state", line_state[1], 1);
+    send(0, cycle, 32'd1, 64'd0);
+    send(0, cycle + 2, 32'd1, 64'd2);
+    send(1, cycle + 28, 32'd1, 64'd1);
+    send(1, cycle + 32, 32'd1, 64'd2);
+    run(200);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 3);
+    expect_equal("gaps", counters[0], 0);
+    expect_equal("B state", line_state[1], 2);
+    finish();
+
+    // Mixed lengths back to back from both lines, with the copy queue filling up.
+    start("128-byte messages back to back");
+    for (int i = 0; i < 30; i++) begin
+      send(0, cycle, 32'd1, 64'(i), 8'(24 + (i * 13) % 105));
+      send(1, cycle + 1, 32'd1, 64'(i), 8'(24 + (i * 13) % 105));
+      if (i >= 8) run(30);
+    end
+    run(500);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 30);
+    finish();
+
+    $display("lookup requests in consecutive cycles: %0d", requests_back_to_back);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "arbiter unit test failed");
+    $finish;
+  end
+
+endmodule
