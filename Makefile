@@ -55,11 +55,12 @@ lint-slang:
 	  || { grep -E '(error|warning):|ERROR|Warning' $(BUILD)/lint/slang.log | head -100; exit 1; }
 
 # SYNTHESIS
+# Yosys overflowed the default 8 MB stack on the full design in two runs out of three.
 synth:
 	$(call need,$(RTL_PKG) rtl/$(TOP).sv)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: yosys synth_ecp5, log in $(SYNTH_DIR)/yosys.log"
-	@$(STAMP) $(SYNTH_DIR)/stamp --in $(RTL) $(RTL_INC) syn/read_rtl.tcl syn/synth.tcl \
+	@ulimit -s 262144; $(STAMP) $(SYNTH_DIR)/stamp --in $(RTL) $(RTL_INC) syn/read_rtl.tcl syn/synth.tcl \
 	  --out $(JSON) $(NETLIST) $(SYNTH_DIR)/stat.json -- \
 	  env RTL_FILES="$(RTL)" SCRATCH_DIR=$(SYNTH_DIR) SYNTH_DIR=$(SYNTH_DIR) TOP=$(TOP) \
 	  yosys -q -l $(SYNTH_DIR)/yosys.log -c syn/synth.tcl \
