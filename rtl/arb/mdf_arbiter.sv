@@ -267,7 +267,7 @@ module mdf_arbiter
       end else begin
         if (gap_timer[l] != '1)
           gap_timer[l] <= gap_timer[l] + 5'd1;
-        gap_expired[l] <= gap_timer[l] + 5'd1 >= gap_limit;
+        gap_expired[l] <= 6'(gap_timer[l]) + 6'd1 >= 6'(gap_limit);
       end
     end
 

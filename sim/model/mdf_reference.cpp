@@ -1,0 +1,540 @@
+#include "mdf_reference.hpp"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <deque>
+#include <set>
+
+namespace mdf {
+
+const char* const line_counter_names[LINE_COUNTER_COUNT] = {
+  "RX_FRAMES", "RX_FCS_ERRORS", "RX_ERRORS", "FILTERED", "IP_ERRORS", "PKT_CRC_ERRORS", "MSG_CRC_ERRORS",
+  "MALFORMED", "MESSAGES", "BUFFER_DROPS", "TAKEN", "DUPLICATES", "STALE", "LINE_DOWN", "DISCARDED", "FLUSHED",
+};
+
+std::string Range::text() const {
+  char buffer[64];
+  if (low == high) snprintf(buffer, sizeof buffer, "%llu", (unsigned long long)low);
+  else snprintf(buffer, sizeof buffer, "%llu..%llu", (unsigned long long)low, (unsigned long long)high);
+  return buffer;
+}
+
+// FEED PARSER
+ParsedFrame parse_feed_frame(const Bytes& frame, size_t received, uint32_t group, uint16_t udp_port,
+                             bool rx_error) {
+  ParsedFrame result;
+  auto& counts = result.counts;
+  counts[RX_FRAMES]++;
+  bool complete = received >= frame.size();
+  if (complete && !fcs_ok(frame)) counts[RX_FCS_ERRORS]++;
+  if (complete && (frame.size() < 64 || rx_error)) counts[RX_ERRORS]++;
+
+  // Ethernet and IPv4, with foreign EtherTypes and protocols counted as not for this line.
+  // A runt is also judged by its header, and it carries no message.
+  size_t length = frame.size() - 4;
+  if (received < 14) return result;
+  if (get16(frame.data() + 12) != 0x0800) {
+    counts[FILTERED]++;
+    return result;
+  }
+  if (received < 42 || frame.size() < 64) return result;
+  const uint8_t* p = frame.data();
+  const uint8_t* ip = p + 14;
+  const uint8_t* udp = ip + 20;
+  if (ip[0] != 0x45 || ipv4_checksum(ip, 20) != 0 || (get16(ip + 6) & 0x3FFF) != 0) {
+    counts[IP_ERRORS]++;
+    return result;
+  }
+  if (ip[9] != 17 || get32(ip + 16) != group || get16(udp + 2) != udp_port) {
+    counts[FILTERED]++;
+    return result;
+  }
+  size_t ip_length = get16(ip + 2), udp_length = get16(udp + 4);
+  if (ip_length != udp_length + 20 || udp_length < 8 + 16) {
+    counts[IP_ERRORS]++;
+    return result;
+  }
+
+  // A frame shorter than its IPv4 length is found only at its end, after messages have left.
+  size_t payload_end = 34 + udp_length;
+  if (14 + ip_length > length) {
+    result.doubtful = true;
+    payload_end = length;
+  }
+
+  // packet header
+  size_t header_offset = 42;
+  if (received < header_offset + 16 || payload_end < header_offset + 16) return result;
+  const uint8_t* header = p + header_offset;
+  if (get16(header + 14) != crc16(header, 14)) {
+    counts[PKT_CRC_ERRORS]++;
+    return result;
+  }
+  uint32_t session = get32(header);
+  uint64_t first = get64(header + 4);
+  unsigned count = get16(header + 12);
+
+  // messages
+  size_t offset = header_offset + 16;
+  for (unsigned i = 0; i < count; i++) {
+    if (offset + 2 > payload_end) {
+      counts[MALFORMED]++;
+      counts[DISCARDED] += count - i;
+      return result;
+    }
+    if (offset + 2 > received) return result;
+    unsigned message_length = get16(p + offset);
+    if (message_length < 24 || message_length > 128 || offset + message_length > payload_end) {
+      counts[MALFORMED]++;
+      counts[DISCARDED] += count - i;
+      return result;
+    }
+    if (offset + message_length > received) return result;
+    const uint8_t* message = p + offset;
+    if (get16(message + message_length - 2) != crc16(message, message_length - 2)) {
+      counts[MSG_CRC_ERRORS]++;
+      counts[DISCARDED] += count - i - 1;
+      return result;
+    }
+    ParsedMessage parsed;
+    parsed.session = session;
+    parsed.seq = first + i;
+    parsed.offset = offset;
+    parsed.length = message_length;
+    result.messages.push_back(parsed);
+    counts[MESSAGES]++;
+    offset += message_length;
+  }
+  if (offset != payload_end) counts[MALFORMED]++;
+  return result;
+}
+
+// SYMBOL TABLE
+SymbolTable::SymbolTable() : slots_(2u << 13) {}
+
+const Slot& SymbolTable::at(unsigned index) const { return slots_[index & 0x3FFF]; }
+
+void SymbolTable::write(const SlotWrite& write) { slots_[write.index & 0x3FFF] = write.slot; }
+
+LookupResult SymbolTable::lookup(uint64_t symbol) const {
+  LookupResult result;
+  unsigned bucket[2] = {hash0(symbol), hash1(symbol)};
+  for (unsigned bank = 0; bank < 2; bank++)
+    for (unsigned way = 0; way < WAYS; way++) {
+      const Slot& slot = slots_[index(bank, bucket[bank], way)];
+      if (slot.valid && slot.symbol == symbol) {
+        result.hit = true;
+        result.bitmap = slot.bitmap;
+        result.instrument = slot.instrument;
+        return result;
+      }
+    }
+  return result;
+}
+
+bool SymbolTable::find(uint64_t symbol, unsigned& found) const {
+  unsigned bucket[2] = {hash0(symbol), hash1(symbol)};
+  for (unsigned bank = 0; bank < 2; bank++)
+    for (unsigned way = 0; way < WAYS; way++) {
+      unsigned i = index(bank, bucket[bank], way);
+      if (slots_[i].valid && slots_[i].symbol == symbol) {
+        found = i;
+        return true;
+      }
+    }
+  return false;
+}
+
+bool SymbolTable::insert(const Slot& slot, std::vector<SlotWrite>& writes) const {
+  // breadth-first search for a chain of moves that ends in a free slot
+  struct Node {
+    unsigned slot_index;
+    int parent;
+  };
+  std::vector<Node> nodes;
+  std::set<unsigned> visited;
+  auto add_bucket = [&](unsigned bank, unsigned bucket, int parent) -> int {
+    for (unsigned way = 0; way < WAYS; way++) {
+      unsigned i = index(bank, bucket, way);
+      if (visited.count(i)) continue;
+      visited.insert(i);
+      nodes.push_back({i, parent});
+      if (!slots_[i].valid) return int(nodes.size()) - 1;
+    }
+    return -1;
+  };
+
+  int free_node = add_bucket(0, hash0(slot.symbol), -1);
+  if (free_node < 0) free_node = add_bucket(1, hash1(slot.symbol), -1);
+  for (size_t n = 0; free_node < 0 && n < nodes.size() && nodes.size() < 20000; n++) {
+    const Slot& occupant = slots_[nodes[n].slot_index];
+    unsigned bank = nodes[n].slot_index >> 13;
+    unsigned other_bank = bank ^ 1;
+    unsigned other_bucket = other_bank ? hash1(occupant.symbol) : hash0(occupant.symbol);
+    free_node = add_bucket(other_bank, other_bucket, int(n));
+  }
+  if (free_node < 0) return false;
+
+  // moves from the free end back to the new symbol
+  writes.clear();
+  for (int n = free_node; n >= 0; n = nodes[n].parent) {
+    int parent = nodes[n].parent;
+    Slot content = parent >= 0 ? slots_[nodes[parent].slot_index] : slot;
+    writes.push_back({nodes[n].slot_index, content});
+  }
+  return true;
+}
+
+bool SymbolTable::move_to_other_bank(uint64_t symbol, std::vector<SlotWrite>& writes) const {
+  unsigned from;
+  if (!find(symbol, from)) return false;
+  unsigned bank = (from >> 13) ^ 1;
+  unsigned bucket = bank ? hash1(symbol) : hash0(symbol);
+  for (unsigned way = 0; way < WAYS; way++) {
+    unsigned to = index(bank, bucket, way);
+    if (!slots_[to].valid) {
+      writes.clear();
+      writes.push_back({to, slots_[from]});
+      writes.push_back({from, Slot()});
+      return true;
+    }
+  }
+  return false;
+}
+
+// TABLE HISTORY
+void TableHistory::start(const SymbolTable& table) {
+  versions.clear();
+  versions.push_back({0, 1e300, table});
+}
+
+void TableHistory::commit(const SlotWrite& write, double window_start, double window_end) {
+  Version next{window_start, 1e300, versions.back().table};
+  next.table.write(write);
+  versions.back().latest = window_end;
+  versions.push_back(next);
+}
+
+std::vector<const SymbolTable*> TableHistory::possible(double from, double to) const {
+  std::vector<const SymbolTable*> result;
+  for (const Version& version : versions)
+    if (version.earliest <= to && version.latest >= from) result.push_back(&version.table);
+  return result;
+}
+
+// A/B ARBITER
+namespace {
+
+enum { DOWN = 0, REJOINING = 1, LIVE = 2 };
+
+struct ArbiterRun {
+  const std::vector<LineMessage>* lines;
+  const ArbiterSettings& settings;
+  const double* pipeline;
+  ArbiterResult result;
+
+  size_t head[2] = {0, 0};
+  int state[2] = {DOWN, DOWN};
+  bool monitor_up[2] = {false, false};
+  bool expected_set = false;
+  uint32_t expected_session = 0;
+  uint64_t expected_seq = 0;
+  double hold_start[2] = {-1, -1};
+  double bus_free = 0, last_take = 0;
+
+  ArbiterRun(const std::vector<LineMessage>* l, const ArbiterSettings& s, const double* p)
+      : lines(l), settings(s), pipeline(p) {}
+
+  const LineMessage* available(int line, double now) const {
+    if (head[line] >= lines[line].size()) return nullptr;
+    const LineMessage& m = lines[line][head[line]];
+    return m.arrival + pipeline[line] <= now ? &m : nullptr;
+  }
+
+  bool ahead(const LineMessage* m) const {
+    return m && expected_set &&
+           (m->session > expected_session || (m->session == expected_session && m->seq > expected_seq));
+  }
+
+  void take(int line, const LineMessage& m, double now) {
+    result.taken.push_back({m.message, m.session, m.seq, line, now});
+    result.line_taken[line]++;
+    expected_set = true;
+    expected_session = m.session;
+    expected_seq = m.seq + 1;
+    bus_free = now + 10.0 * (m.words + 2);
+    last_take = now;
+    state[line] = LIVE;
+    pop(line);
+  }
+
+  void pop(int line) {
+    head[line]++;
+    hold_start[line] = -1;
+  }
+
+  // expected and behind messages; false if the head must wait or is ahead
+  bool decide(int line, double now) {
+    const LineMessage* m = available(line, now);
+    if (!m) return false;
+    bool bus_ready = now >= bus_free;
+
+    if (!expected_set || (m->session == expected_session && m->seq == expected_seq)) {
+      if (!bus_ready) return false;
+      take(line, *m, now);
+      return true;
+    }
+    if (ahead(m)) return false;
+
+    bool stale = m->session < expected_session;
+    if (now - last_take >= settings.resync_timeout) {
+      if (!bus_ready) return false;
+      result.resyncs++;
+      take(line, *m, now);
+      return true;
+    }
+    (stale ? result.line_stale : result.line_duplicates)[line]++;
+    state[line] = LIVE;
+    pop(line);
+    return true;
+  }
+
+  // a held message leaves: a gap or a session change
+  void release(int line, double now) {
+    const LineMessage& m = lines[line][head[line]];
+    if (m.session == expected_session) {
+      GapEntry entry{expected_session, expected_seq, m.seq - expected_seq};
+      result.gaps.push_back(entry);
+      result.gap_messages += entry.count;
+    } else {
+      result.session_changes++;
+    }
+    take(line, m, now);
+  }
+
+  void line_event(const LineEvent& event) {
+    int line = event.line, other = line ^ 1;
+    monitor_up[line] = event.up;
+    if (event.up && state[line] == DOWN) state[line] = state[other] == LIVE ? REJOINING : LIVE;
+  }
+
+  // A line is down while the monitor says so and none of its messages is left to decide,
+  // so a message that arrives first brings it up.
+  void settle_down(double now) {
+    for (int line = 0; line < 2; line++) {
+      int other = line ^ 1;
+      bool pending = head[line] < lines[line].size() && lines[line][head[line]].arrival + pipeline[line] <= now;
+      if (state[line] == DOWN && pending) state[line] = state[other] == LIVE ? REJOINING : LIVE;
+      if (monitor_up[line] || state[line] == DOWN) continue;
+      if (pending) continue;
+      state[line] = DOWN;
+      hold_start[line] = -1;
+      if (state[other] == REJOINING) state[other] = LIVE;
+    }
+  }
+
+  void holds(double now) {
+    for (int line = 0; line < 2; line++) {
+      if (!ahead(available(line, now))) hold_start[line] = -1;
+      else if (hold_start[line] < 0) hold_start[line] = now;
+    }
+    if (now < bus_free) return;
+
+    for (int line = 0; line < 2; line++) {
+      int other = line ^ 1;
+      const LineMessage* m = available(line, now);
+      if (!ahead(m) || state[line] == DOWN) continue;
+      bool expired = now - hold_start[line] >= settings.gap_timeout;
+
+      if (state[line] == REJOINING) {
+        if (state[other] == LIVE && expired) {
+          result.line_flushed[line]++;
+          pop(line);
+          return;
+        }
+        continue;
+      }
+
+      const LineMessage* o = available(other, now);
+      if (state[other] == DOWN) {
+        release(line, now);
+        return;
+      }
+      if (ahead(o)) {
+        bool other_lower = o->session < m->session || (o->session == m->session && o->seq < m->seq);
+        release(other_lower ? other : line, now);
+        return;
+      }
+      if (expired) {
+        release(line, now);
+        return;
+      }
+    }
+  }
+};
+
+}  // namespace
+
+ArbiterResult run_arbiter(const std::vector<LineMessage> lines[2], const std::vector<LineEvent>& events,
+                          const ArbiterSettings& settings, const double pipeline[2], double end_time) {
+  ArbiterRun run(lines, settings, pipeline);
+  for (int line = 0; line < 2; line++)
+    if (settings.start_live[line]) {
+      run.state[line] = LIVE;
+      run.monitor_up[line] = true;
+    }
+
+  std::vector<LineEvent> sorted = events;
+  std::stable_sort(sorted.begin(), sorted.end(),
+                   [](const LineEvent& a, const LineEvent& b) { return a.time < b.time; });
+  size_t next_event = 0;
+
+  for (double now = 0; now <= end_time; now += 10) {
+    while (next_event < sorted.size() && sorted[next_event].time <= now) run.line_event(sorted[next_event++]);
+    for (bool progress = true; progress;) {
+      progress = false;
+      for (int line = 0; line < 2; line++) progress |= run.decide(line, now);
+    }
+    run.holds(now);
+    run.settle_down(now);
+
+    // skip idle stretches
+    bool idle = now >= run.bus_free && run.hold_start[0] < 0 && run.hold_start[1] < 0 &&
+                (run.monitor_up[0] || run.state[0] == DOWN) && (run.monitor_up[1] || run.state[1] == DOWN);
+    if (idle) {
+      double next = end_time;
+      for (int line = 0; line < 2; line++)
+        if (run.head[line] < lines[line].size())
+          next = std::min(next, lines[line][run.head[line]].arrival + pipeline[line]);
+      if (next_event < sorted.size()) next = std::min(next, sorted[next_event].time);
+      if (next > now + 20) now = std::floor((next - 10) / 10) * 10;
+    }
+  }
+  for (int line = 0; line < 2; line++) run.result.final_state[line] = run.state[line];
+  return run.result;
+}
+
+ArbiterEnvelope arbiter_envelope(const std::vector<LineMessage> lines[2], const std::vector<LineEvent>& events,
+                                 const ArbiterSettings& settings, double end_time, double margin) {
+  ArbiterEnvelope envelope;
+  const double base = 150;
+  const double pipelines[][2] = {
+    {base, base}, {base - margin, base + margin}, {base + margin, base - margin},
+    {base - margin, base - margin}, {base + margin, base + margin},
+  };
+
+  bool any_uncertain = false;
+  for (int line = 0; line < 2; line++)
+    for (const LineMessage& m : lines[line]) {
+      if (!m.certain) any_uncertain = true;
+      if (m.message < 0) continue;
+      auto latest = envelope.latest_arrival.find(m.message);
+      if (latest == envelope.latest_arrival.end() || m.arrival > latest->second)
+        envelope.latest_arrival[m.message] = m.arrival;
+      auto& map = m.certain ? envelope.arrival : envelope.possible_arrival;
+      auto it = map.find(m.message);
+      if (it == map.end() || m.arrival < it->second) map[m.message] = m.arrival;
+    }
+  for (const auto& [message, time] : envelope.arrival) {
+    auto it = envelope.possible_arrival.find(message);
+    if (it == envelope.possible_arrival.end() || time < it->second) envelope.possible_arrival[message] = time;
+  }
+
+  std::map<int, int> taken_count;
+  for (int with_uncertain = 0; with_uncertain < (any_uncertain ? 2 : 1); with_uncertain++) {
+    std::vector<LineMessage> used[2];
+    for (int line = 0; line < 2; line++)
+      for (const LineMessage& m : lines[line])
+        if (m.certain || with_uncertain) used[line].push_back(m);
+
+    for (int shift = -1; shift <= 1; shift++)
+    for (const auto& pipeline : pipelines) {
+      // the timers may start a few cycles apart from the model's
+      ArbiterSettings shifted = settings;
+      shifted.gap_timeout = std::max(0.0, settings.gap_timeout + shift * margin);
+      shifted.resync_timeout = std::max(0.0, settings.resync_timeout + shift * margin);
+      ArbiterResult r = run_arbiter(used, events, shifted, pipeline, end_time);
+      envelope.variants++;
+      std::set<int> seen;
+      for (const Taken& t : r.taken)
+        if (seen.insert(t.message).second) taken_count[t.message]++;
+      envelope.gaps.add(r.gaps.size());
+      envelope.gap_messages.add(r.gap_messages);
+      envelope.resyncs.add(r.resyncs);
+      envelope.session_changes.add(r.session_changes);
+      envelope.taken.add(r.taken.size());
+      envelope.duplicates.add(r.line_duplicates[0] + r.line_duplicates[1]);
+      envelope.stale.add(r.line_stale[0] + r.line_stale[1]);
+      envelope.flushed.add(r.line_flushed[0] + r.line_flushed[1]);
+      envelope.line_state.add(r.final_state[0] | r.final_state[1] << 2);
+      envelope.gap_logs.push_back(r.gaps);
+    }
+  }
+  for (const auto& [message, count] : taken_count) envelope.messages[message] = count == envelope.variants;
+  return envelope;
+}
+
+// PORT CHECK
+std::vector<std::string> check_port_sequence(const std::vector<Expected>& expected,
+                                             const std::vector<Delivered>& delivered,
+                                             std::vector<int>& missing, Range& numbers_used) {
+  std::vector<std::string> errors;
+  std::map<int, size_t> position;
+  std::vector<uint64_t> required_before(expected.size() + 1, 0), all_before(expected.size() + 1, 0);
+  for (size_t k = 0; k < expected.size(); k++) {
+    position[expected[k].message] = k;
+    required_before[k + 1] = required_before[k] + (expected[k].required ? 1 : 0);
+    all_before[k + 1] = all_before[k] + 1;
+  }
+
+  std::vector<bool> seen(expected.size(), false);
+  long previous = -1;
+  uint64_t previous_number = 0;
+  char text[256];
+  for (const Delivered& d : delivered) {
+    auto it = position.find(d.message);
+    if (it == position.end()) {
+      snprintf(text, sizeof text, "number %llu in frame %zu: message %d not expected on this port",
+               (unsigned long long)d.number, d.frame, d.message);
+      errors.push_back(text);
+      continue;
+    }
+    long k = long(it->second);
+    if (k <= previous) {
+      snprintf(text, sizeof text, "number %llu in frame %zu: message %d repeated or out of order",
+               (unsigned long long)d.number, d.frame, d.message);
+      errors.push_back(text);
+      continue;
+    }
+    if (d.number < 1 || d.number - 1 < required_before[k] || d.number - 1 > all_before[k]) {
+      snprintf(text, sizeof text, "number %llu in frame %zu: message %d expected with number %llu..%llu",
+               (unsigned long long)d.number, d.frame, d.message, (unsigned long long)required_before[k] + 1,
+               (unsigned long long)all_before[k] + 1);
+      errors.push_back(text);
+    } else if (previous >= 0) {
+      uint64_t skipped = d.number - previous_number - 1;
+      uint64_t low = required_before[k] - required_before[previous + 1];
+      uint64_t high = all_before[k] - all_before[previous + 1];
+      if (d.number <= previous_number || skipped < low || skipped > high) {
+        snprintf(text, sizeof text, "number %llu in frame %zu: %llu numbers skipped after %llu, expected %llu..%llu",
+                 (unsigned long long)d.number, d.frame, (unsigned long long)skipped,
+                 (unsigned long long)previous_number, (unsigned long long)low, (unsigned long long)high);
+        errors.push_back(text);
+      }
+    }
+    seen[k] = true;
+    previous = k;
+    previous_number = d.number;
+  }
+
+  missing.clear();
+  for (size_t k = 0; k < expected.size(); k++)
+    if (expected[k].required && !seen[k]) missing.push_back(expected[k].message);
+  numbers_used = Range();
+  numbers_used.add(required_before[expected.size()]);
+  numbers_used.add(all_before[expected.size()]);
+  return errors;
+}
+
+}  // namespace mdf

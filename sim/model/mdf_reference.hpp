@@ -1,0 +1,190 @@
+#pragma once
+
+#include "mdf_format.hpp"
+
+#include <array>
+#include <map>
+#include <string>
+#include <vector>
+
+namespace mdf {
+
+// FEED PARSER
+// Line counters in register order, 0x00 to 0x38.
+enum LineCounter {
+  RX_FRAMES, RX_FCS_ERRORS, RX_ERRORS, FILTERED, IP_ERRORS, PKT_CRC_ERRORS, MSG_CRC_ERRORS,
+  MALFORMED, MESSAGES, BUFFER_DROPS, TAKEN, DUPLICATES, STALE, LINE_DOWN, DISCARDED, FLUSHED,
+  LINE_COUNTER_COUNT
+};
+extern const char* const line_counter_names[LINE_COUNTER_COUNT];
+
+struct ParsedMessage {
+  uint32_t session = 0;
+  uint64_t seq = 0;
+  size_t offset = 0;                      // in the frame, from the destination MAC
+  unsigned length = 0;
+};
+
+struct ParsedFrame {
+  std::vector<ParsedMessage> messages;
+  std::array<uint64_t, LINE_COUNTER_COUNT> counts{};
+  bool doubtful = false;                  // messages and counts may differ from the unit's
+};
+
+// received is the number of frame bytes that reached the pins, FCS included.
+ParsedFrame parse_feed_frame(const Bytes& frame, size_t received, uint32_t group, uint16_t udp_port,
+                             bool rx_error = false);
+
+// SYMBOL TABLE
+struct Slot {
+  bool valid = false;
+  uint64_t symbol = 0;
+  uint8_t bitmap = 0;
+  uint16_t instrument = 0;
+  uint8_t spare = 0;
+  bool operator==(const Slot& o) const {
+    return valid == o.valid && symbol == o.symbol && bitmap == o.bitmap && instrument == o.instrument &&
+           spare == o.spare;
+  }
+};
+
+struct SlotWrite {
+  unsigned index = 0;                     // [13] bank, [12:3] bucket, [2:0] way
+  Slot slot;
+};
+
+struct LookupResult {
+  bool hit = false;
+  uint8_t bitmap = 0;
+  uint16_t instrument = 0;
+};
+
+class SymbolTable {
+ public:
+  static constexpr unsigned BUCKETS = 1024, WAYS = 5;
+  static unsigned index(unsigned bank, unsigned bucket, unsigned way) { return (bank << 13) | (bucket << 3) | way; }
+
+  SymbolTable();
+  const Slot& at(unsigned index) const;
+  void write(const SlotWrite& write);
+  LookupResult lookup(uint64_t symbol) const;
+  bool find(uint64_t symbol, unsigned& index) const;
+
+  // Two-choice bucketed cuckoo insertion. The writes are ordered so that every
+  // symbol stays visible: a moved symbol is written to its new slot before its
+  // old slot is overwritten.
+  bool insert(const Slot& slot, std::vector<SlotWrite>& writes) const;
+  bool move_to_other_bank(uint64_t symbol, std::vector<SlotWrite>& writes) const;
+
+ private:
+  std::vector<Slot> slots_;
+};
+
+// TABLE HISTORY
+// Each commit takes effect at some time inside its window. A lookup at a time
+// that overlaps a window may see either side of it.
+struct TableHistory {
+  struct Version {
+    double earliest, latest;              // ns, when this version can be in use
+    SymbolTable table;
+  };
+  std::vector<Version> versions;
+
+  void start(const SymbolTable& table);
+  void commit(const SlotWrite& write, double window_start, double window_end);
+  // every version that a lookup between from and to may have seen
+  std::vector<const SymbolTable*> possible(double from, double to) const;
+};
+
+// A/B ARBITER
+struct LineMessage {
+  uint32_t session = 0;
+  uint64_t seq = 0;
+  int message = -1;                       // index into the message store
+  double arrival = 0;                     // ns, last byte at the feed pins
+  unsigned words = 6;
+  bool certain = true;                    // false where reception itself is in doubt
+};
+
+struct LineEvent {
+  double time = 0;                        // ns, line_up in the core domain
+  int line = 0;
+  bool up = false;
+};
+
+struct ArbiterSettings {
+  double gap_timeout = 300;               // ns, already clamped
+  double resync_timeout = 1e6;
+  bool start_live[2] = {false, false};
+};
+
+struct Taken {
+  int message = -1;
+  uint32_t session = 0;
+  uint64_t seq = 0;
+  int line = 0;
+  double time = 0;
+};
+
+struct GapEntry {
+  uint32_t session = 0;
+  uint64_t first = 0;
+  uint64_t count = 0;
+};
+
+struct ArbiterResult {
+  std::vector<Taken> taken;
+  std::vector<GapEntry> gaps;
+  uint64_t gap_messages = 0, resyncs = 0, session_changes = 0;
+  uint64_t line_taken[2] = {0, 0}, line_duplicates[2] = {0, 0}, line_stale[2] = {0, 0}, line_flushed[2] = {0, 0};
+  int final_state[2] = {0, 0};            // 0 down, 1 rejoining, 2 live
+};
+
+// pipeline is the delay in ns from the last byte at the pins to the arbiter, per line
+ArbiterResult run_arbiter(const std::vector<LineMessage> lines[2], const std::vector<LineEvent>& events,
+                          const ArbiterSettings& settings, const double pipeline[2], double end_time);
+
+struct Range {
+  uint64_t low = ~0ull, high = 0;
+  void add(uint64_t value) {
+    if (value < low) low = value;
+    if (value > high) high = value;
+  }
+  bool contains(uint64_t value) const { return value >= low && value <= high; }
+  std::string text() const;
+};
+
+// Outcome over every timing variant: a message taken in all of them is
+// required, one taken in some is optional.
+struct ArbiterEnvelope {
+  std::map<int, bool> messages;           // message index -> required
+  std::map<int, double> arrival;          // earliest arrival at the pins of a copy surely received
+  std::map<int, double> possible_arrival; // earliest arrival of any copy that may have been received
+  std::map<int, double> latest_arrival;   // latest arrival of any copy
+  Range gaps, gap_messages, resyncs, session_changes, taken, duplicates, stale, flushed, line_state;
+  std::vector<std::vector<GapEntry>> gap_logs;
+  int variants = 0;
+};
+
+ArbiterEnvelope arbiter_envelope(const std::vector<LineMessage> lines[2], const std::vector<LineEvent>& events,
+                                 const ArbiterSettings& settings, double end_time, double margin);
+
+// PORT EXPECTATION AND CHECK
+struct Expected {
+  int message;
+  bool required;
+};
+
+struct Delivered {
+  int message;                            // index into the message store, -1 if unknown
+  uint64_t number;                        // port sequence number
+  size_t frame;
+};
+
+// Checks numbering and order of one port's delivered messages against the
+// expected list. Returns error texts; missing lists required messages not seen.
+std::vector<std::string> check_port_sequence(const std::vector<Expected>& expected,
+                                             const std::vector<Delivered>& delivered,
+                                             std::vector<int>& missing, Range& numbers_used);
+
+}  // namespace mdf

@@ -1,0 +1,274 @@
+#include "mdf_reference.hpp"
+
+#include <cstdio>
+#include <cstring>
+#include <random>
+
+using namespace mdf;
+
+static int failures = 0;
+
+static void expect(bool condition, const char* what) {
+  if (!condition) {
+    printf("FAIL %s\n", what);
+    failures++;
+  }
+}
+
+static void expect_equal(uint64_t got, uint64_t want, const char* what) {
+  if (got != want) {
+    printf("FAIL %s: got 0x%llx, expected 0x%llx\n", what, (unsigned long long)got, (unsigned long long)want);
+    failures++;
+  }
+}
+
+// CHECK VECTORS
+static void test_checksums(bool planted) {
+  const uint8_t text[] = "123456789";
+  expect_equal(crc16(text, 9), planted ? 0x29B0 : 0x29B1, "CRC-16/CCITT-FALSE check value");
+  expect_equal(crc32_ethernet(text, 9), 0xCBF43926, "CRC-32/ISO-HDLC check value");
+  expect_equal(crc32c(text, 9), 0xE3069283, "CRC-32C check value");
+
+  // IPv4 header with a known checksum of 0xB861
+  const uint8_t header[20] = {0x45, 0x00, 0x00, 0x73, 0x00, 0x00, 0x40, 0x00, 0x40, 0x11,
+                              0x00, 0x00, 0xC0, 0xA8, 0x00, 0x01, 0xC0, 0xA8, 0x00, 0xC7};
+  expect_equal(ipv4_checksum(header, 20), 0xB861, "IPv4 header checksum");
+
+  struct {
+    const char* symbol;
+    unsigned h0, h1;
+  } hashes[] = {
+    {"AAPL", 0x3DC, 0x134}, {"MSFT", 0x2B1, 0x17D}, {"ESZ6", 0x3C9, 0x250},
+    {"BRK.B", 0x391, 0x214}, {"ZZZZZZZZ", 0x3F1, 0x224}, {"", 0x325, 0x137},
+  };
+  for (auto& h : hashes) {
+    uint64_t symbol = symbol_from_text(h.symbol);
+    expect_equal(hash0(symbol), h.h0, "h0 of a specification symbol");
+    expect_equal(hash1(symbol), h.h1, "h1 of a specification symbol");
+  }
+}
+
+// FRAMES
+static void test_frames() {
+  Endpoint source{0x020000000001ull, 0x0A000001, 5000};
+  Endpoint destination{multicast_mac(0xEF010101), 0xEF010101, 6000};
+  std::vector<Bytes> store;
+  for (unsigned i = 0; i < 5; i++)
+    store.push_back(build_message(7, 100 + i, symbol_from_text("AAPL"), 24 + 26 * i, 1, 0, 3));
+  std::vector<const Bytes*> pointers;
+  for (auto& m : store) pointers.push_back(&m);
+  FrameLayout layout;
+  Bytes frame = build_feed_frame(source, destination, 7, 100, pointers, layout);
+  expect(fcs_ok(frame), "feed frame FCS");
+
+  ParsedFrame parsed = parse_feed_frame(frame, frame.size(), 0xEF010101, 6000);
+  expect_equal(parsed.messages.size(), 5, "messages parsed from a good frame");
+  expect_equal(parsed.counts[MESSAGES], 5, "MESSAGES of a good frame");
+  expect_equal(parsed.messages[3].seq, 103, "sequence number of message 3");
+  MessageId id;
+  expect(message_id(frame.data() + parsed.messages[2].offset, parsed.messages[2].length, id) && id.seq48 == 102,
+         "message id of message 2");
+
+  // wrong port and group
+  expect_equal(parse_feed_frame(frame, frame.size(), 0xEF010102, 6000).counts[FILTERED], 1, "FILTERED on group");
+
+  // body bit error in message 2: messages 0 and 1 pass, the rest is discarded
+  Bytes bad = frame;
+  bad[layout.message_offsets[2] + 14] ^= 0x10;
+  parsed = parse_feed_frame(bad, bad.size(), 0xEF010101, 6000);
+  expect_equal(parsed.messages.size(), 2, "messages before a CRC error");
+  expect_equal(parsed.counts[MSG_CRC_ERRORS], 1, "MSG_CRC_ERRORS");
+  expect_equal(parsed.counts[DISCARDED], 2, "DISCARDED after a CRC error");
+  expect_equal(parsed.counts[RX_FCS_ERRORS], 1, "RX_FCS_ERRORS of a corrupted frame");
+
+  // length out of range
+  bad = frame;
+  bad[layout.message_offsets[1] + 1] = 200;
+  parsed = parse_feed_frame(bad, bad.size(), 0xEF010101, 6000);
+  expect_equal(parsed.messages.size(), 1, "messages before a length error");
+  expect_equal(parsed.counts[MALFORMED], 1, "MALFORMED");
+
+  // header sequence bit error
+  bad = frame;
+  bad[layout.payload_offset + 6] ^= 0x01;
+  expect_equal(parse_feed_frame(bad, bad.size(), 0xEF010101, 6000).counts[PKT_CRC_ERRORS], 1, "PKT_CRC_ERRORS");
+
+  // subscriber frame round trip
+  GlobalSettings global;
+  global.unit_mac = 0x02AABBCCDDEEull;
+  global.unit_ip = 0x0A000064;
+  global.unit_udp = 7000;
+  global.ttl = 9;
+  PortSettings port;
+  port.dst_mac = 0x021122334455ull;
+  port.dst_ip = 0x0A000105;
+  port.dst_port = 8000;
+  port.session = 0x55;
+  Bytes payload = build_packet_header(0x55, 41, 2);
+  payload.insert(payload.end(), store[0].begin(), store[0].end());
+  payload.insert(payload.end(), store[4].begin(), store[4].end());
+  Bytes sub = build_udp_frame({global.unit_mac, global.unit_ip, global.unit_udp},
+                              {port.dst_mac, port.dst_ip, port.dst_port}, 9, payload, true, 0);
+  Bytes wire(7, 0x55);
+  wire.push_back(0xD5);
+  wire.insert(wire.end(), sub.begin(), sub.end());
+  SubFrame decoded = decode_sub_frame(wire, global, port);
+  expect(decoded.errors.empty(), "clean subscriber frame decodes");
+  for (auto& e : decoded.errors) printf("  %s\n", e.c_str());
+  expect(decoded.first_seq == 41 && decoded.count == 2 && decoded.messages.size() == 2, "subscriber header fields");
+
+  wire[8 + 42 + 16 + 30] ^= 4;
+  decoded = decode_sub_frame(wire, global, port);
+  expect(decoded.errors.size() >= 2, "corrupted subscriber frame is rejected");
+}
+
+// TABLE
+static void test_table() {
+  SymbolTable table;
+  std::mt19937_64 random(5);
+  std::vector<uint64_t> symbols;
+  for (unsigned i = 0; i < 8192; i++) {
+    uint64_t symbol;
+    do {
+      std::string text;
+      for (int c = 0; c < 8; c++) text += char('A' + random() % 26);
+      symbol = symbol_from_text(text);
+      unsigned dummy;
+      if (!table.find(symbol, dummy)) break;
+    } while (true);
+    std::vector<SlotWrite> writes;
+    Slot slot{true, symbol, uint8_t(i), uint16_t(i), 0};
+    if (!table.insert(slot, writes)) {
+      expect(false, "cuckoo insertion of 8192 symbols");
+      return;
+    }
+    // every symbol already placed stays visible after each write
+    for (auto& w : writes) {
+      const Slot old = table.at(w.index);
+      table.write(w);
+      if (old.valid && old.symbol != w.slot.symbol) expect(table.lookup(old.symbol).hit, "make-before-break move");
+    }
+    symbols.push_back(symbol);
+  }
+  for (unsigned i = 0; i < symbols.size(); i++) {
+    LookupResult r = table.lookup(symbols[i]);
+    if (!r.hit || r.instrument != i) {
+      expect(false, "lookup after loading 8192 symbols");
+      break;
+    }
+  }
+  std::vector<SlotWrite> writes;
+  expect(table.move_to_other_bank(symbols[7], writes) && writes.size() == 2, "move to the other bank");
+  table.write(writes[0]);
+  expect(table.lookup(symbols[7]).hit, "visible during a move");
+  table.write(writes[1]);
+  expect(table.lookup(symbols[7]).instrument == 7, "visible after a move");
+}
+
+// ARBITER
+static std::vector<LineMessage> stream(uint64_t first, unsigned count, double start, double spacing,
+                                       int id_base, uint64_t skip = ~0ull) {
+  std::vector<LineMessage> messages;
+  for (unsigned i = 0; i < count; i++) {
+    if (first + i == skip) continue;
+    LineMessage m;
+    m.session = 1;
+    m.seq = first + i;
+    m.message = id_base + int(i);
+    m.arrival = start + spacing * i;
+    messages.push_back(m);
+  }
+  return messages;
+}
+
+static void test_arbiter() {
+  ArbiterSettings settings;
+  std::vector<LineEvent> events = {{10, 0, true}, {10, 1, true}};
+  double pipeline[2] = {150, 150};
+
+  // A loses message 5, B lags by 100 ns: B fills it
+  std::vector<LineMessage> lines[2] = {stream(1, 20, 1000, 200, 0, 5), stream(1, 20, 1100, 200, 0)};
+  ArbiterResult r = run_arbiter(lines, events, settings, pipeline, 10000);
+  expect_equal(r.taken.size(), 20, "messages taken with a short lag");
+  expect_equal(r.gaps.size(), 0, "no gap with a short lag");
+
+  // B lags by 1 us: gap on message 5, B's copy later a duplicate
+  lines[1] = stream(1, 20, 2000, 200, 0);
+  r = run_arbiter(lines, events, settings, pipeline, 10000);
+  expect_equal(r.taken.size(), 19, "messages taken with a long lag");
+  expect_equal(r.gaps.size(), 1, "one gap with a long lag");
+  expect_equal(r.gap_messages, 1, "gap size");
+
+  // B down: gap at once
+  lines[1].clear();
+  std::vector<LineEvent> only_a = {{10, 0, true}};
+  r = run_arbiter(lines, only_a, settings, pipeline, 10000);
+  expect_equal(r.gaps.size(), 1, "gap with the other line down");
+
+  // envelope: lag near the cap leaves message 5 optional
+  lines[1] = stream(1, 20, 1500, 200, 0);
+  ArbiterEnvelope envelope = arbiter_envelope(lines, events, settings, 10000, 60);
+  expect(envelope.messages.count(4) && !envelope.messages[4], "message near the cap is optional");
+  expect(envelope.messages.count(3) && envelope.messages[3], "other messages are required");
+
+  // session rollover with skew: old tail on B is stale
+  lines[0] = stream(1, 5, 1000, 200, 0);
+  auto tail = stream(1, 5, 2000, 200, 100);
+  for (auto& m : tail) m.session = 2;
+  for (unsigned i = 0; i < 5; i++) {
+    tail[i].arrival = 2000 + 200 * i;
+    lines[0].push_back(tail[i]);
+  }
+  lines[1] = stream(1, 5, 2500, 200, 0);
+  r = run_arbiter(lines, events, settings, pipeline, 10000);
+  expect_equal(r.taken.size(), 10, "rollover takes both sessions");
+  expect_equal(r.session_changes, 1, "one session change");
+  expect_equal(r.line_stale[1], 5, "old session tail on B is stale");
+
+  // A rejoins 3 us ahead of the live line B: its held messages are flushed, then it catches B and is live
+  lines[0] = stream(1, 60, 53000, 200, 0);
+  lines[1] = stream(1, 60, 3000, 200, 0);
+  std::vector<LineEvent> rejoin = {{10, 1, true}, {50000, 0, true}};
+  r = run_arbiter(lines, rejoin, settings, pipeline, 80000);
+  expect_equal(r.taken.size(), 60, "every message taken while A rejoins ahead");
+  expect_equal(r.gaps.size(), 0, "no gap while A rejoins ahead");
+  expect(r.line_flushed[0] == 0, "nothing flushed when A rejoins behind");
+  lines[0].clear();
+  for (const LineMessage& m : stream(1, 120, -2000, 200, 0))
+    if (m.arrival >= 10000) lines[0].push_back(m);
+  lines[1] = stream(1, 120, 1000, 200, 0);
+  rejoin = {{10, 1, true}, {9900, 0, true}};
+  r = run_arbiter(lines, rejoin, settings, pipeline, 80000);
+  expect_equal(r.taken.size(), 120, "every message taken with A rejoining 3 us ahead");
+  expect_equal(r.gaps.size(), 0, "no gap with A rejoining 3 us ahead");
+  expect(r.line_flushed[0] > 0, "A's held messages flushed");
+  expect_equal(r.final_state[0], 2, "A live once it caught up");
+}
+
+// PORT SEQUENCE
+static void test_port_check() {
+  std::vector<Expected> expected = {{10, true}, {11, true}, {12, false}, {13, true}};
+  std::vector<int> missing;
+  Range used;
+  auto errors = check_port_sequence(expected, {{10, 1, 0}, {11, 2, 0}, {13, 4, 1}}, missing, used);
+  expect(errors.empty() && missing.empty(), "optional message taken and dropped");
+  errors = check_port_sequence(expected, {{10, 1, 0}, {11, 2, 0}, {13, 3, 1}}, missing, used);
+  expect(errors.empty(), "optional message not taken");
+  errors = check_port_sequence(expected, {{10, 1, 0}, {13, 2, 1}}, missing, used);
+  expect(!errors.empty(), "wrong number after a missing required message");
+  errors = check_port_sequence(expected, {{10, 1, 0}, {11, 2, 0}, {11, 3, 0}}, missing, used);
+  expect(!errors.empty(), "repeated message");
+  errors = check_port_sequence(expected, {{10, 1, 0}, {13, 4, 0}}, missing, used);
+  expect(errors.empty() && missing.size() == 1 && missing[0] == 11, "dropped message reported missing");
+}
+
+int main(int argc, char** argv) {
+  bool planted = argc > 1 && strcmp(argv[1], "--planted") == 0;
+  test_checksums(planted);
+  test_frames();
+  test_table();
+  test_arbiter();
+  test_port_check();
+  printf("%s: %d failed checks\n", failures ? "FAIL" : "PASS", failures);
+  return failures ? 1 : 0;
+}

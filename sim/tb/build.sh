@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Usage: sim/tb/build.sh OUTPUT_DIR [RTL_DIR] [--coverage]
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${1:?output directory}
+rtl=${2:-$root/rtl}
+coverage=${3:-}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+rtl=$(cd "$rtl" && pwd)
+
+command -v verilator >/dev/null || { echo "verilator not found" >&2; exit 1; }
+[ -f "$rtl/mdf_top.sv" ] || { echo "no $rtl/mdf_top.sv" >&2; exit 1; }
+[ -d "$root/sim/primitives" ] || { echo "no sim/primitives" >&2; exit 1; }
+
+sources=("$rtl/mdf_pkg.sv")
+while IFS= read -r file; do sources+=("$file"); done < <(find "$rtl" -name '*.sv' ! -name mdf_pkg.sv | sort)
+
+flags=()
+if [ "$coverage" = "--coverage" ]; then flags+=(--coverage-line); fi
+
+# A synthesized netlist keeps no name for the line state that the harness reads.
+if grep -q "TRELLIS_FF\|LUT4" "$rtl/mdf_top.sv"; then flags+=(+define+TB_NETLIST -Wno-SPECIFYIGN); fi
+
+export TMPDIR=${TMPDIR:-/tmp}
+verilator --cc --exe --build --timing -j 0 \
+  --top-module tb_top --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  "${flags[@]}" \
+  -Mdir "$out/obj" -o "$out/tb" \
+  -CFLAGS "-std=c++17 -O2 -I$root/sim/model -I$root/sim/tb" \
+  "${sources[@]}" "$root"/sim/primitives/*.sv "$root/sim/tb/tb_top.sv" \
+  "$root/sim/tb/tb_main.cpp" "$root/sim/tb/drivers.cpp" "$root/sim/tb/scenario.cpp" \
+  "$root/sim/model/mdf_format.cpp" "$root/sim/model/mdf_reference.cpp" > "$out/build.log" 2>&1 || {
+  tail -40 "$out/build.log" >&2
+  exit 1
+}
+echo "built $out/tb"

@@ -1,0 +1,77 @@
+#pragma once
+
+#include <cstdint>
+#include <map>
+#include <string>
+#include <vector>
+
+struct PortPlan {
+  bool enable = true;
+  unsigned max_payload = 1456;
+  unsigned max_messages = 0;
+  unsigned flush_timeout = 1000;
+  bool drops_allowed = false;
+  bool expect_drops = false;
+};
+
+struct TrafficBlock {
+  double start_us = 0;
+  unsigned packets = 10;
+  unsigned messages = 0;                  // per packet, 0 fills the frame
+  unsigned length_min = 24, length_max = 24;
+  double rate = 1.0;                      // share of line rate
+};
+
+struct Fault {
+  int line = 0;                           // 0 A, 1 B, 2 both
+  unsigned packet = 0;
+  std::string kind;
+  unsigned message = 0;
+  uint64_t value = 0;
+  double duration_us = 0;
+};
+
+struct Action {
+  double time_us = 0;
+  std::vector<std::string> words;
+  int source_line = 0;
+};
+
+struct Expectation {
+  std::string key;                        // counter or property name
+  std::string relation;                   // =, >, <
+  uint64_t value = 0;
+  int source_line = 0;
+};
+
+struct Scenario {
+  std::string name;
+  uint64_t seed = 1;
+  unsigned symbols = 32;
+  unsigned traffic_symbols = 0;           // 0 uses every table symbol
+  double unknown = 0;
+  std::string bitmap = "random";
+  uint8_t bitmap_mask = 0xFF;
+  PortPlan ports[8];
+  double ppm[2] = {0, 0};
+  double lag_us[2] = {0, 0};
+  std::vector<TrafficBlock> traffic;
+  unsigned gap_timeout = 30;
+  unsigned resync_timeout = 100000;
+  std::vector<Fault> faults;
+  std::map<unsigned, uint32_t> rollovers; // packet -> new session
+  std::vector<Action> actions;
+  std::vector<Expectation> expectations;
+  bool latency = false;
+  double drain_us = 0;                    // extra time after the traffic
+  double margin_ns = 80;                  // timing margin of the arbiter envelope
+  unsigned sclk_half_ps = 20000;
+  double cs_gap_ns = 100;
+  std::string mode = "ci";
+  uint32_t session = 1;
+  uint64_t first_seq = 1000;
+  bool early_access = false;
+};
+
+// Returns an empty string or the first parse error.
+std::string parse_scenario(const std::string& path, Scenario& scenario);

@@ -1,0 +1,1384 @@
+#include "Vtb_top.h"
+#include "drivers.hpp"
+#include "mdf_reference.hpp"
+#include "scenario.hpp"
+#include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
+
+#include <algorithm>
+#include <array>
+#include <cinttypes>
+#include <cmath>
+#include <cstdarg>
+#include <cstdio>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+
+using namespace mdf;
+
+namespace {
+
+// REGISTER MAP
+constexpr uint32_t REG_ID = 0x0000, REG_STATUS = 0x0008, REG_HOST_ERROR = 0x000C;
+constexpr uint32_t REG_IRQ_STATUS = 0x0010, REG_IRQ_ENABLE = 0x0014, REG_APPLY = 0x0018;
+constexpr uint32_t REG_UNIT_MAC_HI = 0x0020, REG_GAP_TIMEOUT = 0x0040;
+constexpr uint32_t REG_LINE_A = 0x0100, REG_LINE_B = 0x0140, REG_ARBITER = 0x0180;
+constexpr uint32_t REG_GAP_LOG = 0x020000, REG_TABLE_KEY_HI = 0x0800, REG_TABLE_READ = 0x0810;
+constexpr uint32_t REG_TABLE_RD_KEY_HI = 0x0814, REG_PORT = 0x1000, REG_STATS = 0x100000;
+constexpr uint32_t ID_VALUE = 0x4D444631, NOT_READY = 0xDEADBEEF;
+
+enum ArbiterRegister { GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, EXPECTED_SESSION,
+                       EXPECTED_SEQ_HI, EXPECTED_SEQ_LO, GAP_LOG_COUNT, LINE_STATE };
+enum PortRegister { FRAMES, MESSAGES_SENT, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, NEXT_SEQ_HI, NEXT_SEQ_LO,
+                    PORT_STATUS };
+
+const char* const line_names[2] = {"A", "B"};
+
+// ADDRESSES OF THE TEST SETUP
+GlobalSettings make_global() {
+  GlobalSettings g;
+  g.unit_mac = 0x024D44460001ull;
+  g.unit_ip = 0x0A000064;
+  g.unit_udp = 7000;
+  g.ttl = 9;
+  g.group_a = 0xEF010101;
+  g.group_b = 0xEF010102;
+  g.feed_port_a = 5001;
+  g.feed_port_b = 5002;
+  return g;
+}
+
+PortSettings make_port(int n, const PortPlan& plan) {
+  PortSettings p;
+  p.enable = plan.enable;
+  p.dst_mac = 0x020000000100ull + n;
+  p.dst_ip = 0x0A000101 + n;
+  p.dst_port = uint16_t(8000 + n);
+  p.session = 0x5000 + n;
+  p.max_payload = std::clamp(plan.max_payload, 24u, 1456u);
+  p.max_messages = plan.max_messages;
+  p.flush_timeout = plan.flush_timeout;
+  return p;
+}
+
+struct ProbeEvent {
+  uint64_t time;
+  unsigned value;
+};
+
+struct Boundary {
+  double time;                            // ns
+  bool core_reset;                        // else a sequence restart from the host
+  uint8_t ports = 0xFF;                   // ports whose numbering restarts
+};
+
+class Testbench {
+ public:
+  Testbench(const Scenario& scenario, const std::string& log_path);
+  int run();
+  void summary() const;
+
+ private:
+  // SETUP
+  void build_table();
+  void build_traffic();
+  void enqueue_config(bool restart, bool load_table);
+  void write(uint32_t address, std::vector<uint32_t> words, const std::string& tag = "");
+  void read(uint32_t address, unsigned count, std::function<void(QspiTransfer&)> done, const std::string& tag = "");
+  void table_write(const SlotWrite& w, bool record);
+  void schedule_actions();
+  void action(const Action& a);
+  void final_reads();
+
+  // SIMULATION
+  void step_until(std::function<bool()> condition, uint64_t limit, const char* what);
+  void observe();
+
+  // ANALYSIS
+  void analyse();
+  void analyse_epoch(double begin, double end, bool last);
+  void check_expectations();
+  void fail(const char* format, ...);
+  void note(const char* format, ...);
+
+  const Scenario& s_;
+  FILE* log_;
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vtb_top> top_;
+  uint64_t now_ = 0;
+  std::mt19937_64 random_;
+
+  FeedDriver feed_[2];
+  SubRxDriver sub_rx_;
+  QspiMaster qspi_;
+  SubReceiver receiver_[8];
+  uint8_t last_txc_ = 0;
+  uint64_t last_tx_activity_ = 0;
+  MdioPhy phy_[2];
+  uint8_t last_mdc_ = 0;
+  bool feed_tx_reported_ = false;
+
+  // host reset and reference clock
+  uint64_t host_reset_low_ = 0, host_reset_high_ = 1000000;
+  uint64_t ref_edge_ = 0, ref_stop_from_ = NEVER, ref_stop_until_ = 0;
+  uint8_t ref_clk_ = 0;
+  std::vector<std::pair<uint64_t, std::function<void()>>> timed_;
+
+  // probes
+  unsigned probe_last_ = ~0u;
+  std::vector<ProbeEvent> probes_;
+  std::vector<Boundary> boundaries_;
+
+  // model inputs
+  GlobalSettings global_;
+  PortSettings port_settings_[8];
+  std::vector<Bytes> messages_;           // every generated message
+  std::vector<uint64_t> message_symbol_;
+  std::map<MessageId, int> message_by_id_;
+  std::vector<uint64_t> table_symbols_;
+  SymbolTable table_;                     // as committed so far
+  TableHistory history_;
+  bool history_started_ = false;
+  uint64_t traffic_start_ = NEVER, traffic_end_ = 0;
+
+  // results
+  std::vector<std::string> errors_;
+  std::map<uint32_t, uint32_t> registers_;
+  std::map<uint32_t, uint64_t> register_time_;
+  std::map<std::string, uint64_t> measured_;
+  bool config_busy_ = false;
+  std::map<unsigned, std::pair<uint64_t, bool>> instrument_counts_;
+  bool sys_reset_seen_ = false;
+  std::string reset_kind_;
+  uint64_t reset_end_ = 0;
+  std::map<std::string, uint64_t> release_delay_;
+  bool boundary_pending_ = false;
+  int dumped_ = 0;
+  uint64_t delivered_total_ = 0, drops_total_ = 0;
+  double worst_latency_ = 0;
+  unsigned latency_frames_ = 0;
+};
+
+Testbench::Testbench(const Scenario& scenario, const std::string& log_path)
+    : s_(scenario),
+      context_(new VerilatedContext),
+      random_(scenario.seed),
+      feed_{FeedDriver(0, scenario.ppm[0]), FeedDriver(1, scenario.ppm[1])},
+      qspi_(scenario.sclk_half_ps) {
+  log_ = fopen(log_path.c_str(), "w");
+  if (!log_) log_ = stderr;
+  context_->commandArgs(0, (const char**)nullptr);
+  top_.reset(new Vtb_top(context_.get()));
+  qspi_.cs_gap = uint64_t(scenario.cs_gap_ns * 1000);
+  global_ = make_global();
+  for (int p = 0; p < 8; p++) port_settings_[p] = make_port(p, s_.ports[p]);
+}
+
+void Testbench::fail(const char* format, ...) {
+  char text[1024];
+  va_list args;
+  va_start(args, format);
+  vsnprintf(text, sizeof text, format, args);
+  va_end(args);
+  errors_.push_back(text);
+  fprintf(log_, "ERROR %s\n", text);
+}
+
+void Testbench::note(const char* format, ...) {
+  va_list args;
+  va_start(args, format);
+  fprintf(log_, "[%10.3f us] ", now_ / 1e6);
+  vfprintf(log_, format, args);
+  fprintf(log_, "\n");
+  va_end(args);
+}
+
+// HOST ACCESS
+void Testbench::write(uint32_t address, std::vector<uint32_t> words, const std::string& tag) {
+  QspiTransfer t;
+  t.read = false;
+  t.address = address;
+  t.words = std::move(words);
+  t.tag = tag;
+  qspi_.push(t);
+}
+
+void Testbench::read(uint32_t address, unsigned count, std::function<void(QspiTransfer&)> done,
+                     const std::string& tag) {
+  QspiTransfer t;
+  t.read = true;
+  t.address = address;
+  t.count = count;
+  t.tag = tag;
+  t.done = std::move(done);
+  qspi_.push(t);
+}
+
+void Testbench::table_write(const SlotWrite& w, bool record) {
+  uint32_t key_hi = uint32_t(w.slot.symbol >> 32), key_lo = uint32_t(w.slot.symbol);
+  uint32_t entry = (w.slot.valid ? 0x80000000u : 0) | (uint32_t(w.slot.instrument & 0x1FFF) << 16) |
+                   (uint32_t(w.slot.spare & 0xF) << 8) | w.slot.bitmap;
+  QspiTransfer t;
+  t.address = REG_TABLE_KEY_HI;
+  t.words = {key_hi, key_lo, entry, w.index};
+  t.tag = "table";
+  if (record)
+    t.done = [this, w](QspiTransfer& done) {
+      history_.commit(w, done.started / 1000.0, done.finished / 1000.0 + 1000.0);
+    };
+  qspi_.push(t);
+  table_.write(w);
+}
+
+// SYMBOL TABLE
+void Testbench::build_table() {
+  std::set<uint64_t> used;
+  while (table_symbols_.size() < s_.symbols) {
+    std::string text;
+    unsigned length = 3 + random_() % 6;
+    for (unsigned c = 0; c < length; c++) text += char('A' + random_() % 26);
+    uint64_t symbol = symbol_from_text(text);
+    if (!used.insert(symbol).second) continue;
+    table_symbols_.push_back(symbol);
+  }
+}
+
+void Testbench::enqueue_config(bool restart, bool load_table) {
+  config_busy_ = true;
+  read(REG_ID, 2, [this](QspiTransfer& t) {
+    if (t.words.size() < 1 || t.words[0] != ID_VALUE) fail("ID read 0x%08x", t.words.empty() ? 0 : t.words[0]);
+  }, "id");
+
+  // globals
+  const GlobalSettings& g = global_;
+  write(REG_UNIT_MAC_HI, {uint32_t(g.unit_mac >> 32), uint32_t(g.unit_mac), g.unit_ip,
+                          uint32_t(g.unit_udp) | (uint32_t(g.ttl) << 16), g.group_a, g.group_b,
+                          uint32_t(g.feed_port_a) | (uint32_t(g.feed_port_b) << 16)});
+  write(REG_GAP_TIMEOUT, {s_.gap_timeout, s_.resync_timeout});
+  write(REG_IRQ_ENABLE, {0x3F});
+
+  // table, through cuckoo placement
+  if (load_table) {
+    table_ = SymbolTable();
+    for (size_t i = 0; i < table_symbols_.size(); i++) {
+      uint8_t bitmap = s_.bitmap == "all" ? 0xFF : s_.bitmap == "mask" ? s_.bitmap_mask : uint8_t(random_());
+      Slot slot{true, table_symbols_[i], bitmap, uint16_t(i), uint8_t(i & 0xF)};
+      std::vector<SlotWrite> writes;
+      if (!table_.insert(slot, writes)) {
+        fail("cuckoo placement failed at symbol %zu", i);
+        break;
+      }
+      for (const SlotWrite& w : writes) table_write(w, false);
+    }
+  } else {
+    SymbolTable loaded = table_;
+    table_ = SymbolTable();
+    for (unsigned index = 0; index < (2u << 13); index++)
+      if (loaded.at(index).valid) table_write({index, loaded.at(index)}, false);
+  }
+
+  // read back one slot
+  if (!table_symbols_.empty()) {
+    unsigned index;
+    uint64_t symbol = table_symbols_[0];
+    if (table_.find(symbol, index)) {
+      write(REG_TABLE_READ, {index});
+      Slot expected = table_.at(index);
+      read(REG_TABLE_RD_KEY_HI, 3, [this, expected](QspiTransfer& t) {
+        uint32_t entry = 0x80000000u | (uint32_t(expected.instrument) << 16) | (uint32_t(expected.spare) << 8) |
+                         expected.bitmap;
+        if (t.words.size() != 3 || t.words[0] != uint32_t(expected.symbol >> 32) ||
+            t.words[1] != uint32_t(expected.symbol) || t.words[2] != entry)
+          fail("table slot read back %08x %08x %08x, expected %08x %08x %08x", t.words[0], t.words[1], t.words[2],
+               uint32_t(expected.symbol >> 32), uint32_t(expected.symbol), entry);
+      }, "table read");
+    }
+  }
+
+  // ports, then one APPLY for everything
+  for (int p = 0; p < 8; p++) {
+    const PortSettings& ps = port_settings_[p];
+    write(REG_PORT + 0x100 * p, {uint32_t(ps.enable), uint32_t(ps.dst_mac >> 32), uint32_t(ps.dst_mac), ps.dst_ip,
+                                 ps.dst_port, ps.session, ps.max_payload, ps.max_messages, ps.flush_timeout});
+  }
+  QspiTransfer apply;
+  apply.address = REG_APPLY;
+  apply.words = {0x100FF | (restart ? 0xFF00u : 0u)};
+  apply.tag = "apply";
+  apply.done = [this, restart](QspiTransfer& t) {
+    if (restart) boundaries_.push_back({t.finished / 1000.0, false, 0xFF});
+    note("settings applied");
+  };
+  qspi_.push(apply);
+
+  read(REG_HOST_ERROR, 1, [this](QspiTransfer& t) {
+    uint32_t value = t.words.empty() ? 0xFFFFFFFF : t.words[0];
+    measured_["config_host_error"] = value;
+    if (value != 0 && !s_.early_access) fail("HOST_ERROR 0x%x after configuration", value);
+    if (!history_started_) history_.start(table_);
+    history_started_ = true;
+  }, "config done");
+  write(REG_HOST_ERROR, {0x7}, "clear");
+  read(REG_HOST_ERROR, 1, [this](QspiTransfer& t) {
+    config_busy_ = false;
+    if (t.words.empty() || t.words[0] != 0) fail("HOST_ERROR 0x%x after clearing it", t.words.empty() ? 0 : t.words[0]);
+  }, "config done");
+}
+
+// TRAFFIC
+void Testbench::build_traffic() {
+  Endpoint source[2] = {{0x020000AA0001ull, 0x0A010001, 4001}, {0x020000BB0001ull, 0x0A010002, 4002}};
+  Endpoint destination[2] = {{multicast_mac(global_.group_a), global_.group_a, global_.feed_port_a},
+                             {multicast_mac(global_.group_b), global_.group_b, global_.feed_port_b}};
+
+  std::vector<uint64_t> traffic_symbols = table_symbols_;
+  if (s_.traffic_symbols && s_.traffic_symbols < traffic_symbols.size()) traffic_symbols.resize(s_.traffic_symbols);
+  if (traffic_symbols.empty()) traffic_symbols.push_back(symbol_from_text("NONE"));
+
+  uint32_t session = s_.session;
+  uint64_t seq = s_.first_seq;
+  unsigned packet = 0;
+  for (const TrafficBlock& block : s_.traffic) {
+    double clock = block.start_us * 1e6;
+    for (unsigned k = 0; k < block.packets; k++, packet++) {
+      auto roll = s_.rollovers.find(packet);
+      if (roll != s_.rollovers.end()) {
+        session = roll->second;
+        seq = 1;
+      }
+
+      // messages of this packet
+      std::vector<int> members;
+      unsigned payload = 0;
+      for (unsigned m = 0;; m++) {
+        if (block.messages && m == block.messages) break;
+        unsigned length = block.length_min + unsigned(random_() % (block.length_max - block.length_min + 1));
+        if (payload + length > 1456) {
+          if (block.messages) length = block.length_min;
+          if (payload + length > 1456) break;
+        }
+        uint64_t symbol;
+        if (s_.unknown > 0 && (random_() % 10000) < s_.unknown * 10000) {
+          symbol = symbol_from_text("Q" + std::to_string(random_() % 100000));
+        } else {
+          symbol = traffic_symbols[random_() % traffic_symbols.size()];
+        }
+        Bytes message = build_message(session, seq + m, symbol, length, uint8_t(random_()), 0, s_.seed);
+        int id = int(messages_.size());
+        MessageId mid;
+        message_id(message.data(), message.size(), mid);
+        message_by_id_[mid] = id;
+        messages_.push_back(message);
+        message_symbol_.push_back(symbol);
+        members.push_back(id);
+        payload += length;
+      }
+
+      for (int line = 0; line < 2; line++) {
+        uint64_t first = seq;
+        bool dropped = false;
+        for (const Fault& f : s_.faults)
+          if (f.packet == packet && (f.line == line || f.line == 2)) {
+            if (f.kind == "drop") dropped = true;
+            if (f.kind == "hdrjump") first += f.value;
+          }
+        std::vector<const Bytes*> pointers;
+        for (int id : members) pointers.push_back(&messages_[id]);
+        FrameLayout layout;
+        Bytes frame = build_feed_frame(source[line], destination[line], session, first, pointers, layout);
+
+        WireFrame wire;
+        wire.packet = packet;
+        wire.layout = layout;
+        for (const Fault& f : s_.faults) {
+          if (f.packet != packet || !(f.line == line || f.line == 2)) continue;
+          size_t message_offset = f.message < layout.message_offsets.size() ? layout.message_offsets[f.message] : 0;
+          if (f.kind == "body") frame[message_offset + 12 + (f.value % 8)] ^= 0x04;
+          else if (f.kind == "symbol") frame[message_offset + 4 + (f.value % 8)] ^= 0x01;
+          else if (f.kind == "length") frame[message_offset + 1] ^= uint8_t(f.value ? f.value : 0x20);
+          else if (f.kind == "lengthhi") frame[message_offset] ^= 0x01;
+          else if (f.kind == "hdrseq") frame[layout.payload_offset + 4 + (f.value % 8)] ^= 0x10;
+          else if (f.kind == "fcs") frame[layout.fcs_offset] ^= 0x80;
+          else if (f.kind == "ipsum") frame[14 + 10] ^= 0x01;
+          else if (f.kind == "group") {
+            frame[14 + 19] ^= 0x40;
+            put16(frame, 14 + 10, 0);
+            put16(frame, 14 + 10, ipv4_checksum(frame.data() + 14, 20));
+            refresh_fcs(frame);
+          }
+          else if (f.kind == "ethertype") {
+            frame[13] ^= 0x01;
+            refresh_fcs(frame);
+          } else if (f.kind == "protocol") {
+            frame[14 + 9] = 6;
+            put16(frame, 14 + 10, 0);
+            put16(frame, 14 + 10, ipv4_checksum(frame.data() + 14, 20));
+            refresh_fcs(frame);
+          } else if (f.kind == "count") {
+            put16(frame, layout.payload_offset + 12, uint16_t(members.size() + 1));
+            put16(frame, layout.payload_offset + 14, crc16(frame.data() + layout.payload_offset, 14));
+            refresh_fcs(frame);
+          } else if (f.kind == "runt") {
+            frame.assign(60, 0);
+            for (size_t i = 0; i < 56; i++) frame[i] = uint8_t(random_());
+            refresh_fcs(frame);
+          } else if (f.kind == "rxer") {
+            wire.error_at = 8 + layout.fcs_offset;
+          } else if (f.kind == "truncate") {
+            size_t cut = std::min<size_t>(f.value ? f.value : 10, layout.fcs_offset - 60);
+            frame.erase(frame.begin() + long(layout.fcs_offset - cut), frame.begin() + long(layout.fcs_offset));
+            refresh_fcs(frame);
+          } else if (f.kind == "stop") {
+            size_t end = message_offset + messages_[members[f.message]].size();
+            wire.stop_at = 8 + end - f.value;
+            wire.stop_us = f.duration_us;
+          }
+        }
+
+        wire.wire.assign(7, 0x55);
+        wire.wire.push_back(0xD5);
+        wire.wire.insert(wire.wire.end(), frame.begin(), frame.end());
+        wire.schedule = uint64_t(clock + s_.lag_us[line] * 1e6);
+        if (!dropped) feed_[line].frames.push_back(wire);
+      }
+      fprintf(log_, "  packet %u: session %u, sequence %" PRIu64 ", messages %d..%d, due %.3f us after traffic start\n",
+              packet, session, seq, members.empty() ? -1 : members.front(), members.empty() ? -1 : members.back(),
+              clock / 1e6);
+      seq += members.size();
+      clock += (8.0 + 14 + 20 + 8 + 16 + payload + 4 + 12) * 8000.0 / block.rate;
+    }
+    traffic_end_ = std::max(traffic_end_, uint64_t(clock));
+  }
+  note("%zu messages in %u packets, traffic lasts %.1f us", messages_.size(), packet, traffic_end_ / 1e6);
+}
+
+// TIMED ACTIONS
+void Testbench::schedule_actions() {
+  for (const Action& a : s_.actions) {
+    uint64_t at = traffic_start_ + uint64_t(a.time_us * 1e6);
+    timed_.push_back({at, [this, a]() { action(a); }});
+  }
+}
+
+void Testbench::action(const Action& a) {
+  const auto& w = a.words;
+  auto word = [&](size_t i) -> std::string { return i < w.size() ? w[i] : std::string(); };
+  auto line_of = [&](const std::string& text) { return text == "B" ? 1 : 0; };
+  std::string text;
+  for (const std::string& x : w) text += " " + x;
+  note("action:%s", text.c_str());
+
+  if (word(0) == "clock") {
+    FeedDriver& feed = feed_[line_of(word(1))];
+    if (word(2) == "stop") feed.stop(now_, NEVER);
+    else feed.stop(now_, now_);
+  } else if (word(0) == "link") {
+    feed_[line_of(word(1))].link = word(2) == "up";
+  } else if (word(0) == "sublink") {
+    unsigned port = unsigned(strtoul(word(1).c_str(), nullptr, 0));
+    if (word(2) == "up") sub_rx_.link |= uint8_t(1u << port);
+    else sub_rx_.link &= uint8_t(~(1u << port));
+  } else if (word(0) == "subclock") {
+    unsigned port = unsigned(strtoul(word(1).c_str(), nullptr, 0));
+    if (word(2) == "start") sub_rx_.running |= uint8_t(1u << port);
+    else sub_rx_.running &= uint8_t(~(1u << port));
+  } else if (word(0) == "reset") {
+    // host_reset_n pulse, then a read in the first cycle after core reset ends and a full reconfiguration
+    double length_us = strtod(word(1).c_str(), nullptr);
+    host_reset_low_ = now_;
+    host_reset_high_ = now_ + uint64_t(length_us * 1e6);
+    reset_kind_ = "reset";
+    reset_end_ = host_reset_high_;
+  } else if (word(0) == "refclk") {
+    double length_us = strtod(word(2).c_str(), nullptr);
+    ref_stop_from_ = now_;
+    ref_stop_until_ = now_ + uint64_t(length_us * 1e6);
+    reset_kind_ = "refclk";
+    reset_end_ = ref_stop_until_;
+  } else if (word(0) == "edit" || word(0) == "move" || word(0) == "swap" || word(0) == "insert") {
+    unsigned index = unsigned(strtoul(word(1).c_str(), nullptr, 0));
+    std::vector<SlotWrite> writes;
+    if (word(0) == "insert") {
+      for (unsigned k = 0; k < index; k++) {
+        std::string text = "N" + std::to_string(k) + "X" + std::to_string(random_() % 1000);
+        Slot slot{true, symbol_from_text(text), uint8_t(random_()), uint16_t(8000 + k % 190), 0};
+        if (table_.insert(slot, writes))
+          for (const SlotWrite& sw : writes) table_write(sw, true);
+      }
+      return;
+    }
+    if (index >= table_symbols_.size()) {
+      fail("line %d: no symbol %u", a.source_line, index);
+      return;
+    }
+    uint64_t symbol = table_symbols_[index];
+    unsigned slot_index;
+    if (!table_.find(symbol, slot_index)) {
+      fail("line %d: symbol %u not in the table", a.source_line, index);
+      return;
+    }
+    if (word(0) == "edit") {
+      Slot slot = table_.at(slot_index);
+      slot.bitmap = uint8_t(strtoul(word(2).c_str(), nullptr, 0));
+      table_write({slot_index, slot}, true);
+    } else if (word(0) == "move") {
+      if (!table_.move_to_other_bank(symbol, writes)) {
+        fail("line %d: no free slot to move symbol %u", a.source_line, index);
+        return;
+      }
+      for (const SlotWrite& sw : writes) table_write(sw, true);
+    } else {
+      // another symbol of the same bucket replaces this one in place
+      unsigned bank = slot_index >> 13, bucket = (slot_index >> 3) & 0x3FF;
+      for (unsigned k = 0; k < 1000000; k++) {
+        uint64_t other = symbol_from_text("W" + std::to_string(k));
+        if ((bank ? hash1(other) : hash0(other)) != bucket) continue;
+        Slot slot{true, other, uint8_t(~table_.at(slot_index).bitmap), uint16_t(8191), 0};
+        table_write({slot_index, slot}, true);
+        break;
+      }
+    }
+  } else if (word(0) == "write") {
+    // write ADDRESS WORD... [early] [cut NIBBLES]
+    uint32_t address = uint32_t(strtoul(word(1).c_str(), nullptr, 0));
+    QspiTransfer t;
+    t.address = address;
+    t.tag = "write";
+    for (size_t i = 2; i < w.size(); i++) {
+      if (w[i] == "early") t.early_cs = true;
+      else if (w[i] == "cut" && i + 1 < w.size()) t.cut = unsigned(strtoul(w[++i].c_str(), nullptr, 0));
+      else t.words.push_back(uint32_t(strtoul(w[i].c_str(), nullptr, 0)));
+    }
+    qspi_.push(t);
+  } else if (word(0) == "read") {
+    // read ADDRESS WORD... : each word is an expected value, or x for any
+    uint32_t address = uint32_t(strtoul(word(1).c_str(), nullptr, 0));
+    std::vector<std::string> expected(w.begin() + 2, w.end());
+    int source = a.source_line;
+    read(address, unsigned(expected.size()), [this, expected, address, source](QspiTransfer& t) {
+      for (size_t i = 0; i < expected.size(); i++) {
+        uint32_t got = i < t.words.size() ? t.words[i] : 0;
+        note("read 0x%06x = 0x%08x", address + 4 * unsigned(i), got);
+        bool masked = expected[i][0] == '&';
+        uint32_t want = uint32_t(strtoul(expected[i].c_str() + (masked ? 1 : 0), nullptr, 0));
+        if (expected[i] != "x" && (masked ? (got & want) != want : got != want))
+          fail("line %d: read 0x%06x gave 0x%08x, expected %s", source, address + 4 * unsigned(i), got,
+               expected[i].c_str());
+      }
+    }, "read");
+  } else if (word(0) == "boundary") {
+    // boundary reset|refclk LENGTH OFFSET_NS: a read whose request reaches the core OFFSET_NS after
+    // the core reset ends, timed by the release delay measured on an earlier reset of the same kind
+    std::string kind = word(1);
+    double length_us = strtod(word(2).c_str(), nullptr);
+    double offset_ns = strtod(word(3).c_str(), nullptr);
+    if (!release_delay_.count(kind)) {
+      fail("line %d: no earlier %s reset to time the boundary read", a.source_line, kind.c_str());
+      return;
+    }
+    uint64_t end = now_ + uint64_t(length_us * 1e6);
+    if (kind == "reset") {
+      host_reset_low_ = now_;
+      host_reset_high_ = end;
+    } else {
+      ref_stop_from_ = now_;
+      ref_stop_until_ = end;
+    }
+    reset_kind_ = kind;
+    reset_end_ = end;
+
+    // the request leaves the QSPI domain at the eighth rising SCLK edge
+    double lead_ns = (2.0 * 8 - 1) * s_.sclk_half_ps / 1000.0 + 25;
+    QspiTransfer t;
+    t.read = true;
+    t.address = REG_ID;
+    t.count = 1;
+    t.tag = "boundary";
+    t.not_before = uint64_t(double(end + release_delay_[kind]) + (offset_ns - lead_ns) * 1000);
+    t.done = [this, offset_ns](QspiTransfer& done) {
+      boundary_pending_ = false;
+      uint32_t got = done.words.empty() ? 0 : done.words[0];
+      note("read %+.0f ns from the end of core reset: 0x%08x", offset_ns, got);
+      if (got == ID_VALUE) measured_["boundary_carried_out"]++;
+      else if (got == NOT_READY) measured_["boundary_refused"]++;
+      else fail("read %+.0f ns from the end of core reset returned 0x%08x", offset_ns, got);
+    };
+    boundary_pending_ = true;
+    qspi_.push(t);
+  } else if (word(0) == "pending") {
+    // pending read|write reset|refclk LENGTH: an access cut by a reset at its sixth address nibble
+    bool is_read = word(1) == "read";
+    std::string cause = word(2);
+    double length_us = strtod(word(3).c_str(), nullptr);
+    QspiTransfer t;
+    t.read = is_read;
+    t.address = is_read ? REG_ID : REG_IRQ_ENABLE;
+    t.count = 1;
+    t.words = {0x15};
+    t.tag = "pending";
+    t.hook_edge = is_read ? (cause == "refclk" ? 2 : 12) : 10;
+    t.hook = [this, cause, length_us](uint64_t at) {
+      note("reset during a pending access (%s)", cause.c_str());
+      if (cause == "reset") {
+        host_reset_low_ = at;
+        host_reset_high_ = at + uint64_t(length_us * 1e6);
+      } else {
+        ref_stop_from_ = at;
+        ref_stop_until_ = at + uint64_t(length_us * 1e6);
+      }
+    };
+    t.done = [this](QspiTransfer& done) {
+      if (done.read) {
+        measured_["pending_read"] = done.words.empty() ? 0 : done.words[0];
+        note("pending read returned 0x%08x", done.words.empty() ? 0 : done.words[0]);
+      }
+    };
+    qspi_.push_front(t);
+  } else if (word(0) == "apply") {
+    // apply MASK: APPLY with sequence restart for the ports in MASK
+    uint32_t mask = uint32_t(strtoul(word(1).c_str(), nullptr, 0)) & 0xFF;
+    QspiTransfer t;
+    t.address = REG_APPLY;
+    t.words = {0x100FF | (mask << 8)};
+    t.done = [this, mask](QspiTransfer& done) { boundaries_.push_back({done.finished / 1000.0, false, uint8_t(mask)}); };
+    qspi_.push(t);
+  } else {
+    fail("line %d: unknown action %s", a.source_line, word(0).c_str());
+  }
+}
+
+// SIMULATION LOOP
+void Testbench::observe() {
+  Vtb_top& t = *top_;
+
+  // subscriber transmit pins
+  uint8_t txc = t.sub_txc;
+  if (t.sub_tx_ctl) last_tx_activity_ = now_;
+  if (txc != last_txc_) {
+    uint8_t changed = txc ^ last_txc_;
+    for (int port = 0; port < 8; port++)
+      if (changed >> port & 1)
+        receiver_[port].edge(now_, txc >> port & 1, (t.sub_txd >> (4 * port)) & 0xF, t.sub_tx_ctl >> port & 1);
+    last_txc_ = txc;
+  }
+
+  // management buses and the interrupt pin
+  uint8_t mdc = t.mdc;
+  if (mdc != last_mdc_) {
+    for (int bus = 0; bus < 2; bus++)
+      if ((mdc >> bus & 1) && !(last_mdc_ >> bus & 1)) phy_[bus].rising(t.mdio_sense >> bus & 1);
+    last_mdc_ = mdc;
+  }
+  if (t.host_irq) measured_["host_irq"] = 1;
+
+  // feed transmit pins stay idle once the transmit clock runs
+  if (!t.probe_tx_rst && (t.feed_tx_ctl || t.feed_txd) && !feed_tx_reported_) {
+    feed_tx_reported_ = true;
+    fail("feed TX_CTL or TXD driven at %.3f us", now_ / 1e6);
+  }
+
+  // reset and line probes
+  unsigned value = unsigned(t.probe_sys_rst) | unsigned(t.probe_core_rst) << 1 | unsigned(t.probe_tx_rst) << 2 |
+                   unsigned(t.probe_feed_rx_rst) << 3 | unsigned(t.probe_line_up) << 5;
+  if (value != probe_last_) {
+    if (probe_last_ != ~0u) {
+      unsigned changed = value ^ probe_last_;
+      if ((changed & 2) && (value & 2)) boundaries_.push_back({now_ / 1000.0, true, 0xFF});
+      if ((changed & 1) && (value & 1)) sys_reset_seen_ = true;
+
+      // a read in the first SCLK cycle after sys_rst ends, while the core is still in reset
+      if ((changed & 1) && !(value & 1) && s_.early_access) {
+        QspiTransfer early;
+        early.read = true;
+        early.address = REG_ID;
+        early.count = 1;
+        early.tag = "first after sys_rst";
+        early.done = [this](QspiTransfer& done) {
+          measured_["early_read"] = done.words.empty() ? 0 : done.words[0];
+          note("read in the first cycle after sys_rst: 0x%08x", unsigned(measured_["early_read"]));
+        };
+        qspi_.push_front(early);
+      }
+      note("probes sys_rst %u core_rst %u tx_rst %u feed_rx_rst %u%u line_up %u%u", value & 1, value >> 1 & 1,
+           value >> 2 & 1, value >> 3 & 1, value >> 4 & 1, value >> 5 & 1, value >> 6 & 1);
+
+      // a host read in the first core cycle after core reset ends
+      if ((changed & 2) && !(value & 2) && !reset_kind_.empty()) {
+        release_delay_[reset_kind_] = now_ - reset_end_;
+        note("core reset ended %.3f us after the %s", (now_ - reset_end_) / 1e6, reset_kind_.c_str());
+      }
+      if ((changed & 2) && !(value & 2) && now_ > 2000000 && !boundary_pending_) {
+        QspiTransfer first;
+        first.read = true;
+        first.address = REG_ID;
+        first.count = 1;
+        first.tag = "first after reset";
+        first.done = [this](QspiTransfer& done) {
+          uint32_t got = done.words.empty() ? 0 : done.words[0];
+          note("first read after core reset: 0x%08x", got);
+          if (got != ID_VALUE) fail("read in the first cycle after core reset returned 0x%08x", got);
+        };
+        qspi_.push_front(first);
+        if (traffic_start_ != NEVER && sys_reset_seen_) enqueue_config(true, false);
+        sys_reset_seen_ = false;
+      }
+    }
+    probes_.push_back({now_, value});
+    probe_last_ = value;
+  }
+}
+
+void Testbench::step_until(std::function<bool()> condition, uint64_t limit, const char* what) {
+  Vtb_top& t = *top_;
+  while (!condition()) {
+    if (now_ >= limit) {
+      fail("timed out waiting for %s", what);
+      return;
+    }
+
+    // next event of the unit or of any driver
+    uint64_t next = limit;
+    if (t.eventsPending()) next = std::min<uint64_t>(next, t.nextTimeSlot());
+    uint64_t ref_next = ref_edge_;
+    next = std::min({next, ref_next, feed_[0].next(), feed_[1].next(), sub_rx_.next(), qspi_.next(),
+                     host_reset_low_ > now_ ? host_reset_low_ : NEVER,
+                     host_reset_high_ > now_ ? host_reset_high_ : NEVER});
+    for (auto& [at, fn] : timed_) next = std::min(next, at);
+    next = std::max(next, now_);
+    now_ = next;
+    context_->time(now_);
+
+    // drivers
+    if (ref_edge_ <= now_) {
+      bool stopped = now_ >= ref_stop_from_ && now_ < ref_stop_until_;
+      ref_clk_ = stopped ? 0 : ref_clk_ ^ 1;
+      ref_edge_ = stopped ? ref_stop_until_ : now_ + 20000;
+    }
+    for (int line = 0; line < 2; line++)
+      if (feed_[line].next() <= now_) feed_[line].fire(now_);
+    if (sub_rx_.next() <= now_) sub_rx_.fire(now_);
+    if (qspi_.next() <= now_) qspi_.fire(now_, t.qspi_sense);
+    for (size_t i = 0; i < timed_.size();) {
+      if (timed_[i].first <= now_) {
+        auto fn = timed_[i].second;
+        timed_.erase(timed_.begin() + long(i));
+        fn();
+      } else {
+        i++;
+      }
+    }
+
+    t.ref_clk = ref_clk_;
+    t.host_reset_n = !(now_ >= host_reset_low_ && now_ < host_reset_high_);
+    t.feed_rxc = uint8_t(feed_[0].rxc | feed_[1].rxc << 1);
+    t.feed_rx_ctl = uint8_t(feed_[0].ctl | feed_[1].ctl << 1);
+    t.feed_rxd = uint8_t(feed_[0].rxd | feed_[1].rxd << 4);
+    t.sub_rxc = sub_rx_.rxc;
+    t.sub_rx_ctl = 0;
+    t.sub_rxd = sub_rx_.rxd;
+    t.qspi_sclk = qspi_.sclk;
+    t.qspi_cs_n = qspi_.cs_n;
+    t.qspi_drive = qspi_.drive;
+    t.qspi_drive_en = qspi_.drive_en;
+    t.mdio_drive_low = uint8_t(phy_[0].drive_low() | phy_[1].drive_low() << 1);
+
+    t.eval();
+    observe();
+  }
+}
+
+// END OF RUN
+void Testbench::final_reads() {
+  auto keep = [this](uint32_t base) {
+    return [this, base](QspiTransfer& t) {
+      for (size_t i = 0; i < t.words.size(); i++) {
+        registers_[base + 4 * uint32_t(i)] = t.words[i];
+        register_time_[base + 4 * uint32_t(i)] = t.finished;
+      }
+    };
+  };
+  read(REG_ID, 6, keep(REG_ID), "globals");
+  read(REG_LINE_A, LINE_COUNTER_COUNT, keep(REG_LINE_A), "line A");
+  read(REG_LINE_B, LINE_COUNTER_COUNT, keep(REG_LINE_B), "line B");
+  read(REG_ARBITER, 10, keep(REG_ARBITER), "arbiter");
+  for (int p = 0; p < 8; p++) read(REG_PORT + 0x100 * p + 0x40, 9, keep(REG_PORT + 0x100 * p + 0x40), "port");
+  read(REG_ARBITER + 4 * GAP_LOG_COUNT, 1, [this](QspiTransfer& t) {
+    unsigned count = t.words.empty() ? 0 : std::min(t.words[0], 8u);
+    for (unsigned n = 0; n < count; n++) {
+      uint32_t address = REG_GAP_LOG + 16 * n;
+      QspiTransfer r;
+      r.read = true;
+      r.address = address;
+      r.count = 4;
+      r.done = [this, address](QspiTransfer& d) {
+        for (size_t i = 0; i < d.words.size(); i++) registers_[address + 4 * uint32_t(i)] = d.words[i];
+      };
+      qspi_.push_front(r);
+    }
+  }, "gap log");
+  for (unsigned i = 0; i < std::min<size_t>(table_symbols_.size(), 16); i++)
+    read(REG_STATS + 4 * i, 1, keep(REG_STATS + 4 * i), "stats");
+}
+
+int Testbench::run() {
+  note("case %s, seed %" PRIu64, s_.name.c_str(), s_.seed);
+  build_table();
+  build_traffic();
+  host_reset_low_ = 0;
+  host_reset_high_ = 1000000;
+
+  // power-up, then configuration once the core leaves reset
+  step_until([&] { return now_ > 2000000 && !top_->probe_core_rst && !top_->probe_sys_rst; }, 400000000,
+             "the core to leave reset");
+  note("core out of reset");
+  enqueue_config(false, true);
+  step_until([&] { return qspi_.idle() && !config_busy_ && top_->probe_line_up == 3; }, now_ + 100000000000ull,
+             "configuration and both lines up");
+  if (qspi_.pending() || top_->probe_line_up != 3) return 2;
+
+  if (top_->feed_phy_reset_n != 3 || top_->sub_phy_reset_n != 3)
+    fail("PHY resets still asserted after configuration (feed %u, subscriber %u)", top_->feed_phy_reset_n,
+         top_->sub_phy_reset_n);
+  traffic_start_ = now_ + 2000000;
+  for (int line = 0; line < 2; line++) feed_[line].base = traffic_start_;
+  schedule_actions();
+  note("traffic starts");
+
+  double last_action = 0;
+  for (const Action& a : s_.actions) last_action = std::max(last_action, a.time_us * 1e6);
+  unsigned flush_max = 0;
+  for (int p = 0; p < 8; p++) flush_max = std::max(flush_max, port_settings_[p].flush_timeout);
+  uint64_t lag = uint64_t(std::max(s_.lag_us[0], s_.lag_us[1]) * 1e6);
+  uint64_t end = traffic_start_ + std::max<uint64_t>(traffic_end_ + lag, uint64_t(last_action)) +
+                 uint64_t(flush_max) * 10000 + 20000000 + uint64_t(s_.drain_us * 1e6);
+  step_until([&] { return now_ >= end && qspi_.idle() && !config_busy_ && now_ > last_tx_activity_ + 20000000; },
+             end + 3000000000ull, "the end of traffic");
+
+  final_reads();
+  step_until([&] { return qspi_.idle(); }, now_ + 500000000, "the final register reads");
+  note("simulation ends");
+
+#if VM_COVERAGE
+  context_->coveragep()->write((std::string(getenv("MDF_COVERAGE_DIR") ? getenv("MDF_COVERAGE_DIR") : ".") +
+                                "/" + s_.name + ".dat").c_str());
+#endif
+
+  analyse();
+  check_expectations();
+  return errors_.empty() ? 0 : 1;
+}
+
+// ANALYSIS
+struct LineModel {
+  std::vector<LineMessage> messages;
+  std::array<uint64_t, LINE_COUNTER_COUNT> counts{};
+  bool exact = true;                      // counters comparable
+};
+
+struct PortFrame {
+  const SubWireFrame* wire;
+  SubFrame decoded;
+  std::vector<int> message_ids;
+  size_t epoch = 0;
+};
+
+static unsigned probe_at(const std::vector<ProbeEvent>& probes, uint64_t time) {
+  unsigned value = probes.empty() ? 0 : probes[0].value;
+  for (const ProbeEvent& p : probes) {
+    if (p.time > time) break;
+    value = p.value;
+  }
+  return value;
+}
+
+static bool probe_changes(const std::vector<ProbeEvent>& probes, unsigned mask, uint64_t from, uint64_t to) {
+  unsigned before = probe_at(probes, from);
+  for (const ProbeEvent& p : probes)
+    if (p.time > from && p.time <= to && ((p.value ^ before) & mask)) return true;
+  return false;
+}
+
+void Testbench::analyse() {
+  // every core reset starts a new arbiter epoch
+  std::vector<double> starts = {0};
+  for (const Boundary& b : boundaries_)
+    if (b.core_reset) starts.push_back(b.time);
+  std::sort(starts.begin(), starts.end());
+  for (size_t k = 0; k < starts.size(); k++) {
+    bool last = k + 1 == starts.size();
+    note("checking the epoch from %.3f us", starts[k] / 1000);
+    analyse_epoch(starts[k], last ? 1e300 : starts[k + 1], last);
+  }
+  measured_["mdio_frames"] = phy_[0].frames + phy_[1].frames;
+  measured_["latency_frames"] = latency_frames_;
+  measured_["worst_latency_ns"] = uint64_t(worst_latency_);
+  note("latency: %u frames completed by a message on an idle port, worst %.0f ns", latency_frames_, worst_latency_);
+}
+
+void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
+  std::vector<Boundary> restarts;
+  for (const Boundary& b : boundaries_)
+    if (!b.core_reset && b.time > last_reset && b.time < epoch_end) restarts.push_back(b);
+  std::sort(restarts.begin(), restarts.end(), [](const Boundary& a, const Boundary& b) { return a.time < b.time; });
+
+  // FEED LINES
+  LineModel line_model[2];
+  for (int line = 0; line < 2; line++) {
+    unsigned rx_reset_bit = 1u << (3 + line) | 2u;
+    LineModel& lm = line_model[line];
+    for (const WireFrame& frame : feed_[line].frames) {
+      if (!frame.sent || frame.bytes_sent < 8) continue;
+      double period = frame.period;
+      uint64_t end = frame.start + uint64_t(frame.bytes_sent * period);
+      bool in_reset = (probe_at(probes_, frame.start) & rx_reset_bit) != 0;
+      bool doubtful = probe_changes(probes_, rx_reset_bit, frame.start > 2000000 ? frame.start - 2000000 : 0,
+                                    end + 1000000);
+      bool truncated = frame.bytes_sent < frame.wire.size();
+      if (in_reset && !doubtful) continue;
+      if (frame.start / 1000.0 < last_reset || frame.start / 1000.0 >= epoch_end) continue;
+      if (end / 1000.0 > epoch_end - 20000) doubtful = true;
+
+      Bytes bytes(frame.wire.begin() + 8, frame.wire.end());
+      size_t received = frame.bytes_sent - 8;
+      ParsedFrame parsed = parse_feed_frame(bytes, received, line ? global_.group_b : global_.group_a,
+                                            line ? global_.feed_port_b : global_.feed_port_a,
+                                            frame.error_at < frame.bytes_sent);
+      if (parsed.doubtful) doubtful = true;
+      if (doubtful || truncated) lm.exact = false;
+      else
+        for (int c = 0; c < LINE_COUNTER_COUNT; c++) lm.counts[c] += parsed.counts[c];
+
+      for (const ParsedMessage& pm : parsed.messages) {
+        LineMessage m;
+        m.session = pm.session;
+        m.seq = pm.seq;
+        MessageId id;
+        message_id(bytes.data() + pm.offset, pm.length, id);
+        auto it = message_by_id_.find(id);
+        m.message = it == message_by_id_.end() ? -1 : it->second;
+        m.arrival = (frame.start + (8 + pm.offset + pm.length) * period) / 1000.0;
+        m.words = (pm.length + 3) / 4;
+        m.certain = !doubtful && (!truncated || pm.offset + pm.length + 64 <= received);
+        lm.messages.push_back(m);
+      }
+    }
+  }
+
+  // A/B ARBITER, over the epoch since the last core reset
+  std::vector<LineEvent> events;
+  for (size_t i = 1; i < probes_.size(); i++) {
+    unsigned changed = probes_[i].value ^ probes_[i - 1].value;
+    for (int line = 0; line < 2; line++)
+      if (changed >> (5 + line) & 1) {
+        double time = probes_[i].time / 1000.0;
+        if (time >= last_reset && time < epoch_end) events.push_back({time - last_reset, line, bool(probes_[i].value >> (5 + line) & 1)});
+      }
+  }
+  // Messages of a line that is lost while they wait may be decided or discarded.
+  for (size_t i = 1; i < probes_.size(); i++)
+    for (int line = 0; line < 2; line++) {
+      unsigned bit = 1u << (5 + line);
+      if (!(probes_[i - 1].value & bit) || (probes_[i].value & bit)) continue;
+      double down = probes_[i].time / 1000.0;
+      for (LineMessage& m : line_model[line].messages)
+        if (m.arrival > down - 2000 && m.arrival <= down + 1000) m.certain = false;
+    }
+
+  std::vector<LineMessage> lines[2];
+  double end_time = 0;
+  for (int line = 0; line < 2; line++)
+    for (LineMessage m : line_model[line].messages) {
+      m.arrival -= last_reset;
+      lines[line].push_back(m);
+      end_time = std::max(end_time, m.arrival);
+    }
+  ArbiterSettings settings;
+  settings.gap_timeout = 10.0 * std::min(s_.gap_timeout, 30u);
+  settings.resync_timeout = 10.0 * s_.resync_timeout;
+  // the model runs up to the moment LINE_STATE was read
+  double model_end = end_time + 50000;
+  if (last && register_time_.count(REG_ARBITER + 4 * LINE_STATE))
+    model_end = std::max(end_time, register_time_[REG_ARBITER + 4 * LINE_STATE] / 1000.0 - last_reset);
+  ArbiterEnvelope envelope = arbiter_envelope(lines, events, settings, model_end, s_.margin_ns);
+  for (auto& [message, time] : envelope.arrival) time += last_reset;
+  for (auto& [message, time] : envelope.possible_arrival) time += last_reset;
+  for (auto& [message, time] : envelope.latest_arrival) time += last_reset;
+  auto latest_arrival_of = [&](int message) {
+    auto it = envelope.latest_arrival.find(message);
+    return it == envelope.latest_arrival.end() ? -1.0 : it->second;
+  };
+  note("model: %zu messages taken or optional, gaps %s, resyncs %s, session changes %s, flushed %s, "
+       "duplicates %s, stale %s, line state %s", envelope.messages.size(), envelope.gaps.text().c_str(),
+       envelope.resyncs.text().c_str(), envelope.session_changes.text().c_str(), envelope.flushed.text().c_str(),
+       envelope.duplicates.text().c_str(), envelope.stale.text().c_str(), envelope.line_state.text().c_str());
+
+  // PORTS
+  const double restart_guard = 3000;
+
+  auto arrival_of = [&](int message) {
+    auto it = envelope.possible_arrival.find(message);
+    return it == envelope.possible_arrival.end() ? -1.0 : it->second;
+  };
+  auto sure_arrival_of = [&](int message) {
+    auto it = envelope.arrival.find(message);
+    return it == envelope.arrival.end() ? -1.0 : it->second;
+  };
+
+  uint64_t total_unmatched_low = 0, total_unmatched_high = 0;
+  for (const auto& [message, required] : envelope.messages) {
+    double arrival = arrival_of(message);
+    auto versions = history_.possible(arrival, arrival + 3000);
+    bool any_hit = false, any_miss = false;
+    std::set<unsigned> instruments;
+    for (const SymbolTable* table : versions) {
+      LookupResult r = table->lookup(message_symbol_[message]);
+      (r.hit ? any_hit : any_miss) = true;
+      if (r.hit) instruments.insert(r.instrument);
+    }
+    if (any_miss && !any_hit && required) total_unmatched_low++;
+    if (any_miss) total_unmatched_high++;
+    for (unsigned instrument : instruments) {
+      auto& entry = instrument_counts_[instrument];
+      entry.first++;
+      if (!required || any_miss || instruments.size() > 1) entry.second = true;
+    }
+  }
+
+  for (int port = 0; port < 8; port++) {
+    const PortSettings& ps = port_settings_[port];
+    const PortPlan& plan = s_.ports[port];
+
+    // numbering epochs start at the last core reset and at every sequence restart of this port
+    std::vector<double> epoch_start = {last_reset};
+    for (const Boundary& b : restarts)
+      if (b.ports >> port & 1) epoch_start.push_back(b.time);
+    auto epoch_of = [&](double time) {
+      size_t e = 0;
+      while (e + 1 < epoch_start.size() && time >= epoch_start[e + 1]) e++;
+      return e;
+    };
+
+    // expected messages per epoch
+    std::vector<std::vector<Expected>> expected(epoch_start.size());
+    for (const auto& [message, required] : envelope.messages) {
+      double arrival = arrival_of(message);
+      auto versions = history_.possible(arrival, arrival + 3000);
+      bool any = false, all = true;
+      for (const SymbolTable* table : versions) {
+        bool selected = table->lookup(message_symbol_[message]).bitmap >> port & 1;
+        any |= selected;
+        all &= selected;
+      }
+      if (!any) continue;
+      size_t e = epoch_of(arrival);
+      bool near_next = e + 1 < epoch_start.size() && arrival > epoch_start[e + 1] - restart_guard;
+      bool near_start = e > 0 && arrival < epoch_start[e] + restart_guard;
+      expected[e].push_back({message, required && all && !near_next && !near_start});
+      if (near_next) expected[e + 1].push_back({message, false});
+      if (near_start) expected[e - 1].push_back({message, false});
+    }
+    for (auto& list : expected)
+      std::sort(list.begin(), list.end(), [](const Expected& a, const Expected& b) { return a.message < b.message; });
+
+    // frames on the wire
+    std::vector<PortFrame> frames;
+    std::vector<std::vector<Delivered>> delivered(epoch_start.size());
+    uint64_t messages_seen = 0, drops_seen = 0;
+    const SubWireFrame* previous = nullptr;
+    for (const SubWireFrame& wire : receiver_[port].frames) {
+      if (wire.start / 1000.0 < last_reset) {
+        previous = &wire;
+        continue;
+      }
+      if (wire.start / 1000.0 >= epoch_end) break;
+      if (wire.end / 1000.0 > epoch_end - 1000) {
+        note("port %d frame at %.3f us cut by the core reset", port, wire.start / 1e6);
+        continue;
+      }
+      PortFrame pf;
+      pf.wire = &wire;
+      pf.decoded = decode_sub_frame(wire.wire, global_, ps);
+      if (wire.tx_error) pf.decoded.errors.push_back("TX_ER asserted");
+      if (previous && wire.idle_before < 12)
+        pf.decoded.errors.push_back("interframe gap of " + std::to_string(wire.idle_before) + " bytes");
+      if (ps.max_messages && pf.decoded.count > ps.max_messages)
+        pf.decoded.errors.push_back("more than MAX_MESSAGES messages");
+      if (pf.decoded.payload_bytes > ps.max_payload) pf.decoded.errors.push_back("more than MAX_PAYLOAD bytes");
+      for (size_t i = 0; i < pf.decoded.messages.size(); i++) {
+        const Bytes& m = pf.decoded.messages[i];
+        MessageId id;
+        int index = -1;
+        if (message_id(m.data(), m.size(), id)) {
+          auto it = message_by_id_.find(id);
+          if (it != message_by_id_.end()) index = it->second;
+        }
+        if (index < 0 || messages_[index] != m) {
+          pf.decoded.errors.push_back("message " + std::to_string(i) + " does not match any message sent");
+          index = -1;
+        }
+        pf.message_ids.push_back(index);
+      }
+      double first_arrival = pf.message_ids.empty() || pf.message_ids[0] < 0 ? wire.start / 1000.0
+                                                                             : arrival_of(pf.message_ids[0]);
+      pf.epoch = epoch_of(first_arrival);
+      // a frame from the restart window belongs to the epoch whose numbering it carries
+      if (pf.epoch > 0 && first_arrival < epoch_start[pf.epoch] + restart_guard && pf.decoded.first_seq > 8)
+        pf.epoch--;
+      for (const std::string& e : pf.decoded.errors)
+        fail("port %d frame %zu at %.3f us: %s", port, frames.size(), wire.start / 1e6, e.c_str());
+      if (!pf.decoded.errors.empty() && dumped_++ < 3) {
+        fprintf(log_, "frame bytes:");
+        for (size_t i = 0; i < wire.wire.size(); i++) fprintf(log_, "%s%02x", i % 32 ? " " : "\n  ", wire.wire[i]);
+        fprintf(log_, "\n");
+      }
+      for (size_t i = 0; i < pf.message_ids.size(); i++)
+        delivered[pf.epoch].push_back({pf.message_ids[i], pf.decoded.first_seq + i, frames.size()});
+      messages_seen += pf.message_ids.size();
+      int last_id = pf.message_ids.empty() ? -1 : pf.message_ids.back();
+      fprintf(log_,
+              "  port %d frame %zu at %.3f us: numbers %" PRIu64 "..%" PRIu64 ", messages %d..%d, epoch %zu, "
+              "last message at the pins %.3f us\n",
+              port, frames.size(), wire.start / 1e6, pf.decoded.first_seq,
+              pf.decoded.first_seq + pf.decoded.count - 1, pf.message_ids.empty() ? -1 : pf.message_ids.front(),
+              last_id, pf.epoch, last_id < 0 ? 0.0 : arrival_of(last_id) / 1000);
+      frames.push_back(pf);
+      previous = &wire;
+    }
+
+    // numbering and completeness
+    Range numbers_used;
+    for (size_t e = 0; e < epoch_start.size(); e++) {
+      std::vector<int> missing;
+      auto errors = check_port_sequence(expected[e], delivered[e], missing, numbers_used);
+      for (size_t i = 0; i < errors.size() && i < 20; i++) fail("port %d: %s", port, errors[i].c_str());
+      if (errors.size() > 20) fail("port %d: %zu more numbering errors", port, errors.size() - 20);
+      if (!missing.empty() && !plan.drops_allowed) {
+        fail("port %d: %zu required messages not delivered, first is message %d (session %u seq %" PRIu64 ")",
+             port, missing.size(), missing[0], get32(messages_[missing[0]].data() + 12),
+             get48(messages_[missing[0]].data() + 16));
+      }
+      drops_seen += missing.size();
+    }
+
+    // frame close reasons and latency
+    double previous_end = -1e18;
+    for (size_t k = 0; k < frames.size(); k++) {
+      const PortFrame& f = frames[k];
+      if (!f.decoded.errors.empty() || f.message_ids.empty() || f.message_ids.back() < 0) {
+        previous_end = f.wire->end / 1000.0;
+        continue;
+      }
+      unsigned payload = f.decoded.payload_bytes;
+      bool complete = (ps.max_messages && f.decoded.count == ps.max_messages) || ps.max_payload - payload < 24;
+      double last_arrival = sure_arrival_of(f.message_ids.back());
+      double first_arrival = arrival_of(f.message_ids.front());
+      double start = f.wire->start / 1000.0;
+
+      if (complete && last_arrival > 0 && previous_end + 96 <= last_arrival) {
+        double latency = start - last_arrival;
+        latency_frames_++;
+        if (latency > worst_latency_) worst_latency_ = latency;
+        if (s_.latency && latency > 1000)
+          fail("port %d frame %zu: first byte %.0f ns after the last byte of its completing message", port, k,
+               latency);
+      }
+
+      if (k + 1 < frames.size() && frames[k + 1].epoch == f.epoch && frames[k + 1].decoded.errors.empty() &&
+          frames[k + 1].decoded.first_seq == f.decoded.first_seq + f.decoded.count &&
+          !frames[k + 1].message_ids.empty() && frames[k + 1].message_ids[0] >= 0) {
+        int next = frames[k + 1].message_ids[0];
+        bool next_too_long = payload + messages_[next].size() > ps.max_payload;
+        bool flushed = ps.flush_timeout && latest_arrival_of(next) >= first_arrival + 10.0 * ps.flush_timeout - 600;
+        if (!complete && !next_too_long && !flushed)
+          fail("port %d frame %zu closed with %u messages and %u bytes for no reason", port, k, f.decoded.count,
+               payload);
+      }
+      if (!complete && ps.flush_timeout && first_arrival > 0 && previous_end + 96 < first_arrival) {
+        double due = first_arrival + 10.0 * ps.flush_timeout + 1500;
+        bool next_closed = k + 1 < frames.size() && !frames[k + 1].message_ids.empty() &&
+                           frames[k + 1].message_ids[0] >= 0 && arrival_of(frames[k + 1].message_ids[0]) < due;
+        if (!next_closed && start > due)
+          fail("port %d frame %zu flushed %.0f ns after its first message, FLUSH_TIMEOUT is %u cycles", port, k,
+               start - first_arrival, ps.flush_timeout);
+      }
+      previous_end = f.wire->end / 1000.0;
+    }
+
+    // port counters
+    if (!last) continue;
+    uint32_t base = REG_PORT + 0x100 * port + 0x40;
+    auto reg = [&](int r) { return registers_.count(base + 4 * r) ? registers_[base + 4 * r] : 0xFFFFFFFFu; };
+    if (reg(FRAMES) != frames.size())
+      fail("port %d: FRAMES %u, %zu frames seen", port, reg(FRAMES), frames.size());
+    if (reg(MESSAGES_SENT) != messages_seen)
+      fail("port %d: MESSAGES %u, %" PRIu64 " messages seen", port, reg(MESSAGES_SENT), messages_seen);
+    if (reg(DROPS) != reg(DROPS_RING) + reg(DROPS_SLOT) + reg(DROPS_DOWN))
+      fail("port %d: DROPS %u is not the sum of its causes %u + %u + %u", port, reg(DROPS), reg(DROPS_RING),
+           reg(DROPS_SLOT), reg(DROPS_DOWN));
+    if (!plan.drops_allowed && reg(DROPS) != 0) fail("port %d: DROPS %u", port, reg(DROPS));
+    if (plan.expect_drops && reg(DROPS) == 0) fail("port %d: no drops although the case forces them", port);
+    uint64_t next_seq = (uint64_t(reg(NEXT_SEQ_HI)) << 32) | reg(NEXT_SEQ_LO);
+    if (!numbers_used.contains(next_seq - 1))
+      fail("port %d: NEXT_SEQ %" PRIu64 ", expected %s + 1", port, next_seq, numbers_used.text().c_str());
+    if (epoch_start.size() == 1 && next_seq - 1 != messages_seen + reg(DROPS))
+      fail("port %d: NEXT_SEQ %" PRIu64 " does not match %" PRIu64 " sent and %u dropped", port, next_seq,
+           messages_seen, reg(DROPS));
+    measured_["port" + std::to_string(port) + ".DROPS"] = reg(DROPS);
+    measured_["port" + std::to_string(port) + ".DROPS_RING"] = reg(DROPS_RING);
+    measured_["port" + std::to_string(port) + ".DROPS_SLOT"] = reg(DROPS_SLOT);
+    measured_["port" + std::to_string(port) + ".DROPS_DOWN"] = reg(DROPS_DOWN);
+    measured_["port" + std::to_string(port) + ".FRAMES"] = frames.size();
+    double seconds = traffic_end_ / 1e12;
+    note("port %d: %zu frames, %" PRIu64 " messages (%.2f million per second over the traffic), %u drops", port,
+         frames.size(), messages_seen, seconds > 0 ? messages_seen / seconds / 1e6 : 0.0, reg(DROPS));
+    delivered_total_ += messages_seen;
+    drops_total_ += reg(DROPS);
+    (void)drops_seen;
+  }
+
+  if (!last) return;
+
+  // LINE COUNTERS
+  uint64_t taken = 0, duplicates = 0, stale = 0, flushed = 0;
+  for (int line = 0; line < 2; line++) {
+    uint32_t base = line ? REG_LINE_B : REG_LINE_A;
+    const LineModel& lm = line_model[line];
+    for (int c = 0; c < LINE_COUNTER_COUNT; c++) {
+      uint32_t value = registers_.count(base + 4 * c) ? registers_[base + 4 * c] : 0xFFFFFFFFu;
+      measured_[std::string(line_names[line]) + "." + line_counter_names[c]] = value;
+      if (c == TAKEN) taken += value;
+      if (c == DUPLICATES) duplicates += value;
+      if (c == STALE) stale += value;
+      if (c == FLUSHED) flushed += value;
+      bool compared = c != TAKEN && c != DUPLICATES && c != STALE && c != FLUSHED && c != LINE_DOWN && c != RX_ERRORS;
+      if (compared && lm.exact && value != lm.counts[c])
+        fail("line %s %s is %u, model %" PRIu64, line_names[line], line_counter_names[c], value, lm.counts[c]);
+    }
+    std::string values;
+    for (int c = 0; c < LINE_COUNTER_COUNT; c++)
+      values += std::string(" ") + line_counter_names[c] + " " + std::to_string(measured_[std::string(line_names[line]) + "." + line_counter_names[c]]);
+    note("line %s:%s", line_names[line], values.c_str());
+    if (!lm.exact) note("line %s counters not compared: frames cut by a clock stop or reset", line_names[line]);
+  }
+  if (!envelope.taken.contains(taken)) fail("TAKEN A + B is %" PRIu64 ", model %s", taken, envelope.taken.text().c_str());
+  if (line_model[0].exact && line_model[1].exact) {
+    if (!envelope.duplicates.contains(duplicates))
+      fail("DUPLICATES A + B is %" PRIu64 ", model %s", duplicates, envelope.duplicates.text().c_str());
+    if (!envelope.stale.contains(stale)) fail("STALE A + B is %" PRIu64 ", model %s", stale, envelope.stale.text().c_str());
+    if (!envelope.flushed.contains(flushed))
+      fail("FLUSHED A + B is %" PRIu64 ", model %s", flushed, envelope.flushed.text().c_str());
+  }
+
+  // ARBITER REGISTERS
+  auto arb = [&](int r) { return registers_.count(REG_ARBITER + 4 * r) ? registers_[REG_ARBITER + 4 * r] : 0xFFFFFFFFu; };
+  const char* arb_names[] = {"GAPS", "GAP_MESSAGES", "RESYNCS", "SESSION_CHANGES", "UNMATCHED", "EXPECTED_SESSION",
+                             "EXPECTED_SEQ_HI", "EXPECTED_SEQ_LO", "GAP_LOG_COUNT", "LINE_STATE"};
+  for (int r = 0; r <= LINE_STATE; r++) measured_[arb_names[r]] = arb(r);
+  if (!envelope.gaps.contains(arb(GAPS))) fail("GAPS %u, model %s", arb(GAPS), envelope.gaps.text().c_str());
+  Range gap_low32;
+  gap_low32.add(envelope.gap_messages.low & 0xFFFFFFFF);
+  gap_low32.add(envelope.gap_messages.high & 0xFFFFFFFF);
+  if (!gap_low32.contains(arb(GAP_MESSAGES)) && envelope.gap_messages.high >> 32 == 0)
+    fail("GAP_MESSAGES %u, model %s", arb(GAP_MESSAGES), envelope.gap_messages.text().c_str());
+  if (!envelope.resyncs.contains(arb(RESYNCS))) fail("RESYNCS %u, model %s", arb(RESYNCS), envelope.resyncs.text().c_str());
+  if (!envelope.session_changes.contains(arb(SESSION_CHANGES)))
+    fail("SESSION_CHANGES %u, model %s", arb(SESSION_CHANGES), envelope.session_changes.text().c_str());
+  if (arb(GAP_LOG_COUNT) != arb(GAPS)) fail("GAP_LOG_COUNT %u but GAPS %u", arb(GAP_LOG_COUNT), arb(GAPS));
+  if (arb(UNMATCHED) < total_unmatched_low || arb(UNMATCHED) > total_unmatched_high)
+    fail("UNMATCHED %u, model %" PRIu64 "..%" PRIu64, arb(UNMATCHED), total_unmatched_low, total_unmatched_high);
+  if (!envelope.line_state.contains(arb(LINE_STATE)))
+    fail("LINE_STATE 0x%x, model %s", arb(LINE_STATE), envelope.line_state.text().c_str());
+  unsigned up;
+
+  // gap log, when every timing variant agrees
+  bool agree = true;
+  for (const auto& log : envelope.gap_logs)
+    if (log.size() != envelope.gap_logs[0].size()) agree = false;
+  if (agree && !envelope.gap_logs.empty()) {
+    const auto& log = envelope.gap_logs[0];
+    for (size_t n = 0; n < log.size() && n < 8; n++) {
+      uint32_t address = REG_GAP_LOG + 16 * uint32_t(n);
+      uint32_t words[4] = {log[n].session, uint32_t(log[n].first >> 32), uint32_t(log[n].first),
+                           uint32_t(log[n].count)};
+      bool same_everywhere = true;
+      for (const auto& other : envelope.gap_logs)
+        same_everywhere &= other[n].first == log[n].first && other[n].count == log[n].count;
+      if (!same_everywhere) continue;
+      // a count beyond 32 bits may be kept as its low half or saturated
+      bool saturated = log[n].count >> 32 && registers_[address + 12] == 0xFFFFFFFFu;
+      for (int i = 0; i < 4; i++)
+        if (registers_[address + 4 * i] != words[i] && !(i == 3 && saturated))
+          fail("gap log entry %zu word %d is 0x%08x, model 0x%08x", n, i, registers_[address + 4 * i], words[i]);
+    }
+  }
+
+  // GLOBAL REGISTERS
+  measured_["HOST_ERROR"] = registers_[REG_HOST_ERROR];
+  measured_["IRQ_STATUS"] = registers_[REG_IRQ_STATUS];
+  measured_["STATUS"] = registers_[REG_STATUS];
+  if (registers_[REG_ID] != ID_VALUE) fail("ID 0x%08x", registers_[REG_ID]);
+  uint32_t status = registers_[REG_STATUS];
+  up = probe_at(probes_, register_time_[REG_STATUS]) >> 5 & 3;
+  if ((status & 3) != up) fail("STATUS line up bits %u, expected %u", status & 3, up);
+  if ((status >> 8 & 0xFF) != sub_rx_.link) fail("STATUS subscriber link bits 0x%02x, expected 0x%02x", status >> 8 & 0xFF, sub_rx_.link);
+
+  // STATISTICS
+  for (unsigned i = 0; i < std::min<size_t>(table_symbols_.size(), 16); i++) {
+    auto it = instrument_counts_.find(i);
+    uint64_t expected = it == instrument_counts_.end() ? 0 : it->second.first;
+    bool doubtful = it != instrument_counts_.end() && it->second.second;
+    uint32_t value = registers_[REG_STATS + 4 * i];
+    if (!doubtful && value != expected) fail("statistics of instrument %u: %u, model %" PRIu64, i, value, expected);
+  }
+}
+
+void Testbench::summary() const {
+  if (errors_.empty()) {
+    printf("PASS %-24s %7.0f us, %5zu sent, %6" PRIu64 " delivered, %5" PRIu64 " dropped, worst latency %.0f ns (%u frames)\n",
+           s_.name.c_str(), now_ / 1e6, messages_.size(), delivered_total_, drops_total_, worst_latency_,
+           latency_frames_);
+  } else {
+    printf("FAIL %-24s %zu errors, first: %s\n", s_.name.c_str(), errors_.size(), errors_[0].c_str());
+  }
+  fprintf(log_, "%s with %zu errors\n", errors_.empty() ? "PASS" : "FAIL", errors_.size());
+  fflush(log_);
+}
+
+void Testbench::check_expectations() {
+  for (const Expectation& e : s_.expectations) {
+    auto it = measured_.find(e.key);
+    if (it == measured_.end()) {
+      fail("line %d: nothing measured as %s", e.source_line, e.key.c_str());
+      continue;
+    }
+    uint64_t value = it->second;
+    bool ok = e.relation == "=" ? value == e.value : e.relation == ">" ? value > e.value
+            : e.relation == "<" ? value < e.value : (value & e.value) == e.value;
+    if (!ok)
+      fail("line %d: %s is %" PRIu64 ", expected %s %" PRIu64, e.source_line, e.key.c_str(), value,
+           e.relation.c_str(), e.value);
+  }
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  if (argc < 3) {
+    fprintf(stderr, "usage: %s CASE LOG\n", argv[0]);
+    return 2;
+  }
+  Scenario scenario;
+  std::string error = parse_scenario(argv[1], scenario);
+  if (!error.empty()) {
+    printf("FAIL %s: %s\n", scenario.name.c_str(), error.c_str());
+    return 2;
+  }
+  Testbench bench(scenario, argv[2]);
+  int result = bench.run();
+  bench.summary();
+  return result;
+}

@@ -1,0 +1,56 @@
+# Top-level testbench
+
+The testbench drives mdf_top on its pins under Verilator (`--timing`). A C++ driver owns the pins and the time axis: it advances `contextp->time` to the earlier of its own next pin edge and the next event of the model, which holds the PLL and I/O primitive models of sim/primitives. Feed receive clocks run at their own offsets in ppm, with data centred between RXC edges. The QSPI master, the eight subscriber receivers and an MDIO PHY are in the same driver.
+
+The reference model in sim/model is independent of the RTL. It parses every frame that reached the feed pins, runs the A/B arbitration rules on the arrival times, looks symbols up in the table as the host wrote it, and predicts what each port must deliver. The run is checked against it after the simulation ends.
+
+## Building and running
+
+```
+sim/tb/run.sh selftest           # model self-test, and the same test failing on a planted value
+sim/tb/run.sh short              # build into build/tb/rtl and run every case of mode ci
+sim/tb/run.sh full               # cases of mode full (whole table, several ms at line rate)
+sim/tb/run.sh coverage           # every case with --coverage-line, then rtl/ line coverage
+sim/tb/run.sh planted            # planted faults in copies of rtl/, each must fail its case
+sim/tb/run_cases.py --tb build/tb/rtl/tb NAME...   # selected cases
+```
+
+The runner prints one line per case and closes with `N passed, N failed`. A case that crashes, times out or prints no result counts as failed. Each case writes a log in build/tb/logs with every frame seen on every port and every error.
+
+## What is checked
+
+- Every subscriber frame: preamble and SFD, FCS, IPv4 fields and header checksum, UDP ports, length and checksum, packet header fields and CRC, message lengths and CRCs, MAX_PAYLOAD, MAX_MESSAGES, TX_ER and the interframe gap.
+- Every delivered message is byte for byte a message that was sent. Its port sequence number matches its place among the messages selected for that port, every message is delivered at most once and in order, and a required message is missing only on a port whose case allows drops.
+- A frame closes only when it is full, at MAX_MESSAGES, before a message that does not fit, or by FLUSH_TIMEOUT, and a flushed frame starts no later than FLUSH_TIMEOUT plus 1.5 us after its first message.
+- With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received.
+- Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ, and the statistics of the first 16 instruments.
+
+Where the outcome depends on timing that the pins cannot fix, the model runs fifteen variants: the delay of each line from its pins to the arbiter moved by the case margin (80 ns by default), the gap and resynchronization timers shortened or lengthened by it, and doubtful receptions in and out. A message taken in every variant is required, one taken in some is optional, and a counter must fall in the range of the variants. Receptions are doubtful near a feed receive reset or core reset, and in the last 64 bytes before a clock stop. A table commit may be seen from its first SCLK edge to 1 us after CS_N rises.
+
+The wrapper tb_top.sv reads five top-level nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up). They time the accesses made in the first cycle after a reset and tell the model when a line was in reset or up. The line state itself is checked through LINE_STATE and STATUS. The same build.sh also builds a synthesized netlist in place of rtl/ (make netlist-smoke). The netlist keeps no name for the last two nets, so that build (`TB_NETLIST`) takes both lines as up 220 us after the core reset ends, which suits the smoke case only.
+
+## Case files
+
+One file per case in tests/cases, one statement per line, `#` starts a comment. Times of `at` are in microseconds from the start of traffic, which is 2 us after configuration has ended and both lines are up.
+
+| statement | meaning |
+|---|---|
+| `mode ci` or `mode full` | which run takes the case (ci by default) |
+| `seed N` | random seed of symbols, bitmaps and message contents |
+| `symbols N`, `bitmap random\|all\|MASK`, `unknown F` | table size, bitmaps, share of messages with symbols not in the table |
+| `port N\|all FIELD VALUE...` | `enable`, `max_payload`, `max_messages`, `flush`, and the flags `drops` (allowed) and `must_drop` |
+| `ppm A\|B X`, `lag A\|B US` | clock offset and delay of a line |
+| `traffic start US packets N messages M length L[-H] rate R` | a block of packets, back to back at rate 1 |
+| `session S`, `first_seq Q`, `rollover PACKET S` | sessions and sequence numbers |
+| `gap_timeout`, `resync_timeout` | arbiter settings in core cycles |
+| `fault A\|B\|both PACKET KIND [MESSAGE] [VALUE] [US]` | bit errors `body`, `symbol`, `length` (XOR mask into the low byte), `lengthhi`, `hdrseq`, `fcs`, `ipsum`; sender faults with valid checks `group` (another multicast group), `hdrjump` (adds VALUE to the first sequence number), `count` (one message too many), `ethertype`, `protocol`, `truncate` (VALUE bytes cut before the FCS); `runt` (a 60-byte frame instead), `rxer` (RX_ER on the first FCS byte), `drop`, `stop` (RXC stops VALUE bytes before the end of MESSAGE for US) |
+| `at US clock A\|B stop\|start`, `at US link A\|B down\|up`, `at US sublink N down\|up`, `at US subclock N stop\|start` | feed clock, feed and subscriber in-band link, subscriber RXC |
+| `at US reset LENGTH`, `at US refclk stop LENGTH` | host_reset_n pulse, reference clock stop (PLL lock loss) |
+| `at US pending read\|write reset\|refclk LENGTH` | a QSPI access cut by that reset |
+| `at US boundary reset\|refclk LENGTH NS` | that reset again, with a read whose request reaches the core NS after core reset ends, timed from an earlier reset of the same kind |
+| `at US edit\|move\|swap SYMBOL [MASK]`, `at US insert N` | table changes during traffic |
+| `at US write ADDRESS WORD... [early] [cut N]`, `at US read ADDRESS VALUE...` | QSPI accesses; `early` raises CS_N with the last SCLK fall, `cut` ends the last word after N nibbles; `x` reads any value, `&M` needs the bits of M |
+| `at US apply MASK` | APPLY with sequence restart for the ports in MASK |
+| `early_access on` | reads in the first SCLK cycle after sys_rst ends |
+| `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `pending_read` |
