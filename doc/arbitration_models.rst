@@ -82,28 +82,28 @@ Replay cases
 Each counterexample and each planted fault that the models caught is a case for the top-level testbench. Times are core cycles from the first message shown, at the arbiter's descriptor inputs. GAP_TIMEOUT is 30.
 
 ====  =========================================================  =================================================
-case  line A and line B                                            expected result
+case  line A and line B                                          expected result
 ====  =========================================================  =================================================
-M1    B's link returns while A is live, so B is rejoining. A      1 is taken from B, no gap, B becomes live
+M1    B's link returns while A is live, so B is rejoining. A     1 is taken from B, no gap, B becomes live
       sends 0 at 0 and 2 at 2, losing 1. B sends 1 at 28 and 2
       at 32.
-M2    B sends 0 to 11, 40 cycles behind A. A sends 0 to 5 every   all 12 forwarded once, no gap, A down once its
-      20 cycles and its link is lost at 95 with 4 and 5 queued.   queue is empty
-M3    Session 1 ends at 107. A loses 106 and 107 and then sends   106 and 107 taken from B, one session change,
-      session 2 from 0. B sends the same, 12 cycles behind.       no gap, no stale drop
-M4    B down. A sends 0 to 39 every 20 cycles with message 5 in   one session change, stale drops, then one
-      session 6 instead of 1 (valid CRC). RESYNC_TIMEOUT 400.     resynchronization back to session 1
-M5    A and B send 0 to 29 with both copies reaching the          each number forwarded once, 30 duplicates
+M2    B sends 0 to 11, 40 cycles behind A. A sends 0 to 5 every  all 12 forwarded once, no gap, A down once its
+      20 cycles and its link is lost at 95 with 4 and 5 queued.  queue is empty
+M3    Session 1 ends at 107. A loses 106 and 107 and then sends  106 and 107 taken from B, one session change, no
+      session 2 from 0. B sends the same, 12 cycles behind.      gap, no stale drop
+M4    B down. A sends 0 to 39 every 20 cycles with message 5 in  one session change, stale drops, then one
+      session 6 instead of 1 (valid CRC). RESYNC_TIMEOUT 400.    resynchronization back to session 1
+M5    A and B send 0 to 29 with both copies reaching the         each number forwarded once, 30 duplicates
       arbiter in the same cycle.
-M6    A sends even and B odd numbers, one new number every        each number forwarded once, in order, no gap
+M6    A sends even and B odd numbers, one new number every       each number forwarded once, in order, no gap
       cycle.
-M7    A sends 8, 9, 12, 13 every 20 cycles (10 and 11 lost). B    11 is taken within 14 cycles of its arrival with
-      sends 8, 9, 11, 12, 13, 25 cycles behind (10 lost).         a gap of 1, not after the timer
-M8    A holds 12 after losing 11. B's 11 reaches the arbiter in   11 is taken from B, no gap
+M7    A sends 8, 9, 12, 13 every 20 cycles (10 and 11 lost). B   11 is taken within 14 cycles of its arrival with
+      sends 8, 9, 11, 12, 13, 25 cycles behind (10 lost).        a gap of 1, not after the timer
+M8    A holds 12 after losing 11. B's 11 reaches the arbiter in  11 is taken from B, no gap
       the cycle that A's gap timer expires.
-M9    B down. A sends 0 to 39 every 20 cycles with 5 replaced by  gap to the jumped number with the count
-      2^40 + 5 (valid CRC). RESYNC_TIMEOUT 400.                   saturated at 0xFFFFFFFF, one resynchronization,
-                                                                  then the stream resumes
+M9    B down. A sends 0 to 39 every 20 cycles with 5 replaced    gap to the jumped number with the count saturated
+      by 2^40 + 5 (valid CRC). RESYNC_TIMEOUT 400.               at 0xFFFFFFFF, one resynchronization, then the
+                                                                 stream resumes
 ====  =========================================================  =================================================
 
 All cases except M8 are in the unit testbench (sim/unit/arbiter/run.sh), which prints one line per case and a closing count. M8 needs cycle control of the parser output that only the pipeline model has, so it is left to the top-level testbench as a timing sweep of B's lag around GAP_TIMEOUT.

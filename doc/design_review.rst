@@ -66,60 +66,61 @@ Second review
 
 A second reading of the plan against the requirements gave three more cases.
 
-====  ====================================================  ========  ====================================================  ====
+====  ====================================================  ========  ====================================================  ========================
 id    failing case                                          severity  fix or reason for none                                test
-====  ====================================================  ========  ====================================================  ====
+====  ====================================================  ========  ====================================================  ========================
 P1    B lags A by 400 ns. A bit error turns message 10's    serious   After a message CRC or length error the parser        open
-      length from 24 into 56. A's parser reads 10 and 11             discards the rest of that packet on that line, so
-      as one message, fails its CRC, and then numbers                  the other line's copies are taken. No message is
-      message 12 as 11. B's real 11 becomes a duplicate                renumbered.
+      length from 24 into 56. A's parser reads 10 and 11              discards the rest of that packet on that line, so
+      as one message, fails its CRC, and then numbers                 the other line's copies are taken. No message is
+      message 12 as 11. B's real 11 becomes a duplicate               renumbered.
       and the packet's last message is sent twice.
 P2    Both feeds at line rate, B 3 us behind A. A's clock   serious   A line that comes up while the other is live is       open
-      fails and returns at a frame boundary. A's messages              rejoining. Its messages ahead of the expected
-      are ahead of the expected number, the gap timeout                number wait at most the gap timeout and are then
-      expires after 300 ns and about nine of B's messages              flushed, never declared a gap, so B's messages are
-      are dropped as duplicates.                                       all taken at their normal latency.
+      fails and returns at a frame boundary. A's messages             rejoining. Its messages ahead of the expected number
+      are ahead of the expected number, the gap timeout               wait at most the gap timeout and are then flushed,
+      expires and about nine of B's messages are dropped              never declared a gap, so B's messages are all taken
+      as duplicates.                                                  at their normal latency.
 P3    The PLL loses lock with a BMC write pending. The      serious   On leaving core reset the acknowledge toggle is set   open
-      acknowledge toggle is reset by sys_rst only, the                 equal to the synchronized request. A pending read
-      core loads last-seen from the request and never                  returns 0xDEADBEEF, a pending write is not carried
-      acknowledges, so the slave stays busy until a                    out, and HOST_ERROR bit 1 is set so the BMC repeats
-      system reset.                                                    the access.
-====  ====================================================  ========  ====================================================  ====
+      acknowledge toggle is reset by sys_rst only, the                equal to the synchronized request. A pending read
+      core loads last-seen from the request and never                 returns 0xDEADBEEF, a pending write is not carried
+      acknowledges, so the slave stays busy until a system            out, and HOST_ERROR bit 1 is set so the BMC repeats
+      reset.                                                          the access.
+====  ====================================================  ========  ====================================================  ========================
 
 Store-and-forward change
 ------------------------
 
 The change from cut-through to store-and-forward was reviewed in the same way, from the requirements, the plan and a note of the change. The budgets were recomputed and these faults were found.
 
-====  ====================================================  ========  ====================================================  ====
+====  ====================================================  ========  ====================================================  ========================
 id    failing case                                          severity  fix or reason for none                                test
-====  ====================================================  ========  ====================================================  ====
+====  ====================================================  ========  ====================================================  ========================
 S1    A loses message N, the last of a packet, and B lags   serious   The repack decides at a message's first beat whether  open
-      by about 2 us. A's held N+1 (128 bytes, completing a             it completes its frame, and the frame starts there,
-      frame) waits for B's N, then for N's lookup and copy,            with the UDP checksum finished from a message sum
-      then for its own copy. Its frame starts 1,278 ns                 that the parser computes. A completing message's
-      after its last byte.                                             own copy no longer counts.
+      by about 2 us. A's held N+1 (128 bytes, completing a            it completes its frame, and the frame starts there,
+      frame) waits for B's N, then for N's lookup and                 with the UDP checksum finished from a message sum
+      copy, then for its own copy. Its frame starts 1,278             that the parser computes. A completing message's own
+      ns after its last byte.                                         copy no longer counts.
 S2    B rejoins 2 us ahead of A. B's first message is held  serious   A rejoining line's held message waits at most the     open
-      with no timer until A delivers the message before                gap timeout and is then flushed, so A's copies are
-      it, so it leaves 2.3 us late, and up to 10.7 us with             taken at their normal latency. The rejoin timeout
-      the rejoin timeout.                                              is removed.
+      with no timer until A delivers the message before               gap timeout and is then flushed, so A's copies are
+      it, so it leaves 2.3 us late, and up to 10.7 us with            taken at their normal latency. The rejoin timeout is
+      the rejoin timeout.                                             removed.
 S3    A's clock stops after its last 128-byte message has   serious   The message buffer and descriptor queue are not       open
-      been decided. The line reset would cut the copy in               cleared by a line reset. A line counts as down only
-      progress, and the bus has no abort any more.                     after its remaining messages are decided.
+      been decided. The line reset would cut the copy in              cleared by a line reset. A line counts as down only
+      progress, and the bus has no abort any more.                    after its remaining messages are decided.
 S4    B rejoins 2 us ahead of A on the first packet of a    serious   A higher session is ahead like a higher sequence      open
-      new session. The higher session reloads the expected             number and is held by the same rules.
+      new session. The higher session reloads the expected            number and is held by the same rules.
       number and A's last ten messages of the old session
       are dropped as stale.
 S5    The latency table left out the buffer read and the    minor     The latency budget is restated with every stage.      open
-      bus stages, so a held 128-byte message had no margin.
+      bus stages, so a held 128-byte message had no
+      margin.
 S6    A rejoining line counts as not live, so a hold on     minor     A hold ends at once only when the other line is       open
-      the live line ends at once, and a rejoining head is              down, and a rejoining head counts in the lower-head
-      left out of the lower-head rule.                                 rule.
+      the live line ends at once, and a rejoining head is             down, and a rejoining head counts in the lower-head
+      left out of the lower-head rule.                                rule.
 S7    One packet with a bad message 3 on A and a bad        minor     None. Two errors in one packet on both lines are      none
-      message 7 on B loses messages 7 to 59 from both                  rare enough at gigabit bit error rates, and the
-      lines.                                                           gap is counted and logged.
+      message 7 on B loses messages 7 to 59 from both                 rare enough at gigabit bit error rates, and the gap
+      lines.                                                          is counted and logged.
 S8    A rejoin timeout above 15.4 us overflows the message  minor     Moot after S2, since a rejoining line holds a         open
-      buffer, and the descriptor queue is not budgeted.                message for at most the gap timeout.
-====  ====================================================  ========  ====================================================  ====
+      buffer, and the descriptor queue is not budgeted.               message for at most the gap timeout.
+====  ====================================================  ========  ====================================================  ========================
 
 The review found these sound: the engine load at full rate (80% at worst with no overlap of lookup and copy), the normal latency, a burst behind a released hold, a line rejoining behind the live one, the lower-head rule, resynchronization, a flipped length bit, and the clock crossings.

@@ -164,6 +164,29 @@ offset  name                    counts
 0x3C    FLUSHED                 messages dropped undecided: a rejoining line's held messages at the gap timeout
 ======  ======================  ======================================================
 
+Every frame is counted in RX_FRAMES from its status word. The other line counters follow the first rule below that applies. The status counters are independent of the others, since messages are passed on before the status word arrives.
+
+========================================================================  ==============================================================
+case                                                                      counted
+========================================================================  ==============================================================
+status shows RX_ER, FIFO overflow or under 60 bytes                       RX_ERRORS
+status shows a bad FCS, none of the above                                 RX_FCS_ERRORS
+EtherType not 0x0800                                                      FILTERED
+version and IHL not 0x45, checksum wrong, MF set or offset not 0          IP_ERRORS
+protocol not 17, group or UDP port not this line's                        FILTERED
+total length not UDP length + 20, or UDP length under 24                  IP_ERRORS
+frame ends before the packet header does                                  IP_ERRORS, or FILTERED if its EtherType was not 0x0800
+packet header CRC wrong                                                   PKT_CRC_ERRORS
+message length outside 24 to 128 or past the payload                      MALFORMED, and DISCARDED for it and every later message
+payload and count disagree, or the payload has room for under 24 bytes    MALFORMED, and DISCARDED for the messages not begun
+message CRC wrong                                                         MSG_CRC_ERRORS, and DISCARDED for every later message
+frame ends inside a message                                               MALFORMED, and DISCARDED for it and every later message
+no buffer space or descriptor entry when the message starts               BUFFER_DROPS, and the rest of the packet goes on
+message passed to the arbiter                                             MESSAGES
+========================================================================  ==============================================================
+
+A message dropped for space still has its CRC checked, and if that fails it also counts in MSG_CRC_ERRORS and the rest of its packet is discarded.
+
 Arbiter registers
 ~~~~~~~~~~~~~~~~~
 

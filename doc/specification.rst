@@ -147,6 +147,8 @@ Each port keeps one open frame and closes it in these cases.
 
 A port drops a message whole when it cannot take all of it: no ring space, no free header slot or descriptor entry, link down, port disabled or TX in reset. The drop is decided at the message's first word, the message still consumes a sequence number, and the drop is counted. A drop also closes the open frame, so the next message taken opens a new frame with its true number and the subscriber sees the gap. Nothing in a port ever stalls the broadcast bus.
 
+A message longer than MAX_PAYLOAD is sent alone in a frame of its own.
+
 Settings of a port (the shadow registers) take effect through APPLY, and a port latches them when it opens a frame.
 
 A sequence restart (APPLY bits [15:8]) closes the open frame in the same way as a drop, and the next message taken for the port gets number 1.
@@ -221,13 +223,11 @@ A message buffer holds at most the held message, the messages that arrive during
 Line loss and rejoin
 --------------------
 
-The link monitor declares a line down when its receive clock has not toggled for 32 core cycles or its PHY reports link down in the RGMII in-band status. A lost clock also holds the line's receive domain, RX FIFO and parser in reset. Link down alone does not reset them, because the in-band status that reports the link's return comes through that receive domain. The arbiter discards the messages of a line that is down. The core is never reset for line loss.
+The link monitor declares a line down when its receive clock has not toggled for 32 core cycles or its PHY reports link down in the RGMII in-band status. A lost clock also holds the line's receive domain and RX FIFO in reset, and the parser discards the frame and message it was reading. Link down alone does not reset them, because the in-band status that reports the link's return comes through that receive domain. The core is never reset for line loss.
 
-A copy that the lost line had not finished never reaches the arbiter, and the other line's copy is taken when it is complete. Holds on the other line end at once, because a hold ends in a gap when the other line is not live. Output therefore continues without a gap, provided the other line delivers every message.
+The parser's message buffer and descriptor queue are not cleared by a line reset. Messages that the line completed before it was lost are decided by the normal rules, a copy in progress runs to its last word, and the line counts as down only once the arbiter has no message of it left. A copy that the lost line had not finished never reaches the arbiter, and the other line's copy is taken when it is complete. Holds on the other line then end at once. Output therefore continues without a gap, provided the other line delivers every message.
 
-A line whose clock stops during an arbiter copy from its buffer does not disturb that copy. The buffer is not written while the line is in reset, and the reset lasts at least 100 us, so the copy reads the message unchanged to its last word. The arbiter starts no new copy from a line in reset, and a message that the line had handed over but that was not yet decided is dropped with the rest of its buffer.
-
-The line stays in reset until its clock has been within 125 MHz +/- 1 % for 100 us, measured against ref_clk. This also keeps a PHY that links at 10 or 100 Mb/s out. The MAC then starts at the next frame, after a gap in RX_CTL. The line enters rejoining while the other line is live, and its messages are duplicates until it catches up, or they wait without a gap timer if it leads. It becomes live by the rules under Line arbitration.
+The line stays in reset until its clock has been within 125 MHz +/- 1 % for 100 us, measured against ref_clk. This also keeps a PHY that links at 10 or 100 Mb/s out. The MAC then starts at the next frame, after a gap in RX_CTL. The line is rejoining while the other line is live. If it lags, its messages are duplicates until it catches up. If it leads by more than the gap timeout, its messages are flushed at the gap timeout and the live line's copies are taken, so the rejoin adds no latency and no gap. It becomes live by the rules under Line arbitration.
 
 Resets
 ------

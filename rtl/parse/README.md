@@ -40,26 +40,4 @@ We sum the two 16-bit halves of each FIFO word as it is parsed, masking the lane
 
 `sim/unit/parser/run.sh` builds `tb_parser` with Verilator and runs it (`SEED` picks the random seed). It compares every descriptor, including its sum, every buffer word and all eleven counters with a byte-level model of the feed format, and checks the three-cycle latency, the stall rate and the FIFO staying idle during a core reset. A sweep sends every message length at every start lane, and the run fails unless a sum was checked for each of them. The testbench also asserts that no descriptor bypasses a queue that is busy.
 
-## Counting rules
-
-Every frame is counted in RX_FRAMES from its status word. The other counters follow the first rule that applies.
-
-| case | counted |
-|---|---|
-| status shows RX_ER, FIFO overflow or under 60 bytes | RX_ERRORS |
-| status shows a bad FCS, none of the above | RX_FCS_ERRORS |
-| EtherType not 0x0800 | FILTERED |
-| IPv4 version and IHL not 0x45, checksum wrong, MF set or offset not 0 | IP_ERRORS |
-| protocol not 17, group or UDP port not this line's | FILTERED |
-| total length not UDP length + 20, or UDP length under 24 | IP_ERRORS |
-| frame ends before the packet header does | IP_ERRORS, or FILTERED if its EtherType was not 0x0800 |
-| packet header CRC wrong | PKT_CRC_ERRORS |
-| message length outside 24 to 128 or past the payload | MALFORMED, DISCARDED for it and every later message of the count |
-| payload ends before the count, or the count ends before the payload | MALFORMED, DISCARDED for the messages of the count not begun |
-| payload has room for less than 24 bytes | MALFORMED, DISCARDED for the messages of the count not begun |
-| message CRC wrong | MSG_CRC_ERRORS, DISCARDED for every later message of the count |
-| frame ends inside a message | MALFORMED, DISCARDED for it and every later message of the count |
-| no buffer space or descriptor entry when the message starts | BUFFER_DROPS, and the rest of the packet goes on |
-| message passed to the arbiter | MESSAGES |
-
-A message dropped for space still has its CRC checked. If that fails it is counted in MSG_CRC_ERRORS as well and the rest of its packet is discarded. The status counters are independent of the others, since messages are passed on before the status word arrives.
+The counting rules are in doc/interface.rst, under "Line counters".
