@@ -79,14 +79,14 @@ The specification leaves these points open, and the models and the RTL follow th
 Replay cases
 ------------
 
-Each counterexample and each planted fault that the models caught is a case for the top-level testbench. Times are core cycles from the first message shown, at the arbiter's descriptor inputs. GAP_TIMEOUT is 30.
+Each counterexample and each planted fault that the models caught is a case for the top-level testbench. Times are core cycles from the first message shown, at the arbiter's descriptor inputs. GAP_TIMEOUT is 20.
 
 ====  =========================================================  =================================================
 case  line A and line B                                          expected result
 ====  =========================================================  =================================================
 M1    B's link returns while A is live, so B is rejoining. A     1 is taken from B, no gap, B becomes live
-      sends 0 at 0 and 2 at 2, losing 1. B sends 1 at 28 and 2
-      at 32.
+      sends 0 at 0 and 2 at 2, losing 1. B sends 1 at 18 and 2
+      at 22.
 M2    B sends 0 to 11, 40 cycles behind A. A sends 0 to 5 every  all 12 forwarded once, no gap, A down once its
       20 cycles and its link is lost at 95 with 4 and 5 queued.  queue is empty
 M3    Session 1 ends at 107. A loses 106 and 107 and then sends  106 and 107 taken from B, one session change, no
@@ -106,4 +106,4 @@ M9    B down. A sends 0 to 39 every 20 cycles with 5 replaced    gap to the jump
                                                                  stream resumes
 ====  =========================================================  =================================================
 
-All cases except M8 are in the unit testbench (sim/unit/arbiter/run.sh), which prints one line per case and a closing count. M8 needs cycle control of the parser output that only the pipeline model has, so it is left to the top-level testbench as a timing sweep of B's lag around GAP_TIMEOUT.
+All cases except M8 are in the unit testbench (sim/unit/arbiter/run.sh), which prints one line per case and a closing count. All nine are also top-level cases at the pins (tests/cases/m1_rejoining_fill.case to m9_jump_saturated.case), with cycles turned into pin timing. M8 there is a sweep of B's lag in 1 ns steps across the timer expiry. The delay from the pins to the arbiter is known only to within about 30 ns, so the sweep cannot show that a fill in the exact expiry cycle is taken, and only the pipeline model covers that cycle.

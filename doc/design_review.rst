@@ -35,8 +35,8 @@ R5    With line B down, a bit error sets bit 40 of a        serious   The packet
 R6    Both lines roll from session 7 at sequence            serious   The expected value is (session, sequence). A higher   open
       48,000,001 to session 8 at 1, and every new message              verified session reloads it, and a lower one is
       is below the expected number.                                    stale.
-R7    Line A loses a packet while B lags by 5 us. A's       serious   The gap timeout is capped at 30 core cycles           open
-      next messages are held until B's copies arrive,                  (300 ns), derived from the 1 us limit in the
+R7    Line A loses a packet while B lags by 5 us. A's       serious   The gap timeout is capped at 20 core cycles           open
+      next messages are held until B's copies arrive,                  (200 ns), derived from the 1 us limit in the
       about 4.4 us, and a frame they complete misses the               specification, section Latency. A lagging line
       1 us limit.                                                      fills a gap only within the cap.
 R8    Lines aligned, A carries a 256-byte message that      serious   There is no stall switchover any more. A copy is      open
@@ -49,8 +49,8 @@ R9    A port with a message limit of 1 takes every          serious   A missing 
       symbol at full rate. All 32 header slots are in use              condition, checked at the message's first word.
       after about 42 messages while the ring is nearly
       empty, and frame 33 has nowhere to go.
-R10   A released 4 KB hold meets a 5.8 KB ring peak, and    minor     Moot after R7. A released hold is now at most 38      open
-      with arrivals during the release the peak is about               bytes (300 ns of line rate), and the specification
+R10   A released 4 KB hold meets a 5.8 KB ring peak, and    minor     Moot after R7. A released hold is now at most 25      open
+      with arrivals during the release the peak is about               bytes (200 ns of line rate), and the specification
       7.0 KB.                                                          derives the ring margin in section Buffers.
 R11   A RX FIFO word of 32 data bits, 4 byte valids,        minor     36-bit words with a 2-bit byte count, and the frame   open
       start and end is 38 bits, wider than a 512 x 36                  status in a word after the last.

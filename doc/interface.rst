@@ -134,7 +134,7 @@ address  name              access  reset       fields
 0x0030   FEED_GROUP_A      shadow  0           line A group address
 0x0034   FEED_GROUP_B      shadow  0           line B group address
 0x0038   FEED_PORT         shadow  0           [15:0] line A UDP port, [31:16] line B UDP port
-0x0040   GAP_TIMEOUT       RW      30          [15:0] core cycles, values above 30 act as 30
+0x0040   GAP_TIMEOUT       RW      20          [15:0] core cycles, values above 20 act as 20, 0 acts as 1
 0x0044   RESYNC_TIMEOUT    RW      100000      [23:0] core cycles
 =======  ================  ======  ==========  ======================================================
 

@@ -130,7 +130,7 @@ A hold on a live line ends when any of these holds:
 - the other line's head, live or rejoining, is also ahead, and the lower of the two heads in (session, sequence) order is then taken;
 - GAP_TIMEOUT has passed since the hold began.
 
-The held message is then taken and the expected number becomes (s, q + 1). Within one session this is a gap: it is counted with the number of skipped messages, and (session, first missing number, count) is written to the gap log. A higher session counts as a session change. GAP_TIMEOUT is clamped to the cap of 30 core cycles (300 ns), derived under Latency. A lagging line can therefore fill a gap on the leading line only when it lags by less than the gap timeout.
+The held message is then taken and the expected number becomes (s, q + 1). Within one session this is a gap: it is counted with the number of skipped messages, and (session, first missing number, count) is written to the gap log. A higher session counts as a session change. GAP_TIMEOUT is clamped to the cap of 20 core cycles (200 ns), derived under Latency. A lagging line can therefore fill a gap on the leading line only when it lags by less than the gap timeout.
 
 A hold on a rejoining line runs the same timer while the other line is live, but its expiry drops the held message (FLUSHED) instead of declaring a gap. A line that rejoins ahead of the live line thus never moves the expected number past messages that the live line is still delivering, and adds no latency to them. Its messages expire until the lines are within the gap timeout of each other, and the line becomes live when one of its messages is taken. If the live line is lost while the rejoining line is still ahead, the messages that only the lost line had yet to deliver are declared a gap.
 
@@ -177,29 +177,28 @@ FLUSH_TIMEOUT counts from a frame's first message. At full load of 24-byte messa
 Latency
 -------
 
-A message that completes a frame must put the frame's first preamble byte on an idle port within 1 us of the message's last byte reaching the feed pins. The budget below is the allocation that each stage must meet. It is worst case at every clock crossing.
+A message that completes a frame must put the frame's first preamble byte on an idle port within 1 us of the message's last byte reaching the feed pins. The frame starts at the first beat of that message on the broadcast bus, because the repack knows at that beat whether the message completes the frame and finishes the header from the message checksum carried there. The rest of the message is copied while the preamble and header are sent, so its own length does not count.
 
-===============================================================  ==========  =========
-stage                                                            128 bytes   24 bytes
-===============================================================  ==========  =========
-RGMII capture, four-byte FCS hold-back in the MAC, word packing  56 ns       56 ns
-RX FIFO write and pointer synchronization into core_clk          48 ns       48 ns
-parser end of message and CRC check, descriptor to the arbiter   30 ns       30 ns
-arbiter decision                                                 20 ns       20 ns
-lookup (LOOKUP_LATENCY, 6 cycles)                                60 ns       60 ns
-copy onto the broadcast bus, one word per cycle                  320 ns      60 ns
-broadcast bus slices and the per-port bitmap register            20 ns       20 ns
-repack commit, frame close, header and checksums                 60 ns       60 ns
-descriptor FIFO into tx_clk                                      34 ns       34 ns
-TX MAC start and output register                                 24 ns       24 ns
-total                                                            672 ns      412 ns
-===============================================================  ==========  =========
+======================================================================  ======
+stage                                                                   budget
+======================================================================  ======
+RGMII capture, four-byte FCS hold-back in the MAC, word packing         56 ns
+RX FIFO write and pointer synchronization into core_clk                 48 ns
+parser end of message and CRC check, descriptor to the arbiter          30 ns
+arbiter decision, lookup, registered request and first bus beat         100 ns
+broadcast slices and the per-port input register                        20 ns
+frame close at the first beat, descriptor FIFO into tx_clk, TX start    126 ns
+output register to the pins                                             8 ns
+total                                                                   388 ns
+======================================================================  ======
 
-A held message waits at the arbiter for up to GAP_TIMEOUT before the gap is declared, and this wait adds to the 672 ns. 1,000 - 672 leaves 328 ns, so the hold may last at most 32 core cycles. The cap is 30 cycles (300 ns), which leaves 28 ns of margin for a 128-byte message held for the full cap.
+A held message adds its hold, at most GAP_TIMEOUT. The worst case is a held message whose gap is filled by a 128-byte copy from the other line that reaches the arbiter just before the timer expires. The held message then waits for the filler's decision and lookup (100 ns) and for its copy of 32 words (320 ns) before its own first beat, so it leaves 134 + 20 + GAP_TIMEOUT + 100 + 320 + 10 + 20 + 126 + 8 = 738 ns + GAP_TIMEOUT after its last byte. We keep 50 ns of margin, so GAP_TIMEOUT may be at most 212 ns, and the cap is 20 core cycles (200 ns), which gives 938 ns.
 
-Messages queued behind a released hold do not exceed the limit. The copy runs at 2.5 ns per byte against 8 ns per byte on the line, so a message that arrived during the hold waits only for the copies ahead of it, and each of those took longer to arrive than to copy. A 24-byte message arriving 192 ns after a held 128-byte message is sent 920 ns after its own last byte when the arbiter handles one message at a time.
+Messages queued behind a released hold do not exceed the limit. The copy runs at 2.5 ns per byte against 8 ns per byte on the line, so a message that arrived during the hold waits only for the copies ahead of it, and each of those took longer to arrive than to copy.
 
-The store-and-forward copy is why messages are limited to 128 bytes. A message of n bytes adds 2.5 ns per byte to its own latency, and a 128-byte message held for the full cap already uses 972 ns.
+The copy of the filler is why messages are limited to 128 bytes. Every 4 bytes of the longest message add 10 ns to the worst case.
+
+The testbench measures these figures at the pins. Case s1_filler_copy sweeps the filler's arrival across the hold and measured 944 ns with the cap of 20 cycles (1,045 ns with 30 cycles, which is why the cap is 20). Without a hold the worst figure seen in the full-rate runs was 386 ns.
 
 Buffers
 -------
@@ -218,7 +217,7 @@ A ring holds one frame being sent and one being filled, 2,912 bytes, and keeps 5
 
 A header slot is held from frame close until the frame has been sent. Frames of at least 1,329 bytes use at most six slots of an 8 KB ring, so the slots bind only for frames below 256 bytes on average. With MAX_MESSAGES of 1 at full load, frames of one 24-byte message take 848 ns to send and arrive every 203 ns, so all 32 slots are in use after 42 messages and the port drops by the rule above. The descriptor FIFO to the TX MAC holds at least 32 entries, so the slots are always the limit that is checked.
 
-A message buffer holds at most the held message, the messages that arrive during the 300 ns cap, the messages waiting behind a copy and the message being written, a few hundred bytes, on a live and on a rejoining line alike. A line whose buffer or descriptor queue is full when a message starts counts it in BUFFER_DROPS.
+A message buffer holds at most the held message, the messages that arrive during the 200 ns cap, the messages waiting behind a copy and the message being written, a few hundred bytes, on a live and on a rejoining line alike. A line whose buffer or descriptor queue is full when a message starts counts it in BUFFER_DROPS.
 
 Line loss and rejoin
 --------------------

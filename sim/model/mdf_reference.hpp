@@ -1,6 +1,7 @@
 #pragma once
 
 #include "mdf_format.hpp"
+#include "mdf_pkg_values.hpp"
 
 #include <array>
 #include <map>
@@ -97,6 +98,9 @@ struct TableHistory {
 };
 
 // A/B ARBITER
+// The cap is read from mdf_pkg.sv of the RTL under test when the testbench is built.
+constexpr unsigned GAP_TIMEOUT_CAP = MDF_GAP_TIMEOUT_CAP; // core cycles
+
 struct LineMessage {
   uint32_t session = 0;
   uint64_t seq = 0;
@@ -113,7 +117,7 @@ struct LineEvent {
 };
 
 struct ArbiterSettings {
-  double gap_timeout = 300;               // ns, already clamped
+  double gap_timeout = 10.0 * GAP_TIMEOUT_CAP; // ns, already clamped
   double resync_timeout = 1e6;
   bool start_live[2] = {false, false};
 };

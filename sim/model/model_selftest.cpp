@@ -206,7 +206,7 @@ static void test_arbiter() {
   expect_equal(r.gaps.size(), 1, "gap with the other line down");
 
   // envelope: lag near the cap leaves message 5 optional
-  lines[1] = stream(1, 20, 1500, 200, 0);
+  lines[1] = stream(1, 20, 1200 + 10.0 * GAP_TIMEOUT_CAP, 200, 0);
   ArbiterEnvelope envelope = arbiter_envelope(lines, events, settings, 10000, 60);
   expect(envelope.messages.count(4) && !envelope.messages[4], "message near the cap is optional");
   expect(envelope.messages.count(3) && envelope.messages[3], "other messages are required");
@@ -233,13 +233,14 @@ static void test_arbiter() {
   expect_equal(r.taken.size(), 60, "every message taken while A rejoins ahead");
   expect_equal(r.gaps.size(), 0, "no gap while A rejoins ahead");
   expect(r.line_flushed[0] == 0, "nothing flushed when A rejoins behind");
+  // A flushes one message per gap timeout, so it catches up only if messages come faster than that
   lines[0].clear();
-  for (const LineMessage& m : stream(1, 120, -2000, 200, 0))
+  for (const LineMessage& m : stream(1, 200, -2000, 150, 0))
     if (m.arrival >= 10000) lines[0].push_back(m);
-  lines[1] = stream(1, 120, 1000, 200, 0);
+  lines[1] = stream(1, 200, 1000, 150, 0);
   rejoin = {{10, 1, true}, {9900, 0, true}};
   r = run_arbiter(lines, rejoin, settings, pipeline, 80000);
-  expect_equal(r.taken.size(), 120, "every message taken with A rejoining 3 us ahead");
+  expect_equal(r.taken.size(), 200, "every message taken with A rejoining 3 us ahead");
   expect_equal(r.gaps.size(), 0, "no gap with A rejoining 3 us ahead");
   expect(r.line_flushed[0] > 0, "A's held messages flushed");
   expect_equal(r.final_state[0], 2, "A live once it caught up");

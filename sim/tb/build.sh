@@ -17,6 +17,8 @@ command -v verilator >/dev/null || { echo "verilator not found" >&2; exit 1; }
 sources=("$rtl/mdf_pkg.sv")
 while IFS= read -r file; do sources+=("$file"); done < <(find "$rtl" -name '*.sv' ! -name mdf_pkg.sv | sort)
 
+"$root/sim/tb/package_values.sh" "$rtl" "$out/include"
+
 flags=()
 if [ "$coverage" = "--coverage" ]; then flags+=(--coverage-line); fi
 
@@ -29,7 +31,7 @@ verilator --cc --exe --build --timing -j 0 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   "${flags[@]}" \
   -Mdir "$out/obj" -o "$out/tb" \
-  -CFLAGS "-std=c++17 -O2 -I$root/sim/model -I$root/sim/tb" \
+  -CFLAGS "-std=c++17 -O2 -I$root/sim/model -I$root/sim/tb -I$out/include" \
   "${sources[@]}" "$root"/sim/primitives/*.sv "$root/sim/tb/tb_top.sv" \
   "$root/sim/tb/tb_main.cpp" "$root/sim/tb/drivers.cpp" "$root/sim/tb/scenario.cpp" \
   "$root/sim/model/mdf_format.cpp" "$root/sim/model/mdf_reference.cpp" > "$out/build.log" 2>&1 || {

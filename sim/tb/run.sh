@@ -14,7 +14,8 @@ case "$mode" in
   selftest)
     # model self-test, and the same program with a planted wrong check value
     mkdir -p "$build"
-    g++ -std=c++17 -O2 -Wall -Wextra -o "$build/model_selftest" sim/model/model_selftest.cpp \
+    sim/tb/package_values.sh rtl "$build/include"
+    g++ -std=c++17 -O2 -Wall -Wextra -I"$build/include" -o "$build/model_selftest" sim/model/model_selftest.cpp \
       sim/model/mdf_format.cpp sim/model/mdf_reference.cpp
     "$build/model_selftest"
     if "$build/model_selftest" --planted > "$build/model_selftest_planted.log"; then

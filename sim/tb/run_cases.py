@@ -30,10 +30,11 @@ def run_case(tb, case, log_dir, timeout, environment):
         return False, f"FAIL {case.stem:<24} could not run: {error}"
     seconds = time.monotonic() - started
     lines = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
+    rates = "".join("\n" + line for line in result.stdout.splitlines() if line.startswith("RATE"))
     if result.returncode == 0 and lines and lines[-1].startswith("PASS"):
-        return True, f"{lines[-1]}  [{seconds:.0f} s]"
+        return True, f"{lines[-1]}  [{seconds:.0f} s]{rates}"
     if lines:
-        return False, f"{lines[-1]}  [{seconds:.0f} s]"
+        return False, f"{lines[-1]}  [{seconds:.0f} s]{rates}"
     output = (result.stdout + result.stderr).splitlines()
     errors = [line.strip() for line in output if "%Error" in line or "Assertion" in line]
     detail = errors[0] if errors else (output[-1] if output else "no result line")

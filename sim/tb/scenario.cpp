@@ -99,7 +99,10 @@ std::string parse_scenario(const std::string& path, Scenario& s) {
         i++;
       }
     } else if (key == "ppm" && need(3) && line_of(w[1]) >= 0 && number(w[2], d)) s.ppm[line_of(w[1])] = d;
-    else if (key == "lag" && need(3) && line_of(w[1]) >= 0 && number(w[2], d)) s.lag_us[line_of(w[1])] = d;
+    else if (key == "lag" && need(3) && line_of(w[1]) >= 0 && number(w[2], d)) {
+      s.lag_us[line_of(w[1])] = d;
+      if (w.size() > 3 && !number(w[3], s.lag_step_ns[line_of(w[1])])) return error("lag step needs a value in ns");
+    }
     else if (key == "traffic") {
       TrafficBlock block;
       for (size_t i = 1; i + 1 < w.size(); i += 2) {
@@ -125,8 +128,21 @@ std::string parse_scenario(const std::string& path, Scenario& s) {
     else if (key == "fault" && need(4)) {
       Fault f;
       f.line = line_of(w[1]);
-      if (f.line < 0 || !integer(w[2], u)) return error("fault takes a line and a packet");
+      // one packet, or every STEP-th packet of FIRST-LAST[/STEP]
+      std::string packets = w[2];
+      uint64_t last, step = 1;
+      size_t slash = packets.find('/');
+      if (slash != std::string::npos) {
+        if (!integer(packets.substr(slash + 1), step) || step == 0) return error("bad packet step");
+        packets.resize(slash);
+      }
+      size_t dash = packets.find('-');
+      if (f.line < 0 || !integer(packets.substr(0, dash), u)) return error("fault takes a line and a packet");
+      if (dash == std::string::npos) last = u;
+      else if (!integer(packets.substr(dash + 1), last) || last < u) return error("bad packet range");
       f.packet = unsigned(u);
+      f.last_packet = unsigned(last);
+      f.packet_step = unsigned(step);
       f.kind = w[3];
       size_t i = 4;
       if (f.kind == "body" || f.kind == "symbol" || f.kind == "length" || f.kind == "lengthhi" || f.kind == "stop") {
@@ -148,6 +164,10 @@ std::string parse_scenario(const std::string& path, Scenario& s) {
       uint64_t session;
       if (!integer(w[2], session)) return error("rollover takes a packet and a session");
       s.rollovers[unsigned(u)] = uint32_t(session);
+      if (w.size() > 3) {
+        if (w[3] != "keep") return error("rollover takes a packet, a session and optionally keep");
+        s.session_only.insert(unsigned(u));
+      }
     } else if (key == "at" && need(3) && number(w[1], d)) {
       Action a;
       a.time_us = d;

@@ -1,7 +1,10 @@
 #pragma once
 
+#include "mdf_reference.hpp"
+
 #include <cstdint>
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -24,7 +27,10 @@ struct TrafficBlock {
 
 struct Fault {
   int line = 0;                           // 0 A, 1 B, 2 both
-  unsigned packet = 0;
+  unsigned packet = 0, last_packet = 0, packet_step = 1;
+  bool applies(unsigned n, int on_line) const {
+    return n >= packet && n <= last_packet && (n - packet) % packet_step == 0 && (line == on_line || line == 2);
+  }
   std::string kind;
   unsigned message = 0;
   uint64_t value = 0;
@@ -55,11 +61,13 @@ struct Scenario {
   PortPlan ports[8];
   double ppm[2] = {0, 0};
   double lag_us[2] = {0, 0};
+  double lag_step_ns[2] = {0, 0};         // added to the lag at every packet
   std::vector<TrafficBlock> traffic;
-  unsigned gap_timeout = 30;
+  unsigned gap_timeout = mdf::GAP_TIMEOUT_CAP;
   unsigned resync_timeout = 100000;
   std::vector<Fault> faults;
   std::map<unsigned, uint32_t> rollovers; // packet -> new session
+  std::set<unsigned> session_only;        // rollovers that keep the sequence numbers running
   std::vector<Action> actions;
   std::vector<Expectation> expectations;
   bool latency = false;

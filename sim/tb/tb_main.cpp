@@ -144,6 +144,7 @@ class Testbench {
   TableHistory history_;
   bool history_started_ = false;
   uint64_t traffic_start_ = NEVER, traffic_end_ = 0;
+  double last_lag_ = 0;                   // ps, largest delay of a line
 
   // results
   std::vector<std::string> errors_;
@@ -161,6 +162,8 @@ class Testbench {
   uint64_t delivered_total_ = 0, drops_total_ = 0;
   double worst_latency_ = 0;
   unsigned latency_frames_ = 0;
+  double line_rate_[2] = {0, 0};          // messages per second at the pins
+  double port_rate_[8] = {};              // messages per second on the wire
 };
 
 Testbench::Testbench(const Scenario& scenario, const std::string& log_path)
@@ -348,7 +351,7 @@ void Testbench::build_traffic() {
       auto roll = s_.rollovers.find(packet);
       if (roll != s_.rollovers.end()) {
         session = roll->second;
-        seq = 1;
+        if (!s_.session_only.count(packet)) seq = 1;
       }
 
       // messages of this packet
@@ -382,7 +385,7 @@ void Testbench::build_traffic() {
         uint64_t first = seq;
         bool dropped = false;
         for (const Fault& f : s_.faults)
-          if (f.packet == packet && (f.line == line || f.line == 2)) {
+          if (f.applies(packet, line)) {
             if (f.kind == "drop") dropped = true;
             if (f.kind == "hdrjump") first += f.value;
           }
@@ -395,7 +398,7 @@ void Testbench::build_traffic() {
         wire.packet = packet;
         wire.layout = layout;
         for (const Fault& f : s_.faults) {
-          if (f.packet != packet || !(f.line == line || f.line == 2)) continue;
+          if (!f.applies(packet, line)) continue;
           size_t message_offset = f.message < layout.message_offsets.size() ? layout.message_offsets[f.message] : 0;
           if (f.kind == "body") frame[message_offset + 12 + (f.value % 8)] ^= 0x04;
           else if (f.kind == "symbol") frame[message_offset + 4 + (f.value % 8)] ^= 0x01;
@@ -442,7 +445,8 @@ void Testbench::build_traffic() {
         wire.wire.assign(7, 0x55);
         wire.wire.push_back(0xD5);
         wire.wire.insert(wire.wire.end(), frame.begin(), frame.end());
-        wire.schedule = uint64_t(clock + s_.lag_us[line] * 1e6);
+        wire.schedule = uint64_t(std::max(0.0, clock + s_.lag_us[line] * 1e6 + packet * s_.lag_step_ns[line] * 1000));
+        last_lag_ = std::max(last_lag_, double(wire.schedule) - clock);
         if (!dropped) feed_[line].frames.push_back(wire);
       }
       fprintf(log_, "  packet %u: session %u, sequence %" PRIu64 ", messages %d..%d, due %.3f us after traffic start\n",
@@ -852,7 +856,7 @@ int Testbench::run() {
   for (const Action& a : s_.actions) last_action = std::max(last_action, a.time_us * 1e6);
   unsigned flush_max = 0;
   for (int p = 0; p < 8; p++) flush_max = std::max(flush_max, port_settings_[p].flush_timeout);
-  uint64_t lag = uint64_t(std::max(s_.lag_us[0], s_.lag_us[1]) * 1e6);
+  uint64_t lag = uint64_t(last_lag_);
   uint64_t end = traffic_start_ + std::max<uint64_t>(traffic_end_ + lag, uint64_t(last_action)) +
                  uint64_t(flush_max) * 10000 + 20000000 + uint64_t(s_.drain_us * 1e6);
   step_until([&] { return now_ >= end && qspi_.idle() && !config_busy_ && now_ > last_tx_activity_ + 20000000; },
@@ -968,6 +972,14 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     }
   }
 
+  // message rates from the first to the last message at the pins
+  for (int line = 0; line < 2; line++) {
+    const auto& list = line_model[line].messages;
+    if (list.size() < 2) continue;
+    double span = list.back().arrival - list.front().arrival;
+    if (span > 0) line_rate_[line] = (list.size() - 1) / span * 1e9;
+  }
+
   // A/B ARBITER, over the epoch since the last core reset
   std::vector<LineEvent> events;
   for (size_t i = 1; i < probes_.size(); i++) {
@@ -997,7 +1009,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       end_time = std::max(end_time, m.arrival);
     }
   ArbiterSettings settings;
-  settings.gap_timeout = 10.0 * std::min(s_.gap_timeout, 30u);
+  settings.gap_timeout = 10.0 * std::min(s_.gap_timeout, GAP_TIMEOUT_CAP);
   settings.resync_timeout = 10.0 * s_.resync_timeout;
   // the model runs up to the moment LINE_STATE was read
   double model_end = end_time + 50000;
@@ -1232,9 +1244,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     measured_["port" + std::to_string(port) + ".DROPS_SLOT"] = reg(DROPS_SLOT);
     measured_["port" + std::to_string(port) + ".DROPS_DOWN"] = reg(DROPS_DOWN);
     measured_["port" + std::to_string(port) + ".FRAMES"] = frames.size();
-    double seconds = traffic_end_ / 1e12;
-    note("port %d: %zu frames, %" PRIu64 " messages (%.2f million per second over the traffic), %u drops", port,
-         frames.size(), messages_seen, seconds > 0 ? messages_seen / seconds / 1e6 : 0.0, reg(DROPS));
+    // from the first frame's start to the last frame's end, so the ring's backlog counts against the port
+    if (!frames.empty() && frames.back().wire->end > frames.front().wire->start)
+      port_rate_[port] = messages_seen / ((frames.back().wire->end - frames.front().wire->start) / 1e12);
+    note("port %d: %zu frames, %" PRIu64 " messages (%.3f million per second), %u drops", port, frames.size(),
+         messages_seen, port_rate_[port] / 1e6, reg(DROPS));
     delivered_total_ += messages_seen;
     drops_total_ += reg(DROPS);
     (void)drops_seen;
@@ -1294,6 +1308,15 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     fail("LINE_STATE 0x%x, model %s", arb(LINE_STATE), envelope.line_state.text().c_str());
   unsigned up;
 
+  // gap log entries as read, for expectations such as gap_log0.count
+  for (uint32_t n = 0; n < std::min(arb(GAP_LOG_COUNT), 8u); n++) {
+    uint32_t address = REG_GAP_LOG + 16 * n;
+    std::string name = "gap_log" + std::to_string(n);
+    measured_[name + ".session"] = registers_[address];
+    measured_[name + ".first"] = uint64_t(registers_[address + 4]) << 32 | registers_[address + 8];
+    measured_[name + ".count"] = registers_[address + 12];
+  }
+
   // gap log, when every timing variant agrees
   bool agree = true;
   for (const auto& log : envelope.gap_logs)
@@ -1343,6 +1366,12 @@ void Testbench::summary() const {
            latency_frames_);
   } else {
     printf("FAIL %-24s %zu errors, first: %s\n", s_.name.c_str(), errors_.size(), errors_[0].c_str());
+  }
+  if (s_.mode == "full") {
+    printf("RATE %-24s million messages per second, lines %.3f %.3f, ports", s_.name.c_str(), line_rate_[0] / 1e6,
+           line_rate_[1] / 1e6);
+    for (int port = 0; port < 8; port++) printf(" %.3f", port_rate_[port] / 1e6);
+    printf(", worst latency %.0f ns\n", worst_latency_);
   }
   fprintf(log_, "%s with %zu errors\n", errors_.empty() ? "PASS" : "FAIL", errors_.size());
   fflush(log_);

@@ -248,7 +248,7 @@ module tb_arbiter;
 
   // SCENARIOS
   initial begin
-    cfg = '{gap_timeout: 16'd30, resync_timeout: 24'd400};
+    cfg = '{gap_timeout: 16'd20, resync_timeout: 24'd400};
     line_up = 2'b00;
     gaplog_rd_addr = '0;
     cycle = 0;
@@ -479,8 +479,8 @@ module tb_arbiter;
     expect_equal("B state", line_state[1], 1);
     send(0, cycle, 32'd1, 64'd0);
     send(0, cycle + 2, 32'd1, 64'd2);
-    send(1, cycle + 28, 32'd1, 64'd1);
-    send(1, cycle + 32, 32'd1, 64'd2);
+    send(1, cycle + 18, 32'd1, 64'd1);
+    send(1, cycle + 22, 32'd1, 64'd2);
     run(200);
     check_stream();
     expect_equal("messages sent", seen.size(), 3);

@@ -298,7 +298,7 @@ module tb_host;
     check_word("ID", 24'h000000, 32'h4D44_4631);
     check_word("VERSION", 24'h000004, 32'h0001_0000);
     check_word("UNIT_UDP reset", 24'h00002C, 32'h0040_0000);
-    check_word("GAP_TIMEOUT reset", 24'h000040, 32'd30);
+    check_word("GAP_TIMEOUT reset", 24'h000040, 32'(GAP_TIMEOUT_CAP));
     check_word("RESYNC_TIMEOUT reset", 24'h000044, 32'd100000);
     check_word("MAX_PAYLOAD reset", 24'h001318, 32'd1456);
     check_word("FLUSH_TIMEOUT reset", 24'h001720, 32'd1000);

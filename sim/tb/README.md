@@ -15,7 +15,9 @@ sim/tb/run.sh planted            # planted faults in copies of rtl/, each must f
 sim/tb/run_cases.py --tb build/tb/rtl/tb NAME...   # selected cases
 ```
 
-The runner prints one line per case and closes with `N passed, N failed`. A case that crashes, times out or prints no result counts as failed. Each case writes a log in build/tb/logs with every frame seen on every port and every error.
+The runner prints one line per case and closes with `N passed, N failed`. A case of mode full adds a `RATE` line with the messages per second of each line (first to last message at the pins), of each port (first frame start to last frame end) and the worst latency. A case that crashes, times out or prints no result counts as failed. Each case writes a log in build/tb/logs with every frame seen on every port and every error.
+
+The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh runs package_values.sh, which writes it into a header in the build folder and stops the build if it cannot read the value, so a copy of rtl/ with another cap is checked against that cap.
 
 ## What is checked
 
@@ -39,11 +41,11 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `seed N` | random seed of symbols, bitmaps and message contents |
 | `symbols N`, `bitmap random\|all\|MASK`, `unknown F` | table size, bitmaps, share of messages with symbols not in the table |
 | `port N\|all FIELD VALUE...` | `enable`, `max_payload`, `max_messages`, `flush`, and the flags `drops` (allowed) and `must_drop` |
-| `ppm A\|B X`, `lag A\|B US` | clock offset and delay of a line |
+| `ppm A\|B X`, `lag A\|B US [NS]` | clock offset and delay of a line, the delay growing by NS at every packet |
 | `traffic start US packets N messages M length L[-H] rate R` | a block of packets, back to back at rate 1 |
-| `session S`, `first_seq Q`, `rollover PACKET S` | sessions and sequence numbers |
+| `session S`, `first_seq Q`, `rollover PACKET S [keep]` | sessions and sequence numbers, a rollover restarting at 1 unless `keep` |
 | `gap_timeout`, `resync_timeout` | arbiter settings in core cycles |
-| `fault A\|B\|both PACKET KIND [MESSAGE] [VALUE] [US]` | bit errors `body`, `symbol`, `length` (XOR mask into the low byte), `lengthhi`, `hdrseq`, `fcs`, `ipsum`; sender faults with valid checks `group` (another multicast group), `hdrjump` (adds VALUE to the first sequence number), `count` (one message too many), `ethertype`, `protocol`, `truncate` (VALUE bytes cut before the FCS); `runt` (a 60-byte frame instead), `rxer` (RX_ER on the first FCS byte), `drop`, `stop` (RXC stops VALUE bytes before the end of MESSAGE for US) |
+| `fault A\|B\|both PACKETS KIND [MESSAGE] [VALUE] [US]` | PACKETS is one packet or FIRST-LAST[/STEP]; bit errors `body`, `symbol`, `length` (XOR mask into the low byte), `lengthhi`, `hdrseq`, `fcs`, `ipsum`; sender faults with valid checks `group` (another multicast group), `hdrjump` (adds VALUE to the first sequence number), `count` (one message too many), `ethertype`, `protocol`, `truncate` (VALUE bytes cut before the FCS); `runt` (a 60-byte frame instead), `rxer` (RX_ER on the first FCS byte), `drop`, `stop` (RXC stops VALUE bytes before the end of MESSAGE for US) |
 | `at US clock A\|B stop\|start`, `at US link A\|B down\|up`, `at US sublink N down\|up`, `at US subclock N stop\|start` | feed clock, feed and subscriber in-band link, subscriber RXC |
 | `at US reset LENGTH`, `at US refclk stop LENGTH` | host_reset_n pulse, reference clock stop (PLL lock loss) |
 | `at US pending read\|write reset\|refclk LENGTH` | a QSPI access cut by that reset |
@@ -53,4 +55,29 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US apply MASK` | APPLY with sequence restart for the ports in MASK |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `pending_read` |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read` |
+
+## Hold and replay cases
+
+s1_filler_copy is the worst case of the hold cap. A loses the last 128-byte message of every packet, and B's copy fills the gap while A's next message, which completes a two-message frame, is held. B's lag grows 1.5 ns a packet, so the fill moves from before the hold to past its end across all phases of the core clock. The frame waits for the hold, then for the lookup and copy of B's message. The case fails on RTL whose cap leaves too little of the 1 us budget.
+
+| cap (cycles) | worst latency | frames over 1,000 ns | GAPS |
+|---|---|---|---|
+| 30 | 1,045 ns | 16 on each port | 52 |
+| 20 | 944 ns | 0 | 119 |
+
+Cases m1 to m9 replay the counterexamples and planted faults of the arbitration models at the pins. Times at the arbiter become times at the pins about 150 ns earlier, and the cadence of 20 cycles becomes back-to-back 24-byte messages (192 ns). A message CRC failure loses the rest of its packet, so single messages are lost with `drop` on one-message packets or with a fault on the last message of a packet.
+
+| case | at the pins | checked beyond the model |
+|---|---|---|
+| m1 | B's link returns, and its first message fills A's hold 100 ns in | GAPS 0, B.TAKEN 1, both lines live |
+| m2 | A's link is lost just after a packet, B 400 ns behind | GAPS 0, A.TAKEN 12, A down and B live |
+| m3 | A loses 106 and 107, the end of session 1, B 120 ns into the hold | one session change, B.TAKEN 2, no gap, no stale drop |
+| m4 | B down, message 5 alone in session 6 | one session change, stale drops, one resynchronization |
+| m5 | B passes A 1 ns a packet from 20 ns behind | no gap, both lines take messages |
+| m6 | one-message packets, A even and B odd, A's lag crossing one packet time | every message taken once from its own line |
+| m7 | A loses 10 and 11, B loses 10 and delivers 11 50 ns into A's hold | one gap of 1 for number 10 |
+| m8 | B's fill swept 1 ns a packet across the gap timer expiry, GAP_TIMEOUT 15 | both outcomes occur, each packet as the model allows |
+| m9 | B down, message 5 carries 2^40 + 5 | one gap from 5 with the logged count 0xFFFFFFFF, one resynchronization |
+
+Note that m8 cannot show that a fill arriving in the very cycle of the expiry is taken. The pin-to-arbiter delay is known only to the model margin (30 ns in this case), so a one-cycle error at the edge passes. Only the pipeline model covers that cycle.
