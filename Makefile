@@ -10,6 +10,9 @@ LPF    := constraints/mdf.lpf
 PYTHON ?= python3
 STAMP  := $(PYTHON) scripts/stamp.py
 export TMPDIR ?= /tmp
+# Yosys 0.69 crashed with a segfault in its threaded opt_clean on the full design in three
+# runs of five, with any stack limit, so it runs single-threaded.
+export YOSYS_MAX_THREADS := 1
 
 # SOURCES
 RTL_PKG := rtl/mdf_pkg.sv
@@ -55,12 +58,11 @@ lint-slang:
 	  || { grep -E '(error|warning):|ERROR|Warning' $(BUILD)/lint/slang.log | head -100; exit 1; }
 
 # SYNTHESIS
-# Yosys overflowed the default 8 MB stack on the full design in two runs out of three.
 synth:
 	$(call need,$(RTL_PKG) rtl/$(TOP).sv)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: yosys synth_ecp5, log in $(SYNTH_DIR)/yosys.log"
-	@ulimit -s 262144; $(STAMP) $(SYNTH_DIR)/stamp --in $(RTL) $(RTL_INC) syn/read_rtl.tcl syn/synth.tcl \
+	@$(STAMP) $(SYNTH_DIR)/stamp --in $(RTL) $(RTL_INC) syn/read_rtl.tcl syn/synth.tcl \
 	  --out $(JSON) $(NETLIST) $(SYNTH_DIR)/stat.json -- \
 	  env RTL_FILES="$(RTL)" SCRATCH_DIR=$(SYNTH_DIR) SYNTH_DIR=$(SYNTH_DIR) TOP=$(TOP) \
 	  yosys -q -l $(SYNTH_DIR)/yosys.log -c syn/synth.tcl \

@@ -41,10 +41,30 @@ module mdf_top
   // Units use core_rst both as an asynchronous and as a synchronous reset. Both are safe,
   // because it is released synchronously in core_clk.
   /* verilator lint_off SYNCASYNCNET */
-  logic sys_rst, core_rst, tx_rst;
+  logic sys_rst, core_rst;
   /* verilator lint_on SYNCASYNCNET */
+  // the units take tx_rst_copy, and tx_rst is left for the testbench to observe
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic tx_rst;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  mdf_clocks u_clocks (
+  // one reset copy per unit, indexed as below
+  localparam int RST_PARSER  = 0;         // and 1
+  localparam int RST_ARBITER = 2;
+  localparam int RST_LOOKUP  = 3;
+  localparam int RST_STATS   = 4;
+  localparam int RST_SLICE   = 5;         // and 6
+  localparam int RST_PORT    = 7;         // to 14
+  localparam int RST_MONITOR = 15;
+  localparam int RST_HOST    = 16;
+  localparam int RST_FEED_TX = 8;         // transmit copies 0 to 7 are the ports
+
+  /* verilator lint_off SYNCASYNCNET */
+  logic [16:0] core_rst_copy;
+  /* verilator lint_on SYNCASYNCNET */
+  logic [8:0]  tx_rst_copy;
+
+  mdf_clocks #(.CORE_COPIES(17), .TX_COPIES(9)) u_clocks (
     .ref_clk      (ref_clk),
     .host_reset_n (host_reset_n),
     .core_clk     (core_clk),
@@ -52,8 +72,10 @@ module mdf_top
     .tx_clk90     (tx_clk90),
     .pll_locked   (pll_locked),
     .sys_rst      (sys_rst),
-    .core_rst     (core_rst),
-    .tx_rst       (tx_rst)
+    .core_rst      (core_rst),
+    .tx_rst        (tx_rst),
+    .core_rst_copy (core_rst_copy),
+    .tx_rst_copy   (tx_rst_copy)
   );
 
   // HOST SETTINGS
@@ -116,7 +138,7 @@ module mdf_top
 
     mdf_parser u_parser (
       .clk          (core_clk),
-      .rst          (core_rst),
+      .rst          (core_rst_copy[RST_PARSER + line]),
       .line_reset   (line_reset[line]),
       .fifo_valid   (fifo_valid[line]),
       .fifo_word    (fifo_word[line]),
@@ -136,7 +158,7 @@ module mdf_top
     mdf_rgmii_tx u_tx_io (
       .tx_clk   (tx_clk),
       .tx_clk90 (tx_clk90),
-      .tx_rst   (tx_rst),
+      .tx_rst   (tx_rst_copy[RST_FEED_TX]),
       .tx_data  (8'h00),
       .tx_en    (1'b0),
       .tx_er    (1'b0),
@@ -163,7 +185,7 @@ module mdf_top
 
   mdf_arbiter u_arbiter (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (core_rst_copy[RST_ARBITER]),
     .cfg              (arb_cfg),
     .line_up          (line_up),
     .desc_valid       (desc_valid),
@@ -197,7 +219,7 @@ module mdf_top
 
   mdf_lookup u_lookup (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst_copy[RST_LOOKUP]),
     .req_valid    (lk_req_valid),
     .req_symbol   (lk_req_symbol),
     .rsp_valid    (lk_rsp_valid),
@@ -218,7 +240,7 @@ module mdf_top
 
   mdf_stats u_stats (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (core_rst_copy[RST_STATS]),
     .hit_valid    (lk_rsp_valid && lk_rsp_hit),
     .hit_instr    (lk_rsp_instr),
     .host_read    (stats_read),
@@ -234,7 +256,7 @@ module mdf_top
   for (genvar side = 0; side < 2; side++) begin : g_side
     mdf_bcast_slice u_slice (
       .clk (core_clk),
-      .rst (core_rst),
+      .rst (core_rst_copy[RST_SLICE + side]),
       .bcast_in  (bcast),
       .bcast_out (bcast_side[side])
     );
@@ -258,7 +280,7 @@ module mdf_top
 
     mdf_repack u_repack (
       .clk         (core_clk),
-      .rst         (core_rst),
+      .rst         (core_rst_copy[RST_PORT + port]),
       .bcast       (bcast_side[port / 4]),
       .bitmap_bit  (bcast_side[port / 4].bitmap[port]),
       .global_cfg  (global_cfg),
@@ -266,7 +288,7 @@ module mdf_top
       .seq_restart (seq_restart[port]),
       .link_up     (port_link_up[port]),
       .tx_clk      (tx_clk),
-      .tx_rst      (tx_rst),
+      .tx_rst      (tx_rst_copy[port]),
       .tx_data     (tx_data),
       .tx_en       (tx_en),
       .tx_er       (tx_er),
@@ -278,7 +300,7 @@ module mdf_top
     mdf_rgmii_tx u_tx_io (
       .tx_clk   (tx_clk),
       .tx_clk90 (tx_clk90),
-      .tx_rst   (tx_rst),
+      .tx_rst   (tx_rst_copy[port]),
       .tx_data  (tx_data),
       .tx_en    (tx_en),
       .tx_er    (tx_er),
@@ -320,7 +342,7 @@ module mdf_top
     .ref_clk         (ref_clk),
     .sys_rst         (sys_rst),
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (core_rst_copy[RST_MONITOR]),
     .feed_rx_clk     (feed_rx_clk),
     .feed_link_up    (feed_link_up),
     .feed_rx_rst     (feed_rx_rst),
@@ -356,7 +378,7 @@ module mdf_top
 
   mdf_host u_host (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (core_rst_copy[RST_HOST]),
     .sys_rst          (sys_rst),
     .qspi_sclk        (qspi_sclk),
     .qspi_cs_n        (qspi_cs_n),

@@ -8,6 +8,10 @@ yosys proc
 setattr -set keep 1 w:*stage* %ci1 t:$*dff* %i
 setattr -set keep 1 w:beat w:beat_valid %u %ci1 t:$*dff* %i
 
+# RESET COPIES
+# Each unit's copy of the core and transmit resets is kept for the same reason.
+setattr -set keep 1 w:*rst_copy* %ci1 t:$*dff* %i
+
 # SYNTHESIS
 synth_ecp5 -nowidelut -top mdf_top -json $out/mdf_top.json
 

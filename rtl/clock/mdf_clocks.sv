@@ -1,7 +1,9 @@
 // PLL and the power-on and host resets.
 module mdf_clocks #(
   parameter int POR_LOG2  = 10,             // power-on reset of 2^10 ref_clk cycles, 41 us
-  parameter int LOCK_LOG2 = 8               // lock held for 2^8 ref_clk cycles before release
+  parameter int LOCK_LOG2 = 8,              // lock held for 2^8 ref_clk cycles before release
+  parameter int CORE_COPIES = 1,
+  parameter int TX_COPIES   = 1
 ) (
   input  logic ref_clk,
   input  logic host_reset_n,
@@ -11,7 +13,9 @@ module mdf_clocks #(
   output logic pll_locked,
   output logic sys_rst,                     // power-on or host reset, asynchronous
   output logic core_rst,                    // sys_rst or lock loss, released in core_clk
-  output logic tx_rst                       // sys_rst or lock loss, released in tx_clk
+  output logic tx_rst,                      // sys_rst or lock loss, released in tx_clk
+  output logic [CORE_COPIES-1:0] core_rst_copy,
+  output logic [TX_COPIES-1:0]   tx_rst_copy
 );
 
   // POWER-ON AND HOST RESET
@@ -123,7 +127,41 @@ module mdf_clocks #(
 
   assign clock_fault = sys_rst || !pll_lock || !pll_locked;
 
-  mdf_reset_sync core_reset_sync (.clk(core_clk), .rst_in(clock_fault), .rst_out(core_rst));
-  mdf_reset_sync tx_reset_sync   (.clk(tx_clk),   .rst_in(clock_fault), .rst_out(tx_rst));
+  logic core_rst_sync, tx_rst_sync;
+
+  mdf_reset_sync core_reset_sync (.clk(core_clk), .rst_in(clock_fault), .rst_out(core_rst_sync));
+  mdf_reset_sync tx_reset_sync   (.clk(tx_clk),   .rst_in(clock_fault), .rst_out(tx_rst_sync));
+
+  // RESET COPIES
+  // One registered copy per unit keeps every reset net local to its unit. The copies are one
+  // stage behind the synchronizer, so they assert together and release in the same cycle.
+  // Synthesis keeps them apart by their name (rst_copy).
+  logic                   core_rst_copy_ff;
+  logic                   tx_rst_copy_ff;
+  logic [CORE_COPIES-1:0] core_rst_copy_unit;
+  logic [TX_COPIES-1:0]   tx_rst_copy_unit;
+
+  always_ff @(posedge core_clk or posedge clock_fault)
+    if (clock_fault) begin
+      core_rst_copy_ff   <= 1'b1;
+      core_rst_copy_unit <= '1;
+    end else begin
+      core_rst_copy_ff   <= core_rst_sync;
+      core_rst_copy_unit <= {CORE_COPIES{core_rst_sync}};
+    end
+
+  always_ff @(posedge tx_clk or posedge clock_fault)
+    if (clock_fault) begin
+      tx_rst_copy_ff   <= 1'b1;
+      tx_rst_copy_unit <= '1;
+    end else begin
+      tx_rst_copy_ff   <= tx_rst_sync;
+      tx_rst_copy_unit <= {TX_COPIES{tx_rst_sync}};
+    end
+
+  assign core_rst      = core_rst_copy_ff;
+  assign tx_rst        = tx_rst_copy_ff;
+  assign core_rst_copy = core_rst_copy_unit;
+  assign tx_rst_copy   = tx_rst_copy_unit;
 
 endmodule
