@@ -47,10 +47,11 @@ def read_requirements(path):
             if not line:
                 continue
             fields = line.split()
-            if len(fields) != 3:
-                raise CheckError(f"{path}:{number}: expected pattern, MHz and count")
+            if len(fields) not in (3, 4):
+                raise CheckError(f"{path}:{number}: expected pattern, MHz, count and an optional port")
             try:
-                rows.append((fields[0], float(fields[1]), int(fields[2])))
+                rows.append((fields[0], float(fields[1]), int(fields[2]),
+                             fields[3] if len(fields) == 4 else None))
             except ValueError:
                 raise CheckError(f"{path}:{number}: unparsed line {line!r}")
     if not rows:
@@ -124,6 +125,19 @@ def read_report(path):
     return fmax
 
 
+def port_constraint(name, requirements, constraints):
+    # A clock that enters on a pin is constrained on its port net, and the global buffer
+    # may carry the name of the net inside the design. The clock table names that port.
+    for pattern, mhz, count, port in requirements:
+        if port is None or not matches(pattern, name):
+            continue
+        index = re.search(r"\[[0-9]+\]$", name)
+        for net, value in constraints.items():
+            if matches(port, net) and (index is None or net.endswith(index.group())):
+                return value
+    return None
+
+
 def check_run(run, requirements, extra):
     report = read_report(os.path.join(run, "report.json"))
     constraints, logged, pairs, no_paths, hold = read_log(os.path.join(run, "nextpnr.log"))
@@ -149,6 +163,8 @@ def check_run(run, requirements, extra):
         achieved, target = report[clock]
         name = base_name(clock)
         constraint = constraints.get(name)
+        if constraint is None:
+            constraint = port_constraint(name, requirements, constraints)
         slack = 1000.0 / target - 1000.0 / achieved
         if constraint is None:
             verdict = "UNCONSTRAINED"
@@ -184,7 +200,7 @@ def check_run(run, requirements, extra):
 
     seen = {base_name(clock): report[clock][1] for clock in report}
     seen.update({base_name(clock): constraints.get(base_name(clock), 0.0) for clock in no_paths})
-    for pattern, mhz, count in requirements:
+    for pattern, mhz, count, port in requirements:
         found = [name for name in seen if matches(pattern, name)]
         if len(found) != count:
             failures.append(f"required clock {pattern}: {len(found)} found, {count} expected")
