@@ -33,7 +33,7 @@ TB_CASES  := $(PYTHON) sim/tb/run_cases.py --cases tests/cases
 
 need = @for file in $(1); do test -e $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
-.PHONY: all lint lint-verilator lint-slang synth pack pnr pnr-seeds placement bit timing-check ooc-all \
+.PHONY: sim-quick all lint lint-verilator lint-slang synth pack pnr pnr-seeds placement bit timing-check ooc-all \
         model check-pins sim sim-full coverage netlist-smoke icarus-4state flow-check \
         flow-selftest mutation-check ci release clean
 
@@ -156,6 +156,16 @@ sim:
 	$(call need,sim/tb/build.sh sim/tb/run_cases.py)
 	sim/tb/build.sh $(TB_DIR)/rtl
 	$(TB_CASES) --tb $(TB_DIR)/rtl/tb --mode ci --logs $(TB_DIR)/rtl/logs
+
+# The planted-bug check runs these three cases on each mutant: the smoke case loads the whole
+# path, and the other two reach the resynchronization and session rules. A mutant that hangs a
+# case is caught by the time-out.
+SIM_QUICK_CASES := smoke r5_header_seq m4_session_jump_resync
+
+sim-quick:
+	$(call need,sim/tb/build.sh sim/tb/run_cases.py)
+	sim/tb/build.sh $(TB_DIR)/rtl
+	$(TB_CASES) --tb $(TB_DIR)/rtl/tb --timeout 180 --logs $(TB_DIR)/rtl/logs-quick $(SIM_QUICK_CASES)
 
 sim-full:
 	$(call need,sim/tb/build.sh sim/tb/run_cases.py)

@@ -90,7 +90,7 @@ core_clk          sys_rst, PLL lock loss                      asynchronous      
                                                                                            cycles (10 us)
 tx_clk, tx_clk90  sys_rst, PLL lock loss                      asynchronous                 two flops in tx_clk, as core
 feed rx_clk       sys_rst, receive clock lost or out of       asynchronous                 two flops in rx_clk, after the
-                  tolerance                                                                clock is in tolerance for
+                  tolerance, in-band link down                                             clock is in tolerance for
                                                                                            100 us
 subscriber rx     sys_rst, receive clock lost                 asynchronous                 two flops in the port's clock
 qspi_sclk         sys_rst                                     asynchronous                 asynchronous

@@ -222,7 +222,7 @@ A message buffer holds at most the held message, the messages that arrive during
 Line loss and rejoin
 --------------------
 
-The link monitor declares a line down when its receive clock has not toggled for 32 core cycles or its PHY reports link down in the RGMII in-band status. A lost clock also holds the line's receive domain and RX FIFO in reset, and the parser discards the frame and message it was reading. Link down alone does not reset them, because the in-band status that reports the link's return comes through that receive domain. The core is never reset for line loss.
+The link monitor declares a line down when its receive clock has not toggled for 32 core cycles or its PHY reports link down in the RGMII in-band status. Either cause holds the line's receive domain and RX FIFO in reset, and the parser discards the frame and message it was reading. The reset ends only after the receive clock has again been within tolerance for 100 us, and the line then comes up when the in-band status shows link up. A link that goes down and up while the clock runs therefore costs 100 to 200 us before the line is back. The core is never reset for line loss.
 
 The parser's message buffer and descriptor queue are not cleared by a line reset. Messages that the line completed before it was lost are decided by the normal rules, a copy in progress runs to its last word, and the line counts as down only once the arbiter has no message of it left. A copy that the lost line had not finished never reaches the arbiter, and the other line's copy is taken when it is complete. Holds on the other line then end at once. Output therefore continues without a gap, provided the other line delivers every message.
 
@@ -244,8 +244,9 @@ tx_clk and tx_clk90  sys_rst, PLL lock loss                   TX MACs idle with 
                                                               slots and descriptor FIFOs are emptied on both sides, a
                                                               frame being sent is cut and ends with TX_ER, and every
                                                               queued frame is lost.
-feed rx_clk          sys_rst, clock lost or out of tolerance  MAC, RX FIFO and parser cleared and the line is down, as
-                                                              above. The line counters are kept.
+feed rx_clk          sys_rst, clock lost or out of            MAC, RX FIFO and the parser's frame state cleared and the
+                     tolerance, in-band link down             line is down, as above. The message buffer, descriptor
+                                                              queue and line counters are kept.
 subscriber rx clock  sys_rst, clock lost                      in-band status reads link down, so the port drops messages
                                                               (DROPS_DOWN) until the status is seen again
 qspi_sclk            sys_rst                                  request and acknowledge toggles and held words cleared.
