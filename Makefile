@@ -33,7 +33,7 @@ TB_CASES  := $(PYTHON) sim/tb/run_cases.py --cases tests/cases
 
 need = @for file in $(1); do test -e $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
-.PHONY: sim-quick all lint lint-verilator lint-slang synth pack pnr pnr-seeds placement bit timing-check ooc-all \
+.PHONY: unit sim-quick all lint lint-verilator lint-slang synth pack pnr pnr-seeds placement bit timing-check ooc-all \
         model check-pins sim sim-full coverage netlist-smoke icarus-4state flow-check \
         flow-selftest mutation-check ci release clean
 
@@ -166,6 +166,16 @@ sim-quick:
 	$(call need,sim/tb/build.sh sim/tb/run_cases.py)
 	sim/tb/build.sh $(TB_DIR)/rtl
 	$(TB_CASES) --tb $(TB_DIR)/rtl/tb --timeout 180 --logs $(TB_DIR)/rtl/logs-quick $(SIM_QUICK_CASES)
+
+# Unit testbenches, one folder each, every one exits non-zero on a failure.
+UNITS := arbiter host lookup parser periphery repack
+
+unit:
+	@for unit in $(UNITS); do \
+	  echo "unit: $$unit"; \
+	  BUILD=$(abspath $(BUILD)) bash sim/unit/$$unit/run.sh > $(BUILD)/unit-$$unit.log 2>&1 \
+	    || { tail -20 $(BUILD)/unit-$$unit.log; echo "unit: $$unit failed"; exit 1; }; \
+	done; echo "unit: $(words $(UNITS)) passed, 0 failed"
 
 sim-full:
 	$(call need,sim/tb/build.sh sim/tb/run_cases.py)

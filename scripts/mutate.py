@@ -18,7 +18,7 @@ DEFAULT_CHECK = {"rtl": "sim", "lpf": "check-pins", "flow": "flow-check"}
 # Checks a mutant can be run against, as make targets in its copy of the tree.
 CHECKS = {
     "lint": ["lint"],
-    "sim": ["sim-quick"],
+    "sim": ["sim-quick", "unit"],
     "check-pins": ["check-pins"],
     "timing-check": ["pnr"],
     "synth": ["synth"],

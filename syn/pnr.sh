@@ -6,8 +6,9 @@ shift
 mkdir -p "$out"
 rm -f "$out/report.json" "$out/nextpnr.rc"
 
-# An out-of-context run cannot write a bitstream configuration, so it keeps the routed JSON.
-result=(--textcfg "$out/mdf_top.config")
+# An out-of-context run cannot write a bitstream configuration. Every run keeps the routed
+# JSON, which the floorplan summary reads.
+result=(--textcfg "$out/mdf_top.config" --write "$out/routed.json")
 for argument in "$@"; do
   if [ "$argument" = --out-of-context ]; then
     result=(--write "$out/routed.json")

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/D/unit
+out=build/unit/host
 mkdir -p $out
 failed=0
 

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${BUILD:-$root/build}/R/unit
+out=${BUILD:-$root/build}/unit/parser
 mkdir -p "$out"
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${BUILD:-$root/build}/P/unit
+out=${BUILD:-$root/build}/unit/periphery
 mkdir -p "$out"
 passed=0
 failed=0

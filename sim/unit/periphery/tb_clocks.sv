@@ -13,6 +13,7 @@ module tb_clocks;
   logic sys_rst;
   logic core_rst;
   logic tx_rst;
+  logic core_rst_copy, tx_rst_copy;
   integer errors = 0;
 
   always begin
@@ -23,7 +24,8 @@ module tb_clocks;
   mdf_clocks clocks (
     .ref_clk(ref_clk), .host_reset_n(host_reset_n),
     .core_clk(core_clk), .tx_clk(tx_clk), .tx_clk90(tx_clk90), .pll_locked(pll_locked),
-    .sys_rst(sys_rst), .core_rst(core_rst), .tx_rst(tx_rst)
+    .sys_rst(sys_rst), .core_rst(core_rst), .tx_rst(tx_rst),
+    .core_rst_copy(core_rst_copy), .tx_rst_copy(tx_rst_copy)
   );
 
   // EDGE TIMES
@@ -49,6 +51,11 @@ module tb_clocks;
       $display("%t ERROR %0s", $realtime, message);
     end
   endtask
+
+  // RESET COPIES
+  // a unit's copy must equal the reference reset at every edge of its clock
+  always @(negedge core_clk) if (core_rst_copy !== core_rst) fail("core reset copy differs");
+  always @(negedge tx_clk)   if (tx_rst_copy !== tx_rst)     fail("transmit reset copy differs");
 
   task check_clocks;
     begin
