@@ -52,6 +52,7 @@ var
   resync_expired : boolean;
   copies  : 0..COPIES;
   log_busy: boolean;
+  log_start: boolean;                        -- gap decided, log busy from the next cycle
 
   -- HISTORY
   fwd     : array [ses_t] of array [0..NSEQ-1] of boolean;
@@ -315,7 +316,9 @@ begin
     fq := head[x].m.q + 1;
     copies := copies + 1;
   end;
-  if act = HOLD_END & head[x].m.s = E then log_busy := true; end;
+  assert !(act = HOLD_END & log_start) "a hold ends while the gap log is starting";
+  if log_start then log_busy := true; end;
+  log_start := act = HOLD_END & head[x].m.s = E;
 
   -- COMPARE, FORWARDING A TAKE OF THIS CYCLE
   -- A hold end or a resync leaves the other class empty for a cycle instead.
@@ -427,6 +430,7 @@ begin
   resync_expired := false;
   copies := 0;
   log_busy := false;
+  log_start := false;
   for s : ses_t do
     for q : 0..NSEQ-1 do
       fwd[s][q] := false;

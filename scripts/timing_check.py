@@ -238,7 +238,7 @@ def main():
         for item in args.clock:
             net, _, mhz = item.partition("=")
             extra.append((net, float(mhz)))
-            requirements.append((re.escape(net), float(mhz), 1))
+            requirements.append((re.escape(net), float(mhz), 1, None))
     except (CheckError, ValueError) as error:
         print(f"timing-check: {error}")
         return 1

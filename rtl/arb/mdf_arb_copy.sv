@@ -5,7 +5,7 @@ module mdf_arb_copy
   input  logic              clk,
   input  logic              rst,
 
-  // taken messages, in decision order
+  // taken messages, in decision order, fields one cycle after push
   input  logic              push,
   input  logic              push_line,
   input  logic [8:0]        push_addr,
@@ -36,6 +36,12 @@ module mdf_arb_copy
 
   localparam int DEPTH = 4;
 
+  // An entry is written a cycle after its push, its first word is issued four cycles
+  // before it reaches the beat stage, and the registered response arrives
+  // LOOKUP_LATENCY + 2 cycles after the push. Issue may therefore start once the
+  // countdown below reaches zero.
+  localparam int ISSUE_LEAD = LOOKUP_LATENCY - 4;
+
   typedef logic [2:0] ptr_t;                   // index and wrap bit
 
   // QUEUE OF TAKEN MESSAGES
@@ -46,7 +52,7 @@ module mdf_arb_copy
   logic [DEPTH-1:0][7:0]  entry_length;
   logic [DEPTH-1:0][7:0]  entry_type;
   logic [DEPTH-1:0][15:0] entry_csum;
-  logic [DEPTH-1:0][2:0]  entry_due;           // cycles until the lookup response
+  logic [DEPTH-1:0][2:0]  entry_due;           // cycles until issue may start
   logic [DEPTH-1:0]       entry_has_rsp;
   logic [DEPTH-1:0]       entry_hit;
   logic [DEPTH-1:0]       entry_send;          // hit with a bitmap
@@ -54,124 +60,149 @@ module mdf_arb_copy
 
   ptr_t push_ptr, release_ptr, response_ptr, issue_ptr;
 
-  ptr_t push_next, release_next;
+  // ENTRY WRITE
+  // Entries are written a cycle after the push to keep the decision off the queue.
+  // The lookup request still leaves in the cycle after the push.
+  logic write;
 
-  // ISSUE AND BEAT STAGES
-  logic       issue_valid, issue_last;
-  ptr_t       issue_entry;
-  logic [4:0] issue_word;
+  always_ff @(posedge clk)
+    write <= !rst && push;
 
-  logic       beat_valid, beat_first, beat_last, beat_squash;
-  ptr_t       beat_entry;
-
-  logic        out_valid, out_sop, out_eop;
-  logic [1:0]  out_tail;
-  logic [31:0] out_data;
-  logic [7:0]  out_length, out_type, out_bitmap;
-  logic [15:0] out_csum;
-
-  // BEAT STAGE
-  // Responses come in order and the beat entry is the oldest one held, so a response
-  // arriving while the beat entry has none is its own.
-  logic [1:0] b;
-  logic       rsp_now, rsp_hit, rsp_send, emit, abort, retry;
+  // LOOKUP RESPONSE
+  logic       rsp_valid, rsp_hit, rsp_send;
   logic [7:0] rsp_bitmap;
 
-  always_comb begin
-    b = beat_entry[1:0];
-    rsp_now    = entry_has_rsp[b] || lk_rsp_valid;
-    rsp_hit    = entry_has_rsp[b] ? entry_hit[b]    : lk_rsp_hit;
-    rsp_send   = entry_has_rsp[b] ? entry_send[b]   : lk_rsp_hit && lk_rsp_bitmap != 8'd0;
-    rsp_bitmap = entry_has_rsp[b] ? entry_bitmap[b] : lk_rsp_bitmap;
-
-    emit  = 1'b0;
-    abort = 1'b0;
-    retry = 1'b0;
-    if (beat_valid && !beat_squash) begin
-      if (!beat_first)
-        emit = 1'b1;
-      else if (!rsp_now) begin
-        abort = 1'b1;
-        retry = 1'b1;
-      end else if (!rsp_send)
-        abort = 1'b1;
-      else
-        emit = 1'b1;
-    end
+  always_ff @(posedge clk) begin
+    rsp_valid  <= !rst && lk_rsp_valid;
+    rsp_hit    <= lk_rsp_hit;
+    rsp_bitmap <= lk_rsp_bitmap;
   end
 
-  assign release_valid = (emit && beat_last) || (abort && !retry);
-  assign push_next     = push_ptr + ptr_t'(push);
-  assign release_next  = release_ptr + ptr_t'(release_valid);
-  assign release_line  = entry_line[b];
-  assign release_end   = entry_end[b];
-  assign unmatched     = abort && !retry && !rsp_hit;
+  assign rsp_send = rsp_hit && rsp_bitmap != 8'd0;
 
-  // NEXT ISSUE
-  // The first word is read two cycles before the lookup answers, so that the bitmap
-  // and the data meet at the sop beat. A miss then squashes the one word read behind it.
-  logic       carry_on, start;
-  ptr_t       start_entry;
+  // ISSUE
+  // A message whose lookup has not answered yet is read in full. A miss or an empty
+  // bitmap then ends the read early, and its words already read are not sent.
+  logic       issue_valid, issue_first, issue_last, issue_kill;
+  ptr_t       issue_entry;
+  logic [4:0] issue_left;
+  logic [8:0] read_addr;
+
+  logic       carry_on, start, start_quiet;
   logic [1:0] s;
 
   always_comb begin
-    carry_on    = issue_valid && !issue_last && !abort;
-    start_entry = retry ? beat_entry : issue_ptr;
-    s           = start_entry[1:0];
-    start       = !carry_on && start_entry != push_ptr
-                  && (entry_has_rsp[s] || entry_due[s] <= 3'd2);
+    s           = issue_ptr[1:0];
+    carry_on    = issue_valid && !issue_last && !issue_kill;
+    start       = !carry_on && issue_ptr != push_ptr && entry_due[s] == 3'd0;
+    start_quiet = entry_has_rsp[s] ? !entry_send[s] : rsp_valid && response_ptr == issue_ptr && !rsp_send;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      issue_valid <= 1'b0;
+      issue_kill  <= 1'b0;
+      issue_ptr   <= '0;
+    end else begin
+      issue_kill <= carry_on && rsp_valid && response_ptr == issue_entry && !rsp_send;
+      if (carry_on) begin
+        issue_left  <= issue_left - 1'b1;
+        issue_first <= 1'b0;
+        issue_last  <= issue_left == 5'd1;
+        read_addr   <= read_addr + 1'b1;
+      end else if (start) begin
+        issue_valid <= 1'b1;
+        issue_entry <= issue_ptr;
+        issue_first <= 1'b1;
+        issue_left  <= entry_last_word[s];
+        issue_last  <= entry_last_word[s] == 5'd0 || start_quiet;
+        read_addr   <= entry_addr[s];
+        issue_ptr   <= issue_ptr + 1'b1;
+      end else
+        issue_valid <= 1'b0;
+    end
+  end
+
+  // READ PIPELINE
+  // One register on the address out, the parser's block RAM, one register on the data in.
+  logic       addr_valid, addr_first, addr_last;
+  logic [1:0] addr_entry;
+  logic       mem_valid, mem_first, mem_last;
+  logic [1:0] mem_entry;
+  logic       beat_valid, beat_first, beat_last;
+  logic [1:0] beat_entry;
+  logic [1:0][31:0] read_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      addr_valid <= 1'b0;
+      mem_valid  <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      addr_valid <= issue_valid;
+      mem_valid  <= addr_valid;
+      beat_valid <= mem_valid;
+    end
+
+    buf_rd_addr <= read_addr;
+    addr_entry  <= issue_entry[1:0];
+    addr_first  <= issue_first;
+    addr_last   <= issue_last || issue_kill;
+
+    mem_entry <= addr_entry;
+    mem_first <= addr_first;
+    mem_last  <= addr_last;
+
+    read_data  <= buf_rd_data;
+    beat_entry <= mem_entry;
+    beat_first <= mem_first;
+    beat_last  <= mem_last;
+  end
+
+  // BEAT STAGE
+  // Responses come in order and every first beat is at or after its registered
+  // response, so a beat entry without a stored response takes the one arriving now.
+  logic [1:0] b;
+  logic       now_hit, now_send, emit;
+  logic [7:0] now_bitmap;
+
+  always_comb begin
+    b          = beat_entry;
+    now_hit    = entry_has_rsp[b] ? entry_hit[b]    : rsp_hit;
+    now_send   = entry_has_rsp[b] ? entry_send[b]   : rsp_send;
+    now_bitmap = entry_has_rsp[b] ? entry_bitmap[b] : rsp_bitmap;
+    emit       = beat_valid && now_send;
+  end
+
+  assign release_valid = beat_valid && beat_last;
+  assign release_line  = entry_line[b];
+  assign release_end   = entry_end[b];
+
+  // QUEUE POINTERS AND LOOKUP REQUEST
+  always_ff @(posedge clk) begin
+    if (rst) begin
       push_ptr      <= '0;
       release_ptr   <= '0;
-      room          <= 1'b1;
       response_ptr  <= '0;
-      issue_ptr     <= '0;
-      issue_valid   <= 1'b0;
-      beat_valid    <= 1'b0;
-      beat_squash   <= 1'b0;
+      room          <= 1'b1;
       lk_req_valid  <= 1'b0;
       entry_has_rsp <= '0;
-      out_valid     <= 1'b0;
+      unmatched     <= 1'b0;
     end else begin
-
-      // push and lookup request
       lk_req_valid <= push;
-      push_ptr     <= push_next;
-      if (push)
+      push_ptr     <= push_ptr + ptr_t'(write);
+      if (write)
         entry_has_rsp[push_ptr[1:0]] <= 1'b0;
 
-      // lookup response
-      if (lk_rsp_valid) begin
+      if (rsp_valid) begin
         entry_has_rsp[response_ptr[1:0]] <= 1'b1;
         response_ptr <= response_ptr + 1'b1;
       end
 
-      // issue
-      if (carry_on) begin
-        issue_word <= issue_word + 1'b1;
-        issue_last <= issue_word + 1'b1 == entry_last_word[issue_entry[1:0]];
-      end else if (start) begin
-        issue_valid <= 1'b1;
-        issue_entry <= start_entry;
-        issue_word  <= '0;
-        issue_last  <= 1'b0;
-        issue_ptr   <= start_entry + 1'b1;
-      end else begin
-        issue_valid <= 1'b0;
-        issue_ptr   <= start_entry;
-      end
-
-      beat_valid  <= issue_valid;
-      beat_squash <= abort && issue_valid && issue_entry == beat_entry;
-
-      release_ptr <= release_next;
+      release_ptr <= release_ptr + ptr_t'(release_valid);
       // room leaves a slot for a push in this cycle, which keeps the decision off it
-      room        <= (push_ptr - release_ptr) < ptr_t'(DEPTH - 1);
-
-      out_valid <= emit;
+      room        <= (push_ptr - release_ptr) + ptr_t'(write) < ptr_t'(DEPTH - 1);
+      unmatched   <= beat_valid && beat_first && !now_hit;
     end
   end
 
@@ -181,7 +212,10 @@ module mdf_arb_copy
       if (entry_due[i] != 3'd0)
         entry_due[i] <= entry_due[i] - 1'b1;
 
-    if (push) begin
+    if (push)
+      lk_req_symbol <= push_symbol;
+
+    if (write) begin
       entry_line[push_ptr[1:0]]      <= push_line;
       entry_addr[push_ptr[1:0]]      <= push_addr;
       entry_end[push_ptr[1:0]]       <= push_end;
@@ -189,40 +223,38 @@ module mdf_arb_copy
       entry_length[push_ptr[1:0]]    <= push_length;
       entry_type[push_ptr[1:0]]      <= push_type;
       entry_csum[push_ptr[1:0]]      <= push_csum;
-      entry_due[push_ptr[1:0]]       <= 3'(LOOKUP_LATENCY);
-      lk_req_symbol                  <= push_symbol;
+      entry_due[push_ptr[1:0]]       <= 3'(ISSUE_LEAD);
     end
 
-    if (lk_rsp_valid) begin
-      entry_hit[response_ptr[1:0]]    <= lk_rsp_hit;
-      entry_send[response_ptr[1:0]]   <= lk_rsp_hit && lk_rsp_bitmap != 8'd0;
-      entry_bitmap[response_ptr[1:0]] <= lk_rsp_bitmap;
+    if (rsp_valid) begin
+      entry_hit[response_ptr[1:0]]    <= rsp_hit;
+      entry_send[response_ptr[1:0]]   <= rsp_send;
+      entry_bitmap[response_ptr[1:0]] <= rsp_bitmap;
     end
-  end
-
-  // READ ADDRESS
-  always_ff @(posedge clk) begin
-    if (carry_on)
-      buf_rd_addr <= buf_rd_addr + 1'b1;
-    else if (start)
-      buf_rd_addr <= entry_addr[s];
-
-    beat_entry <= issue_entry;
-    beat_first <= issue_word == 5'd0;
-    beat_last  <= issue_last;
   end
 
   // BROADCAST BEAT
+  logic        out_valid, out_sop, out_eop;
+  logic [1:0]  out_tail;
+  logic [31:0] out_data;
+  logic [7:0]  out_length, out_type, out_bitmap;
+  logic [15:0] out_csum;
+
   always_ff @(posedge clk) begin
+    if (rst)
+      out_valid <= 1'b0;
+    else
+      out_valid <= emit;
+
     out_sop    <= beat_first;
     out_eop    <= beat_last;
     out_tail   <= beat_last ? entry_length[b][1:0] : 2'd0;
-    out_data   <= buf_rd_data[entry_line[b]];
+    out_data   <= read_data[entry_line[b]];
     out_length <= entry_length[b];
     out_type   <= entry_type[b];
     out_csum   <= entry_csum[b];
-    if (emit && beat_first)
-      out_bitmap <= rsp_bitmap;
+    if (beat_first)
+      out_bitmap <= now_bitmap;
   end
 
   assign bcast = '{valid: out_valid, sop: out_sop, eop: out_eop, tail: out_tail, data: out_data,

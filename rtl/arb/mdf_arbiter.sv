@@ -58,6 +58,8 @@ module mdf_arbiter
     gap_limit <= (cfg.gap_timeout > 16'(GAP_TIMEOUT_CAP)) ? 5'(GAP_TIMEOUT_CAP) : cfg.gap_timeout[4:0];
 
   // HEADS OF THE PARSER QUEUES
+  logic [1:0]       in_valid, in_free, head_load;
+  msg_desc_t [1:0]  in_desc;                        // descriptor input stage
   logic [1:0]       head_valid;
   logic [1:0][31:0] head_session;
   logic [1:0][63:0] head_seq;
@@ -84,7 +86,7 @@ module mdf_arbiter
   logic [1:0][4:0]  gap_timer;
   logic [1:0]       gap_expired;
   logic [23:0]      resync_count;
-  logic             resync_expired;
+  logic             resync_expired, resync_held, resync_zero;
 
   // COPY ENGINE AND GAP LOG STATUS
   logic       room;
@@ -92,6 +94,7 @@ module mdf_arbiter
   logic [8:0] release_end;
   logic [2:0] log_step;
   logic       log_busy;
+  logic       count_line;                           // line of the last decision
 
   // DECISION
   logic [1:0] live, down, ahead, settled, ends, flush;
@@ -100,13 +103,14 @@ module mdf_arbiter
   logic       update, is_gap, is_resync, is_session, is_dup, is_stale, is_flush;
   logic       any_take, any_resync, any_drop, both_quiet, hold_end;
   logic       x;                                    // line decided this cycle
+  logic       x_update;                             // the same line, valid with update only
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       live[l]      = line_state[l] == LIVE;
       down[l]      = line_state[l] == DOWN;
       ahead[l]     = cls_ahead[l];
-      settled[l]   = ahead[l] || (!head_valid[l] && !desc_valid[l]);
+      settled[l]   = ahead[l] || (!head_valid[l] && !in_valid[l]);
       take_ok[l]   = cls_take[l] && room;
       resync_ok[l] = cls_behind[l] && live[l] && resync_expired && room;
       drop_ok[l]   = cls_behind[l] && !(live[l] && resync_expired);
@@ -135,6 +139,15 @@ module mdf_arbiter
     else
       x = !flush[0];
 
+    // A shorter copy of x for the wide loads of an update, which never needs the drop
+    // or flush branches.
+    if (any_take)
+      x_update = !take_ok[0];
+    else if (resync_ok[0] || resync_ok[1])
+      x_update = !resync_ok[0];
+    else
+      x_update = (ahead[0] && ahead[1]) ? !a_low : !ahead[0];
+
     update     = any_take || any_resync || hold_end;
     is_resync  = any_resync;
     is_dup     = any_drop && !cls_stale[x];
@@ -146,33 +159,55 @@ module mdf_arbiter
     pop[x] = update || any_drop || is_flush;
   end
 
-  // HEAD LOAD
-  // A head loads only into an empty register, which keeps desc_pop and the load enables
-  // off the decision. A line then decides at most every third cycle, well above its rate.
+  // DESCRIPTOR INPUT
+  // desc_pop is registered, so the parser still shows a loaded descriptor in the cycle
+  // after its load and the stage must not take it twice.
   always_comb
-    for (int l = 0; l < 2; l++)
-      desc_pop[l] = !rst && desc_valid[l] && !head_valid[l];
+    for (int l = 0; l < 2; l++) begin
+      head_load[l] = in_valid[l] && !head_valid[l];
+      in_free[l]   = !in_valid[l] || head_load[l];
+    end
 
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (rst) begin
+        in_valid[l] <= 1'b0;
+        desc_pop[l] <= 1'b0;
+      end else begin
+        desc_pop[l] <= in_free[l] && desc_valid[l] && !desc_pop[l];
+        if (in_free[l])
+          in_valid[l] <= desc_valid[l] && !desc_pop[l];
+      end
+
+      if (in_free[l])
+        in_desc[l] <= desc[l];
+    end
+  end
+
+  // HEAD LOAD
+  // A head loads only into an empty register, which keeps the load enables off the
+  // decision. A line then decides at most every third cycle, well above its rate.
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       if (rst)
         head_valid[l] <= 1'b0;
-      else if (desc_pop[l])
+      else if (head_load[l])
         head_valid[l] <= 1'b1;
       else if (pop[l])
         head_valid[l] <= 1'b0;
 
-      if (desc_pop[l]) begin
-        head_session[l]   <= desc[l].session;
-        head_seq[l]       <= desc[l].seq;
-        head_next[l]      <= desc[l].seq + 64'd1;
-        head_symbol[l]    <= desc[l].symbol;
-        head_type[l]      <= desc[l].msg_type;
-        head_length[l]    <= desc[l].length;
-        head_csum[l]      <= desc[l].csum;
-        head_addr[l]      <= desc[l].addr;
-        head_end[l]       <= desc[l].addr + 9'(desc[l].length[7:2]) + 9'(desc[l].length[1:0] != 2'd0);
-        head_last_word[l] <= 5'((desc[l].length - 8'd1) >> 2);
+      // an empty head follows the input stage, so the early compares select on head_valid
+      if (!head_valid[l]) begin
+        head_session[l]   <= in_desc[l].session;
+        head_seq[l]       <= in_desc[l].seq;
+        head_next[l]      <= in_desc[l].seq + 64'd1;
+        head_symbol[l]    <= in_desc[l].symbol;
+        head_type[l]      <= in_desc[l].msg_type;
+        head_length[l]    <= in_desc[l].length;
+        head_csum[l]      <= in_desc[l].csum;
+        head_addr[l]      <= in_desc[l].addr;
+        head_end[l]       <= in_desc[l].addr + 9'(in_desc[l].length[7:2]) + 9'(in_desc[l].length[1:0] != 2'd0);
+        head_last_word[l] <= 5'((in_desc[l].length - 8'd1) >> 2);
       end
     end
   end
@@ -183,19 +218,51 @@ module mdf_arbiter
   // holds next cycle, so takes can follow each other without a bubble. A hold end or a
   // resync instead clears the other class for a cycle, which keeps the slow end of the
   // decision off the class registers.
-  logic [1:0] ses_eq, ses_lt, seq_eq, seq_lt, other_ses_eq, other_ses_lt, other_seq_eq, other_seq_lt;
+  //
+  // The compares are made a cycle early on the value each head will hold, and registered.
+  // After a decision the expected number is the taken head plus one, which is the other
+  // compare. That result is stale only when the other head has just loaded, and a head
+  // just loaded is never taken or forwarded in the next cycle.
+  logic [1:0]       update_late;
+  logic [1:0][31:0] next_session;
+  logic [1:0][63:0] next_seq;
+  logic [1:0]       early_ses_eq, early_ses_lt, early_seq_eq, early_seq_lt;
+  logic [1:0]       other_ses_eq, other_ses_lt, other_seq_eq, other_seq_lt;
+  logic [1:0]       ses_eq, ses_lt, seq_eq, seq_lt;
+  logic             low_ses_lt, low_ses_eq, low_seq_lt;
 
   always_comb
     for (int l = 0; l < 2; l++) begin
-      ses_eq[l]       = head_session[l] == expected_session;
-      ses_lt[l]       = head_session[l] <  expected_session;
-      seq_eq[l]       = head_seq[l] == expected_seq;
-      seq_lt[l]       = head_seq[l] <  expected_seq;
-      other_ses_eq[l] = head_session[l] == head_session[1-l];
-      other_ses_lt[l] = head_session[l] <  head_session[1-l];
-      other_seq_eq[l] = head_seq[l] == head_next[1-l];
-      other_seq_lt[l] = head_seq[l] <  head_next[1-l];
+      next_session[l] = head_valid[l] ? head_session[l] : in_desc[l].session;
+      next_seq[l]     = head_valid[l] ? head_seq[l]     : in_desc[l].seq;
     end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      early_ses_eq[l] <= next_session[l] == expected_session;
+      early_ses_lt[l] <= next_session[l] <  expected_session;
+      early_seq_eq[l] <= next_seq[l] == expected_seq;
+      early_seq_lt[l] <= next_seq[l] <  expected_seq;
+      other_ses_eq[l] <= next_session[l] == head_session[1-l];
+      other_ses_lt[l] <= next_session[l] <  head_session[1-l];
+      other_seq_eq[l] <= next_seq[l] == head_next[1-l];
+      other_seq_lt[l] <= next_seq[l] <  head_next[1-l];
+    end
+    update_late <= {2{!rst && update}};
+  end
+
+  always_comb
+    for (int l = 0; l < 2; l++) begin
+      ses_eq[l] = update_late[l] ? other_ses_eq[l] : early_ses_eq[l];
+      ses_lt[l] = update_late[l] ? other_ses_lt[l] : early_ses_lt[l];
+      seq_eq[l] = update_late[l] ? other_seq_eq[l] : early_seq_eq[l];
+      seq_lt[l] = update_late[l] ? other_seq_lt[l] : early_seq_lt[l];
+    end
+
+  // head order, needed also for a head just loaded
+  assign low_ses_lt = head_session[0] <  head_session[1];
+  assign low_ses_eq = head_session[0] == head_session[1];
+  assign low_seq_lt = head_seq[0] <  head_next[1];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -216,7 +283,7 @@ module mdf_arbiter
       cls_ahead[l]   <= valid && known && ((!s_lt && !s_eq) || (s_eq && !q_eq && !q_lt));
       cls_session[l] <= known && !s_lt && !s_eq;
     end
-    a_low <= other_ses_lt[0] || (other_ses_eq[0] && other_seq_lt[0]);
+    a_low <= low_ses_lt || (low_ses_eq && low_seq_lt);
   end
 
   // EXPECTED NUMBER
@@ -227,8 +294,8 @@ module mdf_arbiter
       expected_seq     <= '0;
     end else if (update) begin
       expected_valid   <= 1'b1;
-      expected_session <= head_session[x];
-      expected_seq     <= head_next[x];
+      expected_session <= head_session[x_update];
+      expected_seq     <= head_next[x_update];
     end
   end
 
@@ -238,7 +305,7 @@ module mdf_arbiter
     for (int l = 0; l < 2; l++) begin
       if (rst)
         line_state[l] <= DOWN;
-      else if (!line_up[l] && !head_valid[l] && !desc_valid[l])
+      else if (!line_up[l] && !head_valid[l] && !in_valid[l] && !desc_valid[l])
         line_state[l] <= DOWN;
       else if (down[l])
         line_state[l] <= live[1-l] ? REJOINING : LIVE;
@@ -251,11 +318,14 @@ module mdf_arbiter
   // The resync counter restarts on any take or live hold, so it only runs out while
   // the live lines deliver nothing but messages behind the expected number. The count
   // restarts a cycle late, off the decision path, and the expiry flag is held clear
-  // for both cycles.
-  logic resync_clear, resync_clear_late, resync_reach;
+  // for both cycles. In the cycle after a decision the flag comes from resync_zero,
+  // so the decision does not reach the flag register.
+  logic resync_clear, resync_hold_clear, resync_clear_late, resync_reach;
 
-  assign resync_clear = update || (live[0] && ahead[0]) || (live[1] && ahead[1]);
-  assign resync_reach = resync_count == '1 || resync_count + 24'd1 >= cfg.resync_timeout;
+  assign resync_hold_clear = (live[0] && ahead[0]) || (live[1] && ahead[1]);
+  assign resync_clear      = update || resync_hold_clear;
+  assign resync_expired    = update_late[0] ? resync_zero : resync_held;
+  assign resync_reach      = resync_count == '1 || resync_count + 24'd1 >= cfg.resync_timeout;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -274,32 +344,36 @@ module mdf_arbiter
     if (rst) begin
       resync_count      <= '0;
       resync_clear_late <= 1'b0;
-      resync_expired    <= 1'b0;
+      resync_held       <= 1'b0;
+      resync_zero       <= 1'b0;
     end else begin
       resync_clear_late <= resync_clear;
       if (resync_clear_late)
         resync_count <= '0;
       else if (resync_count != '1)
         resync_count <= resync_count + 24'd1;
-      resync_expired <= (resync_clear || resync_clear_late) ? cfg.resync_timeout == '0 : resync_reach;
+      resync_zero       <= cfg.resync_timeout == '0;
+      resync_held       <= (resync_hold_clear || resync_clear_late) ? cfg.resync_timeout == '0 : resync_reach;
     end
   end
 
   // COPY ENGINE
+  // The message fields follow a push by one cycle and are selected by the registered
+  // line. A taken head keeps its fields for that cycle because it reloads a cycle later.
   logic [8:0] read_addr;
 
   mdf_arb_copy copy (
     .clk            (clk),
     .rst            (rst),
     .push           (update),
-    .push_line      (x),
-    .push_addr      (head_addr[x]),
-    .push_end       (head_end[x]),
-    .push_last_word (head_last_word[x]),
-    .push_length    (head_length[x]),
-    .push_type      (head_type[x]),
-    .push_csum      (head_csum[x]),
-    .push_symbol    (head_symbol[x]),
+    .push_line      (count_line),
+    .push_addr      (head_addr[count_line]),
+    .push_end       (head_end[count_line]),
+    .push_last_word (head_last_word[count_line]),
+    .push_length    (head_length[count_line]),
+    .push_type      (head_type[count_line]),
+    .push_csum      (head_csum[count_line]),
+    .push_symbol    (head_symbol[x_update]),
     .room           (room),
     .lk_req_valid   (lk_req_valid),
     .lk_req_symbol  (lk_req_symbol),
@@ -374,11 +448,14 @@ module mdf_arbiter
   logic [63:0] log_first, log_to, log_span;
   logic [31:0] log_word;
 
+  // The log starts a cycle after the gap decision, from event_gap, to keep the decision
+  // off the log enables. The expected number of the decision cycle is kept until then,
+  // and no hold can end in that cycle because every class is clear after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       log_step <= 3'd0;
       log_busy <= 1'b0;
-    end else if (is_gap) begin
+    end else if (event_gap) begin
       log_step <= 3'd1;
       log_busy <= 1'b1;
     end else if (log_step == 3'd4) begin
@@ -387,11 +464,12 @@ module mdf_arbiter
     end else if (log_busy)
       log_step <= log_step + 3'd1;
 
-    if (is_gap) begin
+    if (!log_busy && !event_gap) begin
       log_session <= expected_session;
       log_first   <= expected_seq;
-      log_to      <= head_seq[x];
     end
+    if (event_gap)
+      log_to <= head_seq[count_line];
 
     // the count saturates, so a jumped number never logs a small gap
     if (log_step == 3'd1)
@@ -417,7 +495,7 @@ module mdf_arbiter
 
   // COUNTERS AND EVENTS
   // Counted a cycle after the decision to keep the counter enables off its path.
-  logic       count_take, count_dup, count_stale, count_flush, count_line;
+  logic       count_take, count_dup, count_stale, count_flush;
 
   always_ff @(posedge clk) begin
     if (rst) begin
