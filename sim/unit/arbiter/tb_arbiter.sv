@@ -517,6 +517,28 @@ module tb_arbiter;
     expect_equal("B state", line_state[1], 2);
     finish();
 
+    // A jump on A is taken as a gap, B then delivers only duplicates, and RESYNC_TIMEOUT
+    // passes in silence. An expected message on B and a duplicate on A then arrive in the
+    // same cycle. The take restarts the timer, so the duplicate is dropped and no
+    // resynchronization is counted.
+    begin
+      int base;
+      start("take and duplicate together after the resync timeout");
+      base = cycle;
+      for (int i = 0; i < 3; i++) send(0, base + 20 * i, 32'd1, 64'(i));
+      send(0, base + 60, 32'd1, 64'd1000);
+      for (int i = 3; i < 10; i++) send(1, base + 100 + 20 * i, 32'd1, 64'(i));
+      send(1, base + 900, 32'd1, 64'd1001);
+      send(0, base + 900, 32'd1, 64'd3);
+      run(1100);
+      check_stream();
+      expect_equal("resyncs", counters[2], 0);
+      expect_equal("gaps", counters[0], 1);
+      expect_equal("expected sequence", expected_seq, 1002);
+      expect_equal("messages sent", seen.size(), 5);
+      finish();
+    end
+
     // Mixed lengths back to back from both lines, with the copy queue filling up.
     start("128-byte messages back to back");
     for (int i = 0; i < 30; i++) begin

@@ -10,10 +10,10 @@ make -C model
 
 | model | states | rules fired | wall time | result |
 |---|---|---|---|---|
-| arb_messages.m | 3,762,258 | 16,232,342 | 20.9 s | no error, liveness proved |
-| arb_pipeline.m | 23,343,062 | 107,939,646 | 27.9 s | no error, no deadlock |
+| arb_messages.m | 3,762,258 | 16,232,342 | 28.2 s | no error, liveness proved |
+| arb_pipeline.m | 23,071,038 | 106,404,518 | 43.5 s | no error, no deadlock |
 
-These runs are of the models as they stand, on the arbitration rules in the specification and on the RTL pipeline as built. The make run took 56 s of wall time and 8 min 26 s of CPU time, so a single-threaded host would come close to the 300 s limit on the pipeline model.
+These runs are of the models at commit ca19ec7, on the arbitration rules in the specification and on the RTL pipeline as built, where the gap log starts a cycle after the hold end. The make run took 85 s of wall time and 9 min 39 s of CPU time on 15 threads, so a single-threaded host would come close to the 300 s limit on the pipeline model.
 
 ## Runs on the rules as first committed
 
