@@ -135,33 +135,39 @@ module mdf_clocks #(
   // RESET COPIES
   // One registered copy per unit keeps every reset net local to its unit. The copies are one
   // stage behind the synchronizer, so they assert together and release in the same cycle.
-  // Synthesis keeps them apart by their name (rst_copy).
-  logic                   core_rst_copy_ff;
-  logic                   tx_rst_copy_ff;
-  logic [CORE_COPIES-1:0] core_rst_copy_unit;
-  logic [TX_COPIES-1:0]   tx_rst_copy_unit;
+  // Each is its own flip-flop so that synthesis, which keeps them by their name (rst_copy),
+  // cannot fold them into one.
+  logic core_rst_copy_ff, tx_rst_copy_ff;
 
   always_ff @(posedge core_clk or posedge clock_fault)
-    if (clock_fault) begin
-      core_rst_copy_ff   <= 1'b1;
-      core_rst_copy_unit <= '1;
-    end else begin
-      core_rst_copy_ff   <= core_rst_sync;
-      core_rst_copy_unit <= {CORE_COPIES{core_rst_sync}};
-    end
+    if (clock_fault) core_rst_copy_ff <= 1'b1;
+    else             core_rst_copy_ff <= core_rst_sync;
 
   always_ff @(posedge tx_clk or posedge clock_fault)
-    if (clock_fault) begin
-      tx_rst_copy_ff   <= 1'b1;
-      tx_rst_copy_unit <= '1;
-    end else begin
-      tx_rst_copy_ff   <= tx_rst_sync;
-      tx_rst_copy_unit <= {TX_COPIES{tx_rst_sync}};
-    end
+    if (clock_fault) tx_rst_copy_ff <= 1'b1;
+    else             tx_rst_copy_ff <= tx_rst_sync;
 
-  assign core_rst      = core_rst_copy_ff;
-  assign tx_rst        = tx_rst_copy_ff;
-  assign core_rst_copy = core_rst_copy_unit;
-  assign tx_rst_copy   = tx_rst_copy_unit;
+  for (genvar copy = 0; copy < CORE_COPIES; copy++) begin : g_core_copy
+    logic rst_copy_ff;
+
+    always_ff @(posedge core_clk or posedge clock_fault)
+      if (clock_fault) rst_copy_ff <= 1'b1;
+      else             rst_copy_ff <= core_rst_sync;
+
+    assign core_rst_copy[copy] = rst_copy_ff;
+  end
+
+  for (genvar copy = 0; copy < TX_COPIES; copy++) begin : g_tx_copy
+    logic rst_copy_ff;
+
+    always_ff @(posedge tx_clk or posedge clock_fault)
+      if (clock_fault) rst_copy_ff <= 1'b1;
+      else             rst_copy_ff <= tx_rst_sync;
+
+    assign tx_rst_copy[copy] = rst_copy_ff;
+  end
+
+  assign core_rst = core_rst_copy_ff;
+  assign tx_rst   = tx_rst_copy_ff;
 
 endmodule
