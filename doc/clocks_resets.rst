@@ -16,7 +16,7 @@ core_clk           PLL CLKOS2                      100 MHz               EHXPLL_
 feed rx clocks     feed PHY RXC                    125 MHz +/- 100 ppm   N6, K4 (PCLKT7_0, PCLKT7_1)
 subscriber rx      subscriber PHY RXC              125 MHz at 1000 Mb/s  banks 6, 2 and 3
 qspi_sclk          BMC                             up to 25 MHz          D13 (PCLKT1_0)
-MDC                core_clk, enable every 40       2.5 MHz               registered output, no net
+MDC                core_clk, enable every 42       2.38 MHz              registered output, no net
 =================  ==============================  ====================  ==========================
 
 We set the PLL by hand, because ecppll picks a 625 MHz VCO and gives 104.2 MHz for the core. The figures are those in rtl/clock/mdf_clocks.sv.

@@ -106,7 +106,7 @@ CS_N high to qspi_io released                       12 ns
 
 The BMC must sample read data with at most 5 ns of setup at 25 MHz, with up to 0.5 ns of board delay on SCLK and on the data. A slower SCLK adds half of the extra period to that margin. The I/O timing budget derives these figures.
 
-MDIO follows IEEE 802.3 clause 22. MDC runs at 2.5 MHz from the core clock, the unit changes MDIO 200 ns after a rising MDC edge, and it samples read data at the next rising edge, 400 ns after the one that released the bus to the PHY.
+MDIO follows IEEE 802.3 clause 22. MDC runs at 2.38 MHz (core clock / 42), the unit changes MDIO 210 ns after a rising MDC edge, and it samples read data at the next rising edge, 420 ns after the one that released the bus to the PHY.
 
 Register map
 ------------

@@ -106,9 +106,9 @@ The read after the address has 8 dummy cycles, 320 ns. The request needs at most
 MDIO
 ----
 
-MDC is a registered output at 2.5 MHz from a core_clk enable every 40 cycles. The unit changes MDIO 200 ns after a rising MDC edge, which gives about 195 ns of setup and hold at the PHY against 10 ns each in IEEE 802.3 clause 22.3.4. A PHY drives read data within 300 ns of the rising MDC edge, and the unit samples it through two flops at the next rising edge, 400 ns later, so the margin is about 90 ns.
+MDC is a registered output at 2.38 MHz, 42 core cycles per period. The unit changes MDIO 210 ns after a rising MDC edge, which gives about 205 ns of setup and hold at the PHY against 10 ns each in IEEE 802.3 clause 22.3.4. A PHY drives read data within 300 ns of the rising MDC edge, and the unit samples it through two flops at the next rising edge, 420 ns later, so the margin is about 100 ns.
 
-The MDC period is 40 core cycles, 400 ns, which is exactly the clause 22 minimum. With the reference 100 ppm fast the period is 399.96 ns, 40 ps below the minimum. An enable every 41 cycles (2.44 MHz) meets the minimum at every reference frequency. The 40-cycle divider is therefore an open finding.
+The MDC period is 42 core cycles, 420 ns, against the clause 22 minimum of 400 ns. A period of 40 cycles would be exactly the minimum and 40 ps short with the reference 100 ppm fast, so 42 cycles are used.
 
 What was run
 ------------

@@ -18,7 +18,7 @@ module mdf_mdio (
   output logic [1:0]  mdio_oe
 );
 
-  localparam int HALF_PERIOD = 20;                // MDC at core clock / 40
+  localparam int HALF_PERIOD = 21;                // MDC at core clock / 42, 420 ns
   localparam int FRAME_BITS  = 64;
   localparam int TURNAROUND  = 46;                // first bit the PHY owns on a read
 
