@@ -170,12 +170,20 @@ sim-quick:
 # Unit testbenches, one folder each, every one exits non-zero on a failure.
 UNITS := arbiter host lookup parser periphery repack
 
+# The benches run side by side, and each one's log is shown when it fails.
 unit:
+	@mkdir -p $(BUILD)
 	@for unit in $(UNITS); do \
-	  echo "unit: $$unit"; \
-	  BUILD=$(abspath $(BUILD)) bash sim/unit/$$unit/run.sh > $(BUILD)/unit-$$unit.log 2>&1 \
-	    || { tail -20 $(BUILD)/unit-$$unit.log; echo "unit: $$unit failed"; exit 1; }; \
-	done; echo "unit: $(words $(UNITS)) passed, 0 failed"
+	  ( BUILD=$(abspath $(BUILD)) bash sim/unit/$$unit/run.sh > $(BUILD)/unit-$$unit.log 2>&1; \
+	    echo $$? > $(BUILD)/unit-$$unit.rc ) & \
+	done; wait; \
+	failed=0; \
+	for unit in $(UNITS); do \
+	  if [ "$$(cat $(BUILD)/unit-$$unit.rc)" = 0 ]; then echo "PASS unit $$unit"; \
+	  else tail -20 $(BUILD)/unit-$$unit.log; echo "FAIL unit $$unit"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "unit: $$(( $(words $(UNITS)) - failed )) passed, $$failed failed"; \
+	[ $$failed = 0 ]
 
 sim-full:
 	$(call need,sim/tb/build.sh sim/tb/run_cases.py)
@@ -229,6 +237,7 @@ ci:
 	$(MAKE) --no-print-directory check-pins
 	$(MAKE) --no-print-directory flow-check
 	$(MAKE) --no-print-directory sim
+	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory pack
 	$(MAKE) --no-print-directory mutation-check
 

@@ -1,0 +1,74 @@
+# bandsaw-mdf
+
+The production image of the market-data fanout unit on an LFE5U-85F, speed grade 7, CABGA554. Two redundant gigabit RGMII feeds of IPv4/UDP multicast in our normalized message format come in. The unit keeps the first good copy of every message, looks its symbol up in an 8,192-instrument table that the BMC edits over QSPI while traffic runs, and repacks it into UDP frames with rebuilt headers and a per-subscriber sequence number on eight RGMII ports. The design is SystemVerilog, synthesized with Yosys (read_slang, synth_ecp5) and placed and routed with nextpnr-ecp5.
+
+## Documents
+
+| document | contents |
+|---|---|
+| doc/specification.rst | formats, hashes, arbitration, frames and drops, rates, latency, buffers, line loss, resets |
+| doc/interface.rst | top-level ports and pins, QSPI transfers, register map, outcomes where requests meet |
+| doc/pins.rst | the frozen pin and bank plan |
+| doc/clocks_resets.rst | clocks, PLL settings, clock crossings, reset domains |
+| doc/io_timing.rst | RGMII, QSPI and MDIO timing budgets |
+| doc/arbitration_models.rst | the Murphi models of the A/B arbitration and what they found |
+| doc/design_review.rst | the review findings, their fixes and the tests that cover them |
+| runs/ | tool figures and a record of each run that decided something |
+
+## Build and test
+
+The test command is `make ci`, which `.ci/run` calls. It runs the flow self-tests, lint (Verilator and read_slang), the pin check, the flow option check, the short testbench cases, the unit testbenches, synthesis, pack and the planted-bug check.
+
+| target | what it does |
+|---|---|
+| `make ci` | the CI run above |
+| `make sim`, `make sim-full`, `make unit` | short and full-length testbench cases (sim/tb/README.md), unit testbenches |
+| `make coverage` | every case with line coverage, fails below 90% of rtl/ lines |
+| `make model` | both Murphi models with rumur, each limited to 300 s |
+| `make synth`, `make pack`, `make pnr`, `make bit` | synthesis, pack, place and route of seed 1 with the timing check, bitstream |
+| `make pnr-seeds` | seeds 1 to 4 side by side, the committed seed and one other must pass |
+| `make ooc-all` | each core unit and MAC placed and routed alone |
+| `make netlist-smoke`, `make icarus-4state` | the smoke case on the synthesized netlist, a four-state Icarus run of it |
+| `make release` | everything above from a clean checkout, with a summary in runs/ |
+
+build/ may be a link to a folder under /var/cache. A stage is redone when the content of its inputs changes.
+
+## Pinout
+
+The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is checked against the CABGA554 package database and the top-level ports by `make check-pins`.
+
+## Status
+
+Figures come from the runs named in runs/, on the commits given there (the latest is 7c5f27b). What is met and what is open:
+
+| item | state | figure, run |
+|---|---|---|
+| pin and bank plan, frozen | met | 137 port bits, 22 of 22 pin check cases (`make check-pins`) |
+| A/B arbitration models | met | 3.76 million and 23.3 million states, 21 s and 28 s, no error (runs/model.md) |
+| short testbench cases against the reference model | met | 41 passed, 0 failed (`make sim`), plus 6 unit testbenches (`make unit`) |
+| rates at full length | met | 4.93 million messages/s on each line and each of 8 ports with 24-byte messages, no drops (runs/coverage.md) |
+| 1 us limit on frames completed by a message | met in simulation | 961 ns worst with a held message (s1_filler_copy), 402 ns without a hold (runs/coverage.md) |
+| line coverage of rtl/ | met | 96.8%, 2,010 of 2,077 lines, at 7c5f27b (runs/coverage.md) |
+| planted bugs | met | 6 of 6 caught (`make mutation-check`) |
+| whole design synthesized and packed | met | 40,113 LUT4 with carry, 31,109 flip-flops, 115 block RAMs |
+| core_clk 100 MHz, tx_clk 125 MHz on the full device | open | 73.8 and 122.2 MHz on seed 1 before the reset and copy engine fixes (runs/pnr_first_full.md) |
+| units out of context at a third above their clocks | partly met | see known issues |
+
+## Known issues
+
+Missed targets, failing checks and unbuilt parts, with the reason for each.
+
+1. Timing closure on the full device is open. The first run (runs/pnr_first_full.md, commit 0ce0c9f, seed 1) reached 73.8 MHz on core_clk and 122.2 MHz on tx_clk against 100 and 125. Per-unit reset copies raised core_clk to 84.4 MHz but tx_clk fell to 114.4 MHz, because synthesis folded the copies into one flip-flop (fixed in 7c5f27b). The copy engine, the worst core path in both runs, was pipelined in ca19ec7. The run of 7c5f27b on four seeds is recorded in runs/pnr_seeds.md.
+2. Out-of-context targets of a third above the clock. The arbiter reaches 125.4, 145.0, 132.5 and 144.5 MHz on seeds 1 to 4 against 133 (its decision logic is the limit). The transmit side of a repack reaches 155.2 to 165.0 MHz against 166, limited by the block RAM clock-to-output, because Yosys maps DP16KD without its output register. The parser passes all four seeds with as little as 0.08 ns of slack. The lookup, the RX MAC and the repack core side pass.
+3. The RGMII receive budget closes with about 50 ps per side on assumed figures (clock network delay, DELAYG tap of 25 ps), and no timer checks the RGMII windows (doc/io_timing.rst). The PLL phase settings assume that CPHASE = DIV - 1 is zero phase, and the simulation model makes the same assumption, so simulation cannot catch it.
+4. The clock crossings are listed and synchronized (doc/clocks_resets.rst), but their routed delays are not yet checked against their bounds by any script.
+5. LUT use is above the estimates in the host bus (about 4,800 against 2,500, mostly the flat read multiplexer over the counters), in each repack unit (about 3,190 against 1,500) and in the link monitor (about 600 against 500). The whole design stays below the 48,000 estimate.
+6. FLUSH_TIMEOUT resets to 1,000 cycles, below the 1,197-cycle fill time of a full frame at full load of 24-byte messages, so with the reset value a port falls 1.1% behind and drops about 1% of messages after its ring margin is used. The host must set at least 1,200 cycles for drop-free full load.
+7. The power-on reset lasts 41 us, shorter than typical PHYs need, so the board or the BMC (through PHY_RESET) must hold the PHYs longer. QSPI read data has about 0.55 ns of margin at 25 MHz.
+8. A 1 us stop of the reference clock stretches the link monitor's frequency window, and both feed lines are reset for another 100 us about 72 us later.
+9. A line that rejoins ahead of the live line at full rate with 24-byte messages flushes one message per gap timeout and takes long to become live (85 messages in case b_clock_fail_rejoin). No message is lost.
+10. Two message errors in one packet, one on each line, lose every message after the later one (review finding S7). This is left as is because it needs two errors in one packet.
+11. GAP_TIMEOUT 0 acts as 1. A read burst prefetches the word after its last, so a burst ending just before a _HI register latches its _LO half again. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
+12. The testbench reads five internal nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up) to time reset-boundary accesses. It checks statistics for the first 16 instruments only, latency only on frames completed on an idle port, and full runs cover 2 to 4 ms of traffic, short of the 8.5 ms after which the worst packing loss would exhaust a ring.
+13. The transmit reset alone is not reachable from the pins, so it is tested only together with the core reset.
+14. The netlist smoke case and the four-state Icarus run are recorded in runs/netlist_runs.md. The four-state bench has not been seen to fail on a bad input.
