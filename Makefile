@@ -33,7 +33,7 @@ TB_CASES  := $(PYTHON) sim/tb/run_cases.py --cases tests/cases
 
 need = @for file in $(1); do test -e $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
-.PHONY: unit sim-quick all lint lint-verilator lint-slang synth pack pnr pnr-seeds placement bit timing-check ooc-all \
+.PHONY: fourstate-selftest unit sim-quick all lint lint-verilator lint-slang synth pack pnr pnr-seeds placement bit timing-check ooc-all \
         model check-pins sim sim-full coverage netlist-smoke icarus-4state flow-check \
         flow-selftest mutation-check ci release clean
 
@@ -233,6 +233,7 @@ mutation-check:
 # CI AND RELEASE
 ci:
 	$(MAKE) --no-print-directory flow-selftest
+	$(MAKE) --no-print-directory fourstate-selftest
 	$(MAKE) --no-print-directory lint
 	$(MAKE) --no-print-directory check-pins
 	$(MAKE) --no-print-directory flow-check
@@ -240,6 +241,16 @@ ci:
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory pack
 	$(MAKE) --no-print-directory mutation-check
+
+# The four-state bench must reject a top level with an undriven control output.
+fourstate-selftest:
+	@mkdir -p $(BUILD)/fourstate-selftest
+	iverilog -g2012 -o $(BUILD)/fourstate-selftest/tb.vvp -s tb_fourstate \
+	  sim/fourstate/tb_fourstate.sv tests/cases/fourstate/unknown_tx_ctl_top.sv
+	vvp -n $(BUILD)/fourstate-selftest/tb.vvp > $(BUILD)/fourstate-selftest/run.log
+	@grep -q "fourstate: FAIL" $(BUILD)/fourstate-selftest/run.log \
+	  && echo "fourstate-selftest: the unknown TX_CTL was caught" \
+	  || { echo "fourstate-selftest: the bench passed a top level with an unknown output"; exit 1; }
 
 release:
 	@git diff --quiet HEAD && test -z "$$(git status --porcelain --untracked-files=normal)" || \

@@ -85,9 +85,12 @@ module tb_top (
 
   assign probe_sys_rst     = dut.sys_rst;
   assign probe_core_rst    = dut.core_rst;
-  assign probe_tx_rst      = dut.tx_rst;
 
 `ifdef TB_NETLIST
+  // Synthesis removes tx_rst, which only the testbench reads. Both resets come from the same
+  // clock fault, and the smoke case has no reset after start-up.
+  assign probe_tx_rst      = dut.core_rst;
+
   // The netlist keeps no name for the line state, so both lines count as up 220 us after
   // the core reset ends, which is later than the receive clock qualification.
   logic [12:0] settle = '0;
@@ -99,6 +102,7 @@ module tb_top (
   assign probe_feed_rx_rst = {2{dut.sys_rst}};
   assign probe_line_up     = settle == 13'd5500 ? 2'b11 : 2'b00;
 `else
+  assign probe_tx_rst      = dut.tx_rst;
   assign probe_feed_rx_rst = dut.feed_rx_rst;
   assign probe_line_up     = dut.line_up;
 `endif
