@@ -107,7 +107,7 @@ package mdf_pkg;
     logic [23:0] resync_timeout;          // core cycles
   } arb_cfg_t;
 
-  localparam int GAP_TIMEOUT_CAP = 20;    // core cycles, derived in the specification
+  localparam int GAP_TIMEOUT_CAP = 20;    // core cycles, from the 1 us limit
 
   // HOST BUS, CORE SIDE
   typedef struct packed {

@@ -5,9 +5,9 @@ One `mdf_arbiter` with its copy engine was placed and routed alone at 133 MHz, a
 ## Commands
 
 ```
-make ooc-mdf_arbiter BUILD=build/A3/r5
-env OOC_CLOCKS=clk=133 syn/pnr.sh build/A3/r5/ooc/seedN --85k --package CABGA554 --speed 7 \
-  --out-of-context --placer static --json build/A3/r5/ooc/mdf_arbiter/mdf_arbiter.json \
+make ooc-mdf_arbiter BUILD=build/ooc-arbiter
+env OOC_CLOCKS=clk=133 syn/pnr.sh build/ooc-arbiter/ooc/seedN --85k --package CABGA554 --speed 7 \
+  --out-of-context --placer static --json build/ooc-arbiter/ooc/mdf_arbiter/mdf_arbiter.json \
   --pre-pack syn/ooc_clocks.py --seed N
 ```
 

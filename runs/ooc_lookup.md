@@ -6,9 +6,9 @@ The lookup was placed and routed alone at 133 MHz, a third above the 100 MHz cor
 
 ```
 yosys -p "read_slang rtl/mdf_pkg.sv rtl/lookup/mdf_lookup.sv --top mdf_lookup; \
-          synth_ecp5 -nowidelut -top mdf_lookup -json build/D/mdf_lookup.json; stat"
+          synth_ecp5 -nowidelut -top mdf_lookup -json build/ooc-lookup/mdf_lookup.json; stat"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-  --freq 133 --seed N --json build/D/mdf_lookup.json --log build/D/pnr_lookup_sN.log
+  --freq 133 --seed N --json build/ooc-lookup/mdf_lookup.json --log build/ooc-lookup/pnr_lookup_sN.log
 ```
 
 ## Result

@@ -4,9 +4,9 @@
 
 ```
 yosys -p "read_slang rtl/mdf_pkg.sv rtl/common/mdf_sync.sv rtl/repack/mdf_tx_mac.sv --top mdf_tx_mac; \
-  synth_ecp5 -nowidelut -top mdf_tx_mac -json build/K/mdf_tx_mac.json"
+  synth_ecp5 -nowidelut -top mdf_tx_mac -json build/ooc-tx-mac/mdf_tx_mac.json"
 OOC_CLOCKS="tx_clk=166" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-  --placer static --json build/K/mdf_tx_mac.json --pre-pack syn/ooc_clocks.py --seed 1
+  --placer static --json build/ooc-tx-mac/mdf_tx_mac.json --pre-pack syn/ooc_clocks.py --seed 1
 ```
 
 ## Result
