@@ -50,15 +50,15 @@ Figures come from the runs named in runs/, on the commits given there (the lates
 | 1 us limit on frames completed by a message | met in simulation | 961 ns worst with a held message (s1_filler_copy), 402 ns without a hold (runs/coverage.md) |
 | line coverage of rtl/ | met | 96.8%, 2,010 of 2,077 lines, at 7c5f27b (runs/coverage.md) |
 | planted bugs | met | 6 of 6 caught (`make mutation-check`) |
-| whole design synthesized and packed | met | 40,113 LUT4 with carry, 31,109 flip-flops, 115 block RAMs |
-| core_clk 100 MHz, tx_clk 125 MHz on the full device | open | 73.8 and 122.2 MHz on seed 1 before the reset and copy engine fixes (runs/pnr_first_full.md) |
+| whole design synthesized, placed and routed | met | 42,831 of 83,640 logic cells, 31,665 flip-flops, 115 of 208 block RAMs, 15 global clocks (runs/pnr_seeds.md), floorplan in doc/floorplan.rst |
+| every clock met on the full device, hold too, on four seeds | not met | core_clk 89.81 to 94.55 MHz against 100 on seeds 1 to 4, every other clock and hold met (runs/pnr_seeds.md) |
 | units out of context at a third above their clocks | partly met | see known issues |
 
 ## Known issues
 
 Missed targets, failing checks and unbuilt parts, with the reason for each.
 
-1. Timing closure on the full device is open. The first run (runs/pnr_first_full.md, commit 0ce0c9f, seed 1) reached 73.8 MHz on core_clk and 122.2 MHz on tx_clk against 100 and 125. Per-unit reset copies raised core_clk to 84.4 MHz but tx_clk fell to 114.4 MHz, because synthesis folded the copies into one flip-flop (fixed in 7c5f27b). The copy engine, the worst core path in both runs, was pipelined in ca19ec7. The run of 7c5f27b on four seeds is recorded in runs/pnr_seeds.md.
+1. core_clk misses 100 MHz on the full device, at best 94.55 MHz (seed 4 of commit 7c5f27b, runs/pnr_seeds.md), and on every one of the four seeds (89.81 to 94.55 MHz), so the sign-off rule of the committed seed and one other is not met. Every other clock passes on all four seeds with hold clean, tx_clk at 128.87 to 147.23 MHz. Three fixes were tried: per-unit reset copies, a registered copy engine in the arbiter, and the reset copies as separate flip-flops, which took core_clk from 73.8 through 84.4 to 94.55 MHz. The remaining worst paths are long routes inside units that the placer spread across the die (the repack's first-beat decision, the host settings into each repack, the link monitor), and the next steps are region constraints, registered settings at each port and a two-cycle first-beat decision.
 2. Out-of-context targets of a third above the clock. The arbiter reaches 125.4, 145.0, 132.5 and 144.5 MHz on seeds 1 to 4 against 133 (its decision logic is the limit). The transmit side of a repack reaches 155.2 to 165.0 MHz against 166, limited by the block RAM clock-to-output, because Yosys maps DP16KD without its output register. The parser passes all four seeds with as little as 0.08 ns of slack. The lookup, the RX MAC and the repack core side pass.
 3. The RGMII receive budget closes with about 50 ps per side on assumed figures (clock network delay, DELAYG tap of 25 ps), and no timer checks the RGMII windows (doc/io_timing.rst). The PLL phase settings assume that CPHASE = DIV - 1 is zero phase, and the simulation model makes the same assumption, so simulation cannot catch it.
 4. The clock crossings are listed and synchronized (doc/clocks_resets.rst), but their routed delays are not yet checked against their bounds by any script.
@@ -71,4 +71,5 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 11. GAP_TIMEOUT 0 acts as 1. A read burst prefetches the word after its last, so a burst ending just before a _HI register latches its _LO half again. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
 12. The testbench reads five internal nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up) to time reset-boundary accesses. It checks statistics for the first 16 instruments only, latency only on frames completed on an idle port, and full runs cover 2 to 4 ms of traffic, short of the 8.5 ms after which the worst packing loss would exhaust a ring.
 13. The transmit reset alone is not reachable from the pins, so it is tested only together with the core reset.
-14. The netlist smoke case and the four-state Icarus run are recorded in runs/netlist_runs.md. The four-state bench has not been seen to fail on a bad input.
+14. The netlist smoke case passed on the netlist of 7c5f27b (runs/netlist_runs.md). The four-state Icarus run on that netlist is recorded in the same file.
+15. The bitstream packs through `make bit` only after a run meets timing, so no bitstream has been packed from the full design yet. A release run (`make release`) from a clean checkout has not been run as one target, and its steps were run one by one as recorded in runs/.
