@@ -72,4 +72,4 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 12. The testbench reads five internal nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up) to time reset-boundary accesses. It checks statistics for the first 16 instruments only, latency only on frames completed on an idle port, and full runs cover 2 to 4 ms of traffic, short of the 8.5 ms after which the worst packing loss would exhaust a ring.
 13. The transmit reset alone is not reachable from the pins, so it is tested only together with the core reset.
 14. The netlist smoke case passed on the netlist of 7c5f27b (runs/netlist_runs.md). The four-state Icarus run on that netlist is recorded in the same file.
-15. The bitstream packs through `make bit` only after a run meets timing, so no bitstream has been packed from the full design yet. A release run (`make release`) from a clean checkout has not been run as one target, and its steps were run one by one as recorded in runs/.
+15. `make bit` packs a bitstream only after a run meets timing, so it has not run on the full design. ecppack --compress was run by hand on the routed configuration of seed 4 (runs/pnr_seeds.md) and packed it into a 1.2 MB bitstream in 6 s. A release run (`make release`) from a clean checkout has not been run as one target, and its steps were run one by one as recorded in runs/.

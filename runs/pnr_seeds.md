@@ -56,4 +56,6 @@ Three different fixes have now been tried (reset copies, registered copy engine,
 - a register on the settings that enter each repack and on the link monitor's outputs, since both cross the die;
 - the repack's first-beat decision split over two cycles, which the close-at-first-beat latency can afford (about 10 ns against the 42 ns margin of the worst held case).
 
+`ecppack --compress build/pnr/seed4/mdf_top.config` packed the routed configuration of seed 4 into a 1,248,417-byte bitstream in 6 s, by hand, because `make bit` waits for a run that meets timing. The bitstream is not kept.
+
 runs/placement_seed1.png is the placement of seed 1, made by scripts/placement_png.sh from nextpnr's placed SVG.
