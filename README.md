@@ -44,15 +44,17 @@ Figures come from the runs named in runs/, on the commits given there (the lates
 | item | state | figure, run |
 |---|---|---|
 | pin and bank plan, frozen | met | 137 port bits, 22 of 22 pin check cases (`make check-pins`) |
-| A/B arbitration models | met | 3.76 million and 23.3 million states, 21 s and 28 s, no error (runs/model.md) |
+| A/B arbitration models | met | 3.76 million and 23.1 million states, 28 s and 44 s, no error, at ca19ec7 (runs/model.md) |
 | short testbench cases against the reference model | met | 41 passed, 0 failed (`make sim`), plus 6 unit testbenches (`make unit`) |
 | rates at full length | met | 4.93 million messages/s on each line and each of 8 ports with 24-byte messages, no drops (runs/coverage.md) |
 | 1 us limit on frames completed by a message | met in simulation | 961 ns worst with a held message (s1_filler_copy), 402 ns without a hold (runs/coverage.md) |
 | line coverage of rtl/ | met | 96.8%, 2,010 of 2,077 lines, at 7c5f27b (runs/coverage.md) |
-| planted bugs | met | 6 of 6 caught (`make mutation-check`) |
+| planted bugs | met | 6 of 6 caught (`make mutation-check`, in CI at 112a75d) |
 | whole design synthesized, placed and routed | met | 42,831 of 83,640 logic cells, 31,665 flip-flops, 115 of 208 block RAMs, 15 global clocks (runs/pnr_seeds.md), floorplan in doc/floorplan.rst |
 | every clock met on the full device, hold too, on four seeds | not met | core_clk 89.81 to 94.55 MHz against 100 on seeds 1 to 4, every other clock and hold met (runs/pnr_seeds.md) |
 | units out of context at a third above their clocks | partly met | see known issues |
+| smoke case on the synthesized netlist, four-state run with no unknown control output | met | both at 7c5f27b (runs/netlist_runs.md) |
+| CI from a clean clone with an empty HOME | met | 17 min 29 s at 112a75d |
 
 ## Known issues
 
@@ -71,5 +73,4 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 11. GAP_TIMEOUT 0 acts as 1. A read burst prefetches the word after its last, so a burst ending just before a _HI register latches its _LO half again. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
 12. The testbench reads five internal nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up) to time reset-boundary accesses. It checks statistics for the first 16 instruments only, latency only on frames completed on an idle port, and full runs cover 2 to 4 ms of traffic, short of the 8.5 ms after which the worst packing loss would exhaust a ring.
 13. The transmit reset alone is not reachable from the pins, so it is tested only together with the core reset.
-14. The netlist smoke case passed on the netlist of 7c5f27b (runs/netlist_runs.md). The four-state Icarus run on that netlist is recorded in the same file.
-15. `make bit` packs a bitstream only after a run meets timing, so it has not run on the full design. ecppack --compress was run by hand on the routed configuration of seed 4 (runs/pnr_seeds.md) and packed it into a 1.2 MB bitstream in 6 s. A release run (`make release`) from a clean checkout has not been run as one target, and its steps were run one by one as recorded in runs/.
+14. `make bit` packs a bitstream only after a run meets timing, so it has not run on the full design. ecppack --compress was run by hand on the routed configuration of seed 4 (runs/pnr_seeds.md) and packed it into a 1.2 MB bitstream in 6 s. A release run (`make release`) from a clean checkout has not been run as one target, and its steps were run one by one as recorded in runs/.

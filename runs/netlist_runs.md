@@ -23,4 +23,10 @@ The build and run took 19 min 49 s of wall time, most of it the Verilator build 
 make icarus-4state
 ```
 
-The four-state run had not finished when this record was written, after more than 20 minutes of Icarus time on the flat netlist with the place and route runs sharing the machine. An earlier run passed on a netlist of the partly built design (1,000 samples of 32 control outputs, none unknown after reset). The bench itself fails on a stand-in top level with one undriven TX_CTL (make fourstate-selftest, part of make ci).
+Icarus ran the flat netlist four-state with Yosys's cell models for 95.7 us of reset and idle time, and sampled the 32 control outputs (host_irq, TXC, TX_CTL, the PHY resets, MDC, qspi_io and mdio) after reset:
+
+```
+fourstate: PASS, 1000 samples of 32 control outputs known after reset
+```
+
+The compile and run took about 50 minutes of wall time with the place and route runs sharing the machine. The bench fails on a stand-in top level with one undriven TX_CTL (make fourstate-selftest, part of make ci).
