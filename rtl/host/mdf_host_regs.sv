@@ -390,9 +390,16 @@ module mdf_host_regs
   // These registers are reset only by the system reset, so a core reset keeps the settings.
   // Nothing writes them while the core is in reset, so their inputs equal their outputs when
   // the system reset is released at any time relative to the core clock.
+  //
+  // The MAX_PAYLOAD clamp is taken from access_wdata as wdata_q loads, so its compares sit
+  // beside the host and only a register reaches each port's copy, which still loads in the
+  // select cycle.
   logic [10:0] clamped_payload;
-  assign clamped_payload = wdata_q < 32'(MSG_MIN_BYTES) ? 11'(MSG_MIN_BYTES) :
-                           wdata_q > 32'(MAX_PAYLOAD)   ? 11'(MAX_PAYLOAD)   : wdata_q[10:0];
+
+  always_ff @(posedge clk)
+    if (state == IDLE && access_start)
+      clamped_payload <= access_wdata < 32'(MSG_MIN_BYTES) ? 11'(MSG_MIN_BYTES) :
+                         access_wdata > 32'(MAX_PAYLOAD)   ? 11'(MAX_PAYLOAD)   : access_wdata[10:0];
 
   logic [5:0] irq_events;
   assign irq_events = {event_sub_link, event_session, event_resync, event_line_up,

@@ -377,6 +377,16 @@ module tb_host;
     expect_equal("NEXT_SEQ_LO", got[7], port_next_seq[5][31:0]);
     expect_equal("PORT_STATUS", got[8], 32'(port_status[5]));
 
+    // MAX_PAYLOAD followed at once by APPLY, clamped and not
+    write_word(24'h001218, 32'd3);
+    write_word(24'h000018, 32'h0000_0004);
+    #200;
+    expect_equal("port 2 clamp applied at once", 32'(port_cfg[2].max_payload), 32'd24);
+    write_word(24'h001218, 32'd700);
+    write_word(24'h000018, 32'h0000_0004);
+    #200;
+    expect_equal("port 2 payload applied at once", 32'(port_cfg[2].max_payload), 32'd700);
+
     // table: one burst stages and commits a slot, which a lookup then finds
     slot_word = {18'h0, 1'b0, hash0("AAPL    "), 3'd2};
     words = {"AAPL", "    ", 32'h8123_0542, slot_word};
