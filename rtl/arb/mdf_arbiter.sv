@@ -25,7 +25,7 @@ module mdf_arbiter
 
   output bcast_t                bcast,
 
-  // gap log, 512 words, data one cycle after the address
+  // gap log, 512 words, data two cycles after the address
   input  logic [8:0]            gaplog_rd_addr,
   output logic [31:0]           gaplog_rd_data,
 
@@ -491,7 +491,6 @@ module mdf_arbiter
   end
 
   // GAP LOG
-  logic [31:0] gap_log [512];
   logic [31:0] log_session, log_count;
   logic [63:0] log_first, log_to, log_span;
   logic [31:0] log_word;
@@ -537,12 +536,17 @@ module mdf_arbiter
       default: log_word = log_count;
     endcase
 
-  always_ff @(posedge clk)
-    if (log_busy)
-      gap_log[{counters[5][6:0], 2'(log_step - 3'd1)}] <= log_word;
-
-  always_ff @(posedge clk)
-    gaplog_rd_data <= gap_log[gaplog_rd_addr];
+  // The host reads the log through the block RAM's output register, because the RAM's own
+  // clock to output uses half the period before the route to the host.
+  mdf_dual_clock_ram #(.WIDTH(32), .ADDR_BITS(9)) gap_log (
+    .wr_clk  (clk),
+    .wr_en   (log_busy),
+    .wr_addr ({counters[5][6:0], 2'(log_step - 3'd1)}),
+    .wr_data (log_word),
+    .rd_clk  (clk),
+    .rd_addr (gaplog_rd_addr),
+    .rd_data (gaplog_rd_data)
+  );
 
   // COUNTERS AND EVENTS
   // Counted a cycle after the decision to keep the counter enables off its path.

@@ -342,6 +342,8 @@ module mdf_host_regs
           state        <= IDLE;
         end
 
+        // The gap log address is steady from SELECT on, so the two-cycle read of the log is
+        // ready here with no cycle to spare.
         WAIT_GAPLOG: begin
           access_rdata <= gaplog_rd_data;
           access_done  <= 1'b1;

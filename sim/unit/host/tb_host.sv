@@ -93,9 +93,13 @@ module tb_host;
     .host_rd_data (stats_rd_data)
   );
 
-  // gap log, data one cycle after the address
+  // gap log, data two cycles after the address
   logic [31:0] gaplog [512];
-  always_ff @(posedge clk) gaplog_rd_data <= gaplog[gaplog_rd_addr];
+  logic [31:0] gaplog_ram_q;
+  always_ff @(posedge clk) begin
+    gaplog_ram_q   <= gaplog[gaplog_rd_addr];
+    gaplog_rd_data <= gaplog_ram_q;
+  end
 
   // STATUS INPUTS
   initial begin
