@@ -117,10 +117,12 @@ bit: pnr
 
 # OUT-OF-CONTEXT UNITS
 # Each unit is timed alone about a third faster than its clock.
-OOC_UNITS := mdf_lookup mdf_parser mdf_arbiter mdf_repack mdf_tx_mac mdf_rx_mac
+OOC_UNITS := mdf_lookup mdf_parser mdf_arbiter mdf_host_regs mdf_repack mdf_tx_mac mdf_rx_mac
 OOC_CLOCKS_mdf_lookup  := clk=133
 OOC_CLOCKS_mdf_parser  := clk=133
 OOC_CLOCKS_mdf_arbiter := clk=133
+# The register file stands for the host, whose QSPI I/O registers cannot be packed without pins.
+OOC_CLOCKS_mdf_host_regs := clk=133
 OOC_CLOCKS_mdf_repack  := clk=133 tx_clk=166
 OOC_CLOCKS_mdf_tx_mac  := tx_clk=166
 OOC_CLOCKS_mdf_rx_mac  := rx_clk=166 clk=133
@@ -143,7 +145,7 @@ ooc-%:
 	  | tee $(BUILD)/ooc/$*/timing.txt
 
 ooc-all:
-	$(MAKE) --no-print-directory -k -j6 $(addprefix ooc-,$(OOC_UNITS))
+	$(MAKE) --no-print-directory -k -j7 $(addprefix ooc-,$(OOC_UNITS))
 
 # CHECKS
 model:

@@ -122,7 +122,8 @@ def main():
     section("Place and route, four seeds", build / "pnr" / "seeds.txt")
     section("Clock crossings, four seeds", build / "pnr" / "cdc.txt")
     section("Floorplan of the committed seed", build / "pnr" / f"seed{args.seed}" / "floorplan.txt")
-    for unit in ("mdf_lookup", "mdf_parser", "mdf_arbiter", "mdf_repack", "mdf_tx_mac", "mdf_rx_mac"):
+    for unit in ("mdf_lookup", "mdf_parser", "mdf_arbiter", "mdf_host_regs", "mdf_repack", "mdf_tx_mac",
+                 "mdf_rx_mac"):
         section(f"Out of context, {unit}", build / "ooc" / unit / "timing.txt")
     section("Full-length cases", logs / "sim-full.log", r"^(PASS|FAIL|RATE|RING|\d+ passed)")
     section("Line coverage", build / "tb" / "coverage" / "lines.txt")
