@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import importlib.util
+import os
 import re
+import shutil
 import subprocess
 import sys
 import threading
@@ -38,6 +41,16 @@ CHECK_LANE = [
 ]
 BUILD_OUTPUTS = ("lint", "synth", "pack", "pnr", "ooc", "tb", "netlist", "fourstate", "unit", "model")
 
+# MACHINE
+# The steps call these tools of the machine image, which a release cannot install, so a missing
+# one stops the release before any step starts. The placement picture needs numpy.
+IMAGE_TOOLS = ("make", "git", "yosys", "yosys-config", "nextpnr-ecp5", "ecppack", "verilator",
+               "verilator_coverage", "iverilog", "vvp", "cc", "c++", "timeout")
+IMAGE_MODULES = ("numpy",)
+# Debian packages that a new machine may lack, each with the command it provides. The model step
+# calls /usr/bin/time by its path, because the shell keyword has no format option.
+DEBIAN_PACKAGES = (("rumur", "rumur"), ("time", "/usr/bin/time"))
+
 
 def last_match(text, pattern):
     found = re.findall(pattern, text, re.MULTILINE)
@@ -45,6 +58,36 @@ def last_match(text, pattern):
 
 
 SYNTH_DONE = threading.Event()
+
+
+def installed(command):
+    return Path(command).is_file() if command.startswith("/") else shutil.which(command) is not None
+
+
+def prepare_machine():
+    missing = [tool for tool in IMAGE_TOOLS if shutil.which(tool) is None]
+    missing += [f"python module {name}" for name in IMAGE_MODULES if importlib.util.find_spec(name) is None]
+    if missing:
+        verb, pronoun = ("is", "it") if len(missing) == 1 else ("are", "them")
+        print(f"release: {', '.join(missing)} {verb} missing from the machine image, "
+              f"and a release cannot install {pronoun}")
+        return False
+
+    needed = [package for package, command in DEBIAN_PACKAGES if not installed(command)]
+    if not needed:
+        print(f"release: {', '.join(package for package, _ in DEBIAN_PACKAGES)} already installed, nothing to add")
+        return True
+    print(f"release: installing {', '.join(needed)} from the distribution", flush=True)
+    environment = dict(os.environ, DEBIAN_FRONTEND="noninteractive")
+    for command in (["apt-get", "update"], ["apt-get", "install", "-y"] + needed):
+        if subprocess.run(command, env=environment).returncode != 0:
+            print(f"release: {' '.join(command)} failed")
+            return False
+    still = [package for package, command in DEBIAN_PACKAGES if not installed(command)]
+    if still:
+        print(f"release: {', '.join(still)} still missing after apt-get install")
+        return False
+    return True
 
 
 def run_lane(steps, build, seed, logs, results, wait=None):
@@ -71,6 +114,9 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("--record", default="runs/release.md")
     args = parser.parse_args()
+
+    if not prepare_machine():
+        return 1
 
     build = REPO / args.build
     stale = [name for name in BUILD_OUTPUTS if (build / name).exists()]
