@@ -39,7 +39,7 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Release 1.0 is commit c30ce34. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 76 minutes), unless another run is named. Later commits change only documents and run records. The release run passed 15 of its 17 steps, and the two full-length steps (sim-full and coverage) fail on the case of known issue 1.
+Release 1.0 is commit c30ce34. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 76 minutes), unless another run is named. Later commits change documents and run records, and add the two core-clock registers of known issue 15, which the figures below do not include. The release run passed 15 of its 17 steps, and the two full-length steps (sim-full and coverage) fail on the case of known issue 1.
 
 | item | state | figure, run |
 |---|---|---|
@@ -78,4 +78,4 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 12. The testbench reads internal nets of mdf_top (the resets, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps and the FEED_RX_DELAY register) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset, models the DELAYF taps as an ideal 25 ps delay, and keeps the configured frame limits and global settings when a case writes them during traffic.
 13. The transmit reset alone cannot be reached from the pins and is tested in the repack unit bench. A transmit start in the first cycle after it cannot occur, because the queues are emptied and the transmit side waits for the flush handshake, so only a message taken in the first core cycle is tested.
 14. Region constraints are not used. With nextpnr-ecp5 0.11.1 both placers finish a bound placement but leave hundreds of cells outside their regions, and the bound placements were not faster (runs/floorplan_regions.md). The full runs are unbound, and doc/floorplan.rst lists the spans of the closing run against the planned regions.
-15. The core clock closes with little margin. On the release netlist seeds 3 and 4 meet 100 MHz with 0.19 and 0.40 ns to spare, and seeds 1 and 2 miss it by 0.30 and 0.22 ns. Seed 1 was the committed seed until this run, and seed 4 was committed after the four seeds had been routed, because it meets every clock with the most slack (runs/pnr_closure.md). The worst paths left are the host's MAX_PAYLOAD clamp into each port's copy of it and the gap log block RAM into the host read multiplexer, and each can take one more register.
+15. The core clock closes with little margin. On the release netlist seeds 3 and 4 meet 100 MHz with 0.19 and 0.40 ns to spare, and seeds 1 and 2 miss it by 0.30 and 0.22 ns. Seed 1 was the committed seed until this run, and seed 4 was committed after the four seeds had been routed, because it meets every clock with the most slack (runs/pnr_closure.md). The two worst paths of that netlist, the host's MAX_PAYLOAD clamp into each port's copy of it and the gap log block RAM into the host read multiplexer, now have one more register each. Only seed 4 has been placed and routed since, at 102.94 MHz with its worst path in the CRC check of parser B, and the four seeds have not been run again (runs/core_registers.md).

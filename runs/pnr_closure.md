@@ -93,4 +93,4 @@ The release run of runs/release.md then ran every step again from a clean checko
 | run3 | ee95d96 | 95.79, 96.82, 87.42, 95.31 | not met |
 | release netlist | 864b0c2 | 97.09, 97.85, 101.94, 104.21 | met with seed 4 committed |
 
-On seeds 2 to 4 of the release netlist the worst core path runs from the host's write word `wdata_q` through the MAX_PAYLOAD clamp compare (a carry chain) into a port's copy `port_payload_stage`, 9.60 to 10.22 ns with 7.32 to 7.95 ns of routing, because the compare sits beside the host and the copy beside its port. On seed 1 it runs from the gap log block RAM in the arbiter at (40,22) into the host read multiplexer at (73,33), 10.30 ns, most of it the block RAM's clock to output. Both can take one more register (the clamp before the copy, the gap log read through the DP16KD output register) at no cost in function, since a host access has many cycles to spare, and they are the next step if a later change loses the margin. The margin is thin. A later change of the RTL can move any seed by several MHz either way, as run2 and run3 show, so every change is placed and routed again on four seeds before it lands.
+On seeds 2 to 4 of the release netlist the worst core path runs from the host's write word `wdata_q` through the MAX_PAYLOAD clamp compare (a carry chain) into a port's copy `port_payload_stage`, 9.60 to 10.22 ns with 7.32 to 7.95 ns of routing, because the compare sits beside the host and the copy beside its port. On seed 1 it runs from the gap log block RAM in the arbiter at (40,22) into the host read multiplexer at (73,33), 10.30 ns, most of it the block RAM's clock to output. Both can take one more register (the clamp before the copy, the gap log read through the DP16KD output register) at no cost in function, since a host access has many cycles to spare, and they are the next step if a later change loses the margin. Both registers were added after the release (runs/core_registers.md). The margin is thin. A later change of the RTL can move any seed by several MHz either way, as run2 and run3 show, so every change is placed and routed again on four seeds before it lands.
