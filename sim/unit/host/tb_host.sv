@@ -93,9 +93,13 @@ module tb_host;
     .host_rd_data (stats_rd_data)
   );
 
-  // gap log, data one cycle after the address
+  // gap log, data two cycles after the address
   logic [31:0] gaplog [512];
-  always_ff @(posedge clk) gaplog_rd_data <= gaplog[gaplog_rd_addr];
+  logic [31:0] gaplog_ram_q;
+  always_ff @(posedge clk) begin
+    gaplog_ram_q   <= gaplog[gaplog_rd_addr];
+    gaplog_rd_data <= gaplog_ram_q;
+  end
 
   // STATUS INPUTS
   initial begin
@@ -376,6 +380,16 @@ module tb_host;
     expect_equal("NEXT_SEQ_HI", got[6], port_next_seq[5][63:32]);
     expect_equal("NEXT_SEQ_LO", got[7], port_next_seq[5][31:0]);
     expect_equal("PORT_STATUS", got[8], 32'(port_status[5]));
+
+    // MAX_PAYLOAD followed at once by APPLY, clamped and not
+    write_word(24'h001218, 32'd3);
+    write_word(24'h000018, 32'h0000_0004);
+    #200;
+    expect_equal("port 2 clamp applied at once", 32'(port_cfg[2].max_payload), 32'd24);
+    write_word(24'h001218, 32'd700);
+    write_word(24'h000018, 32'h0000_0004);
+    #200;
+    expect_equal("port 2 payload applied at once", 32'(port_cfg[2].max_payload), 32'd700);
 
     // table: one burst stages and commits a slot, which a lookup then finds
     slot_word = {18'h0, 1'b0, hash0("AAPL    "), 3'd2};
