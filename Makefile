@@ -234,11 +234,25 @@ netlist-smoke: synth
 	sim/tb/build.sh $(NETLIST_DIR)/tb $(NETLIST_DIR)/rtl
 	$(TB_CASES) --tb $(NETLIST_DIR)/tb/tb --logs $(NETLIST_DIR)/logs smoke
 
-icarus-4state: synth
-	$(call need,sim/fourstate/tb_fourstate.sv $(NETLIST_CELLS))
-	@mkdir -p $(BUILD)/fourstate
-	iverilog -g2012 -o $(BUILD)/fourstate/tb.vvp -s tb_fourstate -I$(YOSYS_SHARE)/ecp5 \
-	  sim/fourstate/tb_fourstate.sv $(NETLIST) $(NETLIST_CELLS) $(filter-out %/DP16KD.sv,$(PRIMS))
+# The four-state run reads its own netlist, synthesized with the PHY reset hold shortened to
+# 2^9 ref_clk cycles so that the PHYs leave reset within the run. Nothing else differs.
+FOURSTATE_PHY_HOLD := 9
+FOURSTATE_SYNTH    := $(BUILD)/fourstate/synth
+FOURSTATE_NETLIST  := $(FOURSTATE_SYNTH)/$(TOP)_netlist.v
+
+icarus-4state:
+	$(call need,$(RTL_PKG) rtl/$(TOP).sv sim/fourstate/tb_fourstate.sv $(NETLIST_CELLS))
+	@mkdir -p $(FOURSTATE_SYNTH)
+	@echo "icarus-4state: yosys synth_ecp5 with PHY_HOLD_LOG2=$(FOURSTATE_PHY_HOLD), log in $(FOURSTATE_SYNTH)/yosys.log"
+	@$(STAMP) $(FOURSTATE_SYNTH)/stamp --in $(RTL) $(RTL_INC) syn/read_rtl.tcl syn/synth.tcl \
+	  --out $(FOURSTATE_NETLIST) -- \
+	  env RTL_FILES="$(RTL)" SCRATCH_DIR=$(FOURSTATE_SYNTH) SYNTH_DIR=$(FOURSTATE_SYNTH) TOP=$(TOP) \
+	  TOP_PARAMETERS="PHY_HOLD_LOG2=$(FOURSTATE_PHY_HOLD)" \
+	  yosys -q -l $(FOURSTATE_SYNTH)/yosys.log -c syn/synth.tcl \
+	  || { grep -E '(error|warning):|ERROR' $(FOURSTATE_SYNTH)/yosys.log | head -100; exit 1; }
+	iverilog -g2012 -o $(BUILD)/fourstate/tb.vvp -s tb_fourstate -Ptb_fourstate.PHY_HOLD_LOG2=$(FOURSTATE_PHY_HOLD) \
+	  -I$(YOSYS_SHARE)/ecp5 sim/fourstate/tb_fourstate.sv $(FOURSTATE_NETLIST) $(NETLIST_CELLS) \
+	  $(filter-out %/DP16KD.sv,$(PRIMS))
 	vvp -n $(BUILD)/fourstate/tb.vvp | tee $(BUILD)/fourstate/vvp.log
 	@grep -q '^fourstate: PASS' $(BUILD)/fourstate/vvp.log
 
@@ -260,15 +274,27 @@ ci:
 	$(MAKE) --no-print-directory pack
 	$(MAKE) --no-print-directory mutation-check
 
-# The four-state bench must reject a top level with an undriven control output.
+# The four-state bench must reject a top level with an undriven control output, one that
+# releases its PHYs before the hold ends, and one whose PHY resets start unknown. Each stand-in
+# must fail on its own check.
+FOURSTATE_PLANTED := unknown_tx_ctl:unknown.control.output phy_reset_early:PHY.reset.samples \
+                     phy_reset_unknown:PHY.reset.samples
+
 fourstate-selftest:
 	@mkdir -p $(BUILD)/fourstate-selftest
-	iverilog -g2012 -o $(BUILD)/fourstate-selftest/tb.vvp -s tb_fourstate \
-	  sim/fourstate/tb_fourstate.sv tests/cases/fourstate/unknown_tx_ctl_top.sv
-	vvp -n $(BUILD)/fourstate-selftest/tb.vvp > $(BUILD)/fourstate-selftest/run.log
-	@grep -q "fourstate: FAIL" $(BUILD)/fourstate-selftest/run.log \
-	  && echo "fourstate-selftest: the unknown TX_CTL was caught" \
-	  || { echo "fourstate-selftest: the bench passed a top level with an unknown output"; exit 1; }
+	@failed=0; \
+	for planted in $(FOURSTATE_PLANTED); do \
+	  name=$${planted%%:*}; message=$${planted#*:}; \
+	  iverilog -g2012 -o $(BUILD)/fourstate-selftest/$$name.vvp -s tb_fourstate \
+	    sim/fourstate/tb_fourstate.sv tests/cases/fourstate/$${name}_top.sv || exit 1; \
+	  vvp -n $(BUILD)/fourstate-selftest/$$name.vvp > $(BUILD)/fourstate-selftest/$$name.log; \
+	  if grep -q "^fourstate: FAIL.*$$message" $(BUILD)/fourstate-selftest/$$name.log; then \
+	    echo "fourstate-selftest: $$name was caught"; \
+	  else \
+	    echo "fourstate-selftest: the bench did not fail $$name on its check"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed = 0 ]
 
 release:
 	@git diff --quiet HEAD && test -z "$$(git status --porcelain --untracked-files=normal)" || \

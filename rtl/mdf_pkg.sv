@@ -14,6 +14,9 @@ package mdf_pkg;
   localparam int MAX_PAYLOAD     = 1456;  // message bytes per frame, 1518-byte frame with FCS
   localparam int NUM_INSTRUMENTS = 8192;
 
+  // RESETS
+  localparam int PHY_RESET_LOG2  = 18;    // PHY reset hold of 2^18 ref_clk cycles, 10.49 ms
+
   // SYMBOL TABLE
   localparam int TABLE_BANKS     = 2;
   localparam int TABLE_BUCKETS   = 1024;

@@ -3,7 +3,8 @@ module mdf_top
   import mdf_pkg::*;
 #(
   parameter int FEED_RX_DELAY_TAPS = 45,  // reset tap count, from the RGMII receive budget
-  parameter int SUB_RX_DELAY_TAPS  = 0    // status only, no timing need
+  parameter int SUB_RX_DELAY_TAPS  = 0,   // status only, no timing need
+  parameter int PHY_HOLD_LOG2      = PHY_RESET_LOG2  // shortened in simulation only
 ) (
   input  logic        ref_clk,
   input  logic        host_reset_n,
@@ -38,14 +39,10 @@ module mdf_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic pll_locked;                       // lock loss already resets the core and transmit domains
   /* verilator lint_on UNUSEDSIGNAL */
-  // Units use core_rst both as an asynchronous and as a synchronous reset. Both are safe,
-  // because it is released synchronously in core_clk.
-  /* verilator lint_off SYNCASYNCNET */
-  logic sys_rst, core_rst;
-  /* verilator lint_on SYNCASYNCNET */
-  // the units take tx_rst_copy, and tx_rst is left for the testbench to observe
+  logic sys_rst, core_sys_rst;
+  // the units take the reset copies, and core_rst and tx_rst are left for the testbench to observe
   /* verilator lint_off UNUSEDSIGNAL */
-  logic tx_rst;
+  logic core_rst, tx_rst;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // one reset copy per unit, indexed as below
@@ -72,6 +69,7 @@ module mdf_top
     .tx_clk90     (tx_clk90),
     .pll_locked   (pll_locked),
     .sys_rst      (sys_rst),
+    .core_sys_rst  (core_sys_rst),
     .core_rst      (core_rst),
     .tx_rst        (tx_rst),
     .core_rst_copy (core_rst_copy),
@@ -431,6 +429,7 @@ module mdf_top
     .clk              (core_clk),
     .rst              (core_rst_copy[RST_HOST]),
     .sys_rst          (sys_rst),
+    .core_sys_rst     (core_sys_rst),
     .qspi_sclk        (qspi_sclk),
     .qspi_cs_n        (qspi_cs_n),
     .qspi_io_in       (qspi_io_in),
@@ -502,12 +501,28 @@ module mdf_top
   end
 
   // PHY RESETS
-  // held while the core is in reset, then under host control
-  logic [3:0] phy_reset_q;
+  // The PHYs are held from configuration, through every sys_rst and for 2^PHY_HOLD_LOG2 ref_clk
+  // cycles after it, and otherwise follow PHY_RESET. The flops run on ref_clk so that a PLL lock
+  // loss never reaches them, and take their values from configuration because no clock or reset
+  // has arrived yet at that time.
+  /* verilator lint_off PROCASSINIT */
+  logic [PHY_HOLD_LOG2:0] phy_hold_count = '0;
+  logic [3:0]             phy_reset_q = '1;
+  /* verilator lint_on PROCASSINIT */
+  logic [3:0]             phy_reset_seen;
+  logic                   phy_hold;
 
-  always_ff @(posedge core_clk)
-    if (core_rst) phy_reset_q <= '1;
-    else          phy_reset_q <= phy_reset;
+  mdf_sync #(.WIDTH(4)) phy_reset_sync (.clk(ref_clk), .rst(sys_rst), .d(phy_reset), .q(phy_reset_seen));
+
+  assign phy_hold = !phy_hold_count[PHY_HOLD_LOG2];
+
+  always_ff @(posedge ref_clk or posedge sys_rst)
+    if (sys_rst)       phy_hold_count <= '0;
+    else if (phy_hold) phy_hold_count <= phy_hold_count + 1'b1;
+
+  always_ff @(posedge ref_clk or posedge sys_rst)
+    if (sys_rst) phy_reset_q <= '1;
+    else         phy_reset_q <= {4{phy_hold}} | phy_reset_seen;
 
   assign feed_phy_reset_n = ~phy_reset_q[1:0];
   assign sub_phy_reset_n  = ~phy_reset_q[3:2];

@@ -25,6 +25,11 @@ foreach {line name} [regexp -all -inline -line {^module\s+(\w+)} $cells_bb] {
 }
 
 # RTL
+# TOP_PARAMETERS overrides top-level parameters (NAME=VALUE ...), for the netlist of a short simulation.
 set strict [expr {[info exists slang_strict] ? $slang_strict : {}}]
-read_slang {*}$strict -v $library/cells_bb.v -v $scratch/dp16kd_bb.v {*}$blackboxes --top $top {*}$rtl
+set overrides {}
+if {[info exists ::env(TOP_PARAMETERS)]} {
+  foreach setting $::env(TOP_PARAMETERS) { lappend overrides -G $setting }
+}
+read_slang {*}$strict {*}$overrides -v $library/cells_bb.v -v $scratch/dp16kd_bb.v {*}$blackboxes --top $top {*}$rtl
 hierarchy -check -top $top

@@ -12,6 +12,7 @@ module mdf_clocks #(
   output logic tx_clk90,                    // 125 MHz, +90 degrees
   output logic pll_locked,
   output logic sys_rst,                     // power-on or host reset, asynchronous
+  output logic core_sys_rst,                // sys_rst alone, released in core_clk
   output logic core_rst,                    // sys_rst or lock loss, released in core_clk
   output logic tx_rst,                      // sys_rst or lock loss, released in tx_clk
   output logic [CORE_COPIES-1:0] core_rst_copy,
@@ -131,6 +132,9 @@ module mdf_clocks #(
 
   mdf_reset_sync core_reset_sync (.clk(core_clk), .rst_in(clock_fault), .rst_out(core_rst_sync));
   mdf_reset_sync tx_reset_sync   (.clk(tx_clk),   .rst_in(clock_fault), .rst_out(tx_rst_sync));
+
+  // The host settings keep through a lock loss, so their reset leaves out the clock fault.
+  mdf_reset_sync core_sys_reset_sync (.clk(core_clk), .rst_in(sys_rst), .rst_out(core_sys_rst));
 
   // RESET COPIES
   // One registered copy per unit keeps every reset net local to its unit. Each copy is set

@@ -7,6 +7,7 @@ module mdf_host
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    sys_rst,          // asynchronous, the only reset of the SCLK domain's toggles and held words
+  input  logic                    core_sys_rst,     // sys_rst released in clk, for the handshake and the settings
 
   input  logic                    qspi_sclk,
   input  logic                    qspi_cs_n,
@@ -91,8 +92,8 @@ module mdf_host
   logic [2:0] toggle_sync_ff1, toggle_sync_ff2;
   logic       request_sync, not_ready_sync, dropped_sync;
 
-  always_ff @(posedge clk or posedge sys_rst)
-    if (sys_rst) begin
+  always_ff @(posedge clk or posedge core_sys_rst)
+    if (core_sys_rst) begin
       toggle_sync_ff1 <= '0;
       toggle_sync_ff2 <= '0;
     end else begin
@@ -106,8 +107,8 @@ module mdf_host
   // synchronizer to keep the acknowledge and the held read word from splitting.
   logic core_reset_sync_ff1, core_reset_sync_ff2;
 
-  always_ff @(posedge clk or posedge sys_rst)
-    if (sys_rst) begin
+  always_ff @(posedge clk or posedge core_sys_rst)
+    if (core_sys_rst) begin
       core_reset_sync_ff1 <= 1'b1;
       core_reset_sync_ff2 <= 1'b1;
     end else begin
@@ -129,8 +130,8 @@ module mdf_host
   logic [31:0] access_wdata, access_rdata;
   logic        error_not_ready, error_lost;
 
-  always_ff @(posedge clk or posedge sys_rst)
-    if (sys_rst) begin
+  always_ff @(posedge clk or posedge core_sys_rst)
+    if (core_sys_rst) begin
       request_seen    <= 1'b0;
       not_ready_seen  <= 1'b0;
       dropped_seen    <= 1'b0;
@@ -183,7 +184,7 @@ module mdf_host
   mdf_host_regs #(.FEED_RX_DELAY_RESET(FEED_RX_DELAY_RESET)) u_regs (
     .clk              (clk),
     .rst              (rst),
-    .sys_rst          (sys_rst),
+    .sys_rst          (core_sys_rst),
     .access_start     (access_start),
     .access_write     (access_write),
     .access_addr      (access_addr),

@@ -1,7 +1,9 @@
 // Four-state check that no control output is unknown after reset.
 `timescale 1ns / 1ps
 
-module tb_fourstate;
+module tb_fourstate #(
+  parameter int PHY_HOLD_LOG2 = 9         // the PHY reset hold of the netlist under test
+);
 
   // CLOCKS
   logic       ref_clk = 1'b0;
@@ -62,9 +64,41 @@ module tb_fourstate;
   integer samples = 0;
   integer failures = 0;
 
+  // PHY RESETS
+  // Every PHY reset output must be low from the start until the power-on count and the PHY hold
+  // have passed after host_reset_n rises, and high once the unit runs.
+  localparam int POR_CYCLES = 1024;
+  realtime host_release = 0.0;
+  realtime hold_end = 1.0e12;
+  integer  phy_failures = 0;
+
+  always @(posedge host_reset_n) begin
+    host_release = $realtime;
+    hold_end     = host_release + 40.0 * (POR_CYCLES + 2 ** PHY_HOLD_LOG2);
+  end
+
+  task automatic check_held(input string when);
+    if ($realtime < hold_end && (feed_phy_reset_n !== 2'b00 || sub_phy_reset_n !== 2'b00)) begin
+      phy_failures++;
+      if (phy_failures <= 20)
+        $display("fourstate: PHY reset %s at %0d ns, before the hold ends at %0d ns: feed %b subscriber %b",
+                 when, $time, hold_end, feed_phy_reset_n, sub_phy_reset_n);
+    end
+  endtask
+
+  always @(feed_phy_reset_n or sub_phy_reset_n) if ($time > 0) check_held("changed");
+
+  initial begin
+    #1;
+    forever begin
+      check_held("sampled");
+      #10;
+    end
+  end
+
   task automatic sample(input string phase);
     samples++;
-    if ($isunknown(control) || qspi_io !== 4'b1111) begin
+    if ($isunknown(control) || qspi_io !== 4'b1111 || feed_phy_reset_n !== 2'b11 || sub_phy_reset_n !== 2'b11) begin
       failures++;
       if (failures <= 20)
         $display("fourstate: %s at %0d ns: irq %b txc %b/%b tx_ctl %b/%b phy_reset_n %b/%b mdc %b qspi_io %b mdio %b",
@@ -88,12 +122,16 @@ module tb_fourstate;
       sample("idle");
     end
 
+    if (phy_failures != 0)
+      $display("fourstate: FAIL, %0d PHY reset samples not held before the hold ended", phy_failures);
     if (samples == 0) begin
       $display("fourstate: FAIL, no sample taken");
-    end else if (failures == 0) begin
-      $display("fourstate: PASS, %0d samples of %0d control outputs known after reset", samples, $bits(control));
-    end else begin
-      $display("fourstate: FAIL, %0d of %0d samples with an unknown control output", failures, samples);
+    end else if (failures != 0) begin
+      $display("fourstate: FAIL, %0d of %0d samples with an unknown control output or a PHY held", failures,
+               samples);
+    end else if (phy_failures == 0) begin
+      $display("fourstate: PASS, %0d samples of %0d control outputs known after reset, PHY resets held until %0d ns",
+               samples, $bits(control), hold_end);
     end
     $finish;
   end

@@ -125,12 +125,15 @@ module EHXPLLL #(
 
   // CONTROL
   // Measure two CLKI edges, start the outputs, raise LOCK, and start again when CLKI stops for
-  // three periods or RST is asserted.
+  // three periods or RST is asserted. A locked CLKI period more than an eighth off the measured
+  // one is a phase step of the reference: LOCK drops for LOCK_CYCLES CLKI cycles while the
+  // outputs keep running.
   realtime    clki_period;
   realtime    vco_period;
   realtime    last_clki;
   realtime    first_edge;
   logic       running;
+  logic       phase_step;
   integer     generation;
 
   initial begin
@@ -139,11 +142,19 @@ module EHXPLLL #(
     last_clki   = 0.0;
     first_edge  = 0.0;
     running     = 1'b0;
+    phase_step  = 1'b0;
     generation  = 0;
     LOCK        = 1'b0;
   end
 
-  always @(posedge CLKI) last_clki <= $realtime;
+  // The control loop below also clears phase_step, so it is set with a blocking assignment.
+  /* verilator lint_off BLKSEQ */
+  always @(posedge CLKI) begin
+    if (LOCK && ($realtime - last_clki > 1.125 * clki_period || $realtime - last_clki < 0.875 * clki_period))
+      phase_step = 1'b1;
+    last_clki <= $realtime;
+  end
+  /* verilator lint_on BLKSEQ */
 
   // Every delay below is a positive period or offset, never zero at run time
   /* verilator lint_off ZERODLY */
@@ -161,8 +172,16 @@ module EHXPLLL #(
       running     = 1'b1;
       repeat (LOCK_CYCLES) @(posedge CLKI);
       LOCK = 1'b1;
-      while (RST !== 1'b1 && ($realtime - last_clki) < 3 * clki_period)
+      phase_step = 1'b0;
+      while (RST !== 1'b1 && ($realtime - last_clki) < 3 * clki_period) begin
         #(clki_period);
+        if (phase_step) begin
+          LOCK = 1'b0;
+          repeat (LOCK_CYCLES) @(posedge CLKI);
+          phase_step = 1'b0;
+          LOCK = 1'b1;
+        end
+      end
     end
   end
 

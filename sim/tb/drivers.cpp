@@ -228,7 +228,22 @@ void SubReceiver::edge(uint64_t now, bool rising, uint8_t nibble, bool ctl) {
 }
 
 // MANAGEMENT PHY
-void MdioPhy::rising(bool level) {
+void MdioPhy::hold(bool held, uint64_t now) {
+  if (held) {
+    for (auto& row : written_)
+      for (bool& bit : row) bit = false;
+    state_ = 0;
+    ones_ = 0;
+    driving_ = false;
+    bit_out_ = true;
+  } else if (held_) {
+    ready_at_ = now + READY_PS;
+  }
+  held_ = held;
+}
+
+void MdioPhy::rising(bool level, uint64_t now) {
+  if (held_ || now < ready_at_) return;
   switch (state_) {
     case 0:
       if (level) ones_++;

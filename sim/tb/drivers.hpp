@@ -138,14 +138,23 @@ class SubReceiver {
 
 // MANAGEMENT PHY
 // Clause 22 responder on one MDIO bus: reads return the last value written, or a pattern of the addresses.
+// It stands for every PHY of its bus, so a reset of any of them clears every register, and the
+// bus is ignored while the reset lasts and for the PHY's wait after it.
 class MdioPhy {
  public:
-  // call at every rising MDC edge with the line level; returns true to pull the line low
-  void rising(bool level);
+  // wait after the reset ends before the PHY takes MDIO frames, 100 us for the KSZ9031RNX
+  static constexpr uint64_t READY_PS = 100000000;
+
+  // call at every rising MDC edge with the line level and the time
+  void rising(bool level, uint64_t now);
+  // call when the reset of any PHY of the bus changes
+  void hold(bool held, uint64_t now);
   bool drive_low() const { return driving_ && !bit_out_; }
   unsigned frames = 0;
 
  private:
+  bool held_ = true;                      // held from power-up until the unit releases it
+  uint64_t ready_at_ = 0;
   unsigned ones_ = 0;
   int state_ = 0;                         // 0 preamble, 1 start, 2 header, 3 turnaround, 4 data
   unsigned count_ = 0;

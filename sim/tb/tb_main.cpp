@@ -25,6 +25,7 @@ namespace {
 // REGISTER MAP
 constexpr uint32_t REG_ID = 0x0000, REG_STATUS = 0x0008, REG_HOST_ERROR = 0x000C;
 constexpr uint32_t REG_IRQ_STATUS = 0x0010, REG_IRQ_ENABLE = 0x0014, REG_APPLY = 0x0018;
+constexpr uint32_t REG_PHY_RESET = 0x001C;
 constexpr uint32_t REG_UNIT_MAC_HI = 0x0020, REG_GAP_TIMEOUT = 0x0040, REG_FEED_RX_DELAY = 0x0048;
 constexpr uint32_t REG_LINE_A = 0x0100, REG_LINE_B = 0x0140, REG_ARBITER = 0x0180;
 constexpr uint32_t REG_GAP_LOG = 0x020000, REG_TABLE_KEY_HI = 0x0800, REG_TABLE_READ = 0x0810;
@@ -138,6 +139,17 @@ class Testbench {
   MdioPhy phy_[2];
   uint8_t last_mdc_ = 0;
   bool feed_tx_reported_ = false;
+
+  // PHY reset outputs, as a mask of held groups: [0] feed A, [1] feed B, [2] ports 0 to 3, [3] ports 4 to 7
+  uint8_t phy_held_ = 0xFF;               // none seen yet
+  uint8_t phy_released_ = 0;              // groups released at least once
+  uint8_t phy_register_ = 0;              // PHY_RESET as written
+  unsigned phy_writes_pending_ = 0;
+  uint64_t phy_settle_until_ = 0;
+  uint64_t phy_hold_end_ = NEVER;         // hold after the last sys_rst
+  bool phy_sys_rst_ = true;
+  bool phy_reported_ = false;
+  unsigned phy_pulses_ = 0;               // groups held again after a release
 
   // host reset and reference clock
   uint64_t host_reset_low_ = 0, host_reset_high_ = 1000000;
@@ -567,6 +579,12 @@ void Testbench::action(const Action& a) {
     host_reset_high_ = now_ + uint64_t(length_us * 1e6);
     reset_kind_ = "reset";
     reset_end_ = host_reset_high_;
+  } else if (word(0) == "refclk" && word(1) == "jump") {
+    // one reference edge late by NS, a phase step on which the PLL loses lock and keeps running
+    double late_ns = strtod(word(2).c_str(), nullptr);
+    ref_edge_ += uint64_t(late_ns * 1000);
+    reset_kind_ = "jump";
+    reset_end_ = now_;
   } else if (word(0) == "refclk") {
     double length_us = strtod(word(2).c_str(), nullptr);
     ref_stop_from_ = now_;
@@ -627,9 +645,24 @@ void Testbench::action(const Action& a) {
       else if (w[i] == "cut" && i + 1 < w.size()) t.cut = unsigned(strtoul(w[++i].c_str(), nullptr, 0));
       else t.words.push_back(uint32_t(strtoul(w[i].c_str(), nullptr, 0)));
     }
-    for (size_t i = 0; i < t.words.size(); i++)
+    bool phy_write = false;
+    uint8_t phy_value = 0;
+    for (size_t i = 0; i < t.words.size(); i++) {
       if (address + 4 * i == REG_FEED_RX_DELAY) delay_register_ = t.words[i] & 0x7F7F;
-    t.done = [this](QspiTransfer& done) { stage_header(done.address, done.words); };
+      if (address + 4 * i == REG_PHY_RESET) {
+        phy_write = true;
+        phy_value = uint8_t(t.words[i] & 0xF);
+      }
+    }
+    if (phy_write) phy_writes_pending_++;
+    t.done = [this, phy_write, phy_value](QspiTransfer& done) {
+      stage_header(done.address, done.words);
+      if (phy_write) {
+        phy_writes_pending_--;
+        phy_register_ = phy_value;
+        phy_settle_until_ = done.finished + 2000000;
+      }
+    };
     qspi_.push(t);
   } else if (word(0) == "read") {
     // read ADDRESS WORD... : each word is an expected value, or x for any
@@ -752,6 +785,11 @@ void Testbench::action(const Action& a) {
       apply_headers(done.finished / 1000.0);
     };
     qspi_.push(t);
+  } else if (word(0) == "phy") {
+    // phy MASK: the groups whose PHY reset outputs are held now
+    unsigned mask = unsigned(strtoul(word(1).c_str(), nullptr, 0)) & 0xF;
+    note("PHY resets held 0x%x, expected 0x%x", phy_held_, mask);
+    if (phy_held_ != mask) fail("line %d: PHY resets held 0x%x, expected 0x%x", a.source_line, phy_held_, mask);
   } else {
     fail("line %d: unknown action %s", a.source_line, word(0).c_str());
   }
@@ -837,10 +875,44 @@ void Testbench::observe() {
   uint8_t mdc = t.mdc;
   if (mdc != last_mdc_) {
     for (int bus = 0; bus < 2; bus++)
-      if ((mdc >> bus & 1) && !(last_mdc_ >> bus & 1)) phy_[bus].rising(t.mdio_sense >> bus & 1);
+      if ((mdc >> bus & 1) && !(last_mdc_ >> bus & 1)) phy_[bus].rising(t.mdio_sense >> bus & 1, now_);
     last_mdc_ = mdc;
   }
   if (t.host_irq) measured_["host_irq"] = 1;
+
+  // PHY reset outputs: held from the start, through every sys_rst and its hold, and otherwise as
+  // PHY_RESET was written, with 2 us for a write to arrive and three ref_clk cycles for the release
+  uint8_t held = uint8_t((~t.feed_phy_reset_n & 3) | (~t.sub_phy_reset_n & 3) << 2);
+  if (t.probe_sys_rst) {
+    phy_hold_end_ = NEVER;
+    phy_register_ = 0;
+  } else if (phy_sys_rst_) {
+    phy_hold_end_ = now_ + (uint64_t(1) << t.probe_phy_hold_log2) * 40000;
+  }
+  phy_sys_rst_ = t.probe_sys_rst;
+  if (held != phy_held_) {
+    if (phy_held_ != 0xFF) {
+      for (int group = 0; group < 4; group++)
+        if ((held & ~phy_held_ & phy_released_) >> group & 1) phy_pulses_++;
+      phy_released_ |= uint8_t(phy_held_ & ~held);
+    }
+    phy_[0].hold(held & 7, now_);
+    phy_[1].hold(held & 8, now_);
+    note("PHY resets held 0x%x", held);
+    phy_held_ = held;
+  }
+  bool holding = t.probe_sys_rst || now_ < phy_hold_end_;
+  bool releasing = !holding && now_ < phy_hold_end_ + 3 * 40000;
+  bool settling = phy_writes_pending_ || now_ < phy_settle_until_;
+  if (!phy_reported_ && holding && held != 0xF) {
+    phy_reported_ = true;
+    fail("PHY resets held 0x%x at %.3f us, before the hold of 2^%u ref_clk cycles after sys_rst ended", held,
+         now_ / 1e6, unsigned(t.probe_phy_hold_log2));
+  } else if (!phy_reported_ && !holding && !releasing && !settling && held != phy_register_) {
+    phy_reported_ = true;
+    fail("PHY resets held 0x%x at %.3f us, where sys_rst is low and PHY_RESET holds 0x%x", held, now_ / 1e6,
+         phy_register_);
+  }
 
   // feed taps and testbench assertions
   if (t.probe_feed_taps != taps_last_) {
@@ -1037,9 +1109,6 @@ int Testbench::run() {
              "configuration and both lines up");
   if (qspi_.pending() || top_->probe_line_up != 3) return 2;
 
-  if (top_->feed_phy_reset_n != 3 || top_->sub_phy_reset_n != 3)
-    fail("PHY resets still asserted after configuration (feed %u, subscriber %u)", top_->feed_phy_reset_n,
-         top_->sub_phy_reset_n);
   traffic_start_ = now_ + 2000000;
   for (int line = 0; line < 2; line++) feed_[line].base = traffic_start_;
   schedule_actions();
@@ -1121,6 +1190,8 @@ void Testbench::analyse() {
     measured_[std::string(line_names[line]) + ".tap_changes"] = steps;
   }
   measured_["mdio_frames"] = phy_[0].frames + phy_[1].frames;
+  measured_["phy_reset_pulses"] = phy_pulses_;
+  measured_["lock_loss_core_cycles"] = top_->probe_lock_loss_cycles;
   measured_["latency_frames"] = latency_frames_;
   measured_["worst_latency_ns"] = uint64_t(worst_latency_);
   note("latency: %u frames completed by a message on an idle port, worst %.0f ns", latency_frames_, worst_latency_);

@@ -40,6 +40,8 @@ module tb_top (
   output logic [1:0]  probe_feed_rx_rst,
   output logic [1:0]  probe_line_up,
   output logic [15:0] probe_stats_spacing,
+  output logic [4:0]  probe_phy_hold_log2,    // PHY reset hold of the unit, 2^n ref_clk cycles
+  output logic [31:0] probe_lock_loss_cycles, // core_clk edges while LOCK was low after first lock
 
   // feed receive taps as the DELAYF models hold them, and the testbench assertions below
   output logic        probe_internal,     // the nets below exist, which a netlist lacks
@@ -64,7 +66,17 @@ module tb_top (
   end
   assign mdio_sense = mdio;
 
+  // The PHY reset hold is shortened to 2^10 ref_clk cycles (41 us), so the PHYs leave reset
+  // before configuration ends. A netlist keeps the hold it was synthesized with.
+`ifdef TB_NETLIST
+  localparam int PHY_HOLD_LOG2 = mdf_pkg::PHY_RESET_LOG2;
+
   mdf_top dut (
+`else
+  localparam int PHY_HOLD_LOG2 = 10;
+
+  mdf_top #(.PHY_HOLD_LOG2(PHY_HOLD_LOG2)) dut (
+`endif
     .ref_clk          (ref_clk),
     .host_reset_n     (host_reset_n),
     .qspi_sclk        (qspi_sclk),
@@ -89,33 +101,48 @@ module tb_top (
     .mdio             (mdio)
   );
 
-  assign probe_sys_rst     = dut.sys_rst;
-  assign probe_core_rst    = dut.core_rst;
+  assign probe_sys_rst       = dut.sys_rst;
+  assign probe_phy_hold_log2 = 5'(PHY_HOLD_LOG2);
 
 `ifdef TB_NETLIST
-  // Synthesis removes tx_rst, which only the testbench reads. Both resets come from the same
+  // Synthesis removes core_rst and tx_rst, which only the testbench reads, and keeps the units'
+  // reset copies. The host's copy follows core_rst exactly. Both resets come from the same
   // clock fault, and the smoke case has no reset after start-up.
-  assign probe_tx_rst      = dut.core_rst;
+  assign probe_core_rst    = dut.core_rst_copy[16];
+  assign probe_tx_rst      = dut.core_rst_copy[16];
 
   // The netlist keeps no name for the line state, so both lines count as up 220 us after
   // the core reset ends, which is later than the receive clock qualification.
   logic [12:0] settle = '0;
 
   always @(posedge ref_clk)
-    if (dut.core_rst)           settle <= '0;
+    if (probe_core_rst)         settle <= '0;
     else if (settle != 13'd5500) settle <= settle + 13'd1;
 
   assign probe_feed_rx_rst = {2{dut.sys_rst}};
   assign probe_line_up     = settle == 13'd5500 ? 2'b11 : 2'b00;
 
-  assign probe_internal  = 1'b0;
-  assign probe_feed_taps = '0;
-  assign probe_check     = '0;
+  assign probe_internal         = 1'b0;
+  assign probe_feed_taps        = '0;
+  assign probe_check            = '0;
+  assign probe_lock_loss_cycles = '0;
 `else
+  assign probe_core_rst    = dut.core_rst;
   assign probe_tx_rst      = dut.tx_rst;
   assign probe_feed_rx_rst = dut.feed_rx_rst;
   assign probe_line_up     = dut.line_up;
   assign probe_internal    = 1'b1;
+
+  // core clock edges while the PLL has lost lock, to show that a case kept core_clk running
+  logic        locked_once = 1'b0;
+  logic [31:0] lock_loss_cycles = '0;
+
+  always @(posedge dut.core_clk) begin
+    if (dut.u_clocks.pll_lock) locked_once <= 1'b1;
+    else if (locked_once)      lock_loss_cycles <= lock_loss_cycles + 1;
+  end
+
+  assign probe_lock_loss_cycles = lock_loss_cycles;
 
   // ASSERTIONS
   // Every bit of probe_check is sticky and stands for one rule, which the driver names:

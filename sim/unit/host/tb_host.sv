@@ -10,6 +10,16 @@ module tb_host;
   logic sys_rst = 1'b1;
   logic rst = 1'b1;
 
+  // sys_rst released in clk, as the clock unit does
+  logic [1:0] core_sys_reset_sync = '1;
+  logic       core_sys_rst;
+
+  always_ff @(posedge clk or posedge sys_rst)
+    if (sys_rst) core_sys_reset_sync <= '1;
+    else         core_sys_reset_sync <= {core_sys_reset_sync[0], 1'b0};
+
+  assign core_sys_rst = core_sys_reset_sync[1];
+
   // QSPI BUS
   logic       qspi_sclk = 1'b0;
   logic       qspi_cs_n = 1'b1;

@@ -11,20 +11,29 @@ module tb_clocks;
   logic tx_clk90;
   logic pll_locked;
   logic sys_rst;
+  logic core_sys_rst;
   logic core_rst;
   logic tx_rst;
   logic core_rst_copy, tx_rst_copy;
   integer errors = 0;
 
+  realtime ref_late = 0.0;                // delays the next reference edge once
+
   always begin
     #20.0;
+    if (ref_late > 0.0) begin
+      /* verilator lint_off ZERODLY */
+      #(ref_late);
+      /* verilator lint_on ZERODLY */
+      ref_late = 0.0;
+    end
     if (ref_running) ref_clk = !ref_clk;
   end
 
   mdf_clocks clocks (
     .ref_clk(ref_clk), .host_reset_n(host_reset_n),
     .core_clk(core_clk), .tx_clk(tx_clk), .tx_clk90(tx_clk90), .pll_locked(pll_locked),
-    .sys_rst(sys_rst), .core_rst(core_rst), .tx_rst(tx_rst),
+    .sys_rst(sys_rst), .core_sys_rst(core_sys_rst), .core_rst(core_rst), .tx_rst(tx_rst),
     .core_rst_copy(core_rst_copy), .tx_rst_copy(tx_rst_copy)
   );
 
@@ -57,6 +66,18 @@ module tb_clocks;
   always @(negedge core_clk) if (core_rst_copy !== core_rst) fail("core reset copy differs");
   always @(negedge tx_clk)   if (tx_rst_copy !== tx_rst)     fail("transmit reset copy differs");
 
+  // SETTINGS RESET
+  // core_sys_rst follows sys_rst alone, so a lock loss leaves it low, and it is released
+  // within three core_clk edges after sys_rst
+  always @(posedge core_sys_rst) if (!sys_rst) fail("settings reset without sys_rst");
+  always @(negedge core_sys_rst) if (sys_rst)  fail("settings reset released during sys_rst");
+
+  always @(negedge sys_rst) begin
+    repeat (3) @(posedge core_clk);
+    #0.001;
+    if (core_sys_rst) fail("settings reset held three core_clk edges after sys_rst");
+  end
+
   task check_clocks;
     begin
       @(posedge tx_clk90);
@@ -88,7 +109,7 @@ module tb_clocks;
     // host reset: every domain resets, and comes back
     host_reset_n = 1'b0;
     #200;
-    if (!sys_rst || !core_rst || !tx_rst) fail("host reset did not reset every domain");
+    if (!sys_rst || !core_sys_rst || !core_rst || !tx_rst) fail("host reset did not reset every domain");
     host_reset_n = 1'b1;
     wait (!core_rst && !tx_rst);
 
@@ -98,6 +119,20 @@ module tb_clocks;
     if (pll_locked && !core_rst) fail("no reset after the reference stopped");
     wait (core_rst && tx_rst);
     ref_running = 1'b1;
+    wait (!core_rst && !tx_rst);
+    repeat (5) check_clocks;
+
+    // reference phase step: lock drops while the clocks run on, so the core and transmit
+    // domains reset and the settings reset stays low
+    ref_late = 12.0;
+    #200;
+    if (!core_rst || !tx_rst) fail("no reset after a reference phase step");
+    begin
+      realtime seen;
+      seen = core_rise;
+      #50;
+      if (core_rise == seen) fail("core_clk stopped on a reference phase step");
+    end
     wait (!core_rst && !tx_rst);
     repeat (5) check_clocks;
 

@@ -1,4 +1,6 @@
 // Stand-in top level whose port 3 TX_CTL is never driven, for the four-state bench's own check.
+`timescale 1ns / 1ps
+
 module mdf_top (
   input  logic        ref_clk,
   input  logic        host_reset_n,
@@ -24,17 +26,22 @@ module mdf_top (
   inout  wire  [1:0]  mdio
 );
 
+  // PHYs held until 70 us, after the hold of the bench's default netlist
+  logic phy_released = 1'b0;
+
+  initial #70_000 phy_released = 1'b1;
+
   assign qspi_io          = 4'bzzzz;
   assign mdio             = 2'bzz;
   assign host_irq         = 1'b0;
   assign feed_txc         = {2{ref_clk}};
   assign feed_tx_ctl      = '0;
   assign feed_txd         = '0;
-  assign feed_phy_reset_n = '1;
+  assign feed_phy_reset_n = {2{phy_released}};
   assign sub_txc          = {8{ref_clk}};
   assign sub_tx_ctl       = {4'b0000, 1'bx, 3'b000};
   assign sub_txd          = '0;
-  assign sub_phy_reset_n  = '1;
+  assign sub_phy_reset_n  = {2{phy_released}};
   assign mdc              = '0;
 
 endmodule

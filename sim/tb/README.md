@@ -1,6 +1,6 @@
 # Top-level testbench
 
-The testbench drives mdf_top on its pins under Verilator (`--timing`). A C++ driver owns the pins and the time axis: it advances `contextp->time` to the earlier of its own next pin edge and the next event of the model, which holds the PLL and I/O primitive models of sim/primitives. Feed receive clocks run at their own offsets in ppm, with data centred between RXC edges. The QSPI master, the eight subscriber receivers and an MDIO PHY are in the same driver.
+The testbench drives mdf_top on its pins under Verilator (`--timing`). A C++ driver owns the pins and the time axis: it advances `contextp->time` to the earlier of its own next pin edge and the next event of the model, which holds the PLL and I/O primitive models of sim/primitives. Feed receive clocks run at their own offsets in ppm, with data centred between RXC edges. The QSPI master, the eight subscriber receivers and an MDIO PHY on each bus are in the same driver. The MDIO PHY clears its registers while any PHY of its bus is held in reset, and takes no frame until 100 us after the reset ends.
 
 The reference model in sim/model is independent of the RTL. It parses every frame that reached the feed pins, runs the A/B arbitration rules on the arrival times, looks symbols up in the table as the host wrote it, and predicts what each port must deliver. The run is checked against it after the simulation ends.
 
@@ -27,11 +27,12 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received.
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
 - Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, and NEXT_SEQ.
+- PHY reset outputs at every step: all four groups held from the start, through every sys_rst and until 2^n ref_clk cycles after it, where n is the hold the unit was built with (10 in the RTL build, the specified 18 in a netlist build). Otherwise each group follows PHY_RESET as last written, with 2 us allowed for a write to arrive and three ref_clk cycles for the release after the hold. The first departure fails the case.
 - Statistics, read in bursts of up to 1,024 words as the BMC reads them. Short cases read every instrument that was ever in the table, and full-length cases read all 8,192, so untouched counters are seen to stay at zero. Each counter must equal the model, or lie between the messages that every timing variant takes and those that any variant takes. The counters must add up to TAKEN A + B less UNMATCHED, which holds whatever the timing (after a core reset, which clears the line counters but not the statistics, they must add up to at least that). Reading 8,192 counters takes 2.6 ms of simulated time at 25 MHz.
 
 Where the outcome depends on timing that the pins cannot fix, the model runs fifteen variants: the delay of each line from its pins to the arbiter moved by the case margin (80 ns by default), the gap and resynchronization timers shortened or lengthened by it, and doubtful receptions in and out. A message taken in every variant is required, one taken in some is optional, and a counter must fall in the range of the variants. Receptions are doubtful near a feed receive reset or core reset, and in the last 64 bytes before a clock stop. A table commit may be seen from its first SCLK edge to 1 us after CS_N rises.
 
-The wrapper tb_top.sv reads five top-level nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up). They time the accesses made in the first cycle after a reset and tell the model when a line was in reset or up. It also watches the update input of the statistics unit (hit_valid, hit_instr) to measure how closely two updates of one counter follow each other (`stats_spacing`). The line state itself is checked through LINE_STATE and STATUS. The same build.sh also builds a synthesized netlist in place of rtl/ (make netlist-smoke). The netlist keeps no name for the last two nets, so that build (`TB_NETLIST`) takes both lines as up 220 us after the core reset ends, which suits the smoke case only.
+The wrapper tb_top.sv builds mdf_top with the PHY reset hold shortened to 2^10 ref_clk cycles (41 us), so the PHYs are out of reset before configuration ends. It reads five top-level nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up). They time the accesses made in the first cycle after a reset and tell the model when a line was in reset or up. It also watches the update input of the statistics unit (hit_valid, hit_instr) to measure how closely two updates of one counter follow each other (`stats_spacing`), and counts the core_clk edges while the PLL's LOCK output is low after it first rose (`lock_loss_core_cycles`). The line state itself is checked through LINE_STATE and STATUS. The same build.sh also builds a synthesized netlist in place of rtl/ (make netlist-smoke). The netlist keeps no name for the last two nets, so that build (`TB_NETLIST`) takes both lines as up 220 us after the core reset ends, which suits the smoke case only.
 
 ## Assertions
 
@@ -68,6 +69,8 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `fault A\|B\|both PACKETS KIND [MESSAGE] [VALUE] [US]` | PACKETS is one packet or FIRST-LAST[/STEP]; bit errors `body`, `symbol`, `length` (XOR mask into the low byte), `lengthhi`, `hdrseq`, `fcs`, `ipsum`; sender faults with valid checks `group` (another multicast group), `hdrjump` (adds VALUE to the first sequence number), `count` (one message too many), `ethertype`, `protocol`, `truncate` (VALUE bytes cut before the FCS); `runt` (a 60-byte frame instead), `rxer` (RX_ER on the first FCS byte), `drop`, `stop` (RXC stops VALUE bytes before the end of MESSAGE for US) |
 | `at US clock A\|B stop\|start`, `at US link A\|B down\|up`, `at US sublink N down\|up`, `at US subclock N stop\|start` | feed clock, feed and subscriber in-band link, subscriber RXC |
 | `at US reset LENGTH`, `at US refclk stop LENGTH` | host_reset_n pulse, reference clock stop (PLL lock loss) |
+| `at US refclk jump NS` | the next reference edge NS late. The PLL model drops LOCK for 16 reference cycles on a period more than an eighth off, and its outputs keep running, so the core resets with core_clk running |
+| `at US phy MASK` | the PHY reset outputs held now must be exactly the groups in MASK ([0] feed A, [1] feed B, [2] ports 0 to 3, [3] ports 4 to 7) |
 | `at US pending read\|write reset\|refclk LENGTH` | a QSPI access cut by that reset |
 | `at US boundary reset\|refclk LENGTH NS` | that reset again, with a read whose request reaches the core NS after core reset ends, timed from an earlier reset of the same kind |
 | `at US edit\|move\|swap SYMBOL [MASK]`, `at US insert N` | table changes during traffic |
@@ -76,7 +79,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US taps A\|B COUNT` | FEED_RX_DELAY write of a new count for one line, the other line's count kept, then polls until the moving bit clears; counts `A.taps_moves` and the worst `A.taps_settle_ns` |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen) |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles` |
 
 ## Hold and replay cases
 
@@ -168,3 +171,14 @@ Every check above was seen to fail once, each on a copy of rtl/ (or of sim/primi
 | MAC RX_ER and FCS ignored | feed_rx_delay_outside | lost messages with no bad FCS or RX_ER, MSG_CRC_ERRORS and message error bounds |
 | DELAYF tap of 30 ps | periphery | delay checks, frames lost at 70 taps |
 | DELAYF tap of 15 ps | periphery | frames good at 82, 100 and 127 taps |
+
+## PHY reset cases
+
+| case | at the pins | result |
+|---|---|---|
+| phy_reset_lock_loss | an MDIO write on each bus, then a 12 ns reference phase step (lock loss with core_clk running) and a 1 us reference stop, both in mid-traffic, then both registers read back | passes, no PHY reset pulse, the written values read back, 125 core cycles with LOCK low (61 of them from the phase step) |
+| phy_reset_groups | each PHY_RESET bit set alone, a phase step while ports 4 to 7 are held, PHY_RESET cleared, then a host reset | passes, each group held alone, ports 4 to 7 still held after the lock loss, every group held from the host reset until 41 us after sys_rst ended |
+
+c_pending_read_pll and c_pending_write_pll also expect no PHY reset pulse across their reference stop.
+
+With the PHY reset flop of release 1.0 (a core_clk flop set by the core reset) in a copy of rtl/, phy_reset_lock_loss, phy_reset_groups and smoke all fail. The outputs are released 52.39 us after configuration, before the hold ends, phy_reset_lock_loss reads the PHY model's address pattern (0x72A4, 0x72E3) where it wrote 0xBEEF and 0x1234, and phy_reset_pulses is 8 where 0 is expected. The copy was built and run by hand and is not kept.
