@@ -72,12 +72,13 @@ from              to                signal                            kind    so
 ``tx_clk``        ``core_clk``      flush request (TX in reset)       level   ``*.tx_mac.flush_request*``                                        ``*.u_repack.flush_sync.*``                                              10.00
 ``core_clk``      ``tx_clk``        core reset and flush acknowledge  level   ``*.u_repack.core_*``                                              ``*.tx_mac.core_*_sync.*``                                               8.00
 ``core_clk``      ``ref_clk``       line reset request                level   ``u_monitor.feed*.reset_request*``                                 ``u_monitor.feed*.request_sync.*``                                       40.00
+``core_clk``      ``ref_clk``       PHY_RESET bits                    level   ``u_host.u_regs.phy_reset*``                                       ``phy_reset_sync.sync_ff*``                                              40.00
 ``core_clk``      ``feed_rx_clk*``  line reset                        reset   ``u_monitor.feed*.line_reset_sync.*`` ``*.line_reset_stage_mac*``  ``*.u_rx_mac.*``                                                         8.00
 ``feed_rx_clk*``  ``core_clk``      receive reset                     reset   ``u_monitor.feed*.rx_reset_sync.*`` ``*.fifo.wr_rst*``             ``*.line_reset_sync.*`` ``*.fifo.rd_reset*`` ``*.rx_reset_watch.*``      10.00
 ``ref_clk``       ``feed_rx_clk*``  sys_rst, clock out of tolerance   reset   ``u_clocks.sys_rst*`` ``*.rx_reset_sync.*`` ``*.fifo.wr_rst*``     ``*``                                                                    8.00
 ``ref_clk``       ``sub_rx_clk*``   sys_rst                           reset   ``u_clocks.sys_rst*``                                              ``*``                                                                    8.00
-``ref_clk``       ``core_clk``      sys_rst, lock loss                reset   ``u_clocks.*``                                                     ``*``                                                                    10.00
-``ref_clk``       ``tx_clk``        sys_rst, lock loss                reset   ``u_clocks.*``                                                     ``*``                                                                    8.00
+``ref_clk``       ``core_clk``      sys_rst, lock loss                reset   ``u_clocks.*``                                                     ``u_clocks.*`` ``core_sys_rst*``                                         10.00
+``ref_clk``       ``tx_clk``        sys_rst, lock loss                reset   ``u_clocks.*``                                                     ``u_clocks.*``                                                           8.00
 ``ref_clk``       ``qspi_sclk``     sys_rst                           reset   ``u_clocks.sys_rst*``                                              ``*``                                                                    40.00
 ``async``         ``core_clk``      PLL LOCK low                      reset   ``u_clocks.pll``                                                   ``u_clocks.*``                                                           10.00
 ``async``         ``tx_clk``        PLL LOCK low                      reset   ``u_clocks.pll``                                                   ``u_clocks.*``                                                           8.00
@@ -101,7 +102,7 @@ Some limits of the check should be kept in mind:
 - nextpnr has no timing model for the PLL LOCK output and starts no path there. syn/lock_delays.py runs after routing (syn/pnr.sh passes it as a post-route script) and writes the arrival of LOCK at every register input it reaches, as the sum of the routed net delays and 0.401 ns for each LUT on the way, the largest cell delay in the critical paths of the routed runs. The check takes the three LOCK rows' figures from that file and fails if it is missing or lacks an input.
 - A path from an input pin is a crossing only when a row names the pin. Every other input is timed by its budget in doc/io_timing.rst.
 - The patterns use the names that synthesis gives, which can change with the RTL. A renamed cell shows up as an unmatched crossing or an empty row, unless a broader pattern further down takes it (the reset rows take any destination).
-- The check does not show that a flop released straight from sys_rst holds its reset value at the release. That rests on the reset sequence below.
+- The reset rows from ref_clk into core_clk and tx_clk end at the synchronizers and reset copies in u_clocks (synthesis names the last flop of the settings synchronizer after its net, core_sys_rst), so a flop of either clock reset straight from sys_rst shows up as an unmatched crossing. The QSPI clock domain is the one domain released straight from sys_rst (see Resets).
 
 A held word must be stable before the synchronized toggle is seen. Every counter is kept in the core clock and counts events that have already crossed, so no counter value crosses a clock, except the receive cycle count, which crosses into ref_clk in Gray code for the frequency check.
 
@@ -126,6 +127,8 @@ core_clk          sys_rst, PLL lock loss                      asynchronous      
                                                                                            unit's reset copy (three
                                                                                            edges), after lock has held
                                                                                            2^8 ref_clk cycles (10 us)
+core_clk host     sys_rst                                     asynchronous                 two flops in core_clk
+settings                                                                                   (core_sys_rst)
 tx_clk, tx_clk90  sys_rst, PLL lock loss                      asynchronous                 two flops in tx_clk and the
                                                                                            reset copy, as core
 feed rx_clk       sys_rst, receive clock lost or out of       asynchronous                 two flops in rx_clk, after the
@@ -135,9 +138,13 @@ subscriber rx     sys_rst, receive clock lost                 asynchronous      
 qspi_sclk         sys_rst                                     asynchronous                 asynchronous
 SCLK bit counter  CS_N high                                   asynchronous                 CS_N low, at least 20 ns
                                                                                            before the first SCLK edge
+PHY reset         configuration, sys_rst                      asynchronous, held from      2^18 ref_clk cycles (10.49 ms)
+outputs                                                       configuration                after sys_rst, then PHY_RESET
 ================  ==========================================  ===========================  ==============================
 
 sys_rst is the power-on counter's output and is asserted for every domain. host_reset_n passes two ref_clk flops and restarts the power-on counter, so a host reset lasts at least 41 us after the pin is released. There is no reset before the power-on counter, which starts from the value loaded by configuration.
+
+The host settings, table staging, errors and the core side of the host handshake (3,370 flip-flops) keep their values through a lock loss, so they are reset by sys_rst alone. They take it through their own synchronizer in core_clk (core_sys_rst in u_clocks) and leave reset on the second core_clk edge after sys_rst ends, timed against core_clk like every other flop of the domain. The core reset is released at least 2^8 ref_clk cycles later, so nothing writes them before they have left reset.
 
 The QSPI clock domain leaves reset asynchronously, because SCLK runs only during a transfer and a synchronous release would spend the first edges of the first command. Its reset ends long before a transfer can start, since the BMC cannot address the unit while host_reset_n is low or within 41 us after it.
 
@@ -153,4 +160,9 @@ The link monitor's core-domain outputs are read by units all over the die, so ea
 - The line state inside the monitor reads the receive reset through two core flops instead of ``line_reset``, because ``line_reset`` asserts asynchronously and its fanout could see it in different cycles.
 - The stall flags are registered, and the clock activity timeouts are set one cycle shorter to match, so a feed line is still declared down 32 core cycles after its last activity toggle. A subscriber port's link status leaves the monitor from a flop, so a port sees an in-band status change two cycles later than before and a stopped clock one cycle later.
 
-The PHY reset outputs are low while sys_rst is asserted, which is 41 us at power-on. Typical gigabit PHYs need a longer reset after their supplies are up, so the board supervisor or the BMC (through PHY_RESET) must provide it.
+PHY reset outputs
+~~~~~~~~~~~~~~~~~
+
+The four PHY reset outputs, one for each group of the ten PHYs, are driven from ref_clk flops, which configuration loads with the held state. A counter of 2^18 ref_clk cycles starts when sys_rst ends, and a new sys_rst sets the flops at once and restarts it. Once the count ends each flop follows its PHY_RESET bit, which crosses from core_clk through two ref_clk flops (the PHY_RESET row of the crossing table). Neither the PLL nor the core reset reaches these flops, so a lock loss, with core_clk running or stopped, does not reset the PHYs. The hold time and what the BMC must observe are given in the specification, section PHY resets.
+
+Simulation shortens the hold through the top-level parameter PHY_HOLD_LOG2, whose default is the specified 18. The testbench sets 10 and the four-state run sets 9 on a netlist synthesized for it.

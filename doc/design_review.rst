@@ -161,11 +161,12 @@ C3    A 24-byte message decided just after a          minor     The specificatio
       128-byte copy has started waits up to 128 ns              the 532 ns measured without a hold.
       for the bus, so 418 ns is not the worst case
       without a hold.
-C4    PLL lock loss with core_clk still running       minor     None. The specification now says when the PHY   none
-      drives every PHY reset low through the                    reset outputs are driven and what is lost.
-      synchronous PHY reset flop, and MDIO settings             Listed in the known issues.
-      of the PHYs are lost. Before the first core
-      edge after configuration the PHYs are not held.
+C4    PLL lock loss with core_clk still running       minor     Fixed after release 1.0. The PHY reset outputs  phy_reset_lock_loss,
+      drives every PHY reset low through the                    come from ref_clk flops, held from              phy_reset_groups, the
+      synchronous PHY reset flop, and MDIO settings             configuration, during sys_rst and for 2^18      testbench's PHY reset rule,
+      of the PHYs are lost. Before the first core               ref_clk cycles (10.49 ms) after it, and         four-state run
+      edge after configuration the PHYs are not                 otherwise set by PHY_RESET. No lock loss or
+      held.                                                     core reset reaches them.
 C5    After a core reset both lines walk their taps   minor     None. The interface now says that a message     none
       back from 45 at once, for up to 662 cycles,               can be lost on both lines after a core reset
       while both lines come up after about 20, so a             with counts far from 45. Listed in the known
@@ -178,3 +179,20 @@ C6    Stale figures and wording: the RX_ERRORS        minor     Corrected in the
 ====  ==============================================  ========  ==============================================  ==============================
 
 The review found these sound: the landing register and the one-cycle shift of every first-beat flag, a frame completed as FLUSH_TIMEOUT expires, APPLY while a frame is open (for the limits), a host read racing a counter update with the two-step decode, a PLL lock loss with the new reset copies, a FEED_RX_DELAY write during a core reset, the RX MAC's lone status word, and the link monitor outputs one cycle later against the gap timer.
+
+Changes after release 1.0
+-------------------------
+
+Two known issues of release 1.0 were fixed after it, the PHY reset outputs of finding C4 and the release of the host settings straight from sys_rst. No separate review was held for these changes. The row below records the second fix in the form of the tables above.
+
+====  ==============================================  ========  ==============================================  ==============================
+id    failing case                                    severity  fix or reason for none                          test or run
+====  ==============================================  ========  ==============================================  ==============================
+A1    sys_rst ends in the setup window of a core_clk  minor     These flops take sys_rst through a core_clk     runs/resets.md, unit clock
+      edge at one of the 3,370 flops of the host                synchronizer of their own (core_sys_rst),       bench, r2_first_access,
+      settings, table staging, errors and host                  which a lock loss does not reach, so a core     r2_reset_boundary,
+      handshake. The release is timed against no                reset still keeps them. The ref_clk reset rows  c_pending_read_pll
+      clock, so each flop keeps its reset value only            of the crossing table now end at u_clocks.
+      while its input equals it, and no check showed
+      that.
+====  ==============================================  ========  ==============================================  ==============================

@@ -126,7 +126,7 @@ address  name              access  reset       fields
 0x0010   IRQ_STATUS        RW1C    0           [0] gap, [1] line down, [2] line up, [3] resynchronization, [4] session change, [5] subscriber link change
 0x0014   IRQ_ENABLE        RW      0           as IRQ_STATUS, host_irq is the OR of enabled bits
 0x0018   APPLY             WO                  [7:0] apply port n, [15:8] restart port n's sequence at 1, [16] apply global shadows
-0x001C   PHY_RESET         RW      0           [0] feed A, [1] feed B, [2] ports 0 to 3, [3] ports 4 to 7; 1 holds the PHY in reset
+0x001C   PHY_RESET         RW      0           [0] feed A, [1] feed B, [2] ports 0 to 3, [3] ports 4 to 7, 1 holds the group in reset. Every group is also held during sys_rst and the hold after it (specification, section PHY resets)
 0x0020   UNIT_MAC_HI       shadow  0           [15:0] MAC bytes 0 and 1, byte 0 in [15:8]
 0x0024   UNIT_MAC_LO       shadow  0           [31:0] MAC bytes 2 to 5
 0x0028   UNIT_IP           shadow  0           source IPv4 address
@@ -335,7 +335,8 @@ sys_rst (power-on or host_reset_n)  The access is lost and the unit drives no re
 core reset (PLL lock loss)          An access in progress, or one that reaches the core during the reset or in its first two
                                     cycles after it, is not carried out. HOST_ERROR bit 1 is set and a read returns
                                     0xDEADBEEF. A write cut by the reset may have taken effect in part, and the BMC's repeat
-                                    completes it. Settings, HOST_ERROR, IRQ state, PHY_RESET and table staging are kept.
+                                    completes it. Settings, HOST_ERROR, IRQ state, PHY_RESET and table staging are kept,
+                                    and the PHY reset outputs do not change.
 TX reset                            Accesses are carried out. PORT_STATUS bit 4 is set, and DROPS_DOWN counts the messages
                                     dropped meanwhile.
 feed receive reset                  Accesses are carried out. LINE_STATE shows the line down and its counters are kept.

@@ -240,8 +240,8 @@ Every reset is asserted asynchronously and released synchronously in its own clo
 ===================  =======================================  ============================================================
 domain               reset sources                            during and after its own reset
 ===================  =======================================  ============================================================
-ref_clk              power-on counter                         generates sys_rst, and the clock checks of the link monitor
-                                                              restart
+ref_clk              power-on counter                         generates sys_rst, the clock checks of the link monitor
+                                                              restart, and the PHYs are held (see PHY resets)
 core_clk             sys_rst, PLL lock loss                   see below
 tx_clk and tx_clk90  sys_rst, PLL lock loss                   TX MACs idle with TX_CTL low, every port reports TX in reset
                                                               and the core drops its messages (DROPS_DOWN). Rings, header
@@ -268,8 +268,19 @@ qspi_sclk            sys_rst                                  request and acknow
                                                               CS_N high clears only the bit counter and shift register.
 ===================  =======================================  ============================================================
 
-sys_rst is the power-on reset or host_reset_n low, and it resets every domain. While sys_rst is asserted the QSPI slave drives no data. feed_phy_reset_n and sub_phy_reset_n come from a core_clk flop that is set while the core reset lasts and then follows PHY_RESET, so they are driven low from the first core_clk edge of any core reset (sys_rst or PLL lock loss) until one cycle after it ends. A lock loss with core_clk still running therefore resets all ten PHYs, and their MDIO settings are lost. Before the first core_clk edge after configuration the flop holds 0 and the PHYs are not held in reset.
+sys_rst is the power-on reset or host_reset_n low, and it resets every domain. While sys_rst is asserted the QSPI slave drives no data.
 
-A core reset clears the arbiter's expected number (unset), the line states, the parsers, the open frames, the port sequence numbers (the next message for a port gets number 1), and every counter. The RX FIFOs, rings and descriptor FIFOs are emptied on both sides, so a frame being sent is cut as in a TX reset. The symbol table, the statistics RAM and the gap log are memories without reset and keep their contents. A reset from PLL lock loss keeps the host registers (settings, shadow copies, IRQ_ENABLE, IRQ_STATUS and HOST_ERROR), which only sys_rst resets, so the unit resumes its configured operation when the lock returns. After configuration the memories hold zeros, which is an empty table.
+A core reset clears the arbiter's expected number (unset), the line states, the parsers, the open frames, the port sequence numbers (the next message for a port gets number 1), and every counter. The RX FIFOs, rings and descriptor FIFOs are emptied on both sides, so a frame being sent is cut as in a TX reset. The symbol table, the statistics RAM and the gap log are memories without reset and keep their contents. A reset from PLL lock loss keeps the host registers (settings, shadow copies, IRQ_ENABLE, IRQ_STATUS, HOST_ERROR and PHY_RESET), which only sys_rst resets, so the unit resumes its configured operation when the lock returns. After configuration the memories hold zeros, which is an empty table.
+
+The host registers and the core side of the host handshake take sys_rst through a synchronizer of their own in core_clk (core_sys_rst). It is asserted with sys_rst and released on the second core_clk edge after sys_rst ends, and a lock loss does not reach it.
+
+PHY resets
+~~~~~~~~~~
+
+feed_phy_reset_n and sub_phy_reset_n are low from configuration until 2^18 ref_clk cycles (10.49 ms) after sys_rst ends, and low again from the start of every later sys_rst until the same hold after it has passed. Outside the hold each output follows its PHY_RESET bit, within three ref_clk cycles of the register write. The outputs come from ref_clk flops whose configuration value holds the PHYs, so the PHYs are held before the PLL runs, and neither a PLL lock loss nor a core reset reaches them. A lock loss therefore keeps every PHY in operation with its MDIO settings.
+
+The hold is set by a typical gigabit RGMII PHY, the KSZ9031RNX (KSZ9031RNX Gigabit Ethernet Transceiver with RGMII Support, section Power-Up/Power-Down/Reset Timing). Its reset must stay asserted for at least 10 ms after its supplies are stable, and it takes no MDIO frame until 100 us after the reset ends. We hold for 2^18 cycles because 10 ms at 25 MHz +100 ppm is 250,025 cycles, and the next power of two leaves 4.8% of margin. The 10 ms are covered only when the PHY supplies are stable by the end of configuration. A board whose PHY supplies rise later must hold the PHYs itself.
+
+The BMC must not start an MDIO transfer to a PHY within 100 us after its reset ends, which is 10.59 ms after sys_rst ends for a PHY that PHY_RESET does not hold. A PHY_RESET bit holds its group for as long as it is set, so the BMC must keep it set for at least 10 ms.
 
 A host access whose request reaches the core while it is in reset, or is pending when the reset ends, is not carried out. The core sets HOST_ERROR bit 1 when the reset ends, and a read returns 0xDEADBEEF. The core loads its last-seen request toggle from the synchronized toggle as it leaves reset, so no access appears in its first cycle, and the first access that arrives after the reset ends is carried out normally.

@@ -28,7 +28,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the flow self-test
 | `make synth`, `make pack`, `make pnr`, `make bit` | synthesis, pack, place and route of seed 1 with the timing check, bitstream |
 | `make pnr-seeds` | seeds 1 to 4 side by side with the timing and crossing checks, the committed seed and one other must pass |
 | `make ooc-all` | each core unit and MAC placed and routed alone on the committed seed |
-| `make netlist-smoke`, `make icarus-4state` | the smoke case on the synthesized netlist, a four-state Icarus run of it |
+| `make netlist-smoke`, `make icarus-4state` | the smoke case on the synthesized netlist, a four-state Icarus run of a netlist synthesized with the PHY reset hold shortened |
 | `make release` | every full-size step from a clean checkout with an empty build folder, with its record in runs/release.md |
 
 build/ may be a link to a folder under /var/cache. A stage is redone when the content of its inputs changes.
@@ -39,7 +39,7 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Release 1.0 is commit c30ce34. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 76 minutes), unless another run is named. Later commits change only documents and run records. The release run passed 15 of its 17 steps, and the two full-length steps (sim-full and coverage) fail on the case of known issue 1.
+Release 1.0 is commit c30ce34. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 76 minutes), unless another run is named. Later commits change documents and run records, and since then the PHY reset outputs and the reset of the host settings (runs/resets.md, which gives the runs made on that change). The release run passed 15 of its 17 steps, and the two full-length steps (sim-full and coverage) fail on the case of known issue 1.
 
 | item | state | figure, run |
 |---|---|---|
@@ -66,16 +66,15 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 
 1. A port's header settings (DST_MAC, DST_IP, DST_PORT, SESSION, and the global UNIT_* and TTL) take effect only when the port has rebuilt its header template, at least about 35 core cycles after APPLY and later while queued frames hold the spare template, but the sequence restart and the frame limits take effect two cycles after APPLY. A SESSION change with a restart in one APPLY therefore sends one frame numbered from 1 under the old session (review finding C1). The full-length case full_apply_session_restart shows it and fails. The fix, a restart that waits for the new template and frames that wait for it, was not made in this release.
 2. The I/O budgets (doc/io_timing.rst) rest on assumed figures where neither a document nor a tool gives one. nextpnr models the global clock network with no delay, so clock insertion (2.5 to 3.5 ns) and the skew between global clocks stay assumed, and the feed receive window closes with about 50 ps a side at the reset count of 45 taps on a 25 ps tap that is also assumed. The host can now move the taps per line (FEED_RX_DELAY) and centre a board from the FCS and RX error counters. The DELAYF control convention and the PLL phase convention come from public descriptions of the cell and from Project Trellis (ecppll), because the vendor's sysCLOCK guide was not reachable, and none is confirmed on a board. The delay from the QSPI tristate register's asynchronous set to its output has no database value, so the release of the data pins at CS_N high is not bounded.
-3. About 3,400 core flip-flops are reset by sys_rst directly, so its release reaches them from ref_clk without a synchronizer. They are safe because the core stays in reset through core_rst for another 2^8 ref_clk cycles, so no flop changes at the release, but no check confirms that each holds its reset value then.
-4. Use is above the plan's estimates in each repack unit (about 3,200 LUTs against 1,500, and 6 block RAMs against 3, the transmit RAMs in 18-bit halves so that every bit is read through the output register) and in the host bus (about 4,400 flip-flops, many of them the copies that keep its settings local to each unit). The whole design stays below the 48,000 LUT estimate.
-5. The PHY reset outputs come from a core_clk flop, so a PLL lock loss with core_clk running resets all ten PHYs and their MDIO settings are lost, and before the first core_clk edge after configuration the PHYs are not held (review finding C4). The power-on reset lasts 41 us, shorter than typical PHYs need, so the board or the BMC (PHY_RESET) must hold them longer.
-6. After a core reset both feed lines walk their receive taps back from 45 at once, for up to 662 cycles, so with counts far from 45 a message hit on both lines is lost as a gap (review finding C5).
-7. A 1 us stop of the reference clock stretches the link monitor's frequency window, and both feed lines are reset for another 100 us about 72 us later.
-8. A line that rejoins ahead of the live line at full rate with 24-byte messages flushes one message per gap timeout and takes long to become live (85 messages in case b_clock_fail_rejoin). No message is lost.
-9. Two message errors in one packet, one on each line, lose every message after the later one (review finding S7), because it needs two errors in one packet.
-10. GAP_TIMEOUT 0 acts as 1. A read burst prefetches the word after its last, so a burst ending just before a _HI register latches its _LO half again. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
-11. The RX MAC counts a frame without SFD or of four bytes or fewer in RX_ERRORS through a status word of its own, but not when its FIFO is completely full, and a burst of preamble alone is not counted.
-12. The testbench reads internal nets of mdf_top (the resets, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps and the FEED_RX_DELAY register) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset, models the DELAYF taps as an ideal 25 ps delay, and keeps the configured frame limits and global settings when a case writes them during traffic.
-13. The transmit reset alone cannot be reached from the pins and is tested in the repack unit bench. A transmit start in the first cycle after it cannot occur, because the queues are emptied and the transmit side waits for the flush handshake, so only a message taken in the first core cycle is tested.
-14. Region constraints are not used. With nextpnr-ecp5 0.11.1 both placers finish a bound placement but leave hundreds of cells outside their regions, and the bound placements were not faster (runs/floorplan_regions.md). The full runs are unbound, and doc/floorplan.rst lists the spans of the closing run against the planned regions.
-15. The core clock closes with little margin. On the release netlist seeds 3 and 4 meet 100 MHz with 0.19 and 0.40 ns to spare, and seeds 1 and 2 miss it by 0.30 and 0.22 ns. Seed 1 was the committed seed until this run, and seed 4 was committed after the four seeds had been routed, because it meets every clock with the most slack (runs/pnr_closure.md). The worst paths left are the host's MAX_PAYLOAD clamp into each port's copy of it and the gap log block RAM into the host read multiplexer, and each can take one more register.
+3. Use is above the plan's estimates in each repack unit (about 3,200 LUTs against 1,500, and 6 block RAMs against 3, the transmit RAMs in 18-bit halves so that every bit is read through the output register) and in the host bus (about 4,400 flip-flops, many of them the copies that keep its settings local to each unit). The whole design stays below the 48,000 LUT estimate.
+4. After a core reset both feed lines walk their receive taps back from 45 at once, for up to 662 cycles, so with counts far from 45 a message hit on both lines is lost as a gap (review finding C5).
+5. A 1 us stop of the reference clock stretches the link monitor's frequency window, and both feed lines are reset for another 100 us about 72 us later.
+6. A line that rejoins ahead of the live line at full rate with 24-byte messages flushes one message per gap timeout and takes long to become live (85 messages in case b_clock_fail_rejoin). No message is lost.
+7. Two message errors in one packet, one on each line, lose every message after the later one (review finding S7), because it needs two errors in one packet.
+8. GAP_TIMEOUT 0 acts as 1. A read burst prefetches the word after its last, so a burst ending just before a _HI register latches its _LO half again. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
+9. The RX MAC counts a frame without SFD or of four bytes or fewer in RX_ERRORS through a status word of its own, but not when its FIFO is completely full, and a burst of preamble alone is not counted.
+10. The testbench reads internal nets of mdf_top (the resets, the PLL LOCK output, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps and the FEED_RX_DELAY register) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset, models the DELAYF taps as an ideal 25 ps delay, and keeps the configured frame limits and global settings when a case writes them during traffic.
+11. The transmit reset alone cannot be reached from the pins and is tested in the repack unit bench. A transmit start in the first cycle after it cannot occur, because the queues are emptied and the transmit side waits for the flush handshake, so only a message taken in the first core cycle is tested.
+12. Region constraints are not used. With nextpnr-ecp5 0.11.1 both placers finish a bound placement but leave hundreds of cells outside their regions, and the bound placements were not faster (runs/floorplan_regions.md). The full runs are unbound, and doc/floorplan.rst lists the spans of the closing run against the planned regions.
+13. The core clock closes with little margin. On the release netlist seeds 3 and 4 meet 100 MHz with 0.19 and 0.40 ns to spare, and seeds 1 and 2 miss it by 0.30 and 0.22 ns. Seed 1 was the committed seed until this run, and seed 4 was committed after the four seeds had been routed, because it meets every clock with the most slack (runs/pnr_closure.md). The worst paths left are the host's MAX_PAYLOAD clamp into each port's copy of it and the gap log block RAM into the host read multiplexer, and each can take one more register.
+14. The PHY reset hold of 10.49 ms rests on the data sheet of one PHY (specification, section PHY resets) and covers its 10 ms only when the PHY supplies are stable by the end of configuration. No board has confirmed it. The release netlist holds the PHYs longer than any netlist run lasts, so the smoke case on it sees them held throughout, and the four-state run reads a second netlist synthesized with a hold of 2^9 cycles, which differs in the hold counter alone. The testbench's MDIO PHY stands for every PHY of its bus, so a reset of any group on a bus clears every register of that bus.
