@@ -60,6 +60,7 @@ ERROR line 18: phy_reset_pulses is 8, expected = 0
 | worst arrival of the reset at a host register's LSR | 5.35 ns from sys_rst, a crossing | 6.65 ns from core_sys_rst (0.46 ns clock-to-output, 6.19 ns routing to 3,364 inputs), timed in core_clk |
 | PHY_RESET into ref_clk, 4 paths | | 1.320 ns against 40 ns |
 | short testbench cases | 45 of 45 | 47 of 47 |
+| full-length cases | 4 of 5, full_apply_session_restart fails (C1) | 4 of 5, the same failure on port 0 frame 17 |
 | unit testbenches | 6 of 6 | 6 of 6 |
 | four-state self-test | 1 planted top caught | 3 of 3 caught |
 | flow self-test | 53 of 53 | 53 of 53 |
@@ -77,5 +78,5 @@ Seed 4 was routed once with `make pnr-run-4` and checked with scripts/timing_che
 
 ## Not run
 
-- `make pnr-seeds`, sim-full, coverage, `make model`, ooc-all and `make release` were not run on this change.
+- `make pnr-seeds`, coverage, `make model`, ooc-all and `make release` were not run on this change. The full-length cases were run with run_cases.py on the RTL build, not through `make sim-full`.
 - No board has shown the PHY hold, the phase-step behaviour of the PLL model, or LOCK behaviour on a real reference glitch.
