@@ -83,6 +83,7 @@ module mdf_top
   arb_cfg_t         arb_cfg;
   port_cfg_t [7:0]  port_cfg;
   logic [7:0]       seq_restart;
+  logic [7:0]       apply_ports;
   logic [3:0]       phy_reset;
   logic [1:0][6:0]  feed_rx_delay;
   logic [1:0]       feed_rx_delay_moving;
@@ -325,6 +326,7 @@ module mdf_top
       .global_cfg  (global_cfg),
       .cfg         (port_cfg[port]),
       .seq_restart (seq_restart[port]),
+      .apply       (apply_ports[port]),
       .link_up     (link_up_stage_repack),
       .tx_clk      (tx_clk),
       .tx_rst      (tx_rst_copy[port]),
@@ -440,6 +442,7 @@ module mdf_top
     .arb_cfg          (arb_cfg),
     .port_cfg         (port_cfg),
     .seq_restart      (seq_restart),
+    .apply_ports      (apply_ports),
     .phy_reset        (phy_reset),
     .feed_rx_delay    (feed_rx_delay),
     .feed_rx_delay_moving (feed_rx_delay_moving),

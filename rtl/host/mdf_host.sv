@@ -18,6 +18,7 @@ module mdf_host
   output arb_cfg_t                arb_cfg,
   output port_cfg_t [7:0]         port_cfg,
   output logic [7:0]              seq_restart,
+  output logic [7:0]              apply_ports,
   output logic [3:0]              phy_reset,
   output logic [1:0][6:0]         feed_rx_delay,          // tap count per feed line
   input  logic [1:0]              feed_rx_delay_moving,
@@ -196,6 +197,7 @@ module mdf_host
     .arb_cfg          (arb_cfg),
     .port_cfg         (port_cfg),
     .seq_restart      (seq_restart),
+    .apply_ports      (apply_ports),
     .phy_reset        (phy_reset),
     .feed_rx_delay    (feed_rx_delay),
     .feed_rx_delay_moving (feed_rx_delay_moving),

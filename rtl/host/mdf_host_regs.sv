@@ -22,6 +22,7 @@ module mdf_host_regs
   output arb_cfg_t                arb_cfg,
   output port_cfg_t [7:0]         port_cfg,
   output logic [7:0]              seq_restart,
+  output logic [7:0]              apply_ports,          // any APPLY bit that reaches port n
   output logic [3:0]              phy_reset,
   output logic [1:0][6:0]         feed_rx_delay,
   input  logic [1:0]              feed_rx_delay_moving,
@@ -515,6 +516,7 @@ module mdf_host_regs
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       seq_restart  <= '0;
+      apply_ports  <= '0;
       mdio_start    <= 1'b0;
       mdio_read     <= 1'b0;
       mdio_bus      <= 1'b0;
@@ -523,6 +525,7 @@ module mdf_host_regs
       mdio_wr_data  <= '0;
     end else begin
       seq_restart <= apply_write ? wdata_q[15:8] : '0;
+      apply_ports <= apply_write ? wdata_q[7:0] | wdata_q[15:8] | {8{wdata_q[16]}} : '0;
       mdio_start  <= command_write && !mdio_busy;
       if (command_write && !mdio_busy) begin
         mdio_read     <= wdata_q[31];

@@ -13,6 +13,7 @@ module mdf_repack
   /* verilator lint_on UNUSEDSIGNAL */
   input  port_cfg_t        cfg,
   input  logic             seq_restart,
+  input  logic             apply,                 // an APPLY write reached this port
   input  logic             link_up,
 
   input  logic             tx_clk,
@@ -33,6 +34,8 @@ module mdf_repack
   localparam int IP_OVERHEAD     = 20 + 8 + PKT_HDR_BYTES;     // IPv4 total length less the messages
   localparam int UDP_OVERHEAD    = 8 + PKT_HDR_BYTES;
   localparam int TEMPLATE_WORDS  = 15;
+  localparam int AREAS           = 35;
+  localparam int AREA_BASE       = 8;           // first template area, above the 128 slot words
 
   function automatic logic [5:0] slot_gray(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -119,37 +122,44 @@ module mdf_repack
   assign tx_in_reset = flush_seen;
 
   // INPUT REGISTER
-  logic        port_enable;
-  logic [10:0] port_max_payload;
-  logic [7:0]  port_max_messages;
-  logic [23:0] port_flush_timeout;
-  logic        payload_small;                   // MAX_PAYLOAD below 24
-  logic        payload_large;                   // MAX_PAYLOAD above 1456
-  logic        link_seen;
-  logic        restart_seen;
+  typedef struct packed {
+    logic        enable;
+    logic [10:0] max_payload;
+    logic [7:0]  max_messages;
+    logic [23:0] flush_timeout;
+    logic        payload_small;                 // MAX_PAYLOAD below 24
+    logic        payload_large;                 // MAX_PAYLOAD above 1456
+  } limits_t;
+
+  limits_t limits_in;                           // the applied registers, one cycle on
+  limits_t limits_next;                         // taken with the template being built
+  limits_t limits;                              // used by the frame decisions
+  logic    link_seen;
+  logic    restart_seen;
+  logic    apply_seen;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       link_seen    <= 1'b0;
       restart_seen <= 1'b0;
+      apply_seen   <= 1'b0;
     end else begin
       link_seen    <= link_up;
       restart_seen <= seq_restart;
+      apply_seen   <= apply;
     end
 
-  always_ff @(posedge clk) begin
-    port_enable        <= cfg.enable;
-    port_max_payload   <= cfg.max_payload;
-    port_max_messages  <= cfg.max_messages;
-    port_flush_timeout <= cfg.flush_timeout;
-  end
-
   // The range of MAX_PAYLOAD is checked on the way in, so the clamp adds no level to the
-  // decision at the first beat and still takes effect in the same cycle as the value.
-  always_ff @(posedge clk) begin
-    payload_small <= cfg.max_payload < 11'(MSG_MIN_BYTES);
-    payload_large <= cfg.max_payload > 11'(MAX_PAYLOAD);
-  end
+  // decision at the first beat.
+  always_ff @(posedge clk)
+    limits_in <= '{
+      enable:        cfg.enable,
+      max_payload:   cfg.max_payload,
+      max_messages:  cfg.max_messages,
+      flush_timeout: cfg.flush_timeout,
+      payload_small: cfg.max_payload < 11'(MSG_MIN_BYTES),
+      payload_large: cfg.max_payload > 11'(MAX_PAYLOAD)
+    };
 
   typedef struct packed {
     logic        sop;
@@ -211,6 +221,7 @@ module mdf_repack
   logic [5:0]  slot_alloc;                      // frames opened
   logic [5:0]  slot_read;
   logic        slots_full;
+  logic        take_opens;                      // a taken message opens a frame
 
   always_ff @(posedge clk) begin
     ring_read  <= ring_binary(ring_read_seen);
@@ -233,8 +244,6 @@ module mdf_repack
 
   header_settings_t settings;
   header_settings_t snapshot;                   // settings of the template being built or last built
-  logic [14:0]      group_changed;
-  logic             settings_changed;
 
   // The settings come from the host registers on the far side of the die, so the first
   // register on them is here, beside the port.
@@ -250,43 +259,51 @@ module mdf_repack
       session:   cfg.session
     };
 
-  // The compare takes two registered steps, so settings_changed follows the settings and the
-  // snapshot three cycles late. That is safe because a build, once started from it, runs for
-  // more than 30 cycles before the next compare result is used, and settings change only
-  // through APPLY, far less often.
-  always_ff @(posedge clk) begin
-    automatic logic [239:0] difference = 240'(settings ^ snapshot);
-    for (int group = 0; group < 15; group++)
-      group_changed[group] <= difference[16*group +: 16] != 16'h0;
-    settings_changed <= group_changed != '0;
-  end
+  // TEMPLATE AREAS
+  // Every APPLY builds a new template in a free area of the header RAM and then switches the
+  // port to it, the limits and the sequence restart with it. Frames keep the area they opened
+  // with until the transmit side has read them. At most 32 frames are queued, so at most 33
+  // areas are held by frames and the current template, and with 35 areas one is free at every
+  // build start even while a retired area waits the cycle or two of its compare.
+  logic [AREAS-1:0]      area_busy;
+  logic [AREAS-1:0]      area_draining;         // switched out, frames still queued
+  logic [AREAS-1:0][5:0] area_end;              // slot_alloc after the area's last frame
+  logic [5:0]            free_index;
+  logic                  free_valid;
+  logic [5:0]            build_index;
+  logic [5:0]            build_area;            // header RAM row of the area being built
+  logic [5:0]            template_index;
+  logic                  template_valid;
+  logic                  template_used;         // a frame has opened with the current template
+  logic [1:0]            end_pending;
+  logic [5:0]            end_index;
 
-`ifndef SYNTHESIS
-  // SETTINGS COMPARE CHECK
-  // Whenever the settings and the snapshot have held for the three cycles of the compare,
-  // settings_changed must agree with them.
-  header_settings_t settings_before;
-  header_settings_t snapshot_before;
-  logic             held_before;
-
-  always_ff @(posedge clk) begin
-    automatic logic held = settings == settings_before && snapshot == snapshot_before;
-    settings_before <= settings;
-    snapshot_before <= snapshot;
-    held_before     <= held;
-    if (held && held_before && settings_changed != (settings != snapshot))
-      $error("settings_changed is %0d, but the settings and the snapshot have held for three cycles",
-             settings_changed);
-  end
-`endif
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      free_valid <= 1'b1;
+      free_index <= '0;
+    end else begin
+      free_valid <= 1'b0;
+      free_index <= '0;
+      for (int area = AREAS - 1; area >= 0; area--)
+        if (!area_busy[area]) begin
+          free_valid <= 1'b1;
+          free_index <= 6'(area);
+        end
+    end
 
   // TEMPLATE BUILDER
-  // Two template areas in the header RAM hold the fixed header bytes. A new template is
-  // written to the spare area when the settings change, in cycles the frame closes leave
-  // free, and takes over once complete. The spare area is rewritten only after the last
-  // frame that refers to it has been read by the transmit side.
+  // A build runs for 15 word writes in cycles that the frame closes leave free. An APPLY that
+  // arrives during a build waits for the next one, so its boundary comes at most two builds
+  // after the write.
   logic                build_active;
+  logic                build_start;
+  logic                build_done;
+  logic                build_restart;            // the build carries a sequence restart
+  logic                apply_waiting;
+  logic                restart_waiting;
   logic [3:0]          build_step;
+  logic [3:0]          build_next;
   logic                build_write;
   logic [31:0]         build_word;
   logic [479:0]        image;
@@ -294,13 +311,14 @@ module mdf_repack
   logic [19:0]         build_udp_sum;
   logic [15:0]         build_crc;
   logic                template_ready;
-  logic                template_area;            // area used by frames opened now
+  logic [5:0]          template_area;            // header RAM row of the area used by frames opened now
   logic [19:0]         template_ip_sum;
   logic [19:0]         template_udp_sum;
   logic [15:0]         template_crc;             // advanced over eight zero bytes
-  logic                spare_free;
-  logic [5:0]          switch_point;             // first frame with the current template
-  logic [1:0]          switch_pending;
+  logic                switch_frame;             // frames opened from the next cycle take the new template
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                apply_boundary;           // first cycle of the new settings, watched by the testbench
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                header_port_busy;
 
   assign image = {
@@ -310,46 +328,86 @@ module mdf_repack
     16'h0000, 16'h0000, snapshot.session, 96'h0, 16'h0
   };
 
-  // Each template word is fetched into a register in one cycle and written in a later one.
+  assign build_start = !build_active && !switch_frame && free_valid &&
+                       (apply_seen || apply_waiting || !template_ready);
+  assign build_done  = build_active && build_step == 4'(TEMPLATE_WORDS);
+
+  // The word for the next write is fetched in every cycle, so a build writes in each free cycle.
   logic build_fetched;
 
-  assign build_write = build_active && build_fetched && !header_port_busy;
+  assign build_write = build_active && build_fetched && !header_port_busy && build_step < 4'(TEMPLATE_WORDS);
+  assign build_next  = build_step + 4'(build_write);
 
   always_ff @(posedge clk)
-    build_word <= image[479 - 32*build_step -: 32];
+    build_word <= image[479 - 32*build_next -: 32];
+
+  always_ff @(posedge clk) begin
+    if (build_start) limits_next <= limits_in;
+
+    if (build_done)          limits <= limits_next;
+    else if (!template_ready) limits <= limits_in;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       build_active     <= 1'b0;
       build_fetched    <= 1'b0;
       build_step       <= '0;
+      build_index      <= '0;
+      build_area       <= '0;
+      build_restart    <= 1'b0;
+      apply_waiting    <= 1'b0;
+      restart_waiting  <= 1'b0;
       snapshot         <= '0;
       build_ip_sum     <= '0;
       build_udp_sum    <= '0;
       build_crc        <= '0;
       template_ready   <= 1'b0;
-      template_area    <= 1'b1;
+      template_area    <= '0;
+      template_index   <= '0;
+      template_valid   <= 1'b0;
+      template_used    <= 1'b0;
       template_ip_sum  <= '0;
       template_udp_sum <= '0;
       template_crc     <= '0;
-      spare_free       <= 1'b1;
-      switch_pending   <= '0;
-      switch_point     <= '0;
+      switch_frame     <= 1'b0;
+      apply_boundary   <= 1'b0;
+      end_pending      <= '0;
+      end_index        <= '0;
+      area_busy        <= '0;
+      area_draining    <= '0;
+      area_end         <= '0;
     end else begin
-      build_fetched <= build_active && !build_write && build_step < 4'(TEMPLATE_WORDS);
+      build_fetched  <= build_active && !build_done;
+      switch_frame   <= build_done;
+      apply_boundary <= switch_frame;
 
-      if (!build_active && (!template_ready || settings_changed) && spare_free) begin
-        build_active  <= 1'b1;
-        build_step    <= '0;
-        snapshot      <= settings;
-        build_ip_sum  <= '0;
-        build_udp_sum <= 20'h00011;
-        build_crc     <= '1;
+      // requests
+      if (build_start) begin
+        apply_waiting   <= 1'b0;
+        restart_waiting <= 1'b0;
+        build_restart   <= restart_waiting || restart_seen;
+      end else begin
+        if (apply_seen)   apply_waiting   <= 1'b1;
+        if (restart_seen) restart_waiting <= 1'b1;
+      end
+
+      // build
+      if (build_start) begin
+        build_active           <= 1'b1;
+        build_step             <= '0;
+        build_index            <= free_index;
+        build_area             <= 6'(free_index + 6'(AREA_BASE));
+        area_busy[free_index]  <= 1'b1;
+        snapshot               <= settings;
+        build_ip_sum           <= '0;
+        build_udp_sum          <= 20'h00011;
+        build_crc              <= '1;
       end
 
       // IPv4 header words are at byte offsets 14 to 32, the UDP sum covers 26 to 45
       if (build_write) begin
-        build_step <= build_step + 4'd1;
+        build_step <= build_next;
         build_ip_sum <= build_ip_sum
                       + ((build_step >= 4'd4 && build_step <= 4'd8) ? 20'(build_word[31:16]) : 20'd0)
                       + ((build_step >= 4'd3 && build_step <= 4'd7) ? 20'(build_word[15:0])  : 20'd0);
@@ -360,24 +418,68 @@ module mdf_repack
         if (build_step == 4'd11) build_crc <= crc16_word(build_crc, {build_word[31:16], 16'h0}, 3'd2);
       end
 
-      if (build_active && build_step == 4'(TEMPLATE_WORDS)) begin
-        build_active     <= 1'b0;
-        template_ready   <= 1'b1;
-        template_area    <= !template_area;
+      if (build_done) begin
+        build_active   <= 1'b0;
+        template_ready <= 1'b1;
+      end
+
+      // switch
+      // A frame opened in the switch cycle still takes the old template, and slot_alloc counts
+      // it two cycles later, so the old area's end is taken then. An area that no frame took
+      // is free at once.
+      if (switch_frame) begin
+        template_area    <= build_area;
+        template_index   <= build_index;
+        template_valid   <= 1'b1;
         template_ip_sum  <= build_ip_sum;
         template_udp_sum <= build_udp_sum;
         for (int row = 0; row < 16; row++) template_crc[row] <= ^(build_crc & ADVANCE_CRC[row]);
-        spare_free       <= 1'b0;
-      end else if (switch_pending == '0 && (flush || slot_read == switch_point)) begin
-        spare_free <= 1'b1;
+        if (template_valid && (template_used || take_opens)) begin
+          end_pending <= 2'b01;
+          end_index   <= template_index;
+        end else if (template_valid) begin
+          area_busy[template_index] <= 1'b0;
+        end
+      end else begin
+        end_pending <= {end_pending[0], 1'b0};
       end
 
-      // A frame opened in the cycle of the switch still takes the old template, and slot_alloc
-      // counts it a cycle later, so the switch point is taken two cycles after the switch.
-      switch_pending <= {switch_pending[0], build_active && build_step == 4'(TEMPLATE_WORDS)};
-      if (switch_pending[1]) switch_point <= slot_alloc;
-      if (flush)          switch_point <= '0;
+      if (switch_frame || flush) template_used <= 1'b0;
+      else if (take_opens)       template_used <= 1'b1;
+
+      if (end_pending[1]) begin
+        area_end[end_index]      <= slot_alloc;
+        area_draining[end_index] <= 1'b1;
+      end
+
+      // retire
+      // Frames of an area are read in order, so the area is free once slot_read reaches its
+      // end. At most 32 frames are queued, so a distance below 32 means it has been reached.
+      for (int area = 0; area < AREAS; area++)
+        if (area_draining[area] && (flush || 6'(slot_read - area_end[area]) < 6'd32)) begin
+          area_draining[area] <= 1'b0;
+          area_busy[area]     <= 1'b0;
+        end
     end
+
+`ifndef SYNTHESIS
+  // TEMPLATE AREA CHECKS
+  logic checks_on;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) checks_on <= 1'b0;
+    else     checks_on <= 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !build_active && !switch_frame && !free_valid &&
+        (apply_seen || apply_waiting || !template_ready))
+      $error("a template build is due and no area is free");
+    if (template_valid && !area_busy[template_index])
+      $error("the current template area %0d is marked free", template_index);
+    if (build_active && !area_busy[build_index])
+      $error("the template area %0d being built is marked free", build_index);
+  end
+`endif
 
   // FRAME STATE
   logic        message_active;                  // beats of a taken message follow
@@ -391,13 +493,13 @@ module mdf_repack
   logic        close_at_eop;
   logic        close_pending;                   // completed at a first beat and not yet closed
   logic [4:0]  frame_slot;
-  logic        frame_area;
+  logic [5:0]  frame_area;
   logic [19:0] frame_ip_sum;
   logic [20:0] frame_udp_sum;                   // template sum and the first sequence number
   logic [21:0] frame_payload_sum;               // message sums, swapped at odd offsets
   logic [15:0] frame_crc;
   logic        restart_pending;
-  logic        restart_close;                   // a restart closes the open frame
+  logic        boundary_close;                  // an APPLY boundary closes the open frame
   logic [63:0] next_seq_after;                  // next_seq plus one
   logic        numbered;                        // a message took next_seq in the last cycle
   logic        numbered_from;                   // and restarted the count at 1
@@ -442,7 +544,7 @@ module mdf_repack
   logic [15:0] sum_if_opened;
   logic        flush_one;                       // flush_left is 1
 
-  assign link_down = !link_seen || !port_enable;
+  assign link_down = !link_seen || !limits.enable;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -455,8 +557,8 @@ module mdf_repack
     end
 
   always_ff @(posedge clk) begin
-    open_max_messages  <= port_max_messages;
-    open_flush_timeout <= port_flush_timeout;
+    open_max_messages  <= limits.max_messages;
+    open_flush_timeout <= limits.flush_timeout;
 
     fits            <= 12'(bus_stage.length) <= frame_room;
     ring_short      <= 14'(bus_stage.length) > ring_free;
@@ -468,13 +570,13 @@ module mdf_repack
                            (frame_max_messages != 8'd0 && frame_count + 8'd1 == frame_max_messages);
     // Below 24 bytes the limit acts as 24, so every message completes its frame, and above
     // 1456 it acts as 1456, which no single message reaches.
-    completes_if_opened <= payload_small || port_max_messages == 8'd1 ||
-                           (!payload_large && 12'(bus_stage.length) + 12'(MIN_ROOM) > 12'(port_max_payload));
+    completes_if_opened <= limits.payload_small || limits.max_messages == 8'd1 ||
+                           (!limits.payload_large && 12'(bus_stage.length) + 12'(MIN_ROOM) > 12'(limits.max_payload));
 
     next_count      <= frame_count + 8'd1;
     next_length     <= frame_length + 11'(bus_stage.length);
     room_if_joined  <= frame_room - 12'(bus_stage.length);
-    room_if_opened  <= (payload_large ? 12'(MAX_PAYLOAD) : 12'(port_max_payload)) - 12'(bus_stage.length);
+    room_if_opened  <= (limits.payload_large ? 12'(MAX_PAYLOAD) : 12'(limits.max_payload)) - 12'(bus_stage.length);
 
     // a message at an odd payload offset adds its bytes to the other half of each checksum word
     sum_if_joined <= frame_payload_sum +
@@ -487,15 +589,14 @@ module mdf_repack
   logic        down;
   logic        drop;
   logic        take;
-  logic        take_opens;
   logic        restart_now;
   logic        will_close;
   logic [63:0] message_seq;
 
-  // a sequence restart closes the open frame as its flush timeout would
-  assign timeout = frame_open && (flush_one || restart_close);
+  // an APPLY boundary closes the open frame as its flush timeout would
+  assign timeout = frame_open && (flush_one || boundary_close);
 
-  assign opens = !frame_open || !fits || flush_one || restart_close;
+  assign opens = !frame_open || !fits || flush_one || boundary_close;
 
   assign take_opens = !flush && opens && take_if_opened;
   assign take       = !flush && (opens ? take_if_opened : take_if_joined);
@@ -535,7 +636,7 @@ module mdf_repack
   // frame, which closes the open one anyway, so the close at a first beat needs neither.
   logic due;                                    // flush timeout or restart, frame_open aside
 
-  assign due = flush_one || restart_close;
+  assign due = flush_one || boundary_close;
 
   assign close_now = !flush && ((close_pending && close_free) ||
                                 (frame_open && sop && (ends_or_refused || due)) ||
@@ -561,14 +662,14 @@ module mdf_repack
       frame_room         <= '0;
       frame_max_messages <= '0;
       frame_slot         <= '0;
-      frame_area         <= 1'b0;
+      frame_area         <= '0;
       frame_ip_sum       <= '0;
       frame_udp_sum      <= '0;
       frame_payload_sum  <= '0;
       frame_crc          <= '0;
       close_at_eop       <= 1'b0;
       restart_pending    <= 1'b0;
-      restart_close      <= 1'b0;
+      boundary_close      <= 1'b0;
       next_seq           <= 64'd1;
       next_seq_after     <= 64'd2;
       numbered           <= 1'b0;
@@ -576,11 +677,11 @@ module mdf_repack
       flush_left         <= '0;
       flush_one          <= 1'b0;
     end else begin
-      if (restart_seen)     restart_pending <= 1'b1;
-      else if (restart_now) restart_pending <= 1'b0;
+      if (switch_frame && build_restart) restart_pending <= 1'b1;
+      else if (restart_now)              restart_pending <= 1'b0;
 
-      if (restart_seen)           restart_close <= 1'b1;
-      else if (close_now || take) restart_close <= 1'b0;
+      if (switch_frame)           boundary_close <= 1'b1;
+      else if (close_now || take) boundary_close <= 1'b0;
 
       // the count moves on a cycle after the first beat, well before the next one
       numbered      <= sop;
@@ -720,7 +821,7 @@ module mdf_repack
   // three stages are empty, which includes every cycle with a close, and stay put while the
   // stages work from them. Their enable therefore never waits for the close decision.
   logic [4:0]  close_slot;
-  logic        close_area;
+  logic [5:0]  close_area;
   logic [63:0] close_seq;
   logic [7:0]  close_count;
   logic [10:0] close_length;
@@ -812,10 +913,10 @@ module mdf_repack
 
   // HEADER RAM WRITE PORT
   logic        header_write;
-  logic [8:0]  header_write_addr;
+  logic [9:0]  header_write_addr;
   logic [35:0] header_write_data;
   logic        header_ram_write;
-  logic [8:0]  header_ram_addr;
+  logic [9:0]  header_ram_addr;
   logic [35:0] header_ram_data;
 
   always_ff @(posedge clk) begin
@@ -831,20 +932,20 @@ module mdf_repack
 
   always_comb begin
     header_write      = 1'b1;
-    header_write_addr = {1'b1, 3'b000, !template_area, build_step};
+    header_write_addr = {build_area, build_step};
     header_write_data = {4'h0, build_word};
     if (close_valid[1]) begin
-      header_write_addr = {2'b00, close_slot, 2'd0};
+      header_write_addr = {3'b000, close_slot, 2'd0};
       header_write_data = close_seq[63:28];
     end else if (close_valid[2]) begin
-      header_write_addr = {2'b00, close_slot, 2'd1};
+      header_write_addr = {3'b000, close_slot, 2'd1};
       header_write_data = {close_seq[27:0], close_count};
     end else if (close_valid[3]) begin
-      header_write_addr = {2'b00, close_slot, 2'd2};
-      header_write_data = {header_crc, total_length, close_area, 3'b000};
+      header_write_addr = {3'b000, close_slot, 2'd2};
+      header_write_data = {header_crc, total_length, close_area[5:2]};
     end else if (close_valid[4]) begin
-      header_write_addr = {2'b00, close_slot, 2'd3};
-      header_write_data = {ip_check, udp_check, 4'h0};
+      header_write_addr = {3'b000, close_slot, 2'd3};
+      header_write_data = {ip_check, udp_check, 2'b00, close_area[1:0]};
     end else begin
       header_write = build_write;
     end
@@ -906,12 +1007,12 @@ module mdf_repack
   assign counters = {drops_down, drops_slot, drops_ring, drops, messages, frames};
 
   // MEMORIES
-  logic [8:0]  header_read_addr;
+  logic [9:0]  header_read_addr;
   logic [35:0] header_read_data;
   logic [10:0] ring_read_row;
   logic [31:0] ring_read_data;
 
-  mdf_dual_clock_ram #(.WIDTH(36), .ADDR_BITS(9)) header_ram (
+  mdf_dual_clock_ram #(.WIDTH(36), .ADDR_BITS(10)) header_ram (
     .wr_clk(clk), .wr_en(header_ram_write), .wr_addr(header_ram_addr), .wr_data(header_ram_data),
     .rd_clk(tx_clk), .rd_addr(header_read_addr), .rd_data(header_read_data)
   );

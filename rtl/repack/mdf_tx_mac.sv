@@ -11,7 +11,7 @@ module mdf_tx_mac (
   output logic [5:0]  slot_read_gray,           // frames whose header has been read
   output logic [13:0] ring_read_gray,           // payload bytes read
 
-  output logic [8:0]  header_addr,
+  output logic [9:0]  header_addr,
   input  logic [35:0] header_data,              // two cycles after header_addr
   output logic [10:0] ring_addr,
   input  logic [31:0] ring_data,                // byte lanes 0 to 3, lane 0 in [31:24], two cycles after ring_addr
@@ -95,11 +95,11 @@ module mdf_tx_mac (
   logic [13:0] ring_read;
   logic [10:0] payload_end;                     // message bytes less two
   logic        frame_ready;
-  logic        template_area;
+  logic [5:0]  template_area;
   logic [3:0][35:0] slot_word;                  // frame fields read during the preamble
 
   assign frame_ready   = running && (slot_write_seen != slot_read_gray);
-  assign template_area = slot_word[2][3];
+  assign template_area = {slot_word[2][3:0], slot_word[3][1:0]};
 
   // The end of each phase is decoded a cycle early, to keep the count compare off the state update.
   logic [10:0] end_count;
@@ -165,9 +165,9 @@ module mdf_tx_mac (
   // The slot words are read in the first four preamble cycles and the template words
   // during the header, so the one read port of the header RAM is never contended.
   always_comb begin
-    header_addr = {2'b00, slot_read[4:0], count[1:0]};
+    header_addr = {3'b000, slot_read[4:0], count[1:0]};
     if (phase == HEADER)
-      header_addr = {1'b1, 3'b000, template_area, count[5:2]};
+      header_addr = {template_area, count[5:2]};
   end
 
   assign ring_addr = ring_read[12:2];

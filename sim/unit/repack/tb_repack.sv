@@ -18,6 +18,7 @@ module tb_repack;
   global_cfg_t      global_cfg;
   port_cfg_t        cfg;
   logic             seq_restart;
+  logic             apply;
   logic             link_up;
   logic [7:0]       tx_data;
   logic             tx_en;
@@ -27,6 +28,63 @@ module tb_repack;
   logic             tx_in_reset;
 
   mdf_repack dut (.*);
+
+  // APPLY
+  // Every change the bench makes to the settings reaches the port as an APPLY in the next cycle,
+  // as the host registers deliver it, and so does every sequence restart.
+  port_cfg_t   cfg_before;
+  global_cfg_t global_before;
+
+  always_ff @(posedge clk) begin
+    cfg_before    <= cfg;
+    global_before <= global_cfg;
+  end
+
+  assign apply = seq_restart || cfg != cfg_before || global_cfg != global_before;
+
+  // APPLY BOUNDARY
+  // The settings of an APPLY take effect at the port's next boundary, at most APPLY_BOUND cycles
+  // after it reaches the port. The bench starts no message on the bus while an APPLY waits for
+  // its boundary, so that its own bookkeeping can follow every change at once.
+  localparam int APPLY_BOUND = 200;
+
+  logic [34:0] areas_used;
+  int          busy_most;
+
+  always_ff @(posedge clk)
+    if (dut.build_active) begin
+      areas_used[dut.build_index] <= 1'b1;
+      if ($countones(dut.area_busy) > busy_most) busy_most <= $countones(dut.area_busy);
+    end
+
+  initial begin
+    areas_used = '0;
+    busy_most  = 0;
+  end
+
+  longint cycle;
+  longint apply_first;                            // cycle of the oldest APPLY not yet in effect
+  longint worst_boundary;
+  int     boundaries;
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (dut.apply_boundary && apply_first >= 0) begin
+      if (cycle - apply_first > APPLY_BOUND)
+        fail($sformatf("APPLY boundary %0d cycles after the APPLY", cycle - apply_first));
+      if (cycle - apply_first > worst_boundary) worst_boundary <= cycle - apply_first;
+      boundaries  <= boundaries + 1;
+      apply_first <= -1;
+    end
+    if (apply && (apply_first < 0 || dut.apply_boundary) && !rst) apply_first <= cycle;
+  end
+
+  initial begin
+    cycle          = 0;
+    apply_first    = -1;
+    worst_boundary = 0;
+    boundaries     = 0;
+  end
 
   // CHECK BOOKKEEPING
   typedef byte unsigned bytes_t [$];
@@ -105,6 +163,8 @@ module tb_repack;
   queued_beat_t held_beats [$];                   // sent once the core side leaves the TX reset
   bit           hold_for_reset_end;
   bit           send_held;
+  int           held_released;                    // held beats, sent whatever an APPLY waits for
+  bit           stall_on_apply = 1'b1;
 
   // The held message is put on the bus so that its first beat enters the input register at the
   // edge where the synchronized TX reset falls, the first cycle in which the port may take it.
@@ -113,12 +173,15 @@ module tb_repack;
   always @(negedge clk) begin
     if (hold_for_reset_end && dut.flush && (held_too_early || dut.flush_sync.sync_ff[0] == 1'b0)) begin
       hold_for_reset_end = 1'b0;
+      held_released = held_beats.size();
       while (held_beats.size() != 0) beats.push_front(held_beats.pop_back());
     end
-    if (beats.size() == 0) begin
+    if (beats.size() == 0 ||
+        (stall_on_apply && held_released == 0 && beats[0].word.sop && (apply || apply_first >= 0))) begin
       bcast.valid <= 1'b0;
     end else begin
       automatic queued_beat_t next = beats.pop_front();
+      if (held_released != 0) held_released--;
       bcast      <= next.word;
       bitmap_bit <= next.chosen;
       if (next.word.valid && next.chosen && next.word.sop) sop_time[next.seq] = $realtime + 5.0;
@@ -823,6 +886,29 @@ module tb_repack;
     check_counters("settings under traffic", 0);
 
     begin_scenario();
+    // an APPLY every 40 cycles while one-message frames fill every slot, so that queued frames
+    // hold many templates at once and every area is used
+    cfg.max_messages = 8'd1;
+    idle(100);
+    stall_on_apply = 1'b0;
+    fork
+      traffic(1200, 24, 24, 0, 100);
+      for (int change = 0; change < 100; change++) begin
+        repeat (40) @(posedge clk);
+        cfg.session = cfg.session + 1;
+        if (change % 3 == 0) cfg.dst_port = cfg.dst_port + 1;
+        apply_settings();
+      end
+    join
+    while (beats.size() != 0) @(posedge clk);
+    stall_on_apply = 1'b1;
+    cfg.max_messages = 8'd0;
+    check_counters("APPLY every 40 cycles", 0);
+    $display("APPLY every 40 cycles      areas used %0d of 35, busy at most %0d", $countones(areas_used),
+             busy_most);
+    if ($countones(areas_used) < 34) fail("fewer than 34 template areas were used");
+
+    begin_scenario();
     // sequence restart with no frame open
     idle(2000);
     @(posedge clk) seq_restart <= 1'b1;
@@ -863,6 +949,8 @@ module tb_repack;
 
     $display("ring reads: %0d bytes, worst margin after the write %0.1f ns", total_ring_reads, worst_margin);
     $display("cycles with a completed frame waiting for the close pipeline: %0d", waited_closes);
+    $display("APPLY boundaries: %0d, worst %0d cycles after the APPLY", boundaries, worst_boundary);
+    if (boundaries == 0) fail("no APPLY boundary seen");
     if (waited_closes == 0) fail("no completed frame waited for the close pipeline");
     if (errors == 0) $display("1 passed, 0 failed");
     else             $display("%0d errors\n0 passed, 1 failed", errors);
