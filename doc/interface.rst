@@ -277,6 +277,8 @@ offset  name            access  reset  fields
 0x60    PORT_STATUS     RO             [0] link up, [2:1] speed, [3] full duplex, [4] TX in reset
 ======  ==============  ======  =====  ======================================================
 
+The settings of one APPLY take effect on a port together, at one message boundary of that port. They are the port's shadow registers when bit n is set, the global shadows when bit 16 is set, and the sequence restart when bit 8 + n is set. The boundary comes at most 200 core cycles after the core cycle in which the APPLY register is written, whatever the port's queue holds. At the boundary the port closes its open frame as its flush timeout would. Every frame opened before the boundary carries the old header settings, limits and numbering, and every frame opened after it carries the new ones. After a restart the first message taken after the boundary is number 1. A message for the port that arrives before the boundary takes its number in the old count, whether the port sends it or drops it. An APPLY that reaches a port while an earlier one still waits for its boundary may share that boundary or take the next one, within the same 200 cycles.
+
 Statistics
 ~~~~~~~~~~
 
@@ -303,11 +305,15 @@ statistics read and an update of that counter   The read returns the count just 
                                                 is free. The update is never lost and the value is never torn.
 counter register read and a counter update      As for statistics. A read of a _HI register latches the _LO half, so the pair
                                                 comes from one instant.
-APPLY and a frame opening on a port             The frame uses either every old or every new setting of the port, and which is
-                                                free. Every frame opened after the APPLY write completes uses the new ones.
-                                                A feed frame is checked against one set of the global settings.
-sequence restart and a message for the port     The restart falls between two messages. When both meet in one cycle, whether
-                                                that message is the last of the old numbering or number 1 is free.
+APPLY and a frame opening on a port             The frame uses either every old or every new setting of the port, with the
+                                                numbering that goes with them, and which is free until the port's boundary.
+                                                Every frame opened 200 core cycles or more after the APPLY register is written
+                                                uses the new ones. A feed frame is checked against one set of the global
+                                                settings.
+sequence restart and a message for the port     The restart falls between two messages, at the port's APPLY boundary. A message
+                                                before it is numbered in the old count and one after it opens a frame from
+                                                number 1.
+APPLY of several ports in one write             Each port has its own boundary. Their order is free.
 both lines' copies of one message               The first copy to complete is taken and the other is a duplicate. When both
                                                 complete in one cycle, which line is taken is free, but exactly one is taken,
                                                 so TAKEN rises on one line and DUPLICATES on the other.

@@ -149,9 +149,21 @@ A port drops a message whole when it cannot take all of it: no ring space, no fr
 
 A message longer than MAX_PAYLOAD is sent alone in a frame of its own.
 
-Settings of a port (the shadow registers) take effect through APPLY, and a port latches them when it opens a frame. Each port registers the settings where they enter it, because the host registers sit on the far side of the die. A frame that opens in the first two core cycles after APPLY therefore still takes the previous MAX_PAYLOAD, MAX_MESSAGES, FLUSH_TIMEOUT and enable, all four from the same cycle.
+APPLY boundary
+~~~~~~~~~~~~~~
 
-A sequence restart (APPLY bits [15:8]) closes the open frame in the same way as a drop, and the next message taken for the port gets number 1.
+The settings of a port take effect through APPLY, all of them at one message boundary. The header fields that come from settings (DST_MAC, DST_IP, DST_PORT, SESSION and the global UNIT_MAC, UNIT_IP, UNIT_UDP_PORT and TTL) are kept as a header template in the port's header RAM, and a frame refers to the template it opened with. Every APPLY that reaches a port (bit n, bit 8 + n or bit 16) starts a template build from the settings as applied, and the build also takes MAX_PAYLOAD, MAX_MESSAGES, FLUSH_TIMEOUT, the enable bit and the restart request. The build writes the 15 template words in the cycles that frame closes leave free on the RAM's write port. When it is complete the port switches in one cycle. Frames opened from the next cycle use the new template, limits and numbering, the open frame is closed as by its flush timeout, and after a restart the next message taken gets number 1. Each port registers the settings where they enter it, because the host registers sit on the far side of the die.
+
+A frame keeps its template until the transmit side has read its header, so a build never writes an area that a queued frame uses. The header RAM holds 35 template areas of 16 rows above the 32 header slots (128 rows), in the 1,024 rows of its two EBRs. At most 32 frames are queued, so frames and the current template hold at most 33 areas. One more is the build's, and the last covers the cycle or two in which an area whose last frame has just been read is not yet marked free. An area that no frame opened with is free as soon as the port switches away from it.
+
+The bound of 200 core cycles in the interface comes from the steps below, counted from the cycle in which the APPLY register is written.
+
+- The APPLY reaches the port's input register 2 cycles later, and a build can start in the next cycle.
+- A build takes a cycle to start and one to fetch its first word, then writes a word in every free cycle of the write port, and ends a cycle after its last word.
+- A frame close holds the write port for 4 cycles. Frames open at first beats, which are at least 6 cycles apart, and each closes once. In any window of W cycles the closes that hold the port are those of frames opened in the window, one frame open or completed at its start, and one close just before it, so at least W - 4 x (ceil(W/6) + 2) cycles are free. 15 free cycles therefore come within 75 cycles, and a build takes at most 78.
+- An APPLY that arrives during a build waits for it and for the switch cycle, 79 cycles at most, and its own build is then followed by the switch and the boundary, 2 cycles.
+
+The worst case is 3 + 79 + 78 + 2 = 162 cycles. The repack bench measured 50 cycles with an APPLY every 40 cycles and one-message frames at full rate, where a build often waits for the one before it.
 
 Rates
 -----
