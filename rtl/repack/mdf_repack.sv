@@ -278,18 +278,35 @@ module mdf_repack
   logic [1:0]            end_pending;
   logic [5:0]            end_index;
 
+  // The lowest free area is found in two registered steps, over seven groups of five. The
+  // result is two cycles old, which is safe because builds start at least 17 cycles apart and
+  // an area becomes busy only when a build takes it.
+  localparam int GROUPS = 7;
+
+  logic [GROUPS-1:0]      group_free;
+  logic [GROUPS-1:0][5:0] group_first;          // lowest free area of the group
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      free_valid <= 1'b1;
-      free_index <= '0;
+      group_free  <= '1;
+      group_first <= '0;
+      free_valid  <= 1'b1;
+      free_index  <= '0;
     end else begin
-      free_valid <= 1'b0;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_free[group]  <= 1'b0;
+        group_first[group] <= 6'(5 * group);
+        for (int member = 4; member >= 0; member--)
+          if (!area_busy[5 * group + member]) begin
+            group_free[group]  <= 1'b1;
+            group_first[group] <= 6'(5 * group + member);
+          end
+      end
+
+      free_valid <= group_free != '0;
       free_index <= '0;
-      for (int area = AREAS - 1; area >= 0; area--)
-        if (!area_busy[area]) begin
-          free_valid <= 1'b1;
-          free_index <= 6'(area);
-        end
+      for (int group = GROUPS - 1; group >= 0; group--)
+        if (group_free[group]) free_index <= group_first[group];
     end
 
   // TEMPLATE BUILDER
@@ -303,7 +320,6 @@ module mdf_repack
   logic                apply_waiting;
   logic                restart_waiting;
   logic [3:0]          build_step;
-  logic [3:0]          build_next;
   logic                build_write;
   logic [31:0]         build_word;
   logic [479:0]        image;
@@ -333,13 +349,21 @@ module mdf_repack
   assign build_done  = build_active && build_step == 4'(TEMPLATE_WORDS);
 
   // The word for the next write is fetched in every cycle, so a build writes in each free cycle.
-  logic build_fetched;
+  // Both candidates are selected from registered steps, to keep the adder off the word mux.
+  logic                build_fetched;
+  logic [3:0]          build_ahead;              // build_step plus one
+  logic [15:0][31:0]   image_words;
+
+  always_comb begin
+    image_words = '0;
+    for (int word = 0; word < TEMPLATE_WORDS; word++)
+      image_words[word] = image[479 - 32*word -: 32];
+  end
 
   assign build_write = build_active && build_fetched && !header_port_busy && build_step < 4'(TEMPLATE_WORDS);
-  assign build_next  = build_step + 4'(build_write);
 
   always_ff @(posedge clk)
-    build_word <= image[479 - 32*build_next -: 32];
+    build_word <= build_write ? image_words[build_ahead] : image_words[build_step];
 
   always_ff @(posedge clk) begin
     if (build_start) limits_next <= limits_in;
@@ -353,6 +377,7 @@ module mdf_repack
       build_active     <= 1'b0;
       build_fetched    <= 1'b0;
       build_step       <= '0;
+      build_ahead      <= 4'd1;
       build_index      <= '0;
       build_area       <= '0;
       build_restart    <= 1'b0;
@@ -396,6 +421,7 @@ module mdf_repack
       if (build_start) begin
         build_active           <= 1'b1;
         build_step             <= '0;
+        build_ahead            <= 4'd1;
         build_index            <= free_index;
         build_area             <= 6'(free_index + 6'(AREA_BASE));
         area_busy[free_index]  <= 1'b1;
@@ -407,7 +433,8 @@ module mdf_repack
 
       // IPv4 header words are at byte offsets 14 to 32, the UDP sum covers 26 to 45
       if (build_write) begin
-        build_step <= build_next;
+        build_step  <= build_ahead;
+        build_ahead <= build_ahead + 4'd1;
         build_ip_sum <= build_ip_sum
                       + ((build_step >= 4'd4 && build_step <= 4'd8) ? 20'(build_word[31:16]) : 20'd0)
                       + ((build_step >= 4'd3 && build_step <= 4'd7) ? 20'(build_word[15:0])  : 20'd0);
