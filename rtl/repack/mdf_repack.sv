@@ -631,7 +631,9 @@ module mdf_repack
   assign down       = flush || refused_down;
 
   assign will_close  = opens ? completes_if_opened : completes_if_joined;
-  assign restart_now = take_opens && restart_pending;
+  // After a restart the first message for the port takes number 1 whether it is taken or
+  // dropped, so a drop still leaves a visible gap.
+  assign restart_now = sop && restart_pending;
   assign message_seq = restart_pending ? 64'd1 : next_seq;  // used only by a message that opens a frame
 
   // BEAT
