@@ -25,6 +25,9 @@ if [ "$coverage" = "--coverage" ]; then flags+=(--coverage-line); fi
 # A synthesized netlist keeps no name for the line state that the harness reads.
 if grep -q "TRELLIS_FF\|LUT4" "$rtl/mdf_top.sv"; then flags+=(+define+TB_NETLIST -Wno-SPECIFYIGN); fi
 
+# An RTL without the ports' apply_boundary pulse builds, and a case that writes APPLY then fails.
+if grep -qsw apply_boundary "$rtl/repack/mdf_repack.sv"; then flags+=(+define+TB_APPLY_BOUNDARY); fi
+
 export TMPDIR=${TMPDIR:-/tmp}
 verilator --cc --exe --build --timing -j 0 \
   --top-module tb_top --timescale 1ns/1ps \

@@ -1,4 +1,5 @@
 #include "Vtb_top.h"
+#include "Vtb_top__Dpi.h"
 #include "drivers.hpp"
 #include "mdf_reference.hpp"
 #include "scenario.hpp"
@@ -45,6 +46,18 @@ const char* const line_names[2] = {"A", "B"};
 constexpr uint32_t DELAY_RESET = 0x2D2D;
 constexpr unsigned TAPS_CLEAN_MAX = 70;
 
+// APPLY BOUNDARY
+// The settings of one APPLY take effect on each port it concerns at one boundary, at most this
+// many core cycles after the cycle in which the core carries out the APPLY write.
+constexpr unsigned APPLY_BOUND_CYCLES = 200;
+constexpr double CORE_PERIOD_NS = 10;
+constexpr double HEADER_READ_NS = (8 + 58) * 8;  // a queued frame keeps its slot until its header is sent
+
+// ports whose boundary an APPLY word calls for: bit n, bit 8 + n or bit 16
+uint8_t ports_of(uint32_t word) {
+  return uint8_t(word | word >> 8 | (word >> 16 & 1 ? 0xFF : 0));
+}
+
 const char* const assertion_names[8] = {
   "more than one arbiter class bit on a line", "an arbiter class bit on an empty head",
   "the DELAYF cells of a line disagree", "a tap step of the wrong size, direction or spacing",
@@ -83,10 +96,40 @@ struct ProbeEvent {
   unsigned value;
 };
 
-struct Boundary {
+struct ApplyRecord {
+  double sent = 0;                        // ns, CS_N high after the APPLY word
+  uint32_t word = 0;
+  bool configuration = false;             // part of the testbench's own configuration
+  PortSettings port[8];                   // every port's settings once the APPLY has taken effect
+  GlobalSettings global;
+
+  // as the core carried it out
+  bool written = false;
+  double write_time = 0;                  // ns
+  uint64_t write_cycle = 0;
+  unsigned queued[8] = {};                // closed frames queued in each port at the write
+  double earliest[8] = {}, latest[8] = {};  // ns, the window of each port's boundary
+};
+
+struct ApplyWrite {
+  uint64_t cycle;
   double time;                            // ns
-  bool core_reset;                        // else a sequence restart from the host
-  uint8_t ports = 0xFF;                   // ports whose numbering restarts
+  uint32_t word;
+  uint64_t queued;                        // 8 bits a port
+};
+
+struct BoundaryPulse {
+  uint64_t cycle;
+  double time;                            // ns
+  bool paired = false;
+};
+
+struct SettingsPeriod {
+  PortSettings port;
+  GlobalSettings global;
+  size_t numbering = 0;                   // restarts since the epoch began
+  double earliest = -1e300, latest = -1e300;  // ns, window of the boundary that starts the period
+  int apply = -1;                         // index of that APPLY
 };
 
 class Testbench {
@@ -100,8 +143,8 @@ class Testbench {
   void build_table();
   void build_traffic();
   void enqueue_config(bool restart, bool load_table);
-  void stage_header(uint32_t address, const std::vector<uint32_t>& words);
-  void apply_headers(double time);
+  void stage_write(const QspiTransfer& transfer);
+  void record_apply(uint32_t word, double time, bool configuration);
   void write(uint32_t address, std::vector<uint32_t> words, const std::string& tag = "");
   void read(uint32_t address, unsigned count, std::function<void(QspiTransfer&)> done, const std::string& tag = "");
   void table_write(const SlotWrite& w, bool record);
@@ -116,12 +159,19 @@ class Testbench {
   void observe();
 
   // ANALYSIS
+  void pair_applies();
   void analyse();
   void analyse_epoch(double begin, double end, bool last);
   void check_expectations();
   void fail(const char* format, ...);
   void note(const char* format, ...);
 
+ public:
+  // APPLY probes, called from tb_top through DPI
+  void apply_written(uint64_t cycle, uint32_t word, uint64_t queued);
+  void apply_boundary(unsigned port, uint64_t cycle);
+
+ private:
   const Scenario& s_;
   FILE* log_;
   std::unique_ptr<VerilatedContext> context_;
@@ -152,13 +202,19 @@ class Testbench {
   std::vector<ProbeEvent> taps_history_;  // line A in [6:0], B in [13:7]
   uint32_t delay_register_ = DELAY_RESET; // FEED_RX_DELAY as written
   std::vector<ProbeEvent> probes_;
-  std::vector<Boundary> boundaries_;
+  std::vector<double> core_resets_;       // ns, core reset asserted
 
   // model inputs
   GlobalSettings global_;
-  PortSettings port_settings_[8];
-  PortSettings staged_[8];                // header shadows as written, before APPLY
-  std::vector<std::pair<double, PortSettings>> header_history_[8];  // APPLY end (ns), settings from then
+  PortSettings port_settings_[8];         // as applied by the latest APPLY sent
+  PortSettings shadow_port_[8];           // shadow registers as written
+  GlobalSettings shadow_global_;
+  PortSettings initial_port_[8];
+  GlobalSettings initial_global_;
+  std::vector<ApplyRecord> applies_;      // every APPLY sent, in order
+  std::vector<ApplyWrite> apply_writes_;  // every APPLY write the core carried out
+  std::vector<BoundaryPulse> pulses_[8];  // apply_boundary pulses of each port
+  std::vector<std::string> apply_lines_;
   std::vector<Bytes> messages_;           // every generated message
   std::vector<uint64_t> message_symbol_;
   std::map<MessageId, int> message_by_id_;
@@ -206,11 +262,8 @@ Testbench::Testbench(const Scenario& scenario, const std::string& log_path)
   context_->commandArgs(0, (const char**)nullptr);
   top_.reset(new Vtb_top(context_.get()));
   qspi_.cs_gap = uint64_t(scenario.cs_gap_ns * 1000);
-  global_ = make_global();
-  for (int p = 0; p < 8; p++) {
-    port_settings_[p] = staged_[p] = make_port(p, s_.ports[p]);
-    header_history_[p].push_back({-1e300, port_settings_[p]});
-  }
+  global_ = shadow_global_ = initial_global_ = make_global();
+  for (int p = 0; p < 8; p++) port_settings_[p] = shadow_port_[p] = initial_port_[p] = make_port(p, s_.ports[p]);
 }
 
 void Testbench::fail(const char* format, ...) {
@@ -283,36 +336,77 @@ void Testbench::build_table() {
   }
 }
 
-// HEADER SHADOWS
-// Port writes of DST_MAC, DST_IP, DST_PORT and SESSION are staged and enter the model at the end
-// of the next APPLY, which applies every port. Limits and global shadows are not followed.
-void Testbench::stage_header(uint32_t address, const std::vector<uint32_t>& words) {
-  for (size_t i = 0; i < words.size(); i++) {
-    uint32_t at = address + 4 * uint32_t(i), value = words[i];
-    if (at < REG_PORT || at >= REG_PORT + 0x800) continue;
-    PortSettings& ps = staged_[(at - REG_PORT) >> 8];
-    switch (at & 0xFF) {
-      case 0x04: ps.dst_mac = (ps.dst_mac & 0xFFFFFFFFull) | (uint64_t(value & 0xFFFF) << 32); break;
-      case 0x08: ps.dst_mac = (ps.dst_mac & 0xFFFF00000000ull) | value; break;
-      case 0x0C: ps.dst_ip = value; break;
-      case 0x10: ps.dst_port = uint16_t(value); break;
-      case 0x14: ps.session = value; break;
-      default: break;
+// SHADOW REGISTERS
+// Writes of the port and global shadows are staged as the unit holds them, and an APPLY word
+// takes the staged values of the ports and globals it names into the model. The last word of a
+// cut burst is not carried out. The feed groups and ports are not followed, so a case that
+// writes them fails.
+void Testbench::stage_write(const QspiTransfer& transfer) {
+  size_t carried = transfer.words.size();
+  if (transfer.cut && transfer.cut < 8 && carried) carried--;
+  for (size_t i = 0; i < carried; i++) {
+    uint32_t at = transfer.address + 4 * uint32_t(i), value = transfer.words[i];
+    GlobalSettings& g = shadow_global_;
+    if (at == REG_APPLY) {
+      record_apply(value, transfer.finished / 1000.0, false);
+    } else if (at >= REG_UNIT_MAC_HI && at < REG_UNIT_MAC_HI + 0x20) {
+      switch (at - REG_UNIT_MAC_HI) {
+        case 0x00: g.unit_mac = (g.unit_mac & 0xFFFFFFFFull) | (uint64_t(value & 0xFFFF) << 32); break;
+        case 0x04: g.unit_mac = (g.unit_mac & 0xFFFF00000000ull) | value; break;
+        case 0x08: g.unit_ip = value; break;
+        case 0x0C:
+          g.unit_udp = uint16_t(value);
+          g.ttl = uint8_t(value >> 16);
+          break;
+        case 0x10:
+        case 0x14:
+        case 0x18: fail("write of 0x%04x: feed group and port changes are not followed by the model", at); break;
+        default: break;
+      }
+    } else if (at >= REG_PORT && at < REG_PORT + 0x800) {
+      PortSettings& ps = shadow_port_[(at - REG_PORT) >> 8];
+      switch (at & 0xFF) {
+        case 0x00: ps.enable = value & 1; break;
+        case 0x04: ps.dst_mac = (ps.dst_mac & 0xFFFFFFFFull) | (uint64_t(value & 0xFFFF) << 32); break;
+        case 0x08: ps.dst_mac = (ps.dst_mac & 0xFFFF00000000ull) | value; break;
+        case 0x0C: ps.dst_ip = value; break;
+        case 0x10: ps.dst_port = uint16_t(value); break;
+        case 0x14: ps.session = value; break;
+        case 0x18: ps.max_payload = std::clamp(value, 24u, 1456u); break;
+        case 0x1C: ps.max_messages = value & 0xFF; break;
+        case 0x20: ps.flush_timeout = value & 0xFFFFFF; break;
+        default: break;
+      }
     }
   }
 }
 
-void Testbench::apply_headers(double time) {
-  for (int p = 0; p < 8; p++) {
-    PortSettings& ps = port_settings_[p];
-    const PortSettings& next = staged_[p];
-    if (ps.dst_mac == next.dst_mac && ps.dst_ip == next.dst_ip && ps.dst_port == next.dst_port &&
-        ps.session == next.session)
-      continue;
-    ps = next;
-    header_history_[p].push_back({time, ps});
-    note("port %d header settings applied, session 0x%x", p, ps.session);
+void Testbench::record_apply(uint32_t word, double time, bool configuration) {
+  for (int p = 0; p < 8; p++)
+    if (word >> p & 1) port_settings_[p] = shadow_port_[p];
+  if (word >> 16 & 1) {
+    global_.unit_mac = shadow_global_.unit_mac;
+    global_.unit_ip = shadow_global_.unit_ip;
+    global_.unit_udp = shadow_global_.unit_udp;
+    global_.ttl = shadow_global_.ttl;
   }
+  ApplyRecord record;
+  record.sent = time;
+  record.word = word;
+  record.configuration = configuration;
+  std::copy(port_settings_, port_settings_ + 8, record.port);
+  record.global = global_;
+  applies_.push_back(record);
+  note("APPLY %zu sent, word 0x%05x", applies_.size() - 1, word);
+}
+
+void Testbench::apply_written(uint64_t cycle, uint32_t word, uint64_t queued) {
+  apply_writes_.push_back({cycle, now_ / 1000.0, word, queued});
+  note("APPLY write 0x%05x carried out in core cycle %" PRIu64, word, cycle);
+}
+
+void Testbench::apply_boundary(unsigned port, uint64_t cycle) {
+  if (port < 8) pulses_[port].push_back({cycle, now_ / 1000.0});
 }
 
 void Testbench::enqueue_config(bool restart, bool load_table) {
@@ -323,6 +417,7 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
 
   // globals
   const GlobalSettings& g = global_;
+  shadow_global_ = global_;
   write(REG_UNIT_MAC_HI, {uint32_t(g.unit_mac >> 32), uint32_t(g.unit_mac), g.unit_ip,
                           uint32_t(g.unit_udp) | (uint32_t(g.ttl) << 16), g.group_a, g.group_b,
                           uint32_t(g.feed_port_a) | (uint32_t(g.feed_port_b) << 16)});
@@ -369,7 +464,7 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
 
   // ports, then one APPLY for everything
   for (int p = 0; p < 8; p++) {
-    const PortSettings& ps = port_settings_[p];
+    const PortSettings& ps = shadow_port_[p] = port_settings_[p];
     write(REG_PORT + 0x100 * p, {uint32_t(ps.enable), uint32_t(ps.dst_mac >> 32), uint32_t(ps.dst_mac), ps.dst_ip,
                                  ps.dst_port, ps.session, ps.max_payload, ps.max_messages, ps.flush_timeout});
   }
@@ -377,11 +472,7 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
   apply.address = REG_APPLY;
   apply.words = {0x100FF | (restart ? 0xFF00u : 0u)};
   apply.tag = "apply";
-  apply.done = [this, restart](QspiTransfer& t) {
-    if (restart) boundaries_.push_back({t.finished / 1000.0, false, 0xFF});
-    for (int p = 0; p < 8; p++) staged_[p] = port_settings_[p];
-    note("settings applied");
-  };
+  apply.done = [this](QspiTransfer& t) { record_apply(t.words[0], t.finished / 1000.0, true); };
   qspi_.push(apply);
 
   read(REG_HOST_ERROR, 1, [this](QspiTransfer& t) {
@@ -629,7 +720,7 @@ void Testbench::action(const Action& a) {
     }
     for (size_t i = 0; i < t.words.size(); i++)
       if (address + 4 * i == REG_FEED_RX_DELAY) delay_register_ = t.words[i] & 0x7F7F;
-    t.done = [this](QspiTransfer& done) { stage_header(done.address, done.words); };
+    t.done = [this](QspiTransfer& done) { stage_write(done); };
     qspi_.push(t);
   } else if (word(0) == "read") {
     // read ADDRESS WORD... : each word is an expected value, or x for any
@@ -742,15 +833,13 @@ void Testbench::action(const Action& a) {
     };
     qspi_.push(t);
   } else if (word(0) == "apply") {
-    // apply MASK: APPLY with sequence restart for the ports in MASK
+    // apply MASK: APPLY of every port and the globals, with sequence restart for the ports in MASK
     uint32_t mask = uint32_t(strtoul(word(1).c_str(), nullptr, 0)) & 0xFF;
     QspiTransfer t;
     t.address = REG_APPLY;
     t.words = {0x100FF | (mask << 8)};
-    t.done = [this, mask](QspiTransfer& done) {
-      boundaries_.push_back({done.finished / 1000.0, false, uint8_t(mask)});
-      apply_headers(done.finished / 1000.0);
-    };
+    t.tag = "apply";
+    t.done = [this](QspiTransfer& done) { stage_write(done); };
     qspi_.push(t);
   } else {
     fail("line %d: unknown action %s", a.source_line, word(0).c_str());
@@ -866,7 +955,7 @@ void Testbench::observe() {
   if (value != probe_last_) {
     if (probe_last_ != ~0u) {
       unsigned changed = value ^ probe_last_;
-      if ((changed & 2) && (value & 2)) boundaries_.push_back({now_ / 1000.0, true, 0xFF});
+      if ((changed & 2) && (value & 2)) core_resets_.push_back(now_ / 1000.0);
       if ((changed & 1) && (value & 1)) {
         sys_reset_seen_ = true;
         delay_register_ = DELAY_RESET;
@@ -1084,7 +1173,8 @@ struct PortFrame {
   const SubWireFrame* wire;
   SubFrame decoded;
   std::vector<int> message_ids;
-  size_t epoch = 0;
+  size_t period = 0;                      // settings period whose settings and numbering it carries
+  size_t numbering = 0;
 };
 
 static unsigned probe_at(const std::vector<ProbeEvent>& probes, uint64_t time) {
@@ -1103,11 +1193,106 @@ static bool probe_changes(const std::vector<ProbeEvent>& probes, unsigned mask, 
   return false;
 }
 
+// APPLY BOUNDARY CHECK
+// The APPLY words sent are paired in order with the writes the core carried out, and each port
+// that a write concerns with its first apply_boundary pulse at or after the write. Several APPLY
+// writes may share one pulse. The boundary must come within APPLY_BOUND_CYCLES of each write,
+// unless a core reset falls in between. Without the pulses (a netlist, or an RTL that lacks
+// them) the boundary is only known to lie within the bound, and an APPLY of the case fails.
+void Testbench::pair_applies() {
+  bool observed = top_->probe_apply_boundary;
+  if (applies_.size() != apply_writes_.size() && top_->probe_internal)
+    fail("%zu APPLY words sent, %zu APPLY writes carried out", applies_.size(), apply_writes_.size());
+  uint64_t worst = 0;
+  unsigned unobserved = 0;
+  for (size_t k = 0; k < applies_.size(); k++) {
+    ApplyRecord& a = applies_[k];
+    double write = a.sent;
+    if (k < apply_writes_.size()) {
+      const ApplyWrite& w = apply_writes_[k];
+      if (w.word != (a.word & 0x1FFFF))
+        fail("APPLY %zu: word 0x%05x sent, 0x%05x carried out", k, a.word, w.word);
+      a.written = true;
+      a.write_time = write = w.time;
+      a.write_cycle = w.cycle;
+    }
+    uint8_t ports = ports_of(a.word);
+    std::string text;
+    char part[96];
+    for (int port = 0; port < 8; port++) {
+      if (!(ports >> port & 1)) continue;
+      a.queued[port] = a.written ? unsigned(apply_writes_[k].queued >> (8 * port) & 0xFF) : 0;
+      std::string name = "apply" + std::to_string(k) + ".port" + std::to_string(port);
+      if (a.written) measured_[name + ".queued"] = a.queued[port];
+
+      // without a probe of the write, it is taken to reach the core within 200 ns of CS_N high
+      a.earliest[port] = a.written ? write : write - 100;
+      a.latest[port] = (a.written ? write : write + 200) + APPLY_BOUND_CYCLES * CORE_PERIOD_NS;
+      if (!observed || !a.written) {
+        if (!a.configuration) unobserved++;
+        snprintf(part, sizeof part, " port %d not observed (%u frames queued),", port, a.queued[port]);
+        text += part;
+        continue;
+      }
+
+      BoundaryPulse* pulse = nullptr;
+      for (BoundaryPulse& candidate : pulses_[port])
+        if (candidate.cycle >= a.write_cycle) {
+          pulse = &candidate;
+          break;
+        }
+      double until = pulse ? pulse->time : 1e300;
+      bool reset_between = false;
+      for (double reset : core_resets_) reset_between |= reset > write && reset < until;
+      if (reset_between) {
+        snprintf(part, sizeof part, " port %d cut by a core reset,", port);
+        text += part;
+        continue;
+      }
+      if (!pulse) {
+        fail("APPLY %zu (0x%05x) at %.3f us: port %d shows no boundary", k, a.word, write / 1000, port);
+        snprintf(part, sizeof part, " port %d none,", port);
+        text += part;
+        continue;
+      }
+      pulse->paired = true;
+      uint64_t delay = pulse->cycle - a.write_cycle;
+      measured_[name + ".cycles"] = delay;
+      worst = std::max(worst, delay);
+      a.earliest[port] = a.latest[port] = std::min(pulse->time, a.latest[port]);
+      if (delay > APPLY_BOUND_CYCLES)
+        fail("APPLY %zu (0x%05x) at %.3f us: port %d boundary %" PRIu64 " core cycles after the write, bound %u",
+             k, a.word, write / 1000, port, delay, APPLY_BOUND_CYCLES);
+      snprintf(part, sizeof part, " port %d %" PRIu64 " cycles (%u frames queued),", port, delay, a.queued[port]);
+      text += part;
+    }
+    if (!text.empty()) text.pop_back();
+    char line[1024];
+    snprintf(line, sizeof line, "APPLY %s %zu: word 0x%05x written %.3f us into traffic, boundary of%s", s_.name.c_str(),
+             k, a.word, (write - traffic_start_ / 1000.0) / 1000, text.c_str());
+    note("%s", line);
+    if (!a.configuration) apply_lines_.push_back(line);
+  }
+  if (unobserved)
+    fail("%u APPLY boundaries of the case cannot be observed: this build has no apply_boundary pulse", unobserved);
+
+  unsigned unpaired = 0;
+  for (int port = 0; port < 8; port++)
+    for (const BoundaryPulse& pulse : pulses_[port])
+      if (!pulse.paired) {
+        unpaired++;
+        note("apply_boundary of port %d at %.3f us follows no APPLY", port, pulse.time / 1000);
+      }
+  measured_["apply_worst_cycles"] = worst;
+  measured_["apply_unpaired_boundaries"] = unpaired;
+}
+
 void Testbench::analyse() {
+  pair_applies();
+
   // every core reset starts a new arbiter epoch
   std::vector<double> starts = {0};
-  for (const Boundary& b : boundaries_)
-    if (b.core_reset) starts.push_back(b.time);
+  starts.insert(starts.end(), core_resets_.begin(), core_resets_.end());
   std::sort(starts.begin(), starts.end());
   for (size_t k = 0; k < starts.size(); k++) {
     bool last = k + 1 == starts.size();
@@ -1127,11 +1312,6 @@ void Testbench::analyse() {
 }
 
 void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
-  std::vector<Boundary> restarts;
-  for (const Boundary& b : boundaries_)
-    if (!b.core_reset && b.time > last_reset && b.time < epoch_end) restarts.push_back(b);
-  std::sort(restarts.begin(), restarts.end(), [](const Boundary& a, const Boundary& b) { return a.time < b.time; });
-
   // FEED LINES
   LineModel line_model[2];
   for (int line = 0; line < 2; line++) {
@@ -1240,8 +1420,6 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
        envelope.duplicates.text().c_str(), envelope.stale.text().c_str(), envelope.line_state.text().c_str());
 
   // PORTS
-  const double restart_guard = 3000;
-
   auto arrival_of = [&](int message) {
     auto it = envelope.possible_arrival.find(message);
     return it == envelope.possible_arrival.end() ? -1.0 : it->second;
@@ -1272,40 +1450,58 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     }
   }
 
-  // A frame may carry the header settings of every APPLY whose end falls between 3 us before its
-  // first message at the pins and 200 ns after it, and must carry one of them entirely. A frame
-  // numbered after a restart opened after that APPLY, so it cannot carry older settings.
-  auto decode_with_headers = [&](const SubWireFrame& wire, int port, double arrival, double epoch_from) {
-    const auto& history = header_history_[port];
-    SubFrame chosen;
-    bool found = false;
-    for (size_t i = history.size(); i-- > 0;) {
-      double from = history[i].first;
-      double until = i + 1 < history.size() ? history[i + 1].first : 1e300;
-      if (arrival + 3000 < from || arrival > until + 200 || until <= epoch_from) continue;
-      SubFrame decoded = decode_sub_frame(wire.wire, global_, history[i].second);
-      if (!found || (decoded.errors.empty() && !chosen.errors.empty())) chosen = decoded;
-      found = true;
-    }
-    return found ? chosen : decode_sub_frame(wire.wire, global_, history.back().second);
+  // A message reaches its port no earlier than its last byte reaches the pins, and at most
+  // port_delay_max after the later copy does. The specification's worst case is a held message
+  // whose gap a 128-byte copy fills: 134 ns to the arbiter, 20 ns at its input, the hold of up to
+  // GAP_TIMEOUT, 120 ns for the filler's decision and lookup, 320 ns for its copy, 10 ns to the
+  // message's own first beat and 30 ns through the broadcast slices and the port's landing and
+  // input registers. That is 634 ns plus GAP_TIMEOUT (834 ns at the cap), and the model margin is
+  // added because the measured latencies exceed the arithmetic by a few ns.
+  const double port_delay_max = 634 + settings.gap_timeout + s_.margin_ns;
+  auto port_window = [&](int message) {
+    double earliest = arrival_of(message);
+    return std::make_pair(earliest, std::max(earliest, latest_arrival_of(message)) + port_delay_max);
   };
 
   for (int port = 0; port < 8; port++) {
-    const PortSettings& ps = port_settings_[port];
     const PortPlan& plan = s_.ports[port];
 
-    // numbering epochs start at the last core reset and at every sequence restart of this port
-    std::vector<double> epoch_start = {last_reset};
-    for (const Boundary& b : restarts)
-      if (b.ports >> port & 1) epoch_start.push_back(b.time);
-    auto epoch_of = [&](double time) {
-      size_t e = 0;
-      while (e + 1 < epoch_start.size() && time >= epoch_start[e + 1]) e++;
-      return e;
-    };
+    // SETTINGS PERIODS
+    // The first period holds the settings in effect when the epoch begins. Every APPLY of the port
+    // written since starts the next one at its boundary, whose window is [earliest, latest], and
+    // a restart starts a new numbering there.
+    std::vector<SettingsPeriod> periods(1);
+    periods[0].port = initial_port_[port];
+    periods[0].global = initial_global_;
+    for (size_t k = 0; k < applies_.size(); k++) {
+      const ApplyRecord& a = applies_[k];
+      double written = a.written ? a.write_time : a.sent;
+      if (written >= epoch_end) break;
+      if (written <= last_reset) {
+        periods[0].port = a.port[port];
+        periods[0].global = a.global;
+        continue;
+      }
+      if (!(ports_of(a.word) >> port & 1)) continue;
+      SettingsPeriod next = periods.back();
+      next.port = a.port[port];
+      next.global = a.global;
+      next.earliest = a.earliest[port];
+      next.latest = a.latest[port];
+      next.apply = int(k);
+      if (a.word >> (8 + port) & 1) next.numbering++;
+      periods.push_back(next);
+    }
+    size_t numberings = periods.back().numbering + 1;
+    std::vector<const SettingsPeriod*> numbering_start(numberings + 1, nullptr);
+    for (size_t k = 1; k < periods.size(); k++)
+      if (periods[k].numbering != periods[k - 1].numbering) numbering_start[periods[k].numbering] = &periods[k];
 
-    // expected messages per epoch
-    std::vector<std::vector<Expected>> expected(epoch_start.size());
+    // EXPECTED MESSAGES
+    // A message that surely reached the port between the boundaries of its numbering is required
+    // there. One that may have reached it on either side of a restart boundary is optional in
+    // both numberings, because the boundary falls between two messages.
+    std::vector<std::vector<Expected>> expected(numberings);
     for (const auto& [message, required] : envelope.messages) {
       double arrival = arrival_of(message);
       auto versions = history_.possible(arrival, arrival + 3000);
@@ -1316,21 +1512,32 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         all &= selected;
       }
       if (!any) continue;
-      size_t e = epoch_of(arrival);
-      bool near_next = e + 1 < epoch_start.size() && arrival > epoch_start[e + 1] - restart_guard;
-      bool near_start = e > 0 && arrival < epoch_start[e] + restart_guard;
-      expected[e].push_back({message, required && all && !near_next && !near_start});
-      if (near_next) expected[e + 1].push_back({message, false});
-      if (near_start) expected[e - 1].push_back({message, false});
+      auto [earliest, latest] = port_window(message);
+      for (size_t e = 0; e < numberings; e++) {
+        const SettingsPeriod* begin = numbering_start[e];
+        const SettingsPeriod* end = numbering_start[e + 1];
+        bool possible = (!begin || latest >= begin->earliest) && (!end || earliest < end->latest);
+        bool sure = (!begin || earliest > begin->latest) && (!end || latest < end->earliest);
+        if (possible) expected[e].push_back({message, required && all && sure});
+      }
     }
-    for (auto& list : expected)
+    std::vector<std::map<int, std::pair<uint64_t, uint64_t>>> numbers_before(numberings);
+    for (size_t e = 0; e < numberings; e++) {
+      auto& list = expected[e];
       std::sort(list.begin(), list.end(), [](const Expected& a, const Expected& b) { return a.message < b.message; });
+      uint64_t required_count = 0;
+      for (size_t i = 0; i < list.size(); i++) {
+        numbers_before[e][list[i].message] = {required_count, i};
+        required_count += list[i].required;
+      }
+    }
 
     // frames on the wire
     std::vector<PortFrame> frames;
-    std::vector<std::vector<Delivered>> delivered(epoch_start.size());
+    std::vector<std::vector<Delivered>> delivered(numberings);
     uint64_t messages_seen = 0, drops_seen = 0;
     const SubWireFrame* previous = nullptr;
+    size_t period_floor = 0;
     for (const SubWireFrame& wire : receiver_[port].frames) {
       if (wire.start / 1000.0 < last_reset) {
         previous = &wire;
@@ -1343,10 +1550,10 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       }
       PortFrame pf;
       pf.wire = &wire;
-      pf.decoded = decode_sub_frame(wire.wire, global_, header_history_[port].back().second);
+      SubFrame raw = decode_sub_frame(wire.wire, global_, port_settings_[port]);
       std::vector<size_t> unmatched;
-      for (size_t i = 0; i < pf.decoded.messages.size(); i++) {
-        const Bytes& m = pf.decoded.messages[i];
+      for (size_t i = 0; i < raw.messages.size(); i++) {
+        const Bytes& m = raw.messages[i];
         MessageId id;
         int index = -1;
         if (message_id(m.data(), m.size(), id)) {
@@ -1359,18 +1566,68 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         }
         pf.message_ids.push_back(index);
       }
-      double first_arrival = pf.message_ids.empty() || pf.message_ids[0] < 0 ? wire.start / 1000.0
-                                                                             : arrival_of(pf.message_ids[0]);
-      pf.epoch = epoch_of(first_arrival);
-      // a frame from the restart window belongs to the epoch whose numbering it carries
-      if (pf.epoch > 0 && first_arrival < epoch_start[pf.epoch] + restart_guard && pf.decoded.first_seq > 8)
-        pf.epoch--;
-      else if (pf.epoch + 1 < epoch_start.size() && first_arrival > epoch_start[pf.epoch + 1] - restart_guard &&
-               pf.decoded.first_seq <= 8 && !frames.empty() && frames.back().epoch == pf.epoch &&
-               frames.back().decoded.first_seq > 8)
-        pf.epoch++;
 
-      pf.decoded = decode_with_headers(wire, port, first_arrival, epoch_start[pf.epoch]);
+      // The frame carries the settings and numbering of one period, from the previous frame's on,
+      // whose boundaries its first message allows. A decode without errors whose first number
+      // fits that numbering is preferred, then one of the two.
+      int first = pf.message_ids.empty() ? -1 : pf.message_ids[0];
+      auto opened = first >= 0 ? port_window(first) : std::make_pair(-1e300, wire.start / 1000.0);
+      std::vector<size_t> candidates;
+      for (size_t k = period_floor; k < periods.size(); k++) {
+        bool after_begin = k == 0 || opened.second >= periods[k].earliest;
+        bool before_end = k + 1 == periods.size() || opened.first < periods[k + 1].latest;
+        if (after_begin && before_end) candidates.push_back(k);
+      }
+      bool in_time = !candidates.empty();
+      if (!in_time)
+        for (size_t k = period_floor; k < periods.size(); k++) candidates.push_back(k);
+      std::map<size_t, SubFrame> decodings;
+      auto fits = [&](size_t k, const SubFrame& d) {
+        const auto& before = numbers_before[periods[k].numbering];
+        auto it = first >= 0 ? before.find(first) : before.end();
+        return it != before.end() && d.first_seq >= 1 && d.first_seq - 1 >= it->second.first &&
+               d.first_seq - 1 <= it->second.second;
+      };
+      for (size_t k : candidates) {
+        GlobalSettings g = global_;
+        g.unit_mac = periods[k].global.unit_mac;
+        g.unit_ip = periods[k].global.unit_ip;
+        g.unit_udp = periods[k].global.unit_udp;
+        g.ttl = periods[k].global.ttl;
+        decodings[k] = decode_sub_frame(wire.wire, g, periods[k].port);
+      }
+      int chosen = -1;
+      for (int pass = 0; pass < 4 && chosen < 0; pass++)
+        for (size_t k : candidates) {
+          bool clean = decodings[k].errors.empty(), fit = fits(k, decodings[k]);
+          if ((pass == 0 && clean && fit) || (pass == 1 && clean) || (pass == 2 && fit) || pass == 3) {
+            chosen = int(k);
+            break;
+          }
+        }
+      pf.period = size_t(chosen);
+      pf.numbering = periods[pf.period].numbering;
+      pf.decoded = decodings[pf.period];
+      period_floor = pf.period;
+      const PortSettings& ps = periods[pf.period].port;
+      if (!in_time)
+        pf.decoded.errors.push_back("first message at the pins " + std::to_string(opened.first / 1000) +
+                                    " us, which no settings period from the previous frame's on allows");
+
+      // the boundary closes the open frame, so no later message joins a frame of the old settings
+      if (pf.period + 1 < periods.size())
+        for (size_t i = 0; i < pf.message_ids.size(); i++)
+          if (pf.message_ids[i] >= 0 && arrival_of(pf.message_ids[i]) >= periods[pf.period + 1].latest) {
+            char text[256];
+            snprintf(text, sizeof text,
+                     "message %zu reached the pins at %.3f us, after the boundary of APPLY %d (%.3f us at the "
+                     "latest), in a frame with the settings from before it",
+                     i, arrival_of(pf.message_ids[i]) / 1000, periods[pf.period + 1].apply,
+                     periods[pf.period + 1].latest / 1000);
+            pf.decoded.errors.push_back(text);
+            break;
+          }
+
       if (wire.tx_error) pf.decoded.errors.push_back("TX_ER asserted");
       if (previous && wire.idle_before < 12)
         pf.decoded.errors.push_back("interframe gap of " + std::to_string(wire.idle_before) + " bytes");
@@ -1387,23 +1644,43 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         fprintf(log_, "\n");
       }
       for (size_t i = 0; i < pf.message_ids.size(); i++)
-        delivered[pf.epoch].push_back({pf.message_ids[i], pf.decoded.first_seq + i, frames.size()});
+        delivered[pf.numbering].push_back({pf.message_ids[i], pf.decoded.first_seq + i, frames.size()});
       messages_seen += pf.message_ids.size();
       int last_id = pf.message_ids.empty() ? -1 : pf.message_ids.back();
       fprintf(log_,
               "  port %d frame %zu at %.3f us: session 0x%x, numbers %" PRIu64 "..%" PRIu64 ", messages %d..%d, "
-              "epoch %zu, last message at the pins %.3f us\n",
+              "settings of APPLY %d, numbering %zu, last message at the pins %.3f us\n",
               port, frames.size(), wire.start / 1e6, pf.decoded.session, pf.decoded.first_seq,
               pf.decoded.first_seq + pf.decoded.count - 1, pf.message_ids.empty() ? -1 : pf.message_ids.front(),
-              last_id, pf.epoch, last_id < 0 ? 0.0 : arrival_of(last_id) / 1000);
+              last_id, periods[pf.period].apply, pf.numbering, last_id < 0 ? 0.0 : arrival_of(last_id) / 1000);
       frames.push_back(pf);
       previous = &wire;
+    }
+
+    // QUEUE AT EACH APPLY
+    // A frame surely closed before the write whose header was still to be sent held its slot
+    // then. The count is a lower bound, beside the slot count that tb_top reads at the write.
+    for (size_t k = 1; k < periods.size(); k++) {
+      const ApplyRecord& a = applies_[size_t(periods[k].apply)];
+      std::string name = "apply" + std::to_string(periods[k].apply) + ".port" + std::to_string(port);
+      measured_[name + ".frames"] = size_t(std::count_if(frames.begin(), frames.end(),
+                                                         [&](const PortFrame& f) { return f.period == k; }));
+      if (a.configuration || !a.written) continue;
+      unsigned queued = 0;
+      for (const PortFrame& f : frames) {
+        if (f.message_ids.empty() || f.message_ids.back() < 0) continue;
+        double closed = port_window(f.message_ids.back()).second + 100;
+        if (closed < a.write_time && f.wire->start / 1000.0 + HEADER_READ_NS - 100 > a.write_time) queued++;
+      }
+      measured_[name + ".queued_wire"] = queued;
+      note("port %d: APPLY %d written with %u frames queued by the slot count, at least %u by the frames on the wire",
+           port, periods[k].apply, a.queued[port], queued);
     }
 
     // numbering and completeness
     Range numbers_used;
     std::vector<int> port_missing;
-    for (size_t e = 0; e < epoch_start.size(); e++) {
+    for (size_t e = 0; e < numberings; e++) {
       std::vector<int> missing;
       auto errors = check_port_sequence(expected[e], delivered[e], missing, numbers_used);
       for (size_t i = 0; i < errors.size() && i < 20; i++) fail("port %d: %s", port, errors[i].c_str());
@@ -1461,6 +1738,15 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     }
 
     // frame close reasons and latency
+    // A boundary may have closed a frame when its window reaches from the frame's last message
+    // to the next frame's first.
+    auto boundary_between = [&](const PortFrame& closed, const PortFrame& next) {
+      if (closed.period != next.period) return true;
+      double after = arrival_of(closed.message_ids.back()), before = port_window(next.message_ids[0]).second;
+      for (size_t k = 1; k < periods.size(); k++)
+        if (periods[k].earliest <= before && periods[k].latest >= after) return true;
+      return false;
+    };
     double previous_end = -1e18;
     for (size_t k = 0; k < frames.size(); k++) {
       const PortFrame& f = frames[k];
@@ -1468,6 +1754,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         previous_end = f.wire->end / 1000.0;
         continue;
       }
+      const PortSettings& ps = periods[f.period].port;
       unsigned payload = f.decoded.payload_bytes;
       bool complete = (ps.max_messages && f.decoded.count == ps.max_messages) || ps.max_payload - payload < 24;
       double last_arrival = sure_arrival_of(f.message_ids.back());
@@ -1483,9 +1770,10 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
                latency);
       }
 
-      if (k + 1 < frames.size() && frames[k + 1].epoch == f.epoch && frames[k + 1].decoded.errors.empty() &&
+      if (k + 1 < frames.size() && frames[k + 1].numbering == f.numbering && frames[k + 1].decoded.errors.empty() &&
           frames[k + 1].decoded.first_seq == f.decoded.first_seq + f.decoded.count &&
-          !frames[k + 1].message_ids.empty() && frames[k + 1].message_ids[0] >= 0) {
+          !frames[k + 1].message_ids.empty() && frames[k + 1].message_ids[0] >= 0 &&
+          !boundary_between(f, frames[k + 1])) {
         int next = frames[k + 1].message_ids[0];
         bool next_too_long = payload + messages_[next].size() > ps.max_payload;
         bool flushed = ps.flush_timeout && latest_arrival_of(next) >= first_arrival + 10.0 * ps.flush_timeout - 600;
@@ -1520,7 +1808,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     uint64_t next_seq = (uint64_t(reg(NEXT_SEQ_HI)) << 32) | reg(NEXT_SEQ_LO);
     if (!numbers_used.contains(next_seq - 1))
       fail("port %d: NEXT_SEQ %" PRIu64 ", expected %s + 1", port, next_seq, numbers_used.text().c_str());
-    if (epoch_start.size() == 1 && next_seq - 1 != messages_seen + reg(DROPS))
+    if (numberings == 1 && next_seq - 1 != messages_seen + reg(DROPS))
       fail("port %d: NEXT_SEQ %" PRIu64 " does not match %" PRIu64 " sent and %u dropped", port, next_seq,
            messages_seen, reg(DROPS));
     measured_["port" + std::to_string(port) + ".DROPS"] = reg(DROPS);
@@ -1718,8 +2006,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   // Every taken message whose symbol was found counts once, whatever the timing. The statistics
   // RAM keeps its counts through a core reset and the line counters do not.
   uint64_t found = taken - arb(UNMATCHED);
-  bool core_reset_seen = false;
-  for (const Boundary& b : boundaries_) core_reset_seen |= b.core_reset;
+  bool core_reset_seen = !core_resets_.empty();
   if (core_reset_seen ? total < found : total != found)
     fail("statistics add up to %" PRIu64 ", TAKEN less UNMATCHED is %" PRIu64, total, found);
   for (const auto& [instrument, entry] : instrument_counts_)
@@ -1754,6 +2041,7 @@ void Testbench::summary() const {
     printf("%s\n", stats_line_.c_str());
     for (const std::string& line : ring_lines_) printf("%s\n", line.c_str());
   }
+  for (const std::string& line : apply_lines_) printf("%s\n", line.c_str());
   fprintf(log_, "%s with %zu errors\n", errors_.empty() ? "PASS" : "FAIL", errors_.size());
   fflush(log_);
 }
@@ -1774,7 +2062,18 @@ void Testbench::check_expectations() {
   }
 }
 
+Testbench* active_bench = nullptr;
+
 }  // namespace
+
+// DPI
+void tb_apply_write(unsigned int cycle, unsigned int word, unsigned long long queued) {
+  if (active_bench) active_bench->apply_written(cycle, word, queued);
+}
+
+void tb_apply_boundary(unsigned int port, unsigned int cycle) {
+  if (active_bench) active_bench->apply_boundary(port, cycle);
+}
 
 int main(int argc, char** argv) {
   if (argc < 3) {
@@ -1788,6 +2087,7 @@ int main(int argc, char** argv) {
     return 2;
   }
   Testbench bench(scenario, argv[2]);
+  active_bench = &bench;
   int result = bench.run();
   bench.summary();
   return result;

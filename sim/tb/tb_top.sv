@@ -40,6 +40,7 @@ module tb_top (
   output logic [1:0]  probe_feed_rx_rst,
   output logic [1:0]  probe_line_up,
   output logic [15:0] probe_stats_spacing,
+  output logic        probe_apply_boundary, // the ports' apply_boundary pulses are reported
 
   // feed receive taps as the DELAYF models hold them, and the testbench assertions below
   output logic        probe_internal,     // the nets below exist, which a netlist lacks
@@ -278,6 +279,38 @@ module tb_top (
   end
 
   assign probe_stats_spacing = spacing;
+`endif
+
+  // APPLY BOUNDARIES
+  // Every APPLY write is reported with its core cycle and the closed frames queued in each port,
+  // and every apply_boundary pulse of a port with its core cycle, for the driver to pair them.
+`ifdef TB_NETLIST
+  assign probe_apply_boundary = 1'b0;
+`else
+  import "DPI-C" function void tb_apply_write(input int unsigned cycle, input int unsigned word,
+                                              input longint unsigned queued);
+  import "DPI-C" function void tb_apply_boundary(input int unsigned port, input int unsigned cycle);
+
+  logic [7:0][7:0] queued;                // closed frames whose header has not been read
+
+  for (genvar port = 0; port < 8; port++) begin : g_queue
+    assign queued[port] = 8'(6'(dut.g_port[port].u_repack.slot_write - dut.g_port[port].u_repack.slot_read));
+  end
+
+  always @(posedge dut.core_clk)
+    if (!dut.core_rst && dut.u_host.u_regs.apply_write)
+      tb_apply_write(core_cycle, {15'd0, dut.u_host.u_regs.wdata_q[16:0]}, queued);
+
+`ifdef TB_APPLY_BOUNDARY
+  assign probe_apply_boundary = 1'b1;
+
+  for (genvar port = 0; port < 8; port++) begin : g_boundary
+    always @(posedge dut.core_clk)
+      if (!dut.core_rst && dut.g_port[port].u_repack.apply_boundary) tb_apply_boundary(port, core_cycle);
+  end
+`else
+  assign probe_apply_boundary = 1'b0;
+`endif
 `endif
 
 endmodule

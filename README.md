@@ -75,7 +75,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 9. Two message errors in one packet, one on each line, lose every message after the later one (review finding S7), because it needs two errors in one packet.
 10. GAP_TIMEOUT 0 acts as 1. A read burst prefetches the word after its last, so a burst ending just before a _HI register latches its _LO half again. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
 11. The RX MAC counts a frame without SFD or of four bytes or fewer in RX_ERRORS through a status word of its own, but not when its FIFO is completely full, and a burst of preamble alone is not counted.
-12. The testbench reads internal nets of mdf_top (the resets, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps and the FEED_RX_DELAY register) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset, models the DELAYF taps as an ideal 25 ps delay, and keeps the configured frame limits and global settings when a case writes them during traffic.
+12. The testbench reads internal nets of mdf_top (the resets, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps, the FEED_RX_DELAY register, the host's APPLY write and each repack unit's slot counts and apply_boundary pulse) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset and models the DELAYF taps as an ideal 25 ps delay. It follows port and UNIT_* settings through APPLY, but a case that changes the feed groups or ports fails, and the drops of a port disabled during traffic are not predicted.
 13. The transmit reset alone cannot be reached from the pins and is tested in the repack unit bench. A transmit start in the first cycle after it cannot occur, because the queues are emptied and the transmit side waits for the flush handshake, so only a message taken in the first core cycle is tested.
 14. Region constraints are not used. With nextpnr-ecp5 0.11.1 both placers finish a bound placement but leave hundreds of cells outside their regions, and the bound placements were not faster (runs/floorplan_regions.md). The full runs are unbound, and doc/floorplan.rst lists the spans of the closing run against the planned regions.
 15. The core clock closes with little margin. On the release netlist seeds 3 and 4 meet 100 MHz with 0.19 and 0.40 ns to spare, and seeds 1 and 2 miss it by 0.30 and 0.22 ns. Seed 1 was the committed seed until this run, and seed 4 was committed after the four seeds had been routed, because it meets every clock with the most slack (runs/pnr_closure.md). The worst paths left are the host's MAX_PAYLOAD clamp into each port's copy of it and the gap log block RAM into the host read multiplexer, and each can take one more register.

@@ -24,6 +24,7 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - Every subscriber frame: preamble and SFD, FCS, IPv4 fields and header checksum, UDP ports, length and checksum, packet header fields and CRC, message lengths and CRCs, MAX_PAYLOAD, MAX_MESSAGES, TX_ER and the interframe gap.
 - Every delivered message is byte for byte a message that was sent. Its port sequence number matches its place among the messages selected for that port, every message is delivered at most once and in order, and a required message is missing only on a port whose case allows drops.
 - A frame closes only when it is full, at MAX_MESSAGES, before a message that does not fit, or by FLUSH_TIMEOUT, and a flushed frame starts no later than FLUSH_TIMEOUT plus 1.5 us after its first message.
+- Each frame carries the header settings, limits and numbering of exactly one APPLY, and the boundary of every APPLY comes within 200 core cycles of its write on every port that the APPLY concerns (see Settings at APPLY).
 - With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received.
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
 - Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, and NEXT_SEQ.
@@ -31,7 +32,7 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 
 Where the outcome depends on timing that the pins cannot fix, the model runs fifteen variants: the delay of each line from its pins to the arbiter moved by the case margin (80 ns by default), the gap and resynchronization timers shortened or lengthened by it, and doubtful receptions in and out. A message taken in every variant is required, one taken in some is optional, and a counter must fall in the range of the variants. Receptions are doubtful near a feed receive reset or core reset, and in the last 64 bytes before a clock stop. A table commit may be seen from its first SCLK edge to 1 us after CS_N rises.
 
-The wrapper tb_top.sv reads five top-level nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up). They time the accesses made in the first cycle after a reset and tell the model when a line was in reset or up. It also watches the update input of the statistics unit (hit_valid, hit_instr) to measure how closely two updates of one counter follow each other (`stats_spacing`). The line state itself is checked through LINE_STATE and STATUS. The same build.sh also builds a synthesized netlist in place of rtl/ (make netlist-smoke). The netlist keeps no name for the last two nets, so that build (`TB_NETLIST`) takes both lines as up 220 us after the core reset ends, which suits the smoke case only.
+The wrapper tb_top.sv reads five top-level nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up). They time the accesses made in the first cycle after a reset and tell the model when a line was in reset or up. It also watches the update input of the statistics unit (hit_valid, hit_instr) to measure how closely two updates of one counter follow each other (`stats_spacing`). The line state itself is checked through LINE_STATE and STATUS. For APPLY it reports through DPI every write of the host's APPLY register (apply_write of the host registers and the word) with its core cycle and the closed frames queued in each port at that cycle (slot_write less slot_read of each repack unit), and every apply_boundary pulse of a port with its core cycle. build.sh builds the pulse probe only when mdf_repack.sv has a net of that name. The same build.sh also builds a synthesized netlist in place of rtl/ (make netlist-smoke). The netlist keeps no name for the last two nets, so that build (`TB_NETLIST`) takes both lines as up 220 us after the core reset ends, which suits the smoke case only. It has no APPLY probes either, so a case that writes APPLY during traffic fails there.
 
 ## Assertions
 
@@ -71,12 +72,12 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US pending read\|write reset\|refclk LENGTH` | a QSPI access cut by that reset |
 | `at US boundary reset\|refclk LENGTH NS` | that reset again, with a read whose request reaches the core NS after core reset ends, timed from an earlier reset of the same kind |
 | `at US edit\|move\|swap SYMBOL [MASK]`, `at US insert N` | table changes during traffic |
-| `at US write ADDRESS WORD... [early] [cut N]`, `at US read ADDRESS VALUE...` | QSPI accesses; `early` raises CS_N with the last SCLK fall, `cut` ends the last word after N nibbles; `x` reads any value, `&M` needs the bits of M |
-| `at US apply MASK` | APPLY with sequence restart for the ports in MASK |
+| `at US write ADDRESS WORD... [early] [cut N]`, `at US read ADDRESS VALUE...` | QSPI accesses; `early` raises CS_N with the last SCLK fall, `cut` ends the last word after N nibbles; `x` reads any value, `&M` needs the bits of M. A write of APPLY (0x0018) may carry any word, for example 0x00008 for port 3 alone or 0x10000 for the globals alone |
+| `at US apply MASK` | APPLY of every port and the global shadows, with sequence restart for the ports in MASK |
 | `at US taps A\|B COUNT` | FEED_RX_DELAY write of a new count for one line, the other line's count kept, then polls until the moving bit clears; counts `A.taps_moves` and the worst `A.taps_settle_ns` |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen) |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles` |
 
 ## Hold and replay cases
 
@@ -120,22 +121,43 @@ The feed drivers deliver no faster than nominal unless `paced` is given, and ref
 
 A port that takes every message never needs more frames than the feed that carried them, because it packs the same messages in the same order and closes a frame only when the next message does not fit. The packing loss of the worst mix therefore appears on the feed as well, and the worst-mix case falls behind by its clock offset alone. The table's full_24_every_port row was run with FLUSH_TIMEOUT at its earlier reset value of 1,000 cycles. With the reset value of 1,400 cycles the case passes, with no port behind and no drops (port frames of 60 messages).
 
-## Header settings at APPLY
+## Settings at APPLY
 
-A `write` to a port's DST_MAC_HI, DST_MAC_LO, DST_IP, DST_PORT or SESSION is staged in the testbench, and the next APPLY, which applies every port, puts it into the model when its CS_N rises. A frame whose first message reached the pins more than 200 ns after that must carry the new header, and one whose first message came more than 3 us before it must carry the old one. In between either is accepted, but never a mix. A frame numbered after a restart was opened after the APPLY that restarted it, so it must carry that APPLY's settings whatever its timing. Writes of the frame limits and of the global shadows are not followed, so a case that changes them is checked against the values of the configuration. A frame numbered 8 or less whose first message came within 3 us before a restart, and which follows a frame of the old numbering, is counted in the new numbering.
+Writes of a port's shadow registers and of UNIT_MAC, UNIT_IP and UNIT_UDP are staged in the testbench as the unit holds them. An APPLY takes the staged values of the ports whose bit n is set, and of the globals when bit 16 is set, into a new settings period of every port that it concerns (bit n, bit 8 + n, or bit 16 for every port). A restart bit also starts a new numbering in that period. The frame limits are followed with the header fields. A write of FEED_GROUP_A, FEED_GROUP_B or FEED_PORT fails the case, because the model parses the feeds with the configured groups and ports. A change of PORT_CONTROL enable is followed, but the model predicts no drops from it, so a case that disables a port must allow them.
 
-full_apply_session_restart moves port 0 from session 0x5000 to 0x6000 with a sequence restart 203 us into traffic, while every port takes every 24-byte message at line rate. It is of mode full because it fails on the current RTL, where the restart reaches the port before the new header settings do. In the run at commit c794c00 the first frame after the restart is numbered from 1 but still carries the old session, and the frames after it carry the new one:
+A period begins at its boundary on the port. Where the RTL has the apply_boundary pulse, the boundary is the pulse, capped at 200 core cycles after the write. Otherwise it lies anywhere in those 200 cycles. Each port is then checked as follows.
+
+- A frame carries the header settings, limits and numbering of exactly one period. It is decoded with the settings of every period that its first message allows, from the previous frame's period on, and the first decode without errors whose first number fits that period's numbering is taken. A frame that fits no period fails on its header fields or on its numbers.
+- A frame whose first message reached the pins after the boundary must carry the new settings. One whose first message reached them more than the largest pin-to-port delay before the boundary must carry the old ones.
+- A frame with the old settings holds no message that reached the pins after the boundary, because the boundary closes the open frame. A frame that a boundary may have closed is not taken as closed for no reason.
+- A message that surely reached the port before a restart boundary is required in the old numbering, and one that surely reached it after is required in the new numbering, counted from 1. A message in between is optional in both.
+
+The largest pin-to-port delay comes from the latency figures of the specification. A held message whose gap a 128-byte copy fills reaches its port 634 ns plus GAP_TIMEOUT after its last byte at the pins (834 ns at the cap), and the case margin (80 ns) is added. The smallest is taken as 0, because no message is forwarded before its last byte has arrived. Either settings set is therefore accepted for frames opened within about 0.9 us before a boundary, where the earlier check accepted the settings of any APPLY that ended from 3 us before to 200 ns after a frame's first message.
+
+The boundary check pairs the APPLY words sent with the writes that the core carried out, in order, and each port that a write concerns with the port's first apply_boundary pulse at or after the write. A port with no pulse, or with one more than 200 core cycles (APPLY_BOUND_CYCLES in tb_main.cpp) after the write, fails the case. An APPLY cut by a core reset is not judged. Every APPLY gives a line in the log, and each APPLY of the case also one on stdout, with the delay of each port and the closed frames queued at the write. A build without the pulse fails every case that writes APPLY during traffic.
+
+| case | APPLY during traffic | measured beyond the model |
+|---|---|---|
+| apply_restart | every port, with restarts of ports 0 to 3 and then of 0 and 7, mixed lengths at 0.6 of line rate | |
+| full_apply_session_restart | port 0 to session 0x6000 with a restart, every port taking every 24-byte message at line rate | GAPS 0 |
+| apply_queue_full | ports 0 and 1 with one and two 120-byte messages a frame at line rate, so their 32 header slots stay full of closed frames. Each port gets a new header with a restart into that queue, and 11 us later a new session with a restart while frames of the old template still wait | slot count of 32 at each of the four writes |
+| apply_destination | DST_MAC, DST_IP and DST_PORT of port 3 alone, no restart, 24-byte messages at line rate | frames with the new header |
+| apply_two_ports | ports 2 and 5, one on each side of the die, in one write, first without and then with a restart, mixed lengths at line rate | frames with each APPLY's settings on both ports |
+| apply_restart_global | a restart of port 4 alone while its new SESSION and MAX_PAYLOAD are staged, then the globals alone (UNIT_IP, UDP source port, TTL), then port 4 alone | frames with each APPLY's settings |
+
+The APPLY times of apply_queue_full were chosen from the slot count, which stays at 32 for about 1.4 us at a time. A change of port or transmit timing can move those windows, and the case then fails its `queued` expectations rather than passing with a shorter queue. The lower bound from the frames on the wire reads 31 there, because the last frame to close did so within the delay window.
+
+On the RTL of the release (commit 7f22045), which has no apply_boundary pulse, every case above fails, each also for the reason below. A port that is applied without a restart does not close its open frame, and header settings wait for a free template area:
 
 ```
-ERROR port 0 frame 17 at 460.138 us: packet session 0x5000
-  port 0 frame 16 at 451.594 us: session 0x5000, numbers 961..1001, messages 960..1000, epoch 0, ...
-  port 0 frame 17 at 460.138 us: session 0x5000, numbers 1..60, messages 1001..1060, epoch 1, ...
-  port 0 frame 18 at 472.314 us: session 0x6000, numbers 61..120, messages 1061..1120, epoch 1, ...
+ERROR port 3 frame 8 at 354.186 us: message 45 reached the pins at 351.083 us, after the boundary of APPLY 1 (350.992 us at the latest), in a frame with the settings from before it
+ERROR port 0 frame 255 at 658.314 us: packet session 0x6000
+  port 0 frame 17 at 460.138 us: session 0x5000, numbers 1..60, messages 1001..1060, settings of APPLY 0, numbering 0, ...
 ```
 
-The first message of frame 17 reached the pins about 0.3 us before the APPLY ended (447.972 us), so only the restart rule catches it. Only one frame is affected, because a frame of 60 messages takes 12 us to fill and the template has been rebuilt by then. Frames short enough for several to open within the rebuild would make the port drop messages at line rate, so no case shows the longer delay while queued frames hold the spare template. Before the new-numbering rule above, the same run failed with 22 numbering errors on frame 17 instead, because the frame was counted in the old numbering.
+The first line is from apply_destination. The second is from apply_queue_full, where 24 frames of port 0 and 27 of port 1 that opened after the second APPLY still carry the session of the first, because the new template waits until the frames of the old one have been sent. The third is from full_apply_session_restart, whose first frame after the restart carries the old session with numbers from 1.
 
-## Feed receive delay cases
+## Feed receive delay cases## Feed receive delay cases
 
 | case | at the pins | result |
 |---|---|---|
