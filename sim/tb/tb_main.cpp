@@ -1568,8 +1568,9 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       }
 
       // The frame carries the settings and numbering of one period, from the previous frame's on,
-      // whose boundaries its first message allows. A decode without errors whose first number
-      // fits that numbering is preferred, then one of the two.
+      // whose boundaries its first message allows. Periods may share their settings, so the one
+      // preferred decodes without errors, has a first number that fits its numbering and holds
+      // no message from after its end, then the first decode without errors, then a fit.
       int first = pf.message_ids.empty() ? -1 : pf.message_ids[0];
       auto opened = first >= 0 ? port_window(first) : std::make_pair(-1e300, wire.start / 1000.0);
       std::vector<size_t> candidates;
@@ -1588,6 +1589,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         return it != before.end() && d.first_seq >= 1 && d.first_seq - 1 >= it->second.first &&
                d.first_seq - 1 <= it->second.second;
       };
+      auto late_message = [&](size_t k) {
+        for (size_t i = 0; k + 1 < periods.size() && i < pf.message_ids.size(); i++)
+          if (pf.message_ids[i] >= 0 && arrival_of(pf.message_ids[i]) >= periods[k + 1].latest) return int(i);
+        return -1;
+      };
       for (size_t k : candidates) {
         GlobalSettings g = global_;
         g.unit_mac = periods[k].global.unit_mac;
@@ -1599,8 +1605,8 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       int chosen = -1;
       for (int pass = 0; pass < 4 && chosen < 0; pass++)
         for (size_t k : candidates) {
-          bool clean = decodings[k].errors.empty(), fit = fits(k, decodings[k]);
-          if ((pass == 0 && clean && fit) || (pass == 1 && clean) || (pass == 2 && fit) || pass == 3) {
+          bool clean = decodings[k].errors.empty(), fit = fits(k, decodings[k]), whole = late_message(k) < 0;
+          if ((pass == 0 && clean && fit && whole) || (pass == 1 && clean) || (pass == 2 && fit) || pass == 3) {
             chosen = int(k);
             break;
           }
@@ -1615,18 +1621,15 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
                                     " us, which no settings period from the previous frame's on allows");
 
       // the boundary closes the open frame, so no later message joins a frame of the old settings
-      if (pf.period + 1 < periods.size())
-        for (size_t i = 0; i < pf.message_ids.size(); i++)
-          if (pf.message_ids[i] >= 0 && arrival_of(pf.message_ids[i]) >= periods[pf.period + 1].latest) {
-            char text[256];
-            snprintf(text, sizeof text,
-                     "message %zu reached the pins at %.3f us, after the boundary of APPLY %d (%.3f us at the "
-                     "latest), in a frame with the settings from before it",
-                     i, arrival_of(pf.message_ids[i]) / 1000, periods[pf.period + 1].apply,
-                     periods[pf.period + 1].latest / 1000);
-            pf.decoded.errors.push_back(text);
-            break;
-          }
+      if (int late = late_message(pf.period); late >= 0) {
+        char text[256];
+        snprintf(text, sizeof text,
+                 "message %d reached the pins at %.3f us, after the boundary of APPLY %d (%.3f us at the latest), "
+                 "in a frame with the settings from before it",
+                 late, arrival_of(pf.message_ids[size_t(late)]) / 1000, periods[pf.period + 1].apply,
+                 periods[pf.period + 1].latest / 1000);
+        pf.decoded.errors.push_back(text);
+      }
 
       if (wire.tx_error) pf.decoded.errors.push_back("TX_ER asserted");
       if (previous && wire.idle_before < 12)
