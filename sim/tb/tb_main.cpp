@@ -1586,7 +1586,9 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       auto fits = [&](size_t k, const SubFrame& d) {
         const auto& before = numbers_before[periods[k].numbering];
         auto it = first >= 0 ? before.find(first) : before.end();
-        return it != before.end() && d.first_seq >= 1 && d.first_seq - 1 >= it->second.first &&
+        bool runs_on = frames.empty() || frames.back().numbering != periods[k].numbering ||
+                       d.first_seq >= frames.back().decoded.first_seq + frames.back().decoded.count;
+        return it != before.end() && runs_on && d.first_seq >= 1 && d.first_seq - 1 >= it->second.first &&
                d.first_seq - 1 <= it->second.second;
       };
       auto late_message = [&](size_t k) {
@@ -1681,11 +1683,26 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     }
 
     // numbering and completeness
+    // After a restart the first message taken is number 1, so messages dropped between the
+    // boundary and that message are numbered in the old count and no frame shows them.
     Range numbers_used;
+    bool next_seq_known = true;
     std::vector<int> port_missing;
     for (size_t e = 0; e < numberings; e++) {
-      std::vector<int> missing;
-      auto errors = check_port_sequence(expected[e], delivered[e], missing, numbers_used);
+      std::vector<Expected> list = expected[e];
+      std::vector<int> missing, dropped_first;
+      if (e > 0 && delivered[e].empty()) next_seq_known = e + 1 < numberings;
+      if (e > 0 && !delivered[e].empty() && delivered[e][0].message >= 0) {
+        auto taken = std::find_if(list.begin(), list.end(),
+                                  [&](const Expected& x) { return x.message == delivered[e][0].message; });
+        if (taken != list.end()) {
+          for (auto it = list.begin(); it != taken; ++it)
+            if (it->required) dropped_first.push_back(it->message);
+          list.erase(list.begin(), taken);
+        }
+      }
+      auto errors = check_port_sequence(list, delivered[e], missing, numbers_used);
+      missing.insert(missing.begin(), dropped_first.begin(), dropped_first.end());
       for (size_t i = 0; i < errors.size() && i < 20; i++) fail("port %d: %s", port, errors[i].c_str());
       if (errors.size() > 20) fail("port %d: %zu more numbering errors", port, errors.size() - 20);
       if (!missing.empty() && !plan.drops_allowed) {
@@ -1809,7 +1826,9 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     if (!plan.drops_allowed && reg(DROPS) != 0) fail("port %d: DROPS %u", port, reg(DROPS));
     if (plan.expect_drops && reg(DROPS) == 0) fail("port %d: no drops although the case forces them", port);
     uint64_t next_seq = (uint64_t(reg(NEXT_SEQ_HI)) << 32) | reg(NEXT_SEQ_LO);
-    if (!numbers_used.contains(next_seq - 1))
+    if (!next_seq_known)
+      note("port %d: NEXT_SEQ %" PRIu64 " not checked, no message was taken after the last restart", port, next_seq);
+    else if (!numbers_used.contains(next_seq - 1))
       fail("port %d: NEXT_SEQ %" PRIu64 ", expected %s + 1", port, next_seq, numbers_used.text().c_str());
     if (numberings == 1 && next_seq - 1 != messages_seen + reg(DROPS))
       fail("port %d: NEXT_SEQ %" PRIu64 " does not match %" PRIu64 " sent and %u dropped", port, next_seq,
