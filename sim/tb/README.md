@@ -132,9 +132,11 @@ A period begins at its boundary on the port. Where the RTL has the apply_boundar
 - A frame with the old settings holds no message that reached the pins after the boundary, because the boundary closes the open frame. A frame that a boundary may have closed is not taken as closed for no reason.
 - A message that surely reached the port before a restart boundary is required in the old numbering, and one that surely reached it after is required in the new numbering, counted from 1. A message in between is optional in both.
 
-The largest pin-to-port delay comes from the latency figures of the specification. A held message whose gap a 128-byte copy fills reaches its port 634 ns plus GAP_TIMEOUT after its last byte at the pins (834 ns at the cap), and the case margin (80 ns) is added. The smallest is taken as 0, because no message is forwarded before its last byte has arrived. Either settings set is therefore accepted for frames opened within about 0.9 us before a boundary, where the earlier check accepted the settings of any APPLY that ended from 3 us before to 200 ns after a frame's first message.
+The largest pin-to-port delay comes from the latency figures of the specification. A held message whose gap a 128-byte copy fills reaches its port 634 ns plus GAP_TIMEOUT after its last byte at the pins (834 ns at the cap), and the case margin (80 ns) is added. The smallest is taken as 0, because no message is forwarded before its last byte has arrived. Either settings set is therefore accepted for a frame whose first message reached the pins within about 0.9 us before a boundary, where the earlier check accepted the settings of any APPLY that ended from 3 us before to 200 ns after a frame's first message.
 
 The boundary check pairs the APPLY words sent with the writes that the core carried out, in order, and each port that a write concerns with the port's first apply_boundary pulse at or after the write. A port with no pulse, or with one more than 200 core cycles (APPLY_BOUND_CYCLES in tb_main.cpp) after the write, fails the case. An APPLY cut by a core reset is not judged. Every APPLY gives a line in the log, and each APPLY of the case also one on stdout, with the delay of each port and the closed frames queued at the write. A build without the pulse fails every case that writes APPLY during traffic.
+
+After a restart the first message that the port takes is number 1. Messages that the port drops between the boundary and that message take their numbers in the old count, so no frame shows them as a gap, and the model leaves them out of the new numbering. The interface allows this, since it numbers the first message taken after the boundary 1, but the subscriber cannot see those drops.
 
 | case | APPLY during traffic | measured beyond the model |
 |---|---|---|
@@ -144,10 +146,23 @@ The boundary check pairs the APPLY words sent with the writes that the core carr
 | apply_destination | DST_MAC, DST_IP and DST_PORT of port 3 alone, no restart, 24-byte messages at line rate | frames with the new header |
 | apply_two_ports | ports 2 and 5, one on each side of the die, in one write, first without and then with a restart, mixed lengths at line rate | frames with each APPLY's settings on both ports |
 | apply_restart_global | a restart of port 4 alone while its new SESSION and MAX_PAYLOAD are staged, then the globals alone (UNIT_IP, UDP source port, TTL), then port 4 alone | frames with each APPLY's settings |
+| apply_slots_every_port | seven words of every kind about 1 us apart, while every port closes a one-message frame every 20 core cycles and keeps its slots full | slot drops on ports 0 and 7 |
 
 The APPLY times of apply_queue_full were chosen from the slot count, which stays at 32 for about 1.4 us at a time. A change of port or transmit timing can move those windows, and the case then fails its `queued` expectations rather than passing with a shorter queue. The lower bound from the frames on the wire reads 31 there, because the last frame to close did so within the delay window.
 
-On the RTL of the release (commit 7f22045), which has no apply_boundary pulse, every case above fails, each also for the reason below. A port that is applied without a restart does not close its open frame, and header settings wait for a free template area:
+We ran every case above on the RTL of the release (commit 7f22045), which has no apply_boundary pulse, and on the RTL with the boundary (commit 84ede63). The short set and the full-length set ran in full on the second.
+
+| case | release RTL | RTL with the boundary | boundary delay |
+|---|---|---|---|
+| apply_restart | fails, boundaries not observed only | passes | 21 cycles, every port |
+| full_apply_session_restart | fails, 53 errors | passes | 21 cycles |
+| apply_queue_full | fails, 99 errors | passes, 32 frames queued at each write | 21 cycles |
+| apply_destination | fails, 2 errors | passes | 21 cycles |
+| apply_two_ports | fails, 91 errors | passes | 21 cycles |
+| apply_restart_global | fails, 9 errors | passes | 21 cycles |
+| apply_slots_every_port | fails, boundaries not observed only | passes | 21 cycles, 25 on every port for one word |
+
+apply_restart and apply_slots_every_port change no header field, so without the pulse they fail only because the boundary is not observed. The other cases also fail on the release RTL because a port applied without a restart does not close its open frame, and because new header settings wait for a free template area:
 
 ```
 ERROR port 3 frame 8 at 354.186 us: message 45 reached the pins at 351.083 us, after the boundary of APPLY 1 (350.992 us at the latest), in a frame with the settings from before it
@@ -157,7 +172,26 @@ ERROR port 0 frame 255 at 658.314 us: packet session 0x6000
 
 The first line is from apply_destination. The second is from apply_queue_full, where 24 frames of port 0 and 27 of port 1 that opened after the second APPLY still carry the session of the first, because the new template waits until the frames of the old one have been sent. The third is from full_apply_session_restart, whose first frame after the restart carries the old session with numbers from 1.
 
-## Feed receive delay cases## Feed receive delay cases
+The checks were also run on bad inputs, in copies that were built by hand and not kept. Each copy ran apply_queue_full, apply_destination, apply_two_ports and apply_restart_global, the last two rows also the cases named there, and every case failed except where the table says otherwise.
+
+| change | first failure |
+|---|---|
+| APPLY_BOUND_CYCLES set to 5 | `APPLY 0 (0x100ff) at 144.142 us: port 0 boundary 21 core cycles after the write, bound 5` |
+| apply_boundary held low in a copy of rtl/ | `APPLY 0 (0x100ff) at 144.142 us: port 0 shows no boundary`, and smoke fails the same way |
+| boundary taken 5 us after the pulse in the model | frames with the new header where the old one was due, for example `destination MAC 0x21122334455` |
+| boundary taken 5 us before the pulse in the model | frames with the old settings where the new ones were due, or holding a message from after the boundary |
+| open frame closed only on a restart, in a copy of rtl/ | apply_destination, apply_two_ports and apply_restart_global, `... in a frame with the settings from before it`. apply_queue_full passes, because its ports close every frame at once or restart |
+| number 2 for the first message after a restart, in a copy of rtl/ | every case with a restart, apply_restart and apply_slots_every_port too, on the UDP checksum and on `number 2 in frame 67: message 152 expected with number 1..1`. apply_destination passes, because it has no restart |
+
+What these cases do not show:
+
+- The delay was 21 cycles for every word but one. No case has an APPLY reach a port while a build is still under way, because two APPLY writes at 25 MHz SCLK come at least 68 core cycles apart, so the 162-cycle worst case that the specification derives is not approached.
+- A frame check cannot place the switch within the delay window. It shows that frames switch no later than the pulse and no more than about 0.9 us before it, so the pulse that the delay is measured from is confirmed to that accuracy.
+- The write cycle is the host's apply_write, and the queue count reads slot_write and slot_read inside each repack unit. These are internal names, and renaming them breaks the build.
+- An APPLY that concerns a port through bit 16 alone is taken to need a boundary on that port, as the interface states for the global shadows.
+- Two APPLY writes that share one boundary are paired with the same pulse, but no case writes them that close together.
+
+## Feed receive delay cases
 
 | case | at the pins | result |
 |---|---|---|
