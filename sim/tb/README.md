@@ -150,7 +150,7 @@ After a restart the first message that the port takes is number 1. Messages that
 
 The APPLY times of apply_queue_full were chosen from the slot count, which stays at 32 for about 1.4 us at a time. A change of port or transmit timing can move those windows, and the case then fails its `queued` expectations rather than passing with a shorter queue. The lower bound from the frames on the wire reads 31 there, because the last frame to close did so within the delay window.
 
-We ran every case above on the RTL of the release (commit 7f22045), which has no apply_boundary pulse, and on the RTL with the boundary (commit 84ede63). The short set and the full-length set ran in full on the second.
+We ran every case above on the RTL of the release (commit 7f22045), which has no apply_boundary pulse, and on the RTL with the boundary (commits 84ede63 and 8b727c9, with the same figures). The short set and the full-length set ran in full on both of those.
 
 | case | release RTL | RTL with the boundary | boundary delay |
 |---|---|---|---|
