@@ -1683,26 +1683,15 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     }
 
     // numbering and completeness
-    // After a restart the first message taken is number 1, so messages dropped between the
-    // boundary and that message are numbered in the old count and no frame shows them.
+    // After a restart the first message for the port is number 1, whether it is sent or
+    // dropped, so a drop at the boundary shows as a gap like any other.
     Range numbers_used;
     bool next_seq_known = true;
     std::vector<int> port_missing;
     for (size_t e = 0; e < numberings; e++) {
-      std::vector<Expected> list = expected[e];
-      std::vector<int> missing, dropped_first;
+      std::vector<int> missing;
       if (e > 0 && delivered[e].empty()) next_seq_known = e + 1 < numberings;
-      if (e > 0 && !delivered[e].empty() && delivered[e][0].message >= 0) {
-        auto taken = std::find_if(list.begin(), list.end(),
-                                  [&](const Expected& x) { return x.message == delivered[e][0].message; });
-        if (taken != list.end()) {
-          for (auto it = list.begin(); it != taken; ++it)
-            if (it->required) dropped_first.push_back(it->message);
-          list.erase(list.begin(), taken);
-        }
-      }
-      auto errors = check_port_sequence(list, delivered[e], missing, numbers_used);
-      missing.insert(missing.begin(), dropped_first.begin(), dropped_first.end());
+      auto errors = check_port_sequence(expected[e], delivered[e], missing, numbers_used);
       for (size_t i = 0; i < errors.size() && i < 20; i++) fail("port %d: %s", port, errors[i].c_str());
       if (errors.size() > 20) fail("port %d: %zu more numbering errors", port, errors.size() - 20);
       if (!missing.empty() && !plan.drops_allowed) {

@@ -136,7 +136,7 @@ The largest pin-to-port delay comes from the latency figures of the specificatio
 
 The boundary check pairs the APPLY words sent with the writes that the core carried out, in order, and each port that a write concerns with the port's first apply_boundary pulse at or after the write. A port with no pulse, or with one more than 200 core cycles (APPLY_BOUND_CYCLES in tb_main.cpp) after the write, fails the case. An APPLY cut by a core reset is not judged. Every APPLY gives a line in the log, and each APPLY of the case also one on stdout, with the delay of each port and the closed frames queued at the write. A build without the pulse fails every case that writes APPLY during traffic.
 
-After a restart the first message that the port takes is number 1. Messages that the port drops between the boundary and that message take their numbers in the old count, so no frame shows them as a gap, and the model leaves them out of the new numbering. The interface allows this, since it numbers the first message taken after the boundary 1, but the subscriber cannot see those drops.
+After a restart the first message for the port is number 1, whether the port sends it or drops it, so a drop right after the boundary shows as a gap in the new numbering. When no message is taken after the last restart, NEXT_SEQ is not checked and the log says so.
 
 | case | APPLY during traffic | measured beyond the model |
 |---|---|---|
