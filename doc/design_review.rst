@@ -146,14 +146,14 @@ The changes made to close the core clock and the I/O budgets (the landing regist
 ====  ==============================================  ========  ==============================================  ==============================
 id    failing case                                    severity  fix or reason for none                          test or run
 ====  ==============================================  ========  ==============================================  ==============================
-C1    A port takes every message at full rate. The    serious   None in this release. The header settings take  full_apply_session_restart,
-      BMC writes SESSION 8 over 7 and APPLY with the            effect when the port rebuilds its template,     fails (full-length set)
-      port's restart bit. The restart and the limits            which also waits while the spare template is
-      take effect two cycles later, the new header              held by queued frames, so the restart must
-      only when the template has been rebuilt (35               wait for the new template. Listed in the
-      cycles at least, up to about 390 us with 32               known issues.
-      full frames queued). The subscriber sees
-      session 7 numbered from 1, then session 8.
+C1    A port takes every message at full rate. The    serious   Fixed. Every APPLY builds a new template in a   full_apply_session_restart,
+      BMC writes SESSION 8 over 7 and APPLY with the            free one of 35 areas of the header RAM, and     apply_queue_full,
+      port's restart bit. The restart and the limits            the port then switches header, limits and       apply_destination,
+      take effect two cycles later, the new header              restart in one cycle and closes its open        apply_two_ports,
+      only when the template has been rebuilt (35               frame, within 200 core cycles of the write      apply_restart_global,
+      cycles at least, up to about 390 us with 32               whatever the queue holds (specification,        apply_slots_every_port,
+      full frames queued). The subscriber sees                  APPLY boundary). Frames keep their area until   repack unit bench
+      session 7 numbered from 1, then session 8.                they are read.                                  (APPLY every 40 cycles)
 C2    The worst held case of 968 ns leaves out the    minor     The specification adds up to 8 ns for the next  s1_filler_copy
       wait for the next tx_clk edge, which the run              tx_clk edge, 976 ns, 24 ns inside the limit.
       records show can add 8 ns.
@@ -161,7 +161,7 @@ C3    A 24-byte message decided just after a          minor     The specificatio
       128-byte copy has started waits up to 128 ns              the 532 ns measured without a hold.
       for the bus, so 418 ns is not the worst case
       without a hold.
-C4    PLL lock loss with core_clk still running       minor     Fixed after release 1.0. The PHY reset outputs  phy_reset_lock_loss,
+C4    PLL lock loss with core_clk still running       minor     Fixed. The PHY reset outputs                    phy_reset_lock_loss,
       drives every PHY reset low through the                    come from ref_clk flops, held from              phy_reset_groups, the
       synchronous PHY reset flop, and MDIO settings             configuration, during sys_rst and for 2^18      testbench's PHY reset rule,
       of the PHYs are lost. Before the first core               ref_clk cycles (10.49 ms) after it, and         four-state run

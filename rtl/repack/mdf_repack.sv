@@ -222,6 +222,8 @@ module mdf_repack
   logic [5:0]  slot_read;
   logic        slots_full;
   logic        take_opens;                      // a taken message opens a frame
+  logic        took;
+  logic        opened;                          // take_opens a cycle later
 
   always_ff @(posedge clk) begin
     ring_read  <= ring_binary(ring_read_seen);
@@ -275,7 +277,10 @@ module mdf_repack
   logic [5:0]            template_index;
   logic                  template_valid;
   logic                  template_used;         // a frame has opened with the current template
-  logic [1:0]            end_pending;
+  logic                  switch_after;          // the cycle after switch_frame
+  logic [5:0]            previous_index;        // area used before the switch
+  logic                  previous_valid;
+  logic                  end_pending;
   logic [5:0]            end_index;
 
   // The lowest free area is found in two registered steps, over seven groups of five. The
@@ -396,8 +401,11 @@ module mdf_repack
       template_udp_sum <= '0;
       template_crc     <= '0;
       switch_frame     <= 1'b0;
+      switch_after     <= 1'b0;
       apply_boundary   <= 1'b0;
-      end_pending      <= '0;
+      previous_index   <= '0;
+      previous_valid   <= 1'b0;
+      end_pending      <= 1'b0;
       end_index        <= '0;
       area_busy        <= '0;
       area_draining    <= '0;
@@ -405,6 +413,7 @@ module mdf_repack
     end else begin
       build_fetched  <= build_active && !build_done;
       switch_frame   <= build_done;
+      switch_after   <= switch_frame;
       apply_boundary <= switch_frame;
 
       // requests
@@ -451,9 +460,10 @@ module mdf_repack
       end
 
       // switch
-      // A frame opened in the switch cycle still takes the old template, and slot_alloc counts
-      // it two cycles later, so the old area's end is taken then. An area that no frame took
-      // is free at once.
+      // A frame opened in the switch cycle still takes the old template. The old area's frames
+      // are known from the registered open flags a cycle later, and slot_alloc counts the last
+      // of them a cycle after that, when the area's end is taken. An area that no frame took is
+      // free at once.
       if (switch_frame) begin
         template_area    <= build_area;
         template_index   <= build_index;
@@ -461,20 +471,24 @@ module mdf_repack
         template_ip_sum  <= build_ip_sum;
         template_udp_sum <= build_udp_sum;
         for (int row = 0; row < 16; row++) template_crc[row] <= ^(build_crc & ADVANCE_CRC[row]);
-        if (template_valid && (template_used || take_opens)) begin
-          end_pending <= 2'b01;
-          end_index   <= template_index;
-        end else if (template_valid) begin
-          area_busy[template_index] <= 1'b0;
-        end
-      end else begin
-        end_pending <= {end_pending[0], 1'b0};
+        previous_index   <= template_index;
+        previous_valid   <= template_valid;
       end
 
-      if (switch_frame || flush) template_used <= 1'b0;
-      else if (take_opens)       template_used <= 1'b1;
+      end_pending <= 1'b0;
+      if (switch_after && previous_valid) begin
+        if (template_used || opened) begin
+          end_pending <= 1'b1;
+          end_index   <= previous_index;
+        end else begin
+          area_busy[previous_index] <= 1'b0;
+        end
+      end
 
-      if (end_pending[1]) begin
+      if (switch_after || flush) template_used <= 1'b0;
+      else if (opened)           template_used <= 1'b1;
+
+      if (end_pending) begin
         area_end[end_index]      <= slot_alloc;
         area_draining[end_index] <= 1'b1;
       end
@@ -813,8 +827,6 @@ module mdf_repack
   // QUEUE COUNTERS
   // The ring reservation and the slot count move a cycle after the first beat, to keep the
   // drop decision off their adders. Both are next read for the following first beat.
-  logic       took;
-  logic       opened;
   logic [7:0] took_length;
 
   always_ff @(posedge clk or posedge rst)
