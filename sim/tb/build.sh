@@ -20,10 +20,15 @@ while IFS= read -r file; do sources+=("$file"); done < <(find "$rtl" -name '*.sv
 "$root/sim/tb/package_values.sh" "$rtl" "$out/include"
 
 flags=()
+cflags="-std=c++17 -O2 -I$root/sim/model -I$root/sim/tb -I$out/include"
 if [ "$coverage" = "--coverage" ]; then flags+=(--coverage-line); fi
 
-# A synthesized netlist keeps no name for the line state that the harness reads.
-if grep -q "TRELLIS_FF\|LUT4" "$rtl/mdf_top.sv"; then flags+=(+define+TB_NETLIST -Wno-SPECIFYIGN); fi
+# A synthesized netlist keeps no name for the line state that the harness reads, and its
+# harness has no APPLY probes, so the driver is built without their DPI header.
+if grep -q "TRELLIS_FF\|LUT4" "$rtl/mdf_top.sv"; then
+  flags+=(+define+TB_NETLIST -Wno-SPECIFYIGN)
+  cflags+=" -DTB_NETLIST"
+fi
 
 # An RTL without the ports' apply_boundary pulse builds, and a case that writes APPLY then fails.
 if grep -qsw apply_boundary "$rtl/repack/mdf_repack.sv"; then flags+=(+define+TB_APPLY_BOUNDARY); fi
@@ -34,7 +39,7 @@ verilator --cc --exe --build --timing -j 0 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   "${flags[@]}" \
   -Mdir "$out/obj" -o "$out/tb" \
-  -CFLAGS "-std=c++17 -O2 -I$root/sim/model -I$root/sim/tb -I$out/include" \
+  -CFLAGS "$cflags" \
   "${sources[@]}" "$root"/sim/primitives/*.sv "$root/sim/tb/tb_top.sv" \
   "$root/sim/tb/tb_main.cpp" "$root/sim/tb/drivers.cpp" "$root/sim/tb/scenario.cpp" \
   "$root/sim/model/mdf_format.cpp" "$root/sim/model/mdf_reference.cpp" > "$out/build.log" 2>&1 || {

@@ -1,5 +1,7 @@
 #include "Vtb_top.h"
+#ifndef TB_NETLIST
 #include "Vtb_top__Dpi.h"
+#endif
 #include "drivers.hpp"
 #include "mdf_reference.hpp"
 #include "scenario.hpp"
@@ -2149,6 +2151,7 @@ Testbench* active_bench = nullptr;
 }  // namespace
 
 // DPI
+#ifndef TB_NETLIST
 void tb_apply_write(unsigned int cycle, unsigned int word, unsigned long long queued) {
   if (active_bench) active_bench->apply_written(cycle, word, queued);
 }
@@ -2156,6 +2159,7 @@ void tb_apply_write(unsigned int cycle, unsigned int word, unsigned long long qu
 void tb_apply_boundary(unsigned int port, unsigned int cycle) {
   if (active_bench) active_bench->apply_boundary(port, cycle);
 }
+#endif
 
 int main(int argc, char** argv) {
   if (argc < 3) {
