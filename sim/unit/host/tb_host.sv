@@ -38,6 +38,7 @@ module tb_host;
   arb_cfg_t               arb_cfg;
   port_cfg_t [7:0]        port_cfg;
   logic [7:0]             seq_restart;
+  logic [7:0]             apply_ports;
   logic [3:0]             phy_reset;
   logic [1:0][6:0]        feed_rx_delay;
   logic [1:0]             feed_rx_delay_moving = 2'b00;
@@ -304,8 +305,16 @@ module tb_host;
   logic [12:0] instr;
   logic [31:0] slot_word;
   int          restarts = 0;
+  int          applies = 0;
+  logic [7:0]  applied_ports = '0;
+  bit          restart_alone = 1'b0;          // a restart without its port's APPLY pulse
 
-  always @(posedge clk) if (|seq_restart) restarts++;
+  always @(posedge clk) begin
+    if (|seq_restart) restarts++;
+    if (|apply_ports) applies++;
+    applied_ports |= apply_ports;
+    if ((seq_restart & ~apply_ports) != '0) restart_alone = 1'b1;
+  end
 
   initial begin
     #33;
@@ -385,6 +394,9 @@ module tb_host;
     expect_equal("port 4 untouched", 32'(port_cfg[4].enable), 32'd0);
     expect_equal("global applied", global_cfg.unit_ip, 32'h0A00_0001);
     expect_equal("sequence restarts", 32'(restarts), 32'd1);
+    expect_equal("APPLY pulses", 32'(applies), 32'd1);
+    expect_equal("ports reached by the global APPLY", 32'(applied_ports), 32'hFF);
+    expect_equal("restart with its APPLY pulse", 32'(restart_alone), 32'd0);
     qspi_read(24'h001540, 9, got);
     for (int i = 0; i < 6; i++) expect_equal("port counter", got[i], port_counters[5][i]);
     expect_equal("NEXT_SEQ_HI", got[6], port_next_seq[5][63:32]);
