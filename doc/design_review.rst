@@ -180,10 +180,49 @@ C6    Stale figures and wording: the RX_ERRORS        minor     Corrected in the
 
 The review found these sound: the landing register and the one-cycle shift of every first-beat flag, a frame completed as FLUSH_TIMEOUT expires, APPLY while a frame is open (for the limits), a host read racing a counter update with the two-step decode, a PLL lock loss with the new reset copies, a FEED_RX_DELAY write during a core reset, the RX MAC's lone status word, and the link monitor outputs one cycle later against the gap timer.
 
-Changes after release 1.0
--------------------------
+APPLY boundary
+--------------
 
-Two known issues of release 1.0 were fixed after it, the PHY reset outputs of finding C4 and the release of the host settings straight from sys_rst. No separate review was held for these changes. The row below records the second fix in the form of the tables above.
+The APPLY boundary of finding C1 changes the architecture of the repack unit (template areas, one switch per APPLY, the bound of 200 core cycles), so it was reviewed from the requirements, the plan and the change alone, by working concrete cases through it cycle by cycle and with a throwaway bench of the repack unit. The review read the first version of the change and rechecked each finding on the version merged for release 1.0.
+
+====  ==============================================  ========  ==============================================  ==============================
+id    failing case                                    severity  fix or reason for none                          test or run
+====  ==============================================  ========  ==============================================  ==============================
+B1    The message-type mask of the plan's later       serious   None in release 1.0, which has no mask. The     none in release 1.0
+      change is applied in the lookup when a                    specification now requires a per-port setting
+      message is decided, and an APPLY makes the                that acts on messages to travel with each
+      new copy current at once, while the port                  message for both of its values and to be
+      switches at its boundary 21 to 159 cycles                 chosen in the port with the limits, which
+      later. Messages decided between the two are               switch a cycle ahead of the template at the
+      filtered by the new mask but numbered in the              same boundary. The mask must be built so.
+      old count under the old session.
+B2    A restart while 32 frames are queued and        minor     Fixed. The restart ends at the first message    every case with a restart
+      traffic goes on: messages dropped after the               for the port, sent or dropped, so a drop shows  (apply_restart,
+      boundary took no number, and the first                    as a gap. NEXT_SEQ still reads the old count    apply_queue_full,
+      message taken was number 1, so the                        until that message, which the interface now     full_apply_session_restart)
+      subscriber saw no gap.                                    states.
+B3    The repack bench timed only the first APPLY     minor     Fixed in the bench. Every APPLY is paired with  repack unit bench (APPLY
+      after each boundary, so an APPLY that arrived             the first build that starts after it and must   during a build), planted
+      during a build and was lost passed.                       take effect within 200 cycles. The top-level    fault seen to fail
+                                                                testbench still pairs a write with the first
+                                                                boundary after it, which is early for an APPLY
+                                                                that waits, and is listed in the known issues.
+B4    Each repack unit grows by about 400 LUTs and    minor     None in release 1.0. Areas retire in the order  runs/apply_boundary.md
+      400 flip-flops, most of it the end slot and               they were switched out, so a FIFO of area and
+      compare of each of the 35 areas.                          end with one compare at its head could replace
+                                                                them. The floorplan budget was not checked
+                                                                again.
+B5    The buffer table still gave 32 x 16 words of    note      Corrected in the specification.                 none
+      header slots, and the specification said that
+      every APPLY starts a build.
+====  ==============================================  ========  ==============================================  ==============================
+
+The review found these sound: an APPLY swept across 24- and 128-byte message streams and one-message frames, with every frame carrying one set of header, limits and numbering; two APPLYs 1 to 37 cycles apart; the limits switching a cycle ahead of the template; a TX reset at nine offsets and a core reset at 24 offsets around the build, the switch and the end capture; area exhaustion with the queue full, with and without traffic; the retire compare at wrap-around and under flush; the write-port busy flag against the close writes; a global APPLY reaching every port; the header RAM address map on both sides; and the bound, which it recomputed as 159 cycles.
+
+Reset changes
+-------------
+
+Two known issues of the first release candidate (c30ce34) were fixed for release 1.0, the PHY reset outputs of finding C4 and the release of the host settings straight from sys_rst. No separate review was held for these changes. The row below records the second fix in the form of the tables above.
 
 ====  ==============================================  ========  ==============================================  ==============================
 id    failing case                                    severity  fix or reason for none                          test or run

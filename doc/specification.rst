@@ -152,7 +152,7 @@ A message longer than MAX_PAYLOAD is sent alone in a frame of its own.
 APPLY boundary
 ~~~~~~~~~~~~~~
 
-The settings of a port take effect through APPLY, all of them at one message boundary. The header fields that come from settings (DST_MAC, DST_IP, DST_PORT, SESSION and the global UNIT_MAC, UNIT_IP, UNIT_UDP_PORT and TTL) are kept as a header template in the port's header RAM, and a frame refers to the template it opened with. Every APPLY that reaches a port (bit n, bit 8 + n or bit 16) starts a template build from the settings as applied, and the build also takes MAX_PAYLOAD, MAX_MESSAGES, FLUSH_TIMEOUT, the enable bit and the restart request. The build writes the 15 template words in the cycles that frame closes leave free on the RAM's write port. When it is complete the port switches in one cycle. Frames opened from the next cycle use the new template, limits and numbering, the open frame is closed as by its flush timeout, and after a restart the next message for the port gets number 1, whether it is sent or dropped. Each port registers the settings where they enter it, because the host registers sit on the far side of the die.
+The settings of a port take effect through APPLY, all of them at one message boundary. The header fields that come from settings (DST_MAC, DST_IP, DST_PORT, SESSION and the global UNIT_MAC, UNIT_IP, UNIT_UDP_PORT and TTL) are kept as a header template in the port's header RAM, and a frame refers to the template it opened with. Every APPLY that reaches a port (bit n, bit 8 + n or bit 16) is taken by the port's next template build, which starts at once unless a build is running. A build copies the settings as applied and also takes MAX_PAYLOAD, MAX_MESSAGES, FLUSH_TIMEOUT, the enable bit and the restart request. The build writes the 15 template words in the cycles that frame closes leave free on the RAM's write port. When it is complete the port switches in one cycle. Frames opened from the next cycle use the new template, limits and numbering, the open frame is closed as by its flush timeout, and after a restart the next message for the port gets number 1, whether it is sent or dropped. Each port registers the settings where they enter it, because the host registers sit on the far side of the die.
 
 A frame keeps its template until the transmit side has read its header, so a build never writes an area that a queued frame uses. The header RAM holds 35 template areas of 16 rows above the 32 header slots (128 rows), in the 1,024 rows of its two EBRs. At most 32 frames are queued, so frames and the current template hold at most 33 areas. One more is the build's, and the last covers the cycle or two in which an area whose last frame has just been read is not yet marked free. An area that no frame opened with is free as soon as the port switches away from it.
 
@@ -163,7 +163,7 @@ The bound of 200 core cycles in the interface comes from the steps below, counte
 - A frame close holds the write port for 4 cycles. Frames open at first beats, which are at least 6 cycles apart, and each closes once. In any window of W cycles the closes that hold the port are those of frames opened in the window, one frame open or completed at its start, and one close just before it, so at least W - 4 x (ceil(W/6) + 2) cycles are free. 15 free cycles therefore come within 75 cycles, and a build takes at most 78.
 - An APPLY that arrives during a build waits for it and for the switch cycle, 79 cycles at most, and its own build is then followed by the switch and the boundary, 2 cycles.
 
-The worst case is 3 + 79 + 78 + 2 = 162 cycles. The repack bench measured 50 cycles with an APPLY every 40 cycles and one-message frames at full rate, where a build often waits for the one before it.
+The worst case is 3 + 79 + 78 + 2 = 162 cycles, or 159 when the build starts in the cycle the APPLY reaches the port. The repack bench pairs every APPLY with the first build that starts after it and measured 66 cycles at worst over 164 APPLYs, 9 of which arrived while a build ran. The top-level cases measured 21 cycles with an idle write port and 25 with every port closing a frame every 20 cycles.
 
 Rates
 -----
@@ -225,7 +225,7 @@ buffer                    size                     sizing case
 RX FIFO, per line         512 x 36, 1 EBR          drains at 400 MB/s, fills only while the parser waits
 message buffer, per line  512 words, 1 EBR         messages waiting for the arbiter, held messages
 payload ring, per port    8 KB, 4 EBRs             one frame sending, one filling, and the rate margin
-header slots, per port    32 x 16 words, 2 EBRs    frames closed and not yet sent
+header RAM, per port      1,024 x 36, 2 EBRs       32 slots of 4 rows for frames closed and not yet sent, 35 template areas of 16 rows
 gap log                   128 x 16 bytes, 2 EBRs   the last 128 gaps
 ========================  =======================  =====================================================
 

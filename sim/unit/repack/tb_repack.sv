@@ -62,28 +62,57 @@ module tb_repack;
     busy_most  = 0;
   end
 
+  // Each APPLY is taken by the first build that starts after the port has seen it, and must
+  // take effect at that build's boundary.
   longint cycle;
-  longint apply_first;                            // cycle of the oldest APPLY not yet in effect
+  longint applies_waiting [$];                    // cycles of APPLYs that no build has taken yet
+  longint applies_taken [$];                      // cycles of APPLYs that the running build took
   longint worst_boundary;
   int     boundaries;
+  int     applies_timed;
+  int     applies_shared;                         // APPLYs that shared a boundary with another
+  int     applies_waited;                         // APPLYs that waited for a running build
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
-    if (dut.apply_boundary && apply_first >= 0) begin
-      if (cycle - apply_first > APPLY_BOUND)
-        fail($sformatf("APPLY boundary %0d cycles after the APPLY", cycle - apply_first));
-      if (cycle - apply_first > worst_boundary) worst_boundary <= cycle - apply_first;
-      boundaries  <= boundaries + 1;
-      apply_first <= -1;
+    if (!rst) begin
+      if (dut.apply_boundary) begin
+        foreach (applies_taken[i]) begin
+          if (cycle - applies_taken[i] > APPLY_BOUND)
+            fail($sformatf("APPLY boundary %0d cycles after the APPLY", cycle - applies_taken[i]));
+          if (cycle - applies_taken[i] > worst_boundary) worst_boundary = cycle - applies_taken[i];
+        end
+        applies_timed  += applies_taken.size();
+        if (applies_taken.size() > 1) applies_shared += applies_taken.size();
+        boundaries++;
+        applies_taken.delete();
+      end
+      if (dut.build_start)
+        while (applies_waiting.size() != 0 && applies_waiting[0] < cycle) begin
+          if (cycle - applies_waiting[0] > 2) applies_waited++;
+          applies_taken.push_back(applies_waiting.pop_front());
+        end
+      if (apply) applies_waiting.push_back(cycle);
+
+      // an APPLY past its bound with no boundary fails at once, so the bench never waits on it
+      if (applies_waiting.size() != 0 && cycle - applies_waiting[0] > APPLY_BOUND) begin
+        fail($sformatf("APPLY of cycle %0d not taken by a build after %0d cycles", applies_waiting[0], APPLY_BOUND));
+        void'(applies_waiting.pop_front());
+      end
+      if (applies_taken.size() != 0 && cycle - applies_taken[0] > APPLY_BOUND) begin
+        fail($sformatf("APPLY of cycle %0d without a boundary after %0d cycles", applies_taken[0], APPLY_BOUND));
+        void'(applies_taken.pop_front());
+      end
     end
-    if (apply && (apply_first < 0 || dut.apply_boundary) && !rst) apply_first <= cycle;
   end
 
   initial begin
     cycle          = 0;
-    apply_first    = -1;
     worst_boundary = 0;
     boundaries     = 0;
+    applies_timed  = 0;
+    applies_shared = 0;
+    applies_waited = 0;
   end
 
   // CHECK BOOKKEEPING
@@ -177,7 +206,8 @@ module tb_repack;
       while (held_beats.size() != 0) beats.push_front(held_beats.pop_back());
     end
     if (beats.size() == 0 ||
-        (stall_on_apply && held_released == 0 && beats[0].word.sop && (apply || apply_first >= 0))) begin
+        (stall_on_apply && held_released == 0 && beats[0].word.sop &&
+         (apply || applies_waiting.size() != 0 || applies_taken.size() != 0))) begin
       bcast.valid <= 1'b0;
     end else begin
       automatic queued_beat_t next = beats.pop_front();
@@ -936,6 +966,25 @@ module tb_repack;
     end
     check_counters("restart with a frame open", 0);
 
+    begin_scenario();
+    // a header change, then a second change with a restart one to five cycles after the first
+    // one's build has started, so the second waits for that build and takes the next
+    for (int gap = 1; gap <= 5; gap++) begin
+      drain();
+      cfg.session = cfg.session + 1;
+      apply_settings();
+      do @(posedge clk); while (!dut.build_start);
+      repeat (gap - 1) @(posedge clk);
+      cfg.dst_port = cfg.dst_port + 1;
+      apply_settings();
+      seq_restart <= 1'b1;
+      @(posedge clk) seq_restart <= 1'b0;
+      tb_seq = 0;
+      last_seq_seen = 0;
+      traffic(3, 24, 128, 0, 100);
+    end
+    check_counters("APPLY during a build", 0);
+
     tx_reset_alone(1);
     tx_reset_alone(40);
     tx_reset_alone(400);
@@ -949,8 +998,12 @@ module tb_repack;
 
     $display("ring reads: %0d bytes, worst margin after the write %0.1f ns", total_ring_reads, worst_margin);
     $display("cycles with a completed frame waiting for the close pipeline: %0d", waited_closes);
-    $display("APPLY boundaries: %0d, worst %0d cycles after the APPLY", boundaries, worst_boundary);
+    $display("APPLY boundaries: %0d for %0d APPLYs, %0d waited for a build, %0d shared a boundary, worst %0d cycles",
+             boundaries, applies_timed, applies_waited, applies_shared, worst_boundary);
     if (boundaries == 0) fail("no APPLY boundary seen");
+    if (applies_waiting.size() != 0 || applies_taken.size() != 0)
+      fail($sformatf("%0d APPLYs never took effect", applies_waiting.size() + applies_taken.size()));
+    if (applies_waited == 0) fail("no APPLY arrived during a build");
     if (waited_closes == 0) fail("no completed frame waited for the close pipeline");
     if (errors == 0) $display("1 passed, 0 failed");
     else             $display("%0d errors\n0 passed, 1 failed", errors);
