@@ -154,6 +154,8 @@ APPLY boundary
 
 The settings of a port take effect through APPLY, all of them at one message boundary. The header fields that come from settings (DST_MAC, DST_IP, DST_PORT, SESSION and the global UNIT_MAC, UNIT_IP, UNIT_UDP_PORT and TTL) are kept as a header template in the port's header RAM, and a frame refers to the template it opened with. Every APPLY that reaches a port (bit n, bit 8 + n or bit 16) is taken by the port's next template build, which starts at once unless a build is running. A build copies the settings as applied and also takes MAX_PAYLOAD, MAX_MESSAGES, FLUSH_TIMEOUT, the enable bit and the restart request. The build writes the 15 template words in the cycles that frame closes leave free on the RAM's write port. When it is complete the port switches in one cycle. Frames opened from the next cycle use the new template, limits and numbering, the open frame is closed as by its flush timeout, and after a restart the next message for the port gets number 1, whether it is sent or dropped. Each port registers the settings where they enter it, because the host registers sit on the far side of the die.
 
+The limits switch a cycle ahead of the template, because the first-beat decision reads them from a register filled a cycle earlier, so a frame opened in the first cycle after the boundary uses new limits, new template and new numbering together. A per-port setting that decides whether a message goes to the port at all, such as a message-type mask, must switch at the same boundary. It cannot act where the message is decided, since the port switches up to 162 cycles after the APPLY write, so such a setting travels with each message for both of its values and the port chooses between them with its limits.
+
 A frame keeps its template until the transmit side has read its header, so a build never writes an area that a queued frame uses. The header RAM holds 35 template areas of 16 rows above the 32 header slots (128 rows), in the 1,024 rows of its two EBRs. At most 32 frames are queued, so frames and the current template hold at most 33 areas. One more is the build's, and the last covers the cycle or two in which an area whose last frame has just been read is not yet marked free. An area that no frame opened with is free as soon as the port switches away from it.
 
 The bound of 200 core cycles in the interface comes from the steps below, counted from the cycle in which the APPLY register is written.
