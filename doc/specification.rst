@@ -293,7 +293,7 @@ PHY resets
 
 feed_phy_reset_n and sub_phy_reset_n are low from configuration until 2^18 ref_clk cycles (10.49 ms) after sys_rst ends, and low again from the start of every later sys_rst until the same hold after it has passed. Outside the hold each output follows its PHY_RESET bit, within three ref_clk cycles of the register write. The outputs come from ref_clk flops whose configuration value holds the PHYs, so the PHYs are held before the PLL runs, and neither a PLL lock loss nor a core reset reaches them. A lock loss therefore keeps every PHY in operation with its MDIO settings.
 
-The hold is set by a typical gigabit RGMII PHY, the KSZ9031RNX (KSZ9031RNX Gigabit Ethernet Transceiver with RGMII Support, section Power-Up/Power-Down/Reset Timing). Its reset must stay asserted for at least 10 ms after its supplies are stable, and it takes no MDIO frame until 100 us after the reset ends. We hold for 2^18 cycles because 10 ms at 25 MHz +100 ppm is 250,025 cycles, and the next power of two leaves 4.8% of margin. The 10 ms are covered only when the PHY supplies are stable by the end of configuration. A board whose PHY supplies rise later must hold the PHYs itself.
+The hold is set by a typical gigabit RGMII PHY, the KSZ9031RNX (KSZ9031RNX Gigabit Ethernet Transceiver with RGMII Support, section Power-Up/Power-Down/Reset Timing). Its reset must stay asserted for at least 10 ms after its supplies are stable, and it takes no MDIO frame until 100 us after the reset ends. These two figures were taken from public sources that quote that section, and the data sheet itself was not read. We hold for 2^18 cycles because 10 ms at 25 MHz +100 ppm is 250,025 cycles, and the next power of two leaves 4.8% of margin. The 10 ms are covered only when the PHY supplies are stable by the end of configuration. A board whose PHY supplies rise later must hold the PHYs itself.
 
 The BMC must not start an MDIO transfer to a PHY within 100 us after its reset ends, which is 10.59 ms after sys_rst ends for a PHY that PHY_RESET does not hold. A PHY_RESET bit holds its group for as long as it is set, so the BMC must keep it set for at least 10 ms.
 
