@@ -100,30 +100,30 @@ The flow therefore places without regions, with ``--placer static``. The core cl
 Placement of the closing run
 ----------------------------
 
-Seed 4, the committed seed of the release run (runs/release.md), placed the units as below, without regions. runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
+Seed 4, the committed seed of the release 1.0 run (runs/release.md, commit 5ae60a8), placed the units as below, without regions. runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
 
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 unit                   cells  EBRs  columns  rows   median tile  planned region  outside
 =====================  =====  ====  =======  =====  ===========  ==============  =======
-link monitor           1,276  0     2-123    8-66   29,44        2,2-20,10       1,276
-feed A RX MAC          864    1     2-24     14-47  4,42         2,11-9,45       195
-feed B RX MAC          821    1     2-28     12-40  8,36         2,11-9,45       252
-feed A parser          5,756  3     14-71    26-45  46,36        10,11-26,45     4,578
-feed B parser          5,114  3     28-71    8-40   43,24        27,11-44,45     2,826
-arbiter                5,980  1     31-90    19-48  67,28        45,20-68,45     4,383
-lookup                 4,116  50    34-94    13-22  68,18        2,40-124,51     4,114
-host bus               5,670  0     29-97    12-68  71,52        45,2-86,19      5,560
-statistics             409    16    75-93    21-46  81,44        40,14-96,27     377
-broadcast slice left   61     0     44-62    44-67  51,60        25,44-50,60     56
-broadcast slice right  65     0     67-107   39-59  97,54        75,38-100,54    54
-port 0                 5,905  6     6-39     38-68  19,50        2,47-30,70      2,776
-port 1                 5,828  6     9-42     57-81  24,69        31,47-60,70     4,306
-port 2                 5,645  6     29-62    61-87  47,77        2,71-27,93      5,537
-port 3                 5,844  6     54-80    61-90  69,80        28,71-62,93     4,632
-port 4                 5,874  6     75-123   29-56  113,47       69,20-99,45     5,507
-port 5                 5,906  6     89-116   18-49  102,33       100,4-124,33    3,495
-port 6                 5,888  6     84-115   53-88  99,77        94,47-124,70    5,129
-port 7                 5,823  6     60-119   52-76  103,63       94,71-124,93    4,776
+link monitor           1,277  0     2-124    6-55   19,38        2,2-20,10       1,277
+feed A RX MAC          822    1     9-24     21-44  16,41        2,11-9,45       724
+feed B RX MAC          864    1     7-22     12-42  13,36        2,11-9,45       716
+feed A parser          5,426  3     19-68    21-44  47,32        10,11-26,45     4,821
+feed B parser          5,418  3     34-79    4-39   55,16        27,11-44,45     5,083
+arbiter                5,858  2     39-84    11-48  67,25        45,20-68,45     4,827
+lookup                 4,128  50    53-101   5-25   84,18        2,40-124,51     4,101
+host bus               5,615  0     35-106   20-73  76,52        45,2-86,19      5,479
+statistics             413    16    73-90    33-47  79,45        40,14-96,27     413
+broadcast slice left   61     0     49-60    43-74  53,65        25,44-50,60     60
+broadcast slice right  65     0     57-105   35-67  90,54        75,38-100,54    40
+port 0                 7,086  6     17-51    68-92  38,83        2,47-30,70      7,060
+port 1                 7,022  6     4-49     55-79  21,65        31,47-60,70     4,868
+port 2                 6,916  6     3-62     35-71  21,51        2,71-27,93      6,588
+port 3                 7,279  6     29-82    36-92  64,79        28,71-62,93     5,395
+port 4                 6,772  6     17-123   17-53  93,37        69,20-99,45     4,525
+port 5                 7,121  6     44-121   13-50  110,37       100,4-124,33    3,971
+port 6                 7,081  6     69-123   53-73  110,62       94,47-124,70    2,519
+port 7                 7,088  6     68-109   52-92  90,76        94,71-124,93    4,654
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 
-The feed RX MACs sit at the left edge beside the feed pins, and the parsers span columns 14 to 71 and 28 to 71, against 24 to 109 and 14 to 105 at commit 7c5f27b. The lookup sits on the block RAM row 22, not on row 46 as planned. Ports 0 and 1 sit beside bank 6 and ports 4 to 7 on the right, but ports 2 and 3 sit at the bottom middle. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them, so no core path crosses the die with logic behind it. The worst core paths of this run are listed in runs/pnr_closure.md.
+The feed RX MACs sit at the left edge beside the feed pins, and the parsers span columns 19 to 68 and 34 to 79. The lookup sits on the block RAM rows near the top edge (rows 5 to 25), not on row 46 as planned. Ports 1 and 2 sit on the left, ports 5 and 6 on the right and ports 0, 3 and 7 along the bottom, while port 4 spans columns 17 to 123 beside the arbiter and the lookup. Each port holds about 7,000 cells against 5,900 before the template areas of the APPLY boundary. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them. The worst core paths of this run are listed in runs/apply_boundary.md.

@@ -71,7 +71,7 @@ qspi_cs_n pad to the output enable of the pad, arrival     6.299 to 6.551  3.894
 
 The commands were ``scripts/io_figures.py /var/cache/bandsaw-mdf/detail7c`` and the same on the folder of run fce9e01-s4, where each run keeps its report.json and routed.json. The run fce9e01-s4 misses core_clk (94.41 MHz against 100), and its I/O figures are unaffected by that.
 
-The release run (seed 4 of commit c30ce34, runs/release.md) gives the same clock figures: 0.250 ns from each feed_rxc, qspi_sclk and six of the sub_rxc pins to their buffers, 1.166 ns for sub_rxc 2 and 3, 0.150 ns from CLKOP and CLKOS, and 0.000 ns across every global network. Its QSPI figures are in the QSPI section below.
+The release 1.0 run (seed 4 of commit 5ae60a8, runs/release.md) gives the same clock figures as the earlier candidate c30ce34: 0.250 ns from each feed_rxc, qspi_sclk and six of the sub_rxc pins to their buffers, 1.166 ns for sub_rxc 2 and 3, 0.150 ns from CLKOP and CLKOS, and 0.000 ns across every global network. Its QSPI figures are in the QSPI section below.
 
 nextpnr models the global clock network with no delay, so the routed clock figures hold only the route from the pin or PLL output into its clock buffer. Every I/O cell of a clock gets the same figure, and tx_clk and tx_clk90 arrive with no skew between them. The clock insertion and the skew between two global clocks therefore stay assumed.
 
@@ -155,7 +155,7 @@ The interface asks for 5 ns of setup and hold and promises read data within 12 n
 - Read data from the I/O register is valid after 8.10 ns, which leaves 3.90 ns of margin. With the register in the fabric (run detail7c) it was 11.08 ns and 0.92 ns of margin.
 - The setup the unit needs is 2.72 and 2.48 ns in the two runs, at least 2.28 ns inside the interface. In both, the longest path runs from qspi_cs_n through transfer_rst to the reset of a rising-edge register, and no path from qspi_io through the address adder is longer. Hold keeps at least 3.87 ns of margin and read data change 4.47 ns.
 
-In the release run (seed 4 of commit c30ce34) the longest path from qspi_cs_n to the reset of a rising-edge register arrives after 5.331 ns and the shortest pad route is 1.755 ns, so the unit needs 2.93 ns of setup and 1.84 ns of hold. The output enable and read data registers stay in the I/O cells, so the first nibble (8.29 ns) and read data (8.10 ns) are as above. CS_N reaches the LSR of the I/O cells after at most 4.538 ns, so the release stays within 12 ns if t_set is at most 3.57 ns.
+In the release 1.0 run (seed 4 of commit 5ae60a8) the longest path from a QSPI pad to a rising-edge register runs from qspi_io[2] through the address adder and arrives after 6.339 ns, and the shortest pad route is 2.504 ns, so the unit needs 3.94 ns of setup and 1.10 ns of hold, 1.06 and 3.90 ns inside the interface. The output enable and read data registers stay in the I/O cells, so the first nibble (8.29 ns) and read data (8.10 ns) are as above, and the fabric paths into their D inputs arrive after at most 5.63 and 3.67 ns, against a capture half a period later. CS_N reaches the LSR of the I/O cells after at most 5.479 ns, so the release stays within 12 ns if t_set is at most 2.63 ns. The earlier candidate c30ce34 gave 5.331 ns for its longest pad path (from qspi_cs_n), 1.755 ns for the shortest and 4.538 ns to the LSR, which allowed t_set up to 3.57 ns.
 
 At the BMC, read data from the I/O register arrives 9.1 ns after its own falling edge (8.1 ns plus 0.5 ns of board delay each way), and the first nibble arrives after 9.29 ns. A BMC with up to 8.71 ns of input setup therefore reads every nibble at 25 MHz, at the shortest high time of 18 ns.
 
@@ -173,5 +173,6 @@ What was run
 
 - scripts/io_figures.py on run detail7c (commit 7c5f27b's netlist, seed 4) and on run fce9e01-s4 (this design at commit fce9e01, seed 4), which give the routed figures above. No run has yet routed the QSPI address change that follows fce9e01.
 - scripts/io_figures.py on run 764bde3-s1 (commit 764bde3, seed 1, enable register in the fabric) and on run 7469334-s1 (commit 7469334, seed 1, enable register in the I/O cell), which give the QSPI figures. Both routed the QSPI address change. Run 7469334-s1 misses core_clk (95.52 MHz against 100) and run 764bde3-s1 meets it (102.93 MHz). The QSPI figures do not depend on that.
+- scripts/io_figures.py on seed 4 of the release 1.0 run (commit 5ae60a8) and of the earlier candidate's release run (c30ce34), which give the release figures of the clock and QSPI sections.
 - make pack on this design, in which nextpnr packs the ten feed DELAYF cells, the four QSPI read data registers and the four QSPI enable registers into their I/O cells. The packed netlist shows TSREG.OUTREGMODE FF and TRIMUX_TSREG IOLTO on each qspi_io pin.
 - Nothing in this document is checked against silicon, and nextpnr does not check any of these windows. The receive window and its tap count are the first thing to confirm on a board.

@@ -94,3 +94,17 @@ The release run of runs/release.md then ran every step again from a clean checko
 | release netlist | 864b0c2 | 97.09, 97.85, 101.94, 104.21 | met with seed 4 committed |
 
 On seeds 2 to 4 of the release netlist the worst core path runs from the host's write word `wdata_q` through the MAX_PAYLOAD clamp compare (a carry chain) into a port's copy `port_payload_stage`, 9.60 to 10.22 ns with 7.32 to 7.95 ns of routing, because the compare sits beside the host and the copy beside its port. On seed 1 it runs from the gap log block RAM in the arbiter at (40,22) into the host read multiplexer at (73,33), 10.30 ns, most of it the block RAM's clock to output. Both can take one more register (the clamp before the copy, the gap log read through the DP16KD output register) at no cost in function, since a host access has many cycles to spare, and they are the next step if a later change loses the margin. Both registers were added after the release (runs/core_registers.md). The margin is thin. A later change of the RTL can move any seed by several MHz either way, as run2 and run3 show, so every change is placed and routed again on four seeds before it lands.
+
+## Release 1.0
+
+The release 1.0 netlist (commit 5ae60a8) adds the two core registers (runs/core_registers.md), the PHY and core reset changes (runs/resets.md) and the APPLY boundary (runs/apply_boundary.md) to the netlist above. The committed seed stayed 4, fixed before the run. Its release run met 100 MHz on all four seeds, with every other clock and hold met and 27 of 27 crossing rows within bound on each.
+
+| seed | 1 | 2 | 3 | 4 (committed) |
+|---|---|---|---|---|
+| core_clk slack, candidate c30ce34 | -0.300 ns (97.09 MHz) | -0.220 ns (97.85 MHz) | +0.190 ns (101.94 MHz) | +0.404 ns (104.21 MHz) |
+| core_clk slack, release 1.0 (5ae60a8) | +0.422 ns (104.41 MHz) | +0.325 ns (103.36 MHz) | +0.494 ns (105.20 MHz) | +0.009 ns (100.09 MHz) |
+| tx_clk, release 1.0 | 155.96 MHz | 127.67 MHz | 127.63 MHz | 162.21 MHz |
+| feed_rx_clk, worst of 2, release 1.0 | 151.72 MHz | 154.89 MHz | 133.62 MHz | 165.26 MHz |
+| ref_clk, release 1.0 | 105.02 MHz | 105.41 MHz | 101.41 MHz | 98.53 MHz |
+
+The committed seed has the least slack. Its worst path and seed 1's run from a port's registered APPLY flag through build_start into the template area logic, which the placer put 40 to 60 columns from the builder. Seed 3's runs through the CRC check of parser B, whose cells span columns 34 to 79. The first has a fix that was made after this run was started and has not been placed (runs/apply_boundary.md), and release 1.1 adds load on the lookup and repack side of these paths.
