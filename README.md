@@ -77,7 +77,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 9. The testbench reads internal nets of mdf_top (the resets, the PLL LOCK output, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps, the FEED_RX_DELAY register, the host's APPLY write and each repack unit's slot counts and apply_boundary pulse) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset and models the DELAYF taps as an ideal 25 ps delay. It follows port and UNIT_* settings through APPLY, but a case that changes the feed groups or ports fails, and the drops of a port disabled during traffic are not predicted.
 10. The transmit reset alone cannot be reached from the pins and is tested in the repack unit bench. A transmit start in the first cycle after it cannot occur, because the queues are emptied and the transmit side waits for the flush handshake, so only a message taken in the first core cycle is tested.
 11. Region constraints are not used. With nextpnr-ecp5 0.11.1 both placers finish a bound placement but leave hundreds of cells outside their regions, and the bound placements were not faster (runs/floorplan_regions.md). The full runs are unbound, and doc/floorplan.rst lists the spans of the closing run against the planned regions.
-12. The core clock closes on all four seeds of the release run, but the committed seed has only 0.009 ns to spare (100.09 MHz), while seeds 1 to 3 have 0.33 to 0.49 ns. Its worst path, and seed 1's, runs from a port's registered APPLY flag through build_start into the template area logic, which the placer put 40 to 60 columns away. Marking the area a cycle after the build starts takes build_start off that path, but the change was made after the release run had started and has not been placed (runs/apply_boundary.md). Release 1.1 adds load on the lookup and repack side of these paths.
+12. The core clock closes on all four seeds of the release run, but the committed seed has only 0.009 ns to spare (100.09 MHz), while seeds 1 to 3 have 0.33 to 0.49 ns. Its worst path, and seed 1's, runs from a port's registered APPLY flag through build_start into the template area logic, which the placer put 40 to 60 columns away. Marking the area a cycle after the build starts takes build_start off that path, and placed on four seeds after the release it raised seed 4 to 107.25 MHz, but seed 1 fell to 96.59 MHz and seed 4's tx_clk missed by 0.090 ns on a route from the TX reset synchronizer to a port's reset copy across the die, so it was not taken (runs/apply_boundary.md). Release 1.1 adds load on the lookup and repack side of these paths.
 13. The PHY reset hold of 10.49 ms rests on the data sheet of one PHY, read as quoted in public sources and not in the data sheet itself (specification, section PHY resets), and covers its 10 ms only when the PHY supplies are stable by the end of configuration. No board has confirmed it. The release netlist holds the PHYs longer than any netlist run lasts, so the smoke case on it sees them held throughout, and the four-state run reads a second netlist synthesized with a hold of 2^9 cycles, which differs in the hold counter alone. The testbench's MDIO PHY stands for every PHY of its bus, so a reset of any group on a bus clears every register of that bus.
 14. After a sequence restart NEXT_SEQ keeps the old count until the first message for the port after the boundary (review finding B2). The interface states it. Loading the count at the switch would remove it.
 15. The top-level testbench pairs each APPLY write with the first boundary of the port at or after it, which is too early for an APPLY that arrives during a template build and waits for the next one (review finding B3). From the pins two APPLY writes are at least 68 core cycles apart and a build takes about 21, so only the build that follows a core reset can be running, and no case writes APPLY then. The repack unit bench pairs every APPLY with its own build.

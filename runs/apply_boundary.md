@@ -49,4 +49,20 @@ routing  3.72 7.58 g_port[4].u_repack.build_start (82,33) -> (23,21)
 setup    0.00 9.99
 ```
 
-Marking the area a cycle after the build starts takes build_start off that path. That change was made on a branch and its four-seed run was stopped to start the release run, so it has not been placed and is not in the release.
+Marking the area a cycle after the build starts takes build_start off that path. That change was made on a branch after the release run had started, and its four-seed run (commit 01008c8, the release RTL plus this change) finished after the release.
+
+| seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| core_clk MHz, release 1.0 (5ae60a8) | 104.41 | 103.36 | 105.20 | 100.09 |
+| core_clk MHz, 01008c8 | 96.59 FAIL | 100.23 | 108.19 | 107.25 |
+| tx_clk MHz, 01008c8 | 136.86 | 138.24 | 132.15 | 123.61 FAIL |
+
+It raised the committed seed's core clock by 7 MHz but moved seed 1 below 100 MHz, and on seed 4 tx_clk missed by 0.090 ns on a plain route from the TX reset synchronizer to one port's reset copy across the die:
+
+```
+clk-to-q 0.46 0.46 u_clocks.tx_reset_sync.rst_out_TRELLIS_FF_Q.Q
+routing  7.27 7.73 u_clocks.tx_rst_sync (19,9) -> (99,77)
+setup    0.36 8.09 u_clocks.g_tx_copy[7].rst_copy_ff_TRELLIS_FF_Q.LSR
+```
+
+The committed seed misses, so the change was not taken. The TX reset copies need a stage nearer their ports, or the synchronizer its own copy per side, before the change can go in.

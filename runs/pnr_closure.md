@@ -107,4 +107,4 @@ The release 1.0 netlist (commit 5ae60a8) adds the two core registers (runs/core_
 | feed_rx_clk, worst of 2, release 1.0 | 151.72 MHz | 154.89 MHz | 133.62 MHz | 165.26 MHz |
 | ref_clk, release 1.0 | 105.02 MHz | 105.41 MHz | 101.41 MHz | 98.53 MHz |
 
-The committed seed has the least slack. Its worst path and seed 1's run from a port's registered APPLY flag through build_start into the template area logic, which the placer put 40 to 60 columns from the builder. Seed 3's runs through the CRC check of parser B, whose cells span columns 34 to 79. The first has a fix that was made after this run was started and has not been placed (runs/apply_boundary.md), and release 1.1 adds load on the lookup and repack side of these paths.
+The committed seed has the least slack. Its worst path and seed 1's run from a port's registered APPLY flag through build_start into the template area logic, which the placer put 40 to 60 columns from the builder. Seed 3's runs through the CRC check of parser B, whose cells span columns 34 to 79. A fix for the first, placed on four seeds after the release, lost seed 1 and seed 4's tx_clk and was not taken (runs/apply_boundary.md). Release 1.1 adds load on the lookup and repack side of these paths.
