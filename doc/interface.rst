@@ -120,9 +120,9 @@ Global registers
 address  name              access  reset       fields
 =======  ================  ======  ==========  ======================================================
 0x0000   ID                RO      0x4D444631  "MDF1"
-0x0004   VERSION           RO      0x00010000
+0x0004   VERSION           RO      0x00010001  [31:16] major 1, [15:0] minor 1 (release 1.0 reads 0x00010000)
 0x0008   STATUS            RO                  [1:0] line up (A, B), [15:8] subscriber link up, [16] HOST_ERROR not zero
-0x000C   HOST_ERROR        RW1C    0           [0] read not ready, [1] access lost to a core reset, [2] bad slot index
+0x000C   HOST_ERROR        RW1C    0           [0] read not ready, [1] access lost to a core reset, [2] bad slot index, [3] TYPE_PORTS bits refused for a port whose APPLY has not reached its boundary
 0x0010   IRQ_STATUS        RW1C    0           [0] gap, [1] line down, [2] line up, [3] resynchronization, [4] session change, [5] subscriber link change
 0x0014   IRQ_ENABLE        RW      0           as IRQ_STATUS, host_irq is the OR of enabled bits
 0x0018   APPLY             WO                  [7:0] apply port n, [15:8] restart port n's sequence at 1, [16] apply global shadows
@@ -257,7 +257,7 @@ Port n's registers start at 0x1000 + 0x100 x n.
 ======  ==============  ======  =====  ======================================================
 offset  name            access  reset  fields
 ======  ==============  ======  =====  ======================================================
-0x00    PORT_CONTROL    shadow  0      [0] enable
+0x00    PORT_CONTROL    shadow  0      [0] enable, [1] mask copy: the copy of the type table that is the port's active mask
 0x04    DST_MAC_HI      shadow  0      [15:0] MAC bytes 0 and 1
 0x08    DST_MAC_LO      shadow  0      MAC bytes 2 to 5
 0x0C    DST_IP          shadow  0      destination IPv4 address
@@ -275,9 +275,26 @@ offset  name            access  reset  fields
 0x58    NEXT_SEQ_HI     RO             next sequence [63:32], latches [31:0]
 0x5C    NEXT_SEQ_LO     RO             next sequence [31:0] as latched
 0x60    PORT_STATUS     RO             [0] link up, [2:1] speed, [3] full duplex, [4] TX in reset
+0x64    TYPE_FILTERED   RO             messages whose bitmap selects the port and whose type its mask removes
 ======  ==============  ======  =====  ======================================================
 
 The settings of one APPLY take effect on a port together, at one message boundary of that port. They are the port's shadow registers when bit n is set, the global shadows when bit 16 is set, and the sequence restart when bit 8 + n is set. The boundary comes at most 200 core cycles after the core cycle in which the APPLY register is written, whatever the port's queue holds. At the boundary the port closes its open frame as its flush timeout would. Every frame opened before the boundary carries the old header settings, limits and numbering, and every frame opened after it carries the new ones. After a restart the first message for the port after the boundary is number 1, and a message for the port that arrives before the boundary takes its number in the old count, whether the port sends it or drops it. An APPLY that reaches a port while an earlier one still waits for its boundary may share that boundary or take the next one, within the same 200 cycles. After a restart NEXT_SEQ keeps the old count until the first message for the port after the boundary, and reads 2 or more from then on.
+
+Message-type mask
+~~~~~~~~~~~~~~~~~
+
+=====================  ===============  ======  ===============================================================
+address                name             access  fields
+=====================  ===============  ======  ===============================================================
+0x0C00 + 4 x t         TYPE_PORTS[t]    RW      write: [7:0] pass bits, [15:8] port select.
+                                                read: [7:0] copy 0, [15:8] copy 1, [23:16] the copy each port
+                                                uses now
+=====================  ===============  ======  ===============================================================
+
+Entry t, for t from 0 to 255, holds the masks' bits for message type t. A write places pass bit n in port n's inactive copy for each port n whose select bit is set, and changes nothing else. Bit n of a copy set means that port n passes type t while that copy is its active copy. Bit n of [23:16] is the copy port n uses now, which changes at the port's APPLY boundary. Both copies of every entry read 1 after configuration, and the table keeps its content over a core reset and host_reset_n.
+
+To change port n's mask, the BMC writes every type of the port's inactive copy, sets PORT_CONTROL bit 1 of the port to that copy, and then writes APPLY bit n, with bit 8 + n if the subscriber should see numbers from 1. Every message decided after the port's boundary uses the new mask, with the port's other settings of the same APPLY. After a flip the inactive copy still holds the mask from before the previous APPLY, so every type is written again for the next change. A write that selects port n before its boundary (at most 200 core cycles after the APPLY, or when bit n of [23:16] shows the new copy) leaves port n's bits unchanged and sets HOST_ERROR bit 3.
+
 
 Statistics
 ~~~~~~~~~~
@@ -313,6 +330,15 @@ APPLY and a frame opening on a port             The frame uses either every old 
 sequence restart and a message for the port     The restart falls between two messages, at the port's APPLY boundary. A message
                                                 before it is numbered in the old count and one after it opens a frame from
                                                 number 1.
+TYPE_PORTS[t] write and a lookup of type t      The write takes a cycle without a lookup read on the lookup's memory port, and it
+                                                changes only inactive copies. A lookup sees the entry before or after the write,
+                                                and the active copies it uses are the same in both.
+APPLY that flips a port's mask copy and a       The message uses the old mask with the old settings and numbering or the new mask
+message for the port                            with the new ones, by the side of the port's boundary it falls on. A message
+                                                decided after the boundary is checked against the new copy as it was after
+                                                every TYPE_PORTS write that completed before the APPLY write.
+TYPE_PORTS write for a port before its APPLY    The port's bits are not written and HOST_ERROR bit 3 is set. Other selected
+boundary                                        ports are written.
 APPLY of several ports in one write             Each port has its own boundary. Their order is free.
 both lines' copies of one message               The first copy to complete is taken and the other is a duplicate. When both
                                                 complete in one cycle, which line is taken is free, but exactly one is taken,
@@ -341,7 +367,9 @@ sys_rst (power-on or host_reset_n)  The access is lost and the unit drives no re
 core reset (PLL lock loss)          An access in progress, or one that reaches the core during the reset or in its first two
                                     cycles after it, is not carried out. HOST_ERROR bit 1 is set and a read returns
                                     0xDEADBEEF. A write cut by the reset may have taken effect in part, and the BMC's repeat
-                                    completes it. Settings, HOST_ERROR, IRQ state, PHY_RESET and table staging are kept,
+                                    completes it. A TYPE_PORTS write cut by the reset has written the entry whole or
+                                    not at all, and no bit other than the selected inactive bits changes. Settings,
+                                    HOST_ERROR, IRQ state, PHY_RESET, table staging and the type table are kept,
                                     and the PHY reset outputs do not change.
 TX reset                            Accesses are carried out. PORT_STATUS bit 4 is set, and DROPS_DOWN counts the messages
                                     dropped meanwhile.

@@ -1,7 +1,7 @@
 Market-data fanout unit specification
 =====================================
 
-The unit receives two redundant gigabit feeds, lines A and B, of IPv4/UDP multicast in our normalized message format. It keeps the first good copy of every message, looks its symbol up in an 8,192-instrument table and repacks it into UDP frames for every subscriber port whose bit is set in that symbol's bitmap. The device is an LFE5U-85F, speed grade 7, CABGA554.
+The unit receives two redundant gigabit feeds, lines A and B, of IPv4/UDP multicast in our normalized message format. It keeps the first good copy of every message, looks its symbol up in an 8,192-instrument table and repacks it into UDP frames for every subscriber port whose bit is set in that symbol's bitmap and whose message-type mask passes the message's type. The device is an LFE5U-85F, speed grade 7, CABGA554.
 
 All multi-byte fields on the wire are big-endian. Inside the core a 32-bit word carries its first byte in bits [31:24].
 
@@ -76,7 +76,7 @@ messages                  copied unchanged, CRC included
 
 The header is 58 bytes, and the frame is at most 1,518 bytes with its FCS, so a frame carries at most 1,456 bytes of messages.
 
-Every port keeps its own 64-bit sequence number, which starts at 1 after a core reset or a restart from the host. Every message whose bitmap selects the port takes the next number, whether the port sends it or drops it.
+Every port keeps its own 64-bit sequence number, which starts at 1 after a core reset or a restart from the host. Every message whose bitmap selects the port and whose type the port's mask passes takes the next number, whether the port sends it or drops it. A message that the mask removes takes no number (see Message-type mask).
 
 Symbol table
 ------------
@@ -104,6 +104,25 @@ A lookup compares the symbol with all ten slots. If both banks hit, bank 0 is us
 Placement is the BMC software's job (two-choice bucketed cuckoo insertion). A move is made by committing the new slot first and clearing the old one after, so the symbol stays visible throughout.
 
 A host commit writes a whole slot in one core cycle on the lookup's own memory port, in a cycle without a lookup read. A lookup therefore sees every slot entirely before or entirely after any commit.
+
+Message-type mask
+-----------------
+
+Each port passes or removes each of the 256 message types, the type byte at offset 2 of a message. A message goes to port n only when bit n of its symbol's bitmap is set and port n's mask passes its type. A message that the mask removes from a port takes no sequence number there, sends nothing there and counts in the port's TYPE_FILTERED. It is not a drop. Arbitration, gap detection, UNMATCHED and the per-symbol statistics do not depend on the masks.
+
+The masks are kept in a type table of 256 entries, one per type, in one EBR of the lookup unit. An entry holds two copies of an 8-bit port vector, and bit n of copy c is port n's pass bit in copy c. Each port has a mask-copy bit, PORT_CONTROL bit 1, a shadow setting that APPLY makes current like the port's other settings. The copy a port uses is its active copy, the other its inactive copy.
+
+The host edits only inactive copies. A TYPE_PORTS[t] write carries a port select and pass bits. The core reads entry t and writes it back with the pass bits of the selected ports placed in each selected port's inactive copy and every other bit unchanged, on the lookup's own memory port in cycles without a lookup read, as a slot commit does. A lookup therefore sees an entry entirely before or entirely after a write, and the bits it uses, the active copies, do not change. A port whose APPLY has changed its mask-copy bit but has not reached its boundary has no inactive copy: its bits are not written, the others are, and HOST_ERROR bit 3 is set. A read of TYPE_PORTS[t] returns both copies and the copy each port uses now.
+
+A core reset and host_reset_n keep the table, as they keep the symbol table. The configuration sets every bit of both copies, so every mask passes every type until the BMC writes the table, and a unit whose masks are never written behaves as release 1.0. sys_rst returns every mask-copy bit to 0, so after host_reset_n copy 0 is active with whatever it held, and the BMC's start-up writes the table.
+
+The mask of a port, its sequence restart and its other settings of one APPLY take effect at the same message boundary of the port (APPLY boundary). The boundary is in the port, later than the lookup, so the lookup does not choose the copy. It reads the message's entry beside the symbol probe and returns the symbol's bitmap together with two selected vectors, the bitmap AND copy 0 and the bitmap AND copy 1. The copy engine copies a message onto the broadcast bus when the symbol is found with a bitmap that is not zero, as in release 1.0, so a message that every mask removes still reaches the ports and is counted. Its queue and the broadcast bus carry the bitmap and both selected vectors (16 bits more than release 1.0), and each port's landing register keeps its own three bits. At the first beat a port takes the selected bit of the copy that its limits hold, where release 1.0 took the bitmap bit, and a message whose bitmap bit is set without that selected bit counts in TYPE_FILTERED. The mask-copy bit switches with the limits, so the first message decided with new limits, template and numbering is also the first one under the new mask. No core cycle is added to any message path.
+
+A message could in principle be looked up before a TYPE_PORTS write and reach a port after a later APPLY, and it would then be checked against the copy as it was before the write. This cannot happen, by the arithmetic below, and the top-level testbench asserts it in every case.
+
+- From its lookup to its first beat in a port's landing register a message waits at most for the two messages ahead of it in the copy engine's queue (at most three messages are not yet copied), 2 x 32 beats, and then for the read pipeline, the bus slice and the landing register, under 80 core cycles in all.
+- The APPLY that follows a TYPE_PORTS write is in a transfer of its own, since address 0x0018 does not follow the TYPE_PORTS region. It completes after CS_N high (40 ns), CS_N low to the first SCLK edge (20 ns) and 16 SCLK periods of at least 40 ns for command, address and one word, 700 ns or 87 core cycles after the previous word completed. The write of the type entry ends within 14 core cycles of its word, and the port's boundary comes at least 20 cycles after the APPLY word (the build of the template), so a boundary comes at least 93 core cycles after the last TYPE_PORTS write before its APPLY.
+
 
 Line arbitration
 ----------------
@@ -145,7 +164,7 @@ Each port keeps one open frame and closes it in these cases.
 - The next message does not fit in MAX_PAYLOAD. The frame is closed before that message.
 - FLUSH_TIMEOUT core cycles have passed since the frame's first message.
 
-A port drops a message whole when it cannot take all of it: no ring space, no free header slot or descriptor entry, link down, port disabled or TX in reset. The drop is decided at the message's first word, the message still consumes a sequence number, and the drop is counted. A drop also closes the open frame, so the next message taken opens a new frame with its true number and the subscriber sees the gap. Nothing in a port ever stalls the broadcast bus.
+A message for a port is one whose bitmap selects the port and whose type the port's mask passes. A port drops a message whole when it cannot take all of it: no ring space, no free header slot or descriptor entry, link down, port disabled or TX in reset. The drop is decided at the message's first word, the message still consumes a sequence number, and the drop is counted. A drop also closes the open frame, so the next message taken opens a new frame with its true number and the subscriber sees the gap. Nothing in a port ever stalls the broadcast bus.
 
 A message longer than MAX_PAYLOAD is sent alone in a frame of its own.
 
@@ -154,7 +173,7 @@ APPLY boundary
 
 The settings of a port take effect through APPLY, all of them at one message boundary. The header fields that come from settings (DST_MAC, DST_IP, DST_PORT, SESSION and the global UNIT_MAC, UNIT_IP, UNIT_UDP_PORT and TTL) are kept as a header template in the port's header RAM, and a frame refers to the template it opened with. Every APPLY that reaches a port (bit n, bit 8 + n or bit 16) is taken by the port's next template build, which starts at once unless a build is running. A build copies the settings as applied and also takes MAX_PAYLOAD, MAX_MESSAGES, FLUSH_TIMEOUT, the enable bit and the restart request. The build writes the 15 template words in the cycles that frame closes leave free on the RAM's write port. When it is complete the port switches in one cycle. Frames opened from the next cycle use the new template, limits and numbering, the open frame is closed as by its flush timeout, and after a restart the next message for the port gets number 1, whether it is sent or dropped. Each port registers the settings where they enter it, because the host registers sit on the far side of the die.
 
-The limits switch a cycle ahead of the template, because the first-beat decision reads them from a register filled a cycle earlier, so a frame opened in the first cycle after the boundary uses new limits, new template and new numbering together. A per-port setting that decides whether a message goes to the port at all, such as a message-type mask, must switch at the same boundary. It cannot act where the message is decided, since the port switches up to 162 cycles after the APPLY write, so such a setting travels with each message for both of its values and the port chooses between them with its limits.
+The limits switch a cycle ahead of the template, because the first-beat decision reads them from a register filled a cycle earlier, so a frame opened in the first cycle after the boundary uses new limits, new template and new numbering together. A per-port setting that decides whether a message goes to the port at all, the message-type mask, must switch at the same boundary. It cannot act where the message is decided, since the port switches up to 162 cycles after the APPLY write, so the mask travels with each message for both of its copies and the port chooses between them with its limits.
 
 A frame keeps its template until the transmit side has read its header, so a build never writes an area that a queued frame uses. The header RAM holds 35 template areas of 16 rows above the 32 header slots (128 rows), in the 1,024 rows of its two EBRs. At most 32 frames are queued, so frames and the current template hold at most 33 areas. One more is the build's, and the last covers the cycle or two in which an area whose last frame has just been read is not yet marked free. An area that no frame opened with is free as soon as the port switches away from it.
 
@@ -229,6 +248,7 @@ message buffer, per line  512 words, 1 EBR         messages waiting for the arbi
 payload ring, per port    8 KB, 4 EBRs             one frame sending, one filling, and the rate margin
 header RAM, per port      1,024 x 36, 2 EBRs       32 slots of 4 rows for frames closed and not yet sent, 35 template areas of 16 rows
 gap log                   128 x 16 bytes, 2 EBRs   the last 128 gaps
+type table                256 x 16, 1 EBR          two copies of an 8-bit port vector for each message type
 ========================  =======================  =====================================================
 
 A ring holds one frame being sent and one being filled, 2,912 bytes, and keeps 5,280 bytes for the clock offset above. At 200 ppm of full load this lasts 223 ms, whatever the mix of lengths.
@@ -284,7 +304,7 @@ qspi_sclk            sys_rst                                  request and acknow
 
 sys_rst is the power-on reset or host_reset_n low, and it resets every domain. While sys_rst is asserted the QSPI slave drives no data.
 
-A core reset clears the arbiter's expected number (unset), the line states, the parsers, the open frames, the port sequence numbers (the next message for a port gets number 1), and every counter. The RX FIFOs, rings and descriptor FIFOs are emptied on both sides, so a frame being sent is cut as in a TX reset. The symbol table, the statistics RAM and the gap log are memories without reset and keep their contents. A reset from PLL lock loss keeps the host registers (settings, shadow copies, IRQ_ENABLE, IRQ_STATUS, HOST_ERROR and PHY_RESET), which only sys_rst resets, so the unit resumes its configured operation when the lock returns. After configuration the memories hold zeros, which is an empty table.
+A core reset clears the arbiter's expected number (unset), the line states, the parsers, the open frames, the port sequence numbers (the next message for a port gets number 1), and every counter. The RX FIFOs, rings and descriptor FIFOs are emptied on both sides, so a frame being sent is cut as in a TX reset. The symbol table, the type table, the statistics RAM and the gap log are memories without reset and keep their contents. A reset from PLL lock loss keeps the host registers (settings, shadow copies, IRQ_ENABLE, IRQ_STATUS, HOST_ERROR and PHY_RESET), which only sys_rst resets, so the unit resumes its configured operation when the lock returns. After configuration the memories hold zeros, which is an empty symbol table, except the type table, whose bits are all set, so every mask passes every type.
 
 The host registers and the core side of the host handshake take sys_rst through a synchronizer of their own in core_clk (core_sys_rst). It is asserted with sys_rst and released on the second core_clk edge after sys_rst ends, and a lock loss does not reach it.
 
