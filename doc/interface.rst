@@ -122,7 +122,7 @@ address  name              access  reset       fields
 0x0000   ID                RO      0x4D444631  "MDF1"
 0x0004   VERSION           RO      0x00010001  [31:16] major 1, [15:0] minor 1 (release 1.0 reads 0x00010000)
 0x0008   STATUS            RO                  [1:0] line up (A, B), [15:8] subscriber link up, [16] HOST_ERROR not zero
-0x000C   HOST_ERROR        RW1C    0           [0] read not ready, [1] access lost to a core reset, [2] bad slot index, [3] TYPE_PORTS bits refused for a port whose APPLY has not reached its boundary
+0x000C   HOST_ERROR        RW1C    0           [0] read not ready, [1] access lost to a core reset, [2] bad slot index, [3] TYPE_PORTS bits refused for a port whose APPLY had not reached its boundary
 0x0010   IRQ_STATUS        RW1C    0           [0] gap, [1] line down, [2] line up, [3] resynchronization, [4] session change, [5] subscriber link change
 0x0014   IRQ_ENABLE        RW      0           as IRQ_STATUS, host_irq is the OR of enabled bits
 0x0018   APPLY             WO                  [7:0] apply port n, [15:8] restart port n's sequence at 1, [16] apply global shadows
@@ -288,12 +288,12 @@ address                name             access  fields
 =====================  ===============  ======  ===============================================================
 0x0C00 + 4 x t         TYPE_PORTS[t]    RW      write: [7:0] pass bits, [15:8] port select.
                                                 read: [7:0] copy 0, [15:8] copy 1, [23:16] the copy each port
-                                                uses now
+                                                uses now, [31:24] ports whose APPLY has not reached its boundary
 =====================  ===============  ======  ===============================================================
 
 Entry t, for t from 0 to 255, holds the masks' bits for message type t. A write places pass bit n in port n's inactive copy for each port n whose select bit is set, and changes nothing else. Bit n of a copy set means that port n passes type t while that copy is its active copy. Bit n of [23:16] is the copy port n uses now, which changes at the port's APPLY boundary. Both copies of every entry read 1 after configuration, and the table keeps its content over a core reset and host_reset_n.
 
-To change port n's mask, the BMC writes every type of the port's inactive copy, sets PORT_CONTROL bit 1 of the port to that copy, and then writes APPLY bit n, with bit 8 + n if the subscriber should see numbers from 1. Every message decided after the port's boundary uses the new mask, with the port's other settings of the same APPLY. After a flip the inactive copy still holds the mask from before the previous APPLY, so every type is written again for the next change. A write that selects port n before its boundary (at most 200 core cycles after the APPLY, or when bit n of [23:16] shows the new copy) leaves port n's bits unchanged and sets HOST_ERROR bit 3.
+To change port n's mask, the BMC writes every type of the port's inactive copy, sets PORT_CONTROL bit 1 of the port to that copy, and then writes APPLY bit n, with bit 8 + n if the subscriber should see numbers from 1. Every message decided after the port's boundary uses the new mask, with the port's other settings of the same APPLY. After a flip the inactive copy still holds the mask from before the previous APPLY, so every type is written again for the next change. A write that selects port n while an APPLY of the port has not reached its boundary leaves port n's bits unchanged and sets HOST_ERROR bit 3, whether or not that APPLY flips the copy. The boundary has passed 200 core cycles after the APPLY write, or when bit n of [31:24] reads 0.
 
 
 Statistics
@@ -338,7 +338,8 @@ message for the port                            with the new ones, by the side o
                                                 decided after the boundary is checked against the new copy as it was after
                                                 every TYPE_PORTS write that completed before the APPLY write.
 TYPE_PORTS write for a port before its APPLY    The port's bits are not written and HOST_ERROR bit 3 is set. Other selected
-boundary                                        ports are written.
+boundary                                        ports are written. The port counts as waiting from the core cycle after the
+                                                APPLY write until its boundary.
 APPLY of several ports in one write             Each port has its own boundary. Their order is free.
 both lines' copies of one message               The first copy to complete is taken and the other is a duplicate. When both
                                                 complete in one cycle, which line is taken is free, but exactly one is taken,

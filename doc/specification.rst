@@ -112,7 +112,7 @@ Each port passes or removes each of the 256 message types, the type byte at offs
 
 The masks are kept in a type table of 256 entries, one per type, in one EBR of the lookup unit. An entry holds two copies of an 8-bit port vector, and bit n of copy c is port n's pass bit in copy c. Each port has a mask-copy bit, PORT_CONTROL bit 1, a shadow setting that APPLY makes current like the port's other settings. The copy a port uses is its active copy, the other its inactive copy.
 
-The host edits only inactive copies. A TYPE_PORTS[t] write carries a port select and pass bits. The core reads entry t and writes it back with the pass bits of the selected ports placed in each selected port's inactive copy and every other bit unchanged, on the lookup's own memory port in cycles without a lookup read, as a slot commit does. A lookup therefore sees an entry entirely before or entirely after a write, and the bits it uses, the active copies, do not change. A port whose APPLY has changed its mask-copy bit but has not reached its boundary has no inactive copy: its bits are not written, the others are, and HOST_ERROR bit 3 is set. A read of TYPE_PORTS[t] returns both copies and the copy each port uses now.
+The host edits only inactive copies. A TYPE_PORTS[t] write carries a port select and pass bits. The core reads entry t and writes it back with the pass bits of the selected ports placed in each selected port's inactive copy and every other bit unchanged, on the lookup's own memory port in cycles without a lookup read, as a slot commit does. A lookup therefore sees an entry entirely before or entirely after a write, and the bits it uses, the active copies, do not change. A port whose APPLY has not reached its boundary may be about to change copies, so it has no inactive copy. Its bits are not written, the others are, and HOST_ERROR bit 3 is set. The host registers take a port as waiting from the cycle after the APPLY write, through a hold of 7 cycles that covers the APPLY's way to the port and the port's busy flag on its way back, until the flag drops after the boundary. A read of TYPE_PORTS[t] returns both copies, the copy each port uses now and the ports still waiting.
 
 A core reset and host_reset_n keep the table, as they keep the symbol table. The configuration sets every bit of both copies, so every mask passes every type until the BMC writes the table, and a unit whose masks are never written behaves as release 1.0. sys_rst returns every mask-copy bit to 0, so after host_reset_n copy 0 is active with whatever it held, and the BMC's start-up writes the table.
 

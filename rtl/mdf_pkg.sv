@@ -23,6 +23,7 @@ package mdf_pkg;
   localparam int TABLE_WAYS      = 5;
   localparam int SLOT_BITS       = 90;
   localparam int LOOKUP_LATENCY  = 6;     // request to response, core cycles
+  localparam int MESSAGE_TYPES   = 256;
 
   // slot index as the host sees it: bank, bucket, way
   typedef struct packed {
@@ -79,6 +80,7 @@ package mdf_pkg;
     logic [7:0]  length;                  // on sop
     logic [7:0]  msg_type;                // on sop
     logic [7:0]  bitmap;                  // on sop
+    logic [1:0][7:0] selected;            // on sop, bitmap AND copy c of the type's mask entry
     logic [15:0] csum;                    // on sop, ones'-complement sum of the message from its byte 0
   } bcast_t;
 
@@ -96,6 +98,7 @@ package mdf_pkg;
 
   typedef struct packed {
     logic        enable;
+    logic        mask_copy;               // copy of the type table that is the port's mask
     logic [47:0] dst_mac;
     logic [31:0] dst_ip;
     logic [15:0] dst_port;

@@ -203,6 +203,8 @@ module mdf_top
   logic              lk_req_valid, lk_rsp_valid, lk_rsp_hit;
   logic [63:0]       lk_req_symbol;
   logic [7:0]        lk_rsp_bitmap;
+  logic [7:0]        lk_req_type;
+  logic [1:0][7:0]   lk_rsp_selected;
   logic [12:0]       lk_rsp_instr;
   bcast_t            bcast;
   logic [8:0]        gaplog_rd_addr;
@@ -230,9 +232,11 @@ module mdf_top
     .buf_free_ptr     (buf_free_ptr),
     .lk_req_valid     (lk_req_valid),
     .lk_req_symbol    (lk_req_symbol),
+    .lk_req_type      (lk_req_type),
     .lk_rsp_valid     (lk_rsp_valid),
     .lk_rsp_hit       (lk_rsp_hit),
     .lk_rsp_bitmap    (lk_rsp_bitmap),
+    .lk_rsp_selected  (lk_rsp_selected),
     .lk_rsp_instr     (lk_rsp_instr),
     .bcast            (bcast),
     .gaplog_rd_addr   (gaplog_rd_addr),
@@ -250,22 +254,34 @@ module mdf_top
   logic        table_write, table_read, table_done;
   slot_index_t table_index;
   slot_t       table_slot, table_rd_slot;
+  logic        types_write, types_read, types_done;
+  logic [7:0]  types_index, types_pass;
+  logic [1:0][7:0] types_enable, types_rd_entry;
 
   mdf_lookup u_lookup (
     .clk          (core_clk),
     .rst          (core_rst_copy[RST_LOOKUP]),
     .req_valid    (lk_req_valid),
     .req_symbol   (lk_req_symbol),
+    .req_type     (lk_req_type),
     .rsp_valid    (lk_rsp_valid),
     .rsp_hit      (lk_rsp_hit),
     .rsp_bitmap   (lk_rsp_bitmap),
+    .rsp_selected (lk_rsp_selected),
     .rsp_instr    (lk_rsp_instr),
     .host_write   (table_write),
     .host_read    (table_read),
     .host_index   (table_index),
     .host_slot    (table_slot),
     .host_done    (table_done),
-    .host_rd_slot (table_rd_slot)
+    .host_rd_slot (table_rd_slot),
+    .types_write    (types_write),
+    .types_read     (types_read),
+    .types_index    (types_index),
+    .types_pass     (types_pass),
+    .types_enable   (types_enable),
+    .types_done     (types_done),
+    .types_rd_entry (types_rd_entry)
   );
 
   logic        stats_read, stats_done;
@@ -303,7 +319,9 @@ module mdf_top
   logic [7:0][1:0]   sub_speed;
   logic [7:0]        port_link_up, port_duplex;
   logic [7:0][1:0]   port_speed;
-  logic [7:0][5:0][31:0] port_counters;
+  logic [7:0][6:0][31:0] port_counters;
+  logic [7:0]        port_mask_copy, port_apply_busy;
+  logic [7:0]        port_mask_copy_stage_host, port_apply_busy_stage_host;
   logic [7:0][63:0]  port_next_seq;
   logic [7:0]        port_tx_in_reset;
   logic [7:0][4:0]   port_status;
@@ -321,6 +339,7 @@ module mdf_top
       .rst         (core_rst_copy[RST_PORT + port]),
       .bcast       (bcast_side[port / 4]),
       .bitmap_bit  (bcast_side[port / 4].bitmap[port]),
+      .selected_bits ({bcast_side[port / 4].selected[1][port], bcast_side[port / 4].selected[0][port]}),
       .global_cfg  (global_cfg),
       .cfg         (port_cfg[port]),
       .seq_restart (seq_restart[port]),
@@ -333,7 +352,9 @@ module mdf_top
       .tx_er       (tx_er),
       .counters    (port_counters[port]),
       .next_seq    (port_next_seq[port]),
-      .tx_in_reset (port_tx_in_reset[port])
+      .tx_in_reset (port_tx_in_reset[port]),
+      .mask_copy   (port_mask_copy[port]),
+      .apply_busy  (port_apply_busy[port])
     );
 
     mdf_rgmii_tx u_tx_io (
@@ -414,6 +435,12 @@ module mdf_top
       port_status_stage_host[port] <= {port_duplex[port], port_speed[port], port_link_up[port]};
   end
 
+  // The ports' mask state crosses the die to the host registers.
+  always_ff @(posedge core_clk) begin
+    port_mask_copy_stage_host  <= port_mask_copy;
+    port_apply_busy_stage_host <= port_apply_busy;
+  end
+
   // HOST BUS
   logic [3:0] qspi_io_in, qspi_io_out, qspi_io_tristate;
   logic [1:0] mdio_out, mdio_oe;
@@ -452,6 +479,15 @@ module mdf_top
     .table_slot       (table_slot),
     .table_done       (table_done),
     .table_rd_slot    (table_rd_slot),
+    .types_write      (types_write),
+    .types_read       (types_read),
+    .types_index      (types_index),
+    .types_pass       (types_pass),
+    .types_enable     (types_enable),
+    .types_done       (types_done),
+    .types_rd_entry   (types_rd_entry),
+    .port_mask_copy   (port_mask_copy_stage_host),
+    .port_apply_busy  (port_apply_busy_stage_host),
     .stats_read       (stats_read),
     .stats_instr      (stats_instr),
     .stats_done       (stats_done),

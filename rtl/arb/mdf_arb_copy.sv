@@ -20,9 +20,11 @@ module mdf_arb_copy
 
   output logic              lk_req_valid,
   output logic [63:0]       lk_req_symbol,
+  output logic [7:0]        lk_req_type,
   input  logic              lk_rsp_valid,
   input  logic              lk_rsp_hit,
   input  logic [7:0]        lk_rsp_bitmap,
+  input  logic [1:0][7:0]   lk_rsp_selected,
 
   output logic [8:0]        buf_rd_addr,
   input  logic [1:0][31:0]  buf_rd_data,
@@ -60,6 +62,7 @@ module mdf_arb_copy
   logic [DEPTH-1:0]       entry_hit;
   logic [DEPTH-1:0]       entry_send;          // hit with a bitmap
   logic [DEPTH-1:0][7:0]  entry_bitmap;
+  logic [DEPTH-1:0][1:0][7:0] entry_selected;
 
   ptr_t push_ptr, release_ptr, response_ptr, issue_ptr;
 
@@ -74,11 +77,13 @@ module mdf_arb_copy
   // LOOKUP RESPONSE
   logic       rsp_valid, rsp_hit, rsp_send;
   logic [7:0] rsp_bitmap;
+  logic [1:0][7:0] rsp_selected;
 
   always_ff @(posedge clk) begin
-    rsp_valid  <= !rst && lk_rsp_valid;
-    rsp_hit    <= lk_rsp_hit;
-    rsp_bitmap <= lk_rsp_bitmap;
+    rsp_valid    <= !rst && lk_rsp_valid;
+    rsp_hit      <= lk_rsp_hit;
+    rsp_bitmap   <= lk_rsp_bitmap;
+    rsp_selected <= lk_rsp_selected;
   end
 
   assign rsp_send = rsp_hit && rsp_bitmap != 8'd0;
@@ -168,12 +173,14 @@ module mdf_arb_copy
   logic [1:0] b;
   logic       now_hit, now_send, emit;
   logic [7:0] now_bitmap;
+  logic [1:0][7:0] now_selected;
 
   always_comb begin
     b          = beat_entry;
     now_hit    = entry_has_rsp[b] ? entry_hit[b]    : rsp_hit;
     now_send   = entry_has_rsp[b] ? entry_send[b]   : rsp_send;
     now_bitmap = entry_has_rsp[b] ? entry_bitmap[b] : rsp_bitmap;
+    now_selected = entry_has_rsp[b] ? entry_selected[b] : rsp_selected;
     emit       = beat_valid && now_send;
   end
 
@@ -182,6 +189,9 @@ module mdf_arb_copy
   assign release_end   = entry_end[b];
 
   // QUEUE POINTERS AND LOOKUP REQUEST
+  // The type follows the push by a cycle, as the queue fields do, so it arrives with the request.
+  assign lk_req_type = push_type;
+
   // room leaves a slot for a push in this cycle, which keeps the decision off it
   assign room_next = rst || (push_ptr - release_ptr) + ptr_t'(write) < ptr_t'(DEPTH - 1);
 
@@ -252,6 +262,7 @@ module mdf_arb_copy
       entry_hit[response_ptr[1:0]]    <= rsp_hit;
       entry_send[response_ptr[1:0]]   <= rsp_send;
       entry_bitmap[response_ptr[1:0]] <= rsp_bitmap;
+      entry_selected[response_ptr[1:0]] <= rsp_selected;
     end
   end
 
@@ -260,6 +271,7 @@ module mdf_arb_copy
   logic [1:0]  out_tail;
   logic [31:0] out_data;
   logic [7:0]  out_length, out_type, out_bitmap;
+  logic [1:0][7:0] out_selected;
   logic [15:0] out_csum;
 
   always_ff @(posedge clk) begin
@@ -275,11 +287,14 @@ module mdf_arb_copy
     out_length <= entry_length[b];
     out_type   <= entry_type[b];
     out_csum   <= entry_csum[b];
-    if (beat_first)
-      out_bitmap <= now_bitmap;
+    if (beat_first) begin
+      out_bitmap   <= now_bitmap;
+      out_selected <= now_selected;
+    end
   end
 
   assign bcast = '{valid: out_valid, sop: out_sop, eop: out_eop, tail: out_tail, data: out_data,
-                   length: out_length, msg_type: out_type, bitmap: out_bitmap, csum: out_csum};
+                   length: out_length, msg_type: out_type, bitmap: out_bitmap, selected: out_selected,
+                   csum: out_csum};
 
 endmodule

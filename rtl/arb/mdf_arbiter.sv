@@ -18,9 +18,11 @@ module mdf_arbiter
   // lookup, fixed latency LOOKUP_LATENCY
   output logic                  lk_req_valid,
   output logic [63:0]           lk_req_symbol,
+  output logic [7:0]            lk_req_type,
   input  logic                  lk_rsp_valid,
   input  logic                  lk_rsp_hit,
   input  logic [7:0]            lk_rsp_bitmap,
+  input  logic [1:0][7:0]       lk_rsp_selected,
   input  logic [12:0]           lk_rsp_instr,
 
   output bcast_t                bcast,
@@ -425,9 +427,11 @@ module mdf_arbiter
     .room_next      (room_next),
     .lk_req_valid   (lk_req_valid),
     .lk_req_symbol  (lk_req_symbol),
+    .lk_req_type    (lk_req_type),
     .lk_rsp_valid   (lk_rsp_valid),
     .lk_rsp_hit     (lk_rsp_hit),
     .lk_rsp_bitmap  (lk_rsp_bitmap),
+    .lk_rsp_selected(lk_rsp_selected),
     .buf_rd_addr    (read_addr),
     .buf_rd_data    (buf_rd_data),
     .bcast          (bcast),

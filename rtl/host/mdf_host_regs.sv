@@ -35,6 +35,16 @@ module mdf_host_regs
   input  logic                    table_done,
   input  slot_t                   table_rd_slot,
 
+  output logic                    types_write,
+  output logic                    types_read,
+  output logic [7:0]              types_index,
+  output logic [7:0]              types_pass,
+  output logic [1:0][7:0]         types_enable,
+  input  logic                    types_done,
+  input  logic [1:0][7:0]         types_rd_entry,
+  input  logic [7:0]              port_mask_copy,       // copy in use in each port
+  input  logic [7:0]              port_apply_busy,      // APPLY not yet at the port's boundary
+
   output logic                    stats_read,
   output logic [12:0]             stats_instr,
   input  logic                    stats_done,
@@ -57,7 +67,7 @@ module mdf_host_regs
   input  logic [31:0]             expected_session,
   input  logic [63:0]             expected_seq,
   input  logic [1:0][1:0]         line_state,
-  input  logic [7:0][5:0][31:0]   port_counters,
+  input  logic [7:0][6:0][31:0]   port_counters,
   input  logic [7:0][63:0]        port_next_seq,
   input  logic [7:0][4:0]         port_status,
   input  logic [1:0]              line_up,
@@ -71,11 +81,11 @@ module mdf_host_regs
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4D44_4631;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   // reset values in field order of the package types
   localparam global_cfg_t GLOBAL_RESET = {48'h0, 32'h0, 16'h0, 8'd64, 32'h0, 32'h0, 16'h0, 16'h0};
-  localparam port_cfg_t   PORT_RESET   = {1'b0, 48'h0, 32'h0, 16'h0, 32'h0, 11'(MAX_PAYLOAD), 8'h0,
+  localparam port_cfg_t   PORT_RESET   = {1'b0, 1'b0, 48'h0, 32'h0, 16'h0, 32'h0, 11'(MAX_PAYLOAD), 8'h0,
                                           24'd1400};
   localparam arb_cfg_t    ARB_RESET    = {16'(GAP_TIMEOUT_CAP), 24'd100000};
 
@@ -87,7 +97,8 @@ module mdf_host_regs
     READ_OUT,
     WAIT_GAPLOG,
     WAIT_TABLE,
-    WAIT_STATS
+    WAIT_STATS,
+    WAIT_TYPES
   } state_t;
 
   state_t      state;
@@ -98,6 +109,12 @@ module mdf_host_regs
   // slot check and read addresses
   logic slot_ok;
 
+  // type table write
+  logic [7:0]      types_select;
+  logic [7:0]      types_blocked;
+  logic [7:0][2:0] apply_hold;
+  logic            types_refused;
+
   assign slot_ok        = wdata_q[2:0] < 3'(TABLE_WAYS);
   assign gaplog_rd_addr = addr_q[10:2];
   assign stats_instr    = addr_q[14:2];
@@ -106,7 +123,7 @@ module mdf_host_regs
   global_cfg_t       global_shadow;
   port_cfg_t [7:0]   port_shadow;
   logic [5:0]        irq_status, irq_enable;
-  logic [2:0]        host_error;
+  logic [3:0]        host_error;
   logic [63:0]       table_key;
   logic [31:0]       table_entry;
   logic [31:0]       expected_seq_lo;
@@ -115,7 +132,7 @@ module mdf_host_regs
   // REGISTER READ
   // Every readable word is listed once and the read is an OR of the word whose address
   // matches. This keeps the wide counter inputs in a flat AND-OR tree.
-  localparam int PORT_WORDS   = 25;                 // offsets 0x00 to 0x60
+  localparam int PORT_WORDS   = 26;                 // offsets 0x00 to 0x64
   localparam int GLOBAL_WORDS = 106;                // 0x000 to 0x1A4
   localparam int GLOBAL_BASE  = NUM_PORTS * PORT_WORDS;
   localparam int TABLE_BASE   = GLOBAL_BASE + GLOBAL_WORDS;
@@ -129,7 +146,7 @@ module mdf_host_regs
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port_word
     localparam int BASE = PORT_WORDS * port;
 
-    assign read_word[BASE + 0]  = {31'h0, port_shadow[port].enable};
+    assign read_word[BASE + 0]  = {30'h0, port_shadow[port].mask_copy, port_shadow[port].enable};
     assign read_word[BASE + 1]  = {16'h0, port_shadow[port].dst_mac[47:32]};
     assign read_word[BASE + 2]  = port_shadow[port].dst_mac[31:0];
     assign read_word[BASE + 3]  = port_shadow[port].dst_ip;
@@ -139,10 +156,11 @@ module mdf_host_regs
     assign read_word[BASE + 7]  = {24'h0, port_shadow[port].max_messages};
     assign read_word[BASE + 8]  = {8'h0, port_shadow[port].flush_timeout};
     assign read_word[BASE + 15 : BASE + 9] = '0;
-    assign read_word[BASE + 21 : BASE + 16] = port_counters[port];
+    assign read_word[BASE + 21 : BASE + 16] = port_counters[port][5:0];
     assign read_word[BASE + 22] = port_next_seq[port][63:32];
     assign read_word[BASE + 23] = next_seq_lo[port];
     assign read_word[BASE + 24] = {27'h0, port_status[port]};
+    assign read_word[BASE + 25] = port_counters[port][6];
   end
 
   // global registers, line and arbiter counters
@@ -154,7 +172,7 @@ module mdf_host_regs
                               port_status[5][0], port_status[4][0], port_status[3][0],
                               port_status[2][0], port_status[1][0], port_status[0][0],
                               6'h0, line_up[1], line_up[0]};
-  assign read_word[G + 3]  = {29'h0, host_error};
+  assign read_word[G + 3]  = {28'h0, host_error};
   assign read_word[G + 4]  = {26'h0, irq_status};
   assign read_word[G + 5]  = {26'h0, irq_enable};
   assign read_word[G + 6]  = '0;
@@ -202,7 +220,7 @@ module mdf_host_regs
   logic [GLOBAL_ROWS-1:0] global_row_hit;
   logic [15:0]            global_column_hit;
   logic [7:0]             table_hit;
-  logic                   mdio_status_hit, command_hit, stats_hit, gaplog_hit;
+  logic                   mdio_status_hit, command_hit, stats_hit, gaplog_hit, types_hit;
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < NUM_PORTS; port++)
@@ -220,6 +238,7 @@ module mdf_host_regs
     command_hit     <= access_addr == 24'h000900;
     stats_hit       <= access_addr[23:15] == 9'h020;
     gaplog_hit      <= access_addr[23:11] == 13'h0040;
+    types_hit       <= access_addr[23:10] == 14'h0003;
   end
 
   logic [READ_WORDS-1:0] select_next;
@@ -294,6 +313,8 @@ module mdf_host_regs
       table_write  <= 1'b0;
       table_read   <= 1'b0;
       stats_read   <= 1'b0;
+      types_write  <= 1'b0;
+      types_read   <= 1'b0;
       write_q      <= 1'b0;
       addr_q       <= '0;
       wdata_q      <= '0;
@@ -303,6 +324,8 @@ module mdf_host_regs
       table_write <= 1'b0;
       table_read  <= 1'b0;
       stats_read  <= 1'b0;
+      types_write <= 1'b0;
+      types_read  <= 1'b0;
 
       case (state)
         IDLE:
@@ -317,7 +340,11 @@ module mdf_host_regs
           state <= DECODE;
 
         DECODE:
-          if (write_q) begin
+          if (types_hit) begin
+            types_write <= write_q;
+            types_read  <= !write_q;
+            state       <= WAIT_TYPES;
+          end else if (write_q) begin
             if (table_hit[3] && slot_ok) begin
               table_write <= 1'b1;
               state       <= WAIT_TABLE;
@@ -360,6 +387,13 @@ module mdf_host_regs
         WAIT_STATS:
           if (stats_done) begin
             access_rdata <= stats_rd_data;
+            access_done  <= 1'b1;
+            state        <= IDLE;
+          end
+
+        WAIT_TYPES:
+          if (types_done) begin
+            access_rdata <= {port_apply_busy, port_mask_copy, types_rd_entry};
             access_done  <= 1'b1;
             state        <= IDLE;
           end
@@ -445,7 +479,7 @@ module mdf_host_regs
     always_ff @(posedge clk or posedge sys_rst)
       if (sys_rst) port_shadow[port] <= PORT_RESET;
       else begin
-        if (write_select[BASE + 0]) port_shadow[port].enable         <= port_wdata_stage[port][0];
+        if (write_select[BASE + 0]) {port_shadow[port].mask_copy, port_shadow[port].enable} <= port_wdata_stage[port][1:0];
         if (write_select[BASE + 1]) port_shadow[port].dst_mac[47:32] <= port_wdata_stage[port][15:0];
         if (write_select[BASE + 2]) port_shadow[port].dst_mac[31:0]  <= port_wdata_stage[port];
         if (write_select[BASE + 3]) port_shadow[port].dst_ip         <= port_wdata_stage[port];
@@ -511,14 +545,45 @@ module mdf_host_regs
     end else begin
       irq <= |(irq_status & irq_enable);
 
-      if (global_hit(write_select, 'h0C)) host_error <= host_error & ~wdata_q[2:0];
+      if (global_hit(write_select, 'h0C)) host_error <= host_error & ~wdata_q[3:0];
       if (global_hit(write_select, 'h10)) irq_status <= irq_status & ~wdata_q[5:0];
 
       if (error_not_ready) host_error[0] <= 1'b1;
       if (error_lost)      host_error[1] <= 1'b1;
       if (bad_slot)        host_error[2] <= 1'b1;
+      if (types_refused)   host_error[3] <= 1'b1;
       for (int bit_index = 0; bit_index < 6; bit_index++)
         if (irq_events[bit_index]) irq_status[bit_index] <= 1'b1;
+    end
+
+  // TYPE TABLE WRITE
+  // A port takes the write in its inactive copy only when its applied copy is the one in use
+  // and no APPLY is on its way. The hold covers the cycles before an APPLY shows as busy.
+  assign types_index  = addr_q[9:2];
+  assign types_pass   = wdata_q[7:0];
+  assign types_select = wdata_q[15:8];
+
+  always_comb
+    for (int port = 0; port < NUM_PORTS; port++)
+      types_blocked[port] = port_cfg[port].mask_copy != port_mask_copy[port] || port_apply_busy[port] ||
+                            apply_hold[port] != 3'd0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      apply_hold    <= '0;
+      types_enable  <= '0;
+      types_refused <= 1'b0;
+    end else begin
+      for (int port = 0; port < NUM_PORTS; port++)
+        if (apply_ports[port])              apply_hold[port] <= 3'd7;
+        else if (apply_hold[port] != 3'd0)  apply_hold[port] <= apply_hold[port] - 3'd1;
+
+      types_refused <= state == DECODE && types_hit && write_q && (types_select & types_blocked) != '0;
+      if (state == DECODE)
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          types_enable[0][port] <= types_select[port] && !types_blocked[port] && port_cfg[port].mask_copy;
+          types_enable[1][port] <= types_select[port] && !types_blocked[port] && !port_cfg[port].mask_copy;
+        end
     end
 
   // SEQUENCE RESTART AND MDIO

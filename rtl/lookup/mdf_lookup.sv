@@ -7,9 +7,11 @@ module mdf_lookup
 
   input  logic          req_valid,
   input  logic [63:0]   req_symbol,
+  input  logic [7:0]    req_type,
   output logic          rsp_valid,                // LOOKUP_LATENCY cycles after req_valid
   output logic          rsp_hit,
   output logic [7:0]    rsp_bitmap,
+  output logic [1:0][7:0] rsp_selected,           // bitmap AND each copy of the type's entry
   output logic [12:0]   rsp_instr,
 
   // host access, carried out in a cycle without req_valid
@@ -18,7 +20,16 @@ module mdf_lookup
   input  slot_index_t   host_index,
   input  slot_t         host_slot,
   output logic          host_done,                // one pulse per write or read
-  output slot_t         host_rd_slot              // valid with host_done after a read
+  output slot_t         host_rd_slot,             // valid with host_done after a read
+
+  // type table access, carried out in cycles without req_valid
+  input  logic          types_write,              // one-cycle strobe, index, pass and enable held until types_done
+  input  logic          types_read,
+  input  logic [7:0]    types_index,
+  input  logic [7:0]    types_pass,
+  input  logic [1:0][7:0] types_enable,           // bits of each copy that the write changes
+  output logic          types_done,
+  output logic [1:0][7:0] types_rd_entry
 );
 
   localparam int SLICES = SLOT_BITS / 18;         // 18-bit block RAM slices per way
@@ -268,18 +279,109 @@ module mdf_lookup
   assign select_hit     = |bank_hit;
   assign select_payload = bank_hit[0] ? bank_payload[0] : bank_payload[1];
 
+  // TYPE TABLE
+  // A write reads its entry, merges the enabled bits and writes the entry back, each step in a
+  // cycle without req_valid. The port therefore never reads and writes in one cycle, and a
+  // core reset between the steps leaves the entry as it was.
+  typedef enum logic [2:0] {
+    TYPES_IDLE,
+    TYPES_READ,
+    TYPES_RAM,
+    TYPES_OUTPUT,
+    TYPES_MERGE,
+    TYPES_WRITE
+  } types_state_t;
+
+  types_state_t         types_state;
+  logic                 types_merge_write;
+  logic [7:0]           types_address;
+  logic                 types_we;
+  logic [15:0]          types_wdata;
+  logic [15:0]          types_data, types_data_q;
+  logic [1:0][7:0]      types_stage4, types_stage5;
+  logic [1:0][7:0]      types_merged;
+
+  (* ram_style = "block" *)
+  logic [15:0] types [MESSAGE_TYPES];
+
+  initial
+    for (int i = 0; i < MESSAGE_TYPES; i++) types[i] = '1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      types_state       <= TYPES_IDLE;
+      types_merge_write <= 1'b0;
+      types_we          <= 1'b0;
+      types_done        <= 1'b0;
+    end else begin
+      types_we   <= types_state == TYPES_WRITE && !req_valid;
+      types_done <= (types_state == TYPES_MERGE && !types_merge_write) || types_we;
+
+      case (types_state)
+        TYPES_IDLE:
+          if (types_write || types_read) begin
+            types_merge_write <= types_write;
+            types_state       <= TYPES_READ;
+          end
+
+        TYPES_READ:
+          if (!req_valid) types_state <= TYPES_RAM;
+
+        TYPES_RAM:
+          types_state <= TYPES_OUTPUT;
+
+        TYPES_OUTPUT:
+          types_state <= TYPES_MERGE;
+
+        TYPES_MERGE:
+          types_state <= types_merge_write ? TYPES_WRITE : TYPES_IDLE;
+
+        TYPES_WRITE:
+          if (!req_valid) types_state <= TYPES_IDLE;
+
+        default: types_state <= TYPES_IDLE;
+      endcase
+    end
+
+  always_ff @(posedge clk) begin
+    types_address <= req_valid ? req_type : types_index;
+    types_wdata   <= types_merged;
+  end
+
+  always_ff @(posedge clk)
+    if (types_we) types[types_address] <= types_wdata;
+    else          types_data <= types[types_address];
+
+  always_ff @(posedge clk) begin
+    types_data_q <= types_data;
+    types_stage4 <= types_data_q;
+    types_stage5 <= types_stage4;
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_types_merge
+    always_ff @(posedge clk)
+      if (types_state == TYPES_MERGE)
+        types_merged[copy] <= (types_data_q[8*copy +: 8] & ~types_enable[copy]) |
+                              (types_pass & types_enable[copy]);
+  end
+
+  always_ff @(posedge clk)
+    if (types_state == TYPES_MERGE) types_rd_entry <= types_data_q;
+
   // RESPONSE
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      rsp_valid  <= 1'b0;
-      rsp_hit    <= 1'b0;
-      rsp_bitmap <= '0;
-      rsp_instr  <= '0;
+      rsp_valid    <= 1'b0;
+      rsp_hit      <= 1'b0;
+      rsp_bitmap   <= '0;
+      rsp_selected <= '0;
+      rsp_instr    <= '0;
     end else begin
-      rsp_valid  <= stage5_lookup;
-      rsp_hit    <= stage5_lookup && select_hit;
-      rsp_bitmap <= select_hit ? select_payload[7:0] : '0;
-      rsp_instr  <= select_hit ? select_payload[20:8] : '0;
+      rsp_valid    <= stage5_lookup;
+      rsp_hit      <= stage5_lookup && select_hit;
+      rsp_bitmap   <= select_hit ? select_payload[7:0] : '0;
+      rsp_selected <= select_hit ? {select_payload[7:0] & types_stage5[1], select_payload[7:0] & types_stage5[0]} : '0;
+      rsp_instr    <= select_hit ? select_payload[20:8] : '0;
     end
 
   // HOST COMPLETION

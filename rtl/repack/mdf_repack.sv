@@ -5,9 +5,10 @@ module mdf_repack
   input  logic             clk,
   input  logic             rst,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  bcast_t           bcast,                 // type and bitmap are not used, bitmap_bit selects
+  input  bcast_t           bcast,                 // type, bitmap and selected are not used here
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic             bitmap_bit,            // this port's bitmap bit, registered beside the port
+  input  logic [1:0]       selected_bits,         // this port's bit of each copy's selected vector
   /* verilator lint_off UNUSEDSIGNAL */
   input  global_cfg_t      global_cfg,            // the feed groups and ports are not used here
   /* verilator lint_on UNUSEDSIGNAL */
@@ -22,10 +23,12 @@ module mdf_repack
   output logic             tx_en,
   output logic             tx_er,
 
-  // FRAMES, MESSAGES, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN
-  output logic [5:0][31:0] counters,
+  // FRAMES, MESSAGES, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, TYPE_FILTERED
+  output logic [6:0][31:0] counters,
   output logic [63:0]      next_seq,
-  output logic             tx_in_reset
+  output logic             tx_in_reset,
+  output logic             mask_copy,             // the type table copy in use
+  output logic             apply_busy             // an APPLY has not reached its boundary
 );
 
   localparam int RING_BYTES      = 8192;
@@ -124,6 +127,7 @@ module mdf_repack
   // INPUT REGISTER
   typedef struct packed {
     logic        enable;
+    logic        mask_copy;
     logic [10:0] max_payload;
     logic [7:0]  max_messages;
     logic [23:0] flush_timeout;
@@ -154,6 +158,7 @@ module mdf_repack
   always_ff @(posedge clk)
     limits_in <= '{
       enable:        cfg.enable,
+      mask_copy:     cfg.mask_copy,
       max_payload:   cfg.max_payload,
       max_messages:  cfg.max_messages,
       flush_timeout: cfg.flush_timeout,
@@ -180,7 +185,8 @@ module mdf_repack
     logic [31:0] data;
     logic [7:0]  length;
     logic [15:0] csum;
-    logic        chosen;                        // this port's bitmap bit
+    logic [1:0]  first;                         // first beat and selected in copy c
+    logic [1:0]  filtered;                      // first beat, bitmap bit and not selected in copy c
   } landing_t;
 
   logic     bus_stage_valid;
@@ -190,16 +196,20 @@ module mdf_repack
     if (rst) bus_stage_valid <= 1'b0;
     else     bus_stage_valid <= bcast.valid;
 
+  // The copy is chosen after the landing register, because the limits that hold it switch
+  // between two first beats.
   always_ff @(posedge clk)
     bus_stage <= '{sop: bcast.sop, eop: bcast.eop, tail: bcast.tail, data: bcast.data,
-                   length: bcast.length, csum: bcast.csum, chosen: bitmap_bit};
+                   length: bcast.length, csum: bcast.csum,
+                   first: {2{bcast.sop}} & selected_bits,
+                   filtered: {2{bcast.sop && bitmap_bit}} & ~selected_bits};
 
   logic  arrives;                               // first beat for this port in the landing register
   logic  beat_valid;
   beat_t beat;
   logic  sop;                                   // first beat of a message for this port
 
-  assign arrives = bus_stage_valid && bus_stage.sop && bus_stage.chosen;
+  assign arrives = bus_stage_valid && bus_stage.first[limits.mask_copy];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -999,6 +1009,7 @@ module mdf_repack
   logic [31:0] drops_ring;
   logic [31:0] drops_slot;
   logic [31:0] drops_down;
+  logic [31:0] type_filtered;
 
   // Events are registered before they are counted, to keep the decision off the adders.
   // A flush discards the open frame, whose messages count as drops for TX in reset.
@@ -1008,9 +1019,11 @@ module mdf_repack
   logic       count_ring;
   logic       count_slot;
   logic [7:0] count_discarded;
+  logic       count_filtered;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      count_filtered  <= 1'b0;
       count_frame     <= 1'b0;
       count_messages  <= '0;
       count_drop      <= 1'b0;
@@ -1018,6 +1031,7 @@ module mdf_repack
       count_slot      <= 1'b0;
       count_discarded <= '0;
     end else begin
+      count_filtered  <= bus_stage_valid && bus_stage.filtered[limits.mask_copy];
       count_frame     <= close_now;
       count_messages  <= frame_count;
       count_drop      <= drop;
@@ -1034,6 +1048,7 @@ module mdf_repack
       drops_ring <= '0;
       drops_slot <= '0;
       drops_down <= '0;
+      type_filtered <= '0;
     end else begin
       if (count_frame) begin
         frames   <= frames + 32'd1;
@@ -1043,9 +1058,20 @@ module mdf_repack
       drops_down <= drops_down + 32'(count_drop && !count_ring && !count_slot) + 32'(count_discarded);
       drops_ring <= drops_ring + 32'(count_ring);
       drops_slot <= drops_slot + 32'(count_slot);
+      type_filtered <= type_filtered + 32'(count_filtered);
     end
 
-  assign counters = {drops_down, drops_slot, drops_ring, drops, messages, frames};
+  assign counters = {type_filtered, drops_down, drops_slot, drops_ring, drops, messages, frames};
+
+  // MASK COPY AND APPLY STATE
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      mask_copy  <= 1'b0;
+      apply_busy <= 1'b0;
+    end else begin
+      mask_copy  <= limits.mask_copy;
+      apply_busy <= apply_seen || apply_waiting || build_active || switch_frame;
+    end
 
   // MEMORIES
   logic [9:0]  header_read_addr;

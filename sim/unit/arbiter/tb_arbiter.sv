@@ -20,6 +20,8 @@ module tb_arbiter;
   logic                  lk_rsp_valid;
   logic                  lk_rsp_hit;
   logic [7:0]            lk_rsp_bitmap;
+  logic [7:0]            lk_req_type;
+  logic [1:0][7:0]       lk_rsp_selected;
   logic [12:0]           lk_rsp_instr;
   bcast_t                bcast;
   logic [8:0]            gaplog_rd_addr;
@@ -115,6 +117,7 @@ module tb_arbiter;
 
   assign lk_rsp_valid  = req_pipe[LOOKUP_LATENCY-1];
   assign lk_rsp_hit    = sym_pipe[LOOKUP_LATENCY-1][63:56] != 8'hEE;
+  assign lk_rsp_selected = {2{lk_rsp_bitmap}};
   assign lk_rsp_bitmap = sym_pipe[LOOKUP_LATENCY-1][63:56] == 8'hEF ? 8'h00
                                                                     : sym_pipe[LOOKUP_LATENCY-1][7:0] | 8'h01;
   assign lk_rsp_instr  = 13'd0;

@@ -58,7 +58,13 @@ module tb_host;
   logic [31:0]            expected_session;
   logic [63:0]            expected_seq;
   logic [1:0][1:0]        line_state;
-  logic [7:0][5:0][31:0]  port_counters;
+  logic [7:0][6:0][31:0]  port_counters;
+  logic                   types_write, types_read;
+  logic                   types_done = 1'b0;
+  logic [7:0]             types_index, types_pass;
+  logic [1:0][7:0]        types_enable;
+  logic [1:0][7:0]        types_rd_entry = '0;
+  logic [7:0]             port_mask_copy = '0, port_apply_busy = '0;
   logic [7:0][63:0]       port_next_seq;
   logic [7:0][4:0]        port_status;
   logic [1:0]             line_up;
@@ -118,7 +124,7 @@ module tb_host;
       for (int i = 0; i < 16; i++) line_counters[line][i] = 32'h1100_0000 + 32'(line << 16) + 32'(i);
     for (int i = 0; i < 6; i++) arb_counters[i] = 32'h2200_0000 + 32'(i);
     for (int port = 0; port < 8; port++) begin
-      for (int i = 0; i < 6; i++) port_counters[port][i] = 32'h3300_0000 + 32'(port << 8) + 32'(i);
+      for (int i = 0; i < 7; i++) port_counters[port][i] = 32'h3300_0000 + 32'(port << 8) + 32'(i);
       port_next_seq[port] = 64'h4400_0000_0000_0000 + 64'(port);
       port_status[port] = 5'(port + 3);
     end
@@ -325,7 +331,7 @@ module tb_host;
 
     // access in the first cycle after the resets end
     check_word("ID", 24'h000000, 32'h4D44_4631);
-    check_word("VERSION", 24'h000004, 32'h0001_0000);
+    check_word("VERSION", 24'h000004, 32'h0001_0001);
     check_word("UNIT_UDP reset", 24'h00002C, 32'h0040_0000);
     check_word("GAP_TIMEOUT reset", 24'h000040, 32'(GAP_TIMEOUT_CAP));
     check_word("RESYNC_TIMEOUT reset", 24'h000044, 32'd100000);
@@ -527,9 +533,9 @@ module tb_host;
     end_transfer();
     // either outcome is legal here, but a lost read must be reported
     if (data == HOST_READ_NOT_READY) check_word("lost read reported", 24'h00000C, 32'h2);
-    else expect_equal("read in first cycles after core reset", data, 32'h0001_0000);
+    else expect_equal("read in first cycles after core reset", data, 32'h0001_0001);
     write_word(24'h00000C, 32'h3);
-    check_word("access after core reset", 24'h000004, 32'h0001_0000);
+    check_word("access after core reset", 24'h000004, 32'h0001_0001);
 
     // system reset in mid-transfer, then the first transfer after it
     header(QSPI_CMD_WRITE, 24'h000014);

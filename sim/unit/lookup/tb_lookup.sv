@@ -14,6 +14,11 @@ module tb_lookup;
   logic        host_write = 1'b0, host_read = 1'b0, host_done;
   slot_index_t host_index = '0;
   slot_t       host_slot = '0, host_rd_slot;
+  logic [7:0]  req_type = '0;
+  logic [1:0][7:0] rsp_selected;
+  logic        types_write = 1'b0, types_read = 1'b0, types_done;
+  logic [7:0]  types_index = '0, types_pass = '0;
+  logic [1:0][7:0] types_enable = '0, types_rd_entry;
 
   mdf_lookup dut (.*);
 

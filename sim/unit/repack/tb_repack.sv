@@ -15,6 +15,8 @@ module tb_repack;
   // DUT
   bcast_t           bcast;
   logic             bitmap_bit;
+  logic [1:0]       selected_bits;
+  logic             mask_copy, apply_busy;
   global_cfg_t      global_cfg;
   port_cfg_t        cfg;
   logic             seq_restart;
@@ -23,7 +25,7 @@ module tb_repack;
   logic [7:0]       tx_data;
   logic             tx_en;
   logic             tx_er;
-  logic [5:0][31:0] counters;
+  logic [6:0][31:0] counters;
   logic [63:0]      next_seq;
   logic             tx_in_reset;
 
@@ -214,6 +216,7 @@ module tb_repack;
       if (held_released != 0) held_released--;
       bcast      <= next.word;
       bitmap_bit <= next.chosen;
+      selected_bits <= {2{next.chosen}};
       if (next.word.valid && next.chosen && next.word.sop) sop_time[next.seq] = $realtime + 5.0;
       if (next.word.valid && next.chosen && next.word.eop) eop_time[next.seq] = $realtime + 5.0;
     end
@@ -740,11 +743,12 @@ module tb_repack;
   initial begin
     bcast       = '0;
     bitmap_bit  = 1'b0;
+    selected_bits = 2'b00;
     seq_restart = 1'b0;
     link_up     = 1'b1;
     global_cfg  = '{unit_mac: 48'h02_00_5E_10_20_30, unit_ip: 32'h0A01_0203, unit_udp_port: 16'd30001,
                     ttl: 8'd64, group_a: '0, group_b: '0, feed_port_a: '0, feed_port_b: '0};
-    cfg         = '{enable: 1'b1, dst_mac: 48'h00_1B_21_AA_BB_CC, dst_ip: 32'hC0A8_0105,
+    cfg         = '{enable: 1'b1, mask_copy: 1'b0, dst_mac: 48'h00_1B_21_AA_BB_CC, dst_ip: 32'hC0A8_0105,
                     dst_port: 16'd40000, session: 32'h0000_0007, max_payload: 11'd1456,
                     max_messages: 8'd0, flush_timeout: 24'd1000};
     apply_settings();
