@@ -254,7 +254,7 @@ module mdf_top
   logic        table_write, table_read, table_done;
   slot_index_t table_index;
   slot_t       table_slot, table_rd_slot;
-  logic        types_write, types_read, types_done;
+  logic        types_write, types_read, types_done, types_recent;
   logic [7:0]  types_index, types_pass;
   logic [1:0][7:0] types_enable, types_rd_entry;
 
@@ -281,7 +281,8 @@ module mdf_top
     .types_pass     (types_pass),
     .types_enable   (types_enable),
     .types_done     (types_done),
-    .types_rd_entry (types_rd_entry)
+    .types_rd_entry (types_rd_entry),
+    .types_recent   (types_recent)
   );
 
   logic        stats_read, stats_done;
@@ -332,7 +333,12 @@ module mdf_top
     logic       tx_en, tx_er;
     logic       link_up_stage_repack;
 
-    always_ff @(posedge core_clk) link_up_stage_repack <= port_link_up[port];
+    logic       types_recent_stage_repack;
+
+    always_ff @(posedge core_clk) begin
+      link_up_stage_repack      <= port_link_up[port];
+      types_recent_stage_repack <= types_recent;
+    end
 
     mdf_repack u_repack (
       .clk         (core_clk),
@@ -344,6 +350,7 @@ module mdf_top
       .cfg         (port_cfg[port]),
       .seq_restart (seq_restart[port]),
       .apply       (apply_ports[port]),
+      .types_recent (types_recent_stage_repack),
       .link_up     (link_up_stage_repack),
       .tx_clk      (tx_clk),
       .tx_rst      (tx_rst_copy[port]),

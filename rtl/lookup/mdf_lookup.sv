@@ -29,8 +29,13 @@ module mdf_lookup
   input  logic [7:0]    types_pass,
   input  logic [1:0][7:0] types_enable,           // bits of each copy that the write changes
   output logic          types_done,
-  output logic [1:0][7:0] types_rd_entry
+  output logic [1:0][7:0] types_rd_entry,
+  output logic          types_recent              // the table was written in the last TYPES_SETTLE cycles
 );
+
+  // A message reaches a port's first-beat decision at most 70 cycles after its type entry is
+  // read, so the ports hold their APPLY switch for this long after a table write.
+  localparam int TYPES_SETTLE = 96;
 
   localparam int SLICES = SLOT_BITS / 18;         // 18-bit block RAM slices per way
   localparam int KEY_BITS = 65;                   // valid and symbol, slot bits [89:25]
@@ -367,6 +372,18 @@ module mdf_lookup
 
   always_ff @(posedge clk)
     if (types_state == TYPES_MERGE) types_rd_entry <= types_data_q;
+
+  logic [6:0] types_settle;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      types_settle <= '0;
+      types_recent <= 1'b0;
+    end else begin
+      if (types_we)                 types_settle <= 7'(TYPES_SETTLE - 1);
+      else if (types_settle != '0)  types_settle <= types_settle - 7'd1;
+      types_recent <= types_we || types_settle != '0;
+    end
 
   // RESPONSE
   always_ff @(posedge clk or posedge rst)

@@ -15,6 +15,7 @@ module mdf_repack
   input  port_cfg_t        cfg,
   input  logic             seq_restart,
   input  logic             apply,                 // an APPLY write reached this port
+  input  logic             types_recent,          // the type table was written lately
   input  logic             link_up,
 
   input  logic             tx_clk,
@@ -141,16 +142,19 @@ module mdf_repack
   logic    link_seen;
   logic    restart_seen;
   logic    apply_seen;
+  logic    types_hold;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       link_seen    <= 1'b0;
       restart_seen <= 1'b0;
       apply_seen   <= 1'b0;
+      types_hold   <= 1'b0;
     end else begin
       link_seen    <= link_up;
       restart_seen <= seq_restart;
       apply_seen   <= apply;
+      types_hold   <= types_recent;
     end
 
   // The range of MAX_PAYLOAD is checked on the way in, so the clamp adds no level to the
@@ -361,7 +365,9 @@ module mdf_repack
 
   assign build_start = !build_active && !switch_frame && free_valid &&
                        (apply_seen || apply_waiting || !template_ready);
-  assign build_done  = build_active && build_step == 4'(TEMPLATE_WORDS);
+  // The switch waits while the type table has been written lately, so that no message looked
+  // up before the write meets the new mask copy.
+  assign build_done  = build_active && build_step == 4'(TEMPLATE_WORDS) && !types_hold;
 
   // The word for the next write is fetched in every cycle, so a build writes in each free cycle.
   // Both candidates are selected from registered steps, to keep the adder off the word mux.

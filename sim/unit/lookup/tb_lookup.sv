@@ -19,6 +19,7 @@ module tb_lookup;
   logic        types_write = 1'b0, types_read = 1'b0, types_done;
   logic [7:0]  types_index = '0, types_pass = '0;
   logic [1:0][7:0] types_enable = '0, types_rd_entry;
+  logic        types_recent;
 
   mdf_lookup dut (.*);
 

@@ -17,6 +17,7 @@ module tb_repack;
   logic             bitmap_bit;
   logic [1:0]       selected_bits;
   logic             mask_copy, apply_busy;
+  logic             types_recent = 1'b0;
   global_cfg_t      global_cfg;
   port_cfg_t        cfg;
   logic             seq_restart;
