@@ -284,7 +284,10 @@ module mdf_repack
   logic [AREAS-1:0]      area_busy;
   logic [AREAS-1:0]      area_draining;         // switched out, frames still queued
   logic [AREAS-1:0][5:0] area_end;              // slot_alloc after the area's last frame
+  logic [AREAS-1:0]      area_retires;
+  logic [AREAS-1:0]      area_clear;
   logic [5:0]            free_index;
+  logic [AREAS-1:0]      free_select;           // free_index as one bit per area
   logic                  free_valid;
   logic [5:0]            build_index;
   logic [5:0]            build_area;            // header RAM row of the area being built
@@ -311,6 +314,7 @@ module mdf_repack
       group_first <= '0;
       free_valid  <= 1'b1;
       free_index  <= '0;
+      free_select <= AREAS'(1);
     end else begin
       for (int group = 0; group < GROUPS; group++) begin
         group_free[group]  <= 1'b0;
@@ -322,10 +326,16 @@ module mdf_repack
           end
       end
 
-      free_valid <= group_free != '0;
-      free_index <= '0;
+      free_valid  <= group_free != '0;
+      free_index  <= '0;
+      free_select <= '0;
       for (int group = GROUPS - 1; group >= 0; group--)
-        if (group_free[group]) free_index <= group_first[group];
+        if (group_free[group]) begin
+          free_index  <= group_first[group];
+          free_select <= '0;
+          for (int member = 0; member < 5; member++)
+            if (group_first[group] == 6'(5 * group + member)) free_select[5 * group + member] <= 1'b1;
+        end
     end
 
   // TEMPLATE BUILDER
@@ -423,7 +433,6 @@ module mdf_repack
       previous_valid   <= 1'b0;
       end_pending      <= 1'b0;
       end_index        <= '0;
-      area_busy        <= '0;
       area_draining    <= '0;
       area_end         <= '0;
     end else begin
@@ -449,7 +458,6 @@ module mdf_repack
         build_ahead            <= 4'd1;
         build_index            <= free_index;
         build_area             <= 6'(free_index + 6'(AREA_BASE));
-        area_busy[free_index]  <= 1'b1;
         snapshot               <= settings;
         build_ip_sum           <= '0;
         build_udp_sum          <= 20'h00011;
@@ -496,8 +504,6 @@ module mdf_repack
         if (template_used || opened) begin
           end_pending <= 1'b1;
           end_index   <= previous_index;
-        end else begin
-          area_busy[previous_index] <= 1'b0;
         end
       end
 
@@ -513,11 +519,23 @@ module mdf_repack
       // Frames of an area are read in order, so the area is free once slot_read reaches its
       // end. At most 32 frames are queued, so a distance below 32 means it has been reached.
       for (int area = 0; area < AREAS; area++)
-        if (area_draining[area] && (flush || 6'(slot_read - area_end[area]) < 6'd32)) begin
-          area_draining[area] <= 1'b0;
-          area_busy[area]     <= 1'b0;
-        end
+        if (area_retires[area]) area_draining[area] <= 1'b0;
     end
+
+  // An area is taken by the build start and freed by the switch or by its retire compare,
+  // never both in one cycle, since a free area is neither the previous one nor draining. The
+  // start enters in the last LUT, because its inputs are spread over the port.
+  always_comb
+    for (int area = 0; area < AREAS; area++) begin
+      area_retires[area] = area_draining[area] && (flush || 6'(slot_read - area_end[area]) < 6'd32);
+      area_clear[area]   = area_retires[area] ||
+                           (switch_after && previous_valid && !(template_used || opened) &&
+                            previous_index == 6'(area));
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) area_busy <= '0;
+    else     area_busy <= (area_busy & ~area_clear) | ({AREAS{build_start}} & free_select);
 
 `ifndef SYNTHESIS
   // TEMPLATE AREA CHECKS
