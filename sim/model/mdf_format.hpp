@@ -86,6 +86,7 @@ struct PortSettings {
   unsigned max_payload = 1456;
   unsigned max_messages = 0;
   unsigned flush_timeout = 1400;
+  unsigned mask_copy = 0;                 // PORT_CONTROL bit 1, the port's active copy of the type table
 };
 
 struct GlobalSettings {

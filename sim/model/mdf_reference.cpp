@@ -223,6 +223,43 @@ std::vector<const SymbolTable*> TableHistory::possible(double from, double to) c
   return result;
 }
 
+// MESSAGE-TYPE MASK
+TypeTable::TypeTable() : values_(256, std::vector<uint16_t>{0xFFFF}) {}
+
+void TypeTable::write(unsigned type, uint8_t pass, const uint8_t enable[2], const uint8_t maybe[2]) {
+  auto merge = [&](uint16_t value, const uint8_t bits[2]) {
+    uint16_t mask = uint16_t(bits[0] | bits[1] << 8);
+    uint16_t data = uint16_t(pass | pass << 8);
+    return uint16_t((value & ~mask) | (data & mask));
+  };
+  std::vector<uint16_t> next;
+  for (uint16_t value : values_[type & 0xFF]) {
+    uint16_t written = merge(value, enable);
+    next.push_back(written);
+    if (maybe[0] | maybe[1]) next.push_back(merge(written, maybe));
+  }
+  std::sort(next.begin(), next.end());
+  next.erase(std::unique(next.begin(), next.end()), next.end());
+  values_[type & 0xFF] = next;
+}
+
+bool TypeTable::settle(unsigned type, uint16_t value) {
+  auto& held = values_[type & 0xFF];
+  if (std::find(held.begin(), held.end(), value) == held.end()) return false;
+  held.assign(1, value);
+  return true;
+}
+
+int TypeTable::passes(unsigned type, unsigned port, unsigned copy) const {
+  bool any = false, all = true;
+  for (uint16_t value : values_[type & 0xFF]) {
+    bool pass = value >> (8 * (copy & 1) + (port & 7)) & 1;
+    any |= pass;
+    all &= pass;
+  }
+  return all ? 1 : any ? -1 : 0;
+}
+
 // A/B ARBITER
 namespace {
 

@@ -97,6 +97,28 @@ struct TableHistory {
   std::vector<const SymbolTable*> possible(double from, double to) const;
 };
 
+// MESSAGE-TYPE MASK
+// Entry t holds copy 0 in [7:0] and copy 1 in [15:8], bit n of a copy being port n's pass bit.
+// A write cut by a core reset lands whole or not at all, so an entry keeps every value it may
+// hold until a read or a later write settles it.
+constexpr unsigned MESSAGE_TYPE_OFFSET = 2;
+
+class TypeTable {
+ public:
+  TypeTable();
+  // enable[c] are the bits of copy c that the write sets to pass. Bits in maybe[c] are written
+  // or left alone as a whole.
+  void write(unsigned type, uint8_t pass, const uint8_t enable[2], const uint8_t maybe[2]);
+  const std::vector<uint16_t>& values(unsigned type) const { return values_[type & 0xFF]; }
+  // a read showed this value, which must be one of those held
+  bool settle(unsigned type, uint16_t value);
+  // 1 when every value held passes the type on the port in that copy, 0 when none does, else -1
+  int passes(unsigned type, unsigned port, unsigned copy) const;
+
+ private:
+  std::vector<std::vector<uint16_t>> values_;
+};
+
 // A/B ARBITER
 // The cap is read from mdf_pkg.sv of the RTL under test when the testbench is built.
 constexpr unsigned GAP_TIMEOUT_CAP = MDF_GAP_TIMEOUT_CAP; // core cycles

@@ -263,6 +263,24 @@ static void test_port_check() {
   expect(errors.empty() && missing.size() == 1 && missing[0] == 11, "dropped message reported missing");
 }
 
+// MESSAGE-TYPE MASK
+static void test_type_table() {
+  TypeTable types;
+  expect_equal(types.values(0x41)[0], 0xFFFF, "type entry after configuration");
+  const uint8_t copy1_ports_0_3[2] = {0x00, 0x0F}, none[2] = {0, 0};
+  types.write(0x41, 0x0A, copy1_ports_0_3, none);
+  expect_equal(types.values(0x41)[0], 0xFAFF, "selected bits merged into copy 1");
+  expect_equal(types.values(0x40)[0], 0xFFFF, "other entries untouched");
+  expect(types.passes(0x41, 0, 1) == 0 && types.passes(0x41, 1, 1) == 1 && types.passes(0x41, 0, 0) == 1,
+         "pass bits by port and copy");
+  const uint8_t ports_0_1[2] = {0x03, 0x00};
+  types.write(0x41, 0x00, none, ports_0_1);
+  expect(types.values(0x41).size() == 2 && types.passes(0x41, 0, 0) == -1 && types.passes(0x41, 2, 0) == 1,
+         "a cut write leaves the old or the new entry");
+  expect(!types.settle(0x41, 0xFAFE), "a torn entry is not a value the entry may hold");
+  expect(types.settle(0x41, 0xFAFC) && types.values(0x41).size() == 1, "a read settles the entry");
+}
+
 int main(int argc, char** argv) {
   bool planted = argc > 1 && strcmp(argv[1], "--planted") == 0;
   test_checksums(planted);
@@ -270,6 +288,7 @@ int main(int argc, char** argv) {
   test_table();
   test_arbiter();
   test_port_check();
+  test_type_table();
   printf("%s: %d failed checks\n", failures ? "FAIL" : "PASS", failures);
   return failures ? 1 : 0;
 }

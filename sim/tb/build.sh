@@ -33,6 +33,10 @@ fi
 # An RTL without the ports' apply_boundary pulse builds, and a case that writes APPLY then fails.
 if grep -qsw apply_boundary "$rtl/repack/mdf_repack.sv"; then flags+=(+define+TB_APPLY_BOUNDARY); fi
 
+# The mask timing probes need the type table port of the lookup, which a netlist and the RTL
+# of release 1.0 lack. A case that writes TYPE_PORTS during traffic then fails.
+if grep -qsw types_write "$rtl/lookup/mdf_lookup.sv"; then flags+=(+define+TB_MASK_PROBES); fi
+
 export TMPDIR=${TMPDIR:-/tmp}
 verilator --cc --exe --build --timing -j 0 \
   --top-module tb_top --timescale 1ns/1ps \

@@ -37,6 +37,26 @@ int line_of(const std::string& text) {
 
 }  // namespace
 
+bool parse_type_set(const std::string& text, TypeSet& set) {
+  set = TypeSet();
+  if (text == "all") set.types.set();
+  else if (text == "random") set.random = true;
+  else if (text != "none") {
+    std::stringstream list(text);
+    std::string item;
+    while (std::getline(list, item, ',')) {
+      size_t dash = item.find('-');
+      uint64_t first, last;
+      if (!integer(item.substr(0, dash), first)) return false;
+      last = first;
+      if (dash != std::string::npos && !integer(item.substr(dash + 1), last)) return false;
+      if (last > 255 || first > last) return false;
+      for (uint64_t t = first; t <= last; t++) set.types.set(t);
+    }
+  }
+  return true;
+}
+
 std::string parse_scenario(const std::string& path, Scenario& s) {
   std::ifstream in(path);
   if (!in) return "cannot open " + path;
@@ -65,6 +85,26 @@ std::string parse_scenario(const std::string& path, Scenario& s) {
     else if (key == "symbols" && need(2) && integer(w[1], u)) s.symbols = unsigned(u);
     else if (key == "traffic_symbols" && need(2) && integer(w[1], u)) s.traffic_symbols = unsigned(u);
     else if (key == "unknown" && need(2) && number(w[1], d)) s.unknown = d;
+    else if (key == "types" && need(2)) {
+      TypeSet set;
+      if (!parse_type_set(w[1], set) || set.random || set.types.none()) return error("types takes a list of types");
+      s.types_given = true;
+      s.types.clear();
+      for (unsigned t = 0; t < 256; t++)
+        if (set.types[t]) s.types.push_back(uint8_t(t));
+    } else if (key == "mask" && need(3)) {
+      int first = 0, last = 7;
+      if (w[1] != "all") {
+        if (!integer(w[1], u) || u > 7) return error("bad port");
+        first = last = int(u);
+      }
+      TypeSet set;
+      if (!parse_type_set(w[2], set)) return error("mask takes all, none, random or a list of types");
+      for (int p = first; p <= last; p++) {
+        s.ports[p].masked = true;
+        s.ports[p].mask = set;
+      }
+    }
     else if (key == "bitmap" && need(2)) {
       s.bitmap = w[1];
       if (s.bitmap != "random" && s.bitmap != "all") {

@@ -2,11 +2,20 @@
 
 #include "mdf_reference.hpp"
 
+#include <bitset>
 #include <cstdint>
 #include <map>
 #include <set>
 #include <string>
 #include <vector>
+
+// Message types: all, none, random (each type with even odds, drawn per port), or a list of
+// types and ranges such as 0-63,0x80,0xF0-0xFF.
+struct TypeSet {
+  bool random = false;
+  std::bitset<256> types;
+};
+bool parse_type_set(const std::string& text, TypeSet& set);
 
 struct PortPlan {
   bool enable = true;
@@ -15,6 +24,8 @@ struct PortPlan {
   unsigned flush_timeout = mdf::PortSettings{}.flush_timeout;
   bool drops_allowed = false;
   bool expect_drops = false;
+  bool masked = false;                    // the configuration gives the port a mask in copy 1
+  TypeSet mask;
 };
 
 struct TrafficBlock {
@@ -57,6 +68,8 @@ struct Scenario {
   unsigned symbols = 32;
   unsigned traffic_symbols = 0;           // 0 uses every table symbol
   double unknown = 0;
+  bool types_given = false;               // otherwise every message type is drawn from all 256
+  std::vector<uint8_t> types;
   std::string bitmap = "random";
   uint8_t bitmap_mask = 0xFF;
   PortPlan ports[8];

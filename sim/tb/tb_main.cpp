@@ -18,6 +18,7 @@
 #include <cstdio>
 #include <map>
 #include <memory>
+#include <bitset>
 #include <random>
 #include <set>
 
@@ -26,19 +27,22 @@ using namespace mdf;
 namespace {
 
 // REGISTER MAP
-constexpr uint32_t REG_ID = 0x0000, REG_STATUS = 0x0008, REG_HOST_ERROR = 0x000C;
+constexpr uint32_t REG_ID = 0x0000, REG_VERSION = 0x0004, REG_STATUS = 0x0008, REG_HOST_ERROR = 0x000C;
 constexpr uint32_t REG_IRQ_STATUS = 0x0010, REG_IRQ_ENABLE = 0x0014, REG_APPLY = 0x0018;
 constexpr uint32_t REG_PHY_RESET = 0x001C;
 constexpr uint32_t REG_UNIT_MAC_HI = 0x0020, REG_GAP_TIMEOUT = 0x0040, REG_FEED_RX_DELAY = 0x0048;
 constexpr uint32_t REG_LINE_A = 0x0100, REG_LINE_B = 0x0140, REG_ARBITER = 0x0180;
 constexpr uint32_t REG_GAP_LOG = 0x020000, REG_TABLE_KEY_HI = 0x0800, REG_TABLE_READ = 0x0810;
 constexpr uint32_t REG_TABLE_RD_KEY_HI = 0x0814, REG_PORT = 0x1000, REG_STATS = 0x100000;
-constexpr uint32_t ID_VALUE = 0x4D444631, NOT_READY = 0xDEADBEEF;
+constexpr uint32_t REG_TYPE_PORTS = 0x0C00;
+constexpr uint32_t ID_VALUE = 0x4D444631, VERSION_VALUE = 0x00010001, NOT_READY = 0xDEADBEEF;
 
 enum ArbiterRegister { GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, EXPECTED_SESSION,
                        EXPECTED_SEQ_HI, EXPECTED_SEQ_LO, GAP_LOG_COUNT, LINE_STATE };
 enum PortRegister { FRAMES, MESSAGES_SENT, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, NEXT_SEQ_HI, NEXT_SEQ_LO,
-                    PORT_STATUS };
+                    PORT_STATUS, TYPE_FILTERED, PORT_REGISTER_COUNT };
+
+bool type_ports(uint32_t address) { return address >= REG_TYPE_PORTS && address < REG_PORT; }
 
 const char* const line_names[2] = {"A", "B"};
 
@@ -112,6 +116,21 @@ struct ApplyRecord {
   uint64_t write_cycle = 0;
   unsigned queued[8] = {};                // closed frames queued in each port at the write
   double earliest[8] = {}, latest[8] = {};  // ns, the window of each port's boundary
+  TypeTable types;                        // after every TYPE_PORTS write before the APPLY
+};
+
+// A TYPE_PORTS word as the pins carried it, and a word read back
+struct TypeWrite {
+  double time;                            // ns, last nibble of the word
+  unsigned type;
+  uint8_t select, pass;
+  bool repeat = false;                    // the BMC's repeat of a write cut by a core reset
+};
+
+struct TypeRead {
+  double time;
+  unsigned type;
+  uint32_t value;
 };
 
 struct ApplyWrite {
@@ -133,6 +152,7 @@ struct SettingsPeriod {
   size_t numbering = 0;                   // restarts since the epoch began
   double earliest = -1e300, latest = -1e300;  // ns, window of the boundary that starts the period
   int apply = -1;                         // index of that APPLY
+  const TypeTable* types = nullptr;       // the port's active copy holds still through the period
 };
 
 class Testbench {
@@ -151,6 +171,8 @@ class Testbench {
   void write(uint32_t address, std::vector<uint32_t> words, const std::string& tag = "");
   void read(uint32_t address, unsigned count, std::function<void(QspiTransfer&)> done, const std::string& tag = "");
   void table_write(const SlotWrite& w, bool record);
+  double word_time(const QspiTransfer& t, size_t i) const;
+  void write_masks(uint8_t select, const std::bitset<256>* masks, const std::string& tag);
   void schedule_actions();
   void action(const Action& a);
   void final_reads();
@@ -163,6 +185,8 @@ class Testbench {
 
   // ANALYSIS
   void pair_applies();
+  void replay_types();
+  void check_mask_timing();
   void analyse();
   void analyse_epoch(double begin, double end, bool last);
   void check_expectations();
@@ -173,6 +197,7 @@ class Testbench {
   // APPLY probes, called from tb_top through DPI
   void apply_written(uint64_t cycle, uint32_t word, uint64_t queued);
   void apply_boundary(unsigned port, uint64_t cycle);
+  void mask_timing(uint32_t lookup_cycles, uint32_t write_cycles, uint32_t unmatched);
 
  private:
   const Scenario& s_;
@@ -229,6 +254,23 @@ class Testbench {
   std::vector<ApplyWrite> apply_writes_;  // every APPLY write the core carried out
   std::vector<BoundaryPulse> pulses_[8];  // apply_boundary pulses of each port
   std::vector<std::string> apply_lines_;
+  std::string mask_line_;
+
+  // message-type masks
+  std::mt19937_64 mask_random_;
+  std::bitset<256> configured_mask_[8];
+  std::vector<TypeWrite> type_writes_;
+  std::vector<TypeRead> type_reads_;
+  std::vector<double> host_error_clears_; // ns, writes of HOST_ERROR bit 3
+  struct EpochTypes {
+    TypeTable types;
+    bool system = false;                  // sys_rst, after which every port uses copy 0
+  };
+  std::map<double, EpochTypes> epoch_types_;  // ns, at each core reset
+  TypeTable initial_types_;
+  bool refusal_sure_ = false, refusal_possible_ = false;
+  int64_t mask_lookup_cycles_ = -1, mask_write_cycles_ = -1;
+  uint32_t mask_unmatched_ = 0;           // beats in a landing register that no lookup explains
   std::vector<Bytes> messages_;           // every generated message
   std::vector<uint64_t> message_symbol_;
   std::map<MessageId, int> message_by_id_;
@@ -269,6 +311,7 @@ Testbench::Testbench(const Scenario& scenario, const std::string& log_path)
     : s_(scenario),
       context_(new VerilatedContext),
       random_(scenario.seed),
+      mask_random_(scenario.seed ^ 0x6D61736Bull),
       feed_{FeedDriver(0, scenario.ppm[0]), FeedDriver(1, scenario.ppm[1])},
       qspi_(scenario.sclk_half_ps) {
   log_ = fopen(log_path.c_str(), "w");
@@ -278,6 +321,13 @@ Testbench::Testbench(const Scenario& scenario, const std::string& log_path)
   qspi_.cs_gap = uint64_t(scenario.cs_gap_ns * 1000);
   global_ = shadow_global_ = initial_global_ = make_global();
   for (int p = 0; p < 8; p++) port_settings_[p] = shadow_port_[p] = initial_port_[p] = make_port(p, s_.ports[p]);
+
+  // configured masks go to copy 1, so the configuration APPLY makes them active
+  for (int p = 0; p < 8; p++) {
+    const TypeSet& set = s_.ports[p].mask;
+    for (unsigned t = 0; t < 256; t++) configured_mask_[p][t] = set.random ? mask_random_() & 1 : set.types[t];
+    if (s_.ports[p].masked) port_settings_[p].mask_copy = shadow_port_[p].mask_copy = 1;
+  }
 }
 
 void Testbench::fail(const char* format, ...) {
@@ -317,7 +367,23 @@ void Testbench::read(uint32_t address, unsigned count, std::function<void(QspiTr
   t.count = count;
   t.tag = tag;
   t.done = std::move(done);
+
+  // type entries read are checked against the model when the run is analysed
+  if (type_ports(address)) {
+    t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
+      for (size_t i = 0; i < d.words.size(); i++) {
+        uint32_t at = d.address + 4 * uint32_t(i);
+        if (type_ports(at)) type_reads_.push_back({word_time(d, i), (at - REG_TYPE_PORTS) / 4, d.words[i]});
+      }
+      if (user) user(d);
+    };
+  }
   qspi_.push(t);
+}
+
+// the last nibble of data word i of a transfer
+double Testbench::word_time(const QspiTransfer& t, size_t i) const {
+  return (t.started + (2.0 * (16 + 8 * i) - 1) * s_.sclk_half_ps) / 1000.0;
 }
 
 void Testbench::table_write(const SlotWrite& w, bool record) {
@@ -363,6 +429,11 @@ void Testbench::stage_write(const QspiTransfer& transfer) {
     GlobalSettings& g = shadow_global_;
     if (at == REG_APPLY) {
       record_apply(value, transfer.finished / 1000.0, false);
+    } else if (type_ports(at)) {
+      type_writes_.push_back({word_time(transfer, i), (at - REG_TYPE_PORTS) / 4, uint8_t(value >> 8), uint8_t(value),
+                              transfer.tag == "repeat"});
+    } else if (at == REG_HOST_ERROR && (value & 8)) {
+      host_error_clears_.push_back(transfer.finished / 1000.0);
     } else if (at >= REG_UNIT_MAC_HI && at < REG_UNIT_MAC_HI + 0x20) {
       switch (at - REG_UNIT_MAC_HI) {
         case 0x00: g.unit_mac = (g.unit_mac & 0xFFFFFFFFull) | (uint64_t(value & 0xFFFF) << 32); break;
@@ -380,7 +451,10 @@ void Testbench::stage_write(const QspiTransfer& transfer) {
     } else if (at >= REG_PORT && at < REG_PORT + 0x800) {
       PortSettings& ps = shadow_port_[(at - REG_PORT) >> 8];
       switch (at & 0xFF) {
-        case 0x00: ps.enable = value & 1; break;
+        case 0x00:
+          ps.enable = value & 1;
+          ps.mask_copy = value >> 1 & 1;
+          break;
         case 0x04: ps.dst_mac = (ps.dst_mac & 0xFFFFFFFFull) | (uint64_t(value & 0xFFFF) << 32); break;
         case 0x08: ps.dst_mac = (ps.dst_mac & 0xFFFF00000000ull) | value; break;
         case 0x0C: ps.dst_ip = value; break;
@@ -421,6 +495,12 @@ void Testbench::apply_written(uint64_t cycle, uint32_t word, uint64_t queued) {
 
 void Testbench::apply_boundary(unsigned port, uint64_t cycle) {
   if (port < 8) pulses_[port].push_back({cycle, now_ / 1000.0});
+}
+
+void Testbench::mask_timing(uint32_t lookup_cycles, uint32_t write_cycles, uint32_t unmatched) {
+  mask_lookup_cycles_ = lookup_cycles == ~0u ? -1 : int64_t(lookup_cycles);
+  mask_write_cycles_ = write_cycles == ~0u ? -1 : int64_t(write_cycles);
+  mask_unmatched_ = unmatched;
 }
 
 void Testbench::enqueue_config(bool restart, bool load_table) {
@@ -476,10 +556,16 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
     }
   }
 
+  // configured masks into copy 1, which every port leaves inactive after sys_rst
+  uint8_t masked = 0;
+  for (int p = 0; p < 8; p++)
+    if (s_.ports[p].masked) masked |= uint8_t(1u << p);
+  if (masked) write_masks(masked, configured_mask_, "masks");
+
   // ports, then one APPLY for everything
   for (int p = 0; p < 8; p++) {
     const PortSettings& ps = shadow_port_[p] = port_settings_[p];
-    write(REG_PORT + 0x100 * p, {uint32_t(ps.enable), uint32_t(ps.dst_mac >> 32), uint32_t(ps.dst_mac), ps.dst_ip,
+    write(REG_PORT + 0x100 * p, {uint32_t(ps.enable) | ps.mask_copy << 1, uint32_t(ps.dst_mac >> 32), uint32_t(ps.dst_mac), ps.dst_ip,
                                  ps.dst_port, ps.session, ps.max_payload, ps.max_messages, ps.flush_timeout});
   }
   QspiTransfer apply;
@@ -501,6 +587,21 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
     config_busy_ = false;
     if (t.words.empty() || t.words[0] != 0) fail("HOST_ERROR 0x%x after clearing it", t.words.empty() ? 0 : t.words[0]);
   }, "config done");
+}
+
+// One burst of every TYPE_PORTS entry, with the pass bits of each selected port from its set.
+void Testbench::write_masks(uint8_t select, const std::bitset<256>* masks, const std::string& tag) {
+  QspiTransfer t;
+  t.address = REG_TYPE_PORTS;
+  t.tag = tag;
+  for (unsigned type = 0; type < 256; type++) {
+    uint32_t pass = 0;
+    for (int p = 0; p < 8; p++)
+      if ((select >> p & 1) && masks[p][type]) pass |= 1u << p;
+    t.words.push_back(uint32_t(select) << 8 | pass);
+  }
+  t.done = [this](QspiTransfer& done) { stage_write(done); };
+  qspi_.push(t);
 }
 
 // TRAFFIC
@@ -543,7 +644,8 @@ void Testbench::build_traffic() {
         } else {
           symbol = traffic_symbols[random_() % traffic_symbols.size()];
         }
-        Bytes message = build_message(session, seq + m, symbol, length, uint8_t(random_()), 0, s_.seed);
+        uint8_t type = s_.types_given ? s_.types[random_() % s_.types.size()] : uint8_t(random_());
+        Bytes message = build_message(session, seq + m, symbol, length, type, 0, s_.seed);
         int id = int(messages_.size());
         MessageId mid;
         message_id(message.data(), message.size(), mid);
@@ -768,7 +870,10 @@ void Testbench::action(const Action& a) {
         note("read 0x%06x = 0x%08x", address + 4 * unsigned(i), got);
         bool masked = expected[i][0] == '&';
         uint32_t want = uint32_t(strtoul(expected[i].c_str() + (masked ? 1 : 0), nullptr, 0));
-        if (expected[i] != "x" && (masked ? (got & want) != want : got != want))
+        bool alternative = false;
+        for (size_t bar = expected[i].find('|'); bar != std::string::npos; bar = expected[i].find('|', bar + 1))
+          alternative |= got == uint32_t(strtoul(expected[i].c_str() + bar + 1, nullptr, 0));
+        if (expected[i] != "x" && !alternative && (masked ? (got & want) != want : got != want))
           fail("line %d: read 0x%06x gave 0x%08x, expected %s", source, address + 4 * unsigned(i), got,
                expected[i].c_str());
       }
@@ -875,6 +980,51 @@ void Testbench::action(const Action& a) {
     t.words = {0x100FF | (mask << 8)};
     t.tag = "apply";
     t.done = [this](QspiTransfer& done) { stage_write(done); };
+    qspi_.push(t);
+  } else if (word(0) == "mask") {
+    // mask PORTS SET: every TYPE_PORTS entry written, selecting PORTS with the pass bits of SET
+    uint8_t select = uint8_t(strtoul(word(1).c_str(), nullptr, 0));
+    TypeSet set;
+    if (!parse_type_set(word(2), set)) {
+      fail("line %d: mask takes a port mask and all, none, random or a list of types", a.source_line);
+      return;
+    }
+    std::bitset<256> masks[8];
+    for (int p = 0; p < 8; p++)
+      for (unsigned t = 0; t < 256; t++) masks[p][t] = set.random ? mask_random_() & 1 : set.types[t];
+    write_masks(select, masks, "masks");
+  } else if (word(0) == "mask_cut") {
+    // mask_cut TYPE SELECT PASS NS: a TYPE_PORTS write whose last rising SCLK edge moves the next
+    // reference edge NS late, so the PLL drops lock and the core resets around the write. The
+    // entry is read back, the write repeated, and the entry read again once the lock is back.
+    unsigned type = unsigned(strtoul(word(1).c_str(), nullptr, 0)) & 0xFF;
+    uint32_t value = uint32_t(strtoul(word(2).c_str(), nullptr, 0) & 0xFF) << 8 |
+                     uint32_t(strtoul(word(3).c_str(), nullptr, 0) & 0xFF);
+    double late_ns = strtod(word(4).c_str(), nullptr);
+    uint32_t address = REG_TYPE_PORTS + 4 * type;
+    QspiTransfer t;
+    t.address = address;
+    t.words = {value};
+    t.tag = "cut";
+    t.hook_edge = 16;
+    t.hook = [this, late_ns](uint64_t at) {
+      ref_edge_ += uint64_t(late_ns * 1000);
+      reset_kind_ = "jump";
+      reset_end_ = at;
+    };
+    t.done = [this, address, value](QspiTransfer& done) {
+      stage_write(done);
+      timed_.push_back({done.finished + 20000000, [this, address, value]() {
+        read(address, 1, nullptr, "after cut");
+        QspiTransfer repeat;
+        repeat.address = address;
+        repeat.words = {value};
+        repeat.tag = "repeat";
+        repeat.done = [this](QspiTransfer& d) { stage_write(d); };
+        qspi_.push(repeat);
+        read(address, 1, nullptr, "after repeat");
+      }});
+    };
     qspi_.push(t);
   } else if (word(0) == "phy") {
     // phy MASK: the groups whose PHY reset outputs are held now
@@ -1150,7 +1300,20 @@ void Testbench::final_reads() {
   read(REG_LINE_A, LINE_COUNTER_COUNT, keep(REG_LINE_A), "line A");
   read(REG_LINE_B, LINE_COUNTER_COUNT, keep(REG_LINE_B), "line B");
   read(REG_ARBITER, 10, keep(REG_ARBITER), "arbiter");
-  for (int p = 0; p < 8; p++) read(REG_PORT + 0x100 * p + 0x40, 9, keep(REG_PORT + 0x100 * p + 0x40), "port");
+  for (int p = 0; p < 8; p++)
+    read(REG_PORT + 0x100 * p + 0x40, PORT_REGISTER_COUNT, keep(REG_PORT + 0x100 * p + 0x40), "port");
+
+  // TYPE_PORTS entries the case wrote, and the first and last, in bursts
+  std::set<unsigned> entries = {0, 255};
+  for (const TypeWrite& w : type_writes_) entries.insert(w.type);
+  for (auto it = entries.begin(); it != entries.end();) {
+    unsigned first = *it, count = 0;
+    while (it != entries.end() && *it == first + count) {
+      ++it;
+      count++;
+    }
+    read(REG_TYPE_PORTS + 4 * first, count, nullptr, "types");
+  }
   read(REG_ARBITER + 4 * GAP_LOG_COUNT, 1, [this](QspiTransfer& t) {
     unsigned count = t.words.empty() ? 0 : std::min(t.words[0], 8u);
     for (unsigned n = 0; n < count; n++) {
@@ -1358,8 +1521,196 @@ void Testbench::pair_applies() {
   measured_["apply_unpaired_boundaries"] = unpaired;
 }
 
+// TYPE TABLE
+// TYPE_PORTS writes, APPLY writes, core resets and reads of the table are replayed in time order.
+// A write places its pass bits in the inactive copy of each selected port, the copy that the
+// port's last APPLY does not use. While an APPLY that changed a port's copy waits for its
+// boundary the port's bits are refused. A word near the boundary window or a core reset may or
+// may not land, and the entry then keeps both values until a read shows which.
+void Testbench::replay_types() {
+  struct Reset {
+    double start, end;
+    bool system;
+  };
+  std::vector<Reset> resets;
+  for (size_t i = 1; i < probes_.size(); i++) {
+    unsigned before = probes_[i - 1].value, value = probes_[i].value;
+    if (!(before & 2) && (value & 2)) {
+      bool system = (probe_at(probes_, probes_[i].time + 100000) & 1) != 0;
+      resets.push_back({probes_[i].time / 1000.0, 1e300, system});
+    }
+    if ((before & 2) && !(value & 2) && !resets.empty()) resets.back().end = probes_[i].time / 1000.0;
+  }
+
+  enum { RESET, APPLY, WRITE, READ };
+  struct Event {
+    double time;
+    int kind;
+    size_t index;
+  };
+  std::vector<Event> events;
+  for (size_t k = 0; k < resets.size(); k++) events.push_back({resets[k].start, RESET, k});
+  for (size_t k = 0; k < applies_.size(); k++)
+    events.push_back({applies_[k].written ? applies_[k].write_time : applies_[k].sent, APPLY, k});
+  for (size_t k = 0; k < type_writes_.size(); k++) events.push_back({type_writes_[k].time, WRITE, k});
+  for (size_t k = 0; k < type_reads_.size(); k++) events.push_back({type_reads_[k].time, READ, k});
+  std::stable_sort(events.begin(), events.end(), [](const Event& a, const Event& b) { return a.time < b.time; });
+
+  struct Flip {
+    bool pending = false;
+    unsigned old_copy = 0;
+    double earliest = 0, latest = 0;
+  };
+  TypeTable table;
+  uint8_t applied = 0;
+  Flip flips[8];
+  std::map<unsigned, std::vector<uint16_t>> before_cut;
+  std::vector<double> refused_sure, refused_possible;
+  double system_reset = -1;
+  uint64_t uncertain_words = 0, kept = 0, landed = 0, reads = 0;
+
+  for (const Event& event : events) {
+    if (event.kind == RESET) {
+      const Reset& r = resets[event.index];
+      if (r.system) {
+        applied = 0;
+        system_reset = r.start;
+      }
+      for (Flip& flip : flips) flip.pending = false;
+      epoch_types_[r.start] = {table, r.system};
+      continue;
+    }
+
+    if (event.kind == APPLY) {
+      ApplyRecord& a = applies_[event.index];
+      for (int port = 0; port < 8; port++) {
+        if (!(a.word >> port & 1)) continue;
+        unsigned copy = a.port[port].mask_copy, old_copy = applied >> port & 1;
+        if (copy == old_copy) continue;
+        flips[port] = {true, old_copy, a.earliest[port], a.latest[port]};
+        applied ^= uint8_t(1u << port);
+      }
+      a.types = table;
+      continue;
+    }
+
+    if (event.kind == WRITE) {
+      const TypeWrite& w = type_writes_[event.index];
+      bool uncertain = false;
+      for (const Reset& r : resets) uncertain |= w.time >= r.start - 300 && w.time <= r.end + 100;
+      uint8_t enable[2] = {0, 0}, maybe[2] = {0, 0};
+      for (int port = 0; port < 8; port++) {
+        if (!(w.select >> port & 1)) continue;
+        unsigned inactive = (applied >> port & 1) ^ 1;
+        Flip& flip = flips[port];
+        if (flip.pending && flip.latest < w.time - 100) flip.pending = false;
+        if (flip.pending && flip.earliest > w.time + 200) {
+          refused_sure.push_back(w.time);
+          note("TYPE_PORTS[%u] write at %.3f us refused for port %d, its APPLY has not reached the boundary",
+               w.type, w.time / 1000, port);
+          continue;
+        }
+        if (flip.pending) {
+          refused_possible.push_back(w.time);
+          maybe[inactive] |= uint8_t(1u << port);
+          continue;
+        }
+        enable[inactive] |= uint8_t(1u << port);
+      }
+      if (uncertain) {
+        uncertain_words++;
+        for (int c = 0; c < 2; c++) {
+          maybe[c] |= enable[c];
+          enable[c] = 0;
+        }
+        if (table.values(w.type).size() == 1) before_cut[w.type] = table.values(w.type);
+        note("TYPE_PORTS[%u] write at %.3f us meets a core reset, it lands whole or not at all", w.type,
+             w.time / 1000);
+      }
+      table.write(w.type, w.pass, enable, maybe);
+      continue;
+    }
+
+    // a read shows both copies, the copy each port uses and zeros above
+    const TypeRead& r = type_reads_[event.index];
+    bool in_reset = false;
+    for (const Reset& reset : resets) in_reset |= r.time >= reset.start - 300 && r.time <= reset.end + 200;
+    if (r.value == NOT_READY && in_reset) continue;
+    reads++;
+    std::vector<uint16_t> held = table.values(r.type);
+    std::string text;
+    for (uint16_t v : held) {
+      char part[32];
+      snprintf(part, sizeof part, "%s0x%02x/0x%02x", text.empty() ? "" : " or ", v >> 8, v & 0xFF);
+      text += part;
+    }
+    if (!table.settle(r.type, uint16_t(r.value)))
+      fail("TYPE_PORTS[%u] read at %.3f us gave copies 0x%02x/0x%02x (copy 1/copy 0), model %s", r.type,
+           r.time / 1000, r.value >> 8 & 0xFF, r.value & 0xFF, text.c_str());
+    auto cut = before_cut.find(r.type);
+    if (cut != before_cut.end() && held.size() > 1) {
+      bool old = std::find(cut->second.begin(), cut->second.end(), uint16_t(r.value)) != cut->second.end();
+      (old ? kept : landed)++;
+      note("TYPE_PORTS[%u] write cut by the core reset %s", r.type, old ? "did not land" : "landed");
+      before_cut.erase(cut);
+    }
+    uint8_t either = 0, copies = applied;
+    for (int port = 0; port < 8; port++) {
+      const Flip& flip = flips[port];
+      if (!flip.pending || r.time > flip.latest + 300) continue;
+      if (r.time < flip.earliest - 100) copies = uint8_t((copies & ~(1u << port)) | flip.old_copy << port);
+      else either |= uint8_t(1u << port);
+    }
+    if (((r.value >> 16 & 0xFF) & ~either) != (copies & ~either) || r.value >> 24)
+      fail("TYPE_PORTS[%u] read at %.3f us gave 0x%08x, ports using copy 1 should read 0x%02x in [23:16]", r.type,
+           r.time / 1000, r.value, copies);
+  }
+
+  // HOST_ERROR bit 3 since it was last cleared
+  double cleared = system_reset;
+  for (double time : host_error_clears_) cleared = std::max(cleared, time);
+  for (double time : refused_sure) refusal_sure_ |= time > cleared;
+  for (double time : refused_possible) refusal_possible_ |= time > cleared;
+  refusal_possible_ |= refusal_sure_;
+  measured_["type_writes"] = type_writes_.size();
+  measured_["type_reads"] = reads;
+  measured_["type_refusals"] = refused_sure.size();
+  measured_["type_cut_words"] = uncertain_words;
+  measured_["mask_cut_kept"] = kept;
+  measured_["mask_cut_landed"] = landed;
+  note("type table: %zu words written, %" PRIu64 " met a core reset (%" PRIu64 " landed, %" PRIu64
+       " did not), %zu refused, %zu perhaps refused, %" PRIu64 " entries read", type_writes_.size(), uncertain_words,
+       landed, kept, refused_sure.size(), refused_possible.size(), reads);
+}
+
+// A message looked up before a TYPE_PORTS write must land in the ports before the next APPLY
+// boundary, or it would be decided against a copy that the write changed. tb_top gives the
+// longest lookup-to-landing time and the shortest time from a table write to the next boundary
+// after a later APPLY write.
+void Testbench::check_mask_timing() {
+  auto text = [](int64_t cycles) { return cycles < 0 ? std::string("none") : std::to_string(cycles); };
+  mask_line_ = "MASK " + s_.name + ": lookup to landing at most " + text(mask_lookup_cycles_) +
+               " core cycles, type table write to the next boundary at least " + text(mask_write_cycles_);
+  note("%s", mask_line_.c_str());
+  if (!top_->probe_mask_timing) {
+    mask_line_ += ", not observed in this build";
+    bool written = false;
+    for (const TypeWrite& w : type_writes_) written |= w.time > traffic_start_ / 1000.0;
+    if (written) fail("TYPE_PORTS written during traffic, and this build has no probes of the lookup and the type table");
+    return;
+  }
+  if (mask_lookup_cycles_ >= 0) measured_["mask_lookup_cycles"] = uint64_t(mask_lookup_cycles_);
+  if (mask_write_cycles_ >= 0) measured_["mask_write_cycles"] = uint64_t(mask_write_cycles_);
+  if (mask_unmatched_) fail("%u first beats landed in a port with no lookup left to match them", mask_unmatched_);
+  if (mask_lookup_cycles_ >= 0 && mask_write_cycles_ >= 0 && mask_lookup_cycles_ >= mask_write_cycles_)
+    fail("a lookup took %" PRId64 " core cycles to land in the ports, and a type table write came %" PRId64
+         " cycles before an APPLY boundary", mask_lookup_cycles_, mask_write_cycles_);
+}
+
 void Testbench::analyse() {
   pair_applies();
+  replay_types();
+  check_mask_timing();
 
   // every core reset starts a new arbiter epoch
   std::vector<double> starts = {0};
@@ -1546,6 +1897,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     std::vector<SettingsPeriod> periods(1);
     periods[0].port = initial_port_[port];
     periods[0].global = initial_global_;
+    periods[0].types = &initial_types_;
     for (size_t k = 0; k < applies_.size(); k++) {
       const ApplyRecord& a = applies_[k];
       double written = a.written ? a.write_time : a.sent;
@@ -1562,8 +1914,16 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       next.earliest = a.earliest[port];
       next.latest = a.latest[port];
       next.apply = int(k);
+      next.types = &a.types;
       if (a.word >> (8 + port) & 1) next.numbering++;
       periods.push_back(next);
+    }
+
+    // A core reset keeps the port on the copy its settings name, and sys_rst returns it to copy 0.
+    auto reset = epoch_types_.lower_bound(last_reset - 1);
+    if (last_reset > 0 && reset != epoch_types_.end() && reset->first < last_reset + 1) {
+      periods[0].types = &reset->second.types;
+      if (reset->second.system) periods[0].port.mask_copy = 0;
     }
     size_t numberings = periods.back().numbering + 1;
     std::vector<const SettingsPeriod*> numbering_start(numberings + 1, nullptr);
@@ -1574,7 +1934,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     // A message that surely reached the port between the boundaries of its numbering is required
     // there. One that may have reached it on either side of a restart boundary is optional in
     // both numberings, because the boundary falls between two messages.
+    // The mask is that of the period the message falls in, by the same windows, so a message
+    // near a boundary is checked against the old mask in the old numbering and the new mask in
+    // the new one. One that only some periods or entry values pass is optional.
     std::vector<std::vector<Expected>> expected(numberings);
+    uint64_t filtered_low = 0, filtered_high = 0;
     for (const auto& [message, required] : envelope.messages) {
       double arrival = arrival_of(message);
       auto versions = history_.possible(arrival, arrival + 3000);
@@ -1586,13 +1950,30 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       }
       if (!any) continue;
       auto [earliest, latest] = port_window(message);
+      unsigned type = messages_[message][MESSAGE_TYPE_OFFSET];
+      bool removed_any = false, removed_all = true;
       for (size_t e = 0; e < numberings; e++) {
         const SettingsPeriod* begin = numbering_start[e];
         const SettingsPeriod* end = numbering_start[e + 1];
         bool possible = (!begin || latest >= begin->earliest) && (!end || earliest < end->latest);
         bool sure = (!begin || earliest > begin->latest) && (!end || latest < end->earliest);
-        if (possible) expected[e].push_back({message, required && all && sure});
+        if (!possible) continue;
+        bool pass_any = false, pass_all = true;
+        for (size_t k = 0; k < periods.size(); k++) {
+          if (periods[k].numbering != e) continue;
+          bool after_begin = k == 0 || latest >= periods[k].earliest;
+          bool before_end = k + 1 == periods.size() || earliest < periods[k + 1].latest;
+          if (!after_begin || !before_end) continue;
+          int pass = periods[k].types->passes(type, unsigned(port), periods[k].port.mask_copy);
+          pass_any |= pass != 0;
+          pass_all &= pass == 1;
+          removed_any |= pass != 1;
+          removed_all &= pass == 0;
+        }
+        if (pass_any) expected[e].push_back({message, required && all && sure && pass_all});
       }
+      if (removed_any) filtered_high++;
+      if (removed_all && required && all) filtered_low++;
     }
     std::vector<std::map<int, std::pair<uint64_t, uint64_t>>> numbers_before(numberings);
     for (size_t e = 0; e < numberings; e++) {
@@ -1895,6 +2276,12 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     if (numberings == 1 && next_seq - 1 != messages_seen + reg(DROPS))
       fail("port %d: NEXT_SEQ %" PRIu64 " does not match %" PRIu64 " sent and %u dropped", port, next_seq,
            messages_seen, reg(DROPS));
+    measured_["port" + std::to_string(port) + ".TYPE_FILTERED"] = reg(TYPE_FILTERED);
+    if (reg(TYPE_FILTERED) < filtered_low || reg(TYPE_FILTERED) > filtered_high)
+      fail("port %d: TYPE_FILTERED %u, model %" PRIu64 "..%" PRIu64, port, reg(TYPE_FILTERED), filtered_low,
+           filtered_high);
+    note("port %d: TYPE_FILTERED %u, model %" PRIu64 "..%" PRIu64, port, reg(TYPE_FILTERED), filtered_low,
+         filtered_high);
     measured_["port" + std::to_string(port) + ".DROPS"] = reg(DROPS);
     measured_["port" + std::to_string(port) + ".DROPS_RING"] = reg(DROPS_RING);
     measured_["port" + std::to_string(port) + ".DROPS_SLOT"] = reg(DROPS_SLOT);
@@ -2046,6 +2433,13 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   measured_["IRQ_STATUS"] = registers_[REG_IRQ_STATUS];
   measured_["STATUS"] = registers_[REG_STATUS];
   if (registers_[REG_ID] != ID_VALUE) fail("ID 0x%08x", registers_[REG_ID]);
+  measured_["VERSION"] = registers_[REG_VERSION];
+  if (registers_[REG_VERSION] != VERSION_VALUE)
+    fail("VERSION 0x%08x, expected 0x%08x", registers_[REG_VERSION], VERSION_VALUE);
+  bool refused = registers_[REG_HOST_ERROR] >> 3 & 1;
+  if (refused ? !refusal_possible_ : refusal_sure_)
+    fail("HOST_ERROR bit 3 is %d, where the model %s a refused TYPE_PORTS write since it was last cleared",
+         int(refused), refusal_sure_ ? "has" : "has no");
   uint32_t status = registers_[REG_STATUS];
   // The host copy of line_up lags the monitor by its own register, and the word is sampled
   // before the transfer ends, so a change within 1 us before the end allows either value.
@@ -2126,6 +2520,7 @@ void Testbench::summary() const {
     for (const std::string& line : ring_lines_) printf("%s\n", line.c_str());
   }
   for (const std::string& line : apply_lines_) printf("%s\n", line.c_str());
+  if (!mask_line_.empty()) printf("%s\n", mask_line_.c_str());
   fprintf(log_, "%s with %zu errors\n", errors_.empty() ? "PASS" : "FAIL", errors_.size());
   fflush(log_);
 }
@@ -2158,6 +2553,10 @@ void tb_apply_write(unsigned int cycle, unsigned int word, unsigned long long qu
 
 void tb_apply_boundary(unsigned int port, unsigned int cycle) {
   if (active_bench) active_bench->apply_boundary(port, cycle);
+}
+
+void tb_mask_timing(unsigned int lookup_cycles, unsigned int write_cycles, unsigned int unmatched) {
+  if (active_bench) active_bench->mask_timing(lookup_cycles, write_cycles, unmatched);
 }
 #endif
 

@@ -43,6 +43,7 @@ module tb_top (
   output logic [4:0]  probe_phy_hold_log2,    // PHY reset hold of the unit, 2^n ref_clk cycles
   output logic [31:0] probe_lock_loss_cycles, // core_clk edges while LOCK was low after first lock
   output logic        probe_apply_boundary, // the ports' apply_boundary pulses are reported
+  output logic        probe_mask_timing,  // lookup landing and type table write timing are reported
 
   // feed receive taps as the DELAYF models hold them, and the testbench assertions below
   output logic        probe_internal,     // the nets below exist, which a netlist lacks
@@ -338,6 +339,80 @@ module tb_top (
 `else
   assign probe_apply_boundary = 1'b0;
 `endif
+`endif
+
+  // MASK DECISION TIMING
+  // The longest time from a lookup request to the message's first beat in a port's landing
+  // register, and the shortest from a type table write to the next apply_boundary of any port
+  // after an APPLY write that followed it. Lookups are matched to beats in order, and a miss or
+  // an empty bitmap sends no beat.
+`ifdef TB_MASK_PROBES
+  import "DPI-C" function void tb_mask_timing(input int unsigned lookup_cycles, input int unsigned write_cycles,
+                                              input int unsigned unmatched);
+
+  assign probe_mask_timing = 1'b1;
+
+  int unsigned lookups [$];
+  int unsigned landings [8][$];
+  int unsigned lookup_worst = '1;         // all ones until measured
+  int unsigned write_least = '1;
+  int unsigned unmatched_beats = 0;
+  int unsigned table_write_cycle;
+  int unsigned armed_cycle;
+  bit          table_written = 1'b0;
+  bit          armed = 1'b0;
+
+  always @(posedge dut.core_clk) begin
+    automatic bit changed = 1'b0;
+    if (dut.core_rst) begin
+      lookups.delete();
+      for (int port = 0; port < 8; port++) landings[port].delete();
+      table_written = 1'b0;
+      armed = 1'b0;
+    end else begin
+      // lookup, response, landing
+      if (dut.lk_rsp_valid) begin
+        int unsigned requested;
+        requested = lookups.size() != 0 ? lookups.pop_front() : core_cycle;
+        if (dut.lk_rsp_hit && dut.lk_rsp_bitmap != 8'd0)
+          for (int port = 0; port < 8; port++) landings[port].push_back(requested);
+      end
+      if (dut.lk_req_valid) lookups.push_back(core_cycle);
+      for (int port = 0; port < 8; port++)
+        if (landed[port]) begin
+          if (landings[port].size() == 0) begin
+            unmatched_beats++;
+            changed = 1'b1;
+          end else begin
+            int unsigned cycles;
+            cycles = core_cycle - landings[port].pop_front();
+            if (lookup_worst == '1 || cycles > lookup_worst) begin
+              lookup_worst = cycles;
+              changed = 1'b1;
+            end
+          end
+        end
+
+      // type table write, APPLY write, boundary
+      if (armed && |boundary) begin
+        if (core_cycle - armed_cycle < write_least) write_least = core_cycle - armed_cycle;
+        armed = 1'b0;
+        changed = 1'b1;
+      end
+      if (table_write) begin
+        table_write_cycle = core_cycle;
+        table_written = 1'b1;
+      end
+      if (dut.u_host.u_regs.apply_write && table_written) begin
+        armed_cycle = table_write_cycle;
+        armed = 1'b1;
+        table_written = 1'b0;
+      end
+    end
+    if (changed) tb_mask_timing(lookup_worst, write_least, unmatched_beats);
+  end
+`else
+  assign probe_mask_timing = 1'b0;
 `endif
 
 endmodule
