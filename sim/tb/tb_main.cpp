@@ -994,23 +994,27 @@ void Testbench::action(const Action& a) {
       for (unsigned t = 0; t < 256; t++) masks[p][t] = set.random ? mask_random_() & 1 : set.types[t];
     write_masks(select, masks, "masks");
   } else if (word(0) == "mask_cut") {
-    // mask_cut TYPE SELECT PASS NS: a TYPE_PORTS write whose last rising SCLK edge moves the next
-    // reference edge NS late, so the PLL drops lock and the core resets around the write. The
-    // entry is read back, the write repeated, and the entry read again once the lock is back.
+    // mask_cut TYPE SELECT PASS NS: a TYPE_PORTS write, and NS after its last rising SCLK edge
+    // one reference edge 12 ns late, so the PLL drops lock and the core resets at that point of
+    // the write. The PLL model drops LOCK when the period runs an eighth long, whatever the
+    // lateness, so the sweep is made by the time of the step. The entry is read back, the
+    // write repeated, and the entry read again once the lock is back.
     unsigned type = unsigned(strtoul(word(1).c_str(), nullptr, 0)) & 0xFF;
     uint32_t value = uint32_t(strtoul(word(2).c_str(), nullptr, 0) & 0xFF) << 8 |
                      uint32_t(strtoul(word(3).c_str(), nullptr, 0) & 0xFF);
-    double late_ns = strtod(word(4).c_str(), nullptr);
+    double delay_ns = strtod(word(4).c_str(), nullptr);
     uint32_t address = REG_TYPE_PORTS + 4 * type;
     QspiTransfer t;
     t.address = address;
     t.words = {value};
     t.tag = "cut";
     t.hook_edge = 16;
-    t.hook = [this, late_ns](uint64_t at) {
-      ref_edge_ += uint64_t(late_ns * 1000);
-      reset_kind_ = "jump";
-      reset_end_ = at;
+    t.hook = [this, delay_ns](uint64_t at) {
+      timed_.push_back({at + uint64_t(delay_ns * 1000), [this]() {
+        ref_edge_ += 12000;
+        reset_kind_ = "jump";
+        reset_end_ = now_;
+      }});
     };
     t.done = [this, address, value](QspiTransfer& done) {
       stage_write(done);
@@ -1597,7 +1601,12 @@ void Testbench::replay_types() {
     if (event.kind == WRITE) {
       const TypeWrite& w = type_writes_[event.index];
       bool uncertain = false;
-      for (const Reset& r : resets) uncertain |= w.time >= r.start - 300 && w.time <= r.end + 100;
+      double reset_after = 0;
+      for (const Reset& r : resets)
+        if (w.time >= r.start - 300 && w.time <= r.end + 100) {
+          uncertain = true;
+          reset_after = r.start - w.time;
+        }
       uint8_t enable[2] = {0, 0}, maybe[2] = {0, 0};
       for (int port = 0; port < 8; port++) {
         if (!(w.select >> port & 1)) continue;
@@ -1624,8 +1633,8 @@ void Testbench::replay_types() {
           enable[c] = 0;
         }
         if (table.values(w.type).size() == 1) before_cut[w.type] = table.values(w.type);
-        note("TYPE_PORTS[%u] write at %.3f us meets a core reset, it lands whole or not at all", w.type,
-             w.time / 1000);
+        note("TYPE_PORTS[%u] write at %.3f us meets a core reset %.0f ns after its last nibble, it lands whole or "
+             "not at all", w.type, w.time / 1000, reset_after);
       }
       table.write(w.type, w.pass, enable, maybe);
       continue;

@@ -346,11 +346,23 @@ module tb_top (
   // register, and the shortest from a type table write to the next apply_boundary of any port
   // after an APPLY write that followed it. Lookups are matched to beats in order, and a miss or
   // an empty bitmap sends no beat.
-`ifdef TB_MASK_PROBES
+`ifdef TB_NETLIST
+  assign probe_mask_timing = 1'b0;
+`elsif TB_MASK_PROBES
   import "DPI-C" function void tb_mask_timing(input int unsigned lookup_cycles, input int unsigned write_cycles,
                                               input int unsigned unmatched);
 
   assign probe_mask_timing = 1'b1;
+
+  logic [7:0] landed, boundary;
+  logic       table_write;
+
+  for (genvar port = 0; port < 8; port++) begin : g_landing
+    assign landed[port]   = dut.g_port[port].u_repack.bus_stage_valid && dut.g_port[port].u_repack.bus_stage.sop;
+    assign boundary[port] = dut.g_port[port].u_repack.apply_boundary;
+  end
+
+  assign table_write = dut.u_lookup.types_we;
 
   int unsigned lookups [$];
   int unsigned landings [8][$];
