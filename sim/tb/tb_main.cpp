@@ -1528,9 +1528,9 @@ void Testbench::pair_applies() {
 // TYPE TABLE
 // TYPE_PORTS writes, APPLY writes, core resets and reads of the table are replayed in time order.
 // A write places its pass bits in the inactive copy of each selected port, the copy that the
-// port's last APPLY does not use. While an APPLY that changed a port's copy waits for its
-// boundary the port's bits are refused. A word near the boundary window or a core reset may or
-// may not land, and the entry then keeps both values until a read shows which.
+// port's last APPLY does not use. While any APPLY of a port waits for its boundary the port's
+// bits are refused. A word near the boundary window or a core reset may or may not land, and
+// the entry then keeps both values until a read shows which.
 void Testbench::replay_types() {
   struct Reset {
     double start, end;
@@ -1560,11 +1560,13 @@ void Testbench::replay_types() {
   for (size_t k = 0; k < type_reads_.size(); k++) events.push_back({type_reads_[k].time, READ, k});
   std::stable_sort(events.begin(), events.end(), [](const Event& a, const Event& b) { return a.time < b.time; });
 
+  // an APPLY of the port on its way to the boundary; the busy flag returns to the host 100 ns later
   struct Flip {
     bool pending = false;
     unsigned old_copy = 0;
     double earliest = 0, latest = 0;
   };
+  constexpr double BUSY_RETURN_NS = 100;
   TypeTable table;
   uint8_t applied = 0;
   Flip flips[8];
@@ -1588,11 +1590,10 @@ void Testbench::replay_types() {
     if (event.kind == APPLY) {
       ApplyRecord& a = applies_[event.index];
       for (int port = 0; port < 8; port++) {
-        if (!(a.word >> port & 1)) continue;
-        unsigned copy = a.port[port].mask_copy, old_copy = applied >> port & 1;
-        if (copy == old_copy) continue;
-        flips[port] = {true, old_copy, a.earliest[port], a.latest[port]};
-        applied ^= uint8_t(1u << port);
+        if (!(ports_of(a.word) >> port & 1)) continue;
+        unsigned old_copy = applied >> port & 1;
+        flips[port] = {true, old_copy, a.earliest[port], a.latest[port] + BUSY_RETURN_NS};
+        if (a.word >> port & 1) applied = uint8_t((applied & ~(1u << port)) | a.port[port].mask_copy << port);
       }
       a.types = table;
       continue;
@@ -1615,7 +1616,7 @@ void Testbench::replay_types() {
         if (flip.pending && flip.latest < w.time - 100) flip.pending = false;
         if (flip.pending && flip.earliest > w.time + 200) {
           refused_sure.push_back(w.time);
-          note("TYPE_PORTS[%u] write at %.3f us refused for port %d, its APPLY has not reached the boundary",
+          note("TYPE_PORTS[%u] write at %.3f us refused for port %d, an APPLY has not reached its boundary",
                w.type, w.time / 1000, port);
           continue;
         }
@@ -1663,16 +1664,18 @@ void Testbench::replay_types() {
       note("TYPE_PORTS[%u] write cut by the core reset %s", r.type, old ? "did not land" : "landed");
       before_cut.erase(cut);
     }
-    uint8_t either = 0, copies = applied;
+    // [23:16] the copy each port uses, [31:24] the ports waiting for a boundary
+    uint8_t either = 0, copies = applied, waiting = 0;
     for (int port = 0; port < 8; port++) {
       const Flip& flip = flips[port];
       if (!flip.pending || r.time > flip.latest + 300) continue;
+      waiting |= uint8_t(1u << port);
       if (r.time < flip.earliest - 100) copies = uint8_t((copies & ~(1u << port)) | flip.old_copy << port);
       else either |= uint8_t(1u << port);
     }
-    if (((r.value >> 16 & 0xFF) & ~either) != (copies & ~either) || r.value >> 24)
-      fail("TYPE_PORTS[%u] read at %.3f us gave 0x%08x, ports using copy 1 should read 0x%02x in [23:16]", r.type,
-           r.time / 1000, r.value, copies);
+    if (((r.value >> 16 & 0xFF) & ~either) != (copies & ~either) || (r.value >> 24 & ~waiting))
+      fail("TYPE_PORTS[%u] read at %.3f us gave 0x%08x, ports using copy 1 should read 0x%02x in [23:16] and "
+           "only ports 0x%02x may wait in [31:24]", r.type, r.time / 1000, r.value, copies, waiting);
   }
 
   // HOST_ERROR bit 3 since it was last cleared
