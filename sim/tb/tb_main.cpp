@@ -2450,8 +2450,8 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     fail("VERSION 0x%08x, expected 0x%08x", registers_[REG_VERSION], VERSION_VALUE);
   bool refused = registers_[REG_HOST_ERROR] >> 3 & 1;
   if (refused ? !refusal_possible_ : refusal_sure_)
-    fail("HOST_ERROR bit 3 is %d, where the model %s a refused TYPE_PORTS write since it was last cleared",
-         int(refused), refusal_sure_ ? "has" : "has no");
+    fail("HOST_ERROR bit 3 is %d, but the model refused %s TYPE_PORTS write since the bit was last cleared",
+         int(refused), refusal_sure_ ? "a" : "no");
   uint32_t status = registers_[REG_STATUS];
   // The host copy of line_up lags the monitor by its own register, and the word is sampled
   // before the transfer ends, so a change within 1 us before the end allows either value.

@@ -15,7 +15,7 @@ sim/tb/run.sh planted            # planted faults in copies of rtl/, each must f
 sim/tb/run_cases.py --tb build/tb/rtl/tb NAME...   # selected cases
 ```
 
-The runner prints one line per case and closes with `N passed, N failed`. A case of mode full adds a `RATE` line with the messages per second of each line (first to last message at the pins), of each port (first frame start to last frame end) and the worst latency, a `STATS` line and one `RING` line per port. The `RING` line gives how fast the port falls behind its input, fitted to the delay from each frame's last message at the pins to the frame's end on the wire up to the first drop, then the time of the first drop and the share of the port's messages dropped from then on. A case that crashes, times out or prints no result counts as failed. Each case writes a log in build/tb/logs with every frame seen on every port and every error.
+The runner prints one line per case and closes with `N passed, N failed`. A case of mode full adds a `RATE` line with the messages per second of each line (first to last message at the pins), of each port (first frame start to last frame end) and the worst latency, a `STATS` line and one `RING` line per port. The `RING` line gives how fast the port falls behind its input, fitted to the delay from each frame's last message at the pins to the frame's end on the wire up to the first drop, then the time of the first drop and the share of the port's messages dropped from then on. Every case also prints a `MASK` line with the two figures of the mask timing assertion (see Message-type mask). A case that crashes, times out or prints no result counts as failed. Each case writes a log in build/tb/logs with every frame seen on every port and every error.
 
 The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh runs package_values.sh, which writes it into a header in the build folder and stops the build if it cannot read the value, so a copy of rtl/ with another cap is checked against that cap.
 
@@ -27,13 +27,17 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - Each frame carries the header settings, limits and numbering of exactly one APPLY, and the boundary of every APPLY comes within 200 core cycles of its write on every port that the APPLY concerns (see Settings at APPLY).
 - With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received.
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
-- Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, and NEXT_SEQ.
+- A message is expected on a port only when its bitmap selects the port and the port's active mask passes its type (byte 2 of the message), both as they stood on the side of the port's APPLY boundary that the message falls on. A message removed by the mask takes no number there.
+- Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ and TYPE_FILTERED, and VERSION (0x00010001).
+- Every TYPE_PORTS read, including the reads at the end of every case of the entries it wrote and of entries 0 and 255: both copies against the model, [23:16] against the copy each port uses and [31:24] zero except for a port whose APPLY may still wait for its boundary. HOST_ERROR bit 3 must be set at the end when the model refused a TYPE_PORTS write since the bit was last cleared, and clear when it could refuse none.
 - PHY reset outputs at every step: all four groups held from the start, through every sys_rst and until 2^n ref_clk cycles after it, where n is the hold the unit was built with (10 in the RTL build, the specified 18 in a netlist build). Otherwise each group follows PHY_RESET as last written, with 2 us allowed for a write to arrive and three ref_clk cycles for the release after the hold. The first departure fails the case.
 - Statistics, read in bursts of up to 1,024 words as the BMC reads them. Short cases read every instrument that was ever in the table, and full-length cases read all 8,192, so untouched counters are seen to stay at zero. Each counter must equal the model, or lie between the messages that every timing variant takes and those that any variant takes. The counters must add up to TAKEN A + B less UNMATCHED, which holds whatever the timing (after a core reset, which clears the line counters but not the statistics, they must add up to at least that). Reading 8,192 counters takes 2.6 ms of simulated time at 25 MHz.
 
 Where the outcome depends on timing that the pins cannot fix, the model runs fifteen variants: the delay of each line from its pins to the arbiter moved by the case margin (80 ns by default), the gap and resynchronization timers shortened or lengthened by it, and doubtful receptions in and out. A message taken in every variant is required, one taken in some is optional, and a counter must fall in the range of the variants. Receptions are doubtful near a feed receive reset or core reset, and in the last 64 bytes before a clock stop. A table commit may be seen from its first SCLK edge to 1 us after CS_N rises.
 
 The wrapper tb_top.sv builds mdf_top with the PHY reset hold shortened to 2^10 ref_clk cycles (41 us), so the PHYs are out of reset before configuration ends. It reads five top-level nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up). They time the accesses made in the first cycle after a reset and tell the model when a line was in reset or up. It also watches the update input of the statistics unit (hit_valid, hit_instr) to measure how closely two updates of one counter follow each other (`stats_spacing`), and counts the core_clk edges while the PLL's LOCK output is low after it first rose (`lock_loss_core_cycles`). The line state itself is checked through LINE_STATE and STATUS. For APPLY it reports through DPI every write of the host's APPLY register (apply_write of the host registers and the word) with its core cycle and the closed frames queued in each port at that cycle (slot_write less slot_read of each repack unit), and every apply_boundary pulse of a port with its core cycle. build.sh builds the pulse probe only when mdf_repack.sv has a net of that name. The same build.sh also builds a synthesized netlist in place of rtl/ (make netlist-smoke). The netlist keeps no name for the last two nets, so that build (`TB_NETLIST`) takes both lines as up 220 us after the core reset ends, which suits the smoke case only. It has no APPLY probes either, so a case that writes APPLY during traffic fails there.
+
+For the message-type mask tb_top matches every lookup request (lk_req_valid) with its response (lk_rsp_valid) and, when the response sends a beat (lk_rsp_hit with lk_rsp_bitmap not zero), with the message's first beat in the landing register of each port (bus_stage_valid and bus_stage.sop of each repack unit), in order. It also takes the cycle of each write of the type table RAM (types_we of the lookup) and, after the next APPLY write, the cycle of the next apply_boundary of any port. The longest lookup to landing and the shortest table write to boundary go to the driver through DPI. build.sh builds these probes (`TB_MASK_PROBES`) only when mdf_lookup.sv has a types_write port. A netlist build and the RTL of release 1.0 have none, and a case that writes TYPE_PORTS during traffic fails there.
 
 ## Assertions
 
@@ -62,6 +66,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `mode ci` or `mode full` | which run takes the case (ci by default) |
 | `seed N` | random seed of symbols, bitmaps and message contents |
 | `symbols N`, `bitmap random\|all\|MASK`, `unknown F` | table size, bitmaps, share of messages with symbols not in the table |
+| `types SET`, `mask PORT\|all SET` | message types of the traffic (all 256 when not given), and a port's mask, which the configuration writes into copy 1 and makes active with PORT_CONTROL bit 1. SET is `all`, `none`, `random` (each type with even odds, drawn for each port) or a list such as `0-63,0x80` |
 | `port N\|all FIELD VALUE...` | `enable`, `max_payload`, `max_messages`, `flush`, and the flags `drops` (allowed) and `must_drop` |
 | `ppm A\|B X [paced]`, `lag A\|B US [NS]` | clock offset and delay of a line, the delay growing by NS at every packet. Frames start on a nominal schedule unless `paced` times them by the line's own clock, so only a paced line delivers faster than nominal |
 | `traffic start US packets N messages M length L[-H] rate R` | a block of packets, back to back at rate 1. `length` may instead list lengths taken in turn (`128*10,49`) |
@@ -75,12 +80,14 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US pending read\|write reset\|refclk LENGTH` | a QSPI access cut by that reset |
 | `at US boundary reset\|refclk LENGTH NS` | that reset again, with a read whose request reaches the core NS after core reset ends, timed from an earlier reset of the same kind |
 | `at US edit\|move\|swap SYMBOL [MASK]`, `at US insert N` | table changes during traffic |
-| `at US write ADDRESS WORD... [early] [cut N]`, `at US read ADDRESS VALUE...` | QSPI accesses; `early` raises CS_N with the last SCLK fall, `cut` ends the last word after N nibbles; `x` reads any value, `&M` needs the bits of M. A write of APPLY (0x0018) may carry any word, for example 0x00008 for port 3 alone or 0x10000 for the globals alone |
+| `at US write ADDRESS WORD... [early] [cut N]`, `at US read ADDRESS VALUE...` | QSPI accesses; `early` raises CS_N with the last SCLK fall, `cut` ends the last word after N nibbles; `x` reads any value, `&M` needs the bits of M, and `A|B` takes either value. A write of APPLY (0x0018) may carry any word, for example 0x00008 for port 3 alone or 0x10000 for the globals alone |
 | `at US apply MASK` | APPLY of every port and the global shadows, with sequence restart for the ports in MASK |
+| `at US mask PORTS SET` | one burst of all 256 TYPE_PORTS entries with port select PORTS and the pass bits of SET, which land in the inactive copies. The case moves a port to the new copy itself, with PORT_CONTROL and APPLY |
+| `at US mask_cut TYPE SELECT PASS NS` | a one-word TYPE_PORTS write, and NS after its last rising SCLK edge a reference edge 12 ns late (a PLL lock loss), then 20 us later the entry read, the write repeated and the entry read again |
 | `at US taps A\|B COUNT` | FEED_RX_DELAY write of a new count for one line, the other line's count kept, then polls until the moving bit clears; counts `A.taps_moves` and the worst `A.taps_settle_ns` |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles` |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles` |
 
 ## Hold and replay cases
 
@@ -193,6 +200,51 @@ What these cases do not show:
 - The write cycle is the host's apply_write, and the queue count reads slot_write and slot_read inside each repack unit. These are internal names, and renaming them breaks the build.
 - An APPLY that concerns a port through bit 16 alone is taken to need a boundary on that port, as the interface states for the global shadows.
 - Two APPLY writes that share one boundary are paired with the same pulse, but no case writes them that close together.
+
+## Message-type mask
+
+The testbench holds the type table as the host wrote it: 256 entries of two 8-bit copies, all ones after configuration and kept over core resets and host_reset_n. Every TYPE_PORTS word, APPLY write, core reset and TYPE_PORTS read is replayed in time order after the run, because the boundaries of the APPLYs are known only then. A write places the pass bits of each selected port in that port's inactive copy, the copy its last APPLY does not name in PORT_CONTROL bit 1. It is refused for a port while an APPLY of the port waits for its boundary (from the write to the boundary plus 100 ns for the busy flag to return), and a word whose core time may fall either side of that window may or may not land. A word from 300 ns before a core reset to 100 ns after it lands whole or not at all. Such an entry keeps both values until a read shows which one it holds. A core reset keeps every port on the copy of its last APPLY, and sys_rst returns every port to copy 0.
+
+Each settings period of a port takes the table as it stood at its APPLY write, since the active copy cannot change until the next APPLY. A message is checked against the mask of every period that its arrival window allows within its numbering, so after a flip with a restart a message delivered in the old numbering must pass the old mask and one in the new numbering the new mask. It is required only where every such period and every entry value passes it, and optional where some do. TYPE_FILTERED must lie between the required messages that every period removes and the messages that any period may remove, which is an exact count wherever the windows do not meet a boundary.
+
+A message looked up before a TYPE_PORTS write must land in the ports before the next APPLY boundary, or it would be decided against a copy that the write changed. tb_top measures the longest time from a lookup request to the message's first beat in a port's landing register and the shortest time from a write of the type table RAM to the next boundary of any port after a later APPLY write. The case fails if the first is not below the second, and the `MASK` line prints both. A first beat that no lookup explains also fails the case.
+
+| case | at the pins | result on rtl/ of 1a0ccc2 |
+|---|---|---|
+| full_mask_every_port | mode full, 3 ms of mixed lengths at line rate, every port taking every symbol through its own random mask over all 256 types | passes, TYPE_FILTERED 2,076 to 2,587 a port and equal to the model, ports at 0.72 to 0.89 million messages per second for 1.58 per line, worst latency 502 ns, no drops |
+| mask_flip_restart | new random masks written into copy 0 during 24-byte traffic at line rate, then one APPLY moving every port to copy 0 with a restart on ports 0 to 5 and none on 6 and 7 | passes, boundary 21 cycles on every port |
+| mask_only_port_filters | every symbol on port 0 alone, both copies of port 0 passing types 0 to 127 | passes, TYPE_FILTERED 137, UNMATCHED 0, statistics equal to the model |
+| mask_pass_none | port 3 passing no type | passes, no frame and NEXT_SEQ 1 on port 3, TYPE_FILTERED 115 |
+| mask_write_race | types 5 to 8 only, 40 bursts of the four entries with every port selected at line rate, then the whole table twice | passes, 928 words written into inactive copies and no message decided by them |
+| mask_copies_readback | entry 0x41 written for ports 0 to 3, ports 0 and 1 moved to copy 1, the entry written again with every port selected, each step read back with explicit values | passes |
+| mask_cut_lock_loss | 38 one-word writes with a PLL lock loss 0 to 480 ns after the word, the later ones 3 ns further into the reference period each | passes, 35 writes met the reset, 17 did not land (resets 68 to 124 ns after the last nibble) and 18 did (128 ns on), no entry torn, every repeat completed |
+| mask_write_then_apply | TYPE_PORTS words followed at once by their APPLY with CS_N high for 40 ns, beside the held messages of s1_filler_copy | passes, 41 cycles lookup to landing, 84 cycles write to boundary |
+
+The short set (59 cases) passes on the merged RTL, and so do full_mask_every_port and full_24_every_port, the latter with every mask at its reset value. The other full-length cases were not run with the mask.
+
+Across the short set the longest lookup to landing was 41 core cycles (s1_filler_copy and mask_write_then_apply), and the shortest table write to boundary 84 cycles (mask_write_then_apply). The specification derives at least 93 cycles from 700 ns between the last TYPE_PORTS word and its APPLY word, taken there as 87 core cycles. At the 10 ns core period 700 ns is 70 cycles, which gives 70 - 14 + 20 = 76 cycles by the same steps, below its bound of 80 cycles from lookup to landing. The measured 84 cycles agree with 70 cycles between the two words. The assertion held in every case run, but the margin the specification claims is not established by its own arithmetic.
+
+The checks were also run on bad inputs, each in a copy built by hand and not kept: the RTL before the mask, copies of the mask RTL with one change (the same files as the merged rtl/), and one build of the testbench with a changed model.
+
+| change | run | first failure |
+|---|---|---|
+| rtl/ of 77f1248, which has no mask | the six short mask cases then written, apply_destination, r1_qspi_writes | `VERSION 0x00010000`, TYPE_PORTS reading 0, and on mask_pass_none `port 3: number 1 in frame 0: message 0 not expected on this port` |
+| parser takes the type from byte 3 (the flags) | mask_flip_restart, mask_only_port_filters, mask_copies_readback | `port 0: number 4 in frame 0: message 3 not expected on this port` |
+| model takes the type from byte 3 | mask_flip_restart, mask_write_race fail, mask_pass_none passes | `message 4 expected with number 5..5` |
+| copy engine sends only when a selected vector is not zero | mask_only_port_filters | `port 0: TYPE_FILTERED 0, model 137..137`, and the assertion, whose lookups then find no beat |
+| merge writes copy 0 of every selected port | mask_copies_readback, mask_write_race (mask_flip_restart passes, all its ports being on copy 1) | `read 0x000d04 gave 0x0000fafa, expected 0x0000FAFF` |
+| [23:16] of TYPE_PORTS read as 0 | mask_copies_readback, mask_pass_none | `ports using copy 1 should read 0x08 in [23:16]` |
+| HOST_ERROR bit 3 set by every TYPE_PORTS write | mask_write_race, mask_flip_restart | `HOST_ERROR 0x8 after configuration`, and at the end `HOST_ERROR bit 3 is 1, but the model refused no TYPE_PORTS write` |
+| port decides by copy 0 whatever its limits hold | mask_flip_restart, mask_copies_readback | `port 0: number 4 in frame 0: message 3 not expected on this port` |
+| TYPE_FILTERED not counted | mask_pass_none, mask_only_port_filters | `port 3: TYPE_FILTERED 0, model 115..115` |
+| type table RAM written 63 cycles after the lookup reports the write done | mask_write_then_apply | `a lookup took 41 core cycles to land in the ports, and a type table write came 21 cycles before an APPLY boundary`, with every message check passing |
+
+What these cases do not show:
+
+- No case refuses a TYPE_PORTS write. A write that follows an APPLY is in a transfer of its own and reaches the core at least 70 cycles after it, while the boundary came 21 to 25 cycles after the APPLY write and the host's hold adds 7 cycles. The refusal and HOST_ERROR bit 3 are therefore modelled but never reached from the pins, and no read has shown a port waiting in [31:24]. The unit benches were not run for this work.
+- A boundary window is about 0.9 us wide at the pins, so a message near a flip is optional in both masks. A port that applied the new mask one message early or late, without a restart, would pass unless TYPE_FILTERED left its range.
+- The lock-loss sweep places the reset by the pins. Which cycle of the read-modify-write each reset met is not observed, only that the outcome turns once, between resets 124 and 128 ns after the word.
+- The landing probe reads bus_stage_valid and bus_stage.sop inside each repack unit and types_we inside the lookup. Renaming them breaks the build, and a copy engine that sends a beat for a lookup with an empty bitmap, or none for one that has a bitmap, shows only as a wrong figure or an unmatched beat.
 
 ## Feed receive delay cases
 
