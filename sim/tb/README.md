@@ -220,7 +220,7 @@ A message looked up before a TYPE_PORTS write must land in the ports before the 
 | mask_cut_lock_loss | 38 one-word writes with a PLL lock loss 0 to 480 ns after the word, the later ones 3 ns further into the reference period each | passes, 35 writes met the reset, 17 did not land (resets 68 to 124 ns after the last nibble) and 18 did (128 ns on), no entry torn, every repeat completed |
 | mask_write_then_apply | TYPE_PORTS words followed at once by their APPLY with CS_N high for 40 ns, beside the held messages of s1_filler_copy | passes, 41 cycles lookup to landing, 84 cycles write to boundary |
 
-The short set (59 cases) passes on the merged RTL, and so do full_mask_every_port and full_24_every_port, the latter with every mask at its reset value. The other full-length cases were not run with the mask.
+The short set (59 cases) passes on the merged RTL, and so do full_mask_every_port and full_24_every_port, the latter with every mask at its reset value. The other full-length cases were not run with the mask. The smoke case passes on the synthesized netlist of the same RTL (make netlist-smoke), which has no mask probes and reads VERSION, TYPE_PORTS and TYPE_FILTERED at its pins.
 
 Across the short set the longest lookup to landing was 41 core cycles (s1_filler_copy and mask_write_then_apply), and the shortest table write to boundary 84 cycles (mask_write_then_apply). The specification derives at least 93 cycles from 700 ns between the last TYPE_PORTS word and its APPLY word, taken there as 87 core cycles. At the 10 ns core period 700 ns is 70 cycles, which gives 70 - 14 + 20 = 76 cycles by the same steps, below its bound of 80 cycles from lookup to landing. The measured 84 cycles agree with 70 cycles between the two words. The assertion held in every case run, but the margin the specification claims is not established by its own arithmetic.
 
