@@ -235,3 +235,64 @@ A1    sys_rst ends in the setup window of a core_clk  minor     These flops take
       while its input equals it, and no check showed
       that.
 ====  ==============================================  ========  ==============================================  ==============================
+
+Message-type mask
+-----------------
+
+The per-port message-type mask of release 1.1 adds a table to the lookup, widens the copy engine and the broadcast bus and changes the repack's first-beat decision, so it was reviewed like the APPLY boundary. The plan review (rows T1 to T5) came first, and the mask was built to its fixes. The change was then reviewed again from the requirements and the changed specification and interface alone, by working concrete cases through them, and its findings were checked against the RTL of the change (30e74f6) by reading (rows M1 to M6). That second review ran no simulation or place and route.
+
+The plan had the lookup return the selected vector (bitmap AND mask) and the filtered vector. Row B1 above shows that a mask applied where the message is decided cannot switch at the port's boundary, so the lookup returns the bitmap AND each of the two copies, the bus carries both, and each port takes the copy that its limits hold. The filtered bit is formed in the port from the bitmap bit and the chosen selected bit.
+
+====  ==============================================  ========  ==============================================  ==============================
+id    failing case                                    severity  fix or reason for none                          test or run
+====  ==============================================  ========  ==============================================  ==============================
+T1    "AAPL" has bitmap 0x01 and port 0 removes its   serious   The copy engine copies on the send bit (hit     mask_only_port_filters
+      type. With only the masked vector returned,               and bitmap not zero) as in release 1.0, and
+      the copy engine sends nothing, so the message             its queue and the bus carry the bitmap and
+      never reaches the bus and TYPE_FILTERED stays             both selected vectors.
+      0.
+T2    Port 5 moves from quotes only to trades only.   serious   Two copies of each entry in one EBR, a          mask_flip_restart,
+      With one vector per type the BMC rewrites two             mask-copy bit per port made current by APPLY,   mask_write_race,
+      entries 1.6 us apart and about 8 messages see             writes merged into inactive copies only and     mask_cut_lock_loss
+      a mask that was never written, and a                      refused for a port whose APPLY is on its way.
+      read-modify-write cut by a core reset writes
+      another port's bits back wrong.
+T3    The new read words join the host read           minor     The two registers named by the closure record   runs/type_mask.md (four
+      multiplexer and the write data loads the host             went in for release 1.0. The type table is      seeds)
+      write word, the two ends of the thinnest core             read through its own wait state rather than
+      paths of release 1.0.                                     the read multiplexer, which gains only the
+                                                                eight TYPE_FILTERED words.
+T4    Masks that pass all or nothing hold whatever    minor     A fixed, selective mask on every port at full   full_mask_every_port
+      byte indexes the table, so a table indexed by             rate, checked message by message. A table
+      the flags byte passes them.                               indexed by the flags byte was seen to fail
+                                                                mask_flip_restart and mask_write_race.
+T5    The specification said that memories hold       minor     The specification and interface were changed    interface and specification
+      zeros after configuration and that every                  with the mask, the start-up order is given,
+      selected message takes a number, masks                    VERSION reads 0x00010001.
+      survive host_reset_n, and a BMC cannot tell
+      1.1 from 1.0.
+M1    The argument that a message looked up before    serious   The lookup raises types_recent for 96 cycles    mask_write_then_apply
+      a TYPE_PORTS write never meets the next                   after each table write, and a port that ends    (41 cycles lookup to
+      APPLY boundary took 700 ns as 87 core cycles.             a build meanwhile waits to switch. The          landing, 101 cycles write to
+      At 10 ns a cycle the margin is 74 cycles                  testbench measures both sides in every case     boundary), testbench
+      against up to 79 from lookup to landing.                  and fails a case where they overlap.            assertion in every case
+M2    After a PLL lock loss each port builds its      minor     Documented in the reset table of the            mask_cut_lock_loss
+      first template with its busy flag set, so a               interface. The write must be repeated, as
+      TYPE_PORTS write then is refused with                     after any access lost to a core reset.
+      HOST_ERROR bit 3 though no APPLY was written.
+M3    After host_reset_n every port is on copy 0      minor     The interface gives the start-up order: copy    none (documented)
+      with the content it last held, and the                    1 of every type, PORT_CONTROL bits 0 and 1,
+      interface gave no start-up order.                         APPLY, then copy 0 for the next change.
+M4    The plan gave the BMC no way to see that a      minor     TYPE_PORTS reads return the ports still         host unit bench
+      boundary has passed.                                      waiting in bits [31:24].
+M5    A TYPE_PORTS word takes 15 core cycles and      minor     The interface gives the word time, and the      lookup unit bench
+      one more for each lookup it waits for, not                specification bounds the waits by the copy
+      the 14 given for a table read.                            engine's queue (at most 21 cycles, against
+                                                                24 before the next word).
+M6    The specification derived no figure for the     minor     The growth of each unit is in the               runs/type_mask.md
+      growth limit, and the change also widens the              specification and the run record, with the
+      copy engine, the bus slices and the host                  units outside the limit named.
+      registers.
+====  ==============================================  ========  ==============================================  ==============================
+
+The second review found these sound: a flip with a restart (the mask switches in the register of the other limits), a TYPE_PORTS write racing a lookup of its type cycle by cycle, one write to ports on different copies, writes before a boundary including a second APPLY that flips back, a write cut by a core reset, the copy in use after a core reset, a symbol whose only port removes its type, a port that passes nothing, masks at their reset value, the message latency and VERSION.

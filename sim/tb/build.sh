@@ -38,7 +38,7 @@ if grep -qsw apply_boundary "$rtl/repack/mdf_repack.sv"; then flags+=(+define+TB
 if grep -qsw types_write "$rtl/lookup/mdf_lookup.sv"; then flags+=(+define+TB_MASK_PROBES); fi
 
 export TMPDIR=${TMPDIR:-/tmp}
-verilator --cc --exe --build --timing -j 0 \
+verilator --cc --exe --build --timing -j "${TB_JOBS:-0}" \
   --top-module tb_top --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   "${flags[@]}" \
