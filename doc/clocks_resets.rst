@@ -129,8 +129,9 @@ core_clk          sys_rst, PLL lock loss                      asynchronous      
                                                                                            2^8 ref_clk cycles (10 us)
 core_clk host     sys_rst                                     asynchronous                 two flops in core_clk
 settings                                                                                   (core_sys_rst)
-tx_clk, tx_clk90  sys_rst, PLL lock loss                      asynchronous                 two flops in tx_clk and the
-                                                                                           reset copy, as core
+tx_clk, tx_clk90  sys_rst, PLL lock loss                      asynchronous                 two flops in tx_clk, a stage
+                                                                                           and the unit's reset copy
+                                                                                           (four edges), as core
 feed rx_clk       sys_rst, receive clock lost or out of       asynchronous                 two flops in rx_clk, after the
                   tolerance, in-band link down                                             clock is in tolerance for
                                                                                            100 us

@@ -149,9 +149,15 @@ module mdf_clocks #(
     if (core_rst_sync) core_rst_copy_ff <= 1'b1;
     else               core_rst_copy_ff <= 1'b0;
 
+  logic tx_rst_copy_stage;
+
   always_ff @(posedge tx_clk or posedge tx_rst_sync)
-    if (tx_rst_sync) tx_rst_copy_ff <= 1'b1;
-    else             tx_rst_copy_ff <= 1'b0;
+    if (tx_rst_sync) tx_rst_copy_stage <= 1'b1;
+    else             tx_rst_copy_stage <= 1'b0;
+
+  always_ff @(posedge tx_clk or posedge tx_rst_copy_stage)
+    if (tx_rst_copy_stage) tx_rst_copy_ff <= 1'b1;
+    else                   tx_rst_copy_ff <= 1'b0;
 
   for (genvar copy = 0; copy < CORE_COPIES; copy++) begin : g_core_copy
     logic rst_copy_ff;
@@ -163,12 +169,18 @@ module mdf_clocks #(
     assign core_rst_copy[copy] = rst_copy_ff;
   end
 
+  // The TX copies reach ports on both sides of the die from a synchronizer beside the PLL, which
+  // is too far for one tx_clk period, so each goes through a stage of its own on the way.
   for (genvar copy = 0; copy < TX_COPIES; copy++) begin : g_tx_copy
-    logic rst_copy_ff;
+    logic rst_copy_stage, rst_copy_ff;
 
     always_ff @(posedge tx_clk or posedge tx_rst_sync)
-      if (tx_rst_sync) rst_copy_ff <= 1'b1;
-      else             rst_copy_ff <= 1'b0;
+      if (tx_rst_sync) rst_copy_stage <= 1'b1;
+      else             rst_copy_stage <= 1'b0;
+
+    always_ff @(posedge tx_clk or posedge rst_copy_stage)
+      if (rst_copy_stage) rst_copy_ff <= 1'b1;
+      else                rst_copy_ff <= 1'b0;
 
     assign tx_rst_copy[copy] = rst_copy_ff;
   end
