@@ -6,14 +6,22 @@ module tb_lookup;
   logic rst = 1'b1;
   always #5 clk = !clk;
 
+  typedef logic [1:0][7:0] type_entry_t;        // copy c in [c]
+
   logic        req_valid = 1'b0;
   logic [63:0] req_symbol = '0;
+  logic [7:0]  req_type = '0;
   logic        rsp_valid, rsp_hit;
   logic [7:0]  rsp_bitmap;
+  type_entry_t rsp_selected;
   logic [12:0] rsp_instr;
   logic        host_write = 1'b0, host_read = 1'b0, host_done;
   slot_index_t host_index = '0;
   slot_t       host_slot = '0, host_rd_slot;
+  logic        types_write = 1'b0, types_read = 1'b0, types_done;
+  logic [7:0]  types_index = '0, types_pass = '0;
+  type_entry_t types_enable = '0;
+  type_entry_t types_rd_entry;
 
   mdf_lookup dut (.*);
 
@@ -65,41 +73,179 @@ module tb_lookup;
         host_index.way < 5)
       model[host_index.bank][host_index.bucket][host_index.way] = host_slot;
 
+  // TYPE TABLE MODEL
+  // A write is in flight from the edge after its strobe to the edge that samples its
+  // types_done. A lookup sampled in that window may see the entry before or after the write,
+  // and any other lookup sees the entry as the last completed write left it. After a write cut
+  // by a core reset the entry is unsure until it is read back.
+  type_entry_t type_model [256];
+  bit          type_alt_valid;                  // type_alt_index may also hold type_alt_entry
+  bit          type_alt_busy;                   // the alternative is a write in flight
+  logic [7:0]  type_alt_index;
+  type_entry_t type_alt_entry;
+  bit          type_op_write;
+  logic [7:0]  type_op_index;
+  int          type_ops_open;
+  longint      cycle;
+  longint      type_strobe_cycle;
+  int          type_writes, type_reads, type_either_lookups, type_lookups;
+  int          done_cycles_worst, done_cycles_phase_worst, done_bound;
+  int          active_checks;
+  bit          check_active;
+  logic [7:0]  active_copy;                    // bit n: copy that port n uses in this phase
+
+  function automatic type_entry_t merge(input type_entry_t old, input logic [7:0] pass, input type_entry_t enable);
+    type_entry_t merged;
+    for (int c = 0; c < 2; c++) merged[c] = (old[c] & ~enable[c]) | (pass & enable[c]);
+    return merged;
+  endfunction
+
+  function automatic type_entry_t select(input logic [7:0] bitmap, input type_entry_t entry);
+    return {bitmap & entry[1], bitmap & entry[0]};
+  endfunction
+
+  initial begin
+    foreach (type_model[t]) type_model[t] = '1;
+    type_alt_valid = 1'b0;
+    type_alt_busy = 1'b0;
+    type_ops_open = 0;
+    cycle = 0;
+    done_cycles_worst = 0;
+    done_cycles_phase_worst = 0;
+    done_bound = 0;
+    check_active = 1'b0;
+  end
+
   // EXPECTED RESPONSES
   typedef struct packed {
     logic        valid;
     logic        hit;
     logic [20:0] payload;
+    logic [7:0]  req_type;
+    logic        either;                         // the entry may be type_old or type_new
+    type_entry_t type_old;
+    type_entry_t type_new;
   } expect_t;
 
   expect_t expected [$];
 
-  always @(posedge clk)
-    if (!rst) begin
+  always @(posedge clk) begin
+    cycle++;
+    if (rst) begin
+      expected.delete();
+      if (type_alt_busy) type_alt_busy = 1'b0;      // the cut write stays unsure until read
+      type_ops_open = 0;
+    end else begin
       expect_t e;
       int match_count;
       e.valid = req_valid;
       e.hit = 1'b0;
       e.payload = '0;
+      e.req_type = req_type;
+      e.type_old = type_model[req_type];
+      e.either = type_alt_valid && type_alt_index == req_type;
+      e.type_new = type_alt_entry;
       if (req_valid) begin
         model_lookup(req_symbol, e.hit, e.payload, match_count);
         lookups++;
         if (e.hit) hits++;
         if (match_count > 1) double_hits++;
+        if (e.either) type_either_lookups++;
       end
       expected.push_back(e);
       if (expected.size() > LOOKUP_LATENCY) begin
         expect_t x;
+        type_entry_t want_old, want_new;
         x = expected.pop_front();
+        want_old = x.hit ? select(x.payload[7:0], x.type_old) : '0;
+        want_new = x.hit ? select(x.payload[7:0], x.type_new) : '0;
         if (rsp_valid !== x.valid ||
             (x.valid && (rsp_hit !== x.hit || {rsp_instr, rsp_bitmap} !== (x.hit ? x.payload : 21'h0)))) begin
           errors++;
           if (errors < 10)
             $display("ERROR t=%0t rsp valid %b hit %b payload %h, expected valid %b hit %b payload %h",
                      $time, rsp_valid, rsp_hit, {rsp_instr, rsp_bitmap}, x.valid, x.hit, x.payload);
+        end else if (x.valid && rsp_selected !== want_old && !(x.either && rsp_selected === want_new)) begin
+          errors++;
+          if (errors < 10)
+            $display("ERROR t=%0t type %0d bitmap %h selected %h, expected %h%s", $time, x.req_type,
+                     x.payload[7:0], rsp_selected, want_old,
+                     x.either ? $sformatf(" or %h", want_new) : "");
+        end
+        if (x.valid) type_lookups++;
+
+        // the bits of the copy that each port uses are never written in this phase
+        if (x.valid && x.hit && check_active) begin
+          for (int n = 0; n < 8; n++)
+            if (rsp_selected[active_copy[n]][n] !== (x.payload[n] & x.type_old[active_copy[n]][n])) begin
+              errors++;
+              if (errors < 10)
+                $display("ERROR t=%0t type %0d port %0d active copy %0d bit changed to %b", $time,
+                         x.req_type, n, active_copy[n], rsp_selected[active_copy[n]][n]);
+            end
+          active_checks++;
+        end
+      end
+
+      // completion, then a new strobe, so that a lookup in the done cycle may still see either
+      if (types_done) begin
+        if (type_ops_open == 0) begin
+          errors++;
+          $display("ERROR t=%0t types_done without a request", $time);
+        end else if (type_op_write) begin
+          type_model[type_op_index] = type_alt_entry;
+          type_alt_valid = 1'b0;
+          type_alt_busy = 1'b0;
+        end else begin
+          logic ok;
+          ok = types_rd_entry === type_model[type_op_index] ||
+               (type_alt_valid && type_alt_index == type_op_index && types_rd_entry === type_alt_entry);
+          if (!ok) begin
+            errors++;
+            if (errors < 10)
+              $display("ERROR t=%0t read of type %0d returned %h, expected %h%s", $time, type_op_index,
+                       types_rd_entry, type_model[type_op_index],
+                       type_alt_valid && type_alt_index == type_op_index ?
+                       $sformatf(" or %h", type_alt_entry) : "");
+          end else if (type_alt_valid && type_alt_index == type_op_index) begin
+            type_model[type_op_index] = types_rd_entry;
+            type_alt_valid = 1'b0;
+          end
+        end
+        if (type_ops_open != 0) begin
+          int taken;
+          taken = int'(cycle - type_strobe_cycle);
+          if (taken > done_cycles_worst) done_cycles_worst = taken;
+          if (taken > done_cycles_phase_worst) done_cycles_phase_worst = taken;
+          if (done_bound != 0 && taken > done_bound) begin
+            errors++;
+            $display("ERROR t=%0t types_done %0d cycles after the strobe, bound %0d", $time, taken, done_bound);
+          end
+          type_ops_open--;
+        end
+      end
+      if (types_write || types_read) begin
+        if (type_ops_open != 0 || (types_write && types_read)) begin
+          errors++;
+          $display("ERROR t=%0t bench issued a type table strobe with one open", $time);
+        end
+        if (types_write && type_alt_valid) begin
+          errors++;
+          $display("ERROR t=%0t bench wrote while type %0d is unsure", $time, type_alt_index);
+        end
+        type_ops_open++;
+        type_op_write = types_write;
+        type_op_index = types_index;
+        type_strobe_cycle = cycle;
+        if (types_write) begin
+          type_alt_valid = 1'b1;
+          type_alt_busy  = 1'b1;
+          type_alt_index = types_index;
+          type_alt_entry = merge(type_model[types_index], types_pass, types_enable);
         end
       end
     end
+  end
 
   // HOST TASKS
   task automatic table_write(input slot_index_t index, input slot_t slot);
@@ -129,6 +275,118 @@ module tb_lookup;
     reads++;
   endtask
 
+  // TYPE TABLE TASKS
+  // Index, pass and enable are held until types_done and scrambled after it, since the
+  // lookup must not use them once it has answered.
+  task automatic wait_types_done(input string what);
+    int waited = 0;
+    while (!types_done && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!types_done) begin
+      errors++;
+      $display("ERROR t=%0t no types_done for the %s", $time, what);
+    end
+  endtask
+
+  task automatic scramble_types_inputs;
+    types_index  = 8'($urandom);
+    types_pass   = 8'($urandom);
+    types_enable = 16'($urandom);
+  endtask
+
+  task automatic type_write(input logic [7:0] index, input logic [7:0] pass, input type_entry_t enable);
+    @(negedge clk);
+    types_index  = index;
+    types_pass   = pass;
+    types_enable = enable;
+    types_write  = 1'b1;
+    @(negedge clk);
+    types_write = 1'b0;
+    wait_types_done("write");
+    scramble_types_inputs();
+    type_writes++;
+  endtask
+
+  task automatic type_read(input logic [7:0] index);
+    @(negedge clk);
+    scramble_types_inputs();
+    types_index = index;
+    types_read  = 1'b1;
+    @(negedge clk);
+    types_read = 1'b0;
+    wait_types_done("read");
+    scramble_types_inputs();
+    type_reads++;
+  endtask
+
+  // a whole entry, both copies
+  task automatic type_set(input logic [7:0] index, input type_entry_t entry);
+    type_write(index, entry[0], 16'h00FF);
+    type_write(index, entry[1], 16'hFF00);
+  endtask
+
+  // symbols whose bitmap selects every port, one in each of eight slots
+  task automatic write_wide;
+    for (int w = 0; w < 8; w++)
+      table_write(home(wide[w], 1'(w), w % 5), '{valid: 1'b1, symbol: wide[w], spare: 4'h0,
+                                                 instrument: 13'(200 + w), bitmap: 8'hFF});
+  endtask
+
+  task automatic type_read_all;
+    for (int t = 0; t < 256; t++) type_read(8'(t));
+  endtask
+
+  task automatic phase_report(input string name);
+    $display("%-34s worst strobe to types_done %0d cycles", name, done_cycles_phase_worst);
+    done_cycles_phase_worst = 0;
+  endtask
+
+  // A core reset lands k cycles after a write strobe, k = 0 asserting it with the strobe.
+  // The entry must then read as before or after the write, and no other entry may change.
+  int reset_old [32], reset_new [32];
+
+  task automatic type_write_cut(input int offset);
+    logic [7:0]  index, pass;
+    type_entry_t old, enable;
+    int          bit0, bit1;
+
+    // every enabled bit changes, and each copy has at least one
+    index = 8'($urandom);
+    old   = 16'($urandom);
+    pass  = 8'($urandom);
+    bit0  = $urandom_range(7);
+    bit1  = $urandom_range(7);
+    old[0][bit0] = !pass[bit0];
+    old[1][bit1] = !pass[bit1];
+    enable[0] = (8'($urandom) | 8'(1 << bit0)) & (pass ^ old[0]);
+    enable[1] = (8'($urandom) | 8'(1 << bit1)) & (pass ^ old[1]);
+    type_set(index, old);
+
+    @(negedge clk);
+    types_index  = index;
+    types_pass   = pass;
+    types_enable = enable;
+    types_write  = 1'b1;
+    if (offset == 0) rst = 1'b1;
+    @(negedge clk);
+    types_write = 1'b0;
+    if (offset > 0) begin
+      repeat (offset - 1) @(negedge clk);
+      rst = 1'b1;
+    end
+    repeat (3) @(negedge clk);
+    rst = 1'b0;
+    repeat (20) @(negedge clk);
+    scramble_types_inputs();
+
+    type_read(index);
+    if (type_model[index] === old) reset_old[offset]++;
+    else if (type_model[index] === merge(old, pass, enable)) reset_new[offset]++;
+    type_read_all();
+  endtask
+
   // STIMULUS
   localparam int POOL = 400;
   logic [63:0] pool [POOL];
@@ -137,16 +395,54 @@ module tb_lookup;
   bit          single_request = 1'b0;
   logic [63:0] single_symbol;
 
+  // Type traffic draws its symbols from the wide set, whose bitmaps are 0xFF, and its types
+  // mostly from type_focus. With run_most set, lookups come in runs of 1 to run_most
+  // consecutive cycles with one or two idle cycles between them.
+  logic [63:0] wide [8];
+  bit          type_traffic = 1'b0;
+  logic [7:0]  type_focus = '0;
+  int          run_most = 0;
+  int          run_left = 0, gap_left = 0;
+
+  function automatic logic [7:0] next_type;
+    if (!type_traffic) return 8'($urandom);
+    return $urandom_range(3) != 0 ? type_focus : 8'($urandom);
+  endfunction
+
+  function automatic logic [63:0] next_symbol;
+    if (type_traffic && $urandom_range(7) != 0) return wide[$urandom_range(7)];
+    return $urandom_range(9) == 0 ? {$urandom, $urandom} : pool[$urandom_range(POOL - 1)];
+  endfunction
+
   always @(negedge clk)
     if (single_request) begin
       req_valid      = 1'b1;
       req_symbol     = single_symbol;
+      req_type       = type_focus;
       single_request = 1'b0;
+    end else if (traffic_on && run_most != 0) begin
+      if (run_left == 0 && gap_left == 0) begin
+        run_left = $urandom_range(1, run_most);
+        gap_left = $urandom_range(1, 2);
+      end
+      if (run_left != 0) begin
+        run_left--;
+        req_valid  = 1'b1;
+        req_symbol = next_symbol();
+        req_type   = next_type();
+      end else begin
+        gap_left--;
+        req_valid = 1'b0;
+        req_type  = 8'($urandom);
+      end
     end else if (traffic_on && $urandom_range(99) < lookup_percent) begin
       req_valid  = 1'b1;
-      req_symbol = $urandom_range(9) == 0 ? {$urandom, $urandom} : pool[$urandom_range(POOL - 1)];
-    end else
+      req_symbol = next_symbol();
+      req_type   = next_type();
+    end else begin
       req_valid = 1'b0;
+      req_type  = 8'($urandom);
+    end
 
   function automatic slot_t random_slot(input logic [63:0] s);
     slot_t slot;
@@ -210,6 +506,19 @@ module tb_lookup;
     rst = 1'b0;
     repeat (2) @(negedge clk);
 
+    // configuration content: every bit of both copies set, seen by reads and by lookups
+    type_read_all();
+    for (int w = 0; w < 8; w++) wide[w] = {"WIDE", 24'($urandom), 8'(w)};
+    write_wide();
+    for (int t = 0; t < 256; t++) begin
+      single_symbol  = wide[t % 8];
+      single_request = 1'b1;
+      type_focus     = 8'(t);
+      @(negedge clk);
+    end
+    repeat (LOOKUP_LATENCY + 2) @(negedge clk);
+    phase_report("configuration content");
+
     check_vectors();
 
     // random writes and reads against lookups every other cycle on average
@@ -241,11 +550,112 @@ module tb_lookup;
     join
     traffic_on = 1'b0;
     repeat (LOOKUP_LATENCY + 2) @(negedge clk);
+    phase_report("symbol table traffic");
+
+    // TYPE TABLE
+    // random merges with an idle lookup port, then lookups of the written type around every
+    // write, alone, in runs and in every cycle
+    write_wide();
+    done_bound = 14;
+    for (int n = 0; n < 400; n++)
+      if ($urandom_range(3) == 0) type_read(8'($urandom));
+      else type_write(8'($urandom), 8'($urandom), 16'($urandom));
+    phase_report("types, idle lookup port");
+
+    type_traffic = 1'b1;
+    traffic_on   = 1'b1;
+    run_most     = 1;
+    for (int n = 0; n < 1500; n++) begin
+      type_focus = 8'($urandom_range(15));
+      if ($urandom_range(3) == 0) type_read(type_focus);
+      else type_write(type_focus, 8'($urandom), 16'($urandom));
+    end
+    phase_report("types, single lookups");
+
+    done_bound = 0;
+    for (int most = 2; most <= 8; most += 3) begin
+      run_most = most;
+      for (int n = 0; n < 1000; n++) begin
+        type_focus = 8'($urandom_range(15));
+        if ($urandom_range(3) == 0) type_read(type_focus);
+        else type_write(type_focus, 8'($urandom), 16'($urandom));
+      end
+      phase_report($sformatf("types, lookup runs of 1 to %0d", most));
+    end
+
+    run_most = 0;
+    lookup_percent = 100;
+    type_focus = 8'd7;
+    fork
+      type_write(8'd7, 8'($urandom), 16'hFFFF);
+      begin
+        repeat (20) @(negedge clk);
+        lookup_percent = 0;
+      end
+    join
+    repeat (LOOKUP_LATENCY + 2) @(negedge clk);
+    phase_report("types, 20 cycles of lookups");
+
+    // Each port has an active copy, and writes enable only inactive bits, as the host
+    // sends them. The active bits of every response must then stay as they were.
+    run_most = 4;
+    for (int round = 0; round < 6; round++) begin
+      traffic_on = 1'b0;
+      repeat (LOOKUP_LATENCY + 2) @(negedge clk);
+      active_copy  = 8'($urandom);
+      check_active = 1'b1;
+      traffic_on   = 1'b1;
+      for (int n = 0; n < 300; n++) begin
+        type_entry_t enable;
+        enable[0] = 8'($urandom) & active_copy;    // copy 0 is inactive where the port uses copy 1
+        enable[1] = 8'($urandom) & ~active_copy;
+        type_focus = 8'($urandom_range(15));
+        if ($urandom_range(4) == 0) type_read(type_focus);
+        else type_write(type_focus, 8'($urandom), enable);
+      end
+    end
+    traffic_on = 1'b0;
+    repeat (LOOKUP_LATENCY + 2) @(negedge clk);
+    check_active = 1'b0;
+    phase_report("types, inactive copies only");
+
+    // core reset at every cycle offset of a write
+    for (int offset = 0; offset <= 16; offset++)
+      repeat (3) type_write_cut(offset);
+    begin
+      string outcome = "";
+      for (int offset = 0; offset <= 16; offset++)
+        outcome = {outcome, $sformatf(" %0d:%0d/%0d", offset, reset_old[offset], reset_new[offset])};
+      $display("reset k cycles after a write strobe, k:old/new%s", outcome);
+      for (int offset = 0; offset <= 16; offset++)
+        if (reset_old[offset] + reset_new[offset] != 3) begin
+          errors++;
+          $display("ERROR reset %0d cycles after a write left the entry neither old nor new", offset);
+        end
+    end
+
+    // the table keeps its content over a core reset
+    for (int t = 0; t < 256; t++) type_set(8'(t), 16'($urandom));
+    @(negedge clk) rst = 1'b1;
+    repeat (5) @(negedge clk);
+    rst = 1'b0;
+    repeat (2) @(negedge clk);
+    type_read_all();
 
     $display("%0d lookups, %0d hits, %0d with more than one match, %0d writes, %0d reads",
              lookups, hits, double_hits, writes, reads);
-    if (errors == 0 && hits > 1000 && double_hits > 50) $display("PASS");
+    $display("type table: %0d writes, %0d reads, %0d lookups checked, %0d during a write of their type, %0d with active copies checked",
+             type_writes, type_reads, type_lookups, type_either_lookups, active_checks);
+    $display("worst strobe to types_done %0d cycles", done_cycles_worst);
+    if (errors == 0 && hits > 1000 && double_hits > 50 && type_either_lookups > 1000 && active_checks > 1000)
+      $display("PASS");
     else $display("FAIL, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL, time-out");
     $finish;
   end
 
