@@ -58,39 +58,55 @@ module tb_host;
   logic [31:0]            expected_session;
   logic [63:0]            expected_seq;
   logic [1:0][1:0]        line_state;
-  logic [7:0][5:0][31:0]  port_counters;
+  logic [7:0][6:0][31:0]  port_counters;
   logic [7:0][63:0]       port_next_seq;
   logic [7:0][4:0]        port_status;
   logic [1:0]             line_up;
   logic                   event_gap = 1'b0, event_line_down = 1'b0, event_line_up = 1'b0;
   logic                   event_resync = 1'b0, event_session = 1'b0, event_sub_link = 1'b0;
+  logic                   types_write, types_read, types_done;
+  logic [7:0]             types_index, types_pass;
+  logic [1:0][7:0]        types_enable, types_rd_entry;
+  logic [7:0]             port_mask_copy = '0;          // copy each port uses, as its repack reports it
+  logic [7:0]             port_apply_busy = '0;
 
   mdf_host dut (
     .qspi_io_in (qspi_io),
     .*
   );
 
-  logic        lk_req_valid = 1'b0;
-  logic [63:0] lk_req_symbol = '0;
-  logic        lk_rsp_valid, lk_rsp_hit;
-  logic [7:0]  lk_rsp_bitmap;
-  logic [12:0] lk_rsp_instr;
+  logic            lk_req_valid = 1'b0;
+  logic [63:0]     lk_req_symbol = '0;
+  logic [7:0]      lk_req_type = '0;
+  logic            lk_rsp_valid, lk_rsp_hit;
+  logic [7:0]      lk_rsp_bitmap;
+  logic [1:0][7:0] lk_rsp_selected;
+  logic [12:0]     lk_rsp_instr;
 
   mdf_lookup u_lookup (
     .clk          (clk),
     .rst          (rst),
     .req_valid    (lk_req_valid),
     .req_symbol   (lk_req_symbol),
+    .req_type     (lk_req_type),
     .rsp_valid    (lk_rsp_valid),
     .rsp_hit      (lk_rsp_hit),
     .rsp_bitmap   (lk_rsp_bitmap),
+    .rsp_selected (lk_rsp_selected),
     .rsp_instr    (lk_rsp_instr),
     .host_write   (table_write),
     .host_read    (table_read),
     .host_index   (table_index),
     .host_slot    (table_slot),
     .host_done    (table_done),
-    .host_rd_slot (table_rd_slot)
+    .host_rd_slot (table_rd_slot),
+    .types_write    (types_write),
+    .types_read     (types_read),
+    .types_index    (types_index),
+    .types_pass     (types_pass),
+    .types_enable   (types_enable),
+    .types_done     (types_done),
+    .types_rd_entry (types_rd_entry)
   );
 
   mdf_stats u_stats (
@@ -118,7 +134,7 @@ module tb_host;
       for (int i = 0; i < 16; i++) line_counters[line][i] = 32'h1100_0000 + 32'(line << 16) + 32'(i);
     for (int i = 0; i < 6; i++) arb_counters[i] = 32'h2200_0000 + 32'(i);
     for (int port = 0; port < 8; port++) begin
-      for (int i = 0; i < 6; i++) port_counters[port][i] = 32'h3300_0000 + 32'(port << 8) + 32'(i);
+      for (int i = 0; i < 7; i++) port_counters[port][i] = 32'h3300_0000 + 32'(port << 8) + 32'(i);
       port_next_seq[port] = 64'h4400_0000_0000_0000 + 64'(port);
       port_status[port] = 5'(port + 3);
     end
@@ -286,6 +302,112 @@ module tb_host;
     instr = lk_rsp_instr;
   endtask
 
+  // TYPE TABLE
+  // The bench keeps every entry, the copy it has applied to each port and the enables that
+  // each TYPE_PORTS write must put on the lookup's port.
+  typedef logic [1:0][7:0] type_entry_t;
+
+  type_entry_t type_expected [256];
+  logic [7:0]  applied_copy = '0;                // PORT_CONTROL bit 1 as last applied
+  logic [7:0]  shadow_copy = '0;                 // PORT_CONTROL bit 1 as written
+  logic [7:0]  shadow_enable = 8'h20;            // PORT_CONTROL bit 0, port 5 set by the port test
+  int          type_writes_checked = 0, type_refusals = 0;
+
+  typedef struct packed {
+    logic [7:0]  index;
+    logic [7:0]  pass;
+    type_entry_t enable;
+  } type_strobe_t;
+
+  type_strobe_t type_strobes [$];
+
+  always @(posedge clk)
+    if (types_write) type_strobes.push_back('{index: types_index, pass: types_pass, enable: types_enable});
+
+  function automatic type_entry_t expected_enable(input logic [7:0] select);
+    type_entry_t enable;
+    for (int n = 0; n < 8; n++)
+      for (int c = 0; c < 2; c++)
+        enable[c][n] = select[n] && applied_copy[n] != 1'(c) && applied_copy[n] == port_mask_copy[n];
+    return enable;
+  endfunction
+
+  function automatic logic [31:0] type_word(input int t);
+    return {8'h0, port_mask_copy, type_expected[t][1], type_expected[t][0]};
+  endfunction
+
+  // one TYPE_PORTS write, its strobe, its entry and HOST_ERROR bit 3 checked
+  task automatic type_ports_write(input int t, input logic [7:0] select, input logic [7:0] pass);
+    type_entry_t  enable;
+    type_strobe_t strobe;
+    logic [7:0]   refused;
+    logic [31:0]  error;
+    enable  = expected_enable(select);
+    refused = select & (applied_copy ^ port_mask_copy);
+    type_strobes.delete();
+    write_word(24'h000C00 + 24'(4 * t), {16'h0, select, pass});
+    #400;
+    if (type_strobes.size() > 1 || (type_strobes.size() == 0 && enable != '0)) begin
+      errors++;
+      $display("ERROR TYPE_PORTS[%0d] write gave %0d strobes (t=%0t)", t, type_strobes.size(), $time);
+    end else if (type_strobes.size() == 1) begin
+      strobe = type_strobes[0];
+      expect_equal($sformatf("TYPE_PORTS[%0d] strobe index", t), 32'(strobe.index), 32'(t));
+      expect_equal($sformatf("TYPE_PORTS[%0d] enables", t), 32'(strobe.enable), 32'(enable));
+      expect_equal($sformatf("TYPE_PORTS[%0d] enabled pass bits", t),
+                   32'({strobe.pass & enable[1], strobe.pass & enable[0]}), 32'({pass & enable[1], pass & enable[0]}));
+    end
+    for (int c = 0; c < 2; c++)
+      type_expected[t][c] = (type_expected[t][c] & ~enable[c]) | (pass & enable[c]);
+    read_word(24'h00000C, error);
+    expect_equal($sformatf("HOST_ERROR after TYPE_PORTS[%0d] with select %h", t, select), error,
+                 {28'h0, refused != 0, 3'b000});
+    if (refused != 0) begin
+      type_refusals++;
+      write_word(24'h00000C, 32'h8);
+      check_word("HOST_ERROR bit 3 cleared", 24'h00000C, 32'h0);
+    end
+    check_word($sformatf("TYPE_PORTS[%0d]", t), 24'h000C00 + 24'(4 * t), type_word(t));
+    type_writes_checked++;
+  endtask
+
+  task automatic check_type_table(input string what);
+    logic [31:0] words [$];
+    qspi_read(24'h000C00, 256, words);
+    for (int t = 0; t < 256; t++) expect_equal($sformatf("%s, TYPE_PORTS[%0d]", what, t), words[t], type_word(t));
+  endtask
+
+  // PORT_CONTROL of port n with its enable set, then APPLY of that port alone
+  task automatic apply_mask_copy(input int n, input logic copy);
+    write_word(24'h001000 + 24'(256 * n), {30'h0, copy, 1'b1});
+    shadow_copy[n] = copy;
+    shadow_enable[n] = 1'b1;
+    check_word($sformatf("PORT_CONTROL %0d", n), 24'h001000 + 24'(256 * n), {30'h0, copy, 1'b1});
+    expect_equal($sformatf("port %0d mask copy before APPLY", n), 32'(port_cfg[n].mask_copy), 32'(applied_copy[n]));
+    write_word(24'h000018, 32'(1 << n));
+    #200;
+    applied_copy[n] = copy;
+    expect_equal($sformatf("port %0d mask copy after APPLY", n), 32'(port_cfg[n].mask_copy), 32'(copy));
+  endtask
+
+  task automatic check_applied_copies(input string what);
+    for (int n = 0; n < 8; n++)
+      expect_equal($sformatf("%s, port %0d mask copy", what, n), 32'(port_cfg[n].mask_copy), 32'(applied_copy[n]));
+  endtask
+
+  task automatic lookup_selected(input logic [63:0] symbol, input logic [7:0] type_value,
+                                 input logic [7:0] bitmap);
+    @(negedge clk);
+    lk_req_valid  = 1'b1;
+    lk_req_symbol = symbol;
+    lk_req_type   = type_value;
+    @(negedge clk);
+    lk_req_valid = 1'b0;
+    while (!lk_rsp_valid) @(negedge clk);
+    expect_equal($sformatf("selected vectors of type %0d", type_value), 32'(lk_rsp_selected),
+                 32'({bitmap & type_expected[type_value][1], bitmap & type_expected[type_value][0]}));
+  endtask
+
   function automatic logic [9:0] hash0(input logic [63:0] symbol);
     logic [31:0] crc;
     crc = '1;
@@ -325,7 +447,7 @@ module tb_host;
 
     // access in the first cycle after the resets end
     check_word("ID", 24'h000000, 32'h4D44_4631);
-    check_word("VERSION", 24'h000004, 32'h0001_0000);
+    check_word("VERSION", 24'h000004, 32'h0001_0001);
     check_word("UNIT_UDP reset", 24'h00002C, 32'h0040_0000);
     check_word("GAP_TIMEOUT reset", 24'h000040, 32'(GAP_TIMEOUT_CAP));
     check_word("RESYNC_TIMEOUT reset", 24'h000044, 32'd100000);
@@ -397,8 +519,9 @@ module tb_host;
     expect_equal("APPLY pulses", 32'(applies), 32'd1);
     expect_equal("ports reached by the global APPLY", 32'(applied_ports), 32'hFF);
     expect_equal("restart with its APPLY pulse", 32'(restart_alone), 32'd0);
-    qspi_read(24'h001540, 9, got);
+    qspi_read(24'h001540, 10, got);
     for (int i = 0; i < 6; i++) expect_equal("port counter", got[i], port_counters[5][i]);
+    expect_equal("TYPE_FILTERED", got[9], port_counters[5][6]);
     expect_equal("NEXT_SEQ_HI", got[6], port_next_seq[5][63:32]);
     expect_equal("NEXT_SEQ_LO", got[7], port_next_seq[5][31:0]);
     expect_equal("PORT_STATUS", got[8], 32'(port_status[5]));
@@ -527,9 +650,114 @@ module tb_host;
     end_transfer();
     // either outcome is legal here, but a lost read must be reported
     if (data == HOST_READ_NOT_READY) check_word("lost read reported", 24'h00000C, 32'h2);
-    else expect_equal("read in first cycles after core reset", data, 32'h0001_0000);
+    else expect_equal("read in first cycles after core reset", data, 32'h0001_0001);
     write_word(24'h00000C, 32'h3);
-    check_word("access after core reset", 24'h000004, 32'h0001_0000);
+    check_word("access after core reset", 24'h000004, 32'h0001_0001);
+
+    // MESSAGE-TYPE MASK
+    // configuration content, every address of the region in one burst
+    foreach (type_expected[t]) type_expected[t] = '1;
+    check_applied_copies("after configuration");
+    check_type_table("configuration");
+
+    // every port on copy 0: a write of every type reaches copy 1 only
+    words = {};
+    for (int t = 0; t < 256; t++) begin
+      words.push_back({16'h0, 8'hFF, 8'(t * 37 + 5)});
+      type_expected[t][1] = 8'(t * 37 + 5);
+    end
+    type_strobes.delete();
+    qspi_write(24'h000C00, words);
+    #400;
+    expect_equal("strobes of a 256-word TYPE_PORTS burst", 32'(type_strobes.size()), 32'd256);
+    foreach (type_strobes[i])
+      expect_equal("burst strobe", 32'(type_strobes[i]), 32'({8'(i), 8'(i * 37 + 5), 8'hFF, 8'h00}));
+    check_type_table("after a burst into copy 1");
+    check_word("HOST_ERROR after the burst", 24'h00000C, 32'h0);
+
+    // words just outside the region do not touch the table
+    type_strobes.delete();
+    write_word(24'h000BFC, 32'h0000_FF00);
+    write_word(24'h001000, 32'h0000_FF00);
+    #400;
+    expect_equal("strobes outside the region", 32'(type_strobes.size()), 32'd0);
+    check_word("TYPE_PORTS[0] after a write below the region", 24'h000C00, type_word(0));
+    check_word("TYPE_PORTS[255] after a write above the region", 24'h000FFC, type_word(255));
+    write_word(24'h001000, 32'h0);
+
+    // PORT_CONTROL bit 1 takes effect only through APPLY, and the other ports keep theirs
+    write_word(24'h001200, 32'h3);
+    check_word("PORT_CONTROL 2 shadow", 24'h001200, 32'h3);
+    #200;
+    expect_equal("port 2 mask copy before APPLY", 32'(port_cfg[2].mask_copy), 32'd0);
+    write_word(24'h000018, 32'h0000_0004);
+    #200;
+    applied_copy[2] = 1'b1;
+    shadow_copy[2] = 1'b1;
+    shadow_enable[2] = 1'b1;
+    check_applied_copies("after APPLY of port 2");
+
+    // port 2 has not reached its boundary: its bits are refused, port 5's are written
+    type_ports_write(9, 8'h24, 8'h00);
+    type_ports_write(10, 8'h20, 8'h20);
+    type_ports_write(11, 8'h04, 8'h04);
+    type_ports_write(12, 8'h00, 8'hFF);
+    lookup_selected("AAPL    ", 8'd9, 8'h42);
+
+    // port 2 reaches its boundary: copy 0 is now its inactive copy
+    port_mask_copy[2] = 1'b1;
+    type_ports_write(9, 8'h24, 8'h00);
+    type_ports_write(13, 8'hFF, 8'h5A);
+    lookup_selected("AAPL    ", 8'd9, 8'h42);
+    lookup_selected("AAPL    ", 8'd13, 8'h42);
+
+    // random copies, boundaries reached or not, and random writes
+    for (int round = 0; round < 12; round++) begin
+      for (int n = 0; n < 8; n++)
+        if ($urandom_range(2) == 0) begin
+          apply_mask_copy(n, 1'($urandom));
+          if ($urandom_range(3) != 0) port_mask_copy[n] = applied_copy[n];
+        end else if ($urandom_range(3) == 0) port_mask_copy[n] = applied_copy[n];
+      for (int i = 0; i < 10; i++) type_ports_write($urandom_range(255), 8'($urandom), 8'($urandom));
+    end
+    lookup_selected("AAPL    ", 8'd13, 8'h42);
+    check_type_table("after random writes");
+
+    // TYPE_FILTERED of every port
+    for (int n = 0; n < 8; n++)
+      check_word($sformatf("TYPE_FILTERED %0d", n), 24'h001064 + 24'(256 * n), port_counters[n][6]);
+
+    // a TYPE_PORTS write cut by a core reset leaves the entry whole, old or new
+    for (int n = 0; n < 8; n++) port_mask_copy[n] = applied_copy[n];
+    begin
+      type_entry_t old_entry, after, enable;
+      logic [7:0]  pass, select;
+      logic [31:0] word;
+      select = 8'hFF;
+      pass   = 8'($urandom);
+      enable = expected_enable(select);
+      old_entry = type_expected[77];
+      for (int c = 0; c < 2; c++) after[c] = (old_entry[c] & ~enable[c]) | (pass & enable[c]);
+      word = {16'h0, select, pass};
+      header(QSPI_CMD_WRITE, 24'h000C00 + 24'(4 * 77));
+      for (int i = 7; i >= 0; i--) clock_nibble_out(word[4*i +: 4]);
+      rst = 1'b1;
+      end_transfer();
+      repeat (10) @(posedge clk);
+      rst = 1'b0;
+      read_word(24'h000C00 + 24'(4 * 77), data);
+      if (data == {8'h0, port_mask_copy, after[1], after[0]}) type_expected[77] = after;
+      else expect_equal("TYPE_PORTS write cut by a core reset", data, type_word(77));
+      $display("TYPE_PORTS write cut by a core reset: the entry reads %s", type_expected[77] == after ? "new" : "old");
+      read_word(24'h00000C, data);
+      expect_equal("HOST_ERROR after a TYPE_PORTS write cut by a core reset", data & 32'h8, 32'h0);
+      write_word(24'h00000C, 32'hF);
+    end
+    check_type_table("after a core reset");
+    check_applied_copies("after a core reset");
+    for (int n = 0; n < 8; n++)
+      check_word($sformatf("PORT_CONTROL %0d after a core reset", n), 24'h001000 + 24'(256 * n),
+                 {30'h0, shadow_copy[n], shadow_enable[n]});
 
     // system reset in mid-transfer, then the first transfer after it
     header(QSPI_CMD_WRITE, 24'h000014);
@@ -547,6 +775,14 @@ module tb_host;
     check_word("FEED_RX_DELAY after system reset", 24'h000048, 32'h0000_2D2D);
     write_word(24'h000014, 32'h2A);
     check_word("write after system reset", 24'h000014, 32'h2A);
+
+    // the system reset returns every mask copy bit to 0 and keeps the table
+    applied_copy = '0;
+    for (int n = 0; n < 8; n++) check_word($sformatf("PORT_CONTROL %0d after system reset", n),
+                                           24'h001000 + 24'(256 * n), 32'h0);
+    check_applied_copies("after system reset");
+    check_type_table("after system reset");
+    $display("%0d TYPE_PORTS writes checked, %0d of them refused for a port", type_writes_checked, type_refusals);
 
     // back-to-back bursts of writes and reads at 25 MHz with no idle time
     for (int n = 0; n < 20; n++) begin
