@@ -15,6 +15,7 @@ module tb_repack;
   // DUT
   bcast_t           bcast;
   logic             bitmap_bit;
+  logic [1:0]       selected_bits;
   global_cfg_t      global_cfg;
   port_cfg_t        cfg;
   logic             seq_restart;
@@ -23,9 +24,11 @@ module tb_repack;
   logic [7:0]       tx_data;
   logic             tx_en;
   logic             tx_er;
-  logic [5:0][31:0] counters;
+  logic [6:0][31:0] counters;
   logic [63:0]      next_seq;
   logic             tx_in_reset;
+  logic             mask_copy;
+  logic             apply_busy;
 
   mdf_repack dut (.*);
 
@@ -67,6 +70,10 @@ module tb_repack;
   longint cycle;
   longint applies_waiting [$];                    // cycles of APPLYs that no build has taken yet
   longint applies_taken [$];                      // cycles of APPLYs that the running build took
+  bit     copies_waiting [$];                     // mask copy of each APPLY, beside its cycle
+  bit     copies_taken [$];
+  bit     boundary_copy;                          // copy of the last APPLY at its boundary
+  int     copy_switches;
   longint worst_boundary;
   int     boundaries;
   int     applies_timed;
@@ -85,29 +92,89 @@ module tb_repack;
         applies_timed  += applies_taken.size();
         if (applies_taken.size() > 1) applies_shared += applies_taken.size();
         boundaries++;
+        if (copies_taken.size() != 0) begin
+          if (copies_taken[$] != boundary_copy) copy_switches++;
+          boundary_copy = copies_taken[$];
+        end
+        boundary_cycles.push_back(cycle);
+        boundary_copies.push_back(boundary_copy);
         applies_taken.delete();
+        copies_taken.delete();
       end
       if (dut.build_start)
         while (applies_waiting.size() != 0 && applies_waiting[0] < cycle) begin
           if (cycle - applies_waiting[0] > 2) applies_waited++;
           applies_taken.push_back(applies_waiting.pop_front());
+          copies_taken.push_back(copies_waiting.pop_front());
         end
-      if (apply) applies_waiting.push_back(cycle);
+      if (apply) begin
+        applies_waiting.push_back(cycle);
+        copies_waiting.push_back(cfg.mask_copy);
+      end
 
       // an APPLY past its bound with no boundary fails at once, so the bench never waits on it
       if (applies_waiting.size() != 0 && cycle - applies_waiting[0] > APPLY_BOUND) begin
         fail($sformatf("APPLY of cycle %0d not taken by a build after %0d cycles", applies_waiting[0], APPLY_BOUND));
         void'(applies_waiting.pop_front());
+        void'(copies_waiting.pop_front());
       end
       if (applies_taken.size() != 0 && cycle - applies_taken[0] > APPLY_BOUND) begin
         fail($sformatf("APPLY of cycle %0d without a boundary after %0d cycles", applies_taken[0], APPLY_BOUND));
         void'(applies_taken.pop_front());
+        void'(copies_taken.pop_front());
       end
     end
   end
 
+  // MASK COPY OUTPUT
+  // The reported copy changes only within COPY_WINDOW cycles of an APPLY boundary, and then to
+  // the copy of the last APPLY that the boundary took. Each cycle is judged COPY_WINDOW cycles
+  // later, once a boundary just after it has been seen. A core reset reloads the applied copy.
+  localparam int COPY_WINDOW = 2;
+  localparam int RESET_SETTLE = 6;
+
+  longint boundary_cycles [$];
+  bit     boundary_copies [$];
+  bit     copy_line [$];                          // mask_copy of the last cycles, newest last
+  bit     reset_copy;
+  longint judge_from;
+
+  function automatic bit copy_at(input longint at);
+    bit copy = reset_copy;
+    foreach (boundary_cycles[i]) if (boundary_cycles[i] <= at) copy = boundary_copies[i];
+    return copy;
+  endfunction
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      boundary_cycles.delete();
+      boundary_copies.delete();
+      copy_line.delete();
+      reset_copy = cfg.mask_copy;
+      boundary_copy = cfg.mask_copy;
+      judge_from = cycle + RESET_SETTLE;
+    end else begin
+      copy_line.push_back(mask_copy);
+      if (copy_line.size() > COPY_WINDOW + 1) void'(copy_line.pop_front());
+      if (cycle - COPY_WINDOW >= judge_from && copy_line.size() == COPY_WINDOW + 1) begin
+        longint at;
+        bit     early, late;
+        at    = cycle - COPY_WINDOW;
+        early = copy_at(at - COPY_WINDOW);
+        late  = copy_at(cycle);
+        if (copy_line[0] !== early && copy_line[0] !== late)
+          fail($sformatf("mask_copy read %b at cycle %0d, the copy of the boundaries near it is %b", copy_line[0],
+                         at, late));
+      end
+      if (boundary_cycles.size() > 8) begin
+        reset_copy = boundary_copies.pop_front();
+        void'(boundary_cycles.pop_front());
+      end
+    end
+
   initial begin
     cycle          = 0;
+    copy_switches  = 0;
     worst_boundary = 0;
     boundaries     = 0;
     applies_timed  = 0;
@@ -121,6 +188,8 @@ module tb_repack;
   int          errors;
   longint      tb_seq;                            // last number handed out
   int          selected;                          // messages for this port
+  int          filtered;                          // messages the port's mask removes
+  int          filter_percent;                    // of the messages whose bitmap selects the port
   bytes_t      sent [longint];
   realtime     sop_time [longint];                // first beat enters the input register
   realtime     eop_time [longint];
@@ -141,6 +210,19 @@ module tb_repack;
   int          odd_full_frames;                   // full frames completed at an odd offset
   int          copy_gap;                          // idle cycles between beats, planted fault only
   bit          bad_sum;                           // wrong sum on the next message, planted fault only
+
+  // FLIP MODE
+  // Messages carry an id in bytes 4 to 7 and the pass bits of both copies, and the frames
+  // received are listed for the analysis of a mask flip under traffic.
+  typedef struct {
+    int     id;
+    longint seq;
+    int     settings;
+  } flip_seen_t;
+
+  bit         flip_mode;
+  bit         flip_copy_at_sop [$];               // mask_copy as each first beat enters the port
+  flip_seen_t flip_seen [$];
 
   task automatic fail(input string text);
     errors++;
@@ -183,9 +265,11 @@ module tb_repack;
   // Beats are queued and driven on the falling edge, so messages sent without an idle call
   // between them follow each other with no gap.
   typedef struct {
-    bcast_t word;
-    bit     chosen;
-    longint seq;
+    bcast_t     word;
+    bit         chosen;                           // bitmap bit
+    logic [1:0] selected;
+    bit         counted;                          // for the port, with a number
+    longint     seq;
   } queued_beat_t;
 
   queued_beat_t beats [$];
@@ -212,24 +296,42 @@ module tb_repack;
     end else begin
       automatic queued_beat_t next = beats.pop_front();
       if (held_released != 0) held_released--;
-      bcast      <= next.word;
-      bitmap_bit <= next.chosen;
-      if (next.word.valid && next.chosen && next.word.sop) sop_time[next.seq] = $realtime + 5.0;
-      if (next.word.valid && next.chosen && next.word.eop) eop_time[next.seq] = $realtime + 5.0;
+      bcast         <= next.word;
+      bitmap_bit    <= next.chosen;
+      selected_bits <= next.selected;
+      if (next.word.valid && next.counted && next.word.sop) sop_time[next.seq] = $realtime + 5.0;
+      if (next.word.valid && next.counted && next.word.eop) eop_time[next.seq] = $realtime + 5.0;
+      if (next.word.valid && next.word.sop && flip_mode) flip_copy_at_sop.push_back(mask_copy);
     end
   end
 
-  task automatic send(input int length, input bit chosen);
+  // The pass bits of the message's type in each copy go on the bus as the selected bits. By
+  // default the copy in use passes the type, unless filter_percent removes it, and the other
+  // copy's bit is random. In flip mode the caller gives the pass bits, and no number is kept.
+  task automatic send(input int length, input bit chosen, input int pass_given = -1, input int id = 0);
     bytes_t       message;
     logic [15:0]  csum;
     queued_beat_t beat;
+    logic [1:0]   pass;
+    bit           counted;
     int           words = (length + 3) / 4;
     message.push_back(8'(length >> 8));
     message.push_back(8'(length));
     for (int i = 2; i < length; i++) message.push_back(8'($urandom));
     csum = fold(add16(message, 0, length)) ^ (bad_sum ? 16'h0100 : 16'h0000);
     bad_sum = 1'b0;
-    if (chosen) begin
+    if (flip_mode) begin
+      for (int i = 0; i < 4; i++) message[4 + i] = 8'(id >> (24 - 8*i));
+      csum = fold(add16(message, 0, length));
+      pass = 2'(pass_given);
+      counted = 1'b0;
+    end else begin
+      pass[cfg.mask_copy]  = int'($urandom_range(99)) >= filter_percent;
+      pass[!cfg.mask_copy] = 1'($urandom);
+      counted = chosen && pass[cfg.mask_copy];
+      if (chosen && !counted) filtered++;
+    end
+    if (counted) begin
       tb_seq++;
       selected++;
       sent[tb_seq] = message;
@@ -237,7 +339,7 @@ module tb_repack;
 
     for (int word = 0; word < words; word++) begin
       if (word != 0 && copy_gap != 0) begin
-        beat = '{word: '0, chosen: chosen, seq: tb_seq};
+        beat = '{word: '0, chosen: chosen, selected: chosen ? pass : 2'b00, counted: counted, seq: tb_seq};
         repeat (copy_gap) beats.push_back(beat);
       end
       beat.word        = '0;
@@ -250,8 +352,10 @@ module tb_repack;
       beat.word.csum   = (word == 0) ? csum : 16'($urandom);
       for (int i = 0; i < 4; i++)
         beat.word.data[31 - 8*i -: 8] = (4*word + i < length) ? message[4*word + i] : 8'hEE;
-      beat.chosen = chosen;
-      beat.seq    = tb_seq;
+      beat.chosen   = chosen;
+      beat.selected = chosen ? pass : 2'b00;
+      beat.counted  = counted;
+      beat.seq      = tb_seq;
       if (send_held) held_beats.push_back(beat);
       else           beats.push_back(beat);
     end
@@ -378,6 +482,13 @@ module tb_repack;
       int length = get16(f, offset);
       last_offset = offset - 58;
       if (offset + length > 58 + payload) begin fail("message runs past payload"); return; end
+      if (flip_mode) begin
+        flip_seen.push_back('{id: {f[offset+4], f[offset+5], f[offset+6], f[offset+7]}, seq: seq,
+                              settings: settings_seen});
+        messages_seen++;
+        offset += length;
+        continue;
+      end
       if (seq <= last_seq_seen) fail($sformatf("sequence %0d after %0d", seq, last_seq_seen));
       last_seq_seen = seq;
       if (!sent.exists(seq)) fail($sformatf("sequence %0d never sent", seq));
@@ -415,9 +526,10 @@ module tb_repack;
 
   // COUNTER CHECK
   int               base_selected;
+  int               base_filtered;
   int               base_frames_seen;
   int               base_messages_seen;
-  logic [5:0][31:0] base;
+  logic [6:0][31:0] base;
 
   // wait until the open frame has been flushed and every queued frame sent
   task automatic drain();
@@ -432,6 +544,7 @@ module tb_repack;
 
   task automatic begin_scenario();
     base_selected      = selected;
+    base_filtered      = filtered;
     base_frames_seen   = frames_seen;
     base_messages_seen = messages_seen;
     base               = counters;
@@ -439,10 +552,10 @@ module tb_repack;
   endtask
 
   task automatic check_counters(input string name, input int tx_losses_allowed);
-    logic [5:0][31:0] delta;
+    logic [6:0][31:0] delta;
     int seen_frames, seen_messages, dropped;
     drain();
-    for (int i = 0; i < 6; i++) delta[i] = counters[i] - base[i];
+    for (int i = 0; i < 7; i++) delta[i] = counters[i] - base[i];
     seen_frames   = frames_seen - base_frames_seen;
     seen_messages = messages_seen - base_messages_seen;
     dropped       = (selected - base_selected) - seen_messages;
@@ -455,15 +568,19 @@ module tb_repack;
       if (delta[2] != 32'(dropped)) fail($sformatf("%s: DROPS %0d, missing %0d", name, delta[2], dropped));
     end
     if (delta[2] != delta[3] + delta[4] + delta[5]) fail($sformatf("%s: drop causes do not add up", name));
+    if (delta[6] != 32'(filtered - base_filtered))
+      fail($sformatf("%s: TYPE_FILTERED %0d, expected %0d", name, delta[6], filtered - base_filtered));
     if (next_seq != 64'(tb_seq + 1)) fail($sformatf("%s: next_seq %0d, expected %0d", name, next_seq, tb_seq + 1));
-    $display("%-26s frames %5d  messages %6d  drops %5d (ring %0d, slot %0d, down %0d)",
-             name, delta[0], delta[1], delta[2], delta[3], delta[4], delta[5]);
+    $display("%-26s frames %5d  messages %6d  drops %5d (ring %0d, slot %0d, down %0d)  filtered %4d on copy %0d",
+             name, delta[0], delta[1], delta[2], delta[3], delta[4], delta[5], delta[6], cfg.mask_copy);
   endtask
 
   task automatic core_reset();
     idle(2000);
+    if (counters[6] == 0) fail("nothing counted in TYPE_FILTERED before the core reset");
     rst <= 1'b1;
     idle(4);
+    if (counters[6] != 0) fail("TYPE_FILTERED not cleared by the core reset");
     rst <= 1'b0;
     tb_seq = 0;
     last_seq_seen = 0;
@@ -581,7 +698,7 @@ module tb_repack;
   task automatic tx_reset_alone(input int tx_cycles);
     string            name = $sformatf("TX reset alone, %0d cycles", tx_cycles);
     realtime          asserted, released, first_start, cut_at;
-    logic [5:0][31:0] delta;
+    logic [6:0][31:0] delta;
     longint           held_seq;
     int               queued, open_messages, on_wire, in_window, delivered_in_window, missing_after;
     int               lost_frames, lost_messages, missing;
@@ -648,7 +765,7 @@ module tb_repack;
     if (sent.exists(held_seq)) fail($sformatf("%s: the message taken in the first cycle was not sent", name));
 
     // every number once: sent, lost in a queued frame or counted as a drop
-    for (int i = 0; i < 6; i++) delta[i] = counters[i] - base[i];
+    for (int i = 0; i < 7; i++) delta[i] = counters[i] - base[i];
     lost_frames   = int'(delta[0]) - (frames_seen - base_frames_seen);
     lost_messages = int'(delta[1]) - (messages_seen - base_messages_seen);
     missing = 0;
@@ -722,6 +839,127 @@ module tb_repack;
     samples_128        = 0;
   endtask
 
+  // MASK FLIP UNDER TRAFFIC
+  // A stream of messages runs through an APPLY that flips the mask copy and changes the
+  // session, with or without a restart. Some types pass only copy 0, some only copy 1, some
+  // both and some neither, so the ids received show which copy decided each message. There
+  // must be one message from which on every decision uses the new copy, the new settings and,
+  // after a restart, numbers from 1. Boundaries that fall between messages of the same
+  // outcome give a range of such messages, and each check holds for the whole range.
+  int flip_rounds, flip_rounds_inside;
+
+  task automatic mask_flip_round(input bit restart);
+    int               count;
+    int               flip_at;
+    logic [1:0]       pass [$];
+    bit               old_copy;
+    longint           old_next;
+    int               old_settings, new_settings;
+    logic [6:0][31:0] start_counters, delta;
+    int               start_frames;
+    int               first_boundary, last_boundary, before_boundary, want_filtered;
+    longint           want_next;
+
+    drain();
+    count          = 40 + $urandom_range(40);
+    flip_at        = 40 + $urandom_range(900);
+    old_copy       = cfg.mask_copy;
+    old_next       = next_seq;
+    old_settings   = history_cfg.size() - 1;
+    start_counters = counters;
+    start_frames   = frames_seen;
+    flip_seen.delete();
+    flip_copy_at_sop.delete();
+    flip_mode      = 1'b1;
+    stall_on_apply = 1'b0;
+    fork
+      for (int i = 0; i < count; i++) begin
+        pass.push_back(2'($urandom));
+        send(24 + $urandom_range(104), 1'b1, int'(pass[i]), i);
+        idle($urandom_range(20));
+      end
+      begin
+        repeat (flip_at) @(posedge clk);
+        cfg.mask_copy = !old_copy;
+        cfg.session   = cfg.session + 1;
+        apply_settings();
+        if (restart) begin
+          seq_restart <= 1'b1;
+          @(posedge clk) seq_restart <= 1'b0;
+        end
+      end
+    join
+    drain();
+    while (applies_waiting.size() != 0 || applies_taken.size() != 0) @(posedge clk);
+    drain();
+    flip_mode      = 1'b0;
+    stall_on_apply = 1'b1;
+    new_settings   = history_cfg.size() - 1;
+
+    // every boundary message that explains the ids, numbers and settings received
+    first_boundary = -1;
+    last_boundary  = -1;
+    for (int b = 0; b <= count; b++) begin
+      bit ok = 1'b1;
+      int r = 0, k = 0;
+      for (int i = 0; i < count && ok; i++) begin
+        bit copy = i < b ? old_copy : !old_copy;
+        if (pass[i][copy]) begin
+          longint want_seq = (i < b || !restart) ? old_next + r : 1 + r - k;
+          if (r >= flip_seen.size() || flip_seen[r].id != i || flip_seen[r].seq != want_seq ||
+              flip_seen[r].settings != (i < b ? old_settings : new_settings))
+            ok = 1'b0;
+          r++;
+          if (i < b) k++;
+        end
+      end
+      if (ok && r == flip_seen.size()) begin
+        if (first_boundary < 0) first_boundary = b;
+        last_boundary = b;
+      end
+    end
+
+    flip_rounds++;
+    if (first_boundary < 0) begin
+      fail($sformatf("mask flip%s: no boundary message explains the %0d messages received",
+                     restart ? " with restart" : "", flip_seen.size()));
+      foreach (flip_seen[r])
+        if (r < 12) $display("  received id %0d seq %0d settings %0d", flip_seen[r].id, flip_seen[r].seq,
+                             flip_seen[r].settings);
+    end else begin
+      if (first_boundary > 0 && last_boundary < count) flip_rounds_inside++;
+
+      // the reported copy is never ahead of the decisions, and not far behind them
+      foreach (flip_copy_at_sop[i]) begin
+        if (i < first_boundary && flip_copy_at_sop[i] != old_copy)
+          fail($sformatf("mask_copy showed the new copy at message %0d, decided with the old one", i));
+        if (i >= last_boundary + 2 && flip_copy_at_sop[i] != !old_copy)
+          fail($sformatf("mask_copy still showed the old copy at message %0d, boundary at %0d", i, last_boundary));
+      end
+
+      // counters, with the first explanation, which gives the same counts as any other
+      want_filtered = 0;
+      before_boundary = 0;
+      for (int i = 0; i < count; i++) begin
+        bit copy = i < first_boundary ? old_copy : !old_copy;
+        if (!pass[i][copy]) want_filtered++;
+        else if (i < first_boundary) before_boundary++;
+      end
+      for (int i = 0; i < 7; i++) delta[i] = counters[i] - start_counters[i];
+      want_next = (restart && flip_seen.size() > before_boundary) ? 64'(flip_seen.size() - before_boundary + 1)
+                                                                   : old_next + flip_seen.size();
+      if (delta[0] != 32'(frames_seen - start_frames)) fail("mask flip: FRAMES");
+      if (delta[1] != 32'(flip_seen.size())) fail("mask flip: MESSAGES");
+      if (delta[2] != 0) fail($sformatf("mask flip: %0d drops", delta[2]));
+      if (delta[6] != 32'(want_filtered))
+        fail($sformatf("mask flip: TYPE_FILTERED %0d, expected %0d", delta[6], want_filtered));
+      if (next_seq != want_next) fail($sformatf("mask flip: next_seq %0d, expected %0d", next_seq, want_next));
+    end
+
+    tb_seq        = next_seq - 1;
+    last_seq_seen = tb_seq;
+  endtask
+
   // PLANTED EARLY READ
   // Beats of a completing message arrive with gaps, so its frame starts before the copy can
   // keep ahead of the transmit side, and the ring check must fail.
@@ -740,11 +978,14 @@ module tb_repack;
   initial begin
     bcast       = '0;
     bitmap_bit  = 1'b0;
+    selected_bits = 2'b00;
+    filter_percent = 0;
+    flip_mode   = 1'b0;
     seq_restart = 1'b0;
     link_up     = 1'b1;
     global_cfg  = '{unit_mac: 48'h02_00_5E_10_20_30, unit_ip: 32'h0A01_0203, unit_udp_port: 16'd30001,
                     ttl: 8'd64, group_a: '0, group_b: '0, feed_port_a: '0, feed_port_b: '0};
-    cfg         = '{enable: 1'b1, dst_mac: 48'h00_1B_21_AA_BB_CC, dst_ip: 32'hC0A8_0105,
+    cfg         = '{enable: 1'b1, mask_copy: 1'b0, dst_mac: 48'h00_1B_21_AA_BB_CC, dst_ip: 32'hC0A8_0105,
                     dst_port: 16'd40000, session: 32'h0000_0007, max_payload: 11'd1456,
                     max_messages: 8'd0, flush_timeout: 24'd1000};
     apply_settings();
@@ -770,11 +1011,13 @@ module tb_repack;
     end
 
     begin_scenario();
-    // light load, mixed lengths, nothing may drop
+    // light load, mixed lengths, nothing may drop, a fifth of the port's types removed
+    filter_percent = 20;
     traffic(400, 24, 128, 40, 70);
     check_counters("light load", 0);
     if (counters[2] != base[2]) fail("drops at light load");
 
+    filter_percent = 0;
     begin_scenario();
     // one message per frame at a moderate rate, latency measured
     cfg.max_messages = 8'd1;
@@ -792,8 +1035,10 @@ module tb_repack;
     begin_scenario();
     // full frames back to back: the ring runs out
     cfg.max_messages = 8'd0;
+    filter_percent = 10;
     traffic(3000, 24, 128, 0, 100);
     check_counters("full rate", 0);
+    filter_percent = 0;
     if (counters[3] == base[3]) fail("no ring drops above line rate");
 
     begin_scenario();
@@ -876,8 +1121,9 @@ module tb_repack;
     cfg.flush_timeout = 24'd50;
 
     begin_scenario();
-    // link down in mid-frame, port disabled
+    // link down in mid-frame, port disabled: removed messages are no drops
     cfg.flush_timeout = 24'd1000;
+    filter_percent = 30;
     fork
       traffic(600, 24, 128, 10, 90);
       begin
@@ -889,6 +1135,7 @@ module tb_repack;
     join
     check_counters("link down, disabled", 0);
     if (counters[5] == base[5]) fail("no drops while down");
+    filter_percent = 0;
 
     begin_scenario();
     // settings change between frames
@@ -900,6 +1147,24 @@ module tb_repack;
     idle(50);
     traffic(200, 24, 128, 20, 90);
     check_counters("new settings", 0);
+
+    begin_scenario();
+    // the port moves to copy 1 between frames
+    idle(2000);
+    cfg.mask_copy = 1'b1;
+    apply_settings();
+    idle(50);
+    filter_percent = 25;
+    traffic(300, 24, 128, 10, 90);
+    check_counters("mask copy 1", 0);
+
+    begin_scenario();
+    // every type removed: no frame, no number
+    filter_percent = 100;
+    traffic(200, 24, 128, 5, 100);
+    check_counters("every type removed", 0);
+    if (counters[0] != base[0] || counters[6] - base[6] != 32'd200) fail("a port that removes every type");
+    filter_percent = 0;
 
     begin_scenario();
     // settings changes under traffic, with frames of both settings queued
@@ -976,23 +1241,39 @@ module tb_repack;
       do @(posedge clk); while (!dut.build_start);
       repeat (gap - 1) @(posedge clk);
       cfg.dst_port = cfg.dst_port + 1;
+      cfg.mask_copy = !cfg.mask_copy;
       apply_settings();
       seq_restart <= 1'b1;
       @(posedge clk) seq_restart <= 1'b0;
       tb_seq = 0;
       last_seq_seen = 0;
+      filter_percent = 30;
       traffic(3, 24, 128, 0, 100);
+      filter_percent = 0;
     end
     check_counters("APPLY during a build", 0);
+
+    // mask flips under traffic, with and without a restart
+    for (int round = 0; round < 24; round++) mask_flip_round(round % 3 != 2);
+    $display("mask flips under traffic      %0d rounds, %0d with the boundary inside the stream",
+             flip_rounds, flip_rounds_inside);
+    if (flip_rounds_inside < 12) fail("too few mask flips fell inside the stream");
 
     tx_reset_alone(1);
     tx_reset_alone(40);
     tx_reset_alone(400);
 
-    // core reset, then traffic from sequence 1
+    // core reset with copy 1 applied, then traffic from sequence 1 on the same copy
+    if (!cfg.mask_copy) begin
+      idle(2000);
+      cfg.mask_copy = 1'b1;
+      apply_settings();
+      idle(300);
+    end
     core_reset();
     begin_scenario();
     lost_allowed = 1'b0;
+    filter_percent = 30;
     traffic(300, 24, 128, 10, 90);
     check_counters("after core reset", 0);
 
@@ -1000,7 +1281,9 @@ module tb_repack;
     $display("cycles with a completed frame waiting for the close pipeline: %0d", waited_closes);
     $display("APPLY boundaries: %0d for %0d APPLYs, %0d waited for a build, %0d shared a boundary, worst %0d cycles",
              boundaries, applies_timed, applies_waited, applies_shared, worst_boundary);
+    $display("mask copy switches at APPLY boundaries: %0d", copy_switches);
     if (boundaries == 0) fail("no APPLY boundary seen");
+    if (copy_switches < 20) fail("too few mask copy switches");
     if (applies_waiting.size() != 0 || applies_taken.size() != 0)
       fail($sformatf("%0d APPLYs never took effect", applies_waiting.size() + applies_taken.size()));
     if (applies_waited == 0) fail("no APPLY arrived during a build");
