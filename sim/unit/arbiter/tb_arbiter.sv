@@ -21,7 +21,7 @@ module tb_arbiter;
   logic                  lk_rsp_hit;
   logic [7:0]            lk_rsp_bitmap;
   logic [7:0]            lk_req_type;
-  logic [1:0][7:0]       lk_rsp_selected;
+  logic [1:0][7:0]       lk_rsp_selected;        // bitmap AND copy c of the type's entry
   logic [12:0]           lk_rsp_instr;
   bcast_t                bcast;
   logic [8:0]            gaplog_rd_addr;
@@ -37,11 +37,22 @@ module tb_arbiter;
 
   // MESSAGE CONTENTS
   // Both copies of (session, seq) carry the same words, so the bus can be checked
-  // without knowing which line was taken.
+  // without knowing which line was taken. The type follows the low byte of the number, which
+  // the symbol also carries, so the lookup model can check the type of each request.
+  function automatic logic [7:0] type_of(input logic [7:0] seq_low);
+    return seq_low * 8'd29 + 8'h5A;
+  endfunction
+
+  // Types whose low three bits are 0 are removed by both copies.
+  function automatic logic [1:0][7:0] type_entry(input logic [7:0] msg_type);
+    if (msg_type[2:0] == 3'd0) return '0;
+    return {msg_type * 8'h6D ^ 8'h1C, msg_type * 8'h3B ^ 8'hA5};
+  endfunction
+
   function automatic logic [31:0] content(input logic [31:0] session, input logic [63:0] seq,
                                           input logic [7:0] length, input int word);
     case (word)
-      0:       return {8'h00, length, 8'h5A, 8'h00};
+      0:       return {8'h00, length, type_of(seq[7:0]), 8'h00};
       1:       return session;
       2:       return seq[63:32];
       3:       return seq[31:0];
@@ -73,7 +84,7 @@ module tb_arbiter;
     e.d.session    = session;
     e.d.seq        = seq;
     e.d.symbol     = {mark, seq[55:0]};
-    e.d.msg_type   = 8'h5A;
+    e.d.msg_type   = type_of(seq[7:0]);
     e.d.length     = length;
     e.d.csum       = 16'(seq) ^ 16'(session) ^ 16'h5A5A;
     e.d.addr       = 9'(write_ptr[line]);
@@ -104,23 +115,35 @@ module tb_arbiter;
   // Symbols starting with 0xEE miss and those starting with 0xEF have an empty bitmap.
   logic [LOOKUP_LATENCY-1:0]       req_pipe;
   logic [LOOKUP_LATENCY-1:0][63:0] sym_pipe;
+  logic [LOOKUP_LATENCY-1:0][7:0]  type_pipe;
   int last_request;
+  int requests_checked;
 
   always_ff @(posedge clk) begin
-    req_pipe <= {req_pipe[LOOKUP_LATENCY-2:0], lk_req_valid && !rst};
-    sym_pipe <= {sym_pipe[LOOKUP_LATENCY-2:0], lk_req_symbol};
+    req_pipe  <= {req_pipe[LOOKUP_LATENCY-2:0], lk_req_valid && !rst};
+    sym_pipe  <= {sym_pipe[LOOKUP_LATENCY-2:0], lk_req_symbol};
+    type_pipe <= {type_pipe[LOOKUP_LATENCY-2:0], lk_req_type};
     if (lk_req_valid) begin
       if (last_request == cycle - 1) requests_back_to_back++;
       last_request <= cycle;
+    end
+    if (lk_req_valid && !rst) begin
+      requests_checked++;
+      if (lk_req_type !== type_of(lk_req_symbol[7:0]))
+        fail($sformatf("lookup request for number %0d with type %h, expected %h", lk_req_symbol[55:0],
+                       lk_req_type, type_of(lk_req_symbol[7:0])));
     end
   end
 
   assign lk_rsp_valid  = req_pipe[LOOKUP_LATENCY-1];
   assign lk_rsp_hit    = sym_pipe[LOOKUP_LATENCY-1][63:56] != 8'hEE;
-  assign lk_rsp_selected = {2{lk_rsp_bitmap}};
   assign lk_rsp_bitmap = sym_pipe[LOOKUP_LATENCY-1][63:56] == 8'hEF ? 8'h00
                                                                     : sym_pipe[LOOKUP_LATENCY-1][7:0] | 8'h01;
   assign lk_rsp_instr  = 13'd0;
+
+  logic [1:0][7:0] rsp_entry;
+  assign rsp_entry       = type_entry(type_pipe[LOOKUP_LATENCY-1]);
+  assign lk_rsp_selected = {lk_rsp_bitmap & rsp_entry[1], lk_rsp_bitmap & rsp_entry[0]};
 
   // BUS CHECKER
   typedef struct {
@@ -137,6 +160,9 @@ module tb_arbiter;
   logic [63:0] message_seq;
   logic [31:0] first_word;
   logic [15:0] sop_csum;
+  logic [7:0]  sop_bitmap, sop_type;
+  logic [1:0][7:0] sop_selected;
+  int          selected_checked, selected_empty;
   int          sop_cycle;
   int          errors;
   int          requests_back_to_back;
@@ -159,6 +185,9 @@ module tb_arbiter;
         first_word     <= bcast.data;
         if (bcast.bitmap == 8'd0) fail("message sent with an empty bitmap");
         sop_csum       <= bcast.csum;
+        sop_bitmap     <= bcast.bitmap;
+        sop_selected   <= bcast.selected;
+        sop_type       <= bcast.msg_type;
       end else if (!in_message)
         fail("beat outside a message");
       if (w == 1) message_session <= bcast.data;
@@ -170,8 +199,21 @@ module tb_arbiter;
         seen_t s;
         if (w != (int'(message_length) + 3) / 4 - 1) fail("eop at the wrong word");
         if (bcast.tail != message_length[1:0]) fail("wrong tail on eop");
-        if (first_word != content(0, 0, message_length, 0)) fail("wrong first word");
+        if (first_word != content(message_session, message_seq, message_length, 0)) fail("wrong first word");
         if (sop_csum != (16'(message_seq) ^ 16'(message_session) ^ 16'h5A5A)) fail("wrong csum on sop");
+        begin
+          logic [7:0]      want_bitmap;
+          logic [1:0][7:0] entry;
+          want_bitmap = message_seq[7:0] | 8'h01;
+          entry = type_entry(type_of(message_seq[7:0]));
+          if (sop_type != type_of(message_seq[7:0])) fail($sformatf("type %h on sop of %0d", sop_type, message_seq));
+          if (sop_bitmap != want_bitmap) fail($sformatf("bitmap %h on sop of %0d", sop_bitmap, message_seq));
+          if (sop_selected != {want_bitmap & entry[1], want_bitmap & entry[0]})
+            fail($sformatf("selected %h on sop of %0d, expected %h", sop_selected, message_seq,
+                           {want_bitmap & entry[1], want_bitmap & entry[0]}));
+          selected_checked++;
+          if (sop_selected == '0) selected_empty++;
+        end
         s.session   = message_session;
         s.seq       = message_seq;
         s.sop_cycle = sop_cycle;
@@ -567,6 +609,12 @@ module tb_arbiter;
     finish();
 
     $display("lookup requests in consecutive cycles: %0d", requests_back_to_back);
+    $display("lookup request types checked: %0d, selected vectors checked: %0d, %0d of them empty",
+             requests_checked, selected_checked, selected_empty);
+    if (requests_checked == 0 || selected_checked == 0 || selected_empty == 0) begin
+      $display("  ERROR the type and selected checks saw too little");
+      failed++;
+    end
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "arbiter unit test failed");
     $finish;

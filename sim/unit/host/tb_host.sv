@@ -68,7 +68,7 @@ module tb_host;
   logic [7:0]             types_index, types_pass;
   logic [1:0][7:0]        types_enable, types_rd_entry;
   logic [7:0]             port_mask_copy = '0;          // copy each port uses, as its repack reports it
-  logic [7:0]             port_apply_busy = '0;
+  logic [7:0]             port_apply_busy = '0;         // ports whose APPLY has not reached its boundary
 
   mdf_host dut (
     .qspi_io_in (qspi_io),
@@ -328,12 +328,17 @@ module tb_host;
     type_entry_t enable;
     for (int n = 0; n < 8; n++)
       for (int c = 0; c < 2; c++)
-        enable[c][n] = select[n] && applied_copy[n] != 1'(c) && applied_copy[n] == port_mask_copy[n];
+        enable[c][n] = select[n] && applied_copy[n] != 1'(c) && applied_copy[n] == port_mask_copy[n] &&
+                       !port_apply_busy[n];
     return enable;
   endfunction
 
+  function automatic logic [7:0] waiting_ports;
+    return (applied_copy ^ port_mask_copy) | port_apply_busy;
+  endfunction
+
   function automatic logic [31:0] type_word(input int t);
-    return {8'h0, port_mask_copy, type_expected[t][1], type_expected[t][0]};
+    return {port_apply_busy, port_mask_copy, type_expected[t][1], type_expected[t][0]};
   endfunction
 
   // one TYPE_PORTS write, its strobe, its entry and HOST_ERROR bit 3 checked
@@ -343,7 +348,7 @@ module tb_host;
     logic [7:0]   refused;
     logic [31:0]  error;
     enable  = expected_enable(select);
-    refused = select & (applied_copy ^ port_mask_copy);
+    refused = select & waiting_ports();
     type_strobes.delete();
     write_word(24'h000C00 + 24'(4 * t), {16'h0, select, pass});
     #400;
@@ -704,20 +709,34 @@ module tb_host;
     type_ports_write(12, 8'h00, 8'hFF);
     lookup_selected("AAPL    ", 8'd9, 8'h42);
 
-    // port 2 reaches its boundary: copy 0 is now its inactive copy
+    // port 2 has switched copies but still reports its APPLY busy
     port_mask_copy[2] = 1'b1;
+    port_apply_busy[2] = 1'b1;
+    type_ports_write(9, 8'h24, 8'h00);
+
+    // port 2 reaches its boundary: copy 0 is now its inactive copy
+    port_apply_busy[2] = 1'b0;
     type_ports_write(9, 8'h24, 8'h00);
     type_ports_write(13, 8'hFF, 8'h5A);
     lookup_selected("AAPL    ", 8'd9, 8'h42);
     lookup_selected("AAPL    ", 8'd13, 8'h42);
 
+    // an APPLY that keeps the copy still holds the port's bits until its boundary
+    port_apply_busy[6] = 1'b1;
+    type_ports_write(14, 8'h41, 8'h41);
+    type_ports_write(14, 8'h01, 8'h01);
+    port_apply_busy[6] = 1'b0;
+    type_ports_write(14, 8'h40, 8'h40);
+
     // random copies, boundaries reached or not, and random writes
     for (int round = 0; round < 12; round++) begin
-      for (int n = 0; n < 8; n++)
+      for (int n = 0; n < 8; n++) begin
         if ($urandom_range(2) == 0) begin
           apply_mask_copy(n, 1'($urandom));
           if ($urandom_range(3) != 0) port_mask_copy[n] = applied_copy[n];
         end else if ($urandom_range(3) == 0) port_mask_copy[n] = applied_copy[n];
+        port_apply_busy[n] = $urandom_range(4) == 0;
+      end
       for (int i = 0; i < 10; i++) type_ports_write($urandom_range(255), 8'($urandom), 8'($urandom));
     end
     lookup_selected("AAPL    ", 8'd13, 8'h42);
@@ -729,6 +748,7 @@ module tb_host;
 
     // a TYPE_PORTS write cut by a core reset leaves the entry whole, old or new
     for (int n = 0; n < 8; n++) port_mask_copy[n] = applied_copy[n];
+    port_apply_busy = '0;
     begin
       type_entry_t old_entry, after, enable;
       logic [7:0]  pass, select;
@@ -746,7 +766,7 @@ module tb_host;
       repeat (10) @(posedge clk);
       rst = 1'b0;
       read_word(24'h000C00 + 24'(4 * 77), data);
-      if (data == {8'h0, port_mask_copy, after[1], after[0]}) type_expected[77] = after;
+      if (data == {port_apply_busy, port_mask_copy, after[1], after[0]}) type_expected[77] = after;
       else expect_equal("TYPE_PORTS write cut by a core reset", data, type_word(77));
       $display("TYPE_PORTS write cut by a core reset: the entry reads %s", type_expected[77] == after ? "new" : "old");
       read_word(24'h00000C, data);
