@@ -28,6 +28,13 @@ module tb_lookup;
   // MODEL
   slot_t model [2][1024][8];
   int    errors = 0;
+  int    errors_by_check [string];
+
+  function automatic void count_error(input string check);
+    errors++;
+    if (errors_by_check.exists(check)) errors_by_check[check]++;
+    else errors_by_check[check] = 1;
+  endfunction
   int    lookups = 0, hits = 0, writes = 0, reads = 0, double_hits = 0;
 
   function automatic logic [31:0] crc32(input logic [63:0] symbol, input logic [31:0] poly);
@@ -161,12 +168,12 @@ module tb_lookup;
         want_new = x.hit ? select(x.payload[7:0], x.type_new) : '0;
         if (rsp_valid !== x.valid ||
             (x.valid && (rsp_hit !== x.hit || {rsp_instr, rsp_bitmap} !== (x.hit ? x.payload : 21'h0)))) begin
-          errors++;
+          count_error("symbol response");
           if (errors < 10)
             $display("ERROR t=%0t rsp valid %b hit %b payload %h, expected valid %b hit %b payload %h",
                      $time, rsp_valid, rsp_hit, {rsp_instr, rsp_bitmap}, x.valid, x.hit, x.payload);
         end else if (x.valid && rsp_selected !== want_old && !(x.either && rsp_selected === want_new)) begin
-          errors++;
+          count_error("selected vectors");
           if (errors < 10)
             $display("ERROR t=%0t type %0d bitmap %h selected %h, expected %h%s", $time, x.req_type,
                      x.payload[7:0], rsp_selected, want_old,
@@ -178,7 +185,7 @@ module tb_lookup;
         if (x.valid && x.hit && check_active) begin
           for (int n = 0; n < 8; n++)
             if (rsp_selected[active_copy[n]][n] !== (x.payload[n] & x.type_old[active_copy[n]][n])) begin
-              errors++;
+              count_error("active copy bits");
               if (errors < 10)
                 $display("ERROR t=%0t type %0d port %0d active copy %0d bit changed to %b", $time,
                          x.req_type, n, active_copy[n], rsp_selected[active_copy[n]][n]);
@@ -190,7 +197,7 @@ module tb_lookup;
       // completion, then a new strobe, so that a lookup in the done cycle may still see either
       if (types_done) begin
         if (type_ops_open == 0) begin
-          errors++;
+          count_error("types_done without a request");
           $display("ERROR t=%0t types_done without a request", $time);
         end else if (type_op_write) begin
           type_model[type_op_index] = type_alt_entry;
@@ -201,13 +208,14 @@ module tb_lookup;
           ok = types_rd_entry === type_model[type_op_index] ||
                (type_alt_valid && type_alt_index == type_op_index && types_rd_entry === type_alt_entry);
           if (!ok) begin
-            errors++;
+            count_error("type table read");
             if (errors < 10)
               $display("ERROR t=%0t read of type %0d returned %h, expected %h%s", $time, type_op_index,
                        types_rd_entry, type_model[type_op_index],
                        type_alt_valid && type_alt_index == type_op_index ?
                        $sformatf(" or %h", type_alt_entry) : "");
-          end else if (type_alt_valid && type_alt_index == type_op_index) begin
+          end
+          if (type_alt_valid && !type_alt_busy && type_alt_index == type_op_index) begin
             type_model[type_op_index] = types_rd_entry;
             type_alt_valid = 1'b0;
           end
@@ -218,7 +226,7 @@ module tb_lookup;
           if (taken > done_cycles_worst) done_cycles_worst = taken;
           if (taken > done_cycles_phase_worst) done_cycles_phase_worst = taken;
           if (done_bound != 0 && taken > done_bound) begin
-            errors++;
+            count_error("strobe to types_done bound");
             $display("ERROR t=%0t types_done %0d cycles after the strobe, bound %0d", $time, taken, done_bound);
           end
           type_ops_open--;
@@ -226,11 +234,11 @@ module tb_lookup;
       end
       if (types_write || types_read) begin
         if (type_ops_open != 0 || (types_write && types_read)) begin
-          errors++;
+          count_error("bench strobe overlap");
           $display("ERROR t=%0t bench issued a type table strobe with one open", $time);
         end
         if (types_write && type_alt_valid) begin
-          errors++;
+          count_error("bench write while unsure");
           $display("ERROR t=%0t bench wrote while type %0d is unsure", $time, type_alt_index);
         end
         type_ops_open++;
@@ -269,7 +277,7 @@ module tb_lookup;
     while (!host_done) @(negedge clk);
     want = index.way < 5 ? model[index.bank][index.bucket][index.way] : '0;
     if (host_rd_slot !== want) begin
-      errors++;
+      count_error("slot read");
       $display("ERROR read of %h returned %h, expected %h", index, host_rd_slot, want);
     end
     reads++;
@@ -285,7 +293,7 @@ module tb_lookup;
       waited++;
     end
     if (!types_done) begin
-      errors++;
+      count_error("missing types_done");
       $display("ERROR t=%0t no types_done for the %s", $time, what);
     end
   endtask
@@ -476,7 +484,7 @@ module tb_lookup;
       slot_index_t index;
       slot_t slot;
       if (h0(vector_symbol[v]) != vector_h0[v] || h1(vector_symbol[v]) != vector_h1[v]) begin
-        errors++;
+        count_error("hash vector");
         $display("ERROR testbench hash of vector %0d", v);
       end
       for (int bank = 0; bank < 2; bank++) begin
@@ -491,7 +499,7 @@ module tb_lookup;
         single_request = 1'b1;
         repeat (LOOKUP_LATENCY + 2) @(negedge clk);
         if (!vector_found) begin
-          errors++;
+          count_error("hash vector");
           $display("ERROR vector %0d not found in bank %0d", v, bank);
         end
         slot.valid = 1'b0;
@@ -629,7 +637,7 @@ module tb_lookup;
       $display("reset k cycles after a write strobe, k:old/new%s", outcome);
       for (int offset = 0; offset <= 16; offset++)
         if (reset_old[offset] + reset_new[offset] != 3) begin
-          errors++;
+          count_error("reset left the entry mixed");
           $display("ERROR reset %0d cycles after a write left the entry neither old nor new", offset);
         end
     end
@@ -647,6 +655,7 @@ module tb_lookup;
     $display("type table: %0d writes, %0d reads, %0d lookups checked, %0d during a write of their type, %0d with active copies checked",
              type_writes, type_reads, type_lookups, type_either_lookups, active_checks);
     $display("worst strobe to types_done %0d cycles", done_cycles_worst);
+    foreach (errors_by_check[check]) $display("errors in %s: %0d", check, errors_by_check[check]);
     if (errors == 0 && hits > 1000 && double_hits > 50 && type_either_lookups > 1000 && active_checks > 1000)
       $display("PASS");
     else $display("FAIL, %0d errors", errors);

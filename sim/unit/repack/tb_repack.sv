@@ -164,7 +164,7 @@ module tb_repack;
         late  = copy_at(cycle);
         if (copy_line[0] !== early && copy_line[0] !== late)
           fail($sformatf("mask_copy read %b at cycle %0d, the copy of the boundaries near it is %b", copy_line[0],
-                         at, late));
+                         at, late), "mask_copy output at boundaries");
       end
       if (boundary_cycles.size() > 8) begin
         reset_copy = boundary_copies.pop_front();
@@ -224,9 +224,17 @@ module tb_repack;
   bit         flip_copy_at_sop [$];               // mask_copy as each first beat enters the port
   flip_seen_t flip_seen [$];
 
-  task automatic fail(input string text);
+  // The mask checks are also counted by name, since the first errors printed may all be of
+  // one kind.
+  int errors_by_check [string];
+
+  task automatic fail(input string text, input string check = "");
     errors++;
     if (errors < 20) $display("%0t ERROR %s", $realtime, text);
+    if (check != "") begin
+      if (errors_by_check.exists(check)) errors_by_check[check]++;
+      else errors_by_check[check] = 1;
+    end
   endtask
 
   // CRCS AND SUMS
@@ -569,7 +577,7 @@ module tb_repack;
     end
     if (delta[2] != delta[3] + delta[4] + delta[5]) fail($sformatf("%s: drop causes do not add up", name));
     if (delta[6] != 32'(filtered - base_filtered))
-      fail($sformatf("%s: TYPE_FILTERED %0d, expected %0d", name, delta[6], filtered - base_filtered));
+      fail($sformatf("%s: TYPE_FILTERED %0d, expected %0d", name, delta[6], filtered - base_filtered), "TYPE_FILTERED");
     if (next_seq != 64'(tb_seq + 1)) fail($sformatf("%s: next_seq %0d, expected %0d", name, next_seq, tb_seq + 1));
     $display("%-26s frames %5d  messages %6d  drops %5d (ring %0d, slot %0d, down %0d)  filtered %4d on copy %0d",
              name, delta[0], delta[1], delta[2], delta[3], delta[4], delta[5], delta[6], cfg.mask_copy);
@@ -577,10 +585,10 @@ module tb_repack;
 
   task automatic core_reset();
     idle(2000);
-    if (counters[6] == 0) fail("nothing counted in TYPE_FILTERED before the core reset");
+    if (counters[6] == 0) fail("nothing counted in TYPE_FILTERED before the core reset", "TYPE_FILTERED reset");
     rst <= 1'b1;
     idle(4);
-    if (counters[6] != 0) fail("TYPE_FILTERED not cleared by the core reset");
+    if (counters[6] != 0) fail("TYPE_FILTERED not cleared by the core reset", "TYPE_FILTERED reset");
     rst <= 1'b0;
     tb_seq = 0;
     last_seq_seen = 0;
@@ -847,6 +855,7 @@ module tb_repack;
   // after a restart, numbers from 1. Boundaries that fall between messages of the same
   // outcome give a range of such messages, and each check holds for the whole range.
   int flip_rounds, flip_rounds_inside;
+  bit restart_pending;                            // a restart whose boundary no message has followed yet
 
   task automatic mask_flip_round(input bit restart);
     int               count;
@@ -861,10 +870,10 @@ module tb_repack;
     longint           want_next;
 
     drain();
-    count          = 40 + $urandom_range(40);
-    flip_at        = 40 + $urandom_range(900);
+    count          = 50 + $urandom_range(30);
+    flip_at        = 40 + $urandom_range(700);
     old_copy       = cfg.mask_copy;
-    old_next       = next_seq;
+    old_next       = restart_pending ? 1 : next_seq;
     old_settings   = history_cfg.size() - 1;
     start_counters = counters;
     start_frames   = frames_seen;
@@ -875,8 +884,8 @@ module tb_repack;
     fork
       for (int i = 0; i < count; i++) begin
         pass.push_back(2'($urandom));
-        send(24 + $urandom_range(104), 1'b1, int'(pass[i]), i);
-        idle($urandom_range(20));
+        send(24 + $urandom_range(40), 1'b1, int'(pass[i]), i);
+        idle($urandom_range(6));
       end
       begin
         repeat (flip_at) @(posedge clk);
@@ -922,7 +931,7 @@ module tb_repack;
     flip_rounds++;
     if (first_boundary < 0) begin
       fail($sformatf("mask flip%s: no boundary message explains the %0d messages received",
-                     restart ? " with restart" : "", flip_seen.size()));
+                     restart ? " with restart" : "", flip_seen.size()), "mask flip boundary");
       foreach (flip_seen[r])
         if (r < 12) $display("  received id %0d seq %0d settings %0d", flip_seen[r].id, flip_seen[r].seq,
                              flip_seen[r].settings);
@@ -932,9 +941,11 @@ module tb_repack;
       // the reported copy is never ahead of the decisions, and not far behind them
       foreach (flip_copy_at_sop[i]) begin
         if (i < first_boundary && flip_copy_at_sop[i] != old_copy)
-          fail($sformatf("mask_copy showed the new copy at message %0d, decided with the old one", i));
+          fail($sformatf("mask_copy showed the new copy at message %0d, decided with the old one", i),
+               "mask flip mask_copy early");
         if (i >= last_boundary + 2 && flip_copy_at_sop[i] != !old_copy)
-          fail($sformatf("mask_copy still showed the old copy at message %0d, boundary at %0d", i, last_boundary));
+          fail($sformatf("mask_copy still showed the old copy at message %0d, boundary at %0d", i, last_boundary),
+               "mask flip mask_copy late");
       end
 
       // counters, with the first explanation, which gives the same counts as any other
@@ -946,14 +957,18 @@ module tb_repack;
         else if (i < first_boundary) before_boundary++;
       end
       for (int i = 0; i < 7; i++) delta[i] = counters[i] - start_counters[i];
-      want_next = (restart && flip_seen.size() > before_boundary) ? 64'(flip_seen.size() - before_boundary + 1)
-                                                                   : old_next + flip_seen.size();
-      if (delta[0] != 32'(frames_seen - start_frames)) fail("mask flip: FRAMES");
-      if (delta[1] != 32'(flip_seen.size())) fail("mask flip: MESSAGES");
-      if (delta[2] != 0) fail($sformatf("mask flip: %0d drops", delta[2]));
+      // NEXT_SEQ keeps the old count until a message follows the restart
+      if (restart && flip_seen.size() > before_boundary) want_next = 64'(flip_seen.size() - before_boundary + 1);
+      else if (restart_pending && flip_seen.size() == 0) want_next = next_seq;
+      else want_next = old_next + flip_seen.size();
+      restart_pending = restart ? flip_seen.size() == before_boundary : restart_pending && flip_seen.size() == 0;
+      if (delta[0] != 32'(frames_seen - start_frames)) fail("mask flip: FRAMES", "mask flip counters");
+      if (delta[1] != 32'(flip_seen.size())) fail("mask flip: MESSAGES", "mask flip counters");
+      if (delta[2] != 0) fail($sformatf("mask flip: %0d drops", delta[2]), "mask flip counters");
       if (delta[6] != 32'(want_filtered))
-        fail($sformatf("mask flip: TYPE_FILTERED %0d, expected %0d", delta[6], want_filtered));
-      if (next_seq != want_next) fail($sformatf("mask flip: next_seq %0d, expected %0d", next_seq, want_next));
+        fail($sformatf("mask flip: TYPE_FILTERED %0d, expected %0d", delta[6], want_filtered), "mask flip TYPE_FILTERED");
+      if (next_seq != want_next)
+        fail($sformatf("mask flip: next_seq %0d, expected %0d", next_seq, want_next), "mask flip next_seq");
     end
 
     tb_seq        = next_seq - 1;
@@ -1254,7 +1269,9 @@ module tb_repack;
     check_counters("APPLY during a build", 0);
 
     // mask flips under traffic, with and without a restart
+    restart_pending = 1'b0;
     for (int round = 0; round < 24; round++) mask_flip_round(round % 3 != 2);
+    if (restart_pending) fail("a restart still waits for a message after the mask flips");
     $display("mask flips under traffic      %0d rounds, %0d with the boundary inside the stream",
              flip_rounds, flip_rounds_inside);
     if (flip_rounds_inside < 12) fail("too few mask flips fell inside the stream");
@@ -1288,6 +1305,7 @@ module tb_repack;
       fail($sformatf("%0d APPLYs never took effect", applies_waiting.size() + applies_taken.size()));
     if (applies_waited == 0) fail("no APPLY arrived during a build");
     if (waited_closes == 0) fail("no completed frame waited for the close pipeline");
+    foreach (errors_by_check[check]) $display("errors in %s: %0d", check, errors_by_check[check]);
     if (errors == 0) $display("1 passed, 0 failed");
     else             $display("%0d errors\n0 passed, 1 failed", errors);
     $finish;
