@@ -69,6 +69,42 @@ def copy_tree(root, destination):
     (destination / "build").mkdir()
 
 
+def changed_since(root, revision):
+    """Lines (from 1) of each file that differ from revision. A file that revision lacks is all
+    changed, and a file missing from the answer is unchanged."""
+    known = subprocess.run(["git", "-C", str(root), "rev-parse", "--verify", "--quiet", f"{revision}^{{commit}}"],
+                           capture_output=True, text=True)
+    if known.returncode != 0:
+        raise MutationError(f"--since {revision}: not a commit in {root}")
+    listing = subprocess.run(["git", "-C", str(root), "ls-tree", "-r", "--name-only", revision],
+                             capture_output=True, text=True)
+    diff = subprocess.run(["git", "-C", str(root), "diff", "-U0", "--no-color", "--no-ext-diff", "--no-renames",
+                           revision, "--"], capture_output=True, text=True)
+    if listing.returncode != 0 or diff.returncode != 0:
+        raise MutationError(f"--since {revision}: git failed: {(listing.stderr + diff.stderr).strip()}")
+
+    old_files = set(listing.stdout.splitlines())
+    changed = {}
+    current = None
+    for line in diff.stdout.splitlines():
+        if line.startswith("+++ "):
+            current = line[6:] if line.startswith("+++ b/") else None
+            if current is not None:
+                changed.setdefault(current, set())
+        elif line.startswith("@@ ") and current is not None:
+            hunk = re.match(r"@@ -\S+ \+(\d+)(?:,(\d+))? @@", line)
+            if not hunk:
+                raise MutationError(f"--since {revision}: unparsed hunk header {line!r}")
+            start, count = int(hunk.group(1)), int(hunk.group(2) or 1)
+            changed[current].update(range(start, start + count))
+
+    def lines_of(name):
+        if name not in old_files:
+            return None
+        return changed.get(name, set())
+    return lines_of
+
+
 def kind_of(name):
     if name.startswith("rtl/") and name.endswith(".sv"):
         return "rtl"
@@ -232,8 +268,9 @@ def write_table(path, rows):
     path.write_text("\n".join(text) + "\n")
 
 
-def draw(root, table, seed, counts):
+def draw(root, table, seed, counts, since=None):
     rows = read_table(table)
+    changed = changed_since(root, since) if since else None
     taken = {(row["file"], row["anchor"], row["operator"], row["before"], row["site"]) for row in rows}
     files = tree_files(root)
     all_sites = []
@@ -247,7 +284,10 @@ def draw(root, table, seed, counts):
         if kind is None or name.endswith("mdf_pkg.sv"):
             continue
         lines = (root / name).read_text().splitlines()
+        allowed = changed(name) if changed else None
         for index, line in enumerate(lines):
+            if allowed is not None and index + 1 not in allowed:
+                continue
             if kind == "rtl":
                 sites = rtl_sites(line)
             elif kind == "lpf":
@@ -265,7 +305,7 @@ def draw(root, table, seed, counts):
     for kind in ("rtl", "lpf", "flow"):
         wanted = counts.get(kind, 0)
         if wanted and not candidates[kind]:
-            raise MutationError(f"no {kind} line offers a fault to draw")
+            raise MutationError(f"no {kind} line offers a fault to draw" + (f" since {since}" if since else ""))
 
         # Pick the operator first, so that common constructs do not crowd out the rest.
         groups = {}
@@ -294,7 +334,8 @@ def draw(root, table, seed, counts):
             row = {"id": f"M{number:03d}", "kind": kind, "file": name, "operator": operator, "site": str(site),
                    "anchor": line.strip(), "before": before, "after": after,
                    "context": context_of(lines, index), "check": DEFAULT_CHECK[kind],
-                   "status": "active", "note": f"drawn with seed {seed}"}
+                   "status": "active",
+                   "note": f"drawn with seed {seed}" + (f" over lines changed since {since}" if since else "")}
             rows.append(row)
             added.append(row)
             wanted -= 1
@@ -454,6 +495,8 @@ def main():
     draw_parser.add_argument("--rtl", type=int, default=0)
     draw_parser.add_argument("--lpf", type=int, default=0)
     draw_parser.add_argument("--flow", type=int, default=0)
+    draw_parser.add_argument("--since", metavar="REVISION", default=None,
+                             help="draw only from lines changed since this commit")
 
     apply_parser = commands.add_parser("apply")
     apply_parser.add_argument("id")
@@ -474,7 +517,7 @@ def main():
             counts = {"rtl": args.rtl, "lpf": args.lpf, "flow": args.flow}
             if not any(counts.values()):
                 raise MutationError("ask for at least one row with --rtl, --lpf or --flow")
-            for row in draw(root, table, args.seed, counts):
+            for row in draw(root, table, args.seed, counts, args.since):
                 print(f"{row['id']}  {row['file']}  {row['operator']}  {row['before']!r} -> {row['after']!r}")
             return 0
         if args.command == "apply":

@@ -205,6 +205,34 @@ def mutation_cases(report):
         code, output = run(tool + ["--root", str(tree), "--table", str(empty), "check", "--command", "true"])
         report("mutate check fails on an empty table", code != 0, output)
 
+        # --since draws only from lines changed since a commit, and from files that commit lacks
+        git = ["git", "-C", str(tree), "-c", "user.name=flow cases", "-c", "user.email=flow-cases@localhost"]
+        run(git + ["add", "-A"])
+        code, output = run(git + ["commit", "-q", "-m", "base"])
+        if code != 0:
+            raise CaseError(f"git commit in the scratch tree failed: {output}")
+        changed_line = "      if (count == limit - 8'd1) running <= 1'b0;"
+        new_line = changed_line.replace("8'd1", "8'd2")
+        source.write_text(original.replace(changed_line, new_line))
+        (tree / "rtl" / "demo_gate.sv").write_text(
+            "// Gate used to test the draw over changed lines.\nmodule demo_gate (input logic a, input logic b,"
+            " output logic y);\n  assign y = a && b;\n  assign z = a == b;\nendmodule\n")
+        since = scratch / "since.tsv"
+        code, output = run(tool + ["--root", str(tree), "--table", str(since), "draw", "--seed", "3", "--rtl", "4",
+                                   "--since", "HEAD"])
+        rows = mutate.read_table(since) if since.exists() else []
+        on_changes = all(row["file"] == "rtl/demo_gate.sv" or row["anchor"] == new_line.strip() for row in rows)
+        report("mutate draw since a commit keeps to changed lines",
+               code == 0 and len(rows) == 4 and on_changes and "since HEAD" in rows[0]["note"], output)
+        code, output = run(tool + ["--root", str(tree), "--table", str(scratch / "bad.tsv"), "draw", "--seed", "3",
+                                   "--rtl", "1", "--since", "no-such-revision"])
+        report("mutate draw since an unknown revision fails", code != 0 and "not a commit" in output, output)
+        source.write_text(original)
+        (tree / "rtl" / "demo_gate.sv").unlink()
+        code, output = run(tool + ["--root", str(tree), "--table", str(scratch / "none.tsv"), "draw", "--seed", "3",
+                                   "--rtl", "1", "--since", "HEAD"])
+        report("mutate draw since a commit with no change fails", code != 0 and "no rtl line" in output, output)
+
 
 # BLOCK RAM MODEL
 
