@@ -118,6 +118,7 @@ module tb_arbiter;
   logic [LOOKUP_LATENCY-1:0][7:0]  type_pipe;
   int last_request;
   int requests_checked;
+  int request_run, request_run_longest;          // consecutive cycles with lk_req_valid
 
   always_ff @(posedge clk) begin
     req_pipe  <= {req_pipe[LOOKUP_LATENCY-2:0], lk_req_valid && !rst};
@@ -127,6 +128,8 @@ module tb_arbiter;
       if (last_request == cycle - 1) requests_back_to_back++;
       last_request <= cycle;
     end
+    request_run = lk_req_valid && !rst ? request_run + 1 : 0;
+    if (request_run > request_run_longest) request_run_longest = request_run;
     if (lk_req_valid && !rst) begin
       requests_checked++;
       if (lk_req_type !== type_of(lk_req_symbol[7:0]))
@@ -608,7 +611,8 @@ module tb_arbiter;
     expect_equal("messages sent", seen.size(), 30);
     finish();
 
-    $display("lookup requests in consecutive cycles: %0d", requests_back_to_back);
+    $display("lookup requests in consecutive cycles: %0d, longest run %0d cycles", requests_back_to_back,
+             request_run_longest);
     $display("lookup request types checked: %0d, selected vectors checked: %0d, %0d of them empty",
              requests_checked, selected_checked, selected_empty);
     if (requests_checked == 0 || selected_checked == 0 || selected_empty == 0) begin
