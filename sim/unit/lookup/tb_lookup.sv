@@ -22,6 +22,7 @@ module tb_lookup;
   logic [7:0]  types_index = '0, types_pass = '0;
   type_entry_t types_enable = '0;
   type_entry_t types_rd_entry;
+  logic        types_recent;
 
   mdf_lookup dut (.*);
 
@@ -123,6 +124,28 @@ module tb_lookup;
     check_active = 1'b0;
   end
 
+  // RECENT WRITE FLAG
+  // types_recent must stay high for RECENT_HOLD cycles from the types_done of every write, and
+  // must drop within RECENT_END cycles of the last one, since it holds the ports' APPLY switch.
+  // Reads do not raise it. The spec's 96 cycles count from the RAM write, which is before done.
+  localparam int RECENT_HOLD = 90;
+  localparam int RECENT_END = 100;
+  longint last_write_done = -1000;
+  int     recent_errors_low, recent_errors_high;
+
+  task automatic check_recent;
+    bit write_open;
+    write_open = type_ops_open != 0 && type_op_write;
+    if (last_write_done >= 0 && cycle - last_write_done <= RECENT_HOLD && types_recent !== 1'b1) begin
+      recent_errors_low++;
+      count_error("types_recent low after a write");
+    end
+    if (!write_open && cycle - last_write_done > RECENT_END && types_recent !== 1'b0) begin
+      recent_errors_high++;
+      count_error("types_recent high with no recent write");
+    end
+  endtask
+
   // EXPECTED RESPONSES
   typedef struct packed {
     logic        valid;
@@ -140,6 +163,7 @@ module tb_lookup;
     cycle++;
     if (rst) begin
       expected.delete();
+      last_write_done = -1000;
       if (type_alt_busy) type_alt_busy = 1'b0;      // the cut write stays unsure until read
       type_ops_open = 0;
     end else begin
@@ -195,11 +219,13 @@ module tb_lookup;
       end
 
       // completion, then a new strobe, so that a lookup in the done cycle may still see either
+      check_recent();
       if (types_done) begin
         if (type_ops_open == 0) begin
           count_error("types_done without a request");
           $display("ERROR t=%0t types_done without a request", $time);
         end else if (type_op_write) begin
+          last_write_done = cycle;
           type_model[type_op_index] = type_alt_entry;
           type_alt_valid = 1'b0;
           type_alt_busy = 1'b0;

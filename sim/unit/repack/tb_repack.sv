@@ -29,6 +29,7 @@ module tb_repack;
   logic             tx_in_reset;
   logic             mask_copy;
   logic             apply_busy;
+  logic             types_recent;                 // the type table was written lately
 
   mdf_repack dut (.*);
 
@@ -124,6 +125,20 @@ module tb_repack;
         void'(copies_taken.pop_front());
       end
     end
+  end
+
+  // SWITCH HELD BY A TYPE TABLE WRITE
+  // A port that finishes a build while types_recent is high waits until it drops, so no
+  // boundary may follow a run of RECENT_RUN cycles of the flag. The port registers the flag,
+  // and a switch already decided when it rises may still come.
+  localparam int RECENT_RUN = 4;
+  int recent_run;
+  int boundaries_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst && dut.apply_boundary && recent_run >= RECENT_RUN)
+      fail($sformatf("APPLY boundary after %0d cycles of types_recent", recent_run), "switch during types_recent");
+    recent_run <= types_recent ? recent_run + 1 : 0;
   end
 
   // MASK COPY OUTPUT
@@ -897,6 +912,13 @@ module tb_repack;
           @(posedge clk) seq_restart <= 1'b0;
         end
       end
+      // in half of the rounds the table is written shortly before the APPLY, which holds the switch
+      if (flip_rounds % 2 == 1) begin
+        repeat (flip_at - 1 - $urandom_range(40)) @(posedge clk);
+        types_recent <= 1'b1;
+        repeat (96) @(posedge clk);
+        types_recent <= 1'b0;
+      end
     join
     drain();
     while (applies_waiting.size() != 0 || applies_taken.size() != 0) @(posedge clk);
@@ -994,6 +1016,9 @@ module tb_repack;
     bcast       = '0;
     bitmap_bit  = 1'b0;
     selected_bits = 2'b00;
+    types_recent = 1'b0;
+    recent_run = 0;
+    boundaries_held = 0;
     filter_percent = 0;
     flip_mode   = 1'b0;
     seq_restart = 1'b0;
@@ -1267,6 +1292,24 @@ module tb_repack;
       filter_percent = 0;
     end
     check_counters("APPLY during a build", 0);
+
+    // an APPLY while the flag is held waits for it to drop
+    for (int hold = 0; hold < 8; hold++) begin
+      longint dropped;
+      drain();
+      types_recent <= 1'b1;
+      repeat (10 + $urandom_range(30)) @(posedge clk);
+      cfg.session = cfg.session + 1;
+      apply_settings();
+      repeat (40 + 10 * hold) @(posedge clk);
+      types_recent <= 1'b0;
+      dropped = cycle;
+      while (applies_waiting.size() != 0 || applies_taken.size() != 0) @(posedge clk);
+      if (boundary_cycles.size() == 0 || boundary_cycles[$] < dropped)
+        fail("APPLY boundary before types_recent dropped", "switch during types_recent");
+      else boundaries_held++;
+    end
+    $display("APPLYs held by types_recent: %0d of 8 switched after the flag dropped", boundaries_held);
 
     // mask flips under traffic, with and without a restart
     restart_pending = 1'b0;
