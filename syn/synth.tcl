@@ -12,6 +12,12 @@ setattr -set keep 1 w:beat w:beat_valid %u %ci1 t:$*dff* %i
 # Each unit's copy of the core and transmit resets is kept for the same reason.
 setattr -set keep 1 w:*rst_copy* %ci1 t:$*dff* %i
 
+# GRAY CODES
+# The top bit of a Gray register equals the top bit of its binary count, and opt_merge would
+# then feed a synchronizer from the binary flop, which the crossing check cannot tell from a
+# binary crossing. Every flop of a Gray register is kept.
+setattr -set keep 1 w:*_gray %ci1 t:$*dff* %i
+
 # SYNTHESIS
 synth_ecp5 -nowidelut -top mdf_top -json $out/mdf_top.json
 
