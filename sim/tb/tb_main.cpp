@@ -262,6 +262,7 @@ class Testbench {
   std::vector<TypeWrite> type_writes_;
   std::vector<TypeRead> type_reads_;
   std::vector<double> host_error_clears_; // ns, writes of HOST_ERROR bit 3
+  std::vector<std::pair<double, uint32_t>> host_error_reads_;  // ns, HOST_ERROR read during the case
   struct EpochTypes {
     TypeTable types;
     bool system = false;                  // sys_rst, after which every port uses copy 0
@@ -298,6 +299,7 @@ class Testbench {
   std::string reset_kind_;
   uint64_t reset_end_ = 0;
   std::map<std::string, uint64_t> release_delay_;
+  uint64_t core_reset_fell_ = 0;
   bool boundary_pending_ = false;
   int dumped_ = 0;
   uint64_t delivered_total_ = 0, drops_total_ = 0;
@@ -917,6 +919,54 @@ void Testbench::action(const Action& a) {
     };
     boundary_pending_ = true;
     qspi_.push(t);
+  } else if (word(0) == "mask_after_reset") {
+    // mask_after_reset LENGTH NS TYPE SELECT PASS: a reference stop of LENGTH us, and a one-word
+    // TYPE_PORTS write whose last rising SCLK edge comes NS after the core reset ends, timed by
+    // the release delay of an earlier stop. HOST_ERROR is then read and cleared, and the entry read.
+    if (!release_delay_.count("refclk")) {
+      fail("line %d: no earlier refclk stop to time the write", a.source_line);
+      return;
+    }
+    double length_us = strtod(word(1).c_str(), nullptr);
+    double offset_ns = strtod(word(2).c_str(), nullptr);
+    unsigned type = unsigned(strtoul(word(3).c_str(), nullptr, 0)) & 0xFF;
+    uint32_t value = uint32_t(strtoul(word(4).c_str(), nullptr, 0) & 0xFF) << 8 |
+                     uint32_t(strtoul(word(5).c_str(), nullptr, 0) & 0xFF);
+    uint64_t end = now_ + uint64_t(length_us * 1e6);
+    ref_stop_from_ = now_;
+    ref_stop_until_ = end;
+    reset_kind_ = "refclk";
+    reset_end_ = end;
+
+    double lead_ns = (2.0 * 16 - 1) * s_.sclk_half_ps / 1000.0;
+    uint32_t address = REG_TYPE_PORTS + 4 * type;
+    QspiTransfer t;
+    t.address = address;
+    t.words = {value};
+    t.tag = "after reset";
+    t.not_before = uint64_t(double(end + release_delay_["refclk"]) + (offset_ns - lead_ns) * 1000);
+    auto word_end = std::make_shared<double>(0);
+    t.done = [this, word_end](QspiTransfer& done) {
+      boundary_pending_ = false;
+      stage_write(done);
+      *word_end = word_time(done, 0);
+    };
+    boundary_pending_ = true;
+    qspi_.push(t);
+
+    read(REG_HOST_ERROR, 1, [this, word_end](QspiTransfer& done) {
+      uint32_t got = done.words.empty() ? 0xFFFFFFFF : done.words[0];
+      host_error_reads_.push_back({done.finished / 1000.0, got});
+      note("TYPE_PORTS word %+.0f ns after the end of core reset, HOST_ERROR 0x%x after it",
+           *word_end - core_reset_fell_ / 1000.0, got);
+    }, "after reset");
+    QspiTransfer clear;
+    clear.address = REG_HOST_ERROR;
+    clear.words = {0xF};
+    clear.tag = "clear";
+    clear.done = [this](QspiTransfer& done) { stage_write(done); };
+    qspi_.push(clear);
+    read(address, 1, nullptr, "after reset");
   } else if (word(0) == "pending") {
     // pending read|write reset|refclk LENGTH: an access cut by a reset at its sixth address nibble
     bool is_read = word(1) == "read";
@@ -1208,6 +1258,7 @@ void Testbench::observe() {
       // a host read in the first core cycle after core reset ends
       if ((changed & 2) && !(value & 2) && !reset_kind_.empty()) {
         release_delay_[reset_kind_] = now_ - reset_end_;
+        core_reset_fell_ = now_;
         note("core reset ended %.3f us after the %s", (now_ - reset_end_) / 1e6, reset_kind_.c_str());
       }
       if ((changed & 2) && !(value & 2) && now_ > 2000000 && !boundary_pending_) {
@@ -1567,12 +1618,19 @@ void Testbench::replay_types() {
     double earliest = 0, latest = 0;
   };
   constexpr double BUSY_RETURN_NS = 100;
+
+  // Times of a word's last nibble from the end of core reset. The first template build takes
+  // about 20 cycles, and a word reaches the host registers 20 to 40 ns after its last nibble
+  // (lost at -20 ns and refused at 0 ns in the sweep of mask_refused_after_reset, taken from
+  // 160 ns on). A word from 40 to 100 ns must be refused and one after 400 ns must be taken.
+  constexpr double FIRST_BUILD_SURE_FROM_NS = 40, FIRST_BUILD_SURE_TO_NS = 100, FIRST_BUILD_LATEST_NS = 400;
   TypeTable table;
   uint8_t applied = 0;
   Flip flips[8];
   std::map<unsigned, std::vector<uint16_t>> before_cut;
   std::vector<double> refused_sure, refused_possible;
   double system_reset = -1;
+  std::vector<double> system_resets;
   uint64_t uncertain_words = 0, kept = 0, landed = 0, reads = 0;
 
   for (const Event& event : events) {
@@ -1581,6 +1639,7 @@ void Testbench::replay_types() {
       if (r.system) {
         applied = 0;
         system_reset = r.start;
+        system_resets.push_back(r.start);
       }
       for (Flip& flip : flips) flip.pending = false;
       epoch_types_[r.start] = {table, r.system};
@@ -1608,10 +1667,29 @@ void Testbench::replay_types() {
           uncertain = true;
           reset_after = r.start - w.time;
         }
+      // every port builds its first template after a core reset and refuses the write meanwhile
+      bool building_sure = false, building_maybe = false;
+      for (const Reset& r : resets) {
+        double after = w.time - r.end;
+        building_sure |= after >= FIRST_BUILD_SURE_FROM_NS && after <= FIRST_BUILD_SURE_TO_NS;
+        building_maybe |= after >= -300 && after <= FIRST_BUILD_LATEST_NS;
+      }
+
       uint8_t enable[2] = {0, 0}, maybe[2] = {0, 0};
       for (int port = 0; port < 8; port++) {
         if (!(w.select >> port & 1)) continue;
         unsigned inactive = (applied >> port & 1) ^ 1;
+        if (building_sure) {
+          refused_sure.push_back(w.time);
+          note("TYPE_PORTS[%u] write at %.3f us refused for port %d, its first template after a core reset is "
+               "being built", w.type, w.time / 1000, port);
+          continue;
+        }
+        if (building_maybe) {
+          refused_possible.push_back(w.time);
+          maybe[inactive] |= uint8_t(1u << port);
+          continue;
+        }
         Flip& flip = flips[port];
         if (flip.pending && flip.latest < w.time - 100) flip.pending = false;
         if (flip.pending && flip.earliest > w.time + 200) {
@@ -1676,6 +1754,23 @@ void Testbench::replay_types() {
     if (((r.value >> 16 & 0xFF) & ~either) != (copies & ~either) || (r.value >> 24 & ~waiting))
       fail("TYPE_PORTS[%u] read at %.3f us gave 0x%08x, ports using copy 1 should read 0x%02x in [23:16] and "
            "only ports 0x%02x may wait in [31:24]", r.type, r.time / 1000, r.value, copies, waiting);
+  }
+
+  // HOST_ERROR bit 3 as read during the case, since the bit was last cleared before the read
+  for (const auto& [time, value] : host_error_reads_) {
+    double since = -1;
+    for (double reset : system_resets)
+      if (reset < time) since = std::max(since, reset);
+    for (double clear : host_error_clears_)
+      if (clear < time) since = std::max(since, clear);
+    bool sure = false, possible = false;
+    for (double refused : refused_sure) sure |= refused > since && refused < time;
+    for (double refused : refused_possible) possible |= refused > since && refused < time;
+    possible |= sure;
+    bool bit = value >> 3 & 1;
+    if (value == NOT_READY || (bit ? !possible : sure))
+      fail("HOST_ERROR read at %.3f us gave 0x%x, but the model refused %s TYPE_PORTS write since bit 3 was last "
+           "cleared", time / 1000, value, sure ? "a" : possible ? "perhaps a" : "no");
   }
 
   // HOST_ERROR bit 3 since it was last cleared

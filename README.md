@@ -51,7 +51,7 @@ Release 1.0 is commit 5ae60a8. Every figure below comes from its release run, `m
 | PHY resets held from configuration and through a PLL lock loss | met in simulation | phy_reset_lock_loss and phy_reset_groups pass, four-state run shows every PHY reset asserted from time zero (runs/resets.md) |
 | 1 us limit on frames completed by a message | met in simulation | 968 ns worst with a held message (s1_filler_copy), 558 ns without a hold (full_table_line_rate), as before the changes of this release |
 | line coverage of rtl/ | met | 97.0%, 2,257 of 2,326 lines, over every case |
-| planted bugs | met, one listed miss on the release 1.1 change | 6 of 6 caught in the release 1.0 run. With the release 1.1 RTL, 11 of 12 caught by make mutation-check at commit 476354d, M007 to M012 drawn over the lines changed since 5ae60a8, and M011 listed as missed (known issue 17) |
+| planted bugs | met | 6 of 6 caught in the release 1.0 run. With the release 1.1 RTL, 11 of 12 caught by make mutation-check at commit 476354d, M007 to M012 drawn over the lines changed since 5ae60a8. M011, which survived that run, is caught by mask_refused_after_reset since the case joined the sim-quick cases (mutate.py check of M011 alone, the other rows not run again) |
 | whole design synthesized, placed and routed | met | 45,454 LUT4 with carry cells (48,902 of 83,640 logic cells after packing), 37,928 flip-flops, 124 of 208 block RAMs, 15 global clocks; placement in runs/placement_seed4.png and doc/floorplan.rst |
 | every clock met on the full device, hold too, committed seed and one other | met on all four seeds | core_clk 100.09 MHz on seed 4 (committed), 104.41, 103.36 and 105.20 MHz on seeds 1 to 3, against 100. Every other clock and hold met on all four seeds, tx_clk 127.63 to 162.21 MHz (runs/pnr_closure.md) |
 | every clock crossing listed, synchronized and bounded in the routed delays | met | 27 of 27 crossing rows within their bounds on all four seeds (doc/clocks_resets.rst, scripts/cdc_check.py) |
@@ -82,4 +82,4 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 14. After a sequence restart NEXT_SEQ keeps the old count until the first message for the port after the boundary (review finding B2). The interface states it. Loading the count at the switch would remove it.
 15. The top-level testbench pairs each APPLY write with the first boundary of the port at or after it, which is too early for an APPLY that arrives during a template build and waits for the next one (review finding B3). From the pins two APPLY writes are at least 68 core cycles apart and a build takes about 21, so only the build that follows a core reset can be running, and no case writes APPLY then. The repack unit bench pairs every APPLY with its own build.
 16. A per-port message filter, such as the message-type mask planned for release 1.1, cannot act where the lookup decides a message and still switch at the port's APPLY boundary (review finding B1). The specification requires such a setting to travel with each message for both of its values and be chosen in the port with the limits. Release 1.0 has no such setting.
-17. Planted bug M011, the ports' APPLY busy flags held at 0 where mdf_top registers them for the host, is not caught. The host unit bench drives those flags itself, and none of the three short cases that the check runs writes TYPE_PORTS while an APPLY waits for its boundary. A TYPE_PORTS write during an APPLY that keeps the port's copy would then be taken instead of refused with HOST_ERROR bit 3. The top-level cases mask_write_then_apply, mask_copies_readback and mask_write_race also pass with this fault. A top-level case that makes that write, run among the planted-bug cases, would reach it.
+17. No top-level case has a TYPE_PORTS write refused because an APPLY has not reached its boundary, since a write in a transfer of its own reaches the core at least 70 cycles after the APPLY, while the boundary comes 21 to 25 cycles after it and the host holds the busy flag for 7 more. The refusal is reached from the pins only while the ports build their first template after a core reset, in mask_refused_after_reset, which catches planted bug M011 (the busy flags held at 0 where mdf_top registers them for the host).

@@ -29,7 +29,7 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
 - A message is expected on a port only when its bitmap selects the port and the port's active mask passes its type (byte 2 of the message), both as they stood on the side of the port's APPLY boundary that the message falls on. A message removed by the mask takes no number there.
 - Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ and TYPE_FILTERED, and VERSION (0x00010001).
-- Every TYPE_PORTS read, including the reads at the end of every case of the entries it wrote and of entries 0 and 255: both copies against the model, [23:16] against the copy each port uses and [31:24] zero except for a port whose APPLY may still wait for its boundary. HOST_ERROR bit 3 must be set at the end when the model refused a TYPE_PORTS write since the bit was last cleared, and clear when it could refuse none.
+- Every TYPE_PORTS read, including the reads at the end of every case of the entries it wrote and of entries 0 and 255: both copies against the model, [23:16] against the copy each port uses and [31:24] zero except for a port whose APPLY may still wait for its boundary. HOST_ERROR bit 3 must be set at the end, and in every read made by `mask_after_reset`, when the model refused a TYPE_PORTS write since the bit was last cleared, and clear when it could refuse none.
 - PHY reset outputs at every step: all four groups held from the start, through every sys_rst and until 2^n ref_clk cycles after it, where n is the hold the unit was built with (10 in the RTL build, the specified 18 in a netlist build). Otherwise each group follows PHY_RESET as last written, with 2 us allowed for a write to arrive and three ref_clk cycles for the release after the hold. The first departure fails the case.
 - Statistics, read in bursts of up to 1,024 words as the BMC reads them. Short cases read every instrument that was ever in the table, and full-length cases read all 8,192, so untouched counters are seen to stay at zero. Each counter must equal the model, or lie between the messages that every timing variant takes and those that any variant takes. The counters must add up to TAKEN A + B less UNMATCHED, which holds whatever the timing (after a core reset, which clears the line counters but not the statistics, they must add up to at least that). Reading 8,192 counters takes 2.6 ms of simulated time at 25 MHz.
 
@@ -83,6 +83,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US write ADDRESS WORD... [early] [cut N]`, `at US read ADDRESS VALUE...` | QSPI accesses; `early` raises CS_N with the last SCLK fall, `cut` ends the last word after N nibbles; `x` reads any value, `&M` needs the bits of M, and `A|B` takes either value. A write of APPLY (0x0018) may carry any word, for example 0x00008 for port 3 alone or 0x10000 for the globals alone |
 | `at US apply MASK` | APPLY of every port and the global shadows, with sequence restart for the ports in MASK |
 | `at US mask PORTS SET` | one burst of all 256 TYPE_PORTS entries with port select PORTS and the pass bits of SET, which land in the inactive copies. The case moves a port to the new copy itself, with PORT_CONTROL and APPLY |
+| `at US mask_after_reset LENGTH NS TYPE SELECT PASS` | a reference stop of LENGTH us and a one-word TYPE_PORTS write whose last rising SCLK edge comes NS after core reset ends, timed from an earlier `refclk stop`, then HOST_ERROR read and cleared (0xF) and the entry read |
 | `at US mask_cut TYPE SELECT PASS NS` | a one-word TYPE_PORTS write, and NS after its last rising SCLK edge a reference edge 12 ns late (a PLL lock loss), then 20 us later the entry read, the write repeated and the entry read again |
 | `at US taps A\|B COUNT` | FEED_RX_DELAY write of a new count for one line, the other line's count kept, then polls until the moving bit clears; counts `A.taps_moves` and the worst `A.taps_settle_ns` |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
@@ -203,7 +204,7 @@ What these cases do not show:
 
 ## Message-type mask
 
-The testbench holds the type table as the host wrote it: 256 entries of two 8-bit copies, all ones after configuration and kept over core resets and host_reset_n. Every TYPE_PORTS word, APPLY write, core reset and TYPE_PORTS read is replayed in time order after the run, because the boundaries of the APPLYs are known only then. A write places the pass bits of each selected port in that port's inactive copy, the copy its last APPLY does not name in PORT_CONTROL bit 1. It is refused for a port while an APPLY of the port waits for its boundary (from the write to the boundary plus 100 ns for the busy flag to return), and a word whose core time may fall either side of that window may or may not land. A word from 300 ns before a core reset to 100 ns after it lands whole or not at all. Such an entry keeps both values until a read shows which one it holds. A core reset keeps every port on the copy of its last APPLY, and sys_rst returns every port to copy 0.
+The testbench holds the type table as the host wrote it: 256 entries of two 8-bit copies, all ones after configuration and kept over core resets and host_reset_n. Every TYPE_PORTS word, APPLY write, core reset and TYPE_PORTS read is replayed in time order after the run, because the boundaries of the APPLYs are known only then. A write places the pass bits of each selected port in that port's inactive copy, the copy its last APPLY does not name in PORT_CONTROL bit 1. It is refused for a port while an APPLY of the port waits for its boundary (from the write to the boundary plus 100 ns for the busy flag to return), and a word whose core time may fall either side of that window may or may not land. A word from 300 ns before a core reset to 100 ns after it lands whole or not at all. After a core reset every port builds its first template and refuses the write meanwhile. A word whose last nibble comes 40 to 100 ns after the reset ends is refused, one up to 400 ns after it may be, and a later one must land. Such an entry keeps both values until a read shows which one it holds. A core reset keeps every port on the copy of its last APPLY, and sys_rst returns every port to copy 0.
 
 Each settings period of a port takes the table as it stood at its APPLY write, since the active copy cannot change until the next APPLY. A message is checked against the mask of every period that its arrival window allows within its numbering, so after a flip with a restart a message delivered in the old numbering must pass the old mask and one in the new numbering the new mask. It is required only where every such period and every entry value passes it, and optional where some do. TYPE_FILTERED must lie between the required messages that every period removes and the messages that any period may remove, which is an exact count wherever the windows do not meet a boundary.
 
@@ -219,6 +220,7 @@ A message looked up before a TYPE_PORTS write must land in the ports before the 
 | mask_copies_readback | entry 0x41 written for ports 0 to 3, ports 0 and 1 moved to copy 1, the entry written again with every port selected, each step read back with explicit values | passes |
 | mask_cut_lock_loss | 38 one-word writes with a PLL lock loss 0 to 480 ns after the word, the later ones 3 ns further into the reference period each | passes, 35 writes met the reset, 17 did not land (resets 68 to 124 ns after the last nibble) and 18 did (128 ns on), no entry torn, every repeat completed |
 | mask_write_then_apply | TYPE_PORTS words followed at once by their APPLY with CS_N high for 40 ns, beside the held messages of s1_filler_copy | passes, 41 cycles lookup to landing, 84 cycles write to boundary |
+| mask_refused_after_reset | 14 one-word writes, each after its own 1 us reference stop, with the last nibble -20 to 1,000 ns from the end of core reset | passes on rtl/ of 7687cd9. The word at -20 ns is lost (HOST_ERROR 0x2), those from 0 to 140 ns are refused (0x8, entry unchanged) and those from 160 ns on land |
 
 The short set (59 cases) passes on the merged RTL, and so do full_mask_every_port and full_24_every_port, the latter with every mask at its reset value. The other full-length cases were not run with the mask. The smoke case passes on the synthesized netlist of the same RTL (make netlist-smoke), which has no mask probes and reads VERSION, TYPE_PORTS and TYPE_FILTERED at its pins.
 
@@ -238,10 +240,12 @@ The checks were also run on bad inputs, each in a copy built by hand and not kep
 | port decides by copy 0 whatever its limits hold | mask_flip_restart, mask_copies_readback | `port 0: number 4 in frame 0: message 3 not expected on this port` |
 | TYPE_FILTERED not counted | mask_pass_none, mask_only_port_filters | `port 3: TYPE_FILTERED 0, model 115..115` |
 | type table RAM written 63 cycles after the lookup reports the write done | mask_write_then_apply | `a lookup took 41 core cycles to land in the ports, and a type table write came 21 cycles before an APPLY boundary`, with every message check passing |
+| ports' APPLY busy flags held at 0 where mdf_top registers them for the host (planted bug M011) | mask_refused_after_reset | `TYPE_PORTS[19] read at 418.934 us gave copies 0xc3/0xff (copy 1/copy 0), model 0xff/0xff`, and HOST_ERROR 0x0 after each of the four words from 40 to 100 ns |
+| model requiring every word after 100 ns from the end of core reset to land | mask_refused_after_reset | `TYPE_PORTS[23] read at 579.014 us gave copies 0xff/0xff (copy 1/copy 0), model 0xc3/0xff`, and `HOST_ERROR read at 577.534 us gave 0x8, but the model refused no TYPE_PORTS write` for the words at 120 and 140 ns |
 
 What these cases do not show:
 
-- No case refuses a TYPE_PORTS write. A write that follows an APPLY is in a transfer of its own and reaches the core at least 70 cycles after it, while the boundary came 21 to 25 cycles after the APPLY write and the host's hold adds 7 cycles. The refusal and HOST_ERROR bit 3 are therefore modelled but never reached from the pins, and no read has shown a port waiting in [31:24]. The unit benches were not run for this work.
+- No case refuses a TYPE_PORTS write during an APPLY. A write that follows an APPLY is in a transfer of its own and reaches the core at least 70 cycles after it, while the boundary came 21 to 25 cycles after the APPLY write and the host's hold adds 7 cycles. Only the refusal during the first template build after a core reset is reached from the pins (mask_refused_after_reset), and no read has shown a port waiting in [31:24]. The unit benches were not run for this work.
 - A boundary window is about 0.9 us wide at the pins, so a message near a flip is optional in both masks. A port that applied the new mask one message early or late, without a restart, would pass unless TYPE_FILTERED left its range.
 - The lock-loss sweep places the reset by the pins. Which cycle of the read-modify-write each reset met is not observed, only that the outcome turns once, between resets 124 and 128 ns after the word.
 - The landing probe reads bus_stage_valid and bus_stage.sop inside each repack unit and types_we inside the lookup. Renaming them breaks the build, and a copy engine that sends a beat for a lookup with an empty bitmap, or none for one that has a bitmap, shows only as a wrong figure or an unmatched beat.
