@@ -100,30 +100,30 @@ The flow therefore places without regions, with ``--placer static``. The core cl
 Placement of the closing run
 ----------------------------
 
-Seed 4, the committed seed of the release 1.0 run (runs/release.md, commit 5ae60a8), placed the units as below, without regions. runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
+Seed 4, the committed seed of the release 1.1 run (runs/release.md, commit a73a14b), placed the units as below, without regions. runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
 
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 unit                   cells  EBRs  columns  rows   median tile  planned region  outside
 =====================  =====  ====  =======  =====  ===========  ==============  =======
-link monitor           1,277  0     2-124    6-55   19,38        2,2-20,10       1,277
-feed A RX MAC          822    1     9-24     21-44  16,41        2,11-9,45       724
-feed B RX MAC          864    1     7-22     12-42  13,36        2,11-9,45       716
-feed A parser          5,426  3     19-68    21-44  47,32        10,11-26,45     4,821
-feed B parser          5,418  3     34-79    4-39   55,16        27,11-44,45     5,083
-arbiter                5,858  2     39-84    11-48  67,25        45,20-68,45     4,827
-lookup                 4,128  50    53-101   5-25   84,18        2,40-124,51     4,101
-host bus               5,615  0     35-106   20-73  76,52        45,2-86,19      5,479
-statistics             413    16    73-90    33-47  79,45        40,14-96,27     413
-broadcast slice left   61     0     49-60    43-74  53,65        25,44-50,60     60
-broadcast slice right  65     0     57-105   35-67  90,54        75,38-100,54    40
-port 0                 7,086  6     17-51    68-92  38,83        2,47-30,70      7,060
-port 1                 7,022  6     4-49     55-79  21,65        31,47-60,70     4,868
-port 2                 6,916  6     3-62     35-71  21,51        2,71-27,93      6,588
-port 3                 7,279  6     29-82    36-92  64,79        28,71-62,93     5,395
-port 4                 6,772  6     17-123   17-53  93,37        69,20-99,45     4,525
-port 5                 7,121  6     44-121   13-50  110,37       100,4-124,33    3,971
-port 6                 7,081  6     69-123   53-73  110,62       94,47-124,70    2,519
-port 7                 7,088  6     68-109   52-92  90,76        94,71-124,93    4,654
+link monitor           1,276  0     4-123    4-76   28,43        2,2-20,10       1,276
+feed A RX MAC          819    1     12-18    16-45  15,39        2,11-9,45       806
+feed B RX MAC          823    1     20-44    8-41   30,30        2,11-9,45       823
+feed A parser          5,250  3     21-91    35-54  67,41        10,11-26,45     4,468
+feed B parser          5,630  3     34-94    6-39   67,18        27,11-44,45     4,904
+arbiter                5,947  2     52-97    9-53   83,29        45,20-68,45     5,036
+lookup                 4,284  51    33-86    12-26  65,19        2,40-124,51     4,122
+host bus               5,922  0     32-104   17-74  76,53        45,2-86,19      5,617
+statistics             408    16    68-87    42-48  82,45        40,14-96,27     407
+broadcast slice left   69     0     32-60    52-75  53,66        25,44-50,60     67
+broadcast slice right  81     0     55-107   49-72  68,59        75,38-100,54    79
+port 0                 7,292  6     2-42     36-84  20,67        2,47-30,70      5,590
+port 1                 7,230  6     3-43     20-73  14,60        31,47-60,70     6,008
+port 2                 7,410  6     14-73    69-92  50,85        2,71-27,93      6,255
+port 3                 7,030  6     9-78     33-80  56,64        28,71-62,93     5,644
+port 4                 6,019  6     36-117   3-49   50,30        69,20-99,45     5,948
+port 5                 6,388  6     30-121   6-44   109,24       100,4-124,33    3,129
+port 6                 7,241  6     99-123   52-87  113,65       94,47-124,70    2,597
+port 7                 7,308  6     77-104   57-91  89,77        94,71-124,93    5,056
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 
-The feed RX MACs sit at the left edge beside the feed pins, and the parsers span columns 19 to 68 and 34 to 79. The lookup sits on the block RAM rows near the top edge (rows 5 to 25), not on row 46 as planned. Ports 1 and 2 sit on the left, ports 5 and 6 on the right and ports 0, 3 and 7 along the bottom, while port 4 spans columns 17 to 123 beside the arbiter and the lookup. Each port holds about 7,000 cells against 5,900 before the template areas of the APPLY boundary. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them. The worst core paths of this run are listed in runs/apply_boundary.md.
+The feed RX MACs sit near the left edge beside the feed pins, feed B's reaching to column 44, and the parsers span columns 21 to 91 and 34 to 94. The lookup sits on the block RAM rows near the top edge (rows 12 to 26), not on row 46 as planned. Ports 0, 1 and 3 sit on the left, port 2 along the bottom, ports 4 and 5 along the top beside the arbiter and the lookup, and ports 6 and 7 on the right and bottom right. Each port holds 6,000 to 7,400 cells against 5,900 before the template areas of the APPLY boundary. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them. The worst core paths of this run are in the feed parsers on seeds 1, 2 and 4 and in port 4's ring read pointer on seed 3 (README, known issue 12); those of the release 1.0 placement are listed in runs/apply_boundary.md.

@@ -71,7 +71,7 @@ qspi_cs_n pad to the output enable of the pad, arrival     6.299 to 6.551  3.894
 
 The commands were ``scripts/io_figures.py /var/cache/bandsaw-mdf/detail7c`` and the same on the folder of run fce9e01-s4, where each run keeps its report.json and routed.json. The run fce9e01-s4 misses core_clk (94.41 MHz against 100), and its I/O figures are unaffected by that.
 
-The release 1.0 run (seed 4 of commit 5ae60a8, runs/release.md) gives the same clock figures as the earlier candidate c30ce34: 0.250 ns from each feed_rxc, qspi_sclk and six of the sub_rxc pins to their buffers, 1.166 ns for sub_rxc 2 and 3, 0.150 ns from CLKOP and CLKOS, and 0.000 ns across every global network. Its QSPI figures are in the QSPI section below.
+The release 1.0 run (seed 4 of commit 5ae60a8, runs/release_1_0.md) gives the same clock figures as the earlier candidate c30ce34: 0.250 ns from each feed_rxc, qspi_sclk and six of the sub_rxc pins to their buffers, 1.166 ns for sub_rxc 2 and 3, 0.150 ns from CLKOP and CLKOS, and 0.000 ns across every global network. Its QSPI figures are in the QSPI section below.
 
 nextpnr models the global clock network with no delay, so the routed clock figures hold only the route from the pin or PLL output into its clock buffer. Every I/O cell of a clock gets the same figure, and tx_clk and tx_clk90 arrive with no skew between them. The clock insertion and the skew between two global clocks therefore stay assumed.
 

@@ -39,47 +39,54 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Release 1.0 is commit 5ae60a8. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 91 minutes), unless another run is named, and every one of its 17 steps passed. Later commits change documents, run records and the repack unit bench (an APPLY that arrives during a template build is now timed, runs/apply_boundary.md); the unit benches were run again on them. Commit c30ce34 was the earlier release candidate, whose own full-length case full_apply_session_restart failed on review finding C1.
+Release 1.1 is commit a73a14b. It adds a per-port message-type mask (specification, Message-type mask, and interface, TYPE_PORTS) to release 1.0 on the same pins, banks, I/O types and clocks, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 43 minutes), unless another run is named, and every one of its 17 steps passed. The commits after it change documents and run records only. The closure and growth runs that led to it are in runs/type_mask.md.
+
+Release 1.0 was commit 5ae60a8, whose release run passed all 17 steps (runs/release_1_0.md).
 
 | item | state | figure, run |
 |---|---|---|
-| pin and bank plan, frozen | met | 137 port bits, 22 of 22 pin check cases |
+| pin and bank plan, frozen | met | 137 port bits, 22 of 22 pin check cases, constraints/ unchanged since release 1.0 |
 | A/B arbitration models | met | both models run with no error (runs/model.md) |
-| short testbench cases and unit testbenches | met | 57 cases passed, 0 failed (short and full-length together), and 6 unit benches passed |
-| full-length cases: rates, ring margin, statistics of every instrument | met | 5 of 5 passed, full_apply_session_restart among them. 4.93 million 24-byte messages per second on each line and each of 8 ports with every register at its reset value, no drops; the worst mix of lengths 11.3 ms past the ring margin with no drops |
-| APPLY: header, limits and restart at one boundary within 200 core cycles | met in simulation | 21 to 25 cycles in the top-level cases (apply_queue_full with 32 closed frames queued), 66 cycles at worst in the repack bench with APPLYs during a build; derived bound 162 cycles (specification, APPLY boundary) |
+| short testbench cases and unit testbenches | met | 66 cases passed, 0 failed (short and full-length together), and 6 unit benches passed |
+| full-length cases: rates, ring margin, statistics of every instrument | met | 6 of 6 passed. 4.93 million 24-byte messages per second on each line and each of 8 ports with every mask at its reset value, no drops; full_mask_every_port at full rate with a selective mask on every port, every message checked against the model; the worst mix of lengths 11.3 ms past the ring margin with no drops |
+| message-type mask: pass or remove each of 256 types per port, switched at the APPLY boundary | met in simulation | mask_flip_restart (every port flips under full-rate traffic, first message under the new mask is number 1), mask_only_port_filters, mask_pass_none, mask_write_race, mask_cut_lock_loss, mask_copies_readback, mask_write_then_apply, mask_refused_after_reset; lookup, host, repack and arbiter unit benches |
+| lookup and each repack unit grow by less than a tenth | met | lookup +4.3% LUTs, +5.5% flip-flops, one more EBR (51); each repack unit +1.9% LUTs, +2.7% flip-flops (out-of-context synthesis against release 1.0, runs/type_mask.md) |
+| APPLY: header, limits, restart and mask at one boundary within 200 core cycles | met in simulation | 21 to 25 cycles in the top-level cases; derived bound 162 cycles, unchanged by the switch hold after a type table write (specification, APPLY boundary) |
+| a message looked up before a TYPE_PORTS write never meets the next boundary | met in simulation | every case asserts it; closest case mask_write_then_apply, 41 cycles from lookup to landing against 101 from the table write to the boundary |
 | PHY resets held from configuration and through a PLL lock loss | met in simulation | phy_reset_lock_loss and phy_reset_groups pass, four-state run shows every PHY reset asserted from time zero (runs/resets.md) |
-| 1 us limit on frames completed by a message | met in simulation | 968 ns worst with a held message (s1_filler_copy), 558 ns without a hold (full_table_line_rate), as before the changes of this release |
-| line coverage of rtl/ | met | 97.0%, 2,257 of 2,326 lines, over every case |
-| planted bugs | met | 6 of 6 caught in the release 1.0 run. With the release 1.1 RTL, 11 of 12 caught by make mutation-check at commit 476354d, M007 to M012 drawn over the lines changed since 5ae60a8. M011, which survived that run, is caught by mask_refused_after_reset since the case joined the sim-quick cases (mutate.py check of M011 alone, the other rows not run again) |
-| whole design synthesized, placed and routed | met | 45,454 LUT4 with carry cells (48,902 of 83,640 logic cells after packing), 37,928 flip-flops, 124 of 208 block RAMs, 15 global clocks; placement in runs/placement_seed4.png and doc/floorplan.rst |
-| every clock met on the full device, hold too, committed seed and one other | met on all four seeds | core_clk 100.09 MHz on seed 4 (committed), 104.41, 103.36 and 105.20 MHz on seeds 1 to 3, against 100. Every other clock and hold met on all four seeds, tx_clk 127.63 to 162.21 MHz (runs/pnr_closure.md) |
+| 1 us limit on frames completed by a message | met in simulation | 968 ns worst with a held message (s1_filler_copy), 558 ns without a hold (full_table_line_rate), as in release 1.0, so the mask adds no cycle; full_mask_every_port 502 ns |
+| line coverage of rtl/ | met | 97.1%, 2,379 of 2,449 lines, over every case |
+| planted bugs | met | 12 of 12 caught, M007 to M012 drawn over the lines changed since release 1.0 (`scripts/mutate.py draw --since 5ae60a8`) |
+| whole design synthesized, placed and routed | met | 46,540 LUT4 with carry cells (50,024 of 83,640 logic cells after packing), 39,002 flip-flops, 125 of 208 block RAMs, 15 global clocks; placement in runs/placement_seed4.png and doc/floorplan.rst |
+| every clock met on the full device, hold too, committed seed and one other | met on all four seeds | core_clk 102.94 MHz on seed 4 (committed), 106.39, 106.15 and 110.67 MHz on seeds 1 to 3, against 100. Every other clock and hold met on all four seeds, tx_clk 132.29 to 141.70 MHz against 125 |
 | every clock crossing listed, synchronized and bounded in the routed delays | met | 27 of 27 crossing rows within their bounds on all four seeds (doc/clocks_resets.rst, scripts/cdc_check.py) |
-| units out of context a third above their clocks | met | on seed 4: lookup 154.49, parser 144.26, arbiter 149.39, host registers 200.80, repack 149.86 and 181.92 on tx_clk, TX MAC 210.97, RX MAC 213.13 and 211.46 MHz against 133 and 166 |
-| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from seed 4 of the release run (known issue 1) |
-| smoke case on the synthesized netlist | met | passed, 16.2 min |
+| units out of context a third above their clocks | met | on seed 4: lookup 162.18, parser 144.26, arbiter 150.83, host registers 193.20, repack 146.84 and 186.05 on tx_clk, TX MAC 210.97, RX MAC 213.13 and 211.46 MHz against 133 and 166 |
+| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from seed 4 of the release 1.0 run, not redone for release 1.1 (known issue 1) |
+| smoke case on the synthesized netlist | met | passed, 8.4 min |
 | four-state Icarus run, no unknown control output after reset | met | 1,000 samples of 32 control outputs known after reset, every PHY reset held from time zero until 63,420 ns (hold shortened to 2^9 cycles in that netlist) |
-| bitstream packs | met | ecppack --compress on seed 4, 1,367,180 bytes (not kept) |
-| CI from a clean clone with an empty HOME | met | 14 min 58 s at e4ab692 |
+| bitstream packs | met | ecppack --compress on seed 4, 1,388,476 bytes (not kept) |
+| CI from a clean clone with an empty HOME | met | 14 min 58 s at e4ab692, release 1.0; for release 1.1 see the landing record |
 
 ## Known issues
 
 Missed targets, failing checks and unbuilt parts, with the reason for each.
 
 1. The I/O budgets (doc/io_timing.rst) rest on assumed figures where neither a document nor a tool gives one. nextpnr models the global clock network with no delay, so clock insertion (2.5 to 3.5 ns) and the skew between global clocks stay assumed, and the feed receive window closes with about 50 ps a side at the reset count of 45 taps on a 25 ps tap that is also assumed. The host can now move the taps per line (FEED_RX_DELAY) and centre a board from the FCS and RX error counters. The DELAYF control convention and the PLL phase convention come from public descriptions of the cell and from Project Trellis (ecppll), because the vendor's sysCLOCK guide was not reachable, and none is confirmed on a board. The delay from the QSPI tristate register's asynchronous set to its output has no database value, so the release of the data pins at CS_N high is not bounded.
-2. Use is above the plan's estimates in each repack unit (about 3,600 LUTs against 1,500, and 6 block RAMs against 3, the transmit RAMs in 18-bit halves so that every bit is read through the output register) and in the host bus (about 4,400 flip-flops, many of them the copies that keep its settings local to each unit). The template areas of the APPLY boundary added about 600 LUTs and 450 flip-flops to each repack unit, most of it an end slot and compare for each of the 35 areas, and a FIFO of areas in switch order with one compare could replace them (review finding B4). The whole design, 45,454 LUTs with carry cells, stays below the 48,000 LUT estimate, and the floorplan's region budget was not checked again.
+2. Use is above the plan's estimates in each repack unit (about 3,600 LUTs against 1,500, and 6 block RAMs against 3, the transmit RAMs in 18-bit halves so that every bit is read through the output register) and in the host bus (about 4,400 flip-flops, many of them the copies that keep its settings local to each unit). The template areas of the APPLY boundary added about 600 LUTs and 450 flip-flops to each repack unit, most of it an end slot and compare for each of the 35 areas, and a FIFO of areas in switch order with one compare could replace them (review finding B4). The message-type mask added about 70 LUTs and 75 flip-flops to each repack unit and 80 LUTs, 140 flip-flops and one EBR to the lookup (runs/type_mask.md). The whole design, 46,540 LUTs with carry cells, stays below the 48,000 LUT estimate, and the floorplan's region budget was not checked again.
 3. After a core reset both feed lines walk their receive taps back from 45 at once, for up to 662 cycles, so with counts far from 45 a message hit on both lines is lost as a gap (review finding C5).
 4. A 1 us stop of the reference clock stretches the link monitor's frequency window, and both feed lines are reset for another 100 us about 72 us later.
 5. A line that rejoins ahead of the live line at full rate with 24-byte messages flushes one message per gap timeout and takes long to become live (85 messages in case b_clock_fail_rejoin). No message is lost.
 6. Two message errors in one packet, one on each line, lose every message after the later one (review finding S7), because it needs two errors in one packet.
 7. GAP_TIMEOUT 0 acts as 1. A read burst prefetches the word after its last, so a burst ending just before a _HI register latches its _LO half again. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
 8. The RX MAC counts a frame without SFD or of four bytes or fewer in RX_ERRORS through a status word of its own, but not when its FIFO is completely full, and a burst of preamble alone is not counted.
-9. The testbench reads internal nets of mdf_top (the resets, the PLL LOCK output, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps, the FEED_RX_DELAY register, the host's APPLY write and each repack unit's slot counts and apply_boundary pulse) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset and models the DELAYF taps as an ideal 25 ps delay. It follows port and UNIT_* settings through APPLY, but a case that changes the feed groups or ports fails, and the drops of a port disabled during traffic are not predicted.
+9. The testbench reads internal nets of mdf_top (the resets, the PLL LOCK output, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps, the FEED_RX_DELAY register, the host's APPLY write, each repack unit's slot counts, apply_boundary pulse and landing register, and the lookup's request and type table write strobe) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset and models the DELAYF taps as an ideal 25 ps delay. It follows port and UNIT_* settings through APPLY, but a case that changes the feed groups or ports fails, and the drops of a port disabled during traffic are not predicted.
 10. The transmit reset alone cannot be reached from the pins and is tested in the repack unit bench. A transmit start in the first cycle after it cannot occur, because the queues are emptied and the transmit side waits for the flush handshake, so only a message taken in the first core cycle is tested.
 11. Region constraints are not used. With nextpnr-ecp5 0.11.1 both placers finish a bound placement but leave hundreds of cells outside their regions, and the bound placements were not faster (runs/floorplan_regions.md). The full runs are unbound, and doc/floorplan.rst lists the spans of the closing run against the planned regions.
-12. The core clock closes on all four seeds of the release run, but the committed seed has only 0.009 ns to spare (100.09 MHz), while seeds 1 to 3 have 0.33 to 0.49 ns. Its worst path, and seed 1's, runs from a port's registered APPLY flag through build_start into the template area logic, which the placer put 40 to 60 columns away. Marking the area a cycle after the build starts takes build_start off that path, and placed on four seeds after the release it raised seed 4 to 107.25 MHz, but seed 1 fell to 96.59 MHz and seed 4's tx_clk missed by 0.090 ns on a route from the TX reset synchronizer to a port's reset copy across the die, so it was not taken (runs/apply_boundary.md). Release 1.1 adds load on the lookup and repack side of these paths.
+12. The committed seed closes core_clk with 0.286 ns to spare (102.94 MHz) in the release 1.1 run, against 0.009 ns in release 1.0, after the template area flags took the build start in their last LUT. The worst core path of seeds 1, 2 and 4 now runs in a feed parser through its message CRC step, 9.40 to 9.71 ns of which 7.07 to 7.59 ns is routing; seed 3's is a repack unit's ring read pointer, 9.04 ns. The TX reset copies now pass through a stage each, which adds a tx_clk edge to the release of the TX reset. On seed 4 the placer put port 7's stage beside the port, so the worst tx_clk path is still the route from the synchronizer beside the PLL to it, 6.74 ns from (12,15) to (92,73), with 0.441 ns to spare.
 13. The PHY reset hold of 10.49 ms rests on the data sheet of one PHY, read as quoted in public sources and not in the data sheet itself (specification, section PHY resets), and covers its 10 ms only when the PHY supplies are stable by the end of configuration. No board has confirmed it. The release netlist holds the PHYs longer than any netlist run lasts, so the smoke case on it sees them held throughout, and the four-state run reads a second netlist synthesized with a hold of 2^9 cycles, which differs in the hold counter alone. The testbench's MDIO PHY stands for every PHY of its bus, so a reset of any group on a bus clears every register of that bus.
 14. After a sequence restart NEXT_SEQ keeps the old count until the first message for the port after the boundary (review finding B2). The interface states it. Loading the count at the switch would remove it.
 15. The top-level testbench pairs each APPLY write with the first boundary of the port at or after it, which is too early for an APPLY that arrives during a template build and waits for the next one (review finding B3). From the pins two APPLY writes are at least 68 core cycles apart and a build takes about 21, so only the build that follows a core reset can be running, and no case writes APPLY then. The repack unit bench pairs every APPLY with its own build.
-16. A per-port message filter, such as the message-type mask planned for release 1.1, cannot act where the lookup decides a message and still switch at the port's APPLY boundary (review finding B1). The specification requires such a setting to travel with each message for both of its values and be chosen in the port with the limits. Release 1.0 has no such setting.
-17. No top-level case has a TYPE_PORTS write refused because an APPLY has not reached its boundary, since a write in a transfer of its own reaches the core at least 70 cycles after the APPLY, while the boundary comes 21 to 25 cycles after it and the host holds the busy flag for 7 more. The refusal is reached from the pins only while the ports build their first template after a core reset, in mask_refused_after_reset, which catches planted bug M011 (the busy flags held at 0 where mdf_top registers them for the host).
+16. After host_reset_n every port uses copy 0 of the type table with whatever it last held, since the table keeps its content over sys_rst and PORT_CONTROL bit 1 resets to 0 (review finding M3). The interface gives the start-up order that rewrites it. After a core reset each port counts as waiting for an APPLY for about 20 cycles while it builds its first template, so a TYPE_PORTS write then is refused with HOST_ERROR bit 3 and must be repeated (review finding M2), as mask_refused_after_reset shows.
+17. No top-level case has a TYPE_PORTS write refused because an APPLY has not reached its boundary, since a write in a transfer of its own reaches the core at least 70 cycles after the APPLY, while the boundary comes 21 to 25 cycles after it and the host holds the busy flag for 7 more. The refusal is reached from the pins only while the ports build their first template after a core reset, in mask_refused_after_reset, which catches planted bug M011 (the busy flags held at 0 where mdf_top registers them for the host). The host's 7-cycle hold after an APPLY, which covers the APPLY's way to the port before its busy flag comes back, is not reached from the pins either, and neither unit bench exercises it.
+18. Near a mask flip the top-level testbench takes a message within about 0.9 us of the boundary at the pins as optional under both masks, so a port that applied a new mask one message early or late without a restart could pass a top-level case. With a restart the numbering fixes the boundary, and the repack unit bench checks the switch to the cycle.
+19. A TYPE_PORTS word takes 15 core cycles and one more for each lookup it waits for. The specification bounds the waits at 3 per step by the copy engine's queue, 21 cycles against the 24 before the next word. The lookup bench measured 11 cycles from strobe to done with runs of two lookups, the longest run the arbiter bench produced, and enforces the 14-cycle figure only for runs of up to two (runs of five gave 15 to 17).

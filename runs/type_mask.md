@@ -1,0 +1,60 @@
+# Message-type mask: growth, out-of-context and four-seed runs
+
+The mask adds a 256 x 16 type table to the lookup, both selected vectors to the copy engine's queue and the broadcast bus, a copy choice, a counter and two status flags to each repack unit, and the TYPE_PORTS access to the host registers (specification, Message-type mask). These runs measured the growth of the two units that the change may grow by a tenth, timed the units out of context, and closed the full device again on four seeds.
+
+## Growth, out-of-context synthesis
+
+Yosys (syn/synth_ooc.tcl, synth_ecp5 -nowidelut) on each unit alone. Release 1.0 is the OOC synthesis of its release run (5ae60a8), release 1.1 that of its release run (a73a14b, runs/release.md). LUTs count a CCU2C as two LUT4s.
+
+| unit | LUTs 1.0 | LUTs 1.1 | growth | flip-flops 1.0 | flip-flops 1.1 | growth | EBR 1.0 | EBR 1.1 |
+|---|---|---|---|---|---|---|---|---|
+| lookup (mdf_lookup) | 1,846 | 1,926 | +4.3% | 2,477 | 2,614 | +5.5% | 50 | 51 |
+| repack, each of 8 (mdf_repack) | 3,591 | 3,660 | +1.9% | 2,836 | 2,912 | +2.7% | 6 | 6 |
+
+The lookup grows by the merge of the type table write, the address multiplexer, the AND of the bitmap with both copies and the 96-cycle settle counter, and its flip-flops by the table's read pipeline to the response stage. Each repack unit grows by TYPE_FILTERED (32 flip-flops and 16 carry cells), the four landing bits, the copy in the limits and the one-hot of the free template area that the closure below needed (35 flip-flops).
+
+Outside the two units, the arbiter (copy engine) grows from 1,461 LUT4, 649 CCU2C and 2,529 flip-flops to 1,509 LUT4, 649 CCU2C and 2,625 flip-flops (the selected vectors in four queue entries, the response and the output register), and the whole design from 45,454 LUTs and 37,928 flip-flops to 46,540 LUTs and 39,002 flip-flops (+2.4% and +2.8%), with 125 of 208 block RAMs against 124.
+
+## Out of context, seed 4
+
+| unit | clock | release 1.0 (5ae60a8) | release 1.1 |
+|---|---|---|---|
+| lookup | clk 133 | 154.49 | 162.18 |
+| arbiter | clk 133 | 149.39 | 150.83 |
+| repack | clk 133 | 149.86 | 146.84 |
+| repack | tx_clk 166 | 181.92 | 186.05 |
+
+## Full device, four seeds
+
+The first four-seed run of the mask RTL missed core_clk on every seed that finished, on one path in a repack unit: a registered request flag, the build_start decision, a route of 3.3 to 4.1 ns across the die, and four LUTs of the area flags' retire and switch clears before their flip-flop.
+
+```
+routing  4.06  8.81 Net g_port[5].u_repack.build_start (97,24) -> (39,7)
+logic    0.21  9.02 ...  (three more LUTs)
+setup    0.00 11.15
+```
+
+Release 1.0 had the same path on its committed seed with 0.009 ns to spare. The clears are now formed on their own and the start sets an area through a registered one-hot of the free area, so build_start enters each area flag in its last LUT. With that change seeds 2 to 4 met core_clk, but seed 4 missed tx_clk by 0.27 ns on the route from the TX reset synchronizer beside the PLL to port 7's reset copy, (11,17) to (104,75), the path that stopped the same kind of change for release 1.0 (runs/apply_boundary.md). Each TX reset copy now goes through a stage flop of its own, which the placer puts half way.
+
+Both runs also failed the crossing check on every seed with one unmatched crossing. The top bit of the feed cycle count's Gray register equals the top bit of its binary count, opt_merge folded the two flops, and the synchronizer was fed from the flop named cycle_bin. Synthesis now keeps every flop of a Gray register (30 flops).
+
+| run | seed 1 | seed 2 | seed 3 | seed 4 | crossings |
+|---|---|---|---|---|---|
+| release 1.0 (5ae60a8), core_clk | 104.41 | 103.36 | 105.20 | 100.09 | 27 of 27 |
+| mask RTL (30e74f6), core_clk | 96.29 | not finished | 89.73 | 98.50 | one unmatched |
+| area flags (2a310c6), core_clk | 99.51 | 108.21 | 107.47 | 106.37 | one unmatched |
+| area flags (2a310c6), tx_clk | 132.78 | 142.07 | 136.24 | 120.86 | |
+| Gray flops kept (7687cd9), core_clk | 106.39 | 106.15 | 110.67 | 102.94 | 27 of 27 on every seed |
+| Gray flops kept (7687cd9), tx_clk | 139.84 | 141.38 | 141.70 | 132.29 | |
+
+The committed seed now has 0.286 ns of core slack, against 0.009 ns in release 1.0. Every other clock and hold met on all four seeds.
+
+```
+build/pnr/seed4
+  core_clk        100.00          102.94        +0.286    PASS
+  tx_clk          125.00          132.29        +0.441    PASS
+  hold            -               -             -         PASS
+build/pnr/seed4: 27 of 27 rows pass, 0 failures, PASS
+```
+
+The out-of-context figures above are those of the release 1.1 run, and every unit met its clock there (host registers 193.20, parser 144.26, TX MAC 210.97, RX MAC 213.13 and 211.46 MHz). The release run repeated the four seeds on the release commit, whose RTL and synthesis script are those of 7687cd9.
