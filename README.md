@@ -65,7 +65,7 @@ Release 1.0 was commit 5ae60a8, whose release run passed all 17 steps (runs/rele
 | smoke case on the synthesized netlist | met | passed, 8.4 min |
 | four-state Icarus run, no unknown control output after reset | met | 1,000 samples of 32 control outputs known after reset, every PHY reset held from time zero until 63,420 ns (hold shortened to 2^9 cycles in that netlist) |
 | bitstream packs | met | ecppack --compress on seed 4, 1,388,476 bytes (not kept) |
-| CI from a clean clone with an empty HOME | met | 14 min 58 s at e4ab692, release 1.0; for release 1.1 see the landing record |
+| CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of 0d86928 with an empty HOME on this kind of machine, 9 min 23 s: 56 flow self-tests, 22 pin cases, 60 short cases, 6 unit benches, pack, 12 of 12 planted bugs (14 min 58 s at e4ab692 for release 1.0) |
 
 ## Known issues
 

@@ -1,6 +1,6 @@
 # Core clock closure on the full device
 
-At 7c5f27b the core clock reached 89.81 to 94.55 MHz on seeds 1 to 4 (runs/pnr_seeds.md). Every worst path was mostly routing inside a unit that the placer had spread out. We changed the RTL at each cause, tried region constraints and a second placer, and placed and routed the whole design again on four seeds side by side from clean clones under /var/cache.
+At 7c5f27b the core clock reached 89.81 to 94.55 MHz on seeds 1 to 4 (runs/pnr_seeds.md). Every worst path was mostly routing inside a unit that the placer had spread out. The RTL was changed at each cause, region constraints and a second placer were tried, and the whole design was placed and routed again on four seeds side by side from clean clones under /var/cache.
 
 ```
 make pnr-seeds        # synthesis, pack, seeds 1 to 4 side by side, timing check and crossing check
