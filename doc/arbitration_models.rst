@@ -1,7 +1,7 @@
 Arbitration models
 ==================
 
-The A/B arbitration is checked by two Murphi models in model/, run with rumur by ``make model``. The message model follows the rules of the specification ("Line arbitration") on whole messages. The pipeline model follows the arbiter RTL register by register, one rule firing per core clock edge. Both were written and run before the arbiter RTL. They were revised when the rules changed, before the RTL changed.
+The A/B arbitration is checked by two Murphi models in model/, run with rumur by ``make model``. The message model follows the rules of the specification ("Line arbitration") on whole messages. The pipeline model follows the arbiter RTL register by register, one rule firing per core clock edge. Both were written and run before the arbiter RTL. We revised them when the rules changed, before changing the RTL.
 
 Message model
 -------------
@@ -56,14 +56,14 @@ What the models leave out
 Findings
 --------
 
-Both models first ran on the rules as they were committed, with a hold on a live line ending at once when the other line was not live. Two counterexamples came out of the message model.
+We first ran both models on the rules as they were committed, with a hold on a live line ending at once when the other line was not live. Two counterexamples came out of the message model.
 
 - A live line lost 1 and held 2. The other line had just come up, so it was rejoining, and it held 1 complete. The hold ended at once because the other line was not live, and 1 was skipped although a parser held it.
 - Line A delivered 2 and then lost its link, so it was down with 2 still queued. Line B lost 1 and 2 and held 3. The hold ended at once and skipped A's 2.
 
 A check added for one run showed a third fault. A message of a newer session was taken at once, so when the leading line lost the tail of the old session, the lagging line's copies of that tail were dropped as stale and no gap was counted.
 
-The revised rules in the specification remove all three. A line is down only once it has nothing left to decide, a hold ends at once only when the other line is down, and a newer session is ahead and held like a higher number. Resynchronization on duplicates alone could also never recover from a jumped session number, and the revised rules resynchronize on any message behind the expected number. Both models pass on the revised rules.
+The revised rules in the specification remove all three. A line is down only once it has nothing left to decide, a hold ends at once only when the other line is down, and a newer session is ahead and held like a higher number. We also noted that resynchronization on duplicates alone could never recover from a jumped session number, and the revised rules resynchronize on any message behind the expected number. Both models pass on the revised rules.
 
 Decisions
 ---------

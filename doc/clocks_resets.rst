@@ -19,7 +19,7 @@ qspi_sclk          BMC                             up to 25 MHz          D13 (PC
 MDC                core_clk, enable every 42       2.38 MHz              registered output, no net
 =================  ==============================  ====================  ==========================
 
-The PLL settings are written by hand, because ecppll picks a 625 MHz VCO and gives 104.2 MHz for the core. The figures are those in rtl/clock/mdf_clocks.sv.
+We set the PLL by hand, because ecppll picks a 625 MHz VCO and gives 104.2 MHz for the core. The figures are those in rtl/clock/mdf_clocks.sv.
 
 =============  =====  ======  ============================================
 PLL setting    value  output  result
@@ -40,7 +40,7 @@ The simulation model of the PLL follows the same convention.
 
 The loop filter attributes (ICP_CURRENT 12, LPF_RESISTOR 8, MFG_ENABLE_FILTEROPAMP 1, MFG_GMCREF_SEL 2) are the values in common use with this PLL under nextpnr. They are not documented by the vendor, so lock is checked in every routed run and on the first boards.
 
-tx_clk and core_clk come from one VCO, so their edges repeat in a fixed pattern every 40 ns, in which some edges fall within 2 ns of each other. The design treats the two as asynchronous, so every path between them crosses through a FIFO.
+tx_clk and core_clk come from one VCO, so their edges repeat in a fixed pattern every 40 ns, in which some edges fall within 2 ns of each other. We treat the two as asynchronous, so every path between them crosses through a FIFO.
 
 The unit uses 15 global clocks of the 16: ref_clk, core_clk, tx_clk, tx_clk90, two feed receive clocks, eight subscriber receive clocks and qspi_sclk. The pin-fit run (tests/cases/pins/pin_fit.py) promotes exactly these 15. If a later change needs a 16th, the subscriber receive clocks can move to local routing, because they carry link status only.
 
@@ -113,7 +113,7 @@ The activity toggle changes every 32 ns on a 125 MHz clock, more than three core
 Multicycle and false paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-nextpnr ignores set_false_path, and the LPF declares no exception. Paths between asynchronous clocks are cut only by the structures above, and nextpnr reports them as cross-domain paths, which sign-off does not use. The bounds in the crossing table are checked on the routed netlist instead. A multicycle path inside one clock needs a proof or a testbench assertion before it is relied on, and none is used at present.
+nextpnr ignores set_false_path, and the LPF declares no exception. Paths between asynchronous clocks are cut only by the structures above, and nextpnr reports them as cross-domain paths, which we do not use for sign-off. The bounds in the crossing table are checked on the routed netlist instead. A multicycle path inside one clock needs a proof or a testbench assertion before it is relied on, and none is used at present.
 
 Resets
 ------

@@ -79,7 +79,7 @@ The host bus and the lookup are sized by their flip-flops and the other large un
 Block RAM rows
 --------------
 
-The lookup takes 50 of the 52 sites in row 46, the only block RAM row that spans the middle of the die. The first plan put it on row 22, where the unconstrained runs put it, but row 22 is the only block RAM row in the upper half. With the lookup there, only 2 sites would remain above row 46 for the 35 block RAMs of the statistics, the parsers, the RX MACs, the arbiter and ports 4 and 5, so these units would all have had to reach down to row 46. With the lookup on row 46, row 22 holds those 35 and rows 70 and 82 hold the 30 of ports 0 to 3, 6 and 7. The lookup then sits between the arbiter above it and the two broadcast slices.
+The lookup takes 50 of the 52 sites in row 46, the only block RAM row that spans the middle of the die. We first planned it on row 22, where the unconstrained runs put it, but row 22 is the only block RAM row in the upper half. With the lookup there, only 2 sites would remain above row 46 for the 35 block RAMs of the statistics, the parsers, the RX MACs, the arbiter and ports 4 and 5, so these units would all have had to reach down to row 46. With the lookup on row 46, row 22 holds those 35 and rows 70 and 82 hold the 30 of ports 0 to 3, 6 and 7. The lookup then sits between the arbiter above it and the two broadcast slices.
 
 Because the lookup needs all but two sites of row 46, no other unit with block RAMs has a region that includes that row. Only the broadcast slices, which have none, cross it.
 

@@ -78,7 +78,7 @@ nextpnr models the global clock network with no delay, so the routed clock figur
 RGMII receive on the feeds
 --------------------------
 
-The feed PHYs have their receive clock delay off (assumed PHY mode), so RXD and RX_CTL change within 0.5 ns of each RXC edge at the PHY. This mode was chosen because the clock already arrives 2.5 to 3.5 ns late at the I/O registers through the primary clock network, which is most of the shift that RGMII needs. With the PHY delay on, the data would need about 3 ns of delay, and the spread of that delay alone would use the window.
+The feed PHYs have their receive clock delay off (assumed PHY mode), so RXD and RX_CTL change within 0.5 ns of each RXC edge at the PHY. We chose this mode because the clock already arrives 2.5 to 3.5 ns late at the I/O registers through the primary clock network, which is most of the shift that RGMII needs. With the PHY delay on, the data would need about 3 ns of delay, and the spread of that delay alone would use the window.
 
 At the unit's pins the data changes within 0.6 ns of an RXC edge (PHY skew and board skew). The shortest half period is 3.6 ns, so the data is stable from 0.6 ns to 3.0 ns after each edge. The IDDRX1F needs 0.353 ns before its sampling point and 0.215 ns after it, so the sampling point S, measured from the RXC edge at the pins, must lie between 0.953 ns and 2.785 ns. That window is 1.832 ns wide.
 
@@ -99,7 +99,7 @@ The budget closes at the reset count of 45 taps (FEED_RX_DELAY_TAPS in the top l
 
 The host can move the taps of each line while traffic runs (FEED_RX_DELAY in the interface). The 128 taps span 3.2 ns nominal, so for any clock insertion between 0.95 and 5.96 ns some tap count puts S inside the window. On a board the BMC sweeps the count of one line while the other line carries the traffic, reads RX_FCS_ERRORS at each count, and sets the middle of the error-free range. That range already contains the board's real insertion delay, PHY skew and tap size, so after centring only their drift with temperature and voltage is left, which is not known yet.
 
-A DELAYF counts its taps in the cell, and its count after configuration is not documented, so the controller holds LOADN low in reset to load DEL_VALUE (45) and then counts every step it makes. DIRECTION 1 lowers the delay and each falling edge of MOVE makes one step. Both come from public descriptions of the cell, not from a vendor document that could be read here, and neither is confirmed on a board. If either is wrong, the count the controller keeps drifts from the cell's own, and the sweep from the BMC shows it. A step moves the sampling point by one tap while data arrives, which can corrupt the frame on the wire, and the interface describes how such a frame is counted.
+A DELAYF counts its taps in the cell, and its count after configuration is not documented, so the controller holds LOADN low in reset to load DEL_VALUE (45) and then counts every step it makes. DIRECTION 1 lowers the delay and each falling edge of MOVE makes one step. We take both from public descriptions of the cell, not from a vendor document we could read, and neither is confirmed on a board. If either is wrong, the count the controller keeps drifts from the cell's own, and the sweep from the BMC shows it. A step moves the sampling point by one tap while data arrives, which can corrupt the frame on the wire, and the interface describes how such a frame is counted.
 
 The subscriber receive pins carry link status only. It is taken from idle cycles in which both nibbles have been equal for two cycles, so the capture phase does not matter and those ports keep a fixed DELAYG at 0 taps.
 

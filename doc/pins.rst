@@ -58,7 +58,7 @@ The four right-side subscriber clocks use the PCLKT pins of banks 2 and 3. On th
 Pin order
 ---------
 
-Each RGMII port keeps its six receive and six transmit pins in one bank. In every bank the receive groups sit next to their clock pins, and the transmit groups follow in port order further along the edge. They are placed this way because receive capture has the smallest timing window, and a short distance between RXD and RXC on the die keeps their skew small. Within a group the order is clock, control, then data bits 0 to 3, so the board can route each group as a bus with its clock beside it.
+Each RGMII port keeps its six receive and six transmit pins in one bank. In every bank the receive groups sit next to their clock pins, and the transmit groups follow in port order further along the edge. We placed them this way because receive capture has the smallest timing window, and a short distance between RXD and RXC on the die keeps their skew small. Within a group the order is clock, control, then data bits 0 to 3, so the board can route each group as a bus with its clock beside it.
 
 The management pins are placed at the far end of bank 7 and bank 2 from the receive groups, next to the PHY resets. The reference clock takes the only pin that reaches the PLL directly. The QSPI pins sit in bank 1 around PCLKT1_0, in the order SCLK, CS_N, then IO0 to IO3.
 

@@ -258,7 +258,7 @@ type table                256 x 16, 1 EBR          two copies of an 8-bit port v
 
 A ring holds one frame being sent and one being filled, 2,912 bytes, and keeps 5,280 bytes for the clock offset above. At 200 ppm of full load this lasts 223 ms, whatever the mix of lengths.
 
-A header slot is held from frame close until the frame has been sent. Frames of at least 1,329 bytes use at most six slots of an 8 KB ring, so the slots bind only for frames below 256 bytes on average. With MAX_MESSAGES of 1 at full load, frames of one 24-byte message take 848 ns to send and arrive every 203 ns, so all 32 slots are in use after 42 messages and the port drops by the rule above. The descriptor FIFO to the TX MAC holds at least 32 entries, so the slots are always the limit that is checked. The header RAM is built from two EBRs of 18 bits rather than one of 36, so that every bit is read through the port B output register in the read clock. No document read here establishes which clock the 36-bit mode uses for the output register of its low half. The gap log is built the same way, because Yosys maps an inferred RAM without the output register, and the host takes its data two core cycles after the address.
+A header slot is held from frame close until the frame has been sent. Frames of at least 1,329 bytes use at most six slots of an 8 KB ring, so the slots bind only for frames below 256 bytes on average. With MAX_MESSAGES of 1 at full load, frames of one 24-byte message take 848 ns to send and arrive every 203 ns, so all 32 slots are in use after 42 messages and the port drops by the rule above. The descriptor FIFO to the TX MAC holds at least 32 entries, so the slots are always the limit that is checked. The header RAM is built from two EBRs of 18 bits rather than one of 36, so that every bit is read through the port B output register in the read clock. We did not establish which clock the 36-bit mode uses for the output register of its low half. The gap log is built the same way, because Yosys maps an inferred RAM without the output register, and the host takes its data two core cycles after the address.
 
 A message buffer holds at most the held message, the messages that arrive during the 200 ns cap, the messages waiting behind a copy and the message being written, a few hundred bytes, on a live and on a rejoining line alike. A line whose buffer or descriptor queue is full when a message starts counts it in BUFFER_DROPS.
 

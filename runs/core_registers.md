@@ -50,14 +50,14 @@ On the release netlist's seed 4 the same list was the clamp (9.596 ns), the arbi
 
 In the register file alone the copies are now reached after 1.33 ns. The out-of-context synthesis does not keep the `stage` copies apart, so it holds one copy of `port_payload_stage` where the full design holds eight, and its route says little about the full device. The gap log path is not timed out of context at all, because its address and data are ports of both units.
 
-The arbiter lost margin alone although only its gap log changed. Its worst paths are in the decision logic and mostly routing in both versions, so it was placed on seeds 1 to 8 before and after.
+The arbiter lost margin alone although only its gap log changed. Its worst paths are in the decision logic and mostly routing in both versions, so we placed it on seeds 1 to 8 before and after.
 
 | seed | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
 |---|---|---|---|---|---|---|---|---|
 | before, MHz | 153.09 | 153.05 | 155.55 | 159.41 | 144.93 | 158.13 | 157.78 | 151.13 |
 | after, MHz | 148.70 | 131.82 FAIL | 147.69 | 149.39 | 154.08 | 147.17 | 137.72 | 155.35 |
 
-The mean fell from 154.1 to 146.5 MHz, and seed 2 misses 133 MHz by 0.07 ns. The committed seed passes. The cause was not found. The arbiter's cells spread over as many rows and columns as before, and after packing it has 43 fewer logic cells and 75 fewer flip-flops.
+The mean fell from 154.1 to 146.5 MHz, and seed 2 misses 133 MHz by 0.07 ns. The committed seed passes. We did not find the cause. The arbiter's cells spread over as many rows and columns as before, and after packing it has 43 fewer logic cells and 75 fewer flip-flops.
 
 ## Not run
 

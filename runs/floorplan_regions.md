@@ -1,6 +1,6 @@
 # Region constraints, placement only
 
-The flow binds every core unit to a rectangle of the die through the pre-place script syn/floorplan.py and place the synthesized netlist with nextpnr-ecp5 0.11.1. Only placement was run (`--no-route`), except for the one routed run at the end. Build folders are named by what they hold: `<run2>` is the full run of the current main branch, `<7c5f27b>` and `<full3>` are earlier netlists.
+We bind every core unit to a rectangle of the die through the pre-place script syn/floorplan.py and place the synthesized netlist with nextpnr-ecp5 0.11.1. Only placement was run (`--no-route`), except for the one routed run at the end. Build folders are named by what they hold: `<run2>` is the full run of the current main branch, `<7c5f27b>` and `<full3>` are earlier netlists.
 
 ```
 FLOORPLAN_TABLE=<table> nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer <static|heap> \
@@ -13,7 +13,7 @@ python3 scripts/floorplan.py --table <table> <out>/placed.json
 
 No full placement with regions finished before, with either placer and with regions of 1.4 or 3 times the logic. The cause was not the size of the regions. The packer places some cells as one cluster (a carry chain, a wide multiplexer, a LUT with the flip-flop on its F output), and after flattening a cluster can hold cells whose names put them in two units. Such a cluster was bound to two regions, or to one region with its root cell left free, and has no legal site. Both strict legalisers then search for one without end.
 
-It was found by letting HeAP give up early. `--placer-heap-cell-placement-timeout N` limits the attempts for one cell to max(10,000, K/N), where K is 1.5e9 on this netlist, and a cell that reaches the limit stops nextpnr with an error that names it. The timeout therefore only turns the stall into an error, and it cannot make a placement finish.
+We found it by letting HeAP give up early. `--placer-heap-cell-placement-timeout N` limits the attempts for one cell to max(10,000, K/N), where K is 1.5e9 on this netlist, and a cell that reaches the limit stops nextpnr with an error that names it. The timeout therefore only turns the stall into an error, and it cannot make a placement finish.
 
 ```
 Info: Running main analytical placer, max placement attempts per cell = 100028.

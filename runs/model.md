@@ -32,11 +32,11 @@ take l: 0           Q=1
 gap, other line not live l: 0
 ```
 
-The next version let takes and drops go before any gap. The model failed again after 56,394 states, once sessions had four numbers, with A down and 2 still queued while B's hold on 3 ended at once. Letting a gap run to the lowest head of either line made it pass (2,830,098 states, 8 s). A stale-drop check, added for one run, then showed the lost session tail described in the models note. The specification's arbitration rules were revised after these runs, and both models were rewritten to the revised rules before the RTL was changed.
+We then let takes and drops go before any gap. The model failed again after 56,394 states, once sessions had four numbers, with A down and 2 still queued while B's hold on 3 ended at once. Letting a gap run to the lowest head of either line made it pass (2,830,098 states, 8 s). A stale-drop check, added for one run, then showed the lost session tail described in the models note. The specification's arbitration rules were revised after these runs, and both models were rewritten to the revised rules before the RTL was changed.
 
 ## Size of the pipeline model
 
-The first pipeline model allowed one link loss per line, two messages in the copy engine and a gap timer of 2 cycles. It had explored 287 million states without error after 684 s, with its liveness pass still running, and was stopped. A second version applied every input at the clock edge as rule parameters. It had 150 rules per state and reached 13.5 million states in 600 s. The model returned to one rule per input event and cut the sizes to one link loss in total, one copy place and a 1-cycle gap timer. With session 0 at three numbers it passed in 31 s, but a planted fault in the choice of the lower head then went unseen, because no two real heads could both be ahead. Session 0 needs four numbers. The liveness pass on 24 million states took 107 s of the 150 s total, so the pipeline model now relies on rumur's deadlock check instead, and the message model keeps the liveness property.
+The first pipeline model allowed one link loss per line, two messages in the copy engine and a gap timer of 2 cycles. It had explored 287 million states without error after 684 s, with its liveness pass still running, and was stopped. A second version applied every input at the clock edge as rule parameters. It had 150 rules per state and reached 13.5 million states in 600 s. We returned to one rule per input event and cut the sizes to one link loss in total, one copy place and a 1-cycle gap timer. With session 0 at three numbers it passed in 31 s, but a planted fault in the choice of the lower head then went unseen, because no two real heads could both be ahead. Session 0 needs four numbers. The liveness pass on 24 million states took 107 s of the 150 s total, so the pipeline model now relies on rumur's deadlock check instead, and the message model keeps the liveness property.
 
 | pipeline model | states | wall time | result |
 |---|---|---|---|

@@ -41,7 +41,7 @@ The unit is cycle for cycle the same as before at its ports (see the co-simulati
 
 On seed 1 the worst path ran from the resync expiry flag through six LUTs into the head_valid enable, with 6.27 ns of its 7.97 ns in routing. The pops were decoded from the decided line x and from update, which also drives the 96-bit expected number, so every pop waited for a high-fanout node. On seed 3 the worst path was head_valid, with 305 and 323 cell inputs on its two bits, through the select in front of the early compares into a 64-bit carry chain.
 
-The structure changed and the function stayed:
+We changed the structure and kept the function:
 
 - Each pop is written out per line from the class registers, without x or update.
 - Terms that read only registers are registered themselves. The down flag is a register set under exactly the condition that sets DOWN, live and rejoining are the bits of line_state, hold_free holds "other line down or own gap timer out", and hold_room holds "copy room and gap log idle" from the copy engine's room_next.

@@ -52,5 +52,5 @@ The hash was first written as the bitwise CRC loop. Yosys kept it as a deep mux 
 ## Not checked or open
 
 - Out of context, the paths from the input ports are not timed, so the hash tree after `req_symbol` does not appear in the runs above. With a register placed in front of `req_valid` and `req_symbol` in a wrapper kept out of the repository, seed 1 gave 153.47 MHz. Its worst path was again a block RAM read, so the hash tree is not the limit. The arbiter's own path into `req_symbol` is not covered by this.
-- Yosys 0.69 maps DP16KD with REGMODE NOREG only (brams_map_16kd.v), so the output register of each slice is a fabric flip-flop, and the 4.85 ns clock-to-output of the block RAM sets Fmax. A DP16KD instance with REGMODE_A "OUTREG" measured 0.86 ns in a one-RAM test. It needs a DP16KD declaration that read_slang can see and a netlist model that honours REGMODE, so it is not used.
+- Yosys 0.69 maps DP16KD with REGMODE NOREG only (brams_map_16kd.v), so the output register of each slice is a fabric flip-flop, and the 4.85 ns clock-to-output of the block RAM sets Fmax. A DP16KD instance with REGMODE_A "OUTREG" measured 0.86 ns in a one-RAM test. It needs a DP16KD declaration that read_slang can see and a netlist model that honours REGMODE, so we have not used it.
 - The key copies and bucket address copies survive synthesis only because of the keep attribute on their always_ff blocks. Without it opt_merge folds them back into one register.

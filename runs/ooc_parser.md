@@ -43,7 +43,7 @@ Info: 2.29 ns logic, 5.36 ns routing
 ERROR: Max frequency for clock 'clk': 130.72 MHz (FAIL at 133.01 MHz)          seed 2
 ```
 
-The causes were removed one at a time and the seeds run again after each step. None of the changes adds a cycle, so a message still reaches its descriptor three cycles after its last word.
+We removed the causes one at a time and reran the seeds after each step. None of the changes adds a cycle, so a message still reaches its descriptor three cycles after its last word.
 
 - Length checks. The length field of a message that starts on lane 1 or 2 lies in the word before, and one on lane 3 has its high byte there. Those bytes are kept from that word as it is parsed, the range, `room_cap` and free-space compares run on all three possible sources at once, and the registered shift picks a result. No lane mux is left in front of a compare.
 - Write address and CRC reseed. A buffer write with `first_word` set is always the first word of a message, so `write_addr` takes `alloc_ptr` on `p.first_word` alone instead of through the branches of the parse step. The CRC reseed tests the registered phase, because the failed-CRC override never applies to HEADER.
@@ -84,7 +84,7 @@ The descriptor gained a 16-bit ones'-complement sum. On its own it added 158 LUT
 
 The sum did not show up as a worst path then, but the larger netlist moved the seeds. Before the change, seeds 1, 2 and 4 failed. The earlier record's 142.59 MHz for seed 1 came from a run without `--seed`, because the same netlist gives that figure without the option and 130.07 MHz with `--seed 1`. With the sum added, seed 1 fell to 129.12 MHz on the length-check path above, and seeds 2 and 4 passed.
 
-The next changes shortened the paths that set the seed-to-seed spread:
+We then shortened the paths that set the seed-to-seed spread:
 
 - The CRC verdict is now one CRC tree over the last word with the lanes after the message cleared. Its result is zero when the CRC is good, and four nibble flags of it are registered, so the verdict is a five-input AND-OR of registered bits instead of a 32-bit compare of two registered CRCs.
 - The registers read in the cycle after `end_set` load on every cycle instead of under an enable from it.

@@ -87,7 +87,7 @@ Info:      setup  0.00  7.89 Source fits_LUT4_D_Z_LUT4_C_Z_LUT4_Z_D_LUT4_Z_D_TRE
 Info: 1.71 ns logic, 6.19 ns routing
 ```
 
-These changes were made, each checked with the unit testbench before the next run:
+We made these changes, each checked with the unit testbench before the next run:
 
 - The header settings, the port's own settings, `link_up` and `seq_restart` are registered once where they enter the repack. `settings_changed` is then compared in two registered steps, 16 bits a group and an OR of the 15 groups, so it lags by three cycles. A template build runs for more than 30 cycles once started, so the late compare can neither miss a change nor repeat one. A simulation check stops when the settings and the snapshot have held for three cycles and `settings_changed` disagrees. A planted fourth stage makes the unit testbench stop on it (`settings_changed is 0, but the settings and the snapshot have held for three cycles`).
 - The range of MAX_PAYLOAD is checked as it is registered, so the clamp no longer sits in front of the completion compare.
@@ -130,7 +130,7 @@ The unit testbench gives 118.0 to 126.0 ns from the first beat to `tx_en` before
 
 A message that completes its frame now closes it one cycle after its first beat enters the repack, and the frame is queued to the transmit side while the message is still being copied. The UDP checksum takes each message's sum from `bcast.csum`, byte-swapped at an odd payload offset, so the per-beat payload sum is gone. The CRC and sum of the first sequence number are registered ahead from `next_seq`, and the close pipeline is one stage shorter.
 
-The latency was measured in the unit testbench on an idle port, from the clock edge at which the first or last beat of the completing message enters the input register to the rise of `tx_en`. The transmit clock runs 200 ppm off the core clock, so the figures sweep every phase.
+We measured the latency in the unit testbench on an idle port, from the clock edge at which the first or last beat of the completing message enters the input register to the rise of `tx_en`. The transmit clock runs 200 ppm off the core clock, so the figures sweep every phase.
 
 | measure | before | after |
 |---|---|---|
@@ -184,7 +184,7 @@ Info:      setup  0.00  6.44 Source tx_mac.header_word_TRELLIS_FF_Q_23.M
 Info: 5.05 ns logic, 1.40 ns routing
 ```
 
-Yosys 0.69 cannot infer the output register. Its ECP5 block RAM rules (brams_16kd.txt) have no option for it, and brams_map_16kd.v writes `REGMODE_A` and `REGMODE_B` as `NOREG` in every case. `mdf_dual_clock_ram` therefore instantiates DP16KD for synthesis, with `REGMODE_B = "OUTREG"`, and gives Verilator a behavioural model with the same two read cycles. The MAC's own `header_word` and `ring_word` registers were removed, so the RAM output register takes their place and the MAC pipeline and the latency are unchanged. The header RAM is built as two EBRs in the 18-bit mode instead of one in the 36-bit mode, because no document read here establishes which clock the 36-bit mode uses for the output register of its low half.
+Yosys 0.69 cannot infer the output register. Its ECP5 block RAM rules (brams_16kd.txt) have no option for it, and brams_map_16kd.v writes `REGMODE_A` and `REGMODE_B` as `NOREG` in every case. `mdf_dual_clock_ram` therefore instantiates DP16KD for synthesis, with `REGMODE_B = "OUTREG"`, and gives Verilator a behavioural model with the same two read cycles. The MAC's own `header_word` and `ring_word` registers were removed, so the RAM output register takes their place and the MAC pipeline and the latency are unchanged. The header RAM is built as two EBRs in the 18-bit mode instead of one in the 36-bit mode, because we did not establish which clock the 36-bit mode uses for the output register of its low half.
 
 The four-state model sim/fourstate/DP16KD.sv already models `OUTREG` on both ports. It did not accept the pin inversion parameters (`DIA0MUX` and so on) that synthesis writes for an instantiated DP16KD, so the netlist testbench failed to elaborate (`Parameter not found: 'DIA17MUX'`). The model now accepts them and stops if any of them is set to anything but its default.
 

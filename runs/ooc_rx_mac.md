@@ -1,6 +1,6 @@
 # RX MAC out-of-context timing
 
-The feed receive MAC and its RX FIFO (mdf_rx_mac) were placed and routed alone at 166 MHz on rx_clk and 133 MHz on the core side. The RGMII input cells (DELAYG and IDDRX1F in mdf_rgmii_rx) cannot be placed out of context, because nextpnr packs them only against a pin-constrained PIO. A small harness was therefore also run (rx_path_pins) that puts mdf_rgmii_rx on the feed A pins and feeds mdf_rx_mac from it.
+The feed receive MAC and its RX FIFO (mdf_rx_mac) were placed and routed alone at 166 MHz on rx_clk and 133 MHz on the core side. The RGMII input cells (DELAYG and IDDRX1F in mdf_rgmii_rx) cannot be placed out of context, because nextpnr packs them only against a pin-constrained PIO. We therefore also ran a small harness (rx_path_pins) that puts mdf_rgmii_rx on the feed A pins and feeds mdf_rx_mac from it.
 
 ```
 SEED=N sim/unit/periphery/time_rx_path.sh

@@ -25,4 +25,4 @@ Info:      setup  0.00  4.92 Source slot_read_gray_TRELLIS_FF_Q_CE_LUT4_Z_B_TREL
 Info: 1.50 ns logic, 3.42 ns routing
 ```
 
-Before the change the worst path was the field lookup, `read_field` into `field_byte` (4.50 ns, 3.21 ns of it routing). The sequencer logic was not changed, so its path at 4.92 ns after the change reflects another placement, which was not investigated further. The MAC keeps 1.1 ns of slack at 166 MHz.
+Before the change the worst path was the field lookup, `read_field` into `field_byte` (4.50 ns, 3.21 ns of it routing). The sequencer logic was not changed, so its path at 4.92 ns after the change reflects another placement, which we did not investigate further. The MAC keeps 1.1 ns of slack at 166 MHz.

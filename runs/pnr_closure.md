@@ -1,6 +1,6 @@
 # Core clock closure on the full device
 
-At 7c5f27b the core clock reached 89.81 to 94.55 MHz on seeds 1 to 4 (runs/pnr_seeds.md). Every worst path was mostly routing inside a unit that the placer had spread out. The RTL was changed at each cause, region constraints and a second placer were tried, and the whole design was placed and routed again on four seeds side by side from clean clones under /var/cache.
+At 7c5f27b the core clock reached 89.81 to 94.55 MHz on seeds 1 to 4 (runs/pnr_seeds.md). Every worst path was mostly routing inside a unit that the placer had spread out. We changed the RTL at each cause, tried region constraints and a second placer, and placed and routed the whole design again on four seeds side by side from clean clones under /var/cache.
 
 ```
 make pnr-seeds        # synthesis, pack, seeds 1 to 4 side by side, timing check and crossing check
@@ -82,7 +82,7 @@ With the host decode and the landing registers added, the netlist was placed and
 | ref_clk | 25 | 99.37 | 109.77 | 101.93 | 105.60 |
 | hold | | clean | clean | clean | clean |
 
-Every crossing row passed on all four seeds. Seeds 1 and 2 miss the core clock by 0.30 and 0.22 ns and seeds 3 and 4 meet it with 0.19 and 0.40 ns to spare, so across the four seeds the design sits within about half a nanosecond of the target either way. Seed 4 became the committed seed (the Makefile's SEED), because it meets every clock with the most slack, and seed 3 is the other seed that the sign-off rule needs. Every unit also meets its out-of-context target on seed 4 (make ooc-all SEED=4: lookup 154.49, parser 144.26, arbiter 159.41, repack 144.03 and 177.02 on tx_clk, TX MAC 211.91, RX MAC 213.13 and 211.46 MHz).
+Every crossing row passed on all four seeds. Seeds 1 and 2 miss the core clock by 0.30 and 0.22 ns and seeds 3 and 4 meet it with 0.19 and 0.40 ns to spare, so across the four seeds the design sits within about half a nanosecond of the target either way. We made seed 4 the committed seed (the Makefile's SEED), because it meets every clock with the most slack, and seed 3 is the other seed that the sign-off rule needs. Every unit also meets its out-of-context target on seed 4 (make ooc-all SEED=4: lookup 154.49, parser 144.26, arbiter 159.41, repack 144.03 and 177.02 on tx_clk, TX MAC 211.91, RX MAC 213.13 and 211.46 MHz).
 
 The release run of the earlier candidate then ran every step again from a clean checkout of commit c30ce34, which differs from 864b0c2 in the committed seed, the testbench (the header checks of full_apply_session_restart), the coverage target and the documents, so its synthesized netlist is the same.
 

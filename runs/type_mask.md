@@ -4,7 +4,7 @@ The mask adds a 256 x 16 type table to the lookup, both selected vectors to the 
 
 ## Growth, out-of-context synthesis
 
-Yosys (syn/synth_ooc.tcl, synth_ecp5 -nowidelut) on each unit alone. Release 1.0 is the OOC synthesis of its release run (5ae60a8), release 1.1 that of its release run (a73a14b, runs/release.md). LUTs count a CCU2C as two LUT4s.
+Yosys (syn/synth_ooc.tcl, synth_ecp5 -nowidelut) on each unit alone. Release 1.0 is the OOC synthesis of its release run (5ae60a8), release 1.1 that of its release run (a73a14b, runs/release.md). LUTs count a CCU2C as two LUT4s. The release 1.0 counts were taken again on the machine of the release 1.1 run, from a clone at 5ae60a8 with `make ooc-mdf_lookup ooc-mdf_repack ooc-mdf_arbiter`, and came out the same (lookup 1,846 LUT4, 2,477 flip-flops, 50 DP16KD; repack 2,581 LUT4, 505 CCU2C, 2,836 flip-flops; arbiter 1,461 LUT4, 649 CCU2C, 2,529 flip-flops; lookup 154.49 MHz out of context on seed 4).
 
 | unit | LUTs 1.0 | LUTs 1.1 | growth | flip-flops 1.0 | flip-flops 1.1 | growth | EBR 1.0 | EBR 1.1 |
 |---|---|---|---|---|---|---|---|---|
