@@ -147,7 +147,7 @@ sys_rst is the power-on counter's output and is asserted for every domain. host_
 
 The host settings, table staging, errors and the core side of the host handshake (3,370 flip-flops) keep their values through a lock loss, so they are reset by sys_rst alone. They take it through their own synchronizer in core_clk (core_sys_rst in u_clocks) and leave reset on the second core_clk edge after sys_rst ends, timed against core_clk like every other flop of the domain. The core reset is released at least 2^8 ref_clk cycles later, so nothing writes them before they have left reset.
 
-The QSPI clock domain leaves reset asynchronously, because SCLK runs only during a transfer and a synchronous release would spend the first edges of the first command. Its reset ends long before a transfer can start, since the BMC cannot address the unit while host_reset_n is low or within 41 us after it.
+The QSPI clock domain leaves reset asynchronously, because SCLK runs only during a transfer and a synchronous release would spend the first edges of the first command. A transfer while host_reset_n is low or within 41 us after it is lost, and one in the next 10 us or so meets the core reset, so the BMC polls ID until the unit answers before it starts (interface, reset table). A transfer that straddles the release of the QSPI reset is not defined, and the poll discards it.
 
 What a reset of each domain alone does and keeps is given in the specification, section Resets, and the outcome for a host access is in the interface, section Requests that meet.
 

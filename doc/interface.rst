@@ -293,7 +293,7 @@ address                name             access  fields
 
 Entry t, for t from 0 to 255, holds the masks' bits for message type t. A write places pass bit n in port n's inactive copy for each port n whose select bit is set, and changes nothing else. Bit n of a copy set means that port n passes type t while that copy is its active copy. Bit n of [23:16] is the copy port n uses now, which changes at the port's APPLY boundary. Both copies of every entry read 1 after configuration, and the table keeps its content over a core reset and host_reset_n.
 
-After host_reset_n every port uses copy 0 with the content it last held, and PORT_CONTROL bit 1 reads 0. The BMC's start-up therefore reads VERSION, writes every type of copy 1 for every port, sets PORT_CONTROL bits 0 and 1 of each port and APPLYs them, and then writes copy 0 for the next change. A unit that has only been configured holds all ones in both copies.
+After host_reset_n every port uses copy 0 with the content it last held, and PORT_CONTROL bit 1 reads 0. The BMC's start-up therefore polls ID until it reads 0x4D444631 (accesses are lost for about 52 us after host_reset_n is released, see the reset table below), clears HOST_ERROR, reads VERSION, writes every type of copy 1 for every port, sets PORT_CONTROL bits 0 and 1 of each port and APPLYs them, and then writes copy 0 for the next change. A unit that has only been configured holds all ones in both copies.
 
 To change port n's mask, the BMC writes every type of the port's inactive copy, sets PORT_CONTROL bit 1 of the port to that copy, and then writes APPLY bit n, with bit 8 + n if the subscriber should see numbers from 1. Every message decided after the port's boundary uses the new mask, with the port's other settings of the same APPLY. After a flip the inactive copy still holds the mask from before the previous APPLY, so every type is written again for the next change. A write that selects port n while an APPLY of the port has not reached its boundary leaves port n's bits unchanged and sets HOST_ERROR bit 3, whether or not that APPLY flips the copy. The boundary has passed 200 core cycles after the APPLY write, or when bit n of [31:24] reads 0.
 
@@ -354,7 +354,7 @@ FEED_RX_DELAY write and frames on that line     The taps move while frames arriv
 MDIO_COMMAND while MDIO_STATUS shows busy       The command is ignored. The BMC polls busy before each command.
 two host words in flight                        Never at SCLK up to 25 MHz, because the core finishes a word (14 core cycles
                                                 at most for a table read, 15 and one more for each lookup it waits for, at most
-                                                6, for a TYPE_PORTS write) before the next one completes (6 SCLK periods). A
+                                                8, for a TYPE_PORTS write) before the next one completes (6 SCLK periods). A
                                                 write word that completes while the previous one is outstanding is dropped
                                                 and sets HOST_ERROR bit 1.
 read burst and a latched register               A read burst prefetches the word after the last one read. A burst that ends
@@ -366,8 +366,11 @@ A host access meets a reset of each domain as follows.
 ==================================  ==========================================================================================
 reset                               outcome for a host access
 ==================================  ==========================================================================================
-sys_rst (power-on or host_reset_n)  The access is lost and the unit drives no read data. The QSPI clock domain leaves reset
-                                    asynchronously, so the first transfer after host_reset_n is released is carried out.
+sys_rst (power-on or host_reset_n)  The access is lost and the unit drives no read data. sys_rst lasts 2^10 ref_clk
+                                    cycles (41 us) after host_reset_n is released, and the core then stays in reset
+                                    until the PLL lock has held for 2^8 ref_clk cycles (10 us more), so accesses are
+                                    lost, or refused as in a core reset, for about 52 us. The BMC polls ID until it
+                                    reads 0x4D444631, then writes HOST_ERROR to clear it, before any other access.
 core reset (PLL lock loss)          An access in progress, or one that reaches the core during the reset or in its first two
                                     cycles after it, is not carried out. HOST_ERROR bit 1 is set and a read returns
                                     0xDEADBEEF. A write cut by the reset may have taken effect in part, and the BMC's repeat

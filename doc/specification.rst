@@ -112,7 +112,7 @@ Each port passes or removes each of the 256 message types, the type byte at offs
 
 The masks are kept in a type table of 256 entries, one per type, in one EBR of the lookup unit. An entry holds two copies of an 8-bit port vector, and bit n of copy c is port n's pass bit in copy c. Each port has a mask-copy bit, PORT_CONTROL bit 1, a shadow setting that APPLY makes current like the port's other settings. The copy a port uses is its active copy, the other its inactive copy.
 
-The host edits only inactive copies. A TYPE_PORTS[t] write carries a port select and pass bits. The core reads entry t and writes it back with the pass bits of the selected ports placed in each selected port's inactive copy and every other bit unchanged, on the lookup's own memory port in cycles without a lookup read, as a slot commit does. A lookup therefore sees an entry entirely before or entirely after a write, and the bits it uses, the active copies, do not change. A TYPE_PORTS word takes 15 core cycles from the QSPI side and one more for each lookup that its read or its write waits for. The copy engine admits at most three lookups in a row before a message is released, so each step waits at most 3 cycles and the word is done within 21 cycles, inside the 24 (6 SCLK periods at 25 MHz) before the next word can complete. A port whose APPLY has not reached its boundary may be about to change copies, so it has no inactive copy. Its bits are not written, the others are, and HOST_ERROR bit 3 is set. The host registers take a port as waiting from the cycle after the APPLY write, through a hold of 7 cycles that covers the APPLY's way to the port and the port's busy flag on its way back, until the flag drops after the boundary. A read of TYPE_PORTS[t] returns both copies, the copy each port uses now and the ports still waiting.
+The host edits only inactive copies. A TYPE_PORTS[t] write carries a port select and pass bits. The core reads entry t and writes it back with the pass bits of the selected ports placed in each selected port's inactive copy and every other bit unchanged, on the lookup's own memory port in cycles without a lookup read, as a slot commit does. A lookup therefore sees an entry entirely before or entirely after a write, and the bits it uses, the active copies, do not change. A TYPE_PORTS word takes 15 core cycles from the QSPI side and one more for each lookup that its read or its write waits for. The copy engine's queue holds at most four messages, so a run of lookups with no message released in it is at most four long. Each step then waits at most 4 cycles and the word is done within 23 cycles, inside the 24 (6 SCLK periods at 25 MHz) before the next word can complete. A port whose APPLY has not reached its boundary may be about to change copies, so it has no inactive copy. Its bits are not written, the others are, and HOST_ERROR bit 3 is set. A write that leaves every bit as it is, because each port it selects is refused or it selects none, is carried out as a read, so it writes nothing back and does not raise the settle flag below. The host registers take a port as waiting from the cycle after the APPLY write, through a hold of 7 cycles that covers the APPLY's way to the port and the port's busy flag on its way back, until the flag drops after the boundary. A read of TYPE_PORTS[t] returns both copies, the copy each port uses now and the ports still waiting.
 
 A core reset and host_reset_n keep the table, as they keep the symbol table. The configuration sets every bit of both copies, so every mask passes every type until the BMC writes the table, and a unit whose masks are never written behaves as release 1.0. sys_rst returns every mask-copy bit to 0, so after host_reset_n copy 0 is active with whatever it held, and the BMC's start-up writes the table.
 
@@ -120,9 +120,10 @@ The mask of a port, its sequence restart and its other settings of one APPLY tak
 
 A message looked up before a TYPE_PORTS write must not reach a port's first-beat decision after a later APPLY boundary of that port, because it carries the entry as it was before the write. The QSPI timing alone does not keep them apart by a safe margin, so the ports hold their switch instead.
 
-- From the read of its type entry to its first-beat decision in a port a message takes at most 70 core cycles. It waits for at most the two messages ahead of it in the copy engine's queue (at most three messages are not yet copied), 2 x 32 beats, and then for the read pipeline, the output register, the bus slice and the landing register.
-- The lookup raises types_recent for 96 cycles after each write of the type table, and a port that finishes a template build while it sees the flag waits to switch until the flag drops. The flag reaches the ports 3 cycles after the write, long before any APPLY written after the TYPE_PORTS word can switch a port.
-- The APPLY that follows a TYPE_PORTS word is a transfer of its own, since 0x0018 does not follow the TYPE_PORTS region, and it completes at least 68 core cycles after that word (CS_N high, CS_N setup and 16 SCLK periods). The wait therefore ends at most 48 cycles after such an APPLY, before the APPLY bound below comes into play, and an APPLY with no recent table write is not delayed.
+- From the read of its type entry to its first-beat decision in a port a message takes at most 102 core cycles. The copy engine's queue holds at most four messages that are not yet copied, because its room flag leaves a place for the push of the current cycle and is taken again in the next one. A message therefore waits for at most the three ahead of it, 3 x 32 beats, and then for the read pipeline, the output register, the bus slice and the landing register (6 cycles).
+- The lookup raises types_recent for 112 cycles after each write of the type table, and a port that finishes a template build while it sees the flag waits to switch until the flag drops. The flag reaches the ports 3 cycles after the write, so the switch is held for at least 114 cycles after the write, 12 more than the 102 above. The flag also reaches the ports long before any APPLY written after the TYPE_PORTS word can switch a port.
+- The first template build after a core reset does not wait for the flag. The port takes no message before that build ends, the lookup pipeline is empty after the reset, and a TYPE_PORTS write is refused for every port that is still building, so no message looked up before a write can meet the new template.
+- The APPLY that follows a TYPE_PORTS word is a transfer of its own, since 0x0018 does not follow the TYPE_PORTS region, and it completes at least 68 core cycles after that word (CS_N high, CS_N setup and 16 SCLK periods). The wait therefore ends at most 64 cycles after such an APPLY, before the APPLY bound below comes into play, and an APPLY with no recent table write is not delayed.
 
 The top-level testbench measures both sides in every case and fails a case in which a message's lookup-to-decision time is not below the shortest time from a type table write to the next boundary.
 
@@ -187,7 +188,8 @@ The bound of 200 core cycles in the interface comes from the steps below, counte
 - A build takes a cycle to start and one to fetch its first word, then writes a word in every free cycle of the write port, and ends a cycle after its last word.
 - A frame close holds the write port for 4 cycles. Frames open at first beats, which are at least 6 cycles apart, and each closes once. In any window of W cycles the closes that hold the port are those of frames opened in the window, one frame open or completed at its start, and one close just before it, so at least W - 4 x (ceil(W/6) + 2) cycles are free. 15 free cycles therefore come within 75 cycles, and a build takes at most 78.
 - An APPLY that arrives during a build waits for it and for the switch cycle, 79 cycles at most, and its own build is then followed by the switch and the boundary, 2 cycles.
-- A switch held after a type table write (Message-type mask) ends at most 48 cycles after an APPLY written after the table write. A build running when that APPLY arrives is then over within 50 cycles, so the chain above is not lengthened.
+- A switch held after a type table write (Message-type mask) ends at most 64 cycles after an APPLY written after the table write. A build running when that APPLY arrives is then over within 66 cycles, inside the 3 + 79 above, so the chain is not lengthened.
+- Until its first template after a core reset a port's limits follow the applied registers, except while a build runs. An APPLY that arrives during the first build therefore changes nothing until its own boundary, as at any other build.
 
 The worst case is 3 + 79 + 78 + 2 = 162 cycles, or 159 when the build starts in the cycle the APPLY reaches the port. The repack bench pairs every APPLY with the first build that starts after it and measured 66 cycles at worst over 164 APPLYs, 9 of which arrived while a build ran. The top-level cases measured 21 cycles with an idle write port and 25 with every port closing a frame every 20 cycles.
 

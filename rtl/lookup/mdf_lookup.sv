@@ -35,7 +35,7 @@ module mdf_lookup
 
   // A message reaches a port's first-beat decision at most 70 cycles after its type entry is
   // read, so the ports hold their APPLY switch for this long after a table write.
-  localparam int TYPES_SETTLE = 96;
+  localparam int TYPES_SETTLE = 112;
 
   localparam int SLICES = SLOT_BITS / 18;         // 18-bit block RAM slices per way
   localparam int KEY_BITS = 65;                   // valid and symbol, slot bits [89:25]
@@ -325,7 +325,9 @@ module mdf_lookup
       case (types_state)
         TYPES_IDLE:
           if (types_write || types_read) begin
-            types_merge_write <= types_write;
+            // A write that enables no bit, one refused for every port it selects, is carried
+            // out as a read: nothing is written back and types_recent is not raised.
+            types_merge_write <= types_write && types_enable != '0;
             types_state       <= TYPES_READ;
           end
 

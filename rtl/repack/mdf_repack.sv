@@ -376,8 +376,9 @@ module mdf_repack
   assign build_start = !build_active && !switch_frame && free_valid &&
                        (apply_seen || apply_waiting || !template_ready);
   // The switch waits while the type table has been written lately, so that no message looked
-  // up before the write meets the new mask copy.
-  assign build_done  = build_active && build_step == 4'(TEMPLATE_WORDS) && !types_hold;
+  // up before the write meets the new mask copy. The first build after a core reset does not
+  // wait: the port takes no message until it ends, and a write is refused for a port that builds.
+  assign build_done  = build_active && build_step == 4'(TEMPLATE_WORDS) && (!types_hold || !template_ready);
 
   // The word for the next write is fetched in every cycle, so a build writes in each free cycle.
   // Both candidates are selected from registered steps, to keep the adder off the word mux.
@@ -399,8 +400,10 @@ module mdf_repack
   always_ff @(posedge clk) begin
     if (build_start) limits_next <= limits_in;
 
-    if (build_done)          limits <= limits_next;
-    else if (!template_ready) limits <= limits_in;
+    // Until the first template the limits follow the applied registers, but not during a
+    // build, so that an APPLY that arrives during the first build waits for its own boundary.
+    if (build_done)                           limits <= limits_next;
+    else if (!template_ready && !build_active) limits <= limits_in;
   end
 
   always_ff @(posedge clk or posedge rst)
