@@ -58,3 +58,31 @@ build/pnr/seed4: 27 of 27 rows pass, 0 failures, PASS
 ```
 
 The out-of-context figures above are those of the release 1.1 run, and every unit met its clock there (host registers 193.20, parser 144.26, TX MAC 210.97, RX MAC 213.13 and 211.46 MHz). The release run repeated the four seeds on the release commit, whose RTL and synthesis script are those of 7687cd9.
+
+## Fixes after the review of the mask as built (754c245)
+
+A review of the mask as built (doc/design_review.rst, rows N1 to N4) led to three small RTL changes: the first template build after a core reset no longer waits for the type table's settle flag, a TYPE_PORTS word that enables no bit is carried out as a read and raises no flag, the flag lasts 112 cycles instead of 96, and a port's limits stay still while its first build runs. We ran the four seeds and the three changed units out of context on 754c245 with `make pnr-seeds` and `make ooc-mdf_lookup ooc-mdf_repack ooc-mdf_arbiter` in a developer tree.
+
+| seed | core_clk MHz | slack ns | tx_clk MHz | hold | crossings |
+|---|---|---|---|---|---|
+| 4 (committed) | 101.84 | +0.181 | 136.54 | pass | 27 of 27 |
+| 1 | 103.61 | +0.348 | 128.53 | pass | 27 of 27 |
+| 2 | 105.76 | +0.545 | 128.72 | pass | 27 of 27 |
+| 3 | 107.19 | +0.671 | 133.07 | pass | 27 of 27 |
+
+Every other clock met on every seed. The worst core path of seed 4 is no longer in a feed parser but in repack unit 4, from the UDP checksum fold carry through nine LUTs of the header write data to the header RAM's input register, 9.82 ns of which 7.28 ns is routing. Neither changed line is on it.
+
+```
+clk-to-q  0.46  0.46 Source g_port[4].u_repack.udp_fold_carry_TRELLIS_FF_Q_15.Q
+routing   1.17  9.09 Net g_port[4].u_repack.header_write_data_LUT4_Z_3_D_LUT4_Z_1_D[3] (104,48) -> (101,52)
+setup     0.00  9.82 Source g_port[4].u_repack.header_ram_data_TRELLIS_FF_Q_14.DI
+2.54 ns logic, 7.28 ns routing
+```
+
+| unit | LUTs 1.0 | LUTs at 754c245 | growth | flip-flops 1.0 | flip-flops at 754c245 | growth | EBR | out of context, seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| lookup | 1,846 | 1,941 | +5.1% | 2,477 | 2,614 | +5.5% | 51 | 166.56 MHz |
+| repack, each of 8 | 3,591 | 3,685 | +2.6% | 2,836 | 2,912 | +2.7% | 6 | 148.48 and 178.79 MHz |
+| arbiter | 2,759 | 2,807 | | 2,529 | 2,625 | | 2 | 150.83 MHz |
+
+Against a73a14b the lookup gains 15 LUTs, for the new settle count and the test of the enable vector, and each repack unit 25, for the limits hold and the first-build term of the switch. The growth limit of a tenth still holds.
