@@ -271,11 +271,12 @@ T5    The specification said that memories hold       minor     The specificatio
       selected message takes a number, masks                    VERSION reads 0x00010001.
       survive host_reset_n, and a BMC cannot tell
       1.1 from 1.0.
-M1    The argument that a message looked up before    serious   The lookup raises types_recent for 96 cycles    mask_write_then_apply
-      a TYPE_PORTS write never meets the next                   after each table write, and a port that ends    (41 cycles lookup to
-      APPLY boundary took 700 ns as 87 core cycles.             a build meanwhile waits to switch. The          landing, 101 cycles write to
-      At 10 ns a cycle the margin is 74 cycles                  testbench measures both sides in every case     boundary), testbench
-      against up to 79 from lookup to landing.                  and fails a case where they overlap.            assertion in every case
+M1    The argument that a message looked up before    serious   The lookup raises types_recent after each       mask_write_then_apply
+      a TYPE_PORTS write never meets the next                   table write (96 cycles, 112 since row N2), and  (41 cycles lookup to
+      APPLY boundary took 700 ns as 87 core cycles.             a port that ends a build meanwhile waits to     landing, 117 cycles write to
+      At 10 ns a cycle the margin is 74 cycles                  switch. The testbench measures both sides in    boundary), testbench
+      against up to 79 from lookup to landing.                  every case and fails a case where they          assertion in every case
+                                                                overlap.
 M2    After a PLL lock loss each port builds its      minor     Documented in the reset table of the            mask_cut_lock_loss
       first template with its busy flag set, so a               interface. The write must be repeated, as
       TYPE_PORTS write then is refused with                     after any access lost to a core reset.
@@ -287,7 +288,7 @@ M4    The plan gave the BMC no way to see that a      minor     TYPE_PORTS reads
       boundary has passed.                                      waiting in bits [31:24].
 M5    A TYPE_PORTS word takes 15 core cycles and      minor     The interface gives the word time, and the      lookup unit bench
       one more for each lookup it waits for, not                specification bounds the waits by the copy
-      the 14 given for a table read.                            engine's queue (at most 21 cycles, against
+      the 14 given for a table read.                            engine's queue (at most 23 cycles, against
                                                                 24 before the next word).
 M6    The specification derived no figure for the     minor     The growth of each unit is in the               runs/type_mask.md
       growth limit, and the change also widens the              specification and the run record, with the
@@ -296,3 +297,39 @@ M6    The specification derived no figure for the     minor     The growth of ea
 ====  ==============================================  ========  ==============================================  ==============================
 
 The second review found these sound: a flip with a restart (the mask switches in the register of the other limits), a TYPE_PORTS write racing a lookup of its type cycle by cycle, one write to ports on different copies, writes before a boundary including a second APPLY that flips back, a write cut by a core reset, the copy in use after a core reset, a symbol whose only port removes its type, a port that passes nothing, masks at their reset value, the message latency and VERSION.
+
+The mask as built was then reviewed a third time, from the requirements, the plan and the RTL of release 1.1 (a73a14b), with simulations in copies of the testbench and a bench of the copy engine (rows N1 to N4). The fixes (754c245) were reviewed in the same way, by undoing each one in a copy of the RTL and by running the top-level cases, both unit benches and four seeds of place and route on the fixed RTL. That review found no fault in the RTL and the three gaps in tests and documents of rows F1 to F3.
+
+====  ==============================================  ========  ==============================================  ==============================
+id    failing case                                    severity  fix or reason for none                          test or run
+====  ==============================================  ========  ==============================================  ==============================
+N1    A TYPE_PORTS burst whose first word reaches     serious   A word that enables no bit is carried out as a  mask_burst_after_reset_0,
+      the core while the ports build their first                read, so it writes nothing back and raises no   _110 and _220, lookup and
+      template after a core reset is refused, but               flag, and the first build after a core reset    repack unit benches
+      each word still raises the 96-cycle settle                does not wait for the flag. The port takes no
+      flag and the first build waits on it. Every               message before that build ends and the lookup
+      port drops every message until about 1 us                 pipeline is empty, so no message looked up
+      after the burst (41.8 us for 128 words).                  before a write can meet its template.
+N2    The copy engine holds four messages, not        minor     The settle flag lasts 112 cycles, so the        copy engine bench
+      three. Pushes of 128-byte messages at t, t+1,             switch is held at least 114 cycles after a      (sim/unit/arbiter),
+      t+3 and t+4 land 101 cycles after the type                write, against a derived bound of 102 cycles    mask_write_then_apply (117
+      read, against a switch held for 100 cycles.               from the type read to the decision. The word    cycles write to boundary)
+                                                                time and the APPLY chain were derived again.
+N3    Accesses are lost for about 52 us after         minor     The interface's reset table and the start-up    none (documented)
+      host_reset_n is released (41 us of sys_rst                order tell the BMC to poll ID until it reads
+      and 10 us of lock count), while the interface             0x4D444631 and to clear HOST_ERROR first.
+      said the first transfer is carried out.
+N4    An APPLY that reaches a port during its first   minor     While a build runs the limits no longer follow  repack unit bench
+      build after a core reset changes the port's               the applied registers, so such an APPLY takes
+      mask copy and limits at once, back at the end             effect at its own boundary.
+      of the build and again at its own boundary.
+F1    With each fix undone in a copy of the RTL,      minor     Cases and bench checks were added that fail     mask_burst_after_reset_0,
+      every committed case and unit bench still                 with the fix undone and pass with it.           copy engine, lookup and
+      passed.                                                                                                   repack unit benches
+F2    The lookup bench bounded the settle flag at     minor     The benches take the flag length from the       lookup and repack unit
+      90 to 100 cycles and passed with 91 or 127,               lookup's parameter and check both ends.         benches
+      and the repack bench drove it for 96.
+F3    Known issues, the review table and an RTL       minor     Updated with the fixes.                         README, this table
+      comment kept the old figures.
+====  ==============================================  ========  ==============================================  ==============================
+

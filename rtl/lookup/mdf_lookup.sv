@@ -33,8 +33,9 @@ module mdf_lookup
   output logic          types_recent              // the table was written in the last TYPES_SETTLE cycles
 );
 
-  // A message reaches a port's first-beat decision at most 70 cycles after its type entry is
-  // read, so the ports hold their APPLY switch for this long after a table write.
+  // A message reaches a port's first-beat decision at most 102 cycles after its type entry is
+  // read, behind three messages in the copy queue, so the ports hold their APPLY switch for
+  // longer than that after a table write.
   localparam int TYPES_SETTLE = 112;
 
   localparam int SLICES = SLOT_BITS / 18;         // 18-bit block RAM slices per way

@@ -89,8 +89,4 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 16. After host_reset_n every port uses copy 0 of the type table with whatever it last held, since the table keeps its content over sys_rst and PORT_CONTROL bit 1 resets to 0 (review finding M3). The interface gives the start-up order that rewrites it. After a core reset each port counts as waiting for an APPLY for about 20 cycles while it builds its first template, so a TYPE_PORTS write then is refused with HOST_ERROR bit 3 and must be repeated (review finding M2), as mask_refused_after_reset shows.
 17. No top-level case has a TYPE_PORTS write refused because an APPLY has not reached its boundary, since a write in a transfer of its own reaches the core at least 70 cycles after the APPLY, while the boundary comes 21 to 25 cycles after it and the host holds the busy flag for 7 more. The refusal is reached from the pins only while the ports build their first template after a core reset, in mask_refused_after_reset, which catches planted bug M011 (the busy flags held at 0 where mdf_top registers them for the host). The host's 7-cycle hold after an APPLY, which covers the APPLY's way to the port before its busy flag comes back, is not reached from the pins either, and neither unit bench exercises it.
 18. Near a mask flip the top-level testbench takes a message within about 0.9 us of the boundary at the pins as optional under both masks, so a port that applied a new mask one message early or late without a restart could pass a top-level case. With a restart the numbering fixes the boundary, and the repack unit bench checks the switch to the cycle.
-19. A TYPE_PORTS word takes 15 core cycles and one more for each lookup it waits for. The specification bounds the waits at 3 per step by the copy engine's queue, 21 cycles against the 24 before the next word. The lookup bench measured 11 cycles from strobe to done with runs of two lookups, the longest run the arbiter bench produced, and enforces the 14-cycle figure only for runs of up to two (runs of five gave 15 to 17).
-20. A further review of the mask as built found a serious fault, shown at the pins in a copy of the top-level testbench and not yet fixed (review finding R1). A TYPE_PORTS burst whose first word reaches the core within about 3 cycles of the ports' first template build after a core reset is refused, but the lookup still raises its 96-cycle settle flag, and build_done waits on that flag in the first build too. Each later word raises it again, so every port drops every message as DROPS_SLOT until about 1 us after the burst ends (41.8 us for 128 words). Holding only the builds that follow a template, and raising the flag only for a word that changes a bit, would remove it.
-21. The copy engine admits four messages, not the three that the specification's 70-cycle bound assumes, so a message can land 101 cycles after its type read against the 100-cycle switch hold, with no margin (review finding R2, shown in a copy-engine bench only, not from the pins).
-22. Accesses are lost for about 52 us after host_reset_n is released, while the interface's reset table says the first transfer is carried out and the mask start-up order gives no wait (review finding R3). The BMC should poll ID first.
-23. An APPLY that reaches a port during its first build after a core reset changes the port's mask copy at once and again at its own boundary (review finding R4). With a normal build of about 20 cycles it cannot be seen, with finding R1's long build it can.
+19. A TYPE_PORTS word takes 15 core cycles and one more for each lookup it waits for. The specification bounds the waits at 4 per step by the copy engine's queue of four messages, 23 cycles against the 24 before the next word, which holds for a run of lookups in which no message is released. The lookup bench measured 11 cycles from strobe to done with runs of two lookups, the longest run the arbiter bench produced, and enforces the 14-cycle figure only for runs of up to two (runs of five gave 15 to 17).
