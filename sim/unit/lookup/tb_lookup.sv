@@ -92,6 +92,7 @@ module tb_lookup;
   logic [7:0]  type_alt_index;
   type_entry_t type_alt_entry;
   bit          type_op_write;
+  bit          type_op_changes;                 // the write enables at least one bit
   logic [7:0]  type_op_index;
   int          type_ops_open;
   longint      cycle;
@@ -125,11 +126,12 @@ module tb_lookup;
   end
 
   // RECENT WRITE FLAG
-  // types_recent must stay high for RECENT_HOLD cycles from the types_done of every write, and
-  // must drop within RECENT_END cycles of the last one, since it holds the ports' APPLY switch.
-  // Reads do not raise it. The spec's 96 cycles count from the RAM write, which is before done.
-  localparam int RECENT_HOLD = 90;
-  localparam int RECENT_END = 100;
+  // types_recent must stay high for RECENT_HOLD cycles from the types_done of every write that
+  // enables a bit, and must drop within RECENT_END cycles of the last one, since it holds the
+  // ports' APPLY switch. Reads and writes that enable no bit do not raise it. The spec's 112
+  // cycles count from the RAM write, which is before done.
+  localparam int RECENT_HOLD = 106;
+  localparam int RECENT_END = 116;
   longint last_write_done = -1000;
   int     recent_errors_low, recent_errors_high;
 
@@ -225,7 +227,7 @@ module tb_lookup;
           count_error("types_done without a request");
           $display("ERROR t=%0t types_done without a request", $time);
         end else if (type_op_write) begin
-          last_write_done = cycle;
+          if (type_op_changes) last_write_done = cycle;
           type_model[type_op_index] = type_alt_entry;
           type_alt_valid = 1'b0;
           type_alt_busy = 1'b0;
@@ -269,6 +271,7 @@ module tb_lookup;
         end
         type_ops_open++;
         type_op_write = types_write;
+        type_op_changes = types_write && types_enable != '0;
         type_op_index = types_index;
         type_strobe_cycle = cycle;
         if (types_write) begin
@@ -375,6 +378,78 @@ module tb_lookup;
   task automatic phase_report(input string name);
     $display("%-34s worst strobe to types_done %0d cycles", name, done_cycles_phase_worst);
     done_cycles_phase_worst = 0;
+  endtask
+
+  // SETTLE FLAG
+  // A write that enables a bit raises types_recent for SETTLE_CYCLES cycles, counted from the
+  // cycle after its RAM write, in which types_done also rises. A write that enables none, one
+  // refused for every port it selects or one that selects no port, is carried out as a read.
+  localparam int SETTLE_CYCLES = 112;
+
+  longint flag_cycle = 0;
+  longint flag_rise = -1, flag_fall = -1, flag_done = -1;
+  bit     flag_before = 1'b0;
+  int     settle_runs = 0, quiet_writes = 0;
+
+  always @(negedge clk) begin
+    flag_cycle++;
+    if (types_done) flag_done = flag_cycle;
+    if (types_recent && !flag_before) flag_rise = flag_cycle;
+    if (!types_recent && flag_before) flag_fall = flag_cycle;
+    flag_before = types_recent;
+  end
+
+  task automatic wait_flag_low;
+    int waited = 0;
+    while ((types_recent || flag_before) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    if (types_recent) begin
+      count_error("settle flag stuck");
+      $display("ERROR t=%0t types_recent still high 1000 cycles after the last write", $time);
+    end
+  endtask
+
+  // A write that enables some bit, measured from a quiet flag
+  task automatic settle_write(input logic [7:0] index, input type_entry_t enable);
+    longint done_at;
+    wait_flag_low();
+    type_write(index, 8'($urandom), enable);
+    @(negedge clk);
+    done_at = flag_done;
+    wait_flag_low();
+    if (flag_rise != done_at || flag_fall - flag_rise != SETTLE_CYCLES) begin
+      count_error("settle flag length");
+      $display("ERROR t=%0t write with enable %h: types_recent high for %0d cycles from %0d cycles after types_done, spec %0d from 0",
+               $time, enable, flag_fall - flag_rise, flag_rise - done_at, SETTLE_CYCLES);
+    end
+    settle_runs++;
+  endtask
+
+  // A write that enables no bit changes nothing, completes, and leaves the flag as it was
+  task automatic quiet_write(input logic [7:0] index);
+    type_entry_t entry_before;
+    longint      start;
+    type_read(index);
+    entry_before = types_rd_entry;
+    @(negedge clk);
+    start = flag_cycle;
+    type_write(index, 8'($urandom), '0);
+    repeat (SETTLE_CYCLES + 8) @(negedge clk);
+    if (flag_rise >= start || types_recent) begin
+      count_error("settle flag after a write of nothing");
+      $display("ERROR t=%0t write of type %0d with no bit enabled raised types_recent %0d cycles after its strobe",
+               $time, index, flag_rise - start);
+    end
+    type_read(index);
+    if (types_rd_entry !== entry_before) begin
+      count_error("entry after a write of nothing");
+      $display("ERROR t=%0t write of type %0d with no bit enabled changed the entry from %h to %h", $time, index,
+               entry_before, types_rd_entry);
+    end
+    quiet_writes++;
   endtask
 
   // A core reset lands k cycles after a write strobe, k = 0 asserting it with the strobe.
@@ -652,6 +727,53 @@ module tb_lookup;
     repeat (LOOKUP_LATENCY + 2) @(negedge clk);
     check_active = 1'b0;
     phase_report("types, inactive copies only");
+
+    // writes that enable no bit, then the flag of writes that enable one or more, and a write
+    // of nothing while the flag runs, which must not lengthen it
+    traffic_on = 1'b0;
+    repeat (LOOKUP_LATENCY + 2) @(negedge clk);
+    wait_flag_low();
+    for (int n = 0; n < 6; n++) quiet_write(8'($urandom));
+    settle_write(8'd40, 16'h0001);
+    settle_write(8'd41, 16'h8000);
+    settle_write(8'd42, 16'hFFFF);
+    settle_write(8'd43, 16'h00F0);
+    begin
+      longint done_at;
+      wait_flag_low();
+      type_write(8'd44, 8'h5A, 16'h0F0F);
+      @(negedge clk);
+      done_at = flag_done;
+      repeat (30) @(negedge clk);
+      type_write(8'd44, 8'hA5, 16'h0000);
+      wait_flag_low();
+      if (flag_rise != done_at || flag_fall - done_at != SETTLE_CYCLES) begin
+        count_error("settle flag after a write of nothing");
+        $display("ERROR t=%0t a write of nothing during the flag moved its end to %0d cycles after the last write that enabled a bit",
+                 $time, flag_fall - done_at);
+      end
+    end
+
+    // writes of nothing between lookups in runs, each completing within the bound
+    type_traffic = 1'b1;
+    traffic_on   = 1'b1;
+    run_most     = 4;
+    done_bound   = 23;
+    for (int n = 0; n < 200; n++) begin
+      type_focus = 8'($urandom_range(15));
+      if ($urandom_range(3) == 0) type_read(type_focus);
+      else type_write(type_focus, 8'($urandom), 16'h0000);
+    end
+    done_bound = 0;
+    traffic_on = 1'b0;
+    repeat (LOOKUP_LATENCY + 2) @(negedge clk);
+    if (flag_rise > flag_fall || types_recent) begin
+      count_error("settle flag after a write of nothing");
+      $display("ERROR t=%0t types_recent raised by writes that enable no bit", $time);
+    end
+    $display("settle flag: %0d single writes of nothing, %0d runs measured against %0d cycles", quiet_writes,
+             settle_runs, SETTLE_CYCLES);
+    phase_report("types, writes of nothing");
 
     // core reset at every cycle offset of a write
     for (int offset = 0; offset <= 16; offset++)
