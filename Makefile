@@ -169,11 +169,12 @@ sim:
 	sim/tb/build.sh $(TB_DIR)/rtl
 	$(TB_CASES) --tb $(TB_DIR)/rtl/tb --mode ci --logs $(TB_DIR)/rtl/logs
 
-# The planted-bug check runs these four cases on each mutant: the smoke case loads the whole
-# path, the next two reach the resynchronization and session rules, and the last has TYPE_PORTS
-# writes refused while the ports build their first template after a core reset. A mutant that
-# hangs a case is caught by the time-out.
-SIM_QUICK_CASES := smoke r5_header_seq m4_session_jump_resync mask_refused_after_reset
+# The planted-bug check runs these cases on each mutant: the smoke case loads the whole path,
+# the next two reach the resynchronization and session rules, and the others have TYPE_PORTS
+# writes, single and in bursts, refused while the ports build their first template after a core
+# reset. A mutant that hangs a case is caught by the time-out.
+SIM_QUICK_CASES := smoke r5_header_seq m4_session_jump_resync mask_refused_after_reset \
+                   mask_burst_after_reset_0 mask_burst_after_reset_110 mask_burst_after_reset_220
 
 sim-quick:
 	$(call need,sim/tb/build.sh sim/tb/run_cases.py)

@@ -187,6 +187,7 @@ class Testbench {
   void pair_applies();
   void replay_types();
   void check_mask_timing();
+  void check_first_builds();
   void analyse();
   void analyse_epoch(double begin, double end, bool last);
   void check_expectations();
@@ -301,6 +302,7 @@ class Testbench {
   std::map<std::string, uint64_t> release_delay_;
   uint64_t core_reset_fell_ = 0;
   bool boundary_pending_ = false;
+  bool first_builds_needed_ = false;      // a case statement relies on the first template builds
   int dumped_ = 0;
   uint64_t delivered_total_ = 0, drops_total_ = 0;
   double worst_latency_ = 0;
@@ -967,6 +969,71 @@ void Testbench::action(const Action& a) {
     clear.done = [this](QspiTransfer& done) { stage_write(done); };
     qspi_.push(clear);
     read(address, 1, nullptr, "after reset");
+  } else if (word(0) == "mask_burst_after_reset") {
+    // mask_burst_after_reset LENGTH NS TYPE COUNT SELECT PASS: a reference stop of LENGTH us and
+    // one write burst of COUNT TYPE_PORTS words from entry TYPE on, the first word's last rising
+    // SCLK edge NS after the core reset ends. HOST_ERROR is then read and cleared.
+    if (!release_delay_.count("refclk")) {
+      fail("line %d: no earlier refclk stop to time the burst", a.source_line);
+      return;
+    }
+    if (w.size() != 7) {
+      fail("line %d: mask_burst_after_reset takes LENGTH NS TYPE COUNT SELECT PASS", a.source_line);
+      return;
+    }
+    double length_us = strtod(word(1).c_str(), nullptr);
+    double offset_ns = strtod(word(2).c_str(), nullptr);
+    unsigned type = unsigned(strtoul(word(3).c_str(), nullptr, 0));
+    unsigned count = unsigned(strtoul(word(4).c_str(), nullptr, 0));
+    uint32_t value = uint32_t(strtoul(word(5).c_str(), nullptr, 0) & 0xFF) << 8 |
+                     uint32_t(strtoul(word(6).c_str(), nullptr, 0) & 0xFF);
+    if (count == 0 || type + count > 256) {
+      fail("line %d: the burst must stay within the 256 TYPE_PORTS entries", a.source_line);
+      return;
+    }
+    uint64_t end = now_ + uint64_t(length_us * 1e6);
+    ref_stop_from_ = now_;
+    ref_stop_until_ = end;
+    reset_kind_ = "refclk";
+    reset_end_ = end;
+
+    double lead_ns = (2.0 * 16 - 1) * s_.sclk_half_ps / 1000.0;
+    QspiTransfer t;
+    t.address = REG_TYPE_PORTS + 4 * type;
+    t.words.assign(count, value);
+    t.tag = "burst after reset";
+    t.not_before = uint64_t(double(end + release_delay_["refclk"]) + (offset_ns - lead_ns) * 1000);
+    auto first_word = std::make_shared<double>(0);
+    t.done = [this, first_word](QspiTransfer& done) {
+      boundary_pending_ = false;
+      stage_write(done);
+      *first_word = word_time(done, 0);
+    };
+    boundary_pending_ = true;
+    first_builds_needed_ = true;
+    qspi_.push(t);
+
+    read(REG_HOST_ERROR, 1, [this, first_word, count](QspiTransfer& done) {
+      uint32_t got = done.words.empty() ? 0xFFFFFFFF : done.words[0];
+      host_error_reads_.push_back({done.finished / 1000.0, got});
+      note("TYPE_PORTS burst of %u words from %+.0f ns after the end of core reset, HOST_ERROR 0x%x after it",
+           count, *first_word - core_reset_fell_ / 1000.0, got);
+    }, "after reset");
+    QspiTransfer clear;
+    clear.address = REG_HOST_ERROR;
+    clear.words = {0xF};
+    clear.tag = "clear";
+    clear.done = [this](QspiTransfer& done) { stage_write(done); };
+    qspi_.push(clear);
+  } else if (word(0) == "mask_read") {
+    // mask_read TYPE COUNT: one read burst of COUNT TYPE_PORTS entries, checked in the replay
+    unsigned type = unsigned(strtoul(word(1).c_str(), nullptr, 0));
+    unsigned count = unsigned(strtoul(word(2).c_str(), nullptr, 0));
+    if (w.size() != 3 || count == 0 || type + count > 256) {
+      fail("line %d: mask_read takes a first entry and a count within the 256 entries", a.source_line);
+      return;
+    }
+    read(REG_TYPE_PORTS + 4 * type, count, nullptr, "types");
   } else if (word(0) == "pending") {
     // pending read|write reset|refclk LENGTH: an access cut by a reset at its sixth address nibble
     bool is_read = word(1) == "read";
@@ -1814,8 +1881,47 @@ void Testbench::check_mask_timing() {
          " cycles before an APPLY boundary", mask_lookup_cycles_, mask_write_cycles_);
 }
 
+// FIRST TEMPLATE AFTER A CORE RESET
+// Every port builds its first template when a core reset ends and takes no message until it
+// switches to it, so the switch must come within APPLY_BOUND_CYCLES of the end of the reset,
+// whatever TYPE_PORTS words reach the core meanwhile.
+void Testbench::check_first_builds() {
+  if (!top_->probe_apply_boundary) {
+    if (first_builds_needed_) fail("the first template builds after a core reset cannot be observed in this build");
+    return;
+  }
+  std::vector<std::pair<double, double>> runs;  // ns, core reset end and the next reset start
+  for (size_t i = 1; i < probes_.size(); i++) {
+    unsigned before = probes_[i - 1].value, value = probes_[i].value;
+    if ((before & 2) && !(value & 2)) runs.push_back({probes_[i].time / 1000.0, 1e300});
+    if (!(before & 2) && (value & 2) && !runs.empty()) runs.back().second = probes_[i].time / 1000.0;
+  }
+  uint64_t worst = 0;
+  for (const auto& [end, next] : runs)
+    for (int port = 0; port < 8; port++) {
+      const BoundaryPulse* first = nullptr;
+      for (const BoundaryPulse& pulse : pulses_[port])
+        if (pulse.time > end) {
+          first = &pulse;
+          break;
+        }
+      if (!first || first->time > next) {
+        fail("port %d: no switch to a first template after the core reset that ended at %.3f us", port, end / 1000);
+        continue;
+      }
+      uint64_t cycles = uint64_t(std::llround((first->time - end) / CORE_PERIOD_NS));
+      worst = std::max(worst, cycles);
+      if (cycles > APPLY_BOUND_CYCLES)
+        fail("port %d: first template after the core reset that ended at %.3f us switched %" PRIu64
+             " core cycles later, bound %u", port, end / 1000, cycles, APPLY_BOUND_CYCLES);
+    }
+  measured_["first_build_cycles"] = worst;
+  note("first template after each of %zu core resets: %" PRIu64 " core cycles at worst", runs.size(), worst);
+}
+
 void Testbench::analyse() {
   pair_applies();
+  check_first_builds();
   replay_types();
   check_mask_timing();
 

@@ -29,7 +29,8 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
 - A message is expected on a port only when its bitmap selects the port and the port's active mask passes its type (byte 2 of the message), both as they stood on the side of the port's APPLY boundary that the message falls on. A message removed by the mask takes no number there.
 - Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ and TYPE_FILTERED, and VERSION (0x00010001).
-- Every TYPE_PORTS read, including the reads at the end of every case of the entries it wrote and of entries 0 and 255: both copies against the model, [23:16] against the copy each port uses and [31:24] zero except for a port whose APPLY may still wait for its boundary. HOST_ERROR bit 3 must be set at the end, and in every read made by `mask_after_reset`, when the model refused a TYPE_PORTS write since the bit was last cleared, and clear when it could refuse none.
+- Every TYPE_PORTS read, including the reads at the end of every case of the entries it wrote and of entries 0 and 255: both copies against the model, [23:16] against the copy each port uses and [31:24] zero except for a port whose APPLY may still wait for its boundary. HOST_ERROR bit 3 must be set at the end, and in every read made by `mask_after_reset` and `mask_burst_after_reset`, when the model refused a TYPE_PORTS write since the bit was last cleared, and clear when it could refuse none.
+- After every core reset each port switches to its first template, seen as its apply_boundary pulse, within 200 core cycles of the end of the reset, whatever TYPE_PORTS words reach the core meanwhile. A build without the pulse fails a case that has `mask_burst_after_reset`.
 - PHY reset outputs at every step: all four groups held from the start, through every sys_rst and until 2^n ref_clk cycles after it, where n is the hold the unit was built with (10 in the RTL build, the specified 18 in a netlist build). Otherwise each group follows PHY_RESET as last written, with 2 us allowed for a write to arrive and three ref_clk cycles for the release after the hold. The first departure fails the case.
 - Statistics, read in bursts of up to 1,024 words as the BMC reads them. Short cases read every instrument that was ever in the table, and full-length cases read all 8,192, so untouched counters are seen to stay at zero. Each counter must equal the model, or lie between the messages that every timing variant takes and those that any variant takes. The counters must add up to TAKEN A + B less UNMATCHED, which holds whatever the timing (after a core reset, which clears the line counters but not the statistics, they must add up to at least that). Reading 8,192 counters takes 2.6 ms of simulated time at 25 MHz.
 
@@ -84,11 +85,13 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US apply MASK` | APPLY of every port and the global shadows, with sequence restart for the ports in MASK |
 | `at US mask PORTS SET` | one burst of all 256 TYPE_PORTS entries with port select PORTS and the pass bits of SET, which land in the inactive copies. The case moves a port to the new copy itself, with PORT_CONTROL and APPLY |
 | `at US mask_after_reset LENGTH NS TYPE SELECT PASS` | a reference stop of LENGTH us and a one-word TYPE_PORTS write whose last rising SCLK edge comes NS after core reset ends, timed from an earlier `refclk stop`, then HOST_ERROR read and cleared (0xF) and the entry read |
+| `at US mask_burst_after_reset LENGTH NS TYPE COUNT SELECT PASS` | a reference stop of LENGTH us and one write burst of COUNT TYPE_PORTS words from entry TYPE on, each with the same select and pass bits, whose first word's last rising SCLK edge comes NS after core reset ends, timed from an earlier `refclk stop`, then HOST_ERROR read and cleared (0xF) |
+| `at US mask_read TYPE COUNT` | one read burst of COUNT TYPE_PORTS entries from entry TYPE on, each checked against the model |
 | `at US mask_cut TYPE SELECT PASS NS` | a one-word TYPE_PORTS write, and NS after its last rising SCLK edge a reference edge 12 ns late (a PLL lock loss), then 20 us later the entry read, the write repeated and the entry read again |
 | `at US taps A\|B COUNT` | FEED_RX_DELAY write of a new count for one line, the other line's count kept, then polls until the moving bit clears; counts `A.taps_moves` and the worst `A.taps_settle_ns` |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles` |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset) |
 
 ## Hold and replay cases
 
@@ -249,6 +252,27 @@ What these cases do not show:
 - A boundary window is about 0.9 us wide at the pins, so a message near a flip is optional in both masks. A port that applied the new mask one message early or late, without a restart, would pass unless TYPE_FILTERED left its range.
 - The lock-loss sweep places the reset by the pins. Which cycle of the read-modify-write each reset met is not observed, only that the outcome turns once, between resets 124 and 128 ns after the word.
 - The landing probe reads bus_stage_valid and bus_stage.sop inside each repack unit and types_we inside the lookup. Renaming them breaks the build, and a copy engine that sends a beat for a lookup with an empty bitmap, or none for one that has a bitmap, shows only as a wrong figure or an unmatched beat.
+
+### Bursts after a core reset
+
+After a core reset every port builds its first template, about 20 core cycles, and refuses TYPE_PORTS words meanwhile. A refused word must not hold that build up. Each of the three mask_burst_after_reset cases places eleven bursts of 64 words (one QSPI write burst, a word every 320 ns) after reference stops of 1 us, one burst to a stop. The first word's last rising SCLK edge comes 10 ns later after each stop, so the cases together cover 0 to 320 ns from the end of core reset, which is every core cycle of the word period. Every port takes every symbol at line rate in frames of eight messages, and no port may drop a message.
+
+The model refuses a word of a burst as it refuses a single word: surely from 40 to 100 ns after the end of core reset, perhaps from -300 to 400 ns, and never later. Only the first word of a burst can fall in that window, so the other 63 must land. `mask_read` reads them back while the lines are down.
+
+A reference stop spoils the feed clock check of its 100 us window, and both lines then stay down for the whole next window. We therefore place the stops two to a window, 48 us apart, in every other window. The model takes a feed frame that ends within 20 us of the next core reset as doubtful, and the 48 us leave about 11 us of certain frames after the first reset of each pair.
+
+| case | first word after core reset | rtl/ of 754c245 | rtl/ of 9b6e8c9 |
+|---|---|---|---|
+| mask_burst_after_reset_0 | 0 to 100 ns | passes in about 12 s. HOST_ERROR reads 0x8 after every burst, 56 port refusals are required by the model, every first template comes 20 cycles after the reset, no drops | fails with 235 errors. The bursts at 0, 10 and 20 ns hold every port's first template for 2,130 to 2,133 cycles, 12 to 23 required messages a port are missing after each of them, and 186 entries read back unchanged where the model requires the burst's words |
+| mask_burst_after_reset_110 | 110 to 210 ns | passes in about 12 s. HOST_ERROR reads 0x8 up to 150 ns and 0 from 160 ns | passes |
+| mask_burst_after_reset_220 | 220 to 320 ns | passes in about 12 s. HOST_ERROR reads 0 | passes |
+
+On rtl/ of 9b6e8c9 a refused word is written back with no bit enabled, which raises the settle flag of the type table, and the first build waits for the flag to drop. Each later word of the burst meets ports that still build, is refused and raises the flag again, so the ports take no message until about 1 us after the burst. Only a first word that reaches the core within a few cycles of the start of the build sets this off, which is why the two later cases pass on that RTL.
+
+What these cases do not show:
+
+- The model's refusal window is wide (up to 400 ns) where the RTL turns between 150 and 160 ns, so a first build somewhat longer than specified still passes the entry checks. The first-template check bounds it at 200 cycles, and the cases expect fewer than 30.
+- No burst selects fewer than all ports. Every port builds its first template at the same time, so a partial select meets the same refusal.
 
 ## Feed receive delay cases
 
