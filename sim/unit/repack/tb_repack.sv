@@ -130,15 +130,19 @@ module tb_repack;
   // SWITCH HELD BY A TYPE TABLE WRITE
   // A port that finishes a build while types_recent is high waits until it drops, so no
   // boundary may follow a run of RECENT_RUN cycles of the flag. The port registers the flag,
-  // and a switch already decided when it rises may still come.
+  // and a switch already decided when it rises may still come. The first template after a
+  // core reset does not wait, since the port takes no message before it.
   localparam int RECENT_RUN = 4;
   int recent_run;
   int boundaries_held;
+  bit first_template_due;                         // from a core reset to the port's first boundary
 
   always_ff @(posedge clk) begin
-    if (!rst && dut.apply_boundary && recent_run >= RECENT_RUN)
+    if (!rst && dut.apply_boundary && recent_run >= RECENT_RUN && !first_template_due)
       fail($sformatf("APPLY boundary after %0d cycles of types_recent", recent_run), "switch during types_recent");
     recent_run <= types_recent ? recent_run + 1 : 0;
+    if (rst)                     first_template_due <= 1'b1;
+    else if (dut.apply_boundary) first_template_due <= 1'b0;
   end
 
   // MASK COPY OUTPUT
@@ -237,6 +241,8 @@ module tb_repack;
 
   bit         flip_mode;
   bit         flip_copy_at_sop [$];               // mask_copy as each first beat enters the port
+  longint     flip_sop_cycle [$];                 // cycle before the first beat lands
+  int         flip_filtered_at_sop [$];           // TYPE_FILTERED then
   flip_seen_t flip_seen [$];
 
   // The mask checks are also counted by name, since the first errors printed may all be of
@@ -324,7 +330,11 @@ module tb_repack;
       selected_bits <= next.selected;
       if (next.word.valid && next.counted && next.word.sop) sop_time[next.seq] = $realtime + 5.0;
       if (next.word.valid && next.counted && next.word.eop) eop_time[next.seq] = $realtime + 5.0;
-      if (next.word.valid && next.word.sop && flip_mode) flip_copy_at_sop.push_back(mask_copy);
+      if (next.word.valid && next.word.sop && flip_mode) begin
+        flip_copy_at_sop.push_back(mask_copy);
+        flip_sop_cycle.push_back(cycle);
+        flip_filtered_at_sop.push_back(counters[6]);
+      end
     end
   end
 
@@ -605,6 +615,11 @@ module tb_repack;
     idle(4);
     if (counters[6] != 0) fail("TYPE_FILTERED not cleared by the core reset", "TYPE_FILTERED reset");
     rst <= 1'b0;
+    reset_bookkeeping();
+    idle(100);
+  endtask
+
+  task automatic reset_bookkeeping();
     tb_seq = 0;
     last_seq_seen = 0;
     sent.delete();
@@ -613,7 +628,6 @@ module tb_repack;
     frames_seen = 0;
     messages_seen = 0;
     frames_cut = 0;
-    idle(100);
   endtask
 
   // CLOSE SPACING
@@ -997,6 +1011,180 @@ module tb_repack;
     last_seq_seen = tb_seq;
   endtask
 
+  // FIRST TEMPLATE AFTER A CORE RESET
+  // The first build after a core reset switches in about 20 cycles even with types_recent high,
+  // and the port then takes messages. An APPLY with a template in place still waits for the flag.
+  localparam int FIRST_BUILD_BOUND = 30;
+
+  longint build_started;                          // cycle of the last build start
+
+  always_ff @(posedge clk)
+    if (dut.build_start) build_started <= cycle;
+
+  task automatic wait_applies_done(input string name);
+    longint from = cycle;
+    while ((applies_waiting.size() != 0 || applies_taken.size() != 0) && cycle < from + 1000) @(posedge clk);
+    if (applies_waiting.size() != 0 || applies_taken.size() != 0)
+      fail($sformatf("%s: an APPLY still waits 1000 cycles on", name));
+  endtask
+
+  task automatic first_build_flag_high();
+    longint released, applied, dropped;
+    int     first_switch;
+
+    drain();
+    types_recent <= 1'b1;
+    repeat (10) @(posedge clk);
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    reset_bookkeeping();
+    @(posedge clk);
+    released = cycle;
+    begin_scenario();
+
+    while (boundary_cycles.size() == 0 && cycle < released + 300) @(posedge clk);
+    first_switch = boundary_cycles.size() != 0 ? int'(boundary_cycles[0] - released) : -1;
+    if (first_switch < 0)
+      fail("first template after a core reset with types_recent high: no switch within 300 cycles",
+           "first template with types_recent");
+    else if (first_switch > FIRST_BUILD_BOUND)
+      fail($sformatf("first template after a core reset with types_recent high: switch %0d cycles after the reset, bound %0d",
+                     first_switch, FIRST_BUILD_BOUND), "first template with types_recent");
+
+    // a message while the flag is still high must be taken
+    while (cycle < released + 40) @(posedge clk);
+    send(24, 1'b1);
+    idle(10);
+
+    // a later APPLY waits for the flag
+    while (cycle < released + 60) @(posedge clk);
+    cfg.session = cfg.session + 1;
+    apply_settings();
+    applied = cycle;
+    while (cycle < released + 140) @(posedge clk);
+    types_recent <= 1'b0;
+    dropped = cycle;
+    wait_applies_done("first build, flag high");
+    foreach (boundary_cycles[i])
+      if (boundary_cycles[i] > applied && boundary_cycles[i] <= dropped)
+        fail($sformatf("APPLY boundary %0d cycles after the APPLY with types_recent still high",
+                       boundary_cycles[i] - applied), "switch during types_recent");
+
+    check_counters("first build, flag high", 0);
+    if (counters[2] != base[2])
+      fail($sformatf("%0d drops after the first template with types_recent high", counters[2] - base[2]),
+           "first template with types_recent");
+    $display("first build, flag high     switch %0d cycles after the reset, APPLY boundary %0d cycles after the flag dropped",
+             first_switch, boundary_cycles.size() != 0 ? boundary_cycles[$] - dropped : -1);
+  endtask
+
+  // APPLY DURING THE FIRST BUILD
+  // An APPLY that flips the mask copy and changes the session and MAX_MESSAGES reaches the port
+  // five cycles into its first build after a core reset. The port must keep copy 0 through that
+  // build and up to the APPLY's own boundary, the switch of the next build, and use copy 1 from
+  // there on. Back-to-back messages pass copy 0 only and copy 1 only in turn, so TYPE_FILTERED
+  // tells which copy decided each of them.
+  task automatic apply_in_first_build();
+    localparam int COUNT = 40;
+    longint     released, changed, own_boundary, build_started_first;
+    logic [1:0] pass [$];
+    bit         copy_trace [$];
+    longint     trace_from;
+    int         copy_changes, change_at, early, late, in_build;
+
+    drain();
+    if (cfg.mask_copy || cfg.max_messages != 8'd1) begin
+      cfg.mask_copy    = 1'b0;
+      cfg.max_messages = 8'd1;
+      apply_settings();
+      wait_applies_done("APPLY in the first build");
+      drain();
+    end
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    reset_bookkeeping();
+    released = cycle;
+    flip_seen.delete();
+    flip_copy_at_sop.delete();
+    flip_sop_cycle.delete();
+    flip_filtered_at_sop.delete();
+    flip_mode      = 1'b1;
+    stall_on_apply = 1'b0;
+    trace_from     = cycle + 1;
+
+    for (int i = 0; i < COUNT; i++) begin
+      pass.push_back(i % 2 == 0 ? 2'b01 : 2'b10);
+      send(24, 1'b1, int'(pass[i]), i);
+    end
+    fork
+      begin
+        while (build_started < released && cycle < released + 50) @(posedge clk);
+        build_started_first = build_started;
+        while (cycle < build_started + 4) @(posedge clk);
+        cfg.mask_copy    = 1'b1;
+        cfg.session      = cfg.session + 1;
+        cfg.max_messages = 8'd2;
+        apply_settings();
+        changed = cycle;
+      end
+      begin
+        for (int i = 0; i < 300; i++) begin
+          @(posedge clk);
+          copy_trace.push_back(mask_copy);
+        end
+      end
+    join
+    drain();
+    wait_applies_done("APPLY in the first build");
+    drain();
+    flip_mode      = 1'b0;
+    stall_on_apply = 1'b1;
+
+    // the APPLY's own boundary is the second after the reset
+    own_boundary = boundary_cycles.size() > 1 ? boundary_cycles[1] : -1;
+    if (own_boundary < 0) begin
+      fail("APPLY during the first build: no boundary of its own", "APPLY in the first build");
+    end else begin
+      // mask_copy changes once, at that boundary
+      copy_changes = 0;
+      change_at = -1;
+      foreach (copy_trace[i])
+        if (i > 0 && copy_trace[i] != copy_trace[i - 1]) begin
+          copy_changes++;
+          change_at = int'(trace_from + i - 1);
+        end
+      if (copy_changes != 1 || change_at < own_boundary - 1 || change_at > own_boundary + 1)
+        fail($sformatf("APPLY during the first build: mask_copy changed %0d times, last %0d cycles from its boundary",
+                       copy_changes, change_at - own_boundary), "APPLY in the first build");
+
+      // the copy that decided each message, from TYPE_FILTERED before the next one
+      early    = 0;
+      late     = 0;
+      in_build = 0;
+      for (int i = 0; i + 1 < flip_sop_cycle.size(); i++) begin
+        bit     removed = flip_filtered_at_sop[i + 1] != flip_filtered_at_sop[i];
+        bit     copy    = pass[i] == 2'b01 ? removed : !removed;
+        longint lands   = flip_sop_cycle[i] + 1;
+        if (copy && lands < own_boundary - 2) early++;
+        if (!copy && lands > own_boundary) late++;
+        if (lands > changed + 2 && lands < boundary_cycles[0]) in_build++;
+      end
+      if (in_build == 0)
+        fail("APPLY during the first build: no message landed in the build after the APPLY", "APPLY in the first build");
+      if (early != 0 || late != 0)
+        fail($sformatf("APPLY during the first build: %0d messages decided by copy 1 before its boundary, %0d by copy 0 after it",
+                       early, late), "APPLY in the first build");
+      $display("APPLY in the first build   reached the port %0d cycles into the build, boundaries %0d and %0d cycles after the reset, mask_copy changed %0d times, %0d messages decided in the build after the APPLY",
+               changed + 1 - build_started_first, boundary_cycles[0] - released, own_boundary - released, copy_changes,
+               in_build);
+    end
+
+    tb_seq        = next_seq - 1;
+    last_seq_seen = tb_seq;
+  endtask
+
   // PLANTED EARLY READ
   // Beats of a completing message arrive with gaps, so its frame starts before the copy can
   // keep ahead of the transmit side, and the ring check must fail.
@@ -1336,6 +1524,10 @@ module tb_repack;
     filter_percent = 30;
     traffic(300, 24, 128, 10, 90);
     check_counters("after core reset", 0);
+    filter_percent = 0;
+
+    first_build_flag_high();
+    apply_in_first_build();
 
     $display("ring reads: %0d bytes, worst margin after the write %0.1f ns", total_ring_reads, worst_margin);
     $display("cycles with a completed frame waiting for the close pipeline: %0d", waited_closes);
