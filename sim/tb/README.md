@@ -229,6 +229,8 @@ The short set (59 cases) passes on the merged RTL, and so do full_mask_every_por
 
 Across the short set the longest lookup to landing was 41 core cycles (s1_filler_copy and mask_write_then_apply), and the shortest table write to boundary 84 cycles (mask_write_then_apply). The specification derives at least 93 cycles from 700 ns between the last TYPE_PORTS word and its APPLY word, taken there as 87 core cycles. At the 10 ns core period 700 ns is 70 cycles, which gives 70 - 14 + 20 = 76 cycles by the same steps, below its bound of 80 cycles from lookup to landing. The measured 84 cycles agree with 70 cycles between the two words. The assertion held in every case run, but the margin the specification claims is not established by its own arithmetic.
 
+The short cases cannot fill the copy engine's queue, which decides the longest time. The unit bench tb_copy (sim/unit/arbiter) drives the copy engine with the lookup, a bus slice and one port, pushing 128-byte messages whenever the room flag allows. It counts from the type read, in the cycle after the lookup request, to the port's first-beat decision, in the cycle its landing register holds the beat, and fails above the specification's 102 cycles or at or above the switch hold that the lookup's TYPES_SETTLE gives (TYPES_SETTLE + 2). On rtl/ of 754c245 it measures 102 cycles with four pushes in consecutive cycles and 101 with the arbiter's pairs of consecutive takes, against a hold of 114. On rtl/ of 9b6e8c9 the hold is 98 and both figures fail. From the lookup request, as tb_top counts, each figure is one cycle more.
+
 The checks were also run on bad inputs, each in a copy built by hand and not kept: the RTL before the mask, copies of the mask RTL with one change (the same files as the merged rtl/), and one build of the testbench with a changed model.
 
 | change | run | first failure |
