@@ -265,9 +265,9 @@ A reference stop spoils the feed clock check of its 100 us window, and both line
 
 | case | first word after core reset | rtl/ of 754c245 | rtl/ of 9b6e8c9 |
 |---|---|---|---|
-| mask_burst_after_reset_0 | 0 to 100 ns | passes in about 12 s. HOST_ERROR reads 0x8 after every burst, 56 port refusals are required by the model, every first template comes 20 cycles after the reset, no drops | fails with 235 errors. The bursts at 0, 10 and 20 ns hold every port's first template for 2,130 to 2,133 cycles, 12 to 23 required messages a port are missing after each of them, and 186 entries read back unchanged where the model requires the burst's words |
-| mask_burst_after_reset_110 | 110 to 210 ns | passes in about 12 s. HOST_ERROR reads 0x8 up to 150 ns and 0 from 160 ns | passes |
-| mask_burst_after_reset_220 | 220 to 320 ns | passes in about 12 s. HOST_ERROR reads 0 | passes |
+| mask_burst_after_reset_0 | 0 to 100 ns | passes in about 10 s. HOST_ERROR reads 0x8 after every burst, 56 port refusals are required by the model, every first template comes 20 cycles after the reset, no drops | fails with 235 errors. The bursts at 0, 10 and 20 ns hold every port's first template for 2,130 to 2,133 cycles, 12 to 23 required messages a port are missing after each of them, and 186 entries read back unchanged where the model requires the burst's words |
+| mask_burst_after_reset_110 | 110 to 210 ns | passes in about 10 s. HOST_ERROR reads 0x8 up to 150 ns and 0 from 160 ns | passes |
+| mask_burst_after_reset_220 | 220 to 320 ns | passes in about 10 s. HOST_ERROR reads 0 | passes |
 
 On rtl/ of 9b6e8c9 a refused word is written back with no bit enabled, which raises the settle flag of the type table, and the first build waits for the flag to drop. Each later word of the burst meets ports that still build, is refused and raises the flag again, so the ports take no message until about 1 us after the burst. Only a first word that reaches the core within a few cycles of the start of the build sets this off, which is why the two later cases pass on that RTL.
 
