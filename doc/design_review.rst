@@ -313,7 +313,7 @@ N1    A TYPE_PORTS burst whose first word reaches     serious   A word that enab
 N2    The copy engine holds four messages, not        minor     The settle flag lasts 112 cycles, so the        copy engine bench
       three. Pushes of 128-byte messages at t, t+1,             switch is held at least 114 cycles after a      (sim/unit/arbiter),
       t+3 and t+4 land 101 cycles after the type                write, against a derived bound of 102 cycles    mask_write_then_apply (117
-      read, against a switch held for 100 cycles.               from the type read to the decision. The word    cycles write to boundary)
+      read, against a switch held for 98 cycles.                from the type read to the decision. The word    cycles write to boundary)
                                                                 time and the APPLY chain were derived again.
 N3    Accesses are lost for about 52 us after         minor     The interface's reset table and the start-up    none (documented)
       host_reset_n is released (41 us of sys_rst                order tell the BMC to poll ID until it reads

@@ -120,7 +120,7 @@ The mask of a port, its sequence restart and its other settings of one APPLY tak
 
 A message looked up before a TYPE_PORTS write must not reach a port's first-beat decision after a later APPLY boundary of that port, because it carries the entry as it was before the write. The QSPI timing alone does not keep them apart by a safe margin, so the ports hold their switch instead.
 
-- From the read of its type entry to its first-beat decision in a port a message takes at most 102 core cycles. The copy engine's queue holds at most four messages that are not yet copied, because its room flag leaves a place for the push of the current cycle and is taken again in the next one. A message therefore waits for at most the three ahead of it, 3 x 32 beats, and then for the read pipeline, the output register, the bus slice and the landing register (6 cycles).
+- From the read of its type entry, the cycle after its lookup request, to its first-beat decision in a port a message takes at most 102 core cycles. The copy engine's queue holds at most four messages that are not yet copied, because its room flag leaves a place for the push of the current cycle and is taken again in the next one. A message therefore waits for at most the three ahead of it, 3 x 32 beats, and then for the read pipeline, the output register, the bus slice and the landing register (6 cycles).
 - The lookup raises types_recent for 112 cycles after each write of the type table, and a port that finishes a template build while it sees the flag waits to switch until the flag drops. The flag reaches the ports 3 cycles after the write, so the switch is held for at least 114 cycles after the write, 12 more than the 102 above. The flag also reaches the ports long before any APPLY written after the TYPE_PORTS word can switch a port.
 - The first template build after a core reset does not wait for the flag. The port takes no message before that build ends, the lookup pipeline is empty after the reset, and a TYPE_PORTS write is refused for every port that is still building, so no message looked up before a write can meet the new template.
 - The APPLY that follows a TYPE_PORTS word is a transfer of its own, since 0x0018 does not follow the TYPE_PORTS region, and it completes at least 68 core cycles after that word (CS_N high, CS_N setup and 16 SCLK periods). The wait therefore ends at most 64 cycles after such an APPLY, before the APPLY bound below comes into play, and an APPLY with no recent table write is not delayed.
@@ -271,7 +271,7 @@ The link monitor declares a line down when its receive clock has not toggled for
 
 The parser's message buffer and descriptor queue are not cleared by a line reset. Messages that the line completed before it was lost are decided by the normal rules, a copy in progress runs to its last word, and the line counts as down only once the arbiter has no message of it left. A copy that the lost line had not finished never reaches the arbiter, and the other line's copy is taken when it is complete. Holds on the other line then end at once. Output therefore continues without a gap, provided the other line delivers every message.
 
-The line stays in reset until its clock has been within 125 MHz +/- 1 % for 100 us, measured against ref_clk. This also keeps a PHY that links at 10 or 100 Mb/s out. The MAC then starts at the next frame, after a gap in RX_CTL. The line is rejoining while the other line is live. If it lags, its messages are duplicates until it catches up. If it leads by more than the gap timeout, its messages are flushed at the gap timeout and the live line's copies are taken, so the rejoin adds no latency and no gap. It becomes live by the rules under Line arbitration.
+The line stays in reset until its clock has been within tolerance of 125 MHz for 100 us, measured against ref_clk. A window of 2,500 ref_clk cycles must count 12,500 receive cycles within 5, so every clock within 320 ppm of ref_clk passes and every clock 560 ppm or more away fails. This also keeps a PHY that links at 10 or 100 Mb/s out. The MAC then starts at the next frame, after a gap in RX_CTL. The line is rejoining while the other line is live. If it lags, its messages are duplicates until it catches up. If it leads by more than the gap timeout, its messages are flushed at the gap timeout and the live line's copies are taken, so the rejoin adds no latency and no gap. It becomes live by the rules under Line arbitration.
 
 Resets
 ------
