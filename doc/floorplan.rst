@@ -100,30 +100,30 @@ The flow therefore places without regions, with ``--placer static``. The core cl
 Placement of the closing run
 ----------------------------
 
-Seed 4, the committed seed of the release 1.1 run (runs/release.md, commit a73a14b), placed the units as below, without regions. runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
+Seed 4, the committed seed of the release 1.1 run (runs/release.md, commit 4447a4f), placed the units as below, without regions. runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
 
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 unit                   cells  EBRs  columns  rows   median tile  planned region  outside
 =====================  =====  ====  =======  =====  ===========  ==============  =======
-link monitor           1,276  0     4-123    4-76   28,43        2,2-20,10       1,276
-feed A RX MAC          819    1     12-18    16-45  15,39        2,11-9,45       806
-feed B RX MAC          823    1     20-44    8-41   30,30        2,11-9,45       823
-feed A parser          5,250  3     21-91    35-54  67,41        10,11-26,45     4,468
-feed B parser          5,630  3     34-94    6-39   67,18        27,11-44,45     4,904
-arbiter                5,947  2     52-97    9-53   83,29        45,20-68,45     5,036
-lookup                 4,284  51    33-86    12-26  65,19        2,40-124,51     4,122
-host bus               5,922  0     32-104   17-74  76,53        45,2-86,19      5,617
-statistics             408    16    68-87    42-48  82,45        40,14-96,27     407
-broadcast slice left   69     0     32-60    52-75  53,66        25,44-50,60     67
-broadcast slice right  81     0     55-107   49-72  68,59        75,38-100,54    79
-port 0                 7,292  6     2-42     36-84  20,67        2,47-30,70      5,590
-port 1                 7,230  6     3-43     20-73  14,60        31,47-60,70     6,008
-port 2                 7,410  6     14-73    69-92  50,85        2,71-27,93      6,255
-port 3                 7,030  6     9-78     33-80  56,64        28,71-62,93     5,644
-port 4                 6,019  6     36-117   3-49   50,30        69,20-99,45     5,948
-port 5                 6,388  6     30-121   6-44   109,24       100,4-124,33    3,129
-port 6                 7,241  6     99-123   52-87  113,65       94,47-124,70    2,597
-port 7                 7,308  6     77-104   57-91  89,77        94,71-124,93    5,056
+link monitor           1,278  0     5-124    7-73   14,39        2,2-20,10       1,124
+feed A RX MAC          821    1     3-14     12-42  10,35        2,11-9,45       495
+feed B RX MAC          820    1     7-22     5-31   16,25        2,11-9,45       687
+feed A parser          5,242  3     16-69    24-43  43,33        10,11-26,45     4,519
+feed B parser          5,611  3     35-83    3-37   50,12        27,11-44,45     4,761
+arbiter                5,951  2     36-91    12-43  70,26        45,20-68,45     4,509
+lookup                 4,292  51    48-89    12-35  67,19        2,40-124,51     4,156
+host bus               5,909  0     44-111   17-74  79,54        45,2-86,19      5,607
+statistics             408    16    72-95    36-45  85,44        40,14-96,27     408
+broadcast slice left   69     0     36-74    44-69  47,61        25,44-50,60     64
+broadcast slice right  81     0     59-98    39-66  87,50        75,38-100,54    48
+port 0                 7,291  6     30-83    72-93  67,86        2,47-30,70      7,262
+port 1                 7,201  6     3-68     40-69  21,52        31,47-60,70     5,550
+port 2                 7,344  6     10-56    57-91  37,80        2,71-27,93      5,106
+port 3                 7,221  6     3-76     53-77  29,65        28,71-62,93     6,756
+port 4                 6,765  6     34-103   30-57  91,44        69,20-99,45     4,989
+port 5                 7,341  6     24-122   12-42  110,24       100,4-124,33    3,183
+port 6                 7,247  6     16-123   38-74  112,59       94,47-124,70    2,313
+port 7                 7,300  6     57-109   49-87  93,73        94,71-124,93    4,125
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 
-The feed RX MACs sit near the left edge beside the feed pins, feed B's reaching to column 44, and the parsers span columns 21 to 91 and 34 to 94. The lookup sits on the block RAM rows near the top edge (rows 12 to 26), not on row 46 as planned. Ports 0, 1 and 3 sit on the left, port 2 along the bottom, ports 4 and 5 along the top beside the arbiter and the lookup, and ports 6 and 7 on the right and bottom right. Each port holds 6,000 to 7,400 cells against 5,900 before the template areas of the APPLY boundary. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them. The worst core paths of this run are in the feed parsers on seeds 1, 2 and 4 and in port 4's ring read pointer on seed 3 (README, known issue 12); those of the release 1.0 placement are listed in runs/apply_boundary.md.
+The feed RX MACs sit near the left edge beside the feed pins, feed B's reaching to column 22, and the parsers span columns 16 to 69 and 35 to 83. The lookup sits on the block RAM rows near the top edge (rows 12 to 35), not on row 46 as planned. Ports 1, 2 and 3 sit on the left, port 0 along the bottom, port 4 in the middle right below the arbiter, port 5 along the top right beside the lookup, and ports 6 and 7 on the right. Each port holds 6,700 to 7,400 cells against 5,900 before the template areas of the APPLY boundary. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them. The worst core paths of this run are in port 4's header write data on seeds 2 and 4 and in the feed parsers on seeds 1 and 3 (README, known issue 12). Those of the release 1.0 placement are listed in runs/apply_boundary.md.

@@ -4,7 +4,7 @@ The mask adds a 256 x 16 type table to the lookup, both selected vectors to the 
 
 ## Growth, out-of-context synthesis
 
-Yosys (syn/synth_ooc.tcl, synth_ecp5 -nowidelut) on each unit alone. Release 1.0 is the OOC synthesis of its release run (5ae60a8), release 1.1 that of its release run (a73a14b, runs/release.md). LUTs count a CCU2C as two LUT4s. The release 1.0 counts were taken again on the machine of the release 1.1 run, from a clone at 5ae60a8 with `make ooc-mdf_lookup ooc-mdf_repack ooc-mdf_arbiter`, and came out the same (lookup 1,846 LUT4, 2,477 flip-flops, 50 DP16KD; repack 2,581 LUT4, 505 CCU2C, 2,836 flip-flops; arbiter 1,461 LUT4, 649 CCU2C, 2,529 flip-flops; lookup 154.49 MHz out of context on seed 4).
+Yosys (syn/synth_ooc.tcl, synth_ecp5 -nowidelut) on each unit alone. Release 1.0 is the OOC synthesis of its release run (5ae60a8), release 1.1 that of the release run of a73a14b (runs/release.md at commit 0d86928), the first release 1.1 commit. The last section gives the figures of 4447a4f, which fixes the findings of the review of the mask as built. LUTs count a CCU2C as two LUT4s. The release 1.0 counts were taken again on the machine of the release 1.1 run, from a clone at 5ae60a8 with `make ooc-mdf_lookup ooc-mdf_repack ooc-mdf_arbiter`, and came out the same (lookup 1,846 LUT4, 2,477 flip-flops, 50 DP16KD; repack 2,581 LUT4, 505 CCU2C, 2,836 flip-flops; arbiter 1,461 LUT4, 649 CCU2C, 2,529 flip-flops; lookup 154.49 MHz out of context on seed 4).
 
 | unit | LUTs 1.0 | LUTs 1.1 | growth | flip-flops 1.0 | flip-flops 1.1 | growth | EBR 1.0 | EBR 1.1 |
 |---|---|---|---|---|---|---|---|---|
@@ -57,11 +57,11 @@ build/pnr/seed4
 build/pnr/seed4: 27 of 27 rows pass, 0 failures, PASS
 ```
 
-The out-of-context figures above are those of the release 1.1 run, and every unit met its clock there (host registers 193.20, parser 144.26, TX MAC 210.97, RX MAC 213.13 and 211.46 MHz). The release run repeated the four seeds on the release commit, whose RTL and synthesis script are those of 7687cd9.
+The out-of-context figures above are those of the release run of a73a14b, and every unit met its clock there (host registers 193.20, parser 144.26, TX MAC 210.97, RX MAC 213.13 and 211.46 MHz). That release run repeated the four seeds on a73a14b, whose RTL and synthesis script are those of 7687cd9.
 
 ## Fixes after the review of the mask as built (754c245)
 
-A review of the mask as built (doc/design_review.rst, rows N1 to N4) led to three small RTL changes: the first template build after a core reset no longer waits for the type table's settle flag, a TYPE_PORTS word that enables no bit is carried out as a read and raises no flag, the flag lasts 112 cycles instead of 96, and a port's limits stay still while its first build runs. We ran the four seeds and the three changed units out of context on 754c245 with `make pnr-seeds` and `make ooc-mdf_lookup ooc-mdf_repack ooc-mdf_arbiter` in a developer tree.
+A review of the mask as built (doc/design_review.rst, rows N1 to N4) led to three small RTL changes: the first template build after a core reset no longer waits for the type table's settle flag, a TYPE_PORTS word that enables no bit is carried out as a read and raises no flag, the flag lasts 112 cycles instead of 96, and a port's limits stay still while its first build runs. We ran the four seeds and the three changed units out of context on 754c245 with `make pnr-seeds` and `make ooc-mdf_lookup ooc-mdf_repack ooc-mdf_arbiter` in a developer tree. The release run of 4447a4f, whose RTL differs from 754c245 in one comment, gave the same figures on every seed and unit (runs/release.md).
 
 | seed | core_clk MHz | slack ns | tx_clk MHz | hold | crossings |
 |---|---|---|---|---|---|
