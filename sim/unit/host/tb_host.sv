@@ -424,6 +424,221 @@ module tb_host;
     return crc[9:0];
   endfunction
 
+  // APPLY HOLD
+  // A second register file is driven through its access port, since two QSPI transfers are
+  // too far apart to put a TYPE_PORTS write inside the hold after an APPLY.
+  logic            hold_start = 1'b0, hold_write = 1'b0;
+  logic [23:0]     hold_addr = '0;
+  logic [31:0]     hold_wdata = '0;
+  logic            hold_done;
+  logic [31:0]     hold_rdata;
+  logic            hold_types_write, hold_types_read, hold_types_done;
+  logic [7:0]      hold_types_index, hold_types_pass;
+  logic [1:0][7:0] hold_types_enable, hold_types_rd_entry;
+  logic [7:0]      hold_busy = '0;               // busy flags as the ports return them
+
+  mdf_host_regs u_hold_regs (
+    .clk              (clk),
+    .rst              (rst),
+    .sys_rst          (core_sys_rst),
+    .access_start     (hold_start),
+    .access_write     (hold_write),
+    .access_addr      (hold_addr),
+    .access_wdata     (hold_wdata),
+    .access_done      (hold_done),
+    .access_rdata     (hold_rdata),
+    .error_not_ready  (1'b0),
+    .error_lost       (1'b0),
+    .global_cfg       (),
+    .arb_cfg          (),
+    .port_cfg         (),
+    .seq_restart      (),
+    .apply_ports      (),
+    .phy_reset        (),
+    .feed_rx_delay    (),
+    .feed_rx_delay_moving (2'b00),
+    .irq              (),
+    .table_write      (),
+    .table_read       (),
+    .table_index      (),
+    .table_slot       (),
+    .table_done       (1'b0),
+    .table_rd_slot    ('0),
+    .types_write      (hold_types_write),
+    .types_read       (hold_types_read),
+    .types_index      (hold_types_index),
+    .types_pass       (hold_types_pass),
+    .types_enable     (hold_types_enable),
+    .types_done       (hold_types_done),
+    .types_rd_entry   (hold_types_rd_entry),
+    .port_mask_copy   (8'h00),
+    .port_apply_busy  (hold_busy),
+    .stats_read       (),
+    .stats_instr      (),
+    .stats_done       (1'b0),
+    .stats_rd_data    ('0),
+    .gaplog_rd_addr   (),
+    .gaplog_rd_data   ('0),
+    .mdio_start       (),
+    .mdio_read        (),
+    .mdio_bus         (),
+    .mdio_phy_addr    (),
+    .mdio_reg_addr    (),
+    .mdio_wr_data     (),
+    .mdio_busy        (1'b0),
+    .mdio_rd_data     ('0),
+    .line_counters    (line_counters),
+    .arb_counters     (arb_counters),
+    .expected_session (expected_session),
+    .expected_seq     (expected_seq),
+    .line_state       (line_state),
+    .port_counters    (port_counters),
+    .port_next_seq    (port_next_seq),
+    .port_status      (port_status),
+    .line_up          (line_up),
+    .event_gap        (1'b0),
+    .event_line_down  (1'b0),
+    .event_line_up    (1'b0),
+    .event_resync     (1'b0),
+    .event_session    (1'b0),
+    .event_sub_link   (1'b0)
+  );
+
+  mdf_lookup u_hold_lookup (
+    .clk            (clk),
+    .rst            (rst),
+    .req_valid      (1'b0),
+    .req_symbol     ('0),
+    .req_type       ('0),
+    .rsp_valid      (),
+    .rsp_hit        (),
+    .rsp_bitmap     (),
+    .rsp_selected   (),
+    .rsp_instr      (),
+    .host_write     (1'b0),
+    .host_read      (1'b0),
+    .host_index     ('0),
+    .host_slot      ('0),
+    .host_done      (),
+    .host_rd_slot   (),
+    .types_write    (hold_types_write),
+    .types_read     (hold_types_read),
+    .types_index    (hold_types_index),
+    .types_pass     (hold_types_pass),
+    .types_enable   (hold_types_enable),
+    .types_done     (hold_types_done),
+    .types_rd_entry (hold_types_rd_entry),
+    .types_recent   ()
+  );
+
+  int          hold_cycle = 0;
+  int          hold_apply_cycle = -1, hold_strobe_cycle = -1;
+  int          hold_strobes = 0, hold_dones = 0;
+  type_entry_t hold_strobe_enable;
+
+  always @(posedge clk) begin
+    hold_cycle++;
+    if (hold_done) hold_dones++;
+    if (u_hold_regs.apply_write) hold_apply_cycle = hold_cycle;
+    if (hold_types_write) begin
+      hold_strobes++;
+      hold_strobe_cycle = hold_cycle;
+      hold_strobe_enable = hold_types_enable;
+    end
+  end
+
+  task automatic hold_access(input logic write, input logic [23:0] address, input logic [31:0] wdata,
+                             output logic [31:0] rdata);
+    @(negedge clk);
+    hold_start = 1'b1;
+    hold_write = write;
+    hold_addr  = address;
+    hold_wdata = wdata;
+    @(negedge clk);
+    hold_start = 1'b0;
+    while (!hold_done) @(negedge clk);
+    rdata = hold_rdata;
+  endtask
+
+  // An APPLY of HOLD_PORT and a TYPE_PORTS word selecting it and HOLD_OTHER, written `offset`
+  // cycles after the APPLY, with the busy flag high from `rise` to `drop` cycles after the APPLY.
+  localparam int HOLD_PORT = 3;
+  localparam int HOLD_OTHER = 6;
+  localparam int HOLD_CYCLES = 7;
+
+  type_entry_t hold_entries [256];
+  int          hold_trials = 0, hold_refusals = 0;
+
+  task automatic hold_trial(input int offset, input int rise, input int drop, output bit refused);
+    logic [7:0]  index, pass;
+    logic [31:0] rdata;
+    type_entry_t old_entry;
+    bit          flag_at_write, want_refused;
+    int          start_cycle;
+
+    index = 8'(hold_trials);
+    old_entry = hold_entries[index];
+    pass = ~old_entry[1];
+    flag_at_write = offset >= rise && offset < drop;
+    want_refused = (offset >= 1 && offset <= HOLD_CYCLES) || flag_at_write;
+
+    // quiet start, every earlier hold and flag over
+    hold_busy = '0;
+    repeat (2 * HOLD_CYCLES) @(negedge clk);
+    hold_strobes = 0;
+    hold_dones = 0;
+
+    // APPLY issued in cycle 0 and written in cycle 2, the TYPE_PORTS word issued in cycle offset
+    start_cycle = hold_cycle + 1;
+    for (int c = 0; c <= drop + 4 || c <= offset + 4; c++) begin
+      hold_busy[HOLD_PORT] = c - 2 >= rise && c - 2 < drop;
+      hold_start = c == 0 || c == offset;
+      hold_write = 1'b1;
+      hold_addr  = c < offset ? 24'h000018 : 24'h000C00 + 24'(4 * index);
+      hold_wdata = c < offset ? 32'(1 << HOLD_PORT) : {16'h0, 8'(1 << HOLD_PORT | 1 << HOLD_OTHER), pass};
+      @(negedge clk);
+    end
+    hold_start = 1'b0;
+    hold_busy = '0;
+    while (hold_dones < 2) @(negedge clk);
+    expect_equal("APPLY write cycle from its access", 32'(hold_apply_cycle - start_cycle), 32'd2);
+    expect_equal("TYPE_PORTS strobe from the APPLY write", 32'(hold_strobe_cycle - hold_apply_cycle), 32'(offset + 1));
+
+    // strobe enables, then HOST_ERROR and the entry as read back
+    refused = hold_strobes == 1 && !hold_strobe_enable[1][HOLD_PORT];
+    expect_equal($sformatf("strobes of a TYPE_PORTS write %0d cycles after APPLY", offset), 32'(hold_strobes), 32'd1);
+    expect_equal($sformatf("port %0d enable %0d cycles after APPLY, flag %0d to %0d", HOLD_OTHER, offset, rise, drop),
+                 32'(hold_strobe_enable[1][HOLD_OTHER]), 32'd1);
+    hold_access(1'b0, 24'h00000C, '0, rdata);
+    expect_equal($sformatf("HOST_ERROR bit 3, TYPE_PORTS write %0d cycles after APPLY, flag %0d to %0d",
+                           offset, rise, drop), 32'(rdata[3]), 32'(want_refused));
+    expect_equal($sformatf("port %0d refused %0d cycles after APPLY, flag %0d to %0d", HOLD_PORT, offset, rise, drop),
+                 32'(refused), 32'(want_refused));
+    hold_access(1'b1, 24'h00000C, 32'hF, rdata);
+    hold_entries[index][1][HOLD_OTHER] = pass[HOLD_OTHER];
+    if (!want_refused) hold_entries[index][1][HOLD_PORT] = pass[HOLD_PORT];
+    hold_access(1'b0, 24'h000C00 + 24'(4 * index), '0, rdata);
+    expect_equal($sformatf("TYPE_PORTS[%0d] after a write %0d cycles after APPLY, flag %0d to %0d",
+                           index, offset, rise, drop), rdata, {16'h0, hold_entries[index][1], hold_entries[index][0]});
+    hold_trials++;
+    if (refused) hold_refusals++;
+  endtask
+
+  // offsets from the first reachable one, three cycles after the APPLY write, to past the flag
+  task automatic hold_sweep(input int rise, input int drop);
+    string outcome;
+    bit    refused;
+    int    last;
+    outcome = "";
+    last = drop + 3 > HOLD_CYCLES + 4 ? drop + 3 : HOLD_CYCLES + 4;
+    for (int offset = 3; offset <= last; offset++) begin
+      hold_trial(offset, rise, drop, refused);
+      outcome = {outcome, refused ? "R" : "w"};
+    end
+    $display("APPLY hold, busy flag %-9s writes 3 to %0d cycles after APPLY refused (R) or written (w): %s",
+             rise < drop ? $sformatf("%0d to %0d", rise, drop) : "low", last, outcome);
+  endtask
+
   // TESTS
   logic [31:0] data;
   logic [31:0] words [$];
@@ -803,6 +1018,19 @@ module tb_host;
     check_applied_copies("after system reset");
     check_type_table("after system reset");
     $display("%0d TYPE_PORTS writes checked, %0d of them refused for a port", type_writes_checked, type_refusals);
+
+    // a port counts as waiting for HOLD_CYCLES cycles from the cycle after the APPLY write, and
+    // then for as long as its busy flag is high
+    foreach (hold_entries[t]) hold_entries[t] = '1;
+    hold_sweep(0, 0);
+    hold_sweep(4, 6);
+    hold_sweep(3, 8);
+    hold_sweep(4, 9);
+    hold_sweep(2, 12);
+    hold_sweep(7, 9);
+    hold_sweep(7, 14);
+    $display("APPLY hold: %0d TYPE_PORTS writes, %0d of them refused for port %0d", hold_trials, hold_refusals,
+             HOLD_PORT);
 
     // back-to-back bursts of writes and reads at 25 MHz with no idle time
     for (int n = 0; n < 20; n++) begin
