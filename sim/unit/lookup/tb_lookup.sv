@@ -98,7 +98,9 @@ module tb_lookup;
   longint      cycle;
   longint      type_strobe_cycle;
   int          type_writes, type_reads, type_either_lookups, type_lookups;
+  int          raced_old = 0, raced_new = 0;   // lookups in a write's window that saw each entry
   int          done_cycles_worst, done_cycles_phase_worst, done_bound;
+  string       done_context = "";
   int          active_checks;
   bit          check_active;
   logic [7:0]  active_copy;                    // bit n: copy that port n uses in this phase
@@ -206,6 +208,10 @@ module tb_lookup;
                      x.either ? $sformatf(" or %h", want_new) : "");
         end
         if (x.valid) type_lookups++;
+        if (x.valid && x.hit && x.either && want_old != want_new) begin
+          if (rsp_selected === want_old) raced_old++;
+          else if (rsp_selected === want_new) raced_new++;
+        end
 
         // the bits of the copy that each port uses are never written in this phase
         if (x.valid && x.hit && check_active) begin
@@ -255,7 +261,8 @@ module tb_lookup;
           if (taken > done_cycles_phase_worst) done_cycles_phase_worst = taken;
           if (done_bound != 0 && taken > done_bound) begin
             count_error("strobe to types_done bound");
-            $display("ERROR t=%0t types_done %0d cycles after the strobe, bound %0d", $time, taken, done_bound);
+            $display("ERROR t=%0t %stypes_done %0d cycles after the strobe, bound %0d", $time, done_context, taken,
+                     done_bound);
           end
           type_ops_open--;
         end
@@ -496,6 +503,50 @@ module tb_lookup;
     type_read_all();
   endtask
 
+  // RACED WRITES
+  // One write of a type in 0 to 15 with the lookup runs of `schedule`, bit k set for a lookup
+  // in the k-th cycle after the strobe. Three lookups in four are of the written type.
+  task automatic race_write(input logic [31:0] schedule);
+    logic [7:0]  index;
+    type_entry_t enable;
+    index = 8'($urandom_range(15));
+    do enable = 16'($urandom); while (enable == '0);
+
+    @(negedge clk);
+    #1;
+    types_index  = index;
+    types_pass   = 8'($urandom);
+    types_enable = enable;
+    race_steps.push_back('{strobe: 1'b1, lookup: 1'b0, lookup_type: '0});
+    for (int k = 1; k < 32; k++)
+      race_steps.push_back('{strobe: 1'b0, lookup: schedule[k],
+                             lookup_type: $urandom_range(3) != 0 ? index : 8'($urandom_range(15))});
+    wait_types_done("raced write");
+    while (race_steps.size() != 0) @(negedge clk);
+    scramble_types_inputs();
+    type_writes++;
+  endtask
+
+  // two runs of `length` lookups, the first `lead` cycles after the strobe and the second
+  // `gap` idle cycles after the first
+  function automatic logic [31:0] two_runs(input int length, input int lead, input int gap);
+    logic [31:0] schedule;
+    schedule = '0;
+    for (int k = 0; k < length; k++) begin
+      schedule[1 + lead + k] = 1'b1;
+      schedule[1 + lead + length + gap + k] = 1'b1;
+    end
+    return schedule;
+  endfunction
+
+  // runs of `length` lookups with one idle cycle between them, the strobe `phase` cycles into
+  // the period
+  function automatic logic [31:0] train(input int length, input int phase);
+    logic [31:0] schedule;
+    for (int k = 0; k < 32; k++) schedule[k] = (k + phase) % (length + 1) != length;
+    return schedule;
+  endfunction
+
   // STIMULUS
   localparam int POOL = 400;
   logic [63:0] pool [POOL];
@@ -523,8 +574,25 @@ module tb_lookup;
     return $urandom_range(9) == 0 ? {$urandom, $urandom} : pool[$urandom_range(POOL - 1)];
   endfunction
 
+  // Raced writes play a fixed schedule of the strobe and the lookups, one step per cycle, so
+  // that each run lands on the step of the write it is meant to hold up.
+  typedef struct packed {
+    logic       strobe;
+    logic       lookup;
+    logic [7:0] lookup_type;
+  } race_step_t;
+
+  race_step_t race_steps [$];
+
   always @(negedge clk)
-    if (single_request) begin
+    if (race_steps.size() != 0) begin
+      race_step_t step;
+      step = race_steps.pop_front();
+      types_write = step.strobe;
+      req_valid   = step.lookup;
+      req_symbol  = wide[$urandom_range(7)];
+      req_type    = step.lookup ? step.lookup_type : 8'($urandom);
+    end else if (single_request) begin
       req_valid      = 1'b1;
       req_symbol     = single_symbol;
       req_type       = type_focus;
@@ -727,6 +795,31 @@ module tb_lookup;
     repeat (LOOKUP_LATENCY + 2) @(negedge clk);
     check_active = 1'b0;
     phase_report("types, inactive copies only");
+
+    // Runs of up to four lookups, the copy engine's queue, hold each step of a write for up to
+    // four cycles. Two runs are placed at every lead and gap, so that some pair holds both the
+    // read and the write-back as long as they can be held, and trains of runs come at every phase.
+    done_bound = 23;
+    for (int length = 2; length <= 4; length++) begin
+      raced_old = 0;
+      raced_new = 0;
+      done_context = $sformatf("raced write, runs of %0d, ", length);
+      repeat (4) begin
+        for (int lead = 0; lead <= 2; lead++)
+          for (int gap = 1; gap <= 7; gap++) race_write(two_runs(length, lead, gap));
+        for (int phase = 0; phase <= length; phase++) race_write(train(length, phase));
+      end
+      $display("raced writes, runs of %0d: %0d lookups saw the old entry and %0d the new one", length,
+               raced_old, raced_new);
+      if (raced_old == 0 || raced_new == 0) begin
+        count_error("raced lookups on one side of the write");
+        $display("ERROR raced writes, runs of %0d: no lookup saw the %s entry", length, raced_old == 0 ? "old" : "new");
+      end
+      phase_report($sformatf("types, raced by runs of %0d", length));
+    end
+    done_bound = 0;
+    done_context = "";
+    repeat (LOOKUP_LATENCY + 2) @(negedge clk);
 
     // writes that enable no bit, then the flag of writes that enable one or more, and a write
     // of nothing while the flag runs, which must not lengthen it
