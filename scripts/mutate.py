@@ -442,6 +442,24 @@ def run_row(root, row, work, command, timeout):
     return row, "caught", f"{name}:{number} {row['check']} exited {result.returncode}"
 
 
+def run_baseline(root, name, work, command, timeout):
+    destination = work / f"unchanged-{name}"
+    copy_tree(root, destination)
+    if command is None:
+        argv = ["make", "--no-print-directory", "-C", str(destination), "BUILD=build"] + CHECKS[name]
+    else:
+        argv = ["sh", "-c", command]
+    log_path = work / f"unchanged-{name}.log"
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(argv, cwd=destination, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return name, False, f"timed out after {timeout} s, see {log_path}"
+    if result.returncode != 0:
+        return name, False, f"exited {result.returncode}, see {log_path}"
+    return name, True, ""
+
+
 def check(root, table, work, jobs, command, timeout, ids):
     rows = read_table(table)
     if ids:
@@ -455,12 +473,25 @@ def check(root, table, work, jobs, command, timeout, ids):
     listed = [row for row in rows if row["status"] != "active"]
     work.mkdir(parents=True, exist_ok=True)
     results = []
+    # A mutant only counts as caught where its check passes on the unchanged tree.
+    names = sorted({row["check"] for row in active if command is not None or row["check"] in CHECKS})
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        baselines = [pool.submit(run_baseline, root, name, work, command, timeout) for name in names]
         futures = [pool.submit(run_row, root, row, work, command, timeout) for row in active]
         for future in futures:
             results.append(future.result())
+        baselines = [future.result() for future in baselines]
 
     passed = failed = 0
+    broken = set()
+    for name, good, detail in baselines:
+        if not good:
+            print(f"mutation check: the unchanged tree fails {name}, {detail}")
+            broken.add(name)
+            failed += 1
+    results = [(row, "not decided", f"{row['check']} fails on the unchanged tree")
+               if outcome == "caught" and row["check"] in broken else (row, outcome, detail)
+               for row, outcome, detail in results]
     for row, outcome, detail in results:
         print(f"{row['id']}  {row['kind']:4}  {row['operator']:16}  {row['check']:12}  {outcome}: {detail}")
         if outcome == "caught":
