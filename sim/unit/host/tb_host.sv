@@ -560,11 +560,14 @@ module tb_host;
     rdata = hold_rdata;
   endtask
 
-  // An APPLY of HOLD_PORT and a TYPE_PORTS word selecting it and HOLD_OTHER, written `offset`
-  // cycles after the APPLY, with the busy flag high from `rise` to `drop` cycles after the APPLY.
+  // An APPLY of HOLD_PORT and a TYPE_PORTS word selecting it and HOLD_OTHER, decoded `offset`
+  // cycles after the APPLY write, with the busy flag high from `rise` to `drop` cycles after it.
+  // The hold is loaded by the APPLY pulse in cycle 1, so it covers cycles 2 to 8.
   localparam int HOLD_PORT = 3;
   localparam int HOLD_OTHER = 6;
   localparam int HOLD_CYCLES = 7;
+  localparam int HOLD_FIRST = 2;
+  localparam int HOLD_LAST = HOLD_FIRST + HOLD_CYCLES - 1;
 
   type_entry_t hold_entries [256];
   int          hold_trials = 0, hold_refusals = 0;
@@ -580,7 +583,7 @@ module tb_host;
     old_entry = hold_entries[index];
     pass = ~old_entry[1];
     flag_at_write = offset >= rise && offset < drop;
-    want_refused = (offset >= 1 && offset <= HOLD_CYCLES) || flag_at_write;
+    want_refused = (offset >= HOLD_FIRST && offset <= HOLD_LAST) || flag_at_write;
 
     // quiet start, every earlier hold and flag over
     hold_busy = '0;
@@ -624,19 +627,30 @@ module tb_host;
     if (refused) hold_refusals++;
   endtask
 
-  // offsets from the first reachable one, three cycles after the APPLY write, to past the flag
+  // offsets from the first reachable one, three cycles after the APPLY write, to past the hold
+  // and the flag
   task automatic hold_sweep(input int rise, input int drop);
-    string outcome;
+    string outcome, expected, flag;
     bit    refused;
     int    last;
     outcome = "";
-    last = drop + 3 > HOLD_CYCLES + 4 ? drop + 3 : HOLD_CYCLES + 4;
+    expected = "";
+    last = drop + 3 > HOLD_LAST + 3 ? drop + 3 : HOLD_LAST + 3;
     for (int offset = 3; offset <= last; offset++) begin
       hold_trial(offset, rise, drop, refused);
       outcome = {outcome, refused ? "R" : "w"};
+      expected = {expected, (offset >= HOLD_FIRST && offset <= HOLD_LAST) || (offset >= rise && offset < drop)
+                            ? "R" : "w"};
     end
+    flag = rise < drop ? $sformatf("%0d to %0d", rise, drop) : "low";
     $display("APPLY hold, busy flag %-9s writes 3 to %0d cycles after APPLY refused (R) or written (w): %s",
-             rise < drop ? $sformatf("%0d to %0d", rise, drop) : "low", last, outcome);
+             flag, last, outcome);
+
+    checks++;
+    if (outcome != expected) begin
+      errors++;
+      $display("ERROR APPLY hold, busy flag %s: got %s, expected %s", flag, outcome, expected);
+    end
   endtask
 
   // TESTS
@@ -1019,16 +1033,24 @@ module tb_host;
     check_type_table("after system reset");
     $display("%0d TYPE_PORTS writes checked, %0d of them refused for a port", type_writes_checked, type_refusals);
 
-    // a port counts as waiting for HOLD_CYCLES cycles from the cycle after the APPLY write, and
-    // then for as long as its busy flag is high
+    // a port counts as waiting in cycles 2 to 8 after the APPLY write, and then for as long as
+    // its busy flag is high
     foreach (hold_entries[t]) hold_entries[t] = '1;
     hold_sweep(0, 0);
+
+    // flag high only inside the hold
     hold_sweep(4, 6);
     hold_sweep(3, 8);
+
+    // flag ending with the hold or past it
     hold_sweep(4, 9);
-    hold_sweep(2, 12);
     hold_sweep(7, 9);
+    hold_sweep(2, 12);
     hold_sweep(7, 14);
+
+    // flag high only after the hold
+    hold_sweep(9, 11);
+    hold_sweep(10, 13);
     $display("APPLY hold: %0d TYPE_PORTS writes, %0d of them refused for port %0d", hold_trials, hold_refusals,
              HOLD_PORT);
 
