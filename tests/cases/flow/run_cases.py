@@ -201,6 +201,13 @@ def mutation_cases(report):
         code, output = run(base + ["check", "--jobs", "4", "--work", str(scratch / "work"), "--command", "true"])
         report("mutate check fails on survivors", code != 0 and "0 passed, " in output, output)
 
+        # a check that fails only where nothing was planted
+        unseen = "! ( " + seen + " )"
+        code, output = run(base + ["check", "--jobs", "4", "--work", str(scratch / "work"), "--command", unseen])
+        closing = output.strip().splitlines()[-1] if output.strip() else ""
+        report("mutate check fails when the unchanged tree fails",
+               code != 0 and "unchanged tree fails" in output and closing.startswith("0 passed, "), output)
+
         empty = scratch / "empty.tsv"
         code, output = run(tool + ["--root", str(tree), "--table", str(empty), "check", "--command", "true"])
         report("mutate check fails on an empty table", code != 0, output)
