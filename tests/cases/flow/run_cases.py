@@ -208,6 +208,12 @@ def mutation_cases(report):
         report("mutate check fails when the unchanged tree fails",
                code != 0 and "unchanged tree fails" in output and closing.startswith("0 passed, "), output)
 
+        # a check that fails everywhere
+        code, output = run(base + ["check", "--jobs", "4", "--work", str(scratch / "work"), "--command", "false"])
+        closing = output.strip().splitlines()[-1] if output.strip() else ""
+        report("mutate check fails when the check fails everywhere",
+               code != 0 and "unchanged tree fails" in output and closing.startswith("0 passed, "), output)
+
         empty = scratch / "empty.tsv"
         code, output = run(tool + ["--root", str(tree), "--table", str(empty), "check", "--command", "true"])
         report("mutate check fails on an empty table", code != 0, output)
