@@ -60,6 +60,13 @@ constexpr unsigned APPLY_BOUND_CYCLES = 200;
 constexpr double CORE_PERIOD_NS = 10;
 constexpr double HEADER_READ_NS = (8 + 58) * 8;  // a queued frame keeps its slot until its header is sent
 
+// TYPE_PORTS WORD TIME
+// Core cycles from the cycle of a write word's last rising SCLK edge through the cycle that
+// acknowledges it: the time with no lookup in the way, and the bound with the waits that the
+// copy engine's queue allows.
+constexpr uint32_t TYPE_WORD_CYCLES = 15;
+constexpr uint32_t TYPE_WORD_BOUND = 23;
+
 // ports whose boundary an APPLY word calls for: bit n, bit 8 + n or bit 16
 uint8_t ports_of(uint32_t word) {
   return uint8_t(word | word >> 8 | (word >> 16 & 1 ? 0xFF : 0));
@@ -133,6 +140,17 @@ struct TypeRead {
   uint32_t value;
 };
 
+// kinds as tb_top reports them
+enum TypeWordKind { WORD_WRITTEN, WORD_UNCHANGED, WORD_READ, WORD_CUT, WORD_UNSEEN, WORD_OVERTAKEN };
+
+struct TypeWord {
+  unsigned kind;
+  bool write;
+  uint64_t start;                         // core cycle of the last rising SCLK edge
+  double time;                            // ns, when acknowledged
+  uint32_t cycles, waits, run;
+};
+
 struct ApplyWrite {
   uint64_t cycle;
   double time;                            // ns
@@ -187,6 +205,7 @@ class Testbench {
   void pair_applies();
   void replay_types();
   void check_mask_timing();
+  void check_type_words();
   void check_first_builds();
   void analyse();
   void analyse_epoch(double begin, double end, bool last);
@@ -199,6 +218,8 @@ class Testbench {
   void apply_written(uint64_t cycle, uint32_t word, uint64_t queued);
   void apply_boundary(unsigned port, uint64_t cycle);
   void mask_timing(uint32_t lookup_cycles, uint32_t write_cycles, uint32_t unmatched);
+  void type_word_started() { type_words_started_++; }
+  void type_word(const TypeWord& word);
 
  private:
   const Scenario& s_;
@@ -256,6 +277,7 @@ class Testbench {
   std::vector<BoundaryPulse> pulses_[8];  // apply_boundary pulses of each port
   std::vector<std::string> apply_lines_;
   std::string mask_line_;
+  std::string type_word_line_;
 
   // message-type masks
   std::mt19937_64 mask_random_;
@@ -273,6 +295,8 @@ class Testbench {
   bool refusal_sure_ = false, refusal_possible_ = false;
   int64_t mask_lookup_cycles_ = -1, mask_write_cycles_ = -1;
   uint32_t mask_unmatched_ = 0;           // beats in a landing register that no lookup explains
+  std::vector<TypeWord> type_words_;      // TYPE_PORTS words acknowledged by the core
+  uint64_t type_words_started_ = 0;
   std::vector<Bytes> messages_;           // every generated message
   std::vector<uint64_t> message_symbol_;
   std::map<MessageId, int> message_by_id_;
@@ -505,6 +529,13 @@ void Testbench::mask_timing(uint32_t lookup_cycles, uint32_t write_cycles, uint3
   mask_lookup_cycles_ = lookup_cycles == ~0u ? -1 : int64_t(lookup_cycles);
   mask_write_cycles_ = write_cycles == ~0u ? -1 : int64_t(write_cycles);
   mask_unmatched_ = unmatched;
+}
+
+void Testbench::type_word(const TypeWord& word) {
+  type_words_.push_back(word);
+  type_words_.back().time = now_ / 1000.0;
+  note("TYPE_PORTS %s from core cycle %" PRIu64 ", kind %u: %u core cycles, %u waits, lookup run %u",
+       word.write ? "write" : "read", word.start, word.kind, word.cycles, word.waits, word.run);
 }
 
 void Testbench::enqueue_config(bool restart, bool load_table) {
@@ -1881,6 +1912,86 @@ void Testbench::check_mask_timing() {
          " cycles before an APPLY boundary", mask_lookup_cycles_, mask_write_cycles_);
 }
 
+// Every TYPE_PORTS word that reaches the type table is timed by tb_top. A write takes
+// TYPE_WORD_CYCLES and one more for each cycle that its read or write step waits for a lookup,
+// and no word may take more than TYPE_WORD_BOUND. A word that met a core reset is not timed.
+void Testbench::check_type_words() {
+  const std::string head = "MASK " + s_.name + ": TYPE_PORTS words";
+  if (!top_->probe_mask_timing) {
+    type_word_line_ = head + " not timed in this build";
+    if (!type_writes_.empty()) fail("TYPE_PORTS written, and this build cannot time the words");
+    return;
+  }
+
+  // figures of each kind
+  struct Figures {
+    size_t count = 0;
+    uint32_t worst = 0;
+  } writes, unchanged, reads;
+  std::set<uint32_t> no_wait_cycles;
+  size_t cut = 0, written_words = 0;
+  uint32_t worst = 0, most_waits = 0, longest_run = 0;
+  unsigned over_bound = 0, off_time = 0;
+  for (const TypeWord& w : type_words_) {
+    written_words += w.write;
+    if (w.kind == WORD_CUT) {
+      cut++;
+      continue;
+    }
+    if (w.kind == WORD_UNSEEN) {
+      fail("TYPE_PORTS %s acknowledged at %.3f us never reached the type table", w.write ? "write" : "read",
+           w.time / 1000);
+      continue;
+    }
+    if (w.kind == WORD_OVERTAKEN) {
+      fail("TYPE_PORTS %s from core cycle %" PRIu64 " still open when the next word was handed over",
+           w.write ? "write" : "read", w.start);
+      continue;
+    }
+    Figures& figures = w.kind == WORD_WRITTEN ? writes : w.kind == WORD_UNCHANGED ? unchanged : reads;
+    figures.count++;
+    figures.worst = std::max(figures.worst, w.cycles);
+    worst = std::max(worst, w.cycles);
+    most_waits = std::max(most_waits, w.waits);
+    longest_run = std::max(longest_run, w.run);
+    if (w.write && w.waits == 0) no_wait_cycles.insert(w.cycles);
+
+    if (w.cycles > TYPE_WORD_BOUND && over_bound++ == 0)
+      fail("TYPE_PORTS %s acknowledged at %.3f us took %u core cycles from the QSPI side with %u waits, bound %u",
+           w.write ? "write" : "read", w.time / 1000, w.cycles, w.waits, TYPE_WORD_BOUND);
+    if (w.write && w.cycles != TYPE_WORD_CYCLES + w.waits && off_time++ == 0)
+      fail("TYPE_PORTS write%s acknowledged at %.3f us took %u core cycles from the QSPI side with %u waits, "
+           "where a word takes %u and one more a wait", w.kind == WORD_UNCHANGED ? " carried out as a read" : "",
+           w.time / 1000, w.cycles, w.waits, TYPE_WORD_CYCLES);
+  }
+  if (over_bound > 1) fail("%u TYPE_PORTS words took more than %u core cycles", over_bound, TYPE_WORD_BOUND);
+  if (off_time > 1) fail("%u TYPE_PORTS writes took other than %u core cycles and their waits", off_time, TYPE_WORD_CYCLES);
+  if (type_words_started_ != type_words_.size())
+    fail("%" PRIu64 " TYPE_PORTS words were handed to the core and %zu acknowledged", type_words_started_,
+         type_words_.size());
+  if (core_resets_.empty() && written_words != type_writes_.size())
+    fail("%zu TYPE_PORTS write words reached the core, %zu were sent", written_words, type_writes_.size());
+
+  // report line
+  std::string no_wait;
+  for (uint32_t cycles : no_wait_cycles) no_wait += (no_wait.empty() ? "" : " and ") + std::to_string(cycles);
+  auto part = [](const char* what, const Figures& f) {
+    return std::string(", ") + std::to_string(f.count) + " " + what +
+           (f.count ? " at most " + std::to_string(f.worst) : "");
+  };
+  type_word_line_ = head + " at most " + std::to_string(worst) + " core cycles from the QSPI side" +
+                    part("writes", writes) + part("writes carried out as reads", unchanged) + part("reads", reads) +
+                    ", writes with no wait " + (no_wait.empty() ? "none" : no_wait) + ", most waits " +
+                    std::to_string(most_waits) + ", longest lookup run " + std::to_string(longest_run);
+  if (cut) type_word_line_ += ", " + std::to_string(cut) + " met a core reset";
+  note("%s", type_word_line_.c_str());
+  if (!type_words_.empty()) {
+    measured_["type_word_cycles"] = worst;
+    measured_["type_word_waits"] = most_waits;
+    measured_["type_lookup_run"] = longest_run;
+  }
+}
+
 // FIRST TEMPLATE AFTER A CORE RESET
 // Every port builds its first template when a core reset ends and takes no message until it
 // switches to it, so the switch must come within APPLY_BOUND_CYCLES of the end of the reset,
@@ -1924,6 +2035,7 @@ void Testbench::analyse() {
   check_first_builds();
   replay_types();
   check_mask_timing();
+  check_type_words();
 
   // every core reset starts a new arbiter epoch
   std::vector<double> starts = {0};
@@ -2734,6 +2846,7 @@ void Testbench::summary() const {
   }
   for (const std::string& line : apply_lines_) printf("%s\n", line.c_str());
   if (!mask_line_.empty()) printf("%s\n", mask_line_.c_str());
+  if (!type_word_line_.empty()) printf("%s\n", type_word_line_.c_str());
   fprintf(log_, "%s with %zu errors\n", errors_.empty() ? "PASS" : "FAIL", errors_.size());
   fflush(log_);
 }
@@ -2770,6 +2883,15 @@ void tb_apply_boundary(unsigned int port, unsigned int cycle) {
 
 void tb_mask_timing(unsigned int lookup_cycles, unsigned int write_cycles, unsigned int unmatched) {
   if (active_bench) active_bench->mask_timing(lookup_cycles, write_cycles, unmatched);
+}
+
+void tb_type_word_start() {
+  if (active_bench) active_bench->type_word_started();
+}
+
+void tb_type_word(unsigned int kind, svBit write, unsigned int start, unsigned int cycles, unsigned int waits,
+                  unsigned int run) {
+  if (active_bench) active_bench->type_word({kind, bool(write), start, 0, cycles, waits, run});
 }
 #endif
 

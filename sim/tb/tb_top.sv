@@ -423,6 +423,87 @@ module tb_top (
     end
     if (changed) tb_mask_timing(lookup_worst, write_least, unmatched_beats);
   end
+
+  // TYPE_PORTS WORD TIME
+  // A word is timed from the core cycle in which its last rising SCLK edge toggles the request,
+  // the cycle that the first synchronizer flop closes, through the cycle that toggles the
+  // acknowledge. The lookup's waits are the cycles in which its read or write step meets a
+  // lookup request, and a run of requests counts whole if any of its cycles falls in a word.
+  import "DPI-C" function void tb_type_word_start();
+  import "DPI-C" function void tb_type_word(input int unsigned kind, input bit write, input int unsigned start,
+                                            input int unsigned cycles, input int unsigned waits,
+                                            input int unsigned run);
+
+  localparam int WORD_WRITTEN   = 0;      // written back
+  localparam int WORD_UNCHANGED = 1;      // carried out as a read
+  localparam int WORD_READ      = 2;
+  localparam int WORD_CUT       = 3;      // met a core reset
+  localparam int WORD_UNSEEN    = 4;      // acknowledged with no strobe to the type table
+  localparam int WORD_OVERTAKEN = 5;      // the next word handed over before this one was acknowledged
+
+  logic        request_last = 1'b0;
+  logic        acknowledge_last = 1'b0;
+  bit          word_open = 1'b0;
+  bit          word_write, word_strobed, word_written, word_cut;
+  int unsigned word_start, word_waits, word_run;
+  int unsigned run_length = 0;
+  bit          run_in_word = 1'b0;
+
+  always @(posedge dut.core_clk) begin
+    automatic logic request = dut.u_host.toggle_sync_ff1[0];
+    automatic logic acknowledge = dut.u_host.ack_toggle;
+    automatic bit   in_reset = dut.core_rst || dut.u_host.rst || dut.u_host.core_sys_rst ||
+                               dut.u_host.core_reset_sync_ff2 || dut.u_lookup.rst;
+    automatic bit   step_waits = (dut.u_lookup.types_state.name() == "TYPES_READ" ||
+                                  dut.u_lookup.types_state.name() == "TYPES_WRITE") && dut.lk_req_valid;
+
+    // word done
+    if (word_open && acknowledge != acknowledge_last) begin
+      int unsigned kind;
+      kind = word_cut ? WORD_CUT : !word_strobed ? WORD_UNSEEN : !word_write ? WORD_READ :
+             word_written ? WORD_WRITTEN : WORD_UNCHANGED;
+      tb_type_word(kind, word_write, word_start, core_cycle - word_start, word_waits, word_run);
+      word_open = 1'b0;
+    end
+
+    // word handed over, its first cycle being the one before this edge
+    if (word_open && request != request_last) begin
+      tb_type_word(word_cut || in_reset ? WORD_CUT : WORD_OVERTAKEN, word_write, word_start, core_cycle - word_start, word_waits,
+                   word_run);
+      word_open = 1'b0;
+    end
+    if (request != request_last && dut.u_host.held_addr[23:10] == 14'h0003) begin
+      word_open    = 1'b1;
+      word_write   = dut.u_host.held_write;
+      word_strobed = 1'b0;
+      word_written = 1'b0;
+      word_cut     = in_reset;
+      word_start   = core_cycle - 1;
+      word_waits   = 0;
+      word_run     = run_length;
+      run_in_word  = run_length != 0;
+      tb_type_word_start();
+    end
+
+    // this cycle
+    if (word_open) begin
+      if (in_reset) word_cut = 1'b1;
+      if (dut.u_lookup.types_write || dut.u_lookup.types_read) word_strobed = 1'b1;
+      if (dut.u_lookup.types_we) word_written = 1'b1;
+      if (step_waits) word_waits++;
+    end
+    if (dut.lk_req_valid) begin
+      run_length++;
+      if (word_open) run_in_word = 1'b1;
+      if (word_open && run_in_word && run_length > word_run) word_run = run_length;
+    end else begin
+      run_length  = 0;
+      run_in_word = 1'b0;
+    end
+
+    request_last     = request;
+    acknowledge_last = acknowledge;
+  end
 `else
   assign probe_mask_timing = 1'b0;
 `endif
