@@ -90,3 +90,4 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 17. No top-level case has a TYPE_PORTS write refused because an APPLY has not reached its boundary, since a write in a transfer of its own reaches the core at least 70 cycles after the APPLY, while the boundary comes 21 to 25 cycles after it and the host holds the busy flag for 7 more. The refusal is reached from the pins only while the ports build their first template after a core reset, in mask_refused_after_reset, which catches planted bug M011 (the busy flags held at 0 where mdf_top registers them for the host). The host's 7-cycle hold after an APPLY, which covers the APPLY's way to the port before its busy flag comes back, is not reached from the pins either, and neither unit bench exercises it.
 18. Near a mask flip the top-level testbench takes a message within about 0.9 us of the boundary at the pins as optional under both masks, so a port that applied a new mask one message early or late without a restart could pass a top-level case. With a restart the numbering fixes the boundary, and the repack unit bench checks the switch to the cycle.
 19. A TYPE_PORTS word takes 15 core cycles and one more for each lookup it waits for. The specification bounds the waits at 4 per step by the copy engine's queue of four messages, 23 cycles against the 24 before the next word, which holds for a run of lookups in which no message is released. The lookup bench measured 11 cycles from strobe to done with runs of two lookups, the longest run the arbiter bench produced, and enforces the 14-cycle figure only for runs of up to two (runs of five gave 15 to 17).
+20. The top-level testbench holds every TYPE_PORTS write to 15 core cycles from the QSPI side and one more for each lookup it waits for. A write that every selected port refuses is carried out as a read and takes 13 cycles with no wait, because it has no write step, so mask_refused_after_reset, mask_burst_after_reset_0 and mask_burst_after_reset_110 fail on that check. No case at the pins makes a word wait for more than one lookup, so the 23-cycle bound is approached only in the lookup bench.

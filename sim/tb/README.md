@@ -15,7 +15,7 @@ sim/tb/run.sh planted            # planted faults in copies of rtl/, each must f
 sim/tb/run_cases.py --tb build/tb/rtl/tb NAME...   # selected cases
 ```
 
-The runner prints one line per case and closes with `N passed, N failed`. A case of mode full adds a `RATE` line with the messages per second of each line (first to last message at the pins), of each port (first frame start to last frame end) and the worst latency, a `STATS` line and one `RING` line per port. The `RING` line gives how fast the port falls behind its input, fitted to the delay from each frame's last message at the pins to the frame's end on the wire up to the first drop, then the time of the first drop and the share of the port's messages dropped from then on. Every case also prints a `MASK` line with the two figures of the mask timing assertion (see Message-type mask). A case that crashes, times out or prints no result counts as failed. Each case writes a log in build/tb/logs with every frame seen on every port and every error.
+The runner prints one line per case and closes with `N passed, N failed`. A case of mode full adds a `RATE` line with the messages per second of each line (first to last message at the pins), of each port (first frame start to last frame end) and the worst latency, a `STATS` line and one `RING` line per port. The `RING` line gives how fast the port falls behind its input, fitted to the delay from each frame's last message at the pins to the frame's end on the wire up to the first drop, then the time of the first drop and the share of the port's messages dropped from then on. Every case also prints two `MASK` lines, one with the two figures of the mask timing assertion and one with the times of its TYPE_PORTS words (see Message-type mask). A case that crashes, times out or prints no result counts as failed. Each case writes a log in build/tb/logs with every frame seen on every port and every error.
 
 The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh runs package_values.sh, which writes it into a header in the build folder and stops the build if it cannot read the value, so a copy of rtl/ with another cap is checked against that cap.
 
@@ -91,7 +91,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US taps A\|B COUNT` | FEED_RX_DELAY write of a new count for one line, the other line's count kept, then polls until the moving bit clears; counts `A.taps_moves` and the worst `A.taps_settle_ns` |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset) |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset) |
 
 ## Hold and replay cases
 
@@ -254,6 +254,42 @@ What these cases do not show:
 - A boundary window is about 0.9 us wide at the pins, so a message near a flip is optional in both masks. A port that applied the new mask one message early or late, without a restart, would pass unless TYPE_FILTERED left its range.
 - The lock-loss sweep places the reset by the pins. Which cycle of the read-modify-write each reset met is not observed, only that the outcome turns once, between resets 124 and 128 ns after the word.
 - The landing probe reads bus_stage_valid and bus_stage.sop inside each repack unit and types_we inside the lookup. Renaming them breaks the build, and a copy engine that sends a beat for a lookup with an empty bitmap, or none for one that has a bitmap, shows only as a wrong figure or an unmatched beat.
+
+### TYPE_PORTS word time
+
+A TYPE_PORTS word must be finished in the core before the next word can complete at the pins, or that word is dropped. tb_top times every TYPE_PORTS word in core cycles. The first cycle is the one in which the word's last rising SCLK edge toggles the request, which is the cycle that the host's first synchronizer flop (toggle_sync_ff1) closes, and the last is the one that toggles the acknowledge (ack_toggle). A write that is written back then takes 15 cycles with no lookup in the way: two in the synchronizer, four in the handshake and the register decode up to the strobe, seven in the lookup up to types_done, and two for the done to reach the acknowledge. A wait is a cycle in which the lookup's read or write step meets a lookup request, and the run of requests in consecutive cycles is counted whole when any of its cycles falls in a word.
+
+A case fails when a word takes more than 23 cycles, when a write takes other than 15 cycles and one per wait, when a word is acknowledged without reaching the type table or overtaken by the next one, or, in a case without a core reset, when the writes that reached the core are fewer than those sent. A word that met a core reset is counted and not timed. The second `MASK` line gives the worst word, the writes, the writes carried out as reads and the reads with the worst of each, the times of the writes with no wait, the most waits and the longest run.
+
+| case | worst word | writes | carried out as reads | reads | most waits | longest run |
+|---|---|---|---|---|---|---|
+| full_mask_every_port | 15 | 256, 15 | none | 256, 13 | 0 | 0 |
+| mask_burst_after_reset_0 | 16 | 693, 15 and 16 | 10, 13 | 968, 14 | 1 | 1 |
+| mask_burst_after_reset_110 | 16 | 699, 15 and 16 | 5, 13 | 968, 14 | 1 | 1 |
+| mask_burst_after_reset_220 | 16 | 704, 15 and 16 | none | 968, 14 | 1 | 1 |
+| mask_copies_readback | 15 | 2, 15 | none | 21, 13 | 0 | 0 |
+| mask_cut_lock_loss | 15 | 313, 15, and 25 words met a core reset | none | 502, 13 | 0 | 0 |
+| mask_flip_restart | 16 | 512, 15 and 16 | none | 256, 13 | 1 | 1 |
+| mask_only_port_filters | 15 | 512, 15 | none | 256, 13 | 0 | 0 |
+| mask_pass_none | 15 | 256, 15 | none | 256, 13 | 0 | 0 |
+| mask_refused_after_reset | 15 | 5, 15, and 2 words met a core reset | 7, 13 | 62, 13 | 0 | 0 |
+| mask_write_race | 16 | 928, 15 and 16 | none | 256, 13 | 1 | 1 |
+| mask_write_then_apply | 15 | 16, 15 | none | 7, 13 | 0 | 0 |
+
+The table gives the figures of make sim and make sim-full on the RTL of this branch, where each writes column gives the count and the times seen. Every case that writes no TYPE_PORTS word reads entries 0 and 255 at the end in 13 cycles. A write carried out as a read, because every port it selects refuses it, has no write step and takes 13 cycles with no wait, two fewer than the specification's 15, so mask_refused_after_reset, mask_burst_after_reset_0 and mask_burst_after_reset_110 fail on that check. A read takes the same 13 cycles.
+
+The check was run on two bad inputs, copies of rtl/ in which the type table machine of the lookup holds its read and write steps for extra cycles without a lookup, built and run by hand and not kept.
+
+| change | run | first failure |
+|---|---|---|
+| each step held 2 cycles more | mask_write_race, mask_flip_restart, mask_write_then_apply, mask_copies_readback | `TYPE_PORTS write acknowledged at 117.722 us took 19 core cycles from the QSPI side with 0 waits, where a word takes 15 and one more a wait`, with every other check passing |
+| each step held 5 cycles more | mask_write_race, mask_write_then_apply | `took 25 core cycles from the QSPI side with 0 waits, bound 23`, and `464 TYPE_PORTS write words reached the core, 928 were sent`, since every second word of a burst meets the last one outstanding and is dropped (HOST_ERROR 0x2) |
+
+What these cases do not show:
+
+- No short case waits for more than one lookup in a word, and no run of lookup requests that meets a word is longer than one cycle, so the 23-cycle bound for runs of four is not approached at the pins. The lookup unit bench drives those runs.
+- The count starts with the core cycle in which the SCLK edge falls, so a count of 15 is between 14 and 15 core periods from the edge itself. On the board the first synchronizer flop may take the toggle one edge later, which the simulation does not show.
+- The probe reads toggle_sync_ff1, ack_toggle and held_addr inside the host and types_state, types_we and the type strobes inside the lookup. Renaming them breaks the build.
 
 ### Bursts after a core reset
 
