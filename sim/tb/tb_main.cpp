@@ -1961,7 +1961,7 @@ void Testbench::check_type_words() {
            w.write ? "write" : "read", w.time / 1000, w.cycles, w.waits, TYPE_WORD_BOUND);
     if (w.write && w.cycles != TYPE_WORD_CYCLES + w.waits && off_time++ == 0)
       fail("TYPE_PORTS write%s acknowledged at %.3f us took %u core cycles from the QSPI side with %u waits, "
-           "where a word takes %u and one more a wait", w.kind == WORD_UNCHANGED ? " carried out as a read" : "",
+           "against %u and one more for each wait", w.kind == WORD_UNCHANGED ? " carried out as a read" : "",
            w.time / 1000, w.cycles, w.waits, TYPE_WORD_CYCLES);
   }
   if (over_bound > 1) fail("%u TYPE_PORTS words took more than %u core cycles", over_bound, TYPE_WORD_BOUND);

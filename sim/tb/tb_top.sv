@@ -428,7 +428,7 @@ module tb_top (
   // A word is timed from the core cycle in which its last rising SCLK edge toggles the request,
   // the cycle that the first synchronizer flop closes, through the cycle that toggles the
   // acknowledge. The lookup's waits are the cycles in which its read or write step meets a
-  // lookup request, and a run of requests counts whole if any of its cycles falls in a word.
+  // lookup request, and a run of requests that meets a word counts from its first cycle.
   import "DPI-C" function void tb_type_word_start();
   import "DPI-C" function void tb_type_word(input int unsigned kind, input bit write, input int unsigned start,
                                             input int unsigned cycles, input int unsigned waits,
@@ -447,7 +447,6 @@ module tb_top (
   bit          word_write, word_strobed, word_written, word_cut;
   int unsigned word_start, word_waits, word_run;
   int unsigned run_length = 0;
-  bit          run_in_word = 1'b0;
 
   always @(posedge dut.core_clk) begin
     automatic logic request = dut.u_host.toggle_sync_ff1[0];
@@ -466,12 +465,14 @@ module tb_top (
       word_open = 1'b0;
     end
 
-    // word handed over, its first cycle being the one before this edge
+    // next word before the acknowledge
     if (word_open && request != request_last) begin
-      tb_type_word(word_cut || in_reset ? WORD_CUT : WORD_OVERTAKEN, word_write, word_start, core_cycle - word_start, word_waits,
-                   word_run);
+      tb_type_word(word_cut || in_reset ? WORD_CUT : WORD_OVERTAKEN, word_write, word_start,
+                   core_cycle - word_start, word_waits, word_run);
       word_open = 1'b0;
     end
+
+    // word handed over, its first cycle being the one before this edge
     if (request != request_last && dut.u_host.held_addr[23:10] == 14'h0003) begin
       word_open    = 1'b1;
       word_write   = dut.u_host.held_write;
@@ -481,7 +482,6 @@ module tb_top (
       word_start   = core_cycle - 1;
       word_waits   = 0;
       word_run     = run_length;
-      run_in_word  = run_length != 0;
       tb_type_word_start();
     end
 
@@ -492,14 +492,8 @@ module tb_top (
       if (dut.u_lookup.types_we) word_written = 1'b1;
       if (step_waits) word_waits++;
     end
-    if (dut.lk_req_valid) begin
-      run_length++;
-      if (word_open) run_in_word = 1'b1;
-      if (word_open && run_in_word && run_length > word_run) word_run = run_length;
-    end else begin
-      run_length  = 0;
-      run_in_word = 1'b0;
-    end
+    run_length = dut.lk_req_valid ? run_length + 1 : 0;
+    if (word_open && run_length > word_run) word_run = run_length;
 
     request_last     = request;
     acknowledge_last = acknowledge;

@@ -257,7 +257,7 @@ What these cases do not show:
 
 ### TYPE_PORTS word time
 
-A TYPE_PORTS word must be finished in the core before the next word can complete at the pins, or that word is dropped. tb_top times every TYPE_PORTS word in core cycles. The first cycle is the one in which the word's last rising SCLK edge toggles the request, which is the cycle that the host's first synchronizer flop (toggle_sync_ff1) closes, and the last is the one that toggles the acknowledge (ack_toggle). A write that is written back then takes 15 cycles with no lookup in the way: two in the synchronizer, four in the handshake and the register decode up to the strobe, seven in the lookup up to types_done, and two for the done to reach the acknowledge. A wait is a cycle in which the lookup's read or write step meets a lookup request, and the run of requests in consecutive cycles is counted whole when any of its cycles falls in a word.
+A TYPE_PORTS word must be finished in the core before the next word can complete at the pins, or that word is dropped. tb_top times every TYPE_PORTS word in core cycles. The first cycle is the one in which the word's last rising SCLK edge toggles the request, which is the cycle that the host's first synchronizer flop (toggle_sync_ff1) closes, and the last is the one that toggles the acknowledge (ack_toggle). A write that is written back then takes 15 cycles with no lookup in the way: two in the synchronizer, four in the handshake and the register decode up to the strobe, seven in the lookup up to types_done, and two for the done to reach the acknowledge. A wait is a cycle in which the lookup's read or write step meets a lookup request, and a run of requests in consecutive cycles that meets a word is counted from its first cycle, even one before the word.
 
 A case fails when a word takes more than 23 cycles, when a write takes other than 15 cycles and one per wait, when a word is acknowledged without reaching the type table or overtaken by the next one, or, in a case without a core reset, when the writes that reached the core are fewer than those sent. A word that met a core reset is counted and not timed. The second `MASK` line gives the worst word, the writes, the writes carried out as reads and the reads with the worst of each, the times of the writes with no wait, the most waits and the longest run.
 
@@ -276,13 +276,13 @@ A case fails when a word takes more than 23 cycles, when a write takes other tha
 | mask_write_race | 16 | 928, 15 and 16 | none | 256, 13 | 1 | 1 |
 | mask_write_then_apply | 15 | 16, 15 | none | 7, 13 | 0 | 0 |
 
-The table gives the figures of make sim and make sim-full on the RTL of this branch, where each writes column gives the count and the times seen. Every case that writes no TYPE_PORTS word reads entries 0 and 255 at the end in 13 cycles. A write carried out as a read, because every port it selects refuses it, has no write step and takes 13 cycles with no wait, two fewer than the specification's 15, so mask_refused_after_reset, mask_burst_after_reset_0 and mask_burst_after_reset_110 fail on that check. A read takes the same 13 cycles.
+The table gives the figures of make sim and make sim-full on the RTL of this branch, where each writes column gives the count and the times seen. Every case that writes no TYPE_PORTS word reads entries 0 and 255 at the end in 13 cycles. A write carried out as a read, because every port it selects refuses it, has no write step and takes 13 cycles with no wait, two fewer than the specification's 15, so mask_refused_after_reset, mask_burst_after_reset_0 and mask_burst_after_reset_110 fail on that check. A read takes the same 13 cycles. A netlist build has no probes of the host and the lookup, so its `MASK` line says that the words are not timed, and a case that writes TYPE_PORTS fails there. The smoke case writes none and passes on the netlist.
 
 The check was run on two bad inputs, copies of rtl/ in which the type table machine of the lookup holds its read and write steps for extra cycles without a lookup, built and run by hand and not kept.
 
 | change | run | first failure |
 |---|---|---|
-| each step held 2 cycles more | mask_write_race, mask_flip_restart, mask_write_then_apply, mask_copies_readback | `TYPE_PORTS write acknowledged at 117.722 us took 19 core cycles from the QSPI side with 0 waits, where a word takes 15 and one more a wait`, with every other check passing |
+| each step held 2 cycles more | mask_write_race, mask_flip_restart, mask_write_then_apply, mask_copies_readback | `TYPE_PORTS write acknowledged at 117.722 us took 19 core cycles from the QSPI side with 0 waits, against 15 and one more for each wait`, with every other check passing |
 | each step held 5 cycles more | mask_write_race, mask_write_then_apply | `took 25 core cycles from the QSPI side with 0 waits, bound 23`, and `464 TYPE_PORTS write words reached the core, 928 were sent`, since every second word of a burst meets the last one outstanding and is dropped (HOST_ERROR 0x2) |
 
 What these cases do not show:
