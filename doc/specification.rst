@@ -112,7 +112,7 @@ Each port passes or removes each of the 256 message types, the type byte at offs
 
 The masks are kept in a type table of 256 entries, one per type, in one EBR of the lookup unit. An entry holds two copies of an 8-bit port vector, and bit n of copy c is port n's pass bit in copy c. Each port has a mask-copy bit, PORT_CONTROL bit 1, a shadow setting that APPLY makes current like the port's other settings. The copy a port uses is its active copy, the other its inactive copy.
 
-The host edits only inactive copies. A TYPE_PORTS[t] write carries a port select and pass bits. The core reads entry t and writes it back with the pass bits of the selected ports placed in each selected port's inactive copy and every other bit unchanged, on the lookup's own memory port in cycles without a lookup read, as a slot commit does. A lookup therefore sees an entry entirely before or entirely after a write, and the bits it uses, the active copies, do not change. A TYPE_PORTS word takes 15 core cycles from the QSPI side and one more for each lookup that its read or its write waits for. The copy engine's queue holds at most four messages, so a run of lookups with no message released in it is at most four long. Each step then waits at most 4 cycles and the word is done within 23 cycles, inside the 24 (6 SCLK periods at 25 MHz) before the next word can complete. A port whose APPLY has not reached its boundary may be about to change copies, so it has no inactive copy. Its bits are not written, the others are, and HOST_ERROR bit 3 is set. A write that leaves every bit as it is, because each port it selects is refused or it selects none, is carried out as a read, so it writes nothing back and does not raise the settle flag below. Counting the cycle of the APPLY write as 0, the host registers take a port as waiting in cycles 2 to 8, a hold of 7 cycles that starts with the APPLY pulse they send to the ports, and after that for as long as the port's busy flag is high. The flag reaches them in cycle 4, so the hold covers the APPLY's way to the port and the flag's way back, and it drops after the boundary. The host registers take one access at a time, so a TYPE_PORTS write is decoded in cycle 3 at the earliest. A read of TYPE_PORTS[t] returns both copies, the copy each port uses now and the ports still waiting.
+The host edits only inactive copies. A TYPE_PORTS[t] write carries a port select and pass bits. The core reads entry t and writes it back with the pass bits of the selected ports placed in each selected port's inactive copy and every other bit unchanged, on the lookup's own memory port in cycles without a lookup read, as a slot commit does. A lookup therefore sees an entry entirely before or entirely after a write, and the bits it uses, the active copies, do not change. A TYPE_PORTS write takes 15 core cycles from the QSPI side, and a read, or a write carried out as a read (see below), takes 13, since it has no write step. Each takes one more cycle for each lookup that its read or its write waits for. The copy engine's queue holds at most four messages, so a run of lookups with no message released in it is at most four long. Each step then waits at most 4 cycles and the word is done within 23 cycles, inside the 24 (6 SCLK periods at 25 MHz) before the next word can complete. A port whose APPLY has not reached its boundary may be about to change copies, so it has no inactive copy. Its bits are not written, the others are, and HOST_ERROR bit 3 is set. A write that leaves every bit as it is, because each port it selects is refused or it selects none, is carried out as a read, so it writes nothing back and does not raise the settle flag below. Counting the cycle of the APPLY write as 0, the host registers take a port as waiting in cycles 2 to 8, a hold of 7 cycles that starts with the APPLY pulse they send to the ports, and after that for as long as the port's busy flag is high. The flag reaches them in cycle 4, so the hold covers the APPLY's way to the port and the flag's way back, and it drops after the boundary. The host registers take one access at a time, so a TYPE_PORTS write is decoded in cycle 3 at the earliest. A read of TYPE_PORTS[t] returns both copies, the copy each port uses now and the ports still waiting.
 
 A core reset and host_reset_n keep the table, as they keep the symbol table. The configuration sets every bit of both copies, so every mask passes every type until the BMC writes the table, and a unit whose masks are never written behaves as release 1.0. sys_rst returns every mask-copy bit to 0, so after host_reset_n copy 0 is active with whatever it held, and the BMC's start-up writes the table.
 
