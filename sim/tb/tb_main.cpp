@@ -61,11 +61,13 @@ constexpr double CORE_PERIOD_NS = 10;
 constexpr double HEADER_READ_NS = (8 + 58) * 8;  // a queued frame keeps its slot until its header is sent
 
 // TYPE_PORTS WORD TIME
-// Core cycles from the cycle of a write word's last rising SCLK edge through the cycle that
-// acknowledges it: the time with no lookup in the way, and the bound with the waits that the
-// copy engine's queue allows.
-constexpr uint32_t TYPE_WORD_CYCLES = 15;
+// Core cycles from the cycle of a word's last rising SCLK edge through the cycle that
+// acknowledges it: a write with its write step and a word without one, each with no lookup in
+// the way, and the bound with the waits that the copy engine's queue allows.
+constexpr uint32_t TYPE_WRITE_CYCLES = 15;
+constexpr uint32_t TYPE_READ_CYCLES = 13;
 constexpr uint32_t TYPE_WORD_BOUND = 23;
+constexpr double TYPE_WORD_MATCH_NS = 50;    // a word's last nibble against the cycle it is timed from
 
 // ports whose boundary an APPLY word calls for: bit n, bit 8 + n or bit 16
 uint8_t ports_of(uint32_t word) {
@@ -132,6 +134,10 @@ struct TypeWrite {
   unsigned type;
   uint8_t select, pass;
   bool repeat = false;                    // the BMC's repeat of a write cut by a core reset
+
+  // as the model carries it out
+  bool written_sure = false;              // a selected port surely takes its bits
+  bool read_sure = false;                 // no selected port can take its bits
 };
 
 struct TypeRead {
@@ -146,6 +152,7 @@ enum TypeWordKind { WORD_WRITTEN, WORD_UNCHANGED, WORD_READ, WORD_CUT, WORD_UNSE
 struct TypeWord {
   unsigned kind;
   bool write;
+  unsigned type;
   uint64_t start;                         // core cycle of the last rising SCLK edge
   double time;                            // ns, when acknowledged
   uint32_t cycles, waits, run;
@@ -534,7 +541,7 @@ void Testbench::mask_timing(uint32_t lookup_cycles, uint32_t write_cycles, uint3
 void Testbench::type_word(const TypeWord& word) {
   type_words_.push_back(word);
   type_words_.back().time = now_ / 1000.0;
-  note("TYPE_PORTS %s from core cycle %" PRIu64 ", kind %u: %u core cycles, %u waits, lookup run %u",
+  note("TYPE_PORTS[%u] %s from core cycle %" PRIu64 ", kind %u: %u core cycles, %u waits, lookup run %u", word.type,
        word.write ? "write" : "read", word.start, word.kind, word.cycles, word.waits, word.run);
 }
 
@@ -1757,7 +1764,7 @@ void Testbench::replay_types() {
     }
 
     if (event.kind == WRITE) {
-      const TypeWrite& w = type_writes_[event.index];
+      TypeWrite& w = type_writes_[event.index];
       bool uncertain = false;
       double reset_after = 0;
       for (const Reset& r : resets)
@@ -1814,6 +1821,8 @@ void Testbench::replay_types() {
              "not at all", w.type, w.time / 1000, reset_after);
       }
       table.write(w.type, w.pass, enable, maybe);
+      w.written_sure = (enable[0] | enable[1]) != 0;
+      w.read_sure = (enable[0] | enable[1] | maybe[0] | maybe[1]) == 0;
       continue;
     }
 
@@ -1912,9 +1921,12 @@ void Testbench::check_mask_timing() {
          " cycles before an APPLY boundary", mask_lookup_cycles_, mask_write_cycles_);
 }
 
-// Every TYPE_PORTS word that reaches the type table is timed by tb_top. A write takes
-// TYPE_WORD_CYCLES and one more for each cycle that its read or write step waits for a lookup,
-// and no word may take more than TYPE_WORD_BOUND. A word that met a core reset is not timed.
+// Every TYPE_PORTS word that reaches the type table is timed by tb_top. A write that is written
+// back takes TYPE_WRITE_CYCLES, and a read or a write carried out as a read TYPE_READ_CYCLES, each
+// with one more for every cycle that its read or write step waits for a lookup. No word may take
+// more than TYPE_WORD_BOUND. A word that met a core reset is not timed. Each timed write is found
+// among the words sent by its entry and time, and must be written back when the model has a port
+// take its bits, or carried out as a read when no port it selects can take them.
 void Testbench::check_type_words() {
   const std::string head = "MASK " + s_.name + ": TYPE_PORTS words";
   if (!top_->probe_mask_timing) {
@@ -1931,7 +1943,7 @@ void Testbench::check_type_words() {
   std::set<uint32_t> no_wait_cycles;
   size_t cut = 0, written_words = 0;
   uint32_t worst = 0, most_waits = 0, longest_run = 0;
-  unsigned over_bound = 0, off_time = 0;
+  unsigned over_bound = 0, off_time = 0, unmatched = 0, wrong_kind = 0;
   for (const TypeWord& w : type_words_) {
     written_words += w.write;
     if (w.kind == WORD_CUT) {
@@ -1959,13 +1971,33 @@ void Testbench::check_type_words() {
     if (w.cycles > TYPE_WORD_BOUND && over_bound++ == 0)
       fail("TYPE_PORTS %s acknowledged at %.3f us took %u core cycles from the QSPI side with %u waits, bound %u",
            w.write ? "write" : "read", w.time / 1000, w.cycles, w.waits, TYPE_WORD_BOUND);
-    if (w.write && w.cycles != TYPE_WORD_CYCLES + w.waits && off_time++ == 0)
-      fail("TYPE_PORTS write%s acknowledged at %.3f us took %u core cycles from the QSPI side with %u waits, "
-           "against %u and one more for each wait", w.kind == WORD_UNCHANGED ? " carried out as a read" : "",
-           w.time / 1000, w.cycles, w.waits, TYPE_WORD_CYCLES);
+    const char* name = w.kind == WORD_WRITTEN ? "write" : w.kind == WORD_UNCHANGED ? "write carried out as a read" : "read";
+    uint32_t base = w.kind == WORD_WRITTEN ? TYPE_WRITE_CYCLES : TYPE_READ_CYCLES;
+    if (w.cycles != base + w.waits && off_time++ == 0)
+      fail("TYPE_PORTS %s acknowledged at %.3f us took %u core cycles from the QSPI side with %u waits, "
+           "against %u and one more for each wait", name, w.time / 1000, w.cycles, w.waits, base);
+
+    // the write as sent
+    if (!w.write) continue;
+    double start = w.time - w.cycles * CORE_PERIOD_NS;
+    const TypeWrite* sent = nullptr;
+    for (const TypeWrite& candidate : type_writes_)
+      if (candidate.type == w.type && std::abs(candidate.time - start) < TYPE_WORD_MATCH_NS) sent = &candidate;
+    if (!sent) {
+      if (unmatched++ == 0)
+        fail("TYPE_PORTS[%u] write acknowledged at %.3f us matches no word sent", w.type, w.time / 1000);
+      continue;
+    }
+    bool wrong = w.kind == WORD_WRITTEN ? sent->read_sure : sent->written_sure;
+    if (wrong && wrong_kind++ == 0)
+      fail("TYPE_PORTS[%u] write acknowledged at %.3f us was %s, but the model %s", w.type, w.time / 1000,
+           w.kind == WORD_WRITTEN ? "written back" : "carried out as a read",
+           w.kind == WORD_WRITTEN ? "takes its bits into no port" : "takes its bits into a port");
   }
   if (over_bound > 1) fail("%u TYPE_PORTS words took more than %u core cycles", over_bound, TYPE_WORD_BOUND);
-  if (off_time > 1) fail("%u TYPE_PORTS writes took other than %u core cycles and their waits", off_time, TYPE_WORD_CYCLES);
+  if (off_time > 1) fail("%u TYPE_PORTS words took other than their time and waits", off_time);
+  if (unmatched > 1) fail("%u TYPE_PORTS writes match no word sent", unmatched);
+  if (wrong_kind > 1) fail("%u TYPE_PORTS writes were carried out otherwise than the model", wrong_kind);
   if (type_words_started_ != type_words_.size())
     fail("%" PRIu64 " TYPE_PORTS words were handed to the core and %zu acknowledged", type_words_started_,
          type_words_.size());
@@ -2889,9 +2921,9 @@ void tb_type_word_start() {
   if (active_bench) active_bench->type_word_started();
 }
 
-void tb_type_word(unsigned int kind, svBit write, unsigned int start, unsigned int cycles, unsigned int waits,
-                  unsigned int run) {
-  if (active_bench) active_bench->type_word({kind, bool(write), start, 0, cycles, waits, run});
+void tb_type_word(unsigned int kind, svBit write, unsigned int type, unsigned int start, unsigned int cycles,
+                  unsigned int waits, unsigned int run) {
+  if (active_bench) active_bench->type_word({kind, bool(write), type, start, 0, cycles, waits, run});
 }
 #endif
 

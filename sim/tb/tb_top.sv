@@ -428,11 +428,12 @@ module tb_top (
   // A word is timed from the core cycle in which its last rising SCLK edge toggles the request,
   // the cycle that the first synchronizer flop closes, through the cycle that toggles the
   // acknowledge. The lookup's waits are the cycles in which its read or write step meets a
-  // lookup request, and a run of requests that meets a word counts from its first cycle.
+  // lookup request, and a run of requests that meets a word counts from its first cycle. A write
+  // is carried out as a read when the lookup raises no types_we for it.
   import "DPI-C" function void tb_type_word_start();
-  import "DPI-C" function void tb_type_word(input int unsigned kind, input bit write, input int unsigned start,
-                                            input int unsigned cycles, input int unsigned waits,
-                                            input int unsigned run);
+  import "DPI-C" function void tb_type_word(input int unsigned kind, input bit write, input int unsigned index,
+                                            input int unsigned start, input int unsigned cycles,
+                                            input int unsigned waits, input int unsigned run);
 
   localparam int WORD_WRITTEN   = 0;      // written back
   localparam int WORD_UNCHANGED = 1;      // carried out as a read
@@ -445,7 +446,7 @@ module tb_top (
   logic        acknowledge_last = 1'b0;
   bit          word_open = 1'b0;
   bit          word_write, word_strobed, word_written, word_cut;
-  int unsigned word_start, word_waits, word_run;
+  int unsigned word_index, word_start, word_waits, word_run;
   int unsigned run_length = 0;
 
   always @(posedge dut.core_clk) begin
@@ -461,13 +462,13 @@ module tb_top (
       int unsigned kind;
       kind = word_cut ? WORD_CUT : !word_strobed ? WORD_UNSEEN : !word_write ? WORD_READ :
              word_written ? WORD_WRITTEN : WORD_UNCHANGED;
-      tb_type_word(kind, word_write, word_start, core_cycle - word_start, word_waits, word_run);
+      tb_type_word(kind, word_write, word_index, word_start, core_cycle - word_start, word_waits, word_run);
       word_open = 1'b0;
     end
 
     // next word before the acknowledge
     if (word_open && request != request_last) begin
-      tb_type_word(word_cut || in_reset ? WORD_CUT : WORD_OVERTAKEN, word_write, word_start,
+      tb_type_word(word_cut || in_reset ? WORD_CUT : WORD_OVERTAKEN, word_write, word_index, word_start,
                    core_cycle - word_start, word_waits, word_run);
       word_open = 1'b0;
     end
@@ -476,6 +477,7 @@ module tb_top (
     if (request != request_last && dut.u_host.held_addr[23:10] == 14'h0003) begin
       word_open    = 1'b1;
       word_write   = dut.u_host.held_write;
+      word_index   = dut.u_host.held_addr[9:2];
       word_strobed = 1'b0;
       word_written = 1'b0;
       word_cut     = in_reset;
