@@ -257,9 +257,11 @@ What these cases do not show:
 
 ### TYPE_PORTS word time
 
-A TYPE_PORTS word must be finished in the core before the next word can complete at the pins, or that word is dropped. tb_top times every TYPE_PORTS word in core cycles. The first cycle is the one in which the word's last rising SCLK edge toggles the request, which is the cycle that the host's first synchronizer flop (toggle_sync_ff1) closes, and the last is the one that toggles the acknowledge (ack_toggle). A write that is written back then takes 15 cycles with no lookup in the way: two in the synchronizer, four in the handshake and the register decode up to the strobe, seven in the lookup up to types_done, and two for the done to reach the acknowledge. A wait is a cycle in which the lookup's read or write step meets a lookup request, and a run of requests in consecutive cycles that meets a word is counted from its first cycle, even one before the word.
+A TYPE_PORTS word must be finished in the core before the next word can complete at the pins, or that word is dropped. tb_top times every TYPE_PORTS word in core cycles. The first cycle is the one in which the word's last rising SCLK edge toggles the request, which is the cycle that the host's first synchronizer flop (toggle_sync_ff1) closes, and the last is the one that toggles the acknowledge (ack_toggle). A write that is written back then takes 15 cycles with no lookup in the way: two in the synchronizer, four in the handshake and the register decode up to the strobe, seven in the lookup up to types_done, and two for the done to reach the acknowledge. A read, like a write carried out as a read, has no write step and takes 13 cycles, five of them in the lookup. tb_top takes a write as carried out as a read when the lookup raises no types_we for it. A wait is a cycle in which the lookup's read or write step meets a lookup request, and a run of requests in consecutive cycles that meets a word is counted from its first cycle, even one before the word.
 
-A case fails when a word takes more than 23 cycles, when a write takes other than 15 cycles and one per wait, when a word is acknowledged without reaching the type table or overtaken by the next one, or, in a case without a core reset, when the writes that reached the core are fewer than those sent. A word that met a core reset is counted and not timed. The second `MASK` line gives the worst word, the writes, the writes carried out as reads and the reads with the worst of each, the times of the writes with no wait, the most waits and the longest run.
+A case fails when a word takes more than 23 cycles, when a write that is written back takes other than 15 cycles and one per wait, when a read or a write carried out as a read takes other than 13 cycles and one per wait, when a word is acknowledged without reaching the type table or overtaken by the next one, or, in a case without a core reset, when the writes that reached the core are fewer than those sent. A word that met a core reset is counted and not timed. The second `MASK` line gives the worst word, the writes, the writes carried out as reads and the reads with the worst of each, the times of the writes with no wait, the most waits and the longest run.
+
+The driver also finds each timed write among the words sent, by its entry and by the time of its last nibble, which must lie within 50 ns of the word's first cycle. A case fails when a write matches no word sent, when the lookup carries out as a read a write whose bits the model surely places in a port, or when it writes back a write that no port it selects can take. A write near a core reset or an APPLY boundary, which the model may refuse or not, may go either way. A write wrongly carried out as a read is therefore caught by this check, and also by the reads of its entry at the end of the case when its bits differ from the entry's.
 
 | case | worst word | writes | carried out as reads | reads | most waits | longest run |
 |---|---|---|---|---|---|---|
@@ -276,18 +278,22 @@ A case fails when a word takes more than 23 cycles, when a write takes other tha
 | mask_write_race | 16 | 928, 15 and 16 | none | 256, 13 | 1 | 1 |
 | mask_write_then_apply | 15 | 16, 15 | none | 7, 13 | 0 | 0 |
 
-The table gives the figures of make sim and make sim-full on the RTL of this branch, where each writes column gives the count and the times seen. Every case that writes no TYPE_PORTS word reads entries 0 and 255 at the end in 13 cycles. A write carried out as a read, because every port it selects refuses it, has no write step and takes 13 cycles with no wait, two fewer than the specification's 15, so mask_refused_after_reset, mask_burst_after_reset_0 and mask_burst_after_reset_110 fail on that check. A read takes the same 13 cycles. A netlist build has no probes of the host and the lookup, so its `MASK` line says that the words are not timed, and a case that writes TYPE_PORTS fails there. The smoke case writes none and passes on the netlist.
+The table gives the figures of make sim and make sim-full on the RTL of this branch, where each writes column gives the count and the times seen. Every case that writes no TYPE_PORTS word reads entries 0 and 255 at the end in 13 cycles. The writes carried out as reads are those that reach the core while every port builds its first template after a core reset, and each takes 13 cycles. A netlist build has no probes of the host and the lookup, so its `MASK` line says that the words are not timed, and a case that writes TYPE_PORTS fails there. The smoke case writes none and passes on the netlist.
 
-The check was run on two bad inputs, copies of rtl/ in which the type table machine of the lookup holds its read and write steps for extra cycles without a lookup, built and run by hand and not kept.
+The check was run on five bad inputs, copies of rtl/ with the type table machine of the lookup changed, built and run by hand and not kept. In the first two the machine holds its read and write steps for extra cycles without a lookup, and they were run before reads were held to 13 cycles. The last three were run with this check on the eleven mask cases of make sim and the smoke case.
 
 | change | run | first failure |
 |---|---|---|
 | each step held 2 cycles more | mask_write_race, mask_flip_restart, mask_write_then_apply, mask_copies_readback | `TYPE_PORTS write acknowledged at 117.722 us took 19 core cycles from the QSPI side with 0 waits, against 15 and one more for each wait`, with every other check passing |
 | each step held 5 cycles more | mask_write_race, mask_write_then_apply | `took 25 core cycles from the QSPI side with 0 waits, bound 23`, and `464 TYPE_PORTS write words reached the core, 928 were sent`, since every second word of a burst meets the last one outstanding and is dropped (HOST_ERROR 0x2) |
+| done of a read one cycle later, which also delays a write carried out as a read | every mask case and smoke | `TYPE_PORTS read acknowledged at 249.762 us took 14 core cycles from the QSPI side with 0 waits, against 13 and one more for each wait` in mask_copies_readback, and `TYPE_PORTS write carried out as a read acknowledged at 320.454 us took 14 core cycles` in mask_burst_after_reset_0, with every other check passing |
+| no write written back (types_merge_write held at 0) | every mask case and smoke | every mask case fails on the reads of the entries, and the smoke case passes. The write check gives `TYPE_PORTS[65] write acknowledged at 251.152 us was carried out as a read, but the model takes its bits into a port` in mask_copies_readback, with every write taking 13 cycles |
+| every write written back, refused or not (types_merge_write from types_write alone) | every mask case and smoke | `TYPE_PORTS[19] write acknowledged at 416.494 us was written back, but the model takes its bits into no port` in mask_refused_after_reset, and the same check alone fails mask_burst_after_reset_0. The other cases pass. mask_burst_after_reset_110 refuses words only where the model may refuse them or not |
 
 What these cases do not show:
 
 - No short case waits for more than one lookup in a word, and no run of lookup requests that meets a word is longer than one cycle, so the 23-cycle bound for runs of four is not approached at the pins. The lookup unit bench drives those runs.
+- Only the refusals during the first template build after a core reset make a write be carried out as a read at the pins. No case sends a write that selects no port.
 - The count starts with the core cycle in which the SCLK edge falls, so a count of 15 is between 14 and 15 core periods from the edge itself. On the board the first synchronizer flop may take the toggle one edge later, which the simulation does not show.
 - The probe reads toggle_sync_ff1, ack_toggle and held_addr inside the host and types_state, types_we and the type strobes inside the lookup. Renaming them breaks the build.
 
