@@ -105,6 +105,78 @@ module tb_lookup;
   bit          check_active;
   logic [7:0]  active_copy;                    // bit n: copy that port n uses in this phase
 
+  // WORD TIME
+  // The read step of a word is tried in the cycle after its strobe, and the write step of a
+  // write that is written back in the cycle in which the same word carried out as a read would
+  // see types_done. A step tried in a cycle with req_valid waits, and is tried again in the next
+  // cycle. Every word must then take its kind's time with no wait plus one cycle per wait. The
+  // times with no wait are measured first, with the lookup port idle.
+  typedef enum int {WORD_READ, WORD_QUIET_WRITE, WORD_WRITE} word_kind_t;
+  typedef enum int {STEP_READ, STEP_WRITE, STEP_NONE} word_step_t;
+
+  string       word_name [3] = '{"read", "write carried out as a read", "written-back write"};
+  int          no_wait_time [3] = '{0, 0, 0};
+  word_kind_t  word_kind;
+  word_step_t  word_step;
+  longint      step_cycle;                     // next cycle in which the open step is tried
+  int          read_waits, write_waits;
+  int          word_lookups;                   // requests from the strobe to types_done
+  int          wait_bound = -1;                // most waits per step, none if negative
+  int          read_waits_worst = 0, write_waits_worst = 0;
+  int          read_waits_phase_worst = 0, write_waits_phase_worst = 0;
+  int          waited_words = 0;
+
+  task automatic step_waited(input string step, input int waits);
+    if (wait_bound >= 0 && waits > wait_bound) begin
+      count_error("waits per step");
+      $display("ERROR t=%0t %s%s step of a %s waited %0d cycles, bound %0d", $time, done_context, step,
+               word_name[word_kind], waits, wait_bound);
+    end
+  endtask
+
+  task automatic track_word_steps;
+    if (word_step == STEP_NONE || cycle != step_cycle) return;
+    if (req_valid) begin
+      if (word_step == STEP_READ) read_waits++;
+      else write_waits++;
+      step_cycle++;
+    end else if (word_step == STEP_READ) begin
+      step_waited("read", read_waits);
+      word_step  = word_kind == WORD_WRITE ? STEP_WRITE : STEP_NONE;
+      step_cycle = cycle + no_wait_time[WORD_QUIET_WRITE] - 1;
+    end else begin
+      step_waited("write", write_waits);
+      word_step = STEP_NONE;
+    end
+  endtask
+
+  // the first word of each kind sets its time, and every word after it is held to it
+  task automatic check_word_time(input int taken);
+    int expected;
+    if (no_wait_time[word_kind] == 0) begin
+      if (word_lookups != 0) begin
+        count_error("no-wait word time");
+        $display("ERROR t=%0t the %s measured with no wait met %0d lookup requests", $time,
+                 word_name[word_kind], word_lookups);
+      end else no_wait_time[word_kind] = taken;
+      return;
+    end
+
+    expected = no_wait_time[word_kind] + read_waits + write_waits;
+    if (taken != expected) begin
+      count_error("strobe to types_done time");
+      if (errors < 20)
+        $display("ERROR t=%0t %s%s took %0d cycles from the strobe to types_done with %0d read and %0d write waits, expected %0d",
+                 $time, done_context, word_name[word_kind], taken, read_waits, write_waits, expected);
+    end
+
+    if (read_waits > read_waits_worst) read_waits_worst = read_waits;
+    if (write_waits > write_waits_worst) write_waits_worst = write_waits;
+    if (read_waits > read_waits_phase_worst) read_waits_phase_worst = read_waits;
+    if (write_waits > write_waits_phase_worst) write_waits_phase_worst = write_waits;
+    if (read_waits + write_waits != 0) waited_words++;
+  endtask
+
   function automatic type_entry_t merge(input type_entry_t old, input logic [7:0] pass, input type_entry_t enable);
     type_entry_t merged;
     for (int c = 0; c < 2; c++) merged[c] = (old[c] & ~enable[c]) | (pass & enable[c]);
@@ -170,6 +242,7 @@ module tb_lookup;
       last_write_done = -1000;
       if (type_alt_busy) type_alt_busy = 1'b0;      // the cut write stays unsure until read
       type_ops_open = 0;
+      word_step = STEP_NONE;
     end else begin
       expect_t e;
       int match_count;
@@ -228,6 +301,10 @@ module tb_lookup;
 
       // completion, then a new strobe, so that a lookup in the done cycle may still see either
       check_recent();
+      if (type_ops_open != 0) begin
+        track_word_steps();
+        if (req_valid) word_lookups++;
+      end
       if (types_done) begin
         if (type_ops_open == 0) begin
           count_error("types_done without a request");
@@ -264,6 +341,7 @@ module tb_lookup;
             $display("ERROR t=%0t %stypes_done %0d cycles after the strobe, bound %0d", $time, done_context, taken,
                      done_bound);
           end
+          check_word_time(taken);
           type_ops_open--;
         end
       end
@@ -281,6 +359,12 @@ module tb_lookup;
         type_op_changes = types_write && types_enable != '0;
         type_op_index = types_index;
         type_strobe_cycle = cycle;
+        word_kind    = types_read ? WORD_READ : types_enable == '0 ? WORD_QUIET_WRITE : WORD_WRITE;
+        word_step    = STEP_READ;
+        step_cycle   = cycle + 1;
+        read_waits   = 0;
+        write_waits  = 0;
+        word_lookups = 0;
         if (types_write) begin
           type_alt_valid = 1'b1;
           type_alt_busy  = 1'b1;
@@ -382,9 +466,14 @@ module tb_lookup;
     for (int t = 0; t < 256; t++) type_read(8'(t));
   endtask
 
+  // The task waits an edge so that the bench takes the last word's types_done in this phase.
   task automatic phase_report(input string name);
-    $display("%-34s worst strobe to types_done %0d cycles", name, done_cycles_phase_worst);
+    @(negedge clk);
+    $display("%-34s worst strobe to types_done %0d cycles, most waits %0d in a read step and %0d in a write step",
+             name, done_cycles_phase_worst, read_waits_phase_worst, write_waits_phase_worst);
     done_cycles_phase_worst = 0;
+    read_waits_phase_worst  = 0;
+    write_waits_phase_worst = 0;
   endtask
 
   // SETTLE FLAG
@@ -683,6 +772,19 @@ module tb_lookup;
     rst = 1'b0;
     repeat (2) @(negedge clk);
 
+    // no-wait word times, leaving every bit of entry 0 set
+    type_read(8'd0);
+    type_write(8'd0, 8'hFF, 16'h0000);
+    type_write(8'd0, 8'hFF, 16'hFFFF);
+    @(negedge clk);
+    foreach (no_wait_time[kind])
+      if (no_wait_time[kind] == 0) begin
+        count_error("no-wait word time");
+        $display("ERROR no time with no wait was measured for a %s", word_name[kind]);
+      end
+    $display("no-wait word times: read %0d, write carried out as a read %0d, written-back write %0d cycles",
+             no_wait_time[WORD_READ], no_wait_time[WORD_QUIET_WRITE], no_wait_time[WORD_WRITE]);
+
     // configuration content: every bit of both copies set, seen by reads and by lookups
     type_read_all();
     for (int w = 0; w < 8; w++) wide[w] = {"WIDE", 24'($urandom), 8'(w)};
@@ -734,6 +836,7 @@ module tb_lookup;
     // write, alone, in runs and in every cycle
     write_wide();
     done_bound = 14;
+    wait_bound = 0;
     for (int n = 0; n < 400; n++)
       if ($urandom_range(3) == 0) type_read(8'($urandom));
       else type_write(8'($urandom), 8'($urandom), 16'($urandom));
@@ -742,6 +845,7 @@ module tb_lookup;
     type_traffic = 1'b1;
     traffic_on   = 1'b1;
     run_most     = 1;
+    wait_bound   = 4;
     for (int n = 0; n < 1500; n++) begin
       type_focus = 8'($urandom_range(15));
       if ($urandom_range(3) == 0) type_read(type_focus);
@@ -752,6 +856,7 @@ module tb_lookup;
     done_bound = 0;
     for (int most = 2; most <= 8; most += 3) begin
       run_most = most;
+      wait_bound = most <= 4 ? 4 : -1;
       for (int n = 0; n < 1000; n++) begin
         type_focus = 8'($urandom_range(15));
         if ($urandom_range(3) == 0) type_read(type_focus);
@@ -763,6 +868,7 @@ module tb_lookup;
     run_most = 0;
     lookup_percent = 100;
     type_focus = 8'd7;
+    wait_bound = -1;
     fork
       type_write(8'd7, 8'($urandom), 16'hFFFF);
       begin
@@ -776,6 +882,7 @@ module tb_lookup;
     // Each port has an active copy, and writes enable only inactive bits, as the host
     // sends them. The active bits of every response must then stay as they were.
     run_most = 4;
+    wait_bound = 4;
     for (int round = 0; round < 6; round++) begin
       traffic_on = 1'b0;
       repeat (LOOKUP_LATENCY + 2) @(negedge clk);
@@ -800,6 +907,7 @@ module tb_lookup;
     // four cycles. Two runs are placed at every lead and gap, so that some pair holds both the
     // read and the write-back as long as they can be held, and trains of runs come at every phase.
     done_bound = 23;
+    wait_bound = 4;
     for (int length = 2; length <= 4; length++) begin
       raced_old = 0;
       raced_new = 0;
@@ -819,6 +927,7 @@ module tb_lookup;
     end
     done_bound = 0;
     done_context = "";
+    wait_bound = -1;
     repeat (LOOKUP_LATENCY + 2) @(negedge clk);
 
     // writes that enable no bit, then the flag of writes that enable one or more, and a write
@@ -852,12 +961,14 @@ module tb_lookup;
     traffic_on   = 1'b1;
     run_most     = 4;
     done_bound   = 23;
+    wait_bound   = 4;
     for (int n = 0; n < 200; n++) begin
       type_focus = 8'($urandom_range(15));
       if ($urandom_range(3) == 0) type_read(type_focus);
       else type_write(type_focus, 8'($urandom), 16'h0000);
     end
     done_bound = 0;
+    wait_bound = -1;
     traffic_on = 1'b0;
     repeat (LOOKUP_LATENCY + 2) @(negedge clk);
     if (flag_rise > flag_fall || types_recent) begin
@@ -895,9 +1006,11 @@ module tb_lookup;
              lookups, hits, double_hits, writes, reads);
     $display("type table: %0d writes, %0d reads, %0d lookups checked, %0d during a write of their type, %0d with active copies checked",
              type_writes, type_reads, type_lookups, type_either_lookups, active_checks);
-    $display("worst strobe to types_done %0d cycles", done_cycles_worst);
+    $display("worst strobe to types_done %0d cycles, %0d words waited, most waits %0d in a read step and %0d in a write step",
+             done_cycles_worst, waited_words, read_waits_worst, write_waits_worst);
     foreach (errors_by_check[check]) $display("errors in %s: %0d", check, errors_by_check[check]);
-    if (errors == 0 && hits > 1000 && double_hits > 50 && type_either_lookups > 1000 && active_checks > 1000)
+    if (errors == 0 && hits > 1000 && double_hits > 50 && type_either_lookups > 1000 && active_checks > 1000 &&
+        waited_words > 1000)
       $display("PASS");
     else $display("FAIL, %0d errors", errors);
     $finish;
