@@ -286,10 +286,12 @@ M3    After host_reset_n every port is on copy 0      minor     The interface gi
       interface gave no start-up order.                         APPLY, then copy 0 for the next change.
 M4    The plan gave the BMC no way to see that a      minor     TYPE_PORTS reads return the ports still         host unit bench
       boundary has passed.                                      waiting in bits [31:24].
-M5    A TYPE_PORTS word takes 15 core cycles and      minor     The interface gives the word time, and the      lookup unit bench
-      one more for each lookup it waits for, not                specification bounds the waits by the copy
-      the 14 given for a table read.                            engine's queue (at most 23 cycles, against
-                                                                24 before the next word).
+M5    A TYPE_PORTS word takes 15 core cycles and one  minor     The interface gives the word time, and the      lookup unit bench (every word
+      more for each lookup it waits for, not the 14             specification bounds the waits by the copy      to its time and one cycle per
+      given for a table read.                                   engine's queue (at most 23 cycles, against 24   wait, runs of up to four
+                                                                before the next word). A read, and a write      lookups), top-level word timer
+                                                                carried out as a read, take 13 cycles and       in every case
+                                                                their waits.
 M6    The specification derived no figure for the     minor     The growth of each unit is in the               runs/type_mask.md
       growth limit, and the change also widens the              specification and the run record, with the
       copy engine, the bus slices and the host                  units outside the limit named.

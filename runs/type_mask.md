@@ -86,3 +86,21 @@ setup     0.00  9.82 Source g_port[4].u_repack.header_ram_data_TRELLIS_FF_Q_14.D
 | arbiter | 2,759 | 2,807 | | 2,529 | 2,625 | | 2 | 150.83 MHz |
 
 Against a73a14b the lookup gains 15 LUTs, for the new settle count and the test of the enable vector, and each repack unit 25, for the limits hold and the first-build term of the switch. The growth limit of a tenth still holds.
+
+## Checks added after the release of 4447a4f
+
+We added four checks on the mask after the release run of 4447a4f and ran them on its RTL, which none of them changed. Two of them failed on their first run, each where the specification gave a figure that the RTL does not have and the RTL is on the safe side of it, and we corrected the specification.
+
+- Host unit bench, APPLY hold. A second register file, reached through its access port, decodes a TYPE_PORTS write 3 to 17 cycles after an APPLY write under nine patterns of the port's busy flag. Written to the specification's old wording, in which the hold began in the cycle after the APPLY write (cycles 1 to 7), it failed at cycle 8 with the flag low: `ERROR HOST_ERROR bit 3, TYPE_PORTS write 8 cycles after APPLY, flag 0 to 0: got 00000001, expected 00000000` (9 errors). The RTL loads the hold with the APPLY pulse that it sends to the ports in cycle 1, so a port waits in cycles 2 to 8, and its busy flag reaches the host registers in cycle 4 (APPLY pulse, apply_seen, apply_busy and the stage in mdf_top). Either form covers the flag's way back. We kept the RTL, since its form refuses one cycle longer, no access can be decoded before cycle 3, and a change would place the design again where the committed seed closes core_clk with 0.181 ns to spare. The bench now fails on a hold of 6 and on a hold loaded from the APPLY write, each at cycle 8, and on a hold of 5.
+- Lookup unit bench, word time. TYPE_PORTS writes are raced by runs of 2, 3 and 4 lookups at every lead, gap and phase, and every word must take its time with no wait plus one cycle per wait. With no wait a write takes 7 cycles from the strobe to done, and a read or a write carried out as a read 5. The raced runs gave 11, 13 and 15 cycles, with 2, 3 and 4 waits in both the read and the write step, and every raced lookup saw the old or the new entry whole. A copy in which each wait of the write step costs two cycles passes the 23-cycle bound (worst 19) and fails the new check: `ERROR t=459485000 written-back write took 10 cycles from the strobe to types_done with 0 read and 1 write waits, expected 8`.
+- Top-level word timer. Every TYPE_PORTS word in every case is timed from the core cycle of its last rising SCLK edge to the acknowledge toggle (sim/tb/README.md, TYPE_PORTS word time). Written to the specification's 15 cycles for every word, it failed mask_refused_after_reset and mask_burst_after_reset_0 and _110, where a write that every selected port refuses is carried out as a read and took 13 cycles. The specification stated that such a write is carried out as a read but gave it a write's time, so we gave 13 cycles for it and for a read. At the pins the worst word takes 16 cycles with one wait, and no run of lookups that meets a word is longer than one. Slowed copies of the lookup and copies that write back every write or none each fail the timer.
+- Planted-bug check. While the host bench failed on the RTL, `scripts/mutate.py check` would have counted every planted bug as caught, since it never ran its check on the unchanged tree. It now runs each check once on an unchanged copy and counts no catch where that fails. On the failing bench it gave `mutation check: the unchanged tree fails sim` and `M013 ... not decided: sim fails on the unchanged tree`. Two flow cases cover it, and both fail on the earlier script, which closed one of them with `8 passed, 0 failed`.
+
+| check | first run on the release RTL | cause | now |
+|---|---|---|---|
+| host bench, APPLY hold | failed at cycle 8, 9 errors | specification one cycle early | passes, fails on three shortened or moved holds |
+| lookup bench, one cycle per wait | passed | | fails on a copy with two cycles per wait |
+| top-level word timer | 3 cases failed | specification gave 15 to writes carried out as reads | 63 short and 69 full cases pass |
+| planted-bug check, unchanged tree | not run before | check never ran the unchanged tree | 58 flow cases pass |
+
+The figures come from `make unit`, `make sim`, `make sim-full` and `make flow-selftest` at d5cfbdd in a developer tree. The release run of the commit that records these checks is in runs/release.md.

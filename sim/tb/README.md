@@ -278,7 +278,7 @@ The driver also finds each timed write among the words sent, by its entry and by
 | mask_write_race | 16 | 928, 15 and 16 | none | 256, 13 | 1 | 1 |
 | mask_write_then_apply | 15 | 16, 15 | none | 7, 13 | 0 | 0 |
 
-The table gives the figures of make sim and make sim-full on the RTL of this branch, where each writes column gives the count and the times seen. Every case that writes no TYPE_PORTS word reads entries 0 and 255 at the end in 13 cycles. The writes carried out as reads are those that reach the core while every port builds its first template after a core reset, and each takes 13 cycles. A netlist build has no probes of the host and the lookup, so its `MASK` line says that the words are not timed, and a case that writes TYPE_PORTS fails there. The smoke case writes none and passes on the netlist.
+The table gives the figures of make sim and make sim-full at commit 316acc6, whose RTL is that of release 1.1, where each writes column gives the count and the times seen. Every case that writes no TYPE_PORTS word reads entries 0 and 255 at the end in 13 cycles. The writes carried out as reads are those that reach the core while every port builds its first template after a core reset, and each takes 13 cycles. A netlist build has no probes of the host and the lookup, so its `MASK` line says that the words are not timed, and a case that writes TYPE_PORTS fails there. The smoke case writes none and passes on the netlist.
 
 The check was run on five bad inputs, copies of rtl/ with the type table machine of the lookup changed, built and run by hand and not kept. In the first two the machine holds its read and write steps for extra cycles without a lookup, and they were run before reads were held to 13 cycles. The last three were run with this check on the eleven mask cases of make sim and the smoke case.
 
