@@ -242,7 +242,7 @@ Messages queued behind a released hold do not exceed the limit. The copy runs at
 
 The copy of the filler is why messages are limited to 128 bytes. Every 4 bytes of the longest message add 10 ns to the worst case.
 
-The testbench measures these figures at the pins. Case s1_filler_copy sweeps the filler's arrival across the hold. It measured 1,045 ns with a cap of 30 cycles, which is why the cap is 20, and 968 ns with the cap of 20 and the landing register in each port (commit 8658174, 960 ns at commit e1149e0 without the register). The release 1.0 run (commit 5ae60a8) and the release 1.1 runs (commits a73a14b and 4447a4f) measured 968 ns again, so neither the APPLY boundary, the reset changes nor the message-type mask moved a cycle on the message path. The 418 ns of the table hold for a bus that is idle when the message's first beat is due. A 24-byte message whose decision comes just after a 128-byte copy has started waits for up to 320 - 192 = 128 ns of that copy, and its frame starts up to 546 ns after its last byte. Without a hold the worst figure measured in the full-length runs is 558 ns (full_table_line_rate, in the release 1.0 and 1.1 runs, runs/release_1_0.md and runs/release.md, and in the earlier candidate's). That is the 546 ns above, up to 8 ns for the next tx_clk edge, and 4 ns that this arithmetic does not account for.
+The testbench measures these figures at the pins. Case s1_filler_copy sweeps the filler's arrival across the hold. It measured 1,045 ns with a cap of 30 cycles, which is why the cap is 20, and 968 ns with the cap of 20 and the landing register in each port (commit 8658174, 960 ns at commit e1149e0 without the register). The release 1.0 run (commit 5ae60a8) and the release 1.1 runs (commits a73a14b, 4447a4f and de27204) measured 968 ns again, so neither the APPLY boundary, the reset changes nor the message-type mask moved a cycle on the message path. The 418 ns of the table hold for a bus that is idle when the message's first beat is due. A 24-byte message whose decision comes just after a 128-byte copy has started waits for up to 320 - 192 = 128 ns of that copy, and its frame starts up to 546 ns after its last byte. Without a hold the worst figure measured in the full-length runs is 558 ns (full_table_line_rate, in the release 1.0 and 1.1 runs, runs/release_1_0.md and runs/release.md, and in the earlier candidate's). That is the 546 ns above, up to 8 ns for the next tx_clk edge, and 4 ns that this arithmetic does not account for.
 
 Buffers
 -------

@@ -39,7 +39,7 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Release 1.1 is commit 4447a4f. It adds a per-port message-type mask (specification, Message-type mask, and interface, TYPE_PORTS) to release 1.0 on the same pins, banks, I/O types and clocks, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 70 minutes), unless another run is named, and every one of its 17 steps passed. The commits after it change documents and run records only. An earlier release 1.1 commit, a73a14b, also passed all 17 steps (its record is runs/release.md at commit 0d86928), but a review of the mask as built then found one serious fault and three minor ones, which 4447a4f fixes (doc/design_review.rst, rows N1 to N4). The closure and growth runs that led to the release are in runs/type_mask.md.
+Release 1.1 is commit de27204. It adds a per-port message-type mask (specification, Message-type mask, and interface, TYPE_PORTS) to release 1.0 on the same pins, banks, I/O types and clocks, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 65 minutes), unless another run is named, and every one of its 17 steps passed. The commits after it change run records and documents only. Its RTL, constraints and flow settings are those of 4447a4f, whose release run passed all 17 steps with the same figures (runs/release.md at commit a561202), as did a second run of a561202 on a new machine. The commits from 4447a4f to de27204 add checks of the mask to the unit benches and the top-level testbench, make the planted-bug check run the unchanged tree first, and correct two figures of the specification that those checks found the RTL did not have (runs/type_mask.md, Checks added after the release of 4447a4f). An earlier release 1.1 commit, a73a14b, also passed all 17 steps (its record is runs/release.md at commit 0d86928), but a review of the mask as built then found one serious fault and three minor ones, which 4447a4f fixes (doc/design_review.rst, rows N1 to N4). The closure and growth runs that led to the release are in runs/type_mask.md.
 
 Release 1.0 was commit 5ae60a8, whose release run passed all 17 steps (runs/release_1_0.md).
 
@@ -49,7 +49,7 @@ Release 1.0 was commit 5ae60a8, whose release run passed all 17 steps (runs/rele
 | A/B arbitration models | met | both models run with no error (runs/model.md) |
 | short testbench cases and unit testbenches | met | 69 cases passed, 0 failed (63 short and 6 full-length), and 6 unit benches passed |
 | full-length cases: rates, ring margin, statistics of every instrument | met | 6 of 6 passed. 4.93 million 24-byte messages per second on each line and each of 8 ports with every mask at its reset value, no drops; full_mask_every_port at full rate with a selective mask on every port, every message checked against the model; the worst mix of lengths 11.3 ms past the ring margin with no drops |
-| message-type mask: pass or remove each of 256 types per port, switched at the APPLY boundary | met in simulation | mask_flip_restart (every port flips under full-rate traffic, first message under the new mask is number 1), mask_only_port_filters, mask_pass_none, mask_write_race, mask_cut_lock_loss, mask_copies_readback, mask_write_then_apply, mask_refused_after_reset, mask_burst_after_reset_0, _110 and _220 (64-word TYPE_PORTS bursts 0 to 320 ns after a core reset under full-rate traffic, no drops); lookup, host, repack, arbiter and copy engine unit benches |
+| message-type mask: pass or remove each of 256 types per port, switched at the APPLY boundary | met in simulation | mask_flip_restart (every port flips under full-rate traffic, first message under the new mask is number 1), mask_only_port_filters, mask_pass_none, mask_write_race, mask_cut_lock_loss, mask_copies_readback, mask_write_then_apply, mask_refused_after_reset, mask_burst_after_reset_0, _110 and _220 (64-word TYPE_PORTS bursts 0 to 320 ns after a core reset under full-rate traffic, no drops); lookup, host, repack, arbiter and copy engine unit benches, the host bench through the 7-cycle hold after an APPLY, the lookup bench with every TYPE_PORTS word raced by runs of up to four lookups held to its time and one cycle per wait, and every TYPE_PORTS word of every case timed from the QSPI side (worst 16 core cycles against 23) |
 | lookup and each repack unit grow by less than a tenth | met | lookup 1,846 to 1,941 LUTs (+5.1%), 2,477 to 2,614 flip-flops (+5.5%), one more EBR (51); each repack unit 3,591 to 3,685 LUTs (+2.6%), 2,836 to 2,912 flip-flops (+2.7%) (out-of-context synthesis against release 1.0, runs/type_mask.md) |
 | APPLY: header, limits, restart and mask at one boundary within 200 core cycles | met in simulation | 21 to 25 cycles in the top-level cases; derived bound 162 cycles, unchanged by the switch hold after a type table write (specification, APPLY boundary) |
 | a message looked up before a TYPE_PORTS write never meets the next boundary | met in simulation | every case asserts it; closest case mask_write_then_apply, 41 cycles from lookup to landing against 117 from the table write to the boundary (`make sim` on 754c245, same RTL); the copy engine bench drives the full queue, 102 cycles from type read to decision against a switch hold of 114 |
@@ -65,7 +65,7 @@ Release 1.0 was commit 5ae60a8, whose release run passed all 17 steps (runs/rele
 | smoke case on the synthesized netlist | met | passed, 18.1 min |
 | four-state Icarus run, no unknown control output after reset | met | 1,000 samples of 32 control outputs known after reset, every PHY reset held from time zero until 63,420 ns (hold shortened to 2^9 cycles in that netlist) |
 | bitstream packs | met | ecppack --compress on seed 4, 1,391,819 bytes (not kept) |
-| CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of 4447a4f with an empty HOME on this kind of machine, 17 min 48 s beside the release run: 56 flow self-tests, 22 pin cases, 63 short cases, 6 unit benches, pack, 15 of 15 planted bugs (9 min 23 s alone at 0d86928) |
+| CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of de27204 with an empty HOME on this kind of machine, 16 min 29 s beside the release run: 58 flow self-tests, 22 pin cases, 63 short cases, 6 unit benches, pack, 15 of 15 planted bugs, each planted-bug check first passing on the unchanged tree (9 min 23 s alone at 0d86928) |
 
 ## Known issues
 

@@ -1,26 +1,26 @@
-# Release run of 4447a4f
+# Release run of de27204
 
-`make release` ran every step below on commit 4447a4f from a clean checkout with an empty build folder, in 70 minutes. The device, netlist and check steps ran side by side, and a failed step did not stop the others.
+`make release` ran every step below on commit de27204 from a clean checkout with an empty build folder, in 65 minutes. The device, netlist and check steps ran side by side, and a failed step did not stop the others.
 
 | step | result | minutes | closing line |
 |---|---|---|---|
-| synth | pass | 4.9 |  |
-| pnr-seeds | pass | 34.8 |  |
-| placement | pass | 0.1 |  |
+| synth | pass | 4.3 |  |
+| pnr-seeds | pass | 33.0 |  |
+| placement | pass | 0.2 |  |
 | bit | pass | 0.2 |  |
-| netlist-smoke | pass | 18.1 | 1 passed, 0 failed |
-| icarus-4state | pass | 47.1 |  |
+| netlist-smoke | pass | 16.2 | 1 passed, 0 failed |
+| icarus-4state | pass | 44.3 |  |
 | lint | pass | 0.2 |  |
 | check-pins | pass | 0.0 | 22 passed, 0 failed |
 | flow-check | pass | 0.0 |  |
-| flow-selftest | pass | 0.4 | 56 passed, 0 failed |
+| flow-selftest | pass | 0.4 | 58 passed, 0 failed |
 | fourstate-selftest | pass | 0.0 |  |
 | model | pass | 1.1 |  |
-| unit | pass | 1.9 | unit: 6 passed, 0 failed |
-| sim-full | pass | 3.2 | 69 passed, 0 failed |
-| coverage | pass | 5.5 | 69 passed, 0 failed |
-| mutation-check | pass | 9.4 | 15 passed, 0 failed |
-| ooc | pass | 1.2 |  |
+| unit | pass | 2.0 | unit: 6 passed, 0 failed |
+| sim-full | pass | 3.0 | 69 passed, 0 failed |
+| coverage | pass | 4.7 | 69 passed, 0 failed |
+| mutation-check | pass | 8.7 | 15 passed, 0 failed |
+| ooc | pass | 1.0 |  |
 
 ## Synthesis
 
@@ -357,25 +357,25 @@ build/ooc/mdf_rx_mac
 
 ```
 PASS a_length_flip                435 us,   480 sent,   1746 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS apply_destination            538 us,   960 sent,   7680 delivered,     0 dropped, worst latency 415 ns (8 frames)  [4 s]
+PASS apply_destination            538 us,   960 sent,   7680 delivered,     0 dropped, worst latency 415 ns (8 frames)  [3 s]
 PASS apply_queue_full             890 us,   480 sent,   3652 delivered,   188 dropped, worst latency 431 ns (8 frames)  [7 s]
-PASS apply_restart                530 us,   398 sent,   3184 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS apply_restart_global         638 us,   464 sent,   3712 delivered,     0 dropped, worst latency 407 ns (8 frames)  [5 s]
+PASS apply_restart                530 us,   398 sent,   3184 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS apply_restart_global         638 us,   464 sent,   3712 delivered,     0 dropped, worst latency 407 ns (8 frames)  [4 s]
 PASS apply_slots_every_port       446 us,   480 sent,   1168 delivered,  2672 dropped, worst latency 431 ns (8 frames)  [3 s]
 PASS apply_two_ports              631 us,   464 sent,   3712 delivered,     0 dropped, worst latency 407 ns (8 frames)  [5 s]
-PASS b_clock_fail_rejoin          706 us,  1800 sent,   6182 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS c_pending_host_reset         784 us,   480 sent,   1052 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS c_pending_read_pll           684 us,   480 sent,   1329 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS c_pending_write_pll          684 us,   480 sent,   1329 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS crc_fcs                      449 us,   540 sent,   2260 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
+PASS b_clock_fail_rejoin          706 us,  1800 sent,   6182 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS c_pending_host_reset         784 us,   480 sent,   1052 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS c_pending_read_pll           684 us,   480 sent,   1329 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS c_pending_write_pll          684 us,   480 sent,   1329 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS crc_fcs                      449 us,   540 sent,   2260 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
 PASS duplicates                   475 us,   195 sent,    825 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS feed_link_down               629 us,   794 sent,   3039 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS feed_link_down               629 us,   794 sent,   3039 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
 PASS feed_rx_delay                629 us,   794 sent,   3039 delivered,     0 dropped, worst latency 439 ns (56 frames)  [4 s]
-PASS feed_rx_delay_outside        535 us,   529 sent,   2150 delivered,     0 dropped, worst latency 439 ns (2 frames)  [4 s]
+PASS feed_rx_delay_outside        535 us,   529 sent,   2150 delivered,     0 dropped, worst latency 439 ns (2 frames)  [5 s]
 PASS feed_rx_delay_reset          809 us,   389 sent,    732 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS flush                       1844 us,    90 sent,    308 delivered,     0 dropped, worst latency 439 ns (11 frames)  [10 s]
+PASS flush                       1844 us,    90 sent,    308 delivered,     0 dropped, worst latency 439 ns (11 frames)  [9 s]
 PASS frame_errors                 447 us,   406 sent,   1824 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS full_24_every_port         10508 us, 33600 sent, 268800 delivered,     0 dropped, worst latency 410 ns (8 frames)  [87 s]
+PASS full_24_every_port         10508 us, 33600 sent, 268800 delivered,     0 dropped, worst latency 410 ns (8 frames)  [82 s]
 RATE full_24_every_port       million messages per second, lines 4.928 4.928, ports 4.928 4.928 4.928 4.928 4.928 4.928 4.928 4.928, worst latency 410 ns
 RING full_24_every_port port 0: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
 RING full_24_every_port port 1: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
@@ -385,7 +385,7 @@ RING full_24_every_port port 4: behind by 0.0000 %, delay 12.49 to 12.50 us, no 
 RING full_24_every_port port 5: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
 RING full_24_every_port port 6: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
 RING full_24_every_port port 7: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-PASS full_apply_session_restart    3447 us,  2400 sent,  19200 delivered,     0 dropped, worst latency 415 ns (8 frames)  [28 s]
+PASS full_apply_session_restart    3447 us,  2400 sent,  19200 delivered,     0 dropped, worst latency 415 ns (8 frames)  [22 s]
 RATE full_apply_session_restart million messages per second, lines 4.934 4.934, ports 4.902 4.902 4.902 4.902 4.902 4.902 4.902 4.902, worst latency 415 ns
 RING full_apply_session_restart port 0: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart port 1: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
@@ -395,7 +395,7 @@ RING full_apply_session_restart port 4: behind by 0.0797 %, delay 12.49 to 15.18
 RING full_apply_session_restart port 5: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart port 6: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart port 7: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
-PASS full_mask_every_port        7730 us,  4728 sent,  19105 delivered,     0 dropped, worst latency 502 ns (92 frames)  [61 s]
+PASS full_mask_every_port        7730 us,  4728 sent,  19105 delivered,     0 dropped, worst latency 502 ns (92 frames)  [58 s]
 RATE full_mask_every_port     million messages per second, lines 1.582 1.582, ports 0.848 0.888 0.718 0.796 0.808 0.823 0.764 0.756, worst latency 502 ns
 RING full_mask_every_port port 0: behind by -0.0007 %, delay 11.29 to 10.04 us, no drops
 RING full_mask_every_port port 1: behind by 0.0032 %, delay 11.67 to 19.74 us, no drops
@@ -405,7 +405,7 @@ RING full_mask_every_port port 4: behind by 0.0300 %, delay 11.51 to 20.88 us, n
 RING full_mask_every_port port 5: behind by 0.0242 %, delay 12.38 to 20.68 us, no drops
 RING full_mask_every_port port 6: behind by 0.0049 %, delay 8.40 to 13.04 us, no drops
 RING full_mask_every_port port 7: behind by 0.0175 %, delay 11.03 to 21.30 us, no drops
-PASS full_mixed_every_port       7567 us,  4728 sent,  37824 delivered,     0 dropped, worst latency 410 ns (8 frames)  [56 s]
+PASS full_mixed_every_port       7567 us,  4728 sent,  37824 delivered,     0 dropped, worst latency 410 ns (8 frames)  [65 s]
 RATE full_mixed_every_port    million messages per second, lines 1.582 1.582, ports 1.577 1.577 1.577 1.577 1.577 1.577 1.577 1.577, worst latency 410 ns
 RING full_mixed_every_port port 0: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
 RING full_mixed_every_port port 1: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
@@ -415,7 +415,7 @@ RING full_mixed_every_port port 4: behind by -0.0059 %, delay 12.54 to 21.90 us,
 RING full_mixed_every_port port 5: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
 RING full_mixed_every_port port 6: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
 RING full_mixed_every_port port 7: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-PASS full_table_line_rate       20815 us,  5657 sent,  22631 delivered,     0 dropped, worst latency 558 ns (464 frames)  [162 s]
+PASS full_table_line_rate       20815 us,  5657 sent,  22631 delivered,     0 dropped, worst latency 558 ns (464 frames)  [152 s]
 RATE full_table_line_rate     million messages per second, lines 1.577 1.577, ports 0.809 0.781 0.807 0.789 0.801 0.772 0.802 0.756, worst latency 558 ns
 RING full_table_line_rate port 0: behind by 0.0013 %, delay 6.56 to 14.16 us, no drops
 RING full_table_line_rate port 1: behind by 0.0013 %, delay 4.95 to 12.09 us, no drops
@@ -425,7 +425,7 @@ RING full_table_line_rate port 4: behind by -0.0001 %, delay 10.36 to 10.40 us, 
 RING full_table_line_rate port 5: behind by 0.0274 %, delay 10.10 to 13.85 us, no drops
 RING full_table_line_rate port 6: behind by 0.0158 %, delay 8.66 to 11.00 us, no drops
 RING full_table_line_rate port 7: behind by 0.0189 %, delay 11.47 to 15.84 us, no drops
-PASS full_worst_mix_past_margin   15865 us, 11000 sent,  88000 delivered,     0 dropped, worst latency 0 ns (0 frames)  [140 s]
+PASS full_worst_mix_past_margin   15865 us, 11000 sent,  88000 delivered,     0 dropped, worst latency 0 ns (0 frames)  [139 s]
 RATE full_worst_mix_past_margin million messages per second, lines 0.975 0.975, ports 0.974 0.974 0.974 0.974 0.974 0.974 0.974 0.974, worst latency 0 ns
 RING full_worst_mix_past_margin port 0: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin port 1: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
@@ -435,47 +435,47 @@ RING full_worst_mix_past_margin port 4: behind by 0.0104 %, delay 13.29 to 22.00
 RING full_worst_mix_past_margin port 5: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin port 6: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin port 7: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
-PASS gaps                         464 us,   398 sent,   1270 delivered,     0 dropped, worst latency 423 ns (1 frames)  [4 s]
-PASS m1_rejoining_fill            597 us,    26 sent,     98 delivered,     0 dropped, worst latency 575 ns (1 frames)  [5 s]
-PASS m2_line_lost_queued          352 us,    24 sent,    110 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS m3_rollover_tail_lost        346 us,    24 sent,    110 delivered,     0 dropped, worst latency 431 ns (1 frames)  [3 s]
+PASS gaps                         464 us,   398 sent,   1270 delivered,     0 dropped, worst latency 423 ns (1 frames)  [3 s]
+PASS m1_rejoining_fill            597 us,    26 sent,     98 delivered,     0 dropped, worst latency 575 ns (1 frames)  [6 s]
+PASS m2_line_lost_queued          352 us,    24 sent,    110 delivered,     0 dropped, worst latency 0 ns (0 frames)  [2 s]
+PASS m3_rollover_tail_lost        346 us,    24 sent,    110 delivered,     0 dropped, worst latency 431 ns (1 frames)  [4 s]
 PASS m4_session_jump_resync       358 us,    40 sent,     87 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS m5_same_cycle_copies         594 us,  1200 sent,   4439 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS m6_alternating_lines         406 us,    80 sent,    282 delivered,     0 dropped, worst latency 494 ns (21 frames)  [3 s]
-PASS m7_lower_head                346 us,     8 sent,     28 delivered,     0 dropped, worst latency 431 ns (2 frames)  [3 s]
-PASS m8_fill_at_expiry            698 us,   480 sent,   1797 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
+PASS m5_same_cycle_copies         594 us,  1200 sent,   4439 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS m6_alternating_lines         406 us,    80 sent,    282 delivered,     0 dropped, worst latency 494 ns (21 frames)  [4 s]
+PASS m7_lower_head                346 us,     8 sent,     28 delivered,     0 dropped, worst latency 431 ns (2 frames)  [2 s]
+PASS m8_fill_at_expiry            698 us,   480 sent,   1797 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
 PASS m9_jump_saturated            360 us,    40 sent,     87 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS mask_burst_after_reset_0    1568 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [14 s]
-PASS mask_burst_after_reset_110    1568 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [15 s]
-PASS mask_burst_after_reset_220    1568 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [14 s]
+PASS mask_burst_after_reset_0    1568 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [13 s]
+PASS mask_burst_after_reset_110    1568 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [14 s]
+PASS mask_burst_after_reset_220    1568 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [13 s]
 PASS mask_copies_readback         631 us,   479 sent,   3726 delivered,     0 dropped, worst latency 415 ns (55 frames)  [6 s]
-PASS mask_cut_lock_loss          2558 us,   100 sent,    560 delivered,     0 dropped, worst latency 0 ns (0 frames)  [17 s]
+PASS mask_cut_lock_loss          2558 us,   100 sent,    560 delivered,     0 dropped, worst latency 0 ns (0 frames)  [20 s]
 PASS mask_flip_restart            963 us,  2400 sent,   9981 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
 PASS mask_only_port_filters       702 us,   265 sent,    128 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS mask_pass_none               507 us,   115 sent,    805 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS mask_refused_after_reset     899 us,    60 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
-PASS mask_write_race              715 us,  1440 sent,   8644 delivered,     0 dropped, worst latency 415 ns (4 frames)  [5 s]
-PASS mask_write_then_apply       1541 us,   480 sent,   3589 delivered,     0 dropped, worst latency 0 ns (0 frames)  [11 s]
-PASS mdio_irq                     540 us,   240 sent,    812 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
+PASS mask_pass_none               507 us,   115 sent,    805 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
+PASS mask_refused_after_reset     899 us,    60 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS mask_write_race              715 us,  1440 sent,   8644 delivered,     0 dropped, worst latency 415 ns (4 frames)  [7 s]
+PASS mask_write_then_apply       1541 us,   480 sent,   3589 delivered,     0 dropped, worst latency 0 ns (0 frames)  [15 s]
+PASS mdio_irq                     540 us,   240 sent,    812 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
 PASS phy_reset_groups             784 us,   480 sent,   1052 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS phy_reset_lock_loss          715 us,   720 sent,    839 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
+PASS phy_reset_lock_loss          715 us,   720 sent,    839 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
 PASS r1_qspi_writes               479 us,   115 sent,    429 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS r2_first_access              682 us,   720 sent,    421 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS r2_reset_boundary           1134 us,    60 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
-PASS r3_link_flap                 573 us,   229 sent,   1793 delivered,    39 dropped, worst latency 415 ns (16 frames)  [3 s]
+PASS r2_first_access              682 us,   720 sent,    421 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS r2_reset_boundary           1134 us,    60 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [11 s]
+PASS r3_link_flap                 573 us,   229 sent,   1793 delivered,    39 dropped, worst latency 415 ns (16 frames)  [5 s]
 PASS r3_ring_full                 895 us,  2400 sent,  19062 delivered,   138 dropped, worst latency 431 ns (8 frames)  [7 s]
-PASS r4_leading_errors            435 us,   365 sent,   1402 delivered,     0 dropped, worst latency 439 ns (24 frames)  [3 s]
-PASS r5_header_seq                522 us,   720 sent,   2941 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS r5_jump_line_b_down          532 us,   720 sent,   2947 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS r6_rollover_latency          462 us,   402 sent,    312 delivered,     0 dropped, worst latency 439 ns (27 frames)  [3 s]
-PASS r6_rollover_skew             462 us,   398 sent,   1590 delivered,     0 dropped, worst latency 423 ns (1 frames)  [3 s]
-PASS r7_gap_lag_above             438 us,   480 sent,   1738 delivered,     0 dropped, worst latency 431 ns (34 frames)  [3 s]
-PASS r7_gap_lag_below             436 us,   480 sent,   1746 delivered,     0 dropped, worst latency 431 ns (34 frames)  [3 s]
-PASS r8_rxc_stop                  877 us,   330 sent,   2640 delivered,     0 dropped, worst latency 431 ns (31 frames)  [8 s]
-PASS r9_max_messages_1            421 us,   360 sent,    936 delivered,  1944 dropped, worst latency 431 ns (8 frames)  [3 s]
-PASS rollover                     435 us,   265 sent,   1185 delivered,     0 dropped, worst latency 439 ns (1 frames)  [4 s]
-PASS s1_filler_copy              2596 us,   900 sent,   6248 delivered,     0 dropped, worst latency 968 ns (2400 frames)  [23 s]
-PASS smoke                        435 us,   480 sent,   1746 delivered,     0 dropped, worst latency 433 ns (29 frames)  [3 s]
+PASS r4_leading_errors            435 us,   365 sent,   1402 delivered,     0 dropped, worst latency 439 ns (24 frames)  [4 s]
+PASS r5_header_seq                522 us,   720 sent,   2941 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
+PASS r5_jump_line_b_down          532 us,   720 sent,   2947 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS r6_rollover_latency          462 us,   402 sent,    312 delivered,     0 dropped, worst latency 439 ns (27 frames)  [4 s]
+PASS r6_rollover_skew             462 us,   398 sent,   1590 delivered,     0 dropped, worst latency 423 ns (1 frames)  [4 s]
+PASS r7_gap_lag_above             438 us,   480 sent,   1738 delivered,     0 dropped, worst latency 431 ns (34 frames)  [4 s]
+PASS r7_gap_lag_below             436 us,   480 sent,   1746 delivered,     0 dropped, worst latency 431 ns (34 frames)  [4 s]
+PASS r8_rxc_stop                  877 us,   330 sent,   2640 delivered,     0 dropped, worst latency 431 ns (31 frames)  [9 s]
+PASS r9_max_messages_1            421 us,   360 sent,    936 delivered,  1944 dropped, worst latency 431 ns (8 frames)  [4 s]
+PASS rollover                     435 us,   265 sent,   1185 delivered,     0 dropped, worst latency 439 ns (1 frames)  [5 s]
+PASS s1_filler_copy              2596 us,   900 sent,   6248 delivered,     0 dropped, worst latency 968 ns (2400 frames)  [21 s]
+PASS smoke                        435 us,   480 sent,   1746 delivered,     0 dropped, worst latency 433 ns (29 frames)  [4 s]
 PASS stats_back_to_back           401 us,    80 sent,    640 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
 PASS table_edits                  600 us,   533 sent,   2113 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
 PASS truncated_frame              435 us,   480 sent,   1746 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
@@ -518,7 +518,7 @@ rtl/ total                                 2449   2379   97.1
 ## Netlist smoke case
 
 ```
-PASS smoke                        465 us,   480 sent,   1746 delivered,     0 dropped, worst latency 436 ns (29 frames)  [43 s]
+PASS smoke                        465 us,   480 sent,   1746 delivered,     0 dropped, worst latency 436 ns (29 frames)  [35 s]
 1 passed, 0 failed
 ```
 
