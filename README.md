@@ -39,7 +39,7 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Release 1.1 is commit de27204. It adds a per-port message-type mask (specification, Message-type mask, and interface, TYPE_PORTS) to release 1.0 on the same pins, banks, I/O types and clocks, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 65 minutes), unless another run is named, and every one of its 17 steps passed. The commits after it change run records and documents only. Its RTL, constraints and flow settings are those of 4447a4f, whose release run passed all 17 steps with the same figures (runs/release.md at commit a561202), as did a second run of a561202 on a new machine. The commits from 4447a4f to de27204 add checks of the mask to the unit benches and the top-level testbench, make the planted-bug check run the unchanged tree first, and correct two figures of the specification that those checks found the RTL did not have (runs/type_mask.md, Checks added after the release of 4447a4f). An earlier release 1.1 commit, a73a14b, also passed all 17 steps (its record is runs/release.md at commit 0d86928), but a review of the mask as built then found one serious fault and three minor ones, which 4447a4f fixes (doc/design_review.rst, rows N1 to N4). The closure and growth runs that led to the release are in runs/type_mask.md.
+Release 1.1 is commit de27204. It adds a per-port message-type mask (specification, Message-type mask, and interface, TYPE_PORTS) to release 1.0 on the same pins, banks, I/O types and clocks, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 65 minutes), unless another run is named, and every one of its 17 steps passed. The commits after it change run records and documents only. Its RTL, constraints and synthesis and place-and-route settings are those of 4447a4f, whose release run passed all 17 steps with the same figures (runs/release.md at commit a561202), as did a run of a561202 on a new machine of the same kind (its record differed from that of 4447a4f in run times alone and was not kept). The commits from 4447a4f to de27204 add checks of the mask to the unit benches and the top-level testbench, make the planted-bug check run the unchanged tree first, and correct two figures of the specification that those checks found the RTL did not have (runs/type_mask.md, Checks added after the release of 4447a4f). An earlier release 1.1 commit, a73a14b, also passed all 17 steps (its record is runs/release.md at commit 0d86928), but a review of the mask as built then found one serious fault and three minor ones, which 4447a4f fixes (doc/design_review.rst, rows N1 to N4). The closure and growth runs that led to the release are in runs/type_mask.md.
 
 Release 1.0 was commit 5ae60a8, whose release run passed all 17 steps (runs/release_1_0.md).
 
