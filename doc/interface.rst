@@ -120,7 +120,7 @@ Global registers
 address  name              access  reset       fields
 =======  ================  ======  ==========  ======================================================
 0x0000   ID                RO      0x4D444631  "MDF1"
-0x0004   VERSION           RO      0x00010001  [31:16] major 1, [15:0] minor 1 (release 1.0 reads 0x00010000)
+0x0004   VERSION           RO      0x00010002  [31:16] major 1, [15:0] minor 2 (release 1.1 reads 0x00010001, release 1.0 0x00010000)
 0x0008   STATUS            RO                  [1:0] line up (A, B), [15:8] subscriber link up, [16] HOST_ERROR not zero
 0x000C   HOST_ERROR        RW1C    0           [0] read not ready, [1] access lost to a core reset, [2] bad slot index, [3] TYPE_PORTS bits refused for a port whose APPLY had not reached its boundary
 0x0010   IRQ_STATUS        RW1C    0           [0] gap, [1] line down, [2] line up, [3] resynchronization, [4] session change, [5] subscriber link change
@@ -148,7 +148,7 @@ A write takes effect at once, without APPLY. Each line's taps then move one at a
 
 Traffic on the line goes on while its taps move, but each step shifts the point at which RXD and RX_CTL are sampled, and a frame that meets a step or a count outside the working window can arrive corrupted. Such a frame is counted in RX_FCS_ERRORS, or in RX_ERRORS when RX_ER or the frame length is affected. A damaged packet header or message fails its CRC and is counted in PKT_CRC_ERRORS or MSG_CRC_ERRORS, with DISCARDED for the rest of its packet, and the arbiter takes those messages from the other line, so the output sees no gap while the other line is live. A write to one line does not affect the other line's taps or traffic.
 
-The register keeps its value through a core reset, but the core reset reloads both lines' taps to 45 while it lasts. When it ends the taps move back to the register value as after a write, with the moving bit set meanwhile. Both lines then move at once, up to 8 x 82 + 6 = 662 core cycles for a count of 127, while both lines come up about 20 cycles after the reset, so a message hit by a step on both lines is lost and counted as a gap. A board that keeps counts far from 45 should expect this after each core reset. A system reset returns the register and the taps to 45.
+The register and both lines' taps keep their values through a core reset, and the delay control that moves the taps is reset by sys_rst alone, so a core reset moves no tap and a board whose counts are far from 45 loses nothing to it. A system reset returns the register and the taps to 45, and the taps then move as after a write.
 
 A board is centred from the BMC one line at a time, with the other line live. For each count the BMC writes the count, waits until the moving bit reads 0, reads RX_FRAMES, RX_FCS_ERRORS and RX_ERRORS, lets traffic run for a fixed time and reads all three again. The line is then set to the middle of the range of counts that showed neither FCS errors nor RX errors. A count far outside the window shifts the sampled nibbles so that no SFD is found, and the MAC then counts the frame in RX_ERRORS with a status word of its own, unless its FIFO is nearly full.
 
@@ -266,6 +266,7 @@ offset  name            access  reset  fields
 0x18    MAX_PAYLOAD     shadow  1456   [10:0] message bytes per frame, 24 to 1456, clamped
 0x1C    MAX_MESSAGES    shadow  0      [7:0] messages per frame, 0 for no limit
 0x20    FLUSH_TIMEOUT   shadow  1400   [23:0] core cycles from the frame's first message, 0 for none
+0x24    HEARTBEAT       shadow  0      [23:0] heartbeat interval in microseconds, 0 for none
 0x40    FRAMES          RO             frames sent
 0x44    MESSAGES        RO             messages sent
 0x48    DROPS           RO             messages dropped
@@ -276,9 +277,32 @@ offset  name            access  reset  fields
 0x5C    NEXT_SEQ_LO     RO             next sequence [31:0] as latched
 0x60    PORT_STATUS     RO             [0] link up, [2:1] speed, [3] full duplex, [4] TX in reset
 0x64    TYPE_FILTERED   RO             messages whose bitmap selects the port and whose type its mask removes
+0x68    HEARTBEATS      RO             heartbeats sent
 ======  ==============  ======  =====  ======================================================
 
 The settings of one APPLY take effect on a port together, at one message boundary of that port. They are the port's shadow registers when bit n is set, the global shadows when bit 16 is set, and the sequence restart when bit 8 + n is set. The boundary comes at most 200 core cycles after the core cycle in which the APPLY register is written, whatever the port's queue holds. At the boundary the port closes its open frame as its flush timeout would. Every frame opened before the boundary carries the old header settings, limits and numbering, and every frame opened after it carries the new ones. After a restart the first message for the port after the boundary is number 1, and a message for the port that arrives before the boundary takes its number in the old count, whether the port sends it or drops it. An APPLY that reaches a port while an earlier one still waits for its boundary may share that boundary or take the next one, within the same 200 cycles. After a restart NEXT_SEQ keeps the old count until the first message for the port after the boundary, and reads 2 or more from then on.
+
+Heartbeat
+~~~~~~~~~
+
+A port with a HEARTBEAT interval H other than 0 sends a heartbeat when it has had no open frame, closed no frame and sent no heartbeat for 100 x H core cycles, with the conditions and timing given in the specification (Heartbeat). A heartbeat is a 64-byte frame: the header of the port's current template with IPv4 total length 44 and UDP length 24, the packet header with the port's SESSION, message count 0 and as sequence number the number that the port's next message will take (1 while a restart is pending), two zero pad bytes and the FCS. It is counted in HEARTBEATS and in no other port counter, and it takes no sequence number.
+
+=======================================  ===========================================================================
+event                                    effect on the heartbeat
+=======================================  ===========================================================================
+frame close of any cause                 the interval starts again
+APPLY boundary of the port               the interval starts again, with the new HEARTBEAT. A heartbeat started in
+                                         the switch cycle uses the old settings and numbering
+sequence restart at the boundary         heartbeats carry number 1 until the first message for the port
+message dropped with no open frame       no effect, so the next heartbeat carries the number after the drop
+link down, port disabled, TX in reset    no heartbeat is sent, the interval is held at 0 and starts when the
+                                         condition ends. Queued heartbeats are lost with the frames in a TX reset
+core reset                               the interval and HEARTBEATS are cleared and queued heartbeats are lost.
+                                         The interval starts at the boundary of the first template
+message on its way to the port           no heartbeat starts while a message is undecided or held in the arbiter,
+                                         or one for the port is between the lookup and the port's input register
+no header slot or descriptor entry free  the heartbeat waits for one
+=======================================  ===========================================================================
 
 Message-type mask
 ~~~~~~~~~~~~~~~~~
@@ -357,8 +381,13 @@ two host words in flight                        Never at SCLK up to 25 MHz, beca
                                                 8, for a TYPE_PORTS write) before the next one completes (6 SCLK periods). A
                                                 write word that completes while the previous one is outstanding is dropped
                                                 and sets HOST_ERROR bit 1.
-read burst and a latched register               A read burst prefetches the word after the last one read. A burst that ends
-                                                just before EXPECTED_SEQ_HI or a NEXT_SEQ_HI latches its _LO half again.
+read burst and a latched register               A read burst fetches the word after the last one read before the BMC
+                                                ends it. A _HI register (EXPECTED_SEQ_HI, NEXT_SEQ_HI) latches its _LO
+                                                half only when the _HI word is sent to the BMC, so a burst that ends just
+                                                before a _HI register leaves its _LO latch as it was, and a _HI and _LO
+                                                pair read in one burst or in two transfers comes from one instant.
+APPLY and a heartbeat on a port                 The heartbeat uses either every old or every new setting of the port, as a
+                                                frame opened in the same cycle would.
 ==============================================  ==============================================================================
 
 A host access meets a reset of each domain as follows.

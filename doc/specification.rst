@@ -76,6 +76,8 @@ messages                  copied unchanged, CRC included
 
 The header is 58 bytes, and the frame is at most 1,518 bytes with its FCS, so a frame carries at most 1,456 bytes of messages.
 
+A frame with message count 0 and an empty payload is a heartbeat (see Heartbeat). Its IPv4 total length is 44 and its UDP length 24, and two zero bytes pad it to the 60-byte Ethernet minimum, so it is 64 bytes with the FCS, which covers the pad. The UDP and IPv4 checksums cover the 24-byte datagram and not the pad. The rule of the feed format that a payload with room for under 24 bytes is malformed does not apply to a subscriber frame with count 0.
+
 Every port keeps its own 64-bit sequence number, which starts at 1 after a core reset or a restart from the host. Every message whose bitmap selects the port and whose type the port's mask passes takes the next number, whether the port sends it or drops it. A message that the mask removes takes no number (see Message-type mask).
 
 Symbol table
@@ -193,6 +195,35 @@ The bound of 200 core cycles in the interface comes from the steps below, counte
 
 The worst case is 3 + 79 + 78 + 2 = 162 cycles, or 159 when the build starts in the cycle the APPLY reaches the port. The repack bench pairs every APPLY with the first build that starts after it and measured 66 cycles at worst over 164 APPLYs, 9 of which arrived while a build ran. The top-level cases measured 21 cycles with an idle write port and 25 with every port closing a frame every 20 cycles.
 
+Heartbeat
+~~~~~~~~~
+
+A port that takes a quiet instrument can go minutes without a frame, and its subscriber cannot tell a quiet port from a dead unit or link, nor see a drop until the next message arrives. Each port therefore sends a heartbeat when it has been silent for its HEARTBEAT interval. HEARTBEAT is a shadow setting in microseconds, from 1 to 16,777,215, taken by APPLY at the port's boundary with its other settings. 0 turns the heartbeat off, and it resets to 0, so a unit whose BMC never writes it behaves as release 1.1.
+
+Each port counts core cycles from its last reference event, which is any of these:
+
+- a frame close, whatever its cause (the frame is full, the next message does not fit, the flush timeout, a drop, an APPLY boundary);
+- the start of a heartbeat;
+- the port's APPLY boundary, including the switch to the first template after a core reset;
+- the cycle in which the port stops being blocked.
+
+A port is blocked while its link is down, it is disabled (PORT_CONTROL bit 0 as applied) or its TX is in reset, the conditions in which it drops messages and counts them in DROPS_DOWN. The count is held at 0 while the port is blocked or has an open frame. With an applied HEARTBEAT of H, the port starts a heartbeat in the first cycle in which the count has reached 100 x H core cycles and all of the following hold:
+
+- the port has no open frame and is not blocked;
+- a header slot and a descriptor entry are free;
+- the path is clear, meaning that no message handed to the arbiter is undecided or held (in either parser's descriptor queue, the arbiter's input stage and heads, its decision or the lookup), and no message whose bitmap selects the port is in the copy engine's queue, being copied, in the broadcast slices or in the port's landing and input registers.
+
+The count restarts at the start. A heartbeat is a frame close with no message. It goes through the close pipeline, takes a header slot and descriptor entry by the same allocation, and is queued behind the frames closed before it. It marks the port's current template as used, so that template's area is kept until the heartbeat's header has been read by the transmit side. It takes no ring space, no sequence number and no message, and it is counted in HEARTBEATS, not in FRAMES or MESSAGES. Its fields are those of a frame that opened in the cycle of its start:
+
+- Ethernet, IPv4 and UDP headers from the port's current template, with IPv4 total length 44, UDP length 24, and both checksums computed for them;
+- the packet header with the template's SESSION, as sequence number the number that the port's next message will take, message count 0, and the CRC-16 of bytes 0 to 13.
+
+While a sequence restart is pending (from the boundary until the first message for the port), the number is 1. After drops the number is past the dropped ones, so the subscriber sees the gap at once. A heartbeat started in the switch cycle of an APPLY still uses the old template, HEARTBEAT and numbering, as a frame opened in that cycle does.
+
+The transmit side sends a heartbeat as preamble, the 58 header bytes, two zero bytes and the FCS, and frees no ring space. From its start to its first preamble byte a heartbeat takes the same path and time as a frame from its close. On a transmitter that is idle at the start, consecutive heartbeats of a port therefore leave the pins 100 x H core cycles apart, and a heartbeat leaves 100 x H core cycles after the first byte of a frame that did not wait for the transmitter, each within 16 ns (two tx_clk periods for the crossing of the descriptor into tx_clk). A start deferred by the conditions above is later by the time they took to hold. The interval is as accurate as the 25 MHz reference.
+
+A core reset clears the counts and HEARTBEATS and loses queued heartbeats with the frames, and a TX reset loses them too, leaving them counted. A heartbeat can delay a frame completed by a message on the same port, and the limit that this keeps is derived under Latency.
+
 Rates
 -----
 
@@ -243,6 +274,8 @@ Messages queued behind a released hold do not exceed the limit. The copy runs at
 The copy of the filler is why messages are limited to 128 bytes. Every 4 bytes of the longest message add 10 ns to the worst case.
 
 The testbench measures these figures at the pins. Case s1_filler_copy sweeps the filler's arrival across the hold. It measured 1,045 ns with a cap of 30 cycles, which is why the cap is 20, and 968 ns with the cap of 20 and the landing register in each port (commit 8658174, 960 ns at commit e1149e0 without the register). The release 1.0 run (commit 5ae60a8) and the release 1.1 runs (commits a73a14b, 4447a4f and de27204) measured 968 ns again, so neither the APPLY boundary, the reset changes nor the message-type mask moved a cycle on the message path. The 418 ns of the table hold for a bus that is idle when the message's first beat is due. A 24-byte message whose decision comes just after a 128-byte copy has started waits for up to 320 - 192 = 128 ns of that copy, and its frame starts up to 546 ns after its last byte. Without a hold the worst figure measured in the full-length runs is 558 ns (full_table_line_rate, in the release 1.0 and 1.1 runs, runs/release_1_0.md and runs/release.md, and in the earlier candidate's). That is the 546 ns above, up to 8 ns for the next tx_clk edge, and 4 ns that this arithmetic does not account for.
+
+A heartbeat can take the port just before a message that completes a frame reaches it. The path-clear condition (Heartbeat) means that such a message was handed to the arbiter after the heartbeat started, which is at most 134 ns after its last byte reached the pins (the first three lines of the table). The heartbeat leaves the pins 126 ns after its start, as a frame does after its close, and holds the port for 84 byte times (672 ns) of preamble, frame and interframe gap, so the frame starts within 134 + 126 + 672 + 8 = 940 ns, the last 8 ns for the next tx_clk edge. A held message cannot meet a heartbeat this way, because no heartbeat starts while a message is held.
 
 Buffers
 -------

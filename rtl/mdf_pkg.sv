@@ -106,6 +106,7 @@ package mdf_pkg;
     logic [10:0] max_payload;             // 24 to 1456 bytes of messages
     logic [7:0]  max_messages;            // 0 means no count limit
     logic [23:0] flush_timeout;           // core cycles from the frame's first message, 0 means off
+    logic [23:0] heartbeat;               // microseconds of silence before a heartbeat, 0 means off
   } port_cfg_t;
 
   typedef struct packed {

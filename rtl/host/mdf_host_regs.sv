@@ -86,7 +86,7 @@ module mdf_host_regs
   // reset values in field order of the package types
   localparam global_cfg_t GLOBAL_RESET = {48'h0, 32'h0, 16'h0, 8'd64, 32'h0, 32'h0, 16'h0, 16'h0};
   localparam port_cfg_t   PORT_RESET   = {1'b0, 1'b0, 48'h0, 32'h0, 16'h0, 32'h0, 11'(MAX_PAYLOAD), 8'h0,
-                                          24'd1400};
+                                          24'd1400, 24'd0};
   localparam arb_cfg_t    ARB_RESET    = {16'(GAP_TIMEOUT_CAP), 24'd100000};
 
   // ACCESS STATE
