@@ -9,8 +9,8 @@ FeedDriver::FeedDriver(int line, double ppm) : line_(line), period_(8000.0 / (1.
 }
 
 uint64_t FeedDriver::next() const {
-  if (!running_) return restart_;
-  return uint64_t(std::llround(edge_));
+  uint64_t data = running_ ? uint64_t(std::llround(edge_)) : restart_;
+  return clock_edges_.empty() ? data : std::min(data, clock_edges_.front().first);
 }
 
 void FeedDriver::stop(uint64_t now, uint64_t restart) {
@@ -22,6 +22,7 @@ void FeedDriver::stop(uint64_t now, uint64_t restart) {
   }
   running_ = false;
   restart_ = restart;
+  clock_edges_.clear();
   rxc = 0;
   ctl = 0;
   dv_ = false;
@@ -29,6 +30,13 @@ void FeedDriver::stop(uint64_t now, uint64_t restart) {
 }
 
 void FeedDriver::fire(uint64_t now) {
+  // delayed clock edges
+  while (!clock_edges_.empty() && clock_edges_.front().first <= now) {
+    rxc = clock_edges_.front().second;
+    clock_edges_.pop_front();
+  }
+  if (running_ && now < uint64_t(std::llround(edge_))) return;
+
   if (!running_) {
     if (now < restart_) return;
     running_ = true;
@@ -77,7 +85,8 @@ void FeedDriver::fire(uint64_t now) {
       break;
     }
     case 1:
-      rxc = 1;
+      if (clock_delay) clock_edges_.push_back({now + clock_delay, 1});
+      else rxc = 1;
       if (current_ >= 0 && index_ == 0) frames[current_].start = now;
       break;
     case 2:
@@ -85,7 +94,8 @@ void FeedDriver::fire(uint64_t now) {
       ctl = dv_ != er_;
       break;
     case 3:
-      rxc = 0;
+      if (clock_delay) clock_edges_.push_back({now + clock_delay, 0});
+      else rxc = 0;
       if (current_ >= 0) {
         WireFrame& frame = frames[current_];
         if (++index_ == frame.wire.size()) {

@@ -36,6 +36,7 @@ class FeedDriver {
   std::vector<WireFrame> frames;
   uint64_t base = NEVER;                  // traffic start, ps
   bool link = true;
+  uint64_t clock_delay = 0;               // ps, RXC behind its place between the data changes
   void stop(uint64_t now, uint64_t restart);
 
   // pins
@@ -54,6 +55,7 @@ class FeedDriver {
   unsigned idle_bytes_ = 12;
   uint8_t byte_ = 0;
   bool dv_ = false, er_ = false;
+  std::deque<std::pair<uint64_t, uint8_t>> clock_edges_;  // delayed RXC edges, time and level
 };
 
 // Subscriber PHY receive sides: a shared 125 MHz RXC and per-port in-band status.

@@ -147,6 +147,10 @@ std::string parse_scenario(const std::string& path, Scenario& s) {
       s.lag_us[line_of(w[1])] = d;
       if (w.size() > 3 && !number(w[3], s.lag_step_ns[line_of(w[1])])) return error("lag step needs a value in ns");
     }
+    else if (key == "rxc_delay" && need(3) && line_of(w[1]) >= 0 && line_of(w[1]) < 2 && number(w[2], d)) {
+      if (d < 0 || d >= 8) return error("rxc_delay takes 0 to 8 ns");
+      s.rxc_delay_ns[line_of(w[1])] = d;
+    }
     else if (key == "traffic") {
       TrafficBlock block;
       for (size_t i = 1; i + 1 < w.size(); i += 2) {

@@ -77,6 +77,7 @@ struct Scenario {
   bool paced[2] = {false, false};         // frames follow the line's own clock, not the nominal one
   double lag_us[2] = {0, 0};
   double lag_step_ns[2] = {0, 0};         // added to the lag at every packet
+  double rxc_delay_ns[2] = {0, 0};        // RXC later than centred between the data changes
   std::vector<TrafficBlock> traffic;
   unsigned gap_timeout = mdf::GAP_TIMEOUT_CAP;
   unsigned resync_timeout = 100000;

@@ -49,9 +49,11 @@ const char* const line_names[2] = {"A", "B"};
 // FEED RECEIVE DELAY
 // The driver changes RXD a quarter period (2 ns) before each RXC edge and the capture model
 // has no clock delay, so counts up to 70 taps (1.75 ns at 25 ps) keep 250 ps of setup.
-// Frames sent at a higher count, or while the taps move, may arrive corrupted.
+// A line whose RXC is delayed (rxc_delay) keeps that margin within 70 taps of the delay.
+// Frames sent at a count outside that range, or while the taps move, may arrive corrupted.
 constexpr uint32_t DELAY_RESET = 0x2D2D;
 constexpr unsigned TAPS_CLEAN_MAX = 70;
+constexpr int TAP_PS = 25;
 
 // APPLY BOUNDARY
 // The settings of one APPLY take effect on each port it concerns at one boundary, at most this
@@ -78,7 +80,7 @@ const char* const assertion_names[8] = {
   "more than one arbiter class bit on a line", "an arbiter class bit on an empty head",
   "the DELAYF cells of a line disagree", "a tap step of the wrong size, direction or spacing",
   "a tap move beyond its time bound", "the FEED_RX_DELAY moving bit is wrong",
-  "taps or FEED_RX_DELAY not at 45 when a reset ends", "unused"};
+  "taps or FEED_RX_DELAY moved by a core reset, or not at 45 after a system reset", "unused"};
 
 // ADDRESSES OF THE TEST SETUP
 GlobalSettings make_global() {
@@ -349,6 +351,7 @@ Testbench::Testbench(const Scenario& scenario, const std::string& log_path)
       mask_random_(scenario.seed ^ 0x6D61736Bull),
       feed_{FeedDriver(0, scenario.ppm[0]), FeedDriver(1, scenario.ppm[1])},
       qspi_(scenario.sclk_half_ps) {
+  for (int line = 0; line < 2; line++) feed_[line].clock_delay = uint64_t(std::llround(scenario.rxc_delay_ns[line] * 1000));
   log_ = fopen(log_path.c_str(), "w");
   if (!log_) log_ = stderr;
   context_->commandArgs(0, (const char**)nullptr);
@@ -1208,7 +1211,7 @@ void Testbench::poll_taps(int line, unsigned count, unsigned steps, uint64_t wri
     uint64_t request = t.started + 15 * uint64_t(s_.sclk_half_ps);
     note("FEED_RX_DELAY 0x%08x, line %s %s", got, line_names[line], moving ? "moving" : "at rest");
     if (got == NOT_READY) {
-      // refused across a core reset, after which the taps start again from 45
+      // refused across a core reset, which keeps the taps and the count
       note("FEED_RX_DELAY read refused, line %s polled again without a time bound", line_names[line]);
       poll_taps(line, count, ~0u, write_end, polls + 1, source);
       return;
@@ -1253,7 +1256,8 @@ bool Testbench::taps_doubtful(int line, uint64_t from, uint64_t to) const {
     if (e.time > to) break;
     if (value != taps) return true;
   }
-  return taps > TAPS_CLEAN_MAX;
+  int offset = int(taps) * TAP_PS - int(std::lround(s_.rxc_delay_ns[line] * 1000));
+  return std::abs(offset) > int(TAPS_CLEAN_MAX) * TAP_PS;
 }
 
 // SIMULATION LOOP

@@ -154,7 +154,7 @@ module tb_top (
   //   3  a tap step of the wrong size, direction or spacing, or with no change of count
   //   4  a tap move late, first step beyond 14 cycles or n steps beyond 8n + 6
   //   5  FEED_RX_DELAY moving bit wrong
-  //   6  taps or register not at 45 when a reset ends
+  //   6  taps or register moved by a core reset, or not at 45 after a system reset
   localparam int RESET_TAPS = 45;
   localparam int IN_FLIGHT  = 8;          // cycles a step begun before a write may still land
 
@@ -194,12 +194,13 @@ module tb_top (
 
   assign probe_feed_taps = {cell_taps[1][0], cell_taps[0][0]};
 
-  // A move starts at a register change or at the end of a core reset, and its step count n
-  // is taken then. A count written while the line moves has no bound, and the step that is
+  // A move starts at a register change or at the end of a reset, and its step count n is
+  // taken then. A count written while the line moves has no bound, and the step that is
   // already under way may still go the old way.
   logic [1:0]      was_reset = '1;
   logic [1:0]      system_reset = '1;
   logic [1:0][6:0] last_taps, last_target;
+  logic [1:0][6:0] kept_taps, kept_target; // as a core reset found them
   logic [1:0]      turning = '0;
   logic [1:0]      stepped = '0;
   int unsigned     move_start [2];
@@ -223,14 +224,30 @@ module tb_top (
 
       if (dut.sys_rst) system_reset[line] = 1'b1;
 
+      // A core reset alone keeps the count and moves no tap, but lets a move under way go on.
+      if (dut.core_rst && !system_reset[line]) begin
+        if (!was_reset[line]) begin
+          kept_taps[line]   = last_taps[line];
+          kept_target[line] = last_target[line];
+        end
+        if (target != kept_target[line])
+          flag(6, $sformatf("line %0d register changed from %0d to %0d in a core reset", line, kept_target[line],
+                            target));
+        if (taps != last_taps[line] &&
+            (kept_taps[line] == kept_target[line] || (taps > last_taps[line] ? taps - last_taps[line] : last_taps[line] - taps) != 1 ||
+             (taps > last_taps[line]) != (kept_target[line] > last_taps[line])))
+          flag(6, $sformatf("line %0d moved from %0d to %0d taps in a core reset, count %0d", line, last_taps[line],
+                            taps, target));
+      end
+
       if (dut.core_rst || dut.sys_rst) begin
         turning[line]         = 1'b0;
         moving_at_count[line] = 0;
       end else begin
         // reset end, or a new count from the host
         if (was_reset[line]) begin
-          if (last_taps[line] != 7'(RESET_TAPS))
-            flag(6, $sformatf("line %0d at %0d taps when the reset ended", line, last_taps[line]));
+          if (system_reset[line] && last_taps[line] != 7'(RESET_TAPS))
+            flag(6, $sformatf("line %0d at %0d taps when the system reset ended", line, last_taps[line]));
           if (system_reset[line] && target != 7'(RESET_TAPS))
             flag(6, $sformatf("line %0d register at %0d after a system reset", line, target));
           system_reset[line] = 1'b0;
