@@ -44,6 +44,22 @@ enum PortRegister { FRAMES, MESSAGES_SENT, DROPS, DROPS_RING, DROPS_SLOT, DROPS_
 
 bool type_ports(uint32_t address) { return address >= REG_TYPE_PORTS && address < REG_PORT; }
 
+// LATCHED 64-BIT REGISTERS
+// EXPECTED_SEQ is latch 8 and port n's NEXT_SEQ latch n. Returns -1 for any other address.
+int latch_of(uint32_t address, bool& high) {
+  uint32_t expected_hi = REG_ARBITER + 4 * EXPECTED_SEQ_HI;
+  if (address == expected_hi || address == expected_hi + 4) {
+    high = address == expected_hi;
+    return 8;
+  }
+  uint32_t offset = (address - REG_PORT) & 0xFF;
+  if (address >= REG_PORT && address < REG_PORT + 0x800 && (offset == 0x58 || offset == 0x5C)) {
+    high = offset == 0x58;
+    return int((address - REG_PORT) >> 8);
+  }
+  return -1;
+}
+
 const char* const line_names[2] = {"A", "B"};
 
 // FEED RECEIVE DELAY
@@ -148,6 +164,26 @@ struct TypeRead {
   uint32_t value;
 };
 
+// A word of EXPECTED_SEQ or NEXT_SEQ as the pins carried it
+struct LatchedRead {
+  int latch;                              // 0 to 7 NEXT_SEQ of that port, 8 EXPECTED_SEQ
+  bool high;
+  uint32_t value;
+  double from, to;                        // ns, earliest fetch and the word's last nibble
+  bool checked;                           // read by seq_read
+  int source_line;
+};
+
+// The 64-bit value of one latched register over time, from the model: at least low and at most
+// high, each counting the events surely and possibly seen by that time
+struct LatchModel {
+  bool known = false;
+  uint64_t base = 0;
+  std::vector<std::pair<double, uint64_t>> sure, possible;  // ns, value from then on
+  uint64_t at_least(double time) const;
+  uint64_t at_most(double time) const;
+};
+
 // kinds as tb_top reports them
 enum TypeWordKind { WORD_WRITTEN, WORD_UNCHANGED, WORD_READ, WORD_CUT, WORD_UNSEEN, WORD_OVERTAKEN };
 
@@ -205,6 +241,7 @@ class Testbench {
   void final_reads();
   void poll_taps(int line, unsigned count, unsigned steps, uint64_t write_end, unsigned polls, int source);
   bool taps_doubtful(int line, uint64_t from, uint64_t to) const;
+  void record_latched(const QspiTransfer& transfer, bool checked, int source_line);
 
   // SIMULATION
   void step_until(std::function<bool()> condition, uint64_t limit, const char* what);
@@ -216,6 +253,7 @@ class Testbench {
   void check_mask_timing();
   void check_type_words();
   void check_first_builds();
+  void check_latched_reads();
   void analyse();
   void analyse_epoch(double begin, double end, bool last);
   void check_expectations();
@@ -293,6 +331,9 @@ class Testbench {
   std::bitset<256> configured_mask_[8];
   std::vector<TypeWrite> type_writes_;
   std::vector<TypeRead> type_reads_;
+  std::vector<LatchedRead> latched_reads_;
+  LatchModel latch_model_[9];             // of the last epoch
+  double last_epoch_ = 0;
   std::vector<double> host_error_clears_; // ns, writes of HOST_ERROR bit 3
   std::vector<std::pair<double, uint32_t>> host_error_reads_;  // ns, HOST_ERROR read during the case
   struct EpochTypes {
@@ -405,6 +446,16 @@ void Testbench::read(uint32_t address, unsigned count, std::function<void(QspiTr
   t.count = count;
   t.tag = tag;
   t.done = std::move(done);
+
+  // latched words are followed whoever reads them, and checked for seq_read
+  bool high;
+  bool latched = false;
+  for (unsigned i = 0; i < count; i++) latched |= latch_of(address + 4 * i, high) >= 0;
+  if (latched && tag != "seq_read")
+    t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
+      record_latched(d, false, 0);
+      if (user) user(d);
+    };
 
   // type entries read are checked against the model when the run is analysed
   if (type_ports(address)) {
@@ -1104,6 +1155,20 @@ void Testbench::action(const Action& a) {
       }
     };
     qspi_.push_front(t);
+  } else if (word(0) == "seq_read") {
+    // seq_read ADDRESS COUNT: one read burst, whose EXPECTED_SEQ and NEXT_SEQ words are checked
+    // against the model after the run
+    uint32_t address = uint32_t(strtoul(word(1).c_str(), nullptr, 0));
+    unsigned count = unsigned(strtoul(word(2).c_str(), nullptr, 0));
+    if (count == 0 || count > 64) {
+      fail("line %d: seq_read takes an address and 1 to 64 words", a.source_line);
+      return;
+    }
+    int source = a.source_line;
+    read(address, count, [this, source](QspiTransfer& t) {
+      for (size_t i = 0; i < t.words.size(); i++) note("read 0x%06x = 0x%08x", t.address + 4 * unsigned(i), t.words[i]);
+      record_latched(t, true, source);
+    }, "seq_read");
   } else if (word(0) == "taps") {
     // taps A|B COUNT: a new count for one line, then FEED_RX_DELAY polled until its moving bit clears
     if (!top_->probe_internal) {
@@ -1243,6 +1308,19 @@ void Testbench::poll_taps(int line, unsigned count, unsigned steps, uint64_t wri
     note("line %s at %u taps, moving bit clear %.0f ns after the write", line_names[line], count,
          (t.finished - write_end) / 1000.0);
   }, "taps poll");
+}
+
+// The first word of a read is fetched after the address, and each later one while the word
+// before it is sent.
+void Testbench::record_latched(const QspiTransfer& t, bool checked, int source_line) {
+  double half = s_.sclk_half_ps / 1000.0;
+  for (size_t i = 0; i < t.words.size(); i++) {
+    bool high;
+    int latch = latch_of(t.address + 4 * uint32_t(i), high);
+    if (latch < 0) continue;
+    double from = i == 0 ? t.started / 1000.0 : word_time(t, i - 1) - 16 * half;
+    latched_reads_.push_back({latch, high, t.words[i], from, word_time(t, i), checked, source_line});
+  }
 }
 
 bool Testbench::taps_doubtful(int line, uint64_t from, uint64_t to) const {
@@ -2066,6 +2144,94 @@ void Testbench::check_first_builds() {
   note("first template after each of %zu core resets: %" PRIu64 " core cycles at worst", runs.size(), worst);
 }
 
+// LATCHED READS
+uint64_t LatchModel::at_least(double time) const {
+  auto it = std::upper_bound(sure.begin(), sure.end(), time,
+                             [](double t, const std::pair<double, uint64_t>& p) { return t < p.first; });
+  return it == sure.begin() ? base : std::prev(it)->second;
+}
+
+uint64_t LatchModel::at_most(double time) const {
+  auto it = std::upper_bound(possible.begin(), possible.end(), time,
+                             [](double t, const std::pair<double, uint64_t>& p) { return t < p.first; });
+  return it == possible.begin() ? base : std::prev(it)->second;
+}
+
+// Times and values sorted, each value the largest reached by then
+static void running_maximum(std::vector<std::pair<double, uint64_t>>& list) {
+  std::sort(list.begin(), list.end());
+  for (size_t i = 1; i < list.size(); i++) list[i].second = std::max(list[i].second, list[i - 1].second);
+}
+
+// A _HI word latches its _LO half only when the word is sent, so a _LO word gives the half of
+// the value that the last _HI word sent was fetched with. That 64-bit value must be one that the
+// model allows at one instant of the _HI word's fetch window, and a _LO word read again with no
+// _HI word sent in between must repeat itself. The core is allowed 100 ns on each side.
+void Testbench::check_latched_reads() {
+  constexpr double SLACK_NS = 100;
+  struct State {
+    bool latched = false, low_seen = false;
+    uint32_t high = 0, low = 0;
+    double from = 0, to = 0;
+  } state[9];
+  auto name = [](int latch) {
+    return latch == 8 ? std::string("EXPECTED_SEQ") : "port " + std::to_string(latch) + " NEXT_SEQ";
+  };
+  unsigned checked = 0;
+  double previous = -1;
+  for (const LatchedRead& r : latched_reads_) {
+    for (double reset : core_resets_)
+      if (reset > previous && reset <= r.to)
+        for (State& st : state) st = State();
+    previous = r.to;
+    State& st = state[r.latch];
+    const LatchModel& model = latch_model_[r.latch];
+    bool modelled = model.known && r.from >= last_epoch_;
+    if (r.checked && !modelled) fail("line %d: %s at %.3f us is not modelled", r.source_line, name(r.latch).c_str(), r.to / 1000);
+    if (r.checked && r.value == NOT_READY)
+      fail("line %d: %s read at %.3f us refused", r.source_line, name(r.latch).c_str(), r.to / 1000);
+
+    if (r.high) {
+      if (r.checked && modelled) {
+        uint64_t low = model.at_least(r.from - SLACK_NS), high = model.at_most(r.to + SLACK_NS);
+        checked++;
+        if (r.value < low >> 32 || r.value > high >> 32)
+          fail("line %d: %s_HI sent at %.3f us read 0x%08x, model 0x%08x..0x%08x", r.source_line, name(r.latch).c_str(),
+               r.to / 1000, r.value, uint32_t(low >> 32), uint32_t(high >> 32));
+      }
+      st.latched = true;
+      st.low_seen = false;
+      st.high = r.value;
+      st.from = r.from;
+      st.to = r.to;
+      continue;
+    }
+
+    if (r.checked && modelled) {
+      checked++;
+      if (!st.latched) {
+        fail("line %d: %s_LO read at %.3f us, but no _HI word was sent since the last core reset", r.source_line,
+             name(r.latch).c_str(), r.to / 1000);
+      } else {
+        uint64_t value = uint64_t(st.high) << 32 | r.value;
+        uint64_t low = model.at_least(st.from - SLACK_NS), high = model.at_most(st.to + SLACK_NS);
+        note("%s 0x%016" PRIx64 " from the _HI word sent at %.3f us and the _LO word at %.3f us, model 0x%" PRIx64
+             "..0x%" PRIx64, name(r.latch).c_str(), value, st.to / 1000, r.to / 1000, low, high);
+        if (value < low || value > high)
+          fail("line %d: %s read as 0x%016" PRIx64 ", _LO at %.3f us after the _HI word sent at %.3f us, "
+               "model 0x%" PRIx64 "..0x%" PRIx64 " while the _HI word was fetched",
+               r.source_line, name(r.latch).c_str(), value, r.to / 1000, st.to / 1000, low, high);
+        if (st.low_seen && r.value != st.low)
+          fail("line %d: %s_LO read 0x%08x at %.3f us after 0x%08x, with no _HI word sent in between", r.source_line,
+               name(r.latch).c_str(), r.value, r.to / 1000, st.low);
+      }
+    }
+    st.low_seen = true;
+    st.low = r.value;
+  }
+  measured_["latched_words"] = checked;
+}
+
 void Testbench::analyse() {
   pair_applies();
   check_first_builds();
@@ -2077,6 +2243,7 @@ void Testbench::analyse() {
   std::vector<double> starts = {0};
   starts.insert(starts.end(), core_resets_.begin(), core_resets_.end());
   std::sort(starts.begin(), starts.end());
+  last_epoch_ = starts.back();
   for (size_t k = 0; k < starts.size(); k++) {
     bool last = k + 1 == starts.size();
     note("checking the epoch from %.3f us", starts[k] / 1000);
@@ -2088,6 +2255,7 @@ void Testbench::analyse() {
       if ((taps_history_[i].value ^ taps_history_[i - 1].value) >> (7 * line) & 0x7F) steps++;
     measured_[std::string(line_names[line]) + ".tap_changes"] = steps;
   }
+  check_latched_reads();
   measured_["mdio_frames"] = phy_[0].frames + phy_[1].frames;
   measured_["phy_reset_pulses"] = phy_pulses_;
   measured_["lock_loss_core_cycles"] = top_->probe_lock_loss_cycles;
@@ -2248,6 +2416,31 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     return std::make_pair(earliest, std::max(earliest, latest_arrival_of(message)) + port_delay_max);
   };
 
+  // EXPECTED_SEQ over the last epoch, within one session
+  if (last) {
+    std::map<int, std::pair<uint32_t, uint64_t>> numbers;
+    for (int line = 0; line < 2; line++)
+      for (const LineMessage& m : line_model[line].messages)
+        if (m.message >= 0) numbers[m.message] = {m.session, m.seq};
+    LatchModel& model = latch_model_[8];
+    model = LatchModel();
+    model.known = true;
+    std::set<uint32_t> sessions;
+    for (const auto& [message, required] : envelope.messages) {
+      auto it = numbers.find(message);
+      if (it == numbers.end()) {
+        model.known = false;
+        continue;
+      }
+      sessions.insert(it->second.first);
+      model.possible.push_back({arrival_of(message), it->second.second + 1});
+      if (required) model.sure.push_back({port_window(message).second, it->second.second + 1});
+    }
+    model.known &= sessions.size() <= 1;
+    running_maximum(model.sure);
+    running_maximum(model.possible);
+  }
+
   for (int port = 0; port < 8; port++) {
     const PortPlan& plan = s_.ports[port];
 
@@ -2345,6 +2538,22 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         numbers_before[e][list[i].message] = {required_count, i};
         required_count += list[i].required;
       }
+    }
+
+    // NEXT_SEQ over the last epoch, with one numbering
+    if (last) {
+      LatchModel& model = latch_model_[port];
+      model = LatchModel();
+      model.known = numberings == 1;
+      model.base = 1;
+      uint64_t required_count = 0, all_count = 0;
+      for (const Expected& e : expected[0]) {
+        auto [earliest, latest] = port_window(e.message);
+        model.possible.push_back({earliest, 1 + ++all_count});
+        if (e.required) model.sure.push_back({latest, 1 + ++required_count});
+      }
+      running_maximum(model.sure);
+      running_maximum(model.possible);
     }
 
     // frames on the wire
