@@ -538,6 +538,11 @@ std::vector<std::string> check_port_sequence(const std::vector<Expected>& expect
       continue;
     }
     long k = long(it->second);
+    if (expected[size_t(k)].delivery == DROPPED) {
+      snprintf(text, sizeof text, "number %llu in frame %zu: message %d sent, but the port must drop it",
+               (unsigned long long)d.number, d.frame, d.message);
+      errors.push_back(text);
+    }
     if (k <= previous) {
       snprintf(text, sizeof text, "number %llu in frame %zu: message %d repeated or out of order",
                (unsigned long long)d.number, d.frame, d.message);
@@ -567,7 +572,7 @@ std::vector<std::string> check_port_sequence(const std::vector<Expected>& expect
 
   missing.clear();
   for (size_t k = 0; k < expected.size(); k++)
-    if (expected[k].required && !seen[k]) missing.push_back(expected[k].message);
+    if (expected[k].required && expected[k].delivery == SENT && !seen[k]) missing.push_back(expected[k].message);
   numbers_used = Range();
   numbers_used.add(required_before[expected.size()]);
   numbers_used.add(all_before[expected.size()]);

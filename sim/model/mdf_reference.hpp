@@ -196,9 +196,14 @@ ArbiterEnvelope arbiter_envelope(const std::vector<LineMessage> lines[2], const 
                                  const ArbiterSettings& settings, double end_time, double margin);
 
 // PORT EXPECTATION AND CHECK
+// A message that the port surely numbers is required. A dropped one takes its number but is not
+// sent, and one that may fall on either side of a drop may be sent or not.
+enum Delivery { SENT, SENT_OR_DROPPED, DROPPED };
+
 struct Expected {
   int message;
   bool required;
+  Delivery delivery = SENT;
 };
 
 struct Delivered {
@@ -208,7 +213,8 @@ struct Delivered {
 };
 
 // Checks numbering and order of one port's delivered messages against the
-// expected list. Returns error texts; missing lists required messages not seen.
+// expected list. Returns error texts; missing lists required messages not seen
+// that the port must send.
 std::vector<std::string> check_port_sequence(const std::vector<Expected>& expected,
                                              const std::vector<Delivered>& delivered,
                                              std::vector<int>& missing, Range& numbers_used);

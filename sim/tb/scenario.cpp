@@ -151,6 +151,17 @@ std::string parse_scenario(const std::string& path, Scenario& s) {
       if (d < 0 || d >= 8) return error("rxc_delay takes 0 to 8 ns");
       s.rxc_delay_ns[line_of(w[1])] = d;
     }
+    else if (key == "destination" && need(5)) {
+      Destination change;
+      change.line = line_of(w[1]);
+      uint64_t group, port;
+      if (change.line < 0 || change.line > 1 || !number(w[2], change.time_us) || !integer(w[3], group) ||
+          !integer(w[4], port) || group >> 32 || port >> 16)
+        return error("destination takes A or B, a time in us, a group address and a UDP port");
+      change.group = uint32_t(group);
+      change.port = uint16_t(port);
+      s.destinations.push_back(change);
+    }
     else if (key == "traffic") {
       TrafficBlock block;
       for (size_t i = 1; i + 1 < w.size(); i += 2) {

@@ -49,6 +49,14 @@ struct Fault {
   double duration_us = 0;
 };
 
+// From traffic time US on, the sender addresses the line's frames to another group and port
+struct Destination {
+  int line = 0;
+  double time_us = 0;
+  uint32_t group = 0;
+  uint16_t port = 0;
+};
+
 struct Action {
   double time_us = 0;
   std::vector<std::string> words;
@@ -85,6 +93,7 @@ struct Scenario {
   std::map<unsigned, uint32_t> rollovers; // packet -> new session
   std::set<unsigned> session_only;        // rollovers that keep the sequence numbers running
   std::vector<Action> actions;
+  std::vector<Destination> destinations;
   std::vector<Expectation> expectations;
   bool latency = false;
   double drain_us = 0;                    // extra time after the traffic

@@ -75,6 +75,10 @@ constexpr int TAP_PS = 25;
 // The settings of one APPLY take effect on each port it concerns at one boundary, at most this
 // many core cycles after the cycle in which the core carries out the APPLY write.
 constexpr unsigned APPLY_BOUND_CYCLES = 200;
+
+// The interface gives no time for the parsers to take new feed groups and ports, so a frame
+// that ends after an APPLY with bit 16 and starts within this time of it may meet either set.
+constexpr double FEED_SETTINGS_NS = 2000;
 constexpr double CORE_PERIOD_NS = 10;
 constexpr double HEADER_READ_NS = (8 + 58) * 8;  // a queued frame keeps its slot until its header is sent
 
@@ -508,8 +512,7 @@ void Testbench::build_table() {
 // SHADOW REGISTERS
 // Writes of the port and global shadows are staged as the unit holds them, and an APPLY word
 // takes the staged values of the ports and globals it names into the model. The last word of a
-// cut burst is not carried out. The feed groups and ports are not followed, so a case that
-// writes them fails.
+// cut burst is not carried out.
 void Testbench::stage_write(const QspiTransfer& transfer) {
   size_t carried = transfer.words.size();
   if (transfer.cut && transfer.cut < 8 && carried) carried--;
@@ -532,9 +535,12 @@ void Testbench::stage_write(const QspiTransfer& transfer) {
           g.unit_udp = uint16_t(value);
           g.ttl = uint8_t(value >> 16);
           break;
-        case 0x10:
-        case 0x14:
-        case 0x18: fail("write of 0x%04x: feed group and port changes are not followed by the model", at); break;
+        case 0x10: g.group_a = value; break;
+        case 0x14: g.group_b = value; break;
+        case 0x18:
+          g.feed_port_a = uint16_t(value);
+          g.feed_port_b = uint16_t(value >> 16);
+          break;
         default: break;
       }
     } else if (at >= REG_PORT && at < REG_PORT + 0x800) {
@@ -566,6 +572,10 @@ void Testbench::record_apply(uint32_t word, double time, bool configuration) {
     global_.unit_ip = shadow_global_.unit_ip;
     global_.unit_udp = shadow_global_.unit_udp;
     global_.ttl = shadow_global_.ttl;
+    global_.group_a = shadow_global_.group_a;
+    global_.group_b = shadow_global_.group_b;
+    global_.feed_port_a = shadow_global_.feed_port_a;
+    global_.feed_port_b = shadow_global_.feed_port_b;
   }
   ApplyRecord record;
   record.sent = time;
@@ -764,7 +774,10 @@ void Testbench::build_traffic() {
         std::vector<const Bytes*> pointers;
         for (int id : members) pointers.push_back(&messages_[id]);
         FrameLayout layout;
-        Bytes frame = build_feed_frame(source[line], destination[line], session, first, pointers, layout);
+        Endpoint to = destination[line];
+        for (const Destination& change : s_.destinations)
+          if (change.line == line && clock >= change.time_us * 1e6) to = {multicast_mac(change.group), change.group, change.port};
+        Bytes frame = build_feed_frame(source[line], to, session, first, pointers, layout);
 
         WireFrame wire;
         wire.packet = packet;
@@ -1643,6 +1656,8 @@ struct LineModel {
   unsigned tap_frames = 0;                // frames that met a tap step or a count outside the window
   uint64_t tap_messages = 0;
   std::array<uint64_t, LINE_COUNTER_COUNT> tap_counts{};  // of those frames, had they arrived intact
+  unsigned either_frames = 0;             // frames that may meet the feed settings of either side of an APPLY
+  std::array<uint64_t, LINE_COUNTER_COUNT> either_extra{};  // what those frames may add above the least
 };
 
 struct PortFrame {
@@ -2284,9 +2299,39 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
 
       Bytes bytes(frame.wire.begin() + 8, frame.wire.end());
       size_t received = frame.bytes_sent - 8;
-      ParsedFrame parsed = parse_feed_frame(bytes, received, line ? global_.group_b : global_.group_a,
-                                            line ? global_.feed_port_b : global_.feed_port_a,
-                                            frame.error_at < frame.bytes_sent);
+      bool rx_error = frame.error_at < frame.bytes_sent;
+
+      // feed settings, one set or either side of an APPLY
+      std::vector<std::pair<uint32_t, uint16_t>> feed_sets;
+      GlobalSettings current = initial_global_;
+      auto feed_set = [line](const GlobalSettings& g) {
+        return line ? std::make_pair(g.group_b, g.feed_port_b) : std::make_pair(g.group_a, g.feed_port_a);
+      };
+      for (const ApplyRecord& a : applies_) {
+        if (!(a.word >> 16 & 1)) continue;
+        double written = a.written ? a.write_time : a.sent;
+        if (end / 1000.0 < written) break;
+        if (frame.start / 1000.0 > written + FEED_SETTINGS_NS + s_.margin_ns) {
+          current = a.global;
+          continue;
+        }
+        if (feed_set(current) != feed_set(a.global)) feed_sets.push_back(feed_set(current));
+        current = a.global;
+      }
+      feed_sets.push_back(feed_set(current));
+      ParsedFrame parsed = parse_feed_frame(bytes, received, feed_sets[0].first, feed_sets[0].second, rx_error);
+      std::array<uint64_t, LINE_COUNTER_COUNT> least = parsed.counts, most = parsed.counts;
+      bool either = false;
+      for (size_t k = 1; k < feed_sets.size(); k++) {
+        ParsedFrame other = parse_feed_frame(bytes, received, feed_sets[k].first, feed_sets[k].second, rx_error);
+        if (other.counts == parsed.counts && other.messages.size() == parsed.messages.size()) continue;
+        either = true;
+        for (int c = 0; c < LINE_COUNTER_COUNT; c++) {
+          least[c] = std::min(least[c], other.counts[c]);
+          most[c] = std::max(most[c], other.counts[c]);
+        }
+        if (other.messages.size() > parsed.messages.size()) parsed = other;
+      }
       if (parsed.doubtful) doubtful = true;
       bool tap_doubt = taps_doubtful(line, frame.start > 100000 ? frame.start - 100000 : 0, end + 100000);
       if (doubtful || truncated) {
@@ -2297,7 +2342,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         for (int c = 0; c < LINE_COUNTER_COUNT; c++) lm.tap_counts[c] += parsed.counts[c];
         doubtful = true;
       } else {
-        for (int c = 0; c < LINE_COUNTER_COUNT; c++) lm.counts[c] += parsed.counts[c];
+        lm.either_frames += either;
+        for (int c = 0; c < LINE_COUNTER_COUNT; c++) {
+          lm.counts[c] += least[c];
+          lm.either_extra[c] += most[c] - least[c];
+        }
       }
 
       for (const ParsedMessage& pm : parsed.messages) {
@@ -2310,7 +2359,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         m.message = it == message_by_id_.end() ? -1 : it->second;
         m.arrival = (frame.start + (8 + pm.offset + pm.length) * period) / 1000.0;
         m.words = (pm.length + 3) / 4;
-        m.certain = !doubtful && (!truncated || pm.offset + pm.length + 64 <= received);
+        m.certain = !doubtful && !either && (!truncated || pm.offset + pm.length + 64 <= received);
         lm.messages.push_back(m);
       }
     }
@@ -2493,6 +2542,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     // the new one. One that only some periods or entry values pass is optional.
     std::vector<std::vector<Expected>> expected(numberings);
     uint64_t filtered_low = 0, filtered_high = 0;
+    uint64_t down_low = 0, down_high = 0;   // drops of a disabled port
     for (const auto& [message, required] : envelope.messages) {
       double arrival = arrival_of(message);
       auto versions = history_.possible(arrival, arrival + 3000);
@@ -2512,7 +2562,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         bool possible = (!begin || latest >= begin->earliest) && (!end || earliest < end->latest);
         bool sure = (!begin || earliest > begin->latest) && (!end || latest < end->earliest);
         if (!possible) continue;
-        bool pass_any = false, pass_all = true;
+        bool pass_any = false, pass_all = true, enabled_any = false, enabled_all = true;
         for (size_t k = 0; k < periods.size(); k++) {
           if (periods[k].numbering != e) continue;
           bool after_begin = k == 0 || latest >= periods[k].earliest;
@@ -2523,8 +2573,19 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
           pass_all &= pass == 1;
           removed_any |= pass != 1;
           removed_all &= pass == 0;
+          if (pass != 0) {
+            enabled_any |= periods[k].port.enable;
+            enabled_all &= periods[k].port.enable;
+          }
         }
-        if (pass_any) expected[e].push_back({message, required && all && sure && pass_all});
+        if (!pass_any) continue;
+
+        // A disabled port drops the message at its first word, and the message keeps its number.
+        Expected x{message, required && all && sure && pass_all};
+        x.delivery = enabled_all ? SENT : enabled_any ? SENT_OR_DROPPED : DROPPED;
+        if (x.delivery == DROPPED && x.required) down_low++;
+        if (x.delivery != SENT) down_high++;
+        expected[e].push_back(x);
       }
       if (removed_any) filtered_high++;
       if (removed_all && required && all) filtered_low++;
@@ -2836,7 +2897,10 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     if (reg(DROPS) != reg(DROPS_RING) + reg(DROPS_SLOT) + reg(DROPS_DOWN))
       fail("port %d: DROPS %u is not the sum of its causes %u + %u + %u", port, reg(DROPS), reg(DROPS_RING),
            reg(DROPS_SLOT), reg(DROPS_DOWN));
-    if (!plan.drops_allowed && reg(DROPS) != 0) fail("port %d: DROPS %u", port, reg(DROPS));
+    if (!plan.drops_allowed && (reg(DROPS) != reg(DROPS_DOWN) || reg(DROPS) < down_low || reg(DROPS) > down_high))
+      fail("port %d: DROPS %u and DROPS_DOWN %u, model %" PRIu64 "..%" PRIu64 " for the port disabled", port, reg(DROPS),
+           reg(DROPS_DOWN), down_low, down_high);
+    if (down_high) note("port %d: DROPS_DOWN %u, model %" PRIu64 "..%" PRIu64, port, reg(DROPS_DOWN), down_low, down_high);
     if (plan.expect_drops && reg(DROPS) == 0) fail("port %d: no drops although the case forces them", port);
     uint64_t next_seq = (uint64_t(reg(NEXT_SEQ_HI)) << 32) | reg(NEXT_SEQ_LO);
     if (!next_seq_known)
@@ -2882,8 +2946,13 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       if (c == STALE) stale += value;
       if (c == FLUSHED) flushed += value;
       bool compared = c != TAKEN && c != DUPLICATES && c != STALE && c != FLUSHED && c != LINE_DOWN && c != RX_ERRORS;
-      if (compared && lm.exact && !lm.tap_frames && value != lm.counts[c])
+      if (compared && lm.exact && !lm.tap_frames && !lm.either_frames && value != lm.counts[c])
         fail("line %s %s is %u, model %" PRIu64, line_names[line], line_counter_names[c], value, lm.counts[c]);
+      if (compared && lm.exact && !lm.tap_frames && lm.either_frames &&
+          (value < lm.counts[c] || value > lm.counts[c] + lm.either_extra[c]))
+        fail("line %s %s is %u, model %" PRIu64 "..%" PRIu64 " with %u frames near an APPLY of the feed settings",
+             line_names[line], line_counter_names[c], value, lm.counts[c], lm.counts[c] + lm.either_extra[c],
+             lm.either_frames);
     }
 
     measured_[std::string(line_names[line]) + ".tap_frames"] = lm.tap_frames;
@@ -2936,6 +3005,8 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       values += std::string(" ") + line_counter_names[c] + " " + std::to_string(measured_[std::string(line_names[line]) + "." + line_counter_names[c]]);
     note("line %s:%s", line_names[line], values.c_str());
     if (!lm.exact) note("line %s counters not compared: frames cut by a clock stop or reset", line_names[line]);
+    if (lm.either_frames)
+      note("line %s: %u frames may meet the feed settings of either side of an APPLY", line_names[line], lm.either_frames);
   }
   if (!envelope.taken.contains(taken)) fail("TAKEN A + B is %" PRIu64 ", model %s", taken, envelope.taken.text().c_str());
   if (line_model[0].exact && line_model[1].exact) {
