@@ -28,6 +28,8 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received.
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
 - A message is expected on a port only when its bitmap selects the port and the port's active mask passes its type (byte 2 of the message), both as they stood on the side of the port's APPLY boundary that the message falls on. A message removed by the mask takes no number there.
+- A port disabled by its APPLY drops every message for it, each with its number, and counts them in DROPS_DOWN (see Reconfiguration under traffic).
+- Every word of EXPECTED_SEQ and NEXT_SEQ read by `seq_read`: the 64-bit value formed by a _LO word and the last _HI word sent must be one that the model allows at one instant of that _HI word's fetch (see Latched registers).
 - Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ and TYPE_FILTERED, and VERSION (0x00010001).
 - Every TYPE_PORTS read, including the reads at the end of every case of the entries it wrote and of entries 0 and 255: both copies against the model, [23:16] against the copy each port uses and [31:24] zero except for a port whose APPLY may still wait for its boundary. HOST_ERROR bit 3 must be set at the end, and in every read made by `mask_after_reset` and `mask_burst_after_reset`, when the model refused a TYPE_PORTS write since the bit was last cleared, and clear when it could refuse none.
 - After every core reset each port switches to its first template, seen as its apply_boundary pulse, within 200 core cycles of the end of the reset, whatever TYPE_PORTS words reach the core meanwhile. A build without the pulse fails a case that has `mask_burst_after_reset`.
@@ -52,7 +54,7 @@ tb_top.sv also checks the rules below at every core clock edge, from the DELAYF 
 | 3 | every step is one tap toward the count, 8 cycles after the previous step of the same move |
 | 4 | a move of n taps from rest takes its first step within 14 cycles and ends within 8n + 6 cycles, counted from the register change or from the end of a core reset |
 | 5 | the moving bit is set whenever the taps differ from the count, and clear within 8 cycles of reaching it |
-| 6 | the taps are at 45 when a core or system reset ends, and the register is at 45 after a system reset |
+| 6 | a core reset alone changes neither the register nor the taps, except for the steps of a move that was under way, and the taps and the register are at 45 when a system reset ends |
 
 A count written while a line still moves may let the step already under way land the old way within 8 cycles, and has no time bound, because the interface gives none. The tap history also goes to the driver, which treats a frame as possibly damaged when the taps of its line changed from 100 ns before its first byte to 100 ns after its last, or stood above 70 taps. The driver changes RXD a quarter period (2 ns) before each RXC edge and the capture model has no clock delay, so 70 taps (1.75 ns) keeps 250 ps of setup. The counters of a line with such frames are not compared exactly. RX_FRAMES must still count every frame, each other counter must lie between the clean frames' count and the count with every such frame intact (plus one packet error and one message error per frame counted with a bad FCS or RX_ER), and a loss of messages with no bad FCS or RX_ER counted fails. The messages of those frames are optional in the arbiter model, so the other line must deliver them.
 
@@ -70,6 +72,8 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `types SET`, `mask PORT\|all SET` | message types of the traffic (all 256 when not given), and a port's mask, which the configuration writes into copy 1 and makes active with PORT_CONTROL bit 1. SET is `all`, `none`, `random` (each type with even odds, drawn for each port) or a list such as `0-63,0x80` |
 | `port N\|all FIELD VALUE...` | `enable`, `max_payload`, `max_messages`, `flush`, and the flags `drops` (allowed) and `must_drop` |
 | `ppm A\|B X [paced]`, `lag A\|B US [NS]` | clock offset and delay of a line, the delay growing by NS at every packet. Frames start on a nominal schedule unless `paced` times them by the line's own clock, so only a paced line delivers faster than nominal |
+| `rxc_delay A\|B NS` | RXC of the line NS (below 8) later than centred between the data changes, as a board trace would put it. The count NS / 25 ps is then centred, and the clean range of the taps moves with it |
+| `destination A\|B US GROUP PORT` | from traffic time US the sender addresses the line's frames to GROUP and UDP PORT. Statements of one line are given in time order |
 | `traffic start US packets N messages M length L[-H] rate R` | a block of packets, back to back at rate 1. `length` may instead list lengths taken in turn (`128*10,49`) |
 | `session S`, `first_seq Q`, `rollover PACKET S [keep]` | sessions and sequence numbers, a rollover restarting at 1 unless `keep` |
 | `gap_timeout`, `resync_timeout` | arbiter settings in core cycles |
@@ -87,11 +91,12 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US mask_after_reset LENGTH NS TYPE SELECT PASS` | a reference stop of LENGTH us and a one-word TYPE_PORTS write whose last rising SCLK edge comes NS after core reset ends, timed from an earlier `refclk stop`, then HOST_ERROR read and cleared (0xF) and the entry read |
 | `at US mask_burst_after_reset LENGTH NS TYPE COUNT SELECT PASS` | a reference stop of LENGTH us and one write burst of COUNT TYPE_PORTS words from entry TYPE on, each with the same select and pass bits, whose first word's last rising SCLK edge comes NS after core reset ends, timed from an earlier `refclk stop`, then HOST_ERROR read and cleared (0xF) |
 | `at US mask_read TYPE COUNT` | one read burst of COUNT TYPE_PORTS entries from entry TYPE on, each checked against the model |
+| `at US seq_read ADDRESS COUNT` | one read burst of COUNT words from ADDRESS, whose EXPECTED_SEQ and NEXT_SEQ words are checked against the model (see Latched registers) |
 | `at US mask_cut TYPE SELECT PASS NS` | a one-word TYPE_PORTS write, and NS after its last rising SCLK edge a reference edge 12 ns late (a PLL lock loss), then 20 us later the entry read, the write repeated and the entry read again |
 | `at US taps A\|B COUNT` | FEED_RX_DELAY write of a new count for one line, the other line's count kept, then polls until the moving bit clears; counts `A.taps_moves` and the worst `A.taps_settle_ns` |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset) |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `latched_words` (EXPECTED_SEQ and NEXT_SEQ words checked) |
 
 ## Hold and replay cases
 
@@ -137,7 +142,7 @@ A port that takes every message never needs more frames than the feed that carri
 
 ## Settings at APPLY
 
-Writes of a port's shadow registers and of UNIT_MAC, UNIT_IP and UNIT_UDP are staged in the testbench as the unit holds them. An APPLY takes the staged values of the ports whose bit n is set, and of the globals when bit 16 is set, into a new settings period of every port that it concerns (bit n, bit 8 + n, or bit 16 for every port). A restart bit also starts a new numbering in that period. The frame limits are followed with the header fields. A write of FEED_GROUP_A, FEED_GROUP_B or FEED_PORT fails the case, because the model parses the feeds with the configured groups and ports. A change of PORT_CONTROL enable is followed, but the model predicts no drops from it, so a case that disables a port must allow them.
+Writes of a port's shadow registers and of UNIT_MAC, UNIT_IP, UNIT_UDP, FEED_GROUP_A, FEED_GROUP_B and FEED_PORT are staged in the testbench as the unit holds them. An APPLY takes the staged values of the ports whose bit n is set, and of the globals when bit 16 is set, into a new settings period of every port that it concerns (bit n, bit 8 + n, or bit 16 for every port). A restart bit also starts a new numbering in that period. The frame limits and the enable bit are followed with the header fields, and the feed groups and ports as given under Reconfiguration under traffic.
 
 A period begins at its boundary on the port. Where the RTL has the apply_boundary pulse, the boundary is the pulse, capped at 200 core cycles after the write. Otherwise it lies anywhere in those 200 cycles. Each port is then checked as follows.
 
