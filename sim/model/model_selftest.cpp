@@ -261,6 +261,17 @@ static void test_port_check() {
   expect(!errors.empty(), "repeated message");
   errors = check_port_sequence(expected, {{10, 1, 0}, {13, 4, 0}}, missing, used);
   expect(errors.empty() && missing.size() == 1 && missing[0] == 11, "dropped message reported missing");
+
+  // a disabled port numbers the messages it drops
+  std::vector<Expected> disabled = {{10, true}, {11, true, DROPPED}, {12, true, SENT_OR_DROPPED}, {13, true}};
+  errors = check_port_sequence(disabled, {{10, 1, 0}, {13, 4, 1}}, missing, used);
+  expect(errors.empty() && missing.empty(), "drops of a disabled port keep their numbers");
+  errors = check_port_sequence(disabled, {{10, 1, 0}, {12, 3, 1}, {13, 4, 1}}, missing, used);
+  expect(errors.empty(), "a message at the boundary sent");
+  errors = check_port_sequence(disabled, {{10, 1, 0}, {11, 2, 0}, {13, 4, 1}}, missing, used);
+  expect(!errors.empty(), "a message sent by a disabled port");
+  errors = check_port_sequence(disabled, {{10, 1, 0}, {13, 2, 1}}, missing, used);
+  expect(!errors.empty(), "drops that took no number");
 }
 
 // MESSAGE-TYPE MASK

@@ -79,7 +79,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 6. Two message errors in one packet, one on each line, lose every message after the later one (review finding S7), because it needs two errors in one packet.
 7. GAP_TIMEOUT 0 acts as 1. A read burst prefetches the word after its last, so a burst ending just before a _HI register latches its _LO half again. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
 8. The RX MAC counts a frame without SFD or of four bytes or fewer in RX_ERRORS through a status word of its own, but not when its FIFO is completely full, and a burst of preamble alone is not counted.
-9. The testbench reads internal nets of mdf_top (the resets, the PLL LOCK output, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps, the FEED_RX_DELAY register, the host's APPLY write, each repack unit's slot counts, apply_boundary pulse and landing register, and the lookup's request and type table write strobe) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset and models the DELAYF taps as an ideal 25 ps delay. It follows port and UNIT_* settings through APPLY, but a case that changes the feed groups or ports fails, and the drops of a port disabled during traffic are not predicted.
+9. The testbench reads internal nets of mdf_top (the resets, the PLL LOCK output, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps, the FEED_RX_DELAY register, the host's APPLY write, each repack unit's slot counts, apply_boundary pulse and landing register, and the lookup's request and type table write strobe) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset and models the DELAYF taps as an ideal 25 ps delay. It follows the port, UNIT_* and feed settings through APPLY and predicts the drops of a port disabled during traffic, but it places the parsers' switch to new feed groups and ports only within 2 us of the APPLY, and where a restart follows the drops it bounds DROPS_DOWN only to about five messages on each side of the boundary.
 10. The transmit reset alone cannot be reached from the pins and is tested in the repack unit bench. A transmit start in the first cycle after it cannot occur, because the queues are emptied and the transmit side waits for the flush handshake, so only a message taken in the first core cycle is tested.
 11. Region constraints are not used. With nextpnr-ecp5 0.11.1 both placers finish a bound placement but leave hundreds of cells outside their regions, and the bound placements were not faster (runs/floorplan_regions.md). The full runs are unbound, and doc/floorplan.rst lists the spans of the closing run against the planned regions.
 12. The committed seed closes core_clk with 0.181 ns to spare (101.84 MHz) in the release 1.1 run, against 0.286 ns at a73a14b and 0.009 ns in release 1.0. Neither change of the mask fixes is on the worst paths, which move with the placement. The worst core path of seeds 2 and 4 runs in port 4 from the UDP checksum fold through nine LUTs of the header write data to the header RAM's input register, 9.45 and 9.82 ns of which 7.12 and 7.28 ns is routing, and that of seeds 1 and 3 in a feed parser, 9.65 and 9.33 ns. The TX reset copies pass through a stage each, which adds a tx_clk edge to the release of the TX reset. On seed 4 the worst tx_clk path is still the route from the synchronizer beside the PLL to port 7's stage, 6.51 ns from (18,12) to (91,71), with 0.676 ns to spare.
