@@ -1323,15 +1323,15 @@ void Testbench::poll_taps(int line, unsigned count, unsigned steps, uint64_t wri
   }, "taps poll");
 }
 
-// The first word of a read is fetched after the address, and each later one while the word
-// before it is sent.
+// A read burst fetches up to two words ahead, so a word may be fetched from the start of the
+// transfer (the first two words) or of the word two before it.
 void Testbench::record_latched(const QspiTransfer& t, bool checked, int source_line) {
   double half = s_.sclk_half_ps / 1000.0;
   for (size_t i = 0; i < t.words.size(); i++) {
     bool high;
     int latch = latch_of(t.address + 4 * uint32_t(i), high);
     if (latch < 0) continue;
-    double from = i == 0 ? t.started / 1000.0 : word_time(t, i - 1) - 16 * half;
+    double from = i < 2 ? t.started / 1000.0 : word_time(t, i - 2) - 16 * half;
     latched_reads_.push_back({latch, high, t.words[i], from, word_time(t, i), checked, source_line});
   }
 }

@@ -382,11 +382,11 @@ What these cases do not show:
 
 ## Latched registers
 
-A _HI register (EXPECTED_SEQ_HI, NEXT_SEQ_HI) latches its _LO half only when the _HI word is sent to the BMC. The testbench follows the latch of each register through every read of the case. A word of a read burst is taken to be fetched between the end of the address (the first word) or the start of the word before it (later words) and its own last nibble. For each _HI word sent it keeps that window, and a _LO word read later gives, with that _HI word, a 64-bit value that must lie between the least value the model allows at the start of the window and the greatest at its end, with 100 ns allowed on each side. A _LO word read again with no _HI word sent in between must repeat itself. The model gives NEXT_SEQ from the messages numbered on the port and EXPECTED_SEQ from the messages taken, each at the earliest and latest time the message can have reached the port or the arbiter. A register read before the last core reset, or a NEXT_SEQ with a restart in the last epoch, is not modelled and fails the case.
+A _HI register (EXPECTED_SEQ_HI, NEXT_SEQ_HI) latches its _LO half only when the _HI word is sent to the BMC. The testbench follows the latch of each register through every read of the case. A read burst fetches up to two words ahead, so a word is taken to be fetched between the start of the transfer (the first two words) or of the word two before it and its own last nibble. For each _HI word sent it keeps that window, and a _LO word read later gives, with that _HI word, a 64-bit value that must lie between the least value the model allows at the start of the window and the greatest at its end, with 100 ns allowed on each side. A _LO word read again with no _HI word sent in between must repeat itself. The model gives NEXT_SEQ from the messages numbered on the port and EXPECTED_SEQ from the messages taken, each at the earliest and latest time the message can have reached the port or the arbiter. A register read before the last core reset, or a NEXT_SEQ with a restart in the last epoch, is not modelled and fails the case.
 
 | case | at the pins | result on rtl/ of 4f6af17 |
 |---|---|---|
-| prefetch_burst_before_hi | for EXPECTED_SEQ and each port's NEXT_SEQ, a burst of four words ending just before the _HI word, the pair, and 8 us later the same burst and the _LO word alone, every port taking every 24-byte message at line rate and the feed numbers crossing 2^32 | fails with 18 errors, every pair from one instant, and every _LO word read alone about 40 messages later than its latch (`EXPECTED_SEQ read as 0x0000000000000009, _LO at 266.972 us after the _HI word sent at 256.972 us, model 0xffffffd6..0xffffffdc`) |
+| prefetch_burst_before_hi | for EXPECTED_SEQ and each port's NEXT_SEQ, a burst of four words ending just before the _HI word, the pair, 8 us later the same burst and the _LO word alone, and 2 us after that a burst ending two words before the _HI word and the _LO word alone, every port taking every 24-byte message at line rate and the feed numbers crossing 2^32 | fails with 36 errors, every pair from one instant, and every _LO word read alone later than its latch, the first about 40 messages later (`EXPECTED_SEQ read as 0x0000000000000009, _LO at 266.972 us after the _HI word sent at 256.972 us, model 0xffffffd6..0xffffffdc`) |
 | prefetch_single_before_hi | for each register, the pair, 8 us later the word before the _HI word alone and the _LO word alone, then the pair again | fails with 18 errors in the same way |
 
 The window of a pair spans about nine values of a register at line rate, because a message reaches the port from 0 to 914 ns after its last byte at the pins. A model shifted by one message therefore passes, and one shifted by 16 messages fails every pair of prefetch_single_before_hi (`port 0 NEXT_SEQ read as 0x0000000000000084, ... model 0x8e..0x97`), which was seen in a changed copy of the model that was not kept.
