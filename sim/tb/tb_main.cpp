@@ -2465,31 +2465,6 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     return std::make_pair(earliest, std::max(earliest, latest_arrival_of(message)) + port_delay_max);
   };
 
-  // EXPECTED_SEQ over the last epoch, within one session
-  if (last) {
-    std::map<int, std::pair<uint32_t, uint64_t>> numbers;
-    for (int line = 0; line < 2; line++)
-      for (const LineMessage& m : line_model[line].messages)
-        if (m.message >= 0) numbers[m.message] = {m.session, m.seq};
-    LatchModel& model = latch_model_[8];
-    model = LatchModel();
-    model.known = true;
-    std::set<uint32_t> sessions;
-    for (const auto& [message, required] : envelope.messages) {
-      auto it = numbers.find(message);
-      if (it == numbers.end()) {
-        model.known = false;
-        continue;
-      }
-      sessions.insert(it->second.first);
-      model.possible.push_back({arrival_of(message), it->second.second + 1});
-      if (required) model.sure.push_back({port_window(message).second, it->second.second + 1});
-    }
-    model.known &= sessions.size() <= 1;
-    running_maximum(model.sure);
-    running_maximum(model.possible);
-  }
-
   for (int port = 0; port < 8; port++) {
     const PortPlan& plan = s_.ports[port];
 
@@ -2929,6 +2904,31 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     delivered_total_ += messages_seen;
     drops_total_ += reg(DROPS);
     (void)drops_seen;
+  }
+
+  // EXPECTED_SEQ over the last epoch, within one session
+  if (last) {
+    std::map<int, std::pair<uint32_t, uint64_t>> numbers;
+    for (int line = 0; line < 2; line++)
+      for (const LineMessage& m : line_model[line].messages)
+        if (m.message >= 0) numbers[m.message] = {m.session, m.seq};
+    LatchModel& model = latch_model_[8];
+    model = LatchModel();
+    model.known = true;
+    std::set<uint32_t> sessions;
+    for (const auto& [message, required] : envelope.messages) {
+      auto it = numbers.find(message);
+      if (it == numbers.end()) {
+        model.known = false;
+        continue;
+      }
+      sessions.insert(it->second.first);
+      model.possible.push_back({arrival_of(message), it->second.second + 1});
+      if (required) model.sure.push_back({port_window(message).second, it->second.second + 1});
+    }
+    model.known &= sessions.size() <= 1;
+    running_maximum(model.sure);
+    running_maximum(model.possible);
   }
 
   if (!last) return;
