@@ -320,13 +320,18 @@ module mdf_top
   logic [7:0][1:0]   sub_speed;
   logic [7:0]        port_link_up, port_duplex;
   logic [7:0][1:0]   port_speed;
-  logic [7:0][6:0][31:0] port_counters;
+  logic [7:0][7:0][31:0] port_counters;
+  logic [7:0][6:0][31:0] port_counters_host;   // HEARTBEATS is not read yet
+  logic [7:0]        path_clear_port;
   logic [7:0]        port_mask_copy, port_apply_busy;
   logic [7:0]        port_mask_copy_stage_host, port_apply_busy_stage_host;
   logic [7:0][63:0]  port_next_seq;
   logic [7:0]        port_tx_in_reset;
   logic [7:0][4:0]   port_status;
   logic [7:0][3:0]   port_status_stage_host;     // link monitor bits, registered at the host
+
+  // tied off until the arbiter drives it
+  assign path_clear_port = '1;
 
   for (genvar port = 0; port < 8; port++) begin : g_port
     logic [7:0] tx_data;
@@ -346,6 +351,7 @@ module mdf_top
       .bcast       (bcast_side[port / 4]),
       .bitmap_bit  (bcast_side[port / 4].bitmap[port]),
       .selected_bits ({bcast_side[port / 4].selected[1][port], bcast_side[port / 4].selected[0][port]}),
+      .path_clear  (path_clear_port[port]),
       .global_cfg  (global_cfg),
       .cfg         (port_cfg[port]),
       .seq_restart (seq_restart[port]),
@@ -363,6 +369,8 @@ module mdf_top
       .mask_copy   (port_mask_copy[port]),
       .apply_busy  (port_apply_busy[port])
     );
+
+    assign port_counters_host[port] = port_counters[port][6:0];
 
     mdf_rgmii_tx u_tx_io (
       .tx_clk   (tx_clk),
@@ -510,7 +518,7 @@ module mdf_top
     .expected_session (expected_session),
     .expected_seq     (expected_seq),
     .line_state       (line_state),
-    .port_counters    (port_counters),
+    .port_counters    (port_counters_host),
     .port_next_seq    (port_next_seq),
     .port_status      (port_status),
     .line_up          (line_up_stage_host),

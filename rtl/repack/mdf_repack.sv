@@ -9,6 +9,7 @@ module mdf_repack
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic             bitmap_bit,            // this port's bitmap bit, registered beside the port
   input  logic [1:0]       selected_bits,         // this port's bit of each copy's selected vector
+  input  logic             path_clear,            // no message on its way to this port, aligned with bcast
   /* verilator lint_off UNUSEDSIGNAL */
   input  global_cfg_t      global_cfg,            // the feed groups and ports are not used here
   /* verilator lint_on UNUSEDSIGNAL */
@@ -24,8 +25,8 @@ module mdf_repack
   output logic             tx_en,
   output logic             tx_er,
 
-  // FRAMES, MESSAGES, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, TYPE_FILTERED
-  output logic [6:0][31:0] counters,
+  // FRAMES, MESSAGES, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, TYPE_FILTERED, HEARTBEATS
+  output logic [7:0][31:0] counters,
   output logic [63:0]      next_seq,
   output logic             tx_in_reset,
   output logic             mask_copy,             // the type table copy in use
@@ -132,6 +133,7 @@ module mdf_repack
     logic [10:0] max_payload;
     logic [7:0]  max_messages;
     logic [23:0] flush_timeout;
+    logic [23:0] heartbeat;                     // microseconds, 0 for none
     logic        payload_small;                 // MAX_PAYLOAD below 24
     logic        payload_large;                 // MAX_PAYLOAD above 1456
   } limits_t;
@@ -166,6 +168,7 @@ module mdf_repack
       max_payload:   cfg.max_payload,
       max_messages:  cfg.max_messages,
       flush_timeout: cfg.flush_timeout,
+      heartbeat:     cfg.heartbeat,
       payload_small: cfg.max_payload < 11'(MSG_MIN_BYTES),
       payload_large: cfg.max_payload > 11'(MAX_PAYLOAD)
     };
@@ -236,14 +239,18 @@ module mdf_repack
   logic [5:0]  slot_read;
   logic        slots_full;
   logic        take_opens;                      // a taken message opens a frame
+  logic        heartbeat_start;
   logic        took;
-  logic        opened;                          // take_opens a cycle later
+  logic        opened;                          // take_opens or heartbeat_start a cycle later
 
+  // A first beat can follow a heartbeat by two cycles, before slot_alloc counts the heartbeat's
+  // slot, so a slot taken in the last two cycles is counted here as well.
   always_ff @(posedge clk) begin
     ring_read  <= ring_binary(ring_read_seen);
     slot_read  <= slot_binary(slot_read_seen);
     ring_free  <= 14'(RING_BYTES) - (ring_reserved - ring_read);
-    slots_full <= (slot_alloc - slot_read) == 6'(SLOTS);
+    slots_full <= (slot_alloc - slot_read) == 6'(SLOTS) ||
+                  ((heartbeat_start || opened) && (slot_alloc - slot_read) == 6'(SLOTS - 1));
   end
 
   // SETTINGS FOR THE HEADER TEMPLATE
@@ -872,7 +879,7 @@ module mdf_repack
       opened <= 1'b0;
     end else begin
       took   <= take;
-      opened <= take_opens;
+      opened <= take_opens || heartbeat_start;
     end
 
   always_ff @(posedge clk)
@@ -893,6 +900,73 @@ module mdf_repack
       if (opened)     slot_alloc    <= slot_alloc + 6'd1;
     end
 
+  // HEARTBEAT
+  // The interval is counted as a prescaler of 100 and a microsecond count. Both run one cycle
+  // ahead of the cycles since the last reference event, so the registered compare is due in
+  // exactly the cycle in which 100 x HEARTBEAT cycles have passed.
+  logic        blocked;
+  logic        blocked_before;
+  logic        heartbeat_restart;
+  logic [6:0]  heartbeat_cycles;
+  logic [23:0] heartbeat_micro;
+  logic        heartbeat_due;
+
+  assign blocked = link_down || flush;
+
+  assign heartbeat_restart = close_now || heartbeat_start || switch_frame || !template_ready ||
+                             blocked || blocked_before || frame_open || close_pending;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      blocked_before   <= 1'b1;
+      heartbeat_cycles <= 7'd2;
+      heartbeat_micro  <= '0;
+      heartbeat_due    <= 1'b0;
+    end else begin
+      blocked_before <= blocked;
+      if (heartbeat_restart) begin
+        heartbeat_cycles <= 7'd2;
+        heartbeat_micro  <= '0;
+        heartbeat_due    <= 1'b0;
+      end else begin
+        heartbeat_cycles <= (heartbeat_cycles == 7'd99) ? 7'd0 : heartbeat_cycles + 7'd1;
+        if (heartbeat_cycles == 7'd99) heartbeat_micro <= heartbeat_micro + 24'd1;
+        if (limits.heartbeat != 24'd0 && heartbeat_micro >= limits.heartbeat) heartbeat_due <= 1'b1;
+      end
+    end
+
+  // path to the port
+  // A first beat for the port keeps the heartbeat back from the landing register until its
+  // number terms have settled, three cycles after the input register, so that the heartbeat
+  // carries the number after a message dropped with no open frame.
+  logic       path_clear_seen;
+  logic [4:0] port_traffic;                     // landing, input and three cycles after
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      path_clear_seen <= 1'b0;
+      port_traffic    <= '0;
+    end else begin
+      path_clear_seen <= path_clear;
+      port_traffic    <= {port_traffic[3:0], bcast.valid && bcast.sop && bitmap_bit};
+    end
+
+  // start
+  // No close can meet the start, because every close needs an open or completed frame.
+  assign heartbeat_start = heartbeat_due && !frame_open && !close_pending && !blocked && !slots_full &&
+                           close_free && path_clear_seen && port_traffic == '0;
+
+  // fields of a frame that opens now, one cycle old
+  logic [63:0] heartbeat_seq;
+  logic [15:0] heartbeat_crc;
+  logic [20:0] heartbeat_udp_sum;
+
+  always_ff @(posedge clk) begin
+    heartbeat_seq     <= restart_pending ? 64'd1 : next_seq;
+    heartbeat_crc     <= template_crc ^ (restart_pending ? RESTART_CRC : seq_crc);
+    heartbeat_udp_sum <= 21'(template_udp_sum) + 21'(restart_pending ? 18'd1 : seq_sum);
+  end
+
   // FRAME CLOSE PIPELINE
   // A closed frame leaves its fields in four 36-bit words of its header slot and is queued
   // after the last. The close fields follow the frame fields in every cycle that the first
@@ -910,18 +984,25 @@ module mdf_repack
   always_ff @(posedge clk or posedge rst)
     if (rst)        close_valid <= '0;
     else if (flush) close_valid <= '0;
-    else            close_valid <= {close_valid[3:1], close_now};
+    else            close_valid <= {close_valid[3:1], close_now || heartbeat_start};
+
+  // With no frame open or completed the only close is a heartbeat, which takes the fields of
+  // a frame opening now and no message.
+  logic heartbeat_fields;
+
+  assign heartbeat_fields = !frame_open && !close_pending;
 
   always_ff @(posedge clk)
     if (close_free) begin
-      close_slot    <= frame_slot;
-      close_area    <= frame_area;
-      close_seq     <= frame_seq;
-      close_count   <= frame_count;
-      close_length  <= frame_length;
-      close_udp_sum <= 23'(frame_udp_sum) + 23'(frame_payload_sum);
-      close_ip_sum  <= frame_ip_sum;
-      close_crc     <= frame_crc;
+      close_slot    <= heartbeat_fields ? slot_alloc[4:0] : frame_slot;
+      close_area    <= heartbeat_fields ? template_area : frame_area;
+      close_seq     <= heartbeat_fields ? heartbeat_seq : frame_seq;
+      close_count   <= heartbeat_fields ? 8'd0 : frame_count;
+      close_length  <= heartbeat_fields ? 11'd0 : frame_length;
+      close_udp_sum <= 23'(heartbeat_fields ? heartbeat_udp_sum : frame_udp_sum) +
+                       23'(heartbeat_fields ? 22'd0 : frame_payload_sum);
+      close_ip_sum  <= heartbeat_fields ? template_ip_sum : frame_ip_sum;
+      close_crc     <= heartbeat_fields ? heartbeat_crc : frame_crc;
     end
 
   // stage 1: CRC over the count, lengths
@@ -1006,7 +1087,7 @@ module mdf_repack
   // busy in the next cycle, registered to keep the close decision off the template builder
   always_ff @(posedge clk or posedge rst)
     if (rst) header_port_busy <= 1'b0;
-    else     header_port_busy <= close_now || close_valid[3:1] != '0;
+    else     header_port_busy <= close_now || heartbeat_start || close_valid[3:1] != '0;
 
   always_comb begin
     header_write      = 1'b1;
@@ -1037,6 +1118,7 @@ module mdf_repack
   logic [31:0] drops_slot;
   logic [31:0] drops_down;
   logic [31:0] type_filtered;
+  logic [31:0] heartbeats;
 
   // Events are registered before they are counted, to keep the decision off the adders.
   // A flush discards the open frame, whose messages count as drops for TX in reset.
@@ -1047,10 +1129,12 @@ module mdf_repack
   logic       count_slot;
   logic [7:0] count_discarded;
   logic       count_filtered;
+  logic       count_heartbeat;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       count_filtered  <= 1'b0;
+      count_heartbeat <= 1'b0;
       count_frame     <= 1'b0;
       count_messages  <= '0;
       count_drop      <= 1'b0;
@@ -1059,6 +1143,7 @@ module mdf_repack
       count_discarded <= '0;
     end else begin
       count_filtered  <= bus_stage_valid && bus_stage.filtered[limits.mask_copy];
+      count_heartbeat <= heartbeat_start;
       count_frame     <= close_now;
       count_messages  <= frame_count;
       count_drop      <= drop;
@@ -1076,6 +1161,7 @@ module mdf_repack
       drops_slot <= '0;
       drops_down <= '0;
       type_filtered <= '0;
+      heartbeats    <= '0;
     end else begin
       if (count_frame) begin
         frames   <= frames + 32'd1;
@@ -1086,9 +1172,10 @@ module mdf_repack
       drops_ring <= drops_ring + 32'(count_ring);
       drops_slot <= drops_slot + 32'(count_slot);
       type_filtered <= type_filtered + 32'(count_filtered);
+      heartbeats    <= heartbeats + 32'(count_heartbeat);
     end
 
-  assign counters = {type_filtered, drops_down, drops_slot, drops_ring, drops, messages, frames};
+  assign counters = {heartbeats, type_filtered, drops_down, drops_slot, drops_ring, drops, messages, frames};
 
   // MASK COPY AND APPLY STATE
   always_ff @(posedge clk or posedge rst)

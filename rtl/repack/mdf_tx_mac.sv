@@ -23,6 +23,7 @@ module mdf_tx_mac (
 
   localparam int PREAMBLE_BYTES  = 8;
   localparam int HEADER_BYTES    = 58;
+  localparam int PAD_BYTES       = 2;           // a heartbeat's pad to the 60-byte minimum
   localparam int FCS_BYTES       = 4;
   localparam int GAP_BYTES       = 12;
   localparam int HEADER_OVERHEAD = 44;          // IPv4 total length less the message bytes
@@ -87,13 +88,14 @@ module mdf_tx_mac (
   assign running = (flush_state == FLUSH_DONE);
 
   // FRAME SEQUENCER
-  typedef enum logic [2:0] {IDLE, PREAMBLE, HEADER, PAYLOAD, FCS, GAP} phase_t;
+  typedef enum logic [2:0] {IDLE, PREAMBLE, HEADER, PAYLOAD, PAD, FCS, GAP} phase_t;
 
   phase_t      phase;
   logic [10:0] count;
   logic [5:0]  slot_read;
   logic [13:0] ring_read;
   logic [10:0] payload_end;                     // message bytes less two
+  logic        no_payload;                      // a heartbeat, padded instead
   logic        frame_ready;
   logic [5:0]  template_area;
   logic [3:0][35:0] slot_word;                  // frame fields read during the preamble
@@ -110,6 +112,7 @@ module mdf_tx_mac (
       PREAMBLE: end_count = 11'(PREAMBLE_BYTES - 2);
       HEADER:   end_count = 11'(HEADER_BYTES - 2);
       PAYLOAD:  end_count = payload_end;
+      PAD:      end_count = 11'(PAD_BYTES - 2);
       FCS:      end_count = 11'(FCS_BYTES - 2);
       default:  end_count = 11'(GAP_BYTES - 2);
     endcase
@@ -153,8 +156,9 @@ module mdf_tx_mac (
         count <= '0;
         case (phase)
           PREAMBLE: phase <= HEADER;
-          HEADER:   phase <= PAYLOAD;
+          HEADER:   phase <= no_payload ? PAD : PAYLOAD;
           PAYLOAD:  phase <= FCS;
+          PAD:      phase <= FCS;
           FCS:      phase <= GAP;
           default:  phase <= frame_ready ? PREAMBLE : IDLE;
         endcase
@@ -218,9 +222,11 @@ module mdf_tx_mac (
   // frame fields: seq [63:0] in words 0 and 1, count, CRC, IPv4 total length, checksums
   assign ip_length = slot_word[2][19:4];
 
+  // A heartbeat's IPv4 length is the overhead alone, and its payload end would wrap.
   always_ff @(posedge tx_clk) begin
     udp_length   <= ip_length - 16'd20;
     payload_end  <= 11'(ip_length - 16'(HEADER_OVERHEAD + 2));
+    no_payload   <= ip_length <= 16'(HEADER_OVERHEAD);
   end
 
   // Header bytes 16 to 57 that vary per frame are looked up in two steps, the field
@@ -273,6 +279,7 @@ module mdf_tx_mac (
     case (select_phase)
       PREAMBLE: select_byte = (select_index == 6'(PREAMBLE_BYTES - 1)) ? 8'hD5 : 8'h55;
       HEADER:   select_byte = header_word[31 - 8*select_index[1:0] -: 8] | field_byte;
+      PAD:      select_byte = 8'h00;
       default:  select_byte = ring_word[31 - 8*select_lane -: 8];
     endcase
 
@@ -294,9 +301,9 @@ module mdf_tx_mac (
 
   always_ff @(posedge tx_clk) begin
     case (send_phase)
-      PREAMBLE:        crc <= '1;
-      HEADER, PAYLOAD: crc <= crc32_byte(crc, send_byte);
-      default:         crc <= crc;
+      PREAMBLE:             crc <= '1;
+      HEADER, PAYLOAD, PAD: crc <= crc32_byte(crc, send_byte);
+      default:              crc <= crc;
     endcase
   end
 

@@ -24,12 +24,16 @@ module tb_repack;
   logic [7:0]       tx_data;
   logic             tx_en;
   logic             tx_er;
-  logic [6:0][31:0] counters;
+  logic [7:0][31:0] counters;
   logic [63:0]      next_seq;
   logic             tx_in_reset;
   logic             mask_copy;
   logic             apply_busy;
   logic             types_recent;                 // the type table was written lately
+  logic             path_clear;
+
+  // HEARTBEAT is never set here, so the path is left clear.
+  assign path_clear = 1'b1;
 
   mdf_repack dut (.*);
 
@@ -1215,7 +1219,7 @@ module tb_repack;
                     ttl: 8'd64, group_a: '0, group_b: '0, feed_port_a: '0, feed_port_b: '0};
     cfg         = '{enable: 1'b1, mask_copy: 1'b0, dst_mac: 48'h00_1B_21_AA_BB_CC, dst_ip: 32'hC0A8_0105,
                     dst_port: 16'd40000, session: 32'h0000_0007, max_payload: 11'd1456,
-                    max_messages: 8'd0, flush_timeout: 24'd1000};
+                    max_messages: 8'd0, flush_timeout: 24'd1000, heartbeat: 24'd0};
     apply_settings();
     idle(10);
     rst <= 1'b0;
