@@ -901,20 +901,31 @@ module mdf_repack
     end
 
   // HEARTBEAT
-  // The interval is counted as a prescaler of 100 and a microsecond count. Both run one cycle
-  // ahead of the cycles since the last reference event, so the registered compare is due in
-  // exactly the cycle in which 100 x HEARTBEAT cycles have passed.
+  // The prescaler of 100 and the microsecond count run one cycle ahead of the cycles since the
+  // last reference event, so the registered compare is due exactly 100 x HEARTBEAT cycles on.
   logic        blocked;
   logic        blocked_before;
-  logic        heartbeat_restart;
+  logic        heartbeat_hold;
   logic [6:0]  heartbeat_cycles;
   logic [23:0] heartbeat_micro;
   logic        heartbeat_due;
+  logic        frame_idle;                      // no frame open or completed
+
+  // The frame state is copied here, so that frame_open and close_pending on the first-beat
+  // decision do not also drive the close field selection.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) frame_idle <= 1'b1;
+    else     frame_idle <= flush || (!take && (close_now || frame_idle));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checks_on && frame_idle != (!frame_open && !close_pending)) $error("frame_idle does not match the frame state");
+`endif
 
   assign blocked = link_down || flush;
 
-  assign heartbeat_restart = close_now || heartbeat_start || switch_frame || !template_ready ||
-                             blocked || blocked_before || frame_open || close_pending;
+  // Every close has an open or completed frame, which already holds the count.
+  assign heartbeat_hold = switch_frame || !template_ready || blocked || blocked_before || !frame_idle;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -924,21 +935,26 @@ module mdf_repack
       heartbeat_due    <= 1'b0;
     end else begin
       blocked_before <= blocked;
-      if (heartbeat_restart) begin
+
+      // a due heartbeat holds the count, so the start needs no path to its enables
+      if (heartbeat_hold || heartbeat_due) begin
         heartbeat_cycles <= 7'd2;
         heartbeat_micro  <= '0;
-        heartbeat_due    <= 1'b0;
       end else begin
         heartbeat_cycles <= (heartbeat_cycles == 7'd99) ? 7'd0 : heartbeat_cycles + 7'd1;
         if (heartbeat_cycles == 7'd99) heartbeat_micro <= heartbeat_micro + 24'd1;
-        if (limits.heartbeat != 24'd0 && heartbeat_micro >= limits.heartbeat) heartbeat_due <= 1'b1;
       end
+
+      if (heartbeat_hold || heartbeat_start)
+        heartbeat_due <= 1'b0;
+      else if (limits.heartbeat != 24'd0 && heartbeat_micro >= limits.heartbeat)
+        heartbeat_due <= 1'b1;
     end
 
   // path to the port
-  // A first beat for the port keeps the heartbeat back from the landing register until its
-  // number terms have settled, three cycles after the input register, so that the heartbeat
-  // carries the number after a message dropped with no open frame.
+  // A first beat for the port holds the heartbeat from the landing register until three cycles
+  // after the input register, when its number terms have settled, so that a heartbeat after a
+  // message dropped with no open frame carries the next number.
   logic       path_clear_seen;
   logic [4:0] port_traffic;                     // landing, input and three cycles after
 
@@ -953,16 +969,14 @@ module mdf_repack
 
   // start
   // No close can meet the start, because every close needs an open or completed frame.
-  assign heartbeat_start = heartbeat_due && !frame_open && !close_pending && !blocked && !slots_full &&
-                           close_free && path_clear_seen && port_traffic == '0;
+  assign heartbeat_start = heartbeat_due && frame_idle && !blocked && !slots_full && close_free &&
+                           path_clear_seen && port_traffic == '0;
 
-  // fields of a frame that opens now, one cycle old
-  logic [63:0] heartbeat_seq;
+  // first number terms of a frame that opens now, one cycle old
   logic [15:0] heartbeat_crc;
   logic [20:0] heartbeat_udp_sum;
 
   always_ff @(posedge clk) begin
-    heartbeat_seq     <= restart_pending ? 64'd1 : next_seq;
     heartbeat_crc     <= template_crc ^ (restart_pending ? RESTART_CRC : seq_crc);
     heartbeat_udp_sum <= 21'(template_udp_sum) + 21'(restart_pending ? 18'd1 : seq_sum);
   end
@@ -988,21 +1002,17 @@ module mdf_repack
 
   // With no frame open or completed the only close is a heartbeat, which takes the fields of
   // a frame opening now and no message.
-  logic heartbeat_fields;
-
-  assign heartbeat_fields = !frame_open && !close_pending;
-
   always_ff @(posedge clk)
     if (close_free) begin
-      close_slot    <= heartbeat_fields ? slot_alloc[4:0] : frame_slot;
-      close_area    <= heartbeat_fields ? template_area : frame_area;
-      close_seq     <= heartbeat_fields ? heartbeat_seq : frame_seq;
-      close_count   <= heartbeat_fields ? 8'd0 : frame_count;
-      close_length  <= heartbeat_fields ? 11'd0 : frame_length;
-      close_udp_sum <= 23'(heartbeat_fields ? heartbeat_udp_sum : frame_udp_sum) +
-                       23'(heartbeat_fields ? 22'd0 : frame_payload_sum);
-      close_ip_sum  <= heartbeat_fields ? template_ip_sum : frame_ip_sum;
-      close_crc     <= heartbeat_fields ? heartbeat_crc : frame_crc;
+      close_slot    <= frame_idle ? slot_alloc[4:0] : frame_slot;
+      close_area    <= frame_idle ? template_area : frame_area;
+      close_seq     <= frame_idle ? message_seq : frame_seq;
+      close_count   <= frame_idle ? 8'd0 : frame_count;
+      close_length  <= frame_idle ? 11'd0 : frame_length;
+      close_udp_sum <= 23'(frame_idle ? heartbeat_udp_sum : frame_udp_sum) +
+                       23'(frame_idle ? 22'd0 : frame_payload_sum);
+      close_ip_sum  <= frame_idle ? template_ip_sum : frame_ip_sum;
+      close_crc     <= frame_idle ? heartbeat_crc : frame_crc;
     end
 
   // stage 1: CRC over the count, lengths
