@@ -404,6 +404,21 @@ module mdf_repack
   always_ff @(posedge clk)
     build_word <= build_write ? image_words[build_ahead] : image_words[build_step];
 
+  // The template sums take each word a cycle after its write, to keep the write decision off
+  // their adders. The last word is summed in the cycle of build_done, before the switch reads them.
+  logic        written;
+  logic [3:0]  written_step;
+  logic [31:0] written_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) written <= 1'b0;
+    else     written <= build_write;
+
+  always_ff @(posedge clk) begin
+    written_step <= build_step;
+    written_word <= build_word;
+  end
+
   always_ff @(posedge clk) begin
     if (build_start) limits_next <= limits_in;
 
@@ -474,18 +489,21 @@ module mdf_repack
         build_crc              <= '1;
       end
 
-      // IPv4 header words are at byte offsets 14 to 32, the UDP sum covers 26 to 45
       if (build_write) begin
         build_step  <= build_ahead;
         build_ahead <= build_ahead + 4'd1;
+      end
+
+      // IPv4 header words are at byte offsets 14 to 32, the UDP sum covers 26 to 45
+      if (written) begin
         build_ip_sum <= build_ip_sum
-                      + ((build_step >= 4'd4 && build_step <= 4'd8) ? 20'(build_word[31:16]) : 20'd0)
-                      + ((build_step >= 4'd3 && build_step <= 4'd7) ? 20'(build_word[15:0])  : 20'd0);
+                      + ((written_step >= 4'd4 && written_step <= 4'd8) ? 20'(written_word[31:16]) : 20'd0)
+                      + ((written_step >= 4'd3 && written_step <= 4'd7) ? 20'(written_word[15:0])  : 20'd0);
         build_udp_sum <= build_udp_sum
-                      + ((build_step >= 4'd7 && build_step <= 4'd11) ? 20'(build_word[31:16]) : 20'd0)
-                      + ((build_step >= 4'd6 && build_step <= 4'd10) ? 20'(build_word[15:0])  : 20'd0);
-        if (build_step == 4'd10) build_crc <= crc16_word(build_crc, {build_word[15:0], 16'h0}, 3'd2);
-        if (build_step == 4'd11) build_crc <= crc16_word(build_crc, {build_word[31:16], 16'h0}, 3'd2);
+                      + ((written_step >= 4'd7 && written_step <= 4'd11) ? 20'(written_word[31:16]) : 20'd0)
+                      + ((written_step >= 4'd6 && written_step <= 4'd10) ? 20'(written_word[15:0])  : 20'd0);
+        if (written_step == 4'd10) build_crc <= crc16_word(build_crc, {written_word[15:0], 16'h0}, 3'd2);
+        if (written_step == 4'd11) build_crc <= crc16_word(build_crc, {written_word[31:16], 16'h0}, 3'd2);
       end
 
       if (build_done) begin
