@@ -13,6 +13,51 @@ python3 scripts/timing_check.py --clock clk=133 --clock tx_clk=166 $out/seed$see
 
 At commit 8644552 the make target passed no `--seed`, and nextpnr's default does not place like `--seed 1`, so that make run is listed as a fifth placement. The make target now passes `--seed 1`.
 
+## Heartbeat
+
+Each port now sends a heartbeat after its HEARTBEAT interval of silence. The unit gains an interval count, a start that enters the frame close pipeline as a close with no message, the HEARTBEATS counter, the `path_clear` input with two registers of its own, and a padded path without payload in the TX MAC (runs/ooc_tx_mac.md). Every run below is `make ooc-mdf_repack` on the committed seed 4. The "before" run is commit 4f6af17 on the same machine, which gave 149.37 and 174.86 MHz where the release 1.1 run gave 148.48 and 178.79.
+
+The first version met both clocks, but its worst core path ran from the busy stages of the close pipeline through `close_free`, `slots_full` and the start into the enables of the interval count. A due heartbeat now holds the count at its restart value, so the start reaches only the due flag. The close fields chose between a frame and a heartbeat by `frame_open` and `close_pending`, which put about 150 selects on the two registers of the first-beat decision. A copy of the frame state, `frame_idle`, now selects them, and simulation checks the copy against the state in every cycle.
+
+After these changes seed 4 failed 133 MHz in the template builder, which the heartbeat does not touch. The write decision ran across the unit into the template sum adders:
+
+```
+Info:      logic  0.21  3.84 Source build_write_LUT4_Z.F
+Info:    routing  1.76  5.59 Net build_ip_sum_TRELLIS_FF_Q_DI_LUT4_Z_10_D[0] (60,48) -> (68,35)
+Info: 1.71 ns logic, 6.00 ns routing
+```
+
+The same path is the worst one of the unchanged unit (6.70 ns before). The template sums now take each word a cycle after its write, from registered copies of the word and its step. The last word is summed in the cycle of `build_done`, a cycle before the switch reads the sums, so a build takes no longer. Seeds 1 to 3 of the failing netlist had passed at 138.93, 144.59 and 143.39 MHz.
+
+| RTL | clk | tx_clk | worst core path |
+|---|---|---|---|
+| 4f6af17, before | 149.37 | 174.86 | template builder into `build_ip_sum`, 6.70 ns |
+| 0e0899b, first heartbeat | 138.12 | 179.44 | close pipeline through the start into the count enables, 7.24 ns |
+| a due heartbeat holds the count | 138.16 | 178.13 | first-beat decision through `take`, 7.24 ns |
+| close fields selected by `frame_idle` | 132.87 FAIL | 186.25 | template builder, 7.53 ns |
+| 264f769, no 64-bit copy of the number | 129.79 FAIL | 191.75 | template builder, 7.70 ns |
+| 65f7e6e, template sums a cycle after the write | 151.10 | 201.73 | length compare into `completes_if_opened`, 6.62 ns |
+
+Figures are in MHz against 133 (clk) and 166 (tx_clk), and hold passes on every run. The netlist of 65f7e6e placed by hand on seeds 1 to 3 gave 140.73, 139.02 and 143.95 MHz on clk and 180.31, 191.90 and 179.95 MHz on tx_clk.
+
+| resource, from the synthesis statistics | before (4f6af17) | after (65f7e6e) |
+|---|---|---|
+| LUT4, a CCU2C counted as two | 3,689 | 4,046 (+9.7%) |
+| flip-flops | 2,912 | 3,132 (+7.6%) |
+| DP16KD | 6 | 6 |
+
+The plan allowed about 150 LUTs and 100 flip-flops. The flip-flops added are HEARTBEAT in the input, build and applied limits (72), the interval count, due flag and HEARTBEATS with its event register (65), the first number terms of a heartbeat (37), the written word and step of the builder (37), the path and state flags (8) and the pad flag of the TX MAC (1). The close field selection takes most of the added LUTs.
+
+### Latency
+
+No cycle was added on the message path. The top-level cases (`make sim`, run with three jobs) passed 63 of 63 with HEARTBEAT 0, and the three cases that bound the limit gave s1_filler_copy 968 ns, r7_gap_lag_above and r7_gap_lag_below 431 ns, as before. The repack unit bench passes unchanged. A scratch bench outside the repository set HEARTBEAT to 1 to 3 and measured 108.0 to 115.9 ns from the first edge of a heartbeat's start cycle to `tx_en`, and 108.5 to 115.8 ns from that of a frame close, on an idle transmitter.
+
+### Not checked
+
+- The full design was not placed and routed with the heartbeat.
+- `path_clear` is tied high at the top level until the arbiter drives it, so no run has a real path-clear signal.
+- The unit bench and the top-level cases run with HEARTBEAT 0. The heartbeat itself was checked only by the scratch bench.
+
 ## Landing register for the broadcast bus
 
 On the full design at commit 764bde3, seeds 3 and 4 had their worst core path from a register of the broadcast slice, across the die and through LUTs into a first-beat flag of a port. Seed 3 failed 100 MHz on it:

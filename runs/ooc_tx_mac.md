@@ -6,6 +6,21 @@
 make ooc-mdf_tx_mac
 ```
 
+## Frames without payload
+
+The MAC took the end of the payload from the IPv4 total length less 46, which wraps for the 44 of a heartbeat, so the MAC would send about 2 KB of ring bytes and free ring space that queued frames still hold. A frame whose IPv4 length is at most 44 now goes from the header to two zero pad bytes, which the FCS covers, and then to the FCS. It reads no ring byte, so the ring read pointer stays where it is. The decision is a registered flag beside the payload end, taken from the slot words read during the preamble.
+
+Both runs are `make ooc-mdf_tx_mac` on seed 4, before at commit 4f6af17 on the same machine (as in the release 1.1 run) and after at commit 0e0899b, whose MAC is the current one.
+
+| figure | before (4f6af17) | after (0e0899b) |
+|---|---|---|
+| tx_clk, against 166 MHz | 210.97 | 204.42 |
+| hold | pass | pass |
+| LUT4, a CCU2C counted as two | 464 | 496 |
+| flip-flops | 330 | 331 |
+
+The worst path is the same in both runs, from `count` through the field number decode into `read_field` (4.74 ns before, 4.89 ns after), so the new phase costs no level on it. A scratch bench outside the repository checked 128 heartbeat frames of 64 bytes against an independent computation of the IPv4 and UDP checksums, the packet header CRC and the FCS, and the 59 message frames sent between them.
+
 ## Result
 
 | commit | tx_clk target | Fmax | TRELLIS_COMB | TRELLIS_FF |
