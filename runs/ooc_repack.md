@@ -52,6 +52,8 @@ The flip-flops added are HEARTBEAT in the input, build and applied limits (72), 
 
 No cycle was added on the message path. The top-level cases (`make sim`, run with three jobs) passed 63 of 63 with HEARTBEAT 0, and the three cases that bound the limit gave s1_filler_copy 968 ns, r7_gap_lag_above and r7_gap_lag_below 431 ns, as before. The repack unit bench passes with HEARTBEAT 0. A scratch bench outside the repository set HEARTBEAT to 1 to 3 and measured 108.0 to 115.9 ns from the first edge of a heartbeat's start cycle to `tx_en`, and 108.5 to 115.8 ns from that of a frame close, on an idle transmitter.
 
+`make synth` of the whole design at 65f7e6e gives 48,175 LUT4 with carry cells and 39,610 flip-flops, against 46,523 and 39,002 in the release 1.1 run, and `make pack` passes. The design is now above the 48,000 LUTs of the requirements' estimate.
+
 ### Not checked
 
 - The full design was not placed and routed with the heartbeat.
