@@ -189,6 +189,7 @@ The bound of 200 core cycles in the interface comes from the steps below, counte
 - The APPLY reaches the port's input register 2 cycles later, and a build can start in the next cycle.
 - A build takes a cycle to start and one to fetch its first word, then writes a word in every free cycle of the write port, and ends a cycle after its last word.
 - A frame close holds the write port for 4 cycles. Frames open at first beats, which are at least 6 cycles apart, and each closes once. In any window of W cycles the closes that hold the port are those of frames opened in the window, one frame open or completed at its start, and one close just before it, so at least W - 4 x (ceil(W/6) + 2) cycles are free. 15 free cycles therefore come within 75 cycles, and a build takes at most 78.
+- A heartbeat holds the write port for 4 cycles as a close does. It starts only after at least 100 cycles with no open frame, no close and no switch, so a window of under 100 cycles that holds a heartbeat had no frame open at its start and no close just before it, and the count of closes above still holds. A build that follows a switch meets no heartbeat, because the switch restarts the count. The heartbeat therefore leaves the bound as it is.
 - An APPLY that arrives during a build waits for it and for the switch cycle, 79 cycles at most, and its own build is then followed by the switch and the boundary, 2 cycles.
 - A switch held after a type table write (Message-type mask) ends at most 64 cycles after an APPLY written after the table write. A build running when that APPLY arrives is then over within 66 cycles, inside the 3 + 79 above, so the chain is not lengthened.
 - Until its first template after a core reset a port's limits follow the applied registers, except while a build runs. An APPLY that arrives during the first build therefore changes nothing until its own boundary, as at any other build.
@@ -204,14 +205,14 @@ Each port counts core cycles from its last reference event, which is any of thes
 
 - a frame close, whatever its cause (the frame is full, the next message does not fit, the flush timeout, a drop, an APPLY boundary);
 - the start of a heartbeat;
-- the port's APPLY boundary, including the switch to the first template after a core reset;
+- the switch cycle of the port's APPLY boundary, including the switch to the first template after a core reset;
 - the cycle in which the port stops being blocked.
 
 A port is blocked while its link is down, it is disabled (PORT_CONTROL bit 0 as applied) or its TX is in reset, the conditions in which it drops messages and counts them in DROPS_DOWN. The count is held at 0 while the port is blocked or has an open frame. With an applied HEARTBEAT of H, the port starts a heartbeat in the first cycle in which the count has reached 100 x H core cycles and all of the following hold:
 
 - the port has no open frame and is not blocked;
 - a header slot and a descriptor entry are free;
-- the path is clear, meaning that no message handed to the arbiter is undecided or held (in either parser's descriptor queue, the arbiter's input stage and heads, its decision or the lookup), and no message whose bitmap selects the port is in the copy engine's queue, being copied, in the broadcast slices or in the port's landing and input registers.
+- the path is clear, meaning that no message handed to the arbiter is undecided or held (in either parser's descriptor queue, the arbiter's input stage and heads, its decision or the lookup), and no message whose bitmap selects the port is in the copy engine's queue, being copied, in the broadcast slices or in the port's landing and input registers, or left the input register in the last 3 cycles. The last condition gives a message dropped just before the start the time to advance the number that the heartbeat carries.
 
 The count restarts at the start. A heartbeat is a frame close with no message. It goes through the close pipeline, takes a header slot and descriptor entry by the same allocation, and is queued behind the frames closed before it. It marks the port's current template as used, so that template's area is kept until the heartbeat's header has been read by the transmit side. It takes no ring space, no sequence number and no message, and it is counted in HEARTBEATS, not in FRAMES or MESSAGES. Its fields are those of a frame that opened in the cycle of its start:
 
