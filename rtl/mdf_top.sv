@@ -320,7 +320,8 @@ module mdf_top
   logic [7:0][1:0]   sub_speed;
   logic [7:0]        port_link_up, port_duplex;
   logic [7:0][1:0]   port_speed;
-  logic [7:0][6:0][31:0] port_counters;
+  logic [7:0][7:0][31:0] port_counters;
+  logic [7:0]        path_clear_port;
   logic [7:0]        port_mask_copy, port_apply_busy;
   logic [7:0]        port_mask_copy_stage_host, port_apply_busy_stage_host;
   logic [7:0][63:0]  port_next_seq;

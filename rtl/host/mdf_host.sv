@@ -60,7 +60,7 @@ module mdf_host
   input  logic [31:0]             expected_session,
   input  logic [63:0]             expected_seq,
   input  logic [1:0][1:0]         line_state,
-  input  logic [7:0][6:0][31:0]   port_counters,
+  input  logic [7:0][7:0][31:0]   port_counters,
   input  logic [7:0][63:0]        port_next_seq,
   input  logic [7:0][4:0]         port_status,      // link, speed, duplex, TX in reset
   input  logic [1:0]              line_up,
@@ -75,7 +75,7 @@ module mdf_host
 
   // QSPI SLAVE
   logic        request_toggle, not_ready_toggle, dropped_toggle;
-  logic        held_write;
+  logic        held_write, held_first;
   logic [23:0] held_addr;
   logic [31:0] held_wdata;
   logic        ack_toggle;
@@ -90,6 +90,7 @@ module mdf_host
     .qspi_io_tristate (qspi_io_tristate),
     .request_toggle   (request_toggle),
     .held_write       (held_write),
+    .held_first       (held_first),
     .held_addr        (held_addr),
     .held_wdata       (held_wdata),
     .ack_toggle       (ack_toggle),
@@ -136,7 +137,7 @@ module mdf_host
   logic        request_seen, not_ready_seen, dropped_seen;
   logic        busy;
   logic        access_start, access_done;
-  logic        access_write;
+  logic        access_write, access_first;
   logic [23:0] access_addr;
   logic [31:0] access_wdata, access_rdata;
   logic        error_not_ready, error_lost;
@@ -183,6 +184,7 @@ module mdf_host
   always_ff @(posedge clk)
     if (!busy && request_sync != request_seen) begin
       access_write <= held_write;
+      access_first <= held_first;
       access_addr  <= held_addr;
       access_wdata <= held_wdata;
     end
@@ -198,6 +200,7 @@ module mdf_host
     .sys_rst          (core_sys_rst),
     .access_start     (access_start),
     .access_write     (access_write),
+    .access_first     (access_first),
     .access_addr      (access_addr),
     .access_wdata     (access_wdata),
     .access_done      (access_done),

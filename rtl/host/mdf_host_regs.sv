@@ -10,6 +10,7 @@ module mdf_host_regs
 
   input  logic                    access_start,
   input  logic                    access_write,
+  input  logic                    access_first,     // first word of its QSPI transfer
   input  logic [23:0]             access_addr,
   input  logic [31:0]             access_wdata,
   output logic                    access_done,
@@ -67,7 +68,7 @@ module mdf_host_regs
   input  logic [31:0]             expected_session,
   input  logic [63:0]             expected_seq,
   input  logic [1:0][1:0]         line_state,
-  input  logic [7:0][6:0][31:0]   port_counters,
+  input  logic [7:0][7:0][31:0]   port_counters,
   input  logic [7:0][63:0]        port_next_seq,
   input  logic [7:0][4:0]         port_status,
   input  logic [1:0]              line_up,
@@ -81,7 +82,7 @@ module mdf_host_regs
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4D44_4631;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
 
   // reset values in field order of the package types
   localparam global_cfg_t GLOBAL_RESET = {48'h0, 32'h0, 16'h0, 8'd64, 32'h0, 32'h0, 16'h0, 16'h0};
@@ -128,11 +129,13 @@ module mdf_host_regs
   logic [31:0]       table_entry;
   logic [31:0]       expected_seq_lo;
   logic [7:0][31:0]  next_seq_lo;
+  logic [31:0]       expected_seq_capture;
+  logic [7:0][31:0]  next_seq_capture;
 
   // REGISTER READ
   // Every readable word is listed once and the read is an OR of the word whose address
   // matches. This keeps the wide counter inputs in a flat AND-OR tree.
-  localparam int PORT_WORDS   = 26;                 // offsets 0x00 to 0x64
+  localparam int PORT_WORDS   = 27;                 // offsets 0x00 to 0x68
   localparam int GLOBAL_WORDS = 106;                // 0x000 to 0x1A4
   localparam int GLOBAL_BASE  = NUM_PORTS * PORT_WORDS;
   localparam int TABLE_BASE   = GLOBAL_BASE + GLOBAL_WORDS;
@@ -155,12 +158,14 @@ module mdf_host_regs
     assign read_word[BASE + 6]  = {21'h0, port_shadow[port].max_payload};
     assign read_word[BASE + 7]  = {24'h0, port_shadow[port].max_messages};
     assign read_word[BASE + 8]  = {8'h0, port_shadow[port].flush_timeout};
-    assign read_word[BASE + 15 : BASE + 9] = '0;
+    assign read_word[BASE + 9]  = {8'h0, port_shadow[port].heartbeat};
+    assign read_word[BASE + 15 : BASE + 10] = '0;
     assign read_word[BASE + 21 : BASE + 16] = port_counters[port][5:0];
     assign read_word[BASE + 22] = port_next_seq[port][63:32];
     assign read_word[BASE + 23] = next_seq_lo[port];
     assign read_word[BASE + 24] = {27'h0, port_status[port]};
     assign read_word[BASE + 25] = port_counters[port][6];
+    assign read_word[BASE + 26] = port_counters[port][7];
   end
 
   // global registers, line and arbiter counters
@@ -412,15 +417,72 @@ module mdf_host_regs
     table_slot.bitmap     = table_entry[7:0];
   end
 
-  // latches of the 64-bit read pairs
+  // LATCHES OF THE 64-BIT READ PAIRS
+  // A _HI read may be a prefetch that the BMC never receives, so it only captures its _LO half.
+  // The slave asks for each word as the one before it is loaded, so the next request of the
+  // transfer swaps capture and latch for a _LO read in the same burst, and the request after it
+  // shows that the _HI word went out in full. A new transfer before that swaps them back.
+  typedef enum logic [1:0] {
+    PAIR_IDLE,
+    PAIR_CAPTURED,                                  // _HI asked for
+    PAIR_SWAPPED                                    // _LO asked for, _HI not yet shown sent
+  } pair_state_t;
+
+  logic access_taken;
+
+  assign access_taken = state == IDLE && access_start;
+
+  function automatic pair_state_t pair_next(input pair_state_t pair, input logic capture,
+                                            input logic taken, input logic first);
+    if (capture)                                       return PAIR_CAPTURED;
+    else if (taken && !first && pair == PAIR_CAPTURED) return PAIR_SWAPPED;
+    else if (taken)                                    return PAIR_IDLE;
+    else                                               return pair;
+  endfunction
+
+  function automatic logic pair_swap(input pair_state_t pair, input logic taken, input logic first);
+    return taken && ((!first && pair == PAIR_CAPTURED) || (first && pair == PAIR_SWAPPED));
+  endfunction
+
+  pair_state_t                 expected_pair;
+  logic                        expected_swap;
+  pair_state_t [NUM_PORTS-1:0] sequence_pair;
+  logic [NUM_PORTS-1:0]        sequence_swap;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst)                 expected_seq_lo <= '0;
-    else if (expected_latch) expected_seq_lo <= expected_seq[31:0];
+    if (rst) begin
+      expected_pair        <= PAIR_IDLE;
+      expected_swap        <= 1'b0;
+      expected_seq_lo      <= '0;
+      expected_seq_capture <= '0;
+    end else begin
+      expected_pair <= pair_next(expected_pair, expected_latch, access_taken, access_first);
+      expected_swap <= pair_swap(expected_pair, access_taken, access_first);
+      if (expected_latch)
+        expected_seq_capture <= expected_seq[31:0];
+      else if (expected_swap) begin
+        expected_seq_capture <= expected_seq_lo;
+        expected_seq_lo      <= expected_seq_capture;
+      end
+    end
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_next_seq
     always_ff @(posedge clk or posedge rst)
-      if (rst)                       next_seq_lo[port] <= '0;
-      else if (sequence_latch[port]) next_seq_lo[port] <= port_next_seq[port][31:0];
+      if (rst) begin
+        sequence_pair[port]    <= PAIR_IDLE;
+        sequence_swap[port]    <= 1'b0;
+        next_seq_lo[port]      <= '0;
+        next_seq_capture[port] <= '0;
+      end else begin
+        sequence_pair[port] <= pair_next(sequence_pair[port], sequence_latch[port], access_taken, access_first);
+        sequence_swap[port] <= pair_swap(sequence_pair[port], access_taken, access_first);
+        if (sequence_latch[port])
+          next_seq_capture[port] <= port_next_seq[port][31:0];
+        else if (sequence_swap[port]) begin
+          next_seq_capture[port] <= next_seq_lo[port];
+          next_seq_lo[port]      <= next_seq_capture[port];
+        end
+      end
   end
 
   // REGISTER WRITE
@@ -488,6 +550,7 @@ module mdf_host_regs
         if (write_select[BASE + 6]) port_shadow[port].max_payload    <= port_payload_stage[port];
         if (write_select[BASE + 7]) port_shadow[port].max_messages   <= port_wdata_stage[port][7:0];
         if (write_select[BASE + 8]) port_shadow[port].flush_timeout  <= port_wdata_stage[port][23:0];
+        if (write_select[BASE + 9]) port_shadow[port].heartbeat      <= port_wdata_stage[port][23:0];
       end
 
     always_ff @(posedge clk or posedge sys_rst)

@@ -12,6 +12,7 @@ module mdf_qspi_slave
   // held request, stable from a request toggle until the next one
   output logic        request_toggle,
   output logic        held_write,
+  output logic        held_first,                 // first word asked for in this transfer
   output logic [23:0] held_addr,
   output logic [31:0] held_wdata,
 
@@ -61,6 +62,7 @@ module mdf_qspi_slave
   logic        advance_addr;                // step word_addr past the word a read asked for
   logic        read_failed;
   logic        error_reported;
+  logic        asked;                       // a word of this transfer has been asked for
 
   logic [31:0] word_in;
   logic        is_read, is_write;
@@ -101,6 +103,7 @@ module mdf_qspi_slave
     if (sys_rst) begin
       request_toggle   <= 1'b0;
       held_write       <= 1'b0;
+      held_first       <= 1'b0;
       held_addr        <= '0;
       held_wdata       <= '0;
       not_ready_toggle <= 1'b0;
@@ -110,6 +113,7 @@ module mdf_qspi_slave
       advance_addr     <= 1'b0;
       read_failed      <= 1'b0;
       error_reported   <= 1'b0;
+      asked            <= 1'b0;
     end else if (!qspi_cs_n) begin
       advance_addr <= 1'b0;
 
@@ -121,13 +125,16 @@ module mdf_qspi_slave
         word_addr      <= {word_in[23:2], 2'b00};
         read_failed    <= 1'b0;
         error_reported <= 1'b0;
+        asked          <= 1'b0;
         if (is_read) begin
           if (outstanding) read_failed <= 1'b1;
           else begin
             request_toggle <= !request_toggle;
             held_write     <= 1'b0;
+            held_first     <= 1'b1;
             held_addr      <= {word_in[23:2], 2'b00};
             advance_addr   <= 1'b1;
+            asked          <= 1'b1;
           end
         end
       end
@@ -143,8 +150,10 @@ module mdf_qspi_slave
         else begin
           request_toggle <= !request_toggle;
           held_write     <= 1'b1;
+          held_first     <= !asked;
           held_addr      <= word_addr;
           held_wdata     <= word_in;
+          asked          <= 1'b1;
         end
       end
 
@@ -153,6 +162,7 @@ module mdf_qspi_slave
         if (read_ready) begin
           request_toggle <= !request_toggle;
           held_write     <= 1'b0;
+          held_first     <= 1'b0;
           held_addr      <= word_addr;
           word_addr      <= word_addr + 24'd4;
         end else begin
