@@ -128,7 +128,8 @@ core_clk          sys_rst, PLL lock loss                      asynchronous      
                                                                                            edges), after lock has held
                                                                                            2^8 ref_clk cycles (10 us)
 core_clk host     sys_rst                                     asynchronous                 two flops in core_clk
-settings                                                                                   (core_sys_rst)
+settings, feed                                                                             (core_sys_rst)
+tap control
 tx_clk, tx_clk90  sys_rst, PLL lock loss                      asynchronous                 two flops in tx_clk, a stage
                                                                                            and the unit's reset copy
                                                                                            (four edges), as core
@@ -145,7 +146,9 @@ outputs                                                       configuration     
 
 sys_rst is the power-on counter's output and is asserted for every domain. host_reset_n passes two ref_clk flops and restarts the power-on counter, so a host reset lasts at least 41 us after the pin is released. There is no reset before the power-on counter, which starts from the value loaded by configuration.
 
-The host settings, table staging, errors and the core side of the host handshake (3,370 flip-flops) keep their values through a lock loss, so they are reset by sys_rst alone. They take it through their own synchronizer in core_clk (core_sys_rst in u_clocks) and leave reset on the second core_clk edge after sys_rst ends, timed against core_clk like every other flop of the domain. The core reset is released at least 2^8 ref_clk cycles later, so nothing writes them before they have left reset.
+The host settings, table staging, errors and the core side of the host handshake (3,370 flip-flops in release 1.1) keep their values through a lock loss, so they are reset by sys_rst alone. They take it through their own synchronizer in core_clk (core_sys_rst in u_clocks) and leave reset on the second core_clk edge after sys_rst ends, timed against core_clk like every other flop of the domain. The core reset is released at least 2^8 ref_clk cycles later, so nothing writes them before they have left reset.
+
+The delay control of each feed line takes core_sys_rst too. It keeps its tap count and target through a core reset, so a lock loss moves no receive tap, and a board whose counts are far from 45 keeps receiving on both lines when the core returns. A system reset reloads the DELAYF cells to 45 taps with the FEED_RX_DELAY register.
 
 The QSPI clock domain leaves reset asynchronously, because SCLK runs only during a transfer and a synchronous release would spend the first edges of the first command. A transfer while host_reset_n is low or within 41 us after it is lost, and one in the next 10 us or so meets the core reset, so the BMC polls ID until the unit answers before it starts (interface, reset table). A transfer that straddles the release of the QSPI reset is not defined, and the poll discards it.
 

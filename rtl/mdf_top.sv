@@ -111,12 +111,12 @@ module mdf_top
     logic       feed_duplex;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // The host moves the receive taps while the line runs, and a core reset reloads them.
+    // The taps keep their count over a core reset, so the control takes the settings reset.
     logic delay_loadn, delay_move, delay_direction;
 
     mdf_rx_delay_control #(.RESET_TAPS(FEED_RX_DELAY_TAPS)) u_rx_delay (
       .clk       (core_clk),
-      .rst       (core_rst_copy[RST_HOST]),
+      .rst       (core_sys_rst),
       .target    (feed_rx_delay[line]),
       .loadn     (delay_loadn),
       .move      (delay_move),
