@@ -207,6 +207,7 @@ module mdf_top
   logic [1:0][7:0]   lk_rsp_selected;
   logic [12:0]       lk_rsp_instr;
   bcast_t            bcast;
+  logic [7:0]        path_clear;
   logic [8:0]        gaplog_rd_addr;
   logic [31:0]       gaplog_rd_data;
   logic [31:0]       expected_session;
@@ -239,6 +240,7 @@ module mdf_top
     .lk_rsp_selected  (lk_rsp_selected),
     .lk_rsp_instr     (lk_rsp_instr),
     .bcast            (bcast),
+    .path_clear       (path_clear),
     .gaplog_rd_addr   (gaplog_rd_addr),
     .gaplog_rd_data   (gaplog_rd_data),
     .expected_session (expected_session),
@@ -302,14 +304,17 @@ module mdf_top
 
   // BROADCAST BUS
   // one registered copy per die side, ports 0 to 3 on the left and 4 to 7 on the right
-  bcast_t [1:0] bcast_side;
+  bcast_t [1:0]      bcast_side;
+  logic [1:0][7:0]   path_clear_side;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     mdf_bcast_slice u_slice (
       .clk (core_clk),
       .rst (core_rst_copy[RST_SLICE + side]),
-      .bcast_in  (bcast),
-      .bcast_out (bcast_side[side])
+      .bcast_in       (bcast),
+      .path_clear_in  (path_clear),
+      .bcast_out      (bcast_side[side]),
+      .path_clear_out (path_clear_side[side])
     );
   end
 
@@ -399,6 +404,9 @@ module mdf_top
     );
 
     assign port_status[port] = {port_tx_in_reset[port], port_status_stage_host[port]};
+
+    // in step with bcast_side, so the port's landing register sees it with the beat
+    assign path_clear_port[port] = path_clear_side[port / 4][port];
   end
 
   // LINK MONITOR

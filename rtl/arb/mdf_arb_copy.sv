@@ -34,7 +34,8 @@ module mdf_arb_copy
   output logic              release_valid,     // message copied or sent nowhere
   output logic              release_line,
   output logic [8:0]        release_end,
-  output logic              unmatched
+  output logic              unmatched,
+  output logic [7:0]        ports_pending      // a message for port n is queued, copied or on the bus
 );
 
   localparam int DEPTH = 4;
@@ -57,6 +58,7 @@ module mdf_arb_copy
   logic [DEPTH-1:0][15:0] entry_csum;
   logic [DEPTH-1:0][2:0]  entry_due;           // cycles until issue may start
   logic [DEPTH-1:0]       entry_queued;        // written and not yet issued
+  logic [DEPTH-1:0]       entry_busy;          // written and not yet released
   logic [DEPTH-1:0]       entry_ready;         // queued with its countdown at zero
   logic [DEPTH-1:0]       entry_has_rsp;
   logic [DEPTH-1:0]       entry_hit;
@@ -203,12 +205,19 @@ module mdf_arb_copy
       room          <= 1'b1;
       lk_req_valid  <= 1'b0;
       entry_has_rsp <= '0;
+      entry_busy    <= '0;
       unmatched     <= 1'b0;
     end else begin
       lk_req_valid <= push;
       push_ptr     <= push_ptr + ptr_t'(write);
       if (write)
         entry_has_rsp[push_ptr[1:0]] <= 1'b0;
+
+      // busy from write to release
+      if (release_valid)
+        entry_busy[release_ptr[1:0]] <= 1'b0;
+      if (write)
+        entry_busy[push_ptr[1:0]] <= 1'b1;
 
       if (rsp_valid) begin
         entry_has_rsp[response_ptr[1:0]] <= 1'b1;
@@ -296,5 +305,18 @@ module mdf_arb_copy
   assign bcast = '{valid: out_valid, sop: out_sop, eop: out_eop, tail: out_tail, data: out_data,
                    length: out_length, msg_type: out_type, bitmap: out_bitmap, selected: out_selected,
                    csum: out_csum};
+
+  // PORTS PENDING
+  // An entry blocks the ports of its bitmap from its write until its last beat leaves the beat
+  // stage, and every port while its lookup has not answered. The output register and the entry
+  // being written are covered too, so the vector spans everything between push and bus.
+  always_comb begin
+    ports_pending = write ? 8'hFF : 8'h00;
+    if (out_valid)
+      ports_pending = ports_pending | out_bitmap;
+    for (int i = 0; i < DEPTH; i++)
+      if (entry_busy[i])
+        ports_pending = ports_pending | (!entry_has_rsp[i] ? 8'hFF : entry_send[i] ? entry_bitmap[i] : 8'h00);
+  end
 
 endmodule

@@ -26,6 +26,7 @@ module mdf_arbiter
   input  logic [12:0]           lk_rsp_instr,
 
   output bcast_t                bcast,
+  output logic [7:0]            path_clear,         // registered with bcast, see PATH CLEAR
 
   // gap log, 512 words, data two cycles after the address
   input  logic [8:0]            gaplog_rd_addr,
@@ -410,6 +411,7 @@ module mdf_arbiter
   // The message fields follow a push by one cycle and are selected by the registered
   // line. A taken head keeps its fields for that cycle because it reloads a cycle later.
   logic [8:0] read_addr;
+  logic [7:0] ports_pending;
 
   mdf_arb_copy copy (
     .clk            (clk),
@@ -438,10 +440,26 @@ module mdf_arbiter
     .release_valid  (release_valid),
     .release_line   (release_line),
     .release_end    (release_end),
-    .unmatched      (unmatched)
+    .unmatched      (unmatched),
+    .ports_pending  (ports_pending)
   );
 
   assign buf_rd_addr = {read_addr, read_addr};
+
+  // PATH CLEAR
+  // Bit n is set when no message handed over by a parser is undecided, held or waiting for its
+  // lookup, and none for port n is queued, being copied or in the bus output register. It is
+  // registered beside bcast and follows the bus through the slices, so at a port's input it
+  // covers the slice register of that cycle and everything further up as of two cycles before.
+  // A descriptor that appears after that reaches the slice output no sooner than 13 cycles
+  // later, so a heartbeat started on the vector always comes before it at the port.
+  logic any_handed;
+
+  assign any_handed = desc_valid != '0 || in_valid != '0 || head_valid != '0;
+
+  always_ff @(posedge clk)
+    if (rst) path_clear <= '0;
+    else     path_clear <= ~(ports_pending | {8{any_handed}});
 
   // BUFFER RELEASE
   // Words are freed in queue order. A drop behind a taken message of the same line
