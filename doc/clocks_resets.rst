@@ -78,9 +78,11 @@ from              to                signal                            kind    so
 ``ref_clk``       ``feed_rx_clk*``  sys_rst, clock out of tolerance   reset   ``u_clocks.sys_rst*`` ``*.rx_reset_sync.*`` ``*.fifo.wr_rst*``     ``*``                                                                    8.00
 ``ref_clk``       ``sub_rx_clk*``   sys_rst                           reset   ``u_clocks.sys_rst*``                                              ``*``                                                                    8.00
 ``ref_clk``       ``core_clk``      sys_rst, lock loss                reset   ``u_clocks.*``                                                     ``u_clocks.*`` ``core_sys_rst*``                                         10.00
+``ref_clk``       ``tx_clk``        sys_rst, lock loss, right side    reset   ``u_clocks.*``                                                     ``u_clocks.tx_reset_right_stage*``                                       8.00
 ``ref_clk``       ``tx_clk``        sys_rst, lock loss                reset   ``u_clocks.*``                                                     ``u_clocks.*``                                                           8.00
 ``ref_clk``       ``qspi_sclk``     sys_rst                           reset   ``u_clocks.sys_rst*``                                              ``*``                                                                    40.00
 ``async``         ``core_clk``      PLL LOCK low                      reset   ``u_clocks.pll``                                                   ``u_clocks.*``                                                           10.00
+``async``         ``tx_clk``        PLL LOCK low, right side          reset   ``u_clocks.pll``                                                   ``u_clocks.tx_reset_right_stage*``                                       8.00
 ``async``         ``tx_clk``        PLL LOCK low                      reset   ``u_clocks.pll``                                                   ``u_clocks.*``                                                           8.00
 ``async``         ``ref_clk``       PLL LOCK                          level   ``u_clocks.pll``                                                   ``u_clocks.lock_sync.*``                                                 40.00
 ``async``         ``ref_clk``       host_reset_n pin                  level   ``host_reset_n``                                                   ``u_clocks.host_reset_sync.*``                                           40.00
@@ -130,9 +132,10 @@ core_clk          sys_rst, PLL lock loss                      asynchronous      
 core_clk host     sys_rst                                     asynchronous                 two flops in core_clk
 settings, feed                                                                             (core_sys_rst)
 tap control
-tx_clk, tx_clk90  sys_rst, PLL lock loss                      asynchronous                 two flops in tx_clk, a stage
-                                                                                           and the unit's reset copy
-                                                                                           (four edges), as core
+tx_clk, tx_clk90  sys_rst, PLL lock loss                      asynchronous                 two flops in tx_clk on the
+                                                                                           unit's side of the die, a
+                                                                                           stage and the unit's reset
+                                                                                           copy (four edges), as core
 feed rx_clk       sys_rst, receive clock lost or out of       asynchronous                 two flops in rx_clk, after the
                   tolerance, in-band link down                                             clock is in tolerance for
                                                                                            100 us
@@ -149,6 +152,8 @@ sys_rst is the power-on counter's output and is asserted for every domain. host_
 The host settings, table staging, errors and the core side of the host handshake (3,370 flip-flops in release 1.1) keep their values through a lock loss, so they are reset by sys_rst alone. They take it through their own synchronizer in core_clk (core_sys_rst in u_clocks) and leave reset on the second core_clk edge after sys_rst ends, timed against core_clk like every other flop of the domain. The core reset is released at least 2^8 ref_clk cycles later, so nothing writes them before they have left reset.
 
 The delay control of each feed line takes core_sys_rst too. It keeps its tap count and target through a core reset, so a lock loss moves no receive tap, and a board whose counts are far from 45 keeps receiving on both lines when the core returns. A system reset reloads the DELAYF cells to 45 taps with the FEED_RX_DELAY register.
+
+The transmit reset has a synchronizer on each side of the die, one beside the PLL for the feed TX and ports 0 to 3 and one for ports 4 to 7 (tx_reset_right_stage in u_clocks). Only the asynchronous assertion from the PLL's corner reaches the right side, and the release runs from that side's synchronizer through each port's stage to its copy, so no tx_clk path of the reset crosses the die. The two synchronizers can release a cycle apart, which the ports tolerate because each leaves its TX reset on its own.
 
 The QSPI clock domain leaves reset asynchronously, because SCLK runs only during a transfer and a synchronous release would spend the first edges of the first command. A transfer while host_reset_n is low or within 41 us after it is lost, and one in the next 10 us or so meets the core reset, so the BMC polls ID until the unit answers before it starts (interface, reset table). A transfer that straddles the release of the QSPI reset is not defined, and the poll discards it.
 

@@ -61,7 +61,8 @@ module mdf_top
   /* verilator lint_on SYNCASYNCNET */
   logic [8:0]  tx_rst_copy;
 
-  mdf_clocks #(.CORE_COPIES(17), .TX_COPIES(9)) u_clocks (
+  // TX reset copies of ports 4 to 7 come from the right side's synchronizer
+  mdf_clocks #(.CORE_COPIES(17), .TX_COPIES(9), .TX_RIGHT(9'h0F0)) u_clocks (
     .ref_clk      (ref_clk),
     .host_reset_n (host_reset_n),
     .core_clk     (core_clk),

@@ -3,7 +3,8 @@ module mdf_clocks #(
   parameter int POR_LOG2  = 10,             // power-on reset of 2^10 ref_clk cycles, 41 us
   parameter int LOCK_LOG2 = 8,              // lock held for 2^8 ref_clk cycles before release
   parameter int CORE_COPIES = 1,
-  parameter int TX_COPIES   = 1
+  parameter int TX_COPIES   = 1,
+  parameter logic [TX_COPIES-1:0] TX_RIGHT = '0  // copies on the right side of the die
 ) (
   input  logic ref_clk,
   input  logic host_reset_n,
@@ -128,10 +129,26 @@ module mdf_clocks #(
 
   assign clock_fault = sys_rst || !pll_lock || !pll_locked;
 
-  logic core_rst_sync, tx_rst_sync;
+  logic core_rst_sync, tx_rst_sync, tx_rst_sync_right;
 
   mdf_reset_sync core_reset_sync (.clk(core_clk), .rst_in(clock_fault), .rst_out(core_rst_sync));
-  mdf_reset_sync tx_reset_sync   (.clk(tx_clk),   .rst_in(clock_fault), .rst_out(tx_rst_sync));
+
+  // Each side of the die has its own TX reset synchronizer, so only the asynchronous assertion
+  // crosses the die and no tx_clk path of the reset does. The two are written out with "stage"
+  // in their names, because synthesis would otherwise merge them into one.
+  logic [1:0] tx_reset_left_stage, tx_reset_right_stage;
+
+  always_ff @(posedge tx_clk or posedge clock_fault)
+    if (clock_fault) begin
+      tx_reset_left_stage  <= 2'b11;
+      tx_reset_right_stage <= 2'b11;
+    end else begin
+      tx_reset_left_stage  <= {tx_reset_left_stage[0], 1'b0};
+      tx_reset_right_stage <= {tx_reset_right_stage[0], 1'b0};
+    end
+
+  assign tx_rst_sync       = tx_reset_left_stage[1];
+  assign tx_rst_sync_right = tx_reset_right_stage[1];
 
   // The host settings keep through a lock loss, so their reset leaves out the clock fault.
   mdf_reset_sync core_sys_reset_sync (.clk(core_clk), .rst_in(sys_rst), .rst_out(core_sys_rst));
@@ -169,14 +186,15 @@ module mdf_clocks #(
     assign core_rst_copy[copy] = rst_copy_ff;
   end
 
-  // The TX copies reach ports on both sides of the die from a synchronizer beside the PLL, which
-  // is too far for one tx_clk period, so each goes through a stage of its own on the way.
+  // Each TX copy goes through a stage of its own on the way from its side's synchronizer.
   for (genvar copy = 0; copy < TX_COPIES; copy++) begin : g_tx_copy
-    logic rst_copy_stage, rst_copy_ff;
+    logic side_rst, rst_copy_stage, rst_copy_ff;
 
-    always_ff @(posedge tx_clk or posedge tx_rst_sync)
-      if (tx_rst_sync) rst_copy_stage <= 1'b1;
-      else             rst_copy_stage <= 1'b0;
+    assign side_rst = TX_RIGHT[copy] ? tx_rst_sync_right : tx_rst_sync;
+
+    always_ff @(posedge tx_clk or posedge side_rst)
+      if (side_rst) rst_copy_stage <= 1'b1;
+      else          rst_copy_stage <= 1'b0;
 
     always_ff @(posedge tx_clk or posedge rst_copy_stage)
       if (rst_copy_stage) rst_copy_ff <= 1'b1;
