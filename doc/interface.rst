@@ -381,11 +381,13 @@ two host words in flight                        Never at SCLK up to 25 MHz, beca
                                                 8, for a TYPE_PORTS write) before the next one completes (6 SCLK periods). A
                                                 write word that completes while the previous one is outstanding is dropped
                                                 and sets HOST_ERROR bit 1.
-read burst and a latched register               A read burst fetches the word after the last one read before the BMC
-                                                ends it. A _HI register (EXPECTED_SEQ_HI, NEXT_SEQ_HI) latches its _LO
-                                                half only when the _HI word is sent to the BMC, so a burst that ends just
-                                                before a _HI register leaves its _LO latch as it was, and a _HI and _LO
-                                                pair read in one burst or in two transfers comes from one instant.
+read burst and a latched register               A read burst fetches the two words after the last one read before the BMC
+                                                ends it. A _HI register (EXPECTED_SEQ_HI, NEXT_SEQ_HI) latches its _LO half
+                                                only when the _HI word has been sent in full and the burst has then fetched
+                                                the word after its _LO, so a burst that ends before or inside a _HI word
+                                                leaves its _LO latch as it was, and a _HI and _LO pair read in one burst or
+                                                in two transfers comes from one instant. A burst whose _LO word is not ready
+                                                (HOST_ERROR bit 0) also leaves the latch as it was.
 APPLY and a heartbeat on a port                 The heartbeat uses either every old or every new setting of the port, as a
                                                 frame opened in the same cycle would.
 ==============================================  ==============================================================================
