@@ -24,6 +24,7 @@ module tb_arbiter;
   logic [1:0][7:0]       lk_rsp_selected;        // bitmap AND copy c of the type's entry
   logic [12:0]           lk_rsp_instr;
   bcast_t                bcast;
+  logic [7:0]            path_clear;
   logic [8:0]            gaplog_rd_addr;
   logic [31:0]           gaplog_rd_data;
   logic [31:0]           expected_session;

@@ -31,6 +31,7 @@ module tb_copy;
   bcast_t          bcast;
   logic            release_valid, release_line, unmatched;
   logic [8:0]      release_end;
+  logic [7:0]      ports_pending;
 
   mdf_arb_copy dut (.*);
 
@@ -64,7 +65,8 @@ module tb_copy;
   logic [63:0]      next_seq;
   logic             tx_in_reset, mask_copy, apply_busy;
 
-  mdf_bcast_slice slice (.clk, .rst, .bcast_in (bcast), .bcast_out (bcast_side));
+  mdf_bcast_slice slice (.clk, .rst, .bcast_in (bcast), .path_clear_in ('1), .bcast_out (bcast_side),
+                         .path_clear_out ());
 
   mdf_repack port (
     .clk, .rst, .bcast (bcast_side), .bitmap_bit (bcast_side.bitmap[0]),
