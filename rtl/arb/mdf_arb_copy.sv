@@ -58,7 +58,7 @@ module mdf_arb_copy
   logic [DEPTH-1:0][15:0] entry_csum;
   logic [DEPTH-1:0][2:0]  entry_due;           // cycles until issue may start
   logic [DEPTH-1:0]       entry_queued;        // written and not yet issued
-  logic [DEPTH-1:0]       entry_busy;          // written and not yet released
+  logic [DEPTH-1:0][7:0]  entry_ports;         // ports the entry may still reach
   logic [DEPTH-1:0]       entry_ready;         // queued with its countdown at zero
   logic [DEPTH-1:0]       entry_has_rsp;
   logic [DEPTH-1:0]       entry_hit;
@@ -205,7 +205,7 @@ module mdf_arb_copy
       room          <= 1'b1;
       lk_req_valid  <= 1'b0;
       entry_has_rsp <= '0;
-      entry_busy    <= '0;
+      entry_ports   <= '0;
       unmatched     <= 1'b0;
     end else begin
       lk_req_valid <= push;
@@ -213,11 +213,13 @@ module mdf_arb_copy
       if (write)
         entry_has_rsp[push_ptr[1:0]] <= 1'b0;
 
-      // busy from write to release
+      // every port until the lookup answers, then the bitmap if sent, none after release
+      if (rsp_valid)
+        entry_ports[response_ptr[1:0]] <= rsp_send ? rsp_bitmap : 8'h00;
       if (release_valid)
-        entry_busy[release_ptr[1:0]] <= 1'b0;
+        entry_ports[release_ptr[1:0]] <= 8'h00;
       if (write)
-        entry_busy[push_ptr[1:0]] <= 1'b1;
+        entry_ports[push_ptr[1:0]] <= 8'hFF;
 
       if (rsp_valid) begin
         entry_has_rsp[response_ptr[1:0]] <= 1'b1;
@@ -311,12 +313,9 @@ module mdf_arb_copy
   // stage, and every port while its lookup has not answered. The output register and the entry
   // being written are covered too, so the vector spans everything between push and bus.
   always_comb begin
-    ports_pending = write ? 8'hFF : 8'h00;
-    if (out_valid)
-      ports_pending = ports_pending | out_bitmap;
+    ports_pending = (write ? 8'hFF : 8'h00) | (out_valid ? out_bitmap : 8'h00);
     for (int i = 0; i < DEPTH; i++)
-      if (entry_busy[i])
-        ports_pending = ports_pending | (!entry_has_rsp[i] ? 8'hFF : entry_send[i] ? entry_bitmap[i] : 8'h00);
+      ports_pending = ports_pending | entry_ports[i];
   end
 
 endmodule
