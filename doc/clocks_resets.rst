@@ -153,7 +153,7 @@ The host settings, table staging, errors and the core side of the host handshake
 
 The delay control of each feed line takes core_sys_rst too. It keeps its tap count and target through a core reset, so a lock loss moves no receive tap, and a board whose counts are far from 45 keeps receiving on both lines when the core returns. A system reset reloads the DELAYF cells to 45 taps with the FEED_RX_DELAY register.
 
-The transmit reset has a synchronizer on each side of the die, one beside the PLL for the feed TX and ports 0 to 3 and one for ports 4 to 7 (tx_reset_right_stage in u_clocks). Only the asynchronous assertion from the PLL's corner reaches the right side, and the release runs from that side's synchronizer through each port's stage to its copy, so no tx_clk path of the reset crosses the die. The two synchronizers can release a cycle apart, which the ports tolerate because each leaves its TX reset on its own.
+The transmit reset has two synchronizers, one for the feed TX and ports 0 to 3 and one for ports 4 to 7 on the right side of the die (tx_reset_right_stage in u_clocks). The release of each side then starts from a flop of its own, which the placer puts between the PLL's corner and that side's stages, instead of from one flop beside the PLL that serves both sides. The two synchronizers can release a cycle apart, which the ports tolerate because each leaves its TX reset on its own.
 
 The QSPI clock domain leaves reset asynchronously, because SCLK runs only during a transfer and a synchronous release would spend the first edges of the first command. A transfer while host_reset_n is low or within 41 us after it is lost, and one in the next 10 us or so meets the core reset, so the BMC polls ID until the unit answers before it starts (interface, reset table). A transfer that straddles the release of the QSPI reset is not defined, and the poll discards it.
 

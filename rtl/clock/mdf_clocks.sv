@@ -133,9 +133,9 @@ module mdf_clocks #(
 
   mdf_reset_sync core_reset_sync (.clk(core_clk), .rst_in(clock_fault), .rst_out(core_rst_sync));
 
-  // Each side of the die has its own TX reset synchronizer, so only the asynchronous assertion
-  // crosses the die and no tx_clk path of the reset does. The two are written out with "stage"
-  // in their names, because synthesis would otherwise merge them into one.
+  // Ports 4 to 7 have a TX reset synchronizer of their own, which the placer can put nearer to
+  // them than the one beside the PLL. Both are written out with "stage" in their names, because
+  // synthesis would otherwise merge them into one.
   logic [1:0] tx_reset_left_stage, tx_reset_right_stage;
 
   always_ff @(posedge tx_clk or posedge clock_fault)
