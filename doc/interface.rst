@@ -300,7 +300,10 @@ link down, port disabled, TX in reset    no heartbeat is sent, the interval is h
 core reset                               the interval and HEARTBEATS are cleared and queued heartbeats are lost.
                                          The interval starts at the boundary of the first template
 message on its way to the port           no heartbeat starts while a message is undecided or held in the arbiter,
-                                         or one for the port is between the lookup and the port's input register
+                                         or one for the port is between the lookup and the port's input register.
+                                         The ports see the arbiter two core cycles late, so a message handed to it
+                                         in those cycles does not stop a heartbeat. It reaches the port's landing
+                                         register at least 13 cycles after the port saw the path clear
 no header slot or descriptor entry free  the heartbeat waits for one
 =======================================  ===========================================================================
 
