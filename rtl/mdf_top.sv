@@ -61,7 +61,8 @@ module mdf_top
   /* verilator lint_on SYNCASYNCNET */
   logic [8:0]  tx_rst_copy;
 
-  mdf_clocks #(.CORE_COPIES(17), .TX_COPIES(9)) u_clocks (
+  // TX reset copies of ports 4 to 7 come from the right side's synchronizer
+  mdf_clocks #(.CORE_COPIES(17), .TX_COPIES(9), .TX_RIGHT(9'h0F0)) u_clocks (
     .ref_clk      (ref_clk),
     .host_reset_n (host_reset_n),
     .core_clk     (core_clk),
@@ -111,12 +112,12 @@ module mdf_top
     logic       feed_duplex;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // The host moves the receive taps while the line runs, and a core reset reloads them.
+    // The taps keep their count over a core reset, so the control takes the settings reset.
     logic delay_loadn, delay_move, delay_direction;
 
     mdf_rx_delay_control #(.RESET_TAPS(FEED_RX_DELAY_TAPS)) u_rx_delay (
       .clk       (core_clk),
-      .rst       (core_rst_copy[RST_HOST]),
+      .rst       (core_sys_rst),
       .target    (feed_rx_delay[line]),
       .loadn     (delay_loadn),
       .move      (delay_move),
@@ -207,6 +208,7 @@ module mdf_top
   logic [1:0][7:0]   lk_rsp_selected;
   logic [12:0]       lk_rsp_instr;
   bcast_t            bcast;
+  logic [7:0]        path_clear;
   logic [8:0]        gaplog_rd_addr;
   logic [31:0]       gaplog_rd_data;
   logic [31:0]       expected_session;
@@ -239,6 +241,7 @@ module mdf_top
     .lk_rsp_selected  (lk_rsp_selected),
     .lk_rsp_instr     (lk_rsp_instr),
     .bcast            (bcast),
+    .path_clear       (path_clear),
     .gaplog_rd_addr   (gaplog_rd_addr),
     .gaplog_rd_data   (gaplog_rd_data),
     .expected_session (expected_session),
@@ -302,14 +305,17 @@ module mdf_top
 
   // BROADCAST BUS
   // one registered copy per die side, ports 0 to 3 on the left and 4 to 7 on the right
-  bcast_t [1:0] bcast_side;
+  bcast_t [1:0]      bcast_side;
+  logic [1:0][7:0]   path_clear_side;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     mdf_bcast_slice u_slice (
       .clk (core_clk),
       .rst (core_rst_copy[RST_SLICE + side]),
-      .bcast_in  (bcast),
-      .bcast_out (bcast_side[side])
+      .bcast_in       (bcast),
+      .path_clear_in  (path_clear),
+      .bcast_out      (bcast_side[side]),
+      .path_clear_out (path_clear_side[side])
     );
   end
 
@@ -320,7 +326,8 @@ module mdf_top
   logic [7:0][1:0]   sub_speed;
   logic [7:0]        port_link_up, port_duplex;
   logic [7:0][1:0]   port_speed;
-  logic [7:0][6:0][31:0] port_counters;
+  logic [7:0][7:0][31:0] port_counters;
+  logic [7:0]        path_clear_port;
   logic [7:0]        port_mask_copy, port_apply_busy;
   logic [7:0]        port_mask_copy_stage_host, port_apply_busy_stage_host;
   logic [7:0][63:0]  port_next_seq;
@@ -346,6 +353,7 @@ module mdf_top
       .bcast       (bcast_side[port / 4]),
       .bitmap_bit  (bcast_side[port / 4].bitmap[port]),
       .selected_bits ({bcast_side[port / 4].selected[1][port], bcast_side[port / 4].selected[0][port]}),
+      .path_clear  (path_clear_port[port]),
       .global_cfg  (global_cfg),
       .cfg         (port_cfg[port]),
       .seq_restart (seq_restart[port]),
@@ -363,6 +371,7 @@ module mdf_top
       .mask_copy   (port_mask_copy[port]),
       .apply_busy  (port_apply_busy[port])
     );
+
 
     mdf_rgmii_tx u_tx_io (
       .tx_clk   (tx_clk),
@@ -398,6 +407,9 @@ module mdf_top
     );
 
     assign port_status[port] = {port_tx_in_reset[port], port_status_stage_host[port]};
+
+    // in step with bcast_side, so the port's landing register sees it with the beat
+    assign path_clear_port[port] = path_clear_side[port / 4][port];
   end
 
   // LINK MONITOR

@@ -9,6 +9,7 @@ module mdf_repack
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic             bitmap_bit,            // this port's bitmap bit, registered beside the port
   input  logic [1:0]       selected_bits,         // this port's bit of each copy's selected vector
+  input  logic             path_clear,            // no message on its way to this port, aligned with bcast
   /* verilator lint_off UNUSEDSIGNAL */
   input  global_cfg_t      global_cfg,            // the feed groups and ports are not used here
   /* verilator lint_on UNUSEDSIGNAL */
@@ -24,8 +25,8 @@ module mdf_repack
   output logic             tx_en,
   output logic             tx_er,
 
-  // FRAMES, MESSAGES, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, TYPE_FILTERED
-  output logic [6:0][31:0] counters,
+  // FRAMES, MESSAGES, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, TYPE_FILTERED, HEARTBEATS
+  output logic [7:0][31:0] counters,
   output logic [63:0]      next_seq,
   output logic             tx_in_reset,
   output logic             mask_copy,             // the type table copy in use
@@ -132,6 +133,7 @@ module mdf_repack
     logic [10:0] max_payload;
     logic [7:0]  max_messages;
     logic [23:0] flush_timeout;
+    logic [23:0] heartbeat;                     // microseconds, 0 for none
     logic        payload_small;                 // MAX_PAYLOAD below 24
     logic        payload_large;                 // MAX_PAYLOAD above 1456
   } limits_t;
@@ -166,6 +168,7 @@ module mdf_repack
       max_payload:   cfg.max_payload,
       max_messages:  cfg.max_messages,
       flush_timeout: cfg.flush_timeout,
+      heartbeat:     cfg.heartbeat,
       payload_small: cfg.max_payload < 11'(MSG_MIN_BYTES),
       payload_large: cfg.max_payload > 11'(MAX_PAYLOAD)
     };
@@ -236,14 +239,18 @@ module mdf_repack
   logic [5:0]  slot_read;
   logic        slots_full;
   logic        take_opens;                      // a taken message opens a frame
+  logic        heartbeat_start;
   logic        took;
-  logic        opened;                          // take_opens a cycle later
+  logic        opened;                          // take_opens or heartbeat_start a cycle later
 
+  // A first beat can follow a heartbeat by two cycles, before slot_alloc counts the heartbeat's
+  // slot, so a slot taken in the last two cycles is counted here as well.
   always_ff @(posedge clk) begin
     ring_read  <= ring_binary(ring_read_seen);
     slot_read  <= slot_binary(slot_read_seen);
     ring_free  <= 14'(RING_BYTES) - (ring_reserved - ring_read);
-    slots_full <= (slot_alloc - slot_read) == 6'(SLOTS);
+    slots_full <= (slot_alloc - slot_read) == 6'(SLOTS) ||
+                  ((heartbeat_start || opened) && (slot_alloc - slot_read) == 6'(SLOTS - 1));
   end
 
   // SETTINGS FOR THE HEADER TEMPLATE
@@ -397,6 +404,21 @@ module mdf_repack
   always_ff @(posedge clk)
     build_word <= build_write ? image_words[build_ahead] : image_words[build_step];
 
+  // The template sums take each word a cycle after its write, to keep the write decision off
+  // their adders. The last word is summed in the cycle of build_done, before the switch reads them.
+  logic        written;
+  logic [3:0]  written_step;
+  logic [31:0] written_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) written <= 1'b0;
+    else     written <= build_write;
+
+  always_ff @(posedge clk) begin
+    written_step <= build_step;
+    written_word <= build_word;
+  end
+
   always_ff @(posedge clk) begin
     if (build_start) limits_next <= limits_in;
 
@@ -467,18 +489,21 @@ module mdf_repack
         build_crc              <= '1;
       end
 
-      // IPv4 header words are at byte offsets 14 to 32, the UDP sum covers 26 to 45
       if (build_write) begin
         build_step  <= build_ahead;
         build_ahead <= build_ahead + 4'd1;
+      end
+
+      // IPv4 header words are at byte offsets 14 to 32, the UDP sum covers 26 to 45
+      if (written) begin
         build_ip_sum <= build_ip_sum
-                      + ((build_step >= 4'd4 && build_step <= 4'd8) ? 20'(build_word[31:16]) : 20'd0)
-                      + ((build_step >= 4'd3 && build_step <= 4'd7) ? 20'(build_word[15:0])  : 20'd0);
+                      + ((written_step >= 4'd4 && written_step <= 4'd8) ? 20'(written_word[31:16]) : 20'd0)
+                      + ((written_step >= 4'd3 && written_step <= 4'd7) ? 20'(written_word[15:0])  : 20'd0);
         build_udp_sum <= build_udp_sum
-                      + ((build_step >= 4'd7 && build_step <= 4'd11) ? 20'(build_word[31:16]) : 20'd0)
-                      + ((build_step >= 4'd6 && build_step <= 4'd10) ? 20'(build_word[15:0])  : 20'd0);
-        if (build_step == 4'd10) build_crc <= crc16_word(build_crc, {build_word[15:0], 16'h0}, 3'd2);
-        if (build_step == 4'd11) build_crc <= crc16_word(build_crc, {build_word[31:16], 16'h0}, 3'd2);
+                      + ((written_step >= 4'd7 && written_step <= 4'd11) ? 20'(written_word[31:16]) : 20'd0)
+                      + ((written_step >= 4'd6 && written_step <= 4'd10) ? 20'(written_word[15:0])  : 20'd0);
+        if (written_step == 4'd10) build_crc <= crc16_word(build_crc, {written_word[15:0], 16'h0}, 3'd2);
+        if (written_step == 4'd11) build_crc <= crc16_word(build_crc, {written_word[31:16], 16'h0}, 3'd2);
       end
 
       if (build_done) begin
@@ -872,7 +897,7 @@ module mdf_repack
       opened <= 1'b0;
     end else begin
       took   <= take;
-      opened <= take_opens;
+      opened <= take_opens || heartbeat_start;
     end
 
   always_ff @(posedge clk)
@@ -893,6 +918,87 @@ module mdf_repack
       if (opened)     slot_alloc    <= slot_alloc + 6'd1;
     end
 
+  // HEARTBEAT
+  // The prescaler of 100 and the microsecond count run one cycle ahead of the cycles since the
+  // last reference event, so the registered compare is due exactly 100 x HEARTBEAT cycles on.
+  logic        blocked;
+  logic        blocked_before;
+  logic        heartbeat_hold;
+  logic [6:0]  heartbeat_cycles;
+  logic [23:0] heartbeat_micro;
+  logic        heartbeat_due;
+  logic        frame_idle;                      // no frame open or completed
+
+  // The frame state is copied here, so that frame_open and close_pending on the first-beat
+  // decision do not also drive the close field selection.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) frame_idle <= 1'b1;
+    else     frame_idle <= flush || (!take && (close_now || frame_idle));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checks_on && frame_idle != (!frame_open && !close_pending)) $error("frame_idle does not match the frame state");
+`endif
+
+  assign blocked = link_down || flush;
+
+  // Every close has an open or completed frame, which already holds the count.
+  assign heartbeat_hold = switch_frame || !template_ready || blocked || blocked_before || !frame_idle;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      blocked_before   <= 1'b1;
+      heartbeat_cycles <= 7'd2;
+      heartbeat_micro  <= '0;
+      heartbeat_due    <= 1'b0;
+    end else begin
+      blocked_before <= blocked;
+
+      // a due heartbeat holds the count, so the start needs no path to its enables
+      if (heartbeat_hold || heartbeat_due) begin
+        heartbeat_cycles <= 7'd2;
+        heartbeat_micro  <= '0;
+      end else begin
+        heartbeat_cycles <= (heartbeat_cycles == 7'd99) ? 7'd0 : heartbeat_cycles + 7'd1;
+        if (heartbeat_cycles == 7'd99) heartbeat_micro <= heartbeat_micro + 24'd1;
+      end
+
+      if (heartbeat_hold || heartbeat_start)
+        heartbeat_due <= 1'b0;
+      else if (limits.heartbeat != 24'd0 && heartbeat_micro >= limits.heartbeat)
+        heartbeat_due <= 1'b1;
+    end
+
+  // path to the port
+  // A first beat for the port holds the heartbeat from the landing register until three cycles
+  // after the input register, when its number terms have settled, so that a heartbeat after a
+  // message dropped with no open frame carries the next number.
+  logic       path_clear_seen;
+  logic [4:0] port_traffic;                     // landing, input and three cycles after
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      path_clear_seen <= 1'b0;
+      port_traffic    <= '0;
+    end else begin
+      path_clear_seen <= path_clear;
+      port_traffic    <= {port_traffic[3:0], bcast.valid && bcast.sop && bitmap_bit};
+    end
+
+  // start
+  // No close can meet the start, because every close needs an open or completed frame.
+  assign heartbeat_start = heartbeat_due && frame_idle && !blocked && !slots_full && close_free &&
+                           path_clear_seen && port_traffic == '0;
+
+  // first number terms of a frame that opens now, one cycle old
+  logic [15:0] heartbeat_crc;
+  logic [20:0] heartbeat_udp_sum;
+
+  always_ff @(posedge clk) begin
+    heartbeat_crc     <= template_crc ^ (restart_pending ? RESTART_CRC : seq_crc);
+    heartbeat_udp_sum <= 21'(template_udp_sum) + 21'(restart_pending ? 18'd1 : seq_sum);
+  end
+
   // FRAME CLOSE PIPELINE
   // A closed frame leaves its fields in four 36-bit words of its header slot and is queued
   // after the last. The close fields follow the frame fields in every cycle that the first
@@ -910,18 +1016,21 @@ module mdf_repack
   always_ff @(posedge clk or posedge rst)
     if (rst)        close_valid <= '0;
     else if (flush) close_valid <= '0;
-    else            close_valid <= {close_valid[3:1], close_now};
+    else            close_valid <= {close_valid[3:1], close_now || heartbeat_start};
 
+  // With no frame open or completed the only close is a heartbeat, which takes the fields of
+  // a frame opening now and no message.
   always_ff @(posedge clk)
     if (close_free) begin
-      close_slot    <= frame_slot;
-      close_area    <= frame_area;
-      close_seq     <= frame_seq;
-      close_count   <= frame_count;
-      close_length  <= frame_length;
-      close_udp_sum <= 23'(frame_udp_sum) + 23'(frame_payload_sum);
-      close_ip_sum  <= frame_ip_sum;
-      close_crc     <= frame_crc;
+      close_slot    <= frame_idle ? slot_alloc[4:0] : frame_slot;
+      close_area    <= frame_idle ? template_area : frame_area;
+      close_seq     <= frame_idle ? message_seq : frame_seq;
+      close_count   <= frame_idle ? 8'd0 : frame_count;
+      close_length  <= frame_idle ? 11'd0 : frame_length;
+      close_udp_sum <= 23'(frame_idle ? heartbeat_udp_sum : frame_udp_sum) +
+                       23'(frame_idle ? 22'd0 : frame_payload_sum);
+      close_ip_sum  <= frame_idle ? template_ip_sum : frame_ip_sum;
+      close_crc     <= frame_idle ? heartbeat_crc : frame_crc;
     end
 
   // stage 1: CRC over the count, lengths
@@ -1006,7 +1115,7 @@ module mdf_repack
   // busy in the next cycle, registered to keep the close decision off the template builder
   always_ff @(posedge clk or posedge rst)
     if (rst) header_port_busy <= 1'b0;
-    else     header_port_busy <= close_now || close_valid[3:1] != '0;
+    else     header_port_busy <= close_now || heartbeat_start || close_valid[3:1] != '0;
 
   always_comb begin
     header_write      = 1'b1;
@@ -1037,6 +1146,7 @@ module mdf_repack
   logic [31:0] drops_slot;
   logic [31:0] drops_down;
   logic [31:0] type_filtered;
+  logic [31:0] heartbeats;
 
   // Events are registered before they are counted, to keep the decision off the adders.
   // A flush discards the open frame, whose messages count as drops for TX in reset.
@@ -1047,10 +1157,12 @@ module mdf_repack
   logic       count_slot;
   logic [7:0] count_discarded;
   logic       count_filtered;
+  logic       count_heartbeat;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       count_filtered  <= 1'b0;
+      count_heartbeat <= 1'b0;
       count_frame     <= 1'b0;
       count_messages  <= '0;
       count_drop      <= 1'b0;
@@ -1059,6 +1171,7 @@ module mdf_repack
       count_discarded <= '0;
     end else begin
       count_filtered  <= bus_stage_valid && bus_stage.filtered[limits.mask_copy];
+      count_heartbeat <= heartbeat_start;
       count_frame     <= close_now;
       count_messages  <= frame_count;
       count_drop      <= drop;
@@ -1076,6 +1189,7 @@ module mdf_repack
       drops_slot <= '0;
       drops_down <= '0;
       type_filtered <= '0;
+      heartbeats    <= '0;
     end else begin
       if (count_frame) begin
         frames   <= frames + 32'd1;
@@ -1086,9 +1200,10 @@ module mdf_repack
       drops_ring <= drops_ring + 32'(count_ring);
       drops_slot <= drops_slot + 32'(count_slot);
       type_filtered <= type_filtered + 32'(count_filtered);
+      heartbeats    <= heartbeats + 32'(count_heartbeat);
     end
 
-  assign counters = {type_filtered, drops_down, drops_slot, drops_ring, drops, messages, frames};
+  assign counters = {heartbeats, type_filtered, drops_down, drops_slot, drops_ring, drops, messages, frames};
 
   // MASK COPY AND APPLY STATE
   always_ff @(posedge clk or posedge rst)

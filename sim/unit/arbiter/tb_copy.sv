@@ -31,6 +31,7 @@ module tb_copy;
   bcast_t          bcast;
   logic            release_valid, release_line, unmatched;
   logic [8:0]      release_end;
+  logic [7:0]      ports_pending;
 
   mdf_arb_copy dut (.*);
 
@@ -64,7 +65,8 @@ module tb_copy;
   logic [63:0]      next_seq;
   logic             tx_in_reset, mask_copy, apply_busy;
 
-  mdf_bcast_slice slice (.clk, .rst, .bcast_in (bcast), .bcast_out (bcast_side));
+  mdf_bcast_slice slice (.clk, .rst, .bcast_in (bcast), .path_clear_in ('1), .bcast_out (bcast_side),
+                         .path_clear_out ());
 
   mdf_repack port (
     .clk, .rst, .bcast (bcast_side), .bitmap_bit (bcast_side.bitmap[0]),
@@ -235,7 +237,7 @@ module tb_copy;
                    ttl: 8'd64, group_a: '0, group_b: '0, feed_port_a: '0, feed_port_b: '0};
     cfg        = '{enable: 1'b1, mask_copy: 1'b0, dst_mac: 48'h00_1B_21_AA_BB_CC, dst_ip: 32'hC0A8_0105,
                    dst_port: 16'd40000, session: 32'h0000_0007, max_payload: 11'd1456,
-                   max_messages: 8'd0, flush_timeout: 24'd1000};
+                   max_messages: 8'd0, flush_timeout: 24'd1000, heartbeat: 24'd0};
     for (int i = 0; i < 512; i++) buffer[i] = $urandom;
     for (int s = 0; s < SYMBOLS; s++) symbol[s] = {"COPY", 24'($urandom), 8'(s)};
 
