@@ -328,9 +328,9 @@ What these cases do not show:
 | case | at the pins | result |
 |---|---|---|
 | feed_rx_delay | reset value, a write of the current counts with bits 7, 15 and 31:16 set, line A moved 45 to 60, 30, then 20 overwritten by 50 one microsecond later, both lines moved together, all in traffic with B 100 ns behind | passes, 7 frames of A and 2 of B met a step, none damaged, no gap |
-| feed_rx_delay_reset | a PLL lock loss while A moves from 45 to 70, the register read back after it, then a host reset with A at 60 | fails on rtl/ of 4f6af17 with bit 6 at 266.354 us, because the taps reload to 45 in the core reset |
+| feed_rx_delay_reset | a PLL lock loss while A moves from 45 to 70, the register read back after it, then a host reset with A at 60 | passes on rtl/ of fb34c5e, the register reads 0x2D46 after the lock loss and 0x2D2D after the host reset. It fails on rtl/ of 4f6af17 with bit 6 at 266.354 us, because the taps reload to 45 in the core reset |
 | feed_rx_delay_outside | A at 100 taps for 60 us of traffic, then back to 45 | passes, every frame of A counted in RX_FRAMES, the shifted ones in RX_ERRORS |
-| taps_kept_lock_loss | A at 10 taps, B at 110 with its RXC 2.75 ns late, then a PLL lock loss (12 ns phase step) under full-rate traffic with every port taking every symbol | fails on rtl/ of 4f6af17, see below |
+| taps_kept_lock_loss | A at 10 taps, B at 110 with its RXC 2.75 ns late, then a PLL lock loss (12 ns phase step) under full-rate traffic with every port taking every symbol | passes on rtl/ of fb34c5e, 36 and 66 tap changes, no gap, 720 messages on each line after the reset with no RX_ERRORS. It fails on rtl/ of 4f6af17, see below |
 
 A core reset keeps the register and the taps. The delay control is reset by sys_rst alone, so a move that is under way when the core reset comes may go on stepping through it, and assertion 6 lets such steps pass only when they go toward the register's count.
 
@@ -370,10 +370,10 @@ The enable bit of PORT_CONTROL is followed like the port's other settings, from 
 
 | case | at the pins | result |
 |---|---|---|
-| feed_lines_regroup | A moved to 239.1.2.1 port 6001 by the host at 62 us and by the sender at 80 us, B moved to 239.1.2.2 port 6002 by the sender at 160 us and by the host at 184 us, every port taking every 24-byte message at line rate | passes on rtl/ of 4f6af17, no gap, FILTERED 1 on A and 2 on B |
-| port_disable_mid_frame | ports 3 and 6 disabled by one APPLY in the middle of 1,456-byte frames at line rate, enabled again 40 us later, port 6 with a restart | passes on rtl/ of 4f6af17, DROPS_DOWN 198 on each port against 193 to 204, and port 3's first frame after the drops numbered from 700 after 501 |
+| feed_lines_regroup | A moved to 239.1.2.1 port 6001 by the host at 62 us and by the sender at 80 us, B moved to 239.1.2.2 port 6002 by the sender at 160 us and by the host at 184 us, every port taking every 24-byte message at line rate | passes on rtl/ of 4f6af17 and fb34c5e, no gap, FILTERED 1 on A and 2 on B |
+| port_disable_mid_frame | ports 3 and 6 disabled by one APPLY in the middle of 1,456-byte frames at line rate, enabled again 40 us later, port 6 with a restart | passes on rtl/ of 4f6af17 and fb34c5e, DROPS_DOWN 198 on each port against 193 to 204, and port 3's first frame after the drops numbered from 700 after 501 |
 
-Before the model followed these settings, feed_lines_regroup failed on its first write (`write of 0x0030: feed group and port changes are not followed by the model`) and port_disable_mid_frame with `port 3: 198 required messages not delivered` and `port 3: DROPS 198`. With the model changed by hand, in a copy that was not kept, each check fails once. With the feed groups left out of APPLY, feed_lines_regroup fails with 291 errors, the first `port 0 frame 15 at 429.170 us: first message at the pins -0.001000 us, which no settings period from the previous frame's on allows`. With the least DROPS_DOWN doubled, port_disable_mid_frame fails with `port 3: DROPS 198 and DROPS_DOWN 198, model 386..204 for the port disabled`.
+No case found the RTL to disagree with the specification here. Before the model followed these settings, feed_lines_regroup failed on its first write (`write of 0x0030: feed group and port changes are not followed by the model`) and port_disable_mid_frame with `port 3: 198 required messages not delivered` and `port 3: DROPS 198`. With the model changed by hand, in a copy that was not kept, each check fails once. With the feed groups left out of APPLY, feed_lines_regroup fails with 291 errors, the first `port 0 frame 15 at 429.170 us: first message at the pins -0.001000 us, which no settings period from the previous frame's on allows`. With the least DROPS_DOWN doubled, port_disable_mid_frame fails with `port 3: DROPS 198 and DROPS_DOWN 198, model 386..204 for the port disabled`.
 
 What these cases do not show:
 
@@ -383,6 +383,8 @@ What these cases do not show:
 ## Latched registers
 
 A _HI register (EXPECTED_SEQ_HI, NEXT_SEQ_HI) latches its _LO half only when the _HI word is sent to the BMC. The testbench follows the latch of each register through every read of the case. A read burst fetches up to two words ahead, so a word is taken to be fetched between the start of the transfer (the first two words) or of the word two before it and its own last nibble. For each _HI word sent it keeps that window, and a _LO word read later gives, with that _HI word, a 64-bit value that must lie between the least value the model allows at the start of the window and the greatest at its end, with 100 ns allowed on each side. A _LO word read again with no _HI word sent in between must repeat itself. The model gives NEXT_SEQ from the messages numbered on the port and EXPECTED_SEQ from the messages taken, each at the earliest and latest time the message can have reached the port or the arbiter. A register read before the last core reset, or a NEXT_SEQ with a restart in the last epoch, is not modelled and fails the case.
+
+Both cases pass on rtl/ of fb34c5e with every pair inside the model's range, for example `EXPECTED_SEQ 0x000000010000000d from the _HI word sent at 266.932 us`, model 0x100000006 to 0x100000010, just after the feed numbers crossed 2^32. They fail on rtl/ of 4f6af17 as below.
 
 | case | at the pins | result on rtl/ of 4f6af17 |
 |---|---|---|
