@@ -233,9 +233,9 @@ module tb_top (
         if (target != kept_target[line])
           flag(6, $sformatf("line %0d register changed from %0d to %0d in a core reset", line, kept_target[line],
                             target));
-        if (taps != last_taps[line] &&
-            (kept_taps[line] == kept_target[line] || (taps > last_taps[line] ? taps - last_taps[line] : last_taps[line] - taps) != 1 ||
-             (taps > last_taps[line]) != (kept_target[line] > last_taps[line])))
+        delta = int'(taps) - int'(last_taps[line]);
+        if (delta != 0 && (kept_taps[line] == kept_target[line] || (delta != 1 && delta != -1) ||
+                           (delta > 0) != (kept_target[line] > last_taps[line])))
           flag(6, $sformatf("line %0d moved from %0d to %0d taps in a core reset, count %0d", line, last_taps[line],
                             taps, target));
       end
