@@ -318,4 +318,23 @@ SubFrame decode_sub_frame(const Bytes& wire, const GlobalSettings& global, const
   return result;
 }
 
+// HEARTBEAT
+Bytes build_heartbeat(const GlobalSettings& global, const PortSettings& port, uint64_t seq) {
+  Endpoint source{global.unit_mac, global.unit_ip, global.unit_udp};
+  Endpoint destination{port.dst_mac, port.dst_ip, uint16_t(port.dst_port)};
+  Bytes frame = build_udp_frame(source, destination, global.ttl, build_packet_header(port.session, seq, 0), true, 0);
+  frame.insert(frame.end() - 4, 2, 0);
+  refresh_fcs(frame);
+  Bytes wire(7, 0x55);
+  wire.push_back(0xD5);
+  wire.insert(wire.end(), frame.begin(), frame.end());
+  return wire;
+}
+
+bool heartbeat_like(const Bytes& wire) {
+  if (wire.size() == HEARTBEAT_WIRE_BYTES) return true;
+  if (wire.size() >= 8 + 18 && get16(wire.data() + 8 + 16) == 44) return true;
+  return wire.size() >= 8 + 58 && get16(wire.data() + 8 + 54) == 0;
+}
+
 }  // namespace mdf

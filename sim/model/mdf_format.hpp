@@ -87,6 +87,7 @@ struct PortSettings {
   unsigned max_messages = 0;
   unsigned flush_timeout = 1400;
   unsigned mask_copy = 0;                 // PORT_CONTROL bit 1, the port's active copy of the type table
+  unsigned heartbeat = 0;                 // HEARTBEAT, microseconds, 0 for none
 };
 
 struct GlobalSettings {
@@ -109,5 +110,13 @@ struct SubFrame {
 
 // Frame bytes start with the preamble. Every field is checked against the settings.
 SubFrame decode_sub_frame(const Bytes& wire, const GlobalSettings& global, const PortSettings& port);
+
+// HEARTBEAT
+// Preamble, SFD and the 64-byte frame: the 58 header bytes with message count 0, two zero pad
+// bytes and the FCS over them.
+constexpr size_t HEARTBEAT_WIRE_BYTES = 8 + 64;
+Bytes build_heartbeat(const GlobalSettings& global, const PortSettings& port, uint64_t seq);
+// a frame whose length, IPv4 total length or message count says heartbeat, checked as one
+bool heartbeat_like(const Bytes& wire);
 
 }  // namespace mdf

@@ -281,6 +281,36 @@ static void test_type_table() {
   expect(types.settle(0x41, 0xFAFC) && types.values(0x41).size() == 1, "a read settles the entry");
 }
 
+// HEARTBEAT
+static void test_heartbeat() {
+  GlobalSettings global;
+  global.unit_mac = 0x024D44460001ull;
+  global.unit_ip = 0x0A000064;
+  global.unit_udp = 7000;
+  global.ttl = 9;
+  PortSettings port;
+  port.dst_mac = 0x020000000103ull;
+  port.dst_ip = 0x0A000104;
+  port.dst_port = 8003;
+  port.session = 0x5003;
+  Bytes wire = build_heartbeat(global, port, 0x123456789ull);
+  expect_equal(wire.size(), HEARTBEAT_WIRE_BYTES, "heartbeat of 64 bytes after the preamble");
+  Bytes frame(wire.begin() + 8, wire.end());
+  expect(fcs_ok(frame), "heartbeat FCS over the pad");
+  expect_equal(get16(frame.data() + 16), 44, "heartbeat IPv4 total length");
+  expect_equal(get16(frame.data() + 38), 24, "heartbeat UDP length");
+  expect_equal(ipv4_checksum(frame.data() + 14, 20), 0, "heartbeat IPv4 checksum");
+  Bytes datagram(frame.begin() + 34, frame.begin() + 58);
+  datagram[6] = datagram[7] = 0;
+  expect_equal(udp_checksum(global.unit_ip, port.dst_ip, datagram.data(), 24), get16(frame.data() + 40),
+               "heartbeat UDP checksum over the datagram without the pad");
+  expect_equal(get64(frame.data() + 46), 0x123456789ull, "heartbeat sequence number");
+  expect_equal(get16(frame.data() + 54), 0, "heartbeat message count");
+  expect_equal(get16(frame.data() + 56), crc16(frame.data() + 42, 14), "heartbeat packet header CRC");
+  expect(frame[58] == 0 && frame[59] == 0, "heartbeat pad bytes");
+  expect(heartbeat_like(wire), "a heartbeat is taken as one");
+}
+
 int main(int argc, char** argv) {
   bool planted = argc > 1 && strcmp(argv[1], "--planted") == 0;
   test_checksums(planted);
@@ -289,6 +319,7 @@ int main(int argc, char** argv) {
   test_arbiter();
   test_port_check();
   test_type_table();
+  test_heartbeat();
   printf("%s: %d failed checks\n", failures ? "FAIL" : "PASS", failures);
   return failures ? 1 : 0;
 }

@@ -134,6 +134,8 @@ std::string parse_scenario(const std::string& path, Scenario& s) {
           else if (field == "max_payload") s.ports[p].max_payload = unsigned(u);
           else if (field == "max_messages") s.ports[p].max_messages = unsigned(u);
           else if (field == "flush") s.ports[p].flush_timeout = unsigned(u);
+          else if (field == "heartbeat") s.ports[p].heartbeat = unsigned(u & 0xFFFFFF);
+          else if (field == "takes") s.ports[p].takes = unsigned(u);
           else return error("unknown port field " + field);
         }
         i++;

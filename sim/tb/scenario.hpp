@@ -26,6 +26,8 @@ struct PortPlan {
   bool expect_drops = false;
   bool masked = false;                    // the configuration gives the port a mask in copy 1
   TypeSet mask;
+  unsigned heartbeat = 0;                 // HEARTBEAT in microseconds
+  unsigned takes = 0;                     // if not 0, the port is in the bitmaps of the first N symbols only
 };
 
 struct TrafficBlock {

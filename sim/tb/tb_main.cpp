@@ -35,12 +35,12 @@ constexpr uint32_t REG_LINE_A = 0x0100, REG_LINE_B = 0x0140, REG_ARBITER = 0x018
 constexpr uint32_t REG_GAP_LOG = 0x020000, REG_TABLE_KEY_HI = 0x0800, REG_TABLE_READ = 0x0810;
 constexpr uint32_t REG_TABLE_RD_KEY_HI = 0x0814, REG_PORT = 0x1000, REG_STATS = 0x100000;
 constexpr uint32_t REG_TYPE_PORTS = 0x0C00;
-constexpr uint32_t ID_VALUE = 0x4D444631, VERSION_VALUE = 0x00010001, NOT_READY = 0xDEADBEEF;
+constexpr uint32_t ID_VALUE = 0x4D444631, VERSION_VALUE = 0x00010002, NOT_READY = 0xDEADBEEF;
 
 enum ArbiterRegister { GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, EXPECTED_SESSION,
                        EXPECTED_SEQ_HI, EXPECTED_SEQ_LO, GAP_LOG_COUNT, LINE_STATE };
 enum PortRegister { FRAMES, MESSAGES_SENT, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, NEXT_SEQ_HI, NEXT_SEQ_LO,
-                    PORT_STATUS, TYPE_FILTERED, PORT_REGISTER_COUNT };
+                    PORT_STATUS, TYPE_FILTERED, HEARTBEATS, PORT_REGISTER_COUNT };
 
 bool type_ports(uint32_t address) { return address >= REG_TYPE_PORTS && address < REG_PORT; }
 
@@ -68,6 +68,25 @@ constexpr uint32_t TYPE_WRITE_CYCLES = 15;
 constexpr uint32_t TYPE_READ_CYCLES = 13;
 constexpr uint32_t TYPE_WORD_BOUND = 23;
 constexpr double TYPE_WORD_MATCH_NS = 50;    // a word's last nibble against the cycle it is timed from
+
+// HEARTBEAT
+// A heartbeat reaches the pins 126 ns after its start, as a frame does after its close, and the
+// next tx_clk edge can add 8 ns. Starts and frame closes are held to 16 ns at the pins.
+constexpr double HEARTBEAT_ACCURACY_NS = 16;
+constexpr double HEARTBEAT_PINS_LOW_NS = 126 - HEARTBEAT_ACCURACY_NS;
+constexpr double HEARTBEAT_PINS_HIGH_NS = 126 + 8 + HEARTBEAT_ACCURACY_NS;
+constexpr double HEARTBEAT_HANDOFF_NS = 134;     // last byte at the feed pins to the arbiter
+constexpr double HEARTBEAT_FRAME_BOUND_NS = 940; // frame start behind a heartbeat, after its completing message
+constexpr double INTERFRAME_GAP_NS = 96;
+// The specification gives no time for a subscriber link change to reach the port, so it counts
+// as taking effect anywhere in these windows: an in-band status change or a receive clock that
+// starts again, and a receive clock that stops.
+constexpr double HEARTBEAT_LINK_NS = 2000;
+constexpr double HEARTBEAT_CLOCK_LOSS_NS = 20000;
+// Heartbeats count as sent during the traffic from this long after it starts.
+constexpr double HEARTBEAT_TRAFFIC_SETTLE_NS = 100000;
+// A transmitter that sent a frame of this length or longer is not idle for the end of the run.
+constexpr uint64_t LONGER_THAN_HEARTBEAT_PS = (HEARTBEAT_WIRE_BYTES + 4) * 8000;
 
 // ports whose boundary an APPLY word calls for: bit n, bit 8 + n or bit 16
 uint8_t ports_of(uint32_t word) {
@@ -104,6 +123,7 @@ PortSettings make_port(int n, const PortPlan& plan) {
   p.max_payload = std::clamp(plan.max_payload, 24u, 1456u);
   p.max_messages = plan.max_messages;
   p.flush_timeout = plan.flush_timeout;
+  p.heartbeat = plan.heartbeat;
   return p;
 }
 
@@ -171,6 +191,9 @@ struct BoundaryPulse {
   bool paired = false;
 };
 
+struct PortFrame;
+struct HeartbeatInputs;
+
 struct SettingsPeriod {
   PortSettings port;
   GlobalSettings global;
@@ -216,6 +239,8 @@ class Testbench {
   void check_first_builds();
   void analyse();
   void analyse_epoch(double begin, double end, bool last);
+  void check_heartbeats(const HeartbeatInputs& in);
+  void note_tx_activity(uint8_t tx_ctl);
   void check_expectations();
   void fail(const char* format, ...);
   void note(const char* format, ...);
@@ -340,6 +365,16 @@ class Testbench {
   unsigned latency_frames_ = 0;
   double line_rate_[2] = {0, 0};          // messages per second at the pins
   double port_rate_[8] = {};              // messages per second on the wire
+
+  // heartbeats
+  uint64_t tx_rise_[8] = {};              // ps, TX_CTL rose
+  uint8_t tx_ctl_last_ = 0;
+  unsigned heartbeats_seen_[8] = {};
+  double heartbeat_worst_error_ = 0;      // ns, consecutive starts against the interval
+  unsigned heartbeat_pairs_ = 0;
+  unsigned heartbeat_delayed_frames_ = 0; // frames completed by a message that waited behind a heartbeat
+  double heartbeat_delayed_worst_ = 0;
+  std::string heartbeat_line_;
 };
 
 Testbench::Testbench(const Scenario& scenario, const std::string& log_path)
@@ -373,6 +408,16 @@ void Testbench::fail(const char* format, ...) {
   va_end(args);
   errors_.push_back(text);
   fprintf(log_, "ERROR %s\n", text);
+}
+
+// Heartbeats do not keep the run going. Only a transmitter busy for longer than a heartbeat counts.
+void Testbench::note_tx_activity(uint8_t tx_ctl) {
+  for (int port = 0; port < 8; port++) {
+    bool high = tx_ctl >> port & 1;
+    if (high && !(tx_ctl_last_ >> port & 1)) tx_rise_[port] = now_;
+    if (high && now_ - tx_rise_[port] > LONGER_THAN_HEARTBEAT_PS) last_tx_activity_ = now_;
+  }
+  tx_ctl_last_ = tx_ctl;
 }
 
 void Testbench::note(const char* format, ...) {
@@ -498,6 +543,7 @@ void Testbench::stage_write(const QspiTransfer& transfer) {
         case 0x18: ps.max_payload = std::clamp(value, 24u, 1456u); break;
         case 0x1C: ps.max_messages = value & 0xFF; break;
         case 0x20: ps.flush_timeout = value & 0xFFFFFF; break;
+        case 0x24: ps.heartbeat = value & 0xFFFFFF; break;
         default: break;
       }
     }
@@ -565,6 +611,8 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
     table_ = SymbolTable();
     for (size_t i = 0; i < table_symbols_.size(); i++) {
       uint8_t bitmap = s_.bitmap == "all" ? 0xFF : s_.bitmap == "mask" ? s_.bitmap_mask : uint8_t(random_());
+      for (int p = 0; p < 8; p++)
+        if (s_.ports[p].takes) bitmap = i < s_.ports[p].takes ? bitmap | uint8_t(1u << p) : bitmap & uint8_t(~(1u << p));
       Slot slot{true, table_symbols_[i], bitmap, uint16_t(i), uint8_t(i & 0xF)};
       std::vector<SlotWrite> writes;
       if (!table_.insert(slot, writes)) {
@@ -607,8 +655,12 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
   // ports, then one APPLY for everything
   for (int p = 0; p < 8; p++) {
     const PortSettings& ps = shadow_port_[p] = port_settings_[p];
-    write(REG_PORT + 0x100 * p, {uint32_t(ps.enable) | ps.mask_copy << 1, uint32_t(ps.dst_mac >> 32), uint32_t(ps.dst_mac), ps.dst_ip,
-                                 ps.dst_port, ps.session, ps.max_payload, ps.max_messages, ps.flush_timeout});
+    std::vector<uint32_t> words = {uint32_t(ps.enable) | ps.mask_copy << 1, uint32_t(ps.dst_mac >> 32),
+                                   uint32_t(ps.dst_mac), ps.dst_ip, ps.dst_port, ps.session, ps.max_payload,
+                                   ps.max_messages, ps.flush_timeout};
+    // HEARTBEAT only where it is used, so that other cases keep their configuration timing
+    if (ps.heartbeat) words.push_back(ps.heartbeat);
+    write(REG_PORT + 0x100 * p, words);
   }
   QspiTransfer apply;
   apply.address = REG_APPLY;
@@ -1262,7 +1314,7 @@ void Testbench::observe() {
 
   // subscriber transmit pins
   uint8_t txc = t.sub_txc;
-  if (t.sub_tx_ctl) last_tx_activity_ = now_;
+  if (t.sub_tx_ctl || tx_ctl_last_) note_tx_activity(t.sub_tx_ctl);
   if (txc != last_txc_) {
     uint8_t changed = txc ^ last_txc_;
     for (int port = 0; port < 8; port++)
@@ -1569,6 +1621,20 @@ struct PortFrame {
   std::vector<int> message_ids;
   size_t period = 0;                      // settings period whose settings and numbering it carries
   size_t numbering = 0;
+};
+
+// what the heartbeat check takes from the analysis of one port in one epoch
+struct HeartbeatInputs {
+  int port = 0;
+  double begin = 0, end = 0;              // ns, the epoch
+  bool last = false;
+  bool first_period_off = false;          // HEARTBEAT at its reset value until the first APPLY of the epoch
+  const std::vector<SettingsPeriod>* periods = nullptr;
+  const std::vector<PortFrame>* frames = nullptr;
+  const std::vector<const SubWireFrame*>* beats = nullptr;
+  const std::vector<std::vector<Expected>>* expected = nullptr;
+  std::function<double(int)> earliest, latest, sure;  // ns, a message's arrival at the feed pins
+  const std::vector<std::pair<double, double>>* busy = nullptr;  // ns at the pins, the path may be in use
 };
 
 static unsigned probe_at(const std::vector<ProbeEvent>& probes, uint64_t time) {
@@ -2090,6 +2156,31 @@ void Testbench::analyse() {
   measured_["latency_frames"] = latency_frames_;
   measured_["worst_latency_ns"] = uint64_t(worst_latency_);
   note("latency: %u frames completed by a message on an idle port, worst %.0f ns", latency_frames_, worst_latency_);
+
+  // HEARTBEAT FIGURES
+  measured_["heartbeat_worst_error_ns"] = uint64_t(std::ceil(heartbeat_worst_error_));
+  measured_["heartbeat_pairs"] = heartbeat_pairs_;
+  measured_["heartbeat_delayed_frames"] = heartbeat_delayed_frames_;
+  measured_["heartbeat_delayed_worst_ns"] = uint64_t(heartbeat_delayed_worst_);
+  unsigned seen = 0;
+  bool configured = false;
+  std::string counts;
+  for (int port = 0; port < 8; port++) {
+    seen += heartbeats_seen_[port];
+    configured |= s_.ports[port].heartbeat != 0;
+    counts += " " + std::to_string(heartbeats_seen_[port]);
+  }
+  for (const Action& a : s_.actions)
+    configured |= a.words.size() > 1 && a.words[0] == "write" && (strtoul(a.words[1].c_str(), nullptr, 0) & 0xF0FF) == 0x1024;
+  if (seen || configured) {
+    char line[320];
+    snprintf(line, sizeof line,
+             "HEARTBEAT %s: seen on ports%s, consecutive starts within %.0f ns of the interval over %u pairs, "
+             "%u frames behind a heartbeat, worst %.0f ns", s_.name.c_str(), counts.c_str(), heartbeat_worst_error_,
+             heartbeat_pairs_, heartbeat_delayed_frames_, heartbeat_delayed_worst_);
+    heartbeat_line_ = line;
+    note("%s", line);
+  }
 }
 
 void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
@@ -2244,6 +2335,29 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     return std::make_pair(earliest, std::max(earliest, latest_arrival_of(message)) + port_delay_max);
   };
 
+  // PATH TO THE PORTS
+  // A heartbeat starts only while no message handed to the arbiter is undecided, held or on its
+  // way to a port. Every copy at the feed pins may be in that path from its last byte until it
+  // has passed the arbiter (134 ns, 20 ns input stage, the hold, 120 ns decision and lookup), the
+  // 102 core cycles to a port's first-beat decision and the input register, with the case margin.
+  // In heartbeat terms, which are times at the pins, the span moves by the start-to-pins delay.
+  std::vector<std::pair<double, double>> path_busy;
+  {
+    double span = 134 + 20 + settings.gap_timeout + 120 + 1020 + 10 + s_.margin_ns;
+    std::vector<double> arrivals;
+    for (int line = 0; line < 2; line++)
+      for (const LineMessage& m : line_model[line].messages) arrivals.push_back(m.arrival);
+    std::sort(arrivals.begin(), arrivals.end());
+    for (double a : arrivals) {
+      double from = a + HEARTBEAT_PINS_LOW_NS, to = a + span + HEARTBEAT_PINS_HIGH_NS;
+      if (!path_busy.empty() && from <= path_busy.back().second) path_busy.back().second = std::max(path_busy.back().second, to);
+      else path_busy.push_back({from, to});
+    }
+  }
+  bool system_reset = false;
+  for (const ProbeEvent& p : probes_)
+    if ((p.value & 1) && p.time / 1000.0 > last_reset - 1000 && p.time / 1000.0 < last_reset + 1000) system_reset = true;
+
   for (int port = 0; port < 8; port++) {
     const PortPlan& plan = s_.ports[port];
 
@@ -2345,6 +2459,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
 
     // frames on the wire
     std::vector<PortFrame> frames;
+    std::vector<const SubWireFrame*> beats;
     std::vector<std::vector<Delivered>> delivered(numberings);
     uint64_t messages_seen = 0, drops_seen = 0;
     const SubWireFrame* previous = nullptr;
@@ -2357,6 +2472,10 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       if (wire.start / 1000.0 >= epoch_end) break;
       if (wire.end / 1000.0 > epoch_end - 1000) {
         note("port %d frame at %.3f us cut by the core reset", port, wire.start / 1e6);
+        continue;
+      }
+      if (heartbeat_like(wire.wire)) {
+        beats.push_back(&wire);
         continue;
       }
       PortFrame pf;
@@ -2612,6 +2731,23 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       previous_end = f.wire->end / 1000.0;
     }
 
+    // HEARTBEATS
+    HeartbeatInputs beat_inputs;
+    beat_inputs.port = port;
+    beat_inputs.begin = last_reset;
+    beat_inputs.end = epoch_end;
+    beat_inputs.last = last;
+    beat_inputs.first_period_off = last_reset == 0 || system_reset;
+    beat_inputs.periods = &periods;
+    beat_inputs.frames = &frames;
+    beat_inputs.beats = &beats;
+    beat_inputs.expected = &expected;
+    beat_inputs.earliest = arrival_of;
+    beat_inputs.latest = latest_arrival_of;
+    beat_inputs.sure = sure_arrival_of;
+    beat_inputs.busy = &path_busy;
+    check_heartbeats(beat_inputs);
+
     // port counters
     if (!last) continue;
     uint32_t base = REG_PORT + 0x100 * port + 0x40;
@@ -2860,6 +2996,359 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   note("%s", stats_line_.c_str());
 }
 
+// HEARTBEAT CHECK
+// Each heartbeat of a port is predicted from the port's reference events: its boundary pulses,
+// the first template after a core reset among them, the close of every frame on the wire and a
+// subscriber link that returns. Times are those at which a heartbeat started then would reach
+// the pins of an idle transmitter, kept as windows where the pins do not fix them. A heartbeat
+// is due one interval after the latest reference and starts once the path is clear. It is
+// required unless a boundary, a link change or the first message of the next frame may come
+// before it.
+void Testbench::check_heartbeats(const HeartbeatInputs& in) {
+  const int port = in.port;
+  const std::vector<SettingsPeriod>& periods = *in.periods;
+  struct Window {
+    double low, high;
+  };
+
+  // ITEMS ON THE WIRE
+  struct Item {
+    const SubWireFrame* wire;
+    const PortFrame* frame;               // none for a heartbeat
+    double start, end;                    // ns
+    bool waited;                          // started right behind the item before it
+    double run_start;                     // ns, first start of its run of back-to-back items
+  };
+  std::vector<Item> items;
+  for (const PortFrame& f : *in.frames) items.push_back({f.wire, &f, f.wire->start / 1000.0, f.wire->end / 1000.0, false, 0});
+  for (const SubWireFrame* b : *in.beats) items.push_back({b, nullptr, b->start / 1000.0, b->end / 1000.0, false, 0});
+  std::sort(items.begin(), items.end(), [](const Item& a, const Item& b) { return a.start < b.start; });
+  for (size_t i = 0; i < items.size(); i++) {
+    items[i].waited = i > 0 && items[i].start <= items[i - 1].end + INTERFRAME_GAP_NS + HEARTBEAT_ACCURACY_NS;
+    items[i].run_start = items[i].waited ? items[i - 1].run_start : items[i].start;
+  }
+  auto first_message = [](const Item& item) { return item.frame->message_ids.empty() ? -1 : item.frame->message_ids[0]; };
+  auto open_low = [&](const Item& item) {
+    int m = first_message(item);
+    return m < 0 ? item.start : in.earliest(m) + HEARTBEAT_PINS_LOW_NS;
+  };
+  auto open_high = [&](const Item& item) {
+    int m = first_message(item);
+    return m < 0 ? item.start : std::max(in.earliest(m), in.latest(m)) + HEARTBEAT_HANDOFF_NS + HEARTBEAT_PINS_HIGH_NS;
+  };
+
+  // EVENTS
+  struct Event {
+    Window window;                        // at the pins
+    int kind;                             // 0 boundary, 1 link lost, 2 link back
+    size_t period;
+  };
+  std::vector<Event> events;
+  auto period_at = [&](double time) {
+    size_t k = 0;
+    for (size_t j = 1; j < periods.size(); j++)
+      if (periods[j].latest <= time + 1) k = j;
+    return k;
+  };
+  bool observed = top_->probe_apply_boundary;
+  for (const BoundaryPulse& pulse : pulses_[port])
+    if (pulse.time > in.begin && pulse.time < in.end)
+      events.push_back({{pulse.time + HEARTBEAT_PINS_LOW_NS, pulse.time + HEARTBEAT_PINS_HIGH_NS}, 0, period_at(pulse.time)});
+
+  std::vector<std::pair<double, const Action*>> link_actions;
+  for (const Action& a : s_.actions)
+    if (a.words.size() >= 3 && (a.words[0] == "sublink" || a.words[0] == "subclock") &&
+        strtoul(a.words[1].c_str(), nullptr, 0) == unsigned(port))
+      link_actions.push_back({traffic_start_ / 1000.0 + a.time_us * 1000, &a});
+  std::sort(link_actions.begin(), link_actions.end(),
+            [](const auto& a, const auto& b) { return a.first < b.first; });
+  bool sub_link = true, sub_clock = true, link_up = true, up_at_begin = true;
+  for (const auto& [time, a] : link_actions) {
+    if (a->words[0] == "sublink") sub_link = a->words[2] == "up";
+    else sub_clock = a->words[2] == "start";
+    bool up = sub_link && sub_clock;
+    if (up == link_up) continue;
+    link_up = up;
+    if (time <= in.begin) up_at_begin = up;
+    double span = !up && !sub_clock ? HEARTBEAT_CLOCK_LOSS_NS : HEARTBEAT_LINK_NS;
+    if (time > in.begin && time < in.end)
+      events.push_back({{time + HEARTBEAT_PINS_LOW_NS, time + span + HEARTBEAT_PINS_HIGH_NS}, up ? 2 : 1, 0});
+  }
+  std::sort(events.begin(), events.end(), [](const Event& a, const Event& b) { return a.window.low < b.window.low; });
+
+  bool configured = false;
+  for (const SettingsPeriod& p : periods) configured |= p.port.heartbeat != 0;
+  if (!observed) {
+    if (configured || !items.empty()) fail("port %d: heartbeats cannot be checked without the apply_boundary probe", port);
+    return;
+  }
+
+  // path clear from this time at the pins on
+  auto clear = [&](double time) {
+    const auto& busy = *in.busy;
+    auto it = std::upper_bound(busy.begin(), busy.end(), std::make_pair(time, 1e300));
+    if (it != busy.begin() && std::prev(it)->second > time) return std::prev(it)->second;
+    return time;
+  };
+
+  // Numbers that the port's next message may take while the heartbeat starts in core window
+  // [low, high]. A message handed to the arbiter before the start has landed by then.
+  auto numbers = [&](size_t numbering, Window core) {
+    const auto& list = (*in.expected)[numbering];
+    uint64_t required = 0, low = 1, high = 1;
+    for (size_t i = 0; i < list.size(); i++) {
+      int m = list[i].message;
+      required += list[i].required;
+      if (std::max(in.earliest(m), in.latest(m)) + HEARTBEAT_HANDOFF_NS < core.low) low = required + 1;
+      if (in.earliest(m) < core.high) high = i + 2;
+    }
+    return std::make_pair(low, high);
+  };
+
+  // FRAME CONTENT
+  auto field_name = [](long offset) -> const char* {
+    if (offset < 0) return "preamble or SFD";
+    if (offset < 6) return "destination MAC";
+    if (offset < 12) return "source MAC";
+    if (offset < 14) return "EtherType";
+    if (offset == 16 || offset == 17) return "IPv4 total length";
+    if (offset == 24 || offset == 25) return "IPv4 header checksum";
+    if (offset < 34) return "IPv4 header";
+    if (offset == 38 || offset == 39) return "UDP length";
+    if (offset == 40 || offset == 41) return "UDP checksum";
+    if (offset < 42) return "UDP header";
+    if (offset < 46) return "session";
+    if (offset < 54) return "sequence number";
+    if (offset < 56) return "message count";
+    if (offset < 58) return "packet header CRC";
+    if (offset < 60) return "pad";
+    if (offset < 64) return "FCS";
+    return "length";
+  };
+  std::map<size_t, uint64_t> last_number;  // numbering -> last number seen in a frame
+  uint64_t worst_gap = 0;
+  auto check_beat = [&](const Item& item, Window started, const std::vector<size_t>& candidates) {
+    const Bytes& wire = item.wire->wire;
+    uint64_t seq = wire.size() >= 8 + 54 ? get64(wire.data() + 8 + 46) : 0;
+    Window core{started.low - HEARTBEAT_PINS_HIGH_NS, started.high - HEARTBEAT_PINS_LOW_NS};
+    std::string problem;
+    for (size_t k : candidates) {
+      auto [low, high] = numbers(periods[k].numbering, core);
+      GlobalSettings g = global_;
+      g.unit_mac = periods[k].global.unit_mac;
+      g.unit_ip = periods[k].global.unit_ip;
+      g.unit_udp = periods[k].global.unit_udp;
+      g.ttl = periods[k].global.ttl;
+      Bytes want = build_heartbeat(g, periods[k].port, seq);
+      char text[320];
+      if (seq < low || seq > high) {
+        snprintf(text, sizeof text, "number %" PRIu64 ", the port's next message takes %" PRIu64 "..%" PRIu64
+                 " (settings of APPLY %d)", seq, low, high, periods[k].apply);
+      } else if (wire != want) {
+        size_t at = 0;
+        while (at < wire.size() && at < want.size() && wire[at] == want[at]) at++;
+        snprintf(text, sizeof text, "%zu bytes, first difference in the %s at byte %ld (settings of APPLY %d)",
+                 wire.size() - 8, field_name(long(at) - 8), long(at) - 8, periods[k].apply);
+      } else {
+        auto previous = last_number.find(periods[k].numbering);
+        uint64_t before = previous == last_number.end() ? 0 : previous->second;
+        if (seq > before + 1) worst_gap = std::max(worst_gap, seq - 1 - before);
+        return std::string();
+      }
+      if (problem.empty()) problem = text;
+    }
+    return problem;
+  };
+
+  // WALK
+  double limit = in.last ? now_ / 1000.0 : in.end;
+  size_t period = 0, next_event = 0, next_item = 0;
+  bool blocked = !up_at_begin, anchored = false, exact = false;
+  Window reference{0, 0};
+  double traffic_from = traffic_start_ / 1000.0 + HEARTBEAT_TRAFFIC_SETTLE_NS, traffic_to = (traffic_start_ + traffic_end_) / 1000.0;
+  unsigned in_traffic = 0, matched = 0;
+  auto take_event = [&]() {
+    const Event& e = events[next_event++];
+    if (e.kind == 0) period = e.period;
+    blocked = e.kind == 1 ? true : e.kind == 2 ? false : blocked;
+    anchored = e.kind != 1;
+    reference = e.window;
+    exact = false;
+  };
+  auto take_frame = [&]() {
+    const Item& f = items[next_item];
+    int last_message = f.frame->message_ids.empty() ? -1 : f.frame->message_ids.back();
+    reference = f.waited && last_message >= 0 ? Window{in.earliest(last_message) + HEARTBEAT_PINS_LOW_NS, f.start}
+                                              : Window{f.start, f.start};
+    exact = !f.waited;
+    anchored = true;
+    if (f.frame->decoded.errors.empty() && f.frame->decoded.count)
+      last_number[f.frame->numbering] = f.frame->decoded.first_seq + f.frame->decoded.count - 1;
+
+    // a frame completed on an idle port that waited behind a heartbeat
+    if (f.waited && next_item > 0 && !items[next_item - 1].frame && last_message >= 0 && f.frame->decoded.errors.empty()) {
+      const PortSettings& ps = periods[f.frame->period].port;
+      bool complete = (ps.max_messages && f.frame->decoded.count == ps.max_messages) ||
+                      ps.max_payload - f.frame->decoded.payload_bytes < 24;
+      double previous_end = -1e18;
+      for (size_t j = next_item; j-- > 0;)
+        if (items[j].frame) {
+          previous_end = items[j].end;
+          break;
+        }
+      double arrival = in.sure(last_message);
+      if (complete && arrival > 0 && previous_end + INTERFRAME_GAP_NS <= arrival) {
+        double latency = f.start - arrival;
+        heartbeat_delayed_frames_++;
+        heartbeat_delayed_worst_ = std::max(heartbeat_delayed_worst_, latency);
+        if (s_.latency && latency > HEARTBEAT_FRAME_BOUND_NS)
+          fail("port %d frame at %.3f us: first byte %.0f ns after the last byte of its completing message, behind "
+               "a heartbeat, bound %.0f ns", port, f.start / 1000, latency, HEARTBEAT_FRAME_BOUND_NS);
+      }
+    }
+    next_item++;
+  };
+
+  while (true) {
+    const Event* event = next_event < events.size() ? &events[next_event] : nullptr;
+    const Item* item = next_item < items.size() ? &items[next_item] : nullptr;
+    double every = period == 0 && in.first_period_off ? 0.0 : periods[period].port.heartbeat * 1000.0;
+    bool expecting = anchored && every > 0 && periods[period].port.enable && !blocked;
+
+    if (!expecting) {
+      if (item && !item->frame) {
+        if (event && event->window.low <= item->start) {
+          take_event();
+          continue;
+        }
+        fail("port %d heartbeat at %.3f us: none expected (%s)", port, item->start / 1000,
+             blocked ? "link down" : !anchored ? "no reference since the epoch began"
+             : !periods[period].port.enable ? "port disabled" : "HEARTBEAT 0");
+        next_item++;
+        continue;
+      }
+      if (event && (!item || event->window.low <= open_low(*item))) {
+        take_event();
+        continue;
+      }
+      if (item) {
+        take_frame();
+        continue;
+      }
+      break;
+    }
+
+    Window due{reference.low + every - HEARTBEAT_ACCURACY_NS, reference.high + every + HEARTBEAT_ACCURACY_NS};
+    Window start{due.low, clear(due.high)};
+    if (event && event->window.high < start.low) {
+      take_event();
+      continue;
+    }
+    if (item && item->frame && open_high(*item) < start.low) {
+      take_frame();
+      continue;
+    }
+    bool event_first = event && event->window.low <= start.high;
+    bool frame_first = item && item->frame && open_low(*item) <= start.high;
+    bool required = !event_first && !frame_first && start.high + 2000 < limit;
+
+    if (item && !item->frame) {
+      bool early = item->start < start.low;
+      bool in_time = item->start <= start.high || (item->waited && item->run_start <= start.high);
+      if (!early && in_time) {
+        // A heartbeat that waited may also have waited for a header slot before it started.
+        Window started = item->waited ? Window{start.low, item->start} : Window{item->start, item->start};
+        std::vector<size_t> candidates = {period};
+        if (event_first && event->kind == 0 && event->period != period) candidates.push_back(event->period);
+        std::string problem = check_beat(*item, started, candidates);
+        if (!problem.empty()) fail("port %d heartbeat at %.3f us: %s", port, item->start / 1000, problem.c_str());
+        note("port %d heartbeat at %.3f us%s: due %.3f to %.3f us, number %" PRIu64 ", settings of APPLY %d", port,
+             item->start / 1000, item->waited ? " behind another frame" : "", start.low / 1000, start.high / 1000,
+             item->wire->wire.size() >= 8 + 54 ? get64(item->wire->wire.data() + 8 + 46) : 0, periods[period].apply);
+        if (!item->waited && exact) {
+          double error = item->start - (reference.low + every);
+          heartbeat_worst_error_ = std::max(heartbeat_worst_error_, std::fabs(error));
+          heartbeat_pairs_++;
+        }
+        if (item->start >= traffic_from && item->start <= traffic_to) in_traffic++;
+        matched++;
+        reference = started;
+        exact = !item->waited;
+        next_item++;
+        continue;
+      }
+      if (early) {
+        fail("port %d heartbeat at %.3f us: due from %.3f us, %.0f ns after the reference at %.3f us", port,
+             item->start / 1000, start.low / 1000, every, reference.low / 1000);
+        reference = {item->start, item->start};
+        exact = !item->waited;
+        next_item++;
+        continue;
+      }
+    }
+    if (required) {
+      fail("port %d: heartbeat due %.3f to %.3f us at the pins not sent", port, start.low / 1000, start.high / 1000);
+      reference = start;
+      exact = false;
+      continue;
+    }
+
+    // the heartbeat may not have started: take what may have come before it
+    if (event_first && (!frame_first || event->window.low <= open_low(*item))) {
+      take_event();
+      continue;
+    }
+    if (frame_first) {
+      take_frame();
+      continue;
+    }
+    if (item && !item->frame) {
+      fail("port %d heartbeat at %.3f us: due %.3f to %.3f us at the pins, with the transmitter idle", port,
+           item->start / 1000, start.low / 1000, start.high / 1000);
+      reference = {item->start, item->start};
+      exact = !item->waited;
+      next_item++;
+      continue;
+    }
+    break;
+  }
+
+  // the rest of each heartbeat on the wire
+  for (const SubWireFrame* b : *in.beats) {
+    if (b->tx_error) fail("port %d heartbeat at %.3f us: TX_ER asserted", port, b->start / 1e6);
+    if (b->idle_before < 12) fail("port %d heartbeat at %.3f us: interframe gap of %u bytes", port, b->start / 1e6, b->idle_before);
+  }
+
+  std::string name = "port" + std::to_string(port);
+  heartbeats_seen_[port] += unsigned(in.beats->size());
+  measured_[name + ".heartbeats"] = heartbeats_seen_[port];
+  measured_[name + ".heartbeats_in_traffic"] += in_traffic;
+  measured_[name + ".heartbeat_gap"] = std::max<uint64_t>(measured_[name + ".heartbeat_gap"], worst_gap);
+  note("port %d: %zu heartbeats, %u in the traffic, largest gap in the numbers %" PRIu64, port, in.beats->size(),
+       in_traffic, worst_gap);
+  (void)matched;
+
+  // HEARTBEATS counts every heartbeat started since the core reset. The word is fetched within
+  // 1.5 us before its read ends.
+  if (!in.last) return;
+  uint32_t address = REG_PORT + 0x100 * port + 0x40 + 4 * HEARTBEATS;
+  if (!registers_.count(address)) {
+    fail("port %d: HEARTBEATS not read", port);
+    return;
+  }
+  uint32_t value = registers_[address];
+  double read = register_time_[address] / 1000.0;
+  uint64_t low = 0, high = 0;
+  for (const SubWireFrame* b : *in.beats) {
+    double at = b->start / 1000.0;
+    if (at - HEARTBEAT_PINS_LOW_NS < read - 1500) low++;
+    if (at - HEARTBEAT_PINS_HIGH_NS - 13000 < read) high++;
+  }
+  measured_[name + ".HEARTBEATS"] = value;
+  if (value < low || value > high)
+    fail("port %d: HEARTBEATS %u, %" PRIu64 "..%" PRIu64 " heartbeats seen since the core reset", port, value, low, high);
+}
+
 void Testbench::summary() const {
   if (errors_.empty()) {
     printf("PASS %-24s %7.0f us, %5zu sent, %6" PRIu64 " delivered, %5" PRIu64 " dropped, worst latency %.0f ns (%u frames)\n",
@@ -2879,6 +3368,7 @@ void Testbench::summary() const {
   for (const std::string& line : apply_lines_) printf("%s\n", line.c_str());
   if (!mask_line_.empty()) printf("%s\n", mask_line_.c_str());
   if (!type_word_line_.empty()) printf("%s\n", type_word_line_.c_str());
+  if (!heartbeat_line_.empty()) printf("%s\n", heartbeat_line_.c_str());
   fprintf(log_, "%s with %zu errors\n", errors_.empty() ? "PASS" : "FAIL", errors_.size());
   fflush(log_);
 }
