@@ -15,7 +15,7 @@ sim/tb/run.sh planted            # planted faults in copies of rtl/, each must f
 sim/tb/run_cases.py --tb build/tb/rtl/tb NAME...   # selected cases
 ```
 
-The runner prints one line per case and closes with `N passed, N failed`. A case of mode full adds a `RATE` line with the messages per second of each line (first to last message at the pins), of each port (first frame start to last frame end) and the worst latency, a `STATS` line and one `RING` line per port. The `RING` line gives how fast the port falls behind its input, fitted to the delay from each frame's last message at the pins to the frame's end on the wire up to the first drop, then the time of the first drop and the share of the port's messages dropped from then on. Every case also prints two `MASK` lines, one with the two figures of the mask timing assertion and one with the times of its TYPE_PORTS words (see Message-type mask). A case that crashes, times out or prints no result counts as failed. Each case writes a log in build/tb/logs with every frame seen on every port and every error.
+The runner prints one line per case and closes with `N passed, N failed`. A case of mode full adds a `RATE` line with the messages per second of each line (first to last message at the pins), of each port (first frame start to last frame end) and the worst latency, a `STATS` line and one `RING` line per port. The `RING` line gives how fast the port falls behind its input, fitted to the delay from each frame's last message at the pins to the frame's end on the wire up to the first drop, then the time of the first drop and the share of the port's messages dropped from then on. A case that sets or sees a heartbeat prints a `HEARTBEAT` line with the heartbeats seen on each port, the largest error of consecutive heartbeat starts against the interval and the frames that waited behind a heartbeat (see Heartbeat). Every case also prints two `MASK` lines, one with the two figures of the mask timing assertion and one with the times of its TYPE_PORTS words (see Message-type mask). A case that crashes, times out or prints no result counts as failed. Each case writes a log in build/tb/logs with every frame seen on every port and every error.
 
 The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh runs package_values.sh, which writes it into a header in the build folder and stops the build if it cannot read the value, so a copy of rtl/ with another cap is checked against that cap.
 
@@ -25,10 +25,11 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - Every delivered message is byte for byte a message that was sent. Its port sequence number matches its place among the messages selected for that port, every message is delivered at most once and in order, and a required message is missing only on a port whose case allows drops.
 - A frame closes only when it is full, at MAX_MESSAGES, before a message that does not fit, or by FLUSH_TIMEOUT, and a flushed frame starts no later than FLUSH_TIMEOUT plus 1.5 us after its first message.
 - Each frame carries the header settings, limits and numbering of exactly one APPLY, and the boundary of every APPLY comes within 200 core cycles of its write on every port that the APPLY concerns (see Settings at APPLY).
-- With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received.
+- With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received, and within 940 ns when it waited behind a heartbeat.
+- Every heartbeat of every port against the model: that it is sent, when, and its 64 bytes (see Heartbeat). A frame whose length, IPv4 total length or message count says heartbeat is checked as one and never decoded as a data frame.
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
 - A message is expected on a port only when its bitmap selects the port and the port's active mask passes its type (byte 2 of the message), both as they stood on the side of the port's APPLY boundary that the message falls on. A message removed by the mask takes no number there.
-- Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ and TYPE_FILTERED, and VERSION (0x00010001).
+- Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ, TYPE_FILTERED and HEARTBEATS, and VERSION (0x00010002). FRAMES and MESSAGES do not count heartbeats.
 - Every TYPE_PORTS read, including the reads at the end of every case of the entries it wrote and of entries 0 and 255: both copies against the model, [23:16] against the copy each port uses and [31:24] zero except for a port whose APPLY may still wait for its boundary. HOST_ERROR bit 3 must be set at the end, and in every read made by `mask_after_reset` and `mask_burst_after_reset`, when the model refused a TYPE_PORTS write since the bit was last cleared, and clear when it could refuse none.
 - After every core reset each port switches to its first template, seen as its apply_boundary pulse, within 200 core cycles of the end of the reset, whatever TYPE_PORTS words reach the core meanwhile. A build without the pulse fails a case that has `mask_burst_after_reset`.
 - PHY reset outputs at every step: all four groups held from the start, through every sys_rst and until 2^n ref_clk cycles after it, where n is the hold the unit was built with (10 in the RTL build, the specified 18 in a netlist build). Otherwise each group follows PHY_RESET as last written, with 2 us allowed for a write to arrive and three ref_clk cycles for the release after the hold. The first departure fails the case.
@@ -68,7 +69,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `seed N` | random seed of symbols, bitmaps and message contents |
 | `symbols N`, `bitmap random\|all\|MASK`, `unknown F` | table size, bitmaps, share of messages with symbols not in the table |
 | `types SET`, `mask PORT\|all SET` | message types of the traffic (all 256 when not given), and a port's mask, which the configuration writes into copy 1 and makes active with PORT_CONTROL bit 1. SET is `all`, `none`, `random` (each type with even odds, drawn for each port) or a list such as `0-63,0x80` |
-| `port N\|all FIELD VALUE...` | `enable`, `max_payload`, `max_messages`, `flush`, and the flags `drops` (allowed) and `must_drop` |
+| `port N\|all FIELD VALUE...` | `enable`, `max_payload`, `max_messages`, `flush`, `heartbeat` (HEARTBEAT in us, written by the configuration only where it is not 0), `takes N` (the port stays in the bitmaps of the first N table symbols only), and the flags `drops` (allowed) and `must_drop` |
 | `ppm A\|B X [paced]`, `lag A\|B US [NS]` | clock offset and delay of a line, the delay growing by NS at every packet. Frames start on a nominal schedule unless `paced` times them by the line's own clock, so only a paced line delivers faster than nominal |
 | `traffic start US packets N messages M length L[-H] rate R` | a block of packets, back to back at rate 1. `length` may instead list lengths taken in turn (`128*10,49`) |
 | `session S`, `first_seq Q`, `rollover PACKET S [keep]` | sessions and sequence numbers, a rollover restarting at 1 unless `keep` |
@@ -91,7 +92,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US taps A\|B COUNT` | FEED_RX_DELAY write of a new count for one line, the other line's count kept, then polls until the moving bit clears; counts `A.taps_moves` and the worst `A.taps_settle_ns` |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset) |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `port3.heartbeats` (heartbeats seen), `port3.HEARTBEATS`, `port3.heartbeats_in_traffic` (seen from 100 us after the traffic starts to its end), `port3.heartbeat_gap` (the largest heartbeat number less one less the last number in a frame before it), `heartbeat_worst_error_ns`, `heartbeat_pairs`, `heartbeat_delayed_frames` (frames completed on an idle port that waited behind a heartbeat), `heartbeat_delayed_worst_ns` |
 
 ## Hold and replay cases
 
@@ -317,6 +318,27 @@ What these cases do not show:
 
 - The model's refusal window is wide (up to 400 ns) where the RTL turns between 150 and 160 ns, so a first build somewhat longer than specified still passes the entry checks. The first-template check bounds it at 200 cycles, and the cases expect fewer than 30.
 - No burst selects fewer than all ports. Every port builds its first template at the same time, so a partial select meets the same refusal.
+
+## Heartbeat
+
+The model predicts the heartbeats of each port from its reference events, as the specification lists them: every apply_boundary pulse of the port (the first template after a core reset among them), the close of every frame on the wire, the start of every heartbeat and a subscriber link that comes back. A heartbeat is due 100 x HEARTBEAT core cycles after the latest one. Times are kept as the time at which a heartbeat started then would reach the pins of an idle transmitter. A frame or heartbeat that did not wait for the transmitter fixes its reference to its first byte. For one that started within 112 ns of the end of the item before it, and so may have waited, the reference lies between its due time, or for a frame the earliest arrival of its last message, and its first byte. A pulse counts as a reference 110 to 150 ns before the pins (the 126 ns from start to pins, 8 ns for the next tx_clk edge, and the 16 ns of the specified accuracy).
+
+A due heartbeat starts once the path to the ports is clear. Every copy at the feed pins, on either line, may hold the path from its last byte for 134 + 20 + GAP_TIMEOUT + 120 + 1,020 + 10 ns and the case margin, which is the way to the arbiter, the hold, the decision and lookup, the 102 core cycles to a port's first-beat decision and its input register. Each heartbeat is then checked as follows.
+
+- It comes no earlier than 16 ns before it is due. It comes no later than the end of the busy path after its due time plus 16 ns, unless the transmitter was busy without a break from then on, in which case it follows the frames queued before it.
+- It is required when nothing can come before it: no boundary or link change in its window, no first message of the next frame on the wire arriving at the pins before its latest start, and at least 2 us left before the epoch or the run ends. It is not expected when that first message was surely handed to the arbiter (134 ns after its last byte at the pins) before the earliest start. Otherwise it may come or not.
+- None is sent while the port's HEARTBEAT is 0, its applied enable bit is clear, its link is down or before its first boundary of the epoch.
+- Its 64 bytes equal a heartbeat built by the model from the settings of its period (or of either period when a boundary falls in its window), with the sequence number seen. That number must lie between one more than the port's messages surely handed to the arbiter before the heartbeat's earliest start and one more than those that may have reached the pins before its latest start, counted in the numbering of its period. Numbering and session after a restart therefore give 1 and the new session until the first message arrives. The heartbeat's own interframe gap and TX_ER are checked as for frames.
+- HEARTBEATS at the end lies between the heartbeats of the last epoch whose start falls before the word's fetch window (the last 1.5 us of the read) and those that can have started by its end.
+- A frame completed by a message on an idle port that starts right behind a heartbeat starts within 940 ns of that message's last byte.
+
+What is not checked:
+
+- The specification gives no time for a subscriber link change to reach the port. A change of the in-band status and a receive clock that starts again count as taking effect anywhere in 2 us, and a receive clock that stops anywhere in 20 us, within which a heartbeat may come or not.
+- Under traffic the path is rarely clear by the bound above, so a heartbeat of a quiet port during full-rate traffic is only held to its earliest time and its content. `heartbeats_in_traffic` shows that such heartbeats are sent.
+- A heartbeat that waited behind frames, or for a header slot, widens the window of the next one until a heartbeat or frame that did not wait fixes it again.
+- The path-clear condition is seen at the pins only through the number of a heartbeat sent while a message for the port is on its way and through the 940 ns bound. A heartbeat that starts while a message for another port is undecided is not caught.
+- The TX reset alone cannot be reached from the pins (README known issue 10), so the loss of queued heartbeats in it is left to the repack unit bench. A core reset is checked, with heartbeats due within 2 us of it optional.
 
 ## Feed receive delay cases
 
