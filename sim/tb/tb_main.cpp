@@ -3166,7 +3166,7 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
   bool blocked = !up_at_begin, anchored = false, exact = false;
   Window reference{0, 0};
   double traffic_from = traffic_start_ / 1000.0 + HEARTBEAT_TRAFFIC_SETTLE_NS, traffic_to = (traffic_start_ + traffic_end_) / 1000.0;
-  unsigned in_traffic = 0, matched = 0;
+  unsigned in_traffic = 0;
   auto take_event = [&]() {
     const Event& e = events[next_event++];
     if (e.kind == 0) period = e.period;
@@ -3271,7 +3271,6 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
           heartbeat_pairs_++;
         }
         if (item->start >= traffic_from && item->start <= traffic_to) in_traffic++;
-        matched++;
         reference = started;
         exact = !item->waited;
         next_item++;
@@ -3326,7 +3325,6 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
   measured_[name + ".heartbeat_gap"] = std::max<uint64_t>(measured_[name + ".heartbeat_gap"], worst_gap);
   note("port %d: %zu heartbeats, %u in the traffic, largest gap in the numbers %" PRIu64, port, in.beats->size(),
        in_traffic, worst_gap);
-  (void)matched;
 
   // HEARTBEATS counts every heartbeat started since the core reset. The word is fetched within
   // 1.5 us before its read ends.
