@@ -338,7 +338,16 @@ What is not checked:
 - Under traffic the path is rarely clear by the bound above, so a heartbeat of a quiet port during full-rate traffic is only held to its earliest time and its content. `heartbeats_in_traffic` shows that such heartbeats are sent.
 - A heartbeat that waited behind frames, or for a header slot, widens the window of the next one until a heartbeat or frame that did not wait fixes it again.
 - The path-clear condition is seen at the pins only through the number of a heartbeat sent while a message for the port is on its way and through the 940 ns bound. A heartbeat that starts while a message for another port is undecided is not caught.
-- The TX reset alone cannot be reached from the pins (README known issue 10), so the loss of queued heartbeats in it is left to the repack unit bench. A core reset is checked, with heartbeats due within 2 us of it optional.
+- The TX reset alone cannot be reached from the pins (the repository README, Known issues, item 10), so the loss of queued heartbeats in it is left to the repack unit bench. A core reset is checked, with heartbeats due within 2 us of it optional.
+
+The checks were run on bad inputs, in copies built by hand and not kept.
+
+| input | run | first failure |
+|---|---|---|
+| rtl/ of release 1.1, which sends no heartbeat (and reads VERSION 0x00010001) | the eight hb_ cases | every case, with `port 0: heartbeat due 105.766 to 105.838 us at the pins not sent` in hb_idle_interval |
+| rtl/ with the heartbeat but its path-clear input tied high, so a heartbeat can start in front of a message already on its way | hb_latency_sweep, full_24_every_port_hb, full_mixed_every_port_hb | `port 2 frame 1: first byte 1047 ns after the last byte of its completing message` (28 errors, worst 1,055 ns), 1,051 ns on port 7 of full_24_every_port_hb, and `first byte 947 ns after ..., behind a heartbeat, bound 940 ns` in full_mixed_every_port_hb. The other hb_ cases pass on it |
+| model whose lowest number for a heartbeat is one too high | hb_idle_interval, hb_apply_restart | `port 0 heartbeat at 263.450 us: number 10, the port's next message takes 11..13` |
+| model with every interval 20 ns long | hb_idle_interval, hb_apply_restart | `port 0 heartbeat at 105.778 us: due from 105.786 us, 1020 ns after the reference at 104.782 us` |
 
 ## Feed receive delay cases
 
