@@ -2339,11 +2339,12 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   // A heartbeat starts only while no message handed to the arbiter is undecided, held or on its
   // way to a port. Every copy at the feed pins may be in that path from its last byte until it
   // has passed the arbiter (134 ns, 20 ns input stage, the hold, 120 ns decision and lookup), the
-  // 102 core cycles to a port's first-beat decision and the input register, with the case margin.
-  // In heartbeat terms, which are times at the pins, the span moves by the start-to-pins delay.
+  // 102 core cycles to a port's first-beat decision, the input register and the 3 cycles after
+  // it, with the case margin. In heartbeat terms, which are times at the pins, the span moves by
+  // the start-to-pins delay.
   std::vector<std::pair<double, double>> path_busy;
   {
-    double span = 134 + 20 + settings.gap_timeout + 120 + 1020 + 10 + s_.margin_ns;
+    double span = 134 + 20 + settings.gap_timeout + 120 + 1020 + 10 + 30 + s_.margin_ns;
     std::vector<double> arrivals;
     for (int line = 0; line < 2; line++)
       for (const LineMessage& m : line_model[line].messages) arrivals.push_back(m.arrival);

@@ -323,7 +323,7 @@ What these cases do not show:
 
 The model predicts the heartbeats of each port from its reference events, as the specification lists them: every apply_boundary pulse of the port (the first template after a core reset among them), the close of every frame on the wire, the start of every heartbeat and a subscriber link that comes back. A heartbeat is due 100 x HEARTBEAT core cycles after the latest one. Times are kept as the time at which a heartbeat started then would reach the pins of an idle transmitter. A frame or heartbeat that did not wait for the transmitter fixes its reference to its first byte. For one that started within 112 ns of the end of the item before it, and so may have waited, the reference lies between its due time, or for a frame the earliest arrival of its last message, and its first byte. A pulse counts as a reference 110 to 150 ns before the pins (the 126 ns from start to pins, 8 ns for the next tx_clk edge, and the 16 ns of the specified accuracy).
 
-A due heartbeat starts once the path to the ports is clear. Every copy at the feed pins, on either line, may hold the path from its last byte for 134 + 20 + GAP_TIMEOUT + 120 + 1,020 + 10 ns and the case margin, which is the way to the arbiter, the hold, the decision and lookup, the 102 core cycles to a port's first-beat decision and its input register. Each heartbeat is then checked as follows.
+A due heartbeat starts once the path to the ports is clear. Every copy at the feed pins, on either line, may hold the path from its last byte for 134 + 20 + GAP_TIMEOUT + 120 + 1,020 + 10 + 30 ns and the case margin, which is the way to the arbiter, the hold, the decision and lookup, the 102 core cycles to a port's first-beat decision, its input register and the 3 cycles after it. Each heartbeat is then checked as follows.
 
 - It comes no earlier than 16 ns before it is due. It comes no later than the end of the busy path after its due time plus 16 ns, unless the transmitter was busy without a break from then on, in which case it follows the frames queued before it.
 - It is required when nothing can come before it: no boundary or link change in its window, no first message of the next frame on the wire arriving at the pins before its latest start, and at least 2 us left before the epoch or the run ends. It is not expected when that first message was surely handed to the arbiter (134 ns after its last byte at the pins) before the earliest start. Otherwise it may come or not.
