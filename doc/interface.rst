@@ -300,7 +300,10 @@ link down, port disabled, TX in reset    no heartbeat is sent, the interval is h
 core reset                               the interval and HEARTBEATS are cleared and queued heartbeats are lost.
                                          The interval starts at the boundary of the first template
 message on its way to the port           no heartbeat starts while a message is undecided or held in the arbiter,
-                                         or one for the port is between the lookup and the port's input register
+                                         or one for the port is between the lookup and the port's input register.
+                                         The ports see the arbiter two core cycles late, so a message handed to it
+                                         in those cycles does not stop a heartbeat. It reaches the port's landing
+                                         register at least 13 cycles after the port saw the path clear
 no header slot or descriptor entry free  the heartbeat waits for one
 =======================================  ===========================================================================
 
@@ -381,11 +384,13 @@ two host words in flight                        Never at SCLK up to 25 MHz, beca
                                                 8, for a TYPE_PORTS write) before the next one completes (6 SCLK periods). A
                                                 write word that completes while the previous one is outstanding is dropped
                                                 and sets HOST_ERROR bit 1.
-read burst and a latched register               A read burst fetches the word after the last one read before the BMC
-                                                ends it. A _HI register (EXPECTED_SEQ_HI, NEXT_SEQ_HI) latches its _LO
-                                                half only when the _HI word is sent to the BMC, so a burst that ends just
-                                                before a _HI register leaves its _LO latch as it was, and a _HI and _LO
-                                                pair read in one burst or in two transfers comes from one instant.
+read burst and a latched register               A read burst fetches the two words after the last one read before the BMC
+                                                ends it. A _HI register (EXPECTED_SEQ_HI, NEXT_SEQ_HI) latches its _LO half
+                                                only when the _HI word has been sent in full and the burst has then fetched
+                                                the word after its _LO, so a burst that ends before or inside a _HI word
+                                                leaves its _LO latch as it was, and a _HI and _LO pair read in one burst or
+                                                in two transfers comes from one instant. A burst whose _LO word is not ready
+                                                (HOST_ERROR bit 0) also leaves the latch as it was.
 APPLY and a heartbeat on a port                 The heartbeat uses either every old or every new setting of the port, as a
                                                 frame opened in the same cycle would.
 ==============================================  ==============================================================================
