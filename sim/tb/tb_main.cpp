@@ -3266,7 +3266,8 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
         note("port %d heartbeat at %.3f us%s: due %.3f to %.3f us, number %" PRIu64 ", settings of APPLY %d", port,
              item->start / 1000, item->waited ? " behind another frame" : "", start.low / 1000, start.high / 1000,
              item->wire->wire.size() >= 8 + 54 ? get64(item->wire->wire.data() + 8 + 46) : 0, periods[period].apply);
-        if (!item->waited && exact) {
+        // spacing against the interval, where neither the transmitter nor the path held the start
+        if (!item->waited && exact && start.high == due.high) {
           double error = item->start - (reference.low + every);
           heartbeat_worst_error_ = std::max(heartbeat_worst_error_, std::fabs(error));
           heartbeat_pairs_++;

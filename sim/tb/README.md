@@ -340,6 +340,30 @@ What is not checked:
 - The path-clear condition is seen at the pins only through the number of a heartbeat sent while a message for the port is on its way and through the 940 ns bound. A heartbeat that starts while a message for another port is undecided is not caught.
 - The TX reset alone cannot be reached from the pins (the repository README, Known issues, item 10), so the loss of queued heartbeats in it is left to the repack unit bench. A core reset is checked, with heartbeats due within 2 us of it optional.
 
+| case | at the pins | result on the merged rtl/ of 40efc38 |
+|---|---|---|
+| hb_idle_interval | ports 0, 1, 2, 3 and 5 at 1, 3, 7, 16 and 40 us, idle for 80 us after a short burst, the others off | passes, 304, 100, 43, 18 and 7 heartbeats, consecutive starts exactly the interval apart at the pins (0 ns over 459 pairs), none on the ports with HEARTBEAT 0 |
+| hb_drop_gap | port 0 with MAX_MESSAGES 1 (slot drops) and port 1 with MAX_PAYLOAD 264 (ring drops) at full rate for 43 packets, then quiet | passes, the first heartbeat of each port carries a number past the last one in a frame |
+| hb_apply_restart | a new session with a restart on quiet port 3, then 10 messages | passes, number 1 and session 0x7003 until the messages arrive, then 11 |
+| hb_interval_apply | HEARTBEAT of port 0 from 2 to 5 us, off and 3 us, of port 1 from off to 4 us, each by APPLY | passes, every change from the port's boundary |
+| hb_latency_sweep | one-message frames on port 2 swept in 19 ns steps, two blocks half a step apart, across the heartbeat start | fails. 39 of 54 frames start behind a heartbeat, 575 to 943 ns after their message, and the one at 943 ns exceeds 940 ns. The other 15 start 407 to 415 ns after it |
+| hb_queued_apply_areas | a 1,456-byte frame on port 0 with HEARTBEAT 1 us, and six APPLYs of a new UDP port and session while it is sent | passes, 2 to 11 closed frames queued at the APPLY writes, every heartbeat with the header it started with |
+| hb_link_disable | port 3 link down and port 5 disabled for 30 us, port 6 receive clock stopped for 60 us | passes, no heartbeat once the loss reached the port, the first one an interval after it ended |
+| hb_core_reset | a 1 us reference stop with ports at 1, 2 and 5 us | passes, HEARTBEATS counts the heartbeats after the reset only |
+
+| full-length copy | worst latency | heartbeats on port 7 | frames behind a heartbeat | result |
+|---|---|---|---|---|
+| full_24_every_port_hb | 947 ns | 1,866 | 14 | fails, three frames of port 7 at 941 to 947 ns behind a heartbeat |
+| full_apply_session_restart_hb | 543 ns | 630 | 3 | passes |
+| full_mask_every_port_hb | 742 ns | 1,155 | 1 | passes |
+| full_mixed_every_port_hb | 741 ns | 1,136 | 1 | passes |
+| full_table_line_rate_hb | 550 ns | 1,260 | 0 | passes |
+| full_worst_mix_past_margin_hb | 942 ns | 2,791 | 2 | fails, one frame of port 7 at 942 ns behind a heartbeat |
+
+Every port that takes traffic at line rate sent no heartbeat during it and each copy dropped no message. The worst latencies of the copies that pass are those of their originals or lie below 1 us. The three failures are frames that started behind a heartbeat 1 to 7 ns later than the 940 ns that the specification (Latency) derived when these cases were written. The ports see the arbiter two core cycles late, so a message handed to it in those cycles does not stop the heartbeat, and the specification now restates the bound as 960 ns. The cases keep the 940 ns bound, and every figure is within the 1 us limit.
+
+feed_rx_delay_reset also fails on this RTL (assertion 6 at a core reset), because the taps are now kept through a core reset, which that assertion does not yet allow.
+
 The checks were run on bad inputs, in copies built by hand and not kept.
 
 | input | run | first failure |
