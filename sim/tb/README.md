@@ -360,7 +360,7 @@ What is not checked:
 | full_table_line_rate_hb | 550 ns | 1,260 | 0 | passes |
 | full_worst_mix_past_margin_hb | 942 ns | 2,791 | 2 | fails, one frame of port 7 at 942 ns behind a heartbeat |
 
-Every port that takes traffic at line rate sent no heartbeat during it and each copy dropped no message. The worst latencies of the copies that pass are those of their originals or lie below 1 us. The three failures are frames that started behind a heartbeat 1 to 7 ns later than the 940 ns that the specification (Latency) derived when these cases were written. The ports see the arbiter two core cycles late, so a message handed to it in those cycles does not stop the heartbeat, and the specification now restates the bound as 960 ns. The cases keep the 940 ns bound, and every figure is within the 1 us limit.
+Every port that takes traffic at line rate sent no heartbeat during it and each copy dropped no message. The six originals pass on the same RTL with worst latencies of 410, 415, 502, 410, 558 and 0 ns in the order of the table. A copy's worst figure is above its original's only for frames of port 7 that waited behind a heartbeat. The three failures are frames that started behind a heartbeat 1 to 7 ns later than the 940 ns that the specification (Latency) derived when these cases were written. The ports see the arbiter two core cycles late, so a message handed to it in those cycles does not stop the heartbeat, and the specification now restates the bound as 960 ns. The cases keep the 940 ns bound, and every figure is within the 1 us limit.
 
 feed_rx_delay_reset also fails on this RTL (assertion 6 at a core reset), because the taps are now kept through a core reset, which that assertion does not yet allow.
 
