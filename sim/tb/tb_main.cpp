@@ -2291,6 +2291,30 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
        envelope.resyncs.text().c_str(), envelope.session_changes.text().c_str(), envelope.flushed.text().c_str(),
        envelope.duplicates.text().c_str(), envelope.stale.text().c_str(), envelope.line_state.text().c_str());
 
+  // PATH TO THE PORTS
+  // A heartbeat starts only while no message handed to the arbiter is undecided, held or on its
+  // way to a port. Every copy at the feed pins may be in that path from its last byte until it
+  // has passed the arbiter (134 ns, 20 ns input stage, the hold, 120 ns decision and lookup), the
+  // 102 core cycles to a port's first-beat decision, the input register and the 3 cycles after
+  // it, with the case margin. In heartbeat terms, which are times at the pins, the span moves by
+  // the start-to-pins delay.
+  std::vector<std::pair<double, double>> path_busy;
+  {
+    double span = 134 + 20 + settings.gap_timeout + 120 + 1020 + 10 + 30 + s_.margin_ns;
+    std::vector<double> arrivals;
+    for (int line = 0; line < 2; line++)
+      for (const LineMessage& m : line_model[line].messages) arrivals.push_back(m.arrival);
+    std::sort(arrivals.begin(), arrivals.end());
+    for (double a : arrivals) {
+      double from = a + HEARTBEAT_PINS_LOW_NS, to = a + span + HEARTBEAT_PINS_HIGH_NS;
+      if (!path_busy.empty() && from <= path_busy.back().second) path_busy.back().second = std::max(path_busy.back().second, to);
+      else path_busy.push_back({from, to});
+    }
+  }
+  bool system_reset = false;
+  for (const ProbeEvent& p : probes_)
+    if ((p.value & 1) && p.time / 1000.0 > last_reset - 1000 && p.time / 1000.0 < last_reset + 1000) system_reset = true;
+
   // PORTS
   auto arrival_of = [&](int message) {
     auto it = envelope.possible_arrival.find(message);
@@ -2334,30 +2358,6 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     double earliest = arrival_of(message);
     return std::make_pair(earliest, std::max(earliest, latest_arrival_of(message)) + port_delay_max);
   };
-
-  // PATH TO THE PORTS
-  // A heartbeat starts only while no message handed to the arbiter is undecided, held or on its
-  // way to a port. Every copy at the feed pins may be in that path from its last byte until it
-  // has passed the arbiter (134 ns, 20 ns input stage, the hold, 120 ns decision and lookup), the
-  // 102 core cycles to a port's first-beat decision, the input register and the 3 cycles after
-  // it, with the case margin. In heartbeat terms, which are times at the pins, the span moves by
-  // the start-to-pins delay.
-  std::vector<std::pair<double, double>> path_busy;
-  {
-    double span = 134 + 20 + settings.gap_timeout + 120 + 1020 + 10 + 30 + s_.margin_ns;
-    std::vector<double> arrivals;
-    for (int line = 0; line < 2; line++)
-      for (const LineMessage& m : line_model[line].messages) arrivals.push_back(m.arrival);
-    std::sort(arrivals.begin(), arrivals.end());
-    for (double a : arrivals) {
-      double from = a + HEARTBEAT_PINS_LOW_NS, to = a + span + HEARTBEAT_PINS_HIGH_NS;
-      if (!path_busy.empty() && from <= path_busy.back().second) path_busy.back().second = std::max(path_busy.back().second, to);
-      else path_busy.push_back({from, to});
-    }
-  }
-  bool system_reset = false;
-  for (const ProbeEvent& p : probes_)
-    if ((p.value & 1) && p.time / 1000.0 > last_reset - 1000 && p.time / 1000.0 < last_reset + 1000) system_reset = true;
 
   for (int port = 0; port < 8; port++) {
     const PortPlan& plan = s_.ports[port];
