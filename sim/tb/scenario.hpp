@@ -51,6 +51,14 @@ struct Fault {
   double duration_us = 0;
 };
 
+// From traffic time US on, the sender addresses the line's frames to another group and port
+struct Destination {
+  int line = 0;
+  double time_us = 0;
+  uint32_t group = 0;
+  uint16_t port = 0;
+};
+
 struct Action {
   double time_us = 0;
   std::vector<std::string> words;
@@ -79,6 +87,7 @@ struct Scenario {
   bool paced[2] = {false, false};         // frames follow the line's own clock, not the nominal one
   double lag_us[2] = {0, 0};
   double lag_step_ns[2] = {0, 0};         // added to the lag at every packet
+  double rxc_delay_ns[2] = {0, 0};        // RXC later than centred between the data changes
   std::vector<TrafficBlock> traffic;
   unsigned gap_timeout = mdf::GAP_TIMEOUT_CAP;
   unsigned resync_timeout = 100000;
@@ -86,6 +95,7 @@ struct Scenario {
   std::map<unsigned, uint32_t> rollovers; // packet -> new session
   std::set<unsigned> session_only;        // rollovers that keep the sequence numbers running
   std::vector<Action> actions;
+  std::vector<Destination> destinations;
   std::vector<Expectation> expectations;
   bool latency = false;
   double drain_us = 0;                    // extra time after the traffic

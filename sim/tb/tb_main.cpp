@@ -44,19 +44,41 @@ enum PortRegister { FRAMES, MESSAGES_SENT, DROPS, DROPS_RING, DROPS_SLOT, DROPS_
 
 bool type_ports(uint32_t address) { return address >= REG_TYPE_PORTS && address < REG_PORT; }
 
+// LATCHED 64-BIT REGISTERS
+// EXPECTED_SEQ is latch 8 and port n's NEXT_SEQ latch n. Returns -1 for any other address.
+int latch_of(uint32_t address, bool& high) {
+  uint32_t expected_hi = REG_ARBITER + 4 * EXPECTED_SEQ_HI;
+  if (address == expected_hi || address == expected_hi + 4) {
+    high = address == expected_hi;
+    return 8;
+  }
+  uint32_t offset = (address - REG_PORT) & 0xFF;
+  if (address >= REG_PORT && address < REG_PORT + 0x800 && (offset == 0x58 || offset == 0x5C)) {
+    high = offset == 0x58;
+    return int((address - REG_PORT) >> 8);
+  }
+  return -1;
+}
+
 const char* const line_names[2] = {"A", "B"};
 
 // FEED RECEIVE DELAY
 // The driver changes RXD a quarter period (2 ns) before each RXC edge and the capture model
 // has no clock delay, so counts up to 70 taps (1.75 ns at 25 ps) keep 250 ps of setup.
-// Frames sent at a higher count, or while the taps move, may arrive corrupted.
+// A line whose RXC is delayed (rxc_delay) keeps that margin within 70 taps of the delay.
+// Frames sent at a count outside that range, or while the taps move, may arrive corrupted.
 constexpr uint32_t DELAY_RESET = 0x2D2D;
 constexpr unsigned TAPS_CLEAN_MAX = 70;
+constexpr int TAP_PS = 25;
 
 // APPLY BOUNDARY
 // The settings of one APPLY take effect on each port it concerns at one boundary, at most this
 // many core cycles after the cycle in which the core carries out the APPLY write.
 constexpr unsigned APPLY_BOUND_CYCLES = 200;
+
+// The interface gives no time for the parsers to take new feed groups and ports, so a frame
+// that ends after an APPLY with bit 16 and starts within this time of it may meet either set.
+constexpr double FEED_SETTINGS_NS = 2000;
 constexpr double CORE_PERIOD_NS = 10;
 constexpr double HEADER_READ_NS = (8 + 58) * 8;  // a queued frame keeps its slot until its header is sent
 
@@ -97,7 +119,7 @@ const char* const assertion_names[8] = {
   "more than one arbiter class bit on a line", "an arbiter class bit on an empty head",
   "the DELAYF cells of a line disagree", "a tap step of the wrong size, direction or spacing",
   "a tap move beyond its time bound", "the FEED_RX_DELAY moving bit is wrong",
-  "taps or FEED_RX_DELAY not at 45 when a reset ends", "unused"};
+  "taps or FEED_RX_DELAY moved by a core reset, or not at 45 after a system reset", "unused"};
 
 // ADDRESSES OF THE TEST SETUP
 GlobalSettings make_global() {
@@ -166,6 +188,26 @@ struct TypeRead {
   uint32_t value;
 };
 
+// A word of EXPECTED_SEQ or NEXT_SEQ as the pins carried it
+struct LatchedRead {
+  int latch;                              // 0 to 7 NEXT_SEQ of that port, 8 EXPECTED_SEQ
+  bool high;
+  uint32_t value;
+  double from, to;                        // ns, earliest fetch and the word's last nibble
+  bool checked;                           // read by seq_read
+  int source_line;
+};
+
+// The 64-bit value of one latched register over time, from the model: at least low and at most
+// high, each counting the events surely and possibly seen by that time
+struct LatchModel {
+  bool known = false;
+  uint64_t base = 0;
+  std::vector<std::pair<double, uint64_t>> sure, possible;  // ns, value from then on
+  uint64_t at_least(double time) const;
+  uint64_t at_most(double time) const;
+};
+
 // kinds as tb_top reports them
 enum TypeWordKind { WORD_WRITTEN, WORD_UNCHANGED, WORD_READ, WORD_CUT, WORD_UNSEEN, WORD_OVERTAKEN };
 
@@ -226,6 +268,7 @@ class Testbench {
   void final_reads();
   void poll_taps(int line, unsigned count, unsigned steps, uint64_t write_end, unsigned polls, int source);
   bool taps_doubtful(int line, uint64_t from, uint64_t to) const;
+  void record_latched(const QspiTransfer& transfer, bool checked, int source_line);
 
   // SIMULATION
   void step_until(std::function<bool()> condition, uint64_t limit, const char* what);
@@ -237,6 +280,7 @@ class Testbench {
   void check_mask_timing();
   void check_type_words();
   void check_first_builds();
+  void check_latched_reads();
   void analyse();
   void analyse_epoch(double begin, double end, bool last);
   void check_heartbeats(const HeartbeatInputs& in);
@@ -316,6 +360,9 @@ class Testbench {
   std::bitset<256> configured_mask_[8];
   std::vector<TypeWrite> type_writes_;
   std::vector<TypeRead> type_reads_;
+  std::vector<LatchedRead> latched_reads_;
+  LatchModel latch_model_[9];             // of the last epoch
+  double last_epoch_ = 0;
   std::vector<double> host_error_clears_; // ns, writes of HOST_ERROR bit 3
   std::vector<std::pair<double, uint32_t>> host_error_reads_;  // ns, HOST_ERROR read during the case
   struct EpochTypes {
@@ -384,6 +431,7 @@ Testbench::Testbench(const Scenario& scenario, const std::string& log_path)
       mask_random_(scenario.seed ^ 0x6D61736Bull),
       feed_{FeedDriver(0, scenario.ppm[0]), FeedDriver(1, scenario.ppm[1])},
       qspi_(scenario.sclk_half_ps) {
+  for (int line = 0; line < 2; line++) feed_[line].clock_delay = uint64_t(std::llround(scenario.rxc_delay_ns[line] * 1000));
   log_ = fopen(log_path.c_str(), "w");
   if (!log_) log_ = stderr;
   context_->commandArgs(0, (const char**)nullptr);
@@ -448,6 +496,16 @@ void Testbench::read(uint32_t address, unsigned count, std::function<void(QspiTr
   t.tag = tag;
   t.done = std::move(done);
 
+  // latched words are followed whoever reads them, and checked for seq_read
+  bool high;
+  bool latched = false;
+  for (unsigned i = 0; i < count; i++) latched |= latch_of(address + 4 * i, high) >= 0;
+  if (latched && tag != "seq_read")
+    t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
+      record_latched(d, false, 0);
+      if (user) user(d);
+    };
+
   // type entries read are checked against the model when the run is analysed
   if (type_ports(address)) {
     t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
@@ -499,8 +557,7 @@ void Testbench::build_table() {
 // SHADOW REGISTERS
 // Writes of the port and global shadows are staged as the unit holds them, and an APPLY word
 // takes the staged values of the ports and globals it names into the model. The last word of a
-// cut burst is not carried out. The feed groups and ports are not followed, so a case that
-// writes them fails.
+// cut burst is not carried out.
 void Testbench::stage_write(const QspiTransfer& transfer) {
   size_t carried = transfer.words.size();
   if (transfer.cut && transfer.cut < 8 && carried) carried--;
@@ -523,9 +580,12 @@ void Testbench::stage_write(const QspiTransfer& transfer) {
           g.unit_udp = uint16_t(value);
           g.ttl = uint8_t(value >> 16);
           break;
-        case 0x10:
-        case 0x14:
-        case 0x18: fail("write of 0x%04x: feed group and port changes are not followed by the model", at); break;
+        case 0x10: g.group_a = value; break;
+        case 0x14: g.group_b = value; break;
+        case 0x18:
+          g.feed_port_a = uint16_t(value);
+          g.feed_port_b = uint16_t(value >> 16);
+          break;
         default: break;
       }
     } else if (at >= REG_PORT && at < REG_PORT + 0x800) {
@@ -558,6 +618,10 @@ void Testbench::record_apply(uint32_t word, double time, bool configuration) {
     global_.unit_ip = shadow_global_.unit_ip;
     global_.unit_udp = shadow_global_.unit_udp;
     global_.ttl = shadow_global_.ttl;
+    global_.group_a = shadow_global_.group_a;
+    global_.group_b = shadow_global_.group_b;
+    global_.feed_port_a = shadow_global_.feed_port_a;
+    global_.feed_port_b = shadow_global_.feed_port_b;
   }
   ApplyRecord record;
   record.sent = time;
@@ -762,7 +826,10 @@ void Testbench::build_traffic() {
         std::vector<const Bytes*> pointers;
         for (int id : members) pointers.push_back(&messages_[id]);
         FrameLayout layout;
-        Bytes frame = build_feed_frame(source[line], destination[line], session, first, pointers, layout);
+        Endpoint to = destination[line];
+        for (const Destination& change : s_.destinations)
+          if (change.line == line && clock >= change.time_us * 1e6) to = {multicast_mac(change.group), change.group, change.port};
+        Bytes frame = build_feed_frame(source[line], to, session, first, pointers, layout);
 
         WireFrame wire;
         wire.packet = packet;
@@ -1153,6 +1220,20 @@ void Testbench::action(const Action& a) {
       }
     };
     qspi_.push_front(t);
+  } else if (word(0) == "seq_read") {
+    // seq_read ADDRESS COUNT: one read burst, whose EXPECTED_SEQ and NEXT_SEQ words are checked
+    // against the model after the run
+    uint32_t address = uint32_t(strtoul(word(1).c_str(), nullptr, 0));
+    unsigned count = unsigned(strtoul(word(2).c_str(), nullptr, 0));
+    if (count == 0 || count > 64) {
+      fail("line %d: seq_read takes an address and 1 to 64 words", a.source_line);
+      return;
+    }
+    int source = a.source_line;
+    read(address, count, [this, source](QspiTransfer& t) {
+      for (size_t i = 0; i < t.words.size(); i++) note("read 0x%06x = 0x%08x", t.address + 4 * unsigned(i), t.words[i]);
+      record_latched(t, true, source);
+    }, "seq_read");
   } else if (word(0) == "taps") {
     // taps A|B COUNT: a new count for one line, then FEED_RX_DELAY polled until its moving bit clears
     if (!top_->probe_internal) {
@@ -1260,7 +1341,7 @@ void Testbench::poll_taps(int line, unsigned count, unsigned steps, uint64_t wri
     uint64_t request = t.started + 15 * uint64_t(s_.sclk_half_ps);
     note("FEED_RX_DELAY 0x%08x, line %s %s", got, line_names[line], moving ? "moving" : "at rest");
     if (got == NOT_READY) {
-      // refused across a core reset, after which the taps start again from 45
+      // refused across a core reset, which keeps the taps and the count
       note("FEED_RX_DELAY read refused, line %s polled again without a time bound", line_names[line]);
       poll_taps(line, count, ~0u, write_end, polls + 1, source);
       return;
@@ -1294,6 +1375,19 @@ void Testbench::poll_taps(int line, unsigned count, unsigned steps, uint64_t wri
   }, "taps poll");
 }
 
+// A read burst fetches up to two words ahead, so a word may be fetched from the start of the
+// transfer (the first two words) or of the word two before it.
+void Testbench::record_latched(const QspiTransfer& t, bool checked, int source_line) {
+  double half = s_.sclk_half_ps / 1000.0;
+  for (size_t i = 0; i < t.words.size(); i++) {
+    bool high;
+    int latch = latch_of(t.address + 4 * uint32_t(i), high);
+    if (latch < 0) continue;
+    double from = i < 2 ? t.started / 1000.0 : word_time(t, i - 2) - 16 * half;
+    latched_reads_.push_back({latch, high, t.words[i], from, word_time(t, i), checked, source_line});
+  }
+}
+
 bool Testbench::taps_doubtful(int line, uint64_t from, uint64_t to) const {
   unsigned taps = 0;
   for (const ProbeEvent& e : taps_history_) {
@@ -1305,7 +1399,8 @@ bool Testbench::taps_doubtful(int line, uint64_t from, uint64_t to) const {
     if (e.time > to) break;
     if (value != taps) return true;
   }
-  return taps > TAPS_CLEAN_MAX;
+  int offset = int(taps) * TAP_PS - int(std::lround(s_.rxc_delay_ns[line] * 1000));
+  return std::abs(offset) > int(TAPS_CLEAN_MAX) * TAP_PS;
 }
 
 // SIMULATION LOOP
@@ -1613,6 +1708,8 @@ struct LineModel {
   unsigned tap_frames = 0;                // frames that met a tap step or a count outside the window
   uint64_t tap_messages = 0;
   std::array<uint64_t, LINE_COUNTER_COUNT> tap_counts{};  // of those frames, had they arrived intact
+  unsigned either_frames = 0;             // frames that may meet the feed settings of either side of an APPLY
+  std::array<uint64_t, LINE_COUNTER_COUNT> either_extra{};  // what those frames may add above the least
 };
 
 struct PortFrame {
@@ -2128,6 +2225,94 @@ void Testbench::check_first_builds() {
   note("first template after each of %zu core resets: %" PRIu64 " core cycles at worst", runs.size(), worst);
 }
 
+// LATCHED READS
+uint64_t LatchModel::at_least(double time) const {
+  auto it = std::upper_bound(sure.begin(), sure.end(), time,
+                             [](double t, const std::pair<double, uint64_t>& p) { return t < p.first; });
+  return it == sure.begin() ? base : std::prev(it)->second;
+}
+
+uint64_t LatchModel::at_most(double time) const {
+  auto it = std::upper_bound(possible.begin(), possible.end(), time,
+                             [](double t, const std::pair<double, uint64_t>& p) { return t < p.first; });
+  return it == possible.begin() ? base : std::prev(it)->second;
+}
+
+// Times and values sorted, each value the largest reached by then
+static void running_maximum(std::vector<std::pair<double, uint64_t>>& list) {
+  std::sort(list.begin(), list.end());
+  for (size_t i = 1; i < list.size(); i++) list[i].second = std::max(list[i].second, list[i - 1].second);
+}
+
+// A _HI word latches its _LO half only when the word is sent, so a _LO word gives the half of
+// the value that the last _HI word sent was fetched with. That 64-bit value must be one that the
+// model allows at one instant of the _HI word's fetch window, and a _LO word read again with no
+// _HI word sent in between must repeat itself. The core is allowed 100 ns on each side.
+void Testbench::check_latched_reads() {
+  constexpr double SLACK_NS = 100;
+  struct State {
+    bool latched = false, low_seen = false;
+    uint32_t high = 0, low = 0;
+    double from = 0, to = 0;
+  } state[9];
+  auto name = [](int latch) {
+    return latch == 8 ? std::string("EXPECTED_SEQ") : "port " + std::to_string(latch) + " NEXT_SEQ";
+  };
+  unsigned checked = 0;
+  double previous = -1;
+  for (const LatchedRead& r : latched_reads_) {
+    for (double reset : core_resets_)
+      if (reset > previous && reset <= r.to)
+        for (State& st : state) st = State();
+    previous = r.to;
+    State& st = state[r.latch];
+    const LatchModel& model = latch_model_[r.latch];
+    bool modelled = model.known && r.from >= last_epoch_;
+    if (r.checked && !modelled) fail("line %d: %s at %.3f us is not modelled", r.source_line, name(r.latch).c_str(), r.to / 1000);
+    if (r.checked && r.value == NOT_READY)
+      fail("line %d: %s read at %.3f us refused", r.source_line, name(r.latch).c_str(), r.to / 1000);
+
+    if (r.high) {
+      if (r.checked && modelled) {
+        uint64_t low = model.at_least(r.from - SLACK_NS), high = model.at_most(r.to + SLACK_NS);
+        checked++;
+        if (r.value < low >> 32 || r.value > high >> 32)
+          fail("line %d: %s_HI sent at %.3f us read 0x%08x, model 0x%08x..0x%08x", r.source_line, name(r.latch).c_str(),
+               r.to / 1000, r.value, uint32_t(low >> 32), uint32_t(high >> 32));
+      }
+      st.latched = true;
+      st.low_seen = false;
+      st.high = r.value;
+      st.from = r.from;
+      st.to = r.to;
+      continue;
+    }
+
+    if (r.checked && modelled) {
+      checked++;
+      if (!st.latched) {
+        fail("line %d: %s_LO read at %.3f us, but no _HI word was sent since the last core reset", r.source_line,
+             name(r.latch).c_str(), r.to / 1000);
+      } else {
+        uint64_t value = uint64_t(st.high) << 32 | r.value;
+        uint64_t low = model.at_least(st.from - SLACK_NS), high = model.at_most(st.to + SLACK_NS);
+        note("%s 0x%016" PRIx64 " from the _HI word sent at %.3f us and the _LO word at %.3f us, model 0x%" PRIx64
+             "..0x%" PRIx64, name(r.latch).c_str(), value, st.to / 1000, r.to / 1000, low, high);
+        if (value < low || value > high)
+          fail("line %d: %s read as 0x%016" PRIx64 ", _LO at %.3f us after the _HI word sent at %.3f us, "
+               "model 0x%" PRIx64 "..0x%" PRIx64 " while the _HI word was fetched",
+               r.source_line, name(r.latch).c_str(), value, r.to / 1000, st.to / 1000, low, high);
+        if (st.low_seen && r.value != st.low)
+          fail("line %d: %s_LO read 0x%08x at %.3f us after 0x%08x, with no _HI word sent in between", r.source_line,
+               name(r.latch).c_str(), r.value, r.to / 1000, st.low);
+      }
+    }
+    st.low_seen = true;
+    st.low = r.value;
+  }
+  measured_["latched_words"] = checked;
+}
+
 void Testbench::analyse() {
   pair_applies();
   check_first_builds();
@@ -2139,6 +2324,7 @@ void Testbench::analyse() {
   std::vector<double> starts = {0};
   starts.insert(starts.end(), core_resets_.begin(), core_resets_.end());
   std::sort(starts.begin(), starts.end());
+  last_epoch_ = starts.back();
   for (size_t k = 0; k < starts.size(); k++) {
     bool last = k + 1 == starts.size();
     note("checking the epoch from %.3f us", starts[k] / 1000);
@@ -2150,6 +2336,7 @@ void Testbench::analyse() {
       if ((taps_history_[i].value ^ taps_history_[i - 1].value) >> (7 * line) & 0x7F) steps++;
     measured_[std::string(line_names[line]) + ".tap_changes"] = steps;
   }
+  check_latched_reads();
   measured_["mdio_frames"] = phy_[0].frames + phy_[1].frames;
   measured_["phy_reset_pulses"] = phy_pulses_;
   measured_["lock_loss_core_cycles"] = top_->probe_lock_loss_cycles;
@@ -2203,9 +2390,39 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
 
       Bytes bytes(frame.wire.begin() + 8, frame.wire.end());
       size_t received = frame.bytes_sent - 8;
-      ParsedFrame parsed = parse_feed_frame(bytes, received, line ? global_.group_b : global_.group_a,
-                                            line ? global_.feed_port_b : global_.feed_port_a,
-                                            frame.error_at < frame.bytes_sent);
+      bool rx_error = frame.error_at < frame.bytes_sent;
+
+      // feed settings, one set or either side of an APPLY
+      std::vector<std::pair<uint32_t, uint16_t>> feed_sets;
+      GlobalSettings current = initial_global_;
+      auto feed_set = [line](const GlobalSettings& g) {
+        return line ? std::make_pair(g.group_b, g.feed_port_b) : std::make_pair(g.group_a, g.feed_port_a);
+      };
+      for (const ApplyRecord& a : applies_) {
+        if (!(a.word >> 16 & 1)) continue;
+        double written = a.written ? a.write_time : a.sent;
+        if (end / 1000.0 < written) break;
+        if (frame.start / 1000.0 > written + FEED_SETTINGS_NS + s_.margin_ns) {
+          current = a.global;
+          continue;
+        }
+        if (feed_set(current) != feed_set(a.global)) feed_sets.push_back(feed_set(current));
+        current = a.global;
+      }
+      feed_sets.push_back(feed_set(current));
+      ParsedFrame parsed = parse_feed_frame(bytes, received, feed_sets[0].first, feed_sets[0].second, rx_error);
+      std::array<uint64_t, LINE_COUNTER_COUNT> least = parsed.counts, most = parsed.counts;
+      bool either = false;
+      for (size_t k = 1; k < feed_sets.size(); k++) {
+        ParsedFrame other = parse_feed_frame(bytes, received, feed_sets[k].first, feed_sets[k].second, rx_error);
+        if (other.counts == parsed.counts && other.messages.size() == parsed.messages.size()) continue;
+        either = true;
+        for (int c = 0; c < LINE_COUNTER_COUNT; c++) {
+          least[c] = std::min(least[c], other.counts[c]);
+          most[c] = std::max(most[c], other.counts[c]);
+        }
+        if (other.messages.size() > parsed.messages.size()) parsed = other;
+      }
       if (parsed.doubtful) doubtful = true;
       bool tap_doubt = taps_doubtful(line, frame.start > 100000 ? frame.start - 100000 : 0, end + 100000);
       if (doubtful || truncated) {
@@ -2216,7 +2433,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         for (int c = 0; c < LINE_COUNTER_COUNT; c++) lm.tap_counts[c] += parsed.counts[c];
         doubtful = true;
       } else {
-        for (int c = 0; c < LINE_COUNTER_COUNT; c++) lm.counts[c] += parsed.counts[c];
+        lm.either_frames += either;
+        for (int c = 0; c < LINE_COUNTER_COUNT; c++) {
+          lm.counts[c] += least[c];
+          lm.either_extra[c] += most[c] - least[c];
+        }
       }
 
       for (const ParsedMessage& pm : parsed.messages) {
@@ -2229,7 +2450,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         m.message = it == message_by_id_.end() ? -1 : it->second;
         m.arrival = (frame.start + (8 + pm.offset + pm.length) * period) / 1000.0;
         m.words = (pm.length + 3) / 4;
-        m.certain = !doubtful && (!truncated || pm.offset + pm.length + 64 <= received);
+        m.certain = !doubtful && !either && (!truncated || pm.offset + pm.length + 64 <= received);
         lm.messages.push_back(m);
       }
     }
@@ -2411,6 +2632,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     // the new one. One that only some periods or entry values pass is optional.
     std::vector<std::vector<Expected>> expected(numberings);
     uint64_t filtered_low = 0, filtered_high = 0;
+    uint64_t down_low = 0, down_high = 0;   // drops of a disabled port
     for (const auto& [message, required] : envelope.messages) {
       double arrival = arrival_of(message);
       auto versions = history_.possible(arrival, arrival + 3000);
@@ -2430,7 +2652,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         bool possible = (!begin || latest >= begin->earliest) && (!end || earliest < end->latest);
         bool sure = (!begin || earliest > begin->latest) && (!end || latest < end->earliest);
         if (!possible) continue;
-        bool pass_any = false, pass_all = true;
+        bool pass_any = false, pass_all = true, enabled_any = false, enabled_all = true;
         for (size_t k = 0; k < periods.size(); k++) {
           if (periods[k].numbering != e) continue;
           bool after_begin = k == 0 || latest >= periods[k].earliest;
@@ -2441,8 +2663,19 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
           pass_all &= pass == 1;
           removed_any |= pass != 1;
           removed_all &= pass == 0;
+          if (pass != 0) {
+            enabled_any |= periods[k].port.enable;
+            enabled_all &= periods[k].port.enable;
+          }
         }
-        if (pass_any) expected[e].push_back({message, required && all && sure && pass_all});
+        if (!pass_any) continue;
+
+        // A disabled port drops the message at its first word, and the message keeps its number.
+        Expected x{message, required && all && sure && pass_all};
+        x.delivery = enabled_all ? SENT : enabled_any ? SENT_OR_DROPPED : DROPPED;
+        if (x.delivery == DROPPED && x.required) down_low++;
+        if (x.delivery != SENT) down_high++;
+        expected[e].push_back(x);
       }
       if (removed_any) filtered_high++;
       if (removed_all && required && all) filtered_low++;
@@ -2456,6 +2689,22 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         numbers_before[e][list[i].message] = {required_count, i};
         required_count += list[i].required;
       }
+    }
+
+    // NEXT_SEQ over the last epoch, with one numbering
+    if (last) {
+      LatchModel& model = latch_model_[port];
+      model = LatchModel();
+      model.known = numberings == 1;
+      model.base = 1;
+      uint64_t required_count = 0, all_count = 0;
+      for (const Expected& e : expected[0]) {
+        auto [earliest, latest] = port_window(e.message);
+        model.possible.push_back({earliest, 1 + ++all_count});
+        if (e.required) model.sure.push_back({latest, 1 + ++required_count});
+      }
+      running_maximum(model.sure);
+      running_maximum(model.possible);
     }
 
     // frames on the wire
@@ -2760,7 +3009,10 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     if (reg(DROPS) != reg(DROPS_RING) + reg(DROPS_SLOT) + reg(DROPS_DOWN))
       fail("port %d: DROPS %u is not the sum of its causes %u + %u + %u", port, reg(DROPS), reg(DROPS_RING),
            reg(DROPS_SLOT), reg(DROPS_DOWN));
-    if (!plan.drops_allowed && reg(DROPS) != 0) fail("port %d: DROPS %u", port, reg(DROPS));
+    if (!plan.drops_allowed && (reg(DROPS) != reg(DROPS_DOWN) || reg(DROPS) < down_low || reg(DROPS) > down_high))
+      fail("port %d: DROPS %u and DROPS_DOWN %u, model %" PRIu64 "..%" PRIu64 " for the port disabled", port, reg(DROPS),
+           reg(DROPS_DOWN), down_low, down_high);
+    if (down_high) note("port %d: DROPS_DOWN %u, model %" PRIu64 "..%" PRIu64, port, reg(DROPS_DOWN), down_low, down_high);
     if (plan.expect_drops && reg(DROPS) == 0) fail("port %d: no drops although the case forces them", port);
     uint64_t next_seq = (uint64_t(reg(NEXT_SEQ_HI)) << 32) | reg(NEXT_SEQ_LO);
     if (!next_seq_known)
@@ -2791,6 +3043,31 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     (void)drops_seen;
   }
 
+  // EXPECTED_SEQ over the last epoch, within one session
+  if (last) {
+    std::map<int, std::pair<uint32_t, uint64_t>> numbers;
+    for (int line = 0; line < 2; line++)
+      for (const LineMessage& m : line_model[line].messages)
+        if (m.message >= 0) numbers[m.message] = {m.session, m.seq};
+    LatchModel& model = latch_model_[8];
+    model = LatchModel();
+    model.known = true;
+    std::set<uint32_t> sessions;
+    for (const auto& [message, required] : envelope.messages) {
+      auto it = numbers.find(message);
+      if (it == numbers.end()) {
+        model.known = false;
+        continue;
+      }
+      sessions.insert(it->second.first);
+      model.possible.push_back({arrival_of(message), it->second.second + 1});
+      if (required) model.sure.push_back({port_window(message).second, it->second.second + 1});
+    }
+    model.known &= sessions.size() <= 1;
+    running_maximum(model.sure);
+    running_maximum(model.possible);
+  }
+
   if (!last) return;
 
   // LINE COUNTERS
@@ -2806,8 +3083,13 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       if (c == STALE) stale += value;
       if (c == FLUSHED) flushed += value;
       bool compared = c != TAKEN && c != DUPLICATES && c != STALE && c != FLUSHED && c != LINE_DOWN && c != RX_ERRORS;
-      if (compared && lm.exact && !lm.tap_frames && value != lm.counts[c])
+      if (compared && lm.exact && !lm.tap_frames && !lm.either_frames && value != lm.counts[c])
         fail("line %s %s is %u, model %" PRIu64, line_names[line], line_counter_names[c], value, lm.counts[c]);
+      if (compared && lm.exact && !lm.tap_frames && lm.either_frames &&
+          (value < lm.counts[c] || value > lm.counts[c] + lm.either_extra[c]))
+        fail("line %s %s is %u, model %" PRIu64 "..%" PRIu64 " with %u frames near an APPLY of the feed settings",
+             line_names[line], line_counter_names[c], value, lm.counts[c], lm.counts[c] + lm.either_extra[c],
+             lm.either_frames);
     }
 
     measured_[std::string(line_names[line]) + ".tap_frames"] = lm.tap_frames;
@@ -2860,6 +3142,8 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       values += std::string(" ") + line_counter_names[c] + " " + std::to_string(measured_[std::string(line_names[line]) + "." + line_counter_names[c]]);
     note("line %s:%s", line_names[line], values.c_str());
     if (!lm.exact) note("line %s counters not compared: frames cut by a clock stop or reset", line_names[line]);
+    if (lm.either_frames)
+      note("line %s: %u frames may meet the feed settings of either side of an APPLY", line_names[line], lm.either_frames);
   }
   if (!envelope.taken.contains(taken)) fail("TAKEN A + B is %" PRIu64 ", model %s", taken, envelope.taken.text().c_str());
   if (line_model[0].exact && line_model[1].exact) {

@@ -32,6 +32,8 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ, TYPE_FILTERED and HEARTBEATS, and VERSION (0x00010002). FRAMES and MESSAGES do not count heartbeats.
 - Every TYPE_PORTS read, including the reads at the end of every case of the entries it wrote and of entries 0 and 255: both copies against the model, [23:16] against the copy each port uses and [31:24] zero except for a port whose APPLY may still wait for its boundary. HOST_ERROR bit 3 must be set at the end, and in every read made by `mask_after_reset` and `mask_burst_after_reset`, when the model refused a TYPE_PORTS write since the bit was last cleared, and clear when it could refuse none.
 - After every core reset each port switches to its first template, seen as its apply_boundary pulse, within 200 core cycles of the end of the reset, whatever TYPE_PORTS words reach the core meanwhile. A build without the pulse fails a case that has `mask_burst_after_reset`.
+- A port disabled by its APPLY drops every message for it, each with its number, and counts them in DROPS_DOWN (see Reconfiguration under traffic).
+- Every word of EXPECTED_SEQ and NEXT_SEQ read by `seq_read`: the 64-bit value formed by a _LO word and the last _HI word sent must be one that the model allows at one instant of that _HI word's fetch (see Latched registers).
 - PHY reset outputs at every step: all four groups held from the start, through every sys_rst and until 2^n ref_clk cycles after it, where n is the hold the unit was built with (10 in the RTL build, the specified 18 in a netlist build). Otherwise each group follows PHY_RESET as last written, with 2 us allowed for a write to arrive and three ref_clk cycles for the release after the hold. The first departure fails the case.
 - Statistics, read in bursts of up to 1,024 words as the BMC reads them. Short cases read every instrument that was ever in the table, and full-length cases read all 8,192, so untouched counters are seen to stay at zero. Each counter must equal the model, or lie between the messages that every timing variant takes and those that any variant takes. The counters must add up to TAKEN A + B less UNMATCHED, which holds whatever the timing (after a core reset, which clears the line counters but not the statistics, they must add up to at least that). Reading 8,192 counters takes 2.6 ms of simulated time at 25 MHz.
 
@@ -53,7 +55,7 @@ tb_top.sv also checks the rules below at every core clock edge, from the DELAYF 
 | 3 | every step is one tap toward the count, 8 cycles after the previous step of the same move |
 | 4 | a move of n taps from rest takes its first step within 14 cycles and ends within 8n + 6 cycles, counted from the register change or from the end of a core reset |
 | 5 | the moving bit is set whenever the taps differ from the count, and clear within 8 cycles of reaching it |
-| 6 | the taps are at 45 when a core or system reset ends, and the register is at 45 after a system reset |
+| 6 | a core reset alone changes neither the register nor the taps, except for the steps of a move that was under way, and the taps and the register are at 45 when a system reset ends |
 
 A count written while a line still moves may let the step already under way land the old way within 8 cycles, and has no time bound, because the interface gives none. The tap history also goes to the driver, which treats a frame as possibly damaged when the taps of its line changed from 100 ns before its first byte to 100 ns after its last, or stood above 70 taps. The driver changes RXD a quarter period (2 ns) before each RXC edge and the capture model has no clock delay, so 70 taps (1.75 ns) keeps 250 ps of setup. The counters of a line with such frames are not compared exactly. RX_FRAMES must still count every frame, each other counter must lie between the clean frames' count and the count with every such frame intact (plus one packet error and one message error per frame counted with a bad FCS or RX_ER), and a loss of messages with no bad FCS or RX_ER counted fails. The messages of those frames are optional in the arbiter model, so the other line must deliver them.
 
@@ -71,6 +73,8 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `types SET`, `mask PORT\|all SET` | message types of the traffic (all 256 when not given), and a port's mask, which the configuration writes into copy 1 and makes active with PORT_CONTROL bit 1. SET is `all`, `none`, `random` (each type with even odds, drawn for each port) or a list such as `0-63,0x80` |
 | `port N\|all FIELD VALUE...` | `enable`, `max_payload`, `max_messages`, `flush`, `heartbeat` (HEARTBEAT in us, written by the configuration only where it is not 0), `takes N` (the port stays in the bitmaps of the first N table symbols only), and the flags `drops` (allowed) and `must_drop` |
 | `ppm A\|B X [paced]`, `lag A\|B US [NS]` | clock offset and delay of a line, the delay growing by NS at every packet. Frames start on a nominal schedule unless `paced` times them by the line's own clock, so only a paced line delivers faster than nominal |
+| `rxc_delay A\|B NS` | RXC of the line NS (below 8) later than centred between the data changes, as a board trace would put it. The count NS / 25 ps is then centred, and the clean range of the taps moves with it |
+| `destination A\|B US GROUP PORT` | from traffic time US the sender addresses the line's frames to GROUP and UDP PORT. Statements of one line are given in time order |
 | `traffic start US packets N messages M length L[-H] rate R` | a block of packets, back to back at rate 1. `length` may instead list lengths taken in turn (`128*10,49`) |
 | `session S`, `first_seq Q`, `rollover PACKET S [keep]` | sessions and sequence numbers, a rollover restarting at 1 unless `keep` |
 | `gap_timeout`, `resync_timeout` | arbiter settings in core cycles |
@@ -88,6 +92,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US mask_after_reset LENGTH NS TYPE SELECT PASS` | a reference stop of LENGTH us and a one-word TYPE_PORTS write whose last rising SCLK edge comes NS after core reset ends, timed from an earlier `refclk stop`, then HOST_ERROR read and cleared (0xF) and the entry read |
 | `at US mask_burst_after_reset LENGTH NS TYPE COUNT SELECT PASS` | a reference stop of LENGTH us and one write burst of COUNT TYPE_PORTS words from entry TYPE on, each with the same select and pass bits, whose first word's last rising SCLK edge comes NS after core reset ends, timed from an earlier `refclk stop`, then HOST_ERROR read and cleared (0xF) |
 | `at US mask_read TYPE COUNT` | one read burst of COUNT TYPE_PORTS entries from entry TYPE on, each checked against the model |
+| `at US seq_read ADDRESS COUNT` | one read burst of COUNT words from ADDRESS, whose EXPECTED_SEQ and NEXT_SEQ words are checked against the model (see Latched registers) and counted in `latched_words` |
 | `at US mask_cut TYPE SELECT PASS NS` | a one-word TYPE_PORTS write, and NS after its last rising SCLK edge a reference edge 12 ns late (a PLL lock loss), then 20 us later the entry read, the write repeated and the entry read again |
 | `at US taps A\|B COUNT` | FEED_RX_DELAY write of a new count for one line, the other line's count kept, then polls until the moving bit clears; counts `A.taps_moves` and the worst `A.taps_settle_ns` |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
@@ -138,7 +143,7 @@ A port that takes every message never needs more frames than the feed that carri
 
 ## Settings at APPLY
 
-Writes of a port's shadow registers and of UNIT_MAC, UNIT_IP and UNIT_UDP are staged in the testbench as the unit holds them. An APPLY takes the staged values of the ports whose bit n is set, and of the globals when bit 16 is set, into a new settings period of every port that it concerns (bit n, bit 8 + n, or bit 16 for every port). A restart bit also starts a new numbering in that period. The frame limits are followed with the header fields. A write of FEED_GROUP_A, FEED_GROUP_B or FEED_PORT fails the case, because the model parses the feeds with the configured groups and ports. A change of PORT_CONTROL enable is followed, but the model predicts no drops from it, so a case that disables a port must allow them.
+Writes of a port's shadow registers and of UNIT_MAC, UNIT_IP, UNIT_UDP, FEED_GROUP_A, FEED_GROUP_B and FEED_PORT are staged in the testbench as the unit holds them. An APPLY takes the staged values of the ports whose bit n is set, and of the globals when bit 16 is set, into a new settings period of every port that it concerns (bit n, bit 8 + n, or bit 16 for every port). A restart bit also starts a new numbering in that period. The frame limits and the enable bit are followed with the header fields, and the feed groups and ports as given under Reconfiguration under traffic.
 
 A period begins at its boundary on the port. Where the RTL has the apply_boundary pulse, the boundary is the pulse, capped at 200 core cycles after the write. Otherwise it lies anywhere in those 200 cycles. Each port is then checked as follows.
 
@@ -378,8 +383,13 @@ The checks were run on bad inputs, in copies built by hand and not kept.
 | case | at the pins | result |
 |---|---|---|
 | feed_rx_delay | reset value, a write of the current counts with bits 7, 15 and 31:16 set, line A moved 45 to 60, 30, then 20 overwritten by 50 one microsecond later, both lines moved together, all in traffic with B 100 ns behind | passes, 7 frames of A and 2 of B met a step, none damaged, no gap |
-| feed_rx_delay_reset | a PLL lock loss while A moves from 45 to 70, the register read back after it, then a host reset with A at 60 | passes, the taps reload to 45 and return to 70, the register reads 0x2D2D after the host reset |
+| feed_rx_delay_reset | a PLL lock loss while A moves from 45 to 70, the register read back after it, then a host reset with A at 60 | passes on rtl/ of fb34c5e, the register reads 0x2D46 after the lock loss and 0x2D2D after the host reset. It fails on rtl/ of 4f6af17 with bit 6 at 266.354 us, because the taps reload to 45 in the core reset |
 | feed_rx_delay_outside | A at 100 taps for 60 us of traffic, then back to 45 | passes, every frame of A counted in RX_FRAMES, the shifted ones in RX_ERRORS |
+| taps_kept_lock_loss | A at 10 taps, B at 110 with its RXC 2.75 ns late, then a PLL lock loss (12 ns phase step) under full-rate traffic with every port taking every symbol | passes on rtl/ of fb34c5e, 36 and 66 tap changes, no gap, 720 messages on each line after the reset with no RX_ERRORS. It fails on rtl/ of 4f6af17, see below |
+
+A core reset keeps the register and the taps. The delay control is reset by sys_rst alone, so a move that is under way when the core reset comes may go on stepping through it, and assertion 6 lets such steps pass only when they go toward the register's count.
+
+The ideal tap model samples correctly anywhere within 80 taps of the centred count, so 45 lies inside the window of both 10 and 110 taps. A walk back from 45 after the reset, as known issue 3 of release 1.1 describes, therefore damages no frame at the pins, and taps_kept_lock_loss catches it through assertion 6 and the tap change counts rather than through lost messages. On the RTL of 4f6af17, which reloads 45 at every core reset, it fails with bit 6 at 394.362 us and 71 and 131 tap changes where 36 and 66 are due (the first change of each line is the load of 45 after configuration). With B's RXC not delayed the case fails on B, which then counts 12 RX_ERRORS and passes no message.
 
 At 100 taps the data reach the capture registers 2.5 ns after the pins, half a clock period after the driver's setup, so every nibble is taken one edge late and no SFD is found. The MAC counts each such frame in RX_ERRORS through a status word of its own, as the interface states. Before the MAC did so, this case failed with RX_FRAMES of A at 11 for 16 frames sent, because the MAC dropped those frames in its hunt state and counted them nowhere. The periphery bench checks the same at 82, 100 and 127 taps, where each frame must give exactly one lone status word.
 
@@ -406,6 +416,37 @@ Every check above was seen to fail once, each on a copy of rtl/ (or of sim/primi
 | MAC RX_ER and FCS ignored | feed_rx_delay_outside | lost messages with no bad FCS or RX_ER, MSG_CRC_ERRORS and message error bounds |
 | DELAYF tap of 30 ps | periphery | delay checks, frames lost at 70 taps |
 | DELAYF tap of 15 ps | periphery | frames good at 82, 100 and 127 taps |
+
+## Reconfiguration under traffic
+
+The model follows FEED_GROUP_A, FEED_GROUP_B and FEED_PORT through APPLY bit 16. The interface gives no time for the parsers to take the new values, so a feed frame that ends after the APPLY write and starts within 2 us (and the case margin) of it is parsed with both sets. Where the two parses differ its messages are optional and each line counter of that line must lie between the two. Every other frame is parsed with the one set in effect. The sender moves a line to another group and port at a time the case gives (`destination`).
+
+The enable bit of PORT_CONTROL is followed like the port's other settings, from its boundary. A message that surely reaches a disabled port must not be sent, keeps its number and is counted in DROPS_DOWN, and one whose port window meets the boundary may be sent or dropped. DROPS must then equal DROPS_DOWN and lie between the drops that surely fall in a disabled period and those that may. The numbering makes the count exact where no restart follows the drops, because the next frame opens past them and NEXT_SEQ must equal the messages sent and dropped.
+
+| case | at the pins | result |
+|---|---|---|
+| feed_lines_regroup | A moved to 239.1.2.1 port 6001 by the host at 62 us and by the sender at 80 us, B moved to 239.1.2.2 port 6002 by the sender at 160 us and by the host at 184 us, every port taking every 24-byte message at line rate | passes on rtl/ of 4f6af17 and fb34c5e, no gap, FILTERED 1 on A and 2 on B |
+| port_disable_mid_frame | ports 3 and 6 disabled by one APPLY in the middle of 1,456-byte frames at line rate, enabled again 40 us later, port 6 with a restart | passes on rtl/ of 4f6af17 and fb34c5e, DROPS_DOWN 198 on each port against 193 to 204, and port 3's first frame after the drops numbered from 700 after 501 |
+
+No case found the RTL to disagree with the specification here. Before the model followed these settings, feed_lines_regroup failed on its first write (`write of 0x0030: feed group and port changes are not followed by the model`) and port_disable_mid_frame with `port 3: 198 required messages not delivered` and `port 3: DROPS 198`. With the model changed by hand, in a copy that was not kept, each check fails once. With the feed groups left out of APPLY, feed_lines_regroup fails with 291 errors, the first `port 0 frame 15 at 429.170 us: first message at the pins -0.001000 us, which no settings period from the previous frame's on allows`. With the least DROPS_DOWN doubled, port_disable_mid_frame fails with `port 3: DROPS 198 and DROPS_DOWN 198, model 386..204 for the port disabled`.
+
+What these cases do not show:
+
+- The switch of the parsers is placed only within the 2 us window, so a parser that took the new group up to 2 us late would pass.
+- The drop count of a port whose drops end at a restart (port 6) is bounded only by the port windows, 193 to 204 around the 198 seen, about five messages on each side of the boundary.
+
+## Latched registers
+
+A _HI register (EXPECTED_SEQ_HI, NEXT_SEQ_HI) latches its _LO half only when the _HI word is sent to the BMC. The testbench follows the latch of each register through every read of the case. A read burst fetches up to two words ahead, so a word is taken to be fetched between the start of the transfer (the first two words) or of the word two before it and its own last nibble. For each _HI word sent it keeps that window, and a _LO word read later gives, with that _HI word, a 64-bit value that must lie between the least value the model allows at the start of the window and the greatest at its end, with 100 ns allowed on each side. A _LO word read again with no _HI word sent in between must repeat itself. The model gives NEXT_SEQ from the messages numbered on the port and EXPECTED_SEQ from the messages taken, each at the earliest and latest time the message can have reached the port or the arbiter. A register read before the last core reset, or a NEXT_SEQ with a restart in the last epoch, is not modelled and fails the case.
+
+Both cases pass on rtl/ of fb34c5e with every pair inside the model's range, for example `EXPECTED_SEQ 0x000000010000000d from the _HI word sent at 266.932 us`, model 0x100000006 to 0x100000010, just after the feed numbers crossed 2^32. They fail on rtl/ of 4f6af17 as below.
+
+| case | at the pins | result on rtl/ of 4f6af17 |
+|---|---|---|
+| prefetch_burst_before_hi | for EXPECTED_SEQ and each port's NEXT_SEQ, a burst of four words ending just before the _HI word, the pair, 8 us later the same burst and the _LO word alone, and 2 us after that a burst ending two words before the _HI word and the _LO word alone, every port taking every 24-byte message at line rate and the feed numbers crossing 2^32 | fails with 36 errors, every pair from one instant, and every _LO word read alone later than its latch, the first about 40 messages later (`EXPECTED_SEQ read as 0x0000000000000009, _LO at 266.972 us after the _HI word sent at 256.972 us, model 0xffffffd6..0xffffffdc`) |
+| prefetch_single_before_hi | for each register, the pair, 8 us later the word before the _HI word alone and the _LO word alone, then the pair again | fails with 18 errors in the same way |
+
+The window of a pair spans about nine values of a register at line rate, because a message reaches the port from 0 to 914 ns after its last byte at the pins. A model shifted by one message therefore passes, and one shifted by 16 messages fails every pair of prefetch_single_before_hi (`port 0 NEXT_SEQ read as 0x0000000000000084, ... model 0x8e..0x97`), which was seen in a changed copy of the model that was not kept.
 
 ## PHY reset cases
 
