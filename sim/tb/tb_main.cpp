@@ -98,7 +98,7 @@ constexpr double HEARTBEAT_ACCURACY_NS = 16;
 constexpr double HEARTBEAT_PINS_LOW_NS = 126 - HEARTBEAT_ACCURACY_NS;
 constexpr double HEARTBEAT_PINS_HIGH_NS = 126 + 8 + HEARTBEAT_ACCURACY_NS;
 constexpr double HEARTBEAT_HANDOFF_NS = 134;     // last byte at the feed pins to the arbiter
-constexpr double HEARTBEAT_FRAME_BOUND_NS = 940; // frame start behind a heartbeat, after its completing message
+constexpr double HEARTBEAT_FRAME_BOUND_NS = 960; // frame start behind a heartbeat, after its completing message
 constexpr double INTERFRAME_GAP_NS = 96;
 // The specification gives no time for a subscriber link change to reach the port, so it counts
 // as taking effect anywhere in these windows: an in-band status change or a receive clock that

@@ -335,14 +335,14 @@ A due heartbeat starts once the path to the ports is clear. Every copy at the fe
 - None is sent while the port's HEARTBEAT is 0, its applied enable bit is clear, its link is down or before its first boundary of the epoch.
 - Its 64 bytes equal a heartbeat built by the model from the settings of its period (or of either period when a boundary falls in its window), with the sequence number seen. That number must lie between one more than the port's messages surely handed to the arbiter before the heartbeat's earliest start and one more than those that may have reached the pins before its latest start, counted in the numbering of its period. Numbering and session after a restart therefore give 1 and the new session until the first message arrives. The heartbeat's own interframe gap and TX_ER are checked as for frames.
 - HEARTBEATS at the end lies between the heartbeats of the last epoch whose start falls before the word's fetch window (the last 1.5 us of the read) and those that can have started by its end.
-- A frame completed by a message on an idle port that starts right behind a heartbeat starts within 940 ns of that message's last byte.
+- A frame completed by a message on an idle port that starts right behind a heartbeat starts within 960 ns of that message's last byte (specification, Latency).
 
 What is not checked:
 
 - The specification gives no time for a subscriber link change to reach the port. A change of the in-band status and a receive clock that starts again count as taking effect anywhere in 2 us, and a receive clock that stops anywhere in 20 us, within which a heartbeat may come or not.
 - Under traffic the path is rarely clear by the bound above, so a heartbeat of a quiet port during full-rate traffic is only held to its earliest time and its content. `heartbeats_in_traffic` shows that such heartbeats are sent.
 - A heartbeat that waited behind frames, or for a header slot, widens the window of the next one until a heartbeat or frame that did not wait fixes it again.
-- The path-clear condition is seen at the pins only through the number of a heartbeat sent while a message for the port is on its way and through the 940 ns bound. A heartbeat that starts while a message for another port is undecided is not caught.
+- The path-clear condition is seen at the pins only through the number of a heartbeat sent while a message for the port is on its way and through the 960 ns bound. A heartbeat that starts while a message for another port is undecided is not caught.
 - The TX reset alone cannot be reached from the pins (the repository README, Known issues, item 10), so the loss of queued heartbeats in it is left to the repack unit bench. A core reset is checked, with heartbeats due within 2 us of it optional.
 
 | case | at the pins | result on the merged rtl/ of 40efc38 |
@@ -365,9 +365,9 @@ What is not checked:
 | full_table_line_rate_hb | 550 ns | 1,260 | 0 | passes |
 | full_worst_mix_past_margin_hb | 942 ns | 2,791 | 2 | fails, one frame of port 7 at 942 ns behind a heartbeat |
 
-Every port that takes traffic at line rate sent no heartbeat during it and each copy dropped no message. The six originals pass on the same RTL with worst latencies of 410, 415, 502, 410, 558 and 0 ns in the order of the table. A copy's worst figure is above its original's only for frames of port 7 that waited behind a heartbeat. The three failures are frames that started behind a heartbeat 1 to 7 ns later than the 940 ns that the specification (Latency) derived when these cases were written. The ports see the arbiter two core cycles late, so a message handed to it in those cycles does not stop the heartbeat, and the specification now restates the bound as 960 ns. The cases keep the 940 ns bound, and every figure is within the 1 us limit.
+Every port that takes traffic at line rate sent no heartbeat during it and each copy dropped no message. The six originals pass on the same RTL with worst latencies of 410, 415, 502, 410, 558 and 0 ns in the order of the table. A copy's worst figure is above its original's only for frames of port 7 that waited behind a heartbeat. The three failures are frames that started behind a heartbeat 1 to 7 ns later than the 940 ns that the specification (Latency) first derived, without the two core cycles by which the ports see the arbiter late, so a message handed to it in those cycles does not stop the heartbeat. With those cycles the bound is 960 ns, which the specification now gives and the checker now holds, and every figure is within the 1 us limit. The table keeps the results against 940 ns, and the results against 960 ns are in the repository's run records.
 
-feed_rx_delay_reset also fails on this RTL (assertion 6 at a core reset), because the taps are now kept through a core reset, which that assertion does not yet allow.
+feed_rx_delay_reset also failed on this RTL (assertion 6 at a core reset), because the taps are now kept through a core reset, which that assertion did not yet allow. Assertion 6 now follows the interface (Feed receive delay).
 
 The checks were run on bad inputs, in copies built by hand and not kept.
 
