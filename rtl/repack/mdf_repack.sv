@@ -280,11 +280,8 @@ module mdf_repack
   // port to it, the limits and the sequence restart with it. Frames keep the area they opened
   // with until the transmit side has read them. At most 32 frames are queued, so at most 33
   // areas are held by frames and the current template, and with 35 areas one is free at every
-  // build start even while a retired area waits the cycle or two of its compare.
+  // build start even while a retired area waits the few cycles of the queue head.
   logic [AREAS-1:0]      area_busy;
-  logic [AREAS-1:0]      area_draining;         // switched out, frames still queued
-  logic [AREAS-1:0][5:0] area_end;              // slot_alloc after the area's last frame
-  logic [AREAS-1:0]      area_retires;
   logic [AREAS-1:0]      area_clear;
   logic [5:0]            free_index;
   logic [AREAS-1:0]      free_select;           // free_index as one bit per area
@@ -436,8 +433,6 @@ module mdf_repack
       previous_valid   <= 1'b0;
       end_pending      <= 1'b0;
       end_index        <= '0;
-      area_draining    <= '0;
-      area_end         <= '0;
     end else begin
       build_fetched  <= build_active && !build_done;
       switch_frame   <= build_done;
@@ -512,29 +507,66 @@ module mdf_repack
 
       if (switch_after || flush) template_used <= 1'b0;
       else if (opened)           template_used <= 1'b1;
-
-      if (end_pending) begin
-        area_end[end_index]      <= slot_alloc;
-        area_draining[end_index] <= 1'b1;
-      end
-
-      // retire
-      // Frames of an area are read in order, so the area is free once slot_read reaches its
-      // end. At most 32 frames are queued, so a distance below 32 means it has been reached.
-      for (int area = 0; area < AREAS; area++)
-        if (area_retires[area]) area_draining[area] <= 1'b0;
     end
 
-  // An area is taken by the build start and freed by the switch or by its retire compare,
-  // never both in one cycle, since a free area is neither the previous one nor draining. The
-  // start enters in the last LUT, because its inputs are spread over the port.
+  // AREA QUEUE
+  // An area that frames opened with joins the queue in switch order, with slot_alloc after
+  // its last frame. Frames are read in order, so only the head is compared, and its area is
+  // free once slot_read has reached that end. A flush frees every area queued until then, one
+  // every other cycle.
+  localparam int QUEUE_WORDS = 64;              // the 6-bit pointers wrap by themselves
+
+  typedef struct packed {
+    logic [5:0] area;
+    logic [5:0] last;                           // slot_alloc after the area's last frame
+  } queue_entry_t;
+
+  queue_entry_t area_queue [QUEUE_WORDS];       // LUT RAM
+  queue_entry_t queue_head;
+  logic [5:0]   queue_write;
+  logic [5:0]   queue_write_next;
+  logic [5:0]   queue_read;
+  logic [5:0]   queue_flushed;                  // entries before it are freed without a compare
+  logic [5:0]   head_area;
+  logic         head_reached;                   // the head is free, one cycle old
+  logic         retire;
+
+  assign queue_head       = area_queue[queue_read];
+  assign queue_write_next = queue_write + 6'(end_pending);
+  assign retire           = head_reached;
+
+  always_ff @(posedge clk)
+    if (end_pending) area_queue[queue_write] <= '{area: end_index, last: slot_alloc};
+
+  // At most 32 frames are queued, so a distance below 32 means the end has been reached. The
+  // flag skips the cycle after a retire, whose head is already the next entry.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      queue_write   <= '0;
+      queue_read    <= '0;
+      queue_flushed <= '0;
+      head_area     <= '0;
+      head_reached  <= 1'b0;
+    end else begin
+      queue_write <= queue_write_next;
+      if (retire) queue_read <= queue_read + 6'd1;
+
+      if (flush)                            queue_flushed <= queue_write_next;
+      else if (queue_flushed == queue_read) queue_flushed <= queue_read + 6'(retire);
+
+      head_area    <= queue_head.area;
+      head_reached <= !retire && queue_read != queue_write &&
+                      (queue_read != queue_flushed || 6'(slot_read - queue_head.last) < 6'd32);
+    end
+
+  // An area is taken by the build start and freed by the switch or by the queue head, never
+  // both in one cycle, since a free area is neither the previous one nor queued. The start
+  // enters in the last LUT, because its inputs are spread over the port.
   always_comb
-    for (int area = 0; area < AREAS; area++) begin
-      area_retires[area] = area_draining[area] && (flush || 6'(slot_read - area_end[area]) < 6'd32);
-      area_clear[area]   = area_retires[area] ||
-                           (switch_after && previous_valid && !(template_used || opened) &&
-                            previous_index == 6'(area));
-    end
+    for (int area = 0; area < AREAS; area++)
+      area_clear[area] = (retire && head_area == 6'(area)) ||
+                         (switch_after && previous_valid && !(template_used || opened) &&
+                          previous_index == 6'(area));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) area_busy <= '0;
@@ -948,24 +980,33 @@ module mdf_repack
   logic [16:0] ip_fold;
   logic [15:0] ip_check;
   logic [23:0] udp_total;
-  logic [16:0] udp_fold;
-  logic [15:0] udp_fold_carry;                  // udp_fold plus one, used when it carries
 
   assign ip_fold = 17'(ip_total[15:0]) + 17'(ip_total[20:16]);
 
   always_ff @(posedge clk) begin
-    ip_check       <= ~(ip_fold[15:0] + 16'(ip_fold[16]));
-    udp_total      <= 24'(close_udp_sum) + 24'(udp_fields);
-    udp_fold       <= 17'(udp_total[15:0]) + 17'(udp_total[23:16]);
-    udp_fold_carry <= udp_total[15:0] + 16'(udp_total[23:16]) + 16'd1;
+    ip_check  <= ~(ip_fold[15:0] + 16'(ip_fold[16]));
+    udp_total <= 24'(close_udp_sum) + 24'(udp_fields);
   end
 
-  // stage 4: the UDP checksum is sent as 0xFFFF where it comes to 0
-  logic [15:0] udp_sum;
+  // UDP CHECKSUM FOLD
+  // The fold and its end-around carry finish in stage 3, so stage 4 writes a register. The
+  // +1 enters as a set low bit on both operands, which keeps synthesis from chaining a second
+  // adder behind the first. The folded sum is 0xFFFF, and the checksum is sent as 0xFFFF,
+  // exactly when the high byte is the complement of the low byte and the middle byte is 0xFF,
+  // because the high part is at most 255. That test needs no adder.
+  logic [16:0] udp_fold;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] udp_fold_carry;                  // udp_fold plus one, bit 0 only carries it in
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        udp_zero;
   logic [15:0] udp_check;
 
-  assign udp_sum   = udp_fold[16] ? udp_fold_carry : udp_fold[15:0];
-  assign udp_check = (udp_sum == 16'hFFFF) ? 16'hFFFF : ~udp_sum;
+  assign udp_fold       = 17'(udp_total[15:0]) + 17'(udp_total[23:16]);
+  assign udp_fold_carry = {udp_total[15:0], 1'b1} + {8'd0, udp_total[23:16], 1'b1};
+  assign udp_zero       = udp_total[15:8] == 8'hFF && udp_total[7:0] == ~udp_total[23:16];
+
+  always_ff @(posedge clk)
+    udp_check <= ~(udp_fold[16] ? udp_fold_carry[16:1] : udp_fold[15:0]) | {16{udp_zero}};
 
   // The last word reaches the RAM a cycle after stage 4, and the frame is queued with it.
   logic [5:0] slot_write;
