@@ -253,6 +253,7 @@ module mdf_parser
   // PARSE STEP
   events_t     ev;
   logic        cut;
+  logic        cut_header;                      // a cut in the header phase
   phase_t      cut_phase;
   logic        cut_in_header;
   logic        cut_accepted;
@@ -274,8 +275,9 @@ module mdf_parser
 
   // A message whose CRC failed ends its packet. The next word has already been parsed by then,
   // but it can only be the first word of the next message, which changes nothing that lasts,
-  // and its packet events are dropped in the counter stage.
-  assign phase = (crc_fail_q && p.phase == PAYLOAD) ? SKIP : p.phase;
+  // and its packet events are dropped in the counter stage. The phase register takes SKIP in
+  // place of PAYLOAD on the verdict, which keeps the verdict off the parse step.
+  assign phase = p.phase;
 
   always_comb begin
     pn          = p;
@@ -289,14 +291,14 @@ module mdf_parser
 
     // The CRC runs on every word. Where a message or the packet header ends or begins, it is
     // reseeded from the bytes after that lane, or to 0xFFFF when the next message starts with
-    // the following word. The failed-CRC override of the phase never applies to HEADER, so the
-    // registered phase is used here.
+    // the following word.
     if (go)
       pn.crc = (p.phase == HEADER && p.word_index == 4'(VERDICT_WORD))
                || p.ends_here ? crc_start : crc_word;
 
     // A frame that lost its end is cut before the next start or status word is parsed.
     cut            = 1'b0;
+    cut_header     = 1'b0;
     cut_phase      = phase;
     cut_in_header  = p.in_header;
     cut_accepted   = p.accepted;
@@ -312,11 +314,13 @@ module mdf_parser
           ev.rx_error = 1'b1;
         else if (!word[RX_STATUS_FCS_OK])
           ev.fcs_error = 1'b1;
-        cut      = phase != IDLE;
-        pn.phase = IDLE;
+        cut        = phase != IDLE;
+        cut_header = phase == HEADER;
+        pn.phase   = IDLE;
 
       end else if (cur.sof) begin
         cut           = phase != IDLE;
+        cut_header    = phase == HEADER;
         pn.phase      = HEADER;
         pn.word_index = 4'd1;
         pn.csum       = '0;
@@ -482,8 +486,11 @@ module mdf_parser
         end
 
         // end of frame, cut after its last word is parsed
+        // A frame still in its header at the end is found from the registered phase, because
+        // the next phase waits for the whole message step.
         if (cur.eof) begin
           cut            = pn.phase == HEADER || pn.phase == PAYLOAD;
+          cut_header     = phase == HEADER && p.word_index != 4'(VERDICT_WORD);
           cut_phase      = pn.phase;
           cut_in_header  = pn.in_header;
           cut_accepted   = pn.accepted;
@@ -495,22 +502,20 @@ module mdf_parser
     end
 
     // frame cut short, before its packet ended
-    if (cut) begin
-      if (cut_phase == HEADER) begin
-        if (cut_word_index > 4'd3 && !cut_eth_ok) ev.filtered = 1'b1;
-        else                                      ev.ip_error = 1'b1;
-      end else if (cut_phase == PAYLOAD) begin
-        if (cut_in_header) begin
-          ev.ip_error = 1'b1;
-        end else begin
-          ev.malformed   = 1'b1;
-          ev.discard     = 1'b1;
-          ev.discard_one = !cut_begun;
-          release_msg    = cut_accepted;
-        end
+    if (cut_header) begin
+      if (cut_word_index > 4'd3 && !cut_eth_ok) ev.filtered = 1'b1;
+      else                                      ev.ip_error = 1'b1;
+    end else if (cut && cut_phase == PAYLOAD) begin
+      if (cut_in_header) begin
+        ev.ip_error = 1'b1;
+      end else begin
+        ev.malformed   = 1'b1;
+        ev.discard     = 1'b1;
+        ev.discard_one = !cut_begun;
+        release_msg    = cut_accepted;
       end
-      pn.accepted = 1'b0;
     end
+    if (cut) pn.accepted = 1'b0;
 
     if (line_reset) begin
       pn.phase    = IDLE;
@@ -521,7 +526,10 @@ module mdf_parser
 
   always_ff @(posedge clk or posedge rst)
     if (rst) p <= '0;
-    else     p <= pn;
+    else begin
+      p <= pn;
+      if (crc_fail && pn.phase == PAYLOAD) p.phase <= SKIP;
+    end
 
   // A message ends at least four words after its after field is set, so these can lag it.
   always_ff @(posedge clk) begin
