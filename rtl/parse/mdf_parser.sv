@@ -254,10 +254,12 @@ module mdf_parser
   events_t     ev;
   logic        cut;
   logic        cut_header;                      // a cut in the header phase
-  phase_t      cut_phase;
-  logic        cut_in_header;
-  logic        cut_accepted;
-  logic        cut_begun;                       // a message began in the word that ended the frame
+  logic        cut_verdict;                     // a frame ended with its accepted header
+  logic        cut_payload;                     // a cut in a message or packet header
+  logic        cut_begun;                       // a message began in this word
+  logic        cut_next;                        // a message began in the word that ended the frame
+  logic        message_skip;                    // the message step ends the packet
+  logic        header_good;
   logic [3:0]  cut_word_index;
   logic        cut_eth_ok;
   logic        reserve;
@@ -299,10 +301,13 @@ module mdf_parser
     // A frame that lost its end is cut before the next start or status word is parsed.
     cut            = 1'b0;
     cut_header     = 1'b0;
-    cut_phase      = phase;
-    cut_in_header  = p.in_header;
-    cut_accepted   = p.accepted;
+    cut_verdict    = 1'b0;
+    cut_payload    = 1'b0;
     cut_begun      = 1'b0;
+    cut_next       = 1'b0;
+    message_skip   = 1'b0;
+    header_good    = p.eth_ok && p.verihl_ok && p.frag_ok && p.csum_ok &&
+                     p.proto_ok && p.group_ok && p.port_ok && p.len_ok;
     cut_word_index = p.word_index;
     cut_eth_ok     = p.eth_ok;
 
@@ -314,13 +319,15 @@ module mdf_parser
           ev.rx_error = 1'b1;
         else if (!word[RX_STATUS_FCS_OK])
           ev.fcs_error = 1'b1;
-        cut        = phase != IDLE;
-        cut_header = phase == HEADER;
-        pn.phase   = IDLE;
+        cut         = phase != IDLE;
+        cut_header  = phase == HEADER;
+        cut_payload = phase == PAYLOAD;
+        pn.phase    = IDLE;
 
       end else if (cur.sof) begin
         cut           = phase != IDLE;
         cut_header    = phase == HEADER;
+        cut_payload   = phase == PAYLOAD;
         pn.phase      = HEADER;
         pn.word_index = 4'd1;
         pn.csum       = '0;
@@ -430,6 +437,7 @@ module mdf_parser
             ev.discard     = 1'b1;
             ev.discard_one = 1'b1;
             pn.phase       = SKIP;
+            message_skip   = 1'b1;
 
           end else if (!p.ends_here) begin
             pn.left       = p.left - 8'd4;
@@ -468,10 +476,12 @@ module mdf_parser
               ev.malformed = !p.last_counted;
               ev.discard   = !p.last_counted;
               pn.phase     = SKIP;
+              message_skip = 1'b1;
             end else if (p.last_counted || after_short) begin
               ev.malformed = 1'b1;
               ev.discard   = 1'b1;
               pn.phase     = SKIP;
+              message_skip = 1'b1;
             end else begin
               pn.remaining    = p.remaining - 16'd1;
               pn.last_counted = p.remaining == 16'd1;
@@ -486,14 +496,15 @@ module mdf_parser
         end
 
         // end of frame, cut after its last word is parsed
-        // A frame still in its header at the end is found from the registered phase, because
-        // the next phase waits for the whole message step.
+        // The kind of cut is found from the registered phase and the branch flags of the
+        // message step, because the next phase waits for the whole step. A message step that
+        // neither ends the packet nor begins a message leaves in_header and accepted as they are.
         if (cur.eof) begin
-          cut            = pn.phase == HEADER || pn.phase == PAYLOAD;
           cut_header     = phase == HEADER && p.word_index != 4'(VERDICT_WORD);
-          cut_phase      = pn.phase;
-          cut_in_header  = pn.in_header;
-          cut_accepted   = pn.accepted;
+          cut_verdict    = phase == HEADER && p.word_index == 4'(VERDICT_WORD) && header_good;
+          cut_payload    = phase == PAYLOAD && !message_skip && !cut_begun;
+          cut_next       = cut_begun;
+          cut            = cut_header || cut_verdict || cut_payload || cut_next;
           cut_word_index = pn.word_index;
           cut_eth_ok     = pn.eth_ok;
           pn.phase       = IDLE;
@@ -505,15 +516,13 @@ module mdf_parser
     if (cut_header) begin
       if (cut_word_index > 4'd3 && !cut_eth_ok) ev.filtered = 1'b1;
       else                                      ev.ip_error = 1'b1;
-    end else if (cut && cut_phase == PAYLOAD) begin
-      if (cut_in_header) begin
-        ev.ip_error = 1'b1;
-      end else begin
-        ev.malformed   = 1'b1;
-        ev.discard     = 1'b1;
-        ev.discard_one = !cut_begun;
-        release_msg    = cut_accepted;
-      end
+    end else if (cut_verdict || (cut_payload && p.in_header)) begin
+      ev.ip_error = 1'b1;
+    end else if (cut_payload || cut_next) begin
+      ev.malformed   = 1'b1;
+      ev.discard     = 1'b1;
+      ev.discard_one = !cut_next;
+      release_msg    = cut_payload && p.accepted;
     end
     if (cut) pn.accepted = 1'b0;
 
