@@ -207,11 +207,12 @@ B3    The repack bench timed only the first APPLY     minor     Fixed in the ben
                                                                 testbench still pairs a write with the first
                                                                 boundary after it, which is early for an APPLY
                                                                 that waits, and is listed in the known issues.
-B4    Each repack unit grows by about 400 LUTs and    minor     None in release 1.0. Areas retire in the order  runs/apply_boundary.md
-      400 flip-flops, most of it the end slot and               they were switched out, so a FIFO of area and
-      compare of each of the 35 areas.                          end with one compare at its head could replace
-                                                                them. The floorplan budget was not checked
-                                                                again.
+B4    Each repack unit grows by about 400 LUTs and    minor     None in release 1.0. Areas retire in the order  runs/apply_boundary.md,
+      400 flip-flops, most of it the end slot and               they were switched out, so release 1.2 keeps    runs/ooc_repack.md (area
+      compare of each of the 35 areas.                          them in a queue of area and end in LUT RAM      queue), repack unit bench
+                                                                with one compare at its head, 296 LUTs and
+                                                                237 flip-flops less per port. The floorplan
+                                                                budget was not checked again.
 B5    The buffer table still gave 32 x 16 words of    note      Corrected in the specification.                 none
       header slots, and the specification said that
       every APPLY starts a build.

@@ -182,7 +182,9 @@ The settings of a port take effect through APPLY, all of them at one message bou
 
 The limits switch a cycle ahead of the template, because the first-beat decision reads them from a register filled a cycle earlier, so a frame opened in the first cycle after the boundary uses new limits, new template and new numbering together. A per-port setting that decides whether a message goes to the port at all, the message-type mask, must switch at the same boundary. It cannot act where the message is decided, since the port switches up to 162 cycles after the APPLY write, so the mask travels with each message for both of its copies and the port chooses between them with its limits.
 
-A frame keeps its template until the transmit side has read its header, so a build never writes an area that a queued frame uses. The header RAM holds 35 template areas of 16 rows above the 32 header slots (128 rows), in the 1,024 rows of its two EBRs. At most 32 frames are queued, so frames and the current template hold at most 33 areas. One more is the build's, and the last covers the cycle or two in which an area whose last frame has just been read is not yet marked free. An area that no frame opened with is free as soon as the port switches away from it.
+A frame keeps its template until the transmit side has read its header, so a build never writes an area that a queued frame uses. The header RAM holds 35 template areas of 16 rows above the 32 header slots (128 rows), in the 1,024 rows of its two EBRs. At most 32 frames are queued, so frames and the current template hold at most 33 areas. One more is the build's, and the last covers the few cycles in which an area whose last frame has just been read is not yet marked free. An area that no frame opened with is free as soon as the port switches away from it.
+
+An area that frames opened with joins a queue of areas when the port switches away from it, together with the slot count after its last frame. Frames are read in the order they opened, so only the head of the queue is compared with the transmit side's slot count, and the head's area is marked free two cycles after that count reaches its end. A flush of the transmit side frees every area queued until then, one every other cycle, so 32 areas are free within 64 cycles. Builds start at least 17 cycles apart and each takes one area, so a build never waits for an area.
 
 The bound of 200 core cycles in the interface comes from the steps below, counted from the cycle in which the APPLY register is written.
 
@@ -273,7 +275,7 @@ Messages queued behind a released hold do not exceed the limit. The copy runs at
 
 The copy of the filler is why messages are limited to 128 bytes. Every 4 bytes of the longest message add 10 ns to the worst case.
 
-The testbench measures these figures at the pins. Case s1_filler_copy sweeps the filler's arrival across the hold. It measured 1,045 ns with a cap of 30 cycles, which is why the cap is 20, and 968 ns with the cap of 20 and the landing register in each port (commit 8658174, 960 ns at commit e1149e0 without the register). The release 1.0 run (commit 5ae60a8) and the release 1.1 runs (commits a73a14b, 4447a4f and de27204) measured 968 ns again, so neither the APPLY boundary, the reset changes nor the message-type mask moved a cycle on the message path. The 418 ns of the table hold for a bus that is idle when the message's first beat is due. A 24-byte message whose decision comes just after a 128-byte copy has started waits for up to 320 - 192 = 128 ns of that copy, and its frame starts up to 546 ns after its last byte. Without a hold the worst figure measured in the full-length runs is 558 ns (full_table_line_rate, in the release 1.0 and 1.1 runs, runs/release_1_0.md and runs/release.md, and in the earlier candidate's). That is the 546 ns above, up to 8 ns for the next tx_clk edge, and 4 ns that this arithmetic does not account for.
+The testbench measures these figures at the pins. Case s1_filler_copy sweeps the filler's arrival across the hold. It measured 1,045 ns with a cap of 30 cycles, which is why the cap is 20, and 968 ns with the cap of 20 and the landing register in each port (commit 8658174, 960 ns at commit e1149e0 without the register). The release 1.0 run (commit 5ae60a8) and the release 1.1 runs (commits a73a14b, 4447a4f and de27204) measured 968 ns again, so neither the APPLY boundary, the reset changes nor the message-type mask moved a cycle on the message path. The queue of template areas, the UDP fold finished in close stage 3 and the parser's cut and phase changes of release 1.2 add no cycle either, and the case measured 968 ns with them. The 418 ns of the table hold for a bus that is idle when the message's first beat is due. A 24-byte message whose decision comes just after a 128-byte copy has started waits for up to 320 - 192 = 128 ns of that copy, and its frame starts up to 546 ns after its last byte. Without a hold the worst figure measured in the full-length runs is 558 ns (full_table_line_rate, in the release 1.0 and 1.1 runs, runs/release_1_0.md and runs/release.md, and in the earlier candidate's). That is the 546 ns above, up to 8 ns for the next tx_clk edge, and 4 ns that this arithmetic does not account for.
 
 A heartbeat can take the port just before a message that completes a frame reaches it. The path-clear condition (Heartbeat) means that such a message was handed to the arbiter after the heartbeat started, which is at most 134 ns after its last byte reached the pins (the first three lines of the table). The heartbeat leaves the pins 126 ns after its start, as a frame does after its close, and holds the port for 84 byte times (672 ns) of preamble, frame and interframe gap, so the frame starts within 134 + 126 + 672 + 8 = 940 ns, the last 8 ns for the next tx_clk edge. A held message cannot meet a heartbeat this way, because no heartbeat starts while a message is held.
 

@@ -30,6 +30,37 @@ python3 scripts/timing_check.py --clock clk=133 --others-needed 3 build/seeds/se
 
 The b9e514b column was rerun for this record. Seeds 1, 3 and 4 and the default seed gave the figures of the earlier record, but seed 2 gave 130.72 MHz where the earlier record had 134.54 MHz.
 
+## Frame cut and CRC verdict on the phase (release 1.2)
+
+In the release 1.1 run the worst core path of seeds 1 and 3 was in a feed parser. On seed 1 it ran from the input register `cur`, across the die from the FIFO block RAM, through seven LUTs of the parse step into the `filtered` event. On seed 3 it ran from `crc_fail_q` through the phase override and the parse step into a field of `p`:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_feed[0].u_parser.cur_TRELLIS_FF_Q_21.Q
+Info:    routing  3.49  3.95 Net g_feed[0].u_parser.after_short_..._CCU2C_S1_B1_LUT4_Z_D[0] (17,47) -> (34,14)
+Info:      setup  0.00  9.65 Source g_feed[0].u_parser.ev_q_TRELLIS_FF_Q_3.DI
+Info: 2.12 ns logic, 7.53 ns routing                                   seed 1
+Info:   clk-to-q  0.46  0.46 Source g_feed[1].u_parser.crc_fail_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  9.33 Source g_feed[1].u_parser.pn_LUT4_Z_1_B_LUT4_D_1_Z_TRELLIS_FF_Q.DI
+Info: 2.12 ns logic, 7.20 ns routing                                   seed 3
+```
+
+A frame that ends in its header phase was found from the next phase, which waits for the whole message step, although that step never changes a header phase. The cut in the header is now decided from the registered phase and word index, so the `filtered` and `ip_error` events of a cut header no longer depend on the message step. A yosys equivalence check (`equiv_make`, `equiv_simple`, `equiv_induct`) proved the parser equal to release 1.1 with this change alone, and left 6 cells unproven on a copy that also took the verdict word for a header cut.
+
+A failed message CRC used to turn PAYLOAD into SKIP through `crc_fail_q` in front of every use of the phase. The phase register now takes SKIP in the cycle of the verdict, so the parse step starts from registers. The phase seen by the parse step is the same in every cycle, but the registers differ, so this step was not proved equal. A bounded check of the two versions on the miter ran out of its 500 s limit at induction length 2, and the parser testbench and `make sim` were run instead.
+
+The full design placed with these two changes (runs/pnr_closure.md, Release 1.2 margin) still had feed A's parser on seed 1's worst core path, now into the `ip_error` event through nine LUTs (9.69 ns, 7.35 ns routing). A cut in a message still took its kind from the next phase. The message step now raises a flag where it ends the packet, and the cut takes its kind from the registered phase, that flag and the flag of a message begun in the word, so no event waits for the next phase. The equivalence check against the previous step proved every cell equal in two-valued logic. With x values modeled (`equiv_simple -undef`, up to `-seq 4`) `release_msg` stayed unproven, although every flip-flop of the parse step is reset. The first form of this change took the begun flag of a word that did not end the frame, and the check left `ev` bits 0, 1 and 3 and `release_msg` unproven on it.
+
+None of the changes adds a cycle, and a message still reaches its descriptor three cycles after its last word. All runs are `make ooc-mdf_parser` on seed 4.
+
+| figure | release 1.1 | frame cut, phase register | message cut flags |
+|---|---|---|---|
+| LUT4 | 1,894 | 1,897 | 1,891 |
+| CCU2C | 404 | 404 | 404 |
+| flip-flops | 1,948 | 1,948 | 1,948 |
+| clk, against 133 MHz | 144.26 | 147.73 | 147.10 |
+
+The CRC verdict is no longer the worst path out of context. After the second step the worst was the end of a message in the parse step, from `cur` through seven LUTs into an enabled field of `p`, 6.77 ns of which 4.85 ns is routing. After the third it is the message sum, from a field of `p` into `sum_acc` (6.80 ns, 4.80 ns routing). The parser testbench passed after each step, and `make sim` passed 63 of 63 cases after each, with s1_filler_copy at 968 ns.
+
 ## Length, header and write paths
 
 On b9e514b every run had the same worst path, the length check of a message's first word. `p.shift` went through three LUT levels of the byte-lane mux (`aligned`), then the 8-bit compare chain with `room_cap`, then two LUTs into `length_ok`:

@@ -13,6 +13,51 @@ python3 scripts/timing_check.py --clock clk=133 --clock tx_clk=166 $out/seed$see
 
 At commit 8644552 the make target passed no `--seed`, and nextpnr's default does not place like `--seed 1`, so that make run is listed as a fifth placement. The make target now passes `--seed 1`.
 
+## Area queue and UDP fold (release 1.2)
+
+Release 1.1 kept an end slot and a compare for each of the 35 template areas, about 600 LUTs and 450 flip-flops of each port. An area that frames opened with now joins a queue of areas in switch order, with `slot_alloc` after its last frame, and only the head is compared with `slot_read`. The queue is 64 words of 12 bits in LUT RAM, because 6-bit pointers then wrap by themselves. Synthesis maps it to 12 TRELLIS_DPR16X4 (`mapping memory mdf_repack.area_queue via $__TRELLIS_DPR16X4_`). The head compare is registered, so an area is freed two cycles after `slot_read` reaches its end, one cycle later than before. A flush frees the areas queued until then one every other cycle instead of all at once. The specification (APPLY boundary) gives the bound.
+
+The worst core path of seeds 2 and 4 in the release 1.1 run went from the UDP fold registers through the carry select, the 0xFFFF test and the header write mux into the header RAM input register:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_port[4].u_repack.udp_fold_carry_TRELLIS_FF_Q_15.Q
+Info:      logic  0.21  9.70 Source g_port[4].u_repack.header_write_data_LUT4_Z_3.F
+Info:      setup  0.00  9.82 Source g_port[4].u_repack.header_ram_data_TRELLIS_FF_Q_14.DI
+Info: 2.54 ns logic, 7.28 ns routing                                   seed 4, nine LUTs
+```
+
+Stage 3 of the close pipeline now computes the fold, its end-around carry and the complement, and registers `udp_check`. The 0xFFFF test needs no adder, because the high part of the 24-bit total is at most 255, so the fold is 0xFFFF exactly when bits 15 to 8 are 0xFF and bits 7 to 0 are the complement of bits 23 to 16. Stage 4 then muxes registers alone into the header write data. No cycle is added, the frame is still queued with the fourth header word in the same cycle, and the frame start does not move.
+
+Both runs are `make ooc-mdf_repack` on seed 4, before from the release 1.1 run (de27204) and after at this change.
+
+| figure | release 1.1 | area queue, UDP fold |
+|---|---|---|
+| LUT4 with carry cells (synthesis) | 3,685 | 3,389 |
+| LUT4 | 2,643 | 2,541 |
+| CCU2C | 521 | 424 |
+| TRELLIS_DPR16X4 | 0 | 12 |
+| TRELLIS_FF | 2,912 | 2,675 |
+| TRELLIS_COMB after packing, with the RAM | 4,019 | 3,671 |
+| TRELLIS_RAMW | 0 | 12 |
+| DP16KD | 6 | 6 |
+| clk, against 133 MHz | 148.48 | 149.66 |
+| tx_clk, against 166 MHz | 178.79 | 161.45 FAIL |
+| hold | pass | pass |
+
+Each port saves 296 LUTs with carry cells and 237 flip-flops in synthesis, and 348 logic cells after packing, which count the 72 cells of the LUT RAM. The saving is about half of what the areas added, because the free-area search and the busy flags stay.
+
+The worst core path is now the template builder, from `build_word` through seven LUTs into a build sum register (6.68 ns), and no longer the header write data. The transmit clock failed on the MAC field lookup, a path this change does not touch:
+
+```
+Info:   clk-to-q  0.46  0.46 Source tx_mac.read_field_TRELLIS_FF_Q.Q
+Info:      logic  0.21  6.07 Source tx_mac.field_byte_TRELLIS_FF_Q_DI_LUT4_Z.F
+Info: 1.71 ns logic, 4.49 ns routing                                   6.19 ns, 161.45 MHz
+```
+
+It was 5.59 ns with the same six LUTs in release 1.1. Only the placement moved, but the unit now misses 166 MHz out of context on the committed seed.
+
+The repack bench passed, with every area used and at most 34 busy (`APPLY every 40 cycles      areas used 34 of 35, busy at most 34`), and so did every apply and mask case and s1_filler_copy at 968 ns, as in release 1.1.
+
 ## Landing register for the broadcast bus
 
 On the full design at commit 764bde3, seeds 3 and 4 had their worst core path from a register of the broadcast slice, across the die and through LUTs into a first-beat flag of a port. Seed 3 failed 100 MHz on it:

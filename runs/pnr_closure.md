@@ -108,3 +108,32 @@ The release 1.0 netlist (commit 5ae60a8) adds the two core registers (runs/core_
 | ref_clk, release 1.0 | 105.02 MHz | 105.41 MHz | 101.41 MHz | 98.53 MHz |
 
 The committed seed has the least slack. Its worst path and seed 1's run from a port's registered APPLY flag through build_start into the template area logic, which the placer put 40 to 60 columns from the builder. Seed 3's runs through the CRC check of parser B, whose cells span columns 34 to 79. A fix for the first, placed on four seeds after the release, lost seed 1 and seed 4's tx_clk and was not taken (runs/apply_boundary.md). Release 1.1 adds load on the lookup and repack side of these paths.
+
+## Release 1.2 margin in the repack and the parser
+
+Release 1.2 aims for at least 0.5 ns of setup slack on core_clk and tx_clk on seed 4 and on two of seeds 1 to 3. This run places commit eb6bb22, which has the area queue and the early UDP fold in each repack port (runs/ooc_repack.md, Area queue and UDP fold) and the frame cut and phase register changes in the parser (runs/ooc_parser.md, Frame cut and CRC verdict on the phase), but no heartbeat and no change to the TX reset. Seeds 4, 1 and 2 ran side by side with `make pnr-run-N`, and seed 3 after them. Each was judged with `scripts/timing_check.py` and `scripts/cdc_check.py` alone, because `make pnr-seeds` runs four at once.
+
+Synthesis gave 44,306 LUT4 with carry cells, 37,106 flip-flops, 96 TRELLIS_DPR16X4 and 125 block RAMs, against 46,523, 39,002, 0 and 125 in release 1.1. After packing the design takes 47,374 logic cells against 50,007.
+
+| seed | core_clk, release 1.1 | core_clk, eb6bb22 | tx_clk, release 1.1 | tx_clk, eb6bb22 |
+|---|---|---|---|---|
+| 4 (committed) | +0.181 ns (101.84 MHz) | +0.676 ns (107.25 MHz) | +0.676 ns (136.54 MHz) | +0.329 ns (130.36 MHz) |
+| 1 | +0.348 ns (103.61 MHz) | +0.315 ns (103.25 MHz) | +0.220 ns (128.53 MHz) | +0.487 ns (133.10 MHz) |
+| 2 | +0.545 ns (105.76 MHz) | +0.679 ns (107.28 MHz) | +0.231 ns (128.72 MHz) | +1.077 ns (144.45 MHz) |
+| 3 | +0.671 ns (107.19 MHz) | +1.019 ns (111.35 MHz) | +0.485 ns (133.07 MHz) | +0.462 ns (132.66 MHz) |
+
+Every other clock and hold passed on all four seeds, and 27 of 27 crossing rows passed on each. The core clock now has 0.5 ns on seed 4 and on seeds 2 and 3. The transmit clock has it on seed 2 alone, so the margin target is not met.
+
+The UDP fold is gone from the worst paths. Seed 4's worst core path is now the template builder of port 4, into `build_udp_sum` (9.32 ns, 6.76 ns routing). Seed 2's runs from port 4's flush flag into a ring lane write enable (9.32 ns, a 4.08 ns route of `port_status`). Seed 1's is still in feed A's parser, from `cur` through nine LUTs into the `ip_error` event (9.69 ns, 7.35 ns routing), and seed 3's from `cur` into the CRC verdict (8.98 ns).
+
+Three of the four transmit paths lie outside this change. On seeds 1 and 3 the worst is the route of the TX reset from its synchronizer to a port's copy, 6.70 and 6.72 ns across the die, which the per-side synchronizers of release 1.2 are meant to remove. On seed 4 it is a ring lane read of port 5, whose block RAM the placer put at (8,22) while the port's MAC sits at (106,20):
+
+```
+Info:   clk-to-q  0.84  0.84 Source g_port[5].u_repack.ring_lane[0].ram.g_block[0].ram.DOB7
+Info:    routing  5.12  5.95 Net g_port[5].u_repack.ring_read_data[31] (8,22) -> (106,20)
+Info:      setup  0.00  7.67 Source g_port[5].u_repack.tx_mac.send_byte_TRELLIS_FF_Q_6.DI
+Info: 1.46 ns logic, 6.21 ns routing
+```
+
+The path is one LUT and a route across the die. It moves with the placement of the block RAMs, and no RTL change here addresses it.
+
