@@ -1005,22 +1005,34 @@ module mdf_repack
   // A first beat for the port holds the heartbeat from the landing register until three cycles
   // after the input register, when its number terms have settled, so that a heartbeat after a
   // message dropped with no open frame carries the next number.
-  logic       path_clear_seen;
-  logic [4:0] port_traffic;                     // landing, input and three cycles after
+  logic [3:0] port_traffic;                     // landing, input and two cycles after, one more by the arming
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      path_clear_seen <= 1'b0;
       port_traffic    <= '0;
     end else begin
-      path_clear_seen <= path_clear;
-      port_traffic    <= {port_traffic[3:0], bcast.valid && bcast.sop && bitmap_bit};
+      port_traffic    <= {port_traffic[2:0], bcast.valid && bcast.sop && bitmap_bit};
     end
 
   // start
-  // No close can meet the start, because every close needs an open or completed frame.
-  assign heartbeat_start = heartbeat_due && frame_idle && !blocked && !slots_full && close_free &&
-                           path_clear_seen && port_traffic == '0;
+  // No close can meet the start, because every close needs an open or completed frame. The slow
+  // terms are armed a cycle ahead, to keep the start two LUT levels deep in front of slots_full
+  // and the close pipeline. An armed port has no take in the arming cycle, since port_traffic
+  // then shows no message from the landing register on, so frame_idle and the due flag still
+  // hold when the start is taken. The terms that can change in one cycle are taken again.
+  logic heartbeat_armed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) heartbeat_armed <= 1'b0;
+    else     heartbeat_armed <= heartbeat_due && !heartbeat_hold && !heartbeat_start && path_clear &&
+                                port_traffic[3:0] == '0;
+
+  assign heartbeat_start = heartbeat_armed && !blocked && !slots_full && close_free && !port_traffic[0];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checks_on && heartbeat_start && !(heartbeat_due && frame_idle)) $error("heartbeat started without a due count or with a frame");
+`endif
 
   // first number terms of a frame that opens now, one cycle old
   logic [15:0] heartbeat_crc;
