@@ -167,10 +167,10 @@ C4    PLL lock loss with core_clk still running       minor     Fixed. The PHY r
       of the PHYs are lost. Before the first core               ref_clk cycles (10.49 ms) after it, and         four-state run
       edge after configuration the PHYs are not                 otherwise set by PHY_RESET. No lock loss or
       held.                                                     core reset reaches them.
-C5    After a core reset both lines walk their taps   minor     None. The interface now says that a message     none
-      back from 45 at once, for up to 662 cycles,               can be lost on both lines after a core reset
-      while both lines come up after about 20, so a             with counts far from 45. Listed in the known
-      message hit on both lines is a gap.                       issues.
+C5    After a core reset both lines walk their taps   minor     None in release 1.0 or 1.1. In release 1.2 the  taps_kept_lock_loss,
+      back from 45 at once, for up to 662 cycles,               delay control is reset by sys_rst alone, so a   feed_rx_delay_reset
+      while both lines come up after about 20, so a             core reset moves no tap.                        (testbench assertion 6)
+      message hit on both lines is a gap.
 C6    Stale figures and wording: the RX_ERRORS        minor     Corrected in the documents.                     none
       length threshold, the number of release edges
       of the core reset, the order in which the
@@ -336,3 +336,52 @@ F3    Known issues, the review table and an RTL       minor     Updated with the
       comment kept the old figures.
 ====  ==============================================  ========  ==============================================  ==============================
 
+Release 1.2
+-----------
+
+The plan of release 1.2 adds an idle heartbeat to every port, keeps the feed taps over a core reset, removes the side effect of the read prefetch and replaces the template areas' end-slot compares by a queue. It was reviewed in the same way, from the requirements, the plan and the unit's documents and RTL of release 1.1, by working cases through them. The frame arithmetic (44-byte IPv4 length, 24-byte UDP length, 672 ns on the wire), the numbering of a heartbeat against drops and the mask, the APPLY bound with one more close in each window, the taps kept after a lock loss and a TX reset synchronizer on each die side were found sound.
+
+====  ==============================================  ========  ==============================================  =================================
+id    failing case                                    severity  fix or reason for none                          test or run
+====  ==============================================  ========  ==============================================  =================================
+H1    Port 2 takes one quiet symbol. Its heartbeat    serious   A heartbeat starts only while the path is       hb_latency_sweep, the six
+      starts in one of the nine cycles before a                 clear: no message undecided or held in the      full-length _hb cases
+      frame-completing message's first beat reaches             arbiter and none for the port between the
+      the port and holds it for 672 ns, so the frame            lookup and three cycles after its input
+      starts 1,002 to 1,090 ns after the message's              register. The ports see the arbiter two cycles
+      last byte, and about 1,640 ns behind a held               late, so the bound is 960 ns (specification,
+      message.                                                  Latency).
+H2    The TX MAC takes the payload end from the IPv4  serious   A path for a frame with no payload sends the    repack unit bench (every
+      length minus 46, which wraps to 2,046 for a               header, two zero pad bytes and the FCS and      heartbeat byte by byte, ring
+      44-byte heartbeat. It sends 2,047 unwritten               frees no ring space. The TX MAC is timed out    accounting), hb_idle_interval,
+      ring bytes and frees ring space that queued               of context at 166 MHz.                          runs/ooc_tx_mac.md
+      frames hold.
+H3    A heartbeat closes with area A and waits        serious   A heartbeat is a close with no message. It      hb_queued_apply_areas, repack
+      behind a 12 us frame. Two APPLYs switch the               takes its slot through the close allocation     unit bench
+      port away and back, A is freed because no                 and marks the current template as used, so the
+      frame opened with it, and a third build                   area is kept until its header is read.
+      rewrites A under the queued heartbeat.
+H4    Loading the count at the switch gives a frame   minor     The count is not loaded at the switch. A        hb_apply_restart, repack unit
+      opened in the next cycle number 1 with a CRC              heartbeat while a restart is pending takes      bench
+      and UDP sum precomputed from the old count.               number 1 with the restart terms, as a frame
+                                                                open does.
+H5    A transfer reads the word before NEXT_SEQ_HI    minor     A _HI register latches its _LO half only when   prefetch_burst_before_hi,
+      alone, so the _HI word is prefetched and never            the _HI word has been sent in full (interface,  prefetch_single_before_hi,
+      sent. The next transfer reads NEXT_SEQ_LO and             Requests that meet).                            host unit bench
+      gets a value latched at the prefetch.
+H6    The feed format counts a payload with room for  minor     The subscriber format defines a frame with      specification, Subscriber
+      under 24 bytes as malformed, so a heartbeat is            count 0 and an empty payload as a heartbeat.    format
+      a malformed packet.
+H7    The plan's saving from an area queue (600 LUTs  minor     The queue sits in LUT RAM and the saving is     runs/ooc_repack.md (area
+      and 450 flip-flops per repack unit) is more               measured out of context.                        queue)
+      than the areas added, and a 35-entry queue in
+      registers holds more bits than it replaces.
+H8    A register on the UDP fold and one on the       minor     At most two core cycles on the message path in  s1_filler_copy and the full-
+      parser's CRC verdict take the worst held case             all, each restated in the latency budget and    length latency figures
+      from 976 to 996 ns, and the unheld figure                 measured. The fold is finished earlier in the
+      already has 4 ns that the budget does not                 close pipeline, which is not on the frame
+      account for.                                              start.
+H9    Eight HEARTBEAT settings with applied copies    minor     The host registers are budgeted and timed out   runs/host_path_clear_tx_reset.md
+      and 16 read words join the host read                      of context again.
+      multiplexer, one end of the thin core paths.
+====  ==============================================  ========  ==============================================  =================================
