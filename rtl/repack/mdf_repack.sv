@@ -951,8 +951,9 @@ module mdf_repack
     end
 
   // HEARTBEAT
-  // The prescaler of 100 and the microsecond count run one cycle ahead of the cycles since the
-  // last reference event, so the registered compare is due exactly 100 x HEARTBEAT cycles on.
+  // The prescaler of 100 and the microsecond count run two cycles ahead of the cycles since the
+  // last reference event, one for the registered compare and one for the arming of the start,
+  // so the start comes exactly 100 x HEARTBEAT cycles on.
   logic        blocked;
   logic        blocked_before;
   logic        heartbeat_hold;
@@ -980,7 +981,7 @@ module mdf_repack
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       blocked_before   <= 1'b1;
-      heartbeat_cycles <= 7'd2;
+      heartbeat_cycles <= 7'd3;
       heartbeat_micro  <= '0;
       heartbeat_due    <= 1'b0;
     end else begin
@@ -988,7 +989,7 @@ module mdf_repack
 
       // a due heartbeat holds the count, so the start needs no path to its enables
       if (heartbeat_hold || heartbeat_due) begin
-        heartbeat_cycles <= 7'd2;
+        heartbeat_cycles <= 7'd3;
         heartbeat_micro  <= '0;
       end else begin
         heartbeat_cycles <= (heartbeat_cycles == 7'd99) ? 7'd0 : heartbeat_cycles + 7'd1;
