@@ -353,6 +353,7 @@ module mdf_repack
   logic                apply_waiting;
   logic                restart_waiting;
   logic [3:0]          build_step;
+  logic                build_at_end;
   logic                build_write;
   logic [31:0]         build_word;
   logic [479:0]        image;
@@ -382,7 +383,7 @@ module mdf_repack
   // The switch waits while the type table has been written lately, so that no message looked
   // up before the write meets the new mask copy. The first build after a core reset does not
   // wait: the port takes no message until it ends, and a write is refused for a port that builds.
-  assign build_done  = build_active && build_step == 4'(TEMPLATE_WORDS) && (!types_hold || !template_ready);
+  assign build_done  = build_active && build_at_end && (!types_hold || !template_ready);
 
   // The word for the next write is fetched in every cycle, so a build writes in each free cycle.
   // Both candidates are selected from registered steps, to keep the adder off the word mux.
@@ -397,6 +398,12 @@ module mdf_repack
   end
 
   assign build_write = build_active && build_fetched && !header_port_busy && build_step < 4'(TEMPLATE_WORDS);
+
+  // build_step at its end, registered so that the switch enables see one LUT after the flops
+  always_ff @(posedge clk or posedge rst)
+    if (rst)              build_at_end <= 1'b0;
+    else if (build_start) build_at_end <= 1'b0;
+    else if (build_write) build_at_end <= build_ahead == 4'(TEMPLATE_WORDS);
 
   always_ff @(posedge clk)
     build_word <= build_write ? image_words[build_ahead] : image_words[build_step];
@@ -604,6 +611,11 @@ module mdf_repack
   always_ff @(posedge clk or posedge rst)
     if (rst) checks_on <= 1'b0;
     else     checks_on <= 1'b1;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checks_on && build_active && build_at_end != (build_step == 4'(TEMPLATE_WORDS))) $error("build_at_end does not match build_step");
+`endif
 
   always_ff @(posedge clk) begin
     if (checks_on && !build_active && !switch_frame && !free_valid &&
