@@ -212,6 +212,19 @@ module mdf_tx_mac (
     else if (!running) select_phase <= IDLE;
     else               select_phase <= read_phase;
 
+  // phase decoded beside select_phase, to keep the compare off the byte select
+  logic select_preamble;
+  logic select_sfd;
+  logic select_header;
+  logic select_pad;
+
+  always_ff @(posedge tx_clk) begin
+    select_preamble <= read_phase == PREAMBLE;
+    select_sfd      <= read_index == 6'(PREAMBLE_BYTES - 1);
+    select_header   <= read_phase == HEADER;
+    select_pad      <= read_phase == PAD;
+  end
+
   always_ff @(posedge tx_clk) begin
     select_index <= read_index;
     select_lane  <= read_lane;
@@ -275,13 +288,11 @@ module mdf_tx_mac (
   always_ff @(posedge tx_clk)
     field_byte <= (read_field == NO_FIELD) ? 8'h00 : fields[read_field];
 
+  // Outside PREAMBLE, HEADER, PAYLOAD and PAD the byte is neither sent nor added to the FCS.
   always_comb
-    case (select_phase)
-      PREAMBLE: select_byte = (select_index == 6'(PREAMBLE_BYTES - 1)) ? 8'hD5 : 8'h55;
-      HEADER:   select_byte = header_word[31 - 8*select_index[1:0] -: 8] | field_byte;
-      PAD:      select_byte = 8'h00;
-      default:  select_byte = ring_word[31 - 8*select_lane -: 8];
-    endcase
+    if (select_preamble)    select_byte = select_sfd ? 8'hD5 : 8'h55;
+    else if (select_header) select_byte = header_word[31 - 8*select_index[1:0] -: 8] | field_byte;
+    else                    select_byte = ring_word[31 - 8*select_lane -: 8] & {8{!select_pad}};
 
   // FCS AND OUTPUT
   phase_t      send_phase;
