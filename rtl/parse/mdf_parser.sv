@@ -91,10 +91,7 @@ module mdf_parser
     logic        rx_error;
     logic        filtered;
     logic        ip_error;
-    logic        malformed;
     logic        buffer_drop;
-    logic        discard;
-    logic        discard_one;                   // the message in progress is lost as well
   } events_t;
 
   // INPUT REGISTER
@@ -433,11 +430,8 @@ module mdf_parser
             pn.wr_addr        = alloc_ptr[8:0] + 9'd1;
 
           end else if (p.check && !p.length_ok) begin
-            ev.malformed   = 1'b1;
-            ev.discard     = 1'b1;
-            ev.discard_one = 1'b1;
-            pn.phase       = SKIP;
-            message_skip   = 1'b1;
+            pn.phase     = SKIP;
+            message_skip = 1'b1;
 
           end else if (!p.ends_here) begin
             pn.left       = p.left - 8'd4;
@@ -472,14 +466,7 @@ module mdf_parser
             pn.in_header = 1'b0;
 
             // next message boundary
-            if (after_zero) begin
-              ev.malformed = !p.last_counted;
-              ev.discard   = !p.last_counted;
-              pn.phase     = SKIP;
-              message_skip = 1'b1;
-            end else if (p.last_counted || after_short) begin
-              ev.malformed = 1'b1;
-              ev.discard   = 1'b1;
+            if (after_zero || p.last_counted || after_short) begin
               pn.phase     = SKIP;
               message_skip = 1'b1;
             end else begin
@@ -516,13 +503,10 @@ module mdf_parser
     if (cut_header) begin
       if (cut_word_index > 4'd3 && !cut_eth_ok) ev.filtered = 1'b1;
       else                                      ev.ip_error = 1'b1;
-    end else if (cut_verdict || (cut_payload && p.in_header)) begin
+    end else if (cut_verdict) begin
       ev.ip_error = 1'b1;
-    end else if (cut_payload || cut_next) begin
-      ev.malformed   = 1'b1;
-      ev.discard     = 1'b1;
-      ev.discard_one = !cut_next;
-      release_msg    = cut_payload && p.accepted;
+    end else if (cut_payload && !p.in_header) begin
+      release_msg = p.accepted;
     end
     if (cut) pn.accepted = 1'b0;
 
@@ -545,6 +529,49 @@ module mdf_parser
     after_zero  <= p.after == 16'd0;
     after_short <= p.after < 16'(MSG_MIN_BYTES);
   end
+
+  // LOST MESSAGES
+  // A lost message is found from the registered state as a flat sum of three terms, each with
+  // its own flip-flop, and the counter stage joins them. Taken from the branches of the message
+  // step, the event waited for the whole step and was the longest core path of the parser. An
+  // open cut in the packet header counts as an IP error instead.
+  logic payload_go;
+  logic left_fits;                              // last byte of the message is in this word
+  logic length_bad;
+  logic message_ends;
+  logic open_cut;                               // a payload cut that the message step leaves open
+  logic end_lost;                               // message end that ends the packet early or is cut
+  logic open_cut_q;
+  logic header_cut_q;                           // open cut in the packet header
+  logic length_bad_q;
+  logic end_lost_q;
+  logic message_lost;
+
+  assign payload_go   = go && p.phase == PAYLOAD;
+  assign left_fits    = p.left[2:0] <= tail_bytes;
+  assign length_bad   = payload_go && !cur.sof && !(cur.eof && !p.ends_here) && !p.first_word
+                        && p.check && !p.length_ok;
+  assign message_ends = payload_go && !cur.sof && p.ends_here && !p.first_word
+                        && !(p.check && !p.length_ok) && (left_fits || !cur.eof);
+  assign end_lost     = message_ends && (after_zero ? !p.last_counted
+                                                    : p.last_counted || after_short || cur.eof);
+  assign open_cut     = payload_go && (cur.sof || cur.eof && (!p.ends_here || p.first_word
+                        || !(p.check && !p.length_ok) && !left_fits));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      open_cut_q   <= 1'b0;
+      header_cut_q <= 1'b0;
+      length_bad_q <= 1'b0;
+      end_lost_q   <= 1'b0;
+    end else begin
+      open_cut_q   <= open_cut && !p.in_header;
+      header_cut_q <= open_cut && p.in_header;
+      length_bad_q <= length_bad;
+      end_lost_q   <= end_lost;
+    end
+
+  assign message_lost = open_cut_q || length_bad_q || end_lost_q;
 
   // MESSAGE CRC VERDICT
   logic        end_q;
@@ -826,16 +853,16 @@ module mdf_parser
       inc[1]  <= ev_q.fcs_error;
       inc[2]  <= ev_q.rx_error;
       inc[3]  <= ev_q.filtered;
-      inc[4]  <= ev_q.ip_error;
+      inc[4]  <= ev_q.ip_error || header_cut_q;
       inc[5]  <= crc_fail && end_in_header;
       inc[6]  <= crc_fail && !end_in_header;
-      inc[7]  <= ev_q.malformed && !crc_fail && !crc_fail_q;
+      inc[7]  <= message_lost && !crc_fail && !crc_fail_q;
       inc[8]  <= push;
       inc[9]  <= ev_q.buffer_drop && !crc_fail_q;
       if (crc_fail)
         discard_amount <= end_in_header ? 16'd0 : end_remaining;
-      else if (ev_q.discard && !crc_fail_q)
-        discard_amount <= discard_base_q + {15'd0, ev_q.discard_one};
+      else if (message_lost && !crc_fail_q)
+        discard_amount <= discard_base_q + {15'd0, open_cut_q || length_bad_q};
       else
         discard_amount <= '0;
     end

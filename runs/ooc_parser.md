@@ -61,6 +61,32 @@ None of the changes adds a cycle, and a message still reaches its descriptor thr
 
 The CRC verdict is no longer the worst path out of context. After the second step the worst was the end of a message in the parse step, from `cur` through seven LUTs into an enabled field of `p`, 6.77 ns of which 4.85 ns is routing. After the third it is the message sum, from a field of `p` into `sum_acc` (6.80 ns, 4.80 ns routing). The parser testbench passed after each step, and `make sim` passed 63 of 63 cases after each, with s1_filler_copy at 968 ns.
 
+## Lost-message events (release 1.2)
+
+In the whole-design runs of main, seeds 1 and 2 had their worst core path in feed A's parser, into the `discard` event. It took 9.62 ns on seed 1 and 10.88 ns on seed 2 against the 10 ns clock, with three quarters of it in routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_feed[0].u_parser.cur_TRELLIS_FF_Q_27.Q
+Info:    routing  1.91  5.61 Net g_feed[0].u_parser.after_zero_LUT4_B_Z[3] (26,28) -> (37,41)
+Info:    routing  1.81  7.62 Net g_feed[0].u_parser.after_zero_LUT4_A_C_LUT4_B_Z[3] (37,41) -> (24,23)
+Info:      setup  0.00  9.62 Source g_feed[0].u_parser.end_in_header_LUT4_C_1_Z_LUT4_Z_B_TRELLIS_FF_Q.DI
+Info: 2.12 ns logic, 7.50 ns routing                                   seed 1
+```
+
+The `malformed`, `discard` and `discard_one` events, and the `ip_error` of a cut packet header, were set in the branches of the message step, so they waited for its whole chain of conditions. A message is lost in one of three ways: its length check fails, its end ends the packet early or meets the end of the frame, or the frame is cut in a way the message step leaves open. Each of these is now a flat term of the registered state and the input word with its own flip-flop, and the counter stage joins the three where it read the event register. Every count therefore lands in the same cycle as before, and the message path is unchanged. `malformed` and `discard` were always equal and are now one signal.
+
+A yosys equivalence check against the previous parser (`equiv_make`, `equiv_simple -seq 3`, two-valued) proved all 3,827 matched signals equal, the counters among them. On a copy that took the wrong term for `discard_one`, 16 bits of `discard_amount` stayed unproven. The parser testbench was also run with the previous parser beside the new one on the same inputs, comparing the counters, descriptors and buffer data every cycle. There were no differences in about 450,000 cycles on each of seeds 1 to 3, and the same bad copy gave 297,510.
+
+In the out-of-context netlist the new terms are at most four LUT levels deep, and the deepest event left is `filtered` of a header cut (five levels, through the EtherType compare). The worst path is now the descriptor queue's block RAM output into `queue_r` (6.50 ns, 5.05 ns of it the RAM clock-to-output). The whole design was not placed for this change.
+
+| figure, `make ooc-mdf_parser`, seed 4 | before | lost-message terms |
+|---|---|---|
+| LUT4 | 1,891 | 1,906 |
+| CCU2C | 404 | 404 |
+| flip-flops | 1,948 | 1,950 |
+| clk, against 133 MHz | 147.10 | 153.89 |
+| worst path | message sum into `sum_acc`, 6.80 ns | block RAM into `queue_r`, 6.50 ns |
+
 ## Length, header and write paths
 
 On b9e514b every run had the same worst path, the length check of a message's first word. `p.shift` went through three LUT levels of the byte-lane mux (`aligned`), then the 8-bit compare chain with `room_cap`, then two LUTs into `length_ok`:
