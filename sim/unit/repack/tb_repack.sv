@@ -1215,7 +1215,7 @@ module tb_repack;
                     ttl: 8'd64, group_a: '0, group_b: '0, feed_port_a: '0, feed_port_b: '0};
     cfg         = '{enable: 1'b1, mask_copy: 1'b0, dst_mac: 48'h00_1B_21_AA_BB_CC, dst_ip: 32'hC0A8_0105,
                     dst_port: 16'd40000, session: 32'h0000_0007, max_payload: 11'd1456,
-                    max_messages: 8'd0, flush_timeout: 24'd1000};
+                    max_messages: 8'd0, flush_timeout: 24'd1000, heartbeat: 24'd0};
     apply_settings();
     idle(10);
     rst <= 1'b0;
