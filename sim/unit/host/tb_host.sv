@@ -58,7 +58,7 @@ module tb_host;
   logic [31:0]            expected_session;
   logic [63:0]            expected_seq;
   logic [1:0][1:0]        line_state;
-  logic [7:0][6:0][31:0]  port_counters;
+  logic [7:0][7:0][31:0]  port_counters;
   logic [7:0][63:0]       port_next_seq;
   logic [7:0][4:0]        port_status;
   logic [1:0]             line_up;
@@ -134,7 +134,7 @@ module tb_host;
       for (int i = 0; i < 16; i++) line_counters[line][i] = 32'h1100_0000 + 32'(line << 16) + 32'(i);
     for (int i = 0; i < 6; i++) arb_counters[i] = 32'h2200_0000 + 32'(i);
     for (int port = 0; port < 8; port++) begin
-      for (int i = 0; i < 7; i++) port_counters[port][i] = 32'h3300_0000 + 32'(port << 8) + 32'(i);
+      for (int i = 0; i < 8; i++) port_counters[port][i] = 32'h3300_0000 + 32'(port << 8) + 32'(i);
       port_next_seq[port] = 64'h4400_0000_0000_0000 + 64'(port);
       port_status[port] = 5'(port + 3);
     end
@@ -218,6 +218,26 @@ module tb_host;
       end
       words.push_back(word);
     end
+    end_transfer();
+  endtask
+
+  // a read burst cut by CS_N after `nibbles` nibbles of the word after its last whole word
+  task automatic qspi_read_cut(input logic [23:0] address, input int count, input int nibbles,
+                               output logic [31:0] words [$]);
+    logic [3:0]  nibble;
+    logic [31:0] word;
+    header(QSPI_CMD_READ, address);
+    master_oe = 1'b0;
+    repeat (8) clock_nibble_in(nibble);
+    words = {};
+    repeat (count) begin
+      for (int i = 7; i >= 0; i--) begin
+        clock_nibble_in(nibble);
+        word[4*i +: 4] = nibble;
+      end
+      words.push_back(word);
+    end
+    repeat (nibbles) clock_nibble_in(nibble);
     end_transfer();
   endtask
 
@@ -653,6 +673,113 @@ module tb_host;
     end
   endtask
 
+  // READ PREFETCH
+  // A burst prefetches the word after its last one. A _HI register latches its _LO half only
+  // when the _HI word has been sent, so every case below reads the _LO half of the last _HI
+  // word that reached the BMC.
+  function automatic logic [63:0] pair_value(input bit port_pair);
+    return port_pair ? port_next_seq[3] : expected_seq;
+  endfunction
+
+  task automatic set_pair(input bit port_pair, input logic [63:0] value);
+    @(negedge clk);
+    if (port_pair) port_next_seq[3] = value;
+    else           expected_seq = value;
+  endtask
+
+  task automatic prefetch_cases(input string name, input logic [23:0] high, input bit port_pair);
+    logic [31:0] got [$];
+    logic [31:0] data;
+    logic [63:0] sent;
+    logic [63:0] base;
+    base = port_pair ? 64'h4403_0000_0000_0000 : 64'h7703_0000_0000_0000;
+
+    // _HI read alone latches
+    set_pair(port_pair, base + 64'h1_0000_0001);
+    read_word(high, data);
+    sent = pair_value(port_pair);
+    expect_equal($sformatf("%s: _HI alone", name), data, sent[63:32]);
+
+    // burst ending with the word before the _HI
+    set_pair(port_pair, base + 64'h2_0000_0002);
+    qspi_read(high - 24'd16, 4, got);
+    set_pair(port_pair, base + 64'h3_0000_0003);
+    check_word($sformatf("%s: _LO after a burst ending before the _HI", name), high + 24'd4, sent[31:0]);
+
+    // single word before the _HI, then the _LO in its own transfer
+    set_pair(port_pair, base + 64'h4_0000_0004);
+    read_word(high - 24'd4, data);
+    set_pair(port_pair, base + 64'h5_0000_0005);
+    check_word($sformatf("%s: _LO after a single read of the word before the _HI", name), high + 24'd4, sent[31:0]);
+
+    // the _HI word cut by CS_N after half of its nibbles was not sent
+    for (int nibbles = 1; nibbles < 8; nibbles += 3) begin
+      set_pair(port_pair, base + 64'h6_0000_0006 + 64'(nibbles));
+      qspi_read_cut(high - 24'd4, 1, nibbles, got);
+      set_pair(port_pair, base + 64'h7_0000_0007);
+      check_word($sformatf("%s: _LO after the _HI word cut after %0d nibbles", name, nibbles), high + 24'd4,
+                 sent[31:0]);
+    end
+
+    // _HI as the last word of a burst was sent, so it latches
+    set_pair(port_pair, base + 64'h8_0000_0008);
+    qspi_read(high - 24'd4, 2, got);
+    expect_equal($sformatf("%s: _HI last in a burst", name), got[1], 32'(base[63:32] + 32'h8));
+    sent = base + 64'h8_0000_0008;
+    set_pair(port_pair, base + 64'h9_0000_0009);
+    check_word($sformatf("%s: _LO after a burst ending with the _HI", name), high + 24'd4, sent[31:0]);
+
+    // pair in two transfers with a change between them
+    read_word(high, data);
+    sent = base + 64'h9_0000_0009;
+    set_pair(port_pair, base + 64'hA_0000_000A);
+    check_word($sformatf("%s: _LO in a second transfer", name), high + 24'd4, sent[31:0]);
+    check_word($sformatf("%s: _HI of the new value", name), high, 32'(base[63:32] + 32'hA));
+    check_word($sformatf("%s: _LO of the new value", name), high + 24'd4, 32'(base[31:0] + 32'hA));
+  endtask
+
+  // The value changes at every core cycle of a burst through the pair, which runs from the
+  // word before the _HI to the word after the _LO. Both halves must come from one value, and
+  // some changes must fall between the fetch of the _HI and that of the _LO.
+  int pair_trials = 0, pair_split = 0;
+
+  task automatic pair_sweep(input string name, input logic [23:0] high, input bit port_pair);
+    logic [31:0] got [$];
+    logic [63:0] old_value, new_value, pair;
+    int          split;
+    split = 0;
+    for (int delay = 0; delay < 150; delay += 2) begin
+      old_value = {32'h1000_0000 + 32'(delay), 32'h2000_0000 + 32'(delay)};
+      new_value = {32'h3000_0000 + 32'(delay), 32'h4000_0000 + 32'(delay)};
+      set_pair(port_pair, old_value);
+      fork
+        qspi_read(high - 24'd4, 4, got);
+        begin
+          repeat (delay) @(negedge clk);
+          set_pair(port_pair, new_value);
+        end
+      join
+      pair = {got[1], got[2]};
+      pair_trials++;
+      checks++;
+      if (pair != old_value && pair != new_value) begin
+        errors++;
+        $display("ERROR %s: pair %h read in one burst, value changed %0d cycles after CS_N fell from %h to %h",
+                 name, pair, delay, old_value, new_value);
+      end
+      if (got[1] == old_value[63:32] && pair_value(port_pair) == new_value && delay > 0) split++;
+      // and the _LO read alone after the burst is still the one of the _HI sent
+      check_word($sformatf("%s: _LO after a burst through the pair", name), high + 24'd4, got[2]);
+    end
+    pair_split += split;
+    $display("%s pair in one burst: 75 changes, %0d of them after the _HI was fetched", name, split);
+    checks++;
+    if (split == 0) begin
+      errors++;
+      $display("ERROR %s: no change fell after the _HI fetch", name);
+    end
+  endtask
+
   // TESTS
   logic [31:0] data;
   logic [31:0] words [$];
@@ -681,12 +808,16 @@ module tb_host;
 
     // access in the first cycle after the resets end
     check_word("ID", 24'h000000, 32'h4D44_4631);
-    check_word("VERSION", 24'h000004, 32'h0001_0001);
+    check_word("VERSION", 24'h000004, 32'h0001_0002);
     check_word("UNIT_UDP reset", 24'h00002C, 32'h0040_0000);
     check_word("GAP_TIMEOUT reset", 24'h000040, 32'(GAP_TIMEOUT_CAP));
     check_word("RESYNC_TIMEOUT reset", 24'h000044, 32'd100000);
     check_word("MAX_PAYLOAD reset", 24'h001318, 32'd1456);
     check_word("FLUSH_TIMEOUT reset", 24'h001720, 32'd1400);
+    for (int n = 0; n < 8; n++) begin
+      check_word($sformatf("HEARTBEAT %0d reset", n), 24'h001024 + 24'(256 * n), 32'h0);
+      expect_equal($sformatf("port %0d HEARTBEAT applied at reset", n), 32'(port_cfg[n].heartbeat), 32'h0);
+    end
     check_word("FEED_RX_DELAY reset", 24'h000048, 32'h0000_2D2D);
     check_word("unmapped", 24'h000050, 32'h0);
     check_word("STATUS", 24'h000008, {15'h0, 1'b0, 8'b0101_0101, 6'h0, 2'b01});
@@ -731,34 +862,62 @@ module tb_host;
     check_word("EXPECTED_SEQ_HI", 24'h000198, 32'h7700_0001);
     check_word("EXPECTED_SEQ_LO relatched", 24'h00019C, 32'h0000_0020);
 
+    // READ PREFETCH AND THE _LO LATCH
+    prefetch_cases("NEXT_SEQ of port 3", 24'h001358, 1'b1);
+    prefetch_cases("EXPECTED_SEQ", 24'h000198, 1'b0);
+    pair_sweep("NEXT_SEQ of port 3", 24'h001358, 1'b1);
+    pair_sweep("EXPECTED_SEQ", 24'h000198, 1'b0);
+
     // port registers, clamp, APPLY and restart
     write_word(24'h001518, 32'd5);
     check_word("MAX_PAYLOAD low clamp", 24'h001518, 32'd24);
     write_word(24'h001518, 32'd5000);
     check_word("MAX_PAYLOAD high clamp", 24'h001518, 32'd1456);
     words = {32'h1, 32'h0000_0200, 32'h0304_0506, 32'hC0A8_0105, 32'h0000_4E21, 32'h0000_0007,
-             32'd200, 32'd4, 32'd5000};
+             32'd200, 32'd4, 32'd5000, 32'hA512_3456};
     qspi_write(24'h001500, words);
-    qspi_read(24'h001500, 9, got);
-    foreach (words[i]) expect_equal("port 5 shadow", got[i], i == 6 ? 32'd200 : words[i]);
+    qspi_read(24'h001500, 10, got);
+    foreach (words[i])
+      expect_equal("port 5 shadow", got[i], i == 6 ? 32'd200 : i == 9 ? 32'h0012_3456 : words[i]);
     expect_equal("port_cfg before APPLY", 32'(port_cfg[5].max_payload), 32'd1456);
+    expect_equal("port 5 HEARTBEAT before APPLY", 32'(port_cfg[5].heartbeat), 32'h0);
     write_word(24'h000018, 32'h0001_2020);
     #200;
     expect_equal("port 5 applied", 32'(port_cfg[5].max_payload), 32'd200);
     expect_equal("port 5 enable", 32'(port_cfg[5].enable), 32'd1);
     expect_equal("port 5 address", port_cfg[5].dst_ip, 32'hC0A8_0105);
+    expect_equal("port 5 HEARTBEAT applied", 32'(port_cfg[5].heartbeat), 32'h0012_3456);
     expect_equal("port 4 untouched", 32'(port_cfg[4].enable), 32'd0);
     expect_equal("global applied", global_cfg.unit_ip, 32'h0A00_0001);
     expect_equal("sequence restarts", 32'(restarts), 32'd1);
     expect_equal("APPLY pulses", 32'(applies), 32'd1);
     expect_equal("ports reached by the global APPLY", 32'(applied_ports), 32'hFF);
     expect_equal("restart with its APPLY pulse", 32'(restart_alone), 32'd0);
-    qspi_read(24'h001540, 10, got);
+    qspi_read(24'h001540, 11, got);
     for (int i = 0; i < 6; i++) expect_equal("port counter", got[i], port_counters[5][i]);
     expect_equal("TYPE_FILTERED", got[9], port_counters[5][6]);
+    expect_equal("HEARTBEATS", got[10], port_counters[5][7]);
     expect_equal("NEXT_SEQ_HI", got[6], port_next_seq[5][63:32]);
     expect_equal("NEXT_SEQ_LO", got[7], port_next_seq[5][31:0]);
     expect_equal("PORT_STATUS", got[8], 32'(port_status[5]));
+
+    // HEARTBEAT of each port moves through its own APPLY alone
+    for (int n = 0; n < 8; n++) begin
+      logic [23:0] applied [8];
+      for (int m = 0; m < 8; m++) applied[m] = port_cfg[m].heartbeat;
+      write_word(24'h001024 + 24'(256 * n), {8'(n + 1), 24'(32'h0A0B00 + n)});
+      check_word($sformatf("HEARTBEAT %0d shadow", n), 24'h001024 + 24'(256 * n), 32'h000A_0B00 + 32'(n));
+      write_word(24'h000018, 32'h0001_0000 | 32'(1 << (8 + (n + 1) % 8)));
+      #200;
+      for (int m = 0; m < 8; m++)
+        expect_equal($sformatf("port %0d HEARTBEAT after an APPLY without its bit", m), 32'(port_cfg[m].heartbeat),
+                     32'(applied[m]));
+      write_word(24'h000018, 32'(1 << n));
+      #200;
+      for (int m = 0; m < 8; m++)
+        expect_equal($sformatf("port %0d HEARTBEAT after APPLY of port %0d", m, n), 32'(port_cfg[m].heartbeat),
+                     m == n ? 32'h000A_0B00 + 32'(n) : 32'(applied[m]));
+    end
 
     // MAX_PAYLOAD followed at once by APPLY, clamped and not
     write_word(24'h001218, 32'd3);
@@ -865,6 +1024,8 @@ module tb_host;
     expect_equal("HOST_ERROR after read across reset", data & 32'h2, 32'h2);
     write_word(24'h00000C, 32'h3);
     check_word("settings kept through core reset", 24'h001518, 32'd200);
+    check_word("HEARTBEAT kept through core reset", 24'h001524, 32'h000A_0B05);
+    expect_equal("port 5 HEARTBEAT kept through core reset", 32'(port_cfg[5].heartbeat), 32'h000A_0B05);
     check_word("FEED_RX_DELAY kept through core reset", 24'h000048, 32'h0000_0A7F);
 
     // access whose request reaches the core in the first cycle after its reset
@@ -884,9 +1045,9 @@ module tb_host;
     end_transfer();
     // either outcome is legal here, but a lost read must be reported
     if (data == HOST_READ_NOT_READY) check_word("lost read reported", 24'h00000C, 32'h2);
-    else expect_equal("read in first cycles after core reset", data, 32'h0001_0001);
+    else expect_equal("read in first cycles after core reset", data, 32'h0001_0002);
     write_word(24'h00000C, 32'h3);
-    check_word("access after core reset", 24'h000004, 32'h0001_0001);
+    check_word("access after core reset", 24'h000004, 32'h0001_0002);
 
     // MESSAGE-TYPE MASK
     // configuration content, every address of the region in one burst
@@ -1021,6 +1182,8 @@ module tb_host;
     rst = 1'b0;
     check_word("IRQ_ENABLE after system reset", 24'h000014, 32'h0);
     check_word("MAX_PAYLOAD after system reset", 24'h001518, 32'd1456);
+    check_word("HEARTBEAT after system reset", 24'h001524, 32'h0);
+    expect_equal("port 5 HEARTBEAT after system reset", 32'(port_cfg[5].heartbeat), 32'h0);
     check_word("FEED_RX_DELAY after system reset", 24'h000048, 32'h0000_2D2D);
     write_word(24'h000014, 32'h2A);
     check_word("write after system reset", 24'h000014, 32'h2A);
