@@ -24,8 +24,9 @@ module tb_repack;
   logic [7:0]       tx_data;
   logic             tx_en;
   logic             tx_er;
-  logic [6:0][31:0] counters;
+  logic [7:0][31:0] counters;
   logic [63:0]      next_seq;
+  logic             path_clear = 1'b1;            // nothing for the port upstream of its landing register
   logic             tx_in_reset;
   logic             mask_copy;
   logic             apply_busy;
@@ -107,10 +108,17 @@ module tb_repack;
           if (cycle - applies_waiting[0] > 2) applies_waited++;
           applies_taken.push_back(applies_waiting.pop_front());
           copies_taken.push_back(copies_waiting.pop_front());
+          cfgs_taken.push_back(cfgs_waiting.pop_front());
+          globals_taken.push_back(globals_waiting.pop_front());
+          restarts_taken.push_back(restarts_waiting.pop_front());
         end
       if (apply) begin
         applies_waiting.push_back(cycle);
         copies_waiting.push_back(cfg.mask_copy);
+        cfgs_waiting.push_back(cfg);
+        globals_waiting.push_back(global_cfg);
+        restarts_waiting.push_back(seq_restart);
+        last_apply_at = cycle;
       end
 
       // an APPLY past its bound with no boundary fails at once, so the bench never waits on it
@@ -118,6 +126,9 @@ module tb_repack;
         fail($sformatf("APPLY of cycle %0d not taken by a build after %0d cycles", applies_waiting[0], APPLY_BOUND));
         void'(applies_waiting.pop_front());
         void'(copies_waiting.pop_front());
+        void'(cfgs_waiting.pop_front());
+        void'(globals_waiting.pop_front());
+        void'(restarts_waiting.pop_front());
       end
       if (applies_taken.size() != 0 && cycle - applies_taken[0] > APPLY_BOUND) begin
         fail($sformatf("APPLY of cycle %0d without a boundary after %0d cycles", applies_taken[0], APPLY_BOUND));
@@ -327,6 +338,8 @@ module tb_repack;
       if (held_released != 0) held_released--;
       bcast         <= next.word;
       bitmap_bit    <= next.chosen;
+      bus_counted   <= next.counted;
+      bus_seq       <= next.seq;
       selected_bits <= next.selected;
       if (next.word.valid && next.counted && next.word.sop) sop_time[next.seq] = $realtime + 5.0;
       if (next.word.valid && next.counted && next.word.eop) eop_time[next.seq] = $realtime + 5.0;
@@ -400,6 +413,418 @@ module tb_repack;
     repeat (cycles) @(posedge clk);
   endtask
 
+  // HEARTBEAT MODEL
+  // A heartbeat start is dated by the HEARTBEATS counter, which must follow a start by as many
+  // cycles as FRAMES follows a frame close, since both go through the close pipeline. That
+  // delay and the time from a close to the first preamble byte are measured on frames before
+  // any heartbeat is enabled. Every start is then checked against the last reference event,
+  // the conditions that hold it, the template and number in force, and its bytes and time on
+  // the pins.
+  localparam int      HISTORY  = 65536;           // cycles of condition flags kept
+  localparam realtime CROSSING = 16.0;            // ns, two tx_clk periods
+  localparam int      PATH_LAG = 2;               // cycles the port may take to see path_clear
+  localparam int      LINK_LAG = 3;               // cycles the port may take to see link_up
+
+  // condition flags of each cycle
+  localparam int PATH_LOW = 0, LANDING = 1, FRAME_OPEN = 2, LINK_LOW = 3, TX_RESET = 4, DISABLED = 5;
+
+  typedef struct {
+    longint      from;                            // first cycle in force
+    port_cfg_t   cfg;
+    global_cfg_t global;
+  } template_t;
+
+  typedef struct {
+    longint from;
+    longint number;
+  } number_t;
+
+  typedef struct {
+    longint early;                                // the event falls in one of these cycles
+    longint late;
+    string  kind;
+  } event_t;
+
+  typedef struct {
+    longint  start;
+    int      interval;
+    bytes_t  octets;
+    realtime frame_start;                         // first byte of the frame closed just before, 0 if none
+    longint  reference_start;                     // of the heartbeat before, -1 if another event
+  } heartbeat_due_t;
+
+  logic [5:0]     flags [HISTORY];
+  bit             calibrated;
+  int             count_delay;                    // counter update after a close, cycles
+  realtime        close_to_byte_min, close_to_byte_max;
+  int             switch_offset = -1;             // apply_boundary cycle less the switch cycle
+  template_t      templates [$];
+  number_t        numbers [$];
+  event_t         events [$];
+  heartbeat_due_t heartbeats_started [$];         // started, not yet on the pins
+  int             heartbeats_received;
+  int             heartbeat_starts;
+  longint         start_log [$];
+  longint         last_start = -1;
+  bit             exact_timing = 1'b1;            // no header slot pressure, so no start may be late
+  longint         closes [$];                     // close cycles whose frame has not started on the pins
+  longint         close_of_frame;                 // of the last frame on the pins
+  realtime        start_of_frame;
+  int             frame_checks;                   // heartbeats timed from the frame before them
+  int             heartbeat_checks;               // and from the heartbeat before them
+  realtime        start_pins [longint];           // first byte of each heartbeat by its start
+  longint         last_boundary_at;               // apply_boundary cycle of the last boundary
+  longint         last_apply_at;                  // cycle in which the port took the last APPLY
+  int             timed_on_pins;
+  realtime        worst_pin_error;
+
+  // Pending APPLYs carry their settings, so that a boundary knows the template it switches to.
+  port_cfg_t   cfgs_waiting [$];
+  global_cfg_t globals_waiting [$];
+  bit          restarts_waiting [$];
+  port_cfg_t   cfgs_taken [$];
+  global_cfg_t globals_taken [$];
+  bit          restarts_taken [$];
+
+  // the beat on the bus, for the landing register
+  bit     bus_counted;
+  longint bus_seq;
+
+  function automatic realtime cycle_time(input longint at);
+    return 10.0 * at + 5.0;
+  endfunction
+
+  function automatic bit flag(input longint at, input int which);
+    if (at < 0) return 1'b0;
+    return flags[int'(at % HISTORY)][which];
+  endfunction
+
+  function automatic template_t template_at(input longint at);
+    template_t found = templates[0];
+    foreach (templates[i]) if (templates[i].from <= at) found = templates[i];
+    return found;
+  endfunction
+
+  function automatic longint number_at(input longint at);
+    longint found = 1;
+    foreach (numbers[i]) if (numbers[i].from <= at) found = numbers[i].number;
+    return found;
+  endfunction
+
+  // IPv4 and UDP sums over byte strings, folded and complemented
+  function automatic logic [15:0] ones_sum(input bytes_t data);
+    return ~fold(add16(data, 0, data.size()));
+  endfunction
+
+  // the 72 octets of a heartbeat, from first principles
+  function automatic bytes_t heartbeat_octets(input template_t t, input longint number);
+    bytes_t      f, octets, ip_header, pseudo;
+    logic [15:0] ip_sum, udp_sum, crc;
+    logic [31:0] fcs;
+    for (int i = 0; i < 6; i++) f.push_back(t.cfg.dst_mac[47 - 8*i -: 8]);
+    for (int i = 0; i < 6; i++) f.push_back(t.global.unit_mac[47 - 8*i -: 8]);
+    f.push_back(8'h08); f.push_back(8'h00);
+    ip_header = '{8'h45, 8'h00, 8'h00, 8'd44, 8'h00, 8'h00, 8'h40, 8'h00, t.global.ttl, 8'h11, 8'h00, 8'h00,
+                  t.global.unit_ip[31:24], t.global.unit_ip[23:16], t.global.unit_ip[15:8], t.global.unit_ip[7:0],
+                  t.cfg.dst_ip[31:24], t.cfg.dst_ip[23:16], t.cfg.dst_ip[15:8], t.cfg.dst_ip[7:0]};
+    ip_sum = ones_sum(ip_header);
+    ip_header[10] = ip_sum[15:8];
+    ip_header[11] = ip_sum[7:0];
+    foreach (ip_header[i]) f.push_back(ip_header[i]);
+
+    // UDP header with a zero sum, then the packet header
+    f.push_back(t.global.unit_udp_port[15:8]); f.push_back(t.global.unit_udp_port[7:0]);
+    f.push_back(t.cfg.dst_port[15:8]);         f.push_back(t.cfg.dst_port[7:0]);
+    f.push_back(8'h00); f.push_back(8'd24);
+    f.push_back(8'h00); f.push_back(8'h00);
+    for (int i = 0; i < 4; i++) f.push_back(t.cfg.session[31 - 8*i -: 8]);
+    for (int i = 0; i < 8; i++) f.push_back(8'(number >> (56 - 8*i)));
+    f.push_back(8'h00); f.push_back(8'h00);
+    crc = crc16(f, 42, 14);
+    f.push_back(crc[15:8]); f.push_back(crc[7:0]);
+
+    // UDP sum over the pseudo-header and the 24-byte datagram, 0xFFFF for a zero sum
+    for (int i = 26; i < 34; i++) pseudo.push_back(f[i]);
+    pseudo.push_back(8'h00); pseudo.push_back(8'h11);
+    pseudo.push_back(8'h00); pseudo.push_back(8'd24);
+    for (int i = 34; i < 58; i++) pseudo.push_back(f[i]);
+    udp_sum = ones_sum(pseudo);
+    if (udp_sum == 16'h0000) udp_sum = 16'hFFFF;
+    f[40] = udp_sum[15:8];
+    f[41] = udp_sum[7:0];
+
+    // pad to 60 bytes, FCS least significant byte first
+    f.push_back(8'h00); f.push_back(8'h00);
+    fcs = crc32(f, 0, 60);
+    for (int i = 0; i < 4; i++) f.push_back(fcs[8*i +: 8]);
+    for (int i = 0; i < 7; i++) octets.push_back(8'h55);
+    octets.push_back(8'hD5);
+    foreach (f[i]) octets.push_back(f[i]);
+    return octets;
+  endfunction
+
+  // CONDITION FLAGS
+  // The landing register takes the beat on the bus at the rising edge, so it is sampled there.
+  // The other flags are sampled in mid-cycle and dated at the edge before.
+  always @(posedge clk) begin
+    automatic longint at = cycle;
+    flags[int'(at % HISTORY)] = '0;
+    if (bcast.valid && bcast.sop && bitmap_bit) begin
+      flags[int'(at % HISTORY)][LANDING] = 1'b1;
+      if (bus_counted && !rst) numbers.push_back('{from: at, number: bus_seq + 1});
+    end
+  end
+
+  logic [31:0] heartbeats_before = '0;
+  logic [31:0] frames_before = '0;
+  bit          link_before = 1'b1;
+  bit          tx_reset_before = 1'b1;
+  longint      frame_counts [$];                  // FRAMES updates, for the calibration
+
+  always @(negedge clk) begin
+    automatic longint at = cycle - 1;
+    automatic int     slot = int'(at % HISTORY);
+    flags[slot][PATH_LOW]   = !path_clear;
+    flags[slot][FRAME_OPEN] = dut.frame_open;
+    flags[slot][LINK_LOW]   = !link_up;
+    flags[slot][TX_RESET]   = tx_in_reset;
+    flags[slot][DISABLED]   = templates.size() != 0 && !template_at(at).cfg.enable;
+
+    if (rst || dut.flush) closes.delete();
+    if (rst) begin
+      cfgs_taken.delete();
+      globals_taken.delete();
+      restarts_taken.delete();
+      events.delete();
+      heartbeats_started.delete();
+      closes.delete();
+      numbers.delete();
+      numbers.push_back('{from: at, number: 1});
+    end else begin
+      if (dut.close_now) begin
+        events.push_back('{early: at, late: at, kind: "frame close"});
+        closes.push_back(at);
+      end
+      if (link_up && !link_before) events.push_back('{early: at, late: at + LINK_LAG, kind: "link up"});
+      if (!tx_in_reset && tx_reset_before) events.push_back('{early: at - 1, late: at + 1, kind: "TX reset end"});
+      if (dut.apply_boundary) boundary_seen(at);
+      if (counters[0] != frames_before) frame_counts.push_back(at);
+      if (counters[7] != heartbeats_before && counters[7] > heartbeats_before)
+        for (logic [31:0] i = heartbeats_before; i < counters[7]; i++) heartbeat_started(at - count_delay);
+    end
+    while (events.size() > 64) void'(events.pop_front());
+    while (templates.size() > 64) void'(templates.pop_front());
+    while (numbers.size() > 256) void'(numbers.pop_front());
+    while (start_log.size() > 4096) void'(start_log.pop_front());
+    heartbeats_before = counters[7];
+    frames_before     = counters[0];
+    link_before       = link_up;
+    tx_reset_before   = tx_in_reset;
+  end
+
+  // A boundary switches to the settings of the last APPLY its build took, or to the settings
+  // as applied for the first template after a core reset.
+  task automatic boundary_seen(input longint at);
+    template_t t;
+    longint    early, late;
+    bit        restart = 1'b0;
+    early = switch_offset < 0 ? at - 1 : at - switch_offset;
+    late  = switch_offset < 0 ? at : at - switch_offset;
+    t.from   = late + 1;
+    t.cfg    = cfgs_taken.size() != 0 ? cfgs_taken[$] : cfg;
+    t.global = globals_taken.size() != 0 ? globals_taken[$] : global_cfg;
+    foreach (restarts_taken[i]) restart |= restarts_taken[i];
+    cfgs_taken.delete();
+    globals_taken.delete();
+    restarts_taken.delete();
+    templates.push_back(t);
+    last_boundary_at = at;
+    if (restart) numbers.push_back('{from: late + 1, number: 1});
+    events.push_back('{early: early, late: late, kind: "APPLY boundary"});
+  endtask
+
+  // the port may not start here, whatever lag its inputs have
+  function automatic string forbidden(input longint at);
+    if (flag(at, PATH_LOW) && flag(at - 1, PATH_LOW) && flag(at - 2, PATH_LOW)) return "path_clear low";
+    if (flag(at, LANDING)) return "a message for the port in its landing register";
+    if (flag(at - 1, LANDING)) return "a message for the port in its input register";
+    if (flag(at, FRAME_OPEN)) return "a frame open";
+    if (flag(at, LINK_LOW) && flag(at - 1, LINK_LOW) && flag(at - 2, LINK_LOW)) return "link down";
+    if (flag(at, TX_RESET) && flag(at - 1, TX_RESET)) return "TX in reset";
+    if (flag(at, DISABLED) && flag(at - 1, DISABLED)) return "port disabled";
+    return "";
+  endfunction
+
+  // the port may have been held here, with the largest lag of each input
+  function automatic bit held(input longint at);
+    for (int lag = 0; lag <= PATH_LAG; lag++) if (flag(at - lag, PATH_LOW)) return 1'b1;
+    for (int lag = 0; lag <= LINK_LAG; lag++) if (flag(at - lag, LINK_LOW)) return 1'b1;
+    return flag(at, LANDING) || flag(at - 1, LANDING) || flag(at, FRAME_OPEN) || flag(at - 1, TX_RESET) ||
+           flag(at, TX_RESET) || flag(at + 1, TX_RESET) || flag(at, DISABLED) || flag(at - 1, DISABLED);
+  endfunction
+
+  task automatic heartbeat_started(input longint start);
+    template_t      t;
+    heartbeat_due_t due;
+    string          why;
+    longint         reference_early = -1, reference_late = -1;
+    string          reference_kind = "none";
+    int             interval;
+
+    heartbeat_starts++;
+    start_log.push_back(start);
+    foreach (closes[i]) if (closes[i] == start) begin closes.delete(i); break; end
+    t = template_at(start);
+    interval = 100 * int'(t.cfg.heartbeat);
+    if (templates.size() == 0) fail("heartbeat before the first template", "heartbeat timing");
+    if (t.cfg.heartbeat == 0) fail($sformatf("heartbeat started in cycle %0d with HEARTBEAT 0", start), "heartbeat timing");
+
+    // conditions
+    why = forbidden(start);
+    if (why != "") fail($sformatf("heartbeat started in cycle %0d with %s", start, why), "heartbeat conditions");
+
+    // interval from the last reference event, which the start itself is for the next one
+    foreach (events[i])
+      if (events[i].early < start && events[i].early >= reference_early) begin
+        reference_early = events[i].early;
+        reference_kind  = events[i].kind;
+      end
+    foreach (events[i])
+      if (events[i].early < start) begin
+        longint late = events[i].late < start ? events[i].late : start - 1;
+        if (late > reference_late) reference_late = late;
+      end
+    if (t.cfg.heartbeat != 0 && reference_early >= 0) begin
+      if (start - reference_early < interval)
+        fail($sformatf("heartbeat started %0d cycles after a %s, interval %0d", start - reference_early, reference_kind,
+                       interval), "heartbeat timing");
+      else if (exact_timing)
+        for (longint at = reference_late + interval; at < start; at++)
+          if (!held(at)) begin
+            fail($sformatf("heartbeat started in cycle %0d, %0d cycles after a %s, but nothing held it in cycle %0d",
+                           start, start - reference_early, reference_kind, at), "heartbeat timing");
+            break;
+          end
+    end
+    events.push_back('{early: start, late: start, kind: "heartbeat start"});
+    last_start = start;
+
+    due.reference_start = reference_kind == "heartbeat start" ? reference_early : -1;
+    due.start       = start;
+    due.interval    = interval;
+    due.octets      = heartbeat_octets(t, number_at(start));
+    due.frame_start = 0.0;
+    if (reference_kind == "frame close" && reference_early == close_of_frame && reference_late == reference_early)
+      due.frame_start = start_of_frame;
+    heartbeats_started.push_back(due);
+  endtask
+
+  // the frame on the pins that belongs to the oldest close
+  task automatic frame_on_pins(input realtime start);
+    if (closes.size() == 0) return;
+    close_of_frame = closes.pop_front();
+    start_of_frame = start - cycle_time(close_of_frame) <= close_to_byte_max + 1.0 ? start : 0.0;
+  endtask
+
+  task automatic heartbeat_received(input bytes_t octets, input realtime start);
+    heartbeat_due_t due;
+    realtime        idle_from;
+    if (octets.size() < 72 && lost_allowed) begin frames_cut++; return; end
+    if (heartbeats_started.size() == 0) begin
+      fail($sformatf("heartbeat of %0d octets on the pins with no start counted", octets.size()), "heartbeat bytes");
+      return;
+    end
+    due = heartbeats_started.pop_front();
+    heartbeats_received++;
+
+    // every octet from the preamble to the FCS
+    if (octets.size() != 72)
+      fail($sformatf("heartbeat of cycle %0d has %0d octets, expected 72", due.start, octets.size()), "heartbeat bytes");
+    for (int i = 0; i < 72 && i < octets.size(); i++)
+      if (octets[i] != due.octets[i]) begin
+        fail($sformatf("heartbeat of cycle %0d octet %0d is %02h, expected %02h", due.start, i, octets[i],
+                       due.octets[i]), "heartbeat bytes");
+        break;
+      end
+
+    // on an idle transmitter the start takes the time of a frame close to the pins
+    idle_from = previous_end + 12 * 8.0 + CROSSING;
+    if (calibrated && idle_from < cycle_time(due.start) + close_to_byte_min) begin
+      realtime delay = start - cycle_time(due.start);
+      timed_on_pins++;
+      if (delay < close_to_byte_min - 1.0 || delay > close_to_byte_max + 1.0)
+        fail($sformatf("heartbeat of cycle %0d on the pins %0.1f ns after its start, frames take %0.1f to %0.1f ns",
+                       due.start, delay, close_to_byte_min, close_to_byte_max), "heartbeat timing");
+      start_pins[due.start] = start;
+      if (due.reference_start >= 0 && start_pins.exists(due.reference_start)) begin
+        realtime error = start - start_pins[due.reference_start] - 10.0 * due.interval;
+        heartbeat_checks++;
+        if (error < 0.0) error = -error;
+        if (error > worst_pin_error) worst_pin_error = error;
+        if (error > CROSSING)
+          fail($sformatf("heartbeat %0.1f ns from %0d cycles after the heartbeat before it", error, due.interval),
+               "heartbeat timing");
+      end
+      if (due.frame_start != 0.0) begin
+        realtime error = start - due.frame_start - 10.0 * due.interval;
+        frame_checks++;
+        if (error < 0.0) error = -error;
+        if (error > worst_pin_error) worst_pin_error = error;
+        if (error > CROSSING)
+          fail($sformatf("heartbeat %0.1f ns from %0d cycles after the first byte of the frame before it", error,
+                         due.interval), "heartbeat timing");
+      end
+    end
+  endtask
+
+  // CLOSE CALIBRATION
+  // One-message frames on an idle port give the FRAMES update delay and the close-to-preamble
+  // time, which heartbeats must share.
+  task automatic heartbeat_calibrate();
+    drain();
+    cfg.max_messages = 8'd1;
+    frame_counts.delete();
+    closes.delete();
+    calibration_starts.delete();
+    calibration_closes.delete();
+    calibrating = 1'b1;
+    repeat (40) begin
+      send(24 + $urandom_range(104), 1'b1);
+      idle(300 + $urandom_range(200));
+    end
+    drain();
+    calibrating = 1'b0;
+    close_to_byte_min = 1.0e9;
+    close_to_byte_max = 0.0;
+    if (calibration_closes.size() != 40 || frame_counts.size() != 40 || calibration_starts.size() != 40) begin
+      fail($sformatf("calibration saw %0d closes, %0d FRAMES updates and %0d frames for 40 messages",
+                     calibration_closes.size(), frame_counts.size(), calibration_starts.size()), "heartbeat calibration");
+      count_delay = 2;
+    end else begin
+      count_delay = int'(frame_counts[0] - calibration_closes[0]);
+      for (int i = 0; i < 40; i++) begin
+        realtime delay = calibration_starts[i] - cycle_time(calibration_closes[i]);
+        if (frame_counts[i] - calibration_closes[i] != count_delay)
+          fail("FRAMES does not follow every close by the same delay", "heartbeat calibration");
+        if (delay < close_to_byte_min) close_to_byte_min = delay;
+        if (delay > close_to_byte_max) close_to_byte_max = delay;
+      end
+    end
+    if (close_to_byte_max - close_to_byte_min > CROSSING)
+      fail($sformatf("frames take %0.1f to %0.1f ns from close to the pins", close_to_byte_min, close_to_byte_max),
+           "heartbeat calibration");
+    calibrated = 1'b1;
+    $display("heartbeat calibration      FRAMES %0d cycles after a close, first byte %0.1f to %0.1f ns after it",
+             count_delay, close_to_byte_min, close_to_byte_max);
+  endtask
+
+  bit      calibrating;
+  longint  calibration_closes [$];
+  realtime calibration_starts [$];
+
+  always @(negedge clk)
+    if (calibrating && dut.close_now) calibration_closes.push_back(cycle - 1);
+
   // FRAME RECEIVER
   bytes_t  frame;
   realtime frame_start;
@@ -456,6 +881,11 @@ module tb_repack;
     int total, udp_length, count, offset, payload, last_offset;
     longint first;
 
+    // a frame with IPv4 total length 44 is a heartbeat, checked whole against its start
+    if (octets.size() >= 8 + 18 && {octets[8+16], octets[8+17]} == 16'd44) begin
+      heartbeat_received(octets, start);
+      return;
+    end
     if (octets.size() < 8 + 58 + 24 + 4) begin
       if (lost_allowed) begin frames_cut++; return; end
       fail($sformatf("runt frame of %0d bytes", octets.size()));
@@ -471,6 +901,8 @@ module tb_repack;
       return;
     end
     frames_seen++;
+    frame_on_pins(start);
+    if (calibrating) calibration_starts.push_back(start);
 
     // settings fields all come from one applied set, never an older one than the last frame's
     begin
@@ -562,16 +994,19 @@ module tb_repack;
   int               base_filtered;
   int               base_frames_seen;
   int               base_messages_seen;
-  logic [6:0][31:0] base;
+  int               base_heartbeats;
+  logic [7:0][31:0] base;
 
   // wait until the open frame has been flushed and every queued frame sent
+  // With heartbeats on, the transmitter is idle only between them, so the core side must be
+  // quiet for the whole time and the transmit side only at the end.
   task automatic drain();
     int quiet = 0;
-    while (quiet < 200) begin
+    while (quiet < 200 || dut.slot_alloc != dut.slot_read || tx_en) begin
       @(posedge clk);
-      if (beats.size() != 0 || dut.frame_open || dut.close_pending || dut.slot_alloc != dut.slot_read || tx_en)
-        quiet = 0;
-      else quiet++;
+      if (beats.size() != 0 || dut.frame_open || dut.close_pending) quiet = 0;
+      else if (cfg.heartbeat != 0 || (dut.slot_alloc == dut.slot_read && !tx_en)) quiet++;
+      else quiet = 0;
     end
   endtask
 
@@ -580,15 +1015,17 @@ module tb_repack;
     base_filtered      = filtered;
     base_frames_seen   = frames_seen;
     base_messages_seen = messages_seen;
+    base_heartbeats    = heartbeats_received;
     base               = counters;
     frames_cut         = 0;
   endtask
 
   task automatic check_counters(input string name, input int tx_losses_allowed);
-    logic [6:0][31:0] delta;
+    logic [7:0][31:0] delta;
     int seen_frames, seen_messages, dropped;
     drain();
-    for (int i = 0; i < 7; i++) delta[i] = counters[i] - base[i];
+    @(negedge clk);
+    for (int i = 0; i < 8; i++) delta[i] = counters[i] - base[i];
     seen_frames   = frames_seen - base_frames_seen;
     seen_messages = messages_seen - base_messages_seen;
     dropped       = (selected - base_selected) - seen_messages;
@@ -604,8 +1041,12 @@ module tb_repack;
     if (delta[6] != 32'(filtered - base_filtered))
       fail($sformatf("%s: TYPE_FILTERED %0d, expected %0d", name, delta[6], filtered - base_filtered), "TYPE_FILTERED");
     if (next_seq != 64'(tb_seq + 1)) fail($sformatf("%s: next_seq %0d, expected %0d", name, next_seq, tb_seq + 1));
-    $display("%-26s frames %5d  messages %6d  drops %5d (ring %0d, slot %0d, down %0d)  filtered %4d on copy %0d",
-             name, delta[0], delta[1], delta[2], delta[3], delta[4], delta[5], delta[6], cfg.mask_copy);
+    if (frames_cut == 0 && tx_losses_allowed == 0 &&
+        delta[7] != 32'(heartbeats_received - base_heartbeats + heartbeats_started.size()))
+      fail($sformatf("%s: HEARTBEATS %0d, received %0d", name, delta[7], heartbeats_received - base_heartbeats),
+           "HEARTBEATS");
+    $display("%-26s frames %5d  messages %6d  drops %5d (ring %0d, slot %0d, down %0d)  filtered %4d on copy %0d  heartbeats %0d",
+             name, delta[0], delta[1], delta[2], delta[3], delta[4], delta[5], delta[6], cfg.mask_copy, delta[7]);
   endtask
 
   task automatic core_reset();
@@ -735,7 +1176,7 @@ module tb_repack;
   task automatic tx_reset_alone(input int tx_cycles);
     string            name = $sformatf("TX reset alone, %0d cycles", tx_cycles);
     realtime          asserted, released, first_start, cut_at;
-    logic [6:0][31:0] delta;
+    logic [7:0][31:0] delta;
     longint           held_seq;
     int               queued, open_messages, on_wire, in_window, delivered_in_window, missing_after;
     int               lost_frames, lost_messages, missing;
@@ -802,7 +1243,7 @@ module tb_repack;
     if (sent.exists(held_seq)) fail($sformatf("%s: the message taken in the first cycle was not sent", name));
 
     // every number once: sent, lost in a queued frame or counted as a drop
-    for (int i = 0; i < 7; i++) delta[i] = counters[i] - base[i];
+    for (int i = 0; i < 8; i++) delta[i] = counters[i] - base[i];
     lost_frames   = int'(delta[0]) - (frames_seen - base_frames_seen);
     lost_messages = int'(delta[1]) - (messages_seen - base_messages_seen);
     missing = 0;
@@ -845,6 +1286,563 @@ module tb_repack;
              name, lost_frames, lost_messages, queued, on_wire, open_messages);
     $display("%-26s %0d messages in reset, drops %0d (ring %0d, slot %0d, down %0d), first frame %0.1f ns after release",
              name, in_window, delta[2], delta[3], delta[4], delta[5], first_start - released);
+  endtask
+
+  // HEARTBEAT SCENARIOS
+  int     apply_to_switch;                        // on an idle write port
+  int     path_lag = -1;                          // measured start after path_clear returns
+  int     heartbeats_lost;                        // counted, then lost to a TX or core reset
+
+  // act from 1 ns into the given cycle
+  task automatic enter_cycle(input longint target, input string name);
+    if (cycle - 1 >= target) fail($sformatf("%s: cycle %0d already passed", name, target), "heartbeat scenario");
+    do begin
+      @(posedge clk);
+      #1;
+    end while (cycle - 1 < target);
+  endtask
+
+  task automatic next_start(input string name, input longint limit, output longint start);
+    int     count = heartbeat_starts;
+    longint from = cycle;
+    while (heartbeat_starts == count && cycle < from + limit) @(negedge clk);
+    #1;
+    if (heartbeat_starts == count) begin
+      fail($sformatf("%s: no heartbeat started within %0d cycles", name, limit), "heartbeat timing");
+      start = -1;
+    end else begin
+      start = last_start;
+    end
+  endtask
+
+  task automatic set_heartbeat(input int interval);
+    cfg.heartbeat = 24'(interval);
+    apply_settings();
+    wait_applies_done($sformatf("HEARTBEAT %0d", interval));
+  endtask
+
+  task automatic heartbeat_counters(input string name);
+    @(negedge clk);
+    #1;
+    if (counters[7] - base[7] != 32'(heartbeats_received - base_heartbeats + heartbeats_started.size() + heartbeats_lost))
+      fail($sformatf("%s: HEARTBEATS %0d, %0d received, %0d on the way and %0d lost", name, counters[7] - base[7],
+                     heartbeats_received - base_heartbeats, heartbeats_started.size(), heartbeats_lost), "HEARTBEATS");
+  endtask
+
+  // idle port, first interval from the boundary, then HEARTBEAT changed by APPLY
+  task automatic heartbeat_idle();
+    longint start, previous;
+    int     offset;
+    drain();
+    begin_scenario();
+    heartbeats_lost = 0;
+    set_heartbeat(2);
+    next_start("HEARTBEAT 2", 400, start);
+    offset = int'(last_boundary_at + 200 - start);
+    if (offset != 0 && offset != 1) begin
+      fail($sformatf("first heartbeat %0d cycles after the APPLY boundary, interval 200", start - last_boundary_at),
+           "heartbeat timing");
+      offset = 1;
+    end
+    switch_offset   = offset;
+    apply_to_switch = int'(last_boundary_at - offset - last_apply_at);
+    $display("heartbeat idle             first start %0d cycles after apply_boundary, switch %0d cycles after the APPLY",
+             start - last_boundary_at, apply_to_switch);
+    for (int i = 0; i < 4; i++) begin
+      previous = start;
+      next_start("HEARTBEAT 2", 400, start);
+      if (start - previous != 200) fail($sformatf("heartbeats %0d cycles apart, HEARTBEAT 2", start - previous),
+                                        "heartbeat timing");
+    end
+
+    // new intervals at random points between heartbeats
+    for (int i = 0; i < 4; i++) begin
+      int values [4] = '{3, 1, 2, 1};
+      repeat ($urandom_range(150)) @(posedge clk);
+      set_heartbeat(values[i]);
+      repeat (3) next_start("HEARTBEAT changed", 400, start);
+    end
+
+    // a product above 16 bits, then off, then the largest value
+    set_heartbeat(700);
+    next_start("HEARTBEAT 700", 70400, start);
+    set_heartbeat(0);
+    previous = heartbeat_starts;
+    idle(3000);
+    set_heartbeat(24'hFF_FFFF);
+    idle(3000);
+    if (heartbeat_starts != previous) fail("heartbeat with HEARTBEAT 0 or 16,777,215 within 3000 cycles", "heartbeat timing");
+    set_heartbeat(1);
+    next_start("HEARTBEAT 1 after 16,777,215", 300, start);
+    if (start - (last_boundary_at - switch_offset) != 100)
+      fail($sformatf("heartbeat %0d cycles after the switch from HEARTBEAT 16,777,215 to 1", start - last_boundary_at),
+           "heartbeat timing");
+    set_heartbeat(0);
+    drain();
+    heartbeat_counters("heartbeat idle");
+    check_counters("heartbeat idle", 0);
+    if (counters[0] != base[0] || counters[1] != base[1]) fail("heartbeats counted in FRAMES or MESSAGES", "HEARTBEATS");
+  endtask
+
+  // frames closed at the first beat, by the flush timeout and by traffic
+  task automatic heartbeat_after_frames();
+    longint start;
+    drain();
+    begin_scenario();
+    set_heartbeat(1);
+    cfg.max_messages = 8'd1;
+    for (int i = 0; i < 20; i++) begin
+      next_start("after a frame", 300, start);
+      idle($urandom_range(150));
+      send(24 + $urandom_range(104), 1'b1);
+      repeat (2) next_start("after a frame", 400, start);
+    end
+
+    // frames open for 300 cycles
+    cfg.max_messages  = 8'd0;
+    cfg.flush_timeout = 24'd300;
+    apply_settings();
+    wait_applies_done("flush timeout 300");
+    for (int i = 0; i < 10; i++) begin
+      next_start("after a flushed frame", 300, start);
+      idle($urandom_range(120));
+      send(24 + $urandom_range(104), 1'b1);
+      repeat (2) next_start("after a flushed frame", 600, start);
+    end
+
+    // sparse traffic of every kind, some of it removed by the mask or for other ports
+    filter_percent = 20;
+    for (int i = 0; i < 400; i++) begin
+      if (i % 50 == 0) begin
+        cfg.max_messages  = 8'($urandom_range(3));
+        cfg.flush_timeout = 24'($urandom_range(20, 400));
+        apply_settings();
+      end
+      send(24 + $urandom_range(104), $urandom_range(99) < 80);
+      idle($urandom_range(250));
+    end
+    filter_percent = 0;
+    cfg.max_messages  = 8'd0;
+    cfg.flush_timeout = 24'd1000;
+    apply_settings();
+    drain();
+    heartbeat_counters("heartbeat after frames");
+    check_counters("heartbeat after frames", 0);
+    $display("heartbeat after frames     %0d heartbeats timed from the frame before them on the pins, worst %0.1f ns off",
+             frame_checks, worst_pin_error);
+    if (frame_checks < 20) fail("too few heartbeats timed from a frame on the pins", "heartbeat timing");
+  endtask
+
+  // path_clear low across the due cycle for long and short times
+  task automatic heartbeat_path_clear();
+    longint start, due, release_at;
+    int     lags [$];
+    drain();
+    begin_scenario();
+    set_heartbeat(1);
+    for (int trial = 0; trial < 40; trial++) begin
+      int before_due = trial < 20 ? PATH_LAG + $urandom_range(4) : $urandom_range(6);
+      int after_due  = trial < 20 ? 3 + $urandom_range(40) : $urandom_range(3) - 2;
+      next_start("path_clear", 300, start);
+      due = start + 100;
+      enter_cycle(due - before_due, "path_clear");
+      path_clear = 1'b0;
+      if (due + after_due + 1 > due - before_due) enter_cycle(due + after_due + 1, "path_clear");
+      else @(posedge clk) #1;
+      path_clear = 1'b1;
+      release_at = cycle - 1;
+      next_start("path_clear", 400, start);
+      if (trial < 20) lags.push_back(int'(start - release_at));
+    end
+    lags.sort();
+    path_lag = lags[0];
+    if (lags[0] != lags[$] || lags[0] > PATH_LAG)
+      fail($sformatf("heartbeat starts %0d to %0d cycles after path_clear returns", lags[0], lags[$]), "heartbeat conditions");
+    $display("heartbeat path_clear       40 low windows across the due cycle, start %0d cycles after path_clear returns",
+             path_lag);
+    drain();
+    heartbeat_counters("heartbeat path_clear");
+    check_counters("heartbeat path_clear", 0);
+  endtask
+
+  // A message lands around the due cycle, with path_clear low for the four cycles before it
+  // (broadcast slices) or left high, so that only the port's own registers can hold the start.
+  task automatic heartbeat_landing_sweep();
+    longint start, due, landing, next;
+    string  outcome, expected;
+    realtime frame_delay, worst_delay;
+    drain();
+    begin_scenario();
+    set_heartbeat(1);
+    cfg.max_messages = 8'd1;
+    worst_delay = 0.0;
+    for (int gated = 0; gated < 2; gated++) begin
+      outcome  = "";
+      expected = "";
+      for (int offset = -4; offset <= 8; offset++) begin
+        int  before_frames = frames_seen;
+        int  known;
+        bit  heartbeat_first, want_first;
+        next_start("landing sweep", 300, start);
+        known   = start_log.size();
+        due     = start + 100;
+        landing = due + offset;
+        if (gated) begin
+          enter_cycle(landing - 4, "landing sweep");
+          path_clear = 1'b0;
+        end
+        enter_cycle(landing - 1, "landing sweep");
+        send(24, 1'b1);
+        enter_cycle(landing, "landing sweep");
+        path_clear = 1'b1;
+        while (start_log.size() == known && cycle < landing + 400) @(negedge clk);
+        next = start_log.size() > known ? start_log[known] : landing + 400;
+        heartbeat_first = next < landing;
+        want_first = offset >= 1 && (!gated || offset >= 5 - path_lag);
+        outcome  = {outcome, heartbeat_first ? "H" : "F"};
+        expected = {expected, want_first ? "H" : "F"};
+        while (start_log.size() < known + (heartbeat_first ? 2 : 1) && cycle < landing + 800) @(negedge clk);
+        while (frames_seen == before_frames && cycle < landing + 800) @(posedge clk);
+        frame_delay = frame_start - cycle_time(landing);
+        if (heartbeat_first && frame_delay > worst_delay) worst_delay = frame_delay;
+      end
+      $display("heartbeat landing sweep    path_clear %s, landing 4 before to 8 after the due cycle: heartbeat first (H) or frame first (F): %s",
+               gated ? "low before landing" : "high", outcome);
+      if (outcome != expected)
+        fail($sformatf("landing sweep with path_clear %s: %s, expected %s", gated ? "gated" : "high", outcome, expected),
+             "heartbeat conditions");
+    end
+    $display("heartbeat landing sweep    a frame behind a heartbeat starts at most %0.1f ns after its message landed",
+             worst_delay);
+    cfg.max_messages = 8'd0;
+    drain();
+    heartbeat_counters("heartbeat landing sweep");
+    check_counters("heartbeat landing sweep", 0);
+  endtask
+
+  // link down, port disabled and TX in reset across the due cycle
+  task automatic heartbeat_blocked();
+    longint start, due, up_at, end_at;
+    drain();
+    begin_scenario();
+    set_heartbeat(1);
+    cfg.max_messages = 8'd1;
+    for (int trial = 0; trial < 5; trial++) begin
+      next_start("link down", 300, start);
+      due = start + 100;
+      enter_cycle(due - 30, "link down");
+      link_up = 1'b0;
+      idle(20);
+      send(24, 1'b1);
+      idle(50);
+      send(64, 1'b1);
+      idle(150 + $urandom_range(200));
+      @(posedge clk) #1;
+      link_up = 1'b1;
+      up_at = cycle - 1;
+      next_start("link down", 400, start);
+      if (start - up_at < 100 || start - up_at > 100 + LINK_LAG)
+        fail($sformatf("heartbeat %0d cycles after link up", start - up_at), "heartbeat timing");
+    end
+
+    // port disabled through APPLY, messages dropped meanwhile
+    for (int trial = 0; trial < 3; trial++) begin
+      next_start("disabled", 300, start);
+      idle($urandom_range(90));
+      cfg.enable = 1'b0;
+      apply_settings();
+      wait_applies_done("disabled");
+      idle(300);
+      send(24, 1'b1);
+      idle(300);
+      cfg.enable = 1'b1;
+      apply_settings();
+      wait_applies_done("enabled");
+      next_start("enabled", 300, start);
+    end
+
+    // TX reset alone across the due cycle, nothing queued
+    for (int trial = 0; trial < 3; trial++) begin
+      next_start("TX reset", 300, start);
+      due = start + 100;
+      enter_cycle(due - 20, "TX reset");
+      tx_rst <= 1'b1;
+      repeat (100 + 50 * trial) @(posedge tx_clk);
+      tx_rst <= 1'b0;
+      @(negedge clk);
+      while (tx_in_reset) @(negedge clk);
+      end_at = cycle - 1;
+      next_start("TX reset", 400, start);
+      $display("heartbeat TX reset         start %0d cycles after TX in reset cleared", start - end_at);
+    end
+    drain();
+    heartbeat_counters("heartbeat blocked");
+    check_counters("heartbeat blocked", 0);
+    if (counters[5] == base[5]) fail("no drops while blocked", "heartbeat scenario");
+
+    // a heartbeat queued behind a long frame is lost to a TX reset, and stays counted
+    begin_scenario();
+    heartbeats_lost = 0;
+    cfg.max_messages = 8'd0;
+    repeat (11) send(128, 1'b1);
+    send(48, 1'b1);
+    next_start("heartbeat behind a long frame", 400, start);
+    repeat (200) @(posedge clk);
+    lost_allowed = 1'b1;
+    heartbeats_lost = heartbeats_started.size();
+    tx_rst <= 1'b1;
+    repeat (40) @(posedge tx_clk);
+    tx_rst <= 1'b0;
+    @(negedge clk);
+    while (tx_in_reset) @(negedge clk);
+    heartbeats_started.delete();
+    repeat (100) @(posedge clk);
+    lost_allowed = 1'b0;
+    next_start("after a TX reset", 400, start);
+    drain();
+    heartbeat_counters("heartbeat lost to TX reset");
+    if (heartbeats_lost == 0) fail("no heartbeat queued when the TX reset came", "heartbeat scenario");
+    $display("heartbeat lost to TX reset %0d queued heartbeats lost and counted", heartbeats_lost);
+    heartbeats_lost = 0;
+    tb_seq = next_seq - 1;
+    last_seq_seen = tb_seq;
+  endtask
+
+  // restart pending, then drops for ring space and header slots
+  task automatic heartbeat_numbering();
+    longint start;
+    drain();
+    begin_scenario();
+    set_heartbeat(1);
+    cfg.session = cfg.session + 1;
+    apply_settings();
+    seq_restart <= 1'b1;
+    @(posedge clk) seq_restart <= 1'b0;
+    wait_applies_done("restart");
+    tb_seq = 0;
+    last_seq_seen = 0;
+    repeat (3) next_start("restart pending", 300, start);
+    cfg.max_messages = 8'd1;
+    send(24, 1'b1);
+    repeat (2) next_start("after the first message", 400, start);
+    if (next_seq != 64'd2) fail($sformatf("next_seq %0d after the first message of a restart", next_seq), "heartbeat scenario");
+
+    // drops, after which the heartbeat carries the number past them
+    exact_timing = 1'b0;
+    traffic(300, 24, 24, 0, 100);
+    cfg.max_messages = 8'd0;
+    traffic(3000, 24, 128, 0, 100);
+    drain();
+    next_start("after drops", 300, start);
+    exact_timing = 1'b1;
+    repeat (2) next_start("after drops", 300, start);
+    heartbeat_counters("heartbeat numbering");
+    check_counters("heartbeat numbering", 0);
+    if (counters[3] == base[3] || counters[4] == base[4]) fail("no ring and slot drops before the heartbeats", "heartbeat scenario");
+  endtask
+
+  // heartbeats between frames, then the ring filled, with the ring space checked when idle
+  task automatic heartbeat_ring();
+    longint start;
+    drain();
+    begin_scenario();
+    set_heartbeat(1);
+    cfg.max_messages  = 8'd0;
+    cfg.flush_timeout = 24'd50;
+    apply_settings();
+    for (int burst = 0; burst < 100; burst++) begin
+      traffic(5 + $urandom_range(10), 24, 128, 0, 100);
+      idle(150 + $urandom_range(150));
+    end
+    drain();
+    if (dut.ring_free != 14'(8192)) fail($sformatf("ring free %0d on an idle port after heartbeats", dut.ring_free), "heartbeat ring");
+    repeat (3) next_start("ring idle", 300, start);
+    idle(80);
+    if (dut.ring_free != 14'(8192)) fail($sformatf("ring free %0d after idle heartbeats", dut.ring_free), "heartbeat ring");
+    exact_timing = 1'b0;
+    traffic(3000, 24, 128, 0, 100);
+    drain();
+    next_start("after a full ring", 300, start);
+    exact_timing = 1'b1;
+    idle(80);
+    if (dut.ring_free != 14'(8192)) fail($sformatf("ring free %0d after a full ring", dut.ring_free), "heartbeat ring");
+    cfg.flush_timeout = 24'd1000;
+    apply_settings();
+    drain();
+    heartbeat_counters("heartbeat ring");
+    check_counters("heartbeat ring", 0);
+    if (counters[3] == base[3]) fail("no ring drops in the heartbeat ring scenario", "heartbeat scenario");
+  endtask
+
+  // Heartbeats queued behind a full frame of about 12 us while APPLYs move the port through
+  // its template areas. The first phase keeps one heartbeat queued through 40 builds, the
+  // second queues a heartbeat after each of eight boundaries.
+  task automatic heartbeat_template_kept();
+    longint start;
+    drain();
+    begin_scenario();
+    set_heartbeat(1);
+    cfg.max_messages = 8'd0;
+    cfg.flush_timeout = 24'd2000;
+    apply_settings();
+    wait_applies_done("long frame");
+    for (int phase = 0; phase < 2; phase++) begin
+      next_start("long frame", 300, start);
+      repeat (11) send(128, 1'b1);
+      send(48, 1'b1);
+      idle(5);
+      cfg.session = cfg.session + 1;
+      apply_settings();
+      next_start("behind a long frame", 400, start);
+      for (int change = 0; change < (phase == 0 ? 40 : 8); change++) begin
+        repeat (phase == 0 ? 28 : 130) @(posedge clk);
+        cfg.session  = cfg.session + 1;
+        cfg.dst_port = cfg.dst_port + 1;
+        cfg.dst_mac  = cfg.dst_mac ^ 48'(change + 1);
+        global_cfg.ttl = global_cfg.ttl + 1;
+        apply_settings();
+      end
+      $display("heartbeat areas            phase %0d: %0d heartbeats queued behind the long frame at the last APPLY",
+               phase, heartbeats_started.size());
+      wait_applies_done("areas");
+      drain();
+    end
+    cfg.flush_timeout = 24'd1000;
+    apply_settings();
+    drain();
+    heartbeat_counters("heartbeat areas");
+    check_counters("heartbeat areas", 0);
+  endtask
+
+  // the switch of an APPLY placed from four cycles before to four after the due cycle
+  task automatic heartbeat_switch_cycle();
+    longint start, due, apply_at, switch_at;
+    int     interval, in_switch, offsets [$];
+    drain();
+    begin_scenario();
+    set_heartbeat(1);
+    interval  = 1;
+    in_switch = 0;
+    for (int trial = 0; trial < 18; trial++) begin
+      int offset = trial % 9 - 4;
+      bit restart = trial >= 9;
+      int known;
+      next_start("switch cycle", 300, start);
+      known = start_log.size();
+      due = start + 100 * interval;
+      apply_at = due + offset - apply_to_switch;
+      enter_cycle(apply_at - 1, "switch cycle");
+      interval = 3 - interval;
+      cfg.heartbeat = 24'(interval);
+      cfg.session   = cfg.session + 1;
+      apply_settings();
+      if (restart) begin
+        seq_restart = 1'b1;
+        tb_seq = 0;
+        last_seq_seen = 0;
+      end
+      @(posedge clk) #1;
+      seq_restart = 1'b0;
+      wait_applies_done("switch cycle");
+      switch_at = last_boundary_at - switch_offset;
+      offsets.push_back(int'(switch_at - due));
+      // the heartbeat due at or before the switch, then the first after it
+      do begin
+        while (start_log.size() == known && cycle < switch_at + 800) @(negedge clk);
+        start = start_log.size() > known ? start_log[known] : switch_at + 800;
+        known++;
+        if (start == switch_at) in_switch++;
+      end while (start <= switch_at);
+      if (start - switch_at != 100 * interval)
+        fail($sformatf("heartbeat %0d cycles after the switch to HEARTBEAT %0d", start - switch_at, interval),
+             "heartbeat timing");
+      if (restart) begin
+        send(24, 1'b1);
+        idle(20);
+      end
+    end
+    offsets.sort();
+    $display("heartbeat switch cycle     switches %0d to %0d cycles from the due cycle, %0d heartbeats started in the switch cycle",
+             offsets[0], offsets[$], in_switch);
+    if (in_switch == 0) fail("no heartbeat started in the switch cycle", "heartbeat scenario");
+    drain();
+    heartbeat_counters("heartbeat switch cycle");
+    check_counters("heartbeat switch cycle", 0);
+  endtask
+
+  // every header slot taken when the heartbeat is due
+  task automatic heartbeat_slot_wait();
+    longint start, close_at, freed_at;
+    logic [31:0] slot_drops;
+    int waited [$];
+    drain();
+    begin_scenario();
+    set_heartbeat(1);
+    cfg.max_messages = 8'd1;
+    exact_timing = 1'b0;
+    for (int trial = 0; trial < 4; trial++) begin
+      int retries = 0;
+      traffic(70, 128, 128, 0, 100);
+      while (beats.size() != 0) @(posedge clk);
+      if (counters[4] == base[4]) fail("no slot drops before the slot wait", "heartbeat scenario");
+      do begin
+        @(negedge tx_en);
+        repeat (8) @(posedge clk);
+        slot_drops = counters[4];
+        send(128, 1'b1);
+        idle(8);
+        retries++;
+      end while (counters[4] != slot_drops && retries < 20);
+      close_at = closes.size() != 0 ? closes[$] : cycle;
+      @(negedge tx_en);
+      freed_at = cycle;
+      next_start("slot wait", 3000, start);
+      waited.push_back(int'(start - close_at - 100));
+      if (start < close_at + 100) fail("heartbeat before its interval in the slot wait", "heartbeat timing");
+      if (start + 1 < freed_at) fail($sformatf("heartbeat started %0d cycles before a header slot was freed", freed_at - start),
+                                     "heartbeat conditions");
+      drain();
+    end
+    exact_timing = 1'b1;
+    waited.sort();
+    $display("heartbeat slot wait        with every slot taken, the heartbeat started %0d to %0d cycles after it was due",
+             waited[0], waited[$]);
+    if (waited[0] <= 0) fail("a heartbeat did not wait for a header slot", "heartbeat scenario");
+    heartbeat_counters("heartbeat slot wait");
+    check_counters("heartbeat slot wait", 0);
+    cfg.max_messages = 8'd0;
+  endtask
+
+  // a core reset with heartbeats queued, then the first template and number 1
+  task automatic heartbeat_core_reset();
+    longint start, released;
+    drain();
+    set_heartbeat(1);
+    cfg.max_messages = 8'd0;
+    repeat (11) send(128, 1'b1);
+    send(48, 1'b1);
+    next_start("core reset", 400, start);
+    repeat (150) @(posedge clk);
+    lost_allowed = 1'b1;
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    reset_bookkeeping();
+    released = cycle;
+    if (counters[7] != 0) fail("HEARTBEATS not cleared by a core reset", "HEARTBEATS");
+    begin_scenario();
+    repeat (200) @(posedge clk);
+    lost_allowed = 1'b0;
+    next_start("after a core reset", 400, start);
+    $display("heartbeat core reset       first heartbeat %0d cycles after the reset, %0d after its first boundary",
+             start - released, start - last_boundary_at);
+    repeat (2) next_start("after a core reset", 300, start);
+    send(24, 1'b1);
+    next_start("after a core reset", 2000, start);
+    set_heartbeat(0);
+    drain();
+    heartbeat_counters("heartbeat core reset");
+    check_counters("heartbeat core reset", 0);
   endtask
 
   // SCENARIOS
@@ -893,7 +1891,7 @@ module tb_repack;
     bit               old_copy;
     longint           old_next;
     int               old_settings, new_settings;
-    logic [6:0][31:0] start_counters, delta;
+    logic [7:0][31:0] start_counters, delta;
     int               start_frames;
     int               first_boundary, last_boundary, before_boundary, want_filtered;
     longint           want_next;
@@ -992,7 +1990,7 @@ module tb_repack;
         if (!pass[i][copy]) want_filtered++;
         else if (i < first_boundary) before_boundary++;
       end
-      for (int i = 0; i < 7; i++) delta[i] = counters[i] - start_counters[i];
+      for (int i = 0; i < 8; i++) delta[i] = counters[i] - start_counters[i];
       // NEXT_SEQ keeps the old count until a message follows the restart
       if (restart && flip_seen.size() > before_boundary) want_next = 64'(flip_seen.size() - before_boundary + 1);
       else if (restart_pending && flip_seen.size() == 0) want_next = next_seq;
@@ -1528,6 +2526,24 @@ module tb_repack;
 
     first_build_flag_high();
     apply_in_first_build();
+
+    // heartbeat
+    heartbeat_calibrate();
+    heartbeat_idle();
+    heartbeat_after_frames();
+    heartbeat_path_clear();
+    heartbeat_landing_sweep();
+    heartbeat_blocked();
+    heartbeat_numbering();
+    heartbeat_ring();
+    heartbeat_template_kept();
+    heartbeat_switch_cycle();
+    heartbeat_slot_wait();
+    heartbeat_core_reset();
+    $display("heartbeats: %0d started, %0d received and checked octet by octet, %0d timed on the pins from their start",
+             heartbeat_starts, heartbeats_received, timed_on_pins);
+    $display("heartbeats: %0d timed from the heartbeat before, %0d from the frame before, worst %0.1f ns off",
+             heartbeat_checks, frame_checks, worst_pin_error);
 
     $display("ring reads: %0d bytes, worst margin after the write %0.1f ns", total_ring_reads, worst_margin);
     $display("cycles with a completed frame waiting for the close pipeline: %0d", waited_closes);
