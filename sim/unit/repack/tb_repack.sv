@@ -463,6 +463,7 @@ module tb_repack;
   event_t         events [$];
   heartbeat_due_t heartbeats_started [$];         // started, not yet on the pins
   int             heartbeats_received;
+  bit             plant_heartbeat_pad = $test$plusargs("plant_heartbeat_pad");   // planted fault, wrong pad expected
   int             heartbeat_starts;
   longint         start_log [$];
   longint         last_start = -1;
@@ -615,7 +616,6 @@ module tb_repack;
     while (events.size() > 64) void'(events.pop_front());
     while (templates.size() > 64) void'(templates.pop_front());
     while (numbers.size() > 256) void'(numbers.pop_front());
-    while (start_log.size() > 4096) void'(start_log.pop_front());
     heartbeats_before = counters[7];
     frames_before     = counters[0];
     link_before       = link_up;
@@ -736,6 +736,7 @@ module tb_repack;
     end
     due = heartbeats_started.pop_front();
     heartbeats_received++;
+    if (plant_heartbeat_pad) due.octets[66] = 8'h01;
 
     // every octet from the preamble to the FCS
     if (octets.size() != 72)
@@ -814,6 +815,7 @@ module tb_repack;
       fail($sformatf("frames take %0.1f to %0.1f ns from close to the pins", close_to_byte_min, close_to_byte_max),
            "heartbeat calibration");
     calibrated = 1'b1;
+    heartbeat_builder_check();
     $display("heartbeat calibration      FRAMES %0d cycles after a close, first byte %0.1f to %0.1f ns after it",
              count_delay, close_to_byte_min, close_to_byte_max);
   endtask
@@ -821,6 +823,33 @@ module tb_repack;
   bit      calibrating;
   longint  calibration_closes [$];
   realtime calibration_starts [$];
+  bytes_t  calibration_frame;                     // the last one
+
+  // The octet builder is held to the receiver's own sums, and to the fields that a heartbeat
+  // shares with the last calibration frame, which had the same template.
+  task automatic heartbeat_builder_check();
+    bytes_t built, f;
+    int     shared [$];
+    built = heartbeat_octets(template_at(cycle - 1), 64'h0123_4567_89AB_CDEF);
+    for (int i = 8; i < built.size(); i++) f.push_back(built[i]);
+    if (fold(add16(f, 14, 20)) != 16'hFFFF) fail("heartbeat builder: IPv4 sum", "heartbeat calibration");
+    if (fold(add16(f, 26, 8) + 32'h11 + 32'd24 + add16(f, 34, 24)) != 16'hFFFF)
+      fail("heartbeat builder: UDP sum", "heartbeat calibration");
+    if (crc16(f, 42, 14) != get16(f, 56)) fail("heartbeat builder: packet header CRC", "heartbeat calibration");
+    if (crc32(f, 0, 60) != {f[63], f[62], f[61], f[60]}) fail("heartbeat builder: FCS", "heartbeat calibration");
+    if (get16(f, 16) != 44 || get16(f, 38) != 24 || get16(f, 54) != 0 || f[58] != 0 || f[59] != 0)
+      fail("heartbeat builder: lengths, count or pad", "heartbeat calibration");
+    for (int i = 0; i < 24; i++) shared.push_back(i);
+    for (int i = 26; i < 32; i++) shared.push_back(i);
+    for (int i = 34; i < 46; i++) shared.push_back(i);
+    for (int i = 50; i < 54; i++) shared.push_back(i);
+    foreach (shared[i])
+      if (calibration_frame.size() < 60 || built[shared[i]] != calibration_frame[shared[i]]) begin
+        fail($sformatf("heartbeat builder: octet %0d differs from the same template's frame", shared[i]),
+             "heartbeat calibration");
+        break;
+      end
+  endtask
 
   always @(negedge clk)
     if (calibrating && dut.close_now) calibration_closes.push_back(cycle - 1);
@@ -902,7 +931,10 @@ module tb_repack;
     end
     frames_seen++;
     frame_on_pins(start);
-    if (calibrating) calibration_starts.push_back(start);
+    if (calibrating) begin
+      calibration_starts.push_back(start);
+      calibration_frame = octets;
+    end
 
     // settings fields all come from one applied set, never an older one than the last frame's
     begin
@@ -1720,6 +1752,7 @@ module tb_repack;
     int     interval, in_switch, offsets [$];
     drain();
     begin_scenario();
+    cfg.max_messages = 8'd1;
     set_heartbeat(1);
     interval  = 1;
     in_switch = 0;
