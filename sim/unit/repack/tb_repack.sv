@@ -260,9 +260,13 @@ module tb_repack;
   // one kind.
   int errors_by_check [string];
 
+  int error_limit = 20;                           // errors printed, +error_limit=N for more
+
+  initial void'($value$plusargs("error_limit=%d", error_limit));
+
   task automatic fail(input string text, input string check = "");
     errors++;
-    if (errors < 20) $display("%0t ERROR %s", $realtime, text);
+    if (errors < error_limit) $display("%0t ERROR %s", $realtime, text);
     if (check != "") begin
       if (errors_by_check.exists(check)) errors_by_check[check]++;
       else errors_by_check[check] = 1;
@@ -451,6 +455,7 @@ module tb_repack;
     bytes_t  octets;
     realtime frame_start;                         // first byte of the frame closed just before, 0 if none
     longint  reference_start;                     // of the heartbeat before, -1 if another event
+    longint  frame_close;                         // of the frame before
   } heartbeat_due_t;
 
   logic [5:0]     flags [HISTORY];
@@ -714,8 +719,10 @@ module tb_repack;
     due.interval    = interval;
     due.octets      = heartbeat_octets(t, number_at(start));
     due.frame_start = 0.0;
-    if (reference_kind == "frame close" && reference_early == close_of_frame && reference_late == reference_early)
+    if (reference_kind == "frame close" && reference_early == close_of_frame && reference_late == reference_early) begin
       due.frame_start = start_of_frame;
+      due.frame_close = close_of_frame;
+    end
     heartbeats_started.push_back(due);
   endtask
 
@@ -758,22 +765,22 @@ module tb_repack;
                        due.start, delay, close_to_byte_min, close_to_byte_max), "heartbeat timing");
       start_pins[due.start] = start;
       if (due.reference_start >= 0 && start_pins.exists(due.reference_start)) begin
-        realtime error = start - start_pins[due.reference_start] - 10.0 * due.interval;
+        realtime error = start - start_pins[due.reference_start] - 10.0 * (due.start - due.reference_start);
         heartbeat_checks++;
         if (error < 0.0) error = -error;
         if (error > worst_pin_error) worst_pin_error = error;
         if (error > CROSSING)
-          fail($sformatf("heartbeat %0.1f ns from %0d cycles after the heartbeat before it", error, due.interval),
-               "heartbeat timing");
+          fail($sformatf("heartbeat %0.1f ns from %0d cycles after the heartbeat before it", error,
+                         due.start - due.reference_start), "heartbeat timing");
       end
       if (due.frame_start != 0.0) begin
-        realtime error = start - due.frame_start - 10.0 * due.interval;
+        realtime error = start - due.frame_start - 10.0 * (due.start - due.frame_close);
         frame_checks++;
         if (error < 0.0) error = -error;
         if (error > worst_pin_error) worst_pin_error = error;
         if (error > CROSSING)
           fail($sformatf("heartbeat %0.1f ns from %0d cycles after the first byte of the frame before it", error,
-                         due.interval), "heartbeat timing");
+                         due.start - due.frame_close), "heartbeat timing");
       end
     end
   endtask
