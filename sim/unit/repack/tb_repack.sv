@@ -31,10 +31,6 @@ module tb_repack;
   logic             mask_copy;
   logic             apply_busy;
   logic             types_recent;                 // the type table was written lately
-  logic             path_clear;
-
-  // HEARTBEAT is never set here, so the path is left clear.
-  assign path_clear = 1'b1;
 
   mdf_repack dut (.*);
 
