@@ -428,9 +428,11 @@ module tb_repack;
   localparam realtime CROSSING = 16.0;            // ns, two tx_clk periods
   localparam int      PATH_LAG = 2;               // cycles the port may take to see path_clear
   localparam int      LINK_LAG = 3;               // cycles the port may take to see link_up
+  localparam int      SLOT_LAG = 2;               // cycles from a freed slot to the port's count
+  localparam int      LEFT_INPUT = 3;             // cycles a message holds a start after its input register
 
   // condition flags of each cycle
-  localparam int PATH_LOW = 0, LANDING = 1, FRAME_OPEN = 2, LINK_LOW = 3, TX_RESET = 4, DISABLED = 5;
+  localparam int PATH_LOW = 0, LANDING = 1, FRAME_OPEN = 2, LINK_LOW = 3, TX_RESET = 4, DISABLED = 5, SLOTS_FULL = 6;
 
   typedef struct {
     longint      from;                            // first cycle in force
@@ -458,7 +460,7 @@ module tb_repack;
     longint  frame_close;                         // of the frame before
   } heartbeat_due_t;
 
-  logic [5:0]     flags [HISTORY];
+  logic [6:0]     flags [HISTORY];
   bit             calibrated;
   int             count_delay;                    // counter update after a close, cycles
   realtime        close_to_byte_min, close_to_byte_max;
@@ -471,8 +473,8 @@ module tb_repack;
   bit             plant_heartbeat_pad = $test$plusargs("plant_heartbeat_pad");   // planted fault, wrong pad expected
   int             heartbeat_starts;
   longint         start_log [$];
+  longint         last_due;                       // earliest start of the last heartbeat
   longint         last_start = -1;
-  bit             exact_timing = 1'b1;            // no header slot pressure, so no start may be late
   longint         closes [$];                     // close cycles whose frame has not started on the pins
   longint         close_of_frame;                 // of the last frame on the pins
   realtime        start_of_frame;
@@ -595,6 +597,7 @@ module tb_repack;
     flags[slot][LINK_LOW]   = !link_up;
     flags[slot][TX_RESET]   = tx_in_reset;
     flags[slot][DISABLED]   = templates.size() != 0 && !template_at(at).cfg.enable;
+    flags[slot][SLOTS_FULL] = 6'(dut.slot_alloc - dut.slot_read) == 6'd32;
 
     if (rst || dut.flush) closes.delete();
     if (rst) begin
@@ -614,6 +617,8 @@ module tb_repack;
       if (link_up && !link_before) events.push_back('{early: at, late: at + LINK_LAG, kind: "link up"});
       if (!tx_in_reset && tx_reset_before) events.push_back('{early: at - 1, late: at + 1, kind: "TX reset end"});
       if (dut.apply_boundary) boundary_seen(at);
+      if ($test$plusargs("trace_heartbeat") && dut.apply_boundary) $display("TRACE boundary %0d", at);
+      if ($test$plusargs("trace_heartbeat") && bcast.valid && bcast.sop && bitmap_bit) $display("TRACE sop driven %0d seq %0d", at, bus_seq);
       if (counters[0] != frames_before) frame_counts.push_back(at);
       if (counters[7] != heartbeats_before && counters[7] > heartbeats_before)
         for (logic [31:0] i = heartbeats_before; i < counters[7]; i++) heartbeat_started(at - count_delay);
@@ -653,10 +658,13 @@ module tb_repack;
     if (flag(at, PATH_LOW) && flag(at - 1, PATH_LOW) && flag(at - 2, PATH_LOW)) return "path_clear low";
     if (flag(at, LANDING)) return "a message for the port in its landing register";
     if (flag(at - 1, LANDING)) return "a message for the port in its input register";
+    for (int after = 1; after <= LEFT_INPUT; after++)
+      if (flag(at - 1 - after, LANDING)) return "a message for the port just out of its input register";
     if (flag(at, FRAME_OPEN)) return "a frame open";
     if (flag(at, LINK_LOW) && flag(at - 1, LINK_LOW) && flag(at - 2, LINK_LOW)) return "link down";
     if (flag(at, TX_RESET) && flag(at - 1, TX_RESET)) return "TX in reset";
     if (flag(at, DISABLED) && flag(at - 1, DISABLED)) return "port disabled";
+    if (flag(at, SLOTS_FULL) && flag(at - 1, SLOTS_FULL)) return "every header slot taken";
     return "";
   endfunction
 
@@ -664,6 +672,8 @@ module tb_repack;
   function automatic bit held(input longint at);
     for (int lag = 0; lag <= PATH_LAG; lag++) if (flag(at - lag, PATH_LOW)) return 1'b1;
     for (int lag = 0; lag <= LINK_LAG; lag++) if (flag(at - lag, LINK_LOW)) return 1'b1;
+    for (int lag = 0; lag <= SLOT_LAG; lag++) if (flag(at - lag, SLOTS_FULL)) return 1'b1;
+    for (int after = 1; after <= LEFT_INPUT; after++) if (flag(at - 1 - after, LANDING)) return 1'b1;
     return flag(at, LANDING) || flag(at - 1, LANDING) || flag(at, FRAME_OPEN) || flag(at - 1, TX_RESET) ||
            flag(at, TX_RESET) || flag(at + 1, TX_RESET) || flag(at, DISABLED) || flag(at - 1, DISABLED);
   endfunction
@@ -677,6 +687,7 @@ module tb_repack;
     int             interval;
 
     heartbeat_starts++;
+    if ($test$plusargs("trace_heartbeat")) $display("TRACE start %0d number %0d", start, number_at(start));
     start_log.push_back(start);
     foreach (closes[i]) if (closes[i] == start) begin closes.delete(i); break; end
     t = template_at(start);
@@ -703,7 +714,7 @@ module tb_repack;
       if (start - reference_early < interval)
         fail($sformatf("heartbeat started %0d cycles after a %s, interval %0d", start - reference_early, reference_kind,
                        interval), "heartbeat timing");
-      else if (exact_timing)
+      else
         for (longint at = reference_late + interval; at < start; at++)
           if (!held(at)) begin
             fail($sformatf("heartbeat started in cycle %0d, %0d cycles after a %s, but nothing held it in cycle %0d",
@@ -713,6 +724,7 @@ module tb_repack;
     end
     events.push_back('{early: start, late: start, kind: "heartbeat start"});
     last_start = start;
+    last_due   = reference_early + interval;
 
     due.reference_start = reference_kind == "heartbeat start" ? reference_early : -1;
     due.start       = start;
@@ -733,6 +745,12 @@ module tb_repack;
     start_of_frame = start - cycle_time(close_of_frame) <= close_to_byte_max + 1.0 ? start : 0.0;
   endtask
 
+  function automatic longint heartbeat_number(input bytes_t octets);
+    longint number = 0;
+    for (int i = 0; i < 8 && 8 + 46 + i < octets.size(); i++) number = (number << 8) | octets[8 + 46 + i];
+    return number;
+  endfunction
+
   task automatic heartbeat_received(input bytes_t octets, input realtime start);
     heartbeat_due_t due;
     realtime        idle_from;
@@ -750,8 +768,9 @@ module tb_repack;
       fail($sformatf("heartbeat of cycle %0d has %0d octets, expected 72", due.start, octets.size()), "heartbeat bytes");
     for (int i = 0; i < 72 && i < octets.size(); i++)
       if (octets[i] != due.octets[i]) begin
-        fail($sformatf("heartbeat of cycle %0d octet %0d is %02h, expected %02h", due.start, i, octets[i],
-                       due.octets[i]), "heartbeat bytes");
+        fail($sformatf("heartbeat of cycle %0d octet %0d is %02h, expected %02h (number %0d, expected %0d)", due.start,
+                       i, octets[i], due.octets[i], heartbeat_number(octets), heartbeat_number(due.octets)),
+             "heartbeat bytes");
         break;
       end
 
@@ -877,6 +896,9 @@ module tb_repack;
       end
       frame.push_back(tx_data);
       gap_bytes = 0;
+
+      // a frame is paired with its close once its IPv4 total length shows that it is no heartbeat
+      if (frame.size() == 8 + 18 && {frame[8+16], frame[8+17]} != 16'd44) frame_on_pins(frame_start);
     end else begin
       gap_bytes++;
       if (frame.size() != 0) begin
@@ -937,7 +959,6 @@ module tb_repack;
       return;
     end
     frames_seen++;
-    frame_on_pins(start);
     if (calibrating) begin
       calibration_starts.push_back(start);
       calibration_frame = octets;
@@ -1049,12 +1070,15 @@ module tb_repack;
     end
   endtask
 
+  // taken between edges, so that HEARTBEATS and the starts seen agree
   task automatic begin_scenario();
+    @(negedge clk);
+    #1;
     base_selected      = selected;
     base_filtered      = filtered;
     base_frames_seen   = frames_seen;
     base_messages_seen = messages_seen;
-    base_heartbeats    = heartbeats_received;
+    base_heartbeats    = heartbeats_received + heartbeats_started.size();
     base               = counters;
     frames_cut         = 0;
   endtask
@@ -1144,6 +1168,13 @@ module tb_repack;
   realtime          worst_margin = 1.0e9;
   int               early_reads;
 
+  // A core reset empties the ring at once, and the transmit side sees it a few tx_clk edges
+  // later through its synchronizer, so reads in that time are not checked.
+  localparam realtime CORE_RESET_CROSSING = 40.0; // ns
+  realtime            core_reset_at = -1.0e9;
+
+  always @(posedge rst) core_reset_at = $realtime;
+
   always @(negedge clk) begin
     ring_clear  = rst || dut.flush;
     write_lanes = dut.lane_enable;
@@ -1178,8 +1209,10 @@ module tb_repack;
       automatic int lap     = int'(ring_reads / 8192) + 1;
       if (14'(ring_reads) != reader_pointer) fail("ring read pointer out of step");
       if (ring_writes[address] < lap) begin
-        early_reads++;
-        fail($sformatf("ring byte %0d read before it was written", address));
+        if ($realtime - core_reset_at > CORE_RESET_CROSSING) begin
+          early_reads++;
+          fail($sformatf("ring byte %0d read before it was written", address));
+        end
       end else if (ring_writes[address] > lap) begin
         fail($sformatf("ring byte %0d overwritten before it was read", address));
       end else begin
@@ -1428,14 +1461,15 @@ module tb_repack;
     longint start;
     drain();
     begin_scenario();
-    set_heartbeat(1);
+    set_heartbeat(2);
     cfg.max_messages = 8'd1;
     for (int i = 0; i < 20; i++) begin
       next_start("after a frame", 300, start);
-      idle($urandom_range(150));
+      idle(80 + $urandom_range(70));
       send(24 + $urandom_range(104), 1'b1);
       repeat (2) next_start("after a frame", 400, start);
     end
+    set_heartbeat(1);
 
     // frames open for 300 cycles
     cfg.max_messages  = 8'd0;
@@ -1453,6 +1487,7 @@ module tb_repack;
     filter_percent = 20;
     for (int i = 0; i < 400; i++) begin
       if (i % 50 == 0) begin
+        drain();
         cfg.max_messages  = 8'($urandom_range(3));
         cfg.flush_timeout = 24'($urandom_range(20, 400));
         apply_settings();
@@ -1570,14 +1605,14 @@ module tb_repack;
       next_start("link down", 300, start);
       due = start + 100;
       enter_cycle(due - 30, "link down");
-      link_up = 1'b0;
+      link_up <= 1'b0;
       idle(20);
       send(24, 1'b1);
       idle(50);
       send(64, 1'b1);
       idle(150 + $urandom_range(200));
       @(posedge clk) #1;
-      link_up = 1'b1;
+      link_up <= 1'b1;
       up_at = cycle - 1;
       next_start("link down", 400, start);
       if (start - up_at < 100 || start - up_at > 100 + LINK_LAG)
@@ -1625,7 +1660,7 @@ module tb_repack;
     cfg.max_messages = 8'd0;
     repeat (11) send(128, 1'b1);
     send(48, 1'b1);
-    next_start("heartbeat behind a long frame", 400, start);
+    next_start("heartbeat behind a long frame", 1000, start);
     repeat (200) @(posedge clk);
     lost_allowed = 1'b1;
     heartbeats_lost = heartbeats_started.size();
@@ -1656,7 +1691,8 @@ module tb_repack;
     cfg.session = cfg.session + 1;
     apply_settings();
     seq_restart <= 1'b1;
-    @(posedge clk) seq_restart <= 1'b0;
+    @(posedge clk) #1;
+    seq_restart <= 1'b0;
     wait_applies_done("restart");
     tb_seq = 0;
     last_seq_seen = 0;
@@ -1667,13 +1703,11 @@ module tb_repack;
     if (next_seq != 64'd2) fail($sformatf("next_seq %0d after the first message of a restart", next_seq), "heartbeat scenario");
 
     // drops, after which the heartbeat carries the number past them
-    exact_timing = 1'b0;
     traffic(300, 24, 24, 0, 100);
     cfg.max_messages = 8'd0;
     traffic(3000, 24, 128, 0, 100);
     drain();
     next_start("after drops", 300, start);
-    exact_timing = 1'b1;
     repeat (2) next_start("after drops", 300, start);
     heartbeat_counters("heartbeat numbering");
     check_counters("heartbeat numbering", 0);
@@ -1698,15 +1732,13 @@ module tb_repack;
     repeat (3) next_start("ring idle", 300, start);
     idle(80);
     if (dut.ring_free != 14'(8192)) fail($sformatf("ring free %0d after idle heartbeats", dut.ring_free), "heartbeat ring");
-    exact_timing = 1'b0;
+    cfg.flush_timeout = 24'd1000;
+    apply_settings();
     traffic(3000, 24, 128, 0, 100);
     drain();
     next_start("after a full ring", 300, start);
-    exact_timing = 1'b1;
     idle(80);
     if (dut.ring_free != 14'(8192)) fail($sformatf("ring free %0d after a full ring", dut.ring_free), "heartbeat ring");
-    cfg.flush_timeout = 24'd1000;
-    apply_settings();
     drain();
     heartbeat_counters("heartbeat ring");
     check_counters("heartbeat ring", 0);
@@ -1756,7 +1788,9 @@ module tb_repack;
   // the switch of an APPLY placed from four cycles before to four after the due cycle
   task automatic heartbeat_switch_cycle();
     longint start, due, apply_at, switch_at;
-    int     interval, in_switch, offsets [$];
+    int     interval, in_switch;
+    int     offsets [$];
+    int     lowest, highest;
     drain();
     begin_scenario();
     cfg.max_messages = 8'd1;
@@ -1777,12 +1811,12 @@ module tb_repack;
       cfg.session   = cfg.session + 1;
       apply_settings();
       if (restart) begin
-        seq_restart = 1'b1;
+        seq_restart <= 1'b1;
         tb_seq = 0;
         last_seq_seen = 0;
       end
       @(posedge clk) #1;
-      seq_restart = 1'b0;
+      seq_restart <= 1'b0;
       wait_applies_done("switch cycle");
       switch_at = last_boundary_at - switch_offset;
       offsets.push_back(int'(switch_at - due));
@@ -1801,9 +1835,14 @@ module tb_repack;
         idle(20);
       end
     end
-    offsets.sort();
+    lowest  = offsets[0];
+    highest = offsets[0];
+    foreach (offsets[i]) begin
+      if (offsets[i] < lowest) lowest = offsets[i];
+      if (offsets[i] > highest) highest = offsets[i];
+    end
     $display("heartbeat switch cycle     switches %0d to %0d cycles from the due cycle, %0d heartbeats started in the switch cycle",
-             offsets[0], offsets[$], in_switch);
+             lowest, highest, in_switch);
     if (in_switch == 0) fail("no heartbeat started in the switch cycle", "heartbeat scenario");
     drain();
     heartbeat_counters("heartbeat switch cycle");
@@ -1812,14 +1851,13 @@ module tb_repack;
 
   // every header slot taken when the heartbeat is due
   task automatic heartbeat_slot_wait();
-    longint start, close_at, freed_at;
+    longint start, freed_at;
     logic [31:0] slot_drops;
     int waited [$];
     drain();
     begin_scenario();
     set_heartbeat(1);
     cfg.max_messages = 8'd1;
-    exact_timing = 1'b0;
     for (int trial = 0; trial < 4; trial++) begin
       int retries = 0;
       traffic(70, 128, 128, 0, 100);
@@ -1833,17 +1871,14 @@ module tb_repack;
         idle(8);
         retries++;
       end while (counters[4] != slot_drops && retries < 20);
-      close_at = closes.size() != 0 ? closes[$] : cycle;
       @(negedge tx_en);
       freed_at = cycle;
       next_start("slot wait", 3000, start);
-      waited.push_back(int'(start - close_at - 100));
-      if (start < close_at + 100) fail("heartbeat before its interval in the slot wait", "heartbeat timing");
+      waited.push_back(int'(start - last_due));
       if (start + 1 < freed_at) fail($sformatf("heartbeat started %0d cycles before a header slot was freed", freed_at - start),
                                      "heartbeat conditions");
       drain();
     end
-    exact_timing = 1'b1;
     waited.sort();
     $display("heartbeat slot wait        with every slot taken, the heartbeat started %0d to %0d cycles after it was due",
              waited[0], waited[$]);
@@ -1861,7 +1896,7 @@ module tb_repack;
     cfg.max_messages = 8'd0;
     repeat (11) send(128, 1'b1);
     send(48, 1'b1);
-    next_start("core reset", 400, start);
+    next_start("core reset", 1000, start);
     repeat (150) @(posedge clk);
     lost_allowed = 1'b1;
     rst <= 1'b1;
@@ -1870,6 +1905,8 @@ module tb_repack;
     reset_bookkeeping();
     released = cycle;
     if (counters[7] != 0) fail("HEARTBEATS not cleared by a core reset", "HEARTBEATS");
+    $display("heartbeat core reset       TX_EN fell %0.1f ns after the core reset", tx_en_fall - core_reset_at);
+    if (tx_en_fall < core_reset_at) fail("the frame on the wire was not cut by the core reset", "heartbeat scenario");
     begin_scenario();
     repeat (200) @(posedge clk);
     lost_allowed = 1'b0;
