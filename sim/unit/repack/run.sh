@@ -42,3 +42,13 @@ else
   echo "planted early message not caught, see $out/plant_reset.log"
   exit 1
 fi
+
+# The heartbeat check must catch a heartbeat whose pad differs from the octets it expects.
+"$out/obj/tb_repack" +verilator+seed+${SEED:-1} +plant_heartbeat_pad > "$out/plant_pad.log" || true
+if grep -q 'ERROR heartbeat of cycle .* octet 66 is 00, expected 01' "$out/plant_pad.log" &&
+   grep -q '^0 passed, 1 failed' "$out/plant_pad.log"; then
+  echo "planted heartbeat pad caught: $(grep -m1 'octet 66' "$out/plant_pad.log" | sed 's/^.*ERROR //')"
+else
+  echo "planted heartbeat pad not caught, see $out/plant_pad.log"
+  exit 1
+fi
