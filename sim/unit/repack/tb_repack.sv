@@ -1916,6 +1916,24 @@ module tb_repack;
     repeat (2) next_start("after a core reset", 300, start);
     send(24, 1'b1);
     next_start("after a core reset", 2000, start);
+
+    // A core reset in the cycle after a start must leave nothing of it to count.
+    do @(negedge clk); while (!dut.heartbeat_start);
+    @(negedge clk);
+    lost_allowed = 1'b1;
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    reset_bookkeeping();
+    repeat (40) @(posedge clk);
+    if (counters[7] != 0)
+      fail($sformatf("HEARTBEATS %0d 40 cycles after a core reset that followed a start, with none since", counters[7]),
+           "HEARTBEATS");
+    begin_scenario();
+    repeat (200) @(posedge clk);
+    lost_allowed = 1'b0;
+    next_start("after a core reset", 400, start);
+
     set_heartbeat(0);
     drain();
     heartbeat_counters("heartbeat core reset");
