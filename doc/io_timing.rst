@@ -157,6 +157,8 @@ The interface asks for 5 ns of setup and hold and promises read data within 12 n
 
 In the release 1.0 run (seed 4 of commit 5ae60a8) the longest path from a QSPI pad to a rising-edge register runs from qspi_io[2] through the address adder and arrives after 6.339 ns, and the shortest pad route is 2.504 ns, so the unit needs 3.94 ns of setup and 1.10 ns of hold, 1.06 and 3.90 ns inside the interface. The output enable and read data registers stay in the I/O cells, so the first nibble (8.29 ns) and read data (8.10 ns) are as above, and the fabric paths into their D inputs arrive after at most 5.63 and 3.67 ns, against a capture half a period later. CS_N reaches the LSR of the I/O cells after at most 5.479 ns, so the release stays within 12 ns if t_set is at most 2.63 ns. The earlier candidate c30ce34 gave 5.331 ns for its longest pad path (from qspi_cs_n), 1.755 ns for the shortest and 4.538 ns to the LSR, which allowed t_set up to 3.57 ns.
 
+Release 1.2 was read the same way from seed 4 of the run of commit d2a718d, whose RTL, constraints and flow settings are those of the release. The longest pad path is now from qspi_cs_n to the reset of a rising-edge register, 5.631 ns, and the shortest pad route is 1.180 ns (qspi_io[0]), so the unit needs 3.23 ns of setup and 2.42 ns of hold, 1.77 and 2.58 ns inside the interface. The fabric paths into the D inputs of the enable and read data registers arrive after at most 4.283 and 3.772 ns. CS_N reaches the LSR of the I/O cells after at most 5.337 ns, so the release stays within 12 ns if t_set is at most 2.77 ns. The clock figures are those of release 1.0.
+
 At the BMC, read data from the I/O register arrives 9.1 ns after its own falling edge (8.1 ns plus 0.5 ns of board delay each way), and the first nibble arrives after 9.29 ns. A BMC with up to 8.71 ns of input setup therefore reads every nibble at 25 MHz, at the shortest high time of 18 ns.
 
 The read after the address has 8 dummy cycles, 320 ns. The request needs at most 30 ns to reach the core, a table read at most 80 ns (it waits for a cycle without a lookup), the acknowledge 10 ns, and two SCLK edges (80 ns) to be seen. That is 200 ns, which leaves 120 ns.
@@ -174,5 +176,6 @@ What was run
 - scripts/io_figures.py on run detail7c (commit 7c5f27b's netlist, seed 4) and on run fce9e01-s4 (this design at commit fce9e01, seed 4), which give the routed figures above. No run has yet routed the QSPI address change that follows fce9e01.
 - scripts/io_figures.py on run 764bde3-s1 (commit 764bde3, seed 1, enable register in the fabric) and on run 7469334-s1 (commit 7469334, seed 1, enable register in the I/O cell), which give the QSPI figures. Both routed the QSPI address change. Run 7469334-s1 misses core_clk (95.52 MHz against 100) and run 764bde3-s1 meets it (102.93 MHz). The QSPI figures do not depend on that.
 - scripts/io_figures.py on seed 4 of the release 1.0 run (commit 5ae60a8) and of the earlier candidate's release run (c30ce34), which give the release figures of the clock and QSPI sections.
+- scripts/io_figures.py on seed 4 of the run of commit d2a718d, which gives the release 1.2 figures of the QSPI section.
 - make pack on this design, in which nextpnr packs the ten feed DELAYF cells, the four QSPI read data registers and the four QSPI enable registers into their I/O cells. The packed netlist shows TSREG.OUTREGMODE FF and TRIMUX_TSREG IOLTO on each qspi_io pin.
 - Nothing in this document is checked against silicon, and nextpnr does not check any of these windows. The receive window and its tap count are the first thing to confirm on a board.
