@@ -72,17 +72,17 @@ Release 1.0 was commit 5ae60a8, whose release run passed all 17 steps (runs/rele
 Missed targets, failing checks and unbuilt parts, with the reason for each.
 
 1. The I/O budgets (doc/io_timing.rst) rest on assumed figures where neither a document nor a tool gives one. nextpnr models the global clock network with no delay, so clock insertion (2.5 to 3.5 ns) and the skew between global clocks stay assumed, and the feed receive window closes with about 50 ps a side at the reset count of 45 taps on a 25 ps tap that is also assumed. The host can now move the taps per line (FEED_RX_DELAY) and centre a board from the FCS and RX error counters. The DELAYF control convention and the PLL phase convention come from public descriptions of the cell and from Project Trellis (ecppll), because the vendor's sysCLOCK guide was not reachable, and none is confirmed on a board. The delay from the QSPI tristate register's asynchronous set to its output has no database value, so the release of the data pins at CS_N high is not bounded.
-2. Use is above the plan's estimates in each repack unit (about 3,600 LUTs against 1,500, and 6 block RAMs against 3, the transmit RAMs in 18-bit halves so that every bit is read through the output register) and in the host bus (about 4,400 flip-flops, many of them the copies that keep its settings local to each unit). The template areas of the APPLY boundary added about 600 LUTs and 450 flip-flops to each repack unit, most of it an end slot and compare for each of the 35 areas. A queue of areas in switch order in LUT RAM with one compare at its head now replaces them (review finding B4) and saves 296 LUTs with carry cells and 237 flip-flops per unit out of context, about half of what the areas added, because the free-area search and the busy flags stay (runs/ooc_repack.md, Area queue and UDP fold). The message-type mask with its fixes added about 95 LUTs and 75 flip-flops to each repack unit and 95 LUTs, 140 flip-flops and one EBR to the lookup (runs/type_mask.md). The whole design, 46,523 LUTs with carry cells, stays below the 48,000 LUT estimate, and the floorplan's region budget was not checked again.
-3. After a core reset both feed lines walk their receive taps back from 45 at once, for up to 662 cycles, so with counts far from 45 a message hit on both lines is lost as a gap (review finding C5).
+2. Use is above the plan's estimates in each repack unit (about 3,600 LUTs against 1,500, and 6 block RAMs against 3, the transmit RAMs in 18-bit halves so that every bit is read through the output register) and in the host bus (about 4,400 flip-flops, many of them the copies that keep its settings local to each unit). The template areas of the APPLY boundary added about 600 LUTs and 450 flip-flops to each repack unit, most of it an end slot and compare for each of the 35 areas. A queue of areas in switch order in LUT RAM with one compare at its head now replaces them (review finding B4) and saves 296 LUTs with carry cells and 237 flip-flops per unit out of context, about half of what the areas added, because the free-area search and the busy flags stay (runs/ooc_repack.md, Area queue and UDP fold). The message-type mask with its fixes added about 95 LUTs and 75 flip-flops to each repack unit and 95 LUTs, 140 flip-flops and one EBR to the lookup (runs/type_mask.md). The heartbeat, the path-clear vector and the host registers of release 1.2 added about 3,800 LUTs to the design, so the whole design, 48,098 LUTs with carry cells, is now slightly above the 48,000 LUT estimate, which is an estimate and not a limit (runs/closure_1_2.md). Each repack unit grew by about 360 LUTs and 220 flip-flops for the heartbeat against the plan's 150 and 100 (runs/ooc_repack.md, Heartbeat). The floorplan's region budget was not checked again.
+3. Closed in release 1.2. A core reset no longer moves the feed receive taps (review finding C5), as taps_kept_lock_loss and feed_rx_delay_reset show. The testbench's ideal tap model samples correctly within 80 taps of the centred count, so the old walk from 45 damaged no frame at its pins, and the case catches it through assertion 6 and the tap change counts rather than through lost messages.
 4. A 1 us stop of the reference clock stretches the link monitor's frequency window, and both feed lines are reset for another 100 us about 72 us later.
 5. A line that rejoins ahead of the live line at full rate with 24-byte messages flushes one message per gap timeout and takes long to become live (85 messages in case b_clock_fail_rejoin). No message is lost.
 6. Two message errors in one packet, one on each line, lose every message after the later one (review finding S7), because it needs two errors in one packet.
-7. GAP_TIMEOUT 0 acts as 1. A read burst prefetches the word after its last, so a burst ending just before a _HI register latches its _LO half again. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
+7. GAP_TIMEOUT 0 acts as 1. The read prefetch no longer latches a _LO half (closed in release 1.2, prefetch_burst_before_hi, prefetch_single_before_hi and the host unit bench), but a burst whose _LO word is not ready leaves the latch as it was, as the interface states, and no case makes a _LO word late. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
 8. The RX MAC counts a frame without SFD or of four bytes or fewer in RX_ERRORS through a status word of its own, but not when its FIFO is completely full, and a burst of preamble alone is not counted.
 9. The testbench reads internal nets of mdf_top (the resets, the PLL LOCK output, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps, the FEED_RX_DELAY register, the host's APPLY write, each repack unit's slot counts, apply_boundary pulse and landing register, and the lookup's request and type table write strobe) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset and models the DELAYF taps as an ideal 25 ps delay. It follows the port, UNIT_* and feed settings through APPLY and predicts the drops of a port disabled during traffic, but it places the parsers' switch to new feed groups and ports only within 2 us of the APPLY, and where a restart follows the drops it bounds DROPS_DOWN only to about five messages on each side of the boundary.
 10. The transmit reset alone cannot be reached from the pins and is tested in the repack unit bench. A transmit start in the first cycle after it cannot occur, because the queues are emptied and the transmit side waits for the flush handshake, so only a message taken in the first core cycle is tested.
 11. Region constraints are not used. With nextpnr-ecp5 0.11.1 both placers finish a bound placement but leave hundreds of cells outside their regions, and the bound placements were not faster (runs/floorplan_regions.md). The full runs are unbound, and doc/floorplan.rst lists the spans of the closing run against the planned regions.
-12. The committed seed closes core_clk with 0.181 ns to spare (101.84 MHz) in the release 1.1 run, against 0.286 ns at a73a14b and 0.009 ns in release 1.0. Neither change of the mask fixes is on the worst paths, which move with the placement. The worst core path of seeds 2 and 4 runs in port 4 from the UDP checksum fold through nine LUTs of the header write data to the header RAM's input register, 9.45 and 9.82 ns of which 7.12 and 7.28 ns is routing, and that of seeds 1 and 3 in a feed parser, 9.65 and 9.33 ns. The TX reset copies pass through a stage each, which adds a tx_clk edge to the release of the TX reset. On seed 4 the worst tx_clk path is still the route from the synchronizer beside the PLL to port 7's stage, 6.51 ns from (18,12) to (91,71), with 0.676 ns to spare.
+12. Release 1.2 has at least 0.5 ns of setup slack on core_clk and tx_clk on the committed seed 4 and on seeds 2 and 3, which meets the margin target (runs/closure_1_2.md, Third run). Seed 1's core clock has 0.377 ns (103.92 MHz). Its worst path and that of seed 2 run in port 2's repack from a close field register through the first-beat length compare into `fits`, 9.62 and 9.43 ns of which 8.12 and 7.93 ns is routing, and those of seeds 3 and 4 in feed B's parser, 8.96 and 9.06 ns. The paths are mostly routing and move with the placement, so any later change can move the margin.
 13. The PHY reset hold of 10.49 ms rests on the data sheet of one PHY, read as quoted in public sources and not in the data sheet itself (specification, section PHY resets), and covers its 10 ms only when the PHY supplies are stable by the end of configuration. No board has confirmed it. The release netlist holds the PHYs longer than any netlist run lasts, so the smoke case on it sees them held throughout, and the four-state run reads a second netlist synthesized with a hold of 2^9 cycles, which differs in the hold counter alone. The testbench's MDIO PHY stands for every PHY of its bus, so a reset of any group on a bus clears every register of that bus.
 14. After a sequence restart NEXT_SEQ keeps the old count until the first message for the port after the boundary (review finding B2). The interface states it. Loading the count at the switch would remove it.
 15. The top-level testbench pairs each APPLY write with the first boundary of the port at or after it, which is too early for an APPLY that arrives during a template build and waits for the next one (review finding B3). From the pins two APPLY writes are at least 68 core cycles apart and a build takes about 21, so only the build that follows a core reset can be running, and no case writes APPLY then. The repack unit bench pairs every APPLY with its own build.
@@ -90,3 +90,9 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 17. No top-level case has a TYPE_PORTS write refused because an APPLY has not reached its boundary, since a write in a transfer of its own reaches the core at least 70 cycles after the APPLY, while the boundary comes 21 to 25 cycles after it. From the pins the refusal is reached only while the ports build their first template after a core reset, in mask_refused_after_reset, which catches planted bug M011 (the busy flags held at 0 where mdf_top registers them for the host). The host's 7-cycle hold after an APPLY is checked in the host unit bench alone, which decodes a TYPE_PORTS write 3 to 17 cycles after the APPLY write. Cycles 1 and 2 cannot be reached there either, because the host registers take one access at a time, so a hold that also covered cycle 1 would pass.
 18. Near a mask flip the top-level testbench takes a message within about 0.9 us of the boundary at the pins as optional under both masks, so a port that applied a new mask one message early or late without a restart could pass a top-level case. With a restart the numbering fixes the boundary, and the repack unit bench checks the switch to the cycle.
 19. A TYPE_PORTS write takes 15 core cycles from the QSPI side, a read or a write carried out as a read 13, and each one more for each lookup that its read or its write waits for. The specification bounds the waits at 4 per step by the copy engine's queue of four messages, so a word is done within 23 cycles against the 24 before the next word, which holds for a run of lookups in which no message is released. The top-level testbench times every word against these figures, but no case at the pins makes a word wait for more than one lookup, and the worst word there takes 16 cycles. The lookup unit bench drives runs of up to four lookups and holds every word to its time with no wait plus one cycle per wait, worst 15 cycles from the strobe to done against 7 with none. Runs of four are therefore checked in the lookup alone, and the length of a run under real traffic rests on the specification's argument. Longer runs add one cycle per wait (runs of eight gave 20 cycles from the strobe to done).
+20. The plan estimated 940 ns for a frame that waits behind a heartbeat. The ports see the path-clear vector two core cycles after the arbiter, so the derived bound is 960 ns (specification, Latency), and the worst measured is 947 ns (full_24_every_port_hb), with 943 ns in hb_latency_sweep. The 1 us limit holds, but the plan's estimate does not. The checker was first written to 940 ns and failed three cases by 1 to 7 ns before it was set to the derived bound (sim/tb/README.md, Heartbeat).
+21. The top-level testbench holds a heartbeat sent under traffic only to its earliest time and its content, because the path-clear wait cannot be bounded from the pins, and a heartbeat that waited behind frames only to its content. It assumes that a change of a subscriber's in-band link status reaches the port within 2 us and a stopped receive clock within 20 us, figures the specification does not give. A heartbeat that starts while a message for another port is undecided is not caught at the pins. The repack unit bench checks these to the cycle, but it reads internal signals and chooses the input lags itself, and it checks HEARTBEAT 16,777,215 only for no start within 3,000 cycles.
+22. A message whose bitmap is not yet known holds the heartbeat of every port, so under full-rate traffic for other ports a quiet port's heartbeat waits for gaps in the arbiter's work. The full-rate copies with HEARTBEAT set show such heartbeats sent (630 to 2,791 on port 7), but the specification gives no bound on that wait.
+23. Planted bugs M019 and M021 are equivalent and stay listed. M017, an area freed while 32 frames of it are queued, is caught only by apply_queue_full, which the planted-bug check now runs, and the repack unit bench does not catch it. The bound on freeing the areas after a flush (32 areas within 64 cycles) is argued in the specification and guarded by a simulation check, and no case tests it.
+24. The parser's lost-message events were proved equal to the previous parser with Yosys in two-valued logic only, and its phase register change for a failed message CRC rests on the unit bench and the top-level cases.
+25. The TX reset has a synchronizer for each die side, but nextpnr places the right-side one near the PLL on seeds 4 and 1, so the release of ports 4 to 7 still crosses the top of the die. It leaves from a flop of its own and arrives in about 4.3 ns (runs/host_path_clear_tx_reset.md), off the worst paths.

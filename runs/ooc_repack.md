@@ -58,7 +58,7 @@ No cycle was added on the message path. The top-level cases (`make sim`, run wit
 
 - The full design was not placed and routed with the heartbeat.
 - `path_clear` is tied high at the top level until the arbiter drives it, so no run has a real path-clear signal.
-- The unit bench and the top-level cases run with HEARTBEAT 0. The heartbeat itself was checked only by the scratch bench.
+- At these runs the unit bench and the top-level cases ran with HEARTBEAT 0, and the heartbeat was checked only by a scratch bench. The repack unit bench and the top-level hb_ cases have checked it since (sim/tb/README.md, Heartbeat).
 
 ## Area queue and UDP fold (release 1.2)
 
