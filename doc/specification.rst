@@ -276,7 +276,7 @@ Messages queued behind a released hold do not exceed the limit. The copy runs at
 
 The copy of the filler is why messages are limited to 128 bytes. Every 4 bytes of the longest message add 10 ns to the worst case.
 
-The testbench measures these figures at the pins. Case s1_filler_copy sweeps the filler's arrival across the hold. It measured 1,045 ns with a cap of 30 cycles, which is why the cap is 20, and 968 ns with the cap of 20 and the landing register in each port (commit 8658174, 960 ns at commit e1149e0 without the register). The release 1.0 run (commit 5ae60a8) and the release 1.1 runs (commits a73a14b, 4447a4f and de27204) measured 968 ns again, so neither the APPLY boundary, the reset changes nor the message-type mask moved a cycle on the message path. Release 1.2 (``make sim-full`` on commit d2a718d) measured 968 ns again, so the heartbeat, the early UDP fold and the parser's event changes add no cycle either. The queue of template areas, the UDP fold finished in close stage 3 and the parser's cut and phase changes of release 1.2 add no cycle either, and the case measured 968 ns with them. The 418 ns of the table hold for a bus that is idle when the message's first beat is due. A 24-byte message whose decision comes just after a 128-byte copy has started waits for up to 320 - 192 = 128 ns of that copy, and its frame starts up to 546 ns after its last byte. Without a hold the worst figure measured in the full-length runs is 558 ns (full_table_line_rate, in the release 1.0 and 1.1 runs, runs/release_1_0.md and runs/release.md, and in the earlier candidate's). That is the 546 ns above, up to 8 ns for the next tx_clk edge, and 4 ns that this arithmetic does not account for.
+The testbench measures these figures at the pins. Case s1_filler_copy sweeps the filler's arrival across the hold. It measured 1,045 ns with a cap of 30 cycles, which is why the cap is 20, and 968 ns with the cap of 20 and the landing register in each port (commit 8658174, 960 ns at commit e1149e0 without the register). The release 1.0 run (commit 5ae60a8) and the release 1.1 runs (commits a73a14b, 4447a4f and de27204) measured 968 ns again, so neither the APPLY boundary, the reset changes nor the message-type mask moved a cycle on the message path. Release 1.2 (``make sim-full`` on commit d2a718d) measured 968 ns again, so the heartbeat, the queue of template areas, the UDP fold finished in close stage 3 and the parser's changes add no cycle either. The 418 ns of the table hold for a bus that is idle when the message's first beat is due. A 24-byte message whose decision comes just after a 128-byte copy has started waits for up to 320 - 192 = 128 ns of that copy, and its frame starts up to 546 ns after its last byte. Without a hold the worst figure measured in the full-length runs is 558 ns (full_table_line_rate, in the release 1.0 and 1.1 runs, runs/release_1_0.md and runs/release.md, and in the earlier candidate's). That is the 546 ns above, up to 8 ns for the next tx_clk edge, and 4 ns that this arithmetic does not account for.
 
 A heartbeat can take the port just before a message that completes a frame reaches it. The path-clear condition (Heartbeat) means that such a message was handed to the arbiter no earlier than 2 cycles before the heartbeat started, because the port samples the path-clear vector a cycle before the start and the vector covers what was handed to the arbiter two cycles before it reaches the port. The hand-over is at most 134 ns after the message's last byte reached the pins (the first three lines of the table). The heartbeat leaves the pins 126 ns after its start, as a frame does after its close, and holds the port for 84 byte times (672 ns) of preamble, frame and interframe gap, so the frame starts within 134 + 20 + 126 + 672 + 8 = 960 ns, the last 8 ns for the next tx_clk edge. A held message cannot meet a heartbeat this way, because no heartbeat starts while a message is held. The worst frame behind a heartbeat measured 947 ns (full_24_every_port_hb on commit d2a718d), and hb_latency_sweep, which sweeps a frame-completing message across the heartbeat start, 943 ns.
 
