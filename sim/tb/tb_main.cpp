@@ -3363,8 +3363,10 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
 
   bool configured = false;
   for (const SettingsPeriod& p : periods) configured |= p.port.heartbeat != 0;
+  // A netlist build has no boundary probe, so only a port with no HEARTBEAT set is checked there.
   if (!observed) {
-    if (configured || !items.empty()) fail("port %d: heartbeats cannot be checked without the apply_boundary probe", port);
+    if (configured) fail("port %d: heartbeats cannot be checked without the apply_boundary probe", port);
+    else if (!in.beats->empty()) fail("port %d: %zu heartbeats with HEARTBEAT 0", port, in.beats->size());
     return;
   }
 
