@@ -38,3 +38,13 @@ The third run placed commit d2a718d with all three fixes. Every clock and hold p
 Both clocks have 0.5 ns to spare on seed 4 and on seeds 2 and 3, so the margin target is met on this run. Seed 1's core clock misses it by 0.123 ns. Its worst path, and that of seed 2, runs in port 2's repack from a close field register through the first-beat length compare into `fits`, 9.62 and 9.43 ns of which 8.12 and 7.93 ns is routing. Seeds 3 and 4 end in feed B's parser, in the CRC and header terms that the lost-message change did not touch (8.96 and 9.06 ns).
 
 Synthesis gave 48,098 LUT4 with carry cells, 39,692 flip-flops, 96 TRELLIS_DPR16X4 and 125 block RAMs. The heartbeat, the path-clear vector and the host registers added about 3,800 LUTs to the design that the area queue had brought to 44,306, so the whole design is now slightly above the requirements' estimate of 48,000 LUTs, which is an estimate and not a limit.
+
+## Release run of f37835a
+
+The first release run of release 1.2 ran on commit f37835a from a clean checkout. Lint, the pin check, the flow check and its self-tests, the Murphi models, synthesis, the unit benches, the 88 cases and the coverage run passed, and then the netlist smoke case failed:
+
+```
+FAIL smoke  8 errors, first: port 0: heartbeats cannot be checked without the apply_boundary probe
+```
+
+The heartbeat check asked for the boundary probe on every port, and a netlist build has no probes. It now asks for it only on a port whose HEARTBEAT is set, and on a netlist it fails a port that sends a heartbeat with HEARTBEAT 0. The run was stopped there, with place and route, the four-state run and the planted bugs still going, and the release run was started again on the fixed commit. The fix changes the testbench alone.
