@@ -100,30 +100,30 @@ The flow therefore places without regions, with ``--placer static``. The core cl
 Placement of the closing run
 ----------------------------
 
-Seed 4, the committed seed of the release 1.1 run (runs/release.md, commit de27204, the same placement as the run of 4447a4f), placed the units as below, without regions. runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
+Seed 4, the committed seed of the release 1.2 run (runs/release.md, commit 086e639, the same placement as the run of d2a718d), placed the units as below, without regions. runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
 
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 unit                   cells  EBRs  columns  rows   median tile  planned region  outside
 =====================  =====  ====  =======  =====  ===========  ==============  =======
-link monitor           1,278  0     5-124    7-73   14,39        2,2-20,10       1,124
-feed A RX MAC          821    1     3-14     12-42  10,35        2,11-9,45       495
-feed B RX MAC          820    1     7-22     5-31   16,25        2,11-9,45       687
-feed A parser          5,242  3     16-69    24-43  43,33        10,11-26,45     4,519
-feed B parser          5,611  3     35-83    3-37   50,12        27,11-44,45     4,761
-arbiter                5,951  2     36-91    12-43  70,26        45,20-68,45     4,509
-lookup                 4,292  51    48-89    12-35  67,19        2,40-124,51     4,156
-host bus               5,909  0     44-111   17-74  79,54        45,2-86,19      5,607
-statistics             408    16    72-95    36-45  85,44        40,14-96,27     408
-broadcast slice left   69     0     36-74    44-69  47,61        25,44-50,60     64
-broadcast slice right  81     0     59-98    39-66  87,50        75,38-100,54    48
-port 0                 7,291  6     30-83    72-93  67,86        2,47-30,70      7,262
-port 1                 7,201  6     3-68     40-69  21,52        31,47-60,70     5,550
-port 2                 7,344  6     10-56    57-91  37,80        2,71-27,93      5,106
-port 3                 7,221  6     3-76     53-77  29,65        28,71-62,93     6,756
-port 4                 6,765  6     34-103   30-57  91,44        69,20-99,45     4,989
-port 5                 7,341  6     24-122   12-42  110,24       100,4-124,33    3,183
-port 6                 7,247  6     16-123   38-74  112,59       94,47-124,70    2,313
-port 7                 7,300  6     57-109   49-87  93,73        94,71-124,93    4,125
+link monitor           1,278  0     3-122    7-61   17,40        2,2-20,10       1,205
+feed A RX MAC          821    1     2-17     11-43  5,31         2,11-9,45       108
+feed B RX MAC          820    1     6-21     14-37  10,28        2,11-9,45       477
+feed A parser          5,815  3     13-79    17-54  33,31        10,11-26,45     3,857
+feed B parser          4,984  3     27-83    4-40   42,25        27,11-44,45     3,041
+arbiter                6,166  2     29-79    18-48  56,33        45,20-68,45     2,913
+lookup                 4,283  51    33-84    12-47  64,16        2,40-124,51     4,066
+host bus               6,932  0     28-105   17-71  75,52        45,2-86,19      6,378
+statistics             526    16    52-75    16-48  65,45        40,14-96,27     399
+broadcast slice left   69     0     36-62    35-56  48,51        25,44-50,60     30
+broadcast slice right  81     0     58-94    35-56  87,48        75,38-100,54    35
+port 0                 7,369  6     3-45     33-56  18,47        2,47-30,70      4,818
+port 1                 7,358  6     5-49     56-92  35,80        31,47-60,70     5,440
+port 2                 7,316  6     11-60    60-89  29,71        2,71-27,93      5,008
+port 3                 6,708  6     7-77     57-90  65,78        28,71-62,93     4,802
+port 4                 7,425  6     71-99    3-60   88,23        69,20-99,45     5,539
+port 5                 7,450  6     95-119   5-44   108,26       100,4-124,33    2,784
+port 6                 7,508  6     96-123   49-81  112,62       94,47-124,70    2,174
+port 7                 7,418  6     78-111   63-91  93,79        94,71-124,93    4,317
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 
-The feed RX MACs sit near the left edge beside the feed pins, feed B's reaching to column 22, and the parsers span columns 16 to 69 and 35 to 83. The lookup sits on the block RAM rows near the top edge (rows 12 to 35), not on row 46 as planned. Ports 1, 2 and 3 sit on the left, port 0 along the bottom, port 4 in the middle right below the arbiter, port 5 along the top right beside the lookup, and ports 6 and 7 on the right. Each port holds 6,700 to 7,400 cells against 5,900 before the template areas of the APPLY boundary. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them. The worst core paths of this run are in port 4's header write data on seeds 2 and 4 and in the feed parsers on seeds 1 and 3 (README, known issue 12). Those of the release 1.0 placement are listed in runs/apply_boundary.md.
+The feed RX MACs sit near the left edge beside the feed pins, within column 21, and the parsers span columns 13 to 79 and 27 to 83. The lookup sits on the block RAM rows near the top edge (rows 12 to 47), not on row 46 as planned. Ports 0 to 3 share the left and bottom of the die (port 0 on the left edge in rows 33 to 56, ports 1, 2 and 3 along the bottom), port 4 runs down the right half from the top edge, port 5 sits in the top right corner beside the lookup, and ports 6 and 7 on the right. Each port holds 6,700 to 7,500 cells, about as in release 1.1, since the heartbeat added about what the area queue saved. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them. The worst core paths of this run are in port 2's first-beat compare on seeds 1 and 2 and in feed B's parser on seeds 3 and 4 (README, known issue 12). Those of the release 1.1 placement are in runs/type_mask.md, and those of release 1.0 in runs/apply_boundary.md.
