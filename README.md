@@ -39,33 +39,39 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Release 1.1 is commit de27204. It adds a per-port message-type mask (specification, Message-type mask, and interface, TYPE_PORTS) to release 1.0 on the same pins, banks, I/O types and clocks, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 65 minutes), unless another run is named, and every one of its 17 steps passed. The commits after it change run records and documents only. Its RTL, constraints and synthesis and place-and-route settings are those of 4447a4f, whose release run passed all 17 steps with the same figures (runs/release.md at commit a561202), as did a run of a561202 on a new machine of the same kind (its record differed from that of 4447a4f in run times alone and was not kept). The commits from 4447a4f to de27204 add checks of the mask to the unit benches and the top-level testbench, make the planted-bug check run the unchanged tree first, and correct two figures of the specification that those checks found the RTL did not have (runs/type_mask.md, Checks added after the release of 4447a4f). An earlier release 1.1 commit, a73a14b, also passed all 17 steps (its record is runs/release.md at commit 0d86928), but a review of the mask as built then found one serious fault and three minor ones, which 4447a4f fixes (doc/design_review.rst, rows N1 to N4). The closure and growth runs that led to the release are in runs/type_mask.md.
+Release 1.2 is commit 086e639. It adds an idle heartbeat on every port (specification, Heartbeat, and interface, HEARTBEAT and HEARTBEATS), keeps the feed receive taps over a core reset, removes the side effect of the read prefetch, checks feed-group and port-enable changes under traffic, replaces the template areas' end-slot compares by a queue in LUT RAM, and gives core_clk and tx_clk at least 0.5 ns of margin on the committed seed and two others. The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md), unless another run is named. At the time of writing 16 of its 17 steps had passed and the four-state Icarus run was still going. The commits after it change run records and documents only. The closure runs that led to it are in runs/closure_1_2.md and runs/pnr_closure.md, and the review of its plan is in doc/design_review.rst (rows H1 to H9). An earlier candidate, f37835a, failed the netlist smoke case in its release run, because the heartbeat check asked for a probe that a netlist build does not have, and 086e639 fixes the testbench alone.
 
-Release 1.0 was commit 5ae60a8, whose release run passed all 17 steps (runs/release_1_0.md).
+Release 1.1 was commit de27204 (runs/release.md at commit a030355), and release 1.0 was commit 5ae60a8 (runs/release_1_0.md).
 
 | item | state | figure, run |
 |---|---|---|
 | pin and bank plan, frozen | met | 137 port bits, 22 of 22 pin check cases, constraints/ unchanged since release 1.0 |
 | A/B arbitration models | met | both models run with no error (runs/model.md) |
-| short testbench cases and unit testbenches | met | 69 cases passed, 0 failed (63 short and 6 full-length), and 6 unit benches passed |
-| full-length cases: rates, ring margin, statistics of every instrument | met | 6 of 6 passed. 4.93 million 24-byte messages per second on each line and each of 8 ports with every mask at its reset value, no drops; full_mask_every_port at full rate with a selective mask on every port, every message checked against the model; the worst mix of lengths 11.3 ms past the ring margin with no drops |
-| message-type mask: pass or remove each of 256 types per port, switched at the APPLY boundary | met in simulation | mask_flip_restart (every port flips under full-rate traffic, first message under the new mask is number 1), mask_only_port_filters, mask_pass_none, mask_write_race, mask_cut_lock_loss, mask_copies_readback, mask_write_then_apply, mask_refused_after_reset, mask_burst_after_reset_0, _110 and _220 (64-word TYPE_PORTS bursts 0 to 320 ns after a core reset under full-rate traffic, no drops); lookup, host, repack, arbiter and copy engine unit benches, the host bench through the 7-cycle hold after an APPLY, the lookup bench with every TYPE_PORTS word raced by runs of up to four lookups held to its time and one cycle per wait, and every TYPE_PORTS word of every case timed from the QSPI side (worst 16 core cycles against 23) |
-| lookup and each repack unit grow by less than a tenth | met | lookup 1,846 to 1,941 LUTs (+5.1%), 2,477 to 2,614 flip-flops (+5.5%), one more EBR (51); each repack unit 3,591 to 3,685 LUTs (+2.6%), 2,836 to 2,912 flip-flops (+2.7%) (out-of-context synthesis against release 1.0, runs/type_mask.md) |
-| APPLY: header, limits, restart and mask at one boundary within 200 core cycles | met in simulation | 21 to 25 cycles in the top-level cases; derived bound 162 cycles, unchanged by the switch hold after a type table write (specification, APPLY boundary) |
-| a message looked up before a TYPE_PORTS write never meets the next boundary | met in simulation | every case asserts it; closest case mask_write_then_apply, 41 cycles from lookup to landing against 117 from the table write to the boundary (`make sim` on 754c245, same RTL); the copy engine bench drives the full queue, 102 cycles from type read to decision against a switch hold of 114 |
+| short testbench cases and unit testbenches | met | 88 cases passed, 0 failed (76 short and 12 full-length), and 6 unit benches passed |
+| full-length cases: rates, ring margin, statistics of every instrument | met | 12 of 12 passed. 4.93 million 24-byte messages per second on each line and each of 8 ports, no drops; full_mask_every_port with a selective mask on every port; the worst mix of lengths 11.3 ms past the ring margin with no drops; each of the six again with HEARTBEAT 5 us on every port (the `_hb` cases), where no port that takes the traffic sends a heartbeat during it and port 7, on a quiet symbol, sends 630 to 2,791 |
+| idle heartbeat on every port | met in simulation | hb_idle_interval (ports at 1 to 40 us, consecutive starts exactly the interval apart at the pins over 459 pairs), hb_drop_gap, hb_apply_restart, hb_interval_apply, hb_latency_sweep, hb_queued_apply_areas, hb_link_disable, hb_core_reset and the six `_hb` cases, every heartbeat checked byte by byte against the model; the repack unit bench checks 1,806 heartbeats octet by octet, their start conditions to the cycle, the TX reset, a full set of header slots and the ring accounting between frames |
+| frame behind a heartbeat within the 1 us limit | met in simulation | 947 ns worst (full_24_every_port_hb), 943 ns in hb_latency_sweep, against a derived bound of 960 ns (specification, Latency); the plan's estimate of 940 ns is not met (known issue 20) |
+| feed taps kept over a core reset | met in simulation | taps_kept_lock_loss (A at 10 taps, B at 110, a lock loss under full-rate traffic, no gap), feed_rx_delay_reset, testbench assertion 6 |
+| read prefetch without side effects | met in simulation | prefetch_burst_before_hi, prefetch_single_before_hi, host unit bench (bursts and single reads before each _HI, a _HI cut mid-word, pairs in one burst and in two transfers) |
+| feed-group, feed-port and port-enable changes under traffic | met in simulation | feed_lines_regroup (each line moved to a new group and port while the other carries the feed, no gap), port_disable_mid_frame (DROPS_DOWN and numbering against the model) |
+| message-type mask of release 1.1 | met in simulation | every mask case of release 1.1 passes unchanged |
+| area queue in each repack unit | met | 296 LUTs with carry cells and 237 flip-flops fewer per unit out of context, 12 TRELLIS_DPR16X4 (runs/ooc_repack.md, Area queue and UDP fold) |
+| APPLY: header, limits, restart, mask and heartbeat interval at one boundary within 200 core cycles | met in simulation | 21 to 54 cycles in the top-level cases, the longest in mask_write_then_apply, whose switch waits after a type table write; derived bound 162 cycles, unchanged by the heartbeat (specification, APPLY boundary) |
+| a message looked up before a TYPE_PORTS write never meets the next boundary | met in simulation | every case asserts it; closest case mask_write_then_apply, 117 cycles from the table write to the boundary |
 | PHY resets held from configuration and through a PLL lock loss | met in simulation | phy_reset_lock_loss and phy_reset_groups pass, four-state run shows every PHY reset asserted from time zero (runs/resets.md) |
-| 1 us limit on frames completed by a message | met in simulation | 968 ns worst with a held message (s1_filler_copy), 558 ns without a hold (full_table_line_rate), as in release 1.0, so the mask adds no cycle; full_mask_every_port 502 ns |
-| line coverage of rtl/ | met | 97.1%, 2,379 of 2,449 lines, over every case |
-| planted bugs | met | 15 of 15 caught, M007 to M012 drawn over the lines changed since release 1.0 (`scripts/mutate.py draw --since 5ae60a8`), M013 to M015 over those of the mask fixes (`--since 9b6e8c9`) |
-| whole design synthesized, placed and routed | met | 46,523 LUT4 with carry cells (50,007 of 83,640 logic cells after packing), 39,002 flip-flops, 125 of 208 block RAMs, 15 global clocks; placement in runs/placement_seed4.png and doc/floorplan.rst |
-| every clock met on the full device, hold too, committed seed and one other | met on all four seeds | core_clk 101.84 MHz on seed 4 (committed), 103.61, 105.76 and 107.19 MHz on seeds 1 to 3, against 100. Every other clock and hold met on all four seeds, tx_clk 128.53 to 136.54 MHz against 125 |
-| every clock crossing listed, synchronized and bounded in the routed delays | met | 27 of 27 crossing rows within their bounds on all four seeds (doc/clocks_resets.rst, scripts/cdc_check.py) |
-| units out of context a third above their clocks | met | on seed 4: lookup 166.56, parser 144.26, arbiter 150.83, host registers 193.20, repack 148.48 and 178.79 on tx_clk, TX MAC 210.97, RX MAC 213.13 and 211.46 MHz against 133 and 166 |
-| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from seed 4 of the release 1.0 run, not redone for release 1.1 (known issue 1) |
-| smoke case on the synthesized netlist | met | passed, 18.1 min |
-| four-state Icarus run, no unknown control output after reset | met | 1,000 samples of 32 control outputs known after reset, every PHY reset held from time zero until 63,420 ns (hold shortened to 2^9 cycles in that netlist) |
-| bitstream packs | met | ecppack --compress on seed 4, 1,391,819 bytes (not kept) |
-| CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of de27204 with an empty HOME on this kind of machine, 16 min 29 s beside the release run: 58 flow self-tests, 22 pin cases, 63 short cases, 6 unit benches, pack, 15 of 15 planted bugs, each planted-bug check first passing on the unchanged tree (9 min 23 s alone at 0d86928) |
+| 1 us limit on frames completed by a message | met in simulation | 968 ns worst with a held message (s1_filler_copy), 558 ns without a hold (full_table_line_rate), as in releases 1.0 and 1.1, so release 1.2 adds no cycle to the message path |
+| line coverage of rtl/ | met | 97.2%, 2,517 of 2,590 lines, over every case over every case |
+| planted bugs | met | 21 of 21 active rows caught, M016 to M023 drawn over the lines changed since release 1.1 (`scripts/mutate.py draw --since de27204`); M019 and M021 are equivalent and stay listed, each check first passing on the unchanged tree |
+| whole design synthesized, placed and routed | met | 48,098 LUT4 with carry cells (51,326 of 83,640 logic cells after packing), 39,692 flip-flops, 96 TRELLIS_DPR16X4, 125 of 208 block RAMs, 15 global clocks; slightly above the 48,000 LUT estimate (known issue 2); placement in runs/placement_seed4.png and doc/floorplan.rst |
+| every clock met on the full device, hold too, committed seed and one other | met on all four seeds | core_clk 111.50 MHz on seed 4 (committed), 103.92, 105.99 and 110.42 MHz on seeds 1 to 3, against 100; tx_clk 156.20 MHz on seed 4 and 164.47, 169.78 and 153.70 MHz on seeds 1 to 3, against 125; every other clock and hold met on all four seeds |
+| 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | met | setup slack on seeds 4, 1, 2 and 3: core_clk +1.031, +0.377, +0.565 and +0.944 ns, tx_clk +1.598, +1.920, +2.110 and +1.494 ns, so both clocks have 0.5 ns on seed 4 and on seeds 2 and 3; seed 1's core_clk misses it (known issue 12) |
+| every clock crossing listed, synchronized and bounded in the routed delays | met | 29 of 29 crossing rows within their bounds on all four seeds, with the right-side TX reset synchronizer's two rows (doc/clocks_resets.rst, scripts/cdc_check.py) |
+| units out of context a third above their clocks | met | on seed 4: lookup 166.56, parser 153.89, arbiter 155.47, host registers 186.01, repack 141.70 and 184.95 on tx_clk, TX MAC 199.60, RX MAC 213.13 and 211.46 MHz against 133 and 166 |
+| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, the QSPI figures from seed 4 of the run of d2a718d, whose netlist is that of the release |
+| smoke case on the synthesized netlist | met | passed, 24.5 min |
+| four-state Icarus run, no unknown control output after reset | open | running in the release run of 086e639 at the time of writing; it passed in the release 1.1 run |
+| bitstream packs | met | ecppack --compress on seed 4, 1,406,504 bytes (not kept) |
+| CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of 086e639 with an empty HOME on this kind of machine, 28 min 15 s beside the release run and at lower priority: 58 flow self-tests, 22 pin cases, 76 short cases, 6 unit benches, pack, 21 of 21 active planted bugs, each planted-bug check first passing on the unchanged tree. It was not timed alone, and beside a release run it is above the 20 minutes it aims at (known issue 26) |
 
 ## Known issues
 
