@@ -58,6 +58,8 @@ It was 5.59 ns with the same six LUTs in release 1.1. Only the placement moved, 
 
 The repack bench passed, with every area used and at most 34 busy (`APPLY every 40 cycles      areas used 34 of 35, busy at most 34`), and so did every apply and mask case and s1_filler_copy at 968 ns, as in release 1.1.
 
+No planted bug covers the queue. Two faults in a copy of the RTL outside the repository were run through the repack bench. With the head compare taking a distance below 63 instead of 32, so that an area is freed while its frames wait, the bench stopped on the first frame sent from a rebuilt area (`ERROR IPv4 header checksum`, `ERROR UDP checksum`, `ERROR packet header CRC`). With a distance below 33, which frees an area early only when 32 of its frames are queued, the bench passed, so that corner is not checked.
+
 ## Landing register for the broadcast bus
 
 On the full design at commit 764bde3, seeds 3 and 4 had their worst core path from a register of the broadcast slice, across the die and through LUTs into a first-beat flag of a port. Seed 3 failed 100 MHz on it:

@@ -137,3 +137,16 @@ Info: 1.46 ns logic, 6.21 ns routing
 
 The path is one LUT and a route across the die. It moves with the placement of the block RAMs, and no RTL change here addresses it.
 
+### Second run, with the message cut flags
+
+Commit de27cb1 adds the message cut flags of the parser (runs/ooc_parser.md) to eb6bb22 and changes nothing else. Synthesis gave 44,279 LUT4 with carry cells and the same flip-flops and RAMs. Seeds 4 and 1 ran side by side, then seeds 2 and 3.
+
+| seed | core_clk, eb6bb22 | core_clk, de27cb1 | tx_clk, eb6bb22 | tx_clk, de27cb1 |
+|---|---|---|---|---|
+| 4 (committed) | +0.676 ns | +0.839 ns (109.16 MHz) | +0.329 ns | +1.250 ns (148.15 MHz) |
+| 1 | +0.315 ns | +0.375 ns (103.90 MHz) | +0.487 ns | +0.756 ns (138.05 MHz) |
+| 2 | +0.679 ns | SEED2CORE | +1.077 ns | SEED2TX |
+| 3 | +1.019 ns | SEED3CORE | +0.462 ns | SEED3TX |
+
+Hold and every other clock passed, and the crossing check passed 27 of 27 rows on each seed. Seed 1 still has its worst core path in a feed parser, now from `cur` of feed B through eight LUTs into an event flag (9.62 ns, 7.50 ns routing), so the parser is not yet short enough there. Seed 4's worst core path is the template builder of port 5, through a chain into `build_ip_sum` (9.16 ns), and its worst transmit path is the TX reset route (6.75 ns). The transmit paths of this run moved by up to 0.9 ns with no change on the transmit side, which shows how much of the spread is placement.
+
