@@ -82,7 +82,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 9. The testbench reads internal nets of mdf_top (the resets, the PLL LOCK output, line_up, the statistics update input, the arbiter's class bits and head_valid, the DELAYF taps, the FEED_RX_DELAY register, the host's APPLY write, each repack unit's slot counts, apply_boundary pulse and landing register, and the lookup's request and type table write strobe) for timing and assertions, so the netlist build runs the smoke case only. It checks latency only on frames completed on an idle port, shows at most 100 ppm of the 200 ppm clock offset and models the DELAYF taps as an ideal 25 ps delay. It follows port and UNIT_* settings through APPLY, but a case that changes the feed groups or ports fails, and the drops of a port disabled during traffic are not predicted.
 10. The transmit reset alone cannot be reached from the pins and is tested in the repack unit bench. A transmit start in the first cycle after it cannot occur, because the queues are emptied and the transmit side waits for the flush handshake, so only a message taken in the first core cycle is tested.
 11. Region constraints are not used. With nextpnr-ecp5 0.11.1 both placers finish a bound placement but leave hundreds of cells outside their regions, and the bound placements were not faster (runs/floorplan_regions.md). The full runs are unbound, and doc/floorplan.rst lists the spans of the closing run against the planned regions.
-12. The committed seed closes core_clk with 0.181 ns to spare (101.84 MHz) in the release 1.1 run, against 0.286 ns at a73a14b and 0.009 ns in release 1.0. Neither change of the mask fixes is on the worst paths, which move with the placement. The worst core path of seeds 2 and 4 runs in port 4 from the UDP checksum fold through nine LUTs of the header write data to the header RAM's input register, 9.45 and 9.82 ns of which 7.12 and 7.28 ns is routing, and that of seeds 1 and 3 in a feed parser, 9.65 and 9.33 ns. The TX reset copies pass through a stage each, which adds a tx_clk edge to the release of the TX reset. On seed 4 the worst tx_clk path is still the route from the synchronizer beside the PLL to port 7's stage, 6.51 ns from (18,12) to (91,71), with 0.676 ns to spare. Release 1.2 computes the UDP fold a stage earlier, replaces the area compares by a queue and shortens the parser's cut logic, with no cycle added. At de27cb1, before the heartbeat and the per-side TX reset synchronizers, core_clk has SLACKS, and the UDP fold is no longer a worst path. Seed 1's worst core path is still in a feed parser (0.375 ns). tx_clk has TXSLACKS, and its worst path on seeds 1, 3 and 4 is the TX reset route (runs/pnr_closure.md, Release 1.2 margin).
+12. The committed seed closes core_clk with 0.181 ns to spare (101.84 MHz) in the release 1.1 run, against 0.286 ns at a73a14b and 0.009 ns in release 1.0. Neither change of the mask fixes is on the worst paths, which move with the placement. The worst core path of seeds 2 and 4 runs in port 4 from the UDP checksum fold through nine LUTs of the header write data to the header RAM's input register, 9.45 and 9.82 ns of which 7.12 and 7.28 ns is routing, and that of seeds 1 and 3 in a feed parser, 9.65 and 9.33 ns. The TX reset copies pass through a stage each, which adds a tx_clk edge to the release of the TX reset. On seed 4 the worst tx_clk path is still the route from the synchronizer beside the PLL to port 7's stage, 6.51 ns from (18,12) to (91,71), with 0.676 ns to spare. Release 1.2 computes the UDP fold a stage earlier, replaces the area compares by a queue and shortens the parser's cut logic, with no cycle added. At de27cb1, before the heartbeat and the per-side TX reset synchronizers, core_clk has 0.839, 0.375, 0.979 and 0.759 ns to spare on seeds 4, 1, 2 and 3, and tx_clk 1.250, 0.756, 0.428 and 1.020 ns, so the 0.5 ns target of release 1.2 holds on seed 4 and two others for both clocks. The UDP fold is no longer a worst path. Seed 1's worst core path is still in a feed parser, and the template builder's sums lead on seeds 3 and 4. An earlier run of eb6bb22 had tx_clk below 0.5 ns on three seeds with the same transmit logic, so the transmit margin rests on the placement (runs/pnr_closure.md, Release 1.2 margin).
 13. The PHY reset hold of 10.49 ms rests on the data sheet of one PHY, read as quoted in public sources and not in the data sheet itself (specification, section PHY resets), and covers its 10 ms only when the PHY supplies are stable by the end of configuration. No board has confirmed it. The release netlist holds the PHYs longer than any netlist run lasts, so the smoke case on it sees them held throughout, and the four-state run reads a second netlist synthesized with a hold of 2^9 cycles, which differs in the hold counter alone. The testbench's MDIO PHY stands for every PHY of its bus, so a reset of any group on a bus clears every register of that bus.
 14. After a sequence restart NEXT_SEQ keeps the old count until the first message for the port after the boundary (review finding B2). The interface states it. Loading the count at the switch would remove it.
 15. The top-level testbench pairs each APPLY write with the first boundary of the port at or after it, which is too early for an APPLY that arrives during a template build and waits for the next one (review finding B3). From the pins two APPLY writes are at least 68 core cycles apart and a build takes about 21, so only the build that follows a core reset can be running, and no case writes APPLY then. The repack unit bench pairs every APPLY with its own build.

@@ -139,14 +139,16 @@ The path is one LUT and a route across the die. It moves with the placement of t
 
 ### Second run, with the message cut flags
 
-Commit de27cb1 adds the message cut flags of the parser (runs/ooc_parser.md) to eb6bb22 and changes nothing else. Synthesis gave 44,279 LUT4 with carry cells and the same flip-flops and RAMs. Seeds 4 and 1 ran side by side, then seeds 2 and 3.
+Commit de27cb1 adds the message cut flags of the parser (runs/ooc_parser.md) to eb6bb22 and changes nothing else. Synthesis gave 44,279 LUT4 with carry cells and the same flip-flops and RAMs. Seeds 4 and 1 ran side by side, then seeds 2 and 3, each judged as above.
 
 | seed | core_clk, eb6bb22 | core_clk, de27cb1 | tx_clk, eb6bb22 | tx_clk, de27cb1 |
 |---|---|---|---|---|
 | 4 (committed) | +0.676 ns | +0.839 ns (109.16 MHz) | +0.329 ns | +1.250 ns (148.15 MHz) |
 | 1 | +0.315 ns | +0.375 ns (103.90 MHz) | +0.487 ns | +0.756 ns (138.05 MHz) |
-| 2 | +0.679 ns | SEED2CORE | +1.077 ns | SEED2TX |
-| 3 | +1.019 ns | SEED3CORE | +0.462 ns | SEED3TX |
+| 2 | +0.679 ns | +0.979 ns (110.85 MHz) | +1.077 ns | +0.428 ns (132.07 MHz) |
+| 3 | +1.019 ns | +0.759 ns (108.21 MHz) | +0.462 ns | +1.020 ns (143.27 MHz) |
 
 Hold and every other clock passed, and the crossing check passed 27 of 27 rows on each seed. Seed 1 still has its worst core path in a feed parser, now from `cur` of feed B through eight LUTs into an event flag (9.62 ns, 7.50 ns routing), so the parser is not yet short enough there. Seed 4's worst core path is the template builder of port 5, through a chain into `build_ip_sum` (9.16 ns), and its worst transmit path is the TX reset route (6.75 ns). The transmit paths of this run moved by up to 0.9 ns with no change on the transmit side, which shows how much of the spread is placement.
+
+On this run both clocks have at least 0.5 ns on seed 4, core_clk also on seeds 2 and 3 and tx_clk on seeds 1 and 3, so the margin target holds for this commit. Seed 2's worst transmit path is the TX reset route (7.57 ns), and its worst core path is the first-beat decision of port 4 into the enable of a frame field (9.02 ns). Seed 3's worst core path is the template builder of port 0 into `build_ip_sum` (9.24 ns). The template builder is the worst core path on two seeds, with its sums behind a compare of the build step, and the parser remains the worst on seed 1. The heartbeat and the per-side TX reset synchronizers will change the placement, so these figures must be taken again with them.
 
