@@ -39,7 +39,7 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Release 1.2 is commit 086e639. It adds an idle heartbeat on every port (specification, Heartbeat, and interface, HEARTBEAT and HEARTBEATS), keeps the feed receive taps over a core reset, removes the side effect of the read prefetch, checks feed-group and port-enable changes under traffic, replaces the template areas' end-slot compares by a queue in LUT RAM, and gives core_clk and tx_clk at least 0.5 ns of margin on the committed seed and two others. The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md), unless another run is named. At the time of writing 16 of its 17 steps had passed and the four-state Icarus run was still going. The commits after it change run records and documents only. The closure runs that led to it are in runs/closure_1_2.md and runs/pnr_closure.md, and the review of its plan is in doc/design_review.rst (rows H1 to H9). An earlier candidate, f37835a, failed the netlist smoke case in its release run, because the heartbeat check asked for a probe that a netlist build does not have, and 086e639 fixes the testbench alone.
+Release 1.2 is commit 086e639. It adds an idle heartbeat on every port (specification, Heartbeat, and interface, HEARTBEAT and HEARTBEATS), keeps the feed receive taps over a core reset, removes the side effect of the read prefetch, checks feed-group and port-enable changes under traffic, replaces the template areas' end-slot compares by a queue in LUT RAM, and gives core_clk and tx_clk at least 0.5 ns of margin on the committed seed and two others. The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 80 minutes), unless another run is named, and every one of its 17 steps passed. The commits after it change run records and documents only. The closure runs that led to it are in runs/closure_1_2.md and runs/pnr_closure.md, and the review of its plan is in doc/design_review.rst (rows H1 to H9). An earlier candidate, f37835a, failed the netlist smoke case in its release run, because the heartbeat check asked for a probe that a netlist build does not have, and 086e639 fixes the testbench alone.
 
 Release 1.1 was commit de27204 (runs/release.md at commit a030355), and release 1.0 was commit 5ae60a8 (runs/release_1_0.md).
 
@@ -69,7 +69,7 @@ Release 1.1 was commit de27204 (runs/release.md at commit a030355), and release 
 | units out of context a third above their clocks | met | on seed 4: lookup 166.56, parser 153.89, arbiter 155.47, host registers 186.01, repack 141.70 and 184.95 on tx_clk, TX MAC 199.60, RX MAC 213.13 and 211.46 MHz against 133 and 166 |
 | external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, the QSPI figures from seed 4 of the run of d2a718d, whose netlist is that of the release |
 | smoke case on the synthesized netlist | met | passed, 24.5 min |
-| four-state Icarus run, no unknown control output after reset | open | running in the release run of 086e639 at the time of writing; it passed in the release 1.1 run |
+| four-state Icarus run, no unknown control output after reset | met | 1,000 samples of 32 control outputs known after reset, every PHY reset held from time zero until 63,420 ns (hold shortened to 2^9 cycles in that netlist) |
 | bitstream packs | met | ecppack --compress on seed 4, 1,406,504 bytes (not kept) |
 | CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of 086e639 with an empty HOME on this kind of machine, 28 min 15 s beside the release run and at lower priority: 58 flow self-tests, 22 pin cases, 76 short cases, 6 unit benches, pack, 21 of 21 active planted bugs, each planted-bug check first passing on the unchanged tree. It was not timed alone, and beside a release run it is above the 20 minutes it aims at (known issue 26) |
 
