@@ -120,10 +120,10 @@ Global registers
 address  name              access  reset       fields
 =======  ================  ======  ==========  ======================================================
 0x0000   ID                RO      0x4D444631  "MDF1"
-0x0004   VERSION           RO      0x00010002  [31:16] major 1, [15:0] minor 2 (release 1.1 reads 0x00010001, release 1.0 0x00010000)
+0x0004   VERSION           RO      0x00010003  [31:16] major 1, [15:0] minor 3 (release 1.2 reads 0x00010002, release 1.1 0x00010001, release 1.0 0x00010000)
 0x0008   STATUS            RO                  [1:0] line up (A, B), [15:8] subscriber link up, [16] HOST_ERROR not zero
-0x000C   HOST_ERROR        RW1C    0           [0] read not ready, [1] access lost to a core reset, [2] bad slot index, [3] TYPE_PORTS bits refused for a port whose APPLY had not reached its boundary
-0x0010   IRQ_STATUS        RW1C    0           [0] gap, [1] line down, [2] line up, [3] resynchronization, [4] session change, [5] subscriber link change
+0x000C   HOST_ERROR        RW1C    0           [0] read not ready, [1] access lost to a core reset, [2] bad slot index, [3] TYPE_PORTS bits refused for a port whose APPLY had not reached its boundary, [4] TYPE_PORTS write refused because its entry has a failing copy that a port uses
+0x0010   IRQ_STATUS        RW1C    0           [0] gap, [1] line down, [2] line up, [3] resynchronization, [4] session change, [5] subscriber link change, [6] integrity: a memory word failed its check
 0x0014   IRQ_ENABLE        RW      0           as IRQ_STATUS, host_irq is the OR of enabled bits
 0x0018   APPLY             WO                  [7:0] apply port n, [15:8] restart port n's sequence at 1, [16] apply global shadows
 0x001C   PHY_RESET         RW      0           [0] feed A, [1] feed B, [2] ports 0 to 3, [3] ports 4 to 7, 1 holds the group in reset. Every group is also held during sys_rst and the hold after it (specification, section PHY resets)
@@ -229,15 +229,15 @@ address  name              access  fields
 =======  ================  ======  ======================================================
 0x0800   TABLE_KEY_HI      RW      symbol bytes 0 to 3, byte 0 in [31:24]
 0x0804   TABLE_KEY_LO      RW      symbol bytes 4 to 7
-0x0808   TABLE_ENTRY       RW      [31] valid, [28:16] instrument, [11:8] spare, [7:0] port bitmap
+0x0808   TABLE_ENTRY       RW      [31] valid, [28:16] instrument, [11:8] check bits, read-only, read 0 here, [7:0] port bitmap
 0x080C   TABLE_COMMIT      WO      [13:0] slot index: [13] bank, [12:3] bucket, [2:0] way; writes the staged slot
 0x0810   TABLE_READ        WO      [13:0] slot index, loads the three TABLE_RD registers
 0x0814   TABLE_RD_KEY_HI   RO      as TABLE_KEY_HI
 0x0818   TABLE_RD_KEY_LO   RO      as TABLE_KEY_LO
-0x081C   TABLE_RD_ENTRY    RO      as TABLE_ENTRY
+0x081C   TABLE_RD_ENTRY    RO      as TABLE_ENTRY, with [11:8] the check bits as stored
 =======  ================  ======  ======================================================
 
-A slot index with way 5 to 7 is ignored and sets HOST_ERROR bit 2. One burst of four words (KEY_HI, KEY_LO, ENTRY, COMMIT) writes a slot.
+A slot index with way 5 to 7 is ignored and sets HOST_ERROR bit 2. One burst of four words (KEY_HI, KEY_LO, ENTRY, COMMIT) writes a slot. A commit computes the slot's four check bits (specification, Integrity of the routing memories) and ignores TABLE_ENTRY [11:8], so committing a slot again repairs it.
 
 Management
 ~~~~~~~~~~
@@ -278,6 +278,7 @@ offset  name            access  reset  fields
 0x60    PORT_STATUS     RO             [0] link up, [2:1] speed, [3] full duplex, [4] TX in reset
 0x64    TYPE_FILTERED   RO             messages whose bitmap selects the port and whose type its mask removes
 0x68    HEARTBEATS      RO             heartbeats sent
+0x6C    TABLE_DROPS     RO             drops of table errors and of messages whose active type copy failed, also counted in DROPS
 ======  ==============  ======  =====  ======================================================
 
 The settings of one APPLY take effect on a port together, at one message boundary of that port. They are the port's shadow registers when bit n is set, the global shadows when bit 16 is set, and the sequence restart when bit 8 + n is set. The boundary comes at most 200 core cycles after the core cycle in which the APPLY register is written, whatever the port's queue holds. At the boundary the port closes its open frame as its flush timeout would. Every frame opened before the boundary carries the old header settings, limits and numbering, and every frame opened after it carries the new ones. After a restart the first message for the port after the boundary is number 1, and a message for the port that arrives before the boundary takes its number in the old count, whether the port sends it or drops it. An APPLY that reaches a port while an earlier one still waits for its boundary may share that boundary or take the next one, within the same 200 cycles. After a restart NEXT_SEQ keeps the old count until the first message for the port after the boundary, and reads 2 or more from then on.
@@ -325,10 +326,59 @@ After host_reset_n every port uses copy 0 with the content it last held, and POR
 To change port n's mask, the BMC writes every type of the port's inactive copy, sets PORT_CONTROL bit 1 of the port to that copy, and then writes APPLY bit n, with bit 8 + n if the subscriber should see numbers from 1. Every message decided after the port's boundary uses the new mask, with the port's other settings of the same APPLY. After a flip the inactive copy still holds the mask from before the previous APPLY, so every type is written again for the next change. A write that selects port n while an APPLY of the port has not reached its boundary leaves port n's bits unchanged and sets HOST_ERROR bit 3, whether or not that APPLY flips the copy. The boundary has passed 200 core cycles after the APPLY write, or when bit n of [31:24] reads 0.
 
 
+Integrity
+~~~~~~~~~
+
+=======  ================  ======  =====  ===============================================================
+address  name              access  reset  fields
+=======  ================  ======  =====  ===============================================================
+0x0A00   INTEGRITY_STATUS  RW1C    0      a word of the memory failed its check since the bit was cleared: [0] symbol
+                                          table, [1] type table, [2] statistics, [3] line A descriptor queue, [4] line B
+                                          descriptor queue, [5] template areas of any port
+0x0A04   FIRST_BAD         RW1C    0      [31] valid, [30:28] memory, [24] found by the scrub, [13:0] address, as below.
+                                          Writing 1 to bit 31 clears the whole word, and the next report latches again
+0x0A08   INTEGRITY_INJECT  RW      0      [0] arm the next slot commit, [1] arm the next TYPE_PORTS write that writes
+                                          its entry, [5:4] for a commit the check bit k (TABLE_ENTRY bit 8 + k) to store
+                                          inverted, [4] for a TYPE_PORTS write the copy whose parity bit is stored inverted.
+                                          [0] and [1] read 1 while armed and clear when the armed write stores its word
+0x0A0C   SCRUB_SWEEPS      RO             complete sweeps of the symbol and type tables
+0x0A10   SCRUB_ERRORS      RO             failing slots and type copies found by the scrub, each once per sweep
+0x0A14   TABLE_ERRORS      RO             taken messages that were table errors
+0x0A18   TYPE_ERRORS       RO             taken messages whose type entry had a failing copy
+0x0A1C   DESC_ERRORS_A     RO             line A descriptors that failed their check and were discarded
+0x0A20   DESC_ERRORS_B     RO             line B descriptors that failed their check and were discarded
+=======  ================  ======  =====  ===============================================================
+
+===========  =====================  ============================================================================
+memory       FIRST_BAD [30:28]      FIRST_BAD [13:0]
+===========  =====================  ============================================================================
+symbol       0                      slot index as TABLE_COMMIT: [13] bank, [12:3] bucket, [2:0] way
+type table   1                      [8] copy, [7:0] type
+statistics   2                      [12:0] instrument
+descriptor   3                      [8] line, [7:0] queue row
+template     4                      [12:10] port, [9:0] header RAM row
+===========  =====================  ============================================================================
+
+The counters are 32 bits, wrap, and are cleared by a core reset, as the other counters are. A core reset also clears FIRST_BAD with its valid bit and INTEGRITY_INJECT, and keeps INTEGRITY_STATUS and IRQ_STATUS bit 6, so after a core reset IRQ_STATUS bit 6 can be set while FIRST_BAD reads not valid. sys_rst clears every one of them. The specification (Integrity of the routing memories) gives the check formats, what a failing word does to the messages and the ports, the scrub and its longest sweep of 1,379 core cycles (13.8 us).
+
+To repair a symbol slot the BMC reads FIRST_BAD, commits the slot again from its master copy (one burst of KEY_HI, KEY_LO, ENTRY and COMMIT), writes 1 to FIRST_BAD bit 31 and clears INTEGRITY_STATUS bit 0 and IRQ_STATUS bit 6. Traffic may run meanwhile. Each message of the slot's symbol until the commit is a table error.
+
+A failing type copy that no port uses is repaired by any TYPE_PORTS write of its entry, which writes both copies with fresh parity. The mask-change procedure (Message-type mask) does so for every type of the inactive copy. After the APPLY of that procedure the BMC reads HOST_ERROR: bit 4 set means that a write was refused because its entry has a failing copy that a port uses, and the procedure is continued by the repair below before any port moves to the copy it was writing.
+
+To repair copy c of type t while some ports use it, with the table and each port's mask held in the BMC:
+
+1. For every port n that uses copy c (TYPE_PORTS [23:16] bit n equal to c), write every type of copy 1 - c for port n with its mask, set PORT_CONTROL bit 1 of port n to 1 - c and APPLY the ports, without a restart. Each such port numbers and drops the messages of type t that its bitmap selects until its boundary, and after it the port uses the good copy.
+2. Poll TYPE_PORTS[t] until [31:24] reads 0. No port now uses copy c.
+3. Write TYPE_PORTS[t] once with any port select. The entry is written back with fresh parity, and HOST_ERROR bit 4 stays clear.
+4. Copy c is now free and good. It becomes a port's active copy again only through the mask-change procedure, which writes every type of it for that port first.
+
+A write refused for bit 4 writes nothing, so the ports that use the failing copy keep dropping messages of type t that their bitmap selects until the repair moves them. The injection register arms the repair path: with INTEGRITY_INJECT bit 1 and bit 4 = c set, the next TYPE_PORTS write that writes an entry stores copy c's parity inverted.
+
+
 Statistics
 ~~~~~~~~~~
 
-The message count of instrument i is at 0x100000 + 4 x i, for i from 0 to 8,191. It counts taken messages whose symbol was found, wraps at 32 bits, and is read-only.
+The message count of instrument i is at 0x100000 + 4 x i, for i from 0 to 8,191. It counts taken messages whose symbol was found, except table errors, and wraps at 32 bits. A write sets the count to the written value with fresh check bits, so the BMC clears a counter by writing 0. A read whose word fails its check returns the count as stored and, once the word has been sent in full, reports the failing word (Integrity).
 
 Requests that meet
 ------------------

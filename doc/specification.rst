@@ -131,6 +131,87 @@ The top-level testbench measures both sides in every case and fails a case in wh
 
 The lookup gains the EBR and about 60 LUTs and 130 flip-flops, and each repack unit about 30 LUTs, 16 carry cells and 40 flip-flops, within the tenth of each unit's size that the change may add (runs/type_mask.md). Outside these two units the copy engine's queue and output register, the two bus slices and the host registers widen by the 16 bits of the selected vectors and the new registers.
 
+Integrity of the routing memories
+---------------------------------
+
+The bytes a subscriber receives are covered end to end where the unit copies them once. Each message keeps its own CRC, the packet header its CRC-16, and a frame's IPv4 and UDP checksums are summed before its header slot and its ring, so an upset in a ring, a header slot, a message buffer or an RX FIFO reaches the subscriber as a frame or message that its NIC or software rejects, and the next sequence number shows the gap. The block RAM words that the unit acts on, rather than copies once, are checked: the symbol table, the type table, each parser's descriptor queue, each port's template areas and the statistics counters. The unit detects every single-bit error in each of them, never acts on a word that fails its check, makes every loss that such a word causes visible as a sequence gap on every port that could have lost a message, and reports the word to the BMC, which keeps the master copy and writes the word again.
+
+Check formats
+~~~~~~~~~~~~~
+
+Bit p of a 90-bit symbol slot is numbered as it is stored: valid in bit 89, symbol bit j in bit 25 + j, the four check bits in bits 24 to 21, instrument in bits 20 to 8 and bitmap in bits 7 to 0. The five 18-bit slice words of a way hold slot bits [18s+17:18s] for s from 0 to 4. The slot's bits fall into four groups by p mod 4, and the slot is good when each group, check bit included, has even parity. The check bit of group g is the one of bits 21 to 24 that lies in it: bit 24 for group 0, bit 21 for group 1, bit 22 for group 2 and bit 23 for group 3. In TABLE_ENTRY terms check bit k is TABLE_ENTRY bit 8 + k, slot bit 21 + k, and it is the even parity of the slot's other bits p with p mod 4 = (1 + k) mod 4. Any four adjacent bits of the slot fall in four different groups, so every single-bit error and every error in up to four adjacent bits of one slice word (or across two) is detected, and an all-zero slot, as the configuration leaves every slot, is good. A slot commit computes the check bits from the staged key and entry, and TABLE_ENTRY [11:8] is read-only.
+
+Each type table entry is stored as an 18-bit word: copy 0 in bits [7:0], copy 1 in bits [15:8], the even parity of copy 0 in bit 16 and that of copy 1 in bit 17. The configured entry, all 16 pass bits set, has parity bits 0 and is good.
+
+Each row of a parser's descriptor queue holds 67 or 68 bits of a descriptor and one even parity bit for each of its four 18-bit block RAM words, so a descriptor of three rows carries twelve parity bits in its 15 spare bits and every single-bit error in it is detected.
+
+Each word of a port's header RAM that belongs to a template area holds 32 bits of the template and one even parity bit for each byte in bits 35 to 32 (bit 32 + k over byte k, byte 0 in [7:0]). The header slots of frames in the same RAM are covered end to end and are not checked.
+
+Each statistics counter is stored with four check bits, each the even parity of the count bits c with c mod 4 = k, for k from 0 to 3, so the stored word is 36 bits wide. The run record names the block RAM mapping that synthesis chose for it and what the check bits added.
+
+Lookup and table errors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup checks all ten probed slots and the message's type entry in the stage of the symbol compares, so no core cycle is added to the message path. A slot hits when its valid bit is set and its symbol matches, whether or not it is good, and the chosen slot is the first hit in the order of Symbol table (bank 0 before bank 1, the lowest way first).
+
+- If the chosen slot is good, the message is a hit with that slot's bitmap and instrument, as before. A failing slot elsewhere in the probe does not change it, but it is reported as below.
+- If the chosen slot fails its check, or no slot hits while any probed slot fails, the message is a table error.
+- If no slot hits and every probed slot is good, the message is unmatched, as before.
+
+A table error counts in TABLE_ERRORS and not in UNMATCHED, and it updates no instrument's statistics. Its bitmap is not known, so it is copied onto the broadcast bus like a hit with every bitmap bit set and both selected vectors equal to the two copies of its type entry. A port then numbers and drops it, closes its open frame as for any drop and counts it in DROPS and in its TABLE_DROPS, when its active copy passes the message's type or that copy fails its check. The other ports see nothing of it. Every port that could have traded the instrument therefore sees a gap, and a port that could not sees a gap it did not need, which is the safe side.
+
+Each copy of the type entry is checked on its own, and the broadcast bus carries one bad bit for each copy and a table error flag beside the selected vectors, on the first beat. A port whose active copy fails numbers and drops a message that its bitmap bit selects, where it would otherwise send it or count it in TYPE_FILTERED, and counts it in DROPS and TABLE_DROPS. A taken message whose type entry has a failing copy counts once in TYPE_ERRORS, whether or not a port uses that copy. A port that uses the good copy treats the message as before.
+
+For the arbiter, the gap detector and the path-clear condition of Heartbeat a table error is a decided message like any other: it is taken or a duplicate by the arbitration rules, its sequence number advances the expected sequence, and it holds the heartbeat of every port until it has left the port's input register, since its bitmap has every bit set.
+
+Every failing word that a lookup reads is reported, whether or not the message is a table error: the first failing slot of the probe in bank and way order, and each failing type copy.
+
+Descriptors and templates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor that fails its check when it leaves a parser's queue is not passed to the arbiter. The parser frees its buffer space and queue rows and counts it in the line's DESC_ERRORS, so the arbiter takes the other line's copy of the message, and a gap appears only if that line has lost it too, as for a message whose CRC failed. A descriptor that goes straight to the parser's output register without passing through the queue is not stored and is not checked.
+
+A template word that fails its check when a frame's or a heartbeat's header is built from it is reported, and the port rebuilds its template from the settings that built it, in a free area and with the same switch as an APPLY without a restart, which closes the open frame. A failing word seen again before that switch is reported again. The frames and heartbeats built from the failing template before the switch carry the corrupted header word. Their IPv4 or UDP checksum, their destination MAC address or their packet header CRC then fails at the subscriber, and the next good frame shows their messages as a gap.
+
+Statistics
+~~~~~~~~~~
+
+A counter word is checked when it is incremented and when a host read of it is sent to the BMC. A read whose word is fetched but not sent, such as the prefetch at the end of a burst, reports nothing. An increment of a failing word writes the incremented count with check bits that still fail, and the check state travels with the count through the forwarding registers of the statistics pipeline, so however closely increments of one counter follow each other a failing counter stays failing until it is written. A host write sets a counter to the written value with fresh check bits and is itself a forwarding source, so an increment that follows it counts from the written value and stays good. The BMC clears a counter by writing 0 to it.
+
+Scrub
+~~~~~
+
+A scrubber reads the symbol table and the type table in every core cycle in which the lookup's memory port has no lookup read and no host access (a slot commit or read, or a read or write step of a TYPE_PORTS access), so it delays neither. Each scrub read takes the same bucket of all ten ways and, in the first 256 reads of a sweep, the type entry of the same number. A sweep reads buckets 0 to 1,023 in order and then starts again at bucket 0, counting one in SCRUB_SWEEPS. Each failing slot and each failing type copy that a scrub read finds counts one in SCRUB_ERRORS and is reported, so a word that stays bad counts once in each sweep.
+
+The longest sweep follows from the share of the port that lookups and host accesses can take.
+
+- A lookup read takes one cycle for each taken message. Taken messages arrive at most at the rate of one line, one 24-byte message per 20.3 core cycles (Rates), and at most the messages that wait in the two message buffers can be taken faster than that. Each buffer holds 512 words, at most 85 messages of 24 bytes, so such a burst adds at most 170 lookup reads.
+- A host word completes at most once in 24 core cycles at 25 MHz SCLK, and each takes at most two cycles of the port (the read and write steps of a TYPE_PORTS write), so host accesses take at most 2/24 of the cycles plus two.
+- A sweep of 1,024 scrub reads that lasts T core cycles therefore has T <= 1,024 + 170 + 2 + T/20.3 + T/12, which gives T <= 1,379 core cycles, 13.8 us.
+
+A word that fails is therefore found within one sweep, 13.8 us, of the upset under any traffic and host load, and within 1,024 core cycles (10.24 us) on an idle unit, together with the word's first use by a lookup if that comes first.
+
+Reports
+~~~~~~~
+
+Each report of a failing word sets the sticky bit of its memory in INTEGRITY_STATUS and IRQ_STATUS bit 6, and, if FIRST_BAD holds no valid address, latches the word's memory and address there with the valid bit. Reports of one cycle are taken in the order of their memory number (interface, Integrity), lowest first. FIRST_BAD keeps its address until the BMC clears it. A core reset clears FIRST_BAD with its valid bit and the integrity counters, and keeps INTEGRITY_STATUS and IRQ_STATUS, as it keeps the other IRQ state, so the BMC can tell that an address was lost.
+
+Repair and injection
+~~~~~~~~~~~~~~~~~~~~
+
+A slot commit writes fresh check bits, so the BMC repairs a slot by committing it again, while traffic runs. A lookup sees the slot entirely before or entirely after the commit, as for any commit.
+
+A TYPE_PORTS write reads its entry before it writes it back, and the read checks both copies. If a copy fails and some port uses it as its active copy, the write is refused: nothing is written back, HOST_ERROR bit 4 is set, and the write is carried out as a read. Otherwise the entry is written back with fresh parity bits for both copies, so a failing copy that no port uses is repaired by any write of its entry. This is safe, because the mask-change procedure writes every type of a port's inactive copy before the port moves to it. The interface gives the procedure that repairs a copy in use.
+
+INTEGRITY_INJECT arms one slot commit or one TYPE_PORTS write to store one chosen check bit inverted, so that the way from an upset to the counters, the drops and the IRQ can be tested from the pins and in the field. The armed write is the next one that stores its word, and its arm bit clears when it does.
+
+Memory table
+~~~~~~~~~~~~
+
+(The memory table of every block RAM and LUT RAM of the design follows.)
+
+Not checked: flip-flops, the LUT RAM of the design and the configuration memory. An upset there is not detected by this release, except where the end-to-end checks above catch its effect on a frame. The ECP5's configuration error detection is not used, because no part of this flow has been shown to set it up on a board.
+
 Line arbitration
 ----------------
 
