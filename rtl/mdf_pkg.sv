@@ -35,10 +35,25 @@ package mdf_pkg;
   typedef struct packed {
     logic        valid;
     logic [63:0] symbol;
-    logic [3:0]  spare;
+    logic [3:0]  check;                   // even parity of slot bits by position mod 4
     logic [12:0] instrument;
     logic [7:0]  bitmap;
   } slot_t;
+
+  // INTEGRITY REPORTS
+  // one failing memory word, address as FIRST_BAD [13:0]
+  typedef struct packed {
+    logic        valid;
+    logic [2:0]  memory;
+    logic        scrub;
+    logic [13:0] address;
+  } integ_report_t;
+
+  localparam logic [2:0] INTEG_SYMBOL   = 3'd0;
+  localparam logic [2:0] INTEG_TYPE     = 3'd1;
+  localparam logic [2:0] INTEG_STATS    = 3'd2;
+  localparam logic [2:0] INTEG_DESC     = 3'd3;
+  localparam logic [2:0] INTEG_TEMPLATE = 3'd4;
 
   // PARSER TO ARBITER
   // one complete message whose CRC has passed, held in the parser's message buffer
@@ -81,6 +96,8 @@ package mdf_pkg;
     logic [7:0]  msg_type;                // on sop
     logic [7:0]  bitmap;                  // on sop
     logic [1:0][7:0] selected;            // on sop, bitmap AND copy c of the type's mask entry
+    logic        table_error;             // on sop, every bitmap bit set, the symbol's slot failed
+    logic [1:0]  type_bad;                // on sop, copy c of the type's entry failed its parity
     logic [15:0] csum;                    // on sop, ones'-complement sum of the message from its byte 0
   } bcast_t;
 

@@ -306,7 +306,7 @@ module mdf_arb_copy
 
   assign bcast = '{valid: out_valid, sop: out_sop, eop: out_eop, tail: out_tail, data: out_data,
                    length: out_length, msg_type: out_type, bitmap: out_bitmap, selected: out_selected,
-                   csum: out_csum};
+                   table_error: 1'b0, type_bad: 2'b00, csum: out_csum};
 
   // PORTS PENDING
   // An entry blocks the ports of its bitmap from its write until its last beat leaves the beat

@@ -212,7 +212,7 @@ module mdf_host_regs
   assign read_word[TABLE_BASE + 5] = table_rd_slot.symbol[63:32];
   assign read_word[TABLE_BASE + 6] = table_rd_slot.symbol[31:0];
   assign read_word[TABLE_BASE + 7] = {table_rd_slot.valid, 2'b00, table_rd_slot.instrument, 4'h0,
-                                      table_rd_slot.spare, table_rd_slot.bitmap};
+                                      table_rd_slot.check, table_rd_slot.bitmap};
   assign read_word[MDIO_WORD] = {mdio_busy, 15'h0, mdio_rd_data};
 
   // ADDRESS DECODE
@@ -412,7 +412,7 @@ module mdf_host_regs
     table_index = slot_index_t'(wdata_q[13:0]);
     table_slot.valid      = table_entry[31];
     table_slot.symbol     = table_key;
-    table_slot.spare      = table_entry[11:8];
+    table_slot.check       = table_entry[11:8];
     table_slot.instrument = table_entry[28:16];
     table_slot.bitmap     = table_entry[7:0];
   end

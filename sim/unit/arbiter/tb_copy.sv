@@ -133,7 +133,7 @@ module tb_copy;
   task automatic table_write(input logic [63:0] s, input int way);
     @(negedge clk);
     host_index = '{bank: 1'b0, bucket: bucket_of(s), way: 3'(way)};
-    host_slot  = '{valid: 1'b1, symbol: s, spare: 4'h0, instrument: 13'(100 + way), bitmap: 8'hFF};
+    host_slot  = '{valid: 1'b1, symbol: s, check: 4'h0, instrument: 13'(100 + way), bitmap: 8'hFF};
     host_write = 1'b1;
     @(negedge clk);
     host_write = 1'b0;

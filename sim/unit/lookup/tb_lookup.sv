@@ -458,7 +458,7 @@ module tb_lookup;
   // symbols whose bitmap selects every port, one in each of eight slots
   task automatic write_wide;
     for (int w = 0; w < 8; w++)
-      table_write(home(wide[w], 1'(w), w % 5), '{valid: 1'b1, symbol: wide[w], spare: 4'h0,
+      table_write(home(wide[w], 1'(w), w % 5), '{valid: 1'b1, symbol: wide[w], check: 4'h0,
                                                  instrument: 13'(200 + w), bitmap: 8'hFF});
   endtask
 
@@ -714,7 +714,7 @@ module tb_lookup;
     slot_t slot;
     slot.valid      = $urandom_range(7) != 0;
     slot.symbol     = s;
-    slot.spare      = 4'($urandom);
+    slot.check      = 4'($urandom);
     slot.instrument = 13'($urandom);
     slot.bitmap     = 8'($urandom);
     return slot;
@@ -749,7 +749,7 @@ module tb_lookup;
         index.bank   = bank[0];
         index.bucket = bank == 0 ? vector_h0[v] : vector_h1[v];
         index.way    = 3'(v % 5);
-        slot = '{valid: 1'b1, symbol: vector_symbol[v], spare: 4'h0, instrument: 13'(100 + v),
+        slot = '{valid: 1'b1, symbol: vector_symbol[v], check: 4'h0, instrument: 13'(100 + v),
                  bitmap: 8'(1 << bank)};
         table_write(index, slot);
         vector_found   = 1'b0;
