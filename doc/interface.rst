@@ -443,6 +443,19 @@ read burst and a latched register               A read burst fetches the two wor
                                                 (HOST_ERROR bit 0) also leaves the latch as it was.
 APPLY and a heartbeat on a port                 The heartbeat uses either every old or every new setting of the port, as a
                                                 frame opened in the same cycle would.
+scrub read and a lookup or host access          The lookup read or host access takes the cycle and the scrub waits for a free
+                                                one, so neither is delayed. The scrub sees a slot or entry before or after a
+                                                commit or TYPE_PORTS write of it, never parts of both.
+upset and the next use of the word              The first lookup that reads the word after the upset acts on the failing
+                                                check, and a lookup before it acts on the word as it was. A word that no
+                                                lookup reads is reported by the scrub within one sweep.
+repair commit and a lookup of that slot         As for any commit: the lookup is a table error before the commit's cycle and
+                                                a hit after it.
+statistics write and an update of that counter  The count is the written value or the written value plus the update, by the
+                                                order in which they reach the counter, and its check bits are fresh in both.
+reports of several memories in one cycle        FIRST_BAD takes the lowest memory number, and every memory's status bit is
+                                                set.
+FIRST_BAD clear and a report in the same cycle  The report is latched, as an RW1C event wins over its clear.
 ==============================================  ==============================================================================
 
 A host access meets a reset of each domain as follows.
