@@ -323,7 +323,7 @@ Entry t, for t from 0 to 255, holds the masks' bits for message type t. A write 
 
 After host_reset_n every port uses copy 0 with the content it last held, and PORT_CONTROL bit 1 reads 0. The BMC's start-up therefore polls ID until it reads 0x4D444631 (accesses are lost for about 52 us after host_reset_n is released, see the reset table below), clears HOST_ERROR, reads VERSION, writes every type of copy 1 for every port, sets PORT_CONTROL bits 0 and 1 of each port and APPLYs them, and then writes copy 0 for the next change. A unit that has only been configured holds all ones in both copies.
 
-To change port n's mask, the BMC writes every type of the port's inactive copy, sets PORT_CONTROL bit 1 of the port to that copy, and then writes APPLY bit n, with bit 8 + n if the subscriber should see numbers from 1. Every message decided after the port's boundary uses the new mask, with the port's other settings of the same APPLY. After a flip the inactive copy still holds the mask from before the previous APPLY, so every type is written again for the next change. A write that selects port n while an APPLY of the port has not reached its boundary leaves port n's bits unchanged and sets HOST_ERROR bit 3, whether or not that APPLY flips the copy. The boundary has passed 200 core cycles after the APPLY write, or when bit n of [31:24] reads 0.
+To change port n's mask, the BMC writes every type of the port's inactive copy, once per type and with every port selected whose inactive copy it is (Integrity), checks that HOST_ERROR bit 4 is clear, sets PORT_CONTROL bit 1 of the port to that copy, and then writes APPLY bit n, with bit 8 + n if the subscriber should see numbers from 1. Every message decided after the port's boundary uses the new mask, with the port's other settings of the same APPLY. After a flip the inactive copy still holds the mask from before the previous APPLY, so every type is written again for the next change. A write that selects port n while an APPLY of the port has not reached its boundary leaves port n's bits unchanged and sets HOST_ERROR bit 3, whether or not that APPLY flips the copy. The boundary has passed 200 core cycles after the APPLY write, or when bit n of [31:24] reads 0.
 
 
 Integrity
@@ -334,12 +334,12 @@ address  name              access  reset  fields
 =======  ================  ======  =====  ===============================================================
 0x0A00   INTEGRITY_STATUS  RW1C    0      a word of the memory failed its check since the bit was cleared: [0] symbol
                                           table, [1] type table, [2] statistics, [3] line A descriptor queue, [4] line B
-                                          descriptor queue, [5] template areas of any port
+                                          descriptor queue, [5] template areas of any port, [6] header slots of any port
 0x0A04   FIRST_BAD         RW1C    0      [31] valid, [30:28] memory, [24] found by the scrub, [13:0] address, as below.
                                           Writing 1 to bit 31 clears the whole word, and the next report latches again
 0x0A08   INTEGRITY_INJECT  RW      0      [0] arm the next slot commit, [1] arm the next TYPE_PORTS write that writes
-                                          its entry, [5:4] for a commit the check bit k (TABLE_ENTRY bit 8 + k) to store
-                                          inverted, [4] for a TYPE_PORTS write the copy whose parity bit is stored inverted.
+                                          its entry, [5:4] the check bit k (TABLE_ENTRY bit 8 + k) that the commit stores
+                                          inverted, [8] the copy whose parity bit the TYPE_PORTS write stores inverted.
                                           [0] and [1] read 1 while armed and clear when the armed write stores its word
 0x0A0C   SCRUB_SWEEPS      RO             complete sweeps of the symbol and type tables
 0x0A10   SCRUB_ERRORS      RO             failing slots and type copies found by the scrub, each once per sweep
@@ -357,22 +357,23 @@ type table   1                      [8] copy, [7:0] type
 statistics   2                      [12:0] instrument
 descriptor   3                      [8] line, [7:0] queue row
 template     4                      [12:10] port, [9:0] header RAM row
+header slot  5                      [12:10] port, [9:0] header RAM row of the slot's word 3
 ===========  =====================  ============================================================================
 
-The counters are 32 bits, wrap, and are cleared by a core reset, as the other counters are. A core reset also clears FIRST_BAD with its valid bit and INTEGRITY_INJECT, and keeps INTEGRITY_STATUS and IRQ_STATUS bit 6, so after a core reset IRQ_STATUS bit 6 can be set while FIRST_BAD reads not valid. sys_rst clears every one of them. The specification (Integrity of the routing memories) gives the check formats, what a failing word does to the messages and the ports, the scrub and its longest sweep of 1,379 core cycles (13.8 us).
+The counters are 32 bits, wrap, and are cleared by a core reset, as the other counters are. A core reset also clears FIRST_BAD with its valid bit and INTEGRITY_INJECT, and keeps INTEGRITY_STATUS and IRQ_STATUS bit 6, so after a core reset IRQ_STATUS bit 6 can be set while FIRST_BAD reads not valid. sys_rst clears every one of them. The specification (Integrity of the routing memories) gives the check formats, what a failing word does to the messages and the ports, the scrub and its longest sweep of 1,385 core cycles (13.85 us).
 
 To repair a symbol slot the BMC reads FIRST_BAD, commits the slot again from its master copy (one burst of KEY_HI, KEY_LO, ENTRY and COMMIT), writes 1 to FIRST_BAD bit 31 and clears INTEGRITY_STATUS bit 0 and IRQ_STATUS bit 6. Traffic may run meanwhile. Each message of the slot's symbol until the commit is a table error.
 
-A failing type copy that no port uses is repaired by any TYPE_PORTS write of its entry, which writes both copies with fresh parity. The mask-change procedure (Message-type mask) does so for every type of the inactive copy. After the APPLY of that procedure the BMC reads HOST_ERROR: bit 4 set means that a write was refused because its entry has a failing copy that a port uses, and the procedure is continued by the repair below before any port moves to the copy it was writing.
+A failing type copy becomes good again only when a TYPE_PORTS write rewrites it whole, with every port selected, which is possible only while no port uses it. A write that rewrites part of a failing copy keeps it failing, and one that would change a failing copy in use is refused with HOST_ERROR bit 4 (specification, Repair and injection). The BMC's mask-change procedure (Message-type mask) therefore writes each type of the inactive copy once, with every port selected whose inactive copy it is and the pass bits of each from its master table, and reads HOST_ERROR before its APPLY. Bit 4 set means that a write was refused, and the BMC makes the repair below before any port moves to the copy it was writing.
 
 To repair copy c of type t while some ports use it, with the table and each port's mask held in the BMC:
 
 1. For every port n that uses copy c (TYPE_PORTS [23:16] bit n equal to c), write every type of copy 1 - c for port n with its mask, set PORT_CONTROL bit 1 of port n to 1 - c and APPLY the ports, without a restart. Each such port numbers and drops the messages of type t that its bitmap selects until its boundary, and after it the port uses the good copy.
 2. Poll TYPE_PORTS[t] until [31:24] reads 0. No port now uses copy c.
-3. Write TYPE_PORTS[t] once with any port select. The entry is written back with fresh parity, and HOST_ERROR bit 4 stays clear.
+3. Write TYPE_PORTS[t] once with select 0xFF and the pass bits of copy c from the master table. Every port's bit of copy c is rewritten, so the copy gets a fresh parity bit, and HOST_ERROR bit 4 stays clear.
 4. Copy c is now free and good. It becomes a port's active copy again only through the mask-change procedure, which writes every type of it for that port first.
 
-A write refused for bit 4 writes nothing, so the ports that use the failing copy keep dropping messages of type t that their bitmap selects until the repair moves them. The injection register arms the repair path: with INTEGRITY_INJECT bit 1 and bit 4 = c set, the next TYPE_PORTS write that writes an entry stores copy c's parity inverted.
+Step 1 writes only copy 1 - c, which is good, so it is not refused while copy c fails, and copy c is written back as it was read, still failing. A write refused for bit 4 writes nothing, so the ports that use the failing copy keep dropping messages of type t that their bitmap selects until the repair moves them. The injection register arms the repair path: with INTEGRITY_INJECT bit 1 set and bit 8 = c, the next TYPE_PORTS write that writes an entry stores copy c's parity inverted.
 
 
 Statistics

@@ -123,7 +123,7 @@ The mask of a port, its sequence restart and its other settings of one APPLY tak
 A message looked up before a TYPE_PORTS write must not reach a port's first-beat decision after a later APPLY boundary of that port, because it carries the entry as it was before the write. The QSPI timing alone does not keep them apart by a safe margin, so the ports hold their switch instead.
 
 - From the read of its type entry, the cycle after its lookup request, to its first-beat decision in a port a message takes at most 102 core cycles. The copy engine's queue holds at most four messages that are not yet copied, because its room flag leaves a place for the push of the current cycle and is taken again in the next one. A message therefore waits for at most the three ahead of it, 3 x 32 beats, and then for the read pipeline, the output register, the bus slice and the landing register (6 cycles).
-- The lookup raises types_recent for 112 cycles after each write of the type table, and a port that finishes a template build while it sees the flag waits to switch until the flag drops. The flag reaches the ports 3 cycles after the write, so the switch is held for at least 114 cycles after the write, 12 more than the 102 above. The flag also reaches the ports long before any APPLY written after the TYPE_PORTS word can switch a port.
+- The lookup raises types_recent for 112 cycles after each write of the type table. A port whose APPLY flips its mask copy holds its switch for 112 cycles after the last write whose flag it saw before the APPLY reached it, so the switch is held for at least 114 cycles after that write, 12 more than the 102 above, since the flag reaches the ports 3 cycles after the write. Writes that complete after the APPLY has reached the port do not hold it, because the host registers refuse every write of the port's bits from cycle 2 after the APPLY write until the boundary, and a write of other ports' bits does not change the bit the port takes. A switch that keeps the port's mask copy is not held at all, since the active copy it reads is the same before and after any write. The hold is therefore over within 114 cycles of the APPLY's arrival whatever TYPE_PORTS words follow. Release 1.2 held every switch while the flag was high, so a stream of TYPE_PORTS words for other ports, one every 32 cycles, held an APPLY past its 200-cycle bound.
 - The first template build after a core reset does not wait for the flag. The port takes no message before that build ends, the lookup pipeline is empty after the reset, and a TYPE_PORTS write is refused for every port that is still building, so no message looked up before a write can meet the new template.
 - The APPLY that follows a TYPE_PORTS word is a transfer of its own, since 0x0018 does not follow the TYPE_PORTS region, and it completes at least 68 core cycles after that word (CS_N high, CS_N setup and 16 SCLK periods). The wait therefore ends at most 64 cycles after such an APPLY, before the APPLY bound below comes into play, and an APPLY with no recent table write is not delayed.
 
@@ -145,7 +145,7 @@ Each type table entry is stored as an 18-bit word: copy 0 in bits [7:0], copy 1 
 
 Each row of a parser's descriptor queue holds 67 or 68 bits of a descriptor and one even parity bit for each of its four 18-bit block RAM words, so a descriptor of three rows carries twelve parity bits in its 15 spare bits and every single-bit error in it is detected.
 
-Each word of a port's header RAM that belongs to a template area holds 32 bits of the template and one even parity bit for each byte in bits 35 to 32 (bit 32 + k over byte k, byte 0 in [7:0]). The header slots of frames in the same RAM are covered end to end and are not checked.
+Each word of a port's header RAM that belongs to a template area holds 32 bits of the template and one even parity bit for each byte in bits 35 to 32 (bit 32 + k over byte k, byte 0 in [7:0]). The header slots of frames in the same RAM carry fields that the transmit MAC copies into the frame, which the frame's checksums and CRCs cover end to end, and two that it acts on: the IPv4 total length, from which it takes the payload length and its ring read pointer, and the frame's template area. Slot word 3 bits [3:2] hold the even parity of the total length field and of the area field. The other slot fields are not checked.
 
 Each statistics counter is stored with four check bits, each the even parity of the count bits c with c mod 4 = k, for k from 0 to 3, so the stored word is 36 bits wide. The run record names the block RAM mapping that synthesis chose for it and what the check bits added.
 
@@ -162,6 +162,8 @@ A table error counts in TABLE_ERRORS and not in UNMATCHED, and it updates no ins
 
 Each copy of the type entry is checked on its own, and the broadcast bus carries one bad bit for each copy and a table error flag beside the selected vectors, on the first beat. A port whose active copy fails numbers and drops a message that its bitmap bit selects, where it would otherwise send it or count it in TYPE_FILTERED, and counts it in DROPS and TABLE_DROPS. A taken message whose type entry has a failing copy counts once in TYPE_ERRORS, whether or not a port uses that copy. A port that uses the good copy treats the message as before.
 
+A port counts each message that it drops in DROPS and in exactly one cause. A table drop (a table error, or a failing active copy) comes first, because such a message is never sent, and the causes of Frames and drops follow (DROPS_DOWN, DROPS_RING, DROPS_SLOT). DROPS is therefore the sum of DROPS_DOWN, DROPS_RING, DROPS_SLOT and TABLE_DROPS. A table drop takes its sequence number and closes the open frame as every drop does, and after a restart the first message for the port is number 1 whether it is a table drop or not.
+
 For the arbiter, the gap detector and the path-clear condition of Heartbeat a table error is a decided message like any other: it is taken or a duplicate by the arbitration rules, its sequence number advances the expected sequence, and it holds the heartbeat of every port until it has left the port's input register, since its bitmap has every bit set.
 
 Every failing word that a lookup reads is reported, whether or not the message is a table error: the first failing slot of the probe in bank and way order, and each failing type copy.
@@ -169,9 +171,13 @@ Every failing word that a lookup reads is reported, whether or not the message i
 Descriptors and templates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A descriptor that fails its check when it leaves a parser's queue is not passed to the arbiter. The parser frees its buffer space and queue rows and counts it in the line's DESC_ERRORS, so the arbiter takes the other line's copy of the message, and a gap appears only if that line has lost it too, as for a message whose CRC failed. A descriptor that goes straight to the parser's output register without passing through the queue is not stored and is not checked.
+A descriptor that fails its check when it leaves a parser's queue is not passed to the arbiter, and no field of it is used. Its queue rows are freed, and its message buffer space is freed with the next message of the line that the arbiter decides, as the buffer is freed up to the latest decided message. It counts in the line's DESC_ERRORS, and MESSAGES, which counted it when it was queued, is not corrected, so the arbiter takes the other line's copy of the message, and a gap appears only if that line has lost it too, as for a message whose CRC failed. A descriptor that goes straight to the parser's output register without passing through the queue is not stored and is not checked.
 
-A template word that fails its check when a frame's or a heartbeat's header is built from it is reported, and the port rebuilds its template from the settings that built it, in a free area and with the same switch as an APPLY without a restart, which closes the open frame. A failing word seen again before that switch is reported again. The frames and heartbeats built from the failing template before the switch carry the corrupted header word. Their IPv4 or UDP checksum, their destination MAC address or their packet header CRC then fails at the subscriber, and the next good frame shows their messages as a gap.
+The transmit MAC reads a frame's slot words and then its template words while it sends the preamble, in tx_clk, and checks both. The report crosses into core_clk through a synchronized handshake that holds the address (clock plan, Clock crossings).
+
+A template word that fails is reported, and if its area is the port's current template the port rebuilds that template, once for each failing area. The rebuild is a build from the port's applied settings with the same switch as an APPLY, which closes the open frame. If an APPLY of the port has reached it and not yet switched, the rebuild is that APPLY's build, with its restart if it has one, so an APPLY is never split. A failing word of an older area, which only frames queued before the last switch use, is reported and needs no rebuild. A rebuild that carries no APPLY does not change the port's mask copy and does not wait for the type table's settle flag (Message-type mask). A failing word seen again is reported again. The frames and heartbeats built from the failing template before the switch carry the corrupted header word. Their IPv4 or UDP checksum, their destination MAC address or their packet header CRC then fails at the subscriber, and the next good frame shows their messages as a gap.
+
+A slot whose length or area field fails is reported, is not sent, and the port empties its queues as after a TX reset, because the ring read pointer can no longer be trusted. The frame being sent when the slot is read has already been sent in full, the frames queued behind it are lost and stay counted in FRAMES and MESSAGES, the messages for the port that arrive until the queues are empty are dropped and counted in DROPS_DOWN, and the subscriber sees the gap at the next frame. PORT_STATUS bit 4 reads 1 while the queues are emptied.
 
 Statistics
 ~~~~~~~~~~
@@ -185,25 +191,30 @@ A scrubber reads the symbol table and the type table in every core cycle in whic
 
 The longest sweep follows from the share of the port that lookups and host accesses can take.
 
-- A lookup read takes one cycle for each taken message. Taken messages arrive at most at the rate of one line, one 24-byte message per 20.3 core cycles (Rates), and at most the messages that wait in the two message buffers can be taken faster than that. Each buffer holds 512 words, at most 85 messages of 24 bytes, so such a burst adds at most 170 lookup reads.
+- A lookup read takes one cycle for each taken message. Taken messages arrive at most at the rate of one line, one 24-byte message per 19.2 core cycles inside a feed frame (Rates), and at most the messages that wait in the two message buffers can be taken faster than that. Each buffer holds 512 words, at most 85 messages of 24 bytes, so such a burst adds at most 170 lookup reads.
 - A host word completes at most once in 24 core cycles at 25 MHz SCLK, and each takes at most two cycles of the port (the read and write steps of a TYPE_PORTS write), so host accesses take at most 2/24 of the cycles plus two.
-- A sweep of 1,024 scrub reads that lasts T core cycles therefore has T <= 1,024 + 170 + 2 + T/20.3 + T/12, which gives T <= 1,379 core cycles, 13.8 us.
+- A sweep of 1,024 scrub reads that lasts T core cycles therefore has T <= 1,024 + 170 + 2 + 1 + T/19.2 + T/12, where 19.2 cycles is the spacing of 24-byte messages inside a feed frame and the 1 counts a lookup already under way at the start. This gives T <= 1,385 core cycles, 13.85 us.
 
-A word that fails is therefore found within one sweep, 13.8 us, of the upset under any traffic and host load, and within 1,024 core cycles (10.24 us) on an idle unit, together with the word's first use by a lookup if that comes first.
+A word that fails is therefore found within one sweep, 1,385 core cycles (13.85 us), of the upset under any traffic and host load, and within 1,024 core cycles (10.24 us) on an idle unit, together with the word's first use by a lookup if that comes first.
 
 Reports
 ~~~~~~~
 
-Each report of a failing word sets the sticky bit of its memory in INTEGRITY_STATUS and IRQ_STATUS bit 6, and, if FIRST_BAD holds no valid address, latches the word's memory and address there with the valid bit. Reports of one cycle are taken in the order of their memory number (interface, Integrity), lowest first. FIRST_BAD keeps its address until the BMC clears it. A core reset clears FIRST_BAD with its valid bit and the integrity counters, and keeps INTEGRITY_STATUS and IRQ_STATUS, as it keeps the other IRQ state, so the BMC can tell that an address was lost.
+Reports come from lookups and the scrub (symbol and type table), from increments and sent host reads (statistics), from descriptor fetches and from the transmit MACs (template words and header slots). TABLE_READ, TYPE_PORTS reads and TYPE_PORTS writes return or merge the words as stored and report nothing, although a TYPE_PORTS write that meets a failing copy can set HOST_ERROR bit 4 (below). Each report of a failing word sets the sticky bit of its memory in INTEGRITY_STATUS and IRQ_STATUS bit 6, and, if FIRST_BAD holds no valid address, latches the word's memory and address there with the valid bit. Reports of one cycle are taken in the order of their memory number (interface, Integrity), lowest first, then line A before line B and the lowest port first, and one read that finds several failing slots reports the first in bank and way order. FIRST_BAD keeps its address until the BMC clears it. A core reset clears FIRST_BAD with its valid bit and the integrity counters, and keeps INTEGRITY_STATUS and IRQ_STATUS, as it keeps the other IRQ state, so the BMC can tell that an address was lost. The scrub finds a lasting symbol or type table error again within one sweep, but a failing statistics word is found again only when its counter is incremented or read.
 
 Repair and injection
 ~~~~~~~~~~~~~~~~~~~~
 
 A slot commit writes fresh check bits, so the BMC repairs a slot by committing it again, while traffic runs. A lookup sees the slot entirely before or entirely after the commit, as for any commit.
 
-A TYPE_PORTS write reads its entry before it writes it back, and the read checks both copies. If a copy fails and some port uses it as its active copy, the write is refused: nothing is written back, HOST_ERROR bit 4 is set, and the write is carried out as a read. Otherwise the entry is written back with fresh parity bits for both copies, so a failing copy that no port uses is repaired by any write of its entry. This is safe, because the mask-change procedure writes every type of a port's inactive copy before the port moves to it. The interface gives the procedure that repairs a copy in use.
+A TYPE_PORTS write reads its entry before it writes it back, and the read checks both copies. Each copy is then decided on its own. The write changes copy c when it places a pass bit there for some port, and it rewrites copy c whole when it places all eight (every port selected, with c inactive for each).
 
-INTEGRITY_INJECT arms one slot commit or one TYPE_PORTS write to store one chosen check bit inverted, so that the way from an upset to the counters, the drops and the IRQ can be tested from the pins and in the field. The armed write is the next one that stores its word, and its arm bit clears when it does.
+- If the write would change a copy that fails while some port uses it as its active copy, the whole write is refused: nothing is written back, HOST_ERROR bit 4 is set, and the write is carried out as a read.
+- Otherwise each copy is written back with its merged bits. A copy that read good, or that the write rewrites whole, gets a fresh parity bit. A failing copy that the write does not rewrite whole keeps a failing parity bit, whether or not the write changed some of its bits.
+
+A write for one port's inactive copy therefore never washes out an upset in another port's bit of an entry, and a failing copy never becomes good except by a whole rewrite, which happens only when no port uses the copy. Writes that change only a good copy go ahead while the other copy fails, so the repair below can move ports off a failing copy. The interface gives the procedure that repairs a copy.
+
+INTEGRITY_INJECT arms one slot commit or one TYPE_PORTS write, or one of each, to store one chosen check bit inverted, so that the way from an upset to the counters, the drops and the IRQ can be tested from the pins and in the field. The armed write is the next one that stores its word, and its arm bit clears when it does.
 
 Memory table
 ~~~~~~~~~~~~
@@ -252,7 +263,7 @@ Each port keeps one open frame and closes it in these cases.
 - The next message does not fit in MAX_PAYLOAD. The frame is closed before that message.
 - FLUSH_TIMEOUT core cycles have passed since the frame's first message.
 
-A message for a port is one whose bitmap selects the port and whose type the port's mask passes. A port drops a message whole when it cannot take all of it: no ring space, no free header slot or descriptor entry, link down, port disabled or TX in reset. The drop is decided at the message's first word, the message still consumes a sequence number, and the drop is counted. A drop also closes the open frame, so the next message taken opens a new frame with its true number and the subscriber sees the gap. Nothing in a port ever stalls the broadcast bus.
+A message for a port is one whose bitmap selects the port and whose type the port's mask passes. A port drops a message whole when it cannot take all of it: no ring space, no free header slot or descriptor entry, link down, port disabled or TX in reset. A port also drops a table error whose type its mask passes, and a message for which its active type copy fails (Integrity of the routing memories). The drop is decided at the message's first word, the message still consumes a sequence number, and the drop is counted. A drop also closes the open frame, so the next message taken opens a new frame with its true number and the subscriber sees the gap. Nothing in a port ever stalls the broadcast bus.
 
 A message longer than MAX_PAYLOAD is sent alone in a frame of its own.
 
