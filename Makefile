@@ -117,8 +117,9 @@ bit: pnr
 
 # OUT-OF-CONTEXT UNITS
 # Each unit is timed alone about a third faster than its clock.
-OOC_UNITS := mdf_lookup mdf_parser mdf_arbiter mdf_host_regs mdf_repack mdf_tx_mac mdf_rx_mac
+OOC_UNITS := mdf_lookup mdf_stats mdf_parser mdf_arbiter mdf_host_regs mdf_repack mdf_tx_mac mdf_rx_mac
 OOC_CLOCKS_mdf_lookup  := clk=133
+OOC_CLOCKS_mdf_stats   := clk=133
 OOC_CLOCKS_mdf_parser  := clk=133
 OOC_CLOCKS_mdf_arbiter := clk=133
 # The register file stands for the host, whose QSPI I/O registers cannot be packed without pins.

@@ -13,12 +13,16 @@ module mdf_lookup
   output logic [7:0]    rsp_bitmap,
   output logic [1:0][7:0] rsp_selected,           // bitmap AND each copy of the type's entry
   output logic [12:0]   rsp_instr,
+  output logic          rsp_table_error,          // the chosen slot failed, or no hit and a probed slot failed
+  output logic [1:0]    rsp_type_bad,             // copy c of the type's entry failed its parity
 
   // host access, carried out in a cycle without req_valid
   input  logic          host_write,               // one-cycle strobe, index and slot held until host_done
   input  logic          host_read,
   input  slot_index_t   host_index,
-  input  slot_t         host_slot,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  slot_t         host_slot,                // the check field is computed here
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic          host_done,                // one pulse per write or read
   output slot_t         host_rd_slot,             // valid with host_done after a read
 
@@ -30,7 +34,20 @@ module mdf_lookup
   input  logic [1:0][7:0] types_enable,           // bits of each copy that the write changes
   output logic          types_done,
   output logic [1:0][7:0] types_rd_entry,
-  output logic          types_recent              // the table was written in the last TYPES_SETTLE cycles
+  output logic          types_recent,             // the table was written in the last TYPES_SETTLE cycles
+  input  logic [1:0]    types_copy_in_use,        // copy c is some port's active copy
+  output logic          types_refused,            // with types_done, a failing copy in use kept the entry
+
+  // injection and integrity
+  input  logic          inject_slot_arm,
+  input  logic          inject_type_arm,
+  input  logic [1:0]    inject_bit,               // check bit of a commit, [0] the copy of a type write
+  output logic          inject_slot_taken,
+  output logic          inject_type_taken,
+  output integ_report_t report_symbol,
+  output integ_report_t report_type,
+  output logic [31:0]   scrub_sweeps,
+  output logic [31:0]   scrub_errors
 );
 
   // A message reaches a port's first-beat decision at most 102 cycles after its type entry is
@@ -79,12 +96,66 @@ module mdf_lookup
   localparam logic [9:0]  H0_ZERO  = symbol_crc('0, CRC32_POLY);
   localparam logic [9:0]  H1_ZERO  = symbol_crc('0, CRC32C_POLY);
 
-  // HOST REQUEST
-  logic host_pending, host_pending_write;
-  logic host_issue, host_issue_write;
+  // CHECK FORMATS
+  // Slot bit p is in group p mod 4, and check bit k (slot bit 21 + k) is the member of group
+  // (1 + k) mod 4 among bits 21 to 24, so every group has even parity in a good slot.
+  function automatic logic [3:0] slot_check(input slot_t slot);
+    logic [SLOT_BITS-1:0] bits;
+    logic [3:0]           check;
+    bits        = slot;
+    bits[24:21] = '0;
+    check       = '0;
+    for (int p = 0; p < SLOT_BITS; p++)
+      check[(p + 3) % 4] = check[(p + 3) % 4] ^ bits[p];
+    return check;
+  endfunction
 
-  assign host_issue       = (host_pending || host_write || host_read) && !req_valid;
+  // parity of each group over one 18-bit slice word
+  function automatic logic [3:0] slice_parity(input logic [17:0] word, input int slice);
+    logic [3:0] parity;
+    parity = '0;
+    for (int i = 0; i < 18; i++)
+      parity[(18*slice + i) % 4] = parity[(18*slice + i) % 4] ^ word[i];
+    return parity;
+  endfunction
+
+  // type entry: copies in [15:0], even parity of copy c in bit 16 + c
+  function automatic logic [1:0] type_bad(input logic [17:0] entry);
+    return {^{entry[17], entry[15:8]}, ^{entry[16], entry[7:0]}};
+  endfunction
+
+  function automatic logic [3:0] count_ones(input logic [11:0] bits);
+    logic [3:0] count;
+    count = '0;
+    for (int i = 0; i < 12; i++)
+      count = count + 4'(bits[i]);
+    return count;
+  endfunction
+
+  // ISSUE
+  // A lookup read goes first, a host slot access next and a type table step after it. The
+  // scrub takes every cycle that none of them uses, on both tables at once.
+  typedef enum logic [2:0] {
+    TYPES_IDLE,
+    TYPES_READ,
+    TYPES_RAM,
+    TYPES_OUTPUT,
+    TYPES_MERGE,
+    TYPES_WRITE
+  } types_state_t;
+
+  types_state_t types_state;
+  logic         host_pending, host_pending_write, host_busy;
+  logic         host_issue, host_issue_write;
+  logic         types_step;
+  logic         scrub_issue;
+  logic [9:0]   scrub_bucket;
+
+  assign host_busy        = host_pending || host_write || host_read;
+  assign host_issue       = host_busy && !req_valid;
   assign host_issue_write = host_pending ? host_pending_write : host_write;
+  assign types_step       = types_state == TYPES_READ || types_state == TYPES_WRITE;
+  assign scrub_issue      = !req_valid && !host_busy && !types_step;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -92,26 +163,35 @@ module mdf_lookup
       host_pending_write <= 1'b0;
     end else begin
       if (host_write || host_read) host_pending_write <= host_write;
-      host_pending <= (host_pending || host_write || host_read) && req_valid;
+      host_pending <= host_busy && req_valid;
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)              scrub_bucket <= '0;
+    else if (scrub_issue) scrub_bucket <= scrub_bucket + 10'd1;
 
   // STAGE 1: ADDRESS
   // The hash is taken from req_symbol before the first register, which leaves a whole cycle
   // later on to gather the ten way hits across the die. req_symbol must come from a register.
   logic [1:0][9:0] hash;
+  logic [9:0]      idle_bucket;
 
   for (genvar i = 0; i < 10; i++) begin : g_hash
     assign hash[0][i] = ^(req_symbol & H0_MASKS[64*i +: 64]) ^ H0_ZERO[i];
     assign hash[1][i] = ^(req_symbol & H1_MASKS[64*i +: 64]) ^ H1_ZERO[i];
   end
 
+  assign idle_bucket = host_busy ? host_index.bucket : scrub_bucket;
+
   logic [1:0][4:0][9:0] stage1_address;
   logic [1:0][4:0]      stage1_write;
-  logic [SLOT_BITS-1:0] stage1_slot;
+  slot_t                stage1_slot;
   logic                 stage1_lookup, stage1_host, stage1_write_ignored;
+  logic                 stage1_scrub, stage1_scrub_type;
   logic [63:0]          stage1_key;
   logic                 stage1_bank;
   logic [2:0]           stage1_way;
+  logic [3:0]           commit_flip;
 
   // Every way has its own copy of the bucket address, so that one register drives only the
   // five block RAMs of its way. The keep stops Yosys from merging the copies again.
@@ -119,7 +199,7 @@ module mdf_lookup
     for (genvar way = 0; way < TABLE_WAYS; way++) begin : g_way
       (* keep *)
       always_ff @(posedge clk)
-        stage1_address[bank][way] <= req_valid ? hash[bank] : host_index.bucket;
+        stage1_address[bank][way] <= req_valid ? hash[bank] : idle_bucket;
 
       always_ff @(posedge clk or posedge rst)
         if (rst) stage1_write[bank][way] <= 1'b0;
@@ -133,64 +213,91 @@ module mdf_lookup
       stage1_lookup        <= 1'b0;
       stage1_host          <= 1'b0;
       stage1_write_ignored <= 1'b0;
+      stage1_scrub         <= 1'b0;
+      stage1_scrub_type    <= 1'b0;
+      inject_slot_taken    <= 1'b0;
     end else begin
       stage1_lookup        <= req_valid;
       stage1_host          <= host_issue && !host_issue_write;
       stage1_write_ignored <= host_issue && host_issue_write && host_index.way >= 3'(TABLE_WAYS);
+      stage1_scrub         <= scrub_issue;
+      stage1_scrub_type    <= scrub_issue && scrub_bucket < 10'(MESSAGE_TYPES);
+      inject_slot_taken    <= host_issue && host_issue_write && host_index.way < 3'(TABLE_WAYS) &&
+                              inject_slot_arm;
     end
 
+  // slot commit with fresh check bits, one of them inverted while armed
+  assign commit_flip = inject_slot_arm ? 4'd1 << inject_bit : 4'd0;
+
   always_ff @(posedge clk) begin
-    stage1_key  <= req_symbol;
-    stage1_slot <= host_slot;
-    stage1_bank <= host_index.bank;
-    stage1_way  <= host_index.way;
+    stage1_key        <= req_symbol;
+    stage1_slot       <= '{valid: host_slot.valid, symbol: host_slot.symbol,
+                           check: slot_check(host_slot) ^ commit_flip,
+                           instrument: host_slot.instrument, bitmap: host_slot.bitmap};
+    stage1_bank       <= host_index.bank;
+    stage1_way        <= host_index.way;
   end
 
   // STAGE 2: BLOCK RAM READ
-  logic        stage2_lookup, stage2_host;
-  logic [63:0] stage2_key;
-  logic        stage2_bank;
-  logic [2:0]  stage2_way;
+  logic            stage2_lookup, stage2_host, stage2_scrub, stage2_scrub_type;
+  logic [63:0]     stage2_key;
+  logic            stage2_bank;
+  logic [2:0]      stage2_way;
+  logic [1:0][9:0] stage2_bucket;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      stage2_lookup <= 1'b0;
-      stage2_host   <= 1'b0;
+      stage2_lookup     <= 1'b0;
+      stage2_host       <= 1'b0;
+      stage2_scrub      <= 1'b0;
+      stage2_scrub_type <= 1'b0;
     end else begin
-      stage2_lookup <= stage1_lookup;
-      stage2_host   <= stage1_host;
+      stage2_lookup     <= stage1_lookup;
+      stage2_host       <= stage1_host;
+      stage2_scrub      <= stage1_scrub;
+      stage2_scrub_type <= stage1_scrub_type;
     end
 
   always_ff @(posedge clk) begin
-    stage2_key  <= stage1_key;
-    stage2_bank <= stage1_bank;
-    stage2_way  <= stage1_way;
+    stage2_key       <= stage1_key;
+    stage2_bank      <= stage1_bank;
+    stage2_way       <= stage1_way;
+    stage2_bucket[0] <= stage1_address[0][0];
+    stage2_bucket[1] <= stage1_address[1][0];
   end
 
   // STAGE 3: OUTPUT REGISTER
-  logic        stage3_lookup, stage3_host;
-  logic        stage3_bank;
-  logic [2:0]  stage3_way;
+  logic            stage3_lookup, stage3_host, stage3_scrub, stage3_scrub_type;
+  logic            stage3_bank;
+  logic [2:0]      stage3_way;
+  logic [1:0][9:0] stage3_bucket;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      stage3_lookup <= 1'b0;
-      stage3_host   <= 1'b0;
+      stage3_lookup     <= 1'b0;
+      stage3_host       <= 1'b0;
+      stage3_scrub      <= 1'b0;
+      stage3_scrub_type <= 1'b0;
     end else begin
-      stage3_lookup <= stage2_lookup;
-      stage3_host   <= stage2_host;
+      stage3_lookup     <= stage2_lookup;
+      stage3_host       <= stage2_host;
+      stage3_scrub      <= stage2_scrub;
+      stage3_scrub_type <= stage2_scrub_type;
     end
 
   always_ff @(posedge clk) begin
-    stage3_bank <= stage2_bank;
-    stage3_way  <= stage2_way;
+    stage3_bank   <= stage2_bank;
+    stage3_way    <= stage2_way;
+    stage3_bucket <= stage2_bucket;
   end
 
   // TABLE AND COMPARE
   // Slice 4 holds valid and symbol [63:47], slices 3 and 2 the next 36 symbol bits, slice 1
-  // symbol [10:0] and the upper payload, slice 0 the instrument [9:0] and the bitmap.
+  // symbol [10:0], the check bits and instrument [12:10], slice 0 the instrument [9:0] and
+  // the bitmap. Each slice also gives the parity of its bits in each of the four groups.
   logic [1:0][4:0][SLOT_BITS-1:0] stage3_slot;
   logic [1:0][4:0][4:1]           stage4_match;
+  logic [1:0][4:0][4:0][3:0]      stage4_parity;
   logic [1:0][4:0][20:0]          stage4_payload;
 
   logic [KEY_BITS-1:0] stage2_compare;
@@ -215,6 +322,9 @@ module mdf_lookup
 
         assign stage3_slot[bank][way][18*slice +: 18] = ram_data_q;
 
+        always_ff @(posedge clk)
+          stage4_parity[bank][way][slice] <= slice_parity(ram_data_q, slice);
+
         // The key is registered again beside every slice so that no key bit has to reach
         // ten block RAMs across the die in the compare cycle.
         if (slice > 0) begin : g_compare
@@ -238,90 +348,131 @@ module mdf_lookup
   end
 
   // STAGE 4: WAY HITS
-  // This cycle carries the slice results from the block RAM row to the select logic.
-  logic [1:0][4:0]       stage5_hit;
+  // This cycle carries the slice results from the block RAM row to the select logic. A way
+  // fails when the five slice parities of any group do not add up to even.
+  logic [1:0][4:0]       stage5_hit, stage5_bad;
   logic [1:0][4:0][20:0] stage5_payload;
   logic                  stage4_lookup, stage5_lookup;
+  logic                  stage4_scrub, stage5_scrub, stage4_scrub_type, stage5_scrub_type;
+  logic [1:0][9:0]       stage4_bucket, stage5_bucket;
 
   for (genvar bank = 0; bank < TABLE_BANKS; bank++) begin : g_hit
     for (genvar way = 0; way < TABLE_WAYS; way++) begin : g_way
-      always_ff @(posedge clk)
+      always_ff @(posedge clk) begin
         stage5_hit[bank][way] <= &stage4_match[bank][way];
+        stage5_bad[bank][way] <= |(stage4_parity[bank][way][0] ^ stage4_parity[bank][way][1] ^
+                                   stage4_parity[bank][way][2] ^ stage4_parity[bank][way][3] ^
+                                   stage4_parity[bank][way][4]);
+      end
     end
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     stage5_payload <= stage4_payload;
+    stage4_bucket  <= stage3_bucket;
+    stage5_bucket  <= stage4_bucket;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      stage4_lookup <= 1'b0;
-      stage5_lookup <= 1'b0;
+      stage4_lookup     <= 1'b0;
+      stage5_lookup     <= 1'b0;
+      stage4_scrub      <= 1'b0;
+      stage5_scrub      <= 1'b0;
+      stage4_scrub_type <= 1'b0;
+      stage5_scrub_type <= 1'b0;
     end else begin
-      stage4_lookup <= stage3_lookup;
-      stage5_lookup <= stage4_lookup;
+      stage4_lookup     <= stage3_lookup;
+      stage5_lookup     <= stage4_lookup;
+      stage4_scrub      <= stage3_scrub;
+      stage5_scrub      <= stage4_scrub;
+      stage4_scrub_type <= stage3_scrub_type;
+      stage5_scrub_type <= stage4_scrub_type;
     end
 
   // STAGE 5: PRIORITY SELECT
-  // Each bank is resolved as a tree of pairs, lowest way first, and bank 0 then wins.
+  // Each bank is resolved as a tree of pairs, lowest way first, and bank 0 then wins. The
+  // failing flag of a slot travels with its payload, because a hit is taken whether or not
+  // the slot is good.
   logic [1:0]       bank_hit;
-  logic [1:0][20:0] bank_payload;
-  logic             select_hit;
-  logic [20:0]      select_payload;
+  logic [1:0][21:0] bank_payload;
+  logic             select_hit, select_bad, any_bad, table_error;
+  logic [21:0]      select_payload;
 
   for (genvar bank = 0; bank < TABLE_BANKS; bank++) begin : g_select
-    logic        hit01, hit23;
-    logic [20:0] payload01, payload23;
+    logic [4:0][21:0] payload;
+    logic             hit01, hit23;
+    logic [21:0]      payload01, payload23;
+
+    for (genvar way = 0; way < TABLE_WAYS; way++) begin : g_way
+      assign payload[way] = {stage5_bad[bank][way], stage5_payload[bank][way]};
+    end
 
     assign hit01     = stage5_hit[bank][0] || stage5_hit[bank][1];
     assign hit23     = stage5_hit[bank][2] || stage5_hit[bank][3];
-    assign payload01 = stage5_hit[bank][0] ? stage5_payload[bank][0] : stage5_payload[bank][1];
-    assign payload23 = stage5_hit[bank][2] ? stage5_payload[bank][2] : stage5_payload[bank][3];
+    assign payload01 = stage5_hit[bank][0] ? payload[0] : payload[1];
+    assign payload23 = stage5_hit[bank][2] ? payload[2] : payload[3];
 
     assign bank_hit[bank]     = hit01 || hit23 || stage5_hit[bank][4];
-    assign bank_payload[bank] = hit01 ? payload01 : hit23 ? payload23 : stage5_payload[bank][4];
+    assign bank_payload[bank] = hit01 ? payload01 : hit23 ? payload23 : payload[4];
   end
 
   assign select_hit     = |bank_hit;
   assign select_payload = bank_hit[0] ? bank_payload[0] : bank_payload[1];
+  assign select_bad     = select_payload[21];
+  assign any_bad        = |stage5_bad;
+  assign table_error    = select_hit ? select_bad : any_bad;
+
+  // first failing slot in bank and way order
+  logic       bad_bank;
+  logic [2:0] bad_way;
+
+  always_comb begin
+    bad_bank = stage5_bad[0] == '0;
+    bad_way  = '0;
+    for (int way = TABLE_WAYS - 1; way >= 0; way--)
+      if (stage5_bad[bad_bank][way]) bad_way = 3'(way);
+  end
 
   // TYPE TABLE
   // A write reads its entry, merges the enabled bits and writes the entry back, each step in a
   // cycle without req_valid. The port therefore never reads and writes in one cycle, and a
   // core reset between the steps leaves the entry as it was.
-  typedef enum logic [2:0] {
-    TYPES_IDLE,
-    TYPES_READ,
-    TYPES_RAM,
-    TYPES_OUTPUT,
-    TYPES_MERGE,
-    TYPES_WRITE
-  } types_state_t;
-
-  types_state_t         types_state;
-  logic                 types_merge_write;
+  logic                 types_merge_write, types_is_write, types_keep;
   logic [7:0]           types_address;
   logic                 types_we;
-  logic [15:0]          types_wdata;
-  logic [15:0]          types_data, types_data_q;
+  logic [17:0]          types_wdata;
+  logic [17:0]          types_data, types_data_q;
+  logic [1:0]           types_data_bad, types_flip;
   logic [1:0][7:0]      types_stage4, types_stage5;
   logic [1:0][7:0]      types_merged;
+  logic [7:0]           stage2_type, stage3_type, stage4_type, stage5_type;
+  logic [1:0]           stage4_type_bad, stage5_type_bad;
 
   (* ram_style = "block" *)
-  logic [15:0] types [MESSAGE_TYPES];
+  logic [17:0] types [MESSAGE_TYPES];
 
   initial
-    for (int i = 0; i < MESSAGE_TYPES; i++) types[i] = '1;
+    for (int i = 0; i < MESSAGE_TYPES; i++) types[i] = 18'h0_FFFF;
+
+  // A write is kept from its entry when the read step finds a failing copy that a port uses.
+  assign types_data_bad = type_bad(types_data_q);
+  assign types_keep     = types_is_write && (types_data_bad & types_copy_in_use) != '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       types_state       <= TYPES_IDLE;
       types_merge_write <= 1'b0;
+      types_is_write    <= 1'b0;
       types_we          <= 1'b0;
       types_done        <= 1'b0;
+      types_refused     <= 1'b0;
+      inject_type_taken <= 1'b0;
     end else begin
-      types_we   <= types_state == TYPES_WRITE && !req_valid;
-      types_done <= (types_state == TYPES_MERGE && !types_merge_write) || types_we;
+      types_we          <= types_state == TYPES_WRITE && !req_valid;
+      types_done        <= (types_state == TYPES_MERGE && !(types_merge_write && !types_keep)) || types_we;
+      types_refused     <= types_state == TYPES_MERGE && types_keep;
+      inject_type_taken <= types_state == TYPES_WRITE && !req_valid && types_flip != '0;
 
       case (types_state)
         TYPES_IDLE:
@@ -329,6 +480,7 @@ module mdf_lookup
             // A write that enables no bit, one refused for every port it selects, is carried
             // out as a read: nothing is written back and types_recent is not raised.
             types_merge_write <= types_write && types_enable != '0;
+            types_is_write    <= types_write;
             types_state       <= TYPES_READ;
           end
 
@@ -342,7 +494,7 @@ module mdf_lookup
           types_state <= TYPES_MERGE;
 
         TYPES_MERGE:
-          types_state <= types_merge_write ? TYPES_WRITE : TYPES_IDLE;
+          types_state <= types_merge_write && !types_keep ? TYPES_WRITE : TYPES_IDLE;
 
         TYPES_WRITE:
           if (!req_valid) types_state <= TYPES_IDLE;
@@ -352,8 +504,8 @@ module mdf_lookup
     end
 
   always_ff @(posedge clk) begin
-    types_address <= req_valid ? req_type : types_index;
-    types_wdata   <= types_merged;
+    types_address <= req_valid ? req_type : types_step ? types_index : scrub_bucket[7:0];
+    types_wdata   <= {^types_merged[1] ^ types_flip[1], ^types_merged[0] ^ types_flip[0], types_merged};
   end
 
   always_ff @(posedge clk)
@@ -361,9 +513,15 @@ module mdf_lookup
     else          types_data <= types[types_address];
 
   always_ff @(posedge clk) begin
-    types_data_q <= types_data;
-    types_stage4 <= types_data_q;
-    types_stage5 <= types_stage4;
+    types_data_q    <= types_data;
+    types_stage4    <= types_data_q[15:0];
+    types_stage5    <= types_stage4;
+    stage4_type_bad <= types_data_bad;
+    stage5_type_bad <= stage4_type_bad;
+    stage2_type     <= types_address;
+    stage3_type     <= stage2_type;
+    stage4_type     <= stage3_type;
+    stage5_type     <= stage4_type;
   end
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_types_merge
@@ -374,7 +532,10 @@ module mdf_lookup
   end
 
   always_ff @(posedge clk)
-    if (types_state == TYPES_MERGE) types_rd_entry <= types_data_q;
+    if (types_state == TYPES_MERGE) begin
+      types_rd_entry <= types_data_q[15:0];
+      types_flip     <= inject_type_arm ? (inject_bit[0] ? 2'b10 : 2'b01) : 2'b00;
+    end
 
   logic [6:0] types_settle;
 
@@ -389,19 +550,53 @@ module mdf_lookup
     end
 
   // RESPONSE
+  // A table error goes out with every bitmap bit set and both copies of its type entry, and
+  // with no instrument, so that the statistics never count it.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      rsp_valid    <= 1'b0;
-      rsp_hit      <= 1'b0;
-      rsp_bitmap   <= '0;
-      rsp_selected <= '0;
-      rsp_instr    <= '0;
+      rsp_valid       <= 1'b0;
+      rsp_hit         <= 1'b0;
+      rsp_table_error <= 1'b0;
+      rsp_type_bad    <= '0;
+      rsp_bitmap      <= '0;
+      rsp_selected    <= '0;
+      rsp_instr       <= '0;
     end else begin
-      rsp_valid    <= stage5_lookup;
-      rsp_hit      <= stage5_lookup && select_hit;
-      rsp_bitmap   <= select_hit ? select_payload[7:0] : '0;
-      rsp_selected <= select_hit ? {select_payload[7:0] & types_stage5[1], select_payload[7:0] & types_stage5[0]} : '0;
-      rsp_instr    <= select_hit ? select_payload[20:8] : '0;
+      rsp_valid       <= stage5_lookup;
+      rsp_hit         <= stage5_lookup && select_hit && !select_bad;
+      rsp_table_error <= stage5_lookup && table_error;
+      rsp_type_bad    <= stage5_lookup ? stage5_type_bad : '0;
+      rsp_bitmap      <= table_error ? '1 : select_hit ? select_payload[7:0] : '0;
+      rsp_selected    <= table_error ? types_stage5 :
+                         select_hit ? {select_payload[7:0] & types_stage5[1], select_payload[7:0] & types_stage5[0]} : '0;
+      rsp_instr       <= select_hit && !select_bad ? select_payload[20:8] : '0;
+    end
+
+  // INTEGRITY REPORTS
+  // one report of each table per read, the lowest failing copy of a type entry first
+  logic [3:0] scrub_found;
+  logic       scrub_wrapped;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      report_symbol <= '0;
+      report_type   <= '0;
+      scrub_found   <= '0;
+      scrub_wrapped <= 1'b0;
+      scrub_errors  <= '0;
+      scrub_sweeps  <= '0;
+    end else begin
+      report_symbol <= '{valid: (stage5_lookup || stage5_scrub) && any_bad, memory: INTEG_SYMBOL,
+                         scrub: stage5_scrub, address: {bad_bank, stage5_bucket[bad_bank], bad_way}};
+      report_type   <= '{valid: (stage5_lookup || stage5_scrub_type) && stage5_type_bad != '0,
+                         memory: INTEG_TYPE, scrub: stage5_scrub_type,
+                         address: {5'd0, !stage5_type_bad[0], stage5_type}};
+
+      // scrub counts, one cycle behind the reports
+      scrub_found   <= stage5_scrub ? count_ones({stage5_scrub_type ? stage5_type_bad : 2'b00, stage5_bad}) : '0;
+      scrub_wrapped <= stage5_scrub && stage5_bucket[0] == 10'(TABLE_BUCKETS - 1);
+      scrub_errors  <= scrub_errors + 32'(scrub_found);
+      scrub_sweeps  <= scrub_sweeps + 32'(scrub_wrapped);
     end
 
   // HOST COMPLETION
