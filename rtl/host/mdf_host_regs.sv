@@ -43,13 +43,18 @@ module mdf_host_regs
   output logic [1:0][7:0]         types_enable,
   input  logic                    types_done,
   input  logic [1:0][7:0]         types_rd_entry,
+  input  logic                    types_write_refused,  // with types_done, the entry has a failing copy in use
+  output logic [1:0]              types_copy_in_use,    // copy c is some port's active copy
   input  logic [7:0]              port_mask_copy,       // copy in use in each port
   input  logic [7:0]              port_apply_busy,      // APPLY not yet at the port's boundary
 
   output logic                    stats_read,
+  output logic                    stats_write,
   output logic [12:0]             stats_instr,
+  output logic [31:0]             stats_wdata,
   input  logic                    stats_done,
   input  logic [31:0]             stats_rd_data,
+  input  logic                    stats_rd_bad,         // with stats_done after a read
 
   output logic [8:0]              gaplog_rd_addr,
   input  logic [31:0]             gaplog_rd_data,
@@ -64,14 +69,28 @@ module mdf_host_regs
   input  logic [15:0]             mdio_rd_data,
 
   input  logic [1:0][15:0][31:0]  line_counters,
-  input  logic [5:0][31:0]        arb_counters,
+  input  logic [7:0][31:0]        arb_counters,
   input  logic [31:0]             expected_session,
   input  logic [63:0]             expected_seq,
   input  logic [1:0][1:0]         line_state,
-  input  logic [7:0][7:0][31:0]   port_counters,
+  input  logic [7:0][8:0][31:0]   port_counters,
   input  logic [7:0][63:0]        port_next_seq,
   input  logic [7:0][4:0]         port_status,
   input  logic [1:0]              line_up,
+
+  output logic                    inject_slot_arm,
+  output logic                    inject_type_arm,
+  output logic [1:0]              inject_bit,
+  input  logic                    inject_slot_taken,
+  input  logic                    inject_type_taken,
+  input  integ_report_t           report_symbol,
+  input  integ_report_t           report_type,
+  input  integ_report_t           report_stats,         // an increment of a failing counter
+  input  integ_report_t [1:0]     report_desc,          // line in address bit 8
+  input  integ_report_t [7:0]     report_template,      // port in address bits [12:10]
+  input  logic [31:0]             scrub_sweeps,
+  input  logic [31:0]             scrub_errors,
+  input  logic [1:0][31:0]        desc_errors,
 
   input  logic                    event_gap,
   input  logic                    event_line_down,
@@ -82,7 +101,7 @@ module mdf_host_regs
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4D44_4631;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0003;
 
   // reset values in field order of the package types
   localparam global_cfg_t GLOBAL_RESET = {48'h0, 32'h0, 16'h0, 8'd64, 32'h0, 32'h0, 16'h0, 16'h0};
@@ -119,12 +138,13 @@ module mdf_host_regs
   assign slot_ok        = wdata_q[2:0] < 3'(TABLE_WAYS);
   assign gaplog_rd_addr = addr_q[10:2];
   assign stats_instr    = addr_q[14:2];
+  assign stats_wdata    = wdata_q;
 
   // settings
   global_cfg_t       global_shadow;
   port_cfg_t [7:0]   port_shadow;
-  logic [5:0]        irq_status, irq_enable;
-  logic [3:0]        host_error;
+  logic [6:0]        irq_status, irq_enable;
+  logic [4:0]        host_error;
   logic [63:0]       table_key;
   logic [31:0]       table_entry;
   logic [31:0]       expected_seq_lo;
@@ -132,15 +152,21 @@ module mdf_host_regs
   logic [31:0]       expected_seq_capture;
   logic [7:0][31:0]  next_seq_capture;
 
+  // integrity state
+  logic [5:0]        integrity_status;
+  integ_report_t     first_bad;
+
   // REGISTER READ
   // Every readable word is listed once and the read is an OR of the word whose address
   // matches. This keeps the wide counter inputs in a flat AND-OR tree.
-  localparam int PORT_WORDS   = 27;                 // offsets 0x00 to 0x68
-  localparam int GLOBAL_WORDS = 106;                // 0x000 to 0x1A4
-  localparam int GLOBAL_BASE  = NUM_PORTS * PORT_WORDS;
-  localparam int TABLE_BASE   = GLOBAL_BASE + GLOBAL_WORDS;
-  localparam int MDIO_WORD    = TABLE_BASE + 8;
-  localparam int READ_WORDS   = MDIO_WORD + 1;
+  localparam int PORT_WORDS      = 28;              // offsets 0x00 to 0x6C
+  localparam int GLOBAL_WORDS    = 106;             // 0x000 to 0x1A4
+  localparam int GLOBAL_BASE     = NUM_PORTS * PORT_WORDS;
+  localparam int TABLE_BASE      = GLOBAL_BASE + GLOBAL_WORDS;
+  localparam int MDIO_WORD       = TABLE_BASE + 8;
+  localparam int INTEGRITY_BASE  = MDIO_WORD + 1;
+  localparam int INTEGRITY_WORDS = 9;               // 0xA00 to 0xA20
+  localparam int READ_WORDS      = INTEGRITY_BASE + INTEGRITY_WORDS;
 
   logic [READ_WORDS-1:0][31:0] read_word;
   logic [READ_WORDS-1:0]       word_select;
@@ -166,6 +192,7 @@ module mdf_host_regs
     assign read_word[BASE + 24] = {27'h0, port_status[port]};
     assign read_word[BASE + 25] = port_counters[port][6];
     assign read_word[BASE + 26] = port_counters[port][7];
+    assign read_word[BASE + 27] = port_counters[port][8];
   end
 
   // global registers, line and arbiter counters
@@ -177,9 +204,9 @@ module mdf_host_regs
                               port_status[5][0], port_status[4][0], port_status[3][0],
                               port_status[2][0], port_status[1][0], port_status[0][0],
                               6'h0, line_up[1], line_up[0]};
-  assign read_word[G + 3]  = {28'h0, host_error};
-  assign read_word[G + 4]  = {26'h0, irq_status};
-  assign read_word[G + 5]  = {26'h0, irq_enable};
+  assign read_word[G + 3]  = {27'h0, host_error};
+  assign read_word[G + 4]  = {25'h0, irq_status};
+  assign read_word[G + 5]  = {25'h0, irq_enable};
   assign read_word[G + 6]  = '0;
   assign read_word[G + 7]  = {28'h0, phy_reset};
   assign read_word[G + 8]  = {16'h0, global_shadow.unit_mac[47:32]};
@@ -215,6 +242,19 @@ module mdf_host_regs
                                       table_rd_slot.check, table_rd_slot.bitmap};
   assign read_word[MDIO_WORD] = {mdio_busy, 15'h0, mdio_rd_data};
 
+  // integrity
+  localparam int I = INTEGRITY_BASE;
+
+  assign read_word[I + 0] = {26'h0, integrity_status};
+  assign read_word[I + 1] = {first_bad.valid, first_bad.memory, 3'h0, first_bad.scrub, 10'h0, first_bad.address};
+  assign read_word[I + 2] = {26'h0, inject_bit, 2'b00, inject_type_arm, inject_slot_arm};
+  assign read_word[I + 3] = scrub_sweeps;
+  assign read_word[I + 4] = scrub_errors;
+  assign read_word[I + 5] = arb_counters[6];
+  assign read_word[I + 6] = arb_counters[7];
+  assign read_word[I + 7] = desc_errors[0];
+  assign read_word[I + 8] = desc_errors[1];
+
   // ADDRESS DECODE
   // The first step compares access_addr in the cycle that loads addr_q, so it adds no cycle to
   // an access. Every word select is then an AND of two of its flags.
@@ -225,6 +265,7 @@ module mdf_host_regs
   logic [GLOBAL_ROWS-1:0] global_row_hit;
   logic [15:0]            global_column_hit;
   logic [7:0]             table_hit;
+  logic [INTEGRITY_WORDS-1:0] integrity_hit;
   logic                   mdio_status_hit, command_hit, stats_hit, gaplog_hit, types_hit;
 
   always_ff @(posedge clk) begin
@@ -239,6 +280,8 @@ module mdf_host_regs
       global_column_hit[column] <= access_addr[5:2] == 4'(column);
     for (int word = 0; word < 8; word++)
       table_hit[word] <= access_addr[23:5] == 19'h00040 && access_addr[4:2] == 3'(word);
+    for (int word = 0; word < INTEGRITY_WORDS; word++)
+      integrity_hit[word] <= access_addr[23:6] == 18'h00028 && access_addr[5:2] == 4'(word);
     mdio_status_hit <= access_addr == 24'h000904;
     command_hit     <= access_addr == 24'h000900;
     stats_hit       <= access_addr[23:15] == 9'h020;
@@ -257,8 +300,10 @@ module mdf_host_regs
                             global_column_hit[(word - GLOBAL_BASE) % 16];
       else if (word < MDIO_WORD)
         select_next[word] = table_hit[word - TABLE_BASE];
-      else
+      else if (word == MDIO_WORD)
         select_next[word] = mdio_status_hit;
+      else
+        select_next[word] = integrity_hit[word - INTEGRITY_BASE];
 
   // The read multiplexer, the register writes and the _LO latches have separate select
   // registers, so each can be placed next to the logic it enables, even in a far unit.
@@ -318,6 +363,7 @@ module mdf_host_regs
       table_write  <= 1'b0;
       table_read   <= 1'b0;
       stats_read   <= 1'b0;
+      stats_write  <= 1'b0;
       types_write  <= 1'b0;
       types_read   <= 1'b0;
       write_q      <= 1'b0;
@@ -329,6 +375,7 @@ module mdf_host_regs
       table_write <= 1'b0;
       table_read  <= 1'b0;
       stats_read  <= 1'b0;
+      stats_write <= 1'b0;
       types_write <= 1'b0;
       types_read  <= 1'b0;
 
@@ -356,6 +403,9 @@ module mdf_host_regs
             end else if (table_hit[4] && slot_ok) begin
               table_read <= 1'b1;
               state      <= WAIT_TABLE;
+            end else if (stats_hit) begin
+              stats_write <= 1'b1;
+              state       <= WAIT_STATS;
             end else begin
               access_done <= 1'b1;
               state       <= IDLE;
@@ -412,7 +462,7 @@ module mdf_host_regs
     table_index = slot_index_t'(wdata_q[13:0]);
     table_slot.valid      = table_entry[31];
     table_slot.symbol     = table_key;
-    table_slot.check       = table_entry[11:8];
+    table_slot.check      = 4'h0;               // computed by the lookup
     table_slot.instrument = table_entry[28:16];
     table_slot.bitmap     = table_entry[7:0];
   end
@@ -485,6 +535,99 @@ module mdf_host_regs
       end
   end
 
+  // STATISTICS READ REPORT
+  // A failing counter is reported only when its word has reached the BMC in full, which the
+  // second request after it in the same transfer shows, as for the _HI latches. A burst that
+  // ends inside the word, or whose next word is not ready, reports nothing.
+  logic          stats_fetched_bad, stats_loaded_bad;
+  logic [12:0]   stats_fetched_instr, stats_loaded_instr;
+  integ_report_t stats_sent_report;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stats_fetched_bad <= 1'b0;
+      stats_loaded_bad  <= 1'b0;
+    end else if (access_taken) begin
+      stats_fetched_bad <= 1'b0;
+      stats_loaded_bad  <= stats_fetched_bad && !access_first;
+    end else if (state == WAIT_STATS && stats_done && !write_q) begin
+      stats_fetched_bad <= stats_rd_bad;
+    end
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT_STATS && stats_done) stats_fetched_instr <= stats_instr;
+    if (access_taken)                      stats_loaded_instr  <= stats_fetched_instr;
+  end
+
+  assign stats_sent_report = '{valid: access_taken && !access_first && stats_loaded_bad, memory: INTEG_STATS,
+                               scrub: 1'b0, address: {1'b0, stats_loaded_instr}};
+
+  // INTEGRITY REPORTS
+  // Every source is registered here first, since the ports' reports cross the die. Sources are
+  // listed by memory number, so the lowest valid index is the report that FIRST_BAD takes.
+  localparam int REPORTS = 14;                      // symbol, type, stats x2, descriptor x2, template x8
+
+  function automatic logic [2:0] source_memory(input int source);
+    if (source < 2)      return 3'(source);
+    else if (source < 4) return INTEG_STATS;
+    else if (source < 6) return INTEG_DESC;
+    else                 return INTEG_TEMPLATE;
+  endfunction
+
+  integ_report_t [REPORTS-1:0] report_stage;
+  logic [REPORTS-1:0]          report_valid;
+  logic [5:0]                  integrity_events;
+  integ_report_t               first_report;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) report_stage <= '0;
+    else     report_stage <= {report_template, report_desc, stats_sent_report, report_stats, report_type,
+                              report_symbol};
+
+  always_comb begin
+    for (int source = 0; source < REPORTS; source++)
+      report_valid[source] = report_stage[source].valid;
+
+    first_report = '0;
+    for (int source = REPORTS - 1; source >= 0; source--)
+      if (report_valid[source])
+        first_report = '{valid: 1'b1, memory: source_memory(source), scrub: report_stage[source].scrub,
+                         address: report_stage[source].address};
+  end
+
+  assign integrity_events = {|report_valid[13:6], report_valid[5], report_valid[4], |report_valid[3:2],
+                             report_valid[1], report_valid[0]};
+
+  // first bad word, cleared by a core reset
+  logic first_bad_clear;
+  assign first_bad_clear = write_select[I + 1] && wdata_q[31];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                      first_bad <= '0;
+    else if (!first_bad.valid || first_bad_clear) first_bad <= first_report;
+
+  // INTEGRITY_STATUS keeps through a core reset, as IRQ_STATUS does
+  always_ff @(posedge clk or posedge sys_rst)
+    if (sys_rst) integrity_status <= '0;
+    else         integrity_status <= (write_select[I + 0] ? integrity_status & ~wdata_q[5:0] : integrity_status) |
+                                     integrity_events;
+
+  // injection arms, cleared by the write that stores the inverted bit
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      inject_slot_arm <= 1'b0;
+      inject_type_arm <= 1'b0;
+      inject_bit      <= '0;
+    end else begin
+      if (write_select[I + 2]) begin
+        inject_slot_arm <= wdata_q[0];
+        inject_type_arm <= wdata_q[1];
+        inject_bit      <= wdata_q[5:4];
+      end
+      if (inject_slot_taken) inject_slot_arm <= 1'b0;
+      if (inject_type_taken) inject_type_arm <= 1'b0;
+    end
+
   // REGISTER WRITE
   // These registers are reset only by the system reset, so a core reset keeps the settings.
   // Nothing writes them while the core is in reset, so their inputs equal their outputs when
@@ -500,8 +643,8 @@ module mdf_host_regs
       clamped_payload <= access_wdata < 32'(MSG_MIN_BYTES) ? 11'(MSG_MIN_BYTES) :
                          access_wdata > 32'(MAX_PAYLOAD)   ? 11'(MAX_PAYLOAD)   : access_wdata[10:0];
 
-  logic [5:0] irq_events;
-  assign irq_events = {event_sub_link, event_session, event_resync, event_line_up,
+  logic [6:0] irq_events;
+  assign irq_events = {integrity_events != '0, event_sub_link, event_session, event_resync, event_line_up,
                        event_line_down, event_gap};
 
   function automatic logic global_hit(input logic [READ_WORDS-1:0] select, input int address);
@@ -567,7 +710,7 @@ module mdf_host_regs
       phy_reset     <= '0;
       feed_rx_delay <= {7'(FEED_RX_DELAY_RESET), 7'(FEED_RX_DELAY_RESET)};
     end else begin
-      if (global_hit(write_select, 'h14)) irq_enable                    <= wdata_q[5:0];
+      if (global_hit(write_select, 'h14)) irq_enable                    <= wdata_q[6:0];
       if (global_hit(write_select, 'h1C)) phy_reset                     <= wdata_q[3:0];
       if (global_hit(write_select, 'h20)) global_shadow.unit_mac[47:32] <= wdata_q[15:0];
       if (global_hit(write_select, 'h24)) global_shadow.unit_mac[31:0]  <= wdata_q;
@@ -593,7 +736,7 @@ module mdf_host_regs
     end else begin
       if (write_select[TABLE_BASE + 0]) table_key[63:32] <= wdata_q;
       if (write_select[TABLE_BASE + 1]) table_key[31:0]  <= wdata_q;
-      if (write_select[TABLE_BASE + 2]) table_entry      <= wdata_q & 32'h9FFF_0FFF;
+      if (write_select[TABLE_BASE + 2]) table_entry      <= wdata_q & 32'h9FFF_00FF;
     end
 
   // errors and interrupts, a new event wins over a clear in the same cycle
@@ -608,14 +751,15 @@ module mdf_host_regs
     end else begin
       irq <= |(irq_status & irq_enable);
 
-      if (global_hit(write_select, 'h0C)) host_error <= host_error & ~wdata_q[3:0];
-      if (global_hit(write_select, 'h10)) irq_status <= irq_status & ~wdata_q[5:0];
+      if (global_hit(write_select, 'h0C)) host_error <= host_error & ~wdata_q[4:0];
+      if (global_hit(write_select, 'h10)) irq_status <= irq_status & ~wdata_q[6:0];
 
       if (error_not_ready) host_error[0] <= 1'b1;
       if (error_lost)      host_error[1] <= 1'b1;
       if (bad_slot)        host_error[2] <= 1'b1;
       if (types_refused)   host_error[3] <= 1'b1;
-      for (int bit_index = 0; bit_index < 6; bit_index++)
+      if (types_write_refused) host_error[4] <= 1'b1;
+      for (int bit_index = 0; bit_index < 7; bit_index++)
         if (irq_events[bit_index]) irq_status[bit_index] <= 1'b1;
     end
 
@@ -648,6 +792,10 @@ module mdf_host_regs
           types_enable[1][port] <= types_select[port] && !types_blocked[port] && !port_cfg[port].mask_copy;
         end
     end
+
+  // A write back that would give a failing copy fresh parity is refused while a port uses it.
+  always_ff @(posedge clk)
+    types_copy_in_use <= {port_mask_copy != '0, port_mask_copy != '1};
 
   // SEQUENCE RESTART AND MDIO
   always_ff @(posedge clk or posedge rst)

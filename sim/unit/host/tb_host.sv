@@ -54,11 +54,11 @@ module tb_host;
   logic [1:0]             mdc, mdio_out, mdio_oe;
   logic [1:0]             mdio_in;
   logic [1:0][15:0][31:0] line_counters;
-  logic [5:0][31:0]       arb_counters;
+  logic [7:0][31:0]       arb_counters;
   logic [31:0]            expected_session;
   logic [63:0]            expected_seq;
   logic [1:0][1:0]        line_state;
-  logic [7:0][7:0][31:0]  port_counters;
+  logic [7:0][8:0][31:0]  port_counters;
   logic [7:0][63:0]       port_next_seq;
   logic [7:0][4:0]        port_status;
   logic [1:0]             line_up;
@@ -69,6 +69,21 @@ module tb_host;
   logic [1:0][7:0]        types_enable, types_rd_entry;
   logic [7:0]             port_mask_copy = '0;          // copy each port uses, as its repack reports it
   logic [7:0]             port_apply_busy = '0;         // ports whose APPLY has not reached its boundary
+
+  // integrity ports, idle here
+  logic                   types_write_refused = 1'b0;
+  logic [1:0]             types_copy_in_use;
+  logic                   stats_write;
+  logic [31:0]            stats_wdata;
+  logic                   stats_rd_bad = 1'b0;
+  logic                   inject_slot_arm, inject_type_arm;
+  logic [1:0]             inject_bit;
+  logic                   inject_slot_taken = 1'b0, inject_type_taken = 1'b0;
+  integ_report_t          report_symbol = '0, report_type = '0, report_stats = '0;
+  integ_report_t [1:0]    report_desc = '0;
+  integ_report_t [7:0]    report_template = '0;
+  logic [31:0]            scrub_sweeps = '0, scrub_errors = '0;
+  logic [1:0][31:0]       desc_errors = '0;
 
   mdf_host dut (
     .qspi_io_in (qspi_io),
@@ -132,9 +147,9 @@ module tb_host;
   initial begin
     for (int line = 0; line < 2; line++)
       for (int i = 0; i < 16; i++) line_counters[line][i] = 32'h1100_0000 + 32'(line << 16) + 32'(i);
-    for (int i = 0; i < 6; i++) arb_counters[i] = 32'h2200_0000 + 32'(i);
+    for (int i = 0; i < 8; i++) arb_counters[i] = 32'h2200_0000 + 32'(i);
     for (int port = 0; port < 8; port++) begin
-      for (int i = 0; i < 8; i++) port_counters[port][i] = 32'h3300_0000 + 32'(port << 8) + 32'(i);
+      for (int i = 0; i < 9; i++) port_counters[port][i] = 32'h3300_0000 + 32'(port << 8) + 32'(i);
       port_next_seq[port] = 64'h4400_0000_0000_0000 + 64'(port);
       port_status[port] = 5'(port + 3);
     end
@@ -491,12 +506,17 @@ module tb_host;
     .types_enable     (hold_types_enable),
     .types_done       (hold_types_done),
     .types_rd_entry   (hold_types_rd_entry),
+    .types_write_refused (1'b0),
+    .types_copy_in_use (),
     .port_mask_copy   (8'h00),
     .port_apply_busy  (hold_busy),
     .stats_read       (),
+    .stats_write      (),
     .stats_instr      (),
+    .stats_wdata      (),
     .stats_done       (1'b0),
     .stats_rd_data    ('0),
+    .stats_rd_bad     (1'b0),
     .gaplog_rd_addr   (),
     .gaplog_rd_data   ('0),
     .mdio_start       (),
@@ -516,6 +536,19 @@ module tb_host;
     .port_next_seq    (port_next_seq),
     .port_status      (port_status),
     .line_up          (line_up),
+    .inject_slot_arm  (),
+    .inject_type_arm  (),
+    .inject_bit       (),
+    .inject_slot_taken (1'b0),
+    .inject_type_taken (1'b0),
+    .report_symbol    ('0),
+    .report_type      ('0),
+    .report_stats     ('0),
+    .report_desc      ('0),
+    .report_template  ('0),
+    .scrub_sweeps     ('0),
+    .scrub_errors     ('0),
+    .desc_errors      ('0),
     .event_gap        (1'b0),
     .event_line_down  (1'b0),
     .event_line_up    (1'b0),
@@ -808,7 +841,7 @@ module tb_host;
 
     // access in the first cycle after the resets end
     check_word("ID", 24'h000000, 32'h4D44_4631);
-    check_word("VERSION", 24'h000004, 32'h0001_0002);
+    check_word("VERSION", 24'h000004, 32'h0001_0003);
     check_word("UNIT_UDP reset", 24'h00002C, 32'h0040_0000);
     check_word("GAP_TIMEOUT reset", 24'h000040, 32'(GAP_TIMEOUT_CAP));
     check_word("RESYNC_TIMEOUT reset", 24'h000044, 32'd100000);
@@ -832,7 +865,7 @@ module tb_host;
 
     // one-word and three-word writes with CS_N raised at once, read back
     write_word(24'h000014, 32'hFFFF_FFFF);
-    check_word("IRQ_ENABLE", 24'h000014, 32'h0000_003F);
+    check_word("IRQ_ENABLE", 24'h000014, 32'h0000_007F);
     words = {32'h0000_A1B2, 32'hC3D4_E5F6, 32'h0A00_0001};
     qspi_write(24'h000020, words);
     qspi_read(24'h000020, 3, got);
@@ -940,7 +973,7 @@ module tb_host;
     qspi_read(24'h000814, 3, got);
     expect_equal("TABLE_RD_KEY_HI", got[0], "AAPL");
     expect_equal("TABLE_RD_KEY_LO", got[1], "    ");
-    expect_equal("TABLE_RD_ENTRY", got[2], 32'h8123_0542);
+    expect_equal("TABLE_RD_ENTRY", got[2], {20'h8123_0, table_rd_slot.check, 8'h42});
     write_word(24'h00080C, 32'h0000_0007);
     check_word("bad slot index", 24'h00000C, 32'h4);
     write_word(24'h00000C, 32'h4);
@@ -978,7 +1011,7 @@ module tb_host;
     header(QSPI_CMD_WRITE, 24'h000014);
     for (int i = 7; i >= 3; i--) clock_nibble_out(4'h0);
     end_transfer();
-    check_word("cut word dropped", 24'h000014, 32'h3F);
+    check_word("cut word dropped", 24'h000014, 32'h7F);
 
     // a read faster than the core can answer returns the pattern and sets HOST_ERROR bit 0
     half_period = 4.0;
@@ -1045,9 +1078,9 @@ module tb_host;
     end_transfer();
     // either outcome is legal here, but a lost read must be reported
     if (data == HOST_READ_NOT_READY) check_word("lost read reported", 24'h00000C, 32'h2);
-    else expect_equal("read in first cycles after core reset", data, 32'h0001_0002);
+    else expect_equal("read in first cycles after core reset", data, 32'h0001_0003);
     write_word(24'h00000C, 32'h3);
-    check_word("access after core reset", 24'h000004, 32'h0001_0002);
+    check_word("access after core reset", 24'h000004, 32'h0001_0003);
 
     // MESSAGE-TYPE MASK
     // configuration content, every address of the region in one burst
