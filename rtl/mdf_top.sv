@@ -104,6 +104,8 @@ module mdf_top
   logic [1:0][31:0]  buf_rd_data;
   logic [1:0][9:0]   buf_free_ptr;
   logic [1:0][10:0][31:0] parser_counters;
+  integ_report_t [1:0]    report_desc;
+  logic [1:0][31:0]       desc_errors;
 
   for (genvar line = 0; line < 2; line++) begin : g_feed
     // feed speed and duplex are not checked, link status alone qualifies a line
@@ -168,6 +170,8 @@ module mdf_top
       .fifo_ready (fifo_ready[line])
     );
 
+    integ_report_t desc_report;
+
     mdf_parser u_parser (
       .clk          (core_clk),
       .rst          (core_rst_copy[RST_PARSER + line]),
@@ -183,8 +187,14 @@ module mdf_top
       .buf_rd_addr  (buf_rd_addr[line]),
       .buf_rd_data  (buf_rd_data[line]),
       .buf_free_ptr (buf_free_ptr[line]),
-      .counters     (parser_counters[line])
+      .counters     (parser_counters[line]),
+      .desc_report  (desc_report),
+      .desc_errors  (desc_errors[line])
     );
+
+    // the parser does not know its own line
+    assign report_desc[line] = '{valid: desc_report.valid, memory: desc_report.memory, scrub: desc_report.scrub,
+                                 address: {desc_report.address[13:9], 1'(line), desc_report.address[7:0]}};
 
     // feed PHYs transmit nothing
     mdf_rgmii_tx u_tx_io (
@@ -201,7 +211,8 @@ module mdf_top
   end
 
   // ARBITER, LOOKUP, STATISTICS
-  logic              lk_req_valid, lk_rsp_valid, lk_rsp_hit;
+  logic              lk_req_valid, lk_rsp_valid, lk_rsp_hit, lk_rsp_table_error;
+  logic [1:0]        lk_rsp_type_bad;
   logic [63:0]       lk_req_symbol;
   logic [7:0]        lk_rsp_bitmap;
   logic [7:0]        lk_req_type;
@@ -215,7 +226,7 @@ module mdf_top
   logic [63:0]       expected_seq;
   logic [1:0][1:0]   line_state;
   logic [1:0][3:0][31:0] arb_line_counters;
-  logic [5:0][31:0]  arb_counters;
+  logic [7:0][31:0]  arb_counters;
   logic              event_gap, event_resync, event_session;
   logic [1:0]        line_up_stage_arbiter;
 
@@ -240,6 +251,8 @@ module mdf_top
     .lk_rsp_bitmap    (lk_rsp_bitmap),
     .lk_rsp_selected  (lk_rsp_selected),
     .lk_rsp_instr     (lk_rsp_instr),
+    .lk_rsp_table_error (lk_rsp_table_error),
+    .lk_rsp_type_bad  (lk_rsp_type_bad),
     .bcast            (bcast),
     .path_clear       (path_clear),
     .gaplog_rd_addr   (gaplog_rd_addr),
@@ -260,6 +273,12 @@ module mdf_top
   logic        types_write, types_read, types_done, types_recent;
   logic [7:0]  types_index, types_pass;
   logic [1:0][7:0] types_enable, types_rd_entry;
+  logic [1:0]      types_copy_in_use;
+  logic            types_refused;
+  logic            inject_slot_arm, inject_type_arm, inject_slot_taken, inject_type_taken;
+  logic [1:0]      inject_bit;
+  integ_report_t   report_symbol, report_type;
+  logic [31:0]     scrub_sweeps, scrub_errors;
 
   mdf_lookup u_lookup (
     .clk          (core_clk),
@@ -272,6 +291,8 @@ module mdf_top
     .rsp_bitmap   (lk_rsp_bitmap),
     .rsp_selected (lk_rsp_selected),
     .rsp_instr    (lk_rsp_instr),
+    .rsp_table_error (lk_rsp_table_error),
+    .rsp_type_bad (lk_rsp_type_bad),
     .host_write   (table_write),
     .host_read    (table_read),
     .host_index   (table_index),
@@ -285,12 +306,24 @@ module mdf_top
     .types_enable   (types_enable),
     .types_done     (types_done),
     .types_rd_entry (types_rd_entry),
-    .types_recent   (types_recent)
+    .types_recent   (types_recent),
+    .types_copy_in_use (types_copy_in_use),
+    .types_refused  (types_refused),
+    .inject_slot_arm   (inject_slot_arm),
+    .inject_type_arm   (inject_type_arm),
+    .inject_bit        (inject_bit),
+    .inject_slot_taken (inject_slot_taken),
+    .inject_type_taken (inject_type_taken),
+    .report_symbol  (report_symbol),
+    .report_type    (report_type),
+    .scrub_sweeps   (scrub_sweeps),
+    .scrub_errors   (scrub_errors)
   );
 
-  logic        stats_read, stats_done;
-  logic [12:0] stats_instr;
-  logic [31:0] stats_rd_data;
+  logic          stats_read, stats_write, stats_done, stats_rd_bad;
+  logic [12:0]   stats_instr;
+  logic [31:0]   stats_wdata, stats_rd_data;
+  integ_report_t report_stats;
 
   mdf_stats u_stats (
     .clk          (core_clk),
@@ -298,9 +331,13 @@ module mdf_top
     .hit_valid    (lk_rsp_valid && lk_rsp_hit),
     .hit_instr    (lk_rsp_instr),
     .host_read    (stats_read),
+    .host_write   (stats_write),
     .host_instr   (stats_instr),
+    .host_wdata   (stats_wdata),
     .host_done    (stats_done),
-    .host_rd_data (stats_rd_data)
+    .host_rd_data (stats_rd_data),
+    .host_rd_bad  (stats_rd_bad),
+    .report       (report_stats)
   );
 
   // BROADCAST BUS
@@ -326,7 +363,8 @@ module mdf_top
   logic [7:0][1:0]   sub_speed;
   logic [7:0]        port_link_up, port_duplex;
   logic [7:0][1:0]   port_speed;
-  logic [7:0][7:0][31:0] port_counters;
+  logic [7:0][8:0][31:0] port_counters;
+  integ_report_t [7:0]   report_template;
   logic [7:0]        path_clear_port;
   logic [7:0]        port_mask_copy, port_apply_busy;
   logic [7:0]        port_mask_copy_stage_host, port_apply_busy_stage_host;
@@ -341,6 +379,7 @@ module mdf_top
     logic       link_up_stage_repack;
 
     logic       types_recent_stage_repack;
+    integ_report_t template_report;
 
     always_ff @(posedge core_clk) begin
       link_up_stage_repack      <= port_link_up[port];
@@ -369,8 +408,14 @@ module mdf_top
       .next_seq    (port_next_seq[port]),
       .tx_in_reset (port_tx_in_reset[port]),
       .mask_copy   (port_mask_copy[port]),
-      .apply_busy  (port_apply_busy[port])
+      .apply_busy  (port_apply_busy[port]),
+      .template_report (template_report)
     );
+
+    // the port does not know its own number
+    assign report_template[port] = '{valid: template_report.valid, memory: template_report.memory,
+                                     scrub: template_report.scrub,
+                                     address: {template_report.address[13], 3'(port), template_report.address[9:0]}};
 
 
     mdf_rgmii_tx u_tx_io (
@@ -505,12 +550,17 @@ module mdf_top
     .types_enable     (types_enable),
     .types_done       (types_done),
     .types_rd_entry   (types_rd_entry),
+    .types_write_refused (types_refused),
+    .types_copy_in_use (types_copy_in_use),
     .port_mask_copy   (port_mask_copy_stage_host),
     .port_apply_busy  (port_apply_busy_stage_host),
     .stats_read       (stats_read),
+    .stats_write      (stats_write),
     .stats_instr      (stats_instr),
+    .stats_wdata      (stats_wdata),
     .stats_done       (stats_done),
     .stats_rd_data    (stats_rd_data),
+    .stats_rd_bad     (stats_rd_bad),
     .gaplog_rd_addr   (gaplog_rd_addr),
     .gaplog_rd_data   (gaplog_rd_data),
     .mdc              (mdc),
@@ -526,6 +576,19 @@ module mdf_top
     .port_next_seq    (port_next_seq),
     .port_status      (port_status),
     .line_up          (line_up_stage_host),
+    .inject_slot_arm  (inject_slot_arm),
+    .inject_type_arm  (inject_type_arm),
+    .inject_bit       (inject_bit),
+    .inject_slot_taken (inject_slot_taken),
+    .inject_type_taken (inject_type_taken),
+    .report_symbol    (report_symbol),
+    .report_type      (report_type),
+    .report_stats     (report_stats),
+    .report_desc      (report_desc),
+    .report_template  (report_template),
+    .scrub_sweeps     (scrub_sweeps),
+    .scrub_errors     (scrub_errors),
+    .desc_errors      (desc_errors),
     .event_gap        (event_gap),
     .event_line_down  (event_stage[0]),
     .event_line_up    (event_stage[1]),
