@@ -28,7 +28,7 @@ build/ooc/mdf_host_regs
 
 ## Cause
 
-The worst path is still the first stage of the read OR tree, from a word select flop through a group of 32 words into `read_partial`. Its LUTs are named after `inject_slot_arm` and `line_state`, so it lies in the last group, which holds the arbiter words from 0x180 on, the table and MDIO words and the nine integrity words. That group now ORs 26 words that are not constant, where it ORed 9 before, and its route takes one more LUT level than the worst group did. Nine other groups hold 22 to 32 such words, as before. We left the grouping as it is, because the unit keeps 1.67 ns at 133 MHz.
+The worst path is still the first stage of the read OR tree, from a word select flop through a group of 32 words into `read_partial`. Its LUTs are named after `inject_slot_arm` and `line_state`, so it lies in the last group, which holds the arbiter words from 0x180 on, the table and MDIO words and the nine integrity words. That group now ORs 26 words that are not constant, where it ORed 9 before, and its route takes one more LUT level than the worst group did. Most of the other groups hold more than 20 such words, before and after. We left the grouping as it is, because the unit keeps 1.67 ns at 133 MHz.
 
 The report stage registers all fourteen report sources before the priority select, so FIRST_BAD, INTEGRITY_STATUS and IRQ bit 6 are one LUT level or two behind a flop and do not appear among the worst paths. The extra flip-flops are mostly that stage (fourteen reports of 19 bits, of which synthesis removes the memory fields) and the statistics report state.
 
