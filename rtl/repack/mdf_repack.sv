@@ -25,8 +25,9 @@ module mdf_repack
   output logic             tx_en,
   output logic             tx_er,
 
-  // FRAMES, MESSAGES, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, TYPE_FILTERED, HEARTBEATS
-  output logic [7:0][31:0] counters,
+  // FRAMES, MESSAGES, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, TYPE_FILTERED, HEARTBEATS,
+  // TABLE_DROPS
+  output logic [8:0][31:0] counters,
   output logic [63:0]      next_seq,
   output logic             tx_in_reset,
   output logic             mask_copy,             // the type table copy in use
@@ -192,7 +193,9 @@ module mdf_repack
     logic [31:0] data;
     logic [7:0]  length;
     logic [15:0] csum;
-    logic [1:0]  first;                         // first beat and selected in copy c
+    logic [1:0]  first;                         // first beat numbered by the port in copy c
+    logic [1:0]  usable;                        // first, selected in copy c, copy and slot good
+    logic [1:0]  table_drop;                    // first, dropped for a failing slot or copy c
     logic [1:0]  filtered;                      // first beat, bitmap bit and not selected in copy c
   } landing_t;
 
@@ -204,27 +207,48 @@ module mdf_repack
     else     bus_stage_valid <= bcast.valid;
 
   // The copy is chosen after the landing register, because the limits that hold it switch
-  // between two first beats.
+  // between two first beats. A table error has every bitmap bit set, and the port numbers
+  // and drops it when its copy passes the type or fails, and otherwise ignores it.
+  logic [1:0] land_usable;
+  logic [1:0] land_table_drop;
+  logic [1:0] land_filtered;
+
+  always_comb
+    for (int copy = 0; copy < 2; copy++) begin
+      land_usable[copy]     = bcast.sop && selected_bits[copy] && !bcast.type_bad[copy] && !bcast.table_error;
+      land_table_drop[copy] = bcast.sop && (bcast.table_error ? bcast.type_bad[copy] || selected_bits[copy]
+                                                              : bcast.type_bad[copy] && bitmap_bit);
+      land_filtered[copy]   = bcast.sop && bitmap_bit && !selected_bits[copy] && !bcast.type_bad[copy] &&
+                              !bcast.table_error;
+    end
+
   always_ff @(posedge clk)
     bus_stage <= '{sop: bcast.sop, eop: bcast.eop, tail: bcast.tail, data: bcast.data,
                    length: bcast.length, csum: bcast.csum,
-                   first: {2{bcast.sop}} & selected_bits,
-                   filtered: {2{bcast.sop && bitmap_bit}} & ~selected_bits};
+                   first: land_usable | land_table_drop,
+                   usable: land_usable,
+                   table_drop: land_table_drop,
+                   filtered: land_filtered};
 
   logic  arrives;                               // first beat for this port in the landing register
+  logic  usable;                                // and the port may take it
   logic  beat_valid;
   beat_t beat;
   logic  sop;                                   // first beat of a message for this port
+  logic  sop_table;                             // and a table drop
 
   assign arrives = bus_stage_valid && bus_stage.first[limits.mask_copy];
+  assign usable  = bus_stage_valid && bus_stage.usable[limits.mask_copy];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       beat_valid <= 1'b0;
       sop        <= 1'b0;
+      sop_table  <= 1'b0;
     end else begin
       beat_valid <= bus_stage_valid;
       sop        <= arrives;
+      sop_table  <= bus_stage_valid && bus_stage.table_drop[limits.mask_copy];
     end
 
   always_ff @(posedge clk)
@@ -699,8 +723,8 @@ module mdf_repack
       take_if_joined <= 1'b0;
     end else begin
       automatic logic too_long = 14'(bus_stage.length) > ring_free;
-      take_if_opened <= arrives && !link_down && !too_long && !slots_full && template_ready;
-      take_if_joined <= arrives && !link_down && !too_long;
+      take_if_opened <= usable && !link_down && !too_long && !slots_full && template_ready;
+      take_if_joined <= usable && !link_down && !too_long;
     end
 
   always_ff @(posedge clk) begin
@@ -710,7 +734,8 @@ module mdf_repack
     fits            <= 12'(bus_stage.length) <= frame_room;
     ring_short      <= 14'(bus_stage.length) > ring_free;
     refused_down    <= link_down;
-    ends_or_refused <= link_down || 14'(bus_stage.length) > ring_free || 12'(bus_stage.length) > frame_room;
+    ends_or_refused <= link_down || 14'(bus_stage.length) > ring_free || 12'(bus_stage.length) > frame_room ||
+                       bus_stage.table_drop[limits.mask_copy];
 
     // A message longer than MAX_PAYLOAD still goes out alone in its own frame.
     completes_if_joined <= 12'(bus_stage.length) + 12'(MIN_ROOM) > frame_room ||
@@ -1213,6 +1238,7 @@ module mdf_repack
   logic [31:0] drops_down;
   logic [31:0] type_filtered;
   logic [31:0] heartbeats;
+  logic [31:0] table_drops;
 
   // Events are registered before they are counted, to keep the decision off the adders.
   // A flush discards the open frame, whose messages count as drops for TX in reset.
@@ -1224,6 +1250,7 @@ module mdf_repack
   logic [7:0] count_discarded;
   logic       count_filtered;
   logic       count_heartbeat;
+  logic       count_table;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1234,6 +1261,7 @@ module mdf_repack
       count_drop      <= 1'b0;
       count_ring      <= 1'b0;
       count_slot      <= 1'b0;
+      count_table     <= 1'b0;
       count_discarded <= '0;
     end else begin
       count_filtered  <= bus_stage_valid && bus_stage.filtered[limits.mask_copy];
@@ -1241,8 +1269,9 @@ module mdf_repack
       count_frame     <= close_now;
       count_messages  <= frame_count;
       count_drop      <= drop;
-      count_ring      <= drop && !down && ring_short;
-      count_slot      <= drop && !down && !ring_short;
+      count_ring      <= drop && !down && !sop_table && ring_short;
+      count_slot      <= drop && !down && !sop_table && !ring_short;
+      count_table     <= sop_table;
       count_discarded <= (flush && (frame_open || close_pending)) ? frame_count : 8'd0;
     end
 
@@ -1256,20 +1285,24 @@ module mdf_repack
       drops_down <= '0;
       type_filtered <= '0;
       heartbeats    <= '0;
+      table_drops   <= '0;
     end else begin
       if (count_frame) begin
         frames   <= frames + 32'd1;
         messages <= messages + 32'(count_messages);
       end
       drops      <= drops + 32'(count_drop) + 32'(count_discarded);
-      drops_down <= drops_down + 32'(count_drop && !count_ring && !count_slot) + 32'(count_discarded);
+      drops_down <= drops_down + 32'(count_drop && !count_ring && !count_slot && !count_table) +
+                    32'(count_discarded);
       drops_ring <= drops_ring + 32'(count_ring);
       drops_slot <= drops_slot + 32'(count_slot);
       type_filtered <= type_filtered + 32'(count_filtered);
       heartbeats    <= heartbeats + 32'(count_heartbeat);
+      table_drops   <= table_drops + 32'(count_table);
     end
 
-  assign counters = {heartbeats, type_filtered, drops_down, drops_slot, drops_ring, drops, messages, frames};
+  assign counters = {table_drops, heartbeats, type_filtered, drops_down, drops_slot, drops_ring, drops, messages,
+                     frames};
 
   // MASK COPY AND APPLY STATE
   always_ff @(posedge clk or posedge rst)

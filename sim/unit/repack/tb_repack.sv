@@ -24,7 +24,7 @@ module tb_repack;
   logic [7:0]       tx_data;
   logic             tx_en;
   logic             tx_er;
-  logic [7:0][31:0] counters;
+  logic [8:0][31:0] counters;
   logic [63:0]      next_seq;
   logic             path_clear = 1'b1;            // nothing for the port upstream of its landing register
   logic             tx_in_reset;
