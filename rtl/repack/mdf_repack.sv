@@ -31,7 +31,8 @@ module mdf_repack
   output logic [63:0]      next_seq,
   output logic             tx_in_reset,
   output logic             mask_copy,             // the type table copy in use
-  output logic             apply_busy             // an APPLY has not reached its boundary
+  output logic             apply_busy,            // an APPLY has not reached its boundary
+  output integ_report_t    template_report        // a template word failed its check, port bits 0
 );
 
   localparam int RING_BYTES      = 8192;
@@ -52,6 +53,13 @@ module mdf_repack
     for (int i = 5; i >= 0; i--)
       value[i] = (i == 5) ? gray[i] : value[i+1] ^ gray[i];
     return value;
+  endfunction
+
+  // even parity of each byte, check bit k over byte k
+  function automatic logic [3:0] byte_checks(input logic [31:0] word);
+    logic [3:0] checks;
+    for (int k = 0; k < 4; k++) checks[k] = ^word[8*k +: 8];
+    return checks;
   endfunction
 
   function automatic logic [13:0] ring_binary(input logic [13:0] gray);
@@ -372,6 +380,9 @@ module mdf_repack
   // after the write.
   logic                build_active;
   logic                build_start;
+  logic                build_settings;           // the build starts from the applied settings
+  logic                build_repair;             // the build repeats the current template
+  logic                repair_waiting;           // a word of the current template failed
   logic                build_done;
   logic                build_restart;            // the build carries a sequence restart
   logic                apply_waiting;
@@ -402,8 +413,12 @@ module mdf_repack
     16'h0000, 16'h0000, snapshot.session, 96'h0, 16'h0
   };
 
-  assign build_start = !build_active && !switch_frame && free_valid &&
-                       (apply_seen || apply_waiting || !template_ready);
+  // A repair keeps the snapshot and the limits, which still hold what the current template
+  // was built from, and takes no restart.
+  assign build_settings = !build_active && !switch_frame && free_valid &&
+                          (apply_seen || apply_waiting || !template_ready);
+  assign build_start    = !build_active && !switch_frame && free_valid &&
+                          (apply_seen || apply_waiting || !template_ready || repair_waiting);
   // The switch waits while the type table has been written lately, so that no message looked
   // up before the write meets the new mask copy. The first build after a core reset does not
   // wait: the port takes no message until it ends, and a write is refused for a port that builds.
@@ -448,7 +463,7 @@ module mdf_repack
   end
 
   always_ff @(posedge clk) begin
-    if (build_start) limits_next <= limits_in;
+    if (build_settings) limits_next <= limits_in;
 
     // Until the first template the limits follow the applied registers, but not during a
     // build, so that an APPLY that arrives during the first build waits for its own boundary.
@@ -465,12 +480,13 @@ module mdf_repack
       build_index      <= '0;
       build_area       <= '0;
       build_restart    <= 1'b0;
+      build_repair     <= 1'b0;
       apply_waiting    <= 1'b0;
       restart_waiting  <= 1'b0;
       snapshot         <= '0;
       build_ip_sum     <= '0;
       build_udp_sum    <= '0;
-      build_crc        <= '0;
+      build_crc        <= '1;
       template_ready   <= 1'b0;
       template_area    <= '0;
       template_index   <= '0;
@@ -509,11 +525,15 @@ module mdf_repack
         build_ahead            <= 4'd1;
         build_index            <= free_index;
         build_area             <= 6'(free_index + 6'(AREA_BASE));
-        snapshot               <= settings;
+        build_repair           <= !build_settings;
         build_ip_sum           <= '0;
         build_udp_sum          <= 20'h00011;
-        build_crc              <= '1;
       end
+
+      // preset between builds, to keep the build start out of the CRC terms
+      if (!build_active) build_crc <= '1;
+
+      if (build_settings) snapshot <= settings;
 
       if (build_write) begin
         build_step  <= build_ahead;
@@ -628,6 +648,63 @@ module mdf_repack
     if (rst) area_busy <= '0;
     else     area_busy <= (area_busy & ~area_clear) | ({AREAS{build_start}} & free_select);
 
+  // TEMPLATE WORD FAULTS
+  // The transmit side checks each template word of a header it sends and hands over the failing
+  // words of that header with a toggle. Headers end at least 84 transmit cycles apart, so the
+  // held words are stable long before the synchronized toggle takes them, and the 15 reports
+  // are out well before the next header. Toggles seen during a flush are stale and ignored.
+  logic        fault_toggle;
+  logic [14:0] fault_words;                     // in tx_clk, held from the toggle
+  logic [5:0]  fault_header_area;               // in tx_clk, held from the toggle
+  logic        fault_toggle_seen;
+  logic        fault_toggle_last;
+  logic        fault_taken;                     // the words were taken in the last cycle
+  logic [14:0] fault_rows;                      // words still to report
+  logic [5:0]  fault_area;
+  logic [3:0]  fault_lowest;
+
+  mdf_sync #(.WIDTH(1)) template_fault_sync (
+    .clk, .rst, .d(fault_toggle), .q(fault_toggle_seen)
+  );
+
+  always_comb begin
+    fault_lowest = '0;
+    for (int word = TEMPLATE_WORDS - 1; word >= 0; word--)
+      if (fault_rows[word]) fault_lowest = 4'(word);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fault_toggle_last <= 1'b0;
+      fault_taken       <= 1'b0;
+      fault_rows        <= '0;
+      fault_area        <= '0;
+      template_report   <= '0;
+      repair_waiting    <= 1'b0;
+    end else begin
+      fault_toggle_last <= fault_toggle_seen;
+      fault_taken       <= fault_toggle_seen != fault_toggle_last && !flush;
+
+      if (fault_toggle_seen != fault_toggle_last && !flush) begin
+        fault_rows <= fault_words;
+        fault_area <= fault_header_area;
+      end else begin
+        fault_rows <= fault_rows & (fault_rows - 15'd1);
+      end
+
+      template_report <= '{valid:   fault_rows != '0,
+                           memory:  INTEG_TEMPLATE,
+                           scrub:   1'b0,
+                           address: {4'd0, fault_area, fault_lowest}};
+
+      // Only a fault of the current template asks for a repair. A switch replaces that
+      // template, whatever build made it, so it ends the request.
+      if (switch_frame)
+        repair_waiting <= 1'b0;
+      else if (fault_taken && fault_rows != '0 && template_valid && fault_area == template_area)
+        repair_waiting <= 1'b1;
+    end
+
 `ifndef SYNTHESIS
   // TEMPLATE AREA CHECKS
   logic checks_on;
@@ -643,7 +720,7 @@ module mdf_repack
 
   always_ff @(posedge clk) begin
     if (checks_on && !build_active && !switch_frame && !free_valid &&
-        (apply_seen || apply_waiting || !template_ready))
+        (apply_seen || apply_waiting || !template_ready || repair_waiting))
       $error("a template build is due and no area is free");
     if (template_valid && !area_busy[template_index])
       $error("the current template area %0d is marked free", template_index);
@@ -1211,7 +1288,7 @@ module mdf_repack
   always_comb begin
     header_write      = 1'b1;
     header_write_addr = {build_area, build_step};
-    header_write_data = {4'h0, build_word};
+    header_write_data = {byte_checks(build_word), build_word};
     if (close_valid[1]) begin
       header_write_addr = {3'b000, close_slot, 2'd0};
       header_write_data = close_seq[63:28];
@@ -1311,7 +1388,7 @@ module mdf_repack
       apply_busy <= 1'b0;
     end else begin
       mask_copy  <= limits.mask_copy;
-      apply_busy <= apply_seen || apply_waiting || build_active || switch_frame;
+      apply_busy <= apply_seen || apply_waiting || ((build_active || switch_frame) && !build_repair);
     end
 
   // MEMORIES
@@ -1342,6 +1419,9 @@ module mdf_repack
     .flush_request,
     .slot_read_gray,
     .ring_read_gray,
+    .template_fault_toggle (fault_toggle),
+    .template_fault_words  (fault_words),
+    .template_fault_area   (fault_header_area),
     .header_addr (header_read_addr),
     .header_data (header_read_data),
     .ring_addr   (ring_read_row),

@@ -10,6 +10,9 @@ module mdf_tx_mac (
   output logic        flush_request,            // asks the core side to empty its queues
   output logic [5:0]  slot_read_gray,           // frames whose header has been read
   output logic [13:0] ring_read_gray,           // payload bytes read
+  output logic        template_fault_toggle,    // a header was sent with failing template words
+  output logic [14:0] template_fault_words,     // those words, held until the next toggle
+  output logic [5:0]  template_fault_area,      // header RAM row of their template area
 
   output logic [9:0]  header_addr,
   input  logic [35:0] header_data,              // two cycles after header_addr
@@ -231,6 +234,42 @@ module mdf_tx_mac (
     if (select_phase == PREAMBLE && select_index < 6'd4)
       slot_word[select_index[1:0]] <= header_word;
   end
+
+  // TEMPLATE WORD CHECK
+  // Each template word is checked once, when its first byte is selected, and the failing words
+  // of a header go to the core side together, after its last word.
+  logic [3:0]  check_odd;                       // byte k and check bit k have odd parity
+  logic        check_due;
+  logic [3:0]  check_word;
+  logic [13:0] check_faults;                    // words 0 to 13 of the header being sent
+  logic        check_last_bad;
+
+  always_ff @(posedge tx_clk) begin
+    for (int k = 0; k < 4; k++) check_odd[k] <= ^{header_word[32 + k], header_word[8*k +: 8]};
+    check_word <= select_index[5:2];
+  end
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst)        check_due <= 1'b0;
+    else if (!running) check_due <= 1'b0;
+    else               check_due <= select_header && select_index[1:0] == 2'd0;
+
+  always_ff @(posedge tx_clk)
+    for (int word = 0; word < 14; word++)
+      if (check_due && check_word == 4'(word)) check_faults[word] <= check_odd != '0;
+
+  assign check_last_bad = check_odd != '0;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      template_fault_toggle <= 1'b0;
+      template_fault_words  <= '0;
+      template_fault_area   <= '0;
+    end else if (check_due && check_word == 4'd14 && (check_last_bad || check_faults != '0)) begin
+      template_fault_toggle <= !template_fault_toggle;
+      template_fault_words  <= {check_last_bad, check_faults};
+      template_fault_area   <= template_area;
+    end
 
   // frame fields: seq [63:0] in words 0 and 1, count, CRC, IPv4 total length, checksums
   assign ip_length = slot_word[2][19:4];

@@ -31,6 +31,7 @@ module tb_repack;
   logic             mask_copy;
   logic             apply_busy;
   logic             types_recent;                 // the type table was written lately
+  integ_report_t    template_report;
 
   mdf_repack dut (.*);
 
