@@ -653,18 +653,19 @@ module mdf_repack
   // words of that header with a toggle. Headers end at least 84 transmit cycles apart, so the
   // held words are stable long before the synchronized toggle takes them, and the 15 reports
   // are out well before the next header. Toggles seen during a flush are stale and ignored.
-  logic        fault_toggle;
-  logic [14:0] fault_words;                     // in tx_clk, held from the toggle
-  logic [5:0]  fault_header_area;               // in tx_clk, held from the toggle
+  // The crossing registers are kept so that their names reach the routed netlist.
+  (* keep *) logic        template_fault_toggle;
+  (* keep *) logic [14:0] template_fault_words; // in tx_clk, held from the toggle
+  (* keep *) logic [5:0]  template_fault_area;  // in tx_clk, held from the toggle
   logic        fault_toggle_seen;
   logic        fault_toggle_last;
   logic        fault_taken;                     // the words were taken in the last cycle
-  logic [14:0] fault_rows;                      // words still to report
-  logic [5:0]  fault_area;
+  (* keep *) logic [14:0] fault_rows;           // words still to report
+  (* keep *) logic [5:0]  fault_area;
   logic [3:0]  fault_lowest;
 
   mdf_sync #(.WIDTH(1)) template_fault_sync (
-    .clk, .rst, .d(fault_toggle), .q(fault_toggle_seen)
+    .clk, .rst, .d(template_fault_toggle), .q(fault_toggle_seen)
   );
 
   always_comb begin
@@ -686,8 +687,8 @@ module mdf_repack
       fault_taken       <= fault_toggle_seen != fault_toggle_last && !flush;
 
       if (fault_toggle_seen != fault_toggle_last && !flush) begin
-        fault_rows <= fault_words;
-        fault_area <= fault_header_area;
+        fault_rows <= template_fault_words;
+        fault_area <= template_fault_area;
       end else begin
         fault_rows <= fault_rows & (fault_rows - 15'd1);
       end
@@ -1419,9 +1420,9 @@ module mdf_repack
     .flush_request,
     .slot_read_gray,
     .ring_read_gray,
-    .template_fault_toggle (fault_toggle),
-    .template_fault_words  (fault_words),
-    .template_fault_area   (fault_header_area),
+    .template_fault_toggle,
+    .template_fault_words,
+    .template_fault_area,
     .header_addr (header_read_addr),
     .header_data (header_read_data),
     .ring_addr   (ring_read_row),
