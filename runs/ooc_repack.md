@@ -13,6 +13,63 @@ python3 scripts/timing_check.py --clock clk=133 --clock tx_clk=166 $out/seed$see
 
 At commit 8644552 the make target passed no `--seed`, and nextpnr's default does not place like `--seed 1`, so that make run is listed as a fifth placement. The make target now passes `--seed 1`.
 
+## Integrity checks (release 1.3)
+
+Each port now numbers and drops table errors and messages whose active type copy failed (TABLE_DROPS), writes an even parity bit for each byte of every template word, and checks the template words of each header that the TX MAC sends. The table flags are decoded in front of the landing register into three flag pairs, so the first-beat decision keeps its depth. The word check sits behind the block RAM output register in tx_clk, and the failing words of a header cross to the core clock as one held word with a toggle. The core side reports them one per cycle and starts a repair build when they belong to the current template. Every run below is `make ooc-mdf_repack` on seed 4. The "before" run is aaf49b8 on the same machine, which gave 146.58 and 181.03 MHz where the figures quoted for the release 1.2 netlist were 141.70 and 184.95.
+
+The first full version failed the core clock on seed 4. The new term in the build start, the pending repair, put one more LUT in front of the build CRC, whose preset at the build start synthesis had folded into the CRC terms:
+
+```
+Info:   clk-to-q  0.46  0.46 Source build_done_LUT4_Z_D_TRELLIS_FF_Q_1.Q
+Info:      logic  0.21  3.48 Source build_settings_LUT4_Z.F
+Info:    routing  1.86  6.51 Net free_index_..._LUT4_A_Z[1] (61,55) -> (83,56)
+Info:      setup  0.00  8.04 Source seq_crc_LUT4_D_B_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_C_LUT4_D_Z_TRELLIS_FF_Q.DI
+Info: 1.71 ns logic, 6.33 ns routing                                   124.35 MHz
+```
+
+The names are the ones synthesis made up. The source is a flop of the free-area search and the sink one of the 16 build CRC flops, found from their source lines in the netlist. The CRC is now preset in every cycle without a build, so the build start no longer reaches it. Seeds 1 and 2 of the failing netlist had passed at 150.08 and 142.19 MHz.
+
+Synthesis also renamed the crossing registers after the logic that reads them, so no row of the crossing table could have named them. They are now kept (`(* keep *)`) and reach the routed netlist as `template_fault_toggle`, `template_fault_words`, `template_fault_area`, `fault_rows` and `fault_area`. scripts/cdc_check.py, run on the routed out-of-context netlist with a scratch table of the repack's own crossings, matched all 22 paths of the new bundle with a spread of 3.22 ns against the 8 ns bound. With the row left out of that table it failed on 15 unmatched crossings.
+
+| RTL | clk | tx_clk | worst core path |
+|---|---|---|---|
+| aaf49b8, before | 146.58 | 181.03 | |
+| 8264e51, table drops | 147.06 | 182.82 | |
+| template words, first version | 124.35 FAIL | 184.30 | build start into the build CRC, 8.04 ns |
+| 4cb4b09, CRC preset between builds | 144.89 | 178.16 | first-beat decision through `close_now`, 6.90 ns |
+| 317111d, crossing registers kept | 148.81 | 184.91 | template builder into `build_udp_sum`, 6.72 ns |
+
+Figures are in MHz against 133 (clk) and 166 (tx_clk), and hold passes on every run. The netlists of aaf49b8 and 317111d placed by hand on seeds 1 to 3 gave:
+
+| seed | clk before | clk after | tx_clk before | tx_clk after |
+|---|---|---|---|---|
+| 1 | 148.65 | 150.72 | 180.96 | 184.47 |
+| 2 | 138.29 | 142.67 | 175.87 | 155.59 FAIL |
+| 3 | 147.47 | 142.69 | 166.67 | 180.12 |
+
+Seed 2 misses the transmit clock on the MAC field lookup, from `read_field` through six LUTs into `field_byte` (6.43 ns), the path that failed seed 4 of release 1.2 and which this change does not touch. `make ooc-mdf_tx_mac` gives 204.37 MHz against 199.60 before.
+
+| resource, from the synthesis statistics | before (aaf49b8) | after (317111d) |
+|---|---|---|
+| LUT4 | 2,835 | 2,952 |
+| CCU2C | 475 | 499 |
+| LUT4 with carry cells | 3,785 | 3,950 (+4.4%) |
+| TRELLIS_FF | 2,899 | 3,020 (+4.2%) |
+| TRELLIS_COMB after packing | 4,087 | 4,260 |
+| DP16KD | 6 | 6 |
+
+The table drops take 38 flip-flops, most of them TABLE_DROPS. The template check takes 45 flip-flops in the TX MAC and 38 on the core side, where the shift through the pending words uses the 8 new carry cells.
+
+### Latency
+
+No cycle was added on the message path. The repack unit bench passes and gives 128.0 to 136.0 ns from the first beat to `tx_en`, as before. The top-level cases (`make sim` of this branch, whose copy engine still drives both new bus flags low) passed 76 of 76, with s1_filler_copy at 968 ns and r7_gap_lag_above and r7_gap_lag_below at 431 ns.
+
+### Not checked
+
+- mdf_top does not yet connect `template_report` or the ninth counter, so `make lint` fails on this branch (PINMISSING, WIDTHEXPAND), and a whole-design synthesis would remove the template check. The full design was not placed and routed.
+- The crossing table has no row for the template fault bundle yet, and the row must come with the wiring in mdf_top, or the check fails on an empty row.
+- The new behaviour was checked only by a scratch bench outside the repository, which drives table flags, flips header RAM bits and checks the counters, reports, repairs and frames. The repack unit bench drives both flags low and flips no bit.
+
 ## Heartbeat
 
 Each port now sends a heartbeat after its HEARTBEAT interval of silence. The unit gains an interval count, a start that enters the frame close pipeline as a close with no message, the HEARTBEATS counter, the `path_clear` input with two registers of its own, and a padded path without payload in the TX MAC (runs/ooc_tx_mac.md). Every run below is `make ooc-mdf_repack` on the committed seed 4. The "before" run is commit 4f6af17 on the same machine, which gave 149.37 and 174.86 MHz where the release 1.1 run gave 148.48 and 178.79.
