@@ -58,7 +58,7 @@ Seed 2 misses the transmit clock on the MAC field lookup, from `read_field` thro
 | TRELLIS_COMB after packing | 4,087 | 4,260 |
 | DP16KD | 6 | 6 |
 
-The table drops take 38 flip-flops, most of them TABLE_DROPS. The template check takes 45 flip-flops in the TX MAC and 38 on the core side, where the shift through the pending words uses the 8 new carry cells.
+The table drops take 38 flip-flops, most of them TABLE_DROPS. The template check takes 45 flip-flops in the TX MAC and 38 on the core side, where clearing the lowest pending word takes the 8 new carry cells.
 
 ### Latency
 
