@@ -25,12 +25,14 @@ module mdf_repack
   output logic             tx_en,
   output logic             tx_er,
 
-  // FRAMES, MESSAGES, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, TYPE_FILTERED, HEARTBEATS
-  output logic [7:0][31:0] counters,
+  // FRAMES, MESSAGES, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, TYPE_FILTERED, HEARTBEATS,
+  // TABLE_DROPS
+  output logic [8:0][31:0] counters,
   output logic [63:0]      next_seq,
   output logic             tx_in_reset,
   output logic             mask_copy,             // the type table copy in use
-  output logic             apply_busy             // an APPLY has not reached its boundary
+  output logic             apply_busy,            // an APPLY has not reached its boundary
+  output integ_report_t    template_report        // a template word failed its check, port bits 0
 );
 
   localparam int RING_BYTES      = 8192;
@@ -51,6 +53,13 @@ module mdf_repack
     for (int i = 5; i >= 0; i--)
       value[i] = (i == 5) ? gray[i] : value[i+1] ^ gray[i];
     return value;
+  endfunction
+
+  // even parity of each byte, check bit k over byte k
+  function automatic logic [3:0] byte_checks(input logic [31:0] word);
+    logic [3:0] checks;
+    for (int k = 0; k < 4; k++) checks[k] = ^word[8*k +: 8];
+    return checks;
   endfunction
 
   function automatic logic [13:0] ring_binary(input logic [13:0] gray);
@@ -192,7 +201,9 @@ module mdf_repack
     logic [31:0] data;
     logic [7:0]  length;
     logic [15:0] csum;
-    logic [1:0]  first;                         // first beat and selected in copy c
+    logic [1:0]  first;                         // first beat numbered by the port in copy c
+    logic [1:0]  usable;                        // first, selected in copy c, copy and slot good
+    logic [1:0]  table_drop;                    // first, dropped for a failing slot or copy c
     logic [1:0]  filtered;                      // first beat, bitmap bit and not selected in copy c
   } landing_t;
 
@@ -204,27 +215,48 @@ module mdf_repack
     else     bus_stage_valid <= bcast.valid;
 
   // The copy is chosen after the landing register, because the limits that hold it switch
-  // between two first beats.
+  // between two first beats. A table error has every bitmap bit set, and the port numbers
+  // and drops it when its copy passes the type or fails, and otherwise ignores it.
+  logic [1:0] land_usable;
+  logic [1:0] land_table_drop;
+  logic [1:0] land_filtered;
+
+  always_comb
+    for (int copy = 0; copy < 2; copy++) begin
+      land_usable[copy]     = bcast.sop && selected_bits[copy] && !bcast.type_bad[copy] && !bcast.table_error;
+      land_table_drop[copy] = bcast.sop && (bcast.table_error ? bcast.type_bad[copy] || selected_bits[copy]
+                                                              : bcast.type_bad[copy] && bitmap_bit);
+      land_filtered[copy]   = bcast.sop && bitmap_bit && !selected_bits[copy] && !bcast.type_bad[copy] &&
+                              !bcast.table_error;
+    end
+
   always_ff @(posedge clk)
     bus_stage <= '{sop: bcast.sop, eop: bcast.eop, tail: bcast.tail, data: bcast.data,
                    length: bcast.length, csum: bcast.csum,
-                   first: {2{bcast.sop}} & selected_bits,
-                   filtered: {2{bcast.sop && bitmap_bit}} & ~selected_bits};
+                   first: land_usable | land_table_drop,
+                   usable: land_usable,
+                   table_drop: land_table_drop,
+                   filtered: land_filtered};
 
   logic  arrives;                               // first beat for this port in the landing register
+  logic  usable;                                // and the port may take it
   logic  beat_valid;
   beat_t beat;
   logic  sop;                                   // first beat of a message for this port
+  logic  sop_table;                             // and a table drop
 
   assign arrives = bus_stage_valid && bus_stage.first[limits.mask_copy];
+  assign usable  = bus_stage_valid && bus_stage.usable[limits.mask_copy];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       beat_valid <= 1'b0;
       sop        <= 1'b0;
+      sop_table  <= 1'b0;
     end else begin
       beat_valid <= bus_stage_valid;
       sop        <= arrives;
+      sop_table  <= bus_stage_valid && bus_stage.table_drop[limits.mask_copy];
     end
 
   always_ff @(posedge clk)
@@ -348,6 +380,9 @@ module mdf_repack
   // after the write.
   logic                build_active;
   logic                build_start;
+  logic                build_settings;           // the build starts from the applied settings
+  logic                build_repair;             // the build repeats the current template
+  logic                repair_waiting;           // a word of the current template failed
   logic                build_done;
   logic                build_restart;            // the build carries a sequence restart
   logic                apply_waiting;
@@ -378,8 +413,12 @@ module mdf_repack
     16'h0000, 16'h0000, snapshot.session, 96'h0, 16'h0
   };
 
-  assign build_start = !build_active && !switch_frame && free_valid &&
-                       (apply_seen || apply_waiting || !template_ready);
+  // A repair keeps the snapshot and the limits, which still hold what the current template
+  // was built from, and takes no restart.
+  assign build_settings = !build_active && !switch_frame && free_valid &&
+                          (apply_seen || apply_waiting || !template_ready);
+  assign build_start    = !build_active && !switch_frame && free_valid &&
+                          (apply_seen || apply_waiting || !template_ready || repair_waiting);
   // The switch waits while the type table has been written lately, so that no message looked
   // up before the write meets the new mask copy. The first build after a core reset does not
   // wait: the port takes no message until it ends, and a write is refused for a port that builds.
@@ -424,7 +463,7 @@ module mdf_repack
   end
 
   always_ff @(posedge clk) begin
-    if (build_start) limits_next <= limits_in;
+    if (build_settings) limits_next <= limits_in;
 
     // Until the first template the limits follow the applied registers, but not during a
     // build, so that an APPLY that arrives during the first build waits for its own boundary.
@@ -441,12 +480,13 @@ module mdf_repack
       build_index      <= '0;
       build_area       <= '0;
       build_restart    <= 1'b0;
+      build_repair     <= 1'b0;
       apply_waiting    <= 1'b0;
       restart_waiting  <= 1'b0;
       snapshot         <= '0;
       build_ip_sum     <= '0;
       build_udp_sum    <= '0;
-      build_crc        <= '0;
+      build_crc        <= '1;
       template_ready   <= 1'b0;
       template_area    <= '0;
       template_index   <= '0;
@@ -485,11 +525,15 @@ module mdf_repack
         build_ahead            <= 4'd1;
         build_index            <= free_index;
         build_area             <= 6'(free_index + 6'(AREA_BASE));
-        snapshot               <= settings;
+        build_repair           <= !build_settings;
         build_ip_sum           <= '0;
         build_udp_sum          <= 20'h00011;
-        build_crc              <= '1;
       end
+
+      // preset between builds, to keep the build start out of the CRC terms
+      if (!build_active) build_crc <= '1;
+
+      if (build_settings) snapshot <= settings;
 
       if (build_write) begin
         build_step  <= build_ahead;
@@ -604,6 +648,64 @@ module mdf_repack
     if (rst) area_busy <= '0;
     else     area_busy <= (area_busy & ~area_clear) | ({AREAS{build_start}} & free_select);
 
+  // TEMPLATE WORD FAULTS
+  // The transmit side checks each template word of a header it sends and hands over the failing
+  // words of that header with a toggle. Headers end at least 84 transmit cycles apart, so the
+  // held words are stable long before the synchronized toggle takes them, and the 15 reports
+  // are out well before the next header. Toggles seen during a flush are stale and ignored.
+  // The crossing registers are kept so that their names reach the routed netlist.
+  (* keep *) logic        template_fault_toggle;
+  (* keep *) logic [14:0] template_fault_words; // in tx_clk, held from the toggle
+  (* keep *) logic [5:0]  template_fault_area;  // in tx_clk, held from the toggle
+  logic        fault_toggle_seen;
+  logic        fault_toggle_last;
+  logic        fault_taken;                     // the words were taken in the last cycle
+  (* keep *) logic [14:0] fault_rows;           // words still to report
+  (* keep *) logic [5:0]  fault_area;
+  logic [3:0]  fault_lowest;
+
+  mdf_sync #(.WIDTH(1)) template_fault_sync (
+    .clk, .rst, .d(template_fault_toggle), .q(fault_toggle_seen)
+  );
+
+  always_comb begin
+    fault_lowest = '0;
+    for (int word = TEMPLATE_WORDS - 1; word >= 0; word--)
+      if (fault_rows[word]) fault_lowest = 4'(word);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fault_toggle_last <= 1'b0;
+      fault_taken       <= 1'b0;
+      fault_rows        <= '0;
+      fault_area        <= '0;
+      template_report   <= '0;
+      repair_waiting    <= 1'b0;
+    end else begin
+      fault_toggle_last <= fault_toggle_seen;
+      fault_taken       <= fault_toggle_seen != fault_toggle_last && !flush;
+
+      if (fault_toggle_seen != fault_toggle_last && !flush) begin
+        fault_rows <= template_fault_words;
+        fault_area <= template_fault_area;
+      end else begin
+        fault_rows <= fault_rows & (fault_rows - 15'd1);
+      end
+
+      template_report <= '{valid:   fault_rows != '0,
+                           memory:  INTEG_TEMPLATE,
+                           scrub:   1'b0,
+                           address: {4'd0, fault_area, fault_lowest}};
+
+      // Only a fault of the current template asks for a repair. A switch replaces that
+      // template, whatever build made it, so it ends the request.
+      if (switch_frame)
+        repair_waiting <= 1'b0;
+      else if (fault_taken && fault_rows != '0 && template_valid && fault_area == template_area)
+        repair_waiting <= 1'b1;
+    end
+
 `ifndef SYNTHESIS
   // TEMPLATE AREA CHECKS
   logic checks_on;
@@ -619,7 +721,7 @@ module mdf_repack
 
   always_ff @(posedge clk) begin
     if (checks_on && !build_active && !switch_frame && !free_valid &&
-        (apply_seen || apply_waiting || !template_ready))
+        (apply_seen || apply_waiting || !template_ready || repair_waiting))
       $error("a template build is due and no area is free");
     if (template_valid && !area_busy[template_index])
       $error("the current template area %0d is marked free", template_index);
@@ -699,8 +801,8 @@ module mdf_repack
       take_if_joined <= 1'b0;
     end else begin
       automatic logic too_long = 14'(bus_stage.length) > ring_free;
-      take_if_opened <= arrives && !link_down && !too_long && !slots_full && template_ready;
-      take_if_joined <= arrives && !link_down && !too_long;
+      take_if_opened <= usable && !link_down && !too_long && !slots_full && template_ready;
+      take_if_joined <= usable && !link_down && !too_long;
     end
 
   always_ff @(posedge clk) begin
@@ -710,7 +812,8 @@ module mdf_repack
     fits            <= 12'(bus_stage.length) <= frame_room;
     ring_short      <= 14'(bus_stage.length) > ring_free;
     refused_down    <= link_down;
-    ends_or_refused <= link_down || 14'(bus_stage.length) > ring_free || 12'(bus_stage.length) > frame_room;
+    ends_or_refused <= link_down || 14'(bus_stage.length) > ring_free || 12'(bus_stage.length) > frame_room ||
+                       bus_stage.table_drop[limits.mask_copy];
 
     // A message longer than MAX_PAYLOAD still goes out alone in its own frame.
     completes_if_joined <= 12'(bus_stage.length) + 12'(MIN_ROOM) > frame_room ||
@@ -1186,7 +1289,7 @@ module mdf_repack
   always_comb begin
     header_write      = 1'b1;
     header_write_addr = {build_area, build_step};
-    header_write_data = {4'h0, build_word};
+    header_write_data = {byte_checks(build_word), build_word};
     if (close_valid[1]) begin
       header_write_addr = {3'b000, close_slot, 2'd0};
       header_write_data = close_seq[63:28];
@@ -1213,6 +1316,7 @@ module mdf_repack
   logic [31:0] drops_down;
   logic [31:0] type_filtered;
   logic [31:0] heartbeats;
+  logic [31:0] table_drops;
 
   // Events are registered before they are counted, to keep the decision off the adders.
   // A flush discards the open frame, whose messages count as drops for TX in reset.
@@ -1224,6 +1328,7 @@ module mdf_repack
   logic [7:0] count_discarded;
   logic       count_filtered;
   logic       count_heartbeat;
+  logic       count_table;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1234,6 +1339,7 @@ module mdf_repack
       count_drop      <= 1'b0;
       count_ring      <= 1'b0;
       count_slot      <= 1'b0;
+      count_table     <= 1'b0;
       count_discarded <= '0;
     end else begin
       count_filtered  <= bus_stage_valid && bus_stage.filtered[limits.mask_copy];
@@ -1241,8 +1347,9 @@ module mdf_repack
       count_frame     <= close_now;
       count_messages  <= frame_count;
       count_drop      <= drop;
-      count_ring      <= drop && !down && ring_short;
-      count_slot      <= drop && !down && !ring_short;
+      count_ring      <= drop && !down && !sop_table && ring_short;
+      count_slot      <= drop && !down && !sop_table && !ring_short;
+      count_table     <= sop_table;
       count_discarded <= (flush && (frame_open || close_pending)) ? frame_count : 8'd0;
     end
 
@@ -1256,20 +1363,24 @@ module mdf_repack
       drops_down <= '0;
       type_filtered <= '0;
       heartbeats    <= '0;
+      table_drops   <= '0;
     end else begin
       if (count_frame) begin
         frames   <= frames + 32'd1;
         messages <= messages + 32'(count_messages);
       end
       drops      <= drops + 32'(count_drop) + 32'(count_discarded);
-      drops_down <= drops_down + 32'(count_drop && !count_ring && !count_slot) + 32'(count_discarded);
+      drops_down <= drops_down + 32'(count_drop && !count_ring && !count_slot && !count_table) +
+                    32'(count_discarded);
       drops_ring <= drops_ring + 32'(count_ring);
       drops_slot <= drops_slot + 32'(count_slot);
       type_filtered <= type_filtered + 32'(count_filtered);
       heartbeats    <= heartbeats + 32'(count_heartbeat);
+      table_drops   <= table_drops + 32'(count_table);
     end
 
-  assign counters = {heartbeats, type_filtered, drops_down, drops_slot, drops_ring, drops, messages, frames};
+  assign counters = {table_drops, heartbeats, type_filtered, drops_down, drops_slot, drops_ring, drops, messages,
+                     frames};
 
   // MASK COPY AND APPLY STATE
   always_ff @(posedge clk or posedge rst)
@@ -1278,7 +1389,7 @@ module mdf_repack
       apply_busy <= 1'b0;
     end else begin
       mask_copy  <= limits.mask_copy;
-      apply_busy <= apply_seen || apply_waiting || build_active || switch_frame;
+      apply_busy <= apply_seen || apply_waiting || ((build_active || switch_frame) && !build_repair);
     end
 
   // MEMORIES
@@ -1309,6 +1420,9 @@ module mdf_repack
     .flush_request,
     .slot_read_gray,
     .ring_read_gray,
+    .template_fault_toggle,
+    .template_fault_words,
+    .template_fault_area,
     .header_addr (header_read_addr),
     .header_data (header_read_data),
     .ring_addr   (ring_read_row),
