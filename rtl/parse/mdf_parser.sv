@@ -26,14 +26,21 @@ module mdf_parser
 
   // RX_FRAMES, RX_FCS_ERRORS, RX_ERRORS, FILTERED, IP_ERRORS, PKT_CRC_ERRORS,
   // MSG_CRC_ERRORS, MALFORMED, MESSAGES, BUFFER_DROPS, DISCARDED
-  output logic [10:0][31:0] counters
+  output logic [10:0][31:0] counters,
+
+  // descriptors that failed their check in the queue
+  output integ_report_t     desc_report,        // address [7:0] is the first failing queue row
+  output logic [31:0]       desc_errors
 );
 
   localparam int DESC_DEPTH   = 64;
   localparam int RUNT_BYTES   = 60;             // 64-byte minimum frame less its FCS
   localparam int VERDICT_WORD = 10;             // first word after the UDP header fields
   localparam int ROW_BITS     = 72;             // descriptor queue row, two block RAMs wide
+  localparam int WORD_BITS    = 18;             // block RAM word, 17 data bits and even parity
+  localparam int ROW_WORDS    = ROW_BITS / WORD_BITS;
   localparam int DESC_BITS    = $bits(msg_desc_t);
+  localparam int ROW_DATA     = DESC_BITS / 3;  // descriptor bits in each of its three rows
 
   typedef enum logic [1:0] {IDLE, HEADER, PAYLOAD, SKIP} phase_t;
 
@@ -656,18 +663,23 @@ module mdf_parser
 
   // BUFFER SPACE
   // Allocation lags the parse step by a cycle and the space figures by two more. That is safe
-  // because two messages start at least six words apart, a late buf_free_ptr only understates
+  // because two messages start at least six words apart, a late free pointer only understates
   // the space, and a message is released only when its frame ends.
   logic       reserve_q;
   logic       release_q;
   logic [9:0] release_base;
   logic [5:0] words;
+  logic [5:0] end_words;
   logic [9:0] free_words;
+  logic [9:0] free_ptr;                         // buf_free_ptr, or past descriptors that failed
+  logic       discard_q;                        // a fetched descriptor failed its check
 
   assign words = p.length[7:2] + {5'd0, p.length[1:0] != 2'd0};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     release_base <= crc_fail ? end_base : p.base;
+    end_words    <= words;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -683,11 +695,11 @@ module mdf_parser
       release_q <= release_msg || (crc_fail && end_accepted);
       if (release_q)      alloc_ptr <= release_base;
       else if (reserve_q) alloc_ptr <= alloc_ptr + {4'd0, words};
-      free_words <= 10'(MSG_BUF_WORDS) - (alloc_ptr - buf_free_ptr);
+      free_words <= 10'(MSG_BUF_WORDS) - (alloc_ptr - free_ptr);
       space_two  <= free_words >= 10'd2;
       free_bytes <= (free_words >= 10'd64) ? 8'd255 : {free_words[5:0], 2'd0};
       desc_used  <= desc_used + {6'd0, reserve_q} - {6'd0, release_q}
-                    - {6'd0, desc_valid && desc_pop};
+                    - {6'd0, desc_valid && desc_pop} - {6'd0, discard_q};
     end
 
   // MESSAGE BUFFER
@@ -731,12 +743,17 @@ module mdf_parser
   // Each descriptor takes three rows of a 256 x 72 block RAM. A descriptor goes straight to
   // the output register when nothing is queued ahead of it. Otherwise it is written over three
   // cycles, and read back through the RAM output register in four more after the head is popped.
+  // Each 18-bit word of a row holds 17 descriptor bits under its even parity bit, so a row holds
+  // 67 descriptor bits and row bit 70 is always zero.
   msg_desc_t                push_desc;
-  logic [2:0][ROW_BITS-1:0] pending;            // row 0 in the top bits
+  logic [9:0]               push_end;           // first buffer word after the message
+  logic [2:0][ROW_DATA-1:0] pending;            // row 0 in the top bits
+  logic [9:0]               pending_end;
   logic                     pending_valid;
   logic [1:0]               pending_row;
   logic [6:0]               queue_wr;           // complete descriptors written
   logic [6:0]               queue_rd;
+  logic [9:0]               queued_end;         // end of the last descriptor written
   logic                     queue_empty;
   logic                     queue_idle;         // empty, nothing pending or fetching, a cycle ago
   logic                     take;
@@ -746,14 +763,40 @@ module mdf_parser
   logic [2:0]               fetch_row;
   logic                     fetch_last;         // fetch_row is 4
   logic [5:0]               fetch_index;
-  logic [2*ROW_BITS-1:0]    fetched;
+  logic [1:0][ROW_DATA-1:0] fetched;
   logic [ROW_BITS-1:0]      queue_mem [256];
   logic [7:0]               queue_raddr;
   logic [ROW_BITS-1:0]      queue_q;
   logic [ROW_BITS-1:0]      queue_r;            // block RAM output register
 
+  function automatic logic [ROW_BITS-1:0] row_word(input logic [ROW_DATA-1:0] bits);
+    logic [ROW_WORDS*(WORD_BITS-1)-1:0] data;
+    logic [ROW_BITS-1:0]                row;
+    data = (ROW_WORDS*(WORD_BITS-1))'(bits);
+    for (int w = 0; w < ROW_WORDS; w++)
+      row[WORD_BITS*w +: WORD_BITS] = {^data[(WORD_BITS-1)*w +: WORD_BITS-1],
+                                       data[(WORD_BITS-1)*w +: WORD_BITS-1]};
+    return row;
+  endfunction
+
+  function automatic logic [ROW_DATA-1:0] row_bits(input logic [ROW_BITS-1:0] row);
+    logic [ROW_DATA-1:0] bits;
+    for (int b = 0; b < ROW_DATA; b++)
+      bits[b] = row[WORD_BITS*(b / (WORD_BITS-1)) + b % (WORD_BITS-1)];
+    return bits;
+  endfunction
+
+  function automatic logic row_fails(input logic [ROW_BITS-1:0] row);
+    logic fails;
+    fails = 1'b0;
+    for (int w = 0; w < ROW_WORDS; w++)
+      fails = fails | ^row[WORD_BITS*w +: WORD_BITS];
+    return fails;
+  endfunction
+
   assign push_desc   = '{session: p.session, seq: p.seq, symbol: p.symbol, msg_type: p.msg_type,
                          length: p.length, csum: msg_csum, addr: end_base[8:0]};
+  assign push_end    = end_base + {4'd0, end_words};
   assign queue_empty = queue_wr == queue_rd;
   assign take        = !desc_valid || desc_pop;
   assign bypass      = take && queue_idle;
@@ -762,23 +805,46 @@ module mdf_parser
 
   always_ff @(posedge clk)
     if (pending_valid)
-      queue_mem[{queue_wr[5:0], pending_row}] <= pending[2'd2 - pending_row];
+      queue_mem[{queue_wr[5:0], pending_row}] <= row_word(pending[2'd2 - pending_row]);
 
   always_ff @(posedge clk) begin
     queue_q <= queue_mem[queue_raddr];
     queue_r <= queue_q;
   end
 
+  // ROW CHECK
+  // The last row is checked in the cycle that loads the output register, so only desc_valid
+  // waits for its parity and a queued descriptor takes no extra cycle.
+  logic       row_bad;
+  logic       fetch_bad;                        // an earlier row of this fetch failed
+  logic [1:0] fetch_bad_row;
+  logic       fetch_good;
+
+  assign row_bad    = row_fails(queue_r);
+  assign fetch_good = !fetch_bad && !row_bad;
+
+  always_ff @(posedge clk)
+    if (fetching && fetch_row == 3'd2) begin
+      fetch_bad     <= row_bad;
+      fetch_bad_row <= 2'd0;
+    end else if (fetching && fetch_row == 3'd3 && !fetch_bad) begin
+      fetch_bad     <= row_bad;
+      fetch_bad_row <= 2'd1;
+    end
+
   // The registers load before the CRC verdict to keep it off their enables. They are free at
   // that point, and desc_valid or pending_valid is set only when the CRC has passed.
   always_ff @(posedge clk) begin
-    if (end_q && end_accepted) pending <= {push_desc, {(3 * ROW_BITS - DESC_BITS){1'b0}}};
-    if (fetching && fetch_row == 3'd2) fetched[2*ROW_BITS-1:ROW_BITS] <= queue_r;
-    if (fetching && fetch_row == 3'd3) fetched[ROW_BITS-1:0]          <= queue_r;
+    if (end_q && end_accepted) begin
+      pending     <= push_desc;
+      pending_end <= push_end;
+    end
+    if (fetching && fetch_row == 3'd2) fetched[1] <= row_bits(queue_r);
+    if (fetching && fetch_row == 3'd3) fetched[0] <= row_bits(queue_r);
     if (end_q && end_accepted && bypass)
       desc <= push_desc;
     else if (fetch_last)
-      desc <= msg_desc_t'({fetched, queue_r} >> (3 * ROW_BITS - DESC_BITS));
+      desc <= {fetched, row_bits(queue_r)};
   end
 
   // The bypass decision uses the queue state of the cycle before, to keep the pointer compare
@@ -790,6 +856,7 @@ module mdf_parser
       pending_row   <= '0;
       queue_wr      <= '0;
       queue_rd      <= '0;
+      queued_end    <= '0;
       queue_idle    <= 1'b1;
       fetching      <= 1'b0;
       fetch_row     <= '0;
@@ -811,6 +878,7 @@ module mdf_parser
         if (pending_row == 2'd2) begin
           pending_valid <= 1'b0;
           queue_wr      <= queue_wr + 7'd1;
+          queued_end    <= pending_end;
         end
       end
 
@@ -824,9 +892,111 @@ module mdf_parser
         if (fetch_last) fetching <= 1'b0;
       end
 
-      if (push && bypass)   desc_valid <= 1'b1;
-      else if (fetch_last)  desc_valid <= 1'b1;
-      else if (take)        desc_valid <= 1'b0;
+      if (push && bypass)                desc_valid <= 1'b1;
+      else if (fetch_last && fetch_good) desc_valid <= 1'b1;
+      else if (take)                     desc_valid <= 1'b0;
+    end
+
+  // FAILED DESCRIPTORS
+  logic fetched_q;                              // a fetched descriptor passed and is presented
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      discard_q   <= 1'b0;
+      fetched_q   <= 1'b0;
+      desc_report <= '{valid: 1'b0, memory: INTEG_DESC, scrub: 1'b0, address: '0};
+      desc_errors <= '0;
+    end else begin
+      discard_q         <= fetch_last && !fetch_good;
+      fetched_q         <= fetch_last && fetch_good;
+      desc_report.valid <= fetch_last && !fetch_good;
+      if (fetch_last && !fetch_good)
+        desc_report.address <= {6'd0, fetch_index, fetch_bad ? fetch_bad_row : 2'd2};
+      desc_errors <= desc_errors + {31'd0, discard_q};
+    end
+
+  // FREE POINTER
+  // The arbiter frees words up to the end of the last message it decided, and it never sees a
+  // descriptor that failed its check, so the parser hands such words back itself. Failed
+  // descriptors that follow each other form a run, and the run is freed once the arbiter has
+  // freed every word before it. The fields of a failed descriptor are not used. The run starts
+  // where the last descriptor that left the parser ended, and ends where the next good one
+  // starts, or at the end of the last queued descriptor once the queue has emptied.
+  //
+  // The arbiter's pointer only ever moves to the end of a decided message. Once the run has
+  // been freed that end lies beyond it, so a move of buf_free_ptr is always a move forward.
+  typedef enum logic [1:0] {RUN_NONE, RUN_OPEN, RUN_CLOSED} run_t;
+
+  run_t       run, run_next;
+  logic [9:0] run_start, run_end, run_start_next, run_end_next;
+  logic [9:0] exit_end, exit_end_next;          // end of the last descriptor that left
+  logic [9:0] arbiter_seen;
+  logic [9:0] free_next;
+  logic       arbiter_moved;
+  logic [9:0] fetched_start;
+  logic [9:0] fetched_end;
+
+  assign arbiter_moved = buf_free_ptr != arbiter_seen;
+  assign fetched_start = exit_end + {1'b0, desc.addr - exit_end[8:0]};
+  assign fetched_end   = fetched_start + 10'(desc.length[7:2]) + {9'd0, desc.length[1:0] != 2'd0};
+
+  always_comb begin
+    free_next      = arbiter_moved ? buf_free_ptr : free_ptr;
+    run_next       = run;
+    run_start_next = run_start;
+    run_end_next   = run_end;
+    exit_end_next  = exit_end;
+
+    // a closed run is freed when the free pointer reaches it, and dropped when the arbiter
+    // moves past it, because a later message then frees it
+    if (run == RUN_CLOSED) begin
+      if (free_next == run_start) begin
+        free_next = run_end;
+        run_next  = RUN_NONE;
+      end else if (arbiter_moved && buf_free_ptr - free_ptr > run_start - free_ptr) begin
+        run_next = RUN_NONE;
+      end
+    end
+
+    if (push && bypass)
+      exit_end_next = push_end;
+
+    if (fetched_q) begin
+      exit_end_next = fetched_end;
+      if (run_next == RUN_OPEN) begin
+        run_next     = RUN_CLOSED;
+        run_end_next = fetched_start;
+      end
+    end
+
+    if (discard_q) begin
+      if (run_next == RUN_NONE || (run_next == RUN_CLOSED && run_end != exit_end))
+        run_start_next = exit_end;
+      run_next = RUN_OPEN;
+    end
+
+    if (run_next == RUN_OPEN && queue_empty && !fetching) begin
+      run_next      = RUN_CLOSED;
+      run_end_next  = queued_end;
+      exit_end_next = queued_end;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      arbiter_seen <= '0;
+      free_ptr     <= '0;
+      run          <= RUN_NONE;
+      run_start    <= '0;
+      run_end      <= '0;
+      exit_end     <= '0;
+    end else begin
+      arbiter_seen <= buf_free_ptr;
+      free_ptr     <= free_next;
+      run          <= run_next;
+      run_start    <= run_start_next;
+      run_end      <= run_end_next;
+      exit_end     <= exit_end_next;
     end
 
   // COUNTERS

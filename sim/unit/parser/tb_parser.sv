@@ -30,6 +30,8 @@ module tb_parser;
   logic [31:0]       buf_rd_data;
   logic [9:0]        buf_free_ptr = '0;
   logic [10:0][31:0] counters;
+  integ_report_t     desc_report;
+  logic [31:0]       desc_errors;
 
   always #5 clk = !clk;
 

@@ -25,6 +25,22 @@ The queue holds 64 descriptors. An entry is reserved when a message is accepted 
 
 The bypass decision uses the queue state of the cycle before. A descriptor that is ready in the cycle when the last queued one reaches the output register therefore goes through the queue as well.
 
+### Row check
+
+Every 18-bit word of a row carries an even parity bit over its other 17 bits. The parity is computed as the row is written and checked as each row arrives from the RAM output register, so a descriptor of three rows has twelve parity bits in its 15 spare bits.
+
+| row bits | contents |
+|---|---|
+| 17, 35, 53, 71 | even parity of bits [16:0], [34:18], [52:36] and [70:54] |
+| 70 | always 0 |
+| [69:54], [52:36], [34:18], [16:0] | 67 descriptor bits, the lowest in bit 0 |
+
+Row 0 of a descriptor (queue row 4i) holds descriptor bits [200:134], row 1 bits [133:67] and row 2 bits [66:0], in the order of `msg_desc_t` with `session` at the top. Row 4i + 3 is not used. Descriptor bit k of a row sits in word k / 17 at bit 18 (k / 17) + k mod 17.
+
+A descriptor with a failing row never raises desc_valid. It counts in `desc_errors` and raises `desc_report` for one cycle, in the cycle in which desc_valid would have risen, with the queue row of its first failing row in address [7:0]. The last row is checked in the cycle that loads the output register, so no cycle is added. A descriptor that bypasses the queue is not checked.
+
+The arbiter frees buffer words only up to the end of a message it has decided, so the parser frees the words of a failed descriptor itself. Failed descriptors that follow each other form a run. The run starts at the end of the last descriptor that left the parser and ends at the start of the next good descriptor, or at the end of the last one written to the queue when the queue has emptied, so no field of a failed descriptor is used. The parser's free pointer follows buf_free_ptr and jumps over a closed run once it has reached the run's start. A run that the arbiter's pointer passes, because a later message was decided first, is dropped, and that message frees it.
+
 ## Message sum
 
 The descriptor carries `csum`, the 16-bit ones'-complement sum of the message, so that the repack can finish the UDP checksum at the message's first beat. The sum covers the message's bytes as big-endian 16-bit words from byte 0 (the length field) to the last byte of its CRC. An odd last byte is the high byte of a word whose low byte is zero. Carries are added back in (end-around) and the result is not complemented. It is zero only when every byte is zero. For example, the bytes 00 18 01 00 give 0x0118, and 0xFFFF + 0x0001 gives 0x0001.
