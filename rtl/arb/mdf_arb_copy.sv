@@ -25,6 +25,8 @@ module mdf_arb_copy
   input  logic              lk_rsp_hit,
   input  logic [7:0]        lk_rsp_bitmap,
   input  logic [1:0][7:0]   lk_rsp_selected,
+  input  logic              lk_rsp_table_error, // with rsp_hit 0 and every bitmap bit set
+  input  logic [1:0]        lk_rsp_type_bad,
 
   output logic [8:0]        buf_rd_addr,
   input  logic [1:0][31:0]  buf_rd_data,
@@ -35,6 +37,8 @@ module mdf_arb_copy
   output logic              release_line,
   output logic [8:0]        release_end,
   output logic              unmatched,
+  output logic              table_error,       // a taken message was a table error
+  output logic              type_error,        // a taken message's type entry had a failing copy
   output logic [7:0]        ports_pending      // a message for port n is queued, copied or on the bus
 );
 
@@ -62,9 +66,11 @@ module mdf_arb_copy
   logic [DEPTH-1:0]       entry_ready;         // queued with its countdown at zero
   logic [DEPTH-1:0]       entry_has_rsp;
   logic [DEPTH-1:0]       entry_hit;
-  logic [DEPTH-1:0]       entry_send;          // hit with a bitmap
+  logic [DEPTH-1:0]       entry_send;          // hit with a bitmap, or a table error
   logic [DEPTH-1:0][7:0]  entry_bitmap;
   logic [DEPTH-1:0][1:0][7:0] entry_selected;
+  logic [DEPTH-1:0]       entry_table_error;
+  logic [DEPTH-1:0][1:0]  entry_type_bad;
 
   ptr_t push_ptr, release_ptr, response_ptr, issue_ptr;
 
@@ -77,18 +83,22 @@ module mdf_arb_copy
     write <= !rst && push;
 
   // LOOKUP RESPONSE
-  logic       rsp_valid, rsp_hit, rsp_send;
+  // A table error goes to the bus like a hit, with its bitmap of every port.
+  logic       rsp_valid, rsp_hit, rsp_send, rsp_table_error;
   logic [7:0] rsp_bitmap;
   logic [1:0][7:0] rsp_selected;
+  logic [1:0] rsp_type_bad;
 
   always_ff @(posedge clk) begin
-    rsp_valid    <= !rst && lk_rsp_valid;
-    rsp_hit      <= lk_rsp_hit;
-    rsp_bitmap   <= lk_rsp_bitmap;
-    rsp_selected <= lk_rsp_selected;
+    rsp_valid       <= !rst && lk_rsp_valid;
+    rsp_hit         <= lk_rsp_hit;
+    rsp_bitmap      <= lk_rsp_bitmap;
+    rsp_selected    <= lk_rsp_selected;
+    rsp_table_error <= lk_rsp_table_error;
+    rsp_type_bad    <= lk_rsp_type_bad;
   end
 
-  assign rsp_send = rsp_hit && rsp_bitmap != 8'd0;
+  assign rsp_send = (rsp_hit || rsp_table_error) && rsp_bitmap != 8'd0;
 
   // ISSUE
   // A message whose lookup has not answered yet is read in full. A miss or an empty
@@ -173,17 +183,20 @@ module mdf_arb_copy
   // Responses come in order and every first beat is at or after its registered
   // response, so a beat entry without a stored response takes the one arriving now.
   logic [1:0] b;
-  logic       now_hit, now_send, emit;
+  logic       now_hit, now_send, now_table_error, emit;
   logic [7:0] now_bitmap;
   logic [1:0][7:0] now_selected;
+  logic [1:0] now_type_bad;
 
   always_comb begin
-    b          = beat_entry;
-    now_hit    = entry_has_rsp[b] ? entry_hit[b]    : rsp_hit;
-    now_send   = entry_has_rsp[b] ? entry_send[b]   : rsp_send;
-    now_bitmap = entry_has_rsp[b] ? entry_bitmap[b] : rsp_bitmap;
-    now_selected = entry_has_rsp[b] ? entry_selected[b] : rsp_selected;
-    emit       = beat_valid && now_send;
+    b               = beat_entry;
+    now_hit         = entry_has_rsp[b] ? entry_hit[b]         : rsp_hit;
+    now_send        = entry_has_rsp[b] ? entry_send[b]        : rsp_send;
+    now_bitmap      = entry_has_rsp[b] ? entry_bitmap[b]      : rsp_bitmap;
+    now_selected    = entry_has_rsp[b] ? entry_selected[b]    : rsp_selected;
+    now_table_error = entry_has_rsp[b] ? entry_table_error[b] : rsp_table_error;
+    now_type_bad    = entry_has_rsp[b] ? entry_type_bad[b]    : rsp_type_bad;
+    emit            = beat_valid && now_send;
   end
 
   assign release_valid = beat_valid && beat_last;
@@ -207,6 +220,8 @@ module mdf_arb_copy
       entry_has_rsp <= '0;
       entry_ports   <= '0;
       unmatched     <= 1'b0;
+      table_error   <= 1'b0;
+      type_error    <= 1'b0;
     end else begin
       lk_req_valid <= push;
       push_ptr     <= push_ptr + ptr_t'(write);
@@ -228,7 +243,9 @@ module mdf_arb_copy
 
       release_ptr <= release_ptr + ptr_t'(release_valid);
       room        <= room_next;
-      unmatched   <= beat_valid && beat_first && !now_hit;
+      unmatched   <= beat_valid && beat_first && !now_hit && !now_table_error;
+      table_error <= beat_valid && beat_first && now_table_error;
+      type_error  <= beat_valid && beat_first && now_type_bad != 2'b00;
     end
   end
 
@@ -274,6 +291,8 @@ module mdf_arb_copy
       entry_send[response_ptr[1:0]]   <= rsp_send;
       entry_bitmap[response_ptr[1:0]] <= rsp_bitmap;
       entry_selected[response_ptr[1:0]] <= rsp_selected;
+      entry_table_error[response_ptr[1:0]] <= rsp_table_error;
+      entry_type_bad[response_ptr[1:0]] <= rsp_type_bad;
     end
   end
 
@@ -283,6 +302,8 @@ module mdf_arb_copy
   logic [31:0] out_data;
   logic [7:0]  out_length, out_type, out_bitmap;
   logic [1:0][7:0] out_selected;
+  logic        out_table_error;
+  logic [1:0]  out_type_bad;
   logic [15:0] out_csum;
 
   always_ff @(posedge clk) begin
@@ -299,14 +320,16 @@ module mdf_arb_copy
     out_type   <= entry_type[b];
     out_csum   <= entry_csum[b];
     if (beat_first) begin
-      out_bitmap   <= now_bitmap;
-      out_selected <= now_selected;
+      out_bitmap      <= now_bitmap;
+      out_selected    <= now_selected;
+      out_table_error <= now_table_error;
+      out_type_bad    <= now_type_bad;
     end
   end
 
   assign bcast = '{valid: out_valid, sop: out_sop, eop: out_eop, tail: out_tail, data: out_data,
                    length: out_length, msg_type: out_type, bitmap: out_bitmap, selected: out_selected,
-                   table_error: 1'b0, type_bad: 2'b00, csum: out_csum};
+                   table_error: out_table_error, type_bad: out_type_bad, csum: out_csum};
 
   // PORTS PENDING
   // An entry blocks the ports of its bitmap from its write until its last beat leaves the beat

@@ -24,6 +24,8 @@ module mdf_arbiter
   input  logic [7:0]            lk_rsp_bitmap,
   input  logic [1:0][7:0]       lk_rsp_selected,
   input  logic [12:0]           lk_rsp_instr,
+  input  logic                  lk_rsp_table_error,
+  input  logic [1:0]            lk_rsp_type_bad,
 
   output bcast_t                bcast,
   output logic [7:0]            path_clear,         // registered with bcast, see PATH CLEAR
@@ -37,8 +39,9 @@ module mdf_arbiter
   output logic [1:0][1:0]       line_state,         // 0 down, 1 rejoining, 2 live
 
   output logic [1:0][3:0][31:0] line_counters,      // TAKEN, DUPLICATES, STALE, FLUSHED
-  // GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, GAP_LOG_COUNT
-  output logic [5:0][31:0]      counters,
+  // GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, GAP_LOG_COUNT, TABLE_ERRORS,
+  // TYPE_ERRORS
+  output logic [7:0][31:0]      counters,
   output logic                  event_gap,
   output logic                  event_resync,
   output logic                  event_session
@@ -94,7 +97,7 @@ module mdf_arbiter
 
   // COPY ENGINE AND GAP LOG STATUS
   logic       room, room_next;
-  logic       release_valid, release_line, unmatched;
+  logic       release_valid, release_line, unmatched, table_error, type_error;
   logic [8:0] release_end;
   logic [2:0] log_step;
   logic       log_busy;
@@ -434,6 +437,8 @@ module mdf_arbiter
     .lk_rsp_hit     (lk_rsp_hit),
     .lk_rsp_bitmap  (lk_rsp_bitmap),
     .lk_rsp_selected(lk_rsp_selected),
+    .lk_rsp_table_error(lk_rsp_table_error),
+    .lk_rsp_type_bad (lk_rsp_type_bad),
     .buf_rd_addr    (read_addr),
     .buf_rd_data    (buf_rd_data),
     .bcast          (bcast),
@@ -441,6 +446,8 @@ module mdf_arbiter
     .release_line   (release_line),
     .release_end    (release_end),
     .unmatched      (unmatched),
+    .table_error    (table_error),
+    .type_error     (type_error),
     .ports_pending  (ports_pending)
   );
 
@@ -608,6 +615,8 @@ module mdf_arbiter
       if (event_session)    counters[3] <= counters[3] + 32'd1;
       if (unmatched)        counters[4] <= counters[4] + 32'd1;
       if (log_step == 3'd4) counters[5] <= counters[5] + 32'd1;
+      if (table_error)      counters[6] <= counters[6] + 32'd1;
+      if (type_error)       counters[7] <= counters[7] + 32'd1;
     end
   end
 

@@ -23,6 +23,8 @@ module tb_arbiter;
   logic [7:0]            lk_req_type;
   logic [1:0][7:0]       lk_rsp_selected;        // bitmap AND copy c of the type's entry
   logic [12:0]           lk_rsp_instr;
+  logic                  lk_rsp_table_error = 1'b0;
+  logic [1:0]            lk_rsp_type_bad = 2'b00;
   bcast_t                bcast;
   logic [7:0]            path_clear;
   logic [8:0]            gaplog_rd_addr;
@@ -31,7 +33,7 @@ module tb_arbiter;
   logic [63:0]           expected_seq;
   logic [1:0][1:0]       line_state;
   logic [1:0][3:0][31:0] line_counters;
-  logic [5:0][31:0]      counters;
+  logic [7:0][31:0]      counters;
   logic                  event_gap, event_resync, event_session;
 
   mdf_arbiter dut (.*);

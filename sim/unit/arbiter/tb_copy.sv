@@ -26,10 +26,12 @@ module tb_copy;
   logic [7:0]      lk_rsp_bitmap;
   logic [1:0][7:0] lk_rsp_selected;
   logic [12:0]     lk_rsp_instr;
+  logic            lk_rsp_table_error = 1'b0;
+  logic [1:0]      lk_rsp_type_bad = 2'b00;
   logic [8:0]      buf_rd_addr;
   logic [1:0][31:0] buf_rd_data;
   bcast_t          bcast;
-  logic            release_valid, release_line, unmatched;
+  logic            release_valid, release_line, unmatched, table_error, type_error;
   logic [8:0]      release_end;
   logic [7:0]      ports_pending;
 
