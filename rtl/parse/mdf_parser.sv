@@ -917,86 +917,87 @@ module mdf_parser
 
   // FREE POINTER
   // The arbiter frees words up to the end of the last message it decided, and it never sees a
-  // descriptor that failed its check, so the parser hands such words back itself. Failed
-  // descriptors that follow each other form a run, and the run is freed once the arbiter has
-  // freed every word before it. The fields of a failed descriptor are not used. The run starts
-  // where the last descriptor that left the parser ended, and ends where the next good one
-  // starts, or at the end of the last queued descriptor once the queue has emptied.
+  // descriptor that failed its check. Failed descriptors behind the last presented one form a
+  // trailing run, and the parser frees the run itself once every word before it is free. The
+  // run starts at the end of the last presented descriptor and is closed at the end of the last
+  // queued one when the queue has emptied, so no field of a failed descriptor is used. A run
+  // that a good descriptor follows is left to the arbiter, which frees it with that descriptor.
   //
-  // The arbiter's pointer only ever moves to the end of a decided message. Once the run has
-  // been freed that end lies beyond it, so a move of buf_free_ptr is always a move forward.
-  typedef enum logic [1:0] {RUN_NONE, RUN_OPEN, RUN_CLOSED} run_t;
+  // The arbiter's pointer only moves to the end of a decided message, and no message after a
+  // closed run has been presented, so a move of buf_free_ptr is always a move forward.
+  logic       trail_open;                       // failed descriptors behind the last presented
+  logic [9:0] exit_end;                         // end of the last presented descriptor or run
+  logic       closed_valid;                     // a trailing run closed
+  logic [9:0] closed_start, closed_end;
+  logic       fetched_q2;
+  logic [9:0] fetched_start;                    // start of the presented descriptor, with wrap bit
+  logic [5:0] fetched_words;
+  logic       trail_close;
 
-  run_t       run, run_next;
-  logic [9:0] run_start, run_end, run_start_next, run_end_next;
-  logic [9:0] exit_end, exit_end_next;          // end of the last descriptor that left
-  logic [9:0] arbiter_seen;
-  logic [9:0] free_next;
-  logic       arbiter_moved;
-  logic [9:0] fetched_start;
-  logic [9:0] fetched_end;
+  assign trail_close = trail_open && queue_empty && !fetching && !fetched_q;
 
-  assign arbiter_moved = buf_free_ptr != arbiter_seen;
-  assign fetched_start = exit_end + {1'b0, desc.addr - exit_end[8:0]};
-  assign fetched_end   = fetched_start + 10'(desc.length[7:2]) + {9'd0, desc.length[1:0] != 2'd0};
-
-  always_comb begin
-    free_next      = arbiter_moved ? buf_free_ptr : free_ptr;
-    run_next       = run;
-    run_start_next = run_start;
-    run_end_next   = run_end;
-    exit_end_next  = exit_end;
-
-    // a closed run is freed when the free pointer reaches it, and dropped when the arbiter
-    // moves past it, because a later message then frees it
-    if (run == RUN_CLOSED) begin
-      if (free_next == run_start) begin
-        free_next = run_end;
-        run_next  = RUN_NONE;
-      end else if (arbiter_moved && buf_free_ptr - free_ptr > run_start - free_ptr) begin
-        run_next = RUN_NONE;
-      end
-    end
-
-    if (push && bypass)
-      exit_end_next = push_end;
-
-    if (fetched_q) begin
-      exit_end_next = fetched_end;
-      if (run_next == RUN_OPEN) begin
-        run_next     = RUN_CLOSED;
-        run_end_next = fetched_start;
-      end
-    end
-
-    if (discard_q) begin
-      if (run_next == RUN_NONE || (run_next == RUN_CLOSED && run_end != exit_end))
-        run_start_next = exit_end;
-      run_next = RUN_OPEN;
-    end
-
-    if (run_next == RUN_OPEN && queue_empty && !fetching) begin
-      run_next      = RUN_CLOSED;
-      run_end_next  = queued_end;
-      exit_end_next = queued_end;
-    end
+  always_ff @(posedge clk) begin
+    fetched_start <= {exit_end[9] ^ (desc.addr < exit_end[8:0]), desc.addr};
+    fetched_words <= desc.length[7:2] + {5'd0, desc.length[1:0] != 2'd0};
+    closed_start  <= exit_end;
+    closed_end    <= queued_end;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      arbiter_seen <= '0;
-      free_ptr     <= '0;
-      run          <= RUN_NONE;
-      run_start    <= '0;
-      run_end      <= '0;
+      trail_open   <= 1'b0;
       exit_end     <= '0;
+      closed_valid <= 1'b0;
+      fetched_q2   <= 1'b0;
     end else begin
-      arbiter_seen <= buf_free_ptr;
-      free_ptr     <= free_next;
-      run          <= run_next;
-      run_start    <= run_start_next;
-      run_end      <= run_end_next;
-      exit_end     <= exit_end_next;
+      fetched_q2   <= fetched_q;
+      closed_valid <= trail_close || (discard_q && queue_empty && !fetching);
+
+      if (push && bypass)          exit_end <= push_end;
+      else if (fetched_q2)         exit_end <= fetched_start + {4'd0, fetched_words};
+      else if (trail_close)        exit_end <= queued_end;
+      else if (discard_q && queue_empty && !fetching)
+                                   exit_end <= queued_end;
+
+      if (fetched_q || discard_q && queue_empty && !fetching) trail_open <= 1'b0;
+      else if (discard_q)                                     trail_open <= 1'b1;
+      else if (trail_close)                                   trail_open <= 1'b0;
+    end
+
+  // The free pointer follows buf_free_ptr a cycle later, and jumps over a closed run whose
+  // start it has reached. A descriptor presented after the run drops it.
+  logic       arbiter_moved;
+  logic [9:0] arbiter_ptr;
+  logic       run_valid;
+  logic [9:0] run_start, run_end;
+  logic       run_reached;
+  logic [9:0] free_base;
+
+  assign free_base   = arbiter_moved ? arbiter_ptr : free_ptr;
+  assign run_reached = run_valid && (arbiter_moved ? arbiter_ptr == run_start : free_ptr == run_start);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      arbiter_ptr   <= '0;
+      arbiter_moved <= 1'b0;
+      free_ptr      <= '0;
+      run_valid     <= 1'b0;
+      run_start     <= '0;
+      run_end       <= '0;
+    end else begin
+      arbiter_ptr   <= buf_free_ptr;
+      arbiter_moved <= buf_free_ptr != arbiter_ptr;
+      free_ptr      <= run_reached ? run_end : free_base;
+
+      if (push && bypass || fetched_q) begin
+        run_valid <= 1'b0;
+      end else if (closed_valid) begin
+        run_valid <= 1'b1;
+        run_end   <= closed_end;
+        if (!run_valid || run_reached) run_start <= closed_start;
+      end else if (run_reached) begin
+        run_valid <= 1'b0;
+      end
     end
 
   // COUNTERS

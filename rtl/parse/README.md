@@ -39,7 +39,7 @@ Row 0 of a descriptor (queue row 4i) holds descriptor bits [200:134], row 1 bits
 
 A descriptor with a failing row never raises desc_valid. It counts in `desc_errors` and raises `desc_report` for one cycle, in the cycle in which desc_valid would have risen, with the queue row of its first failing row in address [7:0]. The last row is checked in the cycle that loads the output register, so no cycle is added. A descriptor that bypasses the queue is not checked.
 
-The arbiter frees buffer words only up to the end of a message it has decided, so the parser frees the words of a failed descriptor itself. Failed descriptors that follow each other form a run. The run starts at the end of the last descriptor that left the parser and ends at the start of the next good descriptor, or at the end of the last one written to the queue when the queue has emptied, so no field of a failed descriptor is used. The parser's free pointer follows buf_free_ptr and jumps over a closed run once it has reached the run's start. A run that the arbiter's pointer passes, because a later message was decided first, is dropped, and that message frees it.
+The arbiter frees buffer words only up to the end of a message it has decided, so the parser frees the words of failed descriptors that no good descriptor follows. Failed descriptors behind the last presented one form a trailing run. The run starts at the end of the last presented descriptor and is closed at the end of the last descriptor written to the queue, once the queue has emptied, so no field of a failed descriptor is used. The parser's free pointer follows buf_free_ptr a cycle late and jumps over a closed run once it has reached the run's start. A run that a good descriptor follows, presented from the queue or through the bypass, is left to the arbiter, which frees it when it decides that descriptor, as it frees a dropped duplicate behind a taken message.
 
 ## Message sum
 
