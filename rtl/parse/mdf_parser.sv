@@ -669,7 +669,7 @@ module mdf_parser
   logic       release_q;
   logic [9:0] release_base;
   logic [5:0] words;
-  logic [5:0] end_words;
+  logic [5:0] words_q;                          // words of the message parsed a cycle ago
   logic [9:0] free_words;
   logic [9:0] free_ptr;                         // buf_free_ptr, or past descriptors that failed
   logic       discard_q;                        // a fetched descriptor failed its check
@@ -678,7 +678,7 @@ module mdf_parser
 
   always_ff @(posedge clk) begin
     release_base <= crc_fail ? end_base : p.base;
-    end_words    <= words;
+    words_q      <= words;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -694,7 +694,7 @@ module mdf_parser
       reserve_q <= reserve;
       release_q <= release_msg || (crc_fail && end_accepted);
       if (release_q)      alloc_ptr <= release_base;
-      else if (reserve_q) alloc_ptr <= alloc_ptr + {4'd0, words};
+      else if (reserve_q) alloc_ptr <= alloc_ptr + {4'd0, words_q};
       free_words <= 10'(MSG_BUF_WORDS) - (alloc_ptr - free_ptr);
       space_two  <= free_words >= 10'd2;
       free_bytes <= (free_words >= 10'd64) ? 8'd255 : {free_words[5:0], 2'd0};
@@ -796,7 +796,7 @@ module mdf_parser
 
   assign push_desc   = '{session: p.session, seq: p.seq, symbol: p.symbol, msg_type: p.msg_type,
                          length: p.length, csum: msg_csum, addr: end_base[8:0]};
-  assign push_end    = end_base + {4'd0, end_words};
+  assign push_end    = end_base + {4'd0, words_q};
   assign queue_empty = queue_wr == queue_rd;
   assign take        = !desc_valid || desc_pop;
   assign bypass      = take && queue_idle;
