@@ -111,25 +111,73 @@ ParsedFrame parse_feed_frame(const Bytes& frame, size_t received, uint32_t group
 }
 
 // SYMBOL TABLE
+bool slot_bit(const Slot& slot, unsigned bit) {
+  if (bit == 89) return slot.valid;
+  if (bit >= 25) return slot.symbol >> (bit - 25) & 1;
+  if (bit >= 21) return slot.check >> (bit - 21) & 1;
+  if (bit >= 8) return slot.instrument >> (bit - 8) & 1;
+  return slot.bitmap >> bit & 1;
+}
+
+void flip_slot_bit(Slot& slot, unsigned bit) {
+  if (bit == 89) slot.valid = !slot.valid;
+  else if (bit >= 25) slot.symbol ^= 1ull << (bit - 25);
+  else if (bit >= 21) slot.check ^= uint8_t(1u << (bit - 21));
+  else if (bit >= 8) slot.instrument ^= uint16_t(1u << (bit - 8));
+  else slot.bitmap ^= uint8_t(1u << bit);
+}
+
+uint8_t slot_check_bits(const Slot& slot) {
+  uint8_t check = 0;
+  for (unsigned k = 0; k < 4; k++) {
+    unsigned parity = 0;
+    for (unsigned p = 0; p < SLOT_BITS; p++)
+      if (p % 4 == (1 + k) % 4 && p != 21 + k) parity ^= slot_bit(slot, p);
+    check |= uint8_t(parity << k);
+  }
+  return check;
+}
+
+bool slot_good(const Slot& slot) {
+  for (unsigned group = 0; group < 4; group++) {
+    unsigned parity = 0;
+    for (unsigned p = group; p < SLOT_BITS; p += 4) parity ^= slot_bit(slot, p);
+    if (parity) return false;
+  }
+  return true;
+}
+
 SymbolTable::SymbolTable() : slots_(2u << 13) {}
 
 const Slot& SymbolTable::at(unsigned index) const { return slots_[index & 0x3FFF]; }
 
-void SymbolTable::write(const SlotWrite& write) { slots_[write.index & 0x3FFF] = write.slot; }
+void SymbolTable::write(const SlotWrite& write) {
+  Slot slot = write.slot;
+  slot.check = uint8_t((slot_check_bits(slot) ^ write.inject) & 0xF);
+  slots_[write.index & 0x3FFF] = slot;
+}
+
+void SymbolTable::flip(unsigned index, unsigned bit) { flip_slot_bit(slots_[index & 0x3FFF], bit); }
 
 LookupResult SymbolTable::lookup(uint64_t symbol) const {
   LookupResult result;
   unsigned bucket[2] = {hash0(symbol), hash1(symbol)};
+  const Slot* chosen = nullptr;
   for (unsigned bank = 0; bank < 2; bank++)
     for (unsigned way = 0; way < WAYS; way++) {
-      const Slot& slot = slots_[index(bank, bucket[bank], way)];
-      if (slot.valid && slot.symbol == symbol) {
-        result.hit = true;
-        result.bitmap = slot.bitmap;
-        result.instrument = slot.instrument;
-        return result;
-      }
+      unsigned i = index(bank, bucket[bank], way);
+      const Slot& slot = slots_[i];
+      if (result.failing < 0 && !slot_good(slot)) result.failing = int(i);
+      if (!chosen && slot.valid && slot.symbol == symbol) chosen = &slot;
     }
+  if (chosen && slot_good(*chosen)) {
+    result.hit = true;
+    result.kind = LOOKUP_HIT;
+    result.bitmap = chosen->bitmap;
+    result.instrument = chosen->instrument;
+  } else if (chosen || result.failing >= 0) {
+    result.kind = LOOKUP_ERROR;
+  }
   return result;
 }
 
@@ -216,6 +264,13 @@ void TableHistory::commit(const SlotWrite& write, double window_start, double wi
   versions.push_back(next);
 }
 
+void TableHistory::flip(unsigned index, unsigned bit, double time) {
+  Version next{time, 1e300, versions.back().table};
+  next.table.flip(index, bit);
+  versions.back().latest = time;
+  versions.push_back(next);
+}
+
 std::vector<const SymbolTable*> TableHistory::possible(double from, double to) const {
   std::vector<const SymbolTable*> result;
   for (const Version& version : versions)
@@ -224,38 +279,74 @@ std::vector<const SymbolTable*> TableHistory::possible(double from, double to) c
 }
 
 // MESSAGE-TYPE MASK
-TypeTable::TypeTable() : values_(256, std::vector<uint16_t>{0xFFFF}) {}
+static unsigned byte_parity(unsigned value) {
+  value &= 0xFF;
+  value ^= value >> 4;
+  value ^= value >> 2;
+  value ^= value >> 1;
+  return value & 1;
+}
 
-void TypeTable::write(unsigned type, uint8_t pass, const uint8_t enable[2], const uint8_t maybe[2]) {
-  auto merge = [&](uint16_t value, const uint8_t bits[2]) {
+uint32_t type_entry(uint16_t copies) {
+  return copies | byte_parity(copies) << 16 | byte_parity(copies >> 8) << 17;
+}
+
+bool type_copy_good(uint32_t entry, unsigned copy) {
+  return byte_parity(entry >> (8 * (copy & 1))) == (entry >> (16 + (copy & 1)) & 1);
+}
+
+TypeTable::TypeTable() : values_(256, std::vector<uint32_t>{type_entry(0xFFFF)}) {}
+
+void TypeTable::write(unsigned type, uint8_t pass, const uint8_t enable[2], const uint8_t maybe[2], int inject_copy) {
+  auto merge = [&](uint32_t value, const uint8_t bits[2]) {
     uint16_t mask = uint16_t(bits[0] | bits[1] << 8);
     uint16_t data = uint16_t(pass | pass << 8);
-    return uint16_t((value & ~mask) | (data & mask));
+    uint32_t entry = type_entry(uint16_t((value & ~mask) | (data & mask)));
+    if (inject_copy >= 0) entry ^= 1u << (16 + (inject_copy & 1));
+    return entry;
   };
-  std::vector<uint16_t> next;
-  for (uint16_t value : values_[type & 0xFF]) {
-    uint16_t written = merge(value, enable);
-    next.push_back(written);
-    if (maybe[0] | maybe[1]) next.push_back(merge(written, maybe));
+  bool written = enable[0] | enable[1];
+  std::vector<uint32_t> next;
+  for (uint32_t value : values_[type & 0xFF]) {
+    uint32_t base = written ? merge(value, enable) : value;
+    next.push_back(base);
+    if (maybe[0] | maybe[1]) next.push_back(merge(base, maybe));
   }
   std::sort(next.begin(), next.end());
   next.erase(std::unique(next.begin(), next.end()), next.end());
   values_[type & 0xFF] = next;
 }
 
-bool TypeTable::settle(unsigned type, uint16_t value) {
+void TypeTable::flip(unsigned type, unsigned bit) {
+  for (uint32_t& value : values_[type & 0xFF]) value ^= 1u << (bit % TYPE_ENTRY_BITS);
+}
+
+bool TypeTable::settle(unsigned type, uint16_t copies) {
   auto& held = values_[type & 0xFF];
-  if (std::find(held.begin(), held.end(), value) == held.end()) return false;
-  held.assign(1, value);
+  std::vector<uint32_t> kept;
+  for (uint32_t value : held)
+    if (uint16_t(value) == copies) kept.push_back(value);
+  if (kept.empty()) return false;
+  held = kept;
   return true;
 }
 
 int TypeTable::passes(unsigned type, unsigned port, unsigned copy) const {
   bool any = false, all = true;
-  for (uint16_t value : values_[type & 0xFF]) {
+  for (uint32_t value : values_[type & 0xFF]) {
     bool pass = value >> (8 * (copy & 1) + (port & 7)) & 1;
     any |= pass;
     all &= pass;
+  }
+  return all ? 1 : any ? -1 : 0;
+}
+
+int TypeTable::bad(unsigned type, unsigned copy) const {
+  bool any = false, all = true;
+  for (uint32_t value : values_[type & 0xFF]) {
+    bool failing = !type_copy_good(value, copy);
+    any |= failing;
+    all &= failing;
   }
   return all ? 1 : any ? -1 : 0;
 }

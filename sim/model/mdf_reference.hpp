@@ -37,27 +37,45 @@ ParsedFrame parse_feed_frame(const Bytes& frame, size_t received, uint32_t group
                              bool rx_error = false);
 
 // SYMBOL TABLE
+// A slot is stored as 90 bits: valid in bit 89, symbol bit j in bit 25 + j, check bit k in bit
+// 21 + k, instrument in bits 20 to 8 and bitmap in bits 7 to 0. Check bit k is the even parity
+// of the other bits p with p mod 4 = (1 + k) mod 4, so the four groups by p mod 4 each have even
+// parity in a good slot.
+constexpr unsigned SLOT_BITS = 90;
+
 struct Slot {
   bool valid = false;
   uint64_t symbol = 0;
   uint8_t bitmap = 0;
   uint16_t instrument = 0;
-  uint8_t spare = 0;
+  uint8_t check = 0;                      // as stored
   bool operator==(const Slot& o) const {
     return valid == o.valid && symbol == o.symbol && bitmap == o.bitmap && instrument == o.instrument &&
-           spare == o.spare;
+           check == o.check;
   }
 };
+
+bool slot_bit(const Slot& slot, unsigned bit);
+void flip_slot_bit(Slot& slot, unsigned bit);
+uint8_t slot_check_bits(const Slot& slot);  // from every bit but the check bits
+bool slot_good(const Slot& slot);
 
 struct SlotWrite {
   unsigned index = 0;                     // [13] bank, [12:3] bucket, [2:0] way
   Slot slot;
+  uint8_t inject = 0;                     // check bits stored inverted (INTEGRITY_INJECT)
 };
+
+// A lookup hits the first valid slot with the symbol in bank and way order. The message is a
+// table error when that slot fails its check, or when nothing hits and a probed slot fails.
+enum LookupKind { LOOKUP_MISS, LOOKUP_HIT, LOOKUP_ERROR };
 
 struct LookupResult {
   bool hit = false;
+  LookupKind kind = LOOKUP_MISS;
   uint8_t bitmap = 0;
   uint16_t instrument = 0;
+  int failing = -1;                       // first failing slot of the probe, as a slot index
 };
 
 class SymbolTable {
@@ -67,7 +85,9 @@ class SymbolTable {
 
   SymbolTable();
   const Slot& at(unsigned index) const;
+  // a commit, which computes the check bits and stores those of write.inject inverted
   void write(const SlotWrite& write);
+  void flip(unsigned index, unsigned bit);
   LookupResult lookup(uint64_t symbol) const;
   bool find(uint64_t symbol, unsigned& index) const;
 
@@ -93,30 +113,39 @@ struct TableHistory {
 
   void start(const SymbolTable& table);
   void commit(const SlotWrite& write, double window_start, double window_end);
+  void flip(unsigned index, unsigned bit, double time);
   // every version that a lookup between from and to may have seen
   std::vector<const SymbolTable*> possible(double from, double to) const;
 };
 
 // MESSAGE-TYPE MASK
-// Entry t holds copy 0 in [7:0] and copy 1 in [15:8], bit n of a copy being port n's pass bit.
-// A write cut by a core reset lands whole or not at all, so an entry keeps every value it may
-// hold until a read or a later write settles it.
+// Entry t holds copy 0 in [7:0] and copy 1 in [15:8], bit n of a copy being port n's pass bit,
+// and the even parity of copy c in bit 16 + c. A write cut by a core reset lands whole or not at
+// all, so an entry keeps every value it may hold until a read or a later write settles it.
 constexpr unsigned MESSAGE_TYPE_OFFSET = 2;
+constexpr unsigned TYPE_ENTRY_BITS = 18;
+
+uint32_t type_entry(uint16_t copies);     // the copies with fresh parity
+bool type_copy_good(uint32_t entry, unsigned copy);
 
 class TypeTable {
  public:
   TypeTable();
   // enable[c] are the bits of copy c that the write sets to pass. Bits in maybe[c] are written
-  // or left alone as a whole.
-  void write(unsigned type, uint8_t pass, const uint8_t enable[2], const uint8_t maybe[2]);
-  const std::vector<uint16_t>& values(unsigned type) const { return values_[type & 0xFF]; }
-  // a read showed this value, which must be one of those held
-  bool settle(unsigned type, uint16_t value);
+  // or left alone as a whole. A value written back gets fresh parity for both copies, and
+  // inject_copy (0 or 1) stores that copy's parity inverted.
+  void write(unsigned type, uint8_t pass, const uint8_t enable[2], const uint8_t maybe[2], int inject_copy = -1);
+  void flip(unsigned type, unsigned bit);
+  const std::vector<uint32_t>& values(unsigned type) const { return values_[type & 0xFF]; }
+  // a read showed these copies, which must be among those held
+  bool settle(unsigned type, uint16_t copies);
   // 1 when every value held passes the type on the port in that copy, 0 when none does, else -1
   int passes(unsigned type, unsigned port, unsigned copy) const;
+  // 1 when the copy fails its check in every value held, 0 in none, else -1
+  int bad(unsigned type, unsigned copy) const;
 
  private:
-  std::vector<std::vector<uint16_t>> values_;
+  std::vector<std::vector<uint32_t>> values_;
 };
 
 // A/B ARBITER

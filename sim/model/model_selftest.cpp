@@ -277,11 +277,11 @@ static void test_port_check() {
 // MESSAGE-TYPE MASK
 static void test_type_table() {
   TypeTable types;
-  expect_equal(types.values(0x41)[0], 0xFFFF, "type entry after configuration");
+  expect_equal(types.values(0x41)[0], 0xFFFF, "type entry after configuration, parity bits 0");
   const uint8_t copy1_ports_0_3[2] = {0x00, 0x0F}, none[2] = {0, 0};
   types.write(0x41, 0x0A, copy1_ports_0_3, none);
-  expect_equal(types.values(0x41)[0], 0xFAFF, "selected bits merged into copy 1");
-  expect_equal(types.values(0x40)[0], 0xFFFF, "other entries untouched");
+  expect_equal(types.values(0x41)[0] & 0xFFFF, 0xFAFF, "selected bits merged into copy 1");
+  expect_equal(types.values(0x40)[0] & 0xFFFF, 0xFFFF, "other entries untouched");
   expect(types.passes(0x41, 0, 1) == 0 && types.passes(0x41, 1, 1) == 1 && types.passes(0x41, 0, 0) == 1,
          "pass bits by port and copy");
   const uint8_t ports_0_1[2] = {0x03, 0x00};
@@ -290,6 +290,87 @@ static void test_type_table() {
          "a cut write leaves the old or the new entry");
   expect(!types.settle(0x41, 0xFAFE), "a torn entry is not a value the entry may hold");
   expect(types.settle(0x41, 0xFAFC) && types.values(0x41).size() == 1, "a read settles the entry");
+}
+
+// INTEGRITY CHECKS
+static void test_integrity() {
+  Slot empty;
+  expect(slot_good(empty), "an all-zero slot is good");
+  Slot slot{true, symbol_from_text("ESZ6"), 0x5A, 0x1234, 0};
+  slot.check = slot_check_bits(slot);
+  expect(slot_good(slot), "a slot with its own check bits is good");
+  for (unsigned k = 0; k < 4; k++) {
+    unsigned parity = 0;
+    for (unsigned p = 0; p < SLOT_BITS; p++)
+      if (p % 4 == (1 + k) % 4 && p != 21 + k) parity ^= slot_bit(slot, p);
+    expect_equal(slot.check >> k & 1, parity, "check bit k over the bits p mod 4 = (1 + k) mod 4");
+    expect_equal((21 + k) % 4, (1 + k) % 4, "check bit k lies in its own group");
+  }
+
+  // every single-bit error and every run of up to four adjacent bits is detected
+  unsigned missed = 0;
+  for (unsigned length = 1; length <= 4; length++)
+    for (unsigned first = 0; first + length <= SLOT_BITS; first++) {
+      Slot bad = slot;
+      for (unsigned p = first; p < first + length; p++) flip_slot_bit(bad, p);
+      if (slot_good(bad)) missed++;
+    }
+  expect_equal(missed, 0, "runs of one to four bits that pass the check");
+  Slot two = slot;
+  flip_slot_bit(two, 0);
+  flip_slot_bit(two, 4);
+  expect(slot_good(two), "two errors in one group are not detected, as the format allows");
+
+  // lookups with failing slots
+  SymbolTable table;
+  uint64_t symbol = symbol_from_text("AAPL");
+  unsigned at = SymbolTable::index(0, hash0(symbol), 2);
+  table.write({at, Slot{true, symbol, 0x0F, 77, 0}});
+  LookupResult r = table.lookup(symbol);
+  expect(r.kind == LOOKUP_HIT && r.bitmap == 0x0F && r.instrument == 77 && r.failing < 0, "a good hit");
+  SymbolTable other_way = table;
+  other_way.flip(SymbolTable::index(0, hash0(symbol), 4), 3);
+  r = other_way.lookup(symbol);
+  expect(r.kind == LOOKUP_HIT && r.failing == int(SymbolTable::index(0, hash0(symbol), 4)),
+         "a failing slot in another way leaves the hit and is reported");
+  SymbolTable other_bank = table;
+  other_bank.flip(SymbolTable::index(1, hash1(symbol), 0), 89);
+  r = other_bank.lookup(symbol);
+  expect(r.kind == LOOKUP_HIT && r.failing == int(SymbolTable::index(1, hash1(symbol), 0)),
+         "a failing slot in the other bank leaves the hit");
+  for (unsigned bit : {0u, 12u, 23u, 40u, 89u}) {
+    SymbolTable flipped = table;
+    flipped.flip(at, bit);
+    r = flipped.lookup(symbol);
+    expect(r.kind == LOOKUP_ERROR && r.failing == int(at), "a flipped bit of the chosen slot is a table error");
+  }
+  SymbolTable unmatched;
+  unmatched.flip(SymbolTable::index(1, hash1(symbol), 3), 30);
+  r = unmatched.lookup(symbol);
+  expect(r.kind == LOOKUP_ERROR, "no hit with a failing probed slot is a table error");
+  expect(SymbolTable().lookup(symbol).kind == LOOKUP_MISS, "no hit and every slot good is a miss");
+  SlotWrite injected{at, Slot{true, symbol, 0x0F, 77, 0}, 0x4};
+  SymbolTable armed;
+  armed.write(injected);
+  expect(armed.lookup(symbol).kind == LOOKUP_ERROR && (armed.at(at).check ^ slot_check_bits(armed.at(at))) == 0x4,
+         "an injected commit stores check bit 2 inverted");
+
+  // type entries
+  expect(type_copy_good(type_entry(0xFFFF), 0) && type_copy_good(type_entry(0xFFFF), 1) && type_entry(0xFFFF) == 0xFFFF,
+         "the configured type entry is good with parity bits 0");
+  TypeTable types;
+  types.flip(0x20, 9);
+  expect(types.bad(0x20, 1) == 1 && types.bad(0x20, 0) == 0, "a flipped bit of copy 1 fails copy 1 alone");
+  const uint8_t port4_copy0[2] = {0x10, 0x00}, none[2] = {0, 0};
+  types.write(0x20, 0x00, port4_copy0, none);
+  expect(types.bad(0x20, 1) == 0 && (types.values(0x20)[0] & 0xFFFF) == 0xFDEF,
+         "a write back gives fresh parity and keeps the flipped bit");
+  types.write(0x21, 0x00, none, none);
+  expect(types.bad(0x21, 0) == 0 && types.values(0x21)[0] == 0xFFFF, "a write carried out as a read writes nothing");
+  types.write(0x22, 0x10, port4_copy0, none, 1);
+  expect(types.bad(0x22, 1) == 1 && types.bad(0x22, 0) == 0, "an injected write stores the parity of copy 1 inverted");
+  types.flip(0x23, 16);
+  expect(types.bad(0x23, 0) == 1 && types.passes(0x23, 0, 0) == 1, "a flipped parity bit fails its copy");
 }
 
 // HEARTBEAT
@@ -330,6 +411,7 @@ int main(int argc, char** argv) {
   test_arbiter();
   test_port_check();
   test_type_table();
+  test_integrity();
   test_heartbeat();
   printf("%s: %d failed checks\n", failures ? "FAIL" : "PASS", failures);
   return failures ? 1 : 0;

@@ -37,6 +37,13 @@ if grep -qsw apply_boundary "$rtl/repack/mdf_repack.sv"; then flags+=(+define+TB
 # of release 1.0 lack. A case that writes TYPE_PORTS during traffic then fails.
 if grep -qsw types_write "$rtl/lookup/mdf_lookup.sv"; then flags+=(+define+TB_MASK_PROBES); fi
 
+# Upsets are flipped into the checked memories only where the lookup reports table errors, so
+# the RTL of release 1.2 builds without them and every case that flips a bit fails there.
+if grep -qsw rsp_table_error "$rtl/lookup/mdf_lookup.sv"; then
+  flags+=(+define+TB_INTEGRITY)
+  cflags+=" -DTB_INTEGRITY"
+fi
+
 export TMPDIR=${TMPDIR:-/tmp}
 verilator --cc --exe --build --timing -j "${TB_JOBS:-0}" \
   --top-module tb_top --timescale 1ns/1ps \

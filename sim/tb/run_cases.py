@@ -30,7 +30,7 @@ def run_case(tb, case, log_dir, timeout, environment):
         return False, f"FAIL {case.stem:<24} could not run: {error}"
     seconds = time.monotonic() - started
     lines = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
-    rates = "".join("\n" + line for line in result.stdout.splitlines() if line.startswith(("RATE", "STATS", "RING", "APPLY", "MASK", "HEARTBEAT")))
+    rates = "".join("\n" + line for line in result.stdout.splitlines() if line.startswith(("RATE", "STATS", "RING", "APPLY", "MASK", "HEARTBEAT", "INTEGRITY")))
     if result.returncode == 0 and lines and lines[-1].startswith("PASS"):
         return True, f"{lines[-1]}  [{seconds:.0f} s]{rates}"
     if lines:

@@ -34,13 +34,18 @@ constexpr uint32_t REG_UNIT_MAC_HI = 0x0020, REG_GAP_TIMEOUT = 0x0040, REG_FEED_
 constexpr uint32_t REG_LINE_A = 0x0100, REG_LINE_B = 0x0140, REG_ARBITER = 0x0180;
 constexpr uint32_t REG_GAP_LOG = 0x020000, REG_TABLE_KEY_HI = 0x0800, REG_TABLE_READ = 0x0810;
 constexpr uint32_t REG_TABLE_RD_KEY_HI = 0x0814, REG_PORT = 0x1000, REG_STATS = 0x100000;
-constexpr uint32_t REG_TYPE_PORTS = 0x0C00;
-constexpr uint32_t ID_VALUE = 0x4D444631, VERSION_VALUE = 0x00010002, NOT_READY = 0xDEADBEEF;
+constexpr uint32_t REG_TYPE_PORTS = 0x0C00, REG_INTEGRITY = 0x0A00, REG_TABLE_ENTRY = 0x0808;
+constexpr uint32_t ID_VALUE = 0x4D444631, VERSION_VALUE = 0x00010003, NOT_READY = 0xDEADBEEF;
 
 enum ArbiterRegister { GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, EXPECTED_SESSION,
                        EXPECTED_SEQ_HI, EXPECTED_SEQ_LO, GAP_LOG_COUNT, LINE_STATE };
 enum PortRegister { FRAMES, MESSAGES_SENT, DROPS, DROPS_RING, DROPS_SLOT, DROPS_DOWN, NEXT_SEQ_HI, NEXT_SEQ_LO,
-                    PORT_STATUS, TYPE_FILTERED, HEARTBEATS, PORT_REGISTER_COUNT };
+                    PORT_STATUS, TYPE_FILTERED, HEARTBEATS, TABLE_DROPS, PORT_REGISTER_COUNT };
+enum IntegrityRegister { INTEGRITY_STATUS, FIRST_BAD, INTEGRITY_INJECT, SCRUB_SWEEPS, SCRUB_ERRORS, TABLE_ERRORS,
+                         TYPE_ERRORS, DESC_ERRORS_A, DESC_ERRORS_B, INTEGRITY_REGISTER_COUNT };
+const char* const integrity_names[INTEGRITY_REGISTER_COUNT] = {
+  "INTEGRITY_STATUS", "FIRST_BAD", "INTEGRITY_INJECT", "SCRUB_SWEEPS", "SCRUB_ERRORS", "TABLE_ERRORS",
+  "TYPE_ERRORS", "DESC_ERRORS_A", "DESC_ERRORS_B"};
 
 bool type_ports(uint32_t address) { return address >= REG_TYPE_PORTS && address < REG_PORT; }
 
@@ -109,6 +114,24 @@ constexpr double HEARTBEAT_CLOCK_LOSS_NS = 20000;
 constexpr double HEARTBEAT_TRAFFIC_SETTLE_NS = 100000;
 // A transmitter that sent a frame of this length or longer is not idle for the end of the run.
 constexpr uint64_t LONGER_THAN_HEARTBEAT_PS = (HEARTBEAT_WIRE_BYTES + 4) * 8000;
+
+// INTEGRITY
+// A sweep of the scrub takes 1,024 scrub reads, one in every free cycle of the lookup's memory
+// port, and at most 1,379 core cycles under any load. A lookup reads its slots and type entry
+// between its message's last byte at the pins and 3 us later, the window that table commits use.
+constexpr double SWEEP_MIN_NS = 1024 * CORE_PERIOD_NS;
+constexpr double SWEEP_MAX_NS = 1379 * CORE_PERIOD_NS;
+constexpr double LOOKUP_WINDOW_NS = 3000;
+// A report reaches the registers, and a clear takes effect, within this time.
+constexpr double REPORT_SLACK_NS = 300;
+// A discarded descriptor belongs to a message whose last byte reached the pins in this window
+// around the upset, and a damaged template may be read for a frame that closes up to the flush
+// timeout after its first message.
+constexpr double DESCRIPTOR_BEFORE_NS = 2000, DESCRIPTOR_AFTER_NS = 200;
+constexpr unsigned TEMPLATE_FIRST_ROW = 128, TEMPLATE_ROWS = 16, TEMPLATE_AREAS = 35, TEMPLATE_WORDS = 15;
+
+enum Memory { MEMORY_SYMBOL, MEMORY_TYPE, MEMORY_STATS, MEMORY_DESCRIPTOR, MEMORY_TEMPLATE };
+const char* const memory_names[5] = {"symbol table", "type table", "statistics", "descriptor queue", "template"};
 
 // ports whose boundary an APPLY word calls for: bit n, bit 8 + n or bit 16
 uint8_t ports_of(uint32_t word) {
@@ -233,6 +256,49 @@ struct BoundaryPulse {
   bool paired = false;
 };
 
+// An upset flipped into a memory of the unit
+struct Upset {
+  double time;                            // ns
+  int memory;
+  unsigned unit, address, bit;            // as tb_flip takes them
+  int source_line;
+};
+
+// A report that the model allows: the memory, a test of FIRST_BAD [24] and [13:0], the earliest
+// time it can reach the registers and, when it is sure, the time by which it has.
+struct Report {
+  int memory;
+  unsigned status_bit;                    // in INTEGRITY_STATUS
+  std::function<bool(uint32_t)> matches;  // FIRST_BAD [24] and [13:0]
+  std::string text;
+  double earliest, latest;
+  bool sure;
+};
+
+// A register write that clears integrity state: INTEGRITY_STATUS bits, FIRST_BAD, IRQ_STATUS
+// bit 6 or HOST_ERROR bit 4, with the window in which it takes effect
+struct IntegrityClear {
+  double from, to;                        // ns
+  uint32_t status;                        // INTEGRITY_STATUS bits cleared
+  bool first_bad, irq, host_error;
+};
+
+// One read of the integrity registers: HOST_ERROR and IRQ_STATUS, then the nine from 0x0A00
+struct IntegrityRead {
+  double from, to;                        // ns, fetch window of the first and of the last word
+  uint32_t host_error, irq_status;
+  uint32_t words[INTEGRITY_REGISTER_COUNT];
+  bool final = false;
+  std::string what;
+};
+
+// A statistics event of one instrument: a host write, a host read of the word, or an upset
+struct StatsEvent {
+  double from, to;                        // ns
+  int kind;                               // 0 write, 1 read sent in full, 2 upset
+  uint32_t value;                         // written or read value, or the bit flipped
+};
+
 struct PortFrame;
 struct HeartbeatInputs;
 
@@ -270,6 +336,13 @@ class Testbench {
   bool taps_doubtful(int line, uint64_t from, uint64_t to) const;
   void record_latched(const QspiTransfer& transfer, bool checked, int source_line);
 
+  // INTEGRITY
+  void flip(const Action& a);
+  void read_integrity(const std::string& what, bool final);
+  void poll_first_bad(unsigned polls, double interval_us);
+  void poll_sweeps(unsigned polls, double interval_us);
+  double fetch_from(const QspiTransfer& t, size_t i) const;
+
   // SIMULATION
   void step_until(std::function<bool()> condition, uint64_t limit, const char* what);
   void observe();
@@ -284,6 +357,8 @@ class Testbench {
   void analyse();
   void analyse_epoch(double begin, double end, bool last);
   void check_heartbeats(const HeartbeatInputs& in);
+  void check_integrity();
+  void check_stats_events(unsigned instrument, uint32_t value, const Range& base, bool& exact);
   void note_tx_activity(uint8_t tx_ctl);
   void check_expectations();
   void fail(const char* format, ...);
@@ -294,6 +369,10 @@ class Testbench {
   void apply_written(uint64_t cycle, uint32_t word, uint64_t queued);
   void apply_boundary(unsigned port, uint64_t cycle);
   void mask_timing(uint32_t lookup_cycles, uint32_t write_cycles, uint32_t unmatched);
+  void lookup_latency(uint32_t least, uint32_t most) {
+    lookup_least_ = least;
+    lookup_most_ = most;
+  }
   void type_word_started() { type_words_started_++; }
   void type_word(const TypeWord& word);
 
@@ -374,6 +453,7 @@ class Testbench {
   bool refusal_sure_ = false, refusal_possible_ = false;
   int64_t mask_lookup_cycles_ = -1, mask_write_cycles_ = -1;
   uint32_t mask_unmatched_ = 0;           // beats in a landing register that no lookup explains
+  uint32_t lookup_least_ = 0, lookup_most_ = 0;  // lookup request to response, core cycles
   std::vector<TypeWord> type_words_;      // TYPE_PORTS words acknowledged by the core
   uint64_t type_words_started_ = 0;
   std::vector<Bytes> messages_;           // every generated message
@@ -412,6 +492,38 @@ class Testbench {
   unsigned latency_frames_ = 0;
   double line_rate_[2] = {0, 0};          // messages per second at the pins
   double port_rate_[8] = {};              // messages per second on the wire
+
+  // integrity
+  std::vector<Upset> upsets_;
+  std::vector<Report> reports_;
+  std::vector<IntegrityClear> integrity_clears_;
+  std::vector<IntegrityRead> integrity_reads_;
+  std::vector<std::pair<double, uint32_t>> first_bad_polls_;  // ns fetched, value
+  std::vector<std::array<double, 3>> sweep_polls_;  // fetch window and SCRUB_SWEEPS
+  std::map<unsigned, std::vector<StatsEvent>> stats_events_;
+  struct Update {
+    double earliest, latest;              // ns
+    bool sure;
+  };
+  std::map<unsigned, std::vector<Update>> stats_updates_;  // of instruments with events
+  uint8_t slot_inject_ = 0;               // check bits the next slot commit stores inverted
+  std::vector<std::pair<double, unsigned>> type_injects_;  // ns, copy armed for the next TYPE_PORTS write
+  std::vector<std::pair<double, uint32_t>> inject_writes_;  // ns, INTEGRITY_INJECT as written
+  std::vector<uint32_t> slot_injected_;   // slot indices committed with an injected check bit
+  struct TypeState {
+    double time;
+    int bad[2];
+  };
+  std::map<unsigned, std::vector<TypeState>> type_states_;  // type entries that ever failed, over time
+  std::vector<double> refused4_sure_, refused4_possible_;   // ns, TYPE_PORTS writes refused for bit 4
+  std::vector<double> host_error4_clears_;
+  bool type_inject_left_ = false;         // a type injection still armed at the end
+  bool table_ever_bad_ = false;           // an upset, injection or failing word the model must follow
+  Range table_errors_, type_errors_, desc_errors_[2];
+  Range table_drops_[8];
+  std::vector<double> epoch_ends_;        // ns, core reset ends
+  uint64_t damaged_frames_[8] = {};
+  std::string integrity_line_;
 
   // heartbeats
   uint64_t tx_rise_[8] = {};              // ps, TX_CTL rose
@@ -506,6 +618,18 @@ void Testbench::read(uint32_t address, unsigned count, std::function<void(QspiTr
       if (user) user(d);
     };
 
+  // a statistics word that fails its check reports once it has been sent in full
+  if (address < REG_STATS + 4 * 8192 && address + 4 * count > REG_STATS) {
+    t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
+      for (size_t i = 0; i < d.words.size(); i++) {
+        uint32_t at = d.address + 4 * uint32_t(i);
+        if (at >= REG_STATS && at < REG_STATS + 4 * 8192)
+          stats_events_[(at - REG_STATS) / 4].push_back({fetch_from(d, i), word_time(d, i), 1, d.words[i]});
+      }
+      if (user) user(d);
+    };
+  }
+
   // type entries read are checked against the model when the run is analysed
   if (type_ports(address)) {
     t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
@@ -524,20 +648,36 @@ double Testbench::word_time(const QspiTransfer& t, size_t i) const {
   return (t.started + (2.0 * (16 + 8 * i) - 1) * s_.sclk_half_ps) / 1000.0;
 }
 
+// A read burst fetches up to two words ahead, so word i may be fetched from the start of the
+// transfer (the first two words) or of the word two before it.
+double Testbench::fetch_from(const QspiTransfer& t, size_t i) const {
+  return i < 2 ? t.started / 1000.0 : word_time(t, i - 2) - 16 * s_.sclk_half_ps / 1000.0;
+}
+
+// TABLE_ENTRY [11:8] is written with the low bits of the instrument, which a commit ignores. A
+// commit armed by INTEGRITY_INJECT stores one check bit inverted in the unit, while the BMC's
+// master copy keeps the computed bits.
 void Testbench::table_write(const SlotWrite& w, bool record) {
   uint32_t key_hi = uint32_t(w.slot.symbol >> 32), key_lo = uint32_t(w.slot.symbol);
   uint32_t entry = (w.slot.valid ? 0x80000000u : 0) | (uint32_t(w.slot.instrument & 0x1FFF) << 16) |
-                   (uint32_t(w.slot.spare & 0xF) << 8) | w.slot.bitmap;
+                   (uint32_t(w.slot.instrument & 0xF) << 8) | w.slot.bitmap;
+  SlotWrite stored = w;
+  stored.inject = slot_inject_;
+  if (slot_inject_) {
+    slot_injected_.push_back(w.index);
+    table_ever_bad_ = true;
+  }
+  slot_inject_ = 0;
   QspiTransfer t;
   t.address = REG_TABLE_KEY_HI;
   t.words = {key_hi, key_lo, entry, w.index};
   t.tag = "table";
   if (record)
-    t.done = [this, w](QspiTransfer& done) {
-      history_.commit(w, done.started / 1000.0, done.finished / 1000.0 + 1000.0);
+    t.done = [this, stored](QspiTransfer& done) {
+      history_.commit(stored, done.started / 1000.0, done.finished / 1000.0 + 1000.0);
     };
   qspi_.push(t);
-  table_.write(w);
+  table_.write(SlotWrite{w.index, w.slot});
   if (w.slot.valid) table_instruments_.insert(w.slot.instrument);
 }
 
@@ -569,8 +709,23 @@ void Testbench::stage_write(const QspiTransfer& transfer) {
     } else if (type_ports(at)) {
       type_writes_.push_back({word_time(transfer, i), (at - REG_TYPE_PORTS) / 4, uint8_t(value >> 8), uint8_t(value),
                               transfer.tag == "repeat"});
-    } else if (at == REG_HOST_ERROR && (value & 8)) {
-      host_error_clears_.push_back(transfer.finished / 1000.0);
+    } else if (at == REG_HOST_ERROR) {
+      if (value & 8) host_error_clears_.push_back(transfer.finished / 1000.0);
+      if (value & 0x10) host_error4_clears_.push_back(word_time(transfer, i));
+      if (value & 0x10) integrity_clears_.push_back({word_time(transfer, i), word_time(transfer, i) + REPORT_SLACK_NS, 0, false, false, true});
+    } else if (at == REG_IRQ_STATUS) {
+      if (value & 0x40) integrity_clears_.push_back({word_time(transfer, i), word_time(transfer, i) + REPORT_SLACK_NS, 0, false, true, false});
+    } else if (at == REG_INTEGRITY + 4 * INTEGRITY_STATUS || at == REG_INTEGRITY + 4 * FIRST_BAD) {
+      bool status = at == REG_INTEGRITY + 4 * INTEGRITY_STATUS;
+      if (status ? (value & 0x3F) != 0 : (value >> 31) != 0)
+        integrity_clears_.push_back({word_time(transfer, i), word_time(transfer, i) + REPORT_SLACK_NS,
+                                     status ? value & 0x3F : 0, !status, false, false});
+    } else if (at == REG_INTEGRITY + 4 * INTEGRITY_INJECT) {
+      inject_writes_.push_back({word_time(transfer, i), value & 0x33});
+      if (value & 2) type_injects_.push_back({word_time(transfer, i), value >> 4 & 1});
+    } else if (at >= REG_STATS && at < REG_STATS + 4 * 8192) {
+      double time = word_time(transfer, i);
+      stats_events_[(at - REG_STATS) / 4].push_back({time, time + REPORT_SLACK_NS, 0, value});
     } else if (at >= REG_UNIT_MAC_HI && at < REG_UNIT_MAC_HI + 0x20) {
       switch (at - REG_UNIT_MAC_HI) {
         case 0x00: g.unit_mac = (g.unit_mac & 0xFFFFFFFFull) | (uint64_t(value & 0xFFFF) << 32); break;
@@ -677,7 +832,7 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
       uint8_t bitmap = s_.bitmap == "all" ? 0xFF : s_.bitmap == "mask" ? s_.bitmap_mask : uint8_t(random_());
       for (int p = 0; p < 8; p++)
         if (s_.ports[p].takes) bitmap = i < s_.ports[p].takes ? bitmap | uint8_t(1u << p) : bitmap & uint8_t(~(1u << p));
-      Slot slot{true, table_symbols_[i], bitmap, uint16_t(i), uint8_t(i & 0xF)};
+      Slot slot{true, table_symbols_[i], bitmap, uint16_t(i), 0};
       std::vector<SlotWrite> writes;
       if (!table_.insert(slot, writes)) {
         fail("cuckoo placement failed at symbol %zu", i);
@@ -692,7 +847,7 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
       if (loaded.at(index).valid) table_write({index, loaded.at(index)}, false);
   }
 
-  // read back one slot
+  // read back one slot, with the check bits as stored and TABLE_ENTRY [11:8] reading 0
   if (!table_symbols_.empty()) {
     unsigned index;
     uint64_t symbol = table_symbols_[0];
@@ -700,12 +855,16 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
       write(REG_TABLE_READ, {index});
       Slot expected = table_.at(index);
       read(REG_TABLE_RD_KEY_HI, 3, [this, expected](QspiTransfer& t) {
-        uint32_t entry = 0x80000000u | (uint32_t(expected.instrument) << 16) | (uint32_t(expected.spare) << 8) |
+        uint32_t entry = 0x80000000u | (uint32_t(expected.instrument) << 16) | (uint32_t(expected.check) << 8) |
                          expected.bitmap;
         if (t.words.size() != 3 || t.words[0] != uint32_t(expected.symbol >> 32) ||
             t.words[1] != uint32_t(expected.symbol) || t.words[2] != entry)
           fail("table slot read back %08x %08x %08x, expected %08x %08x %08x", t.words[0], t.words[1], t.words[2],
                uint32_t(expected.symbol >> 32), uint32_t(expected.symbol), entry);
+      }, "table read");
+      read(REG_TABLE_ENTRY, 1, [this](QspiTransfer& t) {
+        if (t.words.size() != 1 || (t.words[0] & 0xF00))
+          fail("TABLE_ENTRY read 0x%08x, check bits [11:8] should read 0", t.words.empty() ? 0 : t.words[0]);
       }, "table read");
     }
   }
@@ -1005,6 +1164,9 @@ void Testbench::action(const Action& a) {
     uint8_t phy_value = 0;
     for (size_t i = 0; i < t.words.size(); i++) {
       if (address + 4 * i == REG_FEED_RX_DELAY) delay_register_ = t.words[i] & 0x7F7F;
+      // the commit queued next after an armed INTEGRITY_INJECT is the one that stores the bit
+      if (address + 4 * i == REG_INTEGRITY + 4 * INTEGRITY_INJECT)
+        slot_inject_ = t.words[i] & 1 ? uint8_t(1u << (t.words[i] >> 4 & 3)) : 0;
       if (address + 4 * i == REG_PHY_RESET) {
         phy_write = true;
         phy_value = uint8_t(t.words[i] & 0xF);
@@ -1318,6 +1480,53 @@ void Testbench::action(const Action& a) {
       }});
     };
     qspi_.push(t);
+  } else if (word(0) == "flip") {
+    flip(a);
+  } else if (word(0) == "inject") {
+    // inject slot K | inject type C: arm the next slot commit or TYPE_PORTS write that stores its word
+    unsigned k = unsigned(strtoul(word(2).c_str(), nullptr, 0));
+    if ((word(1) != "slot" && word(1) != "type") || k > (word(1) == "slot" ? 3u : 1u)) {
+      fail("line %d: inject takes slot and a check bit 0 to 3, or type and a copy 0 or 1", a.source_line);
+      return;
+    }
+    char value[16];
+    snprintf(value, sizeof value, "0x%x", (word(1) == "slot" ? 1u : 2u) | k << 4);
+    action({a.time_us, {"write", "0x0A08", value}, a.source_line});
+  } else if (word(0) == "repair") {
+    // repair symbol N | repair slot BANK BUCKET WAY: commit the slot again from the master copy
+    unsigned index = 0;
+    if (word(1) == "symbol") {
+      unsigned n = unsigned(strtoul(word(2).c_str(), nullptr, 0));
+      if (n >= table_symbols_.size() || !table_.find(table_symbols_[n], index)) {
+        fail("line %d: symbol %u is not in the table", a.source_line, n);
+        return;
+      }
+    } else if (word(1) == "slot" && w.size() == 5) {
+      index = SymbolTable::index(unsigned(strtoul(word(2).c_str(), nullptr, 0)) & 1,
+                                 unsigned(strtoul(word(3).c_str(), nullptr, 0)) & 0x3FF,
+                                 unsigned(strtoul(word(4).c_str(), nullptr, 0)) & 7);
+    } else {
+      fail("line %d: repair takes symbol N or slot BANK BUCKET WAY", a.source_line);
+      return;
+    }
+    table_write({index, table_.at(index)}, true);
+  } else if (word(0) == "integrity") {
+    read_integrity("line " + std::to_string(a.source_line), false);
+  } else if (word(0) == "integrity_clear") {
+    // the BMC's clear after a repair: INTEGRITY_STATUS and FIRST_BAD, IRQ_STATUS bit 6, HOST_ERROR bit 4
+    action({a.time_us, {"write", "0x0A00", "0x3F", "0x80000000"}, a.source_line});
+    action({a.time_us, {"write", "0x0010", "0x40"}, a.source_line});
+    action({a.time_us, {"write", "0x000C", "0x10"}, a.source_line});
+  } else if (word(0) == "first_bad_poll" || word(0) == "sweeps") {
+    // first_bad_poll COUNT US | sweeps COUNT US: COUNT reads of FIRST_BAD or SCRUB_SWEEPS, US apart
+    unsigned count = unsigned(strtoul(word(1).c_str(), nullptr, 0));
+    double interval = strtod(word(2).c_str(), nullptr);
+    if (count == 0 || interval <= 0) {
+      fail("line %d: %s takes a count and an interval in us", a.source_line, word(0).c_str());
+      return;
+    }
+    if (word(0) == "sweeps") poll_sweeps(count, interval);
+    else poll_first_bad(count, interval);
   } else if (word(0) == "phy") {
     // phy MASK: the groups whose PHY reset outputs are held now
     unsigned mask = unsigned(strtoul(word(1).c_str(), nullptr, 0)) & 0xF;
@@ -1373,6 +1582,172 @@ void Testbench::poll_taps(int line, unsigned count, unsigned steps, uint64_t wri
     note("line %s at %u taps, moving bit clear %.0f ns after the write", line_names[line], count,
          (t.finished - write_end) / 1000.0);
   }, "taps poll");
+}
+
+// UPSETS
+// flip slot BANK BUCKET WAY BIT, flip symbol N BIT (the slot that holds table symbol N), flip
+// type TYPE BIT, flip stats INSTRUMENT BIT, flip desc A|B ROW|all BIT and flip template PORT
+// AREA|all WORD BIT. A slot bit may be named valid, symbol.J, check.K, instrument.K or bitmap.K,
+// a type entry bit copy0.N, copy1.N, parity0 or parity1, a counter bit count.N or check.K.
+void Testbench::flip(const Action& a) {
+  const auto& w = a.words;
+  auto word = [&](size_t i) -> std::string { return i < w.size() ? w[i] : std::string(); };
+  auto number = [](const std::string& text, unsigned& value) {
+    char* end = nullptr;
+    value = unsigned(strtoul(text.c_str(), &end, 0));
+    return !text.empty() && end && *end == 0;
+  };
+  auto named = [&](const std::string& text, std::initializer_list<std::pair<const char*, unsigned>> fields,
+                   unsigned& bit) {
+    if (number(text, bit)) return true;
+    size_t dot = text.find('.');
+    for (const auto& [name, base] : fields) {
+      unsigned offset = 0;
+      if (text == name) {
+        bit = base;
+        return true;
+      }
+      if (dot != std::string::npos && text.substr(0, dot) == name && number(text.substr(dot + 1), offset)) {
+        bit = base + offset;
+        return true;
+      }
+    }
+    return false;
+  };
+  auto bad = [&](const char* what) { fail("line %d: flip %s", a.source_line, what); };
+
+  std::vector<Upset> upsets;
+  double time = now_ / 1000.0;
+  std::string kind = word(1);
+  unsigned bit = 0, n = 0;
+  if (kind == "slot" || kind == "symbol") {
+    unsigned index = 0;
+    std::string bit_text = kind == "slot" ? word(5) : word(3);
+    if (kind == "slot") {
+      unsigned bank, bucket, way;
+      if (!number(word(2), bank) || !number(word(3), bucket) || !number(word(4), way) || bank > 1 || bucket > 1023 ||
+          way > 4)
+        return bad("slot takes a bank, a bucket and a way");
+      index = SymbolTable::index(bank, bucket, way);
+    } else if (!number(word(2), n) || n >= table_symbols_.size() || !table_.find(table_symbols_[n], index)) {
+      return bad("symbol takes a table symbol");
+    }
+    if (!named(bit_text, {{"valid", 89}, {"symbol", 25}, {"check", 21}, {"instrument", 8}, {"bitmap", 0}}, bit) ||
+        bit >= SLOT_BITS)
+      return bad("takes a slot bit 0 to 89 or valid, symbol.J, check.K, instrument.K, bitmap.K");
+    upsets.push_back({time, MEMORY_SYMBOL, 5 * (index >> 13) + (index & 7), index >> 3 & 0x3FF, bit, a.source_line});
+  } else if (kind == "type") {
+    if (!number(word(2), n) || n > 255 ||
+        !named(word(3), {{"copy0", 0}, {"copy1", 8}, {"parity0", 16}, {"parity1", 17}}, bit) || bit >= TYPE_ENTRY_BITS)
+      return bad("type takes a type and a bit 0 to 17 or copy0.N, copy1.N, parity0, parity1");
+    upsets.push_back({time, MEMORY_TYPE, 0, n, bit, a.source_line});
+  } else if (kind == "stats") {
+    if (!number(word(2), n) || n > 8191 || !named(word(3), {{"count", 0}, {"check", 32}}, bit) || bit > 35)
+      return bad("stats takes an instrument and a bit 0 to 35 or count.N, check.K");
+    upsets.push_back({time, MEMORY_STATS, 0, n, bit, a.source_line});
+  } else if (kind == "desc") {
+    int line = word(2) == "A" ? 0 : word(2) == "B" ? 1 : -1;
+    if (line < 0 || !number(word(4), bit)) return bad("desc takes A or B, a row or all, and a bit");
+    if (word(3) == "all") {
+      for (unsigned row = 0; row < 256; row++) upsets.push_back({time, MEMORY_DESCRIPTOR, unsigned(line), row, bit, a.source_line});
+    } else if (number(word(3), n)) {
+      upsets.push_back({time, MEMORY_DESCRIPTOR, unsigned(line), n, bit, a.source_line});
+    } else {
+      return bad("desc takes A or B, a row or all, and a bit");
+    }
+  } else if (kind == "template") {
+    unsigned port, word_index;
+    if (!number(word(2), port) || port > 7 || !number(word(4), word_index) || word_index >= TEMPLATE_WORDS ||
+        !number(word(5), bit) || bit > 35)
+      return bad("template takes a port, an area or all, a word 0 to 14 and a bit 0 to 35");
+    std::vector<unsigned> areas;
+    if (word(3) == "all") {
+      for (unsigned area = 0; area < TEMPLATE_AREAS; area++) areas.push_back(area);
+    } else if (number(word(3), n) && n < TEMPLATE_AREAS) {
+      areas.push_back(n);
+    } else {
+      return bad("template takes an area 0 to 34 or all");
+    }
+    for (unsigned area : areas)
+      upsets.push_back({time, MEMORY_TEMPLATE, port, TEMPLATE_FIRST_ROW + TEMPLATE_ROWS * area + word_index, bit,
+                        a.source_line});
+  } else {
+    return bad("takes slot, symbol, type, stats, desc or template");
+  }
+
+  if (!top_->probe_upsets) {
+    fail("line %d: this build cannot flip memory bits (a netlist, or an RTL without the integrity checks)",
+         a.source_line);
+    return;
+  }
+#ifdef TB_INTEGRITY
+  svSetScope(svGetScopeFromName("TOP.tb_top"));
+  for (const Upset& u : upsets)
+    if (!tb_flip(unsigned(u.memory), u.unit, u.address, u.bit)) {
+      fail("line %d: the unit has no bit %u at address %u of the %s", a.source_line, u.bit, u.address,
+           memory_names[u.memory]);
+      return;
+    }
+#endif
+  for (const Upset& u : upsets) {
+    if (u.memory == MEMORY_SYMBOL) {
+      if (!history_started_) {
+        fail("line %d: a symbol slot flipped before the configuration ended", a.source_line);
+        return;
+      }
+      history_.flip((u.unit / 5) << 13 | u.address << 3 | u.unit % 5, u.bit, time);
+    }
+    if (u.memory == MEMORY_STATS) stats_events_[u.address].push_back({time, time, 2, u.bit});
+    upsets_.push_back(u);
+  }
+  table_ever_bad_ = true;
+  note("flipped %zu bit%s of the %s, the first bit %u at address %u of unit %u", upsets.size(),
+       upsets.size() > 1 ? "s" : "", memory_names[upsets[0].memory], upsets[0].bit, upsets[0].address, upsets[0].unit);
+}
+
+// HOST_ERROR and IRQ_STATUS, then the integrity registers, checked against the model after the run
+void Testbench::read_integrity(const std::string& what, bool final) {
+  auto head = std::make_shared<IntegrityRead>();
+  head->final = final;
+  head->what = what;
+  read(REG_HOST_ERROR, 2, [this, head](QspiTransfer& t) {
+    head->from = fetch_from(t, 0);
+    head->host_error = t.words.size() > 0 ? t.words[0] : NOT_READY;
+    head->irq_status = t.words.size() > 1 ? t.words[1] : NOT_READY;
+  }, "integrity");
+  read(REG_INTEGRITY, INTEGRITY_REGISTER_COUNT, [this, head](QspiTransfer& t) {
+    for (unsigned r = 0; r < INTEGRITY_REGISTER_COUNT; r++) head->words[r] = r < t.words.size() ? t.words[r] : NOT_READY;
+    head->to = word_time(t, INTEGRITY_REGISTER_COUNT - 1);
+    integrity_reads_.push_back(*head);
+    char text[256];
+    snprintf(text, sizeof text, "integrity (%s): HOST_ERROR 0x%x IRQ_STATUS 0x%x INTEGRITY_STATUS 0x%x FIRST_BAD 0x%08x "
+             "INJECT 0x%x SWEEPS %u SCRUB_ERRORS %u TABLE_ERRORS %u TYPE_ERRORS %u DESC_ERRORS %u %u", head->what.c_str(),
+             head->host_error, head->irq_status, head->words[0], head->words[1], head->words[2], head->words[3],
+             head->words[4], head->words[5], head->words[6], head->words[7], head->words[8]);
+    note("%s", text);
+  }, "integrity");
+}
+
+void Testbench::poll_first_bad(unsigned polls, double interval_us) {
+  for (unsigned k = 0; k < polls; k++)
+    timed_.push_back({now_ + uint64_t(k * interval_us * 1e6), [this]() {
+      read(REG_INTEGRITY + 4 * FIRST_BAD, 1, [this](QspiTransfer& t) {
+        uint32_t value = t.words.empty() ? NOT_READY : t.words[0];
+        first_bad_polls_.push_back({fetch_from(t, 0), value});
+        note("FIRST_BAD 0x%08x", value);
+      }, "first bad");
+    }});
+}
+
+void Testbench::poll_sweeps(unsigned polls, double interval_us) {
+  for (unsigned k = 0; k < polls; k++)
+    timed_.push_back({now_ + uint64_t(k * interval_us * 1e6), [this]() {
+      read(REG_INTEGRITY + 4 * SCRUB_SWEEPS, 1, [this](QspiTransfer& t) {
+        uint32_t value = t.words.empty() ? NOT_READY : t.words[0];
+        sweep_polls_.push_back({fetch_from(t, 0), word_time(t, 0), double(value)});
+        note("SCRUB_SWEEPS %u", value);
+      }, "sweeps");
+    }});
 }
 
 // A read burst fetches up to two words ahead, so a word may be fetched from the start of the
@@ -1609,6 +1984,7 @@ void Testbench::final_reads() {
   read(REG_ARBITER, 10, keep(REG_ARBITER), "arbiter");
   for (int p = 0; p < 8; p++)
     read(REG_PORT + 0x100 * p + 0x40, PORT_REGISTER_COUNT, keep(REG_PORT + 0x100 * p + 0x40), "port");
+  read_integrity("end of the case", true);
 
   // TYPE_PORTS entries the case wrote, and the first and last, in bursts
   std::set<unsigned> entries = {0, 255};
@@ -1651,6 +2027,9 @@ void Testbench::final_reads() {
     read(address, unsigned(last - first + 1), keep(address), "stats");
     first = last + 1;
   }
+
+  // the reads of failing counters report, once each word has been sent in full
+  read_integrity("after the statistics", true);
 }
 
 int Testbench::run() {
@@ -1708,6 +2087,7 @@ struct LineModel {
   unsigned tap_frames = 0;                // frames that met a tap step or a count outside the window
   uint64_t tap_messages = 0;
   std::array<uint64_t, LINE_COUNTER_COUNT> tap_counts{};  // of those frames, had they arrived intact
+  unsigned descriptor_messages = 0;       // messages whose descriptor may have failed its check
   unsigned either_frames = 0;             // frames that may meet the feed settings of either side of an APPLY
   std::array<uint64_t, LINE_COUNTER_COUNT> either_extra{};  // what those frames may add above the least
 };
@@ -1718,6 +2098,7 @@ struct PortFrame {
   std::vector<int> message_ids;
   size_t period = 0;                      // settings period whose settings and numbering it carries
   size_t numbering = 0;
+  bool damaged = false;                   // built from a failing template word, rejected at the subscriber
 };
 
 // what the heartbeat check takes from the analysis of one port in one epoch
@@ -1865,7 +2246,7 @@ void Testbench::replay_types() {
     if ((before & 2) && !(value & 2) && !resets.empty()) resets.back().end = probes_[i].time / 1000.0;
   }
 
-  enum { RESET, APPLY, WRITE, READ };
+  enum { RESET, APPLY, WRITE, READ, FLIP, INJECT };
   struct Event {
     double time;
     int kind;
@@ -1873,6 +2254,9 @@ void Testbench::replay_types() {
   };
   std::vector<Event> events;
   for (size_t k = 0; k < resets.size(); k++) events.push_back({resets[k].start, RESET, k});
+  for (size_t k = 0; k < upsets_.size(); k++)
+    if (upsets_[k].memory == MEMORY_TYPE) events.push_back({upsets_[k].time, FLIP, k});
+  for (size_t k = 0; k < type_injects_.size(); k++) events.push_back({type_injects_[k].first, INJECT, k});
   for (size_t k = 0; k < applies_.size(); k++)
     events.push_back({applies_[k].written ? applies_[k].write_time : applies_[k].sent, APPLY, k});
   for (size_t k = 0; k < type_writes_.size(); k++) events.push_back({type_writes_[k].time, WRITE, k});
@@ -1895,11 +2279,23 @@ void Testbench::replay_types() {
   TypeTable table;
   uint8_t applied = 0;
   Flip flips[8];
-  std::map<unsigned, std::vector<uint16_t>> before_cut;
+  std::map<unsigned, std::vector<uint32_t>> before_cut;
   std::vector<double> refused_sure, refused_possible;
   double system_reset = -1;
   std::vector<double> system_resets;
   uint64_t uncertain_words = 0, kept = 0, landed = 0, reads = 0;
+
+  // the failing copies of the entries that an upset or an injection reached, over time
+  int inject_armed = -1;
+  auto record_state = [&](unsigned type, double time) {
+    auto it = type_states_.find(type);
+    if (it == type_states_.end()) return;
+    it->second.push_back({time, {table.bad(type, 0), table.bad(type, 1)}});
+  };
+  auto track = [&](unsigned type, double time) {
+    if (!type_states_.count(type)) type_states_[type] = {{-1e300, {table.bad(type, 0), table.bad(type, 1)}}};
+    record_state(type, time);
+  };
 
   for (const Event& event : events) {
     if (event.kind == RESET) {
@@ -1910,7 +2306,21 @@ void Testbench::replay_types() {
         system_resets.push_back(r.start);
       }
       for (Flip& flip : flips) flip.pending = false;
+      inject_armed = -1;
       epoch_types_[r.start] = {table, r.system};
+      continue;
+    }
+
+    if (event.kind == FLIP) {
+      const Upset& u = upsets_[event.index];
+      table.flip(u.address, u.bit);
+      track(u.address, u.time);
+      note("type entry %u: bit %u flipped at %.3f us", u.address, u.bit, u.time / 1000);
+      continue;
+    }
+
+    if (event.kind == INJECT) {
+      inject_armed = int(type_injects_[event.index].second);
       continue;
     }
 
@@ -1983,7 +2393,48 @@ void Testbench::replay_types() {
         note("TYPE_PORTS[%u] write at %.3f us meets a core reset %.0f ns after its last nibble, it lands whole or "
              "not at all", w.type, w.time / 1000, reset_after);
       }
-      table.write(w.type, w.pass, enable, maybe);
+
+      // HOST_ERROR bit 4: the entry has a failing copy that some port uses, so nothing is written
+      uint8_t in_use_sure = 0, in_use_maybe = 0;
+      for (int port = 0; port < 8; port++) {
+        unsigned copy = applied >> port & 1;
+        const Flip& flip = flips[port];
+        bool pending = flip.pending && flip.latest >= w.time - 100;
+        if (pending) in_use_maybe |= uint8_t(1u << flip.old_copy | 1u << copy);
+        else in_use_sure |= uint8_t(1u << copy);
+      }
+      in_use_maybe |= in_use_sure;
+      bool refuse_sure = false, refuse_maybe = false;
+      for (unsigned c = 0; c < 2; c++) {
+        int failing = table.bad(w.type, c);
+        refuse_sure |= failing == 1 && (in_use_sure >> c & 1);
+        refuse_maybe |= failing != 0 && (in_use_maybe >> c & 1);
+      }
+      bool writes = (enable[0] | enable[1] | maybe[0] | maybe[1]) != 0;
+      if (refuse_sure && (enable[0] | enable[1])) {
+        refused4_sure_.push_back(w.time);
+        note("TYPE_PORTS[%u] write at %.3f us refused, its entry has a failing copy that a port uses", w.type,
+             w.time / 1000);
+        for (int c = 0; c < 2; c++) enable[c] = maybe[c] = 0;
+      } else if (refuse_maybe && writes) {
+        refused4_possible_.push_back(w.time);
+        for (int c = 0; c < 2; c++) {
+          maybe[c] |= enable[c];
+          enable[c] = 0;
+        }
+      } else if (refuse_maybe) {
+        refused4_possible_.push_back(w.time);
+      }
+
+      int inject = -1;
+      if (inject_armed >= 0 && (enable[0] | enable[1] | maybe[0] | maybe[1])) {
+        inject = inject_armed;
+        inject_armed = -1;
+        if (!type_states_.count(w.type)) track(w.type, w.time);
+        note("TYPE_PORTS[%u] write at %.3f us stores the parity of copy %d inverted", w.type, w.time / 1000, inject);
+      }
+      table.write(w.type, w.pass, enable, maybe, inject);
+      record_state(w.type, w.time);
       w.written_sure = (enable[0] | enable[1]) != 0;
       w.read_sure = (enable[0] | enable[1] | maybe[0] | maybe[1]) == 0;
       continue;
@@ -1995,19 +2446,21 @@ void Testbench::replay_types() {
     for (const Reset& reset : resets) in_reset |= r.time >= reset.start - 300 && r.time <= reset.end + 200;
     if (r.value == NOT_READY && in_reset) continue;
     reads++;
-    std::vector<uint16_t> held = table.values(r.type);
+    std::vector<uint32_t> held = table.values(r.type);
     std::string text;
-    for (uint16_t v : held) {
+    for (uint32_t v : held) {
       char part[32];
-      snprintf(part, sizeof part, "%s0x%02x/0x%02x", text.empty() ? "" : " or ", v >> 8, v & 0xFF);
+      snprintf(part, sizeof part, "%s0x%02x/0x%02x", text.empty() ? "" : " or ", v >> 8 & 0xFF, v & 0xFF);
       text += part;
     }
     if (!table.settle(r.type, uint16_t(r.value)))
       fail("TYPE_PORTS[%u] read at %.3f us gave copies 0x%02x/0x%02x (copy 1/copy 0), model %s", r.type,
            r.time / 1000, r.value >> 8 & 0xFF, r.value & 0xFF, text.c_str());
+    record_state(r.type, r.time);
     auto cut = before_cut.find(r.type);
     if (cut != before_cut.end() && held.size() > 1) {
-      bool old = std::find(cut->second.begin(), cut->second.end(), uint16_t(r.value)) != cut->second.end();
+      bool old = false;
+      for (uint32_t v : cut->second) old |= uint16_t(v) == uint16_t(r.value);
       (old ? kept : landed)++;
       note("TYPE_PORTS[%u] write cut by the core reset %s", r.type, old ? "did not land" : "landed");
       before_cut.erase(cut);
@@ -2025,6 +2478,8 @@ void Testbench::replay_types() {
       fail("TYPE_PORTS[%u] read at %.3f us gave 0x%08x, ports using copy 1 should read 0x%02x in [23:16] and "
            "only ports 0x%02x may wait in [31:24]", r.type, r.time / 1000, r.value, copies, waiting);
   }
+
+  type_inject_left_ = inject_armed >= 0;
 
   // HOST_ERROR bit 3 as read during the case, since the bit was last cleared before the read
   for (const auto& [time, value] : host_error_reads_) {
@@ -2075,6 +2530,16 @@ void Testbench::check_mask_timing() {
     for (const TypeWrite& w : type_writes_) written |= w.time > traffic_start_ / 1000.0;
     if (written) fail("TYPE_PORTS written during traffic, and this build has no probes of the lookup and the type table");
     return;
+  }
+  // Neither the scrub nor a host access may delay a lookup, so every response comes the same
+  // number of core cycles after its request.
+  if (lookup_most_) {
+    mask_line_ += ", lookup request to response " + std::to_string(lookup_least_) +
+                  (lookup_most_ != lookup_least_ ? " to " + std::to_string(lookup_most_) : std::string()) + " core cycles";
+    measured_["lookup_cycles"] = lookup_most_;
+    if (lookup_most_ != lookup_least_)
+      fail("lookup responses came %u to %u core cycles after their requests, so some lookup was delayed", lookup_least_,
+           lookup_most_);
   }
   if (mask_lookup_cycles_ >= 0) measured_["mask_lookup_cycles"] = uint64_t(mask_lookup_cycles_);
   if (mask_write_cycles_ >= 0) measured_["mask_write_cycles"] = uint64_t(mask_write_cycles_);
@@ -2337,6 +2802,7 @@ void Testbench::analyse() {
     measured_[std::string(line_names[line]) + ".tap_changes"] = steps;
   }
   check_latched_reads();
+  check_integrity();
   measured_["mdio_frames"] = phy_[0].frames + phy_[1].frames;
   measured_["phy_reset_pulses"] = phy_pulses_;
   measured_["lock_loss_core_cycles"] = top_->probe_lock_loss_cycles;
@@ -2456,6 +2922,41 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     }
   }
 
+  // DESCRIPTOR UPSETS
+  // A descriptor that fails its check leaves the queue without reaching the arbiter, so each
+  // message of the line whose descriptor may have been queued at an upset may be missing there.
+  // Each such discard counts in the line's DESC_ERRORS and is reported.
+  for (int line = 0; line < 2; line++) {
+    std::set<double> times;
+    for (const Upset& u : upsets_)
+      if (u.memory == MEMORY_DESCRIPTOR && int(u.unit) == line && u.time >= last_reset && u.time < epoch_end)
+        times.insert(u.time);
+    unsigned doubtful = 0;
+    for (LineMessage& m : line_model[line].messages)
+      for (double time : times)
+        if (m.arrival >= time - DESCRIPTOR_BEFORE_NS && m.arrival <= time + DESCRIPTOR_AFTER_NS) {
+          m.certain = false;
+          doubtful++;
+          break;
+        }
+    for (double time : times) {
+      char text[64];
+      snprintf(text, sizeof text, "line %s descriptor queue", line_names[line]);
+      reports_.push_back({MEMORY_DESCRIPTOR, 3u + unsigned(line),
+                          [line](uint32_t v) { return (v & 0x01003F00) == uint32_t(line) << 8; }, text, time,
+                          time + DESCRIPTOR_BEFORE_NS + DESCRIPTOR_AFTER_NS, false});
+    }
+    line_model[line].descriptor_messages = doubtful;
+    if (last) {
+      desc_errors_[line] = Range();
+      desc_errors_[line].add(0);
+      desc_errors_[line].add(doubtful);
+    }
+    if (!times.empty())
+      note("line %s: %zu descriptor upsets, %u messages whose descriptor may have failed", line_names[line],
+           times.size(), doubtful);
+  }
+
   // message rates from the first to the last message at the pins
   for (int line = 0; line < 2; line++) {
     const auto& list = line_model[line].messages;
@@ -2546,25 +3047,98 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     return it == envelope.arrival.end() ? -1.0 : it->second;
   };
 
+  // LOOKUPS
+  // Each taken message is looked up in every table version that its lookup window allows, with
+  // the flips and injections of the unit's own copy. A table error is neither unmatched nor
+  // counted in the statistics. Every failing slot or type copy that a lookup reads is reported.
+  struct Looked {
+    std::vector<LookupResult> results;    // one for each table version
+    double from, to;                      // ns, the lookup window
+    int type_bad[2];                      // 1 the copy fails throughout, 0 never, -1 perhaps
+  };
+  auto type_bad_over = [&](unsigned type, unsigned copy, double from, double to) {
+    auto it = type_states_.find(type);
+    if (it == type_states_.end()) return 0;
+    bool any = false, all = true;
+    int in_effect = 0;
+    for (const TypeState& state : it->second) {
+      if (state.time <= from) {
+        in_effect = state.bad[copy];
+        continue;
+      }
+      if (state.time > to) break;
+      any |= state.bad[copy] != 0;
+      all &= state.bad[copy] == 1;
+    }
+    any |= in_effect != 0;
+    all &= in_effect == 1;
+    return all ? 1 : any ? -1 : 0;
+  };
+  std::map<int, Looked> looked;
   uint64_t total_unmatched_low = 0, total_unmatched_high = 0;
+  uint64_t table_errors_low = 0, table_errors_high = 0, type_errors_low = 0, type_errors_high = 0;
   for (const auto& [message, required] : envelope.messages) {
     double arrival = arrival_of(message);
-    auto versions = history_.possible(arrival, arrival + 3000);
-    bool any_hit = false, any_miss = false;
+    Looked& l = looked[message];
+    l.from = arrival;
+    l.to = arrival + LOOKUP_WINDOW_NS;
+    bool all_miss = true, any_miss = false, any_error = false, all_error = true;
     std::set<unsigned> instruments;
-    for (const SymbolTable* table : versions) {
+    std::set<int> failing;
+    for (const SymbolTable* table : history_.possible(l.from, l.to)) {
       LookupResult r = table->lookup(message_symbol_[message]);
-      (r.hit ? any_hit : any_miss) = true;
+      l.results.push_back(r);
+      all_miss &= r.kind == LOOKUP_MISS;
+      any_miss |= r.kind == LOOKUP_MISS;
+      any_error |= r.kind == LOOKUP_ERROR;
+      all_error &= r.kind == LOOKUP_ERROR;
       if (r.hit) instruments.insert(r.instrument);
+      failing.insert(r.failing);
     }
-    if (any_miss && !any_hit && required) total_unmatched_low++;
+    if (all_miss && required) total_unmatched_low++;
     if (any_miss) total_unmatched_high++;
+    if (any_error) table_errors_high++;
+    if (all_error && required) table_errors_low++;
     for (unsigned instrument : instruments) {
       auto& entry = instrument_counts_[instrument];
       entry.first++;
-      if (!required || any_miss || instruments.size() > 1) entry.second = true;
+      bool sure = required && !any_miss && !any_error && instruments.size() == 1;
+      if (!sure) entry.second = true;
       else instrument_sure_[instrument]++;
+      if (stats_events_.count(instrument)) stats_updates_[instrument].push_back({l.from, l.to, sure});
     }
+    for (int index : failing) {
+      if (index < 0) continue;
+      unsigned address = unsigned(index);
+      char text[64];
+      snprintf(text, sizeof text, "slot 0x%04x by a lookup", address);
+      reports_.push_back({MEMORY_SYMBOL, 0, [address](uint32_t v) { return (v & 0x01003FFF) == address; }, text, l.from,
+                          l.to, required && failing.size() == 1});
+    }
+
+    unsigned type = messages_[message][MESSAGE_TYPE_OFFSET];
+    bool type_sure = false, type_possible = false;
+    for (unsigned c = 0; c < 2; c++) {
+      l.type_bad[c] = type_bad_over(type, c, l.from, l.to);
+      if (!l.type_bad[c]) continue;
+      type_possible = true;
+      type_sure |= l.type_bad[c] == 1;
+      unsigned address = c << 8 | type;
+      char text[64];
+      snprintf(text, sizeof text, "type %u copy %u by a lookup", type, c);
+      reports_.push_back({MEMORY_TYPE, 1, [address](uint32_t v) { return (v & 0x01003FFF) == address; }, text, l.from,
+                          l.to, required && l.type_bad[c] == 1});
+    }
+    if (type_possible) type_errors_high++;
+    if (type_sure && required) type_errors_low++;
+  }
+  if (last) {
+    table_errors_ = Range();
+    table_errors_.add(table_errors_low);
+    table_errors_.add(table_errors_high);
+    type_errors_ = Range();
+    type_errors_.add(type_errors_low);
+    type_errors_.add(type_errors_high);
   }
 
   // A message reaches its port no earlier than its last byte reaches the pins, and at most
@@ -2630,55 +3204,117 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     // The mask is that of the period the message falls in, by the same windows, so a message
     // near a boundary is checked against the old mask in the old numbering and the new mask in
     // the new one. One that only some periods or entry values pass is optional.
+    // EXPECTED MESSAGES
+    // A message that surely reached the port between the boundaries of its numbering is required
+    // there. One that may have reached it on either side of a restart boundary is optional in
+    // both numberings, because the boundary falls between two messages.
+    // The mask is that of the period the message falls in, by the same windows, so a message
+    // near a boundary is checked against the old mask in the old numbering and the new mask in
+    // the new one. One that only some periods or entry values pass is optional.
+    // TEMPLATE UPSETS
+    // A header built from a failing template word is reported, and the port rebuilds its template
+    // with a switch like that of an APPLY without a restart, an apply_boundary pulse that pairs
+    // with no APPLY. A frame that closes from the upset on and opened before that switch may
+    // carry the corrupted word, so its messages may be lost at the subscriber.
+    struct Damage {
+      double upset, rebuilt;              // ns
+    };
+    std::vector<Damage> damages;
+    for (const Upset& u : upsets_) {
+      if (u.memory != MEMORY_TEMPLATE || int(u.unit) != port || u.time < last_reset || u.time >= epoch_end) continue;
+      if (!damages.empty() && damages.back().upset == u.time) continue;
+      double rebuilt = 1e300;
+      for (const BoundaryPulse& pulse : pulses_[port])
+        if (!pulse.paired && pulse.time > u.time) {
+          rebuilt = pulse.time;
+          break;
+        }
+      damages.push_back({u.time, rebuilt});
+    }
+    auto may_be_damaged = [&](double from, double to) {
+      for (const Damage& d : damages)
+        if (to >= d.upset - 10.0 * periods.back().port.flush_timeout - 2000 && from <= d.rebuilt) return true;
+      return false;
+    };
+    auto frame_may_be_damaged = [&](double start, double first_arrival) {
+      for (const Damage& d : damages)
+        if (start > d.upset && first_arrival <= d.rebuilt) return true;
+      return false;
+    };
+
+    // EXPECTED MESSAGES
+    // A message that surely reached the port between the boundaries of its numbering is required
+    // there. One that may have reached it on either side of a restart boundary is optional in
+    // both numberings, because the boundary falls between two messages.
+    // The mask is that of the period the message falls in, by the same windows, so a message
+    // near a boundary is checked against the old mask in the old numbering and the new mask in
+    // the new one. One that only some periods or entry values pass is optional.
+    // A table error reaches the port with every bitmap bit set, and the port numbers and drops
+    // it when its active copy passes the type or fails its check. A port whose active copy fails
+    // drops a message that its bitmap selects. Either counts in TABLE_DROPS and sees no
+    // TYPE_FILTERED.
     std::vector<std::vector<Expected>> expected(numberings);
     uint64_t filtered_low = 0, filtered_high = 0;
     uint64_t down_low = 0, down_high = 0;   // drops of a disabled port
+    uint64_t table_low = 0, table_high = 0; // drops of table errors and failing active copies
     for (const auto& [message, required] : envelope.messages) {
-      double arrival = arrival_of(message);
-      auto versions = history_.possible(arrival, arrival + 3000);
-      bool any = false, all = true;
-      for (const SymbolTable* table : versions) {
-        bool selected = table->lookup(message_symbol_[message]).bitmap >> port & 1;
-        any |= selected;
-        all &= selected;
+      const Looked& l = looked[message];
+      bool selected_any = false, error_any = false, none_any = false;
+      for (const LookupResult& r : l.results) {
+        if (r.kind == LOOKUP_ERROR) error_any = true;
+        else if (r.hit && (r.bitmap >> port & 1)) selected_any = true;
+        else none_any = true;
       }
-      if (!any) continue;
+      if (!selected_any && !error_any) continue;
       auto [earliest, latest] = port_window(message);
       unsigned type = messages_[message][MESSAGE_TYPE_OFFSET];
-      bool removed_any = false, removed_all = true;
+      bool filter_any = false, filter_all = true, table_any = false, table_all = true;
       for (size_t e = 0; e < numberings; e++) {
         const SettingsPeriod* begin = numbering_start[e];
         const SettingsPeriod* end = numbering_start[e + 1];
         bool possible = (!begin || latest >= begin->earliest) && (!end || earliest < end->latest);
         bool sure = (!begin || earliest > begin->latest) && (!end || latest < end->earliest);
         if (!possible) continue;
-        bool pass_any = false, pass_all = true, enabled_any = false, enabled_all = true;
+        bool send = false, down = false, table = false, filter = false, none = none_any;
         for (size_t k = 0; k < periods.size(); k++) {
           if (periods[k].numbering != e) continue;
           bool after_begin = k == 0 || latest >= periods[k].earliest;
           bool before_end = k + 1 == periods.size() || earliest < periods[k + 1].latest;
           if (!after_begin || !before_end) continue;
-          int pass = periods[k].types->passes(type, unsigned(port), periods[k].port.mask_copy);
-          pass_any |= pass != 0;
-          pass_all &= pass == 1;
-          removed_any |= pass != 1;
-          removed_all &= pass == 0;
-          if (pass != 0) {
-            enabled_any |= periods[k].port.enable;
-            enabled_all &= periods[k].port.enable;
+          unsigned copy = periods[k].port.mask_copy;
+          int pass = periods[k].types->passes(type, unsigned(port), copy);
+          int failing = l.type_bad[copy];
+          for (int p = 0; p < 2; p++) {
+            if ((p == 1 && pass == 0) || (p == 0 && pass == 1)) continue;
+            for (int b = 0; b < 2; b++) {
+              if ((b == 1 && failing == 0) || (b == 0 && failing == 1)) continue;
+              if (selected_any) {
+                if (b) table = true;
+                else if (!p) filter = true;
+                else (periods[k].port.enable ? send : down) = true;
+              }
+              if (error_any) (b || p ? table : none) = true;
+            }
           }
         }
-        if (!pass_any) continue;
+        filter_any |= filter;
+        filter_all &= filter && !send && !down && !table && !none;
+        table_any |= table;
+        table_all &= table && !send && !down && !filter && !none;
+        if (!send && !down && !table) continue;
 
         // A disabled port drops the message at its first word, and the message keeps its number.
-        Expected x{message, required && all && sure && pass_all};
-        x.delivery = enabled_all ? SENT : enabled_any ? SENT_OR_DROPPED : DROPPED;
-        if (x.delivery == DROPPED && x.required) down_low++;
-        if (x.delivery != SENT) down_high++;
+        Expected x{message, required && sure && !filter && !none};
+        x.delivery = !down && !table ? SENT : !send ? DROPPED : SENT_OR_DROPPED;
+        if (down && !send && !table && x.required) down_low++;
+        if (down) down_high++;
+        if (x.delivery == SENT && may_be_damaged(earliest, latest)) x.delivery = SENT_OR_DROPPED;
         expected[e].push_back(x);
       }
-      if (removed_any) filtered_high++;
-      if (removed_all && required && all) filtered_low++;
+      if (filter_any) filtered_high++;
+      if (filter_all && required) filtered_low++;
+      if (table_any) table_high++;
+      if (table_all && required) table_low++;
     }
     std::vector<std::map<int, std::pair<uint64_t, uint64_t>>> numbers_before(numberings);
     for (size_t e = 0; e < numberings; e++) {
@@ -2821,16 +3457,49 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       if (pf.decoded.payload_bytes > ps.max_payload) pf.decoded.errors.push_back("more than MAX_PAYLOAD bytes");
       for (size_t i : unmatched)
         pf.decoded.errors.push_back("message " + std::to_string(i) + " does not match any message sent");
-      for (const std::string& e : pf.decoded.errors)
-        fail("port %d frame %zu at %.3f us: %s", port, frames.size(), wire.start / 1e6, e.c_str());
-      if (!pf.decoded.errors.empty() && dumped_++ < 3) {
+
+      // A frame built from a failing template word carries the corrupted word, and the subscriber
+      // must reject it by a checksum, the destination MAC address or the packet header CRC.
+      if (!pf.decoded.errors.empty() &&
+          frame_may_be_damaged(wire.start / 1000.0, first >= 0 ? opened.first : wire.start / 1000.0)) {
+        bool rejected = false;
+        for (const std::string& e : pf.decoded.errors)
+          for (const char* field : {"IPv4 header checksum", "UDP checksum", "destination MAC", "packet header CRC", "bad FCS"})
+            rejected |= e.rfind(field, 0) == 0;
+        if (rejected) {
+          pf.damaged = true;
+          damaged_frames_[port]++;
+          std::string text;
+          for (const std::string& e : pf.decoded.errors) text += (text.empty() ? "" : ", ") + e;
+          note("port %d frame %zu at %.3f us built from a failing template word: %s", port, frames.size(),
+               wire.start / 1e6, text.c_str());
+        } else {
+          pf.decoded.errors.push_back("a corrupted header that a subscriber would accept");
+        }
+      }
+      if (!pf.damaged)
+        for (const std::string& e : pf.decoded.errors)
+          fail("port %d frame %zu at %.3f us: %s", port, frames.size(), wire.start / 1e6, e.c_str());
+      if (!pf.decoded.errors.empty() && !pf.damaged && dumped_++ < 3) {
         fprintf(log_, "frame bytes:");
         for (size_t i = 0; i < wire.wire.size(); i++) fprintf(log_, "%s%02x", i % 32 ? " " : "\n  ", wire.wire[i]);
         fprintf(log_, "\n");
       }
-      for (size_t i = 0; i < pf.message_ids.size(); i++)
-        delivered[pf.numbering].push_back({pf.message_ids[i], pf.decoded.first_seq + i, frames.size()});
-      messages_seen += pf.message_ids.size();
+      if (pf.damaged) {
+        // the messages of a rejected frame are counted as sent, and are lost to the subscriber
+        size_t offset = 8 + 58, messages = 0;
+        while (offset + 24 + 4 <= wire.wire.size()) {
+          unsigned length = get16(wire.wire.data() + offset);
+          if (length < 24 || length > 128 || offset + length + 4 > wire.wire.size()) break;
+          offset += length;
+          messages++;
+        }
+        messages_seen += messages;
+      } else {
+        for (size_t i = 0; i < pf.message_ids.size(); i++)
+          delivered[pf.numbering].push_back({pf.message_ids[i], pf.decoded.first_seq + i, frames.size()});
+        messages_seen += pf.message_ids.size();
+      }
       int last_id = pf.message_ids.empty() ? -1 : pf.message_ids.back();
       fprintf(log_,
               "  port %d frame %zu at %.3f us: session 0x%x, numbers %" PRIu64 "..%" PRIu64 ", messages %d..%d, "
@@ -2846,6 +3515,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     // A frame surely closed before the write whose header was still to be sent held its slot
     // then. The count is a lower bound, beside the slot count that tb_top reads at the write.
     for (size_t k = 1; k < periods.size(); k++) {
+      if (periods[k].apply < 0) continue;
       const ApplyRecord& a = applies_[size_t(periods[k].apply)];
       std::string name = "apply" + std::to_string(periods[k].apply) + ".port" + std::to_string(port);
       measured_[name + ".frames"] = size_t(std::count_if(frames.begin(), frames.end(),
@@ -3006,12 +3676,21 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       fail("port %d: FRAMES %u, %zu frames seen", port, reg(FRAMES), frames.size());
     if (reg(MESSAGES_SENT) != messages_seen)
       fail("port %d: MESSAGES %u, %" PRIu64 " messages seen", port, reg(MESSAGES_SENT), messages_seen);
-    if (reg(DROPS) != reg(DROPS_RING) + reg(DROPS_SLOT) + reg(DROPS_DOWN))
-      fail("port %d: DROPS %u is not the sum of its causes %u + %u + %u", port, reg(DROPS), reg(DROPS_RING),
-           reg(DROPS_SLOT), reg(DROPS_DOWN));
-    if (!plan.drops_allowed && (reg(DROPS) != reg(DROPS_DOWN) || reg(DROPS) < down_low || reg(DROPS) > down_high))
+    if (reg(DROPS) != reg(DROPS_RING) + reg(DROPS_SLOT) + reg(DROPS_DOWN) + reg(TABLE_DROPS))
+      fail("port %d: DROPS %u is not the sum of its causes %u + %u + %u + %u", port, reg(DROPS), reg(DROPS_RING),
+           reg(DROPS_SLOT), reg(DROPS_DOWN), reg(TABLE_DROPS));
+    if (!plan.drops_allowed && (reg(DROPS) != reg(DROPS_DOWN) + reg(TABLE_DROPS) || reg(DROPS_DOWN) < down_low ||
+                                reg(DROPS_DOWN) > down_high))
       fail("port %d: DROPS %u and DROPS_DOWN %u, model %" PRIu64 "..%" PRIu64 " for the port disabled", port, reg(DROPS),
            reg(DROPS_DOWN), down_low, down_high);
+    measured_["port" + std::to_string(port) + ".TABLE_DROPS"] = reg(TABLE_DROPS);
+    table_drops_[port] = Range();
+    table_drops_[port].add(table_low);
+    table_drops_[port].add(table_high);
+    if (reg(TABLE_DROPS) < table_low || reg(TABLE_DROPS) > table_high)
+      fail("port %d: TABLE_DROPS %u, model %" PRIu64 "..%" PRIu64, port, reg(TABLE_DROPS), table_low, table_high);
+    if (table_high) note("port %d: TABLE_DROPS %u, model %" PRIu64 "..%" PRIu64, port, reg(TABLE_DROPS), table_low, table_high);
+    measured_["port" + std::to_string(port) + ".damaged_frames"] = damaged_frames_[port];
     if (down_high) note("port %d: DROPS_DOWN %u, model %" PRIu64 "..%" PRIu64, port, reg(DROPS_DOWN), down_low, down_high);
     if (plan.expect_drops && reg(DROPS) == 0) fail("port %d: no drops although the case forces them", port);
     uint64_t next_seq = (uint64_t(reg(NEXT_SEQ_HI)) << 32) | reg(NEXT_SEQ_LO);
@@ -3083,6 +3762,13 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       if (c == STALE) stale += value;
       if (c == FLUSHED) flushed += value;
       bool compared = c != TAKEN && c != DUPLICATES && c != STALE && c != FLUSHED && c != LINE_DOWN && c != RX_ERRORS;
+      // A discarded descriptor may or may not have been counted as passed to the arbiter.
+      if (c == MESSAGES && lm.descriptor_messages && lm.exact && !lm.tap_frames && !lm.either_frames) {
+        if (value > lm.counts[c] || value + lm.descriptor_messages < lm.counts[c])
+          fail("line %s MESSAGES is %u, model %" PRIu64 " less up to %u discarded descriptors", line_names[line], value,
+               lm.counts[c], lm.descriptor_messages);
+        continue;
+      }
       if (compared && lm.exact && !lm.tap_frames && !lm.either_frames && value != lm.counts[c])
         fail("line %s %s is %u, model %" PRIu64, line_names[line], line_counter_names[c], value, lm.counts[c]);
       if (compared && lm.exact && !lm.tap_frames && lm.either_frames &&
@@ -3234,6 +3920,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   // the possible count.
   unsigned checked = 0, doubtful_count = 0, wrong = 0, counted = 0;
   uint64_t total = 0;
+  uint64_t excluded_total = 0, excluded_sure = 0, excluded_possible = 0;
   for (unsigned i : stats_read_) {
     auto it = instrument_counts_.find(i);
     uint64_t expected = it == instrument_counts_.end() ? 0 : it->second.first;
@@ -3246,6 +3933,23 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     measured_["stats." + std::to_string(i)] = value;
     total += value;
     if (value) counted++;
+    bool changed = false;
+    if (stats_events_.count(i))
+      for (const StatsEvent& e : stats_events_[i]) changed |= e.kind != 1;
+    if (changed) {
+      // a counter that the host wrote or an upset reached is followed through its events
+      uint64_t sure = instrument_sure_.count(i) ? instrument_sure_[i] : 0;
+      Range base;
+      base.add(sure);
+      base.add(expected);
+      bool exact = true;
+      check_stats_events(i, value, base, exact);
+      excluded_total += value;
+      excluded_sure += sure;
+      excluded_possible += expected;
+      (exact ? checked : doubtful_count)++;
+      continue;
+    }
     if (doubtful) {
       doubtful_count++;
       uint64_t sure = instrument_sure_.count(i) ? instrument_sure_[i] : 0;
@@ -3259,12 +3963,21 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   }
   if (wrong > 20) fail("statistics of %u more instruments differ from the model", wrong - 20);
 
-  // Every taken message whose symbol was found counts once, whatever the timing. The statistics
-  // RAM keeps its counts through a core reset and the line counters do not.
-  uint64_t found = taken - arb(UNMATCHED);
+  // Every taken message whose symbol was found counts once, whatever the timing, and a table
+  // error counts nowhere. The statistics RAM keeps its counts through a core reset and the line
+  // counters do not. Counters that the host wrote or an upset reached are left out of the sum,
+  // with the messages that the model gives them.
+  uint32_t table_errors = 0;
+  for (const IntegrityRead& r : integrity_reads_)
+    if (r.final && r.what == "end of the case") table_errors = r.words[TABLE_ERRORS];
+  uint64_t found = taken - arb(UNMATCHED) - table_errors;
   bool core_reset_seen = !core_resets_.empty();
-  if (core_reset_seen ? total < found : total != found)
-    fail("statistics add up to %" PRIu64 ", TAKEN less UNMATCHED is %" PRIu64, total, found);
+  uint64_t rest = total - excluded_total;
+  uint64_t found_low = found > excluded_possible ? found - excluded_possible : 0;
+  uint64_t found_high = found > excluded_sure ? found - excluded_sure : 0;
+  if (core_reset_seen ? rest < found_low : rest < found_low || rest > found_high)
+    fail("statistics add up to %" PRIu64 ", TAKEN less UNMATCHED and TABLE_ERRORS is %" PRIu64 "%s", total, found,
+         excluded_total ? " with the counters that were written or flipped left out" : "");
   for (const auto& [instrument, entry] : instrument_counts_)
     if (entry.first && !std::binary_search(stats_read_.begin(), stats_read_.end(), instrument))
       fail("instrument %u counted by the model but not read", instrument);
@@ -3279,6 +3992,484 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
                 " within its range, " + std::to_string(counted) + " non-zero, " + std::to_string(total) +
                 " messages counted, closest updates of one counter " + std::to_string(stats_spacing_) + " cycles";
   note("%s", stats_line_.c_str());
+}
+
+// INTEGRITY CHECK
+// The model lists every report that the upsets, injections and failing words allow, each with
+// the earliest time it can reach the registers and, where it is sure, the time by which it has:
+// lookups of failing slots and type copies (from the epochs), scrub reads within one sweep of a
+// word going bad, increments and host reads of failing counters, header builds from a failing
+// template word and discarded descriptors. Every read of the integrity registers is checked
+// against the reports since the bits were last cleared.
+void Testbench::check_integrity() {
+  struct Span {
+    double start, end;                    // ns
+  };
+  std::vector<Span> core_resets, system_resets;
+  for (size_t i = 1; i < probes_.size(); i++) {
+    unsigned before = probes_[i - 1].value, value = probes_[i].value;
+    for (int bit = 0; bit < 2; bit++) {
+      auto& list = bit ? core_resets : system_resets;
+      unsigned mask = 1u << bit;
+      if (!(before & mask) && (value & mask)) list.push_back({probes_[i].time / 1000.0, 1e300});
+      if ((before & mask) && !(value & mask) && !list.empty()) list.back().end = probes_[i].time / 1000.0;
+    }
+  }
+  if (!probes_.empty() && (probes_[0].value & 2)) {
+    double end = 1e300;
+    for (const ProbeEvent& p : probes_)
+      if (!(p.value & 2)) {
+        end = p.time / 1000.0;
+        break;
+      }
+    core_resets.insert(core_resets.begin(), {0, end});
+  }
+  auto epoch_start = [&](double time) {
+    double start = 0;
+    for (const Span& r : core_resets)
+      if (r.end <= time) start = r.end;
+      else if (r.start <= time) start = 1e300;
+    return start;
+  };
+  auto runs = [&]() {
+    std::vector<Span> list;
+    for (size_t k = 0; k < core_resets.size(); k++)
+      list.push_back({core_resets[k].end, k + 1 < core_resets.size() ? core_resets[k + 1].start : 1e300});
+    return list;
+  }();
+
+  // SCRUB
+  // A word that fails from some time in [start_low, start_high] to some time in [end_low,
+  // end_high] is read by the scrub at least once in every sweep, in every run of the core.
+  struct BadSpan {
+    double start_low, start_high, end_low, end_high;
+  };
+  double final_from = 1e300, final_to = 1e300;
+  for (const IntegrityRead& r : integrity_reads_)
+    if (r.final && r.what == "end of the case") {
+      final_from = r.from;
+      final_to = r.to;
+    }
+  Range scrub_errors;
+  scrub_errors.add(0);
+  uint64_t scrub_low = 0, scrub_high = 0;
+  auto scrub = [&](int memory, unsigned address, const std::vector<BadSpan>& spans, const char* what) {
+    unsigned value = 0x01000000 | address;
+    for (const BadSpan& b : spans) {
+      for (const Span& run : runs) {
+        double from = std::max(b.start_low, run.start), to = std::min(b.end_high, run.end);
+        if (to <= from) continue;
+        double sure_from = std::max(b.start_high, run.start), sure_to = std::min(b.end_low, run.end);
+        bool sure = sure_from + SWEEP_MAX_NS <= sure_to;
+        reports_.push_back({memory, unsigned(memory), [value](uint32_t v) { return (v & 0x01003FFF) == value; },
+                            std::string(what) + " by the scrub", from, sure ? sure_from + SWEEP_MAX_NS : to, sure});
+      }
+      double run_start = epoch_start(final_from);
+      double low = std::min(b.end_low, final_from) - std::max(b.start_high, run_start);
+      double high = std::min(b.end_high, final_to) - std::max(b.start_low, run_start);
+      if (low > 0) scrub_low += uint64_t(low / SWEEP_MAX_NS);
+      if (high > 0) scrub_high += uint64_t(high / SWEEP_MIN_NS) + 1;
+    }
+  };
+
+  // failing slots, from the unit's table versions
+  std::set<unsigned> slots;
+  for (const Upset& u : upsets_)
+    if (u.memory == MEMORY_SYMBOL) slots.insert((u.unit / 5) << 13 | u.address << 3 | u.unit % 5);
+  for (unsigned index : slot_injected_) slots.insert(index);
+  for (unsigned index : slots) {
+    std::vector<BadSpan> spans;
+    const auto& versions = history_.versions;
+    for (size_t v = 0; v < versions.size(); v++) {
+      bool bad = !slot_good(versions[v].table.at(index));
+      bool was = v > 0 && !slot_good(versions[v - 1].table.at(index));
+      double low = v ? versions[v].earliest : 0, high = v ? versions[v - 1].latest : 0;
+      if (bad && !was) spans.push_back({low, high, 1e300, 1e300});
+      if (!bad && was) {
+        spans.back().end_low = low;
+        spans.back().end_high = high;
+      }
+    }
+    char what[64];
+    snprintf(what, sizeof what, "slot 0x%04x", index);
+    scrub(MEMORY_SYMBOL, index, spans, what);
+  }
+
+  // failing type copies, from the replay of the type table
+  for (const auto& [type, states] : type_states_)
+    for (unsigned copy = 0; copy < 2; copy++) {
+      std::vector<BadSpan> spans;
+      for (size_t i = 0; i < states.size(); i++) {
+        int bad = states[i].bad[copy];
+        int was = i ? states[i - 1].bad[copy] : 0;
+        double at = std::max(0.0, states[i].time);
+        if (bad != 0 && was == 0) spans.push_back({at, bad == 1 ? at + REPORT_SLACK_NS : 1e300, 1e300, 1e300});
+        if (bad == 1 && was == -1 && !spans.empty()) spans.back().start_high = at + REPORT_SLACK_NS;
+        if (bad != 1 && was == 1 && !spans.empty()) spans.back().end_low = at;
+        if (bad == 0 && was != 0 && !spans.empty()) spans.back().end_high = at + REPORT_SLACK_NS;
+      }
+      char what[64];
+      snprintf(what, sizeof what, "type %u copy %u", type, copy);
+      scrub(MEMORY_TYPE, copy << 8 | type, spans, what);
+    }
+  scrub_errors = Range();
+  scrub_errors.add(scrub_low);
+  scrub_errors.add(scrub_high);
+
+  // COUNTERS
+  // A counter fails from its upset until the host writes it. Each increment and each host read
+  // sent in full while it fails is reported.
+  for (const auto& [instrument, events] : stats_events_) {
+    std::vector<StatsEvent> sorted = events;
+    std::sort(sorted.begin(), sorted.end(), [](const StatsEvent& a, const StatsEvent& b) { return a.from < b.from; });
+    unsigned address = instrument;
+    for (size_t k = 0; k < sorted.size(); k++) {
+      if (sorted[k].kind != 2) continue;
+      double bad_from = sorted[k].from, good_low = 1e300, good_high = 1e300;
+      for (size_t j = k + 1; j < sorted.size(); j++)
+        if (sorted[j].kind == 0) {
+          good_low = sorted[j].from;
+          good_high = sorted[j].to;
+          break;
+        }
+      char text[64];
+      snprintf(text, sizeof text, "counter %u", instrument);
+      auto matches = [address](uint32_t v) { return (v & 0x01003FFF) == address; };
+      if (stats_updates_.count(instrument))
+        for (const Update& u : stats_updates_[instrument])
+          if (u.latest >= bad_from && u.earliest <= good_high)
+            reports_.push_back({MEMORY_STATS, 2, matches, std::string(text) + " incremented", std::max(u.earliest, bad_from),
+                                u.latest + REPORT_SLACK_NS, u.sure && u.earliest > bad_from && u.latest < good_low});
+      for (const StatsEvent& e : sorted)
+        if (e.kind == 1 && e.to >= bad_from && e.from <= good_high)
+          reports_.push_back({MEMORY_STATS, 2, matches, std::string(text) + " read", e.to, e.to + REPORT_SLACK_NS,
+                              e.from > bad_from && e.to + REPORT_SLACK_NS < good_low});
+    }
+  }
+
+  // TEMPLATES
+  // The first header built from the failing word reports it, and the rebuild that follows
+  // shows as an apply_boundary pulse that pairs with no APPLY.
+  std::set<std::pair<unsigned, double>> template_upsets;
+  for (const Upset& u : upsets_)
+    if (u.memory == MEMORY_TEMPLATE) template_upsets.insert({u.unit, u.time});
+  for (const auto& [port, time] : template_upsets) {
+    unsigned word = 0;
+    for (const Upset& u : upsets_)
+      if (u.memory == MEMORY_TEMPLATE && u.unit == port && u.time == time) word = (u.address - TEMPLATE_FIRST_ROW) % TEMPLATE_ROWS;
+    double rebuilt = 1e300;
+    for (const BoundaryPulse& pulse : pulses_[port])
+      if (!pulse.paired && pulse.time > time) {
+        rebuilt = pulse.time;
+        break;
+      }
+    bool later_frames = false;
+    for (const SubWireFrame& f : receiver_[port].frames) later_frames |= f.start / 1000.0 > time + 20000;
+    if (rebuilt > 1e299 && later_frames)
+      fail("port %u: no template rebuild after the template upset at %.3f us, though frames were sent after it", port,
+           time / 1000);
+    char text[64];
+    snprintf(text, sizeof text, "port %u template word %u", port, word);
+    reports_.push_back({MEMORY_TEMPLATE, 5,
+                        [port, word](uint32_t v) {
+                          unsigned row = v & 0x3FF;
+                          return (v & 0x01002000) == 0 && (v >> 10 & 7) == port && row >= TEMPLATE_FIRST_ROW &&
+                                 (row - TEMPLATE_FIRST_ROW) % TEMPLATE_ROWS == word &&
+                                 (row - TEMPLATE_FIRST_ROW) / TEMPLATE_ROWS < TEMPLATE_AREAS;
+                        },
+                        text, time, rebuilt, rebuilt < 1e299});
+    measured_["port" + std::to_string(port) + ".template_rebuilt_ns"] = rebuilt < 1e299 ? uint64_t(rebuilt - time) : 0;
+  }
+
+  // DESCRIPTORS
+  // A discard counted in DESC_ERRORS was surely reported before the final read.
+  for (const IntegrityRead& r : integrity_reads_)
+    if (r.final && r.what == "end of the case")
+      for (int line = 0; line < 2; line++) {
+        if (r.words[DESC_ERRORS_A + line] == 0 || r.words[DESC_ERRORS_A + line] == NOT_READY) continue;
+        double first = 1e300;
+        for (const Upset& u : upsets_)
+          if (u.memory == MEMORY_DESCRIPTOR && int(u.unit) == line) first = std::min(first, u.time);
+        if (first > 1e299) {
+          fail("DESC_ERRORS_%s is %u with no descriptor upset", line_names[line], r.words[DESC_ERRORS_A + line]);
+          continue;
+        }
+        reports_.push_back({MEMORY_DESCRIPTOR, 3u + unsigned(line),
+                            [line](uint32_t v) { return (v & 0x01003F00) == uint32_t(line) << 8; },
+                            std::string("a discarded descriptor of line ") + line_names[line], first,
+                            std::max(first, r.from - REPORT_SLACK_NS), true});
+      }
+
+  // READS
+  // Clears take effect within their window, a core reset clears FIRST_BAD and sys_rst clears
+  // everything. A report that may fall after the last clear may be seen, and one that surely
+  // falls between it and the read must be.
+  auto last_clear = [&](double time, std::function<bool(const IntegrityClear&)> which, bool core) {
+    Span clear{-1e300, -1e300};
+    for (const Span& r : system_resets)
+      if (r.start < time) clear = {r.start, std::min(r.end, time)};
+    if (core)
+      for (const Span& r : core_resets)
+        if (r.start < time && r.start > clear.start) clear = {r.start, std::min(r.end, time)};
+    for (const IntegrityClear& c : integrity_clears_)
+      if (which(c) && c.from < time && c.from > clear.start) clear = {c.from, c.to};
+    return clear;
+  };
+  auto reports_between = [&](const Span& clear, double from, double to, std::function<bool(const Report&)> which,
+                             bool& may, bool& must) {
+    may = must = false;
+    for (const Report& r : reports_) {
+      if (!which(r)) continue;
+      if (r.earliest <= to + REPORT_SLACK_NS && r.latest >= clear.start) may = true;
+      if (r.sure && r.earliest >= clear.end && r.latest <= from - REPORT_SLACK_NS) must = true;
+    }
+  };
+  unsigned read_errors = 0;
+  auto bad_read = [&](const char* format, ...) {
+    if (read_errors++ >= 10) return;
+    char text[512];
+    va_list args;
+    va_start(args, format);
+    vsnprintf(text, sizeof text, format, args);
+    va_end(args);
+    fail("%s", text);
+  };
+  auto check_first_bad = [&](double from, double to, uint32_t value, const std::string& what) {
+    Span clear = last_clear(from, [](const IntegrityClear& c) { return c.first_bad; }, true);
+    double first_sure = 1e300;
+    bool may = false;
+    for (const Report& r : reports_) {
+      if (r.sure && r.earliest >= clear.end && r.latest <= from - REPORT_SLACK_NS) first_sure = std::min(first_sure, r.latest);
+      if (r.earliest <= to + REPORT_SLACK_NS && r.latest >= clear.start) may = true;
+    }
+    if (value == NOT_READY) {
+      bad_read("FIRST_BAD read (%s) at %.3f us refused", what.c_str(), to / 1000);
+      return;
+    }
+    if (!(value >> 31)) {
+      if (value != 0) bad_read("FIRST_BAD read (%s) at %.3f us gave 0x%08x, not valid with other bits set", what.c_str(),
+                               to / 1000, value);
+      else if (first_sure < 1e299)
+        bad_read("FIRST_BAD read (%s) at %.3f us not valid, but the model has a sure report by %.3f us", what.c_str(),
+                 to / 1000, first_sure / 1000);
+      return;
+    }
+    if (!may) {
+      bad_read("FIRST_BAD read (%s) at %.3f us gave 0x%08x, and the model has no report since %.3f us", what.c_str(),
+               to / 1000, value, clear.start / 1000);
+      return;
+    }
+    std::string allowed;
+    for (const Report& r : reports_) {
+      if (r.earliest > std::min(to, first_sure) + REPORT_SLACK_NS || r.latest < clear.start) continue;
+      if (int(value >> 28 & 7) == r.memory && (value & 0x0EFFC000) == 0 && r.matches(value)) return;
+      if (allowed.size() < 200) allowed += (allowed.empty() ? "" : ", ") + r.text;
+    }
+    bad_read("FIRST_BAD read (%s) at %.3f us gave 0x%08x (memory %u, address 0x%04x, scrub %u), the model allows %s",
+             what.c_str(), to / 1000, value, value >> 28 & 7, value & 0x3FFF, value >> 24 & 1, allowed.c_str());
+  };
+  auto check_sweeps = [&](double from, double to, uint32_t value, const std::string& what) {
+    double start = epoch_start(from);
+    if (start > 1e299) return;
+    uint64_t low = from - start > REPORT_SLACK_NS ? uint64_t((from - start - REPORT_SLACK_NS) / SWEEP_MAX_NS) : 0;
+    uint64_t high = uint64_t((to - start) / SWEEP_MIN_NS);
+    if (value < low || value > high)
+      bad_read("SCRUB_SWEEPS read (%s) at %.3f us gave %u, %.1f us after the core reset ended, model %" PRIu64 "..%" PRIu64,
+               what.c_str(), to / 1000, value, (to - start) / 1000, low, high);
+  };
+
+  unsigned slot_armed_end = slot_inject_ ? 1 : 0;
+  for (const IntegrityRead& r : integrity_reads_) {
+    // INTEGRITY_STATUS and IRQ_STATUS bit 6
+    uint32_t status = r.words[INTEGRITY_STATUS];
+    for (unsigned bit = 0; bit < 6; bit++) {
+      Span clear = last_clear(r.from, [bit](const IntegrityClear& c) { return (c.status >> bit & 1) != 0; }, false);
+      bool may, must;
+      reports_between(clear, r.from, r.to, [bit](const Report& x) { return x.status_bit == bit; }, may, must);
+      bool set = status >> bit & 1;
+      if (status == NOT_READY || (set ? !may : must))
+        bad_read("INTEGRITY_STATUS read (%s) at %.3f us gave 0x%x, bit %u (%s) should be %s", r.what.c_str(),
+                 r.to / 1000, status, bit, bit < 3 ? memory_names[bit] : bit < 5 ? "a descriptor queue" : "templates",
+                 must ? "set" : "clear");
+    }
+    if (status >> 6) bad_read("INTEGRITY_STATUS read (%s) gave 0x%x, bits above 5 set", r.what.c_str(), status);
+    {
+      Span clear = last_clear(r.from, [](const IntegrityClear& c) { return c.irq; }, false);
+      bool may, must;
+      reports_between(clear, r.from, r.to, [](const Report&) { return true; }, may, must);
+      bool set = r.irq_status >> 6 & 1;
+      if (r.irq_status == NOT_READY || (set ? !may : must))
+        bad_read("IRQ_STATUS read (%s) at %.3f us gave 0x%x, bit 6 should be %s", r.what.c_str(), r.to / 1000,
+                 r.irq_status, must ? "set" : "clear");
+    }
+    check_first_bad(r.from, r.to, r.words[FIRST_BAD], r.what);
+
+    // HOST_ERROR bit 4
+    {
+      double since = -1e300;
+      for (const Span& x : system_resets)
+        if (x.start < r.from) since = std::max(since, x.start);
+      for (double clear : host_error4_clears_)
+        if (clear < r.from) since = std::max(since, clear);
+      bool sure = false, possible = false;
+      for (double t : refused4_sure_) sure |= t > since + REPORT_SLACK_NS && t < r.from - REPORT_SLACK_NS;
+      for (double t : refused4_possible_) possible |= t > since - REPORT_SLACK_NS && t < r.to;
+      possible |= sure;
+      for (double t : refused4_sure_) possible |= t > since - REPORT_SLACK_NS && t < r.to;
+      bool bit = r.host_error >> 4 & 1;
+      if (r.host_error == NOT_READY || (bit ? !possible : sure))
+        bad_read("HOST_ERROR read (%s) at %.3f us gave 0x%x, bit 4 should be %s", r.what.c_str(), r.to / 1000,
+                 r.host_error, sure ? "set" : "clear");
+    }
+
+    check_sweeps(r.from, r.to, r.words[SCRUB_SWEEPS], r.what);
+
+    // INTEGRITY_INJECT: the arm bits at the end, and [5:4] as last written in this run of the core
+    if (r.final) {
+      uint32_t written = 0;
+      for (const auto& [time, value] : inject_writes_)
+        if (time < r.from && time > epoch_start(r.from)) written = value;
+      uint32_t want = (written & 0x30) | slot_armed_end | (type_inject_left_ ? 2u : 0u);
+      if (r.words[INTEGRITY_INJECT] != want)
+        bad_read("INTEGRITY_INJECT read (%s) gave 0x%x, expected 0x%x", r.what.c_str(), r.words[INTEGRITY_INJECT], want);
+    }
+
+    // the counters of the last run of the core
+    if (r.final && r.what == "end of the case") {
+      for (unsigned k = 0; k < INTEGRITY_REGISTER_COUNT; k++) measured_[integrity_names[k]] = r.words[k];
+      auto counter = [&](unsigned k, const Range& range) {
+        if (!range.contains(r.words[k]))
+          fail("%s %u, model %s", integrity_names[k], r.words[k], range.text().c_str());
+      };
+      counter(SCRUB_ERRORS, scrub_errors);
+      counter(TABLE_ERRORS, table_errors_.low > table_errors_.high ? Range{0, 0} : table_errors_);
+      counter(TYPE_ERRORS, type_errors_.low > type_errors_.high ? Range{0, 0} : type_errors_);
+      for (int line = 0; line < 2; line++)
+        counter(DESC_ERRORS_A + unsigned(line), desc_errors_[line].low > desc_errors_[line].high ? Range{0, 0} : desc_errors_[line]);
+    }
+  }
+
+  // FIRST_BAD polls, and how long the scrub took to find a word on an idle unit
+  double first_upset = 1e300;
+  for (const Upset& u : upsets_) first_upset = std::min(first_upset, u.time);
+  double unfound = 0, found = 0;
+  for (const auto& [fetched, value] : first_bad_polls_) {
+    check_first_bad(fetched, fetched + 32 * s_.sclk_half_ps / 1000.0, value, "poll");
+    if (fetched < first_upset) continue;
+    if (!(value >> 31)) unfound = std::max(unfound, fetched - first_upset);
+    else if (!found) found = fetched + 32 * s_.sclk_half_ps / 1000.0 - first_upset;
+  }
+  if (!first_bad_polls_.empty() && first_upset < 1e299) {
+    measured_["scrub_unfound_ns"] = uint64_t(unfound);
+    measured_["scrub_found_ns"] = uint64_t(found);
+  }
+
+  // SCRUB_SWEEPS polls: between two polls of one run of the core, every sweep took 1,024 to
+  // 1,379 core cycles
+  double first_time = 0, last_time = 0;
+  uint64_t first_count = 0, last_count = 0;
+  bool have = false;
+  for (size_t i = 0; i < sweep_polls_.size(); i++) {
+    double from = sweep_polls_[i][0], to = sweep_polls_[i][1];
+    uint32_t value = uint32_t(sweep_polls_[i][2]);
+    check_sweeps(from, to, value, "poll");
+    for (size_t j = 0; j < i; j++) {
+      if (epoch_start(sweep_polls_[j][0]) != epoch_start(from)) continue;
+      double longest = to - sweep_polls_[j][0], shortest = from - sweep_polls_[j][1];
+      uint64_t count = value - uint64_t(sweep_polls_[j][2]);
+      uint64_t low = shortest > SWEEP_MAX_NS ? uint64_t(shortest / SWEEP_MAX_NS) - 1 : 0;
+      uint64_t high = uint64_t(longest / SWEEP_MIN_NS) + 1;
+      if (count < low || count > high)
+        bad_read("SCRUB_SWEEPS rose by %" PRIu64 " from %.3f to %.3f us, %" PRIu64 "..%" PRIu64
+                 " sweeps of 1,024 to 1,379 core cycles", count, sweep_polls_[j][1] / 1000, to / 1000, low, high);
+    }
+    if (!have || epoch_start(from) != epoch_start(first_time)) {
+      first_time = (from + to) / 2;
+      first_count = value;
+      have = true;
+    }
+    last_time = (from + to) / 2;
+    last_count = value;
+  }
+  if (last_count > first_count) {
+    uint64_t cycles = uint64_t((last_time - first_time) / (last_count - first_count) / CORE_PERIOD_NS);
+    measured_["sweep_cycles"] = cycles;
+    char text[160];
+    snprintf(text, sizeof text, ", %" PRIu64 " sweeps from %.1f to %.1f us, %" PRIu64 " core cycles each on average",
+             last_count - first_count, first_time / 1000, last_time / 1000, cycles);
+    integrity_line_ += text;
+  }
+  if (read_errors > 10) fail("%u more integrity reads differ from the model", read_errors - 10);
+  measured_["integrity_reports"] = reports_.size();
+  measured_["upsets"] = upsets_.size();
+  if (!upsets_.empty() || !sweep_polls_.empty() || !slot_injected_.empty() || !type_injects_.empty()) {
+    char text[256];
+    snprintf(text, sizeof text, "INTEGRITY %s: %zu upsets, SCRUB_ERRORS %u (model %s), TABLE_ERRORS %u, TYPE_ERRORS %u, "
+             "DESC_ERRORS %u %u, FIRST_BAD 0x%08x", s_.name.c_str(), upsets_.size(), unsigned(measured_["SCRUB_ERRORS"]),
+             scrub_errors.text().c_str(), unsigned(measured_["TABLE_ERRORS"]), unsigned(measured_["TYPE_ERRORS"]),
+             unsigned(measured_["DESC_ERRORS_A"]), unsigned(measured_["DESC_ERRORS_B"]), unsigned(measured_["FIRST_BAD"]));
+    integrity_line_ = text + integrity_line_;
+    note("%s", integrity_line_.c_str());
+  }
+}
+
+// COUNTER EVENTS
+// A host write sets the count, and an upset of count bit b adds or takes 2^b, depending on that
+// bit when it strikes. An update whose window meets an event may fall on either side of it. An
+// upset that strikes while the bit is not known leaves the count unchecked.
+void Testbench::check_stats_events(unsigned instrument, uint32_t value, const Range& base, bool& exact) {
+  std::vector<StatsEvent> events;
+  for (const StatsEvent& e : stats_events_[instrument])
+    if (e.kind != 1) events.push_back(e);
+  std::sort(events.begin(), events.end(), [](const StatsEvent& a, const StatsEvent& b) { return a.from < b.from; });
+  const auto& updates = stats_updates_[instrument];
+  uint64_t low = 0, high = 0;
+  bool known = true;
+  double after = -1e300;
+  std::string text;
+  for (size_t k = 0; k <= events.size(); k++) {
+    double before = k < events.size() ? events[k].from : 1e300;
+    double until = k < events.size() ? events[k].to : 1e300;
+    uint64_t straddling = 0;
+    for (const Update& u : updates) {
+      if (u.earliest > after && u.latest < before) {
+        low += u.sure;
+        high++;
+      } else if (k < events.size() && u.latest >= before && u.earliest <= until) {
+        straddling++;
+      }
+    }
+    if (k == events.size()) break;
+    const StatsEvent& e = events[k];
+    char part[96];
+    if (e.kind != 0) high += straddling;
+    if (e.kind == 0) {
+      low = e.value;
+      high = e.value + straddling;
+      known = true;
+      snprintf(part, sizeof part, " written 0x%x at %.3f us,", e.value, e.from / 1000);
+    } else if (e.value >= 32) {
+      snprintf(part, sizeof part, " check bit %u flipped at %.3f us,", e.value - 32, e.from / 1000);
+    } else if ((low >> e.value) == (high >> e.value)) {
+      uint64_t step = 1ull << e.value;
+      bool set = low >> e.value & 1;
+      low = set ? low - step : low + step;
+      high = set ? high - step : high + step;
+      snprintf(part, sizeof part, " count bit %u flipped at %.3f us,", e.value, e.from / 1000);
+    } else {
+      known = false;
+      snprintf(part, sizeof part, " count bit %u flipped at %.3f us while its value was open,", e.value, e.from / 1000);
+    }
+    text += part;
+    after = until;
+  }
+  if (!text.empty()) text.pop_back();
+  exact = known && low == high;
+  note("statistics of instrument %u:%s, model %" PRIu64 "..%" PRIu64 "%s (without its events %s)", instrument,
+       text.c_str(), low, high, known ? "" : " not checked", base.text().c_str());
+  if (known && (value < (low & 0xFFFFFFFF) || value > (high & 0xFFFFFFFF)))
+    fail("statistics of instrument %u: %u, model %" PRIu64 "..%" PRIu64 " after%s", instrument, value, low, high,
+         text.c_str());
 }
 
 // HEARTBEAT CHECK
@@ -3655,6 +4846,7 @@ void Testbench::summary() const {
   if (!mask_line_.empty()) printf("%s\n", mask_line_.c_str());
   if (!type_word_line_.empty()) printf("%s\n", type_word_line_.c_str());
   if (!heartbeat_line_.empty()) printf("%s\n", heartbeat_line_.c_str());
+  if (!integrity_line_.empty()) printf("%s\n", integrity_line_.c_str());
   fprintf(log_, "%s with %zu errors\n", errors_.empty() ? "PASS" : "FAIL", errors_.size());
   fflush(log_);
 }
@@ -3691,6 +4883,10 @@ void tb_apply_boundary(unsigned int port, unsigned int cycle) {
 
 void tb_mask_timing(unsigned int lookup_cycles, unsigned int write_cycles, unsigned int unmatched) {
   if (active_bench) active_bench->mask_timing(lookup_cycles, write_cycles, unmatched);
+}
+
+void tb_lookup_latency(unsigned int least, unsigned int most) {
+  if (active_bench) active_bench->lookup_latency(least, most);
 }
 
 void tb_type_word_start() {

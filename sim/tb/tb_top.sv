@@ -44,6 +44,7 @@ module tb_top (
   output logic [31:0] probe_lock_loss_cycles, // core_clk edges while LOCK was low after first lock
   output logic        probe_apply_boundary, // the ports' apply_boundary pulses are reported
   output logic        probe_mask_timing,  // lookup landing and type table write timing are reported
+  output logic        probe_upsets,       // the checked memories can be flipped through tb_flip
 
   // feed receive taps as the DELAYF models hold them, and the testbench assertions below
   output logic        probe_internal,     // the nets below exist, which a netlist lacks
@@ -371,8 +372,17 @@ module tb_top (
 
   assign probe_mask_timing = 1'b1;
 
+  import "DPI-C" function void tb_lookup_latency(input int unsigned least, input int unsigned most);
+
   logic [7:0] landed, boundary;
   logic       table_write;
+  logic       table_error;                // a table error is copied like a hit with every bitmap bit set
+
+`ifdef TB_INTEGRITY
+  assign table_error = dut.lk_rsp_table_error;
+`else
+  assign table_error = 1'b0;
+`endif
 
   for (genvar port = 0; port < 8; port++) begin : g_landing
     assign landed[port]   = dut.g_port[port].u_repack.bus_stage_valid && dut.g_port[port].u_repack.bus_stage.sop;
@@ -386,6 +396,9 @@ module tb_top (
   int unsigned lookup_worst = '1;         // all ones until measured
   int unsigned write_least = '1;
   int unsigned unmatched_beats = 0;
+  int unsigned latency_least = '1;        // lookup request to response, core cycles
+  int unsigned latency_most = '1;
+  int unsigned latency_reported [2] = '{0, 0};
   int unsigned table_write_cycle;
   int unsigned armed_cycle;
   bit          table_written = 1'b0;
@@ -403,8 +416,14 @@ module tb_top (
       if (dut.lk_rsp_valid) begin
         int unsigned requested;
         requested = lookups.size() != 0 ? lookups.pop_front() : core_cycle;
-        if (dut.lk_rsp_hit && dut.lk_rsp_bitmap != 8'd0)
+        if (core_cycle - requested < latency_least) latency_least = core_cycle - requested;
+        if (latency_most == '1 || core_cycle - requested > latency_most) latency_most = core_cycle - requested;
+        if ((dut.lk_rsp_hit && dut.lk_rsp_bitmap != 8'd0) || table_error)
           for (int port = 0; port < 8; port++) landings[port].push_back(requested);
+        if (latency_least != latency_reported[0] || latency_most != latency_reported[1]) begin
+          tb_lookup_latency(latency_least, latency_most);
+          latency_reported = '{latency_least, latency_most};
+        end
       end
       if (dut.lk_req_valid) lookups.push_back(core_cycle);
       for (int port = 0; port < 8; port++)
@@ -519,6 +538,72 @@ module tb_top (
   end
 `else
   assign probe_mask_timing = 1'b0;
+`endif
+
+  // UPSETS
+  // tb_flip inverts one stored bit of a checked memory, between clock edges as an upset would.
+  // memory 0 is the symbol table (unit 5 x bank + way, address the bucket, bit the slot bit), 1 the
+  // type table, 2 the statistics RAM, 3 a descriptor queue (unit the line) and 4 a header RAM
+  // (unit the port). It returns 0 for a unit, address or bit the memory does not have.
+`ifdef TB_NETLIST
+  assign probe_upsets = 1'b0;
+`elsif TB_INTEGRITY
+  assign probe_upsets = 1'b1;
+
+  export "DPI-C" function tb_flip;
+
+  localparam int TYPE_BITS   = $bits(dut.u_lookup.types[0]);
+  localparam int STATS_BITS  = $bits(dut.u_stats.ram[0]);
+  localparam int QUEUE_BITS  = $bits(dut.g_feed[0].u_parser.queue_mem[0]);
+  localparam int QUEUE_ROWS  = $size(dut.g_feed[0].u_parser.queue_mem);
+  localparam int HEADER_BITS = $bits(dut.g_port[0].u_repack.header_ram.mem[0]);
+  localparam int HEADER_ROWS = $size(dut.g_port[0].u_repack.header_ram.mem);
+
+`define TB_FLIP_SLICE(b, w, s) \
+    if (unit == 5 * b + w && bit_index / 18 == s) \
+      dut.u_lookup.g_bank[b].g_way[w].g_slice[s].ram[address][bit_index % 18] ^= 1'b1;
+`define TB_FLIP_WAY(b, w) \
+    `TB_FLIP_SLICE(b, w, 0) `TB_FLIP_SLICE(b, w, 1) `TB_FLIP_SLICE(b, w, 2) \
+    `TB_FLIP_SLICE(b, w, 3) `TB_FLIP_SLICE(b, w, 4)
+`define TB_FLIP_PORT(p) \
+    if (unit == p) dut.g_port[p].u_repack.header_ram.mem[address][bit_index] ^= 1'b1;
+
+  function automatic int tb_flip(input int unsigned memory, input int unsigned unit, input int unsigned address,
+                                 input int unsigned bit_index);
+    case (memory)
+      0: begin
+        if (unit >= 10 || address >= 1024 || bit_index >= 90) return 0;
+        `TB_FLIP_WAY(0, 0) `TB_FLIP_WAY(0, 1) `TB_FLIP_WAY(0, 2) `TB_FLIP_WAY(0, 3) `TB_FLIP_WAY(0, 4)
+        `TB_FLIP_WAY(1, 0) `TB_FLIP_WAY(1, 1) `TB_FLIP_WAY(1, 2) `TB_FLIP_WAY(1, 3) `TB_FLIP_WAY(1, 4)
+      end
+      1: begin
+        if (address >= 256 || bit_index >= TYPE_BITS) return 0;
+        dut.u_lookup.types[address][bit_index] ^= 1'b1;
+      end
+      2: begin
+        if (address >= 8192 || bit_index >= STATS_BITS) return 0;
+        dut.u_stats.ram[address][bit_index] ^= 1'b1;
+      end
+      3: begin
+        if (unit >= 2 || address >= QUEUE_ROWS || bit_index >= QUEUE_BITS) return 0;
+        if (unit == 0) dut.g_feed[0].u_parser.queue_mem[address][bit_index] ^= 1'b1;
+        else           dut.g_feed[1].u_parser.queue_mem[address][bit_index] ^= 1'b1;
+      end
+      4: begin
+        if (unit >= 8 || address >= HEADER_ROWS || bit_index >= HEADER_BITS) return 0;
+        `TB_FLIP_PORT(0) `TB_FLIP_PORT(1) `TB_FLIP_PORT(2) `TB_FLIP_PORT(3)
+        `TB_FLIP_PORT(4) `TB_FLIP_PORT(5) `TB_FLIP_PORT(6) `TB_FLIP_PORT(7)
+      end
+      default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+`undef TB_FLIP_SLICE
+`undef TB_FLIP_WAY
+`undef TB_FLIP_PORT
+`else
+  assign probe_upsets = 1'b0;
 `endif
 
 endmodule
