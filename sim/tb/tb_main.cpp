@@ -507,6 +507,7 @@ class Testbench {
   };
   std::map<unsigned, std::vector<Update>> stats_updates_;  // of instruments with events
   uint8_t slot_inject_ = 0;               // check bits the next slot commit stores inverted
+  unsigned descriptor_flips_[2] = {0, 0};
   std::vector<std::pair<double, unsigned>> type_injects_;  // ns, copy armed for the next TYPE_PORTS write
   std::vector<std::pair<double, uint32_t>> inject_writes_;  // ns, INTEGRITY_INJECT as written
   std::vector<uint32_t> slot_injected_;   // slot indices committed with an injected check bit
@@ -1480,6 +1481,17 @@ void Testbench::action(const Action& a) {
       }});
     };
     qspi_.push(t);
+  } else if (word(0) == "repeat") {
+    // repeat COUNT US ACTION...: the action now and COUNT - 1 times more, US apart
+    unsigned count = unsigned(strtoul(word(1).c_str(), nullptr, 0));
+    double every = strtod(word(2).c_str(), nullptr);
+    if (count == 0 || every <= 0 || w.size() < 4) {
+      fail("line %d: repeat takes a count, an interval in us and an action", a.source_line);
+      return;
+    }
+    Action repeated{a.time_us, std::vector<std::string>(w.begin() + 3, w.end()), a.source_line};
+    for (unsigned k = 0; k < count; k++)
+      timed_.push_back({now_ + uint64_t(std::llround(k * every * 1e6)), [this, repeated]() { action(repeated); }});
   } else if (word(0) == "flip") {
     flip(a);
   } else if (word(0) == "inject") {
@@ -1586,9 +1598,10 @@ void Testbench::poll_taps(int line, unsigned count, unsigned steps, uint64_t wri
 
 // UPSETS
 // flip slot BANK BUCKET WAY BIT, flip symbol N BIT (the slot that holds table symbol N), flip
-// type TYPE BIT, flip stats INSTRUMENT BIT, flip desc A|B ROW|all BIT and flip template PORT
-// AREA|all WORD BIT. A slot bit may be named valid, symbol.J, check.K, instrument.K or bitmap.K,
-// a type entry bit copy0.N, copy1.N, parity0 or parity1, a counter bit count.N or check.K.
+// probe N BANK WAY BIT (a slot that a lookup of table symbol N probes), flip type TYPE BIT, flip
+// stats INSTRUMENT BIT, flip desc A|B ROW|all BIT and flip template PORT AREA|all WORD BIT. A slot
+// bit may be named valid, symbol.J, check.K, instrument.K or bitmap.K, a type entry bit copy0.N,
+// copy1.N, parity0 or parity1, a counter bit count.N or check.K.
 void Testbench::flip(const Action& a) {
   const auto& w = a.words;
   auto word = [&](size_t i) -> std::string { return i < w.size() ? w[i] : std::string(); };
@@ -1620,10 +1633,17 @@ void Testbench::flip(const Action& a) {
   double time = now_ / 1000.0;
   std::string kind = word(1);
   unsigned bit = 0, n = 0;
-  if (kind == "slot" || kind == "symbol") {
+  if (kind == "slot" || kind == "symbol" || kind == "probe") {
     unsigned index = 0;
-    std::string bit_text = kind == "slot" ? word(5) : word(3);
-    if (kind == "slot") {
+    std::string bit_text = kind == "slot" || kind == "probe" ? word(5) : word(3);
+    if (kind == "probe") {
+      unsigned bank, way;
+      if (!number(word(2), n) || n >= table_symbols_.size() || !number(word(3), bank) || !number(word(4), way) ||
+          bank > 1 || way > 4)
+        return bad("probe takes a table symbol, a bank and a way");
+      uint64_t symbol = table_symbols_[n];
+      index = SymbolTable::index(bank, bank ? hash1(symbol) : hash0(symbol), way);
+    } else if (kind == "slot") {
       unsigned bank, bucket, way;
       if (!number(word(2), bank) || !number(word(3), bucket) || !number(word(4), way) || bank > 1 || bucket > 1023 ||
           way > 4)
@@ -1646,8 +1666,14 @@ void Testbench::flip(const Action& a) {
       return bad("stats takes an instrument and a bit 0 to 35 or count.N, check.K");
     upsets.push_back({time, MEMORY_STATS, 0, n, bit, a.source_line});
   } else if (kind == "desc") {
+    // bit "next" takes the words of a row in turn, so flips close together never cancel
     int line = word(2) == "A" ? 0 : word(2) == "B" ? 1 : -1;
-    if (line < 0 || !number(word(4), bit)) return bad("desc takes A or B, a row or all, and a bit");
+    if (line >= 0 && word(4) == "next") {
+      unsigned k = descriptor_flips_[line]++;
+      bit = 18 * (k % 4) + k / 4 % 17;
+    } else if (line < 0 || !number(word(4), bit)) {
+      return bad("desc takes A or B, a row or all, and a bit or next");
+    }
     if (word(3) == "all") {
       for (unsigned row = 0; row < 256; row++) upsets.push_back({time, MEMORY_DESCRIPTOR, unsigned(line), row, bit, a.source_line});
     } else if (number(word(3), n)) {
@@ -1672,7 +1698,7 @@ void Testbench::flip(const Action& a) {
       upsets.push_back({time, MEMORY_TEMPLATE, port, TEMPLATE_FIRST_ROW + TEMPLATE_ROWS * area + word_index, bit,
                         a.source_line});
   } else {
-    return bad("takes slot, symbol, type, stats, desc or template");
+    return bad("takes slot, symbol, probe, type, stats, desc or template");
   }
 
   if (!top_->probe_upsets) {
@@ -3851,6 +3877,16 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   gap_low32.add(envelope.gap_messages.high & 0xFFFFFFFF);
   if (!gap_low32.contains(arb(GAP_MESSAGES)) && envelope.gap_messages.high >> 32 == 0)
     fail("GAP_MESSAGES %u, model %s", arb(GAP_MESSAGES), envelope.gap_messages.text().c_str());
+  // On a line alone every discarded descriptor is a message lost, so the gaps count it.
+  for (int line = 0; line < 2; line++) {
+    if (!line_model[line].descriptor_messages || !line_model[line ^ 1].messages.empty()) continue;
+    uint32_t discarded = 0;
+    for (const IntegrityRead& r : integrity_reads_)
+      if (r.final && r.what == "end of the case") discarded = r.words[DESC_ERRORS_A + line];
+    if (arb(GAP_MESSAGES) != envelope.gap_messages.low + discarded)
+      fail("GAP_MESSAGES %u with line %s alone, the %" PRIu64 " of the model with every descriptor good and %u "
+           "discarded descriptors", arb(GAP_MESSAGES), line_names[line], envelope.gap_messages.low, discarded);
+  }
   if (!envelope.resyncs.contains(arb(RESYNCS))) fail("RESYNCS %u, model %s", arb(RESYNCS), envelope.resyncs.text().c_str());
   if (!envelope.session_changes.contains(arb(SESSION_CHANGES)))
     fail("SESSION_CHANGES %u, model %s", arb(SESSION_CHANGES), envelope.session_changes.text().c_str());
@@ -4333,6 +4369,9 @@ void Testbench::check_integrity() {
       if (r.words[INTEGRITY_INJECT] != want)
         bad_read("INTEGRITY_INJECT read (%s) gave 0x%x, expected 0x%x", r.what.c_str(), r.words[INTEGRITY_INJECT], want);
     }
+
+    if (r.final && r.what == "after the statistics")
+      for (unsigned k = 0; k < INTEGRITY_REGISTER_COUNT; k++) measured_[std::string("after_stats.") + integrity_names[k]] = r.words[k];
 
     // the counters of the last run of the core
     if (r.final && r.what == "end of the case") {
