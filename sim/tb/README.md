@@ -29,19 +29,21 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - Every heartbeat of every port against the model: that it is sent, when, and its 64 bytes (see Heartbeat). A frame whose length, IPv4 total length or message count says heartbeat is checked as one and never decoded as a data frame.
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
 - A message is expected on a port only when its bitmap selects the port and the port's active mask passes its type (byte 2 of the message), both as they stood on the side of the port's APPLY boundary that the message falls on. A message removed by the mask takes no number there.
-- Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ, TYPE_FILTERED and HEARTBEATS, and VERSION (0x00010002). FRAMES and MESSAGES do not count heartbeats.
+- Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ, TYPE_FILTERED, HEARTBEATS and TABLE_DROPS, and VERSION (0x00010003). FRAMES and MESSAGES do not count heartbeats, and DROPS is the sum of DROPS_RING, DROPS_SLOT, DROPS_DOWN and TABLE_DROPS.
+- The integrity registers, read at the end of every case and by `integrity` (see Integrity checks): INTEGRITY_STATUS, FIRST_BAD, IRQ_STATUS bit 6 and HOST_ERROR bit 4 against the reports and refusals of the model, SCRUB_SWEEPS against the time since the core reset, and SCRUB_ERRORS, TABLE_ERRORS, TYPE_ERRORS and DESC_ERRORS against the model's ranges. A case with no upset must read them all 0 but SCRUB_SWEEPS.
+- The configuration's read-back of one slot: TABLE_RD_ENTRY [11:8] holds the check bits as the model computes them, although the testbench writes other bits into TABLE_ENTRY [11:8], and TABLE_ENTRY reads 0 there.
 - Every TYPE_PORTS read, including the reads at the end of every case of the entries it wrote and of entries 0 and 255: both copies against the model, [23:16] against the copy each port uses and [31:24] zero except for a port whose APPLY may still wait for its boundary. HOST_ERROR bit 3 must be set at the end, and in every read made by `mask_after_reset` and `mask_burst_after_reset`, when the model refused a TYPE_PORTS write since the bit was last cleared, and clear when it could refuse none.
 - After every core reset each port switches to its first template, seen as its apply_boundary pulse, within 200 core cycles of the end of the reset, whatever TYPE_PORTS words reach the core meanwhile. A build without the pulse fails a case that has `mask_burst_after_reset`.
 - A port disabled by its APPLY drops every message for it, each with its number, and counts them in DROPS_DOWN (see Reconfiguration under traffic).
 - Every word of EXPECTED_SEQ and NEXT_SEQ read by `seq_read`: the 64-bit value formed by a _LO word and the last _HI word sent must be one that the model allows at one instant of that _HI word's fetch (see Latched registers).
 - PHY reset outputs at every step: all four groups held from the start, through every sys_rst and until 2^n ref_clk cycles after it, where n is the hold the unit was built with (10 in the RTL build, the specified 18 in a netlist build). Otherwise each group follows PHY_RESET as last written, with 2 us allowed for a write to arrive and three ref_clk cycles for the release after the hold. The first departure fails the case.
-- Statistics, read in bursts of up to 1,024 words as the BMC reads them. Short cases read every instrument that was ever in the table, and full-length cases read all 8,192, so untouched counters are seen to stay at zero. Each counter must equal the model, or lie between the messages that every timing variant takes and those that any variant takes. The counters must add up to TAKEN A + B less UNMATCHED, which holds whatever the timing (after a core reset, which clears the line counters but not the statistics, they must add up to at least that). Reading 8,192 counters takes 2.6 ms of simulated time at 25 MHz.
+- Statistics, read in bursts of up to 1,024 words as the BMC reads them. Short cases read every instrument that was ever in the table, and full-length cases read all 8,192, so untouched counters are seen to stay at zero. Each counter must equal the model, or lie between the messages that every timing variant takes and those that any variant takes. The counters must add up to TAKEN A + B less UNMATCHED and TABLE_ERRORS, which holds whatever the timing (after a core reset, which clears the line counters but not the statistics, they must add up to at least that). Reading 8,192 counters takes 2.6 ms of simulated time at 25 MHz.
 
 Where the outcome depends on timing that the pins cannot fix, the model runs fifteen variants: the delay of each line from its pins to the arbiter moved by the case margin (80 ns by default), the gap and resynchronization timers shortened or lengthened by it, and doubtful receptions in and out. A message taken in every variant is required, one taken in some is optional, and a counter must fall in the range of the variants. Receptions are doubtful near a feed receive reset or core reset, and in the last 64 bytes before a clock stop. A table commit may be seen from its first SCLK edge to 1 us after CS_N rises.
 
 The wrapper tb_top.sv builds mdf_top with the PHY reset hold shortened to 2^10 ref_clk cycles (41 us), so the PHYs are out of reset before configuration ends. It reads five top-level nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up). They time the accesses made in the first cycle after a reset and tell the model when a line was in reset or up. It also watches the update input of the statistics unit (hit_valid, hit_instr) to measure how closely two updates of one counter follow each other (`stats_spacing`), and counts the core_clk edges while the PLL's LOCK output is low after it first rose (`lock_loss_core_cycles`). The line state itself is checked through LINE_STATE and STATUS. For APPLY it reports through DPI every write of the host's APPLY register (apply_write of the host registers and the word) with its core cycle and the closed frames queued in each port at that cycle (slot_write less slot_read of each repack unit), and every apply_boundary pulse of a port with its core cycle. build.sh builds the pulse probe only when mdf_repack.sv has a net of that name. The same build.sh also builds a synthesized netlist in place of rtl/ (make netlist-smoke). The netlist keeps no name for the last two nets, so that build (`TB_NETLIST`) takes both lines as up 220 us after the core reset ends, which suits the smoke case only. It has no APPLY probes either, so a case that writes APPLY during traffic fails there.
 
-For the message-type mask tb_top matches every lookup request (lk_req_valid) with its response (lk_rsp_valid) and, when the response sends a beat (lk_rsp_hit with lk_rsp_bitmap not zero), with the message's first beat in the landing register of each port (bus_stage_valid and bus_stage.sop of each repack unit), in order. It also takes the cycle of each write of the type table RAM (types_we of the lookup) and, after the next APPLY write, the cycle of the next apply_boundary of any port. The longest lookup to landing and the shortest table write to boundary go to the driver through DPI. build.sh builds these probes (`TB_MASK_PROBES`) only when mdf_lookup.sv has a types_write port. A netlist build and the RTL of release 1.0 have none, and a case that writes TYPE_PORTS during traffic fails there.
+For the message-type mask tb_top matches every lookup request (lk_req_valid) with its response (lk_rsp_valid) and, when the response sends a beat (lk_rsp_hit with lk_rsp_bitmap not zero), with the message's first beat in the landing register of each port (bus_stage_valid and bus_stage.sop of each repack unit), in order. It also takes the cycle of each write of the type table RAM (types_we of the lookup) and, after the next APPLY write, the cycle of the next apply_boundary of any port. A table error (lk_rsp_table_error) sends a beat as well. The longest lookup to landing and the shortest table write to boundary go to the driver through DPI, and so do the least and the most core cycles from a lookup request to its response, which must be equal in every case, so that a lookup delayed by the scrub or a host access fails it. build.sh builds these probes (`TB_MASK_PROBES`) only when mdf_lookup.sv has a types_write port. A netlist build and the RTL of release 1.0 have none, and a case that writes TYPE_PORTS during traffic fails there.
 
 ## Assertions
 
@@ -95,9 +97,15 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US seq_read ADDRESS COUNT` | one read burst of COUNT words from ADDRESS, whose EXPECTED_SEQ and NEXT_SEQ words are checked against the model (see Latched registers) and counted in `latched_words` |
 | `at US mask_cut TYPE SELECT PASS NS` | a one-word TYPE_PORTS write, and NS after its last rising SCLK edge a reference edge 12 ns late (a PLL lock loss), then 20 us later the entry read, the write repeated and the entry read again |
 | `at US taps A\|B COUNT` | FEED_RX_DELAY write of a new count for one line, the other line's count kept, then polls until the moving bit clears; counts `A.taps_moves` and the worst `A.taps_settle_ns` |
+| `at US flip KIND ...` | an upset: one stored bit of a checked memory inverted at that time (see Integrity checks) |
+| `at US inject slot K`, `at US inject type C` | INTEGRITY_INJECT armed for the next slot commit with check bit K inverted, or for the next TYPE_PORTS write that stores its entry with the parity of copy C inverted |
+| `at US repair symbol N`, `at US repair slot BANK BUCKET WAY` | the slot committed again from the BMC's master copy |
+| `at US integrity`, `at US integrity_clear` | HOST_ERROR, IRQ_STATUS and the nine integrity registers read and checked against the model, or the BMC's clear (INTEGRITY_STATUS 0x3F, FIRST_BAD bit 31, IRQ_STATUS bit 6 and HOST_ERROR bit 4) |
+| `at US first_bad_poll COUNT GAP`, `at US sweeps COUNT GAP` | COUNT reads of FIRST_BAD or of SCRUB_SWEEPS, GAP us apart, each checked against the model |
+| `at US repeat COUNT GAP STATEMENT...` | the statement at US and COUNT - 1 times more, GAP us apart |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `port3.heartbeats` (heartbeats seen), `port3.HEARTBEATS`, `port3.heartbeats_in_traffic` (seen from 100 us after the traffic starts to its end), `port3.heartbeat_gap` (the largest heartbeat number less one less the last number in a frame before it), `heartbeat_worst_error_ns`, `heartbeat_pairs`, `heartbeat_delayed_frames` (frames completed on an idle port that waited behind a heartbeat), `heartbeat_delayed_worst_ns` |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `port3.heartbeats` (heartbeats seen), `port3.HEARTBEATS`, `port3.heartbeats_in_traffic` (seen from 100 us after the traffic starts to its end), `port3.heartbeat_gap` (the largest heartbeat number less one less the last number in a frame before it), `heartbeat_worst_error_ns`, `heartbeat_pairs`, `heartbeat_delayed_frames` (frames completed on an idle port that waited behind a heartbeat), `heartbeat_delayed_worst_ns`, the integrity registers at the end (`FIRST_BAD`, `SCRUB_ERRORS`, `DESC_ERRORS_A` and the others) and after the final statistics reads (`after_stats.INTEGRITY_STATUS`), `port3.TABLE_DROPS`, `port3.damaged_frames` (frames built from a failing template word), `port3.template_rebuilt_ns`, `scrub_unfound_ns` (the latest FIRST_BAD poll that read not valid, from the first upset), `scrub_found_ns`, `sweep_cycles` (average sweep from the SCRUB_SWEEPS polls), `lookup_cycles` |
 
 ## Hold and replay cases
 
@@ -458,3 +466,64 @@ The window of a pair spans about nine values of a register at line rate, because
 c_pending_read_pll and c_pending_write_pll also expect no PHY reset pulse across their reference stop.
 
 With the PHY reset flop of release 1.0 (a core_clk flop set by the core reset) in a copy of rtl/, phy_reset_lock_loss, phy_reset_groups and smoke all fail. The outputs are released 52.39 us after configuration, before the hold ends, phy_reset_lock_loss reads the PHY model's address pattern (0x72A4, 0x72E3) where it wrote 0xBEEF and 0x1234, and phy_reset_pulses is 8 where 0 is expected. The copy was built and run by hand and is not kept.
+
+## Integrity checks
+
+The unit checks the words it acts on in five memories: the symbol table, the type table, the descriptor queues, the template areas of the header RAMs and the statistics RAM. The testbench makes upsets in them and follows each one through the model to the ports, the counters and the reports.
+
+### Upsets
+
+tb_top exports `tb_flip`, which inverts one stored bit of a memory at the moment the driver calls it, between clock edges as an upset would. It reaches the arrays by hierarchical name, so it lives in the probe part of tb_top that a netlist build leaves out, and build.sh builds it (`TB_INTEGRITY`) only when mdf_lookup.sv has the rsp_table_error port. A case that flips a bit fails in any other build.
+
+| memory | array | width |
+|---|---|---|
+| symbol table | u_lookup.g_bank[b].g_way[w].g_slice[s].ram[bucket], slot bits [18s+17:18s] | 18 |
+| type table | u_lookup.types[t] | 18 |
+| statistics | u_stats.ram[i] | 36 |
+| descriptor queue | g_feed[l].u_parser.queue_mem[row] | 72 |
+| template areas | g_port[p].u_repack.header_ram.mem[row], rows 128 + 16a + word | 36 |
+
+A case gives upsets with `at US flip`:
+
+| statement | bit flipped |
+|---|---|
+| `flip slot BANK BUCKET WAY BIT` | slot bit BIT (0 to 89) of that slot |
+| `flip symbol N BIT` | of the slot that holds table symbol N at that time |
+| `flip probe N BANK WAY BIT` | of way WAY of the bucket that a lookup of table symbol N probes in BANK |
+| `flip type TYPE BIT` | bit 0 to 17 of the type entry |
+| `flip stats INSTRUMENT BIT` | bit 0 to 35 of the counter word |
+| `flip desc A\|B ROW\|all BIT\|next` | of one row or of all 256 rows of the line's descriptor queue |
+| `flip template PORT AREA\|all WORD BIT` | of template word WORD (0 to 14) in one area or in all 35 areas of the port |
+
+A slot bit may be named `valid`, `symbol.J`, `check.K`, `instrument.K` or `bitmap.K`, a type entry bit `copy0.N`, `copy1.N`, `parity0` or `parity1`, and a counter bit `count.N` or `check.K`. `next` takes bit 0 of row word 0, then of words 1, 2 and 3, then bit 1 of each, so flips a few cycles apart land in different 18-bit words and cannot cancel in one parity group. The testbench does not know which template area a port uses, nor which queue rows hold a descriptor, so a template upset is flipped in every area and a descriptor upset usually in every row. Rows and areas that are written before they are read again lose the upset, as they would on the board.
+
+### Model
+
+The model keeps the unit's own copy of the symbol table with every slot's stored check bits. A commit computes them from the slot, an armed commit stores one inverted, and an upset inverts the bit in the copy at its time, so the table versions that a lookup may see are the commit windows of before and the exact times of the upsets. A lookup reads its slots between the message's last byte at the pins and 3 us later, the window that commits already use. In every version the lookup hits the first valid slot with the symbol in bank and way order. The message is a table error when that slot fails, or when nothing hits and any probed slot fails, and it is unmatched only when nothing hits and every probed slot is good. The first failing slot of the probe is reported.
+
+The type table replay holds every entry as 18 bits with its parity. A TYPE_PORTS write that stores its entry gives both copies fresh parity, and is refused with HOST_ERROR bit 4 when a copy fails that some port uses, taken from the copy each port uses, with both copies while an APPLY of the port waits for its boundary. Such a write is carried out as a read, and the word timing check holds it to 13 cycles. A type injection is consumed by the next write that stores its entry, never by one carried out as a read. The replay keeps, for each entry that an upset or injection reached, whether each copy fails over time.
+
+For each port and settings period a message is then one of these:
+
+- sent, or dropped for a disabled port, when its bitmap selects the port, the active copy passes its type and is good;
+- counted in TYPE_FILTERED when its bitmap selects the port and the good active copy removes the type;
+- numbered and dropped, counted in DROPS and TABLE_DROPS, when it is a table error and the active copy passes the type or fails, or when its bitmap selects the port and the active copy fails;
+- nothing, otherwise, so a table error that a good active copy removes is not counted in TYPE_FILTERED.
+
+A message is required only where every version, period and copy state gives it the same delivery. TABLE_ERRORS and TYPE_ERRORS must lie between the messages that every variant and every version counts and those that any does, and so must each port's TABLE_DROPS. The statistics count hits alone. A counter that an upset or a host write reached is followed through its events: a write sets it, an upset of count bit b adds or takes 2^b by the bit's value then, and an update whose window meets an event may fall on either side. It must lie in the range that gives, and it is left out of the sum check with the messages the model gives it.
+
+A descriptor upset makes every message of the line whose last byte reached the pins from 2 us before the upset to 200 ns after it doubtful in the arbiter model, so the other line must deliver it or it may be a gap. DESC_ERRORS must lie between 0 and the number of such messages, the line's MESSAGES may leave out up to that many, and on a line alone GAP_MESSAGES must equal the model's gaps with every descriptor good plus DESC_ERRORS. A frame of the port that starts after a template upset and whose first message reached the pins before the port's next unpaired apply_boundary pulse (the rebuild) may be built from the failing word. Such a frame must still fail at the subscriber on its IPv4 or UDP checksum, its destination MAC address, its packet header CRC or its FCS. Its messages then count in FRAMES and MESSAGES but are lost, so the numbers they took show as a gap at the next good frame. The rebuild pulse starts a settings period of its own with the same settings and numbering, which closes the open frame, and a port that sends frames long after a template upset but shows no rebuild fails.
+
+### Reports
+
+Each report the model allows has a memory, a test of FIRST_BAD [24] and [13:0], the earliest time it can reach the registers and, if it is sure, the time by which it has:
+
+- a lookup that reads a failing slot or type copy, within the message's lookup window, sure for a required message;
+- the scrub, from a word going bad to its repair, sure one sweep (1,379 core cycles) after it went bad in each run of the core, with FIRST_BAD [24] set;
+- an increment of a failing counter within its update window, and a host read of it once the word has been sent in full, but never a word that a burst only fetched ahead;
+- a header built from a failing template word, from the upset on and sure by the rebuild, at any row of the port's areas with the word's offset;
+- a discarded descriptor, from the upset to 2.2 us later, and sure before the final read when DESC_ERRORS is not 0.
+
+A clear of INTEGRITY_STATUS, FIRST_BAD, IRQ_STATUS bit 6 or HOST_ERROR bit 4 takes effect within 300 ns of its word, a core reset clears FIRST_BAD and the counters, and sys_rst clears everything. A status bit read must be set when a sure report of its memory falls between its last clear and the read, and may be set only when some report may. FIRST_BAD must be 0 when no report may have come, valid when one surely did, and then one of the reports that may have come before the first sure one, with 0 in its other bits. SCRUB_SWEEPS must lie between the sweeps of 1,379 and of 1,024 core cycles since the core reset ended, and between two polls of one run it must rise by the sweeps that fit the time between them at those lengths. SCRUB_ERRORS must count each failing word once for every sweep that can have read it, at least its bad time over 1,379 cycles and at most its bad time over 1,024 plus one. INTEGRITY_INJECT at the end reads the arms that no write took and [5:4] as last written since the core reset.
+
+Where the pins cannot fix the timing, the model leaves both outcomes open: a flip near a lookup, a lookup or the scrub finding a word first (FIRST_BAD [24] either way unless the first lookup comes a whole sweep later), a repair commit near a message, and a clear near a report.
