@@ -519,7 +519,6 @@ class Testbench {
   std::vector<double> refused4_sure_, refused4_possible_;   // ns, TYPE_PORTS writes refused for bit 4
   std::vector<double> host_error4_clears_;
   bool type_inject_left_ = false;         // a type injection still armed at the end
-  bool table_ever_bad_ = false;           // an upset, injection or failing word the model must follow
   Range table_errors_, type_errors_, desc_errors_[2];
   Range table_drops_[8];
   std::vector<double> epoch_ends_;        // ns, core reset ends
@@ -664,10 +663,7 @@ void Testbench::table_write(const SlotWrite& w, bool record) {
                    (uint32_t(w.slot.instrument & 0xF) << 8) | w.slot.bitmap;
   SlotWrite stored = w;
   stored.inject = slot_inject_;
-  if (slot_inject_) {
-    slot_injected_.push_back(w.index);
-    table_ever_bad_ = true;
-  }
+  if (slot_inject_) slot_injected_.push_back(w.index);
   slot_inject_ = 0;
   QspiTransfer t;
   t.address = REG_TABLE_KEY_HI;
@@ -1726,7 +1722,6 @@ void Testbench::flip(const Action& a) {
     if (u.memory == MEMORY_STATS) stats_events_[u.address].push_back({time, time, 2, u.bit});
     upsets_.push_back(u);
   }
-  table_ever_bad_ = true;
   note("flipped %zu bit%s of the %s, the first bit %u at address %u of unit %u", upsets.size(),
        upsets.size() > 1 ? "s" : "", memory_names[upsets[0].memory], upsets[0].bit, upsets[0].address, upsets[0].unit);
 }
@@ -2087,7 +2082,8 @@ int Testbench::run() {
   uint64_t lag = uint64_t(last_lag_);
   uint64_t end = traffic_start_ + std::max<uint64_t>(traffic_end_ + lag, uint64_t(last_action)) +
                  uint64_t(flush_max) * 10000 + 20000000 + uint64_t(s_.drain_us * 1e6);
-  step_until([&] { return now_ >= end && qspi_.idle() && !config_busy_ && now_ > last_tx_activity_ + 20000000; },
+  step_until([&] { return now_ >= end && qspi_.idle() && timed_.empty() && !config_busy_ &&
+                          now_ > last_tx_activity_ + 20000000; },
              end + 3000000000ull, "the end of traffic");
 
   final_reads();
@@ -4095,10 +4091,14 @@ void Testbench::check_integrity() {
       for (const Span& run : runs) {
         double from = std::max(b.start_low, run.start), to = std::min(b.end_high, run.end);
         if (to <= from) continue;
+        // one report that may come at any time of the span, and one that surely comes in every
+        // sweep of it, so that a clear in the middle is followed by the next report
+        auto matches = [value](uint32_t v) { return (v & 0x01003FFF) == value; };
+        reports_.push_back({memory, unsigned(memory), matches, std::string(what) + " by the scrub", from, to, false});
         double sure_from = std::max(b.start_high, run.start), sure_to = std::min(b.end_low, run.end);
-        bool sure = sure_from + SWEEP_MAX_NS <= sure_to;
-        reports_.push_back({memory, unsigned(memory), [value](uint32_t v) { return (v & 0x01003FFF) == value; },
-                            std::string(what) + " by the scrub", from, sure ? sure_from + SWEEP_MAX_NS : to, sure});
+        for (double t = sure_from; t + SWEEP_MAX_NS <= sure_to; t += SWEEP_MAX_NS / 4)
+          reports_.push_back({memory, unsigned(memory), matches, std::string(what) + " by the scrub", t,
+                              t + SWEEP_MAX_NS, true});
       }
       double run_start = epoch_start(final_from);
       double low = std::min(b.end_low, final_from) - std::max(b.start_high, run_start);
