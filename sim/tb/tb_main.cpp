@@ -4095,7 +4095,8 @@ void Testbench::check_integrity() {
         // sweep of it, so that a clear in the middle is followed by the next report
         auto matches = [value](uint32_t v) { return (v & 0x01003FFF) == value; };
         reports_.push_back({memory, unsigned(memory), matches, std::string(what) + " by the scrub", from, to, false});
-        double sure_from = std::max(b.start_high, run.start), sure_to = std::min(b.end_low, run.end);
+        double sure_from = std::max(b.start_high, run.start);
+        double sure_to = std::min({b.end_low, run.end, now_ / 1000.0});
         for (double t = sure_from; t + SWEEP_MAX_NS <= sure_to; t += SWEEP_MAX_NS / 4)
           reports_.push_back({memory, unsigned(memory), matches, std::string(what) + " by the scrub", t,
                               t + SWEEP_MAX_NS, true});
