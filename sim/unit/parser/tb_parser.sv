@@ -30,6 +30,8 @@ module tb_parser;
   logic [31:0]       buf_rd_data;
   logic [9:0]        buf_free_ptr = '0;
   logic [10:0][31:0] counters;
+  integ_report_t     desc_report;
+  logic [31:0]       desc_errors;
 
   always #5 clk = !clk;
 
@@ -78,10 +80,14 @@ module tb_parser;
     bytes_t      data;
     int          last_word;                     // number of the FIFO word with the last byte
     int          lane;                          // FIFO lane of byte 0
+    bit          discarded;                     // a row of its queued descriptor was flipped
+    int          skip_words;                    // buffer words of discarded messages just before it
   endclass
 
   message_t    expected[$];
   longint      expected_count[11];
+  longint      expected_desc_errors = 0;
+  int          skip_pending = 0;              // buffer words of discarded messages not yet passed
   bit          drops_allowed = 1'b0;
   bit          latency_check = 1'b0;
   int          latency_worst = 0;
@@ -434,6 +440,16 @@ module tb_parser;
         return;
       end
       message = expected.pop_front();
+      if (message.discarded) begin
+        if (message.seq == head.seq && message.session == head.session) begin
+          fail($sformatf("descriptor seq %0d presented after a row of it was flipped", head.seq));
+          break;
+        end
+        skip_pending += (message.data.size() + 3) / 4;
+        continue;
+      end
+      message.skip_words = skip_pending;
+      skip_pending       = 0;
       if (message.seq == head.seq && message.session == head.session) break;
       if (!drops_allowed) begin
         fail($sformatf("descriptor seq %0d session %0d, expected seq %0d session %0d",
@@ -474,6 +490,8 @@ module tb_parser;
       read_message = reading.pop_front();
       read_word    = 0;
       read_words   = (int'(read_head.length) + 3) / 4;
+      if (read_message.skip_words != 0 && read_head.addr == 9'(read_ptr + 10'(read_message.skip_words)))
+        read_ptr = read_ptr + 10'(read_message.skip_words);
       if (read_head.addr != read_ptr[8:0])
         fail($sformatf("seq %0d at %0d, expected %0d", read_head.seq, read_head.addr, read_ptr[8:0]));
       read_ptr = read_ptr + 10'(read_words);
@@ -552,6 +570,12 @@ module tb_parser;
       dropped_seen  = 0;
     end
     if (expected.size() != 0) fail($sformatf("%s: %0d messages not delivered", phase, expected.size()));
+    if (desc_errors != 32'(expected_desc_errors))
+      fail($sformatf("%s: desc_errors is %0d, expected %0d", phase, desc_errors, expected_desc_errors));
+    if (reports_seen.size() != 0)
+      fail($sformatf("%s: %0d descriptor reports with no flipped row, first row %0d", phase, reports_seen.size(),
+                     reports_seen[0].address[7:0]));
+    reports_seen = {};
     for (int i = 0; i < 11; i++)
       if (counters[i] != 32'(expected_count[i]))
         fail($sformatf("%s: counter %0d is %0d, expected %0d", phase, i, counters[i], expected_count[i]));
@@ -640,6 +664,187 @@ module tb_parser;
     end else begin
       frame_with(lengths, opt, fcs_ok, rx_error, overflow);
     end
+  endtask
+
+  // DESCRIPTOR QUEUE INTEGRITY
+  // Rows of queue_mem that change are logged in order, so that a case finds the three rows of
+  // each queued descriptor without depending on the row layout.
+  logic [71:0]   queue_shadow [256];
+  int            row_log [$];
+  bit            row_tracking = 1'b0;
+  integ_report_t reports_seen [$];
+
+  always @(negedge clk)
+    if (row_tracking)
+      for (int r = 0; r < 256; r++)
+        if (dut.queue_mem[r] !== queue_shadow[r]) begin
+          row_log.push_back(r);
+          queue_shadow[r] = dut.queue_mem[r];
+        end
+
+  always @(posedge clk)
+    if (!rst && desc_report.valid) reports_seen.push_back(desc_report);
+
+  // Every row is inverted first, because a descriptor can leave a row as the one 64 entries
+  // earlier left it. An inverted 18-bit word keeps its parity, so a good row stays good.
+  task automatic start_row_log;
+    @(negedge clk);
+    #1;
+    for (int r = 0; r < 256; r++) begin
+      dut.queue_mem[r] = ~dut.queue_mem[r];
+      queue_shadow[r]  = dut.queue_mem[r];
+    end
+    row_log      = {};
+    row_tracking = 1'b1;
+  endtask
+
+  // between edges, so that neither the RAM nor the row log sees half of it
+  task automatic flip_row(input int row, input int position);
+    @(negedge clk);
+    #1;
+    dut.queue_mem[row][position] = !dut.queue_mem[row][position];
+    queue_shadow[row] = dut.queue_mem[row];
+  endtask
+
+  typedef struct {
+    int message;                                // index in the batch, 0 is in the output register
+    int row;                                    // row of the descriptor, 0 to 2
+    int position;                               // bit of the 72-bit row
+  } row_flip_t;
+
+  int discard_cases = 0;
+  int discarded_total = 0;
+
+  // The arbiter is held while a frame of `lengths` is parsed, so that the first message waits
+  // in the output register and the others in the queue. The chosen rows are flipped, the
+  // arbiter is let go, and every message but the flipped ones must be presented in order.
+  task automatic discard_batch(input string name, input int lengths[$], input row_flip_t flips[$]);
+    options_t    clean = '{default: 0};
+    message_t    batch[$];
+    int          first;
+    int          base;
+    int          owner[256];                    // batch message of each flipped row
+    bit          named[int];
+    int          discards = 0;
+
+    while (fifo_q.size() != 0 || expected.size() != 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    arbiter_hold = 1'b1;
+    start_row_log();
+    first = expected.size();
+    frame_with(lengths, clean);
+    for (int m = 0; m < lengths.size(); m++) batch.push_back(expected[first + m]);
+    while (fifo_q.size() != 0) @(posedge clk);
+    repeat (30) @(posedge clk);
+    row_tracking = 1'b0;
+
+    if (row_log.size() != 3 * (lengths.size() - 1) && row_log.size() != 3 * lengths.size()) begin
+      fail($sformatf("%s: %0d queue rows written for %0d queued descriptors, the flips cannot be placed", name,
+                     row_log.size(), lengths.size() - 1));
+      arbiter_hold = 1'b0;
+      return;
+    end
+    base = row_log.size() - 3 * (lengths.size() - 1);
+    foreach (owner[r]) owner[r] = -1;
+    foreach (flips[k]) begin
+      int row;
+      row = row_log[base + 3 * (flips[k].message - 1) + flips[k].row];
+      flip_row(row, flips[k].position);
+      owner[row] = flips[k].message;
+      if (!batch[flips[k].message].discarded) discards++;
+      batch[flips[k].message].discarded = 1'b1;
+    end
+
+    // A discarded descriptor is not passed to the arbiter, so it is not in MESSAGES.
+    expected_count[MESSAGES] -= discards;
+    expected_desc_errors     += discards;
+    arbiter_hold = 1'b0;
+    while (expected.size() > 0 && !expected[expected.size() - 1].discarded) @(posedge clk);
+    repeat (60) @(posedge clk);
+    while (expected.size() != 0 && expected[0].discarded) begin
+      skip_pending += (expected[0].data.size() + 3) / 4;
+      void'(expected.pop_front());
+    end
+
+    foreach (reports_seen[k]) begin
+      integ_report_t r;
+      r = reports_seen[k];
+      if (r.memory !== INTEG_DESC || r.scrub !== 1'b0 || r.address[13:8] !== '0 || owner[r.address[7:0]] < 0)
+        fail($sformatf("%s: report memory %0d scrub %b address %h does not name a flipped row", name, r.memory,
+                       r.scrub, r.address));
+      else named[owner[r.address[7:0]]] = 1'b1;
+    end
+    foreach (batch[m])
+      if (batch[m].discarded && !named.exists(m))
+        fail($sformatf("%s: no report for the flipped descriptor seq %0d", name, batch[m].seq));
+    reports_seen = {};
+    discard_cases++;
+    discarded_total += discards;
+  endtask
+
+  function automatic row_flip_t flip_of(input int message, input int row, input int position);
+    row_flip_t f;
+    f.message  = message;
+    f.row      = row;
+    f.position = position;
+    return f;
+  endfunction
+
+  function automatic void short_lengths_of(ref int lengths[$], input int count);
+    lengths = {};
+    repeat (count) lengths.push_back($urandom_range(24, 40));
+  endfunction
+
+  // The arbiter is held while `count` messages of 24 bytes are parsed. The queue holds 64
+  // descriptors with the one in the output register, so every message after the 64th is
+  // dropped for want of an entry.
+  task automatic fill_queue(input string name, input int count);
+    options_t clean = '{default: 0};
+    int       lengths[$];
+    int       left = count;
+
+    while (fifo_q.size() != 0 || expected.size() != 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    arbiter_hold = 1'b1;
+    while (left > 0) begin
+      lengths = {};
+      repeat (left < 40 ? left : 40) lengths.push_back(24);
+      left -= lengths.size();
+      frame_with(lengths, clean);
+    end
+    for (int n = 64; n < count; n++) begin
+      void'(expected.pop_back());
+      expected_count[MESSAGES]--;
+      expected_count[BUFFER_DROPS]++;
+    end
+    while (fifo_q.size() != 0) @(posedge clk);
+    repeat (30) @(posedge clk);
+    arbiter_hold = 1'b0;
+    drain();
+    check_counters(name);
+  endtask
+
+  // The arbiter is held while `count` messages of 128 bytes are parsed, 32 buffer words each,
+  // and none may be dropped while they fit in the 512 words.
+  task automatic fill_buffer(input string name, input int count);
+    options_t clean = '{default: 0};
+    int       lengths[$];
+    int       left = count;
+
+    while (fifo_q.size() != 0 || expected.size() != 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    arbiter_hold = 1'b1;
+    while (left > 0) begin
+      lengths = {};
+      repeat (left < 11 ? left : 11) lengths.push_back(128);
+      left -= lengths.size();
+      frame_with(lengths, clean);
+    end
+    while (fifo_q.size() != 0) @(posedge clk);
+    repeat (30) @(posedge clk);
+    arbiter_hold = 1'b0;
+    drain();
+    check_counters(name);
   endtask
 
   initial begin
@@ -757,6 +962,71 @@ module tb_parser;
     drain();
     check_counters("line");
 
+    // DESCRIPTOR QUEUE INTEGRITY
+    // the queue fills to 64 descriptors before any flip, as a reference for the one after
+    gap_percent  = 0;
+    pop_percent  = 100;
+    read_percent = 100;
+    fill_queue("full", 66);
+
+    // each of the 72 bits of a row, three descriptors of a batch at a time, every row of a descriptor
+    for (int b = 0; b < 24; b++) begin
+      row_flip_t flips[$];
+      short_lengths_of(lengths, 8);
+      flips = {flip_of(2, b % 3, b), flip_of(4, (b + 1) % 3, b + 24), flip_of(6, (b + 2) % 3, b + 48)};
+      discard_batch("bits", lengths, flips);
+    end
+    check_counters("bits");
+
+    // the first queued descriptor, neighbours, two rows of one descriptor, the last one
+    begin
+      row_flip_t flips[$];
+      short_lengths_of(lengths, 6);
+      flips = {flip_of(1, $urandom_range(2), $urandom_range(71))};
+      discard_batch("first", lengths, flips);
+      short_lengths_of(lengths, 9);
+      flips = {flip_of(3, 0, $urandom_range(71)), flip_of(4, 2, $urandom_range(71)), flip_of(8, 1, $urandom_range(71))};
+      discard_batch("adjacent", lengths, flips);
+      short_lengths_of(lengths, 6);
+      flips = {flip_of(3, 0, $urandom_range(17)), flip_of(3, 2, 54 + $urandom_range(17))};
+      discard_batch("two rows", lengths, flips);
+      short_lengths_of(lengths, 40);
+      flips = {flip_of(39, $urandom_range(2), $urandom_range(71))};
+      discard_batch("deep", lengths, flips);
+    end
+    check_counters("discards");
+
+    // The last message in the buffer is discarded with nothing behind it. Its 32 words must
+    // be free again once the arbiter has freed the messages before it.
+    begin
+      row_flip_t flips[$];
+      lengths = '{128, 128, 128, 128, 128, 128};
+      flips = {flip_of(5, $urandom_range(2), $urandom_range(71))};
+      discard_batch("last", lengths, flips);
+      fill_buffer("buffer", 16);
+    end
+
+    // the queue still fills to 64 descriptors after the discards
+    fill_queue("full again", 65);
+
+    // Stale rows are flipped, all 256 of them, while descriptors bypass the queue or go
+    // through it. The bypassed ones must come within the usual three cycles and none counts.
+    for (int r = 0; r < 256; r++) flip_row(r, $urandom_range(71));
+    latency_check = 1'b1;
+    good_frames(100, 24, 128, 12);
+    drain();
+    latency_check = 1'b0;
+    check_counters("bypass");
+    for (int r = 0; r < 256; r++) flip_row(r, $urandom_range(71));
+    pop_percent = 30;
+    good_frames(100, 24, 128, 12);
+    drain();
+    pop_percent = 100;
+    check_counters("stale");
+    $display("integrity  %0d batches, %0d descriptors discarded, desc_errors %0d", discard_cases, discarded_total,
+             desc_errors);
+    if (discarded_total < 80) fail("too few descriptors discarded");
+
     // core reset in the middle of traffic, next frame waiting when it ends
     repeat (10) begin
       good_frames(3, 24, 128, 8);
@@ -774,6 +1044,8 @@ module tb_parser;
       buf_free_ptr <= '0;
       head_new  <= 1'b1;
       foreach (expected_count[i]) expected_count[i] = 0;
+      expected_desc_errors = 0;
+      skip_pending = 0;
       foreach (previous[i]) previous[i] = 0;
       good_frames(2, 24, 128, 8, 0);
       repeat ($urandom_range(1, 10)) @(posedge clk);
