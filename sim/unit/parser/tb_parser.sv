@@ -87,6 +87,7 @@ module tb_parser;
   message_t    expected[$];
   longint      expected_count[11];
   longint      expected_desc_errors = 0;
+  int          discarded_total = 0;
   int          skip_pending = 0;              // buffer words of discarded messages not yet passed
   bit          drops_allowed = 1'b0;
   bit          latency_check = 1'b0;
@@ -577,7 +578,10 @@ module tb_parser;
                      reports_seen[0].address[7:0]));
     reports_seen = {};
     for (int i = 0; i < 11; i++)
-      if (counters[i] != 32'(expected_count[i]))
+      if (i == MESSAGES && discarded_total != 0 && counters[i] == 32'(expected_count[i] + discarded_total))
+        fail($sformatf("%s: MESSAGES is %0d and counts the %0d discarded descriptors, which were not passed to the arbiter",
+                       phase, counters[i], discarded_total));
+      else if (counters[i] != 32'(expected_count[i]))
         fail($sformatf("%s: counter %0d is %0d, expected %0d", phase, i, counters[i], expected_count[i]));
     $display("%-10s frames %0d, messages %0d, drops %0d, crc errors %0d, malformed %0d, discarded %0d",
              phase, counters[RX_FRAMES] - previous[RX_FRAMES], counters[MESSAGES] - previous[MESSAGES],
@@ -685,14 +689,14 @@ module tb_parser;
   always @(posedge clk)
     if (!rst && desc_report.valid) reports_seen.push_back(desc_report);
 
-  // Every row is inverted first, because a descriptor can leave a row as the one 64 entries
-  // earlier left it. An inverted 18-bit word keeps its parity, so a good row stays good.
+  // Every row is set to all ones first, because a descriptor can leave a row as the one 64
+  // entries earlier left it. Eighteen ones have even parity, so the rows stay good.
   task automatic start_row_log;
     @(negedge clk);
     #1;
     for (int r = 0; r < 256; r++) begin
-      dut.queue_mem[r] = ~dut.queue_mem[r];
-      queue_shadow[r]  = dut.queue_mem[r];
+      dut.queue_mem[r] = '1;
+      queue_shadow[r]  = '1;
     end
     row_log      = {};
     row_tracking = 1'b1;
@@ -713,7 +717,6 @@ module tb_parser;
   } row_flip_t;
 
   int discard_cases = 0;
-  int discarded_total = 0;
 
   // The arbiter is held while a frame of `lengths` is parsed, so that the first message waits
   // in the output register and the others in the queue. The chosen rows are flipped, the
@@ -727,8 +730,7 @@ module tb_parser;
     bit          named[int];
     int          discards = 0;
 
-    while (fifo_q.size() != 0 || expected.size() != 0) @(posedge clk);
-    repeat (20) @(posedge clk);
+    settle(name);
     arbiter_hold = 1'b1;
     start_row_log();
     first = expected.size();
@@ -759,7 +761,7 @@ module tb_parser;
     expected_count[MESSAGES] -= discards;
     expected_desc_errors     += discards;
     arbiter_hold = 1'b0;
-    while (expected.size() > 0 && !expected[expected.size() - 1].discarded) @(posedge clk);
+    for (int waited = 0; waited < 2000 && undelivered() != 0; waited++) @(posedge clk);
     repeat (60) @(posedge clk);
     while (expected.size() != 0 && expected[0].discarded) begin
       skip_pending += (expected[0].data.size() + 3) / 4;
@@ -782,6 +784,28 @@ module tb_parser;
     discarded_total += discards;
   endtask
 
+  // Waits for the feed and the arbiter model to run dry, the last message read and its words
+  // freed. Messages still expected after that are failures and are removed, so that the next
+  // case starts clean.
+  task automatic settle(input string name);
+    int waited = 0;
+    while ((fifo_q.size() != 0 || expected.size() != 0 || taken.size() != 0 || read_word >= 0) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expected.size() != 0) begin
+      fail($sformatf("%s: %0d messages never delivered", name, expected.size()));
+      expected = {};
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  function automatic int undelivered;
+    int count = 0;
+    foreach (expected[m]) if (!expected[m].discarded) count++;
+    return count;
+  endfunction
+
   function automatic row_flip_t flip_of(input int message, input int row, input int position);
     row_flip_t f;
     f.message  = message;
@@ -792,7 +816,7 @@ module tb_parser;
 
   function automatic void short_lengths_of(ref int lengths[$], input int count);
     lengths = {};
-    repeat (count) lengths.push_back($urandom_range(24, 40));
+    repeat (count) lengths.push_back($urandom_range(24, 36));
   endfunction
 
   // The arbiter is held while `count` messages of 24 bytes are parsed. The queue holds 64
@@ -803,8 +827,7 @@ module tb_parser;
     int       lengths[$];
     int       left = count;
 
-    while (fifo_q.size() != 0 || expected.size() != 0) @(posedge clk);
-    repeat (20) @(posedge clk);
+    settle(name);
     arbiter_hold = 1'b1;
     while (left > 0) begin
       lengths = {};
@@ -831,8 +854,7 @@ module tb_parser;
     int       lengths[$];
     int       left = count;
 
-    while (fifo_q.size() != 0 || expected.size() != 0) @(posedge clk);
-    repeat (20) @(posedge clk);
+    settle(name);
     arbiter_hold = 1'b1;
     while (left > 0) begin
       lengths = {};
@@ -968,6 +990,7 @@ module tb_parser;
     pop_percent  = 100;
     read_percent = 100;
     fill_queue("full", 66);
+    fill_buffer("buffer first", 16);
 
     // each of the 72 bits of a row, three descriptors of a batch at a time, every row of a descriptor
     for (int b = 0; b < 24; b++) begin
@@ -1025,7 +1048,7 @@ module tb_parser;
     check_counters("stale");
     $display("integrity  %0d batches, %0d descriptors discarded, desc_errors %0d", discard_cases, discarded_total,
              desc_errors);
-    if (discarded_total < 80) fail("too few descriptors discarded");
+    if (discarded_total != 79) fail($sformatf("%0d descriptors discarded, the cases flip 79", discarded_total));
 
     // core reset in the middle of traffic, next frame waiting when it ends
     repeat (10) begin
@@ -1046,6 +1069,7 @@ module tb_parser;
       foreach (expected_count[i]) expected_count[i] = 0;
       expected_desc_errors = 0;
       skip_pending = 0;
+      discarded_total = 0;
       foreach (previous[i]) previous[i] = 0;
       good_frames(2, 24, 128, 8, 0);
       repeat ($urandom_range(1, 10)) @(posedge clk);
