@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/unit/lookup
+out=${BUILD:-build}/unit/lookup
 mkdir -p $out
 failed=0
 
