@@ -291,7 +291,14 @@ Each port counts core cycles from its last reference event, which is any of thes
 - the switch cycle of the port's APPLY boundary, including the switch to the first template after a core reset;
 - the cycle in which the port stops being blocked.
 
-A port is blocked while its link is down, it is disabled (PORT_CONTROL bit 0 as applied) or its TX is in reset, the conditions in which it drops messages and counts them in DROPS_DOWN. The count is held at 0 while the port is blocked or has an open frame. With an applied HEARTBEAT of H, the port starts a heartbeat in the first cycle in which the count has reached 100 x H core cycles and all of the following hold:
+A port is blocked while its link is down, it is disabled (PORT_CONTROL bit 0 as applied) or its TX is in reset, the conditions in which it drops messages and counts them in DROPS_DOWN.
+
+A subscriber port's link is down while its PHY's in-band status reads link down or its receive clock has stopped. The link monitor takes the status from the second of two equal idle cycles, brings it into core_clk through two flops and a filter that waits for 16 steady cycles, and declares the clock stopped after 1,023 core cycles without an activity toggle, which changes every second receive cycle. The monitor's output flop, the stage in front of each repack unit and the port's own link register follow. We add one core cycle for a synchronizer flop that resolves late, which also covers status bits that cross in different cycles. A change at the pins therefore blocks or unblocks the port within these bounds:
+
+- An in-band status change takes at most 5 receive clock periods (the first capture edge, the capture cell's output, the input register, the register of the previous nibble and the status register) and 2 + 18 + 3 + 1 = 24 core cycles (the synchronizer, the filter's last value, 16 steady cycles and its output, the three registers to the port and the late flop). That is 5 x 8 + 240 = 280 ns at 1,000 Mb/s, 440 ns at 100 Mb/s and 2,240 ns at 10 Mb/s. A receive clock that starts again is seen within the same bound from its first edge, because its first toggle comes by the second edge and reaches the port 7 core cycles later.
+- A stopped receive clock is seen at most 2 + 1 + 1,023 + 3 + 1 = 1,030 core cycles (10.30 us) after its last edge (the synchronizer, the cycle that clears the idle count, the timeout, the three registers and the late flop) at any speed, since the last toggle comes at the last edge at the latest. The 800 ns between toggles of a 2.5 MHz clock stay far below the timeout.
+
+The count is held at 0 while the port is blocked or has an open frame. With an applied HEARTBEAT of H, the port starts a heartbeat in the first cycle in which the count has reached 100 x H core cycles and all of the following hold:
 
 - the port has no open frame and is not blocked;
 - a header slot and a descriptor entry are free;

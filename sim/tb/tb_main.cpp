@@ -100,11 +100,11 @@ constexpr double HEARTBEAT_PINS_HIGH_NS = 126 + 8 + HEARTBEAT_ACCURACY_NS;
 constexpr double HEARTBEAT_HANDOFF_NS = 134;     // last byte at the feed pins to the arbiter
 constexpr double HEARTBEAT_FRAME_BOUND_NS = 960; // frame start behind a heartbeat, after its completing message
 constexpr double INTERFRAME_GAP_NS = 96;
-// The specification gives no time for a subscriber link change to reach the port, so it counts
-// as taking effect anywhere in these windows: an in-band status change or a receive clock that
-// starts again, and a receive clock that stops.
-constexpr double HEARTBEAT_LINK_NS = 2000;
-constexpr double HEARTBEAT_CLOCK_LOSS_NS = 20000;
+// A subscriber link change takes effect anywhere within the specification's bounds (Heartbeat)
+// on the drivers' 8 ns receive clock: an in-band status change or a receive clock that starts
+// again, and a receive clock that stops.
+constexpr double HEARTBEAT_LINK_NS = 5 * 8 + 24 * 10;
+constexpr double HEARTBEAT_CLOCK_LOSS_NS = 1030 * 10;
 // Heartbeats count as sent during the traffic from this long after it starts.
 constexpr double HEARTBEAT_TRAFFIC_SETTLE_NS = 100000;
 // A transmitter that sent a frame of this length or longer is not idle for the end of the run.

@@ -97,7 +97,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 18. Near a mask flip the top-level testbench takes a message within about 0.9 us of the boundary at the pins as optional under both masks, so a port that applied a new mask one message early or late without a restart could pass a top-level case. With a restart the numbering fixes the boundary, and the repack unit bench checks the switch to the cycle.
 19. A TYPE_PORTS write takes 15 core cycles from the QSPI side, a read or a write carried out as a read 13, and each one more for each lookup that its read or its write waits for. The specification bounds the waits at 4 per step by the copy engine's queue of four messages, so a word is done within 23 cycles against the 24 before the next word, which holds for a run of lookups in which no message is released. The top-level testbench times every word against these figures, but no case at the pins makes a word wait for more than one lookup, and the worst word there takes 16 cycles. The lookup unit bench drives runs of up to four lookups and holds every word to its time with no wait plus one cycle per wait, worst 15 cycles from the strobe to done against 7 with none. Runs of four are therefore checked in the lookup alone, and the length of a run under real traffic rests on the specification's argument. Longer runs add one cycle per wait (runs of eight gave 20 cycles from the strobe to done).
 20. The plan estimated 940 ns for a frame that waits behind a heartbeat. The ports see the path-clear vector two core cycles after the arbiter, so the derived bound is 960 ns (specification, Latency), and the worst measured is 947 ns (full_24_every_port_hb), with 943 ns in hb_latency_sweep. The 1 us limit holds, but the plan's estimate does not. The checker was first written to 940 ns and failed three cases by 1 to 7 ns before it was set to the derived bound (sim/tb/README.md, Heartbeat).
-21. The top-level testbench holds a heartbeat sent under traffic only to its earliest time and its content, because the path-clear wait cannot be bounded from the pins, and a heartbeat that waited behind frames only to its content. It assumes that a change of a subscriber's in-band link status reaches the port within 2 us and a stopped receive clock within 20 us, figures the specification does not give. A heartbeat that starts while a message for another port is undecided is not caught at the pins. The repack unit bench checks these to the cycle, but it reads internal signals and chooses the input lags itself, and it checks HEARTBEAT 16,777,215 only for no start within 3,000 cycles.
+21. The top-level testbench holds a heartbeat sent under traffic only to its earliest time and its content, because the path-clear wait cannot be bounded from the pins, and a heartbeat that waited behind frames only to its content. It holds a change of a subscriber's in-band link status to 280 ns and a stopped receive clock to 10.30 us at the port, the bounds that the specification derives for a 125 MHz receive clock (Heartbeat). A heartbeat that starts while a message for another port is undecided is not caught at the pins. The repack unit bench checks these to the cycle, but it reads internal signals and chooses the input lags itself, and it checks HEARTBEAT 16,777,215 only for no start within 3,000 cycles.
 22. A message whose bitmap is not yet known holds the heartbeat of every port, so under full-rate traffic for other ports a quiet port's heartbeat waits for gaps in the arbiter's work. The full-rate copies with HEARTBEAT set show such heartbeats sent (630 to 2,791 on port 7), but the specification gives no bound on that wait.
 23. Planted bugs M019 and M021 are equivalent and stay listed. M017, an area freed while 32 frames of it are queued, is caught only by apply_queue_full, which the planted-bug check now runs, and the repack unit bench does not catch it. The bound on freeing the areas after a flush (32 areas within 64 cycles) is argued in the specification and guarded by a simulation check, and no case tests it.
 24. The parser's lost-message events were proved equal to the previous parser with Yosys in two-valued logic only, and its phase register change for a failed message CRC rests on the unit bench and the top-level cases.

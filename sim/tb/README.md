@@ -339,7 +339,7 @@ A due heartbeat starts once the path to the ports is clear. Every copy at the fe
 
 What is not checked:
 
-- The specification gives no time for a subscriber link change to reach the port. A change of the in-band status and a receive clock that starts again count as taking effect anywhere in 2 us, and a receive clock that stops anywhere in 20 us, within which a heartbeat may come or not.
+- A subscriber link change can take effect anywhere within the bounds of the specification (Heartbeat) on the drivers' 125 MHz receive clock, 280 ns for a change of the in-band status or a receive clock that starts again and 10.30 us for a receive clock that stops, and a heartbeat may come or not in that window.
 - Under traffic the path is rarely clear by the bound above, so a heartbeat of a quiet port during full-rate traffic is only held to its earliest time and its content. `heartbeats_in_traffic` shows that such heartbeats are sent.
 - A heartbeat that waited behind frames, or for a header slot, widens the window of the next one until a heartbeat or frame that did not wait fixes it again.
 - The path-clear condition is seen at the pins only through the number of a heartbeat sent while a message for the port is on its way and through the 960 ns bound. A heartbeat that starts while a message for another port is undecided is not caught.
