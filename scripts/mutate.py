@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 import argparse
-import concurrent.futures
 import difflib
 import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
@@ -15,14 +16,16 @@ COLUMNS = ["id", "kind", "file", "operator", "site", "anchor", "before", "after"
            "check", "status", "note"]
 DEFAULT_CHECK = {"rtl": "sim", "lpf": "check-pins", "flow": "flow-check"}
 
-# Checks a mutant can be run against, as make targets in its copy of the tree.
+# Checks a mutant can be run against, as make targets in its copy of the tree. The stages of a
+# check run one after the other and the targets of a stage side by side. "unit" stands for one
+# target per unit testbench.
 CHECKS = {
-    "lint": ["lint"],
-    "sim": ["sim-quick", "unit"],
-    "check-pins": ["check-pins"],
-    "timing-check": ["pnr"],
-    "synth": ["synth"],
-    "flow-check": ["flow-check"],
+    "lint": [["lint"]],
+    "sim": [["sim-quick"], ["unit"]],
+    "check-pins": [["check-pins"]],
+    "timing-check": [["pnr"]],
+    "synth": [["synth"]],
+    "flow-check": [["flow-check"]],
 }
 
 KEYWORDS = {
@@ -401,63 +404,131 @@ def apply(root, row, destination):
 
 # CHECK
 
-def rtl_builds(tree):
+def rtl_build_command(tree):
     files = sorted(str(path.relative_to(tree)) for path in (tree / "rtl").rglob("*.sv"))
     package = [name for name in files if name.endswith("mdf_pkg.sv")]
     primitives = sorted(str(path.relative_to(tree)) for path in (tree / "sim" / "primitives").glob("*.*v"))
-    command = ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timing",
-               "--top-module", "mdf_top"] + package + [name for name in files if name not in package] + primitives
-    result = subprocess.run(command, cwd=tree, capture_output=True, text=True)
-    return result.returncode == 0, result.stderr[-2000:]
+    return ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timing",
+            "--top-module", "mdf_top"] + package + [name for name in files if name not in package] + primitives
 
 
-def run_row(root, row, work, command, timeout):
-    destination = work / row["id"]
-    try:
-        name, number, old, new = apply(root, row, destination)
-    except MutationError as error:
-        return row, "not applied", str(error)
-
-    if row["kind"] == "rtl" and command is None:
-        builds, log = rtl_builds(destination)
-        if not builds:
-            return row, "does not build", log.strip().splitlines()[-1] if log.strip() else ""
-
-    if command is None:
-        if row["check"] not in CHECKS:
-            return row, "not applied", f"unknown check {row['check']}"
-        argv = ["make", "--no-print-directory", "-C", str(destination), "BUILD=build"] + CHECKS[row["check"]]
-    else:
-        argv = ["sh", "-c", command]
-    log_path = work / f"{row['id']}.log"
-    try:
-        with open(log_path, "w") as log:
-            log.write(f"{name}:{number}\n- {old}\n+ {new}\n")
-            log.flush()
-            result = subprocess.run(argv, cwd=destination, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return row, "timed out", f"after {timeout} s, see {log_path}"
-    if result.returncode == 0:
-        return row, "survived", f"{name}:{number} '{new}' passed {row['check']}, see {log_path}"
-    return row, "caught", f"{name}:{number} {row['check']} exited {result.returncode}"
+def stage_targets(tree, stage):
+    benches = sorted(path.parent.name for path in (tree / "sim" / "unit").glob("*/run.sh"))
+    targets = []
+    for target in stage:
+        if target == "unit" and benches:
+            targets += [f"unit-{bench}" for bench in benches]
+        else:
+            targets.append(target)
+    return targets
 
 
-def run_baseline(root, name, work, command, timeout):
-    destination = work / f"unchanged-{name}"
-    copy_tree(root, destination)
-    if command is None:
-        argv = ["make", "--no-print-directory", "-C", str(destination), "BUILD=build"] + CHECKS[name]
-    else:
-        argv = ["sh", "-c", command]
-    log_path = work / f"unchanged-{name}.log"
-    try:
-        with open(log_path, "w") as log:
-            result = subprocess.run(argv, cwd=destination, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return name, False, f"timed out after {timeout} s, see {log_path}"
-    if result.returncode != 0:
-        return name, False, f"exited {result.returncode}, see {log_path}"
-    return name, True, ""
+class Run:
+    """One copy of the tree under a check: the unchanged tree, or a mutant."""
+
+    def __init__(self, name, tree, stages, log, row=None):
+        self.name = name
+        self.tree = tree
+        self.stages = stages                # lists of (label, argv)
+        self.log = log
+        self.row = row
+        self.stage = 0
+        self.left = 0                       # tasks of the current stage still to finish
+        self.started = None
+        self.outcome = None                 # passed, failed, timed out
+        self.failed = None                  # label and exit code of the first failure
+
+
+def stop(process):
+    for number in (signal.SIGTERM, signal.SIGKILL):
+        try:
+            os.killpg(process.pid, number)
+        except ProcessLookupError:
+            pass
+        try:
+            process.wait(timeout=10)
+            return
+        except subprocess.TimeoutExpired:
+            pass
+
+
+def run_all(runs, jobs, timeout, environment):
+    """Run every task of every run on at most jobs processes. The runs listed first start first,
+    and the next stage of a run joins the end of the queue. A run stops at its first failure."""
+    queue = []
+    running = []
+    seconds = {}                            # label -> time of the unchanged tree's task
+
+    def enqueue(run):
+        tasks = run.stages[run.stage]
+        # longest first, by the unchanged tree's run of the same target so far
+        tasks = sorted(tasks, key=lambda task: -seconds.get(task[0], 0.0))
+        run.left = len(tasks)
+        queue.extend((run, label, argv) for label, argv in tasks)
+
+    def collect(run, label, output, note):
+        output.close()
+        part = Path(f"{run.log}.{label}")
+        with open(run.log, "a") as log:
+            log.write(f"== {label}: {note}\n")
+            log.write(part.read_text(errors="replace"))
+        part.unlink()
+
+    def finish(run, outcome):
+        run.outcome = outcome
+        for item in [item for item in running if item[0] is run]:
+            stop(item[2])
+            running.remove(item)
+            collect(run, item[1], item[3], f"stopped after {time.monotonic() - item[4]:.0f} s")
+        queue[:] = [item for item in queue if item[0] is not run]
+
+    for run in runs:
+        enqueue(run)
+    while queue or running:
+        while queue and len(running) < jobs:
+            run, label, argv = queue.pop(0)
+            run.started = run.started or time.monotonic()
+            output = open(f"{run.log}.{label}", "w")
+            # Mutants run at a lower priority, so that the unchanged trees and the other CI steps,
+            # which all run to their end, keep their cores.
+            if run.row:
+                argv = ["nice", "-n", "10"] + argv
+            process = subprocess.Popen(argv, cwd=run.tree, stdout=output, stderr=subprocess.STDOUT,
+                                       env=environment if run.row else None, start_new_session=True)
+            running.append((run, label, process, output, time.monotonic()))
+
+        time.sleep(0.2)
+        now = time.monotonic()
+        for run in {item[0] for item in running}:
+            if now - run.started > timeout:
+                finish(run, "timed out")
+        for item in list(running):
+            run, label, process, output, started = item
+            if item not in running or process.poll() is None:
+                continue
+            running.remove(item)
+            collect(run, label, output, f"exit {process.returncode} after {now - started:.0f} s")
+            if not run.row:
+                seconds[label] = now - started
+            if process.returncode != 0:
+                run.failed = (label, process.returncode)
+                finish(run, "failed")
+                continue
+            run.left -= 1
+            if run.left == 0:
+                run.stage += 1
+                if run.stage == len(run.stages):
+                    run.outcome = "passed"
+                else:
+                    enqueue(run)
+        for run, label, process, output, started in running:
+            if not run.row:
+                seconds[label] = max(seconds.get(label, 0.0), now - started)
+
+
+def make_stages(tree, name):
+    return [[(target, ["make", "--no-print-directory", "-C", str(tree), "BUILD=build", target])
+             for target in stage_targets(tree, stage)] for stage in CHECKS[name]]
 
 
 def check(root, table, work, jobs, command, timeout, ids):
@@ -472,27 +543,73 @@ def check(root, table, work, jobs, command, timeout, ids):
     active = [row for row in rows if row["status"] == "active"]
     listed = [row for row in rows if row["status"] != "active"]
     work.mkdir(parents=True, exist_ok=True)
-    results = []
-    # A mutant only counts as caught where its check passes on the unchanged tree.
+
+    # A mutant only counts as caught where its check passes on the unchanged tree. The unchanged
+    # trees run every stage at once and start first, because they run every target to its end.
+    runs = []
     names = sorted({row["check"] for row in active if command is not None or row["check"] in CHECKS})
-    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        baselines = [pool.submit(run_baseline, root, name, work, command, timeout) for name in names]
-        futures = [pool.submit(run_row, root, row, work, command, timeout) for row in active]
-        for future in futures:
-            results.append(future.result())
-        baselines = [future.result() for future in baselines]
+    for name in names:
+        tree = work / f"unchanged-{name}"
+        copy_tree(root, tree)
+        log = work / f"unchanged-{name}.log"
+        log.write_text("")
+        stages = [[("command", ["sh", "-c", command])]] if command is not None else make_stages(tree, name)
+        runs.append(Run(name, tree, [[task for stage in stages for task in stage]], log))
+
+    results = {}
+    for row in active:
+        destination = work / row["id"]
+        try:
+            name, number, old, new = apply(root, row, destination)
+        except MutationError as error:
+            results[row["id"]] = (row, "not applied", str(error))
+            continue
+        if command is None and row["check"] not in CHECKS:
+            results[row["id"]] = (row, "not applied", f"unknown check {row['check']}")
+            continue
+        log = work / f"{row['id']}.log"
+        log.write_text(f"{name}:{number}\n- {old}\n+ {new}\n")
+        if command is not None:
+            stages = [[("command", ["sh", "-c", command])]]
+        else:
+            stages = make_stages(destination, row["check"])
+            if row["kind"] == "rtl":
+                stages.insert(0, [("build", rtl_build_command(destination))])
+        runs.append(Run(row["id"], destination, stages, log, row))
+        results[row["id"]] = (row, None, f"{name}:{number}")
+
+    # A caught mutant stops its check at the first failing case, and its testbench builds share
+    # the processes with the other mutants.
+    environment = dict(os.environ, CASES_STOP_AT_FAILURE="1", TB_JOBS="2")
+    run_all(runs, jobs, timeout, environment)
 
     passed = failed = 0
     broken = set()
-    for name, good, detail in baselines:
-        if not good:
-            print(f"mutation check: the unchanged tree fails {name}, {detail}")
-            broken.add(name)
+    for run in runs:
+        if run.row is None and run.outcome != "passed":
+            detail = f"timed out after {timeout} s" if run.outcome == "timed out" else \
+                f"{run.failed[0]} exited {run.failed[1]}"
+            print(f"mutation check: the unchanged tree fails {run.name}, {detail}, see {run.log}")
+            broken.add(run.name)
             failed += 1
-    results = [(row, "not decided", f"{row['check']} fails on the unchanged tree")
-               if outcome == "caught" and row["check"] in broken else (row, outcome, detail)
-               for row, outcome, detail in results]
-    for row, outcome, detail in results:
+    for run in runs:
+        if run.row is None:
+            continue
+        row, where = run.row, results[run.name][2]
+        if run.outcome == "timed out":
+            outcome, detail = "timed out", f"after {timeout} s, see {run.log}"
+        elif run.outcome == "passed":
+            outcome, detail = "survived", f"{where} passed {row['check']}, see {run.log}"
+        elif run.failed[0] == "build":
+            outcome, detail = "does not build", f"see {run.log}"
+        elif row["check"] in broken:
+            outcome, detail = "not decided", f"{row['check']} fails on the unchanged tree"
+        else:
+            outcome, detail = "caught", f"{where} {row['check']} exited {run.failed[1]} in {run.failed[0]}"
+        results[run.name] = (row, outcome, detail)
+
+    for row in active:
+        row, outcome, detail = results[row["id"]]
         print(f"{row['id']}  {row['kind']:4}  {row['operator']:16}  {row['check']:12}  {outcome}: {detail}")
         if outcome == "caught":
             passed += 1
@@ -502,7 +619,7 @@ def check(root, table, work, jobs, command, timeout, ids):
         print(f"{row['id']}  {row['kind']:4}  {row['operator']:16}  {row['check']:12}  {row['status']}, "
               f"listed: {row['note']}")
 
-    planted = [row for row, outcome, _ in results if outcome == "caught"]
+    planted = [row for row, outcome, _ in results.values() if outcome == "caught"]
     if not ids:
         if len(planted) < 3:
             print(f"mutation check: {len(planted)} planted bugs caught, at least 3 are needed")
@@ -534,7 +651,7 @@ def main():
     apply_parser.add_argument("directory", type=Path)
 
     check_parser = commands.add_parser("check")
-    check_parser.add_argument("--jobs", type=int, default=4)
+    check_parser.add_argument("--jobs", type=int, default=len(os.sched_getaffinity(0)))
     check_parser.add_argument("--work", type=Path, default=None)
     check_parser.add_argument("--command", default=None, help="shell command run in each copy instead of make")
     check_parser.add_argument("--timeout", type=int, default=3600)
