@@ -184,23 +184,27 @@ sim-quick:
 	sim/tb/build.sh $(TB_DIR)/rtl
 	$(TB_CASES) --tb $(TB_DIR)/rtl/tb --timeout 180 --logs $(TB_DIR)/rtl/logs-quick $(SIM_QUICK_CASES)
 
-# Unit testbenches, one folder each, every one exits non-zero on a failure.
-UNITS := arbiter host lookup parser periphery repack
+# Unit testbenches, one folder each with its run.sh, every one exits non-zero on a failure.
+UNITS := $(sort $(patsubst sim/unit/%/run.sh,%,$(wildcard sim/unit/*/run.sh)))
+
+unit-%:
+	@mkdir -p $(BUILD)
+	@start=$$(date +%s); \
+	if BUILD=$(abspath $(BUILD)) bash sim/unit/$*/run.sh > $(BUILD)/unit-$*.log 2>&1; then \
+	  echo "PASS unit $* [$$(( $$(date +%s) - start )) s]"; \
+	else \
+	  tail -20 $(BUILD)/unit-$*.log; echo "FAIL unit $* [$$(( $$(date +%s) - start )) s]"; exit 1; \
+	fi
 
 # The benches run side by side, and each one's log is shown when it fails.
 unit:
+	@test -n "$(UNITS)" || { echo "unit: no testbench under sim/unit"; exit 1; }
 	@mkdir -p $(BUILD)
-	@for unit in $(UNITS); do \
-	  ( BUILD=$(abspath $(BUILD)) bash sim/unit/$$unit/run.sh > $(BUILD)/unit-$$unit.log 2>&1; \
-	    echo $$? > $(BUILD)/unit-$$unit.rc ) & \
-	done; wait; \
-	failed=0; \
-	for unit in $(UNITS); do \
-	  if [ "$$(cat $(BUILD)/unit-$$unit.rc)" = 0 ]; then echo "PASS unit $$unit"; \
-	  else tail -20 $(BUILD)/unit-$$unit.log; echo "FAIL unit $$unit"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "unit: $$(( $(words $(UNITS)) - failed )) passed, $$failed failed"; \
-	[ $$failed = 0 ]
+	@$(MAKE) --no-print-directory -k -j$(words $(UNITS)) --output-sync=target $(addprefix unit-,$(UNITS)) \
+	  | tee $(BUILD)/unit.log; \
+	passed=$$(grep -c '^PASS unit' $(BUILD)/unit.log); \
+	echo "unit: $$passed passed, $$(( $(words $(UNITS)) - passed )) failed"; \
+	[ $$passed = $(words $(UNITS)) ]
 
 sim-full:
 	$(call need,sim/tb/build.sh sim/tb/run_cases.py)
@@ -264,22 +268,39 @@ icarus-4state:
 	@grep -q '^fourstate: PASS' $(BUILD)/fourstate/vvp.log
 
 # PLANTED BUGS
-MUTATION_JOBS ?= 6
+MUTATION_JOBS ?= $(shell nproc)
 
 mutation-check:
 	$(PYTHON) scripts/mutate.py check --jobs $(MUTATION_JOBS)
 
 # CI AND RELEASE
+# The steps share no files, so they all start at once, the longest first. Each step writes its
+# own log, which is printed whole when the step ends, and the run fails if any step fails.
+CI_STEPS := mutation-check pack unit sim flow-selftest lint fourstate-selftest check-pins flow-check
+CLOSING  := ^([A-Za-z_-]+: )?[0-9]+ passed, [0-9]+ failed
+
 ci:
-	$(MAKE) --no-print-directory flow-selftest
-	$(MAKE) --no-print-directory fourstate-selftest
-	$(MAKE) --no-print-directory lint
-	$(MAKE) --no-print-directory check-pins
-	$(MAKE) --no-print-directory flow-check
-	$(MAKE) --no-print-directory sim
-	$(MAKE) --no-print-directory unit
-	$(MAKE) --no-print-directory pack
-	$(MAKE) --no-print-directory mutation-check
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/*.result
+	@$(MAKE) --no-print-directory -k -j$(words $(CI_STEPS)) --output-sync=target $(addprefix ci-,$(CI_STEPS)); \
+	status=$$?; \
+	echo; \
+	for step in $(CI_STEPS); do \
+	  cat $(BUILD)/ci/$$step.result 2>/dev/null || echo "ci: $$step FAILED, it did not finish"; \
+	done; \
+	exit $$status
+
+ci-%:
+	@mkdir -p $(BUILD)/ci
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $* > $(BUILD)/ci/$*.log 2>&1; status=$$?; \
+	if [ $$status = 0 ]; then result=passed; else result="FAILED with status $$status"; fi; \
+	result="$$result after $$(( $$(date +%s) - start )) s"; \
+	echo "== $* $$result"; \
+	cat $(BUILD)/ci/$*.log; \
+	closing=$$(grep -E '$(CLOSING)' $(BUILD)/ci/$*.log | tail -1); \
+	echo "ci: $* $$result$${closing:+, $$closing}" > $(BUILD)/ci/$*.result; \
+	exit $$status
 
 # The four-state bench must reject a top level with an undriven control output, one that
 # releases its PHYs before the hold ends, and one whose PHY resets start unknown. Each stand-in
