@@ -552,7 +552,7 @@ module tb_top (
 
   export "DPI-C" function tb_flip;
 
-  // Verilator takes no hierarchical sizes in a parameter, so the widths are those of the RTL.
+  // Widths as in the RTL, because a parameter cannot take a hierarchical size.
   localparam int TYPE_BITS   = 18;
   localparam int STATS_BITS  = 36;
   localparam int QUEUE_BITS  = 72;
