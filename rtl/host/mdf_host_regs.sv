@@ -577,6 +577,7 @@ module mdf_host_regs
   integ_report_t [REPORTS-1:0] report_stage;
   logic [REPORTS-1:0]          report_valid;
   logic [5:0]                  integrity_events;
+  integ_report_t               first_low, first_high, pick_low, pick_high;
   integ_report_t               first_report;
 
   always_ff @(posedge clk or posedge rst)
@@ -584,16 +585,35 @@ module mdf_host_regs
     else     report_stage <= {report_template, report_desc, stats_sent_report, report_stats, report_type,
                               report_symbol};
 
+  // The choice is split into the six unit reports and the eight port reports, each registered,
+  // because one chain of fourteen was the worst core path on the die.
   always_comb begin
     for (int source = 0; source < REPORTS; source++)
       report_valid[source] = report_stage[source].valid;
 
-    first_report = '0;
-    for (int source = REPORTS - 1; source >= 0; source--)
+    pick_low = '0;
+    for (int source = 5; source >= 0; source--)
       if (report_valid[source])
-        first_report = '{valid: 1'b1, memory: source_memory(source), scrub: report_stage[source].scrub,
-                         address: report_stage[source].address};
+        pick_low = '{valid: 1'b1, memory: source_memory(source), scrub: report_stage[source].scrub,
+                     address: report_stage[source].address};
+
+    pick_high = '0;
+    for (int source = REPORTS - 1; source >= 6; source--)
+      if (report_valid[source])
+        pick_high = '{valid: 1'b1, memory: source_memory(source), scrub: report_stage[source].scrub,
+                      address: report_stage[source].address};
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      first_low  <= '0;
+      first_high <= '0;
+    end else begin
+      first_low  <= pick_low;
+      first_high <= pick_high;
+    end
+
+  assign first_report = first_low.valid ? first_low : first_high;
 
   assign integrity_events = {|report_valid[13:6], report_valid[5], report_valid[4], |report_valid[3:2],
                              report_valid[1], report_valid[0]};
