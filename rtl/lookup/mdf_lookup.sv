@@ -133,8 +133,8 @@ module mdf_lookup
   endfunction
 
   // ISSUE
-  // A lookup read goes first, a host slot access next and a type table step after it. The
-  // scrub takes every cycle that none of them uses, on both tables at once.
+  // A lookup read goes first, and a host slot access or a type table step waits for a cycle
+  // without one. The scrub takes every cycle that none of them uses, on both tables at once.
   typedef enum logic [2:0] {
     TYPES_IDLE,
     TYPES_READ,

@@ -75,9 +75,10 @@ module mdf_stats
   // counter, so the array is marked no_rw_check. Otherwise Yosys delays the write by a cycle
   // and places a bypass mux behind the block RAM outputs.
   //
-  // The check bits are written under an enable of their own, a kept copy of last_valid. Yosys
-  // then maps the array as 18 blocks of 8K x 2 rather than 16 of 2K x 9, whose depth mux
-  // behind the outputs made the read the worst path of the unit.
+  // The check bits are written under an enable of their own, a second flop beside last_valid.
+  // Yosys then maps the array as 18 blocks of 8K x 2 rather than 16 of 2K x 9, whose depth
+  // mux behind the outputs made the read the worst path (128 MHz). Both flops carry keep,
+  // because opt_merge otherwise folds one into the other.
   (* no_rw_check *)
   logic [35:0] ram [NUM_INSTRUMENTS];
   logic [35:0] ram_data;
