@@ -54,3 +54,36 @@ The hash was first written as the bitwise CRC loop. Yosys kept it as a deep mux 
 - Out of context, the paths from the input ports are not timed, so the hash tree after `req_symbol` does not appear in the runs above. With a register placed in front of `req_valid` and `req_symbol` in a wrapper kept out of the repository, seed 1 gave 153.47 MHz. Its worst path was again a block RAM read, so the hash tree is not the limit. The arbiter's own path into `req_symbol` is not covered by this.
 - Yosys 0.69 maps DP16KD with REGMODE NOREG only (brams_map_16kd.v), so the output register of each slice is a fabric flip-flop, and the 4.85 ns clock-to-output of the block RAM sets Fmax. A DP16KD instance with REGMODE_A "OUTREG" measured 0.86 ns in a one-RAM test. It needs a DP16KD declaration that read_slang can see and a netlist model that honours REGMODE, so we have not used it.
 - The key copies and bucket address copies survive synthesis only because of the keep attribute on their always_ff blocks. Without it opt_merge folds them back into one register.
+
+## Release 1.3, integrity checks
+
+The lookup now checks every probed slot and the type entry of each message, and a scrubber reads both tables in every cycle that the memory port has free. The checks sit beside the existing stages, so no cycle was added and LOOKUP_LATENCY stays 6.
+
+- In the compare cycle each slice register gives the parity of its bits in each of the four check groups, registered beside the slice compare. The type entry's two copy parities are formed in the same cycle.
+- In the gather cycle each way combines its five slice parities into one failing flag, next to the four-input AND of its hit.
+- The select stage carries the failing flag with the payload through the priority tree and decides hit, table error or unmatched. It also picks the first failing slot for the report.
+- The scrub index enters the address registers through the mux that already chose between the hash and the host bucket, so the hash path keeps one LUT after its XOR trees.
+
+We ran `make ooc-mdf_lookup` on seed 4 at aaf49b8 (release 1.2 lookup) and at 8cef7e8.
+
+| item | aaf49b8 | 8cef7e8 |
+|---|---|---|
+| Fmax, seed 4 | 166.56 MHz | 145.50 MHz |
+| LUT4 (CCU2C counted as two) | 1,941 | 2,512 |
+| CCU2C | 4 | 41 |
+| flip-flops | 2,614 | 3,070 |
+| DP16KD | 51 | 51 |
+
+The type table still takes one DP16KD, because its 18-bit entries fit the 1,024 x 18 mode. The 37 new carry cells are the two 32-bit scrub counters and the scrub index. The flip-flops added are mainly the 200 slice parities, the bucket and type number carried to the select stage for the reports, and the counters.
+
+The worst path is still a block RAM read into its fabric output register, now with a longer route:
+
+```
+Info:   clk-to-q  4.85  4.85 Source g_bank[1].g_way[0].g_slice[0].ram.0.0.DOA15
+Info:    routing  2.02  6.87 Net g_bank[1].g_way[0].g_slice[0].ram_data[15] (100,46) -> (74,47)
+Info: Max frequency for clock 'clk': 145.50 MHz (PASS at 133.01 MHz)
+```
+
+The new logic is not the limit. The select stage with the table error decision reaches the response registers at 6.41 ns (`rsp_instr`), and the slice compares at 6.42 ns, both below the block RAM path. The loss against release 1.2 comes from placement, since the added parity registers and report logic spread the cells that the output registers share the EBR row with.
+
+Not checked: seeds 1 to 3 were not run for this release. Out of context the paths from `req_valid`, the host strobes and `types_copy_in_use` are not timed, and the whole-design synthesis was not run, because mdf_top does not connect the new ports yet.
