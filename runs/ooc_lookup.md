@@ -62,7 +62,7 @@ The lookup now checks every probed slot and the type entry of each message, and 
 - In the compare cycle each slice register gives the parity of its bits in each of the four check groups, registered beside the slice compare. The type entry's two copy parities are formed in the same cycle.
 - In the gather cycle each way combines its five slice parities into one failing flag, next to the four-input AND of its hit.
 - The select stage carries the failing flag with the payload through the priority tree and decides hit, table error or unmatched. It also picks the first failing slot for the report.
-- The scrub index enters the address registers through the mux that already chose between the hash and the host bucket, so the hash path keeps one LUT after its XOR trees.
+- The scrub bucket is chosen against the host bucket before the mux that takes the hash, so the hash path gains no mux level.
 
 We ran `make ooc-mdf_lookup` on seed 4 at aaf49b8 (release 1.2 lookup) and at 8cef7e8.
 
