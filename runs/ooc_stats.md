@@ -12,7 +12,7 @@ The unit is in OOC_UNITS with `clk=133`, and the make target runs seed 4.
 
 ## Block RAM mapping
 
-Yosys maps the counter array as 18 DP16KD in the 8,192 x 2 mode, 16 for the counts and 2 for the check bits, with no logic between the block RAM outputs and the stage 3 register. The 32-bit counters of release 1.2 took 16 blocks in the same mode. The check bits therefore add 2 DP16KD, 109 LUTs and 113 flip-flops, most of them in the third forwarding source and the check trees.
+Yosys maps the counter array as 18 DP16KD in the 8,192 x 2 mode, 16 for the counts and 2 for the check bits, with no logic between the block RAM outputs and the stage 3 register. The 32-bit counters of release 1.2 took 16 blocks in the same mode. The check bits, the host write path and the third forwarding source of release 1.3 add 2 DP16KD, 109 LUTs and 113 flip-flops.
 
 ```
     Write port 0: don't care on collision.
