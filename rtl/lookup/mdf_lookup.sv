@@ -36,12 +36,13 @@ module mdf_lookup
   output logic [1:0][7:0] types_rd_entry,
   output logic          types_recent,             // the table was written in the last TYPES_SETTLE cycles
   input  logic [1:0]    types_copy_in_use,        // copy c is some port's active copy
-  output logic          types_refused,            // with types_done, a failing copy in use kept the entry
+  output logic          types_refused,            // with types_done, the write would change a failing copy in use
 
   // injection and integrity
   input  logic          inject_slot_arm,
   input  logic          inject_type_arm,
-  input  logic [1:0]    inject_bit,               // check bit of a commit, [0] the copy of a type write
+  input  logic [1:0]    inject_bit,               // check bit that a commit stores inverted
+  input  logic          inject_copy,              // copy whose parity a type write stores inverted
   output logic          inject_slot_taken,
   output logic          inject_type_taken,
   output integ_report_t report_symbol,
@@ -438,12 +439,12 @@ module mdf_lookup
   // A write reads its entry, merges the enabled bits and writes the entry back, each step in a
   // cycle without req_valid. The port therefore never reads and writes in one cycle, and a
   // core reset between the steps leaves the entry as it was.
-  logic                 types_merge_write, types_is_write, types_keep;
+  logic                 types_merge_write, types_refuse;
   logic [7:0]           types_address;
   logic                 types_we;
   logic [17:0]          types_wdata;
   logic [17:0]          types_data, types_data_q;
-  logic [1:0]           types_data_bad, types_flip;
+  logic [1:0]           types_data_bad, types_changes, types_fail_kept, types_flip;
   logic [1:0][7:0]      types_stage4, types_stage5;
   logic [1:0][7:0]      types_merged;
   logic [7:0]           stage2_type, stage3_type, stage4_type, stage5_type;
@@ -455,32 +456,32 @@ module mdf_lookup
   initial
     for (int i = 0; i < MESSAGE_TYPES; i++) types[i] = 18'h0_FFFF;
 
-  // A write is kept from its entry when the read step finds a failing copy that a port uses.
+  // Each copy is decided on its own. The write is refused only when it would change a copy
+  // that read failing while a port uses it, so a write to the good copy still goes ahead.
   assign types_data_bad = type_bad(types_data_q);
-  assign types_keep     = types_is_write && (types_data_bad & types_copy_in_use) != '0;
+  assign types_changes  = {types_enable[1] != '0, types_enable[0] != '0};
+  assign types_refuse   = types_merge_write && (types_changes & types_data_bad & types_copy_in_use) != '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       types_state       <= TYPES_IDLE;
       types_merge_write <= 1'b0;
-      types_is_write    <= 1'b0;
       types_we          <= 1'b0;
       types_done        <= 1'b0;
       types_refused     <= 1'b0;
       inject_type_taken <= 1'b0;
     end else begin
       types_we          <= types_state == TYPES_WRITE && !req_valid;
-      types_done        <= (types_state == TYPES_MERGE && !(types_merge_write && !types_keep)) || types_we;
-      types_refused     <= types_state == TYPES_MERGE && types_keep;
+      types_done        <= (types_state == TYPES_MERGE && !(types_merge_write && !types_refuse)) || types_we;
+      types_refused     <= types_state == TYPES_MERGE && types_refuse;
       inject_type_taken <= types_state == TYPES_WRITE && !req_valid && types_flip != '0;
 
       case (types_state)
         TYPES_IDLE:
           if (types_write || types_read) begin
             // A write that enables no bit, one refused for every port it selects, is carried
-            // out as a read: nothing is written back and types_recent is not raised.
+            // out as a read and never refused: nothing is written back and types_recent stays low.
             types_merge_write <= types_write && types_enable != '0;
-            types_is_write    <= types_write;
             types_state       <= TYPES_READ;
           end
 
@@ -494,7 +495,7 @@ module mdf_lookup
           types_state <= TYPES_MERGE;
 
         TYPES_MERGE:
-          types_state <= types_merge_write && !types_keep ? TYPES_WRITE : TYPES_IDLE;
+          types_state <= types_merge_write && !types_refuse ? TYPES_WRITE : TYPES_IDLE;
 
         TYPES_WRITE:
           if (!req_valid) types_state <= TYPES_IDLE;
@@ -505,7 +506,8 @@ module mdf_lookup
 
   always_ff @(posedge clk) begin
     types_address <= req_valid ? req_type : types_step ? types_index : scrub_bucket[7:0];
-    types_wdata   <= {^types_merged[1] ^ types_flip[1], ^types_merged[0] ^ types_flip[0], types_merged};
+    types_wdata   <= {^types_merged[1] ^ (types_fail_kept[1] || types_flip[1]),
+                      ^types_merged[0] ^ (types_fail_kept[0] || types_flip[0]), types_merged};
   end
 
   always_ff @(posedge clk)
@@ -531,10 +533,13 @@ module mdf_lookup
                               (types_pass & types_enable[copy]);
   end
 
+  // A failing copy keeps a failing parity unless the write rewrites it whole. The injected copy
+  // is stored failing as well, and a copy that already fails is not made good by the inversion.
   always_ff @(posedge clk)
     if (types_state == TYPES_MERGE) begin
-      types_rd_entry <= types_data_q[15:0];
-      types_flip     <= inject_type_arm ? (inject_bit[0] ? 2'b10 : 2'b01) : 2'b00;
+      types_rd_entry  <= types_data_q[15:0];
+      types_fail_kept <= {types_data_bad[1] && types_enable[1] != '1, types_data_bad[0] && types_enable[0] != '1};
+      types_flip      <= inject_type_arm ? (inject_copy ? 2'b10 : 2'b01) : 2'b00;
     end
 
   logic [6:0] types_settle;
