@@ -87,3 +87,31 @@ Info: Max frequency for clock 'clk': 145.50 MHz (PASS at 133.01 MHz)
 The new logic is not the limit. The select stage with the table error decision reaches the response registers at 6.41 ns (`rsp_instr`), and the slice compares at 6.42 ns, both below the block RAM path. The loss against release 1.2 comes from placement, since the added parity registers and report logic spread the cells that the output registers share the EBR row with.
 
 Not checked: seeds 1 to 3 were not run for this release. Out of context the paths from `req_valid`, the host strobes and `types_copy_in_use` are not timed, and the whole-design synthesis was not run, because mdf_top does not connect the new ports yet.
+
+## TYPE_PORTS write decided copy by copy
+
+The read step of a TYPE_PORTS write now decides each copy of the entry on its own. A write is refused only when it would change a copy that read failing while a port uses it, so a write to the good copy goes ahead beside a failing one in use. A failing copy that the write does not rewrite whole (enable 8'hFF) is written back with its parity inverted again, and the copy named by the new `inject_copy` input is stored failing in the same way. The two keep-failing flags are registered in the merge step beside the merged copies, so the read and write steps keep their timing: 5 cycles for a read or a refused write and 7 for a write that stores its entry, without waits.
+
+We ran `make ooc-mdf_lookup` on seed 4 again at 1db3b42.
+
+| item | 8cef7e8 | 1db3b42 |
+|---|---|---|
+| Fmax, seed 4 | 145.50 MHz | 149.66 MHz |
+| LUT4 (CCU2C counted as two) | 2,512 | 2,529 |
+| CCU2C | 41 | 41 |
+| flip-flops | 3,070 | 3,071 |
+| DP16KD | 51 | 51 |
+
+The rule adds 17 LUT4 and one flip-flop net (two keep-failing flags, and the flag that marked any write for the old refusal is gone). The worst path has moved from the block RAM output to the host slot read select, which takes the way of stage 3 across four LUT levels to `host_rd_slot`:
+
+```
+Info:   clk-to-q  0.46  0.46 Source stage3_way_TRELLIS_FF_Q_2.Q
+Info:    routing  1.14  1.60 Net stage3_way[0] (59,45) -> (53,45)
+Info:    routing  2.51  4.32 Net g_bank[0].g_way[4].g_slice[1].ram_data_q_LUT4_C_Z_LUT4_D_Z_LUT4_Z_4_D_LUT4_Z_1_D_LUT4_Z_1_D[3] (53,45) -> (69,43)
+Info: 1.29 ns logic, 5.39 ns routing
+Info: Max frequency for clock 'clk': 149.66 MHz (PASS at 133.01 MHz)
+```
+
+That path is not changed by this step, and the gain over 8cef7e8 is placement. The type table logic does not appear among the worst paths.
+
+Not checked: seeds 1 to 3, and the paths from `types_copy_in_use`, `types_enable` and `inject_copy`, which are input ports and not timed out of context.
