@@ -102,7 +102,7 @@ We ran `make ooc-mdf_lookup` on seed 4 again at 1db3b42.
 | flip-flops | 3,070 | 3,071 |
 | DP16KD | 51 | 51 |
 
-The rule adds 17 LUT4 and one flip-flop net (two keep-failing flags, and the flag that marked any write for the old refusal is gone). The worst path has moved from the block RAM output to the host slot read select, which takes the way of stage 3 across four LUT levels to `host_rd_slot`:
+The rule costs 17 LUT4. The flip-flop count grows by one, because two keep-failing flags are added and the flag that marked every write for the old refusal is gone. The worst path has moved from the block RAM output to the host slot read select, which takes the way of stage 3 across four LUT levels to `host_rd_slot`:
 
 ```
 Info:   clk-to-q  0.46  0.46 Source stage3_way_TRELLIS_FF_Q_2.Q
@@ -112,6 +112,6 @@ Info: 1.29 ns logic, 5.39 ns routing
 Info: Max frequency for clock 'clk': 149.66 MHz (PASS at 133.01 MHz)
 ```
 
-That path is not changed by this step, and the gain over 8cef7e8 is placement. The type table logic does not appear among the worst paths.
+That path is not changed by this step, and the gain over 8cef7e8 comes from placement.
 
-Not checked: seeds 1 to 3, and the paths from `types_copy_in_use`, `types_enable` and `inject_copy`, which are input ports and not timed out of context.
+Not checked: seeds 1 to 3, the slack of the type table paths on their own (nextpnr reports only the worst path), and the paths from `types_copy_in_use`, `types_enable` and `inject_copy`, which are input ports and not timed out of context.
