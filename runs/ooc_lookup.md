@@ -54,3 +54,64 @@ The hash was first written as the bitwise CRC loop. Yosys kept it as a deep mux 
 - Out of context, the paths from the input ports are not timed, so the hash tree after `req_symbol` does not appear in the runs above. With a register placed in front of `req_valid` and `req_symbol` in a wrapper kept out of the repository, seed 1 gave 153.47 MHz. Its worst path was again a block RAM read, so the hash tree is not the limit. The arbiter's own path into `req_symbol` is not covered by this.
 - Yosys 0.69 maps DP16KD with REGMODE NOREG only (brams_map_16kd.v), so the output register of each slice is a fabric flip-flop, and the 4.85 ns clock-to-output of the block RAM sets Fmax. A DP16KD instance with REGMODE_A "OUTREG" measured 0.86 ns in a one-RAM test. It needs a DP16KD declaration that read_slang can see and a netlist model that honours REGMODE, so we have not used it.
 - The key copies and bucket address copies survive synthesis only because of the keep attribute on their always_ff blocks. Without it opt_merge folds them back into one register.
+
+## Release 1.3, integrity checks
+
+The lookup now checks every probed slot and the type entry of each message, and a scrubber reads both tables in every cycle that the memory port has free. The checks sit beside the existing stages, so no cycle was added and LOOKUP_LATENCY stays 6.
+
+- In the compare cycle each slice register gives the parity of its bits in each of the four check groups, registered beside the slice compare. The type entry's two copy parities are formed in the same cycle.
+- In the gather cycle each way combines its five slice parities into one failing flag, next to the four-input AND of its hit.
+- The select stage carries the failing flag with the payload through the priority tree and decides hit, table error or unmatched. It also picks the first failing slot for the report.
+- The scrub bucket is chosen against the host bucket before the mux that takes the hash, so the hash path gains no mux level.
+
+We ran `make ooc-mdf_lookup` on seed 4 at aaf49b8 (release 1.2 lookup) and at 8cef7e8.
+
+| item | aaf49b8 | 8cef7e8 |
+|---|---|---|
+| Fmax, seed 4 | 166.56 MHz | 145.50 MHz |
+| LUT4 (CCU2C counted as two) | 1,941 | 2,512 |
+| CCU2C | 4 | 41 |
+| flip-flops | 2,614 | 3,070 |
+| DP16KD | 51 | 51 |
+
+The type table still takes one DP16KD, because its 18-bit entries fit the 1,024 x 18 mode. The 37 new carry cells are the two 32-bit scrub counters and the scrub index. The flip-flops added are mainly the 200 slice parities, the bucket and type number carried to the select stage for the reports, and the counters.
+
+The worst path is still a block RAM read into its fabric output register, now with a longer route:
+
+```
+Info:   clk-to-q  4.85  4.85 Source g_bank[1].g_way[0].g_slice[0].ram.0.0.DOA15
+Info:    routing  2.02  6.87 Net g_bank[1].g_way[0].g_slice[0].ram_data[15] (100,46) -> (74,47)
+Info: Max frequency for clock 'clk': 145.50 MHz (PASS at 133.01 MHz)
+```
+
+The new logic is not the limit. The select stage with the table error decision reaches the response registers at 6.41 ns (`rsp_instr`), and the slice compares at 6.42 ns, both below the block RAM path. The loss against release 1.2 comes from placement, since the added parity registers and report logic spread the cells that the output registers share the EBR row with.
+
+Not checked: seeds 1 to 3 were not run for this release. Out of context the paths from `req_valid`, the host strobes and `types_copy_in_use` are not timed, and the whole-design synthesis was not run, because mdf_top does not connect the new ports yet.
+
+## TYPE_PORTS write decided copy by copy
+
+The read step of a TYPE_PORTS write now decides each copy of the entry on its own. A write is refused only when it would change a copy that read failing while a port uses it, so a write to the good copy goes ahead beside a failing one in use. A failing copy that the write does not rewrite whole (enable 8'hFF) is written back with its parity inverted again, and the copy named by the new `inject_copy` input is stored failing in the same way. The two keep-failing flags are registered in the merge step beside the merged copies, so the read and write steps keep their timing: 5 cycles for a read or a refused write and 7 for a write that stores its entry, without waits.
+
+We ran `make ooc-mdf_lookup` on seed 4 again at 1db3b42.
+
+| item | 8cef7e8 | 1db3b42 |
+|---|---|---|
+| Fmax, seed 4 | 145.50 MHz | 149.66 MHz |
+| LUT4 (CCU2C counted as two) | 2,512 | 2,529 |
+| CCU2C | 41 | 41 |
+| flip-flops | 3,070 | 3,071 |
+| DP16KD | 51 | 51 |
+
+The rule costs 17 LUT4. The flip-flop count grows by one, because two keep-failing flags are added and the flag that marked every write for the old refusal is gone. The worst path has moved from the block RAM output to the host slot read select, which takes the way of stage 3 across four LUT levels to `host_rd_slot`:
+
+```
+Info:   clk-to-q  0.46  0.46 Source stage3_way_TRELLIS_FF_Q_2.Q
+Info:    routing  1.14  1.60 Net stage3_way[0] (59,45) -> (53,45)
+Info:    routing  2.51  4.32 Net g_bank[0].g_way[4].g_slice[1].ram_data_q_LUT4_C_Z_LUT4_D_Z_LUT4_Z_4_D_LUT4_Z_1_D_LUT4_Z_1_D[3] (53,45) -> (69,43)
+Info: 1.29 ns logic, 5.39 ns routing
+Info: Max frequency for clock 'clk': 149.66 MHz (PASS at 133.01 MHz)
+```
+
+That path is not changed by this step, and the gain over 8cef7e8 comes from placement.
+
+Not checked: seeds 1 to 3, the slack of the type table paths on their own (nextpnr reports only the worst path), and the paths from `types_copy_in_use`, `types_enable` and `inject_copy`, which are input ports and not timed out of context.
