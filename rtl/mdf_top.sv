@@ -277,6 +277,7 @@ module mdf_top
   logic            types_refused;
   logic            inject_slot_arm, inject_type_arm, inject_slot_taken, inject_type_taken;
   logic [1:0]      inject_bit;
+  logic            inject_copy;
   integ_report_t   report_symbol, report_type;
   logic [31:0]     scrub_sweeps, scrub_errors;
 
@@ -312,6 +313,7 @@ module mdf_top
     .inject_slot_arm   (inject_slot_arm),
     .inject_type_arm   (inject_type_arm),
     .inject_bit        (inject_bit),
+    .inject_copy       (inject_copy),
     .inject_slot_taken (inject_slot_taken),
     .inject_type_taken (inject_type_taken),
     .report_symbol  (report_symbol),
@@ -579,6 +581,7 @@ module mdf_top
     .inject_slot_arm  (inject_slot_arm),
     .inject_type_arm  (inject_type_arm),
     .inject_bit       (inject_bit),
+    .inject_copy      (inject_copy),
     .inject_slot_taken (inject_slot_taken),
     .inject_type_taken (inject_type_taken),
     .report_symbol    (report_symbol),

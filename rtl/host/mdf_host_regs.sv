@@ -81,6 +81,7 @@ module mdf_host_regs
   output logic                    inject_slot_arm,
   output logic                    inject_type_arm,
   output logic [1:0]              inject_bit,
+  output logic                    inject_copy,
   input  logic                    inject_slot_taken,
   input  logic                    inject_type_taken,
   input  integ_report_t           report_symbol,
@@ -247,7 +248,7 @@ module mdf_host_regs
 
   assign read_word[I + 0] = {26'h0, integrity_status};
   assign read_word[I + 1] = {first_bad.valid, first_bad.memory, 3'h0, first_bad.scrub, 10'h0, first_bad.address};
-  assign read_word[I + 2] = {26'h0, inject_bit, 2'b00, inject_type_arm, inject_slot_arm};
+  assign read_word[I + 2] = {23'h0, inject_copy, 2'b00, inject_bit, 2'b00, inject_type_arm, inject_slot_arm};
   assign read_word[I + 3] = scrub_sweeps;
   assign read_word[I + 4] = scrub_errors;
   assign read_word[I + 5] = arb_counters[6];
@@ -638,11 +639,13 @@ module mdf_host_regs
       inject_slot_arm <= 1'b0;
       inject_type_arm <= 1'b0;
       inject_bit      <= '0;
+      inject_copy     <= 1'b0;
     end else begin
       if (write_select[I + 2]) begin
         inject_slot_arm <= wdata_q[0];
         inject_type_arm <= wdata_q[1];
         inject_bit      <= wdata_q[5:4];
+        inject_copy     <= wdata_q[8];
       end
       if (inject_slot_taken) inject_slot_arm <= 1'b0;
       if (inject_type_taken) inject_type_arm <= 1'b0;

@@ -539,6 +539,7 @@ module tb_host;
     .inject_slot_arm  (),
     .inject_type_arm  (),
     .inject_bit       (),
+    .inject_copy      (),
     .inject_slot_taken (1'b0),
     .inject_type_taken (1'b0),
     .report_symbol    ('0),

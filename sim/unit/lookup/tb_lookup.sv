@@ -29,6 +29,7 @@ module tb_lookup;
   logic        types_refused;
   logic        inject_slot_arm = 1'b0, inject_type_arm = 1'b0;
   logic [1:0]  inject_bit = '0;
+  logic        inject_copy = 1'b0;
   logic        inject_slot_taken, inject_type_taken;
   integ_report_t report_symbol, report_type;
   logic [31:0] scrub_sweeps, scrub_errors;
@@ -692,7 +693,7 @@ module tb_lookup;
         end
         type_ops_open++;
         type_op_write = types_write;
-        type_op_refused = types_write && (type_bad[types_index] & types_copy_in_use) != '0;
+        type_op_refused = types_write && ({types_enable[1] != '0, types_enable[0] != '0} & type_bad[types_index] & types_copy_in_use) != '0;
         type_op_enables = types_enable != '0;
         type_op_changes = types_write && types_enable != '0 && !type_op_refused;
         type_op_index = types_index;
@@ -710,9 +711,9 @@ module tb_lookup;
           type_alt_index = types_index;
           type_alt_entry = type_op_changes ? merge(type_model[types_index], types_pass, types_enable)
                                            : type_model[types_index];
-          type_alt_bad   = type_op_changes ? 2'b00 : type_bad[types_index];
+          type_alt_bad   = type_op_changes ? {type_bad[types_index][1] && types_enable[1] != 8'hFF, type_bad[types_index][0] && types_enable[0] != 8'hFF} : type_bad[types_index];
           if (type_op_changes && inject_type_arm && type_arm_open) begin
-            type_alt_bad[inject_bit[0]] = 1'b1;
+            type_alt_bad[inject_copy] = 1'b1;
             type_arm_open = 1'b0;
             type_taken_expected++;
           end
@@ -1305,7 +1306,7 @@ module tb_lookup;
   // a write with no copy in use is never refused and stores fresh parity
   task automatic repair_type(input logic [7:0] kind);
     types_copy_in_use = 2'b00;
-    type_write(kind, 8'($urandom), 16'h0101);
+    type_write(kind, 8'($urandom), 16'hFFFF);
     types_copy_in_use = 2'b11;
   endtask
 
@@ -1367,7 +1368,7 @@ module tb_lookup;
     apply_flips();
     lookup_once(wide[$urandom_range(7)], kind);
     wait_flag_low();
-    refused = (bad & in_use) != '0 && enable != '0;
+    refused = ({enable[1] != '0, enable[0] != '0} & bad & in_use) != '0;
     types_copy_in_use = in_use;
     type_write(kind, 8'($urandom), enable);
     types_copy_in_use = 2'b11;
@@ -1431,6 +1432,7 @@ module tb_lookup;
     taken_before = type_taken_seen;
     @(negedge clk);
     inject_bit      = {1'b0, 1'(copy)};
+    inject_copy     = 1'(copy);
     inject_type_arm = 1'b1;
     type_arm_open   = 1'b1;
     type_read(kind);
