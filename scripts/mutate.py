@@ -452,7 +452,7 @@ def stop(process):
             pass
 
 
-def run_all(runs, jobs, timeout, environment):
+def run_all(runs, jobs, timeout, environment, unchanged_environment):
     """Run every task of every run on at most jobs processes. The runs listed first start first,
     and the next stage of a run joins the end of the queue. A run stops at its first failure."""
     queue = []
@@ -494,7 +494,8 @@ def run_all(runs, jobs, timeout, environment):
             if run.row:
                 argv = ["nice", "-n", "10"] + argv
             process = subprocess.Popen(argv, cwd=run.tree, stdout=output, stderr=subprocess.STDOUT,
-                                       env=environment if run.row else None, start_new_session=True)
+                                       env=environment if run.row else unchanged_environment,
+                                       start_new_session=True)
             running.append((run, label, process, output, time.monotonic()))
 
         time.sleep(0.2)
@@ -580,8 +581,11 @@ def check(root, table, work, jobs, command, timeout, ids):
 
     # A caught mutant stops its check at the first failing case, and its testbench builds share
     # the processes with the other mutants.
-    environment = dict(os.environ, CASES_STOP_AT_FAILURE="1", TB_JOBS="2")
-    run_all(runs, jobs, timeout, environment)
+    # Each copy's make starts on its own. Inherited from make ci, it would join that run's
+    # jobserver, and a stopped mutant would take its tokens with it.
+    clean = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    environment = dict(clean, CASES_STOP_AT_FAILURE="1", TB_JOBS="2")
+    run_all(runs, jobs, timeout, environment, clean)
 
     passed = failed = 0
     broken = set()
