@@ -17,7 +17,7 @@ The production image of the market-data fanout unit on an LFE5U-85F, speed grade
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls. It runs the flow self-tests, lint (Verilator and read_slang), the pin check, the flow option check, the short testbench cases, the unit testbenches, synthesis, pack and the planted-bug check.
+The test command is `make ci`, which `.ci/run` calls. It runs the flow self-tests, lint (Verilator and read_slang), the pin check, the flow option check, the short testbench cases, the unit testbenches, synthesis, pack and the planted-bug check side by side, each with its own log in build/ci.
 
 | target | what it does |
 |---|---|
@@ -102,4 +102,4 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 23. Planted bugs M019 and M021 are equivalent and stay listed. M017, an area freed while 32 frames of it are queued, is caught only by apply_queue_full, which the planted-bug check now runs, and the repack unit bench does not catch it. The bound on freeing the areas after a flush (32 areas within 64 cycles) is argued in the specification and guarded by a simulation check, and no case tests it.
 24. The parser's lost-message events were proved equal to the previous parser with Yosys in two-valued logic only, and its phase register change for a failed message CRC rests on the unit bench and the top-level cases.
 25. The TX reset has a synchronizer for each die side, but nextpnr places the right-side one near the PLL on seeds 4 and 1, so the release of ports 4 to 7 still crosses the top of the die. It leaves from a flop of its own and arrives in about 4.3 ns (runs/host_path_clear_tx_reset.md), off the worst paths.
-26. CI from a fresh clone took 28 min 15 s for release 1.2, beside the release run and at lower priority, above the twenty minutes it aims at. The short cases grew from 63 to 76 and the unit benches now take about 4 minutes with the heartbeat checks. It was not timed alone for release 1.2 (13 min 5 s alone at a030355).
+26. CI from a fresh clone took 28 min 15 s for release 1.2, beside the release run and at lower priority, above the twenty minutes it aims at. Its steps now run side by side, and the planted-bug check stops each mutant at its first failing target or case (runs/ci_time.md). Held to 6 of the 15 cores beside other builds, a fresh clone took 15 min 40 s and 4,879 CPU seconds, against 31 min 0 s and 7,558 CPU seconds before. Alone on 15 cores we expect 7 to 9 minutes, which was not measured. The repack unit bench still takes about 4 minutes, most of it the single-threaded build of its testbench, and it bounds the unit step and every mutant that only that bench catches.

@@ -15,7 +15,7 @@ sim/tb/run.sh planted            # planted faults in copies of rtl/, each must f
 sim/tb/run_cases.py --tb build/tb/rtl/tb NAME...   # selected cases
 ```
 
-The runner prints one line per case and closes with `N passed, N failed`. A case of mode full adds a `RATE` line with the messages per second of each line (first to last message at the pins), of each port (first frame start to last frame end) and the worst latency, a `STATS` line and one `RING` line per port. The `RING` line gives how fast the port falls behind its input, fitted to the delay from each frame's last message at the pins to the frame's end on the wire up to the first drop, then the time of the first drop and the share of the port's messages dropped from then on. A case that sets or sees a heartbeat prints a `HEARTBEAT` line with the heartbeats seen on each port, the largest error of consecutive heartbeat starts against the interval and the frames that waited behind a heartbeat (see Heartbeat). Every case also prints two `MASK` lines, one with the two figures of the mask timing assertion and one with the times of its TYPE_PORTS words (see Message-type mask). A case that crashes, times out or prints no result counts as failed. Each case writes a log in build/tb/logs with every frame seen on every port and every error.
+The runner starts the cases longest first, by their times in the last run into the same log folder (seconds.tsv there), and with no times the full-length cases first. It prints one line per case as each one ends and closes with `N passed, N failed`. With `--stop-at-failure` (or CASES_STOP_AT_FAILURE=1, which the planted-bug check sets for its mutants) it stops the other cases at the first failure, prints them as SKIP and adds `N not run` to the closing line, which then fails. A case of mode full adds a `RATE` line with the messages per second of each line (first to last message at the pins), of each port (first frame start to last frame end) and the worst latency, a `STATS` line and one `RING` line per port. The `RING` line gives how fast the port falls behind its input, fitted to the delay from each frame's last message at the pins to the frame's end on the wire up to the first drop, then the time of the first drop and the share of the port's messages dropped from then on. A case that sets or sees a heartbeat prints a `HEARTBEAT` line with the heartbeats seen on each port, the largest error of consecutive heartbeat starts against the interval and the frames that waited behind a heartbeat (see Heartbeat). Every case also prints two `MASK` lines, one with the two figures of the mask timing assertion and one with the times of its TYPE_PORTS words (see Message-type mask). A case that crashes, times out or prints no result counts as failed. Each case writes a log in build/tb/logs with every frame seen on every port and every error.
 
 The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh runs package_values.sh, which writes it into a header in the build folder and stops the build if it cannot read the value, so a copy of rtl/ with another cap is checked against that cap.
 

@@ -1,0 +1,54 @@
+# CI time after release 1.2
+
+CI from a fresh clone took 28 min 15 s for release 1.2 beside the release run. Its nine steps ran one after the other, and the planted-bug check ran `make sim-quick unit` in each copy to its end. Most of the time went to that check, which builds the top-level testbench once per RTL mutant and ran all six unit benches for every mutant that the quick cases missed.
+
+We changed the scheduling only. No case, bench, mutant or step was dropped.
+
+- `make ci` starts all nine steps at once. Each step writes its own log in build/ci, which is printed whole when the step ends, and a closing line per step follows in a fixed order. Any failing step fails the run.
+- The planted-bug check runs every make target as its own process on one pool of as many processes as there are usable cores. The unchanged trees start first with all their targets at once. A mutant runs its stages in order (the RTL build, the quick cases, then each unit bench as `unit-NAME`), and stops at its first failing target or case. Mutants run at nice 10, so the unchanged trees and the other steps, which have to run to their end, keep their cores.
+- The case runner starts the longest cases first, by the times of its last run into the same log folder.
+
+## Runs
+
+Both runs are `.ci/run` from a fresh clone with an empty HOME, held to 6 of the 15 cores with taskset while other builds ran on the machine. The load figures are the 1-minute load average, which counts the runnable threads of the whole machine. Times are wall and CPU (user + system) of each step's make.
+
+| step | before (aaf49b8), wall | CPU | after (c689e24), wall | CPU |
+|---|---|---|---|---|
+| flow self-tests | 19 s | 20 s | 157 s | 19 s |
+| four-state self-test, lint, pins, flow check | 13 s | 12 s | 45 s | 11 s |
+| short cases (76) | 76 s | 360 s | 831 s | 296 s |
+| unit benches (6) | 242 s | 462 s | 841 s | 490 s |
+| synthesis and pack | 280 s | 280 s | 940 s | 198 s |
+| planted bugs (21 active) | 1,230 s | 6,423 s | 838 s | 3,865 s |
+| whole run | 1,860 s (31 min 0 s) | 7,558 s | 940 s (15 min 40 s) | 4,879 s |
+| load at the start, during the run | 4.8, up to 39 | | 2.0, 21 to 31 | |
+
+In the second run every step shares the six cores, so each step's wall time is long and the run ends with the slowest of them. The planted-bug check needs 40% less CPU, because a mutant caught by one case no longer runs the other seven to their end and a mutant caught by one bench stops the others. M001, on which every case hangs, still spends one 180 s timeout on each worker. The same 21 rows are caught by the same checks as before, 13 by the quick cases, 6 by a unit bench and one each by the pin and flow checks.
+
+Alone on all 15 cores the run is bound by its CPU, 4,879 s or 5.4 minutes, and by its longest chains, each about 5 minutes: synthesis (about 280 s on one core), the repack unit bench (about 250 s, of which about 200 s is the single-threaded C++ build of its testbench) and a mutant that only that bench catches (the RTL build, the quick cases and the bench). We therefore expect 7 to 9 minutes, which leaves room for the cases and bench checks of release 1.3. It was not measured, because the machine was shared.
+
+## Failure
+
+A fresh clone of c689e24 with `expect GAPS = 12345` added to gaps.case ran the same way. The sim step failed with its log shown, every other step ran to its end, and `.ci/run` exited with the status of `make ci`:
+
+```
+== sim FAILED with status 2 after 714 s
+FAIL gaps                     1 errors, first: line 9: GAPS is 2, expected = 12345  [18 s]
+75 passed, 1 failed
+
+ci: closing lines
+ci: mutation-check passed after 810 s, 21 passed, 0 failed, 2 skipped
+ci: pack passed after 855 s
+ci: unit passed after 734 s, unit: 6 passed, 0 failed
+ci: sim FAILED with status 2 after 714 s, 75 passed, 1 failed
+...
+ci: make ci failed with status 2
+```
+
+Both runs also ended with `make[1]: INTERNAL: Exiting with 3 jobserver tokens available; should be 9!` (2 in the failing run). The mutants' make processes had inherited the jobserver of `make ci` and were stopped while holding tokens. The check now starts them without it (a050e1f), and a two-row check under `make -j4` no longer prints the message. The whole run was not repeated after that change.
+
+## Not checked
+
+- The run alone on 15 cores, as above.
+- A run leaves about 12 GB of mutant copies and their builds in build/mutants, as before.
+- The repack bench's build could be split, or built with fewer optimizations, but the bench is not changed here.
