@@ -56,6 +56,37 @@ Two one-off checks compared the new unit with the old one. Neither is part of th
 
 A sequential SAT proof of the whole unit to 12 cycles was also started. It had not finished after 9 minutes (1.47 million variables) and was stopped, so it gave no result.
 
+## Table errors and type parity (release 1.3)
+
+The copy engine takes `lk_rsp_table_error` and `lk_rsp_type_bad` with the lookup response, registers them beside the hit and bitmap, keeps them in each queue entry and puts them on the bus with the first beat. A table error counts as a send, so it is copied with its bitmap of every port and holds every bit of ports_pending and path_clear until it leaves the bus. UNMATCHED leaves table errors out. TABLE_ERRORS (counter 6) and TYPE_ERRORS (counter 7) count at the first beat of a taken message, where UNMATCHED counts. The decision logic is not changed.
+
+The package commit aaf49b8, which added the two bus fields and tied them to 0, had moved the unit from 155.47 MHz on seed 4 (fe19ccb) to 145.58 MHz, with the gap log write as the worst path:
+
+```
+Info:   clk-to-q  0.46  0.46 Source log_step_TRELLIS_FF_Q_1.Q
+Info:      setup  0.20  6.87 Source gap_log.g_block[1].ram.DIA2
+Info: 1.28 ns logic, 5.59 ns routing
+```
+
+With the flags carried and the two counters added, the unit reaches 155.86 MHz. The worst path is head_empty through the compare select into the early sequence compares, as in run 18:
+
+```
+Info:   clk-to-q  0.46  0.46 Source head_empty_TRELLIS_FF_Q.Q
+Info:      setup  0.00  6.42 Source early_half_eq_TRELLIS_FF_Q_2.DI
+Info: 1.50 ns logic, 4.92 ns routing
+```
+
+| figure, `make ooc-mdf_arbiter`, seed 4 | fe19ccb | aaf49b8 | 89f7dae |
+|---|---|---|---|
+| LUT4 | 1,613 | 1,617 | 1,629 |
+| CCU2C | 649 | 649 | 681 |
+| flip-flops | 2,665 | 2,665 | 2,749 |
+| clk, against 133 MHz | 155.47 | 145.58 | 155.86 |
+
+The 32 CCU2C and 64 flip-flops are the two counters. Seeds 1 to 3 give 153.07, 157.36 and 147.38 MHz on aaf49b8 and 151.40, 149.21 and 154.30 MHz on 89f7dae, so the seed-to-seed spread is larger than the change. Hold passes on every run.
+
+Both arbiter benches pass with the new inputs tied to 0 (16 of 16 cases, and the copy engine bench's 102-cycle bound). A copy of the arbiter bench outside the repository adds a case of 90 messages on both lines that mixes hits, misses, empty bitmaps, table errors and failing type copies, and checks bitmap, selected vectors, table_error and type_bad on every sop, path_clear against the bitmap on every sop, and UNMATCHED, TABLE_ERRORS and TYPE_ERRORS. It passes, and it failed on each of five planted faults: UNMATCHED counting table errors, a table error not sent, the flag not carried to the bus, TYPE_ERRORS from copy 0 alone, and the flag not kept in the queue entry. The whole-design cases were not run, because mdf_top does not yet connect the new ports and the wider counters.
+
 ## Record
 
 Runs 1 to 11 took the first complete arbiter from 75.3 to 125.09 MHz and are in the history of this file. The runs below are on the default seed unless noted.

@@ -87,6 +87,40 @@ In the out-of-context netlist the new terms are at most four LUT levels deep, an
 | clk, against 133 MHz | 147.10 | 153.89 |
 | worst path | message sum into `sum_acc`, 6.80 ns | block RAM into `queue_r`, 6.50 ns |
 
+## Descriptor queue check (release 1.3)
+
+Each 18-bit word of a descriptor queue row now holds 17 descriptor bits and their even parity bit. The parity is computed on the row as it is written and checked on `queue_r` as each row is fetched. The first two rows set a registered flag, and the last row's check goes straight into `desc_valid`, so a queued descriptor takes no extra cycle. A failing descriptor is never presented, counts in `desc_errors`, raises `desc_report` and gives its buffer words back. The row layout and the freeing rule are in rtl/parse/README.md. The queue stays in the same three block RAMs, because the rows were already 72 bits wide.
+
+The first version freed every run of failed descriptors in the parser, and dropped a run that the arbiter's pointer had passed by comparing distances from the free pointer. That logic sat in one cycle behind the run state and failed on seed 4:
+
+```
+Info:   clk-to-q  0.46  0.46 Source run_next_LUT4_Z_1_D_..._TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  7.87 Source run_next_LUT4_Z_1_D_LUT4_Z_1_C_..._CCU2C_COUT_A1_TRE...
+Info: 2.33 ns logic, 5.54 ns routing
+ERROR: Max frequency for clock 'clk': 127.06 MHz (FAIL at 133.01 MHz)
+```
+
+The parser now frees only the trailing run, the failed descriptors behind the last presented one, which it closes when the queue has emptied. A run that a good descriptor follows is left to the arbiter, which frees it with that descriptor, so no distance compare is needed. The free pointer follows a registered copy of buf_free_ptr. This gave 143.43 MHz, with the message word count into `alloc_ptr` as the worst path. That count is now taken from a register loaded a cycle earlier, for the allocation and for the end of a queued descriptor, which gave 143.86 MHz. The worst path is the message sum again, as before the lost-message change:
+
+```
+Info:   clk-to-q  0.46  0.46 Source pn_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_CE.Q
+Info:      setup  0.00  6.95 Source sum_acc_TRELLIS_FF_Q_24.DI
+Info: 1.93 ns logic, 5.02 ns routing
+Info: Max frequency for clock 'clk': 143.86 MHz (PASS at 133.01 MHz)
+```
+
+| figure, `make ooc-mdf_parser`, seed 4 | aaf49b8 | every run freed | trailing run only | registered word count (3e091c1) |
+|---|---|---|---|---|
+| LUT4 | 1,906 | 2,066 | 2,054 | 2,045 |
+| CCU2C | 404 | 455 | 437 | 437 |
+| flip-flops | 1,950 | 2,059 | 2,098 | 2,098 |
+| DP16KD | 3 | 3 | 3 | 3 |
+| clk, against 133 MHz | 153.89 | 127.06 FAIL | 143.43 | 143.86 |
+
+Seeds 1 to 3 were also run on the netlists of aaf49b8 and 3e091c1. They give 147.23, 149.72 and 152.39 MHz before and 147.73, 140.06 and 149.41 MHz after. Seed 2 now ends in the CRC verdict (`cur` into `end_crc_nonzero`, 7.14 ns). Hold passes on every run.
+
+The parser testbench passes on seeds 1 to 3 with the two new outputs left open. The new behaviour was checked with a copy of that testbench outside the repository, which flips one bit of a queued row through `queue_mem` (every one of the 72 bit positions, rows 0 to 2), expects the report of the first failing row and DESC_ERRORS, and checks that every word is free and no entry is used whenever the parser is quiet and at the end of each phase, and that the free pointer never passes a presented message. It passes on seeds 1 to 4 and failed on each of eight planted faults: the check of one word left out, desc_used not decremented, the run not freed, a run kept after a good descriptor, a joined run that loses its start, a run closed in the cycle a good descriptor leaves, a run closed at alloc_ptr, and the wrong failing row reported. No cycle is added on the message path, and the bypass of an empty queue is not checked. `make sim` was not run, because mdf_top does not yet connect the new ports.
+
 ## Length, header and write paths
 
 On b9e514b every run had the same worst path, the length check of a message's first word. `p.shift` went through three LUT levels of the byte-lane mux (`aligned`), then the 8-bit compare chain with `room_cap`, then two LUTs into `length_ok`:
