@@ -385,3 +385,90 @@ H9    Eight HEARTBEAT settings with applied copies    minor     The host registe
       and 16 read words join the host read                      of context again.
       multiplexer, one end of the thin core paths.
 ====  ==============================================  ========  ==============================================  =================================
+
+Release 1.3
+-----------
+
+The plan of release 1.3 checks the block RAM words that the unit acts on (symbol slots, type entries, descriptor queue rows, template words and statistics counters), turns a failing table word into numbered drops, scrubs both tables and lets the BMC repair and inject. Its review (rows I1 to I7) worked cases through the plan before the specification was written. The specification and interface of the change were then reviewed again from the requirements, the plan and the unit's documents and release 1.2 RTL, by working cases through them and recomputing the figures (rows Q1 to Q13). That second review ran no simulation. Its fixes were written into the specification and interface before the RTL's second step. The slot check format and its coverage, the hit and choice rules, the spare widths, the statistics block RAM count, the counter forwarding, the table error numbering and path-clear rule, the atomicity of the scrub against commits and TYPE_PORTS writes, the descriptor discard against the other line and the core reset rules were found sound.
+
+A case name in the last column is a top-level case (tests/cases). Cases marked as failing are listed in the README's known issues.
+
+====  ==============================================  ========  ==============================================  ==================================
+id    failing case                                    severity  fix or reason for none                          test or run
+====  ==============================================  ========  ==============================================  ==================================
+I1    A slot selects only port 3 and an upset flips   serious   A table error is copied as a drop to every      integrity_bitmap_bit,
+      a bitmap bit. Sending a table error to no port            port whose active mask passes its type,         integrity_symbol_bit,
+      numbers none of its messages, so port 3 sees              numbered and counted in TABLE_DROPS. A port     integrity_valid_bit,
+      no gap until the slot is repaired. A failing              whose active type copy fails numbers and        integrity_check_bit,
+      type copy does the same through TYPE_FILTERED.            drops a message its bitmap selects.             integrity_type_copy
+I2    A flipped symbol bit in a descriptor sends a    serious   Parity in the spare width of each descriptor    integrity_desc_rejoin,
+      message to another instrument's ports, and a              row and template word. A failing descriptor is  integrity_desc_alone,
+      flipped sequence bit makes the arbiter take a             discarded as a message whose CRC failed, and a  integrity_template, parser unit
+      gap and drop later messages as duplicates. A              failing template is rebuilt.                    bench
+      flipped template DST_MAC spoils every frame
+      until the next APPLY, unreported.
+I3    A failing counter hit twice one or two cycles   serious   The check state travels with the count in the   integrity_stats_counter,
+      apart is washed out by the forwarded second               forwarding registers, and a host write is a     statistics unit bench
+      increment, and a host clear followed by a hit             forwarding source.
+      keeps the stale word's failing check.
+I4    Every port uses copy 1 and copy 0 of type t     serious   Refuse a write only where it would change a     integrity_type_copy,
+      fails. The BMC rewrites copy 0 for port 3, the            failing copy in use, with HOST_ERROR bit 4,     integrity_type_unused, lookup
+      write of t is refused silently, and after the             read before APPLY, and decided copy by copy     unit bench
+      APPLY type t stops on port 3.                             as in Q1.
+I5    A core reset clears the first bad word's        minor     FIRST_BAD has a valid bit, cleared with it.     integrity_core_reset
+      address but not IRQ bit 6, so the BMC reads
+      slot 0, a valid index.
+I6    A read burst prefetches past its last word, so  minor     The statistics report is raised only when the   integrity_stats_prefetch
+      a failing counter never read would be                     word has been sent in full.
+      reported.
+I7    Yosys may map the 8,192 x 32 counters as        minor     The width grows to 36 bits, 18 blocks of 8K x   runs/ooc_stats.md,
+      sixteen 8K x 2 blocks with no spare width.                2, two more than release 1.2.                   runs/closure_1_3.md
+Q1    Port 2 moves off a type copy that fails while   serious   Each copy is decided on its own. A write that   lookup unit bench; no top-level
+      it uses it. Its write of the other copy is                changes only good copies goes ahead while the   case yet
+      refused because the entry has a failing copy              other copy fails, and the failing copy is
+      in use, so the other copy keeps a stale pass              written back as read.
+      bit with good parity, and after the APPLY the
+      port filters the type with no gap.
+Q2    An upset lands in an unused copy between two    serious   A failing copy keeps a failing parity until a   lookup unit bench; no top-level
+      ports' writes of the same entry. The second               write rewrites it whole (every port selected),  case yet
+      write gives the copy fresh parity, which                  and the mask-change procedure writes each type
+      hides the first port's bit after the APPLY.               once with every port it changes.
+Q3    A flipped bit of a queued header slot's total   serious   Parity over the two fields the transmit MAC     not built yet (repack second
+      length makes the transmit MAC read 64 bytes               acts on, in slot word 3. A failing slot is      step)
+      too many and return them to the ring, which               reported, not sent, and the port empties its
+      shifts every later frame, unreported.                     queues as after a TX reset.
+Q4    A template rebuild meets an APPLY with a        serious   A rebuild is only for the current template,     not built yet (repack second
+      restart and takes its settings without the                once per area, and one that meets a pending     step)
+      restart, so the subscriber gets a new session             APPLY is that APPLY's build with its restart.
+      that restarts again one build later.
+Q5    A stream of TYPE_PORTS words for other ports,   serious   A switch is held only when it flips the port's  not built yet (repack second
+      one every 32 cycles, keeps the settle flag                mask copy, and only for writes whose flag the   step); present since release 1.1
+      high, so a port's switch waits for the whole              port saw before its APPLY reached it.
+      stream and the 200-cycle APPLY bound fails.
+Q6    The sweep bound used the feed-frame average of  minor     The bound is restated with 19.2 cycles and one  integrity_scrub_load
+      20.3 cycles per message and missed a lookup               lookup under way: 1,385 cycles.
+      under way, 1,379 against 1,385 cycles.
+Q7    An upset sets the valid bit of an empty slot,   minor     Not changed. The specified rule takes a         none, README known issues
+      and every unmatched symbol of that bucket                 failing probe as a table error, which is the
+      becomes a table error with drops on every                 safe side. A match per parity group would
+      passing port until the slot is repaired.                  avoid it.
+Q8    Two adjacent flipped bits of a type copy,       minor     Not changed. Only the slot format detects       none, README known issues
+      template byte or descriptor word leave its                adjacent errors. An interleaved layout would
+      parity unchanged.                                         cover them at no cost.
+Q9    Freeing a failed descriptor's buffer space      minor     No field of a failing descriptor is used. Its   parser unit bench,
+      from its own address acts on a failing word,              buffer space is freed with the line's later     integrity_desc_alone
+      and MESSAGES counts it.                                   frees, and MESSAGES is not corrected.
+Q10   The memory table was missing, templates are     minor     Documents corrected. The template fault         doc/clocks_resets.rst,
+      read in tx_clk with no crossing row, and                  handshake has its crossing row, repair step 3   runs/closure_1_3.md
+      repair step 3 allowed a select that repairs               selects every port.
+      nothing.
+Q11   The drop counter of a table error on a port     minor     A table drop comes first, and DROPS is the sum  integrity_bitmap_bit
+      that is down or short of ring space was not               of its four causes.
+      given.
+Q12   The report order within one memory and the      minor     Line A before B, the lowest port first, bank    integrity_other_way
+      report sources were not given.                            and way order within a read, and the sources
+                                                                are listed.
+Q13   INTEGRITY_INJECT bit 4 was both a check bit     minor     The copy moves to bit 8.                        integrity_inject, lookup unit
+      and the copy, so both arms at once were                                                                   bench
+      forced to agree.
+====  ==============================================  ========  ==============================================  ==================================
