@@ -78,6 +78,7 @@ module tb_host;
   logic                   stats_rd_bad = 1'b0;
   logic                   inject_slot_arm, inject_type_arm;
   logic [1:0]             inject_bit;
+  logic                   inject_copy = 1'b0;
   logic                   inject_slot_taken = 1'b0, inject_type_taken = 1'b0;
   integ_report_t          report_symbol = '0, report_type = '0, report_stats = '0;
   integ_report_t [1:0]    report_desc = '0;

@@ -727,7 +727,7 @@ module tb_lookup;
   // every cycle in which no lookup request, host slot access or type table step uses the port.
   // A phase records the ports every cycle. Once the model knows the scrub's place it predicts
   // each read, and the phase end compares the reports and counters at the latency that fits.
-  localparam int RECORD_CYCLES = 16384;
+  localparam int RECORD_CYCLES = 32768;
 
   typedef struct packed {
     logic        busy;

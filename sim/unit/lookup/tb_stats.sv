@@ -156,6 +156,20 @@ module tb_stats;
     end else
       hit_valid = 1'b0;
 
+  // host_done pulses, so a done that comes while the steps still run is not missed
+  int done_count = 0;
+
+  always @(posedge clk) if (host_done) done_count++;
+
+  task automatic wait_done_after(input int before, input string what);
+    int waited = 0;
+    while (done_count == before && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (done_count == before) fail($sformatf("no host_done for the %s", what));
+  endtask
+
   task automatic wait_done(input string what);
     int waited = 0;
     while (!host_done && waited < 200) begin
@@ -217,7 +231,7 @@ module tb_stats;
   // A write with hits of the same counter placed at the given offsets from its strobe,
   // negative ones before it. Offset 0 is left free so that the write takes its strobe cycle.
   task automatic write_among_hits(input logic [12:0] instr, input logic [31:0] value, input int offsets[$]);
-    int first = 0, last = 0;
+    int first = 0, last = 0, before;
     foreach (offsets[k]) begin
       if (offsets[k] < first) first = offsets[k];
       if (offsets[k] > last) last = offsets[k];
@@ -232,8 +246,9 @@ module tb_stats;
       foreach (offsets[k]) if (offsets[k] == offset && offset != 0) s.hit = 1'b1;
       steps.push_back(s);
     end
+    before = done_count;
     run_steps();
-    wait_done("write among hits");
+    wait_done_after(before, "write among hits");
   endtask
 
   initial begin
