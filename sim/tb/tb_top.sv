@@ -552,12 +552,13 @@ module tb_top (
 
   export "DPI-C" function tb_flip;
 
-  localparam int TYPE_BITS   = $bits(dut.u_lookup.types[0]);
-  localparam int STATS_BITS  = $bits(dut.u_stats.ram[0]);
-  localparam int QUEUE_BITS  = $bits(dut.g_feed[0].u_parser.queue_mem[0]);
-  localparam int QUEUE_ROWS  = $size(dut.g_feed[0].u_parser.queue_mem);
-  localparam int HEADER_BITS = $bits(dut.g_port[0].u_repack.header_ram.mem[0]);
-  localparam int HEADER_ROWS = $size(dut.g_port[0].u_repack.header_ram.mem);
+  // word widths and rows of the checked memories
+  localparam int TYPE_BITS   = 18;
+  localparam int STATS_BITS  = 36;
+  localparam int QUEUE_BITS  = 72;
+  localparam int QUEUE_ROWS  = 256;
+  localparam int HEADER_BITS = 36;
+  localparam int HEADER_ROWS = 1024;
 
 `define TB_FLIP_SLICE(b, w, s) \
     if (unit == 5 * b + w && bit_index / 18 == s) \
