@@ -2314,9 +2314,8 @@ void Testbench::replay_types() {
     if (it == type_states_.end()) return;
     it->second.push_back({time, {table.bad(type, 0), table.bad(type, 1)}});
   };
-  auto track = [&](unsigned type, double time) {
+  auto track = [&](unsigned type) {
     if (!type_states_.count(type)) type_states_[type] = {{-1e300, {table.bad(type, 0), table.bad(type, 1)}}};
-    record_state(type, time);
   };
 
   for (const Event& event : events) {
@@ -2335,8 +2334,9 @@ void Testbench::replay_types() {
 
     if (event.kind == FLIP) {
       const Upset& u = upsets_[event.index];
+      track(u.address);
       table.flip(u.address, u.bit);
-      track(u.address, u.time);
+      record_state(u.address, u.time);
       note("type entry %u: bit %u flipped at %.3f us", u.address, u.bit, u.time / 1000);
       continue;
     }
@@ -2452,7 +2452,7 @@ void Testbench::replay_types() {
       if (inject_armed >= 0 && (enable[0] | enable[1] | maybe[0] | maybe[1])) {
         inject = inject_armed;
         inject_armed = -1;
-        if (!type_states_.count(w.type)) track(w.type, w.time);
+        track(w.type);
         note("TYPE_PORTS[%u] write at %.3f us stores the parity of copy %d inverted", w.type, w.time / 1000, inject);
       }
       table.write(w.type, w.pass, enable, maybe, inject);
@@ -3258,9 +3258,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         if (to >= d.upset - 10.0 * periods.back().port.flush_timeout - 2000 && from <= d.rebuilt) return true;
       return false;
     };
+    // The header may be read from the template until it is sent, so a frame whose header was
+    // still on its way to the pins at the upset may carry the failing word.
     auto frame_may_be_damaged = [&](double start, double first_arrival) {
       for (const Damage& d : damages)
-        if (start > d.upset && first_arrival <= d.rebuilt) return true;
+        if (start + HEADER_READ_NS > d.upset && first_arrival <= d.rebuilt) return true;
       return false;
     };
 
