@@ -161,13 +161,13 @@ module tb_stats;
 
   always @(posedge clk) if (host_done) done_count++;
 
-  task automatic wait_done_after(input int before, input string what);
+  task automatic wait_done_after(input int done_before, input string what);
     int waited = 0;
-    while (done_count == before && waited < 200) begin
+    while (done_count == done_before && waited < 200) begin
       @(negedge clk);
       waited++;
     end
-    if (done_count == before) fail($sformatf("no host_done for the %s", what));
+    if (done_count == done_before) fail($sformatf("no host_done for the %s", what));
   endtask
 
   task automatic wait_done(input string what);
@@ -231,7 +231,7 @@ module tb_stats;
   // A write with hits of the same counter placed at the given offsets from its strobe,
   // negative ones before it. Offset 0 is left free so that the write takes its strobe cycle.
   task automatic write_among_hits(input logic [12:0] instr, input logic [31:0] value, input int offsets[$]);
-    int first = 0, last = 0, before;
+    int first = 0, last = 0, done_before;
     foreach (offsets[k]) begin
       if (offsets[k] < first) first = offsets[k];
       if (offsets[k] > last) last = offsets[k];
@@ -246,9 +246,9 @@ module tb_stats;
       foreach (offsets[k]) if (offsets[k] == offset && offset != 0) s.hit = 1'b1;
       steps.push_back(s);
     end
-    before = done_count;
+    done_before = done_count;
     run_steps();
-    wait_done_after(before, "write among hits");
+    wait_done_after(done_before, "write among hits");
   endtask
 
   initial begin
