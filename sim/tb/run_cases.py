@@ -19,6 +19,14 @@ def case_mode(path):
     return "ci"
 
 
+def known_failure(path):
+    """Reason given on a '#! known_failure' line, or None. The testbench takes the line as a comment."""
+    for line in path.read_text().splitlines():
+        if line.startswith("#! known_failure"):
+            return line[len("#! known_failure"):].strip() or "no reason given"
+    return None
+
+
 def read_seconds(path):
     seconds = {}
     if path.is_file():
@@ -136,11 +144,21 @@ def main():
     cases.sort(key=lambda c: (c.stem in seconds, -seconds.get(c.stem, 0), case_mode(c) != "full", c.stem))
 
     runner = Runner(tb, log_dir, args.timeout, environment, args.stop_at_failure)
-    passed = failed = not_run = 0
+    # A case listed as a known failure (README, known issues) must still fail. It is counted
+    # apart, and it fails the run if it passes, so that the list is kept up to date.
+    passed = failed = not_run = known_failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(runner.run, c) for c in cases]
+        futures = {pool.submit(runner.run, c): c for c in cases}
         for future in concurrent.futures.as_completed(futures):
             ok, line = future.result()
+            reason = known_failure(futures[future])
+            if reason is not None and ok is False:
+                print("KNOWN " + line + f"\n  known failure: {reason}", flush=True)
+                known_failed += 1
+                continue
+            if reason is not None and ok:
+                line = f"FAIL {futures[future].stem:<24} passed but is listed as a known failure ({reason})"
+                ok = False
             print(line, flush=True)
             if ok is None:
                 not_run += 1
@@ -153,7 +171,8 @@ def main():
 
     seconds.update(runner.seconds)
     times_file.write_text("".join(f"{name}\t{value:.1f}\n" for name, value in sorted(seconds.items()) if name in known))
-    print(f"{passed} passed, {failed} failed" + (f", {not_run} not run" if not_run else ""))
+    print(f"{passed} passed, {failed} failed" + (f", {not_run} not run" if not_run else "") +
+          (f", {known_failed} known failures" if known_failed else ""))
     return 0 if failed == 0 and not_run == 0 else 1
 
 
