@@ -219,7 +219,26 @@ INTEGRITY_INJECT arms one slot commit or one TYPE_PORTS write, or one of each, t
 Memory table
 ~~~~~~~~~~~~
 
-(The memory table of every block RAM and LUT RAM of the design follows.)
+The table lists every RAM of the design, as Yosys maps it (runs/closure_1_3.md, first run), and what detects an upset in it.
+
+=========================  ============================  ===========================  ==================================================
+memory                     unit, size                    block RAMs or LUT RAM        upset detected by
+=========================  ============================  ===========================  ==================================================
+symbol table               lookup, 2 x 5 ways x 1,024    50 DP16KD                    check bits of each slot, at every lookup and scrub
+type table                 lookup, 256 x 18              1 DP16KD                     parity of each copy, at every lookup and scrub
+statistics counters        statistics, 8,192 x 36        18 DP16KD (8K x 2)           check bits, at each increment and sent read
+RX FIFO                    each RX MAC, 512 x 36         1 DP16KD each                IPv4 checksum, packet header CRC and message CRC,
+                                                                                      all checked by the parser
+message buffer             each parser, 512 x 32         1 DP16KD each                message CRC and UDP checksum at the subscriber
+descriptor queue           each parser, 256 x 72         2 DP16KD each                parity of each 18-bit word, at each fetch
+payload ring               each port, 8 KB               4 DP16KD each                message CRC and UDP checksum at the subscriber
+template areas             header RAM, 35 x 16 x 36      2 DP16KD each port           parity of each byte, when the transmit MAC reads it
+header slots               header RAM, 32 x 4 x 36       with the template areas      IPv4 and UDP checksums, packet header CRC; the
+                                                                                      length and area fields have parity (slot word 3)
+gap log                    arbiter, 128 x 16 bytes       2 DP16KD                     nothing
+area queue                 each port, 35 entries         12 TRELLIS_DPR16X4 each      nothing
+=========================  ============================  ===========================  ==================================================
+
 
 Not checked: flip-flops, the LUT RAM of the design and the configuration memory. An upset there is not detected by this release, except where the end-to-end checks above catch its effect on a frame. The ECP5's configuration error detection is not used, because no part of this flow has been shown to set it up on a board.
 
