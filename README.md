@@ -39,6 +39,18 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
+Release 1.3, the integrity of the routing memories (specification, Integrity of the routing memories, and interface, Integrity), is on main and not released. Release 1.2, commit 086e639, stays the current release, and the table further below gives its figures. The release 1.3 figures here come from `make ci` on the commit that merged it into main and from the runs named.
+
+| release 1.3 item | state | figure, run |
+|---|---|---|
+| specification, interface, memory table, review rows I1 to I7 and Q1 to Q13 | written | doc/specification.rst, doc/interface.rst, doc/design_review.rst |
+| check bits of slots, type entries, descriptors, template words and counters; table errors as numbered drops; scrub; reports; injection; TYPE_PORTS refusal copy by copy | in the RTL | every unit timed out of context on seed 4: lookup 149.66, statistics 148.32, parser 143.86, arbiter 155.86, host registers 190.84, repack 148.81 and 184.91 on tx_clk, TX MAC 204.37 MHz (runs/ooc_*.md) |
+| review fixes Q3 (header slot fields), Q4 (rebuild with a pending APPLY) and Q5 (settle hold only for a mask flip) | not in the RTL | being built in the repack unit, known issue 31 |
+| short cases and unit benches | 4 known failures | 90 passed, 0 failed and 4 known failures (known issues 27 to 29), 18 of them integrity cases; 6 of 6 unit benches with the integrity checks of the lookup, statistics and parser benches |
+| planted bugs | met for the rows drawn | 20 of 20 active rows caught, M003 retired because release 1.3 replaced its line, M019 and M021 equivalent; no rows drawn yet over the lines changed since 086e639 (known issue 32) |
+| whole device | core_clk missed | first run: core_clk 91.71, 95.75, 90.79 and 96.92 MHz on seeds 4, 1, 2 and 3, tx_clk met, 30 of 30 crossing rows, 51,177 LUT4 with carry cells, 127 of 208 block RAMs (runs/closure_1_3.md, known issue 30) |
+| CI time | met beside other builds | make ci on the merge commit: 8 min 28 s with other builds running; .ci/run from a fresh clone alone not yet timed |
+
 Release 1.2 is commit 086e639. It adds an idle heartbeat on every port (specification, Heartbeat, and interface, HEARTBEAT and HEARTBEATS), keeps the feed receive taps over a core reset, removes the side effect of the read prefetch, checks feed-group and port-enable changes under traffic, replaces the template areas' end-slot compares by a queue in LUT RAM, and gives core_clk and tx_clk at least 0.5 ns of margin on the committed seed and two others. The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 80 minutes), unless another run is named, and every one of its 17 steps passed. The commits after it change run records and documents only. The closure runs that led to it are in runs/closure_1_2.md and runs/pnr_closure.md, and the review of its plan is in doc/design_review.rst (rows H1 to H9). An earlier candidate, f37835a, failed the netlist smoke case in its release run, because the heartbeat check asked for a probe that a netlist build does not have, and 086e639 fixes the testbench alone.
 
 Release 1.1 was commit de27204 (runs/release.md at commit a030355), and release 1.0 was commit 5ae60a8 (runs/release_1_0.md).
@@ -103,3 +115,10 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 24. The parser's lost-message events were proved equal to the previous parser with Yosys in two-valued logic only, and its phase register change for a failed message CRC rests on the unit bench and the top-level cases.
 25. The TX reset has a synchronizer for each die side, but nextpnr places the right-side one near the PLL on seeds 4 and 1, so the release of ports 4 to 7 still crosses the top of the die. It leaves from a flop of its own and arrives in about 4.3 ns (runs/host_path_clear_tx_reset.md), off the worst paths.
 26. CI from a fresh clone took 28 min 15 s for release 1.2, beside the release run and at lower priority, above the twenty minutes it aims at. Its steps now run side by side, and the planted-bug check stops each mutant at its first failing target or case (runs/ci_time.md). Held to 6 of the 15 cores beside other builds, a fresh clone took 15 min 40 s and 4,879 CPU seconds, against 31 min 0 s and 7,558 CPU seconds before. Alone on 15 cores we expect 7 to 9 minutes, which was not measured. The repack unit bench still takes about 4 minutes, most of it the single-threaded build of its testbench, and it bounds the unit step and every mutant that only that bench catches.
+27. hb_drop_gap fails and is listed as a known failure. With the release 1.3 RTL the last message of its traffic for port 0 is sent rather than dropped for a header slot, so port 0's first heartbeat after the traffic shows no gap, which the case expects. The heartbeat numbering itself is checked against the model in every case and passes. The case needs traffic whose last message for port 0 is surely dropped.
+28. integrity_desc_rejoin and integrity_desc_alone fail and are listed as known failures. Their upset lands on a descriptor queue row that holds no queued descriptor at that moment, because most descriptors go straight to the parser's output register, so nothing is discarded and DESC_ERRORS stays 0. The discard of a failing descriptor is checked in the parser unit bench (every bit of a row, the queue refilled after), not yet at the pins.
+29. integrity_type_copy fails and is listed as a known failure. Its model still refuses a TYPE_PORTS write that changes a good copy while the other copy fails in use, which the review changed (Q1): such a write now goes ahead and the failing copy is written back as read. The lookup unit bench follows the new rule.
+30. core_clk misses 100 MHz on every seed of the first whole-device run of release 1.3 (runs/closure_1_3.md), on three new paths: the FIRST_BAD choice (now split into two registered groups), the lookup's select stage with the table error decision, and the repack's template repair request at the build start. The release 1.2 margin of 0.5 ns is not reached either. The second run waits for the lookup and repack changes.
+31. The review's fixes Q3, Q4 and Q5 are specified and not yet in the RTL. Until they are, a flipped length or area field of a queued header slot shifts the port's ring read pointer unreported, a template rebuild that meets an APPLY with a restart can split it, and a stream of TYPE_PORTS words for other ports can hold a port's APPLY switch past its 200-cycle bound (Q5, present since release 1.1).
+32. Not yet run for release 1.3: the full-length cases with the scrub, coverage, the netlist smoke case, the four-state run and the release run. No planted bugs have been drawn over the lines changed since 086e639. The review findings Q7 (a failing empty slot turns unmatched symbols of its bucket into table errors) and Q8 (adjacent double errors in type copies, template bytes and descriptor words are not detected) are left as they are specified.
+
