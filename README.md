@@ -39,7 +39,7 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Release 1.3, the integrity of the routing memories (specification, Integrity of the routing memories, and interface, Integrity), is on main and not released. Release 1.2, commit 086e639, stays the current release, and the table further below gives its figures. The release 1.3 figures here come from `make ci` on the commit that merged it into main and from the runs named.
+Release 1.3, the integrity of the routing memories (specification, Integrity of the routing memories, and interface, Integrity), is on main and not released. Release 1.2, commit 086e639, stays the current release, and the table further below gives its figures. The release 1.3 figures here come from `make ci` on commit 6a0af6e, in which the planted-bug check failed only on M003, retired in the next commit, and from the runs named.
 
 | release 1.3 item | state | figure, run |
 |---|---|---|
@@ -49,7 +49,7 @@ Release 1.3, the integrity of the routing memories (specification, Integrity of 
 | short cases and unit benches | 4 known failures | 90 passed, 0 failed and 4 known failures (known issues 27 to 29), 18 of them integrity cases; 6 of 6 unit benches with the integrity checks of the lookup, statistics and parser benches |
 | planted bugs | met for the rows drawn | 20 of 20 active rows caught, M003 retired because release 1.3 replaced its line, M019 and M021 equivalent; no rows drawn yet over the lines changed since 086e639 (known issue 32) |
 | whole device | core_clk missed | first run: core_clk 91.71, 95.75, 90.79 and 96.92 MHz on seeds 4, 1, 2 and 3, tx_clk met, 30 of 30 crossing rows, 51,177 LUT4 with carry cells, 127 of 208 block RAMs (runs/closure_1_3.md, known issue 30) |
-| CI time | met beside other builds | make ci on the merge commit: 8 min 28 s with other builds running; .ci/run from a fresh clone alone not yet timed |
+| CI time | within twenty minutes beside other builds | make ci on commit 6a0af6e in 8 min 28 s with other builds running; .ci/run from a fresh clone alone not yet timed |
 
 Release 1.2 is commit 086e639. It adds an idle heartbeat on every port (specification, Heartbeat, and interface, HEARTBEAT and HEARTBEATS), keeps the feed receive taps over a core reset, removes the side effect of the read prefetch, checks feed-group and port-enable changes under traffic, replaces the template areas' end-slot compares by a queue in LUT RAM, and gives core_clk and tx_clk at least 0.5 ns of margin on the committed seed and two others. The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 80 minutes), unless another run is named, and every one of its 17 steps passed. The commits after it change run records and documents only. The closure runs that led to it are in runs/closure_1_2.md and runs/pnr_closure.md, and the review of its plan is in doc/design_review.rst (rows H1 to H9). An earlier candidate, f37835a, failed the netlist smoke case in its release run, because the heartbeat check asked for a probe that a netlist build does not have, and 086e639 fixes the testbench alone.
 
