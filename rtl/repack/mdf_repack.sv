@@ -43,6 +43,7 @@ module mdf_repack
   localparam int TEMPLATE_WORDS  = 15;
   localparam int AREAS           = 35;
   localparam int AREA_BASE       = 8;           // first template area, above the 128 slot words
+  localparam int SETTLE_CYCLES   = 110;         // switch hold after a type table write seen by the port
 
   function automatic logic [5:0] slot_gray(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -380,8 +381,7 @@ module mdf_repack
   // after the write.
   logic                build_active;
   logic                build_start;
-  logic                build_settings;           // the build starts from the applied settings
-  logic                build_repair;             // the build repeats the current template
+  logic                build_repair;             // the build carries no APPLY
   logic                repair_waiting;           // a word of the current template failed
   logic                build_done;
   logic                build_restart;            // the build carries a sequence restart
@@ -405,6 +405,7 @@ module mdf_repack
   logic                apply_boundary;           // first cycle of the new settings, watched by the testbench
   /* verilator lint_on UNUSEDSIGNAL */
   logic                header_port_busy;
+  logic                settle_hold;              // a mask flip waits for a type table write
 
   assign image = {
     snapshot.dst_mac, snapshot.unit_mac, 16'h0800, 8'h45, 8'h00,
@@ -413,16 +414,45 @@ module mdf_repack
     16'h0000, 16'h0000, snapshot.session, 96'h0, 16'h0
   };
 
-  // A repair keeps the snapshot and the limits, which still hold what the current template
-  // was built from, and takes no restart.
-  assign build_settings = !build_active && !switch_frame && free_valid &&
-                          (apply_seen || apply_waiting || !template_ready);
-  assign build_start    = !build_active && !switch_frame && free_valid &&
-                          (apply_seen || apply_waiting || !template_ready || repair_waiting);
-  // The switch waits while the type table has been written lately, so that no message looked
-  // up before the write meets the new mask copy. The first build after a core reset does not
-  // wait: the port takes no message until it ends, and a write is refused for a port that builds.
-  assign build_done  = build_active && build_at_end && (!types_hold || !template_ready);
+  // Every build takes the applied settings, which are those of the current template unless an
+  // APPLY has reached the port. A repair that finds an APPLY waiting is therefore that APPLY's
+  // build, with its restart, and a repair never holds an APPLY back.
+  assign build_start = !build_active && !switch_frame && free_valid &&
+                       (apply_seen || apply_waiting || !template_ready || repair_waiting);
+  assign build_done  = build_active && build_at_end && !settle_hold;
+
+  // SETTLE HOLD
+  // A switch that flips the mask copy waits until no message looked up before a type table write
+  // that could change the port's bit can still meet the new copy. Such writes are those whose
+  // flag the port sees up to two cycles after an APPLY reaches it, the flag of a write in the
+  // cycle after the APPLY write being that late. The count is loaded while the flag is seen in
+  // that window and cleared when the flag drops, since every write is then old enough. Writes
+  // seen while an APPLY waits are refused for this port by the host registers and do not load
+  // it, so a held switch comes at most 114 cycles after the APPLY reaches the port. The first
+  // build after a core reset does not wait, because the port takes no message before it ends.
+  logic [6:0] settle_left;
+  logic [1:0] arrival_after;                    // an APPLY reached the port one and two cycles ago
+  logic       settle_closed;                    // an APPLY waits, and its window has passed
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      settle_left   <= '0;
+      arrival_after <= '0;
+      settle_closed <= 1'b0;
+      settle_hold   <= 1'b0;
+    end else begin
+      arrival_after <= {arrival_after[0], apply_seen};
+
+      if (switch_frame && !apply_waiting) settle_closed <= 1'b0;
+      else if (arrival_after[1])          settle_closed <= 1'b1;
+
+      if (!types_hold)         settle_left <= '0;
+      else if (!settle_closed) settle_left <= 7'(SETTLE_CYCLES);
+      else if (settle_left != '0) settle_left <= settle_left - 7'd1;
+
+      settle_hold <= template_ready && limits_next.mask_copy != limits.mask_copy &&
+                     types_hold && (!settle_closed || settle_left > 7'd1);
+    end
 
   // The word for the next write is fetched in every cycle, so a build writes in each free cycle.
   // Both candidates are selected from registered steps, to keep the adder off the word mux.
@@ -463,7 +493,7 @@ module mdf_repack
   end
 
   always_ff @(posedge clk) begin
-    if (build_settings) limits_next <= limits_in;
+    if (build_start) limits_next <= limits_in;
 
     // Until the first template the limits follow the applied registers, but not during a
     // build, so that an APPLY that arrives during the first build waits for its own boundary.
@@ -525,7 +555,7 @@ module mdf_repack
         build_ahead            <= 4'd1;
         build_index            <= free_index;
         build_area             <= 6'(free_index + 6'(AREA_BASE));
-        build_repair           <= !build_settings;
+        build_repair           <= !(apply_seen || apply_waiting || !template_ready);
         build_ip_sum           <= '0;
         build_udp_sum          <= 20'h00011;
       end
@@ -533,7 +563,7 @@ module mdf_repack
       // preset between builds, to keep the build start out of the CRC terms
       if (!build_active) build_crc <= '1;
 
-      if (build_settings) snapshot <= settings;
+      if (build_start) snapshot <= settings;
 
       if (build_write) begin
         build_step  <= build_ahead;

@@ -75,6 +75,9 @@ module tb_repack;
   longint applies_taken [$];                      // cycles of APPLYs that the running build took
   bit     copies_waiting [$];                     // mask copy of each APPLY, beside its cycle
   bit     copies_taken [$];
+  longint groups_waiting [$];                     // first APPLY since the port had none pending
+  longint groups_taken [$];
+  longint group_start;
   bit     boundary_copy;                          // copy of the last APPLY at its boundary
   int     copy_switches;
   longint worst_boundary;
@@ -96,26 +99,33 @@ module tb_repack;
         if (applies_taken.size() > 1) applies_shared += applies_taken.size();
         boundaries++;
         if (copies_taken.size() != 0) begin
-          if (copies_taken[$] != boundary_copy) copy_switches++;
+          if (copies_taken[$] != boundary_copy) begin
+            copy_switches++;
+            if (!first_template_due) check_settle(groups_taken[0]);
+          end
           boundary_copy = copies_taken[$];
         end
         boundary_cycles.push_back(cycle);
         boundary_copies.push_back(boundary_copy);
         applies_taken.delete();
         copies_taken.delete();
+        groups_taken.delete();
       end
       if (dut.build_start)
         while (applies_waiting.size() != 0 && applies_waiting[0] < cycle) begin
           if (cycle - applies_waiting[0] > 2) applies_waited++;
           applies_taken.push_back(applies_waiting.pop_front());
           copies_taken.push_back(copies_waiting.pop_front());
+          groups_taken.push_back(groups_waiting.pop_front());
           cfgs_taken.push_back(cfgs_waiting.pop_front());
           globals_taken.push_back(globals_waiting.pop_front());
           restarts_taken.push_back(restarts_waiting.pop_front());
         end
       if (apply) begin
+        if (applies_waiting.size() == 0 && applies_taken.size() == 0) group_start = cycle;
         applies_waiting.push_back(cycle);
         copies_waiting.push_back(cfg.mask_copy);
+        groups_waiting.push_back(group_start);
         cfgs_waiting.push_back(cfg);
         globals_waiting.push_back(global_cfg);
         restarts_waiting.push_back(seq_restart);
@@ -127,6 +137,7 @@ module tb_repack;
         fail($sformatf("APPLY of cycle %0d not taken by a build after %0d cycles", applies_waiting[0], APPLY_BOUND));
         void'(applies_waiting.pop_front());
         void'(copies_waiting.pop_front());
+        void'(groups_waiting.pop_front());
         void'(cfgs_waiting.pop_front());
         void'(globals_waiting.pop_front());
         void'(restarts_waiting.pop_front());
@@ -135,27 +146,57 @@ module tb_repack;
         fail($sformatf("APPLY of cycle %0d without a boundary after %0d cycles", applies_taken[0], APPLY_BOUND));
         void'(applies_taken.pop_front());
         void'(copies_taken.pop_front());
+        void'(groups_taken.pop_front());
       end
     end
   end
 
   // SWITCH HELD BY A TYPE TABLE WRITE
-  // A port that finishes a build while types_recent is high waits until it drops, so no
-  // boundary may follow a run of RECENT_RUN cycles of the flag. The port registers the flag,
-  // and a switch already decided when it rises may still come. The first template after a
+  // A boundary that flips the mask copy must come at least SETTLE_AFTER_FLAG cycles after the
+  // last cycle in which the port's flag input was high, up to two cycles after the APPLY reached
+  // it, or after the flag has dropped. That APPLY is the first since the port had none pending,
+  // because the host refuses writes of the port's bits while one is pending. A write in cycle W
+  // shows on the input in cycle W + 2, and the first decision with the new copy is the cycle
+  // before the boundary, so 113 keeps that decision 114 cycles after the write. A boundary that
+  // keeps the copy is not held, which the directed cases below check. The first template after a
   // core reset does not wait, since the port takes no message before it.
-  localparam int RECENT_RUN = 4;
-  int recent_run;
-  int boundaries_held;
-  bit first_template_due;                         // from a core reset to the port's first boundary
+  localparam int SETTLE_AFTER_FLAG = 113;
+  localparam int SETTLE_WINDOW     = 2;
+  localparam int HELD_BOUND        = 116;
+  int     boundaries_held;
+  bit     first_template_due;                     // from a core reset to the port's first boundary
+  longint flag_rises [$];                         // first high cycle of each recent flag run
+  longint flag_falls [$];                         // first low cycle after it, beside it
+  bit     flag_before;
 
   always_ff @(posedge clk) begin
-    if (!rst && dut.apply_boundary && recent_run >= RECENT_RUN && !first_template_due)
-      fail($sformatf("APPLY boundary after %0d cycles of types_recent", recent_run), "switch during types_recent");
-    recent_run <= types_recent ? recent_run + 1 : 0;
+    if (types_recent && !flag_before) begin
+      flag_rises.push_back(cycle);
+      flag_falls.push_back(longint'(1) << 62);
+      if (flag_rises.size() > 32) begin
+        void'(flag_rises.pop_front());
+        void'(flag_falls.pop_front());
+      end
+    end
+    if (!types_recent && flag_before) flag_falls[$] = cycle;
+    flag_before <= types_recent;
     if (rst)                     first_template_due <= 1'b1;
     else if (dut.apply_boundary) first_template_due <= 1'b0;
   end
+
+  task automatic check_settle(input longint group);
+    longint last_high, earliest;
+    for (int i = flag_rises.size() - 1; i >= 0; i--)
+      if (flag_rises[i] <= group + SETTLE_WINDOW) begin
+        last_high = flag_falls[i] - 1 < group + SETTLE_WINDOW ? flag_falls[i] - 1 : group + SETTLE_WINDOW;
+        earliest  = last_high + SETTLE_AFTER_FLAG < flag_falls[i] + 1 ? last_high + SETTLE_AFTER_FLAG : flag_falls[i] + 1;
+        if (cycle < earliest)
+          fail($sformatf("mask flip boundary %0d cycles after its APPLY, flag seen until %0d, dropped at %0d, due at %0d",
+                         cycle - group, last_high - group, flag_falls[i] - group, earliest - group),
+               "switch during types_recent");
+        break;
+      end
+  endtask
 
   // MASK COPY OUTPUT
   // The reported copy changes only within COPY_WINDOW cycles of an APPLY boundary, and then to
@@ -2107,7 +2148,8 @@ module tb_repack;
 
   // FIRST TEMPLATE AFTER A CORE RESET
   // The first build after a core reset switches in about 20 cycles even with types_recent high,
-  // and the port then takes messages. An APPLY with a template in place still waits for the flag.
+  // and the port then takes messages. An APPLY that flips the copy with a template in place still
+  // waits for the flag.
   localparam int FIRST_BUILD_BOUND = 30;
 
   longint build_started;                          // cycle of the last build start
@@ -2151,9 +2193,10 @@ module tb_repack;
     send(24, 1'b1);
     idle(10);
 
-    // a later APPLY waits for the flag
+    // a later APPLY that flips the copy waits for the flag
     while (cycle < released + 60) @(posedge clk);
-    cfg.session = cfg.session + 1;
+    cfg.session   = cfg.session + 1;
+    cfg.mask_copy = !cfg.mask_copy;
     apply_settings();
     applied = cycle;
     while (cycle < released + 140) @(posedge clk);
@@ -2299,7 +2342,7 @@ module tb_repack;
     bitmap_bit  = 1'b0;
     selected_bits = 2'b00;
     types_recent = 1'b0;
-    recent_run = 0;
+    flag_before = 1'b0;
     boundaries_held = 0;
     filter_percent = 0;
     flip_mode   = 1'b0;
@@ -2575,23 +2618,43 @@ module tb_repack;
     end
     check_counters("APPLY during a build", 0);
 
-    // an APPLY while the flag is held waits for it to drop
-    for (int hold = 0; hold < 8; hold++) begin
-      longint dropped;
+    // An APPLY that flips the mask copy while the flag is high waits for it to drop, and one that
+    // keeps the copy does not wait. With the flag high for longer, as under a stream of writes for
+    // other ports, the flip waits at most 114 cycles from the APPLY's arrival, which is the
+    // boundary at most HELD_BOUND cycles after the APPLY.
+    for (int hold = 0; hold < 12; hold++) begin
+      longint dropped, applied;
+      bit     flip, stream;
+      flip   = hold % 2 == 1;
+      stream = hold >= 8;
       drain();
       types_recent <= 1'b1;
       repeat (10 + $urandom_range(30)) @(posedge clk);
+      if (flip) cfg.mask_copy = !cfg.mask_copy;
       cfg.session = cfg.session + 1;
       apply_settings();
-      repeat (40 + 10 * hold) @(posedge clk);
+      @(posedge clk);
+      applied = cycle;
+      repeat (stream ? 300 : 40 + 10 * hold) @(posedge clk);
       types_recent <= 1'b0;
       dropped = cycle;
       while (applies_waiting.size() != 0 || applies_taken.size() != 0) @(posedge clk);
-      if (boundary_cycles.size() == 0 || boundary_cycles[$] < dropped)
-        fail("APPLY boundary before types_recent dropped", "switch during types_recent");
-      else boundaries_held++;
+      if (boundary_cycles.size() == 0)
+        fail("no APPLY boundary with the flag high", "switch during types_recent");
+      else if (!flip && boundary_cycles[$] >= dropped)
+        fail($sformatf("APPLY boundary that keeps the copy held until the flag dropped, %0d cycles after the APPLY",
+                       boundary_cycles[$] - applied), "switch during types_recent");
+      else if (flip && !stream && boundary_cycles[$] < dropped)
+        fail("mask flip boundary before types_recent dropped", "switch during types_recent");
+      else if (flip && stream && boundary_cycles[$] - applied > HELD_BOUND)
+        fail($sformatf("mask flip boundary %0d cycles after the APPLY under a stream of flags, bound %0d",
+                       boundary_cycles[$] - applied, HELD_BOUND), "switch during types_recent");
+      else if (flip) boundaries_held++;
+      $display("flag high, %s%s: boundary %0d cycles after the APPLY", flip ? "mask flip" : "copy kept",
+               stream ? " under a stream" : "", boundary_cycles.size() != 0 ? boundary_cycles[$] - applied : -1);
     end
-    $display("APPLYs held by types_recent: %0d of 8 switched after the flag dropped", boundaries_held);
+    $display("mask flips held by types_recent: %0d of 6", boundaries_held);
+    if (boundaries_held != 6) fail("a mask flip was not held as it should be", "switch during types_recent");
 
     // mask flips under traffic, with and without a restart
     restart_pending = 1'b0;
