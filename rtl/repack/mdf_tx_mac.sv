@@ -100,11 +100,10 @@ module mdf_tx_mac (
   logic [10:0] payload_end;                     // message bytes less two
   logic        no_payload;                      // a heartbeat, padded instead
   logic        frame_ready;
-  logic [5:0]  template_area;
-  logic [3:0][35:0] slot_word;                  // frame fields read during the preamble
+  logic [5:0]  template_area;                   // from slot words 2 and 3
+  logic [15:0] ip_length;                       // from slot word 2
 
-  assign frame_ready   = running && (slot_write_seen != slot_read_gray);
-  assign template_area = {slot_word[2][3:0], slot_word[3][1:0]};
+  assign frame_ready = running && (slot_write_seen != slot_read_gray);
 
   // The end of each phase is decoded a cycle early, to keep the count compare off the state update.
   logic [10:0] end_count;
@@ -207,7 +206,6 @@ module mdf_tx_mac (
   logic [1:0]  select_lane;
   logic [7:0]  select_byte;
   logic [7:0]  field_byte;
-  logic [15:0] ip_length;
   logic [15:0] udp_length;
 
   always_ff @(posedge tx_clk or posedge tx_rst)
@@ -231,9 +229,24 @@ module mdf_tx_mac (
   always_ff @(posedge tx_clk) begin
     select_index <= read_index;
     select_lane  <= read_lane;
-    if (select_phase == PREAMBLE && select_index < 6'd4)
-      slot_word[select_index[1:0]] <= header_word;
   end
+
+  // slot words arrive at preamble bytes 0 to 3, and the lengths settle by byte 5
+  logic [3:0] select_slot;
+  logic       select_lengths;
+
+  always_ff @(posedge tx_clk) begin
+    for (int word = 0; word < 4; word++) select_slot[word] <= read_phase == PREAMBLE && read_index == 6'(word);
+    select_lengths <= read_phase == PREAMBLE && read_index == 6'd5;
+  end
+
+  always_ff @(posedge tx_clk)
+    if (select_slot[2]) begin
+      ip_length          <= header_word[19:4];
+      template_area[5:2] <= header_word[3:0];
+    end else if (select_slot[3]) begin
+      template_area[1:0] <= header_word[1:0];
+    end
 
   // TEMPLATE WORD CHECK
   // Each template word is checked once, when its first byte is selected, and the failing words
@@ -271,9 +284,6 @@ module mdf_tx_mac (
       template_fault_area   <= template_area;
     end
 
-  // frame fields: seq [63:0] in words 0 and 1, count, CRC, IPv4 total length, checksums
-  assign ip_length = slot_word[2][19:4];
-
   // A heartbeat's IPv4 length is the overhead alone, and its payload end would wrap.
   always_ff @(posedge tx_clk) begin
     udp_length   <= ip_length - 16'd20;
@@ -281,51 +291,62 @@ module mdf_tx_mac (
     no_payload   <= ip_length <= 16'(HEADER_OVERHEAD);
   end
 
-  // Header bytes 16 to 57 that vary per frame are looked up in two steps, the field
-  // number from the byte index and then the byte, to keep each step short.
-  localparam logic [4:0] NO_FIELD = 5'd31;
-
-  logic [4:0]       read_field;
-  logic [18:0][7:0] fields;
-
-  always_ff @(posedge tx_clk)
-    case (count[5:0])
-      6'd16:   read_field <= 5'd0;
-      6'd17:   read_field <= 5'd1;
-      6'd24:   read_field <= 5'd2;
-      6'd25:   read_field <= 5'd3;
-      6'd38:   read_field <= 5'd4;
-      6'd39:   read_field <= 5'd5;
-      6'd40:   read_field <= 5'd6;
-      6'd41:   read_field <= 5'd7;
-      6'd46:   read_field <= 5'd8;
-      6'd47:   read_field <= 5'd9;
-      6'd48:   read_field <= 5'd10;
-      6'd49:   read_field <= 5'd11;
-      6'd50:   read_field <= 5'd12;
-      6'd51:   read_field <= 5'd13;
-      6'd52:   read_field <= 5'd14;
-      6'd53:   read_field <= 5'd15;
-      6'd55:   read_field <= 5'd16;
-      6'd56:   read_field <= 5'd17;
-      6'd57:   read_field <= 5'd18;
-      default: read_field <= NO_FIELD;
-    endcase
-
-  assign fields = {
-    slot_word[2][27:20], slot_word[2][35:28],                           // CRC
-    slot_word[1][7:0],                                                  // count
-    slot_word[1][15:8], slot_word[1][23:16], slot_word[1][31:24],       // sequence number
-    {slot_word[0][3:0], slot_word[1][35:32]}, slot_word[0][11:4],
-    slot_word[0][19:12], slot_word[0][27:20], slot_word[0][35:28],
-    slot_word[3][11:4], slot_word[3][19:12],                            // UDP checksum
-    udp_length[7:0], udp_length[15:8],
-    slot_word[3][27:20], slot_word[3][35:28],                           // IPv4 checksum
-    ip_length[7:0], ip_length[15:8]
-  };
+  // FRAME FIELDS
+  // The header bytes that vary per frame are loaded into a byte shift register as the slot words
+  // arrive and shifted out one byte at each field position, so no field select sits in front of
+  // field_byte. Byte 0 goes out first, and the order is IPv4 total length, IPv4 checksum, UDP
+  // length, UDP checksum, sequence number, message count and CRC.
+  logic             field_next;                 // the read stage is at a field byte
+  logic [18:0][7:0] field_shift;
 
   always_ff @(posedge tx_clk)
-    field_byte <= (read_field == NO_FIELD) ? 8'h00 : fields[read_field];
+    if (phase != HEADER) field_next <= 1'b0;
+    else
+      case (count[5:0])
+        6'd16, 6'd17, 6'd24, 6'd25, 6'd38, 6'd39, 6'd40, 6'd41,
+        6'd46, 6'd47, 6'd48, 6'd49, 6'd50, 6'd51, 6'd52, 6'd53,
+        6'd55, 6'd56, 6'd57: field_next <= 1'b1;
+        default:             field_next <= 1'b0;
+      endcase
+
+  always_ff @(posedge tx_clk)
+    if (field_next) begin
+      field_shift <= {8'h00, field_shift[18:1]};
+    end else begin
+      if (select_slot[0]) begin
+        field_shift[8]       <= header_word[35:28];
+        field_shift[9]       <= header_word[27:20];
+        field_shift[10]      <= header_word[19:12];
+        field_shift[11]      <= header_word[11:4];
+        field_shift[12][7:4] <= header_word[3:0];
+      end
+      if (select_slot[1]) begin
+        field_shift[12][3:0] <= header_word[35:32];
+        field_shift[13]      <= header_word[31:24];
+        field_shift[14]      <= header_word[23:16];
+        field_shift[15]      <= header_word[15:8];
+        field_shift[16]      <= header_word[7:0];
+      end
+      if (select_slot[2]) begin
+        field_shift[0]  <= header_word[19:12];
+        field_shift[1]  <= header_word[11:4];
+        field_shift[17] <= header_word[35:28];
+        field_shift[18] <= header_word[27:20];
+      end
+      if (select_slot[3]) begin
+        field_shift[2] <= header_word[35:28];
+        field_shift[3] <= header_word[27:20];
+        field_shift[6] <= header_word[19:12];
+        field_shift[7] <= header_word[11:4];
+      end
+      if (select_lengths) begin
+        field_shift[4] <= udp_length[15:8];
+        field_shift[5] <= udp_length[7:0];
+      end
+    end
+
+  always_ff @(posedge tx_clk)
+    field_byte <= field_next ? field_shift[0] : 8'h00;
 
   // Outside PREAMBLE, HEADER, PAYLOAD and PAD the byte is neither sent nor added to the FCS.
   always_comb
