@@ -32,7 +32,8 @@ module mdf_repack
   output logic             tx_in_reset,
   output logic             mask_copy,             // the type table copy in use
   output logic             apply_busy,            // an APPLY has not reached its boundary
-  output integ_report_t    template_report        // a template word failed its check, port bits 0
+  output integ_report_t    template_report,       // a template word failed its check, port bits 0
+  output integ_report_t    slot_report            // a header slot failed its check, port bits 0
 );
 
   localparam int RING_BYTES      = 8192;
@@ -44,6 +45,7 @@ module mdf_repack
   localparam int AREAS           = 35;
   localparam int AREA_BASE       = 8;           // first template area, above the 128 slot words
   localparam int SETTLE_CYCLES   = 110;         // switch hold after a type table write seen by the port
+  localparam logic [2:0] SLOT_MEMORY = 3'd5;    // header slot, in the FIRST_BAD memory codes
 
   function automatic logic [5:0] slot_gray(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -678,17 +680,23 @@ module mdf_repack
     if (rst) area_busy <= '0;
     else     area_busy <= (area_busy & ~area_clear) | ({AREAS{build_start}} & free_select);
 
-  // TEMPLATE WORD FAULTS
-  // The transmit side checks each template word of a header it sends and hands over the failing
-  // words of that header with a toggle. Headers end at least 84 transmit cycles apart, so the
-  // held words are stable long before the synchronized toggle takes them, and the 15 reports
-  // are out well before the next header. Toggles seen during a flush are stale and ignored.
-  // The crossing registers are kept so that their names reach the routed netlist.
+  // TEMPLATE WORD AND HEADER SLOT FAULTS
+  // The transmit side checks the slot and template words of each header it sends and hands
+  // over the failing ones with a toggle and a held word. Headers end at least 84 transmit cycles
+  // apart, so the held words are stable long before the synchronized toggle takes them, and the
+  // 15 reports are out well before the next header. A TX reset clears a toggle together with
+  // raising the flush request, and either can be seen a cycle before the other, so a toggle
+  // change is taken only when no flush is seen in its cycle or the next. A failing slot raises
+  // its flush request six transmit cycles after its toggle for that reason. The crossing
+  // registers are kept so that their names reach the routed netlist.
   (* keep *) logic        template_fault_toggle;
   (* keep *) logic [14:0] template_fault_words; // in tx_clk, held from the toggle
   (* keep *) logic [5:0]  template_fault_area;  // in tx_clk, held from the toggle
+  (* keep *) logic        slot_fault_toggle;
+  (* keep *) logic [4:0]  slot_fault_slot;      // in tx_clk, held from the toggle
   logic        fault_toggle_seen;
   logic        fault_toggle_last;
+  logic        fault_change;                    // the toggle changed in the last cycle, no flush
   logic        fault_taken;                     // the words were taken in the last cycle
   (* keep *) logic [14:0] fault_rows;           // words still to report
   (* keep *) logic [5:0]  fault_area;
@@ -707,6 +715,7 @@ module mdf_repack
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       fault_toggle_last <= 1'b0;
+      fault_change      <= 1'b0;
       fault_taken       <= 1'b0;
       fault_rows        <= '0;
       fault_area        <= '0;
@@ -714,9 +723,10 @@ module mdf_repack
       repair_waiting    <= 1'b0;
     end else begin
       fault_toggle_last <= fault_toggle_seen;
-      fault_taken       <= fault_toggle_seen != fault_toggle_last && !flush;
+      fault_change      <= fault_toggle_seen != fault_toggle_last && !flush;
+      fault_taken       <= fault_change && !flush;
 
-      if (fault_toggle_seen != fault_toggle_last && !flush) begin
+      if (fault_change && !flush) begin
         fault_rows <= template_fault_words;
         fault_area <= template_fault_area;
       end else begin
@@ -734,6 +744,36 @@ module mdf_repack
         repair_waiting <= 1'b0;
       else if (fault_taken && fault_rows != '0 && template_valid && fault_area == template_area)
         repair_waiting <= 1'b1;
+    end
+
+  // slot faults, reported with the header RAM row of the slot's word 3
+  logic              slot_toggle_seen;
+  logic              slot_toggle_last;
+  logic              slot_change;
+  logic              slot_taken;
+  (* keep *) logic [4:0] fault_slot;
+
+  mdf_sync #(.WIDTH(1)) slot_fault_sync (
+    .clk, .rst, .d(slot_fault_toggle), .q(slot_toggle_seen)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_toggle_last <= 1'b0;
+      slot_change      <= 1'b0;
+      slot_taken       <= 1'b0;
+      fault_slot       <= '0;
+      slot_report      <= '0;
+    end else begin
+      slot_toggle_last <= slot_toggle_seen;
+      slot_change      <= slot_toggle_seen != slot_toggle_last && !flush;
+      slot_taken       <= slot_change && !flush;
+      if (slot_change && !flush) fault_slot <= slot_fault_slot;
+
+      slot_report <= '{valid:   slot_taken,
+                       memory:  SLOT_MEMORY,
+                       scrub:   1'b0,
+                       address: {4'd0, 3'b000, fault_slot, 2'd3}};
     end
 
 `ifndef SYNTHESIS
@@ -1231,6 +1271,8 @@ module mdf_repack
   logic [15:0] total_length;
   logic [20:0] ip_total;
   logic [17:0] udp_fields;
+  logic        length_parity;                   // slot word 3 bit 3
+  logic        area_parity;                     // slot word 3 bit 2
 
   assign crc_full   = crc16_word(close_crc, {8'h00, close_count, 16'h0}, 3'd2);
   assign ip_length  = 16'(close_length) + 16'(IP_OVERHEAD);
@@ -1253,6 +1295,12 @@ module mdf_repack
   always_ff @(posedge clk) begin
     ip_check  <= ~(ip_fold[15:0] + 16'(ip_fold[16]));
     udp_total <= 24'(close_udp_sum) + 24'(udp_fields);
+  end
+
+  // The parities are taken from registers that hold still from stage 2 to the slot's last word.
+  always_ff @(posedge clk) begin
+    length_parity <= ^total_length;
+    area_parity   <= ^close_area;
   end
 
   // UDP CHECKSUM FOLD
@@ -1331,7 +1379,7 @@ module mdf_repack
       header_write_data = {header_crc, total_length, close_area[5:2]};
     end else if (close_valid[4]) begin
       header_write_addr = {3'b000, close_slot, 2'd3};
-      header_write_data = {ip_check, udp_check, 2'b00, close_area[1:0]};
+      header_write_data = {ip_check, udp_check, length_parity, area_parity, close_area[1:0]};
     end else begin
       header_write = build_write;
     end
@@ -1453,6 +1501,8 @@ module mdf_repack
     .template_fault_toggle,
     .template_fault_words,
     .template_fault_area,
+    .slot_fault_toggle,
+    .slot_fault_slot,
     .header_addr (header_read_addr),
     .header_data (header_read_data),
     .ring_addr   (ring_read_row),

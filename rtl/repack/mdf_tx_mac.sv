@@ -13,6 +13,8 @@ module mdf_tx_mac (
   output logic        template_fault_toggle,    // a header was sent with failing template words
   output logic [14:0] template_fault_words,     // those words, held until the next toggle
   output logic [5:0]  template_fault_area,      // header RAM row of their template area
+  output logic        slot_fault_toggle,        // a header slot failed its check and was not sent
+  output logic [4:0]  slot_fault_slot,          // that slot, held until the next toggle
 
   output logic [9:0]  header_addr,
   input  logic [35:0] header_data,              // two cycles after header_addr
@@ -30,6 +32,7 @@ module mdf_tx_mac (
   localparam int FCS_BYTES       = 4;
   localparam int GAP_BYTES       = 12;
   localparam int HEADER_OVERHEAD = 44;          // IPv4 total length less the message bytes
+  localparam int SLOT_STOP       = 6;           // cycles from a failing slot to the flush request
 
   function automatic logic [5:0] slot_pointer_gray(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -73,6 +76,7 @@ module mdf_tx_mac (
 
   flush_state_t flush_state;
   logic         running;
+  logic         slot_stop_end;                  // the last cycle held after a failing slot
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
@@ -80,7 +84,7 @@ module mdf_tx_mac (
       flush_request <= 1'b1;
     end else begin
       case (flush_state)
-        FLUSH_DONE: if (core_reset_seen)                   flush_state <= FLUSH_WAIT;
+        FLUSH_DONE: if (core_reset_seen || slot_stop_end)  flush_state <= FLUSH_WAIT;
         FLUSH_WAIT: if (!core_ack_seen)                    flush_state <= FLUSH_ASK;
         default:    if (core_ack_seen && !core_reset_seen) flush_state <= FLUSH_DONE;
       endcase
@@ -102,6 +106,8 @@ module mdf_tx_mac (
   logic        frame_ready;
   logic [5:0]  template_area;                   // from slot words 2 and 3
   logic [15:0] ip_length;                       // from slot word 2
+  logic        slot_bad;                        // the slot read in this preamble failed its check
+  logic [2:0]  slot_stop;
 
   assign frame_ready = running && (slot_write_seen != slot_read_gray);
 
@@ -136,6 +142,10 @@ module mdf_tx_mac (
       slot_read_gray <= '0;
       ring_read      <= '0;
       ring_read_gray <= '0;
+    end else if (slot_bad || slot_stop != '0) begin
+      phase     <= IDLE;
+      phase_end <= 1'b0;
+      count     <= '0;
     end else begin
       count     <= count + 11'd1;
       phase_end <= !phase_end && count == end_count;
@@ -240,12 +250,45 @@ module mdf_tx_mac (
     select_lengths <= read_phase == PREAMBLE && read_index == 6'd5;
   end
 
+  // HEADER SLOT CHECK
+  // Word 3 bits 3 and 2 are the even parity of the IPv4 total length and of the area. A failing
+  // slot stops the frame within its preamble, before the SFD, so nothing of it is received, and
+  // the port then flushes its queues, because the ring read pointer can no longer be trusted.
+  // The flush request waits SLOT_STOP cycles so that the report toggle reaches the core side
+  // well before the flush, which discards toggles.
+  logic length_parity;                          // over word 2 [19:4]
+  logic area_parity;                            // over word 2 [3:0]
+
   always_ff @(posedge tx_clk)
     if (select_slot[2]) begin
       ip_length          <= header_word[19:4];
       template_area[5:2] <= header_word[3:0];
+      length_parity      <= ^header_word[19:4];
+      area_parity        <= ^header_word[3:0];
     end else if (select_slot[3]) begin
       template_area[1:0] <= header_word[1:0];
+    end
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      slot_bad          <= 1'b0;
+      slot_stop         <= '0;
+      slot_stop_end     <= 1'b0;
+      slot_fault_toggle <= 1'b0;
+      slot_fault_slot   <= '0;
+    end else if (!running) begin
+      slot_bad      <= 1'b0;
+      slot_stop     <= '0;
+      slot_stop_end <= 1'b0;
+    end else begin
+      slot_bad      <= select_slot[3] && ((length_parity ^ header_word[3]) || (area_parity ^ (^header_word[2:0])));
+      slot_stop_end <= slot_stop == 3'd2;
+      if (slot_bad)              slot_stop <= 3'(SLOT_STOP);
+      else if (slot_stop != '0)  slot_stop <= slot_stop - 3'd1;
+      if (slot_bad) begin
+        slot_fault_toggle <= !slot_fault_toggle;
+        slot_fault_slot   <= slot_read[4:0];
+      end
     end
 
   // TEMPLATE WORD CHECK
@@ -383,6 +426,9 @@ module mdf_tx_mac (
       tx_data <= '0;
       tx_en   <= 1'b0;
     end else if (!running) begin
+      tx_data <= '0;
+      tx_en   <= 1'b0;
+    end else if (slot_bad || slot_stop != '0) begin
       tx_data <= '0;
       tx_en   <= 1'b0;
     end else begin

@@ -32,6 +32,7 @@ module tb_repack;
   logic             apply_busy;
   logic             types_recent;                 // the type table was written lately
   integ_report_t    template_report;
+  integ_report_t    slot_report;
 
   mdf_repack dut (.*);
 
