@@ -107,6 +107,7 @@ module mdf_tx_mac (
   logic [5:0]  template_area;                   // from slot words 2 and 3
   logic [15:0] ip_length;                       // from slot word 2
   logic        slot_bad;                        // the slot read in this preamble failed its check
+  logic        slot_halt;                       // and nothing is sent until the flush
   logic [2:0]  slot_stop;
 
   assign frame_ready = running && (slot_write_seen != slot_read_gray);
@@ -142,10 +143,6 @@ module mdf_tx_mac (
       slot_read_gray <= '0;
       ring_read      <= '0;
       ring_read_gray <= '0;
-    end else if (slot_bad || slot_stop != '0) begin
-      phase     <= IDLE;
-      phase_end <= 1'b0;
-      count     <= '0;
     end else begin
       count     <= count + 11'd1;
       phase_end <= !phase_end && count == end_count;
@@ -252,12 +249,17 @@ module mdf_tx_mac (
 
   // HEADER SLOT CHECK
   // Word 3 bits 3 and 2 are the even parity of the IPv4 total length and of the area. A failing
-  // slot stops the frame within its preamble, before the SFD, so nothing of it is received, and
+  // slot cuts the frame within its preamble, before the SFD, so nothing of it is received, and
   // the port then flushes its queues, because the ring read pointer can no longer be trusted.
   // The flush request waits SLOT_STOP cycles so that the report toggle reaches the core side
-  // well before the flush, which discards toggles.
+  // well before the flush, which discards toggles. The sequencer runs on meanwhile, with the
+  // output held low, and in those cycles reaches neither the end of the header nor the payload,
+  // so no pointer moves and no template fault is handed over.
   logic length_parity;                          // over word 2 [19:4]
   logic area_parity;                            // over word 2 [3:0]
+  logic slot_fails;
+
+  assign slot_fails = select_slot[3] && ((length_parity ^ header_word[3]) || (area_parity ^ (^header_word[2:0])));
 
   always_ff @(posedge tx_clk)
     if (select_slot[2]) begin
@@ -272,16 +274,19 @@ module mdf_tx_mac (
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
       slot_bad          <= 1'b0;
+      slot_halt         <= 1'b0;
       slot_stop         <= '0;
       slot_stop_end     <= 1'b0;
       slot_fault_toggle <= 1'b0;
       slot_fault_slot   <= '0;
     end else if (!running) begin
       slot_bad      <= 1'b0;
+      slot_halt     <= 1'b0;
       slot_stop     <= '0;
       slot_stop_end <= 1'b0;
     end else begin
-      slot_bad      <= select_slot[3] && ((length_parity ^ header_word[3]) || (area_parity ^ (^header_word[2:0])));
+      slot_bad      <= slot_fails;
+      slot_halt     <= slot_fails || slot_halt;
       slot_stop_end <= slot_stop == 3'd2;
       if (slot_bad)              slot_stop <= 3'(SLOT_STOP);
       else if (slot_stop != '0)  slot_stop <= slot_stop - 3'd1;
@@ -425,10 +430,7 @@ module mdf_tx_mac (
     if (tx_rst) begin
       tx_data <= '0;
       tx_en   <= 1'b0;
-    end else if (!running) begin
-      tx_data <= '0;
-      tx_en   <= 1'b0;
-    end else if (slot_bad || slot_stop != '0) begin
+    end else if (!running || slot_halt) begin
       tx_data <= '0;
       tx_en   <= 1'b0;
     end else begin
