@@ -192,9 +192,10 @@ module tb_repack;
         last_high = flag_falls[i] - 1 < group + SETTLE_WINDOW ? flag_falls[i] - 1 : group + SETTLE_WINDOW;
         earliest  = last_high + SETTLE_AFTER_FLAG < flag_falls[i] + 1 ? last_high + SETTLE_AFTER_FLAG : flag_falls[i] + 1;
         if (cycle < earliest)
-          fail($sformatf("mask flip boundary %0d cycles after its APPLY, flag seen until %0d, dropped at %0d, due at %0d",
-                         cycle - group, last_high - group, flag_falls[i] - group, earliest - group),
-               "switch during types_recent");
+          fail($sformatf("mask flip boundary %0d cycles after its APPLY, flag seen until %0d and %s, due at %0d",
+                         cycle - group, last_high - group,
+                         flag_falls[i] > cycle ? "still high" : $sformatf("low from %0d", flag_falls[i] - group),
+                         earliest - group), "switch during types_recent");
         break;
       end
   endtask
