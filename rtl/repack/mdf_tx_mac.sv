@@ -298,16 +298,22 @@ module mdf_tx_mac (
 
   // TEMPLATE WORD CHECK
   // Each template word is checked once, when its first byte is selected, and the failing words
-  // of a header go to the core side together, after its last word.
+  // of a header go to the core side together, after its last word. Whether any of words 0 to 13
+  // failed is kept in a flag of its own, so the handover enable sees no 14-input OR.
   logic [3:0]  check_odd;                       // byte k and check bit k have odd parity
   logic        check_due;
   logic [3:0]  check_word;
+  logic        check_first;                     // check_word is 0
+  logic        check_last;                      // check_word is 14
   logic [13:0] check_faults;                    // words 0 to 13 of the header being sent
+  logic        check_failed;                    // any of them
   logic        check_last_bad;
 
   always_ff @(posedge tx_clk) begin
     for (int k = 0; k < 4; k++) check_odd[k] <= ^{header_word[32 + k], header_word[8*k +: 8]};
-    check_word <= select_index[5:2];
+    check_word  <= select_index[5:2];
+    check_first <= select_index[5:2] == 4'd0;
+    check_last  <= select_index[5:2] == 4'd14;
   end
 
   always_ff @(posedge tx_clk or posedge tx_rst)
@@ -315,9 +321,11 @@ module mdf_tx_mac (
     else if (!running) check_due <= 1'b0;
     else               check_due <= select_header && select_index[1:0] == 2'd0;
 
-  always_ff @(posedge tx_clk)
+  always_ff @(posedge tx_clk) begin
     for (int word = 0; word < 14; word++)
       if (check_due && check_word == 4'(word)) check_faults[word] <= check_odd != '0;
+    if (check_due && !check_last) check_failed <= (check_failed && !check_first) || check_odd != '0;
+  end
 
   assign check_last_bad = check_odd != '0;
 
@@ -326,7 +334,7 @@ module mdf_tx_mac (
       template_fault_toggle <= 1'b0;
       template_fault_words  <= '0;
       template_fault_area   <= '0;
-    end else if (check_due && check_word == 4'd14 && (check_last_bad || check_faults != '0)) begin
+    end else if (check_due && check_last && (check_last_bad || check_failed)) begin
       template_fault_toggle <= !template_fault_toggle;
       template_fault_words  <= {check_last_bad, check_faults};
       template_fault_area   <= template_area;
