@@ -418,20 +418,21 @@ module mdf_repack
 
   // Every build takes the applied settings, which are those of the current template unless an
   // APPLY has reached the port. A repair that finds an APPLY waiting is therefore that APPLY's
-  // build, with its restart, and a repair never holds an APPLY back.
+  // build, with its restart. An APPLY that arrives during a repair waits for the next build.
   assign build_start = !build_active && !switch_frame && free_valid &&
                        (apply_seen || apply_waiting || !template_ready || repair_waiting);
-  assign build_done  = build_active && build_at_end && !settle_hold;
+  assign build_done  = build_active && build_at_end && (!types_hold || !settle_hold);
 
   // SETTLE HOLD
   // A switch that flips the mask copy waits until no message looked up before a type table write
   // that could change the port's bit can still meet the new copy. Such writes are those whose
   // flag the port sees up to two cycles after an APPLY reaches it, the flag of a write in the
   // cycle after the APPLY write being that late. The count is loaded while the flag is seen in
-  // that window and cleared when the flag drops, since every write is then old enough. Writes
-  // seen while an APPLY waits are refused for this port by the host registers and do not load
-  // it, so a held switch comes at most 114 cycles after the APPLY reaches the port. The first
-  // build after a core reset does not wait, because the port takes no message before it ends.
+  // that window and cleared when the flag drops, since every write is then old enough, and the
+  // drop itself ends the hold a cycle before the count sees it. Writes seen while an APPLY waits
+  // are refused for this port by the host registers and do not load the count, so a held switch
+  // comes at most 114 cycles after the APPLY reaches the port. The first build after a core
+  // reset does not wait, because the port takes no message before it ends.
   logic [6:0] settle_left;
   logic [1:0] arrival_after;                    // an APPLY reached the port one and two cycles ago
   logic       settle_closed;                    // an APPLY waits, and its window has passed
