@@ -70,6 +70,85 @@ No cycle was added on the message path. The repack unit bench passes and gives 1
 - The crossing table has no row for the template fault bundle yet, and the row must come with the wiring in mdf_top, or the check fails on an empty row.
 - The new behaviour was checked only by a scratch bench outside the repository, which drives table flags, flips header RAM bits and checks the counters, reports, repairs and frames. The repack unit bench drives both flags low and flips no bit.
 
+## Header slot check, rebuild and settle hold (release 1.3)
+
+These changes follow the specification after the review of the integrity checks.
+
+- Slot word 3 bits 3 and 2 now hold the even parity of the IPv4 total length (word 2 [19:4]) and of the area (word 2 [3:0] with word 3 [1:0]). The close pipeline takes both from registers that hold still from stage 2 to the last word. The TX MAC checks them when slot word 3 arrives, with the fourth preamble octet. A failing slot drops `tx_en` after three octets of preamble, so the frame has no SFD and no receiver takes it, and the slot number goes to the core side with a toggle. Six transmit cycles later the MAC leaves FLUSH_DONE as on a core reset, and the port empties its queues through the flush handshake. The core side reports the slot on `slot_report` (memory 5, header RAM row of word 3).
+- A TX reset clears a fault toggle in the same instant as it raises the flush request, and either synchronizer can resolve a cycle before the other. A toggle change is therefore taken only when no flush is seen in its cycle or the next, for the template toggle as well, and the six cycles keep a real slot fault ahead of its own flush.
+- Every build takes the applied settings. With no APPLY on its way they are those of the current template, and a repair that finds an APPLY waiting is that APPLY's build with its restart. An APPLY that arrives during a repair build waits for the next build, as during any build.
+- A switch is held only when it flips the mask copy, and only for writes whose flag the port saw up to its APPLY's arrival plus the flag latency. The hold no longer applies to a repair without an APPLY, nor to an APPLY that keeps the copy.
+
+The settle window comes from the staging of mdf_top and the host registers, counted from the APPLY write in cycle 0:
+
+| event | cycle |
+|---|---|
+| `apply_ports` leaves the host registers | 1 |
+| `apply_seen` in the port (arrival A) | 2 |
+| host refuses writes of the port's bits | 2 to 8, then while the port is busy |
+| `types_we` of the last write that can change the port's bit | W <= 1 |
+| `types_recent` at the lookup, at mdf_top's stage, `types_hold` in the port | W + 1, W + 2, W + 3 |
+
+The port therefore loads its count of 110 while `types_hold` is high up to A + 2 (cycle 4), and stops loading until the switch of the last APPLY waiting. The hold ends when the count runs out or `types_hold` drops. For a write in cycle 1 the first decision under the new copy comes in cycle 116, 115 cycles after the write (the specification asks for 114), and a held switch comes at most 114 cycles after A. The unit bench measured 115 cycles from the APPLY to the boundary under a flag that stayed high for 300 cycles, where release 1.2 would have held it for all 300.
+
+### Timing
+
+Every run below is `make ooc-mdf_repack` on seed 4. The "before" run is 2fd0560.
+
+| RTL | clk | tx_clk | worst path |
+|---|---|---|---|
+| 2fd0560, before | 148.81 | 184.91 | template builder into `build_udp_sum`, 6.72 ns |
+| all three changes, first version (not committed) | 152.02 | 178.60 | |
+| 4e93926, the slot stop in the sequencer | 143.25 | 155.40 FAIL | MAC sequencer, 6.43 ns |
+| c0c53c3, the output held low instead | 144.70 | 214.50 | |
+| 65384b4, one flag for template words 0 to 13 | 140.13 | 205.63 | |
+| f9aebc4 | 138.68 | 177.90 | close pipeline CRC into `udp_fields`, 7.21 ns |
+
+Figures are in MHz against 133 (clk) and 166 (tx_clk), and hold passes on every run. At 4e93926 a failing slot also stopped the sequencer, which put a term in front of every sequencer register. The first version had the same stop and passed at 178.60 MHz, so placement had a share in the failure. The path runs through a carry chain and five LUTs into a sequencer register, whose names synthesis made up:
+
+```
+Info:   clk-to-q  0.46  0.46 Source tx_mac.no_payload_LUT4_D_1_Z_LUT4_C_Z_TRELLIS_FF_DI.Q
+Info:      setup  0.00  6.43 Source tx_mac.flush_request_TRELLIS_FF_Q_DI_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+Info: 1.71 ns logic, 4.73 ns routing                                   155.40 MHz
+```
+
+The MAC now lets the sequencer run on for the six cycles and holds only `tx_en` and `tx_data` low. In those cycles the frame reaches neither the end of its header nor its payload, so no pointer moves and no template fault is handed over. At c0c53c3 seed 1 gave 167.03 MHz on tx_clk, from the template word flags through a 14-input OR into the enable of the fault handover (5.99 ns). One flag now records whether any of words 0 to 13 failed.
+
+The netlists of 2fd0560 and f9aebc4 placed by hand on seeds 1 to 3 gave:
+
+| seed | clk before | clk after | tx_clk before | tx_clk after |
+|---|---|---|---|---|
+| 1 | 150.72 | 148.50 | 184.47 | 196.46 |
+| 2 | 142.67 | 152.88 | 155.59 FAIL | 185.29 |
+| 3 | 142.69 | 141.58 | 180.12 | 184.33 |
+
+Seed 2 had missed the transmit clock on the MAC field lookup. The field bytes are now shifted out of a register loaded from the slot words (runs/ooc_tx_mac.md), and the worst transmit path of every seed is in the MAC sequencer or the slot parity behind the header RAM output. The core clock moves by placement alone, since the paths that set it (close pipeline, template builder, first-beat decision) did not change.
+
+| resource, from the synthesis statistics | before (2fd0560) | after (f9aebc4) |
+|---|---|---|
+| LUT4 | 2,952 | 2,994 |
+| CCU2C | 499 | 503 |
+| TRELLIS_FF | 3,020 | 3,100 (+2.6%) |
+| TRELLIS_COMB after packing | 4,260 | 4,316 |
+| DP16KD | 6 | 6 |
+
+The MAC takes 50 of the new flip-flops (the field shift register replaces the slot words, and the slot check and its stop), the settle count and window 11, and the slot report and parities the rest.
+
+scripts/cdc_check.py, run on the routed netlists of seeds 1 to 4 with a scratch table of the repack's own crossings, matched the new bundle of the slot toggle and the held slot number (6 paths, at most 0.33 ns against 8 ns) and the template bundle (22 paths, at most 3.57 ns). Without the slot row it fails on 6 unmatched crossings.
+
+### Verification
+
+The repack unit bench passes, with 128.0 to 136.0 ns from the first beat to `tx_en` as before, a ring read margin of 601.9 ns and 116 cycles at worst from an APPLY to its boundary. Its switch checks stood for the release 1.2 rule, which the specification dropped, and now check the new one. A boundary that flips the copy must come at least 113 cycles after the last flag the port saw up to two cycles after its APPLY, or after the flag dropped. Twelve directed APPLYs under a high flag check that one keeping the copy switches at once, one flipping it waits for the flag, and one under a stream of flags switches within 116 cycles. Copies of the RTL outside the repository with the flip condition removed, with no hold, with `types_hold` stuck at 0 in the switch condition (planted fault M013 at its rewritten line) or with the window never closed fail these checks, and one with the two bytes of the IPv4 checksum field swapped in the MAC fails on the IPv4 header checksum.
+
+A scratch bench outside the repository checks the slot parity of every slot written, six single-bit flips of queued slots (length, area and check bits, and the IPv4 checksum, which is not checked), a failing heartbeat slot, a TX reset with the toggle set, a rebuild under a high flag, a fault during a held APPLY with restart, an APPLY during a repair, ten settle cases and the first build after a core reset. Each failing slot gave one report with the right row, three octets of preamble on the pins, two of the four queued frames sent, FRAMES and MESSAGES counted for all four and one DROPS_DOWN for the message that arrived during the flush. Ten broken copies each failed it: a window one cycle short, no flip condition, constant check bits at the writer, the MAC check off, the flush request without its delay (the report was lost), a repair held by the flag, the repair request kept after an APPLY's switch, a window that never closes, no flush gate on the slot toggle, and no output hold after a failing slot.
+
+### Not checked
+
+- mdf_top on this branch does not connect `slot_report`, so `make lint` fails here, and the whole design was not synthesized or placed with these changes. The top-level cases were not run.
+- The crossing row for the slot bundle must come into the crossing table with the wiring in mdf_top.
+- That a receiving PHY and NIC discard three preamble octets without an SFD is assumed, not tested on hardware.
+- The settle window and the count of 110 hold only for mdf_top's single register on `types_recent` and the host registers' `apply_ports` timing. Another stage on either path needs them derived again.
+
 ## Heartbeat
 
 Each port now sends a heartbeat after its HEARTBEAT interval of silence. The unit gains an interval count, a start that enters the frame close pipeline as a close with no message, the HEARTBEATS counter, the `path_clear` input with two registers of its own, and a padded path without payload in the TX MAC (runs/ooc_tx_mac.md). Every run below is `make ooc-mdf_repack` on the committed seed 4. The "before" run is commit 4f6af17 on the same machine, which gave 149.37 and 174.86 MHz where the release 1.1 run gave 148.48 and 178.79.

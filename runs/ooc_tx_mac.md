@@ -41,3 +41,23 @@ Info: 1.50 ns logic, 3.42 ns routing
 ```
 
 Before the change the worst path was the field lookup, `read_field` into `field_byte` (4.50 ns, 3.21 ns of it routing). The sequencer logic was not changed, so its path at 4.92 ns after the change reflects another placement, which we did not investigate further. The MAC keeps 1.1 ns of slack at 166 MHz.
+
+## Field shift register and header slot check (release 1.3)
+
+Seed 2 of the repack out of context missed tx_clk at 155.59 MHz on the field lookup, from `read_field` through six LUTs of a 19-way byte select into `field_byte` (runs/ooc_repack.md). The MAC now loads the 19 header bytes that vary per frame into a byte shift register as the slot words arrive during the preamble, and shifts one byte out at each field position of the header. `field_byte` is then one LUT behind registers. The slot words themselves are no longer kept, except the IPv4 total length and the area. No cycle is added, and every byte is sent in the same cycle as before.
+
+The header slot check and the cut of a failing frame in its preamble came in the commits after it (runs/ooc_repack.md), and one flag now records whether any of template words 0 to 13 failed, so the enable of the fault handover no longer ORs the 14 word flags.
+
+Both runs are `make ooc-mdf_tx_mac` on seed 4.
+
+| figure | before (2fd0560) | after (65384b4) |
+|---|---|---|
+| tx_clk, against 166 MHz | 204.37 | 226.09 |
+| hold | pass | pass |
+| LUT4 | 465 | 479 |
+| CCU2C | 35 | 35 |
+| TRELLIS_FF | 380 | 430 |
+| TRELLIS_COMB after packing | 561 | 575 |
+
+The worst path before was the field number decode, `count` into `read_field` (4.89 ns). After the change it is in the sequencer (4.42 ns, 1.29 ns logic). At c0c53c3, before the single flag, the MAC gave 205.93 MHz with the template word flags into the handover enable as its worst path (4.86 ns). The MAC did not change after 65384b4.
+
