@@ -32,7 +32,8 @@ module mdf_repack
   output logic             tx_in_reset,
   output logic             mask_copy,             // the type table copy in use
   output logic             apply_busy,            // an APPLY has not reached its boundary
-  output integ_report_t    template_report        // a template word failed its check, port bits 0
+  output integ_report_t    template_report,       // a template word failed its check, port bits 0
+  output integ_report_t    slot_report            // a header slot failed its check, port bits 0
 );
 
   localparam int RING_BYTES      = 8192;
@@ -43,6 +44,8 @@ module mdf_repack
   localparam int TEMPLATE_WORDS  = 15;
   localparam int AREAS           = 35;
   localparam int AREA_BASE       = 8;           // first template area, above the 128 slot words
+  localparam int SETTLE_CYCLES   = 110;         // switch hold after a type table write seen by the port
+  localparam logic [2:0] SLOT_MEMORY = 3'd5;    // header slot, in the FIRST_BAD memory codes
 
   function automatic logic [5:0] slot_gray(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -380,8 +383,7 @@ module mdf_repack
   // after the write.
   logic                build_active;
   logic                build_start;
-  logic                build_settings;           // the build starts from the applied settings
-  logic                build_repair;             // the build repeats the current template
+  logic                build_repair;             // the build carries no APPLY
   logic                repair_waiting;           // a word of the current template failed
   logic                build_done;
   logic                build_restart;            // the build carries a sequence restart
@@ -405,6 +407,7 @@ module mdf_repack
   logic                apply_boundary;           // first cycle of the new settings, watched by the testbench
   /* verilator lint_on UNUSEDSIGNAL */
   logic                header_port_busy;
+  logic                settle_hold;              // a mask flip waits for a type table write
 
   assign image = {
     snapshot.dst_mac, snapshot.unit_mac, 16'h0800, 8'h45, 8'h00,
@@ -413,16 +416,46 @@ module mdf_repack
     16'h0000, 16'h0000, snapshot.session, 96'h0, 16'h0
   };
 
-  // A repair keeps the snapshot and the limits, which still hold what the current template
-  // was built from, and takes no restart.
-  assign build_settings = !build_active && !switch_frame && free_valid &&
-                          (apply_seen || apply_waiting || !template_ready);
-  assign build_start    = !build_active && !switch_frame && free_valid &&
-                          (apply_seen || apply_waiting || !template_ready || repair_waiting);
-  // The switch waits while the type table has been written lately, so that no message looked
-  // up before the write meets the new mask copy. The first build after a core reset does not
-  // wait: the port takes no message until it ends, and a write is refused for a port that builds.
-  assign build_done  = build_active && build_at_end && (!types_hold || !template_ready);
+  // Every build takes the applied settings, which are those of the current template unless an
+  // APPLY has reached the port. A repair that finds an APPLY waiting is therefore that APPLY's
+  // build, with its restart. An APPLY that arrives during a repair waits for the next build.
+  assign build_start = !build_active && !switch_frame && free_valid &&
+                       (apply_seen || apply_waiting || !template_ready || repair_waiting);
+  assign build_done  = build_active && build_at_end && (!types_hold || !settle_hold);
+
+  // SETTLE HOLD
+  // A switch that flips the mask copy waits until no message looked up before a type table write
+  // that could change the port's bit can still meet the new copy. Such writes are those whose
+  // flag the port sees up to two cycles after an APPLY reaches it, the flag of a write in the
+  // cycle after the APPLY write being that late. The count is loaded while the flag is seen in
+  // that window and cleared when the flag drops, since every write is then old enough, and the
+  // drop itself ends the hold a cycle before the count sees it. Writes seen while an APPLY waits
+  // are refused for this port by the host registers and do not load the count, so a held switch
+  // comes at most 114 cycles after the APPLY reaches the port. The first build after a core
+  // reset does not wait, because the port takes no message before it ends.
+  logic [6:0] settle_left;
+  logic [1:0] arrival_after;                    // an APPLY reached the port one and two cycles ago
+  logic       settle_closed;                    // an APPLY waits, and its window has passed
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      settle_left   <= '0;
+      arrival_after <= '0;
+      settle_closed <= 1'b0;
+      settle_hold   <= 1'b0;
+    end else begin
+      arrival_after <= {arrival_after[0], apply_seen};
+
+      if (switch_frame && !apply_waiting) settle_closed <= 1'b0;
+      else if (arrival_after[1])          settle_closed <= 1'b1;
+
+      if (!types_hold)         settle_left <= '0;
+      else if (!settle_closed) settle_left <= 7'(SETTLE_CYCLES);
+      else if (settle_left != '0) settle_left <= settle_left - 7'd1;
+
+      settle_hold <= template_ready && limits_next.mask_copy != limits.mask_copy &&
+                     types_hold && (!settle_closed || settle_left > 7'd1);
+    end
 
   // The word for the next write is fetched in every cycle, so a build writes in each free cycle.
   // Both candidates are selected from registered steps, to keep the adder off the word mux.
@@ -463,7 +496,7 @@ module mdf_repack
   end
 
   always_ff @(posedge clk) begin
-    if (build_settings) limits_next <= limits_in;
+    if (build_start) limits_next <= limits_in;
 
     // Until the first template the limits follow the applied registers, but not during a
     // build, so that an APPLY that arrives during the first build waits for its own boundary.
@@ -525,7 +558,7 @@ module mdf_repack
         build_ahead            <= 4'd1;
         build_index            <= free_index;
         build_area             <= 6'(free_index + 6'(AREA_BASE));
-        build_repair           <= !build_settings;
+        build_repair           <= !(apply_seen || apply_waiting || !template_ready);
         build_ip_sum           <= '0;
         build_udp_sum          <= 20'h00011;
       end
@@ -533,7 +566,7 @@ module mdf_repack
       // preset between builds, to keep the build start out of the CRC terms
       if (!build_active) build_crc <= '1;
 
-      if (build_settings) snapshot <= settings;
+      if (build_start) snapshot <= settings;
 
       if (build_write) begin
         build_step  <= build_ahead;
@@ -648,17 +681,23 @@ module mdf_repack
     if (rst) area_busy <= '0;
     else     area_busy <= (area_busy & ~area_clear) | ({AREAS{build_start}} & free_select);
 
-  // TEMPLATE WORD FAULTS
-  // The transmit side checks each template word of a header it sends and hands over the failing
-  // words of that header with a toggle. Headers end at least 84 transmit cycles apart, so the
-  // held words are stable long before the synchronized toggle takes them, and the 15 reports
-  // are out well before the next header. Toggles seen during a flush are stale and ignored.
-  // The crossing registers are kept so that their names reach the routed netlist.
+  // TEMPLATE WORD AND HEADER SLOT FAULTS
+  // The transmit side checks the slot and template words of each header it sends and hands
+  // over the failing ones with a toggle and a held word. Headers end at least 84 transmit cycles
+  // apart, so the held words are stable long before the synchronized toggle takes them, and the
+  // 15 reports are out well before the next header. A TX reset clears a toggle together with
+  // raising the flush request, and either can be seen a cycle before the other, so a toggle
+  // change is taken only when no flush is seen in its cycle or the next. A failing slot raises
+  // its flush request six transmit cycles after its toggle for that reason. The crossing
+  // registers are kept so that their names reach the routed netlist.
   (* keep *) logic        template_fault_toggle;
   (* keep *) logic [14:0] template_fault_words; // in tx_clk, held from the toggle
   (* keep *) logic [5:0]  template_fault_area;  // in tx_clk, held from the toggle
+  (* keep *) logic        slot_fault_toggle;
+  (* keep *) logic [4:0]  slot_fault_slot;      // in tx_clk, held from the toggle
   logic        fault_toggle_seen;
   logic        fault_toggle_last;
+  logic        fault_change;                    // the toggle changed in the last cycle, no flush
   logic        fault_taken;                     // the words were taken in the last cycle
   (* keep *) logic [14:0] fault_rows;           // words still to report
   (* keep *) logic [5:0]  fault_area;
@@ -677,6 +716,7 @@ module mdf_repack
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       fault_toggle_last <= 1'b0;
+      fault_change      <= 1'b0;
       fault_taken       <= 1'b0;
       fault_rows        <= '0;
       fault_area        <= '0;
@@ -684,9 +724,10 @@ module mdf_repack
       repair_waiting    <= 1'b0;
     end else begin
       fault_toggle_last <= fault_toggle_seen;
-      fault_taken       <= fault_toggle_seen != fault_toggle_last && !flush;
+      fault_change      <= fault_toggle_seen != fault_toggle_last && !flush;
+      fault_taken       <= fault_change && !flush;
 
-      if (fault_toggle_seen != fault_toggle_last && !flush) begin
+      if (fault_change && !flush) begin
         fault_rows <= template_fault_words;
         fault_area <= template_fault_area;
       end else begin
@@ -704,6 +745,36 @@ module mdf_repack
         repair_waiting <= 1'b0;
       else if (fault_taken && fault_rows != '0 && template_valid && fault_area == template_area)
         repair_waiting <= 1'b1;
+    end
+
+  // slot faults, reported with the header RAM row of the slot's word 3
+  logic              slot_toggle_seen;
+  logic              slot_toggle_last;
+  logic              slot_change;
+  logic              slot_taken;
+  (* keep *) logic [4:0] fault_slot;
+
+  mdf_sync #(.WIDTH(1)) slot_fault_sync (
+    .clk, .rst, .d(slot_fault_toggle), .q(slot_toggle_seen)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      slot_toggle_last <= 1'b0;
+      slot_change      <= 1'b0;
+      slot_taken       <= 1'b0;
+      fault_slot       <= '0;
+      slot_report      <= '0;
+    end else begin
+      slot_toggle_last <= slot_toggle_seen;
+      slot_change      <= slot_toggle_seen != slot_toggle_last && !flush;
+      slot_taken       <= slot_change && !flush;
+      if (slot_change && !flush) fault_slot <= slot_fault_slot;
+
+      slot_report <= '{valid:   slot_taken,
+                       memory:  SLOT_MEMORY,
+                       scrub:   1'b0,
+                       address: {4'd0, 3'b000, fault_slot, 2'd3}};
     end
 
 `ifndef SYNTHESIS
@@ -1201,6 +1272,8 @@ module mdf_repack
   logic [15:0] total_length;
   logic [20:0] ip_total;
   logic [17:0] udp_fields;
+  logic        length_parity;                   // slot word 3 bit 3
+  logic        area_parity;                     // slot word 3 bit 2
 
   assign crc_full   = crc16_word(close_crc, {8'h00, close_count, 16'h0}, 3'd2);
   assign ip_length  = 16'(close_length) + 16'(IP_OVERHEAD);
@@ -1223,6 +1296,12 @@ module mdf_repack
   always_ff @(posedge clk) begin
     ip_check  <= ~(ip_fold[15:0] + 16'(ip_fold[16]));
     udp_total <= 24'(close_udp_sum) + 24'(udp_fields);
+  end
+
+  // The parities are taken from registers that hold still from stage 2 to the slot's last word.
+  always_ff @(posedge clk) begin
+    length_parity <= ^total_length;
+    area_parity   <= ^close_area;
   end
 
   // UDP CHECKSUM FOLD
@@ -1301,7 +1380,7 @@ module mdf_repack
       header_write_data = {header_crc, total_length, close_area[5:2]};
     end else if (close_valid[4]) begin
       header_write_addr = {3'b000, close_slot, 2'd3};
-      header_write_data = {ip_check, udp_check, 2'b00, close_area[1:0]};
+      header_write_data = {ip_check, udp_check, length_parity, area_parity, close_area[1:0]};
     end else begin
       header_write = build_write;
     end
@@ -1423,6 +1502,8 @@ module mdf_repack
     .template_fault_toggle,
     .template_fault_words,
     .template_fault_area,
+    .slot_fault_toggle,
+    .slot_fault_slot,
     .header_addr (header_read_addr),
     .header_data (header_read_data),
     .ring_addr   (ring_read_row),

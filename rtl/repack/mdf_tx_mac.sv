@@ -13,6 +13,8 @@ module mdf_tx_mac (
   output logic        template_fault_toggle,    // a header was sent with failing template words
   output logic [14:0] template_fault_words,     // those words, held until the next toggle
   output logic [5:0]  template_fault_area,      // header RAM row of their template area
+  output logic        slot_fault_toggle,        // a header slot failed its check and was not sent
+  output logic [4:0]  slot_fault_slot,          // that slot, held until the next toggle
 
   output logic [9:0]  header_addr,
   input  logic [35:0] header_data,              // two cycles after header_addr
@@ -30,6 +32,7 @@ module mdf_tx_mac (
   localparam int FCS_BYTES       = 4;
   localparam int GAP_BYTES       = 12;
   localparam int HEADER_OVERHEAD = 44;          // IPv4 total length less the message bytes
+  localparam int SLOT_STOP       = 6;           // cycles from a failing slot to the flush request
 
   function automatic logic [5:0] slot_pointer_gray(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -73,6 +76,7 @@ module mdf_tx_mac (
 
   flush_state_t flush_state;
   logic         running;
+  logic         slot_stop_end;                  // the last cycle held after a failing slot
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
@@ -80,7 +84,7 @@ module mdf_tx_mac (
       flush_request <= 1'b1;
     end else begin
       case (flush_state)
-        FLUSH_DONE: if (core_reset_seen)                   flush_state <= FLUSH_WAIT;
+        FLUSH_DONE: if (core_reset_seen || slot_stop_end)  flush_state <= FLUSH_WAIT;
         FLUSH_WAIT: if (!core_ack_seen)                    flush_state <= FLUSH_ASK;
         default:    if (core_ack_seen && !core_reset_seen) flush_state <= FLUSH_DONE;
       endcase
@@ -100,11 +104,13 @@ module mdf_tx_mac (
   logic [10:0] payload_end;                     // message bytes less two
   logic        no_payload;                      // a heartbeat, padded instead
   logic        frame_ready;
-  logic [5:0]  template_area;
-  logic [3:0][35:0] slot_word;                  // frame fields read during the preamble
+  logic [5:0]  template_area;                   // from slot words 2 and 3
+  logic [15:0] ip_length;                       // from slot word 2
+  logic        slot_bad;                        // the slot read in this preamble failed its check
+  logic        slot_halt;                       // and nothing is sent until the flush
+  logic [2:0]  slot_stop;
 
-  assign frame_ready   = running && (slot_write_seen != slot_read_gray);
-  assign template_area = {slot_word[2][3:0], slot_word[3][1:0]};
+  assign frame_ready = running && (slot_write_seen != slot_read_gray);
 
   // The end of each phase is decoded a cycle early, to keep the count compare off the state update.
   logic [10:0] end_count;
@@ -207,7 +213,6 @@ module mdf_tx_mac (
   logic [1:0]  select_lane;
   logic [7:0]  select_byte;
   logic [7:0]  field_byte;
-  logic [15:0] ip_length;
   logic [15:0] udp_length;
 
   always_ff @(posedge tx_clk or posedge tx_rst)
@@ -231,22 +236,84 @@ module mdf_tx_mac (
   always_ff @(posedge tx_clk) begin
     select_index <= read_index;
     select_lane  <= read_lane;
-    if (select_phase == PREAMBLE && select_index < 6'd4)
-      slot_word[select_index[1:0]] <= header_word;
   end
+
+  // slot words arrive at preamble bytes 0 to 3, and the lengths settle by byte 5
+  logic [3:0] select_slot;
+  logic       select_lengths;
+
+  always_ff @(posedge tx_clk) begin
+    for (int word = 0; word < 4; word++) select_slot[word] <= read_phase == PREAMBLE && read_index == 6'(word);
+    select_lengths <= read_phase == PREAMBLE && read_index == 6'd5;
+  end
+
+  // HEADER SLOT CHECK
+  // Word 3 bits 3 and 2 are the even parity of the IPv4 total length and of the area. A failing
+  // slot cuts the frame within its preamble, before the SFD, so nothing of it is received, and
+  // the port then flushes its queues, because the ring read pointer can no longer be trusted.
+  // The flush request waits SLOT_STOP cycles so that the report toggle reaches the core side
+  // well before the flush, which discards toggles. The sequencer runs on meanwhile, with the
+  // output held low, and in those cycles reaches neither the end of the header nor the payload,
+  // so no pointer moves and no template fault is handed over.
+  logic length_parity;                          // over word 2 [19:4]
+  logic area_parity;                            // over word 2 [3:0]
+  logic slot_fails;
+
+  assign slot_fails = select_slot[3] && ((length_parity ^ header_word[3]) || (area_parity ^ (^header_word[2:0])));
+
+  always_ff @(posedge tx_clk)
+    if (select_slot[2]) begin
+      ip_length          <= header_word[19:4];
+      template_area[5:2] <= header_word[3:0];
+      length_parity      <= ^header_word[19:4];
+      area_parity        <= ^header_word[3:0];
+    end else if (select_slot[3]) begin
+      template_area[1:0] <= header_word[1:0];
+    end
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      slot_bad          <= 1'b0;
+      slot_halt         <= 1'b0;
+      slot_stop         <= '0;
+      slot_stop_end     <= 1'b0;
+      slot_fault_toggle <= 1'b0;
+      slot_fault_slot   <= '0;
+    end else if (!running) begin
+      slot_bad      <= 1'b0;
+      slot_halt     <= 1'b0;
+      slot_stop     <= '0;
+      slot_stop_end <= 1'b0;
+    end else begin
+      slot_bad      <= slot_fails;
+      slot_halt     <= slot_fails || slot_halt;
+      slot_stop_end <= slot_stop == 3'd2;
+      if (slot_bad)              slot_stop <= 3'(SLOT_STOP);
+      else if (slot_stop != '0)  slot_stop <= slot_stop - 3'd1;
+      if (slot_bad) begin
+        slot_fault_toggle <= !slot_fault_toggle;
+        slot_fault_slot   <= slot_read[4:0];
+      end
+    end
 
   // TEMPLATE WORD CHECK
   // Each template word is checked once, when its first byte is selected, and the failing words
-  // of a header go to the core side together, after its last word.
+  // of a header go to the core side together, after its last word. Whether any of words 0 to 13
+  // failed is kept in a flag of its own, so the handover enable sees no 14-input OR.
   logic [3:0]  check_odd;                       // byte k and check bit k have odd parity
   logic        check_due;
   logic [3:0]  check_word;
+  logic        check_first;                     // check_word is 0
+  logic        check_last;                      // check_word is 14
   logic [13:0] check_faults;                    // words 0 to 13 of the header being sent
+  logic        check_failed;                    // any of them
   logic        check_last_bad;
 
   always_ff @(posedge tx_clk) begin
     for (int k = 0; k < 4; k++) check_odd[k] <= ^{header_word[32 + k], header_word[8*k +: 8]};
-    check_word <= select_index[5:2];
+    check_word  <= select_index[5:2];
+    check_first <= select_index[5:2] == 4'd0;
+    check_last  <= select_index[5:2] == 4'd14;
   end
 
   always_ff @(posedge tx_clk or posedge tx_rst)
@@ -254,9 +321,11 @@ module mdf_tx_mac (
     else if (!running) check_due <= 1'b0;
     else               check_due <= select_header && select_index[1:0] == 2'd0;
 
-  always_ff @(posedge tx_clk)
+  always_ff @(posedge tx_clk) begin
     for (int word = 0; word < 14; word++)
       if (check_due && check_word == 4'(word)) check_faults[word] <= check_odd != '0;
+    if (check_due && !check_last) check_failed <= (check_failed && !check_first) || check_odd != '0;
+  end
 
   assign check_last_bad = check_odd != '0;
 
@@ -265,14 +334,11 @@ module mdf_tx_mac (
       template_fault_toggle <= 1'b0;
       template_fault_words  <= '0;
       template_fault_area   <= '0;
-    end else if (check_due && check_word == 4'd14 && (check_last_bad || check_faults != '0)) begin
+    end else if (check_due && check_last && (check_last_bad || check_failed)) begin
       template_fault_toggle <= !template_fault_toggle;
       template_fault_words  <= {check_last_bad, check_faults};
       template_fault_area   <= template_area;
     end
-
-  // frame fields: seq [63:0] in words 0 and 1, count, CRC, IPv4 total length, checksums
-  assign ip_length = slot_word[2][19:4];
 
   // A heartbeat's IPv4 length is the overhead alone, and its payload end would wrap.
   always_ff @(posedge tx_clk) begin
@@ -281,51 +347,62 @@ module mdf_tx_mac (
     no_payload   <= ip_length <= 16'(HEADER_OVERHEAD);
   end
 
-  // Header bytes 16 to 57 that vary per frame are looked up in two steps, the field
-  // number from the byte index and then the byte, to keep each step short.
-  localparam logic [4:0] NO_FIELD = 5'd31;
-
-  logic [4:0]       read_field;
-  logic [18:0][7:0] fields;
-
-  always_ff @(posedge tx_clk)
-    case (count[5:0])
-      6'd16:   read_field <= 5'd0;
-      6'd17:   read_field <= 5'd1;
-      6'd24:   read_field <= 5'd2;
-      6'd25:   read_field <= 5'd3;
-      6'd38:   read_field <= 5'd4;
-      6'd39:   read_field <= 5'd5;
-      6'd40:   read_field <= 5'd6;
-      6'd41:   read_field <= 5'd7;
-      6'd46:   read_field <= 5'd8;
-      6'd47:   read_field <= 5'd9;
-      6'd48:   read_field <= 5'd10;
-      6'd49:   read_field <= 5'd11;
-      6'd50:   read_field <= 5'd12;
-      6'd51:   read_field <= 5'd13;
-      6'd52:   read_field <= 5'd14;
-      6'd53:   read_field <= 5'd15;
-      6'd55:   read_field <= 5'd16;
-      6'd56:   read_field <= 5'd17;
-      6'd57:   read_field <= 5'd18;
-      default: read_field <= NO_FIELD;
-    endcase
-
-  assign fields = {
-    slot_word[2][27:20], slot_word[2][35:28],                           // CRC
-    slot_word[1][7:0],                                                  // count
-    slot_word[1][15:8], slot_word[1][23:16], slot_word[1][31:24],       // sequence number
-    {slot_word[0][3:0], slot_word[1][35:32]}, slot_word[0][11:4],
-    slot_word[0][19:12], slot_word[0][27:20], slot_word[0][35:28],
-    slot_word[3][11:4], slot_word[3][19:12],                            // UDP checksum
-    udp_length[7:0], udp_length[15:8],
-    slot_word[3][27:20], slot_word[3][35:28],                           // IPv4 checksum
-    ip_length[7:0], ip_length[15:8]
-  };
+  // FRAME FIELDS
+  // The header bytes that vary per frame are loaded into a byte shift register as the slot words
+  // arrive and shifted out one byte at each field position, so no field select sits in front of
+  // field_byte. Byte 0 goes out first, and the order is IPv4 total length, IPv4 checksum, UDP
+  // length, UDP checksum, sequence number, message count and CRC.
+  logic             field_next;                 // the read stage is at a field byte
+  logic [18:0][7:0] field_shift;
 
   always_ff @(posedge tx_clk)
-    field_byte <= (read_field == NO_FIELD) ? 8'h00 : fields[read_field];
+    if (phase != HEADER) field_next <= 1'b0;
+    else
+      case (count[5:0])
+        6'd16, 6'd17, 6'd24, 6'd25, 6'd38, 6'd39, 6'd40, 6'd41,
+        6'd46, 6'd47, 6'd48, 6'd49, 6'd50, 6'd51, 6'd52, 6'd53,
+        6'd55, 6'd56, 6'd57: field_next <= 1'b1;
+        default:             field_next <= 1'b0;
+      endcase
+
+  always_ff @(posedge tx_clk)
+    if (field_next) begin
+      field_shift <= {8'h00, field_shift[18:1]};
+    end else begin
+      if (select_slot[0]) begin
+        field_shift[8]       <= header_word[35:28];
+        field_shift[9]       <= header_word[27:20];
+        field_shift[10]      <= header_word[19:12];
+        field_shift[11]      <= header_word[11:4];
+        field_shift[12][7:4] <= header_word[3:0];
+      end
+      if (select_slot[1]) begin
+        field_shift[12][3:0] <= header_word[35:32];
+        field_shift[13]      <= header_word[31:24];
+        field_shift[14]      <= header_word[23:16];
+        field_shift[15]      <= header_word[15:8];
+        field_shift[16]      <= header_word[7:0];
+      end
+      if (select_slot[2]) begin
+        field_shift[0]  <= header_word[19:12];
+        field_shift[1]  <= header_word[11:4];
+        field_shift[17] <= header_word[35:28];
+        field_shift[18] <= header_word[27:20];
+      end
+      if (select_slot[3]) begin
+        field_shift[2] <= header_word[35:28];
+        field_shift[3] <= header_word[27:20];
+        field_shift[6] <= header_word[19:12];
+        field_shift[7] <= header_word[11:4];
+      end
+      if (select_lengths) begin
+        field_shift[4] <= udp_length[15:8];
+        field_shift[5] <= udp_length[7:0];
+      end
+    end
+
+  always_ff @(posedge tx_clk)
+    field_byte <= field_next ? field_shift[0] : 8'h00;
 
   // Outside PREAMBLE, HEADER, PAYLOAD and PAD the byte is neither sent nor added to the FCS.
   always_comb
@@ -361,7 +438,7 @@ module mdf_tx_mac (
     if (tx_rst) begin
       tx_data <= '0;
       tx_en   <= 1'b0;
-    end else if (!running) begin
+    end else if (!running || slot_halt) begin
       tx_data <= '0;
       tx_en   <= 1'b0;
     end else begin
