@@ -364,7 +364,7 @@ module mdf_top
   logic [7:0]        port_link_up, port_duplex;
   logic [7:0][1:0]   port_speed;
   logic [7:0][8:0][31:0] port_counters;
-  integ_report_t [7:0]   report_template;
+  integ_report_t [7:0]   report_template, report_slot;
   logic [7:0]        path_clear_port;
   logic [7:0]        port_mask_copy, port_apply_busy;
   logic [7:0]        port_mask_copy_stage_host, port_apply_busy_stage_host;
@@ -379,7 +379,7 @@ module mdf_top
     logic       link_up_stage_repack;
 
     logic       types_recent_stage_repack;
-    integ_report_t template_report;
+    integ_report_t template_report, slot_report;
 
     always_ff @(posedge core_clk) begin
       link_up_stage_repack      <= port_link_up[port];
@@ -409,13 +409,16 @@ module mdf_top
       .tx_in_reset (port_tx_in_reset[port]),
       .mask_copy   (port_mask_copy[port]),
       .apply_busy  (port_apply_busy[port]),
-      .template_report (template_report)
+      .template_report (template_report),
+      .slot_report (slot_report)
     );
 
     // the port does not know its own number
     assign report_template[port] = '{valid: template_report.valid, memory: template_report.memory,
                                      scrub: template_report.scrub,
                                      address: {template_report.address[13], 3'(port), template_report.address[9:0]}};
+    assign report_slot[port] = '{valid: slot_report.valid, memory: slot_report.memory, scrub: slot_report.scrub,
+                                 address: {slot_report.address[13], 3'(port), slot_report.address[9:0]}};
 
 
     mdf_rgmii_tx u_tx_io (
@@ -586,6 +589,7 @@ module mdf_top
     .report_stats     (report_stats),
     .report_desc      (report_desc),
     .report_template  (report_template),
+    .report_slot      (report_slot),
     .scrub_sweeps     (scrub_sweeps),
     .scrub_errors     (scrub_errors),
     .desc_errors      (desc_errors),

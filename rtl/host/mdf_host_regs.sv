@@ -80,7 +80,7 @@ module mdf_host_regs
 
   output logic                    inject_slot_arm,
   output logic                    inject_type_arm,
-  output logic [1:0]              inject_bit,
+  output logic [1:0]              inject_bit,           // check bit k for a commit, copy in bit 0 for TYPE_PORTS
   input  logic                    inject_slot_taken,
   input  logic                    inject_type_taken,
   input  integ_report_t           report_symbol,
@@ -88,6 +88,7 @@ module mdf_host_regs
   input  integ_report_t           report_stats,         // an increment of a failing counter
   input  integ_report_t [1:0]     report_desc,          // line in address bit 8
   input  integ_report_t [7:0]     report_template,      // port in address bits [12:10]
+  input  integ_report_t [7:0]     report_slot,          // port in address bits [12:10]
   input  logic [31:0]             scrub_sweeps,
   input  logic [31:0]             scrub_errors,
   input  logic [1:0][31:0]        desc_errors,
@@ -153,8 +154,10 @@ module mdf_host_regs
   logic [7:0][31:0]  next_seq_capture;
 
   // integrity state
-  logic [5:0]        integrity_status;
+  logic [6:0]        integrity_status;
   integ_report_t     first_bad;
+  logic [1:0]        inject_check;
+  logic              inject_copy;
 
   // REGISTER READ
   // Every readable word is listed once and the read is an OR of the word whose address
@@ -245,9 +248,9 @@ module mdf_host_regs
   // integrity
   localparam int I = INTEGRITY_BASE;
 
-  assign read_word[I + 0] = {26'h0, integrity_status};
+  assign read_word[I + 0] = {25'h0, integrity_status};
   assign read_word[I + 1] = {first_bad.valid, first_bad.memory, 3'h0, first_bad.scrub, 10'h0, first_bad.address};
-  assign read_word[I + 2] = {26'h0, inject_bit, 2'b00, inject_type_arm, inject_slot_arm};
+  assign read_word[I + 2] = {23'h0, inject_copy, 2'b00, inject_check, 2'b00, inject_type_arm, inject_slot_arm};
   assign read_word[I + 3] = scrub_sweeps;
   assign read_word[I + 4] = scrub_errors;
   assign read_word[I + 5] = arb_counters[6];
@@ -565,24 +568,26 @@ module mdf_host_regs
   // INTEGRITY REPORTS
   // Every source is registered here first, since the ports' reports cross the die. Sources are
   // listed by memory number, so the lowest valid index is the report that FIRST_BAD takes.
-  localparam int REPORTS = 14;                      // symbol, type, stats x2, descriptor x2, template x8
+  localparam int         REPORTS     = 22;         // symbol, type, stats x2, descriptor x2, template x8, slot x8
+  localparam logic [2:0] MEMORY_SLOT = 3'd5;
 
   function automatic logic [2:0] source_memory(input int source);
-    if (source < 2)      return 3'(source);
-    else if (source < 4) return INTEG_STATS;
-    else if (source < 6) return INTEG_DESC;
-    else                 return INTEG_TEMPLATE;
+    if (source < 2)       return 3'(source);
+    else if (source < 4)  return INTEG_STATS;
+    else if (source < 6)  return INTEG_DESC;
+    else if (source < 14) return INTEG_TEMPLATE;
+    else                  return MEMORY_SLOT;
   endfunction
 
   integ_report_t [REPORTS-1:0] report_stage;
   logic [REPORTS-1:0]          report_valid;
-  logic [5:0]                  integrity_events;
+  logic [6:0]                  integrity_events;
   integ_report_t               first_report;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) report_stage <= '0;
-    else     report_stage <= {report_template, report_desc, stats_sent_report, report_stats, report_type,
-                              report_symbol};
+    else     report_stage <= {report_slot, report_template, report_desc, stats_sent_report, report_stats,
+                              report_type, report_symbol};
 
   always_comb begin
     for (int source = 0; source < REPORTS; source++)
@@ -595,7 +600,8 @@ module mdf_host_regs
                          address: report_stage[source].address};
   end
 
-  assign integrity_events = {|report_valid[13:6], report_valid[5], report_valid[4], |report_valid[3:2],
+  assign integrity_events = {|report_valid[21:14], |report_valid[13:6], report_valid[5], report_valid[4],
+                             |report_valid[3:2],
                              report_valid[1], report_valid[0]};
 
   // first bad word, cleared by a core reset
@@ -609,7 +615,7 @@ module mdf_host_regs
   // INTEGRITY_STATUS keeps through a core reset, as IRQ_STATUS does
   always_ff @(posedge clk or posedge sys_rst)
     if (sys_rst) integrity_status <= '0;
-    else         integrity_status <= (write_select[I + 0] ? integrity_status & ~wdata_q[5:0] : integrity_status) |
+    else         integrity_status <= (write_select[I + 0] ? integrity_status & ~wdata_q[6:0] : integrity_status) |
                                      integrity_events;
 
   // injection arms, cleared by the write that stores the inverted bit
@@ -617,16 +623,22 @@ module mdf_host_regs
     if (rst) begin
       inject_slot_arm <= 1'b0;
       inject_type_arm <= 1'b0;
-      inject_bit      <= '0;
+      inject_check    <= '0;
+      inject_copy     <= 1'b0;
     end else begin
       if (write_select[I + 2]) begin
         inject_slot_arm <= wdata_q[0];
         inject_type_arm <= wdata_q[1];
-        inject_bit      <= wdata_q[5:4];
+        inject_check    <= wdata_q[5:4];
+        inject_copy     <= wdata_q[8];
       end
       if (inject_slot_taken) inject_slot_arm <= 1'b0;
       if (inject_type_taken) inject_type_arm <= 1'b0;
     end
+
+  // The lookup has one field for both arms, so it carries the copy while a TYPE_PORTS access is
+  // in progress and the check bit otherwise. types_hit is steady for the whole access.
+  assign inject_bit = types_hit ? {1'b0, inject_copy} : inject_check;
 
   // REGISTER WRITE
   // These registers are reset only by the system reset, so a core reset keeps the settings.

@@ -81,7 +81,7 @@ module tb_host;
   logic                   inject_slot_taken = 1'b0, inject_type_taken = 1'b0;
   integ_report_t          report_symbol = '0, report_type = '0, report_stats = '0;
   integ_report_t [1:0]    report_desc = '0;
-  integ_report_t [7:0]    report_template = '0;
+  integ_report_t [7:0]    report_template = '0, report_slot = '0;
   logic [31:0]            scrub_sweeps = '0, scrub_errors = '0;
   logic [1:0][31:0]       desc_errors = '0;
 
@@ -546,6 +546,7 @@ module tb_host;
     .report_stats     ('0),
     .report_desc      ('0),
     .report_template  ('0),
+    .report_slot      ('0),
     .scrub_sweeps     ('0),
     .scrub_errors     ('0),
     .desc_errors      ('0),
