@@ -567,8 +567,11 @@ module mdf_host_regs
 
   // INTEGRITY REPORTS
   // Every source is registered here first, since the ports' reports cross the die. Sources are
-  // listed by memory number, so the lowest valid index is the report that FIRST_BAD takes.
+  // listed by memory number, so the lowest valid index is the report that FIRST_BAD takes. The
+  // choice is made in three groups and then across them, one register apart, so FIRST_BAD
+  // latches a cycle after the status bits are set.
   localparam int         REPORTS     = 22;         // symbol, type, stats x2, descriptor x2, template x8, slot x8
+  localparam int         GROUPS      = 3;
   localparam logic [2:0] MEMORY_SLOT = 3'd5;
 
   function automatic logic [2:0] source_memory(input int source);
@@ -579,9 +582,15 @@ module mdf_host_regs
     else                  return MEMORY_SLOT;
   endfunction
 
+  function automatic int group_of(input int source);
+    return source < 6 ? 0 : source < 14 ? 1 : 2;
+  endfunction
+
   integ_report_t [REPORTS-1:0] report_stage;
   logic [REPORTS-1:0]          report_valid;
+  logic [REPORTS-1:0]          report_first;            // lowest valid source of its group alone
   logic [6:0]                  integrity_events;
+  integ_report_t [GROUPS-1:0]  group_next, group_report;
   integ_report_t               first_report;
 
   always_ff @(posedge clk or posedge rst)
@@ -593,16 +602,31 @@ module mdf_host_regs
     for (int source = 0; source < REPORTS; source++)
       report_valid[source] = report_stage[source].valid;
 
-    first_report = '0;
-    for (int source = REPORTS - 1; source >= 0; source--)
-      if (report_valid[source])
-        first_report = '{valid: 1'b1, memory: source_memory(source), scrub: report_stage[source].scrub,
-                         address: report_stage[source].address};
+    for (int source = 0; source < REPORTS; source++) begin
+      report_first[source] = report_valid[source];
+      for (int lower = 0; lower < source; lower++)
+        if (group_of(lower) == group_of(source) && report_valid[lower]) report_first[source] = 1'b0;
+    end
+
+    group_next = '0;
+    for (int source = 0; source < REPORTS; source++)
+      if (report_first[source])
+        group_next[group_of(source)] = group_next[group_of(source)] |
+                                       integ_report_t'({1'b1, source_memory(source), report_stage[source].scrub,
+                                                        report_stage[source].address});
   end
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) group_report <= '0;
+    else     group_report <= group_next;
+
+  always_comb
+    if (group_report[0].valid)      first_report = group_report[0];
+    else if (group_report[1].valid) first_report = group_report[1];
+    else                            first_report = group_report[2];
+
   assign integrity_events = {|report_valid[21:14], |report_valid[13:6], report_valid[5], report_valid[4],
-                             |report_valid[3:2],
-                             report_valid[1], report_valid[0]};
+                             |report_valid[3:2], report_valid[1], report_valid[0]};
 
   // first bad word, cleared by a core reset
   logic first_bad_clear;
