@@ -1,38 +1,36 @@
 # Out-of-context timing of the host registers
 
-Release 1.3 adds the integrity registers to `mdf_host_regs`: INTEGRITY_STATUS, FIRST_BAD with its report stage and priority select, INTEGRITY_INJECT, the six integrity counters, TABLE_DROPS of each port, IRQ bit 6, HOST_ERROR bit 4, statistics writes and the statistics read report. We placed and routed the register file alone at 133 MHz on seed 4, before and after, with the same tools.
+Release 1.3 adds the integrity registers to `mdf_host_regs`: INTEGRITY_STATUS, FIRST_BAD with its report stage and priority select over 22 report sources, INTEGRITY_INJECT, the six integrity counters, TABLE_DROPS of each port, IRQ bit 6, HOST_ERROR bit 4, statistics writes and the statistics read report. We placed and routed the register file alone at 133 MHz on seed 4 with the same tools before the change and at each step of it.
 
 ```
 make ooc-mdf_host_regs
 ```
 
-The before column is main at aaf49b8, the after column r13-host at de09bb8. The unit meets 133 MHz with 1.67 ns to spare.
-
 ```
 build/ooc/mdf_host_regs
   clock  constraint MHz  achieved MHz  slack ns  result
-  clk    133.01          171.09        +1.673    PASS
+  clk    133.01          187.06        +2.172    PASS
   hold   -               -             -         PASS
 ```
 
-| item | before (aaf49b8) | after (de09bb8) |
-|---|---|---|
-| Fmax, seed 4 | 186.01 MHz | 171.09 MHz |
-| slack at 133 MHz | +2.142 ns | +1.673 ns |
-| hold | PASS | PASS |
-| LUT4 after synthesis | 5,262 | 5,911 |
-| TRELLIS_FF | 5,320 | 5,599 |
-| readable words in the read OR | 331 | 348 |
-| worst path | `word_select` to `read_partial`, 5.38 ns | `word_select` to `read_partial`, 5.84 ns |
-| its routing and LUT levels | 4.08 ns, 4 levels | 4.34 ns, 5 levels |
+| item | before (aaf49b8) | 14 sources (de09bb8) | 22 sources, one chain (d0f3ae8) | 22 sources, grouped (b0b2a36) |
+|---|---|---|---|---|
+| Fmax, seed 4 | 186.01 MHz | 171.09 MHz | 148.37 MHz | 187.06 MHz |
+| slack at 133 MHz | +2.142 ns | +1.673 ns | +0.778 ns | +2.172 ns |
+| hold | PASS | PASS | PASS | PASS |
+| LUT4 after synthesis | 5,262 | 5,911 | | 6,013 |
+| TRELLIS_FF | 5,320 | 5,599 | | 5,779 |
+| worst path | read OR tree, 5.38 ns | read OR tree, 5.84 ns | report stage to FIRST_BAD, 6.74 ns | read OR tree, 5.35 ns |
 
-## Cause
+## Cause and fix
 
-The worst path is still the first stage of the read OR tree, from a word select flop through a group of 32 words into `read_partial`. Its LUTs are named after `inject_slot_arm` and `line_state`, so it lies in the last group, which holds the arbiter words from 0x180 on, the table and MDIO words and the nine integrity words. That group now ORs 26 words that are not constant, where it ORed 9 before, and its route takes one more LUT level than the worst group did. Most of the other groups hold more than 20 such words, before and after. We left the grouping as it is, because the unit keeps 1.67 ns at 133 MHz.
+With the header slot reports of the eight ports, FIRST_BAD chose among 22 registered sources. Yosys kept the loop of the first version as a priority chain, and the path from the report stage into FIRST_BAD took seven LUT levels. A one-hot form (`valid & ~(valid - 1)`) mapped to a 22-bit carry chain and four LUTs and reached 150.53 MHz, and a prefix OR per source reached 146.58 MHz, so neither was kept.
 
-The report stage registers all fourteen report sources before the priority select, so FIRST_BAD, INTEGRITY_STATUS and IRQ bit 6 are one LUT level or two behind a flop and do not appear among the worst paths. The extra flip-flops are mostly that stage (fourteen reports of 19 bits, of which synthesis removes the memory fields) and the statistics report state.
+The choice is now made in three groups (lookup, statistics and descriptors, then templates, then header slots), each registered, and then across the three. FIRST_BAD therefore latches one cycle after the INTEGRITY_STATUS and IRQ bits are set. No host word waits for it, and no figure of the interface changes. The report stage and the group registers are about 480 of the new flip-flops.
+
+The worst path is the first stage of the read OR tree again, from a word select flop through a group of 32 words into `read_partial`, with four LUT levels and 4.05 ns of routing. At de09bb8 the same path had one level more. That was the group that holds the arbiter words from 0x180 on, the table and MDIO words and the integrity words, which ORs 26 words that are not constant where it ORed 9 before. The grouped version no longer shows it at the top.
 
 ## Not run
 
 - Seeds 1 to 3 were not placed out of context.
-- The full device was not synthesized or placed, because the lookup, statistics, parser, arbiter and repack ports of release 1.3 are not on this branch yet. The wiring of `mdf_top` was linted and the top-level testbench built and ran its short cases on a scratch merge whose other units carry the new ports tied to 0.
+- The full device was not placed. The wiring of `mdf_top` was linted, synthesized once (48,069 LUT4 with carry cells, 39,683 flip-flops and 125 DP16KD, before the lookup and the header slot check were merged) and simulated on a scratch merge of the release 1.3 branches, in which the header slot report of the ports was still tied to 0.
