@@ -80,7 +80,8 @@ module mdf_host_regs
 
   output logic                    inject_slot_arm,
   output logic                    inject_type_arm,
-  output logic [1:0]              inject_bit,           // check bit k for a commit, copy in bit 0 for TYPE_PORTS
+  output logic [1:0]              inject_bit,
+  output logic                    inject_copy,
   input  logic                    inject_slot_taken,
   input  logic                    inject_type_taken,
   input  integ_report_t           report_symbol,
@@ -156,8 +157,6 @@ module mdf_host_regs
   // integrity state
   logic [6:0]        integrity_status;
   integ_report_t     first_bad;
-  logic [1:0]        inject_check;
-  logic              inject_copy;
 
   // REGISTER READ
   // Every readable word is listed once and the read is an OR of the word whose address
@@ -250,7 +249,7 @@ module mdf_host_regs
 
   assign read_word[I + 0] = {25'h0, integrity_status};
   assign read_word[I + 1] = {first_bad.valid, first_bad.memory, 3'h0, first_bad.scrub, 10'h0, first_bad.address};
-  assign read_word[I + 2] = {23'h0, inject_copy, 2'b00, inject_check, 2'b00, inject_type_arm, inject_slot_arm};
+  assign read_word[I + 2] = {23'h0, inject_copy, 2'b00, inject_bit, 2'b00, inject_type_arm, inject_slot_arm};
   assign read_word[I + 3] = scrub_sweeps;
   assign read_word[I + 4] = scrub_errors;
   assign read_word[I + 5] = arb_counters[6];
@@ -647,22 +646,18 @@ module mdf_host_regs
     if (rst) begin
       inject_slot_arm <= 1'b0;
       inject_type_arm <= 1'b0;
-      inject_check    <= '0;
+      inject_bit      <= '0;
       inject_copy     <= 1'b0;
     end else begin
       if (write_select[I + 2]) begin
         inject_slot_arm <= wdata_q[0];
         inject_type_arm <= wdata_q[1];
-        inject_check    <= wdata_q[5:4];
+        inject_bit      <= wdata_q[5:4];
         inject_copy     <= wdata_q[8];
       end
       if (inject_slot_taken) inject_slot_arm <= 1'b0;
       if (inject_type_taken) inject_type_arm <= 1'b0;
     end
-
-  // The lookup has one field for both arms, so it carries the copy while a TYPE_PORTS access is
-  // in progress and the check bit otherwise. types_hit is steady for the whole access.
-  assign inject_bit = types_hit ? {1'b0, inject_copy} : inject_check;
 
   // REGISTER WRITE
   // These registers are reset only by the system reset, so a core reset keeps the settings.
