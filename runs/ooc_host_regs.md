@@ -9,22 +9,24 @@ make ooc-mdf_host_regs
 ```
 build/ooc/mdf_host_regs
   clock  constraint MHz  achieved MHz  slack ns  result
-  clk    133.01          187.06        +2.172    PASS
+  clk    133.01          190.73        +2.275    PASS
   hold   -               -             -         PASS
 ```
 
-| item | before (aaf49b8) | 14 sources (de09bb8) | 22 sources, one chain (d0f3ae8) | 22 sources, grouped (b0b2a36) |
-|---|---|---|---|---|
-| Fmax, seed 4 | 186.01 MHz | 171.09 MHz | 148.37 MHz | 187.06 MHz |
-| slack at 133 MHz | +2.142 ns | +1.673 ns | +0.778 ns | +2.172 ns |
-| hold | PASS | PASS | PASS | PASS |
-| LUT4 after synthesis | 5,262 | 5,911 | | 6,013 |
-| TRELLIS_FF | 5,320 | 5,599 | | 5,779 |
-| worst path | read OR tree, 5.38 ns | read OR tree, 5.84 ns | report stage to FIRST_BAD, 6.74 ns | read OR tree, 5.35 ns |
+| item | before (aaf49b8) | 14 sources (de09bb8) | 22 sources, one chain (d0f3ae8) | 22 sources, grouped (b0b2a36) | merged with main (395c001) |
+|---|---|---|---|---|---|
+| Fmax, seed 4 | 186.01 MHz | 171.09 MHz | 148.37 MHz | 187.06 MHz | 190.73 MHz |
+| slack at 133 MHz | +2.142 ns | +1.673 ns | +0.778 ns | +2.172 ns | +2.275 ns |
+| hold | PASS | PASS | PASS | PASS | PASS |
+| LUT4 after synthesis | 5,262 | 5,911 | | 6,013 | 6,026 |
+| TRELLIS_FF | 5,320 | 5,599 | | 5,779 | 5,779 |
+| worst path | read OR tree, 5.38 ns | read OR tree, 5.84 ns | report stage to FIRST_BAD, 6.74 ns | read OR tree, 5.35 ns | read OR tree, 5.24 ns |
 
 ## Cause and fix
 
 With the header slot reports of the eight ports, FIRST_BAD chose among 22 registered sources. Yosys kept the loop of the first version as a priority chain, and the path from the report stage into FIRST_BAD took seven LUT levels. A one-hot form (`valid & ~(valid - 1)`) mapped to a 22-bit carry chain and four LUTs and reached 150.53 MHz, and a prefix OR per source reached 146.58 MHz, so neither was kept.
+
+Main had meanwhile split the fourteen sources into two registered groups, because the chain had set core_clk at 95.75 MHz on seed 1 of the whole device. With sixteen port reports the second group would be a chain of sixteen, so the merge keeps the choice in three groups.
 
 The choice is now made in three groups (lookup, statistics and descriptors, then templates, then header slots), each registered, and then across the three. FIRST_BAD therefore latches one cycle after the INTEGRITY_STATUS and IRQ bits are set. No host word waits for it, and no figure of the interface changes. The report stage and the group registers are about 480 of the new flip-flops.
 
@@ -33,4 +35,4 @@ The worst path is the first stage of the read OR tree again, from a word select 
 ## Not run
 
 - Seeds 1 to 3 were not placed out of context.
-- The full device was not placed. The wiring of `mdf_top` was linted, synthesized once (48,069 LUT4 with carry cells, 39,683 flip-flops and 125 DP16KD, before the lookup and the header slot check were merged) and simulated on a scratch merge of the release 1.3 branches, in which the header slot report of the ports was still tied to 0.
+- The full device was not placed on this commit. The wiring of `mdf_top` was synthesized once on an early scratch merge (48,069 LUT4 with carry cells, 39,683 flip-flops and 125 DP16KD, before the lookup and the header slot check were in), and linted and simulated on a scratch merge of this commit with the lookup, parser and arbiter, repack and testbench branches as they stood: 92 cases passed, integrity_type_copy failed as its known issue says, and hb_drop_gap passed although it is listed as a known failure.
