@@ -89,6 +89,7 @@ module mdf_host_regs
   input  integ_report_t           report_stats,         // an increment of a failing counter
   input  integ_report_t [1:0]     report_desc,          // line in address bit 8
   input  integ_report_t [7:0]     report_template,      // port in address bits [12:10]
+  input  integ_report_t [7:0]     report_slot,          // port in address bits [12:10]
   input  logic [31:0]             scrub_sweeps,
   input  logic [31:0]             scrub_errors,
   input  logic [1:0][31:0]        desc_errors,
@@ -154,7 +155,7 @@ module mdf_host_regs
   logic [7:0][31:0]  next_seq_capture;
 
   // integrity state
-  logic [5:0]        integrity_status;
+  logic [6:0]        integrity_status;
   integ_report_t     first_bad;
 
   // REGISTER READ
@@ -246,7 +247,7 @@ module mdf_host_regs
   // integrity
   localparam int I = INTEGRITY_BASE;
 
-  assign read_word[I + 0] = {26'h0, integrity_status};
+  assign read_word[I + 0] = {25'h0, integrity_status};
   assign read_word[I + 1] = {first_bad.valid, first_bad.memory, 3'h0, first_bad.scrub, 10'h0, first_bad.address};
   assign read_word[I + 2] = {23'h0, inject_copy, 2'b00, inject_bit, 2'b00, inject_type_arm, inject_slot_arm};
   assign read_word[I + 3] = scrub_sweeps;
@@ -565,59 +566,66 @@ module mdf_host_regs
 
   // INTEGRITY REPORTS
   // Every source is registered here first, since the ports' reports cross the die. Sources are
-  // listed by memory number, so the lowest valid index is the report that FIRST_BAD takes.
-  localparam int REPORTS = 14;                      // symbol, type, stats x2, descriptor x2, template x8
+  // listed by memory number, so the lowest valid index is the report that FIRST_BAD takes. The
+  // choice is made in three groups and then across them, one register apart, so FIRST_BAD
+  // latches a cycle after the status bits are set.
+  localparam int         REPORTS     = 22;         // symbol, type, stats x2, descriptor x2, template x8, slot x8
+  localparam int         GROUPS      = 3;
+  localparam logic [2:0] MEMORY_SLOT = 3'd5;
 
   function automatic logic [2:0] source_memory(input int source);
-    if (source < 2)      return 3'(source);
-    else if (source < 4) return INTEG_STATS;
-    else if (source < 6) return INTEG_DESC;
-    else                 return INTEG_TEMPLATE;
+    if (source < 2)       return 3'(source);
+    else if (source < 4)  return INTEG_STATS;
+    else if (source < 6)  return INTEG_DESC;
+    else if (source < 14) return INTEG_TEMPLATE;
+    else                  return MEMORY_SLOT;
+  endfunction
+
+  function automatic int group_of(input int source);
+    return source < 6 ? 0 : source < 14 ? 1 : 2;
   endfunction
 
   integ_report_t [REPORTS-1:0] report_stage;
   logic [REPORTS-1:0]          report_valid;
-  logic [5:0]                  integrity_events;
-  integ_report_t               first_low, first_high, pick_low, pick_high;
+  logic [REPORTS-1:0]          report_first;            // lowest valid source of its group alone
+  logic [6:0]                  integrity_events;
+  integ_report_t [GROUPS-1:0]  group_next, group_report;
   integ_report_t               first_report;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) report_stage <= '0;
-    else     report_stage <= {report_template, report_desc, stats_sent_report, report_stats, report_type,
-                              report_symbol};
+    else     report_stage <= {report_slot, report_template, report_desc, stats_sent_report, report_stats,
+                              report_type, report_symbol};
 
-  // The choice is split into the six unit reports and the eight port reports, each registered,
-  // because one chain of fourteen was the worst core path on the die.
   always_comb begin
     for (int source = 0; source < REPORTS; source++)
       report_valid[source] = report_stage[source].valid;
 
-    pick_low = '0;
-    for (int source = 5; source >= 0; source--)
-      if (report_valid[source])
-        pick_low = '{valid: 1'b1, memory: source_memory(source), scrub: report_stage[source].scrub,
-                     address: report_stage[source].address};
+    for (int source = 0; source < REPORTS; source++) begin
+      report_first[source] = report_valid[source];
+      for (int lower = 0; lower < source; lower++)
+        if (group_of(lower) == group_of(source) && report_valid[lower]) report_first[source] = 1'b0;
+    end
 
-    pick_high = '0;
-    for (int source = REPORTS - 1; source >= 6; source--)
-      if (report_valid[source])
-        pick_high = '{valid: 1'b1, memory: source_memory(source), scrub: report_stage[source].scrub,
-                      address: report_stage[source].address};
+    group_next = '0;
+    for (int source = 0; source < REPORTS; source++)
+      if (report_first[source])
+        group_next[group_of(source)] = group_next[group_of(source)] |
+                                       integ_report_t'({1'b1, source_memory(source), report_stage[source].scrub,
+                                                        report_stage[source].address});
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      first_low  <= '0;
-      first_high <= '0;
-    end else begin
-      first_low  <= pick_low;
-      first_high <= pick_high;
-    end
+    if (rst) group_report <= '0;
+    else     group_report <= group_next;
 
-  assign first_report = first_low.valid ? first_low : first_high;
+  always_comb
+    if (group_report[0].valid)      first_report = group_report[0];
+    else if (group_report[1].valid) first_report = group_report[1];
+    else                            first_report = group_report[2];
 
-  assign integrity_events = {|report_valid[13:6], report_valid[5], report_valid[4], |report_valid[3:2],
-                             report_valid[1], report_valid[0]};
+  assign integrity_events = {|report_valid[21:14], |report_valid[13:6], report_valid[5], report_valid[4],
+                             |report_valid[3:2], report_valid[1], report_valid[0]};
 
   // first bad word, cleared by a core reset
   logic first_bad_clear;
@@ -630,7 +638,7 @@ module mdf_host_regs
   // INTEGRITY_STATUS keeps through a core reset, as IRQ_STATUS does
   always_ff @(posedge clk or posedge sys_rst)
     if (sys_rst) integrity_status <= '0;
-    else         integrity_status <= (write_select[I + 0] ? integrity_status & ~wdata_q[5:0] : integrity_status) |
+    else         integrity_status <= (write_select[I + 0] ? integrity_status & ~wdata_q[6:0] : integrity_status) |
                                      integrity_events;
 
   // injection arms, cleared by the write that stores the inverted bit
