@@ -397,7 +397,7 @@ module mdf_lookup
   // the slot is good.
   logic [1:0]       bank_hit;
   logic [1:0][21:0] bank_payload;
-  logic             select_hit, select_bad, any_bad, table_error;
+  logic             select_hit, select_bad, table_error;
   logic [21:0]      select_payload;
 
   for (genvar bank = 0; bank < TABLE_BANKS; bank++) begin : g_select
@@ -421,19 +421,23 @@ module mdf_lookup
   assign select_hit     = |bank_hit;
   assign select_payload = bank_hit[0] ? bank_payload[0] : bank_payload[1];
   assign select_bad     = select_payload[21];
-  assign any_bad        = |stage5_bad;
-  assign table_error    = select_hit ? select_bad : any_bad;
+  assign table_error    = select_hit ? select_bad : |stage5_bad;
 
   // first failing slot in bank and way order
-  logic       bad_bank;
-  logic [2:0] bad_way;
+  logic [1:0][2:0] bank_bad_way;
+  logic            any_bad, bad_bank;
+  logic [2:0]      bad_way;
 
-  always_comb begin
-    bad_bank = stage5_bad[0] == '0;
-    bad_way  = '0;
-    for (int way = TABLE_WAYS - 1; way >= 0; way--)
-      if (stage5_bad[bad_bank][way]) bad_way = 3'(way);
-  end
+  always_comb
+    for (int bank = 0; bank < TABLE_BANKS; bank++) begin
+      bank_bad_way[bank] = '0;
+      for (int way = TABLE_WAYS - 1; way >= 0; way--)
+        if (stage5_bad[bank][way]) bank_bad_way[bank] = 3'(way);
+    end
+
+  assign any_bad  = |stage5_bad;
+  assign bad_bank = stage5_bad[0] == '0;
+  assign bad_way  = bank_bad_way[bad_bank];
 
   // TYPE TABLE
   // A write reads its entry, merges the enabled bits and writes the entry back, each step in a
