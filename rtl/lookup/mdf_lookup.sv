@@ -351,27 +351,76 @@ module mdf_lookup
   // STAGE 4: WAY HITS
   // This cycle carries the slice results from the block RAM row to the select logic. A way
   // fails when the five slice parities of any group do not add up to even.
-  logic [1:0][4:0]       stage5_hit, stage5_bad;
-  logic [1:0][4:0][20:0] stage5_payload;
-  logic                  stage4_lookup, stage5_lookup;
-  logic                  stage4_scrub, stage5_scrub, stage4_scrub_type, stage5_scrub_type;
-  logic [1:0][9:0]       stage4_bucket, stage5_bucket;
+  //
+  // Each way registers the answer it would give as the first hit, so that the select stage
+  // only has to choose. A failing way answers as a table error, with every bitmap bit set,
+  // both copies of the type entry and no instrument, so that the statistics never count it.
+  // A failing way without a hit gives the same error fields, which are the answer when no
+  // way hits.
+  typedef struct packed {
+    logic            table_error;
+    logic [7:0]      bitmap;
+    logic [1:0][7:0] selected;
+  } error_fields_t;                               // from the first hit, else the OR of the ways
+
+  typedef struct packed {
+    logic            hit;
+    logic [12:0]     instr;
+  } hit_fields_t;                                 // from the first hit, else zero
+
+  logic [1:0][4:0]          stage5_hit, stage5_bad;
+  error_fields_t [1:0][4:0] stage5_errors;
+  hit_fields_t [1:0][4:0]   stage5_hits;
+  logic [1:0][7:0]          types_stage4;         // type entry read beside the way hits
+  logic                     stage4_lookup, stage5_lookup;
+  logic                     stage4_scrub, stage5_scrub, stage4_scrub_type, stage5_scrub_type;
+  logic [1:0][9:0]          stage4_bucket, stage5_bucket;
 
   for (genvar bank = 0; bank < TABLE_BANKS; bank++) begin : g_hit
     for (genvar way = 0; way < TABLE_WAYS; way++) begin : g_way
+      // The parity tree is cut at kept nets, three LUT levels in all. Without the cuts ABC
+      // trades its depth for area up to the deepest path of the device.
+      (* keep *) logic [3:0] parity_low;         // slices 0 to 3 of each group
+      (* keep *) logic [1:0] groups_bad;         // groups 0 and 1, groups 2 and 3
+      (* keep *) logic       way_bad;
+      logic                  way_hit;
+      logic [7:0]            bitmap;
+
+      assign parity_low = stage4_parity[bank][way][0] ^ stage4_parity[bank][way][1] ^
+                          stage4_parity[bank][way][2] ^ stage4_parity[bank][way][3];
+      assign groups_bad = {|(parity_low[3:2] ^ stage4_parity[bank][way][4][3:2]),
+                           |(parity_low[1:0] ^ stage4_parity[bank][way][4][1:0])};
+      assign way_bad    = |groups_bad;
+      assign way_hit    = &stage4_match[bank][way];
+      assign bitmap     = (stage4_payload[bank][way][7:0] & {8{way_hit}}) | {8{way_bad}};
+
       always_ff @(posedge clk) begin
-        stage5_hit[bank][way] <= &stage4_match[bank][way];
-        stage5_bad[bank][way] <= |(stage4_parity[bank][way][0] ^ stage4_parity[bank][way][1] ^
-                                   stage4_parity[bank][way][2] ^ stage4_parity[bank][way][3] ^
-                                   stage4_parity[bank][way][4]);
+        stage5_hit[bank][way]             <= way_hit;
+        stage5_bad[bank][way]             <= way_bad;
+        stage5_errors[bank][way].selected <= types_stage4 & {2{bitmap}};
       end
+
+      // The other fields are written in set and clear form, so that the failing flag and
+      // stage4_lookup reach their flip-flops on the LSR input and add no LUT level.
+      always_ff @(posedge clk)
+        if (!stage4_lookup) stage5_errors[bank][way].table_error <= 1'b0;
+        else                stage5_errors[bank][way].table_error <= way_bad;
+
+      always_ff @(posedge clk)
+        if (way_bad) begin
+          stage5_errors[bank][way].bitmap <= 8'hFF;
+          stage5_hits[bank][way]          <= '0;
+        end else begin
+          stage5_errors[bank][way].bitmap <= stage4_payload[bank][way][7:0] & {8{way_hit}};
+          stage5_hits[bank][way]          <= '{hit: stage4_lookup && way_hit,
+                                               instr: stage4_payload[bank][way][20:8] & {13{way_hit}}};
+        end
     end
   end
 
   always_ff @(posedge clk) begin
-    stage5_payload <= stage4_payload;
-    stage4_bucket  <= stage3_bucket;
-    stage5_bucket  <= stage4_bucket;
+    stage4_bucket <= stage3_bucket;
+    stage5_bucket <= stage4_bucket;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -393,35 +442,48 @@ module mdf_lookup
 
   // STAGE 5: PRIORITY SELECT
   // Each bank is resolved as a tree of pairs, lowest way first, and bank 0 then wins. The
-  // failing flag of a slot travels with its payload, because a hit is taken whether or not
-  // the slot is good.
-  logic [1:0]       bank_hit;
-  logic [1:0][21:0] bank_payload;
-  logic             select_hit, select_bad, table_error;
-  logic [21:0]      select_payload;
+  // table error is picked beside the payload from the way fields and never selects it, so
+  // every response bit is four LUT levels after the stage 5 registers.
+  //
+  // A group without a hit passes its error fields on, and they are kept unless the next
+  // group hits.
+  function automatic error_fields_t merge_errors(input logic first_hit, input error_fields_t first,
+                                                 input logic second_hit, input error_fields_t second);
+    error_fields_t kept;
+    kept = second_hit ? error_fields_t'('0) : first;
+    return first_hit ? first : second | kept;
+  endfunction
+
+  logic [1:0]          bank_hit;
+  error_fields_t [1:0] bank_errors;
+  hit_fields_t [1:0]   bank_hits;
+  error_fields_t       select_errors;
+  hit_fields_t         select_hits;
 
   for (genvar bank = 0; bank < TABLE_BANKS; bank++) begin : g_select
-    logic [4:0][21:0] payload;
-    logic             hit01, hit23;
-    logic [21:0]      payload01, payload23;
+    logic          hit01, hit23, hit234;
+    error_fields_t errors01, errors23, errors234;
+    hit_fields_t   hits01, hits23, hits234;
 
-    for (genvar way = 0; way < TABLE_WAYS; way++) begin : g_way
-      assign payload[way] = {stage5_bad[bank][way], stage5_payload[bank][way]};
-    end
+    assign hit01  = stage5_hit[bank][0] || stage5_hit[bank][1];
+    assign hit23  = stage5_hit[bank][2] || stage5_hit[bank][3];
+    assign hit234 = hit23 || stage5_hit[bank][4];
 
-    assign hit01     = stage5_hit[bank][0] || stage5_hit[bank][1];
-    assign hit23     = stage5_hit[bank][2] || stage5_hit[bank][3];
-    assign payload01 = stage5_hit[bank][0] ? payload[0] : payload[1];
-    assign payload23 = stage5_hit[bank][2] ? payload[2] : payload[3];
+    assign errors01  = merge_errors(stage5_hit[bank][0], stage5_errors[bank][0], stage5_hit[bank][1], stage5_errors[bank][1]);
+    assign errors23  = merge_errors(stage5_hit[bank][2], stage5_errors[bank][2], stage5_hit[bank][3], stage5_errors[bank][3]);
+    assign errors234 = merge_errors(hit23, errors23, stage5_hit[bank][4], stage5_errors[bank][4]);
 
-    assign bank_hit[bank]     = hit01 || hit23 || stage5_hit[bank][4];
-    assign bank_payload[bank] = hit01 ? payload01 : hit23 ? payload23 : payload[4];
+    assign hits01  = stage5_hit[bank][0] ? stage5_hits[bank][0] : stage5_hits[bank][1];
+    assign hits23  = stage5_hit[bank][2] ? stage5_hits[bank][2] : stage5_hits[bank][3];
+    assign hits234 = hit23 ? hits23 : stage5_hits[bank][4];
+
+    assign bank_hit[bank]    = hit01 || hit234;
+    assign bank_errors[bank] = merge_errors(hit01, errors01, hit234, errors234);
+    assign bank_hits[bank]   = hit01 ? hits01 : hits234;
   end
 
-  assign select_hit     = |bank_hit;
-  assign select_payload = bank_hit[0] ? bank_payload[0] : bank_payload[1];
-  assign select_bad     = select_payload[21];
-  assign table_error    = select_hit ? select_bad : |stage5_bad;
+  assign select_errors = merge_errors(bank_hit[0], bank_errors[0], bank_hit[1], bank_errors[1]);
+  assign select_hits   = bank_hit[0] ? bank_hits[0] : bank_hits[1];
 
   // first failing slot in bank and way order
   logic [1:0][2:0] bank_bad_way;
@@ -449,7 +511,6 @@ module mdf_lookup
   logic [17:0]          types_wdata;
   logic [17:0]          types_data, types_data_q;
   logic [1:0]           types_data_bad, types_changes, types_fail_kept, types_flip;
-  logic [1:0][7:0]      types_stage4, types_stage5;
   logic [1:0][7:0]      types_merged;
   logic [7:0]           stage2_type, stage3_type, stage4_type, stage5_type;
   logic [1:0]           stage4_type_bad, stage5_type_bad;
@@ -521,7 +582,6 @@ module mdf_lookup
   always_ff @(posedge clk) begin
     types_data_q    <= types_data;
     types_stage4    <= types_data_q[15:0];
-    types_stage5    <= types_stage4;
     stage4_type_bad <= types_data_bad;
     stage5_type_bad <= stage4_type_bad;
     stage2_type     <= types_address;
@@ -559,8 +619,6 @@ module mdf_lookup
     end
 
   // RESPONSE
-  // A table error goes out with every bitmap bit set and both copies of its type entry, and
-  // with no instrument, so that the statistics never count it.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rsp_valid       <= 1'b0;
@@ -572,13 +630,12 @@ module mdf_lookup
       rsp_instr       <= '0;
     end else begin
       rsp_valid       <= stage5_lookup;
-      rsp_hit         <= stage5_lookup && select_hit && !select_bad;
-      rsp_table_error <= stage5_lookup && table_error;
+      rsp_hit         <= select_hits.hit;
+      rsp_table_error <= select_errors.table_error;
       rsp_type_bad    <= stage5_lookup ? stage5_type_bad : '0;
-      rsp_bitmap      <= table_error ? '1 : select_hit ? select_payload[7:0] : '0;
-      rsp_selected    <= table_error ? types_stage5 :
-                         select_hit ? {select_payload[7:0] & types_stage5[1], select_payload[7:0] & types_stage5[0]} : '0;
-      rsp_instr       <= select_hit && !select_bad ? select_payload[20:8] : '0;
+      rsp_bitmap      <= select_errors.bitmap;
+      rsp_selected    <= select_errors.selected;
+      rsp_instr       <= select_hits.instr;
     end
 
   // INTEGRITY REPORTS
