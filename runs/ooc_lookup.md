@@ -115,3 +115,67 @@ Info: Max frequency for clock 'clk': 149.66 MHz (PASS at 133.01 MHz)
 That path is not changed by this step, and the gain over 8cef7e8 comes from placement.
 
 Not checked: seeds 1 to 3, the slack of the type table paths on their own (nextpnr reports only the worst path), and the paths from `types_copy_in_use`, `types_enable` and `inject_copy`, which are input ports and not timed out of context.
+
+## Select stage for the whole device
+
+In the whole device at 0ce9406 core_clk failed on all four seeds (95.75, 90.79, 96.92 and 91.71 MHz). On seed 2 the worst path ran from a way hit through the select stage into the response:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_lookup.stage5_hit_TRELLIS_FF_Q_2.Q
+Info:    routing  2.78  7.62 Net u_lookup.rsp_bitmap_TRELLIS_FF_Q_2_DI_LUT4_Z_C_LUT4_Z_D_LUT4_D_1_Z_LUT4_D_Z[1] (89,11) -> (70,36)
+Info:    routing  1.77  10.69 Net u_lookup.rsp_bitmap_TRELLIS_FF_Q_6_DI[1] (72,33) -> (70,50)
+Info: 2.12 ns logic, 8.89 ns routing
+ERROR: Max frequency for clock                '$glbnet$core_clk': 90.79 MHz (FAIL at 100.00 MHz)
+```
+
+The cause was the order of the decisions. The failing flag of each way travelled with its payload through the priority tree, the table error was then decided from the chosen flag, and the table error in turn steered `rsp_bitmap` and `rsp_selected`. That made seven LUT levels after the stage 5 registers in the whole-device netlist, and with the ten ways spread over the die most of them cost a hop.
+
+The fix moves every per-way decision into the gather cycle, where the logic of one way sits together:
+
+- Each way registers the answer it would give as the first hit: the table error (a lookup and a failing way), the bitmap (all ones when failing), both type copies masked by that bitmap, the hit (a lookup and a good hit) and the instrument (zero unless a good hit). A failing way without a hit registers the same error fields, and their OR is the answer when no way hits.
+- The select stage only chooses. The hit and instrument go through the same tree of pairs as in release 1.2. The error fields use a merge of two groups that keeps the first group's fields when it has no hit and the second group has none either. Each node is one LUT4, so the response is four LUT levels deep, with no level that waits for the table error.
+- The type entry is applied per way in the gather cycle, because a final AND with the entry would need a fifth input at the last level.
+- The report address is taken from a first failing way per bank and then a choice of bank, instead of a way search behind the bank choice.
+
+ABC trades depth for area on every path shorter than the deepest one in the netlist, so the gather logic kept growing by a level or two in our first versions. The parity tree is therefore cut at kept nets (`parity_low`, `groups_bad`, `way_bad`), and the bitmap, hit and instrument registers are written in set and clear form, so that the failing flag reaches them on LSR instead of through another LUT.
+
+LUT levels were counted in the synthesized netlists by walking LUT4 cells back from each register. The OOC critical path reports do not show these paths, since they are not the worst.
+
+| path | release 1.2, OOC | 0ce9406, OOC | 0ce9406, whole device | now, OOC | now, whole device |
+|---|---|---|---|---|---|
+| stage 5 to `rsp_selected` | 4 | 6 | 7 | 4 | 4 |
+| stage 5 to `rsp_bitmap`, `rsp_table_error` | 4, - | 6, 6 | 6, 6 | 4, 4 | 4, 4 |
+| stage 5 to `rsp_hit`, `rsp_instr` | 3, 4 | 6, 6 | 5, 5 | 4, 4 | 4, 4 |
+| stage 5 to `report_symbol` | - | 5 | 6 | 4 | 4 |
+| gather, stage 4 to stage 5 | 1 | 4 | 4 | 4 | 4 |
+
+We ran `make ooc-mdf_lookup` on seed 4 and the same netlist on seeds 1 to 3 at 0ce9406 and at the new RTL.
+
+| item | 0ce9406 | now |
+|---|---|---|
+| Fmax, seeds 1 to 4 | 148.37, 146.65, 159.01, 149.66 MHz | 140.39, 141.76, 134.86, 140.69 MHz |
+| latest arrival at a response register, seeds 1 to 4 | 6.74, 6.82, 6.06, 6.44 ns | 5.80, 6.61, 6.08, 5.88 ns |
+| latest arrival at a gather register, seeds 1 to 4 | 6.14, 6.27, 5.67, 5.71 ns | 6.42, 6.68, 6.76, 6.64 ns |
+| LUT4 (CCU2C counted as two) | 2,529 | 3,026 |
+| flip-flops | 3,071 | 3,235 |
+| DP16KD | 51 | 51 |
+
+The response registers are reached sooner on three seeds and the gather registers later, which is the intended trade, because the gather logic of a way is local and the select tree gathers from across the die. The lower Fmax comes from the block RAM read into its fabric register, which is again the worst path on seeds 1 to 3, while seed 4 ends in a slice compare. The 497 added LUT4 are the per-way type copies and the wider fields in the select tree. They crowd the fabric beside the EBR row:
+
+```
+Info:   clk-to-q  4.85  4.85 Source g_bank[1].g_way[2].g_slice[4].ram.0.0.DOA7
+Info:    routing  2.56  7.41 Net g_bank[1].g_way[2].g_slice[4].ram_data[7] (87,46) -> (46,47)
+Info: Max frequency for clock 'clk': 134.86 MHz (PASS at 133.01 MHz)
+```
+
+In the whole-device synthesis the design grows by 492 LUT4 and 164 flip-flops.
+
+The response is unchanged in every cycle, including the cycles without `rsp_valid`. We compared the new lookup with the one at 0ce9406 in lockstep in Verilator, with every output checked in every cycle, in a testbench kept outside the repository. It ran 18,000 cycles of commits (a fifth of them injected), type writes and lookups, 20,000 mostly idle cycles for the scrub, and 200,000 cycles in which the compare, parity, payload and type registers of stage 4 were overwritten at random in both copies. That gave 83,484 hits and 24,430 table errors with no mismatch. Copies with bank 1 given priority, or with the merge dropping the fields of a group without a hit, failed with 119,881 and 9,960 mismatches. The lookup testbench gives the same log as before the change.
+
+Not checked or open:
+
+- Whole-device place and route was not run for this change.
+- `sim/unit/lookup` reports FAIL both before and after. `tb_lookup` has no errors but ends below its own coverage limits (4,561 scrub reads where more than 8,000 are required, 4 sweeps where 6 are required). `tb_stats` gives 6 errors "no host_done for the write among hits", and the statistics unit is not touched here.
+- No gate-level simulation of the set and clear registers was run.
+- An earlier run of the same netlist on seed 4 gave 137.89 MHz, so a run can differ from the table by a few MHz.
+- The scrub count from `stage5_bad` into `scrub_found` is still six LUT levels out of context and seven in the whole-device netlist, and is now the deepest path after the stage 5 registers.
