@@ -844,7 +844,7 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
       if (loaded.at(index).valid) table_write({index, loaded.at(index)}, false);
   }
 
-  // read back one slot, with the check bits as stored and TABLE_ENTRY [11:8] reading 0
+  // read back one slot, with the check bits as stored
   if (!table_symbols_.empty()) {
     unsigned index;
     uint64_t symbol = table_symbols_[0];
@@ -858,10 +858,6 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
             t.words[1] != uint32_t(expected.symbol) || t.words[2] != entry)
           fail("table slot read back %08x %08x %08x, expected %08x %08x %08x", t.words[0], t.words[1], t.words[2],
                uint32_t(expected.symbol >> 32), uint32_t(expected.symbol), entry);
-      }, "table read");
-      read(REG_TABLE_ENTRY, 1, [this](QspiTransfer& t) {
-        if (t.words.size() != 1 || (t.words[0] & 0xF00))
-          fail("TABLE_ENTRY read 0x%08x, check bits [11:8] should read 0", t.words.empty() ? 0 : t.words[0]);
       }, "table read");
     }
   }
@@ -2006,6 +2002,12 @@ void Testbench::final_reads() {
   for (int p = 0; p < 8; p++)
     read(REG_PORT + 0x100 * p + 0x40, PORT_REGISTER_COUNT, keep(REG_PORT + 0x100 * p + 0x40), "port");
   read_integrity("end of the case", true);
+
+  // TABLE_ENTRY keeps the staged entry, whose check bits read 0 whatever was written there
+  read(REG_TABLE_ENTRY, 1, [this](QspiTransfer& t) {
+    if (t.words.size() != 1 || (t.words[0] & 0xF00))
+      fail("TABLE_ENTRY read 0x%08x, check bits [11:8] should read 0", t.words.empty() ? 0 : t.words[0]);
+  }, "table read");
 
   // TYPE_PORTS entries the case wrote, and the first and last, in bursts
   std::set<unsigned> entries = {0, 255};
@@ -3875,9 +3877,16 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   gap_low32.add(envelope.gap_messages.high & 0xFFFFFFFF);
   if (!gap_low32.contains(arb(GAP_MESSAGES)) && envelope.gap_messages.high >> 32 == 0)
     fail("GAP_MESSAGES %u, model %s", arb(GAP_MESSAGES), envelope.gap_messages.text().c_str());
-  // On a line alone every discarded descriptor is a message lost, so the gaps count it.
+  // On a line alone every discarded descriptor is a message lost, so the gaps count it. The line
+  // is alone when the other one delivers nothing from before its first descriptor upset on.
   for (int line = 0; line < 2; line++) {
-    if (!line_model[line].descriptor_messages || !line_model[line ^ 1].messages.empty()) continue;
+    if (!line_model[line].descriptor_messages) continue;
+    double first = 1e300;
+    for (const Upset& u : upsets_)
+      if (u.memory == MEMORY_DESCRIPTOR && int(u.unit) == line && u.time >= last_reset) first = std::min(first, u.time);
+    bool alone = true;
+    for (const LineMessage& m : line_model[line ^ 1].messages) alone &= m.arrival < first - DESCRIPTOR_BEFORE_NS;
+    if (!alone) continue;
     uint32_t discarded = 0;
     for (const IntegrityRead& r : integrity_reads_)
       if (r.final && r.what == "end of the case") discarded = r.words[DESC_ERRORS_A + line];
