@@ -3254,6 +3254,14 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
           break;
         }
       damages.push_back({u.time, rebuilt});
+      if (rebuilt > 1e299) continue;
+      size_t k = 1;
+      while (k < periods.size() && periods[k].latest <= rebuilt) k++;
+      SettingsPeriod rebuild = periods[k - 1];
+      rebuild.earliest = rebuild.latest = rebuilt;
+      rebuild.apply = -1;
+      periods.insert(periods.begin() + long(k), rebuild);
+      note("port %d: template rebuilt at %.3f us after the upset at %.3f us", port, rebuilt / 1000, u.time / 1000);
     }
     auto may_be_damaged = [&](double from, double to) {
       for (const Damage& d : damages)
