@@ -527,3 +527,63 @@ Each report the model allows has a memory, a test of FIRST_BAD [24] and [13:0], 
 A clear of INTEGRITY_STATUS, FIRST_BAD, IRQ_STATUS bit 6 or HOST_ERROR bit 4 takes effect within 300 ns of its word, a core reset clears FIRST_BAD and the counters, and sys_rst clears everything. A status bit read must be set when a sure report of its memory falls between its last clear and the read, and may be set only when some report may. FIRST_BAD must be 0 when no report may have come, valid when one surely did, and then one of the reports that may have come before the first sure one, with 0 in its other bits. SCRUB_SWEEPS must lie between the sweeps of 1,379 and of 1,024 core cycles since the core reset ended, and between two polls of one run it must rise by the sweeps that fit the time between them at those lengths. SCRUB_ERRORS must count each failing word once for every sweep that can have read it, at least its bad time over 1,379 cycles and at most its bad time over 1,024 plus one. INTEGRITY_INJECT at the end reads the arms that no write took and [5:4] as last written since the core reset.
 
 Where the pins cannot fix the timing, the model leaves both outcomes open: a flip near a lookup, a lookup or the scrub finding a word first (FIRST_BAD [24] either way unless the first lookup comes a whole sweep later), a repair commit near a message, and a clear near a report.
+
+### Cases
+
+Every case below is in the short set and passes on the integrated RTL of release 1.3 (merge 5fb8732 of the testbench branch). The old cases read all the new counters as 0 and INTEGRITY_STATUS and FIRST_BAD as 0, and the integrity read at the end of each checks SCRUB_SWEEPS against its run time. Every lookup of every case, the full-length ones too, took 6 core cycles from request to response.
+
+| case | at the pins | result |
+|---|---|---|
+| integrity_bitmap_bit | bitmap bit 3 of symbol 0 flipped before the traffic, port 4 passing 2 of the 4 types and port 5 none | 43 table errors, TABLE_DROPS 43 on the ports that pass every type, 20 on port 4 and 0 on port 5, statistics of symbol 0 at 0. The scrub found the slot before the first lookup (FIRST_BAD 0x81001310), SCRUB_ERRORS 19 against 13 to 20 |
+| integrity_symbol_bit | symbol bit 5 of symbol 1 | 24 table errors, none unmatched, 16 dropped on port 2, which passes 2 of the 4 types |
+| integrity_valid_bit | valid bit of symbol 2 | 26 table errors, none unmatched |
+| integrity_check_bit | check bit 2 of symbol 3 | 40 table errors, none on port 7, which passes no type |
+| integrity_scrub_idle | an idle slot flipped with no traffic, FIRST_BAD polled every 1.08 us | not valid 8.54 us after the upset, valid (0x8100384B) 9.62 us after it, within the 10.24 us of an idle sweep |
+| integrity_other_way | way 3 of symbol 4's bucket fails | no table error, the symbol counted as usual, FIRST_BAD on way 3 |
+| integrity_other_bank | symbol 5 moved to bank 1 and its old slot made valid with symbol 0, symbol 6 with a failing slot in its bank 1 bucket | no table error, both symbols counted, SCRUB_ERRORS 37 for the two slots |
+| integrity_repair_traffic | bitmap bit of symbol 0 flipped under full-rate traffic, the slot committed again 50 us later and the report cleared | 76 table errors (model 70 to 78), no report after the clear, FIRST_BAD and INTEGRITY_STATUS 0 at the end |
+| integrity_type_copy | copy 1 of type 0x21 fails while ports 0 to 2 use it, refused and accepted writes, the interface's repair | 40 messages dropped on each of ports 0 to 2 and delivered by the others, TYPE_ERRORS 40, three refused words (HOST_ERROR 0x10), no scrub error after the repair write |
+| integrity_type_unused | parity of copy 0 of type 0x32 flipped while every port uses copy 1, then a mask change to copy 0 | TYPE_ERRORS 14 and no drop, SCRUB_ERRORS 5 until the burst's word gave the entry fresh parity 54 us after the upset, HOST_ERROR 0 |
+| integrity_inject | an injected commit of symbol 2, then a type injection that a write carried out as a read leaves armed | 33 table errors, copy 0 of type 0x10 failing for every port, TABLE_DROPS 85 on each port, INTEGRITY_INJECT 0x10, 0x02 and 0x00 as read |
+| integrity_stats_counter | count bit 16 of a counter that increments in consecutive cycles, then read, cleared and written 0 | read 0x10050, 20 after the write, no report after the clear |
+| integrity_stats_prefetch | a failing counter fetched ahead by a burst that ends before it | no report after the burst, INTEGRITY_STATUS 4 and FIRST_BAD 0xA0000005 after the final reads |
+| integrity_core_reset | a scrub report, the slot committed again, then a PLL lock loss | FIRST_BAD 0 and SCRUB_ERRORS 0, INTEGRITY_STATUS 1 and IRQ_STATUS bit 6 kept |
+| integrity_scrub_load | full-rate traffic, 256 TYPE_PORTS words, table commits and 40 polls of SCRUB_SWEEPS | 14 sweeps in 161 us, 1,148 core cycles each on average, TYPE_PORTS words at most 16 cycles with one wait |
+| integrity_desc_rejoin | line A rejoins 3 us ahead of B, every row of its queue flipped each microsecond | DESC_ERRORS_A 126, no gap, FIRST_BAD 0xB0000014 |
+| integrity_desc_alone | line A alone, CRC failures that make each first message of a packet wait for B, the queue flipped every 20 ns across each wait | DESC_ERRORS_A 0, GAP_MESSAGES equal to the 19 messages lost to the CRC failures |
+| integrity_template | word 0 of port 3's areas and word 7 of port 6's flipped during traffic | two frames of port 3 rejected on their destination MAC, rebuild 0.72 us after the upset, one frame of port 6 rejected on its destination IP and IPv4 header checksum, rebuild 15.5 us after the upset when its next header was read |
+
+The descriptor queue of a line holds a descriptor only when the arbiter has not taken the one in the parser's output register. A line whose messages are taken waits at most the gap timeout (200 ns) for the other line, less than the 384 ns of two more 24-byte messages, so no descriptor of it is queued. A probe of the queue pointers in a copy of tb_top, built and run by hand and not kept, showed integrity_desc_alone with an empty queue throughout. Only a rejoining line that leads, whose messages are flushed one gap timeout apart, builds a queue, and its messages are not the ones the arbiter takes. A descriptor upset that costs a message therefore cannot be made from the pins, and integrity_desc_alone checks only that upsets on a line alone are counted and lose nothing.
+
+The procedure that the interface gives for repairing a copy in use leaves one bit stale. Step 1 writes every type of copy 1 - c for the ports that move, but the word of the failing type t is refused (HOST_ERROR bit 4), because copy c still fails and is in use. The moved ports then use a copy 1 - c whose bits for type t are whatever they held before. In integrity_type_copy port 2's mask removes type 0x21, but after the repair port 2 passes it from the bits of the configuration, as the model predicts. A BMC has to write type t for those ports again once copy c is free, which the procedure does not say.
+
+### Bad inputs
+
+Each check was seen to fail once, on a copy of rtl/ or of the testbench with one line changed, built and run by hand outside the repository and not kept.
+
+| change | case | first failure |
+|---|---|---|
+| lookup: a failing chosen slot taken as a hit | integrity_check_bit | `port 0: number 6 in frame 0: message 7 expected with number 7..7`, 166 errors |
+| lookup: SCRUB_SWEEPS counts 2 a sweep | smoke | `SCRUB_SWEEPS read (end of the case) ... gave 72, 383.2 us after the core reset ended, model 27..37` |
+| lookup: SCRUB_ERRORS counts 2 a word | integrity_scrub_idle | `SCRUB_ERRORS 38, model 13..20` |
+| lookup: the scrub reads in every other free cycle | integrity_scrub_idle, integrity_scrub_load | `SCRUB_SWEEPS read (line 8) ... gave 11, model 17..23` and `gave 15, model 24..33` |
+| lookup: no TYPE_PORTS refusal for a failing copy in use | integrity_type_copy | `TYPE_PORTS[33] write acknowledged at 275.092 us was written back, but the model takes its bits into no port`, 72 errors |
+| host: FIRST_BAD takes every report, not the first | integrity_inject | `FIRST_BAD read (end of the case) ... gave 0x91000010 ..., the model allows slot 0x1330 by a lookup, ...` |
+| host: a core reset clears INTEGRITY_STATUS | integrity_core_reset | `INTEGRITY_STATUS read (line 11) ... gave 0x0, bit 0 (symbol table) should be set` |
+| host: a statistics word reports when fetched | integrity_stats_prefetch | `INTEGRITY_STATUS read (line 11) ... gave 0x4, bit 2 (statistics) should be clear` |
+| statistics: a host write stores a failing word | integrity_stats_counter | `INTEGRITY_STATUS read (line 17) ... gave 0x4, bit 2 (statistics) should be clear` |
+| repack: TABLE_DROPS not counted | integrity_bitmap_bit | `port 0: DROPS 43 is not the sum of its causes 0 + 0 + 0 + 0`, 22 errors |
+| repack: no rebuild after a template fault | integrity_template | `port 3: no template rebuild after the template upset at 264.312 us, though frames were sent after it` |
+| parser: DESC_ERRORS not counted | integrity_desc_rejoin | `DESC_ERRORS_A is 0, expected > 0` (the model allows 0 discards, so only the case's expectation catches it) |
+| model: a table error counted in TYPE_FILTERED | integrity_bitmap_bit | `port 4: TYPE_FILTERED 51, model 74..74` |
+| model: an upset of a count bit taken with the wrong sign | integrity_stats_prefetch | `statistics of instrument 5: 8, model ... after count bit 3 flipped` |
+| model: one gap message more on a line alone | integrity_desc_alone | `GAP_MESSAGES 19 with line A alone, the 19 of the model with every descriptor good and 0 discarded descriptors` |
+| model: a wrong destination MAC not taken as a rejection | integrity_template | `port 3 frame 6 at 264.298 us: destination MAC 0x20000080103` |
+
+What these cases do not show:
+
+- No descriptor upset costs a message, for the reason above, so the gap count of a discard on a line alone is checked only with DESC_ERRORS at 0.
+- The constant lookup latency was measured (6 cycles everywhere) but no changed copy delayed a lookup, so that check was not seen to fail.
+- A failing template word of a heartbeat is not modelled, and no case with a template upset sends heartbeats.
+- FIRST_BAD [24] is left open wherever the first lookup may come within a sweep of the upset, and in every table error case the scrub found the slot first, because the upset came 4 us before the traffic.
+- The model takes a table error that reaches a disabled port, and a TYPE_PORTS write that selects no port while a copy fails, as either outcome, and no case makes either.
