@@ -298,10 +298,14 @@ bool type_copy_good(uint32_t entry, unsigned copy) {
 TypeTable::TypeTable() : values_(256, std::vector<uint32_t>{type_entry(0xFFFF)}) {}
 
 void TypeTable::write(unsigned type, uint8_t pass, const uint8_t enable[2], const uint8_t maybe[2], int inject_copy) {
+  // Each copy is merged on its own. One that read good, or that the write places all eight bits
+  // of, gets a fresh parity bit, and a failing copy written in part stays failing.
   auto merge = [&](uint32_t value, const uint8_t bits[2]) {
     uint16_t mask = uint16_t(bits[0] | bits[1] << 8);
     uint16_t data = uint16_t(pass | pass << 8);
     uint32_t entry = type_entry(uint16_t((value & ~mask) | (data & mask)));
+    for (unsigned c = 0; c < 2; c++)
+      if (!type_copy_good(value, c) && bits[c] != 0xFF) entry ^= 1u << (16 + c);
     if (inject_copy >= 0) entry ^= 1u << (16 + (inject_copy & 1));
     return entry;
   };
@@ -310,7 +314,10 @@ void TypeTable::write(unsigned type, uint8_t pass, const uint8_t enable[2], cons
   for (uint32_t value : values_[type & 0xFF]) {
     uint32_t base = written ? merge(value, enable) : value;
     next.push_back(base);
-    if (maybe[0] | maybe[1]) next.push_back(merge(base, maybe));
+    if (maybe[0] | maybe[1]) {
+      uint8_t both[2] = {uint8_t(enable[0] | maybe[0]), uint8_t(enable[1] | maybe[1])};
+      next.push_back(merge(value, both));
+    }
   }
   std::sort(next.begin(), next.end());
   next.erase(std::unique(next.begin(), next.end()), next.end());

@@ -131,9 +131,9 @@ bool type_copy_good(uint32_t entry, unsigned copy);
 class TypeTable {
  public:
   TypeTable();
-  // enable[c] are the bits of copy c that the write sets to pass. Bits in maybe[c] are written
-  // or left alone as a whole. A value written back gets fresh parity for both copies, and
-  // inject_copy (0 or 1) stores that copy's parity inverted.
+  // enable[c] are the bits of copy c that the write places. Bits in maybe[c] are written or left
+  // alone as a whole. A copy that read good or is placed whole gets fresh parity, a failing copy
+  // placed in part keeps failing, and inject_copy (0 or 1) stores that copy's parity inverted.
   void write(unsigned type, uint8_t pass, const uint8_t enable[2], const uint8_t maybe[2], int inject_copy = -1);
   void flip(unsigned type, unsigned bit);
   const std::vector<uint32_t>& values(unsigned type) const { return values_[type & 0xFF]; }

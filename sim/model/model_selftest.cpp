@@ -361,10 +361,17 @@ static void test_integrity() {
   TypeTable types;
   types.flip(0x20, 9);
   expect(types.bad(0x20, 1) == 1 && types.bad(0x20, 0) == 0, "a flipped bit of copy 1 fails copy 1 alone");
-  const uint8_t port4_copy0[2] = {0x10, 0x00}, none[2] = {0, 0};
+  const uint8_t port4_copy0[2] = {0x10, 0x00}, none[2] = {0, 0}, port4_copy1[2] = {0x00, 0x10};
+  const uint8_t every_copy1[2] = {0x00, 0xFF};
   types.write(0x20, 0x00, port4_copy0, none);
-  expect(types.bad(0x20, 1) == 0 && (types.values(0x20)[0] & 0xFFFF) == 0xFDEF,
-         "a write back gives fresh parity and keeps the flipped bit");
+  expect(types.bad(0x20, 1) == 1 && types.bad(0x20, 0) == 0 && (types.values(0x20)[0] & 0xFFFF) == 0xFDEF,
+         "a write of the good copy keeps the failing copy as it was read");
+  types.write(0x20, 0x00, port4_copy1, none);
+  expect(types.bad(0x20, 1) == 1 && (types.values(0x20)[0] & 0xFFFF) == 0xEDEF,
+         "a write of part of a failing copy keeps it failing");
+  types.write(0x20, 0xA5, every_copy1, none);
+  expect(types.bad(0x20, 1) == 0 && (types.values(0x20)[0] & 0xFFFF) == 0xA5EF,
+         "a write of the whole failing copy gives it fresh parity");
   types.write(0x21, 0x00, none, none);
   expect(types.bad(0x21, 0) == 0 && types.values(0x21)[0] == 0xFFFF, "a write carried out as a read writes nothing");
   types.write(0x22, 0x10, port4_copy0, none, 1);

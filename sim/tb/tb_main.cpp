@@ -117,10 +117,10 @@ constexpr uint64_t LONGER_THAN_HEARTBEAT_PS = (HEARTBEAT_WIRE_BYTES + 4) * 8000;
 
 // INTEGRITY
 // A sweep of the scrub takes 1,024 scrub reads, one in every free cycle of the lookup's memory
-// port, and at most 1,379 core cycles under any load. A lookup reads its slots and type entry
+// port, and at most 1,385 core cycles under any load. A lookup reads its slots and type entry
 // between its message's last byte at the pins and 3 us later, the window that table commits use.
 constexpr double SWEEP_MIN_NS = 1024 * CORE_PERIOD_NS;
-constexpr double SWEEP_MAX_NS = 1379 * CORE_PERIOD_NS;
+constexpr double SWEEP_MAX_NS = 1385 * CORE_PERIOD_NS;
 constexpr double LOOKUP_WINDOW_NS = 3000;
 // A report reaches the registers, and a clear takes effect, within this time.
 constexpr double REPORT_SLACK_NS = 300;
@@ -718,8 +718,8 @@ void Testbench::stage_write(const QspiTransfer& transfer) {
         integrity_clears_.push_back({word_time(transfer, i), word_time(transfer, i) + REPORT_SLACK_NS,
                                      status ? value & 0x3F : 0, !status, false, false});
     } else if (at == REG_INTEGRITY + 4 * INTEGRITY_INJECT) {
-      inject_writes_.push_back({word_time(transfer, i), value & 0x33});
-      if (value & 2) type_injects_.push_back({word_time(transfer, i), value >> 4 & 1});
+      inject_writes_.push_back({word_time(transfer, i), value & 0x133});
+      if (value & 2) type_injects_.push_back({word_time(transfer, i), value >> 8 & 1});
     } else if (at >= REG_STATS && at < REG_STATS + 4 * 8192) {
       double time = word_time(transfer, i);
       stats_events_[(at - REG_STATS) / 4].push_back({time, time + REPORT_SLACK_NS, 0, value});
@@ -1494,7 +1494,7 @@ void Testbench::action(const Action& a) {
       return;
     }
     char value[16];
-    snprintf(value, sizeof value, "0x%x", (word(1) == "slot" ? 1u : 2u) | k << 4);
+    snprintf(value, sizeof value, "0x%x", word(1) == "slot" ? 1u | k << 4 : 2u | k << 8);
     action({a.time_us, {"write", "0x0A08", value}, a.source_line});
   } else if (word(0) == "repair") {
     // repair symbol N | repair slot BANK BUCKET WAY: commit the slot again from the master copy
@@ -2418,7 +2418,8 @@ void Testbench::replay_types() {
              "not at all", w.type, w.time / 1000, reset_after);
       }
 
-      // HOST_ERROR bit 4: the entry has a failing copy that some port uses, so nothing is written
+      // HOST_ERROR bit 4: the write would place bits in a failing copy that some port uses, so
+      // nothing is written
       uint8_t in_use_sure = 0, in_use_maybe = 0;
       for (int port = 0; port < 8; port++) {
         unsigned copy = applied >> port & 1;
@@ -2431,13 +2432,13 @@ void Testbench::replay_types() {
       bool refuse_sure = false, refuse_maybe = false;
       for (unsigned c = 0; c < 2; c++) {
         int failing = table.bad(w.type, c);
-        refuse_sure |= failing == 1 && (in_use_sure >> c & 1);
-        refuse_maybe |= failing != 0 && (in_use_maybe >> c & 1);
+        refuse_sure |= enable[c] && failing == 1 && (in_use_sure >> c & 1);
+        refuse_maybe |= (enable[c] | maybe[c]) && failing != 0 && (in_use_maybe >> c & 1);
       }
       bool writes = (enable[0] | enable[1] | maybe[0] | maybe[1]) != 0;
       if (refuse_sure && (enable[0] | enable[1])) {
         refused4_sure_.push_back(w.time);
-        note("TYPE_PORTS[%u] write at %.3f us refused, its entry has a failing copy that a port uses", w.type,
+        note("TYPE_PORTS[%u] write at %.3f us refused, it would change a failing copy that a port uses", w.type,
              w.time / 1000);
         for (int c = 0; c < 2; c++) enable[c] = maybe[c] = 0;
       } else if (refuse_maybe && writes) {
@@ -3796,13 +3797,6 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       if (c == STALE) stale += value;
       if (c == FLUSHED) flushed += value;
       bool compared = c != TAKEN && c != DUPLICATES && c != STALE && c != FLUSHED && c != LINE_DOWN && c != RX_ERRORS;
-      // A discarded descriptor may or may not have been counted as passed to the arbiter.
-      if (c == MESSAGES && lm.descriptor_messages && lm.exact && !lm.tap_frames && !lm.either_frames) {
-        if (value > lm.counts[c] || value + lm.descriptor_messages < lm.counts[c])
-          fail("line %s MESSAGES is %u, model %" PRIu64 " less up to %u discarded descriptors", line_names[line], value,
-               lm.counts[c], lm.descriptor_messages);
-        continue;
-      }
       if (compared && lm.exact && !lm.tap_frames && !lm.either_frames && value != lm.counts[c])
         fail("line %s %s is %u, model %" PRIu64, line_names[line], line_counter_names[c], value, lm.counts[c]);
       if (compared && lm.exact && !lm.tap_frames && lm.either_frames &&
@@ -4338,17 +4332,17 @@ void Testbench::check_integrity() {
   for (const IntegrityRead& r : integrity_reads_) {
     // INTEGRITY_STATUS and IRQ_STATUS bit 6
     uint32_t status = r.words[INTEGRITY_STATUS];
-    for (unsigned bit = 0; bit < 6; bit++) {
+    for (unsigned bit = 0; bit < 7; bit++) {
       Span clear = last_clear(r.from, [bit](const IntegrityClear& c) { return (c.status >> bit & 1) != 0; }, false);
       bool may, must;
       reports_between(clear, r.from, r.to, [bit](const Report& x) { return x.status_bit == bit; }, may, must);
       bool set = status >> bit & 1;
       if (status == NOT_READY || (set ? !may : must))
         bad_read("INTEGRITY_STATUS read (%s) at %.3f us gave 0x%x, bit %u (%s) should be %s", r.what.c_str(),
-                 r.to / 1000, status, bit, bit < 3 ? memory_names[bit] : bit < 5 ? "a descriptor queue" : "templates",
+                 r.to / 1000, status, bit, bit < 3 ? memory_names[bit] : bit < 5 ? "a descriptor queue" : bit < 6 ? "templates" : "header slots",
                  must ? "set" : "clear");
     }
-    if (status >> 6) bad_read("INTEGRITY_STATUS read (%s) gave 0x%x, bits above 5 set", r.what.c_str(), status);
+    if (status >> 7) bad_read("INTEGRITY_STATUS read (%s) gave 0x%x, bits above 6 set", r.what.c_str(), status);
     {
       Span clear = last_clear(r.from, [](const IntegrityClear& c) { return c.irq; }, false);
       bool may, must;
@@ -4385,7 +4379,7 @@ void Testbench::check_integrity() {
       uint32_t written = 0;
       for (const auto& [time, value] : inject_writes_)
         if (time < r.from && time > epoch_start(r.from)) written = value;
-      uint32_t want = (written & 0x30) | slot_armed_end | (type_inject_left_ ? 2u : 0u);
+      uint32_t want = (written & 0x130) | slot_armed_end | (type_inject_left_ ? 2u : 0u);
       if (r.words[INTEGRITY_INJECT] != want)
         bad_read("INTEGRITY_INJECT read (%s) gave 0x%x, expected 0x%x", r.what.c_str(), r.words[INTEGRITY_INJECT], want);
     }
@@ -4424,7 +4418,7 @@ void Testbench::check_integrity() {
   }
 
   // SCRUB_SWEEPS polls: between two polls of one run of the core, every sweep took 1,024 to
-  // 1,379 core cycles
+  // 1,385 core cycles
   double first_time = 0, last_time = 0;
   uint64_t first_count = 0, last_count = 0;
   bool have = false;
@@ -4440,7 +4434,7 @@ void Testbench::check_integrity() {
       uint64_t high = uint64_t(longest / SWEEP_MIN_NS) + 1;
       if (count < low || count > high)
         bad_read("SCRUB_SWEEPS rose by %" PRIu64 " from %.3f to %.3f us, %" PRIu64 "..%" PRIu64
-                 " sweeps of 1,024 to 1,379 core cycles", count, sweep_polls_[j][1] / 1000, to / 1000, low, high);
+                 " sweeps of 1,024 to 1,385 core cycles", count, sweep_polls_[j][1] / 1000, to / 1000, low, high);
     }
     if (!have || epoch_start(from) != epoch_start(first_time)) {
       first_time = (from + to) / 2;

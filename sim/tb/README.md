@@ -501,7 +501,7 @@ A slot bit may be named `valid`, `symbol.J`, `check.K`, `instrument.K` or `bitma
 
 The model keeps the unit's own copy of the symbol table with every slot's stored check bits. A commit computes them from the slot, an armed commit stores one inverted, and an upset inverts the bit in the copy at its time, so the table versions that a lookup may see are the commit windows of before and the exact times of the upsets. A lookup reads its slots between the message's last byte at the pins and 3 us later, the window that commits already use. In every version the lookup hits the first valid slot with the symbol in bank and way order. The message is a table error when that slot fails, or when nothing hits and any probed slot fails, and it is unmatched only when nothing hits and every probed slot is good. The first failing slot of the probe is reported.
 
-The type table replay holds every entry as 18 bits with its parity. A TYPE_PORTS write that stores its entry gives both copies fresh parity, and is refused with HOST_ERROR bit 4 when a copy fails that some port uses, taken from the copy each port uses, with both copies while an APPLY of the port waits for its boundary. Such a write is carried out as a read, and the word timing check holds it to 13 cycles. A type injection is consumed by the next write that stores its entry, never by one carried out as a read. The replay keeps, for each entry that an upset or injection reached, whether each copy fails over time.
+The type table replay holds every entry as 18 bits with its parity. A TYPE_PORTS write that stores its entry gives a copy fresh parity when the copy read good or the write places all eight of its bits, and a failing copy that it places in part stays failing. The write is refused with HOST_ERROR bit 4 when it would place bits in a failing copy that some port uses, taken from the copy each port uses, with both copies while an APPLY of the port waits for its boundary. Such a write is carried out as a read, and the word timing check holds it to 13 cycles. A type injection is consumed by the next write that stores its entry, never by one carried out as a read. The replay keeps, for each entry that an upset or injection reached, whether each copy fails over time.
 
 For each port and settings period a message is then one of these:
 
@@ -512,25 +512,25 @@ For each port and settings period a message is then one of these:
 
 A message is required only where every version, period and copy state gives it the same delivery. TABLE_ERRORS and TYPE_ERRORS must lie between the messages that every variant and every version counts and those that any does, and so must each port's TABLE_DROPS. The statistics count hits alone. A counter that an upset or a host write reached is followed through its events: a write sets it, an upset of count bit b adds or takes 2^b by the bit's value then, and an update whose window meets an event may fall on either side. It must lie in the range that gives, and it is left out of the sum check with the messages the model gives it.
 
-A descriptor upset makes every message of the line whose last byte reached the pins from 2 us before the upset to 200 ns after it doubtful in the arbiter model, so the other line must deliver it or it may be a gap. DESC_ERRORS must lie between 0 and the number of such messages, the line's MESSAGES may leave out up to that many, and on a line alone GAP_MESSAGES must equal the model's gaps with every descriptor good plus DESC_ERRORS. A frame of the port that starts after a template upset and whose first message reached the pins before the port's next unpaired apply_boundary pulse (the rebuild) may be built from the failing word. Such a frame must still fail at the subscriber on its IPv4 or UDP checksum, its destination MAC address, its packet header CRC or its FCS. Its messages then count in FRAMES and MESSAGES but are lost, so the numbers they took show as a gap at the next good frame. The rebuild pulse starts a settings period of its own with the same settings and numbering, which closes the open frame, and a port that sends frames long after a template upset but shows no rebuild fails.
+A descriptor upset makes every message of the line whose last byte reached the pins from 2 us before the upset to 200 ns after it doubtful in the arbiter model, so the other line must deliver it or it may be a gap. DESC_ERRORS must lie between 0 and the number of such messages, the line's MESSAGES still counts every message that was queued, and on a line alone GAP_MESSAGES must equal the model's gaps with every descriptor good plus DESC_ERRORS. A frame of the port that starts after a template upset and whose first message reached the pins before the port's next unpaired apply_boundary pulse (the rebuild) may be built from the failing word. Such a frame must still fail at the subscriber on its IPv4 or UDP checksum, its destination MAC address, its packet header CRC or its FCS. Its messages then count in FRAMES and MESSAGES but are lost, so the numbers they took show as a gap at the next good frame. The rebuild pulse starts a settings period of its own with the same settings and numbering, which closes the open frame, and a port that sends frames long after a template upset but shows no rebuild fails.
 
 ### Reports
 
 Each report the model allows has a memory, a test of FIRST_BAD [24] and [13:0], the earliest time it can reach the registers and, if it is sure, the time by which it has:
 
 - a lookup that reads a failing slot or type copy, within the message's lookup window, sure for a required message;
-- the scrub, from a word going bad to its repair, sure one sweep (1,379 core cycles) after it went bad in each run of the core, with FIRST_BAD [24] set;
+- the scrub, from a word going bad to its repair, sure one sweep (1,385 core cycles) after it went bad in each run of the core, with FIRST_BAD [24] set;
 - an increment of a failing counter within its update window, and a host read of it once the word has been sent in full, but never a word that a burst only fetched ahead;
 - a header built from a failing template word, from the upset on and sure by the rebuild, at any row of the port's areas with the word's offset;
 - a discarded descriptor, from the upset to 2.2 us later, and sure before the final read when DESC_ERRORS is not 0.
 
-A clear of INTEGRITY_STATUS, FIRST_BAD, IRQ_STATUS bit 6 or HOST_ERROR bit 4 takes effect within 300 ns of its word, a core reset clears FIRST_BAD and the counters, and sys_rst clears everything. A status bit read must be set when a sure report of its memory falls between its last clear and the read, and may be set only when some report may. FIRST_BAD must be 0 when no report may have come, valid when one surely did, and then one of the reports that may have come before the first sure one, with 0 in its other bits. SCRUB_SWEEPS must lie between the sweeps of 1,379 and of 1,024 core cycles since the core reset ended, and between two polls of one run it must rise by the sweeps that fit the time between them at those lengths. SCRUB_ERRORS must count each failing word once for every sweep that can have read it, at least its bad time over 1,379 cycles and at most its bad time over 1,024 plus one. INTEGRITY_INJECT at the end reads the arms that no write took and [5:4] as last written since the core reset.
+A clear of INTEGRITY_STATUS, FIRST_BAD, IRQ_STATUS bit 6 or HOST_ERROR bit 4 takes effect within 300 ns of its word, a core reset clears FIRST_BAD and the counters, and sys_rst clears everything. A status bit read must be set when a sure report of its memory falls between its last clear and the read, and may be set only when some report may. FIRST_BAD must be 0 when no report may have come, valid when one surely did, and then one of the reports that may have come before the first sure one, with 0 in its other bits. SCRUB_SWEEPS must lie between the sweeps of 1,385 and of 1,024 core cycles since the core reset ended, and between two polls of one run it must rise by the sweeps that fit the time between them at those lengths. SCRUB_ERRORS must count each failing word once for every sweep that can have read it, at least its bad time over 1,385 cycles and at most its bad time over 1,024 plus one. INTEGRITY_INJECT at the end reads the arms that no write took, and [5:4] and [8] as last written since the core reset.
 
 Where the pins cannot fix the timing, the model leaves both outcomes open: a flip near a lookup, a lookup or the scrub finding a word first (FIRST_BAD [24] either way unless the first lookup comes a whole sweep later), a repair commit near a message, and a clear near a report.
 
 ### Cases
 
-Every case below is in the short set and passes on the integrated RTL of release 1.3 (merge 5fb8732 of the testbench branch). The old cases read all the new counters as 0 and INTEGRITY_STATUS and FIRST_BAD as 0, and the integrity read at the end of each checks SCRUB_SWEEPS against its run time. Every lookup of every case, the full-length ones too, took 6 core cycles from request to response.
+Every case below is in the short set and passes on the integrated RTL of release 1.3 (merge c976355 of the testbench branch). The old cases read all the new counters as 0 and INTEGRITY_STATUS and FIRST_BAD as 0, and the integrity read at the end of each checks SCRUB_SWEEPS against its run time. Every lookup of every case, the full-length ones too, took 6 core cycles from request to response.
 
 | case | at the pins | result |
 |---|---|---|
@@ -542,20 +542,18 @@ Every case below is in the short set and passes on the integrated RTL of release
 | integrity_other_way | way 3 of symbol 4's bucket fails | no table error, the symbol counted as usual, FIRST_BAD on way 3 |
 | integrity_other_bank | symbol 5 moved to bank 1 and its old slot made valid with symbol 0, symbol 6 with a failing slot in its bank 1 bucket | no table error, both symbols counted, SCRUB_ERRORS 37 for the two slots |
 | integrity_repair_traffic | bitmap bit of symbol 0 flipped under full-rate traffic, the slot committed again 50 us later and the report cleared | 76 table errors (model 70 to 78), no report after the clear, FIRST_BAD and INTEGRITY_STATUS 0 at the end |
-| integrity_type_copy | copy 1 of type 0x21 fails while ports 0 to 2 use it, refused and accepted writes, the interface's repair | 40 messages dropped on each of ports 0 to 2 and delivered by the others, TYPE_ERRORS 40, three refused words (HOST_ERROR 0x10), no scrub error after the repair write |
+| integrity_type_copy | copy 1 of type 0x21 fails while ports 0 to 2 use it, refused and accepted writes, the interface's repair | 40 messages dropped on each of ports 0 to 2 and delivered by the others, TYPE_ERRORS 40, one refused word (HOST_ERROR 0x10), the bursts of copy 0 for ports 0 to 2 taken whole, no scrub error after the repair write with every port selected |
 | integrity_type_unused | parity of copy 0 of type 0x32 flipped while every port uses copy 1, then a mask change to copy 0 | TYPE_ERRORS 14 and no drop, SCRUB_ERRORS 5 until the burst's word gave the entry fresh parity 54 us after the upset, HOST_ERROR 0 |
 | integrity_inject | an injected commit of symbol 2, then a type injection that a write carried out as a read leaves armed | 33 table errors, copy 0 of type 0x10 failing for every port, TABLE_DROPS 85 on each port, INTEGRITY_INJECT 0x10, 0x02 and 0x00 as read |
 | integrity_stats_counter | count bit 16 of a counter that increments in consecutive cycles, then read, cleared and written 0 | read 0x10050, 20 after the write, no report after the clear |
 | integrity_stats_prefetch | a failing counter fetched ahead by a burst that ends before it | no report after the burst, INTEGRITY_STATUS 4 and FIRST_BAD 0xA0000005 after the final reads |
 | integrity_core_reset | a scrub report, the slot committed again, then a PLL lock loss | FIRST_BAD 0 and SCRUB_ERRORS 0, INTEGRITY_STATUS 1 and IRQ_STATUS bit 6 kept |
-| integrity_scrub_load | full-rate traffic, 256 TYPE_PORTS words, table commits and 40 polls of SCRUB_SWEEPS | 14 sweeps in 161 us, 1,148 core cycles each on average, TYPE_PORTS words at most 16 cycles with one wait |
+| integrity_scrub_load | full-rate traffic, 256 TYPE_PORTS words, table commits and 40 polls of SCRUB_SWEEPS | 14 sweeps in 161 us, 1,148 core cycles each on average against the 1,385 of the specification, TYPE_PORTS words at most 16 cycles with one wait |
 | integrity_desc_rejoin | line A rejoins 3 us ahead of B, every row of its queue flipped each microsecond | DESC_ERRORS_A 126, no gap, FIRST_BAD 0xB0000014 |
 | integrity_desc_alone | line A alone, CRC failures that make each first message of a packet wait for B, the queue flipped every 20 ns across each wait | DESC_ERRORS_A 0, GAP_MESSAGES equal to the 19 messages lost to the CRC failures |
 | integrity_template | word 0 of port 3's areas and word 7 of port 6's flipped during traffic | two frames of port 3 rejected on their destination MAC, rebuild 0.72 us after the upset, one frame of port 6 rejected on its destination IP and IPv4 header checksum, rebuild 15.5 us after the upset when its next header was read |
 
 The descriptor queue of a line holds a descriptor only when the arbiter has not taken the one in the parser's output register. A line whose messages are taken waits at most the gap timeout (200 ns) for the other line, less than the 384 ns of two more 24-byte messages, so no descriptor of it is queued. A probe of the queue pointers in a copy of tb_top, built and run by hand and not kept, showed integrity_desc_alone with an empty queue throughout. Only a rejoining line that leads, whose messages are flushed one gap timeout apart, builds a queue, and its messages are not the ones the arbiter takes. A descriptor upset that costs a message therefore cannot be made from the pins, and integrity_desc_alone checks only that upsets on a line alone are counted and lose nothing.
-
-The procedure that the interface gives for repairing a copy in use leaves one bit stale. Step 1 writes every type of copy 1 - c for the ports that move, but the word of the failing type t is refused (HOST_ERROR bit 4), because copy c still fails and is in use. The moved ports then use a copy 1 - c whose bits for type t are whatever they held before. In integrity_type_copy port 2's mask removes type 0x21, but after the repair port 2 passes it from the bits of the configuration, as the model predicts. A BMC has to write type t for those ports again once copy c is free, which the procedure does not say.
 
 ### Bad inputs
 
@@ -586,4 +584,5 @@ What these cases do not show:
 - The constant lookup latency was measured (6 cycles everywhere) but no changed copy delayed a lookup, so that check was not seen to fail.
 - A failing template word of a heartbeat is not modelled, and no case with a template upset sends heartbeats.
 - FIRST_BAD [24] is left open wherever the first lookup may come within a sweep of the upset, and in every table error case the scrub found the slot first, because the upset came 4 us before the traffic.
-- The model takes a table error that reaches a disabled port, and a TYPE_PORTS write that selects no port while a copy fails, as either outcome, and no case makes either.
+- The model takes a TYPE_PORTS write that selects no port while a copy fails as either setting HOST_ERROR bit 4 or not, and no case makes one.
+- The parity of a header slot's length and area fields (INTEGRITY_STATUS bit 6, FIRST_BAD memory 5) has no upset statement and no model, so those bits are only checked to stay 0.
