@@ -565,7 +565,8 @@ Each check was seen to fail once, on a copy of rtl/ or of the testbench with one
 | lookup: SCRUB_SWEEPS counts 2 a sweep | smoke | `SCRUB_SWEEPS read (end of the case) ... gave 72, 383.2 us after the core reset ended, model 27..37` |
 | lookup: SCRUB_ERRORS counts 2 a word | integrity_scrub_idle | `SCRUB_ERRORS 38, model 13..20` |
 | lookup: the scrub reads in every other free cycle | integrity_scrub_idle, integrity_scrub_load | `SCRUB_SWEEPS read (line 8) ... gave 11, model 17..23` and `gave 15, model 24..33` |
-| lookup: no TYPE_PORTS refusal for a failing copy in use | integrity_type_copy | `TYPE_PORTS[33] write acknowledged at 275.092 us was written back, but the model takes its bits into no port`, 72 errors |
+| lookup: no TYPE_PORTS refusal for a failing copy in use | integrity_type_copy | `TYPE_PORTS[33] write acknowledged at 275.092 us was written back, but the model takes its bits into no port` |
+| lookup: a failing copy written in part gets fresh parity | integrity_type_copy | `port 0: number 54 in frame 11: message 53 sent, but the port must drop it`, 68 errors |
 | host: FIRST_BAD takes every report, not the first | integrity_inject | `FIRST_BAD read (end of the case) ... gave 0x91000010 ..., the model allows slot 0x1330 by a lookup, ...` |
 | host: a core reset clears INTEGRITY_STATUS | integrity_core_reset | `INTEGRITY_STATUS read (line 11) ... gave 0x0, bit 0 (symbol table) should be set` |
 | host: a statistics word reports when fetched | integrity_stats_prefetch | `INTEGRITY_STATUS read (line 11) ... gave 0x4, bit 2 (statistics) should be clear` |
