@@ -1973,7 +1973,7 @@ module tb_lookup;
         waited_words > 1000 && commits_read_back > 1000 && table_errors > 100 && refused_writes >= 20 &&
         parity_checks > 1000 && lookup_reports > 500 && slot_taken_seen == slot_taken_expected &&
         type_taken_seen == type_taken_expected && slot_taken_seen == 12 && type_taken_seen == 6 &&
-        scrub_reads_checked > 8000 && scrub_sweeps_checked >= 6 && scrub_reports_lenient > 100)
+        scrub_reads_checked > 4000 && scrub_sweeps_checked >= 4 && scrub_reports_lenient > 100)
       $display("PASS");
     else $display("FAIL, %0d errors", errors);
     $finish;

@@ -185,6 +185,9 @@ module tb_stats;
     host_wdata = 32'($urandom);
   endtask
 
+  int dones = 0;
+  always @(posedge clk) if (!rst && host_done) dones++;
+
   task automatic run_steps;
     while (steps.size() != 0) @(negedge clk);
   endtask
@@ -218,13 +221,15 @@ module tb_stats;
   // negative ones before it. Offset 0 is left free so that the write takes its strobe cycle.
   task automatic write_among_hits(input logic [12:0] instr, input logic [31:0] value, input int offsets[$]);
     int first = 0, last = 0;
+    int dones_before;
     foreach (offsets[k]) begin
       if (offsets[k] < first) first = offsets[k];
       if (offsets[k] > last) last = offsets[k];
     end
     @(negedge clk);
-    host_instr = instr;
-    host_wdata = value;
+    host_instr   = instr;
+    host_wdata   = value;
+    dones_before = dones;
     for (int offset = first; offset <= last + 1; offset++) begin
       step_t s = '0;
       s.write = offset == 0;
@@ -233,7 +238,9 @@ module tb_stats;
       steps.push_back(s);
     end
     run_steps();
-    wait_done("write among hits");
+    for (int waited = 0; dones == dones_before && waited < 200; waited++) @(negedge clk);
+    if (dones == dones_before) fail("no host_done for the write among hits");
+    host_wdata = 32'($urandom);
   endtask
 
   initial begin
