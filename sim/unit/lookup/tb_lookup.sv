@@ -341,10 +341,14 @@ module tb_lookup;
 
   // INTEGRITY MODEL
   // Bit c of type_bad is set when copy c's stored parity bit differs from the parity of its
-  // stored copy, so the stored word is exactly known. A refused write is carried out as a read.
+  // stored copy, so the stored word is exactly known. A write that would change a failing copy
+  // in use is refused and carried out as a read. Otherwise a copy gets fresh parity when it read
+  // good or is rewritten whole, all eight bits enabled, and a failing copy keeps failing.
   logic [1:0]  type_bad [256];
   logic [1:0]  type_alt_bad;
-  bit          type_op_refused, type_op_enables;
+  bit          type_op_refused;
+  type_entry_t type_op_enable;
+  logic [1:0]  type_op_bad, type_op_in_use;     // as the write found them
   bit          type_arm_open = 1'b0;            // the armed TYPE_PORTS write has not stored yet
   int          type_taken_expected = 0, type_taken_seen = 0;
   int          refused_writes = 0, table_errors = 0, parity_checks = 0;
@@ -366,6 +370,14 @@ module tb_lookup;
       slot_good_since[index.bank][index.bucket][index.way] = cycle;
     end
     if (!was_bad && now_bad) bad_slot_count++;
+  endfunction
+
+  function automatic logic [1:0] changed_copies(input type_entry_t enable);
+    return {enable[1] != '0, enable[0] != '0};
+  endfunction
+
+  function automatic logic [1:0] whole_copies(input type_entry_t enable);
+    return {enable[1] == '1, enable[0] == '1};
   endfunction
 
   function automatic void set_type_bad(input logic [7:0] index, input logic [1:0] bad);
@@ -638,10 +650,10 @@ module tb_lookup;
           set_type_bad(type_op_index, type_alt_bad);
           type_alt_valid = 1'b0;
           type_alt_busy = 1'b0;
-          if (type_op_enables && types_refused !== type_op_refused) begin
+          if (types_refused !== type_op_refused) begin
             count_error("types_refused");
-            $display("ERROR t=%0t write of type %0d with failing copies %b and copies in use %b: types_refused %b",
-                     $time, type_op_index, type_bad[type_op_index], types_copy_in_use, types_refused);
+            $display("ERROR t=%0t write of type %0d enabling %h with failing copies %b and copies in use %b: types_refused %b",
+                     $time, type_op_index, type_op_enable, type_op_bad, type_op_in_use, types_refused);
           end
           parity_check_open  = 1'b1;
           parity_check_index = type_op_index;
@@ -692,10 +704,13 @@ module tb_lookup;
         end
         type_ops_open++;
         type_op_write = types_write;
-        type_op_refused = types_write && (type_bad[types_index] & types_copy_in_use) != '0;
-        type_op_enables = types_enable != '0;
+        type_op_refused = types_write &&
+                          (changed_copies(types_enable) & type_bad[types_index] & types_copy_in_use) != '0;
         type_op_changes = types_write && types_enable != '0 && !type_op_refused;
         type_op_index = types_index;
+        type_op_enable = types_enable;
+        type_op_bad    = type_bad[types_index];
+        type_op_in_use = types_copy_in_use;
         type_strobe_cycle = cycle;
         word_kind    = types_read ? WORD_READ : !type_op_changes ? WORD_QUIET_WRITE : WORD_WRITE;
         if (type_op_refused) refused_writes++;
@@ -710,7 +725,8 @@ module tb_lookup;
           type_alt_index = types_index;
           type_alt_entry = type_op_changes ? merge(type_model[types_index], types_pass, types_enable)
                                            : type_model[types_index];
-          type_alt_bad   = type_op_changes ? 2'b00 : type_bad[types_index];
+          type_alt_bad   = type_op_changes ? type_bad[types_index] & ~whole_copies(types_enable)
+                                           : type_bad[types_index];
           if (type_op_changes && inject_type_arm && type_arm_open) begin
             type_alt_bad[inject_bit[0]] = 1'b1;
             type_arm_open = 1'b0;
@@ -1302,10 +1318,10 @@ module tb_lookup;
     repeat (LOOKUP_LATENCY + 4) @(negedge clk);
   endtask
 
-  // a write with no copy in use is never refused and stores fresh parity
+  // a whole rewrite of both copies with no copy in use is never refused and stores fresh parity
   task automatic repair_type(input logic [7:0] kind);
     types_copy_in_use = 2'b00;
-    type_write(kind, 8'($urandom), 16'h0101);
+    type_write(kind, 8'($urandom), 16'hFFFF);
     types_copy_in_use = 2'b11;
   endtask
 
@@ -1355,8 +1371,9 @@ module tb_lookup;
     lookup_once(symbol, kind);
   endtask
 
-  // A write of an entry with a failing copy that some port uses is refused and carried out as
-  // a read. Otherwise it writes the entry back with fresh parity for both copies.
+  // A write that would change a failing copy that some port uses is refused and carried out as
+  // a read. Otherwise each copy is written back, a failing one still failing unless the write
+  // rewrites it whole.
   task automatic refusal_case(input logic [1:0] bad, input logic [1:0] in_use, input type_entry_t enable);
     logic [7:0] kind;
     bit         refused;
@@ -1367,7 +1384,7 @@ module tb_lookup;
     apply_flips();
     lookup_once(wide[$urandom_range(7)], kind);
     wait_flag_low();
-    refused = (bad & in_use) != '0 && enable != '0;
+    refused = (changed_copies(enable) & bad & in_use) != '0;
     types_copy_in_use = in_use;
     type_write(kind, 8'($urandom), enable);
     types_copy_in_use = 2'b11;
@@ -1445,7 +1462,7 @@ module tb_lookup;
       $display("ERROR t=%0t the type injection was taken by a read, a write of nothing or a refused write", $time);
     end
     types_copy_in_use = 2'b00;
-    type_write(kind, 8'($urandom), 16'h0F0F);
+    type_write(kind, 8'($urandom), copy == 0 ? 16'hFF0F : 16'h0FFF);
     repeat (4) @(negedge clk);
     if (type_taken_seen != taken_before + 1 || inject_type_arm) begin
       count_error("type injection taken");
@@ -1495,18 +1512,21 @@ module tb_lookup;
   endtask
 
   // One host access of a random kind. A TYPE_PORTS write waits until the scrub is past the
-  // type entries, so that no scrub read meets a write of its entry.
+  // type entries, so that no scrub read meets a write of its entry. It rewrites both copies
+  // whole, with both copies in use or none, so that it is refused or written back by the
+  // state of its entry alone, and this phase varies the steps the scrub yields to rather than
+  // the merge rules, which the refused writes cover.
   task automatic scrub_traffic_access;
     slot_index_t index;
     index = '{bank: 1'($urandom), bucket: 10'($urandom), way: 3'($urandom_range(4))};
-    types_copy_in_use = 2'($urandom);
+    types_copy_in_use = $urandom_range(1) ? 2'b11 : 2'b00;
     case ($urandom_range(9))
       0, 1, 2, 3: table_write(index, random_slot({$urandom, $urandom}));
       4, 5:       table_read(index);
       6, 7:       type_read(8'($urandom_range(127)));
       default: begin
         while (scrub_exact && (scrub_index < 300 || scrub_index > 990)) @(negedge clk);
-        type_write(8'($urandom_range(127)), 8'($urandom), 16'($urandom));
+        type_write(8'($urandom_range(127)), 8'($urandom), 16'hFFFF);
       end
     endcase
     types_copy_in_use = 2'b11;
@@ -1920,6 +1940,9 @@ module tb_lookup;
       for (int in_use = 0; in_use <= 3; in_use++) begin
         refusal_case(2'(bad), 2'(in_use), 16'h00FF);
         refusal_case(2'(bad), 2'(in_use), 16'hFF00);
+        refusal_case(2'(bad), 2'(in_use), 16'hFFFF);
+        refusal_case(2'(bad), 2'(in_use), 16'h000F);
+        refusal_case(2'(bad), 2'(in_use), 16'hF000);
         refusal_case(2'(bad), 2'(in_use), 16'h0F0F);
         refusal_case(2'(bad), 2'(in_use), 16'h0000);
       end
