@@ -432,7 +432,9 @@ module tb_lookup;
   function automatic void match_report(ref report_expect_t queue[$], input integ_report_t report,
                                        input logic [2:0] memory, ref int latency, input string name);
     report_expect_t want;
-    while (queue.size() != 0 && queue[0].optional && queue[0].address != report.address) void'(queue.pop_front());
+    while (queue.size() != 0 && queue[0].optional &&
+           (queue[0].address != report.address || latency >= 0 && int'(cycle - queue[0].cycle) > latency))
+      void'(queue.pop_front());
     if (queue.size() == 0) begin
       count_error($sformatf("%s report of no failing word", name));
       if (errors < 20)
@@ -1477,6 +1479,54 @@ module tb_lookup;
     lookup_once(wide[$urandom_range(7)], kind);
   endtask
 
+  // Both arms set at once: a TYPE_PORTS write takes only the type arm, a commit only the slot
+  // arm, and inject_bit chooses the check bit of the one and the copy of the other.
+  task automatic inject_both_case(input int check_bit);
+    logic [63:0] symbol;
+    slot_index_t index;
+    slot_t       slot;
+    logic [7:0]  kind;
+    int          slot_before, type_before;
+    symbol = {$urandom, $urandom};
+    index  = home(symbol, 1'($urandom), $urandom_range(4));
+    slot   = '{valid: 1'b1, symbol: symbol, check: 4'($urandom), instrument: 13'($urandom),
+               bitmap: 8'($urandom_range(1, 255))};
+    kind   = 8'($urandom);
+    type_set(kind, 16'($urandom));
+    slot_before = slot_taken_seen;
+    type_before = type_taken_seen;
+    @(negedge clk);
+    inject_bit      = 2'(check_bit);
+    inject_slot_arm = 1'b1;
+    inject_type_arm = 1'b1;
+    slot_arm_open   = 1'b1;
+    type_arm_open   = 1'b1;
+    types_copy_in_use = 2'b00;
+    type_write(kind, 8'($urandom), 16'hFFFF);
+    types_copy_in_use = 2'b11;
+    repeat (4) @(negedge clk);
+    if (type_taken_seen != type_before + 1 || slot_taken_seen != slot_before || !inject_slot_arm) begin
+      count_error("injection arms taken together");
+      $display("ERROR t=%0t a TYPE_PORTS write with both arms set took %0d type and %0d slot arms", $time,
+               type_taken_seen - type_before, slot_taken_seen - slot_before);
+    end
+    table_write(index, slot);
+    repeat (4) @(negedge clk);
+    if (slot_taken_seen != slot_before + 1 || type_taken_seen != type_before + 1) begin
+      count_error("injection arms taken together");
+      $display("ERROR t=%0t a commit after the type arm was taken took %0d slot arms", $time,
+               slot_taken_seen - slot_before);
+    end
+    inject_slot_arm = 1'b0;
+    inject_type_arm = 1'b0;
+    slot_arm_open   = 1'b0;
+    type_arm_open   = 1'b0;
+    lookup_once(symbol, kind);
+    table_write(index, slot);
+    repair_type(kind);
+    lookup_once(symbol, kind);
+  endtask
+
   // Every bucket gets a failing slot, some two or three, and every type entry a failing copy
   // or two, so that each scrub read shows in the reports.
   task automatic plant_everywhere;
@@ -1950,6 +2000,7 @@ module tb_lookup;
 
     for (int k = 0; k < 4; k++) repeat (3) inject_slot_case(k);
     for (int c = 0; c < 2; c++) repeat (3) inject_type_case(c);
+    for (int k = 0; k < 4; k++) inject_both_case(k);
     phase_report("integrity, injection");
 
     scrub_phase();
@@ -1995,7 +2046,7 @@ module tb_lookup;
     if (errors == 0 && hits > 1000 && double_hits > 50 && type_either_lookups > 1000 && active_checks > 1000 &&
         waited_words > 1000 && commits_read_back > 1000 && table_errors > 100 && refused_writes >= 20 &&
         parity_checks > 1000 && lookup_reports > 500 && slot_taken_seen == slot_taken_expected &&
-        type_taken_seen == type_taken_expected && slot_taken_seen == 12 && type_taken_seen == 6 &&
+        type_taken_seen == type_taken_expected && slot_taken_seen == 16 && type_taken_seen == 10 &&
         scrub_reads_checked > 4000 && scrub_sweeps_checked >= 4 && scrub_reports_lenient > 100)
       $display("PASS");
     else $display("FAIL, %0d errors", errors);
