@@ -552,7 +552,7 @@ module tb_top (
 
   export "DPI-C" function tb_flip;
 
-  // Widths as in the RTL, because a parameter cannot take a hierarchical size.
+  // word widths and rows of the checked memories
   localparam int TYPE_BITS   = 18;
   localparam int STATS_BITS  = 36;
   localparam int QUEUE_BITS  = 72;

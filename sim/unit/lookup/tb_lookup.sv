@@ -29,6 +29,7 @@ module tb_lookup;
   logic        types_refused;
   logic        inject_slot_arm = 1'b0, inject_type_arm = 1'b0;
   logic [1:0]  inject_bit = '0;
+  logic        inject_copy = 1'b0;
   logic        inject_slot_taken, inject_type_taken;
   integ_report_t report_symbol, report_type;
   logic [31:0] scrub_sweeps, scrub_errors;
@@ -730,7 +731,7 @@ module tb_lookup;
           type_alt_bad   = type_op_changes ? type_bad[types_index] & ~whole_copies(types_enable)
                                            : type_bad[types_index];
           if (type_op_changes && inject_type_arm && type_arm_open) begin
-            type_alt_bad[inject_bit[0]] = 1'b1;
+            type_alt_bad[inject_copy] = 1'b1;
             type_arm_open = 1'b0;
             type_taken_expected++;
           end
@@ -1449,7 +1450,8 @@ module tb_lookup;
     type_set(kind, 16'($urandom));
     taken_before = type_taken_seen;
     @(negedge clk);
-    inject_bit      = {1'b0, 1'(copy)};
+    inject_bit      = 2'($urandom);
+    inject_copy     = 1'(copy);
     inject_type_arm = 1'b1;
     type_arm_open   = 1'b1;
     type_read(kind);
@@ -1479,8 +1481,8 @@ module tb_lookup;
     lookup_once(wide[$urandom_range(7)], kind);
   endtask
 
-  // Both arms set at once: a TYPE_PORTS write takes only the type arm, a commit only the slot
-  // arm, and inject_bit chooses the check bit of the one and the copy of the other.
+  // Both arms set at once: a TYPE_PORTS write takes only the type arm and a commit only the
+  // slot arm, with inject_bit the check bit of the one and inject_copy the copy of the other.
   task automatic inject_both_case(input int check_bit);
     logic [63:0] symbol;
     slot_index_t index;
@@ -1497,6 +1499,7 @@ module tb_lookup;
     type_before = type_taken_seen;
     @(negedge clk);
     inject_bit      = 2'(check_bit);
+    inject_copy     = 1'(check_bit / 2);
     inject_slot_arm = 1'b1;
     inject_type_arm = 1'b1;
     slot_arm_open   = 1'b1;
