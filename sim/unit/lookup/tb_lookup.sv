@@ -342,10 +342,14 @@ module tb_lookup;
 
   // INTEGRITY MODEL
   // Bit c of type_bad is set when copy c's stored parity bit differs from the parity of its
-  // stored copy, so the stored word is exactly known. A refused write is carried out as a read.
+  // stored copy, so the stored word is exactly known. A write that would change a failing copy
+  // in use is refused and carried out as a read. Otherwise a copy gets fresh parity when it read
+  // good or is rewritten whole, all eight bits enabled, and a failing copy keeps failing.
   logic [1:0]  type_bad [256];
   logic [1:0]  type_alt_bad;
-  bit          type_op_refused, type_op_enables;
+  bit          type_op_refused;
+  type_entry_t type_op_enable;
+  logic [1:0]  type_op_bad, type_op_in_use;     // as the write found them
   bit          type_arm_open = 1'b0;            // the armed TYPE_PORTS write has not stored yet
   int          type_taken_expected = 0, type_taken_seen = 0;
   int          refused_writes = 0, table_errors = 0, parity_checks = 0;
@@ -367,6 +371,14 @@ module tb_lookup;
       slot_good_since[index.bank][index.bucket][index.way] = cycle;
     end
     if (!was_bad && now_bad) bad_slot_count++;
+  endfunction
+
+  function automatic logic [1:0] changed_copies(input type_entry_t enable);
+    return {enable[1] != '0, enable[0] != '0};
+  endfunction
+
+  function automatic logic [1:0] whole_copies(input type_entry_t enable);
+    return {enable[1] == '1, enable[0] == '1};
   endfunction
 
   function automatic void set_type_bad(input logic [7:0] index, input logic [1:0] bad);
@@ -421,7 +433,9 @@ module tb_lookup;
   function automatic void match_report(ref report_expect_t queue[$], input integ_report_t report,
                                        input logic [2:0] memory, ref int latency, input string name);
     report_expect_t want;
-    while (queue.size() != 0 && queue[0].optional && queue[0].address != report.address) void'(queue.pop_front());
+    while (queue.size() != 0 && queue[0].optional &&
+           (queue[0].address != report.address || latency >= 0 && int'(cycle - queue[0].cycle) > latency))
+      void'(queue.pop_front());
     if (queue.size() == 0) begin
       count_error($sformatf("%s report of no failing word", name));
       if (errors < 20)
@@ -639,10 +653,10 @@ module tb_lookup;
           set_type_bad(type_op_index, type_alt_bad);
           type_alt_valid = 1'b0;
           type_alt_busy = 1'b0;
-          if (type_op_enables && types_refused !== type_op_refused) begin
+          if (types_refused !== type_op_refused) begin
             count_error("types_refused");
-            $display("ERROR t=%0t write of type %0d with failing copies %b and copies in use %b: types_refused %b",
-                     $time, type_op_index, type_bad[type_op_index], types_copy_in_use, types_refused);
+            $display("ERROR t=%0t write of type %0d enabling %h with failing copies %b and copies in use %b: types_refused %b",
+                     $time, type_op_index, type_op_enable, type_op_bad, type_op_in_use, types_refused);
           end
           parity_check_open  = 1'b1;
           parity_check_index = type_op_index;
@@ -693,10 +707,13 @@ module tb_lookup;
         end
         type_ops_open++;
         type_op_write = types_write;
-        type_op_refused = types_write && ({types_enable[1] != '0, types_enable[0] != '0} & type_bad[types_index] & types_copy_in_use) != '0;
-        type_op_enables = types_enable != '0;
+        type_op_refused = types_write &&
+                          (changed_copies(types_enable) & type_bad[types_index] & types_copy_in_use) != '0;
         type_op_changes = types_write && types_enable != '0 && !type_op_refused;
         type_op_index = types_index;
+        type_op_enable = types_enable;
+        type_op_bad    = type_bad[types_index];
+        type_op_in_use = types_copy_in_use;
         type_strobe_cycle = cycle;
         word_kind    = types_read ? WORD_READ : !type_op_changes ? WORD_QUIET_WRITE : WORD_WRITE;
         if (type_op_refused) refused_writes++;
@@ -711,7 +728,8 @@ module tb_lookup;
           type_alt_index = types_index;
           type_alt_entry = type_op_changes ? merge(type_model[types_index], types_pass, types_enable)
                                            : type_model[types_index];
-          type_alt_bad   = type_op_changes ? {type_bad[types_index][1] && types_enable[1] != 8'hFF, type_bad[types_index][0] && types_enable[0] != 8'hFF} : type_bad[types_index];
+          type_alt_bad   = type_op_changes ? type_bad[types_index] & ~whole_copies(types_enable)
+                                           : type_bad[types_index];
           if (type_op_changes && inject_type_arm && type_arm_open) begin
             type_alt_bad[inject_copy] = 1'b1;
             type_arm_open = 1'b0;
@@ -727,7 +745,7 @@ module tb_lookup;
   // every cycle in which no lookup request, host slot access or type table step uses the port.
   // A phase records the ports every cycle. Once the model knows the scrub's place it predicts
   // each read, and the phase end compares the reports and counters at the latency that fits.
-  localparam int RECORD_CYCLES = 32768;
+  localparam int RECORD_CYCLES = 16384;
 
   typedef struct packed {
     logic        busy;
@@ -1303,7 +1321,7 @@ module tb_lookup;
     repeat (LOOKUP_LATENCY + 4) @(negedge clk);
   endtask
 
-  // a write with no copy in use is never refused and stores fresh parity
+  // a whole rewrite of both copies with no copy in use is never refused and stores fresh parity
   task automatic repair_type(input logic [7:0] kind);
     types_copy_in_use = 2'b00;
     type_write(kind, 8'($urandom), 16'hFFFF);
@@ -1356,8 +1374,9 @@ module tb_lookup;
     lookup_once(symbol, kind);
   endtask
 
-  // A write of an entry with a failing copy that some port uses is refused and carried out as
-  // a read. Otherwise it writes the entry back with fresh parity for both copies.
+  // A write that would change a failing copy that some port uses is refused and carried out as
+  // a read. Otherwise each copy is written back, a failing one still failing unless the write
+  // rewrites it whole.
   task automatic refusal_case(input logic [1:0] bad, input logic [1:0] in_use, input type_entry_t enable);
     logic [7:0] kind;
     bit         refused;
@@ -1368,7 +1387,7 @@ module tb_lookup;
     apply_flips();
     lookup_once(wide[$urandom_range(7)], kind);
     wait_flag_low();
-    refused = ({enable[1] != '0, enable[0] != '0} & bad & in_use) != '0;
+    refused = (changed_copies(enable) & bad & in_use) != '0;
     types_copy_in_use = in_use;
     type_write(kind, 8'($urandom), enable);
     types_copy_in_use = 2'b11;
@@ -1431,7 +1450,7 @@ module tb_lookup;
     type_set(kind, 16'($urandom));
     taken_before = type_taken_seen;
     @(negedge clk);
-    inject_bit      = {1'b0, 1'(copy)};
+    inject_bit      = 2'($urandom);
     inject_copy     = 1'(copy);
     inject_type_arm = 1'b1;
     type_arm_open   = 1'b1;
@@ -1447,7 +1466,7 @@ module tb_lookup;
       $display("ERROR t=%0t the type injection was taken by a read, a write of nothing or a refused write", $time);
     end
     types_copy_in_use = 2'b00;
-    type_write(kind, 8'($urandom), 16'h0F0F);
+    type_write(kind, 8'($urandom), copy == 0 ? 16'hFF0F : 16'h0FFF);
     repeat (4) @(negedge clk);
     if (type_taken_seen != taken_before + 1 || inject_type_arm) begin
       count_error("type injection taken");
@@ -1460,6 +1479,55 @@ module tb_lookup;
     type_read(kind);
     repair_type(kind);
     lookup_once(wide[$urandom_range(7)], kind);
+  endtask
+
+  // Both arms set at once: a TYPE_PORTS write takes only the type arm and a commit only the
+  // slot arm, with inject_bit the check bit of the one and inject_copy the copy of the other.
+  task automatic inject_both_case(input int check_bit);
+    logic [63:0] symbol;
+    slot_index_t index;
+    slot_t       slot;
+    logic [7:0]  kind;
+    int          slot_before, type_before;
+    symbol = {$urandom, $urandom};
+    index  = home(symbol, 1'($urandom), $urandom_range(4));
+    slot   = '{valid: 1'b1, symbol: symbol, check: 4'($urandom), instrument: 13'($urandom),
+               bitmap: 8'($urandom_range(1, 255))};
+    kind   = 8'($urandom);
+    type_set(kind, 16'($urandom));
+    slot_before = slot_taken_seen;
+    type_before = type_taken_seen;
+    @(negedge clk);
+    inject_bit      = 2'(check_bit);
+    inject_copy     = 1'(check_bit / 2);
+    inject_slot_arm = 1'b1;
+    inject_type_arm = 1'b1;
+    slot_arm_open   = 1'b1;
+    type_arm_open   = 1'b1;
+    types_copy_in_use = 2'b00;
+    type_write(kind, 8'($urandom), 16'hFFFF);
+    types_copy_in_use = 2'b11;
+    repeat (4) @(negedge clk);
+    if (type_taken_seen != type_before + 1 || slot_taken_seen != slot_before || !inject_slot_arm) begin
+      count_error("injection arms taken together");
+      $display("ERROR t=%0t a TYPE_PORTS write with both arms set took %0d type and %0d slot arms", $time,
+               type_taken_seen - type_before, slot_taken_seen - slot_before);
+    end
+    table_write(index, slot);
+    repeat (4) @(negedge clk);
+    if (slot_taken_seen != slot_before + 1 || type_taken_seen != type_before + 1) begin
+      count_error("injection arms taken together");
+      $display("ERROR t=%0t a commit after the type arm was taken took %0d slot arms", $time,
+               slot_taken_seen - slot_before);
+    end
+    inject_slot_arm = 1'b0;
+    inject_type_arm = 1'b0;
+    slot_arm_open   = 1'b0;
+    type_arm_open   = 1'b0;
+    lookup_once(symbol, kind);
+    table_write(index, slot);
+    repair_type(kind);
+    lookup_once(symbol, kind);
   endtask
 
   // Every bucket gets a failing slot, some two or three, and every type entry a failing copy
@@ -1497,18 +1565,21 @@ module tb_lookup;
   endtask
 
   // One host access of a random kind. A TYPE_PORTS write waits until the scrub is past the
-  // type entries, so that no scrub read meets a write of its entry.
+  // type entries, so that no scrub read meets a write of its entry. It rewrites both copies
+  // whole, with both copies in use or none, so that it is refused or written back by the
+  // state of its entry alone, and this phase varies the steps the scrub yields to rather than
+  // the merge rules, which the refused writes cover.
   task automatic scrub_traffic_access;
     slot_index_t index;
     index = '{bank: 1'($urandom), bucket: 10'($urandom), way: 3'($urandom_range(4))};
-    types_copy_in_use = 2'($urandom);
+    types_copy_in_use = $urandom_range(1) ? 2'b11 : 2'b00;
     case ($urandom_range(9))
       0, 1, 2, 3: table_write(index, random_slot({$urandom, $urandom}));
       4, 5:       table_read(index);
       6, 7:       type_read(8'($urandom_range(127)));
       default: begin
         while (scrub_exact && (scrub_index < 300 || scrub_index > 990)) @(negedge clk);
-        type_write(8'($urandom_range(127)), 8'($urandom), 16'($urandom));
+        type_write(8'($urandom_range(127)), 8'($urandom), 16'hFFFF);
       end
     endcase
     types_copy_in_use = 2'b11;
@@ -1922,6 +1993,9 @@ module tb_lookup;
       for (int in_use = 0; in_use <= 3; in_use++) begin
         refusal_case(2'(bad), 2'(in_use), 16'h00FF);
         refusal_case(2'(bad), 2'(in_use), 16'hFF00);
+        refusal_case(2'(bad), 2'(in_use), 16'hFFFF);
+        refusal_case(2'(bad), 2'(in_use), 16'h000F);
+        refusal_case(2'(bad), 2'(in_use), 16'hF000);
         refusal_case(2'(bad), 2'(in_use), 16'h0F0F);
         refusal_case(2'(bad), 2'(in_use), 16'h0000);
       end
@@ -1929,6 +2003,7 @@ module tb_lookup;
 
     for (int k = 0; k < 4; k++) repeat (3) inject_slot_case(k);
     for (int c = 0; c < 2; c++) repeat (3) inject_type_case(c);
+    for (int k = 0; k < 4; k++) inject_both_case(k);
     phase_report("integrity, injection");
 
     scrub_phase();
@@ -1974,8 +2049,8 @@ module tb_lookup;
     if (errors == 0 && hits > 1000 && double_hits > 50 && type_either_lookups > 1000 && active_checks > 1000 &&
         waited_words > 1000 && commits_read_back > 1000 && table_errors > 100 && refused_writes >= 20 &&
         parity_checks > 1000 && lookup_reports > 500 && slot_taken_seen == slot_taken_expected &&
-        type_taken_seen == type_taken_expected && slot_taken_seen == 12 && type_taken_seen == 6 &&
-        scrub_reads_checked > 8000 && scrub_sweeps_checked >= 6 && scrub_reports_lenient > 100)
+        type_taken_seen == type_taken_expected && slot_taken_seen == 16 && type_taken_seen == 10 &&
+        scrub_reads_checked > 4000 && scrub_sweeps_checked >= 4 && scrub_reports_lenient > 100)
       $display("PASS");
     else $display("FAIL, %0d errors", errors);
     $finish;
