@@ -71,6 +71,7 @@ from              to                signal                            kind    so
 ``*_rx_clk*``     ``core_clk``      RGMII in-band status              level   ``*.inband.*`` ``*.u_status.*``                                    ``*.status_sync.*``                                                      160.00
 ``tx_clk``        ``core_clk``      flush request (TX in reset)       level   ``*.tx_mac.flush_request*``                                        ``*.u_repack.flush_sync.*``                                              10.00
 ``tx_clk``        ``core_clk``      template fault toggle and words   bundle  ``*.u_repack.template_fault_*``                                    ``*.u_repack.template_fault_sync.*`` ``*.u_repack.fault_*``              8.00
+``tx_clk``        ``core_clk``      slot fault toggle and slot        bundle  ``*.u_repack.slot_fault_*``                                        ``*.u_repack.slot_fault_sync.*`` ``*.u_repack.fault_slot*``              8.00
 ``core_clk``      ``tx_clk``        core reset and flush acknowledge  level   ``*.u_repack.core_*``                                              ``*.tx_mac.core_*_sync.*``                                               8.00
 ``core_clk``      ``ref_clk``       line reset request                level   ``u_monitor.feed*.reset_request*``                                 ``u_monitor.feed*.request_sync.*``                                       40.00
 ``core_clk``      ``ref_clk``       PHY_RESET bits                    level   ``u_host.u_regs.phy_reset*``                                       ``phy_reset_sync.sync_ff*``                                              40.00

@@ -54,6 +54,7 @@ package mdf_pkg;
   localparam logic [2:0] INTEG_STATS    = 3'd2;
   localparam logic [2:0] INTEG_DESC     = 3'd3;
   localparam logic [2:0] INTEG_TEMPLATE = 3'd4;
+  localparam logic [2:0] INTEG_SLOT     = 3'd5;
 
   // PARSER TO ARBITER
   // one complete message whose CRC has passed, held in the parser's message buffer

@@ -571,7 +571,7 @@ module mdf_host_regs
   // latches a cycle after the status bits are set.
   localparam int         REPORTS     = 22;         // symbol, type, stats x2, descriptor x2, template x8, slot x8
   localparam int         GROUPS      = 3;
-  localparam logic [2:0] MEMORY_SLOT = 3'd5;
+  localparam logic [2:0] MEMORY_SLOT = INTEG_SLOT;
 
   function automatic logic [2:0] source_memory(input int source);
     if (source < 2)       return 3'(source);

@@ -45,7 +45,7 @@ module mdf_repack
   localparam int AREAS           = 35;
   localparam int AREA_BASE       = 8;           // first template area, above the 128 slot words
   localparam int SETTLE_CYCLES   = 110;         // switch hold after a type table write seen by the port
-  localparam logic [2:0] SLOT_MEMORY = 3'd5;    // header slot, in the FIRST_BAD memory codes
+  localparam logic [2:0] SLOT_MEMORY = INTEG_SLOT;  // header slot, in the FIRST_BAD memory codes
 
   function automatic logic [5:0] slot_gray(input logic [5:0] value);
     return value ^ (value >> 1);
