@@ -174,7 +174,7 @@ def rtl_sites(line):
             sites.append(("stuck-0", name, "'0", offset + found.start()))
             sites.append(("stuck-1", name, "'1", offset + found.start()))
 
-    for found in re.finditer(r"([\w.]+(?:\[[^\]]*\])?)\s+-\s+([\w.']+(?:\[[^\]]*\])?)", code):
+    for found in re.finditer(r"(?<![\w.'])([\w.]+(?:\[[^\]]*\])?)\s+-\s+([\w.']+(?:\[[^\]]*\])?)", code):
         if found.group(1) != found.group(2) and not declaration:
             sites.append(("swap-minus", found.group(0), f"{found.group(2)} - {found.group(1)}", found.start()))
 
