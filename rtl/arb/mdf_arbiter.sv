@@ -303,7 +303,13 @@ module mdf_arbiter
   // head order, needed also for a head just loaded
   assign low_ses_lt = head_session[0] <  head_session[1];
   assign low_ses_eq = head_session[0] == head_session[1];
-  assign low_seq_lt = head_seq[0] <  head_next[1];
+  // in two halves, so that two short carry chains run side by side
+  logic low_high_lt, low_high_eq, low_low_lt;
+
+  assign low_high_lt = head_seq[0][63:32] <  head_next[1][63:32];
+  assign low_high_eq = head_seq[0][63:32] == head_next[1][63:32];
+  assign low_low_lt  = head_seq[0][31:0]  <  head_next[1][31:0];
+  assign low_seq_lt  = low_high_lt || (low_high_eq && low_low_lt);
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin

@@ -567,8 +567,8 @@ module mdf_host_regs
   // INTEGRITY REPORTS
   // Every source is registered here first, since the ports' reports cross the die. Sources are
   // listed by memory number, so the lowest valid index is the report that FIRST_BAD takes. The
-  // choice is made in three groups and then across them, one register apart, so FIRST_BAD
-  // latches a cycle after the status bits are set.
+  // choice is made in three groups and then across them, one register apart. The status and IRQ
+  // events are registered as well, so they are set in the cycle that FIRST_BAD latches.
   localparam int         REPORTS     = 22;         // symbol, type, stats x2, descriptor x2, template x8, slot x8
   localparam int         GROUPS      = 3;
   localparam logic [2:0] MEMORY_SLOT = INTEG_SLOT;
@@ -624,8 +624,10 @@ module mdf_host_regs
     else if (group_report[1].valid) first_report = group_report[1];
     else                            first_report = group_report[2];
 
-  assign integrity_events = {|report_valid[21:14], |report_valid[13:6], report_valid[5], report_valid[4],
-                             |report_valid[3:2], report_valid[1], report_valid[0]};
+  always_ff @(posedge clk or posedge rst)
+    if (rst) integrity_events <= '0;
+    else     integrity_events <= {|report_valid[21:14], |report_valid[13:6], report_valid[5], report_valid[4],
+                                  |report_valid[3:2], report_valid[1], report_valid[0]};
 
   // first bad word, cleared by a core reset
   logic first_bad_clear;

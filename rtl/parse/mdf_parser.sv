@@ -786,14 +786,6 @@ module mdf_parser
     return bits;
   endfunction
 
-  function automatic logic row_fails(input logic [ROW_BITS-1:0] row);
-    logic fails;
-    fails = 1'b0;
-    for (int w = 0; w < ROW_WORDS; w++)
-      fails = fails | ^row[WORD_BITS*w +: WORD_BITS];
-    return fails;
-  endfunction
-
   assign push_desc   = '{session: p.session, seq: p.seq, symbol: p.symbol, msg_type: p.msg_type,
                          length: p.length, csum: msg_csum, addr: end_base[8:0]};
   assign push_end    = end_base + {4'd0, words_q};
@@ -807,9 +799,15 @@ module mdf_parser
     if (pending_valid)
       queue_mem[{queue_wr[5:0], pending_row}] <= row_word(pending[2'd2 - pending_row]);
 
+  // The word parities are taken on the way to the output register, which has no logic in
+  // front of it, so that the check adds no level to the paths from queue_r.
+  logic [ROW_WORDS-1:0] queue_word_fails;
+
   always_ff @(posedge clk) begin
     queue_q <= queue_mem[queue_raddr];
     queue_r <= queue_q;
+    for (int w = 0; w < ROW_WORDS; w++)
+      queue_word_fails[w] <= ^queue_q[WORD_BITS*w +: WORD_BITS];
   end
 
   // ROW CHECK
@@ -820,7 +818,7 @@ module mdf_parser
   logic [1:0] fetch_bad_row;
   logic       fetch_good;
 
-  assign row_bad    = row_fails(queue_r);
+  assign row_bad    = queue_word_fails != '0;
   assign fetch_good = !fetch_bad && !row_bad;
 
   always_ff @(posedge clk)
