@@ -40,3 +40,38 @@ integrity change:
   rebuild rules, settle hold) changes the same logic, and its timing follows with it.
 
 The next whole-device run takes all three.
+
+## Second run: every release 1.3 branch merged
+
+RTL of b68e7a4: the first run's RTL with the FIRST_BAD choice in three registered groups, the lookup's select
+stage at four LUT levels, and the repack's second step (header slot check, rebuild rules, settle hold for a mask
+flip only, and the transmit MAC's field shift register).
+
+```
+cell                                 used   device   share
+LUT4 with carry                     52126    83640   62.3%
+TRELLIS_FF                          42760    83640   51.1%
+DP16KD                                127      208   61.1%
+```
+
+| seed | core_clk MHz (slack ns) | tx_clk MHz (slack ns) | core worst path | logic / routing ns |
+|---|---|---|---|---|
+| 4 | 103.54 (+0.342) | 150.58 (+1.359) | line B parser: parity of the fetched descriptor row through the fetch verdict to the enable of desc_valid | 2.33 / 7.33 |
+| 1 | 96.67 (-0.344) | 155.21 (+1.557) | host registers: the staged report of port 0 through the OR of the integrity events to the IRQ status enable | 1.29 / 9.05 |
+| 2 | 100.14 (+0.014) | 160.80 (+1.781) | arbiter: the 64-bit compare of the head numbers for a_low, one carry chain | 4.45 / 5.54 |
+| 3 | 93.78 (-0.663) | 153.70 (+1.494) | port 4 repack: frame_open through the open and take decision to the flush timer load, spread over 57 columns | 1.50 / 9.16 |
+
+Against the first run, seed 4 gained 11.8 MHz and tx_clk now has at least 1.36 ns on every seed. Hold passes on
+all four, and the crossing check passes 31 of 31 rows on every seed (the header slot fault handshake is the new
+row). core_clk still fails on seeds 1 and 3 and has less than 0.5 ns on seeds 4 and 2.
+
+Three of the four paths have a fix that removes logic from them without a cycle:
+
+- The host registers its integrity events, so that INTEGRITY_STATUS and IRQ_STATUS bit 6 are set in the cycle
+  that FIRST_BAD latches, one later than before. A report is seen by the BMC only through these registers.
+- The parser takes the parity of each 18-bit word between the block RAM and its output register, a path with no
+  logic. row_bad is then the OR of four registered bits.
+- The arbiter compares the two halves of the head numbers side by side, as it does for its other compares.
+
+The repack path of seed 3 has four LUT levels and its cost is the placement, so it is left for the next run to
+show whether it returns.
