@@ -799,16 +799,28 @@ module mdf_parser
     if (pending_valid)
       queue_mem[{queue_wr[5:0], pending_row}] <= row_word(pending[2'd2 - pending_row]);
 
-  // The word parities are taken on the way to the output register, which has no logic in
-  // front of it, so that the check adds no level to the paths from queue_r.
-  logic [ROW_WORDS-1:0] queue_word_fails;
+  // The first level of each word's parity tree sits in front of the output register, so the
+  // check costs the paths from queue_r only two levels. One level is all the block RAM's slow
+  // output leaves room for.
+  localparam int PARTS = (WORD_BITS + 3) / 4;
+
+  logic [ROW_WORDS-1:0][PARTS-1:0] queue_parts;
+  logic [ROW_WORDS-1:0]            queue_word_fails;
 
   always_ff @(posedge clk) begin
     queue_q <= queue_mem[queue_raddr];
     queue_r <= queue_q;
-    for (int w = 0; w < ROW_WORDS; w++)
-      queue_word_fails[w] <= ^queue_q[WORD_BITS*w +: WORD_BITS];
+    for (int w = 0; w < ROW_WORDS; w++) begin
+      logic [4*PARTS-1:0] padded;
+      padded = (4*PARTS)'(queue_q[WORD_BITS*w +: WORD_BITS]);
+      for (int part = 0; part < PARTS; part++)
+        queue_parts[w][part] <= ^padded[4*part +: 4];
+    end
   end
+
+  always_comb
+    for (int w = 0; w < ROW_WORDS; w++)
+      queue_word_fails[w] = ^queue_parts[w];
 
   // ROW CHECK
   // The last row is checked in the cycle that loads the output register, so only desc_valid
