@@ -75,3 +75,45 @@ Three of the four paths have a fix that removes logic from them without a cycle:
 
 The repack path of seed 3 has four LUT levels and its cost is the placement, so it is left for the next run to
 show whether it returns.
+
+## Third run: integrity events, descriptor parity and head compare
+
+RTL of 690d35f: the second run's RTL with the three fixes above. The parser's first attempt at the parity fix put
+the whole tree of each word between the block RAM and the output register, and out of context it fell to 110.72
+MHz, because the block RAM output arrives at 5.05 ns. Only the first LUT level of each tree now sits there (135.37
+MHz out of context against 133), and the rest, two levels, stays behind queue_r. The host registers reached
+192.46 MHz and the arbiter 148.48 MHz out of context with their fixes.
+
+```
+cell                                 used   device   share
+LUT4 with carry                     52141    83640   62.3%
+TRELLIS_FF                          42799    83640   51.2%
+DP16KD                                127      208   61.1%
+```
+
+| seed | core_clk MHz (slack ns), second run | third run | tx_clk MHz (slack ns), third run |
+|---|---|---|---|
+| 4 | 103.54 (+0.342) | 103.55 (+0.343) | 144.97 (+1.102) |
+| 1 | 96.67 (-0.344) | 99.93 (-0.007) | 165.76 (+1.967) |
+| 2 | 100.14 (+0.014) | 102.20 (+0.215) | 165.48 (+1.957) |
+| 3 | 93.78 (-0.663) | 111.33 (+1.018) | 159.46 (+1.729) |
+
+None of the three paths fixed above is the worst on any seed now. Hold passes and the crossing check passes 31
+of 31 rows on every seed. The worst core paths are:
+
+| seed | path | logic / routing ns |
+|---|---|---|
+| 4 | port 4 repack: frame_open through the open and take decision to a frame register, the cells at columns 68 to 94 | 1.50 / 8.16 |
+| 1 | feed A parser: the word register through the length check and the parse step to the event register, columns 17 to 32 and back | 1.50 / 8.51 |
+| 2 | port 3 repack: slots_full through heartbeat_start and back, from column 11 to 66 and back | 1.29 / 8.49 |
+| 3 | feed B parser: the word register through the CRC verdict tree to end_crc_nonzero | 1.92 / 7.07 |
+
+Every one of them has at most six LUT levels, and at least 79% of each is routing between cells of one unit that the
+placer spread over much of the die (doc/floorplan.rst gives the spans). The repack path of seed 4 is the one of
+seed 3 in the second run, and the parser path of seed 1 is the kind that limited release 1.2 (its known issue 12).
+
+This is the third run with fixes taken from the reports of the one before. It meets 100 MHz on seeds 4, 2 and 3
+and 125 MHz on every seed, and tx_clk has more than 0.5 ns on every seed. core_clk misses 0.5 ns of slack on seeds
+4, 1 and 2, and 100 MHz by 7 ps on seed 1. We stop here for release 1.3 and list it in the README's known issues
+with the best figure per seed, because the remaining paths are set by the placement rather than by their logic,
+and region constraints did not work with this nextpnr (runs/floorplan_regions.md).
