@@ -423,27 +423,27 @@ I6    A read burst prefetches past its last word, so  minor     The statistics r
       reported.
 I7    Yosys may map the 8,192 x 32 counters as        minor     The width grows to 36 bits, 18 blocks of 8K x   runs/ooc_stats.md,
       sixteen 8K x 2 blocks with no spare width.                2, two more than release 1.2.                   runs/closure_1_3.md
-Q1    Port 2 moves off a type copy that fails while   serious   Each copy is decided on its own. A write that   lookup unit bench; no top-level
-      it uses it. Its write of the other copy is                changes only good copies goes ahead while the   case yet
+Q1    Port 2 moves off a type copy that fails while   serious   Each copy is decided on its own. A write that   integrity_type_move_off, lookup
+      it uses it. Its write of the other copy is                changes only good copies goes ahead while the   unit bench
       refused because the entry has a failing copy              other copy fails, and the failing copy is
       in use, so the other copy keeps a stale pass              written back as read.
       bit with good parity, and after the APPLY the
       port filters the type with no gap.
-Q2    An upset lands in an unused copy between two    serious   A failing copy keeps a failing parity until a   lookup unit bench; no top-level
-      ports' writes of the same entry. The second               write rewrites it whole (every port selected),  case yet
+Q2    An upset lands in an unused copy between two    serious   A failing copy keeps a failing parity until a   integrity_type_split_write, lookup
+      ports' writes of the same entry. The second               write rewrites it whole (every port selected),  unit bench
       write gives the copy fresh parity, which                  and the mask-change procedure writes each type
       hides the first port's bit after the APPLY.               once with every port it changes.
 Q3    A flipped bit of a queued header slot's total   serious   Parity over the two fields the transmit MAC     not built yet (repack second
       length makes the transmit MAC read 64 bytes               acts on, in slot word 3. A failing slot is      step)
       too many and return them to the ring, which               reported, not sent, and the port empties its
       shifts every later frame, unreported.                     queues as after a TX reset.
-Q4    A template rebuild meets an APPLY with a        serious   A rebuild is only for the current template,     not built yet (repack second
-      restart and takes its settings without the                once per area, and one that meets a pending     step)
+Q4    A template rebuild meets an APPLY with a        serious   A rebuild is only for the current template,     integrity_template_apply_restart,
+      restart and takes its settings without the                once per area, and one that meets a pending     repack unit bench
       restart, so the subscriber gets a new session             APPLY is that APPLY's build with its restart.
       that restarts again one build later.
-Q5    A stream of TYPE_PORTS words for other ports,   serious   A switch is held only when it flips the port's  not built yet (repack second
-      one every 32 cycles, keeps the settle flag                mask copy, and only for writes whose flag the   step); present since release 1.1
-      high, so a port's switch waits for the whole              port saw before its APPLY reached it.
+Q5    A stream of TYPE_PORTS words for other ports,   serious   A switch is held only when it flips the port's  mask_apply_type_stream, repack
+      one every 32 cycles, keeps the settle flag                mask copy, and only for writes whose flag the   unit bench; present since release
+      high, so a port's switch waits for the whole              port saw before its APPLY reached it.           1.1
       stream and the 200-cycle APPLY bound fails.
 Q6    The sweep bound used the feed-frame average of  minor     The bound is restated with 19.2 cycles and one  integrity_scrub_load
       20.3 cycles per message and missed a lookup               lookup under way: 1,385 cycles.
