@@ -138,3 +138,9 @@ The target is met on all four seeds with 0.98 ns of slack or more. The next limi
 The unit is 302 LUTs above its plan budget of 2,500.
 
 The worst held-message latency is unchanged from run 17. With the latency derivation in the specification it leaves 42 ns of margin at a gap timeout cap of 20 cycles, and the testbench figure of 961 ns is 39 ns below the 1 us limit.
+
+## Head order compare in halves
+
+The 64-bit compare of the head numbers behind a_low was one carry chain and set seed 2 of the second
+whole-device run of release 1.3 (9.99 ns, runs/closure_1_3.md). It is now made in two 32-bit halves side by side,
+as the arbiter's other compares are. Seed 4 out of context gives 148.48 MHz on 690d35f against 133.

@@ -36,3 +36,11 @@ The worst path is the first stage of the read OR tree again, from a word select 
 
 - Seeds 1 to 3 were not placed out of context.
 - The full device was not placed on this commit. The wiring of `mdf_top` was synthesized once on an early scratch merge (48,069 LUT4 with carry cells, 39,683 flip-flops and 125 DP16KD, before the lookup and the header slot check were in), and linted and simulated on a scratch merge of this commit with the lookup, parser and arbiter, repack and testbench branches as they stood: 92 cases passed, integrity_type_copy failed as its known issue says, and hb_drop_gap passed although it is listed as a known failure.
+
+## Integrity events registered
+
+Seed 1 of the second whole-device run of release 1.3 failed core_clk on a path from the staged report of port 0
+through the OR of the integrity events into the enable of the IRQ status, 9.05 ns of it routing across the die
+(runs/closure_1_3.md). The events are now registered, so INTEGRITY_STATUS and IRQ_STATUS bit 6 are set in the
+cycle that FIRST_BAD latches. On seed 4 out of context the unit stays at 192.46 MHz (690d35f), and the path left
+the whole-device worst paths.

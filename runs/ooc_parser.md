@@ -213,3 +213,18 @@ These are the figures recorded at the time, one run each. Running the length che
 - Out of context, the paths from the input ports (desc_pop, buf_free_ptr, buf_rd_addr, FIFO data) are not timed. desc_pop reaches the descriptor enables through `take` and one LUT with `queue_idle`, and the arbiter drives it combinationally.
 - The FIFO data comes from its block RAM with about 5 ns clock-to-output, so the parser registers it before any decode.
 - The earlier record's 134.54 MHz for seed 2 was not reproduced by a rerun on b9e514b (130.72 MHz), so a single figure per seed may not repeat.
+
+## Descriptor parity in front of the output register
+
+The parity of a fetched descriptor row, six LUT levels behind the queue's output register, set seed 4 of the
+second whole-device run of release 1.3 into the enable of desc_valid (runs/closure_1_3.md). Moving the whole
+tree of each 18-bit word in front of the output register gave 110.72 MHz out of context, because the block RAM
+output arrives 5.05 ns after the clock. Only the first level of each tree (five LUTs per word) sits there now, and
+the rest, two levels, behind it. Seed 4 out of context gives 135.37 MHz on 690d35f against 133, with the block
+RAM through that first level as its worst path (5.46 ns logic, 1.92 ns routing).
+
+| version | seed 4 MHz |
+|---|---|
+| tree behind the output register (b68e7a4) | not run out of context; 103.54 in the whole device |
+| whole tree in front | 110.72 |
+| first level in front (690d35f) | 135.37 |
