@@ -225,6 +225,6 @@ RAM through that first level as its worst path (5.46 ns logic, 1.92 ns routing).
 
 | version | seed 4 MHz |
 |---|---|
-| tree behind the output register (b68e7a4) | not run out of context; 103.54 in the whole device |
+| tree behind the output register (as above) | 143.86, and 103.54 in the whole device (b68e7a4) |
 | whole tree in front | 110.72 |
 | first level in front (690d35f) | 135.37 |
