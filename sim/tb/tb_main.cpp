@@ -130,8 +130,26 @@ constexpr double REPORT_SLACK_NS = 300;
 constexpr double DESCRIPTOR_BEFORE_NS = 2000, DESCRIPTOR_AFTER_NS = 200;
 constexpr unsigned TEMPLATE_FIRST_ROW = 128, TEMPLATE_ROWS = 16, TEMPLATE_AREAS = 35, TEMPLATE_WORDS = 15;
 
-enum Memory { MEMORY_SYMBOL, MEMORY_TYPE, MEMORY_STATS, MEMORY_DESCRIPTOR, MEMORY_TEMPLATE };
-const char* const memory_names[5] = {"symbol table", "type table", "statistics", "descriptor queue", "template"};
+// HEADER SLOTS
+// Slot s of a port holds header RAM rows 4s to 4s + 3. The transmit MAC reads them in the first
+// preamble cycles, so at the pins a frame's slot is read from 80 ns before its first byte to
+// 16 ns after it. A failing slot's frame is cut in its preamble, and the port empties its queues.
+// The specification gives no time for that, so the model takes messages that reach the port up
+// to SLOT_FLUSH_NS after the cut as possibly dropped.
+constexpr unsigned SLOTS = 32, SLOT_WORDS = 4;
+constexpr double SLOT_READ_BEFORE_NS = 80, SLOT_READ_AFTER_NS = 16, SLOT_FLUSH_NS = 1000;
+// A frame whose first byte left the pins this long before an upset may still hold the head of
+// the queue in the core's slot count, since its header is read through 66 bytes and the read
+// pointer crosses into core_clk.
+constexpr double SLOT_HEAD_DONE_NS = 450, SLOT_HEAD_KEPT_NS = 600;
+
+// The specification gives a lookup 6 core cycles (Rates), and a lookup never waits for the scrub
+// or a host access.
+constexpr uint32_t LOOKUP_CYCLES = 6;
+
+enum Memory { MEMORY_SYMBOL, MEMORY_TYPE, MEMORY_STATS, MEMORY_DESCRIPTOR, MEMORY_TEMPLATE, MEMORY_SLOT };
+const char* const memory_names[6] = {"symbol table", "type table", "statistics", "descriptor queue", "template",
+                                     "header slot"};
 
 // ports whose boundary an APPLY word calls for: bit n, bit 8 + n or bit 16
 uint8_t ports_of(uint32_t word) {
@@ -262,6 +280,7 @@ struct Upset {
   int memory;
   unsigned unit, address, bit;            // as tb_flip takes them
   int source_line;
+  uint32_t probe = ~0u;                   // probe value taken at the flip, see tb_top
 };
 
 // A report that the model allows: the memory, a test of FIRST_BAD [24] and [13:0], the earliest
@@ -523,6 +542,8 @@ class Testbench {
   Range table_drops_[8];
   std::vector<double> epoch_ends_;        // ns, core reset ends
   uint64_t damaged_frames_[8] = {};
+  uint64_t slot_damaged_frames_[8] = {};
+  uint64_t damaged_beats_[8] = {};
   std::string integrity_line_;
 
   // heartbeats
@@ -1689,8 +1710,46 @@ void Testbench::flip(const Action& a) {
     for (unsigned area : areas)
       upsets.push_back({time, MEMORY_TEMPLATE, port, TEMPLATE_FIRST_ROW + TEMPLATE_ROWS * area + word_index, bit,
                         a.source_line});
+  } else if (kind == "header") {
+    // flip header PORT SLOT|all FIELD, or WORD BIT in place of FIELD
+    unsigned port, word_index = 0;
+    bool whole = word(3) == "all";
+    std::string field = word(4);
+    size_t dot = field.find('.');
+    std::string name = field.substr(0, dot);
+    unsigned k = 0;
+    bool indexed = dot != std::string::npos && number(field.substr(dot + 1), k);
+    bool known = true;
+    if (number(word(4), word_index) && number(word(5), bit)) {
+      known = word_index < SLOT_WORDS && bit < 36;
+    } else if (name == "seq" && indexed && k < 64) {
+      word_index = k >= 28 ? 0 : 1;
+      bit = k >= 28 ? k - 28 : 8 + k;
+    } else if (name == "count" && indexed && k < 8) {
+      word_index = 1, bit = k;
+    } else if (name == "crc" && indexed && k < 16) {
+      word_index = 2, bit = 20 + k;
+    } else if (name == "length" && indexed && k < 16) {
+      word_index = 2, bit = 4 + k;
+    } else if (name == "area" && indexed && k < 6) {
+      word_index = k >= 2 ? 2 : 3;
+      bit = k >= 2 ? k - 2 : k;
+    } else if (name == "ipsum" && indexed && k < 16) {
+      word_index = 3, bit = 20 + k;
+    } else if (name == "udpsum" && indexed && k < 16) {
+      word_index = 3, bit = 4 + k;
+    } else if (field == "parity.length" || field == "parity.area") {
+      word_index = 3, bit = field == "parity.length" ? 3 : 2;
+    } else {
+      known = false;
+    }
+    if (!number(word(2), port) || port > 7 || (!whole && (!number(word(3), n) || n >= SLOTS)) || !known)
+      return bad("header takes a port, a slot 0 to 31 or all, and seq.K, count.K, crc.K, length.K, area.K, ipsum.K, "
+                 "udpsum.K, parity.length, parity.area or a word 0 to 3 and a bit 0 to 35");
+    for (unsigned slot = whole ? 0 : n; slot < (whole ? SLOTS : n + 1); slot++)
+      upsets.push_back({time, MEMORY_SLOT, port, SLOT_WORDS * slot + word_index, bit, a.source_line});
   } else {
-    return bad("takes slot, symbol, probe, type, stats, desc or template");
+    return bad("takes slot, symbol, probe, type, stats, desc, template or header");
   }
 
   if (!top_->probe_upsets) {
@@ -1700,12 +1759,31 @@ void Testbench::flip(const Action& a) {
   }
 #ifdef TB_INTEGRITY
   svSetScope(svGetScopeFromName("TOP.tb_top"));
+  // The slot pointers and the scrub's place are taken before the flip, in the same instant.
+  uint32_t probe = ~0u;
+  if (upsets[0].memory == MEMORY_SLOT) probe = tb_slot_queue(upsets[0].unit);
+  if (upsets[0].memory == MEMORY_SYMBOL) probe = tb_scrub_bucket();
+  if (upsets[0].memory == MEMORY_DESCRIPTOR) probe = tb_queue_state(upsets[0].unit);
+  for (Upset& u : upsets) u.probe = probe;
   for (const Upset& u : upsets)
-    if (!tb_flip(unsigned(u.memory), u.unit, u.address, u.bit)) {
+    if (!tb_flip(unsigned(u.memory == MEMORY_SLOT ? MEMORY_TEMPLATE : u.memory), u.unit, u.address, u.bit)) {
       fail("line %d: the unit has no bit %u at address %u of the %s", a.source_line, u.bit, u.address,
            memory_names[u.memory]);
       return;
     }
+  if (probe != ~0u && upsets[0].memory == MEMORY_SLOT)
+    note("port %u: slot pointers at the flip, %u written and %u read", upsets[0].unit, probe >> 8 & 0x3F, probe & 0x3F);
+  if (probe != ~0u && upsets[0].memory == MEMORY_SYMBOL) {
+    unsigned distance = (upsets[0].address - probe) & 0x3FF;
+    measured_["scrub_distance"] = distance;
+    note("the scrub reads bucket %u next, %u buckets before the flipped one", probe, distance);
+  }
+  if (probe != ~0u && upsets[0].memory == MEMORY_DESCRIPTOR) {
+    std::string name = std::string(line_names[upsets[0].unit]) + ".queued_at_flips";
+    measured_[name] = std::max<uint64_t>(measured_[name], probe & 0x7F);
+    note("line %s: %u descriptors queued at the flip%s", line_names[upsets[0].unit], probe & 0x7F,
+         probe >> 8 & 1 ? ", one being fetched" : "");
+  }
 #endif
   for (const Upset& u : upsets) {
     if (u.memory == MEMORY_SYMBOL) {
@@ -1995,6 +2073,14 @@ void Testbench::final_reads() {
       }
     };
   };
+#ifdef TB_INTEGRITY
+  // most descriptors queued at once on each line since the last core reset
+  if (top_->probe_upsets) {
+    svSetScope(svGetScopeFromName("TOP.tb_top"));
+    for (int line = 0; line < 2; line++)
+      measured_[std::string(line_names[line]) + ".queue_peak"] = tb_queue_state(unsigned(line)) >> 16 & 0xFF;
+  }
+#endif
   read(REG_ID, 6, keep(REG_ID), "globals");
   read(REG_LINE_A, LINE_COUNTER_COUNT, keep(REG_LINE_A), "line A");
   read(REG_LINE_B, LINE_COUNTER_COUNT, keep(REG_LINE_B), "line B");
@@ -2112,6 +2198,7 @@ struct LineModel {
   uint64_t tap_messages = 0;
   std::array<uint64_t, LINE_COUNTER_COUNT> tap_counts{};  // of those frames, had they arrived intact
   unsigned descriptor_messages = 0;       // messages whose descriptor may have failed its check
+  bool descriptor_unique = true;          // and the other line carries none of them
   unsigned either_frames = 0;             // frames that may meet the feed settings of either side of an APPLY
   std::array<uint64_t, LINE_COUNTER_COUNT> either_extra{};  // what those frames may add above the least
 };
@@ -2137,6 +2224,11 @@ struct HeartbeatInputs {
   const std::vector<std::vector<Expected>>* expected = nullptr;
   std::function<double(int)> earliest, latest, sure;  // ns, a message's arrival at the feed pins
   const std::vector<std::pair<double, double>>* busy = nullptr;  // ns at the pins, the path may be in use
+  struct TemplateFlip {
+    double upset, rebuilt;                // ns
+    unsigned word, bit;                   // template word 0 to 14 and its bit
+  };
+  std::vector<TemplateFlip> template_flips;
 };
 
 static unsigned probe_at(const std::vector<ProbeEvent>& probes, uint64_t time) {
@@ -2556,8 +2648,8 @@ void Testbench::check_mask_timing() {
     if (written) fail("TYPE_PORTS written during traffic, and this build has no probes of the lookup and the type table");
     return;
   }
-  // Neither the scrub nor a host access may delay a lookup, so every response comes the same
-  // number of core cycles after its request.
+  // Neither the scrub nor a host access may delay a lookup, so every response comes the 6 core
+  // cycles of the specification after its request.
   if (lookup_most_) {
     mask_line_ += ", lookup request to response " + std::to_string(lookup_least_) +
                   (lookup_most_ != lookup_least_ ? " to " + std::to_string(lookup_most_) : std::string()) + " core cycles";
@@ -2565,6 +2657,9 @@ void Testbench::check_mask_timing() {
     if (lookup_most_ != lookup_least_)
       fail("lookup responses came %u to %u core cycles after their requests, so some lookup was delayed", lookup_least_,
            lookup_most_);
+    else if (lookup_most_ != LOOKUP_CYCLES)
+      fail("lookup responses came %u core cycles after their requests, the specification gives %u", lookup_most_,
+           LOOKUP_CYCLES);
   }
   if (mask_lookup_cycles_ >= 0) measured_["mask_lookup_cycles"] = uint64_t(mask_lookup_cycles_);
   if (mask_write_cycles_ >= 0) measured_["mask_write_cycles"] = uint64_t(mask_write_cycles_);
@@ -2950,21 +3045,36 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   // DESCRIPTOR UPSETS
   // A descriptor that fails its check leaves the queue without reaching the arbiter, so each
   // message of the line whose descriptor may have been queued at an upset may be missing there.
-  // Each such discard counts in the line's DESC_ERRORS and is reported.
+  // Each such discard counts in the line's DESC_ERRORS and is reported. The window reaches back
+  // DESCRIPTOR_BEFORE_NS, and further on a line whose queue held more at the flip: the queued
+  // descriptors, one being fetched, the output register and the one being written belong to the
+  // line's latest messages at the pins.
   for (int line = 0; line < 2; line++) {
-    std::set<double> times;
-    for (const Upset& u : upsets_)
-      if (u.memory == MEMORY_DESCRIPTOR && int(u.unit) == line && u.time >= last_reset && u.time < epoch_end)
-        times.insert(u.time);
+    std::map<double, double> times;       // flip, earliest arrival of a message it may reach
+    const auto& own = line_model[line].messages;
+    for (const Upset& u : upsets_) {
+      if (u.memory != MEMORY_DESCRIPTOR || int(u.unit) != line || u.time < last_reset || u.time >= epoch_end) continue;
+      double from = u.time - DESCRIPTOR_BEFORE_NS;
+      if (u.probe != ~0u) {
+        size_t held = (u.probe & 0x7F) + 3, before = 0;
+        for (const LineMessage& m : own) before += m.arrival <= u.time;
+        if (before) from = std::min(from, own[before > held ? before - held : 0].arrival);
+      }
+      auto it = times.find(u.time);
+      times[u.time] = it == times.end() ? from : std::min(it->second, from);
+    }
     unsigned doubtful = 0;
+    std::set<int> other;
+    for (const LineMessage& m : line_model[line ^ 1].messages) other.insert(m.message);
     for (LineMessage& m : line_model[line].messages)
-      for (double time : times)
-        if (m.arrival >= time - DESCRIPTOR_BEFORE_NS && m.arrival <= time + DESCRIPTOR_AFTER_NS) {
+      for (const auto& [time, from] : times)
+        if (m.arrival >= from && m.arrival <= time + DESCRIPTOR_AFTER_NS) {
           m.certain = false;
           doubtful++;
+          if (m.message < 0 || other.count(m.message)) line_model[line].descriptor_unique = false;
           break;
         }
-    for (double time : times) {
+    for (const auto& [time, from] : times) {
       char text[64];
       snprintf(text, sizeof text, "line %s descriptor queue", line_names[line]);
       reports_.push_back({MEMORY_DESCRIPTOR, 3u + unsigned(line),
@@ -3179,6 +3289,8 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     return std::make_pair(earliest, std::max(earliest, latest_arrival_of(message)) + port_delay_max);
   };
 
+  std::set<int> port0_seen;               // messages delivered intact on port 0
+  bool port0_damaged = false;
   for (int port = 0; port < 8; port++) {
     const PortPlan& plan = s_.ports[port];
 
@@ -3243,6 +3355,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     // carry the corrupted word, so its messages may be lost at the subscriber.
     struct Damage {
       double upset, rebuilt;              // ns
+      unsigned word, bit;
     };
     std::vector<Damage> damages;
     for (const Upset& u : upsets_) {
@@ -3254,7 +3367,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
           rebuilt = pulse.time;
           break;
         }
-      damages.push_back({u.time, rebuilt});
+      damages.push_back({u.time, rebuilt, (u.address - TEMPLATE_FIRST_ROW) % TEMPLATE_ROWS, u.bit});
       if (rebuilt > 1e299) continue;
       size_t k = 1;
       while (k < periods.size() && periods[k].latest <= rebuilt) k++;
@@ -3378,7 +3491,112 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       running_maximum(model.possible);
     }
 
+    // HEADER SLOT UPSETS
+    // The slot pointers taken at a flip tell which slots held a queued frame, and the port's items
+    // on the wire tell which of them read each slot: the queue head is the first item that started
+    // less than SLOT_HEAD_KEPT_NS before the flip, or the one after it when that item started more
+    // than SLOT_HEAD_DONE_NS before. A flip of the length or area field or of their parity makes
+    // the first item that reads a failing slot after the flip a preamble cut before its SFD, and
+    // the port then empties its queues. A flip of any other field leaves headers that the
+    // subscriber must reject.
+    std::vector<const SubWireFrame*> items;
+    for (const SubWireFrame& wire : receiver_[port].frames)
+      if (wire.start / 1000.0 >= last_reset && wire.start / 1000.0 < epoch_end) items.push_back(&wire);
+    auto cut_preamble = [](const SubWireFrame& wire) {
+      if (wire.wire.empty() || wire.wire.size() >= 8) return false;
+      for (uint8_t byte : wire.wire)
+        if (byte != 0x55) return false;
+      return true;
+    };
+    struct SlotCut {
+      double upset, time;                 // ns, the flip and the cut preamble at the pins
+      std::set<unsigned> slots;           // slots the cut item may have read
+    };
+    std::vector<SlotCut> cuts;
+    std::set<const SubWireFrame*> cut_items;
+    std::map<const SubWireFrame*, bool> slot_damage;  // items that may read a slot with a flipped field, and surely do
+    bool slot_upsets = false;
+    {
+      std::map<double, std::vector<const Upset*>> groups;
+      for (const Upset& u : upsets_)
+        if (u.memory == MEMORY_SLOT && int(u.unit) == port && u.time >= last_reset && u.time < epoch_end)
+          groups[u.time].push_back(&u);
+      for (const auto& [time, group] : groups) {
+        slot_upsets = true;
+        const Upset& first = *group.front();
+        unsigned word = first.address % SLOT_WORDS;
+        bool checked = (word == 2 && first.bit < 20) || (word == 3 && first.bit < 4);
+        if (first.probe == ~0u) {
+          fail("port %d: no slot pointers for the slot upset at %.3f us", port, time / 1000);
+          continue;
+        }
+        unsigned written = first.probe >> 8 & 0x3F, read = first.probe & 0x3F;
+        unsigned queued = (written - read) & 0x3F;
+        std::set<unsigned> flipped;
+        for (const Upset* u : group) flipped.insert(u->address / SLOT_WORDS);
+
+        size_t head = 0;
+        while (head < items.size() && items[head]->start / 1000.0 <= time - SLOT_HEAD_KEPT_NS) head++;
+        bool head_unsure = head < items.size() && items[head]->start / 1000.0 <= time - SLOT_HEAD_DONE_NS;
+
+        // items that may read a flipped slot after the flip, in wire order, with the slot each reads
+        std::map<size_t, std::set<unsigned>> reads;
+        std::map<size_t, bool> sure_reads;
+        for (unsigned position = 0; position < queued && position < SLOTS; position++) {
+          unsigned slot = (read + position) % SLOTS;
+          if (!flipped.count(slot)) continue;
+          for (size_t k = head + position; k <= head + position + (head_unsure ? 1 : 0) && k < items.size(); k++) {
+            double start = items[k]->start / 1000.0;
+            if (start + SLOT_READ_AFTER_NS <= time) continue;
+            reads[k].insert(slot);
+            bool sure = !head_unsure && start - SLOT_READ_BEFORE_NS > time;
+            sure_reads[k] = sure_reads.count(k) ? sure_reads[k] && sure : sure;
+          }
+        }
+        note("port %d: %s slot upset at %.3f us, %u frames queued, %zu items may read a flipped slot", port,
+             checked ? "checked" : "unchecked", time / 1000, queued, reads.size());
+
+        if (checked) {
+          bool found = false;
+          for (const auto& [k, slots] : reads) {
+            if (cut_preamble(*items[k])) {
+              cuts.push_back({time, items[k]->start / 1000.0, slots});
+              cut_items.insert(items[k]);
+              found = true;
+              break;
+            }
+            if (sure_reads[k]) {
+              fail("port %d: the item at %.3f us read a slot that failed at %.3f us and was sent, not cut in its "
+                   "preamble", port, items[k]->start / 1e6, time / 1000);
+              found = true;
+              break;
+            }
+          }
+          if (!found && !reads.empty() && sure_reads.begin()->second)
+            fail("port %d: no item read the failing slot flipped at %.3f us", port, time / 1000);
+        } else {
+          for (const auto& [k, slots] : reads) slot_damage[items[k]] |= sure_reads[k];
+        }
+      }
+    }
+    for (const SlotCut& c : cuts) {
+      unsigned address_port = unsigned(port) << 10;
+      std::set<unsigned> rows;
+      for (unsigned slot : c.slots) rows.insert(address_port | (SLOT_WORDS * slot + 3));
+      char text[96];
+      snprintf(text, sizeof text, "port %d header slot cut at %.3f us", port, c.time / 1000);
+      reports_.push_back({MEMORY_SLOT, 6, [rows](uint32_t v) { return (v & 0x01000000) == 0 && rows.count(v & 0x3FFF); },
+                          text, c.upset, c.time + REPORT_SLACK_NS, true});
+    }
+    if (slot_upsets)
+      for (const SettingsPeriod& period : periods)
+        if (period.port.heartbeat) {
+          fail("port %d: heartbeats beside a header slot upset are not modelled", port);
+          break;
+        }
+
     // frames on the wire
+    std::set<int> lost_ids;                 // messages of frames that the subscriber rejects
     std::vector<PortFrame> frames;
     std::vector<const SubWireFrame*> beats;
     std::vector<std::vector<Delivered>> delivered(numberings);
@@ -3393,6 +3611,16 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       if (wire.start / 1000.0 >= epoch_end) break;
       if (wire.end / 1000.0 > epoch_end - 1000) {
         note("port %d frame at %.3f us cut by the core reset", port, wire.start / 1e6);
+        continue;
+      }
+      if (cut_preamble(wire)) {
+        if (!cut_items.count(&wire))
+          fail("port %d: %zu preamble bytes with no SFD at %.3f us, where no failing header slot is read", port,
+               wire.wire.size(), wire.start / 1e6);
+        else
+          note("port %d: preamble of %zu bytes cut at %.3f us, the header slot failed", port, wire.wire.size(),
+               wire.start / 1e6);
+        previous = &wire;
         continue;
       }
       if (heartbeat_like(wire.wire)) {
@@ -3496,25 +3724,33 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       // A frame built from a failing template word carries the corrupted word, and the subscriber
       // must reject it by a checksum, the destination MAC address or the packet header CRC.
       if (!pf.decoded.errors.empty() &&
-          frame_may_be_damaged(wire.start / 1000.0, first >= 0 ? opened.first : wire.start / 1000.0)) {
+          (frame_may_be_damaged(wire.start / 1000.0, first >= 0 ? opened.first : wire.start / 1000.0) ||
+           slot_damage.count(&wire))) {
         bool rejected = false;
         for (const std::string& e : pf.decoded.errors)
           for (const char* field : {"IPv4 header checksum", "UDP checksum", "destination MAC", "packet header CRC", "bad FCS"})
             rejected |= e.rfind(field, 0) == 0;
         if (rejected) {
           pf.damaged = true;
-          damaged_frames_[port]++;
+          bool slot = slot_damage.count(&wire) != 0;
+          (slot ? slot_damaged_frames_ : damaged_frames_)[port]++;
           std::string text;
           for (const std::string& e : pf.decoded.errors) text += (text.empty() ? "" : ", ") + e;
-          note("port %d frame %zu at %.3f us built from a failing template word: %s", port, frames.size(),
-               wire.start / 1e6, text.c_str());
+          note("port %d frame %zu at %.3f us built from a failing %s: %s", port, frames.size(), wire.start / 1e6,
+               slot ? "header slot field" : "template word", text.c_str());
         } else {
           pf.decoded.errors.push_back("a corrupted header that a subscriber would accept");
         }
       }
+      if (pf.decoded.errors.empty() && slot_damage.count(&wire) && slot_damage[&wire])
+        fail("port %d frame %zu at %.3f us read a header slot with a flipped field and arrived intact", port,
+             frames.size(), wire.start / 1e6);
       if (!pf.damaged)
         for (const std::string& e : pf.decoded.errors)
           fail("port %d frame %zu at %.3f us: %s", port, frames.size(), wire.start / 1e6, e.c_str());
+      if (pf.damaged)
+        for (int id : pf.message_ids)
+          if (id >= 0) lost_ids.insert(id);
       if (!pf.decoded.errors.empty() && !pf.damaged && dumped_++ < 3) {
         fprintf(log_, "frame bytes:");
         for (size_t i = 0; i < wire.wire.size(); i++) fprintf(log_, "%s%02x", i % 32 ? " " : "\n  ", wire.wire[i]);
@@ -3565,6 +3801,54 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       measured_[name + ".queued_wire"] = queued;
       note("port %d: APPLY %d written with %u frames queued by the slot count, at least %u by the frames on the wire",
            port, periods[k].apply, a.queued[port], queued);
+    }
+
+    // AFTER A CUT SLOT
+    // Every frame queued when a slot is cut is lost, the open frame and the messages that reach
+    // the port until its queues are empty are dropped, and the port then carries on. A message
+    // after the last one delivered before the cut that may reach the port up to SLOT_FLUSH_NS
+    // after it may therefore be missing, and a frame after the cut holds only messages that may
+    // have reached the port after it. The messages of a frame that the subscriber rejects are lost
+    // with their numbers.
+    uint64_t flush_messages = 0;
+    for (const SlotCut& c : cuts) {
+      int last_before = -1;
+      uint64_t number_before = 0;
+      for (const PortFrame& f : frames) {
+        if (f.wire->start / 1000.0 >= c.time) continue;
+        for (int id : f.message_ids) last_before = std::max(last_before, id);
+        if (!f.damaged && f.decoded.count) number_before = f.decoded.first_seq + f.decoded.count - 1;
+      }
+      bool first_after = true;
+      for (const PortFrame& f : frames) {
+        if (f.wire->start / 1000.0 < c.time || f.message_ids.empty() || f.message_ids[0] < 0) continue;
+        if (port_window(f.message_ids[0]).second < c.time - 100)
+          fail("port %d frame at %.3f us holds message %d, which reached the port by %.3f us, before the slot cut at "
+               "%.3f us emptied the queues", port, f.wire->start / 1e6, f.message_ids[0],
+               port_window(f.message_ids[0]).second / 1000, c.time / 1000);
+        if (first_after && !f.damaged) {
+          measured_["port" + std::to_string(port) + ".slot_gap"] = f.decoded.first_seq - 1 - number_before;
+          note("port %d: first frame after the slot cut at %.3f us starts at number %" PRIu64 ", %" PRIu64
+               " numbers after the last one before it", port, c.time / 1000, f.decoded.first_seq,
+               f.decoded.first_seq - 1 - number_before);
+          first_after = false;
+        }
+      }
+      for (auto& list : expected)
+        for (Expected& x : list)
+          if (x.message > last_before && arrival_of(x.message) <= c.time + SLOT_FLUSH_NS && x.delivery != DROPPED) {
+            x.delivery = SENT_OR_DROPPED;
+            flush_messages++;
+          }
+    }
+    for (auto& list : expected)
+      for (Expected& x : list)
+        if (lost_ids.count(x.message) && x.delivery == SENT) x.delivery = SENT_OR_DROPPED;
+
+    if (port == 0) {
+      for (const auto& list : delivered)
+        for (const Delivered& d : list) port0_seen.insert(d.message);
+      port0_damaged = !lost_ids.empty() || !cuts.empty();
     }
 
     // numbering and completeness
@@ -3701,16 +3985,36 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     beat_inputs.latest = latest_arrival_of;
     beat_inputs.sure = sure_arrival_of;
     beat_inputs.busy = &path_busy;
+    for (const Damage& d : damages) beat_inputs.template_flips.push_back({d.upset, d.rebuilt, d.word, d.bit});
     check_heartbeats(beat_inputs);
 
     // port counters
     if (!last) continue;
     uint32_t base = REG_PORT + 0x100 * port + 0x40;
     auto reg = [&](int r) { return registers_.count(base + 4 * r) ? registers_[base + 4 * r] : 0xFFFFFFFFu; };
-    if (reg(FRAMES) != frames.size())
-      fail("port %d: FRAMES %u, %zu frames seen", port, reg(FRAMES), frames.size());
-    if (reg(MESSAGES_SENT) != messages_seen)
-      fail("port %d: MESSAGES %u, %" PRIu64 " messages seen", port, reg(MESSAGES_SENT), messages_seen);
+    // Frames lost behind a cut slot stay counted in FRAMES and MESSAGES.
+    if (cuts.empty()) {
+      if (reg(FRAMES) != frames.size())
+        fail("port %d: FRAMES %u, %zu frames seen", port, reg(FRAMES), frames.size());
+      if (reg(MESSAGES_SENT) != messages_seen)
+        fail("port %d: MESSAGES %u, %" PRIu64 " messages seen", port, reg(MESSAGES_SENT), messages_seen);
+    } else {
+      uint64_t lost_messages = reg(MESSAGES_SENT) - messages_seen;
+      if (reg(MESSAGES_SENT) < messages_seen + cuts.size() || lost_messages > flush_messages)
+        fail("port %d: MESSAGES %u, %" PRIu64 " messages seen and %zu..%" PRIu64 " lost behind cut slots", port,
+             reg(MESSAGES_SENT), messages_seen, cuts.size(), flush_messages);
+      if (reg(FRAMES) < frames.size() + cuts.size() || reg(FRAMES) - frames.size() > lost_messages)
+        fail("port %d: FRAMES %u, %zu frames seen, and %zu..%" PRIu64 " lost behind cut slots", port, reg(FRAMES),
+             frames.size(), cuts.size(), lost_messages);
+      down_high += flush_messages;
+      measured_["port" + std::to_string(port) + ".slot_lost_frames"] = reg(FRAMES) - frames.size();
+      measured_["port" + std::to_string(port) + ".slot_lost_messages"] = lost_messages;
+      note("port %d: FRAMES %u and MESSAGES %u with %zu frames and %" PRIu64 " messages seen, %" PRIu64
+           " messages may be lost behind %zu cut slots", port, reg(FRAMES), reg(MESSAGES_SENT), frames.size(),
+           messages_seen, flush_messages, cuts.size());
+    }
+    measured_["port" + std::to_string(port) + ".slot_cuts"] = cuts.size();
+    measured_["port" + std::to_string(port) + ".slot_damaged_frames"] = slot_damaged_frames_[port];
     if (reg(DROPS) != reg(DROPS_RING) + reg(DROPS_SLOT) + reg(DROPS_DOWN) + reg(TABLE_DROPS))
       fail("port %d: DROPS %u is not the sum of its causes %u + %u + %u + %u", port, reg(DROPS), reg(DROPS_RING),
            reg(DROPS_SLOT), reg(DROPS_DOWN), reg(TABLE_DROPS));
@@ -3726,6 +4030,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       fail("port %d: TABLE_DROPS %u, model %" PRIu64 "..%" PRIu64, port, reg(TABLE_DROPS), table_low, table_high);
     if (table_high) note("port %d: TABLE_DROPS %u, model %" PRIu64 "..%" PRIu64, port, reg(TABLE_DROPS), table_low, table_high);
     measured_["port" + std::to_string(port) + ".damaged_frames"] = damaged_frames_[port];
+    measured_["port" + std::to_string(port) + ".damaged_heartbeats"] = damaged_beats_[port];
     if (down_high) note("port %d: DROPS_DOWN %u, model %" PRIu64 "..%" PRIu64, port, reg(DROPS_DOWN), down_low, down_high);
     if (plan.expect_drops && reg(DROPS) == 0) fail("port %d: no drops although the case forces them", port);
     uint64_t next_seq = (uint64_t(reg(NEXT_SEQ_HI)) << 32) | reg(NEXT_SEQ_LO);
@@ -3733,9 +4038,10 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       note("port %d: NEXT_SEQ %" PRIu64 " not checked, no message was taken after the last restart", port, next_seq);
     else if (!numbers_used.contains(next_seq - 1))
       fail("port %d: NEXT_SEQ %" PRIu64 ", expected %s + 1", port, next_seq, numbers_used.text().c_str());
-    if (numberings == 1 && next_seq - 1 != messages_seen + reg(DROPS))
+    uint64_t counted = cuts.empty() ? messages_seen : reg(MESSAGES_SENT);
+    if (numberings == 1 && next_seq - 1 != counted + reg(DROPS))
       fail("port %d: NEXT_SEQ %" PRIu64 " does not match %" PRIu64 " sent and %u dropped", port, next_seq,
-           messages_seen, reg(DROPS));
+           counted, reg(DROPS));
     measured_["port" + std::to_string(port) + ".TYPE_FILTERED"] = reg(TYPE_FILTERED);
     if (reg(TYPE_FILTERED) < filtered_low || reg(TYPE_FILTERED) > filtered_high)
       fail("port %d: TYPE_FILTERED %u, model %" PRIu64 "..%" PRIu64, port, reg(TYPE_FILTERED), filtered_low,
@@ -3873,14 +4179,27 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   const char* arb_names[] = {"GAPS", "GAP_MESSAGES", "RESYNCS", "SESSION_CHANGES", "UNMATCHED", "EXPECTED_SESSION",
                              "EXPECTED_SEQ_HI", "EXPECTED_SEQ_LO", "GAP_LOG_COUNT", "LINE_STATE"};
   for (int r = 0; r <= LINE_STATE; r++) measured_[arb_names[r]] = arb(r);
-  if (!envelope.gaps.contains(arb(GAPS))) fail("GAPS %u, model %s", arb(GAPS), envelope.gaps.text().c_str());
+  // The model takes the messages whose descriptor may fail as all delivered or all lost, and each
+  // discarded descriptor can split one gap in two or open one of its own.
+  uint32_t discarded_total = 0;
+  for (const IntegrityRead& r : integrity_reads_)
+    if (r.final && r.what == "end of the case")
+      for (int line = 0; line < 2; line++)
+        if (r.words[DESC_ERRORS_A + line] != NOT_READY) discarded_total += r.words[DESC_ERRORS_A + line];
+  if (!envelope.gaps.contains(arb(GAPS)) &&
+      !(discarded_total && arb(GAPS) >= envelope.gaps.low && arb(GAPS) <= envelope.gaps.high + discarded_total))
+    fail("GAPS %u, model %s%s", arb(GAPS), envelope.gaps.text().c_str(),
+         discarded_total ? (" and " + std::to_string(discarded_total) + " discarded descriptors").c_str() : "");
   Range gap_low32;
   gap_low32.add(envelope.gap_messages.low & 0xFFFFFFFF);
   gap_low32.add(envelope.gap_messages.high & 0xFFFFFFFF);
   if (!gap_low32.contains(arb(GAP_MESSAGES)) && envelope.gap_messages.high >> 32 == 0)
     fail("GAP_MESSAGES %u, model %s", arb(GAP_MESSAGES), envelope.gap_messages.text().c_str());
   // On a line alone every discarded descriptor is a message lost, so the gaps count it. The line
-  // is alone when the other one delivers nothing from before its first descriptor upset on.
+  // is alone when the other one delivers nothing from before its first descriptor upset on, or
+  // when the other line carries none of the messages whose descriptor may have failed. A line
+  // lost or regained during the traffic leaves the model's gap count a range, so the count is
+  // then checked at the subscriber only (below).
   for (int line = 0; line < 2; line++) {
     if (!line_model[line].descriptor_messages) continue;
     double first = 1e300;
@@ -3888,13 +4207,49 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       if (u.memory == MEMORY_DESCRIPTOR && int(u.unit) == line && u.time >= last_reset) first = std::min(first, u.time);
     bool alone = true;
     for (const LineMessage& m : line_model[line ^ 1].messages) alone &= m.arrival < first - DESCRIPTOR_BEFORE_NS;
-    if (!alone) continue;
+    bool steady = true;
+    for (const LineEvent& e : events) steady &= e.time + last_reset < traffic_start_ / 1000.0 + 1000;
+    alone |= line_model[line].descriptor_unique;
+    if (!alone || !steady) continue;
     uint32_t discarded = 0;
     for (const IntegrityRead& r : integrity_reads_)
       if (r.final && r.what == "end of the case") discarded = r.words[DESC_ERRORS_A + line];
     if (arb(GAP_MESSAGES) != envelope.gap_messages.low + discarded)
       fail("GAP_MESSAGES %u with line %s alone, the %" PRIu64 " of the model with every descriptor good and %u "
            "discarded descriptors", arb(GAP_MESSAGES), line_names[line], envelope.gap_messages.low, discarded);
+  }
+  // GAPS AT THE SUBSCRIBER
+  // Where port 0 takes every message and drops none, every message between the first and the last
+  // it delivered that it did not deliver is a message the arbiter skipped, so GAP_MESSAGES and
+  // the gap log must describe exactly the runs missing at the subscriber. Cases with descriptor
+  // upsets are checked this way, because there the model leaves the gaps open.
+  bool descriptor_upsets = false;
+  for (const Upset& u : upsets_) descriptor_upsets |= u.memory == MEMORY_DESCRIPTOR && u.time >= last_reset;
+  uint32_t port0_drops = registers_.count(REG_PORT + 0x40 + 4 * DROPS) ? registers_[REG_PORT + 0x40 + 4 * DROPS] : ~0u;
+  if (descriptor_upsets && s_.bitmap == "all" && !s_.ports[0].masked && s_.unknown == 0 && s_.rollovers.empty() &&
+      port0_drops == 0 && !port0_damaged && arb(RESYNCS) == 0 && arb(SESSION_CHANGES) == 0 && !port0_seen.empty()) {
+    std::vector<std::pair<uint64_t, uint64_t>> runs;  // first missing feed number, count
+    uint64_t missing = 0;
+    for (int id = *port0_seen.begin(); id <= *port0_seen.rbegin(); id++) {
+      if (port0_seen.count(id)) continue;
+      uint64_t seq = get48(messages_[size_t(id)].data() + 16);
+      missing++;
+      if (!runs.empty() && runs.back().first + runs.back().second == seq) runs.back().second++;
+      else runs.push_back({seq, 1});
+    }
+    measured_["subscriber_gap_messages"] = missing;
+    note("subscriber: %" PRIu64 " messages missing on port 0 in %zu runs, GAP_MESSAGES %u, GAPS %u", missing,
+         runs.size(), arb(GAP_MESSAGES), arb(GAPS));
+    if (missing != arb(GAP_MESSAGES) || runs.size() != arb(GAPS))
+      fail("GAP_MESSAGES %u and GAPS %u, but port 0 misses %" PRIu64 " messages in %zu runs", arb(GAP_MESSAGES),
+           arb(GAPS), missing, runs.size());
+    for (size_t n = 0; n < runs.size() && n < std::min(arb(GAP_LOG_COUNT), 8u); n++) {
+      uint32_t address = REG_GAP_LOG + 16 * uint32_t(n);
+      uint64_t first = uint64_t(registers_[address + 4]) << 32 | registers_[address + 8];
+      if (first != runs[n].first || registers_[address + 12] != runs[n].second)
+        fail("gap log entry %zu gives %u from %" PRIu64 ", port 0 misses %" PRIu64 " from %" PRIu64, n,
+             registers_[address + 12], first, runs[n].second, runs[n].first);
+    }
   }
   if (!envelope.resyncs.contains(arb(RESYNCS))) fail("RESYNCS %u, model %s", arb(RESYNCS), envelope.resyncs.text().c_str());
   if (!envelope.session_changes.contains(arb(SESSION_CHANGES)))
@@ -4088,6 +4443,7 @@ void Testbench::check_integrity() {
   // end_high] is read by the scrub at least once in every sweep, in every run of the core.
   struct BadSpan {
     double start_low, start_high, end_low, end_high;
+    double scrub_from = -1e300;           // the scrub cannot read the word before this
   };
   double final_from = 1e300, final_to = 1e300;
   for (const IntegrityRead& r : integrity_reads_)
@@ -4102,7 +4458,7 @@ void Testbench::check_integrity() {
     unsigned value = 0x01000000 | address;
     for (const BadSpan& b : spans) {
       for (const Span& run : runs) {
-        double from = std::max(b.start_low, run.start), to = std::min(b.end_high, run.end);
+        double from = std::max({b.start_low, b.scrub_from, run.start}), to = std::min(b.end_high, run.end);
         if (to <= from) continue;
         // one report that may come at any time of the span, and one that surely comes in every
         // sweep of it, so that a clear in the middle is followed by the next report
@@ -4111,8 +4467,8 @@ void Testbench::check_integrity() {
         double sure_from = std::max(b.start_high, run.start);
         double sure_to = std::min({b.end_low, run.end, now_ / 1000.0});
         for (double t = sure_from; t + SWEEP_MAX_NS <= sure_to; t += SWEEP_MAX_NS / 4)
-          reports_.push_back({memory, unsigned(memory), matches, std::string(what) + " by the scrub", t,
-                              t + SWEEP_MAX_NS, true});
+          reports_.push_back({memory, unsigned(memory), matches, std::string(what) + " by the scrub",
+                              std::max(t, b.scrub_from), t + SWEEP_MAX_NS, true});
       }
       double run_start = epoch_start(final_from);
       double low = std::min(b.end_low, final_from) - std::max(b.start_high, run_start);
@@ -4140,6 +4496,17 @@ void Testbench::check_integrity() {
         spans.back().end_high = high;
       }
     }
+    // The scrub reads one bucket a cycle at most, so a slot flipped while the scrub was d buckets
+    // short of it is read no sooner than d core cycles later. A read issued in the last three
+    // cycles may still be in flight and see the flip.
+    for (BadSpan& b : spans)
+      for (const Upset& u : upsets_) {
+        if (u.memory != MEMORY_SYMBOL || u.probe == ~0u || ((u.unit / 5) << 13 | u.address << 3 | u.unit % 5) != index ||
+            std::abs(u.time - b.start_low) > 1)
+          continue;
+        unsigned distance = (u.address - u.probe) & 0x3FF;
+        if (distance < 1021) b.scrub_from = u.time + distance * CORE_PERIOD_NS;
+      }
     char what[64];
     snprintf(what, sizeof what, "slot 0x%04x", index);
     scrub(MEMORY_SYMBOL, index, spans, what);
@@ -4658,6 +5025,44 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
   };
   std::map<size_t, uint64_t> last_number;  // numbering -> last number seen in a frame
   uint64_t worst_gap = 0;
+
+  // A heartbeat whose header is read from the template after a template upset and that started
+  // before the rebuild switch carries the failing word. Word w holds header bytes 4w to 4w + 3,
+  // its first byte in bits [31:24]. The transmit MAC ORs the per-frame fields into the template
+  // bytes, so a flipped bit in a field position may show as set rather than inverted, and the FCS
+  // covers the bytes as sent. The subscriber must reject such a heartbeat as it rejects a frame.
+  auto damaged_beat = [&](const Item& item, const Bytes& want, const GlobalSettings& g, const PortSettings& ps) {
+    for (const HeartbeatInputs::TemplateFlip& flip : in.template_flips) {
+      if (item.start + HEADER_READ_NS <= flip.upset || item.start - HEARTBEAT_PINS_HIGH_NS > flip.rebuilt) continue;
+      if (flip.bit >= 32) continue;
+      size_t offset = 8 + 4 * flip.word + (3 - flip.bit / 8);
+      if (offset >= 8 + 58 || offset >= want.size()) continue;
+      uint8_t mask = uint8_t(1u << (flip.bit % 8));
+      for (int variant = 0; variant < 2; variant++) {
+        Bytes frame(want.begin() + 8, want.end());
+        if (variant) frame[offset - 8] |= mask;
+        else frame[offset - 8] ^= mask;
+        refresh_fcs(frame);
+        Bytes damaged(want.begin(), want.begin() + 8);
+        damaged.insert(damaged.end(), frame.begin(), frame.end());
+        if (item.wire->wire != damaged) continue;
+        SubFrame decoded = decode_sub_frame(damaged, g, ps);
+        bool rejected = false;
+        for (const std::string& e : decoded.errors)
+          for (const char* field : {"IPv4 header checksum", "UDP checksum", "destination MAC", "packet header CRC"})
+            rejected |= e.rfind(field, 0) == 0;
+        if (!rejected) {
+          fail("port %d heartbeat at %.3f us: built from the failing template word %u, with a header that a subscriber "
+               "would accept", port, item.start / 1000, flip.word);
+          return true;
+        }
+        damaged_beats_[port]++;
+        note("port %d heartbeat at %.3f us built from the failing template word %u", port, item.start / 1000, flip.word);
+        return true;
+      }
+    }
+    return false;
+  };
   auto check_beat = [&](const Item& item, Window started, const std::vector<size_t>& candidates) {
     const Bytes& wire = item.wire->wire;
     uint64_t seq = wire.size() >= 8 + 54 ? get64(wire.data() + 8 + 46) : 0;
@@ -4675,7 +5080,7 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
       if (seq < low || seq > high) {
         snprintf(text, sizeof text, "number %" PRIu64 ", the port's next message takes %" PRIu64 "..%" PRIu64
                  " (settings of APPLY %d)", seq, low, high, periods[k].apply);
-      } else if (wire != want) {
+      } else if (wire != want && !damaged_beat(item, want, g, periods[k].port)) {
         size_t at = 0;
         while (at < wire.size() && at < want.size() && wire[at] == want[at]) at++;
         snprintf(text, sizeof text, "%zu bytes, first difference in the %s at byte %ld (settings of APPLY %d)",

@@ -603,6 +603,50 @@ module tb_top (
 `undef TB_FLIP_SLICE
 `undef TB_FLIP_WAY
 `undef TB_FLIP_PORT
+
+  // QUEUES AND SCRUB AT AN UPSET
+  // tb_slot_queue gives a port's header slot pointers on the core side, slot_write in [13:8] and
+  // slot_read in [5:0], so the driver knows which slots hold a queued frame at a slot upset.
+  // tb_scrub_bucket gives the bucket that the scrub reads next. tb_queue_state gives a line's
+  // descriptors queued now in [7:0], one being fetched in [8] and the most queued at once since
+  // the core reset in [23:16].
+  export "DPI-C" function tb_slot_queue;
+  export "DPI-C" function tb_scrub_bucket;
+  export "DPI-C" function tb_queue_state;
+
+  logic [5:0] slot_write_now [8];
+  logic [5:0] slot_read_now [8];
+  logic [6:0] queue_depth [2];
+  logic       queue_fetching [2];
+  logic [7:0] queue_peak [2] = '{8'd0, 8'd0};
+
+  for (genvar port = 0; port < 8; port++) begin : g_slot_pointers
+    assign slot_write_now[port] = dut.g_port[port].u_repack.slot_write;
+    assign slot_read_now[port]  = dut.g_port[port].u_repack.slot_read;
+  end
+
+  for (genvar line = 0; line < 2; line++) begin : g_queue_depth
+    assign queue_depth[line]    = 7'(dut.g_feed[line].u_parser.queue_wr - dut.g_feed[line].u_parser.queue_rd);
+    assign queue_fetching[line] = dut.g_feed[line].u_parser.fetching;
+
+    always @(posedge dut.core_clk)
+      if (dut.core_rst) queue_peak[line] <= 8'd0;
+      else if (8'(queue_depth[line]) > queue_peak[line]) queue_peak[line] <= 8'(queue_depth[line]);
+  end
+
+  function automatic int unsigned tb_slot_queue(input int unsigned port);
+    if (port >= 8) return '1;
+    return {18'd0, slot_write_now[port], 2'd0, slot_read_now[port]};
+  endfunction
+
+  function automatic int unsigned tb_scrub_bucket();
+    return {22'd0, dut.u_lookup.scrub_bucket};
+  endfunction
+
+  function automatic int unsigned tb_queue_state(input int unsigned line);
+    if (line >= 2) return '1;
+    return {8'd0, queue_peak[line], 7'd0, queue_fetching[line], 1'b0, queue_depth[line]};
+  endfunction
 `else
   assign probe_upsets = 1'b0;
 `endif
