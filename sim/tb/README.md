@@ -30,6 +30,7 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
 - A message is expected on a port only when its bitmap selects the port and the port's active mask passes its type (byte 2 of the message), both as they stood on the side of the port's APPLY boundary that the message falls on. A message removed by the mask takes no number there.
 - Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ, TYPE_FILTERED, HEARTBEATS and TABLE_DROPS, and VERSION (0x00010003). FRAMES and MESSAGES do not count heartbeats, and DROPS is the sum of DROPS_RING, DROPS_SLOT, DROPS_DOWN and TABLE_DROPS.
+- In a case with descriptor upsets where port 0 takes every message and drops none, GAP_MESSAGES, GAPS and the first eight gap log entries must describe exactly the runs of feed numbers that port 0 misses between its first and last message (`subscriber_gap_messages`).
 - The integrity registers, read at the end of every case and by `integrity` (see Integrity checks): INTEGRITY_STATUS, FIRST_BAD, IRQ_STATUS bit 6 and HOST_ERROR bit 4 against the reports and refusals of the model, SCRUB_SWEEPS against the time since the core reset, and SCRUB_ERRORS, TABLE_ERRORS, TYPE_ERRORS and DESC_ERRORS against the model's ranges. A case with no upset must read them all 0 but SCRUB_SWEEPS.
 - The configuration's read-back of one slot: TABLE_RD_ENTRY [11:8] holds the check bits as the model computes them, although the testbench writes other bits into TABLE_ENTRY [11:8], and TABLE_ENTRY reads 0 there.
 - Every TYPE_PORTS read, including the reads at the end of every case of the entries it wrote and of entries 0 and 255: both copies against the model, [23:16] against the copy each port uses and [31:24] zero except for a port whose APPLY may still wait for its boundary. HOST_ERROR bit 3 must be set at the end, and in every read made by `mask_after_reset` and `mask_burst_after_reset`, when the model refused a TYPE_PORTS write since the bit was last cleared, and clear when it could refuse none.
@@ -43,7 +44,7 @@ Where the outcome depends on timing that the pins cannot fix, the model runs fif
 
 The wrapper tb_top.sv builds mdf_top with the PHY reset hold shortened to 2^10 ref_clk cycles (41 us), so the PHYs are out of reset before configuration ends. It reads five top-level nets of mdf_top (sys_rst, core_rst, tx_rst, feed_rx_rst, line_up). They time the accesses made in the first cycle after a reset and tell the model when a line was in reset or up. It also watches the update input of the statistics unit (hit_valid, hit_instr) to measure how closely two updates of one counter follow each other (`stats_spacing`), and counts the core_clk edges while the PLL's LOCK output is low after it first rose (`lock_loss_core_cycles`). The line state itself is checked through LINE_STATE and STATUS. For APPLY it reports through DPI every write of the host's APPLY register (apply_write of the host registers and the word) with its core cycle and the closed frames queued in each port at that cycle (slot_write less slot_read of each repack unit), and every apply_boundary pulse of a port with its core cycle. build.sh builds the pulse probe only when mdf_repack.sv has a net of that name. The same build.sh also builds a synthesized netlist in place of rtl/ (make netlist-smoke). The netlist keeps no name for the last two nets, so that build (`TB_NETLIST`) takes both lines as up 220 us after the core reset ends, which suits the smoke case only. It has no APPLY probes either, so a case that writes APPLY during traffic fails there.
 
-For the message-type mask tb_top matches every lookup request (lk_req_valid) with its response (lk_rsp_valid) and, when the response sends a beat (lk_rsp_hit with lk_rsp_bitmap not zero), with the message's first beat in the landing register of each port (bus_stage_valid and bus_stage.sop of each repack unit), in order. It also takes the cycle of each write of the type table RAM (types_we of the lookup) and, after the next APPLY write, the cycle of the next apply_boundary of any port. A table error (lk_rsp_table_error) sends a beat as well. The longest lookup to landing and the shortest table write to boundary go to the driver through DPI, and so do the least and the most core cycles from a lookup request to its response, which must be equal in every case, so that a lookup delayed by the scrub or a host access fails it. build.sh builds these probes (`TB_MASK_PROBES`) only when mdf_lookup.sv has a types_write port. A netlist build and the RTL of release 1.0 have none, and a case that writes TYPE_PORTS during traffic fails there.
+For the message-type mask tb_top matches every lookup request (lk_req_valid) with its response (lk_rsp_valid) and, when the response sends a beat (lk_rsp_hit with lk_rsp_bitmap not zero), with the message's first beat in the landing register of each port (bus_stage_valid and bus_stage.sop of each repack unit), in order. It also takes the cycle of each write of the type table RAM (types_we of the lookup) and, after the next APPLY write, the cycle of the next apply_boundary of any port. A table error (lk_rsp_table_error) sends a beat as well. The longest lookup to landing and the shortest table write to boundary go to the driver through DPI, and so do the least and the most core cycles from a lookup request to its response. Both must be the 6 core cycles that the specification gives a lookup (Rates), so that a lookup delayed by the scrub or a host access fails, and so does a lookup pipeline one stage longer. build.sh builds these probes (`TB_MASK_PROBES`) only when mdf_lookup.sv has a types_write port. A netlist build and the RTL of release 1.0 have none, and a case that writes TYPE_PORTS during traffic fails there.
 
 ## Assertions
 
@@ -105,7 +106,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US repeat COUNT GAP STATEMENT...` | the statement at US and COUNT - 1 times more, GAP us apart |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `port3.heartbeats` (heartbeats seen), `port3.HEARTBEATS`, `port3.heartbeats_in_traffic` (seen from 100 us after the traffic starts to its end), `port3.heartbeat_gap` (the largest heartbeat number less one less the last number in a frame before it), `heartbeat_worst_error_ns`, `heartbeat_pairs`, `heartbeat_delayed_frames` (frames completed on an idle port that waited behind a heartbeat), `heartbeat_delayed_worst_ns`, the integrity registers at the end (`FIRST_BAD`, `SCRUB_ERRORS`, `DESC_ERRORS_A` and the others) and after the final statistics reads (`after_stats.INTEGRITY_STATUS`), `port3.TABLE_DROPS`, `port3.damaged_frames` (frames built from a failing template word), `port3.template_rebuilt_ns`, `scrub_unfound_ns` (the latest FIRST_BAD poll that read not valid, from the first upset), `scrub_found_ns`, `sweep_cycles` (average sweep from the SCRUB_SWEEPS polls), `lookup_cycles` |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `port3.heartbeats` (heartbeats seen), `port3.HEARTBEATS`, `port3.heartbeats_in_traffic` (seen from 100 us after the traffic starts to its end), `port3.heartbeat_gap` (the largest heartbeat number less one less the last number in a frame before it), `heartbeat_worst_error_ns`, `heartbeat_pairs`, `heartbeat_delayed_frames` (frames completed on an idle port that waited behind a heartbeat), `heartbeat_delayed_worst_ns`, the integrity registers at the end (`FIRST_BAD`, `SCRUB_ERRORS`, `DESC_ERRORS_A` and the others) and after the final statistics reads (`after_stats.INTEGRITY_STATUS`), `port3.TABLE_DROPS`, `port3.damaged_frames` (frames built from a failing template word), `port3.damaged_heartbeats`, `port3.template_rebuilt_ns`, `port3.slot_cuts` (preambles cut by a failing header slot), `port3.slot_lost_frames` and `port3.slot_lost_messages` (counted in FRAMES and MESSAGES but never seen), `port3.slot_gap` (numbers skipped at the first frame after a cut), `port3.slot_damaged_frames` (frames that read a slot with a flipped unchecked field), `scrub_distance` (buckets from the scrub to the slot of the last symbol upset), `A.queue_peak` (most descriptors queued at once since the core reset), `A.queued_at_flips` (most queued at a descriptor upset), `scrub_unfound_ns` (the latest FIRST_BAD poll that read not valid, from the first upset), `scrub_found_ns`, `sweep_cycles` (average sweep from the SCRUB_SWEEPS polls), `lookup_cycles` |
 
 ## Hold and replay cases
 
@@ -482,6 +483,7 @@ tb_top exports `tb_flip`, which inverts one stored bit of a memory at the moment
 | statistics | u_stats.ram[i] | 36 |
 | descriptor queue | g_feed[l].u_parser.queue_mem[row] | 72 |
 | template areas | g_port[p].u_repack.header_ram.mem[row], rows 128 + 16a + word | 36 |
+| header slots | g_port[p].u_repack.header_ram.mem[row], rows 4s + word | 36 |
 
 A case gives upsets with `at US flip`:
 
@@ -494,8 +496,25 @@ A case gives upsets with `at US flip`:
 | `flip stats INSTRUMENT BIT` | bit 0 to 35 of the counter word |
 | `flip desc A\|B ROW\|all BIT\|next` | of one row or of all 256 rows of the line's descriptor queue |
 | `flip template PORT AREA\|all WORD BIT` | of template word WORD (0 to 14) in one area or in all 35 areas of the port |
+| `flip header PORT SLOT\|all FIELD`, `flip header PORT SLOT\|all WORD BIT` | of one header slot (0 to 31) or of all 32 slots of the port, by field or by word (0 to 3) and bit |
 
 A slot bit may be named `valid`, `symbol.J`, `check.K`, `instrument.K` or `bitmap.K`, a type entry bit `copy0.N`, `copy1.N`, `parity0` or `parity1`, and a counter bit `count.N` or `check.K`. `next` takes bit 0 of row word 0, then of words 1, 2 and 3, then bit 1 of each, so flips a few cycles apart land in different 18-bit words and cannot cancel in one parity group. The testbench does not know which template area a port uses, nor which queue rows hold a descriptor, so a template upset is flipped in every area and a descriptor upset usually in every row. Rows and areas that are written before they are read again lose the upset, as they would on the board.
+
+Flips of `next` a few cycles apart never cancel, but a descriptor that stays queued for more than four flips of `next` collects two in one word, which its parity cannot see. A rejoining line keeps a descriptor queued for up to 3 us, so integrity_desc_line_lost flips once a microsecond. A first version of that case flipped every 20 ns, and line A then took a descriptor with a wrong address and length as good, moved its buffer's free pointer past the allocation pointer and counted every later message in BUFFER_DROPS. That is a double error, outside what the check promises.
+
+The documents place only the two parity bits of a header slot (word 3 bits [3:2]). The field names below follow the close pipeline of mdf_repack.sv, so a flip by field name assumes that layout, and a case then fails if the RTL moves a field.
+
+| field | slot bits |
+|---|---|
+| `seq.K` | sequence number bit K: word 0 bit K - 28 for K of 28 to 63, word 1 bit 8 + K below |
+| `count.K` | message count, word 1 bits [7:0] |
+| `crc.K` | packet header CRC, word 2 bits [35:20] |
+| `length.K` | IPv4 total length, word 2 bits [19:4], checked |
+| `area.K` | template area, word 2 bits [3:0] for K of 2 to 5 and word 3 bits [1:0], checked |
+| `parity.length`, `parity.area` | word 3 bits 3 and 2 |
+| `ipsum.K`, `udpsum.K` | IPv4 and UDP checksums, word 3 bits [35:20] and [19:4] |
+
+tb_top also hands the driver, at the instant of each flip, the header slot pointers of the port (slot_write and slot_read of the repack unit), the bucket that the scrub reads next (scrub_bucket of the lookup) and the line's descriptor queue depth (queue_wr less queue_rd of the parser, with its fetching flag). It keeps the most descriptors each line queued at once since the core reset (`A.queue_peak`).
 
 ### Model
 
@@ -514,6 +533,22 @@ A message is required only where every version, period and copy state gives it t
 
 A descriptor upset makes every message of the line whose last byte reached the pins from 2 us before the upset to 200 ns after it doubtful in the arbiter model, so the other line must deliver it or it may be a gap. DESC_ERRORS must lie between 0 and the number of such messages, the line's MESSAGES still counts every message that was queued, and on a line alone GAP_MESSAGES must equal the model's gaps with every descriptor good plus DESC_ERRORS. A frame of the port that starts after a template upset and whose first message reached the pins before the port's next unpaired apply_boundary pulse (the rebuild) may be built from the failing word. Such a frame must still fail at the subscriber on its IPv4 or UDP checksum, its destination MAC address, its packet header CRC or its FCS. Its messages then count in FRAMES and MESSAGES but are lost, so the numbers they took show as a gap at the next good frame. The rebuild pulse starts a settings period of its own with the same settings and numbering, which closes the open frame, and a port that sends frames long after a template upset but shows no rebuild fails.
 
+A heartbeat whose header is read after a template upset and that starts before the rebuild is built from the failing word. It is accepted when it equals the model's heartbeat with the flipped bit inverted, or set where the transmit MAC ORs a per-frame field into the template byte, with a good FCS over the bytes as sent, and only when the subscriber rejects it on its IPv4 or UDP checksum, its destination MAC address or its packet header CRC. Word w of a template holds header bytes 4w to 4w + 3, its first byte in bits [31:24], as the specification places a word's first byte. A flipped check bit leaves the heartbeat whole.
+
+The specification says that the transmit MAC reads a frame's slot words while it sends the preamble and that a slot whose length or area field fails is not sent. The model takes that as a preamble of fewer than 8 bytes with no SFD on the wire, which no subscriber receives, and a preamble like that anywhere else fails the case. At a slot upset the slot pointers give the queued slots and the place of each behind the head. The head is the first item on the port's wire that started less than 600 ns before the flip, or the next one if that item started more than 450 ns before it, because its header may already have been read. A slot at place k is then read by the k-th item from the head, or the one after, and an item reads its slot from 80 ns before its first byte at the pins to 16 ns after it. For a flip of a checked field:
+
+- the first item that may read a flipped slot after the flip must be the cut preamble, and an item that surely read one after the flip and was sent fails the case;
+- the cut is reported in FIRST_BAD with memory 5, the port and the row of word 3 of the slot read, and INTEGRITY_STATUS bit 6, from the flip to 300 ns after the cut;
+- every message after the last one delivered before the cut that may reach the port up to 1 us after it may be lost, because the port empties its queues, drops its open frame and drops what arrives until the queues are empty. The specification gives no time for the flush, and the 1 us is the model's own bound;
+- a frame after the cut whose first message surely reached the port before the cut fails, because that frame was queued and must be lost;
+- FRAMES and MESSAGES count the lost frames and messages. MESSAGES lies between the messages seen plus one for each cut and the messages seen plus those that may be lost, FRAMES between the frames seen plus one for each cut and the frames seen plus the lost messages, DROPS_DOWN up to the messages that may be lost, and NEXT_SEQ less one must equal MESSAGES and DROPS together.
+
+A flip of a field that is not checked makes every frame that may read a flipped slot after the flip one that may carry it, and such a frame with errors must be rejected by the subscriber on its checksums, destination MAC address or packet header CRC. Its messages are lost with their numbers, and a frame that surely read a flipped slot and arrived intact fails. Nothing is reported. Heartbeats on a port with a slot upset are not modelled, and such a case fails.
+
+A slot flipped while the scrub is d buckets short of its bucket cannot be found by the scrub for d core cycles, because the scrub reads at most one bucket a cycle. A read issued in the last three cycles may still be in flight and is not counted. When the first lookup of the slot's symbol surely comes before that, FIRST_BAD must hold the lookup's report with bit 24 clear.
+
+The window of a descriptor upset also reaches back over the descriptors the line held at the flip (the queued ones, one being fetched, the output register and the one being written), so a rejoining line's deep queue is covered. The model takes the doubtful messages as all delivered or all lost, so GAPS may exceed its range by the discards, since a single discard can split a gap. The line-alone count of GAP_MESSAGES also applies when the other line carries none of the doubtful messages, and only while both lines stay as they were at the start of the traffic, because a line lost or regained leaves the model's gap count a range. The count is then checked at the subscriber (What is checked).
+
 ### Reports
 
 Each report the model allows has a memory, a test of FIRST_BAD [24] and [13:0], the earliest time it can reach the registers and, if it is sure, the time by which it has:
@@ -522,7 +557,8 @@ Each report the model allows has a memory, a test of FIRST_BAD [24] and [13:0], 
 - the scrub, from a word going bad to its repair, sure one sweep (1,385 core cycles) after it went bad in each run of the core, with FIRST_BAD [24] set;
 - an increment of a failing counter within its update window, and a host read of it once the word has been sent in full, but never a word that a burst only fetched ahead;
 - a header built from a failing template word, from the upset on and sure by the rebuild, at any row of the port's areas with the word's offset;
-- a discarded descriptor, from the upset to 2.2 us later, and sure before the final read when DESC_ERRORS is not 0.
+- a discarded descriptor, from the upset to 2.2 us later, and sure before the final read when DESC_ERRORS is not 0;
+- a cut header slot, from the upset to 300 ns after the cut preamble, sure, with memory 5 and the row of word 3 of each slot the cut item may have read.
 
 A clear of INTEGRITY_STATUS, FIRST_BAD, IRQ_STATUS bit 6 or HOST_ERROR bit 4 takes effect within 300 ns of its word, a core reset clears FIRST_BAD and the counters, and sys_rst clears everything. A status bit read must be set when a sure report of its memory falls between its last clear and the read, and may be set only when some report may. FIRST_BAD must be 0 when no report may have come, valid when one surely did, and then one of the reports that may have come before the first sure one, with 0 in its other bits. SCRUB_SWEEPS must lie between the sweeps of 1,385 and of 1,024 core cycles since the core reset ended, and between two polls of one run it must rise by the sweeps that fit the time between them at those lengths. SCRUB_ERRORS must count each failing word once for every sweep that can have read it, at least its bad time over 1,385 cycles and at most its bad time over 1,024 plus one. INTEGRITY_INJECT at the end reads the arms that no write took, and [5:4] and [8] as last written since the core reset.
 
@@ -553,7 +589,22 @@ Every case below is in the short set and passes on the integrated RTL of release
 | integrity_desc_alone | line A alone, CRC failures that make each first message of a packet wait for B, the queue flipped every 20 ns across each wait | DESC_ERRORS_A 0, GAP_MESSAGES equal to the 19 messages lost to the CRC failures |
 | integrity_template | word 0 of port 3's areas and word 7 of port 6's flipped during traffic | two frames of port 3 rejected on their destination MAC, rebuild 0.72 us after the upset, one frame of port 6 rejected on its destination IP and IPv4 header checksum, rebuild 15.5 us after the upset when its next header was read |
 
-The descriptor queue of a line holds a descriptor only when the arbiter has not taken the one in the parser's output register. A line whose messages are taken waits at most the gap timeout (200 ns) for the other line, less than the 384 ns of two more 24-byte messages, so no descriptor of it is queued. A probe of the queue pointers in a copy of tb_top, built and run by hand and not kept, showed integrity_desc_alone with an empty queue throughout. Only a rejoining line that leads, whose messages are flushed one gap timeout apart, builds a queue, and its messages are not the ones the arbiter takes. A descriptor upset that costs a message therefore cannot be made from the pins, and integrity_desc_alone checks only that upsets on a line alone are counted and lose nothing.
+The cases below are also in the short set. They pass on commit b0eb4b9 of the testbench branch, which holds the integrated RTL of merge b68e7a4, each in under 6 s.
+
+| case | at the pins | result |
+|---|---|---|
+| integrity_slot_length | port 3 with MAX_MESSAGES 1 and 28 frames queued, bit 5 of the total length of slot 20 flipped at place 10 behind the head | the frames ahead of it sent, the one that read it cut after 3 preamble bytes 8.1 us after the flip, FIRST_BAD 0xD0000C53, FRAMES and MESSAGES 58 with 40 seen, DROPS_DOWN 0, the next burst numbered from 39, 18 after the last one seen |
+| integrity_slot_area | area bit 1 of every slot of port 5 with 26 frames queued | the next frame cut 0.33 us after the flip, FIRST_BAD 0xD0001433 (slot 12, the head), 26 frames lost and counted, the next burst 26 numbers on |
+| integrity_slot_parity | the length parity bit of slot 24 of port 1 | the frame cut 12.5 us after the flip, 14 frames lost with it, FIRST_BAD 0xD0000463, port 6 (also MAX_MESSAGES 1) untouched |
+| integrity_slot_unchecked | sequence bit 0 of every slot of port 2, UDP checksum bit 3 of slot 22 of port 6 | 27 frames of port 2 rejected on their UDP checksum and packet header CRC, one of port 6 on its UDP checksum, INTEGRITY_STATUS and FIRST_BAD 0 |
+| integrity_lookup_first | bitmap bit 2 of symbol 3 flipped under full-rate traffic with the scrub 695 buckets short of it | FIRST_BAD 0x80001E38 from a lookup, bit 24 clear, 32 table errors |
+| integrity_template_heartbeat | word 7 of every area of port 4 flipped while it sends a heartbeat every 2 us | one heartbeat with a wrong destination IP and failing IPv4 and UDP checksums, rebuild 1.45 us after the upset, later heartbeats whole |
+| integrity_desc_filler | line A fails the CRC of a 128-byte message, B's copy lands 100 ns into the hold of A's next message, which only A carries, and A's queue is flipped every 50 ns across the wait | no descriptor queued (A.queue_peak 0), DESC_ERRORS 0, no gap |
+| integrity_desc_line_lost | line A rejoins 4.5 us ahead of B, its queue flipped each microsecond, then B's link lost between two of its frames | DESC_ERRORS_A 16, A.queue_peak 8 and 7 queued at the deepest flip, one gap of 17 messages, exactly the run port 0 misses |
+
+A descriptor queue holds a descriptor only while the arbiter leaves the one in the parser's output register. On a live line the only wait is a hold, at most the gap timeout (200 ns), which is less than the 384 ns of two more 24-byte messages. The filler's decision, lookup and copy do not add to that wait, because the copy engine queues four messages, and the arbiter takes the held message in the cycles after the filler. integrity_desc_filler builds the case that the latency derivation suggests, and the kept queue probe reads 0 throughout it, as it does for integrity_desc_alone (integrity_desc_rejoin peaks at 12).
+
+A rejoining line that leads does build a queue, up to 17 descriptors in a scan of B lags from 0.5 to 6 us (copies of this case with harmless flips, run by hand and not kept). Its messages are needed only once the live line is lost, and a lost link is seen only 2.24 us after the line's last frame, since the in-band status is carried between frames. In that time the rejoining line's queue empties, and a scan of 31 lags from 3.0 to 6.0 us with B lost at a frame boundary found no descriptor queued at any flip after the loss. A descriptor upset that costs a message therefore still cannot be made from the pins. integrity_desc_line_lost shows the nearest case: the discards come before the loss, cost nothing, and the gap that the loss leaves must be exactly what port 0 misses.
 
 ### Bad inputs
 
@@ -578,12 +629,24 @@ Each check was seen to fail once, on a copy of rtl/ or of the testbench with one
 | model: an upset of a count bit taken with the wrong sign | integrity_stats_prefetch | `statistics of instrument 5: 8, model ... after count bit 3 flipped` |
 | model: one gap message more on a line alone | integrity_desc_alone | `GAP_MESSAGES 19 with line A alone, the 19 of the model with every descriptor good and 0 discarded descriptors` |
 | model: a wrong destination MAC not taken as a rejection | integrity_template | `port 3 frame 6 at 264.298 us: destination MAC 0x20000080103` |
+| lookup: every response one cycle later | smoke, integrity_check_bit | `lookup responses came 7 core cycles after their requests, the specification gives 6` |
+| lookup: the responses of odd bank 0 buckets one cycle later | smoke | `lookup responses came 6 to 7 core cycles after their requests, so some lookup was delayed` |
+| lookup: every symbol table report with the scrub bit | integrity_lookup_first without its FIRST_BAD expectations | `FIRST_BAD read (line 10) at 308.892 us gave 0x81001e38 (memory 0, address 0x1e38, scrub 1), the model allows slot 0x1e38 by a lookup, ...` |
+| transmit MAC: no header slot check | integrity_slot_length, integrity_slot_area, integrity_slot_parity | `port 3: the item at 267.426 us read a slot that failed at 259.312 us and was sent, not cut in its preamble`, 124 errors, and on the area flip `port 5 frame 12 at 260.642 us: destination MAC 0x0`, 395 errors |
+| transmit MAC: no flush after a failing slot | integrity_slot_length | `port 3: 20 required messages not delivered, first is message 38`, the port halted for good |
+| repack: a slot reported with the row of word 2 | integrity_slot_parity | `FIRST_BAD read (line 12) at 348.892 us gave 0xd0000462 ..., the model allows port 1 header slot cut at 270.818 us` |
+| model: FRAMES must equal the frames seen | integrity_slot_length | `port 3: FRAMES 58, 40 frames seen` |
+| model: UDP checksum and packet header CRC not taken as rejections | integrity_slot_unchecked | `port 2 frame 11 at 259.794 us: UDP checksum 0xdc2b expected 0xdc2a`, 106 errors |
+| model: no heartbeat taken as built from a failing template word | integrity_template_heartbeat | `port 4 heartbeat at 275.514 us: 64 bytes, first difference in the IPv4 header at byte 30` |
+| model: two messages counted for each one port 0 misses | integrity_desc_line_lost | `GAP_MESSAGES 17 and GAPS 1, but port 0 misses 34 messages in 1 runs` (integrity_desc_filler, which misses none, passes) |
 
 What these cases do not show:
 
-- No descriptor upset costs a message, for the reason above, so the gap count of a discard on a line alone is checked only with DESC_ERRORS at 0.
-- The constant lookup latency was measured (6 cycles everywhere) but no changed copy delayed a lookup, so that check was not seen to fail.
-- A failing template word of a heartbeat is not modelled, and no case with a template upset sends heartbeats.
-- FIRST_BAD [24] is left open wherever the first lookup may come within a sweep of the upset, and in every table error case the scrub found the slot first, because the upset came 4 us before the traffic.
+- No descriptor upset costs a message, for the reasons above, so a discard that becomes a gap is checked only by the subscriber and line-alone counts, which these cases never load with a discard.
+- The flush after a cut slot is given 1 us by the model, not by the specification, and PORT_STATUS bit 4 during the flush is too short to be read over QSPI. The cases let the traffic end before the cut, so DROPS_DOWN is 0 in all three and the drops of messages arriving during a flush are not shown.
+- The slot fields are placed as mdf_repack.sv writes them. Only the two parity bits are placed by the documents.
+- A cut slot is taken to show as a preamble of under 8 bytes with no SFD (3 bytes on this RTL). A transmit MAC that sent nothing at all for the slot would fail these cases, although the specification's "is not sent" allows it.
+- Heartbeats on a port with a slot upset are not modelled, and a case that has both fails.
+- The subscriber's rejection of a frame or heartbeat with a failing template word relies on the specification's claim that its IPv4 or UDP checksum, destination MAC address or packet header CRC then fails. Template words 1 and 2 hold the source MAC address (header bytes 6 to 11), which none of those covers, so a flip there would be sent and accepted. No case flips those words, and the claim is wrong for them.
+- FIRST_BAD [24] is still left open where the scrub may reach the slot before the first lookup ends, and integrity_lookup_first fixes it only because the scrub was 695 buckets away.
 - The model takes a TYPE_PORTS write that selects no port while a copy fails as either setting HOST_ERROR bit 4 or not, and no case makes one.
-- The parity of a header slot's length and area fields (INTEGRITY_STATUS bit 6, FIRST_BAD memory 5) has no upset statement and no model, so those bits are only checked to stay 0.
