@@ -589,7 +589,7 @@ Every case below is in the short set and passes on the integrated RTL of release
 | integrity_desc_alone | line A alone, CRC failures that make each first message of a packet wait for B, the queue flipped every 20 ns across each wait | DESC_ERRORS_A 0, GAP_MESSAGES equal to the 19 messages lost to the CRC failures |
 | integrity_template | word 0 of port 3's areas and word 7 of port 6's flipped during traffic | two frames of port 3 rejected on their destination MAC, rebuild 0.72 us after the upset, one frame of port 6 rejected on its destination IP and IPv4 header checksum, rebuild 15.5 us after the upset when its next header was read |
 
-The cases below are also in the short set. They pass on commit b0eb4b9 of the testbench branch, which holds the integrated RTL of merge b68e7a4, each in under 6 s.
+The cases below are also in the short set. They pass on commit b0eb4b9 of the testbench branch, which holds the integrated RTL of merge b68e7a4, each in under 6 s. On that commit `make sim` passed all 102 short cases and `make sim-full` all 114 cases, with every lookup at 6 core cycles.
 
 | case | at the pins | result |
 |---|---|---|
