@@ -636,6 +636,8 @@ Each check was seen to fail once, on a copy of rtl/ or of the testbench with one
 | transmit MAC: no flush after a failing slot | integrity_slot_length | `port 3: 20 required messages not delivered, first is message 38`, the port halted for good |
 | repack: a slot reported with the row of word 2 | integrity_slot_parity | `FIRST_BAD read (line 12) at 348.892 us gave 0xd0000462 ..., the model allows port 1 header slot cut at 270.818 us` |
 | model: FRAMES must equal the frames seen | integrity_slot_length | `port 3: FRAMES 58, 40 frames seen` |
+| model: a cut preamble never matched to its slot upset | integrity_slot_length | `port 3: 3 preamble bytes with no SFD at 267.426 us, where no failing header slot is read` |
+| case: port 3 of integrity_slot_length with HEARTBEAT 5 | copy of integrity_slot_length | `port 3: heartbeats beside a header slot upset are not modelled` |
 | model: UDP checksum and packet header CRC not taken as rejections | integrity_slot_unchecked | `port 2 frame 11 at 259.794 us: UDP checksum 0xdc2b expected 0xdc2a`, 106 errors |
 | model: no heartbeat taken as built from a failing template word | integrity_template_heartbeat | `port 4 heartbeat at 275.514 us: 64 bytes, first difference in the IPv4 header at byte 30` |
 | model: two messages counted for each one port 0 misses | integrity_desc_line_lost | `GAP_MESSAGES 17 and GAPS 1, but port 0 misses 34 messages in 1 runs` (integrity_desc_filler, which misses none, passes) |
