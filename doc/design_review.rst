@@ -389,7 +389,7 @@ H9    Eight HEARTBEAT settings with applied copies    minor     The host registe
 Release 1.3
 -----------
 
-The plan of release 1.3 checks the block RAM words that the unit acts on (symbol slots, type entries, descriptor queue rows, template words and statistics counters), turns a failing table word into numbered drops, scrubs both tables and lets the BMC repair and inject. Its review (rows I1 to I7) worked cases through the plan before the specification was written. The specification and interface of the change were then reviewed again from the requirements, the plan and the unit's documents and release 1.2 RTL, by working cases through them and recomputing the figures (rows Q1 to Q13). That second review ran no simulation. Its fixes were written into the specification and interface before the RTL's second step. The slot check format and its coverage, the hit and choice rules, the spare widths, the statistics block RAM count, the counter forwarding, the table error numbering and path-clear rule, the atomicity of the scrub against commits and TYPE_PORTS writes, the descriptor discard against the other line and the core reset rules were found sound.
+The plan of release 1.3 checks the block RAM words that the unit acts on (symbol slots, type entries, descriptor queue rows, template words and statistics counters), turns a failing table word into numbered drops, scrubs both tables and lets the BMC repair and inject. Its review (rows I1 to I7) worked cases through the plan before the specification was written. The specification and interface of the change were then reviewed again from the requirements, the plan and the unit's documents and release 1.2 RTL, by working cases through them and recomputing the figures (rows Q1 to Q13). That second review ran no simulation. Its fixes were written into the specification and interface before the RTL's second step. The slot check format and its coverage, the hit and choice rules, the spare widths, the statistics block RAM count, the counter forwarding, the table error numbering and path-clear rule, the atomicity of the scrub against commits and TYPE_PORTS writes, the descriptor discard against the other line and the core reset rules were found sound. Row T1 was found later, while the top-level cases of the template and header slot checks were written from the specification.
 
 A case name in the last column is a top-level case (tests/cases). Cases marked as failing are listed in the README's known issues.
 
@@ -471,4 +471,9 @@ Q12   The report order within one memory and the      minor     Line A before B,
 Q13   INTEGRITY_INJECT bit 4 was both a check bit     minor     The copy moves to bit 8.                        integrity_inject, lookup unit
       and the copy, so both arms at once were                                                                   bench
       forced to agree.
+T1    A bit of the source MAC address flips in a      serious   The transmit MAC sends a frame whose header     integrity_template_source_mac,
+      template word. The parity reports it and the              met a failing template word with its FCS not    repack unit bench
+      port rebuilds, but the frames built before the            inverted, so the subscriber's NIC drops it.
+      rebuild pass every check at the subscriber, so
+      they show no gap.
 ====  ==============================================  ========  ==============================================  ==================================

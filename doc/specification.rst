@@ -175,7 +175,7 @@ A descriptor that fails its check when it leaves a parser's queue is not passed 
 
 The transmit MAC reads a frame's slot words and then its template words while it sends the preamble, in tx_clk, and checks both. The report crosses into core_clk through a synchronized handshake that holds the address (clock plan, Clock crossings).
 
-A template word that fails is reported, and if its area is the port's current template the port rebuilds that template, once for each failing area. The rebuild is a build from the port's applied settings with the same switch as an APPLY, which closes the open frame. If an APPLY of the port has reached it and not yet switched, the rebuild is that APPLY's build, with its restart if it has one, so an APPLY is never split. A failing word of an older area, which only frames queued before the last switch use, is reported and needs no rebuild. A rebuild that carries no APPLY does not change the port's mask copy and does not wait for the type table's settle flag (Message-type mask). A failing word seen again is reported again. The frames and heartbeats built from the failing template before the switch carry the corrupted header word. Their IPv4 or UDP checksum, their destination MAC address or their packet header CRC then fails at the subscriber, and the next good frame shows their messages as a gap.
+A template word that fails is reported, and if its area is the port's current template the port rebuilds that template, once for each failing area. The rebuild is a build from the port's applied settings with the same switch as an APPLY, which closes the open frame. If an APPLY of the port has reached it and not yet switched, the rebuild is that APPLY's build, with its restart if it has one, so an APPLY is never split. A failing word of an older area, which only frames queued before the last switch use, is reported and needs no rebuild. A rebuild that carries no APPLY does not change the port's mask copy and does not wait for the type table's settle flag (Message-type mask). A failing word seen again is reported again. The frames and heartbeats built from the failing template before the switch carry the corrupted header word. The transmit MAC sends each frame whose header met a failing word with its FCS not inverted, so the subscriber's NIC drops it even where the corrupted byte is one that no other check covers (the source MAC address), and the next good frame shows its messages as a gap.
 
 A slot whose length or area field fails is reported, is not sent, and the port empties its queues as after a TX reset, because the ring read pointer can no longer be trusted. The frame being sent when the slot is read has already been sent in full, the frames queued behind it are lost and stay counted in FRAMES and MESSAGES, the messages for the port that arrive until the queues are empty are dropped and counted in DROPS_DOWN, and the subscriber sees the gap at the next frame. PORT_STATUS bit 4 reads 1 while the queues are emptied.
 

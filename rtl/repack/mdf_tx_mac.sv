@@ -434,6 +434,15 @@ module mdf_tx_mac (
     endcase
   end
 
+  // A frame whose header met a failing template word is sent with its FCS not inverted, so the
+  // subscriber drops it whichever byte failed. The source MAC bytes are covered by no other check.
+  logic header_poisoned;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst)                       header_poisoned <= 1'b0;
+    else if (send_phase == PREAMBLE)  header_poisoned <= 1'b0;
+    else if (check_due && check_last) header_poisoned <= check_failed || check_last_bad;
+
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
       tx_data <= '0;
@@ -443,7 +452,7 @@ module mdf_tx_mac (
       tx_en   <= 1'b0;
     end else begin
       tx_en   <= (send_phase != IDLE) && (send_phase != GAP);
-      tx_data <= (send_phase == FCS)                      ? ~crc[8*send_index +: 8] :
+      tx_data <= (send_phase == FCS)                      ? {8{!header_poisoned}} ^ crc[8*send_index +: 8] :
                  (send_phase == IDLE || send_phase == GAP) ? 8'h00 : send_byte;
     end
 
