@@ -174,11 +174,12 @@ sim:
 # the next two reach the resynchronization and session rules, and the others have TYPE_PORTS
 # writes, single and in bursts, refused while the ports build their first template after a core
 # reset. apply_queue_full switches a port's template while all 32 header slots hold frames of
-# the old one, the one case that frees an area too early. A mutant that hangs a case is caught
-# by the time-out.
+# the old one, the one case that frees an area too early. The integrity cases reach the template
+# report and the header slot stop, which no other case of this set fails. A mutant that hangs a
+# case is caught by the time-out.
 SIM_QUICK_CASES := smoke r5_header_seq m4_session_jump_resync mask_refused_after_reset \
                    mask_burst_after_reset_0 mask_burst_after_reset_110 mask_burst_after_reset_220 \
-                   apply_queue_full
+                   apply_queue_full integrity_template integrity_slot_length integrity_slot_area
 
 sim-quick:
 	$(call need,sim/tb/build.sh sim/tb/run_cases.py)
