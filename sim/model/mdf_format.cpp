@@ -226,6 +226,22 @@ bool fcs_ok(const Bytes& frame) {
   return true;
 }
 
+// A frame whose header met a failing template word ends with the CRC register as it stands,
+// not complemented, which a NIC rejects as a bad FCS whatever else the frame holds.
+void poison_fcs(Bytes& frame) {
+  refresh_fcs(frame);
+  for (size_t i = frame.size() - 4; i < frame.size(); i++) frame[i] = uint8_t(~frame[i]);
+}
+
+bool fcs_poisoned(const Bytes& frame) {
+  if (frame.size() < 8) return false;
+  size_t n = frame.size() - 4;
+  uint32_t crc = ~crc32_ethernet(frame.data(), n);
+  for (int i = 0; i < 4; i++)
+    if (frame[n + i] != uint8_t(crc >> (8 * i))) return false;
+  return true;
+}
+
 // SUBSCRIBER FRAME DECODE
 static std::string hex(uint64_t value) {
   char text[32];

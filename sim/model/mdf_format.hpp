@@ -74,6 +74,8 @@ Bytes build_feed_frame(const Endpoint& source, const Endpoint& destination,
                        const std::vector<const Bytes*>& messages, FrameLayout& layout);
 void refresh_fcs(Bytes& frame);
 bool fcs_ok(const Bytes& frame);
+void poison_fcs(Bytes& frame);          // the CRC-32 without its final complement
+bool fcs_poisoned(const Bytes& frame);
 uint64_t multicast_mac(uint32_t group);
 
 // SUBSCRIBER FRAME DECODE

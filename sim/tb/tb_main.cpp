@@ -2210,6 +2210,8 @@ struct PortFrame {
   size_t period = 0;                      // settings period whose settings and numbering it carries
   size_t numbering = 0;
   bool damaged = false;                   // built from a failing template word, rejected at the subscriber
+  bool template_damaged = false;          // the failing word was a template word, not a slot field
+  uint64_t lost_messages = 0;             // messages of a damaged frame, lost at the subscriber
 };
 
 // what the heartbeat check takes from the analysis of one port in one epoch
@@ -3721,23 +3723,32 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       for (size_t i : unmatched)
         pf.decoded.errors.push_back("message " + std::to_string(i) + " does not match any message sent");
 
-      // A frame built from a failing template word carries the corrupted word, and the subscriber
-      // must reject it by a checksum, the destination MAC address or the packet header CRC.
-      if (!pf.decoded.errors.empty() &&
-          (frame_may_be_damaged(wire.start / 1000.0, first >= 0 ? opened.first : wire.start / 1000.0) ||
-           slot_damage.count(&wire))) {
-        bool rejected = false;
-        for (const std::string& e : pf.decoded.errors)
-          for (const char* field : {"IPv4 header checksum", "UDP checksum", "destination MAC", "packet header CRC", "bad FCS"})
-            rejected |= e.rfind(field, 0) == 0;
+      // A frame built from a failing template word carries the corrupted word and must end with
+      // the FCS not inverted, so the subscriber drops it even when the word holds the source MAC
+      // address. A flipped slot field must be rejected by a checksum, the destination MAC
+      // address or the packet header CRC.
+      bool template_window =
+          frame_may_be_damaged(wire.start / 1000.0, first >= 0 ? opened.first : wire.start / 1000.0);
+      if (!pf.decoded.errors.empty() && (template_window || slot_damage.count(&wire))) {
+        bool poisoned = template_window && wire.wire.size() > 8 + 4 &&
+                        fcs_poisoned(Bytes(wire.wire.begin() + 8, wire.wire.end()));
+        bool rejected = poisoned;
+        if (slot_damage.count(&wire))
+          for (const std::string& e : pf.decoded.errors)
+            for (const char* field : {"IPv4 header checksum", "UDP checksum", "destination MAC", "packet header CRC", "bad FCS"})
+              rejected |= e.rfind(field, 0) == 0;
         if (rejected) {
           pf.damaged = true;
+          pf.template_damaged = poisoned;
           bool slot = slot_damage.count(&wire) != 0;
           (slot ? slot_damaged_frames_ : damaged_frames_)[port]++;
           std::string text;
           for (const std::string& e : pf.decoded.errors) text += (text.empty() ? "" : ", ") + e;
           note("port %d frame %zu at %.3f us built from a failing %s: %s", port, frames.size(), wire.start / 1e6,
                slot ? "header slot field" : "template word", text.c_str());
+        } else if (template_window && !slot_damage.count(&wire)) {
+          pf.decoded.errors.push_back("errors after a template upset, with an FCS other than the uninverted CRC "
+                                      "that a failing template word gives");
         } else {
           pf.decoded.errors.push_back("a corrupted header that a subscriber would accept");
         }
@@ -3765,6 +3776,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
           offset += length;
           messages++;
         }
+        pf.lost_messages = messages;
         messages_seen += messages;
       } else {
         for (size_t i = 0; i < pf.message_ids.size(); i++)
@@ -3780,6 +3792,40 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
               last_id, periods[pf.period].apply, pf.numbering, last_id < 0 ? 0.0 : arrival_of(last_id) / 1000);
       frames.push_back(pf);
       previous = &wire;
+    }
+
+    // GAP AFTER TEMPLATE DAMAGE
+    // The numbers of the messages in frames dropped for a failing template word are skipped at
+    // the next good frame of the same numbering. Drops in between can only widen the gap.
+    {
+      std::map<size_t, uint64_t> last_good, lost;
+      uint64_t lost_total = 0;
+      bool first_gap = true;
+      for (const PortFrame& f : frames) {
+        if (f.damaged) {
+          if (f.template_damaged) {
+            lost[f.numbering] += f.lost_messages;
+            lost_total += f.lost_messages;
+          }
+          continue;
+        }
+        if (!f.decoded.count) continue;
+        if (lost[f.numbering] && last_good.count(f.numbering)) {
+          uint64_t gap = f.decoded.first_seq - 1 - last_good[f.numbering];
+          if (gap < lost[f.numbering])
+            fail("port %d frame at %.3f us starts at number %" PRIu64 ", a gap of %" PRIu64 " after %" PRIu64
+                 " messages were lost in frames with a failing template word", port, f.wire->start / 1e6,
+                 f.decoded.first_seq, gap, lost[f.numbering]);
+          note("port %d: %" PRIu64 " numbers skipped at the frame at %.3f us, after %" PRIu64
+               " messages lost in frames with a failing template word", port, gap, f.wire->start / 1e6,
+               lost[f.numbering]);
+          if (first_gap) measured_["port" + std::to_string(port) + ".template_gap"] = gap;
+          first_gap = false;
+        }
+        lost[f.numbering] = 0;
+        last_good[f.numbering] = f.decoded.first_seq + f.decoded.count - 1;
+      }
+      measured_["port" + std::to_string(port) + ".template_lost_messages"] += lost_total;
     }
 
     // QUEUE AT EACH APPLY
@@ -5030,32 +5076,32 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
   // before the rebuild switch carries the failing word. Word w holds header bytes 4w to 4w + 3,
   // its first byte in bits [31:24]. The transmit MAC ORs the per-frame fields into the template
   // bytes, so a flipped bit in a field position may show as set rather than inverted, and the FCS
-  // covers the bytes as sent. The subscriber must reject such a heartbeat as it rejects a frame.
-  auto damaged_beat = [&](const Item& item, const Bytes& want, const GlobalSettings& g, const PortSettings& ps) {
+  // covers the bytes as sent, left uninverted. A flipped parity bit leaves the bytes whole and
+  // still fails the word, so that heartbeat differs from the model's in its FCS alone.
+  // A heartbeat that waited behind frames keeps the template it started with, so the earliest
+  // start, not the wire, is held against the rebuild.
+  auto damaged_beat = [&](const Item& item, const Bytes& want, double earliest_start) {
     for (const HeartbeatInputs::TemplateFlip& flip : in.template_flips) {
-      if (item.start + HEADER_READ_NS <= flip.upset || item.start - HEARTBEAT_PINS_HIGH_NS > flip.rebuilt) continue;
-      if (flip.bit >= 32) continue;
-      size_t offset = 8 + 4 * flip.word + (3 - flip.bit / 8);
-      if (offset >= 8 + 58 || offset >= want.size()) continue;
-      uint8_t mask = uint8_t(1u << (flip.bit % 8));
+      if (item.start + HEADER_READ_NS <= flip.upset || earliest_start - HEARTBEAT_PINS_HIGH_NS > flip.rebuilt) continue;
+      size_t offset = flip.bit < 32 ? 8 + 4 * flip.word + (3 - flip.bit / 8) : 0;
+      if (flip.bit >= 36 || offset >= 8 + 58 || offset >= want.size()) continue;
+      uint8_t mask = flip.bit < 32 ? uint8_t(1u << (flip.bit % 8)) : 0;
       for (int variant = 0; variant < 2; variant++) {
         Bytes frame(want.begin() + 8, want.end());
-        if (variant) frame[offset - 8] |= mask;
-        else frame[offset - 8] ^= mask;
-        refresh_fcs(frame);
+        if (mask && variant) frame[offset - 8] |= mask;
+        else if (mask) frame[offset - 8] ^= mask;
         Bytes damaged(want.begin(), want.begin() + 8);
+        refresh_fcs(frame);
         damaged.insert(damaged.end(), frame.begin(), frame.end());
-        if (item.wire->wire != damaged) continue;
-        SubFrame decoded = decode_sub_frame(damaged, g, ps);
-        bool rejected = false;
-        for (const std::string& e : decoded.errors)
-          for (const char* field : {"IPv4 header checksum", "UDP checksum", "destination MAC", "packet header CRC"})
-            rejected |= e.rfind(field, 0) == 0;
-        if (!rejected) {
-          fail("port %d heartbeat at %.3f us: built from the failing template word %u, with a header that a subscriber "
-               "would accept", port, item.start / 1000, flip.word);
+        if (item.wire->wire == damaged) {
+          fail("port %d heartbeat at %.3f us: built from the failing template word %u and sent with its FCS inverted, "
+               "which a subscriber accepts", port, item.start / 1000, flip.word);
           return true;
         }
+        poison_fcs(frame);
+        damaged.resize(8);
+        damaged.insert(damaged.end(), frame.begin(), frame.end());
+        if (item.wire->wire != damaged) continue;
         damaged_beats_[port]++;
         note("port %d heartbeat at %.3f us built from the failing template word %u", port, item.start / 1000, flip.word);
         return true;
@@ -5080,7 +5126,7 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
       if (seq < low || seq > high) {
         snprintf(text, sizeof text, "number %" PRIu64 ", the port's next message takes %" PRIu64 "..%" PRIu64
                  " (settings of APPLY %d)", seq, low, high, periods[k].apply);
-      } else if (wire != want && !damaged_beat(item, want, g, periods[k].port)) {
+      } else if (wire != want && !damaged_beat(item, want, started.low)) {
         size_t at = 0;
         while (at < wire.size() && at < want.size() && wire[at] == want[at]) at++;
         snprintf(text, sizeof text, "%zu bytes, first difference in the %s at byte %ld (settings of APPLY %d)",
