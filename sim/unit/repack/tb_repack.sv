@@ -272,6 +272,9 @@ module tb_repack;
   int          messages_seen;
   int          frames_cut;                        // frames cut by a reset, not checked
   bit          lost_allowed;                      // a reset may lose queued frames
+  bit          poison_allowed;                    // a template word fails, FCS may be left uninverted
+  int          frames_poisoned;
+  logic [7:0]  poisoned_source_octet;             // header byte 10 of the last such frame
   realtime     previous_end;
   realtime     worst_from_sop;
   realtime     best_from_sop;
@@ -998,6 +1001,11 @@ module tb_repack;
     for (int i = 8; i < octets.size(); i++) f.push_back(octets[i]);
 
     if (crc32(f, 0, f.size() - 4) != {f[f.size()-1], f[f.size()-2], f[f.size()-3], f[f.size()-4]}) begin
+      if (poison_allowed && ~crc32(f, 0, f.size() - 4) == {f[f.size()-1], f[f.size()-2], f[f.size()-3], f[f.size()-4]}) begin
+        frames_poisoned++;
+        poisoned_source_octet = f[10];
+        return;
+      end
       if (lost_allowed) begin frames_cut++; return; end
       fail("bad FCS");
       return;
@@ -2166,6 +2174,54 @@ module tb_repack;
       fail($sformatf("%s: an APPLY still waits 1000 cycles on", name));
   endtask
 
+  // TEMPLATE WORD FAILS
+  // Bit 12 of template word 2 (header byte 10, in the source MAC address) is flipped in every
+  // area. The next frame reads it from the current template, must end with the CRC left
+  // uninverted, and the port reports the word and rebuilds. The frame after the rebuild must
+  // carry the normal FCS, which check_frame requires once poison_allowed is low again.
+  integ_report_t template_report_seen;
+
+  always_ff @(posedge clk)
+    if (template_report.valid && !template_report_seen.valid) template_report_seen <= template_report;
+
+  task automatic template_fcs_poison();
+    int      seen_before, boundaries_before;
+    drain();
+    begin_scenario();
+    template_report_seen = '0;
+    frames_poisoned      = 0;
+    seen_before        = frames_seen;
+    boundaries_before    = boundaries;
+
+    @(negedge clk);
+    for (int area = 0; area < 35; area++) dut.header_ram.mem[128 + 16*area + 2][12] ^= 1'b1;
+    poison_allowed = 1'b1;
+    send(24, 1'b1);
+    drain();
+    poison_allowed = 1'b0;
+
+    if (frames_poisoned != 1 || frames_seen != seen_before)
+      fail($sformatf("template word fails: %0d frames with the FCS left uninverted and %0d with a good FCS, expected 1 and 0",
+                     frames_poisoned, frames_seen - seen_before), "template FCS");
+    else if (poisoned_source_octet != (global_cfg.unit_mac[15:8] ^ 8'h10))
+      fail($sformatf("template word fails: header byte 10 is %02x, expected the failing word's %02x",
+                     poisoned_source_octet, global_cfg.unit_mac[15:8] ^ 8'h10), "template FCS");
+    if (!template_report_seen.valid || template_report_seen.memory != INTEG_TEMPLATE ||
+        template_report_seen.address[9:0] < 10'd128 || template_report_seen.address[3:0] != 4'd2)
+      fail($sformatf("template word fails: report %p", template_report_seen), "template FCS");
+    if (boundaries == boundaries_before) fail("template word fails: no rebuild", "template FCS");
+
+    // the rebuilt template gives whole frames again
+    seen_before = frames_seen;
+    send(24, 1'b1);
+    drain();
+    if (frames_seen != seen_before + 1)
+      fail($sformatf("template word fails: %0d good frames after the rebuild, expected 1", frames_seen - seen_before),
+           "template FCS");
+    $display("template word fails         1 frame with the CRC left uninverted, report row 0x%03x, rebuilt, next frame whole",
+             template_report_seen.address[9:0]);
+  endtask
+
   task automatic first_build_flag_high();
     longint released, applied, dropped;
     int     first_switch;
@@ -2687,6 +2743,7 @@ module tb_repack;
 
     first_build_flag_high();
     apply_in_first_build();
+    template_fcs_poison();
 
     // heartbeat
     heartbeat_calibrate();
