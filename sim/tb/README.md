@@ -601,6 +601,11 @@ The cases below are also in the short set. They pass on commit b0eb4b9 of the te
 | integrity_template_heartbeat | word 7 of every area of port 4 flipped while it sends a heartbeat every 2 us | one heartbeat with a wrong destination IP and failing IPv4 and UDP checksums, rebuild 1.45 us after the upset, later heartbeats whole |
 | integrity_desc_filler | line A fails the CRC of a 128-byte message, B's copy lands 100 ns into the hold of A's next message, which only A carries, and A's queue is flipped every 50 ns across the wait | no descriptor queued (A.queue_peak 0), DESC_ERRORS 0, no gap |
 | integrity_desc_line_lost | line A rejoins 4.5 us ahead of B, its queue flipped each microsecond, then B's link lost between two of its frames | DESC_ERRORS_A 16, A.queue_peak 8 and 7 queued at the deepest flip, one gap of 17 messages, exactly the run port 0 misses |
+| integrity_type_move_off | copy 1 of type 0x40 fails while port 2 uses it, and port 2's new mask is written into copy 0 with every bit changed, then APPLY | passes. No refusal (HOST_ERROR 0), copy 1 read back still failing, TABLE_DROPS 29 on port 2 before the boundary, TYPE_FILTERED 107 after it |
+| integrity_type_split_write | entry 0x51 of unused copy 0 written for port 3, upset, written for port 4, then the mask change with every port selected and APPLY | passes. Copy fails until the whole rewrite (TYPE_ERRORS 25, SCRUB_ERRORS 6), no refusal, every port filters 0x51 after the APPLY |
+| integrity_template_apply_restart | port 3 template word 0 flipped twice, each meeting an APPLY with new SESSION, restart and mask flip held by the settle flag | passes. One boundary per APPLY (48 cycles), no rebuild of its own, new session from number 1, 2 damaged frames |
+| mask_apply_type_stream | TYPE_PORTS bursts for ports other than 2, one word per 32 cycles, with port 2 APPLYs between bursts, keeping and flipping its copy | passes. Boundaries of 21 cycles when the copy is kept and 54 when it flips, 1,296 writes, no refusal |
+| integrity_template_source_mac | source MAC bits of the templates of ports 2 and 5 flipped under traffic, and of port 7 while it sends a heartbeat every 2 us | passes on 4e732ed and later. The frames and heartbeats built from the failing words end with the CRC left uninverted and are dropped on their FCS alone, their messages show as a gap, and each port rebuilds (FIRST_BAD 0xC0000892, INTEGRITY_STATUS 0x20) |
 
 A descriptor queue holds a descriptor only while the arbiter leaves the one in the parser's output register. On a live line the only wait is a hold, at most the gap timeout (200 ns), which is less than the 384 ns of two more 24-byte messages. The filler's decision, lookup and copy do not add to that wait, because the copy engine queues four messages, and the arbiter takes the held message in the cycles after the filler. integrity_desc_filler builds the case that the latency derivation suggests, and the kept queue probe reads 0 throughout it, as it does for integrity_desc_alone (integrity_desc_rejoin peaks at 12).
 
