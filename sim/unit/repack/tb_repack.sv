@@ -2218,8 +2218,9 @@ module tb_repack;
     if (frames_seen != seen_before + 1)
       fail($sformatf("template word fails: %0d good frames after the rebuild, expected 1", frames_seen - seen_before),
            "template FCS");
-    $display("template word fails         1 frame with the CRC left uninverted, report row 0x%03x, rebuilt, next frame whole",
-             template_report_seen.address[9:0]);
+    if (!errors_by_check.exists("template FCS"))
+      $display("template word fails         1 frame with the CRC left uninverted, report row 0x%03x, rebuilt, next frame whole",
+               template_report_seen.address[9:0]);
   endtask
 
   task automatic first_build_flag_high();
