@@ -106,7 +106,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US repeat COUNT GAP STATEMENT...` | the statement at US and COUNT - 1 times more, GAP us apart |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `port3.heartbeats` (heartbeats seen), `port3.HEARTBEATS`, `port3.heartbeats_in_traffic` (seen from 100 us after the traffic starts to its end), `port3.heartbeat_gap` (the largest heartbeat number less one less the last number in a frame before it), `heartbeat_worst_error_ns`, `heartbeat_pairs`, `heartbeat_delayed_frames` (frames completed on an idle port that waited behind a heartbeat), `heartbeat_delayed_worst_ns`, the integrity registers at the end (`FIRST_BAD`, `SCRUB_ERRORS`, `DESC_ERRORS_A` and the others) and after the final statistics reads (`after_stats.INTEGRITY_STATUS`), `port3.TABLE_DROPS`, `port3.damaged_frames` (frames built from a failing template word), `port3.damaged_heartbeats`, `port3.template_rebuilt_ns`, `port3.slot_cuts` (preambles cut by a failing header slot), `port3.slot_lost_frames` and `port3.slot_lost_messages` (counted in FRAMES and MESSAGES but never seen), `port3.slot_gap` (numbers skipped at the first frame after a cut), `port3.slot_damaged_frames` (frames that read a slot with a flipped unchecked field), `scrub_distance` (buckets from the scrub to the slot of the last symbol upset), `A.queue_peak` (most descriptors queued at once since the core reset), `A.queued_at_flips` (most queued at a descriptor upset), `scrub_unfound_ns` (the latest FIRST_BAD poll that read not valid, from the first upset), `scrub_found_ns`, `sweep_cycles` (average sweep from the SCRUB_SWEEPS polls), `lookup_cycles` |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `port3.heartbeats` (heartbeats seen), `port3.HEARTBEATS`, `port3.heartbeats_in_traffic` (seen from 100 us after the traffic starts to its end), `port3.heartbeat_gap` (the largest heartbeat number less one less the last number in a frame before it), `heartbeat_worst_error_ns`, `heartbeat_pairs`, `heartbeat_delayed_frames` (frames completed on an idle port that waited behind a heartbeat), `heartbeat_delayed_worst_ns`, the integrity registers at the end (`FIRST_BAD`, `SCRUB_ERRORS`, `DESC_ERRORS_A` and the others) and after the final statistics reads (`after_stats.INTEGRITY_STATUS`), `port3.TABLE_DROPS`, `port3.damaged_frames` (frames built from a failing template word), `port3.template_lost_messages` (their messages), `port3.template_gap` (numbers skipped at the first good frame after them), `port3.damaged_heartbeats`, `port3.template_rebuilt_ns`, `port3.slot_cuts` (preambles cut by a failing header slot), `port3.slot_lost_frames` and `port3.slot_lost_messages` (counted in FRAMES and MESSAGES but never seen), `port3.slot_gap` (numbers skipped at the first frame after a cut), `port3.slot_damaged_frames` (frames that read a slot with a flipped unchecked field), `scrub_distance` (buckets from the scrub to the slot of the last symbol upset), `A.queue_peak` (most descriptors queued at once since the core reset), `A.queued_at_flips` (most queued at a descriptor upset), `scrub_unfound_ns` (the latest FIRST_BAD poll that read not valid, from the first upset), `scrub_found_ns`, `sweep_cycles` (average sweep from the SCRUB_SWEEPS polls), `lookup_cycles` |
 
 ## Hold and replay cases
 
@@ -531,9 +531,9 @@ For each port and settings period a message is then one of these:
 
 A message is required only where every version, period and copy state gives it the same delivery. TABLE_ERRORS and TYPE_ERRORS must lie between the messages that every variant and every version counts and those that any does, and so must each port's TABLE_DROPS. The statistics count hits alone. A counter that an upset or a host write reached is followed through its events: a write sets it, an upset of count bit b adds or takes 2^b by the bit's value then, and an update whose window meets an event may fall on either side. It must lie in the range that gives, and it is left out of the sum check with the messages the model gives it.
 
-A descriptor upset makes every message of the line whose last byte reached the pins from 2 us before the upset to 200 ns after it doubtful in the arbiter model, so the other line must deliver it or it may be a gap. DESC_ERRORS must lie between 0 and the number of such messages, the line's MESSAGES still counts every message that was queued, and on a line alone GAP_MESSAGES must equal the model's gaps with every descriptor good plus DESC_ERRORS. A frame of the port that starts after a template upset and whose first message reached the pins before the port's next unpaired apply_boundary pulse (the rebuild) may be built from the failing word. Such a frame must still fail at the subscriber on its IPv4 or UDP checksum, its destination MAC address, its packet header CRC or its FCS. Its messages then count in FRAMES and MESSAGES but are lost, so the numbers they took show as a gap at the next good frame. The rebuild pulse starts a settings period of its own with the same settings and numbering, which closes the open frame, and a port that sends frames long after a template upset but shows no rebuild fails.
+A descriptor upset makes every message of the line whose last byte reached the pins from 2 us before the upset to 200 ns after it doubtful in the arbiter model, so the other line must deliver it or it may be a gap. DESC_ERRORS must lie between 0 and the number of such messages, the line's MESSAGES still counts every message that was queued, and on a line alone GAP_MESSAGES must equal the model's gaps with every descriptor good plus DESC_ERRORS. A frame of the port that starts after a template upset and whose first message reached the pins before the port's next unpaired apply_boundary pulse (the rebuild) may be built from the failing word. A frame in that window that shows any error must end with the CRC-32 of its bytes left uninverted, which the transmit MAC sends for every header that met a failing word, so the subscriber drops it even when the corrupted byte is in the source MAC address. Its messages then count in FRAMES and MESSAGES but are lost, and the next good frame of the same numbering must skip at least their numbers (`port3.template_lost_messages`, `port3.template_gap`). The rebuild pulse starts a settings period of its own with the same settings and numbering, which closes the open frame, and a port that sends frames long after a template upset but shows no rebuild fails.
 
-A heartbeat whose header is read after a template upset and that starts before the rebuild is built from the failing word. It is accepted when it equals the model's heartbeat with the flipped bit inverted, or set where the transmit MAC ORs a per-frame field into the template byte, with a good FCS over the bytes as sent, and only when the subscriber rejects it on its IPv4 or UDP checksum, its destination MAC address or its packet header CRC. Word w of a template holds header bytes 4w to 4w + 3, its first byte in bits [31:24], as the specification places a word's first byte. A flipped check bit leaves the heartbeat whole.
+A heartbeat whose header is read after a template upset and that starts before the rebuild is built from the failing word. It is accepted when it equals the model's heartbeat with the flipped bit inverted, or set where the transmit MAC ORs a per-frame field into the template byte, ending with the CRC-32 of the bytes as sent left uninverted. The same heartbeat with a good FCS fails the case. A heartbeat that waited behind frames keeps the template it started with, so its earliest start, not its first byte at the pins, is held against the rebuild. Word w of a template holds header bytes 4w to 4w + 3, its first byte in bits [31:24], as the specification places a word's first byte. A flipped parity bit leaves the bytes whole and the heartbeat differs from the model's in its FCS alone.
 
 The specification says that the transmit MAC reads a frame's slot words while it sends the preamble and that a slot whose length or area field fails is not sent. The model takes that as a preamble of fewer than 8 bytes with no SFD on the wire, which no subscriber receives, and a preamble like that anywhere else fails the case. At a slot upset the slot pointers give the queued slots and the place of each behind the head. The head is the first item on the port's wire that started less than 600 ns before the flip, or the next one if that item started more than 450 ns before it, because its header may already have been read. A slot at place k is then read by the k-th item from the head, or the one after, and an item reads its slot from 80 ns before its first byte at the pins to 16 ns after it. For a flip of a checked field:
 
@@ -599,6 +599,7 @@ The cases below are also in the short set. They pass on commit b0eb4b9 of the te
 | integrity_slot_unchecked | sequence bit 0 of every slot of port 2, UDP checksum bit 3 of slot 22 of port 6 | 27 frames of port 2 rejected on their UDP checksum and packet header CRC, one of port 6 on its UDP checksum, INTEGRITY_STATUS and FIRST_BAD 0 |
 | integrity_lookup_first | bitmap bit 2 of symbol 3 flipped under full-rate traffic with the scrub 695 buckets short of it | FIRST_BAD 0x80001E38 from a lookup, bit 24 clear, 32 table errors |
 | integrity_template_heartbeat | word 7 of every area of port 4 flipped while it sends a heartbeat every 2 us | one heartbeat with a wrong destination IP and failing IPv4 and UDP checksums, rebuild 1.45 us after the upset, later heartbeats whole |
+| integrity_template_source_mac | source MAC bits flipped in word 2 of port 2's areas and word 1 of port 5's during traffic, and in word 2 of port 7's while it also sends a heartbeat every 2 us | two frames of port 2, one of port 5 and one of port 7 dropped on their FCS alone, gaps of 8, 32 and 11 numbers at the next good frames, four heartbeats of port 7 that waited behind frames dropped the same way, FIRST_BAD 0xC0000892, INTEGRITY_STATUS 0x20, IRQ_STATUS bit 6, rebuild of port 2 0.73 us after the upset |
 | integrity_desc_filler | line A fails the CRC of a 128-byte message, B's copy lands 100 ns into the hold of A's next message, which only A carries, and A's queue is flipped every 50 ns across the wait | no descriptor queued (A.queue_peak 0), DESC_ERRORS 0, no gap |
 | integrity_desc_line_lost | line A rejoins 4.5 us ahead of B, its queue flipped each microsecond, then B's link lost between two of its frames | DESC_ERRORS_A 16, A.queue_peak 8 and 7 queued at the deepest flip, one gap of 17 messages, exactly the run port 0 misses |
 
@@ -641,6 +642,7 @@ Each check was seen to fail once, on a copy of rtl/ or of the testbench with one
 | model: UDP checksum and packet header CRC not taken as rejections | integrity_slot_unchecked | `port 2 frame 11 at 259.794 us: UDP checksum 0xdc2b expected 0xdc2a`, 106 errors |
 | model: no heartbeat taken as built from a failing template word | integrity_template_heartbeat | `port 4 heartbeat at 275.514 us: 64 bytes, first difference in the IPv4 header at byte 30` |
 | model: two messages counted for each one port 0 misses | integrity_desc_line_lost | `GAP_MESSAGES 17 and GAPS 1, but port 0 misses 34 messages in 1 runs` (integrity_desc_filler, which misses none, passes) |
+| transmit MAC: the FCS always inverted | integrity_template_source_mac, integrity_template, integrity_template_heartbeat | `port 2 frame 6 at 264.298 us: source MAC 0x24d44461001`, 21 errors, and on the other two `port 3 frame 6 at 264.298 us: destination MAC 0x20000080103` and `port 4 heartbeat at 275.514 us: built from the failing template word 7 and sent with its FCS inverted, which a subscriber accepts`. The repack unit bench fails on the same copy with `header settings fields` and then `template word fails: 0 frames with the FCS left uninverted and 1 with a good FCS, expected 1 and 0` |
 
 What these cases do not show:
 
@@ -649,6 +651,6 @@ What these cases do not show:
 - The slot fields are placed as mdf_repack.sv writes them. Only the two parity bits are placed by the documents.
 - A cut slot is taken to show as a preamble of under 8 bytes with no SFD (3 bytes on this RTL). A transmit MAC that sent nothing at all for the slot would fail these cases, although the specification's "is not sent" allows it.
 - Heartbeats on a port with a slot upset are not modelled, and a case that has both fails.
-- The subscriber's rejection of a frame or heartbeat with a failing template word relies on the specification's claim that its IPv4 or UDP checksum, destination MAC address or packet header CRC then fails. Template words 1 and 2 hold the source MAC address (header bytes 6 to 11), which none of those covers, so a flip there would be sent and accepted. No case flips those words, and the claim is wrong for them.
+- A frame in the window of a template upset that arrives whole is taken as one built from a rebuilt or unflipped area. Where the flipped bit lies under a per-frame field that the transmit MAC ORs into the template byte, a frame can read the failing word, arrive whole and still must carry the uninverted CRC. The model cannot tell that frame from a good one, so only a case that pins `damaged_frames` would catch the normal FCS there.
 - FIRST_BAD [24] is still left open where the scrub may reach the slot before the first lookup ends, and integrity_lookup_first fixes it only because the scrub was 695 buckets away.
 - The model takes a TYPE_PORTS write that selects no port while a copy fails as either setting HOST_ERROR bit 4 or not, and no case makes one.
