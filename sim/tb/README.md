@@ -606,7 +606,6 @@ The cases below are also in the short set. They pass on commit b0eb4b9 of the te
 | integrity_type_split_write | entry 0x51 of unused copy 0 written for port 3, upset, written for port 4, then the mask change with every port selected and APPLY | passes. Copy fails until the whole rewrite (TYPE_ERRORS 25, SCRUB_ERRORS 6), no refusal, every port filters 0x51 after the APPLY |
 | integrity_template_apply_restart | port 3 template word 0 flipped twice, each meeting an APPLY with new SESSION, restart and mask flip held by the settle flag | passes. One boundary per APPLY (48 cycles), no rebuild of its own, new session from number 1, 2 damaged frames |
 | mask_apply_type_stream | TYPE_PORTS bursts for ports other than 2, one word per 32 cycles, with port 2 APPLYs between bursts, keeping and flipping its copy | passes. Boundaries of 21 cycles when the copy is kept and 54 when it flips, 1,296 writes, no refusal |
-| integrity_template_source_mac | source MAC bits of the templates of ports 2 and 5 flipped under traffic, and of port 7 while it sends a heartbeat every 2 us | passes on 4e732ed and later. The frames and heartbeats built from the failing words end with the CRC left uninverted and are dropped on their FCS alone, their messages show as a gap, and each port rebuilds (FIRST_BAD 0xC0000892, INTEGRITY_STATUS 0x20) |
 
 A descriptor queue holds a descriptor only while the arbiter leaves the one in the parser's output register. On a live line the only wait is a hold, at most the gap timeout (200 ns), which is less than the 384 ns of two more 24-byte messages. The filler's decision, lookup and copy do not add to that wait, because the copy engine queues four messages, and the arbiter takes the held message in the cycles after the filler. integrity_desc_filler builds the case that the latency derivation suggests, and the kept queue probe reads 0 throughout it, as it does for integrity_desc_alone (integrity_desc_rejoin peaks at 12).
 
