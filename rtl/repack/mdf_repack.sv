@@ -851,6 +851,12 @@ module mdf_repack
   logic [7:0]  open_max_messages;
   logic [23:0] open_flush_timeout;
   logic        fits;
+  // Copies of the take flags and of fits decide for the frame registers alone. The decision
+  // also feeds the ring write, and with one copy the placer put its LUTs between the two, far
+  // from both. The copies carry "stage" so that synthesis keeps them apart.
+  logic        fits_stage;
+  logic        take_if_opened_stage;
+  logic        take_if_joined_stage;
   logic        ring_short;
   logic        link_down;
   logic        refused_down;                    // link_down as the take flags saw it
@@ -868,12 +874,16 @@ module mdf_repack
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      take_if_opened <= 1'b0;
-      take_if_joined <= 1'b0;
+      take_if_opened       <= 1'b0;
+      take_if_joined       <= 1'b0;
+      take_if_opened_stage <= 1'b0;
+      take_if_joined_stage <= 1'b0;
     end else begin
       automatic logic too_long = 14'(bus_stage.length) > ring_free;
-      take_if_opened <= usable && !link_down && !too_long && !slots_full && template_ready;
-      take_if_joined <= usable && !link_down && !too_long;
+      take_if_opened       <= usable && !link_down && !too_long && !slots_full && template_ready;
+      take_if_joined       <= usable && !link_down && !too_long;
+      take_if_opened_stage <= usable && !link_down && !too_long && !slots_full && template_ready;
+      take_if_joined_stage <= usable && !link_down && !too_long;
     end
 
   always_ff @(posedge clk) begin
@@ -881,6 +891,7 @@ module mdf_repack
     open_flush_timeout <= limits.flush_timeout;
 
     fits            <= 12'(bus_stage.length) <= frame_room;
+    fits_stage      <= 12'(bus_stage.length) <= frame_room;
     ring_short      <= 14'(bus_stage.length) > ring_free;
     refused_down    <= link_down;
     ends_or_refused <= link_down || 14'(bus_stage.length) > ring_free || 12'(bus_stage.length) > frame_room ||
@@ -924,7 +935,13 @@ module mdf_repack
   assign drop       = sop && !take;
   assign down       = flush || refused_down;
 
-  assign will_close  = opens ? completes_if_opened : completes_if_joined;
+  logic opens_frame;
+  logic take_frame;
+
+  assign opens_frame = !frame_open || !fits_stage || flush_one || boundary_close;
+  assign take_frame  = !flush && (opens_frame ? take_if_opened_stage : take_if_joined_stage);
+
+  assign will_close  = opens_frame ? completes_if_opened : completes_if_joined;
   // After a restart the first message for the port takes number 1 whether it is taken or
   // dropped, so a drop still leaves a visible gap.
   assign restart_now = sop && restart_pending;
@@ -968,6 +985,7 @@ module mdf_repack
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
+    if (take_frame != take || (take && opens_frame != opens)) $error("frame copy of the take decision differs");
     if (frame_open && close_pending)              $error("frame_open and close_pending set together");
     if (beat_valid && beat.sop && message_active) $error("first beat while a message is being written");
   end
@@ -1004,7 +1022,7 @@ module mdf_repack
       else if (restart_now)              restart_pending <= 1'b0;
 
       if (switch_frame)           boundary_close <= 1'b1;
-      else if (close_now || take) boundary_close <= 1'b0;
+      else if (close_now || take_frame) boundary_close <= 1'b0;
 
       // the count moves on a cycle after the first beat, well before the next one
       numbered      <= sop;
@@ -1030,12 +1048,12 @@ module mdf_repack
         close_at_eop <= 1'b1;
       end
 
-      if (take) begin
+      if (take_frame) begin
         message_active <= 1'b1;
         frame_open     <= !will_close;
         close_pending  <= will_close;
-        frame_room     <= opens ? room_if_opened : room_if_joined;
-        if (opens) begin
+        frame_room     <= opens_frame ? room_if_opened : room_if_joined;
+        if (opens_frame) begin
           frame_seq          <= message_seq;
           frame_count        <= 8'd1;
           frame_length       <= 11'(beat.length);
