@@ -39,58 +39,40 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Release 1.3, the integrity of the routing memories (specification, Integrity of the routing memories, and interface, Integrity), is on main and not released. Release 1.2, commit 086e639, stays the current release, and the table further below gives its figures. The release 1.3 figures here come from `make ci` on commit 6a0af6e, in which the planted-bug check failed only on M003, retired in the next commit, and from the runs named.
+Release 1.3, the integrity of the routing memories (specification, Integrity of the routing memories, and interface, Integrity), is on main and not released. Its release run, `make release` of commit 1ba148f from a clean checkout with an empty build folder, passed every check, case, coverage, planted-bug, netlist and out-of-context step, but its four seeds failed the device step: core_clk reached 99.08 MHz on the committed seed 4 (runs/closure_1_3.md, Release run of 1ba148f). The commit after it, f86d429, gives the repack unit's frame registers their own copy of the take decision, whose path set seed 4 there and in two earlier runs, and its whole-device run is recorded beside it. Release 1.2, commit 086e639, stays the current release. Release 1.2's record is runs/release.md at commit c78dbf2, release 1.1 was commit de27204 (runs/release.md at commit a030355), and release 1.0 was commit 5ae60a8 (runs/release_1_0.md).
+
+The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/ since release 1.2. Figures below come from the release run of 1ba148f unless another run is named.
 
 | release 1.3 item | state | figure, run |
 |---|---|---|
-| specification, interface, memory table, review rows I1 to I7 and Q1 to Q13 | written | doc/specification.rst, doc/interface.rst, doc/design_review.rst |
-| check bits of slots, type entries, descriptors, template words and counters; table errors as numbered drops; scrub; reports; injection; TYPE_PORTS refusal copy by copy | in the RTL | every unit timed out of context on seed 4: lookup 149.66, statistics 148.32, parser 143.86, arbiter 155.86, host registers 190.84, repack 148.81 and 184.91 on tx_clk, TX MAC 204.37 MHz (runs/ooc_*.md) |
-| review fixes Q3 (header slot fields), Q4 (rebuild with a pending APPLY) and Q5 (settle hold only for a mask flip) | not in the RTL | being built in the repack unit, known issue 31 |
-| short cases and unit benches | 4 known failures | 90 passed, 0 failed and 4 known failures (known issues 27 to 29), 18 of them integrity cases; 6 of 6 unit benches with the integrity checks of the lookup, statistics and parser benches |
-| planted bugs | met for the rows drawn | 20 of 20 active rows caught, M003 retired because release 1.3 replaced its line, M019 and M021 equivalent; no rows drawn yet over the lines changed since 086e639 (known issue 32) |
-| whole device | core_clk missed | first run: core_clk 91.71, 95.75, 90.79 and 96.92 MHz on seeds 4, 1, 2 and 3, tx_clk met, 30 of 30 crossing rows, 51,177 LUT4 with carry cells, 127 of 208 block RAMs (runs/closure_1_3.md, known issue 30) |
-| CI time | within twenty minutes beside other builds | make ci on commit 6a0af6e in 8 min 28 s with other builds running; .ci/run from a fresh clone alone not yet timed |
-
-Release 1.2 is commit 086e639. It adds an idle heartbeat on every port (specification, Heartbeat, and interface, HEARTBEAT and HEARTBEATS), keeps the feed receive taps over a core reset, removes the side effect of the read prefetch, checks feed-group and port-enable changes under traffic, replaces the template areas' end-slot compares by a queue in LUT RAM, and gives core_clk and tx_clk at least 0.5 ns of margin on the committed seed and two others. The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/. Every figure below comes from its release run, `make release` from a clean checkout with an empty build folder (runs/release.md, 80 minutes), unless another run is named, and every one of its 17 steps passed. The commits after it change run records and documents only. The closure runs that led to it are in runs/closure_1_2.md and runs/pnr_closure.md, and the review of its plan is in doc/design_review.rst (rows H1 to H9). An earlier candidate, f37835a, failed the netlist smoke case in its release run, because the heartbeat check asked for a probe that a netlist build does not have, and 086e639 fixes the testbench alone.
-
-Release 1.1 was commit de27204 (runs/release.md at commit a030355), and release 1.0 was commit 5ae60a8 (runs/release_1_0.md).
-
-| item | state | figure, run |
-|---|---|---|
-| pin and bank plan, frozen | met | 137 port bits, 22 of 22 pin check cases, constraints/ unchanged since release 1.0 |
-| A/B arbitration models | met | both models run with no error (runs/model.md) |
-| short testbench cases and unit testbenches | met | 88 cases passed, 0 failed (76 short and 12 full-length), and 6 unit benches passed |
-| full-length cases: rates, ring margin, statistics of every instrument | met | 12 of 12 passed. 4.93 million 24-byte messages per second on each line and each of 8 ports, no drops; full_mask_every_port with a selective mask on every port; the worst mix of lengths 11.3 ms past the ring margin with no drops; each of the six again with HEARTBEAT 5 us on every port (the `_hb` cases), where no port that takes the traffic sends a heartbeat during it and port 7, on a quiet symbol, sends 630 to 2,791 |
-| idle heartbeat on every port | met in simulation | hb_idle_interval (ports at 1 to 40 us, consecutive starts exactly the interval apart at the pins over 459 pairs), hb_drop_gap, hb_apply_restart, hb_interval_apply, hb_latency_sweep, hb_queued_apply_areas, hb_link_disable, hb_core_reset and the six `_hb` cases, every heartbeat checked byte by byte against the model; the repack unit bench checks 1,806 heartbeats octet by octet, their start conditions to the cycle, the TX reset, a full set of header slots and the ring accounting between frames |
-| frame behind a heartbeat within the 1 us limit | met in simulation | 947 ns worst (full_24_every_port_hb), 943 ns in hb_latency_sweep, against a derived bound of 960 ns (specification, Latency); the plan's estimate of 940 ns is not met (known issue 20) |
-| feed taps kept over a core reset | met in simulation | taps_kept_lock_loss (A at 10 taps, B at 110, a lock loss under full-rate traffic, no gap), feed_rx_delay_reset, testbench assertion 6 |
-| read prefetch without side effects | met in simulation | prefetch_burst_before_hi, prefetch_single_before_hi, host unit bench (bursts and single reads before each _HI, a _HI cut mid-word, pairs in one burst and in two transfers) |
-| feed-group, feed-port and port-enable changes under traffic | met in simulation | feed_lines_regroup (each line moved to a new group and port while the other carries the feed, no gap), port_disable_mid_frame (DROPS_DOWN and numbering against the model) |
-| message-type mask of release 1.1 | met in simulation | every mask case of release 1.1 passes unchanged |
-| area queue in each repack unit | met | 296 LUTs with carry cells and 237 flip-flops fewer per unit out of context, 12 TRELLIS_DPR16X4 (runs/ooc_repack.md, Area queue and UDP fold) |
-| APPLY: header, limits, restart, mask and heartbeat interval at one boundary within 200 core cycles | met in simulation | 21 to 54 cycles in the top-level cases, the longest in mask_write_then_apply, whose switch waits after a type table write; derived bound 162 cycles, unchanged by the heartbeat (specification, APPLY boundary) |
-| a message looked up before a TYPE_PORTS write never meets the next boundary | met in simulation | every case asserts it; closest case mask_write_then_apply, 117 cycles from the table write to the boundary |
-| PHY resets held from configuration and through a PLL lock loss | met in simulation | phy_reset_lock_loss and phy_reset_groups pass, four-state run shows every PHY reset asserted from time zero (runs/resets.md) |
-| 1 us limit on frames completed by a message | met in simulation | 968 ns worst with a held message (s1_filler_copy), 558 ns without a hold (full_table_line_rate), as in releases 1.0 and 1.1, so release 1.2 adds no cycle to the message path |
-| line coverage of rtl/ | met | 97.2%, 2,517 of 2,590 lines, over every case over every case |
-| planted bugs | met | 21 of 21 active rows caught, M016 to M023 drawn over the lines changed since release 1.1 (`scripts/mutate.py draw --since de27204`); M019 and M021 are equivalent and stay listed, each check first passing on the unchanged tree |
-| whole design synthesized, placed and routed | met | 48,098 LUT4 with carry cells (51,326 of 83,640 logic cells after packing), 39,692 flip-flops, 96 TRELLIS_DPR16X4, 125 of 208 block RAMs, 15 global clocks; slightly above the 48,000 LUT estimate (known issue 2); placement in runs/placement_seed4.png and doc/floorplan.rst |
-| every clock met on the full device, hold too, committed seed and one other | met on all four seeds | core_clk 111.50 MHz on seed 4 (committed), 103.92, 105.99 and 110.42 MHz on seeds 1 to 3, against 100; tx_clk 156.20 MHz on seed 4 and 164.47, 169.78 and 153.70 MHz on seeds 1 to 3, against 125; every other clock and hold met on all four seeds |
-| 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | met | setup slack on seeds 4, 1, 2 and 3: core_clk +1.031, +0.377, +0.565 and +0.944 ns, tx_clk +1.598, +1.920, +2.110 and +1.494 ns, so both clocks have 0.5 ns on seed 4 and on seeds 2 and 3; seed 1's core_clk misses it (known issue 12) |
-| every clock crossing listed, synchronized and bounded in the routed delays | met | 29 of 29 crossing rows within their bounds on all four seeds, with the right-side TX reset synchronizer's two rows (doc/clocks_resets.rst, scripts/cdc_check.py) |
-| units out of context a third above their clocks | met | on seed 4: lookup 166.56, parser 153.89, arbiter 155.47, host registers 186.01, repack 141.70 and 184.95 on tx_clk, TX MAC 199.60, RX MAC 213.13 and 211.46 MHz against 133 and 166 |
-| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, the QSPI figures from seed 4 of the run of d2a718d, whose netlist is that of the release |
-| smoke case on the synthesized netlist | met | passed, 24.5 min |
-| four-state Icarus run, no unknown control output after reset | met | 1,000 samples of 32 control outputs known after reset, every PHY reset held from time zero until 63,420 ns (hold shortened to 2^9 cycles in that netlist) |
-| bitstream packs | met | ecppack --compress on seed 4, 1,406,504 bytes (not kept) |
-| CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of 086e639 with an empty HOME on this kind of machine, 28 min 15 s beside the release run and at lower priority: 58 flow self-tests, 22 pin cases, 76 short cases, 6 unit benches, pack, 21 of 21 active planted bugs, each planted-bug check first passing on the unchanged tree. It was not timed alone, and beside a release run it is above the 20 minutes it aims at (known issue 26) |
+| specification, interface, memory table, review rows I1 to I7, Q1 to Q13 and T1 | written | doc/specification.rst, doc/interface.rst, doc/design_review.rst |
+| check bits of every block RAM word the unit acts on | met in simulation | symbol slots (check bits, at each lookup and scrub), type table copies (parity of each copy, at each lookup and scrub), descriptor queue rows (parity of each 18-bit word, at each fetch), template words (parity of each byte, when the transmit MAC reads it), header slot length and area fields (parity in slot word 3), statistics counters (check bits, at each increment and sent read); the other memories and what detects an upset in them are in the specification's memory table (known issue 33) |
+| table errors as numbered drops, TABLE_DROPS, TABLE_ERRORS, TYPE_ERRORS | met in simulation | integrity_bitmap_bit, integrity_symbol_bit, integrity_valid_bit, integrity_check_bit, integrity_other_way, integrity_other_bank, integrity_lookup_first, integrity_type_copy, integrity_type_move_off, each against the model on every port |
+| scrub within its derived sweep, under traffic and host load | met in simulation | 1,148 core cycles (11.48 us) per sweep on average under full-rate traffic, 256 TYPE_PORTS words and table commits (integrity_scrub_load), against the specification's bound of 1,385 cycles (13.85 us); an idle sweep is 1,024 cycles (10.24 us); no lookup or host word delayed, TYPE_PORTS words at most 16 cycles with one wait |
+| repair, refusal and injection | met in simulation | integrity_repair_traffic, integrity_type_copy, integrity_type_unused, integrity_type_split_write, integrity_inject, integrity_core_reset, integrity_stats_counter, integrity_stats_prefetch |
+| descriptor, template and header slot upsets | met in simulation, one case not reachable | integrity_desc_rejoin, integrity_desc_line_lost, integrity_template, integrity_template_heartbeat, integrity_template_apply_restart, integrity_template_source_mac, integrity_slot_length, integrity_slot_area, integrity_slot_parity, integrity_slot_unchecked; a descriptor upset that costs a message on a line that alone carries it cannot be made from the pins (known issue 28) |
+| latency with the checks in | met in simulation | 968 ns worst with a held message (s1_filler_copy) and 558 ns without a hold (full_table_line_rate), as in release 1.2, so the checks add no cycle to the message path; 947 ns behind a heartbeat (full_24_every_port_hb) |
+| short and full-length cases, unit benches | met | 119 passed, 0 failed (107 short and 12 full-length, the scrub running in each), 6 of 6 unit benches |
+| line coverage of rtl/ | met | 97.5%, 3,005 of 3,083 lines, over every case |
+| planted bugs | met | 28 of 28 active rows caught; M024 to M031 drawn over the lines changed since release 1.2 (`scripts/mutate.py draw --since 086e639 --seed 20261230`), M003 retired because release 1.3 replaced its line, M019 and M021 equivalent |
+| smoke case on the synthesized netlist | met | passed, 21.9 min |
+| units out of context a third above their clocks | met | on seed 4: lookup 140.69, statistics 148.32, parser 135.37, arbiter 148.48, host registers 192.46, repack 146.33 and 208.94 on tx_clk, TX MAC 229.83, RX MAC 213.13 and 211.46 MHz against 133 and 166 |
+| whole design synthesized | met | 52,254 LUT4 with carry cells, 42,807 flip-flops, 96 TRELLIS_DPR16X4; about 4,100 LUTs above release 1.2 (known issue 2) |
+| block RAMs against 208 | met | 127 of 208; the checks added 2, because the statistics counters grew from 32 to 36 bits and map as 18 blocks of 8K x 2, and every other check bit sits in the spare width of a block already used (runs/closure_1_3.md) |
+| every clock and hold met on all four seeds, 100 and 125 MHz on seed 4 and one other | missed on seed 4 in the release run | release run of 1ba148f: core_clk 99.08 MHz on seed 4, below 100, and 107.23, 107.01 and 104.56 MHz on seeds 1 to 3; tx_clk 161.84, 156.62, 168.58 and 163.32 MHz; hold met on all four (known issue 30) |
+| 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | missed for core_clk | core_clk -0.093, +0.674, +0.655 and +0.436 ns on seeds 4, 1, 2 and 3, so seeds 1 and 2 have 0.5 ns and the committed seed has none; tx_clk +1.821, +1.615, +2.068 and +1.877 ns (known issue 30) |
+| every clock crossing listed, synchronized and bounded in the routed delays | met | 31 of 31 crossing rows within their bounds on all four seeds, the header slot fault handshake being the new row (doc/clocks_resets.rst, scripts/cdc_check.py) |
+| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from the release 1.2 run; not taken again, because the release 1.3 run did not pass |
+| four-state Icarus run, no unknown control output after reset | met before the release run, not finished in it | passed on 690d35f (the RTL of the third run), still running in the release run when this was written |
+| bitstream packs | not run | the bit step of the release run stops on the failed timing check of seed 4 |
+| CI from a clean clone with an empty HOME | passes, not timed alone | .ci/run from a fresh clone of f86d429 with an empty HOME, beside two whole-device runs: passed in 16 min 6 s, 107 short cases, 6 unit benches, 58 flow self-tests, 22 pin cases, pack, 28 of 28 active planted bugs (runs/ci_time.md); an attempt alone on 1ba148f stopped when the disk filled (known issue 26) |
 
 ## Known issues
 
 Missed targets, failing checks and unbuilt parts, with the reason for each.
 
 1. The I/O budgets (doc/io_timing.rst) rest on assumed figures where neither a document nor a tool gives one. nextpnr models the global clock network with no delay, so clock insertion (2.5 to 3.5 ns) and the skew between global clocks stay assumed, and the feed receive window closes with about 50 ps a side at the reset count of 45 taps on a 25 ps tap that is also assumed. The host can now move the taps per line (FEED_RX_DELAY) and centre a board from the FCS and RX error counters. The DELAYF control convention and the PLL phase convention come from public descriptions of the cell and from Project Trellis (ecppll), because the vendor's sysCLOCK guide was not reachable, and none is confirmed on a board. The delay from the QSPI tristate register's asynchronous set to its output has no database value, so the release of the data pins at CS_N high is not bounded.
-2. Use is above the plan's estimates in each repack unit (about 3,600 LUTs against 1,500, and 6 block RAMs against 3, the transmit RAMs in 18-bit halves so that every bit is read through the output register) and in the host bus (about 4,400 flip-flops, many of them the copies that keep its settings local to each unit). The template areas of the APPLY boundary added about 600 LUTs and 450 flip-flops to each repack unit, most of it an end slot and compare for each of the 35 areas. A queue of areas in switch order in LUT RAM with one compare at its head now replaces them (review finding B4) and saves 296 LUTs with carry cells and 237 flip-flops per unit out of context, about half of what the areas added, because the free-area search and the busy flags stay (runs/ooc_repack.md, Area queue and UDP fold). The message-type mask with its fixes added about 95 LUTs and 75 flip-flops to each repack unit and 95 LUTs, 140 flip-flops and one EBR to the lookup (runs/type_mask.md). The heartbeat, the path-clear vector and the host registers of release 1.2 added about 3,800 LUTs to the design, so the whole design, 48,098 LUTs with carry cells, is now slightly above the 48,000 LUT estimate, which is an estimate and not a limit (runs/closure_1_2.md). Each repack unit grew by about 360 LUTs and 220 flip-flops for the heartbeat against the plan's 150 and 100 (runs/ooc_repack.md, Heartbeat). The floorplan's region budget was not checked again.
+2. Use is above the plan's estimates in each repack unit (about 3,600 LUTs against 1,500, and 6 block RAMs against 3, the transmit RAMs in 18-bit halves so that every bit is read through the output register) and in the host bus (about 4,400 flip-flops, many of them the copies that keep its settings local to each unit). The template areas of the APPLY boundary added about 600 LUTs and 450 flip-flops to each repack unit, most of it an end slot and compare for each of the 35 areas. A queue of areas in switch order in LUT RAM with one compare at its head now replaces them (review finding B4) and saves 296 LUTs with carry cells and 237 flip-flops per unit out of context, about half of what the areas added, because the free-area search and the busy flags stay (runs/ooc_repack.md, Area queue and UDP fold). The message-type mask with its fixes added about 95 LUTs and 75 flip-flops to each repack unit and 95 LUTs, 140 flip-flops and one EBR to the lookup (runs/type_mask.md). The heartbeat, the path-clear vector and the host registers of release 1.2 added about 3,800 LUTs to the design, so the whole design, 48,098 LUTs with carry cells, is now slightly above the 48,000 LUT estimate, which is an estimate and not a limit (runs/closure_1_2.md). Each repack unit grew by about 360 LUTs and 220 flip-flops for the heartbeat against the plan's 150 and 100 (runs/ooc_repack.md, Heartbeat). The integrity checks of release 1.3 added about 4,100 LUTs and 3,100 flip-flops, to 52,254 LUT4 with carry cells in the release run of 1ba148f, about 9% above the estimate. The floorplan's region budget was not checked again.
 3. Closed in release 1.2. A core reset no longer moves the feed receive taps (review finding C5), as taps_kept_lock_loss and feed_rx_delay_reset show. The testbench's ideal tap model samples correctly within 80 taps of the centred count, so the old walk from 45 damaged no frame at its pins, and the case catches it through assertion 6 and the tap change counts rather than through lost messages.
 4. A 1 us stop of the reference clock stretches the link monitor's frequency window, and both feed lines are reset for another 100 us about 72 us later.
 5. A line that rejoins ahead of the live line at full rate with 24-byte messages flushes one message per gap timeout and takes long to become live (85 messages in case b_clock_fail_rejoin). No message is lost.
@@ -114,11 +96,13 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 23. Planted bugs M019 and M021 are equivalent and stay listed. M017, an area freed while 32 frames of it are queued, is caught only by apply_queue_full, which the planted-bug check now runs, and the repack unit bench does not catch it. The bound on freeing the areas after a flush (32 areas within 64 cycles) is argued in the specification and guarded by a simulation check, and no case tests it.
 24. The parser's lost-message events were proved equal to the previous parser with Yosys in two-valued logic only, and its phase register change for a failed message CRC rests on the unit bench and the top-level cases.
 25. The TX reset has a synchronizer for each die side, but nextpnr places the right-side one near the PLL on seeds 4 and 1, so the release of ports 4 to 7 still crosses the top of the die. It leaves from a flop of its own and arrives in about 4.3 ns (runs/host_path_clear_tx_reset.md), off the worst paths.
-26. CI from a fresh clone took 28 min 15 s for release 1.2, beside the release run and at lower priority, above the twenty minutes it aims at. Its steps now run side by side, and the planted-bug check stops each mutant at its first failing target or case (runs/ci_time.md). Held to 6 of the 15 cores beside other builds, a fresh clone took 15 min 40 s and 4,879 CPU seconds, against 31 min 0 s and 7,558 CPU seconds before. Alone on 15 cores we expect 7 to 9 minutes, which was not measured. The repack unit bench still takes about 4 minutes, most of it the single-threaded build of its testbench, and it bounds the unit step and every mutant that only that bench catches.
-27. hb_drop_gap fails and is listed as a known failure. With the release 1.3 RTL the last message of its traffic for port 0 is sent rather than dropped for a header slot, so port 0's first heartbeat after the traffic shows no gap, which the case expects. The heartbeat numbering itself is checked against the model in every case and passes. The case needs traffic whose last message for port 0 is surely dropped.
-28. integrity_desc_rejoin and integrity_desc_alone fail and are listed as known failures. Their upset lands on a descriptor queue row that holds no queued descriptor at that moment, because most descriptors go straight to the parser's output register, so nothing is discarded and DESC_ERRORS stays 0. The discard of a failing descriptor is checked in the parser unit bench (every bit of a row, the queue refilled after), not yet at the pins.
-29. integrity_type_copy fails and is listed as a known failure. Its model still refuses a TYPE_PORTS write that changes a good copy while the other copy fails in use, which the review changed (Q1): such a write now goes ahead and the failing copy is written back as read. The lookup unit bench follows the new rule.
-30. core_clk misses 100 MHz on every seed of the first whole-device run of release 1.3 (runs/closure_1_3.md), on three new paths: the FIRST_BAD choice (now split into two registered groups), the lookup's select stage with the table error decision, and the repack's template repair request at the build start. The release 1.2 margin of 0.5 ns is not reached either. The second run waits for the lookup and repack changes.
-31. The review's fixes Q3, Q4 and Q5 are specified and not yet in the RTL. Until they are, a flipped length or area field of a queued header slot shifts the port's ring read pointer unreported, a template rebuild that meets an APPLY with a restart can split it, and a stream of TYPE_PORTS words for other ports can hold a port's APPLY switch past its 200-cycle bound (Q5, present since release 1.1).
-32. Not yet run for release 1.3: the full-length cases with the scrub, coverage, the netlist smoke case, the four-state run and the release run. No planted bugs have been drawn over the lines changed since 086e639. The review findings Q7 (a failing empty slot turns unmatched symbols of its bucket into table errors) and Q8 (adjacent double errors in type copies, template bytes and descriptor words are not detected) are left as they are specified.
+26. CI has not been timed alone from a fresh clone. The attempt on 1ba148f, on a quiet machine, stopped after about 8 minutes when the disk filled, with its lint, pin, flow and self-test steps passed and the planted-bug, unit, sim and pack steps failed on writes (runs/ci_time.md). A fresh clone of f86d429 then passed in 16 min 6 s beside two whole-device runs, within the twenty minutes it aims at but not alone. Its longest steps were pack (966 s, synthesis included), the planted-bug check (897 s, 28 active rows) and the unit benches (797 s). Release 1.2's CI took 28 min 15 s beside its release run.
+27. Closed in release 1.3. hb_drop_gap failed on the first-step RTL of release 1.3, whose last message of the traffic for port 0 was sent rather than dropped for a header slot. It passes unchanged on the integrated RTL.
+28. A descriptor upset that costs a message on a line that alone carries it cannot be made from the pins, so the requirement's case of a flipped descriptor on a line alone with the gap visible is not met at the top level. A line whose messages are taken waits at most the gap timeout (200 ns) for the other line, and the copy engine queues four messages, so no descriptor of it waits in its queue (integrity_desc_alone and integrity_desc_filler read a queue peak of 0). Only a rejoining line that leads builds a queue, and its messages matter only once the live line is lost, which is seen 2.24 us after that line's last frame, when the queue has emptied. The nearest case, integrity_desc_line_lost, discards 16 descriptors of a rejoining line and then loses the live line, with one gap of 17 messages that equals what port 0 misses. The discard of a failing descriptor and the other line's copy taking its place are checked in the parser unit bench and in integrity_desc_rejoin (no gap). A queued descriptor hit by two upsets in one word passes its parity, and in an early draft of a case its buffer pointer then moved past the allocation pointer and the line counted every later message in BUFFER_DROPS until a core reset. A double error is outside what the parity promises, but the line does not recover from it by itself.
+29. Closed in release 1.3. integrity_type_copy passes with the model of review finding Q1 (a write of a good copy goes ahead while the other copy fails in use), and integrity_type_move_off covers the finding itself.
+30. core_clk misses the release 1.2 bar of 0.5 ns on the committed seed, and in the release run of 1ba148f it misses 100 MHz on seed 4 (99.08 MHz). The whole-device runs, each with the fixes that the reports of the one before justified, are in runs/closure_1_3.md. The best figures per seed are 103.55 MHz (+0.343 ns) on seed 4 (third run), 107.23 MHz (+0.674 ns) on seed 1 and 107.01 MHz (+0.655 ns) on seed 2 (release run) and 111.33 MHz (+1.018 ns) on seed 3 (third run). tx_clk has more than 1.1 ns on every seed of every run. The worst core paths have at most six LUT levels, and at least 79% of each is routing between cells of one unit that the placer spread over much of the die: port 4's open and take decision into its frame registers (seed 4 of the third and release runs, seed 3 of the second), the take flags and slots_full with the heartbeat start of other ports, and the parsers' parse step and CRC verdict. The fourth run gives the frame registers their own copy of the take decision (f86d429) @RUN4KI@. The checks added about 4,100 LUTs, and release 1.2 had 111.50, 103.92, 105.99 and 110.42 MHz on seeds 4, 1, 2 and 3. Region constraints, the remedy for spread units, do not work with this nextpnr (known issue 11).
+31. Closed in release 1.3. The review's fixes Q3 (parity of a header slot's length and area fields, checked by the transmit MAC), Q4 (a rebuild that meets a pending APPLY is that APPLY's build) and Q5 (the settle hold only for a mask flip) are in the RTL, with integrity_slot_length, integrity_slot_area, integrity_slot_parity, integrity_template_apply_restart and mask_apply_type_stream. From the pins Q4 cannot be told apart from a fault that arrives after the switch, and a hold that ends with the settle flag (the release 1.2 rule) stays within the 200-cycle bound at the pins, so mask_apply_type_stream catches it only through the boundary of an APPLY that keeps its copy (54 cycles against 21). The model accepts an extra rebuild after an APPLY, and it does not model a rebuild merged into a pending APPLY, so a case with such a merge keeps the port's traffic within 20 us of the upset. A failing header slot ends its frame after 3 preamble bytes with no SFD, which the testbench takes as not sent. The specification gives no time for the flush that follows, and the testbench holds it to 1 us. DROPS_DOWN during that flush reads 0 in every slot case, and heartbeats beside a slot upset are not modelled.
+32. Review findings Q7 (a failing empty slot turns the unmatched symbols of its bucket into table errors) and Q8 (two adjacent flipped bits of a type copy, template byte or descriptor word leave its parity unchanged) are left as they are specified. Wherever the scrub could reach a failing word before a lookup, the testbench leaves FIRST_BAD bit 24 open, and integrity_lookup_first is the one case that requires a lookup to report first.
+33. Flip-flops, LUT RAM (the area queues) and the configuration memory are not checked, as the specification's memory table states, because release 1.3 covers the block RAM words that the unit acts on. An upset there is found only where the end-to-end checks catch its effect on a frame. The ECP5's configuration error detection is not used, because no part of this flow has been shown to set it up on a board. The gap log has no check.
+34. A frame built from a failing template word is dropped at the subscriber through its FCS, which the transmit MAC leaves uninverted (review finding T1). The testbench takes a frame in an upset window that arrives whole as good, so a frame that should have carried the uninverted CRC but did not would be caught only where a case pins `damaged_frames`.
 

@@ -52,3 +52,17 @@ Both runs also ended with `make[1]: INTERNAL: Exiting with 3 jobserver tokens av
 - The run alone on 15 cores, as above.
 - A run leaves about 12 GB of mutant copies and their builds in build/mutants, as before.
 - The repack bench's build could be split, or built with fewer optimizations, but the bench is not changed here.
+
+## Release 1.3
+
+The CI steps of release 1.3 run 107 short cases, 28 active planted bugs and the header slot and template cases
+in the planted-bug check's short set, against 76 cases and 21 rows before.
+
+| run | commit | machine | result | wall |
+|---|---|---|---|---|
+| `.ci/run` from a fresh clone, empty HOME | 1ba148f | nothing else running | stopped: the disk filled after about 8 minutes, and the planted-bug, unit, sim and pack steps failed on writes (`OSError: [Errno 28] No space left on device`); lint, pins, flow check and self-tests passed | not timed |
+| `.ci/run` from a fresh clone, empty HOME | f86d429 | beside two whole-device runs (8 nextpnr processes) | passed: 107 short cases, 6 unit benches, 58 flow self-tests, 22 pin cases, pack, 28 of 28 active planted bugs | 966 s (16 min 6 s) |
+
+The second run's steps ended after 897 s (planted bugs), 797 s (unit benches), 761 s (short cases) and 966 s
+(pack, with synthesis). The space was freed by removing old build folders before the second run. The time alone
+is still not measured.

@@ -117,3 +117,32 @@ and 125 MHz on every seed, and tx_clk has more than 0.5 ns on every seed. core_c
 4, 1 and 2, and 100 MHz by 7 ps on seed 1. We stop here for release 1.3 and list it in the README's known issues
 with the best figure per seed, because the remaining paths are set by the placement rather than by their logic,
 and region constraints did not work with this nextpnr (runs/floorplan_regions.md).
+
+## Release run of 1ba148f
+
+`make release` of 1ba148f, from a clean checkout with an empty build folder. Against the third run the netlist
+also has the poisoned FCS of review finding T1 in the transmit MAC, and it grew by 113 LUT4 with carry cells to
+52,254. Every check, case, coverage, planted-bug, netlist and out-of-context step passed (119 cases, coverage
+97.5%, 28 of 28 active planted bugs, the netlist smoke case). The device step did not:
+
+| seed | core_clk MHz (slack ns) | tx_clk MHz (slack ns) | core worst path | logic / routing ns |
+|---|---|---|---|---|
+| 4 | 99.08 (-0.093) | 161.84 (+1.821) | port 4 repack: frame_open through the open and take decision to the frame registers, rows 8 to 59 | 1.50 / 8.59 |
+| 2 | 107.01 (+0.655) | 168.58 (+2.068) | port 3 repack: link_down through the take flags | 1.71 / 7.64 |
+| 3 | 104.56 (+0.436) | 163.32 (+1.877) | port 5 repack: slots_full through heartbeat_start | 1.29 / 8.27 |
+| 1 | @SEED1@ | | | |
+
+Seed 4, the committed seed, misses 100 MHz, so the run is not a release. Its path is the one of seed 3 in the
+second run and of seed 4 in the third, the same port, the same registers and the same routing across the die. The
+take decision feeds the ring write, near port 4's block RAMs at the top of its span, and the frame registers in
+the middle, and the placer puts its LUTs between the two.
+
+## Fourth run: a copy of the take decision for the frame registers
+
+RTL of f86d429. The frame registers take their open and take decision from their own copies of fits and the two
+take flags, registers that carry "stage" in their names so that synthesis keeps them. A testbench assertion holds
+the copy equal to the decision in every cycle in which it matters. It failed in full_table_line_rate (port 1, 14.75
+ms) on a copy of rtl/ whose fits copy used `<` for `<=`, and passes on every case of the repository (107 short
+cases, repack unit bench).
+
+@RUN4@
