@@ -130,7 +130,7 @@ also has the poisoned FCS of review finding T1 in the transmit MAC, and it grew 
 | 4 | 99.08 (-0.093) | 161.84 (+1.821) | port 4 repack: frame_open through the open and take decision to the frame registers, rows 8 to 59 | 1.50 / 8.59 |
 | 2 | 107.01 (+0.655) | 168.58 (+2.068) | port 3 repack: link_down through the take flags | 1.71 / 7.64 |
 | 3 | 104.56 (+0.436) | 163.32 (+1.877) | port 5 repack: slots_full through heartbeat_start | 1.29 / 8.27 |
-| 1 | @SEED1@ | | | |
+| 1 | 107.23 (+0.674) | 156.62 (+1.615) | feed B parser: the staged line reset through the parse step | 1.71 / 7.62 |
 
 Seed 4, the committed seed, misses 100 MHz, so the run is not a release. Its path is the one of seed 3 in the
 second run and of seed 4 in the third, the same port, the same registers and the same routing across the die. The
@@ -145,4 +145,4 @@ the copy equal to the decision in every cycle in which it matters. It failed in 
 ms) on a copy of rtl/ whose fits copy used `<` for `<=`, and passes on every case of the repository (107 short
 cases, repack unit bench).
 
-@RUN4@
+Its four seeds were still routing when this record was written, so the run has no figures here yet. The release run of release 1.3 follows this run.
