@@ -39,7 +39,7 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Release 1.3, the integrity of the routing memories (specification, Integrity of the routing memories, and interface, Integrity), is on main and not released. Its release run, `make release` of commit 1ba148f from a clean checkout with an empty build folder, passed every check, case, coverage, planted-bug, netlist and out-of-context step, but its four seeds failed the device step: core_clk reached 99.08 MHz on the committed seed 4 (runs/closure_1_3.md, Release run of 1ba148f). The commit after it, f86d429, gives the repack unit's frame registers their own copy of the take decision, whose path set seed 4 there and in two earlier runs, and its whole-device run is recorded beside it. Release 1.2, commit 086e639, stays the current release. Release 1.2's record is runs/release.md at commit c78dbf2, release 1.1 was commit de27204 (runs/release.md at commit a030355), and release 1.0 was commit 5ae60a8 (runs/release_1_0.md).
+Release 1.3, the integrity of the routing memories (specification, Integrity of the routing memories, and interface, Integrity), is on main and not released. Its release run, `make release` of commit 1ba148f from a clean checkout with an empty build folder, passed every check, case, coverage, planted-bug, netlist and out-of-context step, but its four seeds failed the device step: core_clk reached 99.08 MHz on the committed seed 4 (runs/closure_1_3.md, Release run of 1ba148f). The commit after it, f86d429, gives the repack unit's frame registers their own copy of the take decision, whose path set seed 4 there and in two earlier runs. Its whole-device run (`make pnr-seeds`, runs/closure_1_3.md, Fourth run) passes with core_clk at 107.38 MHz on seed 4 and 109.10, 98.93 and 100.62 MHz on seeds 1 to 3, and the release run is to be made from it. Release 1.2, commit 086e639, stays the current release. Release 1.2's record is runs/release.md at commit c78dbf2, release 1.1 was commit de27204 (runs/release.md at commit a030355), and release 1.0 was commit 5ae60a8 (runs/release_1_0.md).
 
 The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/ since release 1.2. Figures below come from the release run of 1ba148f unless another run is named.
 
@@ -100,7 +100,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 27. Closed in release 1.3. hb_drop_gap failed on the first-step RTL of release 1.3, whose last message of the traffic for port 0 was sent rather than dropped for a header slot. It passes unchanged on the integrated RTL.
 28. A descriptor upset that costs a message on a line that alone carries it cannot be made from the pins, so the requirement's case of a flipped descriptor on a line alone with the gap visible is not met at the top level. A line whose messages are taken waits at most the gap timeout (200 ns) for the other line, and the copy engine queues four messages, so no descriptor of it waits in its queue (integrity_desc_alone and integrity_desc_filler read a queue peak of 0). Only a rejoining line that leads builds a queue, and its messages matter only once the live line is lost, which is seen 2.24 us after that line's last frame, when the queue has emptied. The nearest case, integrity_desc_line_lost, discards 16 descriptors of a rejoining line and then loses the live line, with one gap of 17 messages that equals what port 0 misses. The discard of a failing descriptor and the other line's copy taking its place are checked in the parser unit bench and in integrity_desc_rejoin (no gap). A queued descriptor hit by two upsets in one word passes its parity, and in an early draft of a case its buffer pointer then moved past the allocation pointer and the line counted every later message in BUFFER_DROPS until a core reset. A double error is outside what the parity promises, but the line does not recover from it by itself.
 29. Closed in release 1.3. integrity_type_copy passes with the model of review finding Q1 (a write of a good copy goes ahead while the other copy fails in use), and integrity_type_move_off covers the finding itself.
-30. core_clk misses the release 1.2 bar of 0.5 ns on the committed seed, and in the release run of 1ba148f it misses 100 MHz on seed 4 (99.08 MHz). The whole-device runs, each with the fixes that the reports of the one before justified, are in runs/closure_1_3.md. The best figures per seed are 103.55 MHz (+0.343 ns) on seed 4 (third run), 107.23 MHz (+0.674 ns) on seed 1 and 107.01 MHz (+0.655 ns) on seed 2 (release run) and 111.33 MHz (+1.018 ns) on seed 3 (third run). tx_clk has more than 1.1 ns on every seed of every run. The worst core paths have at most six LUT levels, and at least 79% of each is routing between cells of one unit that the placer spread over much of the die: port 4's open and take decision into its frame registers (seed 4 of the third and release runs, seed 3 of the second), the take flags and slots_full with the heartbeat start of other ports, and the parsers' parse step and CRC verdict. The fourth run gives the frame registers their own copy of the take decision (f86d429). That run was still routing when this list was written, and the next release run will be made from it. The checks added about 4,100 LUTs, and release 1.2 had 111.50, 103.92, 105.99 and 110.42 MHz on seeds 4, 1, 2 and 3. Region constraints, the remedy for spread units, do not work with this nextpnr (known issue 11).
+30. core_clk misses the release 1.2 bar of 0.5 ns on the committed seed, and in the release run of 1ba148f it misses 100 MHz on seed 4 (99.08 MHz). The whole-device runs, each with the fixes that the reports of the one before justified, are in runs/closure_1_3.md. The best figures per seed are 103.55 MHz (+0.343 ns) on seed 4 (third run), 107.23 MHz (+0.674 ns) on seed 1 and 107.01 MHz (+0.655 ns) on seed 2 (release run) and 111.33 MHz (+1.018 ns) on seed 3 (third run). tx_clk has more than 1.1 ns on every seed of every run. The worst core paths have at most six LUT levels, and at least 79% of each is routing between cells of one unit that the placer spread over much of the die: port 4's open and take decision into its frame registers (seed 4 of the third and release runs, seed 3 of the second), the take flags and slots_full with the heartbeat start of other ports, and the parsers' parse step and CRC verdict. The fourth run gives the frame registers their own copy of the take decision (f86d429), which gave 107.38 (+0.687 ns), 109.10 (+0.834 ns), 98.93 (-0.108 ns) and 100.62 MHz (+0.062 ns) on seeds 4, 1, 2 and 3, so the committed seed and seed 1 have 0.5 ns, while seed 2 misses 100 MHz on port 4's frame decision through the copy. The next release run is to be made from it. The checks added about 4,100 LUTs, and release 1.2 had 111.50, 103.92, 105.99 and 110.42 MHz on seeds 4, 1, 2 and 3. Region constraints, the remedy for spread units, do not work with this nextpnr (known issue 11).
 31. Closed in release 1.3. The review's fixes Q3 (parity of a header slot's length and area fields, checked by the transmit MAC), Q4 (a rebuild that meets a pending APPLY is that APPLY's build) and Q5 (the settle hold only for a mask flip) are in the RTL, with integrity_slot_length, integrity_slot_area, integrity_slot_parity, integrity_template_apply_restart and mask_apply_type_stream. From the pins Q4 cannot be told apart from a fault that arrives after the switch, and a hold that ends with the settle flag (the release 1.2 rule) stays within the 200-cycle bound at the pins, so mask_apply_type_stream catches it only through the boundary of an APPLY that keeps its copy (54 cycles against 21). The model accepts an extra rebuild after an APPLY, and it does not model a rebuild merged into a pending APPLY, so a case with such a merge keeps the port's traffic within 20 us of the upset. A failing header slot ends its frame after 3 preamble bytes with no SFD, which the testbench takes as not sent. The specification gives no time for the flush that follows, and the testbench holds it to 1 us. DROPS_DOWN during that flush reads 0 in every slot case, and heartbeats beside a slot upset are not modelled.
 32. Review findings Q7 (a failing empty slot turns the unmatched symbols of its bucket into table errors) and Q8 (two adjacent flipped bits of a type copy, template byte or descriptor word leave its parity unchanged) are left as they are specified. Wherever the scrub could reach a failing word before a lookup, the testbench leaves FIRST_BAD bit 24 open, and integrity_lookup_first is the one case that requires a lookup to report first.
 33. Flip-flops, LUT RAM (the area queues) and the configuration memory are not checked, as the specification's memory table states, because release 1.3 covers the block RAM words that the unit acts on. An upset there is found only where the end-to-end checks catch its effect on a frame. The ECP5's configuration error detection is not used, because no part of this flow has been shown to set it up on a board. The gap log has no check.

@@ -145,4 +145,15 @@ the copy equal to the decision in every cycle in which it matters. It failed in 
 ms) on a copy of rtl/ whose fits copy used `<` for `<=`, and passes on every case of the repository (107 short
 cases, repack unit bench).
 
-Its four seeds were still routing when this record was written, so the run has no figures here yet. The release run of release 1.3 follows this run.
+| seed | core_clk MHz (slack ns), release run | fourth run | tx_clk MHz (slack ns), fourth run | core worst path, fourth run | logic / routing ns |
+|---|---|---|---|---|---|
+| 4 | 99.08 (-0.093) | 107.38 (+0.687) | 165.21 (+1.947) | feed B parser: the message end through the CRC verdict | 1.92 / 7.40 |
+| 1 | 107.23 (+0.674) | 109.10 (+0.834) | 167.59 (+2.033) | not read | |
+| 2 | 107.01 (+0.655) | 98.93 (-0.108) | 163.21 (+1.873) | port 4 repack: completes_if_joined through the frame copy of the decision | 1.50 / 8.61 |
+| 3 | 104.56 (+0.436) | 100.62 (+0.062) | 168.10 (+2.051) | not read | |
+
+The copy lifted the committed seed from 99.08 to 107.38 MHz, its port 4 path gone, and seed 4 and seed 1 now have
+0.5 ns. Seed 2 misses 100 MHz on port 4's frame decision again, now through the copy, and seed 3 keeps 0.062 ns.
+Hold passes and the crossing check passes 31 of 31 rows on every seed, and `make pnr-seeds` passes (the committed
+seed and one other). The margin of 0.5 ns on two of seeds 1 to 3 is not met. The paths of seeds 1 and 3 were not
+read before this record was written. The release run of release 1.3 is to be made from this commit.
