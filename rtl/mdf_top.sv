@@ -103,6 +103,7 @@ module mdf_top
   logic [1:0][8:0]   buf_rd_addr;
   logic [1:0][31:0]  buf_rd_data;
   logic [1:0][9:0]   buf_free_ptr;
+  logic [1:0]        space_low;
   logic [1:0][10:0][31:0] parser_counters;
   integ_report_t [1:0]    report_desc;
   logic [1:0][31:0]       desc_errors;
@@ -187,6 +188,7 @@ module mdf_top
       .buf_rd_addr  (buf_rd_addr[line]),
       .buf_rd_data  (buf_rd_data[line]),
       .buf_free_ptr (buf_free_ptr[line]),
+      .space_low    (space_low[line]),
       .counters     (parser_counters[line]),
       .desc_report  (desc_report),
       .desc_errors  (desc_errors[line])
@@ -224,6 +226,7 @@ module mdf_top
   logic [31:0]       gaplog_rd_data;
   logic [31:0]       expected_session;
   logic [63:0]       expected_seq;
+  logic              expected_top;
   logic [1:0][1:0]   line_state;
   logic [1:0][3:0][31:0] arb_line_counters;
   logic [7:0][31:0]  arb_counters;
@@ -243,6 +246,7 @@ module mdf_top
     .buf_rd_addr      (buf_rd_addr),
     .buf_rd_data      (buf_rd_data),
     .buf_free_ptr     (buf_free_ptr),
+    .space_low        (space_low),
     .lk_req_valid     (lk_req_valid),
     .lk_req_symbol    (lk_req_symbol),
     .lk_req_type      (lk_req_type),
@@ -259,6 +263,7 @@ module mdf_top
     .gaplog_rd_data   (gaplog_rd_data),
     .expected_session (expected_session),
     .expected_seq     (expected_seq),
+    .expected_top     (expected_top),
     .line_state       (line_state),
     .line_counters    (arb_line_counters),
     .counters         (arb_counters),
@@ -576,6 +581,7 @@ module mdf_top
     .arb_counters     (arb_counters),
     .expected_session (expected_session),
     .expected_seq     (expected_seq),
+    .expected_top     (expected_top),
     .line_state       (line_state),
     .port_counters    (port_counters),
     .port_next_seq    (port_next_seq),

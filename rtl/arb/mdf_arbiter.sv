@@ -14,6 +14,7 @@ module mdf_arbiter
   output logic [1:0][8:0]       buf_rd_addr,
   input  logic [1:0][31:0]      buf_rd_data,
   output logic [1:0][9:0]       buf_free_ptr,
+  input  logic [1:0]            space_low,          // registered in the parser, see HOLD TIMERS
 
   // lookup, fixed latency LOOKUP_LATENCY
   output logic                  lk_req_valid,
@@ -36,6 +37,7 @@ module mdf_arbiter
 
   output logic [31:0]           expected_session,
   output logic [63:0]           expected_seq,
+  output logic                  expected_top,       // bit 64, set after number 2^64 - 1
   output logic [1:0][1:0]       line_state,         // 0 down, 1 rejoining, 2 live
 
   output logic [1:0][3:0][31:0] line_counters,      // TAKEN, DUPLICATES, STALE, FLUSHED
@@ -71,6 +73,7 @@ module mdf_arbiter
   logic [1:0][31:0] head_session;
   logic [1:0][63:0] head_seq;
   logic [1:0][63:0] head_next;                      // head_seq + 1
+  logic [1:0]       head_top;                       // carry of head_next, head_seq is 2^64 - 1
   logic [1:0][63:0] head_symbol;
   logic [1:0][7:0]  head_type;
   logic [1:0][7:0]  head_length;
@@ -91,9 +94,10 @@ module mdf_arbiter
 
   // TIMERS
   logic [1:0][4:0]  gap_timer;
-  logic [1:0]       gap_expired;
   logic [23:0]      resync_count;
-  logic             resync_expired, resync_held, resync_zero;
+  logic             resync_expired, resync_held;
+  logic [1:0]       dropped;                        // behind message dropped since the last clear
+  logic [1:0]       flush_low;                      // space_low, registered here
 
   // COPY ENGINE AND GAP LOG STATUS
   logic       room, room_next;
@@ -102,6 +106,7 @@ module mdf_arbiter
   logic [2:0] log_step;
   logic       log_busy;
   logic       count_line;                           // line of the last decision
+  logic       count_take, count_dup, count_stale, count_flush;
 
   // DECISION
   logic [1:0] live, rejoining, down;                // one-hot line state
@@ -127,7 +132,7 @@ module mdf_arbiter
       take_ok[l]    = cls_take[l] && room;
       resync_ok[l]  = cls_behind[l] && resync_now[l] && room;
       drop_ok[l]    = cls_behind[l] && !resync_now[l];
-      flush[l]      = rejoining[l] && ahead[l] && gap_expired[l];
+      flush[l]      = rejoining[l] && ahead[l] && flush_low[l];
       ends[l]       = live[l] && ahead[l] && (ahead[1-l] || hold_free[l]);
     end
 
@@ -228,7 +233,7 @@ module mdf_arbiter
       if (!head_valid[l]) begin
         head_session[l]   <= in_desc[l].session;
         head_seq[l]       <= in_desc[l].seq;
-        head_next[l]      <= in_desc[l].seq + 64'd1;
+        {head_top[l], head_next[l]} <= {1'b0, in_desc[l].seq} + 65'd1;
         head_symbol[l]    <= in_desc[l].symbol;
         head_type[l]      <= in_desc[l].msg_type;
         head_length[l]    <= in_desc[l].length;
@@ -255,6 +260,9 @@ module mdf_arbiter
   // The 64-bit sequence compares are registered as two 32-bit halves to halve the carry
   // chains, and the halves are joined after the register. An inverted copy of head_valid
   // drives the selects in front of them, to keep head_valid's own fanout off this path.
+  // The high half compares 33 bits, so an expected number of 2^64 (expected_top, or
+  // head_top of the other head) puts every head of the session below it without a term
+  // after the register.
   logic [1:0]       update_late;
   logic [1:0][31:0] next_session;
   logic [1:0][63:0] next_seq;
@@ -277,12 +285,14 @@ module mdf_arbiter
       early_ses_lt[l] <= next_session[l] <  expected_session;
       other_ses_eq[l] <= next_session[l] == head_session[1-l];
       other_ses_lt[l] <= next_session[l] <  head_session[1-l];
-      for (int h = 0; h < 2; h++) begin
-        early_half_eq[l][h] <= next_seq[l][32*h +: 32] == expected_seq[32*h +: 32];
-        early_half_lt[l][h] <= next_seq[l][32*h +: 32] <  expected_seq[32*h +: 32];
-        other_half_eq[l][h] <= next_seq[l][32*h +: 32] == head_next[1-l][32*h +: 32];
-        other_half_lt[l][h] <= next_seq[l][32*h +: 32] <  head_next[1-l][32*h +: 32];
-      end
+      early_half_eq[l][0] <= next_seq[l][31:0] == expected_seq[31:0];
+      early_half_lt[l][0] <= next_seq[l][31:0] <  expected_seq[31:0];
+      other_half_eq[l][0] <= next_seq[l][31:0] == head_next[1-l][31:0];
+      other_half_lt[l][0] <= next_seq[l][31:0] <  head_next[1-l][31:0];
+      early_half_eq[l][1] <= {1'b0, next_seq[l][63:32]} == {expected_top, expected_seq[63:32]};
+      early_half_lt[l][1] <= {1'b0, next_seq[l][63:32]} <  {expected_top, expected_seq[63:32]};
+      other_half_eq[l][1] <= {1'b0, next_seq[l][63:32]} == {head_top[1-l], head_next[1-l][63:32]};
+      other_half_lt[l][1] <= {1'b0, next_seq[l][63:32]} <  {head_top[1-l], head_next[1-l][63:32]};
     end
     update_late <= {2{!rst && update}};
   end
@@ -306,8 +316,8 @@ module mdf_arbiter
   // in two halves, so that two short carry chains run side by side
   logic low_high_lt, low_high_eq, low_low_lt;
 
-  assign low_high_lt = head_seq[0][63:32] <  head_next[1][63:32];
-  assign low_high_eq = head_seq[0][63:32] == head_next[1][63:32];
+  assign low_high_lt = {1'b0, head_seq[0][63:32]} <  {head_top[1], head_next[1][63:32]};
+  assign low_high_eq = {1'b0, head_seq[0][63:32]} == {head_top[1], head_next[1][63:32]};
   assign low_low_lt  = head_seq[0][31:0]  <  head_next[1][31:0];
   assign low_seq_lt  = low_high_lt || (low_high_eq && low_low_lt);
 
@@ -339,10 +349,12 @@ module mdf_arbiter
       expected_valid   <= 1'b0;
       expected_session <= '0;
       expected_seq     <= '0;
+      expected_top     <= 1'b0;
     end else if (update) begin
       expected_valid   <= 1'b1;
       expected_session <= head_session[x_update];
       expected_seq     <= head_next[x_update];
+      expected_top     <= head_top[x_update];
     end
   end
 
@@ -371,14 +383,31 @@ module mdf_arbiter
   // The resync counter restarts on any take or live hold, so it only runs out while
   // the live lines deliver nothing but messages behind the expected number. The count
   // restarts a cycle late, off the decision path, and the expiry flag is held clear
-  // for both cycles. In the cycle after a decision the flag comes from resync_zero,
-  // so the decision does not reach the flag register.
-  logic resync_clear, resync_hold_clear, resync_clear_late, resync_reach;
+  // for both cycles and for the cycle after a decision, so the decision does not reach
+  // the flag register.
+  //
+  // A resync also needs a drop behind the expected number on every live line since the
+  // clear. The drops come from the counter stage a cycle late, so a drop in the cycle
+  // before a decision is not yet counted, which only defers a resync by one message.
+  // A rejoining line that turns live because the other line is down is counted from the
+  // cycle after.
+  logic       resync_clear, resync_hold_clear, resync_clear_late, resync_reach, resync_armed;
+  logic [1:0] drop_late, dropped_next;
 
   assign resync_hold_clear = (live[0] && ahead[0]) || (live[1] && ahead[1]);
   assign resync_clear      = update || resync_hold_clear;
-  assign resync_expired    = update_late[0] ? resync_zero : resync_held;
+  assign resync_expired    = !update_late[0] && resync_held;
   assign resync_reach      = resync_count == '1 || resync_count + 24'd1 >= cfg.resync_timeout;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      drop_late[l]    = (count_dup || count_stale) && count_line == 1'(l);
+      dropped_next[l] = !resync_clear_late && (dropped[l] || drop_late[l]);
+    end
+    resync_armed = !resync_hold_clear && !resync_clear_late
+                && (dropped_next[0] || !live[0]) && (dropped_next[1] || !live[1])
+                && !(rejoining[0] && down[1]) && !(rejoining[1] && down[0]);
+  end
 
   // The timer may count once more in the cycle its head leaves. The next head is
   // classified two cycles later at the earliest, so it always starts from zero.
@@ -386,7 +415,7 @@ module mdf_arbiter
 
   always_comb
     for (int l = 0; l < 2; l++) begin
-      gap_running[l]      = !rst && ahead[l] && (live[l] || (rejoining[l] && live[1-l]));
+      gap_running[l]      = !rst && ahead[l] && live[l];
       gap_expired_next[l] = gap_running[l] && 6'(gap_timer[l]) + 6'd1 >= 6'(gap_limit);
     end
 
@@ -396,23 +425,23 @@ module mdf_arbiter
         gap_timer[l] <= '0;
       else if (gap_timer[l] != '1)
         gap_timer[l] <= gap_timer[l] + 5'd1;
-      gap_expired[l] <= gap_expired_next[l];
       hold_free[l]   <= down_next[1-l] || gap_expired_next[l];
+      flush_low[l]   <= !rst && space_low[l];
     end
 
     if (rst) begin
       resync_count      <= '0;
       resync_clear_late <= 1'b0;
       resync_held       <= 1'b0;
-      resync_zero       <= 1'b0;
+      dropped           <= '0;
     end else begin
       resync_clear_late <= resync_clear;
       if (resync_clear_late)
         resync_count <= '0;
       else if (resync_count != '1)
         resync_count <= resync_count + 24'd1;
-      resync_zero       <= cfg.resync_timeout == '0;
-      resync_held       <= (resync_hold_clear || resync_clear_late) ? cfg.resync_timeout == '0 : resync_reach;
+      resync_held       <= resync_armed && resync_reach;
+      dropped           <= dropped_next;
     end
   end
 
@@ -466,9 +495,19 @@ module mdf_arbiter
   // covers the slice register of that cycle and everything further up as of two cycles before.
   // A descriptor that appears after that reaches the slice output no sooner than 13 cycles
   // later, so a heartbeat started on the vector always comes before it at the port.
-  logic any_handed;
+  //
+  // A rejoining line whose head is held ahead is left out with everything queued behind it.
+  // Its head can only be taken after a message of the live line that the vector counts from
+  // its hand-over, so the heartbeat still comes first. A hold end or a resync clears the
+  // class for a cycle, which counts the line again and only defers a heartbeat.
+  logic [1:0] handed;
+  logic       any_handed;
 
-  assign any_handed = desc_valid != '0 || in_valid != '0 || head_valid != '0;
+  always_comb
+    for (int l = 0; l < 2; l++)
+      handed[l] = (desc_valid[l] || in_valid[l] || head_valid[l]) && !(rejoining[l] && cls_ahead[l]);
+
+  assign any_handed = handed != '0;
 
   always_ff @(posedge clk)
     if (rst) path_clear <= '0;
@@ -585,8 +624,6 @@ module mdf_arbiter
 
   // COUNTERS AND EVENTS
   // Counted a cycle after the decision to keep the counter enables off its path.
-  logic       count_take, count_dup, count_stale, count_flush;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       count_take    <= 1'b0;

@@ -72,6 +72,7 @@ module mdf_host_regs
   input  logic [7:0][31:0]        arb_counters,
   input  logic [31:0]             expected_session,
   input  logic [63:0]             expected_seq,
+  input  logic                    expected_top,       // LINE_STATE bit 4
   input  logic [1:0][1:0]         line_state,
   input  logic [7:0][8:0][31:0]   port_counters,
   input  logic [7:0][63:0]        port_next_seq,
@@ -231,7 +232,7 @@ module mdf_host_regs
   assign read_word[G + 102] = expected_seq[63:32];
   assign read_word[G + 103] = expected_seq_lo;
   assign read_word[G + 104] = arb_counters[5];
-  assign read_word[G + 105] = {28'h0, line_state[1], line_state[0]};
+  assign read_word[G + 105] = {27'h0, expected_top, line_state[1], line_state[0]};
 
   // symbol table and MDIO
   assign read_word[TABLE_BASE + 0] = table_key[63:32];

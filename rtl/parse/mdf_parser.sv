@@ -23,6 +23,7 @@ module mdf_parser
   input  logic [8:0]        buf_rd_addr,
   output logic [31:0]       buf_rd_data,
   input  logic [9:0]        buf_free_ptr,       // with wrap bit, words before it are free
+  output logic              space_low,          // a rejoining line flushes its held head
 
   // RX_FRAMES, RX_FCS_ERRORS, RX_ERRORS, FILTERED, IP_ERRORS, PKT_CRC_ERRORS,
   // MSG_CRC_ERRORS, MALFORMED, MESSAGES, BUFFER_DROPS, DISCARDED
@@ -34,6 +35,8 @@ module mdf_parser
 );
 
   localparam int DESC_DEPTH   = 64;
+  localparam int FLUSH_WORDS  = 64;             // free words below which space is low
+  localparam int FLUSH_DESCS  = 60;             // descriptors in use from which space is low
   localparam int RUNT_BYTES   = 60;             // 64-byte minimum frame less its FCS
   localparam int VERDICT_WORD = 10;             // first word after the UDP header fields
   localparam int ROW_BITS     = 72;             // descriptor queue row, two block RAMs wide
@@ -690,6 +693,7 @@ module mdf_parser
       space_two  <= 1'b1;
       free_bytes <= 8'd255;
       desc_used  <= '0;
+      space_low  <= 1'b0;
     end else begin
       reserve_q <= reserve;
       release_q <= release_msg || (crc_fail && end_accepted);
@@ -698,6 +702,7 @@ module mdf_parser
       free_words <= 10'(MSG_BUF_WORDS) - (alloc_ptr - free_ptr);
       space_two  <= free_words >= 10'd2;
       free_bytes <= (free_words >= 10'd64) ? 8'd255 : {free_words[5:0], 2'd0};
+      space_low  <= free_words < 10'(FLUSH_WORDS) || desc_used >= 7'(FLUSH_DESCS);
       desc_used  <= desc_used + {6'd0, reserve_q} - {6'd0, release_q}
                     - {6'd0, desc_valid && desc_pop} - {6'd0, discard_q};
     end

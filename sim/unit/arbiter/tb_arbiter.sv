@@ -15,6 +15,7 @@ module tb_arbiter;
   logic [1:0][8:0]       buf_rd_addr;
   logic [1:0][31:0]      buf_rd_data;
   logic [1:0][9:0]       buf_free_ptr;
+  logic [1:0]            space_low;
   logic                  lk_req_valid;
   logic [63:0]           lk_req_symbol;
   logic                  lk_rsp_valid;
@@ -31,6 +32,7 @@ module tb_arbiter;
   logic [31:0]           gaplog_rd_data;
   logic [31:0]           expected_session;
   logic [63:0]           expected_seq;
+  logic                  expected_top;
   logic [1:0][1:0]       line_state;
   logic [1:0][3:0][31:0] line_counters;
   logic [7:0][31:0]      counters;
@@ -102,6 +104,24 @@ module tb_arbiter;
       desc_valid[l] = queue_of[l].size() != 0 && queue_of[l][0].ready <= cycle;
       desc[l]       = desc_valid[l] ? queue_of[l][0].d : '0;
     end
+
+  // Space is low when a line holds more than space_limit descriptors, its queue and the
+  // arbiter's input stage and head together, registered as in the parser.
+  int space_limit;
+  int clear_cycles;                              // cycles with path_clear all set
+
+  always_ff @(posedge clk)
+    if (path_clear == 8'hFF) clear_cycles++;
+
+  function automatic int handed(input int line);
+    int n = int'(dut.in_valid[line]) + int'(dut.head_valid[line]);
+    foreach (queue_of[line][i]) if (queue_of[line][i].ready <= cycle) n++;
+    return n;
+  endfunction
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 2; l++)
+      space_low[l] <= !rst && handed(l) > space_limit;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -245,14 +265,14 @@ module tb_arbiter;
         if (dut.head_valid[l] && dut.expected_valid
             && (dut.ses_eq[l] != (dut.head_session[l] == expected_session)
                 || dut.ses_lt[l] != (dut.head_session[l] < expected_session)
-                || dut.seq_eq[l] != (dut.head_seq[l] == expected_seq)
-                || dut.seq_lt[l] != (dut.head_seq[l] < expected_seq)))
+                || dut.seq_eq[l] != ({1'b0, dut.head_seq[l]} == {expected_top, expected_seq})
+                || dut.seq_lt[l] != ({1'b0, dut.head_seq[l]} < {expected_top, expected_seq})))
           fail($sformatf("early compare of line %0d against the expected number", l));
         if (dut.head_valid[l] && dut.take_ok[1-l]
             && (dut.other_ses_eq[l] != (dut.head_session[l] == dut.head_session[1-l])
                 || dut.other_ses_lt[l] != (dut.head_session[l] < dut.head_session[1-l])
-                || dut.other_seq_eq[l] != (dut.head_seq[l] == dut.head_next[1-l])
-                || dut.other_seq_lt[l] != (dut.head_seq[l] < dut.head_next[1-l])))
+                || dut.other_seq_eq[l] != ({1'b0, dut.head_seq[l]} == {1'b0, dut.head_seq[1-l]} + 65'd1)
+                || dut.other_seq_lt[l] != ({1'b0, dut.head_seq[l]} < {1'b0, dut.head_seq[1-l]} + 65'd1)))
           fail($sformatf("early compare of line %0d against the other head", l));
       end
 
@@ -341,6 +361,7 @@ module tb_arbiter;
   // SCENARIOS
   initial begin
     cfg = '{gap_timeout: 16'd20, resync_timeout: 24'd400};
+    space_limit = 1000;
     line_up = 2'b00;
     gaplog_rd_addr = '0;
     cycle = 0;
@@ -458,29 +479,116 @@ module tb_arbiter;
     expect_equal("stale", line_counters[0][2] + line_counters[1][2], 0);
     finish();
 
-    // B is lost, then rejoins 100 cycles ahead of A. Its held messages are flushed until
-    // A is within the timeout, then A's copies are taken first and B turns live.
-    start("B rejoins ahead of A");
-    for (int i = 0; i < 10; i++) begin
-      send(0, cycle + 20 * i, 32'd1, 64'(i));
-      send(1, cycle + 20 * i + 3, 32'd1, 64'(i));
+    // B is lost, then rejoins 120 cycles ahead of A. Its messages are held until A reaches
+    // them, B's first copy is taken after A's 15, and B is live from then on.
+    begin
+      int i16, i17;
+      start("B rejoins ahead of A");
+      for (int i = 0; i < 10; i++) begin
+        send(0, cycle + 20 * i, 32'd1, 64'(i));
+        send(1, cycle + 20 * i + 3, 32'd1, 64'(i));
+      end
+      run(220);
+      line_up[1] = 1'b0;
+      run(50);
+      expect_equal("B state while lost", line_state[1], 0);
+      line_up[1] = 1'b1;
+      for (int i = 10; i < 40; i++) begin
+        send(0, cycle + 20 * (i - 10), 32'd1, 64'(i));
+        if (i >= 16) send(1, cycle + 20 * (i - 16) + 5, 32'd1, 64'(i));
+      end
+      clear_cycles = 0;
+      run(100);
+      expect_equal("B state while it leads", line_state[1], 1);
+      if (clear_cycles == 0) fail("path never clear while B's held messages wait");
+      run(900);
+      check_stream();
+      expect_equal("messages sent", seen.size(), 40);
+      expect_equal("gaps", counters[0], 0);
+      expect_equal("B flushed", line_counters[1][3], 0);
+      expect_equal("B taken", line_counters[1][0], 24);
+      expect_equal("B state", line_state[1], 2);
+      finish();
     end
-    run(220);
+
+    // The same rejoin with A losing every sixth message: B's copies fill them, so nothing
+    // is lost and B turns live at the first one it holds.
+    start("B rejoins ahead of a lossy A");
+    send(0, cycle, 32'd1, 64'd0);
+    run(40);
     line_up[1] = 1'b0;
-    run(50);
-    expect_equal("B state while lost", line_state[1], 0);
+    run(4);
     line_up[1] = 1'b1;
-    for (int i = 10; i < 40; i++) begin
-      send(0, cycle + 20 * (i - 10), 32'd1, 64'(i));
-      if (i >= 16) send(1, cycle + 20 * (i - 16) + 5, 32'd1, 64'(i));
+    run(2);
+    for (int i = 1; i < 40; i++) begin
+      if (i % 6 != 5) send(0, cycle + 20 * i + 120, 32'd1, 64'(i));
+      if (i >= 3) send(1, cycle + 20 * i, 32'd1, 64'(i));
     end
-    run(1000);
+    run(1200);
     check_stream();
     expect_equal("messages sent", seen.size(), 40);
     expect_equal("gaps", counters[0], 0);
-    if (line_counters[1][3] == 0) fail("nothing flushed on B");
+    expect_equal("B flushed", line_counters[1][3], 0);
     expect_equal("B state", line_state[1], 2);
     finish();
+
+    // B leads by 12 messages and its space is low above 5: it flushes its oldest held
+    // message as new ones arrive and takes nothing while both streams run. Once B's stream
+    // ends, A reaches B's last held messages, which are taken. A loses nothing it delivers.
+    start("B leads beyond its space and flushes");
+    space_limit = 5;
+    send(0, cycle, 32'd1, 64'd0);
+    run(40);
+    line_up[1] = 1'b0;
+    run(4);
+    line_up[1] = 1'b1;
+    run(2);
+    for (int i = 1; i < 60; i++) begin
+      send(0, cycle + 20 * i + 240, 32'd1, 64'(i));
+      if (i >= 2) send(1, cycle + 20 * i, 32'd1, 64'(i));
+    end
+    run(1000);
+    expect_equal("B state while it flushes", line_state[1], 1);
+    if (handed(1) > space_limit + 2) fail($sformatf("B holds %0d messages", handed(1)));
+    run(600);
+    check_stream();
+    space_limit = 1000;
+    expect_equal("messages sent", seen.size(), 60);
+    expect_equal("gaps", counters[0], 0);
+    if (line_counters[1][0] > 7) fail($sformatf("B took %0d before A's stream ended", line_counters[1][0]));
+    if (line_counters[1][3] < 40) fail($sformatf("B flushed only %0d", line_counters[1][3]));
+    expect_equal("B taken, flushed and duplicates", line_counters[1][0] + line_counters[1][3]
+                 + line_counters[1][1], 58);
+    finish();
+
+    // The messages held on B are released in a burst when A's copy of the one before them
+    // is taken. Each first beat follows the one before by that message's copy, 6 cycles.
+    begin
+      int first, worst;
+      start("held messages released back to back");
+      send(0, cycle, 32'd1, 64'd0);
+      run(40);
+      line_up[1] = 1'b0;
+      run(4);
+      line_up[1] = 1'b1;
+      run(2);
+      for (int i = 1; i < 30; i++) begin
+        send(0, cycle + 20 * i + 400, 32'd1, 64'(i));
+        if (i >= 4) send(1, cycle + 20 * i, 32'd1, 64'(i));
+      end
+      run(1200);
+      check_stream();
+      expect_equal("messages sent", seen.size(), 30);
+      expect_equal("B flushed", line_counters[1][3], 0);
+      first = sent(1, 4);
+      worst = 0;
+      for (int i = first + 1; i < first + 18 && i < seen.size(); i++)
+        if (seen[i].sop_cycle - seen[i - 1].sop_cycle > worst) worst = seen[i].sop_cycle - seen[i - 1].sop_cycle;
+      $display("  trigger to first held sop %0d cycles, widest step in the release %0d cycles",
+               seen[first].sop_cycle - seen[first - 1].sop_cycle, worst);
+      if (worst > 6) fail("a held message waited longer than the copy ahead of it");
+      finish();
+    end
 
     // A is lost mid-stream with two messages queued: they are still decided, then B
     // (behind) carries on without a gap.
@@ -601,6 +709,46 @@ module tb_arbiter;
       expect_equal("messages sent", seen.size(), 5);
       finish();
     end
+
+    // B carries every message 300 cycles after A, longer than RESYNC_TIMEOUT, with 580
+    // quiet cycles between messages. A drops nothing behind, so B's copies stay duplicates.
+    start("lagging copies after a silence longer than the resync timeout");
+    cfg.resync_timeout = 24'd200;
+    for (int i = 0; i < 6; i++) begin
+      send(0, cycle + 580 * i, 32'd1, 64'(i));
+      send(1, cycle + 580 * i + 300, 32'd1, 64'(i));
+    end
+    run(3800);
+    check_stream();
+    cfg.resync_timeout = 24'd400;
+    expect_equal("messages sent", seen.size(), 6);
+    expect_equal("resyncs", counters[2], 0);
+    expect_equal("B duplicates", line_counters[1][1], 6);
+    finish();
+
+    // The expected number goes past 2^64 - 1 without wrapping: B's late copies of the last
+    // numbers are duplicates, and session 2 is a session change from 2^64.
+    start("expected number past 2^64 - 1");
+    for (int i = 0; i < 4; i++) begin
+      send(0, cycle + 20 * i, 32'd1, 64'hFFFF_FFFF_FFFF_FFFC + 64'(i));
+      send(1, cycle + 20 * i + 50, 32'd1, 64'hFFFF_FFFF_FFFF_FFFC + 64'(i));
+    end
+    run(200);
+    expect_equal("expected bit 64", expected_top, 1);
+    expect_equal("expected sequence [63:0]", expected_seq, 0);
+    for (int i = 0; i < 2; i++) begin
+      send(0, cycle + 20 * i, 32'd2, 64'(i));
+      send(1, cycle + 20 * i + 50, 32'd2, 64'(i));
+    end
+    run(200);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 6);
+    expect_equal("gaps", counters[0], 0);
+    expect_equal("session changes", counters[3], 1);
+    expect_equal("B duplicates", line_counters[1][1], 6);
+    expect_equal("expected bit 64", expected_top, 0);
+    expect_equal("expected sequence", expected_seq, 2);
+    finish();
 
     // Mixed lengths back to back from both lines, with the copy queue filling up.
     start("128-byte messages back to back");

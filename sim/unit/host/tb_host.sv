@@ -57,6 +57,7 @@ module tb_host;
   logic [7:0][31:0]       arb_counters;
   logic [31:0]            expected_session;
   logic [63:0]            expected_seq;
+  logic                   expected_top;
   logic [1:0][1:0]        line_state;
   logic [7:0][8:0][31:0]  port_counters;
   logic [7:0][63:0]       port_next_seq;
@@ -158,6 +159,7 @@ module tb_host;
     expected_session = 32'h6600_0001;
     expected_seq = 64'h7700_0000_0000_0010;
     line_state = 4'b1001;
+    expected_top = 1'b0;
     line_up = 2'b01;
   end
 
@@ -532,6 +534,7 @@ module tb_host;
     .arb_counters     (arb_counters),
     .expected_session (expected_session),
     .expected_seq     (expected_seq),
+    .expected_top     (expected_top),
     .line_state       (line_state),
     .port_counters    (port_counters),
     .port_next_seq    (port_next_seq),
@@ -890,6 +893,9 @@ module tb_host;
     expect_equal("EXPECTED_SEQ_LO", got[7], expected_seq[31:0]);
     expect_equal("GAP_LOG_COUNT", got[8], arb_counters[5]);
     expect_equal("LINE_STATE", got[9], 32'h9);
+    expected_top = 1'b1;
+    check_word("LINE_STATE with bit 64 of the expected number", 24'h0001A4, 32'h19);
+    expected_top = 1'b0;
 
     // the low word is the one latched by the high word
     read_word(24'h000198, data);

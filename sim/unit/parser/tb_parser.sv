@@ -29,6 +29,7 @@ module tb_parser;
   logic [8:0]        buf_rd_addr = '0;
   logic [31:0]       buf_rd_data;
   logic [9:0]        buf_free_ptr = '0;
+  logic              space_low;
   logic [10:0][31:0] counters;
   integ_report_t     desc_report;
   logic [31:0]       desc_errors;
