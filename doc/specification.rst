@@ -249,6 +249,8 @@ Each parser hands the arbiter complete messages whose CRC has passed, in line or
 
 The arbiter keeps the expected (session, sequence number), which is unset after a core reset. A message (s, q) at the head of a line is behind, expected or ahead of the expected (E, Q).
 
+The expected sequence number Q has 65 bits. A take of (s, q) makes it q + 1 without wrapping, so after (s, 2^64 - 1) it is 2^64. Every later message of session s is then behind, and a message of a higher session is ahead, as any session change.
+
 ===============================  ===========  ==========================================
 head message (s, q)              class        action
 ===============================  ===========  ==========================================
@@ -269,9 +271,11 @@ A hold on a live line ends when any of these holds:
 
 The held message is then taken and the expected number becomes (s, q + 1). Within one session this is a gap: it is counted with the number of skipped messages, and (session, first missing number, count) is written to the gap log. A higher session counts as a session change. GAP_TIMEOUT is clamped to the cap of 20 core cycles (200 ns), derived under Latency. A lagging line can therefore fill a gap on the leading line only when it lags by less than the gap timeout.
 
-A hold on a rejoining line runs the same timer while the other line is live, but its expiry drops the held message (FLUSHED) instead of declaring a gap. A line that rejoins ahead of the live line thus never moves the expected number past messages that the live line is still delivering, and adds no latency to them. Its messages expire until the lines are within the gap timeout of each other, and the line becomes live when one of its messages is taken. If the live line is lost while the rejoining line is still ahead, the messages that only the lost line had yet to deliver are declared a gap.
+A rejoining line's head that is ahead is held with no timer. It stays in the line's message buffer until the expected number reaches it, and it is then taken as expected, which makes the line live. From that take on, the line's copies are taken as they arrive. A rejoining line's head that is behind is dropped as a duplicate or stale message, which also makes the line live. A line that rejoins ahead of the live line therefore never moves the expected number past messages that the live line is still delivering, and adds no latency to them. While the rejoining head is held, a hold on the live line ends at once by the second rule above, since the rejoining line's head is the lowest copy that line can still offer.
 
-When every live line has delivered only messages behind the expected number for RESYNC_TIMEOUT since the last take, the next such message is taken, the expected number becomes its (s, q + 1), and a resynchronization is counted.
+A rejoining line flushes its held head, counted in FLUSHED, only to make room, when its parser reports that the next message might not fit (Buffers). The flush takes one head per decision. Takes, resynchronizations and drops come first, and a flush waits while a hold on the live line is due to end. A flushed copy is one that the live line still delivers, unless the live line has lost it. If the live line is lost while the rejoining line is still ahead, the rejoining line becomes live, its held head ends its hold at once, and the messages that only the lost line had yet to deliver are declared a gap.
+
+The resync count restarts on every take and every live hold, and it expires after RESYNC_TIMEOUT core cycles. A message behind the expected number is taken as a resynchronization, which makes the expected number its (s, q + 1) and counts one in RESYNCS, only when the count has expired and every live line has dropped at least one message as behind since the last take or live hold. Until then behind messages are dropped as duplicates or stale. A lagging line's copies are therefore duplicates whatever RESYNC_TIMEOUT holds and however quiet the feed is, and a live line that delivers nothing holds off a resynchronization. A line that is live alone, because the other line is down or rejoining, resynchronizes on its own behind messages. The arbiter sees a drop two cycles after it is decided, so a behind message decided within two cycles of the drop that completes the condition is still dropped.
 
 Frames and drops
 ----------------
@@ -332,7 +336,7 @@ The count is held at 0 while the port is blocked or has an open frame. With an a
 
 - the port has no open frame and is not blocked;
 - a header slot and a descriptor entry are free;
-- the path is clear, meaning that no message handed to the arbiter is undecided or held (in either parser's descriptor queue, the arbiter's input stage and heads, its decision or the lookup), and no message whose bitmap selects the port is in the copy engine's queue, being copied, in the broadcast slices or in the port's landing and input registers, or left the input register in the last 3 cycles. The last condition gives a message dropped just before the start the time to advance the number that the heartbeat carries.
+- the path is clear, meaning that no message handed to the arbiter is undecided or held (in either parser's descriptor queue, the arbiter's input stage and heads, its decision or the lookup), except on a rejoining line whose head is held ahead, which is left out with every descriptor behind that head, and no message whose bitmap selects the port is in the copy engine's queue, being copied, in the broadcast slices or in the port's landing and input registers, or left the input register in the last 3 cycles. The last condition gives a message dropped just before the start the time to advance the number that the heartbeat carries.
 
 The count restarts at the start. A heartbeat is a frame close with no message. It goes through the close pipeline, takes a header slot and descriptor entry by the same allocation, and is queued behind the frames closed before it. It marks the port's current template as used, so that template's area is kept until the heartbeat's header has been read by the transmit side. It takes no ring space, no sequence number and no message, and it is counted in HEARTBEATS, not in FRAMES or MESSAGES. Its fields are those of a frame that opened in the cycle of its start:
 
@@ -396,7 +400,16 @@ The copy of the filler is why messages are limited to 128 bytes. Every 4 bytes o
 
 The testbench measures these figures at the pins. Case s1_filler_copy sweeps the filler's arrival across the hold. It measured 1,045 ns with a cap of 30 cycles, which is why the cap is 20, and 968 ns with the cap of 20 and the landing register in each port (commit 8658174, 960 ns at commit e1149e0 without the register). The release 1.0 run (commit 5ae60a8) and the release 1.1 runs (commits a73a14b, 4447a4f and de27204) measured 968 ns again, so neither the APPLY boundary, the reset changes nor the message-type mask moved a cycle on the message path. Release 1.2 (``make sim-full`` on commit d2a718d) measured 968 ns again, so the heartbeat, the queue of template areas, the UDP fold finished in close stage 3 and the parser's changes add no cycle either. The 418 ns of the table hold for a bus that is idle when the message's first beat is due. A 24-byte message whose decision comes just after a 128-byte copy has started waits for up to 320 - 192 = 128 ns of that copy, and its frame starts up to 546 ns after its last byte. Without a hold the worst figure measured in the full-length runs is 558 ns (full_table_line_rate, in the release 1.0 and 1.1 runs, runs/release_1_0.md and runs/release.md, and in the earlier candidate's). That is the 546 ns above, up to 8 ns for the next tx_clk edge, and 4 ns that this arithmetic does not account for.
 
-A heartbeat can take the port just before a message that completes a frame reaches it. The path-clear condition (Heartbeat) means that such a message was handed to the arbiter no earlier than 2 cycles before the heartbeat started, because the port samples the path-clear vector a cycle before the start and the vector covers what was handed to the arbiter two cycles before it reaches the port. The hand-over is at most 134 ns after the message's last byte reached the pins (the first three lines of the table). The heartbeat leaves the pins 126 ns after its start, as a frame does after its close, and holds the port for 84 byte times (672 ns) of preamble, frame and interframe gap, so the frame starts within 134 + 20 + 126 + 672 + 8 = 960 ns, the last 8 ns for the next tx_clk edge. A held message cannot meet a heartbeat this way, because no heartbeat starts while a message is held. The worst frame behind a heartbeat measured 947 ns (full_24_every_port_hb on commit d2a718d), and hb_latency_sweep, which sweeps a frame-completing message across the heartbeat start, 943 ns.
+A heartbeat can take the port just before a message that completes a frame reaches it. The path-clear condition (Heartbeat) means that such a message was handed to the arbiter no earlier than 2 cycles before the heartbeat started, because the port samples the path-clear vector a cycle before the start and the vector covers what was handed to the arbiter two cycles before it reaches the port. The hand-over is at most 134 ns after the message's last byte reached the pins (the first three lines of the table). The heartbeat leaves the pins 126 ns after its start, as a frame does after its close, and holds the port for 84 byte times (672 ns) of preamble, frame and interframe gap, so the frame starts within 134 + 20 + 126 + 672 + 8 = 960 ns, the last 8 ns for the next tx_clk edge. A message held on a live line cannot meet a heartbeat this way, because no heartbeat starts while such a message is held. The worst frame behind a heartbeat measured 947 ns (full_24_every_port_hb on commit d2a718d), and hb_latency_sweep, which sweeps a frame-completing message across the heartbeat start, 943 ns.
+
+Messages released when a rejoin completes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A message held on a rejoining line is sent once the live line has delivered every message before it, so it leaves more than 1 us after its own copy reached the pins, by about the lead. Its limit is counted instead from the last byte at the pins of the live line's copy of the message just before the first held one, the release message. The release message is taken like any other message of the live line, and if it is ahead it ends its hold at once, since the rejoining head is ahead too, waiting at most 5 cycles (50 ns) for the gap log. The first held message is compared with the release message's number in the cycle that takes it and is taken in the next cycle. The later held messages follow one every 6 cycles as the parser presents them, which is no slower than the copy of the shortest message, so each held message's first beat follows the release message's first beat by the copy of every message between them, 10 ns a word (sim/unit/arbiter, case held messages released back to back, 6 cycles from each first beat to the next with 24-byte messages).
+
+A frame that a held message completes on an idle port therefore starts within 554 + 10w ns of the release message's last byte at the pins, where w counts the words of the release message and of the held messages released ahead of it, and 50 ns later when the release message ends a hold. The 554 ns are the 546 ns of a message that waits for part of a 128-byte copy, above, and the next tx_clk edge. The first held message has w of at most 32 and starts within 874 ns. A heartbeat can only have started before the release message was handed over, because the path-clear vector counts the release message from its hand-over and the rejoining line again from the cycle its head is classified as expected, which follows the release message's take, so the 960 ns of a frame behind a heartbeat hold as well, and the bound is the larger of 960 ns and 554 + 10w ns. The arbiter unit bench checks that the vector of every port that a message selects has been low for at least 10 cycles before the message's first beat, held messages included, which is the 13 cycles to the slice output less the 2 cycles of the slices and the cycle of the register. The held messages beyond the first 40 words of the release are later than 1 us even counted from the release message, by 10 ns a word. From the first take on the rejoining line, its copies are taken as they arrive, with the figures of the table.
+
+When the live line is lost instead, the held messages are released from the decision that finds it down (Line loss and rejoin). They follow each other by their copies as above, and a heartbeat that started while they were held can take the port first, for 84 byte times (672 ns).
 
 Buffers
 -------
@@ -416,7 +429,25 @@ A ring holds one frame being sent and one being filled, 2,912 bytes, and keeps 5
 
 A header slot is held from frame close until the frame has been sent. Frames of at least 1,329 bytes use at most six slots of an 8 KB ring, so the slots bind only for frames below 256 bytes on average. With MAX_MESSAGES of 1 at full load, frames of one 24-byte message take 848 ns to send and arrive every 203 ns, so all 32 slots are in use after 42 messages and the port drops by the rule above. The descriptor FIFO to the TX MAC holds at least 32 entries, so the slots are always the limit that is checked. The header RAM is built from two EBRs of 18 bits rather than one of 36, so that every bit is read through the port B output register in the read clock. We did not establish which clock the 36-bit mode uses for the output register of its low half. The gap log is built the same way, because Yosys maps an inferred RAM without the output register, and the host takes its data two core cycles after the address.
 
-A message buffer holds at most the held message, the messages that arrive during the 200 ns cap, the messages waiting behind a copy and the message being written, a few hundred bytes, on a live and on a rejoining line alike. A line whose buffer or descriptor queue is full when a message starts counts it in BUFFER_DROPS.
+On a live line a message buffer holds at most the held message, the messages that arrive during the 200 ns cap, the messages waiting behind a copy and the message being written, a few hundred bytes. A line whose buffer or descriptor queue is full when a message starts counts it in BUFFER_DROPS.
+
+A rejoining line that leads keeps every message it receives until the live line reaches it, so its buffer and its descriptor queue of 64 entries fill with its lead. Its parser registers a space-low flag, set when fewer than 64 words of the message buffer are free or at least 60 descriptors are in use, and the arbiter registers it once more before the decision. While the flag is set and the line's head is held, the head is flushed.
+
+Flush thresholds
+~~~~~~~~~~~~~~~~
+
+The thresholds are set so that a rejoining line that flushes from its head never counts an arriving message in BUFFER_DROPS. A message's words and descriptor are reserved at its second word, which is also where it is checked for space. The timing in core cycles, from the parser and arbiter registers, is:
+
+- A reservation reaches the parser's free-word figure 3 cycles after its check, the flag 4 cycles after it and the flush decision 5 cycles after it. It reaches the descriptor count 2 cycles after its check and the decision 4 cycles after it.
+- A flush decided in cycle d moves the arbiter's free pointer in d + 3, the parser's free-word figure in d + 6, the space check of the next message in d + 7 and the decision in d + 8. Its descriptor is freed when the arbiter takes the next one from the parser, which the descriptor count shows in d + 3 and the decision in d + 5.
+- The arbiter's input stage and the parser's output register hold the next two descriptors, so a line can flush in d, d + 3 and d + 6 before the flag shows the first flush. After those it flushes one head every 6 cycles, the rate at which its parser reads descriptors from the queue. The worst over-flush is therefore two messages beyond the one that brought the space back.
+- A decision of the live line, or a hold of it that waits for the gap log, can delay a flush. A live message keeps its head busy for 3 cycles and a hold end waits at most 5 cycles for the log, and live messages are at least 19.2 cycles apart, so a flush waits at most 8 cycles and the flush period is at most 14 cycles.
+
+Words. A message of w words (w from 6 to 32) takes at least 4w - 3 bytes on the line, at least 2.8w core cycles, and the next message is checked no sooner than that after it. The flag rises only on a reservation that takes the free words from 64 or more to below 64, so the messages checked in the Δ cycles from that reservation take at most 32 + Δ/2.8 words including it, and each check has room for its own message of up to 32 words as long as 64 - Δ/2.8 words plus the freed words are free. Without any flush this holds for 89 cycles. The first flush is decided within 5 + 8 cycles of the rising reservation and seen by the space check 7 cycles later, 20 cycles in all. From then on at least 6 words are freed every 14 cycles, 0.43 words per cycle, against at most 1/2.8 = 0.36 words per cycle arriving. Fewer than 64 words would leave less than one longest message of room when the flag rises.
+
+Descriptors. The flag rises on the reservation that brings the count to 60, and a message is accepted while the count is below 64, so three more messages fit with no flush. They take at least 3 x 19.2 = 57.6 cycles on the line. The first flush reaches the count within 4 + 8 + 3 = 15 cycles of the rising reservation, and after it one descriptor is freed every 14 cycles against one arriving every 19.2 cycles at the most.
+
+Largest lead. A rejoin completes when the flag has not risen by the time the live line reaches the rejoining line's first held message, which is then taken. The messages held by then, with the message that the rejoining line is receiving, must therefore take at most 512 - 64 = 448 words and at most 59 descriptors in the parser, plus the two that the arbiter holds in its input stage and head, 61 messages in all. In bytes of messages that is 1,792 bytes for lengths that are multiples of four, fourteen 128-byte messages, and in messages it is 61, where the descriptors bind before the words for messages of up to 28 bytes (61 x 7 = 427 words). 61 messages of 24 bytes are 1,464 bytes in 366 words. At full rate these leads are about 12.4 us for 24-byte messages in 1,456-byte payloads and 15.4 us for 128-byte messages. An over-flush of two messages does not move the bound, because the lead is a time and the live line reaches the new head later by the same amount, so a line that has flushed completes as soon as its lead falls within the bound again.
 
 Line loss and rejoin
 --------------------
@@ -425,7 +456,11 @@ The link monitor declares a line down when its receive clock has not toggled for
 
 The parser's message buffer and descriptor queue are not cleared by a line reset. Messages that the line completed before it was lost are decided by the normal rules, a copy in progress runs to its last word, and the line counts as down only once the arbiter has no message of it left. A copy that the lost line had not finished never reaches the arbiter, and the other line's copy is taken when it is complete. Holds on the other line then end at once. Output therefore continues without a gap, provided the other line delivers every message.
 
-The line stays in reset until its clock has been within tolerance of 125 MHz for 100 us, measured against ref_clk. A window of 2,500 ref_clk cycles must count 12,500 receive cycles within 5, so every clock within 320 ppm of ref_clk passes and every clock 560 ppm or more away fails. This also keeps a PHY that links at 10 or 100 Mb/s out. The MAC then starts at the next frame, after a gap in RX_CTL. The line is rejoining while the other line is live. If it lags, its messages are duplicates until it catches up. If it leads by more than the gap timeout, its messages are flushed at the gap timeout and the live line's copies are taken, so the rejoin adds no latency and no gap. It becomes live by the rules under Line arbitration.
+The line stays in reset until its clock has been within tolerance of 125 MHz for 100 us, measured against ref_clk. A window of 2,500 ref_clk cycles must count 12,500 receive cycles within 5, so every clock within 320 ppm of ref_clk passes and every clock 560 ppm or more away fails. This also keeps a PHY that links at 10 or 100 Mb/s out. The MAC then starts at the next frame, after a gap in RX_CTL. The line is rejoining while the other line is live. If it lags, its messages are duplicates until it catches up, and its first drop makes it live. If it leads, its messages are held until the live line has delivered every message before the first of them, which is then taken from the rejoining line, and the line is live from that take. A message that the live line loses meanwhile is taken from the rejoining line when that line holds it, and is declared a gap otherwise. The rejoin adds no latency to the live line's messages.
+
+A rejoin completes when the rejoining line's lead fits in its buffer, up to the largest lead derived under Buffers. Beyond it the line flushes its oldest held message as each new one arrives, takes nothing and stays rejoining until its lead shrinks within the bound or the live line is lost. No message that the live line delivers is lost, and the rejoining line counts nothing in BUFFER_DROPS. A message that only the rejoining line carries is lost when it has been flushed (FLUSHED) and the live line has lost it, and the gap is declared when the live line's hold ends.
+
+A live line that stays up but delivers nothing stops the output while the other line rejoins ahead, because the rejoining line is never reached. Its held messages are flushed as new ones arrive until the silent line is declared down, which happens only for a lost receive clock or an in-band link down.
 
 Resets
 ------

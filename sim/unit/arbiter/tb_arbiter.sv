@@ -252,6 +252,30 @@ module tb_arbiter;
       fail("gap in the middle of a message");
   end
 
+  // PATH CLEAR AHEAD OF EVERY FIRST BEAT
+  // A heartbeat starts on the vector at most 2 cycles late at the port, and a message reaches
+  // the port 2 cycles after the bus, so the vector of each port a message selects must have
+  // been low for the 10 cycles before its first beat. A held message of a rejoining line is
+  // left out of the vector until the cycle it is taken, and is covered by the live line's
+  // message that released it.
+  int clear_low_run [8];
+  int clear_low_least;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      for (int n = 0; n < 8; n++) clear_low_run[n] <= 0;
+    end else begin
+      if (bcast.valid && bcast.sop)
+        for (int n = 0; n < 8; n++)
+          if (bcast.bitmap[n]) begin
+            if (clear_low_run[n] < clear_low_least) clear_low_least = clear_low_run[n];
+            if (clear_low_run[n] < 10)
+              fail($sformatf("first beat for port %0d after only %0d cycles of path_clear low", n,
+                             clear_low_run[n]));
+          end
+      for (int n = 0; n < 8; n++) clear_low_run[n] <= path_clear[n] ? 0 : clear_low_run[n] + 1;
+    end
+
   // RESPONSE BEFORE THE FIRST BEAT
   always_ff @(posedge clk)
     if (!rst && dut.copy.beat_valid && dut.copy.beat_first
@@ -362,6 +386,7 @@ module tb_arbiter;
   initial begin
     cfg = '{gap_timeout: 16'd20, resync_timeout: 24'd400};
     space_limit = 1000;
+    clear_low_least = 1000;
     line_up = 2'b00;
     gaplog_rd_addr = '0;
     cycle = 0;
@@ -762,6 +787,7 @@ module tb_arbiter;
     expect_equal("messages sent", seen.size(), 30);
     finish();
 
+    $display("path_clear low before a first beat: at least %0d cycles", clear_low_least);
     $display("lookup requests in consecutive cycles: %0d, longest run %0d cycles", requests_back_to_back,
              request_run_longest);
     $display("lookup request types checked: %0d, selected vectors checked: %0d, %0d of them empty",
