@@ -135,7 +135,7 @@ address  name              access  reset       fields
 0x0034   FEED_GROUP_B      shadow  0           line B group address
 0x0038   FEED_PORT         shadow  0           [15:0] line A UDP port, [31:16] line B UDP port
 0x0040   GAP_TIMEOUT       RW      20          [15:0] core cycles, values above 20 act as 20, 0 acts as 1
-0x0044   RESYNC_TIMEOUT    RW      100000      [23:0] core cycles
+0x0044   RESYNC_TIMEOUT    RW      100000      [23:0] core cycles. A live line that delivers nothing holds off a resynchronization (specification, Line arbitration)
 0x0048   FEED_RX_DELAY     RW      0x00002D2D  [6:0] line A taps, [7] line A moving (RO), [14:8] line B taps, [15] line B moving (RO)
 =======  ================  ======  ==========  ======================================================
 
@@ -175,7 +175,7 @@ offset  name                    counts
 0x30    STALE                   stale-session messages dropped
 0x34    LINE_DOWN               line-down events
 0x38    DISCARDED               messages discarded after an earlier CRC or length error in their packet
-0x3C    FLUSHED                 messages dropped undecided: a rejoining line's held messages at the gap timeout
+0x3C    FLUSHED                 a rejoining line's held messages dropped to make room in its buffer
 ======  ======================  ======================================================
 
 Every frame is counted in RX_FRAMES from its status word. The other line counters follow the first rule below that applies. The status counters are independent of the others, since messages are passed on before the status word arrives.
@@ -216,8 +216,10 @@ address  name                access  fields
 0x0198   EXPECTED_SEQ_HI     RO      expected sequence [63:32], reading it latches [31:0] for EXPECTED_SEQ_LO
 0x019C   EXPECTED_SEQ_LO     RO      expected sequence [31:0] as latched
 0x01A0   GAP_LOG_COUNT       RO      gap log entries written since reset
-0x01A4   LINE_STATE          RO      [1:0] line A, [3:2] line B: 0 down, 1 rejoining, 2 live
+0x01A4   LINE_STATE          RO      [1:0] line A, [3:2] line B: 0 down, 1 rejoining, 2 live, [4] bit 64 of the expected sequence
 =======  ==================  ======  ======================================================
+
+The expected sequence number has 65 bits. EXPECTED_SEQ_HI and EXPECTED_SEQ_LO read its bits [63:0] and LINE_STATE bit 4 reads bit 64, so after number 2^64 - 1 of the expected session has been taken they read 0 and bit 4 reads 1, and every later message of that session is a duplicate. Bit 4 clears when a session change or a resynchronization sets a number below 2^64, and at a core reset.
 
 The gap log holds the last 128 gaps at 0x020000 + 16 x (n mod 128), where n counts from 0. Each entry is session, first missing sequence [63:32], first missing sequence [31:0], and the number missing.
 
