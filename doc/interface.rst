@@ -286,12 +286,14 @@ The settings of one APPLY take effect on a port together, at one message boundar
 Heartbeat
 ~~~~~~~~~
 
-A port with a HEARTBEAT interval H other than 0 sends a heartbeat when it has had no open frame, closed no frame and sent no heartbeat for 100 x H core cycles, with the conditions and timing given in the specification (Heartbeat). A heartbeat is a 64-byte frame: the header of the port's current template with IPv4 total length 44 and UDP length 24, the packet header with the port's SESSION, message count 0 and as sequence number the number that the port's next message will take (1 while a restart is pending), two zero pad bytes and the FCS. It is counted in HEARTBEATS and in no other port counter, and it takes no sequence number.
+A port with a HEARTBEAT interval H other than 0 sends a heartbeat when it has had no open frame and an idle transmitter for 100 x H core cycles, with the conditions and timing given in the specification (Heartbeat). Its transmitter is idle from the end of the last byte of its last frame or heartbeat on the pins, so a heartbeat never waits behind a frame of its own port. A heartbeat is a 64-byte frame: the header of the port's current template with IPv4 total length 44 and UDP length 24, the packet header with the port's SESSION, message count 0 and as sequence number the number that the port's next message will take (1 while a restart is pending), two zero pad bytes and the FCS. It is counted in HEARTBEATS and in no other port counter, and it takes no sequence number.
 
 =======================================  ===========================================================================
 event                                    effect on the heartbeat
 =======================================  ===========================================================================
-frame close of any cause                 the interval starts again
+frame close of any cause, heartbeat      the interval is held at 0 until the last byte of that frame or heartbeat,
+start                                    and of every one queued before it, has left the pins, and then starts
+                                         again
 APPLY boundary of the port               the interval starts again, with the new HEARTBEAT. A heartbeat started in
                                          the switch cycle uses the old settings and numbering
 sequence restart at the boundary         heartbeats carry number 1 until the first message for the port
@@ -305,7 +307,8 @@ message on its way to the port           no heartbeat starts while a message is 
                                          The ports see the arbiter two core cycles late, so a message handed to it
                                          in those cycles does not stop a heartbeat. It reaches the port's landing
                                          register at least 13 cycles after the port saw the path clear
-no header slot or descriptor entry free  the heartbeat waits for one
+no header slot or descriptor entry free  the heartbeat waits for one. Every slot is free once the transmitter is
+                                         idle, so this does not occur at a heartbeat's due time
 =======================================  ===========================================================================
 
 Message-type mask

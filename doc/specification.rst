@@ -316,10 +316,11 @@ A port that takes a quiet instrument can go minutes without a frame, and its sub
 
 Each port counts core cycles from its last reference event, which is any of these:
 
-- a frame close, whatever its cause (the frame is full, the next message does not fit, the flush timeout, a drop, an APPLY boundary);
-- the start of a heartbeat;
+- the last cycle in which the port sees its transmit side busy (below);
 - the switch cycle of the port's APPLY boundary, including the switch to the first template after a core reset;
 - the cycle in which the port stops being blocked.
+
+The transmit side is busy from a frame close, whatever its cause (the frame is full, the next message does not fit, the flush timeout, a drop, an APPLY boundary), or from the start of a heartbeat, until the transmit MAC has sent the last byte of every frame and heartbeat closed so far. A closed frame is first held in the close stages, then in the queue until the transmit MAC has read its header, and then by the MAC's sending level, which rises with the first preamble byte and falls with TX_EN after the last FCS byte. The level rises 62 tx_clk cycles before the MAC's slot read pointer moves past the frame, so a frame is never out of both the queue and the level. The level reaches the port through two core_clk flops and one register, which also collects the close stages and the queue.
 
 A port is blocked while its link is down, it is disabled (PORT_CONTROL bit 0 as applied) or its TX is in reset, the conditions in which it drops messages and counts them in DROPS_DOWN.
 
@@ -328,20 +329,28 @@ A subscriber port's link is down while its PHY's in-band status reads link down 
 - An in-band status change takes at most 5 receive clock periods (the first capture edge, the capture cell's output, the input register, the register of the previous nibble and the status register) and 2 + 18 + 3 + 1 = 24 core cycles (the synchronizer, the filter's last value, 16 steady cycles and its output, the three registers to the port and the late flop). That is 5 x 8 + 240 = 280 ns at 1,000 Mb/s, 440 ns at 100 Mb/s and 2,240 ns at 10 Mb/s. A receive clock that starts again is seen within the same bound from its first edge, because its first toggle comes by the second edge and reaches the port 7 core cycles later.
 - A stopped receive clock is seen at most 2 + 1 + 1,023 + 3 + 1 = 1,030 core cycles (10.30 us) after its last edge (the synchronizer, the cycle that clears the idle count, the timeout, the three registers and the late flop) at any speed, since the last toggle comes at the last edge at the latest. The 800 ns between toggles of a 2.5 MHz clock stay far below the timeout.
 
-The count is held at 0 while the port is blocked or has an open frame. With an applied HEARTBEAT of H, the port starts a heartbeat in the first cycle in which the count has reached 100 x H core cycles and all of the following hold:
+The count is held at 0 while the port is blocked, has an open frame or its transmit side is busy, so it restarts when the transmitter goes idle. With an applied HEARTBEAT of H, the port starts a heartbeat in the first cycle in which the count has reached 100 x H core cycles and all of the following hold:
 
 - the port has no open frame and is not blocked;
 - a header slot and a descriptor entry are free;
 - the path is clear, meaning that no message handed to the arbiter is undecided or held (in either parser's descriptor queue, the arbiter's input stage and heads, its decision or the lookup), and no message whose bitmap selects the port is in the copy engine's queue, being copied, in the broadcast slices or in the port's landing and input registers, or left the input register in the last 3 cycles. The last condition gives a message dropped just before the start the time to advance the number that the heartbeat carries.
 
-The count restarts at the start. A heartbeat is a frame close with no message. It goes through the close pipeline, takes a header slot and descriptor entry by the same allocation, and is queued behind the frames closed before it. It marks the port's current template as used, so that template's area is kept until the heartbeat's header has been read by the transmit side. It takes no ring space, no sequence number and no message, and it is counted in HEARTBEATS, not in FRAMES or MESSAGES. Its fields are those of a frame that opened in the cycle of its start:
+The start makes the transmit side busy, so the count stays at 0 until the heartbeat has been sent. A heartbeat is a frame close with no message. It goes through the close pipeline and takes a header slot and descriptor entry by the same allocation. The transmitter is idle at its start, so no frame is queued ahead of it and every slot is free. It marks the port's current template as used, so that template's area is kept until the heartbeat's header has been read by the transmit side. It takes no ring space, no sequence number and no message, and it is counted in HEARTBEATS, not in FRAMES or MESSAGES. Its fields are those of a frame that opened in the cycle of its start:
 
 - Ethernet, IPv4 and UDP headers from the port's current template, with IPv4 total length 44, UDP length 24, and both checksums computed for them;
 - the packet header with the template's SESSION, as sequence number the number that the port's next message will take, message count 0, and the CRC-16 of bytes 0 to 13.
 
 While a sequence restart is pending (from the boundary until the first message for the port), the number is 1. After drops the number is past the dropped ones, so the subscriber sees the gap at once. A heartbeat started in the switch cycle of an APPLY still uses the old template, HEARTBEAT and numbering, as a frame opened in that cycle does.
 
-The transmit side sends a heartbeat as preamble, the 58 header bytes, two zero bytes and the FCS, and frees no ring space. From its start to its first preamble byte a heartbeat takes the same path and time as a frame from its close. On a transmitter that is idle at the start, consecutive heartbeats of a port therefore leave the pins 100 x H core cycles apart, and a heartbeat leaves 100 x H core cycles after the first byte of a frame that did not wait for the transmitter, each within 16 ns (two tx_clk periods for the crossing of the descriptor into tx_clk). A start deferred by the conditions above is later by the time they took to hold. The interval is as accurate as the 25 MHz reference.
+The transmit side sends a heartbeat as preamble, the 58 header bytes, two zero bytes and the FCS, 72 bytes or 576 ns on TX_EN, and frees no ring space. From its start to its first preamble byte a heartbeat takes the same path and time as a frame from its close on an idle transmitter. At the transmit MAC's output that takes 108 to 116 ns, of which the close stages and the queue write take 6 core cycles, the pointer's two flops in tx_clk one to two tx_clk cycles, and the sequencer and its four output stages five. The RGMII output register adds the same delay to every byte, so the figures below hold at the pins as well.
+
+The times from the end of a frame to the next heartbeat follow from the crossing of the sending level. TX_EN falls after the last byte at a tx_clk edge, the first core_clk edge after it (0 to 10 ns later) takes the level into the first flop, and the last cycle in which the port sees its transmit side busy starts one core cycle later. The heartbeat starts 100 x H core cycles after the start of that cycle. For a quiet port with HEARTBEAT H these figures follow:
+
+- A heartbeat starts 100 x H core cycles plus 10 to 20 ns after the end of the last frame or heartbeat on the wire, and its first preamble byte leaves 100 x H core cycles plus 118 to 136 ns after that end.
+- Consecutive heartbeats start 100 x H + 70 or 71 core cycles apart, and their first bytes leave the pins 100 x H core cycles plus 694 to 712 ns apart (576 ns of the heartbeat on the wire, the 10 to 20 ns of the crossing and the 108 to 116 ns from start to pins).
+- A synchronizer flop that resolves late adds one period of its clock, 10 ns for the sending level and 8 ns for the slot pointer, so the figures above can grow to 154 ns, 73 core cycles and 730 ns.
+
+A start deferred by the conditions above is later by the time they took to hold. The interval is as accurate as the 25 MHz reference. The close calibration of the repack unit bench, 40 one-message frames on an idle port, measured 108.1 to 115.8 ns from the close to the first byte on commit 5f8a235.
 
 A core reset clears the counts and HEARTBEATS and loses queued heartbeats with the frames, and a TX reset loses them too, leaving them counted. A heartbeat can delay a frame completed by a message on the same port, and the limit that this keeps is derived under Latency.
 
@@ -396,7 +405,7 @@ The copy of the filler is why messages are limited to 128 bytes. Every 4 bytes o
 
 The testbench measures these figures at the pins. Case s1_filler_copy sweeps the filler's arrival across the hold. It measured 1,045 ns with a cap of 30 cycles, which is why the cap is 20, and 968 ns with the cap of 20 and the landing register in each port (commit 8658174, 960 ns at commit e1149e0 without the register). The release 1.0 run (commit 5ae60a8) and the release 1.1 runs (commits a73a14b, 4447a4f and de27204) measured 968 ns again, so neither the APPLY boundary, the reset changes nor the message-type mask moved a cycle on the message path. Release 1.2 (``make sim-full`` on commit d2a718d) measured 968 ns again, so the heartbeat, the queue of template areas, the UDP fold finished in close stage 3 and the parser's changes add no cycle either. The 418 ns of the table hold for a bus that is idle when the message's first beat is due. A 24-byte message whose decision comes just after a 128-byte copy has started waits for up to 320 - 192 = 128 ns of that copy, and its frame starts up to 546 ns after its last byte. Without a hold the worst figure measured in the full-length runs is 558 ns (full_table_line_rate, in the release 1.0 and 1.1 runs, runs/release_1_0.md and runs/release.md, and in the earlier candidate's). That is the 546 ns above, up to 8 ns for the next tx_clk edge, and 4 ns that this arithmetic does not account for.
 
-A heartbeat can take the port just before a message that completes a frame reaches it. The path-clear condition (Heartbeat) means that such a message was handed to the arbiter no earlier than 2 cycles before the heartbeat started, because the port samples the path-clear vector a cycle before the start and the vector covers what was handed to the arbiter two cycles before it reaches the port. The hand-over is at most 134 ns after the message's last byte reached the pins (the first three lines of the table). The heartbeat leaves the pins 126 ns after its start, as a frame does after its close, and holds the port for 84 byte times (672 ns) of preamble, frame and interframe gap, so the frame starts within 134 + 20 + 126 + 672 + 8 = 960 ns, the last 8 ns for the next tx_clk edge. A held message cannot meet a heartbeat this way, because no heartbeat starts while a message is held. The worst frame behind a heartbeat measured 947 ns (full_24_every_port_hb on commit d2a718d), and hb_latency_sweep, which sweeps a frame-completing message across the heartbeat start, 943 ns.
+A heartbeat can take the port just before a message that completes a frame reaches it. The path-clear condition (Heartbeat) means that such a message was handed to the arbiter no earlier than 2 cycles before the heartbeat started, because the port samples the path-clear vector a cycle before the start and the vector covers what was handed to the arbiter two cycles before it reaches the port. The hand-over is at most 134 ns after the message's last byte reached the pins (the first three lines of the table). A heartbeat starts only when the port's transmit side has been idle for at least 100 core cycles since its last byte, longer than the 96 ns interframe gap, so the transmit MAC is idle and takes the heartbeat at once. The heartbeat then leaves the pins 126 ns after its start, as a frame does after its close, and holds the port for 84 byte times (672 ns) of preamble, frame and interframe gap, so the frame starts within 134 + 20 + 126 + 672 + 8 = 960 ns, the last 8 ns for the next tx_clk edge. A held message cannot meet a heartbeat this way, because no heartbeat starts while a message is held. The worst frame behind a heartbeat measured 947 ns (full_24_every_port_hb on commit d2a718d), and hb_latency_sweep, which sweeps a frame-completing message across the heartbeat start, 943 ns.
 
 Buffers
 -------
