@@ -70,6 +70,7 @@ from              to                signal                            kind    so
 ``*_rx_clk*``     ``core_clk``      clock activity toggle             toggle  ``*.clock_watch.activity*``                                        ``*.clock_watch.activity_sync.*``                                        10.00
 ``*_rx_clk*``     ``core_clk``      RGMII in-band status              level   ``*.inband.*`` ``*.u_status.*``                                    ``*.status_sync.*``                                                      160.00
 ``tx_clk``        ``core_clk``      flush request (TX in reset)       level   ``*.tx_mac.flush_request*``                                        ``*.u_repack.flush_sync.*``                                              10.00
+``tx_clk``        ``core_clk``      transmitter sending level         level   ``*.tx_mac.sending*``                                              ``*.u_repack.sending_sync.*``                                            10.00
 ``tx_clk``        ``core_clk``      template fault toggle and words   bundle  ``*.u_repack.template_fault_*``                                    ``*.u_repack.template_fault_sync.*`` ``*.u_repack.fault_*``              8.00
 ``tx_clk``        ``core_clk``      slot fault toggle and slot        bundle  ``*.u_repack.slot_fault_*``                                        ``*.u_repack.slot_fault_sync.*`` ``*.u_repack.fault_slot*``              8.00
 ``core_clk``      ``tx_clk``        core reset and flush acknowledge  level   ``*.u_repack.core_*``                                              ``*.tx_mac.core_*_sync.*``                                               8.00
@@ -112,7 +113,7 @@ A held word must be stable before the synchronized toggle is seen. Every counter
 
 The RX FIFO and the ring FIFOs reset both sides when either side is reset. A pointer cleared on one side alone would jump by many Gray steps at once and could be sampled torn.
 
-The activity toggle changes every 32 ns on a 125 MHz clock, more than three core periods, so no toggle is lost. The in-band status bits cross separately, so the filter takes a new value only after every bit has held still for 16 core cycles.
+The activity toggle changes every 32 ns on a 125 MHz clock, more than three core periods, so no toggle is lost. The sending level of a transmit MAC holds only its port's heartbeat count, so a synchronizer flop that resolves a cycle early or late moves the restart of the count by that cycle and nothing else. The level stays high for at least 72 tx_clk cycles and low for at least the 12 of the interframe gap, and while it is low between two frames the next one is still counted in the port's queue. The in-band status bits cross separately, so the filter takes a new value only after every bit has held still for 16 core cycles.
 
 Multicycle and false paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -103,9 +103,11 @@ module mdf_repack
   logic        flush_request;
   logic [5:0]  slot_read_gray;
   logic [13:0] ring_read_gray;
+  logic        sending;
   logic        flush_seen;
   logic [5:0]  slot_read_seen;
   logic [13:0] ring_read_seen;
+  logic        sending_seen;
 
   mdf_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) flush_sync (
     .clk, .rst, .d(flush_request), .q(flush_seen)
@@ -117,6 +119,10 @@ module mdf_repack
 
   mdf_sync #(.WIDTH(14)) ring_read_sync (
     .clk, .rst, .d(ring_read_gray), .q(ring_read_seen)
+  );
+
+  mdf_sync #(.WIDTH(1)) sending_sync (
+    .clk, .rst, .d(sending), .q(sending_seen)
   );
 
   // QUEUE FLUSH
@@ -1165,6 +1171,7 @@ module mdf_repack
   logic [23:0] heartbeat_micro;
   logic        heartbeat_due;
   logic        frame_idle;                      // no frame open or completed
+  logic        transmit_busy;                   // a closed frame or heartbeat not yet sent
 
   // The frame state is copied here, so that frame_open and close_pending on the first-beat
   // decision do not also drive the close field selection.
@@ -1179,8 +1186,10 @@ module mdf_repack
 
   assign blocked = link_down || flush;
 
-  // Every close has an open or completed frame, which already holds the count.
-  assign heartbeat_hold = switch_frame || !template_ready || blocked || blocked_before || !frame_idle;
+  // Every close has an open or completed frame, which already holds the count. From the cycle
+  // after the close the frame holds it through close stage 1 and then through transmit_busy.
+  assign heartbeat_hold = switch_frame || !template_ready || blocked || blocked_before || !frame_idle ||
+                          close_valid[1] || transmit_busy;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1364,6 +1373,15 @@ module mdf_repack
       end
     end
 
+  // TRANSMIT SIDE BUSY
+  // A closed frame is held in the close stages, then in the queue until its header has been read,
+  // and then by the sending level until its last byte. The transmit MAC raises sending at the first
+  // preamble byte, 62 tx_clk cycles before its slot read pointer moves past the frame, so the
+  // synchronized level and the pointer overlap and no cycle of the frame goes uncounted.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) transmit_busy <= 1'b0;
+    else     transmit_busy <= close_valid != '0 || queue_now || slot_write_gray != slot_read_seen || sending_seen;
+
   // HEADER RAM WRITE PORT
   logic        header_write;
   logic [9:0]  header_write_addr;
@@ -1522,6 +1540,7 @@ module mdf_repack
     .template_fault_area,
     .slot_fault_toggle,
     .slot_fault_slot,
+    .sending,
     .header_addr (header_read_addr),
     .header_data (header_read_data),
     .ring_addr   (ring_read_row),

@@ -15,6 +15,7 @@ module mdf_tx_mac (
   output logic [5:0]  template_fault_area,      // header RAM row of their template area
   output logic        slot_fault_toggle,        // a header slot failed its check and was not sent
   output logic [4:0]  slot_fault_slot,          // that slot, held until the next toggle
+  output logic        sending,                  // a frame is on tx_en, from its preamble to its last FCS byte
 
   output logic [9:0]  header_addr,
   input  logic [35:0] header_data,              // two cycles after header_addr
@@ -455,6 +456,11 @@ module mdf_tx_mac (
       tx_data <= (send_phase == FCS)                      ? {8{!header_poisoned}} ^ crc[8*send_index +: 8] :
                  (send_phase == IDLE || send_phase == GAP) ? 8'h00 : send_byte;
     end
+
+  // A flop of its own, beside tx_en, carries the frame on the wire to the core side.
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) sending <= 1'b0;
+    else        sending <= send_phase != IDLE && send_phase != GAP;
 
   assign tx_er = 1'b0;
 
