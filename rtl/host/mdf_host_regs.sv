@@ -673,8 +673,8 @@ module mdf_host_regs
 
   always_ff @(posedge clk)
     if (state == IDLE && access_start)
-      clamped_payload <= access_wdata < 32'(MSG_MIN_BYTES) ? 11'(MSG_MIN_BYTES) :
-                         access_wdata > 32'(MAX_PAYLOAD)   ? 11'(MAX_PAYLOAD)   : access_wdata[10:0];
+      clamped_payload <= access_wdata[10:0] < 11'(MSG_MIN_BYTES) ? 11'(MSG_MIN_BYTES) :
+                         access_wdata[10:0] > 11'(MAX_PAYLOAD)   ? 11'(MAX_PAYLOAD)   : access_wdata[10:0];
 
   logic [6:0] irq_events;
   assign irq_events = {integrity_events != '0, event_sub_link, event_session, event_resync, event_line_up,

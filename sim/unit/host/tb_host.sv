@@ -907,8 +907,22 @@ module tb_host;
     // port registers, clamp, APPLY and restart
     write_word(24'h001518, 32'd5);
     check_word("MAX_PAYLOAD low clamp", 24'h001518, 32'd24);
-    write_word(24'h001518, 32'd5000);
+    write_word(24'h001518, 32'd2000);
     check_word("MAX_PAYLOAD high clamp", 24'h001518, 32'd1456);
+    write_word(24'h001518, 32'd5000);
+    check_word("MAX_PAYLOAD 5000 taken as 904", 24'h001518, 32'd904);
+
+    // bits above [10:0] take no part in the clamp and read 0
+    write_word(24'h001518, 32'hFFFF_F864);
+    check_word("MAX_PAYLOAD 100 under set upper bits", 24'h001518, 32'd100);
+    write_word(24'h001518, 32'h0000_0805);
+    check_word("MAX_PAYLOAD 5 under bit 11", 24'h001518, 32'd24);
+    write_word(24'h001518, 32'hFFFF_F800);
+    check_word("MAX_PAYLOAD 0 under set upper bits", 24'h001518, 32'd24);
+    write_word(24'h001518, 32'h8000_07FF);
+    check_word("MAX_PAYLOAD 2047 under bit 31", 24'h001518, 32'd1456);
+    write_word(24'h001518, 32'h0001_05B0);
+    check_word("MAX_PAYLOAD 1456 under bit 16", 24'h001518, 32'd1456);
     words = {32'h1, 32'h0000_0200, 32'h0304_0506, 32'hC0A8_0105, 32'h0000_4E21, 32'h0000_0007,
              32'd200, 32'd4, 32'd5000, 32'hA512_3456};
     qspi_write(24'h001500, words);
@@ -964,6 +978,10 @@ module tb_host;
     write_word(24'h000018, 32'h0000_0004);
     #200;
     expect_equal("port 2 payload applied at once", 32'(port_cfg[2].max_payload), 32'd700);
+    write_word(24'h001218, 32'hFFFF_F864);
+    write_word(24'h000018, 32'h0000_0004);
+    #200;
+    expect_equal("port 2 payload under set upper bits applied", 32'(port_cfg[2].max_payload), 32'd100);
 
     // table: one burst stages and commits a slot, which a lookup then finds
     slot_word = {18'h0, 1'b0, hash0("AAPL    "), 3'd2};
