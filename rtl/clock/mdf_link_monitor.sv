@@ -194,20 +194,40 @@ module mdf_link_monitor #(
   logic [7:0] port_link_last;
 
   for (genvar port = 0; port < 8; port++) begin : sub
+    logic       monitor_rst;
     logic       stall_seen;
+    logic       clock_lost;
+    logic       status_rst;
     logic [3:0] status;
 
-    mdf_reset_sync rx_reset_sync (
-      .clk(sub_rx_clk[port]), .rst_in(sys_rst), .rst_out(sub_rx_rst[port])
+    // The activity detector is reset by sys_rst alone, so that it sees the clock return
+    mdf_reset_sync monitor_reset_sync (
+      .clk(sub_rx_clk[port]), .rst_in(sys_rst), .rst_out(monitor_rst)
     );
 
     mdf_clock_activity #(.TOGGLE_LOG2(1), .TIMEOUT(SUB_STALL_CYCLES - 1)) clock_watch (
-      .watched_clk(sub_rx_clk[port]), .watched_rst(sub_rx_rst[port]),
+      .watched_clk(sub_rx_clk[port]), .watched_rst(monitor_rst),
       .clk(clk), .rst(rst), .stalled(stall_seen)
     );
 
+    // clock lost reset
+    // stall_seen is a compare of the idle count and could glitch, so the resets below are
+    // asserted from a flop. The in-band status and the filter are both cleared, because a
+    // clock that returns within the filter's 16 cycles would otherwise pass the old status.
+    always_ff @(posedge clk or posedge rst)
+      if (rst) clock_lost <= 1'b0;
+      else     clock_lost <= stall_seen;
+
+    mdf_reset_sync rx_reset_sync (
+      .clk(sub_rx_clk[port]), .rst_in(sys_rst | clock_lost), .rst_out(sub_rx_rst[port])
+    );
+
+    mdf_reset_sync status_reset_sync (
+      .clk(clk), .rst_in(rst | clock_lost), .rst_out(status_rst)
+    );
+
     mdf_status_sync #(.WIDTH(4), .STABLE_CYCLES(STABLE_CYCLES)) status_sync (
-      .clk(clk), .rst(rst),
+      .clk(clk), .rst(status_rst),
       .d({sub_duplex[port], sub_speed[port], sub_link_up[port]}),
       .q(status)
     );

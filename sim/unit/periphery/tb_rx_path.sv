@@ -48,6 +48,9 @@ module tb_rx_path;
   logic [7:0][1:0] port_speed;
   logic [7:0] port_duplex;
   logic [7:0] sub_rx_rst;
+  logic       sub_link_up;
+  logic [1:0] sub_speed;
+  logic       sub_duplex;
 
   // receive taps as in the top level, moved by the core-clock controller
   logic [6:0] rx_target = 7'd45;
@@ -71,12 +74,19 @@ module tb_rx_path;
     .fifo_valid(fifo_valid), .fifo_word(fifo_word), .fifo_ready(fifo_ready)
   );
 
+  // Subscriber port 0 reads its in-band status from the same pins as the feed line
+  mdf_inband_status sub_status (
+    .rx_clk(rx_clk), .rx_rst(sub_rx_rst[0]), .rx_data(rx_data), .rx_dv(rx_dv), .rx_er(rx_er),
+    .link_up(sub_link_up), .speed(sub_speed), .duplex(sub_duplex)
+  );
+
   // Short frequency windows keep the test fast: 10 us windows, +/-400 ppm
   mdf_link_monitor #(.WINDOW_CYCLES(250), .EXPECTED_COUNT(1250), .TOLERANCE(5)) monitor (
     .ref_clk(ref_clk), .sys_rst(sys_rst), .clk(clk), .rst(rst),
     .feed_rx_clk({rx_clk, rx_clk}), .feed_link_up({1'b0, link_up}),
     .feed_rx_rst(feed_rx_rst), .line_reset(line_reset), .line_up(line_up),
-    .sub_rx_clk({{7{ref_clk}}, rxc}), .sub_link_up(8'h01), .sub_speed(16'b10), .sub_duplex(8'h01),
+    .sub_rx_clk({{7{ref_clk}}, rx_clk}), .sub_link_up({7'h0, sub_link_up}), .sub_speed({14'h0, sub_speed}),
+    .sub_duplex({7'h0, sub_duplex}),
     .sub_rx_rst(sub_rx_rst), .port_link_up(port_link_up), .port_speed(port_speed),
     .port_duplex(port_duplex),
     .line_down_count(line_down_count), .event_line_down(event_line_down),
@@ -405,6 +415,101 @@ module tb_rx_path;
     expect_seen(label);
   endtask
 
+  // SUBSCRIBER CLOCK LOSS
+  // Bounds at the monitor's output, two core cycles ahead of the port's link register: a
+  // stopped clock within 1,028 core cycles of its last edge, an in-band status change within
+  // 5 receive periods and 22 core cycles, and a returning clock with link up within 6 receive
+  // periods and 27 core cycles of its first edge.
+  realtime port_rose_at;
+  realtime port_fell_at;
+  bit      watch_port = 0;
+  int      port_rises = 0;
+  int      link_events = 0;
+
+  always @(posedge port_link_up[0]) begin
+    port_rose_at = $realtime;
+    if (watch_port) port_rises++;
+  end
+  always @(negedge port_link_up[0]) port_fell_at = $realtime;
+  realtime link_set_at;
+  always @(posedge rxd[0]) link_set_at = $realtime;
+  always @(negedge clk) if (watch_port && event_sub_link) link_events++;
+
+  // Stops the clock between frames and returns once the port has seen the stop
+  task automatic stop_clock(input string label);
+    realtime stopped;
+    idle(4);
+    @(posedge rxc);
+    rx_running = 1'b0;
+    stopped = $realtime;
+    wait (monitor.sub[0].clock_lost);
+    repeat (2) @(posedge clk);
+    if (port_link_up[0] || port_fell_at < stopped || port_fell_at - stopped > 10_280.0)
+      fail($sformatf("%s: port blocked %0t after the last edge", label, port_fell_at - stopped));
+    if (!sub_rx_rst[0] || port_speed[0] != 2'b00 || port_duplex[0])
+      fail($sformatf("%s: stopped, reset %0b speed %b duplex %b", label, sub_rx_rst[0], port_speed[0],
+                     port_duplex[0]));
+  endtask
+
+  task automatic restart_clock(output realtime first_edge);
+    rx_running = 1'b1;
+    @(posedge rxc);
+    first_edge = $realtime;
+  endtask
+
+  task automatic wait_port_up(input realtime limit, input string label);
+    realtime start = $realtime;
+    while (!port_link_up[0] && $realtime - start < limit) idle(1);
+    if (!port_link_up[0]) fail($sformatf("%s: port 0 not up after %0t", label, limit));
+  endtask
+
+  task automatic sub_clock_loss(input realtime half, input string label);
+    realtime first_edge;
+    realtime change;
+    realtime period;
+    rx_half      = half;
+    period       = 2 * half;
+    idle_status  = 4'b1101;
+    wait_port_up(20_000, {label, " before the stop"});
+
+    // returns with link down, at once and after the filter has taken the reset status
+    for (int delay = 0; delay <= 24; delay += 8) begin
+      stop_clock($sformatf("%s, return %0d cycles after the stop is seen", label, delay));
+      repeat (delay) @(posedge clk);
+      idle_status = 4'b1100;
+      rxd         = 4'b1100;
+      watch_port  = 1;
+      restart_clock(first_edge);
+      idle(20 + int'(3000.0 / period));
+      if (port_rises != 0 || link_events != 0)
+        fail($sformatf("%s: clock back %0d cycles after the stop with link down, port up %0d times, %0d link events",
+                       label, delay, port_rises, link_events));
+      if (sub_rx_rst[0] || port_link_up[0] || port_speed[0] != 2'b10 || !port_duplex[0])
+        fail($sformatf("%s: status after the return, reset %0b link %0b speed %b duplex %b", label,
+                       sub_rx_rst[0], port_link_up[0], port_speed[0], port_duplex[0]));
+      watch_port  = 0;
+      port_rises  = 0;
+      link_events = 0;
+
+      // link up at the pins
+      idle_status = 4'b1101;
+      wait_port_up(5 * period + 220.0 + 1000.0, {label, " link up after the return"});
+      change = link_set_at;
+      if (port_rose_at < change || port_rose_at - change > 5 * period + 220.0)
+        fail($sformatf("%s: link up seen %0t after the status changed", label, port_rose_at - change));
+    end
+
+    // returns with link up
+    stop_clock({label, ", return with link up"});
+    #1000;
+    restart_clock(first_edge);
+    wait_port_up(6 * period + 270.0 + 1000.0, {label, " return with link up"});
+    $display("%s: port up %0t after the first edge of the returning clock, bound %0t", label,
+             port_rose_at - first_edge, 6 * period + 270.0);
+    if (port_rose_at - first_edge > 6 * period + 270.0)
+      fail($sformatf("%s: port up %0t after the first edge", label, port_rose_at - first_edge));
+  endtask
+
   // TESTS
   initial begin
     idle(4);
@@ -615,6 +720,12 @@ module tb_rx_path;
     rx_target = 7'd75;
     send_batch(7520, 8, "moving from 30 to 75");
     set_taps(45, "after the moves");
+
+    // SUBSCRIBER RECEIVE CLOCK
+    // The feed line shares the clock and is not checked from here on
+    sub_clock_loss(4.0, "125 MHz");
+    sub_clock_loss(20.0, "25 MHz");
+    sub_clock_loss(200.0, "2.5 MHz");
 
     $display("frames checked %0d, cut %0d, lone status %0d (overflow %0d)", checked, cut_frames,
              lone_status, lone_overflow);
