@@ -325,8 +325,10 @@ A port is blocked while its link is down, it is disabled (PORT_CONTROL bit 0 as 
 
 A subscriber port's link is down while its PHY's in-band status reads link down or its receive clock has stopped. The link monitor takes the status from the second of two equal idle cycles, brings it into core_clk through two flops and a filter that waits for 16 steady cycles, and declares the clock stopped after 1,023 core cycles without an activity toggle, which changes every second receive cycle. The monitor's output flop, the stage in front of each repack unit and the port's own link register follow. We add one core cycle for a synchronizer flop that resolves late, which also covers status bits that cross in different cycles. A change at the pins therefore blocks or unblocks the port within these bounds:
 
-- An in-band status change takes at most 5 receive clock periods (the first capture edge, the capture cell's output, the input register, the register of the previous nibble and the status register) and 2 + 18 + 3 + 1 = 24 core cycles (the synchronizer, the filter's last value, 16 steady cycles and its output, the three registers to the port and the late flop). That is 5 x 8 + 240 = 280 ns at 1,000 Mb/s, 440 ns at 100 Mb/s and 2,240 ns at 10 Mb/s. A receive clock that starts again is seen within the same bound from its first edge, because its first toggle comes by the second edge and reaches the port 7 core cycles later.
+- An in-band status change takes at most 5 receive clock periods (the first capture edge, the capture cell's output, the input register, the register of the previous nibble and the status register) and 2 + 18 + 3 + 1 = 24 core cycles (the synchronizer, the filter's last value, 16 steady cycles and its output, the three registers to the port and the late flop). That is 5 x 8 + 240 = 280 ns at 1,000 Mb/s, 440 ns at 100 Mb/s and 2,240 ns at 10 Mb/s.
 - A stopped receive clock is seen at most 2 + 1 + 1,023 + 3 + 1 = 1,030 core cycles (10.30 us) after its last edge (the synchronizer, the cycle that clears the idle count, the timeout, the three registers and the late flop) at any speed, since the last toggle comes at the last edge at the latest. The 800 ns between toggles of a 2.5 MHz clock stay far below the timeout.
+- A receive clock that returns with link up unblocks the port at most 6 receive clock periods and 29 core cycles after its first edge. The stop has reset the port's in-band status and filter (Resets), so the new status must pass the whole chain. The first activity toggle comes by the second edge (1 period) and clears the stop 2 + 1 + 1 + 1 = 5 core cycles later (the synchronizer, the cycle that clears the idle count, the flop that holds the stop and the late flop). The receive reset is released on the second receive edge after that, or the third when its first flop resolves late (3 periods), and the status register takes the status on the second edge after the release (2 periods). The 24 core cycles of a status change follow. The filter leaves its own reset two core cycles after the stop clears, before the new status reaches it. That is 6 x 8 + 290 = 338 ns at 1,000 Mb/s, 6 x 40 + 290 = 530 ns at 100 Mb/s and 6 x 400 + 290 = 2,690 ns at 10 Mb/s.
+- A receive clock that returns with link down leaves the port blocked, with no link change, and the port then follows the PHY's status within the bound of a status change. No status from before the stop reaches the port, whenever the clock returns.
 
 The count is held at 0 while the port is blocked or has an open frame. With an applied HEARTBEAT of H, the port starts a heartbeat in the first cycle in which the count has reached 100 x H core cycles and all of the following hold:
 
@@ -457,8 +459,13 @@ tx_clk alone         none from the pins, because every TX     Every port sets PO
 feed rx_clk          sys_rst, clock lost or out of            MAC, RX FIFO and the parser's frame state cleared and the
                      tolerance, in-band link down             line is down, as above. The message buffer, descriptor
                                                               queue and line counters are kept.
-subscriber rx clock  sys_rst, clock lost                      in-band status reads link down, so the port drops messages
-                                                              (DROPS_DOWN) until the status is seen again
+subscriber rx clock  sys_rst, clock lost                      in-band status and its filter in core_clk cleared, so
+                                                              PORT_STATUS bits [3:0] read 0 and the port drops its
+                                                              messages (DROPS_DOWN). After a stop the port stays blocked,
+                                                              with no link change, until the returning clock's status
+                                                              shows link up and has passed the filter (Heartbeat). The
+                                                              clock activity detector is reset by sys_rst alone, so that
+                                                              it sees the clock return.
 qspi_sclk            sys_rst                                  request and acknowledge toggles and held words cleared.
                                                               CS_N high clears only the bit counter and shift register.
 ===================  =======================================  ============================================================
