@@ -263,7 +263,7 @@ offset  name            access  reset  fields
 0x0C    DST_IP          shadow  0      destination IPv4 address
 0x10    DST_PORT        shadow  0      [15:0] destination UDP port
 0x14    SESSION         shadow  0      session in the packet header
-0x18    MAX_PAYLOAD     shadow  1456   [10:0] message bytes per frame, 24 to 1456, clamped
+0x18    MAX_PAYLOAD     shadow  1456   [10:0] message bytes per frame, 24 to 1456. A field outside that range is stored clamped and reads back so, and [31:11] are ignored on write and read 0
 0x1C    MAX_MESSAGES    shadow  0      [7:0] messages per frame, 0 for no limit
 0x20    FLUSH_TIMEOUT   shadow  1400   [23:0] core cycles from the frame's first message, 0 for none
 0x24    HEARTBEAT       shadow  0      [23:0] heartbeat interval in microseconds, 0 for none
@@ -282,6 +282,8 @@ offset  name            access  reset  fields
 ======  ==============  ======  =====  ======================================================
 
 The settings of one APPLY take effect on a port together, at one message boundary of that port. They are the port's shadow registers when bit n is set, the global shadows when bit 16 is set, and the sequence restart when bit 8 + n is set. The boundary comes at most 200 core cycles after the core cycle in which the APPLY register is written, whatever the port's queue holds. At the boundary the port closes its open frame as its flush timeout would. Every frame opened before the boundary carries the old header settings, limits and numbering, and every frame opened after it carries the new ones. After a restart the first message for the port after the boundary is number 1, and a message for the port that arrives before the boundary takes its number in the old count, whether the port sends it or drops it. An APPLY that reaches a port while an earlier one still waits for its boundary may share that boundary or take the next one, within the same 200 cycles. After a restart NEXT_SEQ keeps the old count until the first message for the port after the boundary, and reads 2 or more from then on.
+
+PORT_STATUS bits [3:0] and STATUS bit 8 + n follow the PHY's in-band status within the bounds of the specification (Heartbeat). When the port's receive clock stops they read 0 within the specification's bound for a stopped clock, and IRQ_STATUS bit 5 is set if the link was up. They stay 0 until the returning clock's in-band status has passed the filter, so no status from before the stop is ever reported. A clock that returns with link down therefore changes no bit and sets no IRQ_STATUS bit, and the port counts every message in DROPS_DOWN until the PHY reports link up. A clock that returns with link up sets the link bit and IRQ_STATUS bit 5 within the specification's bound for a returning clock.
 
 Heartbeat
 ~~~~~~~~~
@@ -482,6 +484,7 @@ core reset (PLL lock loss)          An access in progress, or one that reaches t
 TX reset                            Accesses are carried out. PORT_STATUS bit 4 is set, and DROPS_DOWN counts the messages
                                     dropped meanwhile.
 feed receive reset                  Accesses are carried out. LINE_STATE shows the line down and its counters are kept.
-subscriber receive reset            Accesses are carried out. PORT_STATUS bit 0 reads link down.
+subscriber receive reset            Accesses are carried out. PORT_STATUS bits [3:0] read 0 until the returning clock's status
+                                    has passed the filter (Subscriber ports).
 CS_N high in the middle of a word   The partial word is discarded. Whole words before it are carried out.
 ==================================  ==========================================================================================
