@@ -586,17 +586,24 @@ module mdf_host_regs
     return source < 6 ? 0 : source < 14 ? 1 : 2;
   endfunction
 
-  integ_report_t [REPORTS-1:0] report_stage;
+  integ_report_t [REPORTS-1:0] report_arrival, report_stage;
   logic [REPORTS-1:0]          report_valid;
   logic [REPORTS-1:0]          report_first;            // lowest valid source of its group alone
   logic [6:0]                  integrity_events;
   integ_report_t [GROUPS-1:0]  group_next, group_report;
   integ_report_t               first_report;
 
+  // Two stages, because the placer keeps the first beside the ports and the table, across the die from
+  // the priority logic below.
   always_ff @(posedge clk or posedge rst)
-    if (rst) report_stage <= '0;
-    else     report_stage <= {report_slot, report_template, report_desc, stats_sent_report, report_stats,
-                              report_type, report_symbol};
+    if (rst) begin
+      report_arrival <= '0;
+      report_stage   <= '0;
+    end else begin
+      report_arrival <= {report_slot, report_template, report_desc, stats_sent_report, report_stats,
+                         report_type, report_symbol};
+      report_stage   <= report_arrival;
+    end
 
   always_comb begin
     for (int source = 0; source < REPORTS; source++)
