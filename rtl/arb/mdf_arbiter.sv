@@ -96,7 +96,8 @@ module mdf_arbiter
   logic [1:0][4:0]  gap_timer;
   logic [23:0]      resync_count;
   logic             resync_expired, resync_held;
-  logic [1:0]       dropped;                        // behind message dropped since the last clear
+  logic [1:0]       decided;                        // pop, registered
+  logic [1:0]       went_back;                      // a head below the line's previous one since the last clear
   logic [1:0]       flush_low;                      // space_low, registered here
 
   // COPY ENGINE AND GAP LOG STATUS
@@ -128,7 +129,7 @@ module mdf_arbiter
       rejoining[l]  = line_state[l][0];
       ahead[l]      = cls_ahead[l];
       settled[l]    = ahead[l] || (!head_valid[l] && !in_valid[l]);
-      resync_now[l] = live[l] && resync_expired;
+      resync_now[l] = live[l] && resync_expired && went_back[l];
       take_ok[l]    = cls_take[l] && room;
       resync_ok[l]  = cls_behind[l] && resync_now[l] && room;
       drop_ok[l]    = cls_behind[l] && !resync_now[l];
@@ -386,28 +387,44 @@ module mdf_arbiter
   // for both cycles and for the cycle after a decision, so the decision does not reach
   // the flag register.
   //
-  // A resync also needs a drop behind the expected number on every live line since the
-  // clear. The drops come from the counter stage a cycle late, so a drop in the cycle
-  // before a decision is not yet counted, which only defers a resync by one message.
-  // A rejoining line that turns live because the other line is down is counted from the
-  // cycle after.
+  // A resync also needs a line whose own numbers went back, a head below the head before it
+  // on the same line, since the clear. Numbers only increase on a line, so a lagging copy
+  // never arms it, whatever the lag, and a jump that passed the header CRC does once the
+  // true numbers follow it. The previous head is taken a cycle after its decision, while
+  // the head register still holds it, and the compare is registered once more. A new head
+  // that went back wins over a clear in the same cycle, because it came after the clear's
+  // decision.
   logic       resync_clear, resync_hold_clear, resync_clear_late, resync_reach, resync_armed;
-  logic [1:0] drop_late, dropped_next;
+  logic [1:0]       previous_valid, head_compared, below_previous;
+  logic [1:0][31:0] previous_session;
+  logic [1:0][63:0] previous_seq;
 
   assign resync_hold_clear = (live[0] && ahead[0]) || (live[1] && ahead[1]);
   assign resync_clear      = update || resync_hold_clear;
   assign resync_expired    = !update_late[0] && resync_held;
   assign resync_reach      = resync_count == '1 || resync_count + 24'd1 >= cfg.resync_timeout;
+  assign resync_armed      = !resync_hold_clear && !resync_clear_late;
 
-  always_comb begin
+  always_ff @(posedge clk)
     for (int l = 0; l < 2; l++) begin
-      drop_late[l]    = (count_dup || count_stale) && count_line == 1'(l);
-      dropped_next[l] = !resync_clear_late && (dropped[l] || drop_late[l]);
+      if (rst) begin
+        previous_valid[l] <= 1'b0;
+        head_compared[l]  <= 1'b0;
+        below_previous[l] <= 1'b0;
+        went_back[l]      <= 1'b0;
+      end else begin
+        if (decided[l]) begin
+          previous_valid[l]   <= 1'b1;
+          previous_session[l] <= head_session[l];
+          previous_seq[l]     <= head_seq[l];
+        end
+        head_compared[l]  <= head_valid[l] && !decided[l] && previous_valid[l];
+        below_previous[l] <= head_valid[l] && !head_compared[l] && !decided[l] && previous_valid[l] &&
+                             (head_session[l] < previous_session[l] ||
+                              (head_session[l] == previous_session[l] && head_seq[l] < previous_seq[l]));
+        went_back[l]      <= below_previous[l] || (!resync_clear_late && went_back[l]);
+      end
     end
-    resync_armed = !resync_hold_clear && !resync_clear_late
-                && (dropped_next[0] || !live[0]) && (dropped_next[1] || !live[1])
-                && !(rejoining[0] && down[1]) && !(rejoining[1] && down[0]);
-  end
 
   // The timer may count once more in the cycle its head leaves. The next head is
   // classified two cycles later at the earliest, so it always starts from zero.
@@ -433,7 +450,6 @@ module mdf_arbiter
       resync_count      <= '0;
       resync_clear_late <= 1'b0;
       resync_held       <= 1'b0;
-      dropped           <= '0;
     end else begin
       resync_clear_late <= resync_clear;
       if (resync_clear_late)
@@ -441,7 +457,6 @@ module mdf_arbiter
       else if (resync_count != '1)
         resync_count <= resync_count + 24'd1;
       resync_held       <= resync_armed && resync_reach;
-      dropped           <= dropped_next;
     end
   end
 
@@ -518,7 +533,7 @@ module mdf_arbiter
   // waits until that copy is done, then the pointer jumps to the latest decided end.
   // Decisions and copy releases are registered first to keep the pointer arithmetic
   // off the decision path.
-  logic [1:0]      decided, decided_take;
+  logic [1:0]      decided_take;
   logic [1:0][8:0] decided_at;
   logic            copied, copied_line;
   logic [8:0]      copied_end;
