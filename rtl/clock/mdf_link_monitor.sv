@@ -197,7 +197,7 @@ module mdf_link_monitor #(
     logic       monitor_rst;
     logic       stall_seen;
     logic       clock_lost;
-    logic       status_rst;
+    logic       status_clear;
     logic [3:0] status;
 
     // The activity detector is reset by sys_rst alone, so that it sees the clock return
@@ -222,12 +222,13 @@ module mdf_link_monitor #(
       .clk(sub_rx_clk[port]), .rst_in(sys_rst | clock_lost), .rst_out(sub_rx_rst[port])
     );
 
+    // The core reset reaches the filter directly and adds no cycle to the port's start after it
     mdf_reset_sync status_reset_sync (
-      .clk(clk), .rst_in(rst | clock_lost), .rst_out(status_rst)
+      .clk(clk), .rst_in(clock_lost), .rst_out(status_clear)
     );
 
     mdf_status_sync #(.WIDTH(4), .STABLE_CYCLES(STABLE_CYCLES)) status_sync (
-      .clk(clk), .rst(status_rst),
+      .clk(clk), .rst(rst | status_clear),
       .d({sub_duplex[port], sub_speed[port], sub_link_up[port]}),
       .q(status)
     );
