@@ -79,7 +79,7 @@ from              to                signal                            kind    so
 ``feed_rx_clk*``  ``core_clk``      receive reset                     reset   ``u_monitor.feed*.rx_reset_sync.*`` ``*.fifo.wr_rst*``             ``*.line_reset_sync.*`` ``*.fifo.rd_reset*`` ``*.rx_reset_watch.*``      10.00
 ``ref_clk``       ``feed_rx_clk*``  sys_rst, clock out of tolerance   reset   ``u_clocks.sys_rst*`` ``*.rx_reset_sync.*`` ``*.fifo.wr_rst*``     ``*``                                                                    8.00
 ``ref_clk``       ``sub_rx_clk*``   sys_rst                           reset   ``u_clocks.sys_rst*``                                              ``*``                                                                    8.00
-``core_clk``      ``sub_rx_clk*``   clock lost                        reset   ``u_monitor.sub*.clock_lost*``                                     ``u_monitor.sub*.rx_reset_sync.*``                                       8.00
+``core_clk``      ``sub_rx_clk*``   clock lost                        reset   ``u_monitor.sub*.clock_lost*`` ``u_monitor.sub*.*_sync.rst_in*``   ``u_monitor.sub*.lost_reset_sync.*`` ``*.u_status.rx_rst*``                  8.00
 ``ref_clk``       ``core_clk``      sys_rst, lock loss                reset   ``u_clocks.*``                                                     ``u_clocks.*`` ``core_sys_rst*``                                         10.00
 ``ref_clk``       ``tx_clk``        sys_rst, lock loss, right side    reset   ``u_clocks.*``                                                     ``u_clocks.tx_reset_right_stage*``                                       8.00
 ``ref_clk``       ``tx_clk``        sys_rst, lock loss                reset   ``u_clocks.*``                                                     ``u_clocks.*``                                                           8.00
@@ -171,7 +171,7 @@ The link monitor's core-domain outputs are read by units all over the die, so ea
 - ``line_up``, the subscriber link status, speed and duplex, the line-down counts and the three events reach the arbiter, the host bus and the repack units one core cycle after the monitor changes them.
 - The line reset copies for each RX MAC and parser are asserted asynchronously with ``line_reset`` and released one core cycle after it. The FIFO read side leaves the line reset two cycles after the parser, through its own synchronizer, which is harmless because the FIFO is empty then.
 - The line state inside the monitor reads the receive reset through two core flops instead of ``line_reset``, because ``line_reset`` asserts asynchronously and its fanout could see it in different cycles.
-- A subscriber port whose receive clock is declared stopped resets its in-band status in the port's clock and its status filter in core_clk. Both resets are asserted from the flop ``clock_lost``, one cycle after the stall flag, because the flag is a compare of the idle count and could glitch. The receive reset takes sys_rst through the same OR and is released by its two flops once the clock runs, and the filter's reset is released by two core flops. The clock activity detector has a reset synchronizer of its own from sys_rst alone, so it keeps counting through the stop and sees the clock return.
+- A subscriber port whose receive clock is declared stopped resets its in-band status in the port's clock and its status filter in core_clk. Both resets are asserted from the flop ``clock_lost``, one cycle after the stall flag, because the flag is a compare of the idle count and could glitch. The clock-lost reset has its own two flops in the port's clock, released once the clock runs, and is ORed there with the sys_rst synchronizer's output, so no gate sits between sys_rst and its flops. The filter's clock-lost reset is released by two core flops and ORed with the core reset. The clock activity detector has a reset synchronizer of its own from sys_rst alone, so it keeps counting through the stop and sees the clock return.
 - The stall flags are registered, and the clock activity timeouts are set one cycle shorter to match, so a feed line is still declared down 32 core cycles after its last activity toggle. A subscriber port's link status leaves the monitor from a flop, so a port sees an in-band status change two cycles later than before and a stopped clock one cycle later.
 
 PHY reset outputs

@@ -197,6 +197,7 @@ module mdf_link_monitor #(
     logic       monitor_rst;
     logic       stall_seen;
     logic       clock_lost;
+    logic       lost_rst;
     logic       status_clear;
     logic [3:0] status;
 
@@ -218,9 +219,13 @@ module mdf_link_monitor #(
       if (rst) clock_lost <= 1'b0;
       else     clock_lost <= stall_seen;
 
-    mdf_reset_sync rx_reset_sync (
-      .clk(sub_rx_clk[port]), .rst_in(sys_rst | clock_lost), .rst_out(sub_rx_rst[port])
+    // The two sources have a synchronizer each and meet in the receive clock, because sys_rst
+    // arrives from across the die with little of its 8 ns left for a gate in front of the flops.
+    mdf_reset_sync lost_reset_sync (
+      .clk(sub_rx_clk[port]), .rst_in(clock_lost), .rst_out(lost_rst)
     );
+
+    assign sub_rx_rst[port] = monitor_rst | lost_rst;
 
     // The core reset reaches the filter directly and adds no cycle to the port's start after it
     mdf_reset_sync status_reset_sync (
