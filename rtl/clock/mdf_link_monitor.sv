@@ -197,7 +197,8 @@ module mdf_link_monitor #(
     logic       monitor_rst;
     logic       stall_seen;
     logic       clock_lost;
-    logic       status_rst;
+    logic       lost_rst;
+    logic       status_clear;
     logic [3:0] status;
 
     // The activity detector is reset by sys_rst alone, so that it sees the clock return
@@ -218,16 +219,21 @@ module mdf_link_monitor #(
       if (rst) clock_lost <= 1'b0;
       else     clock_lost <= stall_seen;
 
-    mdf_reset_sync rx_reset_sync (
-      .clk(sub_rx_clk[port]), .rst_in(sys_rst | clock_lost), .rst_out(sub_rx_rst[port])
+    // The two sources have a synchronizer each and meet in the receive clock, because sys_rst
+    // arrives from across the die with little of its 8 ns left for a gate in front of the flops.
+    mdf_reset_sync lost_reset_sync (
+      .clk(sub_rx_clk[port]), .rst_in(clock_lost), .rst_out(lost_rst)
     );
 
+    assign sub_rx_rst[port] = monitor_rst | lost_rst;
+
+    // The core reset reaches the filter directly and adds no cycle to the port's start after it
     mdf_reset_sync status_reset_sync (
-      .clk(clk), .rst_in(rst | clock_lost), .rst_out(status_rst)
+      .clk(clk), .rst_in(clock_lost), .rst_out(status_clear)
     );
 
     mdf_status_sync #(.WIDTH(4), .STABLE_CYCLES(STABLE_CYCLES)) status_sync (
-      .clk(clk), .rst(status_rst),
+      .clk(clk), .rst(rst | status_clear),
       .d({sub_duplex[port], sub_speed[port], sub_link_up[port]}),
       .q(status)
     );
