@@ -1,5 +1,6 @@
 #include "mdf_format.hpp"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace mdf {
@@ -351,6 +352,11 @@ bool heartbeat_like(const Bytes& wire) {
   if (wire.size() == HEARTBEAT_WIRE_BYTES) return true;
   if (wire.size() >= 8 + 18 && get16(wire.data() + 8 + 16) == 44) return true;
   return wire.size() >= 8 + 58 && get16(wire.data() + 8 + 54) == 0;
+}
+
+// MAX_PAYLOAD
+unsigned max_payload_register(uint32_t word) {
+  return std::clamp(word & 0x7FFu, 24u, 1456u);
 }
 
 }  // namespace mdf

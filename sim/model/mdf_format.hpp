@@ -121,4 +121,8 @@ Bytes build_heartbeat(const GlobalSettings& global, const PortSettings& port, ui
 // a frame whose length, IPv4 total length or message count says heartbeat, checked as one
 bool heartbeat_like(const Bytes& wire);
 
+// MAX_PAYLOAD
+// The register keeps bits [10:0] of the word written, clamped to 24..1456, and reads 0 above them.
+unsigned max_payload_register(uint32_t word);
+
 }  // namespace mdf

@@ -677,4 +677,80 @@ std::vector<std::string> check_port_sequence(const std::vector<Expected>& expect
   return errors;
 }
 
+// SUBSCRIBER LINK
+std::vector<SubLinkChange> sub_link_changes(const std::vector<SubLinkEvent>& events, std::vector<std::string>& errors) {
+  std::vector<SubLinkChange> changes;
+  bool status = true, running = true, declared = false, up = true;
+  double period = 8, stopped_at = 0, returned = -1e300;
+  auto move = [&](bool to, double low, double high) {
+    if (to == up) return;
+    up = to;
+    changes.push_back({low, high, to});
+  };
+  auto status_bound = [&]() { return SUB_LINK_STATUS_PERIODS * period + SUB_LINK_STATUS_CORE_NS; };
+  auto return_bound = [&]() { return returned + SUB_LINK_RETURN_PERIODS * period + SUB_LINK_RETURN_CORE_NS; };
+  auto declare_by = [&](double time) {
+    if (running || declared || time - stopped_at < SUB_LINK_STOP_MOST_NS) return;
+    declared = true;
+    move(false, stopped_at + SUB_LINK_STOP_LEAST_NS - 2 * period, stopped_at + SUB_LINK_STOP_MOST_NS);
+  };
+
+  for (const SubLinkEvent& e : events) {
+    declare_by(e.time);
+    if (!e.clock) {
+      status = e.on;
+      if (running) move(status, e.time, std::max(e.time + status_bound(), return_bound()));
+    } else if (!e.on) {
+      if (!running) continue;
+      running = false;
+      stopped_at = e.time;
+    } else if (!running) {
+      double stop = e.time - stopped_at;
+      if (!declared && stop >= SUB_LINK_STOP_LEAST_NS - 2 * period) {
+        char text[160];
+        snprintf(text, sizeof text, "receive clock stopped for %.0f ns, too near the stop bound to tell whether it "
+                 "was declared", stop);
+        errors.push_back(text);
+      }
+      running = true;
+      period = e.period;
+      if (declared) {
+        // status and filter reset, so link down until the returning status passes
+        declared = false;
+        returned = e.time;
+        if (status) move(true, e.time, return_bound());
+      } else {
+        move(status, e.time, e.time + status_bound());
+      }
+    } else {
+      period = e.period;
+    }
+  }
+  declare_by(1e300);
+  return changes;
+}
+
+int sub_link_blocked(const std::vector<SubLinkChange>& changes, double from, double to) {
+  double down_low = -1e300, down_high = -1e300;
+  bool down = false, perhaps = false;
+  for (const SubLinkChange& c : changes) {
+    if (!c.up) {
+      down = true;
+      down_low = c.low;
+      down_high = c.high;
+      continue;
+    }
+    if (down) {
+      if (from >= down_high && to <= c.low) return 1;
+      if (to >= down_low && from <= c.high) perhaps = true;
+    }
+    down = false;
+  }
+  if (down) {
+    if (from >= down_high) return 1;
+    if (to >= down_low) perhaps = true;
+  }
+  return perhaps ? -1 : 0;
+}
+
 }  // namespace mdf

@@ -248,4 +248,41 @@ std::vector<std::string> check_port_sequence(const std::vector<Expected>& expect
                                              const std::vector<Delivered>& delivered,
                                              std::vector<int>& missing, Range& numbers_used);
 
+// HEARTBEAT AFTER THE TRANSMITTER
+// The count is held while the port's transmit side has a frame or heartbeat queued or on the
+// wire, so a quiet port's heartbeat leaves the pins 100 x H core cycles after the end of the item
+// before it, later by the sending level's crossing into core_clk and the start-to-pins delay:
+// 118 to 136 ns, or up to 154 ns where a synchronizer flop resolves late.
+constexpr double HEARTBEAT_IDLE_LOW_NS = 118, HEARTBEAT_IDLE_NOMINAL_HIGH_NS = 136, HEARTBEAT_IDLE_HIGH_NS = 154;
+
+// SUBSCRIBER LINK
+// A port is blocked while its PHY's in-band status reads link down or its receive clock has
+// stopped. A status change reaches the port within 5 receive periods and 24 core cycles, and a
+// stop is declared after 1,023 to 1,030 core cycles without an activity toggle, which comes every
+// second receive period. The stop resets the in-band status and its filter, so a returning clock
+// unblocks the port only with link up, within 6 receive periods and 29 core cycles of its first
+// edge, and one that returns with link down leaves the port blocked.
+constexpr double SUB_LINK_STATUS_PERIODS = 5, SUB_LINK_STATUS_CORE_NS = 240;
+constexpr double SUB_LINK_RETURN_PERIODS = 6, SUB_LINK_RETURN_CORE_NS = 290;
+constexpr double SUB_LINK_STOP_LEAST_NS = 10230, SUB_LINK_STOP_MOST_NS = 10300;
+
+struct SubLinkEvent {
+  double time;                            // ns at the pins, the first edge of a returning clock
+  bool clock;                             // a receive clock stop or start, otherwise a status change
+  bool on;                                // clock running, or status link up
+  double period = 8;                      // ns, the receive clock period from a start on
+};
+
+// window in which the port's link register takes its new value
+struct SubLinkChange {
+  double low, high;
+  bool up;
+};
+
+// Events in time order. A clock stop too close to the stop bound to tell whether it was declared
+// gives an error.
+std::vector<SubLinkChange> sub_link_changes(const std::vector<SubLinkEvent>& events, std::vector<std::string>& errors);
+// 1 when the port is blocked throughout [from, to], 0 when never, -1 when perhaps
+int sub_link_blocked(const std::vector<SubLinkChange>& changes, double from, double to);
+
 }  // namespace mdf

@@ -410,6 +410,34 @@ static void test_heartbeat() {
   expect(heartbeat_like(wire), "a heartbeat is taken as one");
 }
 
+// SUBSCRIBER LINK AND MAX_PAYLOAD
+static void test_sub_link() {
+  // the status turns to link down while the clock is stopped, and the clock returns at 2.5 MHz
+  std::vector<std::string> errors;
+  std::vector<SubLinkChange> changes = sub_link_changes(
+      {{10000, true, false}, {15000, false, false}, {30000, true, true, 400}, {60000, false, true}}, errors);
+  expect(errors.empty(), "a stop of 20 us is declared");
+  expect(changes.size() == 2 && !changes[0].up && changes[1].up, "blocked once and unblocked once");
+  if (changes.size() == 2) {
+    expect(changes[0].high == 20300, "blocked within 10.30 us of the stop");
+    expect(changes[1].low == 60000 && changes[1].high == 60000 + 5 * 400 + 240, "unblocked on the status change");
+  }
+  expect(sub_link_blocked(changes, 30000, 59000) == 1, "blocked after the clock returns with link down");
+  expect(sub_link_blocked(changes, 62300, 70000) == 0, "up once the status has passed");
+  expect(sub_link_blocked(changes, 59000, 61000) == -1, "either way across the change");
+
+  // a clock that returns with link up, and a stop too short to be declared
+  changes = sub_link_changes({{10000, true, false}, {30000, true, true, 40}, {50000, true, false},
+                              {55000, true, true, 8}}, errors);
+  expect(changes.size() == 2 && changes[1].high == 30000 + 6 * 40 + 290, "returning clock with link up");
+  sub_link_changes({{10000, true, false}, {20250, true, true}}, errors);
+  expect(errors.size() == 1, "a stop at the bound is refused");
+
+  expect_equal(max_payload_register(0xFFFFF864), 100, "MAX_PAYLOAD keeps bits [10:0]");
+  expect_equal(max_payload_register(0x000007FF), 1456, "MAX_PAYLOAD clamped high");
+  expect_equal(max_payload_register(0x00010010), 24, "MAX_PAYLOAD clamped low");
+}
+
 int main(int argc, char** argv) {
   bool planted = argc > 1 && strcmp(argv[1], "--planted") == 0;
   test_checksums(planted);
@@ -420,6 +448,7 @@ int main(int argc, char** argv) {
   test_type_table();
   test_integrity();
   test_heartbeat();
+  test_sub_link();
   printf("%s: %d failed checks\n", failures ? "FAIL" : "PASS", failures);
   return failures ? 1 : 0;
 }
