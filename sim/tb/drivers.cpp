@@ -116,11 +116,30 @@ void FeedDriver::fire(uint64_t now) {
 // SUBSCRIBER PHY RECEIVE SIDES
 void SubRxDriver::fire(uint64_t now) {
   phase_ = !phase_;
-  rxc = phase_ ? running : 0;
+  uint8_t slow_level = rxc & slow_;
+  for (int port = 0; port < 8; port++) {
+    uint8_t bit = uint8_t(1u << port);
+    if (!(slow_ & bit) || !(running & bit)) continue;
+    if (++count_[port] < half_[port]) continue;
+    count_[port] = 0;
+    slow_level ^= bit;
+  }
+  rxc = uint8_t(((phase_ ? running : 0) & ~slow_) | (slow_level & running));
   rxd = 0;
   for (int port = 0; port < 8; port++)
-    if (link >> port & 1) rxd |= 0xDu << (4 * port);
+    if (link >> port & 1) rxd |= uint32_t(status[port] & 0xF) << (4 * port);
   edge_ = now + 4000;
+}
+
+// 125 MHz ports share the common phase, slower ones count their own half periods from low.
+void SubRxDriver::start(unsigned port, unsigned half_ticks) {
+  uint8_t bit = uint8_t(1u << port);
+  half_[port] = half_ticks;
+  count_[port] = 0;
+  running |= bit;
+  if (half_ticks > 1) slow_ |= bit;
+  else slow_ &= uint8_t(~bit);
+  rxc &= uint8_t(~bit);
 }
 
 // QSPI MASTER

@@ -58,19 +58,24 @@ class FeedDriver {
   std::deque<std::pair<uint64_t, uint8_t>> clock_edges_;  // delayed RXC edges, time and level
 };
 
-// Subscriber PHY receive sides: a shared 125 MHz RXC and per-port in-band status.
+// Subscriber PHY receive sides: per-port RXC of 125, 25 or 2.5 MHz and in-band status.
 class SubRxDriver {
  public:
   uint64_t next() const { return edge_; }
   void fire(uint64_t now);
+  void start(unsigned port, unsigned half_ticks);
   uint8_t rxc = 0;
   uint32_t rxd = 0;
   uint8_t link = 0xFF;
   uint8_t running = 0xFF;                 // ports whose RXC toggles
+  uint8_t status[8] = {0xD, 0xD, 0xD, 0xD, 0xD, 0xD, 0xD, 0xD};  // nibble while the link is up
 
  private:
   uint64_t edge_ = 1000;
   bool phase_ = false;
+  unsigned half_[8] = {1, 1, 1, 1, 1, 1, 1, 1};  // 4 ns ticks per half period
+  unsigned count_[8] = {};
+  uint8_t slow_ = 0;                      // ports below 125 MHz, each with its own level
 };
 
 // QSPI

@@ -180,6 +180,13 @@ std::string parse_scenario(const std::string& path, Scenario& s) {
           }
           continue;
         }
+        if (w[i] == "spacing") {
+          size_t dash = w[i + 1].find('-');
+          block.spacing_min_us = strtod(w[i + 1].c_str(), nullptr);
+          block.spacing_max_us = dash == std::string::npos ? block.spacing_min_us : strtod(w[i + 1].c_str() + dash + 1, nullptr);
+          if (block.spacing_min_us <= 0 || block.spacing_max_us < block.spacing_min_us) return error("bad spacing " + w[i + 1]);
+          continue;
+        }
         if (w[i] == "length") {
           size_t dash = w[i + 1].find('-');
           block.length_min = unsigned(strtoul(w[i + 1].c_str(), nullptr, 0));

@@ -37,6 +37,7 @@ struct TrafficBlock {
   unsigned length_min = 24, length_max = 24;
   std::vector<unsigned> pattern;          // lengths taken in turn, in place of the range
   double rate = 1.0;                      // share of line rate
+  double spacing_min_us = 0, spacing_max_us = 0;  // packet starts this far apart, drawn for each packet, in place of rate
 };
 
 struct Fault {

@@ -105,11 +105,6 @@ constexpr double HEARTBEAT_PINS_HIGH_NS = 126 + 8 + HEARTBEAT_ACCURACY_NS;
 constexpr double HEARTBEAT_HANDOFF_NS = 134;     // last byte at the feed pins to the arbiter
 constexpr double HEARTBEAT_FRAME_BOUND_NS = 960; // frame start behind a heartbeat, after its completing message
 constexpr double INTERFRAME_GAP_NS = 96;
-// A subscriber link change takes effect anywhere within the specification's bounds (Heartbeat)
-// on the drivers' 8 ns receive clock: an in-band status change or a receive clock that starts
-// again, and a receive clock that stops.
-constexpr double HEARTBEAT_LINK_NS = 5 * 8 + 24 * 10;
-constexpr double HEARTBEAT_CLOCK_LOSS_NS = 1030 * 10;
 // Heartbeats count as sent during the traffic from this long after it starts.
 constexpr double HEARTBEAT_TRAFFIC_SETTLE_NS = 100000;
 // A transmitter that sent a frame of this length or longer is not idle for the end of the run.
@@ -151,6 +146,12 @@ enum Memory { MEMORY_SYMBOL, MEMORY_TYPE, MEMORY_STATS, MEMORY_DESCRIPTOR, MEMOR
 const char* const memory_names[6] = {"symbol table", "type table", "statistics", "descriptor queue", "template",
                                      "header slot"};
 
+// receive clock period of a subscriber clock start at 125, 25 or 2.5 MHz, 0 for another
+double sub_clock_period(const Action& a) {
+  std::string mhz = a.words.size() > 3 ? a.words[3] : "125";
+  return mhz == "125" ? 8 : mhz == "25" ? 40 : mhz == "2.5" ? 400 : 0;
+}
+
 // ports whose boundary an APPLY word calls for: bit n, bit 8 + n or bit 16
 uint8_t ports_of(uint32_t word) {
   return uint8_t(word | word >> 8 | (word >> 16 & 1 ? 0xFF : 0));
@@ -183,7 +184,7 @@ PortSettings make_port(int n, const PortPlan& plan) {
   p.dst_ip = 0x0A000101 + n;
   p.dst_port = uint16_t(8000 + n);
   p.session = 0x5000 + n;
-  p.max_payload = std::clamp(plan.max_payload, 24u, 1456u);
+  p.max_payload = max_payload_register(plan.max_payload);
   p.max_messages = plan.max_messages;
   p.flush_timeout = plan.flush_timeout;
   p.heartbeat = plan.heartbeat;
@@ -376,6 +377,7 @@ class Testbench {
   void analyse();
   void analyse_epoch(double begin, double end, bool last);
   void check_heartbeats(const HeartbeatInputs& in);
+  std::vector<SubLinkChange> sub_link(int port);
   void check_integrity();
   void check_stats_events(unsigned instrument, uint32_t value, const Range& base, bool& exact);
   void note_tx_activity(uint8_t tx_ctl);
@@ -508,6 +510,7 @@ class Testbench {
   int dumped_ = 0;
   uint64_t delivered_total_ = 0, drops_total_ = 0;
   double worst_latency_ = 0;
+  double worst_frame_delay_ = 0;          // ns, any completed frame, idle port or not
   unsigned latency_frames_ = 0;
   double line_rate_[2] = {0, 0};          // messages per second at the pins
   double port_rate_[8] = {};              // messages per second on the wire
@@ -550,8 +553,10 @@ class Testbench {
   uint64_t tx_rise_[8] = {};              // ps, TX_CTL rose
   uint8_t tx_ctl_last_ = 0;
   unsigned heartbeats_seen_[8] = {};
-  double heartbeat_worst_error_ = 0;      // ns, consecutive starts against the interval
+  double heartbeat_idle_least_ = 1e300;   // ns over the interval, end of the item before to a heartbeat
+  double heartbeat_idle_most_ = -1e300;
   unsigned heartbeat_pairs_ = 0;
+  unsigned heartbeat_busy_starts_ = 0;    // heartbeats that followed the item before within the interval
   unsigned heartbeat_delayed_frames_ = 0; // frames completed by a message that waited behind a heartbeat
   double heartbeat_delayed_worst_ = 0;
   std::string heartbeat_line_;
@@ -773,7 +778,7 @@ void Testbench::stage_write(const QspiTransfer& transfer) {
         case 0x0C: ps.dst_ip = value; break;
         case 0x10: ps.dst_port = uint16_t(value); break;
         case 0x14: ps.session = value; break;
-        case 0x18: ps.max_payload = std::clamp(value, 24u, 1456u); break;
+        case 0x18: ps.max_payload = max_payload_register(value); break;
         case 0x1C: ps.max_messages = value & 0xFF; break;
         case 0x20: ps.flush_timeout = value & 0xFFFFFF; break;
         case 0x24: ps.heartbeat = value & 0xFFFFFF; break;
@@ -893,7 +898,7 @@ void Testbench::enqueue_config(bool restart, bool load_table) {
   for (int p = 0; p < 8; p++) {
     const PortSettings& ps = shadow_port_[p] = port_settings_[p];
     std::vector<uint32_t> words = {uint32_t(ps.enable) | ps.mask_copy << 1, uint32_t(ps.dst_mac >> 32),
-                                   uint32_t(ps.dst_mac), ps.dst_ip, ps.dst_port, ps.session, ps.max_payload,
+                                   uint32_t(ps.dst_mac), ps.dst_ip, ps.dst_port, ps.session, s_.ports[p].max_payload,
                                    ps.max_messages, ps.flush_timeout};
     // HEARTBEAT only where it is used, so that other cases keep their configuration timing
     if (ps.heartbeat) words.push_back(ps.heartbeat);
@@ -1064,7 +1069,14 @@ void Testbench::build_traffic() {
               packet, session, seq, members.empty() ? -1 : members.front(), members.empty() ? -1 : members.back(),
               clock / 1e6);
       seq += members.size();
-      clock += (8.0 + 14 + 20 + 8 + 16 + payload + 4 + 12) * 8000.0 / block.rate;
+      double wire_ps = (8.0 + 14 + 20 + 8 + 16 + payload + 4 + 12) * 8000.0;
+      if (block.spacing_max_us > 0) {
+        double spacing_us = block.spacing_min_us + (block.spacing_max_us - block.spacing_min_us) * double(random_() % 1001) / 1000;
+        if (spacing_us * 1e6 < wire_ps) fail("packet %u: spacing of %.3f us is shorter than the packet", packet, spacing_us);
+        clock += spacing_us * 1e6;
+      } else {
+        clock += wire_ps / block.rate;
+      }
     }
     traffic_end_ = std::max(traffic_end_, uint64_t(clock));
   }
@@ -1094,12 +1106,21 @@ void Testbench::action(const Action& a) {
   } else if (word(0) == "link") {
     feed_[line_of(word(1))].link = word(2) == "up";
   } else if (word(0) == "sublink") {
-    unsigned port = unsigned(strtoul(word(1).c_str(), nullptr, 0));
-    if (word(2) == "up") sub_rx_.link |= uint8_t(1u << port);
-    else sub_rx_.link &= uint8_t(~(1u << port));
+    // in-band status link up at 1000, 100 or 10 Mb/s, or link down
+    unsigned port = unsigned(strtoul(word(1).c_str(), nullptr, 0)) & 7;
+    if (word(2) == "up") {
+      std::string speed = word(3).empty() ? "1000" : word(3);
+      if (speed != "1000" && speed != "100" && speed != "10") fail("line %d: sublink speed 1000, 100 or 10", a.source_line);
+      sub_rx_.status[port] = speed == "1000" ? 0xD : speed == "100" ? 0xB : 0x9;
+      sub_rx_.link |= uint8_t(1u << port);
+    } else {
+      sub_rx_.link &= uint8_t(~(1u << port));
+    }
   } else if (word(0) == "subclock") {
-    unsigned port = unsigned(strtoul(word(1).c_str(), nullptr, 0));
-    if (word(2) == "start") sub_rx_.running |= uint8_t(1u << port);
+    // receive clock stop, or start at 125, 25 or 2.5 MHz
+    unsigned port = unsigned(strtoul(word(1).c_str(), nullptr, 0)) & 7;
+    if (word(2) == "start" && !sub_clock_period(a)) fail("line %d: subclock starts at 125, 25 or 2.5 MHz", a.source_line);
+    else if (word(2) == "start") sub_rx_.start(port, unsigned(std::lround(sub_clock_period(a) / 8)));
     else sub_rx_.running &= uint8_t(~(1u << port));
   } else if (word(0) == "reset") {
     // host_reset_n pulse, then a read in the first cycle after core reset ends and a full reconfiguration
@@ -1205,12 +1226,13 @@ void Testbench::action(const Action& a) {
       for (size_t i = 0; i < expected.size(); i++) {
         uint32_t got = i < t.words.size() ? t.words[i] : 0;
         note("read 0x%06x = 0x%08x", address + 4 * unsigned(i), got);
-        bool masked = expected[i][0] == '&';
-        uint32_t want = uint32_t(strtoul(expected[i].c_str() + (masked ? 1 : 0), nullptr, 0));
+        bool masked = expected[i][0] == '&', cleared = expected[i][0] == '!';
+        uint32_t want = uint32_t(strtoul(expected[i].c_str() + (masked || cleared ? 1 : 0), nullptr, 0));
         bool alternative = false;
         for (size_t bar = expected[i].find('|'); bar != std::string::npos; bar = expected[i].find('|', bar + 1))
           alternative |= got == uint32_t(strtoul(expected[i].c_str() + bar + 1, nullptr, 0));
-        if (expected[i] != "x" && !alternative && (masked ? (got & want) != want : got != want))
+        bool wrong = masked ? (got & want) != want : cleared ? (got & want) != 0 : got != want;
+        if (expected[i] != "x" && !alternative && wrong)
           fail("line %d: read 0x%06x gave 0x%08x, expected %s", source, address + 4 * unsigned(i), got,
                expected[i].c_str());
       }
@@ -2226,6 +2248,7 @@ struct HeartbeatInputs {
   const std::vector<std::vector<Expected>>* expected = nullptr;
   std::function<double(int)> earliest, latest, sure;  // ns, a message's arrival at the feed pins
   const std::vector<std::pair<double, double>>* busy = nullptr;  // ns at the pins, the path may be in use
+  const std::vector<SubLinkChange>* link = nullptr;
   struct TemplateFlip {
     double upset, rebuilt;                // ns
     unsigned word, bit;                   // template word 0 to 14 and its bit
@@ -2930,11 +2953,16 @@ void Testbench::analyse() {
   measured_["lock_loss_core_cycles"] = top_->probe_lock_loss_cycles;
   measured_["latency_frames"] = latency_frames_;
   measured_["worst_latency_ns"] = uint64_t(worst_latency_);
+  measured_["worst_frame_delay_ns"] = uint64_t(std::max(0.0, worst_frame_delay_));
   note("latency: %u frames completed by a message on an idle port, worst %.0f ns", latency_frames_, worst_latency_);
 
   // HEARTBEAT FIGURES
-  measured_["heartbeat_worst_error_ns"] = uint64_t(std::ceil(heartbeat_worst_error_));
   measured_["heartbeat_pairs"] = heartbeat_pairs_;
+  measured_["heartbeat_busy_starts"] = heartbeat_busy_starts_;
+  if (heartbeat_pairs_) {
+    measured_["heartbeat_idle_least_ns"] = uint64_t(std::max(0.0, std::floor(heartbeat_idle_least_)));
+    measured_["heartbeat_idle_most_ns"] = uint64_t(std::max(0.0, std::ceil(heartbeat_idle_most_)));
+  }
   measured_["heartbeat_delayed_frames"] = heartbeat_delayed_frames_;
   measured_["heartbeat_delayed_worst_ns"] = uint64_t(heartbeat_delayed_worst_);
   unsigned seen = 0;
@@ -2948,11 +2976,13 @@ void Testbench::analyse() {
   for (const Action& a : s_.actions)
     configured |= a.words.size() > 1 && a.words[0] == "write" && (strtoul(a.words[1].c_str(), nullptr, 0) & 0xF0FF) == 0x1024;
   if (seen || configured) {
-    char line[320];
+    char line[400];
     snprintf(line, sizeof line,
-             "HEARTBEAT %s: seen on ports%s, consecutive starts within %.0f ns of the interval over %u pairs, "
-             "%u frames behind a heartbeat, worst %.0f ns", s_.name.c_str(), counts.c_str(), heartbeat_worst_error_,
-             heartbeat_pairs_, heartbeat_delayed_frames_, heartbeat_delayed_worst_);
+             "HEARTBEAT %s: seen on ports%s, first bytes %.0f to %.0f ns past the interval after the end of the "
+             "item before over %u pairs, %u started within the interval, %u frames behind a heartbeat, worst %.0f ns",
+             s_.name.c_str(), counts.c_str(), heartbeat_pairs_ ? heartbeat_idle_least_ : 0,
+             heartbeat_pairs_ ? heartbeat_idle_most_ : 0, heartbeat_pairs_, heartbeat_busy_starts_,
+             heartbeat_delayed_frames_, heartbeat_delayed_worst_);
     heartbeat_line_ = line;
     note("%s", line);
   }
@@ -3295,6 +3325,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   bool port0_damaged = false;
   for (int port = 0; port < 8; port++) {
     const PortPlan& plan = s_.ports[port];
+    std::vector<SubLinkChange> link = sub_link(port);
 
     // SETTINGS PERIODS
     // The first period holds the settings in effect when the epoch begins. Every APPLY of the port
@@ -3405,7 +3436,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     // TYPE_FILTERED.
     std::vector<std::vector<Expected>> expected(numberings);
     uint64_t filtered_low = 0, filtered_high = 0;
-    uint64_t down_low = 0, down_high = 0;   // drops of a disabled port
+    uint64_t down_low = 0, down_high = 0;   // drops of a disabled or blocked port
     uint64_t table_low = 0, table_high = 0; // drops of table errors and failing active copies
     for (const auto& [message, required] : envelope.messages) {
       const Looked& l = looked[message];
@@ -3417,6 +3448,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       }
       if (!selected_any && !error_any) continue;
       auto [earliest, latest] = port_window(message);
+      int blocked = sub_link_blocked(link, earliest, latest);
       unsigned type = messages_[message][MESSAGE_TYPE_OFFSET];
       bool filter_any = false, filter_all = true, table_any = false, table_all = true;
       for (size_t e = 0; e < numberings; e++) {
@@ -3441,7 +3473,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
               if (selected_any) {
                 if (b) table = true;
                 else if (!p) filter = true;
-                else (periods[k].port.enable ? send : down) = true;
+                else if (!periods[k].port.enable || blocked == 1) down = true;
+                else {
+                  send = true;
+                  down |= blocked != 0;
+                }
               }
               if (error_any) (b || p ? table : none) = true;
             }
@@ -3453,7 +3489,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         table_all &= table && !send && !down && !filter && !none;
         if (!send && !down && !table) continue;
 
-        // A disabled port drops the message at its first word, and the message keeps its number.
+        // A disabled or blocked port drops the message at its first word, and the message keeps its number.
         Expected x{message, required && sure && !filter && !none};
         x.delivery = !down && !table ? SENT : !send ? DROPPED : SENT_OR_DROPPED;
         if (down && !send && !table && x.required) down_low++;
@@ -3972,8 +4008,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       return false;
     };
     double previous_end = -1e18;
+    std::string most_key = "port" + std::to_string(port) + ".most_messages";
+    measured_[most_key] = std::max<uint64_t>(measured_[most_key], 0);
     for (size_t k = 0; k < frames.size(); k++) {
       const PortFrame& f = frames[k];
+      measured_[most_key] = std::max<uint64_t>(measured_[most_key], f.decoded.count);
       if (!f.decoded.errors.empty() || f.message_ids.empty() || f.message_ids.back() < 0) {
         previous_end = f.wire->end / 1000.0;
         continue;
@@ -3985,6 +4024,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       double first_arrival = arrival_of(f.message_ids.front());
       double start = f.wire->start / 1000.0;
 
+      if (complete && last_arrival > 0) worst_frame_delay_ = std::max(worst_frame_delay_, start - last_arrival);
       if (complete && last_arrival > 0 && previous_end + 96 <= last_arrival) {
         double latency = start - last_arrival;
         latency_frames_++;
@@ -4031,6 +4071,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     beat_inputs.latest = latest_arrival_of;
     beat_inputs.sure = sure_arrival_of;
     beat_inputs.busy = &path_busy;
+    beat_inputs.link = &link;
     for (const Damage& d : damages) beat_inputs.template_flips.push_back({d.upset, d.rebuilt, d.word, d.bit});
     check_heartbeats(beat_inputs);
 
@@ -4066,7 +4107,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
            reg(DROPS_SLOT), reg(DROPS_DOWN), reg(TABLE_DROPS));
     if (!plan.drops_allowed && (reg(DROPS) != reg(DROPS_DOWN) + reg(TABLE_DROPS) || reg(DROPS_DOWN) < down_low ||
                                 reg(DROPS_DOWN) > down_high))
-      fail("port %d: DROPS %u and DROPS_DOWN %u, model %" PRIu64 "..%" PRIu64 " for the port disabled", port, reg(DROPS),
+      fail("port %d: DROPS %u and DROPS_DOWN %u, model %" PRIu64 "..%" PRIu64 " for the port disabled or blocked", port, reg(DROPS),
            reg(DROPS_DOWN), down_low, down_high);
     measured_["port" + std::to_string(port) + ".TABLE_DROPS"] = reg(TABLE_DROPS);
     table_drops_[port] = Range();
@@ -4359,7 +4400,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   unsigned up_before = probe_at(probes_, read_end > 1000000 ? read_end - 1000000 : 0) >> 5 & 3;
   if ((status & 3) != up && !(changing && (status & 3) == up_before))
     fail("STATUS line up bits %u, expected %u", status & 3, up);
-  if ((status >> 8 & 0xFF) != sub_rx_.link) fail("STATUS subscriber link bits 0x%02x, expected 0x%02x", status >> 8 & 0xFF, sub_rx_.link);
+  for (int port = 0; port < 8; port++) {
+    int blocked = sub_link_blocked(sub_link(port), read_end / 1000.0 - 1000, read_end / 1000.0);
+    if (blocked >= 0 && (status >> (8 + port) & 1) != unsigned(!blocked))
+      fail("STATUS subscriber link bit of port %d is %u, expected %d", port, status >> (8 + port) & 1, !blocked);
+  }
 
   // STATISTICS
   // A counter with messages that only some timing variants take must lie between the sure and
@@ -4938,6 +4983,29 @@ void Testbench::check_stats_events(unsigned instrument, uint32_t value, const Ra
          text.c_str());
 }
 
+// SUBSCRIBER LINK
+// The port's link register from the case's sublink and subclock statements, as times at the
+// pins in ns. A returning clock is timed from its first edge.
+std::vector<SubLinkChange> Testbench::sub_link(int port) {
+  std::vector<SubLinkEvent> events;
+  for (const Action& a : s_.actions) {
+    if (a.words.size() < 3 || (a.words[0] != "sublink" && a.words[0] != "subclock") ||
+        strtoul(a.words[1].c_str(), nullptr, 0) != unsigned(port))
+      continue;
+    bool clock = a.words[0] == "subclock";
+    bool on = a.words[2] == (clock ? "start" : "up");
+    double time = traffic_start_ / 1000.0 + a.time_us * 1000, period = clock && on ? sub_clock_period(a) : 8;
+    // the driver's first rising edge: the shared 125 MHz phase, or half a period of a slower clock
+    if (clock && on) time += period > 8 ? period / 2 : 8;
+    events.push_back({time, clock, on, period});
+  }
+  std::stable_sort(events.begin(), events.end(), [](const SubLinkEvent& a, const SubLinkEvent& b) { return a.time < b.time; });
+  std::vector<std::string> errors;
+  std::vector<SubLinkChange> changes = sub_link_changes(events, errors);
+  for (const std::string& e : errors) fail("port %d: %s", port, e.c_str());
+  return changes;
+}
+
 // HEARTBEAT CHECK
 // Each heartbeat of a port is predicted from the port's reference events: its boundary pulses,
 // the first template after a core reset among them, the close of every frame on the wire and a
@@ -4997,24 +5065,11 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
     if (pulse.time > in.begin && pulse.time < in.end)
       events.push_back({{pulse.time + HEARTBEAT_PINS_LOW_NS, pulse.time + HEARTBEAT_PINS_HIGH_NS}, 0, period_at(pulse.time)});
 
-  std::vector<std::pair<double, const Action*>> link_actions;
-  for (const Action& a : s_.actions)
-    if (a.words.size() >= 3 && (a.words[0] == "sublink" || a.words[0] == "subclock") &&
-        strtoul(a.words[1].c_str(), nullptr, 0) == unsigned(port))
-      link_actions.push_back({traffic_start_ / 1000.0 + a.time_us * 1000, &a});
-  std::sort(link_actions.begin(), link_actions.end(),
-            [](const auto& a, const auto& b) { return a.first < b.first; });
-  bool sub_link = true, sub_clock = true, link_up = true, up_at_begin = true;
-  for (const auto& [time, a] : link_actions) {
-    if (a->words[0] == "sublink") sub_link = a->words[2] == "up";
-    else sub_clock = a->words[2] == "start";
-    bool up = sub_link && sub_clock;
-    if (up == link_up) continue;
-    link_up = up;
-    if (time <= in.begin) up_at_begin = up;
-    double span = !up && !sub_clock ? HEARTBEAT_CLOCK_LOSS_NS : HEARTBEAT_LINK_NS;
-    if (time > in.begin && time < in.end)
-      events.push_back({{time + HEARTBEAT_PINS_LOW_NS, time + span + HEARTBEAT_PINS_HIGH_NS}, up ? 2 : 1, 0});
+  bool up_at_begin = true;
+  for (const SubLinkChange& c : *in.link) {
+    if (c.low <= in.begin) up_at_begin = c.up;
+    if (c.low > in.begin && c.low < in.end)
+      events.push_back({{c.low + HEARTBEAT_PINS_LOW_NS, c.high + HEARTBEAT_PINS_HIGH_NS}, c.up ? 2 : 1, 0});
   }
   std::sort(events.begin(), events.end(), [](const Event& a, const Event& b) { return a.window.low < b.window.low; });
 
@@ -5142,11 +5197,45 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
     return problem;
   };
 
+  // TRANSMITTER IDLE BEFORE EACH HEARTBEAT
+  // A heartbeat starts only after the transmit side has been idle for the interval, so its first
+  // byte follows the end of the item before it on the wire by at least the shortest interval of
+  // the epoch and the idle-to-pins time.
+  double shortest = 1e300;
+  for (const SettingsPeriod& p : periods)
+    if (p.port.heartbeat) shortest = std::min(shortest, p.port.heartbeat * 1000.0);
+  double least_idle = 1e300;
+  for (size_t i = 1; i < items.size(); i++) {
+    if (items[i].frame) continue;
+    double idle = items[i].start - items[i - 1].end;
+    least_idle = std::min(least_idle, idle);
+    if (shortest < 1e299 && idle < shortest + HEARTBEAT_IDLE_LOW_NS) {
+      heartbeat_busy_starts_++;
+      fail("port %d heartbeat at %.3f us: %.0f ns after the end of the %s before it on the wire, so it started "
+           "while the transmit side was busy or within the interval (%.0f ns)", port, items[i].start / 1000, idle,
+           items[i - 1].frame ? "frame" : "heartbeat", shortest);
+    }
+  }
+  if (least_idle < 1e299) {
+    std::string key = "port" + std::to_string(port) + ".heartbeat_least_idle_ns";
+    uint64_t value = uint64_t(std::max(0.0, least_idle));
+    measured_[key] = measured_.count(key) ? std::min(measured_[key], value) : value;
+  }
+
   // WALK
+  // The count is held until the transmit side has sent the last byte of every item, so no
+  // reference counts from before the end of the last item taken. That reference is kept without
+  // the accuracy that the due window adds to every reference.
   double limit = in.last ? now_ / 1000.0 : in.end;
   size_t period = 0, next_event = 0, next_item = 0;
   bool blocked = !up_at_begin, anchored = false, exact = false;
-  Window reference{0, 0};
+  Window reference{0, 0}, after_items{-1e300, -1e300};
+  auto item_done = [&](const Item& item) {
+    after_items = {item.end + HEARTBEAT_IDLE_LOW_NS + HEARTBEAT_ACCURACY_NS,
+                   item.end + HEARTBEAT_IDLE_HIGH_NS - HEARTBEAT_ACCURACY_NS};
+    reference = {std::max(reference.low, after_items.low), std::max(reference.high, after_items.high)};
+  };
+
   double traffic_from = traffic_start_ / 1000.0 + HEARTBEAT_TRAFFIC_SETTLE_NS, traffic_to = (traffic_start_ + traffic_end_) / 1000.0;
   unsigned in_traffic = 0;
   auto take_event = [&]() {
@@ -5154,15 +5243,14 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
     if (e.kind == 0) period = e.period;
     blocked = e.kind == 1 ? true : e.kind == 2 ? false : blocked;
     anchored = e.kind != 1;
-    reference = e.window;
+    reference = {std::max(e.window.low, after_items.low), std::max(e.window.high, after_items.high)};
     exact = false;
   };
   auto take_frame = [&]() {
     const Item& f = items[next_item];
     int last_message = f.frame->message_ids.empty() ? -1 : f.frame->message_ids.back();
-    reference = f.waited && last_message >= 0 ? Window{in.earliest(last_message) + HEARTBEAT_PINS_LOW_NS, f.start}
-                                              : Window{f.start, f.start};
-    exact = !f.waited;
+    item_done(f);
+    exact = true;
     anchored = true;
     if (f.frame->decoded.errors.empty() && f.frame->decoded.count)
       last_number[f.frame->numbering] = f.frame->decoded.first_seq + f.frame->decoded.count - 1;
@@ -5206,6 +5294,7 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
         fail("port %d heartbeat at %.3f us: none expected (%s)", port, item->start / 1000,
              blocked ? "link down" : !anchored ? "no reference since the epoch began"
              : !periods[period].port.enable ? "port disabled" : "HEARTBEAT 0");
+        item_done(*item);
         next_item++;
         continue;
       }
@@ -5247,14 +5336,16 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
         note("port %d heartbeat at %.3f us%s: due %.3f to %.3f us, number %" PRIu64 ", settings of APPLY %d", port,
              item->start / 1000, item->waited ? " behind another frame" : "", start.low / 1000, start.high / 1000,
              item->wire->wire.size() >= 8 + 54 ? get64(item->wire->wire.data() + 8 + 46) : 0, periods[period].apply);
-        // spacing against the interval, where neither the transmitter nor the path held the start
-        if (!item->waited && exact && start.high == due.high) {
-          double error = item->start - (reference.low + every);
-          heartbeat_worst_error_ = std::max(heartbeat_worst_error_, std::fabs(error));
+        // time after the end of the item before, where nothing but the transmitter held the start
+        if (next_item > 0 && exact && start.high == due.high && reference.low == after_items.low) {
+          double extra = item->start - items[next_item - 1].end - every;
+          heartbeat_idle_least_ = std::min(heartbeat_idle_least_, extra);
+          heartbeat_idle_most_ = std::max(heartbeat_idle_most_, extra);
           heartbeat_pairs_++;
         }
         if (item->start >= traffic_from && item->start <= traffic_to) in_traffic++;
         reference = started;
+        item_done(*item);
         exact = !item->waited;
         next_item++;
         continue;
@@ -5263,6 +5354,7 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
         fail("port %d heartbeat at %.3f us: due from %.3f us, %.0f ns after the reference at %.3f us", port,
              item->start / 1000, start.low / 1000, every, reference.low / 1000);
         reference = {item->start, item->start};
+        item_done(*item);
         exact = !item->waited;
         next_item++;
         continue;
@@ -5288,6 +5380,7 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
       fail("port %d heartbeat at %.3f us: due %.3f to %.3f us at the pins, with the transmitter idle", port,
            item->start / 1000, start.low / 1000, start.high / 1000);
       reference = {item->start, item->start};
+      item_done(*item);
       exact = !item->waited;
       next_item++;
       continue;
@@ -5310,7 +5403,8 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
        in_traffic, worst_gap);
 
   // HEARTBEATS counts every heartbeat started since the core reset. The word is fetched within
-  // 1.5 us before its read ends.
+  // 1.5 us before its read ends, and a heartbeat reaches the pins at a fixed delay after its
+  // start, because the transmitter is idle then.
   if (!in.last) return;
   uint32_t address = REG_PORT + 0x100 * port + 0x40 + 4 * HEARTBEATS;
   if (!registers_.count(address)) {
@@ -5323,7 +5417,7 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
   for (const SubWireFrame* b : *in.beats) {
     double at = b->start / 1000.0;
     if (at - HEARTBEAT_PINS_LOW_NS < read - 1500) low++;
-    if (at - HEARTBEAT_PINS_HIGH_NS - 13000 < read) high++;
+    if (at - HEARTBEAT_PINS_HIGH_NS < read) high++;
   }
   measured_[name + ".HEARTBEATS"] = value;
   if (value < low || value > high)
