@@ -25,7 +25,7 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - Every delivered message is byte for byte a message that was sent. Its port sequence number matches its place among the messages selected for that port, every message is delivered at most once and in order, and a required message is missing only on a port whose case allows drops.
 - A frame closes only when it is full, at MAX_MESSAGES, before a message that does not fit, or by FLUSH_TIMEOUT, and a flushed frame starts no later than FLUSH_TIMEOUT plus 1.5 us after its first message.
 - Each frame carries the header settings, limits and numbering of exactly one APPLY, and the boundary of every APPLY comes within 200 core cycles of its write on every port that the APPLY concerns (see Settings at APPLY).
-- With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received, and within 940 ns when it waited behind a heartbeat.
+- With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received, and within 960 ns when it waited behind a heartbeat.
 - Every heartbeat of every port against the model: that it is sent, when, and its 64 bytes (see Heartbeat). A frame whose length, IPv4 total length or message count says heartbeat is checked as one and never decoded as a data frame.
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
 - A message is expected on a port only when its bitmap selects the port and the port's active mask passes its type (byte 2 of the message), both as they stood on the side of the port's APPLY boundary that the message falls on. A message removed by the mask takes no number there.
@@ -78,18 +78,19 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `ppm A\|B X [paced]`, `lag A\|B US [NS]` | clock offset and delay of a line, the delay growing by NS at every packet. Frames start on a nominal schedule unless `paced` times them by the line's own clock, so only a paced line delivers faster than nominal |
 | `rxc_delay A\|B NS` | RXC of the line NS (below 8) later than centred between the data changes, as a board trace would put it. The count NS / 25 ps is then centred, and the clean range of the taps moves with it |
 | `destination A\|B US GROUP PORT` | from traffic time US the sender addresses the line's frames to GROUP and UDP PORT. Statements of one line are given in time order |
-| `traffic start US packets N messages M length L[-H] rate R` | a block of packets, back to back at rate 1. `length` may instead list lengths taken in turn (`128*10,49`) |
+| `traffic start US packets N messages M length L[-H] rate R` | a block of packets, back to back at rate 1. `length` may instead list lengths taken in turn (`128*10,49`), and `spacing LOW-HIGH` in place of `rate` starts each packet LOW to HIGH us after the one before, drawn from the case seed |
 | `session S`, `first_seq Q`, `rollover PACKET S [keep]` | sessions and sequence numbers, a rollover restarting at 1 unless `keep` |
 | `gap_timeout`, `resync_timeout` | arbiter settings in core cycles |
 | `fault A\|B\|both PACKETS KIND [MESSAGE] [VALUE] [US]` | PACKETS is one packet or FIRST-LAST[/STEP]; bit errors `body`, `symbol`, `length` (XOR mask into the low byte), `lengthhi`, `hdrseq`, `fcs`, `ipsum`; sender faults with valid checks `group` (another multicast group), `hdrjump` (adds VALUE to the first sequence number), `count` (one message too many), `ethertype`, `protocol`, `truncate` (VALUE bytes cut before the FCS); `runt` (a 60-byte frame instead), `rxer` (RX_ER on the first FCS byte), `drop`, `stop` (RXC stops VALUE bytes before the end of MESSAGE for US) |
-| `at US clock A\|B stop\|start`, `at US link A\|B down\|up`, `at US sublink N down\|up`, `at US subclock N stop\|start` | feed clock, feed and subscriber in-band link, subscriber RXC |
+| `at US clock A\|B stop\|start`, `at US link A\|B down\|up` | feed clock, feed in-band link |
+| `at US sublink N down\|up [1000\|100\|10]`, `at US subclock N stop\|start [125\|25\|2.5]` | subscriber in-band status, link up at the given speed in Mb/s (1000 when not given) or link down, and subscriber RXC, started at the given frequency in MHz (125 when not given). Every port starts up at 1,000 Mb/s with a 125 MHz RXC. A slower clock counts its own half periods from its start, so its first rising edge comes half a period later |
 | `at US reset LENGTH`, `at US refclk stop LENGTH` | host_reset_n pulse, reference clock stop (PLL lock loss) |
 | `at US refclk jump NS` | the next reference edge NS late. The PLL model drops LOCK for 16 reference cycles on a period more than an eighth off, and its outputs keep running, so the core resets with core_clk running |
 | `at US phy MASK` | the PHY reset outputs held now must be exactly the groups in MASK ([0] feed A, [1] feed B, [2] ports 0 to 3, [3] ports 4 to 7) |
 | `at US pending read\|write reset\|refclk LENGTH` | a QSPI access cut by that reset |
 | `at US boundary reset\|refclk LENGTH NS` | that reset again, with a read whose request reaches the core NS after core reset ends, timed from an earlier reset of the same kind |
 | `at US edit\|move\|swap SYMBOL [MASK]`, `at US insert N` | table changes during traffic |
-| `at US write ADDRESS WORD... [early] [cut N]`, `at US read ADDRESS VALUE...` | QSPI accesses; `early` raises CS_N with the last SCLK fall, `cut` ends the last word after N nibbles; `x` reads any value, `&M` needs the bits of M, and `A|B` takes either value. A write of APPLY (0x0018) may carry any word, for example 0x00008 for port 3 alone or 0x10000 for the globals alone |
+| `at US write ADDRESS WORD... [early] [cut N]`, `at US read ADDRESS VALUE...` | QSPI accesses; `early` raises CS_N with the last SCLK fall, `cut` ends the last word after N nibbles; `x` reads any value, `&M` needs the bits of M, `!M` needs them clear, and `A|B` takes either value. A write of APPLY (0x0018) may carry any word, for example 0x00008 for port 3 alone or 0x10000 for the globals alone |
 | `at US apply MASK` | APPLY of every port and the global shadows, with sequence restart for the ports in MASK |
 | `at US mask PORTS SET` | one burst of all 256 TYPE_PORTS entries with port select PORTS and the pass bits of SET, which land in the inactive copies. The case moves a port to the new copy itself, with PORT_CONTROL and APPLY |
 | `at US mask_after_reset LENGTH NS TYPE SELECT PASS` | a reference stop of LENGTH us and a one-word TYPE_PORTS write whose last rising SCLK edge comes NS after core reset ends, timed from an earlier `refclk stop`, then HOST_ERROR read and cleared (0xF) and the entry read |
@@ -106,7 +107,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US repeat COUNT GAP STATEMENT...` | the statement at US and COUNT - 1 times more, GAP us apart |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `port3.heartbeats` (heartbeats seen), `port3.HEARTBEATS`, `port3.heartbeats_in_traffic` (seen from 100 us after the traffic starts to its end), `port3.heartbeat_gap` (the largest heartbeat number less one less the last number in a frame before it), `heartbeat_worst_error_ns`, `heartbeat_pairs`, `heartbeat_delayed_frames` (frames completed on an idle port that waited behind a heartbeat), `heartbeat_delayed_worst_ns`, the integrity registers at the end (`FIRST_BAD`, `SCRUB_ERRORS`, `DESC_ERRORS_A` and the others) and after the final statistics reads (`after_stats.INTEGRITY_STATUS`), `port3.TABLE_DROPS`, `port3.damaged_frames` (frames built from a failing template word), `port3.template_lost_messages` (their messages), `port3.template_gap` (numbers skipped at the first good frame after them), `port3.damaged_heartbeats`, `port3.template_rebuilt_ns`, `port3.slot_cuts` (preambles cut by a failing header slot), `port3.slot_lost_frames` and `port3.slot_lost_messages` (counted in FRAMES and MESSAGES but never seen), `port3.slot_gap` (numbers skipped at the first frame after a cut), `port3.slot_damaged_frames` (frames that read a slot with a flipped unchecked field), `scrub_distance` (buckets from the scrub to the slot of the last symbol upset), `A.queue_peak` (most descriptors queued at once since the core reset), `A.queued_at_flips` (most queued at a descriptor upset), `scrub_unfound_ns` (the latest FIRST_BAD poll that read not valid, from the first upset), `scrub_found_ns`, `sweep_cycles` (average sweep from the SCRUB_SWEEPS polls), `lookup_cycles` |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `worst_frame_delay_ns` (the latest start of a completed frame after its completing message, idle port or not), `port3.most_messages` (the most messages in one frame), `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `port3.heartbeats` (heartbeats seen), `port3.HEARTBEATS`, `port3.heartbeats_in_traffic` (seen from 100 us after the traffic starts to its end), `port3.heartbeat_gap` (the largest heartbeat number less one less the last number in a frame before it), `port3.heartbeat_least_idle_ns` (the shortest time from the end of an item on the wire to a heartbeat after it), `heartbeat_busy_starts` (heartbeats that followed the item before them within the interval), `heartbeat_idle_least_ns` and `heartbeat_idle_most_ns` (a heartbeat's first byte past the interval after the end of the item before it, where nothing else held it), `heartbeat_pairs` (the heartbeats in those figures), `heartbeat_delayed_frames` (frames completed on an idle port that waited behind a heartbeat), `heartbeat_delayed_worst_ns`, the integrity registers at the end (`FIRST_BAD`, `SCRUB_ERRORS`, `DESC_ERRORS_A` and the others) and after the final statistics reads (`after_stats.INTEGRITY_STATUS`), `port3.TABLE_DROPS`, `port3.damaged_frames` (frames built from a failing template word), `port3.template_lost_messages` (their messages), `port3.template_gap` (numbers skipped at the first good frame after them), `port3.damaged_heartbeats`, `port3.template_rebuilt_ns`, `port3.slot_cuts` (preambles cut by a failing header slot), `port3.slot_lost_frames` and `port3.slot_lost_messages` (counted in FRAMES and MESSAGES but never seen), `port3.slot_gap` (numbers skipped at the first frame after a cut), `port3.slot_damaged_frames` (frames that read a slot with a flipped unchecked field), `scrub_distance` (buckets from the scrub to the slot of the last symbol upset), `A.queue_peak` (most descriptors queued at once since the core reset), `A.queued_at_flips` (most queued at a descriptor upset), `scrub_unfound_ns` (the latest FIRST_BAD poll that read not valid, from the first upset), `scrub_found_ns`, `sweep_cycles` (average sweep from the SCRUB_SWEEPS polls), `lookup_cycles` |
 
 ## Hold and replay cases
 
@@ -335,48 +336,50 @@ What these cases do not show:
 
 ## Heartbeat
 
-The model predicts the heartbeats of each port from its reference events, as the specification lists them: every apply_boundary pulse of the port (the first template after a core reset among them), the close of every frame on the wire, the start of every heartbeat and a subscriber link that comes back. A heartbeat is due 100 x HEARTBEAT core cycles after the latest one. Times are kept as the time at which a heartbeat started then would reach the pins of an idle transmitter. A frame or heartbeat that did not wait for the transmitter fixes its reference to its first byte. For one that started within 112 ns of the end of the item before it, and so may have waited, the reference lies between its due time, or for a frame the earliest arrival of its last message, and its first byte. A pulse counts as a reference 110 to 150 ns before the pins (the 126 ns from start to pins, 8 ns for the next tx_clk edge, and the 16 ns of the specified accuracy).
+The model predicts the heartbeats of each port from its reference events, as the specification lists them: every apply_boundary pulse of the port (the first template after a core reset among them), the end of the port's transmit side being busy, and a subscriber link that comes back. A heartbeat is due 100 x HEARTBEAT core cycles after the latest one. Times are kept as the time at which a heartbeat started then would reach the pins. The transmit side is busy from each frame close or heartbeat start until the last byte of everything queued has left the pins, so every frame and heartbeat on the wire gives a reference from its end, and the first byte of a heartbeat due then comes 118 to 154 ns after that end plus the interval (118 to 136 ns from the specification's crossing of the sending level and its start-to-pins time, and up to 154 ns where a synchronizer resolves late). No other reference can come before the end of the item on the wire before it, so a boundary or a link that comes back while the transmitter is busy counts from that end instead. A pulse counts as a reference 110 to 150 ns before the pins (the 126 ns from start to pins, 8 ns for the next tx_clk edge, and the 16 ns of the specified accuracy).
 
 A due heartbeat starts once the path to the ports is clear. Every copy at the feed pins, on either line, may hold the path from its last byte for 134 + 20 + GAP_TIMEOUT + 120 + 1,020 + 10 + 30 ns and the case margin, which is the way to the arbiter, the hold, the decision and lookup, the 102 core cycles to a port's first-beat decision, its input register and the 3 cycles after it. Each heartbeat is then checked as follows.
 
-- It comes no earlier than 16 ns before it is due. It comes no later than the end of the busy path after its due time plus 16 ns, unless the transmitter was busy without a break from then on, in which case it follows the frames queued before it.
+- Its first byte follows the end of the item before it on the wire by at least the shortest interval of the epoch and 118 ns, since it starts only on a transmitter that has been idle for the interval. A heartbeat that does not fails the case and counts in `heartbeat_busy_starts`.
+- It comes no earlier than it is due. It comes no later than the end of the busy path after its due time.
 - It is required when nothing can come before it: no boundary or link change in its window, no first message of the next frame on the wire arriving at the pins before its latest start, and at least 2 us left before the epoch or the run ends. It is not expected when that first message was surely handed to the arbiter (134 ns after its last byte at the pins) before the earliest start. Otherwise it may come or not.
 - None is sent while the port's HEARTBEAT is 0, its applied enable bit is clear, its link is down or before its first boundary of the epoch.
 - Its 64 bytes equal a heartbeat built by the model from the settings of its period (or of either period when a boundary falls in its window), with the sequence number seen. That number must lie between one more than the port's messages surely handed to the arbiter before the heartbeat's earliest start and one more than those that may have reached the pins before its latest start, counted in the numbering of its period. Numbering and session after a restart therefore give 1 and the new session until the first message arrives. The heartbeat's own interframe gap and TX_ER are checked as for frames.
-- HEARTBEATS at the end lies between the heartbeats of the last epoch whose start falls before the word's fetch window (the last 1.5 us of the read) and those that can have started by its end.
+- HEARTBEATS at the end lies between the heartbeats of the last epoch whose start falls before the word's fetch window (the last 1.5 us of the read) and those that can have started by its end, a heartbeat reaching the pins at the start-to-pins delay after its start because it never waits for the transmitter.
 - A frame completed by a message on an idle port that starts right behind a heartbeat starts within 960 ns of that message's last byte (specification, Latency).
 
 What is not checked:
 
-- A subscriber link change can take effect anywhere within the bounds of the specification (Heartbeat) on the drivers' 125 MHz receive clock, 280 ns for a change of the in-band status or a receive clock that starts again and 10.30 us for a receive clock that stops, and a heartbeat may come or not in that window.
+- A subscriber link change can take effect anywhere within the bounds of the specification (Heartbeat, see Subscriber link below), and a heartbeat may come or not in that window.
 - Under traffic the path is rarely clear by the bound above, so a heartbeat of a quiet port during full-rate traffic is only held to its earliest time and its content. `heartbeats_in_traffic` shows that such heartbeats are sent.
-- A heartbeat that waited behind frames, or for a header slot, widens the window of the next one until a heartbeat or frame that did not wait fixes it again.
 - The path-clear condition is seen at the pins only through the number of a heartbeat sent while a message for the port is on its way and through the 960 ns bound. A heartbeat that starts while a message for another port is undecided is not caught.
 - The TX reset alone cannot be reached from the pins (the repository README, Known issues, item 10), so the loss of queued heartbeats in it is left to the repack unit bench. A core reset is checked, with heartbeats due within 2 us of it optional.
 
-| case | at the pins | result on the merged rtl/ of 40efc38 |
-|---|---|---|
-| hb_idle_interval | ports 0, 1, 2, 3 and 5 at 1, 3, 7, 16 and 40 us, idle for 80 us after a short burst, the others off | passes, 304, 100, 43, 18 and 7 heartbeats, consecutive starts exactly the interval apart at the pins (0 ns over 459 pairs), none on the ports with HEARTBEAT 0 |
-| hb_drop_gap | port 0 with MAX_MESSAGES 1 (slot drops) and port 1 with MAX_PAYLOAD 264 (ring drops) at full rate for 43 packets, then quiet | passes, the first heartbeat of each port carries a number past the last one in a frame |
-| hb_apply_restart | a new session with a restart on quiet port 3, then 10 messages | passes, number 1 and session 0x7003 until the messages arrive, then 11 |
-| hb_interval_apply | HEARTBEAT of port 0 from 2 to 5 us, off and 3 us, of port 1 from off to 4 us, each by APPLY | passes, every change from the port's boundary |
-| hb_latency_sweep | one-message frames on port 2 swept in 19 ns steps, two blocks half a step apart, across the heartbeat start | fails. 39 of 54 frames start behind a heartbeat, 575 to 943 ns after their message, and the one at 943 ns exceeds 940 ns. The other 15 start 407 to 415 ns after it |
-| hb_queued_apply_areas | a 1,456-byte frame on port 0 with HEARTBEAT 1 us, and six APPLYs of a new UDP port and session while it is sent | passes, 2 to 11 closed frames queued at the APPLY writes, every heartbeat with the header it started with |
-| hb_link_disable | port 3 link down and port 5 disabled for 30 us, port 6 receive clock stopped for 60 us | passes, no heartbeat once the loss reached the port, the first one an interval after it ended |
-| hb_core_reset | a 1 us reference stop with ports at 1, 2 and 5 us | passes, HEARTBEATS counts the heartbeats after the reset only |
+The table gives each case on the RTL of commits 1b826dd and b36ca4d merged (the idle-transmitter heartbeat and the subscriber status reset), where every short case passes, and on the RTL of 5f8a235, which starts a heartbeat one interval after the previous start or frame close whether or not the transmitter is idle. Every case of the table runs in under 15 s and is in the short set.
 
-| full-length copy | worst latency | heartbeats on port 7 | frames behind a heartbeat | result |
-|---|---|---|---|---|
-| full_24_every_port_hb | 947 ns | 1,866 | 14 | fails, three frames of port 7 at 941 to 947 ns behind a heartbeat |
-| full_apply_session_restart_hb | 543 ns | 630 | 3 | passes |
-| full_mask_every_port_hb | 742 ns | 1,155 | 1 | passes |
-| full_mixed_every_port_hb | 741 ns | 1,136 | 1 | passes |
-| full_table_line_rate_hb | 550 ns | 1,260 | 0 | passes |
-| full_worst_mix_past_margin_hb | 942 ns | 2,791 | 2 | fails, one frame of port 7 at 942 ns behind a heartbeat |
+| case | at the pins | result on 1b826dd and b36ca4d | result on 5f8a235 |
+|---|---|---|---|
+| hb_idle_interval | ports 0, 1, 2, 3 and 5 at 1, 3, 7, 16 and 40 us, idle for 80 us after a short burst, the others off | passes, 184, 85, 40, 18 and 7 heartbeats, first bytes 128 to 136 ns past the interval after the end of the item before over 329 pairs, none on the ports with HEARTBEAT 0 | fails, heartbeats 424 ns after the end of the one before |
+| hb_drop_gap | port 0 with MAX_MESSAGES 1 (slot drops) and port 1 with MAX_PAYLOAD 264 (ring drops) at full rate for 43 packets, then quiet | passes, the first heartbeat of each port carries a number past the last one in a frame | fails on the spacing |
+| hb_apply_restart | a new session with a restart on quiet port 3, then 10 messages | passes, number 1 and session 0x7003 until the messages arrive, then 11 | fails on the spacing |
+| hb_interval_apply | HEARTBEAT of port 0 from 2 to 5 us, off and 3 us, of port 1 from off to 4 us, each by APPLY | passes, every change from the port's boundary | fails on the spacing |
+| hb_latency_sweep | one-message frames on port 2, each message 19 ns later against the heartbeat start than the one before, two blocks half a step apart | passes, 24 of 54 frames start behind a heartbeat, the latest 943 ns after its message | fails on the spacing |
+| hb_queued_apply_areas | a 1,456-byte frame on port 0 with HEARTBEAT 1 us, and six APPLYs of a new UDP port and session while it is sent | passes, no heartbeat while the frame is sent, 154 after it | fails, 272 heartbeats within the interval of the item before |
+| hb_link_disable | port 3 link down and port 5 disabled for 30 us, port 6 receive clock stopped for 60 us | passes, no heartbeat once the loss reached the port, the first one an interval after it ended | fails on the spacing |
+| hb_core_reset | a 1 us reference stop with ports at 1, 2 and 5 us | passes, HEARTBEATS counts the heartbeats after the reset only | fails on the spacing |
+| hb_idle_after_frames | every port takes the one symbol, MAX_MESSAGES 1, FLUSH_TIMEOUT 1,400 and HEARTBEAT 1 us, 80 one-message packets 0.95 to 1.55 us apart | passes, no heartbeat during the traffic, every frame on an idle port within 519 ns of its message and every frame within 1 us | fails, 2,496 heartbeats within the interval, some 96 ns after the frame before, and a frame 6,007 ns after its message |
+| hb_idle_after_frames_300 | the same with 300 messages | passes, as above | fails, 3,864 heartbeats within the interval, one slot drop on every port and a frame 24,023 ns after its message |
 
-Every port that takes traffic at line rate sent no heartbeat during it and each copy dropped no message. The six originals pass on the same RTL with worst latencies of 410, 415, 502, 410, 558 and 0 ns in the order of the table. A copy's worst figure is above its original's only for frames of port 7 that waited behind a heartbeat. The three failures are frames that started behind a heartbeat 1 to 7 ns later than the 940 ns that the specification (Latency) first derived, without the two core cycles by which the ports see the arbiter late, so a message handed to it in those cycles does not stop the heartbeat. With those cycles the bound is 960 ns, which the specification now gives and the checker now holds, and every figure is within the 1 us limit. The table keeps the results against 940 ns, and the results against 960 ns are in the repository's run records.
+| full-length copy on 1b826dd and b36ca4d | worst latency | heartbeats on port 7 | frames behind a heartbeat | result | run time |
+|---|---|---|---|---|---|
+| full_24_every_port_hb | 936 ns | 1,619 | 7 | passes | 195 s |
+| full_apply_session_restart_hb | 927 ns | 549 | 2 | passes | 42 s |
+| full_mask_every_port_hb | 822 ns | 1,013 | 1 | passes | 106 s |
+| full_mixed_every_port_hb | 821 ns | 996 | 2 | passes | 110 s |
+| full_table_line_rate_hb | 550 ns | 1,106 | 0 | passes | 266 s |
+| full_worst_mix_past_margin_hb | 758 ns | 2,449 | 3 | passes | 247 s |
 
-feed_rx_delay_reset also failed on this RTL (assertion 6 at a core reset), because the taps are now kept through a core reset, which that assertion did not yet allow. Assertion 6 now follows the interface (Feed receive delay).
+Every port that takes traffic at line rate sent no heartbeat during it, no heartbeat of any port started within the interval of the item before it, and each copy dropped no message. The six originals pass on the same RTL with worst latencies of 410, 415, 502, 410, 558 and 0 ns in the order of the table. A copy's worst figure is above its original's only for frames of port 7 that waited behind a heartbeat, each within the 960 ns that the specification (Latency) derives. The run times are those of one run of `--mode full --jobs 4` on a shared machine.
 
 The checks were run on bad inputs, in copies built by hand and not kept.
 
@@ -386,6 +389,44 @@ The checks were run on bad inputs, in copies built by hand and not kept.
 | rtl/ with the heartbeat but its path-clear input tied high, so a heartbeat can start in front of a message already on its way | hb_latency_sweep, full_24_every_port_hb, full_mixed_every_port_hb | `port 2 frame 1: first byte 1047 ns after the last byte of its completing message` (28 errors, worst 1,055 ns), 1,051 ns on port 7 of full_24_every_port_hb, and `first byte 947 ns after ..., behind a heartbeat, bound 940 ns` in full_mixed_every_port_hb. The other hb_ cases pass on it |
 | model whose lowest number for a heartbeat is one too high | hb_idle_interval, hb_apply_restart | `port 0 heartbeat at 263.450 us: number 10, the port's next message takes 11..13` |
 | model with every interval 20 ns long | hb_idle_interval, hb_apply_restart | `port 0 heartbeat at 105.778 us: due from 105.786 us, 1020 ns after the reference at 104.782 us` |
+| rtl/ of 5f8a235, whose count restarts at a close or start and not at an idle transmitter | every case that sets HEARTBEAT | `port 0 heartbeat at 106.778 us: 424 ns after the end of the heartbeat before it on the wire, so it started while the transmit side was busy or within the interval (1000 ns)` in hb_idle_interval, and `due from ...` on the same heartbeats |
+| model whose reference after an item on the wire is its end plus 60 ns, on 1b826dd and b36ca4d | hb_idle_interval, hb_idle_after_frames | `port 0: heartbeat due 107.398 to 107.430 us at the pins not sent` |
+| model whose reference after an item is its end plus 160 ns, on the same RTL | hb_idle_interval, hb_queued_apply_areas | `port 0 heartbeat at 107.482 us: due from 107.498 us, 1000 ns after the reference at 106.514 us` |
+| model whose HEARTBEATS upper bound leaves out heartbeats started within 5 us of the read, on the same RTL | hb_idle_interval | `port 0: HEARTBEATS 154, 154..152 heartbeats seen since the core reset` (a 2 us shift passes, because no heartbeat starts in the last 2 us before the read) |
+
+## Subscriber link
+
+The model blocks and unblocks each subscriber port from the case's `sublink` and `subclock` statements by the bounds of the specification (Heartbeat). A status change reaches the port within 5 receive periods and 24 core cycles. A stopped clock is declared between 1,023 core cycles less two receive periods and 1,030 core cycles after the stop, and a stop too near that window to tell whether it was declared fails the case. The stop resets the in-band status and its filter, so a clock that returns with link up unblocks the port within 6 receive periods and 29 core cycles of its first edge, and one that returns with link down leaves it blocked until a status change. A message whose port window lies inside a blocked window must be dropped, keep its number and count in DROPS_DOWN, one whose window meets the edge of a blocked window may go either way, and DROPS_DOWN must lie between the two counts as for a disabled port. STATUS at the end must show each port as the model has it, unless a change falls within 1 us before the read. The heartbeat check takes the same windows, so a quiet port's first heartbeat after an unblock places the unblock within its bound.
+
+The messages alone cannot show an unblock that is late by less than the message path (about 400 ns), because a message reaches the port that much after its last byte at the pins. The cases therefore time the unblock of a quiet port by its first heartbeat, which the path-clear condition lets through only after the traffic has ended. The unblock times in the table are the first heartbeat less the interval and the 126 ns from start to pins, good to about 16 ns, and the check holds them to the bound plus the 110 to 150 ns of a reference at the pins.
+
+| case | at the pins | result on 1b826dd and b36ca4d | result on 5f8a235 |
+|---|---|---|---|
+| sublink_clock_return_125 | ports 2, 5 and 6 up at 1,000 Mb/s, port 2 with 24-byte traffic at line rate. The clocks stop, ports 2 and 5 turn to link down and port 6 to link up during the stop, IRQ_STATUS bit 5 is cleared, the clocks of 2 and 5 return at 125 MHz with link down, their status turns to link up 30 us (port 2) and 100 us (port 5) later, and port 6's clock returns with link up after the traffic | passes, IRQ_STATUS bit 5 clear until port 2 comes up, DROPS_DOWN 198 (model 191 to 204), port 5 unblocked 284 ns after its status change and port 6 300 ns after its clock started | fails, `line 28: read 0x000010 gave 0x00000024, expected !0x20` and `port 2: number 146 in frame 2: message 145 sent, but the port must drop it` |
+| sublink_clock_return_25 | the same with the clocks returning at 25 MHz and link up at 100 Mb/s, PORT_STATUS 0xB | passes, DROPS_DOWN 199 (191 to 205), port 5 unblocked 412 ns after its status change, port 6 452 ns after the clock started | fails in the same way, two messages sent |
+| sublink_clock_return_2_5 | the same at 2.5 MHz and 10 Mb/s, PORT_STATUS 0x9 | passes, DROPS_DOWN 204 (191 to 211), port 5 unblocked 2,036 ns after its status change, port 6 2,436 ns after the clock started | fails in the same way, seven messages sent |
+
+r3_link_flap, whose ports allow drops, passes on both RTLs with the model's DROPS_DOWN windows. Each check was seen to fail on a bad input, in copies of the model built and run by hand on 1b826dd and b36ca4d and not kept.
+
+| input | run | first failure |
+|---|---|---|
+| model whose returning clock unblocks the port whatever its status | the three sublink_clock_return cases | `port 2: 147 required messages not delivered, first is message 148` |
+| model that ignores the receive clock | sublink_clock_return_125 | `port 2: number 74 in frame 1: message 73 sent, but the port must drop it` |
+| model with 50 ns in place of the 24 core cycles of a status change | sublink_clock_return_125, sublink_clock_return_25 | `port 5: heartbeat due 376.406 to 376.568 us at the pins not sent`. sublink_clock_return_2_5 passes, since 2,050 ns still covers the 2,036 ns seen |
+| model with 5 receive periods and 100 ns for a returning clock | the three sublink_clock_return cases | `port 6: heartbeat due 386.414 to 386.626 us at the pins not sent` |
+| STATUS check with the model's state inverted | sublink_clock_return_125 | `STATUS subscriber link bit of port 0 is 1, expected 0` |
+
+A model in which the status logic keeps its value over the stop, so that a return with link down unblocks the port until the new status has passed, allows every message near the return either way and passes. The old behaviour is therefore caught by the IRQ_STATUS reads and the messages of the port that must be dropped, not by a bad model.
+
+## MAX_PAYLOAD
+
+The model keeps bits [10:0] of every MAX_PAYLOAD word written, clamped to 24 to 1,456, and the configuration writes the case's value as given, so a value with bits above the field reaches the unit whole.
+
+| case | at the pins | result on 1b826dd and b36ca4d | result on 5f8a235 |
+|---|---|---|---|
+| max_payload_upper_bits | port 0 written 0xFFFFF864 and applied before traffic, port 1 the same word by the configuration, port 2 0x00010010 and port 3 0x7FF, packets of four 24-byte messages | passes, reads 100, 100, 24 and 1,456, frames of at most 4, 4, 1 and 16 messages | fails, `line 15: read 0x001018 gave 0x000005b0, expected 100`, 24 frames `more than MAX_PAYLOAD bytes`, most_messages 16 on ports 0 to 2 |
+
+With the model clamping the whole word, the case fails on 1b826dd and b36ca4d with `port 0 frame 0 closed with 4 messages and 96 bytes for no reason`.
 
 ## Feed receive delay cases
 
