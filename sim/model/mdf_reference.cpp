@@ -363,6 +363,9 @@ namespace {
 
 enum { DOWN = 0, REJOINING = 1, LIVE = 2 };
 
+// The expected number has 65 bits, so a take of 2^64 - 1 leaves every later number behind.
+typedef unsigned __int128 Expected65;
+
 struct ArbiterRun {
   const std::vector<LineMessage>* lines;
   const ArbiterSettings& settings;
@@ -374,9 +377,17 @@ struct ArbiterRun {
   bool monitor_up[2] = {false, false};
   bool expected_set = false;
   uint32_t expected_session = 0;
-  uint64_t expected_seq = 0;
+  Expected65 expected_seq = 0;
   double hold_start[2] = {-1, -1};
-  double bus_free = 0, last_take = 0;
+  double bus_free = 0, resync_start = 0;
+  bool dropped_behind[2] = {false, false}; // since the last take or live hold
+  int last_message = -1;
+
+  // held messages of a rejoining line that leave together once its head is taken
+  int burst_line = -1;
+  size_t burst_end = 0;
+  int burst_after = -1;
+  double burst_queued = 0;
 
   ArbiterRun(const std::vector<LineMessage>* l, const ArbiterSettings& s, const double* p)
       : lines(l), settings(s), pipeline(p) {}
@@ -392,14 +403,36 @@ struct ArbiterRun {
            (m->session > expected_session || (m->session == expected_session && m->seq > expected_seq));
   }
 
+  void restart_resync(double now) {
+    resync_start = now;
+    dropped_behind[0] = dropped_behind[1] = false;
+  }
+
   void take(int line, const LineMessage& m, double now) {
-    result.taken.push_back({m.message, m.session, m.seq, line, now});
+    Taken t{m.message, m.session, m.seq, line, now};
+    if (state[line] == REJOINING) {
+      burst_line = line;
+      burst_after = last_message;
+      burst_queued = 0;
+      burst_end = head[line];
+      while (burst_end < lines[line].size() && lines[line][burst_end].arrival + pipeline[line] <= now) burst_end++;
+    }
+    if (burst_line == line && head[line] < burst_end) {
+      t.released = true;
+      t.after = burst_after;
+      t.queued = burst_queued;
+      burst_queued += 10.0 * (m.words + 2);
+    } else if (burst_line >= 0) {
+      burst_line = -1;
+    }
+    result.taken.push_back(t);
     result.line_taken[line]++;
     expected_set = true;
     expected_session = m.session;
-    expected_seq = m.seq + 1;
+    expected_seq = Expected65(m.seq) + 1;
     bus_free = now + 10.0 * (m.words + 2);
-    last_take = now;
+    restart_resync(now);
+    last_message = m.message;
     state[line] = LIVE;
     pop(line);
   }
@@ -422,8 +455,12 @@ struct ArbiterRun {
     }
     if (ahead(m)) return false;
 
+    // A behind message resynchronizes only once the count has expired and every live line has
+    // dropped one, so a live line that lags or is quiet holds it off.
     bool stale = m->session < expected_session;
-    if (now - last_take >= settings.resync_timeout) {
+    bool every_live = state[line] == LIVE;
+    for (int x = 0; x < 2; x++) every_live &= state[x] != LIVE || dropped_behind[x];
+    if (every_live && now - resync_start >= settings.resync_timeout) {
       if (!bus_ready) return false;
       result.resyncs++;
       take(line, *m, now);
@@ -431,6 +468,7 @@ struct ArbiterRun {
     }
     (stale ? result.line_stale : result.line_duplicates)[line]++;
     state[line] = LIVE;
+    dropped_behind[line] = true;
     pop(line);
     return true;
   }
@@ -439,7 +477,7 @@ struct ArbiterRun {
   void release(int line, double now) {
     const LineMessage& m = lines[line][head[line]];
     if (m.session == expected_session) {
-      GapEntry entry{expected_session, expected_seq, m.seq - expected_seq};
+      GapEntry entry{expected_session, uint64_t(expected_seq), uint64_t(m.seq - expected_seq)};
       result.gaps.push_back(entry);
       result.gap_messages += entry.count;
     } else {
@@ -469,42 +507,52 @@ struct ArbiterRun {
     }
   }
 
+  // the held messages of a line fill its buffer up to the flush point
+  bool buffer_full(int line, double now) const {
+    double words = 0, messages = 0;
+    for (size_t i = head[line]; i < lines[line].size() && lines[line][i].arrival + pipeline[line] <= now; i++) {
+      words += lines[line][i].words;
+      messages++;
+    }
+    return words >= settings.flush_words || messages >= settings.flush_messages;
+  }
+
   void holds(double now) {
     for (int line = 0; line < 2; line++) {
       if (!ahead(available(line, now))) hold_start[line] = -1;
       else if (hold_start[line] < 0) hold_start[line] = now;
+      if (hold_start[line] >= 0 && state[line] == LIVE) restart_resync(now);
     }
-    if (now < bus_free) return;
 
+    // holds on a live line
+    bool live_due = false;
     for (int line = 0; line < 2; line++) {
       int other = line ^ 1;
       const LineMessage* m = available(line, now);
-      if (!ahead(m) || state[line] == DOWN) continue;
-      bool expired = now - hold_start[line] >= settings.gap_timeout;
-
-      if (state[line] == REJOINING) {
-        if (state[other] == LIVE && expired) {
-          result.line_flushed[line]++;
-          pop(line);
-          return;
-        }
-        continue;
-      }
-
+      if (!ahead(m) || state[line] != LIVE) continue;
       const LineMessage* o = available(other, now);
-      if (state[other] == DOWN) {
-        release(line, now);
-        return;
-      }
-      if (ahead(o)) {
+      bool expired = now - hold_start[line] >= settings.gap_timeout;
+      int chosen = -1;
+      if (state[other] == DOWN) chosen = line;
+      else if (ahead(o)) {
         bool other_lower = o->session < m->session || (o->session == m->session && o->seq < m->seq);
-        release(other_lower ? other : line, now);
-        return;
-      }
-      if (expired) {
-        release(line, now);
-        return;
-      }
+        chosen = other_lower ? other : line;
+      } else if (expired) chosen = line;
+      if (chosen < 0) continue;
+      live_due = true;
+      if (now < bus_free) continue;
+      release(chosen, now);
+      return;
+    }
+    if (live_due) return;
+
+    // A rejoining line holds an ahead head with no timer and flushes it only to make room.
+    for (int line = 0; line < 2; line++) {
+      if (state[line] != REJOINING || state[line ^ 1] != LIVE || !ahead(available(line, now))) continue;
+      if (!buffer_full(line, now)) continue;
+      result.line_flushed[line]++;
+      pop(line);
+      return;
     }
   }
 };
@@ -547,6 +595,7 @@ ArbiterResult run_arbiter(const std::vector<LineMessage> lines[2], const std::ve
     }
   }
   for (int line = 0; line < 2; line++) run.result.final_state[line] = run.state[line];
+  run.result.expected_top = run.expected_seq >> 64 != 0;
   return run.result;
 }
 
@@ -585,10 +634,13 @@ ArbiterEnvelope arbiter_envelope(const std::vector<LineMessage> lines[2], const 
 
     for (int shift = -1; shift <= 1; shift++)
     for (const auto& pipeline : pipelines) {
-      // the timers may start a few cycles apart from the model's
+      // the timers may start a few cycles apart from the model's, and the flush point of a
+      // rejoining line is known only to a band
       ArbiterSettings shifted = settings;
       shifted.gap_timeout = std::max(0.0, settings.gap_timeout + shift * margin);
       shifted.resync_timeout = std::max(0.0, settings.resync_timeout + shift * margin);
+      shifted.flush_words = REJOIN_FLUSH_WORDS[shift + 1];
+      shifted.flush_messages = REJOIN_FLUSH_MESSAGES[shift + 1];
       ArbiterResult r = run_arbiter(used, events, shifted, pipeline, end_time);
       envelope.variants++;
       std::set<int> seen;
@@ -602,7 +654,10 @@ ArbiterEnvelope arbiter_envelope(const std::vector<LineMessage> lines[2], const 
       envelope.duplicates.add(r.line_duplicates[0] + r.line_duplicates[1]);
       envelope.stale.add(r.line_stale[0] + r.line_stale[1]);
       envelope.flushed.add(r.line_flushed[0] + r.line_flushed[1]);
-      envelope.line_state.add(r.final_state[0] | r.final_state[1] << 2);
+      for (int line = 0; line < 2; line++) envelope.line_flushed[line].add(r.line_flushed[line]);
+      envelope.line_state.add(r.final_state[0] | r.final_state[1] << 2 | unsigned(r.expected_top) << 4);
+      for (const Taken& t : r.taken)
+        if (t.released) envelope.released[t.message].push_back({t.after, t.queued});
       envelope.gap_logs.push_back(r.gaps);
     }
   }

@@ -167,18 +167,30 @@ struct LineEvent {
   bool up = false;
 };
 
+// A rejoining line flushes its oldest held message only when the messages waiting at the
+// arbiter reach either figure, so that the next arriving message still fits in its buffer.
+constexpr double REJOIN_FLUSH_WORDS[3] = {416, 448, 480};      // message buffer words, low, middle, high
+constexpr double REJOIN_FLUSH_MESSAGES[3] = {56, 60, 63};      // descriptors, low, middle, high
+
 struct ArbiterSettings {
   double gap_timeout = 10.0 * GAP_TIMEOUT_CAP; // ns, already clamped
   double resync_timeout = 1e6;
+  double flush_words = REJOIN_FLUSH_WORDS[1];
+  double flush_messages = REJOIN_FLUSH_MESSAGES[1];
   bool start_live[2] = {false, false};
 };
 
+// A message held on a rejoining line leaves once the live line has delivered the one before the
+// first held message (after), behind the copies of the held messages ahead of it (queued).
 struct Taken {
   int message = -1;
   uint32_t session = 0;
   uint64_t seq = 0;
   int line = 0;
   double time = 0;
+  bool released = false;
+  int after = -1;
+  double queued = 0;                      // ns of bus time
 };
 
 struct GapEntry {
@@ -193,6 +205,7 @@ struct ArbiterResult {
   uint64_t gap_messages = 0, resyncs = 0, session_changes = 0;
   uint64_t line_taken[2] = {0, 0}, line_duplicates[2] = {0, 0}, line_stale[2] = {0, 0}, line_flushed[2] = {0, 0};
   int final_state[2] = {0, 0};            // 0 down, 1 rejoining, 2 live
+  bool expected_top = false;              // bit 64 of the expected number
 };
 
 // pipeline is the delay in ns from the last byte at the pins to the arbiter, per line
@@ -217,6 +230,9 @@ struct ArbiterEnvelope {
   std::map<int, double> possible_arrival; // earliest arrival of any copy that may have been received
   std::map<int, double> latest_arrival;   // latest arrival of any copy
   Range gaps, gap_messages, resyncs, session_changes, taken, duplicates, stale, flushed, line_state;
+  Range line_flushed[2];
+  // messages that some variant releases from a rejoining line's held messages: after, queued
+  std::map<int, std::vector<std::pair<int, double>>> released;
   std::vector<std::vector<GapEntry>> gap_logs;
   int variants = 0;
 };

@@ -167,10 +167,10 @@ static void test_table() {
 
 // ARBITER
 static std::vector<LineMessage> stream(uint64_t first, unsigned count, double start, double spacing,
-                                       int id_base, uint64_t skip = ~0ull) {
+                                       int id_base, int skip = -1) {
   std::vector<LineMessage> messages;
   for (unsigned i = 0; i < count; i++) {
-    if (first + i == skip) continue;
+    if (skip >= 0 && first + i == uint64_t(skip)) continue;
     LineMessage m;
     m.session = 1;
     m.seq = first + i;
@@ -225,15 +225,17 @@ static void test_arbiter() {
   expect_equal(r.session_changes, 1, "one session change");
   expect_equal(r.line_stale[1], 5, "old session tail on B is stale");
 
-  // A rejoins 3 us ahead of the live line B: its held messages are flushed, then it catches B and is live
+  // A rejoins behind the live line B: its messages are duplicates until it catches up
   lines[0] = stream(1, 60, 53000, 200, 0);
   lines[1] = stream(1, 60, 3000, 200, 0);
   std::vector<LineEvent> rejoin = {{10, 1, true}, {50000, 0, true}};
   r = run_arbiter(lines, rejoin, settings, pipeline, 80000);
-  expect_equal(r.taken.size(), 60, "every message taken while A rejoins ahead");
-  expect_equal(r.gaps.size(), 0, "no gap while A rejoins ahead");
+  expect_equal(r.taken.size(), 60, "every message taken while A rejoins behind");
+  expect_equal(r.gaps.size(), 0, "no gap while A rejoins behind");
   expect(r.line_flushed[0] == 0, "nothing flushed when A rejoins behind");
-  // A flushes one message per gap timeout, so it catches up only if messages come faster than that
+
+  // A rejoins 3 us ahead: its held messages wait for B's copy of the one before them, leave
+  // together and make A live, and A then takes its copies as they arrive
   lines[0].clear();
   for (const LineMessage& m : stream(1, 200, -2000, 150, 0))
     if (m.arrival >= 10000) lines[0].push_back(m);
@@ -242,8 +244,69 @@ static void test_arbiter() {
   r = run_arbiter(lines, rejoin, settings, pipeline, 80000);
   expect_equal(r.taken.size(), 200, "every message taken with A rejoining 3 us ahead");
   expect_equal(r.gaps.size(), 0, "no gap with A rejoining 3 us ahead");
-  expect(r.line_flushed[0] > 0, "A's held messages flushed");
-  expect_equal(r.final_state[0], 2, "A live once it caught up");
+  expect_equal(r.line_flushed[0], 0, "nothing flushed with a lead that fits");
+  expect_equal(r.final_state[0], 2, "A live once B reached its held messages");
+  unsigned released = 0, after_a = 0;
+  for (const Taken& t : r.taken) {
+    released += t.released;
+    after_a += t.line == 0 && t.seq > 90;
+  }
+  expect(released >= 19 && released <= 21, "A's held messages leave together");
+  expect_equal(after_a, 110, "A takes every later message");
+
+  // A rejoins 20 us ahead, beyond what its buffer holds: it flushes its oldest held message as
+  // new ones arrive, takes nothing and stays rejoining, and B delivers every message. Once A's
+  // traffic ends, B reaches what A still holds, and A takes that and is live.
+  lines[0].clear();
+  for (const LineMessage& m : stream(1, 400, -19000, 150, 0))
+    if (m.arrival >= 10000) lines[0].push_back(m);
+  lines[1] = stream(1, 400, 1000, 150, 0);
+  r = run_arbiter(lines, rejoin, settings, pipeline, 40000);
+  expect_equal(r.line_taken[0], 0, "A takes nothing beyond the largest lead");
+  expect(r.line_flushed[0] > 100, "A flushes its oldest held messages");
+  expect_equal(r.final_state[0], 1, "A still rejoining beyond the largest lead");
+  r = run_arbiter(lines, rejoin, settings, pipeline, 80000);
+  expect_equal(r.taken.size(), 400, "every message taken with A rejoining 20 us ahead");
+  expect_equal(r.gaps.size(), 0, "no gap beyond the largest lead");
+  expect_equal(r.line_taken[0], REJOIN_FLUSH_MESSAGES[1] - 1, "A takes what it holds when its traffic ends");
+  expect_equal(r.final_state[0], 2, "A live after the traffic");
+  // B lost meanwhile: A becomes live, and what only B had yet to deliver is one gap
+  std::vector<LineEvent> lost = rejoin;
+  lost.push_back({40000, 1, false});
+  r = run_arbiter(lines, lost, settings, pipeline, 80000);
+  expect_equal(r.final_state[0], 2, "A live once B is lost");
+  expect_equal(r.gaps.size(), 1, "one gap when B is lost beyond the largest lead");
+
+  // B lags by 3 us, one message every 5.8 us and RESYNC_TIMEOUT 2 us: B's copies are duplicates
+  ArbiterSettings quick = settings;
+  quick.resync_timeout = 2000;
+  lines[0] = stream(1, 6, 1000, 5800, 0);
+  lines[1] = stream(1, 6, 4000, 5800, 0);
+  r = run_arbiter(lines, events, quick, pipeline, 60000);
+  expect_equal(r.resyncs, 0, "no resynchronization on a lagging line");
+  expect_equal(r.line_duplicates[1], 6, "the lagging copies are duplicates");
+  // A alone restarts its numbers: the first behind message is dropped, the next one after
+  // RESYNC_TIMEOUT is taken
+  lines[0] = stream(1, 10, 1000, 200, 0);
+  for (LineMessage m : stream(1, 20, 3000, 200, 10)) lines[0].push_back(m);
+  lines[1].clear();
+  r = run_arbiter(lines, only_a, quick, pipeline, 60000);
+  expect_equal(r.resyncs, 1, "a line alone resynchronizes");
+  // both lines restart their numbers: one resynchronization
+  lines[1] = lines[0];
+  for (LineMessage& m : lines[1]) m.arrival += 100;
+  r = run_arbiter(lines, events, quick, pipeline, 60000);
+  expect_equal(r.resyncs, 1, "both lines restarting resynchronize");
+
+  // the expected number passes 2^64 - 1 without wrapping
+  lines[0] = stream(~0ull - 7, 8, 1000, 850, 0);
+  lines[1] = lines[0];
+  for (size_t i = 0; i < lines[1].size(); i++) lines[1][i].arrival += 500 + 385 * double(i);
+  r = run_arbiter(lines, events, settings, pipeline, 60000);
+  expect_equal(r.taken.size(), 8, "numbers up to 2^64 - 1 taken once");
+  expect_equal(r.line_duplicates[1], 8, "lagging copies past 2^64 - 1 are duplicates");
+  expect_equal(r.gaps.size(), 0, "no gap at 2^64 - 1");
+  expect(r.expected_top, "expected number 2^64 after 2^64 - 1");
 }
 
 // PORT SEQUENCE
