@@ -508,6 +508,8 @@ class Testbench {
   int dumped_ = 0;
   uint64_t delivered_total_ = 0, drops_total_ = 0;
   double worst_latency_ = 0;
+  unsigned released_frames_ = 0;          // latency frames completed by a held message of a rejoining line
+  unsigned late_frames_ = 0;              // complete frames started over 1 us after their message, idle port or not
   unsigned latency_frames_ = 0;
   double line_rate_[2] = {0, 0};          // messages per second at the pins
   double port_rate_[8] = {};              // messages per second on the wire
@@ -2930,7 +2932,10 @@ void Testbench::analyse() {
   measured_["lock_loss_core_cycles"] = top_->probe_lock_loss_cycles;
   measured_["latency_frames"] = latency_frames_;
   measured_["worst_latency_ns"] = uint64_t(worst_latency_);
-  note("latency: %u frames completed by a message on an idle port, worst %.0f ns", latency_frames_, worst_latency_);
+  measured_["released_frames"] = released_frames_;
+  measured_["late_frames"] = late_frames_;
+  note("latency: %u frames completed by a message on an idle port, %u of them by a held message of a rejoining "
+       "line, worst %.0f ns", latency_frames_, released_frames_, worst_latency_);
 
   // HEARTBEAT FIGURES
   measured_["heartbeat_worst_error_ns"] = uint64_t(std::ceil(heartbeat_worst_error_));
@@ -3149,6 +3154,8 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
        "duplicates %s, stale %s, line state %s", envelope.messages.size(), envelope.gaps.text().c_str(),
        envelope.resyncs.text().c_str(), envelope.session_changes.text().c_str(), envelope.flushed.text().c_str(),
        envelope.duplicates.text().c_str(), envelope.stale.text().c_str(), envelope.line_state.text().c_str());
+  note("model: flushed A %s, B %s, %zu messages held on a rejoining line in some variant",
+       envelope.line_flushed[0].text().c_str(), envelope.line_flushed[1].text().c_str(), envelope.released.size());
 
   // PATH TO THE PORTS
   // A heartbeat starts only while no message handed to the arbiter is undecided, held or on its
@@ -3163,6 +3170,12 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     std::vector<double> arrivals;
     for (int line = 0; line < 2; line++)
       for (const LineMessage& m : line_model[line].messages) arrivals.push_back(m.arrival);
+    // held messages of a rejoining line take the path when they leave
+    for (const auto& [message, releases] : envelope.released)
+      for (const auto& [after, queued] : releases) {
+        auto it = envelope.possible_arrival.find(after);
+        if (it != envelope.possible_arrival.end()) arrivals.push_back(it->second + queued);
+      }
     std::sort(arrivals.begin(), arrivals.end());
     for (double a : arrivals) {
       double from = a + HEARTBEAT_PINS_LOW_NS, to = a + span + HEARTBEAT_PINS_HIGH_NS;
@@ -3182,6 +3195,15 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   auto sure_arrival_of = [&](int message) {
     auto it = envelope.arrival.find(message);
     return it == envelope.arrival.end() ? -1.0 : it->second;
+  };
+  // A message held on a rejoining line is timed from the live line's copy of the message before
+  // the first held one, behind the copies of the held messages ahead of it.
+  auto release_of = [&](double arrival, int message) {
+    auto it = envelope.released.find(message);
+    if (arrival < 0 || it == envelope.released.end()) return arrival;
+    for (const auto& [after, queued] : it->second)
+      if (after >= 0 && sure_arrival_of(after) >= 0) arrival = std::max(arrival, sure_arrival_of(after) + queued);
+    return arrival;
   };
 
   // LOOKUPS
@@ -3981,15 +4003,33 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       const PortSettings& ps = periods[f.period].port;
       unsigned payload = f.decoded.payload_bytes;
       bool complete = (ps.max_messages && f.decoded.count == ps.max_messages) || ps.max_payload - payload < 24;
-      double last_arrival = sure_arrival_of(f.message_ids.back());
+      double last_arrival = release_of(sure_arrival_of(f.message_ids.back()), f.message_ids.back());
       double first_arrival = arrival_of(f.message_ids.front());
       double start = f.wire->start / 1000.0;
 
+      // Frames that wait for the port are counted too, so that copies taken late from the live
+      // line show although the port never idles. A held message of a rejoining line may also
+      // wait for the frames of the held messages ahead of it.
+      if (complete && last_arrival > 0) {
+        bool released = last_arrival > sure_arrival_of(f.message_ids.back());
+        double due = released ? std::max(last_arrival, previous_end + 96) : last_arrival;
+        if (start - due > 1000) {
+          late_frames_++;
+          if (late_frames_ <= 4)
+            note("port %d frame %zu: first byte %.0f ns after the last byte of its completing message%s", port, k,
+                 start - due, released ? " was released or the port free" : "");
+        }
+      }
       if (complete && last_arrival > 0 && previous_end + 96 <= last_arrival) {
         double latency = start - last_arrival;
+        bool released = last_arrival > sure_arrival_of(f.message_ids.back());
         latency_frames_++;
+        released_frames_ += released;
         if (latency > worst_latency_) worst_latency_ = latency;
-        if (s_.latency && latency > 1000)
+        if (s_.latency && latency > 1000 && released)
+          fail("port %d frame %zu: first byte %.0f ns after the live line's copy of the message before the held "
+               "messages that its completing message left with, and the copies queued ahead of it", port, k, latency);
+        else if (s_.latency && latency > 1000)
           fail("port %d frame %zu: first byte %.0f ns after the last byte of its completing message", port, k,
                latency);
       }
