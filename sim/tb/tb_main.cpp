@@ -509,7 +509,7 @@ class Testbench {
   uint64_t delivered_total_ = 0, drops_total_ = 0;
   double worst_latency_ = 0;
   unsigned released_frames_ = 0;          // latency frames completed by a held message of a rejoining line
-  unsigned late_frames_ = 0;              // complete frames started over 1 us after their message, idle port or not
+  unsigned late_frames_ = 0;              // complete frames started over 1 us after an ideal port
   unsigned latency_frames_ = 0;
   double line_rate_[2] = {0, 0};          // messages per second at the pins
   double port_rate_[8] = {};              // messages per second on the wire
@@ -3993,11 +3993,12 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         if (periods[k].earliest <= before && periods[k].latest >= after) return true;
       return false;
     };
-    double previous_end = -1e18;
+    double previous_end = -1e18, ideal_end = -1e18;
     for (size_t k = 0; k < frames.size(); k++) {
       const PortFrame& f = frames[k];
       if (!f.decoded.errors.empty() || f.message_ids.empty() || f.message_ids.back() < 0) {
         previous_end = f.wire->end / 1000.0;
+        ideal_end = std::max(ideal_end, previous_end);
         continue;
       }
       const PortSettings& ps = periods[f.period].port;
@@ -4007,19 +4008,21 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       double first_arrival = arrival_of(f.message_ids.front());
       double start = f.wire->start / 1000.0;
 
-      // Frames that wait for the port are counted too, so that copies taken late from the live
-      // line show although the port never idles. A held message of a rejoining line may also
-      // wait for the frames of the held messages ahead of it.
-      if (complete && last_arrival > 0) {
-        bool released = last_arrival > sure_arrival_of(f.message_ids.back());
-        double due = released ? std::max(last_arrival, previous_end + 96) : last_arrival;
-        if (start - due > 1000) {
+      // IDEAL PORT
+      // A port that takes each complete frame at its message and sends the same frames back to
+      // back shows copies taken late even where the real port never idles.
+      double ideal_start = std::max(ideal_end + 96, start);
+      if (complete && last_arrival > 0 && !ps.heartbeat) {
+        ideal_start = std::max(ideal_end + 96, last_arrival);
+        if (start - ideal_start > 1000) {
           late_frames_++;
           if (late_frames_ <= 4)
-            note("port %d frame %zu: first byte %.0f ns after the last byte of its completing message%s", port, k,
-                 start - due, released ? " was released or the port free" : "");
+            note("port %d frame %zu: first byte %.0f ns after an ideal port would send it", port, k,
+                 start - ideal_start);
         }
       }
+      ideal_end = ideal_start + (f.wire->end - f.wire->start) / 1000.0;
+
       if (complete && last_arrival > 0 && previous_end + 96 <= last_arrival) {
         double latency = start - last_arrival;
         bool released = last_arrival > sure_arrival_of(f.message_ids.back());
