@@ -609,9 +609,11 @@ ArbiterEnvelope arbiter_envelope(const std::vector<LineMessage> lines[2], const 
   };
 
   bool any_uncertain = false;
+  std::set<int> discardable;
   for (int line = 0; line < 2; line++)
     for (const LineMessage& m : lines[line]) {
       if (!m.certain) any_uncertain = true;
+      if (m.descriptor) discardable.insert(m.message);
       if (m.message < 0) continue;
       auto latest = envelope.latest_arrival.find(m.message);
       if (latest == envelope.latest_arrival.end() || m.arrival > latest->second)
@@ -626,11 +628,17 @@ ArbiterEnvelope arbiter_envelope(const std::vector<LineMessage> lines[2], const 
   }
 
   std::map<int, int> taken_count;
-  for (int with_uncertain = 0; with_uncertain < (any_uncertain ? 2 : 1); with_uncertain++) {
+  // A rejoining line takes its held messages once the live line reaches them, so a discarded
+  // descriptor among them is a gap when the live line lags by more than the gap timeout. The
+  // third pass loses the messages whose descriptor may fail on both lines.
+  int passes = any_uncertain ? (discardable.empty() ? 2 : 3) : 1;
+  for (int with_uncertain = 0; with_uncertain < passes; with_uncertain++) {
     std::vector<LineMessage> used[2];
     for (int line = 0; line < 2; line++)
-      for (const LineMessage& m : lines[line])
+      for (const LineMessage& m : lines[line]) {
+        if (with_uncertain == 2 && discardable.count(m.message)) continue;
         if (m.certain || with_uncertain) used[line].push_back(m);
+      }
 
     for (int shift = -1; shift <= 1; shift++)
     for (const auto& pipeline : pipelines) {

@@ -159,6 +159,7 @@ struct LineMessage {
   double arrival = 0;                     // ns, last byte at the feed pins
   unsigned words = 6;
   bool certain = true;                    // false where reception itself is in doubt
+  bool descriptor = false;                // its descriptor may fail while a rejoining line holds it
 };
 
 struct LineEvent {

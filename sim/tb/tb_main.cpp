@@ -3058,6 +3058,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   // line's latest messages at the pins.
   for (int line = 0; line < 2; line++) {
     std::map<double, double> times;       // flip, earliest arrival of a message it may reach
+    std::set<double> deep;                // flips that met more descriptors than a live line queues
     const auto& own = line_model[line].messages;
     for (const Upset& u : upsets_) {
       if (u.memory != MEMORY_DESCRIPTOR || int(u.unit) != line || u.time < last_reset || u.time >= epoch_end) continue;
@@ -3066,6 +3067,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         size_t held = (u.probe & 0x7F) + 3, before = 0;
         for (const LineMessage& m : own) before += m.arrival <= u.time;
         if (before) from = std::min(from, own[before > held ? before - held : 0].arrival);
+        if ((u.probe & 0x7F) > 2) deep.insert(u.time);
       }
       auto it = times.find(u.time);
       times[u.time] = it == times.end() ? from : std::min(it->second, from);
@@ -3073,14 +3075,18 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     unsigned doubtful = 0;
     std::set<int> other;
     for (const LineMessage& m : line_model[line ^ 1].messages) other.insert(m.message);
-    for (LineMessage& m : line_model[line].messages)
+    for (LineMessage& m : line_model[line].messages) {
+      bool reached = false;
       for (const auto& [time, from] : times)
         if (m.arrival >= from && m.arrival <= time + DESCRIPTOR_AFTER_NS) {
-          m.certain = false;
-          doubtful++;
-          if (m.message < 0 || other.count(m.message)) line_model[line].descriptor_unique = false;
-          break;
+          reached = true;
+          m.descriptor |= deep.count(time) != 0;
         }
+      if (!reached) continue;
+      m.certain = false;
+      doubtful++;
+      if (m.message < 0 || other.count(m.message)) line_model[line].descriptor_unique = false;
+    }
     for (const auto& [time, from] : times) {
       char text[64];
       snprintf(text, sizeof text, "line %s descriptor queue", line_names[line]);
