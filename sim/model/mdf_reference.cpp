@@ -383,11 +383,16 @@ struct ArbiterRun {
   bool dropped_behind[2] = {false, false}; // since the last take or live hold
   int last_message = -1;
 
-  // held messages of a rejoining line that leave together once its head is taken
+  // Held messages of a rejoining line leave together once its head is taken. Each frame they
+  // complete on an idle port starts within 554 ns and 10 ns a word of the release message and of
+  // the held messages ahead of it, 50 ns more when the release message ended a hold, and never
+  // less than the 960 ns behind a heartbeat.
   int burst_line = -1;
   size_t burst_end = 0;
   int burst_after = -1;
-  double burst_queued = 0;
+  double burst_words = 0, burst_hold = 0;
+  unsigned last_words = 0;
+  bool last_released_hold = false;
 
   ArbiterRun(const std::vector<LineMessage>* l, const ArbiterSettings& s, const double* p)
       : lines(l), settings(s), pipeline(p) {}
@@ -408,23 +413,26 @@ struct ArbiterRun {
     dropped_behind[0] = dropped_behind[1] = false;
   }
 
-  void take(int line, const LineMessage& m, double now) {
+  void take(int line, const LineMessage& m, double now, bool ends_hold = false) {
     Taken t{m.message, m.session, m.seq, line, now};
     if (state[line] == REJOINING) {
       burst_line = line;
       burst_after = last_message;
-      burst_queued = 0;
+      burst_words = last_words;
+      burst_hold = last_released_hold ? 50 : 0;
       burst_end = head[line];
       while (burst_end < lines[line].size() && lines[line][burst_end].arrival + pipeline[line] <= now) burst_end++;
     }
     if (burst_line == line && head[line] < burst_end) {
       t.released = true;
       t.after = burst_after;
-      t.queued = burst_queued;
-      burst_queued += 10.0 * (m.words + 2);
+      t.bound = std::max(960.0, 554 + 10 * burst_words + burst_hold);
+      burst_words += m.words;
     } else if (burst_line >= 0) {
       burst_line = -1;
     }
+    last_words = m.words;
+    last_released_hold = ends_hold;
     result.taken.push_back(t);
     result.line_taken[line]++;
     expected_set = true;
@@ -483,7 +491,7 @@ struct ArbiterRun {
     } else {
       result.session_changes++;
     }
-    take(line, m, now);
+    take(line, m, now, true);
   }
 
   void line_event(const LineEvent& event) {
@@ -665,7 +673,7 @@ ArbiterEnvelope arbiter_envelope(const std::vector<LineMessage> lines[2], const 
       for (int line = 0; line < 2; line++) envelope.line_flushed[line].add(r.line_flushed[line]);
       envelope.line_state.add(r.final_state[0] | r.final_state[1] << 2 | unsigned(r.expected_top) << 4);
       for (const Taken& t : r.taken)
-        if (t.released) envelope.released[t.message].push_back({t.after, t.queued});
+        if (t.released) envelope.released[t.message].push_back({t.after, t.bound});
       envelope.gap_logs.push_back(r.gaps);
     }
   }

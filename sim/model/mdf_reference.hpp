@@ -168,10 +168,11 @@ struct LineEvent {
   bool up = false;
 };
 
-// A rejoining line flushes its oldest held message only when the messages waiting at the
-// arbiter reach either figure, so that the next arriving message still fits in its buffer.
-constexpr double REJOIN_FLUSH_WORDS[3] = {416, 448, 480};      // message buffer words, low, middle, high
-constexpr double REJOIN_FLUSH_MESSAGES[3] = {56, 60, 63};      // descriptors, low, middle, high
+// A rejoining line flushes its oldest held message when the messages waiting at the arbiter
+// reach either figure. The parser's flag counts 448 words and 62 descriptors with the message it
+// is receiving, of up to 32 words, so each figure is a band over the timing variants.
+constexpr double REJOIN_FLUSH_WORDS[3] = {417, 433, 449};      // message buffer words, low, middle, high
+constexpr double REJOIN_FLUSH_MESSAGES[3] = {60, 61, 62};      // descriptors, low, middle, high
 
 struct ArbiterSettings {
   double gap_timeout = 10.0 * GAP_TIMEOUT_CAP; // ns, already clamped
@@ -182,7 +183,8 @@ struct ArbiterSettings {
 };
 
 // A message held on a rejoining line leaves once the live line has delivered the one before the
-// first held message (after), behind the copies of the held messages ahead of it (queued).
+// first held message (after), and its frame on an idle port starts within bound ns of that
+// message's last byte at the pins.
 struct Taken {
   int message = -1;
   uint32_t session = 0;
@@ -191,7 +193,7 @@ struct Taken {
   double time = 0;
   bool released = false;
   int after = -1;
-  double queued = 0;                      // ns of bus time
+  double bound = 0;
 };
 
 struct GapEntry {
@@ -232,7 +234,7 @@ struct ArbiterEnvelope {
   std::map<int, double> latest_arrival;   // latest arrival of any copy
   Range gaps, gap_messages, resyncs, session_changes, taken, duplicates, stale, flushed, line_state;
   Range line_flushed[2];
-  // messages that some variant releases from a rejoining line's held messages: after, queued
+  // messages that some variant releases from a rejoining line's held messages: after, bound
   std::map<int, std::vector<std::pair<int, double>>> released;
   std::vector<std::vector<GapEntry>> gap_logs;
   int variants = 0;

@@ -3178,9 +3178,9 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       for (const LineMessage& m : line_model[line].messages) arrivals.push_back(m.arrival);
     // held messages of a rejoining line take the path when they leave
     for (const auto& [message, releases] : envelope.released)
-      for (const auto& [after, queued] : releases) {
+      for (const auto& [after, bound] : releases) {
         auto it = envelope.possible_arrival.find(after);
-        if (it != envelope.possible_arrival.end()) arrivals.push_back(it->second + queued);
+        if (it != envelope.possible_arrival.end()) arrivals.push_back(it->second + bound - 554);
       }
     std::sort(arrivals.begin(), arrivals.end());
     for (double a : arrivals) {
@@ -3203,12 +3203,13 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     return it == envelope.arrival.end() ? -1.0 : it->second;
   };
   // A message held on a rejoining line is timed from the live line's copy of the message before
-  // the first held one, behind the copies of the held messages ahead of it.
+  // the first held one, the release message. Its bound is held as a time 1 us before the latest
+  // deadline that any variant gives it, so the checks below keep their 1 us.
   auto release_of = [&](double arrival, int message) {
     auto it = envelope.released.find(message);
     if (arrival < 0 || it == envelope.released.end()) return arrival;
-    for (const auto& [after, queued] : it->second)
-      if (after >= 0 && sure_arrival_of(after) >= 0) arrival = std::max(arrival, sure_arrival_of(after) + queued);
+    for (const auto& [after, bound] : it->second)
+      if (after >= 0 && sure_arrival_of(after) >= 0) arrival = std::max(arrival, sure_arrival_of(after) + bound - 1000);
     return arrival;
   };
 
@@ -4036,8 +4037,8 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         released_frames_ += released;
         if (latency > worst_latency_) worst_latency_ = latency;
         if (s_.latency && latency > 1000 && released)
-          fail("port %d frame %zu: first byte %.0f ns after the live line's copy of the message before the held "
-               "messages that its completing message left with, and the copies queued ahead of it", port, k, latency);
+          fail("port %d frame %zu: first byte %.0f ns after the bound for a held message of a rejoining line, counted "
+               "from the live line's copy of the message before the held ones", port, k, latency - 1000);
         else if (s_.latency && latency > 1000)
           fail("port %d frame %zu: first byte %.0f ns after the last byte of its completing message", port, k,
                latency);
