@@ -159,6 +159,7 @@ struct LineMessage {
   double arrival = 0;                     // ns, last byte at the feed pins
   unsigned words = 6;
   bool certain = true;                    // false where reception itself is in doubt
+  bool descriptor = false;                // its descriptor may fail while a rejoining line holds it
 };
 
 struct LineEvent {
@@ -167,18 +168,32 @@ struct LineEvent {
   bool up = false;
 };
 
+// A rejoining line flushes its oldest held message when the messages waiting at the arbiter
+// reach either figure. The parser's flag counts 448 words and 62 descriptors with the message it
+// is receiving, of up to 32 words, so each figure is a band over the timing variants.
+constexpr double REJOIN_FLUSH_WORDS[3] = {417, 433, 449};      // message buffer words, low, middle, high
+constexpr double REJOIN_FLUSH_MESSAGES[3] = {60, 61, 62};      // descriptors, low, middle, high
+
 struct ArbiterSettings {
   double gap_timeout = 10.0 * GAP_TIMEOUT_CAP; // ns, already clamped
   double resync_timeout = 1e6;
+  double flush_words = REJOIN_FLUSH_WORDS[1];
+  double flush_messages = REJOIN_FLUSH_MESSAGES[1];
   bool start_live[2] = {false, false};
 };
 
+// A message held on a rejoining line leaves once the live line has delivered the one before the
+// first held message (after), and its frame on an idle port starts within bound ns of that
+// message's last byte at the pins.
 struct Taken {
   int message = -1;
   uint32_t session = 0;
   uint64_t seq = 0;
   int line = 0;
   double time = 0;
+  bool released = false;
+  int after = -1;
+  double bound = 0;
 };
 
 struct GapEntry {
@@ -193,6 +208,7 @@ struct ArbiterResult {
   uint64_t gap_messages = 0, resyncs = 0, session_changes = 0;
   uint64_t line_taken[2] = {0, 0}, line_duplicates[2] = {0, 0}, line_stale[2] = {0, 0}, line_flushed[2] = {0, 0};
   int final_state[2] = {0, 0};            // 0 down, 1 rejoining, 2 live
+  bool expected_top = false;              // bit 64 of the expected number
 };
 
 // pipeline is the delay in ns from the last byte at the pins to the arbiter, per line
@@ -217,6 +233,9 @@ struct ArbiterEnvelope {
   std::map<int, double> possible_arrival; // earliest arrival of any copy that may have been received
   std::map<int, double> latest_arrival;   // latest arrival of any copy
   Range gaps, gap_messages, resyncs, session_changes, taken, duplicates, stale, flushed, line_state;
+  Range line_flushed[2];
+  // messages that some variant releases from a rejoining line's held messages: after, bound
+  std::map<int, std::vector<std::pair<int, double>>> released;
   std::vector<std::vector<GapEntry>> gap_logs;
   int variants = 0;
 };

@@ -511,6 +511,8 @@ class Testbench {
   uint64_t delivered_total_ = 0, drops_total_ = 0;
   double worst_latency_ = 0;
   double worst_frame_delay_ = 0;          // ns, any completed frame, idle port or not
+  unsigned released_frames_ = 0;          // latency frames completed by a held message of a rejoining line
+  unsigned late_frames_ = 0;              // complete frames started over 1 us after an ideal port
   unsigned latency_frames_ = 0;
   double line_rate_[2] = {0, 0};          // messages per second at the pins
   double port_rate_[8] = {};              // messages per second on the wire
@@ -2954,7 +2956,10 @@ void Testbench::analyse() {
   measured_["latency_frames"] = latency_frames_;
   measured_["worst_latency_ns"] = uint64_t(worst_latency_);
   measured_["worst_frame_delay_ns"] = uint64_t(std::max(0.0, worst_frame_delay_));
-  note("latency: %u frames completed by a message on an idle port, worst %.0f ns", latency_frames_, worst_latency_);
+  measured_["released_frames"] = released_frames_;
+  measured_["late_frames"] = late_frames_;
+  note("latency: %u frames completed by a message on an idle port, %u of them by a held message of a rejoining "
+       "line, worst %.0f ns", latency_frames_, released_frames_, worst_latency_);
 
   // HEARTBEAT FIGURES
   measured_["heartbeat_pairs"] = heartbeat_pairs_;
@@ -3083,6 +3088,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   // line's latest messages at the pins.
   for (int line = 0; line < 2; line++) {
     std::map<double, double> times;       // flip, earliest arrival of a message it may reach
+    std::set<double> deep;                // flips that met more descriptors than a live line queues
     const auto& own = line_model[line].messages;
     for (const Upset& u : upsets_) {
       if (u.memory != MEMORY_DESCRIPTOR || int(u.unit) != line || u.time < last_reset || u.time >= epoch_end) continue;
@@ -3091,6 +3097,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         size_t held = (u.probe & 0x7F) + 3, before = 0;
         for (const LineMessage& m : own) before += m.arrival <= u.time;
         if (before) from = std::min(from, own[before > held ? before - held : 0].arrival);
+        if ((u.probe & 0x7F) > 2) deep.insert(u.time);
       }
       auto it = times.find(u.time);
       times[u.time] = it == times.end() ? from : std::min(it->second, from);
@@ -3098,14 +3105,18 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     unsigned doubtful = 0;
     std::set<int> other;
     for (const LineMessage& m : line_model[line ^ 1].messages) other.insert(m.message);
-    for (LineMessage& m : line_model[line].messages)
+    for (LineMessage& m : line_model[line].messages) {
+      bool reached = false;
       for (const auto& [time, from] : times)
         if (m.arrival >= from && m.arrival <= time + DESCRIPTOR_AFTER_NS) {
-          m.certain = false;
-          doubtful++;
-          if (m.message < 0 || other.count(m.message)) line_model[line].descriptor_unique = false;
-          break;
+          reached = true;
+          m.descriptor |= deep.count(time) != 0;
         }
+      if (!reached) continue;
+      m.certain = false;
+      doubtful++;
+      if (m.message < 0 || other.count(m.message)) line_model[line].descriptor_unique = false;
+    }
     for (const auto& [time, from] : times) {
       char text[64];
       snprintf(text, sizeof text, "line %s descriptor queue", line_names[line]);
@@ -3179,6 +3190,8 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
        "duplicates %s, stale %s, line state %s", envelope.messages.size(), envelope.gaps.text().c_str(),
        envelope.resyncs.text().c_str(), envelope.session_changes.text().c_str(), envelope.flushed.text().c_str(),
        envelope.duplicates.text().c_str(), envelope.stale.text().c_str(), envelope.line_state.text().c_str());
+  note("model: flushed A %s, B %s, %zu messages held on a rejoining line in some variant",
+       envelope.line_flushed[0].text().c_str(), envelope.line_flushed[1].text().c_str(), envelope.released.size());
 
   // PATH TO THE PORTS
   // A heartbeat starts only while no message handed to the arbiter is undecided, held or on its
@@ -3193,6 +3206,12 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     std::vector<double> arrivals;
     for (int line = 0; line < 2; line++)
       for (const LineMessage& m : line_model[line].messages) arrivals.push_back(m.arrival);
+    // held messages of a rejoining line take the path when they leave
+    for (const auto& [message, releases] : envelope.released)
+      for (const auto& [after, bound] : releases) {
+        auto it = envelope.possible_arrival.find(after);
+        if (it != envelope.possible_arrival.end()) arrivals.push_back(it->second + bound - 554);
+      }
     std::sort(arrivals.begin(), arrivals.end());
     for (double a : arrivals) {
       double from = a + HEARTBEAT_PINS_LOW_NS, to = a + span + HEARTBEAT_PINS_HIGH_NS;
@@ -3212,6 +3231,16 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
   auto sure_arrival_of = [&](int message) {
     auto it = envelope.arrival.find(message);
     return it == envelope.arrival.end() ? -1.0 : it->second;
+  };
+  // A message held on a rejoining line is timed from the live line's copy of the message before
+  // the first held one, the release message. Its bound is held as a time 1 us before the latest
+  // deadline that any variant gives it, so the checks below keep their 1 us.
+  auto release_of = [&](double arrival, int message) {
+    auto it = envelope.released.find(message);
+    if (arrival < 0 || it == envelope.released.end()) return arrival;
+    for (const auto& [after, bound] : it->second)
+      if (after >= 0 && sure_arrival_of(after) >= 0) arrival = std::max(arrival, sure_arrival_of(after) + bound - 1000);
+    return arrival;
   };
 
   // LOOKUPS
@@ -4007,7 +4036,7 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         if (periods[k].earliest <= before && periods[k].latest >= after) return true;
       return false;
     };
-    double previous_end = -1e18;
+    double previous_end = -1e18, ideal_end = -1e18;
     std::string most_key = "port" + std::to_string(port) + ".most_messages";
     measured_[most_key] = std::max<uint64_t>(measured_[most_key], 0);
     for (size_t k = 0; k < frames.size(); k++) {
@@ -4015,21 +4044,42 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       measured_[most_key] = std::max<uint64_t>(measured_[most_key], f.decoded.count);
       if (!f.decoded.errors.empty() || f.message_ids.empty() || f.message_ids.back() < 0) {
         previous_end = f.wire->end / 1000.0;
+        ideal_end = std::max(ideal_end, previous_end);
         continue;
       }
       const PortSettings& ps = periods[f.period].port;
       unsigned payload = f.decoded.payload_bytes;
       bool complete = (ps.max_messages && f.decoded.count == ps.max_messages) || ps.max_payload - payload < 24;
-      double last_arrival = sure_arrival_of(f.message_ids.back());
+      double last_arrival = release_of(sure_arrival_of(f.message_ids.back()), f.message_ids.back());
       double first_arrival = arrival_of(f.message_ids.front());
       double start = f.wire->start / 1000.0;
 
       if (complete && last_arrival > 0) worst_frame_delay_ = std::max(worst_frame_delay_, start - last_arrival);
+      // IDEAL PORT
+      // A port that takes each complete frame at its message and sends the same frames back to
+      // back shows copies taken late even where the real port never idles.
+      double ideal_start = std::max(ideal_end + 96, start);
+      if (complete && last_arrival > 0 && !ps.heartbeat) {
+        ideal_start = std::max(ideal_end + 96, last_arrival);
+        if (start - ideal_start > 1000) {
+          late_frames_++;
+          if (late_frames_ <= 4)
+            note("port %d frame %zu: first byte %.0f ns after an ideal port would send it", port, k,
+                 start - ideal_start);
+        }
+      }
+      ideal_end = ideal_start + (f.wire->end - f.wire->start) / 1000.0;
+
       if (complete && last_arrival > 0 && previous_end + 96 <= last_arrival) {
         double latency = start - last_arrival;
+        bool released = last_arrival > sure_arrival_of(f.message_ids.back());
         latency_frames_++;
+        released_frames_ += released;
         if (latency > worst_latency_) worst_latency_ = latency;
-        if (s_.latency && latency > 1000)
+        if (s_.latency && latency > 1000 && released)
+          fail("port %d frame %zu: first byte %.0f ns after the bound for a held message of a rejoining line, counted "
+               "from the live line's copy of the message before the held ones", port, k, latency - 1000);
+        else if (s_.latency && latency > 1000)
           fail("port %d frame %zu: first byte %.0f ns after the last byte of its completing message", port, k,
                latency);
       }
