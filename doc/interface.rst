@@ -76,7 +76,7 @@ The receive timing assumes feed PHYs with their receive clock delay off, so RXC 
 QSPI transfers
 --------------
 
-The BMC is the master, in SPI mode 0, with command, address and data all four bits wide and SCLK up to 25 MHz. A transfer is an 8-bit command, a 24-bit byte address, 8 dummy cycles on reads, and then 32-bit data words, most significant nibble first. The address advances by 4 after every word. Raising CS_N ends the transfer.
+The BMC is the master, in SPI mode 0, with command, address and data all four bits wide and SCLK up to 25 MHz. A transfer is an 8-bit command, a 24-bit byte address, 8 dummy cycles on reads, and then 32-bit data words, most significant nibble first. The address advances by 4 after every word and wraps from 0xFFFFFC to 0x000000. Raising CS_N ends the transfer.
 
 =======  =======  ==============================
 command  value    data
@@ -111,7 +111,7 @@ MDIO follows IEEE 802.3 clause 22. MDC runs at 2.38 MHz (core clock / 42), the u
 Register map
 ------------
 
-Addresses are byte addresses. Unmapped reads return 0 and unmapped writes are ignored. Shadow registers take effect through APPLY, the others at once.
+Addresses are byte addresses. Unmapped reads return 0 and unmapped writes are ignored. Bits outside a register's fields are ignored on write and read 0, and a read of a WO register returns 0. Shadow registers take effect through APPLY, the others at once.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -162,7 +162,7 @@ offset  name                    counts
 ======  ======================  ======================================================
 0x00    RX_FRAMES               frames received
 0x04    RX_FCS_ERRORS           frames with a bad FCS
-0x08    RX_ERRORS               frames with RX_ER, FIFO overflow, no SFD or under 60 bytes before the FCS
+0x08    RX_ERRORS               frames with RX_ER after the SFD, FIFO overflow, no SFD or under 60 bytes before the FCS
 0x0C    FILTERED                frames not for this line's group and port
 0x10    IP_ERRORS               IPv4 header checksum or format errors
 0x14    PKT_CRC_ERRORS          packet headers with a bad CRC
@@ -173,17 +173,17 @@ offset  name                    counts
 0x28    TAKEN                   messages taken by the arbiter
 0x2C    DUPLICATES              duplicates dropped
 0x30    STALE                   stale-session messages dropped
-0x34    LINE_DOWN               line-down events
+0x34    LINE_DOWN               changes of the line from up to down, none before it first comes up
 0x38    DISCARDED               messages discarded after an earlier CRC or length error in their packet
 0x3C    FLUSHED                 messages dropped undecided: a rejoining line's held messages at the gap timeout
 ======  ======================  ======================================================
 
-Every frame is counted in RX_FRAMES from its status word. The other line counters follow the first rule below that applies. The status counters are independent of the others, since messages are passed on before the status word arrives.
+Every frame is counted in RX_FRAMES from its status word. The other line counters follow the first rule below that applies. RX_ER in the preamble is ignored, and such a frame counts by its FCS. A packet with count 0 and an empty payload passes every check and counts in RX_FRAMES alone. The status counters are independent of the others, since messages are passed on before the status word arrives.
 
 ========================================================================  ==============================================================
 case                                                                      counted
 ========================================================================  ==============================================================
-status shows RX_ER, FIFO overflow, no SFD or under 60 bytes               RX_ERRORS
+status shows RX_ER after SFD, FIFO overflow, no SFD or under 60 bytes     RX_ERRORS
 status shows a bad FCS, none of the above                                 RX_FCS_ERRORS
 EtherType not 0x0800                                                      FILTERED
 version and IHL not 0x45, checksum wrong, MF set or offset not 0          IP_ERRORS
@@ -192,7 +192,7 @@ total length not UDP length + 20, or UDP length under 24                  IP_ERR
 frame ends before the packet header does                                  IP_ERRORS, or FILTERED if its EtherType was not 0x0800
 packet header CRC wrong                                                   PKT_CRC_ERRORS
 message length outside 24 to 128 or past the payload                      MALFORMED, and DISCARDED for it and every later message
-payload and count disagree, or the payload has room for under 24 bytes    MALFORMED, and DISCARDED for the messages not begun
+count not 0, and payload and count disagree or room for under 24 bytes    MALFORMED, and DISCARDED for the messages not begun
 message CRC wrong                                                         MSG_CRC_ERRORS, and DISCARDED for every later message
 frame ends inside a message                                               MALFORMED, and DISCARDED for it and every later message
 no buffer space or descriptor entry when the message starts               BUFFER_DROPS, and the rest of the packet goes on
@@ -219,7 +219,7 @@ address  name                access  fields
 0x01A4   LINE_STATE          RO      [1:0] line A, [3:2] line B: 0 down, 1 rejoining, 2 live
 =======  ==================  ======  ======================================================
 
-The gap log holds the last 128 gaps at 0x020000 + 16 x (n mod 128), where n counts from 0. Each entry is session, first missing sequence [63:32], first missing sequence [31:0], and the number missing.
+The gap log holds the last 128 gaps at 0x020000 + 16 x (n mod 128), where n counts from 0. Each entry is session, first missing sequence [63:32], first missing sequence [31:0], and the number missing, which saturates at 0xFFFFFFFF. GAP_MESSAGES adds the saturated count.
 
 Symbol table
 ~~~~~~~~~~~~
@@ -263,7 +263,7 @@ offset  name            access  reset  fields
 0x0C    DST_IP          shadow  0      destination IPv4 address
 0x10    DST_PORT        shadow  0      [15:0] destination UDP port
 0x14    SESSION         shadow  0      session in the packet header
-0x18    MAX_PAYLOAD     shadow  1456   [10:0] message bytes per frame, 24 to 1456, clamped
+0x18    MAX_PAYLOAD     shadow  1456   [10:0] message bytes per frame, 24 to 1456, a value outside stored clamped and read back so
 0x1C    MAX_MESSAGES    shadow  0      [7:0] messages per frame, 0 for no limit
 0x20    FLUSH_TIMEOUT   shadow  1400   [23:0] core cycles from the frame's first message, 0 for none
 0x24    HEARTBEAT       shadow  0      [23:0] heartbeat interval in microseconds, 0 for none
@@ -275,7 +275,7 @@ offset  name            access  reset  fields
 0x54    DROPS_DOWN      RO             drops for link down, port disabled or TX in reset
 0x58    NEXT_SEQ_HI     RO             next sequence [63:32], latches [31:0]
 0x5C    NEXT_SEQ_LO     RO             next sequence [31:0] as latched
-0x60    PORT_STATUS     RO             [0] link up, [2:1] speed, [3] full duplex, [4] TX in reset
+0x60    PORT_STATUS     RO             [0] link up, [2:1] speed as the RGMII in-band status gives it (0 10 Mb/s, 1 100 Mb/s, 2 1,000 Mb/s), [3] full duplex, [4] TX in reset
 0x64    TYPE_FILTERED   RO             messages whose bitmap selects the port and whose type its mask removes
 0x68    HEARTBEATS      RO             heartbeats sent
 0x6C    TABLE_DROPS     RO             drops of table errors and of messages whose active type copy failed, also counted in DROPS

@@ -15,7 +15,7 @@ A feed frame is Ethernet II without a VLAN tag, carrying IPv4 with a 20-byte hea
 - the destination address equals the line's group (FEED_GROUP_A or FEED_GROUP_B) and the UDP destination port equals the line's port (FEED_PORT);
 - the IPv4 total length and the UDP length agree with each other and do not exceed the frame.
 
-The destination MAC address and the UDP checksum are not checked. Frames that fail a check are counted and discarded whole.
+The destination MAC address and the UDP checksum are not checked. Frames that fail a check are counted and discarded whole. The MAC takes a frame after a preamble of any length and an interframe gap of 8 bytes or more.
 
 Packet header
 ~~~~~~~~~~~~~
@@ -76,7 +76,7 @@ messages                  copied unchanged, CRC included
 
 The header is 58 bytes, and the frame is at most 1,518 bytes with its FCS, so a frame carries at most 1,456 bytes of messages.
 
-A frame with message count 0 and an empty payload is a heartbeat (see Heartbeat). Its IPv4 total length is 44 and its UDP length 24, and two zero bytes pad it to the 60-byte Ethernet minimum, so it is 64 bytes with the FCS, which covers the pad. The UDP and IPv4 checksums cover the 24-byte datagram and not the pad. The rule of the feed format that a payload with room for under 24 bytes is malformed does not apply to a subscriber frame with count 0.
+A frame with message count 0 and an empty payload is a heartbeat (see Heartbeat). Its IPv4 total length is 44 and its UDP length 24, and two zero bytes pad it to the 60-byte Ethernet minimum, so it is 64 bytes with the FCS, which covers the pad. The UDP and IPv4 checksums cover the 24-byte datagram and not the pad. A feed packet with count 0 and an empty payload is accepted as well and counts in no parse counter, so the rule that a payload with room for under 24 bytes is malformed applies only to a packet with a count above 0.
 
 Every port keeps its own 64-bit sequence number, which starts at 1 after a core reset or a restart from the host. Every message whose bitmap selects the port and whose type the port's mask passes takes the next number, whether the port sends it or drops it. A message that the mask removes takes no number (see Message-type mask).
 
@@ -280,7 +280,7 @@ Each port keeps one open frame and closes it in these cases.
 
 - A message is added and fewer than 24 bytes of MAX_PAYLOAD remain, or the frame reaches MAX_MESSAGES. The frame is sent at once.
 - The next message does not fit in MAX_PAYLOAD. The frame is closed before that message.
-- FLUSH_TIMEOUT core cycles have passed since the frame's first message.
+- FLUSH_TIMEOUT core cycles have passed since the first beat of the frame's first message at the port. A message still being written then ends the frame at its last byte, so FLUSH_TIMEOUT 1 and 2 close the frame after its first message.
 
 A message for a port is one whose bitmap selects the port and whose type the port's mask passes. A port drops a message whole when it cannot take all of it: no ring space, no free header slot or descriptor entry, link down, port disabled or TX in reset. A port also drops a table error whose type its mask passes, and a message for which its active type copy fails (Integrity of the routing memories). The drop is decided at the message's first word, the message still consumes a sequence number, and the drop is counted. A drop also closes the open frame, so the next message taken opens a new frame with its true number and the subscriber sees the gap. Nothing in a port ever stalls the broadcast bus.
 
@@ -323,7 +323,7 @@ Each port counts core cycles from its last reference event, which is any of thes
 
 A port is blocked while its link is down, it is disabled (PORT_CONTROL bit 0 as applied) or its TX is in reset, the conditions in which it drops messages and counts them in DROPS_DOWN.
 
-A subscriber port's link is down while its PHY's in-band status reads link down or its receive clock has stopped. The link monitor takes the status from the second of two equal idle cycles, brings it into core_clk through two flops and a filter that waits for 16 steady cycles, and declares the clock stopped after 1,023 core cycles without an activity toggle, which changes every second receive cycle. The monitor's output flop, the stage in front of each repack unit and the port's own link register follow. We add one core cycle for a synchronizer flop that resolves late, which also covers status bits that cross in different cycles. A change at the pins therefore blocks or unblocks the port within these bounds:
+A subscriber port's link is down while its PHY's in-band status reads link down or its receive clock has stopped. The link monitor takes the status from the second of two equal idle cycles, which have RX_DV and RX_ER low, so false carrier leaves the status as it was (the feed lines take their in-band status the same way), brings it into core_clk through two flops and a filter that waits for 16 steady cycles, and declares the clock stopped after 1,023 core cycles without an activity toggle, which changes every second receive cycle. The monitor's output flop, the stage in front of each repack unit and the port's own link register follow. We add one core cycle for a synchronizer flop that resolves late, which also covers status bits that cross in different cycles. A change at the pins therefore blocks or unblocks the port within these bounds:
 
 - An in-band status change takes at most 5 receive clock periods (the first capture edge, the capture cell's output, the input register, the register of the previous nibble and the status register) and 2 + 18 + 3 + 1 = 24 core cycles (the synchronizer, the filter's last value, 16 steady cycles and its output, the three registers to the port and the late flop). That is 5 x 8 + 240 = 280 ns at 1,000 Mb/s, 440 ns at 100 Mb/s and 2,240 ns at 10 Mb/s. A receive clock that starts again is seen within the same bound from its first edge, because its first toggle comes by the second edge and reaches the port 7 core cycles later.
 - A stopped receive clock is seen at most 2 + 1 + 1,023 + 3 + 1 = 1,030 core cycles (10.30 us) after its last edge (the synchronizer, the cycle that clears the idle count, the timeout, the three registers and the late flop) at any speed, since the last toggle comes at the last edge at the latest. The 800 ns between toggles of a 2.5 MHz clock stay far below the timeout.
@@ -373,7 +373,7 @@ FLUSH_TIMEOUT resets to 1,400 cycles (14.0 us). At full load of 24-byte messages
 Latency
 -------
 
-A message that completes a frame must put the frame's first preamble byte on an idle port within 1 us of the message's last byte reaching the feed pins. The frame starts at the first beat of that message on the broadcast bus, because the repack knows at that beat whether the message completes the frame and finishes the header from the message checksum carried there. The rest of the message is copied while the preamble and header are sent, so its own length does not count.
+A message that completes a frame must put the frame's first preamble byte on an idle port within 1 us of the message's last byte reaching the feed pins. A frame closed because the next message does not fit is completed by that message, and its 1 us counts from that message's last byte. The frame starts at the first beat of that message on the broadcast bus, because the repack knows at that beat whether the message completes the frame and finishes the header from the message checksum carried there. The rest of the message is copied while the preamble and header are sent, so its own length does not count.
 
 ========================================================================  ======
 stage                                                                     budget
@@ -421,7 +421,7 @@ A message buffer holds at most the held message, the messages that arrive during
 Line loss and rejoin
 --------------------
 
-The link monitor declares a line down when its receive clock has not toggled for 32 core cycles or its PHY reports link down in the RGMII in-band status. Either cause holds the line's receive domain and RX FIFO in reset, and the parser discards the frame and message it was reading. The reset ends only after the receive clock has again been within tolerance for 100 us, and the line then comes up when the in-band status shows link up. A link that goes down and up while the clock runs therefore costs 100 to 200 us before the line is back. The core is never reset for line loss.
+The link monitor declares a line down when its receive clock has not toggled for 32 core cycles or its PHY reports link down in the RGMII in-band status. Either cause holds the line's receive domain and RX FIFO in reset, and the parser discards the frame and message it was reading. The reset ends only after the receive clock has again been within tolerance for 100 us, and the line then comes up when the in-band status shows link up. A line whose link goes down and up while the clock runs is therefore back 100 to 200 us after the link went down, or when its status shows link up, if that is later. The core is never reset for line loss.
 
 The parser's message buffer and descriptor queue are not cleared by a line reset. Messages that the line completed before it was lost are decided by the normal rules, a copy in progress runs to its last word, and the line counts as down only once the arbiter has no message of it left. A copy that the lost line had not finished never reaches the arbiter, and the other line's copy is taken when it is complete. Holds on the other line then end at once. Output therefore continues without a gap, provided the other line delivers every message.
 
