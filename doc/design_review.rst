@@ -477,3 +477,52 @@ T1    A bit of the source MAC address flips in a      serious   The transmit MAC
       rebuild pass every check at the subscriber, so
       they show no gap.
 ====  ==============================================  ========  ==============================================  ==================================
+
+Arbitration, heartbeat and link status changes
+----------------------------------------------
+
+The rejoin that holds a leading line's messages until the live line reaches them, the resynchronization rule, the 65-bit expected number, the heartbeat hold on a busy transmitter and the reset of a subscriber's in-band status at a clock stop were reviewed from the requirements, the plan and a note of the change, before the RTL was integrated. The resynchronization rule of that note (a behind drop on every live line) was replaced after L6 and L7.
+
+====  ==============================================  ========  ==============================================  ==================================
+id    failing case                                    severity  fix or reason for none                          test or run
+====  ==============================================  ========  ==============================================  ==================================
+L1    A rejoin after a 10 us lead at full rate with   serious   Not fixed. The held run is copied at the copy   arb_rejoin_lead_latency,
+      24-byte messages releases about 50 held                   engine's rate before the rejoined line's next   arb_rejoin_lead_full_rate; README
+      messages at once, so the next messages of the             messages, so the 1 us limit is met again only   known issues
+      rejoined line start their frames about 3.2 us             once the run is copied. Capping the held run
+      after their last byte, and a MAX_MESSAGES 1               would stop the rejoin of the moderate-rate
+      port can drop for header slots.                           case from completing.
+L2    After a rejoin with a lead above the gap        serious   Stated. The guarantee that the live line loses  none, specification Line arbitration
+      timeout the rejoined line leads, and a hole               nothing holds until the rejoin completes, and
+      on it is filled by the other line only within             then the rule for two live lines applies.
+      the gap timeout.
+L3    A rejoining line waits forever behind a live    serious   Not fixed, as before the change: the ports      none, README known issues
+      line that is silent with its link up, so                  stay silent while the live line is.
+      every port is silent.
+L4    A rejoining line whose clock stops again is     minor     Not fixed. The line is down once its held       none
+      reported down only once its held messages are             messages are decided.
+      decided.
+L5    The limit of a held message counted from the    minor     The specification counts it from the live       arb_rejoin_lead_latency
+      live line's copy of the message before the                line's copy of the message before the first
+      first held one grows with the held run.                   held one, plus 10 ns a word of the run.
+L6    B leads A by 3.5 us with RESYNC_TIMEOUT 200.    serious   A line resynchronizes only when its own         arb_resync_lagging_line,
+      B is lost, and A's copies of numbers B                    numbers went back, a head below the line's      arb_restart_both_lines, arbiter
+      delivered are dropped as behind until one is              previous head, since the last take or live      unit bench
+      taken as a resynchronization and sent twice.              hold.
+L7    A is silent with its link up and B's header     serious   The rule of L6 needs nothing from the other     arbiter unit bench (m9, R5 rows);
+      carries a jump that passed its CRC: with a                line.                                           no top-level case yet
+      behind drop required on every live line, no
+      resynchronization ever comes.
+L8    LINE_STATE bit 4 is not latched with            minor     Not fixed. The host reads LINE_STATE before     none
+      EXPECTED_SEQ_HI and _LO, so a read across the             and after EXPECTED_SEQ.
+      take of 2^64 - 1 can be torn.
+L9    A gap of 2^32 or more adds the saturated        minor     Stated in the interface.                        none
+      count to GAP_MESSAGES, which wraps.
+L10   A clock that returns within 16 cycles of the    minor     The status filter is reset with the in-band     periphery unit bench
+      stop being declared passes the old status                 status.
+      through the filter for up to 160 ns.
+L11   A clock that returns just before the stall      minor     Not stated yet.                                 none
+      timeout keeps its old status, so at 2.5 MHz
+      the port is blocked 12.4 us after the last
+      edge.
+====  ==============================================  ========  ==============================================  ==================================

@@ -39,7 +39,7 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Release 1.3, the integrity of the routing memories (specification, Integrity of the routing memories, and interface, Integrity), is on main and not released. Its release run, `make release` of commit 1ba148f from a clean checkout with an empty build folder, passed every check, case, coverage, planted-bug, netlist and out-of-context step, but its four seeds failed the device step: core_clk reached 99.08 MHz on the committed seed 4 (runs/closure_1_3.md, Release run of 1ba148f). The commit after it, f86d429, gives the repack unit's frame registers their own copy of the take decision, whose path set seed 4 there and in two earlier runs. Its whole-device run (`make pnr-seeds`, runs/closure_1_3.md, Fourth run) passes with core_clk at 107.38 MHz on seed 4 and 109.10, 98.93 and 100.62 MHz on seeds 1 to 3, and the release run is to be made from it. Release 1.2, commit 086e639, stays the current release. Release 1.2's record is runs/release.md at commit c78dbf2, release 1.1 was commit de27204 (runs/release.md at commit a030355), and release 1.0 was commit 5ae60a8 (runs/release_1_0.md).
+Main now holds release 1.3 and the fixes of six faults seen at the pins: a line that rejoins ahead of the live line, heartbeats behind queued frames, a lagging copy taken as a resynchronization, stale subscriber link status after a receive clock stop, MAX_PAYLOAD's upper bits and the top sequence number (runs/six_faults.md, doc/design_review.rst, section Arbitration, heartbeat and link status changes). It is not released. The short cases pass (121 of 121 on the integration commit), but the whole-device run of the final RTL, the release run and the Murphi models of the new rules have not been made (known issue 35). The first whole-device run of the fixes met every clock and hold on all four seeds, with core_clk 101.57 MHz on seed 4, and failed one crossing row that the RTL has changed since. Release 1.2, commit 086e639, stays the current release. Release 1.2's record is runs/release.md at commit c78dbf2, release 1.1 was commit de27204 (runs/release.md at commit a030355), and release 1.0 was commit 5ae60a8 (runs/release_1_0.md). The table below gives release 1.3's figures from the release run of 1ba148f, before these fixes.
 
 The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/ since release 1.2. Figures below come from the release run of 1ba148f unless another run is named.
 
@@ -75,7 +75,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 2. Use is above the plan's estimates in each repack unit (about 3,600 LUTs against 1,500, and 6 block RAMs against 3, the transmit RAMs in 18-bit halves so that every bit is read through the output register) and in the host bus (about 4,400 flip-flops, many of them the copies that keep its settings local to each unit). The template areas of the APPLY boundary added about 600 LUTs and 450 flip-flops to each repack unit, most of it an end slot and compare for each of the 35 areas. A queue of areas in switch order in LUT RAM with one compare at its head now replaces them (review finding B4) and saves 296 LUTs with carry cells and 237 flip-flops per unit out of context, about half of what the areas added, because the free-area search and the busy flags stay (runs/ooc_repack.md, Area queue and UDP fold). The message-type mask with its fixes added about 95 LUTs and 75 flip-flops to each repack unit and 95 LUTs, 140 flip-flops and one EBR to the lookup (runs/type_mask.md). The heartbeat, the path-clear vector and the host registers of release 1.2 added about 3,800 LUTs to the design, so the whole design, 48,098 LUTs with carry cells, is now slightly above the 48,000 LUT estimate, which is an estimate and not a limit (runs/closure_1_2.md). Each repack unit grew by about 360 LUTs and 220 flip-flops for the heartbeat against the plan's 150 and 100 (runs/ooc_repack.md, Heartbeat). The integrity checks of release 1.3 added about 4,100 LUTs and 3,100 flip-flops, to 52,254 LUT4 with carry cells in the release run of 1ba148f, about 9% above the estimate. The floorplan's region budget was not checked again.
 3. Closed in release 1.2. A core reset no longer moves the feed receive taps (review finding C5), as taps_kept_lock_loss and feed_rx_delay_reset show. The testbench's ideal tap model samples correctly within 80 taps of the centred count, so the old walk from 45 damaged no frame at its pins, and the case catches it through assertion 6 and the tap change counts rather than through lost messages.
 4. A 1 us stop of the reference clock stretches the link monitor's frequency window, and both feed lines are reset for another 100 us about 72 us later.
-5. A line that rejoins ahead of the live line at full rate with 24-byte messages flushes one message per gap timeout and takes long to become live (85 messages in case b_clock_fail_rejoin). No message is lost.
+5. A line that rejoins ahead of the live line holds its messages until the live line reaches them and flushes only for buffer space, so a rejoin completes when the lead fits in the message buffer (specification, Buffers). When it completes, the held run is copied at once and the rejoined line's next messages wait behind it, so their frames start later than 1 us after their last byte, by about 10 ns a held word (review finding L1). A rejoining line waits as long as a live line with its link up stays silent (L3).
 6. Two message errors in one packet, one on each line, lose every message after the later one (review finding S7), because it needs two errors in one packet.
 7. GAP_TIMEOUT 0 acts as 1. The read prefetch no longer latches a _LO half (closed in release 1.2, prefetch_burst_before_hi, prefetch_single_before_hi and the host unit bench), but a burst whose _LO word is not ready leaves the latch as it was, as the interface states, and no case makes a _LO word late. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
 8. The RX MAC counts a frame without SFD or of four bytes or fewer in RX_ERRORS through a status word of its own, but not when its FIFO is completely full, and a burst of preamble alone is not counted.
@@ -96,7 +96,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 23. Planted bugs M019 and M021 are equivalent and stay listed. M017, an area freed while 32 frames of it are queued, is caught only by apply_queue_full, which the planted-bug check now runs, and the repack unit bench does not catch it. The bound on freeing the areas after a flush (32 areas within 64 cycles) is argued in the specification and guarded by a simulation check, and no case tests it.
 24. The parser's lost-message events were proved equal to the previous parser with Yosys in two-valued logic only, and its phase register change for a failed message CRC rests on the unit bench and the top-level cases.
 25. The TX reset has a synchronizer for each die side, but nextpnr places the right-side one near the PLL on seeds 4 and 1, so the release of ports 4 to 7 still crosses the top of the die. It leaves from a flop of its own and arrives in about 4.3 ns (runs/host_path_clear_tx_reset.md), off the worst paths.
-26. CI has not been timed alone from a fresh clone. The attempt on 1ba148f, on a quiet machine, stopped after about 8 minutes when the disk filled, with its lint, pin, flow and self-test steps passed and the planted-bug, unit, sim and pack steps failed on writes (runs/ci_time.md). A fresh clone of f86d429 then passed in 16 min 6 s beside two whole-device runs, within the twenty minutes it aims at but not alone. Its longest steps were pack (966 s, synthesis included), the planted-bug check (897 s, 28 active rows) and the unit benches (797 s). Release 1.2's CI took 28 min 15 s beside its release run.
+26. CI alone from a fresh clone of 5f8a235, on a quiet machine of 15 cores, passed in 21 min 31 s, above the twenty minutes it aims at (runs/six_faults.md). Its pack step with synthesis took 1,292 s, and Yosys used 374 s of CPU in 1,267 s, so it waits on the load of the other steps. Earlier: The attempt on 1ba148f, on a quiet machine, stopped after about 8 minutes when the disk filled, with its lint, pin, flow and self-test steps passed and the planted-bug, unit, sim and pack steps failed on writes (runs/ci_time.md). A fresh clone of f86d429 then passed in 16 min 6 s beside two whole-device runs, within the twenty minutes it aims at but not alone. Its longest steps were pack (966 s, synthesis included), the planted-bug check (897 s, 28 active rows) and the unit benches (797 s). Release 1.2's CI took 28 min 15 s beside its release run.
 27. Closed in release 1.3. hb_drop_gap failed on the first-step RTL of release 1.3, whose last message of the traffic for port 0 was sent rather than dropped for a header slot. It passes unchanged on the integrated RTL.
 28. A descriptor upset that costs a message on a line that alone carries it cannot be made from the pins, so the requirement's case of a flipped descriptor on a line alone with the gap visible is not met at the top level. A line whose messages are taken waits at most the gap timeout (200 ns) for the other line, and the copy engine queues four messages, so no descriptor of it waits in its queue (integrity_desc_alone and integrity_desc_filler read a queue peak of 0). Only a rejoining line that leads builds a queue, and its messages matter only once the live line is lost, which is seen 2.24 us after that line's last frame, when the queue has emptied. The nearest case, integrity_desc_line_lost, discards 16 descriptors of a rejoining line and then loses the live line, with one gap of 17 messages that equals what port 0 misses. The discard of a failing descriptor and the other line's copy taking its place are checked in the parser unit bench and in integrity_desc_rejoin (no gap). A queued descriptor hit by two upsets in one word passes its parity, and in an early draft of a case its buffer pointer then moved past the allocation pointer and the line counted every later message in BUFFER_DROPS until a core reset. A double error is outside what the parity promises, but the line does not recover from it by itself.
 29. Closed in release 1.3. integrity_type_copy passes with the model of review finding Q1 (a write of a good copy goes ahead while the other copy fails in use), and integrity_type_move_off covers the finding itself.
@@ -105,4 +105,6 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 32. Review findings Q7 (a failing empty slot turns the unmatched symbols of its bucket into table errors) and Q8 (two adjacent flipped bits of a type copy, template byte or descriptor word leave its parity unchanged) are left as they are specified. Wherever the scrub could reach a failing word before a lookup, the testbench leaves FIRST_BAD bit 24 open, and integrity_lookup_first is the one case that requires a lookup to report first.
 33. Flip-flops, LUT RAM (the area queues) and the configuration memory are not checked, as the specification's memory table states, because release 1.3 covers the block RAM words that the unit acts on. An upset there is found only where the end-to-end checks catch its effect on a frame. The ECP5's configuration error detection is not used, because no part of this flow has been shown to set it up on a board. The gap log has no check.
 34. A frame built from a failing template word is dropped at the subscriber through its FCS, which the transmit MAC leaves uninverted (review finding T1). The testbench takes a frame in an upset window that arrives whole as good, so a frame that should have carried the uninverted CRC but did not would be caught only where a case pins `damaged_frames`.
-
+35. The fixes of the six faults have not been through a whole-device run of their final RTL or a release run. The first run (merge commit 9f2ed98) met every clock and hold on all four seeds, with core_clk 101.57, 103.39, 110.08 and 116.02 MHz on seeds 4, 1, 2 and 3 (+0.155, +0.328, +0.916 and +1.381 ns), so only seeds 2 and 3 have the 0.5 ns margin, and failed the crossing row of the clock-lost reset, which the RTL has since changed. Since then the host registers take the integrity reports through a second register (the seed 4 path) and the arbiter has the went-back resynchronization rule, neither routed. The Murphi models (make model) still follow the rules before these fixes, so the new rejoin and resynchronization rules are not model-checked.
+36. A subscriber receive clock that stops during a core reset, or within about 1,030 core cycles before its end, can let the port come up on its old in-band status for up to about 10 us after the reset, because the activity detector restarts its count with the core. Found by reasoning, not fixed.
+37. A resynchronization needs a line whose own numbers went back. A line that jumps ahead and then goes on from the jumped number never resynchronizes, which is what the format allows, and a restart of the numbers within one session, which the format forbids, resynchronizes only on the line that went back. The top-level testbench has no case of a jump on one line while the other is live and silent (review finding L7); the arbiter unit bench covers the jump cases.

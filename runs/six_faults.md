@@ -1,0 +1,30 @@
+# Six faults at the pins: fixes and the first whole-device run
+
+Six faults seen at the top-level pins on 5f8a235 were fixed: a line that rejoins ahead of the live line now holds its messages until the live line reaches them and flushes only for buffer space (arbiter, parser), a heartbeat waits for an idle transmitter (repack, transmit MAC, a new tx_clk to core_clk level), a subscriber's in-band status and its filter are reset when its receive clock is declared stopped (link monitor, a new reset crossing), MAX_PAYLOAD clamps on [10:0], the expected number has 65 bits, and a resynchronization needs a line whose own numbers went back (arbiter). Each fault has its cases in tests/cases (arb_*, hb_idle_after_frames*, sublink_clock_return_*, max_payload_upper_bits), and the review of the change is in doc/design_review.rst (L1 to L11).
+
+## Short cases
+
+`make sim` on the integration commit (the RTL of all fixes and the new cases): 121 passed, 0 failed. The unit benches of the arbiter and host registers passed on the final RTL; the repack, parser, periphery and lookup benches passed on their own branches and were not rerun after the merge.
+
+## Whole-device run
+
+`make pnr-seeds` on merge commit 9f2ed98, which has the rejoin, 65-bit, first resync rule, heartbeat hold and first link monitor change, but not the separate synchronizer of the clock-lost reset, the second report register of the host or the went-back resync rule.
+
+| seed | core_clk MHz | slack ns | tx_clk MHz | slack ns |
+|---|---|---|---|---|
+| 4 | 101.57 | +0.155 | 153.92 | +1.503 |
+| 1 | 103.39 | +0.328 | 147.93 | +1.240 |
+| 2 | 110.08 | +0.916 | 151.56 | +1.402 |
+| 3 | 116.02 | +1.381 | 150.58 | +1.359 |
+
+Every clock and hold passed on all four seeds. The crossing check failed on every seed, on one row: the clock-lost reset into the subscriber receive clocks matched no path, because that RTL ORed it with sys_rst in one synchronizer. The link monitor now has a synchronizer for each source, and a seed-4 run of that link monitor on 5f8a235, without the other fixes, met every clock with 32 of 32 crossing rows (core_clk 106.50 MHz).
+
+Worst core paths: seed 4, the integrity report register beside port 0 into the FIRST_BAD priority logic at the host, 9.85 ns of which 8.35 ns routing (fixed by a second register stage, not yet routed); seed 1, port 0's close_valid through close_free, slots_full and the heartbeat start into slots_full, 9.67 ns of which 7.96 ns routing.
+
+## Not run
+
+The whole-device run of the final RTL, the release run (netlist smoke case, four-state run, bitstream, coverage, planted bugs, full-length cases, out-of-context units), and `make model`: the Murphi models still follow the rules before this change.
+
+## CI alone
+
+`.ci/run` from a fresh clone of 5f8a235 with an empty HOME on a quiet machine (15 cores, nothing else running) passed in 1,291 s (21 min 31 s): pack 1,292 s with synthesis, planted bugs 1,242 s (28 of 28), unit benches 1,059 s, short cases 997 s (107 of 107), flow self-tests 475 s. Yosys reported 1,267 s wall for 374 s of its own CPU time, so the pack step waits on the other steps' load.
