@@ -65,7 +65,7 @@ The pins, banks, I/O types and clocks are those of release 1.0, with no change u
 | external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from the release 1.2 run; not taken again, because the release 1.3 run did not pass |
 | four-state Icarus run, no unknown control output after reset | met before the release run, not finished in it | passed on 690d35f (the RTL of the third run), still running in the release run when this was written |
 | bitstream packs | not run | the bit step of the release run stops on the failed timing check of seed 4 |
-| CI from a clean clone with an empty HOME | passes, not timed alone | .ci/run from a fresh clone of f86d429 with an empty HOME, beside two whole-device runs: passed in 16 min 6 s, 107 short cases, 6 unit benches, 58 flow self-tests, 22 pin cases, pack, 28 of 28 active planted bugs (runs/ci_time.md); an attempt alone on 1ba148f stopped when the disk filled (known issue 26) |
+| CI from a clean clone with an empty HOME | passes, above twenty minutes alone | alone on 5f8a235: 21 min 31 s (runs/six_faults.md); earlier: .ci/run from a fresh clone of f86d429 with an empty HOME, beside two whole-device runs: passed in 16 min 6 s, 107 short cases, 6 unit benches, 58 flow self-tests, 22 pin cases, pack, 28 of 28 active planted bugs (runs/ci_time.md); an attempt alone on 1ba148f stopped when the disk filled (known issue 26) |
 
 ## Known issues
 
@@ -90,7 +90,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 17. No top-level case has a TYPE_PORTS write refused because an APPLY has not reached its boundary, since a write in a transfer of its own reaches the core at least 70 cycles after the APPLY, while the boundary comes 21 to 25 cycles after it. From the pins the refusal is reached only while the ports build their first template after a core reset, in mask_refused_after_reset, which catches planted bug M011 (the busy flags held at 0 where mdf_top registers them for the host). The host's 7-cycle hold after an APPLY is checked in the host unit bench alone, which decodes a TYPE_PORTS write 3 to 17 cycles after the APPLY write. Cycles 1 and 2 cannot be reached there either, because the host registers take one access at a time, so a hold that also covered cycle 1 would pass.
 18. Near a mask flip the top-level testbench takes a message within about 0.9 us of the boundary at the pins as optional under both masks, so a port that applied a new mask one message early or late without a restart could pass a top-level case. With a restart the numbering fixes the boundary, and the repack unit bench checks the switch to the cycle.
 19. A TYPE_PORTS write takes 15 core cycles from the QSPI side, a read or a write carried out as a read 13, and each one more for each lookup that its read or its write waits for. The specification bounds the waits at 4 per step by the copy engine's queue of four messages, so a word is done within 23 cycles against the 24 before the next word, which holds for a run of lookups in which no message is released. The top-level testbench times every word against these figures, but no case at the pins makes a word wait for more than one lookup, and the worst word there takes 16 cycles. The lookup unit bench drives runs of up to four lookups and holds every word to its time with no wait plus one cycle per wait, worst 15 cycles from the strobe to done against 7 with none. Runs of four are therefore checked in the lookup alone, and the length of a run under real traffic rests on the specification's argument. Longer runs add one cycle per wait (runs of eight gave 20 cycles from the strobe to done).
-20. The plan estimated 940 ns for a frame that waits behind a heartbeat. The ports see the path-clear vector two core cycles after the arbiter, so the derived bound is 960 ns (specification, Latency), and the worst measured is 947 ns (full_24_every_port_hb), with 943 ns in hb_latency_sweep. The 1 us limit holds, but the plan's estimate does not. The checker was first written to 940 ns and failed three cases by 1 to 7 ns before it was set to the derived bound (sim/tb/README.md, Heartbeat).
+20. Known issues 20 to 22 were written for the heartbeat rule before the idle-transmitter hold, which now starts a heartbeat only after the port's transmitter has been idle for the interval (specification, Heartbeat), and were not rewritten. The plan estimated 940 ns for a frame that waits behind a heartbeat. The ports see the path-clear vector two core cycles after the arbiter, so the derived bound is 960 ns (specification, Latency), and the worst measured is 947 ns (full_24_every_port_hb), with 943 ns in hb_latency_sweep. The 1 us limit holds, but the plan's estimate does not. The checker was first written to 940 ns and failed three cases by 1 to 7 ns before it was set to the derived bound (sim/tb/README.md, Heartbeat).
 21. The top-level testbench holds a heartbeat sent under traffic only to its earliest time and its content, because the path-clear wait cannot be bounded from the pins, and a heartbeat that waited behind frames only to its content. It holds a change of a subscriber's in-band link status to 280 ns and a stopped receive clock to 10.30 us at the port, the bounds that the specification derives for a 125 MHz receive clock (Heartbeat). A heartbeat that starts while a message for another port is undecided is not caught at the pins. The repack unit bench checks these to the cycle, but it reads internal signals and chooses the input lags itself, and it checks HEARTBEAT 16,777,215 only for no start within 3,000 cycles.
 22. A message whose bitmap is not yet known holds the heartbeat of every port, so under full-rate traffic for other ports a quiet port's heartbeat waits for gaps in the arbiter's work. The full-rate copies with HEARTBEAT set show such heartbeats sent (630 to 2,791 on port 7), but the specification gives no bound on that wait.
 23. Planted bugs M019 and M021 are equivalent and stay listed. M017, an area freed while 32 frames of it are queued, is caught only by apply_queue_full, which the planted-bug check now runs, and the repack unit bench does not catch it. The bound on freeing the areas after a flush (32 areas within 64 cycles) is argued in the specification and guarded by a simulation check, and no case tests it.
