@@ -470,13 +470,18 @@ module tb_repack;
   // delay and the time from a close to the first preamble byte are measured on frames before
   // any heartbeat is enabled. Every start is then checked against the last reference event,
   // the conditions that hold it, the template and number in force, and its bytes and time on
-  // the pins.
+  // the pins. The end of every frame and heartbeat on the pins is a reference event, and no
+  // start may come while a frame or heartbeat is queued or on the pins.
   localparam int      HISTORY  = 65536;           // cycles of condition flags kept
   localparam realtime CROSSING = 16.0;            // ns, two tx_clk periods
   localparam int      PATH_LAG = 2;               // cycles the port may take to see path_clear
   localparam int      LINK_LAG = 3;               // cycles the port may take to see link_up
   localparam int      SLOT_LAG = 2;               // cycles from a freed slot to the port's count
   localparam int      LEFT_INPUT = 3;             // cycles a message holds a start after its input register
+  localparam realtime END_TO_PINS_MIN = 118.0;    // ns from the end of a frame to the next heartbeat's first
+  localparam realtime END_TO_PINS_MAX = 136.0;    // byte, beyond 100 x HEARTBEAT core cycles
+  localparam realtime APART_MIN = 694.0;          // ns between the first bytes of consecutive heartbeats,
+  localparam realtime APART_MAX = 712.0;          // beyond 100 x HEARTBEAT core cycles
 
   // condition flags of each cycle
   localparam int PATH_LOW = 0, LANDING = 1, FRAME_OPEN = 2, LINK_LOW = 3, TX_RESET = 4, DISABLED = 5, SLOTS_FULL = 6;
@@ -502,9 +507,10 @@ module tb_repack;
     longint  start;
     int      interval;
     bytes_t  octets;
-    realtime frame_start;                         // first byte of the frame closed just before, 0 if none
-    longint  reference_start;                     // of the heartbeat before, -1 if another event
-    longint  frame_close;                         // of the frame before
+    realtime wire_end;                            // TX_EN fall of the item before, 0 if another event
+    bit      after_heartbeat;                     // that item was a heartbeat
+    bit      edge_near;                           // the fall came within 0.5 ns of a core edge
+    bit      deferred;                            // a condition held the start past its due cycle
   } heartbeat_due_t;
 
   logic [6:0]     flags [HISTORY];
@@ -523,15 +529,21 @@ module tb_repack;
   longint         last_due;                       // earliest start of the last heartbeat
   longint         last_start = -1;
   longint         closes [$];                     // close cycles whose frame has not started on the pins
-  longint         close_of_frame;                 // of the last frame on the pins
-  realtime        start_of_frame;
-  int             frame_checks;                   // heartbeats timed from the frame before them
+  int             frame_checks;                   // heartbeats timed from the end of the frame before them
   int             heartbeat_checks;               // and from the heartbeat before them
-  realtime        start_pins [longint];           // first byte of each heartbeat by its start
+  realtime        end_to_pins_min = 1.0e9, end_to_pins_max;
+  realtime        apart_min = 1.0e9, apart_max;
+  int             starts_apart_min = 1 << 30, starts_apart_max;
+  longint         heartbeat_before_start = -1;    // start and first byte of the last heartbeat received
+  realtime        heartbeat_before_pins;
+  realtime        wire_rise, wire_fall;           // TX_EN edges of the last item on the pins
+  realtime        wire_end_time [longint];        // TX_EN fall by the early cycle of its event
+  bit             wire_end_near [longint];
+  longint         last_wire_end = -1;             // early cycle of the last end on the pins
   longint         last_boundary_at;               // apply_boundary cycle of the last boundary
+  longint         boundary_log [$];               // apply_boundary cycles, the last 64
   longint         last_apply_at;                  // cycle in which the port took the last APPLY
   int             timed_on_pins;
-  realtime        worst_pin_error;
 
   // Pending APPLYs carry their settings, so that a boundary knows the template it switches to.
   port_cfg_t   cfgs_waiting [$];
@@ -696,6 +708,8 @@ module tb_repack;
     restarts_taken.delete();
     templates.push_back(t);
     last_boundary_at = at;
+    boundary_log.push_back(at);
+    if (boundary_log.size() > 64) void'(boundary_log.pop_front());
     if (restart) numbers.push_back('{from: late + 1, number: 1});
     events.push_back('{early: early, late: late, kind: "APPLY boundary"});
   endtask
@@ -746,6 +760,21 @@ module tb_repack;
     why = forbidden(start);
     if (why != "") fail($sformatf("heartbeat started in cycle %0d with %s", start, why), "heartbeat conditions");
 
+    // the transmit side idle
+    if (!lost_allowed) begin
+      if (heartbeats_started.size() != 0)
+        fail($sformatf("heartbeat started in cycle %0d while the heartbeat of cycle %0d was queued or on the pins", start,
+                       heartbeats_started[$].start), "heartbeat conditions");
+      foreach (closes[i])
+        if (closes[i] < start) begin
+          fail($sformatf("heartbeat started in cycle %0d while the frame closed in cycle %0d was queued", start, closes[i]),
+               "heartbeat conditions");
+          break;
+        end
+      if (wire_busy(cycle_time(start) - 10.0))
+        fail($sformatf("heartbeat started in cycle %0d while a frame was on the pins", start), "heartbeat conditions");
+    end
+
     // interval from the last reference event, which the start itself is for the next one
     foreach (events[i])
       if (events[i].early < start && events[i].early >= reference_early) begin
@@ -773,23 +802,23 @@ module tb_repack;
     last_start = start;
     last_due   = reference_early + interval;
 
-    due.reference_start = reference_kind == "heartbeat start" ? reference_early : -1;
-    due.start       = start;
-    due.interval    = interval;
-    due.octets      = heartbeat_octets(t, number_at(start));
-    due.frame_start = 0.0;
-    if (reference_kind == "frame close" && reference_early == close_of_frame && reference_late == reference_early) begin
-      due.frame_start = start_of_frame;
-      due.frame_close = close_of_frame;
+    due.start           = start;
+    due.interval        = interval;
+    due.octets          = heartbeat_octets(t, number_at(start));
+    due.wire_end        = 0.0;
+    due.after_heartbeat = reference_kind == "heartbeat end on the pins";
+    due.edge_near       = 1'b0;
+    due.deferred        = start > reference_late + interval;
+    if ((reference_kind == "frame end on the pins" || due.after_heartbeat) && wire_end_time.exists(reference_early)) begin
+      due.wire_end  = wire_end_time[reference_early];
+      due.edge_near = wire_end_near[reference_early];
     end
     heartbeats_started.push_back(due);
   endtask
 
   // the frame on the pins that belongs to the oldest close
-  task automatic frame_on_pins(input realtime start);
-    if (closes.size() == 0) return;
-    close_of_frame = closes.pop_front();
-    start_of_frame = start - cycle_time(close_of_frame) <= close_to_byte_max + 1.0 ? start : 0.0;
+  task automatic frame_on_pins();
+    if (closes.size() != 0) void'(closes.pop_front());
   endtask
 
   function automatic longint heartbeat_number(input bytes_t octets);
@@ -829,26 +858,36 @@ module tb_repack;
       if (delay < close_to_byte_min - 1.0 || delay > close_to_byte_max + 1.0)
         fail($sformatf("heartbeat of cycle %0d on the pins %0.1f ns after its start, frames take %0.1f to %0.1f ns",
                        due.start, delay, close_to_byte_min, close_to_byte_max), "heartbeat timing");
-      start_pins[due.start] = start;
-      if (due.reference_start >= 0 && start_pins.exists(due.reference_start)) begin
-        realtime error = start - start_pins[due.reference_start] - 10.0 * (due.start - due.reference_start);
-        heartbeat_checks++;
-        if (error < 0.0) error = -error;
-        if (error > worst_pin_error) worst_pin_error = error;
-        if (error > CROSSING)
-          fail($sformatf("heartbeat %0.1f ns from %0d cycles after the heartbeat before it", error,
-                         due.start - due.reference_start), "heartbeat timing");
-      end
-      if (due.frame_start != 0.0) begin
-        realtime error = start - due.frame_start - 10.0 * (due.start - due.frame_close);
-        frame_checks++;
-        if (error < 0.0) error = -error;
-        if (error > worst_pin_error) worst_pin_error = error;
-        if (error > CROSSING)
-          fail($sformatf("heartbeat %0.1f ns from %0d cycles after the first byte of the frame before it", error,
-                         due.start - due.frame_close), "heartbeat timing");
+
+      // from the end of the item before, and from the heartbeat before, unless a condition deferred it
+      if (due.wire_end != 0.0 && !due.deferred) begin
+        realtime after_end = start - due.wire_end - 10.0 * due.interval;
+        realtime slack     = due.edge_near ? 11.0 : 1.0;
+        if (due.after_heartbeat) heartbeat_checks++;
+        else                     frame_checks++;
+        if (after_end < end_to_pins_min) end_to_pins_min = after_end;
+        if (after_end > end_to_pins_max) end_to_pins_max = after_end;
+        if (after_end < END_TO_PINS_MIN - 1.0 || after_end > END_TO_PINS_MAX + slack)
+          fail($sformatf("heartbeat of cycle %0d on the pins 100 x HEARTBEAT cycles and %0.1f ns after the end of the %s before it",
+                         due.start, after_end, due.after_heartbeat ? "heartbeat" : "frame"), "heartbeat timing");
+        if (due.after_heartbeat && heartbeat_before_start >= 0) begin
+          realtime apart  = start - heartbeat_before_pins - 10.0 * due.interval;
+          int      cycles = int'(due.start - heartbeat_before_start) - due.interval;
+          if (apart < apart_min) apart_min = apart;
+          if (apart > apart_max) apart_max = apart;
+          if (cycles < starts_apart_min) starts_apart_min = cycles;
+          if (cycles > starts_apart_max) starts_apart_max = cycles;
+          if (apart < APART_MIN - 1.0 || apart > APART_MAX + slack)
+            fail($sformatf("heartbeat of cycle %0d on the pins 100 x HEARTBEAT cycles and %0.1f ns after the heartbeat before it",
+                           due.start, apart), "heartbeat timing");
+          if (cycles < 70 || cycles > (due.edge_near ? 72 : 71))
+            fail($sformatf("heartbeat of cycle %0d started 100 x HEARTBEAT and %0d cycles after the heartbeat before it",
+                           due.start, cycles), "heartbeat timing");
+        end
       end
     end
+    heartbeat_before_start = due.start;
+    heartbeat_before_pins  = start;
   endtask
 
   // CLOSE CALIBRATION
@@ -945,7 +984,7 @@ module tb_repack;
       gap_bytes = 0;
 
       // a frame is paired with its close once its IPv4 total length shows that it is no heartbeat
-      if (frame.size() == 8 + 18 && {frame[8+16], frame[8+17]} != 16'd44) frame_on_pins(frame_start);
+      if (frame.size() == 8 + 18 && {frame[8+16], frame[8+17]} != 16'd44) frame_on_pins();
     end else begin
       gap_bytes++;
       if (frame.size() != 0) begin
@@ -956,6 +995,32 @@ module tb_repack;
     end
     if (tx_er) fail("tx_er asserted");
   end
+
+  // END ON THE PINS
+  // The port sees TX_EN fall through the MAC's sending level, whose first synchronizer flop takes
+  // it at the next core edge. The last cycle in which the port sees its transmit side busy is the
+  // one after that edge. Within 0.5 ns of an edge either of two edges may take it.
+  always @(posedge tx_en) wire_rise = $realtime;
+
+  always @(negedge tx_en)
+    if ($realtime > 100.0) begin
+      automatic realtime fall  = $realtime;
+      automatic longint  below = longint'($rtoi((fall - 5.0) / 10.0));
+      automatic longint  near  = fall - cycle_time(below) < 5.0 ? below : below + 1;
+      automatic bit      close_edge = fall - cycle_time(near) < 0.5 && cycle_time(near) - fall < 0.5;
+      automatic longint  early = close_edge ? near + 1 : below + 2;
+      automatic bit      is_heartbeat = frame.size() >= 8 + 18 && {frame[8+16], frame[8+17]} == 16'd44;
+      wire_fall = fall;
+      wire_end_time[early] = fall;
+      wire_end_near[early] = close_edge;
+      last_wire_end = early;
+      events.push_back('{early: early, late: close_edge ? early + 1 : early,
+                         kind: is_heartbeat ? "heartbeat end on the pins" : "frame end on the pins"});
+    end
+
+  function automatic bit wire_busy(input realtime at);
+    return wire_rise <= at && (tx_en || at <= wire_fall);
+  endfunction
 
   port_cfg_t   history_cfg [$];
   global_cfg_t history_global [$];
@@ -1439,6 +1504,16 @@ module tb_repack;
     end
   endtask
 
+  // The heartbeat after the one of the given start is due 100 x HEARTBEAT cycles after the
+  // last cycle in which the port sees that one on its transmit side.
+  task automatic due_after(input longint start, input string name, output longint due);
+    longint from = cycle;
+    while (last_wire_end <= start && cycle < from + 400) @(negedge clk);
+    if (last_wire_end <= start) fail($sformatf("%s: the heartbeat of cycle %0d did not leave the pins", name, start),
+                                     "heartbeat timing");
+    due = last_wire_end + 100 * longint'(template_at(start).cfg.heartbeat);
+  endtask
+
   task automatic set_heartbeat(input int interval);
     cfg.heartbeat = 24'(interval);
     apply_settings();
@@ -1475,8 +1550,8 @@ module tb_repack;
     for (int i = 0; i < 4; i++) begin
       previous = start;
       next_start("HEARTBEAT 2", 400, start);
-      if (start - previous != 200) fail($sformatf("heartbeats %0d cycles apart, HEARTBEAT 2", start - previous),
-                                        "heartbeat timing");
+      if (start - previous != 270 && start - previous != 271)
+        fail($sformatf("heartbeats %0d cycles apart, HEARTBEAT 2", start - previous), "heartbeat timing");
     end
 
     // new intervals at random points between heartbeats
@@ -1516,10 +1591,10 @@ module tb_repack;
     set_heartbeat(2);
     cfg.max_messages = 8'd1;
     for (int i = 0; i < 20; i++) begin
-      next_start("after a frame", 300, start);
+      next_start("after a frame", 400, start);
       idle(80 + $urandom_range(70));
       send(24 + $urandom_range(104), 1'b1);
-      repeat (2) next_start("after a frame", 400, start);
+      repeat (2) next_start("after a frame", 700, start);
     end
     set_heartbeat(1);
 
@@ -1529,10 +1604,10 @@ module tb_repack;
     apply_settings();
     wait_applies_done("flush timeout 300");
     for (int i = 0; i < 10; i++) begin
-      next_start("after a flushed frame", 300, start);
+      next_start("after a flushed frame", 400, start);
       idle($urandom_range(120));
       send(24 + $urandom_range(104), 1'b1);
-      repeat (2) next_start("after a flushed frame", 600, start);
+      repeat (2) next_start("after a flushed frame", 800, start);
     end
 
     // sparse traffic of every kind, some of it removed by the mask or for other ports
@@ -1554,8 +1629,8 @@ module tb_repack;
     drain();
     heartbeat_counters("heartbeat after frames");
     check_counters("heartbeat after frames", 0);
-    $display("heartbeat after frames     %0d heartbeats timed from the frame before them on the pins, worst %0.1f ns off",
-             frame_checks, worst_pin_error);
+    $display("heartbeat after frames     %0d heartbeats timed from the end of the frame before them on the pins",
+             frame_checks);
     if (frame_checks < 20) fail("too few heartbeats timed from a frame on the pins", "heartbeat timing");
   endtask
 
@@ -1570,7 +1645,7 @@ module tb_repack;
       int before_due = trial < 20 ? PATH_LAG + $urandom_range(4) : $urandom_range(6);
       int after_due  = trial < 20 ? 3 + $urandom_range(40) : $urandom_range(3) - 2;
       next_start("path_clear", 300, start);
-      due = start + 100;
+      due_after(start, "path_clear", due);
       enter_cycle(due - before_due, "path_clear");
       path_clear = 1'b0;
       if (due + after_due + 1 > due - before_due) enter_cycle(due + after_due + 1, "path_clear");
@@ -1611,7 +1686,7 @@ module tb_repack;
         bit  heartbeat_first, want_first;
         next_start("landing sweep", 300, start);
         known   = start_log.size();
-        due     = start + 100;
+        due_after(start, "landing sweep", due);
         landing = due + offset;
         if (gated) begin
           enter_cycle(landing - 4, "landing sweep");
@@ -1655,7 +1730,7 @@ module tb_repack;
     cfg.max_messages = 8'd1;
     for (int trial = 0; trial < 5; trial++) begin
       next_start("link down", 300, start);
-      due = start + 100;
+      due_after(start, "link down", due);
       enter_cycle(due - 30, "link down");
       link_up <= 1'b0;
       idle(20);
@@ -1690,7 +1765,7 @@ module tb_repack;
     // TX reset alone across the due cycle, nothing queued
     for (int trial = 0; trial < 3; trial++) begin
       next_start("TX reset", 300, start);
-      due = start + 100;
+      due_after(start, "TX reset", due);
       enter_cycle(due - 20, "TX reset");
       tx_rst <= 1'b1;
       repeat (100 + 50 * trial) @(posedge tx_clk);
@@ -1706,14 +1781,12 @@ module tb_repack;
     check_counters("heartbeat blocked", 0);
     if (counters[5] == base[5]) fail("no drops while blocked", "heartbeat scenario");
 
-    // a heartbeat queued behind a long frame is lost to a TX reset, and stays counted
+    // a heartbeat on the pins, with frames queued behind it, is lost to a TX reset and stays counted
     begin_scenario();
     heartbeats_lost = 0;
-    cfg.max_messages = 8'd0;
-    repeat (11) send(128, 1'b1);
-    send(48, 1'b1);
-    next_start("heartbeat behind a long frame", 1000, start);
-    repeat (200) @(posedge clk);
+    next_start("heartbeat before frames", 1000, start);
+    repeat (3) send(128, 1'b1);
+    enter_cycle(start + 30, "heartbeat before frames");
     lost_allowed = 1'b1;
     heartbeats_lost = heartbeats_started.size();
     tx_rst <= 1'b1;
@@ -1727,8 +1800,8 @@ module tb_repack;
     next_start("after a TX reset", 400, start);
     drain();
     heartbeat_counters("heartbeat lost to TX reset");
-    if (heartbeats_lost == 0) fail("no heartbeat queued when the TX reset came", "heartbeat scenario");
-    $display("heartbeat lost to TX reset %0d queued heartbeats lost and counted", heartbeats_lost);
+    if (heartbeats_lost == 0) fail("no heartbeat on the pins when the TX reset came", "heartbeat scenario");
+    $display("heartbeat lost to TX reset %0d heartbeat on the pins lost and counted", heartbeats_lost);
     heartbeats_lost = 0;
     tb_seq = next_seq - 1;
     last_seq_seen = tb_seq;
@@ -1797,40 +1870,43 @@ module tb_repack;
     if (counters[3] == base[3]) fail("no ring drops in the heartbeat ring scenario", "heartbeat scenario");
   endtask
 
-  // Heartbeats queued behind a full frame of about 12 us while APPLYs move the port through
-  // its template areas. The first phase keeps one heartbeat queued through 40 builds, the
-  // second queues a heartbeat after each of eight boundaries.
+  // APPLYs move the port through its template areas while a heartbeat waits for its header to be
+  // read, about 60 cycles after its start. The first phase puts two boundaries in that time for
+  // each of 20 heartbeats, the second queues three frames behind each of eight heartbeats and
+  // moves the template under them.
   task automatic heartbeat_template_kept();
     longint start;
+    int     early_boundaries;
     drain();
     begin_scenario();
     set_heartbeat(1);
-    cfg.max_messages = 8'd0;
-    cfg.flush_timeout = 24'd2000;
-    apply_settings();
-    wait_applies_done("long frame");
     for (int phase = 0; phase < 2; phase++) begin
-      next_start("long frame", 300, start);
-      repeat (11) send(128, 1'b1);
-      send(48, 1'b1);
-      idle(5);
-      cfg.session = cfg.session + 1;
+      early_boundaries = 0;
+      cfg.max_messages = 8'(phase);
       apply_settings();
-      next_start("behind a long frame", 400, start);
-      for (int change = 0; change < (phase == 0 ? 40 : 8); change++) begin
-        repeat (phase == 0 ? 28 : 130) @(posedge clk);
-        cfg.session  = cfg.session + 1;
-        cfg.dst_port = cfg.dst_port + 1;
-        cfg.dst_mac  = cfg.dst_mac ^ 48'(change + 1);
-        global_cfg.ttl = global_cfg.ttl + 1;
-        apply_settings();
+      wait_applies_done("template kept");
+      for (int trial = 0; trial < (phase == 0 ? 20 : 8); trial++) begin
+        next_start("template kept", 900, start);
+        if (phase == 1) repeat (3) send(128, 1'b1);
+        for (int change = 0; change < 2; change++) begin
+          cfg.session  = cfg.session + 1;
+          cfg.dst_port = cfg.dst_port + 1;
+          cfg.dst_mac  = cfg.dst_mac ^ 48'(trial + change + 1);
+          global_cfg.ttl = global_cfg.ttl + 1;
+          apply_settings();
+          repeat (phase == 0 ? 24 : 130) @(posedge clk);
+        end
+        foreach (boundary_log[i]) if (boundary_log[i] > start && boundary_log[i] < start + 60) early_boundaries++;
+        wait_applies_done("areas");
       end
-      $display("heartbeat areas            phase %0d: %0d heartbeats queued behind the long frame at the last APPLY",
-               phase, heartbeats_started.size());
-      wait_applies_done("areas");
+      $display("heartbeat areas            phase %0d: %0d APPLY boundaries within 60 cycles of a heartbeat start",
+               phase, early_boundaries);
+      if (early_boundaries < (phase == 0 ? 20 : 4))
+        fail($sformatf("phase %0d: %0d boundaries before a heartbeat's header was read", phase, early_boundaries),
+             "heartbeat scenario");
       drain();
     end
-    cfg.flush_timeout = 24'd1000;
+    cfg.max_messages = 8'd0;
     apply_settings();
     drain();
     heartbeat_counters("heartbeat areas");
@@ -1839,7 +1915,7 @@ module tb_repack;
 
   // the switch of an APPLY placed from four cycles before to four after the due cycle
   task automatic heartbeat_switch_cycle();
-    longint start, due, apply_at, switch_at;
+    longint start, due, apply_at, switch_at, reference;
     int     interval, in_switch;
     int     offsets [$];
     int     lowest, highest;
@@ -1853,9 +1929,9 @@ module tb_repack;
       int offset = trial % 9 - 4;
       bit restart = trial >= 9;
       int known;
-      next_start("switch cycle", 300, start);
+      next_start("switch cycle", 500, start);
       known = start_log.size();
-      due = start + 100 * interval;
+      due_after(start, "switch cycle", due);
       apply_at = due + offset - apply_to_switch;
       enter_cycle(apply_at - 1, "switch cycle");
       interval = 3 - interval;
@@ -1872,16 +1948,20 @@ module tb_repack;
       wait_applies_done("switch cycle");
       switch_at = last_boundary_at - switch_offset;
       offsets.push_back(int'(switch_at - due));
-      // the heartbeat due at or before the switch, then the first after it
+      // the heartbeat due at or before the switch, then the first after it, due from the switch
+      // or from the end of that heartbeat on the pins, whichever is later
       do begin
         while (start_log.size() == known && cycle < switch_at + 800) @(negedge clk);
         start = start_log.size() > known ? start_log[known] : switch_at + 800;
         known++;
         if (start == switch_at) in_switch++;
       end while (start <= switch_at);
-      if (start - switch_at != 100 * interval)
-        fail($sformatf("heartbeat %0d cycles after the switch to HEARTBEAT %0d", start - switch_at, interval),
-             "heartbeat timing");
+      reference = switch_at;
+      if (last_wire_end > reference && last_wire_end < start) reference = last_wire_end;
+      if (start - reference != 100 * interval &&
+          !(reference == last_wire_end && wire_end_near[reference] && start - reference == 100 * interval + 1))
+        fail($sformatf("heartbeat %0d cycles after the switch to HEARTBEAT %0d, %0d after the end of the one before",
+                       start - switch_at, interval, start - last_wire_end), "heartbeat timing");
       if (restart) begin
         send(24, 1'b1);
         idle(20);
@@ -1901,55 +1981,47 @@ module tb_repack;
     check_counters("heartbeat switch cycle", 0);
   endtask
 
-  // every header slot taken when the heartbeat is due
-  task automatic heartbeat_slot_wait();
-    longint start, freed_at;
-    logic [31:0] slot_drops;
-    int waited [$];
+  // Every header slot is taken when the heartbeat would have been due by the last close, and the
+  // heartbeat waits until the last frame has left the pins.
+  task automatic heartbeat_queue_wait();
+    longint start, last_close;
+    int     waited [$];
     drain();
     begin_scenario();
     set_heartbeat(1);
     cfg.max_messages = 8'd1;
+    apply_settings();
+    wait_applies_done("queue wait");
     for (int trial = 0; trial < 4; trial++) begin
-      int retries = 0;
       traffic(70, 128, 128, 0, 100);
       while (beats.size() != 0) @(posedge clk);
-      if (counters[4] == base[4]) fail("no slot drops before the slot wait", "heartbeat scenario");
-      do begin
-        @(negedge tx_en);
-        repeat (8) @(posedge clk);
-        slot_drops = counters[4];
-        send(128, 1'b1);
-        idle(8);
-        retries++;
-      end while (counters[4] != slot_drops && retries < 20);
-      @(negedge tx_en);
-      freed_at = cycle;
-      next_start("slot wait", 3000, start);
-      waited.push_back(int'(start - last_due));
-      if (start + 1 < freed_at) fail($sformatf("heartbeat started %0d cycles before a header slot was freed", freed_at - start),
-                                     "heartbeat conditions");
+      if (counters[4] == base[4]) fail("no slot drops before the queue wait", "heartbeat scenario");
+      repeat (8) @(posedge clk);
+      last_close = closes.size() != 0 ? closes[$] : cycle;
+      next_start("queue wait", 8000, start);
+      waited.push_back(int'(start - last_close));
+      if (start - last_wire_end != 100 && !(wire_end_near[last_wire_end] && start - last_wire_end == 101))
+        fail($sformatf("heartbeat %0d cycles after the last frame left the pins, HEARTBEAT 1", start - last_wire_end),
+             "heartbeat timing");
       drain();
     end
     waited.sort();
-    $display("heartbeat slot wait        with every slot taken, the heartbeat started %0d to %0d cycles after it was due",
+    $display("heartbeat queue wait       with every slot taken, the heartbeat started %0d to %0d cycles after the last close",
              waited[0], waited[$]);
-    if (waited[0] <= 0) fail("a heartbeat did not wait for a header slot", "heartbeat scenario");
-    heartbeat_counters("heartbeat slot wait");
-    check_counters("heartbeat slot wait", 0);
+    if (waited[0] <= 1000) fail("a heartbeat did not wait for the queued frames", "heartbeat scenario");
+    heartbeat_counters("heartbeat queue wait");
+    check_counters("heartbeat queue wait", 0);
     cfg.max_messages = 8'd0;
   endtask
 
-  // a core reset with heartbeats queued, then the first template and number 1
+  // a core reset with a heartbeat on the pins, then the first template and number 1
   task automatic heartbeat_core_reset();
     longint start, released;
     drain();
     set_heartbeat(1);
     cfg.max_messages = 8'd0;
-    repeat (11) send(128, 1'b1);
-    send(48, 1'b1);
     next_start("core reset", 1000, start);
-    repeat (150) @(posedge clk);
+    enter_cycle(start + 30, "core reset");
     lost_allowed = 1'b1;
     rst <= 1'b1;
     repeat (4) @(posedge clk);
@@ -2757,12 +2829,14 @@ module tb_repack;
     heartbeat_ring();
     heartbeat_template_kept();
     heartbeat_switch_cycle();
-    heartbeat_slot_wait();
+    heartbeat_queue_wait();
     heartbeat_core_reset();
     $display("heartbeats: %0d started, %0d received and checked octet by octet, %0d timed on the pins from their start",
              heartbeat_starts, heartbeats_received, timed_on_pins);
-    $display("heartbeats: %0d timed from the heartbeat before, %0d from the frame before, worst %0.1f ns off",
-             heartbeat_checks, frame_checks, worst_pin_error);
+    $display("heartbeats: %0d timed from the end of the heartbeat before, %0d from the end of the frame before, first byte %0.1f to %0.1f ns after it",
+             heartbeat_checks, frame_checks, end_to_pins_min, end_to_pins_max);
+    $display("heartbeats: consecutive ones %0.1f to %0.1f ns apart on the pins and %0d to %0d cycles apart at the start, beyond 100 x HEARTBEAT",
+             apart_min, apart_max, starts_apart_min, starts_apart_max);
 
     $display("ring reads: %0d bytes, worst margin after the write %0.1f ns", total_ring_reads, worst_margin);
     $display("cycles with a completed frame waiting for the close pipeline: %0d", waited_closes);
