@@ -350,7 +350,7 @@ The times from the end of a frame to the next heartbeat follow from the crossing
 - Consecutive heartbeats start 100 x H + 70 or 71 core cycles apart, and their first bytes leave the pins 100 x H core cycles plus 694 to 712 ns apart (576 ns of the heartbeat on the wire, the 10 to 20 ns of the crossing and the 108 to 116 ns from start to pins).
 - A synchronizer flop that resolves late adds one period of its clock, 10 ns for the sending level and 8 ns for the slot pointer, so the figures above can grow to 154 ns, 73 core cycles and 730 ns.
 
-A start deferred by the conditions above is later by the time they took to hold. The interval is as accurate as the 25 MHz reference. The close calibration of the repack unit bench, 40 one-message frames on an idle port, measured 108.1 to 115.8 ns from the close to the first byte on commit 5f8a235.
+A start deferred by the conditions above is later by the time they took to hold. The interval is as accurate as the 25 MHz reference. The repack unit bench (``make unit-repack`` on commit 0241746) measured 108.1 to 115.8 ns from a close to the first byte on an idle port, 119.5 to 135.7 ns beyond 100 x H cycles from the end of a frame or heartbeat to the next heartbeat's first byte over 426 heartbeats, and 695.3 to 711.6 ns and 70 to 71 start cycles beyond 100 x H cycles between consecutive heartbeats. Its core and transmit clocks drift against each other, but no synchronizer flop resolves late in simulation.
 
 A core reset clears the counts and HEARTBEATS and loses queued heartbeats with the frames, and a TX reset loses them too, leaving them counted. A heartbeat can delay a frame completed by a message on the same port, and the limit that this keeps is derived under Latency.
 

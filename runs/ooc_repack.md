@@ -13,6 +13,20 @@ python3 scripts/timing_check.py --clock clk=133 --clock tx_clk=166 $out/seed$see
 
 At commit 8644552 the make target passed no `--seed`, and nextpnr's default does not place like `--seed 1`, so that make run is listed as a fifth placement. The make target now passes `--seed 1`.
 
+## Heartbeat held while the transmit side is busy
+
+A port started a heartbeat 100 x HEARTBEAT cycles after a close even while the closed frame was still queued or on the wire, so heartbeats and frames queued up behind each other. The heartbeat count is now held while any closed frame or heartbeat is in the close stages, in the queue or on TX_EN. The transmit MAC drives a `sending` level from a flop of its own, which crosses into core_clk through two flops (`sending_sync`), and one register, `transmit_busy`, collects it with the close stages and the compare of the slot write and read pointers. The hold enters the interval count and the arming register only, not the start itself, so the take flags and `slots_full` keep their depth. Both runs are `make ooc-mdf_repack` on seed 4 on the same machine, before at 5f8a235 from a copy outside the repository and after at 1b826dd.
+
+| figure | before (5f8a235) | after (1b826dd) |
+|---|---|---|
+| clk, against 133 MHz | 149.48 | 148.28 |
+| tx_clk, against 166 MHz | 203.00 | 191.90 |
+| hold | pass | pass |
+| LUT4, a CCU2C counted as two | 4,008 | 4,012 |
+| flip-flops | 3,101 | 3,105 |
+
+The release 1.3 run gave 146.33 and 208.94 MHz for the same 5f8a235 netlist. The worst core path moved from the template builder (`written_step` into `build_ip_sum`, 6.69 ns) to the area queue (`queue_read` into `head_reached`, 6.74 ns, 4.37 ns of it routing), and the worst transmit path is the MAC's flush state into its sequencer (5.21 ns, 3.50 ns of it routing). Neither touches the new flops, which add four flip-flops and four LUTs.
+
 ## Integrity checks (release 1.3)
 
 Each port now numbers and drops table errors and messages whose active type copy failed (TABLE_DROPS), writes an even parity bit for each byte of every template word, and checks the template words of each header that the TX MAC sends. The table flags are decoded in front of the landing register into three flag pairs, so the first-beat decision keeps its depth. The word check sits behind the block RAM output register in tx_clk, and the failing words of a header cross to the core clock as one held word with a toggle. The core side reports them one per cycle and starts a repair build when they belong to the current template. Every run below is `make ooc-mdf_repack` on seed 4. The "before" run is aaf49b8 on the same machine, which gave 146.58 and 181.03 MHz where the figures quoted for the release 1.2 netlist were 141.70 and 184.95.

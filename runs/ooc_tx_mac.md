@@ -6,6 +6,19 @@
 make ooc-mdf_tx_mac
 ```
 
+## Sending level
+
+The MAC now drives `sending`, high from the first preamble byte to the last FCS byte, from a flop beside `tx_en` that feeds only the core side's heartbeat hold. Both runs are `make ooc-mdf_tx_mac` on seed 4 on the same machine, before at 5f8a235 from a copy outside the repository and after at 1b826dd.
+
+| figure | before (5f8a235) | after (1b826dd) |
+|---|---|---|
+| tx_clk, against 166 MHz | 229.83 | 234.80 |
+| hold | pass | pass |
+| LUT4, a CCU2C counted as two | 560 | 556 |
+| flip-flops | 431 | 432 |
+
+The worst path is the FCS update in both runs (4.35 ns before, 4.26 ns after).
+
 ## Frames without payload
 
 The MAC took the end of the payload from the IPv4 total length less 46, which wraps for the 44 of a heartbeat, so the MAC would send about 2 KB of ring bytes and free ring space that queued frames still hold. A frame whose IPv4 length is at most 44 now goes from the header to two zero pad bytes, which the FCS covers, and then to the FCS. It reads no ring byte, so the ring read pointer stays where it is. The decision is a registered flag beside the payload end, taken from the slot words read during the preamble.
