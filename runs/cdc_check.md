@@ -61,3 +61,7 @@ nextpnr starts no timing path at the EHXPLLL LOCK output, so the report has no a
 - Seeds 1 to 3 of 7c5f27b were routed without the detailed report, and the check fails on them with "no detailed_net_timings section". They need a new `make pnr-seeds`.
 - Whether every flop released straight from sys_rst holds its reset value at the release is not checked.
 - `make pnr` and `make pnr-seeds` were not run with the new rules. The rules were listed with `make -n`.
+
+## Transmitter sending level
+
+The row for the transmit MAC's sending level, which holds the heartbeat count of its port, was checked on the out-of-context repack run of 1b826dd (`make ooc-mdf_repack`, seed 4), with a copy of the table outside the repository that keeps the eight repack rows with the unit's own names and clocks at 100 and 125 MHz. The check found one path, `tx_mac.sending` into `sending_sync`, at 1.375 ns against the bound of 10 ns, and passed all eight rows. With the row removed it failed on "crossing matches no row: sending_sync.sync_ff_TRELLIS_FF_Q.M", with the bound set to 1 ns it failed on the figure, and on the 5f8a235 netlist, which has no such flop, it failed on "no crossing path found". No whole-device run has the new row yet.
