@@ -275,7 +275,7 @@ A rejoining line's head that is ahead is held with no timer. It stays in the lin
 
 A rejoining line flushes its held head, counted in FLUSHED, only to make room, when its parser reports that the next message might not fit (Buffers). The flush takes one head per decision. Takes, resynchronizations and drops come first, and a flush waits while a hold on the live line is due to end. A flushed copy is one that the live line still delivers, unless the live line has lost it. If the live line is lost while the rejoining line is still ahead, the rejoining line becomes live, its held head ends its hold at once, and the messages that only the lost line had yet to deliver are declared a gap.
 
-The resync count restarts on every take and every live hold, and it expires after RESYNC_TIMEOUT core cycles. A message behind the expected number is taken as a resynchronization, which makes the expected number its (s, q + 1) and counts one in RESYNCS, only when the count has expired and every live line has dropped at least one message as behind since the last take or live hold. Until then behind messages are dropped as duplicates or stale. A lagging line's copies are therefore duplicates whatever RESYNC_TIMEOUT holds and however quiet the feed is, and a live line that delivers nothing holds off a resynchronization. A line that is live alone, because the other line is down or rejoining, resynchronizes on its own behind messages. The arbiter sees a drop two cycles after it is decided, so a behind message decided within two cycles of the drop that completes the condition is still dropped.
+The resync count restarts on every take and every live hold, and it expires after RESYNC_TIMEOUT core cycles. Each line keeps the last head it decided, and the line's numbers went back when a new head of that line is below that head in (session, sequence) order. A message behind the expected number on a live line is taken as a resynchronization, which makes the expected number its (s, q + 1) and counts one in RESYNCS, only when the count has expired and that line's numbers went back since the last take or live hold. Until then behind messages are dropped as duplicates or stale. Numbers only increase on a line, so a lagging line's copies are duplicates whatever RESYNC_TIMEOUT holds and however quiet the feed is. A feed that restarts with lower numbers, or a jump whose header passed its CRC followed by the true numbers, goes back on the line that carries it, and that line resynchronizes without the other line. A line that jumps ahead and goes on from the jumped number never goes back and is never resynchronized. The mark is set two cycles after the head that went back reaches the arbiter, so that head is normally dropped and the line's next behind message is the first that can resynchronize. A mark set in the cycle of a take or live hold stands.
 
 Frames and drops
 ----------------

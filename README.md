@@ -90,9 +90,9 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 17. No top-level case has a TYPE_PORTS write refused because an APPLY has not reached its boundary, since a write in a transfer of its own reaches the core at least 70 cycles after the APPLY, while the boundary comes 21 to 25 cycles after it. From the pins the refusal is reached only while the ports build their first template after a core reset, in mask_refused_after_reset, which catches planted bug M011 (the busy flags held at 0 where mdf_top registers them for the host). The host's 7-cycle hold after an APPLY is checked in the host unit bench alone, which decodes a TYPE_PORTS write 3 to 17 cycles after the APPLY write. Cycles 1 and 2 cannot be reached there either, because the host registers take one access at a time, so a hold that also covered cycle 1 would pass.
 18. Near a mask flip the top-level testbench takes a message within about 0.9 us of the boundary at the pins as optional under both masks, so a port that applied a new mask one message early or late without a restart could pass a top-level case. With a restart the numbering fixes the boundary, and the repack unit bench checks the switch to the cycle.
 19. A TYPE_PORTS write takes 15 core cycles from the QSPI side, a read or a write carried out as a read 13, and each one more for each lookup that its read or its write waits for. The specification bounds the waits at 4 per step by the copy engine's queue of four messages, so a word is done within 23 cycles against the 24 before the next word, which holds for a run of lookups in which no message is released. The top-level testbench times every word against these figures, but no case at the pins makes a word wait for more than one lookup, and the worst word there takes 16 cycles. The lookup unit bench drives runs of up to four lookups and holds every word to its time with no wait plus one cycle per wait, worst 15 cycles from the strobe to done against 7 with none. Runs of four are therefore checked in the lookup alone, and the length of a run under real traffic rests on the specification's argument. Longer runs add one cycle per wait (runs of eight gave 20 cycles from the strobe to done).
-20. Known issues 20 to 22 were written for the heartbeat rule before the idle-transmitter hold, which now starts a heartbeat only after the port's transmitter has been idle for the interval (specification, Heartbeat), and were not rewritten. The plan estimated 940 ns for a frame that waits behind a heartbeat. The ports see the path-clear vector two core cycles after the arbiter, so the derived bound is 960 ns (specification, Latency), and the worst measured is 947 ns (full_24_every_port_hb), with 943 ns in hb_latency_sweep. The 1 us limit holds, but the plan's estimate does not. The checker was first written to 940 ns and failed three cases by 1 to 7 ns before it was set to the derived bound (sim/tb/README.md, Heartbeat).
-21. The top-level testbench holds a heartbeat sent under traffic only to its earliest time and its content, because the path-clear wait cannot be bounded from the pins, and a heartbeat that waited behind frames only to its content. It holds a change of a subscriber's in-band link status to 280 ns and a stopped receive clock to 10.30 us at the port, the bounds that the specification derives for a 125 MHz receive clock (Heartbeat). A heartbeat that starts while a message for another port is undecided is not caught at the pins. The repack unit bench checks these to the cycle, but it reads internal signals and chooses the input lags itself, and it checks HEARTBEAT 16,777,215 only for no start within 3,000 cycles.
-22. A message whose bitmap is not yet known holds the heartbeat of every port, so under full-rate traffic for other ports a quiet port's heartbeat waits for gaps in the arbiter's work. The full-rate copies with HEARTBEAT set show such heartbeats sent (630 to 2,791 on port 7), but the specification gives no bound on that wait.
+20. The plan estimated 940 ns for a frame that waits behind a heartbeat. The ports see the path-clear vector two core cycles after the arbiter, so the derived bound is 960 ns (specification, Latency). A heartbeat now starts only on a transmitter that has been idle for the interval, and on the RTL of 1b826dd and b36ca4d merged the worst frame behind a heartbeat started 943 ns after its message in hb_latency_sweep and 936 ns in full_24_every_port_hb (sim/tb/README.md, Heartbeat), against 947 ns before that hold. The 1 us limit holds, but the plan's estimate does not. The checker was first written to 940 ns and failed three cases by 1 to 7 ns before it was set to the derived bound.
+21. The top-level testbench holds a heartbeat sent under traffic only to its earliest time and its content, because the path-clear wait cannot be bounded from the pins. Every heartbeat must follow the end of the frame or heartbeat before it on the wire by at least the interval and 118 ns, so one that starts on a busy transmitter fails the case. Subscriber link changes are held to the specification's bounds for the receive clock of each case (a status change within 5 receive periods and 24 core cycles, a stopped clock within 10.30 us, a returning clock within 6 receive periods and 29 core cycles), and an unblock is timed at the pins only through the first heartbeat of a quiet port, good to about 16 ns. A heartbeat that starts while a message for another port is undecided is not caught at the pins. The repack unit bench checks the heartbeat start, spacing and hold to the cycle, but it reads internal signals and chooses the input lags itself, and it checks HEARTBEAT 16,777,215 only for no start within 3,000 cycles.
+22. A message whose bitmap is not yet known holds the heartbeat of every port, so under full-rate traffic for other ports a quiet port's heartbeat waits for gaps in the arbiter's work. The full-rate copies with HEARTBEAT set show such heartbeats sent on port 7 (1,619 in full_24_every_port_hb and 549 in full_apply_session_restart_hb on the RTL of 1b826dd and b36ca4d merged), but the specification gives no bound on that wait.
 23. Planted bugs M019 and M021 are equivalent and stay listed. M017, an area freed while 32 frames of it are queued, is caught only by apply_queue_full, which the planted-bug check now runs, and the repack unit bench does not catch it. The bound on freeing the areas after a flush (32 areas within 64 cycles) is argued in the specification and guarded by a simulation check, and no case tests it.
 24. The parser's lost-message events were proved equal to the previous parser with Yosys in two-valued logic only, and its phase register change for a failed message CRC rests on the unit bench and the top-level cases.
 25. The TX reset has a synchronizer for each die side, but nextpnr places the right-side one near the PLL on seeds 4 and 1, so the release of ports 4 to 7 still crosses the top of the die. It leaves from a flop of its own and arrives in about 4.3 ns (runs/host_path_clear_tx_reset.md), off the worst paths.
