@@ -769,8 +769,10 @@ module mdf_parser
   logic                     fetch_last;         // fetch_row is 4
   logic [5:0]               fetch_index;
   logic [1:0][ROW_DATA-1:0] fetched;
+  (* no_rw_check *)
   logic [ROW_BITS-1:0]      queue_mem [256];
   logic [7:0]               queue_raddr;
+  logic [7:0]               queue_waddr;
   logic [ROW_BITS-1:0]      queue_q;
   logic [ROW_BITS-1:0]      queue_r;            // block RAM output register
 
@@ -799,10 +801,22 @@ module mdf_parser
   assign bypass      = take && queue_idle;
   assign fetch_start = take && !queue_empty && !fetching;
   assign queue_raddr = fetching ? {fetch_index, fetch_row[1:0]} : {queue_rd[5:0], 2'd0};
+  assign queue_waddr = {queue_wr[5:0], pending_row};
 
+  // A row is never fetched while it is written, since desc_used counts the descriptor being
+  // written and the one being fetched and stays within the 64 slots. The array is therefore
+  // marked no_rw_check, which keeps Yosys from placing a bypass mux behind the block RAM
+  // outputs, on the path that limits the parity check. The check below holds it in simulation.
   always_ff @(posedge clk)
     if (pending_valid)
-      queue_mem[{queue_wr[5:0], pending_row}] <= row_word(pending[2'd2 - pending_row]);
+      queue_mem[queue_waddr] <= row_word(pending[2'd2 - pending_row]);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if ((fetch_start || (fetching && (fetch_row == 3'd1 || fetch_row == 3'd2))) && pending_valid &&
+        queue_raddr == queue_waddr)
+      $error("descriptor row %0d fetched while it is written", queue_raddr);
+`endif
 
   // The first level of each word's parity tree sits in front of the output register, so the
   // check costs the paths from queue_r only two levels. One level is all the block RAM's slow

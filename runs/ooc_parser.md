@@ -228,3 +228,24 @@ RAM through that first level as its worst path (5.46 ns logic, 1.92 ns routing).
 | tree behind the output register (as above) | 143.86, and 103.54 in the whole device (b68e7a4) |
 | whole tree in front | 110.72 |
 | first level in front (690d35f) | 135.37 |
+
+## Descriptor queue without the read bypass
+
+The out-of-context run with the space flag for a rejoining line (branch of a0c4137, seed 4) gave 130.96 MHz
+against 133. Its worst path ran from the queue's block RAM through a LUT that Yosys had placed behind
+the RAM outputs (`emulate_transparency` in the Yosys log) to keep old data on a read of the row being
+written, and only then through the first parity level (7.64 ns, 2.17 ns of it routing).
+
+A fetch never reads the row being written, because `desc_used` counts both descriptors and stays within the
+64 slots. The queue array now carries `no_rw_check`, and a simulation check in the parser stops the run on
+a fetch of the row being written. The check fired in a copy whose write address followed the fetched slot
+(`descriptor row 81 fetched while it is written`), and the parser unit bench passes with it. A counter added
+to a copy showed that the unit bench never fetches in the cycles of a write, so the check is exercised by the
+top-level cases alone, which were not counted.
+
+| version | seed 4 MHz | worst path | TRELLIS_COMB | FF |
+|---|---|---|---|---|
+| bypass behind the queue RAM | 130.96 | RAM, bypass LUT, parity LUT: 7.64 ns | 3,140 | 2,115 |
+| `no_rw_check` on the queue | 148.37 | RAM, parity LUT: 6.74 ns (1.49 ns routing) | 3,058 | 1,963 |
+
+The message buffer keeps its bypass, since a read of a word being written is not excluded there by a count.
