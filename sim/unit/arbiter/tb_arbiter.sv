@@ -312,6 +312,13 @@ module tb_arbiter;
         fail($sformatf("line %0d has a class bit on an empty head", l));
     end
 
+  // TAKE AND RESYNC IN ONE DECISION
+  int take_with_resync;                          // cycles with a take and a line that may resync
+
+  always_ff @(posedge clk)
+    if (!rst && (dut.take_ok[0] || dut.take_ok[1]) && (dut.resync_ok[0] || dut.resync_ok[1]))
+      take_with_resync++;
+
   // SHORT COPY OF THE DECIDED LINE
   always_ff @(posedge clk)
     if (!rst && dut.update && dut.x_update != dut.x)
@@ -732,6 +739,32 @@ module tb_arbiter;
       expect_equal("gaps", counters[0], 1);
       expect_equal("expected sequence", expected_seq, 1002);
       expect_equal("messages sent", seen.size(), 5);
+      finish();
+    end
+
+    // As above, but A first sends 3, which went back from its 1000 and is dropped, and marks A.
+    // B's 1001 and A's 4 then meet in one decision on a line that may resync. The take wins
+    // and restarts the count, so 4 is dropped and no resynchronization is counted.
+    begin
+      int base;
+      start("take and went-back duplicate together after the resync timeout");
+      base = cycle;
+      take_with_resync = 0;
+      for (int i = 0; i < 3; i++) send(0, base + 20 * i, 32'd1, 64'(i));
+      send(0, base + 60, 32'd1, 64'd1000);
+      for (int i = 3; i < 10; i++) send(1, base + 100 + 20 * i, 32'd1, 64'(i));
+      send(0, base + 800, 32'd1, 64'd3);
+      send(1, base + 900, 32'd1, 64'd1001);
+      send(0, base + 900, 32'd1, 64'd4);
+      run(1100);
+      check_stream();
+      if (take_with_resync == 0) fail("the take never met a line that may resync");
+      expect_equal("resyncs", counters[2], 0);
+      expect_equal("gaps", counters[0], 1);
+      expect_equal("expected sequence", expected_seq, 1002);
+      expect_equal("messages sent", seen.size(), 5);
+      expect_equal("A duplicates", line_counters[0][1], 2);
+      expect_equal("B duplicates", line_counters[1][1], 7);
       finish();
     end
 
