@@ -380,8 +380,16 @@ struct ArbiterRun {
   Expected65 expected_seq = 0;
   double hold_start[2] = {-1, -1};
   double bus_free = 0, resync_start = 0;
-  bool dropped_behind[2] = {false, false}; // since the last take or live hold
   int last_message = -1;
+
+  // Each line compares a new head with the last head it decided. A head below it marks the line
+  // two cycles after it reaches the arbiter, and a mark set in the cycle of a take or live hold
+  // stands.
+  bool decided_valid[2] = {false, false};
+  uint32_t decided_session[2] = {0, 0};
+  uint64_t decided_seq[2] = {0, 0};
+  size_t compared[2] = {~size_t(0), ~size_t(0)};
+  double went_back_at[2] = {-1, -1};
 
   // Held messages of a rejoining line leave together once its head is taken. Each frame they
   // complete on an idle port starts within 554 ns and 10 ns a word of the release message and of
@@ -410,8 +418,19 @@ struct ArbiterRun {
 
   void restart_resync(double now) {
     resync_start = now;
-    dropped_behind[0] = dropped_behind[1] = false;
+    for (int line = 0; line < 2; line++)
+      if (went_back_at[line] < now) went_back_at[line] = -1;
   }
+
+  void compare_head(int line, const LineMessage& m, double now) {
+    if (compared[line] == head[line]) return;
+    compared[line] = head[line];
+    bool below = decided_valid[line] && (m.session < decided_session[line] ||
+                                         (m.session == decided_session[line] && m.seq < decided_seq[line]));
+    if (below) went_back_at[line] = now + 20;
+  }
+
+  bool went_back(int line, double now) const { return went_back_at[line] >= 0 && went_back_at[line] <= now; }
 
   void take(int line, const LineMessage& m, double now, bool ends_hold = false) {
     Taken t{m.message, m.session, m.seq, line, now};
@@ -446,6 +465,10 @@ struct ArbiterRun {
   }
 
   void pop(int line) {
+    const LineMessage& m = lines[line][head[line]];
+    decided_valid[line] = true;
+    decided_session[line] = m.session;
+    decided_seq[line] = m.seq;
     head[line]++;
     hold_start[line] = -1;
   }
@@ -454,6 +477,7 @@ struct ArbiterRun {
   bool decide(int line, double now) {
     const LineMessage* m = available(line, now);
     if (!m) return false;
+    compare_head(line, *m, now);
     bool bus_ready = now >= bus_free;
 
     if (!expected_set || (m->session == expected_session && m->seq == expected_seq)) {
@@ -463,12 +487,10 @@ struct ArbiterRun {
     }
     if (ahead(m)) return false;
 
-    // A behind message resynchronizes only once the count has expired and every live line has
-    // dropped one, so a live line that lags or is quiet holds it off.
+    // A behind message resynchronizes only on a live line whose own numbers went back, once the
+    // count has expired. A lagging line never goes back, and a quiet line holds nothing off.
     bool stale = m->session < expected_session;
-    bool every_live = state[line] == LIVE;
-    for (int x = 0; x < 2; x++) every_live &= state[x] != LIVE || dropped_behind[x];
-    if (every_live && now - resync_start >= settings.resync_timeout) {
+    if (state[line] == LIVE && went_back(line, now) && now - resync_start >= settings.resync_timeout) {
       if (!bus_ready) return false;
       result.resyncs++;
       take(line, *m, now);
@@ -476,7 +498,6 @@ struct ArbiterRun {
     }
     (stale ? result.line_stale : result.line_duplicates)[line]++;
     state[line] = LIVE;
-    dropped_behind[line] = true;
     pop(line);
     return true;
   }

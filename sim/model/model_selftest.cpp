@@ -298,6 +298,55 @@ static void test_arbiter() {
   r = run_arbiter(lines, events, quick, pipeline, 60000);
   expect_equal(r.resyncs, 1, "both lines restarting resynchronize");
 
+  // A live and silent, B jumps 2^20 for four messages and goes on with the true numbers: the
+  // jump is a gap after the gap timeout, B's true numbers are duplicates until the count
+  // expires, and B resynchronizes alone
+  lines[0].clear();
+  lines[1] = stream(1, 40, 1000, 200, 0);
+  for (size_t i = 10; i < 14; i++) lines[1][i].seq += 1 << 20;
+  r = run_arbiter(lines, events, quick, pipeline, 60000);
+  expect_equal(r.gaps.size(), 1, "a jump on B with A silent is a gap");
+  expect_equal(r.resyncs, 1, "B resynchronizes with A live and silent");
+  expect_equal(r.line_duplicates[1], 9, "B's true numbers dropped until the count expires");
+  expect_equal(r.taken.size(), 31, "every other message taken once");
+
+  // B jumps while A is silent and keeps the jumped numbers, A returns 100 ns ahead of B with
+  // the true numbers after more than RESYNC_TIMEOUT: A never went back, so its copies are
+  // duplicates and nothing is taken twice
+  lines[0] = stream(1, 10, 1000, 5800, 0);
+  lines[0].erase(lines[0].begin() + 2, lines[0].begin() + 4);
+  lines[1] = stream(1, 10, 1100, 5800, 0);
+  for (size_t i = 2; i < 10; i++) lines[1][i].seq += 1 << 20;
+  r = run_arbiter(lines, events, quick, pipeline, 80000);
+  expect_equal(r.resyncs, 0, "a jump kept on one line never resynchronizes");
+  expect_equal(r.line_duplicates[0], 6, "A's true numbers after the jump are duplicates");
+  expect_equal(r.taken.size(), 10, "each message taken once past a kept jump");
+
+  // both lines restart after a silence longer than RESYNC_TIMEOUT: the first restarted copy on
+  // each line is dropped, and A's second one resynchronizes
+  lines[0] = stream(1, 10, 1000, 850, 0);
+  for (LineMessage m : stream(1, 10, 20000, 850, 10)) lines[0].push_back(m);
+  lines[1] = lines[0];
+  for (LineMessage& m : lines[1]) m.arrival += 400;
+  r = run_arbiter(lines, events, quick, pipeline, 60000);
+  expect_equal(r.resyncs, 1, "a restart after a silence resynchronizes once");
+  expect_equal(r.taken.size(), 19, "the first restarted message is lost");
+  expect(r.taken.size() > 10 && r.taken[10].message == 11, "the second restarted message is the resynchronization");
+
+  // B goes back 1,000 and keeps the lower numbers while A delivers: A's takes clear B's mark, so
+  // after a silence B's first copy, 400 ns ahead of A's, is still a duplicate
+  lines[0] = stream(2001, 10, 1400, 850, 0);
+  for (LineMessage m : stream(2011, 10, 20400, 850, 10)) lines[0].push_back(m);
+  lines[1] = lines[0];
+  for (size_t i = 0; i < lines[1].size(); i++) {
+    lines[1][i].arrival -= 400;
+    if (i >= 4) lines[1][i].seq -= 1000;
+  }
+  r = run_arbiter(lines, events, quick, pipeline, 60000);
+  expect_equal(r.resyncs, 0, "a line that went back before a take never resynchronizes");
+  expect_equal(r.line_duplicates[1], 16, "its copies are duplicates");
+  expect_equal(r.taken.size(), 20, "each message taken once beside a line that went back");
+
   // the expected number passes 2^64 - 1 without wrapping
   lines[0] = stream(~0ull - 7, 8, 1000, 850, 0);
   lines[1] = lines[0];
