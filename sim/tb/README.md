@@ -81,7 +81,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `traffic start US packets N messages M length L[-H] rate R` | a block of packets, back to back at rate 1. `length` may instead list lengths taken in turn (`128*10,49`), and `spacing LOW-HIGH` in place of `rate` starts each packet LOW to HIGH us after the one before, drawn from the case seed |
 | `session S`, `first_seq Q`, `rollover PACKET S [keep]` | sessions and sequence numbers, a rollover restarting at 1 unless `keep` |
 | `gap_timeout`, `resync_timeout` | arbiter settings in core cycles |
-| `fault A\|B\|both PACKETS KIND [MESSAGE] [VALUE] [US]` | PACKETS is one packet or FIRST-LAST[/STEP]; bit errors `body`, `symbol`, `length` (XOR mask into the low byte), `lengthhi`, `hdrseq`, `fcs`, `ipsum`; sender faults with valid checks `group` (another multicast group), `hdrjump` (adds VALUE to the first sequence number), `count` (one message too many), `ethertype`, `protocol`, `truncate` (VALUE bytes cut before the FCS); `runt` (a 60-byte frame instead), `rxer` (RX_ER on the first FCS byte), `drop`, `stop` (RXC stops VALUE bytes before the end of MESSAGE for US) |
+| `fault A\|B\|both PACKETS KIND [MESSAGE] [VALUE] [US]` | PACKETS is one packet or FIRST-LAST[/STEP]; bit errors `body`, `symbol`, `length` (XOR mask into the low byte), `lengthhi`, `hdrseq`, `fcs`, `ipsum`; sender faults with valid checks `group` (another multicast group), `hdrjump` (adds VALUE to the first sequence number modulo 2^64, so 0xFFFFFFFFFFFFFC18 goes back 1,000), `count` (one message too many), `ethertype`, `protocol`, `truncate` (VALUE bytes cut before the FCS); `runt` (a 60-byte frame instead), `rxer` (RX_ER on the first FCS byte), `drop`, `stop` (RXC stops VALUE bytes before the end of MESSAGE for US) |
 | `at US clock A\|B stop\|start`, `at US link A\|B down\|up` | feed clock, feed in-band link |
 | `at US sublink N down\|up [1000\|100\|10]`, `at US subclock N stop\|start [125\|25\|2.5]` | subscriber in-band status, link up at the given speed in Mb/s (1000 when not given) or link down, and subscriber RXC, started at the given frequency in MHz (125 when not given). Every port starts up at 1,000 Mb/s with a 125 MHz RXC. A slower clock counts its own half periods from its start, so its first rising edge comes half a period later |
 | `at US reset LENGTH`, `at US refclk stop LENGTH` | host_reset_n pulse, reference clock stop (PLL lock loss) |
@@ -135,6 +135,41 @@ Cases m1 to m9 replay the counterexamples and planted faults of the arbitration 
 | m9 | B down, message 5 carries 2^40 + 5 | one gap from 5 with the logged count 0xFFFFFFFF, one resynchronization |
 
 Note that m8 cannot show that a fill arriving in the very cycle of the expiry is taken. The pin-to-arbiter delay is known only to the model margin (30 ns in this case), so a one-cycle error at the edge passes. Only the pipeline model covers that cycle.
+
+## Resynchronization cases
+
+A behind message on a live line is taken as a resynchronization only when the resync count has expired and that line's own numbers went back since the last take or live hold (specification, Line arbitration). The model keeps the last head that each line decided and marks the line two core cycles after a head below it reaches the arbiter. A take or live hold clears a mark set before its cycle. The variants move the count and the delay of each line by the case margin, so where the order of the two copies of a message matters, a case keeps them more than twice the margin apart.
+
+The table gives each case on the RTL of 4380a8d, where every short case passes, and on the RTL of 5f8a235, whose arbiter takes a behind message as a resynchronization once RESYNC_TIMEOUT has passed since the last take, whatever the line. Each case runs in about 5 s and is in the short set.
+
+| case | at the pins | result on 4380a8d | result on 5f8a235 |
+|---|---|---|---|
+| arb_resync_lagging_line | one message every 5.8 us, B 3 us behind A, RESYNC_TIMEOUT 2 us | passes, RESYNCS 0, B.DUPLICATES 6 | fails, RESYNCS 5, messages 1 to 5 sent twice (`port 0: number 3 in frame 2: message 1 repeated or out of order`) |
+| arb_restart_both_lines | both lines restart session 1 at 1 after 1,009, B 0.4 us behind A, back to back, RESYNC_TIMEOUT 2 us | passes, RESYNCS 1 | passes |
+| arb_resync_jump_silent_live | A live with its link up and silent for 57 us, B's packet 12 jumped by 2^20 under a valid CRC and then the true numbers, RESYNC_TIMEOUT 4 us | passes, one gap of 2^20 from number 1,048, the four messages of packet 13 dropped, RESYNCS 1 at packet 14, A.TAKEN 80, B.DUPLICATES 84, no message sent twice | passes |
+| arb_jump_kept_no_resync | one message every 5.8 us, B 0.4 us behind A, A silent in packets 2 and 3, B 2^20 ahead from packet 2 on, RESYNC_TIMEOUT 2 us | passes, one gap, RESYNCS 0, A's six later copies dropped as duplicates although they come first, each message sent once | fails, RESYNCS 6 and GAPS 7, messages 4 to 9 sent twice (`port 0: number 6 in frame 5: message 4 repeated or out of order`) |
+| arb_restart_after_quiet | B 0.4 us behind A, numbers 1,000 to 1,009, 19.5 us of quiet, then 1 to 10 of the same session, RESYNC_TIMEOUT 2 us | passes, the first restarted message dropped on both lines and sent on no port, A's second one the resynchronization | fails, the first restarted message taken at once (`port 0: number 11 in frame 1: message 10 not expected on this port`) |
+| arb_went_back_before_take | B 0.4 us ahead of A and 1,000 lower from packet 4 on, 19.5 us of quiet after packet 9, RESYNC_TIMEOUT 2 us | passes, RESYNCS 0, B.DUPLICATES 16, A takes every message from packet 4 on | fails, B's first copy after the quiet taken as a resynchronization, a gap of 999 and message 10 sent twice (`port 0: number 12 in frame 1: message 10 repeated or out of order`) |
+
+arb_resync_jump_silent_live passes on 5f8a235 because that arbiter waits for nothing on a silent line. It fails on the RTL of 8ee06db, whose arbiter needed a behind drop on every live line: B's true numbers are dropped until A sends again at packet 30 (B.DUPLICATES 147, TAKEN A + B 92 against the model's 156, first failure `port 0: number 53 in frame 3: message 120 expected with number 117..117`). arb_restart_after_quiet fails there too, with B's first restarted copy taken. The other four cases pass on 8ee06db.
+
+Each check was seen to fail on a bad input, in copies of the model or of the cases built and run by hand on 4380a8d and not kept.
+
+| input | run | first failure |
+|---|---|---|
+| model that needs a behind drop on every live line | arb_resync_jump_silent_live, arb_restart_after_quiet | `port 0: number 53 in frame 2: message 56 not expected on this port` (193 errors), and `port 0: number 11 in frame 1: message 11 expected with number 12..12` |
+| model that sets the mark in the cycle in which the head that went back reaches the arbiter | arb_restart_after_quiet | `port 0: number 11 in frame 1: message 11 expected with number 12..12` |
+| model whose mark no take or live hold clears | arb_went_back_before_take | `TAKEN A + B is 20, model 21` |
+| model in which any behind message on a live line resynchronizes once the count has expired | arb_jump_kept_no_resync, arb_restart_after_quiet, arb_went_back_before_take, arb_resync_lagging_line | `TAKEN A + B is 10, model 16` in arb_jump_kept_no_resync |
+| one expectation changed in each new case (RESYNCS 0, A.DUPLICATES 5, A.DUPLICATES 0, B.DUPLICATES 15) | the four new cases | `line 16: RESYNCS is 1, expected = 0`, `line 18: A.DUPLICATES is 6, expected = 5` and the like |
+
+B is 0.4 us behind A in arb_jump_kept_no_resync because with 0.1 us the variants can put B's copy first, and the case then passed on the model that resynchronizes any behind message.
+
+What these cases do not show:
+
+- No case places a take or live hold within two cycles of a head that went back, so a mark set in the cycle of a take is not seen at the pins.
+- A live hold that clears the mark, in place of a take, is not shown.
+- A rejoining line that goes back is not shown. Its behind messages are dropped and make it live, so only a later head can resynchronize it.
 
 ## Statistics and ring margin cases
 
