@@ -163,6 +163,8 @@ Each check was seen to fail on a bad input, in copies of the model or of the cas
 | model in which any behind message on a live line resynchronizes once the count has expired | arb_jump_kept_no_resync, arb_restart_after_quiet, arb_went_back_before_take, arb_resync_lagging_line | `TAKEN A + B is 10, model 16` in arb_jump_kept_no_resync |
 | one expectation changed in each new case (RESYNCS 0, A.DUPLICATES 5, A.DUPLICATES 0, B.DUPLICATES 15) | the four new cases | `line 16: RESYNCS is 1, expected = 0`, `line 18: A.DUPLICATES is 6, expected = 5` and the like |
 
+The model self-test (`sim/tb/run.sh selftest`) fails on each of the four model copies, with 2 to 10 of its arbiter checks.
+
 B is 0.4 us behind A in arb_jump_kept_no_resync because with 0.1 us the variants can put B's copy first, and the case then passed on the model that resynchronizes any behind message.
 
 What these cases do not show:
