@@ -510,7 +510,7 @@ L6    B leads A by 3.5 us with RESYNC_TIMEOUT 200.    serious   A line resynchro
       delivered are dropped as behind until one is              previous head, since the last take or live      unit bench
       taken as a resynchronization and sent twice.              hold.
 L7    A is silent with its link up and B's header     serious   The rule of L6 needs nothing from the other     arbiter unit bench (m9, R5 rows);
-      carries a jump that passed its CRC: with a                line.                                           no top-level case yet
+      carries a jump that passed its CRC: with a                line.                                           arb_resync_jump_silent_live
       behind drop required on every live line, no
       resynchronization ever comes.
 L8    LINE_STATE bit 4 is not latched with            minor     Not fixed. The host reads LINE_STATE before     none
