@@ -1,22 +1,42 @@
+-- Session 0 fills a 2-bit number space, so its top value 3 is sent, and an expected number of
+-- 4 stands for 2^64 in the RTL. A restart run sends 1 to 3 and then 0 to 3 again in session 0.
 const
-  NSEQ  : 4;                        -- sequence numbers 0 to NSEQ-1 in session 0
-  NSES  : 2;                        -- sessions 0 and 1
-  NLAST : 2;                        -- numbers sent in the last session
-  QLEN  : 2;                        -- complete messages a parser holds
+  NPOS  : 7;                        -- feed positions of a restart run, one more than the others
+  TOP   : 3;                        -- top sequence number
+  QLEN  : 2;                        -- complete messages a parser holds, its whole buffer
   FLAPS : 1;                        -- line-down events per line
-  BOGUS : NSEQ;                     -- jumped number that passed the header CRC
+  RPOS  : 3;                        -- first position after a restart
 
 type
-  line_t  : 0..1;
-  ses_t   : 0..NSES-1;
-  seq_t   : 0..NSEQ+1;
+  line_t  : scalarset(2);
+  pos_t   : 0..NPOS-1;
+  src_t   : 0..NPOS;                -- finish() once the line has sent everything
+  ses_t   : 0..1;
+  seq_t   : 0..TOP+1;
   state_t : enum { DOWN, REJOINING, LIVE };
   class_t : enum { EXPECTED, BEHIND, AHEAD };
   kind_t  : enum { NORMAL, HOLD_END, RESYNC };
 
-  msg_t : record
+  -- A run sends one feed. A jump adds one message that carries TOP in place of its number
+  -- and passed the header CRC. A restart sends positions RPOS on with lower numbers of the
+  -- same session on both lines.
+  mode_t  : enum { PLAIN, JUMP, RESTART };
+
+  -- All a line needs to know of the message it delivered last, to tell whether the next one
+  -- went back: nothing yet, a message before the restart, the jumped message, or anything
+  -- else.
+  before_t : enum { NOTHING, OLD, JUMPED, OTHER };
+
+  num_t : record
     s : ses_t;
     q : seq_t;
+  end;
+
+  msg_t : record
+    p : pos_t;
+    j : boolean;                    -- jumped
+    b : boolean;                    -- below the message before it on its line, not yet cleared
+    w : boolean;                    -- delivered by a live line at or above the expected number
   end;
 
   queue_t : record
@@ -26,80 +46,111 @@ type
 
 var
   -- FEEDS
-  src    : array [line_t] of msg_t; -- next message the line sends
+  mode   : mode_t;
+  src    : array [line_t] of src_t; -- next position the line sends
   up     : array [line_t] of boolean;
   flaps  : array [line_t] of 0..FLAPS;
   bogus  : 0..1;
+  jses   : ses_t;                   -- session of the jumped message
   queue  : array [line_t] of queue_t;
+  before : array [line_t] of before_t; -- what the line delivered last
 
   -- ARBITER
   ls     : array [line_t] of state_t;
   expv   : boolean;
   E      : ses_t;
   Q      : seq_t;
+  rexp   : boolean;                 -- resync count expired
+  wb     : array [line_t] of boolean; -- went_back
 
   -- HISTORY
-  fwd    : array [ses_t] of array [0..NSEQ-1] of boolean;
-  lastv  : boolean;
-  last   : msg_t;
+  fwd    : array [pos_t] of boolean;
+  back   : array [line_t] of boolean; -- the line went back since the last update
+  early  : boolean;                 -- the count expired before a line passed a forwarded position
+  synced : boolean;                 -- a restarted position was forwarded
+  late_loss : boolean;              -- a line was lost after the feed restarted
+  at_top : boolean;                 -- the last forward was TOP
+  fwdv   : boolean;
+  last   : num_t;
   rest   : boolean;
 
 -- FEED HELPERS
 
-function done(m : msg_t) : boolean;
+function other(l : line_t) : line_t;
 begin
-  return m.s = NSES-1 & m.q = NLAST;
+  for k : line_t do
+    if k != l then return k; end;
+  end;
+  error "a line has no partner";
+  return l;
 end;
 
-procedure advance(l : line_t);
+function num(m : msg_t) : num_t;
+var n : num_t;
 begin
-  if src[l].q < NSEQ-1 | src[l].s = NSES-1 then
-    src[l].q := src[l].q + 1;
+  if mode = RESTART & m.p >= RPOS then
+    n.s := 0;
+    n.q := m.p - RPOS;
+  elsif mode = RESTART then
+    n.s := 0;
+    n.q := m.p + 1;
+  elsif m.p > TOP then
+    n.s := 1;
+    n.q := m.p - TOP - 1;
   else
-    src[l].s := src[l].s + 1;
-    src[l].q := 0;
+    n.s := 0;
+    n.q := m.p;
   end;
+  if m.j then n.q := TOP; end;
+  return n;
 end;
 
-procedure push(l : line_t; s : ses_t; q : seq_t);
+function session_at(p : pos_t) : ses_t;
+var m : msg_t; n : num_t;
 begin
-  queue[l].m[queue[l].n].s := s;
-  queue[l].m[queue[l].n].q := q;
-  queue[l].n := queue[l].n + 1;
+  m.p := p;
+  m.j := false;
+  n := num(m);
+  return n.s;
 end;
 
--- a line is down once the monitor reports it lost and nothing of it is left to decide
-procedure settle_line(l : line_t);
-begin
-  if !up[l] & queue[l].n = 0 & ls[l] != DOWN then
-    ls[l] := DOWN;
-    if ls[1-l] = REJOINING then ls[1-l] := LIVE; end;
-  end;
-end;
-
-procedure pop(l : line_t);
-begin
-  for i : 0..QLEN-2 do
-    queue[l].m[i] := queue[l].m[i+1];
-  end;
-  undefine queue[l].m[QLEN-1];
-  queue[l].n := queue[l].n - 1;
-  settle_line(l);
-end;
-
-function below(a : msg_t; b : msg_t) : boolean;
+function below(a : num_t; b : num_t) : boolean;
 begin
   return a.s < b.s | (a.s = b.s & a.q < b.q);
+end;
+
+function finish() : src_t;
+begin
+  if mode = RESTART then return NPOS; else return NPOS-1; end;
+end;
+
+function restarted(p : src_t) : boolean;
+begin
+  return mode = RESTART & p >= RPOS;
+end;
+
+-- the feed has jumped or restarted on some line
+function disordered() : boolean;
+begin
+  return (mode = JUMP & bogus = 0) | exists l : line_t do restarted(src[l]) end;
+end;
+
+-- A message of the other generation, or behind a jumped message, is out of line order.
+function ordered(m : msg_t; t : msg_t) : boolean;
+begin
+  return !m.j & restarted(m.p) = restarted(t.p);
 end;
 
 -- ARBITER HELPERS
 
 function classify(m : msg_t) : class_t;
+var n : num_t;
 begin
+  n := num(m);
   if !expv then return EXPECTED; end;
-  if m.s < E | (m.s = E & m.q < Q) then return BEHIND; end;
-  if m.s = E & m.q = Q then return EXPECTED; end;
-  if m.s > E | m.q > Q then return AHEAD; end;
+  if n.s < E | (n.s = E & n.q < Q) then return BEHIND; end;
+  if n.s = E & n.q = Q then return EXPECTED; end;
+  if n.s > E | n.q > Q then return AHEAD; end;
   error "message outside every row of the decision table";
   return AHEAD;
 end;
@@ -107,6 +158,14 @@ end;
 function head_is(l : line_t; c : class_t) : boolean;
 begin
   return queue[l].n > 0 & classify(queue[l].m[0]) = c;
+end;
+
+function same_session(l : line_t) : boolean;
+var n : num_t;
+begin
+  if queue[l].n = 0 then return false; end;
+  n := num(queue[l].m[0]);
+  return n.s = E;
 end;
 
 function ahead(l : line_t) : boolean;
@@ -120,66 +179,166 @@ begin
   return forall k : line_t do queue[k].n = 0 | ahead(k) end;
 end;
 
--- numbers not yet forwarded lie at or above m
-function beyond(m : msg_t) : boolean;
+-- a live hold restarts the resync count and clears went_back for as long as it lasts
+function live_hold() : boolean;
 begin
-  return forall s : ses_t do forall n : 0..NSEQ-1 do
-    fwd[s][n] -> (s < m.s | (s = m.s & n < m.q)) end end;
+  return exists k : line_t do ls[k] = LIVE & ahead(k) end;
+end;
+
+function expired() : boolean;
+begin
+  return rexp & !live_hold();
+end;
+
+-- the lowest position a line has still to hand over
+function next_pos(l : line_t) : src_t;
+var p : src_t;
+begin
+  p := src[l];
+  for i : 0..QLEN-1 do
+    if i < queue[l].n then
+      if !queue[l].m[i].j & queue[l].m[i].p < p then p := queue[l].m[i].p; end;
+    end;
+  end;
+  return p;
+end;
+
+-- every forwarded position lies before what each line has still to hand over
+function lines_past() : boolean;
+begin
+  return forall l : line_t do forall p : pos_t do fwd[p] -> p < next_pos(l) end end;
+end;
+
+-- QUEUES
+
+-- A line is down once the monitor reports it lost and nothing of it is left to decide.
+procedure settle_line(l : line_t);
+begin
+  if !up[l] & queue[l].n = 0 & ls[l] != DOWN then
+    ls[l] := DOWN;
+    cover ls[other(l)] = REJOINING & ahead(other(l)) "line lost while the rejoining line leads";
+    if ls[other(l)] = REJOINING then ls[other(l)] := LIVE; end;
+  end;
+end;
+
+procedure push(l : line_t; p : pos_t; j : boolean);
+var m : msg_t; n : num_t;
+begin
+  m.p := p;
+  m.j := j;
+  n := num(m);
+  m.b := (before[l] = JUMPED & n.s = jses & n.q < TOP) | (before[l] = OLD & restarted(p));
+  m.w := !disordered() & !j & ls[l] = LIVE & expv & !(n.s < E | (n.s = E & n.q < Q));
+  queue[l].m[queue[l].n] := m;
+  queue[l].n := queue[l].n + 1;
+  if j then
+    before[l] := JUMPED;
+  elsif mode = RESTART & !restarted(p) then
+    before[l] := OLD;
+  else
+    before[l] := OTHER;
+  end;
+  if m.b then back[l] := true; end;
+end;
+
+-- A decided head that went back sets went_back for the heads after it. A message that a
+-- live line delivered at or above the expected number is forwarded before the expected
+-- number passes it, unless the feed jumped or restarted.
+procedure pop(l : line_t);
+begin
+  assert !queue[l].m[0].w | fwd[queue[l].m[0].p] | disordered()
+    "a message delivered by a live line is lost";
+  if queue[l].m[0].b then wb[l] := true; end;
+  for i : 0..QLEN-2 do
+    queue[l].m[i] := queue[l].m[i+1];
+  end;
+  undefine queue[l].m[QLEN-1];
+  queue[l].n := queue[l].n - 1;
+  settle_line(l);
+end;
+
+-- A take, hold end or resync restarts the count and clears went_back. A head that went back
+-- and is still undecided is cleared with it, and the messages queued behind it set the flag
+-- when they are decided.
+procedure clear_resync();
+begin
+  rexp := false;
+  for k : line_t do
+    wb[k] := false;
+    if queue[k].n > 0 then queue[k].m[0].b := false; end;
+    back[k] := exists i : 0..QLEN-1 do i < queue[k].n & queue[k].m[i].b end;
+  end;
 end;
 
 procedure forward(l : line_t; kind : kind_t);
-var m : msg_t;
+var m : msg_t; n : num_t;
 begin
   m := queue[l].m[0];
+  n := num(m);
 
   -- history checks
-  if m.q < NSEQ then
-    assert !fwd[m.s][m.q] "sequence number forwarded twice";
-    fwd[m.s][m.q] := true;
+  if kind = RESYNC then
+    assert back[l] "resynchronization on a line whose numbers did not go back";
   end;
-  if kind != RESYNC & lastv then
-    assert below(last, m) "sequence number forwarded out of order";
+  cover kind = RESYNC & mode = JUMP "resynchronization after a jump";
+  cover kind = RESYNC & mode = RESTART "resynchronization after a restart";
+  cover kind = NORMAL & ls[l] = REJOINING "rejoining head taken as expected";
+  cover !m.j & n.q = TOP "top number forwarded";
+  if !m.j then
+    assert !fwd[m.p] | (mode != PLAIN & early) "message forwarded twice";
+    fwd[m.p] := true;
+    if restarted(m.p) then synced := true; end;
   end;
-  lastv := true;
-  last := m;
+  if kind != RESYNC & fwdv then
+    assert below(last, n) "sequence number forwarded out of order";
+  end;
+  fwdv := true;
+  last := n;
+  at_top := n.q = TOP;
 
   expv := true;
-  E := m.s;
-  Q := m.q + 1;
+  E := n.s;
+  Q := n.q + 1;
   if ls[l] = REJOINING then ls[l] := LIVE; end;
+  clear_resync();
   pop(l);
 end;
 
 -- A hold ends by taking the lower of the ahead heads, a gap within the session and a
 -- session change across sessions.
 procedure end_hold(h : line_t; timed : boolean);
-var l : line_t; t : msg_t; x : msg_t; ordered : boolean;
+var l : line_t; t : msg_t; x : msg_t; nx : num_t; inorder : boolean;
 begin
   l := h;
-  if ahead(1-h) & ls[1-h] != DOWN & below(queue[1-h].m[0], queue[h].m[0]) then l := 1-h; end;
+  if ahead(other(h)) & ls[other(h)] != DOWN & below(num(queue[other(h)].m[0]), num(queue[h].m[0])) then l := other(h); end;
   t := queue[l].m[0];
+  cover ls[l] = REJOINING "live hold ended on a lower rejoining head";
 
-  -- No complete message may lie between the expected number and the one taken.
-  -- Messages queued behind a jumped number are out of line order and are left to
-  -- resynchronization.
-  if t.q != BOGUS then
+  -- No complete message may lie between the expected number and the one taken. Messages
+  -- out of line order are left to resynchronization.
+  if !t.j then
     for k : line_t do
-      ordered := true;
+      inorder := true;
       for i : 0..QLEN-1 do
-        if i < queue[k].n & ordered then
+        if i < queue[k].n & inorder then
           x := queue[k].m[i];
-          if x.q = BOGUS then
-            ordered := false;
+          if !ordered(x, t) then
+            inorder := false;
           else
-            assert !((x.s > E | (x.s = E & x.q >= Q)) & below(x, t))
+            nx := num(x);
+            assert !((nx.s > E | (nx.s = E & nx.q >= Q)) & below(nx, num(t)))
               "hold ends past a message that a parser holds complete";
           end;
         end;
       end;
 
-      -- only the timer may leave a lagging live line behind
-      if !timed & ls[k] = LIVE & ordered then
-        assert !below(src[k], t) "hold ends past numbers that a live line is still to send";
+      -- only the timer of a live line may leave a lagging live line behind
+      if !(timed & ls[l] = LIVE) & ls[k] = LIVE & inorder & src[k] < finish() then
+        x.p := src[k];
+        x.j := false;
+        if ordered(x, t) then
+          assert !below(num(x), num(t)) "hold ends past numbers that a live line is still to send";
+        end;
       end;
     end;
   end;
@@ -191,27 +350,32 @@ end;
 
 ruleset l : line_t do
 
+  -- After a restart the last position waits for the resync count, which stands for a feed
+  -- that goes on for longer than RESYNC_TIMEOUT.
   rule "deliver"
-    up[l] & !done(src[l]) & queue[l].n < QLEN
+    up[l] & src[l] < finish() & queue[l].n < QLEN
+    & !(mode = RESTART & src[l] = NPOS-1 & !rexp & !synced)
   ==>
   begin
-    push(l, src[l].s, src[l].q);
-    advance(l);
+    push(l, src[l], false);
+    src[l] := src[l] + 1;
   end;
 
-  -- a lost packet, or the rest of a packet after a message CRC failure
+  -- A lost packet, or the rest of a packet after a message CRC failure. The last position
+  -- and the restarted positions are never lost.
   rule "lose"
-    !done(src[l])
+    src[l] < finish()-1 & !restarted(src[l])
   ==>
   begin
-    advance(l);
+    src[l] := src[l] + 1;
   end;
 
-  rule "deliver jumped number"
-    up[l] & bogus > 0 & !done(src[l]) & queue[l].n < QLEN
+  rule "deliver jumped message"
+    mode = JUMP & up[l] & bogus > 0 & src[l] <= TOP & queue[l].n < QLEN
   ==>
   begin
-    push(l, src[l].s, BOGUS);
+    jses := session_at(src[l]);
+    push(l, src[l], true);
     bogus := 0;
   end;
 
@@ -221,6 +385,7 @@ ruleset l : line_t do
   begin
     up[l] := false;
     flaps[l] := flaps[l] - 1;
+    if mode = RESTART & disordered() then late_loss := true; end;
     settle_line(l);
   end;
 
@@ -230,7 +395,7 @@ ruleset l : line_t do
   begin
     up[l] := true;
     if ls[l] = DOWN then
-      if ls[1-l] = LIVE then ls[l] := REJOINING; else ls[l] := LIVE; end;
+      if ls[other(l)] = LIVE then ls[l] := REJOINING; else ls[l] := LIVE; end;
     end;
   end;
 
@@ -248,7 +413,7 @@ ruleset l : line_t do
   end;
 
   rule "drop behind"
-    head_is(l, BEHIND)
+    head_is(l, BEHIND) & !(ls[l] = LIVE & expired() & wb[l])
   ==>
   begin
     if ls[l] = REJOINING then ls[l] := LIVE; end;
@@ -256,39 +421,41 @@ ruleset l : line_t do
   end;
 
   rule "hold ends, other line down"
-    ls[l] = LIVE & ahead(l) & settled() & ls[1-l] = DOWN
+    ls[l] = LIVE & ahead(l) & settled() & ls[other(l)] = DOWN
   ==>
   begin
     end_hold(l, false);
   end;
 
   rule "hold ends, both heads ahead"
-    ls[l] = LIVE & ls[1-l] != DOWN & ahead(l) & ahead(1-l)
+    ls[l] = LIVE & ls[other(l)] != DOWN & ahead(l) & ahead(other(l))
   ==>
   begin
     end_hold(l, false);
   end;
 
-  -- The timer may expire only while the other line has nothing to decide, which is
-  -- how a lag longer than GAP_TIMEOUT looks to the arbiter.
+  -- The timer may expire only while the other line has nothing to decide, which is how a
+  -- lag longer than GAP_TIMEOUT looks to the arbiter.
   rule "hold ends, gap timeout"
-    ls[l] = LIVE & ahead(l) & ls[1-l] != DOWN & queue[1-l].n = 0
+    ls[l] = LIVE & ahead(l) & ls[other(l)] != DOWN & queue[other(l)].n = 0
   ==>
   begin
     end_hold(l, true);
   end;
 
-  rule "rejoining hold flushed at the gap timeout"
-    ls[l] = REJOINING & ahead(l) & ls[1-l] = LIVE & queue[1-l].n = 0
+  -- A rejoining line flushes its held head only when its buffer is full, and only once the
+  -- live line has nothing to decide, since a live head ahead ends its hold first.
+  rule "rejoining hold flushed for room"
+    ls[l] = REJOINING & ahead(l) & queue[l].n = QLEN & queue[other(l)].n = 0
   ==>
   begin
+    assert queue[l].n = QLEN "a rejoining line flushes without space_low";
+    cover true "rejoining head flushed";
     pop(l);
   end;
 
-  -- RESYNC_TIMEOUT is far longer than any lag between the lines, so it can only
-  -- expire once the lines have passed every number already forwarded.
   rule "resynchronize"
-    ls[l] = LIVE & head_is(l, BEHIND) & !head_is(1-l, EXPECTED) & beyond(queue[l].m[0])
+    ls[l] = LIVE & head_is(l, BEHIND) & expired() & wb[l] & !head_is(other(l), EXPECTED)
   ==>
   begin
     forward(l, RESYNC);
@@ -296,9 +463,25 @@ ruleset l : line_t do
 
 end;
 
--- finished with nothing left to decide
+-- The count runs for RESYNC_TIMEOUT, of any length, from the last update and while no live
+-- line holds. No decision reads it before a line goes back, so a run with a jump or a restart
+-- lets it expire only from the first message that can go back, which is the same.
+rule "resync count expires"
+  expv & !rexp & !live_hold()
+  & (mode = PLAIN | disordered())
+==>
+begin
+  rexp := true;
+  if mode != PLAIN & !lines_past() then early := true; end;
+end;
+
+-- Finished with nothing left to decide, or with a rejoining line that leads a live line that
+-- has finished. A jumped message or a restart can leave the expected number below the live
+-- line's last message, and a feed that went on would then reach the rejoining head.
 rule "idle"
-  forall l : line_t do queue[l].n = 0 & done(src[l]) end
+  forall l : line_t do
+    src[l] = finish() & (queue[l].n = 0 | (mode != PLAIN & ls[l] = REJOINING & queue[other(l)].n = 0))
+  end
 ==>
 begin
   rest := !rest;
@@ -310,34 +493,51 @@ invariant "a line with messages to decide is not down"
   forall l : line_t do queue[l].n > 0 -> ls[l] != DOWN end;
 
 invariant "a rejoining line has a live partner"
-  forall l : line_t do ls[l] = REJOINING -> ls[1-l] = LIVE end;
+  forall l : line_t do ls[l] = REJOINING -> ls[other(l)] = LIVE end;
+
+invariant "nothing of the session is ahead after its top number"
+  forall l : line_t do at_top & same_session(l) -> head_is(l, BEHIND) end;
 
 liveness "a held message on a live line leaves"
   forall l : line_t do !(ls[l] = LIVE & ahead(l)) end;
 
+-- A line lost after the restart can come back as rejoining and drop its last messages, which
+-- leaves a finite run short of the message that a feed that went on would resynchronize.
+liveness "a restarted feed is followed"
+  mode != RESTART | synced | late_loss;
+
 -- RESET
 
-startstate
-begin
-  for l : line_t do
-    src[l].s := 0;
-    src[l].q := 0;
-    up[l] := false;
-    flaps[l] := FLAPS;
-    queue[l].n := 0;
-    undefine queue[l].m;
-    ls[l] := DOWN;
-  end;
-  bogus := 1;
-  expv := false;
-  undefine E;
-  undefine Q;
-  for s : ses_t do
-    for q : 0..NSEQ-1 do
-      fwd[s][q] := false;
+ruleset m : mode_t do
+  startstate
+  begin
+    mode := m;
+    for l : line_t do
+      src[l] := 0;
+      up[l] := false;
+      flaps[l] := FLAPS;
+      queue[l].n := 0;
+      undefine queue[l].m;
+      before[l] := NOTHING;
+      ls[l] := DOWN;
+      wb[l] := false;
+      back[l] := false;
     end;
+    bogus := 1;
+    undefine jses;
+    expv := false;
+    undefine E;
+    undefine Q;
+    rexp := false;
+    for p : pos_t do
+      fwd[p] := false;
+    end;
+    early := false;
+    synced := false;
+    late_loss := false;
+    at_top := false;
+    fwdv := false;
+    undefine last;
+    rest := false;
   end;
-  lastv := false;
-  undefine last;
-  rest := false;
 end;
