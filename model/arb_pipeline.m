@@ -1,23 +1,33 @@
+-- Session 0 sends 1 to 3, the top of a 2-bit number space, and session 1 sends 0. The expected
+-- number is kept as the RTL keeps it, a low part and a top bit set after the top value.
 const
-  NSEQ  : 4;                        -- sequence numbers 0 to NSEQ-1 in session 0
-  NSES  : 2;                        -- sessions 0 and 1
-  NLAST : 1;                        -- numbers sent in the last session
+  NPOS  : 4;                        -- feed positions each line sends
+  TOP   : 3;                        -- top sequence number
   GAPLIM: 1;                        -- gap timer limit in cycles
   COPIES: 1;                        -- taken messages the copy engine can hold
   FLAPS : 1;                        -- line-down events on both lines together
-  BOGUS : NSEQ;                     -- jumped number that passed the header CRC
 
 type
   line_t  : 0..1;
-  ses_t   : 0..NSES-1;
-  seq_t   : 0..NSEQ+1;
+  pos_t   : 0..NPOS-1;
+  src_t   : 0..NPOS;                -- NPOS once the line has sent everything
+  ses_t   : 0..1;
+  seq_t   : 0..TOP;
   state_t : enum { DOWN, REJOINING, LIVE };
   class_t : enum { EXPECTED, BEHIND, AHEAD };
   act_t   : enum { NONE, TAKE, RESYNC, DROP, HOLD_END, FLUSH };
 
-  msg_t : record
+  num_t : record
     s : ses_t;
     q : seq_t;
+  end;
+
+  -- A jumped message carries TOP in place of its number and passed the header CRC. It is
+  -- sent once in a run, in session 0, ahead of the line's next message.
+  msg_t : record
+    p : pos_t;
+    j : boolean;
+    w : boolean;                    -- delivered by a live line at or above the expected number
   end;
 
   slot_t : record
@@ -30,9 +40,14 @@ type
     c : class_t;
   end;
 
+  prev_t : record
+    v : boolean;
+    n : num_t;
+  end;
+
 var
   -- FEEDS AND PARSER OUTPUTS
-  src     : array [line_t] of msg_t;
+  src     : array [line_t] of src_t;
   line_up : array [line_t] of boolean;
   flaps   : 0..FLAPS;
   bogus   : 0..1;
@@ -46,50 +61,72 @@ var
   -- ARBITER STATE
   expv    : boolean;
   E       : ses_t;
-  Q       : seq_t;
+  Q       : seq_t;                           -- expected_seq
+  Qtop    : boolean;                         -- expected_top
   ls      : array [line_t] of state_t;
   gap_timer : array [line_t] of 0..GAPLIM;
-  resync_expired : boolean;
+  flush_low : array [line_t] of boolean;
   copies  : 0..COPIES;
   log_busy: boolean;
   log_start: boolean;                        -- gap decided, log busy from the next cycle
 
+  -- RESYNC REGISTERS
+  resync_reach : boolean;                    -- the count has reached RESYNC_TIMEOUT
+  resync_clear_late : boolean;
+  resync_held : boolean;
+  update_late : boolean;
+  previous : array [line_t] of prev_t;       -- last decided head of the line
+  load_below : array [line_t] of boolean;    -- head loaded in the last cycle below the previous one
+  below_previous : array [line_t] of boolean;
+  went_back : array [line_t] of boolean;
+
   -- HISTORY
-  fwd     : array [ses_t] of array [0..NSEQ-1] of boolean;
+  fwd     : array [pos_t] of boolean;
+  back    : array [line_t] of boolean;       -- a head below the line's previous one since the last update
+  at_top  : boolean;                         -- the last forward was TOP
   lastv   : boolean;
-  last    : msg_t;
+  last    : num_t;
   rest    : boolean;                         -- toggled by the clock once all is decided
 
 -- HELPERS
 
-function done(m : msg_t) : boolean;
+function num(m : msg_t) : num_t;
+var n : num_t;
 begin
-  return m.s = NSES-1 & m.q = NLAST;
-end;
-
-procedure advance(l : line_t);
-begin
-  if src[l].q < NSEQ-1 | src[l].s = NSES-1 then
-    src[l].q := src[l].q + 1;
+  if m.p = NPOS-1 then
+    n.s := 1;
+    n.q := 0;
   else
-    src[l].s := src[l].s + 1;
-    src[l].q := 0;
+    n.s := 0;
+    n.q := m.p + 1;
   end;
+  if m.j then n.q := TOP; end;
+  return n;
 end;
 
-function below(a : msg_t; b : msg_t) : boolean;
+function below(a : num_t; b : num_t) : boolean;
 begin
   return a.s < b.s | (a.s = b.s & a.q < b.q);
 end;
 
-function classify(m : msg_t; v : boolean; s : ses_t; q : seq_t) : class_t;
+-- the compare of the RTL, whose high half carries the top bit
+function classify(m : msg_t; v : boolean; s : ses_t; q : seq_t; top : boolean) : class_t;
+var n : num_t;
 begin
+  n := num(m);
   if !v then return EXPECTED; end;
-  if m.s < s | (m.s = s & m.q < q) then return BEHIND; end;
-  if m.s = s & m.q = q then return EXPECTED; end;
-  if m.s > s | m.q > q then return AHEAD; end;
+  if n.s < s | (n.s = s & (top | n.q < q)) then return BEHIND; end;
+  if n.s = s & n.q = q then return EXPECTED; end;
+  if n.s > s | n.q > q then return AHEAD; end;
   error "message outside every row of the decision table";
   return AHEAD;
+end;
+
+function session_is(m : msg_t; s : ses_t) : boolean;
+var n : num_t;
+begin
+  n := num(m);
+  return n.s = s;
 end;
 
 function class_is(l : line_t; c : class_t) : boolean;
@@ -97,46 +134,62 @@ begin
   return cmp[l].v & cmp[l].c = c;
 end;
 
--- numbers not yet forwarded lie at or above m
-function beyond(m : msg_t) : boolean;
+function at_or_above(m : msg_t) : boolean;
+var n : num_t;
 begin
-  return forall s : ses_t do forall n : 0..NSEQ-1 do
-    fwd[s][n] -> (s < m.s | (s = m.s & n < m.q)) end end;
+  n := num(m);
+  return n.s > E | (n.s = E & !Qtop & n.q >= Q);
 end;
 
+-- CHECKS
+
 procedure check_forward(m : msg_t; resync : boolean);
+var n : num_t;
 begin
-  if m.q < NSEQ then
-    assert !fwd[m.s][m.q] "sequence number forwarded twice";
-    fwd[m.s][m.q] := true;
+  n := num(m);
+  if !m.j then
+    assert !fwd[m.p] | bogus = 0 "message forwarded twice";
+    fwd[m.p] := true;
+    cover n.q = TOP "top number forwarded";
   end;
   if !resync & lastv then
-    assert below(last, m) "sequence number forwarded out of order";
+    assert below(last, n) "sequence number forwarded out of order";
   end;
   lastv := true;
-  last := m;
+  last := n;
+  at_top := n.q = TOP;
+end;
+
+-- A message that a live line delivered at or above the expected number is forwarded before
+-- the expected number passes it, unless a jumped message came first.
+procedure check_discard(m : msg_t);
+begin
+  assert !m.w | fwd[m.p] | bogus = 0 "a message delivered by a live line is lost";
 end;
 
 procedure check_skip(x : msg_t; t : msg_t);
 begin
-  assert !((x.s > E | (x.s = E & x.q >= Q)) & below(x, t))
+  assert !(at_or_above(x) & below(num(x), num(t)))
     "hold ends past a message that the arbiter can see";
 end;
 
-procedure check_hold_end(t : msg_t; timed : boolean);
-var ordered : boolean;
+-- Messages behind a jumped one are out of line order and are left to resynchronization.
+procedure check_hold_end(t : msg_t; live_timer : boolean);
+var ordered : boolean; x : msg_t;
 begin
-  if t.q != BOGUS then
+  if !t.j then
     for k : line_t do
       ordered := true;
       if head[k].v then
-        if head[k].m.q = BOGUS then ordered := false; else check_skip(head[k].m, t); end;
+        if head[k].m.j then ordered := false; else check_skip(head[k].m, t); end;
       end;
       if desc[k].v & ordered then
-        if desc[k].m.q = BOGUS then ordered := false; else check_skip(desc[k].m, t); end;
+        if desc[k].m.j then ordered := false; else check_skip(desc[k].m, t); end;
       end;
-      if !timed & ls[k] = LIVE & ordered then
-        assert !below(src[k], t) "hold ends past numbers that a live line is still to send";
+      if !live_timer & ls[k] = LIVE & ordered & src[k] < NPOS then
+        x.p := src[k];
+        x.j := false;
+        assert !below(num(x), num(t)) "hold ends past numbers that a live line is still to send";
       end;
     end;
   end;
@@ -148,30 +201,34 @@ ruleset l : line_t do
 
   -- the parser may still finish a message after line_up falls
   rule "parser delivers"
-    !done(src[l]) & !desc[l].v
+    src[l] < NPOS & !desc[l].v
   ==>
   begin
     desc[l].v := true;
-    desc[l].m := src[l];
-    advance(l);
+    desc[l].m.p := src[l];
+    desc[l].m.j := false;
+    desc[l].m.w := bogus > 0 & ls[l] = LIVE & expv & at_or_above(desc[l].m);
+    src[l] := src[l] + 1;
     rest := false;
   end;
 
+  -- the last message of the run is never lost, which stands for a feed that goes on
   rule "message lost"
-    !done(src[l])
+    src[l] < NPOS-1
   ==>
   begin
-    advance(l);
+    src[l] := src[l] + 1;
     rest := false;
   end;
 
-  rule "parser delivers jumped number"
-    line_up[l] & bogus > 0 & !done(src[l]) & !desc[l].v
+  rule "parser delivers jumped message"
+    line_up[l] & bogus > 0 & src[l] < NPOS-1 & !desc[l].v
   ==>
   begin
     desc[l].v := true;
-    desc[l].m.s := src[l].s;
-    desc[l].m.q := BOGUS;
+    desc[l].m.p := src[l];
+    desc[l].m.j := true;
+    desc[l].m.w := false;
     bogus := 0;
     rest := false;
   end;
@@ -195,16 +252,12 @@ ruleset l : line_t do
 
 end;
 
--- RESYNC_TIMEOUT is far longer than any lag between the lines, so the counter can
--- only expire once the lines have passed every number already forwarded.
-rule "resync timer expires"
-  expv & !resync_expired
-  & forall l : line_t do
-      (!head[l].v | beyond(head[l].m)) & (!desc[l].v | beyond(desc[l].m)) & beyond(src[l])
-    end
+-- RESYNC_TIMEOUT has any length, so the count may reach it in any cycle after it restarts.
+rule "resync count reaches the timeout"
+  expv & !resync_reach & !resync_clear_late
 ==>
 begin
-  resync_expired := true;
+  resync_reach := true;
   rest := false;
 end;
 
@@ -235,42 +288,54 @@ var
   act       : act_t;
   x         : line_t;
   room      : boolean;
+  expired   : boolean;
+  resync_now: array [line_t] of boolean;
   settled   : boolean;
   ends      : array [line_t] of boolean;
   timed     : boolean;
+  update    : boolean;
   pop       : array [line_t] of boolean;
   n_head    : array [line_t] of slot_t;
   n_cmp     : array [line_t] of cmp_t;
   n_ls      : array [line_t] of state_t;
   n_timer   : array [line_t] of 0..GAPLIM;
+  n_below   : array [line_t] of boolean;
+  n_went    : array [line_t] of boolean;
+  nx        : num_t;
   fs        : ses_t;
   fq        : seq_t;
+  ftop      : boolean;
   hold_live : boolean;
+  finished  : boolean;
 begin
   -- registered classes match the current expected number
   for l : line_t do
     if cmp[l].v then
       assert head[l].v "class without a head";
-      assert cmp[l].c = classify(head[l].m, expv, E, Q) "class is stale after an update";
+      assert cmp[l].c = classify(head[l].m, expv, E, Q, Qtop) "class is stale after an update";
     end;
   end;
 
   -- DECISION
+  expired := !update_late & resync_held;
   act := NONE;
   x := 0;
   room := copies < COPIES;
+  for l : line_t do
+    resync_now[l] := ls[l] = LIVE & expired & went_back[l];
+  end;
   for l : line_t do
     if act = NONE & room & class_is(l, EXPECTED) then
       act := TAKE; x := l;
     end;
   end;
   for l : line_t do
-    if act = NONE & class_is(l, BEHIND) & ls[l] = LIVE & resync_expired & room then
+    if act = NONE & class_is(l, BEHIND) & resync_now[l] & room then
       act := RESYNC; x := l;
     end;
   end;
   for l : line_t do
-    if act = NONE & class_is(l, BEHIND) & !(ls[l] = LIVE & resync_expired) then
+    if act = NONE & class_is(l, BEHIND) & !resync_now[l] then
       act := DROP; x := l;
     end;
   end;
@@ -295,30 +360,52 @@ begin
         x := 1;
       end;
       timed := !class_is(1-x, AHEAD) & ls[1-x] != DOWN;
+      cover ls[x] = REJOINING "live hold ended on a lower rejoining head";
+      cover ls[1-x] = DOWN & gap_timer[x] < GAPLIM "hold ended at once on the loss of the other line";
     end;
   elsif act = NONE & settled then
     for l : line_t do
-      if act = NONE & ls[l] = REJOINING & class_is(l, AHEAD) & gap_timer[l] = GAPLIM then
+      if act = NONE & ls[l] = REJOINING & class_is(l, AHEAD) & flush_low[l] then
         act := FLUSH; x := l;
       end;
     end;
   end;
+  update := act = TAKE | act = RESYNC | act = HOLD_END;
+
+  -- HISTORY OF THE DECISION
+  if act = RESYNC then
+    assert back[x] "resynchronization on a line whose numbers did not go back";
+    cover true "resynchronization";
+  end;
+  if act = FLUSH then
+    assert flush_low[x] "a rejoining line flushes without space_low";
+    cover true "rejoining head flushed";
+  end;
+  if act = TAKE then
+    cover ls[x] = REJOINING "rejoining head taken as expected";
+  end;
+  if act = DROP | act = FLUSH then check_discard(head[x].m); end;
+  if act = HOLD_END then check_hold_end(head[x].m, timed & ls[x] = LIVE); end;
 
   -- EXPECTED NUMBER
   pop[0] := false;
   pop[1] := false;
   if act != NONE then pop[x] := true; end;
 
-  if act = HOLD_END then check_hold_end(head[x].m, timed); end;
-  if act = TAKE | act = RESYNC | act = HOLD_END then
+  if update then
     check_forward(head[x].m, act = RESYNC);
-    fs := head[x].m.s;
-    fq := head[x].m.q + 1;
+    nx := num(head[x].m);
+    fs := nx.s;
+    if nx.q = TOP then
+      fq := 0; ftop := true;
+    else
+      fq := nx.q + 1; ftop := false;
+    end;
     copies := copies + 1;
   end;
   assert !(act = HOLD_END & log_start) "a hold ends while the gap log is starting";
   if log_start then log_busy := true; end;
-  log_start := act = HOLD_END & head[x].m.s = E;
+  log_start := act = HOLD_END & fs = E;
 
   -- COMPARE, FORWARDING A TAKE OF THIS CYCLE
   -- A hold end or a resync leaves the other class empty for a cycle instead.
@@ -326,9 +413,9 @@ begin
     if head[l].v & !pop[l] & act != RESYNC & act != HOLD_END then
       n_cmp[l].v := true;
       if act = TAKE then
-        n_cmp[l].c := classify(head[l].m, true, fs, fq);
+        n_cmp[l].c := classify(head[l].m, true, fs, fq, ftop);
       else
-        n_cmp[l].c := classify(head[l].m, expv, E, Q);
+        n_cmp[l].c := classify(head[l].m, expv, E, Q, Qtop);
       end;
     else
       n_cmp[l].v := false;
@@ -336,16 +423,21 @@ begin
     end;
   end;
 
-  -- HEAD LOAD, only into an empty register
+  -- WENT BACK
+  -- A head is compared with the line's previous decided head in the cycle after its load,
+  -- and went_back follows a cycle later. The clear comes from the decision a cycle late,
+  -- and a head that went back wins over it.
   for l : line_t do
-    n_head[l] := head[l];
-    if !head[l].v & desc[l].v then
-      n_head[l] := desc[l];
-      desc[l].v := false;
-      undefine desc[l].m;
-    elsif pop[l] then
-      n_head[l].v := false;
-      undefine n_head[l].m;
+    n_below[l] := load_below[l];
+    n_went[l] := below_previous[l] | (!resync_clear_late & went_back[l]);
+    if update then
+      back[l] := load_below[l];
+    elsif load_below[l] then
+      back[l] := true;
+    end;
+    if pop[l] then
+      previous[l].v := true;
+      previous[l].n := num(head[l].m);
     end;
   end;
 
@@ -354,6 +446,8 @@ begin
     n_ls[l] := ls[l];
     if !line_up[l] & !head[l].v & !desc[l].v then
       n_ls[l] := DOWN;
+      cover ls[l] != DOWN & ls[1-l] = REJOINING & class_is(1-l, AHEAD)
+        "line lost while the rejoining line leads";
     elsif ls[l] = DOWN then
       if ls[1-l] = LIVE then n_ls[l] := REJOINING; else n_ls[l] := LIVE; end;
     elsif ls[l] = REJOINING then
@@ -363,37 +457,67 @@ begin
     end;
   end;
 
+  -- HEAD LOAD, only into an empty register
+  for l : line_t do
+    n_head[l] := head[l];
+    load_below[l] := false;
+    if !head[l].v & desc[l].v then
+      n_head[l] := desc[l];
+      load_below[l] := previous[l].v & below(num(desc[l].m), previous[l].n);
+      desc[l].v := false;
+      undefine desc[l].m;
+    elsif pop[l] then
+      n_head[l].v := false;
+      undefine n_head[l].m;
+    end;
+  end;
+
   -- TIMERS
   hold_live := false;
   for l : line_t do
     n_timer[l] := 0;
-    if class_is(l, AHEAD) & (ls[l] = LIVE | (ls[l] = REJOINING & ls[1-l] = LIVE)) then
+    if class_is(l, AHEAD) & ls[l] = LIVE then
       if gap_timer[l] < GAPLIM then n_timer[l] := gap_timer[l] + 1; else n_timer[l] := GAPLIM; end;
+      hold_live := true;
     end;
-    if ls[l] = LIVE & class_is(l, AHEAD) then hold_live := true; end;
   end;
-  if act = TAKE | act = RESYNC | act = HOLD_END | hold_live then
-    resync_expired := false;
+  resync_held := !hold_live & !resync_clear_late & resync_reach;
+  if resync_clear_late then resync_reach := false; end;
+  resync_clear_late := update | hold_live;
+  update_late := update;
+
+  -- the parser's space flag, modelled as both places of the line full, registered once
+  for l : line_t do
+    flush_low[l] := head[l].v & desc[l].v;
   end;
 
   -- REGISTER UPDATE
-  if act = TAKE | act = RESYNC | act = HOLD_END then
+  if update then
     expv := true;
     E := fs;
     Q := fq;
+    Qtop := ftop;
   end;
   head := n_head;
   cmp := n_cmp;
   if head[0].v & head[1].v then
-    a_low := !below(head[1].m, head[0].m);
+    a_low := !below(num(head[1].m), num(head[0].m));
   else
     undefine a_low;
   end;
   ls := n_ls;
   gap_timer := n_timer;
+  below_previous := n_below;
+  went_back := n_went;
 
-  -- finished with nothing left to decide
-  if forall l : line_t do done(src[l]) & !desc[l].v & !head[l].v end & act = NONE then
+  -- Finished with nothing left to decide, or with a rejoining line that leads a live line that
+  -- has finished. A jumped message or a resynchronization can put the expected number below the
+  -- live line's last message, and a feed that went on would then reach the rejoining head.
+  finished := act = NONE & forall l : line_t do
+    src[l] = NPOS & ((!desc[l].v & !head[l].v)
+                     | (bogus = 0 & ls[l] = REJOINING & !desc[1-l].v & !head[1-l].v))
+  end;
+  if finished then
     rest := !rest;
   end;
 end;
@@ -403,14 +527,17 @@ end;
 invariant "a line with a message to decide is not down"
   forall l : line_t do cmp[l].v -> ls[l] != DOWN end;
 
+invariant "nothing of the session is ahead after its top number"
+  forall l : line_t do
+    at_top & cmp[l].v & head[l].v & session_is(head[l].m, E) -> cmp[l].c = BEHIND
+  end;
 
 -- RESET
 
 startstate
 begin
   for l : line_t do
-    src[l].s := 0;
-    src[l].q := 0;
+    src[l] := 0;
     line_up[l] := false;
     desc[l].v := false;
     undefine desc[l].m;
@@ -420,6 +547,13 @@ begin
     undefine cmp[l].c;
     ls[l] := DOWN;
     gap_timer[l] := 0;
+    flush_low[l] := false;
+    previous[l].v := false;
+    undefine previous[l].n;
+    load_below[l] := false;
+    below_previous[l] := false;
+    went_back[l] := false;
+    back[l] := false;
   end;
   undefine a_low;
   flaps := FLAPS;
@@ -427,15 +561,18 @@ begin
   expv := false;
   undefine E;
   undefine Q;
-  resync_expired := false;
+  Qtop := false;
   copies := 0;
   log_busy := false;
   log_start := false;
-  for s : ses_t do
-    for q : 0..NSEQ-1 do
-      fwd[s][q] := false;
-    end;
+  resync_reach := false;
+  resync_clear_late := false;
+  resync_held := false;
+  update_late := false;
+  for p : pos_t do
+    fwd[p] := false;
   end;
+  at_top := false;
   lastv := false;
   undefine last;
   rest := false;
