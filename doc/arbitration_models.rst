@@ -5,8 +5,8 @@ The A/B arbitration is checked by two Murphi models in model/, run with rumur by
 
 The models check these rules of the arbiter.
 
-- A rejoining line holds a head that is ahead with no timer, until the expected number reaches it or the live line is lost. It flushes a held head only while its parser's space-low flag is set, one head per decision and after every take, resync and drop. A hold on the live line ends at once while the rejoining head is ahead, and the lower head is taken.
-- Each line keeps its previous decided head. A head below it sets the line's went_back flag, which the next take or live hold clears a cycle late. A behind message is taken as a resynchronization only on a live line whose went_back is set, once the resync count has expired. Otherwise it is dropped.
+- A rejoining line holds a head that is ahead with no timer, until the expected number reaches it. It flushes a held head only while its parser's space-low flag is set, one head per decision, and only when no take, resync or drop is due. A hold on the live line ends at once while the rejoining head is ahead, and the lower head is taken. If the live line is lost, the rejoining line becomes live and its hold ends at once.
+- Each line keeps its previous decided head. A head below it sets the line's went_back flag, which the next take, hold end, resync or live hold clears a cycle late. A behind message is taken as a resynchronization only on a live line whose went_back is set, once the resync count has expired. Otherwise it is dropped.
 - The expected number has a 65th bit. After a take of the top number of a session, every later message of that session is behind.
 
 Message model
@@ -38,7 +38,7 @@ Interleaving gives every lag and lead between the lines. The model has no clock,
 - A rejoining line flushes only with both places full, standing for its space-low flag, and only while the live line has nothing queued, standing for the flush waiting behind the live line's decisions.
 - In a restart run the last message waits until the count has expired, which stands for a feed that goes on past RESYNC_TIMEOUT.
 
-A head that went back is itself decided on the flag as it was before it, because the RTL compares it with the previous head in the same cycle as it classifies it. Its mark moves to went_back when it is decided. A take, hold end or resync clears went_back and the mark of every undecided head, and messages queued behind a head keep their marks.
+A head that went back is itself decided on the flag as it was before it, because in the RTL its went_back comes a cycle after its class. Its mark moves to went_back when it is decided. A take, hold end or resync clears went_back and the mark of every undecided head, and messages queued behind a head keep their marks.
 
 The checks are listed in the table. A head that matches no row of the decision table stops the run with an error, and any state other than the finished one that no rule can leave is a deadlock.
 
@@ -87,13 +87,13 @@ It has no liveness property. A held message that can never leave shows as a stat
 Results
 -------
 
-The figures are from ``make model`` on commit 13dd205, with rumur v2025.02.02 and the verifiers compiled with ``cc -O2 -mcx16``, on the shared 15-thread host. The run record is runs/model.md.
+The figures are from ``make model`` on commit bd93b84, whose models are those of 13dd205, with rumur v2025.02.02 and the verifiers compiled with ``cc -O2 -mcx16``, on the shared 15-thread host. The run record is runs/model.md. On one thread the two models took 54.0 s and 36.1 s.
 
 ==================  ==========  ===========  =========  ======================================
 model               states      rules fired  wall time  result
 ==================  ==========  ===========  =========  ======================================
-arb_messages.m      5,554,511   23,210,210   47.2 s     no error, every cover reached, liveness
-arb_pipeline.m      18,378,104  76,332,536   32.0 s     no error, every cover reached
+arb_messages.m      5,554,511   23,210,210   60.7 s     no error, every cover reached, liveness
+arb_pipeline.m      18,378,104  76,332,536   33.3 s     no error, every cover reached
 ==================  ==========  ===========  =========  ======================================
 
 Each new check was seen to fail on a copy of a model with one fault planted. The table in runs/model.md gives the faults and the errors they gave.

@@ -1,8 +1,102 @@
 # Arbitration model runs
 
-Both Murphi models in model/ were run with rumur v2025.02.02 through `make -C model`. The verifiers were compiled with `cc -O2 -mcx16` and run with rumur's default thread count on a 15-thread host. The Makefile kills a verifier after 300 s and fails on any error, deadlock or time-out. The models and their scope are described in doc/arbitration_models.rst.
+Both Murphi models in model/ were run with rumur v2025.02.02 through `make -C model`. The verifiers were compiled with `cc -O2 -mcx16` and run with rumur's default thread count on a 15-thread host. The Makefile kills a verifier after 300 s and fails on any error, deadlock, uncovered cover statement or time-out. The models and their scope are described in doc/arbitration_models.rst.
 
-## Final runs
+## Runs on the rejoin hold, went-back and top-number rules
+
+The models were brought to the arbiter of 2f2da17 and e81e750: a rejoining head held with no timer and flushed on the space-low flag, a resync only on a line whose went_back flag is set, and a 65-bit expected number. The resync rule that the models had before, a behind drop on every live line, was replaced by the went-back rule.
+
+```
+make -C model clean
+make model
+```
+
+| model | states | rules fired | wall time | result |
+|---|---|---|---|---|
+| arb_messages.m | 5,554,511 | 23,210,210 | 60.7 s | no error, every cover reached, liveness proved |
+| arb_pipeline.m | 18,378,104 | 76,332,536 | 33.3 s | no error, every cover reached, no deadlock |
+
+These are the models of 13dd205, run on bd93b84. The make run took 1 min 52 s of wall time and 10 min 41 s of CPU time while other jobs shared the host (load average 5 to 10). An earlier run of the same models under a similar load took 47.2 s and 32.0 s, and the verifiers run with one thread (`-t 1`) took 54.0 s and 36.1 s, so the 300 s limit holds on a single-threaded host too.
+
+### Size
+
+The first message model kept each line's last message, treated the two lines as distinct and let the jump fall in either session. It had 19,562,448 states and took 207 s on 4 threads. We cut it with a four-value record of what a line sent last (nothing, a number before the restart, the jumped message or another), with the lines as a scalarset of two so that rumur folds the mirror states, with the live-line message mark kept only until the jump or restart, and with the jump in session 0 only. At that stage plain, jump and restart runs had about 0.9, 3.6 and 0.3 million states.
+
+The first pipeline model registered the space flag twice (parser and arbiter), kept a flag for a head loaded in the last cycle, and kept the history needed to exempt duplicates after an early count expiry. The pipeline cannot have symmetric lines, because line A wins every tie in the RTL.
+
+| pipeline model | states | wall time (4 threads) | result |
+|---|---|---|---|
+| first | 34,750,768 | 87 s | passes |
+| space flag registered once | 26,275,966 | 64 s | passes |
+| compare result taken at the head load | 26,234,326 | 62 s | passes |
+| no duplicate check in jump runs (final) | 18,378,104 | 36 s | passes |
+
+### Failures on the way
+
+The first pipeline run failed after 643,086 states with `a message delivered by a live line is lost`. The head load cleared the parser output before the line states were computed, so a line whose link had fallen was declared down for one cycle while its head loaded, came back as rejoining and held a message that it had delivered while live. The earlier pipeline model had the same order. The RTL computes down_next from head_valid, in_valid and desc_valid together and does not do this. The line states are now computed before the load.
+
+The first restart run sent 0 to 2 and then 0 to 2 again, and its liveness property failed: a line lost after the restart came back as rejoining, dropped its last restarted message as rejoining and left the run with nothing to resynchronize. With 0 to 3 after the restart, the restarted feed reached the old expected number by itself, and a copy with went_back never set still passed (5,200,787 states). The restart run now sends 1 to 3 and then 0 to 3, and the liveness property leaves out runs with a line loss after the restart.
+
+### Planted faults
+
+Each check was seen to fail once on a copy of a model under /tmp with one fault planted. State counts are those at the error, on 4 threads.
+
+| model | planted fault | result |
+|---|---|---|
+| messages | resync on the replaced rule (a behind drop on every live line), went-back check removed | message forwarded twice, 29,367 states |
+| messages | a line resynchronizes on either line's went_back | resynchronization on a line whose numbers did not go back, 212,171 states |
+| messages | a rejoining hold ends on the gap timer | hold ends past numbers that a live line is still to send, 2,139 states |
+| messages | a live line's held head is flushed | a message delivered by a live line is lost, 4,289 states |
+| messages | a flush without a full buffer | a rejoining line flushes without space_low, 1,451 states |
+| messages | the expected number wraps to 0 after 3 | nothing of the session is ahead after its top number, 271 states |
+| messages | went_back never set | covers of both resyncs not reached, and with the covers removed, a restarted feed is followed violated, 5,072,452 states each |
+| messages | a take clears the marks of every queued message | a restarted feed is followed violated, 6,263,167 states |
+| pipeline | resync without went_back | resynchronization on a line whose numbers did not go back, 128,448 states |
+| pipeline | the same with that check removed | message forwarded twice, 180,858 states |
+| pipeline | went_back never cleared | resynchronization on a line whose numbers did not go back, 1,336,031 states |
+| pipeline | a rejoining hold ends on the gap timer | hold ends past numbers that a live line is still to send, 159,980 states |
+| pipeline | a live line's held head is flushed | a message delivered by a live line is lost, 202,477 states |
+| pipeline | a flush without the space flag | a rejoining line flushes without space_low, 7,324 states |
+| pipeline | the compare ignores the top bit | nothing of the session is ahead after its top number, 1,819 states |
+| pipeline | line states after the head load, as before | a message delivered by a live line is lost, 236,951 states |
+| make | message model with the wrap fault | `make` exit 2 |
+| make | `LIMIT=5` | `make` exit 2 |
+
+The trace of the replaced rule: B live and A rejoining, A queues 0 and 1, B queues 1 and loses its link, B's 1 is taken, A becomes live and drops 0, the count expires, and A's 1 is taken as a resync and sent twice.
+
+### Weaknesses of the went-back rule
+
+With the duplicate exception removed, the message model sends a number twice in a jump run (827,380 states). A rejoins behind B and queues 0 and a jumped 3. B's 0 is taken and A drops its 0. B's real 3 and A's jumped 3 are both ahead, and B's is taken. A then drops the jumped 3 and its real 2, which went back and arms went_back, the count expires before A has passed 3, and A's real 3 is taken as a resync and sent twice. The arbiter unit testbench, on a copy with one added scenario, shows the fault in the RTL. Both lines send 1 to 3 and then the restarted 0 to 3 of session 1, B 200 cycles behind A, RESYNC_TIMEOUT 30:
+
+```
+  forwarded (1, 1) at 12
+  forwarded (1, 2) at 32
+  forwarded (1, 3) at 52
+  forwarded (1, 1) at 92
+  forwarded (1, 2) at 112
+  forwarded (1, 3) at 132
+  forwarded (1, 1) at 292
+  forwarded (1, 2) at 312
+  forwarded (1, 3) at 332
+  resyncs 2, A taken 6 dup 1, B taken 3 dup 4
+```
+
+A second copy shows that a line with no decided head since the core reset cannot arm went_back. A sends 1 to 3 and the restarted 0 and is then lost, and B, silent since the reset, sends 2 to 7 of the restarted feed:
+
+```
+  forwarded (1, 1) at 12
+  forwarded (1, 2) at 32
+  forwarded (1, 3) at 52
+  forwarded (1, 4) at 252
+  forwarded (1, 5) at 272
+  forwarded (1, 6) at 292
+  forwarded (1, 7) at 312
+  resyncs 0, A taken 3 dup 1, B taken 4 dup 2, states 0 2
+```
+
+Neither scenario is in the committed testbenches.
+
+## Runs on the earlier rules
 
 ```
 make -C model
