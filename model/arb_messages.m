@@ -1,8 +1,9 @@
--- Session 0 fills a 2-bit number space, so its top value 3 is sent, and an expected number of
--- 4 stands for 2^64 in the RTL. A restart run sends 1 to 3 and then 0 to 3 again in session 0.
 const
   NPOS  : 7;                        -- feed positions of a restart run, one more than the others
-  TOP   : 3;                        -- top sequence number
+
+  -- Session 0 fills a 2-bit number space, so its top value is sent, and an expected number of
+  -- TOP+1 stands for 2^64 in the RTL. A restart run sends 1 to 3 and then 0 to 3 again.
+  TOP   : 3;
   QLEN  : 2;                        -- complete messages a parser holds, its whole buffer
   FLAPS : 1;                        -- line-down events per line
   RPOS  : 3;                        -- first position after a restart

@@ -1,8 +1,9 @@
--- Session 0 sends 1 to 3, the top of a 2-bit number space, and session 1 sends 0. The expected
--- number is kept as the RTL keeps it, a low part and a top bit set after the top value.
 const
   NPOS  : 4;                        -- feed positions each line sends
-  TOP   : 3;                        -- top sequence number
+
+  -- Session 0 sends 1 to 3, the top of a 2-bit number space, and session 1 sends 0. The
+  -- expected number is kept as the RTL keeps it, a low part and a top bit set after TOP.
+  TOP   : 3;
   GAPLIM: 1;                        -- gap timer limit in cycles
   COPIES: 1;                        -- taken messages the copy engine can hold
   FLAPS : 1;                        -- line-down events on both lines together
