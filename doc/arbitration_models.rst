@@ -87,13 +87,13 @@ It has no liveness property. A held message that can never leave shows as a stat
 Results
 -------
 
-The figures are from ``make model`` on commit bd93b84, whose models are those of 13dd205, with rumur v2025.02.02 and the verifiers compiled with ``cc -O2 -mcx16``, on the shared 15-thread host. The run record is runs/model.md. On one thread the two models took 54.0 s and 36.1 s.
+The figures are from ``make model`` on commit e98bab7, with rumur v2025.02.02 and the verifiers compiled with ``cc -O2 -mcx16``, on the shared 15-thread host. The run record is runs/model.md. On one thread the two models of 13dd205, which differ only in comments, took 54.0 s and 36.1 s.
 
 ==================  ==========  ===========  =========  ======================================
 model               states      rules fired  wall time  result
 ==================  ==========  ===========  =========  ======================================
-arb_messages.m      5,554,511   23,210,210   60.7 s     no error, every cover reached, liveness
-arb_pipeline.m      18,378,104  76,332,536   33.3 s     no error, every cover reached
+arb_messages.m      5,554,511   23,210,210   49.9 s     no error, every cover reached, liveness
+arb_pipeline.m      18,378,104  76,332,536   27.5 s     no error, every cover reached
 ==================  ==========  ===========  =========  ======================================
 
 Each new check was seen to fail on a copy of a model with one fault planted. The table in runs/model.md gives the faults and the errors they gave.

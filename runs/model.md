@@ -13,10 +13,10 @@ make model
 
 | model | states | rules fired | wall time | result |
 |---|---|---|---|---|
-| arb_messages.m | 5,554,511 | 23,210,210 | 60.7 s | no error, every cover reached, liveness proved |
-| arb_pipeline.m | 18,378,104 | 76,332,536 | 33.3 s | no error, every cover reached, no deadlock |
+| arb_messages.m | 5,554,511 | 23,210,210 | 49.9 s | no error, every cover reached, liveness proved |
+| arb_pipeline.m | 18,378,104 | 76,332,536 | 27.5 s | no error, every cover reached, no deadlock |
 
-These are the models of 13dd205, run on bd93b84. The make run took 1 min 52 s of wall time and 10 min 41 s of CPU time while other jobs shared the host (load average 5 to 10). An earlier run of the same models under a similar load took 47.2 s and 32.0 s, and the verifiers run with one thread (`-t 1`) took 54.0 s and 36.1 s, so the 300 s limit holds on a single-threaded host too.
+These are the models of e98bab7, which differ from those of 13dd205 only in comments. The make run took 1 min 30 s of wall time and 10 min 20 s of CPU time while other jobs shared the host (load average 6 to 8). Runs of the 13dd205 models under a similar load took 47.2 s and 32.0 s, and 60.7 s and 33.3 s, and their verifiers run with one thread (`-t 1`) took 54.0 s and 36.1 s, so the 300 s limit holds on a single-threaded host too.
 
 ### Size
 
