@@ -68,7 +68,7 @@ model/arb_pipeline.m has the registers of the arbiter: the head register and cla
 
 - The decision takes, then resynchronizes, then drops, and ends a hold or flushes only when both heads are ahead or empty and nothing waits to load.
 - The compare forwards a take made in the same cycle. A hold end or a resync leaves the other class empty for one cycle.
-- A head is compared with the previous decided head of its line in the cycle after it loads. below_previous follows a cycle later and went_back a cycle after that, cleared by resync_clear_late unless below_previous is set in the same cycle. resync_held needs no live hold and no clear in the cycle before, and the expiry also needs no update in the cycle before.
+- A head is compared with the previous decided head of its line in its first cycle in the head register. below_previous holds the result in the next cycle, in which the head's class is first valid, and went_back follows a cycle later. went_back is cleared by resync_clear_late unless below_previous is set in the same cycle. resync_held needs no live hold and no clear in the cycle before, and the expiry also needs no update in the cycle before.
 - The expected number after 3 is 0 with the top bit set, and the compares give the top bit the weight of the RTL's 33-bit high half.
 - The space flag of a line is set when its parser output and its head are both full, and it reaches the flush a cycle later, so the model flushes on a stale flag as the RTL can.
 
