@@ -394,6 +394,11 @@ module mdf_arbiter
   // the head register still holds it, and the compare is registered once more. A new head
   // that went back wins over a clear in the same cycle, because it came after the clear's
   // decision.
+  //
+  // A line that is live alone keeps its mark, so that it resynchronizes on its own behind
+  // messages after a jump or restart that only the other line carried before it was lost.
+  // A line forgets its previous head while it is down, so that a rejoin behind the other
+  // line after a restart does not count as going back.
   logic       resync_clear, resync_hold_clear, resync_clear_late, resync_reach, resync_armed;
   logic [1:0]       previous_valid, head_compared, below_previous;
   logic [1:0][31:0] previous_session;
@@ -413,7 +418,9 @@ module mdf_arbiter
         below_previous[l] <= 1'b0;
         went_back[l]      <= 1'b0;
       end else begin
-        if (decided[l]) begin
+        if (line_state[l] == DOWN) begin
+          previous_valid[l]   <= 1'b0;
+        end else if (decided[l]) begin
           previous_valid[l]   <= 1'b1;
           previous_session[l] <= head_session[l];
           previous_seq[l]     <= head_seq[l];
@@ -422,7 +429,7 @@ module mdf_arbiter
         below_previous[l] <= head_valid[l] && !head_compared[l] && !decided[l] && previous_valid[l] &&
                              (head_session[l] < previous_session[l] ||
                               (head_session[l] == previous_session[l] && head_seq[l] < previous_seq[l]));
-        went_back[l]      <= below_previous[l] || (!resync_clear_late && went_back[l]);
+        went_back[l]      <= below_previous[l] || !live[1-l] || (!resync_clear_late && went_back[l]);
       end
     end
 

@@ -21,9 +21,36 @@ Every clock and hold passed on all four seeds. The crossing check failed on ever
 
 Worst core paths: seed 4, the integrity report register beside port 0 into the FIRST_BAD priority logic at the host, 9.85 ns of which 8.35 ns routing (fixed by a second register stage, not yet routed); seed 1, port 0's close_valid through close_free, slots_full and the heartbeat start into slots_full, 9.67 ns of which 7.96 ns routing.
 
-## Not run
+## Release run of c094520
 
-The whole-device run of the final RTL, the release run (netlist smoke case, four-state run, bitstream, coverage, planted bugs, full-length cases, out-of-context units), and `make model`: the Murphi models still follow the rules before this change.
+`make release` from a clean clone of c094520 (the went-back rule, the separate clock-lost synchronizer and the second report register, before the parser's queue change and the later bench scenarios) ran beside other work on the machine.
+
+| step | result | closing line |
+|---|---|---|
+| lint, check-pins, flow-check, flow-selftest, fourstate-selftest | pass | 22 pins, 58 flow self-tests |
+| model | pass | the models of the rules before this change |
+| unit | pass | 6 passed, 0 failed |
+| synth | pass | 52,533 LUT4 with carry, 43,301 FF, 127 DP16KD |
+| sim-full | pass | 133 passed, 0 failed |
+| coverage | pass | 97.3% of lines |
+| netlist-smoke | pass | 1 passed, 0 failed |
+| mutation-check | fail | 27 passed, 1 failed, 3 skipped: M002 survived |
+| ooc | fail | parser 130.96 MHz against 133 |
+| pnr-seeds | fail | core_clk 92.87 MHz on seed 4 |
+| bit | fail | needs seed 4 to pass |
+
+| seed | core_clk MHz | slack ns | tx_clk MHz | crossings |
+|---|---|---|---|---|
+| 4 | 92.87 | -0.768 | 166.81 | 33 of 33 |
+| 1 | 107.67 | +0.712 | 170.47 | 33 of 33 |
+| 2 | 107.72 | +0.717 | 158.10 | 33 of 33 |
+| 3 | 106.53 | +0.613 | 136.05 | 33 of 33 |
+
+Hold passed on every seed. Seed 4's worst path runs in feed B's parser from the FIFO word register `cur` through the message end terms and the parse step into the clock enable of a parse state field, 10.77 ns of which 9.06 ns is routing, over cells at (27,40), (32,9), (41,33) and (30,6). Seeds 1 to 3 end in the arbiter's head compare halves from `head_empty`, about 9.3 ns with 7.2 to 7.4 ns routing.
+
+Out of context on seed 4: arbiter 157.33 MHz (the went-back rule), host registers 186.95, lookup 140.69, stats 148.32, repack 148.28 and 191.90 (tx_clk), RX MAC 213.13 and 211.46 (rx_clk), TX MAC 234.80, parser 130.96 (fail, the queue read bypass, since removed, runs/ooc_parser.md).
+
+M002 (a take counted as a resynchronization when the other line may resynchronize in the same decision) survived because no scenario reached a take beside a line already marked as gone back. The arbiter unit bench now has one, which catches it.
 
 ## CI alone
 
