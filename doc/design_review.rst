@@ -526,3 +526,44 @@ L11   A clock that returns just before the stall      minor     Not stated yet. 
       the port is blocked 12.4 us after the last
       edge.
 ====  ==============================================  ========  ==============================================  ==================================
+
+Went-back resynchronization rule
+--------------------------------
+
+The rule that replaced the one of L6 and L7, a resynchronization only on a line whose own numbers went back, was reviewed from the requirements, the plan and a note of the rule, with the two weaknesses that the Murphi models had found given as known (a lag longer than RESYNC_TIMEOUT across a restart sends numbers twice, and a line that has decided no head since the core reset cannot be marked). W1 and W2 were fixed in the RTL before the next whole-device run.
+
+====  ==============================================  ========  ==============================================  ==================================
+id    failing case                                    severity  fix or reason for none                          test or run
+====  ==============================================  ========  ==============================================  ==================================
+W1    A's header passes its CRC with a number 2^32    serious   A line that is live alone, the other line       arb_jump_then_line_lost, arbiter
+      ahead. The jump is taken after the gap                    down or rejoining, keeps its mark, so it        unit bench, make model
+      timeout, and A is then lost before its                    resynchronizes on its own behind messages
+      numbers go back. B's numbers never go back,               once the count expires. This also removes
+      so every B message is dropped until B                     the models' second weakness.
+      reaches the jumped number, minutes at full
+      rate.
+W2    A is down across a feed restart and rejoins     serious   A line forgets its last head while it is        arb_rejoin_behind_after_restart,
+      500 cycles behind B with RESYNC_TIMEOUT 200.              down.                                           arbiter unit bench, make model
+      Its first head is below its head from before
+      the loss, so A is marked, and its next copy
+      is taken as a resynchronization and sent
+      twice.
+W3    Both lines restart in step. Every message       serious   Not fixed, as before the change. The host       none, README known issues
+      until the count expires is dropped, counted               sees the loss only in DUPLICATES or STALE.
+      as a duplicate or stale, and nothing reaches
+      the gap log, GAPS or IRQ bit 0.
+W4    A's header passes its CRC with a jumped         serious   Not fixed, as before the change, in the gap     none, README known issues
+      number while B is live and 10 us ahead. The               rule.
+      jump is taken after the gap timeout, and A's
+      messages after it, copies of numbers B
+      delivered, are sent again under the jumped
+      numbers.
+W5    A rejoining line holds pre-restart messages     serious   Not fixed. It needs a restart within about 60   none, README known issues
+      while B resynchronizes after a restart of                 messages of the session start and a burst on
+      one session. The held messages are later                  the live line.
+      taken as expected in place of B's new ones.
+W6    RESYNC_TIMEOUT has no stated floor, and a       minor     Stated. RESYNC_TIMEOUT must exceed the largest  none, specification Line
+      value below the lag between the lines lets                lag between the lines, and 0 acts as 1.         arbitration, interface
+      a restart or a line loss send lagging copies
+      twice.
+====  ==============================================  ========  ==============================================  ==================================
