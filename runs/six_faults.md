@@ -52,6 +52,14 @@ Out of context on seed 4: arbiter 157.33 MHz (the went-back rule), host register
 
 M002 (a take counted as a resynchronization when the other line may resynchronize in the same decision) survived because no scenario reached a take beside a line already marked as gone back. The arbiter unit bench now has one, which catches it.
 
+## Release run of f2a5ddd, stopped
+
+`make release` from a clean clone of f2a5ddd (the parser's queue without the read bypass, the new bench scenario and the models of the went-back rule) was stopped after 62 minutes, when the review of the went-back rule (doc/design_review.rst, W1 and W2) changed the arbiter. By then these steps had passed: lint, pins (22), flow checks, model, unit (6 of 6), synth, sim-full (137 of 137), coverage (97.3% of lines), mutation-check (28 passed, 0 failed, 3 skipped, M002 caught by the arbiter bench), netlist-smoke and ooc.
+
+Seed 4 had finished: core_clk 108.79 MHz and tx_clk 153.37 MHz, against 92.87 MHz on c094520. Its worst core path runs in feed A's parser from a message-event register into the lost-message register, 9.19 ns of which 7.07 ns is routing. Seeds 1 to 3 and the four-state run did not finish.
+
+Out of context on seed 4 every unit met its bar: parser 146.48 MHz, arbiter 157.33, lookup 140.69, stats 148.32, host registers 186.95, repack 148.28 and 191.90 (tx_clk), RX MAC 213.13 and 211.46 (rx_clk), TX MAC 234.80.
+
 ## CI alone
 
 `.ci/run` from a fresh clone of 5f8a235 with an empty HOME on a quiet machine (15 cores, nothing else running) passed in 1,291 s (21 min 31 s): pack 1,292 s with synthesis, planted bugs 1,242 s (28 of 28), unit benches 1,059 s, short cases 997 s (107 of 107), flow self-tests 475 s. Yosys reported 1,267 s wall for 374 s of its own CPU time, so the pack step waits on the other steps' load.
