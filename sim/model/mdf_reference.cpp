@@ -384,12 +384,13 @@ struct ArbiterRun {
 
   // Each line compares a new head with the last head it decided. A head below it marks the line
   // two cycles after it reaches the arbiter, and a mark set in the cycle of a take or live hold
-  // stands.
+  // stands. A line forgets its last head while it is down.
   bool decided_valid[2] = {false, false};
   uint32_t decided_session[2] = {0, 0};
   uint64_t decided_seq[2] = {0, 0};
   size_t compared[2] = {~size_t(0), ~size_t(0)};
   double went_back_at[2] = {-1, -1};
+  double alone_at[2] = {-1, -1};
 
   // Held messages of a rejoining line leave together once its head is taken. Each frame they
   // complete on an idle port starts within 554 ns and 10 ns a word of the release message and of
@@ -418,8 +419,10 @@ struct ArbiterRun {
 
   void restart_resync(double now) {
     resync_start = now;
-    for (int line = 0; line < 2; line++)
+    for (int line = 0; line < 2; line++) {
       if (went_back_at[line] < now) went_back_at[line] = -1;
+      if (alone_at[line] < now) alone_at[line] = -1;
+    }
   }
 
   void compare_head(int line, const LineMessage& m, double now) {
@@ -430,7 +433,17 @@ struct ArbiterRun {
     if (below) went_back_at[line] = now + 20;
   }
 
-  bool went_back(int line, double now) const { return went_back_at[line] >= 0 && went_back_at[line] <= now; }
+  bool went_back(int line, double now) const {
+    return (went_back_at[line] >= 0 && went_back_at[line] <= now) || (alone_at[line] >= 0 && alone_at[line] <= now);
+  }
+
+  // A line that is live alone counts as gone back for as long as it is alone. Its own mark is set
+  // at the end of each step, so a take that makes the other line live clears it as it would clear
+  // any earlier mark.
+  void mark_alone(double now) {
+    for (int line = 0; line < 2; line++)
+      if (state[line] == LIVE && state[line ^ 1] != LIVE && alone_at[line] < 0) alone_at[line] = now;
+  }
 
   void take(int line, const LineMessage& m, double now, bool ends_hold = false) {
     Taken t{m.message, m.session, m.seq, line, now};
@@ -487,8 +500,9 @@ struct ArbiterRun {
     }
     if (ahead(m)) return false;
 
-    // A behind message resynchronizes only on a live line whose own numbers went back, once the
-    // count has expired. A lagging line never goes back, and a quiet line holds nothing off.
+    // A behind message resynchronizes only on a live line whose own numbers went back, or which
+    // is live alone, once the count has expired. A lagging line beside a live line never goes
+    // back, and a quiet line holds nothing off.
     bool stale = m->session < expected_session;
     if (state[line] == LIVE && went_back(line, now) && now - resync_start >= settings.resync_timeout) {
       if (!bus_ready) return false;
@@ -532,6 +546,7 @@ struct ArbiterRun {
       if (pending) continue;
       state[line] = DOWN;
       hold_start[line] = -1;
+      decided_valid[line] = false;
       if (state[other] == REJOINING) state[other] = LIVE;
     }
   }
@@ -610,6 +625,7 @@ ArbiterResult run_arbiter(const std::vector<LineMessage> lines[2], const std::ve
     }
     run.holds(now);
     run.settle_down(now);
+    run.mark_alone(now);
 
     // skip idle stretches
     bool idle = now >= run.bus_free && run.hold_start[0] < 0 && run.hold_start[1] < 0 &&

@@ -181,6 +181,18 @@ static std::vector<LineMessage> stream(uint64_t first, unsigned count, double st
   return messages;
 }
 
+// every message from 0 to count - 1 taken exactly once, but the one that is lost
+static bool taken_once(const ArbiterResult& r, int count, int lost = -1) {
+  std::vector<int> times(count, 0);
+  for (const Taken& t : r.taken) {
+    if (t.message < 0 || t.message >= count) return false;
+    times[t.message]++;
+  }
+  for (int i = 0; i < count; i++)
+    if (times[i] != (i == lost ? 0 : 1)) return false;
+  return true;
+}
+
 static void test_arbiter() {
   ArbiterSettings settings;
   std::vector<LineEvent> events = {{10, 0, true}, {10, 1, true}};
@@ -346,6 +358,77 @@ static void test_arbiter() {
   expect_equal(r.resyncs, 0, "a line that went back before a take never resynchronizes");
   expect_equal(r.line_duplicates[1], 16, "its copies are duplicates");
   expect_equal(r.taken.size(), 20, "each message taken once beside a line that went back");
+
+  // A jumps 2^20 beside B, keeps the jumped numbers and is lost. B's true numbers are behind and
+  // never go back, but B is live alone, so its first copy after the count has expired
+  // resynchronizes
+  lines[0] = stream(1, 9, 1000, 5800, 0);
+  for (size_t i = 4; i < lines[0].size(); i++) lines[0][i].seq += 1 << 20;
+  lines[1] = stream(1, 20, 1400, 5800, 0);
+  std::vector<LineEvent> a_lost = {{10, 0, true}, {10, 1, true}, {48400, 0, false}};
+  r = run_arbiter(lines, a_lost, quick, pipeline, 150000);
+  expect_equal(r.gaps.size(), 1, "a jump kept on A is a gap");
+  expect_equal(r.resyncs, 1, "B resynchronizes alone once A is lost after its jump");
+  expect_equal(r.line_duplicates[1], 9, "B's copies dropped until A is lost");
+  expect(r.taken.size() > 9 && r.taken[9].message == 9 && r.taken[9].line == 1,
+         "B's first copy after A is lost is the resynchronization");
+  expect(taken_once(r, 20), "each message taken once after a jump and a line loss");
+
+  // the same with A alone in session 2 from its fifth message: B's copies are stale until A is
+  // lost, and B then resynchronizes
+  for (size_t i = 4; i < lines[0].size(); i++) {
+    lines[0][i].session = 2;
+    lines[0][i].seq = i - 3;
+  }
+  r = run_arbiter(lines, a_lost, quick, pipeline, 150000);
+  expect_equal(r.session_changes, 1, "a session change on A alone");
+  expect_equal(r.resyncs, 1, "B resynchronizes alone once A is lost after its session change");
+  expect_equal(r.line_stale[1], 5, "B's copies stale until A is lost");
+  expect(taken_once(r, 20), "each message taken once after a session change and a line loss");
+
+  // A jumps by 34 and is lost, then rejoins with jumped numbers that are held ahead. B is live
+  // alone beside the rejoining line, resynchronizes, and A's held messages are taken when B
+  // reaches them
+  lines[0] = stream(1, 8, 1000, 1000, 0);
+  for (size_t i = 4; i < lines[0].size(); i++) lines[0][i].seq += 30;
+  for (LineMessage m : stream(45, 6, 15000, 1000, 44)) lines[0].push_back(m);
+  lines[1] = stream(1, 56, 1400, 1000, 0);
+  std::vector<LineEvent> a_back = {{10, 0, true}, {10, 1, true}, {8500, 0, false}, {9000, 0, true}};
+  r = run_arbiter(lines, a_back, quick, pipeline, 150000);
+  expect_equal(r.gap_messages, 30, "a jump of 30 on A is a gap");
+  expect_equal(r.resyncs, 1, "B resynchronizes beside a rejoining line");
+  expect(r.taken.size() > 8 && r.taken[8].message == 9 && r.taken[8].line == 1,
+         "B's second copy after A is lost is the resynchronization");
+  expect_equal(r.line_taken[0], 14, "A's held messages taken once B reaches them");
+  expect_equal(r.line_duplicates[1], 15, "B's copies dropped before the count expired and behind A");
+  expect_equal(r.final_state[0], 2, "A live once its held head is taken");
+  expect(taken_once(r, 56, 8), "each message taken once beside a rejoining line but B's copy dropped at 9.4 us");
+
+  // B leads A by 3 us in packets of four, A is lost after number 1,020, the feed restarts at 1
+  // and B, alone, resynchronizes at once. A rejoins behind B: its first head is below the head it
+  // decided before it was lost, but it forgot that head, so its copies stay duplicates
+  lines[1].clear();
+  for (unsigned p = 0; p < 10; p++)
+    for (unsigned j = 0; j < 4; j++) {
+      LineMessage m;
+      m.session = 1;
+      m.seq = (p < 5 ? 1001 : 1 - 20) + 4 * p + j;
+      m.message = int(4 * p + j);
+      m.arrival = 1000 + 5800 * p + 200 * j;
+      lines[1].push_back(m);
+    }
+  lines[0].clear();
+  for (LineMessage m : lines[1])
+    if (m.message < 20 || m.message >= 28) {
+      m.arrival += 3000;
+      lines[0].push_back(m);
+    }
+  std::vector<LineEvent> a_rejoins = {{10, 0, true}, {10, 1, true}, {28500, 0, false}, {40000, 0, true}};
+  r = run_arbiter(lines, a_rejoins, quick, pipeline, 150000);
+  expect_equal(r.resyncs, 1, "B alone resynchronizes on the restart, and A rejoining behind never");
+  expect(r.taken.size() > 20 && r.taken[20].message == 20, "B's first restarted message is the resynchronization");
+  expect_equal(r.line_duplicates[0], 32, "A's copies after its rejoin are duplicates");
+  expect(taken_once(r, 40), "each message taken once when A rejoins behind after a restart");
 
   // the expected number passes 2^64 - 1 without wrapping
   lines[0] = stream(~0ull - 7, 8, 1000, 850, 0);
