@@ -369,6 +369,14 @@ module tb_arbiter;
     end
   endtask
 
+  // no number sent twice, for streams that resynchronize
+  task automatic check_sent_once();
+    for (int i = 1; i < seen.size(); i++)
+      for (int j = 0; j < i; j++)
+        if (seen[i].session == seen[j].session && seen[i].seq == seen[j].seq)
+          fail($sformatf("(%0d, %0d) sent twice", seen[i].session, seen[i].seq));
+  endtask
+
   function automatic int sent(input logic [31:0] session, input logic [63:0] seq);
     foreach (seen[i]) if (seen[i].session == session && seen[i].seq == seq) return i;
     return -1;
@@ -783,6 +791,106 @@ module tb_arbiter;
     expect_equal("resyncs", counters[2], 0);
     expect_equal("B duplicates", line_counters[1][1], 6);
     finish();
+
+    // A jumps 1000 ahead of B, which lags by 40 cycles, and goes on from the jumped number. A is
+    // lost after 1007, and B's true numbers are behind and never go back. B is live alone, so
+    // its 8 and 9 are dropped while the count runs and its 10 resynchronizes.
+    begin
+      int base;
+      start("jump kept on A, then A lost");
+      cfg.resync_timeout = 24'd300;
+      base = cycle;
+      for (int i = 0; i < 20; i++) begin
+        if (i < 8) send(0, base + 100 * i, 32'd1, i < 4 ? 64'(i) : 64'(i + 1000));
+        send(1, base + 100 * i + 40, 32'd1, 64'(i));
+      end
+      run(710);
+      line_up[0] = 1'b0;
+      run(1500);
+      check_stream(1);
+      check_sent_once();
+      cfg.resync_timeout = 24'd400;
+      expect_equal("gaps", counters[0], 1);
+      expect_equal("gap messages", counters[1], 1000);
+      expect_equal("resyncs", counters[2], 1);
+      expect_equal("messages sent", seen.size(), 18);
+      expect_equal("B taken", line_counters[1][0], 10);
+      expect_equal("B duplicates", line_counters[1][1], 10);
+      expect_equal("expected sequence", expected_seq, 20);
+      if (sent(1, 10) != 8) fail("B's 10 is not the first message after A's 1007");
+      expect_equal("A state", line_state[0], 0);
+      finish();
+    end
+
+    // As above with a jump of 30, but A comes back at once and is rejoining, which leaves B live
+    // alone. B resynchronizes at its 10, and A's jumped 44 to 49, held ahead, are taken once B
+    // reaches them.
+    begin
+      int base;
+      start("live alone beside a rejoining line");
+      cfg.resync_timeout = 24'd300;
+      base = cycle;
+      for (int i = 0; i < 56; i++) begin
+        if (i < 8 || (i >= 14 && i < 20)) send(0, base + 100 * i, 32'd1, i < 4 ? 64'(i) : 64'(i + 30));
+        send(1, base + 100 * i + 40, 32'd1, 64'(i));
+      end
+      run(710);
+      line_up[0] = 1'b0;
+      run(50);
+      line_up[0] = 1'b1;
+      run(20);
+      expect_equal("A state after it comes back", line_state[0], 1);
+      run(5100);
+      check_stream(1);
+      cfg.resync_timeout = 24'd400;
+      expect_equal("gaps", counters[0], 1);
+      expect_equal("gap messages", counters[1], 30);
+      expect_equal("resyncs", counters[2], 1);
+      expect_equal("messages sent", seen.size(), 54);
+      expect_equal("A taken", line_counters[0][0], 14);
+      expect_equal("B taken", line_counters[1][0], 40);
+      expect_equal("B duplicates", line_counters[1][1], 16);
+      expect_equal("A flushed", line_counters[0][3], 0);
+      expect_equal("expected sequence", expected_seq, 56);
+      if (sent(1, 10) != 8) fail("B's 10 is not the first message after A's 37");
+      expect_equal("A state", line_state[0], 2);
+      finish();
+    end
+
+    // Packets of four, 20 cycles apart, every 600 cycles, with B leading A by 300 cycles, more
+    // than RESYNC_TIMEOUT. A is lost after 1019, the feed restarts at 1, and B, alone,
+    // resynchronizes at its first restarted message. A comes back behind B with 9: below 1019, but
+    // A forgot that head while it was down, so its copies stay duplicates.
+    begin
+      int base;
+      start("rejoin behind after a restart");
+      cfg.resync_timeout = 24'd200;
+      base = cycle;
+      for (int p = 0; p < 10; p++)
+        for (int j = 0; j < 4; j++) begin
+          logic [63:0] number;
+          number = p < 5 ? 64'(1000 + 4 * p + j) : 64'(1 + 4 * (p - 5) + j);
+          send(1, base + 600 * p + 20 * j, 32'd1, number);
+          if (p < 5 || p >= 7) send(0, base + 600 * p + 20 * j + 300, 32'd1, number);
+        end
+      run(2800);
+      line_up[0] = 1'b0;
+      run(1200);
+      expect_equal("A state while lost", line_state[0], 0);
+      line_up[0] = 1'b1;
+      run(1800);
+      check_stream(1);
+      check_sent_once();
+      cfg.resync_timeout = 24'd400;
+      expect_equal("resyncs", counters[2], 1);
+      expect_equal("gaps", counters[0], 0);
+      expect_equal("messages sent", seen.size(), 40);
+      expect_equal("B taken", line_counters[1][0], 40);
+      expect_equal("A duplicates", line_counters[0][1], 32);
+      if (sent(1, 1) != 20) fail("restart not resynchronized at 1");
+      expect_equal("A state", line_state[0], 2);
+      finish();
+    end
 
     // The expected number goes past 2^64 - 1 without wrapping: B's late copies of the last
     // numbers are duplicates, and session 2 is a session change from 2^64.
