@@ -234,7 +234,7 @@ std::string parse_scenario(const std::string& path, Scenario& s) {
       if (i < w.size() && !integer(w[i], f.value)) return error("bad fault value");
       if (f.kind == "stop" && (i + 1 >= w.size() || !number(w[i + 1], f.duration_us)))
         return error("stop fault takes a message, bytes before its end and a duration in us");
-      static const char* kinds[] = {"body", "symbol", "length", "lengthhi", "stop", "hdrseq", "hdrjump", "fcs",
+      static const char* kinds[] = {"body", "symbol", "length", "lengthhi", "stop", "hdrseq", "hdrjump", "hdrsession", "fcs",
                                     "drop", "ipsum", "group", "ethertype", "protocol", "count", "runt", "rxer",
                                     "truncate"};
       bool known = false;

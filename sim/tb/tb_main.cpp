@@ -997,11 +997,13 @@ void Testbench::build_traffic() {
 
       for (int line = 0; line < 2; line++) {
         uint64_t first = seq;
+        uint32_t header_session = session;
         bool dropped = false;
         for (const Fault& f : s_.faults)
           if (f.applies(packet, line)) {
             if (f.kind == "drop") dropped = true;
             if (f.kind == "hdrjump") first += f.value;
+            if (f.kind == "hdrsession") header_session += uint32_t(f.value);
           }
         std::vector<const Bytes*> pointers;
         for (int id : members) pointers.push_back(&messages_[id]);
@@ -1009,7 +1011,7 @@ void Testbench::build_traffic() {
         Endpoint to = destination[line];
         for (const Destination& change : s_.destinations)
           if (change.line == line && clock >= change.time_us * 1e6) to = {multicast_mac(change.group), change.group, change.port};
-        Bytes frame = build_feed_frame(source[line], to, session, first, pointers, layout);
+        Bytes frame = build_feed_frame(source[line], to, header_session, first, pointers, layout);
 
         WireFrame wire;
         wire.packet = packet;

@@ -81,7 +81,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `traffic start US packets N messages M length L[-H] rate R` | a block of packets, back to back at rate 1. `length` may instead list lengths taken in turn (`128*10,49`), and `spacing LOW-HIGH` in place of `rate` starts each packet LOW to HIGH us after the one before, drawn from the case seed |
 | `session S`, `first_seq Q`, `rollover PACKET S [keep]` | sessions and sequence numbers, a rollover restarting at 1 unless `keep` |
 | `gap_timeout`, `resync_timeout` | arbiter settings in core cycles |
-| `fault A\|B\|both PACKETS KIND [MESSAGE] [VALUE] [US]` | PACKETS is one packet or FIRST-LAST[/STEP]; bit errors `body`, `symbol`, `length` (XOR mask into the low byte), `lengthhi`, `hdrseq`, `fcs`, `ipsum`; sender faults with valid checks `group` (another multicast group), `hdrjump` (adds VALUE to the first sequence number modulo 2^64, so 0xFFFFFFFFFFFFFC18 goes back 1,000), `count` (one message too many), `ethertype`, `protocol`, `truncate` (VALUE bytes cut before the FCS); `runt` (a 60-byte frame instead), `rxer` (RX_ER on the first FCS byte), `drop`, `stop` (RXC stops VALUE bytes before the end of MESSAGE for US) |
+| `fault A\|B\|both PACKETS KIND [MESSAGE] [VALUE] [US]` | PACKETS is one packet or FIRST-LAST[/STEP]; bit errors `body`, `symbol`, `length` (XOR mask into the low byte), `lengthhi`, `hdrseq`, `fcs`, `ipsum`; sender faults with valid checks `group` (another multicast group), `hdrjump` (adds VALUE to the first sequence number modulo 2^64, so 0xFFFFFFFFFFFFFC18 goes back 1,000), `hdrsession` (adds VALUE to the packet header's session modulo 2^32), `count` (one message too many), `ethertype`, `protocol`, `truncate` (VALUE bytes cut before the FCS); `runt` (a 60-byte frame instead), `rxer` (RX_ER on the first FCS byte), `drop`, `stop` (RXC stops VALUE bytes before the end of MESSAGE for US) |
 | `at US clock A\|B stop\|start`, `at US link A\|B down\|up` | feed clock, feed in-band link |
 | `at US sublink N down\|up [1000\|100\|10]`, `at US subclock N stop\|start [125\|25\|2.5]` | subscriber in-band status, link up at the given speed in Mb/s (1000 when not given) or link down, and subscriber RXC, started at the given frequency in MHz (125 when not given). Every port starts up at 1,000 Mb/s with a 125 MHz RXC. A slower clock counts its own half periods from its start, so its first rising edge comes half a period later |
 | `at US reset LENGTH`, `at US refclk stop LENGTH` | host_reset_n pulse, reference clock stop (PLL lock loss) |
