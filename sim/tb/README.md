@@ -138,7 +138,7 @@ Note that m8 cannot show that a fill arriving in the very cycle of the expiry is
 
 ## Resynchronization cases
 
-A behind message on a live line is taken as a resynchronization only when the resync count has expired and that line's own numbers went back since the last take or live hold (specification, Line arbitration). The model keeps the last head that each line decided and marks the line two core cycles after a head below it reaches the arbiter. A take or live hold clears a mark set before its cycle. The variants move the count and the delay of each line by the case margin, so where the order of the two copies of a message matters, a case keeps them more than twice the margin apart.
+A behind message on a live line is taken as a resynchronization only when the resync count has expired and that line's own numbers went back since the last take or live hold, or the line was live alone since then (specification, Line arbitration). The model keeps the last head that each line decided and marks the line two core cycles after a head below it reaches the arbiter. A take or live hold clears a mark set before its cycle. A line that is live alone, because the other line is down or rejoining, is marked again at the end of every model step while it is alone, so the take that makes a rejoining line live clears its mark. A line forgets its last head when it goes down. The variants move the count and the delay of each line by the case margin, so where the order of the two copies of a message matters, a case keeps them more than twice the margin apart.
 
 The table gives each case on the RTL of 4380a8d, where every short case passes, and on the RTL of 5f8a235, whose arbiter takes a behind message as a resynchronization once RESYNC_TIMEOUT has passed since the last take, whatever the line. Each case runs in about 5 s and is in the short set.
 
@@ -167,11 +167,41 @@ The model self-test (`sim/tb/run.sh selftest`) fails on each of the four model c
 
 B is 0.4 us behind A in arb_jump_kept_no_resync because with 0.1 us the variants can put B's copy first, and the case then passed on the model that resynchronizes any behind message.
 
+### A line alone and a line that rejoins
+
+The cases below cover a line that is live alone and a line that forgets its last head while it is down. The table gives each case on the RTL of 288e159, where every short case passes, and on the RTL of f2a5ddd, whose arbiter has neither rule. Each runs in 3 to 6 s and is in the short set. RESYNC_TIMEOUT is 2 us in all of them.
+
+| case | at the pins | result on 288e159 | result on f2a5ddd |
+|---|---|---|---|
+| arb_jump_then_line_lost | one message every 5.8 us, B 0.4 us behind A, A 2^20 ahead from packet 2 on, A's link lost after packet 5 | passes, one gap of 2^20 from number 1,002, B's copies of packets 0 to 5 dropped, B resynchronizes alone at packet 6 (RESYNCS 1, B.TAKEN 6), each message sent once | fails, B's copies dropped to the end (RESYNCS 0, B.DUPLICATES 12), `port 0: 6 required messages not delivered, first is message 6 (session 1 seq 1006)` |
+| arb_jump_then_clock_lost | as arb_jump_then_line_lost, with A's receive clock stopped after packet 5 | passes, A down before B's packet 6, the same counts | fails in the same way |
+| arb_session_then_line_lost | as arb_jump_then_line_lost, with A alone in session 2 from packet 2 to 5 (`hdrsession`) | passes, one session change, B.STALE 4, B resynchronizes back into session 1 at packet 6 | fails, RESYNCS 0 and B.STALE 10, `port 0: 6 required messages not delivered, first is message 6 (session 1 seq 1006)` |
+| arb_jump_then_line_rejoins | A 2^20 ahead from packet 2 on, its link lost after packet 5 and back 1.5 us later, B silent in packets 6 to 39 | passes, A up again 162 us after the loss and rejoining, its 16 jumped copies held and none flushed, B resynchronizes beside it at packet 40 (B.TAKEN 10, LINE_STATE 0x9) | fails, RESYNCS 0 and B.DUPLICATES 16, `port 0: 10 required messages not delivered, first is message 40 (session 1 seq 1040)` |
+| arb_rejoin_behind_after_restart | packets of four 5.7 us apart, B 3 us ahead of A, A's link lost after number 1,019, session 1 restarted at 1 with packet 5, A back up 165 us after the loss with 121 as its first head | passes, RESYNCS 1 at B's first restarted message, A.TAKEN 0 and A.DUPLICATES 60 | fails, B's first restarted message dropped and its second taken as the resynchronization, then A's second to fourth copies after its return taken again (RESYNCS 2, A.TAKEN 3), `port 0: number 21 in frame 1: message 21 expected with number 22..22` |
+
+The first failure of arb_rejoin_behind_after_restart on f2a5ddd comes from B's restart, which the rule for a line alone decides. The copies sent twice by A are shown alone on a copy of the RTL of 288e159 without the forget rule. There it is the only one of the five cases that fails, with `port 0: number 145 in frame 12: message 141 repeated or out of order`, RESYNCS 2 and A.TAKEN 3.
+
+A's packets 32 to 34 are left out of arb_rejoin_behind_after_restart so that no reception of A lies near the end of its receive reset. With them, the model's variants that keep A's doubtful packet 33 decided it before A's return, and the model without the forget rule then allowed RESYNCS 1 to 2 and passed the case.
+
+Each check was seen to fail on a bad input, in copies of the model, of the RTL or of the cases built and run by hand on 288e159 and not kept.
+
+| input | run | first failure |
+|---|---|---|
+| model with no mark for a line live alone | the five cases | `port 0: number 7 in frame 6: message 6 not expected on this port` in the first three, `port 0: number 7 in frame 6: message 40 not expected on this port` in arb_jump_then_line_rejoins and `port 0: number 21 in frame 1: message 20 not expected on this port` in arb_rejoin_behind_after_restart |
+| model in which a line keeps its last head while it is down | the five cases | arb_rejoin_behind_after_restart alone, `TAKEN A + B is 180, model 183` and `RESYNCS 1, model 2` |
+| RTL without the forget rule (previous_valid kept while the line is down) | the five cases | arb_rejoin_behind_after_restart alone, `port 0: number 145 in frame 12: message 141 repeated or out of order` |
+| one expectation changed in each case (RESYNCS 0, B.DUPLICATES 7, B.STALE 5, LINE_STATE 0x8, A.DUPLICATES 59) | the five cases | `line 16: RESYNCS is 1, expected = 0`, `line 21: A.DUPLICATES is 60, expected = 59` and the like |
+
+The model self-test fails on the model with no mark for a line alone with 13 of its arbiter checks, and on the model that keeps its last head with 3.
+
 What these cases do not show:
 
 - No case places a take or live hold within two cycles of a head that went back, so a mark set in the cycle of a take is not seen at the pins.
 - A live hold that clears the mark, in place of a take, is not shown.
 - A rejoining line that goes back is not shown. Its behind messages are dropped and make it live, so only a later head can resynchronize it.
+- A mark of a line alone that outlasts the time alone is not seen at the pins. In arb_rejoin_behind_after_restart A becomes live by a behind drop while B is marked, and B's next message is a take.
+- B's copies dropped beside a rejoining line before the count expires are shown only by the arbiter unit bench. In arb_jump_then_line_rejoins the count has long expired when B sends again.
+- No case runs with RESYNC_TIMEOUT below the lag while the leading line is lost, where the specification lets the remaining line send a lagging copy twice.
 
 ## Statistics and ring margin cases
 
