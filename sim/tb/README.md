@@ -169,7 +169,7 @@ B is 0.4 us behind A in arb_jump_kept_no_resync because with 0.1 us the variants
 
 ### A line alone and a line that rejoins
 
-The cases below cover a line that is live alone and a line that forgets its last head while it is down. The table gives each case on the RTL of 288e159, where every short case passes, and on the RTL of f2a5ddd, whose arbiter has neither rule. Each runs in 3 to 6 s and is in the short set. RESYNC_TIMEOUT is 2 us in all of them.
+The cases below cover a line that is live alone and a line that forgets its last head while it is down. The table gives each case on the RTL of 288e159, where every short case passes, and on the RTL of f2a5ddd, whose arbiter has neither rule. Each runs in under 10 s and is in the short set. RESYNC_TIMEOUT is 2 us in all of them.
 
 | case | at the pins | result on 288e159 | result on f2a5ddd |
 |---|---|---|---|
