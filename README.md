@@ -108,4 +108,4 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 35. The fixes of the six faults have not been through a whole-device run of their final RTL or a release run. The first run (merge commit 9f2ed98) met every clock and hold on all four seeds, with core_clk 101.57, 103.39, 110.08 and 116.02 MHz on seeds 4, 1, 2 and 3 (+0.155, +0.328, +0.916 and +1.381 ns), so only seeds 2 and 3 have the 0.5 ns margin, and failed the crossing row of the clock-lost reset, which the RTL has since changed. Since then the host registers take the integrity reports through a second register (the seed 4 path) and the arbiter has the went-back resynchronization rule, neither routed. The Murphi models (make model) still follow the rules before these fixes, so the new rejoin and resynchronization rules are not model-checked.
 36. A subscriber receive clock that stops during a core reset, or within about 1,030 core cycles before its end, can let the port come up on its old in-band status for up to about 10 us after the reset, because the activity detector restarts its count with the core. Found by reasoning, not fixed.
 37. A resynchronization needs a line whose own numbers went back, or a line that is live alone. While both lines are live, a line that jumps ahead and goes on from the jumped number never resynchronizes, which is what the format allows, and a restart of the numbers within one session, which the format forbids, resynchronizes only on the line that went back. RESYNC_TIMEOUT must exceed the lag between the lines, since a line left alone by the loss of a leader that leads by more, or both lines after a restart with such a lag, send lagging copies twice (runs/model.md). Review findings W3 to W5 are open. Every restart drops the messages that arrive before the count expires, counted as duplicates or stale and not in the gap log (W3). A jump that passes its CRC while the other line is live sends the other line's messages again under the jumped numbers (W4). A rejoining line can hold messages from before a restart of one session and have them taken in place of the new ones (W5). arb_resync_jump_silent_live shows review finding L7 at the pins, a jump on one line while the other is live and silent, and three more cases show the rule's other consequences (sim/tb/README.md, Resynchronization cases). No case places a take or live hold within two cycles of a head that went back, a live hold that clears the mark, or a rejoining line whose numbers go back. The testbench's reference model followed the replaced every-line rule until these cases, and the short cases passed with it because none of them reached the difference.
-38. The parser out of context reached 130.96 MHz on seed 4 with the space flag for a rejoining line, below the 133 MHz bar (135.37 MHz before). Its worst path is the unchanged descriptor queue parity path from the block RAM output (7.64 ns, 5.05 ns of it the RAM's clock to output), so the miss comes from placement. It was run once. The arbiter out of context reached 142.65 MHz with the first resynchronization rule and was not rerun with the went-back rule.
+38. Closed. The parser out of context missed its 133 MHz bar at 130.96 MHz on seed 4, on the descriptor queue's read path, where Yosys had placed a bypass LUT behind the block RAM outputs for a read of the row being written. A fetch never reads that row, so the queue array now carries no_rw_check, with a simulation check in the parser that fires on such a read (runs/ooc_parser.md). The parser reached 146.48 MHz and the arbiter, with the went-back rule, 157.33 MHz in the stopped release run of f2a5ddd (runs/six_faults.md). The check fired on a copy whose write address followed the fetched slot, but the parser unit bench never fetches in the cycle of a write, so only the top-level cases exercise it, and how often they do was not counted.
