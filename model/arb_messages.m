@@ -28,6 +28,10 @@ type
   -- else.
   before_t : enum { NOTHING, OLD, JUMPED, OTHER };
 
+  -- The line of a jumped message that ended a hold was lost before either line sent TOP of
+  -- that session, and then the session was resynchronized.
+  left_t : enum { NOT_LEFT, LEFT, FOLLOWED };
+
   num_t : record
     s : ses_t;
     q : seq_t;
@@ -67,9 +71,14 @@ var
   -- HISTORY
   fwd    : array [pos_t] of boolean;
   back   : array [line_t] of boolean; -- the line went back since the last update
+  alone  : array [line_t] of boolean; -- the other line was down or rejoining since the last update
   early  : boolean;                 -- the count expired before a line passed a forwarded position
+  lone_early : boolean;             -- the same, for a line whose partner was down or rejoining
+  left_old : array [line_t] of boolean; -- down after a number before the restart, nothing since
+  rejoined : array [line_t] of boolean; -- came back from that with a restarted number
   synced : boolean;                 -- a restarted position was forwarded
-  late_loss : boolean;              -- a line was lost after the feed restarted
+  jline  : line_t;                  -- line of a jumped hold end, while it is the last forward
+  jump_left : left_t;
   at_top : boolean;                 -- the last forward was TOP
   fwdv   : boolean;
   last   : num_t;
@@ -204,21 +213,62 @@ begin
   return p;
 end;
 
--- every forwarded position lies before what each line has still to hand over
-function lines_past() : boolean;
+-- every forwarded position lies before what the line has still to hand over
+function passed(l : line_t) : boolean;
 begin
-  return forall l : line_t do forall p : pos_t do fwd[p] -> p < next_pos(l) end end;
+  return forall p : pos_t do fwd[p] -> p < next_pos(l) end;
+end;
+
+-- A feed goes on after a restart, and after a jump that only a lost line carried, with more
+-- numbers behind the expected one. The model sends the last restarted position, or TOP after
+-- such a jump, again and again into an empty queue until the feed is followed, so a line that
+-- is never allowed to resynchronize shows as a stall and not as the end of a short run.
+function repeats(l : line_t) : boolean;
+begin
+  return (mode = RESTART & src[l] = NPOS-1 & !synced)
+       | (mode = JUMP & jump_left = LEFT & src[l] = TOP);
+end;
+
+-- A line whose partner is down or rejoining has went_back set whatever its own state, so a
+-- line that was down beside a lost partner keeps the mark into its rejoin.
+procedure mark_alone();
+begin
+  for k : line_t do
+    if ls[other(k)] != LIVE then
+      wb[k] := true;
+      alone[k] := true;
+    end;
+  end;
+end;
+
+-- count expired behind a lone line
+procedure note_lone();
+begin
+  if mode = PLAIN & rexp & exists l : line_t do alone[l] & !passed(l) end then
+    lone_early := true;
+  end;
 end;
 
 -- QUEUES
 
--- A line is down once the monitor reports it lost and nothing of it is left to decide.
+-- A line is down once the monitor reports it lost and nothing of it is left to decide. It
+-- forgets what it delivered last, so its first message after a rejoin never went back.
 procedure settle_line(l : line_t);
 begin
   if !up[l] & queue[l].n = 0 & ls[l] != DOWN then
     ls[l] := DOWN;
     cover ls[other(l)] = REJOINING & ahead(other(l)) "line lost while the rejoining line leads";
     if ls[other(l)] = REJOINING then ls[other(l)] := LIVE; end;
+    left_old[l] := mode = RESTART & before[l] = OLD;
+    before[l] := NOTHING;
+    if !isundefined(jline) then
+      if jline = l then
+        if up[other(l)] & src[other(l)] <= TOP & src[l] <= TOP then jump_left := LEFT; end;
+        undefine jline;
+      end;
+    end;
+    mark_alone();
+    note_lone();
   end;
 end;
 
@@ -230,6 +280,11 @@ begin
   n := num(m);
   m.b := (before[l] = JUMPED & n.s = jses & n.q < TOP) | (before[l] = OLD & restarted(p));
   m.w := !disordered() & !j & ls[l] = LIVE & expv & !(n.s < E | (n.s = E & n.q < Q));
+  if left_old[l] & restarted(p) then
+    rejoined[l] := true;
+    cover true "line rejoined after the restart";
+  end;
+  left_old[l] := false;
   queue[l].m[queue[l].n] := m;
   queue[l].n := queue[l].n + 1;
   if j then
@@ -266,9 +321,11 @@ begin
   rexp := false;
   for k : line_t do
     wb[k] := false;
+    alone[k] := false;
     if queue[k].n > 0 then queue[k].m[0].b := false; end;
     back[k] := exists i : 0..QLEN-1 do i < queue[k].n & queue[k].m[i].b end;
   end;
+  mark_alone();
 end;
 
 procedure forward(l : line_t; kind : kind_t);
@@ -279,14 +336,20 @@ begin
 
   -- history checks
   if kind = RESYNC then
-    assert back[l] "resynchronization on a line whose numbers did not go back";
+    assert back[l] | alone[l] "resynchronization on a line whose numbers did not go back";
+    assert !(rejoined[l] & fwd[m.p] & !alone[l])
+      "a line that rejoined behind after the restart sends a number twice";
+    cover jump_left = LEFT "resynchronization of the line left after a jump";
+    if jump_left = LEFT then jump_left := FOLLOWED; end;
   end;
-  cover kind = RESYNC & mode = JUMP "resynchronization after a jump";
-  cover kind = RESYNC & mode = RESTART "resynchronization after a restart";
+  cover kind = RESYNC & mode = JUMP & back[l] "resynchronization after a jump";
+  cover kind = RESYNC & mode = RESTART & back[l] "resynchronization after a restart";
+  cover kind = RESYNC & mode = RESTART & !back[l] "resynchronization of a line alone after a restart";
   cover kind = NORMAL & ls[l] = REJOINING "rejoining head taken as expected";
   cover !m.j & n.q = TOP "top number forwarded";
   if !m.j then
-    assert !fwd[m.p] | (mode != PLAIN & early) "message forwarded twice";
+    assert !fwd[m.p] | (mode != PLAIN & early) | lone_early "message forwarded twice";
+    cover fwd[m.p] & mode = PLAIN "lagging copy of a line left alone sent twice";
     fwd[m.p] := true;
     if restarted(m.p) then synced := true; end;
   end;
@@ -300,6 +363,11 @@ begin
   expv := true;
   E := n.s;
   Q := n.q + 1;
+  if m.j & kind = HOLD_END then
+    jline := l;
+  else
+    undefine jline;
+  end;
   if ls[l] = REJOINING then ls[l] := LIVE; end;
   clear_resync();
   pop(l);
@@ -351,21 +419,19 @@ end;
 
 ruleset l : line_t do
 
-  -- After a restart the last position waits for the resync count, which stands for a feed
-  -- that goes on for longer than RESYNC_TIMEOUT.
   rule "deliver"
-    up[l] & src[l] < finish() & queue[l].n < QLEN
-    & !(mode = RESTART & src[l] = NPOS-1 & !rexp & !synced)
+    up[l] & src[l] < finish() & queue[l].n < QLEN & !(repeats(l) & queue[l].n > 0)
+    & !(jump_left = LEFT & src[l] > TOP)
   ==>
   begin
     push(l, src[l], false);
-    src[l] := src[l] + 1;
+    if !repeats(l) then src[l] := src[l] + 1; end;
   end;
 
-  -- A lost packet, or the rest of a packet after a message CRC failure. The last position
-  -- and the restarted positions are never lost.
+  -- A lost packet, or the rest of a packet after a message CRC failure. The last position,
+  -- the restarted positions and a repeating TOP are never lost.
   rule "lose"
-    src[l] < finish()-1 & !restarted(src[l])
+    src[l] < finish()-1 & !restarted(src[l]) & !repeats(l)
   ==>
   begin
     src[l] := src[l] + 1;
@@ -386,7 +452,6 @@ ruleset l : line_t do
   begin
     up[l] := false;
     flaps[l] := flaps[l] - 1;
-    if mode = RESTART & disordered() then late_loss := true; end;
     settle_line(l);
   end;
 
@@ -397,6 +462,8 @@ ruleset l : line_t do
     up[l] := true;
     if ls[l] = DOWN then
       if ls[other(l)] = LIVE then ls[l] := REJOINING; else ls[l] := LIVE; end;
+      mark_alone();
+      note_lone();
     end;
   end;
 
@@ -465,23 +532,27 @@ ruleset l : line_t do
 end;
 
 -- The count runs for RESYNC_TIMEOUT, of any length, from the last update and while no live
--- line holds. No decision reads it before a line goes back, so a run with a jump or a restart
--- lets it expire only from the first message that can go back, which is the same.
+-- line holds. A run with a jump or a restart lets it expire only from the first message that
+-- can go back, which keeps those runs small. Until then they are plain runs, and a line left
+-- alone before the jump or restart is checked there.
 rule "resync count expires"
   expv & !rexp & !live_hold()
   & (mode = PLAIN | disordered())
 ==>
 begin
   rexp := true;
-  if mode != PLAIN & !lines_past() then early := true; end;
+  if mode != PLAIN & exists l : line_t do !passed(l) end then early := true; end;
+  note_lone();
 end;
 
 -- Finished with nothing left to decide, or with a rejoining line that leads a live line that
--- has finished. A jumped message or a restart can leave the expected number below the live
--- line's last message, and a feed that went on would then reach the rejoining head.
+-- has finished. A jumped message, a restart or a lone line's resync on a lagging copy can leave
+-- the expected number below the live line's last message, and a feed that went on would then
+-- reach the rejoining head.
 rule "idle"
   forall l : line_t do
-    src[l] = finish() & (queue[l].n = 0 | (mode != PLAIN & ls[l] = REJOINING & queue[other(l)].n = 0))
+    src[l] = finish()
+    & (queue[l].n = 0 | ((mode != PLAIN | lone_early) & ls[l] = REJOINING & queue[other(l)].n = 0))
   end
 ==>
 begin
@@ -502,10 +573,11 @@ invariant "nothing of the session is ahead after its top number"
 liveness "a held message on a live line leaves"
   forall l : line_t do !(ls[l] = LIVE & ahead(l)) end;
 
--- A line lost after the restart can come back as rejoining and drop its last messages, which
--- leaves a finite run short of the message that a feed that went on would resynchronize.
 liveness "a restarted feed is followed"
-  mode != RESTART | synced | late_loss;
+  mode != RESTART | synced;
+
+liveness "a jump that only a lost line carried is followed"
+  jump_left != LEFT;
 
 -- RESET
 
@@ -523,6 +595,9 @@ ruleset m : mode_t do
       ls[l] := DOWN;
       wb[l] := false;
       back[l] := false;
+      alone[l] := false;
+      left_old[l] := false;
+      rejoined[l] := false;
     end;
     bogus := 1;
     undefine jses;
@@ -534,8 +609,10 @@ ruleset m : mode_t do
       fwd[p] := false;
     end;
     early := false;
+    lone_early := false;
     synced := false;
-    late_loss := false;
+    undefine jline;
+    jump_left := NOT_LEFT;
     at_top := false;
     fwdv := false;
     undefine last;
