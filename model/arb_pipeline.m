@@ -84,6 +84,9 @@ var
   -- HISTORY
   fwd     : array [pos_t] of boolean;
   back    : array [line_t] of boolean;       -- a head below the line's previous one since the last update
+  alone   : array [line_t] of boolean;       -- the other line down or rejoining since the last update
+  seen    : array [line_t] of boolean;       -- a head decided since the line was last down
+  lone_resync : boolean;                     -- a resync of a line left alone since the reset
   at_top  : boolean;                         -- the last forward was TOP
   lastv   : boolean;
   last    : num_t;
@@ -144,12 +147,16 @@ end;
 
 -- CHECKS
 
-procedure check_forward(m : msg_t; resync : boolean);
+-- Without a jump, a number goes out twice only after a resync of a line left alone, which
+-- needs a lag longer than the count.
+procedure check_forward(m : msg_t; resync : boolean; lone : boolean);
 var n : num_t;
 begin
   n := num(m);
+  if resync & lone then lone_resync := true; end;
   if !m.j then
-    assert !fwd[m.p] | bogus = 0 "message forwarded twice";
+    assert !fwd[m.p] | bogus = 0 | lone_resync "message forwarded twice";
+    cover fwd[m.p] & bogus > 0 "lagging copy of a line left alone sent twice";
     fwd[m.p] := true;
     cover n.q = TOP "top number forwarded";
   end;
@@ -375,8 +382,10 @@ begin
 
   -- HISTORY OF THE DECISION
   if act = RESYNC then
-    assert back[x] "resynchronization on a line whose numbers did not go back";
-    cover true "resynchronization";
+    assert back[x] | alone[x] "resynchronization on a line whose numbers did not go back";
+    cover back[x] "resynchronization";
+    cover !back[x] & bogus > 0 "resynchronization of a line left alone";
+    cover !back[x] & bogus = 0 & ls[1-x] != LIVE "resynchronization of a line left alone after a jump";
   end;
   if act = FLUSH then
     assert flush_low[x] "a rejoining line flushes without space_low";
@@ -394,7 +403,7 @@ begin
   if act != NONE then pop[x] := true; end;
 
   if update then
-    check_forward(head[x].m, act = RESYNC);
+    check_forward(head[x].m, act = RESYNC, alone[x]);
     nx := num(head[x].m);
     fs := nx.s;
     if nx.q = TOP then
@@ -427,18 +436,28 @@ begin
   -- WENT BACK
   -- A head is compared with the line's previous decided head in the cycle after its load,
   -- and went_back follows a cycle later. The clear comes from the decision a cycle late,
-  -- and a head that went back wins over it.
+  -- and a head that went back wins over it. A line that is live alone is marked in every
+  -- cycle, and a line forgets its previous head while it is down.
+  -- The history keeps its own record of a decided head since the line was down, so that the
+  -- resync check does not rest on the previous-head register that it checks.
   for l : line_t do
     n_below[l] := load_below[l];
-    n_went[l] := below_previous[l] | (!resync_clear_late & went_back[l]);
+    n_went[l] := below_previous[l] | ls[1-l] != LIVE | (!resync_clear_late & went_back[l]);
     if update then
-      back[l] := load_below[l];
-    elsif load_below[l] then
-      back[l] := true;
+      back[l] := load_below[l] & seen[l];
+      alone[l] := false;
+    else
+      if load_below[l] & seen[l] then back[l] := true; end;
+      if ls[1-l] != LIVE then alone[l] := true; end;
     end;
-    if pop[l] then
+    if ls[l] = DOWN then
+      previous[l].v := false;
+      undefine previous[l].n;
+      seen[l] := false;
+    elsif pop[l] then
       previous[l].v := true;
       previous[l].n := num(head[l].m);
+      seen[l] := true;
     end;
   end;
 
@@ -516,7 +535,7 @@ begin
   -- live line's last message, and a feed that went on would then reach the rejoining head.
   finished := act = NONE & forall l : line_t do
     src[l] = NPOS & ((!desc[l].v & !head[l].v)
-                     | (bogus = 0 & ls[l] = REJOINING & !desc[1-l].v & !head[1-l].v))
+                     | ((bogus = 0 | lone_resync) & ls[l] = REJOINING & !desc[1-l].v & !head[1-l].v))
   end;
   if finished then
     rest := !rest;
@@ -555,7 +574,10 @@ begin
     below_previous[l] := false;
     went_back[l] := false;
     back[l] := false;
+    alone[l] := false;
+    seen[l] := false;
   end;
+  lone_resync := false;
   undefine a_low;
   flaps := FLAPS;
   bogus := 1;
