@@ -6,7 +6,7 @@ The A/B arbitration is checked by two Murphi models in model/, run with rumur by
 The models check these rules of the arbiter.
 
 - A rejoining line holds a head that is ahead with no timer, until the expected number reaches it. It flushes a held head only while its parser's space-low flag is set, one head per decision, and only when no take, resync or drop is due. A hold on the live line ends at once while the rejoining head is ahead, and the lower head is taken. If the live line is lost, the rejoining line becomes live and its hold ends at once.
-- Each line keeps its previous decided head. A head below it sets the line's went_back flag, which the next take, hold end, resync or live hold clears a cycle late. A behind message is taken as a resynchronization only on a live line whose went_back is set, once the resync count has expired. Otherwise it is dropped.
+- Each line keeps its previous decided head and forgets it while the line is down. A head below it sets the line's went_back flag, which the next take, hold end, resync or live hold clears a cycle late. went_back is also set in every cycle in which the other line is down or rejoining. A behind message is taken as a resynchronization only on a live line whose went_back is set, once the resync count has expired. Otherwise it is dropped.
 - The expected number has a 65th bit. After a take of the top number of a session, every later message of that session is behind.
 
 Message model
@@ -26,7 +26,7 @@ The jumped message carries the top number 3 of session 0 in place of its own and
 
 Any step is one of these events:
 
-- a line delivers its next message or loses it, except the last message of a run and the restarted messages, which are never lost;
+- a line delivers its next message or loses it, except the last message of a run, the restarted messages and a repeating top number, which are never lost;
 - a line's link is lost once and returns, so a line can rejoin ahead of the other line or behind it;
 - the arbiter takes, drops, holds, ends a hold, flushes a rejoining head or resynchronizes;
 - the resync count expires.
@@ -36,30 +36,33 @@ Interleaving gives every lag and lead between the lines. The model has no clock,
 - The gap timer may end a hold only while the other line has nothing queued, which is how a lag longer than GAP_TIMEOUT looks to the arbiter.
 - The resync count may expire at any time after the last take, hold end or resync while no live line holds, so RESYNC_TIMEOUT may be shorter or longer than the lag between the lines.
 - A rejoining line flushes only with both places full, standing for its space-low flag, and only while the live line has nothing queued, standing for the flush waiting behind the live line's decisions.
-- In a restart run the last message waits until the count has expired, which stands for a feed that goes on past RESYNC_TIMEOUT.
+- A feed goes on after a restart with more numbers behind the expected one. The model stands for this by sending the last restarted position again and again, into an empty queue, until a restarted number has been forwarded. After a jump whose line was lost (below) it sends the top number 3 the same way, and no line sends the next session until that session has been resynchronized. A rule under which a line can never resynchronize then shows as a stall rather than as the end of a short run.
+- In a jump or restart run the count expires only once a line has jumped or restarted. A lone line's resync on lagging copies before that point is checked in the plain runs.
 
-A head that went back is itself decided on the flag as it was before it, because in the RTL its went_back comes a cycle after its class. Its mark moves to went_back when it is decided. A take, hold end or resync clears went_back and the mark of every undecided head, and messages queued behind a head keep their marks.
+A head that went back is itself decided on the flag as it was before it, because in the RTL its went_back comes a cycle after its class. Its mark moves to went_back when it is decided. A take, hold end or resync clears went_back and the mark of every undecided head, and messages queued behind a head keep their marks. When a line goes down it forgets what it delivered last. In every step in which a line's partner is down or rejoining, the line's went_back is set, whatever the line's own state.
 
 The checks are listed in the table. A head that matches no row of the decision table stops the run with an error, and any state other than the finished one that no rule can leave is a deadlock.
 
-===============================================================  ==========================================================================
-check                                                            statement
-===============================================================  ==========================================================================
-message forwarded twice                                          no number is forwarded twice, whatever RESYNC_TIMEOUT, except in a jump or restart run where the count expired while a line still had a forwarded number to send
-resynchronization on a line whose numbers did not go back        the resynchronized line has delivered a message below its previous one since the last take, hold end or resync
-a message delivered by a live line is lost                       a message that a live line delivers at or above the expected number is forwarded before the expected number passes it, in a plain run and in the other runs until the jump or restart
-hold ends past a message that a parser holds complete            no hold skips a number that either parser holds
-hold ends past numbers that a live line is still to send         only the gap timer of a live line skips a number that the other live line is still to send, so a rejoining head never does
-a rejoining line flushes without space_low                       a flush happens only with the rejoining line's buffer full
-sequence number forwarded out of order                           numbers go out in increasing (session, sequence) order, except across a resynchronization
-nothing of the session is ahead after its top number             after a take of 3, no head of that session is ahead
-a line with messages to decide is not down                       a lost line keeps its state until its queued messages are decided
-a rejoining line has a live partner                              a line is rejoining only while the other line is live
-a held message on a live line leaves (liveness)                  from every state a state without a live hold can be reached
-a restarted feed is followed (liveness)                          from every state of a restart run a state can be reached in which a restarted number has been forwarded, unless a line was lost after the restart
-===============================================================  ==========================================================================
+==================================================================  ==========================================================================
+check                                                               statement
+==================================================================  ==========================================================================
+message forwarded twice                                             no number is forwarded twice unless the count expired while a line still had a forwarded number to send, which is a lag longer than RESYNC_TIMEOUT. In a plain run that line's partner must also have been down or rejoining since the last take, hold end or resync
+resynchronization on a line whose numbers did not go back           since the last take, hold end or resync, the resynchronized line has delivered a message below its previous one, or its partner has been down or rejoining
+a line that rejoined behind after the restart sends a number twice  a line that was lost after a number from before the restart, and whose first message after it came back is restarted, never resynchronizes on a number already sent unless its partner has been down or rejoining since the last update, whatever its lag
+a message delivered by a live line is lost                          a message that a live line delivers at or above the expected number is forwarded before the expected number passes it, in a plain run and in the other runs until the jump or restart
+hold ends past a message that a parser holds complete               no hold skips a number that either parser holds
+hold ends past numbers that a live line is still to send            only the gap timer of a live line skips a number that the other live line is still to send, so a rejoining head never does
+a rejoining line flushes without space_low                          a flush happens only with the rejoining line's buffer full
+sequence number forwarded out of order                              numbers go out in increasing (session, sequence) order, except across a resynchronization
+nothing of the session is ahead after its top number                after a take of 3, no head of that session is ahead
+a line with messages to decide is not down                          a lost line keeps its state until its queued messages are decided
+a rejoining line has a live partner                                 a line is rejoining only while the other line is live
+a held message on a live line leaves (liveness)                     from every state a state without a live hold can be reached
+a restarted feed is followed (liveness)                             from every state of a restart run a state can be reached in which a restarted number has been forwarded
+a jump that only a lost line carried is followed (liveness)         a jumped message ended a hold and its line was lost, with the other line up and before either line sent TOP, and from every later state a resync in that session can be reached
+==================================================================  ==========================================================================
 
-Cover statements show that the checker reaches a resync after a jump and after a restart, a flush, a rejoining head taken as expected, a live hold ended on a lower rejoining head, the loss of the live line while the rejoining line leads, and a forward of the top number. A cover that is never reached fails the run.
+Cover statements show that the checker reaches a resync on a line that went back after a jump and after a restart, a resync of the line left after a jump and of a lone line after a restart, a line that rejoins after the restart, a lagging copy of a line left alone sent twice in a plain run, a flush, a rejoining head taken as expected, a live hold ended on a lower rejoining head, the loss of the live line while the rejoining line leads, and a forward of the top number. A cover that is never reached fails the run.
 
 Pipeline model
 --------------
@@ -68,33 +71,37 @@ model/arb_pipeline.m has the registers of the arbiter: the head register and cla
 
 - The decision takes, then resynchronizes, then drops, and ends a hold or flushes only when both heads are ahead or empty and nothing waits to load.
 - The compare forwards a take made in the same cycle. A hold end or a resync leaves the other class empty for one cycle.
-- A head is compared with the previous decided head of its line in its first cycle in the head register. below_previous holds the result in the next cycle, in which the head's class is first valid, and went_back follows a cycle later. went_back is cleared by resync_clear_late unless below_previous is set in the same cycle. resync_held needs no live hold and no clear in the cycle before, and the expiry also needs no update in the cycle before.
+- A head is compared with the previous decided head of its line in its first cycle in the head register. below_previous holds the result in the next cycle, in which the head's class is first valid, and went_back follows a cycle later. went_back is also set in the cycle after any cycle in which the other line's state is not live. It is cleared by resync_clear_late unless below_previous is set or the other line is not live in the same cycle. resync_held needs no live hold and no clear in the cycle before, and the expiry also needs no update in the cycle before.
+- The previous head of a line is invalid in the cycle after any cycle in which the line is down, so a head loaded after a rejoin is compared with nothing until the line decides one.
 - The expected number after 3 is 0 with the top bit set, and the compares give the top bit the weight of the RTL's 33-bit high half.
 - The space flag of a line is set when its parser output and its head are both full, and it reaches the flush a cycle later, so the model flushes on a stale flag as the RTL can.
 
 Feed events, line_up changes, copy releases, gap log writes and the count reaching RESYNC_TIMEOUT are separate rules between edges, so any of them may land in any cycle. Session 0 sends 1 to 3 and session 1 sends 0, with one jumped message in session 0 that carries 3. There is one link loss in all, the gap timer limit is 1 cycle and the copy engine holds one message. These are the smallest sizes at which a take, a hold end on the lower head and an arriving expected message meet in one cycle, and at which a line can go back.
 
-The pipeline model has the checks of the message model at cycle level, with the forwarded-twice check applied only to runs without a jump, and these of its own:
+The pipeline model has the checks of the message model at cycle level, with these differences and checks of its own:
 
+- the forwarded-twice check applies only to runs without a jump, and a number may go out twice there only after a resync of a line whose partner was down or rejoining since the last update;
 - every registered class equals the class of its head against the current expected number, which is the forwarding check;
 - an expected head is taken in the cycle after it is classified whenever the copy engine has room;
-- at every resync the line has loaded a head below its previous decided head since the last update, or in the cycle of that update, which checks the late clear and the order of set and clear;
+- at every resync, since the last update or in its cycle, the line has loaded a head below a head it decided since it was last down, or the other line has been down or rejoining in a cycle after the update. This checks the late clear, the order of set and clear and the forgotten previous head. The check keeps its own record of a decided head since the line was down, so it does not rest on the register it checks;
 - a flush happens only with the registered space flag set;
 - no hold ends in the cycle after a gap, while the gap log starts.
 
-It has no liveness property. A held message that can never leave shows as a state that no rule changes, which rumur reports as a deadlock, and only the clock toggles a flag once every message is decided.
+It has no liveness property. A held message that can never leave shows as a state that no rule changes, which rumur reports as a deadlock, and only the clock toggles a flag once every message is decided. Covers show a resync of a lone line in a run without a jump, a resync after a jump on a line whose numbers did not go back while its partner is not live, and a lagging copy of a line left alone sent twice.
 
 Results
 -------
 
-The figures are from ``make model`` on commit e98bab7, with rumur v2025.02.02 and the verifiers compiled with ``cc -O2 -mcx16``, on the shared 15-thread host. The run record is runs/model.md. On one thread the two models of 13dd205, which differ only in comments, took 54.0 s and 36.1 s.
+The figures are from ``make model`` on commit 93aa7b7, with rumur v2025.02.02 and the verifiers compiled with ``cc -O2 -mcx16``, on the shared 15-thread host. The run record is runs/model.md.
 
-==================  ==========  ===========  =========  ======================================
+==================  ==========  ===========  =========  =======================================
 model               states      rules fired  wall time  result
-==================  ==========  ===========  =========  ======================================
-arb_messages.m      5,554,511   23,210,210   49.9 s     no error, every cover reached, liveness
-arb_pipeline.m      18,378,104  76,332,536   27.5 s     no error, every cover reached
-==================  ==========  ===========  =========  ======================================
+==================  ==========  ===========  =========  =======================================
+arb_messages.m      10,341,550  41,126,211   124.3 s    no error, every cover reached, liveness
+arb_pipeline.m      49,598,875  200,303,362  96.1 s     no error, every cover reached
+==================  ==========  ===========  =========  =======================================
+
+The lone-line mark roughly doubles the message model and the pipeline model against the models of e98bab7 (5,554,511 and 18,378,104 states), because went_back is now set for long stretches instead of after a rare head that went back. The 300 s limit of ``make model`` holds only with the verifiers' threads. On one thread the message model took 448.5 s and the pipeline model 1,095.5 s, with no error.
 
 Each new check was seen to fail on a copy of a model with one fault planted. The table in runs/model.md gives the faults and the errors they gave.
 
@@ -104,16 +111,24 @@ What the models leave out
 - The data path: buffer release, the copy onto the broadcast bus, the lookup, counters, the gap log contents and the path-clear vector. The unit testbench in sim/unit/arbiter checks them, path_clear around a rejoin included.
 - Real timer values and thresholds. The gap timer is 1 cycle instead of 20, the resync count is an event, and the space flag is a full buffer of two places, so the models check orderings, not durations, and not the flush thresholds derived under Buffers in the specification.
 - More than two sessions, more than one jumped message, and a feed that restarts more than once. The pipeline model has no restart run, and its jump runs have no check against duplicates, which the message model makes.
-- Liveness in the pipeline model, and liveness of a restart run in which a line is lost after the restart. Such a line can come back as rejoining and drop its last messages, and a finite run then ends short of the message that a feed that goes on would resynchronize.
+- Liveness in the pipeline model. A jump whose line is lost is shown there by a cover, not by a property that fails on a stall.
+- In the message model, a jump or restart run together with a lone line's resync before the jump or restart, because the count cannot expire before it. Lone resyncs are checked in the plain runs.
+- The cycle in which the mark follows a line state. The message model sets went_back in the step in which the partner goes down or rejoins, and the RTL sets it a cycle later, so a behind head decided in that cycle is dropped in the RTL and may be resynchronized in the message model. The pipeline model has the exact cycle.
 - Registers that the RTL keeps only for timing. The down flag, hold_free, hold_room, the input stage, the inverted head_empty, the compare halves and the copy engine's ready flags each hold a function of other registers, which the model computes in its clock rule. The per-line pops of the RTL equal the model's single decision only because at most one class bit is set on a line and none on an empty head. The model captures the previous head when it is decided, a cycle before the RTL, which is the same because no head is compared in that cycle.
 
 Findings
 --------
 
-Both models pass. Two weaknesses of the went-back rule remain, and the arbiter RTL shows both in its unit testbench (runs/model.md).
+Both models pass on the rules of the RTL of 288e159, which mend the two weaknesses that the models of e98bab7 left.
 
-- A line that lags by more than RESYNC_TIMEOUT across a restart or a jump sends numbers twice. Both lines restarted session 1 from 0 after 3, with B 200 cycles behind A and RESYNC_TIMEOUT 30. A resynchronized on its 1, and B resynchronized on its own restarted 1 when it reached it, so 1, 2 and 3 of the restarted feed went out twice (two resyncs). The message model finds the same with the forwarded-twice exception removed. With a plain feed no lag sends a number twice.
-- A line that has decided no head since the core reset has no previous head, so it cannot arm went_back. A delivered 1, 2 and 3, restarted at 0 and was lost before the count expired. B, silent until then, delivered 2 to 7 of the restarted feed. 2 and 3 were dropped as duplicates with no gap and no resync, and the output went on from 4, the old expected number. With a restart from a large number the output stops until the restarted numbers reach it.
+- A jump or restart that only a lost line carried is resynchronized on the other line. With the lone-line mark removed, the message model stalls in both runs. After a restart, a line that had decided no head before it, and a line that came back after it, deliver restarted numbers behind the old expected number and neither is marked. After a jump that ended a hold, the line that carried it is lost and the true numbers of the other line stay behind the jumped number.
+- A line that rejoins behind after a restart does not count as going back. With the previous head kept while the line is down, the message model resynchronizes the rejoined line on a restarted number that the other line had sent, while the other line stays live.
+
+The models also show three properties of these rules that the RTL shares. None of them is a case of the unit or top-level testbench on this commit.
+
+- A line is marked whenever its partner is down or rejoining, whatever its own state, so a line that was down beside a lost partner keeps its mark into its rejoin. B took 0 and 1 and was lost, B came back live while A was still down, and A rejoined behind B with 0 and 1. A dropped 0 and became live, the count expired, and A resynchronized on 1, which went out a second time while B was live. The specification names a line left alone when the leading line is lost, and both lines after a restart, as the cases that need RESYNC_TIMEOUT above the lag. This is a third case, a line that rejoins behind after both lines were down, and the same requirement covers it because the count expires only after a lag longer than RESYNC_TIMEOUT. Only the previous head is forgotten while a line is down, so a mark that a line set on its own numbers before it was lost also stands after it comes back, until the next clear.
+- A lone line that lags by more than RESYNC_TIMEOUT can resynchronize into an older session or onto a skipped number. In the message model, A resynchronized on (0, 3) after (1, 1) had gone out. In the pipeline model, B resynchronized on a number that a gap had skipped and then sent the number that ended the hold a second time.
+- No rule that needs the count to expire can send a copy twice when the lag is within the count, because a resync on a copy needs the count to expire after the copy's number went out. The kept previous head therefore shows its fault only with a lag above RESYNC_TIMEOUT, and the rejoin check is written for any lag, with the partner live since the last update.
 
 Decisions
 ---------
@@ -125,6 +140,7 @@ The specification leaves these points open, and the models and the RTL follow th
 - A flush waits while a hold on the live line is due to end. Otherwise a blocked hold end could let the flush drop the lower head.
 - The gap timer runs from the first cycle a head is classified ahead on a live line and is not restarted when the other line fills numbers below it. A held message therefore waits at most GAP_TIMEOUT, as the latency budget assumes.
 - A line that is down and receives a message from its parser (the parser may finish one after line_up falls) leaves the down state at once, as rejoining if the other line is live and as live otherwise.
+- A line is marked in every cycle in which the other line is down or rejoining, whatever its own state, and the mark stands until the next clear after the other line is live again. A drop that ends a rejoin does not clear it.
 - The resync count restarts on every take, hold end and resync and on every cycle of a live hold, and went_back is cleared with it a cycle late. A head that went back is compared in the cycle after its load, so it is itself dropped, and the resync falls on the next behind message of its line. A head loaded in the cycle of a take keeps its mark, because it came after that take was decided.
 
 Replay cases
@@ -159,4 +175,4 @@ M9    B down. A sends 0 to 39 every 20 cycles with 5 replaced    gap to the jump
 
 All cases except M8 are in the unit testbench (sim/unit/arbiter/run.sh), which prints one line per case and a closing count. All nine are also top-level cases at the pins (tests/cases/m1_rejoining_fill.case to m9_jump_saturated.case), with cycles turned into pin timing. M8 there is a sweep of B's lag in 1 ns steps across the timer expiry. The delay from the pins to the arbiter is known only to within about 30 ns, so the sweep cannot show that a fill in the exact expiry cycle is taken, and only the pipeline model covers that cycle.
 
-The two weaknesses under Findings are not yet cases of the unit testbench or of the top-level testbench.
+The mended weaknesses and the findings above are not yet cases of the unit testbench or of the top-level testbench.
