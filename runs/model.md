@@ -2,6 +2,66 @@
 
 Both Murphi models in model/ were run with rumur v2025.02.02 through `make -C model`. The verifiers were compiled with `cc -O2 -mcx16` and run with rumur's default thread count on a 15-thread host. The Makefile kills a verifier after 300 s and fails on any error, deadlock, uncovered cover statement or time-out. The models and their scope are described in doc/arbitration_models.rst.
 
+## Runs on the lone-line mark and the forgotten previous head
+
+The models were brought to the arbiter of 288e159. A line's went_back is set in every cycle in which the other line is down or rejoining, and a line forgets its previous head while it is down. Both models gained checks that a jump or restart carried only by a lost line is followed, that a line which rejoins behind after a restart sends nothing twice, and that in a plain run a number goes out twice only from a line whose partner was down or rejoining and which lagged by more than the count.
+
+```
+make -C model clean
+make model
+```
+
+| model | commit | states | rules fired | wall time | result |
+|---|---|---|---|---|---|
+| arb_messages.m | e98bab7 | 5,554,511 | 23,210,210 | 49.9 s | no error, every cover reached, liveness proved |
+| arb_messages.m | 93aa7b7 | 10,341,550 | 41,126,211 | 124.3 s | no error, every cover reached, liveness proved |
+| arb_pipeline.m | e98bab7 | 18,378,104 | 76,332,536 | 27.5 s | no error, every cover reached, no deadlock |
+| arb_pipeline.m | 93aa7b7 | 49,598,875 | 200,303,362 | 96.1 s | no error, every cover reached, no deadlock |
+
+The make run on 93aa7b7 took 4 min 0 s of wall time and 28 min 5 s of CPU time, with a load average of 1 when it started and 14 when it ended. Built with `rumur --threads 1`, the same models took 448.5 s and 1,095.5 s with no error, so on a single-threaded host both now run past the 300 s limit. An earlier make run, at a load average of 71, was killed at 300 s after 7.9 million states of the message model.
+
+### Failures and cuts on the way
+
+The first message run failed `message forwarded twice` in a plain run, with an exception that allowed only a line live alone while the count expired. B took 0 and 1 and was lost, came back live while A was still down, and A rejoined behind it with 0 and 1. A had been marked while both lines were down and kept the mark, so after the count expired it resynchronized on 1 beside a live B. The RTL sets went_back the same way, whatever the line's own state. The exception now covers a line whose partner was down or rejoining since the last update, and the models note records the case as a finding.
+
+The next run stopped on a deadlock. A lone line resynchronized on (0, 3) after (1, 1) had gone out, and the other line's (1, 1) then waited as a rejoining head with nothing left to reach it. The finished state of a plain run now allows that, as it did for jump and restart runs.
+
+The jump liveness property needed three changes to its premise before it held. It must start only while the jumped message is still the last forward (a session change or a resync first had ended the case), only while the other line is up (both lines had been lost), and only for a jumped message that ended a hold (a jumped 3 taken as expected is not a jump). The restart property first failed because its last message waited only for the count, and a take cleared the count after the message was delivered. The last restarted position, and TOP after a jump whose line was lost, now repeat until the feed is followed.
+
+At one stage the message model had 16,405,374 states and took 411 s on 15 threads under a load average of about 40. It was cut by tracking the plain-run duplicate history only in plain runs, by sending a repeating message only into an empty queue (the restart run went from 2.33 to 1.46 million states) and by keeping the jumped line only while its message is the last forward (with the empty-queue cut, the jump run went from 8.35 to 7.72 million states).
+
+The first pipeline run failed `message forwarded twice` in a run without a jump, with an exception for a resync on a number already sent. B resynchronized on (0, 2), which a gap on A had skipped, and then took (0, 3), which A's hold end had already sent. The exception now follows any resync of a line whose partner was down or rejoining.
+
+### Planted faults
+
+Each new check was seen to fail once on a copy of a model under /tmp. The old rule of 288e159 cannot make the duplicate checks fail, because it resynchronizes less, so those were shown with a mark that follows the line's own state instead of its partner's. State counts are those at the error, on 4 threads.
+
+| model | planted fault | result |
+|---|---|---|
+| messages | no lone-line mark (old rule 1) | covers `resynchronization of a line alone after a restart` and `lagging copy of a line left alone sent twice` not reached, 9,094,324 states (see below for the jump cover) |
+| messages | the same, those covers and the jump property removed | `a restarted feed is followed` violated, 9,094,324 states |
+| messages | the same, the restart property removed instead | `a jump that only a lost line carried is followed` violated, 9,094,324 states |
+| messages | previous head kept while down (old rule 2) | `a line that rejoined behind after the restart sends a number twice`, 2,113,335 states |
+| messages | mark on a line that is itself not live | `resynchronization on a line whose numbers did not go back`, 41,365 states |
+| messages | the same, that check removed | `message forwarded twice`, 76,443 states |
+| pipeline | no lone-line mark (old rule 1) | covers of the lone resync, the lone resync after a jump and the lagging copy not reached, 32,273,812 states |
+| pipeline | previous head kept while down (old rule 2) | `resynchronization on a line whose numbers did not go back`, 6,374,678 states |
+| pipeline | mark on a line that is itself not live, resync check removed | `message forwarded twice`, 2,146,340 states |
+
+The counterexamples, in short:
+
+- Restart, no lone-line mark: A never decided a head before the restart, and B took the old 2 and 3 and was lost. B came back and delivered restarted numbers. Neither line's numbers went back, so both dropped restarted numbers behind the old expected 4 for good.
+- Jump, no lone-line mark: A took 0, and a jumped 3 on A ended a hold on the gap timer. A was lost, and B's 0 to 3 stayed behind the expected 4 with nothing to resynchronize them.
+- Kept previous head: A queued the old 3 and was lost. B took the restarted 0 and 1, and A's old 3 then ended a hold. A came back, its restarted 0 counted as going back from the old 3, and after the count expired A resynchronized on the restarted 1, which B had sent, while B stayed live.
+- Mark on the line's own state: B took 1, and A rejoined with 0 and 1 and was marked while rejoining. A dropped 0 and became live, and after the count expired it resynchronized on 1 beside a live B.
+- The cover of a resync after a jump whose line was lost was still reached without the lone-line mark. A probe copy, with that cover made an assertion, showed why: B dropped its true 1, marked as below the jumped 3, just before it was lost, came back live with that mark standing, and resynchronized on its 2. went_back is not cleared while a line is down.
+- Pipeline, kept previous head: A's jumped 3 was taken first and A was lost. A came back, its true 1 loaded below the kept 3, and after the count expired A resynchronized on its 2 while B was live.
+- Pipeline, mark on the line's own state: A took 2, B rejoined with 1 and 2 and was marked while rejoining, and after the count expired B resynchronized on 2.
+
+### Not checked
+
+The single-thread times are over the 300 s limit. The pipeline model still has no restart run and no liveness property, so a stall after a jump whose line was lost shows there only as a cover that is not reached. The cases of the findings in doc/arbitration_models.rst are not in the unit or top-level testbench, and the RTL was not changed.
+
 ## Runs on the rejoin hold, went-back and top-number rules
 
 The models were brought to the arbiter of 2f2da17 and e81e750: a rejoining head held with no timer and flushed on the space-low flag, a resync only on a line whose went_back flag is set, and a 65-bit expected number. The resync rule that the models had before, a behind drop on every live line, was replaced by the went-back rule.
