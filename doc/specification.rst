@@ -275,7 +275,7 @@ A rejoining line's head that is ahead is held with no timer. It stays in the lin
 
 A rejoining line flushes its held head, counted in FLUSHED, only to make room, when its parser reports that the next message might not fit (Buffers). The flush takes one head per decision. Takes, resynchronizations and drops come first, and a flush waits while a hold on the live line is due to end. A flushed copy is one that the live line still delivers, unless the live line has lost it. If the live line is lost while the rejoining line is still ahead, the rejoining line becomes live, its held head ends its hold at once, and the messages that only the lost line had yet to deliver are declared a gap.
 
-The resync count restarts on every take and every live hold, and it expires after RESYNC_TIMEOUT core cycles. Each line keeps the last head it decided, and the line's numbers went back when a new head of that line is below that head in (session, sequence) order. A message behind the expected number on a live line is taken as a resynchronization, which makes the expected number its (s, q + 1) and counts one in RESYNCS, only when the count has expired and that line's numbers went back since the last take or live hold. Until then behind messages are dropped as duplicates or stale. Numbers only increase on a line, so while both lines are live a lagging line's copies are duplicates whatever RESYNC_TIMEOUT holds and however quiet the feed is. A feed that restarts with lower numbers, or a jump whose header passed its CRC followed by the true numbers, goes back on the line that carries it, and that line resynchronizes without the other line. A line that jumps ahead and goes on from the jumped number never goes back and is never resynchronized while the other line is live. A line that is live alone, because the other line is down or rejoining, counts as gone back throughout, so it resynchronizes on its own behind messages once the count has expired. This covers a jump or restart that only the lost line carried, after which the remaining line's numbers are behind and never go back. A line forgets its last head while it is down, so its first head after a rejoin is never counted as gone back. RESYNC_TIMEOUT must exceed the largest lag between the lines, because a line left alone when the leading line is lost, or both lines after a restart, can otherwise take a lagging copy as a resynchronization and send it a second time. The mark is set two cycles after the head that went back reaches the arbiter, so that head is normally dropped and the line's next behind message is the first that can resynchronize. A mark set in the cycle of a take or live hold stands.
+The resync count restarts on every take and every live hold, and it expires after RESYNC_TIMEOUT core cycles. Each line keeps the last head it decided, and the line's numbers went back when a new head of that line is below that head in (session, sequence) order. A message behind the expected number on a live line is taken as a resynchronization, which makes the expected number its (s, q + 1) and counts one in RESYNCS, only when the count has expired and that line's numbers went back since the last take or live hold. Until then behind messages are dropped as duplicates or stale. Numbers only increase on a line, so while both lines are live a lagging line's copies are duplicates whatever RESYNC_TIMEOUT holds and however quiet the feed is. A feed that restarts with lower numbers, or a jump whose header passed its CRC followed by the true numbers, goes back on the line that carries it, and that line resynchronizes without the other line. A line that jumps ahead and goes on from the jumped number never goes back and is never resynchronized while the other line is live. A line that is live alone, because the other line is down or rejoining, counts as gone back throughout, so it resynchronizes on its own behind messages once the count has expired. This covers a jump or restart that only the lost line carried, after which the remaining line's numbers are behind and never go back. A line forgets its last head while it is down, so its first head after a rejoin is never counted as gone back. RESYNC_TIMEOUT must exceed the largest lag between the lines, because a line left alone when the leading line is lost, a line that comes back behind the other while it still carries a mark from a time alone, or both lines after a restart, can otherwise take a lagging copy as a resynchronization and send it a second time. A line's mark is not cleared while it is down. The mark is set two cycles after the head that went back reaches the arbiter, so that head is normally dropped and the line's next behind message is the first that can resynchronize. A mark set in the cycle of a take or live hold stands.
 
 Frames and drops
 ----------------

@@ -100,12 +100,13 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 27. Closed in release 1.3. hb_drop_gap failed on the first-step RTL of release 1.3, whose last message of the traffic for port 0 was sent rather than dropped for a header slot. It passes unchanged on the integrated RTL.
 28. A descriptor upset that costs a message on a line that alone carries it cannot be made from the pins, so the requirement's case of a flipped descriptor on a line alone with the gap visible is not met at the top level. A line whose messages are taken waits at most the gap timeout (200 ns) for the other line, and the copy engine queues four messages, so no descriptor of it waits in its queue (integrity_desc_alone and integrity_desc_filler read a queue peak of 0). Only a rejoining line that leads builds a queue, and its messages matter only once the live line is lost, which is seen 2.24 us after that line's last frame, when the queue has emptied. The nearest case, integrity_desc_line_lost, discards 16 descriptors of a rejoining line and then loses the live line, with one gap of 17 messages that equals what port 0 misses. The discard of a failing descriptor and the other line's copy taking its place are checked in the parser unit bench and in integrity_desc_rejoin (no gap). A queued descriptor hit by two upsets in one word passes its parity, and in an early draft of a case its buffer pointer then moved past the allocation pointer and the line counted every later message in BUFFER_DROPS until a core reset. A double error is outside what the parity promises, but the line does not recover from it by itself.
 29. Closed in release 1.3. integrity_type_copy passes with the model of review finding Q1 (a write of a good copy goes ahead while the other copy fails in use), and integrity_type_move_off covers the finding itself.
-30. core_clk misses the release 1.2 bar of 0.5 ns on the committed seed, and in the release run of 1ba148f it misses 100 MHz on seed 4 (99.08 MHz). The whole-device runs, each with the fixes that the reports of the one before justified, are in runs/closure_1_3.md. The best figures per seed are 103.55 MHz (+0.343 ns) on seed 4 (third run), 107.23 MHz (+0.674 ns) on seed 1 and 107.01 MHz (+0.655 ns) on seed 2 (release run) and 111.33 MHz (+1.018 ns) on seed 3 (third run). tx_clk has more than 1.1 ns on every seed of every run. The worst core paths have at most six LUT levels, and at least 79% of each is routing between cells of one unit that the placer spread over much of the die: port 4's open and take decision into its frame registers (seed 4 of the third and release runs, seed 3 of the second), the take flags and slots_full with the heartbeat start of other ports, and the parsers' parse step and CRC verdict. The fourth run gives the frame registers their own copy of the take decision (f86d429), which gave 107.38 (+0.687 ns), 109.10 (+0.834 ns), 98.93 (-0.108 ns) and 100.62 MHz (+0.062 ns) on seeds 4, 1, 2 and 3, so the committed seed and seed 1 have 0.5 ns, while seed 2 misses 100 MHz on port 4's frame decision through the copy. The next release run is to be made from it. The checks added about 4,100 LUTs, and release 1.2 had 111.50, 103.92, 105.99 and 110.42 MHz on seeds 4, 1, 2 and 3. Region constraints, the remedy for spread units, do not work with this nextpnr (known issue 11).
+30. Before the fixes of the six faults (known issue 35 gives the figures of the current RTL), core_clk missed the release 1.2 bar of 0.5 ns on the committed seed, and in the release run of 1ba148f it missed 100 MHz on seed 4 (99.08 MHz). The whole-device runs, each with the fixes that the reports of the one before justified, are in runs/closure_1_3.md. The best figures per seed are 103.55 MHz (+0.343 ns) on seed 4 (third run), 107.23 MHz (+0.674 ns) on seed 1 and 107.01 MHz (+0.655 ns) on seed 2 (release run) and 111.33 MHz (+1.018 ns) on seed 3 (third run). tx_clk has more than 1.1 ns on every seed of every run. The worst core paths have at most six LUT levels, and at least 79% of each is routing between cells of one unit that the placer spread over much of the die: port 4's open and take decision into its frame registers (seed 4 of the third and release runs, seed 3 of the second), the take flags and slots_full with the heartbeat start of other ports, and the parsers' parse step and CRC verdict. The fourth run gives the frame registers their own copy of the take decision (f86d429), which gave 107.38 (+0.687 ns), 109.10 (+0.834 ns), 98.93 (-0.108 ns) and 100.62 MHz (+0.062 ns) on seeds 4, 1, 2 and 3, so the committed seed and seed 1 have 0.5 ns, while seed 2 misses 100 MHz on port 4's frame decision through the copy. The next release run is to be made from it. The checks added about 4,100 LUTs, and release 1.2 had 111.50, 103.92, 105.99 and 110.42 MHz on seeds 4, 1, 2 and 3. Region constraints, the remedy for spread units, do not work with this nextpnr (known issue 11).
 31. Closed in release 1.3. The review's fixes Q3 (parity of a header slot's length and area fields, checked by the transmit MAC), Q4 (a rebuild that meets a pending APPLY is that APPLY's build) and Q5 (the settle hold only for a mask flip) are in the RTL, with integrity_slot_length, integrity_slot_area, integrity_slot_parity, integrity_template_apply_restart and mask_apply_type_stream. From the pins Q4 cannot be told apart from a fault that arrives after the switch, and a hold that ends with the settle flag (the release 1.2 rule) stays within the 200-cycle bound at the pins, so mask_apply_type_stream catches it only through the boundary of an APPLY that keeps its copy (54 cycles against 21). The model accepts an extra rebuild after an APPLY, and it does not model a rebuild merged into a pending APPLY, so a case with such a merge keeps the port's traffic within 20 us of the upset. A failing header slot ends its frame after 3 preamble bytes with no SFD, which the testbench takes as not sent. The specification gives no time for the flush that follows, and the testbench holds it to 1 us. DROPS_DOWN during that flush reads 0 in every slot case, and heartbeats beside a slot upset are not modelled.
 32. Review findings Q7 (a failing empty slot turns the unmatched symbols of its bucket into table errors) and Q8 (two adjacent flipped bits of a type copy, template byte or descriptor word leave its parity unchanged) are left as they are specified. Wherever the scrub could reach a failing word before a lookup, the testbench leaves FIRST_BAD bit 24 open, and integrity_lookup_first is the one case that requires a lookup to report first.
 33. Flip-flops, LUT RAM (the area queues) and the configuration memory are not checked, as the specification's memory table states, because release 1.3 covers the block RAM words that the unit acts on. An upset there is found only where the end-to-end checks catch its effect on a frame. The ECP5's configuration error detection is not used, because no part of this flow has been shown to set it up on a board. The gap log has no check.
 34. A frame built from a failing template word is dropped at the subscriber through its FCS, which the transmit MAC leaves uninverted (review finding T1). The testbench takes a frame in an upset window that arrives whole as good, so a frame that should have carried the uninverted CRC but did not would be caught only where a case pins `damaged_frames`.
-35. The fixes of the six faults have not been through a whole-device run of their final RTL or a release run. The first run (merge commit 9f2ed98) met every clock and hold on all four seeds, with core_clk 101.57, 103.39, 110.08 and 116.02 MHz on seeds 4, 1, 2 and 3 (+0.155, +0.328, +0.916 and +1.381 ns), so only seeds 2 and 3 have the 0.5 ns margin, and failed the crossing row of the clock-lost reset, which the RTL has since changed. Since then the host registers take the integrity reports through a second register (the seed 4 path) and the arbiter has the went-back resynchronization rule, neither routed. The Murphi models (make model) still follow the rules before these fixes, so the new rejoin and resynchronization rules are not model-checked.
+35. The release run of 8477f50 met every clock and hold on the committed seed 4 and on seeds 2 and 3, but seed 1 misses core_clk at 95.20 MHz (-0.504 ns), and the 0.5 ns margin of release 1.2 holds only on seeds 4 (+0.694 ns) and 3 (+0.872 ns), with seed 2 at +0.002 ns (runs/release.md). Seed 1's worst path runs in the arbiter from the resync expiry register through the decision into a head class register, 10.50 ns of which 7.96 ns is routing, and those of seeds 4 and 2 in feed B's parser from its line reset stage into the enables of the CRC step, about 9.3 and 10.0 ns with 7.6 and 8.3 ns routing. The whole-device figures move by several nanoseconds between small RTL changes: c094520 gave 92.87 MHz on seed 4 (feed B's parse step, cells from (27,40) to (30,6)), the stopped run of f2a5ddd 108.79 MHz and 8477f50 107.46 MHz (runs/six_faults.md). The paths are mostly routing between cells of one unit that the placer spreads, and region constraints do not work with this nextpnr (known issue 11).
 36. A subscriber receive clock that stops during a core reset, or within about 1,030 core cycles before its end, can let the port come up on its old in-band status for up to about 10 us after the reset, because the activity detector restarts its count with the core. Found by reasoning, not fixed.
 37. A resynchronization needs a line whose own numbers went back, or a line that is live alone. While both lines are live, a line that jumps ahead and goes on from the jumped number never resynchronizes, which is what the format allows, and a restart of the numbers within one session, which the format forbids, resynchronizes only on the line that went back. RESYNC_TIMEOUT must exceed the lag between the lines, since a line left alone by the loss of a leader that leads by more, or both lines after a restart with such a lag, send lagging copies twice (runs/model.md). Review findings W3 to W5 are open. Every restart drops the messages that arrive before the count expires, counted as duplicates or stale and not in the gap log (W3). A jump that passes its CRC while the other line is live sends the other line's messages again under the jumped numbers (W4). A rejoining line can hold messages from before a restart of one session and have them taken in place of the new ones (W5). arb_resync_jump_silent_live shows review finding L7 at the pins, a jump on one line while the other is live and silent, and three more cases show the rule's other consequences (sim/tb/README.md, Resynchronization cases). No case places a take or live hold within two cycles of a head that went back, a live hold that clears the mark, or a rejoining line whose numbers go back. The testbench's reference model followed the replaced every-line rule until these cases, and the short cases passed with it because none of them reached the difference.
 38. Closed. The parser out of context missed its 133 MHz bar at 130.96 MHz on seed 4, on the descriptor queue's read path, where Yosys had placed a bypass LUT behind the block RAM outputs for a read of the row being written. A fetch never reads that row, so the queue array now carries no_rw_check, with a simulation check in the parser that fires on such a read (runs/ooc_parser.md). The parser reached 146.48 MHz and the arbiter, with the went-back rule, 157.33 MHz in the stopped release run of f2a5ddd (runs/six_faults.md). The check fired on a copy whose write address followed the fetched slot, but the parser unit bench never fetches in the cycle of a write, so only the top-level cases exercise it, and how often they do was not counted.
+39. `make model` checks the lone-line mark and the forgotten head in 10.3 and 49.6 million states, 124 s and 96 s with the verifiers' threads on 15 cores (runs/model.md), but with one thread the two models take 449 s and 1,096 s, beyond the 300 s limit of each, and under a load average of 71 a run was killed at the limit. CI does not run the models, and the release runs them on a machine shared with its other steps. The pipeline model has no restart run and no liveness property.
