@@ -1,37 +1,37 @@
-# Release run of 086e639
+# Release run of 8477f50
 
-`make release` ran every step below on commit 086e639 from a clean checkout with an empty build folder, in 80 minutes. The device, netlist and check steps ran side by side, and a failed step did not stop the others.
+`make release` ran every step below on commit 8477f50 from a clean checkout with an empty build folder, in 141 minutes. The device, netlist and check steps ran side by side, and a failed step did not stop the others.
 
 | step | result | minutes | closing line |
 |---|---|---|---|
-| synth | pass | 4.5 |  |
-| pnr-seeds | pass | 38.4 |  |
-| placement | pass | 0.1 |  |
-| bit | pass | 0.2 |  |
-| netlist-smoke | pass | 24.5 | 1 passed, 0 failed |
-| icarus-4state | pass | 51.0 |  |
+| synth | pass | 8.9 |  |
+| pnr-seeds | pass | 66.0 |  |
+| placement | pass | 0.3 |  |
+| bit | pass | 0.5 |  |
+| netlist-smoke | pass | 45.6 | 1 passed, 0 failed |
+| icarus-4state | pass | 86.2 |  |
 | lint | pass | 0.2 |  |
 | check-pins | pass | 0.0 | 22 passed, 0 failed |
 | flow-check | pass | 0.0 |  |
-| flow-selftest | pass | 0.4 | 58 passed, 0 failed |
+| flow-selftest | pass | 0.6 | 58 passed, 0 failed |
 | fourstate-selftest | pass | 0.0 |  |
-| model | pass | 1.1 |  |
-| unit | pass | 4.0 | unit: 6 passed, 0 failed |
-| sim-full | pass | 3.5 | 88 passed, 0 failed |
-| coverage | pass | 10.3 | 88 passed, 0 failed |
-| mutation-check | pass | 15.9 | 21 passed, 0 failed, 2 skipped |
-| ooc | pass | 1.1 |  |
+| model | pass | 1.5 |  |
+| unit | pass | 4.4 | unit: 6 passed, 0 failed |
+| sim-full | pass | 7.2 | 137 passed, 0 failed |
+| coverage | pass | 16.2 | 137 passed, 0 failed |
+| mutation-check | pass | 21.1 | 28 passed, 0 failed, 3 skipped |
+| ooc | pass | 5.0 |  |
 
 ## Synthesis
 
 ```
 cell                                 used   device   share
-LUT4 with carry                     48098    83640   57.5%
-LUT4                                36848    83640   44.1%
-CCU2C                                5625                 
+LUT4 with carry                     52360    83640   62.6%
+LUT4                                40230    83640   48.1%
+CCU2C                                6065                 
 TRELLIS_DPR16X4                        96                 
-TRELLIS_FF                          39692    83640   47.5%
-DP16KD                                125      208   60.1%
+TRELLIS_FF                          42997    83640   51.4%
+DP16KD                                127      208   61.1%
 MULT18X18D                              0      156    0.0%
 DELAYG                                 40                 
 IDDRX1F                                50                 
@@ -48,81 +48,82 @@ TRELLIS_IO                              4
 ```
 build/pnr/seed4
   clock           constraint MHz  achieved MHz  slack ns  result
-  core_clk        100.00          111.50        +1.031    PASS
-  feed_rx_clk[0]  125.00          166.67        +2.000    PASS
-  feed_rx_clk[1]  125.00          169.87        +2.113    PASS
-  qspi_sclk       25.00           118.08        +31.531   PASS
-  ref_clk         25.00           103.30        +30.319   PASS
-  sub_rx_clk[0]   125.00          260.15        +4.156    PASS
-  sub_rx_clk[1]   125.00          258.00        +4.124    PASS
-  sub_rx_clk[2]   125.00          266.52        +4.248    PASS
-  sub_rx_clk[3]   125.00          263.99        +4.212    PASS
-  sub_rx_clk[4]   125.00          277.85        +4.401    PASS
-  sub_rx_clk[5]   125.00          281.53        +4.448    PASS
-  sub_rx_clk[6]   125.00          228.73        +3.628    PASS
-  sub_rx_clk[7]   125.00          247.59        +3.961    PASS
-  tx_clk          125.00          156.20        +1.598    PASS
+  core_clk        100.00          107.46        +0.694    PASS
+  feed_rx_clk[0]  125.00          185.36        +2.605    PASS
+  feed_rx_clk[1]  125.00          145.48        +1.126    PASS
+  qspi_sclk       25.00           142.11        +32.963   PASS
+  ref_clk         25.00           99.37         +29.937   PASS
+  sub_rx_clk[0]   125.00          268.24        +4.272    PASS
+  sub_rx_clk[1]   125.00          213.90        +3.325    PASS
+  sub_rx_clk[2]   125.00          238.32        +3.804    PASS
+  sub_rx_clk[3]   125.00          224.97        +3.555    PASS
+  sub_rx_clk[4]   125.00          228.47        +3.623    PASS
+  sub_rx_clk[5]   125.00          259.54        +4.147    PASS
+  sub_rx_clk[6]   125.00          261.71        +4.179    PASS
+  sub_rx_clk[7]   125.00          240.62        +3.844    PASS
+  tx_clk          125.00          166.20        +1.983    PASS
   tx_clk90        125.00          -             -         NO PATHS
   hold            -               -             -         PASS
   build/pnr/seed4: PASS
 build/pnr/seed1
   clock           constraint MHz  achieved MHz  slack ns  result
-  core_clk        100.00          103.92        +0.377    PASS
-  feed_rx_clk[0]  125.00          178.41        +2.395    PASS
-  feed_rx_clk[1]  125.00          151.01        +1.378    PASS
-  qspi_sclk       25.00           127.78        +32.174   PASS
-  ref_clk         25.00           104.55        +30.435   PASS
-  sub_rx_clk[0]   125.00          191.06        +2.766    PASS
-  sub_rx_clk[1]   125.00          231.27        +3.676    PASS
-  sub_rx_clk[2]   125.00          275.94        +4.376    PASS
-  sub_rx_clk[3]   125.00          209.38        +3.224    PASS
-  sub_rx_clk[4]   125.00          237.87        +3.796    PASS
-  sub_rx_clk[5]   125.00          255.95        +4.093    PASS
-  sub_rx_clk[6]   125.00          263.85        +4.210    PASS
-  sub_rx_clk[7]   125.00          270.34        +4.301    PASS
-  tx_clk          125.00          164.47        +1.920    PASS
+  core_clk        100.00          95.20         -0.504    FAIL
+  feed_rx_clk[0]  125.00          188.96        +2.708    PASS
+  feed_rx_clk[1]  125.00          155.81        +1.582    PASS
+  qspi_sclk       25.00           125.23        +32.015   PASS
+  ref_clk         25.00           102.44        +30.238   PASS
+  sub_rx_clk[0]   125.00          195.50        +2.885    PASS
+  sub_rx_clk[1]   125.00          249.75        +3.996    PASS
+  sub_rx_clk[2]   125.00          258.40        +4.130    PASS
+  sub_rx_clk[3]   125.00          257.47        +4.116    PASS
+  sub_rx_clk[4]   125.00          159.67        +1.737    PASS
+  sub_rx_clk[5]   125.00          255.30        +4.083    PASS
+  sub_rx_clk[6]   125.00          217.25        +3.397    PASS
+  sub_rx_clk[7]   125.00          258.20        +4.127    PASS
+  tx_clk          125.00          164.12        +1.907    PASS
   tx_clk90        125.00          -             -         NO PATHS
   hold            -               -             -         PASS
-  build/pnr/seed1: PASS
+  build/pnr/seed1: clock core_clk: FAIL
+  build/pnr/seed1: FAIL
 build/pnr/seed2
   clock           constraint MHz  achieved MHz  slack ns  result
-  core_clk        100.00          105.99        +0.565    PASS
-  feed_rx_clk[0]  125.00          166.42        +1.991    PASS
-  feed_rx_clk[1]  125.00          137.72        +0.739    PASS
-  qspi_sclk       25.00           120.45        +31.698   PASS
-  ref_clk         25.00           102.85        +30.277   PASS
-  sub_rx_clk[0]   125.00          269.83        +4.294    PASS
-  sub_rx_clk[1]   125.00          265.75        +4.237    PASS
-  sub_rx_clk[2]   125.00          197.55        +2.938    PASS
-  sub_rx_clk[3]   125.00          251.13        +4.018    PASS
-  sub_rx_clk[4]   125.00          244.86        +3.916    PASS
-  sub_rx_clk[5]   125.00          227.95        +3.613    PASS
-  sub_rx_clk[6]   125.00          240.56        +3.843    PASS
-  sub_rx_clk[7]   125.00          221.24        +3.480    PASS
-  tx_clk          125.00          169.78        +2.110    PASS
+  core_clk        100.00          100.02        +0.002    PASS
+  feed_rx_clk[0]  125.00          156.35        +1.604    PASS
+  feed_rx_clk[1]  125.00          147.21        +1.207    PASS
+  qspi_sclk       25.00           150.76        +33.367   PASS
+  ref_clk         25.00           99.48         +29.948   PASS
+  sub_rx_clk[0]   125.00          203.38        +3.083    PASS
+  sub_rx_clk[1]   125.00          255.36        +4.084    PASS
+  sub_rx_clk[2]   125.00          258.60        +4.133    PASS
+  sub_rx_clk[3]   125.00          228.05        +3.615    PASS
+  sub_rx_clk[4]   125.00          276.17        +4.379    PASS
+  sub_rx_clk[5]   125.00          256.48        +4.101    PASS
+  sub_rx_clk[6]   125.00          199.84        +2.996    PASS
+  sub_rx_clk[7]   125.00          281.14        +4.443    PASS
+  tx_clk          125.00          144.78        +1.093    PASS
   tx_clk90        125.00          -             -         NO PATHS
   hold            -               -             -         PASS
   build/pnr/seed2: PASS
 build/pnr/seed3
   clock           constraint MHz  achieved MHz  slack ns  result
-  core_clk        100.00          110.42        +0.944    PASS
-  feed_rx_clk[0]  125.00          165.34        +1.952    PASS
-  feed_rx_clk[1]  125.00          169.46        +2.099    PASS
-  qspi_sclk       25.00           132.15        +32.433   PASS
-  ref_clk         25.00           98.52         +29.850   PASS
-  sub_rx_clk[0]   125.00          230.73        +3.666    PASS
-  sub_rx_clk[1]   125.00          238.27        +3.803    PASS
-  sub_rx_clk[2]   125.00          214.64        +3.341    PASS
-  sub_rx_clk[3]   125.00          215.01        +3.349    PASS
-  sub_rx_clk[4]   125.00          286.62        +4.511    PASS
-  sub_rx_clk[5]   125.00          244.26        +3.906    PASS
-  sub_rx_clk[6]   125.00          236.97        +3.780    PASS
-  sub_rx_clk[7]   125.00          275.03        +4.364    PASS
-  tx_clk          125.00          153.70        +1.494    PASS
+  core_clk        100.00          109.55        +0.872    PASS
+  feed_rx_clk[0]  125.00          179.53        +2.430    PASS
+  feed_rx_clk[1]  125.00          170.59        +2.138    PASS
+  qspi_sclk       25.00           174.13        +34.257   PASS
+  ref_clk         25.00           100.87        +30.086   PASS
+  sub_rx_clk[0]   125.00          224.52        +3.546    PASS
+  sub_rx_clk[1]   125.00          224.72        +3.550    PASS
+  sub_rx_clk[2]   125.00          228.57        +3.625    PASS
+  sub_rx_clk[3]   125.00          215.70        +3.364    PASS
+  sub_rx_clk[4]   125.00          296.82        +4.631    PASS
+  sub_rx_clk[5]   125.00          218.10        +3.415    PASS
+  sub_rx_clk[6]   125.00          236.46        +3.771    PASS
+  sub_rx_clk[7]   125.00          229.78        +3.648    PASS
+  tx_clk          125.00          155.11        +1.553    PASS
   tx_clk90        125.00          -             -         NO PATHS
   hold            -               -             -         PASS
   build/pnr/seed3: PASS
-timing-check: first run passes, 3 of 3 others pass, 1 needed
+timing-check: first run passes, 2 of 3 others pass, 1 needed
 ```
 
 ## Clock crossings, four seeds
@@ -130,136 +131,152 @@ timing-check: first run passes, 3 of 3 others pass, 1 needed
 ```
 build/pnr/seed4
   crossing                                                  kind    paths  worst ns  bound ns  result
-  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.521     8.00      PASS
-  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.962     8.00      PASS
-  core_clk -> tx_clk, header slot write pointer             gray    48     0.475     8.00      PASS
-  tx_clk -> core_clk, header slot read pointer              gray    48     0.534     8.00      PASS
-  tx_clk -> core_clk, ring read pointer                     gray    112    0.813     8.00      PASS
-  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.609     8.00      PASS
-  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.791     10.00     PASS
-  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.166     10.00     PASS
-  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     5.817 *   10.00     PASS
-  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.161     10.00     PASS
-  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.343     160.00    PASS
-  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.130     10.00     PASS
-  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.126     8.00      PASS
-  core_clk -> ref_clk, line reset request                   level   2      1.283     40.00     PASS
-  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.277     40.00     PASS
-  core_clk -> feed_rx_clk*, line reset                      reset   4      2.749 *   8.00      PASS
-  feed_rx_clk* -> core_clk, receive reset                   reset   10     3.194 *   10.00     PASS
-  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      4.329     8.00      PASS
-  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     7.216     8.00      PASS
-  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      5.842     10.00     PASS
-  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      5.527     8.00      PASS
-  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      5.460     8.00      PASS
-  ref_clk -> qspi_sclk, sys_rst                             reset   165    5.275 *   40.00     PASS
-  async -> core_clk, PLL LOCK low                           reset   2      2.443     10.00     PASS
-  async -> tx_clk, PLL LOCK low, right side                 reset   2      2.661     8.00      PASS
-  async -> tx_clk, PLL LOCK low                             reset   2      2.594     8.00      PASS
-  async -> ref_clk, PLL LOCK                                level   1      1.316     40.00     PASS
-  async -> ref_clk, host_reset_n pin                        level   1      0.954     40.00     PASS
-  async -> core_clk, MDIO read data pins                    level   2      4.280     10.00     PASS
+  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.863     8.00      PASS
+  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.615     8.00      PASS
+  core_clk -> tx_clk, header slot write pointer             gray    48     0.707     8.00      PASS
+  tx_clk -> core_clk, header slot read pointer              gray    48     0.475     8.00      PASS
+  tx_clk -> core_clk, ring read pointer                     gray    112    0.687     8.00      PASS
+  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.385     8.00      PASS
+  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.546     10.00     PASS
+  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.092     10.00     PASS
+  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     5.078 *   10.00     PASS
+  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.166     10.00     PASS
+  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.536     160.00    PASS
+  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.613     10.00     PASS
+  tx_clk -> core_clk, transmitter sending level             level   8      1.660     10.00     PASS
+  tx_clk -> core_clk, template fault toggle and words       bundle  176    3.477 *   8.00      PASS
+  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.490     8.00      PASS
+  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.427     8.00      PASS
+  core_clk -> ref_clk, line reset request                   level   2      1.379     40.00     PASS
+  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.857     40.00     PASS
+  core_clk -> feed_rx_clk*, line reset                      reset   4      2.002 *   8.00      PASS
+  feed_rx_clk* -> core_clk, receive reset                   reset   10     3.731 *   10.00     PASS
+  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      2.855     8.00      PASS
+  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     5.376     8.00      PASS
+  core_clk -> sub_rx_clk*, clock lost                       reset   16     2.125     8.00      PASS
+  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      3.654     10.00     PASS
+  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      3.426     8.00      PASS
+  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      3.447     8.00      PASS
+  ref_clk -> qspi_sclk, sys_rst                             reset   165    4.260 *   40.00     PASS
+  async -> core_clk, PLL LOCK low                           reset   2      3.062     10.00     PASS
+  async -> tx_clk, PLL LOCK low, right side                 reset   2      2.834     8.00      PASS
+  async -> tx_clk, PLL LOCK low                             reset   2      2.855     8.00      PASS
+  async -> ref_clk, PLL LOCK                                level   1      1.746     40.00     PASS
+  async -> ref_clk, host_reset_n pin                        level   1      1.452     40.00     PASS
+  async -> core_clk, MDIO read data pins                    level   2      5.362     10.00     PASS
   * an input reached from several clocks, taken at the widest of their arrivals
-  build/pnr/seed4: 29 of 29 rows pass, 0 failures, PASS
+  build/pnr/seed4: 33 of 33 rows pass, 0 failures, PASS
 build/pnr/seed1
   crossing                                                  kind    paths  worst ns  bound ns  result
-  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.362     8.00      PASS
-  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.522     8.00      PASS
-  core_clk -> tx_clk, header slot write pointer             gray    48     0.572     8.00      PASS
-  tx_clk -> core_clk, header slot read pointer              gray    48     0.561     8.00      PASS
-  tx_clk -> core_clk, ring read pointer                     gray    112    0.567     8.00      PASS
-  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.350     8.00      PASS
-  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.699     10.00     PASS
-  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.416     10.00     PASS
-  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     5.627 *   10.00     PASS
-  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.611     10.00     PASS
-  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.368     160.00    PASS
-  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.587     10.00     PASS
-  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.286     8.00      PASS
-  core_clk -> ref_clk, line reset request                   level   2      1.151     40.00     PASS
-  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.557     40.00     PASS
-  core_clk -> feed_rx_clk*, line reset                      reset   4      2.313 *   8.00      PASS
-  feed_rx_clk* -> core_clk, receive reset                   reset   10     2.629 *   10.00     PASS
-  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      3.259     8.00      PASS
-  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     5.077     8.00      PASS
-  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      4.217     10.00     PASS
-  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      5.198     8.00      PASS
-  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      4.421     8.00      PASS
-  ref_clk -> qspi_sclk, sys_rst                             reset   165    4.901 *   40.00     PASS
-  async -> core_clk, PLL LOCK low                           reset   2      2.684     10.00     PASS
-  async -> tx_clk, PLL LOCK low, right side                 reset   2      3.665     8.00      PASS
-  async -> tx_clk, PLL LOCK low                             reset   2      2.888     8.00      PASS
-  async -> ref_clk, PLL LOCK                                level   1      1.352     40.00     PASS
-  async -> ref_clk, host_reset_n pin                        level   1      1.410     40.00     PASS
-  async -> core_clk, MDIO read data pins                    level   2      3.123     10.00     PASS
+  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.313     8.00      PASS
+  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.586     8.00      PASS
+  core_clk -> tx_clk, header slot write pointer             gray    48     0.509     8.00      PASS
+  tx_clk -> core_clk, header slot read pointer              gray    48     0.555     8.00      PASS
+  tx_clk -> core_clk, ring read pointer                     gray    112    0.612     8.00      PASS
+  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.522     8.00      PASS
+  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.623     10.00     PASS
+  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.063     10.00     PASS
+  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     5.751 *   10.00     PASS
+  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.351     10.00     PASS
+  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.850     160.00    PASS
+  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.393     10.00     PASS
+  tx_clk -> core_clk, transmitter sending level             level   8      1.369     10.00     PASS
+  tx_clk -> core_clk, template fault toggle and words       bundle  176    4.046 *   8.00      PASS
+  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.474     8.00      PASS
+  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.092     8.00      PASS
+  core_clk -> ref_clk, line reset request                   level   2      1.408     40.00     PASS
+  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.685     40.00     PASS
+  core_clk -> feed_rx_clk*, line reset                      reset   4      2.324 *   8.00      PASS
+  feed_rx_clk* -> core_clk, receive reset                   reset   10     2.840 *   10.00     PASS
+  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      3.246     8.00      PASS
+  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     5.515     8.00      PASS
+  core_clk -> sub_rx_clk*, clock lost                       reset   16     1.857     8.00      PASS
+  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      4.494     10.00     PASS
+  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      4.723     8.00      PASS
+  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      4.526     8.00      PASS
+  ref_clk -> qspi_sclk, sys_rst                             reset   165    3.767 *   40.00     PASS
+  async -> core_clk, PLL LOCK low                           reset   2      2.852     10.00     PASS
+  async -> tx_clk, PLL LOCK low, right side                 reset   2      3.081     8.00      PASS
+  async -> tx_clk, PLL LOCK low                             reset   2      2.884     8.00      PASS
+  async -> ref_clk, PLL LOCK                                level   1      1.822     40.00     PASS
+  async -> ref_clk, host_reset_n pin                        level   1      1.514     40.00     PASS
+  async -> core_clk, MDIO read data pins                    level   2      4.863     10.00     PASS
   * an input reached from several clocks, taken at the widest of their arrivals
-  build/pnr/seed1: 29 of 29 rows pass, 0 failures, PASS
+  build/pnr/seed1: 33 of 33 rows pass, 0 failures, PASS
 build/pnr/seed2
   crossing                                                  kind    paths  worst ns  bound ns  result
-  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.595     8.00      PASS
-  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.477     8.00      PASS
-  core_clk -> tx_clk, header slot write pointer             gray    48     0.773     8.00      PASS
-  tx_clk -> core_clk, header slot read pointer              gray    48     0.586     8.00      PASS
-  tx_clk -> core_clk, ring read pointer                     gray    112    0.561     8.00      PASS
-  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.461     8.00      PASS
-  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.789     10.00     PASS
-  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.294     10.00     PASS
-  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     5.696 *   10.00     PASS
-  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.400     10.00     PASS
-  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.447     160.00    PASS
-  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.352     10.00     PASS
-  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.425     8.00      PASS
-  core_clk -> ref_clk, line reset request                   level   2      1.522     40.00     PASS
-  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.166     40.00     PASS
-  core_clk -> feed_rx_clk*, line reset                      reset   4      2.054 *   8.00      PASS
-  feed_rx_clk* -> core_clk, receive reset                   reset   10     2.743 *   10.00     PASS
-  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      2.834     8.00      PASS
-  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     5.842     8.00      PASS
-  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      3.692     10.00     PASS
-  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      3.472     8.00      PASS
-  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      3.443     8.00      PASS
-  ref_clk -> qspi_sclk, sys_rst                             reset   165    5.463 *   40.00     PASS
-  async -> core_clk, PLL LOCK low                           reset   2      2.896     10.00     PASS
-  async -> tx_clk, PLL LOCK low, right side                 reset   2      3.434     8.00      PASS
-  async -> tx_clk, PLL LOCK low                             reset   2      3.405     8.00      PASS
-  async -> ref_clk, PLL LOCK                                level   1      1.382     40.00     PASS
-  async -> ref_clk, host_reset_n pin                        level   1      0.956     40.00     PASS
-  async -> core_clk, MDIO read data pins                    level   2      5.286     10.00     PASS
+  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.645     8.00      PASS
+  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.394     8.00      PASS
+  core_clk -> tx_clk, header slot write pointer             gray    48     0.489     8.00      PASS
+  tx_clk -> core_clk, header slot read pointer              gray    48     0.618     8.00      PASS
+  tx_clk -> core_clk, ring read pointer                     gray    112    0.643     8.00      PASS
+  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.813     8.00      PASS
+  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.612     10.00     PASS
+  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.108     10.00     PASS
+  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     4.505 *   10.00     PASS
+  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.368     10.00     PASS
+  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.593     160.00    PASS
+  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.401     10.00     PASS
+  tx_clk -> core_clk, transmitter sending level             level   8      1.607     10.00     PASS
+  tx_clk -> core_clk, template fault toggle and words       bundle  176    3.869 *   8.00      PASS
+  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.568     8.00      PASS
+  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.127     8.00      PASS
+  core_clk -> ref_clk, line reset request                   level   2      1.131     40.00     PASS
+  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.338     40.00     PASS
+  core_clk -> feed_rx_clk*, line reset                      reset   4      2.390 *   8.00      PASS
+  feed_rx_clk* -> core_clk, receive reset                   reset   10     2.546 *   10.00     PASS
+  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      4.800     8.00      PASS
+  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     7.354     8.00      PASS
+  core_clk -> sub_rx_clk*, clock lost                       reset   16     1.764     8.00      PASS
+  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      5.990     10.00     PASS
+  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      6.423     8.00      PASS
+  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      6.133     8.00      PASS
+  ref_clk -> qspi_sclk, sys_rst                             reset   165    4.593 *   40.00     PASS
+  async -> core_clk, PLL LOCK low                           reset   2      1.890     10.00     PASS
+  async -> tx_clk, PLL LOCK low, right side                 reset   2      2.323     8.00      PASS
+  async -> tx_clk, PLL LOCK low                             reset   2      2.033     8.00      PASS
+  async -> ref_clk, PLL LOCK                                level   1      1.755     40.00     PASS
+  async -> ref_clk, host_reset_n pin                        level   1      1.302     40.00     PASS
+  async -> core_clk, MDIO read data pins                    level   2      4.499     10.00     PASS
   * an input reached from several clocks, taken at the widest of their arrivals
-  build/pnr/seed2: 29 of 29 rows pass, 0 failures, PASS
+  build/pnr/seed2: 33 of 33 rows pass, 0 failures, PASS
 build/pnr/seed3
   crossing                                                  kind    paths  worst ns  bound ns  result
-  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.543     8.00      PASS
-  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.544     8.00      PASS
-  core_clk -> tx_clk, header slot write pointer             gray    48     0.385     8.00      PASS
-  tx_clk -> core_clk, header slot read pointer              gray    48     0.509     8.00      PASS
-  tx_clk -> core_clk, ring read pointer                     gray    112    0.543     8.00      PASS
+  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.701     8.00      PASS
+  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.583     8.00      PASS
+  core_clk -> tx_clk, header slot write pointer             gray    48     0.362     8.00      PASS
+  tx_clk -> core_clk, header slot read pointer              gray    48     0.767     8.00      PASS
+  tx_clk -> core_clk, ring read pointer                     gray    112    0.558     8.00      PASS
   feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.483     8.00      PASS
-  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.771     10.00     PASS
-  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.303     10.00     PASS
-  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     5.144 *   10.00     PASS
-  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.326     10.00     PASS
-  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.583     160.00    PASS
-  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.320     10.00     PASS
-  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.092     8.00      PASS
-  core_clk -> ref_clk, line reset request                   level   2      1.593     40.00     PASS
-  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.288     40.00     PASS
-  core_clk -> feed_rx_clk*, line reset                      reset   4      2.019 *   8.00      PASS
-  feed_rx_clk* -> core_clk, receive reset                   reset   10     2.926 *   10.00     PASS
-  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      3.572     8.00      PASS
-  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     6.133     8.00      PASS
-  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      3.905     10.00     PASS
-  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      3.901     8.00      PASS
-  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      3.901     8.00      PASS
-  ref_clk -> qspi_sclk, sys_rst                             reset   165    4.896 *   40.00     PASS
-  async -> core_clk, PLL LOCK low                           reset   2      3.201     10.00     PASS
-  async -> tx_clk, PLL LOCK low, right side                 reset   2      3.202     8.00      PASS
-  async -> tx_clk, PLL LOCK low                             reset   2      3.202     8.00      PASS
-  async -> ref_clk, PLL LOCK                                level   1      2.017     40.00     PASS
-  async -> ref_clk, host_reset_n pin                        level   1      0.952     40.00     PASS
-  async -> core_clk, MDIO read data pins                    level   2      4.822     10.00     PASS
+  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.708     10.00     PASS
+  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.115     10.00     PASS
+  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     3.747 *   10.00     PASS
+  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.415     10.00     PASS
+  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.636     160.00    PASS
+  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.390     10.00     PASS
+  tx_clk -> core_clk, transmitter sending level             level   8      1.161     10.00     PASS
+  tx_clk -> core_clk, template fault toggle and words       bundle  176    3.487 *   8.00      PASS
+  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.538     8.00      PASS
+  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.295     8.00      PASS
+  core_clk -> ref_clk, line reset request                   level   2      1.287     40.00     PASS
+  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.279     40.00     PASS
+  core_clk -> feed_rx_clk*, line reset                      reset   4      2.190 *   8.00      PASS
+  feed_rx_clk* -> core_clk, receive reset                   reset   10     3.502 *   10.00     PASS
+  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      2.902     8.00      PASS
+  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     5.846     8.00      PASS
+  core_clk -> sub_rx_clk*, clock lost                       reset   16     1.297     8.00      PASS
+  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      2.705     10.00     PASS
+  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      2.961     8.00      PASS
+  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      2.961     8.00      PASS
+  ref_clk -> qspi_sclk, sys_rst                             reset   165    3.697 *   40.00     PASS
+  async -> core_clk, PLL LOCK low                           reset   2      3.562     10.00     PASS
+  async -> tx_clk, PLL LOCK low, right side                 reset   2      3.818     8.00      PASS
+  async -> tx_clk, PLL LOCK low                             reset   2      3.818     8.00      PASS
+  async -> ref_clk, PLL LOCK                                level   1      2.269     40.00     PASS
+  async -> ref_clk, host_reset_n pin                        level   1      1.468     40.00     PASS
+  async -> core_clk, MDIO read data pins                    level   2      4.590     10.00     PASS
   * an input reached from several clocks, taken at the widest of their arrivals
-  build/pnr/seed3: 29 of 29 rows pass, 0 failures, PASS
+  build/pnr/seed3: 33 of 33 rows pass, 0 failures, PASS
 cdc-check: first run passes, 3 of 3 others pass, 1 needed
 ```
 
@@ -267,25 +284,25 @@ cdc-check: first run passes, 3 of 3 others pass, 1 needed
 
 ```
 unit                    cells  EBR    columns       rows   median           region  outside
-link monitor             1278    0     3-122      7-61      17,40        2,2-20,10     1205
-feed A RX MAC             821    1     2-17      11-43       5,31        2,11-9,45      108
-feed B RX MAC             820    1     6-21      14-37      10,28        2,11-9,45      477
-feed A parser            5815    3    13-79      17-54      33,31      10,11-26,45     3857
-feed B parser            4984    3    27-83       4-40      42,25      27,11-44,45     3041
-arbiter                  6166    2    29-79      18-48      56,33      45,20-68,45     2913
-lookup                   4283   51    33-84      12-47      64,16      2,40-124,51     4066
-host bus                 6932    0    28-105     17-71      75,52       45,2-86,19     6378
-statistics                526   16    52-75      16-48      65,45      40,14-96,27      399
-broadcast slice left       69    0    36-62      35-56      48,51      25,44-50,60       30
-broadcast slice right      81    0    58-94      35-56      87,48     75,38-100,54       35
-port 0                   7369    6     3-45      33-56      18,47       2,47-30,70     4818
-port 1                   7358    6     5-49      56-92      35,80      31,47-60,70     5440
-port 2                   7316    6    11-60      60-89      29,71       2,71-27,93     5008
-port 3                   6708    6     7-77      57-90      65,78      28,71-62,93     4802
-port 4                   7425    6    71-99       3-60      88,23      69,20-99,45     5539
-port 5                   7450    6    95-119      5-44     108,26     100,4-124,33     2784
-port 6                   7508    6    96-123     49-81     112,62     94,47-124,70     2174
-port 7                   7418    6    78-111     63-91      93,79     94,71-124,93     4317
+link monitor             1323    0     2-124      3-68      11,42        2,2-20,10     1177
+feed A RX MAC             820    1     2-9        4-44       5,39        2,11-9,45      109
+feed B RX MAC             864    1     2-15      16-35       8,21        2,11-9,45      400
+feed A parser            5649    3     7-67      26-49      36,36      10,11-26,45     4203
+feed B parser            4928    3    12-67       4-48      26,21      27,11-44,45     3847
+arbiter                  6687    2    18-71       8-52      52,25      45,20-68,45     4516
+lookup                   6183   51    32-76       3-26      48,14      2,40-124,51     6175
+host bus                 8559    0    32-100     12-72      66,45       45,2-86,19     7483
+statistics                656   18    60-79      33-45      73,41      40,14-96,27      656
+broadcast slice left       72    0    29-62      47-75      44,62      25,44-50,60       66
+broadcast slice right      84    0    29-104     40-64      87,48     75,38-100,54       43
+port 0                   7843    6     5-45      61-91      24,75       2,47-30,70     6859
+port 1                   7773    6     3-48      44-67      19,53      31,47-60,70     5663
+port 2                   7770    6    13-65      62-92      48,80       2,71-27,93     7080
+port 3                   7753    6    59-84      47-92      75,78      28,71-62,93     6959
+port 4                   7881    6    77-109      3-38      90,17      69,20-99,45     5168
+port 5                   7340    6    92-123      8-44     113,29     100,4-124,33     2922
+port 6                   7638    6    90-123     43-81     112,56     94,47-124,70     2612
+port 7                   8138    6    84-116     60-92      98,77     94,71-124,93     3777
 floorplan: 19 of 19 units reach outside their regions, which were not bound
 ```
 
@@ -294,7 +311,7 @@ floorplan: 19 of 19 units reach outside their regions, which were not bound
 ```
 build/ooc/mdf_lookup
   clock  constraint MHz  achieved MHz  slack ns  result
-  clk    133.01          166.56        +1.514    PASS
+  clk    133.01          140.69        +0.410    PASS
   hold   -               -             -         PASS
   build/ooc/mdf_lookup: PASS
 ```
@@ -304,7 +321,7 @@ build/ooc/mdf_lookup
 ```
 build/ooc/mdf_parser
   clock  constraint MHz  achieved MHz  slack ns  result
-  clk    133.01          153.89        +1.020    PASS
+  clk    133.01          146.48        +0.691    PASS
   hold   -               -             -         PASS
   build/ooc/mdf_parser: PASS
 ```
@@ -314,7 +331,7 @@ build/ooc/mdf_parser
 ```
 build/ooc/mdf_arbiter
   clock  constraint MHz  achieved MHz  slack ns  result
-  clk    133.01          155.47        +1.086    PASS
+  clk    133.01          147.99        +0.761    PASS
   hold   -               -             -         PASS
   build/ooc/mdf_arbiter: PASS
 ```
@@ -324,7 +341,7 @@ build/ooc/mdf_arbiter
 ```
 build/ooc/mdf_host_regs
   clock  constraint MHz  achieved MHz  slack ns  result
-  clk    133.01          186.01        +2.142    PASS
+  clk    133.01          186.95        +2.169    PASS
   hold   -               -             -         PASS
   build/ooc/mdf_host_regs: PASS
 ```
@@ -334,8 +351,8 @@ build/ooc/mdf_host_regs
 ```
 build/ooc/mdf_repack
   clock   constraint MHz  achieved MHz  slack ns  result
-  clk     133.01          141.70        +0.461    PASS
-  tx_clk  166.00          184.95        +0.617    PASS
+  clk     133.01          148.28        +0.774    PASS
+  tx_clk  166.00          191.90        +0.813    PASS
   hold    -               -             -         PASS
   build/ooc/mdf_repack: PASS
 ```
@@ -345,7 +362,7 @@ build/ooc/mdf_repack
 ```
 build/ooc/mdf_tx_mac
   clock   constraint MHz  achieved MHz  slack ns  result
-  tx_clk  166.00          199.60        +1.014    PASS
+  tx_clk  166.00          234.80        +1.765    PASS
   hold    -               -             -         PASS
   build/ooc/mdf_tx_mac: PASS
 ```
@@ -364,47 +381,7 @@ build/ooc/mdf_rx_mac
 ## Full-length cases
 
 ```
-PASS a_length_flip                438 us,   480 sent,   1746 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS apply_destination            541 us,   960 sent,   7680 delivered,     0 dropped, worst latency 415 ns (8 frames)  [4 s]
-PASS apply_queue_full             893 us,   480 sent,   3652 delivered,   188 dropped, worst latency 431 ns (8 frames)  [6 s]
-PASS apply_restart                532 us,   398 sent,   3184 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS apply_restart_global         640 us,   464 sent,   3712 delivered,     0 dropped, worst latency 407 ns (8 frames)  [5 s]
-PASS apply_slots_every_port       448 us,   480 sent,   1168 delivered,  2672 dropped, worst latency 431 ns (8 frames)  [3 s]
-PASS apply_two_ports              634 us,   464 sent,   3712 delivered,     0 dropped, worst latency 407 ns (8 frames)  [4 s]
-PASS b_clock_fail_rejoin          708 us,  1800 sent,   6182 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS c_pending_host_reset         786 us,   480 sent,   1052 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS c_pending_read_pll           686 us,   480 sent,   1329 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS c_pending_write_pll          686 us,   480 sent,   1329 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS crc_fcs                      452 us,   540 sent,   2260 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS duplicates                   478 us,   195 sent,    825 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS feed_lines_regroup           649 us,  1440 sent,  11520 delivered,     0 dropped, worst latency 415 ns (8 frames)  [5 s]
-PASS feed_link_down               631 us,   794 sent,   3039 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS feed_rx_delay                632 us,   794 sent,   3039 delivered,     0 dropped, worst latency 439 ns (56 frames)  [5 s]
-PASS feed_rx_delay_outside        538 us,   529 sent,   2150 delivered,     0 dropped, worst latency 439 ns (2 frames)  [3 s]
-PASS feed_rx_delay_reset          811 us,   389 sent,    732 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS flush                       1846 us,    90 sent,    308 delivered,     0 dropped, worst latency 439 ns (11 frames)  [10 s]
-PASS frame_errors                 449 us,   406 sent,   1824 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS full_24_every_port         10511 us, 33600 sent, 268800 delivered,     0 dropped, worst latency 410 ns (8 frames)  [84 s]
-RATE full_24_every_port       million messages per second, lines 4.928 4.928, ports 4.928 4.928 4.928 4.928 4.928 4.928 4.928 4.928, worst latency 410 ns
-RING full_24_every_port port 0: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port port 1: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port port 2: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port port 3: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port port 4: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port port 5: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port port 6: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port port 7: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-PASS full_24_every_port_hb      10514 us, 33600 sent, 235272 delivered,     0 dropped, worst latency 947 ns (78 frames)  [123 s]
-RATE full_24_every_port_hb    million messages per second, lines 4.928 4.928, ports 4.928 4.928 4.928 4.928 4.928 4.928 4.928 0.011, worst latency 947 ns
-RING full_24_every_port_hb port 0: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port_hb port 1: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port_hb port 2: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port_hb port 3: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port_hb port 4: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port_hb port 5: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port_hb port 6: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-RING full_24_every_port_hb port 7: behind by 0.0009 %, delay 1.18 to 1.69 us, no drops
-PASS full_apply_session_restart    3450 us,  2400 sent,  19200 delivered,     0 dropped, worst latency 415 ns (8 frames)  [21 s]
+PASS full_apply_session_restart    3463 us,  2400 sent,  19200 delivered,     0 dropped, worst latency 415 ns (8 frames)  [44 s]
 RATE full_apply_session_restart million messages per second, lines 4.934 4.934, ports 4.902 4.902 4.902 4.902 4.902 4.902 4.902 4.902, worst latency 415 ns
 RING full_apply_session_restart port 0: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart port 1: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
@@ -414,8 +391,8 @@ RING full_apply_session_restart port 4: behind by 0.0797 %, delay 12.49 to 15.18
 RING full_apply_session_restart port 5: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart port 6: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart port 7: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
-PASS full_apply_session_restart_hb    3450 us,  2400 sent,  16837 delivered,     0 dropped, worst latency 543 ns (43 frames)  [25 s]
-RATE full_apply_session_restart_hb million messages per second, lines 4.934 4.934, ports 4.902 4.902 4.902 4.902 4.902 4.902 4.902 0.080, worst latency 543 ns
+PASS full_apply_session_restart_hb    3463 us,  2400 sent,  16837 delivered,     0 dropped, worst latency 927 ns (43 frames)  [46 s]
+RATE full_apply_session_restart_hb million messages per second, lines 4.934 4.934, ports 4.902 4.902 4.902 4.902 4.902 4.902 4.902 0.080, worst latency 927 ns
 RING full_apply_session_restart_hb port 0: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart_hb port 1: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart_hb port 2: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
@@ -423,28 +400,8 @@ RING full_apply_session_restart_hb port 3: behind by 0.0797 %, delay 12.49 to 15
 RING full_apply_session_restart_hb port 4: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart_hb port 5: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart_hb port 6: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
-RING full_apply_session_restart_hb port 7: behind by -0.0140 %, delay 1.18 to 1.18 us, no drops
-PASS full_mask_every_port        7732 us,  4728 sent,  19105 delivered,     0 dropped, worst latency 502 ns (92 frames)  [64 s]
-RATE full_mask_every_port     million messages per second, lines 1.582 1.582, ports 0.848 0.888 0.718 0.796 0.808 0.823 0.764 0.756, worst latency 502 ns
-RING full_mask_every_port port 0: behind by -0.0007 %, delay 11.29 to 10.04 us, no drops
-RING full_mask_every_port port 1: behind by 0.0032 %, delay 11.67 to 19.74 us, no drops
-RING full_mask_every_port port 2: behind by 0.0175 %, delay 11.40 to 19.52 us, no drops
-RING full_mask_every_port port 3: behind by 0.0390 %, delay 12.67 to 19.77 us, no drops
-RING full_mask_every_port port 4: behind by 0.0300 %, delay 11.51 to 20.88 us, no drops
-RING full_mask_every_port port 5: behind by 0.0242 %, delay 12.38 to 20.68 us, no drops
-RING full_mask_every_port port 6: behind by 0.0049 %, delay 8.40 to 13.04 us, no drops
-RING full_mask_every_port port 7: behind by 0.0175 %, delay 11.03 to 21.30 us, no drops
-PASS full_mask_every_port_hb     7735 us,  4728 sent,  16849 delivered,     0 dropped, worst latency 742 ns (92 frames)  [56 s]
-RATE full_mask_every_port_hb  million messages per second, lines 1.582 1.582, ports 0.848 0.888 0.718 0.796 0.808 0.823 0.764 0.002, worst latency 742 ns
-RING full_mask_every_port_hb port 0: behind by -0.0007 %, delay 11.29 to 10.02 us, no drops
-RING full_mask_every_port_hb port 1: behind by 0.0032 %, delay 11.68 to 19.74 us, no drops
-RING full_mask_every_port_hb port 2: behind by 0.0175 %, delay 11.40 to 19.52 us, no drops
-RING full_mask_every_port_hb port 3: behind by 0.0390 %, delay 12.68 to 19.77 us, no drops
-RING full_mask_every_port_hb port 4: behind by 0.0319 %, delay 11.51 to 20.88 us, no drops
-RING full_mask_every_port_hb port 5: behind by 0.0242 %, delay 12.38 to 20.68 us, no drops
-RING full_mask_every_port_hb port 6: behind by 0.0049 %, delay 8.40 to 13.04 us, no drops
-RING full_mask_every_port_hb port 7: behind by -0.0024 %, delay 1.30 to 1.29 us, no drops
-PASS full_mixed_every_port       7570 us,  4728 sent,  37824 delivered,     0 dropped, worst latency 410 ns (8 frames)  [60 s]
+RING full_apply_session_restart_hb port 7: behind by -0.0259 %, delay 1.18 to 1.18 us, no drops
+PASS full_mixed_every_port       7584 us,  4728 sent,  37824 delivered,     0 dropped, worst latency 410 ns (8 frames)  [112 s]
 RATE full_mixed_every_port    million messages per second, lines 1.582 1.582, ports 1.577 1.577 1.577 1.577 1.577 1.577 1.577 1.577, worst latency 410 ns
 RING full_mixed_every_port port 0: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
 RING full_mixed_every_port port 1: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
@@ -454,8 +411,8 @@ RING full_mixed_every_port port 4: behind by -0.0059 %, delay 12.54 to 21.90 us,
 RING full_mixed_every_port port 5: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
 RING full_mixed_every_port port 6: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
 RING full_mixed_every_port port 7: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-PASS full_mixed_every_port_hb    7572 us,  4728 sent,  33106 delivered,     0 dropped, worst latency 741 ns (17 frames)  [59 s]
-RATE full_mixed_every_port_hb million messages per second, lines 1.582 1.582, ports 1.577 1.577 1.577 1.577 1.577 1.577 1.577 0.003, worst latency 741 ns
+PASS full_mixed_every_port_hb    7586 us,  4728 sent,  33106 delivered,     0 dropped, worst latency 821 ns (17 frames)  [114 s]
+RATE full_mixed_every_port_hb million messages per second, lines 1.582 1.582, ports 1.577 1.577 1.577 1.577 1.577 1.577 1.577 0.003, worst latency 821 ns
 RING full_mixed_every_port_hb port 0: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
 RING full_mixed_every_port_hb port 1: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
 RING full_mixed_every_port_hb port 2: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
@@ -463,8 +420,133 @@ RING full_mixed_every_port_hb port 3: behind by -0.0059 %, delay 12.54 to 21.90 
 RING full_mixed_every_port_hb port 4: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
 RING full_mixed_every_port_hb port 5: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
 RING full_mixed_every_port_hb port 6: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port_hb port 7: behind by -0.0077 %, delay 1.30 to 1.24 us, no drops
-PASS full_table_line_rate       20817 us,  5657 sent,  22631 delivered,     0 dropped, worst latency 558 ns (464 frames)  [132 s]
+RING full_mixed_every_port_hb port 7: behind by -0.0093 %, delay 1.30 to 1.24 us, no drops
+PASS full_mask_every_port_hb     7748 us,  4728 sent,  16849 delivered,     0 dropped, worst latency 822 ns (92 frames)  [116 s]
+RATE full_mask_every_port_hb  million messages per second, lines 1.582 1.582, ports 0.848 0.888 0.718 0.796 0.808 0.823 0.764 0.002, worst latency 822 ns
+RING full_mask_every_port_hb port 0: behind by -0.0007 %, delay 11.29 to 10.02 us, no drops
+RING full_mask_every_port_hb port 1: behind by 0.0032 %, delay 11.68 to 19.74 us, no drops
+RING full_mask_every_port_hb port 2: behind by 0.0175 %, delay 11.40 to 19.52 us, no drops
+RING full_mask_every_port_hb port 3: behind by 0.0390 %, delay 12.68 to 19.77 us, no drops
+RING full_mask_every_port_hb port 4: behind by 0.0319 %, delay 11.51 to 20.88 us, no drops
+RING full_mask_every_port_hb port 5: behind by 0.0242 %, delay 12.38 to 20.68 us, no drops
+RING full_mask_every_port_hb port 6: behind by 0.0049 %, delay 8.40 to 13.04 us, no drops
+RING full_mask_every_port_hb port 7: behind by -0.0040 %, delay 1.30 to 1.29 us, no drops
+PASS full_mask_every_port        7746 us,  4728 sent,  19105 delivered,     0 dropped, worst latency 502 ns (92 frames)  [117 s]
+RATE full_mask_every_port     million messages per second, lines 1.582 1.582, ports 0.848 0.888 0.718 0.796 0.808 0.823 0.764 0.756, worst latency 502 ns
+RING full_mask_every_port port 0: behind by -0.0007 %, delay 11.29 to 10.04 us, no drops
+RING full_mask_every_port port 1: behind by 0.0032 %, delay 11.67 to 19.74 us, no drops
+RING full_mask_every_port port 2: behind by 0.0175 %, delay 11.40 to 19.52 us, no drops
+RING full_mask_every_port port 3: behind by 0.0390 %, delay 12.67 to 19.77 us, no drops
+RING full_mask_every_port port 4: behind by 0.0300 %, delay 11.51 to 20.88 us, no drops
+RING full_mask_every_port port 5: behind by 0.0242 %, delay 12.38 to 20.68 us, no drops
+RING full_mask_every_port port 6: behind by 0.0049 %, delay 8.40 to 13.04 us, no drops
+RING full_mask_every_port port 7: behind by 0.0175 %, delay 11.03 to 21.30 us, no drops
+PASS a_length_flip                452 us,   480 sent,   1746 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
+PASS apply_destination            555 us,   960 sent,   7680 delivered,     0 dropped, worst latency 415 ns (8 frames)  [5 s]
+PASS apply_restart                546 us,   398 sent,   3184 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS apply_queue_full             907 us,   480 sent,   3652 delivered,   188 dropped, worst latency 431 ns (8 frames)  [11 s]
+PASS apply_restart_global         654 us,   464 sent,   3712 delivered,     0 dropped, worst latency 407 ns (8 frames)  [7 s]
+PASS apply_slots_every_port       462 us,   480 sent,   1168 delivered,  2672 dropped, worst latency 431 ns (8 frames)  [5 s]
+PASS arb_jump_kept_no_resync      419 us,    10 sent,     80 delivered,     0 dropped, worst latency 807 ns (80 frames)  [5 s]
+PASS apply_two_ports              647 us,   464 sent,   3712 delivered,     0 dropped, worst latency 407 ns (8 frames)  [7 s]
+PASS arb_rejoin_lead_full_rate     764 us,  1800 sent,  12600 delivered,     0 dropped, worst latency 415 ns (112 frames)  [9 s]
+PASS arb_rejoin_lead_latency      764 us,   160 sent,    573 delivered,     0 dropped, worst latency 528 ns (571 frames)  [8 s]
+PASS full_24_every_port         10525 us, 33600 sent, 268800 delivered,     0 dropped, worst latency 410 ns (8 frames)  [153 s]
+RATE full_24_every_port       million messages per second, lines 4.928 4.928, ports 4.928 4.928 4.928 4.928 4.928 4.928 4.928 4.928, worst latency 410 ns
+RING full_24_every_port port 0: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port port 1: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port port 2: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port port 3: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port port 4: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port port 5: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port port 6: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port port 7: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+PASS arb_rejoin_lead_line_lost     766 us,  1800 sent,  13528 delivered,     0 dropped, worst latency 415 ns (128 frames)  [7 s]
+PASS arb_restart_after_quiet      396 us,    20 sent,    152 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
+PASS arb_rejoin_lead_moderate     824 us,   250 sent,   2000 delivered,     0 dropped, worst latency 414 ns (24 frames)  [9 s]
+PASS arb_restart_both_lines       385 us,    30 sent,    232 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
+PASS arb_resync_jump_silent_live     475 us,   160 sent,   1248 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS arb_resync_lagging_line      396 us,     6 sent,     48 delivered,     0 dropped, worst latency 407 ns (48 frames)  [4 s]
+PASS arb_top_sequence_session     374 us,    12 sent,     96 delivered,     0 dropped, worst latency 407 ns (8 frames)  [4 s]
+PASS arb_top_sequence             369 us,     8 sent,     64 delivered,     0 dropped, worst latency 407 ns (8 frames)  [5 s]
+PASS arb_went_back_before_take     396 us,    20 sent,    160 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
+PASS b_clock_fail_rejoin          722 us,  1800 sent,   6182 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
+PASS c_pending_host_reset         800 us,   480 sent,   1052 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
+PASS c_pending_read_pll           700 us,   480 sent,   1329 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
+PASS crc_fcs                      465 us,   540 sent,   2260 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS c_pending_write_pll          700 us,   480 sent,   1329 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS duplicates                   492 us,   195 sent,    825 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS feed_lines_regroup           662 us,  1440 sent,  11520 delivered,     0 dropped, worst latency 415 ns (8 frames)  [9 s]
+PASS feed_link_down               645 us,   794 sent,   3039 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS feed_rx_delay                645 us,   794 sent,   3039 delivered,     0 dropped, worst latency 439 ns (56 frames)  [8 s]
+PASS feed_rx_delay_outside        551 us,   529 sent,   2150 delivered,     0 dropped, worst latency 439 ns (2 frames)  [7 s]
+PASS feed_rx_delay_reset          825 us,   389 sent,    732 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
+PASS full_24_every_port_hb      10527 us, 33600 sent, 235272 delivered,     0 dropped, worst latency 936 ns (78 frames)  [200 s]
+RATE full_24_every_port_hb    million messages per second, lines 4.928 4.928, ports 4.928 4.928 4.928 4.928 4.928 4.928 4.928 0.011, worst latency 936 ns
+RING full_24_every_port_hb port 0: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port_hb port 1: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port_hb port 2: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port_hb port 3: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port_hb port 4: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port_hb port 5: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port_hb port 6: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
+RING full_24_every_port_hb port 7: behind by -0.0002 %, delay 1.18 to 1.18 us, no drops
+PASS frame_errors                 463 us,   406 sent,   1824 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS gaps                         480 us,   398 sent,   1270 delivered,     0 dropped, worst latency 423 ns (1 frames)  [6 s]
+PASS hb_apply_restart             450 us,    22 sent,    176 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS hb_core_reset                441 us,     8 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS hb_idle_after_frames         451 us,    80 sent,    640 delivered,     0 dropped, worst latency 519 ns (360 frames)  [5 s]
+PASS flush                       1860 us,    90 sent,    308 delivered,     0 dropped, worst latency 439 ns (11 frames)  [21 s]
+PASS hb_idle_interval             454 us,    24 sent,    109 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS hb_drop_gap                  947 us,  2580 sent,  18535 delivered,  2105 dropped, worst latency 431 ns (8 frames)  [11 s]
+PASS hb_interval_apply            482 us,     8 sent,     64 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS hb_idle_after_frames_300     727 us,   300 sent,   2400 delivered,     0 dropped, worst latency 519 ns (1232 frames)  [11 s]
+PASS hb_link_disable              461 us,     8 sent,     64 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS hb_queued_apply_areas        383 us,    12 sent,     12 delivered,     0 dropped, worst latency 415 ns (1 frames)  [5 s]
+PASS hb_latency_sweep             537 us,    54 sent,     54 delivered,     0 dropped, worst latency 943 ns (54 frames)  [7 s]
+PASS integrity_bitmap_bit         534 us,   262 sent,    550 delivered,   278 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS integrity_core_reset         471 us,    64 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS integrity_check_bit          534 us,   262 sent,    783 delivered,   280 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS integrity_desc_filler        400 us,   132 sent,   1056 delivered,     0 dropped, worst latency 0 ns (8 frames)  [5 s]
+PASS integrity_desc_alone         861 us,  2400 sent,  19048 delivered,     0 dropped, worst latency 415 ns (8 frames)  [12 s]
+PASS integrity_desc_line_lost     666 us,  1440 sent,  11384 delivered,     0 dropped, worst latency 430 ns (16 frames)  [9 s]
+PASS integrity_inject             600 us,   327 sent,   1936 delivered,   680 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS integrity_desc_rejoin        848 us,  2400 sent,  19128 delivered,     0 dropped, worst latency 415 ns (136 frames)  [10 s]
+PASS integrity_lookup_first       438 us,   360 sent,   2624 delivered,   256 dropped, worst latency 415 ns (8 frames)  [5 s]
+PASS integrity_other_bank         458 us,   262 sent,    913 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS integrity_other_way          454 us,   262 sent,   2096 delivered,     0 dropped, worst latency 431 ns (16 frames)  [5 s]
+PASS integrity_repair_traffic     535 us,   840 sent,   6112 delivered,   608 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS integrity_scrub_idle         456 us,     0 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS integrity_slot_area          451 us,    58 sent,    438 delivered,     0 dropped, worst latency 431 ns (2 frames)  [5 s]
+PASS integrity_scrub_load         617 us,   840 sent,   6632 delivered,     0 dropped, worst latency 431 ns (28 frames)  [8 s]
+PASS integrity_slot_length        451 us,    58 sent,    446 delivered,     0 dropped, worst latency 431 ns (2 frames)  [6 s]
+PASS integrity_slot_parity        451 us,    58 sent,    450 delivered,     0 dropped, worst latency 431 ns (4 frames)  [5 s]
+PASS integrity_slot_unchecked     451 us,    58 sent,    464 delivered,     0 dropped, worst latency 431 ns (4 frames)  [5 s]
+PASS integrity_stats_counter      499 us,   100 sent,    800 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS integrity_stats_prefetch     414 us,   134 sent,   1072 delivered,     0 dropped, worst latency 431 ns (16 frames)  [5 s]
+PASS integrity_symbol_bit         535 us,   262 sent,    771 delivered,   184 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS integrity_template           502 us,   196 sent,   1568 delivered,     0 dropped, worst latency 439 ns (34 frames)  [6 s]
+PASS integrity_template_heartbeat     441 us,    12 sent,     96 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS integrity_template_apply_restart     477 us,    12 sent,     96 delivered,     0 dropped, worst latency 431 ns (3 frames)  [6 s]
+PASS integrity_template_source_mac     542 us,   196 sent,   1568 delivered,     0 dropped, worst latency 439 ns (33 frames)  [7 s]
+PASS integrity_type_copy          841 us,   327 sent,   2320 delivered,   120 dropped, worst latency 415 ns (27 frames)  [11 s]
+PASS integrity_type_split_write     842 us,   657 sent,   4400 delivered,     0 dropped, worst latency 415 ns (32 frames)  [11 s]
+PASS integrity_type_move_off      841 us,   327 sent,   2480 delivered,    29 dropped, worst latency 415 ns (35 frames)  [11 s]
+PASS integrity_type_unused        922 us,   389 sent,   1681 delivered,     0 dropped, worst latency 415 ns (6 frames)  [11 s]
+PASS integrity_valid_bit          535 us,   262 sent,    755 delivered,   190 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS m2_line_lost_queued          369 us,    24 sent,    110 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
+PASS m3_rollover_tail_lost        362 us,    24 sent,    110 delivered,     0 dropped, worst latency 431 ns (1 frames)  [4 s]
+PASS m1_rejoining_fill            613 us,    26 sent,     98 delivered,     0 dropped, worst latency 575 ns (1 frames)  [7 s]
+PASS m4_session_jump_resync       375 us,    40 sent,     87 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
+PASS m7_lower_head                362 us,     8 sent,     28 delivered,     0 dropped, worst latency 431 ns (2 frames)  [4 s]
+PASS m6_alternating_lines         423 us,    80 sent,    282 delivered,     0 dropped, worst latency 494 ns (21 frames)  [5 s]
+PASS m5_same_cycle_copies         610 us,  1200 sent,   4439 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS m9_jump_saturated            377 us,    40 sent,     87 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
+PASS m8_fill_at_expiry            714 us,   480 sent,   1797 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS mask_apply_type_stream       761 us,   529 sent,   4027 delivered,     0 dropped, worst latency 415 ns (66 frames)  [10 s]
+PASS mask_copies_readback         647 us,   479 sent,   3726 delivered,     0 dropped, worst latency 415 ns (55 frames)  [7 s]
+PASS mask_burst_after_reset_0    1584 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [21 s]
+PASS full_table_line_rate       20831 us,  5657 sent,  22631 delivered,     0 dropped, worst latency 558 ns (464 frames)  [261 s]
 RATE full_table_line_rate     million messages per second, lines 1.577 1.577, ports 0.809 0.781 0.807 0.789 0.801 0.772 0.802 0.756, worst latency 558 ns
 RING full_table_line_rate port 0: behind by 0.0013 %, delay 6.56 to 14.16 us, no drops
 RING full_table_line_rate port 1: behind by 0.0013 %, delay 4.95 to 12.09 us, no drops
@@ -474,7 +556,8 @@ RING full_table_line_rate port 4: behind by -0.0001 %, delay 10.36 to 10.40 us, 
 RING full_table_line_rate port 5: behind by 0.0274 %, delay 10.10 to 13.85 us, no drops
 RING full_table_line_rate port 6: behind by 0.0158 %, delay 8.66 to 11.00 us, no drops
 RING full_table_line_rate port 7: behind by 0.0189 %, delay 11.47 to 15.84 us, no drops
-PASS full_table_line_rate_hb    20820 us,  5657 sent,  22705 delivered,     0 dropped, worst latency 550 ns (464 frames)  [133 s]
+PASS mask_burst_after_reset_110    1584 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [23 s]
+PASS full_table_line_rate_hb    20834 us,  5657 sent,  22705 delivered,     0 dropped, worst latency 550 ns (464 frames)  [263 s]
 RATE full_table_line_rate_hb  million messages per second, lines 1.577 1.577, ports 0.809 0.781 0.807 0.789 0.801 0.772 1.576 0.000, worst latency 550 ns
 RING full_table_line_rate_hb port 0: behind by 0.0013 %, delay 6.56 to 14.16 us, no drops
 RING full_table_line_rate_hb port 1: behind by 0.0013 %, delay 4.95 to 12.09 us, no drops
@@ -484,7 +567,31 @@ RING full_table_line_rate_hb port 4: behind by -0.0006 %, delay 10.36 to 10.39 u
 RING full_table_line_rate_hb port 5: behind by 0.0274 %, delay 10.10 to 13.85 us, no drops
 RING full_table_line_rate_hb port 6: behind by -0.0040 %, delay 13.28 to 15.86 us, no drops
 RING full_table_line_rate_hb port 7: behind by 0.0000 %, delay -0.00 to -0.00 us, no drops
-PASS full_worst_mix_past_margin   15867 us, 11000 sent,  88000 delivered,     0 dropped, worst latency 0 ns (0 frames)  [108 s]
+PASS mask_burst_after_reset_220    1584 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [23 s]
+PASS mask_only_port_filters       719 us,   265 sent,    128 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS mask_pass_none               523 us,   115 sent,    805 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS mask_flip_restart            979 us,  2400 sent,   9981 delivered,     0 dropped, worst latency 0 ns (0 frames)  [13 s]
+PASS mask_write_race              732 us,  1440 sent,   8644 delivered,     0 dropped, worst latency 415 ns (4 frames)  [10 s]
+PASS mask_refused_after_reset     915 us,    60 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
+PASS max_payload_upper_bits       468 us,   120 sent,    960 delivered,     0 dropped, worst latency 431 ns (61 frames)  [6 s]
+PASS mdio_irq                     556 us,   240 sent,    812 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS phy_reset_lock_loss          731 us,   720 sent,    839 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
+PASS phy_reset_groups             800 us,   480 sent,   1052 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
+PASS mask_cut_lock_loss          2574 us,   100 sent,    560 delivered,     0 dropped, worst latency 0 ns (0 frames)  [31 s]
+PASS port_disable_mid_frame       614 us,  1200 sent,   9204 delivered,   396 dropped, worst latency 431 ns (10 frames)  [8 s]
+PASS prefetch_burst_before_hi     540 us,   840 sent,   6720 delivered,     0 dropped, worst latency 415 ns (8 frames)  [7 s]
+PASS mask_write_then_apply       1557 us,   480 sent,   3589 delivered,     0 dropped, worst latency 0 ns (0 frames)  [21 s]
+PASS r1_qspi_writes               495 us,   115 sent,    429 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS prefetch_single_before_hi     540 us,   840 sent,   6720 delivered,     0 dropped, worst latency 415 ns (8 frames)  [7 s]
+PASS r2_first_access              699 us,   720 sent,    421 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
+PASS r3_link_flap                 589 us,   229 sent,   1793 delivered,    39 dropped, worst latency 415 ns (16 frames)  [8 s]
+PASS r4_leading_errors            451 us,   365 sent,   1402 delivered,     0 dropped, worst latency 439 ns (24 frames)  [6 s]
+PASS r5_header_seq                538 us,   720 sent,   2941 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS r2_reset_boundary           1150 us,    60 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [13 s]
+PASS r5_jump_line_b_down          548 us,   720 sent,   2947 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS r6_rollover_latency          478 us,   402 sent,    312 delivered,     0 dropped, worst latency 439 ns (27 frames)  [6 s]
+PASS r3_ring_full                 911 us,  2400 sent,  19062 delivered,   138 dropped, worst latency 431 ns (8 frames)  [13 s]
+PASS full_worst_mix_past_margin   15881 us, 11000 sent,  88000 delivered,     0 dropped, worst latency 0 ns (0 frames)  [236 s]
 RATE full_worst_mix_past_margin million messages per second, lines 0.975 0.975, ports 0.974 0.974 0.974 0.974 0.974 0.974 0.974 0.974, worst latency 0 ns
 RING full_worst_mix_past_margin port 0: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin port 1: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
@@ -494,8 +601,18 @@ RING full_worst_mix_past_margin port 4: behind by 0.0104 %, delay 13.29 to 22.00
 RING full_worst_mix_past_margin port 5: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin port 6: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin port 7: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
-PASS full_worst_mix_past_margin_hb   15870 us, 11000 sent,  77009 delivered,     0 dropped, worst latency 942 ns (9 frames)  [119 s]
-RATE full_worst_mix_past_margin_hb million messages per second, lines 0.975 0.975, ports 0.974 0.974 0.974 0.974 0.974 0.974 0.974 0.001, worst latency 942 ns
+PASS r6_rollover_skew             479 us,   398 sent,   1590 delivered,     0 dropped, worst latency 423 ns (1 frames)  [7 s]
+PASS r7_gap_lag_above             455 us,   480 sent,   1738 delivered,     0 dropped, worst latency 431 ns (34 frames)  [6 s]
+PASS r7_gap_lag_below             452 us,   480 sent,   1746 delivered,     0 dropped, worst latency 431 ns (34 frames)  [6 s]
+PASS r9_max_messages_1            437 us,   360 sent,    936 delivered,  1944 dropped, worst latency 431 ns (8 frames)  [6 s]
+PASS rollover                     451 us,   265 sent,   1185 delivered,     0 dropped, worst latency 439 ns (1 frames)  [6 s]
+PASS smoke                        451 us,   480 sent,   1746 delivered,     0 dropped, worst latency 433 ns (29 frames)  [6 s]
+PASS stats_back_to_back           418 us,    80 sent,    640 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS sublink_clock_return_125     541 us,   600 sent,   3402 delivered,   198 dropped, worst latency 431 ns (7 frames)  [7 s]
+PASS r8_rxc_stop                  893 us,   330 sent,   2640 delivered,     0 dropped, worst latency 431 ns (31 frames)  [12 s]
+PASS sublink_clock_return_25      541 us,   600 sent,   3401 delivered,   199 dropped, worst latency 431 ns (7 frames)  [6 s]
+PASS full_worst_mix_past_margin_hb   15884 us, 11000 sent,  77009 delivered,     0 dropped, worst latency 758 ns (9 frames)  [245 s]
+RATE full_worst_mix_past_margin_hb million messages per second, lines 0.975 0.975, ports 0.974 0.974 0.974 0.974 0.974 0.974 0.974 0.001, worst latency 758 ns
 RING full_worst_mix_past_margin_hb port 0: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin_hb port 1: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin_hb port 2: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
@@ -503,103 +620,52 @@ RING full_worst_mix_past_margin_hb port 3: behind by 0.0104 %, delay 13.29 to 22
 RING full_worst_mix_past_margin_hb port 4: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin_hb port 5: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin_hb port 6: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
-RING full_worst_mix_past_margin_hb port 7: behind by -0.0066 %, delay 2.01 to 1.37 us, no drops
-PASS gaps                         466 us,   398 sent,   1270 delivered,     0 dropped, worst latency 423 ns (1 frames)  [4 s]
-PASS hb_apply_restart             436 us,    22 sent,    176 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS hb_core_reset                427 us,     8 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS hb_drop_gap                  934 us,  2580 sent,  18535 delivered,  2105 dropped, worst latency 431 ns (8 frames)  [8 s]
-PASS hb_idle_interval             440 us,    24 sent,    109 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS hb_interval_apply            468 us,     8 sent,     64 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS hb_latency_sweep             466 us,    54 sent,     54 delivered,     0 dropped, worst latency 943 ns (54 frames)  [2 s]
-PASS hb_link_disable              447 us,     8 sent,     64 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS hb_queued_apply_areas        370 us,    12 sent,     12 delivered,     0 dropped, worst latency 415 ns (1 frames)  [3 s]
-PASS m1_rejoining_fill            599 us,    26 sent,     98 delivered,     0 dropped, worst latency 575 ns (1 frames)  [5 s]
-PASS m2_line_lost_queued          355 us,    24 sent,    110 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS m3_rollover_tail_lost        348 us,    24 sent,    110 delivered,     0 dropped, worst latency 431 ns (1 frames)  [3 s]
-PASS m4_session_jump_resync       361 us,    40 sent,     87 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS m5_same_cycle_copies         597 us,  1200 sent,   4439 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS m6_alternating_lines         409 us,    80 sent,    282 delivered,     0 dropped, worst latency 494 ns (21 frames)  [3 s]
-PASS m7_lower_head                348 us,     8 sent,     28 delivered,     0 dropped, worst latency 431 ns (2 frames)  [2 s]
-PASS m8_fill_at_expiry            701 us,   480 sent,   1797 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS m9_jump_saturated            363 us,    40 sent,     87 delivered,     0 dropped, worst latency 0 ns (0 frames)  [2 s]
-PASS mask_burst_after_reset_0    1570 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [11 s]
-PASS mask_burst_after_reset_110    1570 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [11 s]
-PASS mask_burst_after_reset_220    1570 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [11 s]
-PASS mask_copies_readback         634 us,   479 sent,   3726 delivered,     0 dropped, worst latency 415 ns (55 frames)  [4 s]
-PASS mask_cut_lock_loss          2560 us,   100 sent,    560 delivered,     0 dropped, worst latency 0 ns (0 frames)  [13 s]
-PASS mask_flip_restart            965 us,  2400 sent,   9981 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS mask_only_port_filters       705 us,   265 sent,    128 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS mask_pass_none               509 us,   115 sent,    805 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS mask_refused_after_reset     901 us,    60 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS mask_write_race              718 us,  1440 sent,   8644 delivered,     0 dropped, worst latency 415 ns (4 frames)  [4 s]
-PASS mask_write_then_apply       1544 us,   480 sent,   3589 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
-PASS mdio_irq                     542 us,   240 sent,    812 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS phy_reset_groups             786 us,   480 sent,   1052 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS phy_reset_lock_loss          717 us,   720 sent,    839 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS port_disable_mid_frame       600 us,  1200 sent,   9204 delivered,   396 dropped, worst latency 431 ns (10 frames)  [4 s]
-PASS prefetch_burst_before_hi     526 us,   840 sent,   6720 delivered,     0 dropped, worst latency 415 ns (8 frames)  [3 s]
-PASS prefetch_single_before_hi     526 us,   840 sent,   6720 delivered,     0 dropped, worst latency 415 ns (8 frames)  [2 s]
-PASS r1_qspi_writes               481 us,   115 sent,    429 delivered,     0 dropped, worst latency 0 ns (0 frames)  [2 s]
-PASS r2_first_access              685 us,   720 sent,    421 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS r2_reset_boundary           1136 us,    60 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS r3_link_flap                 576 us,   229 sent,   1793 delivered,    39 dropped, worst latency 415 ns (16 frames)  [3 s]
-PASS r3_ring_full                 897 us,  2400 sent,  19062 delivered,   138 dropped, worst latency 431 ns (8 frames)  [7 s]
-PASS r4_leading_errors            438 us,   365 sent,   1402 delivered,     0 dropped, worst latency 439 ns (24 frames)  [2 s]
-PASS r5_header_seq                525 us,   720 sent,   2941 delivered,     0 dropped, worst latency 0 ns (0 frames)  [2 s]
-PASS r5_jump_line_b_down          535 us,   720 sent,   2947 delivered,     0 dropped, worst latency 0 ns (0 frames)  [3 s]
-PASS r6_rollover_latency          464 us,   402 sent,    312 delivered,     0 dropped, worst latency 439 ns (27 frames)  [2 s]
-PASS r6_rollover_skew             465 us,   398 sent,   1590 delivered,     0 dropped, worst latency 423 ns (1 frames)  [3 s]
-PASS r7_gap_lag_above             441 us,   480 sent,   1738 delivered,     0 dropped, worst latency 431 ns (34 frames)  [2 s]
-PASS r7_gap_lag_below             438 us,   480 sent,   1746 delivered,     0 dropped, worst latency 431 ns (34 frames)  [2 s]
-PASS r8_rxc_stop                  880 us,   330 sent,   2640 delivered,     0 dropped, worst latency 431 ns (31 frames)  [5 s]
-PASS r9_max_messages_1            424 us,   360 sent,    936 delivered,  1944 dropped, worst latency 431 ns (8 frames)  [2 s]
-PASS rollover                     437 us,   265 sent,   1185 delivered,     0 dropped, worst latency 439 ns (1 frames)  [2 s]
-PASS s1_filler_copy              2599 us,   900 sent,   6248 delivered,     0 dropped, worst latency 968 ns (2400 frames)  [16 s]
-PASS smoke                        437 us,   480 sent,   1746 delivered,     0 dropped, worst latency 433 ns (29 frames)  [2 s]
-PASS stats_back_to_back           404 us,    80 sent,    640 delivered,     0 dropped, worst latency 0 ns (0 frames)  [2 s]
-PASS table_edits                  602 us,   533 sent,   2113 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS taps_kept_lock_loss          668 us,  1440 sent,   5760 delivered,     0 dropped, worst latency 415 ns (16 frames)  [3 s]
-PASS truncated_frame              437 us,   480 sent,   1746 delivered,     0 dropped, worst latency 0 ns (0 frames)  [2 s]
-88 passed, 0 failed
+RING full_worst_mix_past_margin_hb port 7: behind by -0.0066 %, delay 2.33 to 1.37 us, no drops
+PASS sublink_clock_return_2_5     541 us,   600 sent,   3396 delivered,   204 dropped, worst latency 423 ns (7 frames)  [7 s]
+PASS truncated_frame              451 us,   480 sent,   1746 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS table_edits                  616 us,   533 sent,   2113 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS taps_kept_lock_loss          681 us,  1440 sent,   5760 delivered,     0 dropped, worst latency 415 ns (16 frames)  [9 s]
+PASS s1_filler_copy              2613 us,   900 sent,   6248 delivered,     0 dropped, worst latency 968 ns (2400 frames)  [33 s]
+137 passed, 0 failed
 ```
 
 ## Line coverage
 
 ```
 file                                      lines    hit      %
-arb/mdf_arb_copy.sv                         133    133  100.0
-arb/mdf_arbiter.sv                          266    266  100.0
+arb/mdf_arb_copy.sv                         145    145  100.0
+arb/mdf_arbiter.sv                          290    290  100.0
 clock/mdf_clocks.sv                          36     36  100.0
-clock/mdf_link_monitor.sv                    64     64  100.0
+clock/mdf_link_monitor.sv                    67     67  100.0
 common/mdf_async_fifo.sv                     39     39  100.0
 common/mdf_clock_activity.sv                 15     15  100.0
 common/mdf_reset_sync.sv                      3      3  100.0
 common/mdf_status_sync.sv                    10     10  100.0
 common/mdf_sync.sv                            3      3  100.0
 host/mdf_host.sv                             52     52  100.0
-host/mdf_host_regs.sv                       285    280   98.2
+host/mdf_host_regs.sv                       367    357   97.3
 host/mdf_mdio.sv                             46     46  100.0
 host/mdf_qspi_slave.sv                       83     83  100.0
 io/mdf_rgmii_rx.sv                            3      3  100.0
 io/mdf_rx_delay_control.sv                   19     19  100.0
-lookup/mdf_lookup.sv                        180    161   89.4
-lookup/mdf_stats.sv                          53     53  100.0
+lookup/mdf_lookup.sv                        296    277   93.6
+lookup/mdf_stats.sv                          96     96  100.0
 mac/mdf_inband_status.sv                     16     16  100.0
 mac/mdf_rx_mac.sv                           131    117   89.3
 mdf_top.sv                                   34     34  100.0
 parse/mdf_crc16_step.sv                       7      0    0.0
-parse/mdf_parser.sv                         405    393   97.0
+parse/mdf_parser.sv                         498    479   96.2
 repack/mdf_bcast_slice.sv                    17     14   82.4
 repack/mdf_dual_clock_ram.sv                  5      5  100.0
-repack/mdf_repack.sv                        538    525   97.6
-repack/mdf_tx_mac.sv                        147    147  100.0
-rtl/ total                                 2590   2517   97.2
+repack/mdf_repack.sv                        631    618   97.9
+repack/mdf_tx_mac.sv                        219    219  100.0
+rtl/ total                                 3128   3043   97.3
 ```
 
 ## Netlist smoke case
 
 ```
-PASS smoke                        468 us,   480 sent,   1746 delivered,     0 dropped, worst latency 436 ns (29 frames)  [60 s]
+PASS smoke                        481 us,   480 sent,   1746 delivered,     0 dropped, worst latency 436 ns (29 frames)  [78 s]
 1 passed, 0 failed
 ```
 
@@ -621,30 +687,38 @@ sim/fourstate/tb_fourstate.sv:136: $finish called at 95680000 (1ps)
 ## Planted bugs
 
 ```
-M001  rtl   swap-eq           sim           caught: rtl/clock/mdf_link_monitor.sv:58 sim exited 2
-M002  rtl   stuck-0           sim           caught: rtl/arb/mdf_arbiter.sv:135 sim exited 2
-M003  rtl   delete-nba        sim           caught: rtl/lookup/mdf_lookup.sv:144 sim exited 2
-M004  rtl   invert-condition  sim           caught: rtl/parse/mdf_parser.sv:341 sim exited 2
-M005  lpf   lpf-io-type       check-pins    caught: constraints/mdf.lpf:225 check-pins exited 2
-M006  flow  flow-option       flow-check    caught: Makefile:89 flow-check exited 2
-M007  rtl   swap-eq           sim           caught: rtl/host/mdf_host_regs.sv:642 sim exited 2
-M008  rtl   off-by-one        sim           caught: rtl/host/mdf_host_regs.sv:630 sim exited 2
-M009  rtl   swap-eq           sim           caught: rtl/lookup/mdf_lookup.sv:324 sim exited 2
-M010  rtl   invert-condition  sim           caught: rtl/host/mdf_host_regs.sv:641 sim exited 2
-M011  rtl   stuck-0           sim           caught: rtl/mdf_top.sv:460 sim exited 2
-M012  rtl   delete-nba        sim           caught: rtl/arb/mdf_arb_copy.sv:303 sim exited 2
-M013  rtl   stuck-0           sim           caught: rtl/repack/mdf_repack.sv:386 sim exited 2
-M014  rtl   delete-nba        sim           caught: rtl/lookup/mdf_lookup.sv:331 sim exited 2
-M015  rtl   invert-condition  sim           caught: rtl/repack/mdf_repack.sv:431 sim exited 2
-M016  rtl   stuck-1           sim           caught: rtl/host/mdf_host_regs.sv:477 sim exited 2
-M017  rtl   off-by-one        sim           caught: rtl/repack/mdf_repack.sv:591 sim exited 2
-M018  rtl   delete-nba        sim           caught: rtl/repack/mdf_repack.sv:1231 sim exited 2
-M020  rtl   stuck-1           sim           caught: rtl/repack/mdf_repack.sv:422 sim exited 2
-M022  rtl   invert-condition  sim           caught: rtl/parse/mdf_parser.sv:504 sim exited 2
-M023  rtl   delete-nba        sim           caught: rtl/host/mdf_host_regs.sv:465 sim exited 2
+M001  rtl   swap-eq           sim           caught: rtl/clock/mdf_link_monitor.sv:58 sim exited 2 in sim-quick
+M002  rtl   stuck-0           sim           caught: rtl/arb/mdf_arbiter.sv:144 sim exited 2 in unit-arbiter
+M004  rtl   invert-condition  sim           caught: rtl/parse/mdf_parser.sv:351 sim exited 2 in sim-quick
+M005  lpf   lpf-io-type       check-pins    caught: constraints/mdf.lpf:225 check-pins exited 2 in check-pins
+M006  flow  flow-option       flow-check    caught: Makefile:89 flow-check exited 2 in flow-check
+M007  rtl   swap-eq           sim           caught: rtl/host/mdf_host_regs.sv:827 sim exited 2 in sim-quick
+M008  rtl   off-by-one        sim           caught: rtl/host/mdf_host_regs.sv:815 sim exited 2 in sim-quick
+M009  rtl   swap-eq           sim           caught: rtl/lookup/mdf_lookup.sv:540 sim exited 2 in sim-quick
+M010  rtl   invert-condition  sim           caught: rtl/host/mdf_host_regs.sv:826 sim exited 2 in sim-quick
+M011  rtl   stuck-0           sim           caught: rtl/mdf_top.sv:515 sim exited 2 in sim-quick
+M012  rtl   delete-nba        sim           caught: rtl/arb/mdf_arb_copy.sv:324 sim exited 2 in sim-quick
+M013  rtl   stuck-0           sim           caught: rtl/repack/mdf_repack.sv:430 sim exited 2 in unit-repack
+M014  rtl   delete-nba        sim           caught: rtl/lookup/mdf_lookup.sv:549 sim exited 2 in sim-quick
+M015  rtl   invert-condition  sim           caught: rtl/repack/mdf_repack.sv:509 sim exited 2 in unit-repack
+M016  rtl   stuck-1           sim           caught: rtl/host/mdf_host_regs.sv:530 sim exited 2 in sim-quick
+M017  rtl   off-by-one        sim           caught: rtl/repack/mdf_repack.sv:674 sim exited 2 in sim-quick
+M018  rtl   delete-nba        sim           caught: rtl/repack/mdf_repack.sv:1451 sim exited 2 in unit-repack
+M020  rtl   stuck-1           sim           caught: rtl/repack/mdf_repack.sv:500 sim exited 2 in sim-quick
+M022  rtl   invert-condition  sim           caught: rtl/parse/mdf_parser.sv:514 sim exited 2 in unit-parser
+M023  rtl   delete-nba        sim           caught: rtl/host/mdf_host_regs.sv:518 sim exited 2 in unit-host
+M024  rtl   invert-condition  sim           caught: rtl/repack/mdf_tx_mac.sv:88 sim exited 2 in sim-quick
+M025  rtl   stuck-1           sim           caught: rtl/repack/mdf_repack.sv:740 sim exited 2 in sim-quick
+M026  rtl   swap-minus        sim           caught: rtl/repack/mdf_tx_mac.sv:293 sim exited 2 in sim-quick
+M027  rtl   delete-nba        sim           caught: rtl/parse/mdf_parser.sv:943 sim exited 2 in unit-parser
+M028  rtl   invert-condition  sim           caught: rtl/repack/mdf_repack.sv:719 sim exited 2 in sim-quick
+M029  rtl   swap-minus        sim           caught: rtl/repack/mdf_repack.sv:460 sim exited 2 in unit-repack
+M030  rtl   swap-minus        sim           caught: rtl/lookup/mdf_lookup.sv:663 sim exited 2 in sim-quick
+M031  rtl   invert-condition  sim           caught: rtl/repack/mdf_tx_mac.sv:387 sim exited 2 in sim-quick
+M003  rtl   delete-nba        sim           retired, listed: drawn with seed 20261221. Retired: release 1.3 replaced its line, since a commit now writes the check bits it computes
 M019  rtl   swap-minus        sim           equivalent, listed: drawn with seed 20261223 over lines changed since de27204. Equivalent: PAD_BYTES is 2, so PAD_BYTES - 2 and 2 - PAD_BYTES are both 0
 M021  rtl   swap-minus        sim           equivalent, listed: drawn with seed 20261223 over lines changed since de27204. Equivalent: in 6-bit arithmetic x == 32 holds exactly when -x == 32, so the swapped difference gives the same compare with SLOTS = 32
-21 passed, 0 failed, 2 skipped
+28 passed, 0 failed, 3 skipped
 ```
 
 ## Bitstream

@@ -60,6 +60,23 @@ Seed 4 had finished: core_clk 108.79 MHz and tx_clk 153.37 MHz, against 92.87 MH
 
 Out of context on seed 4 every unit met its bar: parser 146.48 MHz, arbiter 157.33, lookup 140.69, stats 148.32, host registers 186.95, repack 148.28 and 191.90 (tx_clk), RX MAC 213.13 and 211.46 (rx_clk), TX MAC 234.80.
 
+## Release run of 8477f50
+
+`make release` from a clean clone of 8477f50 (the lone-line mark and the forgotten head in the arbiter) passed all 17 steps in 141 minutes beside other work (runs/release.md). Every clock and hold met on seeds 4, 2 and 3, seed 1 missed core_clk at 95.20 MHz, and 33 of 33 crossing rows passed on every seed.
+
+| seed | core_clk MHz | slack ns | tx_clk MHz |
+|---|---|---|---|
+| 4 | 107.46 | +0.694 | 166.20 |
+| 1 | 95.20 | -0.504 | 164.12 |
+| 2 | 100.02 | +0.002 | 144.78 |
+| 3 | 109.55 | +0.872 | 155.11 |
+
+The arbiter out of context fell from 157.33 to 147.99 MHz with the lone-line mark, still above its bar. The models in that commit check the went-back rule without the lone-line mark. The later models passed `make model` on ffff488 (runs/model.md).
+
+## CI from a fresh clone of ffff488
+
+`.ci/run` with an empty HOME passed in 1,545 s beside the release run's four-state step and a model run: pack 1,545 s, planted bugs 1,372 s (28 of 28), unit benches 1,261 s, short cases 1,246 s (130 of 130), flow self-tests 632 s.
+
 ## CI alone
 
 `.ci/run` from a fresh clone of 5f8a235 with an empty HOME on a quiet machine (15 cores, nothing else running) passed in 1,291 s (21 min 31 s): pack 1,292 s with synthesis, planted bugs 1,242 s (28 of 28), unit benches 1,059 s, short cases 997 s (107 of 107), flow self-tests 475 s. Yosys reported 1,267 s wall for 374 s of its own CPU time, so the pack step waits on the other steps' load.
