@@ -100,30 +100,32 @@ The flow therefore places without regions, with ``--placer static``. The core cl
 Placement of the closing run
 ----------------------------
 
-Seed 4, the committed seed of the release 1.2 run (runs/release.md, commit 086e639, the same placement as the run of d2a718d), placed the units as below, without regions. runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
+Seed 4, the committed seed of the release run of commit 8477f50, placed the units as below, without regions. The table is the run's build/pnr/seed4/floorplan.txt from ``scripts/floorplan.py --spans``, and runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
 
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 unit                   cells  EBRs  columns  rows   median tile  planned region  outside
 =====================  =====  ====  =======  =====  ===========  ==============  =======
-link monitor           1,278  0     3-122    7-61   17,40        2,2-20,10       1,205
-feed A RX MAC          821    1     2-17     11-43  5,31         2,11-9,45       108
-feed B RX MAC          820    1     6-21     14-37  10,28        2,11-9,45       477
-feed A parser          5,815  3     13-79    17-54  33,31        10,11-26,45     3,857
-feed B parser          4,984  3     27-83    4-40   42,25        27,11-44,45     3,041
-arbiter                6,166  2     29-79    18-48  56,33        45,20-68,45     2,913
-lookup                 4,283  51    33-84    12-47  64,16        2,40-124,51     4,066
-host bus               6,932  0     28-105   17-71  75,52        45,2-86,19      6,378
-statistics             526    16    52-75    16-48  65,45        40,14-96,27     399
-broadcast slice left   69     0     36-62    35-56  48,51        25,44-50,60     30
-broadcast slice right  81     0     58-94    35-56  87,48        75,38-100,54    35
-port 0                 7,369  6     3-45     33-56  18,47        2,47-30,70      4,818
-port 1                 7,358  6     5-49     56-92  35,80        31,47-60,70     5,440
-port 2                 7,316  6     11-60    60-89  29,71        2,71-27,93      5,008
-port 3                 6,708  6     7-77     57-90  65,78        28,71-62,93     4,802
-port 4                 7,425  6     71-99    3-60   88,23        69,20-99,45     5,539
-port 5                 7,450  6     95-119   5-44   108,26       100,4-124,33    2,784
-port 6                 7,508  6     96-123   49-81  112,62       94,47-124,70    2,174
-port 7                 7,418  6     78-111   63-91  93,79        94,71-124,93    4,317
+link monitor           1,323  0     2-124    3-68   11,42        2,2-20,10       1,177
+feed A RX MAC          820    1     2-9      4-44   5,39         2,11-9,45       109
+feed B RX MAC          864    1     2-15     16-35  8,21         2,11-9,45       400
+feed A parser          5,649  3     7-67     26-49  36,36        10,11-26,45     4,203
+feed B parser          4,928  3     12-67    4-48   26,21        27,11-44,45     3,847
+arbiter                6,687  2     18-71    8-52   52,25        45,20-68,45     4,516
+lookup                 6,183  51    32-76    3-26   48,14        2,40-124,51     6,175
+host bus               8,559  0     32-100   12-72  66,45        45,2-86,19      7,483
+statistics             656    18    60-79    33-45  73,41        40,14-96,27     656
+broadcast slice left   72     0     29-62    47-75  44,62        25,44-50,60     66
+broadcast slice right  84     0     29-104   40-64  87,48        75,38-100,54    43
+port 0                 7,843  6     5-45     61-91  24,75        2,47-30,70      6,859
+port 1                 7,773  6     3-48     44-67  19,53        31,47-60,70     5,663
+port 2                 7,770  6     13-65    62-92  48,80        2,71-27,93      7,080
+port 3                 7,753  6     59-84    47-92  75,78        28,71-62,93     6,959
+port 4                 7,881  6     77-109   3-38   90,17        69,20-99,45     5,168
+port 5                 7,340  6     92-123   8-44   113,29       100,4-124,33    2,922
+port 6                 7,638  6     90-123   43-81  112,56       94,47-124,70    2,612
+port 7                 8,138  6     84-116   60-92  98,77        94,71-124,93    3,777
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 
-The feed RX MACs sit near the left edge beside the feed pins, within column 21, and the parsers span columns 13 to 79 and 27 to 83. The lookup sits on the block RAM rows near the top edge (rows 12 to 47), not on row 46 as planned. Ports 0 to 3 share the left and bottom of the die (port 0 on the left edge in rows 33 to 56, ports 1, 2 and 3 along the bottom), port 4 runs down the right half from the top edge, port 5 sits in the top right corner beside the lookup, and ports 6 and 7 on the right. Each port holds 6,700 to 7,500 cells, about as in release 1.1, since the heartbeat added about what the area queue saved. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them. The worst core paths of this run are in port 2's first-beat compare on seeds 1 and 2 and in feed B's parser on seeds 3 and 4 (README, known issue 12). Those of the release 1.1 placement are in runs/type_mask.md, and those of release 1.0 in runs/apply_boundary.md.
+The feed RX MACs sit at the left edge beside the feed pins, within column 15, and the parsers span columns 7 to 67 and 12 to 67. The lookup sits near the top edge (rows 3 to 26), not on row 46 as planned. Of its 51 block RAMs, 46 are placed on row 22 and 5 on row 46, and the statistics put all 18 of theirs on row 46 (DP16KD sites in the routed netlist). Ports 0 to 3 share the left and bottom of the die (port 1 on the left edge in rows 44 to 67, ports 0, 2 and 3 along the bottom), port 4 sits at the top right beside the lookup, and ports 5, 6 and 7 run down the right side. Each port holds 7,340 to 8,138 cells, against 6,700 to 7,500 in release 1.2. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them.
+
+The worst core path of seeds 4 and 2 runs in feed B's parser from the parser's line reset stage through the parse step into the CRC registers (9.31 and 10.00 ns, of which 7.60 and 8.29 ns is routing). Seed 3's runs in the same parser into the write data of the descriptor queue (9.13 ns). Seed 1 misses core_clk at 95.20 MHz on the arbiter's resynchronization compare, from resync_held to the behind flag (10.50 ns, of which 7.96 ns is routing).
