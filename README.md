@@ -39,33 +39,29 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Main now holds release 1.3 and the fixes of six faults seen at the pins: a line that rejoins ahead of the live line, heartbeats behind queued frames, a lagging copy taken as a resynchronization, stale subscriber link status after a receive clock stop, MAX_PAYLOAD's upper bits and the top sequence number (runs/six_faults.md, doc/design_review.rst, section Arbitration, heartbeat and link status changes). It is not released. The short cases pass (121 of 121 on the integration commit), but the whole-device run of the final RTL, the release run and the Murphi models of the new rules have not been made (known issue 35). The first whole-device run of the fixes met every clock and hold on all four seeds, with core_clk 101.57 MHz on seed 4, and failed one crossing row that the RTL has changed since. Release 1.2, commit 086e639, stays the current release. Release 1.2's record is runs/release.md at commit c78dbf2, release 1.1 was commit de27204 (runs/release.md at commit a030355), and release 1.0 was commit 5ae60a8 (runs/release_1_0.md). The table below gives release 1.3's figures from the release run of 1ba148f, before these fixes.
+Main holds release 1.3 with the fixes of six faults seen at the pins: a line that rejoins ahead of the live line, heartbeats behind queued frames, a lagging copy taken as a resynchronization, stale subscriber link status after a receive clock stop, MAX_PAYLOAD's upper bits and the top sequence number (runs/six_faults.md, doc/design_review.rst, sections Arbitration, heartbeat and link status changes and Went-back resynchronization rule). The release run of commit 8477f50, from a clean checkout with an empty build folder, passed all 17 steps (runs/release.md), so 8477f50 is release 1.3. The commits after it add test cases, Murphi models and documents, with no change under rtl/ or constraints/. Release 1.2 was commit 086e639 (runs/release.md at commit c78dbf2), release 1.1 commit de27204 and release 1.0 commit 5ae60a8 (runs/release_1_0.md).
 
-The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/ since release 1.2. Figures below come from the release run of 1ba148f unless another run is named.
+The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/ since release 1.2. Figures below come from the release run of 8477f50 unless another run is named.
 
-| release 1.3 item | state | figure, run |
+| item | state | figure, run |
 |---|---|---|
-| specification, interface, memory table, review rows I1 to I7, Q1 to Q13 and T1 | written | doc/specification.rst, doc/interface.rst, doc/design_review.rst |
-| check bits of every block RAM word the unit acts on | met in simulation | symbol slots (check bits, at each lookup and scrub), type table copies (parity of each copy, at each lookup and scrub), descriptor queue rows (parity of each 18-bit word, at each fetch), template words (parity of each byte, when the transmit MAC reads it), header slot length and area fields (parity in slot word 3), statistics counters (check bits, at each increment and sent read); the other memories and what detects an upset in them are in the specification's memory table (known issue 33) |
-| table errors as numbered drops, TABLE_DROPS, TABLE_ERRORS, TYPE_ERRORS | met in simulation | integrity_bitmap_bit, integrity_symbol_bit, integrity_valid_bit, integrity_check_bit, integrity_other_way, integrity_other_bank, integrity_lookup_first, integrity_type_copy, integrity_type_move_off, each against the model on every port |
-| scrub within its derived sweep, under traffic and host load | met in simulation | 1,148 core cycles (11.48 us) per sweep on average under full-rate traffic, 256 TYPE_PORTS words and table commits (integrity_scrub_load), against the specification's bound of 1,385 cycles (13.85 us); an idle sweep is 1,024 cycles (10.24 us); no lookup or host word delayed, TYPE_PORTS words at most 16 cycles with one wait |
-| repair, refusal and injection | met in simulation | integrity_repair_traffic, integrity_type_copy, integrity_type_unused, integrity_type_split_write, integrity_inject, integrity_core_reset, integrity_stats_counter, integrity_stats_prefetch |
-| descriptor, template and header slot upsets | met in simulation, one case not reachable | integrity_desc_rejoin, integrity_desc_line_lost, integrity_template, integrity_template_heartbeat, integrity_template_apply_restart, integrity_template_source_mac, integrity_slot_length, integrity_slot_area, integrity_slot_parity, integrity_slot_unchecked; a descriptor upset that costs a message on a line that alone carries it cannot be made from the pins (known issue 28) |
-| latency with the checks in | met in simulation | 968 ns worst with a held message (s1_filler_copy) and 558 ns without a hold (full_table_line_rate), as in release 1.2, so the checks add no cycle to the message path; 947 ns behind a heartbeat (full_24_every_port_hb) |
-| short and full-length cases, unit benches | met | 119 passed, 0 failed (107 short and 12 full-length, the scrub running in each), 6 of 6 unit benches |
-| line coverage of rtl/ | met | 97.5%, 3,005 of 3,083 lines, over every case |
-| planted bugs | met | 28 of 28 active rows caught; M024 to M031 drawn over the lines changed since release 1.2 (`scripts/mutate.py draw --since 086e639 --seed 20261230`), M003 retired because release 1.3 replaced its line, M019 and M021 equivalent |
-| smoke case on the synthesized netlist | met | passed, 21.9 min |
-| units out of context a third above their clocks | met | on seed 4: lookup 140.69, statistics 148.32, parser 135.37, arbiter 148.48, host registers 192.46, repack 146.33 and 208.94 on tx_clk, TX MAC 229.83, RX MAC 213.13 and 211.46 MHz against 133 and 166 |
-| whole design synthesized | met | 52,254 LUT4 with carry cells, 42,807 flip-flops, 96 TRELLIS_DPR16X4; about 4,100 LUTs above release 1.2 (known issue 2) |
-| block RAMs against 208 | met | 127 of 208; the checks added 2, because the statistics counters grew from 32 to 36 bits and map as 18 blocks of 8K x 2, and every other check bit sits in the spare width of a block already used (runs/closure_1_3.md) |
-| every clock and hold met on all four seeds, 100 and 125 MHz on seed 4 and one other | missed on seed 4 in the release run | release run of 1ba148f: core_clk 99.08 MHz on seed 4, below 100, and 107.23, 107.01 and 104.56 MHz on seeds 1 to 3; tx_clk 161.84, 156.62, 168.58 and 163.32 MHz; hold met on all four (known issue 30) |
-| 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | missed for core_clk | core_clk -0.093, +0.674, +0.655 and +0.436 ns on seeds 4, 1, 2 and 3, so seeds 1 and 2 have 0.5 ns and the committed seed has none; tx_clk +1.821, +1.615, +2.068 and +1.877 ns (known issue 30) |
-| every clock crossing listed, synchronized and bounded in the routed delays | met | 31 of 31 crossing rows within their bounds on all four seeds, the header slot fault handshake being the new row (doc/clocks_resets.rst, scripts/cdc_check.py) |
-| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from the release 1.2 run; not taken again, because the release 1.3 run did not pass |
-| four-state Icarus run, no unknown control output after reset | met before the release run, not finished in it | passed on 690d35f (the RTL of the third run), still running in the release run when this was written |
-| bitstream packs | not run | the bit step of the release run stops on the failed timing check of seed 4 |
-| CI from a clean clone with an empty HOME | passes, above twenty minutes alone | alone on 5f8a235: 21 min 31 s (runs/six_faults.md); earlier: .ci/run from a fresh clone of f86d429 with an empty HOME, beside two whole-device runs: passed in 16 min 6 s, 107 short cases, 6 unit benches, 58 flow self-tests, 22 pin cases, pack, 28 of 28 active planted bugs (runs/ci_time.md); an attempt alone on 1ba148f stopped when the disk filled (known issue 26) |
+| the six faults at the pins | met in simulation | each with a case that fails on 5f8a235 (runs/six_faults.md), and nine more cases of the resynchronization rule added since (sim/tb/README.md, Resynchronization cases) |
+| short and full-length cases, unit benches | met | 137 passed, 0 failed in the release run; 130 short cases and 6 of 6 unit benches in CI from a fresh clone of ffff488, which has the cases added after the release run |
+| latency | met in simulation | 968 ns worst with a held message (s1_filler_copy), 558 ns without a hold (full_table_line_rate), 936 ns behind a heartbeat (full_24_every_port_hb) and 943 ns in hb_latency_sweep; frames after a completed rejoin are later than 1 us (known issue 5) |
+| rates | met in simulation | 4.928 million 24-byte messages per second on each line and port (full_24_every_port_hb) |
+| line coverage of rtl/ | met | 97.3% over every case |
+| planted bugs | met | 28 of 28 active rows caught, M019 and M021 equivalent, M003 retired |
+| Murphi models of the arbitration | met, one rule behind in the release run | the release run checked the went-back rule without the lone-line mark; `make model` on ffff488 checks the lone-line mark and the forgotten head, 10,341,550 and 49,598,875 states with no error in 114 s and 83 s (known issue 39) |
+| smoke case on the synthesized netlist | met | passed, 45.6 min |
+| four-state Icarus run, no unknown control output after reset | met | passed, 1,000 samples of 32 control outputs known after reset, 86.2 min |
+| units out of context a third above their clocks | met | on seed 4: lookup 140.69, statistics 148.32, parser 146.48, arbiter 147.99, host registers 186.95, repack 148.28 and 191.90 on tx_clk, TX MAC 234.80, RX MAC 213.13 and 211.46 MHz against 133 and 166 |
+| whole design synthesized | met | 52,360 LUT4 with carry cells, 42,997 flip-flops, 96 TRELLIS_DPR16X4, 127 of 208 block RAMs (known issue 2) |
+| every clock and hold met on the committed seed and at least one other | met | core_clk 107.46, 95.20, 100.02 and 109.55 MHz on seeds 4, 1, 2 and 3, so seed 1 misses 100 MHz (known issue 35); tx_clk 166.20, 164.12, 144.78 and 155.11 MHz; hold met on all four |
+| 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | missed for core_clk | core_clk +0.694, -0.504, +0.002 and +0.872 ns on seeds 4, 1, 2 and 3, so only seeds 4 and 3 have 0.5 ns; tx_clk at least +1.093 ns on every seed (known issue 35) |
+| every clock crossing listed, synchronized and bounded in the routed delays | met | 33 of 33 crossing rows on all four seeds (doc/clocks_resets.rst, scripts/cdc_check.py) |
+| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from seed 4 of the release run of 8477f50; the release of the QSPI data pins at CS_N high closes only if the unknown set-to-output delay of the I/O register is at most 3.39 ns (known issue 1) |
+| bitstream packs | met | the bit step of the release run |
+| CI from a clean clone with an empty HOME | passes, above twenty minutes | .ci/run from a fresh clone of ffff488 with an empty HOME passed in 1,545 s (25 min 45 s) beside the release run's four-state step and a model run: pack 1,545 s, planted bugs 1,372 s, unit benches 1,261 s, short cases 1,246 s; alone on 5f8a235 it took 21 min 31 s (known issue 26) |
 
 ## Known issues
 
@@ -96,7 +92,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 23. Planted bugs M019 and M021 are equivalent and stay listed. M017, an area freed while 32 frames of it are queued, is caught only by apply_queue_full, which the planted-bug check now runs, and the repack unit bench does not catch it. The bound on freeing the areas after a flush (32 areas within 64 cycles) is argued in the specification and guarded by a simulation check, and no case tests it.
 24. The parser's lost-message events were proved equal to the previous parser with Yosys in two-valued logic only, and its phase register change for a failed message CRC rests on the unit bench and the top-level cases.
 25. The TX reset has a synchronizer for each die side, but nextpnr places the right-side one near the PLL on seeds 4 and 1, so the release of ports 4 to 7 still crosses the top of the die. It leaves from a flop of its own and arrives in about 4.3 ns (runs/host_path_clear_tx_reset.md), off the worst paths.
-26. CI alone from a fresh clone of 5f8a235, on a quiet machine of 15 cores, passed in 21 min 31 s, above the twenty minutes it aims at (runs/six_faults.md). Its pack step with synthesis took 1,292 s, and Yosys used 374 s of CPU in 1,267 s, so it waits on the load of the other steps. Earlier: The attempt on 1ba148f, on a quiet machine, stopped after about 8 minutes when the disk filled, with its lint, pin, flow and self-test steps passed and the planted-bug, unit, sim and pack steps failed on writes (runs/ci_time.md). A fresh clone of f86d429 then passed in 16 min 6 s beside two whole-device runs, within the twenty minutes it aims at but not alone. Its longest steps were pack (966 s, synthesis included), the planted-bug check (897 s, 28 active rows) and the unit benches (797 s). Release 1.2's CI took 28 min 15 s beside its release run.
+26. CI from a fresh clone of ffff488 with an empty HOME passed in 1,545 s (25 min 45 s) beside the release run's four-state step and a model run, above the twenty minutes it aims at. Its pack step with synthesis was the longest. CI alone from a fresh clone of 5f8a235, on a quiet machine of 15 cores, passed in 21 min 31 s, above the twenty minutes it aims at (runs/six_faults.md). Its pack step with synthesis took 1,292 s, and Yosys used 374 s of CPU in 1,267 s, so it waits on the load of the other steps. Earlier: The attempt on 1ba148f, on a quiet machine, stopped after about 8 minutes when the disk filled, with its lint, pin, flow and self-test steps passed and the planted-bug, unit, sim and pack steps failed on writes (runs/ci_time.md). A fresh clone of f86d429 then passed in 16 min 6 s beside two whole-device runs, within the twenty minutes it aims at but not alone. Its longest steps were pack (966 s, synthesis included), the planted-bug check (897 s, 28 active rows) and the unit benches (797 s). Release 1.2's CI took 28 min 15 s beside its release run.
 27. Closed in release 1.3. hb_drop_gap failed on the first-step RTL of release 1.3, whose last message of the traffic for port 0 was sent rather than dropped for a header slot. It passes unchanged on the integrated RTL.
 28. A descriptor upset that costs a message on a line that alone carries it cannot be made from the pins, so the requirement's case of a flipped descriptor on a line alone with the gap visible is not met at the top level. A line whose messages are taken waits at most the gap timeout (200 ns) for the other line, and the copy engine queues four messages, so no descriptor of it waits in its queue (integrity_desc_alone and integrity_desc_filler read a queue peak of 0). Only a rejoining line that leads builds a queue, and its messages matter only once the live line is lost, which is seen 2.24 us after that line's last frame, when the queue has emptied. The nearest case, integrity_desc_line_lost, discards 16 descriptors of a rejoining line and then loses the live line, with one gap of 17 messages that equals what port 0 misses. The discard of a failing descriptor and the other line's copy taking its place are checked in the parser unit bench and in integrity_desc_rejoin (no gap). A queued descriptor hit by two upsets in one word passes its parity, and in an early draft of a case its buffer pointer then moved past the allocation pointer and the line counted every later message in BUFFER_DROPS until a core reset. A double error is outside what the parity promises, but the line does not recover from it by itself.
 29. Closed in release 1.3. integrity_type_copy passes with the model of review finding Q1 (a write of a good copy goes ahead while the other copy fails in use), and integrity_type_move_off covers the finding itself.
@@ -109,4 +105,4 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 36. A subscriber receive clock that stops during a core reset, or within about 1,030 core cycles before its end, can let the port come up on its old in-band status for up to about 10 us after the reset, because the activity detector restarts its count with the core. Found by reasoning, not fixed.
 37. A resynchronization needs a line whose own numbers went back, or a line that is live alone. While both lines are live, a line that jumps ahead and goes on from the jumped number never resynchronizes, which is what the format allows, and a restart of the numbers within one session, which the format forbids, resynchronizes only on the line that went back. RESYNC_TIMEOUT must exceed the lag between the lines, since a line left alone by the loss of a leader that leads by more, or both lines after a restart with such a lag, send lagging copies twice (runs/model.md). Review findings W3 to W5 are open. Every restart drops the messages that arrive before the count expires, counted as duplicates or stale and not in the gap log (W3). A jump that passes its CRC while the other line is live sends the other line's messages again under the jumped numbers (W4). A rejoining line can hold messages from before a restart of one session and have them taken in place of the new ones (W5). arb_resync_jump_silent_live shows review finding L7 at the pins, a jump on one line while the other is live and silent, and three more cases show the rule's other consequences (sim/tb/README.md, Resynchronization cases). No case places a take or live hold within two cycles of a head that went back, a live hold that clears the mark, or a rejoining line whose numbers go back. The testbench's reference model followed the replaced every-line rule until these cases, and the short cases passed with it because none of them reached the difference.
 38. Closed. The parser out of context missed its 133 MHz bar at 130.96 MHz on seed 4, on the descriptor queue's read path, where Yosys had placed a bypass LUT behind the block RAM outputs for a read of the row being written. A fetch never reads that row, so the queue array now carries no_rw_check, with a simulation check in the parser that fires on such a read (runs/ooc_parser.md). The parser reached 146.48 MHz and the arbiter, with the went-back rule, 157.33 MHz in the stopped release run of f2a5ddd (runs/six_faults.md). The check fired on a copy whose write address followed the fetched slot, but the parser unit bench never fetches in the cycle of a write, so only the top-level cases exercise it, and how often they do was not counted.
-39. `make model` checks the lone-line mark and the forgotten head in 10.3 and 49.6 million states, 124 s and 96 s with the verifiers' threads on 15 cores (runs/model.md), but with one thread the two models take 449 s and 1,096 s, beyond the 300 s limit of each, and under a load average of 71 a run was killed at the limit. CI does not run the models, and the release runs them on a machine shared with its other steps. The pipeline model has no restart run and no liveness property.
+39. `make model` checks the lone-line mark and the forgotten head in 10.3 and 49.6 million states, 124 s and 96 s with the verifiers' threads on 15 cores (runs/model.md), but with one thread the two models take 449 s and 1,096 s, beyond the 300 s limit of each, and two runs under load were killed at the limit, one at a load average of 71 and one on ffff488 beside CI, whose message model had 7.5 million states after 293 s. The same commit then passed on a quieter machine in 114 s and 83 s. CI does not run the models, and the release runs them on a machine shared with its other steps. The pipeline model has no restart run and no liveness property.
