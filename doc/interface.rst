@@ -178,7 +178,7 @@ offset  name                    counts
 0x3C    FLUSHED                 a rejoining line's held messages dropped to make room in its buffer
 ======  ======================  ======================================================
 
-Every frame is counted in RX_FRAMES from its status word. The other line counters follow the first rule below that applies. RX_ER in the preamble is ignored, and such a frame counts by its FCS. A packet with count 0 and an empty payload passes every check and counts in RX_FRAMES alone. The status counters are independent of the others, since messages are passed on before the status word arrives.
+Every frame is counted in RX_FRAMES from its status word. The other line counters follow the first rule below that applies. RX_ER on a preamble byte that reads 0x55 is ignored, and such a frame counts by its FCS. Any other byte before the SFD makes a frame without SFD, and a burst of 0x55 bytes that ends without an SFD is not a frame and is not counted. A packet with count 0 and an empty payload passes every check and counts in RX_FRAMES alone. The status counters are independent of the others, since messages are passed on before the status word arrives.
 
 ========================================================================  ==============================================================
 case                                                                      counted
@@ -192,7 +192,7 @@ total length not UDP length + 20, or UDP length under 24                  IP_ERR
 frame ends before the packet header does                                  IP_ERRORS, or FILTERED if its EtherType was not 0x0800
 packet header CRC wrong                                                   PKT_CRC_ERRORS
 message length outside 24 to 128 or past the payload                      MALFORMED, and DISCARDED for it and every later message
-count not 0, and payload and count disagree or room for under 24 bytes    MALFORMED, and DISCARDED for the messages not begun
+payload and count disagree, or count above 0 and room for under 24 bytes  MALFORMED, and DISCARDED for the messages not begun
 message CRC wrong                                                         MSG_CRC_ERRORS, and DISCARDED for every later message
 frame ends inside a message                                               MALFORMED, and DISCARDED for it and every later message
 no buffer space or descriptor entry when the message starts               BUFFER_DROPS, and the rest of the packet goes on

@@ -15,7 +15,7 @@ A feed frame is Ethernet II without a VLAN tag, carrying IPv4 with a 20-byte hea
 - the destination address equals the line's group (FEED_GROUP_A or FEED_GROUP_B) and the UDP destination port equals the line's port (FEED_PORT);
 - the IPv4 total length and the UDP length agree with each other and do not exceed the frame.
 
-The destination MAC address and the UDP checksum are not checked. Frames that fail a check are counted and discarded whole. The MAC takes a frame after a preamble of any length and an interframe gap of 8 bytes or more.
+The destination MAC address and the UDP checksum are not checked. Frames that fail a check are counted and discarded whole. The MAC takes a frame after any number of 0x55 preamble bytes, none included, and an interframe gap of 8 bytes or more.
 
 Packet header
 ~~~~~~~~~~~~~
@@ -76,7 +76,7 @@ messages                  copied unchanged, CRC included
 
 The header is 58 bytes, and the frame is at most 1,518 bytes with its FCS, so a frame carries at most 1,456 bytes of messages.
 
-A frame with message count 0 and an empty payload is a heartbeat (see Heartbeat). Its IPv4 total length is 44 and its UDP length 24, and two zero bytes pad it to the 60-byte Ethernet minimum, so it is 64 bytes with the FCS, which covers the pad. The UDP and IPv4 checksums cover the 24-byte datagram and not the pad. A feed packet with count 0 and an empty payload is accepted as well and counts in no parse counter, so the rule that a payload with room for under 24 bytes is malformed applies only to a packet with a count above 0.
+A frame with message count 0 and an empty payload is a heartbeat (see Heartbeat). Its IPv4 total length is 44 and its UDP length 24, and two zero bytes pad it to the 60-byte Ethernet minimum, so it is 64 bytes with the FCS, which covers the pad. The UDP and IPv4 checksums cover the 24-byte datagram and not the pad. A feed packet with count 0 and an empty payload is accepted as well and counts in no parse counter, while count 0 with a payload is malformed, and the rule that a payload with room for under 24 bytes is malformed applies only to a count above 0.
 
 Every port keeps its own 64-bit sequence number, which starts at 1 after a core reset or a restart from the host. Every message whose bitmap selects the port and whose type the port's mask passes takes the next number, whether the port sends it or drops it. A message that the mask removes takes no number (see Message-type mask).
 
@@ -463,7 +463,7 @@ Largest lead. A rejoin completes when the flag has not risen by the time the liv
 Line loss and rejoin
 --------------------
 
-The link monitor declares a line down when its receive clock has not toggled for 32 core cycles or its PHY reports link down in the RGMII in-band status. Either cause holds the line's receive domain and RX FIFO in reset, and the parser discards the frame and message it was reading. The reset ends only after the receive clock has again been within tolerance for 100 us, and the line then comes up when the in-band status shows link up. A line whose link goes down and up while the clock runs is therefore back 100 to 200 us after the link went down, or when its status shows link up, if that is later. The core is never reset for line loss.
+The link monitor declares a line down when its receive clock has not toggled for 32 core cycles or its PHY reports link down in the RGMII in-band status. Either cause holds the line's receive domain and RX FIFO in reset, and the parser discards the frame and message it was reading. The reset ends only after the receive clock has again been within tolerance for 100 us, and the line then comes up when the in-band status shows link up. A line whose link goes down and up while the clock runs is therefore back 100 to 200 us after the unit sees the link go down, or when its status shows link up, if that is later. The status is read in idle cycles only, and the release clears it, so a line that still receives frames sees the change at the next interframe gap and takes its status again at the first gap after the release, up to one frame of 1,526 bytes (12.21 us) later. The core is never reset for line loss.
 
 The parser's message buffer and descriptor queue are not cleared by a line reset. Messages that the line completed before it was lost are decided by the normal rules, a copy in progress runs to its last word, and the line counts as down only once the arbiter has no message of it left. A copy that the lost line had not finished never reaches the arbiter, and the other line's copy is taken when it is complete. Holds on the other line then end at once. Output therefore continues without a gap, provided the other line delivers every message.
 
