@@ -32,6 +32,19 @@ DEVICE    := --85k --package CABGA554 --speed 7
 TB_DIR    := $(BUILD)/tb
 TB_CASES  := $(PYTHON) sim/tb/run_cases.py --cases tests/cases
 
+# TESTBENCH BUILDS
+# Verilator's C++ goes through ccache where it is installed. Paths are taken relative to the
+# folder that holds both the tree and build/, and every planted-bug tree under build/mutants
+# has the same layout, so a mutant recompiles only the files that its change reaches. A
+# planted-bug tree's own make keeps the cache and base folder of the make that started it.
+ifneq ($(shell command -v ccache),)
+BUILD_REAL := $(realpath $(BUILD))
+export OBJCACHE := ccache
+export CCACHE_DIR ?= $(abspath $(BUILD))/ccache
+export CCACHE_BASEDIR ?= $(if $(filter $(CURDIR)/%,$(BUILD_REAL)),$(CURDIR),$(BUILD_REAL))
+export CCACHE_NOHASHDIR := 1
+endif
+
 need = @for file in $(1); do test -e $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
 .PHONY: fourstate-selftest unit sim-quick all lint lint-verilator lint-slang synth pack pnr pnr-seeds placement bit timing-check ooc-all \

@@ -585,6 +585,13 @@ def check(root, table, work, jobs, command, timeout, ids):
     # jobserver, and a stopped mutant would take its tokens with it.
     clean = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     environment = dict(clean, CASES_STOP_AT_FAILURE="1", TB_JOBS="2")
+    # Under ccache the unchanged testbench is built before any mutant starts, so that the mutants
+    # find its objects in the cache instead of all compiling them at once.
+    if os.environ.get("OBJCACHE") and "sim" in names:
+        fill = subprocess.run(["sim/tb/build.sh", "build/tb/rtl"], cwd=work / "unchanged-sim", env=clean,
+                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if fill.returncode != 0:
+            print(f"mutation check: the unchanged testbench did not build ahead of the mutants\n{fill.stdout}")
     run_all(runs, jobs, timeout, environment, clean)
 
     passed = failed = 0
