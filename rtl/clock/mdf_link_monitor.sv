@@ -134,6 +134,7 @@ module mdf_link_monitor #(
     // line state in the core clock
     logic stall_seen;
     logic stalled;
+    logic clock_seen;                           // a toggle since the core reset
     logic link_ok;
     logic rx_reset_seen;                        // feed_rx_rst through two flops
     logic line_fault;
@@ -152,14 +153,16 @@ module mdf_link_monitor #(
     // 32 cycles after the last toggle.
     mdf_clock_activity #(.TOGGLE_LOG2(2), .TIMEOUT(STALL_CYCLES - 1)) clock_watch (
       .watched_clk(feed_rx_clk[line]), .watched_rst(monitor_rst),
-      .clk(clk), .rst(rst), .stalled(stall_seen)
+      .clk(clk), .rst(rst), .stalled(stall_seen), .toggled(clock_seen)
     );
 
     mdf_status_sync #(.STABLE_CYCLES(STABLE_CYCLES)) link_sync (
       .clk(clk), .rst(rst), .d(feed_link_up[line]), .q(link_ok)
     );
 
-    assign line_fault       = stalled || !link_ok || rx_reset_seen;
+    // A clock that stopped just before or during a core reset is not yet declared stalled, and
+    // its receive side still holds the old status, so the line waits for a toggle after the reset.
+    assign line_fault       = stalled || !clock_seen || !link_ok || rx_reset_seen;
     assign going_down[line] = line_up[line] && line_fault;
     assign coming_up[line]  = !line_up[line] && !line_fault && !reset_request;
 
@@ -196,6 +199,7 @@ module mdf_link_monitor #(
   for (genvar port = 0; port < 8; port++) begin : sub
     logic       monitor_rst;
     logic       stall_seen;
+    logic       clock_seen;                     // a toggle since the core reset
     logic       clock_lost;
     logic       lost_rst;
     logic       status_clear;
@@ -208,7 +212,7 @@ module mdf_link_monitor #(
 
     mdf_clock_activity #(.TOGGLE_LOG2(1), .TIMEOUT(SUB_STALL_CYCLES - 1)) clock_watch (
       .watched_clk(sub_rx_clk[port]), .watched_rst(monitor_rst),
-      .clk(clk), .rst(rst), .stalled(stall_seen)
+      .clk(clk), .rst(rst), .stalled(stall_seen), .toggled(clock_seen)
     );
 
     // clock lost reset
@@ -238,9 +242,11 @@ module mdf_link_monitor #(
       .q(status)
     );
 
+    // As on the feed lines, a port waits for a toggle after a core reset, so the status held by
+    // a clock that stopped near the reset never reaches it.
     always_ff @(posedge clk or posedge rst)
       if (rst) port_link_up[port] <= 1'b0;
-      else     port_link_up[port] <= status[0] && !stall_seen;
+      else     port_link_up[port] <= status[0] && !stall_seen && clock_seen;
 
     assign port_speed[port]   = status[2:1];
     assign port_duplex[port]  = status[3];
