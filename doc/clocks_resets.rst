@@ -173,7 +173,7 @@ The link monitor's core-domain outputs are read by units all over the die, so ea
 - The line reset copies for each RX MAC and parser are asserted asynchronously with ``line_reset`` and released one core cycle after it. The FIFO read side leaves the line reset two cycles after the parser, through its own synchronizer, which is harmless because the FIFO is empty then.
 - The line state inside the monitor reads the receive reset through two core flops instead of ``line_reset``, because ``line_reset`` asserts asynchronously and its fanout could see it in different cycles.
 - A subscriber port whose receive clock is declared stopped resets its in-band status in the port's clock and its status filter in core_clk. Both resets are asserted from the flop ``clock_lost``, one cycle after the stall flag, because the flag is a compare of the idle count and could glitch. The clock-lost reset has its own two flops in the port's clock, released once the clock runs, and is ORed there with the sys_rst synchronizer's output, so no gate sits between sys_rst and its flops. The filter's clock-lost reset is released by two core flops and ORed with the core reset. The clock activity detector has a reset synchronizer of its own from sys_rst alone, so it keeps counting through the stop and sees the clock return.
-- After a core reset the activity detector counts a toggle only from its fourth core edge, once its synchronizer and its last-value flop both carry the toggle's level, and a feed line or subscriber port comes up only after one toggle. The receive side keeps its in-band status through a core reset, so a clock that stopped shortly before or during the reset would otherwise pass that status until the stall timeout.
+- After a core reset a subscriber port's activity detector counts a toggle only from its fourth core edge, once its synchronizer and its last-value flop both carry the toggle's level, and the port shows no link, speed or duplex until one toggle. A core reset leaves the port's in-band status in its own clock, so a clock that stopped shortly before or during the reset would otherwise pass that status until the stall timeout. A feed line needs no such flag, because the core reset also resets its receive side and in-band status.
 - The stall flags are registered, and the clock activity timeouts are set one cycle shorter to match, so a feed line is still declared down 32 core cycles after its last activity toggle. A subscriber port's link status leaves the monitor from a flop, so a port sees an in-band status change two cycles later than before and a stopped clock one cycle later.
 
 PHY reset outputs

@@ -285,7 +285,7 @@ offset  name            access  reset  fields
 
 The settings of one APPLY take effect on a port together, at one message boundary of that port. They are the port's shadow registers when bit n is set, the global shadows when bit 16 is set, and the sequence restart when bit 8 + n is set. The boundary comes at most 200 core cycles after the core cycle in which the APPLY register is written, whatever the port's queue holds. At the boundary the port closes its open frame as its flush timeout would. Every frame opened before the boundary carries the old header settings, limits and numbering, and every frame opened after it carries the new ones. After a restart the first message for the port after the boundary is number 1, and a message for the port that arrives before the boundary takes its number in the old count, whether the port sends it or drops it. An APPLY that reaches a port while an earlier one still waits for its boundary may share that boundary or take the next one, within the same 200 cycles. After a restart NEXT_SEQ keeps the old count until the first message for the port after the boundary, and reads 2 or more from then on.
 
-PORT_STATUS bits [3:0] and STATUS bit 8 + n follow the PHY's in-band status within the bounds of the specification (Heartbeat). When the port's receive clock stops they read 0 within the specification's bound for a stopped clock, and IRQ_STATUS bit 5 is set if the link was up. They stay 0 until the returning clock's in-band status has passed the filter, so no status from before the stop is ever reported. A clock that returns with link down therefore changes no bit and sets no IRQ_STATUS bit, and the port counts every message in DROPS_DOWN until the PHY reports link up. A clock that returns with link up sets the link bit and IRQ_STATUS bit 5 within the specification's bound for a returning clock.
+PORT_STATUS bits [3:0] and STATUS bit 8 + n follow the PHY's in-band status within the bounds of the specification (Heartbeat). When the port's receive clock stops they read 0 within the specification's bound for a stopped clock, and IRQ_STATUS bit 5 is set if the link was up. After a core reset they read 0 until the port's receive clock has toggled, so a clock that stopped shortly before or during the reset shows no status. They stay 0 until the returning clock's in-band status has passed the filter, so no status from before the stop is ever reported. A clock that returns with link down therefore changes no bit and sets no IRQ_STATUS bit, and the port counts every message in DROPS_DOWN until the PHY reports link up. A clock that returns with link up sets the link bit and IRQ_STATUS bit 5 within the specification's bound for a returning clock.
 
 Heartbeat
 ~~~~~~~~~

@@ -334,7 +334,7 @@ A subscriber port's link is down while its PHY's in-band status reads link down 
 - A stopped receive clock is seen at most 2 + 1 + 1,023 + 3 + 1 = 1,030 core cycles (10.30 us) after its last edge (the synchronizer, the cycle that clears the idle count, the timeout, the three registers and the late flop) at any speed, since the last toggle comes at the last edge at the latest. The 800 ns between toggles of a 2.5 MHz clock stay far below the timeout.
 - A receive clock that returns with link up unblocks the port at most 6 receive clock periods and 29 core cycles after its first edge. The stop has reset the port's in-band status and filter (Resets), so the new status must pass the whole chain. The first activity toggle comes by the second edge (1 period) and clears the stop 2 + 1 + 1 + 1 = 5 core cycles later (the synchronizer, the cycle that clears the idle count, the flop that holds the stop and the late flop). The receive reset is released on the second receive edge after that, or the third when its first flop resolves late (3 periods), and the status register takes the status on the second edge after the release (2 periods). The 24 core cycles of a status change follow. The filter leaves its own reset two core cycles after the stop clears, before the new status reaches it. That is 6 x 8 + 290 = 338 ns at 1,000 Mb/s, 6 x 40 + 290 = 530 ns at 100 Mb/s and 6 x 400 + 290 = 2,690 ns at 10 Mb/s.
 - A receive clock that returns with link down leaves the port blocked, with no link change, and the port then follows the PHY's status within the bound of a status change. No status from before the stop reaches the port, whenever the clock returns.
-- After a core reset the port stays blocked until the monitor has seen an activity toggle of its receive clock. A clock that stopped shortly before or during the reset has not yet been declared stopped, and the port's in-band status still holds the value from before the stop, so without the toggle the port would come up on that status for up to 10.30 us. A running clock toggles within 2 receive clock periods, and the port sees it 2 + 1 + 3 + 1 = 7 core cycles later (the synchronizer, the toggle flag, the three registers and the late flop). The detector takes a toggle only from the fourth core edge after the reset, because its synchronizer leaves reset at 0 whatever it carries, which the status filter's 16 cycles cover. That is 2 x 400 + 70 = 870 ns at 10 Mb/s, and the port comes up at the later of that and the bound of a status change.
+- After a core reset the port stays blocked, and PORT_STATUS bits [3:0] read 0, until the monitor has seen an activity toggle of its receive clock. A core reset leaves the in-band status in the port's clock as it was, and a clock that stopped shortly before or during the reset is declared stopped 1,030 core cycles after the end of the reset, so without the toggle the port would come up on its old status for up to 10.30 us. A running clock toggles within 2 receive clock periods, and the port sees it 2 + 1 + 3 + 1 = 7 core cycles later (the synchronizer, the toggle flag, the three registers and the late flop). The detector takes a toggle only from the fourth core edge after the reset, because its synchronizer leaves reset at 0 whatever it carries, which the status filter's 16 cycles cover. That is 2 x 400 + 70 = 870 ns at 10 Mb/s, and the port comes up at the later of that and the bound of a status change.
 
 The count is held at 0 while the port is blocked, has an open frame or its transmit side is busy, so it restarts when the transmitter goes idle. With an applied HEARTBEAT of H, the port starts a heartbeat in the first cycle in which the count has reached 100 x H core cycles and all of the following hold:
 
@@ -464,7 +464,7 @@ Largest lead. A rejoin completes when the flag has not risen by the time the liv
 Line loss and rejoin
 --------------------
 
-The link monitor declares a line down when its receive clock has not toggled for 32 core cycles or its PHY reports link down in the RGMII in-band status. Either cause holds the line's receive domain and RX FIFO in reset, and the parser discards the frame and message it was reading. The reset ends only after the receive clock has again been within tolerance for 100 us, and the line then comes up when the in-band status shows link up. A line whose link goes down and up while the clock runs is therefore back 100 to 200 us after the link went down, or when its status shows link up, if that is later. The core is never reset for line loss. After a core reset a line comes up only once the monitor has seen an activity toggle of its receive clock, so a clock that stopped shortly before or during the reset, and has not yet been declared stopped, never lets the line up on the status its receive side still holds.
+The link monitor declares a line down when its receive clock has not toggled for 32 core cycles or its PHY reports link down in the RGMII in-band status. Either cause holds the line's receive domain and RX FIFO in reset, and the parser discards the frame and message it was reading. The reset ends only after the receive clock has again been within tolerance for 100 us, and the line then comes up when the in-band status shows link up. A line whose link goes down and up while the clock runs is therefore back 100 to 200 us after the link went down, or when its status shows link up, if that is later. The core is never reset for line loss. A core reset also resets each line's receive side with its in-band status, which stays in reset until the receive clock runs, so a line whose clock stopped shortly before or during the reset never comes up on the status from before it.
 
 The parser's message buffer and descriptor queue are not cleared by a line reset. Messages that the line completed before it was lost are decided by the normal rules, a copy in progress runs to its last word, and the line counts as down only once the arbiter has no message of it left. A copy that the lost line had not finished never reaches the arbiter, and the other line's copy is taken when it is complete. Holds on the other line then end at once. Output therefore continues without a gap, provided the other line delivers every message.
 

@@ -134,7 +134,6 @@ module mdf_link_monitor #(
     // line state in the core clock
     logic stall_seen;
     logic stalled;
-    logic clock_seen;                           // a toggle since the core reset
     logic link_ok;
     logic rx_reset_seen;                        // feed_rx_rst through two flops
     logic line_fault;
@@ -150,19 +149,20 @@ module mdf_link_monitor #(
     );
 
     // The timeout is one short because stalled is registered, so the line still goes down
-    // 32 cycles after the last toggle.
+    // 32 cycles after the last toggle. A core reset also resets the line's receive side and its
+    // in-band status, so the line needs no toggle flag to start after the reset.
+    /* verilator lint_off PINCONNECTEMPTY */
     mdf_clock_activity #(.TOGGLE_LOG2(2), .TIMEOUT(STALL_CYCLES - 1)) clock_watch (
       .watched_clk(feed_rx_clk[line]), .watched_rst(monitor_rst),
-      .clk(clk), .rst(rst), .stalled(stall_seen), .toggled(clock_seen)
+      .clk(clk), .rst(rst), .stalled(stall_seen), .toggled()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     mdf_status_sync #(.STABLE_CYCLES(STABLE_CYCLES)) link_sync (
       .clk(clk), .rst(rst), .d(feed_link_up[line]), .q(link_ok)
     );
 
-    // A clock that stopped just before or during a core reset is not yet declared stalled, and
-    // its receive side still holds the old status, so the line waits for a toggle after the reset.
-    assign line_fault       = stalled || !clock_seen || !link_ok || rx_reset_seen;
+    assign line_fault       = stalled || !link_ok || rx_reset_seen;
     assign going_down[line] = line_up[line] && line_fault;
     assign coming_up[line]  = !line_up[line] && !line_fault && !reset_request;
 
@@ -242,14 +242,15 @@ module mdf_link_monitor #(
       .q(status)
     );
 
-    // As on the feed lines, a port waits for a toggle after a core reset, so the status held by
-    // a clock that stopped near the reset never reaches it.
+    // A core reset leaves the in-band status in the port's clock as it was, and a clock that
+    // stopped near the reset is declared stopped only 1,023 cycles after it, so the port shows
+    // no status until its clock has toggled since the reset.
     always_ff @(posedge clk or posedge rst)
       if (rst) port_link_up[port] <= 1'b0;
       else     port_link_up[port] <= status[0] && !stall_seen && clock_seen;
 
-    assign port_speed[port]   = status[2:1];
-    assign port_duplex[port]  = status[3];
+    assign port_speed[port]   = clock_seen ? status[2:1] : 2'd0;
+    assign port_duplex[port]  = status[3] && clock_seen;
   end
 
   // EVENTS
