@@ -788,8 +788,8 @@ std::vector<std::string> check_port_sequence(const std::vector<Expected>& expect
 // SUBSCRIBER LINK
 std::vector<SubLinkChange> sub_link_changes(const std::vector<SubLinkEvent>& events, std::vector<std::string>& errors) {
   std::vector<SubLinkChange> changes;
-  bool status = true, running = true, declared = false, up = true;
-  double period = 8, stopped_at = 0, returned = -1e300;
+  bool status = true, running = true, declared = false, up = true, in_reset = false;
+  double period = 8, stopped_at = 0, idle_from = 0, returned = -1e300, reset_end = -1e300;
   auto move = [&](bool to, double low, double high) {
     if (to == up) return;
     up = to;
@@ -797,21 +797,41 @@ std::vector<SubLinkChange> sub_link_changes(const std::vector<SubLinkEvent>& eve
   };
   auto status_bound = [&]() { return SUB_LINK_STATUS_PERIODS * period + SUB_LINK_STATUS_CORE_NS; };
   auto return_bound = [&]() { return returned + SUB_LINK_RETURN_PERIODS * period + SUB_LINK_RETURN_CORE_NS; };
+  auto reset_bound = [&]() {
+    return reset_end + std::max(status_bound(), SUB_LINK_TOGGLE_PERIODS * period + SUB_LINK_TOGGLE_CORE_NS);
+  };
+  // The idle count does not run in a core reset, so a stop not yet declared when the reset
+  // starts is counted again from its end.
   auto declare_by = [&](double time) {
-    if (running || declared || time - stopped_at < SUB_LINK_STOP_MOST_NS) return;
+    if (running || declared || in_reset || time - idle_from < SUB_LINK_STOP_MOST_NS) return;
     declared = true;
-    move(false, stopped_at + SUB_LINK_STOP_LEAST_NS - 2 * period, stopped_at + SUB_LINK_STOP_MOST_NS);
+    move(false, stopped_at + SUB_LINK_STOP_LEAST_NS - 2 * period, idle_from + SUB_LINK_STOP_MOST_NS);
   };
 
   for (const SubLinkEvent& e : events) {
     declare_by(e.time);
-    if (!e.clock) {
+    if (e.reset != SUB_RESET_NONE && !e.on) {
+      in_reset = true;
+      move(false, e.time, e.time);
+    } else if (e.reset != SUB_RESET_NONE) {
+      in_reset = false;
+      reset_end = e.time;
+      if (e.reset == SUB_RESET_SYSTEM) {
+        // in-band status cleared, as by a declared stop
+        if (running) returned = e.time;
+        else declared = true;
+      } else if (!running && !declared) {
+        idle_from = e.time;
+      }
+      if (running && status) move(true, e.time, std::max(reset_bound(), return_bound()));
+    } else if (!e.clock) {
       status = e.on;
-      if (running) move(status, e.time, std::max(e.time + status_bound(), return_bound()));
+      if (running && !in_reset)
+        move(status, e.time, std::max({e.time + status_bound(), return_bound(), reset_bound()}));
     } else if (!e.on) {
       if (!running) continue;
       running = false;
-      stopped_at = e.time;
+      stopped_at = idle_from = e.time;
     } else if (!running) {
       double stop = e.time - stopped_at;
       if (!declared && stop >= SUB_LINK_STOP_LEAST_NS - 2 * period) {
@@ -826,8 +846,8 @@ std::vector<SubLinkChange> sub_link_changes(const std::vector<SubLinkEvent>& eve
         // status and filter reset, so link down until the returning status passes
         declared = false;
         returned = e.time;
-        if (status) move(true, e.time, return_bound());
-      } else {
+        if (status && !in_reset) move(true, e.time, return_bound());
+      } else if (!in_reset) {
         move(status, e.time, e.time + status_bound());
       }
     } else {

@@ -281,15 +281,24 @@ constexpr double HEARTBEAT_IDLE_LOW_NS = 118, HEARTBEAT_IDLE_NOMINAL_HIGH_NS = 1
 // second receive period. The stop resets the in-band status and its filter, so a returning clock
 // unblocks the port only with link up, within 6 receive periods and 29 core cycles of its first
 // edge, and one that returns with link down leaves the port blocked.
+// A core reset blocks the port, and after it the port waits for an activity toggle, seen within
+// 2 receive periods and 7 core cycles, and for its status to pass the filter again. A clock that
+// is stopped when the reset ends therefore keeps the port blocked until it returns, whatever
+// status the receive side still holds. A system reset also clears the in-band status, so the
+// port then comes up as behind a returning clock.
 constexpr double SUB_LINK_STATUS_PERIODS = 5, SUB_LINK_STATUS_CORE_NS = 240;
 constexpr double SUB_LINK_RETURN_PERIODS = 6, SUB_LINK_RETURN_CORE_NS = 290;
+constexpr double SUB_LINK_TOGGLE_PERIODS = 2, SUB_LINK_TOGGLE_CORE_NS = 70;
 constexpr double SUB_LINK_STOP_LEAST_NS = 10230, SUB_LINK_STOP_MOST_NS = 10300;
+
+enum SubLinkReset { SUB_RESET_NONE, SUB_RESET_CORE, SUB_RESET_SYSTEM };
 
 struct SubLinkEvent {
   double time;                            // ns at the pins, the first edge of a returning clock
   bool clock;                             // a receive clock stop or start, otherwise a status change
-  bool on;                                // clock running, or status link up
+  bool on;                                // clock running, status link up, or a reset that ends
   double period = 8;                      // ns, the receive clock period from a start on
+  SubLinkReset reset = SUB_RESET_NONE;    // a core or system reset that starts or ends
 };
 
 // window in which the port's link register takes its new value

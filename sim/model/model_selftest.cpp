@@ -628,6 +628,34 @@ static void test_sub_link() {
   sub_link_changes({{10000, true, false}, {20250, true, true}}, errors);
   expect(errors.size() == 1, "a stop at the bound is refused");
 
+  // a clock that stops 400 ns before a core reset, and returns with link up long after it
+  errors.clear();
+  changes = sub_link_changes({{19600, true, false}, {20000, false, false, 8, SUB_RESET_CORE},
+                              {31000, false, true, 8, SUB_RESET_CORE}, {60000, true, true}}, errors);
+  expect(errors.empty(), "a stop across a core reset returning after the stop bound");
+  expect(sub_link_blocked(changes, 20000, 59900) == 1, "blocked from the core reset until the clock returns");
+  expect(changes.size() == 2 && changes.back().up && changes.back().high == 60000 + 6 * 8 + 290,
+         "unblocked as a returning clock");
+
+  // the idle count restarts at the end of the reset, so a return 11 us after a stop inside it
+  // cannot be told apart
+  sub_link_changes({{20000, false, false, 8, SUB_RESET_CORE}, {25000, true, false},
+                    {31000, false, true, 8, SUB_RESET_CORE}, {36000, true, true}}, errors);
+  expect(errors.size() == 1, "a return before the idle count from the reset end has run out is refused");
+
+  // a running 2.5 MHz clock after a core reset, within the bound of a status change
+  changes = sub_link_changes({{1000, true, true, 400}, {1500, false, true}, {20000, false, false, 8, SUB_RESET_CORE},
+                              {31000, false, true, 8, SUB_RESET_CORE}}, errors);
+  expect(changes.size() == 2 && changes.back().up && changes.back().low == 31000 &&
+             changes.back().high == 31000 + 5 * 400 + 240, "running clock up after a core reset");
+  expect(sub_link_blocked(changes, 20100, 30900) == 1, "blocked during the core reset");
+
+  // a system reset clears the status, so the port comes up as behind a returning clock
+  changes = sub_link_changes({{0, false, false, 8, SUB_RESET_SYSTEM}, {42000, false, true, 8, SUB_RESET_SYSTEM}},
+                             errors);
+  expect(changes.size() == 2 && changes.back().high == 42000 + 6 * 8 + 290, "up after a system reset");
+  expect(errors.size() == 1, "no other stop refused");
+
   expect_equal(max_payload_register(0xFFFFF864), 100, "MAX_PAYLOAD keeps bits [10:0]");
   expect_equal(max_payload_register(0x000007FF), 1456, "MAX_PAYLOAD clamped high");
   expect_equal(max_payload_register(0x00010010), 24, "MAX_PAYLOAD clamped low");

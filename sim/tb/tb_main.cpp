@@ -505,6 +505,9 @@ class Testbench {
   uint64_t reset_end_ = 0;
   std::map<std::string, uint64_t> release_delay_;
   uint64_t core_reset_fell_ = 0;
+  uint64_t core_reset_ended_ = 0;         // ps, the last fall of core_rst, any kind of reset
+  uint64_t feed_edge_[2] = {0, 0};        // ps, last RXC edge of each line at the pins
+  uint8_t feed_rxc_ = 0;
   bool boundary_pending_ = false;
   bool first_builds_needed_ = false;      // a case statement relies on the first template builds
   int dumped_ = 0;
@@ -2002,6 +2005,21 @@ void Testbench::observe() {
       }
       note("probes sys_rst %u core_rst %u tx_rst %u feed_rx_rst %u%u line_up %u%u", value & 1, value >> 1 & 1,
            value >> 2 & 1, value >> 3 & 1, value >> 4 & 1, value >> 5 & 1, value >> 6 & 1);
+      if ((changed & 2) && !(value & 2)) core_reset_ended_ = now_;
+
+      // After a core reset a line comes up only once its receive clock has run again, so a
+      // clock that stopped shortly before or during the reset cannot bring it up.
+      for (int line = 0; line < 2; line++)
+        if ((changed & value) >> (5 + line) & 1 && core_reset_ended_ && feed_edge_[line] < core_reset_ended_) {
+#ifdef TB_NETLIST
+          fail("line %s: its receive clock stopped across a core reset, which a netlist build cannot check",
+               line_names[line]);
+#else
+          fail("line %s came up at %.3f us, but its receive clock has not run since the core reset ended at %.3f us "
+               "(last edge at %.3f us)", line_names[line], now_ / 1e6, core_reset_ended_ / 1e6,
+               feed_edge_[line] / 1e6);
+#endif
+        }
 
       // a host read in the first core cycle after core reset ends
       if ((changed & 2) && !(value & 2) && !reset_kind_.empty()) {
@@ -2073,6 +2091,9 @@ void Testbench::step_until(std::function<bool()> condition, uint64_t limit, cons
     t.ref_clk = ref_clk_;
     t.host_reset_n = !(now_ >= host_reset_low_ && now_ < host_reset_high_);
     t.feed_rxc = uint8_t(feed_[0].rxc | feed_[1].rxc << 1);
+    for (int line = 0; line < 2; line++)
+      if ((t.feed_rxc ^ feed_rxc_) >> line & 1) feed_edge_[line] = now_;
+    feed_rxc_ = t.feed_rxc;
     t.feed_rx_ctl = uint8_t(feed_[0].ctl | feed_[1].ctl << 1);
     t.feed_rxd = uint8_t(feed_[0].rxd | feed_[1].rxd << 4);
     t.sub_rxc = sub_rx_.rxc;
@@ -5036,10 +5057,23 @@ void Testbench::check_stats_events(unsigned instrument, uint32_t value, const Ra
 }
 
 // SUBSCRIBER LINK
-// The port's link register from the case's sublink and subclock statements, as times at the
-// pins in ns. A returning clock is timed from its first edge.
+// The port's link register from the case's sublink and subclock statements and the resets seen
+// on the probes, as times at the pins in ns. A returning clock is timed from its first edge.
 std::vector<SubLinkChange> Testbench::sub_link(int port) {
   std::vector<SubLinkEvent> events;
+  size_t reset = 0;                       // the reset under way, plus one
+  for (const ProbeEvent& p : probes_) {
+    bool core = p.value & 2;
+    if (core && !reset) {
+      events.push_back({p.time / 1000.0, false, false, 8, SUB_RESET_CORE});
+      reset = events.size();
+    }
+    if (core && (p.value & 1)) events[reset - 1].reset = SUB_RESET_SYSTEM;
+    if (!core && reset) {
+      events.push_back({p.time / 1000.0, false, true, 8, events[reset - 1].reset});
+      reset = 0;
+    }
+  }
   for (const Action& a : s_.actions) {
     if (a.words.size() < 3 || (a.words[0] != "sublink" && a.words[0] != "subclock") ||
         strtoul(a.words[1].c_str(), nullptr, 0) != unsigned(port))
@@ -5295,7 +5329,10 @@ void Testbench::check_heartbeats(const HeartbeatInputs& in) {
     if (e.kind == 0) period = e.period;
     blocked = e.kind == 1 ? true : e.kind == 2 ? false : blocked;
     anchored = e.kind != 1;
-    reference = {std::max(e.window.low, after_items.low), std::max(e.window.high, after_items.high)};
+    // Windows can overlap, as a core reset's first template and unblock do, and the count
+    // restarts at whichever reference came last.
+    reference = {std::max({reference.low, e.window.low, after_items.low}),
+                 std::max({reference.high, e.window.high, after_items.high})};
     exact = false;
   };
   auto take_frame = [&]() {
