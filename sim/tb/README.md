@@ -37,6 +37,7 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - After every core reset each port switches to its first template, seen as its apply_boundary pulse, within 200 core cycles of the end of the reset, whatever TYPE_PORTS words reach the core meanwhile. A build without the pulse fails a case that has `mask_burst_after_reset`.
 - A port disabled by its APPLY drops every message for it, each with its number, and counts them in DROPS_DOWN (see Reconfiguration under traffic).
 - Every word of EXPECTED_SEQ and NEXT_SEQ read by `seq_read`: the 64-bit value formed by a _LO word and the last _HI word sent must be one that the model allows at one instant of that _HI word's fetch (see Latched registers).
+- After every core reset, line_up of a feed line may rise only when the line's RXC has had an edge since the reset ended (specification, Line loss and rejoin). The first rise without one fails the case, and a netlist build, whose line_up is not the unit's, fails such a case as unchecked.
 - PHY reset outputs at every step: all four groups held from the start, through every sys_rst and until 2^n ref_clk cycles after it, where n is the hold the unit was built with (10 in the RTL build, the specified 18 in a netlist build). Otherwise each group follows PHY_RESET as last written, with 2 us allowed for a write to arrive and three ref_clk cycles for the release after the hold. The first departure fails the case.
 - Statistics, read in bursts of up to 1,024 words as the BMC reads them. Short cases read every instrument that was ever in the table, and full-length cases read all 8,192, so untouched counters are seen to stay at zero. Each counter must equal the model, or lie between the messages that every timing variant takes and those that any variant takes. The counters must add up to TAKEN A + B less UNMATCHED and TABLE_ERRORS, which holds whatever the timing (after a core reset, which clears the line counters but not the statistics, they must add up to at least that). Reading 8,192 counters takes 2.6 ms of simulated time at 25 MHz.
 
@@ -484,6 +485,46 @@ r3_link_flap, whose ports allow drops, passes on both RTLs with the model's DROP
 | STATUS check with the model's state inverted | sublink_clock_return_125 | `STATUS subscriber link bit of port 0 is 1, expected 0` |
 
 A model in which the status logic keeps its value over the stop, so that a return with link down unblocks the port until the new status has passed, allows every message near the return either way and passes. The old behaviour is therefore caught by the IRQ_STATUS reads and the messages of the port that must be dropped, not by a bad model.
+
+### After a core reset
+
+The model takes every core reset from the core_rst probe, and a system reset where sys_rst is asserted within it. A core reset blocks every port from its start. When it ends, a port whose clock runs comes up within the bound of a status change and no earlier than the reset end (2,240 ns at 10 Mb/s, since the 2 receive periods and 7 core cycles of the first activity toggle are always less). A port whose clock is stopped at the end of the reset stays blocked until the clock returns, whatever status its receive side holds (specification, Heartbeat). The idle count does not run in the reset, so a stop not declared by the start of the reset is declared by 10.30 us after its end, and a return between the earliest declaration and that time fails the case as too near to tell. A system reset clears the in-band status, so the port then comes up as behind a returning clock. The heartbeat walk takes the later of two overlapping reference windows, as the first template and the unblock after a core reset give.
+
+Feed lines are followed through the line_up probe as before. The check on its rises is listed under What is checked.
+
+The table gives each case on the RTL of 497745d and on the RTL of bbd31b8, which waits for an activity toggle after a core reset. Each case runs in under 12 s and is in the short set. The core reset comes from a 12 ns reference jump and lasts from 0.05 to 10.97 us after it, with core_clk running, so the feed lines stay qualified. Times below are from the end of the reset.
+
+| case | at the pins | result on 497745d | result on bbd31b8 |
+|---|---|---|---|
+| sublink_stop_before_core_reset | ports 0, 2 and 5 take 24-byte traffic, port 6 is quiet with a heartbeat every 2 us. The clocks of ports 5, 6 and 2 stop 3, 1 and 0.4 us before the reset with link up. Ports 2 and 5 return with link up 40 us after the reset, port 6 after the traffic | fails with 52 errors. The ports come up on the held status for 10 us, `line 20: read 0x001260 gave 0x0000000d, expected !0x1`, then `port 2: number 1 in frame 0: message 112 sent, but the port must drop it` and further messages of both ports sent, DROPS_DOWN 80 on ports 2 and 5 (model 98 to 120) and `port 6 heartbeat at 286.634 us: none expected (link down)` | passes. PORT_STATUS bit 0 and STATUS bits 10, 13 and 14 read 0, DROPS_DOWN 103 on ports 2 and 5, port 6 unblocked 252 to 292 ns after its clock returned |
+| sublink_stop_during_core_reset | the same with the clocks of ports 2, 6 and 5 stopping 0.5, 4 and 8 us into the reset | fails in the same way (`line 15: read 0x001260 gave 0x0000000d, expected !0x1`) | passes with the same figures |
+| feed_stop_before_core_reset | line A's clock stops 0.2 us before the reset, B carries every message, A's clock returns 30 us after the reset | passes | passes. A stays down (LINE_STATE 0x8, STATUS bit 0 clear, TAKEN and LINE_DOWN of A 0 at 55 us) and is back 127.8 us after its clock returned, LINE_DOWN 0 at the end |
+| feed_stop_during_core_reset | the same with A's clock stopping 2 us into the reset | passes | passes with the same figures |
+| sublink_10m_after_core_reset | ports 3 and 6 at 10 Mb/s with running 2.5 MHz clocks and a heartbeat every 2 us, port 3 taking traffic before and after a reset in a quiet spell | passes, ports unblocked 200 to 240 ns after the reset, on their first template | passes, ports unblocked 450 to 490 ns after the reset (bound 2,240 ns), no drop |
+
+The feed cases cannot fail on 497745d. Its core reset also holds the feed MAC's receive side in reset through line_reset, which clears the in-band status, so a line whose clock has stopped sees link down after the reset and is held down by the clock check 0.45 us later, as on bbd31b8. The unblock times come from each port's first heartbeat after the event, less the interval and the 110 to 150 ns of a reference at the pins.
+
+With the testbench of this section, `make sim` passed all 135 short cases on bbd31b8 merged onto this testbench (commit 99d9d71), and the six unit benches passed. The 130 short cases that were there before passed on 497745d with the same testbench.
+
+Each check was seen to fail on a bad input, in copies built and run by hand outside the repository and not kept.
+
+| input | run | first failure |
+|---|---|---|
+| RTL of 497745d | the two subscriber cases | as in the table above |
+| rtl/ of 497745d with line_reset taken out of the feed MAC's receive reset, so the in-band status outlives a core reset | the two feed cases | `line A came up at 284.492 us, but its receive clock has not run since the core reset ended at 284.282 us (last edge at 273.092 us)`, then `line 18: read 0x000134 gave 0x00000001, expected 0` and `A.LINE_DOWN is 1, expected = 0` |
+| model in which a port whose clock is stopped comes up at the end of a core reset, on bbd31b8 | the two subscriber cases | `port 6: heartbeat due 286.576 to 365.248 us at the pins not sent` and `port 5: 11 required messages not delivered, first is message 112 (session 1 seq 1112)`. The model self-test fails two of its checks |
+| testbench of 497745d, whose model knows no core reset, on bbd31b8 | sublink_10m_after_core_reset | `port 3: heartbeat due 286.576 to 286.648 us at the pins not sent`. sublink_stop_before_core_reset passes there |
+| heartbeat walk that replaces the reference with the later event's window, on bbd31b8 | sublink_10m_after_core_reset | `port 3: heartbeat due 286.576 to 286.648 us at the pins not sent`. hb_core_reset passes there |
+| every expectation and every read value of the five cases inverted or moved by one, on bbd31b8 | the five cases | each of the 61 statements fails, for example `line 21: A.LINE_DOWN is 0, expected = 1` |
+
+What these cases do not show:
+
+- On bbd31b8 PORT_STATUS of a port whose clock stopped before or during the reset reads 0xC (link bit 0, 1,000 Mb/s, full duplex) until the stop is declared 10.3 us after the reset ends, and 0 from then on. For port 2 of sublink_stop_before_core_reset that is more than 19 us after its last edge, beyond the bound for a stopped clock that the interface gives for bits [3:0]. The cases check bit 0 throughout and all four bits only after the declaration.
+- The first PORT_STATUS read after the reset is sampled about 2 us after it ends, and the feed lines come up 1.5 us after it, so a port that came up and went down again within the first microsecond would be seen only in STATUS and a heartbeat, not in a message.
+- A running clock may unblock its port any time after the reset, so a port that came up before its first toggle is not caught. Only a stopped clock tests the toggle.
+- At 10 Mb/s the bound of a status change (2,240 ns) is the later one, so the 870 ns of the toggle is not held on its own.
+- The feed check needs one RXC edge after the reset, not a whole activity toggle.
+- The declaration after a reset is taken to count from its end, which the specification does not state. A stop that the unit declared earlier would only shorten the blocked window that the model allows.
 
 ## MAX_PAYLOAD
 
