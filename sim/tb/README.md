@@ -492,34 +492,34 @@ The model takes every core reset from the core_rst probe, and a system reset whe
 
 Feed lines are followed through the line_up probe as before. The check on its rises is listed under What is checked.
 
-The table gives each case on the RTL of 497745d and on the RTL of bbd31b8, which waits for an activity toggle after a core reset. Each case runs in under 12 s and is in the short set. The core reset comes from a 12 ns reference jump and lasts from 0.05 to 10.97 us after it, with core_clk running, so the feed lines stay qualified. Times below are from the end of the reset.
+The table gives each case on three RTLs. 497745d has no activity toggle after a core reset. 1cf1e84 (the RTL of bbd31b8) waits for a toggle on the feed lines and the subscriber ports, but gates only a port's link bit with it, so PORT_STATUS still shows the held speed and duplex. c002ef1, whose rtl/ is that of d3e3b16, gates all four PORT_STATUS bits and keeps the toggle for the subscriber ports alone. Each case runs in under 12 s and is in the short set. The core reset comes from a 12 ns reference jump and lasts from 0.05 to 10.97 us after it, with core_clk running, so the feed lines stay qualified. Times below are from the end of the reset.
 
-| case | at the pins | result on 497745d | result on bbd31b8 |
-|---|---|---|---|
-| sublink_stop_before_core_reset | ports 0, 2 and 5 take 24-byte traffic, port 6 is quiet with a heartbeat every 2 us. The clocks of ports 5, 6 and 2 stop 3, 1 and 0.4 us before the reset with link up. Ports 2 and 5 return with link up 40 us after the reset, port 6 after the traffic | fails with 52 errors. The ports come up on the held status for 10 us, `line 20: read 0x001260 gave 0x0000000d, expected !0x1`, then `port 2: number 1 in frame 0: message 112 sent, but the port must drop it` and further messages of both ports sent, DROPS_DOWN 80 on ports 2 and 5 (model 98 to 120) and `port 6 heartbeat at 286.634 us: none expected (link down)` | passes. PORT_STATUS bit 0 and STATUS bits 10, 13 and 14 read 0, DROPS_DOWN 103 on ports 2 and 5, port 6 unblocked 252 to 292 ns after its clock returned |
-| sublink_stop_during_core_reset | the same with the clocks of ports 2, 6 and 5 stopping 0.5, 4 and 8 us into the reset | fails in the same way (`line 15: read 0x001260 gave 0x0000000d, expected !0x1`) | passes with the same figures |
-| feed_stop_before_core_reset | line A's clock stops 0.2 us before the reset, B carries every message, A's clock returns 30 us after the reset | passes | passes. A stays down (LINE_STATE 0x8, STATUS bit 0 clear, TAKEN and LINE_DOWN of A 0 at 55 us) and is back 127.8 us after its clock returned, LINE_DOWN 0 at the end |
-| feed_stop_during_core_reset | the same with A's clock stopping 2 us into the reset | passes | passes with the same figures |
-| sublink_10m_after_core_reset | ports 3 and 6 at 10 Mb/s with running 2.5 MHz clocks and a heartbeat every 2 us, port 3 taking traffic before and after a reset in a quiet spell | passes, ports unblocked 200 to 240 ns after the reset, on their first template | passes, ports unblocked 450 to 490 ns after the reset (bound 2,240 ns), no drop |
+| case | at the pins | result on 497745d | result on 1cf1e84 | result on c002ef1 |
+|---|---|---|---|---|
+| sublink_stop_before_core_reset | ports 0, 2 and 5 take 24-byte traffic, port 6 is quiet with a heartbeat every 2 us. The clocks of ports 5, 6 and 2 stop 3, 1 and 0.4 us before the reset with link up. Ports 2 and 5 return with link up 40 us after the reset, port 6 after the traffic | fails with 54 errors. The ports come up on the held status for 10 us, `line 21: read 0x001260 gave 0x0000000d, expected !0xF` and the same on the other five PORT_STATUS reads up to 10 us, STATUS 0xFF03, then `port 2: number 1 in frame 0: message 112 sent, but the port must drop it` and further messages of both ports sent, DROPS_DOWN 80 on ports 2 and 5 (model 98 to 120) and `port 6 heartbeat at 286.634 us: none expected (link down)` | fails with 6 errors, one for each PORT_STATUS read before the stops are declared, from `line 21: read 0x001260 gave 0x0000000c, expected !0xF` to the read of port 6 that ends 10.0 us after the reset. STATUS, the drops and the heartbeats are as on c002ef1 | passes. PORT_STATUS bits [3:0] and STATUS bits 10, 13 and 14 read 0 from the first reads on, DROPS_DOWN 103 on ports 2 and 5, port 6 unblocked 252 to 292 ns after its clock returned |
+| sublink_stop_during_core_reset | the same with the clocks of ports 2, 6 and 5 stopping 0.5, 4 and 8 us into the reset | fails in the same way (`line 16: read 0x001260 gave 0x0000000d, expected !0xF`), 54 errors | fails in the same way (`line 16: read 0x001260 gave 0x0000000c, expected !0xF`), 6 errors | passes with the same figures |
+| feed_stop_before_core_reset | line A's clock stops 0.2 us before the reset, B carries every message, A's clock returns 30 us after the reset | passes | passes with the figures of c002ef1 | passes. A stays down (LINE_STATE 0x8, STATUS bit 0 clear, TAKEN and LINE_DOWN of A 0 at 55 us) and is back 127.8 us after its clock returned, LINE_DOWN 0 at the end |
+| feed_stop_during_core_reset | the same with A's clock stopping 2 us into the reset | passes | passes with the same figures | passes with the same figures |
+| sublink_10m_after_core_reset | ports 3 and 6 at 10 Mb/s with running 2.5 MHz clocks and a heartbeat every 2 us, port 3 taking traffic before and after a reset in a quiet spell | passes, ports unblocked 200 to 240 ns after the reset, on their first template | passes with the figures of c002ef1 | passes, ports unblocked 450 to 490 ns after the reset (bound 2,240 ns), no drop |
 
-The feed cases cannot fail on 497745d. Its core reset also holds the feed MAC's receive side in reset through line_reset, which clears the in-band status, so a line whose clock has stopped sees link down after the reset and is held down by the clock check 0.45 us later, as on bbd31b8. The unblock times come from each port's first heartbeat after the event, less the interval and the 110 to 150 ns of a reference at the pins.
+The feed cases cannot fail on 497745d or c002ef1, whose feed lines have no toggle flag. Their core reset also holds the feed MAC's receive side in reset through line_reset, which clears the in-band status, so a line whose clock has stopped sees link down after the reset and is held down by the clock check 0.45 us later, as on 1cf1e84. The unblock times come from each port's first heartbeat after the event, less the interval and the 110 to 150 ns of a reference at the pins.
 
-With the testbench of this section, `make sim` passed all 135 short cases on bbd31b8 merged onto this testbench (commit 99d9d71), and the six unit benches passed. The 130 short cases that were there before passed on 497745d with the same testbench.
+With the testbench of this section, `make sim` passed all 135 short cases on bbd31b8 merged onto this testbench (commit 99d9d71), and the six unit benches passed. The 130 short cases that were there before passed on 497745d with the same testbench. With the PORT_STATUS reads of the two subscriber cases widened to bits [3:0], sim/tb/build.sh and run_cases.py with 4 jobs, as `make sim` runs them, passed all 135 short cases on c002ef1. The unit benches were not run for this change.
 
 Each check was seen to fail on a bad input, in copies built and run by hand outside the repository and not kept.
 
 | input | run | first failure |
 |---|---|---|
 | RTL of 497745d | the two subscriber cases | as in the table above |
+| RTL of 1cf1e84, which holds PORT_STATUS speed and duplex until the stop is declared | the two subscriber cases | as in the table above |
 | rtl/ of 497745d with line_reset taken out of the feed MAC's receive reset, so the in-band status outlives a core reset | the two feed cases | `line A came up at 284.492 us, but its receive clock has not run since the core reset ended at 284.282 us (last edge at 273.092 us)`, then `line 18: read 0x000134 gave 0x00000001, expected 0` and `A.LINE_DOWN is 1, expected = 0` |
 | model in which a port whose clock is stopped comes up at the end of a core reset, on bbd31b8 | the two subscriber cases | `port 6: heartbeat due 286.576 to 365.248 us at the pins not sent` and `port 5: 11 required messages not delivered, first is message 112 (session 1 seq 1112)`. The model self-test fails two of its checks |
 | testbench of 497745d, whose model knows no core reset, on bbd31b8 | sublink_10m_after_core_reset | `port 3: heartbeat due 286.576 to 286.648 us at the pins not sent`. sublink_stop_before_core_reset passes there |
 | heartbeat walk that replaces the reference with the later event's window, on bbd31b8 | sublink_10m_after_core_reset | `port 3: heartbeat due 286.576 to 286.648 us at the pins not sent`. hb_core_reset passes there |
-| every expectation and every read value of the five cases inverted or moved by one, on bbd31b8 | the five cases | each of the 61 statements fails, for example `line 21: A.LINE_DOWN is 0, expected = 1` |
+| every expectation and every read value of the five cases inverted or moved by one, on c002ef1 | the five cases | each of the 65 statements fails on its own line, for example `line 21: read 0x001260 gave 0x00000000, expected &0xF` |
 
 What these cases do not show:
 
-- On bbd31b8 PORT_STATUS of a port whose clock stopped before or during the reset reads 0xC (link bit 0, 1,000 Mb/s, full duplex) until the stop is declared 10.3 us after the reset ends, and 0 from then on. For port 2 of sublink_stop_before_core_reset that is more than 19 us after its last edge, beyond the bound for a stopped clock that the interface gives for bits [3:0]. The cases check bit 0 throughout and all four bits only after the declaration.
 - The first PORT_STATUS read after the reset is sampled about 2 us after it ends, and the feed lines come up 1.5 us after it, so a port that came up and went down again within the first microsecond would be seen only in STATUS and a heartbeat, not in a message.
 - A running clock may unblock its port any time after the reset, so a port that came up before its first toggle is not caught. Only a stopped clock tests the toggle.
 - At 10 Mb/s the bound of a status change (2,240 ns) is the later one, so the 870 ns of the toggle is not held on its own.
