@@ -291,7 +291,10 @@ mutation-check:
 # CI AND RELEASE
 # The steps share no files, so they all start at once, the longest first. Each step writes its
 # own log, which is printed whole when the step ends, and the run fails if any step fails.
+# Synthesis is single-threaded and the longest step, so it keeps its priority, and the other steps
+# run at a lower one and take the cores it leaves.
 CI_STEPS := mutation-check pack unit sim flow-selftest lint fourstate-selftest check-pins flow-check
+CI_FIRST := pack
 CLOSING  := ^([A-Za-z_-]+: )?[0-9]+ passed, [0-9]+ failed
 
 ci:
@@ -308,7 +311,7 @@ ci:
 ci-%:
 	@mkdir -p $(BUILD)/ci
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory $* > $(BUILD)/ci/$*.log 2>&1; status=$$?; \
+	$(if $(filter $(CI_FIRST),$*),,nice -n 10) $(MAKE) --no-print-directory $* > $(BUILD)/ci/$*.log 2>&1; status=$$?; \
 	if [ $$status = 0 ]; then result=passed; else result="FAILED with status $$status"; fi; \
 	result="$$result after $$(( $$(date +%s) - start )) s"; \
 	echo "== $* $$result"; \
