@@ -587,8 +587,9 @@ def check(root, table, work, jobs, command, timeout, ids):
     environment = dict(clean, CASES_STOP_AT_FAILURE="1", TB_JOBS="2")
     # Under ccache the unchanged testbench is built before any mutant starts, so that the mutants
     # find its objects in the cache instead of all compiling them at once.
-    if os.environ.get("OBJCACHE") and "sim" in names:
-        fill = subprocess.run(["sim/tb/build.sh", "build/tb/rtl"], cwd=work / "unchanged-sim", env=clean,
+    fill_tree = work / "unchanged-sim"
+    if command is None and os.environ.get("OBJCACHE") and (fill_tree / "sim" / "tb" / "build.sh").exists():
+        fill = subprocess.run(["sim/tb/build.sh", "build/tb/rtl"], cwd=fill_tree, env=clean,
                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         if fill.returncode != 0:
             print(f"mutation check: the unchanged testbench did not build ahead of the mutants\n{fill.stdout}")
