@@ -75,6 +75,10 @@ void FeedDriver::fire(uint64_t now) {
         byte_ = frame.wire[index_];
         dv_ = true;
         er_ = index_ == frame.error_at;
+      } else if (carrier) {
+        byte_ = carrier_byte;
+        dv_ = false;
+        er_ = true;
       } else {
         byte_ = link ? 0xDD : 0x00;
         dv_ = false;
@@ -115,6 +119,12 @@ void FeedDriver::fire(uint64_t now) {
 
 // SUBSCRIBER PHY RECEIVE SIDES
 void SubRxDriver::fire(uint64_t now) {
+  if (data_ <= now && data_ < edge_) {
+    data_step();
+    data_ = ~0ull;
+    return;
+  }
+
   phase_ = !phase_;
   uint8_t slow_level = rxc & slow_;
   for (int port = 0; port < 8; port++) {
@@ -124,11 +134,40 @@ void SubRxDriver::fire(uint64_t now) {
     count_[port] = 0;
     slow_level ^= bit;
   }
-  rxc = uint8_t(((phase_ ? running : 0) & ~slow_) | (slow_level & running));
-  rxd = 0;
-  for (int port = 0; port < 8; port++)
-    if (link >> port & 1) rxd |= uint32_t(status[port] & 0xF) << (4 * port);
+  uint8_t level = uint8_t(((phase_ ? running : 0) & ~slow_) | (slow_level & running));
+  toggled_ = level ^ rxc;
+  rxc = level;
+  for (int port = 0; port < 8; port++) {
+    if (carrier_pins_ >> port & 1) continue;
+    uint32_t nibble = link >> port & 1 ? status[port] & 0xFu : 0u;
+    rxd = (rxd & ~(0xFu << (4 * port))) | nibble << (4 * port);
+  }
+  // False carrier nibbles change halfway between edges, so that no capture edge meets a change
+  if (carrier || carrier_pins_) data_ = now + 2000;
   edge_ = now + 4000;
+}
+
+// After a rising edge the pins carry the high nibble and RX_DV xor RX_ER for the falling edge,
+// after a falling edge the low nibble and RX_DV. An ended burst returns to the status nibble.
+void SubRxDriver::data_step() {
+  for (int port = 0; port < 8; port++) {
+    uint8_t bit = uint8_t(1u << port);
+    if (!(toggled_ & bit)) continue;
+    uint32_t nibble;
+    if (carrier & bit) {
+      bool high = rxc & bit;
+      nibble = high ? carrier_byte[port] >> 4 : carrier_byte[port] & 0xFu;
+      ctl = high ? uint8_t(ctl | bit) : uint8_t(ctl & ~bit);
+      carrier_pins_ |= bit;
+    } else if (carrier_pins_ & bit) {
+      nibble = link & bit ? status[port] & 0xFu : 0u;
+      ctl &= uint8_t(~bit);
+      carrier_pins_ &= uint8_t(~bit);
+    } else {
+      continue;
+    }
+    rxd = (rxd & ~(0xFu << (4 * port))) | nibble << (4 * port);
+  }
 }
 
 // 125 MHz ports share the common phase, slower ones count their own half periods from low.

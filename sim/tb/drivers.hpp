@@ -2,6 +2,7 @@
 
 #include "mdf_format.hpp"
 
+#include <algorithm>
 #include <cstdint>
 #include <deque>
 #include <functional>
@@ -36,6 +37,8 @@ class FeedDriver {
   std::vector<WireFrame> frames;
   uint64_t base = NEVER;                  // traffic start, ps
   bool link = true;
+  bool carrier = false;                   // idle bytes sent as false carrier (RX_DV low, RX_ER high)
+  uint8_t carrier_byte = 0x0E;
   uint64_t clock_delay = 0;               // ps, RXC behind its place between the data changes
   void stop(uint64_t now, uint64_t restart);
 
@@ -61,17 +64,23 @@ class FeedDriver {
 // Subscriber PHY receive sides: per-port RXC of 125, 25 or 2.5 MHz and in-band status.
 class SubRxDriver {
  public:
-  uint64_t next() const { return edge_; }
+  uint64_t next() const { return std::min(edge_, data_); }
   void fire(uint64_t now);
   void start(unsigned port, unsigned half_ticks);
-  uint8_t rxc = 0;
+  uint8_t rxc = 0, ctl = 0;
   uint32_t rxd = 0;
   uint8_t link = 0xFF;
   uint8_t running = 0xFF;                 // ports whose RXC toggles
   uint8_t status[8] = {0xD, 0xD, 0xD, 0xD, 0xD, 0xD, 0xD, 0xD};  // nibble while the link is up
+  uint8_t carrier = 0;                    // ports sending false carrier (RX_DV low, RX_ER high)
+  uint8_t carrier_byte[8] = {};
 
  private:
+  void data_step();
   uint64_t edge_ = 1000;
+  uint64_t data_ = ~0ull;                 // next change of a false carrier nibble, between clock edges
+  uint8_t toggled_ = 0;                   // ports whose RXC changed at the last clock step
+  uint8_t carrier_pins_ = 0;              // ports whose pins carry false carrier now
   bool phase_ = false;
   unsigned half_[8] = {1, 1, 1, 1, 1, 1, 1, 1};  // 4 ns ticks per half period
   unsigned count_[8] = {};

@@ -1123,6 +1123,27 @@ void Testbench::action(const Action& a) {
     } else {
       sub_rx_.link &= uint8_t(~(1u << port));
     }
+  } else if (word(0) == "carrier" || word(0) == "subcarrier") {
+    // false carrier (RX_DV low, RX_ER high) in place of idle for US, data BYTE (0x0E when not given)
+    double length_us = strtod(word(2).c_str(), nullptr);
+    uint8_t byte = word(3).empty() ? 0x0E : uint8_t(strtoul(word(3).c_str(), nullptr, 0));
+    if (length_us <= 0) {
+      fail("line %d: %s takes a line or port, a length in us and optionally a byte", a.source_line, word(0).c_str());
+      return;
+    }
+    uint64_t until = now_ + uint64_t(length_us * 1e6);
+    if (word(0) == "carrier") {
+      FeedDriver& feed = feed_[line_of(word(1))];
+      feed.carrier = true;
+      feed.carrier_byte = byte;
+      timed_.push_back({until, [&feed]() { feed.carrier = false; }});
+    } else {
+      unsigned port = unsigned(strtoul(word(1).c_str(), nullptr, 0)) & 7;
+      uint8_t bit = uint8_t(1u << port);
+      sub_rx_.carrier |= bit;
+      sub_rx_.carrier_byte[port] = byte;
+      timed_.push_back({until, [this, bit]() { sub_rx_.carrier &= uint8_t(~bit); }});
+    }
   } else if (word(0) == "subclock") {
     // receive clock stop, or start at 125, 25 or 2.5 MHz
     unsigned port = unsigned(strtoul(word(1).c_str(), nullptr, 0)) & 7;
@@ -2097,7 +2118,7 @@ void Testbench::step_until(std::function<bool()> condition, uint64_t limit, cons
     t.feed_rx_ctl = uint8_t(feed_[0].ctl | feed_[1].ctl << 1);
     t.feed_rxd = uint8_t(feed_[0].rxd | feed_[1].rxd << 4);
     t.sub_rxc = sub_rx_.rxc;
-    t.sub_rx_ctl = 0;
+    t.sub_rx_ctl = sub_rx_.ctl;
     t.sub_rxd = sub_rx_.rxd;
     t.qspi_sclk = qspi_.sclk;
     t.qspi_cs_n = qspi_.cs_n;
