@@ -234,9 +234,15 @@ std::string parse_scenario(const std::string& path, Scenario& s) {
       if (i < w.size() && !integer(w[i], f.value)) return error("bad fault value");
       if (f.kind == "stop" && (i + 1 >= w.size() || !number(w[i + 1], f.duration_us)))
         return error("stop fault takes a message, bytes before its end and a duration in us");
+      if (f.kind == "prerxer" && (i >= w.size() || f.value > 6))
+        return error("prerxer fault takes a preamble byte, 0 to 6");
+      if (f.kind == "preamble" && (i >= w.size() || f.value > 0xFF || f.value == 0x55 || f.value == 0xD5))
+        return error("preamble fault takes a byte other than 0x55 and 0xD5");
+      if (f.kind == "preonly" && (i >= w.size() || f.value == 0 || f.value > 64))
+        return error("preonly fault takes a count of 0x55 bytes, 1 to 64");
       static const char* kinds[] = {"body", "symbol", "length", "lengthhi", "stop", "hdrseq", "hdrjump", "hdrsession", "fcs",
                                     "drop", "ipsum", "group", "ethertype", "protocol", "count", "runt", "rxer",
-                                    "truncate"};
+                                    "truncate", "prerxer", "preamble", "preonly"};
       bool known = false;
       for (const char* k : kinds) known |= f.kind == k;
       if (!known) return error("unknown fault " + f.kind);

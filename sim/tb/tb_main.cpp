@@ -1053,6 +1053,8 @@ void Testbench::build_traffic() {
             refresh_fcs(frame);
           } else if (f.kind == "rxer") {
             wire.error_at = 8 + layout.fcs_offset;
+          } else if (f.kind == "prerxer") {
+            wire.error_at = f.value;
           } else if (f.kind == "truncate") {
             size_t cut = std::min<size_t>(f.value ? f.value : 10, layout.fcs_offset - 60);
             frame.erase(frame.begin() + long(layout.fcs_offset - cut), frame.begin() + long(layout.fcs_offset));
@@ -1067,6 +1069,11 @@ void Testbench::build_traffic() {
         wire.wire.assign(7, 0x55);
         wire.wire.push_back(0xD5);
         wire.wire.insert(wire.wire.end(), frame.begin(), frame.end());
+        for (const Fault& f : s_.faults) {
+          if (!f.applies(packet, line)) continue;
+          if (f.kind == "preamble") wire.wire[3] = uint8_t(f.value);
+          if (f.kind == "preonly") wire.wire.assign(f.value, 0x55);
+        }
         double paced = s_.paced[line] ? clock / (1.0 + s_.ppm[line] * 1e-6) : clock;
         wire.schedule = uint64_t(std::max(0.0, paced + s_.lag_us[line] * 1e6 + packet * s_.lag_step_ns[line] * 1000));
         last_lag_ = std::max(last_lag_, double(wire.schedule) - clock);
@@ -3055,9 +3062,23 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       if (frame.start / 1000.0 < last_reset || frame.start / 1000.0 >= epoch_end) continue;
       if (end / 1000.0 > epoch_end - 20000) doubtful = true;
 
+      // PREAMBLE
+      // RX_ER on a preamble byte that reads 0x55 is ignored. Any other byte before the SFD makes
+      // a frame without SFD, counted in RX_FRAMES and RX_ERRORS with nothing parsed, and a burst
+      // of 0x55 bytes alone is not counted.
+      size_t sfd = 0;
+      while (sfd < frame.bytes_sent && frame.wire[sfd] == 0x55) sfd++;
+      if (sfd == frame.bytes_sent) continue;
+      if (frame.wire[sfd] != 0xD5) {
+        if (doubtful || truncated) lm.exact = false;
+        lm.counts[RX_FRAMES]++;
+        lm.counts[RX_ERRORS]++;
+        continue;
+      }
+
       Bytes bytes(frame.wire.begin() + 8, frame.wire.end());
       size_t received = frame.bytes_sent - 8;
-      bool rx_error = frame.error_at < frame.bytes_sent;
+      bool rx_error = frame.error_at > 7 && frame.error_at < frame.bytes_sent;
 
       // feed settings, one set or either side of an APPLY
       std::vector<std::pair<uint32_t, uint16_t>> feed_sets;
