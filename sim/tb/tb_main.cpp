@@ -4114,6 +4114,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       }
       const PortSettings& ps = periods[f.period].port;
       unsigned payload = f.decoded.payload_bytes;
+      // The timer of FLUSH_TIMEOUT 1 or 2 expires while the first message is still being
+      // written, so the frame ends with that message.
+      if ((ps.flush_timeout == 1 || ps.flush_timeout == 2) && f.decoded.count > 1)
+        fail("port %d frame %zu holds %u messages, but FLUSH_TIMEOUT %u closes a frame after its first message", port,
+             k, f.decoded.count, ps.flush_timeout);
       bool complete = (ps.max_messages && f.decoded.count == ps.max_messages) || ps.max_payload - payload < 24;
       double last_arrival = release_of(sure_arrival_of(f.message_ids.back()), f.message_ids.back());
       double first_arrival = arrival_of(f.message_ids.front());
