@@ -517,6 +517,8 @@ class Testbench {
   unsigned released_frames_ = 0;          // latency frames completed by a held message of a rejoining line
   unsigned late_frames_ = 0;              // complete frames started over 1 us after an ideal port
   unsigned latency_frames_ = 0;
+  unsigned unfit_frames_ = 0;             // frames on an idle port closed before a message that did not fit
+  double worst_unfit_latency_ = -1e18;    // ns from the last byte of that message
   double line_rate_[2] = {0, 0};          // messages per second at the pins
   double port_rate_[8] = {};              // messages per second on the wire
 
@@ -3011,6 +3013,11 @@ void Testbench::analyse() {
   measured_["late_frames"] = late_frames_;
   note("latency: %u frames completed by a message on an idle port, %u of them by a held message of a rejoining "
        "line, worst %.0f ns", latency_frames_, released_frames_, worst_latency_);
+  measured_["unfit_frames"] = unfit_frames_;
+  measured_["worst_unfit_latency_ns"] = uint64_t(std::max(0.0, worst_unfit_latency_));
+  if (unfit_frames_)
+    note("latency: %u frames on an idle port completed by the next message, which did not fit, worst %.0f ns",
+         unfit_frames_, worst_unfit_latency_);
 
   // HEARTBEAT FIGURES
   measured_["heartbeat_pairs"] = heartbeat_pairs_;
@@ -4164,6 +4171,19 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         if (!complete && !next_too_long && !flushed)
           fail("port %d frame %zu closed with %u messages and %u bytes for no reason", port, k, f.decoded.count,
                payload);
+
+        // A frame closed because the next message does not fit is completed by that message,
+        // and its limit counts from that message's last byte. The numbers follow on, so no drop
+        // closed it, and a flush can only have closed it earlier.
+        double next_arrival = release_of(sure_arrival_of(next), next);
+        if (!complete && next_too_long && next_arrival > 0 && previous_end + 96 <= next_arrival) {
+          double latency = start - next_arrival;
+          unfit_frames_++;
+          worst_unfit_latency_ = std::max(worst_unfit_latency_, latency);
+          if (s_.latency && latency > 1000)
+            fail("port %d frame %zu: first byte %.0f ns after the last byte of message %d, which did not fit in it",
+                 port, k, latency, next);
+        }
       }
       if (!complete && ps.flush_timeout && first_arrival > 0 && previous_end + 96 < first_arrival) {
         double due = first_arrival + 10.0 * ps.flush_timeout + 1500;
