@@ -523,6 +523,7 @@ struct ArbiterRun {
       GapEntry entry{expected_session, uint64_t(expected_seq), uint64_t(m.seq - expected_seq)};
       result.gaps.push_back(entry);
       result.gap_messages += entry.count;
+      result.gap_register += uint32_t(std::min<uint64_t>(entry.count, 0xFFFFFFFFu));
     } else {
       result.session_changes++;
     }
@@ -701,6 +702,7 @@ ArbiterEnvelope arbiter_envelope(const std::vector<LineMessage> lines[2], const 
         if (seen.insert(t.message).second) taken_count[t.message]++;
       envelope.gaps.add(r.gaps.size());
       envelope.gap_messages.add(r.gap_messages);
+      envelope.gap_register.add(r.gap_register);
       envelope.resyncs.add(r.resyncs);
       envelope.session_changes.add(r.session_changes);
       envelope.taken.add(r.taken.size());

@@ -206,6 +206,7 @@ struct ArbiterResult {
   std::vector<Taken> taken;
   std::vector<GapEntry> gaps;
   uint64_t gap_messages = 0, resyncs = 0, session_changes = 0;
+  uint32_t gap_register = 0;              // GAP_MESSAGES: each count saturated at 32 bits, the sum wrapping
   uint64_t line_taken[2] = {0, 0}, line_duplicates[2] = {0, 0}, line_stale[2] = {0, 0}, line_flushed[2] = {0, 0};
   int final_state[2] = {0, 0};            // 0 down, 1 rejoining, 2 live
   bool expected_top = false;              // bit 64 of the expected number
@@ -232,7 +233,7 @@ struct ArbiterEnvelope {
   std::map<int, double> arrival;          // earliest arrival at the pins of a copy surely received
   std::map<int, double> possible_arrival; // earliest arrival of any copy that may have been received
   std::map<int, double> latest_arrival;   // latest arrival of any copy
-  Range gaps, gap_messages, resyncs, session_changes, taken, duplicates, stale, flushed, line_state;
+  Range gaps, gap_messages, gap_register, resyncs, session_changes, taken, duplicates, stale, flushed, line_state;
   Range line_flushed[2];
   // messages that some variant releases from a rejoining line's held messages: after, bound
   std::map<int, std::vector<std::pair<int, double>>> released;

@@ -217,6 +217,16 @@ static void test_arbiter() {
   r = run_arbiter(lines, only_a, settings, pipeline, 10000);
   expect_equal(r.gaps.size(), 1, "gap with the other line down");
 
+  // B down, A loses 5 and 6 and then jumps by 2^40: the register adds 2 and 0xFFFFFFFF
+  lines[0] = stream(1, 20, 1000, 200, 0, 5);
+  lines[0].erase(lines[0].begin() + 4);
+  for (size_t i = 8; i < lines[0].size(); i++) lines[0][i].seq += 1ull << 40;
+  r = run_arbiter(lines, only_a, settings, pipeline, 10000);
+  expect_equal(r.gaps.size(), 2, "a loss and a jump with the other line down");
+  expect_equal(r.gap_messages, 2 + (1ull << 40), "gap sizes before saturation");
+  expect_equal(r.gap_register, 1, "GAP_MESSAGES adds the saturated count and wraps");
+  lines[0] = stream(1, 20, 1000, 200, 0, 5);
+
   // envelope: lag near the cap leaves message 5 optional
   lines[1] = stream(1, 20, 1200 + 10.0 * GAP_TIMEOUT_CAP, 200, 0);
   ArbiterEnvelope envelope = arbiter_envelope(lines, events, settings, 10000, 60);

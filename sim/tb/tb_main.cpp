@@ -4417,11 +4417,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       !(discarded_total && arb(GAPS) >= envelope.gaps.low && arb(GAPS) <= envelope.gaps.high + discarded_total))
     fail("GAPS %u, model %s%s", arb(GAPS), envelope.gaps.text().c_str(),
          discarded_total ? (" and " + std::to_string(discarded_total) + " discarded descriptors").c_str() : "");
-  Range gap_low32;
-  gap_low32.add(envelope.gap_messages.low & 0xFFFFFFFF);
-  gap_low32.add(envelope.gap_messages.high & 0xFFFFFFFF);
-  if (!gap_low32.contains(arb(GAP_MESSAGES)) && envelope.gap_messages.high >> 32 == 0)
-    fail("GAP_MESSAGES %u, model %s", arb(GAP_MESSAGES), envelope.gap_messages.text().c_str());
+  // GAP_MESSAGES adds each count as the gap log holds it, saturated at 0xFFFFFFFF, and wraps.
+  // Variants whose sums lie either side of a wrap leave the range wide.
+  if (!envelope.gap_register.contains(arb(GAP_MESSAGES)))
+    fail("GAP_MESSAGES %u, model %s (%s before saturation)", arb(GAP_MESSAGES), envelope.gap_register.text().c_str(),
+         envelope.gap_messages.text().c_str());
   // On a line alone every discarded descriptor is a message lost, so the gaps count it. The line
   // is alone when the other one delivers nothing from before its first descriptor upset on, or
   // when the other line carries none of the messages whose descriptor may have failed. A line
@@ -4506,15 +4506,13 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     for (size_t n = 0; n < log.size() && n < 8; n++) {
       uint32_t address = REG_GAP_LOG + 16 * uint32_t(n);
       uint32_t words[4] = {log[n].session, uint32_t(log[n].first >> 32), uint32_t(log[n].first),
-                           uint32_t(log[n].count)};
+                           uint32_t(std::min<uint64_t>(log[n].count, 0xFFFFFFFFu))};
       bool same_everywhere = true;
       for (const auto& other : envelope.gap_logs)
         same_everywhere &= other[n].first == log[n].first && other[n].count == log[n].count;
       if (!same_everywhere) continue;
-      // a count beyond 32 bits may be kept as its low half or saturated
-      bool saturated = log[n].count >> 32 && registers_[address + 12] == 0xFFFFFFFFu;
       for (int i = 0; i < 4; i++)
-        if (registers_[address + 4 * i] != words[i] && !(i == 3 && saturated))
+        if (registers_[address + 4 * i] != words[i])
           fail("gap log entry %zu word %d is 0x%08x, model 0x%08x", n, i, registers_[address + 4 * i], words[i]);
     }
   }
