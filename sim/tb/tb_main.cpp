@@ -49,6 +49,9 @@ const char* const integrity_names[INTEGRITY_REGISTER_COUNT] = {
 
 bool type_ports(uint32_t address) { return address >= REG_TYPE_PORTS && address < REG_PORT; }
 
+// word i of a burst from first: the address advances by 4 and wraps from 0xFFFFFC to 0
+uint32_t word_address(uint32_t first, size_t i) { return (first + 4 * uint32_t(i)) & 0xFFFFFF; }
+
 // LATCHED 64-BIT REGISTERS
 // EXPECTED_SEQ is latch 8 and port n's NEXT_SEQ latch n. Returns -1 for any other address.
 int latch_of(uint32_t address, bool& high) {
@@ -644,7 +647,7 @@ void Testbench::read(uint32_t address, unsigned count, std::function<void(QspiTr
   // latched words are followed whoever reads them, and checked for seq_read
   bool high;
   bool latched = false;
-  for (unsigned i = 0; i < count; i++) latched |= latch_of(address + 4 * i, high) >= 0;
+  for (unsigned i = 0; i < count; i++) latched |= latch_of(word_address(address, i), high) >= 0;
   if (latched && tag != "seq_read")
     t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
       record_latched(d, false, 0);
@@ -655,7 +658,7 @@ void Testbench::read(uint32_t address, unsigned count, std::function<void(QspiTr
   if (address < REG_STATS + 4 * 8192 && address + 4 * count > REG_STATS) {
     t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
       for (size_t i = 0; i < d.words.size(); i++) {
-        uint32_t at = d.address + 4 * uint32_t(i);
+        uint32_t at = word_address(d.address, i);
         if (at >= REG_STATS && at < REG_STATS + 4 * 8192)
           stats_events_[(at - REG_STATS) / 4].push_back({fetch_from(d, i), word_time(d, i), 1, d.words[i]});
       }
@@ -667,7 +670,7 @@ void Testbench::read(uint32_t address, unsigned count, std::function<void(QspiTr
   if (type_ports(address)) {
     t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
       for (size_t i = 0; i < d.words.size(); i++) {
-        uint32_t at = d.address + 4 * uint32_t(i);
+        uint32_t at = word_address(d.address, i);
         if (type_ports(at)) type_reads_.push_back({word_time(d, i), (at - REG_TYPE_PORTS) / 4, d.words[i]});
       }
       if (user) user(d);
@@ -732,7 +735,7 @@ void Testbench::stage_write(const QspiTransfer& transfer) {
   size_t carried = transfer.words.size();
   if (transfer.cut && transfer.cut < 8 && carried) carried--;
   for (size_t i = 0; i < carried; i++) {
-    uint32_t at = transfer.address + 4 * uint32_t(i), value = transfer.words[i];
+    uint32_t at = word_address(transfer.address, i), value = transfer.words[i];
     GlobalSettings& g = shadow_global_;
     if (at == REG_APPLY) {
       record_apply(value, transfer.finished / 1000.0, false);
@@ -1235,11 +1238,11 @@ void Testbench::action(const Action& a) {
     bool phy_write = false;
     uint8_t phy_value = 0;
     for (size_t i = 0; i < t.words.size(); i++) {
-      if (address + 4 * i == REG_FEED_RX_DELAY) delay_register_ = t.words[i] & 0x7F7F;
+      if (word_address(address, i) == REG_FEED_RX_DELAY) delay_register_ = t.words[i] & 0x7F7F;
       // the commit queued next after an armed INTEGRITY_INJECT is the one that stores the bit
-      if (address + 4 * i == REG_INTEGRITY + 4 * INTEGRITY_INJECT)
+      if (word_address(address, i) == REG_INTEGRITY + 4 * INTEGRITY_INJECT)
         slot_inject_ = t.words[i] & 1 ? uint8_t(1u << (t.words[i] >> 4 & 3)) : 0;
-      if (address + 4 * i == REG_PHY_RESET) {
+      if (word_address(address, i) == REG_PHY_RESET) {
         phy_write = true;
         phy_value = uint8_t(t.words[i] & 0xF);
       }
@@ -1262,7 +1265,7 @@ void Testbench::action(const Action& a) {
     read(address, unsigned(expected.size()), [this, expected, address, source](QspiTransfer& t) {
       for (size_t i = 0; i < expected.size(); i++) {
         uint32_t got = i < t.words.size() ? t.words[i] : 0;
-        note("read 0x%06x = 0x%08x", address + 4 * unsigned(i), got);
+        note("read 0x%06x = 0x%08x", word_address(address, i), got);
         bool masked = expected[i][0] == '&', cleared = expected[i][0] == '!';
         uint32_t want = uint32_t(strtoul(expected[i].c_str() + (masked || cleared ? 1 : 0), nullptr, 0));
         bool alternative = false;
@@ -1270,7 +1273,7 @@ void Testbench::action(const Action& a) {
           alternative |= got == uint32_t(strtoul(expected[i].c_str() + bar + 1, nullptr, 0));
         bool wrong = masked ? (got & want) != want : cleared ? (got & want) != 0 : got != want;
         if (expected[i] != "x" && !alternative && wrong)
-          fail("line %d: read 0x%06x gave 0x%08x, expected %s", source, address + 4 * unsigned(i), got,
+          fail("line %d: read 0x%06x gave 0x%08x, expected %s", source, word_address(address, i), got,
                expected[i].c_str());
       }
     }, "read");
@@ -1466,7 +1469,7 @@ void Testbench::action(const Action& a) {
     }
     int source = a.source_line;
     read(address, count, [this, source](QspiTransfer& t) {
-      for (size_t i = 0; i < t.words.size(); i++) note("read 0x%06x = 0x%08x", t.address + 4 * unsigned(i), t.words[i]);
+      for (size_t i = 0; i < t.words.size(); i++) note("read 0x%06x = 0x%08x", word_address(t.address, i), t.words[i]);
       record_latched(t, true, source);
     }, "seq_read");
   } else if (word(0) == "taps") {
@@ -1910,7 +1913,7 @@ void Testbench::record_latched(const QspiTransfer& t, bool checked, int source_l
   double half = s_.sclk_half_ps / 1000.0;
   for (size_t i = 0; i < t.words.size(); i++) {
     bool high;
-    int latch = latch_of(t.address + 4 * uint32_t(i), high);
+    int latch = latch_of(word_address(t.address, i), high);
     if (latch < 0) continue;
     double from = i < 2 ? t.started / 1000.0 : word_time(t, i - 2) - 16 * half;
     latched_reads_.push_back({latch, high, t.words[i], from, word_time(t, i), checked, source_line});
