@@ -2,7 +2,7 @@
 
 The testbench drives mdf_top on its pins under Verilator (`--timing`). A C++ driver owns the pins and the time axis: it advances `contextp->time` to the earlier of its own next pin edge and the next event of the model, which holds the PLL and I/O primitive models of sim/primitives. Feed receive clocks run at their own offsets in ppm, with data centred between RXC edges. The QSPI master, the eight subscriber receivers and an MDIO PHY on each bus are in the same driver. The MDIO PHY clears its registers while any PHY of its bus is held in reset, and takes no frame until 100 us after the reset ends.
 
-The reference model in sim/model is independent of the RTL. It parses every frame that reached the feed pins, runs the A/B arbitration rules on the arrival times, looks symbols up in the table as the host wrote it, and predicts what each port must deliver. The run is checked against it after the simulation ends.
+The reference model in sim/model is independent of the RTL. It parses every frame that reached the feed pins, with the preamble rule of the interface (Line counters): RX_ER on a preamble byte that reads 0x55 is ignored, a frame with any other byte before its SFD is counted in RX_FRAMES and RX_ERRORS and carries no message, and a burst of 0x55 bytes alone is not counted. It runs the A/B arbitration rules on the arrival times, looks symbols up in the table as the host wrote it, and predicts what each port must deliver. The run is checked against it after the simulation ends.
 
 ## Building and running
 
@@ -23,13 +23,13 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 
 - Every subscriber frame: preamble and SFD, FCS, IPv4 fields and header checksum, UDP ports, length and checksum, packet header fields and CRC, message lengths and CRCs, MAX_PAYLOAD, MAX_MESSAGES, TX_ER and the interframe gap.
 - Every delivered message is byte for byte a message that was sent. Its port sequence number matches its place among the messages selected for that port, every message is delivered at most once and in order, and a required message is missing only on a port whose case allows drops.
-- A frame closes only when it is full, at MAX_MESSAGES, before a message that does not fit, or by FLUSH_TIMEOUT, and a flushed frame starts no later than FLUSH_TIMEOUT plus 1.5 us after its first message.
+- A frame closes only when it is full, at MAX_MESSAGES, before a message that does not fit, or by FLUSH_TIMEOUT, and a flushed frame starts no later than FLUSH_TIMEOUT plus 1.5 us after its first message. A frame of a port whose FLUSH_TIMEOUT is 1 or 2 carries exactly one message.
 - Each frame carries the header settings, limits and numbering of exactly one APPLY, and the boundary of every APPLY comes within 200 core cycles of its write on every port that the APPLY concerns (see Settings at APPLY).
-- With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received, and within 960 ns when it waited behind a heartbeat.
+- With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received, and within 960 ns when it waited behind a heartbeat. A frame closed because the next message does not fit is completed by that message and held to the same 1,000 ns from its last byte, where the next frame starts with it and the numbers follow on, so that no drop or APPLY boundary closed the frame.
 - Every heartbeat of every port against the model: that it is sent, when, and its 64 bytes (see Heartbeat). A frame whose length, IPv4 total length or message count says heartbeat is checked as one and never decoded as a data frame.
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
 - A message is expected on a port only when its bitmap selects the port and the port's active mask passes its type (byte 2 of the message), both as they stood on the side of the port's APPLY boundary that the message falls on. A message removed by the mask takes no number there.
-- Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES, RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ, TYPE_FILTERED, HEARTBEATS and TABLE_DROPS, and VERSION (0x00010003). FRAMES and MESSAGES do not count heartbeats, and DROPS is the sum of DROPS_RING, DROPS_SLOT, DROPS_DOWN and TABLE_DROPS.
+- Counters read over QSPI at the end: line counters against the model parser, TAKEN, DUPLICATES and STALE sums, GAPS, GAP_MESSAGES (each gap's count saturated at 0xFFFFFFFF, as the gap log holds it, and the sum wrapping at 32 bits), RESYNCS, SESSION_CHANGES, UNMATCHED, the gap log, LINE_STATE, STATUS, per-port FRAMES, MESSAGES, DROPS and its causes, NEXT_SEQ, TYPE_FILTERED, HEARTBEATS and TABLE_DROPS, and VERSION (0x00010003). FRAMES and MESSAGES do not count heartbeats, and DROPS is the sum of DROPS_RING, DROPS_SLOT, DROPS_DOWN and TABLE_DROPS. RX_ERRORS and LINE_DOWN are not compared with the model, so cases check them with `expect`. Burst addresses wrap from 0xFFFFFC to 0 in the testbench as in the unit.
 - In a case with descriptor upsets where port 0 takes every message and drops none, GAP_MESSAGES, GAPS and the first eight gap log entries must describe exactly the runs of feed numbers that port 0 misses between its first and last message (`subscriber_gap_messages`).
 - The integrity registers, read at the end of every case and by `integrity` (see Integrity checks): INTEGRITY_STATUS, FIRST_BAD, IRQ_STATUS bit 6 and HOST_ERROR bit 4 against the reports and refusals of the model, SCRUB_SWEEPS against the time since the core reset, and SCRUB_ERRORS, TABLE_ERRORS, TYPE_ERRORS and DESC_ERRORS against the model's ranges. A case with no upset must read them all 0 but SCRUB_SWEEPS.
 - The configuration's read-back of one slot: TABLE_RD_ENTRY [11:8] holds the check bits as the model computes them, although the testbench writes other bits into TABLE_ENTRY [11:8], and TABLE_ENTRY reads 0 there.
@@ -82,8 +82,9 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `traffic start US packets N messages M length L[-H] rate R` | a block of packets, back to back at rate 1. `length` may instead list lengths taken in turn (`128*10,49`), and `spacing LOW-HIGH` in place of `rate` starts each packet LOW to HIGH us after the one before, drawn from the case seed |
 | `session S`, `first_seq Q`, `rollover PACKET S [keep]` | sessions and sequence numbers, a rollover restarting at 1 unless `keep` |
 | `gap_timeout`, `resync_timeout` | arbiter settings in core cycles |
-| `fault A\|B\|both PACKETS KIND [MESSAGE] [VALUE] [US]` | PACKETS is one packet or FIRST-LAST[/STEP]; bit errors `body`, `symbol`, `length` (XOR mask into the low byte), `lengthhi`, `hdrseq`, `fcs`, `ipsum`; sender faults with valid checks `group` (another multicast group), `hdrjump` (adds VALUE to the first sequence number modulo 2^64, so 0xFFFFFFFFFFFFFC18 goes back 1,000), `hdrsession` (adds VALUE to the packet header's session modulo 2^32), `count` (one message too many), `ethertype`, `protocol`, `truncate` (VALUE bytes cut before the FCS); `runt` (a 60-byte frame instead), `rxer` (RX_ER on the first FCS byte), `drop`, `stop` (RXC stops VALUE bytes before the end of MESSAGE for US) |
+| `fault A\|B\|both PACKETS KIND [MESSAGE] [VALUE] [US]` | PACKETS is one packet or FIRST-LAST[/STEP]; bit errors `body`, `symbol`, `length` (XOR mask into the low byte), `lengthhi`, `hdrseq`, `fcs`, `ipsum`; sender faults with valid checks `group` (another multicast group), `hdrjump` (adds VALUE to the first sequence number modulo 2^64, so 0xFFFFFFFFFFFFFC18 goes back 1,000), `hdrsession` (adds VALUE to the packet header's session modulo 2^32), `count` (one message too many), `ethertype`, `protocol`, `truncate` (VALUE bytes cut before the FCS); `runt` (a 60-byte frame instead), `rxer` (RX_ER on the first FCS byte), `drop`, `stop` (RXC stops VALUE bytes before the end of MESSAGE for US); preamble faults `prerxer` (RX_ER on preamble byte VALUE, 0 to 6), `preamble` (preamble byte 3 sent as VALUE) and `preonly` (VALUE bytes of 0x55 with no SFD in place of the frame) |
 | `at US clock A\|B stop\|start`, `at US link A\|B down\|up` | feed clock, feed in-band link |
+| `at US carrier A\|B LENGTH [BYTE]`, `at US subcarrier N LENGTH [BYTE]` | false carrier (RX_DV low, RX_ER high) with data BYTE (0x0E when not given) for LENGTH us, in place of a feed line's idle bytes between its frames or of a subscriber port's idle status. The low nibble goes with the rising RXC edge, and a subscriber's nibbles change halfway between edges |
 | `at US sublink N down\|up [1000\|100\|10]`, `at US subclock N stop\|start [125\|25\|2.5]` | subscriber in-band status, link up at the given speed in Mb/s (1000 when not given) or link down, and subscriber RXC, started at the given frequency in MHz (125 when not given). Every port starts up at 1,000 Mb/s with a 125 MHz RXC. A slower clock counts its own half periods from its start, so its first rising edge comes half a period later |
 | `at US reset LENGTH`, `at US refclk stop LENGTH` | host_reset_n pulse, reference clock stop (PLL lock loss) |
 | `at US refclk jump NS` | the next reference edge NS late. The PLL model drops LOCK for 16 reference cycles on a period more than an eighth off, and its outputs keep running, so the core resets with core_clk running |
@@ -108,7 +109,7 @@ One file per case in tests/cases, one statement per line, `#` starts a comment. 
 | `at US repeat COUNT GAP STATEMENT...` | the statement at US and COUNT - 1 times more, GAP us apart |
 | `early_access on` | reads in the first SCLK cycle after sys_rst ends |
 | `latency on`, `margin NS`, `drain US` | latency check, timing margin of the model, extra time at the end |
-| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `worst_frame_delay_ns` (the latest start of a completed frame after its completing message, idle port or not), `port3.most_messages` (the most messages in one frame), `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `port3.heartbeats` (heartbeats seen), `port3.HEARTBEATS`, `port3.heartbeats_in_traffic` (seen from 100 us after the traffic starts to its end), `port3.heartbeat_gap` (the largest heartbeat number less one less the last number in a frame before it), `port3.heartbeat_least_idle_ns` (the shortest time from the end of an item on the wire to a heartbeat after it), `heartbeat_busy_starts` (heartbeats that followed the item before them within the interval), `heartbeat_idle_least_ns` and `heartbeat_idle_most_ns` (a heartbeat's first byte past the interval after the end of the item before it, where nothing else held it), `heartbeat_pairs` (the heartbeats in those figures), `heartbeat_delayed_frames` (frames completed on an idle port that waited behind a heartbeat), `heartbeat_delayed_worst_ns`, the integrity registers at the end (`FIRST_BAD`, `SCRUB_ERRORS`, `DESC_ERRORS_A` and the others) and after the final statistics reads (`after_stats.INTEGRITY_STATUS`), `port3.TABLE_DROPS`, `port3.damaged_frames` (frames built from a failing template word), `port3.template_lost_messages` (their messages), `port3.template_gap` (numbers skipped at the first good frame after them), `port3.damaged_heartbeats`, `port3.template_rebuilt_ns`, `port3.slot_cuts` (preambles cut by a failing header slot), `port3.slot_lost_frames` and `port3.slot_lost_messages` (counted in FRAMES and MESSAGES but never seen), `port3.slot_gap` (numbers skipped at the first frame after a cut), `port3.slot_damaged_frames` (frames that read a slot with a flipped unchecked field), `scrub_distance` (buckets from the scrub to the slot of the last symbol upset), `A.queue_peak` (most descriptors queued at once since the core reset), `A.queued_at_flips` (most queued at a descriptor upset), `scrub_unfound_ns` (the latest FIRST_BAD poll that read not valid, from the first upset), `scrub_found_ns`, `sweep_cycles` (average sweep from the SCRUB_SWEEPS polls), `lookup_cycles` |
+| `expect NAME =\|>\|<\|& VALUE` | a measured value, for example `GAPS`, `A.MSG_CRC_ERRORS`, `port3.DROPS_RING`, `gap_log0.count`, `worst_latency_ns`, `worst_frame_delay_ns` (the latest start of a completed frame after its completing message, idle port or not), `unfit_frames` (frames on an idle port closed because the next message did not fit), `worst_unfit_latency_ns` (the latest start of such a frame after that message's last byte), `port3.most_messages` (the most messages in one frame), `pending_read`, `stats.12` (the counter of instrument 12), `stats_spacing` (closest two updates of one counter, in core cycles), `port0.first_drop_us`, `A.tap_frames` (frames judged by the rules above), `A.tap_changes` (tap count changes seen), `mdio_frames`, `phy_reset_pulses` (groups held again after they had been released), `lock_loss_core_cycles`, `apply1.port3.cycles` (boundary of port 3 after the case's first APPLY, in core cycles from the write, APPLY 0 being the configuration), `apply1.port3.queued` (closed frames queued at the write by the slot count), `apply1.port3.queued_wire` (the same, a lower bound from the frames seen), `apply1.port3.frames` (frames with that APPLY's settings), `apply_worst_cycles`, `VERSION`, `port3.TYPE_FILTERED`, `type_writes` and `type_reads` (TYPE_PORTS words), `type_refusals` (words the model refused for a port), `type_cut_words` (words near a core reset), `mask_cut_landed` and `mask_cut_kept` (cut writes that a later read showed landed or not), `mask_lookup_cycles`, `mask_write_cycles`, `type_word_cycles` (the longest TYPE_PORTS word, in core cycles from the QSPI side), `type_word_waits` (the most lookups one word waited for), `type_lookup_run` (the longest run of lookup requests in consecutive cycles that met a word), `first_build_cycles` (the latest switch of a port to its first template, in core cycles from the end of a core reset), `port3.heartbeats` (heartbeats seen), `port3.HEARTBEATS`, `port3.heartbeats_in_traffic` (seen from 100 us after the traffic starts to its end), `port3.heartbeat_gap` (the largest heartbeat number less one less the last number in a frame before it), `port3.heartbeat_least_idle_ns` (the shortest time from the end of an item on the wire to a heartbeat after it), `heartbeat_busy_starts` (heartbeats that followed the item before them within the interval), `heartbeat_idle_least_ns` and `heartbeat_idle_most_ns` (a heartbeat's first byte past the interval after the end of the item before it, where nothing else held it), `heartbeat_pairs` (the heartbeats in those figures), `heartbeat_delayed_frames` (frames completed on an idle port that waited behind a heartbeat), `heartbeat_delayed_worst_ns`, the integrity registers at the end (`FIRST_BAD`, `SCRUB_ERRORS`, `DESC_ERRORS_A` and the others) and after the final statistics reads (`after_stats.INTEGRITY_STATUS`), `port3.TABLE_DROPS`, `port3.damaged_frames` (frames built from a failing template word), `port3.template_lost_messages` (their messages), `port3.template_gap` (numbers skipped at the first good frame after them), `port3.damaged_heartbeats`, `port3.template_rebuilt_ns`, `port3.slot_cuts` (preambles cut by a failing header slot), `port3.slot_lost_frames` and `port3.slot_lost_messages` (counted in FRAMES and MESSAGES but never seen), `port3.slot_gap` (numbers skipped at the first frame after a cut), `port3.slot_damaged_frames` (frames that read a slot with a flipped unchecked field), `scrub_distance` (buckets from the scrub to the slot of the last symbol upset), `A.queue_peak` (most descriptors queued at once since the core reset), `A.queued_at_flips` (most queued at a descriptor upset), `scrub_unfound_ns` (the latest FIRST_BAD poll that read not valid, from the first upset), `scrub_found_ns`, `sweep_cycles` (average sweep from the SCRUB_SWEEPS polls), `lookup_cycles` |
 
 ## Hold and replay cases
 
@@ -136,6 +137,19 @@ Cases m1 to m9 replay the counterexamples and planted faults of the arbitration 
 | m9 | B down, message 5 carries 2^40 + 5 | one gap from 5 with the logged count 0xFFFFFFFF, one resynchronization |
 
 Note that m8 cannot show that a fill arriving in the very cycle of the expiry is taken. The pin-to-arbiter delay is known only to the model margin (30 ns in this case), so a one-cycle error at the edge passes. Only the pipeline model covers that cycle.
+
+The number missing of a gap log entry saturates at 0xFFFFFFFF, and GAP_MESSAGES adds the saturated count and wraps at 32 bits (interface, Arbiter registers). The testbench compares GAP_MESSAGES with the model's sum of saturated counts in every case, and needs 0xFFFFFFFF in a logged count beyond 32 bits. gap_messages_saturated puts a lost packet ahead of a jump like that of m9, so that the register must wrap to 1.
+
+| case | at the pins | result on the RTL of d3e3b16 |
+|---|---|---|
+| gap_messages_saturated | B down, A loses its packet of numbers 5 and 6 and then sends 12 as 2^40 + 12 | passes with the testbench of 33e8965. GAPS 2, gap log counts 2 and 0xFFFFFFFF, GAP_MESSAGES 1, RESYNCS 1 |
+
+Each check was seen to fail on a bad input, in copies of rtl/ built and run by hand outside the repository and not kept.
+
+| input | run | first failure |
+|---|---|---|
+| GAP_MESSAGES adding the low half of the span in place of the saturated count | gap_messages_saturated, m9_jump_saturated | `GAP_MESSAGES 2, model 1 (1099511627778 before saturation)` and `GAP_MESSAGES 0, model 4294967295 (1099511627776 before saturation)`. The testbench of 6b84420, which skipped the register once the model's sum passed 32 bits, passes m9_jump_saturated on this copy |
+| the logged count not saturated, so GAP_MESSAGES adds the low half too | gap_messages_saturated, m9_jump_saturated | the GAP_MESSAGES lines above, then `gap log entry 1 word 3 is 0x00000000, model 0xffffffff` and `gap log entry 0 word 3 is 0x00000000, model 0xffffffff`, where the testbench used to accept the low half |
 
 ## Resynchronization cases
 
@@ -486,6 +500,29 @@ r3_link_flap, whose ports allow drops, passes on both RTLs with the model's DROP
 
 A model in which the status logic keeps its value over the stop, so that a return with link down unblocks the port until the new status has passed, allows every message near the return either way and passes. The old behaviour is therefore caught by the IRQ_STATUS reads and the messages of the port that must be dropped, not by a bad model.
 
+### False carrier
+
+The in-band status of a subscriber port and of a feed line is taken only from the second of two equal idle cycles with RX_DV and RX_ER low (specification, Heartbeat), so false carrier leaves the status as it was. The `carrier` and `subcarrier` statements send false carrier with a data byte of the case's choice. The standard 0x0E has two different nibbles, which no idle rule takes as a status, so each case also sends 0x00, whose equal nibbles read link down. The model takes no link change from false carrier.
+
+| case | at the pins | result on the RTL of d3e3b16 |
+|---|---|---|
+| feed_false_carrier | line A's idle bytes between frames sent as false carrier for 20 us with 0x0E and for 20 us with 0x00 under traffic, then a real link-down idle, and link up 10 us later | passes with the testbench of 33e8965. STATUS bits [1:0] set and LINE_STATE 0xA through both bursts, IRQ_STATUS bit 1 clear and LINE_DOWN of A 0 before the real change, LINE_STATE 0x8 after it, LINE_DOWN 1 on A and 0 on B at the end |
+| sublink_false_carrier | port 3's receive side sends false carrier for 20 us with 0x0E and for 20 us with 0x00 under traffic, then link down for 14 us | passes with the testbench of 33e8965. STATUS bit 11 set, PORT_STATUS 0xD and IRQ_STATUS bit 5 clear through both bursts with every message of port 3 delivered, then PORT_STATUS 0 and DROPS_DOWN 28 (model 26 to 30) |
+
+feed_link_down expects LINE_DOWN to be exactly 1 on A and 0 on B, and passes on the same RTL.
+
+Each check was seen to fail on a bad input, in copies of rtl/ built and run by hand outside the repository and not kept.
+
+| input | run | first failure |
+|---|---|---|
+| the in-band status taken from idle cycles whatever RX_ER (`!in_er` left out of the idle term of mdf_inband_status) | feed_false_carrier, sublink_false_carrier | the reads during the 0x0E bursts pass. During the 0x00 bursts `line 14: read 0x000008 gave 0x0000ff02, expected &0x3`, with A's LINE_DOWN 1, and `line 15: read 0x000008 gave 0x0000f703, expected &0x800`, with `port 3: 40 required messages not delivered` |
+| LINE_DOWN counting every change of the line, up or down | feed_false_carrier, feed_link_down | `line 17: read 0x000134 gave 0x00000001, expected 0` and `line 8: A.LINE_DOWN is 3, expected = 1` with `B.LINE_DOWN is 1`. These are the only errors of feed_link_down, so its earlier expectation (more than 0 on A) passes on this copy |
+
+What these cases do not show:
+
+- False carrier is sent only in idle time and only at 1,000 Mb/s. A burst at the edge of a frame, or on a port at 10 or 100 Mb/s, is not sent.
+- The model follows the line state through the line_up probe, so a feed line that false carrier took down would be caught only by the cases' reads and LINE_DOWN.
+
 ### After a core reset
 
 The model takes every core reset from the core_rst probe, and a system reset where sys_rst is asserted within it. A core reset blocks every port from its start. When it ends, a port whose clock runs comes up within the bound of a status change and no earlier than the reset end (2,240 ns at 10 Mb/s, since the 2 receive periods and 7 core cycles of the first activity toggle are always less). A port whose clock is stopped at the end of the reset stays blocked until the clock returns, whatever status its receive side holds (specification, Heartbeat). The idle count does not run in the reset, so a stop not declared by the start of the reset is declared by 10.30 us after its end, and a return between the earliest declaration and that time fails the case as too near to tell. A system reset clears the in-band status, so the port then comes up as behind a returning clock. The heartbeat walk takes the later of two overlapping reference windows, as the first template and the unblock after a core reset give.
@@ -536,6 +573,29 @@ The model keeps bits [10:0] of every MAX_PAYLOAD word written, clamped to 24 to 
 
 With the model clamping the whole word, the case fails on 1b826dd and b36ca4d with `port 0 frame 0 closed with 4 messages and 96 bytes for no reason`.
 
+## Frame close and latency
+
+Two rules of the specification (Frames and drops, Latency) are checked on every frame. A port whose FLUSH_TIMEOUT is 1 or 2 sends exactly one message in a frame, because its timer expires while the first message is still being written. A frame closed because the next message does not fit is completed by that message, so with `latency on` it must start within 1 us of that message's last byte at the pins when its port is idle.
+
+| case | at the pins | result on the RTL of d3e3b16 |
+|---|---|---|
+| flush_one_message | one-message packets with B 0.9 us behind A, and A losing every third packet, so that B's copy and A's held message reach the ports back to back. Ports 0, 1 and 2 have FLUSH_TIMEOUT 1, 2 and 20 | passes with the testbench of 33e8965. 24 frames of one message on ports 0 and 1, and 7 frames of two on port 2 |
+| latency_next_not_fit | one 100-byte message every 3 us, port 0 with MAX_PAYLOAD 250 and port 1 with 300 | passes with the testbench of 33e8965. 14 frames of port 0 closed by the next message start at most 399 ns after its last byte, and 10 frames of port 1 completed by their own last message at most 415 ns after it |
+
+Each check was seen to fail on a bad input, in copies built and run by hand outside the repository and not kept.
+
+| input | run | first failure |
+|---|---|---|
+| rtl/ whose flush timer starts 8 cycles late, so that FLUSH_TIMEOUT 1 and 2 act as 9 and 10 | flush_one_message | `port 0 frame 2 holds 2 messages, but FLUSH_TIMEOUT 1 closes a frame after its first message`. Its 16 errors are the 14 frames of two messages on ports 0 and 1 and the two `most_messages` expectations, so no earlier check catches this copy |
+| rtl/ without the close at the end of a message in which the flush timer expires | flush_one_message | `port 0: 17 required messages not delivered`, since ports 0 and 1 never close a frame, which the earlier checks catch as well |
+| model that times a frame closed by the next message from the frame's own last message, on the RTL of d3e3b16 | latency_next_not_fit | `port 0 frame 0: first byte 3399 ns after the last byte of message 2, which did not fit in it` (14 errors, one for each such frame) |
+| expectation `worst_unfit_latency_ns < 300` | latency_next_not_fit | `line 13: worst_unfit_latency_ns is 399, expected < 300` |
+
+What these cases do not show:
+
+- Only FLUSH_TIMEOUT 1 and 2 are held to one message, as the specification states them. By the same rule any timeout shorter than the first message's beats closes the frame after it (up to 5 cycles for a 24-byte message), which no check holds.
+- A frame closed by a message that does not fit is timed only where the next frame starts with that message and the numbers follow on. A frame whose closing message the port then dropped, or which an APPLY boundary may have closed, is not timed.
+
 ## Feed receive delay cases
 
 | case | at the pins | result |
@@ -575,6 +635,23 @@ Every check above was seen to fail once, each on a copy of rtl/ (or of sim/primi
 | DELAYF tap of 30 ps | periphery | delay checks, frames lost at 70 taps |
 | DELAYF tap of 15 ps | periphery | frames good at 82, 100 and 127 taps |
 
+## Feed preamble
+
+The RX MAC hunts for the SFD through the preamble. RX_ER on a preamble byte that reads 0x55 is ignored, any other byte before the SFD ends the frame as one without SFD, counted in RX_FRAMES and RX_ERRORS through a status word of its own, and a burst of 0x55 bytes that ends without an SFD is not counted (interface, Line counters). The model parses the preamble by the same rule.
+
+| case | at the pins | result on the RTL of d3e3b16 |
+|---|---|---|
+| preamble_rules | line A with RX_ER on preamble byte 3 of packet 2, which B drops, 0x5D as byte 3 of packet 4, and eight 0x55 bytes in place of packet 6 | passes with the testbench of 33e8965. A counts RX_FRAMES 7, RX_ERRORS 1, RX_FCS_ERRORS 0 and MESSAGES 24, and packet 2's messages are delivered from A alone |
+
+Each check was seen to fail on a bad input, in copies built and run by hand outside the repository and not kept.
+
+| input | run | first failure |
+|---|---|---|
+| rtl/ whose MAC takes RX_ER on a preamble byte as a byte other than 0x55 | preamble_rules | `port 0: number 9 in frame 0: message 12 expected with number 13..13`, packet 2 lost with RX_ERRORS 2 (187 errors) |
+| rtl/ whose MAC ignores a byte other than 0x55 before the SFD | preamble_rules | `line A MESSAGES is 28, model 24`, then `line 14: A.RX_ERRORS is 0, expected = 1` |
+| rtl/ whose MAC counts a burst of 0x55 that ends without an SFD as a frame without SFD | preamble_rules | `line A RX_FRAMES is 8, model 7`, then `line 13: A.RX_FRAMES is 8, expected = 7` and `line 14: A.RX_ERRORS is 2, expected = 1` |
+| model without the preamble rule, which parses the 0x5D frame as a good one, on the RTL of d3e3b16 | preamble_rules | `line A MESSAGES is 24, model 28` and `DUPLICATES A + B is 20, model 24` |
+
 ## Reconfiguration under traffic
 
 The model follows FEED_GROUP_A, FEED_GROUP_B and FEED_PORT through APPLY bit 16. The interface gives no time for the parsers to take the new values, so a feed frame that ends after the APPLY write and starts within 2 us (and the case margin) of it is parsed with both sets. Where the two parses differ its messages are optional and each line counter of that line must lie between the two. Every other frame is parsed with the one set in effect. The sender moves a line to another group and port at a time the case gives (`destination`).
@@ -605,6 +682,16 @@ Both cases pass on rtl/ of fb34c5e with every pair inside the model's range, for
 | prefetch_single_before_hi | for each register, the pair, 8 us later the word before the _HI word alone and the _LO word alone, then the pair again | fails with 18 errors in the same way |
 
 The window of a pair spans about nine values of a register at line rate, because a message reaches the port from 0 to 914 ns after its last byte at the pins. A model shifted by one message therefore passes, and one shifted by 16 messages fails every pair of prefetch_single_before_hi (`port 0 NEXT_SEQ read as 0x0000000000000084, ... model 0x8e..0x97`), which was seen in a changed copy of the model that was not kept.
+
+## QSPI bursts
+
+A burst's address advances by 4 after every word and wraps from 0xFFFFFC to 0x000000 (interface, QSPI transfers).
+
+| case | at the pins | result on the RTL of d3e3b16 |
+|---|---|---|
+| qspi_address_wrap | a read burst from 0xFFFFFC, a write burst of seven words from 0xFFFFFC whose last lands in IRQ_ENABLE, a read burst of eight words from 0xFFFFF8, and a second write burst that puts IRQ_ENABLE back | passes with the testbench of 33e8965. The first read gives 0, ID and VERSION, IRQ_ENABLE reads 0x15 and then 0x3F, and HOST_ERROR stays 0 |
+
+With the address of a copy of rtl/ held at 0xFFFFFC, built and run by hand outside the repository and not kept, the case fails with `line 7: read 0x000000 gave 0x00000000, expected 0x4D444631`.
 
 ## PHY reset cases
 
