@@ -4177,9 +4177,9 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
 
         // A frame closed because the next message does not fit is completed by that message,
         // and its limit counts from that message's last byte. The numbers follow on, so no drop
-        // closed it, and a flush can only have closed it earlier.
+        // closed it, and a frame that its flush timeout may have closed earlier is left out.
         double next_arrival = release_of(sure_arrival_of(next), next);
-        if (!complete && next_too_long && next_arrival > 0 && previous_end + 96 <= next_arrival) {
+        if (!complete && next_too_long && !flushed && next_arrival > 0 && previous_end + 96 <= next_arrival) {
           double latency = start - next_arrival;
           unfit_frames_++;
           worst_unfit_latency_ = std::max(worst_unfit_latency_, latency);

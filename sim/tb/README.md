@@ -25,7 +25,7 @@ The model takes GAP_TIMEOUT_CAP from mdf_pkg.sv of the RTL being built. build.sh
 - Every delivered message is byte for byte a message that was sent. Its port sequence number matches its place among the messages selected for that port, every message is delivered at most once and in order, and a required message is missing only on a port whose case allows drops.
 - A frame closes only when it is full, at MAX_MESSAGES, before a message that does not fit, or by FLUSH_TIMEOUT, and a flushed frame starts no later than FLUSH_TIMEOUT plus 1.5 us after its first message. A frame of a port whose FLUSH_TIMEOUT is 1 or 2 carries exactly one message.
 - Each frame carries the header settings, limits and numbering of exactly one APPLY, and the boundary of every APPLY comes within 200 core cycles of its write on every port that the APPLY concerns (see Settings at APPLY).
-- With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received, and within 960 ns when it waited behind a heartbeat. A frame closed because the next message does not fit is completed by that message and held to the same 1,000 ns from its last byte, where the next frame starts with it and the numbers follow on, so that no drop or APPLY boundary closed the frame.
+- With `latency on`, a frame completed by a message on an idle port starts within 1,000 ns of that message's last byte at the feed pins, taken from the first copy that was surely received, and within 960 ns when it waited behind a heartbeat. A frame closed because the next message does not fit is completed by that message and held to the same 1,000 ns from its last byte, where the next frame starts with it, the numbers follow on and the flush timeout cannot have closed the frame earlier, so that nothing else closed it.
 - Every heartbeat of every port against the model: that it is sent, when, and its 64 bytes (see Heartbeat). A frame whose length, IPv4 total length or message count says heartbeat is checked as one and never decoded as a data frame.
 - FEED_RX_DELAY polls (`taps`): the line's count as written, bits [31:16] zero, the moving bit set while the steps cannot be done yet and clear once 8n + 6 cycles have passed, with 200 ns allowed for the write to reach the register and 200 ns for a read to sample it.
 - A message is expected on a port only when its bitmap selects the port and the port's active mask passes its type (byte 2 of the message), both as they stood on the side of the port's APPLY boundary that the message falls on. A message removed by the mask takes no number there.
@@ -594,7 +594,7 @@ Each check was seen to fail on a bad input, in copies built and run by hand outs
 What these cases do not show:
 
 - Only FLUSH_TIMEOUT 1 and 2 are held to one message, as the specification states them. By the same rule any timeout shorter than the first message's beats closes the frame after it (up to 5 cycles for a 24-byte message), which no check holds.
-- A frame closed by a message that does not fit is timed only where the next frame starts with that message and the numbers follow on. A frame whose closing message the port then dropped, or which an APPLY boundary may have closed, is not timed.
+- A frame closed by a message that does not fit is timed only where the next frame starts with that message and the numbers follow on. A frame whose closing message the port then dropped, or which an APPLY boundary or its flush timeout may have closed, is not timed. The flush window has 600 ns of slack, so a frame whose next message arrives within 600 ns of the timeout is left out.
 
 ## Feed receive delay cases
 
