@@ -142,7 +142,7 @@ The number missing of a gap log entry saturates at 0xFFFFFFFF, and GAP_MESSAGES 
 
 | case | at the pins | result on the RTL of d3e3b16 |
 |---|---|---|
-| gap_messages_saturated | B down, A loses its packet of numbers 5 and 6 and then sends 12 as 2^40 + 12 | passes with the testbench of 33e8965. GAPS 2, gap log counts 2 and 0xFFFFFFFF, GAP_MESSAGES 1, RESYNCS 1 |
+| gap_messages_saturated | B down, A loses its packet of numbers 5 and 6 and then sends 12 as 2^40 + 12 | passes with the testbench of 334f9c6. GAPS 2, gap log counts 2 and 0xFFFFFFFF, GAP_MESSAGES 1, RESYNCS 1 |
 
 Each check was seen to fail on a bad input, in copies of rtl/ built and run by hand outside the repository and not kept.
 
@@ -506,8 +506,8 @@ The in-band status of a subscriber port and of a feed line is taken only from th
 
 | case | at the pins | result on the RTL of d3e3b16 |
 |---|---|---|
-| feed_false_carrier | line A's idle bytes between frames sent as false carrier for 20 us with 0x0E and for 20 us with 0x00 under traffic, then a real link-down idle, and link up 10 us later | passes with the testbench of 33e8965. STATUS bits [1:0] set and LINE_STATE 0xA through both bursts, IRQ_STATUS bit 1 clear and LINE_DOWN of A 0 before the real change, LINE_STATE 0x8 after it, LINE_DOWN 1 on A and 0 on B at the end |
-| sublink_false_carrier | port 3's receive side sends false carrier for 20 us with 0x0E and for 20 us with 0x00 under traffic, then link down for 14 us | passes with the testbench of 33e8965. STATUS bit 11 set, PORT_STATUS 0xD and IRQ_STATUS bit 5 clear through both bursts with every message of port 3 delivered, then PORT_STATUS 0 and DROPS_DOWN 28 (model 26 to 30) |
+| feed_false_carrier | line A's idle bytes between frames sent as false carrier for 20 us with 0x0E and for 20 us with 0x00 under traffic, then a real link-down idle, and link up 10 us later | passes with the testbench of 334f9c6. STATUS bits [1:0] set and LINE_STATE 0xA through both bursts, IRQ_STATUS bit 1 clear and LINE_DOWN of A 0 before the real change, LINE_STATE 0x8 after it, LINE_DOWN 1 on A and 0 on B at the end |
+| sublink_false_carrier | port 3's receive side sends false carrier for 20 us with 0x0E and for 20 us with 0x00 under traffic, then link down for 14 us | passes with the testbench of 334f9c6. STATUS bit 11 set, PORT_STATUS 0xD and IRQ_STATUS bit 5 clear through both bursts with every message of port 3 delivered, then PORT_STATUS 0 and DROPS_DOWN 28 (model 26 to 30) |
 
 feed_link_down expects LINE_DOWN to be exactly 1 on A and 0 on B, and passes on the same RTL.
 
@@ -579,8 +579,8 @@ Two rules of the specification (Frames and drops, Latency) are checked on every 
 
 | case | at the pins | result on the RTL of d3e3b16 |
 |---|---|---|
-| flush_one_message | one-message packets with B 0.9 us behind A, and A losing every third packet, so that B's copy and A's held message reach the ports back to back. Ports 0, 1 and 2 have FLUSH_TIMEOUT 1, 2 and 20 | passes with the testbench of 33e8965. 24 frames of one message on ports 0 and 1, and 7 frames of two on port 2 |
-| latency_next_not_fit | one 100-byte message every 3 us, port 0 with MAX_PAYLOAD 250 and port 1 with 300 | passes with the testbench of 33e8965. 14 frames of port 0 closed by the next message start at most 399 ns after its last byte, and 10 frames of port 1 completed by their own last message at most 415 ns after it |
+| flush_one_message | one-message packets with B 0.9 us behind A, and A losing every third packet, so that B's copy and A's held message reach the ports back to back. Ports 0, 1 and 2 have FLUSH_TIMEOUT 1, 2 and 20 | passes with the testbench of 334f9c6. 24 frames of one message on ports 0 and 1, and 7 frames of two on port 2 |
+| latency_next_not_fit | one 100-byte message every 3 us, port 0 with MAX_PAYLOAD 250 and port 1 with 300 | passes with the testbench of 334f9c6. 14 frames of port 0 closed by the next message start at most 399 ns after its last byte, and 10 frames of port 1 completed by their own last message at most 415 ns after it |
 
 Each check was seen to fail on a bad input, in copies built and run by hand outside the repository and not kept.
 
@@ -590,6 +590,8 @@ Each check was seen to fail on a bad input, in copies built and run by hand outs
 | rtl/ without the close at the end of a message in which the flush timer expires | flush_one_message | `port 0: 17 required messages not delivered`, since ports 0 and 1 never close a frame, which the earlier checks catch as well |
 | model that times a frame closed by the next message from the frame's own last message, on the RTL of d3e3b16 | latency_next_not_fit | `port 0 frame 0: first byte 3399 ns after the last byte of message 2, which did not fit in it` (14 errors, one for each such frame) |
 | expectation `worst_unfit_latency_ns < 300` | latency_next_not_fit | `line 13: worst_unfit_latency_ns is 399, expected < 300` |
+
+With the testbench of 334f9c6 all 142 short cases and the 12 full-length cases passed (`--jobs 4`). Frames closed by the next message on an idle port appear in eight full-length cases, the most in full_table_line_rate (276 frames, worst 489 ns from the last byte of the message that did not fit), and the short cases reach at most 415 ns.
 
 What these cases do not show:
 
@@ -641,7 +643,7 @@ The RX MAC hunts for the SFD through the preamble. RX_ER on a preamble byte that
 
 | case | at the pins | result on the RTL of d3e3b16 |
 |---|---|---|
-| preamble_rules | line A with RX_ER on preamble byte 3 of packet 2, which B drops, 0x5D as byte 3 of packet 4, and eight 0x55 bytes in place of packet 6 | passes with the testbench of 33e8965. A counts RX_FRAMES 7, RX_ERRORS 1, RX_FCS_ERRORS 0 and MESSAGES 24, and packet 2's messages are delivered from A alone |
+| preamble_rules | line A with RX_ER on preamble byte 3 of packet 2, which B drops, 0x5D as byte 3 of packet 4, and eight 0x55 bytes in place of packet 6 | passes with the testbench of 334f9c6. A counts RX_FRAMES 7, RX_ERRORS 1, RX_FCS_ERRORS 0 and MESSAGES 24, and packet 2's messages are delivered from A alone |
 
 Each check was seen to fail on a bad input, in copies built and run by hand outside the repository and not kept.
 
@@ -689,7 +691,7 @@ A burst's address advances by 4 after every word and wraps from 0xFFFFFC to 0x00
 
 | case | at the pins | result on the RTL of d3e3b16 |
 |---|---|---|
-| qspi_address_wrap | a read burst from 0xFFFFFC, a write burst of seven words from 0xFFFFFC whose last lands in IRQ_ENABLE, a read burst of eight words from 0xFFFFF8, and a second write burst that puts IRQ_ENABLE back | passes with the testbench of 33e8965. The first read gives 0, ID and VERSION, IRQ_ENABLE reads 0x15 and then 0x3F, and HOST_ERROR stays 0 |
+| qspi_address_wrap | a read burst from 0xFFFFFC, a write burst of seven words from 0xFFFFFC whose last lands in IRQ_ENABLE, a read burst of eight words from 0xFFFFF8, and a second write burst that puts IRQ_ENABLE back | passes with the testbench of 334f9c6. The first read gives 0, ID and VERSION, IRQ_ENABLE reads 0x15 and then 0x3F, and HOST_ERROR stays 0 |
 
 With the address of a copy of rtl/ held at 0xFFFFFC, built and run by hand outside the repository and not kept, the case fails with `line 7: read 0x000000 gave 0x00000000, expected 0x4D444631`.
 
