@@ -49,6 +49,9 @@ const char* const integrity_names[INTEGRITY_REGISTER_COUNT] = {
 
 bool type_ports(uint32_t address) { return address >= REG_TYPE_PORTS && address < REG_PORT; }
 
+// word i of a burst from first: the address advances by 4 and wraps from 0xFFFFFC to 0
+uint32_t word_address(uint32_t first, size_t i) { return (first + 4 * uint32_t(i)) & 0xFFFFFF; }
+
 // LATCHED 64-BIT REGISTERS
 // EXPECTED_SEQ is latch 8 and port n's NEXT_SEQ latch n. Returns -1 for any other address.
 int latch_of(uint32_t address, bool& high) {
@@ -517,6 +520,8 @@ class Testbench {
   unsigned released_frames_ = 0;          // latency frames completed by a held message of a rejoining line
   unsigned late_frames_ = 0;              // complete frames started over 1 us after an ideal port
   unsigned latency_frames_ = 0;
+  unsigned unfit_frames_ = 0;             // frames on an idle port closed before a message that did not fit
+  double worst_unfit_latency_ = -1e18;    // ns from the last byte of that message
   double line_rate_[2] = {0, 0};          // messages per second at the pins
   double port_rate_[8] = {};              // messages per second on the wire
 
@@ -642,7 +647,7 @@ void Testbench::read(uint32_t address, unsigned count, std::function<void(QspiTr
   // latched words are followed whoever reads them, and checked for seq_read
   bool high;
   bool latched = false;
-  for (unsigned i = 0; i < count; i++) latched |= latch_of(address + 4 * i, high) >= 0;
+  for (unsigned i = 0; i < count; i++) latched |= latch_of(word_address(address, i), high) >= 0;
   if (latched && tag != "seq_read")
     t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
       record_latched(d, false, 0);
@@ -653,7 +658,7 @@ void Testbench::read(uint32_t address, unsigned count, std::function<void(QspiTr
   if (address < REG_STATS + 4 * 8192 && address + 4 * count > REG_STATS) {
     t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
       for (size_t i = 0; i < d.words.size(); i++) {
-        uint32_t at = d.address + 4 * uint32_t(i);
+        uint32_t at = word_address(d.address, i);
         if (at >= REG_STATS && at < REG_STATS + 4 * 8192)
           stats_events_[(at - REG_STATS) / 4].push_back({fetch_from(d, i), word_time(d, i), 1, d.words[i]});
       }
@@ -665,7 +670,7 @@ void Testbench::read(uint32_t address, unsigned count, std::function<void(QspiTr
   if (type_ports(address)) {
     t.done = [this, user = std::move(t.done)](QspiTransfer& d) {
       for (size_t i = 0; i < d.words.size(); i++) {
-        uint32_t at = d.address + 4 * uint32_t(i);
+        uint32_t at = word_address(d.address, i);
         if (type_ports(at)) type_reads_.push_back({word_time(d, i), (at - REG_TYPE_PORTS) / 4, d.words[i]});
       }
       if (user) user(d);
@@ -730,7 +735,7 @@ void Testbench::stage_write(const QspiTransfer& transfer) {
   size_t carried = transfer.words.size();
   if (transfer.cut && transfer.cut < 8 && carried) carried--;
   for (size_t i = 0; i < carried; i++) {
-    uint32_t at = transfer.address + 4 * uint32_t(i), value = transfer.words[i];
+    uint32_t at = word_address(transfer.address, i), value = transfer.words[i];
     GlobalSettings& g = shadow_global_;
     if (at == REG_APPLY) {
       record_apply(value, transfer.finished / 1000.0, false);
@@ -1053,6 +1058,8 @@ void Testbench::build_traffic() {
             refresh_fcs(frame);
           } else if (f.kind == "rxer") {
             wire.error_at = 8 + layout.fcs_offset;
+          } else if (f.kind == "prerxer") {
+            wire.error_at = f.value;
           } else if (f.kind == "truncate") {
             size_t cut = std::min<size_t>(f.value ? f.value : 10, layout.fcs_offset - 60);
             frame.erase(frame.begin() + long(layout.fcs_offset - cut), frame.begin() + long(layout.fcs_offset));
@@ -1067,6 +1074,11 @@ void Testbench::build_traffic() {
         wire.wire.assign(7, 0x55);
         wire.wire.push_back(0xD5);
         wire.wire.insert(wire.wire.end(), frame.begin(), frame.end());
+        for (const Fault& f : s_.faults) {
+          if (!f.applies(packet, line)) continue;
+          if (f.kind == "preamble") wire.wire[3] = uint8_t(f.value);
+          if (f.kind == "preonly") wire.wire.assign(f.value, 0x55);
+        }
         double paced = s_.paced[line] ? clock / (1.0 + s_.ppm[line] * 1e-6) : clock;
         wire.schedule = uint64_t(std::max(0.0, paced + s_.lag_us[line] * 1e6 + packet * s_.lag_step_ns[line] * 1000));
         last_lag_ = std::max(last_lag_, double(wire.schedule) - clock);
@@ -1122,6 +1134,27 @@ void Testbench::action(const Action& a) {
       sub_rx_.link |= uint8_t(1u << port);
     } else {
       sub_rx_.link &= uint8_t(~(1u << port));
+    }
+  } else if (word(0) == "carrier" || word(0) == "subcarrier") {
+    // false carrier (RX_DV low, RX_ER high) in place of idle for US, data BYTE (0x0E when not given)
+    double length_us = strtod(word(2).c_str(), nullptr);
+    uint8_t byte = word(3).empty() ? 0x0E : uint8_t(strtoul(word(3).c_str(), nullptr, 0));
+    if (length_us <= 0) {
+      fail("line %d: %s takes a line or port, a length in us and optionally a byte", a.source_line, word(0).c_str());
+      return;
+    }
+    uint64_t until = now_ + uint64_t(length_us * 1e6);
+    if (word(0) == "carrier") {
+      FeedDriver& feed = feed_[line_of(word(1))];
+      feed.carrier = true;
+      feed.carrier_byte = byte;
+      timed_.push_back({until, [&feed]() { feed.carrier = false; }});
+    } else {
+      unsigned port = unsigned(strtoul(word(1).c_str(), nullptr, 0)) & 7;
+      uint8_t bit = uint8_t(1u << port);
+      sub_rx_.carrier |= bit;
+      sub_rx_.carrier_byte[port] = byte;
+      timed_.push_back({until, [this, bit]() { sub_rx_.carrier &= uint8_t(~bit); }});
     }
   } else if (word(0) == "subclock") {
     // receive clock stop, or start at 125, 25 or 2.5 MHz
@@ -1205,11 +1238,11 @@ void Testbench::action(const Action& a) {
     bool phy_write = false;
     uint8_t phy_value = 0;
     for (size_t i = 0; i < t.words.size(); i++) {
-      if (address + 4 * i == REG_FEED_RX_DELAY) delay_register_ = t.words[i] & 0x7F7F;
+      if (word_address(address, i) == REG_FEED_RX_DELAY) delay_register_ = t.words[i] & 0x7F7F;
       // the commit queued next after an armed INTEGRITY_INJECT is the one that stores the bit
-      if (address + 4 * i == REG_INTEGRITY + 4 * INTEGRITY_INJECT)
+      if (word_address(address, i) == REG_INTEGRITY + 4 * INTEGRITY_INJECT)
         slot_inject_ = t.words[i] & 1 ? uint8_t(1u << (t.words[i] >> 4 & 3)) : 0;
-      if (address + 4 * i == REG_PHY_RESET) {
+      if (word_address(address, i) == REG_PHY_RESET) {
         phy_write = true;
         phy_value = uint8_t(t.words[i] & 0xF);
       }
@@ -1232,7 +1265,7 @@ void Testbench::action(const Action& a) {
     read(address, unsigned(expected.size()), [this, expected, address, source](QspiTransfer& t) {
       for (size_t i = 0; i < expected.size(); i++) {
         uint32_t got = i < t.words.size() ? t.words[i] : 0;
-        note("read 0x%06x = 0x%08x", address + 4 * unsigned(i), got);
+        note("read 0x%06x = 0x%08x", word_address(address, i), got);
         bool masked = expected[i][0] == '&', cleared = expected[i][0] == '!';
         uint32_t want = uint32_t(strtoul(expected[i].c_str() + (masked || cleared ? 1 : 0), nullptr, 0));
         bool alternative = false;
@@ -1240,7 +1273,7 @@ void Testbench::action(const Action& a) {
           alternative |= got == uint32_t(strtoul(expected[i].c_str() + bar + 1, nullptr, 0));
         bool wrong = masked ? (got & want) != want : cleared ? (got & want) != 0 : got != want;
         if (expected[i] != "x" && !alternative && wrong)
-          fail("line %d: read 0x%06x gave 0x%08x, expected %s", source, address + 4 * unsigned(i), got,
+          fail("line %d: read 0x%06x gave 0x%08x, expected %s", source, word_address(address, i), got,
                expected[i].c_str());
       }
     }, "read");
@@ -1436,7 +1469,7 @@ void Testbench::action(const Action& a) {
     }
     int source = a.source_line;
     read(address, count, [this, source](QspiTransfer& t) {
-      for (size_t i = 0; i < t.words.size(); i++) note("read 0x%06x = 0x%08x", t.address + 4 * unsigned(i), t.words[i]);
+      for (size_t i = 0; i < t.words.size(); i++) note("read 0x%06x = 0x%08x", word_address(t.address, i), t.words[i]);
       record_latched(t, true, source);
     }, "seq_read");
   } else if (word(0) == "taps") {
@@ -1880,7 +1913,7 @@ void Testbench::record_latched(const QspiTransfer& t, bool checked, int source_l
   double half = s_.sclk_half_ps / 1000.0;
   for (size_t i = 0; i < t.words.size(); i++) {
     bool high;
-    int latch = latch_of(t.address + 4 * uint32_t(i), high);
+    int latch = latch_of(word_address(t.address, i), high);
     if (latch < 0) continue;
     double from = i < 2 ? t.started / 1000.0 : word_time(t, i - 2) - 16 * half;
     latched_reads_.push_back({latch, high, t.words[i], from, word_time(t, i), checked, source_line});
@@ -2097,7 +2130,7 @@ void Testbench::step_until(std::function<bool()> condition, uint64_t limit, cons
     t.feed_rx_ctl = uint8_t(feed_[0].ctl | feed_[1].ctl << 1);
     t.feed_rxd = uint8_t(feed_[0].rxd | feed_[1].rxd << 4);
     t.sub_rxc = sub_rx_.rxc;
-    t.sub_rx_ctl = 0;
+    t.sub_rx_ctl = sub_rx_.ctl;
     t.sub_rxd = sub_rx_.rxd;
     t.qspi_sclk = qspi_.sclk;
     t.qspi_cs_n = qspi_.cs_n;
@@ -2983,6 +3016,11 @@ void Testbench::analyse() {
   measured_["late_frames"] = late_frames_;
   note("latency: %u frames completed by a message on an idle port, %u of them by a held message of a rejoining "
        "line, worst %.0f ns", latency_frames_, released_frames_, worst_latency_);
+  measured_["unfit_frames"] = unfit_frames_;
+  measured_["worst_unfit_latency_ns"] = uint64_t(std::max(0.0, worst_unfit_latency_));
+  if (unfit_frames_)
+    note("latency: %u frames on an idle port completed by the next message, which did not fit, worst %.0f ns",
+         unfit_frames_, worst_unfit_latency_);
 
   // HEARTBEAT FIGURES
   measured_["heartbeat_pairs"] = heartbeat_pairs_;
@@ -3034,9 +3072,23 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       if (frame.start / 1000.0 < last_reset || frame.start / 1000.0 >= epoch_end) continue;
       if (end / 1000.0 > epoch_end - 20000) doubtful = true;
 
+      // PREAMBLE
+      // RX_ER on a preamble byte that reads 0x55 is ignored. Any other byte before the SFD makes
+      // a frame without SFD, counted in RX_FRAMES and RX_ERRORS with nothing parsed, and a burst
+      // of 0x55 bytes alone is not counted.
+      size_t sfd = 0;
+      while (sfd < frame.bytes_sent && frame.wire[sfd] == 0x55) sfd++;
+      if (sfd == frame.bytes_sent) continue;
+      if (frame.wire[sfd] != 0xD5) {
+        if (doubtful || truncated) lm.exact = false;
+        lm.counts[RX_FRAMES]++;
+        lm.counts[RX_ERRORS]++;
+        continue;
+      }
+
       Bytes bytes(frame.wire.begin() + 8, frame.wire.end());
       size_t received = frame.bytes_sent - 8;
-      bool rx_error = frame.error_at < frame.bytes_sent;
+      bool rx_error = frame.error_at > 7 && frame.error_at < frame.bytes_sent;
 
       // feed settings, one set or either side of an APPLY
       std::vector<std::pair<uint32_t, uint16_t>> feed_sets;
@@ -4072,6 +4124,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       }
       const PortSettings& ps = periods[f.period].port;
       unsigned payload = f.decoded.payload_bytes;
+      // The timer of FLUSH_TIMEOUT 1 or 2 expires while the first message is still being
+      // written, so the frame ends with that message.
+      if ((ps.flush_timeout == 1 || ps.flush_timeout == 2) && f.decoded.count > 1)
+        fail("port %d frame %zu holds %u messages, but FLUSH_TIMEOUT %u closes a frame after its first message", port,
+             k, f.decoded.count, ps.flush_timeout);
       bool complete = (ps.max_messages && f.decoded.count == ps.max_messages) || ps.max_payload - payload < 24;
       double last_arrival = release_of(sure_arrival_of(f.message_ids.back()), f.message_ids.back());
       double first_arrival = arrival_of(f.message_ids.front());
@@ -4117,6 +4174,19 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
         if (!complete && !next_too_long && !flushed)
           fail("port %d frame %zu closed with %u messages and %u bytes for no reason", port, k, f.decoded.count,
                payload);
+
+        // A frame closed because the next message does not fit is completed by that message,
+        // and its limit counts from that message's last byte. The numbers follow on, so no drop
+        // closed it, and a frame that its flush timeout may have closed earlier is left out.
+        double next_arrival = release_of(sure_arrival_of(next), next);
+        if (!complete && next_too_long && !flushed && next_arrival > 0 && previous_end + 96 <= next_arrival) {
+          double latency = start - next_arrival;
+          unfit_frames_++;
+          worst_unfit_latency_ = std::max(worst_unfit_latency_, latency);
+          if (s_.latency && latency > 1000)
+            fail("port %d frame %zu: first byte %.0f ns after the last byte of message %d, which did not fit in it",
+                 port, k, latency, next);
+        }
       }
       if (!complete && ps.flush_timeout && first_arrival > 0 && previous_end + 96 < first_arrival) {
         double due = first_arrival + 10.0 * ps.flush_timeout + 1500;
@@ -4350,11 +4420,11 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
       !(discarded_total && arb(GAPS) >= envelope.gaps.low && arb(GAPS) <= envelope.gaps.high + discarded_total))
     fail("GAPS %u, model %s%s", arb(GAPS), envelope.gaps.text().c_str(),
          discarded_total ? (" and " + std::to_string(discarded_total) + " discarded descriptors").c_str() : "");
-  Range gap_low32;
-  gap_low32.add(envelope.gap_messages.low & 0xFFFFFFFF);
-  gap_low32.add(envelope.gap_messages.high & 0xFFFFFFFF);
-  if (!gap_low32.contains(arb(GAP_MESSAGES)) && envelope.gap_messages.high >> 32 == 0)
-    fail("GAP_MESSAGES %u, model %s", arb(GAP_MESSAGES), envelope.gap_messages.text().c_str());
+  // GAP_MESSAGES adds each count as the gap log holds it, saturated at 0xFFFFFFFF, and wraps.
+  // Variants whose sums lie either side of a wrap leave the range wide.
+  if (!envelope.gap_register.contains(arb(GAP_MESSAGES)))
+    fail("GAP_MESSAGES %u, model %s (%s before saturation)", arb(GAP_MESSAGES), envelope.gap_register.text().c_str(),
+         envelope.gap_messages.text().c_str());
   // On a line alone every discarded descriptor is a message lost, so the gaps count it. The line
   // is alone when the other one delivers nothing from before its first descriptor upset on, or
   // when the other line carries none of the messages whose descriptor may have failed. A line
@@ -4439,15 +4509,13 @@ void Testbench::analyse_epoch(double last_reset, double epoch_end, bool last) {
     for (size_t n = 0; n < log.size() && n < 8; n++) {
       uint32_t address = REG_GAP_LOG + 16 * uint32_t(n);
       uint32_t words[4] = {log[n].session, uint32_t(log[n].first >> 32), uint32_t(log[n].first),
-                           uint32_t(log[n].count)};
+                           uint32_t(std::min<uint64_t>(log[n].count, 0xFFFFFFFFu))};
       bool same_everywhere = true;
       for (const auto& other : envelope.gap_logs)
         same_everywhere &= other[n].first == log[n].first && other[n].count == log[n].count;
       if (!same_everywhere) continue;
-      // a count beyond 32 bits may be kept as its low half or saturated
-      bool saturated = log[n].count >> 32 && registers_[address + 12] == 0xFFFFFFFFu;
       for (int i = 0; i < 4; i++)
-        if (registers_[address + 4 * i] != words[i] && !(i == 3 && saturated))
+        if (registers_[address + 4 * i] != words[i])
           fail("gap log entry %zu word %d is 0x%08x, model 0x%08x", n, i, registers_[address + 4 * i], words[i]);
     }
   }
