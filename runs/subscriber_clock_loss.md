@@ -58,7 +58,7 @@ A core reset restarted the activity detector's idle count but left the port's in
 
 The activity detector now also gives a flag that is set by the first toggle after the reset. The synchronizer and the last-value flop leave reset at 0 whatever the toggle holds, so a change counts only from the fourth core edge. A port's link bit waits for the flag, and its speed and duplex read 0 until then, so PORT_STATUS reads 0 from the end of the reset. A running clock adds at most 2 receive periods and 7 core cycles to the port's start after a reset, 870 ns at 10 Mb/s, which the status filter's own bound covers at every speed (specification, Heartbeat).
 
-| case | 497745d | 1cf1e84 (link bit only) | d3e3b16 and later |
+| case | 497745d | 1cf1e84 (link bit only) | c002ef1 (RTL of d3e3b16) |
 |---|---|---|---|
 | sublink_stop_before_core_reset | fails, 54 errors: `read 0x001260 gave 0x0000000d`, and port 2 sends message 112, which it must drop | fails, 6 errors: `read 0x001260 gave 0x0000000c, expected !0xF` | passes, DROPS_DOWN 103 on ports 2 and 5 |
 | sublink_stop_during_core_reset | fails, 54 errors | fails, 6 errors | passes |
@@ -66,6 +66,6 @@ The activity detector now also gives a flag that is set by the first toggle afte
 | feed_stop_during_core_reset | passes | passes | passes |
 | sublink_10m_after_core_reset | passes, port up 200 to 240 ns after the reset | passes | passes, port up 450 to 490 ns after the reset |
 
-The feed check that a line comes up after a core reset only once its clock has run failed, as it should, on a copy whose feed receive reset was no longer tied to the core reset. The short set passed on d3e3b16 with the tightened cases, 135 of 135.
+The feed check that a line comes up after a core reset only once its clock has run failed, as it should, on a copy whose feed receive reset was no longer tied to the core reset. The short set passed with the tightened cases on c002ef1, whose RTL is that of d3e3b16, 135 of 135.
 
 Not checked: a port that comes up before its first toggle while its clock runs is not caught, because a running clock may unblock at any time within the bound. At 10 Mb/s the 870 ns of the toggle are always inside the 2,240 ns of a status change, so that bound is not tested alone. No planted bug was drawn over the new lines.
