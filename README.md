@@ -102,7 +102,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 33. Flip-flops, LUT RAM (the area queues) and the configuration memory are not checked, as the specification's memory table states, because release 1.3 covers the block RAM words that the unit acts on. An upset there is found only where the end-to-end checks catch its effect on a frame. The ECP5's configuration error detection is not used, because no part of this flow has been shown to set it up on a board. The gap log has no check.
 34. A frame built from a failing template word is dropped at the subscriber through its FCS, which the transmit MAC leaves uninverted (review finding T1). The testbench takes a frame in an upset window that arrives whole as good, so a frame that should have carried the uninverted CRC but did not would be caught only where a case pins `damaged_frames`.
 35. The release run of 8477f50 met every clock and hold on the committed seed 4 and on seeds 2 and 3, but seed 1 misses core_clk at 95.20 MHz (-0.504 ns), and the 0.5 ns margin of release 1.2 holds only on seeds 4 (+0.694 ns) and 3 (+0.872 ns), with seed 2 at +0.002 ns (runs/release.md). Seed 1's worst path runs in the arbiter from the resync expiry register through the decision into a head class register, 10.50 ns of which 7.96 ns is routing, and those of seeds 4 and 2 in feed B's parser from its line reset stage into the enables of the CRC step, about 9.3 and 10.0 ns with 7.6 and 8.3 ns routing. The whole-device figures move by several nanoseconds between small RTL changes: c094520 gave 92.87 MHz on seed 4 (feed B's parse step, cells from (27,40) to (30,6)), the stopped run of f2a5ddd 108.79 MHz and 8477f50 107.46 MHz (runs/six_faults.md). The paths are mostly routing between cells of one unit that the placer spreads, and region constraints do not work with this nextpnr (known issue 11).
-36. A subscriber receive clock that stops during a core reset, or within about 1,030 core cycles before its end, can let the port come up on its old in-band status for up to about 10 us after the reset, because the activity detector restarts its count with the core. Found by reasoning, not fixed.
+36. Closed. A subscriber receive clock that stopped during a core reset, or within about 1,030 core cycles before its end, let the port come up on its old in-band status for up to about 10 us after the reset. A port now shows no status and stays blocked after a core reset until its receive clock has toggled (runs/subscriber_clock_loss.md), and sublink_stop_before_core_reset and sublink_stop_during_core_reset fail on 497745d and pass on the fix. The feed lines never had the fault, because a core reset also resets their receive side. Left open: a port that comes up before its first toggle while its clock runs is not caught, the 870 ns toggle bound at 10 Mb/s is not tested alone, the link model takes a message whose port window crosses the start of a core reset as either sent or dropped, and where two heartbeat windows overlap it takes the later one. No planted bug covers the new lines.
 37. A resynchronization needs a line whose own numbers went back, or a line that is live alone. While both lines are live, a line that jumps ahead and goes on from the jumped number never resynchronizes, which is what the format allows, and a restart of the numbers within one session, which the format forbids, resynchronizes only on the line that went back. RESYNC_TIMEOUT must exceed the lag between the lines, since a line left alone by the loss of a leader that leads by more, or both lines after a restart with such a lag, send lagging copies twice (runs/model.md). Review findings W3 to W5 are open. Every restart drops the messages that arrive before the count expires, counted as duplicates or stale and not in the gap log (W3). A jump that passes its CRC while the other line is live sends the other line's messages again under the jumped numbers (W4). A rejoining line can hold messages from before a restart of one session and have them taken in place of the new ones (W5). arb_resync_jump_silent_live shows review finding L7 at the pins, a jump on one line while the other is live and silent, and three more cases show the rule's other consequences (sim/tb/README.md, Resynchronization cases). No case places a take or live hold within two cycles of a head that went back, a live hold that clears the mark, or a rejoining line whose numbers go back. The testbench's reference model followed the replaced every-line rule until these cases, and the short cases passed with it because none of them reached the difference.
 38. Closed. The parser out of context missed its 133 MHz bar at 130.96 MHz on seed 4, on the descriptor queue's read path, where Yosys had placed a bypass LUT behind the block RAM outputs for a read of the row being written. A fetch never reads that row, so the queue array now carries no_rw_check, with a simulation check in the parser that fires on such a read (runs/ooc_parser.md). The parser reached 146.48 MHz and the arbiter, with the went-back rule, 157.33 MHz in the stopped release run of f2a5ddd (runs/six_faults.md). The check fired on a copy whose write address followed the fetched slot, but the parser unit bench never fetches in the cycle of a write, so only the top-level cases exercise it, and how often they do was not counted.
 39. `make model` checks the lone-line mark and the forgotten head in 10.3 and 49.6 million states, 124 s and 96 s with the verifiers' threads on 15 cores (runs/model.md), but with one thread the two models take 449 s and 1,096 s, beyond the 300 s limit of each, and two runs under load were killed at the limit, one at a load average of 71 and one on ffff488 beside CI, whose message model had 7.5 million states after 293 s. The same commit then passed on a quieter machine in 114 s and 83 s. CI does not run the models, and the release runs them on a machine shared with its other steps. The pipeline model has no restart run and no liveness property.
