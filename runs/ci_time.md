@@ -66,3 +66,17 @@ in the planted-bug check's short set, against 76 cases and 21 rows before.
 The second run's steps ended after 897 s (planted bugs), 797 s (unit benches), 761 s (short cases) and 966 s
 (pack, with synthesis). The space was freed by removing old build folders before the second run. The time alone
 is still not measured.
+
+## Testbench builds through ccache, and synthesis first
+
+Every CI step starts at once, and on 15 cores the single-threaded synthesis got a fraction of a core: in the quiet run of 5f8a235 Yosys used 374 s of CPU in 1,267 s, and pack ended last at 1,292 s. A testbench build of the whole design takes about 155 s of CPU, and the planted-bug check builds one for every mutant, although a mutant changes one line of one file.
+
+Two changes followed. Verilator's C++ now goes through ccache where it is installed (.ci/run installs it), with the cache in build/ccache and paths taken relative to the folder that holds both the tree and build/, so every mutant tree finds the objects of the files that its change does not reach. The planted-bug check builds the unchanged testbench before any mutant starts, so the mutants do not all compile the same files at once. Every CI step but pack also runs at nice 10, so synthesis keeps a core.
+
+| run | commit | machine | result | wall |
+|---|---|---|---|---|
+| six mutants (M001, M004, M007, M009, M011, M013), 8 jobs, without ccache | bb15958 (r17-ci base) | quiet | 6 passed, 0 failed | 592 s, 4,348 s user |
+| the same six with ccache, cold cache | same | quiet | 6 passed, 0 failed, 187 of 456 compiles from the cache | 586 s, 3,587 s user |
+| `.ci/run` from a fresh clone, empty HOME | d2aeaad | beside the release run of dfc1b3f (seeds 1 and 2 routing, four-state run) | passed: 142 short cases, 6 unit benches, 58 flow self-tests, 22 pin cases, pack, 28 of 28 active planted bugs | 885 s (14 min 45 s) |
+
+A whole testbench build whose one file changed took 16 s of CPU from the cache against 165 s without it. The steps of the CI run ended after 884 s (planted bugs), 878 s (pack, with synthesis), 884 s (unit benches) and 864 s (short cases). The CI time on a quiet machine was not measured, and the split of the gain between the cache and the priorities was not measured either.
