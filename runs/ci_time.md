@@ -75,7 +75,7 @@ Two changes followed. Verilator's C++ now goes through ccache where it is instal
 
 | run | commit | machine | result | wall |
 |---|---|---|---|---|
-| six mutants (M001, M004, M007, M009, M011, M013), 8 jobs, without ccache | bb15958 (r17-ci base) | quiet | 6 passed, 0 failed | 592 s, 4,348 s user |
+| six mutants (M001, M004, M007, M009, M011, M013), 8 jobs, without ccache | 497745d with the planted-bug check of b8dc19d | quiet | 6 passed, 0 failed | 592 s, 4,348 s user |
 | the same six with ccache, cold cache | same | quiet | 6 passed, 0 failed, 187 of 456 compiles from the cache | 586 s, 3,587 s user |
 | `.ci/run` from a fresh clone, empty HOME | d2aeaad | beside the release run of dfc1b3f (seeds 1 and 2 routing, four-state run) | passed: 142 short cases, 6 unit benches, 58 flow self-tests, 22 pin cases, pack, 28 of 28 active planted bugs | 885 s (14 min 45 s) |
 
