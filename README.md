@@ -92,7 +92,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 23. Planted bugs M019 and M021 are equivalent and stay listed. M017, an area freed while 32 frames of it are queued, is caught only by apply_queue_full, which the planted-bug check now runs, and the repack unit bench does not catch it. The bound on freeing the areas after a flush (32 areas within 64 cycles) is argued in the specification and guarded by a simulation check, and no case tests it.
 24. The parser's lost-message events were proved equal to the previous parser with Yosys in two-valued logic only, and its phase register change for a failed message CRC rests on the unit bench and the top-level cases.
 25. The TX reset has a synchronizer for each die side, but nextpnr places the right-side one near the PLL on seeds 4 and 1, so the release of ports 4 to 7 still crosses the top of the die. It leaves from a flop of its own and arrives in about 4.3 ns (runs/host_path_clear_tx_reset.md), off the worst paths.
-26. CI from a fresh clone of ffff488 with an empty HOME passed in 1,545 s (25 min 45 s) beside the release run's four-state step and a model run, above the twenty minutes it aims at. Its pack step with synthesis was the longest. CI alone from a fresh clone of 5f8a235, on a quiet machine of 15 cores, passed in 21 min 31 s, above the twenty minutes it aims at (runs/six_faults.md). Its pack step with synthesis took 1,292 s, and Yosys used 374 s of CPU in 1,267 s, so it waits on the load of the other steps. Earlier: The attempt on 1ba148f, on a quiet machine, stopped after about 8 minutes when the disk filled, with its lint, pin, flow and self-test steps passed and the planted-bug, unit, sim and pack steps failed on writes (runs/ci_time.md). A fresh clone of f86d429 then passed in 16 min 6 s beside two whole-device runs, within the twenty minutes it aims at but not alone. Its longest steps were pack (966 s, synthesis included), the planted-bug check (897 s, 28 active rows) and the unit benches (797 s). Release 1.2's CI took 28 min 15 s beside its release run.
+26. Closed. CI from a fresh clone of d2aeaad with an empty HOME passed in 885 s (14 min 45 s) beside the routing and four-state steps of a release run, within the twenty minutes it aims at (runs/ci_time.md). Before, the single-threaded synthesis shared the cores with every other step and the planted-bug check compiled a whole testbench for every mutant, and CI from a fresh clone of ffff488 took 1,545 s (25 min 45 s) beside other runs and one of 5f8a235 took 21 min 31 s on a quiet machine. The testbench builds now go through ccache, and every step but pack runs at a lower priority. The time on a quiet machine was not measured.
 27. Closed in release 1.3. hb_drop_gap failed on the first-step RTL of release 1.3, whose last message of the traffic for port 0 was sent rather than dropped for a header slot. It passes unchanged on the integrated RTL.
 28. A descriptor upset that costs a message on a line that alone carries it cannot be made from the pins, so the requirement's case of a flipped descriptor on a line alone with the gap visible is not met at the top level. A line whose messages are taken waits at most the gap timeout (200 ns) for the other line, and the copy engine queues four messages, so no descriptor of it waits in its queue (integrity_desc_alone and integrity_desc_filler read a queue peak of 0). Only a rejoining line that leads builds a queue, and its messages matter only once the live line is lost, which is seen 2.24 us after that line's last frame, when the queue has emptied. The nearest case, integrity_desc_line_lost, discards 16 descriptors of a rejoining line and then loses the live line, with one gap of 17 messages that equals what port 0 misses. The discard of a failing descriptor and the other line's copy taking its place are checked in the parser unit bench and in integrity_desc_rejoin (no gap). A queued descriptor hit by two upsets in one word passes its parity, and in an early draft of a case its buffer pointer then moved past the allocation pointer and the line counted every later message in BUFFER_DROPS until a core reset. A double error is outside what the parity promises, but the line does not recover from it by itself.
 29. Closed in release 1.3. integrity_type_copy passes with the model of review finding Q1 (a write of a good copy goes ahead while the other copy fails in use), and integrity_type_move_off covers the finding itself.
