@@ -100,32 +100,32 @@ The flow therefore places without regions, with ``--placer static``. The core cl
 Placement of the closing run
 ----------------------------
 
-Seed 4, the committed seed of the release run of commit 8477f50, placed the units as below, without regions. The table is the run's build/pnr/seed4/floorplan.txt from ``scripts/floorplan.py --spans``, and runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
+Seed 4, the committed seed of the release run of commit dfc1b3f, placed the units as below, without regions. The table is the run's build/pnr/seed4/floorplan.txt from ``scripts/floorplan.py --spans``, and runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
 
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 unit                   cells  EBRs  columns  rows   median tile  planned region  outside
 =====================  =====  ====  =======  =====  ===========  ==============  =======
-link monitor           1,323  0     2-124    3-68   11,42        2,2-20,10       1,177
-feed A RX MAC          820    1     2-9      4-44   5,39         2,11-9,45       109
-feed B RX MAC          864    1     2-15     16-35  8,21         2,11-9,45       400
-feed A parser          5,649  3     7-67     26-49  36,36        10,11-26,45     4,203
-feed B parser          4,928  3     12-67    4-48   26,21        27,11-44,45     3,847
-arbiter                6,687  2     18-71    8-52   52,25        45,20-68,45     4,516
-lookup                 6,183  51    32-76    3-26   48,14        2,40-124,51     6,175
-host bus               8,559  0     32-100   12-72  66,45        45,2-86,19      7,483
-statistics             656    18    60-79    33-45  73,41        40,14-96,27     656
-broadcast slice left   72     0     29-62    47-75  44,62        25,44-50,60     66
-broadcast slice right  84     0     29-104   40-64  87,48        75,38-100,54    43
-port 0                 7,843  6     5-45     61-91  24,75        2,47-30,70      6,859
-port 1                 7,773  6     3-48     44-67  19,53        31,47-60,70     5,663
-port 2                 7,770  6     13-65    62-92  48,80        2,71-27,93      7,080
-port 3                 7,753  6     59-84    47-92  75,78        28,71-62,93     6,959
-port 4                 7,881  6     77-109   3-38   90,17        69,20-99,45     5,168
-port 5                 7,340  6     92-123   8-44   113,29       100,4-124,33    2,922
-port 6                 7,638  6     90-123   43-81  112,56       94,47-124,70    2,612
-port 7                 8,138  6     84-116   60-92  98,77        94,71-124,93    3,777
+link monitor           1,318  0     2-124    9-62   10,43        2,2-20,10       1,245
+feed A RX MAC          860    1     2-8      9-42   5,38         2,11-9,45       79
+feed B RX MAC          861    1     3-13     13-28  7,19         2,11-9,45       305
+feed A parser          5,433  3     5-67     23-50  39,33        10,11-26,45     3,979
+feed B parser          5,104  3     15-67    3-49   30,20        27,11-44,45     3,391
+arbiter                6,814  2     18-76    12-50  53,26        45,20-68,45     5,000
+lookup                 6,957  51    36-80    3-27   55,14        2,40-124,51     6,874
+host bus               7,849  0     28-101   18-71  71,50        45,2-86,19      7,548
+statistics             594    18    58-78    33-46  73,42        40,14-96,27     590
+broadcast slice left   72     0     27-58    43-74  33,57        25,44-50,60     43
+broadcast slice right  84     0     29-104   35-62  76,48        75,38-100,54    63
+port 0                 7,854  6     3-41     63-91  18,75        2,47-30,70      6,300
+port 1                 7,789  6     4-43     39-67  18,51        31,47-60,70     6,163
+port 2                 7,776  6     32-68    57-91  49,74        2,71-27,93      7,751
+port 3                 7,723  6     31-82    51-93  72,83        28,71-62,93     5,833
+port 4                 7,399  6     78-111   3-45   91,17        69,20-99,45     5,255
+port 5                 7,613  6     88-123   12-42  110,29       100,4-124,33    3,568
+port 6                 7,859  6     92-123   44-77  112,59       94,47-124,70    2,737
+port 7                 8,110  6     83-114   61-92  96,79        94,71-124,93    4,025
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 
-The feed RX MACs sit at the left edge beside the feed pins, within column 15, and the parsers span columns 7 to 67 and 12 to 67. The lookup sits near the top edge (rows 3 to 26), not on row 46 as planned. Of its 51 block RAMs, 46 are placed on row 22 and 5 on row 46, and the statistics put all 18 of theirs on row 46 (DP16KD sites in the routed netlist). Ports 0 to 3 share the left and bottom of the die (port 1 on the left edge in rows 44 to 67, ports 0, 2 and 3 along the bottom), port 4 sits at the top right beside the lookup, and ports 5, 6 and 7 run down the right side. Each port holds 7,340 to 8,138 cells, against 6,700 to 7,500 in release 1.2. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them.
+The feed RX MACs sit at the left edge beside the feed pins, within column 13, and the parsers span columns 5 to 67 and 15 to 67. The lookup sits near the top edge (rows 3 to 27), not on row 46 as planned. Of its 51 block RAMs, 47 are placed on row 22 and 4 on row 46, and the statistics put all 18 of theirs on row 46 (DP16KD sites in the routed netlist). Ports 0 to 3 share the left and bottom of the die (port 1 on the left edge in rows 39 to 67, ports 0, 2 and 3 along the bottom), port 4 sits at the top right beside the lookup, and ports 5, 6 and 7 run down the right side. Each port holds 7,399 to 8,110 cells, against 7,340 to 8,138 in release 1.3. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them.
 
-The worst core path of seeds 4 and 2 runs in feed B's parser from the parser's line reset stage through the parse step into the CRC registers (9.31 and 10.00 ns, of which 7.60 and 8.29 ns is routing). Seed 3's runs in the same parser into the write data of the descriptor queue (9.13 ns). Seed 1 misses core_clk at 95.20 MHz on the arbiter's resynchronization compare, from resync_held to the behind flag (10.50 ns, of which 7.96 ns is routing).
+Every seed of the run meets core_clk, at 108.13, 102.03, 100.96 and 100.69 MHz on seeds 4, 1, 2 and 3. The worst core path of seed 4 runs in the arbiter from head_empty through the head select and the carry chain of the sequence compare into early_half_eq (9.25 ns, of which 7.33 ns is routing). Seed 1's runs in port 4's repack unit from close_valid through close_free and the heartbeat start into slots_full (9.80 ns, 8.09 ns routing). Seed 2's runs in the host registers from the integrity report stage through the group priority into group_report (9.90 ns, 8.40 ns routing), with its cells between tiles (21,71) and (89,47). Seed 3's runs in feed B's parser from the current word through the CRC verdict step into the parser state (9.93 ns, 7.81 ns routing).
