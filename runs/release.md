@@ -1,36 +1,36 @@
-# Release run of 8477f50
+# Release run of dfc1b3f
 
-`make release` ran every step below on commit 8477f50 from a clean checkout with an empty build folder, in 141 minutes. The device, netlist and check steps ran side by side, and a failed step did not stop the others.
+`make release` ran every step below on commit dfc1b3f from a clean checkout with an empty build folder, in 132 minutes. The device, netlist and check steps ran side by side, and a failed step did not stop the others.
 
 | step | result | minutes | closing line |
 |---|---|---|---|
-| synth | pass | 8.9 |  |
-| pnr-seeds | pass | 66.0 |  |
+| synth | pass | 8.3 |  |
+| pnr-seeds | pass | 71.4 |  |
 | placement | pass | 0.3 |  |
-| bit | pass | 0.5 |  |
-| netlist-smoke | pass | 45.6 | 1 passed, 0 failed |
-| icarus-4state | pass | 86.2 |  |
-| lint | pass | 0.2 |  |
-| check-pins | pass | 0.0 | 22 passed, 0 failed |
+| bit | pass | 0.4 |  |
+| netlist-smoke | pass | 36.5 | 1 passed, 0 failed |
+| icarus-4state | pass | 87.3 |  |
+| lint | pass | 0.3 |  |
+| check-pins | pass | 0.1 | 22 passed, 0 failed |
 | flow-check | pass | 0.0 |  |
-| flow-selftest | pass | 0.6 | 58 passed, 0 failed |
+| flow-selftest | pass | 0.7 | 58 passed, 0 failed |
 | fourstate-selftest | pass | 0.0 |  |
-| model | pass | 1.5 |  |
-| unit | pass | 4.4 | unit: 6 passed, 0 failed |
-| sim-full | pass | 7.2 | 137 passed, 0 failed |
-| coverage | pass | 16.2 | 137 passed, 0 failed |
-| mutation-check | pass | 21.1 | 28 passed, 0 failed, 3 skipped |
-| ooc | pass | 5.0 |  |
+| model | pass | 3.9 |  |
+| unit | pass | 3.5 | unit: 6 passed, 0 failed |
+| sim-full | pass | 8.6 | 147 passed, 0 failed |
+| coverage | pass | 12.5 | 147 passed, 0 failed |
+| mutation-check | pass | 14.6 | 28 passed, 0 failed, 3 skipped |
+| ooc | pass | 4.1 |  |
 
 ## Synthesis
 
 ```
 cell                                 used   device   share
-LUT4 with carry                     52360    83640   62.6%
-LUT4                                40230    83640   48.1%
+LUT4 with carry                     52362    83640   62.6%
+LUT4                                40232    83640   48.1%
 CCU2C                                6065                 
 TRELLIS_DPR16X4                        96                 
-TRELLIS_FF                          42997    83640   51.4%
+TRELLIS_FF                          43008    83640   51.4%
 DP16KD                                127      208   61.1%
 MULT18X18D                              0      156    0.0%
 DELAYG                                 40                 
@@ -48,82 +48,81 @@ TRELLIS_IO                              4
 ```
 build/pnr/seed4
   clock           constraint MHz  achieved MHz  slack ns  result
-  core_clk        100.00          107.46        +0.694    PASS
-  feed_rx_clk[0]  125.00          185.36        +2.605    PASS
-  feed_rx_clk[1]  125.00          145.48        +1.126    PASS
-  qspi_sclk       25.00           142.11        +32.963   PASS
-  ref_clk         25.00           99.37         +29.937   PASS
-  sub_rx_clk[0]   125.00          268.24        +4.272    PASS
-  sub_rx_clk[1]   125.00          213.90        +3.325    PASS
-  sub_rx_clk[2]   125.00          238.32        +3.804    PASS
-  sub_rx_clk[3]   125.00          224.97        +3.555    PASS
-  sub_rx_clk[4]   125.00          228.47        +3.623    PASS
-  sub_rx_clk[5]   125.00          259.54        +4.147    PASS
-  sub_rx_clk[6]   125.00          261.71        +4.179    PASS
-  sub_rx_clk[7]   125.00          240.62        +3.844    PASS
-  tx_clk          125.00          166.20        +1.983    PASS
+  core_clk        100.00          108.13        +0.752    PASS
+  feed_rx_clk[0]  125.00          165.26        +1.949    PASS
+  feed_rx_clk[1]  125.00          177.46        +2.365    PASS
+  qspi_sclk       25.00           162.07        +33.830   PASS
+  ref_clk         25.00           101.12        +30.111   PASS
+  sub_rx_clk[0]   125.00          167.17        +2.018    PASS
+  sub_rx_clk[1]   125.00          232.29        +3.695    PASS
+  sub_rx_clk[2]   125.00          217.01        +3.392    PASS
+  sub_rx_clk[3]   125.00          277.09        +4.391    PASS
+  sub_rx_clk[4]   125.00          287.27        +4.519    PASS
+  sub_rx_clk[5]   125.00          203.87        +3.095    PASS
+  sub_rx_clk[6]   125.00          263.30        +4.202    PASS
+  sub_rx_clk[7]   125.00          263.02        +4.198    PASS
+  tx_clk          125.00          161.19        +1.796    PASS
   tx_clk90        125.00          -             -         NO PATHS
   hold            -               -             -         PASS
   build/pnr/seed4: PASS
 build/pnr/seed1
   clock           constraint MHz  achieved MHz  slack ns  result
-  core_clk        100.00          95.20         -0.504    FAIL
-  feed_rx_clk[0]  125.00          188.96        +2.708    PASS
-  feed_rx_clk[1]  125.00          155.81        +1.582    PASS
-  qspi_sclk       25.00           125.23        +32.015   PASS
-  ref_clk         25.00           102.44        +30.238   PASS
-  sub_rx_clk[0]   125.00          195.50        +2.885    PASS
-  sub_rx_clk[1]   125.00          249.75        +3.996    PASS
-  sub_rx_clk[2]   125.00          258.40        +4.130    PASS
-  sub_rx_clk[3]   125.00          257.47        +4.116    PASS
-  sub_rx_clk[4]   125.00          159.67        +1.737    PASS
-  sub_rx_clk[5]   125.00          255.30        +4.083    PASS
-  sub_rx_clk[6]   125.00          217.25        +3.397    PASS
-  sub_rx_clk[7]   125.00          258.20        +4.127    PASS
-  tx_clk          125.00          164.12        +1.907    PASS
+  core_clk        100.00          102.03        +0.199    PASS
+  feed_rx_clk[0]  125.00          174.28        +2.262    PASS
+  feed_rx_clk[1]  125.00          165.07        +1.942    PASS
+  qspi_sclk       25.00           139.59        +32.836   PASS
+  ref_clk         25.00           96.46         +29.633   PASS
+  sub_rx_clk[0]   125.00          220.60        +3.467    PASS
+  sub_rx_clk[1]   125.00          223.02        +3.516    PASS
+  sub_rx_clk[2]   125.00          269.11        +4.284    PASS
+  sub_rx_clk[3]   125.00          219.11        +3.436    PASS
+  sub_rx_clk[4]   125.00          174.64        +2.274    PASS
+  sub_rx_clk[5]   125.00          247.10        +3.953    PASS
+  sub_rx_clk[6]   125.00          241.14        +3.853    PASS
+  sub_rx_clk[7]   125.00          258.53        +4.132    PASS
+  tx_clk          125.00          160.54        +1.771    PASS
   tx_clk90        125.00          -             -         NO PATHS
   hold            -               -             -         PASS
-  build/pnr/seed1: clock core_clk: FAIL
-  build/pnr/seed1: FAIL
+  build/pnr/seed1: PASS
 build/pnr/seed2
   clock           constraint MHz  achieved MHz  slack ns  result
-  core_clk        100.00          100.02        +0.002    PASS
-  feed_rx_clk[0]  125.00          156.35        +1.604    PASS
-  feed_rx_clk[1]  125.00          147.21        +1.207    PASS
-  qspi_sclk       25.00           150.76        +33.367   PASS
-  ref_clk         25.00           99.48         +29.948   PASS
-  sub_rx_clk[0]   125.00          203.38        +3.083    PASS
-  sub_rx_clk[1]   125.00          255.36        +4.084    PASS
-  sub_rx_clk[2]   125.00          258.60        +4.133    PASS
-  sub_rx_clk[3]   125.00          228.05        +3.615    PASS
-  sub_rx_clk[4]   125.00          276.17        +4.379    PASS
-  sub_rx_clk[5]   125.00          256.48        +4.101    PASS
-  sub_rx_clk[6]   125.00          199.84        +2.996    PASS
-  sub_rx_clk[7]   125.00          281.14        +4.443    PASS
-  tx_clk          125.00          144.78        +1.093    PASS
+  core_clk        100.00          100.96        +0.095    PASS
+  feed_rx_clk[0]  125.00          158.86        +1.705    PASS
+  feed_rx_clk[1]  125.00          168.18        +2.054    PASS
+  qspi_sclk       25.00           131.04        +32.369   PASS
+  ref_clk         25.00           103.53        +30.341   PASS
+  sub_rx_clk[0]   125.00          262.47        +4.190    PASS
+  sub_rx_clk[1]   125.00          189.00        +2.709    PASS
+  sub_rx_clk[2]   125.00          253.04        +4.048    PASS
+  sub_rx_clk[3]   125.00          246.73        +3.947    PASS
+  sub_rx_clk[4]   125.00          246.85        +3.949    PASS
+  sub_rx_clk[5]   125.00          265.11        +4.228    PASS
+  sub_rx_clk[6]   125.00          224.06        +3.537    PASS
+  sub_rx_clk[7]   125.00          239.23        +3.820    PASS
+  tx_clk          125.00          157.55        +1.653    PASS
   tx_clk90        125.00          -             -         NO PATHS
   hold            -               -             -         PASS
   build/pnr/seed2: PASS
 build/pnr/seed3
   clock           constraint MHz  achieved MHz  slack ns  result
-  core_clk        100.00          109.55        +0.872    PASS
-  feed_rx_clk[0]  125.00          179.53        +2.430    PASS
-  feed_rx_clk[1]  125.00          170.59        +2.138    PASS
-  qspi_sclk       25.00           174.13        +34.257   PASS
-  ref_clk         25.00           100.87        +30.086   PASS
-  sub_rx_clk[0]   125.00          224.52        +3.546    PASS
-  sub_rx_clk[1]   125.00          224.72        +3.550    PASS
-  sub_rx_clk[2]   125.00          228.57        +3.625    PASS
-  sub_rx_clk[3]   125.00          215.70        +3.364    PASS
-  sub_rx_clk[4]   125.00          296.82        +4.631    PASS
-  sub_rx_clk[5]   125.00          218.10        +3.415    PASS
-  sub_rx_clk[6]   125.00          236.46        +3.771    PASS
-  sub_rx_clk[7]   125.00          229.78        +3.648    PASS
-  tx_clk          125.00          155.11        +1.553    PASS
+  core_clk        100.00          100.69        +0.069    PASS
+  feed_rx_clk[0]  125.00          155.16        +1.555    PASS
+  feed_rx_clk[1]  125.00          146.52        +1.175    PASS
+  qspi_sclk       25.00           179.69        +34.435   PASS
+  ref_clk         25.00           102.80        +30.272   PASS
+  sub_rx_clk[0]   125.00          205.21        +3.127    PASS
+  sub_rx_clk[1]   125.00          216.97        +3.391    PASS
+  sub_rx_clk[2]   125.00          248.45        +3.975    PASS
+  sub_rx_clk[3]   125.00          228.21        +3.618    PASS
+  sub_rx_clk[4]   125.00          236.52        +3.772    PASS
+  sub_rx_clk[5]   125.00          253.16        +4.050    PASS
+  sub_rx_clk[6]   125.00          249.75        +3.996    PASS
+  sub_rx_clk[7]   125.00          259.40        +4.145    PASS
+  tx_clk          125.00          138.56        +0.783    PASS
   tx_clk90        125.00          -             -         NO PATHS
   hold            -               -             -         PASS
   build/pnr/seed3: PASS
-timing-check: first run passes, 2 of 3 others pass, 1 needed
+timing-check: first run passes, 3 of 3 others pass, 1 needed
 ```
 
 ## Clock crossings, four seeds
@@ -131,150 +130,150 @@ timing-check: first run passes, 2 of 3 others pass, 1 needed
 ```
 build/pnr/seed4
   crossing                                                  kind    paths  worst ns  bound ns  result
-  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.863     8.00      PASS
-  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.615     8.00      PASS
-  core_clk -> tx_clk, header slot write pointer             gray    48     0.707     8.00      PASS
-  tx_clk -> core_clk, header slot read pointer              gray    48     0.475     8.00      PASS
-  tx_clk -> core_clk, ring read pointer                     gray    112    0.687     8.00      PASS
-  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.385     8.00      PASS
-  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.546     10.00     PASS
-  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.092     10.00     PASS
-  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     5.078 *   10.00     PASS
-  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.166     10.00     PASS
-  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.536     160.00    PASS
-  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.613     10.00     PASS
-  tx_clk -> core_clk, transmitter sending level             level   8      1.660     10.00     PASS
-  tx_clk -> core_clk, template fault toggle and words       bundle  176    3.477 *   8.00      PASS
-  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.490     8.00      PASS
-  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.427     8.00      PASS
-  core_clk -> ref_clk, line reset request                   level   2      1.379     40.00     PASS
-  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.857     40.00     PASS
-  core_clk -> feed_rx_clk*, line reset                      reset   4      2.002 *   8.00      PASS
-  feed_rx_clk* -> core_clk, receive reset                   reset   10     3.731 *   10.00     PASS
-  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      2.855     8.00      PASS
-  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     5.376     8.00      PASS
-  core_clk -> sub_rx_clk*, clock lost                       reset   16     2.125     8.00      PASS
-  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      3.654     10.00     PASS
-  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      3.426     8.00      PASS
-  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      3.447     8.00      PASS
-  ref_clk -> qspi_sclk, sys_rst                             reset   165    4.260 *   40.00     PASS
-  async -> core_clk, PLL LOCK low                           reset   2      3.062     10.00     PASS
-  async -> tx_clk, PLL LOCK low, right side                 reset   2      2.834     8.00      PASS
-  async -> tx_clk, PLL LOCK low                             reset   2      2.855     8.00      PASS
-  async -> ref_clk, PLL LOCK                                level   1      1.746     40.00     PASS
-  async -> ref_clk, host_reset_n pin                        level   1      1.452     40.00     PASS
-  async -> core_clk, MDIO read data pins                    level   2      5.362     10.00     PASS
+  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.780     8.00      PASS
+  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.517     8.00      PASS
+  core_clk -> tx_clk, header slot write pointer             gray    48     0.801     8.00      PASS
+  tx_clk -> core_clk, header slot read pointer              gray    48     0.614     8.00      PASS
+  tx_clk -> core_clk, ring read pointer                     gray    112    0.783     8.00      PASS
+  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.394     8.00      PASS
+  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.589     10.00     PASS
+  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.368     10.00     PASS
+  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     4.390 *   10.00     PASS
+  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.331     10.00     PASS
+  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.548     160.00    PASS
+  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.334     10.00     PASS
+  tx_clk -> core_clk, transmitter sending level             level   8      1.472     10.00     PASS
+  tx_clk -> core_clk, template fault toggle and words       bundle  176    4.074 *   8.00      PASS
+  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.617     8.00      PASS
+  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.566     8.00      PASS
+  core_clk -> ref_clk, line reset request                   level   2      1.299     40.00     PASS
+  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.931     40.00     PASS
+  core_clk -> feed_rx_clk*, line reset                      reset   4      2.293 *   8.00      PASS
+  feed_rx_clk* -> core_clk, receive reset                   reset   10     3.185 *   10.00     PASS
+  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      3.266     8.00      PASS
+  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     4.966     8.00      PASS
+  core_clk -> sub_rx_clk*, clock lost                       reset   16     1.493     8.00      PASS
+  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      3.802     10.00     PASS
+  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      4.270     8.00      PASS
+  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      3.970     8.00      PASS
+  ref_clk -> qspi_sclk, sys_rst                             reset   165    4.235 *   40.00     PASS
+  async -> core_clk, PLL LOCK low                           reset   2      2.477     10.00     PASS
+  async -> tx_clk, PLL LOCK low, right side                 reset   2      2.945     8.00      PASS
+  async -> tx_clk, PLL LOCK low                             reset   2      2.645     8.00      PASS
+  async -> ref_clk, PLL LOCK                                level   1      1.490     40.00     PASS
+  async -> ref_clk, host_reset_n pin                        level   1      1.418     40.00     PASS
+  async -> core_clk, MDIO read data pins                    level   2      5.253     10.00     PASS
   * an input reached from several clocks, taken at the widest of their arrivals
   build/pnr/seed4: 33 of 33 rows pass, 0 failures, PASS
 build/pnr/seed1
   crossing                                                  kind    paths  worst ns  bound ns  result
-  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.313     8.00      PASS
-  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.586     8.00      PASS
-  core_clk -> tx_clk, header slot write pointer             gray    48     0.509     8.00      PASS
-  tx_clk -> core_clk, header slot read pointer              gray    48     0.555     8.00      PASS
-  tx_clk -> core_clk, ring read pointer                     gray    112    0.612     8.00      PASS
-  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.522     8.00      PASS
-  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.623     10.00     PASS
-  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.063     10.00     PASS
-  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     5.751 *   10.00     PASS
-  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.351     10.00     PASS
-  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.850     160.00    PASS
-  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.393     10.00     PASS
-  tx_clk -> core_clk, transmitter sending level             level   8      1.369     10.00     PASS
-  tx_clk -> core_clk, template fault toggle and words       bundle  176    4.046 *   8.00      PASS
-  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.474     8.00      PASS
-  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.092     8.00      PASS
-  core_clk -> ref_clk, line reset request                   level   2      1.408     40.00     PASS
-  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.685     40.00     PASS
-  core_clk -> feed_rx_clk*, line reset                      reset   4      2.324 *   8.00      PASS
-  feed_rx_clk* -> core_clk, receive reset                   reset   10     2.840 *   10.00     PASS
-  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      3.246     8.00      PASS
-  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     5.515     8.00      PASS
-  core_clk -> sub_rx_clk*, clock lost                       reset   16     1.857     8.00      PASS
-  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      4.494     10.00     PASS
-  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      4.723     8.00      PASS
-  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      4.526     8.00      PASS
-  ref_clk -> qspi_sclk, sys_rst                             reset   165    3.767 *   40.00     PASS
-  async -> core_clk, PLL LOCK low                           reset   2      2.852     10.00     PASS
-  async -> tx_clk, PLL LOCK low, right side                 reset   2      3.081     8.00      PASS
-  async -> tx_clk, PLL LOCK low                             reset   2      2.884     8.00      PASS
-  async -> ref_clk, PLL LOCK                                level   1      1.822     40.00     PASS
-  async -> ref_clk, host_reset_n pin                        level   1      1.514     40.00     PASS
-  async -> core_clk, MDIO read data pins                    level   2      4.863     10.00     PASS
+  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.488     8.00      PASS
+  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.770     8.00      PASS
+  core_clk -> tx_clk, header slot write pointer             gray    48     0.544     8.00      PASS
+  tx_clk -> core_clk, header slot read pointer              gray    48     0.632     8.00      PASS
+  tx_clk -> core_clk, ring read pointer                     gray    112    0.767     8.00      PASS
+  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.587     8.00      PASS
+  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.807     10.00     PASS
+  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.320     10.00     PASS
+  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     4.960 *   10.00     PASS
+  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.328     10.00     PASS
+  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.868     160.00    PASS
+  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.352     10.00     PASS
+  tx_clk -> core_clk, transmitter sending level             level   8      1.565     10.00     PASS
+  tx_clk -> core_clk, template fault toggle and words       bundle  176    4.154 *   8.00      PASS
+  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.731     8.00      PASS
+  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.306     8.00      PASS
+  core_clk -> ref_clk, line reset request                   level   2      1.306     40.00     PASS
+  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.314     40.00     PASS
+  core_clk -> feed_rx_clk*, line reset                      reset   4      2.299 *   8.00      PASS
+  feed_rx_clk* -> core_clk, receive reset                   reset   10     2.902 *   10.00     PASS
+  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      3.788     8.00      PASS
+  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     6.938     8.00      PASS
+  core_clk -> sub_rx_clk*, clock lost                       reset   16     1.834     8.00      PASS
+  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      5.050     10.00     PASS
+  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      4.849     8.00      PASS
+  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      4.849     8.00      PASS
+  ref_clk -> qspi_sclk, sys_rst                             reset   165    4.871 *   40.00     PASS
+  async -> core_clk, PLL LOCK low                           reset   2      2.416     10.00     PASS
+  async -> tx_clk, PLL LOCK low, right side                 reset   2      2.215     8.00      PASS
+  async -> tx_clk, PLL LOCK low                             reset   2      2.215     8.00      PASS
+  async -> ref_clk, PLL LOCK                                level   1      1.524     40.00     PASS
+  async -> ref_clk, host_reset_n pin                        level   1      1.006     40.00     PASS
+  async -> core_clk, MDIO read data pins                    level   2      3.896     10.00     PASS
   * an input reached from several clocks, taken at the widest of their arrivals
   build/pnr/seed1: 33 of 33 rows pass, 0 failures, PASS
 build/pnr/seed2
   crossing                                                  kind    paths  worst ns  bound ns  result
-  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.645     8.00      PASS
-  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.394     8.00      PASS
-  core_clk -> tx_clk, header slot write pointer             gray    48     0.489     8.00      PASS
-  tx_clk -> core_clk, header slot read pointer              gray    48     0.618     8.00      PASS
-  tx_clk -> core_clk, ring read pointer                     gray    112    0.643     8.00      PASS
-  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.813     8.00      PASS
-  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.612     10.00     PASS
-  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.108     10.00     PASS
-  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     4.505 *   10.00     PASS
-  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.368     10.00     PASS
-  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.593     160.00    PASS
-  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.401     10.00     PASS
+  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.738     8.00      PASS
+  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.724     8.00      PASS
+  core_clk -> tx_clk, header slot write pointer             gray    48     0.584     8.00      PASS
+  tx_clk -> core_clk, header slot read pointer              gray    48     0.475     8.00      PASS
+  tx_clk -> core_clk, ring read pointer                     gray    112    0.584     8.00      PASS
+  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.746     8.00      PASS
+  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.534     10.00     PASS
+  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.304     10.00     PASS
+  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     5.337 *   10.00     PASS
+  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.590     10.00     PASS
+  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.592     160.00    PASS
+  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.400     10.00     PASS
   tx_clk -> core_clk, transmitter sending level             level   8      1.607     10.00     PASS
-  tx_clk -> core_clk, template fault toggle and words       bundle  176    3.869 *   8.00      PASS
-  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.568     8.00      PASS
-  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.127     8.00      PASS
-  core_clk -> ref_clk, line reset request                   level   2      1.131     40.00     PASS
-  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.338     40.00     PASS
-  core_clk -> feed_rx_clk*, line reset                      reset   4      2.390 *   8.00      PASS
-  feed_rx_clk* -> core_clk, receive reset                   reset   10     2.546 *   10.00     PASS
-  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      4.800     8.00      PASS
-  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     7.354     8.00      PASS
-  core_clk -> sub_rx_clk*, clock lost                       reset   16     1.764     8.00      PASS
-  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      5.990     10.00     PASS
-  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      6.423     8.00      PASS
-  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      6.133     8.00      PASS
-  ref_clk -> qspi_sclk, sys_rst                             reset   165    4.593 *   40.00     PASS
-  async -> core_clk, PLL LOCK low                           reset   2      1.890     10.00     PASS
-  async -> tx_clk, PLL LOCK low, right side                 reset   2      2.323     8.00      PASS
-  async -> tx_clk, PLL LOCK low                             reset   2      2.033     8.00      PASS
-  async -> ref_clk, PLL LOCK                                level   1      1.755     40.00     PASS
-  async -> ref_clk, host_reset_n pin                        level   1      1.302     40.00     PASS
-  async -> core_clk, MDIO read data pins                    level   2      4.499     10.00     PASS
+  tx_clk -> core_clk, template fault toggle and words       bundle  176    3.700 *   8.00      PASS
+  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.856     8.00      PASS
+  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.375     8.00      PASS
+  core_clk -> ref_clk, line reset request                   level   2      1.711     40.00     PASS
+  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.854     40.00     PASS
+  core_clk -> feed_rx_clk*, line reset                      reset   4      2.043 *   8.00      PASS
+  feed_rx_clk* -> core_clk, receive reset                   reset   10     3.640 *   10.00     PASS
+  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      5.053     8.00      PASS
+  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     7.642     8.00      PASS
+  core_clk -> sub_rx_clk*, clock lost                       reset   16     1.292     8.00      PASS
+  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      5.315     10.00     PASS
+  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      5.100     8.00      PASS
+  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      5.100     8.00      PASS
+  ref_clk -> qspi_sclk, sys_rst                             reset   165    5.607 *   40.00     PASS
+  async -> core_clk, PLL LOCK low                           reset   2      3.011     10.00     PASS
+  async -> tx_clk, PLL LOCK low, right side                 reset   2      2.796     8.00      PASS
+  async -> tx_clk, PLL LOCK low                             reset   2      2.796     8.00      PASS
+  async -> ref_clk, PLL LOCK                                level   1      2.023     40.00     PASS
+  async -> ref_clk, host_reset_n pin                        level   1      1.793     40.00     PASS
+  async -> core_clk, MDIO read data pins                    level   2      2.389     10.00     PASS
   * an input reached from several clocks, taken at the widest of their arrivals
   build/pnr/seed2: 33 of 33 rows pass, 0 failures, PASS
 build/pnr/seed3
   crossing                                                  kind    paths  worst ns  bound ns  result
-  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.701     8.00      PASS
-  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.583     8.00      PASS
-  core_clk -> tx_clk, header slot write pointer             gray    48     0.362     8.00      PASS
-  tx_clk -> core_clk, header slot read pointer              gray    48     0.767     8.00      PASS
-  tx_clk -> core_clk, ring read pointer                     gray    112    0.558     8.00      PASS
-  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.483     8.00      PASS
-  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.708     10.00     PASS
-  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.115     10.00     PASS
-  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     3.747 *   10.00     PASS
-  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.415     10.00     PASS
-  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.636     160.00    PASS
-  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.390     10.00     PASS
-  tx_clk -> core_clk, transmitter sending level             level   8      1.161     10.00     PASS
-  tx_clk -> core_clk, template fault toggle and words       bundle  176    3.487 *   8.00      PASS
-  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.538     8.00      PASS
-  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.295     8.00      PASS
-  core_clk -> ref_clk, line reset request                   level   2      1.287     40.00     PASS
-  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.279     40.00     PASS
-  core_clk -> feed_rx_clk*, line reset                      reset   4      2.190 *   8.00      PASS
-  feed_rx_clk* -> core_clk, receive reset                   reset   10     3.502 *   10.00     PASS
-  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      2.902     8.00      PASS
-  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     5.846     8.00      PASS
-  core_clk -> sub_rx_clk*, clock lost                       reset   16     1.297     8.00      PASS
-  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      2.705     10.00     PASS
-  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      2.961     8.00      PASS
-  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      2.961     8.00      PASS
-  ref_clk -> qspi_sclk, sys_rst                             reset   165    3.697 *   40.00     PASS
-  async -> core_clk, PLL LOCK low                           reset   2      3.562     10.00     PASS
-  async -> tx_clk, PLL LOCK low, right side                 reset   2      3.818     8.00      PASS
-  async -> tx_clk, PLL LOCK low                             reset   2      3.818     8.00      PASS
-  async -> ref_clk, PLL LOCK                                level   1      2.269     40.00     PASS
-  async -> ref_clk, host_reset_n pin                        level   1      1.468     40.00     PASS
-  async -> core_clk, MDIO read data pins                    level   2      4.590     10.00     PASS
+  feed_rx_clk* -> core_clk, RX FIFO write pointer           gray    20     0.490     8.00      PASS
+  core_clk -> feed_rx_clk*, RX FIFO read pointer            gray    20     0.775     8.00      PASS
+  core_clk -> tx_clk, header slot write pointer             gray    48     0.496     8.00      PASS
+  tx_clk -> core_clk, header slot read pointer              gray    48     0.555     8.00      PASS
+  tx_clk -> core_clk, ring read pointer                     gray    112    0.756     8.00      PASS
+  feed_rx_clk* -> ref_clk, receive cycle count              gray    32     0.478     8.00      PASS
+  qspi_sclk -> core_clk, request toggle and held word       bundle  59     0.733     10.00     PASS
+  qspi_sclk -> core_clk, not-ready and dropped toggles      toggle  2      1.127     10.00     PASS
+  core_clk -> qspi_sclk, acknowledge toggle and read word   bundle  33     3.706 *   10.00     PASS
+  *_rx_clk* -> core_clk, clock activity toggle              toggle  10     1.304     10.00     PASS
+  *_rx_clk* -> core_clk, RGMII in-band status               level   34     1.307     160.00    PASS
+  tx_clk -> core_clk, flush request (TX in reset)           level   8      1.403     10.00     PASS
+  tx_clk -> core_clk, transmitter sending level             level   8      1.563     10.00     PASS
+  tx_clk -> core_clk, template fault toggle and words       bundle  176    4.161 *   8.00      PASS
+  tx_clk -> core_clk, slot fault toggle and slot            bundle  48     0.758     8.00      PASS
+  core_clk -> tx_clk, core reset and flush acknowledge      level   16     1.361     8.00      PASS
+  core_clk -> ref_clk, line reset request                   level   2      1.130     40.00     PASS
+  core_clk -> ref_clk, PHY_RESET bits                       level   4      1.636     40.00     PASS
+  core_clk -> feed_rx_clk*, line reset                      reset   4      2.476 *   8.00      PASS
+  feed_rx_clk* -> core_clk, receive reset                   reset   10     3.763 *   10.00     PASS
+  ref_clk -> feed_rx_clk*, sys_rst, clock out of tolerance  reset   8      3.301     8.00      PASS
+  ref_clk -> sub_rx_clk*, sys_rst                           reset   16     5.266     8.00      PASS
+  core_clk -> sub_rx_clk*, clock lost                       reset   16     1.595     8.00      PASS
+  ref_clk -> core_clk, sys_rst, lock loss                   reset   4      4.681     10.00     PASS
+  ref_clk -> tx_clk, sys_rst, lock loss, right side         reset   2      4.697     8.00      PASS
+  ref_clk -> tx_clk, sys_rst, lock loss                     reset   2      4.497     8.00      PASS
+  ref_clk -> qspi_sclk, sys_rst                             reset   165    3.989 *   40.00     PASS
+  async -> core_clk, PLL LOCK low                           reset   2      2.280     10.00     PASS
+  async -> tx_clk, PLL LOCK low, right side                 reset   2      2.296     8.00      PASS
+  async -> tx_clk, PLL LOCK low                             reset   2      2.096     8.00      PASS
+  async -> ref_clk, PLL LOCK                                level   1      1.530     40.00     PASS
+  async -> ref_clk, host_reset_n pin                        level   1      1.260     40.00     PASS
+  async -> core_clk, MDIO read data pins                    level   2      2.487     10.00     PASS
   * an input reached from several clocks, taken at the widest of their arrivals
   build/pnr/seed3: 33 of 33 rows pass, 0 failures, PASS
 cdc-check: first run passes, 3 of 3 others pass, 1 needed
@@ -284,25 +283,25 @@ cdc-check: first run passes, 3 of 3 others pass, 1 needed
 
 ```
 unit                    cells  EBR    columns       rows   median           region  outside
-link monitor             1323    0     2-124      3-68      11,42        2,2-20,10     1177
-feed A RX MAC             820    1     2-9        4-44       5,39        2,11-9,45      109
-feed B RX MAC             864    1     2-15      16-35       8,21        2,11-9,45      400
-feed A parser            5649    3     7-67      26-49      36,36      10,11-26,45     4203
-feed B parser            4928    3    12-67       4-48      26,21      27,11-44,45     3847
-arbiter                  6687    2    18-71       8-52      52,25      45,20-68,45     4516
-lookup                   6183   51    32-76       3-26      48,14      2,40-124,51     6175
-host bus                 8559    0    32-100     12-72      66,45       45,2-86,19     7483
-statistics                656   18    60-79      33-45      73,41      40,14-96,27      656
-broadcast slice left       72    0    29-62      47-75      44,62      25,44-50,60       66
-broadcast slice right      84    0    29-104     40-64      87,48     75,38-100,54       43
-port 0                   7843    6     5-45      61-91      24,75       2,47-30,70     6859
-port 1                   7773    6     3-48      44-67      19,53      31,47-60,70     5663
-port 2                   7770    6    13-65      62-92      48,80       2,71-27,93     7080
-port 3                   7753    6    59-84      47-92      75,78      28,71-62,93     6959
-port 4                   7881    6    77-109      3-38      90,17      69,20-99,45     5168
-port 5                   7340    6    92-123      8-44     113,29     100,4-124,33     2922
-port 6                   7638    6    90-123     43-81     112,56     94,47-124,70     2612
-port 7                   8138    6    84-116     60-92      98,77     94,71-124,93     3777
+link monitor             1318    0     2-124      9-62      10,43        2,2-20,10     1245
+feed A RX MAC             860    1     2-8        9-42       5,38        2,11-9,45       79
+feed B RX MAC             861    1     3-13      13-28       7,19        2,11-9,45      305
+feed A parser            5433    3     5-67      23-50      39,33      10,11-26,45     3979
+feed B parser            5104    3    15-67       3-49      30,20      27,11-44,45     3391
+arbiter                  6814    2    18-76      12-50      53,26      45,20-68,45     5000
+lookup                   6957   51    36-80       3-27      55,14      2,40-124,51     6874
+host bus                 7849    0    28-101     18-71      71,50       45,2-86,19     7548
+statistics                594   18    58-78      33-46      73,42      40,14-96,27      590
+broadcast slice left       72    0    27-58      43-74      33,57      25,44-50,60       43
+broadcast slice right      84    0    29-104     35-62      76,48     75,38-100,54       63
+port 0                   7854    6     3-41      63-91      18,75       2,47-30,70     6300
+port 1                   7789    6     4-43      39-67      18,51      31,47-60,70     6163
+port 2                   7776    6    32-68      57-91      49,74       2,71-27,93     7751
+port 3                   7723    6    31-82      51-93      72,83      28,71-62,93     5833
+port 4                   7399    6    78-111      3-45      91,17      69,20-99,45     5255
+port 5                   7613    6    88-123     12-42     110,29     100,4-124,33     3568
+port 6                   7859    6    92-123     44-77     112,59     94,47-124,70     2737
+port 7                   8110    6    83-114     61-92      96,79     94,71-124,93     4025
 floorplan: 19 of 19 units reach outside their regions, which were not bound
 ```
 
@@ -381,7 +380,7 @@ build/ooc/mdf_rx_mac
 ## Full-length cases
 
 ```
-PASS full_apply_session_restart    3463 us,  2400 sent,  19200 delivered,     0 dropped, worst latency 415 ns (8 frames)  [44 s]
+PASS full_apply_session_restart    3463 us,  2400 sent,  19200 delivered,     0 dropped, worst latency 415 ns (8 frames)  [52 s]
 RATE full_apply_session_restart million messages per second, lines 4.934 4.934, ports 4.902 4.902 4.902 4.902 4.902 4.902 4.902 4.902, worst latency 415 ns
 RING full_apply_session_restart port 0: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart port 1: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
@@ -391,7 +390,7 @@ RING full_apply_session_restart port 4: behind by 0.0797 %, delay 12.49 to 15.18
 RING full_apply_session_restart port 5: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart port 6: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart port 7: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
-PASS full_apply_session_restart_hb    3463 us,  2400 sent,  16837 delivered,     0 dropped, worst latency 927 ns (43 frames)  [46 s]
+PASS full_apply_session_restart_hb    3463 us,  2400 sent,  16837 delivered,     0 dropped, worst latency 927 ns (43 frames)  [55 s]
 RATE full_apply_session_restart_hb million messages per second, lines 4.934 4.934, ports 4.902 4.902 4.902 4.902 4.902 4.902 4.902 0.080, worst latency 927 ns
 RING full_apply_session_restart_hb port 0: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart_hb port 1: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
@@ -401,37 +400,7 @@ RING full_apply_session_restart_hb port 4: behind by 0.0797 %, delay 12.49 to 15
 RING full_apply_session_restart_hb port 5: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart_hb port 6: behind by 0.0797 %, delay 12.49 to 15.18 us, no drops
 RING full_apply_session_restart_hb port 7: behind by -0.0259 %, delay 1.18 to 1.18 us, no drops
-PASS full_mixed_every_port       7584 us,  4728 sent,  37824 delivered,     0 dropped, worst latency 410 ns (8 frames)  [112 s]
-RATE full_mixed_every_port    million messages per second, lines 1.582 1.582, ports 1.577 1.577 1.577 1.577 1.577 1.577 1.577 1.577, worst latency 410 ns
-RING full_mixed_every_port port 0: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port port 1: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port port 2: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port port 3: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port port 4: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port port 5: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port port 6: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port port 7: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-PASS full_mixed_every_port_hb    7586 us,  4728 sent,  33106 delivered,     0 dropped, worst latency 821 ns (17 frames)  [114 s]
-RATE full_mixed_every_port_hb million messages per second, lines 1.582 1.582, ports 1.577 1.577 1.577 1.577 1.577 1.577 1.577 0.003, worst latency 821 ns
-RING full_mixed_every_port_hb port 0: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port_hb port 1: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port_hb port 2: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port_hb port 3: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port_hb port 4: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port_hb port 5: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port_hb port 6: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
-RING full_mixed_every_port_hb port 7: behind by -0.0093 %, delay 1.30 to 1.24 us, no drops
-PASS full_mask_every_port_hb     7748 us,  4728 sent,  16849 delivered,     0 dropped, worst latency 822 ns (92 frames)  [116 s]
-RATE full_mask_every_port_hb  million messages per second, lines 1.582 1.582, ports 0.848 0.888 0.718 0.796 0.808 0.823 0.764 0.002, worst latency 822 ns
-RING full_mask_every_port_hb port 0: behind by -0.0007 %, delay 11.29 to 10.02 us, no drops
-RING full_mask_every_port_hb port 1: behind by 0.0032 %, delay 11.68 to 19.74 us, no drops
-RING full_mask_every_port_hb port 2: behind by 0.0175 %, delay 11.40 to 19.52 us, no drops
-RING full_mask_every_port_hb port 3: behind by 0.0390 %, delay 12.68 to 19.77 us, no drops
-RING full_mask_every_port_hb port 4: behind by 0.0319 %, delay 11.51 to 20.88 us, no drops
-RING full_mask_every_port_hb port 5: behind by 0.0242 %, delay 12.38 to 20.68 us, no drops
-RING full_mask_every_port_hb port 6: behind by 0.0049 %, delay 8.40 to 13.04 us, no drops
-RING full_mask_every_port_hb port 7: behind by -0.0040 %, delay 1.30 to 1.29 us, no drops
-PASS full_mask_every_port        7746 us,  4728 sent,  19105 delivered,     0 dropped, worst latency 502 ns (92 frames)  [117 s]
+PASS full_mask_every_port        7746 us,  4728 sent,  19105 delivered,     0 dropped, worst latency 502 ns (92 frames)  [127 s]
 RATE full_mask_every_port     million messages per second, lines 1.582 1.582, ports 0.848 0.888 0.718 0.796 0.808 0.823 0.764 0.756, worst latency 502 ns
 RING full_mask_every_port port 0: behind by -0.0007 %, delay 11.29 to 10.04 us, no drops
 RING full_mask_every_port port 1: behind by 0.0032 %, delay 11.67 to 19.74 us, no drops
@@ -441,17 +410,48 @@ RING full_mask_every_port port 4: behind by 0.0300 %, delay 11.51 to 20.88 us, n
 RING full_mask_every_port port 5: behind by 0.0242 %, delay 12.38 to 20.68 us, no drops
 RING full_mask_every_port port 6: behind by 0.0049 %, delay 8.40 to 13.04 us, no drops
 RING full_mask_every_port port 7: behind by 0.0175 %, delay 11.03 to 21.30 us, no drops
-PASS a_length_flip                452 us,   480 sent,   1746 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS apply_destination            555 us,   960 sent,   7680 delivered,     0 dropped, worst latency 415 ns (8 frames)  [5 s]
-PASS apply_restart                546 us,   398 sent,   3184 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
-PASS apply_queue_full             907 us,   480 sent,   3652 delivered,   188 dropped, worst latency 431 ns (8 frames)  [11 s]
-PASS apply_restart_global         654 us,   464 sent,   3712 delivered,     0 dropped, worst latency 407 ns (8 frames)  [7 s]
-PASS apply_slots_every_port       462 us,   480 sent,   1168 delivered,  2672 dropped, worst latency 431 ns (8 frames)  [5 s]
+PASS full_mask_every_port_hb     7748 us,  4728 sent,  16849 delivered,     0 dropped, worst latency 822 ns (92 frames)  [135 s]
+RATE full_mask_every_port_hb  million messages per second, lines 1.582 1.582, ports 0.848 0.888 0.718 0.796 0.808 0.823 0.764 0.002, worst latency 822 ns
+RING full_mask_every_port_hb port 0: behind by -0.0007 %, delay 11.29 to 10.02 us, no drops
+RING full_mask_every_port_hb port 1: behind by 0.0032 %, delay 11.68 to 19.74 us, no drops
+RING full_mask_every_port_hb port 2: behind by 0.0175 %, delay 11.40 to 19.52 us, no drops
+RING full_mask_every_port_hb port 3: behind by 0.0390 %, delay 12.68 to 19.77 us, no drops
+RING full_mask_every_port_hb port 4: behind by 0.0319 %, delay 11.51 to 20.88 us, no drops
+RING full_mask_every_port_hb port 5: behind by 0.0242 %, delay 12.38 to 20.68 us, no drops
+RING full_mask_every_port_hb port 6: behind by 0.0049 %, delay 8.40 to 13.04 us, no drops
+RING full_mask_every_port_hb port 7: behind by -0.0040 %, delay 1.30 to 1.29 us, no drops
+PASS full_mixed_every_port       7584 us,  4728 sent,  37824 delivered,     0 dropped, worst latency 410 ns (8 frames)  [135 s]
+RATE full_mixed_every_port    million messages per second, lines 1.582 1.582, ports 1.577 1.577 1.577 1.577 1.577 1.577 1.577 1.577, worst latency 410 ns
+RING full_mixed_every_port port 0: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port port 1: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port port 2: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port port 3: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port port 4: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port port 5: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port port 6: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port port 7: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+PASS full_mixed_every_port_hb    7586 us,  4728 sent,  33106 delivered,     0 dropped, worst latency 821 ns (17 frames)  [137 s]
+RATE full_mixed_every_port_hb million messages per second, lines 1.582 1.582, ports 1.577 1.577 1.577 1.577 1.577 1.577 1.577 0.003, worst latency 821 ns
+RING full_mixed_every_port_hb port 0: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port_hb port 1: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port_hb port 2: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port_hb port 3: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port_hb port 4: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port_hb port 5: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port_hb port 6: behind by -0.0059 %, delay 12.54 to 21.90 us, no drops
+RING full_mixed_every_port_hb port 7: behind by -0.0093 %, delay 1.30 to 1.24 us, no drops
+PASS a_length_flip                452 us,   480 sent,   1746 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS apply_destination            555 us,   960 sent,   7680 delivered,     0 dropped, worst latency 415 ns (8 frames)  [10 s]
+PASS apply_restart                546 us,   398 sent,   3184 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
+PASS apply_queue_full             907 us,   480 sent,   3652 delivered,   188 dropped, worst latency 431 ns (8 frames)  [17 s]
+PASS apply_slots_every_port       462 us,   480 sent,   1168 delivered,  2672 dropped, worst latency 431 ns (8 frames)  [7 s]
+PASS apply_restart_global         654 us,   464 sent,   3712 delivered,     0 dropped, worst latency 407 ns (8 frames)  [10 s]
 PASS arb_jump_kept_no_resync      419 us,    10 sent,     80 delivered,     0 dropped, worst latency 807 ns (80 frames)  [5 s]
-PASS apply_two_ports              647 us,   464 sent,   3712 delivered,     0 dropped, worst latency 407 ns (8 frames)  [7 s]
-PASS arb_rejoin_lead_full_rate     764 us,  1800 sent,  12600 delivered,     0 dropped, worst latency 415 ns (112 frames)  [9 s]
-PASS arb_rejoin_lead_latency      764 us,   160 sent,    573 delivered,     0 dropped, worst latency 528 ns (571 frames)  [8 s]
-PASS full_24_every_port         10525 us, 33600 sent, 268800 delivered,     0 dropped, worst latency 410 ns (8 frames)  [153 s]
+PASS arb_jump_then_clock_lost     431 us,    12 sent,     96 delivered,     0 dropped, worst latency 607 ns (96 frames)  [5 s]
+PASS apply_two_ports              647 us,   464 sent,   3712 delivered,     0 dropped, worst latency 407 ns (8 frames)  [12 s]
+PASS arb_jump_then_line_lost      431 us,    12 sent,     96 delivered,     0 dropped, worst latency 607 ns (96 frames)  [7 s]
+PASS arb_jump_then_line_rejoins     651 us,    50 sent,    128 delivered,     0 dropped, worst latency 807 ns (128 frames)  [10 s]
+PASS full_24_every_port         10525 us, 33600 sent, 268800 delivered,     0 dropped, worst latency 410 ns (8 frames)  [190 s]
 RATE full_24_every_port       million messages per second, lines 4.928 4.928, ports 4.928 4.928 4.928 4.928 4.928 4.928 4.928 4.928, worst latency 410 ns
 RING full_24_every_port port 0: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
 RING full_24_every_port port 1: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
@@ -461,27 +461,30 @@ RING full_24_every_port port 4: behind by 0.0000 %, delay 12.49 to 12.50 us, no 
 RING full_24_every_port port 5: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
 RING full_24_every_port port 6: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
 RING full_24_every_port port 7: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
-PASS arb_rejoin_lead_line_lost     766 us,  1800 sent,  13528 delivered,     0 dropped, worst latency 415 ns (128 frames)  [7 s]
-PASS arb_restart_after_quiet      396 us,    20 sent,    152 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS arb_rejoin_lead_moderate     824 us,   250 sent,   2000 delivered,     0 dropped, worst latency 414 ns (24 frames)  [9 s]
+PASS arb_rejoin_behind_after_restart     618 us,   180 sent,   1440 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS arb_rejoin_lead_full_rate     764 us,  1800 sent,  12600 delivered,     0 dropped, worst latency 415 ns (112 frames)  [11 s]
+PASS arb_rejoin_lead_latency      764 us,   160 sent,    573 delivered,     0 dropped, worst latency 528 ns (571 frames)  [10 s]
+PASS arb_rejoin_lead_line_lost     766 us,  1800 sent,  13528 delivered,     0 dropped, worst latency 415 ns (128 frames)  [12 s]
+PASS arb_restart_after_quiet      396 us,    20 sent,    152 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
 PASS arb_restart_both_lines       385 us,    30 sent,    232 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS arb_resync_jump_silent_live     475 us,   160 sent,   1248 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS arb_resync_lagging_line      396 us,     6 sent,     48 delivered,     0 dropped, worst latency 407 ns (48 frames)  [4 s]
-PASS arb_top_sequence_session     374 us,    12 sent,     96 delivered,     0 dropped, worst latency 407 ns (8 frames)  [4 s]
+PASS arb_rejoin_lead_moderate     824 us,   250 sent,   2000 delivered,     0 dropped, worst latency 414 ns (24 frames)  [11 s]
+PASS arb_resync_lagging_line      396 us,     6 sent,     48 delivered,     0 dropped, worst latency 407 ns (48 frames)  [5 s]
+PASS arb_resync_jump_silent_live     475 us,   160 sent,   1248 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS arb_session_then_line_lost     429 us,    12 sent,     96 delivered,     0 dropped, worst latency 607 ns (96 frames)  [7 s]
 PASS arb_top_sequence             369 us,     8 sent,     64 delivered,     0 dropped, worst latency 407 ns (8 frames)  [5 s]
-PASS arb_went_back_before_take     396 us,    20 sent,    160 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS b_clock_fail_rejoin          722 us,  1800 sent,   6182 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
-PASS c_pending_host_reset         800 us,   480 sent,   1052 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
+PASS arb_top_sequence_session     374 us,    12 sent,     96 delivered,     0 dropped, worst latency 407 ns (8 frames)  [6 s]
+PASS arb_went_back_before_take     396 us,    20 sent,    160 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS b_clock_fail_rejoin          722 us,  1800 sent,   6182 delivered,     0 dropped, worst latency 0 ns (0 frames)  [11 s]
+PASS c_pending_host_reset         800 us,   480 sent,   1052 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
 PASS c_pending_read_pll           700 us,   480 sent,   1329 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
-PASS crc_fcs                      465 us,   540 sent,   2260 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS c_pending_write_pll          700 us,   480 sent,   1329 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
-PASS duplicates                   492 us,   195 sent,    825 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS feed_lines_regroup           662 us,  1440 sent,  11520 delivered,     0 dropped, worst latency 415 ns (8 frames)  [9 s]
-PASS feed_link_down               645 us,   794 sent,   3039 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
-PASS feed_rx_delay                645 us,   794 sent,   3039 delivered,     0 dropped, worst latency 439 ns (56 frames)  [8 s]
-PASS feed_rx_delay_outside        551 us,   529 sent,   2150 delivered,     0 dropped, worst latency 439 ns (2 frames)  [7 s]
-PASS feed_rx_delay_reset          825 us,   389 sent,    732 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
-PASS full_24_every_port_hb      10527 us, 33600 sent, 235272 delivered,     0 dropped, worst latency 936 ns (78 frames)  [200 s]
+PASS c_pending_write_pll          700 us,   480 sent,   1329 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
+PASS crc_fcs                      465 us,   540 sent,   2260 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS duplicates                   492 us,   195 sent,    825 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
+PASS feed_link_down               645 us,   794 sent,   3039 delivered,     0 dropped, worst latency 0 ns (0 frames)  [11 s]
+PASS feed_lines_regroup           662 us,  1440 sent,  11520 delivered,     0 dropped, worst latency 415 ns (8 frames)  [13 s]
+PASS feed_rx_delay                645 us,   794 sent,   3039 delivered,     0 dropped, worst latency 439 ns (56 frames)  [11 s]
+PASS feed_rx_delay_outside        551 us,   529 sent,   2150 delivered,     0 dropped, worst latency 439 ns (2 frames)  [9 s]
+PASS full_24_every_port_hb      10527 us, 33600 sent, 235272 delivered,     0 dropped, worst latency 936 ns (78 frames)  [259 s]
 RATE full_24_every_port_hb    million messages per second, lines 4.928 4.928, ports 4.928 4.928 4.928 4.928 4.928 4.928 4.928 0.011, worst latency 936 ns
 RING full_24_every_port_hb port 0: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
 RING full_24_every_port_hb port 1: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
@@ -491,62 +494,63 @@ RING full_24_every_port_hb port 4: behind by 0.0000 %, delay 12.49 to 12.50 us, 
 RING full_24_every_port_hb port 5: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
 RING full_24_every_port_hb port 6: behind by 0.0000 %, delay 12.49 to 12.50 us, no drops
 RING full_24_every_port_hb port 7: behind by -0.0002 %, delay 1.18 to 1.18 us, no drops
-PASS frame_errors                 463 us,   406 sent,   1824 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS gaps                         480 us,   398 sent,   1270 delivered,     0 dropped, worst latency 423 ns (1 frames)  [6 s]
-PASS hb_apply_restart             450 us,    22 sent,    176 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS hb_core_reset                441 us,     8 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS hb_idle_after_frames         451 us,    80 sent,    640 delivered,     0 dropped, worst latency 519 ns (360 frames)  [5 s]
-PASS flush                       1860 us,    90 sent,    308 delivered,     0 dropped, worst latency 439 ns (11 frames)  [21 s]
-PASS hb_idle_interval             454 us,    24 sent,    109 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS hb_drop_gap                  947 us,  2580 sent,  18535 delivered,  2105 dropped, worst latency 431 ns (8 frames)  [11 s]
-PASS hb_interval_apply            482 us,     8 sent,     64 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS feed_rx_delay_reset          825 us,   389 sent,    732 delivered,     0 dropped, worst latency 0 ns (0 frames)  [12 s]
+PASS feed_stop_before_core_reset     671 us,   800 sent,   5504 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
+PASS feed_stop_during_core_reset     671 us,   800 sent,   5504 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
+PASS gaps                         480 us,   398 sent,   1270 delivered,     0 dropped, worst latency 423 ns (1 frames)  [8 s]
+PASS frame_errors                 463 us,   406 sent,   1824 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS hb_apply_restart             450 us,    22 sent,    176 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
+PASS hb_core_reset                441 us,     8 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS hb_idle_after_frames         451 us,    80 sent,    640 delivered,     0 dropped, worst latency 519 ns (360 frames)  [7 s]
+PASS flush                       1860 us,    90 sent,    308 delivered,     0 dropped, worst latency 439 ns (11 frames)  [26 s]
+PASS hb_drop_gap                  947 us,  2580 sent,  18535 delivered,  2105 dropped, worst latency 431 ns (8 frames)  [16 s]
+PASS hb_idle_interval             454 us,    24 sent,    109 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
 PASS hb_idle_after_frames_300     727 us,   300 sent,   2400 delivered,     0 dropped, worst latency 519 ns (1232 frames)  [11 s]
-PASS hb_link_disable              461 us,     8 sent,     64 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS hb_queued_apply_areas        383 us,    12 sent,     12 delivered,     0 dropped, worst latency 415 ns (1 frames)  [5 s]
-PASS hb_latency_sweep             537 us,    54 sent,     54 delivered,     0 dropped, worst latency 943 ns (54 frames)  [7 s]
-PASS integrity_bitmap_bit         534 us,   262 sent,    550 delivered,   278 dropped, worst latency 0 ns (0 frames)  [7 s]
-PASS integrity_core_reset         471 us,    64 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS integrity_check_bit          534 us,   262 sent,    783 delivered,   280 dropped, worst latency 0 ns (0 frames)  [7 s]
-PASS integrity_desc_filler        400 us,   132 sent,   1056 delivered,     0 dropped, worst latency 0 ns (8 frames)  [5 s]
-PASS integrity_desc_alone         861 us,  2400 sent,  19048 delivered,     0 dropped, worst latency 415 ns (8 frames)  [12 s]
-PASS integrity_desc_line_lost     666 us,  1440 sent,  11384 delivered,     0 dropped, worst latency 430 ns (16 frames)  [9 s]
-PASS integrity_inject             600 us,   327 sent,   1936 delivered,   680 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS integrity_desc_rejoin        848 us,  2400 sent,  19128 delivered,     0 dropped, worst latency 415 ns (136 frames)  [10 s]
-PASS integrity_lookup_first       438 us,   360 sent,   2624 delivered,   256 dropped, worst latency 415 ns (8 frames)  [5 s]
-PASS integrity_other_bank         458 us,   262 sent,    913 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS integrity_other_way          454 us,   262 sent,   2096 delivered,     0 dropped, worst latency 431 ns (16 frames)  [5 s]
-PASS integrity_repair_traffic     535 us,   840 sent,   6112 delivered,   608 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS integrity_scrub_idle         456 us,     0 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS integrity_slot_area          451 us,    58 sent,    438 delivered,     0 dropped, worst latency 431 ns (2 frames)  [5 s]
-PASS integrity_scrub_load         617 us,   840 sent,   6632 delivered,     0 dropped, worst latency 431 ns (28 frames)  [8 s]
-PASS integrity_slot_length        451 us,    58 sent,    446 delivered,     0 dropped, worst latency 431 ns (2 frames)  [6 s]
-PASS integrity_slot_parity        451 us,    58 sent,    450 delivered,     0 dropped, worst latency 431 ns (4 frames)  [5 s]
-PASS integrity_slot_unchecked     451 us,    58 sent,    464 delivered,     0 dropped, worst latency 431 ns (4 frames)  [5 s]
-PASS integrity_stats_counter      499 us,   100 sent,    800 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS integrity_stats_prefetch     414 us,   134 sent,   1072 delivered,     0 dropped, worst latency 431 ns (16 frames)  [5 s]
-PASS integrity_symbol_bit         535 us,   262 sent,    771 delivered,   184 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS integrity_template           502 us,   196 sent,   1568 delivered,     0 dropped, worst latency 439 ns (34 frames)  [6 s]
-PASS integrity_template_heartbeat     441 us,    12 sent,     96 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
-PASS integrity_template_apply_restart     477 us,    12 sent,     96 delivered,     0 dropped, worst latency 431 ns (3 frames)  [6 s]
-PASS integrity_template_source_mac     542 us,   196 sent,   1568 delivered,     0 dropped, worst latency 439 ns (33 frames)  [7 s]
-PASS integrity_type_copy          841 us,   327 sent,   2320 delivered,   120 dropped, worst latency 415 ns (27 frames)  [11 s]
+PASS hb_interval_apply            482 us,     8 sent,     64 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS hb_queued_apply_areas        383 us,    12 sent,     12 delivered,     0 dropped, worst latency 415 ns (1 frames)  [6 s]
+PASS hb_latency_sweep             537 us,    54 sent,     54 delivered,     0 dropped, worst latency 943 ns (54 frames)  [9 s]
+PASS hb_link_disable              461 us,     8 sent,     64 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS integrity_bitmap_bit         534 us,   262 sent,    550 delivered,   278 dropped, worst latency 0 ns (0 frames)  [10 s]
+PASS integrity_core_reset         471 us,    64 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS integrity_check_bit          534 us,   262 sent,    783 delivered,   280 dropped, worst latency 0 ns (0 frames)  [10 s]
+PASS integrity_desc_filler        400 us,   132 sent,   1056 delivered,     0 dropped, worst latency 0 ns (8 frames)  [6 s]
+PASS integrity_desc_alone         861 us,  2400 sent,  19048 delivered,     0 dropped, worst latency 415 ns (8 frames)  [18 s]
+PASS integrity_desc_line_lost     666 us,  1440 sent,  11384 delivered,     0 dropped, worst latency 430 ns (16 frames)  [11 s]
+PASS integrity_inject             600 us,   327 sent,   1936 delivered,   680 dropped, worst latency 0 ns (0 frames)  [9 s]
+PASS integrity_lookup_first       438 us,   360 sent,   2624 delivered,   256 dropped, worst latency 415 ns (8 frames)  [7 s]
+PASS integrity_other_bank         458 us,   262 sent,    913 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS integrity_desc_rejoin        848 us,  2400 sent,  19128 delivered,     0 dropped, worst latency 415 ns (136 frames)  [17 s]
+PASS integrity_other_way          454 us,   262 sent,   2096 delivered,     0 dropped, worst latency 431 ns (16 frames)  [7 s]
+PASS integrity_scrub_idle         456 us,     0 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS integrity_repair_traffic     535 us,   840 sent,   6112 delivered,   608 dropped, worst latency 0 ns (0 frames)  [9 s]
+PASS integrity_slot_area          451 us,    58 sent,    438 delivered,     0 dropped, worst latency 431 ns (2 frames)  [7 s]
+PASS integrity_scrub_load         617 us,   840 sent,   6632 delivered,     0 dropped, worst latency 431 ns (28 frames)  [10 s]
+PASS integrity_slot_length        451 us,    58 sent,    446 delivered,     0 dropped, worst latency 431 ns (2 frames)  [8 s]
+PASS integrity_slot_unchecked     451 us,    58 sent,    464 delivered,     0 dropped, worst latency 431 ns (4 frames)  [7 s]
+PASS integrity_slot_parity        451 us,    58 sent,    450 delivered,     0 dropped, worst latency 431 ns (4 frames)  [9 s]
+PASS integrity_stats_counter      499 us,   100 sent,    800 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS integrity_stats_prefetch     414 us,   134 sent,   1072 delivered,     0 dropped, worst latency 431 ns (16 frames)  [7 s]
+PASS integrity_symbol_bit         535 us,   262 sent,    771 delivered,   184 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS integrity_template           502 us,   196 sent,   1568 delivered,     0 dropped, worst latency 439 ns (34 frames)  [8 s]
+PASS integrity_template_apply_restart     477 us,    12 sent,     96 delivered,     0 dropped, worst latency 431 ns (3 frames)  [8 s]
+PASS integrity_template_heartbeat     441 us,    12 sent,     96 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS integrity_template_source_mac     542 us,   196 sent,   1568 delivered,     0 dropped, worst latency 439 ns (33 frames)  [6 s]
+PASS integrity_type_copy          841 us,   327 sent,   2320 delivered,   120 dropped, worst latency 415 ns (27 frames)  [10 s]
+PASS integrity_type_move_off      841 us,   327 sent,   2480 delivered,    29 dropped, worst latency 415 ns (35 frames)  [10 s]
 PASS integrity_type_split_write     842 us,   657 sent,   4400 delivered,     0 dropped, worst latency 415 ns (32 frames)  [11 s]
-PASS integrity_type_move_off      841 us,   327 sent,   2480 delivered,    29 dropped, worst latency 415 ns (35 frames)  [11 s]
-PASS integrity_type_unused        922 us,   389 sent,   1681 delivered,     0 dropped, worst latency 415 ns (6 frames)  [11 s]
-PASS integrity_valid_bit          535 us,   262 sent,    755 delivered,   190 dropped, worst latency 0 ns (0 frames)  [7 s]
-PASS m2_line_lost_queued          369 us,    24 sent,    110 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS m3_rollover_tail_lost        362 us,    24 sent,    110 delivered,     0 dropped, worst latency 431 ns (1 frames)  [4 s]
+PASS integrity_type_unused        922 us,   389 sent,   1681 delivered,     0 dropped, worst latency 415 ns (6 frames)  [12 s]
+PASS integrity_valid_bit          535 us,   262 sent,    755 delivered,   190 dropped, worst latency 0 ns (0 frames)  [8 s]
 PASS m1_rejoining_fill            613 us,    26 sent,     98 delivered,     0 dropped, worst latency 575 ns (1 frames)  [7 s]
-PASS m4_session_jump_resync       375 us,    40 sent,     87 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS m7_lower_head                362 us,     8 sent,     28 delivered,     0 dropped, worst latency 431 ns (2 frames)  [4 s]
+PASS m2_line_lost_queued          369 us,    24 sent,    110 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS m3_rollover_tail_lost        362 us,    24 sent,    110 delivered,     0 dropped, worst latency 431 ns (1 frames)  [5 s]
+PASS m4_session_jump_resync       375 us,    40 sent,     87 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
 PASS m6_alternating_lines         423 us,    80 sent,    282 delivered,     0 dropped, worst latency 494 ns (21 frames)  [5 s]
-PASS m5_same_cycle_copies         610 us,  1200 sent,   4439 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
-PASS m9_jump_saturated            377 us,    40 sent,     87 delivered,     0 dropped, worst latency 0 ns (0 frames)  [4 s]
-PASS m8_fill_at_expiry            714 us,   480 sent,   1797 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
-PASS mask_apply_type_stream       761 us,   529 sent,   4027 delivered,     0 dropped, worst latency 415 ns (66 frames)  [10 s]
-PASS mask_copies_readback         647 us,   479 sent,   3726 delivered,     0 dropped, worst latency 415 ns (55 frames)  [7 s]
-PASS mask_burst_after_reset_0    1584 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [21 s]
-PASS full_table_line_rate       20831 us,  5657 sent,  22631 delivered,     0 dropped, worst latency 558 ns (464 frames)  [261 s]
+PASS m7_lower_head                362 us,     8 sent,     28 delivered,     0 dropped, worst latency 431 ns (2 frames)  [5 s]
+PASS m5_same_cycle_copies         610 us,  1200 sent,   4439 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
+PASS m9_jump_saturated            377 us,    40 sent,     87 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS m8_fill_at_expiry            714 us,   480 sent,   1797 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
+PASS mask_apply_type_stream       761 us,   529 sent,   4027 delivered,     0 dropped, worst latency 415 ns (66 frames)  [13 s]
+PASS full_table_line_rate       20831 us,  5657 sent,  22631 delivered,     0 dropped, worst latency 558 ns (464 frames)  [341 s]
 RATE full_table_line_rate     million messages per second, lines 1.577 1.577, ports 0.809 0.781 0.807 0.789 0.801 0.772 0.802 0.756, worst latency 558 ns
 RING full_table_line_rate port 0: behind by 0.0013 %, delay 6.56 to 14.16 us, no drops
 RING full_table_line_rate port 1: behind by 0.0013 %, delay 4.95 to 12.09 us, no drops
@@ -556,8 +560,7 @@ RING full_table_line_rate port 4: behind by -0.0001 %, delay 10.36 to 10.40 us, 
 RING full_table_line_rate port 5: behind by 0.0274 %, delay 10.10 to 13.85 us, no drops
 RING full_table_line_rate port 6: behind by 0.0158 %, delay 8.66 to 11.00 us, no drops
 RING full_table_line_rate port 7: behind by 0.0189 %, delay 11.47 to 15.84 us, no drops
-PASS mask_burst_after_reset_110    1584 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [23 s]
-PASS full_table_line_rate_hb    20834 us,  5657 sent,  22705 delivered,     0 dropped, worst latency 550 ns (464 frames)  [263 s]
+PASS full_table_line_rate_hb    20834 us,  5657 sent,  22705 delivered,     0 dropped, worst latency 550 ns (464 frames)  [338 s]
 RATE full_table_line_rate_hb  million messages per second, lines 1.577 1.577, ports 0.809 0.781 0.807 0.789 0.801 0.772 1.576 0.000, worst latency 550 ns
 RING full_table_line_rate_hb port 0: behind by 0.0013 %, delay 6.56 to 14.16 us, no drops
 RING full_table_line_rate_hb port 1: behind by 0.0013 %, delay 4.95 to 12.09 us, no drops
@@ -567,31 +570,29 @@ RING full_table_line_rate_hb port 4: behind by -0.0006 %, delay 10.36 to 10.39 u
 RING full_table_line_rate_hb port 5: behind by 0.0274 %, delay 10.10 to 13.85 us, no drops
 RING full_table_line_rate_hb port 6: behind by -0.0040 %, delay 13.28 to 15.86 us, no drops
 RING full_table_line_rate_hb port 7: behind by 0.0000 %, delay -0.00 to -0.00 us, no drops
-PASS mask_burst_after_reset_220    1584 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [23 s]
-PASS mask_only_port_filters       719 us,   265 sent,    128 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
+PASS mask_copies_readback         647 us,   479 sent,   3726 delivered,     0 dropped, worst latency 415 ns (55 frames)  [10 s]
+PASS mask_burst_after_reset_0    1584 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [23 s]
+PASS mask_burst_after_reset_110    1584 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [26 s]
 PASS mask_pass_none               523 us,   115 sent,    805 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS mask_flip_restart            979 us,  2400 sent,   9981 delivered,     0 dropped, worst latency 0 ns (0 frames)  [13 s]
-PASS mask_write_race              732 us,  1440 sent,   8644 delivered,     0 dropped, worst latency 415 ns (4 frames)  [10 s]
+PASS mask_burst_after_reset_220    1584 us,  1590 sent,    832 delivered,     0 dropped, worst latency 439 ns (152 frames)  [25 s]
+PASS mask_flip_restart            979 us,  2400 sent,   9981 delivered,     0 dropped, worst latency 0 ns (0 frames)  [15 s]
+PASS mask_only_port_filters       719 us,   265 sent,    128 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
+PASS max_payload_upper_bits       468 us,   120 sent,    960 delivered,     0 dropped, worst latency 431 ns (61 frames)  [5 s]
+PASS mdio_irq                     556 us,   240 sent,    812 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
 PASS mask_refused_after_reset     915 us,    60 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
-PASS max_payload_upper_bits       468 us,   120 sent,    960 delivered,     0 dropped, worst latency 431 ns (61 frames)  [6 s]
-PASS mdio_irq                     556 us,   240 sent,    812 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
-PASS phy_reset_lock_loss          731 us,   720 sent,    839 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
+PASS mask_write_race              732 us,  1440 sent,   8644 delivered,     0 dropped, worst latency 415 ns (4 frames)  [9 s]
 PASS phy_reset_groups             800 us,   480 sent,   1052 delivered,     0 dropped, worst latency 0 ns (0 frames)  [10 s]
-PASS mask_cut_lock_loss          2574 us,   100 sent,    560 delivered,     0 dropped, worst latency 0 ns (0 frames)  [31 s]
-PASS port_disable_mid_frame       614 us,  1200 sent,   9204 delivered,   396 dropped, worst latency 431 ns (10 frames)  [8 s]
+PASS phy_reset_lock_loss          731 us,   720 sent,    839 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
 PASS prefetch_burst_before_hi     540 us,   840 sent,   6720 delivered,     0 dropped, worst latency 415 ns (8 frames)  [7 s]
-PASS mask_write_then_apply       1557 us,   480 sent,   3589 delivered,     0 dropped, worst latency 0 ns (0 frames)  [21 s]
-PASS r1_qspi_writes               495 us,   115 sent,    429 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS prefetch_single_before_hi     540 us,   840 sent,   6720 delivered,     0 dropped, worst latency 415 ns (8 frames)  [7 s]
+PASS mask_cut_lock_loss          2574 us,   100 sent,    560 delivered,     0 dropped, worst latency 0 ns (0 frames)  [32 s]
+PASS port_disable_mid_frame       614 us,  1200 sent,   9204 delivered,   396 dropped, worst latency 431 ns (10 frames)  [12 s]
+PASS r1_qspi_writes               495 us,   115 sent,    429 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS prefetch_single_before_hi     540 us,   840 sent,   6720 delivered,     0 dropped, worst latency 415 ns (8 frames)  [8 s]
+PASS mask_write_then_apply       1557 us,   480 sent,   3589 delivered,     0 dropped, worst latency 0 ns (0 frames)  [24 s]
 PASS r2_first_access              699 us,   720 sent,    421 delivered,     0 dropped, worst latency 0 ns (0 frames)  [9 s]
 PASS r3_link_flap                 589 us,   229 sent,   1793 delivered,    39 dropped, worst latency 415 ns (16 frames)  [8 s]
 PASS r4_leading_errors            451 us,   365 sent,   1402 delivered,     0 dropped, worst latency 439 ns (24 frames)  [6 s]
-PASS r5_header_seq                538 us,   720 sent,   2941 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
-PASS r2_reset_boundary           1150 us,    60 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [13 s]
-PASS r5_jump_line_b_down          548 us,   720 sent,   2947 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
-PASS r6_rollover_latency          478 us,   402 sent,    312 delivered,     0 dropped, worst latency 439 ns (27 frames)  [6 s]
-PASS r3_ring_full                 911 us,  2400 sent,  19062 delivered,   138 dropped, worst latency 431 ns (8 frames)  [13 s]
-PASS full_worst_mix_past_margin   15881 us, 11000 sent,  88000 delivered,     0 dropped, worst latency 0 ns (0 frames)  [236 s]
+PASS full_worst_mix_past_margin   15881 us, 11000 sent,  88000 delivered,     0 dropped, worst latency 0 ns (0 frames)  [311 s]
 RATE full_worst_mix_past_margin million messages per second, lines 0.975 0.975, ports 0.974 0.974 0.974 0.974 0.974 0.974 0.974 0.974, worst latency 0 ns
 RING full_worst_mix_past_margin port 0: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin port 1: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
@@ -601,17 +602,15 @@ RING full_worst_mix_past_margin port 4: behind by 0.0104 %, delay 13.29 to 22.00
 RING full_worst_mix_past_margin port 5: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin port 6: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin port 7: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
-PASS r6_rollover_skew             479 us,   398 sent,   1590 delivered,     0 dropped, worst latency 423 ns (1 frames)  [7 s]
+PASS r5_header_seq                538 us,   720 sent,   2941 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS r2_reset_boundary           1150 us,    60 sent,      0 delivered,     0 dropped, worst latency 0 ns (0 frames)  [14 s]
+PASS r5_jump_line_b_down          548 us,   720 sent,   2947 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS r3_ring_full                 911 us,  2400 sent,  19062 delivered,   138 dropped, worst latency 431 ns (8 frames)  [11 s]
+PASS r6_rollover_latency          478 us,   402 sent,    312 delivered,     0 dropped, worst latency 439 ns (27 frames)  [7 s]
+PASS r6_rollover_skew             479 us,   398 sent,   1590 delivered,     0 dropped, worst latency 423 ns (1 frames)  [5 s]
+PASS r7_gap_lag_below             452 us,   480 sent,   1746 delivered,     0 dropped, worst latency 431 ns (34 frames)  [5 s]
 PASS r7_gap_lag_above             455 us,   480 sent,   1738 delivered,     0 dropped, worst latency 431 ns (34 frames)  [6 s]
-PASS r7_gap_lag_below             452 us,   480 sent,   1746 delivered,     0 dropped, worst latency 431 ns (34 frames)  [6 s]
-PASS r9_max_messages_1            437 us,   360 sent,    936 delivered,  1944 dropped, worst latency 431 ns (8 frames)  [6 s]
-PASS rollover                     451 us,   265 sent,   1185 delivered,     0 dropped, worst latency 439 ns (1 frames)  [6 s]
-PASS smoke                        451 us,   480 sent,   1746 delivered,     0 dropped, worst latency 433 ns (29 frames)  [6 s]
-PASS stats_back_to_back           418 us,    80 sent,    640 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS sublink_clock_return_125     541 us,   600 sent,   3402 delivered,   198 dropped, worst latency 431 ns (7 frames)  [7 s]
-PASS r8_rxc_stop                  893 us,   330 sent,   2640 delivered,     0 dropped, worst latency 431 ns (31 frames)  [12 s]
-PASS sublink_clock_return_25      541 us,   600 sent,   3401 delivered,   199 dropped, worst latency 431 ns (7 frames)  [6 s]
-PASS full_worst_mix_past_margin_hb   15884 us, 11000 sent,  77009 delivered,     0 dropped, worst latency 758 ns (9 frames)  [245 s]
+PASS full_worst_mix_past_margin_hb   15884 us, 11000 sent,  77009 delivered,     0 dropped, worst latency 758 ns (9 frames)  [310 s]
 RATE full_worst_mix_past_margin_hb million messages per second, lines 0.975 0.975, ports 0.974 0.974 0.974 0.974 0.974 0.974 0.974 0.001, worst latency 758 ns
 RING full_worst_mix_past_margin_hb port 0: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin_hb port 1: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
@@ -621,12 +620,22 @@ RING full_worst_mix_past_margin_hb port 4: behind by 0.0104 %, delay 13.29 to 22
 RING full_worst_mix_past_margin_hb port 5: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin_hb port 6: behind by 0.0104 %, delay 13.29 to 22.00 us, no drops
 RING full_worst_mix_past_margin_hb port 7: behind by -0.0066 %, delay 2.33 to 1.37 us, no drops
+PASS r9_max_messages_1            437 us,   360 sent,    936 delivered,  1944 dropped, worst latency 431 ns (8 frames)  [6 s]
+PASS rollover                     451 us,   265 sent,   1185 delivered,     0 dropped, worst latency 439 ns (1 frames)  [7 s]
+PASS smoke                        451 us,   480 sent,   1746 delivered,     0 dropped, worst latency 433 ns (29 frames)  [7 s]
+PASS stats_back_to_back           418 us,    80 sent,    640 delivered,     0 dropped, worst latency 0 ns (0 frames)  [5 s]
+PASS sublink_10m_after_core_reset     481 us,   224 sent,    320 delivered,     0 dropped, worst latency 415 ns (46 frames)  [6 s]
+PASS r8_rxc_stop                  893 us,   330 sent,   2640 delivered,     0 dropped, worst latency 431 ns (31 frames)  [11 s]
+PASS sublink_clock_return_25      541 us,   600 sent,   3401 delivered,   199 dropped, worst latency 431 ns (7 frames)  [6 s]
+PASS sublink_clock_return_125     541 us,   600 sent,   3402 delivered,   198 dropped, worst latency 431 ns (7 frames)  [8 s]
 PASS sublink_clock_return_2_5     541 us,   600 sent,   3396 delivered,   204 dropped, worst latency 423 ns (7 frames)  [7 s]
+PASS sublink_stop_before_core_reset     541 us,   320 sent,    418 delivered,   206 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS sublink_stop_during_core_reset     541 us,   320 sent,    418 delivered,   206 dropped, worst latency 0 ns (0 frames)  [7 s]
 PASS truncated_frame              451 us,   480 sent,   1746 delivered,     0 dropped, worst latency 0 ns (0 frames)  [6 s]
-PASS table_edits                  616 us,   533 sent,   2113 delivered,     0 dropped, worst latency 0 ns (0 frames)  [8 s]
-PASS taps_kept_lock_loss          681 us,  1440 sent,   5760 delivered,     0 dropped, worst latency 415 ns (16 frames)  [9 s]
-PASS s1_filler_copy              2613 us,   900 sent,   6248 delivered,     0 dropped, worst latency 968 ns (2400 frames)  [33 s]
-137 passed, 0 failed
+PASS table_edits                  616 us,   533 sent,   2113 delivered,     0 dropped, worst latency 0 ns (0 frames)  [7 s]
+PASS taps_kept_lock_loss          681 us,  1440 sent,   5760 delivered,     0 dropped, worst latency 415 ns (16 frames)  [10 s]
+PASS s1_filler_copy              2613 us,   900 sent,   6248 delivered,     0 dropped, worst latency 968 ns (2400 frames)  [34 s]
+147 passed, 0 failed
 ```
 
 ## Line coverage
@@ -636,9 +645,9 @@ file                                      lines    hit      %
 arb/mdf_arb_copy.sv                         145    145  100.0
 arb/mdf_arbiter.sv                          290    290  100.0
 clock/mdf_clocks.sv                          36     36  100.0
-clock/mdf_link_monitor.sv                    67     67  100.0
+clock/mdf_link_monitor.sv                    68     68  100.0
 common/mdf_async_fifo.sv                     39     39  100.0
-common/mdf_clock_activity.sv                 15     15  100.0
+common/mdf_clock_activity.sv                 19     19  100.0
 common/mdf_reset_sync.sv                      3      3  100.0
 common/mdf_status_sync.sv                    10     10  100.0
 common/mdf_sync.sv                            3      3  100.0
@@ -659,13 +668,13 @@ repack/mdf_bcast_slice.sv                    17     14   82.4
 repack/mdf_dual_clock_ram.sv                  5      5  100.0
 repack/mdf_repack.sv                        631    618   97.9
 repack/mdf_tx_mac.sv                        219    219  100.0
-rtl/ total                                 3128   3043   97.3
+rtl/ total                                 3133   3048   97.3
 ```
 
 ## Netlist smoke case
 
 ```
-PASS smoke                        481 us,   480 sent,   1746 delivered,     0 dropped, worst latency 436 ns (29 frames)  [78 s]
+PASS smoke                        481 us,   480 sent,   1746 delivered,     0 dropped, worst latency 436 ns (29 frames)  [63 s]
 1 passed, 0 failed
 ```
 
@@ -691,7 +700,7 @@ M001  rtl   swap-eq           sim           caught: rtl/clock/mdf_link_monitor.s
 M002  rtl   stuck-0           sim           caught: rtl/arb/mdf_arbiter.sv:144 sim exited 2 in unit-arbiter
 M004  rtl   invert-condition  sim           caught: rtl/parse/mdf_parser.sv:351 sim exited 2 in sim-quick
 M005  lpf   lpf-io-type       check-pins    caught: constraints/mdf.lpf:225 check-pins exited 2 in check-pins
-M006  flow  flow-option       flow-check    caught: Makefile:89 flow-check exited 2 in flow-check
+M006  flow  flow-option       flow-check    caught: Makefile:102 flow-check exited 2 in flow-check
 M007  rtl   swap-eq           sim           caught: rtl/host/mdf_host_regs.sv:827 sim exited 2 in sim-quick
 M008  rtl   off-by-one        sim           caught: rtl/host/mdf_host_regs.sv:815 sim exited 2 in sim-quick
 M009  rtl   swap-eq           sim           caught: rtl/lookup/mdf_lookup.sv:540 sim exited 2 in sim-quick
