@@ -39,29 +39,29 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Main holds release 1.3 with the fixes of six faults seen at the pins: a line that rejoins ahead of the live line, heartbeats behind queued frames, a lagging copy taken as a resynchronization, stale subscriber link status after a receive clock stop, MAX_PAYLOAD's upper bits and the top sequence number (runs/six_faults.md, doc/design_review.rst, sections Arbitration, heartbeat and link status changes and Went-back resynchronization rule). The release run of commit 8477f50, from a clean checkout with an empty build folder, passed all 17 steps (runs/release.md), so 8477f50 is release 1.3. The commits after it add test cases, Murphi models and documents, with no change under rtl/ or constraints/. Release 1.2 was commit 086e639 (runs/release.md at commit c78dbf2), release 1.1 commit de27204 and release 1.0 commit 5ae60a8 (runs/release_1_0.md).
+Main holds release 1.4, which is release 1.3 with one RTL fix: after a core reset a subscriber port shows no status and stays blocked until its receive clock has toggled, so a clock that stopped shortly before or during the reset no longer lets the port up on its old in-band status (runs/subscriber_clock_loss.md). The specification and interface also state thirteen behaviours more exactly, among them the count-0 rule, the return after a link loss, the preamble and RX_ER rules, the flush timeout, register bits outside their fields and the QSPI address wrap, and the testbench now checks each behaviour that no check held before (known issue 40). The release run of commit dfc1b3f, from a clean checkout with an empty build folder, passed all 17 steps (runs/release.md), so dfc1b3f is release 1.4. The commits after it add test cases, run records and documents, with no change under rtl/ or constraints/. Release 1.3 was commit 8477f50 (runs/release.md at commit 497745d), release 1.2 commit 086e639 (runs/release.md at commit c78dbf2), release 1.1 commit de27204 and release 1.0 commit 5ae60a8 (runs/release_1_0.md).
 
-The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/ since release 1.2. Figures below come from the release run of 8477f50 unless another run is named.
+The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/ since release 1.2. Figures below come from the release run of dfc1b3f unless another run is named.
 
 | item | state | figure, run |
 |---|---|---|
-| the six faults at the pins | met in simulation | each with a case that fails on 5f8a235 (runs/six_faults.md), and nine more cases of the resynchronization rule added since (sim/tb/README.md, Resynchronization cases) |
-| short and full-length cases, unit benches | met | 137 passed, 0 failed in the release run; 130 short cases and 6 of 6 unit benches in CI from a fresh clone of ffff488, which has the cases added after the release run |
+| the six faults of release 1.3 and the subscriber status after a core reset | met in simulation | each with a case that fails on the RTL before its fix (runs/six_faults.md, runs/subscriber_clock_loss.md) |
+| short and full-length cases, unit benches | met | 147 passed, 0 failed in the release run; 142 short cases and 6 of 6 unit benches in CI from a fresh clone of d2aeaad, which has the seven cases added after the release run |
 | latency | met in simulation | 968 ns worst with a held message (s1_filler_copy), 558 ns without a hold (full_table_line_rate), 936 ns behind a heartbeat (full_24_every_port_hb) and 943 ns in hb_latency_sweep; frames after a completed rejoin are later than 1 us (known issue 5) |
-| rates | met in simulation | 4.928 million 24-byte messages per second on each line and port (full_24_every_port_hb) |
+| rates | met in simulation | 4.928 million 24-byte messages per second on each line and port (full_24_every_port) |
 | line coverage of rtl/ | met | 97.3% over every case |
 | planted bugs | met | 28 of 28 active rows caught, M019 and M021 equivalent, M003 retired |
-| Murphi models of the arbitration | met, one rule behind in the release run | the release run checked the went-back rule without the lone-line mark; `make model` on ffff488 checks the lone-line mark and the forgotten head, 10,341,550 and 49,598,875 states with no error in 114 s and 83 s (known issue 39) |
-| smoke case on the synthesized netlist | met | passed, 45.6 min |
-| four-state Icarus run, no unknown control output after reset | met | passed, 1,000 samples of 32 control outputs known after reset, 86.2 min |
-| units out of context a third above their clocks | met | on seed 4: lookup 140.69, statistics 148.32, parser 146.48, arbiter 147.99, host registers 186.95, repack 148.28 and 191.90 on tx_clk, TX MAC 234.80, RX MAC 213.13 and 211.46 MHz against 133 and 166 |
-| whole design synthesized | met | 52,360 LUT4 with carry cells, 42,997 flip-flops, 96 TRELLIS_DPR16X4, 127 of 208 block RAMs (known issue 2) |
-| every clock and hold met on the committed seed and at least one other | met | core_clk 107.46, 95.20, 100.02 and 109.55 MHz on seeds 4, 1, 2 and 3, so seed 1 misses 100 MHz (known issue 35); tx_clk 166.20, 164.12, 144.78 and 155.11 MHz; hold met on all four |
-| 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | missed for core_clk | core_clk +0.694, -0.504, +0.002 and +0.872 ns on seeds 4, 1, 2 and 3, so only seeds 4 and 3 have 0.5 ns; tx_clk at least +1.093 ns on every seed (known issue 35) |
+| Murphi models of the arbitration | met | the went-back rule with the lone-line mark and the forgotten head, passed in the model step of the release run (runs/model.md; known issue 39) |
+| smoke case on the synthesized netlist | met | passed, 36.5 min |
+| four-state Icarus run, no unknown control output after reset | met | passed, 1,000 samples of 32 control outputs known after reset, 87.3 min |
+| units out of context a third above their clocks | met | on seed 4: lookup 140.69, parser 146.48, arbiter 147.99, host registers 186.95, repack 148.28 and 191.90 on tx_clk, TX MAC 234.80, RX MAC 213.13 and 211.46 MHz against 133 and 166; statistics 148.32 MHz at 8cef7e8 (runs/ooc_stats.md) |
+| whole design synthesized | met | 52,362 LUT4 with carry cells, 43,008 flip-flops, 96 TRELLIS_DPR16X4, 127 of 208 block RAMs (known issue 2) |
+| every clock and hold met on the committed seed and at least one other | met | every clock and hold on all four seeds; core_clk 108.13, 102.03, 100.96 and 100.69 MHz on seeds 4, 1, 2 and 3; tx_clk 161.19, 160.54, 157.55 and 138.56 MHz |
+| 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | missed for core_clk | core_clk +0.752, +0.199, +0.095 and +0.068 ns on seeds 4, 1, 2 and 3, so only seed 4 has 0.5 ns; tx_clk at least +0.783 ns on every seed (known issue 35) |
 | every clock crossing listed, synchronized and bounded in the routed delays | met | 33 of 33 crossing rows on all four seeds (doc/clocks_resets.rst, scripts/cdc_check.py) |
-| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from seed 4 of the release run of 8477f50; the release of the QSPI data pins at CS_N high closes only if the unknown set-to-output delay of the I/O register is at most 3.39 ns (known issue 1) |
+| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from seed 4 of the release run of dfc1b3f; the release of the QSPI data pins at CS_N high closes only if the unknown set-to-output delay of the I/O register is at most 2.66 ns (known issue 1) |
 | bitstream packs | met | the bit step of the release run |
-| CI from a clean clone with an empty HOME | passes, above twenty minutes | .ci/run from a fresh clone of ffff488 with an empty HOME passed in 1,545 s (25 min 45 s) beside the release run's four-state step and a model run: pack 1,545 s, planted bugs 1,372 s, unit benches 1,261 s, short cases 1,246 s; alone on 5f8a235 it took 21 min 31 s (known issue 26) |
+| CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of d2aeaad with an empty HOME passed in 885 s (14 min 45 s) beside the release run's routing and four-state steps: planted bugs 884 s, pack 878 s, unit benches 884 s, short cases 864 s (runs/ci_time.md) |
 
 ## Known issues
 
@@ -101,7 +101,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 32. Review findings Q7 (a failing empty slot turns the unmatched symbols of its bucket into table errors) and Q8 (two adjacent flipped bits of a type copy, template byte or descriptor word leave its parity unchanged) are left as they are specified. Wherever the scrub could reach a failing word before a lookup, the testbench leaves FIRST_BAD bit 24 open, and integrity_lookup_first is the one case that requires a lookup to report first.
 33. Flip-flops, LUT RAM (the area queues) and the configuration memory are not checked, as the specification's memory table states, because release 1.3 covers the block RAM words that the unit acts on. An upset there is found only where the end-to-end checks catch its effect on a frame. The ECP5's configuration error detection is not used, because no part of this flow has been shown to set it up on a board. The gap log has no check.
 34. A frame built from a failing template word is dropped at the subscriber through its FCS, which the transmit MAC leaves uninverted (review finding T1). The testbench takes a frame in an upset window that arrives whole as good, so a frame that should have carried the uninverted CRC but did not would be caught only where a case pins `damaged_frames`.
-35. The release run of 8477f50 met every clock and hold on the committed seed 4 and on seeds 2 and 3, but seed 1 misses core_clk at 95.20 MHz (-0.504 ns), and the 0.5 ns margin of release 1.2 holds only on seeds 4 (+0.694 ns) and 3 (+0.872 ns), with seed 2 at +0.002 ns (runs/release.md). Seed 1's worst path runs in the arbiter from the resync expiry register through the decision into a head class register, 10.50 ns of which 7.96 ns is routing, and those of seeds 4 and 2 in feed B's parser from its line reset stage into the enables of the CRC step, about 9.3 and 10.0 ns with 7.6 and 8.3 ns routing. The whole-device figures move by several nanoseconds between small RTL changes: c094520 gave 92.87 MHz on seed 4 (feed B's parse step, cells from (27,40) to (30,6)), the stopped run of f2a5ddd 108.79 MHz and 8477f50 107.46 MHz (runs/six_faults.md). The paths are mostly routing between cells of one unit that the placer spreads, and region constraints do not work with this nextpnr (known issue 11).
+35. The release run of dfc1b3f met every clock and hold on all four seeds, with core_clk at 108.13, 102.03, 100.96 and 100.69 MHz on seeds 4, 1, 2 and 3, but the 0.5 ns margin of release 1.2 holds only on the committed seed 4 (+0.752 ns), with +0.199, +0.095 and +0.068 ns on seeds 1, 2 and 3 (runs/release.md). The worst paths are port 4's close into its slot count on seed 1, the host's integrity report priority on seed 2 and feed B's parser into the CRC verdict on seed 3, 9.80 to 9.93 ns of which 7.81 to 8.40 ns is routing (doc/floorplan.rst). The whole-device figures move by several nanoseconds between small RTL changes: in release 1.3 (8477f50) seed 1 missed core_clk at 95.20 MHz in the arbiter's resync compare while seeds 4 and 3 had the margin, and c094520 gave 92.87 MHz on seed 4 (runs/six_faults.md). The paths are mostly routing between cells of one unit that the placer spreads, and region constraints do not work with this nextpnr (known issue 11).
 36. Closed. A subscriber receive clock that stopped during a core reset, or within about 1,030 core cycles before its end, let the port come up on its old in-band status for up to about 10 us after the reset. A port now shows no status and stays blocked after a core reset until its receive clock has toggled (runs/subscriber_clock_loss.md), and sublink_stop_before_core_reset and sublink_stop_during_core_reset fail on 497745d and pass on the fix. The feed lines never had the fault, because a core reset also resets their receive side. Left open: a port that comes up before its first toggle while its clock runs is not caught, the 870 ns toggle bound at 10 Mb/s is not tested alone, the link model takes a message whose port window crosses the start of a core reset as either sent or dropped, and where two heartbeat windows overlap it takes the later one. No planted bug covers the new lines.
 37. A resynchronization needs a line whose own numbers went back, or a line that is live alone. While both lines are live, a line that jumps ahead and goes on from the jumped number never resynchronizes, which is what the format allows, and a restart of the numbers within one session, which the format forbids, resynchronizes only on the line that went back. RESYNC_TIMEOUT must exceed the lag between the lines, since a line left alone by the loss of a leader that leads by more, or both lines after a restart with such a lag, send lagging copies twice (runs/model.md). Review findings W3 to W5 are open. Every restart drops the messages that arrive before the count expires, counted as duplicates or stale and not in the gap log (W3). A jump that passes its CRC while the other line is live sends the other line's messages again under the jumped numbers (W4). A rejoining line can hold messages from before a restart of one session and have them taken in place of the new ones (W5). arb_resync_jump_silent_live shows review finding L7 at the pins, a jump on one line while the other is live and silent, and three more cases show the rule's other consequences (sim/tb/README.md, Resynchronization cases). No case places a take or live hold within two cycles of a head that went back, a live hold that clears the mark, or a rejoining line whose numbers go back. The testbench's reference model followed the replaced every-line rule until these cases, and the short cases passed with it because none of them reached the difference.
 38. Closed. The parser out of context missed its 133 MHz bar at 130.96 MHz on seed 4, on the descriptor queue's read path, where Yosys had placed a bypass LUT behind the block RAM outputs for a read of the row being written. A fetch never reads that row, so the queue array now carries no_rw_check, with a simulation check in the parser that fires on such a read (runs/ooc_parser.md). The parser reached 146.48 MHz and the arbiter, with the went-back rule, 157.33 MHz in the stopped release run of f2a5ddd (runs/six_faults.md). The check fired on a copy whose write address followed the fetched slot, but the parser unit bench never fetches in the cycle of a write, so only the top-level cases exercise it, and how often they do was not counted.
