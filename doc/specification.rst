@@ -261,7 +261,7 @@ s = E, q < Q                     behind       drop as duplicate
 s > E, or s = E and q > Q        ahead        hold, see below
 ===============================  ===========  ==========================================
 
-Each line is down, rejoining or live. A line is down while the link monitor reports it down and the arbiter has no message of it left to decide, so the messages that a line handed over before it was lost are still decided normally. A line that comes up while the other line is live is rejoining, otherwise it is live. A rejoining line becomes live when one of its messages is taken or dropped as behind, and when the other line goes down.
+Each line is down, rejoining or live. A line is down while the link monitor reports it down and the arbiter has no message of it left to decide, so the messages that a line handed over before it was lost are still decided normally. A line that comes up while the other line is live is rejoining, otherwise it is live. A rejoining line becomes live when one of its messages is taken or dropped as behind, when the other line goes down, and when the rejoin timer expires.
 
 A hold on a live line ends when any of these holds:
 
@@ -271,11 +271,13 @@ A hold on a live line ends when any of these holds:
 
 The held message is then taken and the expected number becomes (s, q + 1). Within one session this is a gap: it is counted with the number of skipped messages, and (session, first missing number, count) is written to the gap log. A higher session counts as a session change. GAP_TIMEOUT is clamped to the cap of 20 core cycles (200 ns), derived under Latency. A lagging line can therefore fill a gap on the leading line only when it lags by less than the gap timeout.
 
-A rejoining line's head that is ahead is held with no timer. It stays in the line's message buffer until the expected number reaches it, and it is then taken as expected, which makes the line live. From that take on, the line's copies are taken as they arrive. A rejoining line's head that is behind is dropped as a duplicate or stale message, which also makes the line live. A line that rejoins ahead of the live line therefore never moves the expected number past messages that the live line is still delivering, and adds no latency to them. While the rejoining head is held, a hold on the live line ends at once by the second rule above, since the rejoining line's head is the lowest copy that line can still offer.
+A rejoining line's head that is ahead is held. It stays in the line's message buffer until the expected number reaches it, and it is then taken as expected, which makes the line live. From that take on, the line's copies are taken as they arrive. A rejoining line's head that is behind is dropped as a duplicate or stale message, which also makes the line live. A line that rejoins ahead of the live line therefore never moves the expected number past messages that the live line is still delivering within the largest lag, and adds no latency to them. While the rejoining head is held, a hold on the live line ends at once by the second rule above, since the rejoining line's head is the lowest copy that line can still offer.
 
 A rejoining line flushes its held head, counted in FLUSHED, only to make room, when its parser reports that the next message might not fit (Buffers). The flush takes one head per decision. Takes, resynchronizations and drops come first, and a flush waits while a hold on the live line is due to end. A flushed copy is one that the live line still delivers, unless the live line has lost it. If the live line is lost while the rejoining line is still ahead, the rejoining line becomes live, its held head ends its hold at once, and the messages that only the lost line had yet to deliver are declared a gap.
 
-The resync count restarts on every take and every live hold, and it expires after RESYNC_TIMEOUT core cycles. Each line keeps the last head it decided, and the line's numbers went back when a new head of that line is below that head in (session, sequence) order. A message behind the expected number on a live line is taken as a resynchronization, which makes the expected number its (s, q + 1) and counts one in RESYNCS, only when the count has expired and that line's numbers went back since the last take or live hold. Until then behind messages are dropped as duplicates or stale. Numbers only increase on a line, so while both lines are live a lagging line's copies are duplicates whatever RESYNC_TIMEOUT holds and however quiet the feed is. A feed that restarts with lower numbers, or a jump whose header passed its CRC followed by the true numbers, goes back on the line that carries it, and that line resynchronizes without the other line. A line that jumps ahead and goes on from the jumped number never goes back and is never resynchronized while the other line is live. A line that is live alone, because the other line is down or rejoining, counts as gone back throughout, so it resynchronizes on its own behind messages once the count has expired. This covers a jump or restart that only the lost line carried, after which the remaining line's numbers are behind and never go back. A line forgets its last head while it is down, so its first head after a rejoin is never counted as gone back. RESYNC_TIMEOUT must exceed the largest lag between the lines, because a line left alone when the leading line is lost, a line that comes back behind the other while it still carries a mark from a time alone, or both lines after a restart, can otherwise take a lagging copy as a resynchronization and send it a second time. A line's mark is not cleared while it is down. The mark is set two cycles after the head that went back reaches the arbiter, so that head is normally dropped and the line's next behind message is the first that can resynchronize. A mark set in the cycle of a take or live hold stands.
+The rejoin timer ends a hold that the live line would never reach because it delivers nothing. It counts core cycles while the rejoining line has a message handed over, and it restarts on every decision of the live line and in every cycle in which the rejoining line has no message handed over (in its parser's descriptor queue, the arbiter's input stage or head). Flushes do not restart it. After RESYNC_TIMEOUT cycles the rejoining line becomes live. Its held head is then a hold on a live line and ends by the rules above, after GAP_TIMEOUT at most, so the messages before it are declared a gap and the line's later copies are taken as they arrive. The held head is taken within RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles of the later of the live line's last decision and the rejoining line's first hand-over, 1,000.23 us at the reset values, unless it waits for copy room or the gap log as any hold end does. Every message that the live line still owes before the held head is no older on the feed than that head, so it reaches the arbiter within the lag after the head's own copy reached it, and the live line decides it before the timer expires. While RESYNC_TIMEOUT exceeds the largest lag between the lines and the lead is within the largest lead (Buffers), so that no held head has been flushed, the timer therefore never skips a message that the live line still delivers. A head that is ahead because the messages before it were lost on both lines waits for the live line's next message, which ends the hold at once by the second rule above when it is ahead, or for the timer, whichever comes first.
+
+The resync count restarts on every take and every live hold, and it expires after RESYNC_TIMEOUT core cycles. Each line keeps the last head it decided, and the line's numbers went back when a new head of that line is below that head in (session, sequence) order. A message behind the expected number on a live line is taken as a resynchronization, which makes the expected number its (s, q + 1) and counts one in RESYNCS, only when the count has expired and that line's numbers went back since the last take or live hold. Until then behind messages are dropped as duplicates or stale. Numbers only increase on a line, so while both lines are live a lagging line's copies are duplicates whatever RESYNC_TIMEOUT holds and however quiet the feed is. A feed that restarts with lower numbers, or a jump whose header passed its CRC followed by the true numbers, goes back on the line that carries it, and that line resynchronizes without the other line. A line that jumps ahead and goes on from the jumped number never goes back and is never resynchronized while the other line is live. A line that is live alone, because the other line is down or rejoining, counts as gone back throughout, so it resynchronizes on its own behind messages once the count has expired. This covers a jump or restart that only the lost line carried, after which the remaining line's numbers are behind and never go back. A line forgets its last head while it is down, so its first head after a rejoin is never counted as gone back. RESYNC_TIMEOUT must exceed the largest lag between the lines, because a line left alone when the leading line is lost, a line that comes back behind the other while it still carries a mark from a time alone, or both lines after a restart, can otherwise take a lagging copy as a resynchronization and send it a second time. A line's mark is not cleared while it is down. The mark is set two cycles after the head that went back reaches the arbiter, a cycle after the head is first classified. A head decided in that first cycle is dropped, and the line's next behind message is the first that can resynchronize. A head that waits longer, as when both lines' heads arrive together and the other line's is decided first, resynchronizes itself once the count has expired. A mark set in the cycle of a take or live hold stands.
 
 Frames and drops
 ----------------
@@ -419,9 +421,9 @@ Messages released when a rejoin completes
 
 A message held on a rejoining line is sent once the live line has delivered every message before it, so it leaves more than 1 us after its own copy reached the pins, by about the lead. Its limit is counted instead from the last byte at the pins of the live line's copy of the message just before the first held one, the release message. The release message is taken like any other message of the live line, and if it is ahead it ends its hold at once, since the rejoining head is ahead too, waiting at most 5 cycles (50 ns) for the gap log. The first held message is compared with the release message's number in the cycle that takes it and is taken in the next cycle. The later held messages follow one every 6 cycles as the parser presents them, which is no slower than the copy of the shortest message, so each held message's first beat follows the release message's first beat by the copy of every message between them, 10 ns a word (sim/unit/arbiter, case held messages released back to back, 6 cycles from each first beat to the next with 24-byte messages).
 
-A frame that a held message completes on an idle port therefore starts within 554 + 10w ns of the release message's last byte at the pins, where w counts the words of the release message and of the held messages released ahead of it, and 50 ns later when the release message ends a hold. The 554 ns are the 546 ns of a message that waits for part of a 128-byte copy, above, and the next tx_clk edge. The first held message has w of at most 32 and starts within 874 ns. A heartbeat can only have started before the release message was handed over, because the path-clear vector counts the release message from its hand-over and the rejoining line again from the cycle its head is classified as expected, which follows the release message's take, so the 960 ns of a frame behind a heartbeat hold as well, and the bound is the larger of 960 ns and 554 + 10w ns. The arbiter unit bench checks that the vector of every port that a message selects has been low for at least 10 cycles before the message's first beat, held messages included, which is the 13 cycles to the slice output less the 2 cycles of the slices and the cycle of the register. The held messages beyond the first 40 words of the release are later than 1 us even counted from the release message, by 10 ns a word. From the first take on the rejoining line, its copies are taken as they arrive, with the figures of the table.
+A frame that a held message completes on an idle port therefore starts within 554 + 10w ns of the release message's last byte at the pins, where w counts the words of the release message and of the held messages released ahead of it, and 50 ns later when the release message ends a hold. The 554 ns are the 546 ns of a message that waits for part of a 128-byte copy, above, and the next tx_clk edge. The first held message has w of at most 32 and starts within 874 ns. A heartbeat can only have started before the release message was handed over, because the path-clear vector counts the release message from its hand-over and the rejoining line again from the cycle its head is classified as expected, which follows the release message's take, so the 960 ns of a frame behind a heartbeat hold as well, and the bound is the larger of 960 ns and 554 + 10w ns. The arbiter unit bench checks that the vector of every port that a message selects has been low for at least 10 cycles before the message's first beat, held messages included, which is the 13 cycles to the slice output less the 2 cycles of the slices and the cycle of the register. The held messages beyond the first 40 words of the release are later than 1 us even counted from the release message, by 10 ns a word. From the first take on the rejoining line, its copies are taken as they arrive. A copy that arrives while the held run is still being copied is taken behind that run, so its frame is bounded as a held message's is, with w counting every word copied ahead of it since the release message. Once the run is copied, the figures of the table hold again.
 
-When the live line is lost instead, the held messages are released from the decision that finds it down (Line loss and rejoin). They follow each other by their copies as above, and a heartbeat that started while they were held can take the port first, for 84 byte times (672 ns).
+When the live line is lost instead, the held messages are released from the decision that finds it down (Line loss and rejoin), and when the rejoin timer expires, from the hold end that follows it (Line arbitration). They follow each other by their copies as above, and a heartbeat that started while they were held can take the port first, for 84 byte times (672 ns).
 
 Buffers
 -------
@@ -468,11 +470,11 @@ The link monitor declares a line down when its receive clock has not toggled for
 
 The parser's message buffer and descriptor queue are not cleared by a line reset. Messages that the line completed before it was lost are decided by the normal rules, a copy in progress runs to its last word, and the line counts as down only once the arbiter has no message of it left. A copy that the lost line had not finished never reaches the arbiter, and the other line's copy is taken when it is complete. Holds on the other line then end at once. Output therefore continues without a gap, provided the other line delivers every message.
 
-The line stays in reset until its clock has been within tolerance of 125 MHz for 100 us, measured against ref_clk. A window of 2,500 ref_clk cycles must count 12,500 receive cycles within 5, so every clock within 320 ppm of ref_clk passes and every clock 560 ppm or more away fails. This also keeps a PHY that links at 10 or 100 Mb/s out. The MAC then starts at the next frame, after a gap in RX_CTL. The line is rejoining while the other line is live. If it lags, its messages are duplicates until it catches up, and its first drop makes it live. If it leads, its messages are held until the live line has delivered every message before the first of them, which is then taken from the rejoining line, and the line is live from that take. A message that the live line loses meanwhile is taken from the rejoining line when that line holds it, and is declared a gap otherwise. The rejoin adds no latency to the live line's messages.
+The line stays in reset until its clock has been within tolerance of 125 MHz for 100 us, measured against ref_clk. A window of 2,500 ref_clk cycles must count 12,500 receive cycles within 5, so every clock within 320 ppm of ref_clk passes and every clock 560 ppm or more away fails. This also keeps a PHY that links at 10 or 100 Mb/s out. The MAC then starts at the next frame, after a gap in RX_CTL. The line is rejoining while the other line is live. If it lags, its messages are duplicates until it catches up, and its first drop makes it live. If it leads, its messages are held until the live line has delivered every message before the first of them, which is then taken from the rejoining line, and the line is live from that take, or until the rejoin timer expires (Line arbitration). A message that the live line loses meanwhile is taken from the rejoining line when that line holds it, and is declared a gap otherwise. The rejoin adds no latency to the live line's messages.
 
-A rejoin completes when the rejoining line's lead fits in its buffer, up to the largest lead derived under Buffers. Beyond it the line flushes its oldest held message as each new one arrives, takes nothing and stays rejoining until its lead shrinks within the bound or the live line is lost. No message that the live line delivers is lost, and the rejoining line counts nothing in BUFFER_DROPS. A message that only the rejoining line carries is lost when it has been flushed (FLUSHED) and the live line has lost it, and the gap is declared when the live line's hold ends.
+A rejoin completes when the rejoining line's lead fits in its buffer, up to the largest lead derived under Buffers. Beyond it the line flushes its oldest held message as each new one arrives, takes nothing and stays rejoining until its lead shrinks within the bound, the live line is lost or the rejoin timer expires. No message that the live line delivers is lost, and the rejoining line counts nothing in BUFFER_DROPS. A message that only the rejoining line carries is lost when it has been flushed (FLUSHED) and the live line has lost it, and the gap is declared when the live line's hold ends.
 
-A live line that stays up but delivers nothing stops the output while the other line rejoins ahead, because the rejoining line is never reached. Its held messages are flushed as new ones arrive until the silent line is declared down, which happens only for a lost receive clock or an in-band link down.
+A live line that stays up but delivers nothing is never declared down, because that needs a lost receive clock or an in-band link down. The rejoin timer then ends the rejoin, and output resumes from the rejoining line RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles after its first hand-over, or after the silent line's last decision if that is later. The messages before its held head are declared a gap, and so are any that it flushed meanwhile. Every message that it receives after that bound is delivered. RESYNC_TIMEOUT is the length of the outage, so it is best set a little above the largest lag between the lines.
 
 Resets
 ------

@@ -363,6 +363,7 @@ module mdf_arbiter
   // A lost line keeps its state until the messages it handed over are decided. The down
   // flag is a separate register, set under exactly the condition that sets DOWN.
   logic [1:0] down_next;
+  logic       rejoin_due;
 
   always_comb
     for (int l = 0; l < 2; l++)
@@ -375,7 +376,7 @@ module mdf_arbiter
         line_state[l] <= DOWN;
       else if (down[l])
         line_state[l] <= live[1-l] ? REJOINING : LIVE;
-      else if (rejoining[l] && (down[1-l] || (pop[l] && !is_flush)))
+      else if (rejoining[l] && (down[1-l] || rejoin_due || (pop[l] && !is_flush)))
         line_state[l] <= LIVE;
     end
   end
@@ -431,6 +432,30 @@ module mdf_arbiter
                               (head_session[l] == previous_session[l] && head_seq[l] < previous_seq[l]));
         went_back[l]      <= below_previous[l] || !live[1-l] || (!resync_clear_late && went_back[l]);
       end
+    end
+
+  // REJOIN TIMER
+  // A rejoining line with messages queued is made live once the live line has decided
+  // nothing for RESYNC_TIMEOUT cycles, and its held head then ends as a live hold. The
+  // count restarts while the rejoining line has nothing queued, so it starts no earlier
+  // than the line's first held message, and every message the live line still owes before
+  // that head arrives within the lag. Flushes do not restart it, or a rejoining line that
+  // flushes at full rate would never be taken.
+  logic        rejoin_waiting, rejoin_restart;
+  logic [23:0] rejoin_count;
+
+  assign rejoin_waiting = (rejoining[0] && (desc_valid[0] || in_valid[0] || head_valid[0])) ||
+                          (rejoining[1] && (desc_valid[1] || in_valid[1] || head_valid[1]));
+  assign rejoin_restart = !rejoin_waiting || (live[0] && decided[0]) || (live[1] && decided[1]);
+
+  always_ff @(posedge clk)
+    if (rst || rejoin_restart) begin
+      rejoin_count <= '0;
+      rejoin_due   <= 1'b0;
+    end else begin
+      if (rejoin_count != '1)
+        rejoin_count <= rejoin_count + 24'd1;
+      rejoin_due <= rejoin_count == '1 || rejoin_count + 24'd1 >= cfg.resync_timeout;
     end
 
   // The timer may count once more in the cycle its head leaves. The next head is
