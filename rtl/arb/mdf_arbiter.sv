@@ -544,9 +544,11 @@ module mdf_arbiter
   // later, so a heartbeat started on the vector always comes before it at the port.
   //
   // A rejoining line whose head is held ahead is left out with everything queued behind it.
-  // Its head can only be taken after a message of the live line that the vector counts from
-  // its hand-over, so the heartbeat still comes first. A hold end or a resync clears the
-  // class for a cycle, which counts the line again and only defers a heartbeat.
+  // Its head is taken after a message of the live line that the vector counts from its
+  // hand-over, so the heartbeat still comes first, or once the line is made live by the rejoin
+  // timer or a loss of the live line, when a heartbeat already started can go first. A hold
+  // end or a resync clears the class for a cycle, which counts the line again and only defers
+  // a heartbeat.
   logic [1:0] handed;
   logic       any_handed;
 
