@@ -135,7 +135,7 @@ address  name              access  reset       fields
 0x0034   FEED_GROUP_B      shadow  0           line B group address
 0x0038   FEED_PORT         shadow  0           [15:0] line A UDP port, [31:16] line B UDP port
 0x0040   GAP_TIMEOUT       RW      20          [15:0] core cycles, values above 20 act as 20, 0 acts as 1
-0x0044   RESYNC_TIMEOUT    RW      100000      [23:0] core cycles, the quiet time before a line whose numbers went back, or a line live alone, resynchronizes, 0 acts as 1. Must exceed the largest lag between the lines (specification, Line arbitration)
+0x0044   RESYNC_TIMEOUT    RW      100000      [23:0] core cycles, the quiet time before a line whose numbers went back, or a line live alone, resynchronizes, and before a rejoining line is made live beside a live line that decides nothing, 0 acts as 1. Must exceed the largest lag between the lines (specification, Line arbitration)
 0x0048   FEED_RX_DELAY     RW      0x00002D2D  [6:0] line A taps, [7] line A moving (RO), [14:8] line B taps, [15] line B moving (RO)
 =======  ================  ======  ==========  ======================================================
 
