@@ -271,11 +271,11 @@ A hold on a live line ends when any of these holds:
 
 The held message is then taken and the expected number becomes (s, q + 1). Within one session this is a gap: it is counted with the number of skipped messages, and (session, first missing number, count) is written to the gap log. A higher session counts as a session change. GAP_TIMEOUT is clamped to the cap of 20 core cycles (200 ns), derived under Latency. A lagging line can therefore fill a gap on the leading line only when it lags by less than the gap timeout.
 
-A rejoining line's head that is ahead is held. It stays in the line's message buffer until the expected number reaches it, and it is then taken as expected, which makes the line live. From that take on, the line's copies are taken as they arrive. A rejoining line's head that is behind is dropped as a duplicate or stale message, which also makes the line live. A line that rejoins ahead of the live line therefore never moves the expected number past messages that the live line is still delivering within the largest lag, and adds no latency to them. While the rejoining head is held, a hold on the live line ends at once by the second rule above, since the rejoining line's head is the lowest copy that line can still offer.
+A rejoining line's head that is ahead is held. It stays in the line's message buffer until the expected number reaches it, and it is then taken as expected, which makes the line live. It can also be taken as the lower head when the live line's hold ends, be flushed, or be released when the live line is lost or the rejoin timer expires. From that take on, the line's copies are taken as they arrive. A rejoining line's head that is behind is dropped as a duplicate or stale message, which also makes the line live. A line that rejoins ahead of the live line therefore never moves the expected number past messages that the live line is still delivering within the largest lag, and adds no latency to them. While the rejoining head is held, a hold on the live line ends at once by the second rule above, since the rejoining line's head is the lowest copy that line can still offer.
 
 A rejoining line flushes its held head, counted in FLUSHED, only to make room, when its parser reports that the next message might not fit (Buffers). The flush takes one head per decision. Takes, resynchronizations and drops come first, and a flush waits while a hold on the live line is due to end. A flushed copy is one that the live line still delivers, unless the live line has lost it. If the live line is lost while the rejoining line is still ahead, the rejoining line becomes live, its held head ends its hold at once, and the messages that only the lost line had yet to deliver are declared a gap.
 
-The rejoin timer ends a hold that the live line would never reach because it delivers nothing. It counts core cycles while the rejoining line has a message handed over, and it restarts on every decision of the live line and in every cycle in which the rejoining line has no message handed over (in its parser's descriptor queue, the arbiter's input stage or head). Flushes do not restart it. After RESYNC_TIMEOUT cycles the rejoining line becomes live. Its held head is then a hold on a live line and ends by the rules above, after GAP_TIMEOUT at most, so the messages before it are declared a gap and the line's later copies are taken as they arrive. The held head is taken within RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles of the later of the live line's last decision and the rejoining line's first hand-over, 1,000.23 us at the reset values, unless it waits for copy room or the gap log as any hold end does. Every message that the live line still owes before the held head is no older on the feed than that head, so it reaches the arbiter within the lag after the head's own copy reached it, and the live line decides it before the timer expires. While RESYNC_TIMEOUT exceeds the largest lag between the lines and the lead is within the largest lead (Buffers), so that no held head has been flushed, the timer therefore never skips a message that the live line still delivers. A head that is ahead because the messages before it were lost on both lines waits for the live line's next message, which ends the hold at once by the second rule above when it is ahead, or for the timer, whichever comes first.
+The rejoin timer ends a hold that the live line would never reach because it delivers nothing. It counts core cycles while the rejoining line has a message handed over, and it restarts on every message of the live line that is decided (taken, dropped, resynchronized or ending a hold) and in every cycle in which the rejoining line has no message handed over (in its parser's descriptor queue and output register, the arbiter's input stage or head). Flushes do not restart it. After RESYNC_TIMEOUT cycles the rejoining line becomes live, and from then on it never flushes. Its held head is then a hold on a live line, whose GAP_TIMEOUT counts from the cycle the line became live, and it ends by the rules above, so the messages before it are declared a gap and the line's later copies are taken as they arrive. The held head is taken within RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles of the later of the live line's last decision and the last cycle in which the rejoining line had nothing handed over, unless it waits for copy room or the gap log as any hold end does. The 3 cycles are the registered decision flag that restarts the count, the registered expiry and the line-state register. At the reset values of 100,000 and 20 cycles that is 1,000.23 us. Every message that the live line still owes before the held head is no newer on the feed than that head, so it reaches the arbiter within the lag after the head's own copy reached it, and the live line decides it before the timer expires. While RESYNC_TIMEOUT exceeds the largest lag between the lines and the lead is within the largest lead (Buffers), so that no held head has been flushed, the timer therefore never skips a message that the live line still delivers. The unit cannot measure the lag, so RESYNC_TIMEOUT is set for the installation's feeds. A head that is ahead because the messages before it were lost on both lines waits for the live line's next message, which ends the hold at once by the second rule above when it is ahead, or for the timer, whichever comes first. When the two heads are equal, line A's copy is taken and the other is then dropped as behind. The live line counts as gone back while the other line rejoins (below), and that mark ends with the live hold that the rejoining line's head starts when the timer expires, as it ends with a take when a rejoin completes, so a live line that stalls and later delivers its backlog has those copies dropped.
 
 The resync count restarts on every take and every live hold, and it expires after RESYNC_TIMEOUT core cycles. Each line keeps the last head it decided, and the line's numbers went back when a new head of that line is below that head in (session, sequence) order. A message behind the expected number on a live line is taken as a resynchronization, which makes the expected number its (s, q + 1) and counts one in RESYNCS, only when the count has expired and that line's numbers went back since the last take or live hold. Until then behind messages are dropped as duplicates or stale. Numbers only increase on a line, so while both lines are live a lagging line's copies are duplicates whatever RESYNC_TIMEOUT holds and however quiet the feed is. A feed that restarts with lower numbers, or a jump whose header passed its CRC followed by the true numbers, goes back on the line that carries it, and that line resynchronizes without the other line. A line that jumps ahead and goes on from the jumped number never goes back and is never resynchronized while the other line is live. A line that is live alone, because the other line is down or rejoining, counts as gone back throughout, so it resynchronizes on its own behind messages once the count has expired. This covers a jump or restart that only the lost line carried, after which the remaining line's numbers are behind and never go back. A line forgets its last head while it is down, so its first head after a rejoin is never counted as gone back. RESYNC_TIMEOUT must exceed the largest lag between the lines, because a line left alone when the leading line is lost, a line that comes back behind the other while it still carries a mark from a time alone, or both lines after a restart, can otherwise take a lagging copy as a resynchronization and send it a second time. A line's mark is not cleared while it is down. The mark is set two cycles after the head that went back reaches the arbiter, a cycle after the head is first classified. A head decided in that first cycle is dropped, and the line's next behind message is the first that can resynchronize. A head that waits longer, as when both lines' heads arrive together and the other line's is decided first, resynchronizes itself once the count has expired. A mark set in the cycle of a take or live hold stands.
 
@@ -445,7 +445,7 @@ A header slot is held from frame close until the frame has been sent. Frames of 
 
 On a live line a message buffer holds at most the held message, the messages that arrive during the 200 ns cap, the messages waiting behind a copy and the message being written, a few hundred bytes. A line whose buffer or descriptor queue is full when a message starts counts it in BUFFER_DROPS.
 
-A rejoining line that leads keeps every message it receives until the live line reaches it, so its buffer and its descriptor queue of 64 entries fill with its lead. Its parser registers a space-low flag, set when fewer than 64 words of the message buffer are free or at least 60 descriptors are in use, and the arbiter registers it once more before the decision. While the flag is set and the line's head is held, the head is flushed.
+A rejoining line that leads keeps every message it receives until the live line reaches it, so its buffer and its descriptor queue of 64 entries fill with its lead. Its parser registers a space-low flag, set when fewer than 64 words of the message buffer are free or at least 60 descriptors are in use, and the arbiter registers it once more before the decision. While the flag is set and a rejoining line's head is held, the head is flushed. A live line never flushes.
 
 Flush thresholds
 ~~~~~~~~~~~~~~~~
@@ -474,7 +474,7 @@ The line stays in reset until its clock has been within tolerance of 125 MHz for
 
 A rejoin completes when the rejoining line's lead fits in its buffer, up to the largest lead derived under Buffers. Beyond it the line flushes its oldest held message as each new one arrives, takes nothing and stays rejoining until its lead shrinks within the bound, the live line is lost or the rejoin timer expires. No message that the live line delivers is lost, and the rejoining line counts nothing in BUFFER_DROPS. A message that only the rejoining line carries is lost when it has been flushed (FLUSHED) and the live line has lost it, and the gap is declared when the live line's hold ends.
 
-A live line that stays up but delivers nothing is never declared down, because that needs a lost receive clock or an in-band link down. The rejoin timer then ends the rejoin, and output resumes from the rejoining line RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles after its first hand-over, or after the silent line's last decision if that is later. The messages before its held head are declared a gap, and so are any that it flushed meanwhile. Every message that it receives after that bound is delivered. RESYNC_TIMEOUT is the length of the outage, so it is best set a little above the largest lag between the lines.
+A live line that stays up but delivers nothing is never declared down, because that needs a lost receive clock or an in-band link down. The rejoin timer then ends the rejoin, and output resumes from the rejoining line RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles after its first hand-over, or after the silent line's last decision if that is later. The messages before its held head are declared a gap, and so are any that it flushed meanwhile. Every message that it receives after that bound is delivered. Seen from a subscriber, the stop lasts from the silent line's last message to that bound, so RESYNC_TIMEOUT is best set a little above the largest lag between the lines. At full rate the rejoining line's buffer fills in about 12.4 us, and it flushes from then until the bound, so nearly every message of that time is lost.
 
 Resets
 ------
