@@ -176,6 +176,7 @@ module tb_arbiter;
     logic [31:0] session;
     logic [63:0] seq;
     int          sop_cycle;
+    int          clear_low;                  // least path_clear low run of its ports at sop
   } seen_t;
 
   seen_t       seen [$];
@@ -243,6 +244,7 @@ module tb_arbiter;
         s.session   = message_session;
         s.seq       = message_seq;
         s.sop_cycle = sop_cycle;
+        s.clear_low = sop_clear_low;
         seen.push_back(s);
         if (trace) $display("  %0d: seen (%0d, %0d) sop %0d", cycle, s.session, s.seq, s.sop_cycle);
       end
@@ -260,11 +262,19 @@ module tb_arbiter;
   // message that released it.
   int clear_low_run [8];
   int clear_low_least;
+  int sop_clear_low;                             // of the message on the bus
 
   always_ff @(posedge clk)
     if (rst) begin
       for (int n = 0; n < 8; n++) clear_low_run[n] <= 0;
     end else begin
+      if (bcast.valid && bcast.sop) begin
+        int least;
+        least = 1000;
+        for (int n = 0; n < 8; n++)
+          if (bcast.bitmap[n] && clear_low_run[n] < least) least = clear_low_run[n];
+        sop_clear_low <= least;
+      end
       if (bcast.valid && bcast.sop)
         for (int n = 0; n < 8; n++)
           if (bcast.bitmap[n]) begin
@@ -324,6 +334,64 @@ module tb_arbiter;
     if (!rst && dut.update && dut.x_update != dut.x)
       fail("x_update differs from x on an update");
 
+  // REJOIN TIMER MONITOR
+  // A decision is seen at the ports two cycles later in its line's TAKEN, DUPLICATES or STALE,
+  // and a gap take one cycle later on event_gap. Both offsets are checked against the pops.
+  int              rejoin_handover [2];          // first cycle with desc_valid while rejoining
+  int              rejoin_live [2];              // first cycle live after rejoining
+  int              last_decision [2];
+  int              gap_take;                     // decision cycle of the last gap
+  longint          decision_total [2];
+  logic [1:0][1:0] previous_state;
+  logic [1:0][1:0] pop_history;                  // [line][cycles ago - 1]
+  logic            gap_history;
+  int              decision_cycles [2][$];
+  int              held_clear_cycles;            // path all clear while B waits with a hand-over
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      for (int l = 0; l < 2; l++) begin
+        rejoin_handover[l] <= -1;
+        rejoin_live[l]     <= -1;
+        last_decision[l]   <= -1;
+        decision_total[l]  <= 0;
+      end
+      gap_take          <= -1;
+      held_clear_cycles <= 0;
+      previous_state    <= '0;
+      pop_history       <= '0;
+      gap_history       <= 1'b0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        longint total;
+        total = longint'(line_counters[l][0]) + longint'(line_counters[l][1]) + longint'(line_counters[l][2]);
+        if (total != decision_total[l]) begin
+          last_decision[l] <= cycle - 2;
+          decision_cycles[l].push_back(cycle - 2);
+          if (!pop_history[l][1]) fail($sformatf("line %0d counted a decision that did not pop two cycles before", l));
+        end
+        decision_total[l] <= total;
+
+        if (line_state[l] == 2'd1 && previous_state[l] != 2'd1) begin
+          rejoin_handover[l] <= desc_valid[l] ? cycle : -1;
+          rejoin_live[l]     <= -1;
+        end else if (line_state[l] == 2'd1 && desc_valid[l] && rejoin_handover[l] < 0)
+          rejoin_handover[l] <= cycle;
+        if (line_state[l] == 2'd2 && previous_state[l] == 2'd1)
+          rejoin_live[l] <= cycle;
+        previous_state[l] <= line_state[l];
+        pop_history[l]    <= {pop_history[l][0], dut.pop[l] && !dut.is_flush};
+      end
+
+      if (event_gap) begin
+        gap_take <= cycle - 1;
+        if (!gap_history) fail("event_gap without a gap decision the cycle before");
+      end
+      gap_history <= dut.is_gap;
+      if (line_state[1] == 2'd1 && rejoin_handover[1] >= 0 && path_clear == 8'hFF)
+        held_clear_cycles <= held_clear_cycles + 1;
+    end
+
   // TRACE
   bit trace;
   initial trace = $test$plusargs("trace");
@@ -341,6 +409,7 @@ module tb_arbiter;
     rst = 1'b1;
     for (int l = 0; l < 2; l++) begin
       queue_of[l].delete();
+      decision_cycles[l].delete();
       write_ptr[l] = 0;
     end
     seen.delete();
@@ -395,6 +464,169 @@ module tb_arbiter;
   task automatic finish();
     if (errors == scenario_errors) passed++; else failed++;
     scenario_errors = errors;
+  endtask
+
+  // REJOIN TIMER HELPERS
+  int resync_cycles, gap_cycles;                 // as the arbiter applies them
+
+  function automatic string span(input int least, input int most);
+    return most < least ? "none" : $sformatf("%0d to %0d", least, most);
+  endfunction
+
+  task automatic set_timeouts(input int resync, input int gap);
+    cfg = '{gap_timeout: 16'(gap), resync_timeout: 24'(resync)};
+    resync_cycles = resync == 0 ? 1 : resync;
+    gap_cycles    = gap == 0 ? 1 : gap > GAP_TIMEOUT_CAP ? GAP_TIMEOUT_CAP : gap;
+  endtask
+
+  // Both lines carry 0 to 4, then B is lost for a moment and comes back rejoining beside A.
+  task automatic rejoin_b();
+    reset_all();
+    line_up = 2'b11;
+    run(4);
+    for (int i = 0; i < 5; i++) begin
+      send(0, cycle + 20 * i, 32'd1, 64'(i));
+      send(1, cycle + 20 * i + 3, 32'd1, 64'(i));
+    end
+    run(140);
+    line_up[1] = 1'b0;
+    run(4);
+    line_up[1] = 1'b1;
+    run(2);
+    expect_equal("B state after it comes back", line_state[1], 1);
+  endtask
+
+  task automatic check_gap_log(input int entry, input logic [31:0] session, input logic [63:0] first,
+                               input logic [31:0] count);
+    logic [31:0] words [4];
+    for (int w = 0; w < 4; w++) begin
+      gaplog_rd_addr = 9'(4 * entry + w);
+      run(2);
+      words[w] = gaplog_rd_data;
+    end
+    expect_equal("gap log session", words[0], session);
+    expect_equal("gap log first missing", {words[1], words[2]}, first);
+    expect_equal("gap log count", words[3], count);
+  endtask
+
+  // The reference is the later of A's last decision and B's first hand-over, and B's held head
+  // must be taken as a gap within RESYNC_TIMEOUT + GAP_TIMEOUT + 3 of it. B must also stay
+  // rejoining for RESYNC_TIMEOUT cycles after the hand-over and after every decision of A before
+  // B turned live. A decision of A in the two cycles before B turns live comes too late to
+  // restart the count, so only decisions before those count there.
+  task automatic check_timed_release(output int measured, output bit from_decision);
+    int reference, quiet_from;
+    from_decision = last_decision[0] > rejoin_handover[1];
+    reference     = from_decision ? last_decision[0] : rejoin_handover[1];
+    measured      = gap_take - reference;
+    quiet_from    = rejoin_handover[1];
+    foreach (decision_cycles[0][i])
+      if (decision_cycles[0][i] < rejoin_live[1] - 2 && decision_cycles[0][i] > quiet_from)
+        quiet_from = decision_cycles[0][i];
+    if (rejoin_handover[1] < 0) fail("B handed nothing over while rejoining");
+    if (rejoin_live[1] < 0)
+      fail("B never turned live");
+    else if (rejoin_live[1] - quiet_from < resync_cycles)
+      fail($sformatf("B live %0d cycles after the count started, RESYNC_TIMEOUT %0d", rejoin_live[1] - quiet_from,
+                     resync_cycles));
+    if (gap_take < 0)
+      fail("held head not taken as a gap");
+    else if (measured > resync_cycles + gap_cycles + 3)
+      fail($sformatf("held head taken %0d cycles after the reference, bound %0d", measured,
+                     resync_cycles + gap_cycles + 3));
+  endtask
+
+  // B rejoins holding 10 to 12 while A delivers 5 to 7 and then stays up but silent. B's 10 is
+  // handed over offset cycles after A's 7.
+  task automatic silent_live_line(input int resync, input int gap, input int offset, input int spacing,
+                                  output int measured, output bit from_decision);
+    int base, errors_before;
+    errors_before = errors;
+    set_timeouts(resync, gap);
+    rejoin_b();
+    base = cycle + 10 + (offset < 0 ? -offset : 0);
+    for (int i = 5; i < 8; i++) send(0, base + 20 * (i - 5), 32'd1, 64'(i));
+    for (int i = 10; i < 13; i++) send(1, base + 40 + offset + spacing * (i - 10), 32'd1, 64'(i));
+    run(base - cycle + 140 + (offset > 0 ? offset : 0) + resync_cycles + gap_cycles);
+    check_stream();
+    expect_equal("B first hand-over", rejoin_handover[1], base + 40 + offset);
+    check_timed_release(measured, from_decision);
+    expect_equal("messages sent", seen.size(), 11);
+    if (sent(1, 7) != 7 || sent(1, 10) != 8) fail("10 is not sent right after 7");
+    expect_equal("gaps", counters[0], 1);
+    expect_equal("gap messages", counters[1], 2);
+    expect_equal("gap log entries", counters[5], 1);
+    expect_equal("B taken", line_counters[1][0], 3);
+    expect_equal("A state", line_state[0], 2);
+    expect_equal("B state", line_state[1], 2);
+    check_gap_log(0, 32'd1, 64'd8, 32'd2);
+    if (errors != errors_before)
+      $display("  in RESYNC_TIMEOUT %0d, GAP_TIMEOUT %0d, B's 10 %0d cycles after A's 7", resync, gap, offset);
+  endtask
+
+  // B holds 30 to 35 while A delivers 5 to 29, one every period cycles, so B must wait for
+  // A's 29 and turn live on its own 30.
+  task automatic live_line_every(input int resync, input int period);
+    int base, errors_before, widest;
+    errors_before = errors;
+    set_timeouts(resync, 20);
+    rejoin_b();
+    base = cycle + 10;
+    for (int i = 5; i < 30; i++) send(0, base + period * (i - 5), 32'd1, 64'(i));
+    for (int i = 30; i < 36; i++) send(1, base + 1 + i - 30, 32'd1, 64'(i));
+    run(period * 25 + 200);
+    check_stream();
+    expect_equal("messages sent", seen.size(), 36);
+    expect_equal("gaps", counters[0], 0);
+    expect_equal("A taken", line_counters[0][0], 30);
+    expect_equal("B taken", line_counters[1][0], 6);
+    expect_equal("B state", line_state[1], 2);
+    if (rejoin_live[1] <= last_decision[0]) fail("B turned live before A's 29 was decided");
+    widest = 0;
+    for (int i = 1; i < decision_cycles[0].size(); i++) begin
+      int from;
+      from = decision_cycles[0][i - 1] > rejoin_handover[1] ? decision_cycles[0][i - 1] : rejoin_handover[1];
+      if (decision_cycles[0][i] > rejoin_handover[1] && decision_cycles[0][i] - from > widest)
+        widest = decision_cycles[0][i] - from;
+    end
+    $display("  RESYNC_TIMEOUT %0d, A every %0d cycles: at most %0d cycles without a decision of A while B waits, B live %0d cycles after A's 29",
+             resync, period, widest, rejoin_live[1] - last_decision[0]);
+    if (errors != errors_before) $display("  in RESYNC_TIMEOUT %0d, A every %0d cycles", resync, period);
+  endtask
+
+  // B rejoins and receives 10 to 89, one every 10 cycles, with space low above 5 held, so it
+  // flushes its oldest held message at each arrival. A delivers 5 to 7 from a_start cycles after
+  // B's 10, then stays silent. The head that B holds when the timer makes it live ends its hold
+  // as a gap from 8, and B's later messages are all taken.
+  task automatic flushing_rejoin(input int resync, input int gap, input int a_start,
+                                 output int measured, output bit from_decision);
+    int base, errors_before, first;
+    errors_before = errors;
+    set_timeouts(resync, gap);
+    rejoin_b();
+    space_limit = 5;
+    base = cycle + 10 + (a_start < 0 ? -a_start : 0);
+    for (int i = 5; i < 8; i++) send(0, base + a_start + 20 * (i - 5), 32'd1, 64'(i));
+    for (int i = 10; i < 90; i++) send(1, base + 10 * (i - 10), 32'd1, 64'(i));
+    run(base - cycle + 1000);
+    check_stream();
+    space_limit = 1000;
+    check_timed_release(measured, from_decision);
+    if (sent(1, 7) != 7) fail("7 is not the eighth message sent");
+    expect_equal("gaps", counters[0], 1);
+    expect_equal("B state", line_state[1], 2);
+    if (seen.size() <= 8)
+      fail("nothing of B sent");
+    else begin
+      first = int'(seen[8].seq);
+      if (first <= 10) fail($sformatf("B released %0d before it flushed anything", first));
+      expect_equal("messages sent", seen.size(), 8 + 90 - first);
+      expect_equal("B flushed", line_counters[1][3], first - 10);
+      expect_equal("gap messages", counters[1], first - 8);
+      check_gap_log(0, 32'd1, 64'd8, 32'(first - 8));
+    end
+    if (errors != errors_before)
+      $display("  in RESYNC_TIMEOUT %0d, GAP_TIMEOUT %0d, A's 5 %0d cycles after B's 10", resync, gap, a_start);
   endtask
 
   // SCENARIOS
@@ -926,6 +1158,112 @@ module tb_arbiter;
     run(500);
     check_stream();
     expect_equal("messages sent", seen.size(), 30);
+    finish();
+
+    // A stays up but silent while B rejoins ahead. The rejoin timer makes B live and its held 10
+    // ends as a gap of two. B's 10 is handed over at offsets around A's 7, from long after it
+    // (counted from the hand-over) to the largest lead that RESYNC_TIMEOUT allows (counted from
+    // A's last decision). 0 acts as 1.
+    $display("rejoin timer releases the held head of a silent live line");
+    begin
+      int resync_values [4] = '{0, 1, 40, 300};
+      int gap_values [2]    = '{1, 20};
+      foreach (resync_values[r])
+        foreach (gap_values[g]) begin
+          int offsets [10];
+          int least [2], most [2];
+          least = '{1000000, 1000000};
+          most  = '{-1000000, -1000000};
+          set_timeouts(resync_values[r], gap_values[g]);
+          offsets = '{5 * resync_cycles + 100, 7, 3, 2, 1, 0, -1, -2, -3, 1 - resync_cycles};
+          foreach (offsets[k])
+            if (offsets[k] >= 1 - resync_cycles && (k < 9 || offsets[k] < -3)) begin
+              int measured;
+              bit from_decision;
+              silent_live_line(resync_values[r], gap_values[g], offsets[k], 20, measured, from_decision);
+              if (measured < least[from_decision]) least[from_decision] = measured;
+              if (measured > most[from_decision]) most[from_decision] = measured;
+            end
+          $display("  RESYNC_TIMEOUT %0d, GAP_TIMEOUT %0d: take %s cycles after B's hand-over, %s after A's last decision, bound %0d",
+                   resync_values[r], gap_values[g], span(least[0], most[0]), span(least[1], most[1]),
+                   resync_cycles + gap_cycles + 3);
+        end
+    end
+    set_timeouts(400, 20);
+    finish();
+
+    // A falls silent long before B's first message. The count starts at B's hand-over, so B
+    // still waits RESYNC_TIMEOUT cycles from it.
+    $display("rejoin timer counts from the first hand-over");
+    begin
+      int measured;
+      bit from_decision;
+      silent_live_line(300, 20, 4000, 20, measured, from_decision);
+      if (from_decision) fail("A decided after B's hand-over");
+      $display("  RESYNC_TIMEOUT 300, A silent 4000 cycles: B live %0d cycles and 10 taken %0d cycles after B's hand-over",
+               rejoin_live[1] - rejoin_handover[1], measured);
+      silent_live_line(40, 20, 2000, 20, measured, from_decision);
+      if (from_decision) fail("A decided after B's hand-over");
+      $display("  RESYNC_TIMEOUT 40, A silent 2000 cycles: B live %0d cycles and 10 taken %0d cycles after B's hand-over",
+               rejoin_live[1] - rejoin_handover[1], measured);
+    end
+    set_timeouts(400, 20);
+    finish();
+
+    // A decides one message every RESYNC_TIMEOUT - 1 or RESYNC_TIMEOUT cycles while B holds 30 to
+    // 35, so A is never quiet for RESYNC_TIMEOUT cycles. Every decision restarts the count, so the
+    // timer never fires and nothing of A is skipped.
+    $display("rejoin timer restarts on every decision of the live line");
+    live_line_every(40, 39);
+    live_line_every(40, 40);
+    live_line_every(300, 299);
+    live_line_every(300, 300);
+    set_timeouts(400, 20);
+    finish();
+
+    // B flushes for space while it waits. Flushes do not restart the count, so the timer still
+    // releases B, and the gap takes in the flushed messages. RESYNC_TIMEOUT is swept over a
+    // flush period against the hand-over, and A's last decision over one against the timer.
+    $display("rejoin timer runs through flushes");
+    begin
+      int gap_values [2] = '{1, 20};
+      foreach (gap_values[g]) begin
+        int least [2], most [2];
+        least = '{1000000, 1000000};
+        most  = '{-1000000, -1000000};
+        for (int step = 0; step < 10; step++) begin
+          int measured;
+          bit from_decision;
+          flushing_rejoin(300 + step, gap_values[g], -100, measured, from_decision);
+          if (measured - resync_cycles < least[from_decision]) least[from_decision] = measured - resync_cycles;
+          if (measured - resync_cycles > most[from_decision]) most[from_decision] = measured - resync_cycles;
+          flushing_rejoin(300, gap_values[g], 200 + step, measured, from_decision);
+          if (measured - resync_cycles < least[from_decision]) least[from_decision] = measured - resync_cycles;
+          if (measured - resync_cycles > most[from_decision]) most[from_decision] = measured - resync_cycles;
+        end
+        $display("  GAP_TIMEOUT %0d: take RESYNC_TIMEOUT + %s cycles after B's hand-over, + %s after A's last decision, bound + %0d",
+                 gap_values[g], span(least[0], most[0]), span(least[1], most[1]), gap_cycles + 3);
+      end
+    end
+    set_timeouts(400, 20);
+    finish();
+
+    // With GAP_TIMEOUT 1 the held run leaves soonest after B turns live. The path must be
+    // seen clear while B waits, and low for 10 cycles before each released first beat.
+    $display("path clear ahead of messages released by the rejoin timer");
+    begin
+      int measured;
+      bit from_decision;
+      silent_live_line(40, 1, 300, 1, measured, from_decision);
+      if (held_clear_cycles == 0) fail("path never clear while B's held messages wait");
+      for (int i = 10; i < 13; i++)
+        if (sent(1, i) >= 0) begin
+          $display("  %0d: path_clear low %0d cycles before its first beat", i, seen[sent(1, i)].clear_low);
+          if (seen[sent(1, i)].clear_low < 10) fail($sformatf("%0d released after %0d cycles of path_clear low", i,
+                                                              seen[sent(1, i)].clear_low));
+        end
+    end
+    set_timeouts(400, 20);
     finish();
 
     $display("path_clear low before a first beat: at least %0d cycles", clear_low_least);
