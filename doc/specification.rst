@@ -275,7 +275,7 @@ A rejoining line's head that is ahead is held. It stays in the line's message bu
 
 A rejoining line flushes its held head, counted in FLUSHED, only to make room, when its parser reports that the next message might not fit (Buffers). The flush takes one head per decision. Takes, resynchronizations and drops come first, and a flush waits while a hold on the live line is due to end. A flushed copy is one that the live line still delivers, unless the live line has lost it. If the live line is lost while the rejoining line is still ahead, the rejoining line becomes live, its held head ends its hold at once, and the messages that only the lost line had yet to deliver are declared a gap.
 
-The rejoin timer ends a hold that the live line would never reach because it delivers nothing. It counts core cycles while the rejoining line has a message handed over, and it restarts on every message of the live line that is decided (taken, dropped, resynchronized or ending a hold) and in every cycle in which the rejoining line has no message handed over (in its parser's descriptor queue and output register, the arbiter's input stage or head). Flushes do not restart it. After RESYNC_TIMEOUT cycles the rejoining line becomes live, and from then on it never flushes. Its held head is then a hold on a live line, whose GAP_TIMEOUT counts from the cycle the line became live, and it ends by the rules above, so the messages before it are declared a gap and the line's later copies are taken as they arrive. The held head is taken within RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles of the later of the live line's last decision and the last cycle in which the rejoining line had nothing handed over, unless it waits for copy room or the gap log as any hold end does. The 3 cycles are the registered decision flag that restarts the count, the registered expiry and the line-state register. At the reset values of 100,000 and 20 cycles that is 1,000.23 us. Every message that the live line still owes before the held head is no newer on the feed than that head, so it reaches the arbiter within the lag after the head's own copy reached it, and the live line decides it before the timer expires. While RESYNC_TIMEOUT exceeds the largest lag between the lines and the lead is within the largest lead (Buffers), so that no held head has been flushed, the timer therefore never skips a message that the live line still delivers. The unit cannot measure the lag, so RESYNC_TIMEOUT is set for the installation's feeds. A head that is ahead because the messages before it were lost on both lines waits for the live line's next message, which ends the hold at once by the second rule above when it is ahead, or for the timer, whichever comes first. When the two heads are equal, line A's copy is taken and the other is then dropped as behind. The live line counts as gone back while the other line rejoins (below), and that mark ends with the live hold that the rejoining line's head starts when the timer expires, as it ends with a take when a rejoin completes, so a live line that stalls and later delivers its backlog has those copies dropped.
+The rejoin timer ends a hold that the live line would never reach because it delivers nothing. It counts core cycles while the rejoining line has a message handed over, and it restarts on every message of the live line that is decided (taken, dropped, resynchronized or ending a hold) and in every cycle in which the rejoining line has no message handed over (in its parser's descriptor queue and output register, the arbiter's input stage or head). Flushes do not restart it. After RESYNC_TIMEOUT cycles the rejoining line becomes live, and from then on it never flushes. Its held head is then a hold on a live line, whose GAP_TIMEOUT counts from the cycle the line became live, and it ends by the rules above, so the messages before it are declared a gap and the line's later copies are taken as they arrive. The held head is taken within RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles of the later of the live line's last decision and the last cycle in which the rejoining line had nothing handed over, unless it waits for copy room or the gap log as any hold end does. The 3 cycles are the registered decision flag that restarts the count, the registered expiry and the line-state register. A head flushed just before the line turns live adds the 2 cycles in which the next head is loaded and classified, so the bound is RESYNC_TIMEOUT + GAP_TIMEOUT + 5 cycles when the line flushes. At the reset values of 100,000 and 20 cycles that is 1,000.23 us. Every message that the live line still owes before the held head is no newer on the feed than that head, so it reaches the arbiter within the lag after the head's own copy reached it, and the live line decides it before the timer expires. While RESYNC_TIMEOUT exceeds the largest lag between the lines and the lead is within the largest lead (Buffers), so that no held head has been flushed, the timer therefore never skips a message that the live line still delivers. The unit cannot measure the lag, so RESYNC_TIMEOUT is set for the installation's feeds. A head that is ahead because the messages before it were lost on both lines waits for the live line's next message, which ends the hold at once by the second rule above when it is ahead, or for the timer, whichever comes first. When the two heads are equal, line A's copy is taken and the other is then dropped as behind. The live line counts as gone back while the other line rejoins (below), and that mark ends with the live hold that the rejoining line's head starts when the timer expires, as it ends with a take when a rejoin completes, so a live line that stalls and later delivers its backlog has those copies dropped.
 
 The resync count restarts on every take and every live hold, and it expires after RESYNC_TIMEOUT core cycles. Each line keeps the last head it decided, and the line's numbers went back when a new head of that line is below that head in (session, sequence) order. A message behind the expected number on a live line is taken as a resynchronization, which makes the expected number its (s, q + 1) and counts one in RESYNCS, only when the count has expired and that line's numbers went back since the last take or live hold. Until then behind messages are dropped as duplicates or stale. Numbers only increase on a line, so while both lines are live a lagging line's copies are duplicates whatever RESYNC_TIMEOUT holds and however quiet the feed is. A feed that restarts with lower numbers, or a jump whose header passed its CRC followed by the true numbers, goes back on the line that carries it, and that line resynchronizes without the other line. A line that jumps ahead and goes on from the jumped number never goes back and is never resynchronized while the other line is live. A line that is live alone, because the other line is down or rejoining, counts as gone back throughout, so it resynchronizes on its own behind messages once the count has expired. This covers a jump or restart that only the lost line carried, after which the remaining line's numbers are behind and never go back. A line forgets its last head while it is down, so its first head after a rejoin is never counted as gone back. RESYNC_TIMEOUT must exceed the largest lag between the lines, because a line left alone when the leading line is lost, a line that comes back behind the other while it still carries a mark from a time alone, or both lines after a restart, can otherwise take a lagging copy as a resynchronization and send it a second time. A line's mark is not cleared while it is down. The mark is set two cycles after the head that went back reaches the arbiter, a cycle after the head is first classified. A head decided in that first cycle is dropped, and the line's next behind message is the first that can resynchronize. A head that waits longer, as when both lines' heads arrive together and the other line's is decided first, resynchronizes itself once the count has expired. A mark set in the cycle of a take or live hold stands.
 
@@ -342,7 +342,7 @@ The count is held at 0 while the port is blocked, has an open frame or its trans
 
 - the port has no open frame and is not blocked;
 - a header slot and a descriptor entry are free;
-- the path is clear, meaning that no message handed to the arbiter is undecided or held (in either parser's descriptor queue, the arbiter's input stage and heads, its decision or the lookup), except on a rejoining line whose head is held ahead, which is left out with every descriptor behind that head, and no message whose bitmap selects the port is in the copy engine's queue, being copied, in the broadcast slices or in the port's landing and input registers, or left the input register in the last 3 cycles. The last condition gives a message dropped just before the start the time to advance the number that the heartbeat carries.
+- the path is clear, meaning that no message handed to the arbiter is undecided or held (in either parser's descriptor queue, the arbiter's input stage and heads, its decision or the lookup), except on a rejoining line whose head is held ahead, which is left out with every descriptor behind that head until the rejoin timer expires, and no message whose bitmap selects the port is in the copy engine's queue, being copied, in the broadcast slices or in the port's landing and input registers, or left the input register in the last 3 cycles. The last condition gives a message dropped just before the start the time to advance the number that the heartbeat carries.
 
 The start makes the transmit side busy, so the count stays at 0 until the heartbeat has been sent. A heartbeat is a frame close with no message. It goes through the close pipeline and takes a header slot and descriptor entry by the same allocation. The transmitter is idle at its start, so no frame is queued ahead of it and every slot is free. It marks the port's current template as used, so that template's area is kept until the heartbeat's header has been read by the transmit side. It takes no ring space, no sequence number and no message, and it is counted in HEARTBEATS, not in FRAMES or MESSAGES. Its fields are those of a frame that opened in the cycle of its start:
 

@@ -546,15 +546,16 @@ module mdf_arbiter
   // A rejoining line whose head is held ahead is left out with everything queued behind it.
   // Its head is taken after a message of the live line that the vector counts from its
   // hand-over, so the heartbeat still comes first, or once the line is made live by the rejoin
-  // timer or a loss of the live line, when a heartbeat already started can go first. A hold
-  // end or a resync clears the class for a cycle, which counts the line again and only defers
-  // a heartbeat.
+  // timer or a loss of the live line, when a heartbeat already started can go first. The line
+  // is counted again from the timer's expiry flag, a cycle before it turns live, because with
+  // a GAP_TIMEOUT of 1 the head is taken in the cycle after. A hold end or a resync clears the
+  // class for a cycle, which counts the line again and only defers a heartbeat.
   logic [1:0] handed;
   logic       any_handed;
 
   always_comb
     for (int l = 0; l < 2; l++)
-      handed[l] = (desc_valid[l] || in_valid[l] || head_valid[l]) && !(rejoining[l] && cls_ahead[l]);
+      handed[l] = (desc_valid[l] || in_valid[l] || head_valid[l]) && !(rejoining[l] && cls_ahead[l] && !rejoin_due);
 
   assign any_handed = handed != '0;
 
