@@ -403,6 +403,17 @@ struct ArbiterRun {
   unsigned last_words = 0;
   bool last_released_hold = false;
 
+  // The rejoin timer counts from the later of the rejoining line's first hand-over and the live
+  // line's last decision. A line it made live releases its held messages at the hold end that
+  // follows, with no release message at the pins. Each of them is then timed from its own
+  // earliest copy, with the hold end taken as a release message that reached the pins a
+  // pipeline delay before it.
+  double rejoin_from = -1;
+  bool timer_live[2] = {false, false};
+  bool burst_timer = false;
+  double burst_release = 0;
+  std::map<int, double> first_copy;
+
   ArbiterRun(const std::vector<LineMessage>* l, const ArbiterSettings& s, const double* p)
       : lines(l), settings(s), pipeline(p) {}
 
@@ -445,26 +456,40 @@ struct ArbiterRun {
       if (state[line] == LIVE && state[line ^ 1] != LIVE && alone_at[line] < 0) alone_at[line] = now;
   }
 
+  double earliest_copy(int message) {
+    if (first_copy.empty())
+      for (int l = 0; l < 2; l++)
+        for (const LineMessage& c : lines[l]) {
+          auto it = first_copy.find(c.message);
+          if (it == first_copy.end() || c.arrival < it->second) first_copy[c.message] = c.arrival;
+        }
+    return first_copy[message];
+  }
+
   void take(int line, const LineMessage& m, double now, bool ends_hold = false) {
     Taken t{m.message, m.session, m.seq, line, now};
-    if (state[line] == REJOINING) {
+    if (state[line] == REJOINING || timer_live[line]) {
       burst_line = line;
+      burst_timer = state[line] != REJOINING;
       burst_after = last_message;
-      burst_words = last_words;
-      burst_hold = last_released_hold ? 50 : 0;
+      burst_words = burst_timer ? 0 : last_words;
+      burst_hold = burst_timer || last_released_hold ? 50 : 0;
+      burst_release = now - pipeline[line];
       burst_end = head[line];
       while (burst_end < lines[line].size() && lines[line][burst_end].arrival + pipeline[line] <= now) burst_end++;
     }
     if (burst_line == line && head[line] < burst_end) {
       t.released = true;
-      t.after = burst_after;
+      t.after = burst_timer ? m.message : burst_after;
       t.bound = std::max(960.0, 554 + 10 * burst_words + burst_hold);
+      if (burst_timer) t.bound += burst_release - earliest_copy(m.message);
       burst_words += m.words;
     } else if (burst_line >= 0) {
       burst_line = -1;
     }
     last_words = m.words;
     last_released_hold = ends_hold;
+    if (state[line] == LIVE) rejoin_from = now;
     result.taken.push_back(t);
     result.line_taken[line]++;
     expected_set = true;
@@ -484,6 +509,7 @@ struct ArbiterRun {
     decided_seq[line] = m.seq;
     head[line]++;
     hold_start[line] = -1;
+    timer_live[line] = false;
   }
 
   // expected and behind messages; false if the head must wait or is ahead
@@ -511,6 +537,7 @@ struct ArbiterRun {
       return true;
     }
     (stale ? result.line_stale : result.line_duplicates)[line]++;
+    if (state[line] == LIVE) rejoin_from = now;
     state[line] = LIVE;
     pop(line);
     return true;
@@ -552,6 +579,22 @@ struct ArbiterRun {
     }
   }
 
+  // A rejoining line with a message handed over becomes live once the live line has decided
+  // nothing for RESYNC_TIMEOUT. Its held head is then a live hold whose gap timer starts now.
+  void rejoin_timer(double now) {
+    int line = state[0] == REJOINING ? 0 : state[1] == REJOINING ? 1 : -1;
+    if (line < 0 || !available(line, now)) {
+      rejoin_from = -1;
+      return;
+    }
+    if (rejoin_from < 0) rejoin_from = now;
+    if (now - rejoin_from < settings.resync_timeout) return;
+    state[line] = LIVE;
+    timer_live[line] = true;
+    if (hold_start[line] >= 0) hold_start[line] = now;
+    rejoin_from = -1;
+  }
+
   // the held messages of a line fill its buffer up to the flush point
   bool buffer_full(int line, double now) const {
     double words = 0, messages = 0;
@@ -591,7 +634,8 @@ struct ArbiterRun {
     }
     if (live_due) return;
 
-    // A rejoining line holds an ahead head with no timer and flushes it only to make room.
+    // A rejoining line flushes its held head only to make room. Flushes leave the rejoin timer
+    // running.
     for (int line = 0; line < 2; line++) {
       if (state[line] != REJOINING || state[line ^ 1] != LIVE || !ahead(available(line, now))) continue;
       if (!buffer_full(line, now)) continue;
@@ -624,6 +668,7 @@ ArbiterResult run_arbiter(const std::vector<LineMessage> lines[2], const std::ve
       progress = false;
       for (int line = 0; line < 2; line++) progress |= run.decide(line, now);
     }
+    run.rejoin_timer(now);
     run.holds(now);
     run.settle_down(now);
     run.mark_alone(now);

@@ -184,7 +184,8 @@ struct ArbiterSettings {
 
 // A message held on a rejoining line leaves once the live line has delivered the one before the
 // first held message (after), and its frame on an idle port starts within bound ns of that
-// message's last byte at the pins.
+// message's last byte at the pins. Where the rejoin timer released it, after is the message
+// itself and bound counts from its earliest copy.
 struct Taken {
   int message = -1;
   uint32_t session = 0;

@@ -1,5 +1,6 @@
 #include "mdf_reference.hpp"
 
+#include <cmath>
 #include <cstdio>
 #include <cstring>
 #include <random>
@@ -439,6 +440,78 @@ static void test_arbiter() {
   expect(r.taken.size() > 20 && r.taken[20].message == 20, "B's first restarted message is the resynchronization");
   expect_equal(r.line_duplicates[0], 32, "A's copies after its rejoin are duplicates");
   expect(taken_once(r, 40), "each message taken once when A rejoins behind after a restart");
+
+  // REJOIN TIMER
+  // B delivers 1 to 4 and stays up but silent, 5 to 10 are lost on both lines, and A rejoins with
+  // 11 on. A's head is held until RESYNC_TIMEOUT has passed since its first hand-over, not since
+  // A came up, and then ends as a live hold after GAP_TIMEOUT, so 5 to 10 are one gap and A's
+  // held messages leave together, each timed from its own copy.
+  ArbiterSettings timer = settings;
+  timer.resync_timeout = 20000;
+  std::vector<LineEvent> b_silent = {{10, 1, true}, {9000, 0, true}};
+  lines[1] = stream(1, 4, 1000, 200, 0);
+  lines[0] = stream(11, 50, 12000, 1000, 10);
+  r = run_arbiter(lines, b_silent, timer, pipeline, 120000);
+  expect_equal(r.gaps.size(), 1, "the rejoin timer ends the hold with one gap");
+  expect(r.gaps.size() == 1 && r.gaps[0].first == 5 && r.gaps[0].count == 6, "the gap is 5 to 10");
+  expect_equal(r.line_taken[0], 50, "A takes its held messages and every later one");
+  expect_equal(r.final_state[0], 2, "A live after the rejoin timer");
+  expect(r.taken.size() > 4 && r.taken[4].line == 0 && r.taken[4].time >= 32340 && r.taken[4].time <= 32370,
+         "A's held head taken RESYNC_TIMEOUT and GAP_TIMEOUT after its hand-over");
+  unsigned timed = 0;
+  for (const Taken& t : r.taken)
+    if (t.released && t.after == t.message) timed++;
+  expect_equal(timed, 21, "the 21 messages held at the hold end are released by the timer");
+  expect(r.taken.size() > 4 && std::fabs(12000 + r.taken[4].bound - (32350 - 150 + 960)) < 15,
+         "the first one timed from the hold end");
+
+  // the same with A at full rate, beyond what its buffer holds: the flushes leave the timer
+  // running, and the flushed messages are part of the gap
+  lines[0] = stream(11, 200, 12000, 200, 10);
+  r = run_arbiter(lines, b_silent, timer, pipeline, 45000);
+  expect(r.line_flushed[0] > 0, "A flushes while the timer runs");
+  expect_equal(r.gaps.size(), 1, "one gap after the flushes");
+  expect_equal(r.gap_messages, 6 + r.line_flushed[0], "the gap holds the lost and the flushed messages");
+  expect_equal(r.final_state[0], 2, "A live although it flushed");
+
+  // B decides a message every 15 us while A holds 40 ahead: every decision restarts the timer and
+  // A stays rejoining. At 25 us apart the timer runs out between two of B's messages.
+  lines[1] = stream(1, 6, 1000, 15000, 0);
+  lines[0] = stream(41, 30, 12000, 1000, 40);
+  r = run_arbiter(lines, b_silent, timer, pipeline, 80000);
+  expect_equal(r.gaps.size(), 0, "no gap while the live line decides within RESYNC_TIMEOUT");
+  expect_equal(r.line_taken[0], 0, "A holds its messages while B decides");
+  expect_equal(r.final_state[0], 1, "A still rejoining while B decides");
+  lines[1] = stream(1, 4, 1000, 25000, 0);
+  r = run_arbiter(lines, b_silent, timer, pipeline, 80000);
+  expect_equal(r.gaps.size(), 1, "the timer runs out between two messages 25 us apart");
+  expect_equal(r.final_state[0], 2, "A live once the timer runs out");
+
+  // B is live 5 us behind the feed, with 25 us of quiet between bursts of four, RESYNC_TIMEOUT
+  // 5.5 us. A comes up in a quiet period and misses the first message of the next burst. B's last
+  // decision is 19.4 us before A's head arrives, but B's copy of the message before it comes
+  // within the lag of A's hand-over, so nothing is skipped.
+  ArbiterSettings lag_timer = settings;
+  lag_timer.resync_timeout = 5500;
+  lines[0].clear();
+  lines[1].clear();
+  for (unsigned burst = 0; burst < 6; burst++)
+    for (unsigned j = 0; j < 4; j++) {
+      LineMessage m;
+      m.session = 1;
+      m.seq = 1 + 4 * burst + j;
+      m.message = int(4 * burst + j);
+      m.arrival = 1000 + 25000 * burst + 300 * j;
+      if (burst >= 2 && !(burst == 2 && j == 0)) lines[0].push_back(m);
+      m.arrival += 5000;
+      lines[1].push_back(m);
+    }
+  std::vector<LineEvent> a_quiet = {{10, 1, true}, {30000, 0, true}};
+  r = run_arbiter(lines, a_quiet, lag_timer, pipeline, 200000);
+  expect_equal(r.gaps.size(), 0, "the timer skips nothing that the lagging live line delivers");
+  expect(taken_once(r, 24), "each message taken once beside a lagging live line with quiet periods");
+  expect_equal(r.final_state[0], 2, "A live once B reaches its held head");
+  expect(r.line_taken[0] >= 15, "A takes its copies once its held head is reached");
 
   // the expected number passes 2^64 - 1 without wrapping
   lines[0] = stream(~0ull - 7, 8, 1000, 850, 0);
