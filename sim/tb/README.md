@@ -218,6 +218,45 @@ What these cases do not show:
 - B's copies dropped beside a rejoining line before the count expires are shown only by the arbiter unit bench. In arb_jump_then_line_rejoins the count has long expired when B sends again.
 - No case runs with RESYNC_TIMEOUT below the lag while the leading line is lost, where the specification lets the remaining line send a lagging copy twice.
 
+### Rejoin timer
+
+A rejoining line whose head is held ahead becomes live once the live line has decided nothing for RESYNC_TIMEOUT (specification, Line arbitration). The model starts the count at the later of the rejoining line's first hand-over and the live line's last take, drop or hold end, and starts it again at every step in which the rejoining line has no message at the arbiter. Flushes leave it running. When it expires the line is live and its held head starts a live hold, which ends by the usual rules, after GAP_TIMEOUT at most. The variants move this count by the case margin, as they move the resync count.
+
+Messages released by the timer have no release message at the pins. The model treats the hold end as the take of a release message that reached the pins 150 ns (the model's pin-to-arbiter delay) before it, and bounds every message of the released run as a held message, by the larger of 960 ns and 554 + 10w + 50 ns, where w counts the words released ahead of it. The bound is given from the message's own earliest copy, which is the form the testbench already reads. The same point starts the released run's path-clear span for the heartbeat checks.
+
+The table gives each case on the RTL of ca53cdf, where all other short cases but arb_jump_then_line_rejoins pass (below), and on the RTL of 09fa942, whose arbiter has no rejoin timer. Both were run with the model of this section.
+
+| case | at the pins | result on ca53cdf | result on 09fa942 |
+|---|---|---|---|
+| arb_rejoin_silent_live | both lines live for packets 0 to 3, then B up with its clock running and carrying nothing. A's clock stops for 5 us while the 20 messages of packets 4 and 5 are lost on both lines, and A rejoins with one 24-byte message every 8 us for 1.6 ms. GAP_TIMEOUT and RESYNC_TIMEOUT at their reset values | passes in 19 to 26 s (2,161 us simulated). A live 1 ms after its first hand-over, FLUSHED 66, one gap of 86 from number 1,012, every port sends the 60 held messages together and the 74 later ones as they arrive, A.TAKEN 146, LINE_STATE 0xA, 8 frames timed as released, worst 558 ns | fails, none of the 200 messages sent, A.TAKEN 12, FLUSHED 140, LINE_STATE 0x9 (`port 0: 134 required messages not delivered, first is message 98 (session 1 seq 1098)`) |
+| arb_rejoin_timer_lagging_live | A live 5 us behind the feed, bursts of four packets with about 18 us of quiet. B up in a quiet period misses packet 32, the first of the next burst, and A has decided nothing for 16 us when B's head is handed over. RESYNC_TIMEOUT 5.5 us | passes in 5 to 9 s. No gap, B's held messages released when A delivers packet 32 (A.TAKEN 66, B.TAKEN 22), one frame timed as released, worst 567 ns | passes |
+| arb_rejoin_timer_lost_both | B live, with packet 8 lost on both lines and B carrying nothing from then on. A comes up before packet 8, so its first head, packet 9, is ahead only by that loss. RESYNC_TIMEOUT 2 us | passes in 5 to 7 s. One gap of 3 from number 1,024, A.TAKEN 33, 8 frames timed from the hold end as released, worst 432 ns | fails, A.TAKEN 0, LINE_STATE 0x9 (`port 0: 33 required messages not delivered, first is message 27 (session 1 seq 1027)`) |
+
+arb_rejoin_timer_lagging_live passes on 09fa942, which never ends a rejoin by time. It is there for a timer that counts from the live line's last decision alone, which would make B live at its first hand-over and skip packet 32.
+
+In all three cases the returning line comes up about 198 us into the traffic, after the first full clock check window that follows the clock's return. arb_rejoin_timer_lagging_live and arb_rejoin_timer_lost_both rely on that time, since B must be up in the quiet period before packet 32 and A before packet 8.
+
+Each check was seen to fail on a bad input, in copies built and run by hand outside the repository and not kept.
+
+| input | run | first failure |
+|---|---|---|
+| RTL whose rejoin timer restarts only on decisions of the live line, and not while the rejoining line has nothing handed over | the three cases | arb_rejoin_timer_lagging_live `port 1: number 39 in frame 38: message 70 expected with number 41..41` with GAPS 1 and A.TAKEN 64, and arb_rejoin_silent_live `port 0: number 13 in frame 1: message 72 not expected on this port` with FLUSHED 40, since the count ran from B's last decision. arb_rejoin_timer_lost_both passes |
+| RTL whose flushes restart the rejoin timer | the three cases | arb_rejoin_silent_live alone, as on 09fa942 |
+| the model before this section, with no rejoin timer, on ca53cdf | the three cases | `port 0: number 13 in frame 1: message 98 not expected on this port` and `port 0: number 25 in frame 24: message 27 not expected on this port`. arb_rejoin_timer_lagging_live passes |
+
+The model self-test runs five scenarios of the rejoin timer. It fails 12 of their checks on the model before this section, 6 on a model that counts from the live line's last decision alone, 3 on one whose flushes restart the count, and 2 on one that starts no gap timer at the expiry.
+
+arb_jump_then_line_rejoins fails on ca53cdf and stays failing in the short set. Its expectations were written for a rejoining head held with no timer. B is silent from packet 6 to 39, so 2 us after A's first hand-over the timer makes A live, A's jumped head ends its hold as a second gap, A takes its 16 jumped copies and B's true copies after its silence are duplicates. The model follows the RTL there and every port check passes. Only the case's own lines fail: GAPS 2, RESYNCS 0, A.TAKEN 22, B.TAKEN 0, B.DUPLICATES 16 and LINE_STATE 0xA, against 1, 1, 6, 10, 6 and 0x9. With the model before this section the case fails on its ports as well (`port 0: number 7 in frame 6: message 34 not expected on this port`). No case now shows a line resynchronizing beside a rejoining line. That needs the silent line to resume within RESYNC_TIMEOUT of the other line's first hand-over and more than RESYNC_TIMEOUT after its own last take, and a timer that then expires after the traffic ends sends the jumped copies a second time.
+
+What these cases do not show:
+
+- The expiry is held to the case margin (80 ns) by the variants, so a timer a few cycles off the RESYNC_TIMEOUT + GAP_TIMEOUT + 3 cycles of the specification passes.
+- The bound of a message released by the timer is the model's construction from the figures for held messages. The specification gives when the held head is taken and how the run follows, but no bound from the pins.
+- No timer hold end waits for copy room or the gap log, and no heartbeat meets a run released by the timer.
+- FLUSHED and the gap count of arb_rejoin_silent_live are pinned at this RTL's values, so a flush point moved within its band fails the case, although the specification allows it.
+- No case has the live line deciding at intervals just below and above RESYNC_TIMEOUT while the rejoining line holds. The model self-test covers that restart, the RTL only through arb_rejoin_timer_lagging_live.
+- The full-length cases and the arbiter unit bench were not run for this work.
+
 ## Statistics and ring margin cases
 
 stats_back_to_back sends every message with one symbol, one message a packet, alternating between the lines while A's lag sweeps across a packet time. Two takes then meet in consecutive core cycles (`stats_spacing` is 1), and the counter must read 80. The probe behind `stats_spacing` watches the update input of the statistics unit, so the netlist build reports no spacing. With the counter forwarding removed in a copy of rtl/, this case reads 44, and m6_alternating_lines and s1_filler_copy fail the sum check (77 of 80 and 770 of 781). With instrument 20 counting two per message in a copy of rtl/, duplicates and table_edits fail, which the old check of the first 16 instruments could not see.
