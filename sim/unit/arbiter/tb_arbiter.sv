@@ -341,6 +341,7 @@ module tb_arbiter;
   int              rejoin_live [2];              // first cycle live after rejoining
   int              last_decision [2];
   int              gap_take;                     // decision cycle of the last gap
+  int              last_flush [2];
   longint          decision_total [2];
   logic [1:0][1:0] previous_state;
   logic [1:0][1:0] pop_history;                  // [line][cycles ago - 1]
@@ -354,6 +355,7 @@ module tb_arbiter;
         rejoin_handover[l] <= -1;
         rejoin_live[l]     <= -1;
         last_decision[l]   <= -1;
+        last_flush[l]      <= -1;
         decision_total[l]  <= 0;
       end
       gap_take          <= -1;
@@ -381,6 +383,7 @@ module tb_arbiter;
           rejoin_live[l] <= cycle;
         previous_state[l] <= line_state[l];
         pop_history[l]    <= {pop_history[l][0], dut.pop[l] && !dut.is_flush};
+        if (dut.pop[l] && dut.is_flush) last_flush[l] <= cycle;
       end
 
       if (event_gap) begin
@@ -510,11 +513,13 @@ module tb_arbiter;
   endtask
 
   // The reference is the later of A's last decision and B's first hand-over, and B's held head
-  // must be taken as a gap within RESYNC_TIMEOUT + GAP_TIMEOUT + 3 of it. B must also stay
-  // rejoining for RESYNC_TIMEOUT cycles after the hand-over and after every decision of A before
-  // B turned live. A decision of A in the two cycles before B turns live comes too late to
-  // restart the count, so only decisions before those count there.
-  task automatic check_timed_release(output int measured, output bit from_decision);
+  // must be taken as a gap within RESYNC_TIMEOUT + GAP_TIMEOUT + slack of it. The slack is 3,
+  // or 5 for a line that flushes, because a flush just before B turns live costs 2 cycles to
+  // load and classify the next head. B must also stay rejoining for RESYNC_TIMEOUT cycles after
+  // the hand-over and after every decision of A before B turned live. A decision of A in the
+  // two cycles before B turns live comes too late to restart the count, so only decisions
+  // before those count there.
+  task automatic check_timed_release(input int slack, output int measured, output bit from_decision);
     int reference, quiet_from;
     from_decision = last_decision[0] > rejoin_handover[1];
     reference     = from_decision ? last_decision[0] : rejoin_handover[1];
@@ -531,9 +536,9 @@ module tb_arbiter;
                      resync_cycles));
     if (gap_take < 0)
       fail("held head not taken as a gap");
-    else if (measured > resync_cycles + gap_cycles + 3)
+    else if (measured > resync_cycles + gap_cycles + slack)
       fail($sformatf("held head taken %0d cycles after the reference, bound %0d", measured,
-                     resync_cycles + gap_cycles + 3));
+                     resync_cycles + gap_cycles + slack));
   endtask
 
   // B rejoins holding 10 to 12 while A delivers 5 to 7 and then stays up but silent. B's 10 is
@@ -550,7 +555,7 @@ module tb_arbiter;
     run(base - cycle + 140 + (offset > 0 ? offset : 0) + resync_cycles + gap_cycles);
     check_stream();
     expect_equal("B first hand-over", rejoin_handover[1], base + 40 + offset);
-    check_timed_release(measured, from_decision);
+    check_timed_release(3, measured, from_decision);
     expect_equal("messages sent", seen.size(), 11);
     if (sent(1, 7) != 7 || sent(1, 10) != 8) fail("10 is not sent right after 7");
     expect_equal("gaps", counters[0], 1);
@@ -599,7 +604,7 @@ module tb_arbiter;
   // B's 10, then stays silent. The head that B holds when the timer makes it live ends its hold
   // as a gap from 8, and B's later messages are all taken.
   task automatic flushing_rejoin(input int resync, input int gap, input int a_start,
-                                 output int measured, output bit from_decision);
+                                 output int measured, output bit from_decision, output int flush_lead);
     int base, errors_before, first;
     errors_before = errors;
     set_timeouts(resync, gap);
@@ -611,7 +616,8 @@ module tb_arbiter;
     run(base - cycle + 1000);
     check_stream();
     space_limit = 1000;
-    check_timed_release(measured, from_decision);
+    check_timed_release(5, measured, from_decision);
+    flush_lead = rejoin_live[1] - last_flush[1];
     if (sent(1, 7) != 7) fail("7 is not the eighth message sent");
     expect_equal("gaps", counters[0], 1);
     expect_equal("B state", line_state[1], 2);
@@ -1224,25 +1230,38 @@ module tb_arbiter;
     // B flushes for space while it waits. Flushes do not restart the count, so the timer still
     // releases B, and the gap takes in the flushed messages. RESYNC_TIMEOUT is swept over a
     // flush period against the hand-over, and A's last decision over one against the timer.
+    // The runs beyond + 3 are listed with the cycles from B's last flush to its live state.
     $display("rejoin timer runs through flushes");
     begin
       int gap_values [2] = '{1, 20};
       foreach (gap_values[g]) begin
         int least [2], most [2];
-        least = '{1000000, 1000000};
-        most  = '{-1000000, -1000000};
-        for (int step = 0; step < 10; step++) begin
-          int measured;
-          bit from_decision;
-          flushing_rejoin(300 + step, gap_values[g], -100, measured, from_decision);
-          if (measured - resync_cycles < least[from_decision]) least[from_decision] = measured - resync_cycles;
-          if (measured - resync_cycles > most[from_decision]) most[from_decision] = measured - resync_cycles;
-          flushing_rejoin(300, gap_values[g], 200 + step, measured, from_decision);
-          if (measured - resync_cycles < least[from_decision]) least[from_decision] = measured - resync_cycles;
-          if (measured - resync_cycles > most[from_decision]) most[from_decision] = measured - resync_cycles;
-        end
+        int beyond, lead_least, lead_most;
+        least      = '{1000000, 1000000};
+        most       = '{-1000000, -1000000};
+        beyond     = 0;
+        lead_least = 1000000;
+        lead_most  = -1000000;
+        for (int step = 0; step < 10; step++)
+          for (int sweep = 0; sweep < 2; sweep++) begin
+            int measured, flush_lead;
+            bit from_decision;
+            if (sweep == 0)
+              flushing_rejoin(300 + step, gap_values[g], -100, measured, from_decision, flush_lead);
+            else
+              flushing_rejoin(300, gap_values[g], 200 + step, measured, from_decision, flush_lead);
+            if (measured - resync_cycles < least[from_decision]) least[from_decision] = measured - resync_cycles;
+            if (measured - resync_cycles > most[from_decision]) most[from_decision] = measured - resync_cycles;
+            if (measured > resync_cycles + gap_cycles + 3) begin
+              beyond++;
+              if (flush_lead < lead_least) lead_least = flush_lead;
+              if (flush_lead > lead_most) lead_most = flush_lead;
+            end
+          end
         $display("  GAP_TIMEOUT %0d: take RESYNC_TIMEOUT + %s cycles after B's hand-over, + %s after A's last decision, bound + %0d",
-                 gap_values[g], span(least[0], most[0]), span(least[1], most[1]), gap_cycles + 3);
+                 gap_values[g], span(least[0], most[0]), span(least[1], most[1]), gap_cycles + 5);
+        $display("  GAP_TIMEOUT %0d: %0d of 20 runs beyond + %0d, B's last flush %s cycles before it turned live",
+                 gap_values[g], beyond, gap_cycles + 3, span(lead_least, lead_most));
       end
     end
     set_timeouts(400, 20);
