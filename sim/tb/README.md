@@ -184,14 +184,14 @@ B is 0.4 us behind A in arb_jump_kept_no_resync because with 0.1 us the variants
 
 ### A line alone and a line that rejoins
 
-The cases below cover a line that is live alone and a line that forgets its last head while it is down. The table gives each case on the RTL of 288e159, where every short case passes, and on the RTL of f2a5ddd, whose arbiter has neither rule. Each runs in under 10 s and is in the short set. RESYNC_TIMEOUT is 2 us in all of them.
+The cases below cover a line that is live alone and a line that forgets its last head while it is down. The table gives each case on the RTL of 288e159, where every short case passes, and on the RTL of f2a5ddd, whose arbiter has neither rule. Each runs in under 10 s and is in the short set. RESYNC_TIMEOUT is 2 us in all of them. The row of arb_jump_then_line_rejoins gives its form before the rejoin timer, and its current form is given under Rejoin timer.
 
 | case | at the pins | result on 288e159 | result on f2a5ddd |
 |---|---|---|---|
 | arb_jump_then_line_lost | one message every 5.8 us, B 0.4 us behind A, A 2^20 ahead from packet 2 on, A's link lost after packet 5 | passes, one gap of 2^20 from number 1,002, B's copies of packets 0 to 5 dropped, B resynchronizes alone at packet 6 (RESYNCS 1, B.TAKEN 6), each message sent once | fails, B's copies dropped to the end (RESYNCS 0, B.DUPLICATES 12), `port 0: 6 required messages not delivered, first is message 6 (session 1 seq 1006)` |
 | arb_jump_then_clock_lost | as arb_jump_then_line_lost, with A's receive clock stopped after packet 5 | passes, A down before B's packet 6, the same counts | fails in the same way |
 | arb_session_then_line_lost | as arb_jump_then_line_lost, with A alone in session 2 from packet 2 to 5 (`hdrsession`) | passes, one session change, B.STALE 4, B resynchronizes back into session 1 at packet 6 | fails, RESYNCS 0 and B.STALE 10, `port 0: 6 required messages not delivered, first is message 6 (session 1 seq 1006)` |
-| arb_jump_then_line_rejoins | A 2^20 ahead from packet 2 on, its link lost after packet 5 and back 1.5 us later, B silent in packets 6 to 39 | passes, A up again 162 us after the loss and rejoining, its 16 jumped copies held and none flushed, B resynchronizes beside it at packet 40 (B.TAKEN 10, LINE_STATE 0x9) | fails, RESYNCS 0 and B.DUPLICATES 16, `port 0: 10 required messages not delivered, first is message 40 (session 1 seq 1040)` |
+| arb_jump_then_line_rejoins (form with RESYNC_TIMEOUT 2 us) | A 2^20 ahead from packet 2 on, its link lost after packet 5 and back 1.5 us later, B silent in packets 6 to 39 | passes, A up again 162 us after the loss and rejoining, its 16 jumped copies held and none flushed, B resynchronizes beside it at packet 40 (B.TAKEN 10, LINE_STATE 0x9) | fails, RESYNCS 0 and B.DUPLICATES 16, `port 0: 10 required messages not delivered, first is message 40 (session 1 seq 1040)` |
 | arb_rejoin_behind_after_restart | packets of four 5.7 us apart, B 3 us ahead of A, A's link lost after number 1,019, session 1 restarted at 1 with packet 5, A back up 165 us after the loss with 121 as its first head | passes, RESYNCS 1 at B's first restarted message, A.TAKEN 0 and A.DUPLICATES 60 | fails, B's first restarted message dropped and its second taken as the resynchronization, then A's second to fourth copies after its return taken again (RESYNCS 2, A.TAKEN 3), `port 0: number 21 in frame 1: message 21 expected with number 22..22` |
 
 The first failure of arb_rejoin_behind_after_restart on f2a5ddd comes from B's restart, which the rule for a line alone decides. The copies sent twice by A are shown alone on a copy of the RTL of 288e159 without the forget rule. There it is the only one of the five cases that fails, with `port 0: number 145 in frame 12: message 141 repeated or out of order`, RESYNCS 2 and A.TAKEN 3.
@@ -246,16 +246,41 @@ Each check was seen to fail on a bad input, in copies built and run by hand outs
 
 The model self-test runs five scenarios of the rejoin timer. It fails 12 of their checks on the model before this section, 6 on a model that counts from the live line's last decision alone, 3 on one whose flushes restart the count, and 2 on one that starts no gap timer at the expiry.
 
-arb_jump_then_line_rejoins fails on ca53cdf and stays failing in the short set. Its expectations were written for a rejoining head held with no timer. B is silent from packet 6 to 39, so 2 us after A's first hand-over the timer makes A live, A's jumped head ends its hold as a second gap, A takes its 16 jumped copies and B's true copies after its silence are duplicates. The model follows the RTL there and every port check passes. Only the case's own lines fail: GAPS 2, RESYNCS 0, A.TAKEN 22, B.TAKEN 0, B.DUPLICATES 16 and LINE_STATE 0xA, against 1, 1, 6, 10, 6 and 0x9. With the model before this section the case fails on its ports as well (`port 0: number 7 in frame 6: message 34 not expected on this port`). No case now shows a line resynchronizing beside a rejoining line. That needs the silent line to resume within RESYNC_TIMEOUT of the other line's first hand-over and more than RESYNC_TIMEOUT after its own last take, and a timer that then expires after the traffic ends sends the jumped copies a second time.
+arb_jump_then_line_rejoins failed on ca53cdf and on b36e9cd in its form with RESYNC_TIMEOUT 2 us. Its expectations were written for a rejoining head held with no timer. B is silent from packet 6 to 39, so 2 us after A's first hand-over the timer made A live, A's jumped head ended its hold as a second gap, A took its 16 jumped copies and B's true copies after its silence were duplicates. The model followed the RTL there and every port check passed. Only the case's own lines failed.
+
+| counter | expected | measured |
+|---|---|---|
+| GAPS | 1 | 2 |
+| RESYNCS | 1 | 0 |
+| A.TAKEN | 6 | 22 |
+| B.TAKEN | 10 | 0 |
+| B.DUPLICATES | 6 | 16 |
+| LINE_STATE | 0x9 | 0xA |
+
+With the model before this section the case failed on its ports as well (`port 0: number 7 in frame 6: message 34 not expected on this port`).
+
+B resynchronizes beside the rejoining line only when its first copy after the silence comes more than RESYNC_TIMEOUT after the last take, so that the resync count has expired, and less than RESYNC_TIMEOUT after A's first hand-over, so that the rejoin timer has not. In this traffic the first span is 203 us and the second 35 us. Two cases now use the same traffic:
+
+- arb_jump_then_line_rejoins runs with RESYNC_TIMEOUT 100 us and 100 us of drain. B's packet 40 resynchronizes and every later copy of B restarts the timer. Once B's traffic ends, the timer makes A live 100 us after B's last decision, A's held head ends its hold as a second gap of 2^20 - 16 from number 1,050, and A takes its 16 jumped copies. Every port then receives messages 40 to 49 a second time under the jumped numbers, with 34 to 39 ahead of them and out of feed order. This is the weakness of a jump that passes its CRC, since the unit cannot tell jumped copies from new messages. The testbench allows every message one delivery in feed order, so the case fails on its ports and statistics although each of its eleven expectations holds. It stays failing in the short set.
+- arb_jump_then_line_rejoins_held runs with RESYNC_TIMEOUT 160 us and no drain. B resynchronizes in the same way, and the timer would expire about 44 us after the final register reads, so A's jumped copies are still held at the end and every message is sent once. It shows that B's decisions keep restarting the timer while A holds.
+
+| case | result on b36e9cd | result on 09fa942 | result on b36e9cd with a rejoin timer that no live decision restarts |
+|---|---|---|---|
+| arb_jump_then_line_rejoins | fails with 191 errors, all from the second delivery. On each port messages 40 to 49 come where the model orders 34 to 39 first (`port 0: number 7 in frame 6: message 40 expected with number 12..14`), 34 to 49 come again 100 us after B's last copy (`port 0: number 17 in frame 16: message 34 repeated or out of order`), NEXT_SEQ is 33 against 22 to 24, and 7 statistics counters are one to three above the model. Its expectations hold (GAPS 2, gap_log1.first 1,050, gap_log1.count 0xFFFF0, RESYNCS 1, A.TAKEN 22, B.TAKEN 10, B.DUPLICATES 6, LINE_STATE 0xA) | fails with 109 errors, A's copies never taken (`line 23: GAPS is 1, expected = 2`, A.TAKEN 6, LINE_STATE 0x9), and the ports, where the model releases A's copies | fails with the same 191 errors, A's copies sent 100 us after A's first hand-over and 13 us after B's last copy |
+| arb_jump_then_line_rejoins_held | passes in 5 s, A.TAKEN 6, B.TAKEN 10, RESYNCS 1, LINE_STATE 0x9 | passes, since this arbiter never ends a rejoin by time | fails with 157 errors, A's copies sent 160 us after A's first hand-over (`port 0: number 17 in frame 16: message 34 not expected on this port`), and the statistics adding up to 32 against TAKEN less UNMATCHED of 16 |
+
+Both RTL copies were built and run outside the repository and not kept.
 
 What these cases do not show:
 
-- The expiry is held to the case margin (80 ns) by the variants, so a timer a few cycles off the RESYNC_TIMEOUT + GAP_TIMEOUT + 3 cycles of the specification passes.
+- The expiry is held to the case margin (80 ns) by the variants, so a timer a few cycles off the RESYNC_TIMEOUT + GAP_TIMEOUT + 3 cycles of the specification passes. The arbiter unit bench holds the take to that bound beside a silent live line and to RESYNC_TIMEOUT + GAP_TIMEOUT + 5 cycles on a line that flushes.
 - The bound of a message released by the timer is the model's construction from the figures for held messages. The specification gives when the held head is taken and how the run follows, but no bound from the pins.
 - No timer hold end waits for copy room or the gap log, and no heartbeat meets a run released by the timer.
 - FLUSHED and the gap count of arb_rejoin_silent_live are pinned at this RTL's values, so a flush point moved within its band fails the case, although the specification allows it.
 - No case has the live line deciding at intervals just below and above RESYNC_TIMEOUT while the rejoining line holds. The model self-test covers that restart, the RTL only through arb_rejoin_timer_lagging_live.
-- The full-length cases and the arbiter unit bench were not run for this work.
+- The full-length cases were not run with the rejoin timer.
+- A message taken twice, as after a jump that passes its CRC, is not modelled, so arb_jump_then_line_rejoins cannot pass, and its port errors mix the real second delivery with the model's feed order.
+- arb_jump_then_line_rejoins_held passes on 09fa942 as well. What it catches is shown only by the RTL copy above, and its 44 us between the final reads and the expiry depends on how long those reads take.
 
 ## Statistics and ring margin cases
 
