@@ -275,7 +275,7 @@ What these cases do not show:
 
 - The expiry is held to the case margin (80 ns) by the variants, so a timer a few cycles off the RESYNC_TIMEOUT + GAP_TIMEOUT + 3 cycles of the specification passes. The arbiter unit bench holds the take to that bound beside a silent live line and to RESYNC_TIMEOUT + GAP_TIMEOUT + 5 cycles on a line that flushes.
 - The bound of a message released by the timer is the model's construction from the figures for held messages. The specification gives when the held head is taken and how the run follows, but no bound from the pins.
-- No timer hold end waits for copy room or the gap log, and no heartbeat meets a run released by the timer.
+- No timer hold end waits for copy room or the gap log, and no heartbeat meets a run released by the timer. A case of arb_rejoin_timer_lost_both with HEARTBEAT of 1 to 5 us on every port, run on b36e9cd outside the repository and not kept, fails on five ports with `port 0 heartbeat at 455.442 us: number 25, the port's next message takes 28..28`. That heartbeat started during the hold, before A's first released frame (number 25, at 456.754 us), which the path-clear rule allows. The heartbeat check takes a held message as handed over from its own arrival and not from its release, so it needs the release time before such a case can pass. The check of frames behind a heartbeat also times a frame from its message's own arrival, so a released frame that waits behind a heartbeat would fail its 960 ns. This was read in the code and not run, since no released frame of that case waited behind a heartbeat.
 - FLUSHED and the gap count of arb_rejoin_silent_live are pinned at this RTL's values, so a flush point moved within its band fails the case, although the specification allows it.
 - No case has the live line deciding at intervals just below and above RESYNC_TIMEOUT while the rejoining line holds. The model self-test covers that restart, the RTL only through arb_rejoin_timer_lagging_live.
 - The full-length cases were not run with the rejoin timer.
