@@ -71,7 +71,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 2. Use is above the plan's estimates in each repack unit (about 3,600 LUTs against 1,500, and 6 block RAMs against 3, the transmit RAMs in 18-bit halves so that every bit is read through the output register) and in the host bus (about 4,400 flip-flops, many of them the copies that keep its settings local to each unit). The template areas of the APPLY boundary added about 600 LUTs and 450 flip-flops to each repack unit, most of it an end slot and compare for each of the 35 areas. A queue of areas in switch order in LUT RAM with one compare at its head now replaces them (review finding B4) and saves 296 LUTs with carry cells and 237 flip-flops per unit out of context, about half of what the areas added, because the free-area search and the busy flags stay (runs/ooc_repack.md, Area queue and UDP fold). The message-type mask with its fixes added about 95 LUTs and 75 flip-flops to each repack unit and 95 LUTs, 140 flip-flops and one EBR to the lookup (runs/type_mask.md). The heartbeat, the path-clear vector and the host registers of release 1.2 added about 3,800 LUTs to the design, so the whole design, 48,098 LUTs with carry cells, is now slightly above the 48,000 LUT estimate, which is an estimate and not a limit (runs/closure_1_2.md). Each repack unit grew by about 360 LUTs and 220 flip-flops for the heartbeat against the plan's 150 and 100 (runs/ooc_repack.md, Heartbeat). The integrity checks of release 1.3 added about 4,100 LUTs and 3,100 flip-flops, to 52,254 LUT4 with carry cells in the release run of 1ba148f, about 9% above the estimate. The floorplan's region budget was not checked again.
 3. Closed in release 1.2. A core reset no longer moves the feed receive taps (review finding C5), as taps_kept_lock_loss and feed_rx_delay_reset show. The testbench's ideal tap model samples correctly within 80 taps of the centred count, so the old walk from 45 damaged no frame at its pins, and the case catches it through assertion 6 and the tap change counts rather than through lost messages.
 4. A 1 us stop of the reference clock stretches the link monitor's frequency window, and both feed lines are reset for another 100 us about 72 us later.
-5. A line that rejoins ahead of the live line holds its messages until the live line reaches them and flushes only for buffer space, so a rejoin completes when the lead fits in the message buffer (specification, Buffers). When it completes, the held run is copied at once and the rejoined line's next messages wait behind it, so their frames start later than 1 us after their last byte, by about 10 ns a held word (review finding L1). A rejoining line waits as long as a live line with its link up stays silent (L3).
+5. A line that rejoins ahead of the live line holds its messages until the live line reaches them and flushes only for buffer space, so a rejoin completes when the lead fits in the message buffer (specification, Buffers). When it completes, the held run is copied at once and the rejoined line's next messages wait behind it, so their frames start later than 1 us after their last byte, by about 10 ns a held word (review finding L1). Beside a live line that stays up and decides nothing, the rejoin timer releases the rejoining line (known issue 41). If the live line is lost while a rejoining line that leads beyond its buffer is flushing, the copies that it flushed are declared a gap (review finding J7).
 6. Two message errors in one packet, one on each line, lose every message after the later one (review finding S7), because it needs two errors in one packet.
 7. GAP_TIMEOUT 0 acts as 1. The read prefetch no longer latches a _LO half (closed in release 1.2, prefetch_burst_before_hi, prefetch_single_before_hi and the host unit bench), but a burst whose _LO word is not ready leaves the latch as it was, as the interface states, and no case makes a _LO word late. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
 8. The RX MAC counts a frame without SFD or of four bytes or fewer in RX_ERRORS through a status word of its own, but not when its FIFO is completely full, and a burst of preamble alone is not counted.
@@ -107,3 +107,9 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 38. Closed. The parser out of context missed its 133 MHz bar at 130.96 MHz on seed 4, on the descriptor queue's read path, where Yosys had placed a bypass LUT behind the block RAM outputs for a read of the row being written. A fetch never reads that row, so the queue array now carries no_rw_check, with a simulation check in the parser that fires on such a read (runs/ooc_parser.md). The parser reached 146.48 MHz and the arbiter, with the went-back rule, 157.33 MHz in the stopped release run of f2a5ddd (runs/six_faults.md). The check fired on a copy whose write address followed the fetched slot, but the parser unit bench never fetches in the cycle of a write, so only the top-level cases exercise it, and how often they do was not counted.
 39. `make model` checks the lone-line mark and the forgotten head in 10.3 and 49.6 million states, 124 s and 96 s with the verifiers' threads on 15 cores (runs/model.md), but with one thread the two models take 449 s and 1,096 s, beyond the 300 s limit of each, and two runs under load were killed at the limit, one at a load average of 71 and one on ffff488 beside CI, whose message model had 7.5 million states after 293 s. The same commit then passed on a quieter machine in 114 s and 83 s. CI does not run the models, and the release runs them on a machine shared with its other steps. The pipeline model has no restart run and no liveness property.
 40. Closed. The behaviours that the specification and interface state and no testbench check held each have a case: qspi_address_wrap (the QSPI address wraps from 0xFFFFFC to 0), feed_false_carrier and sublink_false_carrier (false carrier leaves the in-band status as it was), preamble_rules (RX_ER on a 0x55 preamble byte, a foreign byte before the SFD, a preamble burst alone), flush_one_message (FLUSH_TIMEOUT 1 and 2), gap_messages_saturated (GAP_MESSAGES adds the saturated count, which the top-level check compares in every case), feed_link_down and feed_false_carrier (LINE_DOWN exactly 1 and 0) and latency_next_not_fit (the 1 us of a frame closed because the next message does not fit, which the latency check includes). RX_ERRORS and LINE_DOWN are still compared with the model only through the cases' expectations. False carrier is sent only in idle time at 1,000 Mb/s, a FLUSH_TIMEOUT from 3 up to the first message's beats also gives one message per frame and is not checked, and a frame closed by a message that does not fit is timed only on an idle port where neither an APPLY boundary nor the flush timeout could have closed it. A line that keeps receiving frames while its link is down, which a PHY does not do, is back up to one frame time after the 200 us, as the specification states, and no case shows it.
+41. The rejoin timer ends a rejoin beside a live line that stays up and decides nothing, RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles after the later of that line's last decision and the rejoining line's first hand-over, and 2 cycles later when a flush reloads the held head just before (specification, Line arbitration; runs/rejoin_timer.md). Its weaknesses, from the review of the change (doc/design_review.rst, J1 to J12) and its tests, are these.
+    - While it waits, the rejoining line flushes once its buffer is full, so at full rate nearly every message of the wait is lost, about 4,870 of 24 bytes at the reset value of 1 ms (J1). In arb_rejoin_silent_live, at one message every 8 us, 66 are flushed and declared a gap with the 20 lost on both lines. Taking the line at its flush point instead skipped a message that a live line lagging beyond the buffer still delivered, so RESYNC_TIMEOUT is best set a little above the largest lag.
+    - A line that comes up first with no traffic makes the other line rejoin behind it and wait as long (J2). A message released by the timer leaves about RESYNC_TIMEOUT after its last byte, and copies queued behind the released run miss 1 us by up to about 5 us (J3). No counter or status tells an expiry apart from a loss on both lines, and heartbeats go on through the wait (J5).
+    - A restart of the numbers within one session, which the format forbids, or a jump that passed its CRC, behind a live line that stays silent, still stops the output until the numbers climb past the expected one, because the other line is never marked (J4). Marking a line whose partner has decided nothing for RESYNC_TIMEOUT was tried and sent lagging copies twice in four unit bench cases.
+    - arb_jump_then_line_rejoins is a listed known failure. Once B's traffic ends, the timer releases A's held jumped copies, and messages 40 to 49 go to every port a second time under the jumped numbers, the weakness of a jump that passes its CRC (W4, known issue 37). Before the timer the same copies were held for as long as B stayed silent.
+    - The testbench's heartbeat number check counts a held message from its own arrival rather than its release, so a case with HEARTBEAT set fails on a heartbeat that starts during a timer hold, which the path-clear rule allows. Heartbeats around a timer release are checked only by the arbiter unit bench's path-clear check.
