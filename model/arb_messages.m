@@ -18,6 +18,10 @@ type
   class_t : enum { EXPECTED, BEHIND, AHEAD };
   kind_t  : enum { NORMAL, HOLD_END, RESYNC };
 
+  -- A line made live by the rejoin timer, until it decides a head. The release is early when
+  -- the live line could still hand over a message from before the held head.
+  release_t : enum { NOT_RELEASED, RELEASED, RELEASED_EARLY };
+
   -- A run sends one feed. A jump adds one message that carries TOP in place of its number
   -- and passed the header CRC. A restart sends positions RPOS on with lower numbers of the
   -- same session on both lines.
@@ -83,6 +87,8 @@ var
   fwdv   : boolean;
   last   : num_t;
   rest   : boolean;
+  released : array [line_t] of release_t;
+  flushed : boolean;                -- the rejoining line flushed a head since it came up
 
 -- FEED HELPERS
 
@@ -249,6 +255,14 @@ begin
   end;
 end;
 
+-- A rejoining line becomes live on a take or drop of its own, on the loss of the live line
+-- and on the rejoin timer.
+procedure go_live(l : line_t);
+begin
+  ls[l] := LIVE;
+  flushed := false;
+end;
+
 -- QUEUES
 
 -- A line is down once the monitor reports it lost and nothing of it is left to decide. It
@@ -258,7 +272,7 @@ begin
   if !up[l] & queue[l].n = 0 & ls[l] != DOWN then
     ls[l] := DOWN;
     cover ls[other(l)] = REJOINING & ahead(other(l)) "line lost while the rejoining line leads";
-    if ls[other(l)] = REJOINING then ls[other(l)] := LIVE; end;
+    if ls[other(l)] = REJOINING then go_live(other(l)); end;
     left_old[l] := mode = RESTART & before[l] = OLD;
     before[l] := NOTHING;
     if !isundefined(jline) then
@@ -305,6 +319,7 @@ begin
   assert !queue[l].m[0].w | fwd[queue[l].m[0].p] | disordered()
     "a message delivered by a live line is lost";
   if queue[l].m[0].b then wb[l] := true; end;
+  released[l] := NOT_RELEASED;
   for i : 0..QLEN-2 do
     queue[l].m[i] := queue[l].m[i+1];
   end;
@@ -368,7 +383,7 @@ begin
   else
     undefine jline;
   end;
-  if ls[l] = REJOINING then ls[l] := LIVE; end;
+  if ls[l] = REJOINING then go_live(l); end;
   clear_resync();
   pop(l);
 end;
@@ -376,12 +391,17 @@ end;
 -- A hold ends by taking the lower of the ahead heads, a gap within the session and a
 -- session change across sessions.
 procedure end_hold(h : line_t; timed : boolean);
-var l : line_t; t : msg_t; x : msg_t; nx : num_t; inorder : boolean;
+var l : line_t; t : msg_t; x : msg_t; nx : num_t; inorder : boolean; lag_allowed : boolean;
 begin
   l := h;
   if ahead(other(h)) & ls[other(h)] != DOWN & below(num(queue[other(h)].m[0]), num(queue[h].m[0])) then l := other(h); end;
   t := queue[l].m[0];
   cover ls[l] = REJOINING "live hold ended on a lower rejoining head";
+  cover released[l] != NOT_RELEASED "hold ended on a head released by the rejoin timer";
+
+  -- The gap timer may leave a lagging live line behind, but not on a head that the rejoin
+  -- timer released within the lag.
+  lag_allowed := (timed & ls[l] = LIVE & released[l] = NOT_RELEASED) | released[l] = RELEASED_EARLY;
 
   -- No complete message may lie between the expected number and the one taken. Messages
   -- out of line order are left to resynchronization.
@@ -401,8 +421,7 @@ begin
         end;
       end;
 
-      -- only the timer of a live line may leave a lagging live line behind
-      if !(timed & ls[l] = LIVE) & ls[k] = LIVE & inorder & src[k] < finish() then
+      if !lag_allowed & ls[k] = LIVE & inorder & src[k] < finish() then
         x.p := src[k];
         x.j := false;
         if ordered(x, t) then
@@ -484,7 +503,7 @@ ruleset l : line_t do
     head_is(l, BEHIND) & !(ls[l] = LIVE & expired() & wb[l])
   ==>
   begin
-    if ls[l] = REJOINING then ls[l] := LIVE; end;
+    if ls[l] = REJOINING then go_live(l); end;
     pop(l);
   end;
 
@@ -519,6 +538,7 @@ ruleset l : line_t do
   begin
     assert queue[l].n = QLEN "a rejoining line flushes without space_low";
     cover true "rejoining head flushed";
+    flushed := true;
     pop(l);
   end;
 
@@ -527,6 +547,26 @@ ruleset l : line_t do
   ==>
   begin
     forward(l, RESYNC);
+  end;
+
+  -- A decision of the live line only restarts the timer, and RESYNC_TIMEOUT has any length,
+  -- so the timer may expire in any step while the rejoining line holds its head. It expires
+  -- early when the live line can still hand over a message from before the held head, which
+  -- is a lag longer than RESYNC_TIMEOUT.
+  rule "rejoin timer expires"
+    ls[l] = REJOINING & ahead(l)
+  ==>
+  begin
+    cover true "rejoining line released by the rejoin timer";
+    cover flushed "rejoining line released by the rejoin timer after a flush";
+    cover src[other(l)] = finish() & queue[other(l)].n = 0 "rejoining line released beside a finished live line";
+    if next_pos(other(l)) < queue[l].m[0].p then
+      cover true "rejoining line released early";
+      released[l] := RELEASED_EARLY;
+    else
+      released[l] := RELEASED;
+    end;
+    go_live(l);
   end;
 
 end;
@@ -545,15 +585,10 @@ begin
   note_lone();
 end;
 
--- Finished with nothing left to decide, or with a rejoining line that leads a live line that
--- has finished. A jumped message, a restart or a lone line's resync on a lagging copy can leave
--- the expected number below the live line's last message, and a feed that went on would then
--- reach the rejoining head.
+-- A rejoining line that leads a finished live line is released by the rejoin timer, so a run
+-- ends only with nothing left to decide.
 rule "idle"
-  forall l : line_t do
-    src[l] = finish()
-    & (queue[l].n = 0 | ((mode != PLAIN | lone_early) & ls[l] = REJOINING & queue[other(l)].n = 0))
-  end
+  forall l : line_t do src[l] = finish() & queue[l].n = 0 end
 ==>
 begin
   rest := !rest;
@@ -598,6 +633,7 @@ ruleset m : mode_t do
       alone[l] := false;
       left_old[l] := false;
       rejoined[l] := false;
+      released[l] := NOT_RELEASED;
     end;
     bogus := 1;
     undefine jses;
@@ -617,5 +653,6 @@ ruleset m : mode_t do
     fwdv := false;
     undefine last;
     rest := false;
+    flushed := false;
   end;
 end;

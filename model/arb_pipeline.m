@@ -18,6 +18,10 @@ type
   class_t : enum { EXPECTED, BEHIND, AHEAD };
   act_t   : enum { NONE, TAKE, RESYNC, DROP, HOLD_END, FLUSH };
 
+  -- A line made live by the rejoin timer, until it decides a head. The release is early when
+  -- the live line could still hand over a message from before the held head.
+  release_t : enum { NOT_RELEASED, RELEASED, RELEASED_EARLY };
+
   num_t : record
     s : ses_t;
     q : seq_t;
@@ -81,12 +85,18 @@ var
   below_previous : array [line_t] of boolean;
   went_back : array [line_t] of boolean;
 
+  -- REJOIN TIMER
+  rejoin_due : boolean;
+  live_decided : boolean;                    -- decided on a live line, registered, kept only while a line rejoins
+
   -- HISTORY
   fwd     : array [pos_t] of boolean;
   back    : array [line_t] of boolean;       -- a head below the line's previous one since the last update
   alone   : array [line_t] of boolean;       -- the other line down or rejoining since the last update
   seen    : array [line_t] of boolean;       -- a head decided since the line was last down
   lone_resync : boolean;                     -- a resync of a line left alone since the reset
+  released : array [line_t] of release_t;
+  flushed : boolean;                         -- the rejoining line flushed a head since it came up
   at_top  : boolean;                         -- the last forward was TOP
   lastv   : boolean;
   last    : num_t;
@@ -182,7 +192,9 @@ begin
 end;
 
 -- Messages behind a jumped one are out of line order and are left to resynchronization.
-procedure check_hold_end(t : msg_t; live_timer : boolean);
+-- lag_allowed is set for the gap timer of a live line, which may leave a lagging live line
+-- behind, and for a head that the rejoin timer released early.
+procedure check_hold_end(t : msg_t; lag_allowed : boolean);
 var ordered : boolean; x : msg_t;
 begin
   if !t.j then
@@ -194,13 +206,26 @@ begin
       if desc[k].v & ordered then
         if desc[k].m.j then ordered := false; else check_skip(desc[k].m, t); end;
       end;
-      if !live_timer & ls[k] = LIVE & ordered & src[k] < NPOS then
+      if !lag_allowed & ls[k] = LIVE & ordered & src[k] < NPOS then
         x.p := src[k];
         x.j := false;
         assert !below(num(x), num(t)) "hold ends past numbers that a live line is still to send";
       end;
     end;
   end;
+end;
+
+-- the live line can still hand over a message from before position p
+function owes_before(k : line_t; p : pos_t) : boolean;
+begin
+  return src[k] < p
+       | (head[k].v & !head[k].m.j & head[k].m.p < p)
+       | (desc[k].v & !desc[k].m.j & desc[k].m.p < p);
+end;
+
+function rejoin_waiting() : boolean;
+begin
+  return exists l : line_t do ls[l] = REJOINING & (desc[l].v | head[l].v) end;
 end;
 
 -- FEED AND PARSER EVENTS
@@ -286,12 +311,9 @@ begin
 end;
 
 -- CORE CLOCK
--- A held message that never leaves shows as a state that no rule changes, which the
--- verifier reports as a deadlock, so only a finished run may toggle rest.
+-- reach is set when the rejoin count reaches RESYNC_TIMEOUT at this edge.
 
-rule "clock"
-  true
-==>
+procedure edge(reach : boolean);
 var
   act       : act_t;
   x         : line_t;
@@ -315,6 +337,8 @@ var
   ftop      : boolean;
   hold_live : boolean;
   finished  : boolean;
+  restart   : boolean;
+  first     : slot_t;
 begin
   -- registered classes match the current expected number
   for l : line_t do
@@ -323,6 +347,9 @@ begin
       assert cmp[l].c = classify(head[l].m, expv, E, Q, Qtop) "class is stale after an update";
     end;
   end;
+
+  -- the rejoin count restarts after a decision of a live line, and while no rejoining line has a message
+  restart := !rejoin_waiting() | live_decided;
 
   -- DECISION
   expired := !update_late & resync_held;
@@ -390,12 +417,16 @@ begin
   if act = FLUSH then
     assert flush_low[x] "a rejoining line flushes without space_low";
     cover true "rejoining head flushed";
+    flushed := true;
   end;
   if act = TAKE then
     cover ls[x] = REJOINING "rejoining head taken as expected";
   end;
   if act = DROP | act = FLUSH then check_discard(head[x].m); end;
-  if act = HOLD_END then check_hold_end(head[x].m, timed & ls[x] = LIVE); end;
+  if act = HOLD_END then
+    cover released[x] != NOT_RELEASED "hold ended on a head released by the rejoin timer";
+    check_hold_end(head[x].m, (timed & ls[x] = LIVE & released[x] = NOT_RELEASED) | released[x] = RELEASED_EARLY);
+  end;
 
   -- EXPECTED NUMBER
   pop[0] := false;
@@ -471,10 +502,30 @@ begin
     elsif ls[l] = DOWN then
       if ls[1-l] = LIVE then n_ls[l] := REJOINING; else n_ls[l] := LIVE; end;
     elsif ls[l] = REJOINING then
-      if ls[1-l] = DOWN | (pop[l] & act != FLUSH) then
+      if ls[1-l] = DOWN | rejoin_due | (pop[l] & act != FLUSH) then
         n_ls[l] := LIVE;
       end;
+
+      -- release by the timer, early if the live line still owes a message before the held head
+      if rejoin_due & ls[1-l] != DOWN & !(pop[l] & act != FLUSH) then
+        cover true "rejoining line released by the rejoin timer";
+        cover flushed "rejoining line released by the rejoin timer after a flush";
+        cover src[1-l] = NPOS & !desc[1-l].v & !head[1-l].v "rejoining line released beside a finished live line";
+        if head[l].v & !pop[l] then first := head[l]; else first := desc[l]; end;
+        if !first.v then
+          released[l] := NOT_RELEASED;
+        elsif owes_before(1-l, first.m.p) then
+          cover true "rejoining line released early";
+          released[l] := RELEASED_EARLY;
+        else
+          released[l] := RELEASED;
+        end;
+      end;
     end;
+  end;
+  if forall l : line_t do n_ls[l] != REJOINING end then flushed := false; end;
+  for l : line_t do
+    if pop[l] & act != FLUSH then released[l] := NOT_RELEASED; end;
   end;
 
   -- HEAD LOAD, only into an empty register
@@ -506,6 +557,11 @@ begin
   resync_clear_late := update | hold_live;
   update_late := update;
 
+  -- REJOIN TIMER
+  rejoin_due := !restart & (rejoin_due | reach);
+  live_decided := (exists l : line_t do pop[l] & n_ls[l] = LIVE end)
+                  & (exists l : line_t do n_ls[l] = REJOINING end);
+
   -- the parser's space flag, modelled as both places of the line full, registered once
   for l : line_t do
     flush_low[l] := head[l].v & desc[l].v;
@@ -530,16 +586,34 @@ begin
   below_previous := n_below;
   went_back := n_went;
 
-  -- Finished with nothing left to decide, or with a rejoining line that leads a live line that
-  -- has finished. A jumped message or a resynchronization can put the expected number below the
-  -- live line's last message, and a feed that went on would then reach the rejoining head.
-  finished := act = NONE & forall l : line_t do
-    src[l] = NPOS & ((!desc[l].v & !head[l].v)
-                     | ((bogus = 0 | lone_resync) & ls[l] = REJOINING & !desc[1-l].v & !head[1-l].v))
-  end;
+  -- A rejoining line that leads a finished live line is released by the rejoin timer, so a run
+  -- ends only with nothing left to decide.
+  finished := act = NONE & forall l : line_t do src[l] = NPOS & !desc[l].v & !head[l].v end;
   if finished then
     rest := !rest;
   end;
+end;
+
+-- A held message that never leaves shows as a state that no rule changes, which the
+-- verifier reports as a deadlock, so only a finished run may toggle rest.
+rule "clock"
+  true
+==>
+begin
+  edge(false);
+end;
+
+-- RESYNC_TIMEOUT has any length, so the rejoin count may reach it at any edge that does not
+-- restart it, with one exception. A rejoining head is classified two cycles after its hand-over,
+-- so the count reaches the timeout before the class only when an earlier head was flushed.
+rule "clock, rejoin count reaches the timeout"
+  !rejoin_due & !live_decided
+  & exists l : line_t do
+      ls[l] = REJOINING & (class_is(l, AHEAD) | (flushed & !cmp[l].v & (desc[l].v | head[l].v)))
+    end
+==>
+begin
+  edge(true);
 end;
 
 -- PROPERTIES
@@ -576,8 +650,12 @@ begin
     back[l] := false;
     alone[l] := false;
     seen[l] := false;
+    released[l] := NOT_RELEASED;
   end;
   lone_resync := false;
+  flushed := false;
+  rejoin_due := false;
+  live_decided := false;
   undefine a_low;
   flaps := FLAPS;
   bogus := 1;
