@@ -105,7 +105,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 36. Closed. A subscriber receive clock that stopped during a core reset, or within about 1,030 core cycles before its end, let the port come up on its old in-band status for up to about 10 us after the reset. A port now shows no status and stays blocked after a core reset until its receive clock has toggled (runs/subscriber_clock_loss.md), and sublink_stop_before_core_reset and sublink_stop_during_core_reset fail on 497745d and pass on the fix. The feed lines never had the fault, because a core reset also resets their receive side. Left open: a port that comes up before its first toggle while its clock runs is not caught, the 870 ns toggle bound at 10 Mb/s is not tested alone, the link model takes a message whose port window crosses the start of a core reset as either sent or dropped, and where two heartbeat windows overlap it takes the later one. No planted bug covers the new lines.
 37. A resynchronization needs a line whose own numbers went back, or a line that is live alone. While both lines are live, a line that jumps ahead and goes on from the jumped number never resynchronizes, which is what the format allows, and a restart of the numbers within one session, which the format forbids, resynchronizes only on the line that went back. RESYNC_TIMEOUT must exceed the lag between the lines, since a line left alone by the loss of a leader that leads by more, or both lines after a restart with such a lag, send lagging copies twice (runs/model.md). Review findings W3 to W5 are open. Every restart drops the messages that arrive before the count expires, counted as duplicates or stale and not in the gap log (W3). A jump that passes its CRC while the other line is live sends the other line's messages again under the jumped numbers (W4). A rejoining line can hold messages from before a restart of one session and have them taken in place of the new ones (W5). arb_resync_jump_silent_live shows review finding L7 at the pins, a jump on one line while the other is live and silent, and three more cases show the rule's other consequences (sim/tb/README.md, Resynchronization cases). No case places a take or live hold within two cycles of a head that went back, a live hold that clears the mark, or a rejoining line whose numbers go back. The testbench's reference model followed the replaced every-line rule until these cases, and the short cases passed with it because none of them reached the difference.
 38. Closed. The parser out of context missed its 133 MHz bar at 130.96 MHz on seed 4, on the descriptor queue's read path, where Yosys had placed a bypass LUT behind the block RAM outputs for a read of the row being written. A fetch never reads that row, so the queue array now carries no_rw_check, with a simulation check in the parser that fires on such a read (runs/ooc_parser.md). The parser reached 146.48 MHz and the arbiter, with the went-back rule, 157.33 MHz in the stopped release run of f2a5ddd (runs/six_faults.md). The check fired on a copy whose write address followed the fetched slot, but the parser unit bench never fetches in the cycle of a write, so only the top-level cases exercise it, and how often they do was not counted.
-39. `make model` checks the lone-line mark and the forgotten head in 10.3 and 49.6 million states, 124 s and 96 s with the verifiers' threads on 15 cores (runs/model.md), but with one thread the two models take 449 s and 1,096 s, beyond the 300 s limit of each, and two runs under load were killed at the limit, one at a load average of 71 and one on ffff488 beside CI, whose message model had 7.5 million states after 293 s. The same commit then passed on a quieter machine in 114 s and 83 s. CI does not run the models, and the release runs them on a machine shared with its other steps. The pipeline model has no restart run and no liveness property.
+39. `make model` checks the rejoin timer with the lone-line mark and the forgotten head in 12.7 and 62.1 million states, 160 s and 161 s with the verifiers' threads on 15 cores at a load average of 15 to 21 (runs/model.md, commit 8c74bc5), but with one thread the two models take 545 s and 1,366 s, beyond the 300 s limit of each, and two runs under load were killed at the limit, one at a load average of 71 and one on ffff488 beside CI, whose message model had 7.5 million states after 293 s. The same commit then passed on a quieter machine in 114 s and 83 s. CI does not run the models, and the release runs them on a machine shared with its other steps. The pipeline model has no restart run and no liveness property.
 40. Closed. The behaviours that the specification and interface state and no testbench check held each have a case: qspi_address_wrap (the QSPI address wraps from 0xFFFFFC to 0), feed_false_carrier and sublink_false_carrier (false carrier leaves the in-band status as it was), preamble_rules (RX_ER on a 0x55 preamble byte, a foreign byte before the SFD, a preamble burst alone), flush_one_message (FLUSH_TIMEOUT 1 and 2), gap_messages_saturated (GAP_MESSAGES adds the saturated count, which the top-level check compares in every case), feed_link_down and feed_false_carrier (LINE_DOWN exactly 1 and 0) and latency_next_not_fit (the 1 us of a frame closed because the next message does not fit, which the latency check includes). RX_ERRORS and LINE_DOWN are still compared with the model only through the cases' expectations. False carrier is sent only in idle time at 1,000 Mb/s, a FLUSH_TIMEOUT from 3 up to the first message's beats also gives one message per frame and is not checked, and a frame closed by a message that does not fit is timed only on an idle port where neither an APPLY boundary nor the flush timeout could have closed it. A line that keeps receiving frames while its link is down, which a PHY does not do, is back up to one frame time after the 200 us, as the specification states, and no case shows it.
 41. The rejoin timer ends a rejoin beside a live line that stays up and decides nothing, RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles after the later of that line's last decision and the rejoining line's first hand-over, and 2 cycles later when a flush reloads the held head just before (specification, Line arbitration; runs/rejoin_timer.md). Its weaknesses, from the review of the change (doc/design_review.rst, J1 to J12) and its tests, are these.
     - While it waits, the rejoining line flushes once its buffer is full, so at full rate nearly every message of the wait is lost, about 4,870 of 24 bytes at the reset value of 1 ms (J1). In arb_rejoin_silent_live, at one message every 8 us, 66 are flushed and declared a gap with the 20 lost on both lines. Taking the line at its flush point instead skipped a message that a live line lagging beyond the buffer still delivered, so RESYNC_TIMEOUT is best set a little above the largest lag.

@@ -2,6 +2,25 @@
 
 Both Murphi models in model/ were run with rumur v2025.02.02 through `make -C model`. The verifiers were compiled with `cc -O2 -mcx16` and run with rumur's default thread count on a 15-thread host. The Makefile kills a verifier after 300 s and fails on any error, deadlock, uncovered cover statement or time-out. The models and their scope are described in doc/arbitration_models.rst.
 
+## Runs on the rejoin timer
+
+Both models gained the rejoin timer of the arbiter (specification, Line arbitration). In the message model a rule may release a rejoining line that holds a head ahead at any step. In the pipeline model a second clock rule is the same edge with the rejoin count reaching RESYNC_TIMEOUT, which sets `rejoin_due` unless that edge restarts the count, and the line state leaves rejoining on `rejoin_due` as the RTL does. Each release is judged by what the live line can still hand over before the held head: within the lag, or early. The check that a hold never ends past numbers that a live line is still to send now holds for a head released within the lag, and only an early release is excused, as an early expiry of the resync count excuses the duplicate checks. The end state no longer accepts a rejoining line that leads a live line with nothing left to send.
+
+| model | commit | states | rules fired | wall time | result |
+|---|---|---|---|---|---|
+| arb_messages.m | before (93aa7b7 rules) | 10,341,550 | 41,126,211 | 127.3 s | no error, every cover reached, liveness proved |
+| arb_messages.m | 8c74bc5 | 12,692,367 | 50,670,284 | 160.1 s | no error, every cover reached, liveness proved |
+| arb_pipeline.m | before (93aa7b7 rules) | 49,598,875 | 200,303,362 | 99.5 s | no error, every cover reached, no deadlock |
+| arb_pipeline.m | 8c74bc5 | 62,107,667 | 250,586,588 | 161.0 s | no error, every cover reached, no deadlock |
+
+The runs on 8c74bc5 were made at a load average of 15 to 21. With one thread the two models took 545.3 s and 1,365.9 s with no error. New covers show a release by the timer, a release after a flush, a release beside a live line that has sent everything (the state that stalled before), an early release and a hold ended on a released head, and each is reached.
+
+Without the timer rule both models stop on a deadlock, the message model after 533,685 states and the pipeline model after 8,294,864. In the message model's trace line A is alone and lags by more than RESYNC_TIMEOUT, resynchronizes on (0, 3) after B sent (1, 1), is lost and comes back rejoining with (1, 1) beside a live B that has sent everything. With every release counted as within the lag, both models fail `hold ends past numbers that a live line is still to send`, at 16,539 and 486,225 states. These fault runs were made on copies outside the repository.
+
+A first message model that let the timer fire on any rejoining message had 18.4 million states (241 s), and a pipeline model in which the count could reach the timeout on any head had 86.5 million (260 s at a load average of 30). The timer now needs a head classified ahead, or one not yet classified after a flush.
+
+The models judge each release by the state in which it happens. They do not check the specification's timing argument that a RESYNC_TIMEOUT above the largest lag, with no flush, gives only releases within the lag, and they let the rejoin and resync counts expire independently, where the RTL compares both with one RESYNC_TIMEOUT. A RESYNC_TIMEOUT of one or two cycles, the 24-bit count and the bound of RESYNC_TIMEOUT + GAP_TIMEOUT + 3 cycles are not modelled.
+
 ## Runs on the lone-line mark and the forgotten previous head
 
 The models were brought to the arbiter of 288e159. A line's went_back is set in every cycle in which the other line is down or rejoining, and a line forgets its previous head while it is down. Both models gained checks that a jump or restart carried only by a lost line is followed, that a line which rejoins behind after a restart sends nothing twice, and that in a plain run a number goes out twice only from a line whose partner was down or rejoining and which lagged by more than the count.
