@@ -8,9 +8,9 @@ Both models gained the rejoin timer of the arbiter (specification, Line arbitrat
 
 | model | commit | states | rules fired | wall time | result |
 |---|---|---|---|---|---|
-| arb_messages.m | before (93aa7b7 rules) | 10,341,550 | 41,126,211 | 127.3 s | no error, every cover reached, liveness proved |
+| arb_messages.m | 09fa942 | 10,341,550 | 41,126,211 | 127.3 s | no error, every cover reached, liveness proved |
 | arb_messages.m | 8c74bc5 | 12,692,367 | 50,670,284 | 160.1 s | no error, every cover reached, liveness proved |
-| arb_pipeline.m | before (93aa7b7 rules) | 49,598,875 | 200,303,362 | 99.5 s | no error, every cover reached, no deadlock |
+| arb_pipeline.m | 09fa942 | 49,598,875 | 200,303,362 | 99.5 s | no error, every cover reached, no deadlock |
 | arb_pipeline.m | 8c74bc5 | 62,107,667 | 250,586,588 | 161.0 s | no error, every cover reached, no deadlock |
 
 The runs on 8c74bc5 were made at a load average of 15 to 21. With one thread the two models took 545.3 s and 1,365.9 s with no error. New covers show a release by the timer, a release after a flush, a release beside a live line that has sent everything (the state that stalled before), an early release and a hold ended on a released head, and each is reached.
