@@ -44,7 +44,7 @@ Interleaving gives every lag and lead between the lines. The model has no clock,
 
 A head that went back is itself decided on the flag as it was before it, because in the RTL its went_back comes a cycle after its class. Its mark moves to went_back when it is decided. A take, hold end or resync clears went_back and the mark of every undecided head, and messages queued behind a head keep their marks. When a line goes down it forgets what it delivered last. In every step in which a line's partner is down or rejoining, the line's went_back is set, whatever the line's own state.
 
-The checks are listed in the table. A head that matches no row of the decision table stops the run with an error. A run is finished only when both feeds are sent and nothing is left to decide, and any other state that no rule can leave is a deadlock. The finished state used to allow a rejoining line that leads a live line with nothing left to send, after a jump, a restart or a lone line's early resync. The timer now releases that line, so the exception was removed.
+The checks are listed in the table. A head that matches no row of the decision table stops the run with an error. A run is finished only when both feeds are sent and nothing is left to decide, and any other state that no rule can leave is a deadlock. A rejoining line that leads a live line with nothing left to send, after a jump, a restart or a lone line's early resync, is not finished, because the timer releases it.
 
 ==================================================================  ==========================================================================
 check                                                               statement
@@ -129,7 +129,7 @@ every release counted as within the lag    messages   ``hold ends past numbers t
 every release counted as within the lag    pipeline   ``hold ends past numbers that a live line is still to send``, 486,225 states
 =========================================  =========  ===============================================================================
 
-Without the timer, both deadlocks are the state that the finished condition used to allow. In the message model, in a plain run, A was left alone lagging by more than RESYNC_TIMEOUT and resynchronized on (0, 3) after B had sent (1, 1). A was then lost, B became live and sent everything it had, and A came back rejoining with its own (1, 1), which is ahead of the expected 4 and which nothing reaches. The pipeline model stopped in the same way, with A rejoining on (1, 0) after its resync on (0, 3). With every release counted as within the lag, A took 0, B rejoined with 2 and was released while A had still to send 1, and B's 2 ended its hold on the gap timer past A's 1.
+Without the timer, both models stop on a rejoining line that leads a live line with nothing left to send. In the message model, in a plain run, A was left alone lagging by more than RESYNC_TIMEOUT and resynchronized on (0, 3) after B had sent (1, 1). A was then lost, B became live and sent everything it had, and A came back rejoining with its own (1, 1), which is ahead of the expected 4 and which nothing reaches. The pipeline model stopped in the same way, with A rejoining on (1, 0) after its resync on (0, 3). With every release counted as within the lag, A took 0, B rejoined with 2 and was released while A had still to send 1, and B's 2 ended its hold on the gap timer past A's 1.
 
 What the models leave out
 -------------------------

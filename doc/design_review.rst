@@ -496,9 +496,10 @@ L2    After a rejoin with a lead above the gap        serious   Stated. The guar
       timeout the rejoined line leads, and a hole               nothing holds until the rejoin completes, and
       on it is filled by the other line only within             then the rule for two live lines applies.
       the gap timeout.
-L3    A rejoining line waits forever behind a live    serious   Not fixed, as before the change: the ports      none, README known issues
-      line that is silent with its link up, so                  stay silent while the live line is.
-      every port is silent.
+L3    A rejoining line waits forever behind a live    serious   Fixed by the rejoin timer, which makes the      arb_rejoin_silent_live,
+      line that is silent with its link up, so                  rejoining line live once the live line has      arb_rejoin_timer_lost_both,
+      every port is silent.                                     decided nothing for RESYNC_TIMEOUT (Rejoin      arbiter unit bench, make model
+                                                                timer, below).
 L4    A rejoining line whose clock stops again is     minor     Not fixed. The line is down once its held       none
       reported down only once its held messages are             messages are decided.
       decided.
