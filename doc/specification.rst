@@ -474,7 +474,7 @@ The line stays in reset until its clock has been within tolerance of 125 MHz for
 
 A rejoin completes when the rejoining line's lead fits in its buffer, up to the largest lead derived under Buffers. Beyond it the line flushes its oldest held message as each new one arrives, takes nothing and stays rejoining until its lead shrinks within the bound, the live line is lost or the rejoin timer expires. No message that the live line delivers is lost, and the rejoining line counts nothing in BUFFER_DROPS. A message that only the rejoining line carries is lost when it has been flushed (FLUSHED) and the live line has lost it, and the gap is declared when the live line's hold ends.
 
-A live line that stays up but delivers nothing is never declared down, because that needs a lost receive clock or an in-band link down. The rejoin timer then ends the rejoin, and output resumes from the rejoining line within the bound given there, RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles after its first hand-over, or after the silent line's last decision if that is later, and 2 cycles more when it flushes. The messages before its held head are declared a gap, and so are any that it flushed meanwhile. Every message that it receives after that bound is delivered. Seen from a subscriber, the stop lasts from the silent line's last message to that bound, so RESYNC_TIMEOUT is best set a little above the largest lag between the lines. At full rate the rejoining line's buffer fills in about 12.4 us, and it flushes from then until the bound, so nearly every message of that time is lost.
+A live line that stays up but delivers nothing is never declared down, because that needs a lost receive clock or an in-band link down. The rejoin timer (Line arbitration) then ends the rejoin, and output resumes from the rejoining line within RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles after its first hand-over, or after the silent line's last decision if that is later, and 2 cycles more when it flushes. The messages before its held head are declared a gap, and so are any that it flushed meanwhile. Every message that it receives after that bound is delivered. Seen from a subscriber, the stop lasts from the silent line's last message to that bound, so RESYNC_TIMEOUT is best set a little above the largest lag between the lines. At full rate the rejoining line's buffer fills in about 12.4 us, and it flushes from then until the bound, so nearly every message of that time is lost.
 
 Resets
 ------
