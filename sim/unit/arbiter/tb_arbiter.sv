@@ -599,6 +599,47 @@ module tb_arbiter;
     if (errors != errors_before) $display("  in RESYNC_TIMEOUT %0d, A every %0d cycles", resync, period);
   endtask
 
+  // B holds 10 to 12 while A takes 5 to 7 and then drops count duplicates below 8, one every
+  // period cycles. The drops must end before the resync count runs out, because A is live alone
+  // and would resynchronize on the next one. B must wait RESYNC_TIMEOUT after the last drop and
+  // its 10 then ends as a gap of two.
+  task automatic live_line_drops(input int resync, input int period, input int count);
+    int base, errors_before, widest, measured;
+    bit from_decision;
+    errors_before = errors;
+    set_timeouts(resync, 20);
+    rejoin_b();
+    base = cycle + 10;
+    for (int i = 5; i < 8; i++) send(0, base + 20 * (i - 5), 32'd1, 64'(i));
+    for (int i = 10; i < 13; i++) send(1, base + 30 + 20 * (i - 10), 32'd1, 64'(i));
+    for (int k = 1; k <= count; k++) send(0, base + 40 + period * k, 32'd1, 64'(k % 8));
+    run(base - cycle + 40 + period * count + resync_cycles + gap_cycles + 200);
+    check_stream();
+    check_timed_release(3, measured, from_decision);
+    if (!from_decision) fail("B's hand-over came after A's last drop");
+    if (rejoin_live[1] <= last_decision[0]) fail("B turned live while A was still dropping");
+    expect_equal("resyncs", counters[2], 0);
+    expect_equal("A duplicates", line_counters[0][1], count);
+    expect_equal("A taken", line_counters[0][0], 8);
+    expect_equal("B taken", line_counters[1][0], 3);
+    expect_equal("messages sent", seen.size(), 11);
+    expect_equal("gaps", counters[0], 1);
+    expect_equal("gap messages", counters[1], 2);
+    if (sent(1, 7) != 7 || sent(1, 10) != 8) fail("10 is not sent right after 7");
+
+    widest = 0;
+    for (int i = 1; i < decision_cycles[0].size(); i++) begin
+      int from;
+      from = decision_cycles[0][i - 1] > rejoin_handover[1] ? decision_cycles[0][i - 1] : rejoin_handover[1];
+      if (decision_cycles[0][i] > rejoin_handover[1] && decision_cycles[0][i] - from > widest)
+        widest = decision_cycles[0][i] - from;
+    end
+    $display("  RESYNC_TIMEOUT %0d, A drops %0d every %0d cycles: at most %0d cycles without a decision of A while B waits, B live %0d and 10 taken %0d cycles after A's last drop, bound %0d",
+             resync, count, period, widest, rejoin_live[1] - last_decision[0], measured,
+             resync_cycles + gap_cycles + 3);
+    if (errors != errors_before) $display("  in RESYNC_TIMEOUT %0d, A drops every %0d cycles", resync, period);
+  endtask
+
   // B rejoins and receives 10 to 89, one every 10 cycles, with space low above 5 held, so it
   // flushes its oldest held message at each arrival. A delivers 5 to 7 from a_start cycles after
   // B's 10, then stays silent. The head that B holds when the timer makes it live ends its hold
@@ -1224,6 +1265,66 @@ module tb_arbiter;
     live_line_every(40, 40);
     live_line_every(300, 299);
     live_line_every(300, 300);
+    set_timeouts(400, 20);
+    finish();
+
+    // Drops of the live line restart the timer as takes do.
+    $display("rejoin timer restarts on drops of the live line");
+    live_line_drops(300, 20, 13);
+    live_line_drops(300, 90, 3);
+    live_line_drops(300, 250, 1);
+    live_line_drops(40, 6, 3);
+    set_timeouts(400, 20);
+    finish();
+
+    // A stalls after 7 while B holds 10 to 12, and the timer releases 10 as a gap of two. B's 13
+    // to 15 follow, and the feed is then quiet for longer than RESYNC_TIMEOUT. A's mark from its
+    // time alone ends with the live hold of the release, so its backlog 8 to 15 is all dropped
+    // and nothing resynchronizes. Both lines then carry 16 to 19 as usual.
+    $display("backlog of a stalled live line after a release by the rejoin timer");
+    begin
+      int base, measured;
+      bit from_decision;
+      set_timeouts(300, 20);
+      rejoin_b();
+      base = cycle + 10;
+      for (int i = 5; i < 8; i++) send(0, base + 20 * (i - 5), 32'd1, 64'(i));
+      for (int i = 10; i < 13; i++) send(1, base + 60 + 20 * (i - 10), 32'd1, 64'(i));
+      for (int i = 13; i < 16; i++) send(1, base + 500 + 20 * (i - 13), 32'd1, 64'(i));
+      for (int i = 8; i < 16; i++) send(0, base + 1000 + 20 * (i - 8), 32'd1, 64'(i));
+      for (int i = 16; i < 20; i++) begin
+        send(0, base + 1300 + 20 * (i - 16), 32'd1, 64'(i));
+        send(1, base + 1305 + 20 * (i - 16), 32'd1, 64'(i));
+      end
+
+      run(base - cycle + 150);
+      expect_equal("B state while it holds 10", line_state[1], 1);
+      if (!dut.went_back[0]) fail("A carries no mark while B rejoins");
+
+      run(base - cycle + 990);
+      check_timed_release(3, measured, from_decision);
+      expect_equal("B taken before the backlog", line_counters[1][0], 6);
+      if (!dut.resync_expired) fail("resync count still running when A's backlog arrives");
+      if (from_decision) fail("A decided after B's hand-over");
+      $display("  10 taken %0d cycles after B's hand-over, bound %0d, resync count %0d when A's backlog arrives",
+               measured, resync_cycles + gap_cycles + 3, dut.resync_count);
+
+      run(600);
+      check_stream();
+      check_sent_once();
+      expect_equal("resyncs", counters[2], 0);
+      expect_equal("A duplicates", line_counters[0][1], 8);
+      expect_equal("A taken", line_counters[0][0], 12);
+      expect_equal("B taken", line_counters[1][0], 6);
+      expect_equal("B duplicates", line_counters[1][1], 9);
+      expect_equal("gaps", counters[0], 1);
+      expect_equal("gap messages", counters[1], 2);
+      expect_equal("messages sent", seen.size(), 18);
+      expect_equal("expected sequence", expected_seq, 20);
+      check_gap_log(0, 32'd1, 64'd8, 32'd2);
+      for (int i = 8; i < 10; i++)
+        if (sent(1, i) >= 0) fail($sformatf("%0d of the declared gap sent", i));
+    end
     set_timeouts(400, 20);
     finish();
 
