@@ -568,3 +568,71 @@ W6    RESYNC_TIMEOUT has no stated floor, and a       minor     Stated. RESYNC_T
       a restart or a line loss send lagging copies
       twice.
 ====  ==============================================  ========  ==============================================  ==================================
+
+Rejoin timer
+------------
+
+The rejoin timer, which makes a rejoining line live once the live line has decided nothing for RESYNC_TIMEOUT, was reviewed from the requirements and the specification of the change alone, with no RTL, test or model read, before the change was merged. Two further rules tried against J1 and J4 failed cases of the arbiter unit bench and were left out. The unit bench found two faults that the review did not, a path-clear vector low for 9 cycles before a released message and a bound 2 cycles short after a flush, and both were mended before the whole-device run (runs/rejoin_timer.md).
+
+====  ==============================================  ========  ==============================================  ==================================
+id    failing case                                    severity  fix or reason for none                          test or run
+====  ==============================================  ========  ==============================================  ==================================
+J1    Line A stays up but silent and B rejoins at     serious   Not fixed, stated. Taking B at its flush point  arb_rejoin_silent_live; README
+      full rate with 24-byte messages. B's buffer               instead skipped a message that a live line      known issues
+      fills in about 12 us and B flushes until the              lagging beyond the buffer still delivered
+      timer expires at 1,000.23 us, so about 4,870              after a quiet stretch (unit bench case B leads
+      copies that only B received are declared a                beyond its space and flushes,
+      gap.                                                      runs/rejoin_timer.md). RESYNC_TIMEOUT is best
+                                                                set a little above the largest lag.
+J2    After a switch reboot A comes up first with no  moderate  Not fixed. A line that has delivered nothing    none, README known issues
+      traffic, and B rejoins behind it, waits                   cannot be told from one whose feed is quiet,
+      RESYNC_TIMEOUT and loses J1's copies. Each                and making B live at once would skip the
+      later flap of B beside the silent A does the              copies that A still owes after a quiet
+      same.                                                     stretch.
+J3    A head released by the timer leaves about 1 ms  moderate  Not fixed. The limit of the released run is     arb_rejoin_silent_live; README
+      after its own last byte, and fresh copies                 counted from its hold end as for a release      known issues
+      queued behind the released run miss 1 us by up            message, and the miss is listed.
+      to about 5 us.
+J4    The feed restarts within one session while B    moderate  Not fixed. A mark for a line whose partner has  none, README known issues
+      is down and A is silent with its link up. B               decided nothing for RESYNC_TIMEOUT was tried
+      comes back behind, drops its first head and               and sent lagging copies twice where the lag
+      goes live unmarked, and every copy is dropped             exceeds RESYNC_TIMEOUT with both lines live,
+      until the numbers climb past the expected one.            which the went-back rule rules out (four unit
+      A jump that passed its CRC on A before A fell             bench cases failed, runs/rejoin_timer.md). The
+      silent does the same.                                     format forbids a restart within one session.
+J5    The loss of J1 is invisible. Port numbers stay  moderate  Not fixed. The gap is in GAPS, GAP_MESSAGES     none, README known issues
+      contiguous, heartbeats go on through the wait,            and the gap log and the flushes in FLUSHED,
+      and no counter or status shows an expiry or a             but a counter for expiries would be a new
+      silent line.                                              register.
+J6    Whether the live line keeps its mark from its   moderate  Stated. The mark ends with the live hold that   arbiter unit bench (backlog of a
+      time alone after a timer release is not                   the released head starts, as it ends with the   stalled live line after a release
+      stated. If it does, a stalled line that later             take of a completed rejoin.                     by the rejoin timer)
+      delivers its backlog resynchronizes and sends
+      copies twice.
+J7    B leads A by 20 us at full rate, beyond the     moderate  Not fixed, as before the change. The loss is    none, README known issues
+      largest lead, and flushes. A is then lost, and            stated under Line arbitration and listed.
+      the 37 copies that B received and flushed are
+      declared a gap.
+J8    The largest lag that RESYNC_TIMEOUT must        minor     Stated. The unit cannot measure the lag, so     arbiter unit bench (rejoin timer
+      exceed is never given, and the reset values               RESYNC_TIMEOUT is set for the installation.     cases)
+      and the 3 cycles of the bound are only                    The reset values and the 3 cycles are given,
+      implied.                                                  and 5 cycles when a flush reloads the head
+                                                                just before.
+J9    The start of GAP_TIMEOUT after the expiry,      minor     Stated. GAP_TIMEOUT counts from the cycle the   arbiter unit bench (rejoin timer
+      what counts as a decision of the live line,               line turns live, a decision is a take, drop,    cases, restart on drops)
+      the choice between equal heads, the reference             resynchronization or hold end, line A's copy
+      of the bound after the rejoining line's queue             wins a tie, and the bound counts from the last
+      empties and the parser's output register are              cycle with nothing handed over.
+      not stated.
+J10   Buffers says a held head is flushed while the   minor     Stated. A live line never flushes.              arbiter unit bench (rejoin timer
+      flag is set without naming the rejoining line,                                                            runs through flushes)
+      so B might flush during its final live hold.
+J11   A release into a higher session logs no gap,    minor     Not fixed. The counters are as the interface    none
+      and FLUSHED counts copies that the live line              defines them.
+      later delivers together with copies that are
+      lost.
+J12   The timer paragraph says the owed messages are  minor     Corrected in the specification.                 none
+      no older than the held head where it means no
+      newer, lists only one way out of a hold and
+      calls RESYNC_TIMEOUT the length of the outage.
+====  ==============================================  ========  ==============================================  ==================================
