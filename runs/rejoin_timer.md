@@ -23,6 +23,8 @@ Measured take of the released head, in core cycles (R is RESYNC_TIMEOUT, G is GA
 
 A live line that decides every R - 1 or R cycles never lets the timer fire, and one that decides every R + 1 cycles does (a copy of the bench run outside the repository). Each new check failed on the RTL of 09fa942 (`B never turned live`, `gaps is 0, expected 1`) and on broken copies of the new RTL made outside the repository: without the restart on live decisions (`messages sent is 13, expected 36`), with the count started only when no line rejoins (`held head taken 4020 cycles after the reference, bound 323`), with flushes restarting the count (`B never turned live`) and with the expiry a cycle late (`held head taken 307 cycles after the reference, bound 306`).
 
+Two later cases check the live line's side. In the first, A stalls while B rejoins, the timer releases B's head with a gap of 2, the resync count then runs out, and A delivers its backlog of 8: every copy is dropped, RESYNCS is 0 and nothing is sent twice. A copy of the RTL that keeps A's mark after the release fails it (`(1, 10) sent twice`, `resyncs is 1, expected 0`). In the second, A only drops duplicates while B holds its head, and B turns live RESYNC_TIMEOUT + 3 cycles after A's last drop and takes its head RESYNC_TIMEOUT + GAP_TIMEOUT + 3 after it. A copy in which only takes restart the count fails it (`B live 43 cycles after the count started, RESYNC_TIMEOUT 300`). The bench then passed 32 of 32 cases.
+
 ## Rules tried and removed
 
 Two further rules were tried against findings J1 and J4 of the review (doc/design_review.rst) and failed existing cases of the arbiter unit bench, so neither is in the RTL.
@@ -65,4 +67,4 @@ The worst core path of seeds 4 and 2 is port 4's close register into its `fits` 
 
 - The testbench's heartbeat number check counts a held message from its own arrival, not its release, so arb_rejoin_timer_lost_both with HEARTBEAT set fails that check on a heartbeat that the path-clear rule allows (sim/tb/README.md, Rejoin timer). Heartbeats around a release are held only by the unit bench's path-clear check.
 - No case makes the final hold wait for copy room or the gap log, or releases a head in a newer session. The reset value of RESYNC_TIMEOUT is simulated only at the top level, in arb_rejoin_silent_live.
-- The restart is tested with takes as the live line's decisions. Drops, resynchronizations and hold ends are not tested alone, nor the mirror case with line A rejoining in the unit bench.
+- The restart is tested with takes and with drops as the live line's decisions. Resynchronizations and hold ends are not tested alone, nor the mirror case with line A rejoining in the unit bench. The backlog case cannot tell a mark that ends at the release from one that ends at the release's take.
