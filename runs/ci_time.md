@@ -80,3 +80,7 @@ Two changes followed. Verilator's C++ now goes through ccache where it is instal
 | `.ci/run` from a fresh clone, empty HOME | d2aeaad | beside the release run of dfc1b3f (seeds 1 and 2 routing, four-state run) | passed: 142 short cases, 6 unit benches, 58 flow self-tests, 22 pin cases, pack, 28 of 28 active planted bugs | 885 s (14 min 45 s) |
 
 A whole testbench build whose one file changed took 16 s of CPU from the cache against 165 s without it. The steps of the CI run ended after 884 s (planted bugs), 878 s (pack, with synthesis), 884 s (unit benches) and 864 s (short cases). The CI time on a quiet machine was not measured, and the split of the gain between the cache and the priorities was not measured either.
+
+## Rejoin timer
+
+`.ci/run` from a fresh clone of 87652bb with an empty HOME passed in 992 s, beside the release run of 9a551e2 while it ran its full-length cases, routing and netlist steps, at a load average of 48 to 57. The steps ended after 948 s (planted bugs, 28 passed, 3 skipped), 835 s (pack), 992 s (unit benches), 972 s (145 short cases and arb_jump_then_line_rejoins as a known failure) and 133 s (58 flow self-tests). The time on a quiet machine was not measured.
