@@ -421,7 +421,7 @@ Messages released when a rejoin completes
 
 A message held on a rejoining line is sent once the live line has delivered every message before it, so it leaves more than 1 us after its own copy reached the pins, by about the lead. Its limit is counted instead from the last byte at the pins of the live line's copy of the message just before the first held one, the release message. The release message is taken like any other message of the live line, and if it is ahead it ends its hold at once, since the rejoining head is ahead too, waiting at most 5 cycles (50 ns) for the gap log. The first held message is compared with the release message's number in the cycle that takes it and is taken in the next cycle. The later held messages follow one every 6 cycles as the parser presents them, which is no slower than the copy of the shortest message, so each held message's first beat follows the release message's first beat by the copy of every message between them, 10 ns a word (sim/unit/arbiter, case held messages released back to back, 6 cycles from each first beat to the next with 24-byte messages).
 
-A frame that a held message completes on an idle port therefore starts within 554 + 10w ns of the release message's last byte at the pins, where w counts the words of the release message and of the held messages released ahead of it, and 50 ns later when the release message ends a hold. The 554 ns are the 546 ns of a message that waits for part of a 128-byte copy, above, and the next tx_clk edge. The first held message has w of at most 32 and starts within 874 ns. A heartbeat can only have started before the release message was handed over, because the path-clear vector counts the release message from its hand-over and the rejoining line again from the cycle its head is classified as expected, which follows the release message's take, so the 960 ns of a frame behind a heartbeat hold as well, and the bound is the larger of 960 ns and 554 + 10w ns. The arbiter unit bench checks that the vector of every port that a message selects has been low for at least 10 cycles before the message's first beat, held messages included, which is the 13 cycles to the slice output less the 2 cycles of the slices and the cycle of the register. The held messages beyond the first 40 words of the release are later than 1 us even counted from the release message, by 10 ns a word. From the first take on the rejoining line, its copies are taken as they arrive. A copy that arrives while the held run is still being copied is taken behind that run, so its frame is bounded as a held message's is, with w counting every word copied ahead of it since the release message. Once the run is copied, the figures of the table hold again.
+A frame that a held message completes on an idle port therefore starts within 554 + 10w ns of the release message's last byte at the pins, where w counts the words of the release message and of the held messages released ahead of it, and 50 ns later when the release message ends a hold. The 554 ns are the 546 ns of a message that waits for part of a 128-byte copy, above, and the next tx_clk edge. The first held message has w of at most 32 and starts within 874 ns. A heartbeat can only have started before the release message was handed over, because the path-clear vector counts the release message from its hand-over and the rejoining line again from the cycle its head is classified as expected, which follows the release message's take, so the 960 ns of a frame behind a heartbeat hold as well, and the bound is the larger of 960 ns and 554 + 10w ns. The arbiter unit bench checks that the vector of every port that a message selects has been low for at least 10 cycles before the message's first beat, held messages included, which is the 13 cycles to the slice output less the 2 cycles of the slices and the cycle of the register. The held messages beyond the first 40 words of the release are later than 1 us even counted from the release message, by 10 ns a word. From the first take on the rejoining line, its copies are taken as they arrive. A copy that arrives while the held run is still being copied is taken behind that run, so its frame is bounded as a held message's is, within 554 + 10w ns of the release message's last byte and 50 ns more after a hold, with w counting every word copied ahead of it since the release message. Once the run is copied, the figures of the table hold again.
 
 When the live line is lost instead, the held messages are released from the decision that finds it down (Line loss and rejoin), and when the rejoin timer expires, from the hold end that follows it (Line arbitration). They follow each other by their copies as above, and a heartbeat that started while they were held can take the port first, for 84 byte times (672 ns).
 
