@@ -53,9 +53,9 @@ The pins, banks, I/O types and clocks are those of release 1.0, with no change u
 | planted bugs | met | 28 of 28 active rows caught, M019 and M021 equivalent, M003 retired |
 | Murphi models of the arbitration | met | the rejoin timer with the went-back rule, the lone-line mark and the forgotten head, 12.7 and 62.1 million states, passed in the model step of the release run (runs/model.md; known issue 39) |
 | smoke case on the synthesized netlist | met | passed, 44.4 min |
-| four-state Icarus run, no unknown control output after reset | ICARUS_STATE | ICARUS_FIGURE |
+| four-state Icarus run, no unknown control output after reset | met | passed, 1,000 samples of 32 control outputs known after reset, 77.2 min |
 | units out of context a third above their clocks | met | on seed 4: lookup 140.69, parser 146.48, arbiter 152.37, host registers 186.95, repack 148.28 and 191.90 on tx_clk, TX MAC 234.80, RX MAC 213.13 and 211.46, statistics 148.32 MHz against 133 and 166 |
-| whole design synthesized | met | 52,468 LUT4 with carry cells, 43,033 flip-flops, 96 TRELLIS_DPR16X4, 127 of 208 block RAMs (known issue 2) |
+| whole design synthesized | met | 52,455 LUT4 with carry cells, 43,033 flip-flops, 96 TRELLIS_DPR16X4, 127 of 208 block RAMs (known issue 2) |
 | every clock and hold met on the committed seed and the other seeds | missed on seeds 2 and 3 | every clock and hold on seeds 4 and 1, core_clk 105.24 and 102.36 MHz; core_clk 85.46 MHz on seed 2 and 95.31 MHz on seed 3, every other clock and hold met there; tx_clk 153.16, 160.75, 152.00 and 145.52 MHz on seeds 4, 1, 2 and 3 (known issue 35) |
 | 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | missed for core_clk | core_clk +0.498 and +0.231 ns on seeds 4 and 1, -1.701 and -0.492 ns on seeds 2 and 3; tx_clk at least +1.128 ns on every seed (known issue 35) |
 | every clock crossing listed, synchronized and bounded in the routed delays | met | 33 of 33 crossing rows on all four seeds (doc/clocks_resets.rst, scripts/cdc_check.py) |

@@ -61,7 +61,7 @@ The short suite on the branch passed 145 of 146 cases, the one failure being arb
   core_clk        100.00           95.31        -0.492    FAIL     seed 3
 ```
 
-The worst core path of seeds 4 and 2 runs in port 4's repack unit from flush_one through the frame's open decision into the flush timeout count (9.50 and 11.70 ns, 8.00 and 10.20 ns of routing), with cells on both sides of the die, from (38,35) to (106,28) and back to (35,39) on seed 2. Synthesis renamed the registers, so these names come from the netlist's connections (doc/floorplan.rst). Seed 3's is the host's integrity report priority (10.49 ns, 8.78 of routing) and seed 1's the feed B parser's CRC step (9.77 ns, 7.64 of routing). None of them runs through the arbiter. The release run of 970e11e gives the figures that count (runs/release.md).
+The worst core path of seeds 4 and 2 runs in port 4's repack unit from flush_one through the frame's open decision into the flush timeout count (9.50 and 11.70 ns, 8.00 and 10.20 ns of routing), with cells on both sides of the die, from (38,35) to (106,28) and back to (35,39) on seed 2. Synthesis renamed the registers, so these names come from the netlist's connections (doc/floorplan.rst). Seed 3's is the host's integrity report priority (10.49 ns, 8.78 of routing) and seed 1's the feed B parser's CRC step (9.77 ns, 7.64 of routing). None of them runs through the arbiter. The release run of 9a551e2, whose RTL is the same, gave the same figures on every seed (runs/release.md).
 
 ## Not checked
 
