@@ -111,5 +111,5 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
     - While it waits, the rejoining line flushes once its buffer is full, so at full rate nearly every message of the wait is lost, about 4,870 of 24 bytes at the reset value of 1 ms (J1). In arb_rejoin_silent_live, at one message every 8 us, 66 are flushed and declared a gap with the 20 lost on both lines. Taking the line at its flush point instead skipped a message that a live line lagging beyond the buffer still delivered, so RESYNC_TIMEOUT is best set a little above the largest lag.
     - A line that comes up first with no traffic makes the other line rejoin behind it and wait as long (J2). A message released by the timer leaves about RESYNC_TIMEOUT after its last byte, and copies queued behind the released run miss 1 us by up to about 5 us (J3). No counter or status tells an expiry apart from a loss on both lines, and heartbeats go on through the wait (J5).
     - A restart of the numbers within one session, which the format forbids, or a jump that passed its CRC, behind a live line that stays silent, still stops the output until the numbers climb past the expected one, because the other line is never marked (J4). Marking a line whose partner has decided nothing for RESYNC_TIMEOUT was tried and sent lagging copies twice in four unit bench cases.
-    - arb_jump_then_line_rejoins is a listed known failure. Once B's traffic ends, the timer releases A's held jumped copies, and messages 40 to 49 go to every port a second time under the jumped numbers, the weakness of a jump that passes its CRC (W4, known issue 37). Before the timer the same copies were held for as long as B stayed silent.
+    - arb_jump_then_line_rejoins is a listed known failure. Once B's traffic ends, the timer releases A's held jumped copies, and messages 40 to 49 go to every port a second time under the jumped numbers, the weakness of a jump that passes its CRC (W4, known issue 37).
     - The testbench's heartbeat number check counts a held message from its own arrival rather than its release, so a case with HEARTBEAT set fails on a heartbeat that starts during a timer hold, which the path-clear rule allows. Heartbeats around a timer release are checked only by the arbiter unit bench's path-clear check.
