@@ -363,6 +363,7 @@ module mdf_arbiter
   // A lost line keeps its state until the messages it handed over are decided. The down
   // flag is a separate register, set under exactly the condition that sets DOWN.
   logic [1:0] down_next;
+  logic       rejoin_due;
 
   always_comb
     for (int l = 0; l < 2; l++)
@@ -375,7 +376,7 @@ module mdf_arbiter
         line_state[l] <= DOWN;
       else if (down[l])
         line_state[l] <= live[1-l] ? REJOINING : LIVE;
-      else if (rejoining[l] && (down[1-l] || (pop[l] && !is_flush)))
+      else if (rejoining[l] && (down[1-l] || rejoin_due || (pop[l] && !is_flush)))
         line_state[l] <= LIVE;
     end
   end
@@ -431,6 +432,30 @@ module mdf_arbiter
                               (head_session[l] == previous_session[l] && head_seq[l] < previous_seq[l]));
         went_back[l]      <= below_previous[l] || !live[1-l] || (!resync_clear_late && went_back[l]);
       end
+    end
+
+  // REJOIN TIMER
+  // A rejoining line with messages queued is made live once the live line has decided
+  // nothing for RESYNC_TIMEOUT cycles, and its held head then ends as a live hold. The
+  // count restarts while the rejoining line has nothing queued, so it starts no earlier
+  // than the line's first held message, and every message the live line still owes before
+  // that head arrives within the lag. Flushes do not restart it, or a rejoining line that
+  // flushes at full rate would never be taken.
+  logic        rejoin_waiting, rejoin_restart;
+  logic [23:0] rejoin_count;
+
+  assign rejoin_waiting = (rejoining[0] && (desc_valid[0] || in_valid[0] || head_valid[0])) ||
+                          (rejoining[1] && (desc_valid[1] || in_valid[1] || head_valid[1]));
+  assign rejoin_restart = !rejoin_waiting || (live[0] && decided[0]) || (live[1] && decided[1]);
+
+  always_ff @(posedge clk)
+    if (rst || rejoin_restart) begin
+      rejoin_count <= '0;
+      rejoin_due   <= 1'b0;
+    end else begin
+      if (rejoin_count != '1)
+        rejoin_count <= rejoin_count + 24'd1;
+      rejoin_due <= rejoin_count == '1 || rejoin_count + 24'd1 >= cfg.resync_timeout;
     end
 
   // The timer may count once more in the cycle its head leaves. The next head is
@@ -519,15 +544,18 @@ module mdf_arbiter
   // later, so a heartbeat started on the vector always comes before it at the port.
   //
   // A rejoining line whose head is held ahead is left out with everything queued behind it.
-  // Its head can only be taken after a message of the live line that the vector counts from
-  // its hand-over, so the heartbeat still comes first. A hold end or a resync clears the
+  // Its head is taken after a message of the live line that the vector counts from its
+  // hand-over, so the heartbeat still comes first, or once the line is made live by the rejoin
+  // timer or a loss of the live line, when a heartbeat already started can go first. The line
+  // is counted again from the timer's expiry flag, a cycle before it turns live, because with
+  // a GAP_TIMEOUT of 1 the head is taken in the cycle after. A hold end or a resync clears the
   // class for a cycle, which counts the line again and only defers a heartbeat.
   logic [1:0] handed;
   logic       any_handed;
 
   always_comb
     for (int l = 0; l < 2; l++)
-      handed[l] = (desc_valid[l] || in_valid[l] || head_valid[l]) && !(rejoining[l] && cls_ahead[l]);
+      handed[l] = (desc_valid[l] || in_valid[l] || head_valid[l]) && !(rejoining[l] && cls_ahead[l] && !rejoin_due);
 
   assign any_handed = handed != '0;
 

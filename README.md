@@ -39,29 +39,29 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Main holds release 1.4, which is release 1.3 with one RTL fix: after a core reset a subscriber port shows no status and stays blocked until its receive clock has toggled, so a clock that stopped shortly before or during the reset no longer lets the port up on its old in-band status (runs/subscriber_clock_loss.md). The specification and interface also state thirteen behaviours more exactly, among them the count-0 rule, the return after a link loss, the preamble and RX_ER rules, the flush timeout, register bits outside their fields and the QSPI address wrap, and the testbench now checks each behaviour that no check held before (known issue 40). The release run of commit dfc1b3f, from a clean checkout with an empty build folder, passed all 17 steps (runs/release.md), so dfc1b3f is release 1.4. The commits after it add test cases, run records and documents, with no change under rtl/ or constraints/. Release 1.3 was commit 8477f50 (runs/release.md at commit 497745d), release 1.2 commit 086e639 (runs/release.md at commit c78dbf2), release 1.1 commit de27204 and release 1.0 commit 5ae60a8 (runs/release_1_0.md).
+Main holds release 1.5, which is release 1.4 with one RTL change: a rejoin timer in the arbiter makes a rejoining line live once the live line has decided nothing for RESYNC_TIMEOUT core cycles, so a live line that stays up but silent no longer stops the output while the other line rejoins (specification, Line arbitration; runs/rejoin_timer.md). The change was reviewed from the requirements and the specification (doc/design_review.rst, Rejoin timer), the Murphi models follow it, and arb_rejoin_silent_live, which fails on the RTL of 09fa942, passes. The release run of commit 9a551e2, from a clean checkout with an empty build folder, passed all 17 steps (runs/release.md), so 9a551e2 is release 1.5, but core_clk misses 100 MHz on seeds 2 and 3 (known issue 35). The commits after it add two unit bench cases, run records and documents, with no change under rtl/ or constraints/. Release 1.4 was commit dfc1b3f (runs/release.md at commit 4ae2b0f), release 1.3 commit 8477f50 (runs/release.md at commit 497745d), release 1.2 commit 086e639 (runs/release.md at commit c78dbf2), release 1.1 commit de27204 and release 1.0 commit 5ae60a8 (runs/release_1_0.md).
 
-The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/ since release 1.2. Figures below come from the release run of dfc1b3f unless another run is named.
+The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/ since release 1.2. Figures below come from the release run of 9a551e2 unless another run is named.
 
 | item | state | figure, run |
 |---|---|---|
-| the six faults of release 1.3 and the subscriber status after a core reset | met in simulation | each with a case that fails on the RTL before its fix (runs/six_faults.md, runs/subscriber_clock_loss.md) |
-| short and full-length cases, unit benches | met | 147 passed, 0 failed in the release run; 142 short cases and 6 of 6 unit benches in CI from a fresh clone of d2aeaad, which has the seven cases added after the release run |
-| latency | met in simulation | 968 ns worst with a held message (s1_filler_copy), 558 ns without a hold (full_table_line_rate), 936 ns behind a heartbeat (full_24_every_port_hb) and 943 ns in hb_latency_sweep; frames after a completed rejoin are later than 1 us (known issue 5) |
+| a rejoin beside a live line that stays up but silent | met in simulation, with the weaknesses of known issue 41 | arb_rejoin_silent_live and arb_rejoin_timer_lost_both fail on the RTL of 09fa942 and pass; the arbiter unit bench holds the take to RESYNC_TIMEOUT + GAP_TIMEOUT + 3 cycles, + 5 after a flush (runs/rejoin_timer.md) |
+| short and full-length cases, unit benches | met, one known failure | 157 passed, 0 failed and arb_jump_then_line_rejoins as a known failure in the release run (known issue 41); 145 short cases and 6 of 6 unit benches in CI from a fresh clone of 87652bb, with the arbiter bench's 32 cases |
+| latency | met in simulation | 968 ns worst with a held message (s1_filler_copy), 558 ns without a hold (full_table_line_rate), 936 ns behind a heartbeat (full_24_every_port_hb) and 943 ns in hb_latency_sweep; frames after a completed rejoin and messages released by the rejoin timer are later than 1 us (known issues 5 and 41) |
 | rates | met in simulation | 4.928 million 24-byte messages per second on each line and port (full_24_every_port) |
-| line coverage of rtl/ | met | 97.3% over every case |
+| line coverage of rtl/ | met | 97.3% over every case (3,056 of 3,141 lines) |
 | planted bugs | met | 28 of 28 active rows caught, M019 and M021 equivalent, M003 retired |
-| Murphi models of the arbitration | met | the went-back rule with the lone-line mark and the forgotten head, passed in the model step of the release run (runs/model.md; known issue 39) |
-| smoke case on the synthesized netlist | met | passed, 36.5 min |
-| four-state Icarus run, no unknown control output after reset | met | passed, 1,000 samples of 32 control outputs known after reset, 87.3 min |
-| units out of context a third above their clocks | met | on seed 4: lookup 140.69, parser 146.48, arbiter 147.99, host registers 186.95, repack 148.28 and 191.90 on tx_clk, TX MAC 234.80, RX MAC 213.13 and 211.46 MHz against 133 and 166; statistics 148.32 MHz at 8cef7e8 (runs/ooc_stats.md) |
-| whole design synthesized | met | 52,362 LUT4 with carry cells, 43,008 flip-flops, 96 TRELLIS_DPR16X4, 127 of 208 block RAMs (known issue 2) |
-| every clock and hold met on the committed seed and at least one other | met | every clock and hold on all four seeds; core_clk 108.13, 102.03, 100.96 and 100.69 MHz on seeds 4, 1, 2 and 3; tx_clk 161.19, 160.54, 157.55 and 138.56 MHz |
-| 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | missed for core_clk | core_clk +0.752, +0.199, +0.095 and +0.068 ns on seeds 4, 1, 2 and 3, so only seed 4 has 0.5 ns; tx_clk at least +0.783 ns on every seed (known issue 35) |
+| Murphi models of the arbitration | met | the rejoin timer with the went-back rule, the lone-line mark and the forgotten head, 12.7 and 62.1 million states, passed in the model step of the release run (runs/model.md; known issue 39) |
+| smoke case on the synthesized netlist | met | passed, 44.4 min |
+| four-state Icarus run, no unknown control output after reset | met | passed, 1,000 samples of 32 control outputs known after reset, 77.2 min |
+| units out of context a third above their clocks | met | on seed 4: lookup 140.69, parser 146.48, arbiter 152.37, host registers 186.95, repack 148.28 and 191.90 on tx_clk, TX MAC 234.80, RX MAC 213.13 and 211.46, statistics 148.32 MHz against 133 and 166 |
+| whole design synthesized | met | 52,455 LUT4 with carry cells, 43,033 flip-flops, 96 TRELLIS_DPR16X4, 127 of 208 block RAMs (known issue 2) |
+| every clock and hold met on the committed seed and the other seeds | missed on seeds 2 and 3 | every clock and hold on seeds 4 and 1, core_clk 105.24 and 102.36 MHz; core_clk 85.46 MHz on seed 2 and 95.31 MHz on seed 3, every other clock and hold met there; tx_clk 153.16, 160.75, 152.00 and 145.52 MHz on seeds 4, 1, 2 and 3 (known issue 35) |
+| 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | missed for core_clk | core_clk +0.498 and +0.231 ns on seeds 4 and 1, -1.701 and -0.492 ns on seeds 2 and 3; tx_clk at least +1.128 ns on every seed (known issue 35) |
 | every clock crossing listed, synchronized and bounded in the routed delays | met | 33 of 33 crossing rows on all four seeds (doc/clocks_resets.rst, scripts/cdc_check.py) |
-| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from seed 4 of the release run of dfc1b3f; the release of the QSPI data pins at CS_N high closes only if the unknown set-to-output delay of the I/O register is at most 2.66 ns (known issue 1) |
+| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from seed 4 of the release run of 9a551e2; the release of the QSPI data pins at CS_N high closes only if the unknown set-to-output delay of the I/O register is at most 2.56 ns, and the unit needs 3.30 ns of QSPI setup, 1.70 ns inside the interface (known issue 1) |
 | bitstream packs | met | the bit step of the release run |
-| CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of d2aeaad with an empty HOME passed in 885 s (14 min 45 s) beside the release run's routing and four-state steps: planted bugs 884 s, pack 878 s, unit benches 884 s, short cases 864 s (runs/ci_time.md) |
+| CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of 87652bb with an empty HOME passed in 992 s (16 min 32 s) beside the release run's full-length cases, routing and netlist steps (runs/ci_time.md) |
 
 ## Known issues
 
@@ -71,7 +71,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 2. Use is above the plan's estimates in each repack unit (about 3,600 LUTs against 1,500, and 6 block RAMs against 3, the transmit RAMs in 18-bit halves so that every bit is read through the output register) and in the host bus (about 4,400 flip-flops, many of them the copies that keep its settings local to each unit). The template areas of the APPLY boundary added about 600 LUTs and 450 flip-flops to each repack unit, most of it an end slot and compare for each of the 35 areas. A queue of areas in switch order in LUT RAM with one compare at its head now replaces them (review finding B4) and saves 296 LUTs with carry cells and 237 flip-flops per unit out of context, about half of what the areas added, because the free-area search and the busy flags stay (runs/ooc_repack.md, Area queue and UDP fold). The message-type mask with its fixes added about 95 LUTs and 75 flip-flops to each repack unit and 95 LUTs, 140 flip-flops and one EBR to the lookup (runs/type_mask.md). The heartbeat, the path-clear vector and the host registers of release 1.2 added about 3,800 LUTs to the design, so the whole design, 48,098 LUTs with carry cells, is now slightly above the 48,000 LUT estimate, which is an estimate and not a limit (runs/closure_1_2.md). Each repack unit grew by about 360 LUTs and 220 flip-flops for the heartbeat against the plan's 150 and 100 (runs/ooc_repack.md, Heartbeat). The integrity checks of release 1.3 added about 4,100 LUTs and 3,100 flip-flops, to 52,254 LUT4 with carry cells in the release run of 1ba148f, about 9% above the estimate. The floorplan's region budget was not checked again.
 3. Closed in release 1.2. A core reset no longer moves the feed receive taps (review finding C5), as taps_kept_lock_loss and feed_rx_delay_reset show. The testbench's ideal tap model samples correctly within 80 taps of the centred count, so the old walk from 45 damaged no frame at its pins, and the case catches it through assertion 6 and the tap change counts rather than through lost messages.
 4. A 1 us stop of the reference clock stretches the link monitor's frequency window, and both feed lines are reset for another 100 us about 72 us later.
-5. A line that rejoins ahead of the live line holds its messages until the live line reaches them and flushes only for buffer space, so a rejoin completes when the lead fits in the message buffer (specification, Buffers). When it completes, the held run is copied at once and the rejoined line's next messages wait behind it, so their frames start later than 1 us after their last byte, by about 10 ns a held word (review finding L1). A rejoining line waits as long as a live line with its link up stays silent (L3).
+5. A line that rejoins ahead of the live line holds its messages until the live line reaches them and flushes only for buffer space, so a rejoin completes when the lead fits in the message buffer (specification, Buffers). When it completes, the held run is copied at once and the rejoined line's next messages wait behind it, so their frames start later than 1 us after their last byte, by about 10 ns a held word (review finding L1). Beside a live line that stays up and decides nothing, the rejoin timer releases the rejoining line (known issue 41). If the live line is lost while a rejoining line that leads beyond its buffer is flushing, the copies that it flushed are declared a gap (review finding J7).
 6. Two message errors in one packet, one on each line, lose every message after the later one (review finding S7), because it needs two errors in one packet.
 7. GAP_TIMEOUT 0 acts as 1. The read prefetch no longer latches a _LO half (closed in release 1.2, prefetch_burst_before_hi, prefetch_single_before_hi and the host unit bench), but a burst whose _LO word is not ready leaves the latch as it was, as the interface states, and no case makes a _LO word late. A write cut by a core reset may take effect in part, and is reported lost. A message dropped for buffer space whose CRC fails is counted in both BUFFER_DROPS and MSG_CRC_ERRORS.
 8. The RX MAC counts a frame without SFD or of four bytes or fewer in RX_ERRORS through a status word of its own, but not when its FIFO is completely full, and a burst of preamble alone is not counted.
@@ -101,9 +101,15 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 32. Review findings Q7 (a failing empty slot turns the unmatched symbols of its bucket into table errors) and Q8 (two adjacent flipped bits of a type copy, template byte or descriptor word leave its parity unchanged) are left as they are specified. Wherever the scrub could reach a failing word before a lookup, the testbench leaves FIRST_BAD bit 24 open, and integrity_lookup_first is the one case that requires a lookup to report first.
 33. Flip-flops, LUT RAM (the area queues) and the configuration memory are not checked, as the specification's memory table states, because release 1.3 covers the block RAM words that the unit acts on. An upset there is found only where the end-to-end checks catch its effect on a frame. The ECP5's configuration error detection is not used, because no part of this flow has been shown to set it up on a board. The gap log has no check.
 34. A frame built from a failing template word is dropped at the subscriber through its FCS, which the transmit MAC leaves uninverted (review finding T1). The testbench takes a frame in an upset window that arrives whole as good, so a frame that should have carried the uninverted CRC but did not would be caught only where a case pins `damaged_frames`.
-35. The release run of dfc1b3f met every clock and hold on all four seeds, with core_clk at 108.13, 102.03, 100.96 and 100.69 MHz on seeds 4, 1, 2 and 3, but the 0.5 ns margin of release 1.2 holds only on the committed seed 4 (+0.752 ns), with +0.199, +0.095 and +0.068 ns on seeds 1, 2 and 3 (runs/release.md). The worst paths are port 4's close into its slot count on seed 1, the host's integrity report priority on seed 2 and feed B's parser into the CRC verdict on seed 3, 9.80 to 9.93 ns of which 7.81 to 8.40 ns is routing (doc/floorplan.rst). The whole-device figures move by several nanoseconds between small RTL changes: in release 1.3 (8477f50) seed 1 missed core_clk at 95.20 MHz in the arbiter's resync compare while seeds 4 and 3 had the margin, and c094520 gave 92.87 MHz on seed 4 (runs/six_faults.md). The paths are mostly routing between cells of one unit that the placer spreads, and region constraints do not work with this nextpnr (known issue 11).
+35. The release run of 9a551e2 met every clock and hold on the committed seed 4 and on seed 1, with core_clk at 105.24 and 102.36 MHz, but core_clk missed 100 MHz on seed 2 (85.46 MHz, -1.701 ns) and seed 3 (95.31 MHz, -0.492 ns), and the 0.5 ns margin of release 1.2 holds on no seed (+0.498 ns on seed 4) (runs/release.md). The worst core paths of seeds 4 and 2 run in port 4's repack unit from flush_one through the frame's open decision into the flush timeout count, 9.50 and 11.70 ns of which 8.00 and 10.20 ns is routing, with that port's cells spread over columns 34 to 106 on seed 4 (doc/floorplan.rst). Seed 3's is the host's integrity report priority (10.49 ns, 8.78 ns of routing) and seed 1's feed B's parser CRC step (9.77 ns, 7.64 ns of routing). None runs through the arbiter, the only unit whose RTL changed, and the arbiter alone rose from 147.99 to 152.37 MHz. The release run of dfc1b3f met every clock and hold on all four seeds (108.13, 102.03, 100.96 and 100.69 MHz), so the whole-device figures move by several nanoseconds between small RTL changes, as in release 1.3 (8477f50), where seed 1 missed core_clk at 95.20 MHz while seeds 4 and 3 had the margin. The paths are mostly routing between cells of one unit that the placer spreads, and region constraints do not work with this nextpnr (known issue 11). No closure run was made on this RTL beyond the release run and its pre-check (runs/rejoin_timer.md).
 36. Closed. A subscriber receive clock that stopped during a core reset, or within about 1,030 core cycles before its end, let the port come up on its old in-band status for up to about 10 us after the reset. A port now shows no status and stays blocked after a core reset until its receive clock has toggled (runs/subscriber_clock_loss.md), and sublink_stop_before_core_reset and sublink_stop_during_core_reset fail on 497745d and pass on the fix. The feed lines never had the fault, because a core reset also resets their receive side. Left open: a port that comes up before its first toggle while its clock runs is not caught, the 870 ns toggle bound at 10 Mb/s is not tested alone, the link model takes a message whose port window crosses the start of a core reset as either sent or dropped, and where two heartbeat windows overlap it takes the later one. No planted bug covers the new lines.
 37. A resynchronization needs a line whose own numbers went back, or a line that is live alone. While both lines are live, a line that jumps ahead and goes on from the jumped number never resynchronizes, which is what the format allows, and a restart of the numbers within one session, which the format forbids, resynchronizes only on the line that went back. RESYNC_TIMEOUT must exceed the lag between the lines, since a line left alone by the loss of a leader that leads by more, or both lines after a restart with such a lag, send lagging copies twice (runs/model.md). Review findings W3 to W5 are open. Every restart drops the messages that arrive before the count expires, counted as duplicates or stale and not in the gap log (W3). A jump that passes its CRC while the other line is live sends the other line's messages again under the jumped numbers (W4). A rejoining line can hold messages from before a restart of one session and have them taken in place of the new ones (W5). arb_resync_jump_silent_live shows review finding L7 at the pins, a jump on one line while the other is live and silent, and three more cases show the rule's other consequences (sim/tb/README.md, Resynchronization cases). No case places a take or live hold within two cycles of a head that went back, a live hold that clears the mark, or a rejoining line whose numbers go back. The testbench's reference model followed the replaced every-line rule until these cases, and the short cases passed with it because none of them reached the difference.
 38. Closed. The parser out of context missed its 133 MHz bar at 130.96 MHz on seed 4, on the descriptor queue's read path, where Yosys had placed a bypass LUT behind the block RAM outputs for a read of the row being written. A fetch never reads that row, so the queue array now carries no_rw_check, with a simulation check in the parser that fires on such a read (runs/ooc_parser.md). The parser reached 146.48 MHz and the arbiter, with the went-back rule, 157.33 MHz in the stopped release run of f2a5ddd (runs/six_faults.md). The check fired on a copy whose write address followed the fetched slot, but the parser unit bench never fetches in the cycle of a write, so only the top-level cases exercise it, and how often they do was not counted.
-39. `make model` checks the lone-line mark and the forgotten head in 10.3 and 49.6 million states, 124 s and 96 s with the verifiers' threads on 15 cores (runs/model.md), but with one thread the two models take 449 s and 1,096 s, beyond the 300 s limit of each, and two runs under load were killed at the limit, one at a load average of 71 and one on ffff488 beside CI, whose message model had 7.5 million states after 293 s. The same commit then passed on a quieter machine in 114 s and 83 s. CI does not run the models, and the release runs them on a machine shared with its other steps. The pipeline model has no restart run and no liveness property.
+39. `make model` checks the rejoin timer with the lone-line mark and the forgotten head in 12.7 and 62.1 million states, 160 s and 161 s with the verifiers' threads on 15 cores at a load average of 15 to 21 (runs/model.md, commit 8c74bc5), but with one thread the two models take 545 s and 1,366 s, beyond the 300 s limit of each, and two runs under load were killed at the limit, one at a load average of 71 and one on ffff488 beside CI, whose message model had 7.5 million states after 293 s. The same commit then passed on a quieter machine in 114 s and 83 s. CI does not run the models, and the release runs them on a machine shared with its other steps. The pipeline model has no restart run and no liveness property.
 40. Closed. The behaviours that the specification and interface state and no testbench check held each have a case: qspi_address_wrap (the QSPI address wraps from 0xFFFFFC to 0), feed_false_carrier and sublink_false_carrier (false carrier leaves the in-band status as it was), preamble_rules (RX_ER on a 0x55 preamble byte, a foreign byte before the SFD, a preamble burst alone), flush_one_message (FLUSH_TIMEOUT 1 and 2), gap_messages_saturated (GAP_MESSAGES adds the saturated count, which the top-level check compares in every case), feed_link_down and feed_false_carrier (LINE_DOWN exactly 1 and 0) and latency_next_not_fit (the 1 us of a frame closed because the next message does not fit, which the latency check includes). RX_ERRORS and LINE_DOWN are still compared with the model only through the cases' expectations. False carrier is sent only in idle time at 1,000 Mb/s, a FLUSH_TIMEOUT from 3 up to the first message's beats also gives one message per frame and is not checked, and a frame closed by a message that does not fit is timed only on an idle port where neither an APPLY boundary nor the flush timeout could have closed it. A line that keeps receiving frames while its link is down, which a PHY does not do, is back up to one frame time after the 200 us, as the specification states, and no case shows it.
+41. The rejoin timer ends a rejoin beside a live line that stays up and decides nothing, RESYNC_TIMEOUT + GAP_TIMEOUT + 3 core cycles after the later of that line's last decision and the rejoining line's first hand-over, and 2 cycles later when a flush reloads the held head just before (specification, Line arbitration; runs/rejoin_timer.md). Its weaknesses, from the review of the change (doc/design_review.rst, J1 to J12) and its tests, are these.
+    - While it waits, the rejoining line flushes once its buffer is full, so at full rate nearly every message of the wait is lost, about 4,870 of 24 bytes at the reset value of 1 ms (J1). In arb_rejoin_silent_live, at one message every 8 us, 66 are flushed and declared a gap with the 20 lost on both lines. Taking the line at its flush point instead skipped a message that a live line lagging beyond the buffer still delivered, so RESYNC_TIMEOUT is best set a little above the largest lag.
+    - A line that comes up first with no traffic makes the other line rejoin behind it and wait as long (J2). A message released by the timer leaves about RESYNC_TIMEOUT after its last byte, and copies queued behind the released run miss 1 us by up to about 5 us (J3). No counter or status tells an expiry apart from a loss on both lines, and heartbeats go on through the wait (J5).
+    - A restart of the numbers within one session, which the format forbids, or a jump that passed its CRC, behind a live line that stays silent, still stops the output until the numbers climb past the expected one, because the other line is never marked (J4). Marking a line whose partner has decided nothing for RESYNC_TIMEOUT was tried and sent lagging copies twice in four unit bench cases.
+    - arb_jump_then_line_rejoins is a listed known failure. Once B's traffic ends, the timer releases A's held jumped copies, and messages 40 to 49 go to every port a second time under the jumped numbers, the weakness of a jump that passes its CRC (W4, known issue 37).
+    - The testbench's heartbeat number check counts a held message from its own arrival rather than its release, so a case with HEARTBEAT set fails on a heartbeat that starts during a timer hold, which the path-clear rule allows. Heartbeats around a timer release are checked only by the arbiter unit bench's path-clear check.
