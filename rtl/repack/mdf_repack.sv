@@ -815,7 +815,6 @@ module mdf_repack
   logic [10:0] frame_length;
   logic [11:0] frame_room;                      // MAX_PAYLOAD less frame_length
   logic [7:0]  frame_max_messages;
-  logic [23:0] flush_left;
   logic        close_at_eop;
   logic        close_pending;                   // completed at a first beat and not yet closed
   logic [4:0]  frame_slot;
@@ -856,6 +855,7 @@ module mdf_repack
   logic        ends_or_refused;
   logic [7:0]  open_max_messages;
   logic [23:0] open_flush_timeout;
+  logic        open_timeout_one;                // open_flush_timeout is 1
   logic        fits;
   // Copies of the take flags and of fits decide for the frame registers alone. The decision
   // also feeds the ring write, and with one copy the placer put its LUTs between the two, far
@@ -874,7 +874,7 @@ module mdf_repack
   logic [11:0] room_if_opened;
   logic [21:0] sum_if_joined;
   logic [15:0] sum_if_opened;
-  logic        flush_one;                       // flush_left is 1
+  logic        flush_one;                       // one cycle of the flush timeout left
 
   assign link_down = !link_seen || !limits.enable;
 
@@ -895,6 +895,7 @@ module mdf_repack
   always_ff @(posedge clk) begin
     open_max_messages  <= limits.max_messages;
     open_flush_timeout <= limits.flush_timeout;
+    open_timeout_one   <= limits.flush_timeout == 24'd1;
 
     fits            <= 12'(bus_stage.length) <= frame_room;
     fits_stage      <= 12'(bus_stage.length) <= frame_room;
@@ -1021,8 +1022,6 @@ module mdf_repack
       next_seq_after     <= 64'd2;
       numbered           <= 1'b0;
       numbered_from      <= 1'b0;
-      flush_left         <= '0;
-      flush_one          <= 1'b0;
     end else begin
       if (switch_frame && build_restart) restart_pending <= 1'b1;
       else if (restart_now)              restart_pending <= 1'b0;
@@ -1040,9 +1039,6 @@ module mdf_repack
         next_seq       <= next_seq_after;
         next_seq_after <= next_seq_after + 64'd1;
       end
-
-      if (flush_left != 24'd0) flush_left <= flush_left - 24'd1;
-      flush_one <= flush_left == 24'd2;
 
       if (last_beat)  message_active <= 1'b0;
 
@@ -1064,8 +1060,6 @@ module mdf_repack
           frame_count        <= 8'd1;
           frame_length       <= 11'(beat.length);
           frame_max_messages <= open_max_messages;
-          flush_left         <= open_flush_timeout;
-          flush_one          <= open_flush_timeout == 24'd1;
           frame_slot         <= slot_alloc[4:0];
           frame_area         <= template_area;
           frame_ip_sum       <= template_ip_sum;
@@ -1085,6 +1079,43 @@ module mdf_repack
         close_pending  <= 1'b0;
         close_at_eop   <= 1'b0;
       end
+    end
+
+  // FLUSH TIMEOUT
+  // The count is loaded a cycle after the open and one lower, to keep the open decision off
+  // the 24 count bits and their carry chain. flush_left is stale in the cycle after an open,
+  // and flush_one then comes from reload_one.
+  logic [23:0] flush_left;
+  logic        flush_opened;                    // a frame opened in the last cycle
+  logic [23:0] flush_reload;                    // its timeout less one, 0 for none
+  logic        reload_one;                      // flush_reload is 1
+  logic        flush_two;                       // flush_left is 2
+
+  always_ff @(posedge clk) begin
+    flush_reload <= open_flush_timeout - 24'(open_flush_timeout != 24'd0);
+    reload_one   <= open_flush_timeout == 24'd2;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      flush_opened <= 1'b0;
+      flush_left   <= '0;
+      flush_two    <= 1'b0;
+      flush_one    <= 1'b0;
+    end else begin
+      flush_opened <= take_frame && opens_frame;
+
+      if (flush_opened) begin
+        flush_left <= flush_reload;
+        flush_two  <= flush_reload == 24'd2;
+      end else begin
+        if (flush_left != 24'd0) flush_left <= flush_left - 24'd1;
+        flush_two <= flush_left == 24'd3;
+      end
+
+      if (take_frame && opens_frame) flush_one <= open_timeout_one;
+      else if (flush_opened)         flush_one <= reload_one;
+      else                           flush_one <= flush_two;
     end
 
   // RING WRITE
