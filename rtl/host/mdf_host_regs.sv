@@ -568,9 +568,13 @@ module mdf_host_regs
   // INTEGRITY REPORTS
   // Every source is registered here first, since the ports' reports cross the die. Sources are
   // listed by memory number, so the lowest valid index is the report that FIRST_BAD takes. The
-  // choice is made in three groups and then across them, one register apart. The status and IRQ
-  // events are registered as well, so they are set in the cycle that FIRST_BAD latches.
+  // choice is made in blocks of up to three sources, then across the blocks of each group and then
+  // across the three groups, one register apart. The first two steps gather sources from the whole
+  // die, so each step is a priority of at most three and needs no more than two LUT levels. The
+  // status and IRQ events pass the same number of registers, so they are set in the cycle that
+  // FIRST_BAD latches.
   localparam int         REPORTS     = 22;         // symbol, type, stats x2, descriptor x2, template x8, slot x8
+  localparam int         BLOCKS      = 8;
   localparam int         GROUPS      = 3;
   localparam logic [2:0] MEMORY_SLOT = INTEG_SLOT;
 
@@ -582,45 +586,54 @@ module mdf_host_regs
     else                  return MEMORY_SLOT;
   endfunction
 
-  function automatic int group_of(input int source);
-    return source < 6 ? 0 : source < 14 ? 1 : 2;
+  // groups of 6, 8 and 8 sources in blocks of 3 3, 3 3 2 and 3 3 2
+  function automatic int block_of(input int source);
+    return source < 6 ? source / 3 : source < 14 ? 2 + (source - 6) / 3 : 5 + (source - 14) / 3;
   endfunction
 
-  integ_report_t [REPORTS-1:0] report_arrival, report_stage;
-  logic [REPORTS-1:0]          report_valid;
-  logic [REPORTS-1:0]          report_first;            // lowest valid source of its group alone
-  logic [6:0]                  integrity_events;
+  function automatic int group_of(input int block);
+    return block < 2 ? 0 : block < 5 ? 1 : 2;
+  endfunction
+
+  integ_report_t [REPORTS-1:0] report_arrival;
+  logic [REPORTS-1:0]          arrival_valid;
+  integ_report_t [BLOCKS-1:0]  block_next, block_report;
+  logic [6:0]                  event_stage, integrity_events;
   integ_report_t [GROUPS-1:0]  group_next, group_report;
   integ_report_t               first_report;
 
-  // Two stages, because the placer keeps the first beside the ports and the table, across the die from
-  // the priority logic below.
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      report_arrival <= '0;
-      report_stage   <= '0;
-    end else begin
-      report_arrival <= {report_slot, report_template, report_desc, stats_sent_report, report_stats,
-                         report_type, report_symbol};
-      report_stage   <= report_arrival;
-    end
+    if (rst) report_arrival <= '0;
+    else     report_arrival <= {report_slot, report_template, report_desc, stats_sent_report, report_stats,
+                                report_type, report_symbol};
 
+  // block priority
   always_comb begin
     for (int source = 0; source < REPORTS; source++)
-      report_valid[source] = report_stage[source].valid;
+      arrival_valid[source] = report_arrival[source].valid;
 
-    for (int source = 0; source < REPORTS; source++) begin
-      report_first[source] = report_valid[source];
-      for (int lower = 0; lower < source; lower++)
-        if (group_of(lower) == group_of(source) && report_valid[lower]) report_first[source] = 1'b0;
+    block_next = '0;
+    for (int source = REPORTS - 1; source >= 0; source--)
+      if (arrival_valid[source])
+        block_next[block_of(source)] = '{valid: 1'b1, memory: source_memory(source),
+                                          scrub: report_arrival[source].scrub, address: report_arrival[source].address};
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      block_report <= '0;
+      event_stage  <= '0;
+    end else begin
+      block_report <= block_next;
+      event_stage  <= {|arrival_valid[21:14], |arrival_valid[13:6], arrival_valid[5], arrival_valid[4],
+                       |arrival_valid[3:2], arrival_valid[1], arrival_valid[0]};
     end
 
+  // group priority
+  always_comb begin
     group_next = '0;
-    for (int source = 0; source < REPORTS; source++)
-      if (report_first[source])
-        group_next[group_of(source)] = group_next[group_of(source)] |
-                                       integ_report_t'({1'b1, source_memory(source), report_stage[source].scrub,
-                                                        report_stage[source].address});
+    for (int block = BLOCKS - 1; block >= 0; block--)
+      if (block_report[block].valid) group_next[group_of(block)] = block_report[block];
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -634,8 +647,7 @@ module mdf_host_regs
 
   always_ff @(posedge clk or posedge rst)
     if (rst) integrity_events <= '0;
-    else     integrity_events <= {|report_valid[21:14], |report_valid[13:6], report_valid[5], report_valid[4],
-                                  |report_valid[3:2], report_valid[1], report_valid[0]};
+    else     integrity_events <= event_stage;
 
   // first bad word, cleared by a core reset
   logic first_bad_clear;
@@ -725,7 +737,8 @@ module mdf_host_regs
     always_ff @(posedge clk or posedge sys_rst)
       if (sys_rst) port_shadow[port] <= PORT_RESET;
       else begin
-        if (write_select[BASE + 0]) {port_shadow[port].mask_copy, port_shadow[port].enable} <= port_wdata_stage[port][1:0];
+        if (write_select[BASE + 0])
+          {port_shadow[port].mask_copy, port_shadow[port].enable} <= port_wdata_stage[port][1:0];
         if (write_select[BASE + 1]) port_shadow[port].dst_mac[47:32] <= port_wdata_stage[port][15:0];
         if (write_select[BASE + 2]) port_shadow[port].dst_mac[31:0]  <= port_wdata_stage[port];
         if (write_select[BASE + 3]) port_shadow[port].dst_ip         <= port_wdata_stage[port];
