@@ -264,15 +264,23 @@ module mdf_arbiter
   // The high half compares 33 bits, so an expected number of 2^64 (expected_top, or
   // head_top of the other head) puts every head of the session below it without a term
   // after the register.
+  //
+  // Every equality is taken as neither below nor above, from two carry chains. A LUT tree
+  // for 32 bits behind the select is four levels at best, and synthesis stretches it
+  // further in the full design, where the chains keep a single LUT level in front of them.
+  // The above compare carries one extra bit, so that alumacc cannot fold it into the below
+  // compare of the same operands and derive the equality from a LUT tree again.
   logic [1:0]       update_late;
   logic [1:0][31:0] next_session;
   logic [1:0][63:0] next_seq;
   logic [1:0]       early_ses_eq, early_ses_lt, other_ses_eq, other_ses_lt;
   logic [1:0][1:0]  early_half_eq, early_half_lt;   // [line][high half]
   logic [1:0][1:0]  other_half_eq, other_half_lt;
+  logic [1:0]       early_ses_below, early_ses_above, other_ses_below, other_ses_above;
+  logic [1:0][1:0]  early_half_below, early_half_above, other_half_below, other_half_above;
   logic [1:0]       early_seq_eq, early_seq_lt, other_seq_eq, other_seq_lt;
   logic [1:0]       ses_eq, ses_lt, seq_eq, seq_lt;
-  logic             low_ses_lt, low_ses_eq, low_seq_lt;
+  logic             low_ses_lt, low_ses_eq, low_high_lt, low_high_eq, low_low_le;
 
   always_comb
     for (int l = 0; l < 2; l++) begin
@@ -280,20 +288,34 @@ module mdf_arbiter
       next_seq[l]     = head_empty[l] ? in_desc[l].seq     : head_seq[l];
     end
 
+  always_comb
+    for (int l = 0; l < 2; l++) begin
+      early_ses_below[l] = next_session[l] < expected_session;
+      early_ses_above[l] = {expected_session, 1'b1} < {next_session[l], 1'b0};
+      other_ses_below[l] = next_session[l] < head_session[1-l];
+      other_ses_above[l] = {head_session[1-l], 1'b1} < {next_session[l], 1'b0};
+
+      early_half_below[l][0] = next_seq[l][31:0] < expected_seq[31:0];
+      early_half_above[l][0] = {expected_seq[31:0], 1'b1} < {next_seq[l][31:0], 1'b0};
+      other_half_below[l][0] = next_seq[l][31:0] < head_next[1-l][31:0];
+      other_half_above[l][0] = {head_next[1-l][31:0], 1'b1} < {next_seq[l][31:0], 1'b0};
+
+      early_half_below[l][1] = {1'b0, next_seq[l][63:32]} < {expected_top, expected_seq[63:32]};
+      early_half_above[l][1] = {expected_top, expected_seq[63:32], 1'b1} < {1'b0, next_seq[l][63:32], 1'b0};
+      other_half_below[l][1] = {1'b0, next_seq[l][63:32]} < {head_top[1-l], head_next[1-l][63:32]};
+      other_half_above[l][1] = {head_top[1-l], head_next[1-l][63:32], 1'b1} < {1'b0, next_seq[l][63:32], 1'b0};
+    end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      early_ses_eq[l] <= next_session[l] == expected_session;
-      early_ses_lt[l] <= next_session[l] <  expected_session;
-      other_ses_eq[l] <= next_session[l] == head_session[1-l];
-      other_ses_lt[l] <= next_session[l] <  head_session[1-l];
-      early_half_eq[l][0] <= next_seq[l][31:0] == expected_seq[31:0];
-      early_half_lt[l][0] <= next_seq[l][31:0] <  expected_seq[31:0];
-      other_half_eq[l][0] <= next_seq[l][31:0] == head_next[1-l][31:0];
-      other_half_lt[l][0] <= next_seq[l][31:0] <  head_next[1-l][31:0];
-      early_half_eq[l][1] <= {1'b0, next_seq[l][63:32]} == {expected_top, expected_seq[63:32]};
-      early_half_lt[l][1] <= {1'b0, next_seq[l][63:32]} <  {expected_top, expected_seq[63:32]};
-      other_half_eq[l][1] <= {1'b0, next_seq[l][63:32]} == {head_top[1-l], head_next[1-l][63:32]};
-      other_half_lt[l][1] <= {1'b0, next_seq[l][63:32]} <  {head_top[1-l], head_next[1-l][63:32]};
+      early_ses_eq[l]  <= !early_ses_below[l] && !early_ses_above[l];
+      early_ses_lt[l]  <= early_ses_below[l];
+      other_ses_eq[l]  <= !other_ses_below[l] && !other_ses_above[l];
+      other_ses_lt[l]  <= other_ses_below[l];
+      early_half_eq[l] <= ~early_half_below[l] & ~early_half_above[l];
+      early_half_lt[l] <= early_half_below[l];
+      other_half_eq[l] <= ~other_half_below[l] & ~other_half_above[l];
+      other_half_lt[l] <= other_half_below[l];
     end
     update_late <= {2{!rst && update}};
   end
@@ -311,16 +333,27 @@ module mdf_arbiter
       seq_lt[l] = update_late[l] ? other_seq_lt[l] : early_seq_lt[l];
     end
 
-  // head order, needed also for a head just loaded
-  assign low_ses_lt = head_session[0] <  head_session[1];
-  assign low_ses_eq = head_session[0] == head_session[1];
-  // in two halves, so that two short carry chains run side by side
-  logic low_high_lt, low_high_eq, low_low_lt;
+  // HEAD ORDER
+  // a_low is needed also for a head just loaded, so the order of the two heads is compared
+  // a cycle early on the values they will hold and joined in the next cycle. Head A at or
+  // below head B is the same as below head B plus one, which the carry of head_next covers.
+  logic order_ses_below, order_ses_above, order_high_below, order_high_above, order_low_above;
 
-  assign low_high_lt = {1'b0, head_seq[0][63:32]} <  {head_top[1], head_next[1][63:32]};
-  assign low_high_eq = {1'b0, head_seq[0][63:32]} == {head_top[1], head_next[1][63:32]};
-  assign low_low_lt  = head_seq[0][31:0]  <  head_next[1][31:0];
-  assign low_seq_lt  = low_high_lt || (low_high_eq && low_low_lt);
+  always_comb begin
+    order_ses_below  = next_session[0] < next_session[1];
+    order_ses_above  = {next_session[1], 1'b1} < {next_session[0], 1'b0};
+    order_high_below = next_seq[0][63:32] < next_seq[1][63:32];
+    order_high_above = {next_seq[1][63:32], 1'b1} < {next_seq[0][63:32], 1'b0};
+    order_low_above  = {next_seq[1][31:0], 1'b1} < {next_seq[0][31:0], 1'b0};
+  end
+
+  always_ff @(posedge clk) begin
+    low_ses_lt  <= order_ses_below;
+    low_ses_eq  <= !order_ses_below && !order_ses_above;
+    low_high_lt <= order_high_below;
+    low_high_eq <= !order_high_below && !order_high_above;
+    low_low_le  <= !order_low_above;
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
@@ -341,7 +374,7 @@ module mdf_arbiter
       cls_ahead[l]   <= valid && known && ((!s_lt && !s_eq) || (s_eq && !q_eq && !q_lt));
       cls_session[l] <= known && !s_lt && !s_eq;
     end
-    a_low <= low_ses_lt || (low_ses_eq && low_seq_lt);
+    a_low <= low_ses_lt || (low_ses_eq && (low_high_lt || (low_high_eq && low_low_le)));
   end
 
   // EXPECTED NUMBER
@@ -567,8 +600,8 @@ module mdf_arbiter
   // Words are freed in queue order. A drop behind a taken message of the same line
   // waits until that copy is done, then the pointer jumps to the latest decided end.
   // Decisions and copy releases are registered first to keep the pointer arithmetic
-  // off the decision path.
-  logic [1:0]      decided_take;
+  // off the decision path. An update pops only the line it takes, so a line decided in
+  // the cycle of count_take was taken, and the line select stays off this path.
   logic [1:0][8:0] decided_at;
   logic            copied, copied_line;
   logic [8:0]      copied_end;
@@ -580,7 +613,6 @@ module mdf_arbiter
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       decided[l]      <= !rst && pop[l];
-      decided_take[l] <= update && x == 1'(l);
       decided_at[l]   <= head_end[l];
     end
     copied      <= !rst && release_valid;
@@ -594,7 +626,7 @@ module mdf_arbiter
       logic [2:0] pending_next;
       logic [8:0] end_next, target;
       done         = copied && copied_line == 1'(l);
-      pending_next = pending[l] + 3'(decided[l] && decided_take[l]) - 3'(done);
+      pending_next = pending[l] + 3'(decided[l] && count_take) - 3'(done);
       end_next     = decided[l] ? decided_at[l] : decided_end[l];
       target       = pending_next == 3'd0 ? end_next : copied_end;
 
