@@ -334,9 +334,8 @@ module mdf_arbiter
     end
 
   // HEAD ORDER
-  // a_low is needed also for a head just loaded, so the order of the two heads is compared
-  // a cycle early on the values they will hold and joined in the next cycle. Head A at or
-  // below head B is the same as below head B plus one, which the carry of head_next covers.
+  // a_low is needed also for a head just loaded, so the two heads are compared a cycle early
+  // on the values they will hold, and the halves are joined in the next cycle.
   logic order_ses_below, order_ses_above, order_high_below, order_high_above, order_low_above;
 
   always_comb begin
