@@ -653,25 +653,19 @@ module mdf_arbiter
   // The log starts a cycle after the gap decision, from event_gap, to keep the decision
   // off the log enables. The expected number of the decision cycle is kept until then,
   // and no hold can end in that cycle because every class is clear after it.
-  logic       log_busy_next;
-  logic [2:0] log_step_next;
+  logic log_busy_next;
 
   assign log_busy_next = !rst && (event_gap || (log_busy && log_step != 3'd4));
 
-  always_comb
-    if (rst)
-      log_step_next = 3'd0;
-    else if (event_gap)
-      log_step_next = 3'd1;
-    else if (log_step == 3'd4)
-      log_step_next = 3'd0;
-    else if (log_busy)
-      log_step_next = log_step + 3'd1;
-    else
-      log_step_next = log_step;
-
   always_ff @(posedge clk) begin
-    log_step  <= log_step_next;
+    if (rst)
+      log_step <= 3'd0;
+    else if (event_gap)
+      log_step <= 3'd1;
+    else if (log_step == 3'd4)
+      log_step <= 3'd0;
+    else if (log_busy)
+      log_step <= log_step + 3'd1;
     log_busy  <= log_busy_next;
     hold_room <= room_next && !log_busy_next;
 
@@ -689,13 +683,14 @@ module mdf_arbiter
       log_count <= log_span[63:32] != '0 ? '1 : log_span[31:0];
   end
 
-  // The word is registered from the next step, so the block RAM's data input comes straight
-  // from flip-flops. The field of each write step holds still in the cycle before it.
+  // The word is registered a step ahead, so the block RAM's data input comes straight from
+  // flip-flops. A log starts only from step 0, because no gap is decided while the log is
+  // busy, and the field of each write step holds still in the cycle before it.
   always_ff @(posedge clk)
-    case (log_step_next)
-      3'd1:    log_word <= log_session;
-      3'd2:    log_word <= log_first[63:32];
-      3'd3:    log_word <= log_first[31:0];
+    case (log_step[1:0])
+      2'd0:    log_word <= log_session;
+      2'd1:    log_word <= log_first[63:32];
+      2'd2:    log_word <= log_first[31:0];
       default: log_word <= log_count;
     endcase
 
