@@ -84,7 +84,6 @@ module mdf_parser
     logic [1:0]  shift;                         // lane of the first byte
     logic [7:0]  left;                          // bytes left from the start of this word
     logic [3:0]  trailing;                      // lanes after the last byte in the last word
-    logic [15:0] crc;
     logic [1:0]  word_count;
     logic        length_ok;                     // format checks of the length field
     logic        fits;                          // buffer space for the whole message
@@ -121,8 +120,14 @@ module mdf_parser
     else if (fifo_valid && fifo_ready) cur_valid <= 1'b1;
     else if (go)                       cur_valid <= 1'b0;
 
+  // The CRC trees take their own copy of the word, so that it can be placed beside them. The
+  // copy loads on fifo_ready alone, which keeps synthesis from merging it with cur. It differs
+  // from cur only while cur_valid is low, and nothing reads it then.
+  logic [31:0] crc_source;
+
   always_ff @(posedge clk) begin
     if (fifo_valid && fifo_ready) cur <= fifo_word;
+    if (fifo_ready) crc_source <= fifo_word.data;
     if (go) prev <= cur.data[23:0];
   end
 
@@ -146,36 +151,12 @@ module mdf_parser
   logic [31:0] spill;                           // bytes from lane shift on, last word of a message
   logic [7:0]  length_low;                      // low byte of the length field
   logic [7:0]  carry_bytes;
-  logic [15:0] crc_word;
-  logic [15:0] crc_verdict;                     // zero when the message ends in this word with a good CRC
-  logic [1:0]  start_lane;
-  logic [15:0] crc_start;
 
   assign word         = cur.data;
   assign status       = cur.sof && cur.eof;
   assign length_low   = aligned[23:16];
   assign tail_bytes   = (!cur.eof || cur.tail == 2'd0) ? 3'd4 : {1'b0, cur.tail};
   assign carry_bytes  = (p.shift == 2'd0) ? 8'd0 : 8'd4 - {6'd0, p.shift};
-  assign start_lane   = (p.phase == HEADER) ? 2'd2 : p.left[1:0];
-
-  // The verdict runs the whole word with the lanes after the message cleared. Zero bytes after a
-  // CRC of zero leave it zero and never make a nonzero CRC zero, so the result is zero exactly
-  // when the message CRC is good.
-  mdf_crc16_step crc_step (.crc(p.crc), .data(word), .lanes(4'b1111), .next(crc_word));
-  // The verdict splits its data bits unlike the running CRC, so that synthesis can build fewer
-  // of its parts from those of the running CRC and chain the two trees.
-  mdf_crc16_step #(.SPLIT_LOW(1'b1)) verdict_step (
-    .crc(p.crc), .data(word), .lanes(~p.trailing), .next(crc_verdict)
-  );
-
-  always_comb begin
-    case (start_lane)
-      2'd0:    crc_start = 16'hFFFF;
-      2'd1:    crc_start = crc16_word(16'hFFFF, {word[23:0], 8'd0}, 3'd3);
-      2'd2:    crc_start = crc16_word(16'hFFFF, {word[15:0], 16'd0}, 3'd2);
-      default: crc_start = crc16_word(16'hFFFF, {word[7:0], 24'd0}, 3'd1);
-    endcase
-  end
 
   always_comb
     case (p.shift)
@@ -192,6 +173,58 @@ module mdf_parser
       2'd3:    spill = {word[7:0],  24'd0};
       default: spill = word;
     endcase
+
+  // RUNNING CRC
+  // The CRC runs on every word. Where a message or the packet header ends or begins, it is
+  // reseeded from the bytes after that lane, or to 0xFFFF when the next message starts with
+  // the following word. The running CRC is crc_state ^ crc_data, so that the word passes only
+  // its own tree before a register and the state tree reads registers alone. A reseed loads
+  // crc_state with 0xFFFF run over as many zero bytes as the word has from the start lane on,
+  // and crc_data with the word's own bytes from that lane.
+  logic        verdict_word;                    // word_index is VERDICT_WORD
+  logic        crc_reseed;
+  logic [1:0]  start_lane;
+  logic [3:0]  crc_lanes;
+  logic [15:0] crc_seed;
+  logic [15:0] crc_state;
+  logic [15:0] crc_data;
+  logic [15:0] crc_state_next;
+  logic [15:0] crc_data_next;
+  logic [15:0] crc_residue;                     // zero when the message ends in this word with a good CRC
+
+  assign crc_reseed = (p.phase == HEADER && verdict_word) || p.ends_here;
+  assign start_lane = (p.phase == HEADER) ? 2'd2 : p.left[1:0];
+  assign crc_lanes  = crc_reseed ? trailing_lanes(start_lane) : 4'b1111;
+
+  always_comb
+    case (start_lane)
+      2'd0:    crc_seed = 16'hFFFF;
+      2'd1:    crc_seed = crc16_word(16'hFFFF, 32'd0, 3'd3);
+      2'd2:    crc_seed = crc16_word(16'hFFFF, 32'd0, 3'd2);
+      default: crc_seed = crc16_word(16'hFFFF, 32'd0, 3'd1);
+    endcase
+
+  // The verdict runs the whole word with the lanes after the message cleared. Zero bytes after a
+  // CRC of zero leave it zero and never make a nonzero CRC zero, so the residue is zero exactly
+  // when the message CRC is good.
+  mdf_crc16_step crc_step (
+    .state(crc_state), .data_part(crc_data), .data(crc_source), .lanes(crc_lanes),
+    .check_lanes(~p.trailing), .next_state(crc_state_next), .next_data(crc_data_next),
+    .residue(crc_residue)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      verdict_word <= 1'b0;
+      crc_state    <= '0;
+      crc_data     <= '0;
+    end else begin
+      verdict_word <= pn.word_index == 4'(VERDICT_WORD);
+      if (go) begin
+        crc_state <= crc_reseed ? crc_seed : crc_state_next;
+        crc_data  <= crc_data_next;
+      end
+    end
 
   // LENGTH CHECKS
   // The lane mux in front of the length compares was the longest path, so the checks run on the
@@ -298,13 +331,6 @@ module mdf_parser
     extra_set   = 1'b0;
     end_set     = 1'b0;
 
-    // The CRC runs on every word. Where a message or the packet header ends or begins, it is
-    // reseeded from the bytes after that lane, or to 0xFFFF when the next message starts with
-    // the following word.
-    if (go)
-      pn.crc = (p.phase == HEADER && p.word_index == 4'(VERDICT_WORD))
-               || p.ends_here ? crc_start : crc_word;
-
     // A frame that lost its end is cut before the next start or status word is parsed.
     cut            = 1'b0;
     cut_header     = 1'b0;
@@ -396,7 +422,7 @@ module mdf_parser
           endcase
 
         // frame verdict, counted once under the first failing group
-        if (phase == HEADER && p.word_index == 4'(VERDICT_WORD)) begin
+        if (phase == HEADER && verdict_word) begin
           pn.phase = SKIP;
           if (!p.eth_ok)
             ev.filtered = 1'b1;
@@ -497,8 +523,8 @@ module mdf_parser
         // message step, because the next phase waits for the whole step. A message step that
         // neither ends the packet nor begins a message leaves in_header and accepted as they are.
         if (cur.eof) begin
-          cut_header     = phase == HEADER && p.word_index != 4'(VERDICT_WORD);
-          cut_verdict    = phase == HEADER && p.word_index == 4'(VERDICT_WORD) && header_good;
+          cut_header     = phase == HEADER && !verdict_word;
+          cut_verdict    = phase == HEADER && verdict_word && header_good;
           cut_payload    = phase == PAYLOAD && !message_skip && !cut_begun;
           cut_next       = cut_begun;
           cut            = cut_header || cut_verdict || cut_payload || cut_next;
@@ -602,7 +628,7 @@ module mdf_parser
     end_in_header <= p.in_header;
     end_accepted  <= p.accepted;
     for (int nibble = 0; nibble < 4; nibble++)
-      end_crc_nonzero[nibble] <= |crc_verdict[4*nibble +: 4];
+      end_crc_nonzero[nibble] <= |crc_residue[4*nibble +: 4];
     end_remaining <= p.remaining;
     end_base      <= p.base;
   end
