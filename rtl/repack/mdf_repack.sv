@@ -281,17 +281,19 @@ module mdf_repack
   logic        slots_full;
   logic        take_opens;                      // a taken message opens a frame
   logic        heartbeat_start;
+  (* keep *) logic start_ready;                // heartbeat_start less slots_full
   logic        took;
   logic        opened;                          // take_opens or heartbeat_start a cycle later
 
   // A first beat can follow a heartbeat by two cycles, before slot_alloc counts the heartbeat's
-  // slot, so a slot taken in the last two cycles is counted here as well.
+  // slot, so a slot taken in the last two cycles is counted here as well. The heartbeat enters
+  // as start_ready and slots_full itself, so the loop closes in one LUT beside the register.
   always_ff @(posedge clk) begin
     ring_read  <= ring_binary(ring_read_seen);
     slot_read  <= slot_binary(slot_read_seen);
     ring_free  <= 14'(RING_BYTES) - (ring_reserved - ring_read);
     slots_full <= (slot_alloc - slot_read) == 6'(SLOTS) ||
-                  ((heartbeat_start || opened) && (slot_alloc - slot_read) == 6'(SLOTS - 1));
+                  ((opened || (start_ready && !slots_full)) && (slot_alloc - slot_read) == 6'(SLOTS - 1));
   end
 
   // SETTINGS FOR THE HEADER TEMPLATE
@@ -1272,7 +1274,10 @@ module mdf_repack
     else     heartbeat_armed <= heartbeat_due && !heartbeat_hold && !heartbeat_start && path_clear &&
                                 port_traffic[3:0] == '0;
 
-  assign heartbeat_start = heartbeat_armed && !blocked && !slots_full && close_free && !port_traffic[0];
+  // start_ready is kept as its own net, so that slots_full does not read the heartbeat through
+  // the LUT of heartbeat_start, which is placed beside the close pipeline across the die.
+  assign start_ready     = heartbeat_armed && !blocked && close_free && !port_traffic[0];
+  assign heartbeat_start = start_ready && !slots_full;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
