@@ -253,6 +253,8 @@ module mdf_repack
   beat_t beat;
   logic  sop;                                   // first beat of a message for this port
   logic  sop_table;                             // and a table drop
+  logic  beat_end;                              // beat_valid and beat.eop
+  logic  sop_ends;                              // and the message ends the open frame or is refused
 
   assign arrives = bus_stage_valid && bus_stage.first[limits.mask_copy];
   assign usable  = bus_stage_valid && bus_stage.usable[limits.mask_copy];
@@ -260,10 +262,12 @@ module mdf_repack
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       beat_valid <= 1'b0;
+      beat_end   <= 1'b0;
       sop        <= 1'b0;
       sop_table  <= 1'b0;
     end else begin
       beat_valid <= bus_stage_valid;
+      beat_end   <= bus_stage_valid && bus_stage.eop;
       sop        <= arrives;
       sop_table  <= bus_stage_valid && bus_stage.table_drop[limits.mask_copy];
     end
@@ -854,7 +858,6 @@ module mdf_repack
   // two registered take flags, so the decision at the first beat is two LUT levels deep.
   logic        take_if_opened;
   logic        take_if_joined;
-  logic        ends_or_refused;
   logic [7:0]  open_max_messages;
   logic [23:0] open_flush_timeout;
   logic        open_timeout_one;                // open_flush_timeout is 1
@@ -878,7 +881,16 @@ module mdf_repack
   logic [15:0] sum_if_opened;
   logic        flush_one;                       // one cycle of the flush timeout left
 
+  logic ends_next;
+
   assign link_down = !link_seen || !limits.enable;
+  assign ends_next = link_down || 14'(bus_stage.length) > ring_free || 12'(bus_stage.length) > frame_room ||
+                     bus_stage.table_drop[limits.mask_copy];
+
+  // first beat that ends the open frame
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sop_ends <= 1'b0;
+    else     sop_ends <= arrives && ends_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -903,8 +915,6 @@ module mdf_repack
     fits_stage      <= 12'(bus_stage.length) <= frame_room;
     ring_short      <= 14'(bus_stage.length) > ring_free;
     refused_down    <= link_down;
-    ends_or_refused <= link_down || 14'(bus_stage.length) > ring_free || 12'(bus_stage.length) > frame_room ||
-                       bus_stage.table_drop[limits.mask_copy];
 
     // A message longer than MAX_PAYLOAD still goes out alone in its own frame.
     completes_if_joined <= 12'(bus_stage.length) + 12'(MIN_ROOM) > frame_room ||
@@ -964,7 +974,7 @@ module mdf_repack
   // The beats of a message are contiguous and at least six, so no first beat arrives while
   // message_active is set, and the last beat never comes with the take decision.
   assign beat_taken = beat_valid && (take || message_active);
-  assign last_beat  = beat_valid && message_active && beat.eop;
+  assign last_beat  = message_active && beat_end;
   assign beat_bytes = (beat.eop && beat.tail != 2'd0) ? {1'b0, beat.tail} : 3'd4;
 
   // CLOSE EVENTS
@@ -977,7 +987,11 @@ module mdf_repack
   logic       close_free;
   logic       close_now;
 
-  assign close_free = close_valid[3:1] == '0;
+  // close_free is close_valid[3:1] == 0 kept in its own flop
+  always_ff @(posedge clk or posedge rst)
+    if (rst)        close_free <= 1'b1;
+    else if (flush) close_free <= 1'b1;
+    else            close_free <= close_valid[2:1] == '0 && !(close_now || heartbeat_start);
 
   // The close is a flat sum of terms, which is short because close_pending and frame_open
   // are never set together and no first beat arrives while message_active is set. A drop
@@ -988,7 +1002,7 @@ module mdf_repack
   assign due = flush_one || boundary_close;
 
   assign close_now = !flush && ((close_pending && close_free) ||
-                                (frame_open && sop && (ends_or_refused || due)) ||
+                                (frame_open && (sop_ends || (sop && due))) ||
                                 (frame_open && last_beat && (close_at_eop || due)) ||
                                 (frame_open && !message_active && !sop && due));
 
@@ -996,6 +1010,7 @@ module mdf_repack
   always_ff @(posedge clk) begin
     if (take_frame != take || (take && opens_frame != opens)) $error("frame copy of the take decision differs");
     if (frame_open && close_pending)              $error("frame_open and close_pending set together");
+    if (close_free != (close_valid[3:1] == '0))   $error("close_free does not match close_valid");
     if (beat_valid && beat.sop && message_active) $error("first beat while a message is being written");
   end
 `endif
