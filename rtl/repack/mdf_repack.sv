@@ -282,22 +282,28 @@ module mdf_repack
   logic [13:0] ring_free;
   logic [5:0]  slot_alloc;                      // frames opened
   logic [5:0]  slot_read;
-  logic        slots_full;
+  logic        slots_full;                      // read by the heartbeat start
+  logic        slots_full_take;                 // the same flag, read by the take flags
   logic        take_opens;                      // a taken message opens a frame
   logic        heartbeat_start;
-  (* keep *) logic start_ready;                // heartbeat_start less slots_full
+  logic        start_ready;                     // heartbeat_start less slots_full
   logic        took;
   logic        opened;                          // take_opens or heartbeat_start a cycle later
 
   // A first beat can follow a heartbeat by two cycles, before slot_alloc counts the heartbeat's
-  // slot, so a slot taken in the last two cycles is counted here as well. The heartbeat enters
-  // as start_ready and slots_full itself, so the loop closes in one LUT beside the register.
+  // slot, so a slot taken in the last two cycles is counted here as well.
+  // The flag is held twice, and each flop reads back only itself, so that each loop stays beside
+  // its own readers. With one flop for the take flags and the heartbeat start, the loop through
+  // the heartbeat start crosses the die twice. The two flops are equal from the first clock edge
+  // in reset on, because start_ready and opened are low in reset.
   always_ff @(posedge clk) begin
-    ring_read  <= ring_binary(ring_read_seen);
-    slot_read  <= slot_binary(slot_read_seen);
-    ring_free  <= 14'(RING_BYTES) - (ring_reserved - ring_read);
-    slots_full <= (slot_alloc - slot_read) == 6'(SLOTS) ||
-                  ((opened || (start_ready && !slots_full)) && (slot_alloc - slot_read) == 6'(SLOTS - 1));
+    ring_read       <= ring_binary(ring_read_seen);
+    slot_read       <= slot_binary(slot_read_seen);
+    ring_free       <= 14'(RING_BYTES) - (ring_reserved - ring_read);
+    slots_full      <= (slot_alloc - slot_read) == 6'(SLOTS) ||
+                       ((heartbeat_start || opened) && (slot_alloc - slot_read) == 6'(SLOTS - 1));
+    slots_full_take <= (slot_alloc - slot_read) == 6'(SLOTS) ||
+                       (((start_ready && !slots_full_take) || opened) && (slot_alloc - slot_read) == 6'(SLOTS - 1));
   end
 
   // SETTINGS FOR THE HEADER TEMPLATE
@@ -900,9 +906,9 @@ module mdf_repack
       take_if_joined_stage <= 1'b0;
     end else begin
       automatic logic too_long = 14'(bus_stage.length) > ring_free;
-      take_if_opened       <= usable && !link_down && !too_long && !slots_full && template_ready;
+      take_if_opened       <= usable && !link_down && !too_long && !slots_full_take && template_ready;
       take_if_joined       <= usable && !link_down && !too_long;
-      take_if_opened_stage <= usable && !link_down && !too_long && !slots_full && template_ready;
+      take_if_opened_stage <= usable && !link_down && !too_long && !slots_full_take && template_ready;
       take_if_joined_stage <= usable && !link_down && !too_long;
     end
 
@@ -1010,7 +1016,8 @@ module mdf_repack
   always_ff @(posedge clk) begin
     if (take_frame != take || (take && opens_frame != opens)) $error("frame copy of the take decision differs");
     if (frame_open && close_pending)              $error("frame_open and close_pending set together");
-    if (close_free != (close_valid[3:1] == '0))   $error("close_free does not match close_valid");
+    if (checks_on && close_free != (close_valid[3:1] == '0)) $error("close_free does not match close_valid");
+    if (checks_on && slots_full != slots_full_take) $error("slots_full copies differ");
     if (beat_valid && beat.sop && message_active) $error("first beat while a message is being written");
   end
 `endif
@@ -1289,8 +1296,6 @@ module mdf_repack
     else     heartbeat_armed <= heartbeat_due && !heartbeat_hold && !heartbeat_start && path_clear &&
                                 port_traffic[3:0] == '0;
 
-  // start_ready is kept as its own net, so that slots_full does not read the heartbeat through
-  // the LUT of heartbeat_start, which is placed beside the close pipeline across the die.
   assign start_ready     = heartbeat_armed && !blocked && close_free && !port_traffic[0];
   assign heartbeat_start = start_ready && !slots_full;
 
