@@ -1003,14 +1003,19 @@ module mdf_repack
   // are never set together and no first beat arrives while message_active is set. A drop
   // closes the open frame too, and a slot shortage matters only when the message opens a
   // frame, which closes the open one anyway, so the close at a first beat needs neither.
+  // The terms are kept as nets of at most six inputs, because the mapper otherwise chains the
+  // close through two-input LUTs five levels deep. A due close waits only for the last beat of
+  // a message being written, so it needs sop, message_active and beat_end alone.
   logic due;                                    // flush timeout or restart, frame_open aside
+  (* keep *) logic close_completed;             // completed frame, pipeline free
+  (* keep *) logic close_beat;                  // open frame ended by this beat
+  (* keep *) logic close_due;                   // open frame ended by the timeout or a restart
 
-  assign due = flush_one || boundary_close;
-
-  assign close_now = !flush && ((close_pending && close_free) ||
-                                (frame_open && (sop_ends || (sop && due))) ||
-                                (frame_open && last_beat && (close_at_eop || due)) ||
-                                (frame_open && !message_active && !sop && due));
+  assign due             = flush_one || boundary_close;
+  assign close_completed = close_pending && close_free;
+  assign close_beat      = frame_open && (sop_ends || (last_beat && close_at_eop));
+  assign close_due       = frame_open && due && (sop || !message_active || beat_end);
+  assign close_now       = !flush && (close_completed || close_beat || close_due);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
