@@ -253,6 +253,8 @@ module mdf_repack
   beat_t beat;
   logic  sop;                                   // first beat of a message for this port
   logic  sop_table;                             // and a table drop
+  logic  beat_end;                              // beat_valid and beat.eop
+  logic  sop_ends;                              // and the message ends the open frame or is refused
 
   assign arrives = bus_stage_valid && bus_stage.first[limits.mask_copy];
   assign usable  = bus_stage_valid && bus_stage.usable[limits.mask_copy];
@@ -260,10 +262,12 @@ module mdf_repack
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       beat_valid <= 1'b0;
+      beat_end   <= 1'b0;
       sop        <= 1'b0;
       sop_table  <= 1'b0;
     end else begin
       beat_valid <= bus_stage_valid;
+      beat_end   <= bus_stage_valid && bus_stage.eop;
       sop        <= arrives;
       sop_table  <= bus_stage_valid && bus_stage.table_drop[limits.mask_copy];
     end
@@ -278,20 +282,28 @@ module mdf_repack
   logic [13:0] ring_free;
   logic [5:0]  slot_alloc;                      // frames opened
   logic [5:0]  slot_read;
-  logic        slots_full;
+  logic        slots_full;                      // read by the heartbeat start
+  logic        slots_full_take;                 // the same flag, read by the take flags
   logic        take_opens;                      // a taken message opens a frame
   logic        heartbeat_start;
+  logic        start_ready;                     // heartbeat_start less slots_full
   logic        took;
   logic        opened;                          // take_opens or heartbeat_start a cycle later
 
   // A first beat can follow a heartbeat by two cycles, before slot_alloc counts the heartbeat's
   // slot, so a slot taken in the last two cycles is counted here as well.
+  // The flag is held twice, and each flop reads back only itself, so that each loop stays beside
+  // its own readers. With one flop for the take flags and the heartbeat start, the loop through
+  // the heartbeat start crosses the die twice. The two flops are equal from the first clock edge
+  // in reset on, because start_ready and opened are low in reset.
   always_ff @(posedge clk) begin
-    ring_read  <= ring_binary(ring_read_seen);
-    slot_read  <= slot_binary(slot_read_seen);
-    ring_free  <= 14'(RING_BYTES) - (ring_reserved - ring_read);
-    slots_full <= (slot_alloc - slot_read) == 6'(SLOTS) ||
-                  ((heartbeat_start || opened) && (slot_alloc - slot_read) == 6'(SLOTS - 1));
+    ring_read       <= ring_binary(ring_read_seen);
+    slot_read       <= slot_binary(slot_read_seen);
+    ring_free       <= 14'(RING_BYTES) - (ring_reserved - ring_read);
+    slots_full      <= (slot_alloc - slot_read) == 6'(SLOTS) ||
+                       ((heartbeat_start || opened) && (slot_alloc - slot_read) == 6'(SLOTS - 1));
+    slots_full_take <= (slot_alloc - slot_read) == 6'(SLOTS) ||
+                       (((start_ready && !slots_full_take) || opened) && (slot_alloc - slot_read) == 6'(SLOTS - 1));
   end
 
   // SETTINGS FOR THE HEADER TEMPLATE
@@ -852,7 +864,6 @@ module mdf_repack
   // two registered take flags, so the decision at the first beat is two LUT levels deep.
   logic        take_if_opened;
   logic        take_if_joined;
-  logic        ends_or_refused;
   logic [7:0]  open_max_messages;
   logic [23:0] open_flush_timeout;
   logic        open_timeout_one;                // open_flush_timeout is 1
@@ -876,7 +887,16 @@ module mdf_repack
   logic [15:0] sum_if_opened;
   logic        flush_one;                       // one cycle of the flush timeout left
 
+  logic ends_next;
+
   assign link_down = !link_seen || !limits.enable;
+  assign ends_next = link_down || 14'(bus_stage.length) > ring_free || 12'(bus_stage.length) > frame_room ||
+                     bus_stage.table_drop[limits.mask_copy];
+
+  // first beat that ends the open frame
+  always_ff @(posedge clk or posedge rst)
+    if (rst) sop_ends <= 1'b0;
+    else     sop_ends <= arrives && ends_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -886,9 +906,9 @@ module mdf_repack
       take_if_joined_stage <= 1'b0;
     end else begin
       automatic logic too_long = 14'(bus_stage.length) > ring_free;
-      take_if_opened       <= usable && !link_down && !too_long && !slots_full && template_ready;
+      take_if_opened       <= usable && !link_down && !too_long && !slots_full_take && template_ready;
       take_if_joined       <= usable && !link_down && !too_long;
-      take_if_opened_stage <= usable && !link_down && !too_long && !slots_full && template_ready;
+      take_if_opened_stage <= usable && !link_down && !too_long && !slots_full_take && template_ready;
       take_if_joined_stage <= usable && !link_down && !too_long;
     end
 
@@ -901,8 +921,6 @@ module mdf_repack
     fits_stage      <= 12'(bus_stage.length) <= frame_room;
     ring_short      <= 14'(bus_stage.length) > ring_free;
     refused_down    <= link_down;
-    ends_or_refused <= link_down || 14'(bus_stage.length) > ring_free || 12'(bus_stage.length) > frame_room ||
-                       bus_stage.table_drop[limits.mask_copy];
 
     // A message longer than MAX_PAYLOAD still goes out alone in its own frame.
     completes_if_joined <= 12'(bus_stage.length) + 12'(MIN_ROOM) > frame_room ||
@@ -962,7 +980,7 @@ module mdf_repack
   // The beats of a message are contiguous and at least six, so no first beat arrives while
   // message_active is set, and the last beat never comes with the take decision.
   assign beat_taken = beat_valid && (take || message_active);
-  assign last_beat  = beat_valid && message_active && beat.eop;
+  assign last_beat  = message_active && beat_end;
   assign beat_bytes = (beat.eop && beat.tail != 2'd0) ? {1'b0, beat.tail} : 3'd4;
 
   // CLOSE EVENTS
@@ -975,25 +993,36 @@ module mdf_repack
   logic       close_free;
   logic       close_now;
 
-  assign close_free = close_valid[3:1] == '0;
+  // close_free is close_valid[3:1] == 0 kept in its own flop
+  always_ff @(posedge clk or posedge rst)
+    if (rst)        close_free <= 1'b1;
+    else if (flush) close_free <= 1'b1;
+    else            close_free <= close_valid[2:1] == '0 && !(close_now || heartbeat_start);
 
   // The close is a flat sum of terms, which is short because close_pending and frame_open
   // are never set together and no first beat arrives while message_active is set. A drop
   // closes the open frame too, and a slot shortage matters only when the message opens a
   // frame, which closes the open one anyway, so the close at a first beat needs neither.
+  // The terms are kept as nets of at most six inputs, because the mapper otherwise chains the
+  // close through two-input LUTs five levels deep. A due close waits only for the last beat of
+  // a message being written, so it needs sop, message_active and beat_end alone.
   logic due;                                    // flush timeout or restart, frame_open aside
+  (* keep *) logic close_completed;             // completed frame, pipeline free
+  (* keep *) logic close_beat;                  // open frame ended by this beat
+  (* keep *) logic close_due;                   // open frame ended by the timeout or a restart
 
-  assign due = flush_one || boundary_close;
-
-  assign close_now = !flush && ((close_pending && close_free) ||
-                                (frame_open && sop && (ends_or_refused || due)) ||
-                                (frame_open && last_beat && (close_at_eop || due)) ||
-                                (frame_open && !message_active && !sop && due));
+  assign due             = flush_one || boundary_close;
+  assign close_completed = close_pending && close_free;
+  assign close_beat      = frame_open && (sop_ends || (last_beat && close_at_eop));
+  assign close_due       = frame_open && due && (sop || !message_active || beat_end);
+  assign close_now       = !flush && (close_completed || close_beat || close_due);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (take_frame != take || (take && opens_frame != opens)) $error("frame copy of the take decision differs");
     if (frame_open && close_pending)              $error("frame_open and close_pending set together");
+    if (checks_on && close_free != (close_valid[3:1] == '0)) $error("close_free does not match close_valid");
+    if (checks_on && slots_full != slots_full_take) $error("slots_full copies differ");
     if (beat_valid && beat.sop && message_active) $error("first beat while a message is being written");
   end
 `endif
@@ -1272,7 +1301,8 @@ module mdf_repack
     else     heartbeat_armed <= heartbeat_due && !heartbeat_hold && !heartbeat_start && path_clear &&
                                 port_traffic[3:0] == '0;
 
-  assign heartbeat_start = heartbeat_armed && !blocked && !slots_full && close_free && !port_traffic[0];
+  assign start_ready     = heartbeat_armed && !blocked && close_free && !port_traffic[0];
+  assign heartbeat_start = start_ready && !slots_full;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
