@@ -326,7 +326,6 @@ module mdf_parser
     pn.phase    = phase;
     ev          = '0;
     reserve     = 1'b0;
-    release_msg = 1'b0;
     wr_en       = 1'b0;
     extra_set   = 1'b0;
     end_set     = 1'b0;
@@ -502,7 +501,8 @@ module mdf_parser
             pn.in_header = 1'b0;
 
             // next message boundary
-            if (after_zero || p.last_counted || after_short) begin
+            // A zero after field is also short, so after_zero is left out of this term.
+            if (p.last_counted || after_short) begin
               pn.phase     = SKIP;
               message_skip = 1'b1;
             end else begin
@@ -541,15 +541,12 @@ module mdf_parser
       else                                      ev.ip_error = 1'b1;
     end else if (cut_verdict) begin
       ev.ip_error = 1'b1;
-    end else if (cut_payload && !p.in_header) begin
-      release_msg = p.accepted;
     end
     if (cut) pn.accepted = 1'b0;
 
     if (line_reset) begin
       pn.phase    = IDLE;
       pn.accepted = 1'b0;
-      release_msg = p.accepted;
     end
   end
 
@@ -608,6 +605,10 @@ module mdf_parser
     end
 
   assign message_lost = open_cut_q || length_bad_q || end_lost_q;
+
+  // An accepted message is released on the same open cut, taken here from the registered state
+  // instead of from the branch flags of the message step, to keep the after checks off release_q.
+  assign release_msg = p.accepted && (line_reset || open_cut && !p.in_header);
 
   // MESSAGE CRC VERDICT
   logic        end_q;
