@@ -501,8 +501,7 @@ module mdf_parser
             pn.in_header = 1'b0;
 
             // next message boundary
-            // A zero after field is also short, so after_zero is left out of this term.
-            if (p.last_counted || after_short) begin
+            if (after_zero || p.last_counted || after_short) begin
               pn.phase     = SKIP;
               message_skip = 1'b1;
             end else begin
