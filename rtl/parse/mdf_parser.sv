@@ -300,7 +300,7 @@ module mdf_parser
   logic        cut_next;                        // a message began in the word that ended the frame
   logic        message_skip;                    // the message step ends the packet
   logic        header_good;
-  logic        cut_past_type;                   // the cut frame got past its EtherType word
+  logic        cut_past_type;                   // the cut frame reached word 4, after its EtherType
   logic        cut_eth_ok;
   logic        reserve;
   logic        release_msg;
@@ -539,7 +539,7 @@ module mdf_parser
     // frame cut short, before its packet ended
     if (cut_header) begin
       if (cut_past_type && !cut_eth_ok) ev.filtered = 1'b1;
-      else                              ev.ip_error = 1'b1;
+      else                                      ev.ip_error = 1'b1;
     end else if (cut_verdict) begin
       ev.ip_error = 1'b1;
     end
