@@ -300,7 +300,7 @@ module mdf_parser
   logic        cut_next;                        // a message began in the word that ended the frame
   logic        message_skip;                    // the message step ends the packet
   logic        header_good;
-  logic        cut_past_type;                   // the cut frame reached word 4, after its EtherType
+  logic [3:0]  cut_word_index;
   logic        cut_eth_ok;
   logic        reserve;
   logic        release_msg;
@@ -340,7 +340,7 @@ module mdf_parser
     message_skip   = 1'b0;
     header_good    = p.eth_ok && p.verihl_ok && p.frag_ok && p.csum_ok &&
                      p.proto_ok && p.group_ok && p.port_ok && p.len_ok;
-    cut_past_type  = p.word_index > 4'd3;
+    cut_word_index = p.word_index;
     cut_eth_ok     = p.eth_ok;
 
     if (go) begin
@@ -527,10 +527,8 @@ module mdf_parser
           cut_payload    = phase == PAYLOAD && !message_skip && !cut_begun;
           cut_next       = cut_begun;
           cut            = cut_header || cut_verdict || cut_payload || cut_next;
-          // Taken from p rather than pn, to keep the word index step and the field muxes off the
-          // event. Only a cut in the header phase reads them, where word 3 loads eth_ok.
-          cut_past_type  = p.word_index >= 4'd3;
-          cut_eth_ok     = p.word_index == 4'd3 ? word[31:16] == 16'h0800 : p.eth_ok;
+          cut_word_index = pn.word_index;
+          cut_eth_ok     = pn.eth_ok;
           pn.phase       = IDLE;
         end
       end
@@ -538,7 +536,7 @@ module mdf_parser
 
     // frame cut short, before its packet ended
     if (cut_header) begin
-      if (cut_past_type && !cut_eth_ok) ev.filtered = 1'b1;
+      if (cut_word_index > 4'd3 && !cut_eth_ok) ev.filtered = 1'b1;
       else                                      ev.ip_error = 1'b1;
     end else if (cut_verdict) begin
       ev.ip_error = 1'b1;
