@@ -443,6 +443,25 @@ module mdf_arbiter
   assign resync_reach      = resync_count == '1 || resync_count + 24'd1 >= cfg.resync_timeout;
   assign resync_armed      = !resync_hold_clear && !resync_clear_late;
 
+  // The 64-bit order is taken from three 32-bit compares side by side, so that no carry
+  // chain runs the full width.
+  logic [1:0] high_below, high_above, low_below, seq_below;
+
+  always_comb
+    for (int l = 0; l < 2; l++) begin
+      high_below[l] = head_seq[l][63:32] < previous_seq[l][63:32];
+      high_above[l] = head_seq[l][63:32] > previous_seq[l][63:32];
+      low_below[l]  = head_seq[l][31:0] < previous_seq[l][31:0];
+      seq_below[l]  = high_below[l] || (!high_above[l] && low_below[l]);
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    for (int l = 0; l < 2; l++)
+      if (!rst && previous_valid[l] && seq_below[l] != (head_seq[l] < previous_seq[l]))
+        $error("split order of line %0d differs from the 64-bit compare", l);
+`endif
+
   always_ff @(posedge clk)
     for (int l = 0; l < 2; l++) begin
       if (rst) begin
@@ -461,7 +480,7 @@ module mdf_arbiter
         head_compared[l]  <= head_valid[l] && !decided[l] && previous_valid[l];
         below_previous[l] <= head_valid[l] && !head_compared[l] && !decided[l] && previous_valid[l] &&
                              (head_session[l] < previous_session[l] ||
-                              (head_session[l] == previous_session[l] && head_seq[l] < previous_seq[l]));
+                              (head_session[l] == previous_session[l] && seq_below[l]));
         went_back[l]      <= below_previous[l] || !live[1-l] || (!resync_clear_late && went_back[l]);
       end
     end

@@ -522,6 +522,15 @@ module mdf_repack
     else if (!template_ready && !build_active) limits <= limits_in;
   end
 
+  // link_down is registered from the next values of link_seen and limits.enable, so the
+  // take flags, the close and the heartbeat hold read it straight from a flip-flop.
+  logic link_down_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) link_down_q <= 1'b1;
+    else     link_down_q <= !link_up || !(build_done ? limits_next.enable :
+                                         (!template_ready && !build_active) ? limits_in.enable : limits.enable);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       build_active     <= 1'b0;
@@ -889,7 +898,12 @@ module mdf_repack
 
   logic ends_next;
 
-  assign link_down = !link_seen || !limits.enable;
+  assign link_down = link_down_q;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checks_on && link_down != (!link_seen || !limits.enable)) $error("link_down differs from its terms");
+`endif
   assign ends_next = link_down || 14'(bus_stage.length) > ring_free || 12'(bus_stage.length) > frame_room ||
                      bus_stage.table_drop[limits.mask_copy];
 
