@@ -84,3 +84,7 @@ A whole testbench build whose one file changed took 16 s of CPU from the cache a
 ## Rejoin timer
 
 `.ci/run` from a fresh clone of 87652bb with an empty HOME passed in 992 s, beside the release run of 9a551e2 while it ran its full-length cases, routing and netlist steps, at a load average of 48 to 57. The steps ended after 948 s (planted bugs, 28 passed, 3 skipped), 835 s (pack), 992 s (unit benches), 972 s (145 short cases and arb_jump_then_line_rejoins as a known failure) and 133 s (58 flow self-tests). The time on a quiet machine was not measured.
+
+## Release 1.6
+
+`.ci/run` from a fresh clone of fa74481 with an empty HOME passed in 1,010 s, beside the release run of the same commit while it routed its four seeds and ran the four-state run. The steps ended after 1,009 s (planted bugs, 28 passed, 3 skipped), 916 s (pack), 1,000 s (unit benches), 982 s (145 short cases and arb_jump_then_line_rejoins as a known failure) and 95 s (58 flow self-tests). The time on a quiet machine was not measured.
