@@ -47,33 +47,33 @@ Routed figures
 
 scripts/io_figures.py reads a run's report.json, written with --detailed-timing-report, and its routed.json. It prints the route from each clock source to the I/O cells it clocks and the QSPI fabric routes, and it fails if the report has no detailed section or an expected net is missing. nextpnr leaves clock nets out of the detailed report, so the script loads routed.json into nextpnr again to read them.
 
-The figures below come from three runs with seed 4 and --detailed-timing-report. Run 9a551e2-s4 is seed 4 of the release run of commit 9a551e2 and gives the figures of this design. Run detail7c placed and routed the committed netlist of commit 7c5f27b, which still has the fixed DELAYG and the QSPI read register in the fabric. Run fce9e01-s4 placed and routed commit fce9e01, with DELAYF and the QSPI read register in the I/O cell, but with the enable register in the fabric and before the QSPI address change described below. These two are kept to show what the I/O cell registers gained.
+The figures below come from three runs with seed 4 and --detailed-timing-report. Run fa74481-s4 is seed 4 of the release run of commit fa74481 and gives the figures of this design. Run detail7c placed and routed the committed netlist of commit 7c5f27b, which still has the fixed DELAYG and the QSPI read register in the fabric. Run fce9e01-s4 placed and routed commit fce9e01, with DELAYF and the QSPI read register in the I/O cell, but with the enable register in the fabric and before the QSPI address change described below. These two are kept to show what the I/O cell registers gained.
 
 =========================================================  ==============  ==============  ==============  ===============================
-figure, ns                                                 detail7c        fce9e01-s4      9a551e2-s4      note
+figure, ns                                                 detail7c        fce9e01-s4      fa74481-s4      note
 =========================================================  ==============  ==============  ==============  ===============================
 feed_rxc pin to its clock buffer                           0.250           0.250           0.250           PCLKT7_0 and PCLKT7_1
 clock buffer to the 10 feed IDDRX1F cells                  0.000           0.000           0.000           global network
 sub_rxc pins 2 and 3 (GR_PCLK6_0, GR_PCLK6_1) to buffer    1.166           1.166           1.166           the other six 0.250
 PLL CLKOP and CLKOS to their clock buffers                 0.150 each      0.150 each      0.150 each
 clock buffers to the ODDRX1F cells                         0.000           0.000           0.000           tx_clk and tx_clk90 alike, 60
-                                                                                                           cells in 9a551e2-s4
+                                                                                                           cells in fa74481-s4
 qspi_sclk pin to its clock buffer                          0.250           0.250           0.250
 qspi_sclk clock buffer to its registers                    0.000           0.000           0.000           167, 163 and 165 in fabric,
                                                                                                            and the 4 I/O cells in
-                                                                                                           fce9e01-s4 and 9a551e2-s4
-QSPI pad to a rising-edge register, worst arrival          8.083           6.946           5.697           LUTs and carry included, from
+                                                                                                           fce9e01-s4 and fa74481-s4
+QSPI pad to a rising-edge register, worst arrival          8.083           6.946           4.119           LUTs and carry included, from
                                                                                                            qspi_io[2] through three LUTs
-                                                                                                           to held_addr in 9a551e2-s4
-QSPI data pad to a register, shortest sum of routes        2.874           1.652           2.356
+                                                                                                           to held_addr in fa74481-s4
+QSPI data pad to a register, shortest sum of routes        2.874           1.652           2.180
 read data register in fabric to the pad, arrival           3.394 to 4.087  none            none            clock to output included
 output enable register in fabric to the pad, arrival       5.176 to 5.428  3.724 to 4.529  none            from the falling SCLK edge
-qspi_cs_n pad to the output enable of the pad, arrival     6.299 to 6.551  3.894 to 4.699  5.174 to 5.553  release at CS_N high, to the
+qspi_cs_n pad to the output enable of the pad, arrival     6.299 to 6.551  3.894 to 4.699  4.296 to 4.570  release at CS_N high, to the
                                                                                                            LSR of the I/O cells in
-                                                                                                           9a551e2-s4
+                                                                                                           fa74481-s4
 =========================================================  ==============  ==============  ==============  ===============================
 
-The commands were ``scripts/io_figures.py build/pnr/seed4`` on the build folder of the release run, ``scripts/io_figures.py /var/cache/bandsaw-mdf/detail7c`` and the same on the folder of run fce9e01-s4, where each run keeps its report.json and routed.json. The run fce9e01-s4 misses core_clk (94.41 MHz against 100), and its I/O figures are unaffected by that. The clock figures of 9a551e2-s4 are the same as those of the release 1.0, 1.2, 1.3 and 1.4 runs.
+The commands were ``scripts/io_figures.py build/pnr/seed4`` on the build folder of the release run, ``scripts/io_figures.py /var/cache/bandsaw-mdf/detail7c`` and the same on the folder of run fce9e01-s4, where each run keeps its report.json and routed.json. The run fce9e01-s4 misses core_clk (94.41 MHz against 100), and its I/O figures are unaffected by that. The clock figures of fa74481-s4 are the same as those of the release 1.0, 1.2, 1.3, 1.4 and 1.5 runs.
 
 nextpnr models the global clock network with no delay, so the routed clock figures hold only the route from the pin or PLL output into its clock buffer. Every I/O cell of a clock gets the same figure, and tx_clk and tx_clk90 arrive with no skew between them. The clock insertion and the skew between two global clocks therefore stay assumed.
 
@@ -157,31 +157,31 @@ The interface asks for 5 ns of setup and hold and promises read data within 12 n
 - Read data from the I/O register is valid after 8.10 ns, which leaves 3.90 ns of margin. With the register in the fabric (run detail7c) it was 11.08 ns and 0.92 ns of margin.
 - The setup the unit needs is 2.72 and 2.48 ns in the two runs, at least 2.28 ns inside the interface. In both, the longest path runs from qspi_cs_n through transfer_rst to the reset of a rising-edge register, and no path from qspi_io through the address adder is longer. Hold keeps at least 3.87 ns of margin and read data change 4.47 ns.
 
-The release figures come from seed 4 of the release run of commit 9a551e2 (run 9a551e2-s4), read the same way.
+The release figures come from seed 4 of the release run of commit fa74481 (run fa74481-s4), read the same way.
 
-- The longest path from a QSPI pad to a rising-edge register runs from qspi_io[2] through three LUTs into the address register (held_addr). It arrives after 5.697 ns in the run's detailed report, 3.937 ns of it the route from the pad to the first LUT, and nextpnr adds no setup at a data input. It is also nextpnr's worst timed path between the QSPI pads and qspi_sclk. The longest path from qspi_cs_n runs through transfer_rst to the reset of a register in the fabric and arrives after 4.659 ns, which counts 5.015 ns with the 0.356 ns of setup that nextpnr adds at the reset input.
-- The shortest pad route is 2.356 ns (qspi_io[2]), so the unit needs 3.30 ns of setup and 1.24 ns of hold, 1.70 and 3.76 ns inside the interface.
-- CS_N reaches the LSR of the I/O cells after 5.174 to 5.553 ns (3.193 + 0.208 + 2.152 ns for qspi_io[1]), so the release stays within 12 ns if t_set is at most 2.56 ns. t_set is still not known, so this budget stays open.
-- io_figures.py prints 4.449 to 5.553 ns for the same LSR inputs, because its row takes the widest arrival over every launching clock. The upper end is the CS_N path above. The lower part of the range is the path from sys_rst, which leaves a ref_clk register (0.46 + 2.089 + 0.208 + 2.152 ns for qspi_io[1]) and does not follow CS_N, so it is left out of the release budget.
-- nextpnr times the LSR inputs of the I/O cells against the rising edge with 0.1 ns of setup, which puts the CS_N path to qspi_io[1] at 5.653 ns. That register is clocked on the falling edge and its set is the release budgeted above. Counted as a rising-edge capture it would need 3.25 ns of setup, still 1.75 ns inside the interface.
-- The fabric paths into the D inputs of the enable and read data registers arrive after at most 4.734 and 3.353 ns, against a capture half a period later. The first nibble (8.29 ns) and read data (8.10 ns) come from the I/O cells and do not depend on the run.
+- The longest path from a QSPI pad to a rising-edge register runs from qspi_cs_n through transfer_rst to the reset of a register in the fabric. It arrives after 4.075 ns in the run's detailed report, and nextpnr adds 0.356 ns of setup at the reset input, so the path counts 4.431 ns. The longest data path runs from qspi_io[2] through three LUTs into the address register (held_addr) and arrives after 4.119 ns, 2.752 ns of it the route from the pad to the first LUT. nextpnr adds no setup at a data input, so this path counts less than the reset path although it arrives later.
+- The shortest pad route is 2.180 ns (qspi_io[1]), so the unit needs 2.03 ns of setup and 1.42 ns of hold, 2.97 and 3.58 ns inside the interface.
+- CS_N reaches the LSR of the I/O cells after 4.296 to 4.570 ns (2.458 + 0.208 + 1.904 ns for qspi_io[3]), so the release stays within 12 ns if t_set is at most 3.54 ns. t_set is still not known, so this budget stays open.
+- io_figures.py prints 4.226 to 4.581 ns for the same LSR inputs, because its row takes the widest arrival over every launching clock. Both ends of that range come from the path from sys_rst, which leaves a ref_clk register (0.46 + 2.009 + 0.208 + 1.904 ns for qspi_io[3]) and does not follow CS_N, so it is left out of the release budget. In this run it ends 0.011 ns after the CS_N path.
+- nextpnr times the LSR inputs of the I/O cells against the rising edge with 0.1 ns of setup, which puts the CS_N path to qspi_io[3] at 4.670 ns. This is nextpnr's worst timed path between the QSPI pads and qspi_sclk. That register is clocked on the falling edge and its set is the release budgeted above. Counted as a rising-edge capture it would need 2.27 ns of setup, still 2.73 ns inside the interface.
+- The fabric paths into the D inputs of the enable and read data registers arrive after at most 5.658 and 3.137 ns, against a capture half a period later. The first nibble (8.29 ns) and read data (8.10 ns) come from the I/O cells and do not depend on the run.
 
-Against release 1.4, read the same way from seed 4 of the release run of commit dfc1b3f, the longest pad path is 0.99 ns longer. The unit therefore needs 3.30 ns of setup, which leaves 1.70 ns inside the interface against 2.69 ns before, while hold gains 0.29 ns. CS_N reaches the LSR 0.10 ns later, so the largest t_set for release within 12 ns falls from 2.66 to 2.56 ns. That is still nearly three times the register's clock to output (0.898 ns), which t_set is assumed to be close to, but the release budget cannot close until t_set is measured.
+Against release 1.5, read the same way from seed 4 of the release run of commit 9a551e2, the longest pad path is 1.27 ns shorter. The unit therefore needs 2.03 ns of setup, which leaves 2.97 ns inside the interface against 1.70 ns before, while hold loses 0.18 ns. CS_N reaches the LSR 0.98 ns earlier, so the largest t_set for release within 12 ns rises from 2.56 to 3.54 ns. That is nearly four times the register's clock to output (0.898 ns), which t_set is assumed to be close to, but the release budget cannot close until t_set is measured.
 
 ======================================================  ====================  ==========
-figure, ns                                              release 1.4, dfc1b3f  9a551e2-s4
+figure, ns                                              release 1.5, 9a551e2  fa74481-s4
 ======================================================  ====================  ==========
-longest pad path to a rising-edge register, with setup  4.711                 5.697
-shortest pad route                                      2.067                 2.356
-setup needed at the pins                                2.31                  3.30
-hold needed at the pins                                 1.53                  1.24
-CS_N pad to the LSR of the I/O cells                    5.452                 5.553
-largest t_set for release within 12 ns                  2.66                  2.56
-enable register D input, arrival                        4.784                 4.734
-read data register D input, arrival                     3.293                 3.353
+longest pad path to a rising-edge register, with setup  5.697                 4.431
+shortest pad route                                      2.356                 2.180
+setup needed at the pins                                3.30                  2.03
+hold needed at the pins                                 1.24                  1.42
+CS_N pad to the LSR of the I/O cells                    5.553                 4.570
+largest t_set for release within 12 ns                  2.56                  3.54
+enable register D input, arrival                        4.734                 5.658
+read data register D input, arrival                     3.353                 3.137
 ======================================================  ====================  ==========
 
-Both columns take the LSR arrival from CS_N alone. In both runs the longest pad path is the one from qspi_io[2] into held_addr, which ends at a data input with no setup.
+Both columns take the LSR arrival from CS_N alone and count the setup at the end of the longest pad path. In release 1.5 that path was the one from qspi_io[2] into held_addr, which ends at a data input with no setup, and in fa74481-s4 it is the one from qspi_cs_n to a register reset.
 
 At the BMC, read data from the I/O register arrives 9.1 ns after its own falling edge (8.1 ns plus 0.5 ns of board delay each way), and the first nibble arrives after 9.29 ns. A BMC with up to 8.71 ns of input setup therefore reads every nibble at 25 MHz, at the shortest high time of 18 ns.
 
@@ -199,7 +199,7 @@ What was run
 
 - scripts/io_figures.py on run detail7c (commit 7c5f27b's netlist, seed 4) and on run fce9e01-s4 (this design at commit fce9e01, seed 4), which give the detail7c and fce9e01-s4 columns of the routed figures.
 - scripts/io_figures.py on run 764bde3-s1 (commit 764bde3, seed 1, enable register in the fabric) and on run 7469334-s1 (commit 7469334, seed 1, enable register in the I/O cell), which give the QSPI figures. Both routed the QSPI address change. Run 7469334-s1 misses core_clk (95.52 MHz against 100) and run 764bde3-s1 meets it (102.93 MHz). The QSPI figures do not depend on that.
-- scripts/io_figures.py on seed 4 of the release run of commit 9a551e2, which gives the 9a551e2-s4 column and the release figures of the QSPI section. The arrivals into the fabric registers and the split of the LSR arrivals by launching clock were read from the run's report.json (detailed net timings and critical paths). A one-off walk of the routed netlist from the five QSPI pads (183 register inputs, 0.208 ns for each LUT as in the critical paths) found no longer pad path to a fabric register than the 5.697 ns from qspi_io[2], and it gave nextpnr's 5.553 ns to the LSR. Seeds 4 and 1 of that run met every clock and hold, and seeds 2 and 3 missed core_clk (85.46 and 95.31 MHz). The I/O figures were read from seed 4 only.
-- scripts/io_figures.py and the same walk on seed 4 of the release run of commit dfc1b3f (release 1.4), which give the release 1.4 figures that the QSPI section compares with.
+- scripts/io_figures.py on seed 4 of the release run of commit fa74481, which gives the fa74481-s4 column and the release figures of the QSPI section. The arrivals into the fabric registers and the split of the LSR arrivals by launching clock were read from the run's report.json (detailed net timings and critical paths). A one-off walk of the routed netlist from the five QSPI pads (183 register inputs, 0.208 ns for each LUT as in the critical paths) found no longer pad path to a fabric register than the 4.431 ns from qspi_cs_n with its setup and the 4.119 ns from qspi_io[2], and it gave nextpnr's 4.570 ns to the LSR. Every clock of seed 4 met its constraint in the report, core_clk at 100.29 MHz. The I/O figures were read from seed 4 only.
+- scripts/io_figures.py and the same walk on seed 4 of the release run of commit 9a551e2 (release 1.5), which give the release 1.5 figures that the QSPI section compares with.
 - make pack on this design, in which nextpnr packs the ten feed DELAYF cells, the four QSPI read data registers and the four QSPI enable registers into their I/O cells. The packed netlist shows TSREG.OUTREGMODE FF and TRIMUX_TSREG IOLTO on each qspi_io pin.
 - Nothing in this document is checked against silicon, and nextpnr does not check any of these windows. The receive window and its tap count are the first thing to confirm on a board.
