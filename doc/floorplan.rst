@@ -100,32 +100,32 @@ The flow therefore places without regions, with ``--placer static``. The core cl
 Placement of the closing run
 ----------------------------
 
-Seed 4, the committed seed of the release run of commit 9a551e2, placed the units as below, without regions. The table is the run's build/pnr/seed4/floorplan.txt from ``scripts/floorplan.py --spans``, and runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
+Seed 4, the committed seed of the release run of commit fa74481, placed the units as below, without regions. The table is the run's build/pnr/seed4/floorplan.txt from ``scripts/floorplan.py --spans``, and runs/placement_seed4.png shows the same placement with one colour for each unit and the planned regions outlined. The spans are those of the middle 90% of each unit's cells, and the last column counts the cells outside the planned region.
 
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 unit                   cells  EBRs  columns  rows   median tile  planned region  outside
 =====================  =====  ====  =======  =====  ===========  ==============  =======
-link monitor           1,318  0     3-124    6-59   21,43        2,2-20,10       1,167
-feed A RX MAC          860    1     3-13     3-47   6,40         2,11-9,45       200
-feed B RX MAC          862    1     2-12     19-39  7,28         2,11-9,45       212
-feed A parser          5,490  3     10-67    24-50  37,35        10,11-26,45     4,191
-feed B parser          5,078  3     10-68    7-48   27,21        27,11-44,45     3,835
-arbiter                6,684  2     21-75    11-53  56,28        45,20-68,45     4,535
-lookup                 6,161  51    33-75    4-27   50,14        2,40-124,51     6,139
-host bus               8,689  0     32-108   14-71  69,44        45,2-86,19      7,676
-statistics             586    18    64-80    36-47  76,43        40,14-96,27     586
-broadcast slice left   72     0     31-62    47-74  48,63        25,44-50,60     62
-broadcast slice right  84     0     32-93    40-66  80,51        75,38-100,54    53
-port 0                 7,874  6     5-56     51-89  24,73        2,47-30,70      6,967
-port 1                 7,796  6     2-49     42-72  15,55        31,47-60,70     6,166
-port 2                 7,813  6     12-65    64-92  46,81        2,71-27,93      7,122
-port 3                 7,735  6     59-86    44-92  76,78        28,71-62,93     7,019
-port 4                 7,417  6     34-106   3-41   89,14        69,20-99,45     5,543
-port 5                 7,758  6     92-123   6-41   113,26       100,4-124,33    2,865
-port 6                 7,713  6     86-104   43-91  95,67        94,47-124,70    5,692
-port 7                 8,116  6     103-123  49-90  114,69       94,71-124,93    4,156
+link monitor           1,318  0     2-124    4-63   13,45        2,2-20,10       1,165
+feed A RX MAC          861    1     3-16     3-43   7,36         2,11-9,45       154
+feed B RX MAC          862    1     2-23     13-33  6,20         2,11-9,45       247
+feed A parser          4,698  3     5-66     23-47  24,33        10,11-26,45     2,546
+feed B parser          5,683  3     14-71    5-48   32,26        27,11-44,45     4,415
+arbiter                7,940  2     13-69    9-51   55,25        45,20-68,45     5,456
+lookup                 6,153  51    30-84    4-24   49,14        2,40-124,51     6,140
+host bus               7,496  0     39-102   21-74  71,49        45,2-86,19      7,278
+statistics             591    18    63-84    31-44  77,40        40,14-96,27     571
+broadcast slice left   72     0     21-67    47-68  33,57        25,44-50,60     56
+broadcast slice right  84     0     37-87    39-59  78,50        75,38-100,54    44
+port 0                 7,965  6     4-49     41-68  19,52        2,47-30,70      3,801
+port 1                 7,905  6     12-53    57-92  38,79        31,47-60,70     5,812
+port 2                 7,860  6     8-71     63-92  56,84        2,71-27,93      5,985
+port 3                 7,868  6     7-85     45-78  73,67        28,71-62,93     7,081
+port 4                 7,230  6     76-111   3-42   91,15        69,20-99,45     5,255
+port 5                 7,933  6     92-123   9-44   112,28       100,4-124,33    3,547
+port 6                 7,880  6     92-123   44-80  112,60       94,47-124,70    2,876
+port 7                 8,226  6     78-113   61-92  96,83        94,71-124,93    4,069
 =====================  =====  ====  =======  =====  ===========  ==============  =======
 
-The feed RX MACs sit at the left edge beside the feed pins, within column 13, and the parsers span columns 10 to 67 and 10 to 68. The lookup sits near the top edge (rows 4 to 27), not on row 46 as planned. Of its 51 block RAMs, 44 are placed on row 22, 6 on row 46 and 1 on row 70, and the statistics put 17 of theirs on row 46 and 1 on row 70 (DP16KD sites in the routed netlist). Ports 0 to 3 share the left and bottom of the die (port 1 on the left edge in rows 42 to 72, ports 0, 2 and 3 along the bottom). Ports 4 and 5 share the top right, port 4 across columns 34 to 106 beside the lookup and port 5 at the edge. Ports 6 and 7 run down the right side below them, port 7 at the edge and port 6 in columns 86 to 104. Each port holds 7,417 to 8,116 cells, against 7,399 to 8,110 in release 1.4. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them.
+The feed RX MACs sit at the left edge beside the feed pins, within column 23, and the parsers span columns 5 to 66 and 14 to 71. The lookup sits near the top edge (rows 4 to 24), not on row 46 as planned. Of its 51 block RAMs, 47 are placed on row 22, 3 on row 46 and 1 on row 70, and the statistics put 17 of theirs on row 46 and 1 on row 22 (DP16KD sites in the routed netlist). Ports 0 to 3 share the left and bottom of the die, port 0 on the left edge in rows 41 to 68, ports 1 and 2 along the bottom and port 3 across columns 7 to 85 in rows 45 to 78. Ports 4 and 5 share the top right, port 4 in columns 76 to 111 and port 5 at the edge. Ports 6 and 7 run down the right side below them, port 6 at the edge and port 7 in columns 78 to 113. Each port holds 7,230 to 8,226 cells. The host bus and the link monitor still reach across most of the die, towards every unit that they serve, and their outputs are registered in the units that read them.
 
-Seeds 4 and 1 of the run meet core_clk, at 105.24 and 102.36 MHz. Seeds 2 and 3 miss it, at 85.46 and 95.31 MHz. The worst core path of seed 4 runs in port 4's repack unit from flush_one through the frame's open decision (opens_frame) into the flush timeout count (flush_left), 9.50 ns of which 8.00 ns is routing. Its two registers are placed at rows 49 and 50, below the span of port 4, and three of its five LUTs at rows 12 to 15, so the path runs up to those rows and back (routes of 2.65 and 2.63 ns). Seed 2 misses on the same path (11.70 ns, 10.20 ns routing), with its cells between columns 35 and 106 and two routes of 3.73 and 3.70 ns. Synthesis renamed these registers, so they were identified by their connections in the synthesized netlist (the load from open_flush_timeout, the decrement and the compare into flush_one). Seed 1's worst path runs in feed B's parser from the current word (cur) through the running CRC step into the parser state (9.77 ns, 7.64 ns routing), with a route of 3.41 ns from the current word at tile (27,42) to the CRC logic at (11,4). Seed 3 misses in the host registers from the integrity report stage through the group priority into group_report (10.49 ns, 8.78 ns routing), with its cells between tiles (41,77) and (103,48).
+Every seed of the run meets core_clk, at 100.29, 106.24, 110.79 and 111.51 MHz on seeds 4, 1, 2 and 3. On all four the worst core path ends in the same register of feed B's parser, which synthesis named after the descriptor pop (desc_pop), and runs from the end-of-message flags through eight LUTs and a carry cell. The register is taken to be release_q, the flag that releases a message's descriptor, because closure run 2, which shortened release_q alone in the parser, left no parser endpoint above 9 ns on seeds 4, 2 and 3 (runs/closure_1_5.md). On seed 4 it starts at a length check register at tile (23,11) and takes 9.97 ns, 7.64 ns of it routing, with two routes of 1.81 and 1.79 ns out to tile (37,27) and back. Seeds 1, 2 and 3 take 9.41, 9.03 and 8.97 ns on it, from the current word, the extra-byte flag and the first length check.
