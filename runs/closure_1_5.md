@@ -165,3 +165,10 @@ cones, and three runs with fixes were not enough to bring all four seeds and the
 Run 1 is taken as the release RTL (fa74481), because it meets every clock and hold on all four seeds, one of
 the two timing targets of the status table, and passes the per-seed report on each. The RTL changes of runs 2 and 3 (df2f2f8 and 0d25cf9) are kept
 in the history but not in the tree.
+
+## Release run
+
+The release run of fa74481 (runs/release.md) placed and routed the same netlist as run 1 (52,614 LUT4 with
+carry, 43,258 flip-flops) and gave the same figures on all four seeds, 100.29, 106.24, 110.79 and 111.51 MHz.
+Its 158 full-length case logs, the known failure included, are byte for byte the same as those of the release
+run of 9a551e2, so the four changes moved nothing that the testbench reports, latencies and rates included.
