@@ -39,29 +39,29 @@ The pin and bank plan was frozen at commit 6e416e6. constraints/mdf.lpf is check
 
 ## Status
 
-Main holds release 1.5, which is release 1.4 with one RTL change: a rejoin timer in the arbiter makes a rejoining line live once the live line has decided nothing for RESYNC_TIMEOUT core cycles, so a live line that stays up but silent no longer stops the output while the other line rejoins (specification, Line arbitration; runs/rejoin_timer.md). The change was reviewed from the requirements and the specification (doc/design_review.rst, Rejoin timer), the Murphi models follow it, and arb_rejoin_silent_live, which fails on the RTL of 09fa942, passes. The release run of commit 9a551e2, from a clean checkout with an empty build folder, passed all 17 steps (runs/release.md), so 9a551e2 is release 1.5, but core_clk misses 100 MHz on seeds 2 and 3 (known issue 35). The commits after it add two unit bench cases, run records and documents, with no change under rtl/ or constraints/. Release 1.4 was commit dfc1b3f (runs/release.md at commit 4ae2b0f), release 1.3 commit 8477f50 (runs/release.md at commit 497745d), release 1.2 commit 086e639 (runs/release.md at commit c78dbf2), release 1.1 commit de27204 and release 1.0 commit 5ae60a8 (runs/release_1_0.md).
+Main holds release 1.6, which is the function of release 1.5 with four timing changes that bring core_clk back above 100 MHz on every seed: the repack's flush timeout count loads a cycle after a frame opens, the host chooses FIRST_BAD in blocks of three, the arbiter's sequence compares use carry chains and compare the head order a cycle early, and the parser keeps its running CRC in two registered halves (runs/closure_1_5.md). No change moves a cycle at its unit's ports. Release 1.5 added the rejoin timer in the arbiter, which makes a rejoining line live once the live line has decided nothing for RESYNC_TIMEOUT core cycles, so a live line that stays up but silent no longer stops the output while the other line rejoins (specification, Line arbitration; runs/rejoin_timer.md; doc/design_review.rst, Rejoin timer). The release run of commit fa74481, from a clean checkout with an empty build folder, passed all 17 steps in 144 minutes (runs/release.md), so fa74481 is release 1.6. It meets every clock and hold on all four seeds, but the committed seed has 0.029 ns of core_clk slack, short of the 0.5 ns target (known issue 35). The commits after it add run records and documents, and the RTL of closure runs 2 and 3 is kept in the history but not in the tree. Release 1.5 was commit 9a551e2 (runs/release.md at commit 3af3bde), release 1.4 commit dfc1b3f (runs/release.md at commit 4ae2b0f), release 1.3 commit 8477f50 (runs/release.md at commit 497745d), release 1.2 commit 086e639 (runs/release.md at commit c78dbf2), release 1.1 commit de27204 and release 1.0 commit 5ae60a8 (runs/release_1_0.md).
 
-The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/ since release 1.2. Figures below come from the release run of 9a551e2 unless another run is named.
+The pins, banks, I/O types and clocks are those of release 1.0, with no change under constraints/ since release 1.2. Figures below come from the release run of fa74481 unless another run is named.
 
 | item | state | figure, run |
 |---|---|---|
 | a rejoin beside a live line that stays up but silent | met in simulation, with the weaknesses of known issue 41 | arb_rejoin_silent_live and arb_rejoin_timer_lost_both fail on the RTL of 09fa942 and pass; the arbiter unit bench holds the take to RESYNC_TIMEOUT + GAP_TIMEOUT + 3 cycles, + 5 after a flush (runs/rejoin_timer.md) |
-| short and full-length cases, unit benches | met, one known failure | 157 passed, 0 failed and arb_jump_then_line_rejoins as a known failure in the release run (known issue 41); 145 short cases and 6 of 6 unit benches in CI from a fresh clone of 87652bb, with the arbiter bench's 32 cases |
+| short and full-length cases, unit benches | met, one known failure | 157 passed, 0 failed and arb_jump_then_line_rejoins as a known failure in the release run (known issue 41), with every case log byte for byte the same as in the release run of 9a551e2; 145 short cases and 6 of 6 unit benches in CI from a fresh clone of fa74481, with the arbiter bench's 32 cases |
 | latency | met in simulation | 968 ns worst with a held message (s1_filler_copy), 558 ns without a hold (full_table_line_rate), 936 ns behind a heartbeat (full_24_every_port_hb) and 943 ns in hb_latency_sweep; frames after a completed rejoin and messages released by the rejoin timer are later than 1 us (known issues 5 and 41) |
 | rates | met in simulation | 4.928 million 24-byte messages per second on each line and port (full_24_every_port) |
-| line coverage of rtl/ | met | 97.3% over every case (3,056 of 3,141 lines) |
+| line coverage of rtl/ | met | 96.4% over every case (3,118 of 3,233 lines); the parser's CRC step has 10 of 47 lines hit, because the functions that build its tap masks run at elaboration |
 | planted bugs | met | 28 of 28 active rows caught, M019 and M021 equivalent, M003 retired |
 | Murphi models of the arbitration | met | the rejoin timer with the went-back rule, the lone-line mark and the forgotten head, 12.7 and 62.1 million states, passed in the model step of the release run (runs/model.md; known issue 39) |
-| smoke case on the synthesized netlist | met | passed, 44.4 min |
-| four-state Icarus run, no unknown control output after reset | met | passed, 1,000 samples of 32 control outputs known after reset, 77.2 min |
-| units out of context a third above their clocks | met | on seed 4: lookup 140.69, parser 146.48, arbiter 152.37, host registers 186.95, repack 148.28 and 191.90 on tx_clk, TX MAC 234.80, RX MAC 213.13 and 211.46, statistics 148.32 MHz against 133 and 166 |
-| whole design synthesized | met | 52,455 LUT4 with carry cells, 43,033 flip-flops, 96 TRELLIS_DPR16X4, 127 of 208 block RAMs (known issue 2) |
-| every clock and hold met on the committed seed and the other seeds | missed on seeds 2 and 3 | every clock and hold on seeds 4 and 1, core_clk 105.24 and 102.36 MHz; core_clk 85.46 MHz on seed 2 and 95.31 MHz on seed 3, every other clock and hold met there; tx_clk 153.16, 160.75, 152.00 and 145.52 MHz on seeds 4, 1, 2 and 3 (known issue 35) |
-| 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | missed for core_clk | core_clk +0.498 and +0.231 ns on seeds 4 and 1, -1.701 and -0.492 ns on seeds 2 and 3; tx_clk at least +1.128 ns on every seed (known issue 35) |
+| smoke case on the synthesized netlist | met | passed, 44.8 min |
+| four-state Icarus run, no unknown control output after reset | met | passed, 1,000 samples of 32 control outputs known after reset, 89.7 min |
+| units out of context a third above their clocks | met | on seed 4: lookup 140.69, parser 147.51, arbiter 141.90, host registers 175.69, repack 150.26 and 186.57 on tx_clk, TX MAC 234.80, RX MAC 213.13 and 211.46, statistics 148.32 MHz against 133 and 166 |
+| whole design synthesized | met | 52,614 LUT4 with carry cells, 43,258 flip-flops, 96 TRELLIS_DPR16X4, 127 of 208 block RAMs (known issue 2) |
+| every clock and hold met on the committed seed and the other seeds | met | every clock and hold on all four seeds, core_clk 100.29, 106.24, 110.79 and 111.51 MHz and tx_clk 160.90, 162.02, 161.89 and 162.28 MHz on seeds 4, 1, 2 and 3 |
+| 0.5 ns of setup slack on core_clk and tx_clk, committed seed and two others | missed for core_clk on the committed seed | core_clk +0.029 ns on seed 4 and +0.587, +0.974 and +1.032 ns on seeds 1, 2 and 3; tx_clk at least +1.785 ns on every seed; three closure runs did not bring the margin and all four seeds together (known issue 35, runs/closure_1_5.md) |
 | every clock crossing listed, synchronized and bounded in the routed delays | met | 33 of 33 crossing rows on all four seeds (doc/clocks_resets.rst, scripts/cdc_check.py) |
-| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from seed 4 of the release run of 9a551e2; the release of the QSPI data pins at CS_N high closes only if the unknown set-to-output delay of the I/O register is at most 2.56 ns, and the unit needs 3.30 ns of QSPI setup, 1.70 ns inside the interface (known issue 1) |
+| external interfaces budgeted | met, with assumed figures marked | doc/io_timing.rst, routed figures from seed 4 of the release run of fa74481; the release of the QSPI data pins at CS_N high closes only if the unknown set-to-output delay of the I/O register is at most 3.54 ns, and the unit needs 2.03 ns of QSPI setup, 2.97 ns inside the interface (known issue 1) |
 | bitstream packs | met | the bit step of the release run |
-| CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of 87652bb with an empty HOME passed in 992 s (16 min 32 s) beside the release run's full-length cases, routing and netlist steps (runs/ci_time.md) |
+| CI from a clean clone with an empty HOME | met | .ci/run from a fresh clone of fa74481 with an empty HOME passed in 1,010 s (16 min 50 s) beside the release run's routing and four-state steps (runs/ci_time.md) |
 
 ## Known issues
 
@@ -101,7 +101,7 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
 32. Review findings Q7 (a failing empty slot turns the unmatched symbols of its bucket into table errors) and Q8 (two adjacent flipped bits of a type copy, template byte or descriptor word leave its parity unchanged) are left as they are specified. Wherever the scrub could reach a failing word before a lookup, the testbench leaves FIRST_BAD bit 24 open, and integrity_lookup_first is the one case that requires a lookup to report first.
 33. Flip-flops, LUT RAM (the area queues) and the configuration memory are not checked, as the specification's memory table states, because release 1.3 covers the block RAM words that the unit acts on. An upset there is found only where the end-to-end checks catch its effect on a frame. The ECP5's configuration error detection is not used, because no part of this flow has been shown to set it up on a board. The gap log has no check.
 34. A frame built from a failing template word is dropped at the subscriber through its FCS, which the transmit MAC leaves uninverted (review finding T1). The testbench takes a frame in an upset window that arrives whole as good, so a frame that should have carried the uninverted CRC but did not would be caught only where a case pins `damaged_frames`.
-35. The release run of 9a551e2 met every clock and hold on the committed seed 4 and on seed 1, with core_clk at 105.24 and 102.36 MHz, but core_clk missed 100 MHz on seed 2 (85.46 MHz, -1.701 ns) and seed 3 (95.31 MHz, -0.492 ns), and the 0.5 ns margin of release 1.2 holds on no seed (+0.498 ns on seed 4) (runs/release.md). The worst core paths of seeds 4 and 2 run in port 4's repack unit from flush_one through the frame's open decision into the flush timeout count, 9.50 and 11.70 ns of which 8.00 and 10.20 ns is routing, with that port's cells spread over columns 34 to 106 on seed 4 (doc/floorplan.rst). Seed 3's is the host's integrity report priority (10.49 ns, 8.78 ns of routing) and seed 1's feed B's parser CRC step (9.77 ns, 7.64 ns of routing). None runs through the arbiter, the only unit whose RTL changed, and the arbiter alone rose from 147.99 to 152.37 MHz. The release run of dfc1b3f met every clock and hold on all four seeds (108.13, 102.03, 100.96 and 100.69 MHz), so the whole-device figures move by several nanoseconds between small RTL changes, as in release 1.3 (8477f50), where seed 1 missed core_clk at 95.20 MHz while seeds 4 and 3 had the margin. The paths are mostly routing between cells of one unit that the placer spreads, and region constraints do not work with this nextpnr (known issue 11). No closure run was made on this RTL beyond the release run and its pre-check (runs/rejoin_timer.md).
+35. The target of 0.5 ns of core_clk setup slack on the committed seed is not met. Release 1.6 (fa74481) meets every clock and hold on all four seeds, with core_clk at 100.29, 106.24, 110.79 and 111.51 MHz on seeds 4, 1, 2 and 3, but the committed seed has only 0.029 ns (runs/release.md). Its worst core path on seed 4 runs in feed B's parser from the end-of-message flags through eight LUTs and a carry cell into the descriptor pop, 9.97 ns of which 7.64 ns is routing. Release 1.5 (9a551e2) missed core_clk on seeds 2 and 3 (85.46 and 95.31 MHz) with 0.498 ns on seed 4. Three whole-device runs were made, each with fixes for the worst paths of the one before (runs/closure_1_5.md). Run 1 is the release RTL. Run 2 (df2f2f8) missed core_clk on seeds 4 and 1 (94.30 and 96.25 MHz), and run 3 (0d25cf9) had 0.677 ns on seed 4 but missed on seeds 2 and 3 (95.30 and 97.56 MHz). The best figure of each seed is 107.26 MHz (+0.677 ns) on seed 4 in run 3, limited by the arbiter's order compare against the previous head (below_previous, 9.32 ns), and 106.24 (+0.587), 110.79 (+0.974) and 111.51 MHz (+1.032 ns) on seeds 1, 2 and 3 in run 1, limited by feed B's descriptor pop. Each fix shortened its own path, but the worst paths are 60 to 90% routing between cells of one unit that the placer spreads over a third of the die, and each netlist change moved core_clk on one seed by up to 25 MHz. Region constraints, the remedy for spread units, do not work with this nextpnr (known issue 11).
 36. Closed. A subscriber receive clock that stopped during a core reset, or within about 1,030 core cycles before its end, let the port come up on its old in-band status for up to about 10 us after the reset. A port now shows no status and stays blocked after a core reset until its receive clock has toggled (runs/subscriber_clock_loss.md), and sublink_stop_before_core_reset and sublink_stop_during_core_reset fail on 497745d and pass on the fix. The feed lines never had the fault, because a core reset also resets their receive side. Left open: a port that comes up before its first toggle while its clock runs is not caught, the 870 ns toggle bound at 10 Mb/s is not tested alone, the link model takes a message whose port window crosses the start of a core reset as either sent or dropped, and where two heartbeat windows overlap it takes the later one. No planted bug covers the new lines.
 37. A resynchronization needs a line whose own numbers went back, or a line that is live alone. While both lines are live, a line that jumps ahead and goes on from the jumped number never resynchronizes, which is what the format allows, and a restart of the numbers within one session, which the format forbids, resynchronizes only on the line that went back. RESYNC_TIMEOUT must exceed the lag between the lines, since a line left alone by the loss of a leader that leads by more, or both lines after a restart with such a lag, send lagging copies twice (runs/model.md). Review findings W3 to W5 are open. Every restart drops the messages that arrive before the count expires, counted as duplicates or stale and not in the gap log (W3). A jump that passes its CRC while the other line is live sends the other line's messages again under the jumped numbers (W4). A rejoining line can hold messages from before a restart of one session and have them taken in place of the new ones (W5). arb_resync_jump_silent_live shows review finding L7 at the pins, a jump on one line while the other is live and silent, and three more cases show the rule's other consequences (sim/tb/README.md, Resynchronization cases). No case places a take or live hold within two cycles of a head that went back, a live hold that clears the mark, or a rejoining line whose numbers go back. The testbench's reference model followed the replaced every-line rule until these cases, and the short cases passed with it because none of them reached the difference.
 38. Closed. The parser out of context missed its 133 MHz bar at 130.96 MHz on seed 4, on the descriptor queue's read path, where Yosys had placed a bypass LUT behind the block RAM outputs for a read of the row being written. A fetch never reads that row, so the queue array now carries no_rw_check, with a simulation check in the parser that fires on such a read (runs/ooc_parser.md). The parser reached 146.48 MHz and the arbiter, with the went-back rule, 157.33 MHz in the stopped release run of f2a5ddd (runs/six_faults.md). The check fired on a copy whose write address followed the fetched slot, but the parser unit bench never fetches in the cycle of a write, so only the top-level cases exercise it, and how often they do was not counted.
@@ -113,3 +113,5 @@ Missed targets, failing checks and unbuilt parts, with the reason for each.
     - A restart of the numbers within one session, which the format forbids, or a jump that passed its CRC, behind a live line that stays silent, still stops the output until the numbers climb past the expected one, because the other line is never marked (J4). Marking a line whose partner has decided nothing for RESYNC_TIMEOUT was tried and sent lagging copies twice in four unit bench cases.
     - arb_jump_then_line_rejoins is a listed known failure. Once B's traffic ends, the timer releases A's held jumped copies, and messages 40 to 49 go to every port a second time under the jumped numbers, the weakness of a jump that passes its CRC (W4, known issue 37).
     - The testbench's heartbeat number check counts a held message from its own arrival rather than its release, so a case with HEARTBEAT set fails on a heartbeat that starts during a timer hold, which the path-clear rule allows. Heartbeats around a timer release are checked only by the arbiter unit bench's path-clear check.
+42. The repack keeps copies of its take flags and of fits for the frame registers, named with "stage" (take_if_opened_stage, take_if_joined_stage, fits_stage), and its comment says that synthesis keeps them apart. It does not: syn/synth.tcl keeps the flip-flop of the stage copy, and opt_merge folds the plain copy into it, so in the synthesized netlist of the release run fits and fits_stage are one flip-flop. The take flags were renamed by synthesis and were not traced. Both copies hold the same value, so only the placement that the split was meant to allow is lost.
+43. The closure changes of release 1.6 were checked against the RTL before them by proofs where these closed and by bounded checks where they did not (runs/closure_1_5.md). The host's integrity priority is proved equal by Yosys equiv_induct on every cell and by an sby pdr proof of the outputs from a common zero state, and the repack's flush count by k-induction. The whole repack unit was compared only to 29 cycles, the arbiter's compares to 10 cycles and the parser's CRC change to 17 cycles, with the new CRC step matched to the old one on every lane setting and basis vector. Beyond those bounds the changes rest on the unit benches, the top-level cases and the planted bugs.
